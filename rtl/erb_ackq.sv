@@ -1,0 +1,352 @@
+// ----------------------------------------------------------------------------
+// erb_ackq.sv  Acknowledgment scheduler queue
+// ----------------------------------------------------------------------------
+
+module erb_ackq (
+  input  logic          core_clk,
+  input  logic          core_rst_n,
+
+  // configuration
+  input  logic [7:0]    cfg_ack_threshold,
+  input  logic [15:0]   cfg_ack_holdoff,
+  input  logic          tick,
+
+  // requests from erb_rxparse
+  input  logic          request_valid,
+  input  logic [1:0]    request_kind,
+  input  logic [7:0]    request_flow,
+  input  logic [15:0]   request_sequence,
+  output logic          request_ready,
+
+  // receive flow table, port p1 (read only)
+  output logic          table_req,
+  output logic [7:0]    table_flow,
+  input  logic          table_grant,
+  input  logic          table_rvalid,
+  input  logic [15:0]   table_rdata,
+
+  // control frame requests for erb_txsend
+  output logic          ctl_valid,
+  input  logic          ctl_ready,
+  output logic [2:0]    ctl_type,
+  output logic [7:0]    ctl_flow,
+  output logic [15:0]   ctl_seq
+);
+
+  // ------------------------------------------------------------------------
+  // Codes
+  // ------------------------------------------------------------------------
+
+  localparam int ENTRIES = 16;
+
+  localparam logic [1:0] REQUEST_ACK     = 2'd0;
+  localparam logic [1:0] REQUEST_ACK_NOW = 2'd1;
+  localparam logic [1:0] REQUEST_NAK     = 2'd2;
+  localparam logic [1:0] REQUEST_REPLY   = 2'd3;
+
+  localparam logic [2:0] FRAME_ACK   = 3'd1;
+  localparam logic [2:0] FRAME_NAK   = 3'd2;
+  localparam logic [2:0] FRAME_REPLY = 3'd5;
+
+  localparam logic [2:0] SEND_IDLE     = 3'd0;
+  localparam logic [2:0] SEND_READ     = 3'd1;
+  localparam logic [2:0] SEND_WAIT     = 3'd2;
+  localparam logic [2:0] SEND_SEQUENCE = 3'd3;
+  localparam logic [2:0] SEND_PRESENT  = 3'd4;
+
+  // ------------------------------------------------------------------------
+  // Declarations
+  // ------------------------------------------------------------------------
+
+  // entries
+  logic [ENTRIES-1:0]        entry_valid_q;
+  logic [ENTRIES-1:0][7:0]   entry_flow_q;
+  logic [ENTRIES-1:0]        ack_owed_q;
+  logic [ENTRIES-1:0]        ack_due_q;
+  logic [ENTRIES-1:0][7:0]   ack_count_q;
+  logic [ENTRIES-1:0][15:0]  ack_timer_q;
+  logic [ENTRIES-1:0]        ack_expired_q;
+  logic [ENTRIES-1:0][15:0]  timer_next;
+  logic [ENTRIES-1:0]        nak_owed_q;
+  logic [ENTRIES-1:0][15:0]  nak_sequence_q;
+  logic [ENTRIES-1:0]        reply_owed_q;
+  logic [ENTRIES-1:0][15:0]  reply_sequence_q;
+
+  // request lookup
+  logic [ENTRIES-1:0]        match;
+  logic                      hit;
+  logic [ENTRIES-1:0]        free_vector;
+  logic                      free_found;
+  logic [ENTRIES-1:0]        free_first;
+  logic [ENTRIES-1:0]        target;
+  logic                      ack_kind;
+  logic                      take;
+  logic                      drain;
+  logic [7:0]                threshold;
+
+  // sender
+  logic [ENTRIES-1:0]        ready_vector;
+  logic [ENTRIES-1:0]        ready_upper;
+  logic [ENTRIES-1:0]        below_pointer;
+  logic                      pick_found;
+  logic [3:0]                pick_index;
+  logic                      pick_valid_q;
+  logic [3:0]                pick_index_q;
+  logic [3:0]                pointer_q;
+  logic [2:0]                send_state_q;
+  logic                      snapshot;
+  logic [ENTRIES-1:0]        send_select;
+  logic                      send_reply;
+  logic                      send_nak;
+  logic [2:0]                ctl_type_q;
+  logic [7:0]                ctl_flow_q;
+  logic [15:0]               ctl_seq_q;
+  logic [15:0]               read_expected_q;
+
+  // ------------------------------------------------------------------------
+  // Request lookup
+  // ------------------------------------------------------------------------
+
+  // One entry per flow: a request for a queued flow merges into its entry.
+  // ACK requests that find the queue full are dropped and every queued ACK
+  // is made due; NAK and REPLY requests wait for room instead.
+  assign threshold = (cfg_ack_threshold == 8'd0) ? 8'd1 : cfg_ack_threshold;
+  assign ack_kind = (request_kind == REQUEST_ACK) | (request_kind == REQUEST_ACK_NOW);
+  assign free_vector = ~entry_valid_q;
+  assign free_found = |free_vector;
+  assign free_first = free_vector & ~(free_vector - ENTRIES'(1));
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_match
+    assign match[i] = entry_valid_q[i] & (entry_flow_q[i] == request_flow);
+  end
+
+  assign hit = |match;
+  assign request_ready = ack_kind | hit | free_found;
+  assign take = request_valid & request_ready;
+  assign target = ~take ? '0 : (hit ? match : (free_found ? free_first : '0));
+  assign drain = take & ack_kind & ~hit & ~free_found;
+
+  // ------------------------------------------------------------------------
+  // Entries
+  // ------------------------------------------------------------------------
+
+  assign send_select = snapshot ? (ENTRIES'(1) << pick_index_q) : '0;
+  assign send_reply = reply_owed_q[pick_index_q];
+  assign send_nak = ~send_reply & nak_owed_q[pick_index_q];
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      entry_valid_q <= '0;
+      ack_owed_q <= '0;
+      ack_due_q <= '0;
+      nak_owed_q <= '0;
+      reply_owed_q <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        logic ack_owed;
+        logic ack_due;
+        logic nak_owed;
+        logic reply_owed;
+        logic [7:0] ack_count;
+
+        ack_owed = ack_owed_q[i];
+        ack_due = ack_due_q[i] | (drain & ack_owed_q[i]);
+        nak_owed = nak_owed_q[i];
+        reply_owed = reply_owed_q[i];
+        ack_count = ack_count_q[i];
+
+        // the sender takes one kind at a time, REPLY first, then NAK, then ACK
+        if (send_select[i]) begin
+          if (send_reply) begin
+            reply_owed = 1'b0;
+          end else if (send_nak) begin
+            nak_owed = 1'b0;
+          end else begin
+            ack_owed = 1'b0;
+            ack_due = 1'b0;
+            ack_count = 8'd0;
+          end
+        end
+
+        if (target[i]) begin
+          if (~hit) begin
+            ack_owed = 1'b0;
+            ack_due = 1'b0;
+            nak_owed = 1'b0;
+            reply_owed = 1'b0;
+            ack_count = 8'd0;
+          end
+          case (request_kind)
+            REQUEST_NAK: begin
+              nak_owed = 1'b1;
+            end
+            REQUEST_REPLY: begin
+              reply_owed = 1'b1;
+            end
+            default: begin
+              if (ack_count != 8'hFF) begin
+                ack_count = ack_count + 8'd1;
+              end
+              ack_owed = 1'b1;
+              ack_due = ack_due | (ack_count >= threshold) | (request_kind == REQUEST_ACK_NOW);
+            end
+          endcase
+        end
+
+        entry_valid_q[i] <= ack_owed | nak_owed | reply_owed;
+        ack_owed_q[i] <= ack_owed;
+        ack_due_q[i] <= ack_due;
+        nak_owed_q[i] <= nak_owed;
+        reply_owed_q[i] <= reply_owed;
+        ack_count_q[i] <= ack_count;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (target[i] & ~hit) begin
+        entry_flow_q[i] <= request_flow;
+      end
+      if (target[i] & (request_kind == REQUEST_NAK)) begin
+        nak_sequence_q[i] <= request_sequence;
+      end
+      if (target[i] & (request_kind == REQUEST_REPLY)) begin
+        reply_sequence_q[i] <= request_sequence;
+      end
+    end
+  end
+
+  // holdoff starts with the first ACK owed
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_timer
+    always_comb begin
+      timer_next[i] = ack_timer_q[i];
+      if (target[i] & ack_kind & (~hit | ~ack_owed_q[i] | (send_select[i] & ~send_reply & ~send_nak))) begin
+        timer_next[i] = cfg_ack_holdoff;
+      end else if (tick & (ack_timer_q[i] != 16'd0)) begin
+        timer_next[i] = ack_timer_q[i] - 16'd1;
+      end
+    end
+  end
+
+  // expiry is registered with the timer, which keeps the counter out of the
+  // sender's pick path
+  always_ff @(posedge core_clk) begin
+    ack_timer_q <= timer_next;
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ack_expired_q <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        ack_expired_q[i] <= timer_next[i] == 16'd0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Sender
+  // ------------------------------------------------------------------------
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_ready
+    assign ready_vector[i] = entry_valid_q[i] & (reply_owed_q[i] | nak_owed_q[i] | (ack_owed_q[i] & (ack_due_q[i] | ack_expired_q[i])));
+  end
+
+  assign below_pointer = (ENTRIES'(1) << pointer_q) - ENTRIES'(1);
+  assign ready_upper = ready_vector & ~below_pointer;
+
+  // round robin from the entry after the last one sent
+  always_comb begin
+    pick_found = 1'b0;
+    pick_index = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (ready_vector[i]) begin
+        pick_found = 1'b1;
+        pick_index = 4'(i);
+      end
+    end
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (ready_upper[i]) begin
+        pick_index = 4'(i);
+      end
+    end
+  end
+
+  // Only the sender takes work out of an entry, so a registered pick is
+  // still ready when the sender returns to idle.
+  assign snapshot = (send_state_q == SEND_IDLE) & pick_valid_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pick_valid_q <= 1'b0;
+      pick_index_q <= '0;
+      pointer_q <= '0;
+      send_state_q <= SEND_IDLE;
+    end else begin
+      pick_valid_q <= pick_found;
+      pick_index_q <= pick_index;
+      case (send_state_q)
+        SEND_IDLE: begin
+          if (snapshot) begin
+            pointer_q <= pick_index_q + 4'd1;
+            if (send_reply | send_nak) begin
+              send_state_q <= SEND_PRESENT;
+            end else begin
+              send_state_q <= SEND_READ;
+            end
+          end
+        end
+        SEND_READ: begin
+          if (table_grant) begin
+            send_state_q <= SEND_WAIT;
+          end
+        end
+        SEND_WAIT: begin
+          if (table_rvalid) begin
+            send_state_q <= SEND_SEQUENCE;
+          end
+        end
+        SEND_SEQUENCE: begin
+          send_state_q <= SEND_PRESENT;
+        end
+        default: begin
+          if (ctl_ready) begin
+            send_state_q <= SEND_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // The ACK carries expected - 1, read from the table just before it is
+  // offered, so it is at most a few cycles old when the frame is built.
+  always_ff @(posedge core_clk) begin
+    if (snapshot) begin
+      ctl_flow_q <= entry_flow_q[pick_index_q];
+      if (send_reply) begin
+        ctl_type_q <= FRAME_REPLY;
+        ctl_seq_q <= reply_sequence_q[pick_index_q];
+      end else if (send_nak) begin
+        ctl_type_q <= FRAME_NAK;
+        ctl_seq_q <= nak_sequence_q[pick_index_q];
+      end else begin
+        ctl_type_q <= FRAME_ACK;
+      end
+    end else if (send_state_q == SEND_SEQUENCE) begin
+      ctl_seq_q <= read_expected_q - 16'd1;
+    end
+    if ((send_state_q == SEND_WAIT) & table_rvalid) begin
+      read_expected_q <= table_rdata;
+    end
+  end
+
+  assign table_req = send_state_q == SEND_READ;
+  assign table_flow = ctl_flow_q;
+
+  assign ctl_valid = send_state_q == SEND_PRESENT;
+  assign ctl_type = ctl_type_q;
+  assign ctl_flow = ctl_flow_q;
+  assign ctl_seq = ctl_seq_q;
+
+endmodule

@@ -1,0 +1,868 @@
+// ----------------------------------------------------------------------------
+// erb_retx.sv  Retransmit tracker and SYNC/SKIP table
+// ----------------------------------------------------------------------------
+
+module erb_retx #(
+  parameter int N_TRACK = 24
+) (
+  input  logic          core_clk,
+  input  logic          core_rst_n,
+  input  logic          scan_enable,
+
+  // configuration
+  input  logic [255:0]  cfg_tx_flow_enable,
+  input  logic [15:0]   cfg_prescale,
+  input  logic [7:0]    cfg_timeout,
+  input  logic [3:0]    cfg_try_limit,
+  input  logic [3:0]    cfg_sync_retry,
+  output logic          tick,
+
+  // space and descriptor for erb_encap
+  output logic          space_ready,
+  output logic [10:0]   space_start,
+  input  logic          commit_valid,
+  output logic          commit_ready,
+  input  logic [7:0]    commit_flow,
+  input  logic [15:0]   commit_seq,
+  input  logic [6:0]    commit_words,
+  input  logic [1:0]    commit_tail,
+
+  // ACK, NAK and REPLY from erb_rxparse
+  input  logic          rx_ctl_valid,
+  input  logic [2:0]    rx_ctl_type,
+  input  logic [7:0]    rx_ctl_flow,
+  input  logic [15:0]   rx_ctl_seq,
+
+  // DATA frames (new and replay) for erb_txsend
+  output logic          frame_valid,
+  input  logic          frame_ready,
+  output logic [4:0]    frame_index,
+  output logic [10:0]   frame_start,
+  output logic [6:0]    frame_words,
+  output logic [1:0]    frame_tail,
+  output logic          frame_replay,
+  input  logic          frame_done,
+  input  logic [4:0]    frame_done_index,
+
+  // SYNC and SKIP frames for erb_txsend
+  output logic          sync_valid,
+  input  logic          sync_ready,
+  output logic [2:0]    sync_type,
+  output logic [7:0]    sync_flow,
+  output logic [15:0]   sync_seq,
+
+  // destination MAC lookup for erb_txsend, shares port p1
+  input  logic          mac_req,
+  input  logic [7:0]    mac_flow,
+  output logic          mac_grant,
+  output logic          mac_rvalid,
+  output logic [47:0]   mac_rdata,
+
+  // transmit flow table, port p1
+  output logic          table_req,
+  output logic          table_write,
+  output logic [7:0]    table_flow,
+  output logic [63:0]   table_wdata,
+  output logic [63:0]   table_wmask,
+  input  logic          table_grant,
+  input  logic          table_rvalid,
+  input  logic [63:0]   table_rdata,
+  output logic          table_lock,
+  output logic [7:0]    table_lock_flow,
+
+  // in-flight query for flow-table commits
+  input  logic [7:0]    busy_query_flow,
+  output logic          busy_query_hit,
+
+  // statistics and interrupts
+  output logic [17:0]   stat_event,
+  output logic [5:0]    irq_event
+);
+
+  localparam int          RESYNC_ENTRIES = 8;
+  localparam logic [11:0] WINDOW_LIMIT   = 12'd1973;
+  localparam logic [4:0]  LAST_INDEX     = 5'(N_TRACK - 1);
+  localparam logic [2:0]  TYPE_ACK       = 3'd1;
+  localparam logic [2:0]  TYPE_NAK       = 3'd2;
+  localparam logic [2:0]  TYPE_REPLY     = 3'd5;
+
+  typedef enum logic [2:0] {
+    GIVEUP_IDLE,
+    GIVEUP_MATCH,
+    GIVEUP_FIND,
+    GIVEUP_PICK,
+    GIVEUP_READ,
+    GIVEUP_WAIT,
+    GIVEUP_WRITE
+  } giveup_state_t;
+
+  function automatic logic [4:0] next_index(input logic [4:0] index);
+    if (index == LAST_INDEX) begin
+      return 5'd0;
+    end
+    return index + 5'd1;
+  endfunction
+
+  function automatic logic [4:0] first_track(input logic [N_TRACK-1:0] vector);
+    logic [4:0] found;
+    found = 5'd0;
+    for (int i = N_TRACK - 1; i >= 0; i--) begin
+      if (vector[i]) begin
+        found = 5'(i);
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic logic [2:0] first_resync(input logic [RESYNC_ENTRIES-1:0] vector);
+    logic [2:0] found;
+    found = 3'd0;
+    for (int k = RESYNC_ENTRIES - 1; k >= 0; k--) begin
+      if (vector[k]) begin
+        found = 3'(k);
+      end
+    end
+    return found;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Tick
+  // --------------------------------------------------------------------------
+
+  logic [15:0] prescale_count;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      prescale_count <= '0;
+      tick <= 1'b0;
+    end else if (prescale_count == 16'd0) begin
+      prescale_count <= (cfg_prescale == 16'd0) ? 16'd0 : cfg_prescale - 16'd1;
+      tick <= 1'b1;
+    end else begin
+      prescale_count <= prescale_count - 16'd1;
+      tick <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // State declarations
+  // --------------------------------------------------------------------------
+
+  // descriptor ring
+  logic [N_TRACK-1:0] desc_valid;
+  logic [N_TRACK-1:0] desc_armed;
+  logic [N_TRACK-1:0] desc_expired;
+  logic [N_TRACK-1:0] desc_replay;
+  logic [N_TRACK-1:0] desc_unsent;
+  logic [N_TRACK-1:0] desc_held;
+  logic [3:0]         desc_tries [N_TRACK];
+  logic [7:0]         desc_timer [N_TRACK];
+  logic [1:0]         desc_sending [N_TRACK];
+  logic [7:0]         desc_flow [N_TRACK];
+  logic [15:0]        desc_seq [N_TRACK];
+  logic [10:0]        desc_start [N_TRACK];
+  logic [6:0]         desc_words [N_TRACK];
+  logic [1:0]         desc_tail [N_TRACK];
+
+  logic [4:0]  desc_head;
+  logic [4:0]  desc_oldest;
+  logic [5:0]  desc_count;
+  logic [10:0] window_head;
+
+  // SYNC and SKIP table
+  logic [RESYNC_ENTRIES-1:0] resync_valid;
+  logic [RESYNC_ENTRIES-1:0] resync_skip;
+  logic [RESYNC_ENTRIES-1:0] resync_pending;
+  logic [7:0]                resync_flow [RESYNC_ENTRIES];
+  logic [15:0]               resync_seq [RESYNC_ENTRIES];
+  logic [7:0]                resync_timer [RESYNC_ENTRIES];
+  logic [255:0]              synced;
+
+  // ACK, NAK and REPLY event stage
+  logic        event_valid;
+  logic [2:0]  event_type;
+  logic [7:0]  event_flow;
+  logic [15:0] event_seq;
+  logic        event_blocked;
+
+  // offers to erb_txsend
+  logic        offer_valid;
+  logic [4:0]  offer_index;
+  logic        offer_replay;
+  logic        sync_offer_valid;
+  logic [2:0]  sync_offer_index;
+
+  // timeout scan and give-up
+  giveup_state_t      giveup_state;
+  logic               giveup_start;
+  logic [4:0]         scan_index;
+  logic [7:0]         giveup_flow;
+  logic [N_TRACK-1:0] giveup_match;
+  logic               giveup_found;
+  logic [4:0]         giveup_index;
+  logic [15:0]        giveup_seq;
+  logic               read_owner_1;
+  logic               read_owner_2;
+
+  // --------------------------------------------------------------------------
+  // Descriptor field selects
+  // --------------------------------------------------------------------------
+
+  // One-hot AND-OR selects, because N_TRACK need not be a power of two.
+  logic [N_TRACK-1:0] offer_onehot;
+  logic [N_TRACK-1:0] scan_onehot;
+  logic [N_TRACK-1:0] oldest_onehot;
+  logic [N_TRACK-1:0] giveup_onehot;
+  logic               offer_desc_valid;
+  logic               scan_desc_valid;
+  logic               scan_desc_expired;
+  logic [3:0]         scan_tries;
+  logic [7:0]         scan_flow;
+  logic               oldest_desc_valid;
+  logic [1:0]         oldest_sending;
+  logic [6:0]         oldest_words;
+  logic [15:0]        giveup_desc_seq;
+
+  always_comb begin
+    for (int i = 0; i < N_TRACK; i++) begin
+      offer_onehot[i] = offer_index == 5'(i);
+      scan_onehot[i] = scan_index == 5'(i);
+      oldest_onehot[i] = desc_oldest == 5'(i);
+      giveup_onehot[i] = giveup_index == 5'(i);
+    end
+  end
+
+  always_comb begin
+    offer_desc_valid = 1'b0;
+    scan_desc_valid = 1'b0;
+    scan_desc_expired = 1'b0;
+    scan_tries = '0;
+    scan_flow = '0;
+    oldest_desc_valid = 1'b0;
+    oldest_sending = '0;
+    oldest_words = '0;
+    giveup_desc_seq = '0;
+    for (int i = 0; i < N_TRACK; i++) begin
+      offer_desc_valid = offer_desc_valid | (offer_onehot[i] & desc_valid[i]);
+      scan_desc_valid = scan_desc_valid | (scan_onehot[i] & desc_valid[i]);
+      scan_desc_expired = scan_desc_expired | (scan_onehot[i] & desc_expired[i]);
+      scan_tries = scan_tries | ({4{scan_onehot[i]}} & desc_tries[i]);
+      scan_flow = scan_flow | ({8{scan_onehot[i]}} & desc_flow[i]);
+      oldest_desc_valid = oldest_desc_valid | (oldest_onehot[i] & desc_valid[i]);
+      oldest_sending = oldest_sending | ({2{oldest_onehot[i]}} & desc_sending[i]);
+      oldest_words = oldest_words | ({7{oldest_onehot[i]}} & desc_words[i]);
+      giveup_desc_seq = giveup_desc_seq | ({16{giveup_onehot[i]}} & desc_seq[i]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // SYNC table lookups
+  // --------------------------------------------------------------------------
+
+  logic [RESYNC_ENTRIES-1:0] commit_entry_hit;
+  logic [RESYNC_ENTRIES-1:0] giveup_entry_hit;
+  logic [RESYNC_ENTRIES-1:0] rx_entry_block;
+  logic                      resync_room;
+  logic [2:0]                resync_free_index;
+
+  always_comb begin
+    for (int k = 0; k < RESYNC_ENTRIES; k++) begin
+      commit_entry_hit[k] = resync_valid[k] & (resync_flow[k] == commit_flow);
+      giveup_entry_hit[k] = resync_valid[k] & (resync_flow[k] == giveup_flow);
+      rx_entry_block[k] = resync_valid[k] & ~resync_skip[k] & (resync_flow[k] == rx_ctl_flow);
+    end
+  end
+
+  assign resync_room = ~&resync_valid;
+  assign resync_free_index = first_resync(~resync_valid);
+
+  // --------------------------------------------------------------------------
+  // Commit from erb_encap
+  // --------------------------------------------------------------------------
+
+  logic       commit_synced;
+  logic       commit_hold;
+  logic       commit_allowed;
+  logic [2:0] commit_slot;
+  logic       commit_fire;
+  logic       commit_needs_sync;
+
+  // The table checks for the commit are registered. The flow of a waiting
+  // commit is stable for at least seven cycles before commit_valid rises,
+  // and the cycle after a give-up is excluded, so a check is never stale.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      commit_synced <= 1'b0;
+      commit_hold <= 1'b0;
+      commit_allowed <= 1'b0;
+      commit_slot <= '0;
+    end else begin
+      commit_slot <= (|commit_entry_hit) ? first_resync(commit_entry_hit) : resync_free_index;
+      commit_synced <= synced[commit_flow];
+      commit_hold <= ~synced[commit_flow] | (|(commit_entry_hit & ~resync_skip));
+      commit_allowed <= (giveup_state == GIVEUP_IDLE) & ~giveup_start & (synced[commit_flow] | (|commit_entry_hit) | resync_room);
+    end
+  end
+
+  assign commit_ready = (giveup_state == GIVEUP_IDLE) & commit_allowed;
+  assign commit_fire = commit_valid & commit_ready;
+  assign commit_needs_sync = commit_fire & ~commit_synced;
+
+  // --------------------------------------------------------------------------
+  // Event stage
+  // --------------------------------------------------------------------------
+
+  // The event is registered first, so that the compare across all
+  // descriptors below is one clean stage from flops.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      event_valid <= 1'b0;
+      event_type <= '0;
+      event_flow <= '0;
+      event_seq <= '0;
+      event_blocked <= 1'b0;
+    end else begin
+      event_valid <= rx_ctl_valid;
+      event_type <= rx_ctl_type;
+      event_flow <= rx_ctl_flow;
+      event_seq <= rx_ctl_seq;
+      event_blocked <= |rx_entry_block;
+    end
+  end
+
+  logic               event_ack;
+  logic               event_nak;
+  logic               event_reply;
+  logic [N_TRACK-1:0] ack_hit;
+  logic [N_TRACK-1:0] nak_hit;
+  logic [15:0]        ack_distance [N_TRACK];
+  logic [N_TRACK-1:0] event_candidate;
+
+  assign event_ack = event_valid & (event_type == TYPE_ACK) & ~event_blocked;
+  assign event_nak = event_valid & (event_type == TYPE_NAK) & ~event_blocked;
+  assign event_reply = event_valid & (event_type == TYPE_REPLY);
+
+  logic [RESYNC_ENTRIES-1:0] reply_hit;
+  logic                      reply_release;
+
+  always_comb begin
+    for (int k = 0; k < RESYNC_ENTRIES; k++) begin
+      reply_hit[k] = event_reply & resync_valid[k] & (resync_flow[k] == event_flow) & (resync_seq[k] == event_seq);
+    end
+  end
+
+  assign reply_release = |(reply_hit & ~resync_skip);
+
+  always_comb begin
+    for (int i = 0; i < N_TRACK; i++) begin
+      event_candidate[i] = desc_valid[i] & (desc_tries[i] != 4'd0) & (desc_flow[i] == event_flow);
+      ack_distance[i] = event_seq - desc_seq[i];
+      ack_hit[i] = event_ack & event_candidate[i] & ~ack_distance[i][15];
+      nak_hit[i] = event_nak & event_candidate[i] & (desc_seq[i] == event_seq);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Frame offer
+  // --------------------------------------------------------------------------
+
+  logic               frame_take;
+  logic [N_TRACK-1:0] replay_vector;
+  logic [N_TRACK-1:0] new_vector;
+  logic [N_TRACK-1:0] new_upper;
+  logic [N_TRACK-1:0] new_ordered;
+  logic [N_TRACK-1:0] oldest_mask;
+
+  assign frame_valid = offer_valid & offer_desc_valid;
+  assign frame_take = frame_valid & frame_ready;
+  assign frame_index = offer_index;
+  assign frame_replay = offer_replay;
+  assign replay_vector = desc_replay & desc_valid;
+
+  // New frames leave in ring order from the oldest descriptor, skipping
+  // those held behind an unanswered SYNC.
+  // oldest_mask has a bit set for every entry from desc_oldest upwards; it
+  // is a register kept beside the pointer to keep the compare off the path.
+
+  assign new_vector = desc_valid & desc_unsent & ~desc_held;
+  assign new_upper = new_vector & oldest_mask;
+  assign new_ordered = (|new_upper) ? new_upper : new_vector;
+
+  logic [4:0]         pick;
+  logic [N_TRACK-1:0] pick_vector;
+  logic [N_TRACK-1:0] pick_onehot;
+  logic               pick_replay;
+  logic               pick_valid;
+  logic [10:0]        pick_start;
+  logic [6:0]         pick_words;
+  logic [1:0]         pick_tail;
+
+  assign pick_replay = |replay_vector;
+  assign pick_vector = pick_replay ? replay_vector : new_ordered;
+  assign pick = first_track(pick_vector);
+  assign pick_valid = |pick_vector;
+  assign pick_onehot = pick_vector & ~(pick_vector - 1'b1);
+
+  always_comb begin
+    pick_start = '0;
+    pick_words = '0;
+    pick_tail = '0;
+    for (int i = 0; i < N_TRACK; i++) begin
+      pick_start = pick_start | ({11{pick_onehot[i]}} & desc_start[i]);
+      pick_words = pick_words | ({7{pick_onehot[i]}} & desc_words[i]);
+      pick_tail = pick_tail | ({2{pick_onehot[i]}} & desc_tail[i]);
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      offer_valid <= 1'b0;
+      offer_index <= '0;
+      offer_replay <= 1'b0;
+      frame_start <= '0;
+      frame_words <= '0;
+      frame_tail <= '0;
+    end else begin
+      offer_valid <= pick_valid & ~frame_take;
+      offer_index <= pick;
+      offer_replay <= pick_replay;
+      frame_start <= pick_start;
+      frame_words <= pick_words;
+      frame_tail <= pick_tail;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Timeout scan
+  // --------------------------------------------------------------------------
+
+  logic [3:0] try_limit;
+  logic [7:0] giveup_start_flow;
+  logic       scan_expired;
+  logic       scan_timeout;
+  logic       scan_giveup;
+
+  assign try_limit = (cfg_try_limit == 4'd0) ? 4'd1 : cfg_try_limit;
+  assign giveup_start_flow = scan_flow;
+  assign scan_expired = scan_desc_valid & scan_desc_expired;
+  assign scan_giveup = scan_expired & (scan_tries >= try_limit);
+  assign scan_timeout = scan_expired & ~scan_giveup & (giveup_state == GIVEUP_IDLE);
+
+  // A give-up needs a SYNC table entry for its SKIP. It is not started in a
+  // commit cycle, because the commit may take the last free entry.
+  logic [RESYNC_ENTRIES-1:0] scan_entry_hit;
+
+  always_comb begin
+    for (int k = 0; k < RESYNC_ENTRIES; k++) begin
+      scan_entry_hit[k] = resync_valid[k] & (resync_flow[k] == giveup_start_flow);
+    end
+  end
+
+  assign giveup_start = scan_giveup & (giveup_state == GIVEUP_IDLE) & ~commit_valid & ((|scan_entry_hit) | resync_room);
+
+  // --------------------------------------------------------------------------
+  // Descriptor ring
+  // --------------------------------------------------------------------------
+
+  logic [N_TRACK-1:0] desc_load;
+  logic               oldest_free;
+  logic [11:0]        window_used;
+  logic [11:0]        window_claim;
+  logic [5:0]         count_claim;
+
+  assign oldest_free = (desc_count != 6'd0) & ~oldest_desc_valid & (oldest_sending == 2'd0);
+
+  logic [N_TRACK-1:0] desc_take;
+  logic [N_TRACK-1:0] desc_done;
+
+  always_comb begin
+    for (int i = 0; i < N_TRACK; i++) begin
+      desc_load[i] = commit_fire & (desc_head == 5'(i));
+      desc_take[i] = frame_take & (offer_index == 5'(i));
+      desc_done[i] = frame_done & (frame_done_index == 5'(i));
+    end
+  end
+
+  // Space is judged on the count before this cycle's retirement and with a
+  // waiting commit already counted, so space_ready errs on the safe side by
+  // one cycle and stays off the commit handshake path.
+  assign window_claim = window_used + (commit_valid ? {5'd0, commit_words} : 12'd0);
+  assign count_claim = desc_count + (commit_valid ? 6'd1 : 6'd0);
+  assign space_start = window_head;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      desc_head <= '0;
+      desc_oldest <= '0;
+      oldest_mask <= '1;
+      desc_count <= '0;
+      window_head <= '0;
+      window_used <= '0;
+      space_ready <= 1'b0;
+    end else begin
+      space_ready <= (window_claim <= WINDOW_LIMIT) & (count_claim < 6'(N_TRACK));
+      if (commit_fire) begin
+        desc_head <= next_index(desc_head);
+        window_head <= window_head + {4'd0, commit_words};
+      end
+      if (oldest_free) begin
+        desc_oldest <= next_index(desc_oldest);
+        oldest_mask <= (desc_oldest == LAST_INDEX) ? '1 : {oldest_mask[N_TRACK-2:0], 1'b0};
+      end
+      if (commit_fire & ~oldest_free) begin
+        desc_count <= desc_count + 6'd1;
+      end
+      if (~commit_fire & oldest_free) begin
+        desc_count <= desc_count - 6'd1;
+      end
+      if (commit_fire & oldest_free) begin
+        window_used <= window_used + {5'd0, commit_words} - {5'd0, oldest_words};
+      end else if (commit_fire) begin
+        window_used <= window_used + {5'd0, commit_words};
+      end else if (oldest_free) begin
+        window_used <= window_used - {5'd0, oldest_words};
+      end
+    end
+  end
+
+  // static fields, written once per commit behind a clock gate per entry
+  for (genvar i = 0; i < N_TRACK; i++) begin : g_entry
+    logic        entry_clock;
+    logic [7:0]  flow_q;
+    logic [15:0] seq_q;
+    logic [10:0] start_q;
+    logic [6:0]  words_q;
+    logic [1:0]  tail_q;
+
+    erb_clkgate u_gate (
+      .clock        (core_clk),
+      .enable       (desc_load[i]),
+      .test_enable  (scan_enable),
+      .gated_clock  (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        flow_q <= '0;
+        seq_q <= '0;
+        start_q <= '0;
+        words_q <= '0;
+        tail_q <= '0;
+      end else begin
+        flow_q <= commit_flow;
+        seq_q <= commit_seq;
+        start_q <= window_head;
+        words_q <= commit_words;
+        tail_q <= commit_tail;
+      end
+    end
+
+    assign desc_flow[i] = flow_q;
+    assign desc_seq[i] = seq_q;
+    assign desc_start[i] = start_q;
+    assign desc_words[i] = words_q;
+    assign desc_tail[i] = tail_q;
+  end
+
+  // dynamic fields
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      desc_valid <= '0;
+      desc_armed <= '0;
+      desc_expired <= '0;
+      desc_replay <= '0;
+      desc_unsent <= '0;
+      desc_held <= '0;
+      for (int i = 0; i < N_TRACK; i++) begin
+        desc_tries[i] <= '0;
+        desc_timer[i] <= '0;
+        desc_sending[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < N_TRACK; i++) begin
+        // valid
+        if (desc_load[i]) begin
+          desc_valid[i] <= 1'b1;
+        end else if (ack_hit[i] | (giveup_start & scan_onehot[i])) begin
+          desc_valid[i] <= 1'b0;
+        end
+
+        // send count
+        if (desc_load[i]) begin
+          desc_tries[i] <= '0;
+        end else if (desc_take[i] & (desc_tries[i] != 4'hF)) begin
+          desc_tries[i] <= desc_tries[i] + 4'd1;
+        end
+
+        // frames being read by erb_txsend
+        if (desc_take[i] & ~desc_done[i]) begin
+          desc_sending[i] <= desc_sending[i] + 2'd1;
+        end else if (desc_done[i] & ~desc_take[i]) begin
+          desc_sending[i] <= desc_sending[i] - 2'd1;
+        end
+
+        // timer
+        if (desc_load[i] | nak_hit[i]) begin
+          desc_armed[i] <= 1'b0;
+        end else if (desc_take[i]) begin
+          desc_armed[i] <= 1'b1;
+          desc_timer[i] <= cfg_timeout;
+        end else if (tick & desc_armed[i]) begin
+          if (desc_timer[i][7:1] == 7'd0) begin
+            desc_armed[i] <= 1'b0;
+          end else begin
+            desc_timer[i] <= desc_timer[i] - 8'd1;
+          end
+        end
+
+        // expiry waiting for the scan
+        if (desc_load[i] | nak_hit[i] | desc_take[i] | (scan_onehot[i] & (scan_timeout | giveup_start))) begin
+          desc_expired[i] <= 1'b0;
+        end else if (tick & desc_armed[i] & (desc_timer[i][7:1] == 7'd0)) begin
+          desc_expired[i] <= 1'b1;
+        end
+
+        // first send, held until the flow's SYNC is answered
+        if (desc_load[i]) begin
+          desc_unsent[i] <= 1'b1;
+          desc_held[i] <= commit_needs_sync | (commit_hold & ~(reply_release & (commit_flow == event_flow)));
+        end else begin
+          if (desc_take[i]) begin
+            desc_unsent[i] <= 1'b0;
+          end
+          if (reply_release & (desc_flow[i] == event_flow)) begin
+            desc_held[i] <= 1'b0;
+          end
+        end
+
+        // replay request
+        if (desc_load[i]) begin
+          desc_replay[i] <= 1'b0;
+        end else if (nak_hit[i] | (scan_onehot[i] & scan_timeout)) begin
+          desc_replay[i] <= 1'b1;
+        end else if (desc_take[i]) begin
+          desc_replay[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Give-up: retire, then find the flow's oldest tracked sequence
+  // --------------------------------------------------------------------------
+
+  logic               own_grant;
+  logic               own_rvalid;
+  logic [N_TRACK-1:0] match_upper;
+
+  assign own_grant = table_grant & (giveup_state == GIVEUP_READ);
+  assign own_rvalid = table_rvalid & read_owner_2;
+
+  assign match_upper = giveup_match & oldest_mask;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      giveup_state <= GIVEUP_IDLE;
+      scan_index <= '0;
+      giveup_flow <= '0;
+      giveup_match <= '0;
+      giveup_found <= 1'b0;
+      giveup_index <= '0;
+      giveup_seq <= '0;
+    end else begin
+      case (giveup_state)
+        GIVEUP_IDLE: begin
+          scan_index <= next_index(scan_index);
+          if (giveup_start) begin
+            giveup_flow <= giveup_start_flow;
+            giveup_state <= GIVEUP_MATCH;
+          end
+        end
+        GIVEUP_MATCH: begin
+          for (int i = 0; i < N_TRACK; i++) begin
+            giveup_match[i] <= desc_valid[i] & (desc_flow[i] == giveup_flow);
+          end
+          giveup_state <= GIVEUP_FIND;
+        end
+        GIVEUP_FIND: begin
+          giveup_found <= |giveup_match;
+          giveup_index <= (|match_upper) ? first_track(match_upper) : first_track(giveup_match);
+          giveup_state <= GIVEUP_PICK;
+        end
+        GIVEUP_PICK: begin
+          giveup_seq <= giveup_desc_seq;
+          giveup_state <= giveup_found ? GIVEUP_WRITE : GIVEUP_READ;
+        end
+        GIVEUP_READ: begin
+          if (own_grant) begin
+            giveup_state <= GIVEUP_WAIT;
+          end
+        end
+        GIVEUP_WAIT: begin
+          if (own_rvalid) begin
+            giveup_seq <= table_rdata[63:48];
+            giveup_state <= GIVEUP_WRITE;
+          end
+        end
+        default: begin
+          giveup_state <= GIVEUP_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Flow table port p1, shared with the MAC lookup of erb_txsend
+  // --------------------------------------------------------------------------
+
+  assign table_req = (giveup_state == GIVEUP_READ) | mac_req;
+  assign table_write = 1'b0;
+  assign table_flow = (giveup_state == GIVEUP_READ) ? giveup_flow : mac_flow;
+  assign table_wdata = '0;
+  assign table_wmask = '0;
+  assign table_lock = 1'b0;
+  assign table_lock_flow = '0;
+  assign mac_grant = table_grant & (giveup_state != GIVEUP_READ);
+  assign mac_rvalid = table_rvalid & ~read_owner_2;
+  assign mac_rdata = table_rdata[47:0];
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_owner_1 <= 1'b0;
+      read_owner_2 <= 1'b0;
+    end else begin
+      read_owner_1 <= own_grant;
+      read_owner_2 <= read_owner_1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // SYNC and SKIP table
+  // --------------------------------------------------------------------------
+
+  logic                      sync_take;
+  logic                      giveup_write;
+  logic [2:0]                giveup_slot;
+
+  assign sync_valid = sync_offer_valid & resync_valid[sync_offer_index] & resync_pending[sync_offer_index];
+  assign sync_take = sync_valid & sync_ready;
+  assign sync_type = resync_skip[sync_offer_index] ? 3'd4 : 3'd3;
+  assign sync_flow = resync_flow[sync_offer_index];
+  assign sync_seq = resync_seq[sync_offer_index];
+
+  assign giveup_write = giveup_state == GIVEUP_WRITE;
+  assign giveup_slot = (|giveup_entry_hit) ? first_resync(giveup_entry_hit) : resync_free_index;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sync_offer_valid <= 1'b0;
+      sync_offer_index <= '0;
+    end else begin
+      sync_offer_valid <= (|(resync_valid & resync_pending)) & ~sync_take;
+      sync_offer_index <= first_resync(resync_valid & resync_pending);
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      resync_valid <= '0;
+      resync_skip <= '0;
+      resync_pending <= '0;
+      for (int k = 0; k < RESYNC_ENTRIES; k++) begin
+        resync_flow[k] <= '0;
+        resync_seq[k] <= '0;
+        resync_timer[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < RESYNC_ENTRIES; k++) begin
+        // resend timer
+        if (sync_take & (sync_offer_index == 3'(k))) begin
+          resync_pending[k] <= 1'b0;
+          resync_timer[k] <= {cfg_sync_retry, 4'd0};
+        end else if (tick & resync_valid[k] & ~resync_pending[k]) begin
+          if (resync_timer[k][7:1] == 7'd0) begin
+            resync_pending[k] <= 1'b1;
+          end else begin
+            resync_timer[k] <= resync_timer[k] - 8'd1;
+          end
+        end
+
+        // REPLY closes the entry
+        if (reply_hit[k]) begin
+          resync_valid[k] <= 1'b0;
+        end
+
+        // SYNC for a flow's first DATA; it replaces the flow's entry
+        if (commit_needs_sync & (commit_slot == 3'(k))) begin
+          resync_valid[k] <= 1'b1;
+          resync_skip[k] <= 1'b0;
+          resync_pending[k] <= 1'b1;
+          resync_flow[k] <= commit_flow;
+          resync_seq[k] <= commit_seq;
+        end
+
+        // SKIP after a give-up; an open entry of the flow takes the new sequence
+        if (giveup_write & (giveup_slot == 3'(k))) begin
+          resync_valid[k] <= 1'b1;
+          resync_pending[k] <= 1'b1;
+          resync_flow[k] <= giveup_flow;
+          resync_seq[k] <= giveup_seq;
+          if (~|giveup_entry_hit) begin
+            resync_skip[k] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  logic [255:0] synced_set;
+  logic [255:0] synced_clear;
+
+  always_comb begin
+    for (int f = 0; f < 256; f++) begin
+      synced_set[f] = commit_needs_sync & (commit_flow == 8'(f));
+      synced_clear[f] = (giveup_state == GIVEUP_MATCH) & (giveup_flow == 8'(f));
+    end
+  end
+
+  // synced flows; a disabled flow loses its state, so it syncs again when enabled
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      synced <= '0;
+    end else begin
+      synced <= (synced | synced_set) & ~synced_clear & cfg_tx_flow_enable;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // In-flight query
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    busy_query_hit = 1'b0;
+    for (int i = 0; i < N_TRACK; i++) begin
+      busy_query_hit = busy_query_hit | (desc_valid[i] & (desc_flow[i] == busy_query_flow));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Statistics and interrupts
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      stat_event <= '0;
+      irq_event <= '0;
+    end else begin
+      stat_event <= '0;
+      irq_event <= '0;
+      stat_event[2] <= frame_take & offer_replay;
+      stat_event[3] <= scan_timeout | giveup_start;
+      stat_event[6] <= rx_ctl_valid & (rx_ctl_type == TYPE_NAK);
+      stat_event[7] <= rx_ctl_valid & (rx_ctl_type == TYPE_ACK);
+      stat_event[14] <= giveup_start;
+      irq_event[0] <= giveup_start;
+    end
+  end
+
+endmodule

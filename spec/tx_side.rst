@@ -1,0 +1,521 @@
+=====================================================================
+Jota-ERB transmit side
+=====================================================================
+
+The transmit direction turns RapidIO packets from ``u_rio_rx_fifo`` into
+Ethernet frames for ``u_eth_tx_fifo``. Three units share the work.
+``erb_encap`` stores each packet with its 22-byte header in the
+retransmit window (``u_window``, port A). ``erb_retx`` owns the window
+ring, the descriptors of frames in flight, their timers and the SYNC and
+SKIP table. ``erb_txsend`` chooses the next frame and streams it, reading
+DATA frames from the window (port B) and building control frames itself.
+Every unit runs on ``core_clk`` with the asynchronous active-low reset
+``core_rst_n``, and every register is reset.
+
+The frame format, the flow table port, the ring memory port and the
+configuration signals are those of the unit interface document, sections
+3 and 6.1 to 6.4.
+
+1. Data flow
+============
+
+A packet passes these steps:
+
+1. ``erb_encap`` accepts the first word when ``erb_retx`` reports 75
+   words of window space and a free descriptor (``space_ready``), and
+   starts the flow table lookup at ``tdest``.
+2. Payload words go to the window at one word per cycle, realigned by
+   two byte lanes, behind six header words.
+3. At ``tlast`` the packet is dropped or kept. A kept packet gets its
+   header written in six or seven cycles and is committed to
+   ``erb_retx`` (flow, sequence, length in words, bytes of the last word).
+4. ``erb_retx`` enters the descriptor, advances the window head by the
+   frame's length, opens a SYNC entry if the flow needs one, and offers
+   the frame to ``erb_txsend``.
+5. ``erb_txsend`` reads the frame from the window and pushes it to the
+   Ethernet FIFO. An ACK retires the descriptor; a NAK or a timeout
+   offers it again.
+
+Port A of the window carries packet N+1 while port B reads packet N, so
+both directions of the window run at one word per cycle.
+
+2. Encapsulator (erb_encap)
+===========================
+
+2.1 Ports
+---------
+
+The ports of ``erb_encap`` are listed below by interface.
+
+=====================  =====  ===  =============================================
+Signal                 Width  Dir  Meaning
+=====================  =====  ===  =============================================
+rio_valid              1      in   read side of ``u_rio_rx_fifo``
+rio_ready              1      out
+rio_data, rio_keep     32, 4  in
+rio_last, rio_dest     1, 8   in   ``tdest`` is the flow
+cfg_tx_enable          1      in   CONTROL.TX_ENABLE
+cfg_tx_flow_enable     256    in   TX_FLOW_ENABLE
+cfg_src_mac            48     in
+cfg_ethertype          16     in
+table_*                            p0 of ``u_txflow`` (unit interface 6.3)
+window_write_*                     port A of ``u_window`` (unit interface 6.4)
+space_ready            1      in   75 words and a descriptor are free
+space_start            11     in   window address of the next frame
+commit_valid           1      out  held until commit_ready
+commit_ready           1      in
+commit_flow            8      out
+commit_seq             16     out
+commit_words           7      out  frame length in words, 6 to 75
+commit_tail            2      out  bytes in the last word, modulo 4
+stat_event             18     out  bit 15
+irq_event              6      out  bits 3 and 5
+=====================  =====  ===  =============================================
+
+2.2 Packet acceptance
+---------------------
+
+``rio_ready`` is high in the payload phase, and in the idle phase when
+``space_ready`` is high. The first word of a packet fixes the flow and
+the window start (``space_start``). The packet is enabled when
+``cfg_tx_enable`` and the flow's ``cfg_tx_flow_enable`` bit are set at
+its first word. A disabled packet is consumed at full rate without
+window writes or table access.
+
+Payload word j (lane b is payload byte 4j + b) is written to frame word
+5 + j. The write of word j holds lanes 0 and 1 of word j in lanes 2 and
+3, and lanes 2 and 3 of word j - 1 in lanes 0 and 1, so one write per
+cycle covers the split. The byte mask is ``{keep[1], keep[0], 1, 1}``,
+with lanes 0 and 1 masked off for word 0, whose lanes 0 and 1 are the
+header check. Words past j = 68 are not written, because a packet that
+long is dropped and its 75 words must not be exceeded.
+
+2.3 Header phase
+----------------
+
+A kept packet enters the header phase in the cycle after ``tlast``. One
+write is issued per step; the write port registers load at the end of
+the step and the window writes one cycle later.
+
+====  =====================================================  ==========
+Step  Write                                                  Mask
+====  =====================================================  ==========
+0     lanes 2 and 3 of the last word into lanes 0 and 1 of   0011
+      the next frame word (only if ``keep[2]`` of the last
+      word is set)
+1     word 0, destination MAC bytes 0 to 3 (waits for the    1111
+      lookup)
+2     word 1, destination MAC 4 and 5, source MAC 6 and 7    1111
+3     word 2, source MAC bytes 8 to 11                       1111
+4     word 3, EtherType, version 1 and type DATA, flow       1111
+5     word 4, sequence and length                            1111
+6     word 5, header check, in the cycle of the commit       0011
+====  =====================================================  ==========
+
+The commit is requested from step 6 on and completes when
+``commit_ready`` is high. The next packet's first word can be accepted
+in the following cycle. A 256-byte packet therefore takes 64 payload
+cycles and 7 header cycles, 71 cycles for a 70-word frame.
+
+The header check is a free-running three-stage pipeline (sum of the
+three fields, fold of the carries, final fold and inversion). Its
+operands are stable from the lookup result on, and step 6 comes at least
+five cycles after it.
+
+2.4 Flow table access
+---------------------
+
+``erb_encap`` makes one request at a time on p0, with the write-back
+first and the next lookup second.
+
+- Lookup: a read at the packet's flow, requested in the cycle after the
+  first word. The result (destination MAC, bits 47:0, next sequence, bits
+  63:48) is captured with ``p0_rvalid``.
+- Write-back: after the commit, the sequence plus one is written with
+  the mask of bits 63:48.
+- Lock: ``table_lock`` is high from the lookup to the write-back grant
+  (``table_lock_flow`` is the flow of the open write-back, else that of
+  the current packet). A dropped packet releases it at ``tlast``.
+
+Because the next lookup is requested only after the write-back is
+granted, the table's in-order read after write forwards the new
+sequence to a following packet of the same flow. A dropped packet writes
+nothing, so it consumes no sequence number.
+
+2.5 Drops
+---------
+
+The drops at ``tlast`` are listed below.
+
+==============================  ===========================================
+Condition                       Action
+==============================  ===========================================
+flow disabled at the first      no frame, no sequence; ``irq_event[5]``
+word, or TX_ENABLE clear        (DISABLED_DROP)
+more than 276 bytes (a 70th     no frame, no sequence; ``stat_event[15]``
+word)                           and ``irq_event[3]`` (OVERSIZE_DROP)
+==============================  ===========================================
+
+The descriptor and the window space of a dropped packet were never
+committed, so nothing needs to be returned.
+
+3. Retransmit tracker (erb_retx)
+================================
+
+3.1 Ports
+---------
+
+The ports of ``erb_retx`` are listed below by interface. Parameter
+``N_TRACK`` (default 24, 16 to 28) sets the number of descriptors.
+
+=====================  =====  ===  =============================================
+Signal                 Width  Dir  Meaning
+=====================  =====  ===  =============================================
+scan_enable            1      in   test enable of the descriptor clock gates
+cfg_tx_flow_enable     256    in
+cfg_prescale           16     in   core cycles per tick (0 acts as 1)
+cfg_timeout            8      in   ticks from a send to its expiry
+cfg_try_limit          4      in   sends per descriptor (0 acts as 1)
+cfg_sync_retry         4      in   SYNC and SKIP resend period, x 16 ticks
+tick                   1      out  pulse every ``cfg_prescale`` cycles
+space_*, commit_*                  to and from ``erb_encap`` (section 2.1)
+rx_ctl_*                           from ``erb_rxparse`` (unit interface 6.5)
+frame_valid            1      out  a DATA frame is offered
+frame_ready            1      in   ``erb_txsend`` takes it
+frame_index            5      out  descriptor of the frame
+frame_start            11     out  window address of frame word 0
+frame_words            7      out
+frame_tail             2      out
+frame_replay           1      out  the frame was sent before
+frame_done             1      in   pulse: the last word of a taken frame
+                                   has been read
+frame_done_index       5      in
+sync_*                             SYNC and SKIP requests (unit interface 6.6)
+mac_req, mac_flow      1, 8   in   MAC lookup of ``erb_txsend``
+mac_grant, mac_rvalid  1, 1   out
+mac_rdata              48     out
+table_*                            p1 of ``u_txflow``; read only, lock tied low
+busy_query_flow        8      in
+busy_query_hit         1      out  combinational: a valid descriptor of the
+                                   flow
+stat_event             18     out  bits 2, 3, 6, 7 and 14
+irq_event              6      out  bit 0
+=====================  =====  ===  =============================================
+
+3.2 Descriptors
+---------------
+
+Each descriptor holds the fields below. The static fields are written
+once, at the commit, through one ``erb_clkgate`` per descriptor enabled
+by that commit; the dynamic fields are ordinary registers.
+
+=========  =====  =======  ==================================================
+Field      Bits   Kind     Meaning
+=========  =====  =======  ==================================================
+flow       8      static
+seq        16     static   the frame's sequence
+start      11     static   window address of frame word 0
+words      7      static   frame length in words
+tail       2      static   bytes of the last word, modulo 4
+valid      1      dynamic  in flight (cleared by ACK or give-up)
+unsent     1      dynamic  not yet sent
+held       1      dynamic  waits for the REPLY to the flow's SYNC
+tries      4      dynamic  sends so far, saturating at 15
+timer      8      dynamic  ticks left until expiry
+armed      1      dynamic  the timer runs
+expired    1      dynamic  waits for the timeout scan
+replay     1      dynamic  a replay is requested
+sending    2      dynamic  takes by ``erb_txsend`` not yet read out
+=========  =====  =======  ==================================================
+
+3.3 Window and descriptor rings
+-------------------------------
+
+Descriptors are used in ring order from ``desc_head``; window space is
+used in ring order from ``window_head`` (11 bits, wrapping at 2048). The
+rules are:
+
+- A commit writes descriptor ``desc_head`` with start ``window_head``,
+  then advances ``desc_head`` by one and ``window_head`` by the frame's
+  words. Only the words actually used are taken, so the unused part of
+  the 75-word reservation is never claimed.
+- The oldest descriptor is freed when it is no longer valid and no read
+  of its frame is open (``sending`` = 0). Its words return to the window
+  in the same cycle, and the oldest pointer moves on by one per cycle.
+  A descriptor retired out of order frees nothing until every older one
+  is freed.
+- ``space_ready`` is registered. It is high when the used words plus a
+  waiting commit's words are at most 2048 - 75 = 1973, and the
+  descriptors in use plus a waiting commit are fewer than ``N_TRACK``.
+  It ignores the freeing of the current cycle, so it errs on the safe
+  side by one cycle.
+
+3.4 Commit
+----------
+
+``commit_ready`` is high when no give-up is in progress and the flow is
+synced, already has a SYNC table entry, or the table has a free entry.
+These checks are registered. ``commit_flow`` is stable for at least
+seven cycles before ``commit_valid`` rises, and the cycle after a give-up
+is excluded, so no registered check is stale. At the commit:
+
+- if the flow is not synced, a SYNC entry with the frame's sequence is
+  written (over the flow's entry if it has one, else into a free entry)
+  and the flow becomes synced;
+- the descriptor is held if the flow got a SYNC entry now, or has an
+  open SYNC entry whose REPLY does not arrive in this cycle.
+
+A flow is synced from its first committed DATA until reset, until its
+``cfg_tx_flow_enable`` bit is clear (the bit is cleared in every cycle
+in which the flow is disabled), or until a give-up of the flow.
+
+3.5 Acknowledgment events
+-------------------------
+
+An event from ``erb_rxparse`` is registered first, together with a flag
+that the flow has an open SYNC entry. In the next cycle one stage of
+logic, fed only from registers, compares it with every descriptor:
+
+- ACK (f, a): every valid, sent descriptor of flow f with
+  (a - seq) mod 2^16 < 2^15 is retired.
+- NAK (f, s): the valid, sent descriptor of flow f with sequence s gets
+  a replay request, and its timer stops.
+- REPLY (f, s): the SYNC or SKIP entry of flow f with sequence s is
+  closed. If it was a SYNC entry, every held descriptor of flow f is
+  released.
+
+ACK and NAK of a flow with an open SYNC entry are ignored. RX_ACKS and
+RX_NAKS count every ACK and NAK event, ignored or not.
+
+3.6 Timers, timeout scan and give-up
+------------------------------------
+
+A send loads the timer with ``cfg_timeout`` and arms it. At every tick an
+armed timer counts down; when it is at 1 or 0 it stops and the
+descriptor is marked expired. A scan visits one descriptor per cycle in
+index order (``N_TRACK`` cycles a round). An expired descriptor with
+fewer than ``cfg_try_limit`` sends gets a replay request (TIMEOUTS).
+One with ``cfg_try_limit`` sends or more is given up (TIMEOUTS,
+GIVE_UPS, ``irq_event[0]``), if the flow has a SYNC table entry or a
+free one exists; otherwise it stays expired until a later round.
+
+A give-up takes five cycles, or eight and more when the table is read,
+and commits wait meanwhile:
+
+1. Retire the descriptor.
+2. Mark the valid descriptors of the flow, and clear the flow's synced
+   bit.
+3. Pick the oldest marked descriptor in ring order.
+4. Take its sequence, or if none is marked, read the next sequence of
+   the flow on p1 (two more cycles and the read itself).
+5. Write the SYNC table: the flow's open entry takes the new sequence
+   and keeps its kind; without an open entry, a new SKIP entry is made.
+
+3.7 SYNC and SKIP table
+-----------------------
+
+The table has eight entries, at most one per flow, with the fields
+below.
+
+=========  =====  ============================================================
+Field      Bits   Meaning
+=========  =====  ============================================================
+valid      1      waits for its REPLY
+skip       1      0 SYNC, 1 SKIP
+pending    1      to be sent
+flow       8
+seq        16
+timer      8      ticks until the next resend
+=========  =====  ============================================================
+
+The lowest pending entry is offered on ``sync_*``. A send clears
+``pending`` and loads the timer with ``cfg_sync_retry`` x 16; at expiry
+the entry is pending again. A REPLY with the entry's flow and sequence
+closes it.
+
+3.8 Frame offers
+----------------
+
+One DATA frame is offered at a time from registers. Replays come first
+(lowest descriptor index); otherwise the oldest unsent, unheld
+descriptor in ring order is offered, so the frames of one flow leave in
+sequence order. The offer is recomputed every cycle and withdrawn for
+one cycle after a take. ``frame_valid`` also requires the offered
+descriptor to be still valid. A take increments ``tries``, arms the
+timer, clears ``unsent`` and ``replay`` and increments ``sending``;
+``frame_done`` decrements ``sending``.
+
+3.9 Flow table port p1
+----------------------
+
+p1 is shared between the give-up read (first) and the MAC lookup of
+``erb_txsend``. ``mac_grant`` is p1's grant when no give-up read is
+requesting. Read data is routed by a two-stage record of whose read was
+granted. p1 never writes and never locks.
+
+4. Transmit arbiter and frame reader (erb_txsend)
+=================================================
+
+4.1 Ports
+---------
+
+The ports of ``erb_txsend`` are listed below by interface.
+
+=====================  =====  ===  =============================================
+Signal                 Width  Dir  Meaning
+=====================  =====  ===  =============================================
+cfg_src_mac            48     in
+cfg_ethertype          16     in
+ctl_*                              from ``erb_ackq`` (unit interface 6.6)
+sync_*                             from ``erb_retx``
+frame_*                            from and to ``erb_retx`` (section 3.1)
+mac_req, mac_flow      1, 8   out  held until ``mac_grant``
+mac_grant, mac_rvalid  1, 1   in
+mac_rdata              48     in
+window_read_*                      port B of ``u_window`` (unit interface 6.4)
+out_valid              1      out  write side of ``u_eth_tx_fifo``
+out_ready              1      in   not full
+out_data, out_keep     32, 4  out
+out_last               1      out
+stat_event             18     out  bits 0, 1, 4 and 5
+=====================  =====  ===  =============================================
+
+4.2 Frame selection
+-------------------
+
+One frame is chosen ahead into a next-frame slot, in the priority order
+ACK, NAK and REPLY requests, then SYNC and SKIP, then DATA (replays
+before new frames inside ``erb_retx``). The choice is made when the slot
+is empty and no frame is streaming, or six or fewer words of the current
+frame remain. A later choice lets a control request that arrives during
+a long frame go first. An earlier one would not speed anything up.
+
+A control frame's slot is ready when its destination MAC has returned
+through ``mac_*`` (the transmit flow table entry of the frame's flow, bits
+47:0), at least four cycles after the choice. A DATA slot is ready at
+once. When the current frame issues its last word, a ready slot becomes
+the current frame, and its first word issues in the next cycle, so
+frames follow each other without a gap.
+
+4.3 Issue pipeline
+------------------
+
+A word issues when a frame is current and fewer than eight words are
+issued but not yet taken by the FIFO. The cycles of one word are
+listed below.
+
+=====  =======================================================================
+Cycle  Action
+=====  =======================================================================
+c      issue: the read address or the control word and its keep and last
+       are chosen
+c+1    ``window_read_enable`` and ``window_read_address`` are driven from
+       registers; the bank macro samples them at the end of the cycle
+c+2    the ring memory's bank registers load
+c+3    the bank select multiplexer drives ``window_read_data``; the word
+       is written into the output queue at the end of the cycle
+c+4    the word can be taken by the FIFO from the queue head
+=====  =======================================================================
+
+Control words travel in a three-stage register pipeline beside the read,
+so DATA and control words reach the queue in issue order. The output
+queue has eight entries. Issue is allowed only while fewer than eight
+words are in flight or queued, so a full Ethernet FIFO never loses a
+word. With ``out_ready`` high, four words are in flight and the rate is
+one word per cycle.
+
+``frame_done`` is pulsed in the cycle after the last read of a DATA
+frame issues, and the window space of the frame cannot be freed before
+that read has taken place.
+
+4.4 Control frames
+------------------
+
+ACK, NAK, REPLY, SYNC and SKIP frames have six words and length 0. The
+header check is computed in two register stages while the MAC lookup
+runs. The last word has keep 0011.
+
+5. Limits
+=========
+
+The limits of the transmit side and their behavior are listed below.
+
+=======================  ====================================================
+Limit                    Behavior
+=======================  ====================================================
+window full              ``space_ready`` low while fewer than 75 words are
+                         free; ``rio_ready`` stays low at the next first
+                         word
+descriptors full         the same, while ``N_TRACK`` descriptors are in use
+                         (with 28 descriptors the window is the tighter
+                         limit: 28 x 75 > 2048)
+SYNC table full          a commit that needs a new entry waits; a give-up
+                         that needs one stays expired until an entry frees
+oversize                 dropped at ``tlast``, counted, no sequence consumed
+sequence wrap            all compares are modulo 2^16 within half the space
+                         (2^15), so a flow wraps freely while fewer than
+                         2^15 of its frames are in flight (at most 28)
+try limit                ``cfg_try_limit`` sends, then give-up and SKIP
+SYNC resend              a SYNC or SKIP is resent every ``cfg_sync_retry``
+                         x 16 ticks until its REPLY; held DATA waits
+SKIP sequence            the oldest frame of the flow still in flight; an
+                         older frame still in flight after a later one gave
+                         up keeps the receiver at the gap until it also
+                         gives up
+=======================  ====================================================
+
+6. Decisions
+============
+
+- Destination MAC of control frames: read from the flow's transmit flow
+  table entry through p1, shared with the give-up read inside
+  ``erb_retx``. No cache is kept; one read per control frame is at most
+  one per six cycles, far below p1's rate.
+- DATA of a flow with an unanswered SYNC is held until the REPLY. If it
+  were sent at once, a resent SYNC (for a lost REPLY, or one resent before
+  its REPLY arrived) would move the receiver's expected sequence back
+  after it had delivered that DATA, and the DATA would be delivered
+  twice. On an in-order link a held frame cannot meet a SYNC copy behind
+  it. The cost is one round trip for the first frame after reset,
+  enable or give-up. Replays of frames sent before the SYNC are not held.
+- A give-up updates an open SYNC entry of the flow with the new oldest
+  sequence instead of adding an entry, so there is at most one entry per
+  flow and a long outage cannot fill the table.
+- A flow's synced bit is cleared in every cycle in which the flow is
+  disabled. This has the same effect as clearing it when the enable
+  rises, without a second 256-bit register.
+- The forwarding of the written-back sequence to the next packet of the
+  same flow is done by request order on p0 (write-back granted before
+  the next lookup) and the flow table's read after write.
+- Window space is taken at the commit by the frame's actual length, so
+  the unused part of the 75-word reservation is never claimed and
+  nothing has to be returned.
+- ``erb_retx`` and ``erb_txsend`` exchange ``frame_index``,
+  ``frame_done`` and ``frame_done_index``, so that the window space of a
+  frame being read cannot be freed and overwritten.
+
+7. Measured figures
+===================
+
+The figures below come from the unit synthesis of each module alone at
+the slow corner (1.08 V, 125 C) with a clock of 8.333 ns, 0.25 ns
+uncertainty and 2.5 ns input and output budgets on every port, and from
+the unit bench ``tests/unit/tx/tb_tx.sv``. They are unit estimates
+without layout.
+
+============  =====  =========  ==========  ================  ==================
+Module        Cells  Registers  Area (um2)  Worst slack (ns)  Path start
+============  =====  =========  ==========  ================  ==================
+erb_encap     1805   281        27507       +0.71             ``space_ready``
+erb_retx, 24  13184  2288       214686      +0.50             descriptor valid
+erb_txsend    2621   711        51807       +2.04             frame word count
+============  =====  =========  ==========  ================  ==================
+
+``erb_retx`` includes 24 clock gates. The bench test ``saturate``
+(back-to-back 256-byte packets on four flows, ACK looped back after 30
+cycles, ``out_ready`` always high, DATA only) gives 993 words per 1000
+core cycles over cycles 3,000 to 11,000. That window still drains the
+frames queued behind the first SYNC; the encapsulator's own limit is 70
+words in 71 cycles, 986 words per 1000 core cycles. With an ACK request
+every 280 cycles the gaps between frames fill and the figure is 1000. No
+word gap appears inside a frame in any test.

@@ -1,0 +1,709 @@
+// ----------------------------------------------------------------------------
+// tb_tx.sv  Unit bench of the transmit side
+// ----------------------------------------------------------------------------
+
+module tb_tx #(
+  parameter int N_TRACK = 24,
+  parameter bit RING_RTL = 1'b0
+);
+
+  // --------------------------------------------------------------------------
+  // Clock, reset, configuration
+  // --------------------------------------------------------------------------
+
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+
+  always #5 core_clk = ~core_clk;
+
+  logic         cfg_tx_enable;
+  logic [255:0] cfg_tx_flow_enable;
+  logic [47:0]  cfg_src_mac;
+  logic [15:0]  cfg_ethertype;
+  logic [15:0]  cfg_prescale;
+  logic [7:0]   cfg_timeout;
+  logic [3:0]   cfg_try_limit;
+  logic [3:0]   cfg_sync_retry;
+
+  // --------------------------------------------------------------------------
+  // Units and interconnect
+  // --------------------------------------------------------------------------
+
+  logic        rio_valid;
+  logic        rio_ready;
+  logic [31:0] rio_data;
+  logic [3:0]  rio_keep;
+  logic        rio_last;
+  logic [7:0]  rio_dest;
+
+  logic        p0_req, p0_write, p0_grant, p0_rvalid, p0_lock;
+  logic [7:0]  p0_flow, p0_lock_flow;
+  logic [63:0] p0_wdata, p0_wmask, p0_rdata;
+  logic        p1_req, p1_write, p1_grant, p1_rvalid, p1_lock;
+  logic [7:0]  p1_flow, p1_lock_flow;
+  logic [63:0] p1_wdata, p1_wmask, p1_rdata;
+
+  logic        window_write_enable;
+  logic [10:0] window_write_address;
+  logic [31:0] window_write_data;
+  logic [3:0]  window_write_mask;
+  logic        window_read_enable;
+  logic [10:0] window_read_address;
+  logic [31:0] window_read_data;
+
+  logic        space_ready;
+  logic [10:0] space_start;
+  logic        commit_valid;
+  logic        commit_ready;
+  logic [7:0]  commit_flow;
+  logic [15:0] commit_seq;
+  logic [6:0]  commit_words;
+  logic [1:0]  commit_tail;
+
+  logic        rx_ctl_valid;
+  logic [2:0]  rx_ctl_type;
+  logic [7:0]  rx_ctl_flow;
+  logic [15:0] rx_ctl_seq;
+
+  logic        frame_valid, frame_ready, frame_replay, frame_done;
+  logic [4:0]  frame_index, frame_done_index;
+  logic [10:0] frame_start;
+  logic [6:0]  frame_words;
+  logic [1:0]  frame_tail;
+
+  logic        sync_valid, sync_ready;
+  logic [2:0]  sync_type;
+  logic [7:0]  sync_flow;
+  logic [15:0] sync_seq;
+
+  logic        ctl_valid, ctl_ready;
+  logic [2:0]  ctl_type;
+  logic [7:0]  ctl_flow;
+  logic [15:0] ctl_seq;
+
+  logic        mac_req, mac_grant, mac_rvalid;
+  logic [7:0]  mac_flow;
+  logic [47:0] mac_rdata;
+
+  logic        out_valid, out_ready, out_last;
+  logic [31:0] out_data;
+  logic [3:0]  out_keep;
+
+  logic        tick;
+  logic [7:0]  busy_query_flow;
+  logic        busy_query_hit;
+  logic [17:0] stat_encap, stat_retx, stat_txsend;
+  logic [5:0]  irq_encap, irq_retx;
+
+  erb_encap u_encap (
+    .core_clk, .core_rst_n,
+    .rio_valid, .rio_ready, .rio_data, .rio_keep, .rio_last, .rio_dest,
+    .cfg_tx_enable, .cfg_tx_flow_enable, .cfg_src_mac, .cfg_ethertype,
+    .table_req (p0_req), .table_write (p0_write), .table_flow (p0_flow),
+    .table_wdata (p0_wdata), .table_wmask (p0_wmask), .table_grant (p0_grant),
+    .table_rvalid (p0_rvalid), .table_rdata (p0_rdata), .table_lock (p0_lock),
+    .table_lock_flow (p0_lock_flow),
+    .window_write_enable, .window_write_address, .window_write_data, .window_write_mask,
+    .space_ready, .space_start, .commit_valid, .commit_ready, .commit_flow,
+    .commit_seq, .commit_words, .commit_tail,
+    .stat_event (stat_encap), .irq_event (irq_encap)
+  );
+
+  erb_retx #(.N_TRACK (N_TRACK)) u_retx (
+    .core_clk, .core_rst_n, .scan_enable (1'b0),
+    .cfg_tx_flow_enable, .cfg_prescale, .cfg_timeout, .cfg_try_limit, .cfg_sync_retry, .tick,
+    .space_ready, .space_start, .commit_valid, .commit_ready, .commit_flow,
+    .commit_seq, .commit_words, .commit_tail,
+    .rx_ctl_valid, .rx_ctl_type, .rx_ctl_flow, .rx_ctl_seq,
+    .frame_valid, .frame_ready, .frame_index, .frame_start, .frame_words, .frame_tail,
+    .frame_replay, .frame_done, .frame_done_index,
+    .sync_valid, .sync_ready, .sync_type, .sync_flow, .sync_seq,
+    .mac_req, .mac_flow, .mac_grant, .mac_rvalid, .mac_rdata,
+    .table_req (p1_req), .table_write (p1_write), .table_flow (p1_flow),
+    .table_wdata (p1_wdata), .table_wmask (p1_wmask), .table_grant (p1_grant),
+    .table_rvalid (p1_rvalid), .table_rdata (p1_rdata), .table_lock (p1_lock),
+    .table_lock_flow (p1_lock_flow),
+    .busy_query_flow, .busy_query_hit,
+    .stat_event (stat_retx), .irq_event (irq_retx)
+  );
+
+  erb_txsend u_txsend (
+    .core_clk, .core_rst_n, .cfg_src_mac, .cfg_ethertype,
+    .ctl_valid, .ctl_ready, .ctl_type, .ctl_flow, .ctl_seq,
+    .sync_valid, .sync_ready, .sync_type, .sync_flow, .sync_seq,
+    .frame_valid, .frame_ready, .frame_index, .frame_start, .frame_words, .frame_tail,
+    .frame_replay, .frame_done, .frame_done_index,
+    .mac_req, .mac_flow, .mac_grant, .mac_rvalid, .mac_rdata,
+    .window_read_enable, .window_read_address, .window_read_data,
+    .out_valid, .out_ready, .out_data, .out_keep, .out_last,
+    .stat_event (stat_txsend)
+  );
+
+  // --------------------------------------------------------------------------
+  // Flow table model: p0 first, two-cycle read
+  // --------------------------------------------------------------------------
+
+  logic [63:0] flow_table [256];
+  logic        p0_valid_1, p0_valid_2, p1_valid_1, p1_valid_2;
+  logic [63:0] p0_data_1, p0_data_2, p1_data_1, p1_data_2;
+  int          lock_violations;
+
+  assign p0_grant = p0_req;
+  assign p1_grant = p1_req & ~p0_req;
+  assign p0_rvalid = p0_valid_2;
+  assign p0_rdata = p0_data_2;
+  assign p1_rvalid = p1_valid_2;
+  assign p1_rdata = p1_data_2;
+
+  always @(posedge core_clk) begin
+    p0_valid_1 <= p0_grant & ~p0_write;
+    p1_valid_1 <= p1_grant & ~p1_write;
+    p0_valid_2 <= p0_valid_1;
+    p1_valid_2 <= p1_valid_1;
+    p0_data_1 <= flow_table[p0_flow];
+    p1_data_1 <= flow_table[p1_flow];
+    p0_data_2 <= p0_data_1;
+    p1_data_2 <= p1_data_1;
+    if (p0_grant & p0_write) begin
+      flow_table[p0_flow] <= (flow_table[p0_flow] & ~p0_wmask) | (p0_wdata & p0_wmask);
+    end
+    if (p1_grant & p1_write) begin
+      flow_table[p1_flow] <= (flow_table[p1_flow] & ~p1_wmask) | (p1_wdata & p1_wmask);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ring memory model: read data two cycles after the address
+  // --------------------------------------------------------------------------
+
+  logic [31:0] ring [2048];
+  logic [31:0] ring_read_1, ring_read_2;
+
+  // RING_RTL selects the project's ring memory with the macro models in
+  // place of this model
+  if (RING_RTL) begin : g_ring_rtl
+    erb_ringram u_window (
+      .clock         (core_clk),
+      .reset_n       (core_rst_n),
+      .write_enable  (window_write_enable),
+      .write_address (window_write_address),
+      .write_data    (window_write_data),
+      .write_mask    (window_write_mask),
+      .read_enable   (window_read_enable),
+      .read_address  (window_read_address),
+      .read_data     (window_read_data)
+    );
+  end else begin : g_ring_model
+    assign window_read_data = ring_read_2;
+  end
+
+  always @(posedge core_clk) begin
+    ring_read_1 <= window_read_enable ? ring[window_read_address] : 32'hxxxxxxxx;
+    ring_read_2 <= ring_read_1;
+    if (window_write_enable) begin
+      for (int b = 0; b < 4; b++) begin
+        if (window_write_mask[b]) begin
+          ring[window_write_address][8*b +: 8] <= window_write_data[8*b +: 8];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Packet source
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    int   flow;
+    int   length;
+    byte  payload [$];
+  } packet_t;
+
+  packet_t source_queue [$];
+  int      source_gap_percent;
+  int      source_word;
+  int      sent_packets;
+
+  // payload of (flow, sequence) as accepted; the bench assigns sequences
+  byte     expected_payload [int][$];
+  int      next_seq [256];
+
+  function automatic int key(int flow, int seq);
+    return flow * 65536 + seq;
+  endfunction
+
+  task automatic queue_packet(int flow, int length);
+    packet_t packet;
+    packet.flow = flow;
+    packet.length = length;
+    for (int i = 0; i < length; i++) begin
+      packet.payload.push_back(byte'($urandom));
+    end
+    source_queue.push_back(packet);
+    if (length <= 276 && cfg_tx_flow_enable[flow] && cfg_tx_enable) begin
+      expected_payload[key(flow, next_seq[flow])] = packet.payload;
+      next_seq[flow] = (next_seq[flow] + 1) % 65536;
+    end
+  endtask
+
+  // drive at the falling edge, sample the handshake at the rising edge
+  logic rio_taken;
+  always @(posedge core_clk) begin
+    rio_taken <= rio_valid & rio_ready;
+  end
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      rio_valid <= 1'b0;
+      source_word = 0;
+    end else begin
+      if (rio_taken) begin
+        if (rio_last) begin
+          void'(source_queue.pop_front());
+          source_word = 0;
+          sent_packets++;
+        end else begin
+          source_word++;
+        end
+      end
+      if (source_queue.size() != 0 && ($urandom % 100) >= source_gap_percent) begin
+        packet_t packet;
+        int      base;
+        packet = source_queue[0];
+        base = source_word * 4;
+        rio_valid <= 1'b1;
+        rio_dest <= 8'(packet.flow);
+        rio_last <= base + 4 >= packet.length;
+        for (int b = 0; b < 4; b++) begin
+          rio_keep[b] <= base + b < packet.length;
+          rio_data[8*b +: 8] <= (base + b < packet.length) ? packet.payload[base + b] : 8'h00;
+        end
+      end else begin
+        rio_valid <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Control requests towards erb_txsend, as erb_ackq makes them
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    int kind;
+    int flow;
+    int seq;
+  } control_t;
+
+  control_t control_queue [$];
+  control_t control_sent [$];
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      ctl_valid <= 1'b0;
+    end else begin
+      if (control_queue.size() != 0) begin
+        ctl_valid <= 1'b1;
+        ctl_type <= 3'(control_queue[0].kind);
+        ctl_flow <= 8'(control_queue[0].flow);
+        ctl_seq <= 16'(control_queue[0].seq);
+      end else begin
+        ctl_valid <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (ctl_valid & ctl_ready) begin
+      control_sent.push_back(control_queue.pop_front());
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Remote receiver: checks frames, answers with ACK, NAK and REPLY
+  // --------------------------------------------------------------------------
+
+  typedef struct {
+    longint due;
+    int     kind;
+    int     flow;
+    int     seq;
+  } event_t;
+
+  event_t event_queue [$];
+  longint cycle;
+  int     ack_delay;
+  int     expected [256];
+  bit     known [256];
+  bit     held [int];
+  bit     nak_sent [int];
+  int     drop_first [int];
+  bit     link_down;
+  int     lost_frames;
+  int     delivered;
+  int     data_frames;
+  int     sync_frames;
+  int     skip_frames;
+  int     control_frames;
+  int     errors;
+  int     duplicate_frames;
+  byte    frame [$];
+  int     out_words;
+  int     frame_bubbles;
+  bit     in_frame;
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  task automatic fail(string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+  endtask
+
+  task automatic send_event(int kind, int flow, int seq);
+    event_t item;
+    item.due = cycle + ack_delay;
+    item.kind = kind;
+    item.flow = flow;
+    item.seq = seq % 65536;
+    event_queue.push_back(item);
+  endtask
+
+  always @(negedge core_clk) begin
+    rx_ctl_valid <= 1'b0;
+    if (event_queue.size() != 0 && event_queue[0].due <= cycle) begin
+      rx_ctl_valid <= 1'b1;
+      rx_ctl_type <= 3'(event_queue[0].kind);
+      rx_ctl_flow <= 8'(event_queue[0].flow);
+      rx_ctl_seq <= 16'(event_queue[0].seq);
+      void'(event_queue.pop_front());
+    end
+  end
+
+  function automatic int field16(int offset);
+    return {frame[offset], frame[offset + 1]};
+  endfunction
+
+  task automatic check_frame();
+    int     kind;
+    int     flow;
+    int     seq;
+    int     length;
+    int     sum;
+    longint mac;
+    control_t control;
+    if (frame.size() < 22) begin
+      fail($sformatf("frame of %0d bytes", frame.size()));
+      return;
+    end
+    flow = frame[15];
+    kind = frame[14] & 8'h0F;
+    seq = field16(16);
+    length = field16(18);
+    mac = {frame[0], frame[1], frame[2], frame[3], frame[4], frame[5]};
+    if (mac != flow_table[flow][47:0]) fail($sformatf("destination MAC %h flow %0d", mac, flow));
+    mac = {frame[6], frame[7], frame[8], frame[9], frame[10], frame[11]};
+    if (mac != cfg_src_mac) fail("source MAC");
+    if (field16(12) != cfg_ethertype) fail("EtherType");
+    if ((frame[14] >> 4) != 1) fail("version");
+    sum = field16(14) + field16(16) + field16(18) + field16(20);
+    sum = (sum & 16'hFFFF) + (sum >> 16);
+    sum = (sum & 16'hFFFF) + (sum >> 16);
+    if (sum != 16'hFFFF) fail($sformatf("header check, sum %h", sum));
+    if (kind != 0) begin
+      if (length != 0 || frame.size() != 22) fail("control frame size");
+    end
+    if (link_down) begin
+      lost_frames++;
+      if (kind == 1 || kind == 2 || kind == 5) void'(control_sent.pop_front());
+      return;
+    end
+    case (kind)
+      0: begin
+        data_frames++;
+        if (frame.size() != 22 + length) fail($sformatf("DATA size %0d length %0d", frame.size(), length));
+        if (!expected_payload.exists(key(flow, seq))) begin
+          fail($sformatf("DATA flow %0d seq %0d never sent", flow, seq));
+        end else begin
+          byte payload [$];
+          payload = expected_payload[key(flow, seq)];
+          if (payload.size() != length) fail("length field");
+          for (int i = 0; i < length && i < payload.size(); i++) begin
+            if (frame[22 + i] !== payload[i]) begin
+              fail($sformatf("payload byte %0d flow %0d seq %0d", i, flow, seq));
+              break;
+            end
+          end
+        end
+        if (drop_first.exists(key(flow, seq)) && drop_first[key(flow, seq)] > 0) begin
+          drop_first[key(flow, seq)]--;
+        end else if (!known[flow]) begin
+          fail($sformatf("DATA flow %0d before SYNC", flow));
+        end else if (seq == expected[flow]) begin
+          delivered++;
+          expected[flow] = (expected[flow] + 1) % 65536;
+          while (held.exists(key(flow, expected[flow]))) begin
+            held.delete(key(flow, expected[flow]));
+            delivered++;
+            expected[flow] = (expected[flow] + 1) % 65536;
+          end
+          if (!link_down) send_event(1, flow, expected[flow] - 1 + 65536);
+        end else if (((seq - expected[flow]) & 16'hFFFF) < 16'h8000) begin
+          held[key(flow, seq)] = 1'b1;
+          if (!nak_sent.exists(key(flow, expected[flow]))) begin
+            nak_sent[key(flow, expected[flow])] = 1'b1;
+            if (!link_down) send_event(2, flow, expected[flow]);
+          end
+        end else begin
+          duplicate_frames++;
+          if (!link_down) send_event(1, flow, expected[flow] - 1 + 65536);
+        end
+      end
+      3: begin
+        sync_frames++;
+        if (known[flow] && expected[flow] != seq) begin
+          $display("NOTE cycle %0d: SYNC flow %0d moves %0d to %0d", cycle, flow, expected[flow], seq);
+        end
+        known[flow] = 1'b1;
+        expected[flow] = seq;
+        if (!link_down) send_event(5, flow, seq);
+      end
+      4: begin
+        skip_frames++;
+        if (known[flow] && ((seq - expected[flow]) & 16'hFFFF) < 16'h8000) begin
+          expected[flow] = seq;
+        end
+        if (!link_down) send_event(5, flow, seq);
+      end
+      default: begin
+        control_frames++;
+        if (control_sent.size() == 0) begin
+          fail("control frame not requested");
+        end else begin
+          control = control_sent.pop_front();
+          if (control.kind != kind || control.flow != flow || control.seq != seq) fail($sformatf("control frame fields: sent %0d/%0d/%0d wanted %0d/%0d/%0d", kind, flow, seq, control.kind, control.flow, control.seq));
+        end
+      end
+    endcase
+  endtask
+
+  always @(posedge core_clk) begin
+    if (core_rst_n & out_valid & out_ready) begin
+      out_words++;
+      for (int b = 0; b < 4; b++) begin
+        if (out_keep[b]) frame.push_back(out_data[8*b +: 8]);
+      end
+      if (out_last) begin
+        check_frame();
+        frame.delete();
+      end
+      in_frame <= ~out_last;
+    end else if (core_rst_n & in_frame & out_ready & ~out_valid) begin
+      frame_bubbles++;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Statistics
+  // --------------------------------------------------------------------------
+
+  int stat_count [18];
+  int irq_count [6];
+  int space_wait;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      for (int n = 0; n < 18; n++) begin
+        stat_count[n] += int'(stat_encap[n] | stat_retx[n] | stat_txsend[n]);
+      end
+      for (int n = 0; n < 6; n++) begin
+        irq_count[n] += int'(irq_encap[n] | irq_retx[n]);
+      end
+      space_wait += int'(rio_valid & ~space_ready & (u_encap.phase == 0));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Tests
+  // --------------------------------------------------------------------------
+
+  task automatic wait_idle(int limit);
+    int quiet;
+    quiet = 0;
+    for (int c = 0; c < limit && quiet < quiet_cycles; c++) begin
+      @(posedge core_clk);
+      if (source_queue.size() == 0 && !out_valid && event_queue.size() == 0 && control_queue.size() == 0) quiet++;
+      else quiet = 0;
+    end
+  endtask
+
+  task automatic check_retired();
+    for (int f = 0; f < 256; f++) begin
+      busy_query_flow = 8'(f);
+      #1;
+      if (busy_query_hit) fail($sformatf("flow %0d still has descriptors", f));
+    end
+  endtask
+
+  task automatic report(string name);
+    $display("%s: packets %0d data %0d delivered %0d lost %0d sync %0d skip %0d control %0d duplicates %0d bubbles %0d errors %0d",
+             name, sent_packets, data_frames, delivered, lost_frames, sync_frames, skip_frames, control_frames,
+             duplicate_frames, frame_bubbles, errors);
+    $display("%s: stats tx_frames %0d words %0d retransmits %0d timeouts %0d tx_naks %0d tx_acks %0d rx_naks %0d rx_acks %0d give_ups %0d oversize %0d; irq give_up %0d oversize %0d disabled %0d",
+             name, stat_count[0], stat_count[1], stat_count[2], stat_count[3], stat_count[4], stat_count[5],
+             stat_count[6], stat_count[7], stat_count[14], stat_count[15], irq_count[0], irq_count[3], irq_count[5]);
+  endtask
+
+  string test_name;
+  int    quiet_cycles = 400;
+  int    window_words;
+  longint window_start;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
+    cfg_tx_enable = 1'b1;
+    cfg_tx_flow_enable = '1;
+    cfg_src_mac = 48'h02_AA_BB_CC_DD_EE;
+    cfg_ethertype = 16'h88B5;
+    cfg_prescale = 16'd4;
+    cfg_timeout = 8'd60;
+    cfg_try_limit = 4'd3;
+    cfg_sync_retry = 4'd2;
+    ack_delay = 30;
+    source_gap_percent = 10;
+    out_ready = 1'b1;
+    busy_query_flow = '0;
+    cycle = 0;
+    for (int f = 0; f < 256; f++) begin
+      flow_table[f] = {16'd0, 40'h02_10_20_30_40, 8'(f)};
+      next_seq[f] = 0;
+    end
+    repeat (5) @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    repeat (5) @(posedge core_clk);
+
+    case (test_name)
+      "basic": begin
+        for (int p = 0; p < 60; p++) begin
+          queue_packet($urandom % 5, 1 + $urandom % 276);
+        end
+        fork
+          forever begin
+            @(negedge core_clk);
+            out_ready = ($urandom % 100) < 70;
+          end
+        join_none
+        wait_idle(100000);
+      end
+      "drops": begin
+        cfg_tx_flow_enable[9] = 1'b0;
+        queue_packet(3, 100);
+        queue_packet(3, 277);
+        queue_packet(9, 40);
+        queue_packet(3, 300);
+        queue_packet(3, 276);
+        queue_packet(3, 1);
+        queue_packet(9, 4);
+        queue_packet(3, 2);
+        wait_idle(100000);
+        if (stat_count[15] != 2 || irq_count[3] != 2) fail("oversize count");
+        if (irq_count[5] != 2) fail("disabled count");
+      end
+      "loss": begin
+        // lose the first copy of some frames: NAK and timeout replays
+        drop_first[key(1, 3)] = 1;
+        drop_first[key(1, 7)] = 2;
+        drop_first[key(2, 5)] = 1;
+        drop_first[key(2, 11)] = 1;
+        for (int p = 0; p < 40; p++) begin
+          queue_packet(1 + $urandom % 2, 1 + $urandom % 276);
+        end
+        queue_packet(1, 64);
+        wait_idle(200000);
+        if (stat_count[2] == 0) fail("no retransmits");
+      end
+      "giveup": begin
+        // the link goes down after the flow is synced: frames give up and
+        // SKIP follows; the next DATA after the outage syncs again
+        queue_packet(4, 64);
+        queue_packet(4, 64);
+        repeat (400) @(posedge core_clk);
+        link_down = 1'b1;
+        for (int p = 0; p < 6; p++) begin
+          queue_packet(4, 64);
+        end
+        repeat (6000) @(posedge core_clk);
+        link_down = 1'b0;
+        repeat (400) @(posedge core_clk);
+        for (int p = 0; p < 6; p++) begin
+          queue_packet(4, 64);
+        end
+        wait_idle(200000);
+        if (stat_count[14] != 6) fail("give-up count");
+        if (skip_frames == 0) fail("no SKIP frame");
+      end
+      "saturate": begin
+        source_gap_percent = 0;
+        for (int p = 0; p < 200; p++) begin
+          queue_packet(p % 4, 256);
+        end
+        if (!$test$plusargs("data_only")) begin
+          fork
+            forever begin
+              repeat (280) @(posedge core_clk);
+              control_queue.push_back('{1, 7, int'($urandom_range(65535))});
+            end
+          join_none
+        end
+        repeat (3000) @(posedge core_clk);
+        window_words = out_words;
+        window_start = cycle;
+        repeat (8000) @(posedge core_clk);
+        $display("FIGURE tx_words_per_kcycle %0d", (out_words - window_words) * 1000 / (cycle - window_start));
+        if ((out_words - window_words) * 1000 / (cycle - window_start) < 950) fail("throughput");
+        wait_idle(100000);
+      end
+      "wrap": begin
+        // flow 6 crosses the 2^16 sequence wrap with a loss on each side
+        flow_table[6][63:48] = 16'hFFF8;
+        next_seq[6] = 16'hFFF8;
+        drop_first[key(6, 16'hFFFC)] = 1;
+        drop_first[key(6, 16'h0002)] = 1;
+        for (int p = 0; p < 24; p++) begin
+          queue_packet(6, 1 + $urandom % 276);
+        end
+        wait_idle(200000);
+        if (stat_count[2] == 0) fail("no retransmits");
+      end
+      "full": begin
+        // slow acknowledgments: the tracker fills and the encapsulator waits
+        ack_delay = 1500;
+        cfg_prescale = 16'd32;
+        cfg_timeout = 8'd200;
+        quiet_cycles = 8000;
+        for (int p = 0; p < 80; p++) begin
+          queue_packet($urandom % 3, 1 + $urandom % 64);
+        end
+        wait_idle(400000);
+        if (stat_count[2] != 0) fail("retransmits without loss");
+        if (space_wait == 0) fail("tracker never full");
+        $display("full: %0d cycles waiting for a descriptor or space", space_wait);
+      end
+      default: fail("unknown test");
+    endcase
+
+    check_retired();
+    if (frame_bubbles != 0 && test_name == "saturate") fail("bubbles inside frames");
+    if (source_queue.size() != 0) fail("source not drained");
+    foreach (expected[f]) begin
+      if (known[f] && expected[f] != next_seq[f]) begin
+        fail($sformatf("flow %0d expected %0d, sent up to %0d", f, expected[f], next_seq[f]));
+      end
+    end
+    report(test_name);
+    if (errors != 0) $error("FAIL %s", test_name);
+    else $display("PASS %s", test_name);
+    $finish;
+  end
+
+endmodule
