@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------------
+# Makefile  Build and checks of the jota_erb block
+# ----------------------------------------------------------------------------
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+include tools/tools.mk
+
+DESIGN  := jota_erb
+BUILD   := build/$(DESIGN)
+HASHES  := $(BUILD)/hashes
+RTL     := rtl/files.f $(shell cat rtl/files.f 2>/dev/null)
+SDC     := $(wildcard constraints/*.sdc)
+COMMON  := flow/settings.tcl tools/tools.mk $(SDC)
+
+.PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
+        model bench ci clean FORCE
+
+all: layout
+
+# ----------------------------------------------------------------------------
+# Restart by content
+# ----------------------------------------------------------------------------
+# Each stage depends on a hash file that lists the sha256 of its inputs and
+# the tool's version. The file is rewritten only when that list changes, so
+# a stage reruns when the content of an input changes, not its date.
+
+define hash_inputs
+	@mkdir -p $(HASHES)
+	@{ echo "$(2)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(HASHES)/synth.sha256: FORCE
+	$(call hash_inputs,tools/synth.tcl $(COMMON) $(RTL),$(SYNTH_VERSION))
+$(HASHES)/floorplan.sha256: $(BUILD)/synth/$(DESIGN).synth.v FORCE
+	$(call hash_inputs,flow/floorplan.tcl $(COMMON) $<,$(LAYOUT_VERSION))
+$(HASHES)/scan_swap.sha256: $(BUILD)/1_floorplan.odb FORCE
+	$(call hash_inputs,flow/scan_swap.tcl $(COMMON) $<,$(LAYOUT_VERSION))
+$(HASHES)/pdn.sha256: $(BUILD)/2_scan_swap.odb FORCE
+	$(call hash_inputs,flow/pdn.tcl $(COMMON) $<,$(LAYOUT_VERSION))
+$(HASHES)/place.sha256: $(BUILD)/3_pdn.odb FORCE
+	$(call hash_inputs,flow/place.tcl $(COMMON) $<,$(LAYOUT_VERSION))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(BUILD)/synth/$(DESIGN).synth.v: $(HASHES)/synth.sha256
+	@mkdir -p $(BUILD)/logs
+	$(SYNTH_RUN) tools/synth.tcl 2>&1 | tee $(BUILD)/logs/0_synth.log
+
+$(BUILD)/1_floorplan.odb: $(HASHES)/floorplan.sha256
+	$(LAYOUT_RUN) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/1_floorplan.log
+
+$(BUILD)/2_scan_swap.odb: $(HASHES)/scan_swap.sha256
+	$(LAYOUT_RUN) flow/scan_swap.tcl 2>&1 | tee $(BUILD)/logs/2_scan_swap.log
+
+$(BUILD)/3_pdn.odb: $(HASHES)/pdn.sha256
+	$(LAYOUT_RUN) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/3_pdn.log
+
+$(BUILD)/4_4_repair_timing.odb: $(HASHES)/place.sha256
+	$(LAYOUT_RUN) flow/place.tcl 2>&1 | tee $(BUILD)/logs/4_place.log
+
+synth:     $(BUILD)/synth/$(DESIGN).synth.v
+floorplan: $(BUILD)/1_floorplan.odb
+scan:      $(BUILD)/2_scan_swap.odb
+pdn:       $(BUILD)/3_pdn.odb
+place:     $(BUILD)/4_4_repair_timing.odb
+layout:    place
+
+# ----------------------------------------------------------------------------
+# Checks and views
+# ----------------------------------------------------------------------------
+
+early: place
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/4_4_repair_timing.def --out build/signoff-early
+
+check-floorplan: place
+	CHECK_DB=$(BUILD)/4_4_repair_timing.odb $(LAYOUT_RUN) scripts/check_floorplan.tcl
+
+picture: place
+	@mkdir -p doc/figures
+	STAGE_DEF=$(BUILD)/4_4_repair_timing.def PICTURE=doc/figures/placement.png PICTURE_WIDTH=1200 \
+	    $(DRAW_RUN) scripts/layout_picture.tcl
+
+power-sources: pdn
+	LAYOUT_DEF=$(BUILD)/3_pdn.def $(DRAW_RUN) scripts/power_sources.tcl 2>/dev/null | grep '^sources\.'
+
+model:
+	$(MAKE) -f murphi/model.mk
+
+bench:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only design,bench --out build/signoff-bench
+
+ci:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff-ci
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) early
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  Shared settings of the layout stages
+# ----------------------------------------------------------------------------
+
+# Design
+set design       jota_erb
+set build_dir    build/jota_erb
+set flow_sdc     constraints/jota_erb.flow.sdc
+set thread_count 8
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set rcx_rules    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Macros
+set window_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set table_master  RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_masters [list $window_master $table_master]
+
+# Views
+set tech_lef   $platform_dir/lef/sg13g2_tech.lef
+set cell_lef   $platform_dir/lef/sg13g2_stdcell.lef
+set macro_lefs [lmap master $macro_masters {string cat $sram_dir/lef/$master.lef}]
+
+set corners {slow typ fast}
+set corner_suffix(slow) {stdcell slow_1p08V_125C sram slow_1p08V_125C}
+set corner_suffix(typ)  {stdcell typ_1p20V_25C   sram typ_1p20V_25C}
+set corner_suffix(fast) {stdcell fast_1p32V_m40C sram fast_1p32V_m55C}
+
+proc corner_libs {corner} {
+    array set suffix $::corner_suffix($corner)
+    set libs [list $::platform_dir/lib/sg13g2_stdcell_$suffix(stdcell).lib]
+    foreach master $::macro_masters {
+        lappend libs $::sram_dir/lib/${master}_$suffix(sram).lib
+    }
+    return $libs
+}
+
+# Cells
+# The platform bars the clock gates, but the RTL instantiates sg13g2_slgcp_1
+# and scan needs sg13g2_dllrq_1 as lockup latch, so only these stay barred.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set tie_high       {sg13g2_tiehi L_HI}
+set tie_low        {sg13g2_tielo L_LO}
+set site           CoreSite
+set scan_pairs {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set lockup_cell    sg13g2_dllrq_1
+set clock_gate     sg13g2_slgcp_1
+
+# Floorplan
+set utilization     0.52
+set core_margin     9.6
+set macro_halo      40.0
+set macro_channel   80.0
+set notch_clearance 120.0
+set row_height      3.78
+set site_width      0.48
+set io_layer_vertical   Metal2
+set io_layer_horizontal Metal3
+set signal_layers   Metal1-Metal5
+set track_pitch_x   0.48
+set track_pitch_y   0.42
+
+# Power grid
+set rail_width        0.44
+set strap_m5_width    3.0
+set strap_tm1_width   10.0
+set strap_tm1_pitch   96.0
+set strap_tm1_offset  30.0
+set chip_tm2_width    10.0
+set chip_tm2_pitch    100.0
+
+# Placement and routing estimates
+set place_density      0.62
+set routing_adjustment 0.3
+set setup_margin       0.0
+
+# Stage helpers
+proc load_views {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    foreach lef $::macro_lefs {
+        read_lef $lef
+    }
+    define_corners {*}$::corners
+    foreach corner $::corners {
+        foreach lib [corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc load_stage {name} {
+    load_views
+    read_db $::build_dir/$name.odb
+    read_sdc $::flow_sdc
+    source $::platform_dir/setRC.tcl
+    set_thread_count $::thread_count
+}
+
+proc save_stage {name} {
+    write_db  $::build_dir/$name.odb
+    write_def $::build_dir/$name.def
+}
