@@ -103,3 +103,4 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+include flow/backend.mk

@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------------
+# cts.tcl  Clock trees and timing repair after the tree
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] corners.tcl]
+load_design $::env(STAGE_IN)
+set report_dir [file rootname $::env(STAGE_OUT)]_reports
+file mkdir $report_dir
+
+# Clock trees
+# Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold
+# at most 8 sinks. The skew bound keeps the builder from spending skew on
+# timing; routing and extraction added 0.24 ns to the tree's own 0.3 ns
+# on core_clk, so the tree aims at a third of the 0.6 ns limit.
+clock_tree_synthesis \
+    -sink_clustering_size 8 \
+    -max_skew 0.2 \
+    -apply_ndr none
+
+# Root fanout
+# The builder leaves the root net unbounded; the fanout limit holds there
+# too, so a root with more than 8 loads gets one buffer per 8 of them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+    set port [$block findBTerm $clock]
+    if {$port eq "NULL"} continue
+    set loads [lmap iterm [[$port getNet] getITerms] { list [lindex [$iterm getAvgXY] 1] $iterm }]
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set share [lrange $loads [expr {$group * [llength $loads] / $groups}] \
+            [expr {($group + 1) * [llength $loads] / $groups - 1}]]
+        set pins [lmap entry $share {
+            set iterm [lindex $entry 1]
+            get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }]
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+            -buffer_name ${clock}_root_$group -net_name ${clock}_root_$group
+    }
+    puts "root of $clock: [llength $loads] loads split over $groups buffers"
+}
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_mode_constraints
+estimate_parasitics -placement
+
+# core_clk and fab_clk leave one generator and are timed together, so their
+# mean insertion is matched: the earlier tree gets buffers at its root until
+# the two lie within 0.1 ns at the slow corner.
+set main_mode [lindex [backend_modes] 0]
+for {set stage 0} {$stage < 12} {incr stage} {
+    set core [mean_latency core_clk ${main_mode}_slow]
+    set fabric [mean_latency fab_clk ${main_mode}_slow]
+    puts [format "insertion core_clk %.3f ns, fab_clk %.3f ns" $core $fabric]
+    if {abs($core - $fabric) <= 0.1} break
+    set early [expr {$core < $fabric ? "core_clk" : "fab_clk"}]
+    set port [$block findBTerm $early]
+    lassign [$port getFirstPinLocation] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$port getNet] getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${early}_balance_$stage -net_name ${early}_balance_$stage
+    estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+report_scenes $report_dir/before_repair.txt
+
+# Setup and hold repair in both modes at every corner
+# Hold is repaired to 0.1 ns, a reserve for sign-off's own extraction;
+# hold buffers cost under 1% of the cell area here.
+repair_design
+repair_timing -setup -setup_margin 0.05
+set cells_before [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin 0.1
+puts "hold repair: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells"
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Reports
+report_scenes $report_dir/after_repair.txt
+with_output_to_variable text { report_clock_latency }
+set channel [open $report_dir/clock_latency.txt w]
+puts $channel $text
+close $channel
+puts $text
+
+save_stage $::env(STAGE_OUT)

@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------------------
+# route.tcl  Global route, antenna repair and detailed route
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] corners.tcl]
+load_design $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_mode_constraints
+set report_dir [file rootname $::env(STAGE_OUT)]_reports
+file mkdir $report_dir
+
+# Routing layers
+# Global routes use Metal2 to Metal5 and Metal1 serves pin access, so no
+# signal reaches TopMetal1, which carries the grid, or TopMetal2, which
+# belongs to the chip.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Crowding Metal2 slows detailed routing most, so it keeps the largest
+# share of its capacity in reserve.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Overflow from the final congestion table of a verbose route
+proc routed_overflow {args} {
+    with_output_to_variable text { global_route -verbose -allow_congestion {*}$args }
+    puts $text
+    if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text -> overflow]} {
+        error "global route printed no congestion table"
+    }
+    return $overflow
+}
+
+# Global route
+set overflow [routed_overflow -congestion_report_file $report_dir/congestion.rpt]
+
+# Repair on global routes
+estimate_parasitics -global_routing
+report_scenes $report_dir/global_route.txt
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.02
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental -allow_congestion
+set overflow [routed_overflow -congestion_report_file $report_dir/congestion_repair.rpt]
+estimate_parasitics -global_routing
+report_scenes $report_dir/global_route_repair.txt
+
+# Gate before detailed routing
+# Detailed routing starts only with no overflow and setup within 5% of
+# the shortest period; ROUTE_ACCEPT_MISS lets a trial run go on.
+set setup_gate [expr {[info exists ::env(ROUTE_SETUP_GATE)] ? $::env(ROUTE_SETUP_GATE) : -0.42}]
+set worst_setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+set worst_hold  [expr {[sta::worst_slack_cmd min] * 1e9}]
+puts [format "global route: overflow %d, setup %.3f ns, hold %.3f ns" $overflow $worst_setup $worst_hold]
+if {$overflow > 0 || $worst_setup < $setup_gate || $worst_hold < -0.05} {
+    save_stage [file rootname $::env(STAGE_OUT)]_global
+    if {![info exists ::env(ROUTE_ACCEPT_MISS)] || !$::env(ROUTE_ACCEPT_MISS)} {
+        error "not ready for detailed routing: overflow $overflow, setup $worst_setup ns, hold $worst_hold ns"
+    }
+}
+
+# Antennas on the global routes
+repair_antennas sg13g2_antennanp -ratio_margin 10
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental -allow_congestion
+
+# Detailed route
+proc route_markers {file} {
+    if {![file exists $file]} { return 0 }
+    regexp -all -line {^\s*violation type} [exec cat $file]
+}
+
+detailed_route \
+    -output_drc $report_dir/route_drc.rpt \
+    -bottom_routing_layer Metal1 \
+    -top_routing_layer Metal5 \
+    -verbose 1
+set markers [route_markers $report_dir/route_drc.rpt]
+set antennas [check_antennas -report_file $report_dir/antenna.rpt]
+
+# Long nets can break the antenna rules only once detailed: repair them with
+# diodes or bridges, then route the touched nets again.
+for {set round 1} {$round <= 3 && ($markers > 0 || $antennas > 0)} {incr round} {
+    puts "route round $round: $markers router violations, $antennas antenna violations"
+    if {$antennas > 0} {
+        repair_antennas sg13g2_antennanp -ratio_margin 10
+        detailed_placement
+    }
+    detailed_route \
+        -output_drc $report_dir/route_drc.rpt \
+        -bottom_routing_layer Metal1 \
+        -top_routing_layer Metal5 \
+        -verbose 1
+    set markers [route_markers $report_dir/route_drc.rpt]
+    set antennas [check_antennas -report_file $report_dir/antenna.rpt]
+}
+
+# Checks
+set channel [open $report_dir/route_summary.txt w]
+puts $channel "overflow $overflow"
+puts $channel "router_violations $markers"
+puts $channel "antenna_violations $antennas"
+close $channel
+puts [exec cat $report_dir/route_summary.txt]
+
+save_stage $::env(STAGE_OUT)
