@@ -1,0 +1,499 @@
+=====================================================================
+Jota-ERB ports and registers
+=====================================================================
+
+1. Scope
+========
+
+This document defines what is seen at the ports and registers of
+``jota_erb``. With the frame format of the block specification
+(spec/jota_erb.rst, section 5) it is complete enough to verify the block
+from its ports. Every figure counts from the clock edge at the clock
+pin.
+
+2. Ports
+========
+
+2.1 Clocks, reset and test
+--------------------------
+
+These ports lie on the north edge.
+
+===============  ===  =====  ==========  =====================================================
+Port             Dir  Width  Clock       Function
+===============  ===  =====  ==========  =====================================================
+core_clk         in   1      (clock)     8.333 ns, main clock
+fab_clk          in   1      (clock)     16.667 ns, 1:2 of core_clk, rising edges aligned
+eth_rx_clk       in   1      (clock)     12.8 ns, asynchronous, recovered by the MAC
+eth_tx_clk       in   1      (clock)     12.8 ns, asynchronous, MAC reference
+rio_clk          in   1      (clock)     12.8 ns, asynchronous, RapidIO PHY
+rst_n            in   1      async       reset, active low, at least 10 ns
+test_mode        in   1      static      1 bypasses the reset synchronizers, 0 in func
+scan_en          in   1      test clock  1 shifts the scan chains, 0 in func
+scan_in          in   12     test clock  chain inputs
+scan_out         out  12     test clock  chain outputs, no meaning in func
+===============  ===  =====  ==========  =====================================================
+
+2.2 AHB-Lite slave
+------------------
+
+These ports lie on the north edge and are timed on fab_clk. Inputs are
+valid 9.2 ns after the edge and held 0.4 ns. Outputs are valid 8.3 ns
+before the next edge and held 0.3 ns.
+
+===============  ===  =====  =========================================================
+Port             Dir  Width  Function
+===============  ===  =====  =========================================================
+ahb_hsel         in   1      slave select
+ahb_haddr        in   13     byte address
+ahb_htrans       in   2      IDLE 00, BUSY 01, NONSEQ 10, SEQ 11
+ahb_hwrite       in   1      1 write, 0 read
+ahb_hsize        in   3      must be 010 (32 bits)
+ahb_hwdata       in   32     write data, in the data phase
+ahb_hready       in   1      the bus's HREADY, high when the previous transfer ends
+ahb_hreadyout    out  1      low for wait states and the first ERROR cycle
+ahb_hrdata       out  32     read data
+ahb_hresp        out  1      0 OKAY, 1 ERROR
+irq              out  1      interrupt, active high, level
+===============  ===  =====  =========================================================
+
+2.3 Ethernet streams
+--------------------
+
+These ports lie on the west edge, transmit in the upper half and
+receive in the lower half. Inputs are valid 5.8 ns after the edge of
+their clock and held 0.4 ns. Outputs are valid 5.8 ns before the next
+edge and held 0.3 ns.
+
+===============  ===  =====  ==========  ================================================
+Port             Dir  Width  Clock       Function
+===============  ===  =====  ==========  ================================================
+eth_tx_tdata     out  32     eth_tx_clk  frame word, lane 0 first on the wire
+eth_tx_tkeep     out  4      eth_tx_clk  byte enables, 1111 except on a last word
+eth_tx_tlast     out  1      eth_tx_clk  last word of a frame
+eth_tx_tvalid    out  1      eth_tx_clk  word valid, never falls inside a frame
+eth_tx_tready    in   1      eth_tx_clk  MAC takes the word
+eth_rx_tdata     in   32     eth_rx_clk  frame word
+eth_rx_tkeep     in   4      eth_rx_clk  byte enables
+eth_rx_tlast     in   1      eth_rx_clk  last word of a frame
+eth_rx_tuser     in   1      eth_rx_clk  with tlast: the frame ended in error
+eth_rx_tvalid    in   1      eth_rx_clk  word valid
+eth_rx_tready    out  1      eth_rx_clk  block takes the word
+===============  ===  =====  ==========  ================================================
+
+2.4 RapidIO streams
+-------------------
+
+These ports lie on the inner edges of the notch, receive on the
+horizontal edge and transmit on the vertical edge. Inputs are valid
+4.5 ns after the edge of rio_clk and held 0.4 ns. Outputs are valid
+4.5 ns before the next edge and held 0.3 ns.
+
+===============  ===  =====  ================================================================
+Port             Dir  Width  Function
+===============  ===  =====  ================================================================
+rio_rx_tdata     in   32     packet word, lane 0 first
+rio_rx_tkeep     in   4      byte enables
+rio_rx_tlast     in   1      last word of a packet
+rio_rx_tdest     in   8      destination ID, the flow, constant within a packet
+rio_rx_tvalid    in   1      word valid
+rio_rx_tready    out  1      block takes the word
+rio_tx_tdata     out  32     packet word
+rio_tx_tkeep     out  4      byte enables
+rio_tx_tlast     out  1      last word of a packet
+rio_tx_tuser     out  1      with tlast: discard the packet, it ended in error
+rio_tx_tid       out  8      flow of the packet, constant within a packet
+rio_tx_tvalid    out  1      word valid
+rio_tx_tready    in   1      neighbor takes the word
+===============  ===  =====  ================================================================
+
+Every input is driven by ``sg13g2_buf_4`` and every clock port by
+``sg13g2_buf_8``. Every output drives 20 fF. The same budgets hold in
+``shift`` against the 40 ns test clock.
+
+3. Stream protocols
+===================
+
+3.1 Common rules
+----------------
+
+All four stream ports follow AXI4-Stream. A word moves on a rising edge
+of the port's clock at which ``tvalid`` and ``tready`` are both high.
+
+- A master holds ``tvalid`` and every payload signal steady from the
+  cycle it raises ``tvalid`` until the word moves.
+- ``tready`` may rise and fall at any time. A slave port's ``tready``
+  comes from a flop, and the block accepts one word per cycle while it
+  is high.
+- Lane 0 (``tdata[7:0]``, ``tkeep[0]``) is the first byte. Every word but
+  the last of a packet or frame has ``tkeep`` = 1111. A last word has
+  ``tkeep`` contiguous from lane 0 with lane 0 set (0001, 0011, 0111 or
+  1111).
+- No output is combinationally dependent on an input.
+
+3.2 rio_rx
+----------
+
+A packet is 1 to 276 bytes. Its length is 4 x (words - 1) plus the
+number of set ``tkeep`` bits of the last word. ``rio_rx_tdest`` on the
+first word selects the flow. A packet longer than 276 bytes is dropped
+(section 6.3). The block may hold ``rio_rx_tready`` low for any time
+while its window, descriptors or SYNC table are full. It stays low from
+reset until the flow tables are cleared.
+
+3.3 eth_tx
+----------
+
+Every frame is sent whole, with ``eth_tx_tvalid`` high from its first to
+its last word. Between frames ``eth_tx_tvalid`` may fall. A DATA frame
+has ceil((22 + length) / 4) words and a control frame six, the last
+with ``tkeep`` = 0011. The block never pads a frame.
+
+3.4 eth_rx
+----------
+
+``eth_rx_tvalid`` may fall inside a frame. ``eth_rx_tuser`` is read only
+on the word with ``eth_rx_tlast``. ``eth_rx_tkeep`` is not used, because
+the length field gives the payload. Words beyond ceil((22 + length) / 4)
+are popped and ignored, so MAC padding is accepted. ``eth_rx_tready``
+stays low from reset until the flow tables are cleared. After that it
+falls only when the Ethernet receive FIFO is full.
+
+3.5 rio_tx
+----------
+
+Each packet leaves whole and in sequence for its flow, with
+``rio_tx_tid`` equal to the flow. Packets of different flows never
+interleave. ``rio_tx_tuser`` = 1 on a last word tells the neighbor to
+discard the packet. The block sets it only for a cut-through packet
+whose frame ended in error or was cut short (spec/jota_erb.rst,
+sections 8.3 and 8.4). The same packet is delivered again later, whole
+and with ``rio_tx_tuser`` = 0, unless its sender gives it up. ``rio_tx_tvalid`` may fall inside a packet
+while a cut-through frame's next word has not yet arrived.
+
+4. AHB-Lite slave
+=================
+
+4.1 Transfers
+-------------
+
+A transfer starts when ``ahb_hsel`` = 1, ``ahb_htrans`` is NONSEQ or SEQ
+and ``ahb_hready`` = 1 at the fab_clk edge that ends its address phase.
+IDLE and BUSY transfers get a zero-wait OKAY and have no effect.
+
+- ``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp`` are loaded at the end
+  of the address phase from that phase's inputs, so a register read
+  completes with zero wait states.
+- A read of a statistics counter takes exactly one wait state.
+- A read of a flow-table word takes 4 wait states, and a write to word
+  +4 of a flow-table entry 5, while the table has no other user. The
+  units are served first, so under traffic both can take longer. The
+  number is not fixed.
+- A write to any other register, and a write to word +0 of a flow-table
+  entry, take no wait state.
+- A transfer with ``ahb_hsize`` other than 010, or with
+  ``ahb_haddr[1:0]`` not 00, gets a two-cycle ERROR response: one cycle
+  with ``ahb_hreadyout`` = 0 and ``ahb_hresp`` = 1, then one with
+  ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 1. A write that gets ERROR has
+  no effect.
+- An unmapped address (0x050 to 0x07C, 0x0C8 to 0x7FC, 0x1800 to
+  0x1FFC) reads 0 and ignores writes, with OKAY. A write to a read-only
+  register is ignored, except the clear of STAT 0.
+- A read whose address phase follows a write's address phase to the
+  same register returns the value written.
+- ``ahb_hrdata`` is valid only in the cycle that ends a read, and holds
+  its last value otherwise.
+
+4.2 Register summary
+--------------------
+
+The table gives every register. Bits not listed read 0 and ignore
+writes.
+
+==============  ==============  ====  =====  ===========  ====================================================
+Address         Name            Acc.  Bits   Reset        Field
+==============  ==============  ====  =====  ===========  ====================================================
+0x000           ID              RO    31:0   0x4A450001   identity and version 1
+0x004           CONTROL         RW    0      0            TX_ENABLE, new packets are encapsulated
+                                      1      0            RX_ENABLE, received frames are accepted
+0x008           STATUS          RO    0      0            INIT_DONE, both flow tables cleared
+0x00C           ETHERTYPE       RW    15:0   0x88B5       EtherType sent and required
+0x010           SRC_MAC_LO      RW    31:0   0            MAC address bits 31:0
+0x014           SRC_MAC_HI      RW    15:0   0            MAC address bits 47:32
+0x018           ACK_CONFIG      RW    7:0    4            THRESHOLD, in-order frames per ACK, 0 acts as 1
+                                      31:16  8            HOLDOFF, ticks before an owed ACK is sent
+0x01C           TIMER_CONFIG    RW    15:0   100          PRESCALE, core cycles per tick, 0 acts as 1
+                                      23:16  40           TIMEOUT, ticks from a DATA frame's send to replay
+                                      27:24  4            TRY_LIMIT, sends of a frame before give-up
+                                      31:28  2            SYNC_RETRY, resend period of SYNC and SKIP in
+                                                          units of 16 ticks
+0x020           IRQ_STATUS      W1C   5:0    0            interrupt causes (section 4.4)
+0x024           IRQ_ENABLE      RW    5:0    0            interrupt mask, same bits
+0x028           STAGE_LO        RW    31:0   0            bits 31:0 of the next flow-table commit
+0x02C           STAGE_HI        RW    31:0   0            stored and read back, not used by a commit
+0x030+4k        TX_FLOW_ENABLE  RW    31:0   0            bit b enables transmit flow 32k + b, k = 0 to 7
+0x080+4n        STAT n          RO    31:0   0            counter n, n = 0 to 17 (section 4.5)
+0x800+8f        TXFLOW f        RW    63:0   0            transmit flow entry f (section 4.3)
+0x1000+8f       RXFLOW f        RW    63:0   0            receive flow entry f (section 4.3)
+==============  ==============  ====  =====  ===========  ====================================================
+
+4.3 Flow tables
+---------------
+
+Each flow table entry is 64 bits, at byte offset +0 (bits 31:0) and +4
+(bits 63:32). The fields and their owners are listed below.
+
+=======  =======  =========  ====================================================
+Table    Bits     Owner      Field
+=======  =======  =========  ====================================================
+TXFLOW   47:0     software   destination MAC of the flow's frames
+TXFLOW   63:48    unit       next sequence
+RXFLOW   15:0     unit       EXPECTED, the next sequence expected in order
+RXFLOW   16       unit       NAK_SENT, a NAK for EXPECTED has been scheduled
+RXFLOW   47:17    unit       reserved, never written by the unit, 0 after reset
+RXFLOW   48       software   ENABLE, the flow's frames are accepted
+RXFLOW   63:49    software   reserved, stored and read back
+=======  =======  =========  ====================================================
+
+Access follows these rules:
+
+- A read of word +0 or +4 reads the entry from the table, with wait
+  states, and returns that half.
+- A write to word +0 stores its data in STAGE_LO and does not touch the
+  table. STAGE_LO is shared by both tables.
+- A write to word +4 commits {HWDATA, STAGE_LO} to the entry in one
+  cycle, with wait states. STAGE_HI takes no part in it.
+- A commit always writes the software fields. It writes the unit fields
+  only while the flow is disabled and has nothing in flight. For TXFLOW
+  that means the flow's TX_FLOW_ENABLE bit is clear and no descriptor of
+  the flow is valid. For RXFLOW it means the stored and the committed
+  ENABLE bits are both clear and no reorder slot holds a frame of the
+  flow. Otherwise the unit fields keep their values.
+- Until STATUS.INIT_DONE is 1, flow-table accesses wait.
+
+To program a flow, software writes +0 and then +4 of the entry. To set
+a new starting sequence it first disables the flow and waits until its
+frames have drained.
+
+4.4 Interrupt
+-------------
+
+Each IRQ_STATUS bit is set by its event and cleared by writing 1 to it.
+``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. It
+comes from a fab_clk flop and follows the status one fab_clk cycle
+later. An event in either core_clk cycle of a fab_clk cycle sets its
+bit at the next fab_clk edge.
+
+===  ==============  ==========================================================
+Bit  Name            Set when
+===  ==============  ==========================================================
+0    GIVE_UP         a descriptor is retired at the try limit
+1    HEADER_ERROR    a received frame fails a header check
+2    SLOT_DROP       DATA for the slot path is dropped for want of a slot
+3    OVERSIZE_DROP   a RapidIO packet over 276 bytes is dropped
+4    FRAME_ERROR     a received frame ends with ``eth_rx_tuser`` = 1
+5    DISABLED_DROP   a RapidIO packet of a disabled flow is discarded
+===  ==============  ==========================================================
+
+4.5 Statistics
+--------------
+
+The 18 counters are 32 bits wide and saturate at 0xFFFFFFFF. Each
+counts by one per event, except SYNC_SKIPPED, which adds the number of
+frames skipped. A write of any value to STAT 0 clears all 18.
+
+===  ===============  ===============================================================
+n    Name             Counts
+===  ===============  ===============================================================
+0    TX_FRAMES        DATA frames sent for the first time
+1    TX_WORDS         words sent on eth_tx, all frame types
+2    RETRANSMITS      DATA frames sent again after a NAK or a timeout
+3    TIMEOUTS         descriptor timer expiries, those ending in a give-up included
+4    TX_NAKS          NAK frames sent
+5    TX_ACKS          ACK frames sent
+6    RX_NAKS          NAK frames accepted, also those ignored during a SYNC
+7    RX_ACKS          ACK frames accepted, also those ignored during a SYNC
+8    RX_FRAMES        DATA frames accepted, cut through or written to a slot
+9    RX_WORDS         words popped from the Ethernet receive FIFO
+10   HEADER_ERRORS    frames failing a check (spec/jota_erb.rst, section 7.6)
+11   DUPLICATES       DATA behind expected or already held in a slot
+12   GAPS             gaps detected, a NAK scheduled
+13   SLOT_DROPS       DATA for the slot path dropped for want of a slot
+14   GIVE_UPS         descriptors retired at the try limit
+15   OVERSIZE_DROPS   RapidIO packets over 276 bytes dropped
+16   SYNC_SKIPPED     frames skipped by SYNC or SKIP, the sum of the forward jumps
+17   FRAME_ERRORS     frames ending with ``eth_rx_tuser`` = 1
+===  ===============  ===============================================================
+
+5. Reset and start-up
+=====================
+
+``rst_n`` low for at least 10 ns resets the block at once, with or
+without clocks. The ports then show these values:
+
+- ``rio_rx_tready``, ``eth_rx_tready``, ``eth_tx_tvalid`` and
+  ``rio_tx_tvalid`` are 0, the two ``tready`` until the flow tables are
+  cleared.
+- ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and ``irq`` is 0 while the
+  fab_clk domain is in reset.
+- ``scan_out`` is 0 in the RTL. In the netlist each bit follows the
+  last register of its chain and has no meaning in ``func``.
+
+After ``rst_n`` rises, with all clocks running, start-up follows this
+order:
+
+1. Each domain leaves reset at the second rising edge of its clock, or
+   the third when ``rst_n`` rises within its synchronizer's recovery
+   window.
+2. The first AHB-Lite transfer that the block accepts is one whose
+   address phase ends at the third fab_clk rising edge after ``rst_n``
+   rises, or later. Registers read their reset values then.
+3. The flow tables are cleared in 256 core cycles after the core domain
+   leaves reset, and STATUS.INIT_DONE reads 1 from then on.
+4. ``rio_rx_tready`` rises at the third rio_clk edge after the transmit
+   table is cleared, and ``eth_rx_tready`` at the third eth_rx_clk edge
+   after the receive table is cleared.
+
+Every flow starts disabled. Software programs the tables and the
+enables, then sets CONTROL. A transmit flow's first DATA is preceded by
+a SYNC (section 6.1).
+
+6. Protocol seen at the ports
+=============================
+
+6.1 SYNC, SKIP and REPLY
+------------------------
+
+A transmit flow is unsynchronized after reset and while its
+TX_FLOW_ENABLE bit is clear. Its next DATA opens a SYNC carrying
+that DATA's sequence, sent on ``eth_tx`` and resent every
+16 x SYNC_RETRY ticks until a REPLY with the same flow and sequence
+arrives on ``eth_rx``. Until the REPLY, no new DATA of the flow is sent,
+and ACK and NAK frames of the flow are ignored. Replays of frames sent
+before the SYNC still go out. At most 8 flows can wait on a SYNC or SKIP
+at once. A further flow's DATA waits in the encapsulator, which holds
+``rio_rx`` until an entry frees.
+
+After a give-up the flow gets a SKIP carrying its oldest sequence still
+tracked, or its next sequence if none, resent the same way until a
+REPLY. If the flow's SYNC or SKIP is still open, that one takes the new
+sequence instead. A give-up opens no SYNC. The flow's DATA continues
+after the SKIP, and its ACK and NAK are honoured while the SKIP is
+open.
+
+A received SYNC sets the flow's expected sequence, frees its slots and
+is answered by a REPLY with the same sequence. A received SKIP moves the
+expected sequence forward only, frees the slots behind it, releases any
+slot that is now in sequence, and is answered by a REPLY. A SYNC or SKIP
+received again is answered again.
+
+6.2 Sequence numbers
+--------------------
+
+Sequences are 16 bits and wrap. A comparison of a with s treats a as at
+or ahead of s when (a - s) mod 2^16 < 2^15. A packet dropped at the
+encapsulator (oversize or disabled) consumes no sequence number, so the
+flow's next DATA carries the sequence the dropped packet would have had.
+
+6.3 Transmit outcomes
+---------------------
+
+Every accepted packet is sent once as DATA. It is sent again after a
+NAK for its sequence or a timeout, until an ACK covers it or it is given
+up after TRY_LIMIT sends. A given-up packet is lost, counted
+(GIVE_UPS) and followed by a SKIP. An oversized packet is discarded
+without a frame (OVERSIZE_DROPS).
+
+6.4 Receive outcomes
+--------------------
+
+Every accepted DATA frame's packet is delivered on ``rio_tx`` exactly once
+with ``rio_tx_tuser`` = 0, in sequence per flow. Exceptions are a
+packet given up by the sender, a packet held in a slot that a SYNC
+frees, and a packet dropped for want of a slot and never repaired
+because its sender gave up. Each is counted. A cut-through packet that
+ends with ``rio_tx_tuser`` = 1 does not count as a delivery.
+
+ACK frames are sent after THRESHOLD in-order frames of a flow or
+HOLDOFF ticks after the flow's first unacknowledged in-order frame, and
+carry EXPECTED - 1. In-order frames count whether they were cut through
+or released from a slot. A NAK carries EXPECTED and is sent once per
+gap, never while the flow has frames waiting in slots for release. A
+duplicate DATA frame makes the flow's ACK due at once. A SYNC or SKIP
+is answered by a REPLY with its sequence, once for each copy received.
+
+While CONTROL.RX_ENABLE is 0 every received frame is dropped and only
+RX_WORDS counts it. The receive entry's ENABLE bit gates DATA, SYNC and
+SKIP of the flow. ACK, NAK and REPLY are accepted whatever it is,
+because they serve this port's transmit flows. A cut-through frame
+given up under the RapidIO backpressure rule is not counted in any
+statistic.
+
+7. Requests that meet
+=====================
+
+The table states the outcome wherever two requests can meet on one
+address or resource, or that the order is free.
+
+==========================================  ================================================================
+Requests                                    Outcome
+==========================================  ================================================================
+Software commit and a unit's                The unit's read-modify-write finishes first. The commit waits
+read-modify-write of one flow entry         with ``ahb_hreadyout`` low, then writes under the ownership rule.
+                                            The unit's next read of the entry sees the commit.
+Software commit and a unit access           The unit is granted first. The commit waits for a free table
+to another entry                            cycle. The order between them is otherwise free.
+Software read and a unit write of one       The read returns the entry as it is at the read's grant, before
+flow entry                                  or after the unit's write. The order is free.
+Two writes to +0 before one +4              The last +0 write is committed. STAGE_LO is shared by both
+                                            tables.
+SYNC and DATA of one flow                   The sender sends no new DATA of the flow between the SYNC and
+                                            its REPLY, so on the link every such DATA follows every copy of
+                                            the SYNC. The receiver handles frames in arrival order. A replay
+                                            of a frame sent before the SYNC is judged against the expected
+                                            sequence of its time and may be freed by the SYNC. It is not
+                                            retired, because ACK and NAK are ignored until the REPLY.
+SKIP and DATA of one flow                   Handled in arrival order. DATA at or ahead of the new expected
+                                            sequence that a slot holds is released after the SKIP.
+Two releases                                One packet at a time, each whole. Packets of one flow leave in
+                                            sequence. The order between flows is free.
+A cut-through and a release                 The one holding the RapidIO FIFO's write side keeps it to the
+                                            end of its packet. An in-order frame that arrives while a
+                                            release holds it goes to a slot and is released after it. A
+                                            release that becomes ready during a cut-through waits for the
+                                            packet's end.
+ACK in the cycle a descriptor is            The ACK retires the descriptor. A replay already being read from
+replayed                                    the window finishes as a whole frame, and the receiver drops it
+                                            as a duplicate and acknowledges again. Its window space is freed
+                                            after the read ends.
+NAK and timer expiry of one descriptor      One replay.
+in the same cycle
+ACK and timer expiry of one descriptor      The ACK retires the descriptor and no replay follows.
+NAK for a frame whose replay is being       The frame is sent once more after the current send.
+sent
+SYNC or forward SKIP while a packet of      The packet is delivered whole. Its advance of the expected
+the flow is being released                  sequence is dropped, and the expected sequence takes the
+                                            SYNC's or SKIP's value.
+Duplicate DATA arriving while its slot      Dropped as a duplicate in either order. The slot stays valid
+is released                                 until the expected sequence has moved past it.
+Parser frame write and release write of     The frame's write goes first. The release write follows, and
+one receive entry                           a frame whose entry it changes sees the new value.
+REPLY in the cycle its SYNC or SKIP is      The entry is removed. A resend already started is sent whole and
+resent                                      is answered by another REPLY, which is ignored.
+Statistics clear and an increment in        The clear wins. The clear acts for one fab_clk cycle, and events
+the same core cycle                         in its two core cycles are not counted.
+IRQ_STATUS write of 1 and a new event       The bit stays set. The new event is not lost.
+of that bit in the same cycle
+Write and a read of the same register       The read returns the value written.
+in consecutive transfers
+TX_FLOW_ENABLE bit or TX_ENABLE cleared     A packet is judged by the enables at its first word. Packets
+with packets of the flow in flight          already taken are sent and tracked to the end. Later packets of
+                                            the flow are discarded (DISABLED_DROP).
+TX_FLOW_ENABLE bit set again                The flow's next DATA is preceded by a SYNC.
+RXFLOW ENABLE cleared with slots held       Later DATA, SYNC and SKIP of the flow are header errors. Held
+                                            slots stay, and EXPECTED cannot be rewritten, until the flow
+                                            is enabled again and a SYNC, a SKIP or the repair of its gap
+                                            frees them.
+SRC_MAC or ETHERTYPE written under          A frame built between two writes carries the fields as they are
+traffic                                     when its header is built. Change them with CONTROL clear.
+==========================================  ================================================================

@@ -1,0 +1,349 @@
+=====================================================================
+Jota-ERB implementation plan
+=====================================================================
+
+1. Design
+=========
+
+``jota_erb`` is one Ethernet-encapsulated RapidIO bridge port, placed flat
+in IHP SG13G2 at 120 MHz. spec/jota_erb.rst specifies its function,
+clocks, reset, ports, limits and targets. This plan adds what the
+implementation needs beyond that: the floorplan, the power grid, the
+clocking and scan structure, the timing margins that follow from the
+port budgets and the SRAMs, and the flow's stages. Areas and counts
+come from the first synthesis of the whole block. Figures marked as
+estimates rest on the targets, not on a layout, and are replaced by
+measured ones in runs/.
+
+2. Floorplan
+============
+
+2.1 Outline
+-----------
+
+The outline is an L. With a bounding box of W x H, the south-east
+quarter (x >= W/2, y < H/2) is cut out of the die polygon for the
+RapidIO PCS. The core is the die inset by 9.6 µm at the sides and two
+rows (7.56 µm) at the top and bottom.
+
+The outline is sized at 52% utilization of the standard cells after
+scan insertion plus the macros. The table gives the areas from the
+first synthesis at ``N_TRACK`` = 24 (runs/place_first.rst). Scan
+insertion turns each of the 10,864 flops into its scan equivalent, for
+example ``sg13g2_dfrbpq_1`` (48.99 µm²) into ``sg13g2_sdfrbpq_1``
+(63.50 µm²), and that growth is added before the outline is sized.
+
+======================================  ==========  ============  =============
+Item                                    Count       Each          Area
+======================================  ==========  ============  =============
+RM_IHPSG13_2P_512x32 (685.49 x 219.77)  8           0.1507 mm²    1.205 mm²
+RM_IHPSG13_1P_256x64 (784.48 x 118.78)  2           0.0932 mm²    0.186 mm²
+Standard cells after synthesis          47,432                    0.883 mm²
+Scan growth                             10,864      14.5 µm²      0.158 mm²
+Total                                                             2.432 mm²
+======================================  ==========  ============  =============
+
+At 52% the L's core needs 2.432 / 0.52 = 4.68 mm². A square box of that
+core would be about 2,520 µm a side. The north arm must hold a column of
+four 512x32 macros in two face-to-face pairs with their channels and
+halos, plus a 120 µm strip of logic along the notch edge, which needs
+2,588 µm of height. H is therefore set by the column and W by the area:
+
+- bounding box 2,453.76 x 2,593.08 µm, with edges on the site and row
+  grids;
+- L core area 4.685 mm², utilization 51.9% at the floorplan and 53.2%
+  after placement.
+
+The outline is fixed at RTL freeze and entered then as a goal on the
+die area. The first synthesis gave 47,442 instances against about
+31,000 planned, so ``N_TRACK`` and the outline stay open until the
+sizing rule of the block specification (spec/jota_erb.rst, section 12)
+is applied.
+
+2.2 Quadrants and data flow
+---------------------------
+
+The transmit direction runs east to west along the north arm. RapidIO
+packets enter at the notch's horizontal edge and frames leave at the
+west edge, upper half. The receive direction runs west to east along
+the west arm. Frames enter at the west edge, lower half, and packets
+leave at the notch's vertical edge. The quadrants follow:
+
+- North-east: the four retransmit-window SRAMs (``u_window``), the
+  encapsulator, the tracker, the transmit arbiter and ``u_rio_rx_fifo``.
+- South-west: the four reorder SRAMs (``u_reorder_ram``), the parser, the
+  acknowledgment scheduler, the reorder tags and release, and
+  ``u_rio_tx_fifo``.
+- North-west: the two flow tables, ``u_txflow`` toward the north-east and
+  ``u_rxflow`` toward the south-west, ``u_regs`` under the AHB-Lite pins,
+  and ``u_eth_tx_fifo`` and ``u_eth_rx_fifo`` by the west edge.
+
+The acknowledgment path crosses the corner of the L twice. The parser
+(south-west) sends ACK and NAK events to the tracker (north-east), and
+the scheduler sends control-frame requests to the arbiter. Both are
+registered at each end, so each crossing gets a full core cycle.
+
+2.3 Macros
+----------
+
+Macros are not rotated, only mirrored. Every signal pin of both SRAMs
+lies on the south long edge in R0, so a macro faces north when mirrored
+(MX). Macros are placed in face-to-face pairs, one R0 above one MX,
+across a channel of 80 µm that carries their pin wiring. A hard
+blockage of 40 µm covers every other side of each macro. No macro
+touches the notch's inner edges, where the RapidIO pins lie, and rows
+are cut under the macros and their halos.
+
+The macros are placed by script, by master and instance name:
+
+- North-east: the window column against the east edge from the north
+  edge down (R0, MX, R0, MX). Its height is
+  4 x 219.77 + 2 x 80 + 40 = 1,039 µm, and it leaves a strip of at least
+  120 µm along the notch edge for the RapidIO receive logic.
+- South-west: the reorder column centred between the west edge and the
+  notch, from the south edge up (MX, R0, MX, R0). This leaves strips on
+  both sides, toward the Ethernet receive pins and toward the RapidIO
+  transmit pins.
+- North-west: the receive table (MX) near the west edge above the west
+  arm's floor, and the transmit table (R0) above it toward the notch
+  wall, the two facing each other across an 80 µm channel.
+
+Each SRAM's read data is registered by flops within about 50 µm of its
+output pins, with no logic in between, in the macro's channel.
+
+2.4 Pins
+--------
+
+Pins are placed by side, as the block specification (section 4) lists
+them. Each group is centred on its stretch of edge at a 4.8 µm pitch,
+60 µm clear of the corners, on Metal2 for the north edge and the
+notch's horizontal edge and on Metal3 for the west edge and the notch's
+vertical edge. ``eth_tx_clk`` and ``eth_rx_clk`` sit at the west end of
+the north edge, near their FIFOs. ``core_clk``, ``fab_clk`` and ``rio_clk``
+sit within 20 µm of x = W/2, so that their trunks run straight down to
+the notch's inner corner, the centre of the L.
+
+3. Power grid
+=============
+
+The grid has these parts:
+
+- Metal1 rails along the standard-cell rows (3.78 µm pitch, 0.44 µm
+  wide).
+- TopMetal1 vertical straps, 10 µm wide, VDD and VSS each at a 96 µm
+  pitch and 48 µm apart, joined to the rails by via stacks at every
+  crossing. These straps are the block's supply pins.
+- Metal5 horizontal straps, 3 µm wide at a 16 µm pitch, across every
+  SRAM. They join the macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+  pins to the TopMetal1 straps. The pitch lies well under the shortest
+  ``VDD!`` stretch of 39 µm, so every pin is reached.
+
+The architecture plan also had Metal5 straps across the standard-cell
+area. They were dropped, because beside the notch the grid generator
+left rail stretches without vias in every phase tried. The rails are fed
+by the TopMetal1 via stacks alone, every 48 µm along each rail, and the
+IR run judges the result.
+
+TopMetal2 belongs to the chip and the block draws nothing on it. For
+static IR the chip is assumed to run TopMetal2 straps east to west, 10
+µm wide, with one VDD and one VSS strap in every 100 µm of height, VDD
+centred 25 µm and VSS 75 µm above each multiple of 100 µm from the
+block's south edge (doc/integration.rst, section 4). The block is fed
+only where those straps cross its TopMetal1 pins of the same net. A
+project script lists these crossings, and the sign-off IR run uses
+exactly those as its sources.
+
+The block's 3% per rail is its own share of the chip's IR budget. The
+drop of the chip's TopMetal2 grid down to the crossings adds to it and
+is the chip's.
+
+4. Clocking and scan
+====================
+
+4.1 Clock trees
+---------------
+
+Each clock has its own tree. The table gives the targets at the slow
+corner.
+
+============  =========  ==========  ===================================
+Clock         Skew       Insertion   Note
+============  =========  ==========  ===================================
+core_clk      0.6 ns     3.0 ns      the largest tree, with most of the
+                                     10,864 flops and all ten macros
+fab_clk       0.6 ns     2.7 ns      within 0.3 ns of core_clk
+eth_rx_clk    0.6 ns     2.7 ns
+eth_tx_clk    0.6 ns     2.7 ns
+rio_clk       0.6 ns     2.7 ns
+============  =========  ==========  ===================================
+
+core_clk and fab_clk are edge-aligned at the ports and timed as one
+synchronous pair, so their insertions are held within 0.3 ns of each
+other. The trunks of core_clk, fab_clk and rio_clk start near x = W/2
+and run to the centre of the L. From there the farthest sinks lie about
+1.2 mm away in x and 1.3 mm in y, in the north-east and south-west
+corners.
+
+Clock gates are ``sg13g2_slgcp_1`` with their test enable on ``scan_en``.
+They gate FIFO storage, the descriptor and slot tag registers, the
+statistics and the register banks.
+
+4.2 Clock crossings
+-------------------
+
+Crossings between the asynchronous clocks and core_clk pass only through
+the four asynchronous FIFOs and through two-flop synchronizers of single
+control bits. Each such path is bounded by a maximum delay of the
+smaller period (8.333 ns), without clock latency, and is excluded from
+hold. No path ends on a synchronizer's second stage from another
+domain, and no logic lies between the two stages.
+
+Paths between fab_clk and core_clk are timed as single-cycle paths of
+one core period, with no multicycle exception. The worst case is a
+core_clk launch at the edge halfway through a fab_clk period, captured
+at the next fab_clk edge 8.333 ns later.
+
+4.3 Scan
+--------
+
+Every flop becomes a scan flop after the floorplan. The chains are
+stitched after a first global placement, by clock domain with the
+largest domain first and in Hilbert order of location within a domain,
+into 12 chains within 10% of each other in length. With the 10,864
+flops of the first synthesis a chain holds about 905. A synchronizer's
+second stage always follows its first, so no chain ends on a first
+stage.
+
+In ``shift`` one 40 ns test clock drives all five trees, whose
+insertions differ by up to 1.5 ns. A lockup latch (``sg13g2_dllrq_1``,
+clocked by the launching flop's clock and transparent while it is low)
+sits at every passage between two trees, in either direction. The
+stitch comes before the trees are built, so the order of their
+insertions is not known then, and at 40 ns a latch costs no setup.
+
+5. Timing margins
+=================
+
+5.1 SRAM read paths
+-------------------
+
+The kit's Liberty gives a clock-to-output delay at the slow corner of
+6.56 to 6.86 ns for the 512x32 macro and 5.15 to 5.46 ns for the 256x64
+macro. The read register's margin at the slow corner is derived below,
+with 5% OCV on the macro's delay, 0.25 ns of uncertainty, 0.15 ns of
+setup and 0.05 ns for the wire.
+
+==================  ==========  ============  ============
+Macro               Period      Worst path    Margin
+==================  ==========  ============  ============
+512x32 (window,     8.333 ns    7.65 ns       0.68 ns
+reorder)
+256x64 (flow        8.333 ns    6.18 ns       2.15 ns
+tables)
+==================  ==========  ============  ============
+
+The first placement, with ideal clocks, measured +0.85 ns on the 512x32
+read paths (runs/place_first.rst). The 0.68 ns margin is about the skew
+budget of the core_clk tree. The
+read registers of each 512x32 macro and its clock pin are therefore
+driven from one branch of the tree, so that the register's clock is not
+earlier than the macro's. Bank selection follows a cycle later.
+
+The macros' input hold times at the fast corner reach 0.64 ns, and at
+the slow corner 1.38 ns with slow clock slews. Hold buffers on address,
+data, mask and enable pins meet them. The kit ships the SRAMs' fast
+view at -55 C, not -40 C, so the fast corner combines the -40 C cells
+with the -55 C macros. Their delays differ by a few percent, toward the
+safe side for hold into the macro.
+
+5.2 Stream ports
+----------------
+
+The port budgets count from the clock edge at the pin, so the tree's
+insertion adds to every output path and helps every input's setup. The
+table derives the margins at the slow corner with the targets'
+insertion of 2.7 ns, 0.4 ns clock-to-output and 0.8 ns for the output
+buffer and wire.
+
+=====================  ==========  ==============  ==============  =============
+Interface              Period      Output needs    Output allows   Margin
+=====================  ==========  ==============  ==============  =============
+Ethernet               12.8 ns     3.9 ns          6.62 ns         2.7 ns
+RapidIO                12.8 ns     3.9 ns          7.92 ns         4.0 ns
+AHB-Lite, irq          16.667 ns   3.9 ns          7.87 ns         4.0 ns
+=====================  ==========  ==============  ==============  =============
+
+Output hold is safe, because an output changes no earlier than the
+insertion plus clock-to-output after the edge, far more than 0.3 ns.
+
+Input hold sets the input padding. Data may change 0.4 ns after the
+edge at the pin, while the capturing flop's clock arrives after the
+insertion. Each input path therefore needs a minimum delay of the
+insertion less 0.35 ns (0.4 ns of hold less 0.05 ns of uncertainty):
+about 2.35 ns at the slow corner. Three delay cells per input give it,
+about 49 µm² each input. The block has 155 inputs besides the clocks,
+so the padding is about 7,600 µm², under 1% of the standard-cell area
+against the 8% target.
+
+The padding is then charged to input setup. An Ethernet input arrives at
+5.8 + 2.35 ns and the skid buffer's logic takes about 0.5 ns, against a
+capture at 12.8 + 2.7 - 0.38 - 0.15 = 14.97 ns, a margin of 6.3 ns.
+RapidIO inputs have 7.6 ns.
+
+5.3 AHB-Lite address phase
+--------------------------
+
+``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp`` are loaded at the end of
+the address phase from that phase's inputs. The decode and read
+multiplexer must fit between the input's arrival with its hold padding
+and the next fab_clk edge with the tree's insertion:
+
+16.667 + 2.7 - 0.5 - 0.15 - 9.2 - 2.35 = 7.17 ns,
+
+and about 6.6 ns after 5% OCV on the clock and data paths. That is some
+18 gate levels at the slow corner. Reads that need core_clk state
+(statistics, flow tables) take wait states instead.
+
+5.4 Reset
+---------
+
+Each synchronizer's output is a flop of its own domain, so the release
+is timed as an ordinary recovery and removal check within the domain.
+``rst_n`` itself reaches only the synchronizers' asynchronous inputs and,
+in ``test_mode``, the bypass multiplexers. It is bounded by the north
+edge's input budget.
+
+6. Flow
+=======
+
+The RTL is SystemVerilog. The flow is synthesis at the slow corner with
+the SRAM views, then the team's own Tcl stages, each saving a database
+and restarting from the stage whose inputs changed (by content):
+
+1. Floorplan: the L-shaped die, rows and tracks, pins by side, macros by
+   quadrant.
+2. Power grid: rails, Metal5 straps, macro connections, TopMetal1 pins.
+3. Scan swap: every flop to its scan equivalent.
+4. Placement: global placement, repair of slew and capacitance, detailed
+   placement.
+5. Scan stitch: 12 chains by domain and location, with lockup latches.
+6. Clock trees: the five trees to the targets of section 4.1.
+7. Repair: setup and hold at the slow, typical and fast corners in both
+   modes.
+8. Global and detailed routing on Metal1 to Metal5.
+9. Fill and final views: GDS, LEF, Liberty, netlist, SPEF and SDC.
+
+Repair uses all three corners. Setup is judged at the slow corner with
+5% OCV and 3% of the period as uncertainty, and hold at all three with
+50 ps, in both modes. Beside the sign-off command, the project's own
+scripts measure skew and insertion per domain, the hold-buffer share,
+utilization over the L and the chain lengths.
+
+7. Status
+=========
+
+The floorplan, scan swap, power grid and placement stages have run on
+the first synthesis. No clock tree or routed layout exists yet. The
+margins of section 5 are estimates from the targets and the kit's
+Liberty until the routed timing replaces them, and runs/ records each
+run's figures.

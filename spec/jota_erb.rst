@@ -1,0 +1,762 @@
+=====================================================================
+Jota-ERB block specification
+=====================================================================
+
+1. Design
+=========
+
+Jota-ERB is one port of an Ethernet-encapsulated RapidIO bridge. It
+carries RapidIO logical-layer packets over a 2.5 Gb/s Ethernet link with
+per-flow sequence numbers, hardware acknowledgment and retransmission,
+and in-order delivery at the far end. The chip holds two instances, one
+per backhaul link. Each instance is the level ``jota_erb``, placed flat
+in IHP SG13G2 at 120 MHz, with about 31,000 instances and ten SRAM
+macros.
+
+The block has four 32-bit AXI4-Stream ports and one AHB-Lite slave:
+
+- ``rio_rx`` takes packets from the RapidIO transport neighbor and
+  ``eth_tx`` sends them as DATA frames to the MAC.
+- ``eth_rx`` takes frames from the MAC and ``rio_tx`` delivers their
+  packets to the RapidIO transport neighbor, in sequence per flow.
+- The AHB-Lite slave holds configuration, the two flow tables,
+  statistics and the interrupt.
+
+A flow is identified by an 8-bit number, the RapidIO destination ID on
+``rio_rx_tdest`` and the flow field of the frame. There are 256 flows.
+Every DATA frame is kept in a retransmit window until a cumulative ACK
+covers it. A negative acknowledgment (NAK) or a timer expiry replays one
+frame. The receiver holds frames that arrive ahead of a gap in a reorder
+buffer and releases them once the gap is repaired. SYNC and SKIP frames
+realign the two ends after a reset, an enable or a give-up.
+
+Each direction moves one 32-bit word per core cycle, 3.84 Gb/s against
+the 2.5 Gb/s line (section 11).
+
+2. Clocks and modes
+===================
+
+The block has five clock inputs. The table gives each clock's source,
+period and relation to the others.
+
+============  ===========================  ==========  ===================================
+Clock         Source                       Period      Relation
+============  ===========================  ==========  ===================================
+core_clk      chip clock generator         8.333 ns    main clock, 120 MHz
+fab_clk       chip clock generator         16.667 ns   1:2 of core_clk, edge-aligned at
+                                                       the ports, timed synchronously
+eth_rx_clk    recovered by the MAC         12.8 ns     asynchronous to all others
+eth_tx_clk    MAC reference                12.8 ns     asynchronous to all others
+rio_clk       RapidIO PHY                  12.8 ns     asynchronous to all others
+============  ===========================  ==========  ===================================
+
+The clocks serve these domains:
+
+- core_clk: the encapsulator, tracker, transmit arbiter, receive parser,
+  acknowledgment scheduler, reorder buffer, flow tables, statistics and
+  the core sides of the four FIFOs.
+- fab_clk: the AHB-Lite slave, configuration registers, interrupt status
+  and ``irq``.
+- eth_rx_clk, eth_tx_clk and rio_clk: the stream ports, their skid
+  buffers or output registers, and their FIFO sides.
+
+The block has two modes. In ``func`` the clocks run as in the table with
+``scan_en`` = 0 and ``test_mode`` = 0. In ``shift`` a 40 ns (25 MHz) test
+clock drives all five clock ports, with ``scan_en`` = 1 and
+``test_mode`` = 1. Every flop is a scan flop in one of 12 chains whose
+lengths lie within 10% of each other. doc/plan.rst, section 4, gives the
+chain order and the lockup latches.
+
+3. Reset
+========
+
+3.1 Reset input and synchronizers
+---------------------------------
+
+``rst_n`` is the only reset input. It is asynchronous and active low.
+Each of the five clock domains has its own synchronizer
+(``u_rst_core``, ``u_rst_fab``, ``u_rst_eth_rx``, ``u_rst_eth_tx``,
+``u_rst_rio``). A synchronizer asserts its domain's reset as soon as
+``rst_n`` falls, without a clock. It releases the reset through two
+flops of its own clock, so a domain leaves reset at the second rising
+edge of its clock after ``rst_n`` rises, or at the third when ``rst_n``
+rises within the flops' recovery window. The domain's registers take
+their first new values at the following edge. With ``test_mode`` = 1
+the synchronizers are bypassed and ``rst_n`` drives the domain resets
+directly, so the tester controls reset.
+
+Every register that holds control state resets asynchronously. Data
+registers whose contents are qualified by a reset valid bit (FIFO
+storage, SRAM read registers) have no reset. The SRAM macros are not
+reset.
+
+3.2 Minimum length
+------------------
+
+``rst_n`` must be low for at least 10 ns in either mode. The figure is
+derived as follows:
+
+- In ``func``, the pulse only has to clear the two flops of each
+  synchronizer, whose reset pin needs at most 0.9 ns at the slow corner
+  (the kit's minimum pulse width for ``sg13g2_dfrbpq_1`` and
+  ``sg13g2_sdfrbpq_1`` at 0.5 ns input slew). The synchronizer output then stays low until at least one full
+  period of its clock after ``rst_n`` rises, which is longer than the
+  insertion delay of any reset tree (under 3 ns), so every register of a
+  running domain sees its reset for at least one clock period.
+- In ``shift`` (test_mode = 1), ``rst_n`` drives the reset trees
+  directly, and the pulse must reach the last register of the deepest
+  tree with at least the 0.9 ns minimum width after the trees' slew
+  distortion. 10 ns covers that with margin.
+- No register depends on a clock edge during reset. Every pipeline,
+  FIFO pointer, synchronizer and handshake register between domains is
+  cleared by the asynchronous assertion, so the length does not depend
+  on any clock's period, and a clock may be stopped during reset.
+
+What must be cleared after the release is done by hardware. Both flow
+tables are written with zeros in 256 core cycles after the core domain
+leaves reset (section 7.7). ``STATUS.INIT_DONE`` then rises.
+``rio_rx_tready`` rises at the third rio_clk edge after the transmit
+table is cleared, and ``eth_rx_tready`` at the third eth_rx_clk edge
+after the receive table is cleared. doc/interface.rst, section 5, gives the
+resulting times at the ports.
+
+3.3 Domains in reset
+--------------------
+
+No port accepts a transfer while the logic behind it is in reset:
+
+- While the core domain or a port's own domain is in reset, and until
+  the flow tables are cleared, ``rio_rx_tready`` and ``eth_rx_tready``
+  are low. ``eth_tx_tvalid`` and ``rio_tx_tvalid`` are low while their
+  domains are in reset and while their FIFOs are empty.
+- While the fab_clk domain is in reset, ``ahb_hreadyout`` is high,
+  ``ahb_hresp`` is OKAY and ``irq`` is low. A transfer whose address
+  phase ends then is ignored, and the master must not start one
+  (doc/integration.rst, section 3).
+
+core_clk and fab_clk come from one generator and are not stopped
+separately. A port clock can be stopped during reset, for example the
+recovered ``eth_rx_clk`` while the link is down. Its domain then stays
+in reset after ``rst_n`` rises until its clock gives two edges, while the
+rest of the block runs. This is the only case in which one domain is in
+reset alone. Its effect is as follows:
+
+- ``eth_rx_clk`` domain in reset: no frame is received. Descriptors time
+  out and are replayed, and past the try limit they are given up
+  (section 8).
+- ``eth_tx_clk`` domain in reset: the transmit FIFO fills (16 entries),
+  the transmit arbiter stalls, and ``rio_rx_tready`` falls once the
+  window or the RapidIO receive FIFO is full.
+- ``rio_clk`` domain in reset: no packet enters, none is delivered. The
+  RapidIO transmit FIFO fills, cut-through stalls, and frames beyond the
+  stalled one are dropped under the rule of section 8.4, so
+  acknowledgments still reach the tracker.
+
+Both sides of each FIFO are cleared by the same assertion, so a side
+that leaves reset late finds the other side's pointer consistent with
+its own and the FIFO resumes without loss.
+
+4. Ports
+========
+
+Ports are grouped by interface and by the edge of the L-shaped outline
+on which they lie. doc/interface.rst, section 2, lists every port with
+its direction, width, clock and budget.
+
+========================  ====================  ==========  ============================================
+Interface                 Edge                  Clock       Ports
+========================  ====================  ==========  ============================================
+Clocks, reset, test       north                 (none)      core_clk, fab_clk, eth_rx_clk, eth_tx_clk,
+                                                            rio_clk, rst_n, test_mode, scan_en,
+                                                            scan_in[11:0], scan_out[11:0]
+AHB-Lite slave            north                 fab_clk     ahb_hsel, ahb_haddr[12:0], ahb_htrans[1:0],
+                                                            ahb_hwrite, ahb_hsize[2:0], ahb_hwdata[31:0],
+                                                            ahb_hready, ahb_hreadyout, ahb_hrdata[31:0],
+                                                            ahb_hresp
+Interrupt                 north                 fab_clk     irq
+Ethernet transmit         west, upper half      eth_tx_clk  eth_tx_tdata[31:0], eth_tx_tkeep[3:0],
+(master)                                                    eth_tx_tlast, eth_tx_tvalid, eth_tx_tready
+Ethernet receive          west, lower half      eth_rx_clk  eth_rx_tdata[31:0], eth_rx_tkeep[3:0],
+(slave)                                                     eth_rx_tlast, eth_rx_tuser, eth_rx_tvalid,
+                                                            eth_rx_tready
+RapidIO receive (slave)   notch, horizontal     rio_clk     rio_rx_tdata[31:0], rio_rx_tkeep[3:0],
+                          inner edge                        rio_rx_tlast, rio_rx_tdest[7:0],
+                                                            rio_rx_tvalid, rio_rx_tready
+RapidIO transmit          notch, vertical       rio_clk     rio_tx_tdata[31:0], rio_tx_tkeep[3:0],
+(master)                  inner edge                        rio_tx_tlast, rio_tx_tuser, rio_tx_tid[7:0],
+                                                            rio_tx_tvalid, rio_tx_tready
+========================  ====================  ==========  ============================================
+
+The block has 294 signal ports and the supply pins VDD and VSS.
+``scan_out`` is tied low in the RTL and
+driven by the chains after scan insertion.
+
+5. Frame format
+===============
+
+5.1 Byte order
+--------------
+
+Bytes are numbered in wire order from 0. Word k of a frame or packet
+holds bytes 4k to 4k+3, byte 4k in lane 0 (``tdata[7:0]``, ``tkeep[0]``).
+Multi-byte fields are sent most significant byte first. Words are
+packed. Only a last word has a partial ``tkeep``, always contiguous from
+lane 0.
+
+5.2 Header
+----------
+
+Every frame starts with a 22-byte header. The table gives each field.
+
+======  ======  =========================================================
+Bytes   Bits    Field
+======  ======  =========================================================
+0-5     47:0    destination MAC, from the flow's transmit entry bits 47:0
+                (byte 0 holds bits 47:40)
+6-11    47:0    source MAC, from SRC_MAC_HI and SRC_MAC_LO (byte 6 holds
+                bits 47:40)
+12-13   15:0    EtherType, from ETHERTYPE (reset 0x88B5)
+14      7:4     version, always 1
+14      3:0     type (table below)
+15      7:0     flow
+16-17   15:0    sequence
+18-19   15:0    payload length in bytes, 1 to 276 for DATA, 0 otherwise
+20-21   15:0    header check
+22-     ...     payload, DATA only
+======  ======  =========================================================
+
+The frame types are listed below with the meaning of their sequence
+field.
+
+=====  =====  ==============================================================
+Code   Type   Sequence field
+=====  =====  ==============================================================
+0      DATA   the frame's own sequence
+1      ACK    the highest sequence received in order (expected - 1)
+2      NAK    the first missing sequence (expected)
+3      SYNC   the sequence the receiver must expect next
+4      SKIP   the sender's oldest sequence still tracked (its next
+              sequence if none)
+5      REPLY  the sequence of the SYNC or SKIP that it answers
+=====  =====  ==============================================================
+
+Codes 6 to 15 and versions other than 1 are header errors.
+
+5.3 Header check
+----------------
+
+The header check is the ones' complement of the 16-bit ones' complement
+sum of the three big-endian words at bytes 14-15, 16-17 and 18-19. A
+receiver sums the four words at bytes 14 to 21 in ones' complement
+arithmetic and accepts the header when the sum is 0xFFFF. For example,
+DATA of flow 5 with sequence 1 and length 256 has the words 0x1005,
+0x0001 and 0x0100, whose sum is 0x1106, so the check is 0xEEF9.
+
+5.4 Frame sizes and payload alignment
+-------------------------------------
+
+A DATA frame has ceil((22 + length) / 4) words, at most 75 words for the
+largest RapidIO packet of 276 bytes. ACK, NAK, SYNC, SKIP and REPLY
+frames have six words, the last with ``tkeep`` = 0011. The block never
+pads. The MAC pads short frames, so a received frame can be longer than
+its length field gives, and the words beyond it are ignored.
+
+Payload byte i is frame byte 22 + i. RapidIO word j, lane b, is payload
+byte 4j + b. The payload therefore starts in lanes 2 and 3 of frame
+word 5, and both directions realign it by two lanes.
+
+6. Register map
+===============
+
+The AHB-Lite slave decodes ``ahb_haddr[12:0]``. Every access is a
+32-bit word. The map is summarized below. doc/interface.rst, section 4,
+gives every field, its access and its reset value.
+
+==============  ===============  ====  ================================================
+Address         Name             Acc.  Content
+==============  ===============  ====  ================================================
+0x000           ID               RO    0x4A450001
+0x004           CONTROL          RW    TX_ENABLE, RX_ENABLE
+0x008           STATUS           RO    INIT_DONE
+0x00C           ETHERTYPE        RW    EtherType of every frame
+0x010, 0x014    SRC_MAC_LO, _HI  RW    this port's MAC address
+0x018           ACK_CONFIG       RW    ACK threshold and holdoff
+0x01C           TIMER_CONFIG     RW    tick prescaler, timeout, try limit, SYNC retry
+0x020           IRQ_STATUS       W1C   interrupt causes
+0x024           IRQ_ENABLE       RW    interrupt mask
+0x028, 0x02C    STAGE_LO, _HI    RW    staging register for flow entries
+0x030-0x04C     TX_FLOW_ENABLE   RW    one enable bit per transmit flow
+0x080-0x0C4     STAT 0 to 17     RO    32-bit saturating counters
+0x800-0xFFC     TXFLOW 0 to 255  RW    transmit flow table, 8 bytes per entry
+0x1000-0x17FC   RXFLOW 0 to 255  RW    receive flow table, 8 bytes per entry
+==============  ===============  ====  ================================================
+
+7. Units
+========
+
+7.1 Stream ports and FIFOs
+--------------------------
+
+Every stream port runs at one word per cycle of its clock. Every output
+comes from a flop, and no combinational path runs from an input to an
+output. A slave port (``rio_rx``, ``eth_rx``) has a two-entry skid buffer
+with a registered ``tready``. A master port (``eth_tx``, ``rio_tx``) has
+an output register that loads on the raw ``tready``.
+
+Each stream port crosses into core_clk through an asynchronous FIFO of
+16 entries with Gray pointers (``u_rio_rx_fifo``, ``u_eth_rx_fifo``,
+``u_eth_tx_fifo``, ``u_rio_tx_fifo``). The write side of
+``u_rio_tx_fifo`` can hold one entry unpublished. The receive path uses
+this to keep a cut-through packet's last word until the frame's status
+is known, and then publishes it with ``tuser`` set or clear.
+
+7.2 Encapsulator (u_encap)
+--------------------------
+
+The encapsulator stores each packet in the retransmit window before it
+is sent, because the header's length and check are known only at
+``tlast``. For each packet from ``u_rio_rx_fifo`` it does the following:
+
+1. It takes the first word only when the tracker reports 75 free words
+   of window and a free descriptor. The packet is enabled if
+   CONTROL.TX_ENABLE and the flow's TX_FLOW_ENABLE bit are set at that
+   word. A disabled packet is consumed at full rate and discarded
+   (IRQ_STATUS bit 5).
+2. It reads the transmit flow entry at ``tdest`` (destination MAC and
+   next sequence) and locks the entry until its write-back.
+3. It writes the payload, realigned by two lanes, behind six header
+   words, with byte masks for the split lanes.
+4. At ``tlast`` it writes the 22-byte header in seven cycles and commits
+   the frame to the tracker, which takes only the words the frame uses.
+   Only then is the incremented next sequence written back. The
+   write-back is granted before the next packet's lookup, so a
+   following packet of the same flow reads the new value.
+
+A packet longer than 276 bytes (a 70th word) is dropped at ``tlast``
+(OVERSIZE_DROPS, IRQ_STATUS bit 3). Nothing was committed for it, so it
+uses no descriptor, no window space and no sequence number. A 256-byte
+packet takes 71 cycles, 64 for the payload and 7 for the header, and
+becomes a 70-word frame.
+
+7.3 Retransmit tracker (u_retx)
+-------------------------------
+
+The tracker holds ``N_TRACK`` descriptors (24 by default, section 12).
+Each holds the frame's flow, sequence, window start and length, and its
+state: valid, unsent, held, try count and timer. Descriptors and window
+space are used in ring order. Space is freed from the oldest descriptor
+once it is retired and no read of its frame is open, so a descriptor
+retired out of order frees its space only when every older one is
+freed.
+
+The tracker acts on these events:
+
+- ACK (f, a) retires, in the cycle after it reaches the tracker, every
+  valid, sent descriptor of flow f whose sequence s satisfies
+  (a - s) mod 2^16 < 2^15.
+- NAK (f, s) requests a replay of the sent descriptor of flow f with
+  sequence s, if there is one.
+- A sent frame's timer expires at the TIMEOUT-th tick after the send. A
+  scan that visits one descriptor per cycle then requests its replay
+  (TIMEOUTS).
+- An expired descriptor whose frame has been sent TRY_LIMIT times is
+  given up instead. It is retired and counted (TIMEOUTS, GIVE_UPS,
+  IRQ_STATUS bit 0), and its flow gets a SKIP (section 7.4).
+
+Replays go before new frames. New frames leave in ring order, so the
+frames of one flow leave in sequence order. A tick is one pulse every
+PRESCALE core cycles. The tracker generates it and the acknowledgment
+scheduler uses it too.
+
+7.4 SYNC and SKIP
+-----------------
+
+The tracker keeps a table of 8 entries, at most one per flow, for SYNC
+and SKIP frames that await a REPLY. An entry holds flow, sequence, kind
+and a retry timer. Its frame is sent once and resent every
+16 x SYNC_RETRY ticks until a REPLY with the same flow and sequence
+arrives, which closes the entry.
+
+- SYNC. A flow is unsynchronized after reset and while its
+  TX_FLOW_ENABLE bit is clear. Its next committed DATA opens a SYNC entry
+  carrying that DATA's sequence, and the commit waits while the table is
+  full. The DATA, and every later DATA of the flow, is held and not sent
+  until the REPLY arrives. While the SYNC entry is open, ACK and NAK
+  frames of the flow are ignored. A lost SYNC therefore delays the flow
+  and loses nothing, no DATA is retired by an acknowledgment meant for
+  an older sequence, and no DATA can be delivered before a SYNC copy
+  that would move the receiver back. Replays of frames sent before the
+  SYNC are not held.
+- SKIP. A give-up needs the receiver to move past the lost frame, and a
+  SKIP takes the place of the SYNC that would otherwise follow. At a
+  give-up the flow gets a SKIP entry with its oldest sequence still
+  tracked, or its next sequence if it has none. If the flow already has
+  an open entry, that entry takes the new sequence and keeps its kind.
+  The flow stays synchronized, so its next DATA opens no SYNC, and it is
+  sent after the SKIP because SYNC and SKIP frames go before DATA
+  (section 7.5). ACK and NAK of the flow are honoured while a SKIP is
+  open. The receiver moves its expected sequence forward to the SKIP's
+  sequence, never back, so frames still tracked are not skipped and only
+  the frames given up are lost. A give-up that needs a new entry while
+  the table is full waits for a later scan.
+
+7.5 Transmit arbiter (u_txsend)
+-------------------------------
+
+The arbiter sends whole frames into ``u_eth_tx_fifo`` in this priority
+order: ACK, NAK and REPLY from the acknowledgment scheduler, then SYNC
+and SKIP from the tracker, then replays, then new DATA. DATA frames are
+read from the window on its port B at one word per cycle while the
+encapsulator writes the next packet on port A. Control frames are built
+from registers, with the destination MAC of the flow's transmit entry.
+The next frame is chosen when six or fewer words of the current one
+remain, so a control request that arrives during a long frame goes
+first. Frames follow each other without a gap, and ``eth_tx_tvalid``
+never falls inside a frame.
+
+7.6 Receive parser, acknowledgment scheduler and reorder buffer
+---------------------------------------------------------------
+
+The parser pops each frame from ``u_eth_rx_fifo``. While
+CONTROL.RX_ENABLE is 0 at a frame's first word, the frame is popped and
+dropped with no count but RX_WORDS. Otherwise the frame is accepted only
+when all of these hold:
+
+- the destination MAC equals SRC_MAC;
+- the EtherType equals ETHERTYPE;
+- the version is 1 and the type is 0 to 5;
+- the header check passes;
+- for DATA, SYNC and SKIP, the flow's receive entry has ENABLE (bit 48)
+  set (ACK, NAK and REPLY serve this port's transmit flows and are
+  accepted whatever the receive enable);
+- for DATA, the length is 1 to 276 and the frame has at least
+  ceil((22 + length) / 4) words, and for other types the length is 0.
+
+A frame that fails a check is dropped and counted (HEADER_ERRORS,
+IRQ_STATUS bit 1) with no acknowledgment. A frame that ends with
+``eth_rx_tuser`` = 1 is dropped and counted (FRAME_ERRORS, IRQ_STATUS
+bit 4). ``eth_rx_tkeep`` is not used, since the length field gives the
+payload.
+
+The receive entry holds the flow's expected sequence e (bits 15:0) and a
+flag that a NAK for e has been scheduled (bit 16). An accepted frame is
+classified once, by the first rule that matches, with ahead meaning
+(s - e) mod 2^16 in 1 to 2^15 - 1 and behind meaning 2^15 or more:
+
+- DATA that a slot already holds, or behind e, is a duplicate. It is
+  dropped, counted (DUPLICATES) and acknowledged at once.
+- DATA with sequence e, while the flow has no release pending and the
+  RapidIO FIFO's write side has no owner, is cut through to
+  ``u_rio_tx_fifo`` and e advances at the frame's end.
+- Other DATA is written to a free reorder slot, and its flow becomes
+  release-pending. With no slot free it is dropped (SLOT_DROPS,
+  IRQ_STATUS bit 2). Either way, DATA ahead of e schedules one NAK for e
+  per gap (GAPS), and none while the flow is release-pending.
+- ACK, NAK and REPLY go to the tracker.
+- SYNC sets e to its sequence, frees every slot of the flow, counts the
+  forward distance (SYNC_SKIPPED) and is answered by a REPLY.
+- SKIP sets e to its sequence only if that is ahead. It frees the slots
+  behind the new e, reruns the reorder compare, counts the forward
+  distance and is answered by a REPLY.
+
+The acknowledgment scheduler holds 16 entries, one per flow, each owing
+any of an ACK, a NAK and a REPLY. A flow's ACK is due after THRESHOLD
+in-order frames, counted from cut-through and release, or HOLDOFF ticks
+after the first of them, and a duplicate makes it due at once. NAK and
+REPLY are due at once. Due entries are served in round-robin order,
+REPLY before NAK before ACK. An ACK carries e - 1, read from the receive
+table when the frame is built.
+
+The reorder buffer has ``N_TRACK`` slots of 72 words each. Each slot is
+tagged valid, open, check, flow, sequence and length. A release engine
+takes one flow at a time, reads its e, and compares all tags against
+(f, e) at once. A match is released to the RapidIO FIFO at one word per
+cycle, e advances and the compare repeats. A miss ends the flow's
+release. The compare reruns after every good slot write and every
+change of e. A flow stays release-pending while it has a slot that
+waits for a compare, an open slot write, or the engine's work. Every
+change of e frees the flow's slots that lie behind the new e, so no
+stale slot survives a sequence wrap. One multiplexer feeds
+``u_rio_tx_fifo`` and changes owner only between packets.
+
+7.7 Flow tables (u_txflow, u_rxflow)
+------------------------------------
+
+Each table is one single-port 256x64 SRAM. ``u_txflow`` serves the
+encapsulator first, then the tracker, then the registers. ``u_rxflow``
+serves the parser first, then the acknowledgment scheduler, then the
+registers. Each field is owned either by software or by the unit:
+
+- Transmit entry: bits 47:0 destination MAC (software), 63:48 next
+  sequence (unit).
+- Receive entry: bits 15:0 expected sequence and bit 16 NAK scheduled
+  (unit), bits 47:17 reserved (unit, never written), bit 48 ENABLE
+  (software), bits 63:49 reserved (software, stored).
+
+A unit writes only its own fields, through the macro's bit mask.
+Software writes a whole entry in one cycle from the staging register. A
+commit always writes the software fields. It writes the unit fields
+only while the flow is disabled and has nothing in flight (no valid
+descriptor for a transmit entry, no reorder slot for a receive entry).
+Otherwise they keep their values, so a commit never rolls back a live
+sequence. A commit waits while a unit holds a read-modify-write of the
+same entry open, and is itself a read-modify-write that holds off the
+units' requests for that entry until its write.
+
+After reset both tables are cleared in 256 core cycles, and
+STATUS.INIT_DONE rises.
+
+7.8 Registers and statistics (u_regs)
+-------------------------------------
+
+The AHB-Lite slave runs on fab_clk. Configuration is held in fab_clk
+flops and read by core_clk logic over the synchronous 1:2 crossing. The
+18 statistics counters are 32 bits wide, count in core_clk and saturate
+at 0xFFFFFFFF. doc/interface.rst, section 4, defines each counter, the
+interrupt and the order of colliding requests.
+
+8. Limits and errors
+====================
+
+8.1 Transmit side
+-----------------
+
+The table gives the behaviour at each transmit limit.
+
+===============================  ================================================  =====================
+Condition                        Behaviour                                         Count, interrupt
+===============================  ================================================  =====================
+No free descriptor               encapsulator waits, ``rio_rx`` backs up            none
+Window space under 75 words      encapsulator waits                                none
+SYNC table full                  a commit or give-up that needs an entry waits     none
+Packet over 276 bytes            dropped, nothing committed, no sequence used      OVERSIZE_DROPS, bit 3
+Flow or TX_ENABLE disabled       packet discarded                                  bit 5
+NAK for a sequence not held      ignored                                           RX_NAKS
+ACK or NAK during a SYNC entry   ignored                                           RX_ACKS or RX_NAKS
+DATA of an unsynchronized flow   held until the REPLY to its SYNC                  none
+Timer expiry                     frame replayed                                    TIMEOUTS, RETRANSMITS
+Try limit passed                 descriptor retired, SKIP entry                    GIVE_UPS, bit 0
+Sequence wrap                    modular compare over 2^16, window 2^15            none
+Ethernet transmit FIFO full      words wait in the arbiter, frames stay whole      none
+RapidIO receive FIFO full        ``rio_rx_tready`` falls                            none
+===============================  ================================================  =====================
+
+8.2 Receive side
+----------------
+
+The table gives the behaviour at each receive limit.
+
+===============================  ================================================  =====================
+Condition                        Behaviour                                         Count, interrupt
+===============================  ================================================  =====================
+Header check or field fails      frame dropped, no acknowledgment                  HEADER_ERRORS, bit 1
+``eth_rx_tuser`` = 1             frame dropped                                     FRAME_ERRORS, bit 4
+Lost DATA (gap)                  later frames go to slots, NAK once per gap        GAPS
+Duplicate DATA                   dropped, acknowledged again                       DUPLICATES
+All slots full                   frame dropped, sender recovers by NAK or timeout  SLOT_DROPS, bit 2
+ACK queue full, ACK owed         request dropped, queued ACKs made due             none
+ACK queue full, NAK or REPLY     the parser waits, so neither is lost              none
+CONTROL.RX_ENABLE = 0            frame popped and dropped                          RX_WORDS only
+Frame ends inside the header     frame dropped                                     HEADER_ERRORS, bit 1
+Sequence wrap                    stale slots freed at every change of e            none
+RapidIO transmit FIFO full       cut-through and release wait (section 8.4)        none
+Ethernet receive FIFO full       ``eth_rx_tready`` falls                            none
+SYNC                             e set, slots freed, REPLY                          SYNC_SKIPPED
+SKIP                             e moved forward only, slots behind freed, REPLY   SYNC_SKIPPED
+===============================  ================================================  =====================
+
+8.3 Errors during cut-through
+-----------------------------
+
+A cut-through frame's last RapidIO word is held unpublished until the
+frame ends. If the frame ends with ``eth_rx_tuser`` = 1, the word is
+published with ``rio_tx_tuser`` = 1 (discard) and e does not advance.
+The sender's replay then delivers the packet again.
+
+8.4 RapidIO backpressure
+------------------------
+
+If a cut-through stalls on a full RapidIO FIFO while the Ethernet
+receive FIFO is also full, the rest of the frame is dropped. The held
+last word is published with ``rio_tx_tuser`` = 1, e does not advance, and
+parsing continues. The frame is not counted, and the sender recovers it
+through the next NAK or its timeout. ACK and NAK frames behind it
+therefore keep reaching the tracker however long ``rio_tx_tready`` stays
+low, and the transmit direction cannot deadlock on the receive
+direction.
+
+8.5 Register writes under traffic
+---------------------------------
+
+Configuration registers take effect in core_clk one core cycle after
+the write's data phase. A frame's header fields are read when its
+header is built, so a frame built between the writes of SRC_MAC_LO and
+SRC_MAC_HI carries half of each. Software changes ETHERTYPE and SRC_MAC
+only with CONTROL.TX_ENABLE and RX_ENABLE clear. Flow-table commits
+follow the ownership rule of section 7.7 at any time.
+
+9. Port timing
+==============
+
+Port budgets count from the clock edge at the clock pin. The table
+gives them for both modes.
+
+=====================  ===========  ================  ================  ============
+Interface              Clock        Input valid       Output required   Hold
+=====================  ===========  ================  ================  ============
+Ethernet streams       eth_*_clk    5.8 ns after      5.8 ns before     in 0.4 ns,
+                                    the edge          the next edge     out 0.3 ns
+RapidIO streams        rio_clk      4.5 ns after      4.5 ns before     in 0.4 ns,
+                                                      the next edge     out 0.3 ns
+AHB-Lite, irq, reset,  fab_clk      9.2 ns after      8.3 ns before     in 0.4 ns,
+scan                                                  the next edge     out 0.3 ns
+=====================  ===========  ================  ================  ============
+
+Inputs are driven by ``sg13g2_buf_4`` and clock ports by ``sg13g2_buf_8``.
+Every output drives 20 fF. doc/plan.rst, section 5, derives the internal
+margins that follow from these budgets.
+
+10. Floorplan and power assumptions
+===================================
+
+The outline is an L. The south-east quarter of its bounding box belongs
+to the RapidIO PCS, which must touch the SerDes at the die edge, and is
+cut out of the block. The transmit direction runs east to west along the
+north arm and the receive direction west to east along the west arm.
+The retransmit window sits in the north-east quadrant, the reorder
+buffer in the south-west and the flow tables, registers and Ethernet
+FIFOs in the north-west. Starting utilization is 52%, and the outline is
+fixed at RTL freeze. doc/plan.rst, section 2, derives it.
+
+Signals route on Metal1 to Metal5. The block's grid uses Metal1 rails
+and TopMetal1 vertical straps, which are the block's supply pins, with
+Metal5 straps across the SRAMs. TopMetal2 belongs to the chip. For
+static IR the chip is assumed to run TopMetal2 straps east to west, 10
+µm wide, with one VDD and one VSS strap in every 100 µm of height. The block is fed
+only where such a strap crosses one of its TopMetal1 pins of the same
+net. The static drop is judged from those crossings against 3% per
+rail.
+
+11. Throughput and latency
+==========================
+
+11.1 Throughput
+---------------
+
+Each direction moves one 32-bit word per core cycle, 3.84 Gb/s. Each
+stream port moves one word per cycle of its 78.125 MHz clock, 2.5 Gb/s,
+equal to the line. The core therefore never limits the line. The margin
+of 1.34 Gb/s per direction is what lets a repaired gap drain from the
+reorder buffer while new frames continue to arrive, and what lets
+replays and control frames share the transmit direction with new data.
+
+The bench run ``test=saturate`` measures it with the four port clocks at
+4 ns, so that the core is the slowest part. It sends back-to-back
+packets of 256 bytes both ways (70-word frames) with acknowledgments
+looped back, and prints ``FIGURE eth_words_per_kcycle N``, the lower of
+words sent on ``eth_tx`` and words accepted on ``eth_rx`` per 1000 core
+cycles over at least 4,000 steady core cycles. The target is at least
+950. The encapsulator needs 71 cycles for a 70-word frame, so the
+transmit direction's own ceiling for this traffic is 986.
+
+11.2 Cut-through latency
+------------------------
+
+The first RapidIO word of an in-order DATA frame reaches the write side
+of ``u_rio_tx_fifo`` at most 13 core cycles after the frame's first word
+leaves ``u_eth_rx_fifo``. The bound holds for every cut-through frame and
+is checked by an assertion in the parser on every bench run. A frame
+that finds a release holding the RapidIO FIFO's write side takes the
+slot path instead (section 7.6), and the bound does not apply to it.
+
+The table derives the path's latency, counting core cycles from the
+pop of frame word 0 at edge 0, with the whole frame already in
+``u_eth_rx_fifo``. spec/rx_side.rst gives the parser's pipeline in full.
+
+=====  =====================================================================
+Edge   Step
+=====  =====================================================================
+0      word 0 popped
+3      word 3 popped, flow (byte 15) known
+4      receive flow entry read granted (the parser owns the table's first
+       port)
+5      word 5 popped, the header check's last word
+6      header check decided, receive entry registered, word 6 popped
+7      sequence compared with e, first RapidIO word registered from words
+       5 and 6
+8      decision registered, write side claimed
+9      first RapidIO word pushed to ``u_rio_tx_fifo`` with the hold bit
+=====  =====================================================================
+
+The path therefore takes 9 cycles, with 4 cycles of margin in the
+bound. At the line rate a word arrives every 1.536 core cycles, word 6
+arrives at most 10 cycles after word 0, and the push comes at most 12
+cycles after it.
+
+The parser's assertion counts the cycles of every cut-through frame and
+fails above 13. It does not count cycles in which the parser waits for
+words 1 to 6 from an empty receive FIFO, in which the RapidIO FIFO is
+not ready for the first word, or in which word 3 waits for the previous
+frame's table write. These waits belong to the stimulus and the far
+side, and the count measures the path alone.
+
+11.3 Other latencies
+--------------------
+
+A frame waits for its FIFO crossings: two or three cycles of the
+destination clock for each Gray pointer synchronizer, and one cycle at
+each skid buffer and output register. The transmit direction is store
+and forward, so a DATA frame's first word leaves ``eth_tx`` only after
+its packet's last word entered ``rio_rx``.
+
+12. Sizing
+==========
+
+``N_TRACK`` sets both the number of descriptors and the number of reorder
+slots. It is 24 as planned and may lie between 16 and 28. It is set once
+after the first synthesis, to the value whose instance count comes
+nearest to 31,000, and never outside that range. The first synthesis
+at 24 gave 47,442 instances, so the value is still open.
+
+The range follows from the memories and the link:
+
+- Reorder buffer: N_TRACK slots of 72 words must fit in 2048 words, so
+  N_TRACK is at most 28.
+- Window: a packet reserves 75 words, so 2048 words hold 27 packets of
+  the largest size. At 28 descriptors the window, not the descriptors,
+  limits the largest packets.
+- Link: at 2.5 Gb/s a frame of 256 payload bytes (278 bytes plus 24
+  bytes of preamble, frame check and gap) takes 0.97 µs on the line.
+  24 descriptors keep the line busy while the acknowledgment round trip
+  stays under 23 µs. With the reset values, an ACK leaves after 4
+  frames (3.9 µs) or after 8 ticks (6.7 µs), which leaves over 16 µs for
+  the chip and the far end.
+- Sequence space: at most 28 frames per flow are in flight, far below
+  the 2^15 window of the modular compare.
+
+13. Targets
+===========
+
+The table states every target and the check that judges it.
+
+==================================  ============================================  ==========================
+Target                              Value                                         Judged by
+==================================  ============================================  ==========================
+Setup, func, slow (1.08 V, 125 C)   slack >= 0 with 5% OCV, uncertainty 3%        signoff slack
+                                    of each period
+Hold, both modes, slow, typical     slack >= 0, uncertainty 50 ps                 signoff slack
+and fast (1.32 V, -40 C)
+Hold buffers                        under 8% of standard-cell area                own script
+Skew per domain                     0.6 ns                                        own script
+Insertion                           core_clk 3.0 ns, others 2.7 ns, core_clk      own script
+                                    and fab_clk within 0.3 ns of each other
+Static IR drop                      3% per rail, from the TopMetal2 crossings     signoff ir
+Utilization                         52% at the start, outline fixed at RTL        own script
+                                    freeze
+Scan chains                         12 chains within 10% of each other            own script
+Instances                           about 31,000 with 10 SRAM macros              signoff size
+Throughput                          at least 950 words per 1000 core cycles       test=saturate
+Cut-through latency                 13 core cycles                                parser assertion, every
+                                                                                  bench run
+Port budgets                        section 9                                     signoff sdc and slack
+==================================  ============================================  ==========================
