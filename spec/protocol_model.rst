@@ -1,0 +1,322 @@
+=====================================================================
+Jota-ERB link protocol model
+=====================================================================
+
+The ordering and replay rules of the link (sequence numbers, cumulative
+ACK, NAK, timeout replay, SYNC, SKIP, REPLY and the reorder slots) are
+model-checked in two Murphi models under ``murphi/``. ``erb_link.m``
+holds the messages between one sender and one receiver. ``erb_rxpipe.m``
+holds the receive pipeline cycle by cycle, where the parser reads the
+receive flow table and writes it back later. Both are checked by
+explicit-state search (rumur), and ``make model`` runs them outside CI.
+
+Seven rules of spec/units.rst sections 6.5 to 6.8 and of the
+architecture plan ("Units and pipeline") fail in the models as first
+written. Section 4 gives each with its counterexample and the rule that
+corrects it. The models run with the corrected rules and pass.
+
+1. Properties
+=============
+
+Both models check these properties in every reachable state. A failed
+assertion stops the run with the shortest trace found.
+
+- Data. Every packet reaches RapidIO at most once and in order per
+  flow. A packet is skipped only if it was counted lost (give-up or a
+  reset of the sender). A descriptor is retired by an ACK only after
+  its packet reached RapidIO.
+- Ownership. No two descriptors, and no two reorder slots, hold the same
+  flow and sequence.
+- Order. A reorder slot holds only sequences ahead of the flow's
+  expected sequence once the flow's compare has settled, so no stale
+  slot survives (DR-3).
+- One writer. Only the cut-through path or the release engine writes the
+  RapidIO FIFO at a time, and each only between packet boundaries
+  (DR-4).
+- Deadlock. Every state has an enabled transition (stuck-state check,
+  with timeouts enabled while a descriptor is valid).
+- Quiet link. Once no descriptor, no SYNC or SKIP entry, no frame in
+  flight and no owed control frame remain, the receiver's expected
+  sequence and the sender's confirmed sequence equal the sender's next
+  sequence. A state that breaks this cannot be repaired by any later
+  frame, so the check stands in for liveness (section 3).
+
+2. Models and sizes
+===================
+
+The sizes are the smallest at which the requests collide: two
+descriptors or slots contend, sequence numbers wrap, and a stale frame
+can sit behind a newer one on the link.
+
+The following table gives each passing run of ``make model`` on this
+machine (4 threads for ``link``, rumur 2025.02.02).
+
+====================  ===========================================  ===========  ========
+Run                   Size                                          States       Time
+====================  ===========================================  ===========  ========
+link                  sequences mod 8 (half window 4), 1 flow,      5,560,744    131 s
+                      2 descriptors, 2 slots, try limit 1, link
+                      depth 2 forward and 1 back, 1 sender reset
+rxpipe                sequences mod 4 (half window 2), 2 flows,     994,455      10 s
+                      2 slots, frames of 1 or 2 payload words,
+                      frame errors, RapidIO FIFO back-pressure
+rxpipe_alternative    as rxpipe, alternative fix (section 4.7)      1,207,047    12 s
+====================  ===========================================  ===========  ========
+
+2.1 Messages (erb_link.m)
+-------------------------
+
+The sender holds the descriptors (allocated in ring order), the flow's
+next and confirmed sequence, and one SYNC/SKIP entry per flow. The
+receiver holds the expected sequence, the reorder slots, the NAK-once
+flag and the owed ACK, NAK and REPLY. The link is lossy and in order in
+each direction, and a frame can be lost at any time. Duplicates arise
+from replays. Timeouts and SYNC/SKIP retries fire at any time while
+armed, so early timeouts are covered. ACK and NAK carry the expected
+sequence read when the frame is built. A sender reset clears the
+descriptors and restarts at sequence 0 with a SYNC entry.
+
+A frame of a type that the receiving side never takes (an ACK at the
+receiver, DATA at the sender) is an error. ACK, NAK and REPLY that match
+nothing are legal and ignored, because losses and replays produce them.
+
+2.2 Receive pipeline (erb_rxpipe.m)
+-----------------------------------
+
+One rule is one core cycle. The parser pops a header, reads the flow
+entry (granted in that cycle, data registered at the next edge and used
+in the cycle after, section 6.3 of spec/units.rst), decides, and moves
+one payload word a cycle. A cut-through frame writes the table back in
+the cycle after its last word, and that write has the port before the
+next header read. The release engine moves one word a cycle when the
+RapidIO FIFO accepts it and writes the new expected sequence through
+the same port. The tag compare runs for one flow a cycle while the
+write side is free. The far sender is abstract: it sends new DATA
+within half a window of the delivered packets and replays any of the
+last two sequences.
+
+3. What the models leave out
+============================
+
+- Liveness is not checked by rumur's liveness pass, which did not
+  finish within five minutes at these sizes. The quiet-link invariant
+  and the stuck-state check stand in for it. A livelock in which frames
+  keep flowing without progress is not excluded.
+- erb_link.m has one flow. Two flows with sequences mod 8 ran past five
+  minutes (over 19 million states, unfinished). Flows interact only in
+  shared descriptors and slots and on the RapidIO FIFO, and the two-flow
+  receive side is covered by erb_rxpipe.m.
+- Packet identity counts modulo 4 in erb_link.m, with at most three
+  packets of a flow owed or counted lost at once. A duplicate older than
+  four packets would go undetected.
+- A REPLY is assumed to arrive before the sender sends half a sequence
+  space of new frames: new DATA waits while a REPLY is owed or in
+  flight. Real latency is microseconds against 32,768 frames.
+- erb_link.m stores each state relative to the sender's next sequence
+  and the first undelivered packet (rotation symmetry). A sender reset
+  then restarts at any sequence against the receiver, which contains
+  the restart at 0.
+- Not modelled: header checks, flow enable and the commit rule of the
+  flow tables, the acknowledgment threshold and holdoff (an ACK can be
+  sent at any time), the slot-full drop in erb_rxpipe.m, SKIP frames
+  and SYNC in erb_rxpipe.m, the transmit side's window memory, the
+  cut-through abort on a full Ethernet receive FIFO, and register
+  access to the tables.
+
+4. Findings
+===========
+
+Each finding gives the rule as first written, the shortest
+counterexample found, and the rule that corrects it. ``make model``
+reproduces every counterexample with the first rule (run name in
+brackets). Each is written as a directed test in ``tests/cases``.
+
+4.1 A SYNC retry after DATA replays delivered packets
+------------------------------------------------------
+
+Rule as written (section 6.7): while a flow has a SYNC entry, its DATA
+frames are sent and only ACKs after the REPLY retire them.
+[link_sync_retry]
+
+Counterexample (sequences mod 8):
+
+#. The sender sends SYNC(0), then DATA 0, then SYNC(0) again on its
+   retry timer.
+#. The receiver takes SYNC(0), delivers DATA 0 and expects 1.
+#. The receiver takes the second SYNC(0) and expects 0 again.
+#. DATA 0 is replayed on timeout and delivered a second time.
+
+Rule: a flow with a SYNC entry sends no DATA, new or replayed, until the
+REPLY arrives. The in-order link then delivers every earlier SYNC copy
+ahead of the first DATA.
+
+4.2 Give-ups let the sender run past half the sequence space
+------------------------------------------------------------
+
+Rule as written: descriptors are the only limit on new DATA. A give-up
+frees a descriptor without the receiver moving. [link_window]
+
+Counterexample (sequences mod 8, try limit 1): DATA 0 and DATA 1 are
+given up while their replayed copies are still on the link, so no ACK
+moves the sender. The receiver, still expecting 0, sends ACK 7. It then
+takes the late copies and DATA 2 and 3 and expects 4. The sender has
+reached sequence 4 when ACK 7 arrives. Under the half-window compare
+ACK 7 covers sequence 4 and retires it, though DATA 4 never arrived. At full size the
+same happens after a link outage in which more than 32,768 frames of a
+flow are given up: the returning DATA looks behind the receiver's
+expected sequence, is dropped and re-acknowledged, and the ACK retires
+descriptors whose packets are lost without a count.
+
+Rule: the tracker keeps a confirmed sequence per flow (the last ACK plus
+one, or the sequence of an answered SYNC or SKIP, taken only when it
+lies between confirmed and next). A flow sends new DATA only while
+(next + 1 - confirmed) mod 2^16 < 2^15.
+
+4.3 A stale REPLY satisfies the SYNC after a reset
+--------------------------------------------------
+
+Rule as written: after reset the sender sends SYNC(0) and accepts any
+REPLY(0). [link_reset_reply]
+
+Counterexample: SYNC(0) is sent twice before a reset. The receiver
+answers the first, and the answer to the second is still owed when the
+sender resets and sends its new SYNC(0). A DATA 0 sent before the reset
+is delivered, so the receiver expects 1. The old REPLY(0) arrives and
+closes the new entry, and the new SYNC(0) is lost. The sender's next
+DATA 0 then looks behind, is dropped and re-acknowledged, and the ACK
+retires it.
+
+Rule: after reset, a flow's first SYNC waits a quiet time of one SYNC
+retry period (SYNC_RETRY x 16 ticks), and every REPLY, ACK and NAK
+received meanwhile is discarded. The integration notes must require the
+link's round trip, including the far end's control-frame queue, to be
+shorter than that time. The model removes everything in flight and
+owed at a reset.
+
+4.4 SKIP carries a sequence that the receiver has already passed
+----------------------------------------------------------------
+
+Rule as written (section 6.7): at a give-up the flow gets a SKIP entry
+with its oldest still-tracked sequence, and a REPLY with that sequence
+retires it. [link_skip_stale]
+
+Counterexample: DATA 0 is delivered and its ACK is in flight. DATA 1
+is given up, and SKIP(0) is made from descriptor 0, which is still
+tracked. The ACK then retires descriptor 0, SKIP(0) reaches a receiver
+expecting 1 and changes nothing, and its REPLY(0) closes the entry. The
+receiver waits on sequence 1, which the sender no longer tracks. The
+next packet of the flow then goes to a slot, its NAK is ignored, and it
+is given up as well.
+
+Rule: a SKIP entry records the highest sequence given up. Each SKIP frame
+carries the flow's oldest tracked sequence (next if none) at the time it
+is sent. A REPLY retires the entry only if it echoes the oldest tracked
+sequence as it stands on arrival, and that sequence lies past every
+sequence given up.
+
+4.5 A reset of the receiving end breaks the far sender's state
+--------------------------------------------------------------
+
+Rule as written: after reset the receive flow table is cleared to
+expected 0, and only the reset end's own transmit flows send SYNC.
+[link_receiver_reset]
+
+Counterexample: the far sender is at sequence 1 when the receiver resets
+to expected 0, and nothing tells the sender. At full size, a sender at a
+sequence 2^15 or more ahead of 0 sees every DATA dropped as behind and
+re-acknowledged with ACK 0xFFFF, which retires its descriptors without
+delivery. Below 2^15 the frames go to slots and the flow recovers only
+through give-ups.
+
+Rule: after reset every receive flow is unsynchronized. It drops DATA
+without an ACK or NAK, takes a SYNC, and takes a SKIP as a SYNC. The far
+sender then gives up and sends SKIP, and the flow resumes with the
+losses counted. Open point: a packet delivered just before the reset
+can then be delivered once more, because SKIP carries the oldest
+tracked sequence, which can be one the receiver delivered before its
+ACK was lost. The model run with this rule fails the at-most-once check
+for that reason [link_receiver_reset_unsynchronized]. Exactly-once delivery across a reset of the receiving
+end needs a frame by which the reset end asks the far sender to give up
+its descriptors and send SYNC. This is a change to the frame format.
+
+4.6 The parser decides on an expected sequence that a release has moved
+-----------------------------------------------------------------------
+
+Rule as written (architecture plan, erb_rxparse and erb_reorder): DATA
+whose sequence equals the expected sequence read from the table is cut
+through when the flow is not release-pending, and a flow stays
+release-pending until the compare misses and no slot write is open.
+[rxpipe_stale_decision]
+
+Counterexample (flow 0, one-word frames, cycle by cycle):
+
+#. DATA 0 is cut through and ends in error, so expected stays 0.
+#. DATA 1 is written to slot 0. Its compare misses and the flow is no
+   longer release-pending.
+#. DATA 0 is replayed and cut through. Its write-back sets expected 1,
+   and the compare starts the release of slot 0.
+#. A replay of DATA 1 pops its header. The table read returns 1.
+#. In the next cycle the release ends, expected becomes 2, the compare
+   misses, and the flow leaves release-pending.
+#. The parser decides with expected 1, sees the flow idle and the
+   write side free, and cuts DATA 1 through a second time.
+
+Rule: the parser's decision uses the flow's newest expected sequence. An
+expected sequence written for the frame's flow between the table read
+and the decision (cut-through write-back or release) is forwarded to
+the decision. With this bypass alone the rules as written pass
+(run ``rxpipe``).
+
+4.7 A stale frame written to a slot outlives the release
+--------------------------------------------------------
+
+Rule as written (DR-3): every release frees the flow's slots behind the
+new expected sequence. [rxpipe_stale_slot]
+
+Counterexample: as 4.6 up to step 4, but the release ends in the cycle
+of the decision, while the flow is still release-pending. DATA 1 goes to
+the slot path, finds no slot holding sequence 1 (slot 0 was freed by the
+release) and is written to slot 0. Its compare then misses against
+expected 2. The slot holds sequence 1 behind expected 2 and stays until
+the flow's next release. With no further gap it survives a sequence wrap
+and releases stale data.
+
+Rule: the bypass of 4.6 also closes this case. The alternative, checked
+as ``rxpipe_alternative``, keeps the decision as written and adds two
+rules: a flow stays release-pending until its released expected
+sequence is written to the table, and the good end of every slot write
+frees the flow's slots behind the expected sequence.
+
+5. Decisions taken in the models
+================================
+
+These points are not fixed by spec/units.rst or the architecture plan.
+The models take them as follows, and the RTL follows them unless the
+specification is changed.
+
+- A NAK replays its descriptor without counting a try. Only timeouts
+  count toward the try limit.
+- A NAK, ACK or REPLY that matches no descriptor or entry is ignored.
+- One SYNC/SKIP entry per flow. A further give-up updates the open
+  entry. A give-up during a SYNC entry keeps the SYNC and sets its
+  sequence to the oldest tracked sequence.
+- The receiver answers every SYNC and SKIP with a REPLY, also a SKIP
+  that does not move it. A second SYNC or SKIP before the REPLY is sent
+  replaces the owed REPLY's sequence.
+- A slot-full drop also schedules the gap's NAK, once per gap.
+- The release engine receives the flow and expected sequence with each
+  compare request and writes the released expected sequence to the
+  receive flow table through the parser's port. That write and the
+  cut-through write-back take the port before the next header read.
+- The cut-through write-back happens in the cycle after the frame's
+  last word, and a new header is popped only after it.
+
+6. Running
+==========
+
+``make model`` (or ``make -f murphi/model.mk``) builds every run into
+build/murphi/, compiles each verifier with ``-O2 -mcx16``, and runs it
+under a five-minute limit. A passing run must end with no error. Each
+counterexample run must end with its named property failing, and its
+trace is in build/murphi/<run>.log. A run that is cut off, does not
+compile or gives another result fails the target.
