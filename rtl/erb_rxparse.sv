@@ -15,6 +15,7 @@ module erb_rxparse (
   input  logic          eth_rx_valid,
   output logic          eth_rx_ready,
   input  logic [31:0]   eth_rx_data,
+  input  logic [3:0]    eth_rx_keep,
   input  logic          eth_rx_last,
   input  logic          eth_rx_user,
   input  logic          eth_rx_fifo_full,
@@ -23,11 +24,11 @@ module erb_rxparse (
   output logic          table_req,
   output logic          table_write,
   output logic [7:0]    table_flow,
-  output logic [16:0]   table_wdata,
-  output logic [16:0]   table_wmask,
+  output logic [17:0]   table_wdata,
+  output logic [17:0]   table_wmask,
   input  logic          table_grant,
   input  logic          table_rvalid,
-  input  logic [16:0]   table_rdata,
+  input  logic [17:0]   table_rdata,
   input  logic          table_rdata_enable,
   output logic          table_lock,
   output logic [7:0]    table_lock_flow,
@@ -122,6 +123,7 @@ module erb_rxparse (
   localparam logic [3:0] OUTCOME_SYNC         = 4'd7;
   localparam logic [3:0] OUTCOME_SKIP         = 4'd8;
   localparam logic [3:0] OUTCOME_FRAME_ERROR  = 4'd9;
+  localparam logic [3:0] OUTCOME_UNSYNCED     = 4'd10;
 
   localparam logic [1:0] OWNER_NONE   = 2'd0;
   localparam logic [1:0] OWNER_HEADER = 2'd1;
@@ -138,6 +140,7 @@ module erb_rxparse (
   logic [31:0] in_data_q;
   logic        in_last_q;
   logic        in_user_q;
+  logic [3:0]  in_keep_q;
   logic [6:0]  in_index_q;
   logic [6:0]  word_count_q;
   logic        pop;
@@ -177,6 +180,8 @@ module erb_rxparse (
   logic [15:0] context_expected_q;
   logic        context_nak_q;
   logic        context_enable_q;
+  logic        context_synced_q;
+  logic        patch_recent_q;
   logic        patch_valid_q;
   logic [15:0] patch_expected_q;
   logic        patch_now;
@@ -231,6 +236,9 @@ module erb_rxparse (
   logic        end_fired_q;
   logic        end_finish;
   logic [3:0]  final_outcome;
+  logic [3:0]  write_outcome;
+  logic [1:0]  last_lane;
+  logic        end_write_now;
   logic [3:0]  end_outcome_q;
   logic        end_write_pending_q;
   logic        end_event_pending_q;
@@ -251,8 +259,8 @@ module erb_rxparse (
   logic        end_write_grant;
   logic [1:0]  owner_stage1_q;
   logic [1:0]  owner_stage2_q;
-  logic [16:0] end_write_data;
-  logic [16:0] end_write_mask;
+  logic [17:0] end_write_data;
+  logic [17:0] end_write_mask;
   logic        engine_read_done_q;
   logic [15:0] engine_read_expected_q;
 
@@ -285,8 +293,10 @@ module erb_rxparse (
   // ------------------------------------------------------------------------
 
   // A new frame may start while the previous one finishes, once that one is
-  // decided and its cut-through has pushed its first word.
-  assign overlap_ok = decided_q & ~(cut_open_q & ~cut_pushed_q);
+  // decided and its cut-through has pushed its first word. It also waits while
+  // the ACK queue refuses a request, because the previous frame's end, and so
+  // this frame's word 3, could wait for it.
+  assign overlap_ok = decided_q & ~(cut_open_q & ~cut_pushed_q) & ~(event_valid_q & ~ack_request_ready);
   assign pop_allowed = (frame_ended_q | (in_valid_q & in_last_q)) ? overlap_ok : 1'b1;
   assign eth_rx_ready = pop_allowed & (~in_valid_q | in_consume);
   assign pop = eth_rx_valid & eth_rx_ready;
@@ -320,6 +330,7 @@ module erb_rxparse (
       in_data_q <= eth_rx_data;
       in_last_q <= eth_rx_last;
       in_user_q <= eth_rx_user;
+      in_keep_q <= eth_rx_keep;
       in_index_q <= word_count_q;
     end
   end
@@ -443,6 +454,7 @@ module erb_rxparse (
     end
     if (table_rvalid & (owner_stage2_q == OWNER_HEADER) & ~read_done_q) begin
       context_enable_q <= table_rdata_enable;
+      context_synced_q <= table_rdata[17];
       if (patch_now) begin
         context_expected_q <= engine_write_expected;
         context_nak_q <= 1'b0;
@@ -469,8 +481,10 @@ module erb_rxparse (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       flags_valid_q <= 1'b0;
+      patch_recent_q <= 1'b0;
     end else begin
       flags_valid_q <= read_done_q & have_sequence_q & ~end_finish;
+      patch_recent_q <= patch_now;
     end
   end
 
@@ -496,7 +510,9 @@ module erb_rxparse (
     end else begin
       case (type_q)
         TYPE_DATA: begin
-          if (duplicate) begin
+          if (~context_synced_q) begin
+            decision_outcome = OUTCOME_UNSYNCED;
+          end else if (duplicate) begin
             decision_outcome = OUTCOME_DUPLICATE;
           end else if (in_order_q & ~query_pending & write_idle) begin
             decision_outcome = OUTCOME_CUT;
@@ -510,7 +526,7 @@ module erb_rxparse (
           decision_outcome = OUTCOME_SYNC;
         end
         TYPE_SKIP: begin
-          decision_outcome = OUTCOME_SKIP;
+          decision_outcome = context_synced_q ? OUTCOME_SKIP : OUTCOME_SYNC;
         end
         default: begin
           decision_outcome = OUTCOME_CONTROL;
@@ -521,11 +537,13 @@ module erb_rxparse (
 
   // A NAK is scheduled once per gap (flag in the table) and never while a
   // release of the flow is pending.
-  assign decision_nak = (type_q == TYPE_DATA) & ~duplicate & ahead & ~query_pending & ~context_nak_q;
+  assign decision_nak = (type_q == TYPE_DATA) & context_synced_q & ~duplicate & ahead & ~query_pending & ~context_nak_q;
 
   // Complete headers wait for the table context and the slot query; frames
   // that end inside the header are header errors.
-  assign decide = ~decided_q & (have_check_q ? (read_done_q & flags_valid_q & query_valid_q) : (frame_ended_q & (read_done_q | ~read_issued_q)));
+  // A release write to the frame's flow reaches the context at the next edge
+  // and the flags one edge later, so no decision is taken in those two cycles.
+  assign decide = ~decided_q & (have_check_q ? (read_done_q & flags_valid_q & query_valid_q & ~patch_now & ~patch_recent_q) : (frame_ended_q & (read_done_q | ~read_issued_q)));
 
   assign cut_claim = decide & (decision_outcome == OUTCOME_CUT);
   assign slot_open = decide & (decision_outcome == OUTCOME_SLOT);
@@ -694,6 +712,7 @@ module erb_rxparse (
   assign end_write_needed = (final_outcome == OUTCOME_CUT) | (final_outcome == OUTCOME_SYNC) | (final_outcome == OUTCOME_SKIP) | end_nak;
   assign end_event_needed = (final_outcome == OUTCOME_CUT) | (final_outcome == OUTCOME_DUPLICATE) | (final_outcome == OUTCOME_SYNC) | (final_outcome == OUTCOME_SKIP) | end_nak;
   assign end_finish = end_fired_q & ~end_write_pending_q;
+  assign end_write_now = end_ready & end_write_needed;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -712,7 +731,7 @@ module erb_rxparse (
       if (end_ready) begin
         end_fired_q <= 1'b1;
         end_outcome_q <= final_outcome;
-        end_write_pending_q <= end_write_needed;
+        end_write_pending_q <= end_write_needed & ~end_write_grant;
       end else if (end_write_grant) begin
         end_write_pending_q <= 1'b0;
       end
@@ -724,10 +743,13 @@ module erb_rxparse (
     end
   end
 
+  // byte lane of the frame's last byte, (21 + length) mod 4
+  assign last_lane = length_q[1:0] + 2'd1;
+
   always_ff @(posedge core_clk) begin
     if (in_consume & in_last_q) begin
       end_user_q <= in_user_q;
-      end_short_q <= (in_index_q < 7'd5) | (payload_frame & (in_index_q < end_word_q));
+      end_short_q <= (in_index_q < 7'd5) | (payload_frame & ((in_index_q < end_word_q) | ((in_index_q == end_word_q) & ~in_keep_q[last_lane])));
     end
   end
 
@@ -738,7 +760,8 @@ module erb_rxparse (
   // Priority: the finishing frame's write, the next frame's header read,
   // then the release engine. A frame's write always precedes the next read.
   assign header_request = header_take | header_pending_q;
-  assign select_end_write = end_write_pending_q;
+  // The frame's write is requested in its end cycle and held if not granted.
+  assign select_end_write = end_write_pending_q | end_write_now;
   assign select_header_read = ~select_end_write & header_request;
   assign select_engine_write = ~select_end_write & ~select_header_read & engine_write_request & ~event_valid_q & ~end_event_pending_q;
   assign select_engine_read = ~select_end_write & ~select_header_read & ~select_engine_write & engine_read_request;
@@ -748,21 +771,23 @@ module erb_rxparse (
   assign engine_write_grant = table_grant & select_engine_write;
   assign engine_read_grant = table_grant & select_engine_read;
 
+  assign write_outcome = end_fired_q ? end_outcome_q : final_outcome;
+
   always_comb begin
-    end_write_data = {1'b0, sequence_q};
-    end_write_mask = 17'h1FFFF;
-    case (end_outcome_q)
+    end_write_data = {2'b10, sequence_q};
+    end_write_mask = 18'h3FFFF;
+    case (write_outcome)
       OUTCOME_CUT: begin
-        end_write_data = {1'b0, sequence_q + 16'd1};
+        end_write_data = {2'b10, sequence_q + 16'd1};
       end
       OUTCOME_SKIP: begin
         if (~ahead) begin
-          end_write_mask = 17'h00000;
+          end_write_mask = 18'h00000;
         end
       end
       OUTCOME_SLOT, OUTCOME_SLOT_DROP: begin
-        end_write_data = 17'h10000;
-        end_write_mask = 17'h10000;
+        end_write_data = 18'h10000;
+        end_write_mask = 18'h10000;
       end
       default: begin
       end
@@ -772,16 +797,16 @@ module erb_rxparse (
   assign table_req = select_end_write | select_header_read | select_engine_write | select_engine_read;
   assign table_write = select_end_write | select_engine_write;
   assign table_flow = (select_header_read & ~header_pending_q) ? in_data_q[31:24] : ((select_engine_write | select_engine_read) ? engine_flow : flow_q);
-  assign table_wdata = select_engine_write ? {1'b0, engine_write_expected} : end_write_data;
-  assign table_wmask = select_engine_write ? 17'h1FFFF : end_write_mask;
+  assign table_wdata = select_engine_write ? {2'b00, engine_write_expected} : end_write_data;
+  assign table_wmask = select_engine_write ? 18'h1FFFF : end_write_mask;
   assign table_lock = rmw_open_q;
   assign table_lock_flow = flow_q;
 
   // expected-sequence changes for erb_reorder
-  assign update_valid = end_write_grant & ((end_outcome_q == OUTCOME_CUT) | (end_outcome_q == OUTCOME_SYNC) | (end_outcome_q == OUTCOME_SKIP));
-  assign update_expected = (end_outcome_q == OUTCOME_CUT) ? sequence_q + 16'd1 : ((end_outcome_q == OUTCOME_SKIP) & ~ahead) ? context_expected_q : sequence_q;
-  assign update_free_all = end_outcome_q == OUTCOME_SYNC;
-  assign update_moved = (end_outcome_q != OUTCOME_SKIP) | ahead;
+  assign update_valid = end_write_grant & ((write_outcome == OUTCOME_CUT) | (write_outcome == OUTCOME_SYNC) | (write_outcome == OUTCOME_SKIP));
+  assign update_expected = (write_outcome == OUTCOME_CUT) ? sequence_q + 16'd1 : ((write_outcome == OUTCOME_SKIP) & ~ahead) ? context_expected_q : sequence_q;
+  assign update_free_all = write_outcome == OUTCOME_SYNC;
+  assign update_moved = (write_outcome != OUTCOME_SKIP) | ahead;
 
   // read data owners, two cycles from grant to read data
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -890,10 +915,10 @@ module erb_rxparse (
       if (end_ready) begin
         stat_event_q[8] <= (final_outcome == OUTCOME_CUT) | (final_outcome == OUTCOME_SLOT);
         stat_event_q[10] <= final_outcome == OUTCOME_HEADER_ERROR;
-        stat_event_q[11] <= final_outcome == OUTCOME_DUPLICATE;
+        stat_event_q[11] <= (final_outcome == OUTCOME_DUPLICATE) | (final_outcome == OUTCOME_UNSYNCED);
         stat_event_q[12] <= end_nak;
         stat_event_q[13] <= final_outcome == OUTCOME_SLOT_DROP;
-        stat_event_q[16] <= ((final_outcome == OUTCOME_SYNC) | (final_outcome == OUTCOME_SKIP)) & ahead;
+        stat_event_q[16] <= ((final_outcome == OUTCOME_SYNC) | (final_outcome == OUTCOME_SKIP)) & ahead & context_synced_q;
         stat_event_q[17] <= final_outcome == OUTCOME_FRAME_ERROR;
         irq_event_q[1] <= final_outcome == OUTCOME_HEADER_ERROR;
         irq_event_q[2] <= final_outcome == OUTCOME_SLOT_DROP;
@@ -923,10 +948,10 @@ module erb_rxparse (
   // Cut-through latency
   // ------------------------------------------------------------------------
 
-  // Cycles from the pop of word 0 to the first cut-through push. Cycles in
-  // which the parser waits on an empty receive FIFO (words 1 to 6), on a full
-  // RapidIO FIFO or on the previous frame's table write are not counted.
-  assign latency_hold = (eth_rx_ready & ~eth_rx_valid & (word_count_q != 7'd0) & (word_count_q <= 7'd6)) | (cut_valid & ~cut_ready) | (in_valid_q & (in_index_q == 7'd3) & frame_ended_q & ~end_finish);
+  // Cycles from the pop of word 0 to the first cut-through push. Only cycles
+  // in which the parser wants words 1 to 6 from an empty receive FIFO, or the
+  // RapidIO FIFO is full, are not counted.
+  assign latency_hold = (eth_rx_ready & ~eth_rx_valid & (word_count_q != 7'd0) & (word_count_q <= 7'd6)) | (cut_open_q & ~cut_ready);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module jota_erb #(
-    parameter int N_TRACK = 24
+    parameter int N_TRACK = 16
 ) (
     // north: clocks, reset, test
     input  logic        core_clk,
@@ -617,8 +617,8 @@ module jota_erb #(
     logic        rxflow_p0_req;
     logic        rxflow_p0_write;
     logic [7:0]  rxflow_p0_flow;
-    logic [16:0] rxflow_p0_wdata;
-    logic [16:0] rxflow_p0_wmask;
+    logic [17:0] rxflow_p0_wdata;
+    logic [17:0] rxflow_p0_wmask;
     logic        rxflow_p0_grant;
     logic        rxflow_p0_rvalid;
     logic [63:0] rxflow_p0_rdata;
@@ -697,6 +697,7 @@ module jota_erb #(
         .eth_rx_data           (eth_rx_fifo_data[31:0]),
         .eth_rx_last           (eth_rx_fifo_data[37]),
         .eth_rx_user           (eth_rx_fifo_data[36]),
+        .eth_rx_keep           (eth_rx_fifo_data[35:32]),
         .eth_rx_fifo_full      (eth_rx_fifo_full),
         .table_req             (rxflow_p0_req),
         .table_write           (rxflow_p0_write),
@@ -705,7 +706,7 @@ module jota_erb #(
         .table_wmask           (rxflow_p0_wmask),
         .table_grant           (rxflow_p0_grant),
         .table_rvalid          (rxflow_p0_rvalid),
-        .table_rdata           (rxflow_p0_rdata[16:0]),
+        .table_rdata           (rxflow_p0_rdata[17:0]),
         .table_rdata_enable    (rxflow_p0_rdata[48]),
         .table_lock            (rxflow_p0_lock),
         .table_lock_flow       (rxflow_p0_lock_flow),
@@ -853,8 +854,8 @@ module jota_erb #(
         .p0_req          (rxflow_p0_req),
         .p0_write        (rxflow_p0_write),
         .p0_flow         (rxflow_p0_flow),
-        .p0_wdata        ({47'd0, rxflow_p0_wdata}),
-        .p0_wmask        ({47'd0, rxflow_p0_wmask}),
+        .p0_wdata        ({46'd0, rxflow_p0_wdata}),
+        .p0_wmask        ({46'd0, rxflow_p0_wmask}),
         .p0_grant        (rxflow_p0_grant),
         .p0_rvalid       (rxflow_p0_rvalid),
         .p0_rdata        (rxflow_p0_rdata),

@@ -32,14 +32,14 @@ The top connects the three units as follows.
 Unit port                          Connection
 =================================  =========================================
 u_rxparse eth_rx_*                 ``u_eth_rx_fifo`` read side: valid,
-                                   ready, data = read_data[31:0], last =
+                                   ready, data = read_data[31:0], keep =
+                                   read_data[35:32], last =
                                    read_data[37], user = read_data[36]
-                                   (keep is not used)
 u_rxparse eth_rx_fifo_full         ``u_eth_rx_fifo.read_full`` (core_clk)
-u_rxparse table_*                  ``u_rxflow`` p0; p0_wdata = {47'b0,
-                                   table_wdata}, p0_wmask = {47'b0,
+u_rxparse table_*                  ``u_rxflow`` p0; p0_wdata = {46'b0,
+                                   table_wdata}, p0_wmask = {46'b0,
                                    table_wmask}; table_rdata =
-                                   p0_rdata[16:0], table_rdata_enable =
+                                   p0_rdata[17:0], table_rdata_enable =
                                    p0_rdata[48]
 u_ackq table_*                     ``u_rxflow`` p1; p1_write, p1_wdata,
                                    p1_wmask, p1_lock, p1_lock_flow tied
@@ -134,19 +134,24 @@ Bits     Name        Meaning
                      EXPECTED - 1
 16       NAK_SENT    a NAK for EXPECTED has been scheduled; cleared with
                      every change of EXPECTED
-47:17    (reserved)  never written by hardware; 0 after the table clear
+17       SYNCED      EXPECTED is valid; set by SYNC and by SKIP, 0 after
+                     the table clear
+47:18    (reserved)  never written by hardware; 0 after the table clear
 48       ENABLE      software; receive enable of the flow
 =======  ==========  ======================================================
 
-The table clear after reset gives EXPECTED = 0 for every flow. The
+The table clear after reset gives EXPECTED = 0 and SYNCED = 0 for every
+flow, so every receive flow is unsynchronized after reset (section 3.7).
+A software commit that writes the unit fields writes SYNCED as given. The
 in-order count since the last ACK and the holdoff timer are kept in the
 ACK queue entry, not in the table, so port p1 is read only. The
 release-pending state is kept in the reorder unit (section 5.4).
 
 Port p0 carries, in priority order: the finishing frame's write, the
 next frame's header read, the release engine's write, the release
-engine's read. A frame's write is always granted before the next
-frame's read. ``table_lock`` is high from the header read's grant to the
+engine's read. A frame's write is requested in the cycle in which the
+frame's end is processed and held in a register if not granted. A
+frame's write is always granted before the next frame's read. ``table_lock`` is high from the header read's grant to the
 frame's write (or to the frame's end when it writes nothing), with
 ``table_lock_flow`` = the frame's flow. The release engine writes only
 flows that hold a valid slot, so a software commit to unit fields is
@@ -201,11 +206,19 @@ the push comes at most 12 cycles after word 0.
 
 The assertion ``cut_latency_bound`` in ``erb_rxparse`` checks every
 cut-through frame: its first push comes at most 13 counted cycles after
-the pop of word 0. Cycles are not counted while the parser waits for
-words 1 to 6 from an empty receive FIFO, while the RapidIO FIFO's write
-side is not ready with the first word offered, and while word 3 waits
-for the previous frame's table write. The count therefore measures the
-path, and the stimulus cannot break it.
+the pop of word 0. Only two kinds of cycle are not counted: the parser
+wants word 1 to 6 and the receive FIFO is empty, or the write side is
+owned by a cut-through and the RapidIO FIFO is full. Cycles lost inside
+the design are counted, among them the wait of word 3 for the previous
+frame's table write and a p0 grant held off by a software commit.
+
+Two rules keep those waits short. The frame's table write is requested
+in its end cycle, so word 3 of the next frame waits at most one cycle
+for it when p0 is granted at once. A frame's word 0 is not popped while
+the ACK queue refuses the parser's request register, because the
+previous frame's end would then wait for room in the queue. Frames
+already queued back to back measure 10 cycles at the ports, and 13
+with a commit holding p0 off for up to 3 cycles (section 9).
 
 3.3 Payload realignment
 -----------------------
@@ -234,6 +247,7 @@ Condition                              Outcome              Payload
 RX_ENABLE was 0 at word 0              ignored              dropped
 check of ``spec/units.rst`` section 4  header error         dropped
 fails
+DATA, flow unsynchronized              unsynchronized       dropped
 DATA, held or behind                   duplicate            dropped
 DATA, in order, not pending, write     cut-through          RapidIO FIFO
 side idle
@@ -241,7 +255,8 @@ DATA, otherwise, a slot free           slot                 reorder slot
 DATA, otherwise                        slot drop            dropped
 ACK, NAK, REPLY                        control              none
 SYNC                                   SYNC                 none
-SKIP                                   SKIP                 none
+SKIP, flow synchronized                SKIP                 none
+SKIP, flow unsynchronized              SYNC                 none
 =====================================  ===================  ==============
 
 A DATA frame that is ahead, not pending and finds NAK_SENT clear also
@@ -255,7 +270,10 @@ The frame's end is processed when its last word has been taken, its
 decision made, and its payload words all written or pushed. A frame
 ending with ``eth_rx_tuser`` = 1 becomes a frame error, and a frame with
 fewer words than ceil((22 + L) / 4) a header error, whatever its
-decision was. The actions at the end are listed below.
+decision was. The byte count of a frame is 4 times its word count less
+the lanes left clear in the last word's keep. A DATA frame whose last
+word lacks the lane of byte 21 + L is therefore short as well. The
+actions at the end are listed below.
 
 ===============  ======================================  ==================
 Outcome          Table write (p0)                        ACK queue request
@@ -264,9 +282,11 @@ cut-through      EXPECTED = sequence + 1, NAK_SENT = 0   ACK
 slot, slot drop  NAK_SENT = 1 if a NAK is scheduled      NAK (EXPECTED) if
                                                          scheduled
 duplicate        none                                    ACK now
+unsynchronized   none                                    none
 control          none                                    none; ``rx_ctl``
                                                          pulse
-SYNC             EXPECTED = sequence, NAK_SENT = 0       REPLY (sequence)
+SYNC             EXPECTED = sequence, NAK_SENT = 0,      REPLY (sequence)
+                 SYNCED = 1
 SKIP             EXPECTED = sequence, NAK_SENT = 0,      REPLY (sequence)
                  only if the sequence is ahead
 errors, ignored  none                                    none
@@ -278,10 +298,10 @@ frame closes its slot, good only for a good slot outcome. Every parser
 write of EXPECTED (cut-through, SYNC, SKIP) raises ``update_valid`` in
 the grant cycle, and the reorder unit applies it (section 5.5). The
 statistics are counted at the end, once per frame: RX_FRAMES,
-HEADER_ERRORS, DUPLICATES, GAPS (a NAK scheduled), SLOT_DROPS,
-SYNC_SKIPPED (the forward distance from the old EXPECTED, 0 when the
-SYNC or SKIP does not move forward, and then not pulsed) and
-FRAME_ERRORS. RX_WORDS counts every pop.
+HEADER_ERRORS, DUPLICATES (also every unsynchronized DATA frame), GAPS
+(a NAK scheduled), SLOT_DROPS, SYNC_SKIPPED (the forward distance from
+the old EXPECTED, 0 when the SYNC or SKIP does not move forward or
+finds the flow unsynchronized, and then not pulsed) and FRAME_ERRORS. RX_WORDS counts every pop.
 
 The next frame's words 0 to 2 may be taken while the previous frame
 finishes, once that frame is decided and its cut-through, if any, has
@@ -294,11 +314,32 @@ register, so only the end of the following frame waits for it.
 
 The release engine can advance EXPECTED of the frame's flow after the
 header read. Every release write granted for the frame's flow while the
-frame's read-modify-write is open is applied to the frame's context
-(also when it falls between the read's grant and its data), so the
-decision compares with the current EXPECTED. A duplicate that meets a
-release at the same time is caught either way: the released slot stays
-valid until the cycle after the write that advances EXPECTED past it.
+frame's read-modify-write is open is forwarded to the frame's context
+(also when it falls between the read's grant and its data). The flags
+follow the context one cycle later, so no decision is taken in the
+grant cycle of such a write or in the cycle after it. The decision
+therefore always compares with the newest EXPECTED. The release-pending
+state needs no forward: the engine stays on the flow for two cycles
+after its write, and ``query_pending`` is one cycle behind, so the flow
+reads pending until the flags are current. The parser's own writes
+(cut-through, SYNC, SKIP) precede the next frame's read on p0. The
+directed case ``release_race`` of the unit bench sweeps the arrival of
+the replayed frame across the release in 80 steps.
+
+3.7 Reset and unsynchronized flows
+----------------------------------
+
+A reset clears every register of the three units. The table clear
+that follows leaves every flow with SYNCED = 0. An unsynchronized flow
+drops DATA without an ACK or NAK and counts it in DUPLICATES. It takes
+a SYNC, and it takes a SKIP as a SYNC (EXPECTED = sequence, all slots
+of the flow freed, REPLY). The far sender's DATA is dropped until its
+descriptors reach the try limit and it sends SKIP, so the flow resumes
+with the losses counted at the sender. A packet delivered just before
+the reset whose ACK was lost can be delivered once more, because the
+SKIP carries the oldest sequence still tracked. Exactly-once delivery
+across a reset of the receiving end needs a change to the frame format
+(protocol model, section 4.5).
 
 4. Cut-through path
 ===================
@@ -470,7 +511,16 @@ runt frame                 a frame ending inside the header is a header
                            read before it finishes such a frame
 SYNC                       EXPECTED set, all slots of the flow freed, REPLY
 SKIP                       EXPECTED moved forward only, slots behind it
-                           freed, compare rerun, REPLY
+                           freed, compare rerun, REPLY; on an
+                           unsynchronized flow as SYNC
+unsynchronized flow        DATA dropped, DUPLICATES, no ACK or NAK
+reset                      all unit state cleared, every flow
+                           unsynchronized (section 3.7)
+p0 grant held off          the header read or the frame's write waits in
+                           its register; the decision and the next frame
+                           wait with it
+ACK queue refuses          the next frame's word 0 is not popped until
+                           the request register is free
 RX_ENABLE = 0              frames are popped and dropped without a
                            statistic other than RX_WORDS
 =========================  ==================================================
@@ -490,8 +540,11 @@ The following choices are made where the unit interfaces leave freedom.
 - The in-order count and the holdoff timer live in the ACK queue entry.
 - A frame's outcome is fixed by one decision; the frame's end can only
   turn it into a frame error or a header error.
-- The receive FIFO's keep is not used; the length field alone gives the
-  payload, as section 4 of ``spec/units.rst`` states.
+- The last word's keep gives the byte count for the length check. The
+  length field alone gives the payload, and MAC padding is dropped.
+- DATA dropped on an unsynchronized flow is counted in DUPLICATES,
+  because those frames are copies that the far sender still tracks and
+  later gives up.
 - A cut-through frame given up under the full-FIFO rule is not counted.
 - The slot error tag of the architecture plan is replaced by the open
   tag.
@@ -503,26 +556,38 @@ The following choices are made where the unit interfaces leave freedom.
 
 Each module was synthesized alone at the slow corner (1.08 V, 125 C)
 with an 8.333 ns clock and 0.25 ns uncertainty, input and output delays
-of 0, and ``N_TRACK`` = 24. Slack is given twice: by the synthesis
-tool's estimate of the layout after its area recovery, and by static
-timing of the netlist without wire load. Both are estimates for a
+of 0, and ``N_TRACK`` = 16 as at the top. Slack is the synthesis tool's
+estimate of the layout after its area recovery, an estimate for a
 module alone.
 
-============  =====  =========  ===============  =================
-Module        Cells  Registers  Slack, estimate  Slack, no wires
-============  =====  =========  ===============  =================
-erb_rxparse   2140   375        0.98 ns          3.10 ns
-erb_ackq      6747   1174       0.03 ns          2.67 ns
-erb_reorder   7174   1222       0.06 ns          2.77 ns
-============  =====  =========  ===============  =================
+============  =====  =========  ===============
+Module        Cells  Registers  Slack, estimate
+============  =====  =========  ===============
+erb_rxparse   2225   381        0.29 ns
+erb_ackq      6747   1174       0.03 ns
+erb_reorder   5143   907        1.87 ns
+============  =====  =========  ===============
 
 The unit bench ``tests/unit/rx/rx_smoke_tb.sv`` connects the three units
 to models of the flow table, the ring and the RapidIO FIFO's write side
 with its held entry. It runs in order, gap and repair, duplicate, header
 check, frame error, SYNC, SKIP, wrap, disabled flow, short frame, a
 release drained while another flow arrives, the full-FIFO give-up, the
-line rate and back-to-back frames, and checks every packet, the control
-frames, the statistics and that no slot or queue entry is left. It
-measures 9 counted cycles of cut-through latency, 12 raw cycles at the
-line rate, and 985 words accepted per 1000 cycles with back-to-back
-256-byte payloads.
+line rate and back-to-back frames. Directed cases follow, each reported
+as ``TEST name PASS``.
+
+- ``release_race``: a release ending across the replayed frame's table
+  read and decision, in 80 timing steps.
+- ``keep_length``: a 100-byte DATA frame of 121 bytes by its keep.
+- ``latency_back_to_back``: short frames queued back to back, then with
+  p0 held off for up to 3 cycles at most every 10 cycles.
+- ``slot_exhaustion``: 25 frames ahead of a gap for the slots.
+- ``ack_queue_full``: 17 flows owing an ACK with the control sink
+  stopped, then a NAK that must wait.
+- ``reset_unsynchronized``: reset in mid-traffic, DATA on an
+  unsynchronized flow, SKIP taken as SYNC.
+
+The bench counts the cut-through latency at the ports as well, with
+only the two exclusions of section 3.2. It measures 10 cycles with the
+frames queued, 13 with p0 held off, 12 raw cycles at the line rate, and
+985 words accepted per 1000 cycles with back-to-back 256-byte payloads.

@@ -36,12 +36,13 @@ module rx_smoke_tb;
   logic        eth_rx_valid;
   logic        eth_rx_ready;
   logic [31:0] eth_rx_data;
+  logic [3:0]  eth_rx_keep;
   logic        eth_rx_last;
   logic        eth_rx_user;
 
   logic        p0_req, p0_write, p0_grant, p0_rvalid, p0_lock;
   logic [7:0]  p0_flow, p0_lock_flow;
-  logic [16:0] p0_wdata, p0_wmask, p0_rdata;
+  logic [17:0] p0_wdata, p0_wmask, p0_rdata;
   logic        p0_rdata_enable;
   logic        p1_req, p1_grant, p1_rvalid;
   logic [7:0]  p1_flow;
@@ -97,7 +98,7 @@ module rx_smoke_tb;
   erb_rxparse u_rxparse (
     .core_clk, .core_rst_n,
     .cfg_rx_enable (1'b1), .cfg_ethertype (ETHERTYPE), .cfg_src_mac (OWN_MAC),
-    .eth_rx_valid, .eth_rx_ready, .eth_rx_data, .eth_rx_last, .eth_rx_user,
+    .eth_rx_valid, .eth_rx_ready, .eth_rx_data, .eth_rx_keep, .eth_rx_last, .eth_rx_user,
     .eth_rx_fifo_full (eth_full_force),
     .table_req (p0_req), .table_write (p0_write), .table_flow (p0_flow),
     .table_wdata (p0_wdata), .table_wmask (p0_wmask), .table_grant (p0_grant),
@@ -146,7 +147,9 @@ module rx_smoke_tb;
 
   assign tick = (cycle % 16) == 0;
 
-  always @(negedge core_clk) ctl_ready <= ($urandom % 2) == 0;
+  logic ctl_hold = 1'b0;
+
+  always @(negedge core_clk) ctl_ready <= !ctl_hold && (($urandom % 2) == 0);
 
   typedef struct { int kind; int flow; int seq; } control_t;
   control_t sent_ctl[$];
@@ -165,15 +168,34 @@ module rx_smoke_tb;
   logic        table_v1, table_v2, table_w1, table_w2;
   logic [63:0] table_d1, table_d2;
 
-  assign p0_grant = p0_req;
-  assign p1_grant = p1_req && !p0_req;
+  // A software commit holds p0 off its entry for a few cycles; the stall
+  // stands in for it on every entry.
+  int   p0_stall_percent = 0;
+  logic p0_stall = 1'b0;
+
+  // Commits are at least 10 core cycles apart (five fab_clk wait states).
+  int   p0_stall_left = 0;
+  int   p0_stall_gap = 0;
+
+  always @(negedge core_clk) begin
+    if (p0_stall_left == 0 && p0_stall_gap == 0 && ($urandom % 100) < p0_stall_percent) begin
+      p0_stall_left = 1 + $urandom % 3;
+      p0_stall_gap = 10;
+    end
+    p0_stall <= p0_stall_left != 0;
+    if (p0_stall_left != 0) p0_stall_left--;
+    else if (p0_stall_gap != 0) p0_stall_gap--;
+  end
+
+  assign p0_grant = p0_req && !p0_stall;
+  assign p1_grant = p1_req && !p0_grant;
 
   always @(posedge core_clk) begin
     table_v1 <= 1'b0;
     table_w1 <= 1'b0;
     if (p0_grant) begin
       if (p0_write) begin
-        for (int b = 0; b < 17; b++) if (p0_wmask[b]) flow_table[p0_flow][b] <= p0_wdata[b];
+        for (int b = 0; b < 18; b++) if (p0_wmask[b]) flow_table[p0_flow][b] <= p0_wdata[b];
       end else begin
         table_v1 <= 1'b1;
         table_d1 <= flow_table[p0_flow];
@@ -188,14 +210,14 @@ module rx_smoke_tb;
   end
 
   assign p0_rvalid = table_v2;
-  assign p0_rdata = table_d2[16:0];
+  assign p0_rdata = table_d2[17:0];
   assign p0_rdata_enable = table_d2[48];
   assign p1_rvalid = table_w2;
   assign p1_rdata = table_d2[15:0];
 
   // table lock must name the flow of every open read-modify-write
   always @(posedge core_clk) begin
-    if (p0_grant && p0_write && p0_lock && (p0_flow != p0_lock_flow) && (p0_wmask == 17'h1FFFF) && !u_reorder.engine_write_grant) begin
+    if (p0_grant && p0_write && p0_lock && (p0_flow != p0_lock_flow) && (p0_wmask[16:0] == 17'h1FFFF) && !u_reorder.engine_write_grant) begin
       $error("table write to flow %0d outside lock %0d", p0_flow, p0_lock_flow);
       errors++;
     end
@@ -302,7 +324,7 @@ module rx_smoke_tb;
   // Ethernet receive FIFO model
   // --------------------------------------------------------------------------
 
-  typedef struct { logic [31:0] data; logic last; logic user; } word_t;
+  typedef struct { logic [31:0] data; logic [3:0] keep; logic last; logic user; int delay; } word_t;
   word_t eth_queue[$];
 
   // Outputs change only on the falling edge, after the rising edge's pop.
@@ -318,8 +340,13 @@ module rx_smoke_tb;
       end
       gap = line_words == 0;
     end
+    if (eth_queue.size() != 0 && eth_queue[0].delay > 0) begin
+      eth_queue[0].delay--;
+      gap = 1'b1;
+    end
     eth_rx_valid <= (eth_queue.size() != 0) && !gap;
     eth_rx_data <= (eth_queue.size() != 0) ? eth_queue[0].data : 32'h0;
+    eth_rx_keep <= (eth_queue.size() != 0) ? eth_queue[0].keep : 4'h0;
     eth_rx_last <= (eth_queue.size() != 0) ? eth_queue[0].last : 1'b0;
     eth_rx_user <= (eth_queue.size() != 0) ? eth_queue[0].user : 1'b0;
   end
@@ -363,6 +390,35 @@ module rx_smoke_tb;
     end
   end
 
+  // Independent latency count from the ports: cycles from the pop of word 0
+  // to the first cut-through push, less the cycles in which the receive FIFO
+  // is empty while the parser wants word 1 to 6, or the RapidIO FIFO is full.
+  int port_words = 0;
+  int port_latency = 0;
+  int port_latency_max = 0;
+  logic port_counting = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (port_counting && !((eth_rx_ready && !eth_rx_valid && port_words >= 1 && port_words <= 6) || !rio_write_ready)) port_latency++;
+      if (u_rxparse.first_push) begin
+        if (port_latency > port_latency_max) port_latency_max = port_latency;
+        if (port_latency > 13) begin
+          $error("cut-through latency %0d counted cycles at the ports", port_latency);
+          errors++;
+        end
+        port_counting = 1'b0;
+      end
+      if (eth_rx_valid && eth_rx_ready) begin
+        if (port_words == 0) begin
+          port_counting = 1'b1;
+          port_latency = 1;
+        end
+        port_words = eth_rx_last ? 0 : port_words + 1;
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Frame builder
   // --------------------------------------------------------------------------
@@ -375,7 +431,8 @@ module rx_smoke_tb;
 
   // kind: 0 DATA, 1 ACK, 2 NAK, 3 SYNC, 4 SKIP, 5 REPLY
   task automatic send_frame(input int kind, input int flow, input int seq, input bytes_t payload,
-                            input bit bad_check = 0, input bit user = 0, input int cut_words = 0);
+                            input bit bad_check = 0, input bit user = 0, input int cut_words = 0,
+                            input int hold_word = -1, input int hold_cycles = 0, input int last_keep = 0);
     bytes_t frame;
     logic [17:0] sum;
     logic [15:0] check;
@@ -406,9 +463,18 @@ module rx_smoke_tb;
     for (int k = 0; k < words; k++) begin
       word_t w;
       w.data = 32'h0;
-      for (int b = 0; b < 4; b++) if (4 * k + b < frame.size()) w.data[8*b +: 8] = frame[4 * k + b];
+      w.keep = 4'h0;
+      for (int b = 0; b < 4; b++) begin
+        if (4 * k + b < frame.size()) begin
+          w.data[8*b +: 8] = frame[4 * k + b];
+          w.keep[b] = 1'b1;
+        end
+      end
+      if (k == words - 1 && last_keep != 0) w.keep = 4'(last_keep);
+      if (cut_words != 0 && k == words - 1 && last_keep == 0) w.keep = 4'hF;
       w.last = (k == words - 1);
       w.user = w.last && user;
+      w.delay = (k == hold_word) ? hold_cycles : 0;
       eth_queue.push_back(w);
     end
   endtask
@@ -448,11 +514,55 @@ module rx_smoke_tb;
     return seq;
   endfunction
 
+
+  int section_errors = 0;
+
+  // Reset of the three units with the flow table cleared as after reset
+  // (unit fields 0, ENABLE set again by software); frames in flight are lost.
+  task automatic reset_units();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    eth_queue.delete();
+    line_words = 0;
+    held_valid = 1'b0;
+    packet_bytes.delete();
+    packet_flow = -1;
+    rio_count = 0;
+    for (int f = 0; f < 256; f++) begin
+      flow_table[f][47:0] = 48'h0;
+      expected[f].delete();
+    end
+    idle(4);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    idle(2);
+  endtask
+
+  function automatic bit control_for_flow(input int flow);
+    foreach (sent_ctl[i]) if (sent_ctl[i].flow == flow) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic section_start();
+    section_errors = errors;
+  endtask
+
+  task automatic section_end(input string name);
+    for (int f = 0; f < 256; f++) begin
+      if (expected[f].size() != 0) begin
+        $error("%s: flow %0d: %0d packets not delivered", name, f, expected[f].size());
+        errors++;
+      end
+    end
+    $display("TEST %s %s", name, (errors == section_errors) ? "PASS" : "FAIL");
+  endtask
+
   // --------------------------------------------------------------------------
   // Scenarios
   // --------------------------------------------------------------------------
 
   int lengths[7] = '{1, 2, 3, 4, 5, 64, 276};
+  int legacy_flows[6] = '{3, 5, 9, 10, 11, 14};
   int rate = 0;
 
   initial begin
@@ -462,6 +572,10 @@ module rx_smoke_tb;
     idle(4);
     core_rst_n = 1'b1;
     idle(4);
+
+    // every flow starts unsynchronized after the table clear
+    foreach (legacy_flows[i]) send_frame(3, legacy_flows[i], 0, none);
+    wait_drained();
 
     // in order, every tail length
     for (int s = 0; s < 7; s++) data_frame(3, s, lengths[s], 1);
@@ -633,7 +747,191 @@ module rx_smoke_tb;
     check(stat_count[11] == 1, $sformatf("DUPLICATES %0d, want 1", stat_count[11]));
     check(stat_count[12] == 4, $sformatf("GAPS %0d, want 4", stat_count[12]));
     check(stat_count[13] == 0, $sformatf("SLOT_DROPS %0d, want 0", stat_count[13]));
-    check(skipped_total == 100 + 3 + 2, $sformatf("SYNC_SKIPPED %0d", skipped_total));
+    // the SYNCs of flows 7 and 12 find them unsynchronized and skip nothing
+    check(skipped_total == 3 + 2, $sformatf("SYNC_SKIPPED %0d", skipped_total));
+
+
+    // ------------------------------------------------------------------------
+    // Directed cases of the protocol model and the limits
+    // ------------------------------------------------------------------------
+
+    // Release ends between the table read and the decision: the replayed
+    // frame behind it must be dropped as a duplicate, never cut through again
+    // nor written into the freed slot (protocol model findings 4.6 and 4.7).
+    section_start();
+    send_frame(3, 40, 0, none);
+    wait_drained();
+    begin
+      int base;
+      int duplicates_before;
+      base = 0;
+      duplicates_before = stat_count[11];
+      for (int where = 0; where < 2; where++) begin
+        for (int hold = 0; hold < 40; hold++) begin
+          bytes_t first, second;
+          first = random_payload(1);
+          second = random_payload(40);
+          send_frame(0, 40, base, first, 1'b0, 1'b1);
+          send_frame(0, 40, base + 1, second);
+          wait_drained();
+          expected[40].push_back(first);
+          expected[40].push_back(second);
+          send_frame(0, 40, base, first);
+          send_frame(0, 40, base + 1, second, 1'b0, 1'b0, 0, (where == 0) ? 4 : 0, hold);
+          wait_drained();
+          check(expected[40].size() == 0, $sformatf("race hold %0d at word %0d: %0d packets missing", hold, where ? 0 : 4, expected[40].size()));
+          expected[40].delete();
+          check(u_reorder.slot_valid_q == '0, $sformatf("race hold %0d at word %0d: slot left %h", hold, where ? 0 : 4, u_reorder.slot_valid_q));
+          base += 2;
+        end
+      end
+      check(stat_count[11] - duplicates_before == 80, $sformatf("race: DUPLICATES %0d, want 80", stat_count[11] - duplicates_before));
+    end
+    section_end("release_race");
+
+    // Byte count from the last word's keep: 121 bytes cannot hold a
+    // 100-byte payload, so the frame is a header error.
+    section_start();
+    send_frame(3, 43, 0, none);
+    wait_drained();
+    begin
+      int header_before;
+      bytes_t p;
+      header_before = stat_count[10];
+      p = random_payload(100);
+      send_frame(0, 43, 0, p, 1'b0, 1'b0, 0, -1, 0, 4'b0001);
+      wait_drained();
+      expected[43].push_back(p);
+      send_frame(0, 43, 0, p, 1'b0, 1'b0, 0, -1, 0, 4'b0011);
+      wait_drained();
+      check(expected[43].size() == 0, "keep: intact frame not delivered");
+      check(stat_count[10] - header_before == 1, $sformatf("keep: HEADER_ERRORS %0d, want 1", stat_count[10] - header_before));
+      check(last_ack(43) == 0, $sformatf("keep: flow 43 last ACK %0d, want 0", last_ack(43)));
+    end
+    section_end("keep_length");
+
+    // Cut-through latency counted through the previous frame's table write:
+    // short frames back to back with the frames already queued, then with
+    // p0 held off as a software commit does.
+    section_start();
+    send_frame(3, 44, 0, none);
+    wait_drained();
+    latency_max = 0;
+    for (int s = 0; s < 40; s++) data_frame(44, s, 1 + (s * 29) % 60, 1);
+    wait_drained();
+    $display("latency, back-to-back short frames: %0d counted cycles, %0d at the ports", latency_max, port_latency_max);
+    p0_stall_percent = 10;
+    for (int s = 40; s < 80; s++) data_frame(44, s, 1 + (s * 29) % 276, 1);
+    wait_drained();
+    p0_stall_percent = 0;
+    $display("latency with p0 held off: %0d counted cycles, %0d at the ports", latency_max, port_latency_max);
+    check(expected[44].size() == 0, "latency: packets missing");
+    section_end("latency_back_to_back");
+
+    // Slot exhaustion: 25 frames ahead of a gap for 24 slots
+    section_start();
+    send_frame(3, 46, 0, none);
+    wait_drained();
+    begin
+      int drops_before;
+      int gaps_before;
+      bytes_t held[$];
+      bytes_t p;
+      drops_before = stat_count[13];
+      gaps_before = stat_count[12];
+      for (int s = 1; s <= 25; s++) begin
+        p = random_payload(8 + s);
+        held.push_back(p);
+        send_frame(0, 46, s, p);
+      end
+      wait_drained();
+      check(stat_count[13] - drops_before == 1, $sformatf("slots: SLOT_DROPS %0d, want 1", stat_count[13] - drops_before));
+      check(stat_count[12] - gaps_before == 1, $sformatf("slots: GAPS %0d, want 1", stat_count[12] - gaps_before));
+      check(u_reorder.slot_valid_q == '1, $sformatf("slots: occupancy %h, want all", u_reorder.slot_valid_q));
+      data_frame(46, 0, 30, 1);
+      for (int s = 0; s < 24; s++) expected[46].push_back(held[s]);
+      wait_drained();
+      idle(500);
+      expected[46].push_back(held[24]);
+      send_frame(0, 46, 25, held[24]);
+      wait_drained();
+      check(u_reorder.slot_valid_q == '0, "slots: occupancy not back to zero");
+      check(last_ack(46) == 25, $sformatf("slots: flow 46 last ACK %0d, want 25", last_ack(46)));
+    end
+    section_end("slot_exhaustion");
+
+    // Full ACK queue: the sink stops, 17 flows owe an ACK, then a gap asks
+    // for a NAK that must wait and is sent once the queue drains.
+    section_start();
+    for (int f = 60; f < 78; f++) send_frame(3, f, 0, none);
+    wait_drained();
+    idle(300);
+    ctl_hold = 1'b1;
+    for (int f = 60; f < 77; f++) data_frame(f, 0, 20, 1);
+    wait_drained();
+    check(u_ackq.entry_valid_q == '1, "ackq: queue not full");
+    send_frame(0, 77, 1, random_payload(20));
+    data_frame(60, 1, 20, 1);
+    idle(100);
+    check(!control_seen(sent_ctl, 2, 77, 0), "ackq: NAK sent while the sink was stopped");
+    ctl_hold = 1'b0;
+    wait_drained();
+    idle(1000);
+    check(control_seen(sent_ctl, 2, 77, 0), "ackq: NAK 77/0 lost");
+    for (int f = 61; f < 77; f++) check(last_ack(f) == 0, $sformatf("ackq: flow %0d last ACK %0d, want 0", f, last_ack(f)));
+    // an ACK request that finds the queue full may be dropped; the flow's
+    // next in-order frame asks again
+    data_frame(60, 2, 20, 1);
+    wait_drained();
+    idle(500);
+    check(last_ack(60) == 2, $sformatf("ackq: flow 60 last ACK %0d, want 2", last_ack(60)));
+    send_frame(3, 77, 5, none);
+    wait_drained();
+    check(u_ackq.entry_valid_q == '0, "ackq: queue not empty");
+    section_end("ack_queue_full");
+
+    // Reset in mid-traffic, then every flow is unsynchronized: DATA is
+    // dropped without ACK or NAK, SYNC is taken, SKIP acts as SYNC.
+    section_start();
+    send_frame(3, 45, 0, none);
+    wait_drained();
+    for (int s = 2; s < 8; s++) data_frame(45, s, 200, 0);
+    for (int s = 0; s < 2; s++) data_frame(45, s, 200, 0);
+    idle(60 + $urandom % 100);
+    reset_units();
+    check(u_reorder.slot_valid_q == '0 && u_reorder.slot_open_q == '0, "reset: slots left");
+    check(u_ackq.entry_valid_q == '0, "reset: ACK queue entries left");
+    begin
+      int duplicates_before;
+      int skipped_before;
+      int controls_before;
+      duplicates_before = stat_count[11];
+      skipped_before = skipped_total;
+      sent_ctl.delete();
+      send_frame(0, 41, 0, random_payload(30));
+      send_frame(0, 41, 5, random_payload(30));
+      wait_drained();
+      check(stat_count[11] - duplicates_before == 2, $sformatf("reset: DUPLICATES %0d, want 2", stat_count[11] - duplicates_before));
+      check(!control_for_flow(41), "reset: control frame for an unsynchronized flow");
+      send_frame(4, 42, 40000, none);
+      wait_drained();
+      data_frame(42, 40000, 25, 1);
+      send_frame(3, 41, 3, none);
+      wait_drained();
+      data_frame(41, 3, 26, 1);
+      data_frame(45, 0, 27, 0);
+      send_frame(3, 45, 0, none);
+      data_frame(45, 0, 28, 1);
+      wait_drained();
+      idle(500);
+      check(control_seen(sent_ctl, 5, 42, 40000), "reset: no REPLY 42/40000");
+      check(control_seen(sent_ctl, 5, 41, 3), "reset: no REPLY 41/3");
+      check(last_ack(42) == 40000, $sformatf("reset: flow 42 last ACK %0d, want 40000", last_ack(42)));
+      check(last_ack(41) == 3, $sformatf("reset: flow 41 last ACK %0d, want 3", last_ack(41)));
+      check(last_ack(45) == 0, $sformatf("reset: flow 45 last ACK %0d, want 0", last_ack(45)));
+      check(skipped_total == skipped_before, "reset: SYNC_SKIPPED counted on an unsynchronized flow");
+    end
+    section_end("reset_unsynchronized");
 
     $display("cut-through frames %0d, largest counted latency %0d cycles, largest raw latency at line rate %0d cycles", cut_frames, latency_max, raw_max);
     $display("back-to-back receive rate %0d words per 1000 cycles", rate);
