@@ -16,6 +16,8 @@ const
   RECEIVER_RESETS : 0;
 
   -- rule selection (1 = rule of the specification as corrected, 0 = as first written)
+  -- WINDOW_LIMIT 1 holds new DATA while a SKIP is open (the RTL's rule), 2
+  -- compares next with a confirmed sequence per flow
   SYNC_HOLDS_DATA    : 1;
   WINDOW_LIMIT       : 1;
   RESET_QUIET_TIME   : 1;
@@ -217,8 +219,12 @@ begin
       return false;
     endif;
   endif;
+  -- every give-up is followed by a round trip that moves the receiver past it
+  if WINDOW_LIMIT = 1 & sync_table[f].kind = SKIP_ENTRY then
+    return false;
+  endif;
   -- after the send, next stays less than half the sequence space past confirmed
-  if WINDOW_LIMIT = 1 & distance(confirmed[f], next_sequence[f]) + 1 >= HALF_WINDOW then
+  if WINDOW_LIMIT = 2 & distance(confirmed[f], next_sequence[f]) + 1 >= HALF_WINDOW then
     return false;
   endif;
   return true;
@@ -260,11 +266,16 @@ begin
   undefine tracker[d].tries;
 end;
 
--- true when s lies in the sender's window [confirmed, next]; a SKIP bound
--- outside it has been passed already
-function in_window(f : flow_t; s : sequence_t) : boolean;
+-- true when s lies at or past bound. With new DATA held behind a SKIP the
+-- tracker compares modulo the sequence space within half of it; with the
+-- confirmed sequence, a bound outside [confirmed, next] has been passed.
+function reaches(f : flow_t; s : sequence_t; bound : sequence_t) : boolean;
 begin
-  return distance(confirmed[f], s) <= distance(confirmed[f], next_sequence[f]);
+  if WINDOW_LIMIT = 2 then
+    return distance(confirmed[f], bound) > distance(confirmed[f], next_sequence[f])
+           | distance(confirmed[f], s) >= distance(confirmed[f], bound);
+  endif;
+  return distance(bound, s) < HALF_WINDOW;
 end;
 
 procedure open_entry(f : flow_t; kind : entry_kind_t; s : sequence_t);
@@ -330,8 +341,7 @@ begin
     if oldest(f) != s then
       return;
     endif;
-    if in_window(f, sync_table[f].beyond)
-       & distance(confirmed[f], s) < distance(confirmed[f], sync_table[f].beyond) then
+    if !reaches(f, s, sync_table[f].beyond) then
       return;
     endif;
   endif;
@@ -651,8 +661,7 @@ ruleset d : descriptor_index_t do
       sync_table[f].sent := false;
     elsif sync_table[f].kind = SKIP_ENTRY then
       sync_table[f].sequence := oldest(f);
-      if !in_window(f, sync_table[f].beyond)
-         | distance(confirmed[f], increment(given_up)) > distance(confirmed[f], sync_table[f].beyond) then
+      if reaches(f, increment(given_up), sync_table[f].beyond) then
         sync_table[f].beyond := increment(given_up);
       endif;
     else

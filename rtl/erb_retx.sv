@@ -145,6 +145,34 @@ module erb_retx #(
   end
 
   // --------------------------------------------------------------------------
+  // Quiet time after reset
+  // --------------------------------------------------------------------------
+
+  // For one SYNC resend period after reset no SYNC is sent and every ACK,
+  // NAK and REPLY is dropped, so that an answer to a frame sent before the
+  // reset cannot close or retire anything sent after it.
+  logic       quiet;
+  logic       quiet_load;
+  logic [7:0] quiet_timer;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      quiet <= 1'b1;
+      quiet_load <= 1'b1;
+      quiet_timer <= '0;
+    end else if (quiet_load) begin
+      quiet_load <= 1'b0;
+      quiet_timer <= {cfg_sync_retry, 4'd0};
+    end else if (tick & quiet) begin
+      if (quiet_timer[7:1] == 7'd0) begin
+        quiet <= 1'b0;
+      end else begin
+        quiet_timer <= quiet_timer - 8'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // State declarations
   // --------------------------------------------------------------------------
 
@@ -155,6 +183,7 @@ module erb_retx #(
   logic [N_TRACK-1:0] desc_replay;
   logic [N_TRACK-1:0] desc_unsent;
   logic [N_TRACK-1:0] desc_held;
+  logic [N_TRACK-1:0] desc_sync_held;
   logic [3:0]         desc_tries [N_TRACK];
   logic [7:0]         desc_timer [N_TRACK];
   logic [1:0]         desc_sending [N_TRACK];
@@ -176,6 +205,9 @@ module erb_retx #(
   logic [7:0]                resync_flow [RESYNC_ENTRIES];
   logic [15:0]               resync_seq [RESYNC_ENTRIES];
   logic [7:0]                resync_timer [RESYNC_ENTRIES];
+  logic [RESYNC_ENTRIES-1:0] resync_stale;
+  logic [15:0]               resync_beyond [RESYNC_ENTRIES];
+  logic [15:0]               resync_next [RESYNC_ENTRIES];
   logic [255:0]              synced;
 
   // ACK, NAK and REPLY event stage
@@ -201,6 +233,10 @@ module erb_retx #(
   logic               giveup_found;
   logic [4:0]         giveup_index;
   logic [15:0]        giveup_seq;
+  logic [15:0]        giveup_next;
+  logic [15:0]        giveup_lost;
+  logic               giveup_refresh;
+  logic [2:0]         giveup_entry;
   logic               read_owner_1;
   logic               read_owner_2;
 
@@ -214,10 +250,13 @@ module erb_retx #(
   logic [N_TRACK-1:0] oldest_onehot;
   logic [N_TRACK-1:0] giveup_onehot;
   logic               offer_desc_valid;
+  logic               offer_desc_held;
+  logic               offer_desc_sync_held;
   logic               scan_desc_valid;
   logic               scan_desc_expired;
   logic [3:0]         scan_tries;
   logic [7:0]         scan_flow;
+  logic [15:0]        scan_seq;
   logic               oldest_desc_valid;
   logic [1:0]         oldest_sending;
   logic [6:0]         oldest_words;
@@ -234,6 +273,9 @@ module erb_retx #(
 
   always_comb begin
     offer_desc_valid = 1'b0;
+    offer_desc_held = 1'b0;
+    offer_desc_sync_held = 1'b0;
+    scan_seq = '0;
     scan_desc_valid = 1'b0;
     scan_desc_expired = 1'b0;
     scan_tries = '0;
@@ -244,6 +286,9 @@ module erb_retx #(
     giveup_desc_seq = '0;
     for (int i = 0; i < N_TRACK; i++) begin
       offer_desc_valid = offer_desc_valid | (offer_onehot[i] & desc_valid[i]);
+      offer_desc_held = offer_desc_held | (offer_onehot[i] & desc_held[i]);
+      offer_desc_sync_held = offer_desc_sync_held | (offer_onehot[i] & desc_sync_held[i]);
+      scan_seq = scan_seq | ({16{scan_onehot[i]}} & desc_seq[i]);
       scan_desc_valid = scan_desc_valid | (scan_onehot[i] & desc_valid[i]);
       scan_desc_expired = scan_desc_expired | (scan_onehot[i] & desc_expired[i]);
       scan_tries = scan_tries | ({4{scan_onehot[i]}} & desc_tries[i]);
@@ -282,6 +327,9 @@ module erb_retx #(
 
   logic       commit_synced;
   logic       commit_hold;
+  logic       commit_sync_hold;
+  logic [RESYNC_ENTRIES-1:0] commit_entry_match;
+  logic [N_TRACK-1:0]        commit_desc_match;
   logic       commit_allowed;
   logic [2:0] commit_slot;
   logic       commit_fire;
@@ -294,12 +342,20 @@ module erb_retx #(
     if (!core_rst_n) begin
       commit_synced <= 1'b0;
       commit_hold <= 1'b0;
+      commit_sync_hold <= 1'b0;
+      commit_entry_match <= '0;
+      commit_desc_match <= '0;
       commit_allowed <= 1'b0;
       commit_slot <= '0;
     end else begin
       commit_slot <= (|commit_entry_hit) ? first_resync(commit_entry_hit) : resync_free_index;
       commit_synced <= synced[commit_flow];
-      commit_hold <= ~synced[commit_flow] | (|(commit_entry_hit & ~resync_skip));
+      commit_hold <= ~synced[commit_flow] | (|commit_entry_hit);
+      commit_sync_hold <= ~synced[commit_flow] | (|(commit_entry_hit & ~resync_skip));
+      commit_entry_match <= commit_entry_hit;
+      for (int i = 0; i < N_TRACK; i++) begin
+        commit_desc_match[i] <= desc_flow[i] == commit_flow;
+      end
       commit_allowed <= (giveup_state == GIVEUP_IDLE) & ~giveup_start & (synced[commit_flow] | (|commit_entry_hit) | resync_room);
     end
   end
@@ -322,7 +378,7 @@ module erb_retx #(
       event_seq <= '0;
       event_blocked <= 1'b0;
     end else begin
-      event_valid <= rx_ctl_valid;
+      event_valid <= rx_ctl_valid & ~quiet;
       event_type <= rx_ctl_type;
       event_flow <= rx_ctl_flow;
       event_seq <= rx_ctl_seq;
@@ -343,20 +399,37 @@ module erb_retx #(
   assign event_reply = event_valid & (event_type == TYPE_REPLY);
 
   logic [RESYNC_ENTRIES-1:0] reply_hit;
-  logic                      reply_release;
+  logic [RESYNC_ENTRIES-1:0] reply_oldest;
+  logic [15:0]               beyond_distance [RESYNC_ENTRIES];
+  logic                      reply_close;
+  logic [N_TRACK-1:0]        event_tracked;
+  logic [N_TRACK-1:0]        event_exact;
+  logic [N_TRACK-1:0]        event_older;
+  logic                      event_oldest;
+
+  // A REPLY closes a SKIP entry only if it echoes the flow's oldest tracked
+  // sequence (its next one if none is tracked) and that sequence lies at or
+  // past every sequence given up.
+  assign event_oldest = (|event_exact) & ~(|event_older);
 
   always_comb begin
     for (int k = 0; k < RESYNC_ENTRIES; k++) begin
-      reply_hit[k] = event_reply & resync_valid[k] & (resync_flow[k] == event_flow) & (resync_seq[k] == event_seq);
+      beyond_distance[k] = event_seq - resync_beyond[k];
+      reply_oldest[k] = (|event_tracked) ? event_oldest : (event_seq == resync_next[k]);
+      reply_hit[k] = event_reply & resync_valid[k] & (resync_flow[k] == event_flow) & (resync_seq[k] == event_seq)
+                     & (~resync_skip[k] | (reply_oldest[k] & ~beyond_distance[k][15]));
     end
   end
 
-  assign reply_release = |(reply_hit & ~resync_skip);
+  assign reply_close = |reply_hit;
 
   always_comb begin
     for (int i = 0; i < N_TRACK; i++) begin
       event_candidate[i] = desc_valid[i] & (desc_tries[i] != 4'd0) & (desc_flow[i] == event_flow);
+      event_tracked[i] = desc_valid[i] & (desc_flow[i] == event_flow);
       ack_distance[i] = event_seq - desc_seq[i];
+      event_exact[i] = event_tracked[i] & (ack_distance[i] == 16'd0);
+      event_older[i] = event_tracked[i] & ~ack_distance[i][15] & (ack_distance[i] != 16'd0);
       ack_hit[i] = event_ack & event_candidate[i] & ~ack_distance[i][15];
       nak_hit[i] = event_nak & event_candidate[i] & (desc_seq[i] == event_seq);
     end
@@ -373,14 +446,15 @@ module erb_retx #(
   logic [N_TRACK-1:0] new_ordered;
   logic [N_TRACK-1:0] oldest_mask;
 
-  assign frame_valid = offer_valid & offer_desc_valid;
+  assign frame_valid = offer_valid & offer_desc_valid & ~(offer_replay ? offer_desc_sync_held : offer_desc_held);
   assign frame_take = frame_valid & frame_ready;
   assign frame_index = offer_index;
   assign frame_replay = offer_replay;
-  assign replay_vector = desc_replay & desc_valid;
+  assign replay_vector = desc_replay & desc_valid & ~desc_sync_held;
 
   // New frames leave in ring order from the oldest descriptor, skipping
-  // those held behind an unanswered SYNC.
+  // those held behind an unanswered SYNC or SKIP. Replays wait only behind
+  // a SYNC.
   // oldest_mask has a bit set for every entry from desc_oldest upwards; it
   // is a register kept beside the pointer to keep the compare off the path.
 
@@ -573,6 +647,7 @@ module erb_retx #(
       desc_replay <= '0;
       desc_unsent <= '0;
       desc_held <= '0;
+      desc_sync_held <= '0;
       for (int i = 0; i < N_TRACK; i++) begin
         desc_tries[i] <= '0;
         desc_timer[i] <= '0;
@@ -587,10 +662,10 @@ module erb_retx #(
           desc_valid[i] <= 1'b0;
         end
 
-        // send count
+        // tries: the first send and every timeout; NAK replays do not count
         if (desc_load[i]) begin
           desc_tries[i] <= '0;
-        end else if (desc_take[i] & (desc_tries[i] != 4'hF)) begin
+        end else if (((desc_take[i] & desc_unsent[i]) | (scan_onehot[i] & scan_timeout)) & (desc_tries[i] != 4'hF)) begin
           desc_tries[i] <= desc_tries[i] + 4'd1;
         end
 
@@ -622,16 +697,25 @@ module erb_retx #(
           desc_expired[i] <= 1'b1;
         end
 
-        // first send, held until the flow's SYNC is answered
+        // holds until the flow's SYNC or SKIP is answered
         if (desc_load[i]) begin
           desc_unsent[i] <= 1'b1;
-          desc_held[i] <= commit_needs_sync | (commit_hold & ~(reply_release & (commit_flow == event_flow)));
+          desc_held[i] <= commit_needs_sync | (commit_hold & ~(reply_close & (commit_flow == event_flow)));
+          desc_sync_held[i] <= commit_needs_sync | (commit_sync_hold & ~(reply_close & (commit_flow == event_flow)));
         end else begin
           if (desc_take[i]) begin
             desc_unsent[i] <= 1'b0;
           end
-          if (reply_release & (desc_flow[i] == event_flow)) begin
+          if (reply_close & (desc_flow[i] == event_flow)) begin
             desc_held[i] <= 1'b0;
+            desc_sync_held[i] <= 1'b0;
+          end
+          if (commit_needs_sync & desc_valid[i] & commit_desc_match[i]) begin
+            desc_held[i] <= 1'b1;
+            desc_sync_held[i] <= 1'b1;
+          end
+          if (giveup_write & ~giveup_refresh & giveup_match[i]) begin
+            desc_held[i] <= 1'b1;
           end
         end
 
@@ -651,9 +735,20 @@ module erb_retx #(
   // Give-up: retire, then find the flow's oldest tracked sequence
   // --------------------------------------------------------------------------
 
-  logic               own_grant;
-  logic               own_rvalid;
-  logic [N_TRACK-1:0] match_upper;
+  // The same search refreshes the sequence of a SKIP entry before each
+  // resend, so that every SKIP carries the oldest sequence still tracked.
+  logic                      own_grant;
+  logic                      own_rvalid;
+  logic [N_TRACK-1:0]        match_upper;
+  logic [RESYNC_ENTRIES-1:0] refresh_vector;
+  logic                      refresh_start;
+  logic [2:0]                refresh_index;
+  logic [15:0]               refresh_next;
+
+  assign refresh_vector = resync_valid & resync_pending & resync_stale;
+  assign refresh_index = first_resync(refresh_vector);
+  assign refresh_start = (giveup_state == GIVEUP_IDLE) & ~giveup_start & (|refresh_vector);
+  assign refresh_next = resync_next[giveup_entry];
 
   assign own_grant = table_grant & (giveup_state == GIVEUP_READ);
   assign own_rvalid = table_rvalid & read_owner_2;
@@ -669,12 +764,23 @@ module erb_retx #(
       giveup_found <= 1'b0;
       giveup_index <= '0;
       giveup_seq <= '0;
+      giveup_next <= '0;
+      giveup_lost <= '0;
+      giveup_refresh <= 1'b0;
+      giveup_entry <= '0;
     end else begin
       case (giveup_state)
         GIVEUP_IDLE: begin
           scan_index <= next_index(scan_index);
           if (giveup_start) begin
             giveup_flow <= giveup_start_flow;
+            giveup_lost <= scan_seq;
+            giveup_refresh <= 1'b0;
+            giveup_state <= GIVEUP_MATCH;
+          end else if (refresh_start) begin
+            giveup_flow <= resync_flow[refresh_index];
+            giveup_entry <= refresh_index;
+            giveup_refresh <= 1'b1;
             giveup_state <= GIVEUP_MATCH;
           end
         end
@@ -690,8 +796,8 @@ module erb_retx #(
           giveup_state <= GIVEUP_PICK;
         end
         GIVEUP_PICK: begin
-          giveup_seq <= giveup_desc_seq;
-          giveup_state <= giveup_found ? GIVEUP_WRITE : GIVEUP_READ;
+          giveup_seq <= (giveup_found | ~giveup_refresh) ? giveup_desc_seq : refresh_next;
+          giveup_state <= giveup_refresh ? GIVEUP_WRITE : GIVEUP_READ;
         end
         GIVEUP_READ: begin
           if (own_grant) begin
@@ -700,7 +806,10 @@ module erb_retx #(
         end
         GIVEUP_WAIT: begin
           if (own_rvalid) begin
-            giveup_seq <= table_rdata[63:48];
+            giveup_next <= table_rdata[63:48];
+            if (~giveup_found) begin
+              giveup_seq <= table_rdata[63:48];
+            end
             giveup_state <= GIVEUP_WRITE;
           end
         end
@@ -743,8 +852,12 @@ module erb_retx #(
   logic                      sync_take;
   logic                      giveup_write;
   logic [2:0]                giveup_slot;
+  logic [RESYNC_ENTRIES-1:0] sync_ready_vector;
+  logic [15:0]               giveup_beyond;
+  logic                      beyond_later;
 
-  assign sync_valid = sync_offer_valid & resync_valid[sync_offer_index] & resync_pending[sync_offer_index];
+  assign sync_ready_vector = resync_valid & resync_pending & ~resync_stale;
+  assign sync_valid = sync_offer_valid & sync_ready_vector[sync_offer_index];
   assign sync_take = sync_valid & sync_ready;
   assign sync_type = resync_skip[sync_offer_index] ? 3'd4 : 3'd3;
   assign sync_flow = resync_flow[sync_offer_index];
@@ -752,14 +865,25 @@ module erb_retx #(
 
   assign giveup_write = giveup_state == GIVEUP_WRITE;
   assign giveup_slot = (|giveup_entry_hit) ? first_resync(giveup_entry_hit) : resync_free_index;
+  assign giveup_beyond = giveup_lost + 16'd1;
+
+  // registered, because the give-up holds its flow for several cycles
+  // before the table write
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      beyond_later <= 1'b0;
+    end else begin
+      beyond_later <= (giveup_beyond - resync_beyond[giveup_slot]) < 16'h8000;
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       sync_offer_valid <= 1'b0;
       sync_offer_index <= '0;
     end else begin
-      sync_offer_valid <= (|(resync_valid & resync_pending)) & ~sync_take;
-      sync_offer_index <= first_resync(resync_valid & resync_pending);
+      sync_offer_valid <= (|sync_ready_vector) & ~sync_take & ~quiet;
+      sync_offer_index <= first_resync(sync_ready_vector);
     end
   end
 
@@ -768,10 +892,13 @@ module erb_retx #(
       resync_valid <= '0;
       resync_skip <= '0;
       resync_pending <= '0;
+      resync_stale <= '0;
       for (int k = 0; k < RESYNC_ENTRIES; k++) begin
         resync_flow[k] <= '0;
         resync_seq[k] <= '0;
         resync_timer[k] <= '0;
+        resync_beyond[k] <= '0;
+        resync_next[k] <= '0;
       end
     end else begin
       for (int k = 0; k < RESYNC_ENTRIES; k++) begin
@@ -782,6 +909,7 @@ module erb_retx #(
         end else if (tick & resync_valid[k] & ~resync_pending[k]) begin
           if (resync_timer[k][7:1] == 7'd0) begin
             resync_pending[k] <= 1'b1;
+            resync_stale[k] <= resync_skip[k];
           end else begin
             resync_timer[k] <= resync_timer[k] - 8'd1;
           end
@@ -792,45 +920,64 @@ module erb_retx #(
           resync_valid[k] <= 1'b0;
         end
 
+        // next sequence of the flow, for a REPLY when nothing is tracked
+        if (commit_fire & commit_entry_match[k]) begin
+          resync_next[k] <= commit_seq + 16'd1;
+        end
+
         // SYNC for a flow's first DATA; it replaces the flow's entry
         if (commit_needs_sync & (commit_slot == 3'(k))) begin
           resync_valid[k] <= 1'b1;
           resync_skip[k] <= 1'b0;
           resync_pending[k] <= 1'b1;
+          resync_stale[k] <= 1'b0;
           resync_flow[k] <= commit_flow;
           resync_seq[k] <= commit_seq;
+          resync_next[k] <= commit_seq + 16'd1;
         end
 
-        // SKIP after a give-up; an open entry of the flow takes the new sequence
-        if (giveup_write & (giveup_slot == 3'(k))) begin
+        // SKIP after a give-up; an open entry of the flow takes the new
+        // sequence, and a SKIP entry keeps the highest sequence given up
+        if (giveup_write & ~giveup_refresh & (giveup_slot == 3'(k))) begin
           resync_valid[k] <= 1'b1;
           resync_pending[k] <= 1'b1;
+          resync_stale[k] <= 1'b0;
           resync_flow[k] <= giveup_flow;
           resync_seq[k] <= giveup_seq;
+          resync_next[k] <= giveup_next;
           if (~|giveup_entry_hit) begin
             resync_skip[k] <= 1'b1;
+            resync_beyond[k] <= giveup_beyond;
+          end else if (beyond_later) begin
+            resync_beyond[k] <= giveup_beyond;
           end
+        end
+
+        // oldest tracked sequence for a SKIP resend
+        if (giveup_write & giveup_refresh & (giveup_entry == 3'(k))) begin
+          resync_seq[k] <= giveup_seq;
+          resync_stale[k] <= 1'b0;
         end
       end
     end
   end
 
   logic [255:0] synced_set;
-  logic [255:0] synced_clear;
 
   always_comb begin
     for (int f = 0; f < 256; f++) begin
       synced_set[f] = commit_needs_sync & (commit_flow == 8'(f));
-      synced_clear[f] = (giveup_state == GIVEUP_MATCH) & (giveup_flow == 8'(f));
     end
   end
 
-  // synced flows; a disabled flow loses its state, so it syncs again when enabled
+  // synced flows; a disabled flow loses its state, so it syncs again when
+  // enabled. A give-up leaves the flow synced, because its SKIP must not
+  // turn into a SYNC with a newer sequence.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       synced <= '0;
     end else begin
-      synced <= (synced | synced_set) & ~synced_clear & cfg_tx_flow_enable;
+      synced <= (synced | synced_set) & cfg_tx_flow_enable;
     end
   end
 

@@ -49,14 +49,19 @@ descriptors or slots contend, sequence numbers wrap, and a stale frame
 can sit behind a newer one on the link.
 
 The following table gives each passing run of ``make model`` on this
-machine (4 threads for ``link``, rumur 2025.02.02).
+machine, and one run of a rule not built (4 threads for ``link``, rumur
+2025.02.02).
 
 ====================  ===========================================  ===========  ========
 Run                   Size                                          States       Time
 ====================  ===========================================  ===========  ========
-link                  sequences mod 8 (half window 4), 1 flow,      5,560,744    131 s
+link                  sequences mod 8 (half window 4), 1 flow,      786,816      16 s
                       2 descriptors, 2 slots, try limit 1, link
-                      depth 2 forward and 1 back, 1 sender reset
+                      depth 2 forward and 1 back, 1 sender reset,
+                      new DATA held while a SKIP is open
+link, confirmed       as link, with the confirmed sequence per      5,560,744    129 s
+sequence              flow of section 4.2 (``WINDOW_LIMIT`` = 2,
+                      run by hand, not part of ``make model``)
 rxpipe                sequences mod 4 (half window 2), 2 flows,     994,455      10 s
                       2 slots, frames of 1 or 2 payload words,
                       frame errors, RapidIO FIFO back-pressure
@@ -167,10 +172,28 @@ flow are given up: the returning DATA looks behind the receiver's
 expected sequence, is dropped and re-acknowledged, and the ACK retires
 descriptors whose packets are lost without a count.
 
-Rule: the tracker keeps a confirmed sequence per flow (the last ACK plus
-one, or the sequence of an answered SYNC or SKIP, taken only when it
-lies between confirmed and next). A flow sends new DATA only while
-(next + 1 - confirmed) mod 2^16 < 2^15.
+Rule as first corrected: the tracker keeps a confirmed sequence per flow
+(the last ACK plus one, or the sequence of an answered SYNC or SKIP,
+taken only when it lies between confirmed and next). A flow sends new
+DATA only while (next + 1 - confirmed) mod 2^16 < 2^15. For 256 flows
+this costs a 16-bit register each, about 4,000 flops.
+
+Rule as built: a flow with an open SKIP entry sends no new DATA until
+the REPLY closes the entry. Replays are still sent. The REPLY closes the
+entry only when the receiver has passed every sequence given up (rule
+of section 4.4), so every give-up is followed by a round trip that
+moves the receiver past it before the flow's next sequence advances.
+Outside give-ups an ACK retires only what the receiver has passed, and
+at most as many descriptors as the tracker holds are in use. The
+distance between the sender's next sequence and the receiver's expected
+sequence therefore stays below the number of descriptors plus the
+frames in flight. The model runs this rule (``WINDOW_LIMIT`` = 1, run
+``link``) with the bound of section 4.4 compared modulo the sequence
+space within half of it, as the tracker compares it. That compare is
+sound only with the hold, because without it the sender's next sequence
+can move more than half the space past the bound. The rule as first
+corrected stays selectable (``WINDOW_LIMIT`` = 2) with its own bound
+compare relative to the confirmed sequence, and passes.
 
 4.3 A stale REPLY satisfies the SYNC after a reset
 --------------------------------------------------

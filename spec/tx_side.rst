@@ -219,8 +219,11 @@ words      7      static   frame length in words
 tail       2      static   bytes of the last word, modulo 4
 valid      1      dynamic  in flight (cleared by ACK or give-up)
 unsent     1      dynamic  not yet sent
-held       1      dynamic  waits for the REPLY to the flow's SYNC
-tries      4      dynamic  sends so far, saturating at 15
+held       1      dynamic  its first send waits for the REPLY to the flow's
+                           SYNC or SKIP
+sync_held  1      dynamic  its replays also wait, for the REPLY to the
+                           flow's SYNC
+tries      4      dynamic  first send plus timeouts, saturating at 15
 timer      8      dynamic  ticks left until expiry
 armed      1      dynamic  the timer runs
 expired    1      dynamic  waits for the timeout scan
@@ -253,21 +256,26 @@ rules are:
 3.4 Commit
 ----------
 
-``commit_ready`` is high when no give-up is in progress and the flow is
+``commit_ready`` is high when no give-up or SKIP refresh is in progress and the flow is
 synced, already has a SYNC table entry, or the table has a free entry.
 These checks are registered. ``commit_flow`` is stable for at least
 seven cycles before ``commit_valid`` rises, and the cycle after a give-up
 is excluded, so no registered check is stale. At the commit:
 
 - if the flow is not synced, a SYNC entry with the frame's sequence is
-  written (over the flow's entry if it has one, else into a free entry)
-  and the flow becomes synced;
-- the descriptor is held if the flow got a SYNC entry now, or has an
-  open SYNC entry whose REPLY does not arrive in this cycle.
+  written (over the flow's entry if it has one, else into a free entry),
+  the flow becomes synced, and every valid descriptor of the flow gets
+  ``held`` and ``sync_held``;
+- the descriptor gets ``held`` if the flow got a SYNC entry now, or has
+  an open SYNC or SKIP entry whose REPLY does not close it in this cycle;
+- the descriptor gets ``sync_held`` if the flow got a SYNC entry now, or
+  has an open SYNC entry whose REPLY does not close it in this cycle;
+- the flow's open entry takes the sequence after the frame's as the
+  flow's next sequence.
 
-A flow is synced from its first committed DATA until reset, until its
+A flow is synced from its first committed DATA until reset, or until its
 ``cfg_tx_flow_enable`` bit is clear (the bit is cleared in every cycle
-in which the flow is disabled), or until a give-up of the flow.
+in which the flow is disabled). A give-up leaves the flow synced.
 
 3.5 Acknowledgment events
 -------------------------
@@ -280,12 +288,19 @@ logic, fed only from registers, compares it with every descriptor:
   (a - seq) mod 2^16 < 2^15 is retired.
 - NAK (f, s): the valid, sent descriptor of flow f with sequence s gets
   a replay request, and its timer stops.
-- REPLY (f, s): the SYNC or SKIP entry of flow f with sequence s is
-  closed. If it was a SYNC entry, every held descriptor of flow f is
-  released.
+- REPLY (f, s) to a SYNC: the SYNC entry of flow f with sequence s is
+  closed.
+- REPLY (f, s) to a SKIP: the SKIP entry of flow f with sequence s is
+  closed only if s is the flow's oldest tracked sequence (no valid
+  descriptor of flow f lies before s, and one has sequence s), or, with
+  no valid descriptor of flow f, s equals the entry's next sequence; and
+  if (s - beyond) mod 2^16 < 2^15.
+- When an entry closes, every descriptor of flow f loses ``held`` and
+  ``sync_held``.
 
-ACK and NAK of a flow with an open SYNC entry are ignored. RX_ACKS and
-RX_NAKS count every ACK and NAK event, ignored or not.
+ACK and NAK of a flow with an open SYNC entry are ignored. Every event
+that arrives in the quiet time after reset (section 3.10) is dropped.
+RX_ACKS and RX_NAKS count every ACK and NAK event, ignored or not.
 
 3.6 Timers, timeout scan and give-up
 ------------------------------------
@@ -293,23 +308,29 @@ RX_NAKS count every ACK and NAK event, ignored or not.
 A send loads the timer with ``cfg_timeout`` and arms it. At every tick an
 armed timer counts down; when it is at 1 or 0 it stops and the
 descriptor is marked expired. A scan visits one descriptor per cycle in
-index order (``N_TRACK`` cycles a round). An expired descriptor with
-fewer than ``cfg_try_limit`` sends gets a replay request (TIMEOUTS).
-One with ``cfg_try_limit`` sends or more is given up (TIMEOUTS,
-GIVE_UPS, ``irq_event[0]``), if the flow has a SYNC table entry or a
-free one exists; otherwise it stays expired until a later round.
+index order (``N_TRACK`` cycles a round). ``tries`` counts the first send
+and every timeout. A NAK replay does not count. An expired descriptor
+with ``tries`` below ``cfg_try_limit`` gets a replay request and one more
+try (TIMEOUTS). One with ``cfg_try_limit`` tries or more is given up
+(TIMEOUTS, GIVE_UPS, ``irq_event[0]``), if the flow has a SYNC table
+entry or a free one exists; otherwise it stays expired until a later
+round. Without NAKs a descriptor is therefore sent ``cfg_try_limit``
+times before it is given up.
 
-A give-up takes five cycles, or eight and more when the table is read,
-and commits wait meanwhile:
+A give-up takes eight cycles and more, and commits wait meanwhile:
 
-1. Retire the descriptor.
-2. Mark the valid descriptors of the flow, and clear the flow's synced
-   bit.
+1. Retire the descriptor and keep its sequence as the one given up.
+2. Mark the valid descriptors of the flow.
 3. Pick the oldest marked descriptor in ring order.
-4. Take its sequence, or if none is marked, read the next sequence of
-   the flow on p1 (two more cycles and the read itself).
-5. Write the SYNC table: the flow's open entry takes the new sequence
-   and keeps its kind; without an open entry, a new SKIP entry is made.
+4. Take its sequence.
+5. Read the next sequence of the flow on p1 (two more cycles and the
+   read itself). With no descriptor marked, it is also the new
+   sequence.
+6. Write the SYNC table. The flow's open entry takes the new sequence
+   and the next sequence and keeps its kind. Without an open entry, a
+   new SKIP entry is made. A SKIP entry's ``beyond`` becomes the
+   sequence given up plus one, if that lies past its value. Every
+   marked descriptor gets ``held``.
 
 3.7 SYNC and SKIP table
 -----------------------
@@ -323,27 +344,37 @@ Field      Bits   Meaning
 valid      1      waits for its REPLY
 skip       1      0 SYNC, 1 SKIP
 pending    1      to be sent
+stale      1      SKIP only: the sequence must be refreshed before the send
 flow       8
-seq        16
+seq        16     the sequence sent
+beyond     16     SKIP only: the highest sequence given up, plus one
+next       16     the flow's next sequence
 timer      8      ticks until the next resend
 =========  =====  ============================================================
 
-The lowest pending entry is offered on ``sync_*``. A send clears
-``pending`` and loads the timer with ``cfg_sync_retry`` x 16; at expiry
-the entry is pending again. A REPLY with the entry's flow and sequence
-closes it.
+The lowest pending entry that is not stale is offered on ``sync_*``,
+except in the quiet time after reset. A send clears ``pending`` and
+loads the timer with ``cfg_sync_retry`` x 16. At expiry the entry is
+pending again, and a SKIP entry is also stale. A stale entry is
+refreshed by the search of the give-up (steps 2 to 4 of section 3.6,
+with the entry's next sequence when no descriptor is marked), which
+writes the flow's oldest tracked sequence to ``seq``. A give-up has
+priority over a refresh. Section 3.5 gives the REPLY that closes an
+entry.
 
 3.8 Frame offers
 ----------------
 
-One DATA frame is offered at a time from registers. Replays come first
-(lowest descriptor index); otherwise the oldest unsent, unheld
-descriptor in ring order is offered, so the frames of one flow leave in
-sequence order. The offer is recomputed every cycle and withdrawn for
-one cycle after a take. ``frame_valid`` also requires the offered
-descriptor to be still valid. A take increments ``tries``, arms the
-timer, clears ``unsent`` and ``replay`` and increments ``sending``;
-``frame_done`` decrements ``sending``.
+One DATA frame is offered at a time from registers. Replays without
+``sync_held`` come first (lowest descriptor index); otherwise the oldest
+unsent descriptor without ``held`` in ring order is offered, so the
+frames of one flow leave in sequence order. The offer is recomputed
+every cycle and withdrawn for one cycle after a take. ``frame_valid``
+also requires the offered descriptor to be still valid and not to have
+gained ``held`` (new frame) or ``sync_held`` (replay) since. A first
+send increments ``tries``. A take arms the timer, clears ``unsent`` and
+``replay`` and increments ``sending``; ``frame_done`` decrements
+``sending``.
 
 3.9 Flow table port p1
 ----------------------
@@ -352,6 +383,20 @@ p1 is shared between the give-up read (first) and the MAC lookup of
 ``erb_txsend``. ``mac_grant`` is p1's grant when no give-up read is
 requesting. Read data is routed by a two-stage record of whose read was
 granted. p1 never writes and never locks.
+
+3.10 Quiet time after reset
+---------------------------
+
+After reset the tracker keeps a quiet time of one SYNC resend period,
+``cfg_sync_retry`` x 16 ticks, counted like an entry's timer from the
+first cycle after reset. In it no SYNC or SKIP is offered, and every
+ACK, NAK and REPLY event is dropped before the event stage. Commits are
+accepted, and their DATA is held behind the flow's SYNC entry. An answer
+to a frame sent before the reset can therefore not close or retire
+anything opened after it, provided that the link's round trip, the far
+end's control-frame queue included, is shorter than the quiet time. With
+the reset values (SYNC_RETRY 2, PRESCALE 100) the quiet time is 3,200
+core cycles, 26.7 us.
 
 4. Transmit arbiter and frame reader (erb_txsend)
 =================================================
@@ -455,13 +500,20 @@ oversize                 dropped at ``tlast``, counted, no sequence consumed
 sequence wrap            all compares are modulo 2^16 within half the space
                          (2^15), so a flow wraps freely while fewer than
                          2^15 of its frames are in flight (at most 28)
-try limit                ``cfg_try_limit`` sends, then give-up and SKIP
+try limit                ``cfg_try_limit`` tries (first send and timeouts),
+                         then give-up and SKIP; NAK replays do not count
 SYNC resend              a SYNC or SKIP is resent every ``cfg_sync_retry``
                          x 16 ticks until its REPLY; held DATA waits
-SKIP sequence            the oldest frame of the flow still in flight; an
-                         older frame still in flight after a later one gave
-                         up keeps the receiver at the gap until it also
-                         gives up
+SKIP sequence            the flow's oldest tracked sequence (next if none),
+                         refreshed before every send; an older frame still
+                         in flight after a later one gave up keeps the
+                         receiver at the gap until it also gives up
+sequence window          new DATA of a flow waits while its SKIP is open, so
+                         the sender's next sequence stays within
+                         ``N_TRACK`` plus the frames in flight of the
+                         receiver's expected sequence
+reset                    no SYNC and no ACK, NAK or REPLY for one SYNC
+                         resend period
 =======================  ====================================================
 
 6. Decisions
@@ -471,13 +523,34 @@ SKIP sequence            the oldest frame of the flow still in flight; an
   table entry through p1, shared with the give-up read inside
   ``erb_retx``. No cache is kept; one read per control frame is at most
   one per six cycles, far below p1's rate.
-- DATA of a flow with an unanswered SYNC is held until the REPLY. If it
-  were sent at once, a resent SYNC (for a lost REPLY, or one resent before
-  its REPLY arrived) would move the receiver's expected sequence back
-  after it had delivered that DATA, and the DATA would be delivered
-  twice. On an in-order link a held frame cannot meet a SYNC copy behind
-  it. The cost is one round trip for the first frame after reset,
-  enable or give-up. Replays of frames sent before the SYNC are not held.
+- DATA of a flow with an unanswered SYNC, new or replayed, is held until
+  the REPLY. If it were sent, a resent SYNC (for a lost REPLY, or one
+  resent before its REPLY arrived) would move the receiver's expected
+  sequence back after it had delivered that DATA, and the DATA would be
+  delivered twice. On an in-order link a held frame cannot meet a SYNC
+  copy behind it. The cost is one round trip for the first frame after
+  reset or enable.
+- A give-up leaves the flow synced. A SYNC after a give-up would carry a
+  newer sequence than a frame still tracked, and the receiver would jump
+  past that frame, which a later ACK would retire undelivered.
+- New DATA of a flow with an open SKIP entry is held until the REPLY
+  closes it; replays are not held. Each give-up is thus followed by a
+  round trip that moves the receiver past it before the flow's next
+  sequence advances. Outside give-ups, ACKs retire only what the
+  receiver has passed, and at most ``N_TRACK`` descriptors are in use, so
+  the distance between the sender's next sequence and the receiver's
+  expected sequence stays below ``N_TRACK`` plus the frames in flight,
+  far below 2^15. This replaces a confirmed sequence per flow (16 bits
+  for 256 flows, about 4,000 flops). The protocol model checks this rule
+  (``link``).
+- The SKIP sequence is refreshed a few cycles before the send. An ACK in
+  between can retire the oldest descriptor, so the SKIP carries an older
+  sequence than the oldest tracked one. The sequence only grows, so
+  the receiver cannot move past a tracked frame; the REPLY then fails the
+  rule of section 3.5 and the entry is resent one period later.
+- Only timeouts and the first send count toward the try limit, so a
+  stream of NAKs for a frame that is lost again and again cannot give it
+  up early.
 - A give-up updates an open SYNC entry of the flow with the new oldest
   sequence instead of adding an entry, so there is at most one entry per
   flow and a long outage cannot fill the table.
@@ -507,15 +580,39 @@ without layout.
 Module        Cells  Registers  Area (um2)  Worst slack (ns)  Path start
 ============  =====  =========  ==========  ================  ==================
 erb_encap     1805   281        27507       +0.71             ``space_ready``
-erb_retx, 24  13184  2288       214686      +0.50             descriptor valid
+erb_retx, 24  15782  2656       253642      +0.20             ``event_seq``
+erb_retx, 16  12647  2107       201507      +0.40             ``giveup_flow``
 erb_txsend    2621   711        51807       +2.04             frame word count
 ============  =====  =========  ==========  ================  ==================
 
-``erb_retx`` includes 24 clock gates. The bench test ``saturate``
+``erb_retx`` includes one clock gate per descriptor. Before the SKIP,
+SYNC, reset and try-limit rules of sections 3.5 to 3.10 it had 13184
+cells at 24 descriptors and 10254 at 16. The bench test ``saturate``
 (back-to-back 256-byte packets on four flows, ACK looped back after 30
-cycles, ``out_ready`` always high, DATA only) gives 993 words per 1000
+cycles, ``out_ready`` always high, DATA only) gives 994 words per 1000
 core cycles over cycles 3,000 to 11,000. That window still drains the
 frames queued behind the first SYNC; the encapsulator's own limit is 70
 words in 71 cycles, 986 words per 1000 core cycles. With an ACK request
 every 280 cycles the gaps between frames fill and the figure is 1000. No
 word gap appears inside a frame in any test.
+
+Every bench test also checks that no DATA of a flow leaves while its
+SYNC is unanswered, that no new DATA leaves while its SKIP is
+unanswered, that no packet is delivered twice, and that the packets
+delivered plus those skipped by SYNC or SKIP equal the packets accepted,
+with the skipped ones equal to GIVE_UPS. The tests below cover the rules
+of sections 3.5 to 3.10, and each fails on the tracker without them.
+
+============  ==============================================================
+Test          Case
+============  ==============================================================
+outage        a frame gives up while a later frame, lost twice, is still
+              tracked, and new packets follow before the REPLY
+skiphold      new packets are committed but unsent when a frame gives up
+syncreplay    a flow is disabled and enabled again while delivered frames
+              wait for lost ACKs, and their timeout replays meet the new
+              SYNC
+reset         reset after traffic, with REPLY, ACK and NAK events from
+              before the reset arriving in the quiet time
+naktries      three NAKs for a frame lost on every copy
+============  ==============================================================

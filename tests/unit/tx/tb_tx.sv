@@ -223,6 +223,7 @@ module tb_tx #(
   int      source_gap_percent;
   int      source_word;
   int      sent_packets;
+  int      accepted;
 
   // payload of (flow, sequence) as accepted; the bench assigns sequences
   byte     expected_payload [int][$];
@@ -243,6 +244,7 @@ module tb_tx #(
     if (length <= 276 && cfg_tx_flow_enable[flow] && cfg_tx_enable) begin
       expected_payload[key(flow, next_seq[flow])] = packet.payload;
       next_seq[flow] = (next_seq[flow] + 1) % 65536;
+      accepted++;
     end
   endtask
 
@@ -338,6 +340,16 @@ module tb_tx #(
   bit     nak_sent [int];
   int     drop_first [int];
   bit     link_down;
+  bit     acks_lost;
+  int     skipped;
+  bit     delivered_set [int];
+  bit     sent_once [int];
+  bit     sync_open [256];
+  int     sync_open_seq [256];
+  bit     skip_open [256];
+  int     skip_open_seq [256];
+  bit     need_sync [256];
+  longint quiet_end;
   int     lost_frames;
   int     delivered;
   int     data_frames;
@@ -376,9 +388,28 @@ module tb_tx #(
       rx_ctl_type <= 3'(event_queue[0].kind);
       rx_ctl_flow <= 8'(event_queue[0].flow);
       rx_ctl_seq <= 16'(event_queue[0].seq);
+      if (event_queue[0].kind == 5) begin
+        if (sync_open[event_queue[0].flow] && sync_open_seq[event_queue[0].flow] == event_queue[0].seq) sync_open[event_queue[0].flow] = 1'b0;
+        if (skip_open[event_queue[0].flow] && skip_open_seq[event_queue[0].flow] == event_queue[0].seq) skip_open[event_queue[0].flow] = 1'b0;
+      end
       void'(event_queue.pop_front());
     end
   end
+
+  task automatic deliver(int flow, int seq);
+    if (delivered_set.exists(key(flow, seq))) fail($sformatf("flow %0d seq %0d delivered twice", flow, seq));
+    delivered_set[key(flow, seq)] = 1'b1;
+    delivered++;
+  endtask
+
+  // frames held ahead of a gap follow a forward move of expected
+  task automatic drain_held(int flow);
+    while (held.exists(key(flow, expected[flow]))) begin
+      held.delete(key(flow, expected[flow]));
+      deliver(flow, expected[flow]);
+      expected[flow] = (expected[flow] + 1) % 65536;
+    end
+  endtask
 
   function automatic int field16(int offset);
     return {frame[offset], frame[offset + 1]};
@@ -413,6 +444,26 @@ module tb_tx #(
     if (kind != 0) begin
       if (length != 0 || frame.size() != 22) fail("control frame size");
     end
+    // rules of the sender, checked on every frame it sends
+    case (kind)
+      0: begin
+        if (need_sync[flow]) fail($sformatf("DATA flow %0d before its SYNC after reset", flow));
+        if (sync_open[flow]) fail($sformatf("DATA flow %0d seq %0d while its SYNC is unanswered", flow, seq));
+        if (skip_open[flow] && !sent_once.exists(key(flow, seq))) fail($sformatf("new DATA flow %0d seq %0d while its SKIP is unanswered", flow, seq));
+        sent_once[key(flow, seq)] = 1'b1;
+      end
+      3: begin
+        if (cycle < quiet_end) fail($sformatf("SYNC flow %0d inside the quiet time after reset", flow));
+        need_sync[flow] = 1'b0;
+        sync_open[flow] = 1'b1;
+        sync_open_seq[flow] = seq;
+      end
+      4: begin
+        skip_open[flow] = 1'b1;
+        skip_open_seq[flow] = seq;
+      end
+      default: ;
+    endcase
     if (link_down) begin
       lost_frames++;
       if (kind == 1 || kind == 2 || kind == 5) void'(control_sent.pop_front());
@@ -440,14 +491,10 @@ module tb_tx #(
         end else if (!known[flow]) begin
           fail($sformatf("DATA flow %0d before SYNC", flow));
         end else if (seq == expected[flow]) begin
-          delivered++;
+          deliver(flow, seq);
           expected[flow] = (expected[flow] + 1) % 65536;
-          while (held.exists(key(flow, expected[flow]))) begin
-            held.delete(key(flow, expected[flow]));
-            delivered++;
-            expected[flow] = (expected[flow] + 1) % 65536;
-          end
-          if (!link_down) send_event(1, flow, expected[flow] - 1 + 65536);
+          drain_held(flow);
+          if (!acks_lost) send_event(1, flow, expected[flow] - 1 + 65536);
         end else if (((seq - expected[flow]) & 16'hFFFF) < 16'h8000) begin
           held[key(flow, seq)] = 1'b1;
           if (!nak_sent.exists(key(flow, expected[flow]))) begin
@@ -456,13 +503,14 @@ module tb_tx #(
           end
         end else begin
           duplicate_frames++;
-          if (!link_down) send_event(1, flow, expected[flow] - 1 + 65536);
+          if (!acks_lost) send_event(1, flow, expected[flow] - 1 + 65536);
         end
       end
       3: begin
         sync_frames++;
         if (known[flow] && expected[flow] != seq) begin
           $display("NOTE cycle %0d: SYNC flow %0d moves %0d to %0d", cycle, flow, expected[flow], seq);
+          if (((seq - expected[flow]) & 16'hFFFF) < 16'h8000) skipped += (seq - expected[flow]) & 16'hFFFF;
         end
         known[flow] = 1'b1;
         expected[flow] = seq;
@@ -471,7 +519,9 @@ module tb_tx #(
       4: begin
         skip_frames++;
         if (known[flow] && ((seq - expected[flow]) & 16'hFFFF) < 16'h8000) begin
+          skipped += (seq - expected[flow]) & 16'hFFFF;
           expected[flow] = seq;
+          drain_held(flow);
         end
         if (!link_down) send_event(5, flow, seq);
       end
@@ -546,8 +596,8 @@ module tb_tx #(
   endtask
 
   task automatic report(string name);
-    $display("%s: packets %0d data %0d delivered %0d lost %0d sync %0d skip %0d control %0d duplicates %0d bubbles %0d errors %0d",
-             name, sent_packets, data_frames, delivered, lost_frames, sync_frames, skip_frames, control_frames,
+    $display("%s: packets %0d data %0d delivered %0d skipped %0d lost %0d sync %0d skip %0d control %0d duplicates %0d bubbles %0d errors %0d",
+             name, sent_packets, data_frames, delivered, skipped, lost_frames, sync_frames, skip_frames, control_frames,
              duplicate_frames, frame_bubbles, errors);
     $display("%s: stats tx_frames %0d words %0d retransmits %0d timeouts %0d tx_naks %0d tx_acks %0d rx_naks %0d rx_acks %0d give_ups %0d oversize %0d; irq give_up %0d oversize %0d disabled %0d",
              name, stat_count[0], stat_count[1], stat_count[2], stat_count[3], stat_count[4], stat_count[5],
@@ -624,7 +674,7 @@ module tb_tx #(
       end
       "giveup": begin
         // the link goes down after the flow is synced: frames give up and
-        // SKIP follows; the next DATA after the outage syncs again
+        // SKIP follows; the flow stays synced through the outage
         queue_packet(4, 64);
         queue_packet(4, 64);
         repeat (400) @(posedge core_clk);
@@ -689,10 +739,113 @@ module tb_tx #(
         if (space_wait == 0) fail("tracker never full");
         $display("full: %0d cycles waiting for a descriptor or space", space_wait);
       end
+      "outage": begin
+        // sequence 1 is lost on every copy and gives up while sequence 2,
+        // lost twice, is still tracked; new packets follow before the REPLY
+        queue_packet(4, 64);
+        queue_packet(4, 64);
+        drop_first[key(4, 1)] = 1000;
+        drop_first[key(4, 2)] = 2;
+        repeat (550) @(posedge core_clk);
+        queue_packet(4, 64);
+        for (int c = 0; c < 20000 && stat_count[14] == 0; c++) @(posedge core_clk);
+        queue_packet(4, 64);
+        queue_packet(4, 64);
+        wait_idle(200000);
+        if (stat_count[14] != 1) fail("give-up count");
+      end
+      "skiphold": begin
+        // new packets of the flow are committed but unsent when sequence 1
+        // gives up; they must wait for the SKIP's REPLY
+        queue_packet(4, 64);
+        queue_packet(4, 64);
+        drop_first[key(4, 1)] = 1000;
+        for (int c = 0; c < 20000 && stat_count[3] < 2; c++) @(posedge core_clk);
+        repeat (100) @(posedge core_clk);
+        out_ready = 1'b0;
+        for (int p = 0; p < 3; p++) begin
+          queue_packet(4, 64);
+        end
+        for (int c = 0; c < 20000 && stat_count[14] == 0; c++) @(posedge core_clk);
+        repeat (20) @(posedge core_clk);
+        out_ready = 1'b1;
+        wait_idle(200000);
+        if (stat_count[14] != 1) fail("give-up count");
+      end
+      "syncreplay": begin
+        // frames of flow 5 are delivered but their ACKs are lost; the flow
+        // is disabled and enabled again, so a new SYNC opens while they are
+        // tracked, and their timeout replays must wait for its REPLY
+        acks_lost = 1'b1;
+        for (int p = 0; p < 3; p++) begin
+          queue_packet(5, 64);
+        end
+        for (int c = 0; c < 20000 && data_frames < 3; c++) @(posedge core_clk);
+        repeat (20) @(posedge core_clk);
+        cfg_tx_flow_enable[5] = 1'b0;
+        repeat (4) @(posedge core_clk);
+        cfg_tx_flow_enable[5] = 1'b1;
+        acks_lost = 1'b0;
+        ack_delay = 1000;
+        queue_packet(5, 64);
+        queue_packet(5, 64);
+        for (int c = 0; c < 20000 && sync_frames < 2; c++) @(posedge core_clk);
+        ack_delay = 30;
+        wait_idle(200000);
+        if (stat_count[2] == 0) fail("no retransmits");
+      end
+      "reset": begin
+        // reset after traffic; answers to frames from before the reset
+        // arrive in the quiet time and must be dropped
+        longint reset_end;
+        for (int p = 0; p < 4; p++) begin
+          queue_packet(2, 64);
+        end
+        wait_idle(100000);
+        core_rst_n <= 1'b0;
+        repeat (10) @(posedge core_clk);
+        flow_table[2][63:48] = 16'd0;
+        next_seq[2] = 0;
+        for (int s = 0; s < 8; s++) begin
+          delivered_set.delete(key(2, s));
+          sent_once.delete(key(2, s));
+        end
+        foreach (need_sync[f]) need_sync[f] = 1'b1;
+        core_rst_n <= 1'b1;
+        reset_end = cycle;
+        quiet_end = reset_end + 16 * cfg_sync_retry * cfg_prescale;
+        for (int p = 0; p < 3; p++) begin
+          queue_packet(2, 64);
+        end
+        for (int d = 40; d <= 100; d += 20) begin
+          event_queue.push_back('{reset_end + d, 5, 2, 0});
+          event_queue.push_back('{reset_end + d + 5, 1, 2, 3});
+          event_queue.push_back('{reset_end + d + 10, 2, 2, 0});
+        end
+        wait_idle(100000);
+        if (sync_frames < 2) fail("no SYNC after reset");
+      end
+      "naktries": begin
+        // NAK replays of a lost frame do not count toward the try limit
+        queue_packet(3, 64);
+        repeat (200) @(posedge core_clk);
+        drop_first[key(3, 1)] = 1000;
+        queue_packet(3, 64);
+        for (int c = 0; c < 20000 && data_frames < 2; c++) @(posedge core_clk);
+        for (int n = 0; n < 3; n++) begin
+          repeat (20) @(posedge core_clk);
+          send_event(2, 3, 1);
+        end
+        for (int c = 0; c < 20000 && stat_count[14] == 0; c++) @(posedge core_clk);
+        wait_idle(100000);
+        if (stat_count[3] != cfg_try_limit) fail($sformatf("give-up after %0d timeouts, try limit %0d", stat_count[3], cfg_try_limit));
+      end
       default: fail("unknown test");
     endcase
 
     check_retired();
+    if (skipped != stat_count[14]) fail($sformatf("receiver skipped %0d frames, %0d given up", skipped, stat_count[14]));
+    if (delivered + skipped != accepted) fail($sformatf("delivered %0d and skipped %0d of %0d packets", delivered, skipped, accepted));
     if (frame_bubbles != 0 && test_name == "saturate") fail("bubbles inside frames");
     if (source_queue.size() != 0) fail("source not drained");
     foreach (expected[f]) begin
