@@ -39,6 +39,16 @@ foreach launch {core_clk fab_clk eth_rx_clk eth_tx_clk rio_clk} {
     }
 }
 
+# Scan data
+# Scan data moves only while scan_en is 1, once per 40 ns test cycle, and the
+# shift constraints time it so. On core_clk the 9.2 ns input budget exceeds
+# the 8.333 ns period, and a chain may start or end in another tree, so the
+# scan ports are bounded by the test cycle instead; hold stays checked.
+set test_cycle_ns 40.0
+set_max_delay $test_cycle_ns -ignore_clock_latency -from [get_ports scan_in*]
+# scan_out follows a chain's last register in functional mode too, but no one
+# samples it then.
+set_max_delay $test_cycle_ns -ignore_clock_latency -to [get_ports scan_out*]
 # Mode
 # Functional mode holds scan shift and the test reset bypass off. The flow's
 # own constraints set scan_free to time shift paths as well.

@@ -124,7 +124,9 @@ set_routing_layers -signal $signal_layers
 
 # Pins
 # Each group is centred on its stretch of edge at a pitch of pin_pitch, on the
-# layer's tracks. Inner edges of the notch take their pins like outer ones.
+# layer's tracks. The router takes the notch, which lies inside the bounding
+# box, as an obstruction, and a pin that touches it counts as a short: pins on
+# the notch's inner edges stand notch_pin_inset back from the edge.
 set pin_pitch 4.8
 set pin_depth 1.0
 
@@ -149,14 +151,14 @@ proc ports_like {patterns} {
 
 # edge: side of the die the pin faces; at, from, to: the edge's line and the
 # stretch along it that the group may use.
-proc place_group {ports edge at from to} {
+proc place_group {ports edge at from to {inset 0.0}} {
     set count [llength $ports]
     set span  [expr {($count - 1) * $::pin_pitch}]
     if {$span > $to - $from + 1e-6} {
         error "floorplan: [llength $ports] pins do not fit on $edge between $from and $to"
     }
     set start [expr {($from + $to - $span) / 2}]
-    set half_depth [expr {$::pin_depth / 2}]
+    set half_depth [expr {$::pin_depth / 2 + $inset}]
     set i 0
     foreach port $ports {
         set along [expr {$start + $i * $::pin_pitch}]
@@ -187,8 +189,8 @@ place_group $north_clocks_mid  north $die_height [expr {$half_x - 20}] [expr {$h
 place_group $north_signals     north $die_height [expr {$edge_keep + 40}] [expr {$half_x - $edge_keep}]
 place_group $west_upper        west  0 [expr {$half_y + $edge_keep}] [expr {$die_height - $edge_keep}]
 place_group $west_lower        west  0 $edge_keep [expr {$half_y - $edge_keep}]
-place_group $notch_horizontal  south $half_y [expr {$half_x + $edge_keep}] [expr {$die_width - $edge_keep}]
-place_group $notch_vertical    east  $half_x $edge_keep [expr {$half_y - $edge_keep}]
+place_group $notch_horizontal  south $half_y [expr {$half_x + $edge_keep}] [expr {$die_width - $edge_keep}] $notch_pin_inset
+place_group $notch_vertical    east  $half_x $edge_keep [expr {$half_y - $edge_keep}] $notch_pin_inset
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
@@ -201,12 +203,12 @@ if {[llength $unplaced]} {
 }
 
 # Macro places
-# Every macro keeps its pin edge (the bottom edge in R0, the top in MX) to a
-# channel of macro_channel shared with its partner; its other sides keep a
-# halo. Places are snapped to the site grid in x and the rows in y.
+# A macro of a column keeps its pin edge (the bottom edge in R0, the top in
+# MX) to a channel of macro_channel shared with its partner; a flow table's
+# pin edge faces open logic. Other sides keep a halo. Places are snapped to
+# the site grid in x and the rows in y.
 set core_top   [expr {$die_height - $margin_y}]
 set core_right [expr {$die_width - $margin_x}]
-set arm_floor  [expr {$half_y + $margin_y}]
 set notch_wall [expr {$half_x - $margin_x}]
 
 # Rounding goes away from the neighbour that the gap is kept to: floor for a
@@ -237,16 +239,24 @@ foreach inst $reorder_rams orient {MX R0 MX R0} gap [list $macro_channel $macro_
     set y [expr {$placed + $ram_height + $gap}]
 }
 
-# NW: the flow tables face each other, the transmit table toward the NE
-# quadrant and the receive table toward the SW quadrant and the west edge.
-set rx_x [expr {$margin_x + $macro_halo + $notch_clearance}]
-set rx_y [put_macro [lindex $rx_table 0] $rx_x [expr {$arm_floor + $macro_halo}] MX ceil ceil]
-set tx_x [expr {$notch_wall - $macro_halo - $table_width}]
-put_macro [lindex $tx_table 0] $tx_x [expr {$rx_y + $table_height + $macro_channel}] R0 floor ceil
+# NW: the flow tables follow their users and do not face each other, since
+# two pin edges across one channel crowd it with the traffic that passes the
+# corner of the L. Both stand against the north-east quadrant with their
+# pins down, so that the west side of the north-west quadrant stays one wide
+# passage. The receive table stands two channels above the arm's floor: every
+# wire between the south-west and the north arm crosses the floor, and a
+# table on it narrowed that crossing to the passages at its ends. Its pins
+# face that band, toward the parser. The transmit table, toward the
+# encapsulator, stands halfway between the receive table's back and the north
+# edge, so that the register bank keeps the strip under the AHB pins.
+set rx_y [put_macro [lindex $rx_table 0] [expr {$half_x - $table_width}] [expr {$half_y + 2 * $macro_channel}] R0 floor ceil]
+set rx_back [expr {$rx_y + $table_height + $macro_halo}]
+set tx_y [expr {($rx_back + $core_top - $macro_halo - $table_height) / 2}]
+put_macro [lindex $tx_table 0] [expr {$half_x - $table_width}] $tx_y R0 floor floor
 
 # Keep-outs
 # A hard blockage of macro_halo covers every side of a macro but its pin
-# edge, which faces the channel that its partner shares.
+# edge.
 foreach inst [concat $window_rams $reorder_rams $tx_table $rx_table] {
     set box [$inst getBBox]
     set halo [expr {round($macro_halo * $dbu)}]

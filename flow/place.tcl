@@ -21,10 +21,20 @@ proc report_stage {name} {
 
 # Global placement
 # Timing-driven, with the ports taken at the latency of the tree to come.
+# One free site right of every cell thins the pin clusters of wide selects
+# (the flow-enable bits between the flow tables reached 61% local density
+# and 110% of the global router's capacity without it).
+set_placement_padding -global -right 1
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 report_stage 4_1_global_place
 save_stage 4_1_global_place
+
+# Port buffers
+# Every switching data port meets one buffer. The scan ports are constant
+# until the chains are stitched, which buffers them then; clock ports get
+# their trees.
+buffer_ports -inputs -outputs
 
 # Electrical repair
 # Slew, capacitance and fanout (8 on IHP), scan_en's 10,000 loads among them.

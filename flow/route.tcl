@@ -15,10 +15,11 @@ file mkdir $report_dir
 # belongs to the chip.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Crowding Metal2 slows detailed routing most, so it keeps the largest
-# share of its capacity in reserve.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# Metal2 and Metal3 keep the larger reserves for pin access. A reserve of
+# 0.65 on Metal2, set for the detailed router's run time, left local
+# overflow beside the flow tables, and the router takes seconds here.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # Overflow from the final congestion table of a verbose route

@@ -59,6 +59,7 @@ set core_margin     9.6
 set macro_halo      40.0
 set macro_channel   80.0
 set notch_clearance 120.0
+set notch_pin_inset 0.3
 set row_height      3.78
 set site_width      0.48
 set io_layer_vertical   Metal2

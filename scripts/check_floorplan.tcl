@@ -145,7 +145,9 @@ foreach a $macros {
         }
     }
 }
+# The flow tables face logic, not a partner.
 foreach inst $macros {
+    if {![string match u_window.* [$inst getName]] && ![string match u_reorder_ram.* [$inst getName]]} continue
     set partner 0
     foreach other $macros {
         if {$other eq $inst} continue
@@ -196,8 +198,8 @@ proc on_edge {name edge} {
         north      { expr {abs($y1 - $::die_height) < 0.01} }
         west_upper { expr {$x0 < 0.01 && $y0 >= $v} }
         west_lower { expr {$x0 < 0.01 && $y1 <= $v} }
-        notch_h    { expr {abs($y0 - $v) < 0.01 && $x0 >= $h} }
-        notch_v    { expr {abs($x1 - $h) < 0.01 && $y1 <= $v} }
+        notch_h    { expr {abs($y0 - $v - $::notch_pin_inset) < 0.01 && $x0 >= $h} }
+        notch_v    { expr {abs($x1 - $h + $::notch_pin_inset) < 0.01 && $y1 <= $v} }
     }
 }
 

@@ -1,0 +1,11 @@
+run,date,stage reached,WNS (ns),TNS (ns),hold WNS (ns),overflow,DRC count,area (um2)
+place_first,2026-12-25,placement (N_TRACK 24),0.853,0.0,,,,
+backend_first,2026-12-25,final (N_TRACK 24),-2.678,-42.48,0.033,1793,95,1152999
+pd_tables_apart,2026-12-25,global route,0.443,0.0,0.096,1421,,
+pd_receive_centred,2026-12-25,global route,0.858,0.0,0.097,643,,
+pd_tables_east,2026-12-25,global route,0.752,0.0,0.101,157,,
+pd_lockup_bound,2026-12-25,global route,0.860,0.0,0.100,136,,
+pd_padding,2026-12-25,global route,0.846,0.0,0.102,120,,
+pd_register_region,2026-12-25,global route,-0.690,,-0.349,11989,,
+pd_routed,2026-12-25,final and GDS,0.586,0.0,0.088,23,0,1101138
+pd_port_buffers,2026-12-25,final and GDS,0.341,0.0,0.090,7,0,1099485
