@@ -55,13 +55,26 @@
   },
   "bench": {
     "top": "jota_erb_tb",
-    "files": [],
+    "files": [
+      "model/erb_ref_pkg.sv",
+      "tb/jota_erb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=saturate",
+      "+test=frames",
+      "+test=registers",
+      "+test=reorder",
+      "+test=reorder +seed=6",
+      "+test=outage",
+      "+test=flowwrites",
+      "+test=peer",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=stress +seed=2"
     ]
   },
   "spec": "spec/jota_erb.rst",

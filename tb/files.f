@@ -1,0 +1,3 @@
+-f rtl/files.f
+model/erb_ref_pkg.sv
+tb/jota_erb_tb.sv

@@ -1,0 +1,2541 @@
+// ----------------------------------------------------------------------------
+// jota_erb_tb.sv  Self-checking top-level testbench of jota_erb
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module jota_erb_tb;
+  import erb_ref_pkg::*;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+  logic        core_clk;
+  logic        fab_clk;
+  logic        eth_rx_clk;
+  logic        eth_tx_clk;
+  logic        rio_clk;
+  logic        rst_n;
+  logic        test_mode;
+  logic        scan_en;
+  logic [11:0] scan_in;
+  logic [11:0] scan_out;
+  logic        ahb_hsel;
+  logic [12:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hresp;
+  logic        irq;
+  logic [31:0] eth_tx_tdata;
+  logic [3:0]  eth_tx_tkeep;
+  logic        eth_tx_tlast;
+  logic        eth_tx_tvalid;
+  logic        eth_tx_tready;
+  logic [31:0] eth_rx_tdata;
+  logic [3:0]  eth_rx_tkeep;
+  logic        eth_rx_tlast;
+  logic        eth_rx_tuser;
+  logic        eth_rx_tvalid;
+  logic        eth_rx_tready;
+  logic [31:0] rio_rx_tdata;
+  logic [3:0]  rio_rx_tkeep;
+  logic        rio_rx_tlast;
+  logic [7:0]  rio_rx_tdest;
+  logic        rio_rx_tvalid;
+  logic        rio_rx_tready;
+  logic [31:0] rio_tx_tdata;
+  logic [3:0]  rio_tx_tkeep;
+  logic        rio_tx_tlast;
+  logic        rio_tx_tuser;
+  logic [7:0]  rio_tx_tid;
+  logic        rio_tx_tvalid;
+  logic        rio_tx_tready;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  jota_erb dut (
+    .core_clk      (core_clk),
+    .fab_clk       (fab_clk),
+    .eth_rx_clk    (eth_rx_clk),
+    .eth_tx_clk    (eth_tx_clk),
+    .rio_clk       (rio_clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hresp     (ahb_hresp),
+    .irq           (irq),
+    .eth_tx_tdata  (eth_tx_tdata),
+    .eth_tx_tkeep  (eth_tx_tkeep),
+    .eth_tx_tlast  (eth_tx_tlast),
+    .eth_tx_tvalid (eth_tx_tvalid),
+    .eth_tx_tready (eth_tx_tready),
+    .eth_rx_tdata  (eth_rx_tdata),
+    .eth_rx_tkeep  (eth_rx_tkeep),
+    .eth_rx_tlast  (eth_rx_tlast),
+    .eth_rx_tuser  (eth_rx_tuser),
+    .eth_rx_tvalid (eth_rx_tvalid),
+    .eth_rx_tready (eth_rx_tready),
+    .rio_rx_tdata  (rio_rx_tdata),
+    .rio_rx_tkeep  (rio_rx_tkeep),
+    .rio_rx_tlast  (rio_rx_tlast),
+    .rio_rx_tdest  (rio_rx_tdest),
+    .rio_rx_tvalid (rio_rx_tvalid),
+    .rio_rx_tready (rio_rx_tready),
+    .rio_tx_tdata  (rio_tx_tdata),
+    .rio_tx_tkeep  (rio_tx_tkeep),
+    .rio_tx_tlast  (rio_tx_tlast),
+    .rio_tx_tuser  (rio_tx_tuser),
+    .rio_tx_tid    (rio_tx_tid),
+    .rio_tx_tvalid (rio_tx_tvalid),
+    .rio_tx_tready (rio_tx_tready)
+  );
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+  localparam logic [47:0] OWN_MAC       = 48'h02_1A_2B_3C_4D_5E;
+  localparam logic [47:0] ALTERNATE_MAC = 48'h02_1A_2B_3C_4D_77;
+  localparam logic [47:0] PEER_MAC      = 48'h02_99_88_77_66_55;
+  localparam logic [15:0] RUN_ETHERTYPE = 16'h88B6;
+  localparam int          MIN_RESET_FAB = 4;
+  localparam int          INIT_CYCLES   = 256;
+  string    test_name;
+  int       seed;
+  real      core_period;
+  real      port_period;
+  longint   watchdog_ns;
+
+  // Stall settings, in percent
+  int       rio_rx_gap_pct;
+  int       eth_rx_gap_pct;
+  int       eth_tx_ready_pct;
+  int       rio_tx_ready_pct;
+  bit       rio_tx_hold;
+
+  // Channel settings, in percent
+  int       drop_pct;
+  int       duplicate_pct;
+  int       delay_pct;
+  int       corrupt_pct;
+  int       error_pct;
+  bit       pad_short;
+  bit       outage;
+  bit       rewrite_mac;
+  int unsigned core_cycles;
+  int unsigned fab_cycles;
+
+  // core_clk and fab_clk come from one process, so that every fab_clk edge
+  // falls on a core_clk rising edge.
+  real eth_rx_period;
+  real eth_tx_period;
+  real rio_period;
+  bit  clocks_go = 0;
+  erb_rx_flow      rx_model [256];
+  erb_tx_flow      tx_model [256];
+  erb_rx_flow      peer_rx  [256];
+  erb_peer_tx_flow peer_tx  [256];
+  erb_packet       rio_expect  [256][$];
+  erb_packet       peer_expect [256][$];
+  int              rio_lost  [256];
+  int              peer_lost [256];
+  bit              is_peer   [256];
+  bit              is_loop   [256];
+  int              loop_flows[$];
+  int              peer_flows[$];
+  int              no_flows[$];
+  int              serial_counter;
+  bit              loss_allowed;
+  bit              give_up_allowed;
+  bit              skips_without_give_up;
+  bit              ever_enabled [256];
+  bit              armed;
+  bit              traffic_stop;
+  int              traffic_running;
+  int unsigned     last_delivery;
+
+  // Register model
+  logic [1:0]      reg_control;
+  logic [15:0]     reg_ethertype;
+  logic [47:0]     reg_src_mac;
+  logic [31:0]     reg_ack_config;
+  logic [31:0]     reg_timer_config;
+  logic [5:0]      reg_irq_enable;
+  logic [31:0]     reg_stage_lo;
+  logic [31:0]     reg_stage_hi;
+  logic [255:0]    tx_flow_enable;
+  logic [47:0]     tx_mac [256];
+  bit              tx_mac_allowed [256][logic [47:0]];
+  bit              rx_enable [256];
+  logic [14:0]     rx_reserved [256];
+
+  // Expected and observed counts since the last clear
+  longint          expect_stat [STAT_COUNT];
+  logic [5:0]      expect_irq;
+  int              truncations;
+  int              slot_pressure;
+  int              rio_discards;
+  int              possible_discards;
+  int              tx_frames_seen;
+
+  // Throughput window
+  bit              window_open;
+  longint          window_tx_words;
+  longint          window_rx_words;
+
+  // Activity, for quiescence
+  int unsigned     last_activity;
+  realtime         reset_release_time;
+  bit              in_reset;
+  class wire_frame;
+    byte_queue_t bytes;
+    bit          error;
+    bit          truncate;
+    int          hold;
+  endclass
+
+  wire_frame eth_rx_queue[$];
+  wire_frame channel_late[$];
+
+  typedef struct {
+    logic [3:0]  kind;
+    logic [7:0]  flow;
+    logic [15:0] sequence_number;
+    int          remaining;
+    int          delay;
+  } channel_rule_t;
+  channel_rule_t channel_rules[$];
+  bit peer_auto_ack;
+  bit peer_auto_reply;
+  bit peer_resend_on_nak;
+  bit peer_pad;
+  erb_packet rio_rx_queue[$];
+  erb_packet rio_rx_current;
+  int        rio_rx_beat;
+  bit        rio_rx_busy;
+  realtime   rio_rx_first_time;
+  longint    rio_rx_words;
+  wire_frame eth_rx_current;
+  int        eth_rx_beat;
+  bit        eth_rx_busy;
+  int        eth_rx_idle;
+  realtime   eth_rx_first_time;
+  longint    eth_rx_words;
+  byte_queue_t eth_tx_bytes;
+  bit          eth_tx_in_frame;
+  bit          eth_tx_pending;
+  logic [37:0] eth_tx_previous;
+  longint      eth_tx_words;
+  byte_queue_t rio_tx_bytes;
+  bit          rio_tx_in_packet;
+  bit          rio_tx_pending;
+  logic [45:0] rio_tx_previous;
+  logic [7:0]  rio_tx_flow;
+  realtime     rio_tx_first_time;
+  longint      rio_tx_packets;
+
+  typedef struct {
+    bit          write;
+    logic [12:0] address;
+    logic [2:0]  size;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    bit          error;
+    int          waits;
+  } ahb_op_t;
+  typedef ahb_op_t ahb_ops_t[$];
+  typedef logic [31:0] stat_array_t [STAT_COUNT];
+  int saved_channel [5];
+  bit failed = 0;
+  bit trace;
+  bit idle_flow_check;
+
+  localparam int AHB_WAIT_LIMIT = 400;
+
+  // The master runs in one process and takes batches from the test: the
+  // address phase of one transfer overlaps the data phase of the one before.
+  ahb_op_t     ahb_queue[$];
+  ahb_op_t     ahb_results[$];
+  ahb_op_t     ahb_current;
+  bit          ahb_in_data;
+  bit          ahb_error_first;
+  int unsigned ahb_pushed;
+  int unsigned ahb_completed;
+  bit          ahb_monitor_busy;
+
+  localparam logic [31:0] ACK_NORMAL   = {16'd8, 8'd0, 8'd4};
+  localparam logic [31:0] TIMER_NORMAL = {4'd2, 4'd6, 8'd150, 16'd16};
+
+  // Shorter timers for light traffic, where the round trip stays short
+  localparam logic [31:0] TIMER_LIGHT  = {4'd1, 4'd6, 8'd100, 16'd8};
+
+  // ==========================================================================
+  // Checks and models
+  // ==========================================================================
+  // Functions sit in a class so that the simulator keeps one copy of each
+  // instead of one at every call site of the tasks that use them.
+  class bench;
+
+    static function void fail(string message);
+      if (failed)
+        return;
+      failed = 1;
+      $display("ERROR: %s (time %0t ns, core cycle %0d, test %s)", message, $time, core_cycles, test_name);
+      $display("BENCH FAIL");
+      $finish;
+    endfunction
+
+    static function bit chance(int percent);
+      return $urandom_range(99) < percent;
+    endfunction
+
+    static function void note_activity();
+      last_activity = core_cycles;
+    endfunction
+
+    static function void bump(int index, longint amount = 1);
+      expect_stat[index] += amount;
+    endfunction
+
+    static function void clear_expectations();
+      foreach (expect_stat[i])
+        expect_stat[i] = 0;
+      truncations       = 0;
+      slot_pressure     = 0;
+      rio_discards      = 0;
+      possible_discards = 0;
+      tx_frames_seen    = 0;
+    endfunction
+
+    static function void add_rule(logic [3:0] kind, logic [7:0] flow, logic [15:0] sequence_number,
+                                     int remaining, int delay = 0);
+      channel_rule_t rule;
+      rule.kind      = kind;
+      rule.flow      = flow;
+      rule.sequence_number  = sequence_number;
+      rule.remaining = remaining;
+      rule.delay     = delay;
+      channel_rules.push_back(rule);
+    endfunction
+
+    static function void release_late(bit all);
+      wire_frame keep[$];
+      foreach (channel_late[i]) begin
+        channel_late[i].hold--;
+        if (all || channel_late[i].hold <= 0)
+          eth_rx_queue.push_back(channel_late[i]);
+        else
+          keep.push_back(channel_late[i]);
+      end
+      channel_late = keep;
+    endfunction
+
+    // Loopback link: drop, duplicate, corrupt, flag as errored or delay a frame
+    static function void channel_push(byte_queue_t bytes, header_t h);
+      wire_frame frame;
+      int        delay;
+      delay = 0;
+      if (outage)
+        return;
+      foreach (channel_rules[i]) begin
+        if (channel_rules[i].remaining != 0 && channel_rules[i].kind == h.kind &&
+            channel_rules[i].flow == h.flow && channel_rules[i].sequence_number == h.sequence_number) begin
+          if (channel_rules[i].remaining > 0)
+            channel_rules[i].remaining--;
+          if (channel_rules[i].delay == 0)
+            return;
+          delay = channel_rules[i].delay;
+        end
+      end
+      if (bench::chance(drop_pct))
+        return;
+      frame = new();
+      frame.bytes = bytes;
+      if (rewrite_mac)
+        for (int i = 0; i < 6; i++)
+          frame.bytes[i] = reg_src_mac[8*(5-i) +: 8];
+      if (bench::chance(corrupt_pct)) begin
+        int position;
+        position = $urandom_range(21);
+        frame.bytes[position] = frame.bytes[position] ^ (8'h01 << $urandom_range(7));
+      end else if (bench::chance(error_pct)) begin
+        frame.error = 1;
+      end
+      if (pad_short)
+        frame.bytes = pad_frame(frame.bytes);
+      if (delay == 0 && bench::chance(delay_pct))
+        delay = $urandom_range(4, 1);
+      bench::release_late(0);
+      if (delay > 0) begin
+        frame.hold = delay;
+        channel_late.push_back(frame);
+      end else begin
+        eth_rx_queue.push_back(frame);
+      end
+      if (bench::chance(duplicate_pct)) begin
+        wire_frame copy;
+        copy = new();
+        copy.bytes = frame.bytes;
+        copy.error = frame.error;
+        eth_rx_queue.push_back(copy);
+      end
+    endfunction
+
+    static function void peer_push(byte_queue_t bytes, bit error = 0, bit truncate = 0);
+      wire_frame frame;
+      frame = new();
+      frame.bytes    = peer_pad ? pad_frame(bytes) : bytes;
+      frame.error    = error;
+      frame.truncate = truncate;
+      eth_rx_queue.push_back(frame);
+    endfunction
+
+    static function byte_queue_t peer_frame(logic [3:0] kind, logic [7:0] flow, logic [15:0] sequence_number,
+                                               erb_packet packet);
+      header_t     h;
+      byte_queue_t payload;
+      payload = {};
+      if (packet != null)
+        payload = packet.bytes;
+      h = make_header(reg_src_mac, PEER_MAC, reg_ethertype, kind, flow, sequence_number, 16'(payload.size()));
+      return encode(h, payload);
+    endfunction
+
+    static function void peer_send_control(logic [3:0] kind, logic [7:0] flow, logic [15:0] sequence_number);
+      bench::peer_push(bench::peer_frame(kind, flow, sequence_number, null));
+    endfunction
+
+    // A new DATA frame from the peer; the block must deliver it on rio_tx
+    static function logic [15:0] peer_take(logic [7:0] flow, int length);
+      erb_packet packet;
+      packet = new(flow, serial_counter++);
+      packet.fill(length);
+      rio_expect[flow].push_back(packet);
+      return peer_tx[flow].take(packet);
+    endfunction
+
+    static function void peer_send_data(logic [7:0] flow, logic [15:0] sequence_number, bit error = 0,
+                                           bit truncate = 0);
+      if (!peer_tx[flow].frames.exists(int'(sequence_number)))
+        bench::fail($sformatf("bench: peer flow %0d has no frame %0d", flow, sequence_number));
+      bench::peer_push(bench::peer_frame(KIND_DATA, flow, sequence_number, peer_tx[flow].frames[int'(sequence_number)]), error, truncate);
+    endfunction
+
+    static function void peer_deliver(int flow);
+      while (peer_rx[flow].delivered.size() > 0) begin
+        erb_packet got;
+        got = peer_rx[flow].delivered.pop_front();
+        bench::match_delivery(1, got, flow);
+      end
+    endfunction
+
+    // The block's frames of a peer flow, as the far end receives them
+    static function void peer_receive(header_t h, byte_queue_t payload);
+      erb_packet     packet;
+      data_outcome_t outcome;
+      int            flow;
+      flow = int'(h.flow);
+      case (h.kind)
+        KIND_DATA: begin
+          packet = new(h.flow);
+          packet.bytes = payload;
+          outcome = peer_rx[flow].data(h.sequence_number, packet);
+          bench::peer_deliver(flow);
+          if (peer_auto_ack)
+            bench::peer_send_control(KIND_ACK, h.flow, peer_rx[flow].expected - 1);
+        end
+        KIND_SYNC, KIND_SKIP: begin
+          if (h.kind == KIND_SYNC)
+            void'(peer_rx[flow].sync(h.sequence_number));
+          else
+            void'(peer_rx[flow].skip(h.sequence_number));
+          bench::peer_deliver(flow);
+          if (peer_auto_reply)
+            bench::peer_send_control(KIND_REPLY, h.flow, h.sequence_number);
+        end
+        KIND_ACK: begin
+          peer_tx[flow].acked     = h.sequence_number;
+          peer_tx[flow].any_acked = 1;
+        end
+        KIND_NAK: begin
+          if (peer_resend_on_nak && peer_tx[flow].frames.exists(int'(h.sequence_number)))
+            bench::peer_send_data(h.flow, h.sequence_number);
+        end
+        KIND_REPLY: begin
+          peer_tx[flow].sync_pending = 0;
+          peer_tx[flow].replies++;
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // A delivered packet must be the oldest outstanding one of its flow. A
+    // packet further on means the ones before it are lost; the loss must be
+    // matched by the receiver's SYNC or SKIP count at the end of the run.
+    static function void match_delivery(bit to_peer, erb_packet got, int flow);
+      int    found;
+      int    outstanding;
+      string where;
+      where = to_peer ? "peer" : "rio_tx";
+      outstanding = to_peer ? peer_expect[flow].size() : rio_expect[flow].size();
+      found = -1;
+      for (int i = 0; i < outstanding; i++)
+        if (same_bytes(to_peer ? peer_expect[flow][i].bytes : rio_expect[flow][i].bytes, got.bytes)) begin
+          found = i;
+          break;
+        end
+      if (found < 0)
+        bench::fail($sformatf("%s flow %0d: delivered packet of %0d bytes matches nothing outstanding (%0d outstanding, first bytes %02x %02x %02x %02x)",
+                       where, flow, got.bytes.size(), outstanding,
+                       got.bytes.size() > 0 ? got.bytes[0] : 0, got.bytes.size() > 1 ? got.bytes[1] : 0,
+                       got.bytes.size() > 2 ? got.bytes[2] : 0, got.bytes.size() > 3 ? got.bytes[3] : 0));
+      if (found > 0 && !loss_allowed)
+        bench::fail($sformatf("%s flow %0d: %s delivered ahead of %0d older packets (%s first)", where, flow,
+                       to_peer ? peer_expect[flow][found].describe() : rio_expect[flow][found].describe(), found,
+                       to_peer ? peer_expect[flow][0].describe() : rio_expect[flow][0].describe()));
+      for (int i = 0; i <= found; i++)
+        if (to_peer)
+          void'(peer_expect[flow].pop_front());
+        else
+          void'(rio_expect[flow].pop_front());
+      if (to_peer)
+        peer_lost[flow] += found;
+      else
+        rio_lost[flow] += found;
+    endfunction
+
+    static function void rio_rx_accepted(erb_packet packet);
+      int flow;
+      flow = int'(packet.flow);
+      if (packet.bytes.size() > MAX_PAYLOAD) begin
+        bench::bump(STAT_OVERSIZE_DROPS);
+        expect_irq[IRQ_OVERSIZE_DROP] = 1;
+      end else if (!tx_flow_enable[flow] || !reg_control[0]) begin
+        expect_irq[IRQ_DISABLED_DROP] = 1;
+      end else begin
+        if (trace)
+          $display("%0d: rio_rx flow %0d packet of %0d bytes sequence %0d", core_cycles, flow,
+                   packet.bytes.size(), tx_model[flow].next_sequence);
+        void'(tx_model[flow].accept(packet));
+        if (is_peer[flow])
+          peer_expect[flow].push_back(packet);
+        else
+          rio_expect[flow].push_back(packet);
+      end
+    endfunction
+
+    static function void send_packet(int flow, int length);
+      erb_packet packet;
+      packet = new(8'(flow), serial_counter++);
+      packet.fill(length);
+      rio_rx_queue.push_back(packet);
+    endfunction
+
+    // Predicts what the block's receiver does with a frame as it starts to arrive
+    static function void classify_received(wire_frame frame);
+      header_t       h;
+      byte_queue_t   payload;
+      rx_verdict_t   verdict;
+      erb_packet     packet;
+      data_outcome_t outcome;
+      int            flow;
+      bit            in_order;
+
+      if (!decode(frame.bytes, h, payload))
+        bench::fail("bench: frame shorter than a header in the receive queue");
+      flow = int'(h.flow);
+      if (trace)
+        $display("%0d: eth_rx %s flow %0d sequence %0d%s", core_cycles, kind_name(h.kind), flow, h.sequence_number,
+                 frame.error ? " errored" : "");
+      verdict = check_received(h, words_of(frame.bytes.size()), reg_src_mac, reg_ethertype, rx_enable[flow]);
+      in_order = verdict == RX_ACCEPT && h.kind == KIND_DATA && rx_model[flow].synchronized
+                 && h.sequence_number == rx_model[flow].expected;
+
+      if (frame.error) begin
+        bench::bump(STAT_FRAME_ERRORS);
+        expect_irq[IRQ_FRAME_ERROR] = 1;
+        if (in_order)
+          possible_discards++;
+        return;
+      end
+      if (verdict != RX_ACCEPT) begin
+        bench::bump(STAT_HEADER_ERRORS);
+        expect_irq[IRQ_HEADER_ERROR] = 1;
+        return;
+      end
+      if (frame.truncate) begin
+        truncations++;
+        possible_discards++;
+        return;
+      end
+
+      case (h.kind)
+        KIND_DATA: begin
+          packet = new(h.flow);
+          packet.bytes = payload;
+          outcome = rx_model[flow].data(h.sequence_number, packet);
+          rx_model[flow].delivered.delete();
+          if (outcome == DATA_DUPLICATE || outcome == DATA_UNSYNCHRONIZED)
+            bench::bump(STAT_DUPLICATES);
+          else
+            bench::bump(STAT_RX_FRAMES);
+          slot_pressure = 0;
+          foreach (loop_flows[i])
+            slot_pressure += rx_model[loop_flows[i]].slots();
+          foreach (peer_flows[i])
+            slot_pressure += rx_model[peer_flows[i]].slots();
+          if (slot_pressure > 16)
+            bench::fail("bench: more frames held than the smallest reorder buffer has slots");
+        end
+        KIND_ACK:   bench::bump(STAT_RX_ACKS);
+        KIND_NAK:   bench::bump(STAT_RX_NAKS);
+        KIND_SYNC:  bench::bump(STAT_SYNC_SKIPPED, rx_model[flow].sync(h.sequence_number));
+        KIND_SKIP: begin
+          int jump;
+          jump = rx_model[flow].skip(h.sequence_number);
+          bench::bump(STAT_SYNC_SKIPPED, jump);
+          rx_model[flow].delivered.delete();
+          if (trace)
+            $display("%0d: receiver flow %0d skips %0d to %0d", core_cycles, flow, jump, rx_model[flow].expected);
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // Every frame the block sends is checked against the sender and receiver models
+    static function void eth_tx_frame(byte_queue_t bytes);
+      header_t     h;
+      byte_queue_t payload;
+      int          flow;
+      int          s;
+      erb_tx_flow  sender;
+      string       what;
+
+      if (!decode(bytes, h, payload))
+        bench::fail($sformatf("eth_tx: frame of %0d bytes is shorter than a header", bytes.size()));
+      flow = int'(h.flow);
+      sender = tx_model[flow];
+      s = int'(h.sequence_number);
+      what = $sformatf("eth_tx %s flow %0d sequence %0d", kind_name(h.kind), flow, h.sequence_number);
+      if (trace)
+        $display("%0d: %s length %0d", core_cycles, what, h.length);
+
+      // Header
+      if (!is_loop[flow] && !is_peer[flow]) begin
+        if (ever_enabled[flow] && (h.kind == KIND_SYNC || h.kind == KIND_SKIP))
+          return;
+        bench::fail($sformatf("%s: flow is not in use", what));
+      end
+      if (!tx_mac_allowed[flow].exists(h.destination))
+        bench::fail($sformatf("%s: destination MAC %012x was never written to the flow entry", what, h.destination));
+      if (h.source != reg_src_mac)
+        bench::fail($sformatf("%s: source MAC %012x, expected %012x", what, h.source, reg_src_mac));
+      if (h.ethertype != reg_ethertype)
+        bench::fail($sformatf("%s: EtherType %04x, expected %04x", what, h.ethertype, reg_ethertype));
+      if (h.version != FRAME_VERSION || h.kind > KIND_REPLY)
+        bench::fail($sformatf("%s: version %0d type %0d", what, h.version, h.kind));
+      if (!header_check_ok(h))
+        bench::fail($sformatf("%s: header check %04x, expected %04x", what, h.check, header_check(h)));
+      if (h.kind == KIND_DATA) begin
+        if (h.length < 1 || h.length > MAX_PAYLOAD || bytes.size() != HEADER_BYTES + int'(h.length))
+          bench::fail($sformatf("%s: length field %0d in a frame of %0d bytes", what, h.length, bytes.size()));
+      end else if (h.length != 0 || bytes.size() != HEADER_BYTES) begin
+        bench::fail($sformatf("%s: control frame of %0d bytes with length field %0d", what, bytes.size(), h.length));
+      end
+
+      // Protocol
+      case (h.kind)
+        KIND_DATA: begin
+          if (h.sequence_number == sender.next_new && sender.outstanding()) begin
+            if (sender.sync_needed) begin
+              if (!sender.sync_seen || sender.sync_sequence != h.sequence_number)
+                bench::fail($sformatf("%s: first DATA of the flow without a SYNC for it", what));
+              sender.sync_needed = 0;
+            end
+            if (!same_bytes(sender.sent[s].bytes, payload))
+              bench::fail($sformatf("%s: payload differs from the packet given that sequence (%s)", what, sender.sent[s].describe()));
+            sender.sends[s] = 1;
+            sender.next_new++;
+            bench::bump(STAT_TX_FRAMES);
+            tx_frames_seen++;
+          end else if (sender.sends.exists(s) && sender.sends[s] > 0) begin
+            if (!same_bytes(sender.sent[s].bytes, payload))
+              bench::fail($sformatf("%s: retransmission differs from the first transmission", what));
+            sender.sends[s]++;
+            if (sender.sends[s] > int'(reg_timer_config[27:24]) + 1)
+              bench::fail($sformatf("%s: sent %0d times with a try limit of %0d", what, sender.sends[s], reg_timer_config[27:24]));
+            bench::bump(STAT_RETRANSMITS);
+          end else begin
+            bench::fail($sformatf("%s: not the next new sequence (%0d) and never sent before", what, sender.next_new));
+          end
+        end
+        KIND_SYNC: begin
+          if (sender.sync_needed && !sender.sync_seen && h.sequence_number != sender.next_new)
+            bench::fail($sformatf("%s: SYNC sequence, expected the next new sequence %0d", what, sender.next_new));
+          if (distance(h.sequence_number, sender.next_new) >= 32768)
+            bench::fail($sformatf("%s: SYNC ahead of every sequence sent", what));
+          sender.sync_seen     = 1;
+          sender.sync_sequence = h.sequence_number;
+        end
+        KIND_SKIP: begin
+          if (distance(h.sequence_number, sender.next_new) >= 32768)
+            bench::fail($sformatf("%s: SKIP ahead of every sequence sent", what));
+          sender.skips++;
+        end
+        KIND_ACK: begin
+          if (!rx_model[flow].ack_valid(h.sequence_number))
+            bench::fail($sformatf("%s: acknowledges a frame not received in order (expected %0d)", what, rx_model[flow].expected));
+          bench::bump(STAT_TX_ACKS);
+        end
+        KIND_NAK: begin
+          if (!rx_model[flow].nak_valid(h.sequence_number))
+            bench::fail($sformatf("%s: not the head of an open gap, or a second NAK for one gap", what));
+          bench::bump(STAT_TX_NAKS);
+        end
+        KIND_REPLY: begin
+          if (!rx_model[flow].reply_valid(h.sequence_number))
+            bench::fail($sformatf("%s: answers no SYNC or SKIP received", what));
+        end
+        default: ;
+      endcase
+
+      // Route
+      if (is_peer[flow])
+        bench::peer_receive(h, payload);
+      else
+        bench::channel_push(bytes, h);
+    endfunction
+
+    static function void rio_tx_packet(logic [7:0] flow, byte_queue_t bytes, bit discard);
+      erb_packet got;
+      int        f;
+      f = int'(flow);
+      if (!is_loop[f] && !is_peer[f])
+        bench::fail($sformatf("rio_tx: packet for flow %0d, which carries no traffic", f));
+      if (discard) begin
+        rio_discards++;
+        if (rio_discards > possible_discards)
+          bench::fail($sformatf("rio_tx: %0d discarded packets, but only %0d frames could end in error during cut-through",
+                         rio_discards, possible_discards));
+        return;
+      end
+      got = new(flow);
+      got.bytes = bytes;
+      if (trace)
+        $display("%0d: rio_tx flow %0d packet of %0d bytes", core_cycles, f, bytes.size());
+      rio_tx_packets++;
+      last_delivery = core_cycles;
+      bench::match_delivery(0, got, f);
+    endfunction
+
+    static function void ahb_reset_master();
+      ahb_queue.delete();
+      ahb_results.delete();
+      ahb_in_data     = 0;
+      ahb_error_first = 0;
+      ahb_pushed      = 0;
+      ahb_completed   = 0;
+    endfunction
+
+    static function int unsigned ahb_submit(ahb_op_t ops[$]);
+      foreach (ops[i])
+        ahb_queue.push_back(ops[i]);
+      ahb_pushed += ops.size();
+      return ahb_pushed;
+    endfunction
+
+    static function void ahb_collect(inout ahb_op_t ops[$]);
+      foreach (ops[i])
+        ops[i] = ahb_results.pop_front();
+    endfunction
+
+    static function ahb_op_t ahb_op(bit write, logic [12:0] address, logic [31:0] wdata = 0, logic [2:0] size = 3'd2);
+      ahb_op_t op;
+      op.write   = write;
+      op.address = address;
+      op.size    = size;
+      op.wdata   = wdata;
+      op.rdata   = 0;
+      op.error   = 0;
+      op.waits   = 0;
+      return op;
+    endfunction
+
+      // Registers answered at the end of the address phase, without wait states
+    static function bit plain_register(logic [12:0] address);
+      return address < REG_STAT;
+    endfunction
+
+    static function bit unmapped_register(logic [12:0] address);
+      return (address >= REG_TX_FLOW_ENABLE + 32 && address < REG_STAT)
+             || (address >= REG_STAT + 4 * STAT_COUNT && address < REG_TXFLOW)
+             || address >= REG_RXFLOW + 13'h800;
+    endfunction
+
+    // Expected read value of a register and the bits that are defined
+    static function bit register_expected(logic [12:0] address, output logic [31:0] value, output logic [31:0] mask);
+      value = 0;
+      mask  = 32'hFFFF_FFFF;
+      case (address)
+        REG_ID:           value = ID_VALUE;
+        REG_CONTROL:      begin value = {30'd0, reg_control};      mask = 32'h3;         end
+        REG_ETHERTYPE:    begin value = {16'd0, reg_ethertype};    mask = 32'hFFFF;      end
+        REG_SRC_MAC_LO:   value = reg_src_mac[31:0];
+        REG_SRC_MAC_HI:   begin value = {16'd0, reg_src_mac[47:32]}; mask = 32'hFFFF;    end
+        REG_ACK_CONFIG:   begin value = reg_ack_config;            mask = 32'hFFFF_00FF; end
+        REG_TIMER_CONFIG: value = reg_timer_config;
+        REG_IRQ_ENABLE:   begin value = {26'd0, reg_irq_enable};   mask = 32'h3F;        end
+        REG_STAGE_LO:     value = reg_stage_lo;
+        REG_STAGE_HI:     value = reg_stage_hi;
+        default: begin
+          if (address >= REG_TX_FLOW_ENABLE && address < REG_TX_FLOW_ENABLE + 32)
+            value = tx_flow_enable[32 * ((address - REG_TX_FLOW_ENABLE) / 4) +: 32];
+          else if (!bench::unmapped_register(address))
+            return 0;
+        end
+      endcase
+      return 1;
+    endfunction
+
+    static function void register_written(logic [12:0] address, logic [31:0] data);
+      case (address)
+        REG_CONTROL:      reg_control      = data[1:0];
+        REG_ETHERTYPE:    reg_ethertype    = data[15:0];
+        REG_SRC_MAC_LO:   reg_src_mac[31:0]  = data;
+        REG_SRC_MAC_HI:   reg_src_mac[47:32] = data[15:0];
+        REG_ACK_CONFIG:   reg_ack_config   = data & 32'hFFFF_00FF;
+        REG_TIMER_CONFIG: reg_timer_config = data;
+        REG_IRQ_ENABLE:   reg_irq_enable   = data[5:0];
+        REG_STAGE_LO:     reg_stage_lo     = data;
+        REG_STAGE_HI:     reg_stage_hi     = data;
+        default: begin
+          if (address >= REG_TX_FLOW_ENABLE && address < REG_TX_FLOW_ENABLE + 32) begin
+            tx_flow_enable[32 * ((address - REG_TX_FLOW_ENABLE) / 4) +: 32] = data;
+            for (int b = 0; b < 32; b++)
+              if (data[b])
+                ever_enabled[32 * ((address - REG_TX_FLOW_ENABLE) / 4) + b] = 1;
+          end
+          else if (address >= REG_TXFLOW && address < REG_RXFLOW + 13'h800 && address[2] == 1'b0)
+            reg_stage_lo = data;
+        end
+      endcase
+    endfunction
+
+    static function void check_read(ahb_op_t op);
+      logic [31:0] value;
+      logic [31:0] mask;
+      if (op.error)
+        bench::fail($sformatf("AHB: ERROR response to a word read at %03x", op.address));
+      if (bench::plain_register(op.address) && op.waits != 0)
+        bench::fail($sformatf("AHB: register read at %03x took %0d wait states", op.address, op.waits));
+      if (bench::register_expected(op.address, value, mask) && ((op.rdata ^ value) & mask) != 0)
+        bench::fail($sformatf("AHB: read %03x returned %08x, expected %08x (mask %08x)", op.address, op.rdata, value, mask));
+    endfunction
+
+    static function void use_flows(int loops[$], int peers[$]);
+      for (int f = 0; f < 256; f++) begin
+        is_loop[f] = 0;
+        is_peer[f] = 0;
+      end
+      loop_flows = loops;
+      peer_flows = peers;
+      foreach (loops[i])
+        is_loop[loops[i]] = 1;
+      foreach (peers[i])
+        is_peer[peers[i]] = 1;
+    endfunction
+
+    static function int timeout_cycles();
+      int prescale;
+      prescale = reg_timer_config[15:0] == 0 ? 1 : int'(reg_timer_config[15:0]);
+      return prescale * int'(reg_timer_config[23:16]);
+    endfunction
+
+      // Longer than the try limit x timeout, with margin
+    static function int outage_length();
+      return 3 * timeout_cycles() * (int'(reg_timer_config[27:24]) + 2);
+    endfunction
+
+    static function int quiet_cycles();
+      int prescale;
+      int retry;
+      int holdoff;
+      prescale = reg_timer_config[15:0] == 0 ? 1 : int'(reg_timer_config[15:0]);
+      retry    = prescale * 16 * int'(reg_timer_config[31:28]);
+      holdoff  = prescale * int'(reg_ack_config[31:16]);
+      return bench::timeout_cycles() + retry + holdoff + 400;
+    endfunction
+
+    static function void stat_equal(logic [31:0] stat [STAT_COUNT], int n, string name);
+      if (longint'(stat[n]) != expect_stat[n])
+        bench::fail($sformatf("STAT %0d %s is %0d, expected %0d", n, name, stat[n], expect_stat[n]));
+    endfunction
+
+    static function int random_length();
+      case ($urandom_range(9))
+        0:       return 4;
+        1:       return MAX_PAYLOAD;
+        2:       return $urandom_range(16, 4);
+        default: return $urandom_range(MAX_PAYLOAD, 4);
+      endcase
+    endfunction
+
+    static function int unsigned ahb_single(bit write, logic [12:0] address, logic [31:0] data);
+      ahb_op_t ops[$];
+      ops.push_back(ahb_op(write, address, data));
+      return ahb_submit(ops);
+    endfunction
+
+    static function logic [31:0] ahb_single_done();
+      ahb_op_t op;
+      op = ahb_results.pop_front();
+      if (op.write) begin
+        if (op.error)
+          fail($sformatf("AHB: ERROR response to a word write at %03x", op.address));
+        if (plain_register(op.address) && op.waits != 0)
+          fail($sformatf("AHB: register write at %03x took %0d wait states", op.address, op.waits));
+        register_written(op.address, op.wdata);
+        return op.wdata;
+      end
+      check_read(op);
+      return op.rdata;
+    endfunction
+
+    static function void write_read_done(ahb_op_t ops[$]);
+      if (ops[0].error)
+        fail($sformatf("AHB: ERROR response to a word write at %03x", ops[0].address));
+      register_written(ops[0].address, ops[0].wdata);
+      check_read(ops[1]);
+    endfunction
+
+    static function void entry_write_done(ahb_op_t ops[$]);
+      foreach (ops[i]) begin
+        if (ops[i].error)
+          fail($sformatf("AHB: ERROR response to a word write at %03x", ops[i].address));
+        register_written(ops[i].address, ops[i].wdata);
+      end
+    endfunction
+
+    static function logic [63:0] entry_read_done(ahb_op_t ops[$]);
+      foreach (ops[i])
+        if (ops[i].error)
+          fail($sformatf("AHB: ERROR response to a word read at %03x", ops[i].address));
+      return {ops[1].rdata, ops[0].rdata};
+    endfunction
+
+    static function void txflow_written(int flow, logic [47:0] mac);
+      tx_mac[flow] = mac;
+      tx_mac_allowed[flow][mac] = 1;
+    endfunction
+
+    static function void txflow_check(int flow, logic [63:0] entry);
+      if (entry[47:0] != tx_mac[flow])
+        fail($sformatf("TXFLOW %0d reads MAC %012x, last written %012x", flow, entry[47:0], tx_mac[flow]));
+    endfunction
+
+    static function void rxflow_written(int flow, bit enable, logic [14:0] reserved);
+      rx_enable[flow]   = enable;
+      rx_reserved[flow] = reserved;
+    endfunction
+
+    static function void rxflow_check(int flow, logic [63:0] entry);
+      if (entry[48] != rx_enable[flow] || entry[63:49] != rx_reserved[flow])
+        fail($sformatf("RXFLOW %0d reads enable %0d reserved %04x, written %0d %04x",
+                       flow, entry[48], entry[63:49], rx_enable[flow], rx_reserved[flow]));
+    endfunction
+
+    // The new TX_FLOW_ENABLE word; a rising enable makes the flow start with SYNC
+    static function logic [31:0] tx_enable_word(int flow, bit enable);
+      logic [31:0] value;
+      value = tx_flow_enable[32 * (flow / 32) +: 32];
+      value[flow % 32] = enable;
+      if (enable && !tx_flow_enable[flow])
+        tx_model[flow].restart(tx_model[flow].next_sequence);
+      return value;
+    endfunction
+
+    static function void clear_bench_state();
+      for (int f = 0; f < 256; f++) begin
+        rx_model[f].clear();
+        tx_model[f].clear(0);
+        peer_rx[f].clear();
+        peer_tx[f] = new();
+        rio_expect[f].delete();
+        peer_expect[f].delete();
+        rio_lost[f]  = 0;
+        peer_lost[f] = 0;
+        tx_mac[f]    = 0;
+        tx_mac_allowed[f].delete();
+        tx_mac_allowed[f][48'd0] = 1;
+        rx_enable[f]   = 0;
+        rx_reserved[f] = 0;
+      end
+      rio_rx_queue.delete();
+      eth_rx_queue.delete();
+      channel_late.delete();
+      channel_rules.delete();
+      reg_control      = 0;
+      reg_ethertype    = ETHERTYPE_RESET;
+      reg_src_mac      = 0;
+      reg_ack_config   = ACK_CONFIG_RESET;
+      reg_timer_config = TIMER_CONFIG_RESET;
+      reg_irq_enable   = 0;
+      reg_stage_lo     = 0;
+      reg_stage_hi     = 0;
+      tx_flow_enable   = 0;
+      expect_irq       = 0;
+      bench::clear_expectations();
+    endfunction
+
+    static function void check_delivery();
+      foreach (loop_flows[i]) begin
+        int f;
+        f = loop_flows[i];
+        if (tx_model[f].outstanding())
+          bench::fail($sformatf("flow %0d: %0d accepted packets never sent", f, distance(tx_model[f].next_new, tx_model[f].next_sequence)));
+        if (rio_lost[f] + rio_expect[f].size() != rx_model[f].skipped)
+          bench::fail($sformatf("flow %0d: %0d packets lost or undelivered (first %s), receiver counted %0d skipped",
+                         f, rio_lost[f] + rio_expect[f].size(),
+                         rio_expect[f].size() > 0 ? rio_expect[f][0].describe() : "none", rx_model[f].skipped));
+      end
+      foreach (peer_flows[i]) begin
+        int f;
+        f = peer_flows[i];
+        if (rio_lost[f] + rio_expect[f].size() != rx_model[f].skipped)
+          bench::fail($sformatf("peer flow %0d: %0d packets lost or undelivered on rio_tx, receiver counted %0d skipped",
+                         f, rio_lost[f] + rio_expect[f].size(), rx_model[f].skipped));
+        if (peer_lost[f] + peer_expect[f].size() != peer_rx[f].skipped)
+          bench::fail($sformatf("peer flow %0d: %0d packets lost or undelivered to the peer, peer skipped %0d",
+                         f, peer_lost[f] + peer_expect[f].size(), peer_rx[f].skipped));
+      end
+    endfunction
+
+    // rio_tx is kept faster than eth_rx fills, because a cut-through frame
+    // that stalls on a full RapidIO FIFO while the receive FIFO is full is cut
+    // short, which only the peer test provokes on purpose.
+    static function void set_stalls(int gap, int ready);
+      rio_rx_gap_pct   = gap;
+      eth_rx_gap_pct   = gap;
+      eth_tx_ready_pct = ready;
+      rio_tx_ready_pct = (100 - gap / 2 > ready) ? 100 - gap / 2 : ready;
+    endfunction
+
+    static function void set_channel(int drop, int duplicate, int delay, int corrupt, int error);
+      drop_pct      = drop;
+      duplicate_pct = duplicate;
+      delay_pct     = delay;
+      corrupt_pct   = corrupt;
+      error_pct     = error;
+    endfunction
+
+    static function void compare_statistics(logic [31:0] stat [STAT_COUNT]);
+      $display("statistics: tx %0d frames %0d words %0d retransmits %0d timeouts %0d naks %0d acks; rx %0d naks %0d acks %0d frames %0d words; %0d header errors %0d duplicates %0d gaps %0d slot drops %0d give-ups %0d oversize %0d skipped %0d frame errors",
+               stat[0], stat[1], stat[2], stat[3], stat[4], stat[5], stat[6], stat[7], stat[8], stat[9],
+               stat[10], stat[11], stat[12], stat[13], stat[14], stat[15], stat[16], stat[17]);
+      bench::stat_equal(stat, STAT_TX_FRAMES,      "TX_FRAMES");
+      bench::stat_equal(stat, STAT_TX_WORDS,       "TX_WORDS");
+      bench::stat_equal(stat, STAT_RETRANSMITS,    "RETRANSMITS");
+      bench::stat_equal(stat, STAT_TX_NAKS,        "TX_NAKS");
+      bench::stat_equal(stat, STAT_TX_ACKS,        "TX_ACKS");
+      bench::stat_equal(stat, STAT_RX_NAKS,        "RX_NAKS");
+      bench::stat_equal(stat, STAT_RX_ACKS,        "RX_ACKS");
+      bench::stat_equal(stat, STAT_HEADER_ERRORS,  "HEADER_ERRORS");
+      bench::stat_equal(stat, STAT_DUPLICATES,     "DUPLICATES");
+      bench::stat_equal(stat, STAT_OVERSIZE_DROPS, "OVERSIZE_DROPS");
+      bench::stat_equal(stat, STAT_SYNC_SKIPPED,   "SYNC_SKIPPED");
+      bench::stat_equal(stat, STAT_RX_WORDS,       "RX_WORDS");
+      if (longint'(stat[STAT_FRAME_ERRORS]) < expect_stat[STAT_FRAME_ERRORS] ||
+          longint'(stat[STAT_FRAME_ERRORS]) > expect_stat[STAT_FRAME_ERRORS] + truncations)
+        bench::fail($sformatf("STAT 17 FRAME_ERRORS is %0d, expected %0d (and up to %0d more cut short)",
+                       stat[STAT_FRAME_ERRORS], expect_stat[STAT_FRAME_ERRORS], truncations));
+      if (longint'(stat[STAT_RX_FRAMES]) < expect_stat[STAT_RX_FRAMES] ||
+          longint'(stat[STAT_RX_FRAMES]) > expect_stat[STAT_RX_FRAMES] + truncations)
+        bench::fail($sformatf("STAT 8 RX_FRAMES is %0d, expected %0d (and up to %0d more cut short)",
+                       stat[STAT_RX_FRAMES], expect_stat[STAT_RX_FRAMES], truncations));
+      if (stat[STAT_GAPS] != stat[STAT_TX_NAKS])
+        bench::fail($sformatf("STAT 12 GAPS is %0d but %0d NAK frames were sent", stat[STAT_GAPS], stat[STAT_TX_NAKS]));
+      if (stat[STAT_SLOT_DROPS] != 0)
+        bench::fail($sformatf("STAT 13 SLOT_DROPS is %0d with at most 15 frames held", stat[STAT_SLOT_DROPS]));
+      if (!give_up_allowed && stat[STAT_GIVE_UPS] != 0)
+        bench::fail($sformatf("STAT 14 GIVE_UPS is %0d in a run whose losses are repaired within the try limit", stat[STAT_GIVE_UPS]));
+      if (longint'(stat[STAT_GIVE_UPS]) < expect_stat[STAT_SYNC_SKIPPED] && !skips_without_give_up)
+        bench::fail($sformatf("STAT 14 GIVE_UPS is %0d, fewer than the %0d frames skipped", stat[STAT_GIVE_UPS], expect_stat[STAT_SYNC_SKIPPED]));
+      if (stat[STAT_RETRANSMITS] > stat[STAT_TIMEOUTS] + stat[STAT_RX_NAKS])
+        bench::fail($sformatf("STAT 2 RETRANSMITS %0d exceeds TIMEOUTS %0d plus RX_NAKS %0d",
+                       stat[STAT_RETRANSMITS], stat[STAT_TIMEOUTS], stat[STAT_RX_NAKS]));
+      if (stat[STAT_GIVE_UPS] != 0)
+        expect_irq[IRQ_GIVE_UP] = 1;
+    endfunction
+
+    // A commit writes the unit-owned fields only for a disabled flow with nothing
+    // in flight, so a commit that takes them shows the flow holds no descriptor
+    // and no reorder slot.
+    static function void idle_check(int flow, string what, logic [47:0] got, logic [47:0] wrote);
+      if (got != wrote)
+        fail($sformatf("%s %0d: unit fields read %012x after a commit of %012x to the disabled idle flow (a descriptor or reorder slot still held?)",
+                       what, flow, got, wrote));
+    endfunction
+
+    static function void compare_interrupts(logic [31:0] status);
+      if (status[5:0] != expect_irq)
+        fail($sformatf("IRQ_STATUS is %06b, expected %06b", status[5:0], expect_irq));
+      if (irq !== |(status[5:0] & reg_irq_enable))
+        fail($sformatf("irq is %b with IRQ_STATUS %06b and IRQ_ENABLE %06b", irq, status[5:0], reg_irq_enable));
+    endfunction
+
+    static function void sequence_check(int flow, logic [63:0] entry);
+      if (entry[63:48] != tx_model[flow].next_sequence)
+        fail($sformatf("TXFLOW %0d next sequence is %0d, expected %0d", flow, entry[63:48], tx_model[flow].next_sequence));
+    endfunction
+
+    static function ahb_ops_t statistics_reads();
+      ahb_op_t ops[$];
+      for (int n = 0; n < STAT_COUNT; n++)
+        ops.push_back(ahb_op(0, REG_STAT + 13'(4 * n)));
+      return ops;
+    endfunction
+
+    static function stat_array_t statistics_done(ahb_op_t ops[$]);
+      stat_array_t stat;
+      for (int n = 0; n < STAT_COUNT; n++) begin
+        if (ops[n].error)
+          fail($sformatf("AHB: ERROR response reading STAT %0d", n));
+        stat[n] = ops[n].rdata;
+      end
+      return stat;
+    endfunction
+
+    // Registers and flow entries of the run's flows, as one batch of writes
+    static function ahb_ops_t configuration(logic [31:0] ack_config, logic [31:0] timer_config);
+      ahb_op_t ops[$];
+      ops.push_back(ahb_op(1, REG_SRC_MAC_LO, OWN_MAC[31:0]));
+      ops.push_back(ahb_op(1, REG_SRC_MAC_HI, {16'd0, OWN_MAC[47:32]}));
+      ops.push_back(ahb_op(1, REG_ETHERTYPE, {16'd0, RUN_ETHERTYPE}));
+      ops.push_back(ahb_op(1, REG_ACK_CONFIG, ack_config));
+      ops.push_back(ahb_op(1, REG_TIMER_CONFIG, timer_config));
+      ops.push_back(ahb_op(1, REG_IRQ_ENABLE, 32'h3F));
+      foreach (loop_flows[i]) begin
+        ops.push_back(ahb_op(1, REG_TXFLOW + 13'(8 * loop_flows[i]), OWN_MAC[31:0]));
+        ops.push_back(ahb_op(1, REG_TXFLOW + 13'(8 * loop_flows[i]) + 4, {16'd0, OWN_MAC[47:32]}));
+        ops.push_back(ahb_op(1, REG_RXFLOW + 13'(8 * loop_flows[i]), 0));
+        ops.push_back(ahb_op(1, REG_RXFLOW + 13'(8 * loop_flows[i]) + 4, 32'h0001_0000));
+      end
+      foreach (peer_flows[i]) begin
+        ops.push_back(ahb_op(1, REG_TXFLOW + 13'(8 * peer_flows[i]), PEER_MAC[31:0]));
+        ops.push_back(ahb_op(1, REG_TXFLOW + 13'(8 * peer_flows[i]) + 4, {16'd0, PEER_MAC[47:32]}));
+        ops.push_back(ahb_op(1, REG_RXFLOW + 13'(8 * peer_flows[i]), 0));
+        ops.push_back(ahb_op(1, REG_RXFLOW + 13'(8 * peer_flows[i]) + 4, 32'h0001_0000));
+      end
+      ops.push_back(ahb_op(1, REG_CONTROL, 32'h3));
+      return ops;
+    endfunction
+
+    static function void configuration_done(ahb_op_t ops[$]);
+      entry_write_done(ops);
+      foreach (loop_flows[i]) begin
+        txflow_written(loop_flows[i], OWN_MAC);
+        rxflow_written(loop_flows[i], 1, 0);
+      end
+      foreach (peer_flows[i]) begin
+        txflow_written(peer_flows[i], PEER_MAC);
+        rxflow_written(peer_flows[i], 1, 0);
+      end
+    endfunction
+
+    // Enable words of the run's flows; each flow starts with SYNC
+    static function ahb_ops_t flow_enables();
+      ahb_op_t ops[$];
+      foreach (loop_flows[i])
+        void'(tx_enable_word(loop_flows[i], 1));
+      foreach (peer_flows[i])
+        void'(tx_enable_word(peer_flows[i], 1));
+      for (int k = 0; k < 8; k++) begin
+        logic [31:0] word;
+        word = 0;
+        foreach (loop_flows[i])
+          if (loop_flows[i] / 32 == k)
+            word[loop_flows[i] % 32] = 1;
+        foreach (peer_flows[i])
+          if (peer_flows[i] / 32 == k)
+            word[peer_flows[i] % 32] = 1;
+        if (word != 0)
+          ops.push_back(ahb_op(1, REG_TX_FLOW_ENABLE + 13'(4 * k), word));
+      end
+      return ops;
+    endfunction
+
+    // Loss and corruption are switched off while the traffic drains
+    static function void hold_channel(bit hold);
+      if (hold) begin
+        saved_channel = {drop_pct, duplicate_pct, delay_pct, corrupt_pct, error_pct};
+        set_channel(0, 0, 0, 0, 0);
+      end else begin
+        set_channel(saved_channel[0], saved_channel[1], saved_channel[2], saved_channel[3], saved_channel[4]);
+      end
+    endfunction
+
+    static function void wait_init_check(logic [31:0] status, int polls);
+      if (polls == 0 && status[0])
+        fail("STATUS.INIT_DONE set before the flow tables can have been cleared");
+      if (polls > 400)
+        fail("STATUS.INIT_DONE never set after reset");
+      if (status[0] && realtime'($time) - reset_release_time < INIT_CYCLES * core_period)
+        fail("STATUS.INIT_DONE set sooner than 256 core cycles after reset");
+    endfunction
+
+  endclass
+
+  // ==========================================================================
+  // Bus functional models and monitors
+  // ==========================================================================
+  function automatic void ahb_step();
+    if (ahb_in_data) begin
+      if (!ahb_hreadyout) begin
+        ahb_current.waits++;
+        if (ahb_current.waits > AHB_WAIT_LIMIT)
+          bench::fail($sformatf("AHB: transfer at %03x waited over %0d cycles", ahb_current.address, AHB_WAIT_LIMIT));
+        if (ahb_hresp)
+          ahb_error_first = 1;
+        else if (ahb_error_first)
+          bench::fail("AHB: ERROR response withdrawn after its first cycle");
+      end else begin
+        if (ahb_hresp && !ahb_error_first)
+          bench::fail($sformatf("AHB: ERROR at %03x without the first cycle with hreadyout low", ahb_current.address));
+        if (!ahb_hresp && ahb_error_first)
+          bench::fail($sformatf("AHB: ERROR at %03x not completed in its second cycle", ahb_current.address));
+        ahb_current.rdata = ahb_hrdata;
+        ahb_current.error = ahb_hresp;
+        ahb_results.push_back(ahb_current);
+        ahb_completed++;
+        ahb_in_data     = 0;
+        ahb_error_first = 0;
+      end
+    end
+    if (ahb_hreadyout) begin
+      if (ahb_hsel && ahb_htrans == 2'b10) begin
+        if (ahb_queue.size() == 0)
+          bench::fail("bench: AHB address phase without a queued transfer");
+        ahb_current = ahb_queue.pop_front();
+        ahb_in_data = 1;
+        ahb_hwdata <= ahb_current.write ? ahb_current.wdata : 32'hDEAD_BEEF;
+      end
+    end else if (!ahb_in_data && realtime'($time) - reset_release_time > 8 * core_period) begin
+      bench::fail("AHB: hreadyout low with no transfer in its data phase");
+    end
+  endfunction
+
+  function automatic void ahb_drive_address();
+    if (ahb_queue.size() > 0) begin
+      ahb_hsel   <= 1;
+      ahb_htrans <= 2'b10;
+      ahb_hwrite <= ahb_queue[0].write;
+      ahb_haddr  <= ahb_queue[0].address;
+      ahb_hsize  <= ahb_queue[0].size;
+    end else begin
+      ahb_hsel   <= 0;
+      ahb_htrans <= 2'b00;
+      ahb_hwrite <= 0;
+    end
+  endfunction
+
+  initial begin
+    core_clk = 0;
+    fab_clk  = 0;
+    wait (clocks_go);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = 1;
+      fab_clk  = !fab_clk;
+      #(core_period / 2.0);
+      core_clk = 0;
+    end
+  end
+
+  initial begin
+    eth_rx_clk = 0;
+    wait (clocks_go);
+    #1.3;
+    forever begin
+      #(eth_rx_period / 2.0);
+      eth_rx_clk = !eth_rx_clk;
+    end
+  end
+
+  initial begin
+    eth_tx_clk = 0;
+    wait (clocks_go);
+    #3.7;
+    forever begin
+      #(eth_tx_period / 2.0);
+      eth_tx_clk = !eth_tx_clk;
+    end
+  end
+
+  initial begin
+    rio_clk = 0;
+    wait (clocks_go);
+    #6.1;
+    forever begin
+      #(rio_period / 2.0);
+      rio_clk = !rio_clk;
+    end
+  end
+
+  always @(posedge core_clk)
+    core_cycles <= core_cycles + 1;
+
+  // Drain state, for the tasks that wait on it
+  int  quiet_target;
+  bit  rio_rx_drained;
+  bit  ports_quiet;
+  always @(posedge core_clk) begin
+    rio_rx_drained <= rio_rx_queue.size() == 0 && !rio_rx_busy;
+    ports_quiet    <= quiet_target > 0 && core_cycles - last_activity >= quiet_target
+                      && rio_rx_queue.size() == 0 && !rio_rx_busy && eth_rx_queue.size() == 0
+                      && !eth_rx_busy && channel_late.size() == 0;
+  end
+
+  always @(posedge fab_clk)
+    fab_cycles <= fab_cycles + 1;
+
+  always @(posedge rio_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rio_rx_tvalid <= 0;
+      rio_rx_tlast  <= 0;
+      rio_rx_busy   = 0;
+    end else begin
+      if (rio_rx_tvalid && rio_rx_tready) begin
+        bench::note_activity();
+        rio_rx_words++;
+        if (realtime'($time) - reset_release_time < INIT_CYCLES * core_period)
+          bench::fail("rio_rx accepted a word before the flow tables can be cleared after reset");
+        if (rio_rx_beat == 0)
+          rio_rx_first_time = $time;
+        if (rio_rx_tlast) begin
+          bench::rio_rx_accepted(rio_rx_current);
+          rio_rx_busy = 0;
+        end
+        rio_rx_beat++;
+      end
+      if (!rio_rx_tvalid || rio_rx_tready) begin
+        if (!rio_rx_busy && rio_rx_queue.size() > 0) begin
+          rio_rx_current = rio_rx_queue.pop_front();
+          rio_rx_beat    = 0;
+          rio_rx_busy    = 1;
+        end
+        if (rio_rx_busy && !bench::chance(rio_rx_gap_pct)) begin
+          rio_rx_tdata  <= word_data(rio_rx_current.bytes, rio_rx_beat);
+          rio_rx_tkeep  <= word_keep(rio_rx_current.bytes, rio_rx_beat);
+          rio_rx_tlast  <= (rio_rx_beat == words_of(rio_rx_current.bytes.size()) - 1);
+          rio_rx_tdest  <= rio_rx_current.flow;
+          rio_rx_tvalid <= 1;
+        end else begin
+          rio_rx_tvalid <= 0;
+        end
+      end
+    end
+  end
+
+  always @(posedge eth_rx_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eth_rx_tvalid <= 0;
+      eth_rx_tlast  <= 0;
+      eth_rx_tuser  <= 0;
+      eth_rx_busy   = 0;
+    end else begin
+      if (eth_rx_tvalid && eth_rx_tready) begin
+        bench::note_activity();
+        eth_rx_words++;
+        bench::bump(STAT_RX_WORDS);
+        if (window_open)
+          window_rx_words++;
+        if (realtime'($time) - reset_release_time < INIT_CYCLES * core_period)
+          bench::fail("eth_rx accepted a word before the flow tables can be cleared after reset");
+        if (eth_rx_beat == 0)
+          eth_rx_first_time = $time;
+        if (eth_rx_tlast)
+          eth_rx_busy = 0;
+        eth_rx_beat++;
+      end
+      if (!eth_rx_busy && eth_rx_queue.size() == 0 && channel_late.size() > 0) begin
+        eth_rx_idle++;
+        if (eth_rx_idle > 40)
+          bench::release_late(1);
+      end else begin
+        eth_rx_idle = 0;
+      end
+      if (!eth_rx_tvalid || eth_rx_tready) begin
+        if (!eth_rx_busy && eth_rx_queue.size() > 0) begin
+          eth_rx_current = eth_rx_queue.pop_front();
+          bench::classify_received(eth_rx_current);
+          eth_rx_beat = 0;
+          eth_rx_busy = 1;
+        end
+        if (eth_rx_busy && !bench::chance(eth_rx_gap_pct)) begin
+          int words;
+          words = words_of(eth_rx_current.bytes.size());
+          eth_rx_tdata  <= word_data(eth_rx_current.bytes, eth_rx_beat);
+          eth_rx_tkeep  <= word_keep(eth_rx_current.bytes, eth_rx_beat);
+          eth_rx_tlast  <= (eth_rx_beat == words - 1);
+          eth_rx_tuser  <= (eth_rx_beat == words - 1) && eth_rx_current.error;
+          eth_rx_tvalid <= 1;
+        end else begin
+          eth_rx_tvalid <= 0;
+        end
+      end
+    end
+  end
+
+  always @(posedge eth_tx_clk or negedge rst_n) begin
+    if (!armed) begin
+      eth_tx_tready <= 0;
+    end else if (!rst_n) begin
+      eth_tx_in_frame = 0;
+      eth_tx_pending  = 0;
+      eth_tx_bytes    = {};
+      eth_tx_tready  <= 0;
+    end else begin
+      if (eth_tx_pending && (!eth_tx_tvalid || {eth_tx_tdata, eth_tx_tkeep, eth_tx_tlast} != eth_tx_previous))
+        bench::fail("eth_tx: a word was withdrawn or changed before it was taken");
+      // Only a port slower than core_clk can be fed without a gap: the
+      // saturate run's 4 ns port clock outruns one word per core cycle.
+      if (eth_tx_in_frame && !eth_tx_tvalid && eth_tx_period > core_period)
+        bench::fail("eth_tx: tvalid dropped inside a frame");
+      if (eth_tx_tvalid && eth_tx_tready) begin
+        bench::note_activity();
+        if (!eth_tx_tlast && eth_tx_tkeep != 4'hF)
+          bench::fail($sformatf("eth_tx: keep %b on a word that is not the last", eth_tx_tkeep));
+        if (!(eth_tx_tkeep inside {4'b0001, 4'b0011, 4'b0111, 4'b1111}))
+          bench::fail($sformatf("eth_tx: keep %b is not contiguous from lane 0", eth_tx_tkeep));
+        for (int b = 0; b < 4; b++)
+          if (eth_tx_tkeep[b])
+            eth_tx_bytes.push_back(eth_tx_tdata[8*b +: 8]);
+        eth_tx_words++;
+        bench::bump(STAT_TX_WORDS);
+        if (window_open)
+          window_tx_words++;
+        if (eth_tx_bytes.size() > 4 * MAX_FRAME_WORDS)
+          bench::fail("eth_tx: frame longer than 75 words");
+        eth_tx_in_frame = !eth_tx_tlast;
+        eth_tx_pending  = 0;
+        if (eth_tx_tlast) begin
+          bench::eth_tx_frame(eth_tx_bytes);
+          eth_tx_bytes = {};
+        end
+      end else begin
+        eth_tx_pending = eth_tx_tvalid;
+      end
+      eth_tx_previous = {eth_tx_tdata, eth_tx_tkeep, eth_tx_tlast};
+      eth_tx_tready  <= bench::chance(eth_tx_ready_pct);
+    end
+  end
+
+  always @(posedge rio_clk or negedge rst_n) begin
+    if (!armed) begin
+      rio_tx_tready <= 0;
+    end else if (!rst_n) begin
+      rio_tx_in_packet = 0;
+      rio_tx_pending   = 0;
+      rio_tx_bytes     = {};
+      rio_tx_tready   <= 0;
+    end else begin
+      if (rio_tx_tvalid && !rio_tx_pending && !rio_tx_in_packet && rio_tx_first_time == 0)
+        rio_tx_first_time = $time;
+      if (rio_tx_pending && (!rio_tx_tvalid ||
+          {rio_tx_tdata, rio_tx_tkeep, rio_tx_tlast, rio_tx_tuser, rio_tx_tid} != rio_tx_previous))
+        bench::fail("rio_tx: a word was withdrawn or changed before it was taken");
+      if (rio_tx_tvalid && rio_tx_tready) begin
+        bench::note_activity();
+        if (!rio_tx_tlast && rio_tx_tkeep != 4'hF)
+          bench::fail($sformatf("rio_tx: keep %b on a word that is not the last", rio_tx_tkeep));
+        if (!(rio_tx_tkeep inside {4'b0001, 4'b0011, 4'b0111, 4'b1111}))
+          bench::fail($sformatf("rio_tx: keep %b is not contiguous from lane 0", rio_tx_tkeep));
+        if (rio_tx_in_packet && rio_tx_tid != rio_tx_flow)
+          bench::fail($sformatf("rio_tx: tid changed from %0d to %0d inside a packet", rio_tx_flow, rio_tx_tid));
+        if (rio_tx_tuser && !rio_tx_tlast)
+          bench::fail("rio_tx: tuser set on a word that is not the last");
+        rio_tx_flow = rio_tx_tid;
+        for (int b = 0; b < 4; b++)
+          if (rio_tx_tkeep[b])
+            rio_tx_bytes.push_back(rio_tx_tdata[8*b +: 8]);
+        if (rio_tx_bytes.size() > MAX_PAYLOAD + 4)
+          bench::fail("rio_tx: packet longer than 276 bytes");
+        rio_tx_in_packet = !rio_tx_tlast;
+        rio_tx_pending   = 0;
+        if (rio_tx_tlast) begin
+          bench::rio_tx_packet(rio_tx_tid, rio_tx_bytes, rio_tx_tuser);
+          rio_tx_bytes = {};
+        end
+      end else begin
+        rio_tx_pending = rio_tx_tvalid;
+      end
+      rio_tx_previous = {rio_tx_tdata, rio_tx_tkeep, rio_tx_tlast, rio_tx_tuser, rio_tx_tid};
+      rio_tx_tready  <= !rio_tx_hold && bench::chance(rio_tx_ready_pct);
+    end
+  end
+
+  // No port may present or accept a transfer while the logic behind it is in reset.
+  always @(posedge core_clk) begin
+    if (!armed) begin
+    end else if (!rst_n) begin
+      if (eth_tx_tvalid !== 1'b0)
+        bench::fail("eth_tx_tvalid is not low during reset");
+      if (rio_tx_tvalid !== 1'b0)
+        bench::fail("rio_tx_tvalid is not low during reset");
+      if (rio_rx_tready !== 1'b0)
+        bench::fail("rio_rx_tready is not low during reset");
+      if (eth_rx_tready !== 1'b0)
+        bench::fail("eth_rx_tready is not low during reset");
+    end else if (realtime'($time) - reset_release_time > 8 * core_period) begin
+      if ($isunknown({eth_tx_tvalid, rio_tx_tvalid, rio_rx_tready, eth_rx_tready, ahb_hreadyout, ahb_hresp, irq}))
+        bench::fail("a control output is unknown after reset");
+    end
+  end
+
+  always @(posedge fab_clk) begin
+    if (armed && rst_n)
+      ahb_step();
+    ahb_drive_address();
+  end
+
+  always @(posedge fab_clk) begin
+    if (!armed || !rst_n) begin
+      ahb_monitor_busy <= 0;
+    end else begin
+      if (!ahb_monitor_busy && realtime'($time) - reset_release_time > 8 * core_period)
+        if (!ahb_hreadyout || ahb_hresp)
+          bench::fail("AHB: hreadyout low or hresp set in the cycle after an idle address phase");
+      if (ahb_hreadyout)
+        ahb_monitor_busy <= ahb_hsel && ahb_htrans[1];
+    end
+  end
+
+  // ==========================================================================
+  // Tasks
+  // ==========================================================================
+  task automatic ahb_run(inout ahb_op_t ops[$]);
+    int unsigned ticket;
+    ticket = bench::ahb_submit(ops);
+    wait (ahb_completed >= ticket);
+    bench::ahb_collect(ops);
+  endtask
+
+  // One word access; the checks and the register model live in the class
+  task automatic ahb_access(bit write, logic [12:0] address, inout logic [31:0] data);
+    int unsigned ticket;
+    ticket = bench::ahb_single(write, address, data);
+    wait (ahb_completed >= ticket);
+    data = bench::ahb_single_done();
+  endtask
+
+  task automatic reg_write(logic [12:0] address, logic [31:0] data);
+    ahb_access(1, address, data);
+  endtask
+
+  task automatic reg_read(logic [12:0] address, output logic [31:0] data);
+    logic [31:0] value;
+    value = 0;
+    ahb_access(0, address, value);
+    data = value;
+  endtask
+
+  task automatic reg_check(logic [12:0] address);
+    logic [31:0] value;
+    value = 0;
+    ahb_access(0, address, value);
+  endtask
+
+  // Write and read of one address in consecutive address phases
+  task automatic reg_write_read(logic [12:0] address, logic [31:0] data);
+    ahb_op_t ops[$];
+    ops.push_back(bench::ahb_op(1, address, data));
+    ops.push_back(bench::ahb_op(0, address));
+    ahb_run(ops);
+    bench::write_read_done(ops);
+  endtask
+
+  task automatic entry_write(logic [12:0] address, logic [63:0] entry);
+    ahb_op_t ops[$];
+    ops.push_back(bench::ahb_op(1, address, entry[31:0]));
+    ops.push_back(bench::ahb_op(1, address + 4, entry[63:32]));
+    ahb_run(ops);
+    bench::entry_write_done(ops);
+  endtask
+
+  task automatic entry_read(logic [12:0] address, output logic [63:0] entry);
+    ahb_op_t ops[$];
+    ops.push_back(bench::ahb_op(0, address));
+    ops.push_back(bench::ahb_op(0, address + 4));
+    ahb_run(ops);
+    entry = bench::entry_read_done(ops);
+  endtask
+
+  task automatic txflow_write(int flow, logic [47:0] mac, logic [15:0] sequence_number);
+    entry_write(REG_TXFLOW + 13'(8 * flow), {sequence_number, mac});
+    bench::txflow_written(flow, mac);
+  endtask
+
+  task automatic txflow_read(int flow, output logic [63:0] entry);
+    entry_read(REG_TXFLOW + 13'(8 * flow), entry);
+    bench::txflow_check(flow, entry);
+  endtask
+
+  task automatic rxflow_write(int flow, logic [47:0] unit_state, bit enable, logic [14:0] reserved);
+    entry_write(REG_RXFLOW + 13'(8 * flow), {reserved, enable, unit_state});
+    bench::rxflow_written(flow, enable, reserved);
+  endtask
+
+  task automatic rxflow_read(int flow, output logic [63:0] entry);
+    entry_read(REG_RXFLOW + 13'(8 * flow), entry);
+    bench::rxflow_check(flow, entry);
+  endtask
+
+  task automatic set_tx_flow_enable(int flow, bit enable);
+    reg_write(REG_TX_FLOW_ENABLE + 13'(4 * (flow / 32)), bench::tx_enable_word(flow, enable));
+  endtask
+
+
+  // rst_n asserts at a random point of a core cycle and stays low for fab_periods
+  task automatic pulse_reset(int fab_periods);
+    #($urandom_range(999) * core_period / 1000.0);
+    rst_n   = 0;
+    in_reset = 1;
+    armed    = 1;
+    bench::ahb_reset_master();
+    bench::clear_bench_state();
+    if (trace)
+      $display("%0d: rst_n low for %0d fab_clk cycles", core_cycles, fab_periods);
+    #(fab_periods * 2 * core_period);
+    rst_n = 1;
+    in_reset = 0;
+    reset_release_time = $time;
+  endtask
+
+  task automatic wait_init_done();
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    reg_read(REG_STATUS, status);
+    bench::wait_init_check(status, polls);
+    while (!status[0]) begin
+      polls++;
+      reg_read(REG_STATUS, status);
+      bench::wait_init_check(status, polls);
+    end
+  endtask
+
+  // Registers and flow entries for the flows of the run
+  task automatic configure(logic [31:0] ack_config, logic [31:0] timer_config);
+    ahb_op_t ops[$];
+    ops = bench::configuration(ack_config, timer_config);
+    ahb_run(ops);
+    bench::configuration_done(ops);
+    ops = bench::flow_enables();
+    ahb_run(ops);
+    bench::entry_write_done(ops);
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // The flag is a flop, so it is sampled two edges after the last push
+  task automatic wait_rio_rx_empty();
+    @(posedge core_clk);
+    @(posedge core_clk);
+    wait (rio_rx_drained);
+  endtask
+
+  // Waits until nothing has moved on any port for quiet core cycles
+  task automatic wait_quiet(int quiet);
+    bench::note_activity();
+    quiet_target = quiet;
+    @(posedge core_clk);
+    wait (ports_quiet);
+    quiet_target = 0;
+  endtask
+
+  task automatic settle();
+    wait_rio_rx_empty();
+    bench::hold_channel(1);
+    wait_quiet(bench::quiet_cycles());
+    bench::hold_channel(0);
+  endtask
+
+
+  task automatic read_statistics(output logic [31:0] stat [STAT_COUNT]);
+    ahb_op_t ops[$];
+    ops = bench::statistics_reads();
+    ahb_run(ops);
+    stat = bench::statistics_done(ops);
+  endtask
+
+  task automatic check_statistics();
+    logic [31:0] stat [STAT_COUNT];
+    read_statistics(stat);
+    bench::compare_statistics(stat);
+  endtask
+
+  task automatic check_interrupts();
+    logic [31:0] status;
+    reg_read(REG_IRQ_STATUS, status);
+    @(posedge fab_clk);
+    bench::compare_interrupts(status);
+  endtask
+
+  task automatic check_sequences();
+    foreach (loop_flows[i]) begin
+      logic [63:0] entry;
+      txflow_read(loop_flows[i], entry);
+      bench::sequence_check(loop_flows[i], entry);
+    end
+  endtask
+
+  task automatic check_idle_flow(int flow);
+    logic [63:0] entry;
+    logic [63:0] original;
+    logic [15:0] moved;
+
+    // Transmit side
+    set_tx_flow_enable(flow, 0);
+    txflow_read(flow, original);
+    moved = original[63:48] + 16'd1000;
+    txflow_write(flow, tx_mac[flow], moved);
+    txflow_read(flow, entry);
+    bench::idle_check(flow, "TXFLOW", entry[63:48], moved);
+    txflow_write(flow, tx_mac[flow], original[63:48]);
+    txflow_read(flow, entry);
+    bench::idle_check(flow, "TXFLOW restored", entry[63:48], original[63:48]);
+
+    // Receive side
+    rxflow_read(flow, original);
+    rxflow_write(flow, original[47:0], 0, rx_reserved[flow]);
+    rxflow_write(flow, ~original[47:0], 0, rx_reserved[flow]);
+    rxflow_read(flow, entry);
+    bench::idle_check(flow, "RXFLOW", entry[47:0], ~original[47:0]);
+    rxflow_write(flow, original[47:0], 0, rx_reserved[flow]);
+    rxflow_read(flow, entry);
+    bench::idle_check(flow, "RXFLOW restored", entry[47:0], original[47:0]);
+    rxflow_write(flow, original[47:0], 1, rx_reserved[flow]);
+    set_tx_flow_enable(flow, 1);
+  endtask
+
+  // A live flow keeps its unit fields whatever software commits
+  task automatic rewrite_live_flow(int flow);
+    logic [63:0] entry;
+    txflow_write(flow, tx_mac[flow], 16'($urandom));
+    rxflow_read(flow, entry);
+    rxflow_write(flow, 48'($urandom) << 16 | 48'($urandom), 1, 15'($urandom));
+  endtask
+
+  task automatic final_checks(bit idle_flows);
+    settle();
+    bench::check_delivery();
+    check_statistics();
+    check_interrupts();
+    check_sequences();
+    if (idle_flows) begin
+      foreach (loop_flows[i])
+        check_idle_flow(loop_flows[i]);
+      settle();
+      bench::check_delivery();
+    end
+  endtask
+
+  task automatic random_traffic(int packets, int spacing_cycles);
+    traffic_running++;
+    for (int i = 0; i < packets && !traffic_stop; i++) begin
+      bench::send_packet(loop_flows[$urandom_range(loop_flows.size() - 1)], bench::random_length());
+      if (spacing_cycles > 0)
+        wait_core($urandom_range(spacing_cycles));
+      while (rio_rx_queue.size() > 8 && !traffic_stop)
+        wait_core(8);
+    end
+    traffic_running--;
+  endtask
+
+  task automatic wait_traffic();
+    wait (traffic_running == 0);
+  endtask
+
+  task automatic stop_traffic();
+    traffic_stop = 1;
+    wait (traffic_running == 0);
+    traffic_stop = 0;
+  endtask
+
+  task automatic saturate_feed(int packets);
+    traffic_running++;
+    for (int i = 0; i < packets; i++) begin
+      bench::send_packet(loop_flows[i % loop_flows.size()], 256);
+      while (rio_rx_queue.size() > 6)
+        @(posedge rio_clk);
+    end
+    traffic_running--;
+  endtask
+
+
+
+  task automatic bring_up(int reset_fab, logic [31:0] ack_config, logic [31:0] timer_config);
+    pulse_reset(reset_fab);
+    wait_init_done();
+    configure(ack_config, timer_config);
+  endtask
+
+  // Loopback traffic both ways at the real clock periods, with a lossy link
+  task automatic test_workload(bit stress);
+    int unsigned start;
+    bench::use_flows('{0, 9, 37, 64, 128, 200, 254, 255}, no_flows);
+    loss_allowed = 0;
+    bring_up(8, ACK_NORMAL, TIMER_NORMAL);
+    if (stress) begin
+      bench::set_stalls(35, 55);
+      bench::set_channel(4, 2, 4, 2, 2);
+    end else begin
+      bench::set_stalls(10, 85);
+      bench::set_channel(2, 1, 2, 1, 1);
+    end
+    pad_short = 1;
+    start = core_cycles;
+    random_traffic(stress ? 90 : 70, 6);
+    settle();
+    $display("FIGURE cycles %0d", last_delivery - start);
+    idle_flow_check = !stress;
+  endtask
+
+  task automatic test_saturate();
+    int unsigned window_start;
+    int          window_cycles;
+    longint      tx_rate;
+    longint      rx_rate;
+    longint      rate;
+    bench::use_flows('{1, 2, 3, 4}, no_flows);
+    loss_allowed = 0;
+    bring_up(8, {16'd8, 8'd0, 8'd2}, {4'd2, 4'd6, 8'd255, 16'd10});
+    bench::set_stalls(0, 100);
+    bench::set_channel(0, 0, 0, 0, 0);
+    pad_short = 0;
+    fork
+      saturate_feed(120);
+    join_none
+    wait (tx_frames_seen >= 4);
+    wait_core(1000);
+    window_cycles   = 5000;
+    window_tx_words = 0;
+    window_rx_words = 0;
+    window_open     = 1;
+    window_start    = core_cycles;
+    wait_core(window_cycles);
+    window_open = 0;
+    tx_rate = window_tx_words * 1000 / window_cycles;
+    rx_rate = window_rx_words * 1000 / window_cycles;
+    rate = tx_rate < rx_rate ? tx_rate : rx_rate;
+    $display("saturate: %0d eth_tx words and %0d eth_rx words in %0d core cycles", window_tx_words, window_rx_words, window_cycles);
+    $display("FIGURE eth_words_per_kcycle %0d", rate);
+    if (rate < 950)
+      bench::fail($sformatf("throughput %0d words per 1000 core cycles, under 950", rate));
+    wait_traffic();
+    idle_flow_check = 0;
+  endtask
+
+  // Maximum-size packets with gaps, oversize and disabled-flow packets,
+  // minimum-size frames good and errored, and the cut-through latency.
+  task automatic test_frames();
+    int          peer;
+    int          disabled;
+    logic [15:0] sequence_number;
+    realtime     worst;
+    realtime     bound;
+    bench::use_flows('{3, 40, 77}, '{150});
+    peer     = 150;
+    disabled = 41;
+    loss_allowed = 0;
+    bring_up(8, ACK_NORMAL, TIMER_NORMAL);
+    peer_auto_ack   = 1;
+    peer_auto_reply = 1;
+    peer_resend_on_nak = 1;
+    peer_pad        = 1;
+    pad_short       = 1;
+    bench::peer_send_control(KIND_SYNC, 8'(peer), 0);
+
+    // Maximum size with tvalid gaps
+    bench::set_stalls(0, 100);
+    rio_rx_gap_pct = 30;
+    for (int i = 0; i < 24; i++)
+      bench::send_packet(loop_flows[i % 3], MAX_PAYLOAD);
+    settle();
+
+    // Oversize and disabled flow between good packets of one flow
+    bench::set_stalls(10, 80);
+    for (int i = 0; i < 6; i++) begin
+      bench::send_packet(40, $urandom_range(MAX_PAYLOAD, 4));
+      bench::send_packet(40, MAX_PAYLOAD + 1 + $urandom_range(i * 40));
+      bench::send_packet(disabled, $urandom_range(64, 4));
+    end
+    bench::send_packet(40, 400);
+    bench::send_packet(40, 12);
+    settle();
+
+    // Minimum-size packets both ways, good and ending in error
+    for (int i = 0; i < 20; i++)
+      bench::send_packet(loop_flows[i % 3], 4);
+    settle();
+    sequence_number = bench::peer_take(8'(peer), 4);
+    bench::peer_send_data(8'(peer), sequence_number);
+    for (int i = 0; i < 8; i++) begin
+      sequence_number = bench::peer_take(8'(peer), 4);
+      bench::peer_send_data(8'(peer), sequence_number, 1);
+      wait_core(40);
+      bench::peer_send_data(8'(peer), sequence_number);
+      wait_core(40);
+    end
+    settle();
+    if (rio_discards != 8)
+      bench::fail($sformatf("rio_tx: %0d packets discarded, expected 8 for the in-order frames ending in error", rio_discards));
+
+    // Cut-through latency of isolated in-order frames
+    bench::set_stalls(0, 100);
+    worst = 0;
+    bound = 22 * core_period + 8 * port_period;
+    for (int i = 0; i < 6; i++) begin
+      rio_tx_first_time = 0;
+      sequence_number = bench::peer_take(8'(peer), 64 + 4 * i);
+      bench::peer_send_data(8'(peer), sequence_number);
+      wait (rio_tx_first_time != 0);
+      if (rio_tx_first_time - eth_rx_first_time > worst)
+        worst = rio_tx_first_time - eth_rx_first_time;
+      settle();
+    end
+    $display("FIGURE cut_through_ns %0.1f", worst);
+    if (worst > bound)
+      bench::fail($sformatf("cut-through latency %0.1f ns at the ports, over the %0.1f ns bound", worst, bound));
+    idle_flow_check = 1;
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    ahb_op_t     ops[$];
+    logic [12:0] rw_registers[$];
+    logic [12:0] unmapped[$];
+    bench::use_flows('{5, 6}, '{20});
+    loss_allowed = 0;
+    pulse_reset(8);
+
+    // Reset values; the access right at reset release is the reset run's
+    wait_core(8);
+    reg_check(REG_ID);
+    wait_init_done();
+    rw_registers = '{REG_CONTROL, REG_ETHERTYPE, REG_SRC_MAC_LO, REG_SRC_MAC_HI, REG_ACK_CONFIG,
+                     REG_TIMER_CONFIG, REG_IRQ_ENABLE, REG_STAGE_LO, REG_STAGE_HI};
+    for (int k = 0; k < 8; k++)
+      rw_registers.push_back(REG_TX_FLOW_ENABLE + 13'(4 * k));
+    foreach (rw_registers[i])
+      if (rw_registers[i] != REG_STAGE_LO && rw_registers[i] != REG_STAGE_HI)
+        reg_check(rw_registers[i]);
+    reg_read(REG_IRQ_STATUS, data);
+    if (data[5:0] != 0)
+      bench::fail($sformatf("IRQ_STATUS is %06b after reset", data[5:0]));
+    for (int n = 0; n < STAT_COUNT; n++) begin
+      reg_read(REG_STAT + 13'(4 * n), data);
+      if (data != 0)
+        bench::fail($sformatf("STAT %0d is %0d after reset", n, data));
+    end
+
+    // Write then read, separately and back to back
+    for (int round = 0; round < 3; round++)
+      foreach (rw_registers[i]) begin
+        if (rw_registers[i] == REG_CONTROL)
+          continue;
+        if (round == 1) begin
+          reg_write(rw_registers[i], $urandom);
+          reg_check(rw_registers[i]);
+        end else begin
+          reg_write_read(rw_registers[i], $urandom);
+        end
+      end
+    reg_write_read(REG_CONTROL, 32'h2);
+    reg_write_read(REG_CONTROL, 32'h1);
+    reg_write(REG_CONTROL, 32'h0);
+    for (int k = 0; k < 8; k++)
+      reg_write(REG_TX_FLOW_ENABLE + 13'(4 * k), 0);
+
+    // Read-only and unmapped addresses
+    reg_write(REG_ID, 32'h1234_5678);
+    reg_check(REG_ID);
+    unmapped = '{13'h050, 13'h07C, 13'h0C8, 13'h0FC, 13'h400, 13'h7FC, 13'h1800, 13'h1FFC};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_check(unmapped[i]);
+      reg_write_read(unmapped[i], 32'hA5A5_A5A5);
+    end
+
+    // ERROR responses: narrow sizes and unaligned addresses, which change nothing
+    ops = {};
+    ops.push_back(bench::ahb_op(1, REG_SRC_MAC_LO, 32'h0BAD_0BAD, 3'd0));
+    ops.push_back(bench::ahb_op(1, REG_SRC_MAC_LO + 2, 32'h0BAD_0BAD, 3'd2));
+    ops.push_back(bench::ahb_op(0, REG_ETHERTYPE, 0, 3'd1));
+    ops.push_back(bench::ahb_op(0, REG_ETHERTYPE + 1, 0, 3'd2));
+    ops.push_back(bench::ahb_op(1, REG_TXFLOW + 4, 32'h0BAD_0BAD, 3'd1));
+    ops.push_back(bench::ahb_op(0, REG_ID, 0, 3'd2));
+    ahb_run(ops);
+    for (int i = 0; i < 5; i++)
+      if (!ops[i].error)
+        bench::fail($sformatf("AHB: no ERROR response to size %0d at %03x", ops[i].size, ops[i].address));
+    bench::check_read(ops[5]);
+    reg_check(REG_SRC_MAC_LO);
+    reg_check(REG_ETHERTYPE);
+
+    // Flow table windows: staging, commit, wait states
+    for (int i = 0; i < 6; i++) begin
+      int          flow;
+      logic [63:0] entry;
+      logic [47:0] mac;
+      flow = (i == 0) ? 0 : (i == 5) ? 255 : $urandom_range(255);
+      mac = {16'($urandom), 32'($urandom)};
+      txflow_write(flow, mac, 16'($urandom));
+      reg_check(REG_STAGE_LO);
+      txflow_read(flow, entry);
+      rxflow_write(flow, {16'($urandom), 32'($urandom)}, 0, 15'($urandom));
+      rxflow_read(flow, entry);
+      rxflow_write(flow, 0, 0, 0);
+      reg_write_read(REG_TXFLOW + 13'(8 * flow), $urandom);
+      reg_check(REG_STAGE_LO);
+    end
+
+    // Traffic at full rate with random ready on every port
+    bench::clear_bench_state();
+    reg_write(REG_STAT, 0);
+    configure(ACK_NORMAL, TIMER_NORMAL);
+    reg_write(REG_IRQ_ENABLE, 0);
+    bench::set_stalls(5, 70);
+    bench::set_channel(0, 0, 0, 0, 0);
+    pad_short          = 1;
+    peer_auto_ack      = 1;
+    peer_auto_reply    = 1;
+    peer_resend_on_nak = 1;
+    peer_pad           = 1;
+    bench::peer_send_control(KIND_SYNC, 20, 0);
+    fork
+      random_traffic(30, 0);
+    join_none
+    for (int i = 0; i < 40; i++) begin
+      logic [63:0] entry;
+      case ($urandom_range(3))
+        0: reg_write_read(REG_ACK_CONFIG, {16'd8, 8'd0, 8'($urandom_range(6, 1))});
+        1: reg_check(REG_STAT + 13'(4 * $urandom_range(STAT_COUNT - 1)));
+        2: txflow_read(loop_flows[$urandom_range(1)], entry);
+        3: reg_check(REG_SRC_MAC_LO);
+      endcase
+    end
+    wait_traffic();
+    settle();
+    check_statistics();
+    check_interrupts();
+
+    // Interrupt sources, each with its own enable
+    begin
+      logic [15:0] sequence_number;
+      erb_packet   packet;
+      byte_queue_t bad;
+      // Header error
+      sequence_number = bench::peer_take(20, 16);
+      bad = bench::peer_frame(KIND_DATA, 20, sequence_number, peer_tx[20].frames[int'(sequence_number)]);
+      bad[20] = bad[20] ^ 8'h40;
+      bench::peer_push(bad);
+      bench::peer_send_data(20, sequence_number);
+      // Frame error
+      sequence_number = bench::peer_take(20, 16);
+      bench::peer_send_data(20, sequence_number, 1);
+      bench::peer_send_data(20, sequence_number);
+      // Oversize and disabled-flow packets
+      bench::send_packet(5, MAX_PAYLOAD + 8);
+      bench::send_packet(7, 16);
+      settle();
+      check_interrupts();
+      for (int bit_index = 0; bit_index < 6; bit_index++) begin
+        reg_write(REG_IRQ_ENABLE, 32'(1) << bit_index);
+        check_interrupts();
+      end
+      reg_write(REG_IRQ_ENABLE, 32'h3F);
+      check_interrupts();
+      reg_write(REG_IRQ_STATUS, 32'h0A);
+      expect_irq = expect_irq & ~6'h0A;
+      check_interrupts();
+      reg_write(REG_IRQ_STATUS, 32'h3F);
+      expect_irq = 0;
+      check_interrupts();
+      check_statistics();
+    end
+
+    // Statistics clear
+    reg_write(REG_STAT, 32'hFFFF_FFFF);
+    bench::clear_expectations();
+    for (int n = 0; n < STAT_COUNT; n++) begin
+      reg_read(REG_STAT + 13'(4 * n), data);
+      if (data != 0)
+        bench::fail($sformatf("STAT %0d is %0d after the clear", n, data));
+    end
+    random_traffic(10, 0);
+    idle_flow_check = 1;
+  endtask
+
+  // Lost DATA, lost NAK, frames arriving during a drain, two interleaved flows,
+  // and a flow across the sequence wrap with a gap on each side of it.
+  task automatic test_reorder();
+    int a;
+    int b;
+    int w;
+    bench::use_flows('{11, 12, 13}, no_flows);
+    a = 11;
+    b = 12;
+    w = 13;
+    loss_allowed = 0;
+    bring_up(8, ACK_NORMAL, TIMER_NORMAL);
+    bench::set_stalls(10, 85);
+    bench::set_channel(0, 0, 0, 0, 0);
+    pad_short = 1;
+
+    // Lost DATA, then lost DATA and its NAK
+    bench::add_rule(KIND_DATA, 8'(a), 16'd3, 1);
+    bench::add_rule(KIND_DATA, 8'(a), 16'd10, 1);
+    bench::add_rule(KIND_NAK, 8'(a), 16'd10, 1);
+    for (int i = 0; i < 16; i++)
+      bench::send_packet(a, bench::random_length());
+    settle();
+
+    // A delayed frame repairs a gap while both flows keep arriving
+    bench::add_rule(KIND_DATA, 8'(a), 16'd20, 1, 8);
+    bench::add_rule(KIND_DATA, 8'(a), 16'd30, 1, 5);
+    bench::add_rule(KIND_NAK, 8'(a), 16'd20, 1);
+    bench::add_rule(KIND_NAK, 8'(a), 16'd30, 1);
+    for (int i = 0; i < 40; i++)
+      bench::send_packet(i % 3 == 2 ? b : a, bench::random_length());
+    settle();
+
+    // Sequence wrap with a gap on each side
+    set_tx_flow_enable(w, 0);
+    txflow_write(w, OWN_MAC, 16'd65528);
+    tx_model[w].restart(16'd65528);
+    set_tx_flow_enable(w, 1);
+    bench::add_rule(KIND_DATA, 8'(w), 16'd65532, 1);
+    bench::add_rule(KIND_DATA, 8'(w), 16'd2, 1);
+    for (int i = 0; i < 16; i++)
+      bench::send_packet(w, bench::random_length());
+    settle();
+    idle_flow_check = 1;
+  endtask
+
+  // Link outage longer than try limit x timeout, one frame given up, and a
+  // reset of the block in mid-traffic.
+  task automatic test_outage();
+    int          a;
+    int          lost_before;
+    logic [31:0] stat;
+    int          outage_cycles;
+    bench::use_flows('{21, 22, 23}, no_flows);
+    a = 21;
+    loss_allowed    = 1;
+    give_up_allowed = 1;
+    bring_up(8, ACK_NORMAL, {4'd4, 4'd3, 8'd60, 16'd8});
+    bench::set_stalls(10, 85);
+    bench::set_channel(1, 0, 1, 0, 0);
+    pad_short = 1;
+
+    // Outage in mid-traffic
+    fork
+      random_traffic(40, 150);
+    join_none
+    wait_core(1500);
+    outage = 1;
+    outage_cycles = bench::outage_length();
+    wait_core(outage_cycles);
+    outage = 0;
+    wait_traffic();
+    settle();
+    bench::check_delivery();
+    check_statistics();
+    reg_read(REG_STAT + 4 * STAT_GIVE_UPS, stat);
+    if (stat == 0)
+      bench::fail("no descriptor given up after an outage longer than try limit x timeout");
+    expect_irq[IRQ_GIVE_UP] = 1;
+    check_interrupts();
+
+    // Every transmission of one frame lost: only that packet may be missing
+    // Its NAK is lost as well: a NAK replay reloads the frame's timer, and the
+    // frames after it, never acknowledged, would then reach the try limit first.
+    lost_before = rio_lost[a] + rio_expect[a].size();
+    bench::add_rule(KIND_DATA, 8'(a), tx_model[a].next_sequence + 16'd2, -1);
+    bench::add_rule(KIND_NAK, 8'(a), tx_model[a].next_sequence + 16'd2, -1);
+    for (int i = 0; i < 8; i++)
+      bench::send_packet(a, $urandom_range(64, 4));
+    settle();
+    bench::check_delivery();
+    if (rio_lost[a] + rio_expect[a].size() - lost_before != 1)
+      bench::fail($sformatf("flow %0d: %0d packets lost after one frame was given up, expected exactly 1",
+                     a, rio_lost[a] + rio_expect[a].size() - lost_before));
+    check_statistics();
+    channel_rules.delete();
+
+    // Reset in mid-traffic, then traffic resumes
+    fork
+      random_traffic(20, 10);
+    join_none
+    wait_core(500 + $urandom_range(200));
+    stop_traffic();
+    bring_up(8, ACK_NORMAL, TIMER_NORMAL);
+    bench::set_channel(1, 1, 1, 0, 0);
+    random_traffic(20, 10);
+    idle_flow_check = 1;
+  endtask
+
+  // Software writes flow entries at random times during traffic
+  task automatic test_flowwrites();
+    bench::use_flows('{30, 31, 32, 33, 34, 35}, no_flows);
+    loss_allowed = 0;
+    bring_up(8, ACK_NORMAL, TIMER_NORMAL);
+    bench::set_stalls(10, 85);
+    bench::set_channel(1, 1, 1, 0, 0);
+    pad_short   = 1;
+    rewrite_mac = 1;
+    fork
+      random_traffic(60, 8);
+    join_none
+    for (int i = 0; i < 30; i++) begin
+      int          flow;
+      logic [63:0] entry;
+      flow = loop_flows[$urandom_range(loop_flows.size() - 1)];
+      wait_core($urandom_range(80));
+      case ($urandom_range(3))
+        0: rewrite_live_flow(flow);
+        1: txflow_write(flow, $urandom_range(1) ? OWN_MAC : ALTERNATE_MAC, 16'($urandom));
+        2: txflow_read(flow, entry);
+        3: rxflow_read(flow, entry);
+      endcase
+    end
+    wait_traffic();
+    foreach (loop_flows[i])
+      txflow_write(loop_flows[i], OWN_MAC, 16'($urandom));
+    idle_flow_check = 1;
+  endtask
+
+  // SYNC, SKIP and REPLY with a far end, a SYNC lost after the sender's reset,
+  // and RapidIO backpressure while acknowledgments arrive.
+  task automatic test_peer();
+    int          p;
+    int          q;
+    logic [15:0] sequence_number;
+    logic [15:0] first;
+    logic [15:0] nak_sequence;
+    int          sent_before;
+    int          held_cycles;
+    bench::use_flows('{50}, '{60, 61});
+    p = 60;
+    q = 61;
+    loss_allowed    = 1;
+    skips_without_give_up = 1;
+    bring_up(8, ACK_NORMAL, {4'd2, 4'd6, 8'd150, 16'd8});
+    bench::set_stalls(10, 85);
+    bench::set_channel(0, 0, 0, 0, 0);
+    pad_short          = 1;
+    peer_auto_ack      = 1;
+    peer_auto_reply    = 1;
+    peer_resend_on_nak = 1;
+    peer_pad           = 1;
+
+    // SYNC to a new sequence, in-order DATA, then SKIP over three lost packets
+    peer_tx[p].next_sequence = 100;
+    bench::peer_send_control(KIND_SYNC, 8'(p), 16'd100);
+    for (int i = 0; i < 6; i++)
+      bench::peer_send_data(8'(p), bench::peer_take(8'(p), bench::random_length()));
+    for (int i = 0; i < 3; i++)
+      void'(bench::peer_take(8'(p), 16));
+    sequence_number = bench::peer_take(8'(p), 20);
+    bench::peer_send_data(8'(p), sequence_number);
+    bench::peer_send_control(KIND_SKIP, 8'(p), 16'd109);
+    for (int i = 0; i < 4; i++)
+      bench::peer_send_data(8'(p), bench::peer_take(8'(p), bench::random_length()));
+    settle();
+    if (rx_model[p].expected != 16'd114)
+      bench::fail("bench: peer flow sequence bookkeeping");
+
+    // Sender reset: its SYNC is lost and its DATA first looks like duplicates
+    peer_tx[p].next_sequence = 0;
+    peer_tx[p].frames.delete();
+    first = 0;
+    for (int i = 0; i < 4; i++)
+      bench::peer_send_data(8'(p), bench::peer_take(8'(p), bench::random_length()));
+    wait_core(300);
+    bench::peer_send_control(KIND_SYNC, 8'(p), first);
+    wait_core(100);
+    for (int i = 0; i < 4; i++)
+      bench::peer_send_data(8'(p), 16'(i));
+    settle();
+
+    // The block sends on q; the peer acknowledges, and a NAK asks for a replay
+    peer_resend_on_nak = 1;
+    for (int i = 0; i < 6; i++)
+      bench::send_packet(q, bench::random_length());
+    settle();
+    sent_before = int'(expect_stat[STAT_RETRANSMITS]);
+    peer_auto_ack = 0;
+    for (int i = 0; i < 3; i++)
+      bench::send_packet(q, 64);
+    wait_rio_rx_empty();
+    wait_core(200);
+    nak_sequence = tx_model[q].next_new - 16'd2;
+    bench::peer_send_control(KIND_NAK, 8'(q), nak_sequence);
+    wait_core(200);
+    if (tx_model[q].sends[int'(nak_sequence)] < 2)
+      bench::fail("a NAK from the far end did not replay its frame");
+    bench::peer_send_control(KIND_ACK, 8'(q), tx_model[q].next_new - 16'd1);
+    peer_auto_ack = 1;
+    settle();
+
+    // rio_tx held: a frame stalls in cut-through, ACKs behind it still reach the tracker
+    rio_tx_hold = 1;
+    wait_core(20);
+    sequence_number = bench::peer_take(8'(p), MAX_PAYLOAD);
+    bench::peer_send_data(8'(p), sequence_number, 0, 1);
+    for (int i = 0; i < 4; i++)
+      bench::send_packet(q, 128);
+    wait_rio_rx_empty();
+    wait_core(200);
+    sent_before = int'(expect_stat[STAT_RETRANSMITS]);
+    held_cycles = 3 * bench::timeout_cycles();
+    wait_core(held_cycles);
+    if (int'(expect_stat[STAT_RETRANSMITS]) != sent_before)
+      bench::fail("frames acknowledged while rio_tx was held were sent again: ACKs did not reach the tracker");
+    rio_tx_hold = 0;
+    wait_core(200);
+    bench::peer_send_data(8'(p), sequence_number);
+    settle();
+    idle_flow_check = 1;
+  endtask
+
+  // Minimum-length resets from a random start, accesses in the first cycle
+  // after reset, and resets at each cycle of a packet crossing the clocks.
+  task automatic test_reset();
+    logic [31:0] data;
+    ahb_op_t     ops[$];
+    int unsigned ticket;
+    bench::use_flows('{70, 71, 72}, no_flows);
+    loss_allowed = 0;
+    bench::set_stalls(10, 85);
+    bench::set_channel(0, 0, 0, 0, 0);
+    pad_short = 1;
+
+    // First reset at the minimum length, from the random start state
+    wait_core(10);
+    #($urandom_range(999) * core_period / 1000.0);
+    rst_n = 0;
+    in_reset = 1;
+    armed    = 1;
+    bench::ahb_reset_master();
+    bench::clear_bench_state();
+    #(MIN_RESET_FAB * 2 * core_period);
+
+    // Accesses presented in the first cycle after reset. The packet and the
+    // frame belong to flows that are never enabled, so whenever the block
+    // takes them they are dropped.
+    bench::send_packet(90, 32);
+    begin
+      wire_frame   frame;
+      byte_queue_t payload;
+      frame = new();
+      for (int i = 0; i < 8; i++)
+        payload.push_back(8'(i + 1));
+      frame.bytes = pad_frame(encode(make_header(OWN_MAC, PEER_MAC, RUN_ETHERTYPE, KIND_DATA, 91, 0, 8), payload));
+      eth_rx_queue.push_back(frame);
+    end
+    ops.push_back(bench::ahb_op(1, REG_SRC_MAC_LO, 32'h1357_9BDF));
+    ops.push_back(bench::ahb_op(0, REG_SRC_MAC_LO));
+    ops.push_back(bench::ahb_op(0, REG_ID));
+    ticket = bench::ahb_submit(ops);
+    @(posedge fab_clk);
+    #(core_period / 4.0);
+    rst_n = 1;
+    in_reset = 0;
+    reset_release_time = $time;
+    wait (ahb_completed >= ticket);
+    bench::ahb_collect(ops);
+    if (ops[0].error || ops[1].error || ops[2].error)
+      bench::fail("AHB: ERROR response to an access in the first cycle after reset");
+    bench::register_written(REG_SRC_MAC_LO, 32'h1357_9BDF);
+    bench::check_read(ops[1]);
+    bench::check_read(ops[2]);
+    wait_init_done();
+    configure(ACK_NORMAL, TIMER_NORMAL);
+    settle();
+    reg_read(REG_STAT + 4 * STAT_RX_FRAMES, data);
+    if (data != 0)
+      bench::fail($sformatf("a frame of a disabled flow presented at reset release counted %0d received frames", data));
+    bench::clear_expectations();
+    reg_write(REG_STAT, 0);
+    expect_irq = 0;
+    reg_write(REG_IRQ_STATUS, 32'h3F);
+    random_traffic(10, 0);
+    settle();
+    bench::check_delivery();
+    check_statistics();
+
+    // Reset at each core cycle of a packet crossing from rio_clk
+    for (int offset = 0; offset < 12; offset++) begin
+      realtime start;
+      fork
+        random_traffic(12, 4);
+      join_none
+      start = rio_rx_first_time;
+      wait (rio_rx_first_time != start);
+      wait_core(offset);
+      traffic_stop = 1;
+      bring_up(MIN_RESET_FAB, ACK_NORMAL, TIMER_LIGHT);
+      wait (traffic_running == 0);
+      traffic_stop = 0;
+      random_traffic(6, 0);
+      settle();
+      bench::check_delivery();
+      check_statistics();
+    end
+    idle_flow_check = 1;
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.333;
+
+    // The reset run starts from the random state with rst_n high
+    rst_n      = (test_name == "reset");
+    in_reset   = 1;
+    armed      = 0;
+    rio_rx_busy      = 0;
+    eth_rx_busy      = 0;
+    eth_rx_idle      = 0;
+    eth_rx_beat      = 0;
+    rio_rx_beat      = 0;
+    eth_tx_in_frame  = 0;
+    eth_tx_pending   = 0;
+    rio_tx_in_packet = 0;
+    rio_tx_pending   = 0;
+    ahb_monitor_busy = 0;
+    last_activity    = 0;
+    last_delivery    = 0;
+    traffic_stop     = 0;
+    traffic_running  = 0;
+    expect_irq       = 0;
+    loss_allowed     = 0;
+    window_tx_words  = 0;
+    window_rx_words  = 0;
+    test_mode  = 0;
+    scan_en    = 0;
+    scan_in    = 0;
+    ahb_hsel   = 0;
+    ahb_haddr  = 0;
+    ahb_htrans = 0;
+    ahb_hwrite = 0;
+    ahb_hsize  = 3'd2;
+    ahb_hwdata = 0;
+    rio_rx_tvalid = 0;
+    rio_rx_tdata  = 0;
+    rio_rx_tkeep  = 0;
+    rio_rx_tlast  = 0;
+    rio_rx_tdest  = 0;
+    eth_rx_tvalid = 0;
+    eth_rx_tdata  = 0;
+    eth_rx_tkeep  = 0;
+    eth_rx_tlast  = 0;
+    eth_rx_tuser  = 0;
+    eth_tx_tready = 0;
+    rio_tx_tready = 0;
+    core_cycles   = 0;
+    fab_cycles    = 0;
+    reset_release_time = 0;
+    rio_tx_hold   = 0;
+    outage        = 0;
+    rewrite_mac   = 0;
+    window_open   = 0;
+    eth_rx_words  = 0;
+    eth_tx_words  = 0;
+    rio_rx_words  = 0;
+    rio_tx_packets = 0;
+    serial_counter = 1;
+    give_up_allowed  = 0;
+    skips_without_give_up = 0;
+    peer_auto_ack   = 1;
+    peer_auto_reply = 1;
+    peer_resend_on_nak = 1;
+    peer_pad        = 1;
+    rio_tx_first_time = 0;
+    eth_rx_first_time = 0;
+    rio_rx_first_time = 0;
+    bench::set_stalls(0, 100);
+    bench::set_channel(0, 0, 0, 0, 0);
+    pad_short = 0;
+    for (int f = 0; f < 256; f++) begin
+      rx_model[f] = new();
+      tx_model[f] = new();
+      peer_rx[f]  = new();
+      peer_tx[f]  = new();
+      ever_enabled[f] = 0;
+      is_loop[f]      = 0;
+      is_peer[f]      = 0;
+    end
+    bench::clear_bench_state();
+    void'($urandom(seed));
+    port_period = (test_name == "saturate") ? 4.0 : 12.8;
+    eth_rx_period = port_period;
+    eth_tx_period = port_period * 1.0008;
+    rio_period    = port_period * 0.9993;
+    clocks_go     = 1;
+    watchdog_ns = 64'd900_000;
+    $display("jota_erb_tb: test %s seed %0d core period %0.3f ns port period %0.2f ns", test_name, seed, core_period, port_period);
+
+    case (test_name)
+      "workload":   test_workload(0);
+      "stress":     test_workload(1);
+      "saturate":   test_saturate();
+      "frames":     test_frames();
+      "registers":  test_registers();
+      "reorder":    test_reorder();
+      "outage":     test_outage();
+      "flowwrites": test_flowwrites();
+      "peer":       test_peer();
+      "reset":      test_reset();
+      default:      bench::fail($sformatf("unknown test %s", test_name));
+    endcase
+    final_checks(idle_flow_check);
+    $display("jota_erb_tb: %0d core cycles, %0d eth_tx words, %0d eth_rx words, %0d rio_rx words, %0d rio_tx packets",
+             core_cycles, eth_tx_words, eth_rx_words, rio_rx_words, rio_tx_packets);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #1;
+    #(watchdog_ns * 1.0);
+    bench::fail("watchdog: the run did not finish");
+  end
+
+endmodule
