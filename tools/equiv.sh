@@ -30,7 +30,11 @@ python3 - "$netlist" "$work/in/net.v" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 text = re.sub(r'^(\s*)output(\s+(\[[^\]]*\]\s*)?scan_out\s*;)', r'\1wire\2', text, flags=re.M)
-text = re.sub(r'\bscan_out\s*,', '', text, count=1)
+head_end = text.index(');')
+head = text[:head_end]
+names = [n.strip() for n in head[head.index('(') + 1:].split(',')]
+head = head[:head.index('(') + 1] + ', '.join(n for n in names if n != 'scan_out')
+text = head + text[head_end:]
 text = re.sub(r'^\s*assign\s+scan_out\b[^;]*;\s*$', '', text, flags=re.M)
 open(sys.argv[2], 'w').write(text)
 PY
