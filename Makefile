@@ -14,7 +14,7 @@ SDC     := $(wildcard constraints/*.sdc)
 COMMON  := flow/settings.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
-        model bench ci clean FORCE
+        model bench ci ci-place-checks equiv clean FORCE
 
 all: layout
 
@@ -93,10 +93,28 @@ model:
 bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only design,bench --out build/signoff-bench
 
+ci-place-checks: place
+	for mode in func shift; do \
+	    CHECK_MODE=$$mode CHECK_DB=$(BUILD)/4_4_repair_timing.odb $(LAYOUT_RUN) scripts/ci_place_checks.tcl; \
+	done
+
+# Equivalence of the placed netlist against the RTL
+$(BUILD)/placed/$(DESIGN).placed.v: $(BUILD)/4_4_repair_timing.odb scripts/write_netlist.tcl
+	@mkdir -p $(BUILD)/placed
+	cp -r $(BUILD)/synth/stages $(BUILD)/placed/
+	NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT_RUN) scripts/write_netlist.tcl
+
+equiv: $(BUILD)/placed/$(DESIGN).placed.v
+	tools/equiv.sh $<
+
+# Continuous integration: sources, bench, coverage and mutants through
+# sign-off, then the flow through placement with its checks
 ci:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench --out build/signoff-ci
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 	$(MAKE) place
+	$(MAKE) ci-place-checks
 	$(MAKE) check-floorplan
+	$(MAKE) equiv
 	$(MAKE) early
 
 clean:
