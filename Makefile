@@ -122,3 +122,4 @@ clean:
 
 FORCE:
 include flow/backend.mk
+include tests/faults/selftest.mk

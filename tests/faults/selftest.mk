@@ -1,0 +1,158 @@
+# ----------------------------------------------------------------------------
+# selftest.mk  Own checks run on bad inputs, each expected to fail
+# ----------------------------------------------------------------------------
+
+FAULTS       := build/faults
+FAULT_PLACE  := $(FAULTS)/place
+FAULT_ROUTED := $(FAULTS)/routed
+FAULT_RTL    := $(FAULTS)/latency
+PLACED_DB    := $(BUILD)/4_4_repair_timing.odb
+FINAL_DB     := $(BUILD)/final/$(DESIGN).odb
+EXPECT_FAIL  := tests/faults/expect_fail.sh
+KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Four processors for the simulator builds, whose job counts are fixed
+FAULT_CPUS    = $(shell python3 -c 'import os; print(",".join(str(c) for c in sorted(os.sched_getaffinity(0))[:4]))')
+
+# Cases by check
+FLOORPLAN_CASES := macro_rotated pin_moved
+CI_DB_CASES     := macro_unfixed supply_open
+CI_SDC_CASES    := name_unmatched output_unconstrained
+CLOCK_CASES     := fab_clk_tree_weakened
+HOLD_CASES      := hold_share_over
+CHAIN_CASES     := chain_link_skipped lockup_removed
+FLUSH_CASES     := chain_link_skipped
+PLACED_FAULTS   := $(FLOORPLAN_CASES) $(CI_DB_CASES)
+ROUTED_FAULTS   := $(sort $(CLOCK_CASES) $(HOLD_CASES) $(CHAIN_CASES) $(FLUSH_CASES))
+
+PLACE_CASES  := $(FLOORPLAN_CASES:%=selftest-floorplan-%) $(CI_DB_CASES:%=selftest-ci-%) \
+                $(CI_SDC_CASES:%=selftest-ci-%) selftest-latency-cut_through_slowed
+ROUTED_CASES := $(CLOCK_CASES:%=selftest-clock-%) $(HOLD_CASES:%=selftest-hold-%) \
+                $(CHAIN_CASES:%=selftest-chain-%) $(FLUSH_CASES:%=selftest-flush-%)
+
+.PHONY: selftest-place selftest-routed $(PLACE_CASES) $(ROUTED_CASES)
+
+# What each check must say about its fault
+pattern.macro_rotated        := is not rotated
+pattern.pin_moved            := is not on its edge
+pattern.macro_unfixed        := is not fixed
+pattern.supply_open          := supply pin .* is unconnected
+pattern.name_unmatched       := FAIL constraints: .*not found
+pattern.output_unconstrained := FAIL check_setup: .*unconstrained endpoint
+pattern.fab_clk_tree_weakened := FAIL .*(fab_clk: (skew|insertion)|fab_clk mean insertion)
+pattern.hold_share_over      := ^hold buffers: [0-9]+ cells, .*%
+pattern.chain_link_skipped   := scan loads after
+pattern.lockup_removed       := without a lockup latch
+pattern.flush                := shifts through .*FAIL
+pattern.latency              := Assertion failed .*cut_latency_bound
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+# Every case runs, and the target fails if one of them was missed.
+
+selftest-place selftest-routed: selftest-%:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(if $(filter place,$*),$(PLACE_CASES),$(ROUTED_CASES)) || status=1; \
+	echo "selftest-$*: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Placed database
+# ----------------------------------------------------------------------------
+
+# The cases take the databases present in the build and never rebuild a stage.
+require = test -f $(1) || { echo "SELFTEST $(2): MISSED (no $(1))"; exit 1; }
+
+# Database faults
+$(PLACED_FAULTS:%=$(FAULT_PLACE)/%.build): $(FAULT_PLACE)/%.build: FORCE
+	@$(call require,$(PLACED_DB),$*)
+	@mkdir -p $(FAULT_PLACE)/$*
+	@FAULT_IN=$(PLACED_DB) FAULT_OUT=$(FAULT_PLACE)/$*/$(notdir $(PLACED_DB)) FAULT_KIND=$* \
+	    $(LAYOUT_RUN) tests/faults/placed_fault.tcl > $(FAULT_PLACE)/$*/fault.log 2>&1 \
+	    || { echo "SELFTEST $*: MISSED (bad input not built, see $(FAULT_PLACE)/$*/fault.log)"; exit 1; }
+
+$(FLOORPLAN_CASES:%=selftest-floorplan-%): selftest-floorplan-%: $(FAULT_PLACE)/%.build
+	@$(EXPECT_FAIL) check_floorplan $* $(FAULT_PLACE)/$*/check.log '$(pattern.$*)' \
+	    env CHECK_DB=$(FAULT_PLACE)/$*/$(notdir $(PLACED_DB)) $(LAYOUT_RUN) scripts/check_floorplan.tcl
+
+$(CI_DB_CASES:%=selftest-ci-%): selftest-ci-%: $(FAULT_PLACE)/%.build
+	@$(EXPECT_FAIL) ci_place_checks $* $(FAULT_PLACE)/$*/check.log '$(pattern.$*)' \
+	    env CHECK_MODE=func CHECK_DB=$(FAULT_PLACE)/$*/$(notdir $(PLACED_DB)) $(LAYOUT_RUN) scripts/ci_place_checks.tcl
+
+# Constraint faults, on a copy of the good database: the check writes its
+# logs beside the database it reads.
+$(CI_SDC_CASES:%=selftest-ci-%): selftest-ci-%:
+	@$(call require,$(PLACED_DB),$*)
+	@mkdir -p $(FAULT_PLACE)/$*
+	@cp $(PLACED_DB) $(FAULT_PLACE)/$*/
+	@tests/faults/sdc_fault.sh $* $(FAULT_PLACE)/$*/constraints > $(FAULT_PLACE)/$*/fault.log 2>&1 \
+	    || { echo "SELFTEST ci_place_checks $*: MISSED (bad input not built)"; exit 1; }
+	@$(EXPECT_FAIL) ci_place_checks $* $(FAULT_PLACE)/$*/check.log '$(pattern.$*)' \
+	    env CHECK_MODE=func CHECK_SDC_DIR=$(FAULT_PLACE)/$*/constraints \
+	    CHECK_DB=$(FAULT_PLACE)/$*/$(notdir $(PLACED_DB)) $(LAYOUT_RUN) scripts/ci_place_checks.tcl
+
+# ----------------------------------------------------------------------------
+# Cut-through latency assertion
+# ----------------------------------------------------------------------------
+# The patched copy of the RTL runs one frames bench in Verilator, as sign-off
+# runs the bench.
+
+LATENCY_DIR   := $(FAULT_RTL)/cut_through_slowed
+LATENCY_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+selftest-latency-cut_through_slowed:
+	@rm -rf $(LATENCY_DIR)
+	@mkdir -p $(LATENCY_DIR)
+	@cp -r rtl $(LATENCY_DIR)/rtl
+	@patch -s -p1 -d $(LATENCY_DIR) < tests/faults/cut_through_slowed.patch \
+	    || { echo "SELFTEST latency cut_through_slowed: MISSED (patch does not apply)"; exit 1; }
+	@{ printf '%s\n' $(LATENCY_MODELS); sed 's|^rtl/|$(LATENCY_DIR)/rtl/|' rtl/files.f; \
+	   grep -v '^-f' tb/files.f; } > $(LATENCY_DIR)/files.f
+	@taskset -c $(FAULT_CPUS) verilator --binary --timing --assert +define+FUNCTIONAL -j 4 \
+	    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --timescale 1ns/1ps \
+	    -f $(LATENCY_DIR)/files.f --top-module jota_erb_tb -Mdir $(LATENCY_DIR)/obj \
+	    > $(LATENCY_DIR)/build.log 2>&1 \
+	    || { echo "SELFTEST latency cut_through_slowed: MISSED (bench does not build)"; exit 1; }
+	@$(EXPECT_FAIL) latency cut_through_slowed $(LATENCY_DIR)/bench.log '$(pattern.latency)' \
+	    $(LATENCY_DIR)/obj/Vjota_erb_tb +test=frames
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+
+$(ROUTED_FAULTS:%=$(FAULT_ROUTED)/%.build): $(FAULT_ROUTED)/%.build: FORCE
+	@$(call require,$(FINAL_DB),$*)
+	@mkdir -p $(FAULT_ROUTED)/$*
+	@FAULT_IN=$(FINAL_DB) FAULT_OUT=$(FAULT_ROUTED)/$*/$(DESIGN).odb FAULT_KIND=$* \
+	    FAULT_NETLIST=$(FAULT_ROUTED)/$*/$(DESIGN).v \
+	    $(LAYOUT_RUN) tests/faults/routed_fault.tcl > $(FAULT_ROUTED)/$*/fault.log 2>&1 \
+	    || { echo "SELFTEST $*: MISSED (bad input not built, see $(FAULT_ROUTED)/$*/fault.log)"; exit 1; }
+
+$(CLOCK_CASES:%=selftest-clock-%): selftest-clock-%: $(FAULT_ROUTED)/%.build
+	@$(call require,$(BUILD)/final/parasitics/slow.spef,$*)
+	@$(EXPECT_FAIL) clock_report $* $(FAULT_ROUTED)/$*/check.log '$(pattern.$*)' \
+	    env BACKEND_THREADS=4 DESIGN_DB=$(FAULT_ROUTED)/$*/$(DESIGN).odb SPEF_DIR=$(BUILD)/final/parasitics \
+	    $(LAYOUT_RUN) scripts/clock_report.tcl
+
+$(HOLD_CASES:%=selftest-hold-%): selftest-hold-%: $(FAULT_ROUTED)/%.build
+	@$(EXPECT_FAIL) hold_buffers $* $(FAULT_ROUTED)/$*/check.log '$(pattern.$*)' \
+	    env DESIGN_DB=$(FAULT_ROUTED)/$*/$(DESIGN).odb $(LAYOUT_RUN) scripts/hold_buffers.tcl
+
+$(CHAIN_CASES:%=selftest-chain-%): selftest-chain-%: $(FAULT_ROUTED)/%.build
+	@$(EXPECT_FAIL) chain_report $* $(FAULT_ROUTED)/$*/check.log '$(pattern.$*)' \
+	    env DESIGN_DB=$(FAULT_ROUTED)/$*/$(DESIGN).odb $(LAYOUT_RUN) scripts/chain_report.tcl
+
+# The bad netlist against the chain lengths of the good database, as the
+# flush compares a written netlist with the chains that the layout holds.
+$(FLUSH_CASES:%=selftest-flush-%): selftest-flush-%: $(FAULT_ROUTED)/%.build
+	@DESIGN_DB=$(FINAL_DB) $(LAYOUT_RUN) scripts/chain_report.tcl > $(FAULT_ROUTED)/$*/good_chains.log 2>&1 \
+	    || { echo "SELFTEST scan_flush $*: MISSED (chain report of the good database fails)"; exit 1; }
+	@$(EXPECT_FAIL) scan_flush $* $(FAULT_ROUTED)/$*/flush.log '$(pattern.flush)' \
+	    taskset -c $(FAULT_CPUS) tests/scan/run_flush.sh $(FAULT_ROUTED)/$*/$(DESIGN).v \
+	    $(FAULT_ROUTED)/$*/good_chains.log $(FAULT_ROUTED)/$*/flush
