@@ -114,6 +114,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) ci-place-checks
 	$(MAKE) check-floorplan
+	$(MAKE) selftest-place
 	$(MAKE) equiv
 	$(MAKE) early
 
