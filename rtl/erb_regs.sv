@@ -132,10 +132,13 @@ module erb_regs (
     // the value the write leaves there.
     assign bypass = write_phase & live_writable & (write_index == live_index);
 
+    // hreadyout is low from the asynchronous reset until the first fab_clk
+    // edge after the synchronizer releases, so an address phase presented
+    // in the first cycle after rst_n rises waits instead of being lost.
     always_ff @(posedge fab_clock or negedge fab_reset_n) begin
         if (!fab_reset_n) begin
             phase <= PHASE_IDLE;
-            ahb_hreadyout <= 1'b1;
+            ahb_hreadyout <= 1'b0;
             ahb_hresp <= 1'b0;
             ahb_hrdata <= 32'd0;
             write_index_valid <= 1'b0;

@@ -307,6 +307,7 @@ module erb_retx #(
   logic [RESYNC_ENTRIES-1:0] commit_entry_hit;
   logic [RESYNC_ENTRIES-1:0] giveup_entry_hit;
   logic [RESYNC_ENTRIES-1:0] rx_entry_block;
+  logic [RESYNC_ENTRIES-1:0] reply_hit;
   logic                      resync_room;
   logic [2:0]                resync_free_index;
 
@@ -338,6 +339,12 @@ module erb_retx #(
   // The table checks for the commit are registered. The flow of a waiting
   // commit is stable for at least seven cycles before commit_valid rises,
   // and the cycle after a give-up is excluded, so a check is never stale.
+  // An entry that a REPLY closes in this cycle no longer counts, or a commit
+  // in the next cycle would hold its frame behind an entry that is gone.
+  logic [RESYNC_ENTRIES-1:0] commit_entry_open;
+
+  assign commit_entry_open = commit_entry_hit & ~reply_hit;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       commit_synced <= 1'b0;
@@ -350,9 +357,9 @@ module erb_retx #(
     end else begin
       commit_slot <= (|commit_entry_hit) ? first_resync(commit_entry_hit) : resync_free_index;
       commit_synced <= synced[commit_flow];
-      commit_hold <= ~synced[commit_flow] | (|commit_entry_hit);
-      commit_sync_hold <= ~synced[commit_flow] | (|(commit_entry_hit & ~resync_skip));
-      commit_entry_match <= commit_entry_hit;
+      commit_hold <= ~synced[commit_flow] | (|commit_entry_open);
+      commit_sync_hold <= ~synced[commit_flow] | (|(commit_entry_open & ~resync_skip));
+      commit_entry_match <= commit_entry_open;
       for (int i = 0; i < N_TRACK; i++) begin
         commit_desc_match[i] <= desc_flow[i] == commit_flow;
       end
@@ -398,7 +405,6 @@ module erb_retx #(
   assign event_nak = event_valid & (event_type == TYPE_NAK) & ~event_blocked;
   assign event_reply = event_valid & (event_type == TYPE_REPLY);
 
-  logic [RESYNC_ENTRIES-1:0] reply_hit;
   logic [RESYNC_ENTRIES-1:0] reply_oldest;
   logic [15:0]               beyond_distance [RESYNC_ENTRIES];
   logic                      reply_close;

@@ -232,6 +232,15 @@ An address phase is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hready`` are high in a cycle in which the slave's own
 ``ahb_hreadyout`` is high. At the edge that ends it, ``ahb_hrdata``,
 ``ahb_hreadyout`` and ``ahb_hresp`` are loaded from the live inputs.
+
+``ahb_hreadyout`` resets to 0. It is low from the assertion of
+``rst_n`` until the first rising edge of fab_clk after the fab_clk
+reset synchronizer releases, at most three fab_clk edges after
+``rst_n`` rises. An address phase presented in the first cycle after
+reset therefore waits and then completes, because no transfer is taken
+while the fab_clk logic is in reset. ``rio_rx_tready`` and
+``eth_rx_tready`` obey the same rule (section 1.2), since they stay
+low until the flow tables are cleared.
 The cost of each kind of access is given in the following table, as
 measured by the register bench.
 
@@ -302,8 +311,9 @@ afifo_tb           write and read periods 4/8.333, 8.333/4, 12.8/8.333,   16 of
                    100% and 30%; model check of order, held entries and
                    close values; throughput 1.000 words per slower cycle
                    where the faster side is never stalled
-regs_tb            reset values, zero wait states, write then read        pass
-                   bypass, ERROR responses, INIT_DONE, commits under both
+regs_tb            accesses presented from reset on, ``ahb_hreadyout``    pass
+                   low during reset, reset values, zero wait states,
+                   write then read bypass, ERROR responses, INIT_DONE, commits under both
                    ownership rules, lock wait, staging, counters and
                    clear, IRQ on both core phases with W1C
 flowtab_tb         clear, priority, read after write, masked writes,      pass

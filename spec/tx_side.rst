@@ -260,7 +260,10 @@ rules are:
 synced, already has a SYNC table entry, or the table has a free entry.
 These checks are registered. ``commit_flow`` is stable for at least
 seven cycles before ``commit_valid`` rises, and the cycle after a give-up
-is excluded, so no registered check is stale. At the commit:
+is excluded, so no registered check is stale. An entry that a REPLY
+closes in the cycle of the check does not count as open, so a commit in
+the next cycle is not held behind an entry that no longer exists. At
+the commit:
 
 - if the flow is not synced, a SYNC entry with the frame's sequence is
   written (over the flow's entry if it has one, else into a free entry),
@@ -615,4 +618,7 @@ syncreplay    a flow is disabled and enabled again while delivered frames
 reset         reset after traffic, with REPLY, ACK and NAK events from
               before the reset arriving in the quiet time
 naktries      three NAKs for a frame lost on every copy
+replyedge     the second packet of each of 69 new flows commits at a sweep
+              of offsets around the REPLY to the flow's SYNC, one of them
+              in the cycle after the REPLY closes the entry
 ============  ==============================================================

@@ -215,6 +215,14 @@ module regs_tb;
         ahb_hwdata = (data_phase_valid && data_phase.write) ? data_phase.data : 32'hxxxx_xxxx;
     end
 
+    // no transfer is taken while the fab_clk logic is in reset
+    always @(posedge fab_clk) begin
+        if (!fab_rst_n && ahb_hreadyout !== 1'b0) begin
+            $display("ERROR %0t hreadyout high while fab_clk logic is in reset", $time);
+            errors++;
+        end
+    end
+
     task automatic access(bit write, logic [12:0] address, logic [31:0] data, bit check = 1'b1, logic [2:0] size = 3'b010, bit error = 1'b0);
         access_t item;
         item.write = write;
@@ -251,8 +259,13 @@ module regs_tb;
         int start_wait;
         int start_time;
 
+        // accesses presented from reset on wait for hreadyout, then complete
+        access(1, 13'h010, 32'h1357_9BDF);
+        access(0, 13'h010, 32'h1357_9BDF);
+        access(0, 13'h000, 32'h4A45_0001);
         #40;
         rst_n = 1'b1;
+        drain();
 
         // reset values, zero wait states
         repeat (4) @(posedge fab_clk);

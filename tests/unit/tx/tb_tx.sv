@@ -573,6 +573,19 @@ module tb_tx #(
     end
   end
 
+  // commits in the cycle after a REPLY closed the flow's entry
+  int   reply_edge_commits;
+  logic reply_closed;
+  logic [7:0] reply_closed_flow;
+
+  always @(posedge core_clk) begin
+    reply_closed <= u_retx.reply_close;
+    reply_closed_flow <= u_retx.event_flow;
+    if (u_retx.commit_fire & reply_closed & (u_retx.commit_flow == reply_closed_flow)) begin
+      reply_edge_commits++;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Tests
   // --------------------------------------------------------------------------
@@ -824,6 +837,19 @@ module tb_tx #(
         end
         wait_idle(100000);
         if (sync_frames < 2) fail("no SYNC after reset");
+      end
+      "replyedge": begin
+        // the second packet of a new flow commits at a sweep of offsets
+        // around the REPLY to the flow's SYNC; one lands in the cycle after
+        // the REPLY closes the entry and must not be held
+        source_gap_percent = 0;
+        for (int k = 0; k < 69; k++) begin
+          queue_packet(20 + k, 64);
+          queue_packet(20 + k, 4 * k + 1);
+          wait_idle(20000);
+        end
+        if (reply_edge_commits == 0) fail("no commit in the cycle after a REPLY");
+        $display("replyedge: %0d commits in the cycle after a REPLY", reply_edge_commits);
       end
       "naktries": begin
         // NAK replays of a lost frame do not count toward the try limit
