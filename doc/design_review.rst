@@ -8,14 +8,22 @@ Jota-ERB design review
 The architecture was reviewed against the block implementation
 specification before design work. Each finding below has a failing
 case worked through the architecture, the fix taken, and the test or
-run that covers it. DR-1 to DR-9 come from the first review. R2-1 to
-R2-5 come from a second review of the fixed architecture. Later
-findings, from the protocol model and from reviews of the unit
-specifications against the architecture, are numbered L-1 on. A finding
-is open until its test or run passes.
+run that covers it. DR-1 to DR-9 come from the first review and R2-1 to
+R2-5 from the second review of the fixed architecture. L-1 comes from
+the review of the unit specifications against the architecture, and
+M-1 to M-7 are the protocol model's findings F1 to F7
+(spec/protocol_model.rst, section 4). O-1 to O-4 are known points
+without a complete fix.
 
 Bench runs are named as the sign-off command names them
-(``test=NAME``). spec/jota_erb.rst is cited as the specification.
+(``test=NAME``), unit tests by bench and test name, and model runs as
+``make model`` names them. spec/jota_erb.rst is cited as the
+specification. The states are:
+
+- passes: every named bench run and sign-off check has passed;
+- fixed: the fix is built and its unit tests and model runs are in
+  place, with no block-level run named for it;
+- open: a named run fails or has not run, or no fix exists.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +44,8 @@ Bench runs are named as the sign-off command names them
        reserved per packet, header written at ``tlast`` (specification
        7.2).
      - test=frames (largest packets, ``rio_rx`` gaps, no ``eth_tx_tvalid``
-       gap in a frame), test=saturate
-     - open
+       gap in a frame), test=saturate (951 words per 1000 core cycles)
+     - passes
    * - DR-2
      - Registered AHB-Lite outputs return the previous read's data and
        drop ``hreadyout`` a cycle late, and a registered ``tready``
@@ -48,19 +56,19 @@ Bench runs are named as the sign-off command names them
        slaves, masters loading on the raw ``tready``.
      - test=registers, test=workload, test=stress (random stalls on
        every port), signoff slack (port budgets)
-     - open
+     - passes
    * - DR-3
      - A slot leaks when a release ends during a slot write, or a
        duplicate takes a second slot, and 65,536 frames later the stale
        slot matches again and releases old data.
      - high
      - Compare rerun at every slot write's end, release-pending rule,
-       duplicates dropped, slots behind expected freed at every release
-       (specification 7.6).
+       duplicates dropped, slots behind expected freed at every change
+       of expected (specification 7.6).
      - test=reorder (lost DATA, lost NAK, arrivals during a drain,
        sequence wrap with a gap each side, occupancy back to zero),
-       test=stress
-     - open
+       test=reorder +seed=6, test=stress
+     - open (test=reorder +seed=6 fails on an RTL fault)
    * - DR-4
      - A flow drains a repaired gap while an in-order frame of another
        flow arrives, so two writers interleave words in the RapidIO FIFO
@@ -70,9 +78,9 @@ Bench runs are named as the sign-off command names them
        release in progress takes the slot path. The 13-cycle bound is
        the cut-through path's latency. Meeting it for held frames would
        need about 4,000 cells of FIFO and was not taken.
-     - test=reorder (two interleaved flows during a drain), the
-       parser's latency assertion in every run
-     - open
+     - test=reorder and test=reorder +seed=6 (two interleaved flows
+       during a drain), the parser's latency assertion in every run
+     - open (test=reorder +seed=6)
    * - DR-5
      - A one-word packet is ready in about 7 cycles, but the MAC's
        padding puts ``tlast`` and ``tuser`` at word 14, so its status is
@@ -81,7 +89,7 @@ Bench runs are named as the sign-off command names them
      - The RapidIO FIFO holds a packet's last word unpublished until the
        frame's status is known, then sets ``tuser``.
      - test=frames (smallest packets, good and with ``eth_rx_tuser``)
-     - open
+     - passes
    * - DR-6
      - After a give-up the receiver waits on the lost sequence forever
        and the flow fills every slot. After reset the flow tables hold
@@ -91,8 +99,8 @@ Bench runs are named as the sign-off command names them
        (R2-4). Both tables cleared by hardware before the stream slaves
        are ready.
      - test=outage (outage longer than try limit x timeout, reset in
-       mid-traffic), test=reset
-     - open
+       mid-traffic), test=reset (minimum-length resets)
+     - open (test=reset fails on an RTL fault)
    * - DR-7
      - Software disables a flow while the parser holds a
        read-modify-write of its entry, and the write-back undoes it. A
@@ -101,7 +109,7 @@ Bench runs are named as the sign-off command names them
      - Field ownership with bit-masked unit writes, a 64-bit staging
        register, and commits that wait on an open read-modify-write.
      - test=flowwrites
-     - open
+     - passes
    * - DR-8
      - A chain passes from eth_tx_clk flops (insertion about 1.5 ns) to
        core_clk flops (3.0 ns) and misses shift hold by about 1.5 ns at
@@ -110,8 +118,8 @@ Bench runs are named as the sign-off command names them
      - A lockup latch on the launching clock at every passage between
        trees, in either direction.
      - signoff slack (shift hold at slow, typical and fast), scan chain
-       flush of the final netlist
-     - open
+       flush of the final netlist (own script, 12 of 12)
+     - passes
    * - DR-9
      - With no chip grid given, the IR run feeds every TopMetal1 strap,
        reads under 1% and does not test the 3% limit.
@@ -120,7 +128,7 @@ Bench runs are named as the sign-off command names them
        100 µm, east to west. Sources only at their crossings with the
        block's TopMetal1 pins (doc/integration.rst, section 4).
      - signoff ir with those sources
-     - open
+     - open (full sign-off run in progress)
    * - R2-1
      - The SYNC after a sender's reset is lost, the receiver still
        acknowledges the old sequences, and those ACKs retire new DATA
@@ -129,19 +137,19 @@ Bench runs are named as the sign-off command names them
      - A flow's first DATA waits behind a SYNC entry, the SYNC is resent
        until a matching REPLY, and ACK and NAK of the flow are ignored
        meanwhile (specification 7.4).
-     - test=peer (SYNC lost after the far end's reset), protocol model
-     - open
+     - test=peer (SYNC lost after the far end's reset), model run link
+     - passes
    * - R2-2
      - An oversized packet is dropped after its sequence was written
        back, so the receiver waits on a sequence that is never sent and
        the flow stops until a give-up.
      - high
      - The next sequence is written back only when a packet is accepted
-       at ``tlast``. A dropped packet frees its descriptor and space and
-       uses no sequence.
+       at ``tlast``. A dropped packet commits nothing and uses no
+       sequence.
      - test=frames (oversized and disabled-flow packets between good
        ones)
-     - open
+     - passes
    * - R2-3
      - ``rio_tx_tready`` stays low, a cut-through stalls, the Ethernet
        receive FIFO fills, and the ACKs behind the frame never reach the
@@ -152,7 +160,7 @@ Bench runs are named as the sign-off command names them
        expected does not advance and parsing continues (specification
        8.4).
      - test=peer (``rio_tx`` held while ACKs arrive)
-     - open
+     - passes
    * - R2-4
      - A SYNC after a give-up carries the next sequence, so the receiver
        jumps past frames that are still tracked and in flight, and they
@@ -163,7 +171,7 @@ Bench runs are named as the sign-off command names them
        behind it and reruns the compare.
      - test=outage (one frame given up, later frames delivered),
        test=peer (SKIP over lost packets)
-     - open
+     - passes
    * - R2-5
      - Software rewrites a live flow entry and its commit writes an old
        next sequence, so the flow's later frames are dropped as
@@ -173,7 +181,7 @@ Bench runs are named as the sign-off command names them
        while the flow is disabled and has nothing in flight
        (specification 7.7).
      - test=flowwrites (live entries rewritten during traffic)
-     - open
+     - passes
    * - L-1
      - A give-up clears the flow's synchronized state, so its next DATA
        turns the open SKIP into a SYNC with the new sequence. The
@@ -184,5 +192,128 @@ Bench runs are named as the sign-off command names them
        SYNC, and only reset or a clear TX_FLOW_ENABLE bit opens a SYNC
        (specification 7.4).
      - test=outage (one frame given up while a later one is lost, new
-       packets before the REPLY), protocol model
+       packets before the REPLY), unit test tests/unit/tx outage
+     - passes
+   * - M-1
+     - F1. DATA is sent while its flow's SYNC is open. A SYNC resent on
+       its timer moves the receiver back after DATA 0 was delivered, and
+       the replay of DATA 0 is delivered twice.
+     - high
+     - No DATA of a flow, new or replayed, is sent while its SYNC is
+       open (specification 7.4).
+     - unit test tests/unit/tx syncreplay, model runs link_sync_retry
+       (counterexample) and link
+     - fixed
+   * - M-2
+     - F2. Give-ups let the sender's next sequence run more than half
+       the sequence space past the receiver, and a stale ACK retires a
+       frame that never arrived.
+     - high
+     - New DATA of a flow waits while its SKIP is open. Only the first
+       send and timeouts count toward the try limit, so NAKs cannot give
+       a frame up early.
+     - unit tests tests/unit/tx skiphold and naktries, model runs
+       link_window (counterexample) and link
+     - fixed
+   * - M-3
+     - F3. A REPLY to a SYNC sent before a reset closes the SYNC opened
+       after it. The new SYNC is lost and the next DATA is retired
+       undelivered.
+     - high
+     - Quiet time of one SYNC resend period after reset, in which no
+       SYNC is sent and every ACK, NAK and REPLY is dropped. The link's
+       round trip must be shorter (doc/integration.rst, section 7).
+     - unit test tests/unit/tx reset, model runs link_reset_reply
+       (counterexample) and link
+     - fixed
+   * - M-4
+     - F4. A SKIP carries a sequence that an ACK retires before the SKIP
+       arrives. Its REPLY closes it with the receiver still at the gap,
+       and the flow's next frames are given up too.
+     - high
+     - The SKIP sequence is refreshed before every send. The REPLY closes
+       the SKIP only if it echoes the current oldest tracked sequence and
+       that lies past every sequence given up.
+     - unit test tests/unit/tx outage, model runs link_skip_stale
+       (counterexample) and link
+     - fixed
+   * - M-5
+     - F5. A receiver reset to expected 0 makes a far sender 2^15 or more
+       ahead see its DATA dropped as behind, and ACK 0xFFFF retires it
+       undelivered.
+     - high
+     - Every receive flow is unsynchronized after reset (SYNCED, bit
+       17). It drops DATA unacknowledged (DUPLICATES) and takes a SKIP as
+       a SYNC (specification 7.6).
+     - unit test tests/unit/rx reset_unsynchronized, model run
+       link_receiver_reset (counterexample)
+     - fixed
+   * - M-6
+     - F6. The parser decides on an expected sequence that a release has
+       moved since the table read, and cuts a replayed frame through a
+       second time.
+     - high
+     - A release write of the frame's flow between the table read and the
+       decision is forwarded to the decision.
+     - unit test tests/unit/rx release_race, model runs
+       rxpipe_stale_decision (counterexample) and rxpipe
+     - fixed
+   * - M-7
+     - F7. A stale frame is written to a slot that the release has just
+       freed, stays behind expected and, with no further gap, releases
+       stale data after a wrap.
+     - high
+     - The forward of M-6 closes it. The alternative rule set passes
+       its own model run.
+     - unit test tests/unit/rx release_race, model runs
+       rxpipe_stale_slot (counterexample), rxpipe and rxpipe_alternative
+     - fixed
+   * - O-1
+     - A transmit flow is disabled and enabled again with descriptors
+       still in flight. The new SYNC moves the receiver past the older
+       frames.
+     - medium
+     - No rule yet. Software re-enables a flow only after it has drained
+       (doc/integration.rst, section 7).
+     - none
      - open
+   * - O-2
+     - A packet delivered just before a reset of the receiving end whose
+       ACK was lost is delivered once more, because the far sender's
+       SKIP carries its oldest tracked sequence.
+     - medium
+     - None yet. Exactly-once delivery across a receiver reset needs a
+       new frame type by which the reset end asks the sender to give up
+       and send SYNC.
+     - model run link_receiver_reset_unsynchronized (fails the
+       at-most-once check)
+     - open
+   * - O-3
+     - The kit ships the SRAMs' fast view at -55 C only, so the fast
+       corner combines -40 C cells with -55 C macros.
+     - low
+     - None in the kit. The macro delays differ by a few percent, toward
+       the safe side for hold into the macro (doc/plan.rst, section
+       5.1).
+     - signoff slack at the fast corner
+     - open
+   * - O-4
+     - Global route leaves an overflow of 7 before detailed routing, one
+       wire over capacity at gcells beside TopMetal1 via stacks and the
+       receive table's corners.
+     - low
+     - Closed by the detailed router, with 0 violations (run
+       pd_port_buffers).
+     - runs/pd_routed.rst, signoff routing group
+     - open
+
+The bench run ``test=reset`` also checks the reset rules of the
+specification (section 3): resets of exactly 66.7 ns, and a transfer on
+every port in the first cycle after reset. It fails because
+``ahb_hreadyout`` is high while the fab_clk domain is in reset, where
+the specification requires it low. ``test=reorder +seed=6`` fails
+because a DATA frame is passed over while a replay is pending. Both
+faults are in the RTL and are being fixed.
+
+Static IR (DR-9), DRC and LVS are judged by the full sign-off run, which
+is in progress. Their state is open until it passes.

@@ -6,9 +6,9 @@ Jota-ERB integration notes
 ========
 
 ``jota_erb`` is a hard block, one Ethernet-encapsulated RapidIO bridge
-port, placed flat in IHP SG13G2. Its outline is an L whose missing
-south-east quarter is left for the RapidIO PCS, which must touch the
-SerDes at the die edge. spec/jota_erb.rst specifies the block, and
+port, placed flat in IHP SG13G2. Its outline is an L, a bounding box of
+2,410.56 x 2,593.08 µm whose missing south-east quarter is left for the
+RapidIO PCS, which must touch the SerDes at the die edge. spec/jota_erb.rst specifies the block, and
 doc/interface.rst what is seen at its ports.
 
 2. Instances
@@ -38,7 +38,9 @@ timing views hold for both.
 
 The pins lie on these edges, at a 4.8 µm pitch, on Metal2 along the
 north edge and the notch's horizontal edge and on Metal3 along the west
-edge and the notch's vertical edge. The LEF abstract gives every pin's
+edge and the notch's vertical edge. The pins on the two inner edges of
+the notch stand 0.3 µm back from the edge, so that the chip's router does
+not take them as touching the notch. The LEF abstract gives every pin's
 position.
 
 ==============================  ================================================
@@ -78,11 +80,13 @@ In scan shift the tester's 25 MHz clock drives all five clock pins.
 ---------
 
 ``rst_n`` is asynchronous and active low, shared by all five domains.
-It must stay low for at least 10 ns. Each domain leaves reset two or
-three edges of its own clock after ``rst_n`` rises, and the flow tables
-are then cleared in 256 core cycles. The AHB-Lite master must start no
-transfer to the block before the third fab_clk edge after ``rst_n``
-rises, and should wait for STATUS.INIT_DONE before it programs the flow
+It must stay low for at least 66.7 ns, four fab_clk periods
+(spec/jota_erb.rst, section 3.2). Each domain leaves
+reset two or three edges of its own clock after ``rst_n`` rises, and the
+flow tables are then cleared in 256 core cycles. ``ahb_hreadyout`` is
+low while the fab_clk domain is in reset, so a transfer that the
+AHB-Lite master presents then waits and is taken once the domain leaves
+reset. The master waits for STATUS.INIT_DONE before it programs the flow
 tables. doc/interface.rst, section 5, gives the sequence.
 
 With ``test_mode`` = 1 the block's reset synchronizers are bypassed and
@@ -138,7 +142,9 @@ SDC                     constraints for func and for shift
 The release notes give the measured hold-buffer share of standard-cell
 area and the hold slack at the typical corner, with the sign-off
 result. A figure that rests on an abstract view is marked as an
-estimate.
+estimate. The kit ships the SRAMs' fast view at -55 C only, so the
+fast corner (1.32 V) combines -40 C cells with -55 C macros. The chip's
+own analysis meets the same mismatch.
 
 6. Scan
 =======
@@ -159,3 +165,28 @@ The block has 12 scan chains, stitched in the layout:
 Shift is timed at 25 MHz with the north edge's port budgets (inputs
 valid 9.2 ns after the edge, outputs required 8.3 ns before it). The
 hand-off covers shift timing. Capture patterns are the chip's.
+
+7. Link and software
+====================
+
+The link protocol places these requirements on the far end, the link
+and the software:
+
+- The link's round trip, the far end's control-frame queue included,
+  must be shorter than the quiet time after reset, SYNC_RETRY x 16
+  ticks (3,200 core cycles, 26.7 µs, at the reset values). An answer to
+  a frame sent before a reset can otherwise close a SYNC opened after
+  it. A larger SYNC_RETRY or PRESCALE lengthens the quiet time.
+- The far end runs the same protocol: it answers every SYNC and SKIP
+  with a REPLY of the same sequence and takes a SKIP as a SYNC on a flow
+  that it has not synchronized.
+- After a reset of this end, a packet that was delivered just before
+  the reset and whose ACK was lost can be delivered once more on
+  ``rio_tx``. The RapidIO transport neighbor must tolerate it, or the
+  system avoids resets under traffic.
+- Software sets a TX_FLOW_ENABLE bit again only after the flow has
+  drained, shown by a commit to the flow entry's next sequence that
+  takes. With frames still in flight the new SYNC moves the far receiver
+  past them.
+- Software changes ETHERTYPE and SRC_MAC only with CONTROL.TX_ENABLE
+  and RX_ENABLE clear.

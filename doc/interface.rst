@@ -27,7 +27,7 @@ fab_clk          in   1      (clock)     16.667 ns, 1:2 of core_clk, rising edge
 eth_rx_clk       in   1      (clock)     12.8 ns, asynchronous, recovered by the MAC
 eth_tx_clk       in   1      (clock)     12.8 ns, asynchronous, MAC reference
 rio_clk          in   1      (clock)     12.8 ns, asynchronous, RapidIO PHY
-rst_n            in   1      async       reset, active low, at least 10 ns
+rst_n            in   1      async       reset, active low, at least 66.7 ns
 test_mode        in   1      static      1 bypasses the reset synchronizers, 0 in func
 scan_en          in   1      test clock  1 shifts the scan chains, 0 in func
 scan_in          in   12     test clock  chain inputs
@@ -51,7 +51,7 @@ ahb_hwrite       in   1      1 write, 0 read
 ahb_hsize        in   3      must be 010 (32 bits)
 ahb_hwdata       in   32     write data, in the data phase
 ahb_hready       in   1      the bus's HREADY, high when the previous transfer ends
-ahb_hreadyout    out  1      low for wait states and the first ERROR cycle
+ahb_hreadyout    out  1      low for wait states, the first ERROR cycle and reset
 ahb_hrdata       out  32     read data
 ahb_hresp        out  1      0 OKAY, 1 ERROR
 irq              out  1      interrupt, active high, level
@@ -153,9 +153,10 @@ with ``tkeep`` = 0011. The block never pads a frame.
 ----------
 
 ``eth_rx_tvalid`` may fall inside a frame. ``eth_rx_tuser`` is read only
-on the word with ``eth_rx_tlast``. ``eth_rx_tkeep`` is not used, because
-the length field gives the payload. Words beyond ceil((22 + length) / 4)
-are popped and ignored, so MAC padding is accepted. ``eth_rx_tready``
+on the word with ``eth_rx_tlast``. A frame's byte count is 4 per word
+less the lanes left clear in the last word's ``eth_rx_tkeep``. A DATA
+frame of fewer than 22 + length bytes is a header error. Bytes beyond
+22 + length are popped and ignored, so MAC padding is accepted. ``eth_rx_tready``
 stays low from reset until the flow tables are cleared. After that it
 falls only when the Ethernet receive FIFO is full.
 
@@ -203,6 +204,9 @@ IDLE and BUSY transfers get a zero-wait OKAY and have no effect.
   same register returns the value written.
 - ``ahb_hrdata`` is valid only in the cycle that ends a read, and holds
   its last value otherwise.
+- While the fab_clk domain is in reset, ``ahb_hreadyout`` is 0, so an
+  address phase presented then is taken at the first fab_clk edge after
+  the domain leaves reset, and completes as after any idle cycle.
 
 4.2 Register summary
 --------------------
@@ -224,9 +228,11 @@ Address         Name            Acc.  Bits   Reset        Field
                                       31:16  8            HOLDOFF, ticks before an owed ACK is sent
 0x01C           TIMER_CONFIG    RW    15:0   100          PRESCALE, core cycles per tick, 0 acts as 1
                                       23:16  40           TIMEOUT, ticks from a DATA frame's send to replay
-                                      27:24  4            TRY_LIMIT, sends of a frame before give-up
-                                      31:28  2            SYNC_RETRY, resend period of SYNC and SKIP in
-                                                          units of 16 ticks
+                                      27:24  4            TRY_LIMIT, tries before give-up: the first send
+                                                          and each timeout, NAK replays not counted, 0
+                                                          acts as 1
+                                      31:28  2            SYNC_RETRY, resend period of SYNC and SKIP and
+                                                          quiet time after reset, in units of 16 ticks
 0x020           IRQ_STATUS      W1C   5:0    0            interrupt causes (section 4.4)
 0x024           IRQ_ENABLE      RW    5:0    0            interrupt mask, same bits
 0x028           STAGE_LO        RW    31:0   0            bits 31:0 of the next flow-table commit
@@ -250,7 +256,8 @@ TXFLOW   47:0     software   destination MAC of the flow's frames
 TXFLOW   63:48    unit       next sequence
 RXFLOW   15:0     unit       EXPECTED, the next sequence expected in order
 RXFLOW   16       unit       NAK_SENT, a NAK for EXPECTED has been scheduled
-RXFLOW   47:17    unit       reserved, never written by the unit, 0 after reset
+RXFLOW   17       unit       SYNCED, EXPECTED is valid; 0 after reset
+RXFLOW   47:18    unit       reserved, never written by the unit, 0 after reset
 RXFLOW   48       software   ENABLE, the flow's frames are accepted
 RXFLOW   63:49    software   reserved, stored and read back
 =======  =======  =========  ====================================================
@@ -311,30 +318,33 @@ n    Name             Counts
 3    TIMEOUTS         descriptor timer expiries, those ending in a give-up included
 4    TX_NAKS          NAK frames sent
 5    TX_ACKS          ACK frames sent
-6    RX_NAKS          NAK frames accepted, also those ignored during a SYNC
-7    RX_ACKS          ACK frames accepted, also those ignored during a SYNC
+6    RX_NAKS          NAK frames accepted, also those ignored (SYNC open, quiet time)
+7    RX_ACKS          ACK frames accepted, also those ignored (SYNC open, quiet time)
 8    RX_FRAMES        DATA frames accepted, cut through or written to a slot
 9    RX_WORDS         words popped from the Ethernet receive FIFO
 10   HEADER_ERRORS    frames failing a check (spec/jota_erb.rst, section 7.6)
-11   DUPLICATES       DATA behind expected or already held in a slot
+11   DUPLICATES       DATA behind expected, already held in a slot, or of an
+                      unsynchronized flow
 12   GAPS             gaps detected, a NAK scheduled
 13   SLOT_DROPS       DATA for the slot path dropped for want of a slot
 14   GIVE_UPS         descriptors retired at the try limit
 15   OVERSIZE_DROPS   RapidIO packets over 276 bytes dropped
 16   SYNC_SKIPPED     frames skipped by SYNC or SKIP, the sum of the forward jumps
+                      (0 for one that finds the flow unsynchronized)
 17   FRAME_ERRORS     frames ending with ``eth_rx_tuser`` = 1
 ===  ===============  ===============================================================
 
 5. Reset and start-up
 =====================
 
-``rst_n`` low for at least 10 ns resets the block at once, with or
-without clocks. The ports then show these values:
+``rst_n`` low for at least 66.7 ns (four fab_clk periods) resets the
+block. spec/jota_erb.rst, section 3.2, derives the figure. The ports then
+show these values:
 
 - ``rio_rx_tready``, ``eth_rx_tready``, ``eth_tx_tvalid`` and
   ``rio_tx_tvalid`` are 0, the two ``tready`` until the flow tables are
   cleared.
-- ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and ``irq`` is 0 while the
+- ``ahb_hreadyout`` is 0, ``ahb_hresp`` is 0 and ``irq`` is 0 while the
   fab_clk domain is in reset.
 - ``scan_out`` is 0 in the RTL. In the netlist each bit follows the
   last register of its chain and has no meaning in ``func``.
@@ -345,9 +355,9 @@ order:
 1. Each domain leaves reset at the second rising edge of its clock, or
    the third when ``rst_n`` rises within its synchronizer's recovery
    window.
-2. The first AHB-Lite transfer that the block accepts is one whose
-   address phase ends at the third fab_clk rising edge after ``rst_n``
-   rises, or later. Registers read their reset values then.
+2. ``ahb_hreadyout`` rises at the first fab_clk edge after the fab_clk
+   domain leaves reset. An address phase presented earlier waits for it
+   and is then taken. Registers read their reset values then.
 3. The flow tables are cleared in 256 core cycles after the core domain
    leaves reset, and STATUS.INIT_DONE reads 1 from then on.
 4. ``rio_rx_tready`` rises at the third rio_clk edge after the transmit
@@ -356,7 +366,11 @@ order:
 
 Every flow starts disabled. Software programs the tables and the
 enables, then sets CONTROL. A transmit flow's first DATA is preceded by
-a SYNC (section 6.1).
+a SYNC (section 6.1). For one SYNC resend period after reset (16 x
+SYNC_RETRY ticks, 3,200 core cycles at the reset values) no SYNC or
+SKIP is sent and every ACK, NAK and REPLY received is dropped. Every
+receive flow is unsynchronized after reset: its DATA is dropped without
+an ACK or NAK until a SYNC or SKIP arrives.
 
 6. Protocol seen at the ports
 =============================
@@ -368,24 +382,27 @@ A transmit flow is unsynchronized after reset and while its
 TX_FLOW_ENABLE bit is clear. Its next DATA opens a SYNC carrying
 that DATA's sequence, sent on ``eth_tx`` and resent every
 16 x SYNC_RETRY ticks until a REPLY with the same flow and sequence
-arrives on ``eth_rx``. Until the REPLY, no new DATA of the flow is sent,
-and ACK and NAK frames of the flow are ignored. Replays of frames sent
-before the SYNC still go out. At most 8 flows can wait on a SYNC or SKIP
-at once. A further flow's DATA waits in the encapsulator, which holds
+arrives on ``eth_rx``. Until the REPLY, no DATA of the flow is sent,
+new or replayed, and ACK and NAK frames of the flow are ignored. At
+most 8 flows can wait on a SYNC or SKIP at once. A further flow's DATA waits in the encapsulator, which holds
 ``rio_rx`` until an entry frees.
 
-After a give-up the flow gets a SKIP carrying its oldest sequence still
-tracked, or its next sequence if none, resent the same way until a
-REPLY. If the flow's SYNC or SKIP is still open, that one takes the new
-sequence instead. A give-up opens no SYNC. The flow's DATA continues
-after the SKIP, and its ACK and NAK are honoured while the SKIP is
-open.
+After a give-up the flow gets a SKIP, resent the same way. Each copy
+carries the flow's oldest sequence still tracked when it is sent, or
+its next sequence if none. A REPLY closes the SKIP only if it echoes the
+oldest sequence tracked when it arrives and that sequence lies past
+every sequence given up; otherwise the SKIP is sent again one period
+later. If the flow's SYNC or SKIP is still open at the give-up, that one
+takes the new sequence instead. A give-up opens no SYNC. While the SKIP
+is open, no new DATA of the flow is sent, replays go out, and ACK and
+NAK of the flow are honoured.
 
-A received SYNC sets the flow's expected sequence, frees its slots and
-is answered by a REPLY with the same sequence. A received SKIP moves the
-expected sequence forward only, frees the slots behind it, releases any
-slot that is now in sequence, and is answered by a REPLY. A SYNC or SKIP
-received again is answered again.
+A received SYNC sets the flow's expected sequence, marks the flow
+synchronized, frees its slots and is answered by a REPLY with the same
+sequence. A received SKIP moves the expected sequence forward only,
+frees the slots behind it, releases any slot that is now in sequence,
+and is answered by a REPLY. On an unsynchronized flow a SKIP acts as a
+SYNC. A SYNC or SKIP received again is answered again.
 
 6.2 Sequence numbers
 --------------------
@@ -399,9 +416,9 @@ flow's next DATA carries the sequence the dropped packet would have had.
 ---------------------
 
 Every accepted packet is sent once as DATA. It is sent again after a
-NAK for its sequence or a timeout, until an ACK covers it or it is given
-up after TRY_LIMIT sends. A given-up packet is lost, counted
-(GIVE_UPS) and followed by a SKIP. An oversized packet is discarded
+NAK for its sequence or a timeout, until an ACK covers it or its tries
+(the first send and each timeout) reach TRY_LIMIT and it is given up. A
+given-up packet is lost, counted (GIVE_UPS) and followed by a SKIP. An oversized packet is discarded
 without a frame (OVERSIZE_DROPS).
 
 6.4 Receive outcomes
@@ -412,7 +429,10 @@ with ``rio_tx_tuser`` = 0, in sequence per flow. Exceptions are a
 packet given up by the sender, a packet held in a slot that a SYNC
 frees, and a packet dropped for want of a slot and never repaired
 because its sender gave up. Each is counted. A cut-through packet that
-ends with ``rio_tx_tuser`` = 1 does not count as a delivery.
+ends with ``rio_tx_tuser`` = 1 does not count as a delivery. After a
+reset of this end, a packet delivered just before the reset whose ACK
+was lost can be delivered once more, because the far sender's SKIP
+carries its oldest tracked sequence (doc/design_review.rst, O-2).
 
 ACK frames are sent after THRESHOLD in-order frames of a flow or
 HOLDOFF ticks after the flow's first unacknowledged in-order frame, and
@@ -423,7 +443,8 @@ duplicate DATA frame makes the flow's ACK due at once. A SYNC or SKIP
 is answered by a REPLY with its sequence, once for each copy received.
 
 While CONTROL.RX_ENABLE is 0 every received frame is dropped and only
-RX_WORDS counts it. The receive entry's ENABLE bit gates DATA, SYNC and
+RX_WORDS counts it. DATA of an unsynchronized flow is dropped without
+an ACK or NAK and counted in DUPLICATES. The receive entry's ENABLE bit gates DATA, SYNC and
 SKIP of the flow. ACK, NAK and REPLY are accepted whatever it is,
 because they serve this port's transmit flows. A cut-through frame
 given up under the RapidIO backpressure rule is not counted in any
@@ -447,14 +468,19 @@ Software read and a unit write of one       The read returns the entry as it is 
 flow entry                                  or after the unit's write. The order is free.
 Two writes to +0 before one +4              The last +0 write is committed. STAGE_LO is shared by both
                                             tables.
-SYNC and DATA of one flow                   The sender sends no new DATA of the flow between the SYNC and
-                                            its REPLY, so on the link every such DATA follows every copy of
-                                            the SYNC. The receiver handles frames in arrival order. A replay
-                                            of a frame sent before the SYNC is judged against the expected
-                                            sequence of its time and may be freed by the SYNC. It is not
-                                            retired, because ACK and NAK are ignored until the REPLY.
-SKIP and DATA of one flow                   Handled in arrival order. DATA at or ahead of the new expected
-                                            sequence that a slot holds is released after the SKIP.
+SYNC and DATA of one flow                   The sender sends no DATA of the flow, new or replayed, between
+                                            the SYNC and its REPLY, so on the link every such DATA follows
+                                            every copy of the SYNC. The receiver handles frames in arrival
+                                            order.
+SKIP and DATA of one flow                   The sender sends no new DATA of the flow while the SKIP is open.
+                                            The receiver handles frames in arrival order. DATA at or ahead
+                                            of the new expected sequence that a slot holds is released
+                                            after the SKIP.
+ACK, NAK or REPLY for a frame sent before   Dropped if it arrives in the quiet time after reset. The link's
+a reset of this end                         round trip must be shorter than the quiet time
+                                            (doc/integration.rst, section 7).
+AHB-Lite transfer and the end of the        The transfer waits with ``ahb_hreadyout`` low and is taken at
+fab_clk domain's reset                      the first fab_clk edge after the domain leaves reset.
 Two releases                                One packet at a time, each whole. Packets of one flow leave in
                                             sequence. The order between flows is free.
 A cut-through and a release                 The one holding the RapidIO FIFO's write side keeps it to the
@@ -489,7 +515,11 @@ in consecutive transfers
 TX_FLOW_ENABLE bit or TX_ENABLE cleared     A packet is judged by the enables at its first word. Packets
 with packets of the flow in flight          already taken are sent and tracked to the end. Later packets of
                                             the flow are discarded (DISABLED_DROP).
-TX_FLOW_ENABLE bit set again                The flow's next DATA is preceded by a SYNC.
+TX_FLOW_ENABLE bit set again                The flow's next DATA is preceded by a SYNC. With descriptors of
+                                            the flow still in flight the SYNC moves the receiver past them,
+                                            and their outcome is not specified (doc/design_review.rst,
+                                            O-1). Software sets the bit again only after a commit to the
+                                            entry's unit fields has taken, which shows the flow drained.
 RXFLOW ENABLE cleared with slots held       Later DATA, SYNC and SKIP of the flow are header errors. Held
                                             slots stay, and EXPECTED cannot be rewritten, until the flow
                                             is enabled again and a SYNC, a SKIP or the repair of its gap

@@ -11,9 +11,9 @@ clocks, reset, ports, limits and targets. This plan adds what the
 implementation needs beyond that: the floorplan, the power grid, the
 clocking and scan structure, the timing margins that follow from the
 port budgets and the SRAMs, and the flow's stages. Areas and counts
-come from the first synthesis of the whole block. Figures marked as
-estimates rest on the targets, not on a layout, and are replaced by
-measured ones in runs/.
+are those of the netlist at ``N_TRACK`` = 16 (spec/jota_erb.rst,
+section 12). Figures marked as estimates rest on the targets, not on a
+layout. Measured figures come from runs/.
 
 2. Floorplan
 ============
@@ -27,38 +27,35 @@ RapidIO PCS. The core is the die inset by 9.6 µm at the sides and two
 rows (7.56 µm) at the top and bottom.
 
 The outline is sized at 52% utilization of the standard cells after
-scan insertion plus the macros. The table gives the areas from the
-first synthesis at ``N_TRACK`` = 24 (runs/place_first.rst). Scan
-insertion turns each of the 10,864 flops into its scan equivalent, for
-example ``sg13g2_dfrbpq_1`` (48.99 µm²) into ``sg13g2_sdfrbpq_1``
-(63.50 µm²), and that growth is added before the outline is sized.
+scan insertion plus the macros. Scan insertion turns each flop into its
+scan equivalent, for example ``sg13g2_dfrbpq_1`` (48.99 µm²) into
+``sg13g2_sdfrbpq_1`` (63.50 µm²), and that growth is added before the
+outline is sized. The table gives the areas of the netlist at
+``N_TRACK`` = 16 that the floorplan of run pd_port_buffers was sized
+from.
 
 ======================================  ==========  ============  =============
 Item                                    Count       Each          Area
 ======================================  ==========  ============  =============
 RM_IHPSG13_2P_512x32 (685.49 x 219.77)  8           0.1507 mm²    1.205 mm²
 RM_IHPSG13_1P_256x64 (784.48 x 118.78)  2           0.0932 mm²    0.186 mm²
-Standard cells after synthesis          47,432                    0.883 mm²
-Scan growth                             10,864      14.5 µm²      0.158 mm²
-Total                                                             2.432 mm²
+Standard cells after synthesis          45,003                    0.845 mm²
+Scan growth                             10,451      14.5 µm²      0.152 mm²
+Total                                                             2.389 mm²
 ======================================  ==========  ============  =============
 
-At 52% the L's core needs 2.432 / 0.52 = 4.68 mm². A square box of that
-core would be about 2,520 µm a side. The north arm must hold a column of
-four 512x32 macros in two face-to-face pairs with their channels and
-halos, plus a 120 µm strip of logic along the notch edge, which needs
-2,588 µm of height. H is therefore set by the column and W by the area:
+At 52% the L's core needs 2.389 / 0.52 = 4.59 mm². A square box of that
+core would be 2,498 µm a side. The north arm must hold a column of four
+512x32 macros in two face-to-face pairs with their channels and halos,
+plus a 120 µm strip of logic along the notch edge, which needs 2,588 µm
+of height. H is therefore set by the column and W by the area:
 
-- bounding box 2,453.76 x 2,593.08 µm, with edges on the site and row
+- bounding box 2,410.56 x 2,593.08 µm, with edges on the site and row
   grids;
-- L core area 4.685 mm², utilization 51.9% at the floorplan and 53.2%
-  after placement.
+- L core area 4.602 mm², utilization 51.9% at the floorplan.
 
 The outline is fixed at RTL freeze and entered then as a goal on the
-die area. The first synthesis gave 47,442 instances against about
-31,000 planned, so ``N_TRACK`` and the outline stay open until the
-sizing rule of the block specification (spec/jota_erb.rst, section 12)
-is applied.
+die area.
 
 2.2 Quadrants and data flow
 ---------------------------
@@ -88,11 +85,11 @@ registered at each end, so each crossing gets a full core cycle.
 
 Macros are not rotated, only mirrored. Every signal pin of both SRAMs
 lies on the south long edge in R0, so a macro faces north when mirrored
-(MX). Macros are placed in face-to-face pairs, one R0 above one MX,
-across a channel of 80 µm that carries their pin wiring. A hard
-blockage of 40 µm covers every other side of each macro. No macro
-touches the notch's inner edges, where the RapidIO pins lie, and rows
-are cut under the macros and their halos.
+(MX). The memories of the window and the reorder buffer are placed in
+face-to-face pairs, one R0 above one MX, across a channel of 80 µm that
+carries their pin wiring. A hard blockage of 40 µm covers every other
+side of each macro. No macro touches the notch's inner edges, where the
+RapidIO pins lie, and rows are cut under the macros and their halos.
 
 The macros are placed by script, by master and instance name:
 
@@ -104,9 +101,23 @@ The macros are placed by script, by master and instance name:
   notch, from the south edge up (MX, R0, MX, R0). This leaves strips on
   both sides, toward the Ethernet receive pins and toward the RapidIO
   transmit pins.
-- North-west: the receive table (MX) near the west edge above the west
-  arm's floor, and the transmit table (R0) above it toward the notch
-  wall, the two facing each other across an 80 µm channel.
+- North-west: both flow tables R0 (pins down), right-aligned at
+  x = W/2 against the north-east quadrant. The receive table stands two
+  channels (160 µm) above the west arm's floor, with its pins toward the
+  parser. The transmit table stands halfway between the receive table's
+  back halo and the north edge, toward the encapsulator, so that the
+  register bank keeps the strip under the AHB-Lite pins.
+
+The tables do not face each other. In the first back-end run they did,
+and the channel between them carried their pin wiring and every wire
+that passes the corner of the L: 1,793 of global-route overflow. A
+table on the arm's floor narrowed the only crossing between the
+south-west and the north arm. With both tables against the north-east
+quadrant the west side of the north-west quadrant is one passage of
+390 µm, and the overflow fell to 157, then to 7 in run pd_port_buffers
+(runs/pd_floorplan_tables.rst, runs/pd_routed.rst). Holding ``u_regs``
+to the strip under the AHB-Lite pins by a region raised it to 11,989 and
+was dropped.
 
 Each SRAM's read data is registered by flops within about 50 µm of its
 output pins, with no logic in between, in the macro's channel.
@@ -118,10 +129,14 @@ Pins are placed by side, as the block specification (section 4) lists
 them. Each group is centred on its stretch of edge at a 4.8 µm pitch,
 60 µm clear of the corners, on Metal2 for the north edge and the
 notch's horizontal edge and on Metal3 for the west edge and the notch's
-vertical edge. ``eth_tx_clk`` and ``eth_rx_clk`` sit at the west end of
-the north edge, near their FIFOs. ``core_clk``, ``fab_clk`` and ``rio_clk``
-sit within 20 µm of x = W/2, so that their trunks run straight down to
-the notch's inner corner, the centre of the L.
+vertical edge. The pins on both inner edges of the notch stand 0.3 µm
+back from the edge, because the router takes the notch as an
+obstruction and counted every pin that touched it as a violation (95 in
+the first back-end run, 0 since). ``eth_tx_clk`` and ``eth_rx_clk`` sit at
+the west end of the north edge, near their FIFOs. ``core_clk``,
+``fab_clk`` and ``rio_clk`` sit within 20 µm of x = W/2, so that their
+trunks run straight down to the notch's inner corner, the centre of the
+L.
 
 3. Power grid
 =============
@@ -138,11 +153,17 @@ The grid has these parts:
   pins to the TopMetal1 straps. The pitch lies well under the shortest
   ``VDD!`` stretch of 39 µm, so every pin is reached.
 
-The architecture plan also had Metal5 straps across the standard-cell
-area. They were dropped, because beside the notch the grid generator
-left rail stretches without vias in every phase tried. The rails are fed
-by the TopMetal1 via stacks alone, every 48 µm along each rail, and the
-IR run judges the result.
+The architecture plan also had Metal5 horizontal straps across the
+standard-cell area. They carry supply over the SRAMs only. Where a
+rail's Metal5 straps are interrupted beside a macro grid, the grid
+generator takes the stretch as a channel and repairs it with a strap on
+the next layer, which must cross the rails. Metal5 runs parallel to the
+rails, so no repair strap fits, and the generator stops (PDN-0179). Three
+attempts on the N_TRACK 16 floorplan (straps over rails of their own net
+in three phases, rows cut under every keep-out, short straps at rail
+ends) left the same channels (runs/pd_metal5_grid.rst). The rails are
+fed by the TopMetal1 via stacks alone, every 48 µm along each rail, and
+the static IR run judges the result.
 
 TopMetal2 belongs to the chip and the block draws nothing on it. For
 static IR the chip is assumed to run TopMetal2 straps east to west, 10
@@ -164,13 +185,15 @@ is the chip's.
 ---------------
 
 Each clock has its own tree. The table gives the targets at the slow
-corner.
+corner. Run pd_port_buffers measured 0.226 ns of skew and 1.651 ns of
+insertion on core_clk, and 0.089 ns between the core_clk and fab_clk
+insertions (section 7).
 
 ============  =========  ==========  ===================================
 Clock         Skew       Insertion   Note
 ============  =========  ==========  ===================================
 core_clk      0.6 ns     3.0 ns      the largest tree, with most of the
-                                     10,864 flops and all ten macros
+                                     10,451 flops and all ten macros
 fab_clk       0.6 ns     2.7 ns      within 0.3 ns of core_clk
 eth_rx_clk    0.6 ns     2.7 ns
 eth_tx_clk    0.6 ns     2.7 ns
@@ -209,8 +232,8 @@ at the next fab_clk edge 8.333 ns later.
 Every flop becomes a scan flop after the floorplan. The chains are
 stitched after a first global placement, by clock domain with the
 largest domain first and in Hilbert order of location within a domain,
-into 12 chains within 10% of each other in length. With the 10,864
-flops of the first synthesis a chain holds about 905. A synchronizer's
+into 12 chains within 10% of each other in length. With the 10,451
+flops at ``N_TRACK`` = 16 a chain holds 870 or 871. A synchronizer's
 second stage always follows its first, so no chain ends on a first
 stage.
 
@@ -219,7 +242,16 @@ insertions differ by up to 1.5 ns. A lockup latch (``sg13g2_dllrq_1``,
 clocked by the launching flop's clock and transparent while it is low)
 sits at every passage between two trees, in either direction. The
 stitch comes before the trees are built, so the order of their
-insertions is not known then, and at 40 ns a latch costs no setup.
+insertions is not known then, and at 40 ns a latch costs no setup. The
+stitch of run pd_routed placed 4 latches.
+
+In ``func`` the scan ports keep the north edge's budgets (9.2 ns in,
+8.3 ns out on core_clk), which leave a ``scan_out`` path 0.033 ns.
+They are bounded instead by the 40 ns test cycle, with
+``set_max_delay 40.0 -ignore_clock_latency`` from ``scan_in`` and to
+``scan_out``, and their hold checks stay. A false path there would also
+remove the bound of the asynchronous crossings that a chain passes
+through its lockup latches (runs/pd_scan_constraints.rst).
 
 5. Timing margins
 =================
@@ -285,6 +317,10 @@ about 49 µm² each input. The block has 155 inputs besides the clocks,
 so the padding is about 7,600 µm², under 1% of the standard-cell area
 against the 8% target.
 
+Placement puts a buffer on every switching data port (127 inputs and
+122 outputs) before electrical repair, so that no port meets logic
+directly. The scan ports get theirs at the stitch.
+
 The padding is then charged to input setup. An Ethernet input arrives at
 5.8 + 2.35 ns and the skid buffer's logic takes about 0.5 ns, against a
 capture at 12.8 + 2.7 - 0.38 - 0.15 = 14.97 ns, a margin of 6.3 ns.
@@ -324,8 +360,8 @@ and restarting from the stage whose inputs changed (by content):
    quadrant.
 2. Power grid: rails, Metal5 straps, macro connections, TopMetal1 pins.
 3. Scan swap: every flop to its scan equivalent.
-4. Placement: global placement, repair of slew and capacitance, detailed
-   placement.
+4. Placement: port buffers, global placement, repair of slew and
+   capacitance, detailed placement.
 5. Scan stitch: 12 chains by domain and location, with lockup latches.
 6. Clock trees: the five trees to the targets of section 4.1.
 7. Repair: setup and hold at the slow, typical and fast corners in both
@@ -342,8 +378,38 @@ utilization over the L and the chain lengths.
 7. Status
 =========
 
-The floorplan, scan swap, power grid and placement stages have run on
-the first synthesis. No clock tree or routed layout exists yet. The
-margins of section 5 are estimates from the targets and the kit's
-Liberty until the routed timing replaces them, and runs/ records each
-run's figures.
+The flow has run from the netlist at ``N_TRACK`` = 16 to GDS and the
+hand-off views (run pd_port_buffers, runs/pd_routed.rst). The table gives
+its figures against the targets. "flow" is the flow's own extraction,
+"signoff" the sign-off command's slack group and "own" the project's
+scripts.
+
+================================  ====================  ==========================  ==============
+Figure                            Target                Measured                    Source
+================================  ====================  ==========================  ==============
+Setup WNS, slow, func             >= 0                  +0.375 ns                   signoff
+Hold WNS, all corners and modes   >= 0                  +0.028 ns                   signoff
+Hold WNS, typical                 >= 0                  +0.16 ns                    flow
+Hold buffers                      under 8% of cells     716 cells, 0.84%            own
+Skew, core_clk, slow              0.6 ns                0.226 ns                    own
+Insertion, core_clk, slow         3.0 ns                1.651 ns                    own
+core_clk to fab_clk insertion     within 0.3 ns         0.089 ns                    own
+Scan chains                       12 within 10%         12 of 870 to 871 flops,     own
+                                                        all 12 flushed
+Utilization, floorplan            52%                   51.9%                       flow
+Global-route overflow             (none)                7, closed by the router     flow
+Router and antenna violations     0                     0 and 0                     flow
+================================  ====================  ==========================  ==============
+
+The placement, routing and timing runs passed (runs/pd_routed.rst).
+Static IR, DRC and LVS are open: the full sign-off run that judges them
+is in progress, and no figure is claimed for them here. The fast corner
+combines -40 C cells with the SRAMs' -55 C view (section 5.1), so the
+fast-corner hold into and out of the macros rests on that mix.
+
+The bench runs (spec/jota_erb.rst cites them as ``test=NAME``) all pass
+under the sign-off command on the RTL, except ``test=reset`` and
+``test=reorder +seed=6``, which fail on RTL faults now being fixed
+(``ahb_hreadyout`` high during the fab_clk domain's reset, and a DATA
+frame passed over while a replay is pending). doc/design_review.rst
+keeps the state of each finding.

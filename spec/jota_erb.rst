@@ -93,24 +93,26 @@ reset.
 3.2 Minimum length
 ------------------
 
-``rst_n`` must be low for at least 10 ns in either mode. The figure is
-derived as follows:
+``rst_n`` must be low for at least 66.7 ns, four periods of fab_clk, in
+either mode. The figure is derived as follows:
 
-- In ``func``, the pulse only has to clear the two flops of each
-  synchronizer, whose reset pin needs at most 0.9 ns at the slow corner
-  (the kit's minimum pulse width for ``sg13g2_dfrbpq_1`` and
-  ``sg13g2_sdfrbpq_1`` at 0.5 ns input slew). The synchronizer output then stays low until at least one full
-  period of its clock after ``rst_n`` rises, which is longer than the
-  insertion delay of any reset tree (under 3 ns), so every register of a
-  running domain sees its reset for at least one clock period.
-- In ``shift`` (test_mode = 1), ``rst_n`` drives the reset trees
-  directly, and the pulse must reach the last register of the deepest
-  tree with at least the 0.9 ns minimum width after the trees' slew
-  distortion. 10 ns covers that with margin.
-- No register depends on a clock edge during reset. Every pipeline,
-  FIFO pointer, synchronizer and handshake register between domains is
-  cleared by the asynchronous assertion, so the length does not depend
-  on any clock's period, and a clock may be stopped during reset.
+- The pulse must be seen by every domain's reset synchronizer, by the
+  registers behind clock gates (descriptor and slot tags, statistics,
+  register banks) and by both pointers of every FIFO with their Gray
+  synchronizers, in all five domains.
+- The slowest clock in ``func`` is fab_clk at 16.667 ns. Four of its
+  cycles cover the two stages of its synchronizer plus two cycles of
+  margin, and give every faster domain at least five clock edges inside
+  the pulse (eth_rx_clk, eth_tx_clk and rio_clk at 12.8 ns, core_clk at
+  8.333 ns).
+- In ``shift`` (``test_mode`` = 1) ``rst_n`` drives the reset trees
+  directly, and 66.7 ns exceeds every tree's insertion and the cells'
+  minimum reset pulse width (under 1 ns at the slow corner) with
+  margin.
+
+The bench run ``test=reset`` applies resets of exactly this length,
+alone and from a random start state, and in each of 12 consecutive core
+cycles after a packet's first word crosses from rio_clk.
 
 What must be cleared after the release is done by hardware. Both flow
 tables are written with zeros in 256 core cycles after the core domain
@@ -119,6 +121,10 @@ leaves reset (section 7.7). ``STATUS.INIT_DONE`` then rises.
 table is cleared, and ``eth_rx_tready`` at the third eth_rx_clk edge
 after the receive table is cleared. doc/interface.rst, section 5, gives the
 resulting times at the ports.
+
+After reset the transmit side keeps a quiet time of one SYNC resend
+period (section 7.4), and every receive flow is unsynchronized (section
+7.6).
 
 3.3 Domains in reset
 --------------------
@@ -129,10 +135,11 @@ No port accepts a transfer while the logic behind it is in reset:
   the flow tables are cleared, ``rio_rx_tready`` and ``eth_rx_tready``
   are low. ``eth_tx_tvalid`` and ``rio_tx_tvalid`` are low while their
   domains are in reset and while their FIFOs are empty.
-- While the fab_clk domain is in reset, ``ahb_hreadyout`` is high,
-  ``ahb_hresp`` is OKAY and ``irq`` is low. A transfer whose address
-  phase ends then is ignored, and the master must not start one
-  (doc/integration.rst, section 3).
+- While the fab_clk domain is in reset, ``ahb_hreadyout`` is low,
+  ``ahb_hresp`` is OKAY and ``irq`` is low. An address phase presented
+  then is extended by the bus and taken at the first fab_clk edge after
+  the domain leaves reset, so a transfer in the first cycle after reset
+  completes correctly.
 
 core_clk and fab_clk come from one generator and are not stopped
 separately. A port clock can be stopped during reset, for example the
@@ -222,7 +229,7 @@ Bytes   Bits    Field
 16-17   15:0    sequence
 18-19   15:0    payload length in bytes, 1 to 276 for DATA, 0 otherwise
 20-21   15:0    header check
-22-     ...     payload, DATA only
+22 on   any     payload, DATA only (length bytes)
 ======  ======  =========================================================
 
 The frame types are listed below with the meaning of their sequence
@@ -341,13 +348,15 @@ becomes a 70-word frame.
 7.3 Retransmit tracker (u_retx)
 -------------------------------
 
-The tracker holds ``N_TRACK`` descriptors (24 by default, section 12).
-Each holds the frame's flow, sequence, window start and length, and its
-state: valid, unsent, held, try count and timer. Descriptors and window
-space are used in ring order. Space is freed from the oldest descriptor
-once it is retired and no read of its frame is open, so a descriptor
-retired out of order frees its space only when every older one is
-freed.
+The tracker holds ``N_TRACK`` descriptors (16, section 12). Each holds
+the frame's flow, sequence, window start and length, and its state:
+valid, unsent, held (first send waits for a REPLY), sync held (replays
+wait too), try count and timer. Descriptors and window space are used
+in ring order. A commit takes the frame's actual length from the
+window, so the unused part of the 75-word reservation is never claimed.
+Space is freed from the oldest descriptor once it is retired and no
+read of its frame is open, so a descriptor retired out of order frees
+its space only when every older one is freed.
 
 The tracker acts on these events:
 
@@ -359,9 +368,12 @@ The tracker acts on these events:
 - A sent frame's timer expires at the TIMEOUT-th tick after the send. A
   scan that visits one descriptor per cycle then requests its replay
   (TIMEOUTS).
-- An expired descriptor whose frame has been sent TRY_LIMIT times is
-  given up instead. It is retired and counted (TIMEOUTS, GIVE_UPS,
-  IRQ_STATUS bit 0), and its flow gets a SKIP (section 7.4).
+- The try count holds the first send and every timeout. NAK replays do
+  not count, so a frame lost again and again under NAKs is not given up
+  early. An expired descriptor whose try count has reached TRY_LIMIT is
+  given up instead of replayed. It is retired and counted (TIMEOUTS,
+  GIVE_UPS, IRQ_STATUS bit 0), and its flow gets a SKIP (section 7.4).
+  Without NAKs a frame is therefore sent TRY_LIMIT times.
 
 Replays go before new frames. New frames leave in ring order, so the
 frames of one flow leave in sequence order. A tick is one pulse every
@@ -372,33 +384,52 @@ scheduler uses it too.
 -----------------
 
 The tracker keeps a table of 8 entries, at most one per flow, for SYNC
-and SKIP frames that await a REPLY. An entry holds flow, sequence, kind
-and a retry timer. Its frame is sent once and resent every
-16 x SYNC_RETRY ticks until a REPLY with the same flow and sequence
-arrives, which closes the entry.
+and SKIP frames that await a REPLY. An entry holds flow, kind, the
+sequence sent, the highest sequence given up, the flow's next sequence
+and a retry timer. Its frame is sent and resent every 16 x SYNC_RETRY
+ticks until a REPLY that closes it arrives.
 
 - SYNC. A flow is unsynchronized after reset and while its
-  TX_FLOW_ENABLE bit is clear. Its next committed DATA opens a SYNC entry
-  carrying that DATA's sequence, and the commit waits while the table is
-  full. The DATA, and every later DATA of the flow, is held and not sent
-  until the REPLY arrives. While the SYNC entry is open, ACK and NAK
-  frames of the flow are ignored. A lost SYNC therefore delays the flow
-  and loses nothing, no DATA is retired by an acknowledgment meant for
-  an older sequence, and no DATA can be delivered before a SYNC copy
-  that would move the receiver back. Replays of frames sent before the
-  SYNC are not held.
-- SKIP. A give-up needs the receiver to move past the lost frame, and a
-  SKIP takes the place of the SYNC that would otherwise follow. At a
-  give-up the flow gets a SKIP entry with its oldest sequence still
-  tracked, or its next sequence if it has none. If the flow already has
-  an open entry, that entry takes the new sequence and keeps its kind.
-  The flow stays synchronized, so its next DATA opens no SYNC, and it is
-  sent after the SKIP because SYNC and SKIP frames go before DATA
-  (section 7.5). ACK and NAK of the flow are honoured while a SKIP is
-  open. The receiver moves its expected sequence forward to the SKIP's
-  sequence, never back, so frames still tracked are not skipped and only
-  the frames given up are lost. A give-up that needs a new entry while
-  the table is full waits for a later scan.
+  TX_FLOW_ENABLE bit is clear. Its next committed DATA opens a SYNC
+  entry carrying that DATA's sequence, and the commit waits while the
+  table is full. While the SYNC entry is open, no DATA of the flow is
+  sent, new or replayed, and ACK and NAK frames of the flow are ignored.
+  A REPLY with the same flow and sequence closes the entry. Held DATA
+  cannot reach the receiver before a SYNC copy that would move it back,
+  so no packet is delivered twice, and no DATA is retired by an
+  acknowledgment meant for an older sequence. The cost is one round
+  trip for the first frame after reset or enable.
+- SKIP. A give-up needs the receiver to move past the lost frame. The
+  flow stays synchronized. If it has an open entry, that entry takes the
+  new sequence and keeps its kind; otherwise the flow gets a SKIP entry.
+  Each SKIP frame carries the flow's oldest sequence still tracked at
+  the time it is sent (its next sequence if none). A REPLY closes the
+  SKIP only if it echoes the oldest tracked sequence as it stands on
+  arrival and that sequence lies past every sequence given up.
+  Otherwise the SKIP is resent one period later. While the SKIP is
+  open, new DATA of the flow is held, replays are sent, and ACK and NAK
+  of the flow are honoured. The receiver moves its expected sequence
+  forward to the SKIP's sequence, never back, so only the frames given
+  up are lost. Because new DATA waits for each SKIP's REPLY, the
+  sender's next sequence stays within ``N_TRACK`` plus the frames in
+  flight of the receiver's expected sequence, far inside the 2^15
+  window. A give-up that needs a new entry while the table is full
+  waits for a later scan.
+- Quiet time after reset. For one SYNC resend period after reset
+  (16 x SYNC_RETRY ticks from the first cycle after reset, 3,200 core
+  cycles or 26.7 µs at the reset values) no SYNC or SKIP is offered,
+  and every received ACK, NAK and REPLY is dropped. Commits are
+  accepted, and their DATA waits behind the SYNC. An answer to a frame
+  sent before the reset therefore cannot close or retire anything
+  opened after it, provided that the link's round trip, the far end's
+  control-frame queue included, is shorter than the quiet time
+  (doc/integration.rst, section 7).
+
+A flow whose TX_FLOW_ENABLE bit is cleared and set again while its
+descriptors are still in flight opens a SYNC with the new frame's
+sequence, which moves the receiver past the older frames. No rule
+covers this case yet (doc/design_review.rst, O-1), so software
+re-enables a flow only after its descriptors have drained.
 
 7.5 Transmit arbiter (u_txsend)
 -------------------------------
@@ -412,7 +443,7 @@ from registers, with the destination MAC of the flow's transmit entry.
 The next frame is chosen when six or fewer words of the current one
 remain, so a control request that arrives during a long frame goes
 first. Frames follow each other without a gap, and ``eth_tx_tvalid``
-never falls inside a frame.
+never falls inside a frame while eth_tx_clk is slower than core_clk.
 
 7.6 Receive parser, acknowledgment scheduler and reorder buffer
 ---------------------------------------------------------------
@@ -429,20 +460,27 @@ when all of these hold:
 - for DATA, SYNC and SKIP, the flow's receive entry has ENABLE (bit 48)
   set (ACK, NAK and REPLY serve this port's transmit flows and are
   accepted whatever the receive enable);
-- for DATA, the length is 1 to 276 and the frame has at least
-  ceil((22 + length) / 4) words, and for other types the length is 0.
+- for DATA, the length is 1 to 276 and the frame holds at least
+  22 + length bytes, and for other types the length is 0. The byte
+  count is 4 per word less the lanes left clear in the last word's
+  ``eth_rx_tkeep``.
 
 A frame that fails a check is dropped and counted (HEADER_ERRORS,
 IRQ_STATUS bit 1) with no acknowledgment. A frame that ends with
 ``eth_rx_tuser`` = 1 is dropped and counted (FRAME_ERRORS, IRQ_STATUS
-bit 4). ``eth_rx_tkeep`` is not used, since the length field gives the
-payload.
+bit 4). The length field gives the payload, and words beyond it (MAC
+padding) are dropped.
 
-The receive entry holds the flow's expected sequence e (bits 15:0) and a
-flag that a NAK for e has been scheduled (bit 16). An accepted frame is
-classified once, by the first rule that matches, with ahead meaning
-(s - e) mod 2^16 in 1 to 2^15 - 1 and behind meaning 2^15 or more:
+The receive entry holds the flow's expected sequence e (bits 15:0), a
+flag that a NAK for e has been scheduled (bit 16) and SYNCED (bit 17),
+which says that e is valid. The table clear after reset leaves every
+flow unsynchronized. An accepted frame is classified once, by the first
+rule that matches, with ahead meaning (s - e) mod 2^16 in 1 to
+2^15 - 1 and behind meaning 2^15 or more:
 
+- DATA of an unsynchronized flow is dropped without an ACK or NAK and
+  counted in DUPLICATES. The far sender's descriptors then reach the
+  try limit and its SKIP synchronizes the flow.
 - DATA that a slot already holds, or behind e, is a duplicate. It is
   dropped, counted (DUPLICATES) and acknowledged at once.
 - DATA with sequence e, while the flow has no release pending and the
@@ -453,11 +491,21 @@ classified once, by the first rule that matches, with ahead meaning
   IRQ_STATUS bit 2). Either way, DATA ahead of e schedules one NAK for e
   per gap (GAPS), and none while the flow is release-pending.
 - ACK, NAK and REPLY go to the tracker.
-- SYNC sets e to its sequence, frees every slot of the flow, counts the
-  forward distance (SYNC_SKIPPED) and is answered by a REPLY.
-- SKIP sets e to its sequence only if that is ahead. It frees the slots
-  behind the new e, reruns the reorder compare, counts the forward
-  distance and is answered by a REPLY.
+- SYNC sets e to its sequence and SYNCED, frees every slot of the flow,
+  counts the forward distance (SYNC_SKIPPED, 0 on an unsynchronized
+  flow) and is answered by a REPLY.
+- SKIP on a synchronized flow sets e to its sequence only if that is
+  ahead. It frees the slots behind the new e, reruns the reorder
+  compare, counts the forward distance and is answered by a REPLY. On
+  an unsynchronized flow a SKIP acts as a SYNC and counts nothing.
+
+The parser decides on the flow's newest e: a release that moves e
+between the table read and the decision is forwarded to it, so a
+replayed frame is never cut through twice or written to a freed slot.
+A packet delivered just before a reset of the receiving end whose ACK
+was lost can be delivered once more, because the far sender's SKIP
+carries its oldest tracked sequence. Exactly-once delivery across such
+a reset needs a new frame type (doc/design_review.rst, O-2).
 
 The acknowledgment scheduler holds 16 entries, one per flow, each owing
 any of an ACK, a NAK and a REPLY. A flow's ACK is due after THRESHOLD
@@ -489,9 +537,9 @@ registers. Each field is owned either by software or by the unit:
 
 - Transmit entry: bits 47:0 destination MAC (software), 63:48 next
   sequence (unit).
-- Receive entry: bits 15:0 expected sequence and bit 16 NAK scheduled
-  (unit), bits 47:17 reserved (unit, never written), bit 48 ENABLE
-  (software), bits 63:49 reserved (software, stored).
+- Receive entry: bits 15:0 expected sequence, bit 16 NAK scheduled and
+  bit 17 SYNCED (unit), bits 47:18 reserved (unit, never written), bit
+  48 ENABLE (software), bits 63:49 reserved (software, stored).
 
 A unit writes only its own fields, through the macro's bit mask.
 Software writes a whole entry in one cycle from the staging register. A
@@ -533,9 +581,11 @@ Packet over 276 bytes            dropped, nothing committed, no sequence used   
 Flow or TX_ENABLE disabled       packet discarded                                  bit 5
 NAK for a sequence not held      ignored                                           RX_NAKS
 ACK or NAK during a SYNC entry   ignored                                           RX_ACKS or RX_NAKS
-DATA of an unsynchronized flow   held until the REPLY to its SYNC                  none
+DATA during a SYNC entry         new and replayed DATA held until the REPLY        none
+New DATA during a SKIP entry     held until the REPLY, replays sent                none
 Timer expiry                     frame replayed                                    TIMEOUTS, RETRANSMITS
-Try limit passed                 descriptor retired, SKIP entry                    GIVE_UPS, bit 0
+Try count reaches TRY_LIMIT      descriptor retired, SKIP entry                    GIVE_UPS, bit 0
+Quiet time after reset           no SYNC or SKIP sent, ACK, NAK, REPLY dropped     RX_ACKS or RX_NAKS
 Sequence wrap                    modular compare over 2^16, window 2^15            none
 Ethernet transmit FIFO full      words wait in the arbiter, frames stay whole      none
 RapidIO receive FIFO full        ``rio_rx_tready`` falls                            none
@@ -550,6 +600,9 @@ The table gives the behaviour at each receive limit.
 Condition                        Behaviour                                         Count, interrupt
 ===============================  ================================================  =====================
 Header check or field fails      frame dropped, no acknowledgment                  HEADER_ERRORS, bit 1
+DATA shorter than its length     frame dropped, no acknowledgment                  HEADER_ERRORS, bit 1
+DATA, flow unsynchronized        dropped, no acknowledgment                        DUPLICATES
+SKIP, flow unsynchronized        taken as a SYNC, REPLY                            none
 ``eth_rx_tuser`` = 1             frame dropped                                     FRAME_ERRORS, bit 4
 Lost DATA (gap)                  later frames go to slots, NAK once per gap        GAPS
 Duplicate DATA                   dropped, acknowledged again                       DUPLICATES
@@ -621,16 +674,19 @@ margins that follow from these budgets.
 
 The outline is an L. The south-east quarter of its bounding box belongs
 to the RapidIO PCS, which must touch the SerDes at the die edge, and is
-cut out of the block. The transmit direction runs east to west along the
-north arm and the receive direction west to east along the west arm.
-The retransmit window sits in the north-east quadrant, the reorder
-buffer in the south-west and the flow tables, registers and Ethernet
-FIFOs in the north-west. Starting utilization is 52%, and the outline is
-fixed at RTL freeze. doc/plan.rst, section 2, derives it.
+cut out of the block. The bounding box is 2,410.56 x 2,593.08 µm, sized
+for 52% utilization, and the floorplan measures 51.9% (run
+pd_port_buffers). The outline is fixed at RTL freeze. The transmit
+direction runs east to west along the north arm and the receive
+direction west to east along the west arm. The retransmit window sits
+in the north-east quadrant, the reorder buffer in the south-west, and
+the flow tables, registers and Ethernet FIFOs in the north-west, with
+both flow tables against the north-east quadrant. doc/plan.rst, section
+2, derives the outline and places the macros.
 
 Signals route on Metal1 to Metal5. The block's grid uses Metal1 rails
 and TopMetal1 vertical straps, which are the block's supply pins, with
-Metal5 straps across the SRAMs. TopMetal2 belongs to the chip. For
+Metal5 straps across the SRAMs only (doc/plan.rst, section 3). TopMetal2 belongs to the chip. For
 static IR the chip is assumed to run TopMetal2 straps east to west, 10
 µm wide, with one VDD and one VSS strap in every 100 µm of height. The block is fed
 only where such a strap crosses one of its TopMetal1 pins of the same
@@ -657,7 +713,8 @@ looped back, and prints ``FIGURE eth_words_per_kcycle N``, the lower of
 words sent on ``eth_tx`` and words accepted on ``eth_rx`` per 1000 core
 cycles over at least 4,000 steady core cycles. The target is at least
 950. The encapsulator needs 71 cycles for a 70-word frame, so the
-transmit direction's own ceiling for this traffic is 986.
+transmit direction's own ceiling for this traffic is 986. The run
+measures 951 on the RTL.
 
 11.2 Cut-through latency
 ------------------------
@@ -693,12 +750,16 @@ bound. At the line rate a word arrives every 1.536 core cycles, word 6
 arrives at most 10 cycles after word 0, and the push comes at most 12
 cycles after it.
 
-The parser's assertion counts the cycles of every cut-through frame and
-fails above 13. It does not count cycles in which the parser waits for
-words 1 to 6 from an empty receive FIFO, in which the RapidIO FIFO is
-not ready for the first word, or in which word 3 waits for the previous
-frame's table write. These waits belong to the stimulus and the far
-side, and the count measures the path alone.
+The parser's assertion (``cut_latency_bound``) counts the cycles of
+every cut-through frame and fails above 13. It leaves out only two
+kinds of cycle, which belong to the stimulus and the far side: the
+parser waits for words 1 to 6 and the receive FIFO is empty, or the
+write side is owned by the cut-through and the RapidIO FIFO is full.
+Every wait inside the block is counted, among them word 3 waiting for
+the previous frame's table write and a table grant held off by a
+software commit. Frames queued back to back take 10 cycles, and 13 with
+a commit holding the table off for 3 cycles (spec/rx_side.rst, section
+3.2).
 
 11.3 Other latencies
 --------------------
@@ -713,10 +774,25 @@ its packet's last word entered ``rio_rx``.
 ==========
 
 ``N_TRACK`` sets both the number of descriptors and the number of reorder
-slots. It is 24 as planned and may lie between 16 and 28. It is set once
-after the first synthesis, to the value whose instance count comes
-nearest to 31,000, and never outside that range. The first synthesis
-at 24 gave 47,442 instances, so the value is still open.
+slots. It may lie between 16 and 28 and is set once, after the first
+synthesis, to the value whose instance count comes nearest to 31,000.
+The first synthesis, with one script for all three values, gave the
+counts below.
+
+=========  ===========
+N_TRACK    Cells
+=========  ===========
+16         43,402
+24         47,442
+28         49,779
+=========  ===========
+
+``N_TRACK`` is therefore 16. The instance count still misses 31,000 by
+about 40% at the lowest accepted value. The excess lies in register-heavy
+units that do not scale with ``N_TRACK``: four 16-entry flop FIFOs, 18
+statistics counters of 32 bits, the 256-bit transmit flow-enable and
+synced vectors, the descriptor and slot tags, and the acknowledgment
+queue.
 
 The range follows from the memories and the link:
 
@@ -727,11 +803,12 @@ The range follows from the memories and the link:
   limits the largest packets.
 - Link: at 2.5 Gb/s a frame of 256 payload bytes (278 bytes plus 24
   bytes of preamble, frame check and gap) takes 0.97 µs on the line.
-  24 descriptors keep the line busy while the acknowledgment round trip
-  stays under 23 µs. With the reset values, an ACK leaves after 4
-  frames (3.9 µs) or after 8 ticks (6.7 µs), which leaves over 16 µs for
-  the chip and the far end.
-- Sequence space: at most 28 frames per flow are in flight, far below
+  16 descriptors keep the line busy while the acknowledgment round trip
+  stays under 15.5 µs. With the reset values, an ACK leaves after 4
+  frames (3.9 µs) or after 8 ticks (6.7 µs), which leaves over 8 µs for
+  the chip and the far end. A longer round trip lowers the throughput
+  of a single flow but loses nothing.
+- Sequence space: at most 16 frames per flow are in flight, far below
   the 2^15 window of the modular compare.
 
 13. Targets
@@ -754,7 +831,8 @@ Static IR drop                      3% per rail, from the TopMetal2 crossings   
 Utilization                         52% at the start, outline fixed at RTL        own script
                                     freeze
 Scan chains                         12 chains within 10% of each other            own script
-Instances                           about 31,000 with 10 SRAM macros              signoff size
+Instances                           about 31,000 with 10 SRAM macros (missed at   signoff size
+                                    N_TRACK 16, section 12)
 Throughput                          at least 950 words per 1000 core cycles       test=saturate
 Cut-through latency                 13 core cycles                                parser assertion, every
                                                                                   bench run

@@ -20,9 +20,10 @@ block specification rules and this document is corrected.
   (``data[7:0]``) is the first byte on the wire. Only a last word has a
   partial keep, contiguous from lane 0.
 - A pulse is high for exactly one core cycle.
-- ``N_TRACK`` (default 24, range 16 to 28) is the number of retransmit
+- ``N_TRACK`` (16, range 16 to 28) is the number of retransmit
   descriptors and of reorder slots. It is a parameter of ``jota_erb``
-  passed down to ``erb_retx`` and ``erb_reorder``.
+  passed down to ``erb_retx`` and ``erb_reorder``. The value 16 is the
+  one nearest to 31,000 instances (spec/jota_erb.rst, section 12).
 
 2. Module list and instance names
 =================================
@@ -110,7 +111,7 @@ Code   Name     Sequence field
 2      NAK      the first missing sequence (expected)
 3      SYNC     the sender's sequence from which the receiver must expect
 4      SKIP     the sender's oldest sequence still tracked (next if none);
-               the receiver only moves forward to it
+                the receiver only moves forward to it
 5      REPLY    answers a SYNC or SKIP; echoes its sequence
 =====  =======  ================================================================
 
@@ -134,19 +135,27 @@ byte i is frame byte 22 + i. RapidIO word j, lane b is payload byte
 4. Receive-side checks
 ======================
 
-A received frame is accepted when all of these hold, else it is dropped
-and counted as a header error (no ACK is scheduled):
+While CONTROL.RX_ENABLE is 0 at a frame's first word, the frame is
+popped and dropped, and only RX_WORDS counts it. Otherwise a received
+frame is accepted when all of these hold, else it is dropped and
+counted as a header error (no ACK is scheduled):
 
 - destination MAC equals SRC_MAC (this port's own address);
 - EtherType equals ETHERTYPE;
 - version is 1 and type is 0 to 5;
 - header check passes;
-- the flow's receive enable bit is set (receive flow table bit 48);
-- DATA: length is 1 to 276 and the frame has at least
-  ceil((22 + length) / 4) words; other types: length is 0.
+- DATA, SYNC and SKIP: the flow's receive enable bit is set (receive
+  flow table bit 48). ACK, NAK and REPLY belong to this port's transmit
+  flows and are accepted whatever the bit;
+- DATA: length is 1 to 276 and the frame holds at least 22 + length
+  bytes, counted as 4 bytes a word less the lanes left clear in the
+  last word's ``eth_rx_tkeep``; other types: length is 0.
 
 A frame with ``eth_rx_tuser`` = 1 on its last word is dropped and counted
-as a frame error.
+as a frame error. An accepted DATA frame of a flow whose SYNCED bit is
+clear (every flow after reset) is dropped without an ACK or NAK and
+counted in DUPLICATES, and a SKIP on such a flow acts as a SYNC.
+spec/rx_side.rst, section 3.4, gives the full decision table.
 
 5. Register map
 ===============
@@ -169,13 +178,16 @@ Address     Name            Acc.  Bits
                                   reset 8
 0x01C       TIMER_CONFIG    RW    15:0 PRESCALE (core cycles per tick,
                                   0 acts as 1), reset 100; 23:16 TIMEOUT
-                                  (ticks), reset 40; 27:24 TRY_LIMIT,
-                                  reset 4; 31:28 SYNC_RETRY (ticks x 16),
+                                  (ticks), reset 40; 27:24 TRY_LIMIT
+                                  (first send plus timeouts, 0 acts as
+                                  1), reset 4; 31:28 SYNC_RETRY (ticks x
+                                  16, also the quiet time after reset),
                                   reset 2
 0x020       IRQ_STATUS      W1C   see below
 0x024       IRQ_ENABLE      RW    same bits; irq = OR of (status & enable)
 0x028       STAGE_LO        RW    staging register, bits 31:0
-0x02C       STAGE_HI        RW    staging register, bits 63:32
+0x02C       STAGE_HI        RW    stored and read back, not used by a
+                                  commit
 0x030       TX_FLOW_ENABLE  RW    8 registers 0x030 to 0x04C; register k
             0..7                  bit b enables transmit flow 32k + b
 0x080+4n    STAT n          RO    32-bit saturating counters, n = 0..17
@@ -195,9 +207,10 @@ Flow table access (RW windows):
 - A write to word +4 commits the entry: {HWDATA, STAGE_LO} is written
   as one 64-bit word, subject to field ownership.
 - Field ownership. Transmit entry: bits 47:0 destination MAC (software),
-  63:48 next sequence (unit). Receive entry: bits 47:0 unit state
-  (``erb_rxparse`` layout), bit 48 ENABLE (software), 63:49 reserved
-  (software, stored). A commit writes the software fields always. It
+  63:48 next sequence (unit). Receive entry: bits 47:0 unit state (15:0
+  EXPECTED, 16 NAK_SENT, 17 SYNCED, 47:18 reserved and never written by
+  hardware), bit 48 ENABLE (software), 63:49 reserved (software,
+  stored). A commit writes the software fields always. It
   writes the unit fields only when the flow is disabled (transmit:
   TX_FLOW_ENABLE bit clear; receive: the stored ENABLE bit clear and
   the committed ENABLE bit clear) and the flow has nothing in flight
@@ -209,6 +222,9 @@ Flow table access (RW windows):
 - After reset, hardware clears both tables (256 core cycles). Until
   STATUS.INIT_DONE is set, ``rio_rx_tready`` and ``eth_rx_tready`` stay
   low and table accesses wait.
+- While the fab_clk domain is in reset, ``ahb_hreadyout`` is low, so an
+  address phase presented then is taken at the first fab_clk edge after
+  the domain leaves reset.
 
 Statistics counters (STAT n):
 
@@ -221,24 +237,26 @@ n    Name                Counts
 3    TIMEOUTS            descriptor timer expiries
 4    TX_NAKS             NAK frames sent
 5    TX_ACKS             ACK frames sent
-6    RX_NAKS             NAK frames received and accepted
-7    RX_ACKS             ACK frames received and accepted
+6    RX_NAKS             NAK frames accepted, ignored ones included
+7    RX_ACKS             ACK frames accepted, ignored ones included
 8    RX_FRAMES           DATA frames accepted (in order or to a slot)
 9    RX_WORDS            words popped from the Ethernet receive FIFO
 10   HEADER_ERRORS       frames failing a check of section 4
-11   DUPLICATES          DATA behind expected or already held in a slot
+11   DUPLICATES          DATA behind expected, already held in a slot,
+                         or of an unsynchronized flow
 12   GAPS                gaps detected (NAK scheduled)
 13   SLOT_DROPS          DATA ahead of expected dropped for want of a slot
 14   GIVE_UPS            descriptors retired at the try limit
 15   OVERSIZE_DROPS      RapidIO packets over 276 bytes dropped
-16   SYNC_SKIPPED        frames skipped by SYNC or SKIP (sum of the jumps)
+16   SYNC_SKIPPED        frames skipped by SYNC or SKIP (sum of the
+                         forward jumps; 0 on an unsynchronized flow)
 17   FRAME_ERRORS        frames ending with eth_rx_tuser = 1
 ===  ==================  ======================================================
 
 Counters increment by one per ``stat_event`` pulse, except SYNC_SKIPPED,
 which adds ``stat_skip_count``. A write to STAT 0 clears all counters.
 
-Implementation notes (erb_regs):
+Implementation notes (erb_regs, spec/infra.rst section 7):
 
 - A STAT read takes one wait state. A flow-table read takes four and a
   commit five when the table is idle (register bench).
@@ -285,10 +303,15 @@ with bit 16 of stat_event.
 6.3 Flow table unit port (erb_flowtab)
 --------------------------------------
 
-``erb_flowtab`` has two unit ports, ``p0_*`` (higher priority) and
-``p1_*``, and the register port. ``u_txflow``: p0 = ``erb_encap``, p1 =
-``erb_retx`` (reads the next sequence for SYNC/SKIP). ``u_rxflow``: p0 =
-``erb_rxparse``, p1 = ``erb_ackq``.
+``erb_flowtab`` has two unit ports, ``p0_*`` and ``p1_*``, and the
+register port, served one access per core cycle in the order table
+clear, p0, p1, register port. ``u_txflow``: p0 = ``erb_encap``, p1 =
+``erb_retx`` (read only: the next sequence at a give-up, and the
+destination MAC of control frames for ``erb_txsend``). ``u_rxflow``: p0
+= ``erb_rxparse`` (its own frame writes and reads, and the reads and
+writes of the release engine of ``erb_reorder``), p1 = ``erb_ackq``
+(read only, bits 15:0). spec/infra.rst, section 6, specifies the unit
+as built.
 
 =================  =====  ===  =============================================
 Signal             Width  Dir  Meaning
@@ -335,6 +358,12 @@ Implementation notes (erb_flowtab):
   unit read of the entry from the last two cycles is open, and from its
   read to its write no unit access to that entry is granted. A unit
   must raise ``pN_lock`` by the cycle after ``pN_rvalid``.
+- The commit's write goes to the first cycle that no unit takes, with
+  the mask ``SOFTWARE_MASK``, or all ones when the unit fields may be
+  written (the commit rule of section 5). u_txflow: SOFTWARE_MASK
+  64'h0000_FFFF_FFFF_FFFF, ENABLE_MASK 0, ``flow_enable`` =
+  ``cfg_tx_flow_enable``. u_rxflow: SOFTWARE_MASK 64'hFFFF_0000_0000_0000,
+  ENABLE_MASK 64'h0001_0000_0000_0000, ``flow_enable`` = 0.
 
 6.4 Ring memory (erb_ringram)
 -----------------------------
@@ -400,86 +429,89 @@ request waits, so it is at most a few cycles old when sent.
 6.7 Transmit side (erb_encap, erb_retx, erb_txsend)
 ---------------------------------------------------
 
-Internal to the transmit side and defined by its author in
-``spec/jota_erb.rst``. Rules that bind it:
+``spec/tx_side.rst`` specifies the three units, their signals and their
+timing, and rules where this section is shorter. The rules that bind
+the transmit side are these:
 
-- Window space is a ring; each packet reserves 75 words at its start and
-  returns the unused part at ``tlast``. A dropped packet (oversize or
-  disabled flow) frees its descriptor and space and does not consume a
-  sequence number: the next sequence is written back only when the
-  packet is accepted, and is forwarded to a following packet of the same
-  flow.
-- SYNC state: a flow's first DATA after reset, after its transmit enable
-  rises, or after a give-up waits behind a SYNC entry. ``erb_retx`` holds
-  a small table (8 entries) of SYNC and SKIP frames awaiting REPLY, each
-  with flow, sequence, kind and retry timer, resent every
-  ``cfg_sync_retry`` x 16 ticks. While a flow has a SYNC entry, ordinary
-  ACK and NAK frames of that flow are ignored; DATA frames of the flow are
-  sent but are retired only by ACKs arriving after the REPLY. When the
-  table is full, ``erb_encap`` waits.
-- At a give-up, the flow gets a SKIP entry with its oldest still-tracked
-  sequence (its next sequence if none).
-- Priority in ``erb_txsend``: control frames from ``erb_ackq``, then SYNC
-  and SKIP from ``erb_retx``, then replays, then new DATA frames. Whole
+- Window space is a ring. A packet's first word is taken only while 75
+  words and a descriptor are free (``space_ready``). The commit at
+  ``tlast`` takes the frame's actual length, so nothing is returned. A
+  dropped packet (oversize or disabled flow) commits nothing and
+  consumes no sequence number: the next sequence is written back only
+  for an accepted packet, and the table's read after write forwards it
+  to a following packet of the same flow.
+- SYNC. A flow is unsynchronized after reset and while its
+  TX_FLOW_ENABLE bit is clear. Its next commit opens a SYNC entry with
+  that frame's sequence. ``erb_retx`` holds 8 entries of SYNC and SKIP
+  frames awaiting REPLY, at most one per flow, each resent every
+  ``cfg_sync_retry`` x 16 ticks. While a flow's SYNC entry is open, no
+  DATA of the flow is sent, new or replayed, and its ACK and NAK frames
+  are ignored. When the table is full, a commit that needs an entry
+  waits.
+- Give-up and SKIP. Only the first send and timeouts count toward
+  ``cfg_try_limit``; NAK replays do not. A give-up leaves the flow
+  synchronized. It updates the flow's open entry, or makes a SKIP entry
+  when the flow has none. A SKIP carries the flow's oldest tracked
+  sequence (its next sequence if none), refreshed before every send, and
+  closes only on a REPLY that echoes the oldest tracked sequence as it
+  stands on arrival and lies past every sequence given up. While a SKIP
+  is open, new DATA of the flow is held and replays are sent, and ACK
+  and NAK of the flow are honoured.
+- Quiet time. For one SYNC resend period after reset (``cfg_sync_retry``
+  x 16 ticks, 3,200 core cycles at the reset values) no SYNC or SKIP is
+  offered and every ACK, NAK and REPLY event is dropped.
+- Priority in ``erb_txsend``: ACK, NAK and REPLY from ``erb_ackq``, then
+  SYNC and SKIP from ``erb_retx``, then replays, then new DATA. Whole
   frames only.
-
-6.7.1 Transmit side as built
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^
-
-The transmit side is specified in ``spec/tx_side.rst``. Its points that
-concern other units or change the rules above:
-
-- DATA of a flow with an unanswered SYNC is held in ``erb_retx`` until
-  the REPLY, not sent at once. Otherwise a resent SYNC (lost or late
-  REPLY) moves the receiver's expected sequence back after the DATA was
-  delivered, and it is delivered twice.
-- At a give-up of a flow that has an open SYNC entry, that entry takes
-  the new sequence and stays a SYNC; a SKIP entry is made only when the
-  flow has no entry.
 - The destination MAC of control frames comes from the flow's transmit
-  table entry, read on p1 of ``u_txflow``. Only ``erb_retx`` connects to
-  p1; it passes reads for ``erb_txsend`` through ``mac_req``,
-  ``mac_flow``, ``mac_grant``, ``mac_rvalid`` and ``mac_rdata[47:0]``.
-- ``erb_retx`` and ``erb_txsend`` also exchange ``frame_*`` (DATA offers)
-  with ``frame_done`` and ``frame_done_index[4:0]``, and ``erb_encap``
-  and ``erb_retx`` exchange ``space_*`` and ``commit_*``.
-- ``erb_encap`` reads ``u_rio_rx_fifo`` as ``rio_valid``, ``rio_ready``,
-  ``rio_data``, ``rio_keep``, ``rio_last`` and ``rio_dest``;
-  ``erb_txsend`` writes ``u_eth_tx_fifo`` as ``out_valid``,
-  ``out_ready`` (not full), ``out_data``, ``out_keep`` and ``out_last``.
+  table entry, read on p1 of ``u_txflow`` through ``erb_retx``
+  (``mac_req``, ``mac_flow``, ``mac_grant``, ``mac_rvalid``,
+  ``mac_rdata[47:0]``).
+- ``erb_retx`` and ``erb_txsend`` exchange ``frame_*`` (DATA offers),
+  ``frame_done`` and ``frame_done_index[4:0]``, so the window space of a
+  frame being read is not freed. ``erb_encap`` and ``erb_retx`` exchange
+  ``space_*`` and ``commit_*``. ``erb_encap`` reads ``u_rio_rx_fifo`` as
+  ``rio_valid``, ``rio_ready``, ``rio_data``, ``rio_keep``, ``rio_last``
+  and ``rio_dest``; ``erb_txsend`` writes ``u_eth_tx_fifo`` as
+  ``out_valid``, ``out_ready`` (not full), ``out_data``, ``out_keep`` and
+  ``out_last``.
 
 6.8 Receive side (erb_rxparse, erb_ackq, erb_reorder)
 -----------------------------------------------------
 
-Internal to the receive side and defined by its author. Rules that bind
-it:
+``spec/rx_side.rst`` specifies the three units, the signals between
+them, the receive flow table layout and the top connections, and rules
+where this section is shorter. The rules that bind the receive side are
+these:
 
 - Cut-through latency: the first word of an in-order frame reaches the
   RapidIO FIFO's write side at most 13 core cycles after the frame's
-  first word leaves the Ethernet receive FIFO. An assertion in
-  ``erb_rxparse`` checks it on every cut-through frame.
+  first word leaves the Ethernet receive FIFO. The assertion
+  ``cut_latency_bound`` in ``erb_rxparse`` checks it on every
+  cut-through frame and leaves out only cycles in which the parser waits
+  for words 1 to 6 from an empty receive FIFO, or in which the write
+  side is owned by the cut-through and the RapidIO FIFO is full.
 - A cut-through frame writes its words to ``u_rio_tx_fifo`` with the
   HOLD port (section 6.9); its last word is published when the frame's
   status is known. If the cut-through stalls on a full RapidIO FIFO
   while the Ethernet receive FIFO is full, the rest of the frame is
   dropped, the held word is closed with ``tuser`` = 1, the expected
   sequence does not advance, and parsing continues.
-- SYNC sets expected, frees the flow's slots and is answered by REPLY.
-  SKIP moves expected forward only (modular, within 2^15), frees the
-  slots behind it, reruns the compare and is answered by REPLY.
-
-``spec/rx_side.rst`` defines the signals between the three receive
-units, the receive flow table layout (bits 15:0 EXPECTED, bit 16
-NAK_SENT, bits 47:17 reserved) and the top connections. Departures from
-the sections above:
-
-- The receive enable bit is checked for DATA, SYNC and SKIP only; ACK,
-  NAK and REPLY belong to transmit flows (section 4 lists it for every
-  frame).
+- The receive flow entry holds EXPECTED (bits 15:0), NAK_SENT (bit 16)
+  and SYNCED (bit 17). The table clear leaves every flow
+  unsynchronized. An unsynchronized flow drops DATA without an ACK or
+  NAK (counted in DUPLICATES) and takes a SKIP as a SYNC.
+- SYNC sets expected, frees the flow's slots, sets SYNCED and is
+  answered by REPLY. SKIP moves expected forward only (modular, within
+  2^15), frees the slots behind it, reruns the compare and is answered
+  by REPLY.
+- The parser's decision uses the flow's newest expected sequence: a
+  release write of the frame's flow between the table read and the
+  decision is forwarded to it.
 - ``erb_rxparse`` takes ``u_eth_rx_fifo.read_full`` as
-  ``eth_rx_fifo_full`` and drives stat bits 8 to 13, 16 and 17 (SLOT_DROPS
-  included); ``erb_reorder`` and ``erb_ackq`` have no statistics ports.
-- Port p1 of ``u_rxflow`` is read only (``erb_ackq`` ties no write).
+  ``eth_rx_fifo_full`` and drives stat bits 8 to 13, 16 and 17;
+  ``erb_reorder`` and ``erb_ackq`` have no statistics ports. Port p1 of
+  ``u_rxflow`` is read only (``erb_ackq`` ties no write).
 
 6.9 Asynchronous FIFO (erb_afifo)
 ---------------------------------
