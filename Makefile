@@ -14,7 +14,7 @@ SDC     := $(wildcard constraints/*.sdc)
 COMMON  := flow/settings.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
-        model bench ci ci-place-checks equiv clean FORCE
+        model bench ci ci-place-checks equiv picture-routed clean FORCE
 
 all: layout
 
@@ -84,8 +84,15 @@ picture: place
 	STAGE_DEF=$(BUILD)/4_4_repair_timing.def PICTURE=doc/figures/placement.png PICTURE_WIDTH=1200 \
 	    $(DRAW_RUN) scripts/layout_picture.tcl
 
+picture-routed: final
+	@mkdir -p doc/figures
+	STAGE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE=doc/figures/routed.png PICTURE_WIDTH=1200 \
+	    $(DRAW_RUN) scripts/layout_picture.tcl
+	STAGE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE=doc/figures/routed_small.png PICTURE_WIDTH=400 \
+	    $(DRAW_RUN) scripts/layout_picture.tcl
+
 power-sources: pdn
-	LAYOUT_DEF=$(BUILD)/3_pdn.def $(DRAW_RUN) scripts/power_sources.tcl 2>/dev/null | grep '^sources\.'
+	LAYOUT_DEF=$(BUILD)/3_pdn.def SOURCES_OUT=signoff/$(DESIGN).sources.toml $(DRAW_RUN) scripts/power_sources.tcl
 
 model:
 	$(MAKE) -f murphi/model.mk
