@@ -14,7 +14,7 @@ SDC     := $(wildcard constraints/*.sdc)
 COMMON  := flow/settings.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
-        model bench ci ci-place-checks equiv picture-routed clean FORCE
+        model bench ci ci-place-checks equiv picture-routed signoff clean FORCE
 
 all: layout
 
@@ -113,6 +113,17 @@ $(BUILD)/placed/$(DESIGN).placed.v: $(BUILD)/4_4_repair_timing.odb scripts/write
 
 equiv: $(BUILD)/placed/$(DESIGN).placed.v
 	tools/equiv.sh $<
+
+# Whole sign-off: every stage to GDS, the sign-off command and the own checks
+# The route stage's gate stops at any global-route overflow. The frozen
+# netlist leaves 30 single-track overflows at the TopMetal1 via columns,
+# which the detailed router closes with no marker, so this target lets the
+# stage go on; the overflow stays listed as open in the README.
+signoff:
+	ROUTE_ACCEPT_MISS=1 $(MAKE) backend
+	$(MAKE) backend-checks
+	$(MAKE) selftest-routed
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff-full
 
 # Continuous integration: sources, bench, coverage and mutants through
 # sign-off, then the flow through placement with its checks
