@@ -1,0 +1,71 @@
+.. ----------------------------------------------------------------------------
+.. freeze.rst  Layout of the frozen RTL
+.. ----------------------------------------------------------------------------
+
+==================================
+Run record: layout of the frozen RTL
+==================================
+
+1. Run
+======
+
+``ROUTE_ACCEPT_MISS=1 make backend`` rebuilt every stage from synthesis
+after the RTL freeze (commit dfe86af: the AHB reset fix in erb_regs and the
+REPLY edge case in erb_retx). Settings, floorplan and grid are those of
+pd_port_buffers. The synthesis gave 45,038 cells (10,451 registers); the
+floorplan derived a die of 2,408.64 x 2,593.08 um at 51.9% utilization.
+The run took about 7 minutes at 8 threads. ``make backend-checks`` ran on
+the final database.
+
+2. Results
+==========
+
+The table gives the figures of the run, from the flow's own extraction
+(build/jota_erb/final/timing.txt) and the project's checks.
+
+==========================================  =======================
+Figure                                      Value
+==========================================  =======================
+Setup WNS, slow, func                       +0.861 ns
+Setup WNS, slow, shift                      +16.60 ns
+Hold WNS, slow / typical / fast (func)      +0.23 / +0.14 / +0.06 ns
+Hold WNS, slow / typical / fast (shift)     +0.23 / +0.14 / +0.06 ns
+Global-route overflow                       30
+Router markers                              0
+Antenna violations                          0
+Hold buffers                                642 cells, 0.74%
+Skew, core_clk, slow                        0.269 ns
+Insertion, core_clk, slow                   1.474 ns
+Insertion, fab_clk, slow                    1.350 ns
+core_clk and fab_clk mean insertion apart   0.064 ns
+Chains                                      12 of 870 to 871 flops
+Scan flush                                  12 of 12 chains
+==========================================  =======================
+
+3. Before and after
+===================
+
+Against pd_port_buffers, the last run before the freeze:
+
+=====================  ================  =======
+Figure                 pd_port_buffers   freeze
+=====================  ================  =======
+Cells after synthesis  45,003            45,038
+Setup WNS (ns)         +0.341            +0.861
+Hold WNS (ns)          +0.090            +0.064
+Overflow               7                 30
+Router markers         0                 0
+Hold buffers           716 (0.84%)       642 (0.74%)
+=====================  ================  =======
+
+The overflow rose from 7 to 30 with the new netlist. All overflowing gcells
+hold one wire over capacity at the TopMetal1 via-stack columns, as in
+pd_routed.rst; the detailed router closes them. The route stage's gate
+stops at any overflow, so the run went on under ROUTE_ACCEPT_MISS=1, and the
+overflow stays open.
+
+4. Not checked here
+===================
+
+DRC, LVS, static IR and the sign-off timing of this layout come from the
+whole sign-off run (runs/signoff.rst).

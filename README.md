@@ -1,0 +1,116 @@
+# Jota-ERB
+
+Jota-ERB is the Ethernet-encapsulated RapidIO bridge port of a base-station
+interconnect chip. It carries RapidIO logical-layer packets over a 2.5 Gb/s
+Ethernet MAC with per-flow sequence numbers, cumulative acknowledgment,
+selective retransmission from an 8 KB window and in-order release through an
+8 KB reorder buffer. It is one level, `jota_erb`, placed flat in IHP SG13G2
+at 120 MHz: about 45,000 standard cells and ten SRAM macros on an L-shaped
+outline, five clocks, modes func and shift.
+
+![Routed layout](doc/figures/routed_small.png)
+
+## Status
+
+The design is **not signed off**. The RTL is frozen at commit `dfe86af`.
+The figures below come from the layout built from that RTL at commit
+`ed86013` (flow run `freeze`, runs/freeze.rst) and from the sign-off runs
+named in the table. What is open is listed under "Open items" and in
+signoff/pending.
+
+The following table gives each target of the block specification against
+the measured result.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup, slow corner, 5% OCV, 3% uncertainty | ≥ 0 ns | +0.861 ns (func), +16.60 ns (shift) | freeze, flow extraction |
+| Hold, slow / typical / fast, both modes, 50 ps | ≥ 0 ns | +0.23 / +0.14 / +0.06 ns | freeze, flow extraction |
+| Hold at the typical corner (hand-off figure) | ≥ 0 ns | +0.14 ns | freeze |
+| Hold buffers | < 8% of standard-cell area | 0.74% (642 cells, 8,149 µm²) | freeze, scripts/hold_buffers.tcl |
+| Skew within each domain | ≤ 0.6 ns | 0.269 ns (core_clk, slow), others ≤ 0.075 ns | freeze, scripts/clock_report.tcl |
+| Insertion, core_clk | ≤ 3.0 ns | 1.474 ns (slow) | freeze |
+| Insertion, other clocks | ≤ 2.7 ns | ≤ 1.350 ns (fab_clk, slow) | freeze |
+| core_clk and fab_clk insertion apart | ≤ 0.3 ns | 0.064 ns (slow) | freeze |
+| Static IR drop per rail | ≤ 3% | see sign-off record | runs/signoff.rst |
+| Scan chains | 12, within 10% | 12 chains of 870 to 871 flops, 4 lockup latches | freeze, scripts/chain_report.tcl |
+| Throughput | ≥ 950 words per 1000 core cycles | 951 | bench test=saturate |
+| Cut-through latency | ≤ 13 core cycles | asserted in RTL on every cut-through frame; 212 ns at the ports | bench test=frames |
+| Utilization at the floorplan | 52% | 51.9% | freeze |
+| Instances | about 31,000 | 45,038 standard cells + 10 macros (N_TRACK 16) | synthesis at freeze |
+| Router markers, antennas | 0 | 0, 0 | freeze |
+| Global-route overflow before detailed routing | 0 | 30 (open) | freeze |
+
+## Sizing
+
+The plan sizes the design by `N_TRACK`, the number of retransmit descriptors
+and reorder slots, within 16 to 28, to come nearest to 31,000 instances.
+The synthesis script (tools/synth.tcl) gave these counts at the first
+synthesis:
+
+| N_TRACK | Cells | Registers | Area (µm², macros included) |
+|---|---|---|---|
+| 16 | 43,402 | 10,021 | 2,198,079 |
+| 24 | 47,442 | 10,864 | 2,273,906 |
+| 28 | 49,779 | 11,284 | 2,313,038 |
+
+N_TRACK is 16. At that value the count misses 31,000 by about 40%. The
+cause is the register-heavy parts that do not scale with N_TRACK: four
+16-entry flop FIFOs, eighteen 32-bit statistics counters, the 256-bit
+transmit flow-enable and synchronization vectors, and the 16-entry
+acknowledgment queue. No function is cut or padded to reach the figure.
+
+## Outline
+
+The die is a bounding box of 2,408.64 x 2,593.08 µm (6,245,796 µm²) with the
+south-east quarter cut out for the RapidIO PCS, 4,684,347 µm² of L. Its
+height is set by the column of four window SRAMs, its width by 52%
+utilization of standard-cell area after scan insertion plus macro area over
+the L's core (doc/plan.rst, section 2).
+
+## Build and test
+
+Tools: the machine's `signoff` command is the project's sign-off and is
+required; only its verdict SIGNOFF PASS signs the design off. The tools of
+each step and their versions are in tools/README.rst. `make model` also
+needs rumur (Debian package).
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: lock, design, bench, coverage and mutants through sign-off; the flow through placement; placed-design checks in both modes; floorplan check; self tests of the own checks; equivalence of the placed netlist to the RTL; early sign-off |
+| `make signoff` | every stage from synthesis to GDS and views, the own checks and their self tests on the routed design, and the whole sign-off run |
+| `make backend` | scan stitch, clock trees, routing, ECO, fill, final database, Liberty, LEF, SPEF, netlist and GDS |
+| `make model` | the Murphi models of the link protocol (outside CI) |
+
+`build/` is a link to a folder outside the checkout, made by hand. Stages
+restart from the first whose inputs changed by content.
+
+## Open items
+
+- Global-route overflow of 30 single-track gcells at the TopMetal1 via
+  columns before detailed routing; the detailed router closes them with no
+  marker, and `make signoff` lets the route stage go on past its gate.
+- Instance count 45,038 against about 31,000 (section Sizing).
+- Metal5 straps over the core, asked for by the plan, are not built: the
+  grid generator stops at the notch (runs/pd_metal5_grid.rst). The grid is
+  Metal1 rails, TopMetal1 straps and Metal5 over each SRAM.
+- Protocol items without a rule yet (doc/design_review.rst, O-1 to O-4):
+  re-enabling a transmit flow with frames in flight; one packet can be
+  delivered twice after a reset of the receiving end.
+- The fast corner times the standard cells at -40 °C and the SRAMs by the
+  kit's only fast view, at -55 °C.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file (rtl/files.f) |
+| tb/, model/ | self-checking testbench and reference model |
+| tests/ | unit benches, scan flush, fault inputs for the own checks, model counterexamples |
+| murphi/ | protocol models |
+| constraints/ | SDC by mode (func, shift) and the flow's own |
+| flow/ | the layout stages, one Tcl file a stage |
+| scripts/ | own checks and views |
+| tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
+| signoff/ | sign-off configuration, locked limits, feed points, pending list |
+| spec/, doc/ | block specification, unit specifications, plan, integration notes, interface, design review |
+| runs/ | run table and run records |
