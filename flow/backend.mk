@@ -10,10 +10,11 @@ SRAM_DIR       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MASTERS   := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 VIEW_CORNERS   := slow typ fast
 
+.PHONY: handoff-sdc
 .PHONY: backend scan_stitch cts route eco fill final views gds backend-checks \
         clock-report hold-buffers chain-report scan-flush
 
-backend: final views gds
+backend: final views gds handoff-sdc
 
 # ----------------------------------------------------------------------------
 # Restart by content
@@ -83,6 +84,10 @@ fill:        $(BUILD)/9_fill.odb
 final:       $(FINAL)/$(DESIGN).def
 views:       $(VIEW_CORNERS:%=$(FINAL)/$(DESIGN).%.lib)
 gds:         $(FINAL)/$(DESIGN).gds
+
+# Hand-off constraints: the two mode SDCs beside the views
+handoff-sdc: $(FINAL)/$(DESIGN).def
+	cp constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc constraints/$(DESIGN).ports.sdc $(FINAL)/
 
 # ----------------------------------------------------------------------------
 # Own checks

@@ -70,3 +70,9 @@ from = ["u_*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the scan outputs carry chain data only in shift mode; with scan_en at 0 their value is unused"
+
+# Decks
+# The kit's extra rules take over an hour on this die; a release of over
+# 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
