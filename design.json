@@ -74,7 +74,8 @@
       "+test=flowwrites",
       "+test=peer",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=stress +seed=2"
+      "+test=stress +seed=2",
+      "+test=slots"
     ]
   },
   "spec": "spec/jota_erb.rst",

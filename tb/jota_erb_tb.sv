@@ -2326,6 +2326,140 @@ module jota_erb_tb;
     idle_flow_check = 1;
   endtask
 
+  // Reset with rst_n rising 0.3 core periods after a core_clk edge, then
+  // back-to-back STATUS reads; returns the read at which INIT_DONE is first set.
+  task automatic init_done_read(bit test_mode_value, output int first_set);
+    ahb_op_t ops[$];
+    @(posedge core_clk);
+    #(0.3 * core_period);
+    test_mode = test_mode_value;
+    rst_n    = 0;
+    in_reset = 1;
+    armed    = 1;
+    bench::ahb_reset_master();
+    bench::clear_bench_state();
+    #(8 * 2 * core_period);
+    rst_n = 1;
+    in_reset = 0;
+    reset_release_time = $time;
+    repeat (8) @(posedge fab_clk);
+    for (int i = 0; i < 300; i++)
+      ops.push_back(bench::ahb_op(0, REG_STATUS));
+    ahb_run(ops);
+    first_set = -1;
+    foreach (ops[i])
+      if (first_set < 0 && ops[i].rdata[0])
+        first_set = i;
+    if (first_set < 0)
+      bench::fail("STATUS.INIT_DONE never set after reset");
+  endtask
+
+  // Reorder slots and the ACK queue near their sizes, with flow numbers that
+  // differ in single bits, and the reset bypass of test_mode.
+  task automatic test_slots();
+    int          flows[$];
+    int          a;
+    int          b;
+    int          func_read;
+    int          test_read;
+    logic [15:0] sequence_number;
+    logic [15:0] a_first;
+    logic [15:0] b_first;
+    logic [15:0] a_sequences[$];
+    logic [15:0] b_sequences[$];
+    byte_queue_t bytes;
+    erb_packet   packet;
+    flows = '{2, 18, 3, 19, 6, 22, 7, 23, 10, 26, 11, 27, 14, 30};
+    bench::use_flows(no_flows, flows);
+    a = 2;
+    b = 18;
+    loss_allowed = 0;
+
+    // test_mode = 1 bypasses the reset synchronizers: the core domain leaves
+    // reset at the rise of rst_n instead of two core_clk edges later.
+    init_done_read(0, func_read);
+    init_done_read(1, test_read);
+    if (test_read >= func_read)
+      bench::fail($sformatf("test_mode = 1: INIT_DONE first read at %0d, with the synchronizers at %0d; the reset bypass does not act",
+                     test_read, func_read));
+    test_mode = 0;
+
+    // Long holdoff and a high threshold, so that every flow owes its ACK at once
+    bring_up(8, {16'd40, 8'd0, 8'd8}, {4'd2, 4'd6, 8'd150, 16'd16});
+    bench::set_stalls(0, 100);
+    bench::set_channel(0, 0, 0, 0, 0);
+    pad_short          = 1;
+    peer_auto_ack      = 1;
+    peer_auto_reply    = 1;
+    peer_resend_on_nak = 0;
+    peer_pad           = 1;
+    foreach (flows[i]) begin
+      peer_tx[flows[i]].next_sequence = 16'(40 * i);
+      bench::peer_send_control(KIND_SYNC, 8'(flows[i]), 16'(40 * i));
+    end
+    settle();
+
+    // One DATA per flow: fourteen ACKs owed together, all sent at holdoff expiry
+    foreach (flows[i])
+      bench::peer_send_data(8'(flows[i]), bench::peer_take(8'(flows[i]), 8 + 4 * i));
+    settle();
+    foreach (flows[i])
+      if (!peer_tx[flows[i]].any_acked || peer_tx[flows[i]].acked != peer_tx[flows[i]].next_sequence - 16'd1)
+        bench::fail($sformatf("peer flow %0d: owed ACK not sent within its holdoff (acknowledged %0d, last in order %0d)",
+                       flows[i], peer_tx[flows[i]].acked, peer_tx[flows[i]].next_sequence - 16'd1));
+    reg_write(REG_ACK_CONFIG, ACK_NORMAL);
+
+    // A header error after a slot frame must not touch the slot that follows it
+    a_first = bench::peer_take(8'(a), 40);
+    void'(bench::peer_take(8'(a), MAX_PAYLOAD));
+    b_first = bench::peer_take(8'(b), 40);
+    void'(bench::peer_take(8'(b), MAX_PAYLOAD));
+    bench::peer_send_data(8'(a), a_first + 16'd1);
+    wait_core(200);
+    bench::peer_send_data(8'(b), b_first + 16'd1);
+    wait_core(200);
+    bench::peer_send_data(8'(a), a_first);
+    wait_core(300);
+    a_first = bench::peer_take(8'(a), 40);
+    void'(bench::peer_take(8'(a), 4));
+    bench::peer_send_data(8'(a), a_first + 16'd1);
+    wait_core(200);
+    for (int i = 0; i < 3; i++) begin
+      packet = new(8'(a), 0);
+      packet.fill(MAX_PAYLOAD);
+      bytes = bench::peer_frame(KIND_DATA, 8'(a), a_first, packet);
+      bytes[17] = bytes[17] ^ 8'h01;
+      bench::peer_push(bytes);
+    end
+    wait_core(300);
+    bench::peer_send_data(8'(a), a_first);
+    wait_core(200);
+    bench::peer_send_data(8'(b), b_first);
+    settle();
+
+    // Fifteen held frames of two flows that differ in flow bit 4; duplicates of held frames
+    a_first = bench::peer_take(8'(a), MAX_PAYLOAD);
+    for (int i = 0; i < 8; i++)
+      a_sequences.push_back(bench::peer_take(8'(a), MAX_PAYLOAD - i));
+    b_first = bench::peer_take(8'(b), MAX_PAYLOAD);
+    for (int i = 0; i < 7; i++)
+      b_sequences.push_back(bench::peer_take(8'(b), MAX_PAYLOAD - 8 - i));
+    for (int i = 0; i < 7; i++) begin
+      bench::peer_send_data(8'(a), a_sequences[i]);
+      bench::peer_send_data(8'(b), b_sequences[i]);
+    end
+    bench::peer_send_data(8'(a), a_sequences[7]);
+    wait_core(600);
+    bench::peer_send_data(8'(a), a_sequences[2]);
+    bench::peer_send_data(8'(a), a_sequences[7]);
+    bench::peer_send_data(8'(b), b_sequences[5]);
+    wait_core(300);
+    bench::peer_send_data(8'(b), b_first);
+    wait_core(600);
+    bench::peer_send_data(8'(a), a_first);
+    settle();
+  endtask
+
   // Minimum-length resets from a random start, accesses in the first cycle
   // after reset, and resets at each cycle of a packet crossing the clocks.
   task automatic test_reset();
@@ -2522,6 +2656,7 @@ module jota_erb_tb;
       "flowwrites": test_flowwrites();
       "peer":       test_peer();
       "reset":      test_reset();
+      "slots":      test_slots();
       default:      bench::fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks(idle_flow_check);
