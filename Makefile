@@ -73,8 +73,10 @@ layout:    place
 # Checks and views
 # ----------------------------------------------------------------------------
 
-early: place
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/4_4_repair_timing.def --out build/signoff-early
+# Early sign-off on the stitched placement: the functional-mode bounds on the
+# scan ports match paths only once the chains exist.
+early: scan_stitch
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/5_scan_stitch.def --out build/signoff-early
 
 check-floorplan: place
 	CHECK_DB=$(BUILD)/4_4_repair_timing.odb $(LAYOUT_RUN) scripts/check_floorplan.tcl
