@@ -141,6 +141,7 @@ module erb_ackq (
       ack_due_q <= '0;
       nak_owed_q <= '0;
       reply_owed_q <= '0;
+      ack_count_q <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         logic ack_owed;

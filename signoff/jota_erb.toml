@@ -47,7 +47,22 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) hold scan data at every passage between clock trees"
 
+# AHB-Lite transfer type
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY); a slave answers each the same whatever bit 0 holds"
+
 # Crossings
+# The scan-output entry comes first: the first entry that matches takes a
+# crossing, and the chain ends on FIFO entries of other domains.
+[[crossing]]
+scheme = "other"
+from = ["u_*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the scan outputs carry chain data only in shift mode; with scan_en at 0 their value is unused"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -63,13 +78,6 @@ reason = "Gray-coded FIFO pointers and the table-clear flags, each through two f
 scheme = "qualified"
 from = ["u_eth_rx_fifo.g_entry[*].body", "u_eth_rx_fifo.g_entry[*].flag", "u_eth_tx_fifo.g_entry[*].body", "u_eth_tx_fifo.g_entry[*].flag", "u_rio_rx_fifo.g_entry[*].body", "u_rio_rx_fifo.g_entry[*].flag", "u_rio_tx_fifo.g_entry[*].body", "u_rio_tx_fifo.g_entry[*].flag"]
 reason = "FIFO entries, read only after the synchronized write pointer shows them written"
-
-[[crossing]]
-scheme = "other"
-from = ["u_*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the scan outputs carry chain data only in shift mode; with scan_en at 0 their value is unused"
 
 # Decks
 # The kit's extra rules take over an hour on this die; a release of over
