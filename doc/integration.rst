@@ -7,7 +7,7 @@ Jota-ERB integration notes
 
 ``jota_erb`` is a hard block, one Ethernet-encapsulated RapidIO bridge
 port, placed flat in IHP SG13G2. Its outline is an L, a bounding box of
-2,408.64 x 2,593.08 µm whose missing south-east quarter is left for the
+2,405.76 x 2,593.08 µm whose missing south-east quarter is left for the
 RapidIO PCS, which must touch the SerDes at the die edge. spec/jota_erb.rst specifies the block, and
 doc/interface.rst what is seen at its ports.
 

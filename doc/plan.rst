@@ -39,20 +39,20 @@ Item                                    Count       Each          Area
 ======================================  ==========  ============  =============
 RM_IHPSG13_2P_512x32 (685.49 x 219.77)  8           0.1507 mm²    1.205 mm²
 RM_IHPSG13_1P_256x64 (784.48 x 118.78)  2           0.0932 mm²    0.186 mm²
-Standard cells after synthesis          45,038                    0.843 mm²
+Standard cells after synthesis          44,782                    0.840 mm²
 Scan growth                             10,451      14.5 µm²      0.152 mm²
-Total                                                             2.387 mm²
+Total                                                             2.384 mm²
 ======================================  ==========  ============  =============
 
-At 52% the L's core needs 2.387 / 0.52 = 4.59 mm². A square box of that
+At 52% the L's core needs 2.384 / 0.52 = 4.58 mm². A square box of that
 core would be 2,498 µm a side. The north arm must hold a column of four
 512x32 macros in two face-to-face pairs with their channels and halos,
 plus a 120 µm strip of logic along the notch edge, which needs 2,588 µm
 of height. H is therefore set by the column and W by the area:
 
-- bounding box 2,408.64 x 2,593.08 µm, with edges on the site and row
+- bounding box 2,405.76 x 2,593.08 µm, with edges on the site and row
   grids;
-- L core area 4.598 mm², utilization 51.9% at the floorplan.
+- L core area 4.593 mm², utilization 51.9% at the floorplan.
 
 The outline is fixed at RTL freeze and entered then as a goal on the
 die area.

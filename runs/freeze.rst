@@ -69,3 +69,41 @@ overflow stays open.
 
 DRC, LVS, static IR and the sign-off timing of this layout come from the
 whole sign-off run (runs/signoff.rst).
+
+5. Second run after the ACK-queue reset fix
+===========================================
+
+The sign-off crossings check of the first run's layout failed on
+``reset/rst_n``: the ACK queue's counts (``ack_count_q``) were held with
+the reset as an enable, so the raw reset reached 128 data pins. Commit
+0b82d61 resets them. ``ROUTE_ACCEPT_MISS=1 make backend`` rebuilt every
+stage (run freeze_ackq): 44,782 cells after synthesis, die 2,405.76 x
+2,593.08 um at 51.9%.
+
+The table compares the two runs.
+
+=========================================  =========  ============
+Figure                                     freeze     freeze_ackq
+=========================================  =========  ============
+Cells after synthesis                      45,038     44,782
+Setup WNS, slow, func (ns)                 +0.861     +0.640
+Setup WNS, slow, shift (ns)                +16.60     +16.38
+Hold WNS, slow / typical / fast (ns)       +0.23 /    +0.25 /
+                                           +0.14 /    +0.16 /
+                                           +0.06      +0.08
+Global-route overflow                      30         452
+Router markers                             0          0
+Antenna violations                         0          0
+Hold buffers                               0.74%      0.80%
+Skew, core_clk, slow (ns)                  0.269      0.285
+Insertion, core_clk, slow (ns)             1.474      1.496
+Insertion, fab_clk, slow (ns)              1.350      1.376
+core_clk and fab_clk apart, slow (ns)      0.064      0.072
+Chains                                     870-871    870-871
+=========================================  =========  ============
+
+The global-route overflow rose from 30 to 452 with a placement that
+differs only by the 128 reset flops. The detailed router closed every
+overflowing gcell with no marker. The overflow is not understood beyond
+this and stays open: the next run should read the congestion map
+(build/jota_erb/7_route_reports) before any change to the floorplan.

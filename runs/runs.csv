@@ -10,3 +10,4 @@ pd_register_region,2026-12-25,global route,-0.690,,-0.349,11989,,
 pd_routed,2026-12-25,final and GDS,0.586,0.0,0.088,23,0,1101138
 pd_port_buffers,2026-12-25,final and GDS,0.341,0.0,0.090,7,0,1099485
 freeze,2026-12-25,final and GDS (RTL freeze dfe86af),0.861,0.0,0.064,30,0,1098828
+freeze_ackq,2026-12-25,final and GDS (RTL 0b82d61),0.640,0.0,0.076,452,0,1096946

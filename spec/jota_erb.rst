@@ -674,7 +674,7 @@ margins that follow from these budgets.
 
 The outline is an L. The south-east quarter of its bounding box belongs
 to the RapidIO PCS, which must touch the SerDes at the die edge, and is
-cut out of the block. The bounding box is 2,408.64 x 2,593.08 µm, sized
+cut out of the block. The bounding box is 2,405.76 x 2,593.08 µm, sized
 for 52% utilization, and the floorplan measures 51.9% (run
 pd_port_buffers). The outline is fixed at RTL freeze. The transmit
 direction runs east to west along the north arm and the receive
