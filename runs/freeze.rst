@@ -103,7 +103,19 @@ Chains                                     870-871    870-871
 =========================================  =========  ============
 
 The global-route overflow rose from 30 to 452 with a placement that
-differs only by the 128 reset flops. The detailed router closed every
-overflowing gcell with no marker. The overflow is not understood beyond
-this and stays open: the next run should read the congestion map
-(build/jota_erb/7_route_reports) before any change to the floorplan.
+differs only by the 128 reset flops. Demand is 21% of the routing resource
+over the die; the overflow is local. The router names its tightest area::
+
+    Metal3   696798   155385   22.30%   5 / 0 / 186
+    Metal5  1027950   171021   16.64%   2 / 0 / 191
+    Tightest area (1166.4, 1296.0) (1195.2, 1324.8) um: 121% of what
+    detailed routing can fill; 0.4% of the die is above 100%.
+
+That gcell lies at the inner corner of the notch (x = W/2 = 1,202.9 um,
+y = H/2 = 1,296.5 um), where the RapidIO receive pins of the horizontal
+edge and the transmit pins of the vertical edge meet, and where the trunks
+of core_clk, fab_clk and rio_clk come down from the north edge. The
+detailed router closed every overflowing gcell with no marker. The cause to
+try next is the pin spacing at that corner (a wider keep-out of pins
+around the inner corner in flow/floorplan.tcl); it was not run, and the
+overflow stays open.
