@@ -118,9 +118,9 @@ equiv: $(BUILD)/placed/$(DESIGN).placed.v
 
 # Whole sign-off: every stage to GDS, the sign-off command and the own checks
 # The route stage's gate stops at any global-route overflow. The frozen
-# netlist leaves 30 single-track overflows at the TopMetal1 via columns,
-# which the detailed router closes with no marker, so this target lets the
-# stage go on; the overflow stays listed as open in the README.
+# netlist leaves a local overflow at the notch's inner corner, which the
+# detailed router closes with no marker, so this target lets the stage go
+# on; the overflow stays listed as open in the README.
 signoff:
 	ROUTE_ACCEPT_MISS=1 $(MAKE) backend
 	$(MAKE) backend-checks

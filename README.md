@@ -5,40 +5,43 @@ interconnect chip. It carries RapidIO logical-layer packets over a 2.5 Gb/s
 Ethernet MAC with per-flow sequence numbers, cumulative acknowledgment,
 selective retransmission from an 8 KB window and in-order release through an
 8 KB reorder buffer. It is one level, `jota_erb`, placed flat in IHP SG13G2
-at 120 MHz: about 45,000 standard cells and ten SRAM macros on an L-shaped
+at 120 MHz: about 44,800 standard cells and ten SRAM macros on an L-shaped
 outline, five clocks, modes func and shift.
 
 ![Routed layout](doc/figures/routed_small.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `dfe86af`.
-The figures below come from the layout built from that RTL at commit
-`ed86013` (flow run `freeze`, runs/freeze.rst) and from the sign-off runs
-named in the table. What is open is listed under "Open items" and in
-signoff/pending.
+The design is **not signed off**. The RTL was frozen at commit `dfe86af`
+and changed once after that, at `0b82d61`, for a reason from the sign-off
+crossings check (runs/freeze.rst, section 5). The figures below come from
+the layout of that RTL (flow run `freeze_ackq`, runs/freeze.rst) and from
+the whole sign-off run `so_full3` (runs/signoff.rst) of the same layout.
+What is open is listed under "Open items" and in signoff/pending.
 
 The following table gives each target of the block specification against
 the measured result.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 3% uncertainty | ≥ 0 ns | +0.861 ns (func), +16.60 ns (shift) | freeze, flow extraction |
-| Hold, slow / typical / fast, both modes, 50 ps | ≥ 0 ns | +0.23 / +0.14 / +0.06 ns | freeze, flow extraction |
-| Hold at the typical corner (hand-off figure) | ≥ 0 ns | +0.14 ns | freeze |
-| Hold buffers | < 8% of standard-cell area | 0.74% (642 cells, 8,149 µm²) | freeze, scripts/hold_buffers.tcl |
-| Skew within each domain | ≤ 0.6 ns | 0.269 ns (core_clk, slow), others ≤ 0.075 ns | freeze, scripts/clock_report.tcl |
-| Insertion, core_clk | ≤ 3.0 ns | 1.474 ns (slow) | freeze |
-| Insertion, other clocks | ≤ 2.7 ns | ≤ 1.350 ns (fab_clk, slow) | freeze |
-| core_clk and fab_clk insertion apart | ≤ 0.3 ns | 0.064 ns (slow) | freeze |
+| Setup, slow corner, 5% OCV, 3% uncertainty | ≥ 0 ns | +0.640 ns (func), +16.38 ns (shift) | freeze_ackq, flow extraction |
+| Hold, slow / typical / fast, both modes, 50 ps | ≥ 0 ns | +0.25 / +0.16 / +0.08 ns | freeze_ackq, flow extraction |
+| Hold at the typical corner (hand-off figure) | ≥ 0 ns | +0.16 ns | freeze_ackq |
+| Hold buffers | < 8% of standard-cell area | 0.80% (689 cells, 8,816 µm²) | freeze_ackq, scripts/hold_buffers.tcl |
+| Skew within each domain | ≤ 0.6 ns | 0.285 ns (core_clk, slow), others ≤ 0.120 ns | freeze_ackq, scripts/clock_report.tcl |
+| Insertion, core_clk | ≤ 3.0 ns | 1.496 ns (slow) | freeze_ackq |
+| Insertion, other clocks | ≤ 2.7 ns | ≤ 1.376 ns (fab_clk, slow) | freeze_ackq |
+| core_clk and fab_clk insertion apart | ≤ 0.3 ns | 0.072 ns (slow) | freeze_ackq |
 | Static IR drop per rail | ≤ 3% | see sign-off record | runs/signoff.rst |
-| Scan chains | 12, within 10% | 12 chains of 870 to 871 flops, 4 lockup latches | freeze, scripts/chain_report.tcl |
+| Scan chains | 12, within 10% | 12 chains of 870 to 871 flops, 4 lockup latches | freeze_ackq, scripts/chain_report.tcl |
 | Throughput | ≥ 950 words per 1000 core cycles | 951 | bench test=saturate |
 | Cut-through latency | ≤ 13 core cycles | asserted in RTL on every cut-through frame; 212 ns at the ports | bench test=frames |
-| Utilization at the floorplan | 52% | 51.9% | freeze |
-| Instances | about 31,000 | 45,038 standard cells + 10 macros (N_TRACK 16) | synthesis at freeze |
-| Router markers, antennas | 0 | 0, 0 | freeze |
-| Global-route overflow before detailed routing | 0 | 30 (open) | freeze |
+| Coverage, lines and branches | ≥ 90% each | pass | so_full3 coverage |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 | mut2, so_full3 |
+| Utilization at the floorplan | 52% | 51.9% | freeze_ackq |
+| Instances | about 31,000 | 44,782 standard cells + 10 macros (N_TRACK 16) | synthesis of freeze_ackq |
+| Router markers, antennas | 0 | 0, 0 | freeze_ackq |
+| Global-route overflow before detailed routing | 0 | 452 (open), at the notch's inner corner | freeze_ackq |
 
 ## Sizing
 
@@ -61,8 +64,8 @@ acknowledgment queue. No function is cut or padded to reach the figure.
 
 ## Outline
 
-The die is a bounding box of 2,408.64 x 2,593.08 µm (6,245,796 µm²) with the
-south-east quarter cut out for the RapidIO PCS, 4,684,347 µm² of L. Its
+The die is a bounding box of 2,405.76 x 2,593.08 µm (6,238,328 µm²) with the
+south-east quarter cut out for the RapidIO PCS, 4,678,746 µm² of L. Its
 height is set by the column of four window SRAMs, its width by 52%
 utilization of standard-cell area after scan insertion plus macro area over
 the L's core (doc/plan.rst, section 2).
@@ -86,16 +89,22 @@ restart from the first whose inputs changed by content.
 
 ## Open items
 
-- Global-route overflow of 30 single-track gcells at the TopMetal1 via
-  columns before detailed routing; the detailed router closes them with no
-  marker, and `make signoff` lets the route stage go on past its gate.
-- Instance count 45,038 against about 31,000 (section Sizing).
+- Global-route overflow of 452 before detailed routing, local to the
+  notch's inner corner where both RapidIO pin rows and three clock trunks
+  meet (runs/freeze.rst); the detailed router closes it with no marker, and
+  `make signoff` lets the route stage go on past its gate.
+- Instance count 44,782 against about 31,000 (section Sizing).
 - Metal5 straps over the core, asked for by the plan, are not built: the
   grid generator stops at the notch (runs/pd_metal5_grid.rst). The grid is
   Metal1 rails, TopMetal1 straps and Metal5 over each SRAM.
 - Protocol items without a rule yet (doc/design_review.rst, O-1 to O-4):
   re-enabling a transmit flow with frames in flight; one packet can be
   delivered twice after a reset of the receiving end.
+- Six mutants survive the bench: a clock-gate edge of one FIFO entry
+  (argued to change no output, not proved), a SKIP-only path of the
+  tracker's event block, the SYNC/SKIP resend timer, the table commit's
+  evaluation state, a replay candidate after the last try, and one ACK
+  holdoff bit (tb/README.rst).
 - The fast corner times the standard cells at -40 °C and the SRAMs by the
   kit's only fast view, at -55 °C.
 
