@@ -1,0 +1,24 @@
+#!/bin/bash
+# ----------------------------------------------------------------------------
+# xcheck.sh  Four-state run: no control output unknown after reset
+# ----------------------------------------------------------------------------
+# Usage: tools/xcheck.sh [rtl|NETLIST.v]   (from the repository root)
+
+set -euo pipefail
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+target=${1:-rtl}
+if [ "$target" = rtl ]; then
+    design=(-f rtl/files.f)
+else
+    design=("$target")
+fi
+
+# Registers start unknown; kit models for cells and macros
+poppy sim --seed 1 --timescale 1ns/1ps -DFUNCTIONAL -nospecify \
+    -v $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    -v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    -v $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+    -v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+    -v $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    -v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    "${design[@]}" tests/xcheck/xcheck_tb.sv --top xcheck_tb
