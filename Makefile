@@ -14,7 +14,7 @@ SDC     := $(wildcard constraints/*.sdc)
 COMMON  := flow/settings.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
-        model bench ci ci-place-checks equiv picture-routed signoff clean FORCE
+        model bench ci ci-place-checks equiv picture-routed signoff xcheck clean FORCE
 
 all: layout
 
@@ -116,6 +116,11 @@ $(BUILD)/placed/$(DESIGN).placed.v: $(BUILD)/4_4_repair_timing.odb scripts/write
 equiv: $(BUILD)/placed/$(DESIGN).placed.v
 	tools/equiv.sh $<
 
+# Four-state run after reset, on the RTL and on the final netlist
+xcheck: final
+	tools/xcheck.sh rtl
+	tools/xcheck.sh $(BUILD)/final/$(DESIGN).v
+
 # Whole sign-off: every stage to GDS, the sign-off command and the own checks
 # The route stage's gate stops at any global-route overflow. The frozen
 # netlist leaves a local overflow at the notch's inner corner, which the
@@ -124,6 +129,7 @@ equiv: $(BUILD)/placed/$(DESIGN).placed.v
 signoff:
 	ROUTE_ACCEPT_MISS=1 $(MAKE) backend
 	$(MAKE) backend-checks
+	$(MAKE) xcheck
 	$(MAKE) selftest-routed
 	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff-full
 

@@ -28,7 +28,8 @@ ROUTED_FAULTS   := $(sort $(CLOCK_CASES) $(HOLD_CASES) $(CHAIN_CASES) $(FLUSH_CA
 PLACE_CASES  := $(FLOORPLAN_CASES:%=selftest-floorplan-%) $(CI_DB_CASES:%=selftest-ci-%) \
                 $(CI_SDC_CASES:%=selftest-ci-%) selftest-latency-cut_through_slowed
 ROUTED_CASES := $(CLOCK_CASES:%=selftest-clock-%) $(HOLD_CASES:%=selftest-hold-%) \
-                $(CHAIN_CASES:%=selftest-chain-%) $(FLUSH_CASES:%=selftest-flush-%)
+                $(CHAIN_CASES:%=selftest-chain-%) $(FLUSH_CASES:%=selftest-flush-%) \
+                selftest-xcheck-output_floating
 
 .PHONY: selftest-place selftest-routed $(PLACE_CASES) $(ROUTED_CASES)
 
@@ -45,6 +46,7 @@ pattern.chain_link_skipped   := scan loads after
 pattern.lockup_removed       := without a lockup latch
 pattern.flush                := shifts through .*FAIL
 pattern.latency              := Assertion failed .*cut_latency_bound
+pattern.output_floating      := XCHECK unknown control output .*irq z
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -156,3 +158,15 @@ $(FLUSH_CASES:%=selftest-flush-%): selftest-flush-%: $(FAULT_ROUTED)/%.build
 	@$(EXPECT_FAIL) scan_flush $* $(FAULT_ROUTED)/$*/flush.log '$(pattern.flush)' \
 	    taskset -c $(FAULT_CPUS) tests/scan/run_flush.sh $(FAULT_ROUTED)/$*/$(DESIGN).v \
 	    $(FAULT_ROUTED)/$*/good_chains.log $(FAULT_ROUTED)/$*/flush
+
+# ----------------------------------------------------------------------------
+# Four-state run after reset
+# ----------------------------------------------------------------------------
+
+# The final netlist with the driver of irq cut: the output floats after reset.
+selftest-xcheck-output_floating:
+	@$(call require,build/jota_erb/final/jota_erb.v,xcheck)
+	@mkdir -p build/faults/xcheck
+	@sed 's/\.X(irq)/.X(irq_cut)/' build/jota_erb/final/jota_erb.v > build/faults/xcheck/bad.v
+	@$(EXPECT_FAIL) xcheck output_floating build/faults/xcheck/check.log '$(pattern.output_floating)' \
+	    tools/xcheck.sh build/faults/xcheck/bad.v
