@@ -36,6 +36,20 @@ save_stage 4_1_global_place
 # their trees.
 buffer_ports -inputs -outputs
 
+# Port nets
+# Later repairs may hang loads on a port's own net and leave the port with
+# no buffer, which sign-off's electrical check fails (rst_n in run
+# freeze_ackq); the nets between the ports and their buffers stay as built.
+# Clock ports are left to the tree builder.
+set clock_ports {core_clk fab_clk eth_rx_clk eth_tx_clk rio_clk}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    $net setDoNotTouch 1
+}
+
 # Electrical repair
 # Slew, capacitance and fanout (8 on IHP), scan_en's 10,000 loads among them.
 repair_design

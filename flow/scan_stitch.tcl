@@ -145,6 +145,8 @@ foreach domain $domains {
     foreach inst $sorted {
         set name [$inst getName]
         if {[dict exists $placed $name]} continue
+        # A second stage whose first stage comes later waits for it
+        if {[regsub {stage2} $name stage1 partner] && [dict exists $names $partner] && ![dict exists $placed $partner]} continue
         dict set placed $name 1
         lappend order [list $domain $inst]
         if {[regsub {stage1} $name stage2 partner] && [dict exists $names $partner] && ![dict exists $placed $partner]} {
