@@ -40,11 +40,12 @@ buffer_ports -inputs -outputs
 # Later repairs may hang loads on a port's own net and leave the port with
 # no buffer, which sign-off's electrical check fails (rst_n in run
 # freeze_ackq); the nets between the ports and their buffers stay as built.
-# Clock ports are left to the tree builder.
+# Clock ports are left to the tree builder and scan ports to the stitch.
 set clock_ports {core_clk fab_clk eth_rx_clk eth_tx_clk rio_clk}
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || $name in $clock_ports || [string match scan_* $name]} {
         continue
     }
     $net setDoNotTouch 1
