@@ -68,7 +68,7 @@ specification. The states are:
      - test=reorder (lost DATA, lost NAK, arrivals during a drain,
        sequence wrap with a gap each side, occupancy back to zero),
        test=reorder +seed=6, test=stress
-     - open (test=reorder +seed=6 fails on an RTL fault)
+     - passes (the RTL fault that test=reorder +seed=6 found is fixed)
    * - DR-4
      - A flow drains a repaired gap while an in-order frame of another
        flow arrives, so two writers interleave words in the RapidIO FIFO
@@ -80,7 +80,7 @@ specification. The states are:
        need about 4,000 cells of FIFO and was not taken.
      - test=reorder and test=reorder +seed=6 (two interleaved flows
        during a drain), the parser's latency assertion in every run
-     - open (test=reorder +seed=6)
+     - passes (test=reorder +seed=6 passes since the fix)
    * - DR-5
      - A one-word packet is ready in about 7 cycles, but the MAC's
        padding puts ``tlast`` and ``tuser`` at word 14, so its status is
@@ -100,7 +100,7 @@ specification. The states are:
        are ready.
      - test=outage (outage longer than try limit x timeout, reset in
        mid-traffic), test=reset (minimum-length resets)
-     - open (test=reset fails on an RTL fault)
+     - passes (the RTL fault that test=reset found is fixed)
    * - DR-7
      - Software disables a flow while the parser holds a
        read-modify-write of its entry, and the write-back undoes it. A
@@ -128,7 +128,7 @@ specification. The states are:
        100 µm, east to west. Sources only at their crossings with the
        block's TopMetal1 pins (doc/integration.rst, section 4).
      - signoff ir with those sources
-     - open (full sign-off run in progress)
+     - passes (sign-off ir: 0.05% on VDD, 0.04% on VSS at the feed points, run so_full3)
    * - R2-1
      - The SYNC after a sender's reset is lost, the receiver still
        acknowledges the old sequences, and those ACKs retire new DATA

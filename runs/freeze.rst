@@ -119,3 +119,43 @@ detailed router closed every overflowing gcell with no marker. The cause to
 try next is the pin spacing at that corner (a wider keep-out of pins
 around the inner corner in flow/floorplan.tcl); it was not run, and the
 overflow stays open.
+
+6. Third run after the stitch and port-net fixes
+================================================
+
+The sign-off run of freeze_ackq (so_full3) failed on two items:
+
+- crossings, ``reset/rst_n``: the chain ran from
+  ``u_rst_eth_rx.u_sync.stage1`` into a lockup latch, because its second
+  stage came first in the chain order and the first stage then ended its
+  domain's run;
+- electrical, ``port_buffers``: repair had hung loads on the net of
+  ``rst_n`` itself, beside its port buffer.
+
+The stitch now holds a second stage back until its first stage is placed,
+and placement keeps the nets between ports and their buffers (commits
+d372800 and f6012ce). ``ROUTE_ACCEPT_MISS=1 make backend`` rebuilt from
+placement (run freeze_ports).
+
+The table compares the runs of this record.
+
+=========================================  ============  ============
+Figure                                     freeze_ackq   freeze_ports
+=========================================  ============  ============
+Setup WNS, slow, func (ns)                 +0.640        +0.566
+Setup WNS, slow, shift (ns)                +16.38        +16.09
+Hold WNS, slow / typical / fast (ns)       +0.25 /       +0.24 /
+                                           +0.16 /       +0.14 /
+                                           +0.08         +0.09
+Global-route overflow                      452           445
+Router markers                             0             0
+Hold buffers                               0.80%         0.98%
+Skew, core_clk, slow (ns)                  0.285         0.311
+Insertion, core_clk, slow (ns)             1.496         1.733
+Insertion, fab_clk, slow (ns)              1.376         1.559
+core_clk and fab_clk apart, slow (ns)      0.072         0.086
+Sign-off crossings                         fail          pass
+Sign-off electrical                        fail          pass
+=========================================  ============  ============
+
+The four-state reset check (tools/xcheck.sh) passes on the final netlist.

@@ -1,0 +1,97 @@
+.. ----------------------------------------------------------------------------
+.. signoff.rst  Whole sign-off runs of the routed layouts
+.. ----------------------------------------------------------------------------
+
+=======================================
+Run record: whole sign-off of jota_erb
+=======================================
+
+1. Runs
+=======
+
+Four whole runs of ``signoff run signoff/jota_erb.toml`` were made on
+routed layouts. The table gives each run, its layout and its verdict.
+
+==========  ==============================  ==========================================
+Run         Layout                          Verdict
+==========  ==============================  ==========================================
+so_full1    pd_port_buffers (RTL before     stopped before its end; bench, gatesim
+            the bench fixes)                and crossings failed
+so_full3    freeze_ackq                     SIGNOFF FAIL: crossings, electrical
+so_full4    freeze_ports, in a separate     SIGNOFF PASS, lock not applicable (no
+            work tree                       locked copy beside that tree)
+so_full5    freeze_ports                    SIGNOFF PASS
+==========  ==============================  ==========================================
+
+so_full5 ran in the checkout of commit f6012ce with ``--record``, which
+wrote runs/signoff.csv. The kit's extra DRC rules were left out
+(``decks.extra_rules = false``), as a release of over 10,000 cells does.
+
+2. Failures and fixes
+=====================
+
+so_full3 failed on two items, both mended in the flow
+(runs/freeze.rst, section 6)::
+
+    FAIL  electrical   18 of 19 items passed
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: rst_n
+    FAIL  crossings    5 of 6 items passed
+          fail reset/rst_n: rst_n to u_rst_eth_rx.u_sync.stage1: stage 1 of 2
+          (u_rst_eth_rx.u_sync.stage1) must feed one flip-flop of its own clock
+          and nothing else, and feeds scan_lockup_11_9838, u_rst_eth_rx.u_sync.stage2
+
+The run before it (so_full2, stopped after its crossings check) failed on
+the ACK queue's counts, which the raw reset reached through an enable; the
+RTL fix is commit 0b82d61 (runs/freeze.rst, section 5).
+
+3. Verdict of so_full5
+======================
+
+The last lines of the run::
+
+    PASS  lvs          11 of 11 items passed, 1365 s
+    PASS  drc          3 of 3 items passed, 1484 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: bench_cycles=8029 bench_eth_words_per_kcycle=951 bench_cut_through_ns=212
+      synth_cells=44772 die_area_um2=6.2383e+06 core_area_um2=6.1525e+06
+      cell_area_um2=1.0973e+06 wire_length_um=4.3432e+06 power_mw=42.276
+      period_ns=8.333 setup_slack_ns=0.65638 hold_slack_ns=0.048981
+    SIGNOFF PASS jota_erb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Static IR at the 481 VDD and 494 VSS feed points under the chip's
+TopMetal2 straps is 0.04% on VDD and 0.06% on VSS (limit 3%).
+
+4. Worst paths
+==============
+
+The table gives the worst path of each report of so_full5 (OUT/timing),
+by mode, corner and check.
+
+=====  =======  =====  =======  ==========  ==================================================
+Mode   Corner   Check  Slack    Group       Path
+=====  =======  =====  =======  ==========  ==================================================
+func   slow     setup  +0.656   core_clk    u_retx.giveup_flow[2] to u_retx.beyond_later
+func   slow     hold   +0.202   eth_rx_clk  eth_rx_tkeep[1] to u_eth_rx_skid.main_data[33]
+func   typical  setup  +2.676   core_clk    u_window.u_bank3.read_data[22] to scan_lockup_9_8210
+func   typical  hold   +0.120   core_clk    u_rxparse.out_data_q[3] to u_reorder_ram.u_bank3.u_macro
+func   fast     setup  +3.219   core_clk    u_window.u_bank3.read_data[22] to scan_lockup_9_8210
+func   fast     hold   +0.049   core_clk    u_regs.stage_lo[10] to u_rxflow.u_ram.u_macro
+shift  slow     setup  +16.029  rio_clk     scan_lockup_9_8210 to u_rio_tx_out.data_q[1]
+shift  slow     hold   +0.202   eth_rx_clk  eth_rx_tkeep[1] to u_eth_rx_skid.main_data[33]
+shift  typical  setup  +17.098  rio_clk     scan_lockup_9_8210 to u_rio_tx_out.data_q[1]
+shift  typical  hold   +0.120   core_clk    u_rxparse.out_data_q[3] to u_reorder_ram.u_bank3.u_macro
+shift  fast     setup  +17.711  rio_clk     scan_lockup_9_8210 to u_rio_tx_out.data_q[1]
+shift  fast     hold   +0.049   core_clk    u_regs.stage_lo[10] to u_rxflow.u_ram.u_macro
+=====  =======  =====  =======  ==========  ==================================================
+
+Hold is thinnest into the SRAM inputs at the fast corner (+0.049 ns), as
+the block specification's known risks foretell.
+
+5. What was not run
+===================
+
+- ``make signoff`` was not run in one piece from a clean checkout. Its parts
+  ran one by one on the same build: ``make backend`` (with
+  ROUTE_ACCEPT_MISS=1), ``make backend-checks``, ``tools/xcheck.sh`` on the
+  RTL and the final netlist, ``make selftest-routed``, and the sign-off run.
+- The kit's extra DRC rules.

@@ -12,36 +12,43 @@ outline, five clocks, modes func and shift.
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at commit `dfe86af`
-and changed once after that, at `0b82d61`, for a reason from the sign-off
-crossings check (runs/freeze.rst, section 5). The figures below come from
-the layout of that RTL (flow run `freeze_ackq`, runs/freeze.rst) and from
-the whole sign-off run `so_full3` (runs/signoff.rst) of the same layout.
-What is open is listed under "Open items" and in signoff/pending.
+The whole sign-off run `so_full5` of the final layout ends in **SIGNOFF
+PASS** (runs/signoff.rst), and the project's own checks pass on the same
+layout. `make signoff` was not run in one piece from a clean checkout; its
+parts ran one by one on the same build (runs/signoff.rst, section 5).
+
+The RTL was frozen at commit `dfe86af` and changed once after that, at
+`0b82d61`, for a reason from the sign-off crossings check (runs/freeze.rst,
+section 5). The figures below come from the layout of that RTL built by the
+flow of commit `f6012ce` (flow run `freeze_ports`, runs/freeze.rst and
+runs/signoff.rst) and from the whole sign-off run `so_full5` of that layout
+(runs/signoff.rst). What is open is listed under "Open items".
 
 The following table gives each target of the block specification against
 the measured result.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 3% uncertainty | ≥ 0 ns | +0.640 ns (func), +16.38 ns (shift) | freeze_ackq, flow extraction |
-| Hold, slow / typical / fast, both modes, 50 ps | ≥ 0 ns | +0.25 / +0.16 / +0.08 ns | freeze_ackq, flow extraction |
-| Hold at the typical corner (hand-off figure) | ≥ 0 ns | +0.16 ns | freeze_ackq |
-| Hold buffers | < 8% of standard-cell area | 0.80% (689 cells, 8,816 µm²) | freeze_ackq, scripts/hold_buffers.tcl |
-| Skew within each domain | ≤ 0.6 ns | 0.285 ns (core_clk, slow), others ≤ 0.120 ns | freeze_ackq, scripts/clock_report.tcl |
-| Insertion, core_clk | ≤ 3.0 ns | 1.496 ns (slow) | freeze_ackq |
-| Insertion, other clocks | ≤ 2.7 ns | ≤ 1.376 ns (fab_clk, slow) | freeze_ackq |
-| core_clk and fab_clk insertion apart | ≤ 0.3 ns | 0.072 ns (slow) | freeze_ackq |
-| Static IR drop per rail | ≤ 3% | see sign-off record | runs/signoff.rst |
-| Scan chains | 12, within 10% | 12 chains of 870 to 871 flops, 4 lockup latches | freeze_ackq, scripts/chain_report.tcl |
+| Setup, slow corner, 5% OCV, 3% uncertainty | ≥ 0 ns | +0.656 ns (func), +16.03 ns (shift) | so_full5 slack |
+| Hold, slow / typical / fast, both modes, 50 ps | ≥ 0 ns | +0.202 / +0.120 / +0.049 ns | so_full5 slack |
+| Hold at the typical corner (hand-off figure) | ≥ 0 ns | +0.120 ns | so_full5 slack |
+| Hold buffers | < 8% of standard-cell area | 0.98% (832 cells, 10,761 µm²) | freeze_ports, scripts/hold_buffers.tcl |
+| Skew within each domain | ≤ 0.6 ns | 0.311 ns (core_clk, slow), others ≤ 0.109 ns | freeze_ports, scripts/clock_report.tcl |
+| Insertion, core_clk | ≤ 3.0 ns | 1.733 ns (slow) | freeze_ports |
+| Insertion, other clocks | ≤ 2.7 ns | ≤ 1.559 ns (fab_clk, slow) | freeze_ports |
+| core_clk and fab_clk insertion apart | ≤ 0.3 ns | 0.086 ns (slow) | freeze_ports |
+| Static IR drop per rail | ≤ 3% | 0.04% (VDD), 0.06% (VSS) at the chip's TopMetal2 feed points | so_full5 ir |
+| Scan chains | 12, within 10% | 12 chains of 870 to 871 flops, 4 lockup latches | freeze_ports, scripts/chain_report.tcl |
 | Throughput | ≥ 950 words per 1000 core cycles | 951 | bench test=saturate |
 | Cut-through latency | ≤ 13 core cycles | asserted in RTL on every cut-through frame; 212 ns at the ports | bench test=frames |
-| Coverage, lines and branches | ≥ 90% each | pass | so_full3 coverage |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 | mut2, so_full3 |
-| Utilization at the floorplan | 52% | 51.9% | freeze_ackq |
-| Instances | about 31,000 | 44,782 standard cells + 10 macros (N_TRACK 16) | synthesis of freeze_ackq |
-| Router markers, antennas | 0 | 0, 0 | freeze_ackq |
-| Global-route overflow before detailed routing | 0 | 452 (open), at the notch's inner corner | freeze_ackq |
+| Coverage, lines and branches | ≥ 90% each | pass | so_full5 coverage |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 | mut2, so_full5 |
+| Utilization at the floorplan | 52% | 51.9% | freeze_ports |
+| Instances | about 31,000 | 44,772 standard cells + 10 macros (N_TRACK 16) | so_full5 (synth_cells) |
+| Router markers, antennas | 0 | 0, 0 | freeze_ports, so_full5 routing and antenna |
+| DRC, LVS | no marker | pass (kit's main deck; extra rules left out as at a release) | so_full5 |
+| Power, workload run | | 42.3 mW | so_full5 power |
+| Global-route overflow before detailed routing | 0 | 445 (open), at the notch's inner corner | freeze_ports |
 
 ## Sizing
 
@@ -89,11 +96,11 @@ restart from the first whose inputs changed by content.
 
 ## Open items
 
-- Global-route overflow of 452 before detailed routing, local to the
+- Global-route overflow of 445 before detailed routing, local to the
   notch's inner corner where both RapidIO pin rows and three clock trunks
   meet (runs/freeze.rst); the detailed router closes it with no marker, and
   `make signoff` lets the route stage go on past its gate.
-- Instance count 44,782 against about 31,000 (section Sizing).
+- Instance count 44,772 against about 31,000 (section Sizing).
 - Metal5 straps over the core, asked for by the plan, are not built: the
   grid generator stops at the notch (runs/pd_metal5_grid.rst). The grid is
   Metal1 rails, TopMetal1 straps and Metal5 over each SRAM.
