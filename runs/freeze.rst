@@ -2,9 +2,9 @@
 .. freeze.rst  Layout of the frozen RTL
 .. ----------------------------------------------------------------------------
 
-==================================
+====================================
 Run record: layout of the frozen RTL
-==================================
+====================================
 
 1. Run
 ======

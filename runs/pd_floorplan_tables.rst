@@ -2,9 +2,9 @@
 .. pd_floorplan_tables.rst  Flow-table placement and global-route overflow
 .. ----------------------------------------------------------------------------
 
-================================================
+=================================================
 Run record: flow tables and global-route overflow
-================================================
+=================================================
 
 1. Cause
 ========

@@ -17,7 +17,7 @@ names, entry layouts and unit interfaces are those of spec/units.rst.
 ``jota_erb`` holds only instances, the OR of the units' ``stat_event``
 and ``irq_event`` vectors, and the tie of ``scan_out`` to zero. Scan
 chains are inserted after placement, so ``scan_in`` has no load in the
-RTL. The parameter ``N_TRACK`` (default 24) is passed to ``erb_retx``
+RTL. The parameter ``N_TRACK`` (16 at the top) is passed to ``erb_retx``
 and ``erb_reorder``.
 
 The four stream paths are built as follows:
@@ -31,13 +31,13 @@ eth_rx      u_eth_rx_skid    u_eth_rx_fifo     {last, user,      38
                                                keep, data}
 eth_tx      u_eth_tx_out     u_eth_tx_fifo     {last, keep,      37
                                                data}
-rio_tx      u_rio_tx_out     u_rio_tx_fifo     {last, user, tid, 46
-                                               keep, data}
+rio_tx      u_rio_tx_out     u_rio_tx_fifo     {last, user,      46
+                                               tid, keep,
+                                               data}
 ==========  ===============  ================  ================  =========
 
-``u_rio_tx_fifo`` is the only FIFO with HOLD = 1. The parser has no
-keep input, so the keep bits of ``u_eth_rx_fifo`` have no load and
-synthesis removes their storage.
+``u_rio_tx_fifo`` is the only FIFO with HOLD = 1. The parser reads the
+keep bits of ``u_eth_rx_fifo`` for its length check.
 
 1.2 Port opening after reset
 ----------------------------
@@ -313,8 +313,9 @@ afifo_tb           write and read periods 4/8.333, 8.333/4, 12.8/8.333,   16 of
                    where the faster side is never stalled
 regs_tb            accesses presented from reset on, ``ahb_hreadyout``    pass
                    low during reset, reset values, zero wait states,
-                   write then read bypass, ERROR responses, INIT_DONE, commits under both
-                   ownership rules, lock wait, staging, counters and
+                   write then read bypass, ERROR responses, INIT_DONE,
+                   commits under both ownership rules, lock wait,
+                   staging, counters and
                    clear, IRQ on both core phases with W1C
 flowtab_tb         clear, priority, read after write, masked writes,      pass
                    commit blocking, commits with the flow enabled and

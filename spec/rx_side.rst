@@ -365,7 +365,7 @@ its timeout. Such a frame is not counted in any statistic.
 5.1 Slots
 ---------
 
-``N_TRACK`` slots (16 to 28, default 24) each own a fixed region of 72
+``N_TRACK`` slots (16 to 28; the top sets 16) each own a fixed region of 72
 words of the reorder ring, starting at word 72 i. A payload of at most
 276 bytes takes at most 69 words. Each slot carries the tags below.
 

@@ -166,7 +166,7 @@ committed, so nothing needs to be returned.
 ---------
 
 The ports of ``erb_retx`` are listed below by interface. Parameter
-``N_TRACK`` (default 24, 16 to 28) sets the number of descriptors.
+``N_TRACK`` (16 to 28; 24 is the module default and the top sets 16) sets the number of descriptors.
 
 =====================  =====  ===  =============================================
 Signal                 Width  Dir  Meaning
