@@ -48,4 +48,5 @@ The present grid stays: Metal1 rails, TopMetal1 straps joined to every
 rail by via stacks every 48 um, and Metal5 straps over the SRAMs only.
 Static IR at sign-off, with ``power.sources`` at the TopMetal2 crossings
 (scripts/power_sources.tcl), decides whether it is enough for the 3% per
-rail limit. That run is the lead's and has not been made here.
+rail limit. That run was not part of this record; the whole sign-off run
+so_full5 reads 0.04% on VDD and 0.06% on VSS (runs/signoff.rst).

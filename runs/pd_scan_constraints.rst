@@ -65,4 +65,5 @@ pd_port_buffers       signoff slack group     +0.375 ns
 4. Not checked
 ==============
 
-The whole sign-off is the lead's. The early run judges no slack.
+The whole sign-off was not run for this record (see runs/signoff.rst).
+The early run judges no slack.

@@ -127,6 +127,6 @@ restart from the first whose inputs changed by content.
 | flow/ | the layout stages, one Tcl file a stage |
 | scripts/ | own checks and views |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
-| signoff/ | sign-off configuration, locked limits, feed points, pending list |
+| signoff/ | sign-off configuration, locked limits, feed points |
 | spec/, doc/ | block specification, unit specifications, plan, integration notes, interface, design review |
 | runs/ | run table and run records |
