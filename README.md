@@ -40,7 +40,7 @@ the measured result.
 | Static IR drop per rail | ≤ 3% | 0.04% (VDD), 0.06% (VSS) at the chip's TopMetal2 feed points | so_full5 ir |
 | Scan chains | 12, within 10% | 12 chains of 870 to 871 flops, 4 lockup latches | freeze_ports, scripts/chain_report.tcl |
 | Throughput | ≥ 950 words per 1000 core cycles | 951 | bench test=saturate |
-| Cut-through latency | ≤ 13 core cycles | asserted in RTL on every cut-through frame; 212 ns at the ports | bench test=frames |
+| Cut-through latency | ≤ 13 core cycles | RTL assertion on every cut-through frame, live in the four-state simulator (tools/sim.sh) and in the self test; 212 ns port to port, FIFO crossings included | bench test=frames |
 | Coverage, lines and branches | ≥ 90% each | pass | so_full5 coverage |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 | mut2, so_full5 |
 | Utilization at the floorplan | 52% | 51.9% | freeze_ports |
