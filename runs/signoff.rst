@@ -87,7 +87,17 @@ shift  fast     hold   +0.049   core_clk    u_regs.stage_lo[10] to u_rxflow.u_ra
 Hold is thinnest into the SRAM inputs at the fast corner (+0.049 ns), as
 the block specification's known risks foretell.
 
-5. What was not run
+5. Continuous integration
+=========================
+
+``make ci`` ran end to end on the build of this record at commit 6276f2e
+and passed: lock, design, bench, coverage and mutants through sign-off,
+placed-design checks in both modes, the floorplan check (77 checks), the
+seven placed-level self tests, equivalence of the placed netlist to the
+RTL, and the early sign-off on the stitched placement. The stages were
+already built, so the run does not give CI's time from a clean build.
+
+6. What was not run
 ===================
 
 - ``make signoff`` was not run in one piece from a clean checkout. Its parts
