@@ -15,7 +15,7 @@ outline, five clocks, modes func and shift.
 The whole sign-off run `so_full5` of the final layout ends in **SIGNOFF
 PASS** (runs/signoff.rst), and the project's own checks pass on the same
 layout. `make signoff` was not run in one piece from a clean checkout; its
-parts ran one by one on the same build (runs/signoff.rst, section 5).
+parts ran one by one on the same build (runs/signoff.rst, section 6).
 
 The RTL was frozen at commit `dfe86af` and changed once after that, at
 `0b82d61`, for a reason from the sign-off crossings check (runs/freeze.rst,
