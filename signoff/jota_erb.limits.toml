@@ -74,3 +74,9 @@ against = "pin"
 [[goal]]
 figure = "bench_eth_words_per_kcycle"
 min = 950
+
+# Outline, fixed at RTL freeze: an L whose bounding box is 2,405.76 x 2,593.08 um
+# (6,238,328 um2), the south-east quarter cut out for the RapidIO PCS.
+[[goal]]
+figure = "die_area_um2"
+max = 6238400

@@ -84,10 +84,3 @@ reason = "FIFO entries, read only after the synchronized write pointer shows the
 # 10,000 cells leaves them out too.
 [decks]
 extra_rules = false
-
-# Outline
-# Fixed from the netlist of the frozen RTL: a bounding box of 2,405.76 x
-# 2,593.08 um with the south-east quarter cut out.
-[[goal]]
-figure = "die_area_um2"
-max = 6238400
