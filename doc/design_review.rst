@@ -128,7 +128,7 @@ specification. The states are:
        100 µm, east to west. Sources only at their crossings with the
        block's TopMetal1 pins (doc/integration.rst, section 4).
      - signoff ir with those sources
-     - passes (sign-off ir: 0.05% on VDD, 0.04% on VSS at the feed points, run so_full3)
+     - passes (sign-off ir: 0.04% on VDD, 0.06% on VSS at the feed points, run so_full5)
    * - R2-1
      - The SYNC after a sender's reset is lost, the receiver still
        acknowledges the old sequences, and those ACKs retire new DATA
@@ -309,11 +309,10 @@ specification. The states are:
 
 The bench run ``test=reset`` also checks the reset rules of the
 specification (section 3): resets of exactly 66.7 ns, and a transfer on
-every port in the first cycle after reset. It fails because
-``ahb_hreadyout`` is high while the fab_clk domain is in reset, where
-the specification requires it low. ``test=reorder +seed=6`` fails
-because a DATA frame is passed over while a replay is pending. Both
-faults are in the RTL and are being fixed.
+every port in the first cycle after reset. Both bench runs that failed
+during the review, ``test=reset`` (``ahb_hreadyout`` high while the
+fab_clk domain was in reset) and ``test=reorder +seed=6`` (a DATA frame
+passed over while a replay was pending), pass since their RTL fixes.
 
-Static IR (DR-9), DRC and LVS are judged by the full sign-off run, which
-is in progress. Their state is open until it passes.
+Static IR (DR-9), DRC and LVS are judged by the whole sign-off run
+(runs/signoff.rst), where they pass.
