@@ -14,7 +14,7 @@ SDC     := $(wildcard constraints/*.sdc)
 COMMON  := flow/settings.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
-        model bench ci ci-place-checks equiv picture-routed signoff xcheck clean FORCE
+        model bench ci ci-verify ci-layout ci-place-checks equiv picture-routed signoff xcheck clean FORCE
 
 all: layout
 
@@ -134,9 +134,17 @@ signoff:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff-full
 
 # Continuous integration: sources, bench, coverage and mutants through
-# sign-off, then the flow through placement with its checks
+# sign-off, side by side with the flow through placement and its checks.
+# The two halves share no file, so they run as two jobs.
 ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j2 ci-verify ci-layout; \
+	echo "ci: $$(( $$(date +%s) - start )) s"
+
+ci-verify:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+
+ci-layout:
 	$(MAKE) place
 	$(MAKE) ci-place-checks
 	$(MAKE) check-floorplan
