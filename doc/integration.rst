@@ -184,9 +184,12 @@ and the software:
   the reset and whose ACK was lost can be delivered once more on
   ``rio_tx``. The RapidIO transport neighbor must tolerate it, or the
   system avoids resets under traffic.
-- Software sets a TX_FLOW_ENABLE bit again only after the flow has
-  drained, shown by a commit to the flow entry's next sequence that
-  takes. With frames still in flight the new SYNC moves the far receiver
-  past them.
+- Clearing a TX_FLOW_ENABLE bit gives up the flow's frames in flight,
+  counted in GIVE_UPS. To stop a flow with as little loss as the link
+  allows, the RapidIO side stops sending on it, and software clears the
+  bit at least TRY_LIMIT x TIMEOUT ticks (16,000 core cycles, 133 µs,
+  at the reset values) after the flow's last packet. A frame still in
+  flight then, for example one whose replays were delayed by NAKs, is
+  given up and counted.
 - Software changes ETHERTYPE and SRC_MAC only with CONTROL.TX_ENABLE
   and RX_ENABLE clear.

@@ -279,8 +279,9 @@ Access follows these rules:
 - Until STATUS.INIT_DONE is 1, flow-table accesses wait.
 
 To program a flow, software writes +0 and then +4 of the entry. To set
-a new starting sequence it first disables the flow and waits until its
-frames have drained.
+a new starting sequence it first clears the flow's TX_FLOW_ENABLE bit,
+which gives up the flow's frames in flight (section 6.1), and repeats
+the commit until its unit fields read back as written.
 
 4.4 Interrupt
 -------------
@@ -294,7 +295,8 @@ bit at the next fab_clk edge.
 ===  ==============  ==========================================================
 Bit  Name            Set when
 ===  ==============  ==========================================================
-0    GIVE_UP         a descriptor is retired at the try limit
+0    GIVE_UP         a descriptor is given up, at the try limit or because its
+                     flow's TX_FLOW_ENABLE bit was cleared
 1    HEADER_ERROR    a received frame fails a header check
 2    SLOT_DROP       DATA for the slot path is dropped for want of a slot
 3    OVERSIZE_DROP   a RapidIO packet over 276 bytes is dropped
@@ -315,7 +317,8 @@ n    Name             Counts
 0    TX_FRAMES        DATA frames sent for the first time
 1    TX_WORDS         words sent on eth_tx, all frame types
 2    RETRANSMITS      DATA frames sent again after a NAK or a timeout
-3    TIMEOUTS         descriptor timer expiries, those ending in a give-up included
+3    TIMEOUTS         descriptor timer expiries, those ending in a give-up at the try
+                      limit included
 4    TX_NAKS          NAK frames sent
 5    TX_ACKS          ACK frames sent
 6    RX_NAKS          NAK frames accepted, also those ignored (SYNC open, quiet time)
@@ -327,7 +330,8 @@ n    Name             Counts
                       unsynchronized flow
 12   GAPS             gaps detected, a NAK scheduled
 13   SLOT_DROPS       DATA for the slot path dropped for want of a slot
-14   GIVE_UPS         descriptors retired at the try limit
+14   GIVE_UPS         descriptors given up, at the try limit or because their flow's
+                      TX_FLOW_ENABLE bit was cleared
 15   OVERSIZE_DROPS   RapidIO packets over 276 bytes dropped
 16   SYNC_SKIPPED     frames skipped by SYNC or SKIP, the sum of the forward jumps
                       (0 for one that finds the flow unsynchronized)
@@ -397,6 +401,17 @@ takes the new sequence instead. A give-up opens no SYNC. While the SKIP
 is open, no new DATA of the flow is sent, replays go out, and ACK and
 NAK of the flow are honoured.
 
+Clearing a flow's TX_FLOW_ENABLE bit gives up its frames in flight,
+and those of packets that it takes after the clear. Each is given up
+within one scan of the descriptors (16 core cycles with ``N_TRACK`` =
+16, longer only while other flows' give-ups or SKIP refreshes run),
+counted (GIVE_UPS, IRQ_STATUS bit 0) and followed by no SKIP. A frame
+already being sent on ``eth_tx`` is sent whole. The flow's next DATA
+after the bit is set again opens a SYNC with the flow's next sequence,
+and its commit waits until the flow has nothing in flight, so the SYNC
+moves the far receiver past the frames given up and never past a frame
+still tracked.
+
 A received SYNC sets the flow's expected sequence, marks the flow
 synchronized, frees its slots and is answered by a REPLY with the same
 sequence. A received SKIP moves the expected sequence forward only,
@@ -418,8 +433,11 @@ flow's next DATA carries the sequence the dropped packet would have had.
 Every accepted packet is sent once as DATA. It is sent again after a
 NAK for its sequence or a timeout, until an ACK covers it or its tries
 (the first send and each timeout) reach TRY_LIMIT and it is given up. A
-given-up packet is lost, counted (GIVE_UPS) and followed by a SKIP. An oversized packet is discarded
-without a frame (OVERSIZE_DROPS).
+given-up packet is lost, counted (GIVE_UPS) and followed by a SKIP. A
+packet of a flow whose TX_FLOW_ENABLE bit is cleared while it is in
+flight is given up and counted the same way, with no SKIP (section
+6.1). An oversized packet is discarded without a frame
+(OVERSIZE_DROPS).
 
 6.4 Receive outcomes
 --------------------
@@ -512,14 +530,20 @@ IRQ_STATUS write of 1 and a new event       The bit stays set. The new event is 
 of that bit in the same cycle
 Write and a read of the same register       The read returns the value written.
 in consecutive transfers
-TX_FLOW_ENABLE bit or TX_ENABLE cleared     A packet is judged by the enables at its first word. Packets
-with packets of the flow in flight          already taken are sent and tracked to the end. Later packets of
-                                            the flow are discarded (DISABLED_DROP).
-TX_FLOW_ENABLE bit set again                The flow's next DATA is preceded by a SYNC. With descriptors of
-                                            the flow still in flight the SYNC moves the receiver past them,
-                                            and their outcome is not specified (doc/design_review.rst,
-                                            O-1). Software sets the bit again only after a commit to the
-                                            entry's unit fields has taken, which shows the flow drained.
+TX_ENABLE cleared with packets in flight    A packet is judged by the enables at its first word. Packets
+                                            already taken are sent and tracked to the end. Later packets
+                                            are discarded (DISABLED_DROP).
+TX_FLOW_ENABLE bit cleared with packets     A packet is judged by the enables at its first word. Later
+of the flow in flight                       packets of the flow are discarded (DISABLED_DROP). Every frame
+                                            of the flow in flight, and every packet already taken, is given
+                                            up (GIVE_UPS) with no SKIP, within one scan of the descriptors.
+                                            A frame already being sent is sent whole.
+TX_FLOW_ENABLE bit set again                The flow's next DATA is preceded by a SYNC with its sequence,
+                                            the flow's next one. Its commit waits until the flow's frames
+                                            are given up, however briefly the bit was clear, so the SYNC
+                                            moves the receiver past those frames only. An ACK, NAK or
+                                            REPLY from before the clear retires or closes nothing sent
+                                            after it.
 RXFLOW ENABLE cleared with slots held       Later DATA, SYNC and SKIP of the flow are header errors. Held
                                             slots stay, and EXPECTED cannot be rewritten, until the flow
                                             is enabled again and a SYNC, a SKIP or the repair of its gap

@@ -374,6 +374,10 @@ The tracker acts on these events:
   given up instead of replayed. It is retired and counted (TIMEOUTS,
   GIVE_UPS, IRQ_STATUS bit 0), and its flow gets a SKIP (section 7.4).
   Without NAKs a frame is therefore sent TRY_LIMIT times.
+- A descriptor whose flow's TX_FLOW_ENABLE bit has been cleared since
+  its commit is given up when the scan visits it, with no SKIP
+  (section 7.4). It is retired and counted (GIVE_UPS, IRQ_STATUS
+  bit 0), but not in TIMEOUTS.
 
 Replays go before new frames. New frames leave in ring order, so the
 frames of one flow leave in sequence order. A tick is one pulse every
@@ -391,8 +395,9 @@ ticks until a REPLY that closes it arrives.
 
 - SYNC. A flow is unsynchronized after reset and while its
   TX_FLOW_ENABLE bit is clear. Its next committed DATA opens a SYNC
-  entry carrying that DATA's sequence, and the commit waits while the
-  table is full. While the SYNC entry is open, no DATA of the flow is
+  entry carrying that DATA's sequence. The commit waits while the table
+  is full and while the flow still has a valid descriptor. While the
+  SYNC entry is open, no DATA of the flow is
   sent, new or replayed, and ACK and NAK frames of the flow are ignored.
   A REPLY with the same flow and sequence closes the entry. Held DATA
   cannot reach the receiver before a SYNC copy that would move it back,
@@ -425,11 +430,41 @@ ticks until a REPLY that closes it arrives.
   control-frame queue included, is shorter than the quiet time
   (doc/integration.rst, section 7).
 
-A flow whose TX_FLOW_ENABLE bit is cleared and set again while its
-descriptors are still in flight opens a SYNC with the new frame's
-sequence, which moves the receiver past the older frames. No rule
-covers this case yet (doc/design_review.rst, O-1), so software
-re-enables a flow only after its descriptors have drained.
+- Disable. Clearing a flow's TX_FLOW_ENABLE bit gives up its frames in
+  flight. Every valid descriptor of the flow, and every one committed
+  while the bit is clear, is given up when the timeout scan visits it,
+  within one scan round (``N_TRACK`` core cycles, longer only while
+  give-ups or SKIP refreshes of other flows run). Each is counted
+  (GIVE_UPS, IRQ_STATUS bit 0), its descriptor and window space are
+  freed as after an ACK, and no SKIP is opened for it. A frame already
+  being read out is sent whole. The flow is unsynchronized, so its
+  next committed DATA opens a SYNC with the flow's next sequence, and
+  that commit waits until the flow has no valid descriptor. The SYNC
+  therefore never moves the receiver past a frame that is still
+  tracked, however briefly the bit was clear. An ACK, NAK or REPLY
+  from before the disable retires or closes nothing opened after it,
+  because the sequence runs on: such an ACK covers only sequences
+  before the SYNC's, a NAK names a sequence no descriptor holds, and a
+  REPLY carries an older sequence than the SYNC's, or, for a SKIP
+  refreshed to the next sequence, one that the receiver has already
+  reached. No quiet time is needed, unlike after reset.
+
+Giving the frames up at the disable, rather than letting the new SYNC
+wait until they drain, follows from these rules:
+
+- A disabled flow's new packets are already discarded (section 7.2),
+  and a disabled flow now holds no descriptor and no window space
+  either, so software can rewrite the next sequence right after the
+  disable under the ownership rule of section 7.7.
+- Descriptors and window space are shared by all flows in ring order.
+  Frames that wait to drain keep them until an ACK or the try limit
+  (TRY_LIMIT x TIMEOUT ticks, 16,000 core cycles at the reset values),
+  and the encapsulator, which commits in order, would hold every
+  flow's packets behind the waiting SYNC.
+- The SYNC with the next sequence already moves the receiver past every
+  frame given up, so a SKIP would add nothing. The losses are counted
+  like those of the try limit, and the receiver counts the frames it
+  skipped (SYNC_SKIPPED).
 
 7.5 Transmit arbiter (u_txsend)
 -------------------------------
@@ -585,6 +620,8 @@ DATA during a SYNC entry         new and replayed DATA held until the REPLY     
 New DATA during a SKIP entry     held until the REPLY, replays sent                none
 Timer expiry                     frame replayed                                    TIMEOUTS, RETRANSMITS
 Try count reaches TRY_LIMIT      descriptor retired, SKIP entry                    GIVE_UPS, bit 0
+TX_FLOW_ENABLE bit cleared       the flow's descriptors retired, no SKIP           GIVE_UPS, bit 0
+SYNC commit, flow still tracked  the commit waits for the give-ups                 none
 Quiet time after reset           no SYNC or SKIP sent, ACK, NAK, REPLY dropped     RX_ACKS or RX_NAKS
 Sequence wrap                    modular compare over 2^16, window 2^15            none
 Ethernet transmit FIFO full      words wait in the arbiter, frames stay whole      none

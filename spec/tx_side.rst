@@ -257,8 +257,9 @@ rules are:
 ----------
 
 ``commit_ready`` is high when no give-up or SKIP refresh is in progress and the flow is
-synced, already has a SYNC table entry, or the table has a free entry.
-These checks are registered. ``commit_flow`` is stable for at least
+synced, already has a SYNC table entry, or the table has a free entry,
+and when the flow is synced or has no valid descriptor. These checks
+are registered. ``commit_flow`` is stable for at least
 seven cycles before ``commit_valid`` rises, and the cycle after a give-up
 is excluded, so no registered check is stale. An entry that a REPLY
 closes in the cycle of the check does not count as open, so a commit in
@@ -266,9 +267,11 @@ the next cycle is not held behind an entry that no longer exists. At
 the commit:
 
 - if the flow is not synced, a SYNC entry with the frame's sequence is
-  written (over the flow's entry if it has one, else into a free entry),
-  the flow becomes synced, and every valid descriptor of the flow gets
-  ``held`` and ``sync_held``;
+  written (over the flow's entry if it has one, else into a free entry)
+  and the flow becomes synced. The flow has no valid descriptor then,
+  because its older descriptors were given up (section 3.6) before the
+  commit was allowed. An assertion (``sync_commit_flow_idle``) checks
+  this in simulation;
 - the descriptor gets ``held`` if the flow got a SYNC entry now, or has
   an open SYNC or SKIP entry whose REPLY does not close it in this cycle;
 - the descriptor gets ``sync_held`` if the flow got a SYNC entry now, or
@@ -278,7 +281,9 @@ the commit:
 
 A flow is synced from its first committed DATA until reset, or until its
 ``cfg_tx_flow_enable`` bit is clear (the bit is cleared in every cycle
-in which the flow is disabled). A give-up leaves the flow synced.
+in which the flow is disabled). A give-up leaves the flow synced. A
+commit while the flow's bit is clear opens a SYNC entry but leaves the
+flow unsynced, so its descriptor is given up by the scan.
 
 3.5 Acknowledgment events
 -------------------------
@@ -319,6 +324,20 @@ try (TIMEOUTS). One with ``cfg_try_limit`` tries or more is given up
 entry or a free one exists; otherwise it stays expired until a later
 round. Without NAKs a descriptor is therefore sent ``cfg_try_limit``
 times before it is given up.
+
+The scan also gives up every valid descriptor of a flow that is not
+synced, that is of a flow whose ``cfg_tx_flow_enable`` bit was cleared
+since the commit. Such a descriptor is retired when the scan visits it
+and no give-up or refresh is in progress, counted in GIVE_UPS and
+``irq_event[0]`` (not in TIMEOUTS), and gets no SKIP and no table
+access. Expiry and try count do not matter. The synced bit of the
+descriptor that the scan visits next is looked up one cycle ahead
+(``scan_unsynced``), from the descriptor's flow and the synced vector,
+so the 256-way select stays off the scan's own path. A descriptor
+committed in that cycle counts as synced until the next round, and a
+flow disabled in that cycle is caught in the next round. The commit
+rule of section 3.4 does not depend on the timing, because a SYNC
+commit waits until the flow has no valid descriptor.
 
 A give-up takes eight cycles and more, and commits wait meanwhile:
 
@@ -560,6 +579,17 @@ reset                    no SYNC and no ACK, NAK or REPLY for one SYNC
 - A flow's synced bit is cleared in every cycle in which the flow is
   disabled. This has the same effect as clearing it when the enable
   rises, without a second 256-bit register.
+- Frames of a flow in flight when its enable is cleared are given up
+  by the scan, one per cycle, rather than all in the cycle of the
+  disable. Giving them up at once would need the enable bit of every
+  descriptor's flow (``N_TRACK`` selects of 256 bits) and a GIVE_UPS
+  increment of more than one. The commit of the flow's next SYNC waits
+  for the scan instead, so the rule holds for a disable of one cycle.
+  Before this rule the flow's old descriptors stayed tracked behind the
+  new SYNC, which moved the receiver past them. Since then a sent
+  descriptor never meets an open SYNC, so ``sync_held`` is set only on
+  unsent descriptors, which also have ``held``. The replay gate on
+  ``sync_held`` stays as the guard of the SYNC rule.
 - The forwarding of the written-back sequence to the next packet of the
   same flow is done by request order on p0 (write-back granted before
   the next lookup) and the flow table's read after write.
@@ -601,9 +631,11 @@ word gap appears inside a frame in any test.
 
 Every bench test also checks that no DATA of a flow leaves while its
 SYNC is unanswered, that no new DATA leaves while its SKIP is
-unanswered, that no packet is delivered twice, and that the packets
-delivered plus those skipped by SYNC or SKIP equal the packets accepted,
-with the skipped ones equal to GIVE_UPS. The tests below cover the rules
+unanswered, that no packet is delivered twice, that no descriptor is
+taken for sending after its give-up, and that the packets delivered plus
+those skipped by SYNC or SKIP equal the packets accepted, with the
+skipped ones plus the given-up ones that were delivered before their
+give-up equal to GIVE_UPS. The tests below cover the rules
 of sections 3.5 to 3.10, and each fails on the tracker without them.
 
 ============  ==============================================================
@@ -613,8 +645,12 @@ outage        a frame gives up while a later frame, lost twice, is still
               tracked, and new packets follow before the REPLY
 skiphold      new packets are committed but unsent when a frame gives up
 syncreplay    a flow is disabled and enabled again while delivered frames
-              wait for lost ACKs, and their timeout replays meet the new
-              SYNC
+              wait for lost ACKs; they are given up at the disable and
+              never replayed, and the new SYNC carries the next sequence
+disable       a flow is disabled for two cycles with six frames in flight
+              (one lost, two held by the receiver, two taken by the
+              arbiter and one unsent); all six are given up with no SKIP,
+              the SYNC moves the receiver past them, and the flow resumes
 reset         reset after traffic, with REPLY, ACK and NAK events from
               before the reset arriving in the quiet time
 naktries      three NAKs for a frame lost on every copy
