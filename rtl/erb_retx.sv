@@ -330,7 +330,7 @@ module erb_retx #(
   logic       commit_hold;
   logic       commit_sync_hold;
   logic [RESYNC_ENTRIES-1:0] commit_entry_match;
-  logic [N_TRACK-1:0]        commit_desc_match;
+  logic [N_TRACK-1:0]        commit_tracked;
   logic       commit_allowed;
   logic [2:0] commit_slot;
   logic       commit_fire;
@@ -339,11 +339,20 @@ module erb_retx #(
   // The table checks for the commit are registered. The flow of a waiting
   // commit is stable for at least seven cycles before commit_valid rises,
   // and the cycle after a give-up is excluded, so a check is never stale.
+  // A commit that opens a SYNC waits until the flow has no valid
+  // descriptor, so the SYNC's sequence never jumps past a frame in flight.
+  // The scan gives such descriptors up within a round (flow not synced).
   // An entry that a REPLY closes in this cycle no longer counts, or a commit
   // in the next cycle would hold its frame behind an entry that is gone.
   logic [RESYNC_ENTRIES-1:0] commit_entry_open;
 
   assign commit_entry_open = commit_entry_hit & ~reply_hit;
+
+  always_comb begin
+    for (int i = 0; i < N_TRACK; i++) begin
+      commit_tracked[i] = desc_valid[i] & (desc_flow[i] == commit_flow);
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -351,7 +360,6 @@ module erb_retx #(
       commit_hold <= 1'b0;
       commit_sync_hold <= 1'b0;
       commit_entry_match <= '0;
-      commit_desc_match <= '0;
       commit_allowed <= 1'b0;
       commit_slot <= '0;
     end else begin
@@ -360,10 +368,8 @@ module erb_retx #(
       commit_hold <= ~synced[commit_flow] | (|commit_entry_open);
       commit_sync_hold <= ~synced[commit_flow] | (|(commit_entry_open & ~resync_skip));
       commit_entry_match <= commit_entry_open;
-      for (int i = 0; i < N_TRACK; i++) begin
-        commit_desc_match[i] <= desc_flow[i] == commit_flow;
-      end
-      commit_allowed <= (giveup_state == GIVEUP_IDLE) & ~giveup_start & (synced[commit_flow] | (|commit_entry_hit) | resync_room);
+      commit_allowed <= (giveup_state == GIVEUP_IDLE) & ~giveup_start & (synced[commit_flow] | (|commit_entry_hit) | resync_room)
+                        & (synced[commit_flow] | ~(|commit_tracked));
     end
   end
 
@@ -516,17 +522,51 @@ module erb_retx #(
   // Timeout scan
   // --------------------------------------------------------------------------
 
+  // The synced bit of the descriptor that the scan visits next is looked up
+  // one cycle ahead, to keep the 256-way select off the scan's own path. A
+  // descriptor loaded in that cycle changes its flow at the same edge, so it
+  // counts as synced until the next round.
+  logic [4:0]         scan_ahead;
+  logic [N_TRACK-1:0] ahead_onehot;
+  logic [7:0]         ahead_flow;
+  logic               scan_unsynced;
+
+  assign scan_ahead = (giveup_state == GIVEUP_IDLE) ? next_index(scan_index) : scan_index;
+
+  always_comb begin
+    ahead_flow = '0;
+    for (int i = 0; i < N_TRACK; i++) begin
+      ahead_onehot[i] = scan_ahead == 5'(i);
+      ahead_flow = ahead_flow | ({8{ahead_onehot[i]}} & desc_flow[i]);
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      scan_unsynced <= 1'b0;
+    end else begin
+      scan_unsynced <= ~synced[ahead_flow] & ~(commit_fire & (desc_head == scan_ahead));
+    end
+  end
+
   logic [3:0] try_limit;
   logic [7:0] giveup_start_flow;
   logic       scan_expired;
   logic       scan_timeout;
   logic       scan_giveup;
+  logic       scan_drop;
 
   assign try_limit = (cfg_try_limit == 4'd0) ? 4'd1 : cfg_try_limit;
   assign giveup_start_flow = scan_flow;
   assign scan_expired = scan_desc_valid & scan_desc_expired;
-  assign scan_giveup = scan_expired & (scan_tries >= try_limit);
-  assign scan_timeout = scan_expired & ~scan_giveup & (giveup_state == GIVEUP_IDLE);
+  assign scan_giveup = scan_expired & (scan_tries >= try_limit) & ~scan_unsynced;
+  assign scan_timeout = scan_expired & ~scan_giveup & ~scan_unsynced & (giveup_state == GIVEUP_IDLE);
+
+  // A descriptor of a flow that is not synced belongs to a flow whose
+  // TX_FLOW_ENABLE bit was cleared since its commit. It is given up without
+  // a SKIP, because the flow's next commit opens a SYNC with the next
+  // sequence, which only waits for the flow's descriptors to be gone.
+  assign scan_drop = scan_desc_valid & scan_unsynced & (giveup_state == GIVEUP_IDLE);
 
   // A give-up needs a SYNC table entry for its SKIP. It is not started in a
   // commit cycle, because the commit may take the last free entry.
@@ -664,7 +704,7 @@ module erb_retx #(
         // valid
         if (desc_load[i]) begin
           desc_valid[i] <= 1'b1;
-        end else if (ack_hit[i] | (giveup_start & scan_onehot[i])) begin
+        end else if (ack_hit[i] | ((giveup_start | scan_drop) & scan_onehot[i])) begin
           desc_valid[i] <= 1'b0;
         end
 
@@ -715,10 +755,6 @@ module erb_retx #(
           if (reply_close & (desc_flow[i] == event_flow)) begin
             desc_held[i] <= 1'b0;
             desc_sync_held[i] <= 1'b0;
-          end
-          if (commit_needs_sync & desc_valid[i] & commit_desc_match[i]) begin
-            desc_held[i] <= 1'b1;
-            desc_sync_held[i] <= 1'b1;
           end
           if (giveup_write & ~giveup_refresh & giveup_match[i]) begin
             desc_held[i] <= 1'b1;
@@ -1013,9 +1049,20 @@ module erb_retx #(
       stat_event[3] <= scan_timeout | giveup_start;
       stat_event[6] <= rx_ctl_valid & (rx_ctl_type == TYPE_NAK);
       stat_event[7] <= rx_ctl_valid & (rx_ctl_type == TYPE_ACK);
-      stat_event[14] <= giveup_start;
-      irq_event[0] <= giveup_start;
+      stat_event[14] <= giveup_start | scan_drop;
+      irq_event[0] <= giveup_start | scan_drop;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // SYNC commit
+  // --------------------------------------------------------------------------
+
+  // A SYNC opens only for a flow with no valid descriptor (commit check)
+  property sync_commit_alone;
+    @(posedge core_clk) disable iff (!core_rst_n) commit_needs_sync |-> ~(|commit_tracked);
+  endproperty
+
+  sync_commit_flow_idle: assert property (sync_commit_alone);
 
 endmodule
