@@ -586,6 +586,23 @@ module tb_tx #(
     end
   end
 
+  // descriptors given up, at the try limit or because their flow was
+  // disabled; none may be taken for sending afterwards
+  bit given_up [int];
+  int given_up_delivered;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n & (u_retx.giveup_start | u_retx.scan_drop)) begin
+      given_up[key(u_retx.scan_flow, u_retx.scan_seq)] = 1'b1;
+    end
+    if (core_rst_n & u_retx.frame_take) begin
+      if (given_up.exists(key(u_retx.desc_flow[u_retx.frame_index], u_retx.desc_seq[u_retx.frame_index]))) begin
+        fail($sformatf("flow %0d seq %0d taken for sending after its give-up",
+                       u_retx.desc_flow[u_retx.frame_index], u_retx.desc_seq[u_retx.frame_index]));
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Tests
   // --------------------------------------------------------------------------
@@ -787,8 +804,9 @@ module tb_tx #(
       end
       "syncreplay": begin
         // frames of flow 5 are delivered but their ACKs are lost; the flow
-        // is disabled and enabled again, so a new SYNC opens while they are
-        // tracked, and their timeout replays must wait for its REPLY
+        // is disabled and enabled again while they are tracked. They are
+        // given up at the disable and never replayed, and the new SYNC
+        // carries the next sequence
         acks_lost = 1'b1;
         for (int p = 0; p < 3; p++) begin
           queue_packet(5, 64);
@@ -805,7 +823,41 @@ module tb_tx #(
         for (int c = 0; c < 20000 && sync_frames < 2; c++) @(posedge core_clk);
         ack_delay = 30;
         wait_idle(200000);
-        if (stat_count[2] == 0) fail("no retransmits");
+        if (stat_count[2] != 0) fail("frames of the disabled flow replayed");
+        if (stat_count[14] != 3) fail($sformatf("%0d frames given up at the disable, 3 in flight", stat_count[14]));
+      end
+      "disable": begin
+        // flow 7 is disabled for two cycles with frames in flight: one lost
+        // on every copy, two held by the receiver behind it, and three
+        // committed while the output is stalled, two of them taken by the
+        // arbiter. All six are given up at once, the new SYNC moves the
+        // receiver past them, and the flow resumes
+        queue_packet(7, 64);
+        queue_packet(7, 64);
+        for (int c = 0; c < 20000 && delivered < 2; c++) @(posedge core_clk);
+        drop_first[key(7, 2)] = 1000;
+        for (int p = 0; p < 3; p++) begin
+          queue_packet(7, 64);
+        end
+        for (int c = 0; c < 20000 && data_frames < 5; c++) @(posedge core_clk);
+        repeat (40) @(posedge core_clk);
+        out_ready = 1'b0;
+        for (int p = 0; p < 3; p++) begin
+          queue_packet(7, 64);
+        end
+        for (int c = 0; c < 20000 && u_retx.desc_count < 6; c++) @(posedge core_clk);
+        repeat (10) @(posedge core_clk);
+        if (stat_count[3] != 0) fail("a timeout before the disable");
+        cfg_tx_flow_enable[7] = 1'b0;
+        repeat (2) @(posedge core_clk);
+        cfg_tx_flow_enable[7] = 1'b1;
+        out_ready = 1'b1;
+        for (int p = 0; p < 3; p++) begin
+          queue_packet(7, 64);
+        end
+        wait_idle(200000);
+        if (stat_count[14] != 6) fail($sformatf("%0d frames given up, 6 in flight at the disable", stat_count[14]));
+        if (skip_frames != 0) fail("a SKIP for frames given up by the disable");
       end
       "reset": begin
         // reset after traffic; answers to frames from before the reset
@@ -870,7 +922,10 @@ module tb_tx #(
     endcase
 
     check_retired();
-    if (skipped != stat_count[14]) fail($sformatf("receiver skipped %0d frames, %0d given up", skipped, stat_count[14]));
+    foreach (given_up[k]) begin
+      if (delivered_set.exists(k)) given_up_delivered++;
+    end
+    if (skipped + given_up_delivered != stat_count[14]) fail($sformatf("receiver skipped %0d frames and got %0d of those given up, %0d given up", skipped, given_up_delivered, stat_count[14]));
     if (delivered + skipped != accepted) fail($sformatf("delivered %0d and skipped %0d of %0d packets", delivered, skipped, accepted));
     if (frame_bubbles != 0 && test_name == "saturate") fail("bubbles inside frames");
     if (source_queue.size() != 0) fail("source not drained");
