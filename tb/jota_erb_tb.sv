@@ -2547,6 +2547,84 @@ module jota_erb_tb;
     idle_flow_check = 1;
   endtask
 
+  // Packets on the given flows only, while another flow is worked by hand
+  task automatic flow_traffic(int flows[$], int packets, int spacing_cycles);
+    traffic_running++;
+    for (int i = 0; i < packets && !traffic_stop; i++) begin
+      bench::send_packet(flows[$urandom_range(flows.size() - 1)], bench::random_length());
+      wait_core($urandom_range(spacing_cycles));
+      while (rio_rx_queue.size() > 8 && !traffic_stop)
+        wait_core(8);
+    end
+    traffic_running--;
+  endtask
+
+  // A flow disabled and enabled again with frames in flight (O-1) while
+  // two other flows keep sending: the frames in flight are given up at the
+  // disable, with no SKIP, the new SYNC carries the next sequence, nothing
+  // is delivered twice, and the flow resumes.
+  task automatic test_reenable();
+    int          a;
+    int          others[$];
+    int          in_flight;
+    logic [15:0] first_lost;
+    logic [31:0] stat;
+    bench::use_flows('{80, 81, 82}, no_flows);
+    a      = 80;
+    others = '{81, 82};
+    loss_allowed    = 1;
+    give_up_allowed = 1;
+    bring_up(8, ACK_NORMAL, TIMER_NORMAL);
+    bench::set_stalls(10, 85);
+    bench::set_channel(0, 0, 0, 0, 0);
+    pad_short = 1;
+    for (int i = 0; i < 3; i++)
+      bench::send_packet(a, bench::random_length());
+    settle();
+
+    // One frame of flow a lost on every copy, four more held behind it in
+    // reorder slots. The disable comes long before the try limit.
+    fork
+      flow_traffic(others, 40, 120);
+    join_none
+    in_flight  = 5;
+    first_lost = tx_model[a].next_sequence;
+    bench::add_rule(KIND_DATA, 8'(a), first_lost, -1);
+    for (int i = 0; i < in_flight; i++)
+      bench::send_packet(a, bench::random_length());
+    while (tx_model[a].next_sequence != first_lost + 16'(in_flight) || tx_model[a].outstanding())
+      wait_core(8);
+    wait_core(600);
+    reg_read(REG_STAT + 4 * STAT_TIMEOUTS, stat);
+    if (stat != 0)
+      bench::fail($sformatf("reenable: %0d timeouts before the disable", stat));
+
+    // The frames in flight are given up within one scan of the descriptors
+    set_tx_flow_enable(a, 0);
+    wait_core(40);
+    set_tx_flow_enable(a, 1);
+    reg_read(REG_STAT + 4 * STAT_GIVE_UPS, stat);
+    if (stat != in_flight)
+      bench::fail($sformatf("reenable: GIVE_UPS is %0d after the disable, %0d frames were in flight", stat, in_flight));
+    for (int i = 0; i < 6; i++)
+      bench::send_packet(a, bench::random_length());
+    wait_traffic();
+    settle();
+
+    reg_read(REG_STAT + 4 * STAT_GIVE_UPS, stat);
+    if (stat != in_flight)
+      bench::fail($sformatf("reenable: GIVE_UPS is %0d at the end, %0d frames were in flight at the disable", stat, in_flight));
+    if (rx_model[a].skipped != in_flight || rio_lost[a] != in_flight)
+      bench::fail($sformatf("reenable: flow %0d lost %0d packets and its receiver skipped %0d, %0d were in flight",
+                     a, rio_lost[a], rx_model[a].skipped, in_flight));
+    if (rio_expect[a].size() != 0)
+      bench::fail($sformatf("reenable: flow %0d did not resume, %0d packets undelivered", a, rio_expect[a].size()));
+    if (tx_model[a].skips != 0)
+      bench::fail($sformatf("reenable: %0d SKIP frames for frames given up by the disable", tx_model[a].skips));
+    channel_rules.delete();
+    idle_flow_check = 1;
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2652,11 +2730,18 @@ module jota_erb_tb;
       "frames":     test_frames();
       "registers":  test_registers();
       "reorder":    test_reorder();
-      "outage":     test_outage();
+      "outage": begin
+        // the sign-off bench allows twelve runs, so the outage run also
+        // carries the re-enable test, from its own reset
+        test_outage();
+        final_checks(idle_flow_check);
+        test_reenable();
+      end
       "flowwrites": test_flowwrites();
       "peer":       test_peer();
       "reset":      test_reset();
       "slots":      test_slots();
+      "reenable":   test_reenable();
       default:      bench::fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks(idle_flow_check);
