@@ -558,6 +558,20 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
+-- Transmit flow enable
+-- ----------------------------------------------------------------------------
+
+-- Clearing and setting a flow's TX_FLOW_ENABLE bit (O-1). REENABLE_GIVES_UP
+-- 1 gives up the flow's descriptors at the clear (the RTL's rule), 0 keeps
+-- them tracked behind the new SYNC (the rule as first written).
+const
+  FLOW_TOGGLES      : 1;
+  REENABLE_GIVES_UP : 1;
+
+var
+  flow_toggles : 0..FLOW_TOGGLES;
+
+-- ----------------------------------------------------------------------------
 -- Start
 -- ----------------------------------------------------------------------------
 
@@ -591,6 +605,7 @@ begin
   endfor;
   sender_resets := 0;
   receiver_resets := 0;
+  flow_toggles := 0;
   normalize();
 end;
 
@@ -723,6 +738,31 @@ begin
       undefine reply_owed[f].sequence;
     endfor;
   endif;
+  normalize();
+end;
+endruleset;
+
+-- The flow's next DATA opens a SYNC with its next sequence. No DATA of the
+-- flow is sent between the clear and that commit, so the model opens the
+-- entry at once, in place of any open entry. There is no quiet time: frames
+-- and answers from before the clear stay on the link.
+ruleset f : flow_t do
+rule "flow disable and enable"
+  flow_toggles < FLOW_TOGGLES
+==>
+begin
+  flow_toggles := flow_toggles + 1;
+  if REENABLE_GIVES_UP = 1 then
+    for d : descriptor_index_t do
+      if tracker[d].valid then
+        if tracker[d].flow = f then
+          lost[f][tracker[d].packet] := true;
+          retire(d);
+        endif;
+      endif;
+    endfor;
+  endif;
+  open_entry(f, SYNC_ENTRY, next_sequence[f]);
   normalize();
 end;
 endruleset;

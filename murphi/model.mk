@@ -25,7 +25,7 @@ rxpipe_alternative_set    := DECISION_BYPASS=0 PENDING_UNTIL_WRITTEN=1 FREE_AT_S
 # property it breaks. A single thread keeps the trace the shortest.
 MODEL_FAIL := link_sync_retry link_window link_reset_reply link_skip_stale \
               link_receiver_reset link_receiver_reset_unsynchronized \
-              rxpipe_stale_decision rxpipe_stale_slot
+              rxpipe_stale_decision rxpipe_stale_slot link_reenable_tracked
 
 link_sync_retry_source := erb_link.m
 link_sync_retry_set    := SYNC_HOLDS_DATA=0 NORMAL_FORM=0
@@ -50,6 +50,10 @@ link_receiver_reset_expect := quiet link leaves the receiver in step
 link_receiver_reset_unsynchronized_source := erb_link.m
 link_receiver_reset_unsynchronized_set    := RECEIVER_RESETS=1 SENDER_RESETS=0 NORMAL_FORM=0
 link_receiver_reset_unsynchronized_expect := packet delivered twice
+
+link_reenable_tracked_source := erb_link.m
+link_reenable_tracked_set    := REENABLE_GIVES_UP=0 SENDER_RESETS=0 NORMAL_FORM=0
+link_reenable_tracked_expect := packet skipped without a give-up or reset
 
 rxpipe_stale_decision_source := erb_rxpipe.m
 rxpipe_stale_decision_set    := DECISION_BYPASS=0 FREE_AT_SLOT_WRITE=1

@@ -12,8 +12,9 @@ explicit-state search (rumur), and ``make model`` runs them outside CI.
 
 Seven rules of spec/units.rst sections 6.5 to 6.8 and of the
 architecture plan ("Units and pipeline") fail in the models as first
-written. Section 4 gives each with its counterexample and the rule that
-corrects it. The models run with the corrected rules and pass.
+written, and so does the re-enable of a transmit flow of design review
+item O-1. Section 4 gives each with its counterexample and the rule
+that corrects it. The models run with the corrected rules and pass.
 
 1. Properties
 =============
@@ -55,12 +56,14 @@ machine, and one run of a rule not built (4 threads for ``link``, rumur
 ====================  ===========================================  ===========  ========
 Run                   Size                                          States       Time
 ====================  ===========================================  ===========  ========
-link                  sequences mod 8 (half window 4), 1 flow,      786,816      16 s
+link                  sequences mod 8 (half window 4), 1 flow,      2,010,853    40 s
                       2 descriptors, 2 slots, try limit 1, link
                       depth 2 forward and 1 back, 1 sender reset,
-                      new DATA held while a SKIP is open
-link, confirmed       as link, with the confirmed sequence per      5,560,744    129 s
-sequence              flow of section 4.2 (``WINDOW_LIMIT`` = 2,
+                      1 disable and enable of the flow, new DATA
+                      held while a SKIP is open
+link, confirmed       as link before the disable and enable were    5,560,744    129 s
+sequence              modelled, with the confirmed sequence per
+                      flow of section 4.2 (``WINDOW_LIMIT`` = 2,
                       run by hand, not part of ``make model``)
 rxpipe                sequences mod 4 (half window 2), 2 flows,     994,455      10 s
                       2 slots, frames of 1 or 2 payload words,
@@ -79,7 +82,12 @@ each direction, and a frame can be lost at any time. Duplicates arise
 from replays. Timeouts and SYNC/SKIP retries fire at any time while
 armed, so early timeouts are covered. ACK and NAK carry the expected
 sequence read when the frame is built. A sender reset clears the
-descriptors and restarts at sequence 0 with a SYNC entry.
+descriptors and restarts at sequence 0 with a SYNC entry. A disable and
+enable of the flow gives up its descriptors and opens a SYNC entry with
+the flow's next sequence, with no quiet time, so frames and answers from
+before it stay on the link. The model opens that entry at once, because
+no DATA of the flow is sent between the clear and the commit that opens
+it in the RTL.
 
 A frame of a type that the receiving side never takes (an ACK at the
 receiver, DATA at the sender) is an error. ACK, NAK and REPLY that match
@@ -121,8 +129,12 @@ last two sequences.
   and the first undelivered packet (rotation symmetry). A sender reset
   then restarts at any sequence against the receiver, which contains
   the restart at 0.
-- Not modelled: header checks, flow enable and the commit rule of the
-  flow tables, the acknowledgment threshold and holdoff (an ACK can be
+- The disable and enable is one atomic step. The RTL gives the
+  descriptors up over one scan round and may send a replay or finish a
+  frame in that time. Such a frame reaches the link before the SYNC,
+  like a frame sent just before the step, which the model covers.
+- Not modelled: header checks, CONTROL.TX_ENABLE, the receive ENABLE bit
+  and the commit rule of the flow tables, the acknowledgment threshold and holdoff (an ACK can be
   sent at any time), the slot-full drop in erb_rxpipe.m, SKIP frames
   and SYNC in erb_rxpipe.m, the transmit side's window memory, the
   cut-through abort on a full Ethernet receive FIFO, and register
@@ -309,6 +321,26 @@ as ``rxpipe_alternative``, keeps the decision as written and adds two
 rules: a flow stays release-pending until its released expected
 sequence is written to the table, and the good end of every slot write
 frees the flow's slots behind the expected sequence.
+
+4.8 A SYNC after a re-enable passes frames still tracked
+--------------------------------------------------------
+
+Rule as first written (design review, O-1): a flow whose TX_FLOW_ENABLE
+bit is cleared and set again opens a SYNC with its next sequence, and
+its descriptors in flight stay tracked behind the SYNC.
+[link_reenable_tracked]
+
+Counterexample (sequences mod 8): DATA 0 is sent and lost. The flow is
+disabled and enabled, and SYNC(1) is sent. The receiver takes SYNC(1)
+and expects 1, answers, and DATA 1 is delivered. Packet 0 is skipped,
+though it was neither given up nor lost to a reset. At full size its
+descriptor is then retired by an ACK or given up much later, and until
+then it holds the shared descriptor ring.
+
+Rule: clearing the bit gives up the flow's descriptors (counted lost),
+and the SYNC opens only when none is left (spec/jota_erb.rst, section
+7.4). With this rule ``link`` passes, with the stale REPLY, ACK and NAK
+from before the disable left on the link.
 
 5. Decisions taken in the models
 ================================
