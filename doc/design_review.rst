@@ -12,8 +12,8 @@ run that covers it. DR-1 to DR-9 come from the first review and R2-1 to
 R2-5 from the second review of the fixed architecture. L-1 comes from
 the review of the unit specifications against the architecture, and
 M-1 to M-7 are the protocol model's findings F1 to F7
-(spec/protocol_model.rst, section 4). O-1 to O-4 are known points
-without a complete fix.
+(spec/protocol_model.rst, section 4). O-1 to O-4 are points found
+after the reviews, each with its state in the table.
 
 Bench runs are named as the sign-off command names them
 (``test=NAME``), unit tests by bench and test name, and model runs as
@@ -201,8 +201,10 @@ specification. The states are:
      - high
      - No DATA of a flow, new or replayed, is sent while its SYNC is
        open (specification 7.4).
-     - unit test tests/unit/tx syncreplay, model runs link_sync_retry
-       (counterexample) and link
+     - every unit test of tests/unit/tx (no DATA leaves behind an
+       unanswered SYNC; since O-1, syncreplay no longer replays frames
+       behind a new SYNC), model runs link_sync_retry (counterexample)
+       and link
      - fixed
    * - M-2
      - F2. Give-ups let the sender's next sequence run more than half
@@ -273,10 +275,16 @@ specification. The states are:
        still in flight. The new SYNC moves the receiver past the older
        frames.
      - medium
-     - No rule yet. Software re-enables a flow only after it has drained
-       (doc/integration.rst, section 7).
-     - none
-     - open
+     - Clearing TX_FLOW_ENABLE gives up the flow's frames in flight:
+       the timeout scan retires every descriptor of a flow that is not
+       synced, counted in GIVE_UPS with no SKIP, and the commit that
+       opens the next SYNC waits until the flow has none
+       (specification 7.4).
+     - test=outage (its re-enable part, also alone as test=reenable;
+       passed in run so_bench, fails on the earlier RTL), unit tests
+       tests/unit/tx disable and syncreplay, model runs
+       link_reenable_tracked (counterexample) and link
+     - fixed (the whole sign-off of the changed RTL has not run)
    * - O-2
      - A packet delivered just before a reset of the receiving end whose
        ACK was lost is delivered once more, because the far sender's
