@@ -61,10 +61,11 @@ link                  sequences mod 8 (half window 4), 1 flow,      2,010,853   
                       depth 2 forward and 1 back, 1 sender reset,
                       1 disable and enable of the flow, new DATA
                       held while a SKIP is open
-link, confirmed       as link before the disable and enable were    5,560,744    129 s
-sequence              modelled, with the confirmed sequence per
-                      flow of section 4.2 (``WINDOW_LIMIT`` = 2,
-                      run by hand, not part of ``make model``)
+link, confirmed       as link, with the confirmed sequence per      12,197,429   320 s
+sequence              flow of section 4.2 (``WINDOW_LIMIT`` = 2,
+                      run by hand, not part of ``make model``;
+                      5,560,744 states in 129 s without the
+                      disable and enable)
 rxpipe                sequences mod 4 (half window 2), 2 flows,     994,455      10 s
                       2 slots, frames of 1 or 2 payload words,
                       frame errors, RapidIO FIFO back-pressure
