@@ -3,18 +3,24 @@
 # ----------------------------------------------------------------------------
 
 KLAYOUT        ?= klayout
+PYTHON_EXE     ?= python3
 BACKEND_COMMON := flow/corners.tcl tools/tools.mk $(SDC)
 FINAL          := $(BUILD)/final
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MASTERS   := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 VIEW_CORNERS   := slow typ fast
+VIEW_MODES     := func shift
+VIEW_NAMES     := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode).%))
+VIEW_SDC_DIR   := $(FINAL)/view_sdc
+TECH_LEF       := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_MASTERS:%=$(SRAM_DIR)/lef/%.lef)
+VIEW_CHECK     := $(BUILD)/view_check
 
-.PHONY: handoff-sdc
-.PHONY: backend scan_stitch cts route eco fill final views gds backend-checks \
-        clock-report hold-buffers chain-report scan-flush
+.PHONY: backend scan_stitch cts route eco fill final views gds gds-labels backend-checks \
+        clock-report hold-buffers chain-report scan-flush view-check clock-insertion
 
-backend: final views gds handoff-sdc
+backend: final views gds
 
 # ----------------------------------------------------------------------------
 # Restart by content
@@ -63,10 +69,22 @@ $(FINAL)/$(DESIGN).def: $(HASHES)/final.sha256
 	STAGE_IN=$(BUILD)/9_fill.odb FINAL_DIR=$(FINAL) \
 	    $(LAYOUT_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/logs/10_final.log
 
-# One session per corner, after the main session's parasitics
-$(FINAL)/$(DESIGN).%.lib: $(FINAL)/$(DESIGN).def
-	VIEW_CORNER=$* STAGE_IN=$(BUILD)/9_fill.odb FINAL_DIR=$(FINAL) \
+# View constraints: the mode constraints without the clock ports' driver
+$(VIEW_SDC_DIR)/$(DESIGN).ports.sdc: $(SDC) scripts/view_sdc.sh
+	scripts/view_sdc.sh $(VIEW_SDC_DIR) clocks
+
+# One session per corner and mode, after the main session's parasitics
+view_mode   = $(word 1,$(subst ., ,$*))
+view_corner = $(word 2,$(subst ., ,$*))
+$(VIEW_NAMES:%=$(FINAL)/$(DESIGN).%.lib): $(FINAL)/$(DESIGN).%.lib: $(FINAL)/$(DESIGN).def $(VIEW_SDC_DIR)/$(DESIGN).ports.sdc
+	VIEW_MODE=$(view_mode) VIEW_CORNER=$(view_corner) VIEW_SDC=$(VIEW_SDC_DIR)/$(DESIGN).$(view_mode).sdc \
+	    STAGE_IN=$(BUILD)/9_fill.odb FINAL_DIR=$(FINAL) \
 	    $(LAYOUT_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/logs/10_view_$*.log
+
+# Abstract with antenna data and obstructions, from the routed DEF
+$(FINAL)/$(DESIGN).lef: $(FINAL)/$(DESIGN).def scripts/abstract_lef.py
+	$(PYTHON_EXE) scripts/abstract_lef.py $(FINAL)/$(DESIGN).raw.lef $< $(TECH_LEF) $@ $(CELL_LEFS) \
+	    2>&1 | tee $(BUILD)/logs/10_abstract.log
 
 $(FINAL)/$(DESIGN).gds: $(HASHES)/gds.sha256
 	$(KLAYOUT) -zz -r flow/gds_merge.py \
@@ -82,18 +100,19 @@ route:       $(BUILD)/7_route.odb
 eco:         $(BUILD)/8_eco.odb
 fill:        $(BUILD)/9_fill.odb
 final:       $(FINAL)/$(DESIGN).def
-views:       $(VIEW_CORNERS:%=$(FINAL)/$(DESIGN).%.lib)
+views:       $(VIEW_NAMES:%=$(FINAL)/$(DESIGN).%.lib) $(FINAL)/$(DESIGN).lef gds-labels
 gds:         $(FINAL)/$(DESIGN).gds
 
-# Hand-off constraints: the two mode SDCs beside the views
-handoff-sdc: $(FINAL)/$(DESIGN).def
-	cp constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc constraints/$(DESIGN).ports.sdc $(FINAL)/
+# Every pin of the abstract labelled on its pin layer in the GDS
+gds-labels: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).lef
+	$(KLAYOUT) -zz -r scripts/check_gds_labels.py -rd gds=$(FINAL)/$(DESIGN).gds \
+	    -rd lef=$(FINAL)/$(DESIGN).lef -rd top=$(DESIGN) 2>&1 | tee $(BUILD)/logs/11_gds_labels.log
 
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 
-backend-checks: clock-report hold-buffers chain-report scan-flush
+backend-checks: clock-report hold-buffers chain-report scan-flush view-check
 
 clock-report: final
 	DESIGN_DB=$(FINAL)/$(DESIGN).odb SPEF_DIR=$(FINAL)/parasitics \
@@ -108,3 +127,9 @@ chain-report: final
 scan-flush: final chain-report
 	tests/scan/run_flush.sh $(FINAL)/$(DESIGN).v $(BUILD)/logs/chain_report.log $(BUILD)/scan_flush \
 	    2>&1 | tee $(BUILD)/logs/scan_flush.log
+
+# Liberty and LEF views read as the chip reads them, against flat timing
+view-check: views
+	scripts/view_check.sh flat $(FINAL) $(VIEW_CHECK)/flat 2>&1 | tee $(BUILD)/logs/view_check.log
+	scripts/view_check.sh chip $(FINAL) $(FINAL) $(VIEW_CHECK)/flat $(VIEW_CHECK)/chip \
+	    2>&1 | tee -a $(BUILD)/logs/view_check.log

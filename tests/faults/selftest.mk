@@ -29,7 +29,7 @@ PLACE_CASES  := $(FLOORPLAN_CASES:%=selftest-floorplan-%) $(CI_DB_CASES:%=selfte
                 $(CI_SDC_CASES:%=selftest-ci-%) selftest-latency-cut_through_slowed
 ROUTED_CASES := $(CLOCK_CASES:%=selftest-clock-%) $(HOLD_CASES:%=selftest-hold-%) \
                 $(CHAIN_CASES:%=selftest-chain-%) $(FLUSH_CASES:%=selftest-flush-%) \
-                selftest-xcheck-output_floating
+                selftest-xcheck-output_floating selftest-view-setup_arc_shifted
 
 .PHONY: selftest-place selftest-routed $(PLACE_CASES) $(ROUTED_CASES)
 
@@ -47,6 +47,7 @@ pattern.lockup_removed       := without a lockup latch
 pattern.flush                := shifts through .*FAIL
 pattern.latency              := Assertion failed .*cut_latency_bound
 pattern.output_floating      := XCHECK unknown control output .*irq z
+pattern.setup_arc_shifted    := FAIL func_typ: view optimistic by 30\.[0-9] ps at eth_rx_tdata\[0\] setup
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -170,3 +171,21 @@ selftest-xcheck-output_floating:
 	@sed 's/\.X(irq)/.X(irq_cut)/' build/jota_erb/final/jota_erb.v > build/faults/xcheck/bad.v
 	@$(EXPECT_FAIL) xcheck output_floating build/faults/xcheck/check.log '$(pattern.output_floating)' \
 	    tools/xcheck.sh build/faults/xcheck/bad.v
+
+# ----------------------------------------------------------------------------
+# Liberty views
+# ----------------------------------------------------------------------------
+
+# The typical functional view with the setup arc of one input 30 ps short,
+# against the flat tables of the good layout: the view turns optimistic.
+VIEW_FAULT := $(FAULTS)/view/setup_arc_shifted
+selftest-view-setup_arc_shifted:
+	@$(call require,$(BUILD)/view_check/flat/flat.pins.func.typ.txt,view)
+	@rm -rf $(VIEW_FAULT)
+	@mkdir -p $(VIEW_FAULT)/views
+	@cp $(BUILD)/final/$(DESIGN).lef $(BUILD)/final/$(DESIGN).*.*.lib $(VIEW_FAULT)/views/
+	@tests/faults/view_fault.py $(BUILD)/final/$(DESIGN).func.typ.lib $(VIEW_FAULT)/views/$(DESIGN).func.typ.lib \
+	    'eth_rx_tdata[0]' setup_rising -0.030 > $(VIEW_FAULT)/fault.log 2>&1 \
+	    || { echo "SELFTEST view_check setup_arc_shifted: MISSED (bad input not built)"; exit 1; }
+	@$(EXPECT_FAIL) view_check setup_arc_shifted $(VIEW_FAULT)/check.log '$(pattern.setup_arc_shifted)' \
+	    scripts/view_check.sh chip $(VIEW_FAULT)/views $(BUILD)/final $(BUILD)/view_check/flat $(VIEW_FAULT)/chip
