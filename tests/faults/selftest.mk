@@ -29,7 +29,8 @@ PLACE_CASES  := $(FLOORPLAN_CASES:%=selftest-floorplan-%) $(CI_DB_CASES:%=selfte
                 $(CI_SDC_CASES:%=selftest-ci-%) selftest-latency-cut_through_slowed
 ROUTED_CASES := $(CLOCK_CASES:%=selftest-clock-%) $(HOLD_CASES:%=selftest-hold-%) \
                 $(CHAIN_CASES:%=selftest-chain-%) $(FLUSH_CASES:%=selftest-flush-%) \
-                selftest-xcheck-output_floating selftest-view-setup_arc_shifted
+                selftest-xcheck-output_floating selftest-view-setup_arc_shifted \
+                selftest-abstract-pin_off_edge selftest-gds_labels-pin_unlabelled
 
 .PHONY: selftest-place selftest-routed $(PLACE_CASES) $(ROUTED_CASES)
 
@@ -47,6 +48,8 @@ pattern.lockup_removed       := without a lockup latch
 pattern.flush                := shifts through .*FAIL
 pattern.latency              := Assertion failed .*cut_latency_bound
 pattern.output_floating      := XCHECK unknown control output .*irq z
+pattern.pin_off_edge         := abstract: FAIL pin eth_tx_tvalid is on no edge of the plan
+pattern.pin_unlabelled       := gds labels: FAIL pin irq_renamed has no label
 pattern.setup_arc_shifted    := FAIL func_typ: view optimistic by 30\.[0-9] ps at eth_rx_tdata\[0\] setup
 
 # ----------------------------------------------------------------------------
@@ -189,3 +192,35 @@ selftest-view-setup_arc_shifted:
 	    || { echo "SELFTEST view_check setup_arc_shifted: MISSED (bad input not built)"; exit 1; }
 	@$(EXPECT_FAIL) view_check setup_arc_shifted $(VIEW_FAULT)/check.log '$(pattern.setup_arc_shifted)' \
 	    scripts/view_check.sh chip $(VIEW_FAULT)/views $(BUILD)/final $(BUILD)/view_check/flat $(VIEW_FAULT)/chip
+
+# ----------------------------------------------------------------------------
+# Abstract and GDS labels
+# ----------------------------------------------------------------------------
+
+# laypnr's abstract with one west-edge pin drawn on Metal2, the north edge's
+# layer: the abstract script must refuse it.
+ABSTRACT_FAULT := $(FAULTS)/abstract
+selftest-abstract-pin_off_edge:
+	@$(call require,$(BUILD)/final/$(DESIGN).raw.lef,abstract)
+	@mkdir -p $(ABSTRACT_FAULT)
+	@sed '/^  PIN eth_tx_tvalid$$/,/^  END eth_tx_tvalid$$/s/LAYER Metal3/LAYER Metal2/' \
+	    $(BUILD)/final/$(DESIGN).raw.lef > $(ABSTRACT_FAULT)/bad.raw.lef
+	@! cmp -s $(BUILD)/final/$(DESIGN).raw.lef $(ABSTRACT_FAULT)/bad.raw.lef \
+	    || { echo "SELFTEST abstract pin_off_edge: MISSED (bad input not built)"; exit 1; }
+	@$(EXPECT_FAIL) abstract pin_off_edge $(ABSTRACT_FAULT)/check.log '$(pattern.pin_off_edge)' \
+	    $(PYTHON_EXE) scripts/abstract_lef.py $(ABSTRACT_FAULT)/bad.raw.lef $(BUILD)/final/$(DESIGN).def \
+	    $(TECH_LEF) $(ABSTRACT_FAULT)/bad.lef $(CELL_LEFS)
+
+# The abstract with one pin renamed: the GDS has no label for it.
+LABEL_FAULT := $(FAULTS)/gds_labels
+selftest-gds_labels-pin_unlabelled:
+	@$(call require,$(BUILD)/final/$(DESIGN).lef,gds_labels)
+	@$(call require,$(BUILD)/final/$(DESIGN).gds,gds_labels)
+	@mkdir -p $(LABEL_FAULT)
+	@sed 's/^  PIN irq$$/  PIN irq_renamed/; s/^  END irq$$/  END irq_renamed/' \
+	    $(BUILD)/final/$(DESIGN).lef > $(LABEL_FAULT)/bad.lef
+	@! cmp -s $(BUILD)/final/$(DESIGN).lef $(LABEL_FAULT)/bad.lef \
+	    || { echo "SELFTEST gds_labels pin_unlabelled: MISSED (bad input not built)"; exit 1; }
+	@$(EXPECT_FAIL) gds_labels pin_unlabelled $(LABEL_FAULT)/check.log '$(pattern.pin_unlabelled)' \
+	    $(KLAYOUT) -zz -r scripts/check_gds_labels.py -rd gds=$(BUILD)/final/$(DESIGN).gds \
+	    -rd lef=$(LABEL_FAULT)/bad.lef -rd top=$(DESIGN)
