@@ -26,9 +26,56 @@ instance needs its own:
 - RapidIO transport neighbor and PHY with its ``rio_clk``.
 
 ``core_clk``, ``fab_clk``, ``rst_n``, ``test_mode`` and ``scan_en`` may be
-shared. An instance may be placed as drawn (R0) or mirrored about the
-vertical axis (MY), so that its notch meets the PCS on either side. The
-timing views hold for both.
+shared. Nothing in the block depends on its orientation, and the timing
+views hold in every orientation below.
+
+2.1 Orientation
+---------------
+
+The notch must hold the RapidIO PCS against the SerDes at the die edge,
+so each instance sits in a die corner with its notch on the die edge.
+The LEF abstract allows the mirrored placements (``SYMMETRY X Y``). The
+block is never rotated by 90 degrees: its SRAMs are placed mirrored
+only, and its pin layers follow the routing direction of each edge. The
+table gives where each interface lies in each allowed orientation. The
+first instance takes R0 in the die's south-east corner; the second takes
+MY in the south-west corner, or MX or R180 where its SerDes lies on the
+north side.
+
+=============================  ==============  ==============  ==============  ==============
+Interface (edge as drawn)      R0              MY              MX              R180
+=============================  ==============  ==============  ==============  ==============
+Notch (PCS) corner             south-east      south-west      north-east      north-west
+Clocks, AHB-Lite, scan, irq    north           north           south           south
+Ethernet                       west            east            west            east
+RapidIO receive                notch, top      notch, top      notch, bottom   notch, bottom
+RapidIO transmit               notch, west     notch, east     notch, west     notch, east
+=============================  ==============  ==============  ==============  ==============
+
+Mirroring keeps every pin on its layer (Metal2 on the edges that run
+east to west, Metal3 on those that run north to south) and reverses the
+pin order along the mirrored edges. The Ethernet transmit group stays in
+the upper half of its edge in R0 and MY and moves to the lower half in
+MX and R180, with the receive group opposite.
+
+Mirroring about the vertical axis (MY) keeps the supply pins' relation
+to the chip's east-west TopMetal2 straps, so the feed points and the IR
+result of section 4 hold. Mirroring about the horizontal axis (MX,
+R180) moves the straps' phase against the block; section 4 gives the
+phase that keeps the analysed feed points.
+
+2.2 Keep-out
+------------
+
+The chip routes nothing over the block below TopMetal2. The LEF abstract
+obstructs Metal1 to TopMetal1 and Via1 to TopVia1 over the whole L, cut
+back only around each pin by the layer's minimum spacing. TopVia2 and
+TopMetal2 stay free for the chip's supply straps and their vias onto
+the block's TopMetal1 pins, and the chip may run TopMetal2 signals there
+too. The abstract also gives the L on the OVERLAP layer. The notch is
+outside the block: the PCS and the chip's wires to the notch pins use it.
+Signal pins touch the outer edges. The notch pins stand 0.3 µm back
+from the notch's edges, and the chip's wires reach them from the notch.
 
 3. Pins, clocks and reset
 =========================
@@ -70,81 +117,298 @@ The chip supplies five clocks:
   all others.
 
 Port budgets count from the clock edge at the block's clock pin. The
-block's own insertion delay is inside them. It is at most 3.0 ns on
-core_clk and 2.7 ns on the other clocks at the slow corner, with 0.6 ns
-of skew per domain. The Liberty views give the measured figures.
+block's own insertion delay is inside them and inside every arc of the
+Liberty views. The block specification limits it to 3.0 ns on core_clk
+and 2.7 ns on the other clocks at the slow corner, with 0.6 ns of skew
+per domain.
 
-In scan shift the tester's 25 MHz clock drives all five clock pins.
+The table gives the insertion of each tree at each corner, measured on
+the routed block of run freeze_ports with its extracted parasitics, one
+corner loaded at a time (``make clock-insertion``, scripts/clock_insertion.tcl).
+Min, mean and max are taken over the tree's rising-edge sinks (flop and
+SRAM clock pins), each midway between its early and late arrival with
+5% OCV; late is the latest late arrival.
+
+.. include:: generated/clock_insertion.rst
+
+The chip delivers ``core_clk`` and ``fab_clk`` with their rising edges
+aligned at the block's pins. The block balances its two trees behind the
+pins to within 0.3 ns of each other (0.085 ns measured at the slow
+corner), so the chip balances only its own distribution up to the two
+pins. A chip register that talks to the block's ports sees the block's
+insertion through the views' arcs. The chip's clock tree builder can
+take the mean insertions above as the latency of the pins' sinks.
+
+In scan shift the tester's 25 MHz clock drives all five clock pins. Each
+pin feeds its own tree, the same tree as in ``func``: no clock is muxed
+inside the block, and every clock gate's test enable follows ``scan_en``,
+so every register is clocked. The trees' insertions differ by up to
+1.0 ns (core_clk against eth_tx_clk, slow corner), and a lockup latch at
+every passage between two trees holds the chain's data for half a test
+cycle. The shift views time each pin as a 40 ns clock with its edge at
+the pin, so the chip times the offset between the five pins of its test
+clock distribution against the views.
 
 3.3 Reset
 ---------
 
 ``rst_n`` is asynchronous and active low, shared by all five domains.
-It must stay low for at least 66.7 ns, four fab_clk periods
-(spec/jota_erb.rst, section 3.2). Each domain leaves
-reset two or three edges of its own clock after ``rst_n`` rises, and the
-flow tables are then cleared in 256 core cycles. ``ahb_hreadyout`` is
-low while the fab_clk domain is in reset, so a transfer that the
-AHB-Lite master presents then waits and is taken once the domain leaves
-reset. The master waits for STATUS.INIT_DONE before it programs the flow
-tables. doc/interface.rst, section 5, gives the sequence.
+It must stay low for at least 66.7 ns, four fab_clk periods, in both
+modes (block specification, section 3.2). A domain enters reset as soon
+as ``rst_n`` falls, without a clock. Each domain leaves reset at the
+second or third edge of its own clock after ``rst_n`` rises, and the
+flow tables are then cleared in 256 core cycles. The master waits for
+STATUS.INIT_DONE before it programs the flow tables. doc/interface.rst,
+section 5, gives the sequence at the ports.
+
+core_clk and fab_clk are never stopped separately. A port clock may be
+stopped while ``rst_n`` is low, for example ``eth_rx_clk`` while the
+link is down. Its domain then stays in reset after ``rst_n`` rises until
+the clock gives two edges, while the rest of the block runs. This is the
+only case in which one domain is in reset alone (block specification,
+section 3.3).
+
+No port accepts a transfer while the logic behind it is in reset. The
+ports then hold these values (block specification, section 3.3, and the
+reset branches of the RTL):
+
+=============================  ==============================================
+Domain in reset                Ports meanwhile
+=============================  ==============================================
+fab_clk                        ``ahb_hreadyout`` low, ``ahb_hresp`` OKAY,
+                               ``ahb_hrdata`` zero, ``irq`` low; an address
+                               phase waits and is taken at the first fab_clk
+                               edge after the release
+core_clk, or the port's own    ``rio_rx_tready`` and ``eth_rx_tready`` low
+                               until the flow tables are cleared
+eth_tx_clk, rio_clk            ``eth_tx_tvalid`` or ``rio_tx_tvalid`` low
+eth_rx_clk alone               no frame received; the far sender times out,
+                               replays and, past TRY_LIMIT, gives up
+eth_tx_clk alone               the transmit FIFO fills, ``rio_rx_tready``
+                               falls once the window or its FIFO is full
+rio_clk alone                  no packet enters or leaves; frames behind a
+                               stalled cut-through are dropped and recovered
+                               by the far sender, acknowledgments still pass
+=============================  ==============================================
+
+Both sides of each clock-crossing FIFO are cleared by the same
+assertion, so a side that leaves reset late finds the pointers
+consistent and the FIFO resumes without loss.
 
 With ``test_mode`` = 1 the block's reset synchronizers are bypassed and
-``rst_n`` acts directly, for the tester.
+``rst_n`` acts directly, for the tester. The views carry ``rst_n`` as a
+recovery and removal arc against each clock. The block bounds the path
+from the pin to its synchronizers itself (8.333 ns in ``func``, 40 ns in
+``shift``, without clock latency), and a timing model cannot carry that
+form of bound, so the chip times ``rst_n`` as an asynchronous input and
+leaves its arcs unchecked (section 5.2).
 
 4. Power and static IR
 ======================
 
 The block has two supply nets, VDD and VSS, at 1.2 V nominal (1.08 V to
-1.32 V over the corners). Its supply pins are vertical TopMetal1
-straps, 10 µm wide, VDD and VSS each at a 96 µm pitch and 48 µm apart,
-across the whole outline. The block draws nothing on TopMetal2, which
-belongs to the chip. Signals inside the
-block use Metal1 to Metal5.
+1.32 V over the corners). The block draws nothing on TopMetal2, which
+belongs to the chip. Signals inside the block use Metal1 to Metal5.
+
+4.1 TopMetal1 pins
+------------------
+
+The supply pins are vertical TopMetal1 straps, 10 µm wide, which the
+LEF abstract gives as the pins VDD and VSS. The table gives the pattern
+as drawn (R0), with x the strap's centre from the block's west edge.
+
+=======  =======  ======================  ===================================
+Net      Straps   Centres                 Span
+=======  =======  ======================  ===================================
+VDD      25       x = 87.6 + 96 k µm      k = 0 to 11: 7.34 to 2,585.74 µm;
+                                          k = 12 to 24 (north arm): 1,298.18
+                                          to 2,585.74 µm
+VSS      25       x = 39.6 + 96 k µm      k = 0 to 11: 6.93 to 2,586.15 µm;
+                                          k = 12 to 24 (north arm): 1,298.18
+                                          to 2,586.15 µm
+=======  =======  ======================  ===================================
+
+VDD and VSS straps alternate 48 µm apart. Under MY the centres mirror to
+x = W - 87.6 - 96 k and x = W - 39.6 - 96 k, with W = 2,405.76 µm.
+
+4.2 Chip straps and feed points
+-------------------------------
 
 The block's static IR drop is judged under one assumption about the
-chip's grid. The chip must meet it or repeat the analysis:
+chip's grid (design review item DR-9). The chip must meet it or repeat
+the analysis:
 
 - The chip's TopMetal2 straps run east to west over the block, 10 µm
   wide, with one VDD and one VSS strap in every 100 µm of height.
+- Their phase against the block as drawn is VDD centred 25 µm and VSS
+  centred 75 µm above each multiple of 100 µm from the block's south
+  edge.
 - The block is fed only where a TopMetal2 strap crosses a TopMetal1 pin
-  of the same net, through the via stack at that crossing.
+  of the same net, through a TopVia2 array at that crossing: 481 VDD
+  and 494 VSS feed points (signoff/jota_erb.sources.toml, generated by
+  ``make power-sources`` from the grid's DEF).
 - The drop from those crossings to every cell is within 3% per rail.
   The chip's own drop down to the crossings adds to this and belongs to
   the chip's share of the budget.
 
-The straps' phase against the block was taken as VDD centred 25 µm and
-VSS centred 75 µm above each multiple of 100 µm from the block's south
-edge (as drawn). The two nets' straps are then 40 µm apart edge to edge,
-well above the kit's 5 µm spacing for TopMetal2 lines wider than 5 µm
-that run side by side for over 50 µm. Another phase moves the
-crossings and needs a new IR run.
+Under MY the crossings mirror with the pins and stay the same set.
+Under MX or R180 the same crossings need the straps' phase mirrored:
+VDD centred 68.08 µm and VSS centred 18.08 µm above each multiple of
+100 µm from the placed block's south edge (2,593.08 µm less the drawn
+phase). Another phase moves the crossings and needs a new IR run.
+
+The kit's rule TM2.bR binds the chip's straps, since the block draws no
+TopMetal2: two TopMetal2 lines must stand at least 5.0 µm apart where
+one of them is wider than 5.0 µm and they run side by side for more than
+50.0 µm. The values are those of the kit's KLayout deck, rule 5.25
+TM2.bR (``TM2_bR`` = 5.0, ``TM2_bR_w`` = 5.0, ``TM2_bR_cr`` = 50.0 in
+``libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json``,
+checked by ``beol/5_25_topmetal2.drc``, kit ihp-sg13g2). The deck checks
+it only with its recommended rules enabled, so the chip measures it
+itself. The plain minimum space is 2.0 µm (TM2.b). The assumed straps
+are 10 µm wide and stand 40 µm apart edge to edge, VDD to VSS, and
+every other TopMetal2 line the chip runs over the block beside a strap
+needs the same 5.0 µm.
+
+4.3 Measured drop
+-----------------
+
+.. The block's measured static drop per rail and its share of the
+   chip's IR budget are entered here from the release sign-off run.
+
+Reserved for the release run: the block's measured static drop per
+rail at the feed points above, and its share of the chip's IR budget.
 
 5. Views delivered
 ==================
 
-The hand-off holds these views of the final layout, built by the
-project's Makefile from a clean checkout:
+5.1 Files
+---------
 
-======================  ================================================================
-View                    Content
-======================  ================================================================
-GDS                     the full layout, merged with the kit's cells and SRAMs
-LEF                     abstract: L-shaped outline, pins, TopMetal1 supply pins,
-                        obstructions on Metal1 to TopMetal1
-Liberty                 timing views at the slow, typical and fast corners, in func
-                        and shift
-Netlist                 the final Verilog netlist with scan chains and lockup latches
-SPEF                    parasitics extracted from the final layout
-SDC                     constraints for func and for shift
-======================  ================================================================
+``make views`` builds the views of the final layout into
+build/jota_erb/final/, and ``make signoff`` reaches it through
+``make backend``. The table gives each file.
 
-The release notes give the measured hold-buffer share of standard-cell
-area and the hold slack at the typical corner, with the sign-off
-result. A figure that rests on an abstract view is marked as an
-estimate. The kit ships the SRAMs' fast view at -55 C only, so the
-fast corner (1.32 V) combines -40 C cells with -55 C macros. The chip's
-own analysis meets the same mismatch.
+==============================  ================================================================
+File                            Content
+==============================  ================================================================
+jota_erb.gds                    the full layout, merged with the kit's cells and SRAMs; a
+                                text label with each pin's name on the pin's metal at
+                                datatype 25, over its pin shape at datatype 2 (checked by
+                                ``make gds-labels``)
+jota_erb.lef                    abstract: the L on OVERLAP, signal pins on the plan's edges
+                                and layers, the TopMetal1 supply pins, obstructions on
+                                Metal1 to TopMetal1 and Via1 to TopVia1, antenna data on
+                                every signal pin (section 5.3)
+jota_erb.MODE.CORNER.lib        timing views, MODE func or shift, CORNER slow, typ or fast,
+                                each written in a session of its own corner and mode
+jota_erb.v                      the final netlist, every cell but fill, with scan chains,
+                                lockup latches and antenna diodes
+jota_erb.sim.v                  the netlist for simulation: no fill, antenna diode, decap
+                                or tap cell
+jota_erb.CORNER.spef            parasitics of the final layout at slow, typ and fast
+jota_erb.func.sdc,              the constraints of each mode as the chip reads them: plain
+jota_erb.shift.sdc              commands, clocks propagated behind the block's trees
+==============================  ================================================================
+
+The Liberty views are written from the mode constraints less the
+driving cell on the clock ports (scripts/view_sdc.sh filters
+``constraints/*.sdc`` into ``view_sdc/``), since a timing model counts the clock
+port's driver into every arc. The func and shift views differ in their
+clocks and case analysis, so the chip reads the shift views to time scan
+at 25 MHz.
+
+5.2 View check
+--------------
+
+``make view-check`` (scripts/view_check.sh) times the block as the chip
+does, as one cell of its Liberty view in OpenSTA with every pin tied to
+a top-level port of the same name, and compares each data port's worst
+setup and hold slack, rise and fall apart, with flat timing of the
+routed netlist and its SPEF in laypnr, under the same constraints, at
+each corner and mode. It also holds the pin names and directions of the
+LEF, the six Liberty views and the netlist to each other. With equal
+constraints the slack difference is the error of the view's setup, hold
+or clock-to-output arc.
+
+The check compares the arcs at the pins, with no driving cell on either
+side. It fails where the view is more than 10 ps optimistic (a fifth of
+the block specification's 50 ps hold uncertainty, since optimism hides a
+miss at the chip) or more than 25 ps pessimistic (pessimism only costs
+the chip margin). A Liberty view with one setup arc 30 ps short is seen
+to fail (``make selftest-view-setup_arc_shifted``). The table gives the
+run on the layout of run freeze_ports (run views_freeze_ports).
+
+===========  =========  =============  ============================================
+Mode         Corner     Ports          Largest difference (view less flat)
+===========  =========  =============  ============================================
+func         slow       262 compared   +0.0 ps, -11.6 ps (ahb_hsize[0] setup rise)
+func         typ        262 compared   +0.0 ps, -9.0 ps (ahb_hsize[0] setup rise)
+func         fast       262 compared   +0.0 ps, -5.4 ps (ahb_hsize[0] setup rise)
+shift        slow       286 compared   +1.2 ps, -11.6 ps (ahb_hsize[0] setup rise)
+shift        typ        286 compared   +1.7 ps, -9.0 ps (ahb_hsize[0] setup rise)
+shift        fast       286 compared   +0.8 ps, -5.4 ps (ahb_hsize[0] setup rise)
+===========  =========  =============  ============================================
+
+Two kinds of port are not compared, and the chip handles them as follows:
+
+- ``scan_en`` and ``test_mode`` are constants in both modes (case
+  analysis), and neither side times them.
+- Ports bounded by ``set_max_delay -ignore_clock_latency`` carry a bound
+  that a timing model cannot hold: the view counts the capturing tree's
+  insertion that the bound leaves out. These are ``rst_n`` in both modes,
+  and ``scan_in`` and ``scan_out`` in ``func``. The view differs from the
+  block's own timing there by up to 1.35 ns on ``rst_n`` and 1.47 ns on
+  ``scan_out`` (slow corner). The block's sign-off holds these bounds
+  itself, ``scan_in`` and ``scan_out`` carry no data in ``func``, and the
+  chip times ``rst_n`` as an asynchronous input. In ``shift`` the scan
+  ports are clocked and compared.
+
+The Liberty pin carries each input net as one lumped capacitance (up to
+0.19 pF on a long port net), while the routed net shields part of it
+behind its resistance. A chip driver therefore sees more delay into the
+view's pin than into the real net. The check measures the effect with
+the constraints' ``sg13g2_buf_4`` on every data input: up to 49 ps
+pessimistic setup and 45 ps optimistic hold in ``func`` (ahb_hwdata[23],
+slow), and 132 ps and 119 ps in ``shift`` (scan_in[1], slow). The chip
+must keep that much hold margin on those inputs, or time them flat with
+the block's netlist and SPEF.
+
+5.3 Antenna data
+----------------
+
+laypnr's abstract carries the pin shapes. scripts/abstract_lef.py
+computes the antenna data of every signal pin from the routed DEF and
+the cells' LEF, and writes it into the abstract:
+
+- ANTENNAGATEAREA on inputs, the gate area of every cell pin on the port
+  net (0.109 to 2.902 µm²);
+- ANTENNADIFFAREA on outputs, the diffusion area of the net's drivers
+  and diodes (0.632 to 2.827 µm²);
+- ANTENNAPARTIALMETALAREA and ANTENNAPARTIALMETALSIDEAREA per layer,
+  the metal the block drew on the port net, wires and via pads merged;
+- ANTENNAPARTIALCUTAREA per cut layer.
+
+``ahb_htrans[0]`` is connected to nothing inside the block (HTRANS[1]
+alone tells a transfer) and carries no antenna data.
+
+5.4 Hand-off figures
+--------------------
+
+The block specification asks for two figures at hand-off. They come from
+the layout of run freeze_ports and are refreshed from the release run.
+
+======================  ==========================================  ===================================
+Figure                  Value                                       Run
+======================  ==========================================  ===================================
+Hold buffers            832 cells, 10,761 µm², 0.98% of             freeze_ports, scripts/hold_buffers.tcl
+                        standard-cell area (limit 8%)
+Hold, typical corner    +0.120 ns, both modes                       so_full5, signoff slack
+======================  ==========================================  ===================================
+
+The kit ships the SRAMs' fast view at -55 C only, so the fast corner
+(1.32 V) combines -40 C cells with -55 C macros. The chip's own analysis
+meets the same mismatch.
 
 6. Scan
 =======
@@ -168,6 +432,69 @@ hand-off covers shift timing. Capture patterns are the chip's.
 
 7. Link and software
 ====================
+
+7.1 Round trip at full rate
+---------------------------
+
+The transmit side keeps every DATA frame in the retransmit window until
+a cumulative ACK retires it. ``N_TRACK`` = 16 descriptors bound the
+frames in flight. The window's 2,048 words bind later: 16 frames of the
+largest packet use 16 x 75 = 1,200 words. The line therefore stays busy
+while each frame is retired before 16 frames have been sent after its
+start:
+
+    round trip + ACK wait < 16 x T_frame
+
+T_frame is the frame's time on the 2.5 Gb/s line, 3.2 ns a byte, for the
+frame (22 bytes of header and the packet, padded by the MAC to 60) and
+24 bytes of preamble, frame check and gap. In a steady stream the far
+end sends an ACK after THRESHOLD = 4 in-order frames (reset value), so
+the ACK wait is 4 x T_frame from the frame's start and the round trip
+may take 12 x T_frame. The round trip counts from this block's
+``eth_tx`` pins to the ACK's arrival at its ``eth_rx`` pins: both MACs
+and PHYs, the line, the far end's parser and its ACK frame waiting
+behind at most one frame of its own. The table gives the limit by
+packet size.
+
+==============  ===========  ===========  ==========================
+Packet          Frame        T_frame      Round trip at full rate
+==============  ===========  ===========  ==========================
+1 to 38 bytes   60 bytes     0.269 µs     under 3.2 µs
+64 bytes        86 bytes     0.352 µs     under 4.2 µs
+256 bytes       278 bytes    0.966 µs     under 11.6 µs
+276 bytes       298 bytes    1.030 µs     under 12.4 µs
+==============  ===========  ===========  ==========================
+
+A larger THRESHOLD shortens the allowed round trip by one T_frame each.
+In sparse traffic the ACK leaves HOLDOFF = 8 ticks (6.7 µs) after the
+first owed frame, and the line is not full anyway.
+
+The receive side holds out-of-order frames in 16 reorder slots, the same
+``N_TRACK``. A far end of the same protocol and the same ``N_TRACK`` has
+at most 16 frames in flight, so a gap never fills every slot. A far end
+with more descriptors can overflow them (SLOT_DROPS), and its sender
+then recovers the frame by NAK or timeout.
+
+7.2 Beyond the round trip
+-------------------------
+
+A longer round trip loses nothing. The encapsulator waits for a free
+descriptor, ``rio_rx_tready`` falls, and the throughput falls to 16
+frames per round trip and ACK wait. Two further limits apply at the
+reset values (PRESCALE 100, so a tick is 0.833 µs):
+
+- A frame whose ACK has not arrived TIMEOUT = 40 ticks (33.3 µs) after
+  its send is replayed (TIMEOUTS, RETRANSMITS). The far end drops the
+  copy as a duplicate and acknowledges it again. After TRY_LIMIT = 4
+  tries without an ACK the frame is given up (GIVE_UPS, IRQ_STATUS bit
+  0) and the far receiver is moved past it by a SKIP, so the packet is
+  lost. The round trip with its ACK wait must stay under TIMEOUT for
+  the link to carry traffic without replays.
+- The round trip must also stay under the quiet time after reset
+  (section 7.3, first item).
+
+7.3 Requirements on the far end and the software
+------------------------------------------------
 
 The link protocol places these requirements on the far end, the link
 and the software:

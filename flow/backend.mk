@@ -133,3 +133,15 @@ view-check: views
 	scripts/view_check.sh flat $(FINAL) $(VIEW_CHECK)/flat 2>&1 | tee $(BUILD)/logs/view_check.log
 	scripts/view_check.sh chip $(FINAL) $(FINAL) $(VIEW_CHECK)/flat $(VIEW_CHECK)/chip \
 	    2>&1 | tee -a $(BUILD)/logs/view_check.log
+
+# Insertion of the five trees at each corner, for the integration notes
+INSERTION_RUN ?= $(notdir $(abspath $(BUILD)))
+clock-insertion: final
+	@mkdir -p $(BUILD)/clock_insertion doc/generated
+	for corner in $(VIEW_CORNERS); do \
+	    INSERTION_CORNER=$$corner DESIGN_DB=$(FINAL)/$(DESIGN).odb SPEF=$(FINAL)/$(DESIGN).$$corner.spef \
+	    INSERTION_OUT=$(BUILD)/clock_insertion/$$corner.txt $(LAYOUT_RUN) scripts/clock_insertion.tcl \
+	        > $(BUILD)/clock_insertion/$$corner.log 2>&1 || { tail -5 $(BUILD)/clock_insertion/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/clock_insertion.py $(INSERTION_RUN) doc/generated/clock_insertion.rst \
+	    $(VIEW_CORNERS:%=$(BUILD)/clock_insertion/%.txt)

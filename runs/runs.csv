@@ -12,3 +12,4 @@ pd_port_buffers,2026-12-25,final and GDS,0.341,0.0,0.090,7,0,1099485
 freeze,2026-12-25,final and GDS (RTL freeze dfe86af),0.861,0.0,0.064,30,0,1098828
 freeze_ackq,2026-12-25,final and GDS (RTL 0b82d61),0.640,0.0,0.076,452,0,1096946
 freeze_ports,2026-12-25,final and GDS (flow f6012ce),0.566,0.0,0.089,445,0,1097197
+views_freeze_ports,2026-12-25,hand-off views and view check (layout freeze_ports),0.566,0.0,0.089,445,0,1097197

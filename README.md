@@ -88,7 +88,10 @@ needs rumur (Debian package).
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through sign-off; the flow through placement; placed-design checks in both modes; floorplan check; self tests of the own checks; equivalence of the placed netlist to the RTL; early sign-off |
 | `make signoff` | every stage from synthesis to GDS and views, the own checks and their self tests on the routed design, and the whole sign-off run |
-| `make backend` | scan stitch, clock trees, routing, ECO, fill, final database, Liberty, LEF, SPEF, netlist and GDS |
+| `make backend` | scan stitch, clock trees, routing, ECO, fill, final database, SPEF, netlists, GDS and `make views` |
+| `make views` | the hand-off views (reached from `make signoff` through `make backend`): Liberty per corner and mode, LEF abstract with antenna data, GDS pin-label check; doc/integration.rst, section 5 |
+| `make view-check` | the Liberty and LEF views read as the chip reads them, against flat timing of the routed block (part of the checks of `make signoff`) |
+| `make clock-insertion` | insertion of the five trees at each corner, written to doc/generated/clock_insertion.rst |
 | `make model` | the Murphi models of the link protocol (outside CI) |
 
 `build/` is a link to a folder outside the checkout, made by hand. Stages
