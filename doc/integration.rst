@@ -26,8 +26,7 @@ instance needs its own:
 - RapidIO transport neighbor and PHY with its ``rio_clk``.
 
 ``core_clk``, ``fab_clk``, ``rst_n``, ``test_mode`` and ``scan_en`` may be
-shared. Nothing in the block depends on its orientation, and the timing
-views hold in every orientation below.
+shared. The timing views hold in every orientation below.
 
 2.1 Orientation
 ---------------
@@ -37,10 +36,10 @@ so each instance sits in a die corner with its notch on the die edge.
 The LEF abstract allows the mirrored placements (``SYMMETRY X Y``). The
 block is never rotated by 90 degrees: its SRAMs are placed mirrored
 only, and its pin layers follow the routing direction of each edge. The
-table gives where each interface lies in each allowed orientation. The
-first instance takes R0 in the die's south-east corner; the second takes
-MY in the south-west corner, or MX or R180 where its SerDes lies on the
-north side.
+table gives where each interface lies in each allowed orientation. With
+both SerDes on the south side, one instance takes R0 in the die's
+south-east corner and the other MY in the south-west corner. MX and
+R180 serve a SerDes on the north side.
 
 =============================  ==============  ==============  ==============  ==============
 Interface (edge as drawn)      R0              MY              MX              R180
