@@ -30,7 +30,8 @@ PLACE_CASES  := $(FLOORPLAN_CASES:%=selftest-floorplan-%) $(CI_DB_CASES:%=selfte
 ROUTED_CASES := $(CLOCK_CASES:%=selftest-clock-%) $(HOLD_CASES:%=selftest-hold-%) \
                 $(CHAIN_CASES:%=selftest-chain-%) $(FLUSH_CASES:%=selftest-flush-%) \
                 selftest-xcheck-output_floating selftest-view-setup_arc_shifted \
-                selftest-abstract-pin_off_edge selftest-gds_labels-pin_unlabelled
+                selftest-abstract-pin_off_edge selftest-gds_labels-pin_unlabelled \
+                selftest-view_sdc-driver_unmatched
 
 .PHONY: selftest-place selftest-routed $(PLACE_CASES) $(ROUTED_CASES)
 
@@ -50,6 +51,7 @@ pattern.latency              := Assertion failed .*cut_latency_bound
 pattern.output_floating      := XCHECK unknown control output .*irq z
 pattern.pin_off_edge         := abstract: FAIL pin eth_tx_tvalid is on no edge of the plan
 pattern.pin_unlabelled       := gds labels: FAIL pin irq_renamed has no label
+pattern.driver_unmatched     := view_sdc: FAIL no set_driving_cell line on the clock ports
 pattern.setup_arc_shifted    := FAIL func_typ: view optimistic by 30\.[0-9] ps at eth_rx_tdata\[0\] setup
 
 # ----------------------------------------------------------------------------
@@ -178,6 +180,19 @@ selftest-xcheck-output_floating:
 # ----------------------------------------------------------------------------
 # Liberty views
 # ----------------------------------------------------------------------------
+
+# Constraints whose clock driver names its ports under another variable:
+# the filter finds nothing to remove and must refuse, not pass them on.
+VIEW_SDC_FAULT := $(FAULTS)/view_sdc
+selftest-view_sdc-driver_unmatched:
+	@rm -rf $(VIEW_SDC_FAULT)
+	@mkdir -p $(VIEW_SDC_FAULT)/constraints
+	@cp constraints/*.sdc $(VIEW_SDC_FAULT)/constraints/
+	@sed -i 's/\$$clock_ports/$$clock_pins/g' $(VIEW_SDC_FAULT)/constraints/$(DESIGN).ports.sdc
+	@! cmp -s constraints/$(DESIGN).ports.sdc $(VIEW_SDC_FAULT)/constraints/$(DESIGN).ports.sdc \
+	    || { echo "SELFTEST view_sdc driver_unmatched: MISSED (bad input not built)"; exit 1; }
+	@$(EXPECT_FAIL) view_sdc driver_unmatched $(VIEW_SDC_FAULT)/check.log '$(pattern.driver_unmatched)' \
+	    bash -c 'cd $(VIEW_SDC_FAULT) && $(CURDIR)/scripts/view_sdc.sh out clocks'
 
 # The typical functional view with the setup arc of one input 30 ps short,
 # against the flat tables of the good layout: the view turns optimistic.
