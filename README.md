@@ -117,6 +117,12 @@ restart from the first whose inputs changed by content.
   holdoff bit (tb/README.rst).
 - The fast corner times the standard cells at -40 °C and the SRAMs by the
   kit's only fast view, at -55 °C.
+- The Liberty views cannot hold the `set_max_delay -ignore_clock_latency`
+  bounds of `rst_n` and of the scan ports in func, and they give each
+  input net as a lumped capacitance, which makes a chip driver's delay
+  into `scan_in` up to 119 ps too long in shift (hold optimistic) and
+  into `ahb_hwdata` up to 45 ps in func, slow corner (run
+  views_freeze_ports; doc/integration.rst, section 5.2).
 
 ## Repository
 
