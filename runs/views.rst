@@ -20,8 +20,11 @@ commands, at BACKEND_THREADS=4:
 - ``make view-check``: 12 flat sessions in laypnr and 12 in OpenSTA, in
   about 30 s;
 - ``make clock-insertion INSERTION_RUN=freeze_ports``;
-- ``make selftest-view-setup_arc_shifted selftest-abstract-pin_off_edge
-  selftest-gds_labels-pin_unlabelled``: all three caught.
+- ``make selftest-routed``, with the three new cases
+  (selftest-view-setup_arc_shifted, selftest-abstract-pin_off_edge,
+  selftest-gds_labels-pin_unlabelled): 10 of 10 caught, 189 s, PASS;
+- ``make selftest-view_sdc-driver_unmatched``, added after that run:
+  caught.
 
 The final stage's timing equals that of freeze_ports (setup WNS
 +0.566 ns, hold WNS +0.089 ns, flow extraction).
