@@ -88,7 +88,10 @@ needs rumur (Debian package).
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants through sign-off; the flow through placement; placed-design checks in both modes; floorplan check; self tests of the own checks; equivalence of the placed netlist to the RTL; early sign-off |
 | `make signoff` | every stage from synthesis to GDS and views, the own checks and their self tests on the routed design, and the whole sign-off run |
-| `make backend` | scan stitch, clock trees, routing, ECO, fill, final database, Liberty, LEF, SPEF, netlist and GDS |
+| `make backend` | scan stitch, clock trees, routing, ECO, fill, final database, SPEF, netlists, GDS and `make views` |
+| `make views` | the hand-off views (reached from `make signoff` through `make backend`): Liberty per corner and mode, LEF abstract with antenna data, GDS pin-label check; doc/integration.rst, section 5 |
+| `make view-check` | the Liberty and LEF views read as the chip reads them, against flat timing of the routed block (part of the checks of `make signoff`) |
+| `make clock-insertion` | insertion of the five trees at each corner, written to doc/generated/clock_insertion.rst |
 | `make model` | the Murphi models of the link protocol (outside CI) |
 
 `build/` is a link to a folder outside the checkout, made by hand. Stages
@@ -114,6 +117,12 @@ restart from the first whose inputs changed by content.
   holdoff bit (tb/README.rst).
 - The fast corner times the standard cells at -40 °C and the SRAMs by the
   kit's only fast view, at -55 °C.
+- The Liberty views cannot hold the `set_max_delay -ignore_clock_latency`
+  bounds of `rst_n` and of the scan ports in func, and they give each
+  input net as a lumped capacitance, which makes a chip driver's delay
+  into `scan_in` up to 119 ps too long in shift (hold optimistic) and
+  into `ahb_hwdata` up to 45 ps in func, slow corner (run
+  views_freeze_ports; doc/integration.rst, section 5.2).
 
 ## Repository
 
