@@ -16,7 +16,7 @@ COMMON  := flow/settings.tcl tools/tools.mk $(SDC)
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
         model bench ci ci-verify ci-layout ci-place-checks equiv picture-routed signoff xcheck clean FORCE
 
-all: layout
+all: backend
 
 # ----------------------------------------------------------------------------
 # Restart by content
