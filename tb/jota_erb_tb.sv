@@ -145,6 +145,12 @@ module jota_erb_tb;
   real eth_tx_period;
   real rio_period;
   bit  clocks_go = 0;
+
+  // A stopped port clock finishes its high phase and stays low
+  bit  eth_rx_stop = 0;
+  bit  eth_tx_stop = 0;
+  bit  rio_stop    = 0;
+
   erb_rx_flow      rx_model [256];
   erb_tx_flow      tx_model [256];
   erb_rx_flow      peer_rx  [256];
@@ -1271,7 +1277,8 @@ module jota_erb_tb;
     #1.3;
     forever begin
       #(eth_rx_period / 2.0);
-      eth_rx_clk = !eth_rx_clk;
+      if (eth_rx_clk || !eth_rx_stop)
+        eth_rx_clk = !eth_rx_clk;
     end
   end
 
@@ -1281,7 +1288,8 @@ module jota_erb_tb;
     #3.7;
     forever begin
       #(eth_tx_period / 2.0);
-      eth_tx_clk = !eth_tx_clk;
+      if (eth_tx_clk || !eth_tx_stop)
+        eth_tx_clk = !eth_tx_clk;
     end
   end
 
@@ -1291,7 +1299,8 @@ module jota_erb_tb;
     #6.1;
     forever begin
       #(rio_period / 2.0);
-      rio_clk = !rio_clk;
+      if (rio_clk || !rio_stop)
+        rio_clk = !rio_clk;
     end
   end
 
@@ -2544,6 +2553,463 @@ module jota_erb_tb;
       bench::check_delivery();
       check_statistics();
     end
+    reset_domains();
+    idle_flow_check = 1;
+  endtask
+
+  // ==========================================================================
+  // Resets of one domain and resets across the crossings
+  // ==========================================================================
+  // Each port domain leaves reset at the second rising edge of its clock
+  // after rst_n rises. A port clock stopped across that rise keeps its
+  // domain in reset while the rest of the block runs.
+  localparam int DOMAIN_ETH_RX = 0;
+  localparam int DOMAIN_ETH_TX = 1;
+  localparam int DOMAIN_RIO    = 2;
+  localparam int DOMAIN_NONE   = 3;
+  localparam int CROSS_ETH_RX  = 0;
+  localparam int CROSS_ETH_TX  = 1;
+  localparam int CROSS_RIO_TX  = 2;
+  int          crossings [3] = '{CROSS_ETH_RX, CROSS_ETH_TX, CROSS_RIO_TX};
+
+  bit          domain_reset [3] = '{0, 0, 0};
+  int          domain_edges [3] = '{0, 0, 0};
+  string       domain_names [4] = '{"eth_rx_clk", "eth_tx_clk", "rio_clk", "none"};
+
+  // Frames on eth_tx by type, and the start of each eth_tx DATA frame and
+  // rio_tx packet, for the sweeps
+  int          eth_tx_kind_count [16];
+  int          eth_tx_watch_word;
+  realtime     eth_tx_data_time = 0;
+  realtime     rio_tx_packet_time = 0;
+  bit          rio_tx_watch_in_packet = 0;
+  int          rio_rx_stall_cycles = 0;
+
+  // Port domain model and its port check
+  always @(posedge eth_rx_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      domain_reset[DOMAIN_ETH_RX] = 1;
+      domain_edges[DOMAIN_ETH_RX] = 0;
+    end else begin
+      if (armed && domain_reset[DOMAIN_ETH_RX] && eth_rx_tready !== 1'b0)
+        bench::fail("eth_rx_tready high while the eth_rx_clk domain is in reset");
+      if (domain_reset[DOMAIN_ETH_RX]) begin
+        domain_edges[DOMAIN_ETH_RX]++;
+        if (domain_edges[DOMAIN_ETH_RX] == 2)
+          domain_reset[DOMAIN_ETH_RX] = 0;
+      end
+    end
+  end
+
+  always @(posedge eth_tx_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      domain_reset[DOMAIN_ETH_TX] = 1;
+      domain_edges[DOMAIN_ETH_TX] = 0;
+      eth_tx_watch_word = 0;
+    end else begin
+      if (armed && domain_reset[DOMAIN_ETH_TX] && eth_tx_tvalid !== 1'b0)
+        bench::fail("eth_tx_tvalid high while the eth_tx_clk domain is in reset");
+      if (domain_reset[DOMAIN_ETH_TX]) begin
+        domain_edges[DOMAIN_ETH_TX]++;
+        if (domain_edges[DOMAIN_ETH_TX] == 2)
+          domain_reset[DOMAIN_ETH_TX] = 0;
+      end
+      if (eth_tx_tvalid && eth_tx_tready) begin
+        if (eth_tx_watch_word == 3) begin
+          eth_tx_kind_count[eth_tx_tdata[19:16]]++;
+          if (eth_tx_tdata[19:16] == KIND_DATA)
+            eth_tx_data_time = $time;
+        end
+        eth_tx_watch_word = eth_tx_tlast ? 0 : eth_tx_watch_word + 1;
+      end
+    end
+  end
+
+  always @(posedge rio_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      domain_reset[DOMAIN_RIO] = 1;
+      domain_edges[DOMAIN_RIO] = 0;
+      rio_tx_watch_in_packet = 0;
+      rio_rx_stall_cycles = 0;
+    end else begin
+      if (armed && domain_reset[DOMAIN_RIO] && (rio_rx_tready !== 1'b0 || rio_tx_tvalid !== 1'b0))
+        bench::fail("rio_rx_tready or rio_tx_tvalid high while the rio_clk domain is in reset");
+      if (domain_reset[DOMAIN_RIO]) begin
+        domain_edges[DOMAIN_RIO]++;
+        if (domain_edges[DOMAIN_RIO] == 2)
+          domain_reset[DOMAIN_RIO] = 0;
+      end
+      if (rio_tx_tvalid && rio_tx_tready) begin
+        if (!rio_tx_watch_in_packet)
+          rio_tx_packet_time = $time;
+        rio_tx_watch_in_packet = !rio_tx_tlast;
+      end
+      rio_rx_stall_cycles = (rio_rx_tvalid && !rio_rx_tready) ? rio_rx_stall_cycles + 1 : 0;
+    end
+  end
+
+  function automatic void stop_clock(int domain, bit stop);
+    case (domain)
+      DOMAIN_ETH_RX: eth_rx_stop = stop;
+      DOMAIN_ETH_TX: eth_tx_stop = stop;
+      DOMAIN_RIO:    rio_stop    = stop;
+      default: ;
+    endcase
+  endfunction
+
+  task automatic wait_port_edge(int domain);
+    case (domain)
+      DOMAIN_ETH_RX: @(posedge eth_rx_clk);
+      DOMAIN_ETH_TX: @(posedge eth_tx_clk);
+      default:       @(posedge rio_clk);
+    endcase
+  endtask
+
+  // Minimum-length reset; the domain's clock stops at a random point of the
+  // pulse (or is already stopped) and stays stopped across the rise of rst_n
+  task automatic pulse_reset_stopping(int domain);
+    realtime pulse;
+    realtime stop_at;
+    pulse = MIN_RESET_FAB * 2 * core_period;
+    #($urandom_range(999) * core_period / 1000.0);
+    rst_n    = 0;
+    in_reset = 1;
+    armed    = 1;
+    bench::ahb_reset_master();
+    bench::clear_bench_state();
+    for (int k = 0; k < 16; k++)
+      eth_tx_kind_count[k] = 0;
+    stop_at = $urandom_range(999) * pulse / 1000.0;
+    #(stop_at);
+    stop_clock(domain, 1);
+    #(pulse - stop_at);
+    rst_n = 1;
+    in_reset = 0;
+    reset_release_time = $time;
+  endtask
+
+  function automatic int accepted_packets();
+    int total;
+    total = 0;
+    foreach (loop_flows[i])
+      total += distance(16'd0, tx_model[loop_flows[i]].next_sequence);
+    return total;
+  endfunction
+
+  // One port domain in reset alone while the rest of the block runs, then a
+  // transfer on its ports in the first cycle after it leaves reset. The
+  // checks are those of the block specification, section 3.3.
+  task automatic domain_alone(int domain, bit from_start);
+    int          p;
+    int          q;
+    logic [15:0] held_sequence;
+    bit          seen;
+    int          opened;
+    int          syncs_before;
+    bench::use_flows('{73, 74}, '{75, 76});
+    p = 75;
+    q = 76;
+    loss_allowed = 0;
+    peer_auto_ack      = 1;
+    peer_auto_reply    = 1;
+    peer_resend_on_nak = 1;
+    peer_pad           = 1;
+    pad_short          = 1;
+    bench::set_channel(0, 0, 0, 0, 0);
+
+    // Mid-traffic in both directions, then the reset
+    if (!from_start) begin
+      bring_up(MIN_RESET_FAB, ACK_NORMAL, TIMER_LIGHT);
+      bench::set_stalls(10, 85);
+      bench::peer_send_control(KIND_SYNC, 8'(p), peer_tx[p].next_sequence);
+      fork
+        random_traffic(12, 4);
+      join_none
+      for (int i = 0; i < 3; i++)
+        bench::peer_send_data(8'(p), bench::peer_take(8'(p), bench::random_length()));
+      wait_core(200 + $urandom_range(200));
+      traffic_stop = 1;
+    end
+    if (trace)
+      $display("%0d: %s domain in reset alone", core_cycles, domain_names[domain]);
+    pulse_reset_stopping(domain);
+    wait (traffic_running == 0);
+    traffic_stop = 0;
+
+    // The rest of the block leaves reset, clears its tables and takes its
+    // configuration
+    wait_init_done();
+    configure(ACK_NORMAL, TIMER_LIGHT);
+    bench::set_stalls(0, 100);
+
+    case (domain)
+      // The link is down: SYNC frames are resent, no DATA leaves before a REPLY
+      DOMAIN_ETH_RX: begin
+        outage = 1;
+        for (int i = 0; i < 6; i++)
+          bench::send_packet(loop_flows[i % 2], bench::random_length());
+        for (int i = 0; i < 4000 && eth_tx_kind_count[KIND_SYNC] < 4; i++)
+          @(posedge core_clk);
+        if (eth_tx_kind_count[KIND_SYNC] < 4)
+          bench::fail($sformatf("eth_rx_clk domain in reset: %0d SYNC frames sent, each flow's SYNC must be resent",
+                         eth_tx_kind_count[KIND_SYNC]));
+        if (eth_tx_kind_count[KIND_DATA] != 0)
+          bench::fail("eth_rx_clk domain in reset: DATA sent although no REPLY can arrive");
+      end
+
+      // The transmit FIFO fills, the arbiter stalls and rio_rx backs up,
+      // while the receive direction goes on delivering
+      DOMAIN_ETH_TX: begin
+        for (int i = 0; i < 24; i++)
+          bench::send_packet(loop_flows[i % 2], 16);
+        bench::peer_send_control(KIND_SYNC, 8'(p), 16'd0);
+        for (int i = 0; i < 4; i++)
+          bench::peer_send_data(8'(p), bench::peer_take(8'(p), bench::random_length()));
+        for (int i = 0; i < 4000 && rio_rx_stall_cycles < 300; i++)
+          @(posedge core_clk);
+        if (rio_rx_stall_cycles < 300)
+          bench::fail("eth_tx_clk domain in reset: rio_rx_tready never fell");
+        if (accepted_packets() < 16)
+          bench::fail($sformatf("eth_tx_clk domain in reset: rio_rx stalled after %0d packets, before the 16 descriptors were used",
+                         accepted_packets()));
+        for (int i = 0; i < 4000 && rio_expect[p].size() > 0; i++)
+          @(posedge core_clk);
+        if (rio_expect[p].size() > 0)
+          bench::fail("eth_tx_clk domain in reset: the receive direction stopped delivering");
+      end
+
+      // A cut-through frame stalls on the full RapidIO FIFO and is cut
+      // short; the frames behind it are still parsed and answered
+      default: begin
+        bench::peer_send_control(KIND_SYNC, 8'(p), 16'd0);
+        held_sequence = bench::peer_take(8'(p), MAX_PAYLOAD);
+        bench::peer_send_data(8'(p), held_sequence, 0, 1);
+        bench::peer_send_control(KIND_SYNC, 8'(q), 16'd0);
+        for (int i = 0; i < 4000 && peer_tx[q].replies == 0; i++)
+          @(posedge core_clk);
+        if (peer_tx[q].replies == 0)
+          bench::fail("rio_clk domain in reset: no REPLY to a SYNC behind a stalled cut-through frame");
+      end
+    endcase
+
+    // Restart; the transfer is presented at the edge at which the domain
+    // leaves reset, so it is valid in the first cycle after reset
+    outage = 0;
+    if (domain_reset[domain] !== 1'b1)
+      bench::fail($sformatf("bench: %s domain not in reset before its clock restarts", domain_names[domain]));
+    stop_clock(domain, 0);
+    wait_port_edge(domain);
+    #1;
+    case (domain)
+      DOMAIN_ETH_RX: bench::peer_send_control(KIND_SYNC, 8'(p), 16'd0);
+      DOMAIN_RIO:    bench::send_packet(loop_flows[0], 32);
+      default: ;
+    endcase
+    // Each port signal is read 1 ns after the edge that sets it
+    opened = 0;
+    for (int count = 2; count <= 9 && opened == 0; count++) begin
+      bit port_open;
+      wait_port_edge(domain);
+      #1;
+      if (count == 2 && domain_reset[domain])
+        bench::fail($sformatf("bench: %s domain model still in reset after its second edge", domain_names[domain]));
+      case (domain)
+        DOMAIN_ETH_RX: port_open = eth_rx_tready;
+        DOMAIN_ETH_TX: port_open = eth_tx_tvalid;
+        default:       port_open = rio_rx_tready;
+      endcase
+      if (port_open)
+        opened = count;
+    end
+
+    // Released at edge 2, a slave port opens after two synchronizer stages
+    // and its ready register. A master port presents after the Gray pointer
+    // synchronizer (two or three cycles) and the output register.
+    if (domain == DOMAIN_ETH_TX) begin
+      if (opened < 5 || opened > 7)
+        bench::fail($sformatf("eth_tx_tvalid first set at edge %0d after the clock restarted, expected 5 to 7", opened));
+    end else if (opened != 5) begin
+      bench::fail($sformatf("%s: tready first set at edge %0d after the clock restarted, expected 5",
+                     domain_names[domain], opened));
+    end
+    if (trace)
+      $display("%0d: %s domain open at edge %0d after restart, %0d SYNC and %0d DATA frames sent while in reset",
+               core_cycles, domain_names[domain], opened, eth_tx_kind_count[KIND_SYNC], eth_tx_kind_count[KIND_DATA]);
+    if (domain == DOMAIN_RIO) begin
+      for (int i = 0; i < 4000 && rio_tx_packet_time < reset_release_time; i++)
+        @(posedge core_clk);
+      bench::peer_send_data(8'(p), held_sequence);
+    end
+
+    // Traffic after the domain's reset, and the run's checks
+    bench::set_stalls(10, 85);
+    random_traffic(4, 0);
+    bench::peer_send_data(8'(p), bench::peer_take(8'(p), bench::random_length()));
+    settle();
+    bench::check_delivery();
+    check_statistics();
+  endtask
+
+  // Waits until every packet taken so far is delivered
+  task automatic drain_loop_flows();
+    bit done;
+    wait_rio_rx_empty();
+    done = 0;
+    while (!done) begin
+      done = 1;
+      foreach (loop_flows[i])
+        if (rio_expect[loop_flows[i]].size() > 0 || tx_model[loop_flows[i]].outstanding())
+          done = 0;
+      if (!done)
+        wait_core(16);
+    end
+    bench::check_delivery();
+  endtask
+
+  // Resets at 8 consecutive core cycles after a transfer starts across each
+  // crossing, which span a word's passage through a FIFO's pointer
+  // synchronizer, each followed by traffic that must be delivered whole
+  task automatic crossing_sweeps();
+    bench::use_flows('{73, 74}, no_flows);
+    loss_allowed = 0;
+    bench::set_stalls(10, 85);
+    bench::set_channel(0, 0, 0, 0, 0);
+    pad_short = 1;
+    bring_up(MIN_RESET_FAB, ACK_NORMAL, TIMER_LIGHT);
+    foreach (crossings[c]) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        realtime start;
+        fork
+          random_traffic(12, 4);
+        join_none
+        case (crossings[c])
+          CROSS_ETH_RX: begin
+            start = eth_rx_first_time;
+            wait (eth_rx_first_time != start);
+          end
+          CROSS_ETH_TX: begin
+            start = eth_tx_data_time;
+            wait (eth_tx_data_time != start);
+          end
+          default: begin
+            start = rio_tx_packet_time;
+            wait (rio_tx_packet_time != start);
+          end
+        endcase
+        wait_core(offset);
+        traffic_stop = 1;
+        bring_up(MIN_RESET_FAB, ACK_NORMAL, TIMER_LIGHT);
+        wait (traffic_running == 0);
+        traffic_stop = 0;
+        bench::send_packet(loop_flows[0], 16);
+        bench::send_packet(loop_flows[1], 16);
+        drain_loop_flows();
+      end
+    end
+    settle();
+    bench::check_delivery();
+    check_statistics();
+  endtask
+
+  // Resets at 12 consecutive core cycles after a flow-table read is taken
+  // on the bus, which crosses to core_clk and back. A table read, a commit,
+  // a statistics read and an ID read are presented in the first cycle
+  // after each reset.
+  task automatic register_sweep();
+    bench::use_flows('{73}, no_flows);
+    bring_up(MIN_RESET_FAB, ACK_NORMAL, TIMER_LIGHT);
+    for (int offset = 0; offset < 12; offset++) begin
+      ahb_op_t     ops[$];
+      ahb_op_t     first[$];
+      int unsigned ticket;
+      logic [47:0] mac;
+      first.push_back(bench::ahb_op(0, REG_TXFLOW + 13'(8 * 73)));
+      first.push_back(bench::ahb_op(0, REG_TXFLOW + 13'(8 * 73) + 4));
+      void'(bench::ahb_submit(first));
+      wait (ahb_in_data);
+      wait_core(offset);
+      #($urandom_range(999) * core_period / 1000.0);
+      rst_n    = 0;
+      in_reset = 1;
+      bench::ahb_reset_master();
+      bench::clear_bench_state();
+      mac = {16'h02AB, 32'($urandom)};
+      ops.push_back(bench::ahb_op(0, REG_TXFLOW + 13'(8 * 73)));
+      ops.push_back(bench::ahb_op(1, REG_TXFLOW + 13'(8 * 73), mac[31:0]));
+      ops.push_back(bench::ahb_op(1, REG_TXFLOW + 13'(8 * 73) + 4, {16'd0, mac[47:32]}));
+      ops.push_back(bench::ahb_op(0, REG_TXFLOW + 13'(8 * 73)));
+      ops.push_back(bench::ahb_op(0, REG_TXFLOW + 13'(8 * 73) + 4));
+      ops.push_back(bench::ahb_op(0, REG_STAT + 4 * STAT_RX_WORDS));
+      ops.push_back(bench::ahb_op(0, REG_ID));
+      ticket = bench::ahb_submit(ops);
+      #(MIN_RESET_FAB * 2 * core_period);
+      rst_n    = 1;
+      in_reset = 0;
+      reset_release_time = $time;
+      wait (ahb_completed >= ticket);
+      bench::ahb_collect(ops);
+      foreach (ops[i])
+        if (ops[i].error)
+          bench::fail($sformatf("AHB: ERROR response at %03x after a reset %0d core cycles into a table read", ops[i].address, offset));
+      if (ops[0].rdata != 0)
+        bench::fail($sformatf("TXFLOW 73 reads %08x after reset, expected the cleared entry", ops[0].rdata));
+      if ({ops[4].rdata[15:0], ops[3].rdata} != mac)
+        bench::fail($sformatf("TXFLOW 73 reads MAC %04x%08x after a commit of %012x, reset %0d core cycles into a table read",
+                       ops[4].rdata[15:0], ops[3].rdata, mac, offset));
+      if (ops[4].rdata[31:16] != 0)
+        bench::fail($sformatf("TXFLOW 73 next sequence %0d after reset", ops[4].rdata[31:16]));
+      if (ops[5].rdata != 0)
+        bench::fail($sformatf("STAT %0d reads %0d after reset", STAT_RX_WORDS, ops[5].rdata));
+      bench::check_read(ops[6]);
+    end
+    bring_up(MIN_RESET_FAB, ACK_NORMAL, TIMER_LIGHT);
+  endtask
+
+  // The reset tests of the block specification, section 3, that follow the
+  // minimum-length and rio_clk crossing resets of test_reset
+  task automatic reset_domains();
+    domain_alone(DOMAIN_ETH_RX, 0);
+    domain_alone(DOMAIN_ETH_TX, 0);
+    domain_alone(DOMAIN_RIO, 0);
+    crossing_sweeps();
+    register_sweep();
+  endtask
+
+  // One domain's clock stopped from the random start state, through a
+  // minimum-length reset and beyond (+domain=eth_rx, eth_tx, rio or none)
+  task automatic test_alone();
+    string name;
+    int    domain;
+    if (!$value$plusargs("domain=%s", name))
+      name = "none";
+    case (name)
+      "eth_rx": domain = DOMAIN_ETH_RX;
+      "eth_tx": domain = DOMAIN_ETH_TX;
+      "rio":    domain = DOMAIN_RIO;
+      "none":   domain = DOMAIN_NONE;
+      default:  bench::fail($sformatf("unknown domain %s", name));
+    endcase
+    // The port clock gives three edges from the random start and then
+    // stops, so that its domain's synchronizer has released and the fall of
+    // rst_n is an event for the domain's registers. A register whose reset
+    // is low from time zero gets no reset in an event-driven simulation
+    // until its clock runs, unlike the cell's level-sensitive reset pin.
+    if (domain != DOMAIN_NONE) begin
+      repeat (3)
+        wait_port_edge(domain);
+      stop_clock(domain, 1);
+    end
+    wait_core(10);
+    if (domain == DOMAIN_NONE) begin
+      bench::use_flows('{73, 74}, no_flows);
+      pulse_reset(MIN_RESET_FAB);
+      wait_init_done();
+      configure(ACK_NORMAL, TIMER_LIGHT);
+      bench::set_stalls(10, 85);
+      random_traffic(8, 0);
+    end else begin
+      domain_alone(domain, 1);
+    end
     idle_flow_check = 1;
   endtask
 
@@ -2560,7 +3026,7 @@ module jota_erb_tb;
       core_period = 8.333;
 
     // The reset run starts from the random state with rst_n high
-    rst_n      = (test_name == "reset");
+    rst_n      = (test_name == "reset" || test_name == "alone");
     in_reset   = 1;
     armed      = 0;
     rio_rx_busy      = 0;
@@ -2642,7 +3108,7 @@ module jota_erb_tb;
     eth_tx_period = port_period * 1.0008;
     rio_period    = port_period * 0.9993;
     clocks_go     = 1;
-    watchdog_ns = 64'd900_000;
+    watchdog_ns = (test_name == "reset") ? 64'd1_500_000 : 64'd900_000;
     $display("jota_erb_tb: test %s seed %0d core period %0.3f ns port period %0.2f ns", test_name, seed, core_period, port_period);
 
     case (test_name)
@@ -2657,6 +3123,7 @@ module jota_erb_tb;
       "peer":       test_peer();
       "reset":      test_reset();
       "slots":      test_slots();
+      "alone":      test_alone();
       default:      bench::fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks(idle_flow_check);
