@@ -2762,9 +2762,6 @@ module jota_erb_tb;
       DOMAIN_ETH_TX: begin
         for (int i = 0; i < 24; i++)
           bench::send_packet(loop_flows[i % 2], 16);
-        bench::peer_send_control(KIND_SYNC, 8'(p), 16'd0);
-        for (int i = 0; i < 4; i++)
-          bench::peer_send_data(8'(p), bench::peer_take(8'(p), bench::random_length()));
         for (int i = 0; i < 4000 && rio_rx_stall_cycles < 300; i++)
           @(posedge core_clk);
         if (rio_rx_stall_cycles < 300)
@@ -2772,6 +2769,11 @@ module jota_erb_tb;
         if (accepted_packets() < 16)
           bench::fail($sformatf("eth_tx_clk domain in reset: rio_rx stalled after %0d packets, before the 16 descriptors were used",
                          accepted_packets()));
+
+        // The arbiter now stalls, so the REPLY and ACKs owed cannot leave
+        bench::peer_send_control(KIND_SYNC, 8'(p), 16'd0);
+        for (int i = 0; i < 4; i++)
+          bench::peer_send_data(8'(p), bench::peer_take(8'(p), bench::random_length()));
         for (int i = 0; i < 4000 && rio_expect[p].size() > 0; i++)
           @(posedge core_clk);
         if (rio_expect[p].size() > 0)
@@ -2912,55 +2914,69 @@ module jota_erb_tb;
   endtask
 
   // Resets at 12 consecutive core cycles after a flow-table read is taken
-  // on the bus, which crosses to core_clk and back. A table read, a commit,
-  // a statistics read and an ID read are presented in the first cycle
-  // after each reset.
+  // on the bus, which crosses to core_clk and back. In the first pass a
+  // table read, a commit, its read-back, a statistics read and an ID read
+  // are presented in the first cycle after each reset. In the second the
+  // commit comes after INIT_DONE, with no access waiting across the release.
   task automatic register_sweep();
     bench::use_flows('{73}, no_flows);
     bring_up(MIN_RESET_FAB, ACK_NORMAL, TIMER_LIGHT);
-    for (int offset = 0; offset < 12; offset++) begin
-      ahb_op_t     ops[$];
-      ahb_op_t     first[$];
-      int unsigned ticket;
-      logic [47:0] mac;
-      first.push_back(bench::ahb_op(0, REG_TXFLOW + 13'(8 * 73)));
-      first.push_back(bench::ahb_op(0, REG_TXFLOW + 13'(8 * 73) + 4));
-      void'(bench::ahb_submit(first));
-      wait (ahb_in_data);
-      wait_core(offset);
-      #($urandom_range(999) * core_period / 1000.0);
-      rst_n    = 0;
-      in_reset = 1;
-      bench::ahb_reset_master();
-      bench::clear_bench_state();
-      mac = {16'h02AB, 32'($urandom)};
-      ops.push_back(bench::ahb_op(0, REG_TXFLOW + 13'(8 * 73)));
-      ops.push_back(bench::ahb_op(1, REG_TXFLOW + 13'(8 * 73), mac[31:0]));
-      ops.push_back(bench::ahb_op(1, REG_TXFLOW + 13'(8 * 73) + 4, {16'd0, mac[47:32]}));
-      ops.push_back(bench::ahb_op(0, REG_TXFLOW + 13'(8 * 73)));
-      ops.push_back(bench::ahb_op(0, REG_TXFLOW + 13'(8 * 73) + 4));
-      ops.push_back(bench::ahb_op(0, REG_STAT + 4 * STAT_RX_WORDS));
-      ops.push_back(bench::ahb_op(0, REG_ID));
-      ticket = bench::ahb_submit(ops);
-      #(MIN_RESET_FAB * 2 * core_period);
-      rst_n    = 1;
-      in_reset = 0;
-      reset_release_time = $time;
-      wait (ahb_completed >= ticket);
-      bench::ahb_collect(ops);
-      foreach (ops[i])
-        if (ops[i].error)
-          bench::fail($sformatf("AHB: ERROR response at %03x after a reset %0d core cycles into a table read", ops[i].address, offset));
-      if (ops[0].rdata != 0)
-        bench::fail($sformatf("TXFLOW 73 reads %08x after reset, expected the cleared entry", ops[0].rdata));
-      if ({ops[4].rdata[15:0], ops[3].rdata} != mac)
-        bench::fail($sformatf("TXFLOW 73 reads MAC %04x%08x after a commit of %012x, reset %0d core cycles into a table read",
-                       ops[4].rdata[15:0], ops[3].rdata, mac, offset));
-      if (ops[4].rdata[31:16] != 0)
-        bench::fail($sformatf("TXFLOW 73 next sequence %0d after reset", ops[4].rdata[31:16]));
-      if (ops[5].rdata != 0)
-        bench::fail($sformatf("STAT %0d reads %0d after reset", STAT_RX_WORDS, ops[5].rdata));
-      bench::check_read(ops[6]);
+    for (int late = 0; late < 2; late++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        ahb_op_t     ops[$];
+        ahb_op_t     first[$];
+        int unsigned ticket;
+        logic [47:0] mac;
+        logic [63:0] entry;
+        first.push_back(bench::ahb_op(0, REG_TXFLOW + 13'(8 * 73)));
+        first.push_back(bench::ahb_op(0, REG_TXFLOW + 13'(8 * 73) + 4));
+        void'(bench::ahb_submit(first));
+        wait (ahb_in_data);
+        wait_core(offset);
+        #($urandom_range(999) * core_period / 1000.0);
+        rst_n    = 0;
+        in_reset = 1;
+        bench::ahb_reset_master();
+        bench::clear_bench_state();
+        mac = {16'h02AB, 32'($urandom)};
+        if (late == 0)
+          ops.push_back(bench::ahb_op(0, REG_TXFLOW + 13'(8 * 73)));
+        ops.push_back(bench::ahb_op(1, REG_TXFLOW + 13'(8 * 73), mac[31:0]));
+        ops.push_back(bench::ahb_op(1, REG_TXFLOW + 13'(8 * 73) + 4, {16'd0, mac[47:32]}));
+        ops.push_back(bench::ahb_op(0, REG_TXFLOW + 13'(8 * 73)));
+        ops.push_back(bench::ahb_op(0, REG_TXFLOW + 13'(8 * 73) + 4));
+        ops.push_back(bench::ahb_op(0, REG_STAT + 4 * STAT_RX_WORDS));
+        ops.push_back(bench::ahb_op(0, REG_ID));
+        if (late == 0)
+          ticket = bench::ahb_submit(ops);
+        #(MIN_RESET_FAB * 2 * core_period);
+        rst_n    = 1;
+        in_reset = 0;
+        reset_release_time = $time;
+        if (late != 0) begin
+          wait_init_done();
+          ticket = bench::ahb_submit(ops);
+        end
+        wait (ahb_completed >= ticket);
+        bench::ahb_collect(ops);
+        foreach (ops[i])
+          if (ops[i].error)
+            bench::fail($sformatf("AHB: ERROR response at %03x after a reset %0d core cycles into a table read", ops[i].address, offset));
+        if (late == 0) begin
+          if (ops[0].rdata != 0)
+            bench::fail($sformatf("TXFLOW 73 reads %08x after reset, expected the cleared entry", ops[0].rdata));
+          ops.pop_front();
+        end
+        entry = {ops[3].rdata, ops[2].rdata};
+        if (entry[47:0] != mac)
+          bench::fail($sformatf("TXFLOW 73 reads MAC %012x after a commit of %012x, reset %0d core cycles into a table read",
+                         entry[47:0], mac, offset));
+        if (entry[63:48] != 0)
+          bench::fail($sformatf("TXFLOW 73 next sequence %0d after reset", entry[63:48]));
+        if (ops[4].rdata != 0)
+          bench::fail($sformatf("STAT %0d reads %0d after reset", STAT_RX_WORDS, ops[4].rdata));
+        bench::check_read(ops[5]);
+      end
     end
     bring_up(MIN_RESET_FAB, ACK_NORMAL, TIMER_LIGHT);
   endtask
@@ -2973,6 +2989,14 @@ module jota_erb_tb;
     domain_alone(DOMAIN_RIO, 0);
     crossing_sweeps();
     register_sweep();
+  endtask
+
+  // The crossing and register sweeps of test=reset on their own
+  task automatic test_sweeps();
+    wait_core(10);
+    crossing_sweeps();
+    register_sweep();
+    idle_flow_check = 1;
   endtask
 
   // One domain's clock stopped from the random start state, through a
@@ -3124,6 +3148,7 @@ module jota_erb_tb;
       "reset":      test_reset();
       "slots":      test_slots();
       "alone":      test_alone();
+      "sweeps":     test_sweeps();
       default:      bench::fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks(idle_flow_check);
