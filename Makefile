@@ -14,7 +14,7 @@ SDC     := $(wildcard constraints/*.sdc)
 COMMON  := flow/settings.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
-        model bench ci ci-place-checks equiv picture-routed signoff xcheck clean FORCE
+        model bench ci ci-place-checks equiv picture-routed signoff xcheck reset-random clean FORCE
 
 all: layout
 
@@ -101,6 +101,11 @@ model:
 
 bench:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only design,bench --out build/signoff-bench
+
+# Minimum-length resets from random start states, one port clock held
+# through each (outside CI)
+reset-random:
+	tests/reset/run.sh
 
 ci-place-checks: place
 	for mode in func shift; do \

@@ -90,6 +90,7 @@ needs rumur (Debian package).
 | `make signoff` | every stage from synthesis to GDS and views, the own checks and their self tests on the routed design, and the whole sign-off run |
 | `make backend` | scan stitch, clock trees, routing, ECO, fill, final database, Liberty, LEF, SPEF, netlist and GDS |
 | `make model` | the Murphi models of the link protocol (outside CI) |
+| `make reset-random` | minimum-length resets from random start states, one port clock held through each (outside CI, tb/README.rst, section 6.3) |
 
 `build/` is a link to a folder outside the checkout, made by hand. Stages
 restart from the first whose inputs changed by content.
