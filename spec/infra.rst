@@ -323,4 +323,6 @@ flowtab_tb         clear, priority, read after write, masked writes,      pass
 =================  =====================================================  ======
 
 The benches do not test counter saturation (2^32 events), a reset of
-one domain alone, or the FIFOs under clock jitter.
+one domain alone, or the FIFOs under clock jitter. The top-level
+testbench tests a reset of each port domain alone (tb/README.rst,
+section 6.1).

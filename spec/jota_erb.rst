@@ -110,9 +110,11 @@ either mode. The figure is derived as follows:
   minimum reset pulse width (under 1 ns at the slow corner) with
   margin.
 
-The bench run ``test=reset`` applies resets of exactly this length,
-alone and from a random start state, and in each of 12 consecutive core
-cycles after a packet's first word crosses from rio_clk.
+The bench run ``test=reset`` applies resets of exactly this length from
+a random start state, with each port clock stopped across the rise of
+``rst_n`` so that its domain is in reset alone, and in consecutive core
+cycles of transfers across every clock crossing and the register bridge
+(tb/README.rst, section 6).
 
 What must be cleared after the release is done by hardware. Both flow
 tables are written with zeros in 256 core cycles after the core domain
