@@ -2766,8 +2766,10 @@ module jota_erb_tb;
           @(posedge core_clk);
         if (rio_rx_stall_cycles < 300)
           bench::fail("eth_tx_clk domain in reset: rio_rx_tready never fell");
-        if (accepted_packets() < 16)
-          bench::fail($sformatf("eth_tx_clk domain in reset: rio_rx stalled after %0d packets, before the 16 descriptors were used",
+        if (trace)
+          $display("%0d: rio_rx stalled after %0d packets", core_cycles, accepted_packets());
+        if (accepted_packets() != 20)
+          bench::fail($sformatf("eth_tx_clk domain in reset: rio_rx stalled after %0d packets, expected 20 (16 descriptors and 4 in the FIFO)",
                          accepted_packets()));
 
         // The arbiter now stalls, so the REPLY and ACKs owed cannot leave
@@ -2825,11 +2827,12 @@ module jota_erb_tb;
     end
 
     // Released at edge 2, a slave port opens after two synchronizer stages
-    // and its ready register. A master port presents after the Gray pointer
-    // synchronizer (two or three cycles) and the output register.
+    // and its ready register. A master port presents after the two stages
+    // of the Gray pointer synchronizer, the registered not-empty flag and
+    // the output register.
     if (domain == DOMAIN_ETH_TX) begin
-      if (opened < 5 || opened > 7)
-        bench::fail($sformatf("eth_tx_tvalid first set at edge %0d after the clock restarted, expected 5 to 7", opened));
+      if (opened != 6)
+        bench::fail($sformatf("eth_tx_tvalid first set at edge %0d after the clock restarted, expected 6", opened));
     end else if (opened != 5) begin
       bench::fail($sformatf("%s: tready first set at edge %0d after the clock restarted, expected 5",
                      domain_names[domain], opened));
