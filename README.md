@@ -93,6 +93,7 @@ needs rumur (Debian package).
 | `make view-check` | the Liberty and LEF views read as the chip reads them, against flat timing of the routed block (part of the checks of `make signoff`) |
 | `make clock-insertion` | insertion of the five trees at each corner, written to doc/generated/clock_insertion.rst |
 | `make model` | the Murphi models of the link protocol (outside CI) |
+| `make reset-random` | minimum-length resets from random start states, one port clock held through each (outside CI, tb/README.rst, section 6.3) |
 
 `build/` is a link to a folder outside the checkout, made by hand. Stages
 restart from the first whose inputs changed by content.
