@@ -219,6 +219,12 @@ module jota_erb_tb;
     int          delay;
   } channel_rule_t;
   channel_rule_t channel_rules[$];
+  // SKIP frames the block sent per flow, and the sequence of the last one
+  int          skip_frames [256];
+  logic [15:0] skip_last   [256];
+  // Idle eth_rx_clk cycles between the far end's frames in idle_rx_commits
+  int          rx_feed_gap;
+
   bit peer_auto_ack;
   bit peer_auto_reply;
   bit peer_resend_on_nak;
@@ -695,6 +701,8 @@ module jota_erb_tb;
           if (distance(h.sequence_number, sender.next_new) >= 32768)
             bench::fail($sformatf("%s: SKIP ahead of every sequence sent", what));
           sender.skips++;
+          skip_frames[flow]++;
+          skip_last[flow] = h.sequence_number;
         end
         KIND_ACK: begin
           if (!rx_model[flow].ack_valid(h.sequence_number))
@@ -1790,6 +1798,254 @@ module jota_erb_tb;
 
 
 
+  // --------------------------------------------------------------------------
+  // Directed checks added to the registers, peer and slots runs
+  // --------------------------------------------------------------------------
+
+  // Waits up to limit core cycles for the block to send sequence_number of a
+  // flow as new DATA; returns 0 on a time-out.
+  task automatic wait_new_sent(int flow, logic [15:0] sequence_number, int limit, output bit sent);
+    sent = 0;
+    for (int i = 0; i < limit; i++) begin
+      if (16'(tx_model[flow].next_new - sequence_number - 16'd1) < 16'h8000) begin
+        sent = 1;
+        break;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Waits up to limit core cycles for one more SKIP frame of a flow.
+  task automatic wait_next_skip(int flow, int limit, output bit seen);
+    int count_before;
+    count_before = skip_frames[flow];
+    seen = 0;
+    for (int i = 0; i < limit; i++) begin
+      @(posedge core_clk);
+      if (skip_frames[flow] != count_before) begin
+        seen = 1;
+        break;
+      end
+    end
+  endtask
+
+  // Commits to the unit fields of disabled flows with nothing in flight take
+  // while the receive units use the table at full rate (block specification,
+  // section 7.7; unit interfaces, section 6.3): every commit is read back.
+  task automatic idle_rx_commits(int peer, int gaps, int delays);
+    int          flows[$];
+    logic [31:0] ack_saved;
+    flows = '{77, 78, 141, 142};
+    ack_saved = reg_ack_config;
+    // ACK threshold 1: the acknowledgment scheduler reads the table after
+    // every frame, between the parser's reads and writes
+    reg_write(REG_ACK_CONFIG, {ack_saved[31:16], 8'd0, 8'd1});
+    // Minimum-size DATA frames of the far end, rx_feed_gap idle cycles apart
+    rx_feed_gap = 0;
+    traffic_running++;
+    fork
+      begin
+        while (!traffic_stop) begin
+          bench::peer_send_data(8'(peer), bench::peer_take(8'(peer), 8));
+          @(posedge eth_rx_clk iff (eth_rx_tvalid && eth_rx_tready && eth_rx_tlast));
+          repeat (rx_feed_gap) @(posedge eth_rx_clk);
+        end
+        traffic_running--;
+      end
+    join_none
+    // Each commit starts a given number of core cycles after a frame's last
+    // word, and the frame spacing changes too, so that the commits meet the
+    // units' accesses in every relative phase
+    for (int i = 0; i < gaps * delays; i++) begin
+      int          flow;
+      logic [15:0] unit_high;
+      logic [14:0] reserved;
+      logic [12:0] address;
+      ahb_op_t     ops[$];
+      flow      = flows[i % flows.size()];
+      unit_high = 16'(i * 40503 + 1);
+      reserved  = 15'($urandom);
+      address   = REG_RXFLOW + 13'(8 * flow) + 13'd4;
+      rx_feed_gap = i / delays;
+      @(posedge eth_rx_clk iff (eth_rx_tvalid && eth_rx_tready && eth_rx_tlast));
+      wait_core(i % delays);
+      // Commit {reserved, ENABLE 0, unit bits 47:32} with STAGE_LO as it
+      // stands, then read the upper word back
+      ops.push_back(bench::ahb_op(1, address, {reserved, 1'b0, unit_high}));
+      ops.push_back(bench::ahb_op(0, address));
+      ahb_run(ops);
+      if (ops[0].error || ops[1].error)
+        bench::fail($sformatf("AHB: ERROR response at %03x", address));
+      bench::rxflow_written(flow, 0, reserved);
+      if (ops[1].rdata != {reserved, 1'b0, unit_high})
+        bench::fail($sformatf("RXFLOW %0d: upper word read %08x after commit %0d of %08x to the disabled idle flow under traffic (unit bits 47:32 not written)",
+                       flow, ops[1].rdata, i, {reserved, 1'b0, unit_high}));
+    end
+    stop_traffic();
+    foreach (flows[i])
+      rxflow_write(flows[i], 0, 0, 0);
+    reg_write(REG_ACK_CONFIG, ack_saved);
+  endtask
+
+  // While a SKIP is open, ACK and NAK of the flow are honoured, an ACK
+  // retires only descriptors already sent, and every SKIP frame carries the
+  // flow's oldest sequence still tracked when it is sent (block
+  // specification, sections 7.3 and 7.4). The far end answers nothing here
+  // but what the bench sends for it. Two rounds: in the second, an open
+  // SYNC of the filler flow holds SYNC table entry 0, so the SKIP takes
+  // entry 1, and the descriptor ring is two places further, so that the
+  // frames held behind the SKIPs of the two rounds cover every descriptor.
+  task automatic skip_window_acks(int flow, int filler);
+    logic [31:0] timer_saved;
+    logic [15:0] filler_sequence;
+    bit          done;
+    timer_saved     = reg_timer_config;
+    give_up_allowed = 1;
+    peer_auto_ack   = 0;
+    peer_auto_reply = 0;
+    // Try limit 1: a frame is given up at its first expiry. Timeout 250
+    // ticks of 8 cycles (2,000 cycles), SKIP resend every 6 x 16 ticks
+    // (768 cycles).
+    reg_write(REG_TIMER_CONFIG, {4'd6, 4'd1, 8'd250, 16'd8});
+    skip_round(flow, 14);
+
+    // Two frames acknowledged at once move the ring on by two
+    peer_auto_ack = 1;
+    filler_sequence = tx_model[flow].next_sequence + 16'd1;
+    bench::send_packet(flow, 16);
+    bench::send_packet(flow, 16);
+    wait_new_sent(flow, filler_sequence, 1000, done);
+    if (!done)
+      bench::fail($sformatf("flow %0d: DATA %0d not sent", flow, filler_sequence));
+    wait_core(200);
+    peer_auto_ack = 0;
+
+    // The filler's first DATA opens its SYNC, which stays unanswered
+    filler_sequence = tx_model[filler].next_sequence;
+    bench::send_packet(filler, 16);
+    wait_core(300);
+    if (tx_model[filler].next_new != filler_sequence)
+      bench::fail($sformatf("flow %0d: DATA sent before the REPLY to its SYNC", filler));
+    skip_round(flow, 13);
+
+    // The filler's SYNC is answered and its DATA leaves
+    bench::peer_send_control(KIND_REPLY, 8'(filler), filler_sequence);
+    wait_new_sent(filler, filler_sequence, 1000, done);
+    if (!done)
+      bench::fail($sformatf("flow %0d: DATA %0d not sent after the REPLY to its SYNC", filler, filler_sequence));
+    bench::peer_send_control(KIND_ACK, 8'(filler), filler_sequence);
+    reg_write(REG_TIMER_CONFIG, timer_saved);
+    peer_auto_ack   = 1;
+    peer_auto_reply = 1;
+    settle();
+  endtask
+
+  // One SKIP window: first + 0 and first + 1 sent half a timeout apart and
+  // not acknowledged; first + 0 given up; held frames committed behind the
+  // SKIP; an ACK of the last held frame; the SKIP resent; the REPLY.
+  task automatic skip_round(int flow, int held);
+    logic [15:0] first;
+    logic [15:0] last;
+    bit          done;
+    first = tx_model[flow].next_sequence;
+    last  = first + 16'(held + 1);
+    bench::send_packet(flow, 32);
+    wait_new_sent(flow, first, 1000, done);
+    if (!done)
+      bench::fail($sformatf("flow %0d: DATA %0d not sent", flow, first));
+    wait_core(1200);
+    bench::send_packet(flow, 32);
+    wait_new_sent(flow, first + 16'd1, 1000, done);
+    if (!done)
+      bench::fail($sformatf("flow %0d: DATA %0d not sent", flow, first + 16'd1));
+
+    // first + 0 is given up; its SKIP carries first + 1, the oldest tracked
+    wait_next_skip(flow, 2000, done);
+    if (!done)
+      bench::fail($sformatf("flow %0d: no SKIP after DATA %0d reached the try limit", flow, first));
+    if (skip_last[flow] != first + 16'd1)
+      bench::fail($sformatf("flow %0d: SKIP carries %0d, expected the oldest tracked sequence %0d",
+                     flow, skip_last[flow], first + 16'd1));
+
+    // first + 2 to last are committed behind the open SKIP and not sent
+    for (int i = 0; i < held; i++)
+      bench::send_packet(flow, 16);
+    wait_rio_rx_empty();
+    wait_core(40);
+    if (tx_model[flow].next_new != first + 16'd2)
+      bench::fail($sformatf("flow %0d: new DATA sent while the flow's SKIP is open", flow));
+
+    // An ACK of last retires first + 1 (sent) and none of the held frames
+    // (unsent): the resent SKIP carries first + 2
+    bench::peer_send_control(KIND_ACK, 8'(flow), last);
+    wait_next_skip(flow, 900, done);
+    if (!done)
+      bench::fail($sformatf("flow %0d: SKIP not resent within its period", flow));
+    if (skip_last[flow] != first + 16'd2)
+      bench::fail($sformatf("flow %0d: SKIP resent with %0d after an ACK of %0d during the SKIP, expected the oldest tracked sequence %0d (an ACK during a SKIP retires only sent frames)",
+                     flow, skip_last[flow], last, first + 16'd2));
+
+    // The REPLY closes the SKIP and the held frames leave in order
+    bench::peer_send_control(KIND_REPLY, 8'(flow), first + 16'd2);
+    wait_new_sent(flow, last, 2000, done);
+    if (!done)
+      bench::fail($sformatf("flow %0d: held DATA up to %0d not sent after the REPLY to the SKIP", flow, last));
+    bench::peer_send_control(KIND_ACK, 8'(flow), last);
+    wait_core(100);
+  endtask
+
+  // An ACK owed below the threshold is due HOLDOFF ticks after the flow's
+  // first frame (block specification, section 7.6), so the ACK of a flow
+  // whose holdoff starts later never leaves a tick before that of a flow
+  // whose holdoff started earlier. The flows fill the acknowledgment queue
+  // up to its fourteenth entry; the last two start their holdoff together,
+  // more than a tick after the others. A holdoff of 3 ticks of 600 cycles.
+  task automatic ack_holdoff_order(int flows[$]);
+    int          n;
+    int          r;
+    int          y;
+    int          r_cycle;
+    int          y_cycle;
+    int          start;
+    logic [15:0] r_sequence;
+    logic [15:0] y_sequence;
+    logic [31:0] timer_saved;
+    logic [31:0] ack_saved;
+    n = flows.size();
+    r = flows[n - 2];
+    y = flows[n - 1];
+    timer_saved = reg_timer_config;
+    ack_saved   = reg_ack_config;
+    reg_write(REG_ACK_CONFIG, {16'd3, 8'd0, 8'd8});
+    reg_write(REG_TIMER_CONFIG, {timer_saved[31:16], 16'd600});
+    for (int i = 0; i < n - 2; i++)
+      bench::peer_send_data(8'(flows[i]), bench::peer_take(8'(flows[i]), 8));
+    wait_core(900);
+    r_sequence = bench::peer_take(8'(r), 8);
+    y_sequence = bench::peer_take(8'(y), 8);
+    bench::peer_send_data(8'(r), r_sequence);
+    bench::peer_send_data(8'(y), y_sequence);
+    start   = core_cycles;
+    r_cycle = -1;
+    y_cycle = -1;
+    for (int i = 0; i < 4 * 600 + 400 && (r_cycle < 0 || y_cycle < 0); i++) begin
+      @(posedge core_clk);
+      if (r_cycle < 0 && peer_tx[r].any_acked && peer_tx[r].acked == r_sequence)
+        r_cycle = core_cycles;
+      if (y_cycle < 0 && peer_tx[y].any_acked && peer_tx[y].acked == y_sequence)
+        y_cycle = core_cycles;
+    end
+    if (r_cycle < 0 || y_cycle < 0)
+      bench::fail($sformatf("peer flows %0d, %0d: owed ACK not sent within a holdoff of 3 ticks (%0d cycles waited)",
+                     r, y, core_cycles - start));
+    if (y_cycle + 150 < r_cycle)
+      bench::fail($sformatf("peer flow %0d: ACK sent %0d cycles before that of flow %0d, whose holdoff started first",
+                     y, r_cycle - y_cycle, r));
+    reg_write(REG_ACK_CONFIG, ack_saved);
+    reg_write(REG_TIMER_CONFIG, timer_saved);
+    settle();
+  endtask
+
   task automatic bring_up(int reset_fab, logic [31:0] ack_config, logic [31:0] timer_config);
     pulse_reset(reset_fab);
     wait_init_done();
@@ -2042,6 +2298,7 @@ module jota_erb_tb;
       endcase
     end
     wait_traffic();
+    idle_rx_commits(20, 6, 30);
     settle();
     check_statistics();
     check_interrupts();
@@ -2323,6 +2580,7 @@ module jota_erb_tb;
     wait_core(200);
     bench::peer_send_data(8'(p), sequence_number);
     settle();
+    skip_window_acks(q, p);
     idle_flow_check = 1;
   endtask
 
@@ -2458,6 +2716,7 @@ module jota_erb_tb;
     wait_core(600);
     bench::peer_send_data(8'(a), a_first);
     settle();
+    ack_holdoff_order(flows);
   endtask
 
   // Minimum-length resets from a random start, accesses in the first cycle
