@@ -14,7 +14,7 @@ SDC     := $(wildcard constraints/*.sdc)
 COMMON  := flow/settings.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
-        model bench ci ci-place-checks equiv picture-routed signoff xcheck clean FORCE
+        model bench ci ci-place-checks equiv picture-routed signoff xcheck clean FORCE mutant5-equiv
 
 all: layout
 
@@ -115,6 +115,10 @@ $(BUILD)/placed/$(DESIGN).placed.v: $(BUILD)/4_4_repair_timing.odb scripts/write
 
 equiv: $(BUILD)/placed/$(DESIGN).placed.v
 	tools/equiv.sh $<
+
+# Equivalence proof for sign-off mutant 5 (clock-gate edge of one FIFO entry)
+mutant5-equiv:
+	tests/mutants/mutant5_equiv.sh
 
 # Four-state run after reset, on the RTL and on the final netlist
 xcheck: final
