@@ -42,7 +42,7 @@ the measured result.
 | Throughput | ≥ 950 words per 1000 core cycles | 951 | bench test=saturate |
 | Cut-through latency | ≤ 13 core cycles | RTL assertion on every cut-through frame, live in the four-state simulator (tools/sim.sh) and in the self test; 212 ns port to port, FIFO crossings included | bench test=frames |
 | Coverage, lines and branches | ≥ 90% each | pass | so_full5 coverage |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 | mut2, so_full5 |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | so_mut (tb/README.rst, section 7) |
 | Utilization at the floorplan | 52% | 51.9% | freeze_ports |
 | Instances | about 31,000 | 44,772 standard cells + 10 macros (N_TRACK 16) | so_full5 (synth_cells) |
 | Router markers, antennas | 0 | 0, 0 | freeze_ports, so_full5 routing and antenna |
@@ -107,11 +107,12 @@ restart from the first whose inputs changed by content.
 - Protocol items without a rule yet (doc/design_review.rst, O-1 to O-4):
   re-enabling a transmit flow with frames in flight; one packet can be
   delivered twice after a reset of the receiving end.
-- Six mutants survive the bench: a clock-gate edge of one FIFO entry
-  (argued to change no output, not proved), a SKIP-only path of the
-  tracker's event block, the SYNC/SKIP resend timer, the table commit's
-  evaluation state, a replay candidate after the last try, and one ACK
-  holdoff bit (tb/README.rst).
+- One mutant survives the bench (run so_mut): a clock-gate edge of one
+  FIFO entry of u_eth_tx_fifo, which changes eth_tx_tdata only while
+  eth_tx_tvalid is low; its equivalence proof (make mutant5-equiv) is not
+  achieved. The check for the table commit's evaluation state catches its
+  mutant with the run's seed, not with every seed (tb/README.rst,
+  section 7).
 - The fast corner times the standard cells at -40 °C and the SRAMs by the
   kit's only fast view, at -55 °C.
 
