@@ -108,9 +108,9 @@ restart from the first whose inputs changed by content.
   re-enabling a transmit flow with frames in flight; one packet can be
   delivered twice after a reset of the receiving end.
 - One mutant survives the bench (run so_mut): a clock-gate edge of one
-  FIFO entry of u_eth_tx_fifo, which changes eth_tx_tdata only while
-  eth_tx_tvalid is low; its equivalence proof (make mutant5-equiv) is not
-  achieved. The check for the table commit's evaluation state catches its
+  FIFO entry of u_eth_tx_fifo. It can change eth_tx_tdata while
+  eth_tx_tvalid is low; that it changes nothing else is argued, not
+  proved: the equivalence run (make mutant5-equiv) does not close yet. The check for the table commit's evaluation state catches its
   mutant with the run's seed, not with every seed (tb/README.rst,
   section 7).
 - The fast corner times the standard cells at -40 °C and the SRAMs by the
