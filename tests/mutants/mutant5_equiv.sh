@@ -136,13 +136,16 @@ invariant: depth 6
 prove: mode prove
 prove: depth 6
 free_inputs: mode bmc
-free_inputs: depth 16
+free_inputs: depth 40
 cover_idle: mode cover
-cover_idle: depth 16
+cover_idle: depth 40
 multiclock on
 
 [engines]
-smtbmc yices
+invariant: smtbmc yices
+prove: smtbmc yices
+free_inputs: abc bmc3
+cover_idle: smtbmc yices
 
 [script]
 invariant: read_slang --top mutant5_miter -D MUTANT5_INVARIANT_ASSERT -D MUTANT5_NO_EQUIV $files
