@@ -32,6 +32,37 @@ proc routed_overflow {args} {
     return $overflow
 }
 
+# Congestion map
+# Capacity and usage of every gcell on every routing layer, for the picture
+# and for finding the cause of an overflow (scripts/congestion_picture.py).
+proc write_congestion_map {file} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set grid  [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    lappend xs [[$block getDieArea] xMax]
+    lappend ys [[$block getDieArea] yMax]
+    set channel [open $file w]
+    puts $channel "layer,direction,x0,y0,x1,y1,capacity,usage"
+    foreach name {Metal2 Metal3 Metal4 Metal5} {
+        set layer [[ord::get_db_tech] findLayer $name]
+        set direction [string tolower [$layer getDirection]]
+        for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+            for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+                set capacity [$grid getCapacity $layer $i $j]
+                set usage    [$grid getUsage $layer $i $j]
+                if {$capacity == 0 && $usage == 0} continue
+                puts $channel [format "%s,%s,%.2f,%.2f,%.2f,%.2f,%g,%g" $name $direction \
+                    [expr {[lindex $xs $i] / double($dbu)}] [expr {[lindex $ys $j] / double($dbu)}] \
+                    [expr {[lindex $xs $i+1] / double($dbu)}] [expr {[lindex $ys $j+1] / double($dbu)}] \
+                    $capacity $usage]
+            }
+        }
+    }
+    close $channel
+}
+
 # Global route
 set overflow [routed_overflow -congestion_report_file $report_dir/congestion.rpt]
 
@@ -45,6 +76,7 @@ repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental -allow_congestion
 set overflow [routed_overflow -congestion_report_file $report_dir/congestion_repair.rpt]
+write_congestion_map $report_dir/congestion_map.csv
 estimate_parasitics -global_routing
 report_scenes $report_dir/global_route_repair.txt
 
