@@ -16,14 +16,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # TopMetal1 straps are the block's supply pins; the chip feeds them from its
-# TopMetal2. The rails join them by via stacks wherever a strap crosses.
-# Core Metal5 straps along the rails were tried: next to the notch, pdngen
-# left rail stretches without vias (PDN-0178, PDN-0179) in each of the eight
-# phases that keep a strap over a rail of its own net, so Metal5 carries
-# supply over the SRAMs only.
+# TopMetal2. The rails join them by via stacks wherever a strap crosses, each
+# stack as wide as its strap. The straps of the two nets alternate every half
+# pitch, and the two nearest the notch's inner corner stand a quarter pitch
+# either side of x = W/2, so that no stack column lies where the wires of
+# the two arms turn the corner. Metal5 is left to signals over the core
+# (doc/plan.rst, section 3).
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set half_x [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
+set strap_spacing [expr {$strap_tm1_pitch / 2}]
+set strap_offset  [expr {fmod($half_x - $strap_tm1_pitch / 4 - $core_x, $strap_spacing)}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset $strap_tm1_offset
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch \
+    -spacing [expr {$strap_spacing - $strap_tm1_width}] -offset $strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grids

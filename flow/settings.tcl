@@ -69,11 +69,12 @@ set track_pitch_x   0.48
 set track_pitch_y   0.42
 
 # Power grid
+# doc/plan.rst, section 3, derives the TopMetal1 straps and their via
+# stacks from the power and IR budget.
 set rail_width        0.44
 set strap_m5_width    3.0
-set strap_tm1_width   10.0
-set strap_tm1_pitch   96.0
-set strap_tm1_offset  30.0
+set strap_tm1_width   2.0
+set strap_tm1_pitch   192.0
 set chip_tm2_width    10.0
 set chip_tm2_pitch    100.0
 
