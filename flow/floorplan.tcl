@@ -243,13 +243,16 @@ foreach inst $reorder_rams orient {MX R0 MX R0} gap [list $macro_channel $macro_
 # two pin edges across one channel crowd it with the traffic that passes the
 # corner of the L. Both stand against the north-east quadrant with their
 # pins down, so that the west side of the north-west quadrant stays one wide
-# passage. The receive table stands two channels above the arm's floor: every
-# wire between the south-west and the north arm crosses the floor, and a
-# table on it narrowed that crossing to the passages at its ends. Its pins
-# face that band, toward the parser. The transmit table, toward the
-# encapsulator, stands halfway between the receive table's back and the north
-# edge, so that the register bank keeps the strip under the AHB pins.
-set rx_y [put_macro [lindex $rx_table 0] [expr {$half_x - $table_width}] [expr {$half_y + 2 * $macro_channel}] R0 floor ceil]
+# passage. The receive table stands three channels above the arm's floor:
+# every wire between the south-west and the north arm crosses the floor, and
+# a table on it narrowed that crossing to the passages at its ends. The band
+# under it is also the passage at x = W/2 between the north-east quadrant and
+# the rest, which two channels filled on Metal3 and Metal5
+# (runs/pd_route_corner.rst). Its pins face that band, toward the parser. The
+# transmit table, toward the encapsulator, stands halfway between the
+# receive table's back and the north edge, so that the register bank keeps
+# the strip under the AHB pins.
+set rx_y [put_macro [lindex $rx_table 0] [expr {$half_x - $table_width}] [expr {$half_y + 3 * $macro_channel}] R0 floor ceil]
 set rx_back [expr {$rx_y + $table_height + $macro_halo}]
 set tx_y [expr {($rx_back + $core_top - $macro_halo - $table_height) / 2}]
 put_macro [lindex $tx_table 0] [expr {$half_x - $table_width}] $tx_y R0 floor floor
