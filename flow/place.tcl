@@ -25,7 +25,36 @@ proc report_stage {name} {
 # (the flow-enable bits between the flow tables reached 61% local density
 # and 110% of the global router's capacity without it).
 set_placement_padding -global -right 1
+
+# Density of the crossings
+# Two places, filled to the placement target, took their horizontal tracks
+# with their own cells' nets (runs/pd_route_corner.rst):
+# - the band between the notch's inner corner and the receive table, west
+#   of x = W/2, where the wires between the two arms turn;
+# - the gap between the two flow tables, which holds the flow-enable bank
+#   and was the tightest area once the corner was clear.
+# A partial blockage over each scales the target by crossing_density
+# percent, to near the rows' mean density of 40%. The blockages guide
+# global placement only: the legalizer takes them as hard ones and would
+# empty both places.
+set crossing_density 65
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set half_x [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
+set half_y [expr {[[$block getDieArea] yMax] / 2.0 / $dbu}]
+set rx_box [[$block findInst u_rxflow.u_ram.u_macro] getBBox]
+set tx_box [[$block findInst u_txflow.u_ram.u_macro] getBBox]
+set crossings {}
+lappend crossings [create_blockage -max_density $crossing_density \
+    -region [list [expr {$half_x - $macro_channel}] $half_y $half_x [expr {[$rx_box yMin] / double($dbu)}]]]
+lappend crossings [create_blockage -max_density $crossing_density \
+    -region [list [expr {[$rx_box xMin] / double($dbu)}] [expr {[$rx_box yMax] / double($dbu) + $macro_halo}] \
+                  [expr {[$tx_box xMax] / double($dbu)}] [expr {[$tx_box yMin] / double($dbu)}]]]
+
 global_placement -timing_driven -routability_driven -density $place_density
+foreach blockage $crossings {
+    odb::dbBlockage_destroy $blockage
+}
 estimate_parasitics -placement
 report_stage 4_1_global_place
 save_stage 4_1_global_place
