@@ -12,3 +12,12 @@ pd_port_buffers,2026-12-25,final and GDS,0.341,0.0,0.090,7,0,1099485
 freeze,2026-12-25,final and GDS (RTL freeze dfe86af),0.861,0.0,0.064,30,0,1098828
 freeze_ackq,2026-12-25,final and GDS (RTL 0b82d61),0.640,0.0,0.076,452,0,1096946
 freeze_ports,2026-12-25,final and GDS (flow f6012ce),0.566,0.0,0.089,445,0,1097197
+pd_corner_keepout,2026-12-25,global route (gate),0.725,0.0,0.099,12,,
+pd_grid_budget,2026-12-25,global route (gate),0.547,0.0,0.076,106,,
+pd_corner_density,2026-12-25,global route (gate),0.605,0.0,0.084,13,,
+pd_table_raised,2026-12-25,global route (gate),0.610,0.0,0.099,1,,
+pd_table_gap,2026-12-25,global route (gate),0.151,0.0,0.098,1,,
+pd_route_aim,2026-12-25,global route (gate; same layout as pd_table_gap),0.151,0.0,0.098,1,,
+pd_place_density,2026-12-25,global route (gate),0.568,0.0,0.096,25,,
+pd_crossing_density,2026-12-25,final and GDS,0.329,0.0,0.068,0,0,1097157
+pd_crossing_seed,2026-12-25,global route (gate; placer seed 2 set by hand),0.440,0.0,0.100,1,,

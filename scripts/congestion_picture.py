@@ -8,7 +8,7 @@
 # row of two maps: horizontal layers (Metal3, Metal5) and vertical layers
 # (Metal2, Metal4). A gcell's colour is its usage over the router's capacity
 # on those layers, blocked tracks included; a red frame marks a gcell where a
-# layer overflows. Blue bands are the TopMetal1 straps, whose via stacks run
+# layer overflows (usage over capacity). Blue bands are the TopMetal1 straps, whose via stacks run
 # down to the rails; grey is the notch, dark grey the SRAMs.
 
 import argparse
@@ -29,7 +29,7 @@ BINS = [
     (0.80, "#f2e38c", "50 to 80%"),
     (0.95, "#f0a54a", "80 to 95%"),
     (1.00, "#d9603b", "95 to 100%"),
-    (9.99, "#8b1a1a", "over 100%"),
+    (9.99, "#8b1a1a", "full"),
 ]
 
 
@@ -92,6 +92,7 @@ def main():
     x0, y0, x1, y1 = args.window
     span_x, span_y = x1 - x0, y1 - y0
     gap = 0.12 * span_x
+    row_gap = 0.28 * span_y
 
     layout = db.Layout()
     layout.dbu = 0.001
@@ -111,7 +112,7 @@ def main():
     # Text as polygons, so that it scales with the picture
     generator = db.TextGenerator.default_generator()
 
-    def text(dx, dy, string, height=0.035 * span_y):
+    def text(dx, dy, string, height=0.03 * span_y):
         region = generator.text(string, layout.dbu, height / generator.dheight())
         top.shapes(layer("text")).insert(region.moved(db.Vector(round(dx / layout.dbu), round(dy / layout.dbu))))
 
@@ -121,10 +122,10 @@ def main():
         die_x = max(x for x, _ in die)
         die_y = max(y for _, y in die)
         overflow_total = 0
-        for column, (title, names) in enumerate((("horizontal: Metal3 + Metal5", HORIZONTAL),
-                                                 ("vertical: Metal2 + Metal4", VERTICAL))):
+        for column, (title, names) in enumerate((("horizontal, Metal3 and 5", HORIZONTAL),
+                                                 ("vertical, Metal2 and 4", VERTICAL))):
             dx = column * (span_x + gap)
-            dy = -row * (span_y + gap)
+            dy = -row * (span_y + row_gap)
             for (gx0, gy0, gx1, gy1), entry in cells.items():
                 capacity = sum(entry.get(name, (0, 0))[0] for name in names)
                 usage = sum(entry.get(name, (0, 0))[1] for name in names)
@@ -142,11 +143,11 @@ def main():
             for strap in straps:
                 box("strap", dx, dy, *strap)
             text(dx, dy + span_y + 0.03 * span_y, f"{label}, {title}")
-        text(0, -row * (span_y + gap) - 0.09 * span_y,
+        text(0, -row * (span_y + row_gap) - 0.09 * span_y,
              f"{label}: global-route overflow in this window {overflow_total:.0f}")
 
     # Legend
-    legend_y = -(len(args.panel) - 1) * (span_y + gap) - 0.22 * span_y
+    legend_y = -(len(args.panel) - 1) * (span_y + row_gap) - 0.22 * span_y
     for index, (_, colour, name) in enumerate(BINS):
         lx = index * 0.4 * span_x
         top.shapes(layer("bin " + colour)).insert(db.DBox(lx, legend_y, lx + 0.05 * span_x, legend_y + 0.05 * span_x))
