@@ -122,12 +122,8 @@ xcheck: final
 	tools/xcheck.sh $(BUILD)/final/$(DESIGN).v
 
 # Whole sign-off: every stage to GDS, the sign-off command and the own checks
-# The route stage's gate stops at any global-route overflow. The frozen
-# netlist leaves a local overflow at the notch's inner corner, which the
-# detailed router closes with no marker, so this target lets the stage go
-# on; the overflow stays listed as open in the README.
 signoff:
-	ROUTE_ACCEPT_MISS=1 $(MAKE) backend
+	$(MAKE) backend
 	$(MAKE) backend-checks
 	$(MAKE) xcheck
 	$(MAKE) selftest-routed
