@@ -19,9 +19,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal2. The rails join them by via stacks wherever a strap crosses, each
 # stack as wide as its strap. The straps of the two nets alternate every half
 # pitch, and the two nearest the notch's inner corner stand a quarter pitch
-# either side of x = W/2, so that no stack column lies where the wires of
-# the two arms turn the corner. Metal5 is left to signals over the core
-# (doc/plan.rst, section 3).
+# either side of x = W/2, so that no stack column stands against the notch
+# wall, where the wires of the two arms turn. Metal5 is left to signals over
+# the core (doc/plan.rst, section 3).
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
