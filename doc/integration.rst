@@ -97,10 +97,13 @@ With ``test_mode`` = 1 the block's reset synchronizers are bypassed and
 
 The block has two supply nets, VDD and VSS, at 1.2 V nominal (1.08 V to
 1.32 V over the corners). Its supply pins are vertical TopMetal1
-straps, 10 µm wide, VDD and VSS each at a 96 µm pitch and 48 µm apart,
-across the whole outline. The block draws nothing on TopMetal2, which
-belongs to the chip. Signals inside the
-block use Metal1 to Metal5.
+straps, 2 µm wide, VDD and VSS each at a 192 µm pitch and 96 µm apart,
+across the whole outline. As drawn, the VSS straps stand at x = 98.88 +
+192 k µm and the VDD straps at x = 194.88 + 192 k µm (centres), so that
+the two nearest the notch's inner corner lie 48 µm either side of it.
+The block draws nothing on TopMetal2, which belongs to the chip. Signals
+inside the block use Metal1 to Metal5. A 2 µm pin holds one column of
+TopVia2 cuts across its width, five along a 10 µm TopMetal2 strap.
 
 The block's static IR drop is judged under one assumption about the
 chip's grid. The chip must meet it or repeat the analysis:
@@ -112,6 +115,21 @@ chip's grid. The chip must meet it or repeat the analysis:
 - The drop from those crossings to every cell is within 3% per rail.
   The chip's own drop down to the crossings adds to this and belongs to
   the chip's share of the budget.
+
+The block's share of the chip's drop is what its own static IR run
+measures from the crossings. The table gives it for the workload run at
+the typical corner (43.3 mW), from the 234 crossings of each net
+(sign-off run so_pd2).
+
+=====  =============  ==============  =====================
+Rail   Block's drop   Share of 1.2 V  Block's budget
+=====  =============  ==============  =====================
+VDD    4.82 mV        0.40%           3% (36 mV)
+VSS    2.08 mV        0.17%           3% (36 mV)
+=====  =============  ==============  =====================
+
+The chip's drop from its supply down to the crossings adds to these.
+The block's grid is derived in doc/plan.rst, section 3.
 
 The straps' phase against the block was taken as VDD centred 25 µm and
 VSS centred 75 µm above each multiple of 100 µm from the block's south

@@ -102,8 +102,8 @@ The macros are placed by script, by master and instance name:
   both sides, toward the Ethernet receive pins and toward the RapidIO
   transmit pins.
 - North-west: both flow tables R0 (pins down), right-aligned at
-  x = W/2 against the north-east quadrant. The receive table stands two
-  channels (160 µm) above the west arm's floor, with its pins toward the
+  x = W/2 against the north-east quadrant. The receive table stands three
+  channels (240 µm) above the west arm's floor, with its pins toward the
   parser. The transmit table stands halfway between the receive table's
   back halo and the north edge, toward the encapsulator, so that the
   register bank keeps the strip under the AHB-Lite pins.
@@ -118,6 +118,17 @@ quadrant the west side of the north-west quadrant is one passage of
 (runs/pd_floorplan_tables.rst, runs/pd_routed.rst). Holding ``u_regs``
 to the strip under the AHB-Lite pins by a region raised it to 11,989 and
 was dropped.
+
+The band between the notch's inner corner and the receive table is the
+passage at x = W/2 between the north-east quadrant and the rest of the
+block below the table, and the wires between the two arms turn there.
+With the table two channels up, Metal3 and Metal5 filled across that
+band once the grid and the band's cells had been dealt with; at three
+channels the global route closes with no overflow. Global placement
+holds that band, and the gap between the two tables, near the rows'
+mean cell density of 40%, since both filled to the placement target
+with cells whose own nets took the horizontal tracks
+(runs/pd_route_corner.rst).
 
 Each SRAM's read data is registered by flops within about 50 µm of its
 output pins, with no logic in between, in the macro's channel.
@@ -141,42 +152,179 @@ L.
 3. Power grid
 =============
 
+3.1 Structure
+-------------
+
 The grid has these parts:
 
 - Metal1 rails along the standard-cell rows (3.78 µm pitch, 0.44 µm
   wide).
-- TopMetal1 vertical straps, 10 µm wide, VDD and VSS each at a 96 µm
-  pitch and 48 µm apart, joined to the rails by via stacks at every
-  crossing. These straps are the block's supply pins.
+- TopMetal1 vertical straps, 2 µm wide, VDD and VSS each at a 192 µm
+  pitch and 96 µm apart. The two straps nearest the notch's inner corner
+  stand 48 µm either side of x = W/2. These straps are the block's
+  supply pins.
+- A via stack at every crossing of a strap with a rail of its net, as
+  wide as the strap: five cuts on each of Via1 to Via4 and one TopVia1
+  cut.
 - Metal5 horizontal straps, 3 µm wide at a 16 µm pitch, across every
   SRAM. They join the macro's Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!``
   pins to the TopMetal1 straps. The pitch lies well under the shortest
   ``VDD!`` stretch of 39 µm, so every pin is reached.
 
+Over the standard cells Metal5 carries signals only (section 3.5).
+Sections 3.2 to 3.4 derive the straps and stacks from the budget.
+
+3.2 Budget
+----------
+
+The block specification (section 13) allows a static drop of 3% per
+rail, 36 mV at 1.2 V. The workload run of the whole sign-off run
+so_full5 draws 42.3 mW at the typical corner, 35.2 mA on each net, of
+which 0.7 mW goes to the SRAMs. Over the L's core of 4.593 mm² the mean
+is 7.7 mA/mm².
+
+The current is far from even. The static IR solution of so_full5, on
+the earlier grid (10 µm straps, each net every 96 µm), gives the current
+of every via stack. The table lists them.
+
+==========================  ======================
+Via-stack current, VDD      so_full5 (96 µm pitch)
+==========================  ======================
+Stacks                      4,708
+Mean                        7.4 µA
+99th percentile             34.3 µA
+Largest                     60.2 µA
+Largest TopMetal1 segment   209 µA
+==========================  ======================
+
+The derivation takes the largest of each, scaled to the new pitch, as
+the design case: a stack feeds the rail over one pitch, so its current
+grows with the pitch.
+
+3.3 Derivation
+--------------
+
+The table gives each part of the path from a feed point to a cell at a
+per-net pitch of 192 µm. Resistances and current limits are the kit's
+(technology LEF): Metal1 0.135 Ω/sq and 1 mA/µm, TopMetal1 0.021 Ω/sq
+and 15 mA/µm, 20 Ω and 0.4 mA per cut of Via1 to Via4, 4 Ω and 1.4 mA
+per TopVia1 cut.
+
+==============================  ===============  ==========  =========  ===========
+Part                            Current          Resistance  Drop       Limit used
+==============================  ===============  ==========  =========  ===========
+TopMetal1 strap, 50 µm from a   420 µA           0.53 Ω      0.22 mV    1.4%
+feed point (2 µm wide)          (2 x 209 µA)
+Via stack, 5 cuts a layer,      120 µA           20 Ω        2.4 mV     6% (Via1-4),
+1 TopVia1 cut                   (2 x 60.2 µA)                           9% (TopVia1)
+Metal1 rail between two         120 µA over      59 Ω        0.88 mV    14%
+stacks 192 µm apart             192 µm           (0.307 Ω/µm)
+Metal1 rail end beyond the      119 µA over      58 Ω        3.5 mV     27%
+last stack, up to 190 µm        190 µm
+Sum, strap, stack, rail end                                  6.1 mV     0.51% of 1.2 V
+==============================  ===============  ==========  =========  ===========
+
+The strap's drop counts its whole current over the 50 µm to the nearer
+feed point. A rail between two stacks carries an even load, I R / 8. A
+row piece that ends at a macro's halo is fed from one side only, over
+up to one pitch less the strap, I R / 2; west of the transmit table that
+stretch is 183 µm. The sum stacks the largest figure of each part.
+
+The sign-off IR run of the built grid (so_pd2, 43.3 mW, layout
+pd_band_both_sides) measures 4.82 mV (0.40%) on VDD and 2.08 mV (0.17%)
+on VSS. The worst VDD drop lies at x = 377 µm, y = 2,113 µm, at the end
+of a rail piece beside the transmit table's halo. The run's largest
+currents are 159 µA in a via stack (8% of the Via1 to Via4 limit, 11% of
+TopVia1's), 576 µA in a TopMetal1 segment and 136 µA in a rail segment
+(31% of its limit). The stack and strap currents exceed the design case
+by up to a third, and the drop stays under the 6.1 mV sum. Each rail uses
+under a seventh of its 3% budget.
+
+The budget therefore leaves the widths and pitch free over a wide
+range. Other bounds set them:
+
+- Strap width. The chip's TopVia2 at each crossing needs 0.9 µm of cut
+  and 0.5 µm of TopMetal1 enclosure on each side, 1.9 µm, and the stack's
+  TopVia1 needs 0.42 + 2 x 0.59 = 1.6 µm. Every µm of width widens the
+  stack, whose column closes the vertical tracks under it on Metal2 and
+  Metal4. The straps are 2 µm wide. Under a 10 µm TopMetal2 strap of the
+  chip, a 2 µm crossing still holds five TopVia2 cuts, 50 mA against the
+  0.84 mA that a crossing feeds at most (two strap segments of 420 µA).
+- Pitch. Every row piece needs a strap of each net over it. The shortest
+  pieces, between the reorder column's halos and the west edge or the
+  notch wall, are 209 µm long, so the pitch of a net stays under 207 µm.
+  The drop grows with the pitch (the stack's in proportion, the rail's
+  with its square). The pitch is 192 µm (400 sites), the two nets 96 µm
+  apart.
+- Stack size. Five cuts a layer fill the 2 µm strap; one cut of each
+  layer would carry the current within the limits, with 84 Ω and
+  10 mV. The stack's width is the strap's.
+
+3.4 Tracks and the notch's corner
+---------------------------------
+
+Each stack column closes its width, plus spacing, to vertical wires on
+Metal2 and Metal4 over the full height of the rows, and takes part of
+the horizontal tracks of Metal3 and Metal5. scripts/grid_tracks.tcl
+counts the tracks that supply shapes take within the rows, on the
+database of the grid stage. The table compares the earlier grid (run
+freeze_ports) with this one.
+
+======================  ===========  ============  =============
+Tracks taken            Direction    freeze_ports  This grid
+======================  ===========  ============  =============
+Metal2                  vertical     22.1%         2.4%
+Metal3                  horizontal   2.2%          0.3%
+Metal4                  vertical     22.1%         2.4%
+Metal5                  horizontal   4.3%          0.5%
+======================  ===========  ============  =============
+
+The wires between the two arms turn at the notch's inner corner. On the
+earlier grid a VSS column stood against the notch wall (x = 1,186.6 to
+1,196.6 µm) and a VDD column 48 µm west of it, and 422 of the 445
+overflowing tracks of run freeze_ports lay on or between them
+(runs/pd_route_corner.rst). The straps are therefore placed from
+x = W/2: the nearest two stand a quarter pitch either side of it, so
+that no column stands against the notch wall, and the one column in the
+80 µm band west of the corner takes about 2.6 µm of it.
+
+3.5 Metal5 over the standard cells
+----------------------------------
+
 The architecture plan also had Metal5 horizontal straps across the
-standard-cell area. They carry supply over the SRAMs only. Where a
-rail's Metal5 straps are interrupted beside a macro grid, the grid
-generator takes the stretch as a channel and repairs it with a strap on
-the next layer, which must cross the rails. Metal5 runs parallel to the
-rails, so no repair strap fits, and the generator stops (PDN-0179). Three
-attempts on the N_TRACK 16 floorplan (straps over rails of their own net
-in three phases, rows cut under every keep-out, short straps at rail
-ends) left the same channels (runs/pd_metal5_grid.rst). The rails are
-fed by the TopMetal1 via stacks alone, every 48 µm along each rail, and
-the static IR run judges the result.
+standard-cell area. The budget gives them no job:
+
+- Metal5 runs parallel to the rails. A Metal5 strap reaches a rail only
+  through a Metal1 to Metal5 stack of its own, which closes the same
+  vertical tracks on Metal2 and Metal4 as a TopMetal1 stack. It adds no
+  path to the rails that the TopMetal1 stacks do not give.
+- Its one use would be to feed the rails between TopMetal1 stacks and at
+  their ends. The rail drops at most 0.88 mV (0.07%) between stacks and
+  3.5 mV (0.29%) at an end, against 36 mV.
+- Current between feed points already spreads on TopMetal1, at a fifth
+  of Metal5's sheet resistance (0.021 against 0.103 Ω/sq).
+
+Metal5 over the standard cells is therefore left to signals, for which
+it is the layer with the most global-route resource (1,080,907 of
+3,067,819 in run pd_crossing_density). Straps there also stopped the grid
+generator next to the notch (PDN-0179, runs/pd_metal5_grid.rst).
+
+3.6 Feed points and static IR
+-----------------------------
 
 TopMetal2 belongs to the chip and the block draws nothing on it. For
 static IR the chip is assumed to run TopMetal2 straps east to west, 10
 µm wide, with one VDD and one VSS strap in every 100 µm of height, VDD
 centred 25 µm and VSS 75 µm above each multiple of 100 µm from the
 block's south edge (doc/integration.rst, section 4). The block is fed
-only where those straps cross its TopMetal1 pins of the same net. A
-project script lists these crossings, and the sign-off IR run uses
-exactly those as its sources.
+only where those straps cross its TopMetal1 pins of the same net: 234
+points of each net. A project script lists these crossings, and the
+sign-off IR run uses exactly those as its sources.
 
 The block's 3% per rail is its own share of the chip's IR budget. The
 drop of the chip's TopMetal2 grid down to the crossings adds to it and
-is the chip's.
+is the chip's. The sign-off IR run so_pd2 measures 0.40% on VDD and 0.17%
+on VSS from these feed points (section 3.3).
 
 4. Clocking and scan
 ====================

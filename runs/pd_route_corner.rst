@@ -96,16 +96,34 @@ section 3.3), and each later run judged its own map.
   second partial blockage over the gap between the tables, both guiding
   global placement only. Overflow 1 at the first global route
   (1,195.2, 1,519.2 µm, the receive table's south-east corner) and 0 at
-  the gate. This is the flow as committed.
+  the gate.
 - pd_crossing_seed. The same flow with the global placer's seed set to 2
   by hand for the trial (scan stitch, trees and route stage run into a
-  scratch folder). Overflow 2 at the first global route and 1 at the
-  gate, on Metal2 and Metal4 in the gcell row across the receive table's
-  south-east corner (x = 1,202.4 to 1,252.8 µm, y = 1,533.6 µm). Vertical
-  wires that leave the corner band northward pass the table's east end
-  there, and both vertical layers were full from x = W/2 to about
-  1,290 µm at the table's height. The margin is not shown: the flow as
-  committed meets the gate on its own placement only.
+  scratch folder). Overflow 1 at the gate, on Metal2 and Metal4 in the
+  gcell row across the receive table's south-east corner (x = 1,202.4 to
+  1,252.8 µm, y = 1,533.6 µm). Wires that leave the corner band
+  northward pass the table's east end there, and both vertical layers
+  were full from x = W/2 to about 1,290 µm at the table's height, beside
+  cells at 57% east of x = W/2.
+- pd_band_both_sides. The corner band's partial blockage reaches one
+  channel east of x = W/2 as well (the cells there fell from 57% to 37%).
+  Overflow 1 at the first global route, again at the table's south-east
+  corner (1,195.2, 1,533.6 µm), and 0 at the gate. This is the flow as
+  committed.
+- pd_band_seed. The flow of pd_band_both_sides with the placer's seed set
+  to 2 by hand, as for pd_crossing_seed. Overflow 1 at the first global
+  route (1,209.6, 1,533.6 µm) and 0 at the gate; the detailed router
+  then finished with no marker and no antenna violation.
+
+The route stage runs two global routes after its repair: the
+incremental one that closes the repair, and a full one whose table the
+gate reads and whose guides the detailed router follows. In
+pd_crossing_density, pd_band_both_sides and pd_band_seed the log line
+GRT-9010 printed before the full route, and one entry of
+``congestion_repair.rpt``, name one gcell edge one track over at the
+receive table's south-east corner; the full route's table and the
+congestion map read 0. Which of the two routes wrote that report entry
+was not established.
 
 4. Figures
 ==========
@@ -126,37 +144,37 @@ pd_table_gap            1         +0.151 ns  +0.098 ns  (892.8, 1857.6), 109%
 pd_place_density        25        +0.568 ns  +0.096 ns  (345.6, 1555.2), 107%
 pd_crossing_density     0         +0.522 ns  +0.102 ns  (1080.0, 1238.4), 106%
 pd_crossing_seed        1         +0.440 ns  +0.100 ns  (1252.8, 1526.4), 114%
+pd_band_both_sides      0         +0.716 ns  +0.098 ns  (892.8, 1238.4), 107%
+pd_band_seed            0         +0.670 ns  +0.099 ns  (1094.4, 1267.2), 113%
 ======================  ========  =========  =========  ==============================
 
 The global-route resource grew from 2,764,245 to 3,067,819 tracks
 (11%) with the narrower stacks. doc/figures/route_corner.png shows the
-maps of freeze_ports and pd_crossing_density around the corner, made by
-scripts/congestion_picture.py from the route stage's congestion maps.
+maps of freeze_ports, pd_band_both_sides and pd_band_seed around the
+corner, made by scripts/congestion_picture.py from the route stage's
+congestion maps.
 
 5. Route gate
 =============
 
-The flow as committed is deterministic (pd_route_aim repeated
-pd_table_gap's layout exactly) and meets the gate, so ``make signoff``
-runs the back end without ROUTE_ACCEPT_MISS, and the gate stands as it
+Two placements of the committed flow, pd_band_both_sides and
+pd_band_seed, end global routing with overflow 0, so ``make signoff``
+runs the back end without ROUTE_ACCEPT_MISS and the gate stands as it
 was: overflow 0, setup within 5% of the shortest period. A trial may
 still set the variable by hand. The records of earlier runs
 (runs/freeze.rst, runs/pd_routed.rst, runs/signoff.rst) keep the
 variable where those runs used it.
 
-The gate holds with no margin. A placement that differs only by the
-placer's seed missed it by one track at the receive table's south-east
-corner, and every layout since pd_table_raised has had a tightest area
-of 105% to 114% after repair.
-
 6. Open and not checked here
 ============================
 
-- Margin: overflow 0 on a second placement is not shown (pd_crossing_seed,
-  1 at the gate). The tightest areas after repair reach 105% to 114% of
-  what detailed routing can fill, at the receive table's south-east
-  corner, between the flow tables and at the window channel's mouth. The
-  window channel between banks 2 and 3 runs full on Metal3 and Metal5 in
-  every run.
-- pd_table_gap, pd_route_aim and pd_place_density were judged at the gate
-  only.
+- The margin is thin. Both placements overflowed by one track at their
+  first global route, at the receive table's south-east corner, and the
+  route stage's repair closed it. After repair the tightest areas reach
+  107% and 113% of what detailed routing can fill.
+- The window channel between banks 2 and 3 runs full on Metal3 and
+  Metal5 in every run (pd_table_gap overflowed at its mouth).
+- pd_table_gap, pd_route_aim, pd_place_density, pd_crossing_seed and the
+  trials were judged at the global route only; pd_crossing_density went
+  on to GDS and its sign-off groups (so_pd) ran before the band was
+  widened.

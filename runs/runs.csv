@@ -21,3 +21,5 @@ pd_route_aim,2026-12-25,global route (gate; same layout as pd_table_gap),0.151,0
 pd_place_density,2026-12-25,global route (gate),0.568,0.0,0.096,25,,
 pd_crossing_density,2026-12-25,final and GDS,0.329,0.0,0.068,0,0,1097157
 pd_crossing_seed,2026-12-25,global route (gate; placer seed 2 set by hand),0.440,0.0,0.100,1,,
+pd_band_both_sides,2026-12-25,final and GDS,0.644,0.0,0.093,0,0,1098982
+pd_band_seed,2026-12-25,detailed route (placer seed 2 set by hand; slack at the route gate),0.670,0.0,0.099,0,0,

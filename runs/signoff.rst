@@ -105,3 +105,21 @@ already built, so the run does not give CI's time from a clean build.
   ROUTE_ACCEPT_MISS=1), ``make backend-checks``, ``tools/xcheck.sh`` on the
   RTL and the final netlist, ``make selftest-routed``, and the sign-off run.
 - The kit's extra DRC rules.
+
+7. Partial runs after the grid and routing changes
+==================================================
+
+The power grid was derived anew and the notch corner's routing mended
+after so_full5 (runs/pd_grid_budget.rst, runs/pd_route_corner.rst). Two
+runs of ``signoff run signoff/jota_erb.toml --only
+routing,antenna,slack,electrical,ir,grid,clocks`` judged the rebuilt
+layouts; every other group was left out.
+
+==========  ===================  ==========================================
+Run         Layout               Verdict
+==========  ===================  ==========================================
+so_pd       pd_crossing_density  SIGNOFF PARTIAL: 7 of 7 groups passed
+so_pd2      pd_band_both_sides   SIGNOFF PARTIAL: 7 of 7 groups passed;
+                                 setup +0.691 ns, hold +0.079 ns, static
+                                 drop 0.40% (VDD), 0.17% (VSS)
+==========  ===================  ==========================================

@@ -24,31 +24,41 @@ flow of commit `f6012ce` (flow run `freeze_ports`, runs/freeze.rst and
 runs/signoff.rst) and from the whole sign-off run `so_full5` of that layout
 (runs/signoff.rst). What is open is listed under "Open items".
 
+The layout was then rebuilt with the power grid derived from its budget
+and the notch corner's routing mended (flow run `pd_band_both_sides`,
+runs/pd_grid_budget.rst and runs/pd_route_corner.rst). On that layout
+the sign-off groups routing, antenna, slack, electrical, ir, grid and
+clocks pass (run `so_pd2`), and so do the own clock, hold-buffer, chain
+and scan-flush checks. The table gives those figures from that layout.
+The rows marked so_full5 or freeze_ports come from the earlier layout:
+DRC, LVS, power, equivalence and the other sign-off groups have not run
+on the rebuilt one.
+
 The following table gives each target of the block specification against
 the measured result.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 3% uncertainty | ≥ 0 ns | +0.656 ns (func), +16.03 ns (shift) | so_full5 slack |
-| Hold, slow / typical / fast, both modes, 50 ps | ≥ 0 ns | +0.202 / +0.120 / +0.049 ns | so_full5 slack |
-| Hold at the typical corner (hand-off figure) | ≥ 0 ns | +0.120 ns | so_full5 slack |
-| Hold buffers | < 8% of standard-cell area | 0.98% (832 cells, 10,761 µm²) | freeze_ports, scripts/hold_buffers.tcl |
-| Skew within each domain | ≤ 0.6 ns | 0.311 ns (core_clk, slow), others ≤ 0.109 ns | freeze_ports, scripts/clock_report.tcl |
-| Insertion, core_clk | ≤ 3.0 ns | 1.733 ns (slow) | freeze_ports |
-| Insertion, other clocks | ≤ 2.7 ns | ≤ 1.559 ns (fab_clk, slow) | freeze_ports |
-| core_clk and fab_clk insertion apart | ≤ 0.3 ns | 0.086 ns (slow) | freeze_ports |
-| Static IR drop per rail | ≤ 3% | 0.04% (VDD), 0.06% (VSS) at the chip's TopMetal2 feed points | so_full5 ir |
-| Scan chains | 12, within 10% | 12 chains of 870 to 871 flops, 4 lockup latches | freeze_ports, scripts/chain_report.tcl |
+| Setup, slow corner, 5% OCV, 3% uncertainty | ≥ 0 ns | +0.691 ns (func), +16.34 ns (shift) | so_pd2 slack |
+| Hold, slow / typical / fast, both modes, 50 ps | ≥ 0 ns | +0.187 / +0.156 / +0.079 ns | so_pd2 slack |
+| Hold at the typical corner (hand-off figure) | ≥ 0 ns | +0.156 ns | so_pd2 slack |
+| Hold buffers | < 8% of standard-cell area | 1.11% (930 cells, 12,218 µm²) | pd_band_both_sides, scripts/hold_buffers.tcl |
+| Skew within each domain | ≤ 0.6 ns | 0.225 ns (core_clk, slow), others ≤ 0.052 ns | pd_band_both_sides, scripts/clock_report.tcl |
+| Insertion, core_clk | ≤ 3.0 ns | 1.720 ns (slow) | pd_band_both_sides |
+| Insertion, other clocks | ≤ 2.7 ns | ≤ 1.583 ns (fab_clk, slow) | pd_band_both_sides |
+| core_clk and fab_clk insertion apart | ≤ 0.3 ns | 0.066 ns (slow) | pd_band_both_sides |
+| Static IR drop per rail | ≤ 3% | 0.40% (VDD), 0.17% (VSS) at the chip's TopMetal2 feed points | so_pd2 ir |
+| Scan chains | 12, within 10% | 12 chains of 870 to 871 flops, 4 lockup latches, 12 of 12 flushed | pd_band_both_sides, scripts/chain_report.tcl |
 | Throughput | ≥ 950 words per 1000 core cycles | 951 | bench test=saturate |
 | Cut-through latency | ≤ 13 core cycles | RTL assertion on every cut-through frame, live in the four-state simulator (tools/sim.sh) and in the self test; 212 ns port to port, FIFO crossings included | bench test=frames |
 | Coverage, lines and branches | ≥ 90% each | pass | so_full5 coverage |
 | Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 | mut2, so_full5 |
 | Utilization at the floorplan | 52% | 51.9% | freeze_ports |
 | Instances | about 31,000 | 44,772 standard cells + 10 macros (N_TRACK 16) | so_full5 (synth_cells) |
-| Router markers, antennas | 0 | 0, 0 | freeze_ports, so_full5 routing and antenna |
+| Router markers, antennas | 0 | 0, 0 | pd_band_both_sides, so_pd2 routing and antenna |
 | DRC, LVS | no marker | pass (kit's main deck; extra rules left out as at a release) | so_full5 |
 | Power, workload run | | 42.3 mW | so_full5 power |
-| Global-route overflow before detailed routing | 0 | 445 (open), at the notch's inner corner | freeze_ports |
+| Global-route overflow before detailed routing | 0 | 0, and 0 with another placer seed | pd_band_both_sides, pd_band_seed |
 
 ## Sizing
 
@@ -96,14 +106,20 @@ restart from the first whose inputs changed by content.
 
 ## Open items
 
-- Global-route overflow of 445 before detailed routing, local to the
-  notch's inner corner where both RapidIO pin rows and three clock trunks
-  meet (runs/freeze.rst); the detailed router closes it with no marker, and
-  `make signoff` lets the route stage go on past its gate.
+- The rebuilt layout (pd_band_both_sides) has not been through the whole
+  sign-off run: DRC, LVS, power, equivalence and the other groups ran last
+  on the earlier layout (so_full5).
+- Global routing closes with little margin: two placements overflowed by
+  one track at the receive table's south-east corner at their first global
+  route, which the route stage's repair closed (runs/pd_route_corner.rst).
 - Instance count 44,772 against about 31,000 (section Sizing).
-- Metal5 straps over the core, asked for by the plan, are not built: the
-  grid generator stops at the notch (runs/pd_metal5_grid.rst). The grid is
-  Metal1 rails, TopMetal1 straps and Metal5 over each SRAM.
+- Metal5 straps over the core, asked for by the architecture plan, are
+  not built: the grid's budget gives them no job, since Metal5 runs
+  parallel to the rails (doc/plan.rst, section 3.5). The grid is Metal1
+  rails, TopMetal1 straps and Metal5 over each SRAM.
+- TopMetal1 covers about 2% of the area against the technology LEF's
+  minimum density of 25%; the kit's main deck does not check it, and
+  TopMetal1 fill is left to the chip (runs/pd_grid_budget.rst).
 - Protocol items without a rule yet (doc/design_review.rst, O-1 to O-4):
   re-enabling a transmit flow with frames in flight; one packet can be
   delivered twice after a reset of the receiving end.
