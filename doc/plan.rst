@@ -125,10 +125,10 @@ block below the table, and the wires between the two arms turn there.
 With the table two channels up, Metal3 and Metal5 filled across that
 band once the grid and the band's cells had been dealt with; at three
 channels the global route closes with no overflow. Global placement
-holds that band, and the gap between the two tables, near the rows'
-mean cell density of 40%, since both filled to the placement target
-with cells whose own nets took the horizontal tracks
-(runs/pd_route_corner.rst).
+holds that band, one channel either side of x = W/2, and the gap
+between the two tables near the rows' mean cell density of 40%, since
+both filled to the placement target with cells whose own nets took the
+routing tracks (runs/pd_route_corner.rst).
 
 Each SRAM's read data is registered by flops within about 50 µm of its
 output pins, with no logic in between, in the macro's channel.
