@@ -136,7 +136,7 @@ SIGNOFF_FLAGS ?= --record
 SIGNOFF_CORES ?= 12
 
 signoff:
-	ROUTE_ACCEPT_MISS=1 $(MAKE) backend
+	$(MAKE) backend
 	$(MAKE) backend-checks
 	$(MAKE) xcheck
 	$(MAKE) selftest-routed
