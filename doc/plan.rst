@@ -210,19 +210,19 @@ per-net pitch of 192 µm. Resistances and current limits are the kit's
 and 15 mA/µm, 20 Ω and 0.4 mA per cut of Via1 to Via4, 4 Ω and 1.4 mA
 per TopVia1 cut.
 
-==============================  ===============  ==========  =========  ===========
-Part                            Current          Resistance  Drop       Limit used
-==============================  ===============  ==========  =========  ===========
-TopMetal1 strap, 50 µm from a   420 µA           0.53 Ω      0.22 mV    1.4%
+==============================  ===============  ============  =========  ================
+Part                            Current          Resistance    Drop       Limit used
+==============================  ===============  ============  =========  ================
+TopMetal1 strap, 50 µm from a   420 µA           0.53 Ω        0.22 mV    1.4%
 feed point (2 µm wide)          (2 x 209 µA)
-Via stack, 5 cuts a layer,      120 µA           20 Ω        2.4 mV     6% (Via1-4),
-1 TopVia1 cut                   (2 x 60.2 µA)                           9% (TopVia1)
-Metal1 rail between two         120 µA over      59 Ω        0.88 mV    14%
+Via stack, 5 cuts a layer,      120 µA           20 Ω          2.4 mV     6% (Via1-4),
+1 TopVia1 cut                   (2 x 60.2 µA)                             9% (TopVia1)
+Metal1 rail between two         120 µA over      59 Ω          0.88 mV    14%
 stacks 192 µm apart             192 µm           (0.307 Ω/µm)
-Metal1 rail end beyond the      119 µA over      58 Ω        3.5 mV     27%
+Metal1 rail end beyond the      119 µA over      58 Ω          3.5 mV     27%
 last stack, up to 190 µm        190 µm
-Sum, strap, stack, rail end                                  6.1 mV     0.51% of 1.2 V
-==============================  ===============  ==========  =========  ===========
+Sum, strap, stack, rail end                                    6.1 mV     0.51% of 1.2 V
+==============================  ===============  ============  =========  ================
 
 The strap's drop counts its whole current over the 50 µm to the nearer
 feed point. A rail between two stacks carries an even load, I R / 8. A

@@ -67,13 +67,13 @@ straps into signoff/jota_erb.sources.toml.
 4. Figures
 ==========
 
-The table compares the two grids. Currents are the largest of the static
-IR solution (``ir/NET.current.csv`` of each run), on VDD.
+The table compares the two grids: so_full5 on layout freeze_ports, so_pd
+on pd_crossing_density and so_pd2 on pd_band_both_sides. Currents are the
+largest of the static IR solution (``ir/NET.current.csv`` of each run), on
+VDD.
 
 ==================================  ==============  ==============  ==============
 Figure                              so_full5        so_pd           so_pd2
-                                    (freeze_ports)  (pd_crossing_   (pd_band_
-                                                    density)        both_sides)
 ==================================  ==============  ==============  ==============
 TopMetal1 strap width, pitch a net  10 µm, 96 µm    2 µm, 192 µm    2 µm, 192 µm
 Feed points, VDD / VSS              481 / 494       234 / 234       234 / 234
