@@ -252,10 +252,15 @@ foreach inst $reorder_rams orient {MX R0 MX R0} gap [list $macro_channel $macro_
 # transmit table, toward the encapsulator, stands halfway between the
 # receive table's back and the north edge, so that the register bank keeps
 # the strip under the AHB pins.
-set rx_y [put_macro [lindex $rx_table 0] [expr {$half_x - $table_width}] [expr {$half_y + 3 * $macro_channel}] R0 floor ceil]
+# Both tables end one channel short of x = W/2. Ending at W/2, they left
+# the traffic that runs north along that line one gcell column beside the
+# receive table's east end, which overflowed Metal4 by one track on a
+# changed netlist (runs/pd_table_passage.rst).
+set tables_east [expr {$half_x - $macro_channel}]
+set rx_y [put_macro [lindex $rx_table 0] [expr {$tables_east - $table_width}] [expr {$half_y + 3 * $macro_channel}] R0 floor ceil]
 set rx_back [expr {$rx_y + $table_height + $macro_halo}]
 set tx_y [expr {($rx_back + $core_top - $macro_halo - $table_height) / 2}]
-put_macro [lindex $tx_table 0] [expr {$half_x - $table_width}] $tx_y R0 floor floor
+put_macro [lindex $tx_table 0] [expr {$tables_east - $table_width}] $tx_y R0 floor floor
 
 # Keep-outs
 # A hard blockage of macro_halo covers every side of a macro but its pin

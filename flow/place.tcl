@@ -52,7 +52,13 @@ lappend crossings [create_blockage -max_density $crossing_density \
     -region [list [expr {[$rx_box xMin] / double($dbu)}] [expr {[$rx_box yMax] / double($dbu) + $macro_halo}] \
                   [expr {[$tx_box xMax] / double($dbu)}] [expr {[$tx_box yMin] / double($dbu)}]]]
 
-global_placement -timing_driven -routability_driven -density $place_density
+# PLACE_SEED draws another placement for a trial of the routing margin;
+# the flow itself runs with the placer's own seed.
+set place_args {}
+if {[info exists ::env(PLACE_SEED)]} {
+    lappend place_args -random_seed $::env(PLACE_SEED)
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$place_args
 foreach blockage $crossings {
     odb::dbBlockage_destroy $blockage
 }
