@@ -14,6 +14,9 @@ options = technology.load_layout_options
 options.lefdef_config.map_file = names["map"]
 options.lefdef_config.lef_files = names["lefs"].split()
 options.lefdef_config.macro_resolution_mode = 1
+# Only the LEFs named here: the DEF's folder also holds the block's own
+# abstracts, which define the top as a macro once more.
+options.lefdef_config.read_lef_with_def = False
 
 # Layout of the design, with the library cells left empty
 layout = pya.Layout()
