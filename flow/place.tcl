@@ -29,10 +29,12 @@ set_placement_padding -global -right 1
 # Density of the crossings
 # Two places, filled to the placement target, took their horizontal tracks
 # with their own cells' nets (runs/pd_route_corner.rst):
-# - the band from the notch's inner corner to the receive table's back,
-#   one channel either side of x = W/2, where the wires between the two arms
-#   turn and pass the table's east end; at the table's height both vertical
-#   layers filled beside that end (runs/pd_table_passage.rst);
+# - the band from one channel below the notch's inner corner to the
+#   receive table's back, from two channels west of x = W/2 to one east of
+#   it, where the wires between the two arms turn and pass the table's east
+#   end; at the table's height both vertical layers filled beside that end,
+#   and below the corner the wires from the passage beside the notch wall
+#   turn into the north arm (runs/pd_table_passage.rst);
 # - the gap between the two flow tables, which holds the flow-enable bank
 #   and was the tightest area once the corner was clear.
 # A partial blockage over each scales the target by crossing_density
@@ -48,7 +50,7 @@ set rx_box [[$block findInst u_rxflow.u_ram.u_macro] getBBox]
 set tx_box [[$block findInst u_txflow.u_ram.u_macro] getBBox]
 set crossings {}
 lappend crossings [create_blockage -max_density $crossing_density \
-    -region [list [expr {$half_x - $macro_channel}] $half_y [expr {$half_x + $macro_channel}] [expr {[$rx_box yMax] / double($dbu) + $macro_halo}]]]
+    -region [list [expr {$half_x - 2 * $macro_channel}] [expr {$half_y - $macro_channel}] [expr {$half_x + $macro_channel}] [expr {[$rx_box yMax] / double($dbu) + $macro_halo}]]]
 lappend crossings [create_blockage -max_density $crossing_density \
     -region [list [expr {[$rx_box xMin] / double($dbu)}] [expr {[$rx_box yMax] / double($dbu) + $macro_halo}] \
                   [expr {[$tx_box xMax] / double($dbu)}] [expr {[$tx_box yMin] / double($dbu)}]]]
