@@ -24,3 +24,10 @@ pd_crossing_seed,2026-12-25,global route (gate; placer seed 2 set by hand),0.440
 pd_band_both_sides,2026-12-25,final and GDS,0.644,0.0,0.093,0,0,1098982
 pd_band_seed,2026-12-25,detailed route (placer seed 2 set by hand; slack at the route gate),0.670,0.0,0.099,0,0,
 views_freeze_ports,2026-12-25,hand-off views and view check (layout freeze_ports),0.566,0.0,0.089,445,0,1097197
+trial_o1,2026-12-25,global route (gate; RTL with the O-1 rule),0.804,0.0,0.099,1,,
+trial_o1b,2026-12-25,global route (gate; tables one channel west),0.535,0.0,0.101,0,,
+trial_o1b_seed2,2026-12-25,global route (gate; placer seed 2 by hand),0.819,0.0,0.096,1,,
+trial_band_s0,2026-12-25,global route (gate; band to the table's back),0.671,0.0,0.099,1,,
+trial_band_s2,2026-12-25,global route (gate; placer seed 2 by hand),0.663,0.0,0.097,0,,
+trial_band2_s0,2026-12-25,global route (gate; band below the corner),0.812,0.0,0.095,0,,
+trial_band2_s2,2026-12-25,global route (gate; placer seed 2 by hand),0.700,0.0,0.081,0,,
