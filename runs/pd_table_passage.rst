@@ -2,9 +2,9 @@
 .. pd_table_passage.rst  Routing margin at the notch's corner on a new netlist
 .. ----------------------------------------------------------------------------
 
-==========================================================
+===========================================================
 Run record: routing margin at the notch corner, new netlist
-==========================================================
+===========================================================
 
 1. Failing lines
 ================
