@@ -101,8 +101,9 @@ The macros are placed by script, by master and instance name:
   notch, from the south edge up (MX, R0, MX, R0). This leaves strips on
   both sides, toward the Ethernet receive pins and toward the RapidIO
   transmit pins.
-- North-west: both flow tables R0 (pins down), right-aligned at
-  x = W/2 against the north-east quadrant. The receive table stands three
+- North-west: both flow tables R0 (pins down), right-aligned one channel
+  (80 µm) west of x = W/2, next to the north-east quadrant. The receive
+  table stands three
   channels (240 µm) above the west arm's floor, with its pins toward the
   parser. The transmit table stands halfway between the receive table's
   back halo and the north edge, toward the encapsulator, so that the
@@ -125,10 +126,17 @@ block below the table, and the wires between the two arms turn there.
 With the table two channels up, Metal3 and Metal5 filled across that
 band once the grid and the band's cells had been dealt with; at three
 channels the global route closes with no overflow. Global placement
-holds that band, one channel either side of x = W/2, and the gap
-between the two tables near the rows' mean cell density of 40%, since
-both filled to the placement target with cells whose own nets took the
-routing tracks (runs/pd_route_corner.rst).
+holds that band and the gap between the two tables near the rows' mean
+cell density of 40%, since both filled to the placement target with
+cells whose own nets took the routing tracks (runs/pd_route_corner.rst).
+The band reaches from one channel below the inner corner to the receive
+table's back, and from two channels west of x = W/2 to one east of it.
+With the tables ending at x = W/2, the traffic running north along that
+line filled both vertical layers beside the receive table's east end,
+and the turn below the corner filled on a new netlist; the tables' end
+one channel west and the wider band give both placements tried a
+global route with no overflow and at most 105% in the tightest area
+(runs/pd_table_passage.rst).
 
 Each SRAM's read data is registered by flops within about 50 µm of its
 output pins, with no logic in between, in the macro's channel.
