@@ -64,7 +64,8 @@ variable that the placement stage now reads for such trials).
   turn below the corner: from one channel below H/2 and from two
   channels west of x = W/2. Overflow 0 at the first global route and at
   the gate on both placements; the tightest area fell from 108 to 115%
-  to 103 to 105%.
+  to 103 to 105%. The detailed router then finished both with no marker
+  and no antenna violation.
 
 4. Figures
 ==========
