@@ -18,11 +18,17 @@ const
   -- rule selection (1 = rule of the specification as corrected, 0 = as first written)
   -- WINDOW_LIMIT 1 holds new DATA while a SKIP is open (the RTL's rule), 2
   -- compares next with a confirmed sequence per flow
+  -- RESYNC_REQUEST 1: an unsynchronized receive flow answers DATA and SKIP
+  -- with RESYNC and takes only a SYNC; 0: it takes a SKIP as a SYNC
+  -- RESET_CLEARS_LINK 1 loses every frame in flight at a receiver reset; 0
+  -- keeps them, so frames sent before the reset arrive after it
   SYNC_HOLDS_DATA    : 1;
   WINDOW_LIMIT       : 1;
   RESET_QUIET_TIME   : 1;
   RECEIVER_UNSYNCED  : 1;
   SKIP_CURRENT       : 1;
+  RESYNC_REQUEST     : 1;
+  RESET_CLEARS_LINK  : 0;
   NORMAL_FORM        : 1;
 
 type
@@ -32,7 +38,7 @@ type
   descriptor_index_t : 0..DESCRIPTORS-1;
   slot_index_t : 0..SLOTS-1;
   depth_t     : 0..2;
-  kind_t      : enum { DATA, ACK, NAK, SYNC, SKIP, REPLY };
+  kind_t      : enum { DATA, ACK, NAK, SYNC, SKIP, REPLY, RESYNC };
   entry_kind_t : enum { NO_ENTRY, SYNC_ENTRY, SKIP_ENTRY };
 
   frame_t : record
@@ -96,6 +102,7 @@ var
   ack_owed      : array [flow_t] of boolean;
   nak_owed      : array [flow_t] of boolean;
   reply_owed    : array [flow_t] of owed_t;
+  resync_owed   : array [flow_t] of boolean;
   receiver_resets : 0..RECEIVER_RESETS;
 
   -- observer
@@ -357,6 +364,28 @@ begin
   endif;
 end;
 
+-- A RESYNC gives up every descriptor of the flow and opens a SYNC with the
+-- next sequence. The SYNC entry is opened at once here; in the block the
+-- flow's next commit opens it, which only delays the same frames.
+procedure sender_receive_resync(f : flow_t);
+begin
+  if RESYNC_REQUEST = 0 then
+    error "sender received RESYNC under the rule without it";
+  endif;
+  if sync_table[f].kind = SYNC_ENTRY then
+    return;
+  endif;
+  for d : descriptor_index_t do
+    if tracker[d].valid then
+      if tracker[d].flow = f then
+        lost[f][tracker[d].packet] := true;
+        retire(d);
+      endif;
+    endif;
+  endfor;
+  open_entry(f, SYNC_ENTRY, next_sequence[f]);
+end;
+
 -- ----------------------------------------------------------------------------
 -- Receiver
 -- ----------------------------------------------------------------------------
@@ -416,7 +445,12 @@ var
   ahead : sequence_t;
   stored : boolean;
 begin
+  -- an unsynchronized flow asks for a SYNC once; the NAK flag marks it
   if !synchronized[f] then
+    if RESYNC_REQUEST = 1 & !nak_done[f] then
+      resync_owed[f] := true;
+      nak_done[f] := true;
+    endif;
     return;
   endif;
   ahead := distance(expected[f], s);
@@ -460,14 +494,21 @@ begin
   endfor;
   reply_owed[f].valid := true;
   reply_owed[f].sequence := s;
+  resync_owed[f] := false;
 end;
 
 procedure receive_skip(f : flow_t; s : sequence_t);
 var
   ahead : sequence_t;
 begin
+  -- a SKIP carries the oldest tracked sequence, which can lie behind a
+  -- packet delivered before the reset, so only a SYNC synchronizes
   if !synchronized[f] & RECEIVER_UNSYNCED = 1 then
-    receive_sync(f, s);
+    if RESYNC_REQUEST = 1 then
+      resync_owed[f] := true;
+    else
+      receive_sync(f, s);
+    endif;
     return;
   endif;
   ahead := distance(expected[f], s);
@@ -492,7 +533,7 @@ end;
 
 procedure rotate_frame(var frame : frame_t; f : flow_t; s : sequence_t; u : packet_t);
 begin
-  if frame.flow = f then
+  if frame.flow = f & frame.kind != RESYNC then
     frame.sequence := distance(s, frame.sequence);
     if frame.kind = DATA then
       frame.packet := packet_distance(u, frame.packet);
@@ -577,6 +618,7 @@ begin
     nak_owed[f] := false;
     reply_owed[f].valid := false;
     undefine reply_owed[f].sequence;
+    resync_owed[f] := false;
     delivered_upto[f] := 0;
     for p : packet_t do
       lost[f][p] := false;
@@ -684,6 +726,7 @@ begin
     case ACK:   sender_receive_ack(frame.flow, frame.sequence);
     case NAK:   sender_receive_nak(frame.flow, frame.sequence);
     case REPLY: sender_receive_reply(frame.flow, frame.sequence);
+    case RESYNC: sender_receive_resync(frame.flow);
     else error "sender received a frame of a receive-side type";
   endswitch;
   normalize();
@@ -721,6 +764,7 @@ begin
       nak_owed[f] := false;
       reply_owed[f].valid := false;
       undefine reply_owed[f].sequence;
+      resync_owed[f] := false;
     endfor;
   endif;
   normalize();
@@ -776,6 +820,16 @@ ruleset f : flow_t do
     undefine reply_owed[f].sequence;
     normalize();
   end;
+
+  -- the sender ignores the RESYNC's sequence, so the model sends 0
+  rule "send resync"
+    resync_owed[f] & reverse.count < REVERSE_DEPTH
+  ==>
+  begin
+    push(reverse, RESYNC, f, 0);
+    resync_owed[f] := false;
+    normalize();
+  end;
 endruleset;
 
 rule "receiver reset"
@@ -791,11 +845,12 @@ begin
     nak_owed[f] := false;
     reply_owed[f].valid := false;
     undefine reply_owed[f].sequence;
+    resync_owed[f] := false;
   endfor;
   for k : slot_index_t do
     free_slot(k);
   endfor;
-  if RESET_QUIET_TIME = 1 then
+  if RESET_CLEARS_LINK = 1 then
     clear_channel(forward);
     clear_channel(reverse);
   endif;
@@ -861,7 +916,9 @@ end;
 -- it must already agree with the sender.
 invariant "quiet link leaves the receiver in step"
   (resolved() & forward.count = 0 & reverse.count = 0
-   & forall f : flow_t do !ack_owed[f] & !nak_owed[f] & !reply_owed[f].valid endforall)
+   & forall f : flow_t do
+       !ack_owed[f] & !nak_owed[f] & !reply_owed[f].valid & !resync_owed[f]
+     endforall)
   -> forall f : flow_t do
        confirmed[f] = next_sequence[f]
        & (synchronized[f] -> expected[f] = next_sequence[f])

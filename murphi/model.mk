@@ -10,10 +10,19 @@ MODEL_CFLAGS := -O2 -mcx16
 MODEL_LIMIT  := 300
 
 # Runs that must pass
-MODEL_PASS := link rxpipe rxpipe_alternative
+MODEL_PASS := link link_receiver_reset_unsynchronized link_resets rxpipe \
+              rxpipe_alternative
 
 link_source := erb_link.m
 link_set    :=
+
+# A reset of the receiving end with the RESYNC request, frames in flight kept
+link_receiver_reset_unsynchronized_source := erb_link.m
+link_receiver_reset_unsynchronized_set    := RECEIVER_RESETS=1 SENDER_RESETS=0
+
+# Resets of both ends in one run
+link_resets_source := erb_link.m
+link_resets_set    := RECEIVER_RESETS=1 SENDER_RESETS=1
 
 rxpipe_source := erb_rxpipe.m
 rxpipe_set    :=
@@ -24,7 +33,7 @@ rxpipe_alternative_set    := DECISION_BYPASS=0 PENDING_UNTIL_WRITTEN=1 FREE_AT_S
 # Runs that must fail, one per rule as first written, each with the
 # property it breaks. A single thread keeps the trace the shortest.
 MODEL_FAIL := link_sync_retry link_window link_reset_reply link_skip_stale \
-              link_receiver_reset link_receiver_reset_unsynchronized \
+              link_receiver_reset link_receiver_reset_skip \
               rxpipe_stale_decision rxpipe_stale_slot
 
 link_sync_retry_source := erb_link.m
@@ -44,12 +53,12 @@ link_skip_stale_set    := SKIP_CURRENT=0 SENDER_RESETS=0 NORMAL_FORM=0
 link_skip_stale_expect := quiet link leaves the receiver in step
 
 link_receiver_reset_source := erb_link.m
-link_receiver_reset_set    := RECEIVER_RESETS=1 SENDER_RESETS=0 RECEIVER_UNSYNCED=0 NORMAL_FORM=0
+link_receiver_reset_set    := RECEIVER_RESETS=1 SENDER_RESETS=0 RECEIVER_UNSYNCED=0 RESET_CLEARS_LINK=1 NORMAL_FORM=0
 link_receiver_reset_expect := quiet link leaves the receiver in step
 
-link_receiver_reset_unsynchronized_source := erb_link.m
-link_receiver_reset_unsynchronized_set    := RECEIVER_RESETS=1 SENDER_RESETS=0 NORMAL_FORM=0
-link_receiver_reset_unsynchronized_expect := packet delivered twice
+link_receiver_reset_skip_source := erb_link.m
+link_receiver_reset_skip_set    := RECEIVER_RESETS=1 SENDER_RESETS=0 RESYNC_REQUEST=0 RESET_CLEARS_LINK=1 NORMAL_FORM=0
+link_receiver_reset_skip_expect := packet delivered twice
 
 rxpipe_stale_decision_source := erb_rxpipe.m
 rxpipe_stale_decision_set    := DECISION_BYPASS=0 FREE_AT_SLOT_WRITE=1
