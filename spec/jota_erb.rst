@@ -28,7 +28,9 @@ Every DATA frame is kept in a retransmit window until a cumulative ACK
 covers it. A negative acknowledgment (NAK) or a timer expiry replays one
 frame. The receiver holds frames that arrive ahead of a gap in a reorder
 buffer and releases them once the gap is repaired. SYNC and SKIP frames
-realign the two ends after a reset, an enable or a give-up.
+realign the two ends after a reset, an enable or a give-up. After a
+reset of the receiving end, a RESYNC frame asks the far sender for a
+SYNC (section 7.9).
 
 Each direction moves one 32-bit word per core cycle, 3.84 Gb/s against
 the 2.5 Gb/s line (section 11).
@@ -123,8 +125,8 @@ after the receive table is cleared. doc/interface.rst, section 5, gives the
 resulting times at the ports.
 
 After reset the transmit side keeps a quiet time of one SYNC resend
-period (section 7.4), and every receive flow is unsynchronized (section
-7.6).
+period (section 7.4), and every receive flow is unsynchronized until the
+far sender's SYNC, for which it asks with RESYNC (sections 7.6 and 7.9).
 
 3.3 Domains in reset
 --------------------
@@ -235,19 +237,21 @@ Bytes   Bits    Field
 The frame types are listed below with the meaning of their sequence
 field.
 
-=====  =====  ==============================================================
-Code   Type   Sequence field
-=====  =====  ==============================================================
-0      DATA   the frame's own sequence
-1      ACK    the highest sequence received in order (expected - 1)
-2      NAK    the first missing sequence (expected)
-3      SYNC   the sequence the receiver must expect next
-4      SKIP   the sender's oldest sequence still tracked (its next
-              sequence if none)
-5      REPLY  the sequence of the SYNC or SKIP that it answers
-=====  =====  ==============================================================
+=====  ======  ==============================================================
+Code   Type    Sequence field
+=====  ======  ==============================================================
+0      DATA    the frame's own sequence
+1      ACK     the highest sequence received in order (expected - 1)
+2      NAK     the first missing sequence (expected)
+3      SYNC    the sequence the receiver must expect next
+4      SKIP    the sender's oldest sequence still tracked (its next
+               sequence if none)
+5      REPLY   the sequence of the SYNC or SKIP that it answers
+6      RESYNC  0, ignored by the receiver of the frame (section 7.9)
+=====  ======  ==============================================================
 
-Codes 6 to 15 and versions other than 1 are header errors.
+Codes 7 to 15 and versions other than 1 are header errors. ACK, NAK,
+REPLY and RESYNC travel from the receiving end of a flow to its sender.
 
 5.3 Header check
 ----------------
@@ -257,16 +261,18 @@ sum of the three big-endian words at bytes 14-15, 16-17 and 18-19. A
 receiver sums the four words at bytes 14 to 21 in ones' complement
 arithmetic and accepts the header when the sum is 0xFFFF. For example,
 DATA of flow 5 with sequence 1 and length 256 has the words 0x1005,
-0x0001 and 0x0100, whose sum is 0x1106, so the check is 0xEEF9.
+0x0001 and 0x0100, whose sum is 0x1106, so the check is 0xEEF9. RESYNC
+of flow 5 has the words 0x1605, 0x0000 and 0x0000, so its check is
+0xE9FA.
 
 5.4 Frame sizes and payload alignment
 -------------------------------------
 
 A DATA frame has ceil((22 + length) / 4) words, at most 75 words for the
-largest RapidIO packet of 276 bytes. ACK, NAK, SYNC, SKIP and REPLY
-frames have six words, the last with ``tkeep`` = 0011. The block never
-pads. The MAC pads short frames, so a received frame can be longer than
-its length field gives, and the words beyond it are ignored.
+largest RapidIO packet of 276 bytes. ACK, NAK, SYNC, SKIP, REPLY and
+RESYNC frames have six words, the last with ``tkeep`` = 0011. The block
+never pads. The MAC pads short frames, so a received frame can be longer
+than its length field gives, and the words beyond it are ignored.
 
 Payload byte i is frame byte 22 + i. RapidIO word j, lane b, is payload
 byte 4j + b. The payload therefore starts in lanes 2 and 3 of frame
@@ -389,8 +395,8 @@ sequence sent, the highest sequence given up, the flow's next sequence
 and a retry timer. Its frame is sent and resent every 16 x SYNC_RETRY
 ticks until a REPLY that closes it arrives.
 
-- SYNC. A flow is unsynchronized after reset and while its
-  TX_FLOW_ENABLE bit is clear. Its next committed DATA opens a SYNC
+- SYNC. A flow is unsynchronized after reset, while its
+  TX_FLOW_ENABLE bit is clear, and after a RESYNC (section 7.9). Its next committed DATA opens a SYNC
   entry carrying that DATA's sequence, and the commit waits while the
   table is full. While the SYNC entry is open, no DATA of the flow is
   sent, new or replayed, and ACK and NAK frames of the flow are ignored.
@@ -418,12 +424,15 @@ ticks until a REPLY that closes it arrives.
 - Quiet time after reset. For one SYNC resend period after reset
   (16 x SYNC_RETRY ticks from the first cycle after reset, 3,200 core
   cycles or 26.7 µs at the reset values) no SYNC or SKIP is offered,
-  and every received ACK, NAK and REPLY is dropped. Commits are
+  and every received ACK, NAK, REPLY and RESYNC is dropped. Commits are
   accepted, and their DATA waits behind the SYNC. An answer to a frame
   sent before the reset therefore cannot close or retire anything
   opened after it, provided that the link's round trip, the far end's
   control-frame queue included, is shorter than the quiet time
   (doc/integration.rst, section 7).
+
+A RESYNC from the far end gives up the flow's frames and leaves it
+unsynchronized, so that its next DATA opens a SYNC (section 7.9).
 
 A flow whose TX_FLOW_ENABLE bit is cleared and set again while its
 descriptors are still in flight opens a SYNC with the new frame's
@@ -435,7 +444,7 @@ re-enables a flow only after its descriptors have drained.
 -------------------------------
 
 The arbiter sends whole frames into ``u_eth_tx_fifo`` in this priority
-order: ACK, NAK and REPLY from the acknowledgment scheduler, then SYNC
+order: ACK, NAK, REPLY and RESYNC from the acknowledgment scheduler, then SYNC
 and SKIP from the tracker, then replays, then new DATA. DATA frames are
 read from the window on its port B at one word per cycle while the
 encapsulator writes the next packet on port A. Control frames are built
@@ -455,11 +464,11 @@ when all of these hold:
 
 - the destination MAC equals SRC_MAC;
 - the EtherType equals ETHERTYPE;
-- the version is 1 and the type is 0 to 5;
+- the version is 1 and the type is 0 to 6;
 - the header check passes;
 - for DATA, SYNC and SKIP, the flow's receive entry has ENABLE (bit 48)
-  set (ACK, NAK and REPLY serve this port's transmit flows and are
-  accepted whatever the receive enable);
+  set (ACK, NAK, REPLY and RESYNC serve this port's transmit flows and
+  are accepted whatever the receive enable);
 - for DATA, the length is 1 to 276 and the frame holds at least
   22 + length bytes, and for other types the length is 0. The byte
   count is 4 per word less the lanes left clear in the last word's
@@ -473,14 +482,15 @@ padding) are dropped.
 
 The receive entry holds the flow's expected sequence e (bits 15:0), a
 flag that a NAK for e has been scheduled (bit 16) and SYNCED (bit 17),
-which says that e is valid. The table clear after reset leaves every
-flow unsynchronized. An accepted frame is classified once, by the first
+which says that e is valid. On an unsynchronized flow bit 16 records
+instead that a RESYNC has been scheduled. The table clear after reset
+leaves every flow unsynchronized. An accepted frame is classified once, by the first
 rule that matches, with ahead meaning (s - e) mod 2^16 in 1 to
 2^15 - 1 and behind meaning 2^15 or more:
 
 - DATA of an unsynchronized flow is dropped without an ACK or NAK and
-  counted in DUPLICATES. The far sender's descriptors then reach the
-  try limit and its SKIP synchronizes the flow.
+  counted in DUPLICATES. If bit 16 is clear, it schedules a RESYNC and
+  sets the bit (section 7.9).
 - DATA that a slot already holds, or behind e, is a duplicate. It is
   dropped, counted (DUPLICATES) and acknowledged at once.
 - DATA with sequence e, while the flow has no release pending and the
@@ -490,30 +500,29 @@ rule that matches, with ahead meaning (s - e) mod 2^16 in 1 to
   release-pending. With no slot free it is dropped (SLOT_DROPS,
   IRQ_STATUS bit 2). Either way, DATA ahead of e schedules one NAK for e
   per gap (GAPS), and none while the flow is release-pending.
-- ACK, NAK and REPLY go to the tracker.
-- SYNC sets e to its sequence and SYNCED, frees every slot of the flow,
-  counts the forward distance (SYNC_SKIPPED, 0 on an unsynchronized
-  flow) and is answered by a REPLY.
+- ACK, NAK, REPLY and RESYNC go to the tracker.
+- SYNC sets e to its sequence and SYNCED, clears bit 16, frees every
+  slot of the flow, counts the forward distance (SYNC_SKIPPED, 0 on an
+  unsynchronized flow), cancels a RESYNC that the flow still owes and is
+  answered by a REPLY.
 - SKIP on a synchronized flow sets e to its sequence only if that is
   ahead. It frees the slots behind the new e, reruns the reorder
-  compare, counts the forward distance and is answered by a REPLY. On
-  an unsynchronized flow a SKIP acts as a SYNC and counts nothing.
+  compare, counts the forward distance and is answered by a REPLY.
+- SKIP on an unsynchronized flow is dropped without a REPLY, counts
+  nothing and schedules a RESYNC (section 7.9).
 
 The parser decides on the flow's newest e: a release that moves e
 between the table read and the decision is forwarded to it, so a
 replayed frame is never cut through twice or written to a freed slot.
-A packet delivered just before a reset of the receiving end whose ACK
-was lost can be delivered once more, because the far sender's SKIP
-carries its oldest tracked sequence. Exactly-once delivery across such
-a reset needs a new frame type (doc/design_review.rst, O-2).
 
 The acknowledgment scheduler holds 16 entries, one per flow, each owing
-any of an ACK, a NAK and a REPLY. A flow's ACK is due after THRESHOLD
-in-order frames, counted from cut-through and release, or HOLDOFF ticks
-after the first of them, and a duplicate makes it due at once. NAK and
-REPLY are due at once. Due entries are served in round-robin order,
-REPLY before NAK before ACK. An ACK carries e - 1, read from the receive
-table when the frame is built.
+any of an ACK, a NAK, a REPLY and a RESYNC. A flow's ACK is due after
+THRESHOLD in-order frames, counted from cut-through and release, or
+HOLDOFF ticks after the first of them, and a duplicate makes it due at
+once. NAK, REPLY and RESYNC are due at once. Due entries are served in
+round-robin order, REPLY before RESYNC before NAK before ACK. A REPLY
+request clears a RESYNC that the entry owes. An ACK carries e - 1, read
+from the receive table when the frame is built.
 
 The reorder buffer has ``N_TRACK`` slots of 72 words each. Each slot is
 tagged valid, open, check, flow, sequence and length. A release engine
@@ -563,6 +572,150 @@ flops and read by core_clk logic over the synchronous 1:2 crossing. The
 at 0xFFFFFFFF. doc/interface.rst, section 4, defines each counter, the
 interrupt and the order of colliding requests.
 
+7.9 Resynchronization after a reset of the receiving end
+--------------------------------------------------------
+
+This section is the rule for design review item O-2. It replaces the
+earlier rule, under which an unsynchronized receive flow took a SKIP as
+a SYNC.
+
+7.9.1 Case
+^^^^^^^^^^
+
+A reset of the receiving end clears its receive flow table, so every
+receive flow loses its expected sequence. The far sender still tracks
+every frame that no ACK has covered, and some of these can have been
+delivered just before the reset while their ACK was lost in it. A SKIP
+carries the sender's oldest tracked sequence. Taken as a SYNC, it moves
+the receiver back onto a packet already delivered, and the packet's
+replay is delivered a second time.
+
+7.9.2 Rule
+^^^^^^^^^^
+
+RapidIO logical-layer requests are not idempotent, and the logical
+layer's response time-out recovers a lost request. A packet lost and
+counted is therefore preferred to a packet delivered twice. After a
+reset of the receiving end, the frames that the far sender has in flight
+for a flow are given up and counted, and the flow restarts with a SYNC
+that carries the far sender's next sequence:
+
+#. An unsynchronized receive flow takes only a SYNC. It drops DATA and
+   SKIP, and sends no ACK, NAK or REPLY for them.
+#. It asks the far sender for a SYNC with a RESYNC frame of the flow.
+#. The sender gives up every frame of the flow that it tracks and leaves
+   the flow unsynchronized. The flow's next DATA then opens a SYNC with
+   that DATA's sequence (section 7.4).
+#. The receiver takes the SYNC as any SYNC and answers it with a REPLY.
+
+7.9.3 RESYNC frame
+^^^^^^^^^^^^^^^^^^
+
+RESYNC is frame type 6. It has the header of section 5.2 with the flow
+in byte 15, sequence 0, length 0 and the header check of section 5.3,
+and six words like every control frame. The receiver of a RESYNC
+ignores its sequence field. RESYNC travels from the receiving end of a
+flow to its sender, like ACK, NAK and REPLY, and is accepted whatever
+the flow's receive ENABLE bit is.
+
+7.9.4 Receiving end
+^^^^^^^^^^^^^^^^^^^
+
+A receive flow is unsynchronized after the table clear that follows
+reset, and after a software commit that writes SYNCED = 0. On such a
+flow:
+
+- DATA is dropped and counted in DUPLICATES. If the entry's bit 16 is
+  clear, the frame schedules a RESYNC and sets the bit. Later DATA
+  schedules none.
+- SKIP is dropped without a REPLY and counts nothing. Every SKIP
+  schedules a RESYNC, whatever bit 16 is.
+- SYNC sets e, SYNCED = 1 and bit 16 = 0, and cancels a RESYNC that the
+  flow still owes in the acknowledgment scheduler.
+
+The acknowledgment scheduler treats a RESYNC as it treats a NAK or a
+REPLY. It is due at once and never dropped, because the parser waits
+while the queue has no room for it. A request for a queued flow merges
+into the flow's entry, so a flow owes at most one RESYNC at a time.
+Within an entry REPLY goes first, then RESYNC.
+
+The rate of RESYNC frames is bounded without a timer. A flow sends one
+for its first DATA after the reset and one for each copy of a SKIP. The
+far sender sends a SKIP copy at most once per resend period of
+16 x SYNC_RETRY of its ticks, so a lost RESYNC is repeated at that rate
+and no faster. The receive side has no quiet time and sends RESYNC from
+the first frame after reset.
+
+7.9.5 Sending end
+^^^^^^^^^^^^^^^^^
+
+The tracker takes a received RESYNC (f) as follows:
+
+- In the quiet time after reset (section 7.4) it is dropped, as ACK, NAK
+  and REPLY are.
+- If flow f has an open SYNC entry, or is unsynchronized (after reset,
+  while its TX_FLOW_ENABLE bit is clear, or after an earlier RESYNC and
+  before its next commit), it is ignored. Such a flow has no frame on
+  the link that could be delivered before its SYNC.
+- Otherwise every valid descriptor of flow f, sent or held, is given up
+  at once. None of them is sent again, except a frame whose read from
+  the window has already started, which is sent whole. Each is retired
+  and counted once in GIVE_UPS, and IRQ_STATUS bit 0 is set. TIMEOUTS
+  does not count them. The flow's SKIP entry, if one is open, is
+  removed. The flow becomes unsynchronized and keeps its next sequence.
+
+The flow's next committed DATA opens a SYNC entry with that DATA's
+sequence, under the rules of section 7.4: the commit waits while the
+SYNC table is full, and no DATA of the flow is sent until the REPLY.
+A RESYNC needs no SYNC table entry of its own. It gives up the flow's
+frames in the same way as clearing the flow's TX_FLOW_ENABLE bit, but it
+leaves the bit set.
+
+A packet counted in GIVE_UPS at a RESYNC may have been delivered before
+the reset of the far end. It is never delivered after it.
+
+7.9.6 Why no packet is delivered twice
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each direction of the link keeps frame order. The points below follow:
+
+- Every frame given up at the RESYNC left the sender before the SYNC.
+  It reaches the receiver ahead of the SYNC, while the flow is
+  unsynchronized, and is dropped. A copy that arrives later lies behind
+  e and is dropped as a duplicate.
+- The SYNC carries a sequence that the sender has never sent before the
+  RESYNC, so it never moves the receiver onto a delivered packet.
+- DATA of the flow waits behind the SYNC until its REPLY, so no SYNC
+  copy can move the receiver back after DATA (protocol model finding
+  F1).
+- A RESYNC sent before the receiver took the SYNC reaches the sender
+  ahead of the REPLY, while the SYNC entry is open or the flow is
+  unsynchronized, and is ignored. The SYNC cancels a RESYNC still owed,
+  so none follows the REPLY. A late RESYNC would in any case cost
+  frames, never a duplicate.
+- A REPLY that the receiver sent before its reset reaches the sender
+  ahead of every RESYNC, so it cannot close the SYNC opened after it.
+  RESYNC, like ACK, NAK and REPLY, is dropped in the sender's own quiet
+  time after reset (finding F3).
+- After the REPLY the receiver's e equals the sender's next sequence, so
+  the bound on their distance of section 7.4 holds (finding F2). The
+  SKIP entry is removed, and no REPLY to an old SKIP can close anything
+  (finding F4).
+
+The protocol model checks the rule (run
+``link_receiver_reset_unsynchronized``, with resets of both ends in run
+``link_resets``), and the rule before the fix fails there (run
+``link_receiver_reset_skip``, spec/protocol_model.rst, section 4.8).
+
+7.9.7 Cost
+^^^^^^^^^^
+
+After a reset of the receiving end, each flow that sends again loses the
+frames that its sender tracks when the RESYNC arrives. These include at
+least the first DATA after the reset. The losses are counted at the
+sender in GIVE_UPS and at the receiver in DUPLICATES. The RapidIO
+logical layer recovers the requests by its response time-out.
+
 8. Limits and errors
 ====================
 
@@ -585,7 +738,12 @@ DATA during a SYNC entry         new and replayed DATA held until the REPLY     
 New DATA during a SKIP entry     held until the REPLY, replays sent                none
 Timer expiry                     frame replayed                                    TIMEOUTS, RETRANSMITS
 Try count reaches TRY_LIMIT      descriptor retired, SKIP entry                    GIVE_UPS, bit 0
-Quiet time after reset           no SYNC or SKIP sent, ACK, NAK, REPLY dropped     RX_ACKS or RX_NAKS
+RESYNC, flow synchronized        every descriptor of the flow given up, SKIP       GIVE_UPS, bit 0
+                                 entry removed, flow unsynchronized
+RESYNC during a SYNC entry       ignored                                           none
+RESYNC, flow unsynchronized      ignored                                           none
+Quiet time after reset           no SYNC or SKIP sent, ACK, NAK, REPLY and RESYNC  RX_ACKS or RX_NAKS
+                                 dropped
 Sequence wrap                    modular compare over 2^16, window 2^15            none
 Ethernet transmit FIFO full      words wait in the arbiter, frames stay whole      none
 RapidIO receive FIFO full        ``rio_rx_tready`` falls                            none
@@ -601,14 +759,16 @@ Condition                        Behaviour                                      
 ===============================  ================================================  =====================
 Header check or field fails      frame dropped, no acknowledgment                  HEADER_ERRORS, bit 1
 DATA shorter than its length     frame dropped, no acknowledgment                  HEADER_ERRORS, bit 1
-DATA, flow unsynchronized        dropped, no acknowledgment                        DUPLICATES
-SKIP, flow unsynchronized        taken as a SYNC, REPLY                            none
+DATA, flow unsynchronized        dropped, no acknowledgment, RESYNC if bit 16      DUPLICATES
+                                 clear
+SKIP, flow unsynchronized        dropped, no REPLY, RESYNC                         none
 ``eth_rx_tuser`` = 1             frame dropped                                     FRAME_ERRORS, bit 4
 Lost DATA (gap)                  later frames go to slots, NAK once per gap        GAPS
 Duplicate DATA                   dropped, acknowledged again                       DUPLICATES
 All slots full                   frame dropped, sender recovers by NAK or timeout  SLOT_DROPS, bit 2
 ACK queue full, ACK owed         request dropped, queued ACKs made due             none
 ACK queue full, NAK or REPLY     the parser waits, so neither is lost              none
+ACK queue full, RESYNC           the parser waits, so it is not lost               none
 CONTROL.RX_ENABLE = 0            frame popped and dropped                          RX_WORDS only
 Frame ends inside the header     frame dropped                                     HEADER_ERRORS, bit 1
 Sequence wrap                    stale slots freed at every change of e            none
