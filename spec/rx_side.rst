@@ -111,13 +111,13 @@ The parser asks ``erb_ackq`` for control frames with a request register.
 Signal                   Width  Meaning
 =======================  =====  ===========================================
 ack_request_valid        1      held until ack_request_ready
-ack_request_kind         2      0 ACK (in-order frame), 1 ACK now
-                                (duplicate), 2 NAK, 3 REPLY
+ack_request_kind         3      0 ACK (in-order frame), 1 ACK now
+                                (duplicate), 2 NAK, 3 REPLY, 4 RESYNC
 ack_request_flow         8
 ack_request_sequence     16     NAK and REPLY only
-ack_request_ready        1      always 1 for ACK kinds; for NAK and
-                                REPLY, 1 when the flow is queued or an
-                                entry is free
+ack_request_ready        1      always 1 for ACK kinds; for NAK, REPLY
+                                and RESYNC, 1 when the flow is queued or
+                                an entry is free
 =======================  =====  ===========================================
 
 2. Receive flow table
@@ -132,10 +132,12 @@ Bits     Name        Meaning
 =======  ==========  ======================================================
 15:0     EXPECTED    next sequence expected in order; an ACK carries
                      EXPECTED - 1
-16       NAK_SENT    a NAK for EXPECTED has been scheduled; cleared with
-                     every change of EXPECTED
-17       SYNCED      EXPECTED is valid; set by SYNC and by SKIP, 0 after
-                     the table clear
+16       NAK_SENT    synchronized flow: a NAK for EXPECTED has been
+                     scheduled; cleared with every change of EXPECTED.
+                     Unsynchronized flow: a RESYNC has been scheduled
+                     for DATA (section 3.7)
+17       SYNCED      EXPECTED is valid; set by SYNC, 0 after the table
+                     clear
 47:18    (reserved)  never written by hardware; 0 after the table clear
 48       ENABLE      software; receive enable of the flow
 =======  ==========  ======================================================
@@ -253,10 +255,10 @@ DATA, in order, not pending, write     cut-through          RapidIO FIFO
 side idle
 DATA, otherwise, a slot free           slot                 reorder slot
 DATA, otherwise                        slot drop            dropped
-ACK, NAK, REPLY                        control              none
+ACK, NAK, REPLY, RESYNC                control              none
 SYNC                                   SYNC                 none
 SKIP, flow synchronized                SKIP                 none
-SKIP, flow unsynchronized              SYNC                 none
+SKIP, flow unsynchronized              unsynchronized       none
 =====================================  ===================  ==============
 
 A DATA frame that is ahead, not pending and finds NAK_SENT clear also
@@ -282,11 +284,14 @@ cut-through      EXPECTED = sequence + 1, NAK_SENT = 0   ACK
 slot, slot drop  NAK_SENT = 1 if a NAK is scheduled      NAK (EXPECTED) if
                                                          scheduled
 duplicate        none                                    ACK now
-unsynchronized   none                                    none
+unsynchronized   DATA with NAK_SENT = 0: NAK_SENT = 1;   RESYNC for such
+                 otherwise none                          DATA and for
+                                                         every SKIP
 control          none                                    none; ``rx_ctl``
                                                          pulse
-SYNC             EXPECTED = sequence, NAK_SENT = 0,      REPLY (sequence)
-                 SYNCED = 1
+SYNC             EXPECTED = sequence, NAK_SENT = 0,      REPLY (sequence),
+                 SYNCED = 1                              which clears an
+                                                         owed RESYNC
 SKIP             EXPECTED = sequence, NAK_SENT = 0,      REPLY (sequence)
                  only if the sequence is ahead
 errors, ignored  none                                    none
@@ -331,15 +336,24 @@ the replayed frame across the release in 80 steps.
 
 A reset clears every register of the three units. The table clear
 that follows leaves every flow with SYNCED = 0. An unsynchronized flow
-drops DATA without an ACK or NAK and counts it in DUPLICATES. It takes
-a SYNC, and it takes a SKIP as a SYNC (EXPECTED = sequence, all slots
-of the flow freed, REPLY). The far sender's DATA is dropped until its
-descriptors reach the try limit and it sends SKIP, so the flow resumes
-with the losses counted at the sender. A packet delivered just before
-the reset whose ACK was lost can be delivered once more, because the
-SKIP carries the oldest sequence still tracked. Exactly-once delivery
-across a reset of the receiving end needs a change to the frame format
-(protocol model, section 4.5).
+takes only a SYNC (change for O-2, block specification, section 7.9):
+
+- DATA is dropped without an ACK or NAK and counted in DUPLICATES. The
+  first such frame, found with NAK_SENT = 0, requests a RESYNC and
+  writes NAK_SENT = 1. Later DATA requests none.
+- SKIP is dropped without a REPLY, counts nothing and requests a RESYNC
+  every time. It writes nothing to the table.
+- SYNC sets EXPECTED, SYNCED = 1 and NAK_SENT = 0, frees the flow's
+  slots and requests a REPLY, which clears a RESYNC still owed in the
+  ACK queue.
+
+A SKIP carries the far sender's oldest tracked sequence, which can be a
+packet delivered just before the reset whose ACK was lost. Taken as a
+SYNC, as under the earlier rule, it let that packet be delivered twice
+(protocol model, section 4.8). The RESYNC makes the far sender give up
+its frames of the flow and send a SYNC with its next sequence. The far
+sender resends its SKIP once per SYNC resend period, so a lost RESYNC
+is repeated at that rate.
 
 4. Cut-through path
 ===================
@@ -458,18 +472,20 @@ packets. ``write_idle`` is the registered "no owner" state.
 
 ``erb_ackq`` holds 16 entries, one per flow at most. An entry carries
 the flow, an ACK owed with its in-order count, due flag and holdoff
-timer, a NAK owed with its sequence, and a REPLY owed with its sequence.
-A request for a queued flow merges into its entry; a newer NAK or REPLY
-sequence replaces the older one.
+timer, a NAK owed with its sequence, a REPLY owed with its sequence, and
+a RESYNC owed. A request for a queued flow merges into its entry; a
+newer NAK or REPLY sequence replaces the older one, and a REPLY request
+clears a RESYNC owed.
 
 - ACK: the count rises by 1 (saturating at 255). The first ACK owed
   loads the timer with HOLDOFF ticks. The ACK is due when the count
   reaches THRESHOLD (0 acts as 1) or the timer reaches 0.
 - ACK now (duplicate): due at once.
-- NAK and REPLY: due at once.
+- NAK, REPLY and RESYNC: due at once. A RESYNC is offered with type 6
+  and ``ctl_seq`` = 0.
 
 The sender takes due entries in round-robin order, one kind at a time
-(REPLY, then NAK, then ACK), and clears that kind when it takes it. For
+(REPLY, then RESYNC, then NAK, then ACK), and clears that kind when it takes it. For
 an ACK it reads EXPECTED through port p1 and offers ``ctl_seq`` =
 EXPECTED - 1 from the third cycle after the read's grant. An ACK request that
 arrives after the sender has taken the entry's ACK starts a new one, so
@@ -480,8 +496,8 @@ When all 16 entries are in use, an ACK request for an unqueued flow is
 dropped and every queued ACK becomes due, so the queue empties within a
 few control frames. The flow's next in-order frame asks again; if there
 is none, the sender's timeout replays the frame, which arrives as a
-duplicate and is acknowledged at once. A NAK or REPLY request is never
-dropped: ``ack_request_ready`` stays low, the parser keeps it in its
+duplicate and is acknowledged at once. A NAK, REPLY or RESYNC request is
+never dropped: ``ack_request_ready`` stays low, the parser keeps it in its
 request register, and the end of the next frame waits.
 
 7. Limits
@@ -495,7 +511,7 @@ Case                       Behaviour
 all slots in use           DATA for the slot path is dropped, SLOT_DROPS
                            and irq 2; a gap still schedules its NAK
 ACK queue full             ACK requests dropped and queued ACKs made due;
-                           NAK and REPLY wait (section 6)
+                           NAK, REPLY and RESYNC wait (section 6)
 RapidIO FIFO full          cut-through and release wait; with the Ethernet
                            receive FIFO also full the cut-through frame is
                            given up (section 4)
@@ -512,8 +528,9 @@ runt frame                 a frame ending inside the header is a header
 SYNC                       EXPECTED set, all slots of the flow freed, REPLY
 SKIP                       EXPECTED moved forward only, slots behind it
                            freed, compare rerun, REPLY; on an
-                           unsynchronized flow as SYNC
-unsynchronized flow        DATA dropped, DUPLICATES, no ACK or NAK
+                           unsynchronized flow dropped, RESYNC, no REPLY
+unsynchronized flow        DATA dropped, DUPLICATES, no ACK or NAK, one
+                           RESYNC while NAK_SENT = 0
 reset                      all unit state cleared, every flow
                            unsynchronized (section 3.7)
 p0 grant held off          the header read or the frame's write waits in

@@ -256,7 +256,8 @@ rules are:
 3.4 Commit
 ----------
 
-``commit_ready`` is high when no give-up or SKIP refresh is in progress and the flow is
+``commit_ready`` is high when no give-up, SKIP refresh or RESYNC
+(section 3.11) is in progress and the flow is
 synced, already has a SYNC table entry, or the table has a free entry.
 These checks are registered. ``commit_flow`` is stable for at least
 seven cycles before ``commit_valid`` rises, and the cycle after a give-up
@@ -276,9 +277,10 @@ the commit:
 - the flow's open entry takes the sequence after the frame's as the
   flow's next sequence.
 
-A flow is synced from its first committed DATA until reset, or until its
+A flow is synced from its first committed DATA until reset, until its
 ``cfg_tx_flow_enable`` bit is clear (the bit is cleared in every cycle
-in which the flow is disabled). A give-up leaves the flow synced.
+in which the flow is disabled), or until a RESYNC of the flow takes
+effect (section 3.11). A give-up leaves the flow synced.
 
 3.5 Acknowledgment events
 -------------------------
@@ -300,9 +302,11 @@ logic, fed only from registers, compares it with every descriptor:
   if (s - beyond) mod 2^16 < 2^15.
 - When an entry closes, every descriptor of flow f loses ``held`` and
   ``sync_held``.
+- RESYNC (f): section 3.11.
 
 ACK and NAK of a flow with an open SYNC entry are ignored. Every event
-that arrives in the quiet time after reset (section 3.10) is dropped.
+that arrives in the quiet time after reset (section 3.10) is dropped,
+RESYNC included.
 RX_ACKS and RX_NAKS count every ACK and NAK event, ignored or not.
 
 3.6 Timers, timeout scan and give-up
@@ -393,13 +397,58 @@ granted. p1 never writes and never locks.
 After reset the tracker keeps a quiet time of one SYNC resend period,
 ``cfg_sync_retry`` x 16 ticks, counted like an entry's timer from the
 first cycle after reset. In it no SYNC or SKIP is offered, and every
-ACK, NAK and REPLY event is dropped before the event stage. Commits are
+ACK, NAK, REPLY and RESYNC event is dropped before the event stage. Commits are
 accepted, and their DATA is held behind the flow's SYNC entry. An answer
 to a frame sent before the reset can therefore not close or retire
 anything opened after it, provided that the link's round trip, the far
 end's control-frame queue included, is shorter than the quiet time. With
 the reset values (SYNC_RETRY 2, PRESCALE 100) the quiet time is 3,200
 core cycles, 26.7 us.
+
+3.11 RESYNC (change for O-2)
+----------------------------
+
+A RESYNC (f) is sent by the far end while its receive flow f is
+unsynchronized, after a reset of that end (block specification, section
+7.9). The tracker answers it by giving up the flow's frames and making
+the flow unsynchronized, so that the flow's next commit opens a SYNC
+with its sequence (section 3.4).
+
+The event stage takes RESYNC (f) as follows:
+
+- It is ignored if flow f is not synced or has an open SYNC entry.
+  Nothing of such a flow is on the link ahead of its SYNC.
+- Otherwise every valid descriptor of flow f, sent or unsent, is retired
+  in the event stage. A descriptor with ``sending`` above 0 finishes its
+  read as after an ACK, and its window space is freed after
+  ``frame_done``. The flow's SKIP entry, if any, is cleared, and its
+  synced bit is cleared.
+
+GIVE_UPS counts every descriptor retired by the RESYNC. ``stat_event``
+is one pulse per cycle, so the tracker loads the number retired (at most
+``N_TRACK``) into a backlog and pulses ``stat_event[14]`` once a cycle
+until it is empty. ``irq_event[0]`` pulses once. TIMEOUTS does not
+count. The backlog drains in at most ``N_TRACK`` cycles, and a give-up
+in that time adds its own pulse to it.
+
+Three orderings must hold:
+
+- ``commit_ready`` is low from the cycle the RESYNC event is registered
+  until the synced bit is clear, so a commit of flow f after the RESYNC
+  sees the flow unsynced and opens a SYNC. A commit that took effect
+  before is retired with the other descriptors. Otherwise a descriptor
+  older than the new SYNC would be sent after it, dropped as behind, and
+  retired by the ACK undelivered and uncounted.
+- A give-up or SKIP refresh of flow f in progress when the RESYNC takes
+  effect ends without writing the SYNC table, because the flow has
+  nothing left to skip. A give-up of another flow is not affected.
+- A RESYNC and an ACK, NAK or REPLY of flow f reach the event stage in
+  arrival order, one a cycle. An ACK after a RESYNC finds no descriptor
+  of the flow, and a REPLY finds no entry, so both change nothing.
+
+Clearing the flow's ``cfg_tx_flow_enable`` bit gives up the flow's frames
+in the same way (design review item O-1), except that the bit stays
+clear and the flow stays unsynced until it is set again.
 
 4. Transmit arbiter and frame reader (erb_txsend)
 =================================================
@@ -432,7 +481,7 @@ stat_event             18     out  bits 0, 1, 4 and 5
 -------------------
 
 One frame is chosen ahead into a next-frame slot, in the priority order
-ACK, NAK and REPLY requests, then SYNC and SKIP, then DATA (replays
+ACK, NAK, REPLY and RESYNC requests, then SYNC and SKIP, then DATA (replays
 before new frames inside ``erb_retx``). The choice is made when the slot
 is empty and no frame is streaming, or six or fewer words of the current
 frame remain. A later choice lets a control request that arrives during
@@ -479,7 +528,9 @@ that read has taken place.
 4.4 Control frames
 ------------------
 
-ACK, NAK, REPLY, SYNC and SKIP frames have six words and length 0. The
+ACK, NAK, REPLY, RESYNC, SYNC and SKIP frames have six words and length
+0. RESYNC has type 6 and sequence 0, and comes from the acknowledgment
+scheduler like ACK, NAK and REPLY. The
 header check is computed in two register stages while the MAC lookup
 runs. The last word has keep 0011.
 
@@ -515,8 +566,10 @@ sequence window          new DATA of a flow waits while its SKIP is open, so
                          the sender's next sequence stays within
                          ``N_TRACK`` plus the frames in flight of the
                          receiver's expected sequence
-reset                    no SYNC and no ACK, NAK or REPLY for one SYNC
-                         resend period
+reset                    no SYNC and no ACK, NAK, REPLY or RESYNC for one
+                         SYNC resend period
+RESYNC of a synced flow  every descriptor of the flow given up, its SKIP
+                         entry cleared, the flow unsynced (section 3.11)
 =======================  ====================================================
 
 6. Decisions

@@ -113,6 +113,8 @@ Code   Name     Sequence field
 4      SKIP     the sender's oldest sequence still tracked (next if none);
                 the receiver only moves forward to it
 5      REPLY    answers a SYNC or SKIP; echoes its sequence
+6      RESYNC   0; an unsynchronized receive flow asks its sender for a
+                SYNC (block specification, section 7.9)
 =====  =======  ================================================================
 
 Other codes, or a version other than 1, are header errors.
@@ -123,7 +125,7 @@ receiver adds the four words (14 to 21) in ones' complement arithmetic
 and accepts the header when the sum is 0xFFFF.
 
 A DATA frame has ceil((22 + length) / 4) words, at most 75 words for
-276 bytes. Control frames (ACK, NAK, SYNC, SKIP, REPLY) have six words,
+276 bytes. Control frames (ACK, NAK, SYNC, SKIP, REPLY, RESYNC) have six words,
 the last with keep 0011. The MAC pads short frames, so a received frame
 can have more words than its length field gives; the parser ignores the
 rest. The transmit side never pads.
@@ -142,10 +144,10 @@ counted as a header error (no ACK is scheduled):
 
 - destination MAC equals SRC_MAC (this port's own address);
 - EtherType equals ETHERTYPE;
-- version is 1 and type is 0 to 5;
+- version is 1 and type is 0 to 6;
 - header check passes;
 - DATA, SYNC and SKIP: the flow's receive enable bit is set (receive
-  flow table bit 48). ACK, NAK and REPLY belong to this port's transmit
+  flow table bit 48). ACK, NAK, REPLY and RESYNC belong to this port's transmit
   flows and are accepted whatever the bit;
 - DATA: length is 1 to 276 and the frame holds at least 22 + length
   bytes, counted as 4 bytes a word less the lanes left clear in the
@@ -393,12 +395,12 @@ Implementation note: the bank read registers have no reset;
 6.5 Tracker events from the receive side
 ----------------------------------------
 
-``erb_rxparse`` to ``erb_retx``, a pulse per accepted ACK, NAK or REPLY
-frame:
+``erb_rxparse`` to ``erb_retx``, a pulse per accepted ACK, NAK, REPLY or
+RESYNC frame:
 
 ================  =====  =================================================
 rx_ctl_valid      1      pulse
-rx_ctl_type       3      1 ACK, 2 NAK, 5 REPLY
+rx_ctl_type       3      1 ACK, 2 NAK, 5 REPLY, 6 RESYNC
 rx_ctl_flow       8
 rx_ctl_seq        16
 ================  =====  =================================================
@@ -413,7 +415,7 @@ a REPLY with the same sequence.
 ================  =====  ===  =============================================
 ctl_valid         1      out  a control frame is wanted
 ctl_ready         1      in   erb_txsend takes it this cycle
-ctl_type          3      out  1 ACK, 2 NAK, 5 REPLY
+ctl_type          3      out  1 ACK, 2 NAK, 5 REPLY, 6 RESYNC
 ctl_flow          8      out
 ctl_seq           16     out
 ================  =====  ===  =============================================
@@ -440,8 +442,8 @@ the transmit side are these:
   consumes no sequence number: the next sequence is written back only
   for an accepted packet, and the table's read after write forwards it
   to a following packet of the same flow.
-- SYNC. A flow is unsynchronized after reset and while its
-  TX_FLOW_ENABLE bit is clear. Its next commit opens a SYNC entry with
+- SYNC. A flow is unsynchronized after reset, while its
+  TX_FLOW_ENABLE bit is clear, and after a RESYNC. Its next commit opens a SYNC entry with
   that frame's sequence. ``erb_retx`` holds 8 entries of SYNC and SKIP
   frames awaiting REPLY, at most one per flow, each resent every
   ``cfg_sync_retry`` x 16 ticks. While a flow's SYNC entry is open, no
@@ -459,8 +461,12 @@ the transmit side are these:
   and NAK of the flow are honoured.
 - Quiet time. For one SYNC resend period after reset (``cfg_sync_retry``
   x 16 ticks, 3,200 core cycles at the reset values) no SYNC or SKIP is
-  offered and every ACK, NAK and REPLY event is dropped.
-- Priority in ``erb_txsend``: ACK, NAK and REPLY from ``erb_ackq``, then
+  offered and every ACK, NAK, REPLY and RESYNC event is dropped.
+- RESYNC. A RESYNC of a synced flow with no open SYNC entry gives up
+  every descriptor of the flow (GIVE_UPS, one count each), clears its
+  SKIP entry and leaves it unsynchronized. Otherwise it is ignored
+  (``spec/tx_side.rst``, section 3.11).
+- Priority in ``erb_txsend``: ACK, NAK, REPLY and RESYNC from ``erb_ackq``, then
   SYNC and SKIP from ``erb_retx``, then replays, then new DATA. Whole
   frames only.
 - The destination MAC of control frames comes from the flow's transmit
@@ -500,7 +506,9 @@ these:
 - The receive flow entry holds EXPECTED (bits 15:0), NAK_SENT (bit 16)
   and SYNCED (bit 17). The table clear leaves every flow
   unsynchronized. An unsynchronized flow drops DATA without an ACK or
-  NAK (counted in DUPLICATES) and takes a SKIP as a SYNC.
+  NAK (counted in DUPLICATES) and SKIP without a REPLY, asks for a SYNC
+  with RESYNC (once for DATA, with NAK_SENT as the flag, and for every
+  SKIP), and takes only a SYNC.
 - SYNC sets expected, frees the flow's slots, sets SYNCED and is
   answered by REPLY. SKIP moves expected forward only (modular, within
   2^15), frees the slots behind it, reruns the compare and is answered
