@@ -137,7 +137,7 @@ of the port's clock at which ``tvalid`` and ``tready`` are both high.
 A packet is 1 to 276 bytes. Its length is 4 x (words - 1) plus the
 number of set ``tkeep`` bits of the last word. ``rio_rx_tdest`` on the
 first word selects the flow. A packet longer than 276 bytes is dropped
-(section 6.3). The block may hold ``rio_rx_tready`` low for any time
+(section 6.4). The block may hold ``rio_rx_tready`` low for any time
 while its window, descriptors or SYNC table are full. It stays low from
 reset until the flow tables are cleared.
 
@@ -294,7 +294,8 @@ bit at the next fab_clk edge.
 ===  ==============  ==========================================================
 Bit  Name            Set when
 ===  ==============  ==========================================================
-0    GIVE_UP         a descriptor is retired at the try limit
+0    GIVE_UP         a descriptor is retired at the try limit, or given up
+                     at a received RESYNC
 1    HEADER_ERROR    a received frame fails a header check
 2    SLOT_DROP       DATA for the slot path is dropped for want of a slot
 3    OVERSIZE_DROP   a RapidIO packet over 276 bytes is dropped
@@ -327,7 +328,8 @@ n    Name             Counts
                       unsynchronized flow
 12   GAPS             gaps detected, a NAK scheduled
 13   SLOT_DROPS       DATA for the slot path dropped for want of a slot
-14   GIVE_UPS         descriptors retired at the try limit
+14   GIVE_UPS         descriptors retired at the try limit, and descriptors
+                      given up at a received RESYNC, one count each
 15   OVERSIZE_DROPS   RapidIO packets over 276 bytes dropped
 16   SYNC_SKIPPED     frames skipped by SYNC or SKIP, the sum of the forward jumps
                       (0 for one that finds the flow unsynchronized)
@@ -368,9 +370,10 @@ Every flow starts disabled. Software programs the tables and the
 enables, then sets CONTROL. A transmit flow's first DATA is preceded by
 a SYNC (section 6.1). For one SYNC resend period after reset (16 x
 SYNC_RETRY ticks, 3,200 core cycles at the reset values) no SYNC or
-SKIP is sent and every ACK, NAK and REPLY received is dropped. Every
-receive flow is unsynchronized after reset: its DATA is dropped without
-an ACK or NAK until a SYNC or SKIP arrives.
+SKIP is sent and every ACK, NAK, REPLY and RESYNC received is dropped.
+Every receive flow is unsynchronized after reset: its DATA and SKIP are
+dropped without an ACK, NAK or REPLY until a SYNC arrives, and it asks
+the far sender for the SYNC with RESYNC (section 6.2).
 
 6. Protocol seen at the ports
 =============================
@@ -378,8 +381,9 @@ an ACK or NAK until a SYNC or SKIP arrives.
 6.1 SYNC, SKIP and REPLY
 ------------------------
 
-A transmit flow is unsynchronized after reset and while its
-TX_FLOW_ENABLE bit is clear. Its next DATA opens a SYNC carrying
+A transmit flow is unsynchronized after reset, while its
+TX_FLOW_ENABLE bit is clear, and after a RESYNC (section 6.2). Its next
+DATA opens a SYNC carrying
 that DATA's sequence, sent on ``eth_tx`` and resent every
 16 x SYNC_RETRY ticks until a REPLY with the same flow and sequence
 arrives on ``eth_rx``. Until the REPLY, no DATA of the flow is sent,
@@ -401,10 +405,35 @@ A received SYNC sets the flow's expected sequence, marks the flow
 synchronized, frees its slots and is answered by a REPLY with the same
 sequence. A received SKIP moves the expected sequence forward only,
 frees the slots behind it, releases any slot that is now in sequence,
-and is answered by a REPLY. On an unsynchronized flow a SKIP acts as a
-SYNC. A SYNC or SKIP received again is answered again.
+and is answered by a REPLY. A SYNC or SKIP received again is answered
+again.
 
-6.2 Sequence numbers
+6.2 RESYNC
+----------
+
+RESYNC (type 6, sequence 0, six words) is the change for design review
+item O-2. It is sent by the receiving end of a flow whose receive entry
+is unsynchronized, which is the case after reset. Such a flow takes only
+a SYNC:
+
+- DATA is dropped and counted in DUPLICATES. The first such DATA, found
+  with NAK_SENT = 0, schedules a RESYNC of the flow and sets NAK_SENT.
+  Later DATA schedules none.
+- SKIP is dropped without a REPLY and schedules a RESYNC every time.
+- SYNC synchronizes the flow, cancels a RESYNC still owed and is answered
+  by a REPLY.
+
+A RESYNC received for a transmit flow that is synchronized and has no
+SYNC open gives up every descriptor of the flow, sent or not. None of
+them is sent again, each counts once in GIVE_UPS, and IRQ_STATUS bit 0
+is set. An open SKIP of the flow is removed, and the flow becomes
+unsynchronized, so that its next DATA is preceded by a SYNC with that
+DATA's sequence. A RESYNC received during the quiet time after reset,
+while the flow's SYNC is open, or while the flow is unsynchronized, is
+dropped with no effect. The block specification, section 7.9, gives the
+rule and why it delivers no packet twice.
+
+6.3 Sequence numbers
 --------------------
 
 Sequences are 16 bits and wrap. A comparison of a with s treats a as at
@@ -412,16 +441,19 @@ or ahead of s when (a - s) mod 2^16 < 2^15. A packet dropped at the
 encapsulator (oversize or disabled) consumes no sequence number, so the
 flow's next DATA carries the sequence the dropped packet would have had.
 
-6.3 Transmit outcomes
+6.4 Transmit outcomes
 ---------------------
 
 Every accepted packet is sent once as DATA. It is sent again after a
 NAK for its sequence or a timeout, until an ACK covers it or its tries
 (the first send and each timeout) reach TRY_LIMIT and it is given up. A
-given-up packet is lost, counted (GIVE_UPS) and followed by a SKIP. An oversized packet is discarded
-without a frame (OVERSIZE_DROPS).
+given-up packet is lost, counted (GIVE_UPS) and followed by a SKIP. A
+packet still tracked when a RESYNC of its flow arrives is given up and
+counted (GIVE_UPS) without a SKIP. It may have been delivered before the
+far end's reset, and is never sent again. An oversized packet is
+discarded without a frame (OVERSIZE_DROPS).
 
-6.4 Receive outcomes
+6.5 Receive outcomes
 --------------------
 
 Every accepted DATA frame's packet is delivered on ``rio_tx`` exactly once
@@ -429,10 +461,10 @@ with ``rio_tx_tuser`` = 0, in sequence per flow. Exceptions are a
 packet given up by the sender, a packet held in a slot that a SYNC
 frees, and a packet dropped for want of a slot and never repaired
 because its sender gave up. Each is counted. A cut-through packet that
-ends with ``rio_tx_tuser`` = 1 does not count as a delivery. After a
-reset of this end, a packet delivered just before the reset whose ACK
-was lost can be delivered once more, because the far sender's SKIP
-carries its oldest tracked sequence (doc/design_review.rst, O-2).
+ends with ``rio_tx_tuser`` = 1 does not count as a delivery. Across a
+reset of this end, packets are delivered at most once: the packets that
+the far sender tracks when this end's RESYNC arrives are given up and
+counted there, and none delivered before the reset is delivered again.
 
 ACK frames are sent after THRESHOLD in-order frames of a flow or
 HOLDOFF ticks after the flow's first unacknowledged in-order frame, and
@@ -445,7 +477,7 @@ is answered by a REPLY with its sequence, once for each copy received.
 While CONTROL.RX_ENABLE is 0 every received frame is dropped and only
 RX_WORDS counts it. DATA of an unsynchronized flow is dropped without
 an ACK or NAK and counted in DUPLICATES. The receive entry's ENABLE bit gates DATA, SYNC and
-SKIP of the flow. ACK, NAK and REPLY are accepted whatever it is,
+SKIP of the flow. ACK, NAK, REPLY and RESYNC are accepted whatever it is,
 because they serve this port's transmit flows. A cut-through frame
 given up under the RapidIO backpressure rule is not counted in any
 statistic.
@@ -476,9 +508,20 @@ SKIP and DATA of one flow                   The sender sends no new DATA of the 
                                             The receiver handles frames in arrival order. DATA at or ahead
                                             of the new expected sequence that a slot holds is released
                                             after the SKIP.
-ACK, NAK or REPLY for a frame sent before   Dropped if it arrives in the quiet time after reset. The link's
-a reset of this end                         round trip must be shorter than the quiet time
+ACK, NAK, REPLY or RESYNC for a frame       Dropped if it arrives in the quiet time after reset. The link's
+sent before a reset of this end             round trip must be shorter than the quiet time
                                             (doc/integration.rst, section 7).
+RESYNC and the SYNC that answers it         The SYNC is sent after every frame given up, so those frames
+                                            reach the far end while its flow is unsynchronized and are
+                                            dropped. A RESYNC that arrives while the SYNC is open is
+                                            ignored. A RESYNC owed when the far end takes the SYNC is
+                                            cancelled, so none follows the REPLY.
+RESYNC and a commit of the same transmit    The RESYNC goes first. A packet committed before it is given up
+flow                                        with the others. A packet committed after it opens the SYNC.
+RESYNC and a give-up or SKIP refresh of     The give-up's descriptor is counted once. The give-up writes no
+the same flow                               SKIP, and the flow is left unsynchronized.
+RESYNC and a DATA frame being read from     The frame is sent whole and counted in GIVE_UPS. The far end
+the window                                  drops it as DATA of an unsynchronized flow.
 AHB-Lite transfer and the end of the        The transfer waits with ``ahb_hreadyout`` low and is taken at
 fab_clk domain's reset                      the first fab_clk edge after the domain leaves reset.
 Two releases                                One packet at a time, each whole. Packets of one flow leave in
