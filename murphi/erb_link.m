@@ -20,6 +20,9 @@ const
   -- compares next with a confirmed sequence per flow
   -- RESYNC_REQUEST 1: an unsynchronized receive flow answers DATA and SKIP
   -- with RESYNC and takes only a SYNC; 0: it takes a SKIP as a SYNC
+  -- RESYNC_GIVES_UP 0 opens the SYNC but keeps the descriptors;
+  -- RESYNC_DURING_SYNC 1 also takes a RESYNC while a SYNC is open;
+  -- RESYNC_CANCEL 0 leaves an owed RESYNC standing after a SYNC
   -- RESET_CLEARS_LINK 1 loses every frame in flight at a receiver reset; 0
   -- keeps them, so frames sent before the reset arrive after it
   SYNC_HOLDS_DATA    : 1;
@@ -28,6 +31,9 @@ const
   RECEIVER_UNSYNCED  : 1;
   SKIP_CURRENT       : 1;
   RESYNC_REQUEST     : 1;
+  RESYNC_GIVES_UP    : 1;
+  RESYNC_DURING_SYNC : 0;
+  RESYNC_CANCEL      : 1;
   RESET_CLEARS_LINK  : 0;
   NORMAL_FORM        : 1;
 
@@ -372,17 +378,19 @@ begin
   if RESYNC_REQUEST = 0 then
     error "sender received RESYNC under the rule without it";
   endif;
-  if sync_table[f].kind = SYNC_ENTRY then
+  if sync_table[f].kind = SYNC_ENTRY & RESYNC_DURING_SYNC = 0 then
     return;
   endif;
-  for d : descriptor_index_t do
-    if tracker[d].valid then
-      if tracker[d].flow = f then
-        lost[f][tracker[d].packet] := true;
-        retire(d);
+  if RESYNC_GIVES_UP = 1 then
+    for d : descriptor_index_t do
+      if tracker[d].valid then
+        if tracker[d].flow = f then
+          lost[f][tracker[d].packet] := true;
+          retire(d);
+        endif;
       endif;
-    endif;
-  endfor;
+    endfor;
+  endif;
   open_entry(f, SYNC_ENTRY, next_sequence[f]);
 end;
 
@@ -494,7 +502,9 @@ begin
   endfor;
   reply_owed[f].valid := true;
   reply_owed[f].sequence := s;
-  resync_owed[f] := false;
+  if RESYNC_CANCEL = 1 then
+    resync_owed[f] := false;
+  endif;
 end;
 
 procedure receive_skip(f : flow_t; s : sequence_t);

@@ -33,7 +33,7 @@ rxpipe_alternative_set    := DECISION_BYPASS=0 PENDING_UNTIL_WRITTEN=1 FREE_AT_S
 # Runs that must fail, one per rule as first written, each with the
 # property it breaks. A single thread keeps the trace the shortest.
 MODEL_FAIL := link_sync_retry link_window link_reset_reply link_skip_stale \
-              link_receiver_reset link_receiver_reset_skip \
+              link_receiver_reset link_receiver_reset_skip link_resync_keeps \
               rxpipe_stale_decision rxpipe_stale_slot
 
 link_sync_retry_source := erb_link.m
@@ -59,6 +59,10 @@ link_receiver_reset_expect := quiet link leaves the receiver in step
 link_receiver_reset_skip_source := erb_link.m
 link_receiver_reset_skip_set    := RECEIVER_RESETS=1 SENDER_RESETS=0 RESYNC_REQUEST=0 RESET_CLEARS_LINK=1 NORMAL_FORM=0
 link_receiver_reset_skip_expect := packet delivered twice
+
+link_resync_keeps_source := erb_link.m
+link_resync_keeps_set    := RECEIVER_RESETS=1 SENDER_RESETS=0 RESYNC_GIVES_UP=0 NORMAL_FORM=0
+link_resync_keeps_expect := packet skipped without a give-up or reset
 
 rxpipe_stale_decision_source := erb_rxpipe.m
 rxpipe_stale_decision_set    := DECISION_BYPASS=0 FREE_AT_SLOT_WRITE=1
