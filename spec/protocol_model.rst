@@ -3,8 +3,8 @@ Jota-ERB link protocol model
 =====================================================================
 
 The ordering and replay rules of the link (sequence numbers, cumulative
-ACK, NAK, timeout replay, SYNC, SKIP, REPLY and the reorder slots) are
-model-checked in two Murphi models under ``murphi/``. ``erb_link.m``
+ACK, NAK, timeout replay, SYNC, SKIP, REPLY, RESYNC and the reorder
+slots) are model-checked in two Murphi models under ``murphi/``. ``erb_link.m``
 holds the messages between one sender and one receiver. ``erb_rxpipe.m``
 holds the receive pipeline cycle by cycle, where the parser reads the
 receive flow table and writes it back later. Both are checked by
@@ -12,8 +12,9 @@ explicit-state search (rumur), and ``make model`` runs them outside CI.
 
 Seven rules of spec/units.rst sections 6.5 to 6.8 and of the
 architecture plan ("Units and pipeline") fail in the models as first
-written. Section 4 gives each with its counterexample and the rule that
-corrects it. The models run with the corrected rules and pass.
+written, and so does the first correction of one of them (section 4.8).
+Section 4 gives each with its counterexample and the rule that corrects
+it. The models run with the corrected rules and pass.
 
 1. Properties
 =============
@@ -49,24 +50,40 @@ descriptors or slots contend, sequence numbers wrap, and a stale frame
 can sit behind a newer one on the link.
 
 The following table gives each passing run of ``make model`` on this
-machine, and one run of a rule not built (4 threads for ``link``, rumur
-2025.02.02).
+machine, and three runs by hand of rules not built (4 threads for every
+passing run, rumur 2025.02.02). The figures come from one ``make model``
+run and one by-hand run of the three others after the RESYNC rule
+(section 4.8) was added.
 
-====================  ===========================================  ===========  ========
-Run                   Size                                          States       Time
-====================  ===========================================  ===========  ========
-link                  sequences mod 8 (half window 4), 1 flow,      786,816      16 s
-                      2 descriptors, 2 slots, try limit 1, link
-                      depth 2 forward and 1 back, 1 sender reset,
-                      new DATA held while a SKIP is open
-link, confirmed       as link, with the confirmed sequence per      5,560,744    129 s
-sequence              flow of section 4.2 (``WINDOW_LIMIT`` = 2,
-                      run by hand, not part of ``make model``)
-rxpipe                sequences mod 4 (half window 2), 2 flows,     994,455      10 s
-                      2 slots, frames of 1 or 2 payload words,
-                      frame errors, RapidIO FIFO back-pressure
-rxpipe_alternative    as rxpipe, alternative fix (section 4.7)      1,207,047    12 s
-====================  ===========================================  ===========  ========
+==================================  ==========================================  ===========  ========
+Run                                 Size                                        States       Time
+==================================  ==========================================  ===========  ========
+link                                sequences mod 8 (half window 4), 1 flow,    786,816      15 s
+                                    2 descriptors, 2 slots, try limit 1, link
+                                    depth 2 forward and 1 back, 1 sender
+                                    reset, new DATA held while a SKIP is open
+link_receiver_reset_unsynchronized  as link, 1 receiver reset and no sender     1,112,461    13 s
+                                    reset, frames in flight kept at the reset
+link_resets                         as link, 1 sender and 1 receiver reset      2,229,645    46 s
+link, confirmed sequence            as link, with the confirmed sequence per    5,560,744    131 s
+                                    flow of section 4.2 (``WINDOW_LIMIT`` =
+                                    2, by hand)
+RESYNC not cancelled                as link_receiver_reset_unsynchronized,      1,807,121    27 s
+                                    RESYNC still owed after the SYNC
+                                    (``RESYNC_CANCEL`` = 0, by hand)
+RESYNC during SYNC                  as link_receiver_reset_unsynchronized,      1,122,305    15 s
+                                    RESYNC also taken while a SYNC is open
+                                    (``RESYNC_DURING_SYNC`` = 1, by hand)
+rxpipe                              sequences mod 4 (half window 2), 2          994,455      9 s
+                                    flows, 2 slots, frames of 1 or 2 payload
+                                    words, frame errors, RapidIO FIFO
+                                    back-pressure
+rxpipe_alternative                  as rxpipe, alternative fix (section 4.7)    1,207,047    12 s
+==================================  ==========================================  ===========  ========
+
+A run by hand sets its constants on the make command line, for example
+``make -f murphi/model.mk link_confirmed_source=erb_link.m
+link_confirmed_set="WINDOW_LIMIT=2" build/murphi/link_confirmed.pass``.
 
 2.1 Messages (erb_link.m)
 -------------------------
@@ -79,7 +96,16 @@ each direction, and a frame can be lost at any time. Duplicates arise
 from replays. Timeouts and SYNC/SKIP retries fire at any time while
 armed, so early timeouts are covered. ACK and NAK carry the expected
 sequence read when the frame is built. A sender reset clears the
-descriptors and restarts at sequence 0 with a SYNC entry.
+descriptors and restarts at sequence 0 with a SYNC entry. A receiver
+reset clears the expected sequence, the slots and every owed frame, and
+leaves the flow unsynchronized. The frames in flight in both directions
+stay on the link, as they do on the wire (``RESET_CLEARS_LINK`` = 0),
+except in run ``link_receiver_reset``, which keeps the setting under
+which its counterexample was found. An unsynchronized receiver owes at
+most one RESYNC, and the sender takes a RESYNC by giving up its
+descriptors and opening a SYNC entry with its next sequence at once. In
+the block the SYNC entry waits for the flow's next commit, which only
+delays the same frames.
 
 A frame of a type that the receiving side never takes (an ACK at the
 receiver, DATA at the sender) is an error. ACK, NAK and REPLY that match
@@ -121,6 +147,10 @@ last two sequences.
   and the first undelivered packet (rotation symmetry). A sender reset
   then restarts at any sequence against the receiver, which contains
   the restart at 0.
+- RESYNC carries sequence 0 in the model, as in the block. The rate
+  limit of RESYNC (once for DATA, once per SKIP) is modelled, but the
+  SYNC table's limit of 8 entries is not, because the model has one
+  flow.
 - Not modelled: header checks, flow enable and the commit rule of the
   flow tables, the acknowledgment threshold and holdoff (an ACK can be
   sent at any time), the slot-full drop in erb_rxpipe.m, SKIP frames
@@ -251,16 +281,12 @@ re-acknowledged with ACK 0xFFFF, which retires its descriptors without
 delivery. Below 2^15 the frames go to slots and the flow recovers only
 through give-ups.
 
-Rule: after reset every receive flow is unsynchronized. It drops DATA
-without an ACK or NAK, takes a SYNC, and takes a SKIP as a SYNC. The far
-sender then gives up and sends SKIP, and the flow resumes with the
-losses counted. Open point: a packet delivered just before the reset
-can then be delivered once more, because SKIP carries the oldest
-tracked sequence, which can be one the receiver delivered before its
-ACK was lost. The model run with this rule fails the at-most-once check
-for that reason [link_receiver_reset_unsynchronized]. Exactly-once delivery across a reset of the receiving
-end needs a frame by which the reset end asks the far sender to give up
-its descriptors and send SYNC. This is a change to the frame format.
+Rule as first corrected: after reset every receive flow is
+unsynchronized. It drops DATA without an ACK or NAK, takes a SYNC, and
+takes a SKIP as a SYNC. The far sender then gives up and sends SKIP,
+and the flow resumes with the losses counted. This correction delivers
+a packet twice (section 4.8), and the rule in force is that of section
+4.8.
 
 4.6 The parser decides on an expected sequence that a release has moved
 -----------------------------------------------------------------------
@@ -310,6 +336,51 @@ rules: a flow stays release-pending until its released expected
 sequence is written to the table, and the good end of every slot write
 frees the flow's slots behind the expected sequence.
 
+4.8 A SKIP taken as a SYNC delivers a packet twice
+--------------------------------------------------
+
+Rule as first corrected (section 4.5): an unsynchronized receive flow
+takes a SKIP as a SYNC. [link_receiver_reset_skip]
+
+Counterexample (sequences mod 8, try limit 1):
+
+#. SYNC(0) is answered by REPLY(0). The sender sends DATA 0 and DATA 1.
+#. The receiver delivers DATA 0 and owes ACK 0.
+#. DATA 1 is replayed once and given up. The flow gets SKIP(0), because
+   descriptor 0 is still tracked.
+#. The receiver resets. The owed ACK and the frames in flight are lost.
+#. The sender sends SKIP(0) and replays DATA 0.
+#. The unsynchronized receiver takes SKIP(0) as a SYNC, expects 0 and
+   delivers DATA 0 a second time.
+
+The SKIP carries the oldest tracked sequence, and after a reset of the
+receiving end that can be a packet already delivered whose ACK was lost.
+The receiver has no state left to tell it apart, so only the sender can
+make the flow safe, by giving up everything it tracks.
+
+Rule (design review item O-2, block specification section 7.9): an
+unsynchronized receive flow takes only a SYNC. It drops DATA and SKIP
+and asks for a SYNC with a RESYNC frame, once for DATA (the NAK flag
+marks it) and once for every SKIP. A sender that receives RESYNC for a
+synchronized flow with no open SYNC gives up every descriptor of the
+flow, counted, removes its SKIP entry and opens a SYNC with its next
+sequence. A SYNC at the receiver cancels a RESYNC still owed. With this
+rule run ``link_receiver_reset_unsynchronized`` passes, with the frames
+in flight kept at the reset, and so does run ``link_resets``, in which
+both ends reset.
+
+The give-up is needed. A sender that opens the SYNC but keeps its
+descriptors skips a packet uncounted [link_resync_keeps]: DATA 0 is
+dropped by the reset receiver, the SYNC moves the receiver to 1, and
+DATA 1 is delivered while packet 0 is neither delivered nor counted
+lost. This run checks a variant that was never a rule, and part B of
+``tests/cases/murphi_receiver_reset_resync.txt`` tests the give-up in the
+block.
+
+Two decisions of the rule only save frames. A RESYNC taken while a SYNC
+is open, and a RESYNC left owed after the SYNC, cost frames but deliver
+none twice: both variants pass (section 2, by hand).
+
 5. Decisions taken in the models
 ================================
 
@@ -323,8 +394,11 @@ specification is changed.
 - One SYNC/SKIP entry per flow. A further give-up updates the open
   entry. A give-up during a SYNC entry keeps the SYNC and sets its
   sequence to the oldest tracked sequence.
-- The receiver answers every SYNC and SKIP with a REPLY, also a SKIP
-  that does not move it. A second SYNC or SKIP before the REPLY is sent
+- The receiver answers every SYNC and SKIP of a synchronized flow with
+  a REPLY, also a SKIP that does not move it. An unsynchronized flow
+  answers DATA (once) and SKIP with RESYNC and takes only a SYNC.
+- A RESYNC for a flow with an open SYNC entry is ignored, and a SYNC
+  cancels a RESYNC still owed. A second SYNC or SKIP before the REPLY is sent
   replaces the owed REPLY's sequence.
 - A slot-full drop also schedules the gap's NAK, once per gap.
 - The release engine receives the flow and expected sequence with each
