@@ -282,9 +282,11 @@ specification. The states are:
        ACK was lost is delivered once more, because the far sender's
        SKIP carries its oldest tracked sequence.
      - medium
-     - None yet. Exactly-once delivery across a receiver reset needs a
-       new frame type by which the reset end asks the sender to give up
-       and send SYNC.
+     - An unsynchronized receive flow takes only a SYNC. It drops DATA
+       and SKIP and asks for a SYNC with a RESYNC frame (type 6). The
+       sender gives up every frame of the flow, counted in GIVE_UPS, and
+       sends SYNC with its next sequence (specification 7.9). Not yet
+       built in the RTL.
      - model run link_receiver_reset_unsynchronized (fails the
        at-most-once check)
      - open
