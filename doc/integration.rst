@@ -177,13 +177,17 @@ and the software:
   ticks (3,200 core cycles, 26.7 µs, at the reset values). An answer to
   a frame sent before a reset can otherwise close a SYNC opened after
   it. A larger SYNC_RETRY or PRESCALE lengthens the quiet time.
-- The far end runs the same protocol: it answers every SYNC and SKIP
-  with a REPLY of the same sequence and takes a SKIP as a SYNC on a flow
-  that it has not synchronized.
-- After a reset of this end, a packet that was delivered just before
-  the reset and whose ACK was lost can be delivered once more on
-  ``rio_tx``. The RapidIO transport neighbor must tolerate it, or the
-  system avoids resets under traffic.
+- The far end runs the same protocol: it answers every SYNC, and every
+  SKIP of a flow that it has synchronized, with a REPLY of the same
+  sequence. On a flow that it has not synchronized it takes only a SYNC
+  and answers DATA and SKIP with RESYNC, and it gives up its frames of a
+  flow for which it receives RESYNC (block specification, section 7.9).
+- After a reset of either end, the frames that the sender tracks for a
+  flow when the RESYNC arrives are given up and counted in the sender's
+  GIVE_UPS, and at least the first packet of each flow that sends after
+  the reset is among them. No packet is delivered twice on ``rio_tx``.
+  The RapidIO logical layer recovers the lost requests by its response
+  time-out.
 - Software sets a TX_FLOW_ENABLE bit again only after the flow has
   drained, shown by a commit to the flow entry's next sequence that
   takes. With frames still in flight the new SYNC moves the far receiver
