@@ -156,8 +156,10 @@ counted as a header error (no ACK is scheduled):
 A frame with ``eth_rx_tuser`` = 1 on its last word is dropped and counted
 as a frame error. An accepted DATA frame of a flow whose SYNCED bit is
 clear (every flow after reset) is dropped without an ACK or NAK and
-counted in DUPLICATES, and a SKIP on such a flow acts as a SYNC.
-spec/rx_side.rst, section 3.4, gives the full decision table.
+counted in DUPLICATES. A SKIP on such a flow is dropped without a
+REPLY, both ask the far sender for a SYNC with RESYNC, and only a SYNC
+synchronizes the flow. spec/rx_side.rst, section 3.4, gives the full
+decision table.
 
 5. Register map
 ===============
