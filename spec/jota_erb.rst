@@ -596,8 +596,8 @@ replay is delivered a second time.
 RapidIO logical-layer requests are not idempotent, and the logical
 layer's response time-out recovers a lost request. A packet lost and
 counted is therefore preferred to a packet delivered twice. After a
-reset of the receiving end, the frames that the far sender has in flight
-for a flow are given up and counted, and the flow restarts with a SYNC
+reset of the receiving end, the frames that the far sender tracks for a
+flow are given up and counted, and the flow restarts with a SYNC
 that carries the far sender's next sequence:
 
 #. An unsynchronized receive flow takes only a SYNC. It drops DATA and
@@ -713,8 +713,9 @@ The protocol model checks the rule (run
 After a reset of the receiving end, each flow that sends again loses the
 frames that its sender tracks when the RESYNC arrives. These include at
 least the first DATA after the reset. The losses are counted at the
-sender in GIVE_UPS and at the receiver in DUPLICATES. The RapidIO
-logical layer recovers the requests by its response time-out.
+sender in GIVE_UPS, and every copy dropped at the receiver counts in its
+DUPLICATES. The RapidIO logical layer recovers the requests by its
+response time-out.
 
 8. Limits and errors
 ====================
