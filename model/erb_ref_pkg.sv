@@ -17,6 +17,7 @@ package erb_ref_pkg;
   localparam logic [3:0] KIND_SYNC     = 4'd3;
   localparam logic [3:0] KIND_SKIP     = 4'd4;
   localparam logic [3:0] KIND_REPLY    = 4'd5;
+  localparam logic [3:0] KIND_RESYNC   = 4'd6;
 
   // Register map
   localparam logic [12:0] REG_ID             = 13'h000;
@@ -112,6 +113,7 @@ package erb_ref_pkg;
       KIND_SYNC:  return "SYNC";
       KIND_SKIP:  return "SKIP";
       KIND_REPLY: return "REPLY";
+      KIND_RESYNC: return "RESYNC";
       default:    return "BAD";
     endcase
   endfunction
@@ -242,11 +244,12 @@ package erb_ref_pkg;
       return RX_BAD_DESTINATION;
     if (h.ethertype != ethertype)
       return RX_BAD_ETHERTYPE;
-    if (h.version != FRAME_VERSION || h.kind > KIND_REPLY)
+    if (h.version != FRAME_VERSION || h.kind > KIND_RESYNC)
       return RX_BAD_KIND;
     if (!header_check_ok(h))
       return RX_BAD_CHECK;
-    if (!flow_enabled)
+    // ACK, NAK, REPLY and RESYNC serve the transmit flows
+    if (!flow_enabled && (h.kind == KIND_DATA || h.kind == KIND_SYNC || h.kind == KIND_SKIP))
       return RX_FLOW_DISABLED;
     if (h.kind == KIND_DATA) begin
       if (h.length < 1 || h.length > MAX_PAYLOAD || words < data_frame_words(h.length))
@@ -308,7 +311,9 @@ package erb_ref_pkg;
   // Follows the receive rules: in-order delivery, reorder slots for frames
   // ahead, one NAK per gap, SYNC and SKIP resynchronization. It predicts the
   // block's own receiver and also acts as the far-end peer's receiver. A flow
-  // is unsynchronized after reset and drops DATA until a SYNC or SKIP.
+  // is unsynchronized after reset and takes only a SYNC. It drops DATA and
+  // SKIP and asks for a RESYNC: once for DATA until the SYNC, and for every
+  // SKIP.
   class erb_rx_flow;
     logic [15:0] expected;
     bit          synchronized;
@@ -321,6 +326,13 @@ package erb_ref_pkg;
     int          skipped;
     int          frames_held_now;
     erb_packet   delivered[$];
+    bit          resync_flag;
+    bit          resync_now;
+    int          resync_requests;
+    int          resyncs_sent;
+    bit          resync_sync_seen;
+    logic [15:0] resync_sync_sequence;
+    bit          resync_replied;
 
     function new();
       clear();
@@ -337,6 +349,13 @@ package erb_ref_pkg;
       replies_owed.delete();
       skipped = 0;
       delivered.delete();
+      resync_flag = 0;
+      resync_now = 0;
+      resync_requests = 0;
+      resyncs_sent = 0;
+      resync_sync_seen = 0;
+      resync_sync_sequence = 0;
+      resync_replied = 0;
     endfunction
 
     function int slots();
@@ -361,9 +380,17 @@ package erb_ref_pkg;
         held.delete(stale[i]);
     endfunction
 
+    // resync_now tells the caller that this frame asks for a RESYNC
     function data_outcome_t data(logic [15:0] sequence_number, erb_packet payload);
-      if (!synchronized)
+      resync_now = 0;
+      if (!synchronized) begin
+        if (!resync_flag) begin
+          resync_flag = 1;
+          resync_now = 1;
+          resync_requests++;
+        end
         return DATA_UNSYNCHRONIZED;
+      end
       if (sequence_number == expected) begin
         delivered.push_back(payload);
         expected++;
@@ -395,6 +422,11 @@ package erb_ref_pkg;
         jump = distance(expected, sequence_number);
       if (synchronized)
         newest_before_sync = expected - 1;
+      if (!synchronized) begin
+        resync_sync_seen = 1;
+        resync_sync_sequence = sequence_number;
+      end
+      resync_flag = 0;
       synchronized = 1;
       expected = sequence_number;
       held.delete();
@@ -405,12 +437,17 @@ package erb_ref_pkg;
     endfunction
 
     // SKIP: expected moves forward only, slots behind it freed, the rest
-    // released; an unsynchronized flow takes it as a SYNC
+    // released. An unsynchronized flow drops it with no REPLY and asks for
+    // a RESYNC.
     function int skip(logic [15:0] sequence_number);
       int jump;
       jump = 0;
-      if (!synchronized)
-        return sync(sequence_number);
+      resync_now = 0;
+      if (!synchronized) begin
+        resync_now = 1;
+        resync_requests++;
+        return 0;
+      end
       if (is_ahead(expected, sequence_number)) begin
         jump = distance(expected, sequence_number);
         skipped = skipped + jump;
@@ -458,7 +495,16 @@ package erb_ref_pkg;
       if (!replies_owed.exists(s) || replies_owed[s] == 0)
         return 0;
       replies_owed[s]--;
+      if (resync_sync_seen && sequence_number == resync_sync_sequence)
+        resync_replied = 1;
       return 1;
+    endfunction
+
+    // A RESYNC answers a request, requests of one flow merge, and none
+    // follows the REPLY to the SYNC that resynchronized the flow
+    function bit resync_valid();
+      resyncs_sent++;
+      return !resync_replied && resyncs_sent <= resync_requests;
     endfunction
   endclass
 
@@ -468,6 +514,9 @@ package erb_ref_pkg;
   // Sequence numbers are given to packets in the order the block accepts
   // them. A DATA frame with the next new sequence is a first transmission;
   // one with an earlier sequence is a retransmission of the same payload.
+  // A RESYNC gives up every tracked sequence: the flow's next SYNC carries a
+  // sequence never sent, the packets accepted before it are lost, and no
+  // DATA sent before the RESYNC follows that SYNC.
   class erb_tx_flow;
     logic [15:0] next_sequence;
     logic [15:0] next_new;
@@ -477,6 +526,10 @@ package erb_ref_pkg;
     bit          sync_seen;
     logic [15:0] sync_sequence;
     int          skips;
+    bit          resync_pending;
+    bit          resync_done;
+    logic [15:0] resync_floor;
+    int          resync_unsent;
 
     function new();
       clear(0);
@@ -491,6 +544,10 @@ package erb_ref_pkg;
       sync_seen     = 0;
       sync_sequence = start;
       skips         = 0;
+      resync_pending = 0;
+      resync_done    = 0;
+      resync_floor   = start;
+      resync_unsent  = 0;
     endfunction
 
     // The bench moves the sequence when software rewrites an idle entry
@@ -513,11 +570,43 @@ package erb_ref_pkg;
     function bit outstanding();
       return next_sequence != next_new;
     endfunction
+
+    // The far end's RESYNC reached the block at a time when it applies
+    function void resync();
+      resync_pending = 1;
+    endfunction
+
+    // The SYNC that follows a RESYNC: the packets accepted but never sent
+    // before it are given up. Returns 0 for a sequence already sent or
+    // never accepted.
+    function bit resync_sync(logic [15:0] sequence_number);
+      int unsent;
+      unsent = distance(next_new, sequence_number);
+      if (unsent > distance(next_new, next_sequence))
+        return 0;
+      resync_unsent += unsent;
+      next_new       = sequence_number;
+      sync_needed    = 1;
+      resync_pending = 0;
+      resync_done    = 1;
+      resync_floor   = sequence_number;
+      return 1;
+    endfunction
+
+    // DATA sent before the RESYNC may not follow the SYNC that answers it
+    function bit before_resync(logic [15:0] sequence_number);
+      int d;
+      d = distance(sequence_number, resync_floor);
+      return resync_done && d != 0 && d < 32768;
+    endfunction
   endclass
 
   // --------------------------------------------------------------------------
   // Far-end sender of one flow
   // --------------------------------------------------------------------------
+  // It follows the sender rule for a RESYNC once it has opened a SYNC
+  // through start_sync: with the flow synchronized and no SYNC open, every
+  // tracked frame is given up and counted, and the flow is unsynchronized.
   class erb_peer_tx_flow;
     logic [15:0] next_sequence;
     erb_packet   frames[int];
@@ -525,6 +614,10 @@ package erb_ref_pkg;
     bit          any_acked;
     bit          sync_pending;
     int          replies;
+    bit          synced;
+    logic [15:0] oldest;
+    int          give_ups;
+    int          resyncs_taken;
 
     function new();
       next_sequence = 0;
@@ -532,6 +625,38 @@ package erb_ref_pkg;
       sync_pending  = 0;
       replies       = 0;
       acked         = 0;
+      synced        = 0;
+      oldest        = 0;
+      give_ups      = 0;
+      resyncs_taken = 0;
+    endfunction
+
+    function void start_sync(logic [15:0] sequence_number);
+      next_sequence = sequence_number;
+      oldest        = sequence_number;
+      synced        = 1;
+      sync_pending  = 1;
+    endfunction
+
+    function void acknowledge(logic [15:0] sequence_number);
+      acked     = sequence_number;
+      any_acked = 1;
+      if (synced && is_ahead(oldest, sequence_number + 16'd1) && !is_ahead(next_sequence, sequence_number + 16'd1))
+        oldest = sequence_number + 16'd1;
+    endfunction
+
+    // Returns the frames given up, or -1 for a RESYNC that is ignored
+    function int resync();
+      int lost;
+      if (!synced || sync_pending)
+        return -1;
+      lost = distance(oldest, next_sequence);
+      give_ups += lost;
+      resyncs_taken++;
+      frames.delete();
+      synced = 0;
+      oldest = next_sequence;
+      return lost;
     endfunction
 
     function logic [15:0] take(erb_packet packet);
