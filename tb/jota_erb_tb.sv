@@ -222,6 +222,9 @@ module jota_erb_tb;
   bit peer_auto_ack;
   bit peer_auto_reply;
   bit peer_resend_on_nak;
+  bit peer_drop_acks;
+  bit keep_far_end;
+  int resync_frames [256];
   bit peer_pad;
   erb_packet rio_rx_queue[$];
   erb_packet rio_rx_current;
@@ -455,21 +458,33 @@ module jota_erb_tb;
           packet.bytes = payload;
           outcome = peer_rx[flow].data(h.sequence_number, packet);
           bench::peer_deliver(flow);
-          if (peer_auto_ack)
+          if (outcome == DATA_UNSYNCHRONIZED) begin
+            if (peer_rx[flow].resync_now)
+              bench::peer_send_control(KIND_RESYNC, h.flow, 16'd0);
+          end else if (peer_auto_ack) begin
             bench::peer_send_control(KIND_ACK, h.flow, peer_rx[flow].expected - 1);
+          end
         end
-        KIND_SYNC, KIND_SKIP: begin
-          if (h.kind == KIND_SYNC)
-            void'(peer_rx[flow].sync(h.sequence_number));
-          else
-            void'(peer_rx[flow].skip(h.sequence_number));
+        KIND_SYNC: begin
+          void'(peer_rx[flow].sync(h.sequence_number));
           bench::peer_deliver(flow);
           if (peer_auto_reply)
             bench::peer_send_control(KIND_REPLY, h.flow, h.sequence_number);
         end
+        KIND_SKIP: begin
+          void'(peer_rx[flow].skip(h.sequence_number));
+          bench::peer_deliver(flow);
+          if (peer_rx[flow].resync_now)
+            bench::peer_send_control(KIND_RESYNC, h.flow, 16'd0);
+          else if (peer_auto_reply)
+            bench::peer_send_control(KIND_REPLY, h.flow, h.sequence_number);
+        end
         KIND_ACK: begin
-          peer_tx[flow].acked     = h.sequence_number;
-          peer_tx[flow].any_acked = 1;
+          if (!peer_drop_acks)
+            peer_tx[flow].acknowledge(h.sequence_number);
+        end
+        KIND_RESYNC: begin
+          void'(peer_tx[flow].resync());
         end
         KIND_NAK: begin
           if (peer_resend_on_nak && peer_tx[flow].frames.exists(int'(h.sequence_number)))
@@ -603,6 +618,12 @@ module jota_erb_tb;
         end
         KIND_ACK:   bench::bump(STAT_RX_ACKS);
         KIND_NAK:   bench::bump(STAT_RX_NAKS);
+        // The tracker ignores a RESYNC while the flow's SYNC is open or not
+        // yet answered; the bench's runs send none in the quiet time.
+        KIND_RESYNC: begin
+          if (!tx_model[flow].sync_needed)
+            tx_model[flow].resync();
+        end
         KIND_SYNC:  bench::bump(STAT_SYNC_SKIPPED, rx_model[flow].sync(h.sequence_number));
         KIND_SKIP: begin
           int jump;
@@ -646,7 +667,7 @@ module jota_erb_tb;
         bench::fail($sformatf("%s: source MAC %012x, expected %012x", what, h.source, reg_src_mac));
       if (h.ethertype != reg_ethertype)
         bench::fail($sformatf("%s: EtherType %04x, expected %04x", what, h.ethertype, reg_ethertype));
-      if (h.version != FRAME_VERSION || h.kind > KIND_REPLY)
+      if (h.version != FRAME_VERSION || h.kind > KIND_RESYNC)
         bench::fail($sformatf("%s: version %0d type %0d", what, h.version, h.kind));
       if (!header_check_ok(h))
         bench::fail($sformatf("%s: header check %04x, expected %04x", what, h.check, header_check(h)));
@@ -660,6 +681,8 @@ module jota_erb_tb;
       // Protocol
       case (h.kind)
         KIND_DATA: begin
+          if (sender.before_resync(h.sequence_number))
+            bench::fail($sformatf("%s: sent after the SYNC that followed a RESYNC (SYNC sequence %0d)", what, sender.resync_floor));
           if (h.sequence_number == sender.next_new && sender.outstanding()) begin
             if (sender.sync_needed) begin
               if (!sender.sync_seen || sender.sync_sequence != h.sequence_number)
@@ -684,6 +707,9 @@ module jota_erb_tb;
           end
         end
         KIND_SYNC: begin
+          if (sender.resync_pending && !sender.resync_sync(h.sequence_number))
+            bench::fail($sformatf("%s: SYNC after a RESYNC, expected a sequence not yet sent, from %0d to %0d",
+                           what, sender.next_new, sender.next_sequence));
           if (sender.sync_needed && !sender.sync_seen && h.sequence_number != sender.next_new)
             bench::fail($sformatf("%s: SYNC sequence, expected the next new sequence %0d", what, sender.next_new));
           if (distance(h.sequence_number, sender.next_new) >= 32768)
@@ -709,6 +735,15 @@ module jota_erb_tb;
         KIND_REPLY: begin
           if (!rx_model[flow].reply_valid(h.sequence_number))
             bench::fail($sformatf("%s: answers no SYNC or SKIP received", what));
+        end
+        KIND_RESYNC: begin
+          if (is_loop[flow])
+            bench::fail($sformatf("%s: on a looped flow, whose two ends reset together", what));
+          if (h.sequence_number != 0)
+            bench::fail($sformatf("%s: sequence field not 0", what));
+          if (!rx_model[flow].resync_valid())
+            bench::fail($sformatf("%s: asked for by no DATA or SKIP of the unsynchronized flow, or after its SYNC was answered", what));
+          resync_frames[flow]++;
         end
         default: ;
       endcase
@@ -973,11 +1008,15 @@ module jota_erb_tb;
         rx_model[f].clear();
         tx_model[f].clear(0);
         peer_rx[f].clear();
-        peer_tx[f] = new();
-        rio_expect[f].delete();
         peer_expect[f].delete();
-        rio_lost[f]  = 0;
         peer_lost[f] = 0;
+        resync_frames[f] = 0;
+        // a reset of the block alone leaves the far sender as it was
+        if (!keep_far_end) begin
+          peer_tx[f] = new();
+          rio_expect[f].delete();
+          rio_lost[f] = 0;
+        end
         tx_mac[f]    = 0;
         tx_mac_allowed[f].delete();
         tx_mac_allowed[f][48'd0] = 1;
@@ -1012,15 +1051,21 @@ module jota_erb_tb;
                          f, rio_lost[f] + rio_expect[f].size(),
                          rio_expect[f].size() > 0 ? rio_expect[f][0].describe() : "none", rx_model[f].skipped));
       end
+      // After a reset of the receiving end delivery is at most once: a
+      // packet may also be missing if its sender gave it up at a RESYNC.
+      // A second delivery fails in match_delivery.
       foreach (peer_flows[i]) begin
         int f;
+        int lost;
         f = peer_flows[i];
-        if (rio_lost[f] + rio_expect[f].size() != rx_model[f].skipped)
-          bench::fail($sformatf("peer flow %0d: %0d packets lost or undelivered on rio_tx, receiver counted %0d skipped",
-                         f, rio_lost[f] + rio_expect[f].size(), rx_model[f].skipped));
-        if (peer_lost[f] + peer_expect[f].size() != peer_rx[f].skipped)
+        lost = rio_lost[f] + rio_expect[f].size();
+        if (lost < rx_model[f].skipped || lost > rx_model[f].skipped + peer_tx[f].give_ups)
+          bench::fail($sformatf("peer flow %0d: %0d packets lost or undelivered on rio_tx, receiver counted %0d skipped, far sender %0d given up at a RESYNC",
+                         f, lost, rx_model[f].skipped, peer_tx[f].give_ups));
+        lost = peer_lost[f] + peer_expect[f].size();
+        if (lost < peer_rx[f].skipped || (lost != peer_rx[f].skipped && !tx_model[f].resync_done))
           bench::fail($sformatf("peer flow %0d: %0d packets lost or undelivered to the peer, peer skipped %0d",
-                         f, peer_lost[f] + peer_expect[f].size(), peer_rx[f].skipped));
+                         f, lost, peer_rx[f].skipped));
       end
     endfunction
 
@@ -2547,6 +2592,134 @@ module jota_erb_tb;
     idle_flow_check = 1;
   endtask
 
+  // Reset of the receiving end (O-2). Part A: the far end sends to the
+  // block, which delivers four packets whose ACKs are lost and is reset while
+  // the far sender still tracks them and has lost the fifth. The far sender's
+  // SKIP and replay after the reset must not deliver anything again: the
+  // block drops both and asks for a RESYNC, the far sender gives its frames
+  // up and opens a SYNC with its next sequence, and the flow resumes.
+  // Part B: the block sends to the far end, which delivers four packets,
+  // loses their ACKs and resets its receiver. The block's replay gets a
+  // RESYNC, every tracked frame is given up (GIVE_UPS 4), its next packet
+  // goes behind a SYNC with its next sequence, and nothing is delivered twice.
+  task automatic test_resync();
+    int          p;
+    int          q;
+    int          tracked;
+    logic [15:0] first;
+    logic [15:0] next;
+    logic [31:0] stat;
+    logic [31:0] timeouts;
+    logic [63:0] entry;
+    bench::use_flows(no_flows, '{84, 85});
+    p = 84;
+    q = 85;
+    loss_allowed    = 1;
+    give_up_allowed = 1;
+    bring_up(8, ACK_NORMAL, TIMER_LIGHT);
+    bench::set_stalls(10, 85);
+    bench::set_channel(0, 0, 0, 0, 0);
+    pad_short          = 1;
+    peer_auto_ack      = 1;
+    peer_auto_reply    = 1;
+    peer_resend_on_nak = 0;
+    peer_pad           = 1;
+
+    // Part A: four packets delivered, their ACKs lost, the fifth lost
+    first = 16'h9000;
+    peer_tx[p].start_sync(first);
+    bench::peer_send_control(KIND_SYNC, 8'(p), first);
+    settle();
+    peer_drop_acks = 1;
+    for (int i = 0; i < 4; i++)
+      bench::peer_send_data(8'(p), bench::peer_take(8'(p), bench::random_length()));
+    void'(bench::peer_take(8'(p), bench::random_length()));
+    settle();
+    if (rio_expect[p].size() != 1)
+      bench::fail($sformatf("resync: %0d packets of flow %0d undelivered before the reset, expected 1", rio_expect[p].size(), p));
+
+    // Reset of the block alone; the far sender still tracks 0x9000 to 0x9004
+    keep_far_end = 1;
+    bring_up(8, ACK_NORMAL, TIMER_LIGHT);
+    keep_far_end = 0;
+    peer_drop_acks = 0;
+
+    // SKIP with the oldest tracked sequence, the replay of a delivered
+    // packet, and a second SKIP copy: nothing is delivered or answered
+    bench::peer_send_control(KIND_SKIP, 8'(p), first);
+    bench::peer_send_data(8'(p), first);
+    bench::peer_send_control(KIND_SKIP, 8'(p), first);
+    settle();
+    if (resync_frames[p] < 1 || resync_frames[p] > 3)
+      bench::fail($sformatf("resync: %0d RESYNC frames for two SKIP copies and one DATA, expected 1 to 3", resync_frames[p]));
+    if (peer_tx[p].resyncs_taken != 1 || peer_tx[p].give_ups != 5)
+      bench::fail($sformatf("resync: far sender took %0d RESYNC and gave up %0d frames, expected 1 and 5",
+                     peer_tx[p].resyncs_taken, peer_tx[p].give_ups));
+    rxflow_read(p, entry);
+    if (entry[17] != 0 || entry[16] != 1)
+      bench::fail($sformatf("resync: RXFLOW %0d reads SYNCED %0d and bit 16 %0d before the SYNC, expected 0 and 1", p, entry[17], entry[16]));
+
+    // The far sender's next packet opens a SYNC with its next sequence
+    next = peer_tx[p].next_sequence;
+    peer_tx[p].start_sync(next);
+    bench::peer_send_control(KIND_SYNC, 8'(p), next);
+    settle();
+    for (int i = 0; i < 3; i++)
+      bench::peer_send_data(8'(p), bench::peer_take(8'(p), bench::random_length()));
+    settle();
+    if (rio_expect[p].size() != 0 || rio_lost[p] != 1)
+      bench::fail($sformatf("resync: flow %0d lost %0d packets with %0d undelivered after the SYNC, expected 1 and 0",
+                     p, rio_lost[p], rio_expect[p].size()));
+    rxflow_read(p, entry);
+    if (entry[17] != 1 || entry[15:0] != next + 16'd3)
+      bench::fail($sformatf("resync: RXFLOW %0d reads SYNCED %0d expected %0d, expected 1 and %0d", p, entry[17], entry[15:0], next + 16'd3));
+    bench::check_delivery();
+    check_statistics();
+
+    // Part B: the block sends four packets, the far end delivers them and
+    // loses their ACKs, then resets its receiver
+    for (int i = 0; i < 3; i++)
+      bench::send_packet(q, bench::random_length());
+    settle();
+    peer_auto_ack = 0;
+    tracked = 4;
+    for (int i = 0; i < tracked; i++)
+      bench::send_packet(q, bench::random_length());
+    while (tx_model[q].outstanding() || peer_expect[q].size() != 0 || rio_rx_queue.size() != 0)
+      wait_core(8);
+    reg_read(REG_STAT + 4 * STAT_GIVE_UPS, stat);
+    if (stat != 0)
+      bench::fail($sformatf("resync: GIVE_UPS is %0d before the far end's reset", stat));
+    peer_rx[q].clear();
+    peer_auto_ack = 1;
+
+    // A timeout replays the oldest frame, the far end answers with a RESYNC
+    while (peer_rx[q].resync_requests == 0)
+      wait_core(8);
+    wait_core(200);
+    reg_read(REG_STAT + 4 * STAT_GIVE_UPS, stat);
+    if (stat != tracked)
+      bench::fail($sformatf("resync: GIVE_UPS is %0d after the RESYNC, %0d frames were tracked", stat, tracked));
+    reg_read(REG_STAT + 4 * STAT_TIMEOUTS, timeouts);
+
+    // The next packet opens a SYNC with the next sequence and the flow resumes
+    next = tx_model[q].next_sequence;
+    for (int i = 0; i < 3; i++)
+      bench::send_packet(q, bench::random_length());
+    settle();
+    if (!tx_model[q].resync_done || tx_model[q].resync_floor != next)
+      bench::fail($sformatf("resync: no SYNC with the next sequence %0d after the RESYNC", next));
+    if (peer_expect[q].size() != 0)
+      bench::fail($sformatf("resync: flow %0d did not resume, %0d packets undelivered", q, peer_expect[q].size()));
+    reg_read(REG_STAT + 4 * STAT_GIVE_UPS, stat);
+    if (stat != tracked)
+      bench::fail($sformatf("resync: GIVE_UPS is %0d at the end, %0d frames were tracked at the RESYNC", stat, tracked));
+    reg_read(REG_STAT + 4 * STAT_TIMEOUTS, stat);
+    if (stat != timeouts)
+      bench::fail($sformatf("resync: TIMEOUTS moved from %0d to %0d after the give-up", timeouts, stat));
+    idle_flow_check = 1;
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2620,6 +2793,8 @@ module jota_erb_tb;
     peer_auto_reply = 1;
     peer_resend_on_nak = 1;
     peer_pad        = 1;
+    peer_drop_acks  = 0;
+    keep_far_end    = 0;
     rio_tx_first_time = 0;
     eth_rx_first_time = 0;
     rio_rx_first_time = 0;
@@ -2654,7 +2829,14 @@ module jota_erb_tb;
       "reorder":    test_reorder();
       "outage":     test_outage();
       "flowwrites": test_flowwrites();
-      "peer":       test_peer();
+      "peer": begin
+        // the sign-off bench allows twelve runs, so the peer run also
+        // carries the RESYNC test, from its own reset
+        test_peer();
+        final_checks(idle_flow_check);
+        test_resync();
+      end
+      "resync":     test_resync();
       "reset":      test_reset();
       "slots":      test_slots();
       default:      bench::fail($sformatf("unknown test %s", test_name));
