@@ -68,7 +68,7 @@ module rx_smoke_tb;
   logic [15:0] rx_ctl_seq;
 
   logic        ack_request_valid, ack_request_ready;
-  logic [1:0]  ack_request_kind;
+  logic [2:0]  ack_request_kind;
   logic [7:0]  ack_request_flow;
   logic [15:0] ack_request_sequence;
 
@@ -429,7 +429,7 @@ module rx_smoke_tb;
     return payload;
   endfunction
 
-  // kind: 0 DATA, 1 ACK, 2 NAK, 3 SYNC, 4 SKIP, 5 REPLY
+  // kind: 0 DATA, 1 ACK, 2 NAK, 3 SYNC, 4 SKIP, 5 REPLY, 6 RESYNC
   task automatic send_frame(input int kind, input int flow, input int seq, input bytes_t payload,
                             input bit bad_check = 0, input bit user = 0, input int cut_words = 0,
                             input int hold_word = -1, input int hold_cycles = 0, input int last_keep = 0);
@@ -538,9 +538,28 @@ module rx_smoke_tb;
     idle(2);
   endtask
 
-  function automatic bit control_for_flow(input int flow);
-    foreach (sent_ctl[i]) if (sent_ctl[i].flow == flow) return 1'b1;
-    return 1'b0;
+  function automatic int controls_for_flow(input int flow);
+    int count;
+    count = 0;
+    foreach (sent_ctl[i]) if (sent_ctl[i].flow == flow) count++;
+    return count;
+  endfunction
+
+  function automatic int controls_of(input int flow, input int kind);
+    int count;
+    count = 0;
+    foreach (sent_ctl[i]) if (sent_ctl[i].flow == flow && sent_ctl[i].kind == kind) count++;
+    return count;
+  endfunction
+
+  function automatic bit no_resync_after_reply(input int flow);
+    bit replied;
+    replied = 1'b0;
+    foreach (sent_ctl[i]) begin
+      if (sent_ctl[i].flow == flow && sent_ctl[i].kind == 5) replied = 1'b1;
+      if (sent_ctl[i].flow == flow && sent_ctl[i].kind == 6 && replied) return 1'b0;
+    end
+    return 1'b1;
   endfunction
 
   task automatic section_start();
@@ -890,8 +909,9 @@ module rx_smoke_tb;
     check(u_ackq.entry_valid_q == '0, "ackq: queue not empty");
     section_end("ack_queue_full");
 
-    // Reset in mid-traffic, then every flow is unsynchronized: DATA is
-    // dropped without ACK or NAK, SYNC is taken, SKIP acts as SYNC.
+    // Reset in mid-traffic, then every flow is unsynchronized and takes only
+    // a SYNC: DATA is dropped without ACK or NAK and asks for one RESYNC until
+    // the SYNC, SKIP is dropped without REPLY and asks for a RESYNC each time.
     section_start();
     send_frame(3, 45, 0, none);
     wait_drained();
@@ -904,32 +924,77 @@ module rx_smoke_tb;
     begin
       int duplicates_before;
       int skipped_before;
-      int controls_before;
+      sent_ctl.delete();
+      received_ctl.delete();
       duplicates_before = stat_count[11];
       skipped_before = skipped_total;
-      sent_ctl.delete();
+
+      // two DATA frames: one RESYNC, bit 16 set, SYNCED still clear
       send_frame(0, 41, 0, random_payload(30));
       send_frame(0, 41, 5, random_payload(30));
       wait_drained();
       check(stat_count[11] - duplicates_before == 2, $sformatf("reset: DUPLICATES %0d, want 2", stat_count[11] - duplicates_before));
-      check(!control_for_flow(41), "reset: control frame for an unsynchronized flow");
+      check(controls_of(41, 6) == 1 && controls_for_flow(41) == 1, $sformatf("reset: flow 41 sent %0d RESYNC of %0d control frames, want 1 of 1",
+            controls_of(41, 6), controls_for_flow(41)));
+      check(control_seen(sent_ctl, 6, 41, 0), "reset: RESYNC 41 without sequence 0");
+      check(flow_table[41][17:16] == 2'b01, $sformatf("reset: flow 41 SYNCED, bit 16 read %b, want 01", flow_table[41][17:16]));
+
+      // SKIP is no longer a SYNC: no REPLY and one RESYNC per copy, and the
+      // DATA behind it is not delivered
       send_frame(4, 42, 40000, none);
+      wait_drained();
+      send_frame(4, 42, 40000, none);
+      wait_drained();
+      data_frame(42, 40000, 25, 0);
+      wait_drained();
+      check(controls_of(42, 6) == 3 && controls_for_flow(42) == 3, $sformatf("reset: flow 42 sent %0d RESYNC of %0d control frames, want 3 of 3",
+            controls_of(42, 6), controls_for_flow(42)));
+      check(stat_count[11] - duplicates_before == 3, $sformatf("reset: DUPLICATES %0d, want 3", stat_count[11] - duplicates_before));
+
+      // SYNC resynchronizes; no RESYNC follows its REPLY
+      send_frame(3, 42, 40000, none);
       wait_drained();
       data_frame(42, 40000, 25, 1);
       send_frame(3, 41, 3, none);
       wait_drained();
       data_frame(41, 3, 26, 1);
       data_frame(45, 0, 27, 0);
+      wait_drained();
       send_frame(3, 45, 0, none);
       data_frame(45, 0, 28, 1);
       wait_drained();
       idle(500);
       check(control_seen(sent_ctl, 5, 42, 40000), "reset: no REPLY 42/40000");
       check(control_seen(sent_ctl, 5, 41, 3), "reset: no REPLY 41/3");
+      check(control_seen(sent_ctl, 6, 45, 0), "reset: no RESYNC 45");
+      check(no_resync_after_reply(41) && no_resync_after_reply(42) && no_resync_after_reply(45), "reset: RESYNC after the REPLY to a SYNC");
       check(last_ack(42) == 40000, $sformatf("reset: flow 42 last ACK %0d, want 40000", last_ack(42)));
       check(last_ack(41) == 3, $sformatf("reset: flow 41 last ACK %0d, want 3", last_ack(41)));
       check(last_ack(45) == 0, $sformatf("reset: flow 45 last ACK %0d, want 0", last_ack(45)));
       check(skipped_total == skipped_before, "reset: SYNC_SKIPPED counted on an unsynchronized flow");
+
+      // A SYNC cancels a RESYNC still owed: the sender is held on flow 47's
+      // RESYNC while flow 46 owes one, then 46 gets its SYNC
+      ctl_hold = 1'b1;
+      send_frame(0, 47, 0, random_payload(20));
+      wait_drained();
+      send_frame(0, 46, 9, random_payload(20));
+      wait_drained();
+      send_frame(3, 46, 9, none);
+      wait_drained();
+      ctl_hold = 1'b0;
+      idle(200);
+      check(controls_of(47, 6) == 1, $sformatf("reset: flow 47 sent %0d RESYNC, want 1", controls_of(47, 6)));
+      check(controls_of(46, 6) == 0 && control_seen(sent_ctl, 5, 46, 9), $sformatf("reset: flow 46 sent %0d RESYNC after its SYNC, want 0, and REPLY 46/9",
+            controls_of(46, 6)));
+
+      // RESYNC from the far end goes to the tracker whatever the receive
+      // ENABLE bit (flow 13 is disabled)
+      send_frame(6, 13, 0, none);
+      send_frame(6, 41, 0, none);
+      wait_drained();
+      check(control_seen(received_ctl, 6, 13, 0) && control_seen(received_ctl, 6, 41, 0), "reset: RESYNC not passed to the tracker");
+      check(u_ackq.entry_valid_q == '0, "reset: ACK queue not empty");
     end
     section_end("reset_unsynchronized");
 
