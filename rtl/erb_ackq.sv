@@ -13,7 +13,7 @@ module erb_ackq (
 
   // requests from erb_rxparse
   input  logic          request_valid,
-  input  logic [1:0]    request_kind,
+  input  logic [2:0]    request_kind,
   input  logic [7:0]    request_flow,
   input  logic [15:0]   request_sequence,
   output logic          request_ready,
@@ -39,14 +39,16 @@ module erb_ackq (
 
   localparam int ENTRIES = 16;
 
-  localparam logic [1:0] REQUEST_ACK     = 2'd0;
-  localparam logic [1:0] REQUEST_ACK_NOW = 2'd1;
-  localparam logic [1:0] REQUEST_NAK     = 2'd2;
-  localparam logic [1:0] REQUEST_REPLY   = 2'd3;
+  localparam logic [2:0] REQUEST_ACK     = 3'd0;
+  localparam logic [2:0] REQUEST_ACK_NOW = 3'd1;
+  localparam logic [2:0] REQUEST_NAK     = 3'd2;
+  localparam logic [2:0] REQUEST_REPLY   = 3'd3;
+  localparam logic [2:0] REQUEST_RESYNC  = 3'd4;
 
-  localparam logic [2:0] FRAME_ACK   = 3'd1;
-  localparam logic [2:0] FRAME_NAK   = 3'd2;
-  localparam logic [2:0] FRAME_REPLY = 3'd5;
+  localparam logic [2:0] FRAME_ACK    = 3'd1;
+  localparam logic [2:0] FRAME_NAK    = 3'd2;
+  localparam logic [2:0] FRAME_REPLY  = 3'd5;
+  localparam logic [2:0] FRAME_RESYNC = 3'd6;
 
   localparam logic [2:0] SEND_IDLE     = 3'd0;
   localparam logic [2:0] SEND_READ     = 3'd1;
@@ -71,6 +73,7 @@ module erb_ackq (
   logic [ENTRIES-1:0][15:0]  nak_sequence_q;
   logic [ENTRIES-1:0]        reply_owed_q;
   logic [ENTRIES-1:0][15:0]  reply_sequence_q;
+  logic [ENTRIES-1:0]        resync_owed_q;
 
   // request lookup
   logic [ENTRIES-1:0]        match;
@@ -97,6 +100,7 @@ module erb_ackq (
   logic                      snapshot;
   logic [ENTRIES-1:0]        send_select;
   logic                      send_reply;
+  logic                      send_resync;
   logic                      send_nak;
   logic [2:0]                ctl_type_q;
   logic [7:0]                ctl_flow_q;
@@ -109,7 +113,7 @@ module erb_ackq (
 
   // One entry per flow: a request for a queued flow merges into its entry.
   // ACK requests that find the queue full are dropped and every queued ACK
-  // is made due; NAK and REPLY requests wait for room instead.
+  // is made due; NAK, REPLY and RESYNC requests wait for room instead.
   assign threshold = (cfg_ack_threshold == 8'd0) ? 8'd1 : cfg_ack_threshold;
   assign ack_kind = (request_kind == REQUEST_ACK) | (request_kind == REQUEST_ACK_NOW);
   assign free_vector = ~entry_valid_q;
@@ -132,7 +136,8 @@ module erb_ackq (
 
   assign send_select = snapshot ? (ENTRIES'(1) << pick_index_q) : '0;
   assign send_reply = reply_owed_q[pick_index_q];
-  assign send_nak = ~send_reply & nak_owed_q[pick_index_q];
+  assign send_resync = ~send_reply & resync_owed_q[pick_index_q];
+  assign send_nak = ~send_reply & ~send_resync & nak_owed_q[pick_index_q];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -141,6 +146,7 @@ module erb_ackq (
       ack_due_q <= '0;
       nak_owed_q <= '0;
       reply_owed_q <= '0;
+      resync_owed_q <= '0;
       ack_count_q <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
@@ -148,18 +154,22 @@ module erb_ackq (
         logic ack_due;
         logic nak_owed;
         logic reply_owed;
+        logic resync_owed;
         logic [7:0] ack_count;
 
         ack_owed = ack_owed_q[i];
         ack_due = ack_due_q[i] | (drain & ack_owed_q[i]);
         nak_owed = nak_owed_q[i];
         reply_owed = reply_owed_q[i];
+        resync_owed = resync_owed_q[i];
         ack_count = ack_count_q[i];
 
-        // the sender takes one kind at a time, REPLY first, then NAK, then ACK
+        // the sender takes one kind at a time: REPLY, RESYNC, NAK, then ACK
         if (send_select[i]) begin
           if (send_reply) begin
             reply_owed = 1'b0;
+          end else if (send_resync) begin
+            resync_owed = 1'b0;
           end else if (send_nak) begin
             nak_owed = 1'b0;
           end else begin
@@ -175,14 +185,20 @@ module erb_ackq (
             ack_due = 1'b0;
             nak_owed = 1'b0;
             reply_owed = 1'b0;
+            resync_owed = 1'b0;
             ack_count = 8'd0;
           end
           case (request_kind)
             REQUEST_NAK: begin
               nak_owed = 1'b1;
             end
+            // the REPLY answers the flow's SYNC, which cancels a RESYNC owed
             REQUEST_REPLY: begin
               reply_owed = 1'b1;
+              resync_owed = 1'b0;
+            end
+            REQUEST_RESYNC: begin
+              resync_owed = 1'b1;
             end
             default: begin
               if (ack_count != 8'hFF) begin
@@ -194,11 +210,12 @@ module erb_ackq (
           endcase
         end
 
-        entry_valid_q[i] <= ack_owed | nak_owed | reply_owed;
+        entry_valid_q[i] <= ack_owed | nak_owed | reply_owed | resync_owed;
         ack_owed_q[i] <= ack_owed;
         ack_due_q[i] <= ack_due;
         nak_owed_q[i] <= nak_owed;
         reply_owed_q[i] <= reply_owed;
+        resync_owed_q[i] <= resync_owed;
         ack_count_q[i] <= ack_count;
       end
     end
@@ -222,7 +239,7 @@ module erb_ackq (
   for (genvar i = 0; i < ENTRIES; i++) begin : g_timer
     always_comb begin
       timer_next[i] = ack_timer_q[i];
-      if (target[i] & ack_kind & (~hit | ~ack_owed_q[i] | (send_select[i] & ~send_reply & ~send_nak))) begin
+      if (target[i] & ack_kind & (~hit | ~ack_owed_q[i] | (send_select[i] & ~send_reply & ~send_resync & ~send_nak))) begin
         timer_next[i] = cfg_ack_holdoff;
       end else if (tick & (ack_timer_q[i] != 16'd0)) begin
         timer_next[i] = ack_timer_q[i] - 16'd1;
@@ -251,7 +268,7 @@ module erb_ackq (
   // ------------------------------------------------------------------------
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_ready
-    assign ready_vector[i] = entry_valid_q[i] & (reply_owed_q[i] | nak_owed_q[i] | (ack_owed_q[i] & (ack_due_q[i] | ack_expired_q[i])));
+    assign ready_vector[i] = entry_valid_q[i] & (reply_owed_q[i] | resync_owed_q[i] | nak_owed_q[i] | (ack_owed_q[i] & (ack_due_q[i] | ack_expired_q[i])));
   end
 
   assign below_pointer = (ENTRIES'(1) << pointer_q) - ENTRIES'(1);
@@ -291,7 +308,7 @@ module erb_ackq (
         SEND_IDLE: begin
           if (snapshot) begin
             pointer_q <= pick_index_q + 4'd1;
-            if (send_reply | send_nak) begin
+            if (send_reply | send_resync | send_nak) begin
               send_state_q <= SEND_PRESENT;
             end else begin
               send_state_q <= SEND_READ;
@@ -328,6 +345,9 @@ module erb_ackq (
       if (send_reply) begin
         ctl_type_q <= FRAME_REPLY;
         ctl_seq_q <= reply_sequence_q[pick_index_q];
+      end else if (send_resync) begin
+        ctl_type_q <= FRAME_RESYNC;
+        ctl_seq_q <= 16'd0;
       end else if (send_nak) begin
         ctl_type_q <= FRAME_NAK;
         ctl_seq_q <= nak_sequence_q[pick_index_q];

@@ -74,7 +74,7 @@ module erb_rxparse (
   output logic [15:0]   engine_read_expected,
   output logic          engine_write_grant,
 
-  // ACK, NAK and REPLY frames for erb_retx
+  // ACK, NAK, REPLY and RESYNC frames for erb_retx
   output logic          rx_ctl_valid,
   output logic [2:0]    rx_ctl_type,
   output logic [7:0]    rx_ctl_flow,
@@ -82,7 +82,7 @@ module erb_rxparse (
 
   // requests for erb_ackq
   output logic          ack_request_valid,
-  output logic [1:0]    ack_request_kind,
+  output logic [2:0]    ack_request_kind,
   output logic [7:0]    ack_request_flow,
   output logic [15:0]   ack_request_sequence,
   input  logic          ack_request_ready,
@@ -102,12 +102,14 @@ module erb_rxparse (
   localparam logic [3:0] TYPE_NAK   = 4'd2;
   localparam logic [3:0] TYPE_SYNC  = 4'd3;
   localparam logic [3:0] TYPE_SKIP  = 4'd4;
-  localparam logic [3:0] TYPE_REPLY = 4'd5;
+  localparam logic [3:0] TYPE_REPLY  = 4'd5;
+  localparam logic [3:0] TYPE_RESYNC = 4'd6;
 
-  localparam logic [1:0] REQUEST_ACK     = 2'd0;
-  localparam logic [1:0] REQUEST_ACK_NOW = 2'd1;
-  localparam logic [1:0] REQUEST_NAK     = 2'd2;
-  localparam logic [1:0] REQUEST_REPLY   = 2'd3;
+  localparam logic [2:0] REQUEST_ACK     = 3'd0;
+  localparam logic [2:0] REQUEST_ACK_NOW = 3'd1;
+  localparam logic [2:0] REQUEST_NAK     = 3'd2;
+  localparam logic [2:0] REQUEST_REPLY   = 3'd3;
+  localparam logic [2:0] REQUEST_RESYNC  = 3'd4;
 
   localparam logic [1:0] ROUTE_DISCARD = 2'd0;
   localparam logic [1:0] ROUTE_CUT     = 2'd1;
@@ -124,6 +126,7 @@ module erb_rxparse (
   localparam logic [3:0] OUTCOME_SKIP         = 4'd8;
   localparam logic [3:0] OUTCOME_FRAME_ERROR  = 4'd9;
   localparam logic [3:0] OUTCOME_UNSYNCED     = 4'd10;
+  localparam logic [3:0] OUTCOME_UNSYNCED_SKIP = 4'd11;
 
   localparam logic [1:0] OWNER_NONE   = 2'd0;
   localparam logic [1:0] OWNER_HEADER = 2'd1;
@@ -202,10 +205,12 @@ module erb_rxparse (
   logic [1:0]  route_q;
   logic [3:0]  outcome_q;
   logic        nak_needed_q;
+  logic        resync_needed_q;
   logic        header_ok;
   logic        duplicate;
   logic [3:0]  decision_outcome;
   logic        decision_nak;
+  logic        decision_resync;
 
   // payload realignment
   logic [15:0] previous_q;
@@ -246,6 +251,7 @@ module erb_rxparse (
   logic        end_event_needed;
   logic        end_event_load;
   logic        end_nak;
+  logic        end_resync;
 
   // table port arbitration
   logic        select_end_write;
@@ -266,12 +272,12 @@ module erb_rxparse (
 
   // acknowledgment request register
   logic        event_valid_q;
-  logic [1:0]  event_kind_q;
+  logic [2:0]  event_kind_q;
   logic [7:0]  event_flow_q;
   logic [15:0] event_sequence_q;
-  logic [1:0]  end_event_kind;
+  logic [2:0]  end_event_kind;
   logic [15:0] end_event_sequence;
-  logic [1:0]  end_event_kind_q;
+  logic [2:0]  end_event_kind_q;
   logic [7:0]  end_event_flow_q;
   logic [15:0] end_event_sequence_q;
 
@@ -343,7 +349,7 @@ module erb_rxparse (
   assign length_field = {in_data_q[23:16], in_data_q[31:24]};
   assign check_total = check_sum_q + {2'b00, in_data_q[7:0], in_data_q[15:8]};
   assign payload_frame = (type_q == TYPE_DATA) & length_ok_q;
-  assign control_frame = (type_q == TYPE_ACK) | (type_q == TYPE_NAK) | (type_q == TYPE_REPLY);
+  assign control_frame = (type_q == TYPE_ACK) | (type_q == TYPE_NAK) | (type_q == TYPE_REPLY) | (type_q == TYPE_RESYNC);
 
   always_ff @(posedge core_clk) begin
     if (in_consume) begin
@@ -498,7 +504,7 @@ module erb_rxparse (
   // Decision
   // ------------------------------------------------------------------------
 
-  assign header_ok = mac_high_ok_q & mac_low_ok_q & ethertype_ok_q & (version_q == 4'd1) & (type_q <= TYPE_REPLY) & check_ok_q & length_ok_q & (context_enable_q | control_frame);
+  assign header_ok = mac_high_ok_q & mac_low_ok_q & ethertype_ok_q & (version_q == 4'd1) & (type_q <= TYPE_RESYNC) & check_ok_q & length_ok_q & (context_enable_q | control_frame);
   assign duplicate = query_held | behind_q;
 
   always_comb begin
@@ -526,7 +532,7 @@ module erb_rxparse (
           decision_outcome = OUTCOME_SYNC;
         end
         TYPE_SKIP: begin
-          decision_outcome = context_synced_q ? OUTCOME_SKIP : OUTCOME_SYNC;
+          decision_outcome = context_synced_q ? OUTCOME_SKIP : OUTCOME_UNSYNCED_SKIP;
         end
         default: begin
           decision_outcome = OUTCOME_CONTROL;
@@ -538,6 +544,11 @@ module erb_rxparse (
   // A NAK is scheduled once per gap (flag in the table) and never while a
   // release of the flow is pending.
   assign decision_nak = (type_q == TYPE_DATA) & context_synced_q & ~duplicate & ahead & ~query_pending & ~context_nak_q;
+
+  // An unsynchronized flow asks the far sender for a SYNC: DATA once, with
+  // bit 16 as the flag until the SYNC, and every SKIP copy, whose resend
+  // period bounds the rate.
+  assign decision_resync = ~context_synced_q & (((type_q == TYPE_DATA) & ~context_nak_q) | (type_q == TYPE_SKIP));
 
   // Complete headers wait for the table context and the slot query; frames
   // that end inside the header are header errors.
@@ -554,6 +565,7 @@ module erb_rxparse (
       route_q <= ROUTE_DISCARD;
       outcome_q <= OUTCOME_IGNORE;
       nak_needed_q <= 1'b0;
+      resync_needed_q <= 1'b0;
     end else begin
       if (end_finish) begin
         decided_q <= 1'b0;
@@ -562,6 +574,7 @@ module erb_rxparse (
         decided_q <= 1'b1;
         outcome_q <= decision_outcome;
         nak_needed_q <= decision_nak;
+        resync_needed_q <= decision_resync;
         if (decision_outcome == OUTCOME_CUT) begin
           route_q <= ROUTE_CUT;
         end else if (decision_outcome == OUTCOME_SLOT) begin
@@ -709,8 +722,11 @@ module erb_rxparse (
   // queue holds the next frame's end.
   assign end_ready = frame_ended_q & decided_q & ~out_valid_q & ~tail_pending_q & ~end_fired_q & ~end_event_pending_q;
   assign end_nak = nak_needed_q & ((final_outcome == OUTCOME_SLOT) | (final_outcome == OUTCOME_SLOT_DROP));
-  assign end_write_needed = (final_outcome == OUTCOME_CUT) | (final_outcome == OUTCOME_SYNC) | (final_outcome == OUTCOME_SKIP) | end_nak;
-  assign end_event_needed = (final_outcome == OUTCOME_CUT) | (final_outcome == OUTCOME_DUPLICATE) | (final_outcome == OUTCOME_SYNC) | (final_outcome == OUTCOME_SKIP) | end_nak;
+  assign end_resync = resync_needed_q & ((final_outcome == OUTCOME_UNSYNCED) | (final_outcome == OUTCOME_UNSYNCED_SKIP));
+  assign end_write_needed = (final_outcome == OUTCOME_CUT) | (final_outcome == OUTCOME_SYNC) | (final_outcome == OUTCOME_SKIP) | end_nak
+                            | (end_resync & (final_outcome == OUTCOME_UNSYNCED));
+  assign end_event_needed = (final_outcome == OUTCOME_CUT) | (final_outcome == OUTCOME_DUPLICATE) | (final_outcome == OUTCOME_SYNC) | (final_outcome == OUTCOME_SKIP) | end_nak
+                            | end_resync;
   assign end_finish = end_fired_q & ~end_write_pending_q;
   assign end_write_now = end_ready & end_write_needed;
 
@@ -785,7 +801,7 @@ module erb_rxparse (
           end_write_mask = 18'h00000;
         end
       end
-      OUTCOME_SLOT, OUTCOME_SLOT_DROP: begin
+      OUTCOME_SLOT, OUTCOME_SLOT_DROP, OUTCOME_UNSYNCED: begin
         end_write_data = 18'h10000;
         end_write_mask = 18'h10000;
       end
@@ -857,6 +873,10 @@ module erb_rxparse (
       OUTCOME_SLOT, OUTCOME_SLOT_DROP: begin
         end_event_kind = REQUEST_NAK;
         end_event_sequence = context_expected_q;
+      end
+      OUTCOME_UNSYNCED, OUTCOME_UNSYNCED_SKIP: begin
+        end_event_kind = REQUEST_RESYNC;
+        end_event_sequence = 16'd0;
       end
       default: begin
       end

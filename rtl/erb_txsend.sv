@@ -10,7 +10,7 @@ module erb_txsend (
   input  logic [47:0]   cfg_src_mac,
   input  logic [15:0]   cfg_ethertype,
 
-  // ACK, NAK and REPLY requests from erb_ackq
+  // ACK, NAK, REPLY and RESYNC requests from erb_ackq
   input  logic          ctl_valid,
   output logic          ctl_ready,
   input  logic [2:0]    ctl_type,
@@ -114,7 +114,7 @@ module erb_txsend (
   logic [3:0]  pending;
 
   // --------------------------------------------------------------------------
-  // Selection, priority ACK/NAK/REPLY, SYNC/SKIP, DATA
+  // Selection, priority ACK/NAK/REPLY/RESYNC, SYNC/SKIP, DATA
   // --------------------------------------------------------------------------
 
   logic select_window;

@@ -665,7 +665,7 @@ module jota_erb #(
     logic        engine_write_grant;
 
     logic        ack_request_valid;
-    logic [1:0]  ack_request_kind;
+    logic [2:0]  ack_request_kind;
     logic [7:0]  ack_request_flow;
     logic [15:0] ack_request_sequence;
     logic        ack_request_ready;
