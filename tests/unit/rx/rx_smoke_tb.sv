@@ -988,6 +988,19 @@ module rx_smoke_tb;
       check(controls_of(46, 6) == 0 && control_seen(sent_ctl, 5, 46, 9), $sformatf("reset: flow 46 sent %0d RESYNC after its SYNC, want 0, and REPLY 46/9",
             controls_of(46, 6)));
 
+      // Requests of one flow merge while its RESYNC is owed: with the sender
+      // held on flow 48's RESYNC, two SKIP copies of flow 49 give one RESYNC
+      ctl_hold = 1'b1;
+      send_frame(0, 48, 0, random_payload(20));
+      wait_drained();
+      send_frame(4, 49, 7, none);
+      send_frame(4, 49, 7, none);
+      wait_drained();
+      ctl_hold = 1'b0;
+      idle(200);
+      check(controls_of(48, 6) == 1 && controls_of(49, 6) == 1, $sformatf("reset: flows 48 and 49 sent %0d and %0d RESYNC, want 1 and 1",
+            controls_of(48, 6), controls_of(49, 6)));
+
       // RESYNC from the far end goes to the tracker whatever the receive
       // ENABLE bit (flow 13 is disabled)
       send_frame(6, 13, 0, none);
