@@ -225,6 +225,8 @@ module jota_erb_tb;
   bit peer_drop_acks;
   bit keep_far_end;
   int resync_frames [256];
+  bit peer_deaf [256];
+  int far_reset_losses [256];
   bit peer_pad;
   erb_packet rio_rx_queue[$];
   erb_packet rio_rx_current;
@@ -621,7 +623,7 @@ module jota_erb_tb;
         // The tracker ignores a RESYNC while the flow's SYNC is open or not
         // yet answered; the bench's runs send none in the quiet time.
         KIND_RESYNC: begin
-          if (!tx_model[flow].sync_needed)
+          if (!tx_model[flow].sync_needed && tx_flow_enable[flow])
             tx_model[flow].resync();
         end
         KIND_SYNC:  bench::bump(STAT_SYNC_SKIPPED, rx_model[flow].sync(h.sequence_number));
@@ -748,9 +750,11 @@ module jota_erb_tb;
         default: ;
       endcase
 
-      // Route
-      if (is_peer[flow])
+      // Route; a deaf peer stands for a link that loses every frame
+      if (is_peer[flow] && !peer_deaf[flow])
         bench::peer_receive(h, payload);
+      else if (is_peer[flow])
+        return;
       else
         bench::channel_push(bytes, h);
     endfunction
@@ -1011,6 +1015,8 @@ module jota_erb_tb;
         peer_expect[f].delete();
         peer_lost[f] = 0;
         resync_frames[f] = 0;
+        peer_deaf[f] = 0;
+        far_reset_losses[f] = 0;
         // a reset of the block alone leaves the far sender as it was
         if (!keep_far_end) begin
           peer_tx[f] = new();
@@ -1063,9 +1069,9 @@ module jota_erb_tb;
           bench::fail($sformatf("peer flow %0d: %0d packets lost or undelivered on rio_tx, receiver counted %0d skipped, far sender %0d given up at a RESYNC",
                          f, lost, rx_model[f].skipped, peer_tx[f].give_ups));
         lost = peer_lost[f] + peer_expect[f].size();
-        if (lost < peer_rx[f].skipped || (lost != peer_rx[f].skipped && !tx_model[f].resync_done))
-          bench::fail($sformatf("peer flow %0d: %0d packets lost or undelivered to the peer, peer skipped %0d",
-                         f, lost, peer_rx[f].skipped));
+        if (lost < peer_rx[f].skipped || lost > peer_rx[f].skipped + far_reset_losses[f])
+          bench::fail($sformatf("peer flow %0d: %0d packets lost or undelivered to the peer, peer skipped %0d, %0d lost in the peer's reset",
+                         f, lost, peer_rx[f].skipped, far_reset_losses[f]));
       end
     endfunction
 
@@ -2605,15 +2611,18 @@ module jota_erb_tb;
   task automatic test_resync();
     int          p;
     int          q;
+    int          r;
+    int          skips;
     int          tracked;
     logic [15:0] first;
     logic [15:0] next;
     logic [31:0] stat;
     logic [31:0] timeouts;
     logic [63:0] entry;
-    bench::use_flows(no_flows, '{84, 85});
+    bench::use_flows(no_flows, '{84, 85, 86});
     p = 84;
     q = 85;
+    r = 86;
     loss_allowed    = 1;
     give_up_allowed = 1;
     bring_up(8, ACK_NORMAL, TIMER_LIGHT);
@@ -2670,6 +2679,10 @@ module jota_erb_tb;
     if (rio_expect[p].size() != 0 || rio_lost[p] != 1)
       bench::fail($sformatf("resync: flow %0d lost %0d packets with %0d undelivered after the SYNC, expected 1 and 0",
                      p, rio_lost[p], rio_expect[p].size()));
+    // given up at the RESYNC less lost: the packets delivered whose ACK was lost
+    if (peer_tx[p].give_ups - rio_lost[p] != 4)
+      bench::fail($sformatf("resync: %0d given up and %0d lost, expected 4 delivered with their ACK lost",
+                     peer_tx[p].give_ups, rio_lost[p]));
     rxflow_read(p, entry);
     if (entry[17] != 1 || entry[15:0] != next + 16'd3)
       bench::fail($sformatf("resync: RXFLOW %0d reads SYNCED %0d expected %0d, expected 1 and %0d", p, entry[17], entry[15:0], next + 16'd3));
@@ -2717,6 +2730,29 @@ module jota_erb_tb;
     reg_read(REG_STAT + 4 * STAT_TIMEOUTS, stat);
     if (stat != timeouts)
       bench::fail($sformatf("resync: TIMEOUTS moved from %0d to %0d after the give-up", timeouts, stat));
+
+    // Part C (review finding R3-1): flow r gives up a frame lost on the link
+    // and opens a SKIP, is disabled, and the far end resets. The far end's
+    // RESYNC must remove the SKIP entry of the disabled flow.
+    bench::send_packet(r, bench::random_length());
+    settle();
+    reg_write(REG_TIMER_CONFIG, {4'd1, 4'd1, 8'd100, 16'd8});
+    peer_deaf[r] = 1;
+    bench::send_packet(r, bench::random_length());
+    while (tx_model[r].skips == 0)
+      wait_core(8);
+    set_tx_flow_enable(r, 0);
+    peer_rx[r].clear();
+    far_reset_losses[r] = 1;
+    peer_deaf[r] = 0;
+    while (peer_rx[r].resync_requests == 0)
+      wait_core(8);
+    wait_core(200);
+    skips = tx_model[r].skips;
+    wait_core(4 * 16 * 8 + 400);
+    if (tx_model[r].skips != skips)
+      bench::fail($sformatf("resync: %0d more SKIP frames of the disabled flow %0d after the far end's RESYNC",
+                     tx_model[r].skips - skips, r));
     idle_flow_check = 1;
   endtask
 
