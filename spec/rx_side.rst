@@ -342,7 +342,9 @@ takes only a SYNC (change for O-2, block specification, section 7.9):
   first such frame, found with NAK_SENT = 0, requests a RESYNC and
   writes NAK_SENT = 1. Later DATA requests none.
 - SKIP is dropped without a REPLY, counts nothing and requests a RESYNC
-  every time. It writes nothing to the table.
+  every time. It writes nothing to the table. Requests of a flow merge
+  in the ACK queue while one is owed, so SKIP copies that arrive close
+  together can give a single RESYNC.
 - SYNC sets EXPECTED, SYNCED = 1 and NAK_SENT = 0, frees the flow's
   slots and requests a REPLY, which clears a RESYNC still owed in the
   ACK queue.
@@ -351,9 +353,14 @@ A SKIP carries the far sender's oldest tracked sequence, which can be a
 packet delivered just before the reset whose ACK was lost. Taken as a
 SYNC, as under the earlier rule, it let that packet be delivered twice
 (protocol model, section 4.8). The RESYNC makes the far sender give up
-its frames of the flow and send a SYNC with its next sequence. The far
-sender resends its SKIP once per SYNC resend period, so a lost RESYNC
-is repeated at that rate.
+its frames of the flow and send a SYNC with its next sequence.
+
+A lost RESYNC is not repeated by later DATA, since NAK_SENT is set. The
+far sender's replays reach its try limit, and its SKIP then draws the
+next RESYNC, after TRY_LIMIT x TIMEOUT ticks (16,000 core cycles at the
+reset values). Each later SKIP copy, one per SYNC resend period (3,200
+core cycles), draws another. The flow therefore recovers from a lost
+RESYNC within about 19,200 core cycles plus a round trip.
 
 4. Cut-through path
 ===================
@@ -601,8 +608,13 @@ as ``TEST name PASS``.
 - ``slot_exhaustion``: 25 frames ahead of a gap for the slots.
 - ``ack_queue_full``: 17 flows owing an ACK with the control sink
   stopped, then a NAK that must wait.
-- ``reset_unsynchronized``: reset in mid-traffic, DATA on an
-  unsynchronized flow, SKIP taken as SYNC.
+- ``reset_unsynchronized``: reset in mid-traffic; DATA on an
+  unsynchronized flow gives one RESYNC and sets NAK_SENT, each SKIP copy
+  gives one RESYNC and no REPLY, the DATA behind a SKIP is dropped, a
+  SYNC resynchronizes with no RESYNC after its REPLY, a SYNC cancels a
+  RESYNC still owed, two SKIP copies merge into one RESYNC while one is
+  owed, and a RESYNC from the far end reaches the tracker on a disabled
+  flow.
 
 The bench counts the cut-through latency at the ports as well, with
 only the two exclusions of section 3.2. It measures 10 cycles with the
