@@ -639,12 +639,20 @@ while the queue has no room for it. A request for a queued flow merges
 into the flow's entry, so a flow owes at most one RESYNC at a time.
 Within an entry REPLY goes first, then RESYNC.
 
-The rate of RESYNC frames is bounded without a timer. A flow sends one
-for its first DATA after the reset and one for each copy of a SKIP. The
-far sender sends a SKIP copy at most once per resend period of
-16 x SYNC_RETRY of its ticks, so a lost RESYNC is repeated at that rate
-and no faster. The receive side has no quiet time and sends RESYNC from
-the first frame after reset.
+The rate of RESYNC frames is bounded without a timer. A flow sends at
+most one for its first DATA after the reset and at most one for each
+copy of a SKIP. Requests of a flow merge while one is owed, so copies
+that arrive close together can give a single RESYNC. The far sender
+sends a SKIP copy at most once per resend period of 16 x SYNC_RETRY of
+its ticks, so RESYNC frames come no faster than that. The receive side
+has no quiet time and sends RESYNC from the first frame after reset.
+
+A lost RESYNC is not repeated by later DATA, since bit 16 is set. The
+far sender's replays reach the try limit, and its SKIP then draws the
+next RESYNC, after TRY_LIMIT x TIMEOUT ticks (16,000 core cycles at the
+reset values), and one more every SKIP resend period (3,200 core
+cycles). The flow recovers from a lost RESYNC within about 19,200 core
+cycles plus a round trip.
 
 7.9.5 Sending end
 ^^^^^^^^^^^^^^^^^
@@ -653,16 +661,27 @@ The tracker takes a received RESYNC (f) as follows:
 
 - In the quiet time after reset (section 7.4) it is dropped, as ACK, NAK
   and REPLY are.
-- If flow f has an open SYNC entry, or is unsynchronized (after reset,
-  while its TX_FLOW_ENABLE bit is clear, or after an earlier RESYNC and
-  before its next commit), it is ignored. Such a flow has no frame on
-  the link that could be delivered before its SYNC.
-- Otherwise every valid descriptor of flow f, sent or held, is given up
-  at once. None of them is sent again, except a frame whose read from
-  the window has already started, which is sent whole. Each is retired
-  and counted once in GIVE_UPS, and IRQ_STATUS bit 0 is set. TIMEOUTS
-  does not count them. The flow's SKIP entry, if one is open, is
-  removed. The flow becomes unsynchronized and keeps its next sequence.
+- If flow f has an open SYNC entry, it is ignored. DATA of the flow
+  waits behind the SYNC, so no frame of the flow on the link could be
+  delivered before it.
+- Otherwise the flow's SKIP entry, if one is open, is removed. This
+  holds for an unsynchronized flow too (while its TX_FLOW_ENABLE bit is
+  clear), because the far end never answers that SKIP, and the flow's
+  next SYNC moves the far end past the frames given up.
+- If flow f is also synchronized, none of its descriptors, sent or held,
+  is sent again from the cycle after the RESYNC, except a frame whose
+  read from the window has already started, which is sent whole. The
+  timeout scan gives each one up when it visits it, so all are given up
+  within one scan round (``N_TRACK`` core cycles, longer only while a
+  give-up or SKIP refresh of another flow runs), and ACK and NAK no
+  longer touch them. Each is retired and counted once in GIVE_UPS and
+  sets IRQ_STATUS bit 0. TIMEOUTS does not count them, and a RESYNC that
+  finds no descriptor counts nothing. The flow becomes unsynchronized
+  and keeps its next sequence.
+- An unsynchronized flow (after reset, while its TX_FLOW_ENABLE bit is
+  clear, or after an earlier RESYNC and before its next commit) loses
+  nothing else. Such a flow has no frame on the link that could be
+  delivered before its SYNC.
 
 The flow's next committed DATA opens a SYNC entry with that DATA's
 sequence, under the rules of section 7.4: the commit waits while the
@@ -711,11 +730,18 @@ The protocol model checks the rule (run
 ^^^^^^^^^^
 
 After a reset of the receiving end, each flow that sends again loses the
-frames that its sender tracks when the RESYNC arrives. These include at
-least the first DATA after the reset. The losses are counted at the
-sender in GIVE_UPS, and every copy dropped at the receiver counts in its
-DUPLICATES. The RapidIO logical layer recovers the requests by its
-response time-out.
+frames that its sender tracks when the RESYNC arrives. When the sender
+tracks frames at the reset, these include the first DATA sent after it.
+Nothing is lost when the flow had its SYNC open at the reset, since the
+receiver takes the next SYNC copy, or when only the sending end resets.
+The losses are counted at the sender in GIVE_UPS, and every copy dropped
+at the receiver counts in its DUPLICATES. The RapidIO logical layer
+recovers the requests by its response time-out.
+
+GIVE_UPS at a RESYNC can exceed the packets lost. The packets lost are
+at most the frames given up, and the difference is the packets that
+were delivered before the reset and whose ACK was lost. No counter
+separates the two.
 
 8. Limits and errors
 ====================
