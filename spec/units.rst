@@ -464,10 +464,11 @@ the transmit side are these:
 - Quiet time. For one SYNC resend period after reset (``cfg_sync_retry``
   x 16 ticks, 3,200 core cycles at the reset values) no SYNC or SKIP is
   offered and every ACK, NAK, REPLY and RESYNC event is dropped.
-- RESYNC. A RESYNC of a synced flow with no open SYNC entry gives up
-  every descriptor of the flow (GIVE_UPS, one count each), clears its
-  SKIP entry and leaves it unsynchronized. Otherwise it is ignored
-  (``spec/tx_side.rst``, section 3.11).
+- RESYNC. A RESYNC of a flow with an open SYNC entry is ignored.
+  Otherwise it clears the flow's SKIP entry, even while the flow is
+  disabled. A synced flow also stops sending, its descriptors are given
+  up by the timeout scan within one round (GIVE_UPS, one count each),
+  and it is left unsynchronized (``spec/tx_side.rst``, section 3.11).
 - Priority in ``erb_txsend``: ACK, NAK, REPLY and RESYNC from ``erb_ackq``, then
   SYNC and SKIP from ``erb_retx``, then replays, then new DATA. Whole
   frames only.
