@@ -255,7 +255,9 @@ Table    Bits     Owner      Field
 TXFLOW   47:0     software   destination MAC of the flow's frames
 TXFLOW   63:48    unit       next sequence
 RXFLOW   15:0     unit       EXPECTED, the next sequence expected in order
-RXFLOW   16       unit       NAK_SENT, a NAK for EXPECTED has been scheduled
+RXFLOW   16       unit       NAK_SENT: with SYNCED = 1, a NAK for EXPECTED has
+                             been scheduled; with SYNCED = 0, a RESYNC has been
+                             scheduled (section 6.2)
 RXFLOW   17       unit       SYNCED, EXPECTED is valid; 0 after reset
 RXFLOW   47:18    unit       reserved, never written by the unit, 0 after reset
 RXFLOW   48       software   ENABLE, the flow's frames are accepted
