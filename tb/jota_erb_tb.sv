@@ -2618,6 +2618,7 @@ module jota_erb_tb;
     logic [15:0] next;
     logic [31:0] stat;
     logic [31:0] timeouts;
+    logic [31:0] give_ups;
     logic [63:0] entry;
     bench::use_flows(no_flows, '{84, 85, 86});
     p = 84;
@@ -2742,6 +2743,7 @@ module jota_erb_tb;
     while (tx_model[r].skips == 0)
       wait_core(8);
     set_tx_flow_enable(r, 0);
+    reg_read(REG_STAT + 4 * STAT_GIVE_UPS, give_ups);
     peer_rx[r].clear();
     far_reset_losses[r] = 1;
     peer_deaf[r] = 0;
@@ -2753,6 +2755,10 @@ module jota_erb_tb;
     if (tx_model[r].skips != skips)
       bench::fail($sformatf("resync: %0d more SKIP frames of the disabled flow %0d after the far end's RESYNC",
                      tx_model[r].skips - skips, r));
+    // a RESYNC that finds no descriptor counts nothing (review finding R3-6)
+    reg_read(REG_STAT + 4 * STAT_GIVE_UPS, stat);
+    if (stat != give_ups)
+      bench::fail($sformatf("resync: GIVE_UPS moved from %0d to %0d at a RESYNC of the disabled flow", give_ups, stat));
     idle_flow_check = 1;
   endtask
 
