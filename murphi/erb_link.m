@@ -25,6 +25,8 @@ const
   -- RESYNC_CANCEL 0 leaves an owed RESYNC standing after a SYNC
   -- RESET_CLEARS_LINK 1 loses every frame in flight at a receiver reset; 0
   -- keeps them, so frames sent before the reset arrive after it
+  -- FLOW_DISABLES: TX_FLOW_ENABLE clears that stay; RESYNC_CLEARS_SKIP 1 lets
+  -- a RESYNC remove a disabled flow's SKIP entry, 0 ignores the RESYNC
   SYNC_HOLDS_DATA    : 1;
   WINDOW_LIMIT       : 1;
   RESET_QUIET_TIME   : 1;
@@ -35,6 +37,8 @@ const
   RESYNC_DURING_SYNC : 0;
   RESYNC_CANCEL      : 1;
   RESET_CLEARS_LINK  : 0;
+  FLOW_DISABLES      : 0;
+  RESYNC_CLEARS_SKIP : 1;
   NORMAL_FORM        : 1;
 
 type
@@ -99,6 +103,8 @@ var
   allocate      : descriptor_index_t;
   sync_table    : array [flow_t] of sync_entry_t;
   sender_resets : 0..SENDER_RESETS;
+  tx_enabled    : array [flow_t] of boolean;
+  flow_disables : 0..FLOW_DISABLES;
 
   -- receiver
   expected      : array [flow_t] of sequence_t;
@@ -381,6 +387,14 @@ begin
   if sync_table[f].kind = SYNC_ENTRY & RESYNC_DURING_SYNC = 0 then
     return;
   endif;
+  -- a disabled flow is unsynchronized and has nothing tracked; the far end
+  -- never answers its SKIP, so the RESYNC removes the entry
+  if !tx_enabled[f] then
+    if RESYNC_CLEARS_SKIP = 1 & sync_table[f].kind = SKIP_ENTRY then
+      close_entry(f);
+    endif;
+    return;
+  endif;
   if RESYNC_GIVES_UP = 1 then
     for d : descriptor_index_t do
       if tracker[d].valid then
@@ -643,6 +657,10 @@ begin
   endfor;
   sender_resets := 0;
   receiver_resets := 0;
+  for f : flow_t do
+    tx_enabled[f] := true;
+  endfor;
+  flow_disables := 0;
   normalize();
 end;
 
@@ -654,7 +672,7 @@ ruleset f : flow_t do
   rule "send new data"
     packet_distance(delivered_upto[f], offered[f]) < PACKET_SPACE - 1
     & !tracker[allocate].valid & forward.count < FORWARD_DEPTH
-    & data_allowed(f) & !reply_pending()
+    & data_allowed(f) & !reply_pending() & tx_enabled[f]
   ==>
   begin
     tracker[allocate].valid := true;
@@ -842,6 +860,28 @@ ruleset f : flow_t do
   end;
 endruleset;
 
+-- A TX_FLOW_ENABLE clear that stays (review finding R3-1). The flow's
+-- descriptors are given up at the clear (O-1), its SYNC or SKIP entry
+-- stays, and it takes no new DATA.
+ruleset f : flow_t do
+rule "flow disable"
+  flow_disables < FLOW_DISABLES & tx_enabled[f]
+==>
+begin
+  flow_disables := flow_disables + 1;
+  tx_enabled[f] := false;
+  for d : descriptor_index_t do
+    if tracker[d].valid then
+      if tracker[d].flow = f then
+        lost[f][tracker[d].packet] := true;
+        retire(d);
+      endif;
+    endif;
+  endfor;
+  normalize();
+end;
+endruleset;
+
 rule "receiver reset"
   receiver_resets < RECEIVER_RESETS
 ==>
@@ -919,20 +959,29 @@ begin
            !tracked(f) & sync_table[f].kind = NO_ENTRY
            & forall p : packet_t do !outstanding(f, p) | lost[f][p] endforall
          endforall
-         & forall k : slot_index_t do !slot[k].valid endforall;
+         & forall k : slot_index_t do
+             !slot[k].valid | !tx_enabled[slot[k].flow]
+           endforall;
 end;
 
 -- Once the link is quiet, nothing else can repair the receiver's state, so
--- it must already agree with the sender.
+-- it must already agree with the sender. A flow left disabled is never
+-- resynchronized, and its slots ahead of a gap stay, since the model does
+-- not enable it again.
 invariant "quiet link leaves the receiver in step"
   (resolved() & forward.count = 0 & reverse.count = 0
    & forall f : flow_t do
        !ack_owed[f] & !nak_owed[f] & !reply_owed[f].valid & !resync_owed[f]
      endforall)
   -> forall f : flow_t do
-       confirmed[f] = next_sequence[f]
-       & (synchronized[f] -> expected[f] = next_sequence[f])
+       tx_enabled[f] -> (confirmed[f] = next_sequence[f]
+                         & (synchronized[f] -> expected[f] = next_sequence[f]))
      endforall;
+
+-- From every state a SKIP entry can still be closed (review finding R3-1).
+-- Only runs with a flow left disabled need the check.
+liveness "a SKIP entry can always close"
+  FLOW_DISABLES = 0 | forall f : flow_t do sync_table[f].kind != SKIP_ENTRY endforall;
 
 rule "quiescent"
   resolved() & forward.count = 0 & reverse.count = 0

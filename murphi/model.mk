@@ -10,8 +10,8 @@ MODEL_CFLAGS := -O2 -mcx16
 MODEL_LIMIT  := 300
 
 # Runs that must pass
-MODEL_PASS := link link_receiver_reset_unsynchronized link_resets rxpipe \
-              rxpipe_alternative
+MODEL_PASS := link link_receiver_reset_unsynchronized link_resets \
+              link_disabled_resync rxpipe rxpipe_alternative
 
 link_source := erb_link.m
 link_set    :=
@@ -24,6 +24,10 @@ link_receiver_reset_unsynchronized_set    := RECEIVER_RESETS=1 SENDER_RESETS=0
 link_resets_source := erb_link.m
 link_resets_set    := RECEIVER_RESETS=1 SENDER_RESETS=1
 
+# A reset of the receiving end with a transmit flow left disabled
+link_disabled_resync_source := erb_link.m
+link_disabled_resync_set    := RECEIVER_RESETS=1 SENDER_RESETS=0 FLOW_DISABLES=1
+
 rxpipe_source := erb_rxpipe.m
 rxpipe_set    :=
 
@@ -34,6 +38,7 @@ rxpipe_alternative_set    := DECISION_BYPASS=0 PENDING_UNTIL_WRITTEN=1 FREE_AT_S
 # property it breaks. A single thread keeps the trace the shortest.
 MODEL_FAIL := link_sync_retry link_window link_reset_reply link_skip_stale \
               link_receiver_reset link_receiver_reset_skip link_resync_keeps \
+              link_disabled_keeps_skip \
               rxpipe_stale_decision rxpipe_stale_slot
 
 link_sync_retry_source := erb_link.m
@@ -64,6 +69,12 @@ link_resync_keeps_source := erb_link.m
 link_resync_keeps_set    := RECEIVER_RESETS=1 SENDER_RESETS=0 RESYNC_GIVES_UP=0 NORMAL_FORM=0
 link_resync_keeps_expect := packet skipped without a give-up or reset
 
+link_disabled_keeps_skip_source := erb_link.m
+link_disabled_keeps_skip_set    := RECEIVER_RESETS=1 SENDER_RESETS=0 FLOW_DISABLES=1 RESYNC_CLEARS_SKIP=0
+link_disabled_keeps_skip_expect := a SKIP entry can always close
+# the liveness proof runs after the whole search, so four threads
+link_disabled_keeps_skip_threads := 4
+
 rxpipe_stale_decision_source := erb_rxpipe.m
 rxpipe_stale_decision_set    := DECISION_BYPASS=0 FREE_AT_SLOT_WRITE=1
 rxpipe_stale_decision_expect := packet published out of order
@@ -93,7 +104,7 @@ $(MODEL_BUILD)/%.pass.c: $(MODEL_BUILD)/%.m
 	$(RUMUR) --deadlock-detection stuck --threads 4 $< -o $@
 
 $(MODEL_BUILD)/%.fail.c: $(MODEL_BUILD)/%.m
-	$(RUMUR) --deadlock-detection stuck --threads 1 $< -o $@
+	$(RUMUR) --deadlock-detection stuck --threads $(or $($*_threads),1) $< -o $@
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
