@@ -184,13 +184,18 @@ and the software:
   flow for which it receives RESYNC (block specification, section 7.9).
 - After a reset of either end, the frames that the sender tracks for a
   flow when the RESYNC arrives are given up and counted in the sender's
-  GIVE_UPS, and at least the first packet of each flow that sends after
-  the reset is among them. No packet is delivered twice on ``rio_tx``.
-  The RapidIO logical layer recovers the lost requests by its response
-  time-out.
-- Software sets a TX_FLOW_ENABLE bit again only after the flow has
-  drained, shown by a commit to the flow entry's next sequence that
-  takes. With frames still in flight the new SYNC moves the far receiver
-  past them.
+  GIVE_UPS. When the sender tracks frames at the reset, the first packet
+  that it sends after the reset is among them; nothing is lost when the
+  flow's SYNC was open at the reset. GIVE_UPS can exceed the packets
+  lost by the packets delivered before the reset whose ACK was lost. No
+  packet is delivered twice on ``rio_tx``. The RapidIO logical layer
+  recovers the lost requests by its response time-out.
+- Clearing a TX_FLOW_ENABLE bit gives up the flow's frames in flight,
+  counted in GIVE_UPS. To stop a flow with as little loss as the link
+  allows, the RapidIO side stops sending on it, and software clears the
+  bit at least TRY_LIMIT x TIMEOUT ticks (16,000 core cycles, 133 µs,
+  at the reset values) after the flow's last packet. A frame still in
+  flight then, for example one whose replays were delayed by NAKs, is
+  given up and counted.
 - Software changes ETHERTYPE and SRC_MAC only with CONTROL.TX_ENABLE
   and RX_ENABLE clear.

@@ -24,9 +24,10 @@ link_receiver_reset_unsynchronized_set    := RECEIVER_RESETS=1 SENDER_RESETS=0
 link_resets_source := erb_link.m
 link_resets_set    := RECEIVER_RESETS=1 SENDER_RESETS=1
 
-# A reset of the receiving end with a transmit flow left disabled
+# A reset of the receiving end with a transmit flow left disabled; the
+# disable and enable is left to the other runs to keep the states down
 link_disabled_resync_source := erb_link.m
-link_disabled_resync_set    := RECEIVER_RESETS=1 SENDER_RESETS=0 FLOW_DISABLES=1
+link_disabled_resync_set    := RECEIVER_RESETS=1 SENDER_RESETS=0 FLOW_DISABLES=1 FLOW_TOGGLES=0
 
 rxpipe_source := erb_rxpipe.m
 rxpipe_set    :=
@@ -38,7 +39,7 @@ rxpipe_alternative_set    := DECISION_BYPASS=0 PENDING_UNTIL_WRITTEN=1 FREE_AT_S
 # property it breaks. A single thread keeps the trace the shortest.
 MODEL_FAIL := link_sync_retry link_window link_reset_reply link_skip_stale \
               link_receiver_reset link_receiver_reset_skip link_resync_keeps \
-              link_disabled_keeps_skip \
+              link_disabled_keeps_skip link_reenable_tracked \
               rxpipe_stale_decision rxpipe_stale_slot
 
 link_sync_retry_source := erb_link.m
@@ -70,10 +71,14 @@ link_resync_keeps_set    := RECEIVER_RESETS=1 SENDER_RESETS=0 RESYNC_GIVES_UP=0 
 link_resync_keeps_expect := packet skipped without a give-up or reset
 
 link_disabled_keeps_skip_source := erb_link.m
-link_disabled_keeps_skip_set    := RECEIVER_RESETS=1 SENDER_RESETS=0 FLOW_DISABLES=1 RESYNC_CLEARS_SKIP=0
+link_disabled_keeps_skip_set    := RECEIVER_RESETS=1 SENDER_RESETS=0 FLOW_DISABLES=1 FLOW_TOGGLES=0 RESYNC_CLEARS_SKIP=0
 link_disabled_keeps_skip_expect := a SKIP entry can always close
 # the liveness proof runs after the whole search, so four threads
 link_disabled_keeps_skip_threads := 4
+
+link_reenable_tracked_source := erb_link.m
+link_reenable_tracked_set    := REENABLE_GIVES_UP=0 SENDER_RESETS=0 NORMAL_FORM=0
+link_reenable_tracked_expect := packet skipped without a give-up or reset
 
 rxpipe_stale_decision_source := erb_rxpipe.m
 rxpipe_stale_decision_set    := DECISION_BYPASS=0 FREE_AT_SLOT_WRITE=1

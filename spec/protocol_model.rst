@@ -12,9 +12,11 @@ explicit-state search (rumur), and ``make model`` runs them outside CI.
 
 Seven rules of spec/units.rst sections 6.5 to 6.8 and of the
 architecture plan ("Units and pipeline") fail in the models as first
-written, and so does the first correction of one of them (section 4.8).
-Section 4 gives each with its counterexample and the rule that corrects
-it. The models run with the corrected rules and pass.
+written, and so do the first correction of one of them (section 4.8),
+the re-enable of a transmit flow of design review item O-1 (section
+4.9) and the RESYNC of a flow left disabled (section 4.10). Section 4
+gives each with its counterexample and the rule that corrects it. The
+models run with the corrected rules and pass.
 
 1. Properties
 =============
@@ -41,6 +43,8 @@ assertion stops the run with the shortest trace found.
   sequence and the sender's confirmed sequence equal the sender's next
   sequence. A state that breaks this cannot be repaired by any later
   frame, so the check stands in for liveness (section 3).
+- Liveness, in runs with a flow left disabled. From every reachable
+  state a state in which no flow has a SKIP entry can be reached.
 
 2. Models and sizes
 ===================
@@ -50,35 +54,43 @@ descriptors or slots contend, sequence numbers wrap, and a stale frame
 can sit behind a newer one on the link.
 
 The following table gives each passing run of ``make model`` on this
-machine, and three runs by hand of rules not built (4 threads for every
-passing run, rumur 2025.02.02). The figures come from one ``make model``
-run and one by-hand run of the three others after the RESYNC rule
-(section 4.8) was added.
+machine, and runs by hand of rules not built (4 threads for every
+passing run, rumur 2025.02.02). The figures of the ``make model`` runs
+come from one ``make model`` run after the disable and enable of O-1
+and the flow left disabled were added, on a loaded machine; the runs by
+hand are from before.
 
 ==================================  ==========================================  ===========  ========
 Run                                 Size                                        States       Time
 ==================================  ==========================================  ===========  ========
-link                                sequences mod 8 (half window 4), 1 flow,    786,816      15 s
+link                                sequences mod 8 (half window 4), 1 flow,    2,010,853    43 s
                                     2 descriptors, 2 slots, try limit 1, link
                                     depth 2 forward and 1 back, 1 sender
-                                    reset, new DATA held while a SKIP is open
-link_receiver_reset_unsynchronized  as link, 1 receiver reset and no sender     1,112,461    13 s
+                                    reset, 1 disable and enable of the flow,
+                                    new DATA held while a SKIP is open
+link_receiver_reset_unsynchronized  as link, 1 receiver reset and no sender     2,747,731    41 s
                                     reset, frames in flight kept at the reset
-link_resets                         as link, 1 sender and 1 receiver reset      2,229,645    46 s
-link, confirmed sequence            as link, with the confirmed sequence per    5,560,744    131 s
+link_resets                         as link, 1 sender and 1 receiver reset      5,506,243    126 s
+link_disabled_resync                as link_receiver_reset_unsynchronized,      2,000,334    89 s
+                                    with 1 disable of the flow that stays in
+                                    place of the disable and enable
+link, confirmed sequence            as link, with the confirmed sequence per    12,197,429   320 s
                                     flow of section 4.2 (``WINDOW_LIMIT`` =
-                                    2, by hand)
+                                    2, by hand; 5,560,744 states in 129 s
+                                    without the disable and enable)
 RESYNC not cancelled                as link_receiver_reset_unsynchronized,      1,807,121    27 s
                                     RESYNC still owed after the SYNC
-                                    (``RESYNC_CANCEL`` = 0, by hand)
+                                    (``RESYNC_CANCEL`` = 0, by hand, without
+                                    the disable and enable)
 RESYNC during SYNC                  as link_receiver_reset_unsynchronized,      1,122,305    15 s
                                     RESYNC also taken while a SYNC is open
-                                    (``RESYNC_DURING_SYNC`` = 1, by hand)
-rxpipe                              sequences mod 4 (half window 2), 2          994,455      9 s
+                                    (``RESYNC_DURING_SYNC`` = 1, by hand,
+                                    without the disable and enable)
+rxpipe                              sequences mod 4 (half window 2), 2          994,455      11 s
                                     flows, 2 slots, frames of 1 or 2 payload
                                     words, frame errors, RapidIO FIFO
                                     back-pressure
-rxpipe_alternative                  as rxpipe, alternative fix (section 4.7)    1,207,047    12 s
+rxpipe_alternative                  as rxpipe, alternative fix (section 4.7)    1,207,047    13 s
 ==================================  ==========================================  ===========  ========
 
 A run by hand sets its constants on the make command line, for example
@@ -106,6 +118,13 @@ most one RESYNC, and the sender takes a RESYNC by giving up its
 descriptors and opening a SYNC entry with its next sequence at once. In
 the block the SYNC entry waits for the flow's next commit, which only
 delays the same frames.
+A disable and enable of the flow gives up its descriptors and opens a
+SYNC entry with the flow's next sequence, with no quiet time, so frames
+and answers from before it stay on the link. The model opens that entry
+at once, because no DATA of the flow is sent between the clear and the
+commit that opens it in the RTL. A disable that stays
+(``FLOW_DISABLES``) gives up the descriptors and leaves the flow's entry
+and no new DATA; a RESYNC of such a flow removes its SKIP entry.
 
 A frame of a type that the receiving side never takes (an ACK at the
 receiver, DATA at the sender) is an error. ACK, NAK and REPLY that match
@@ -151,8 +170,18 @@ last two sequences.
   limit of RESYNC (once for DATA, once per SKIP) is modelled, but the
   SYNC table's limit of 8 entries is not, because the model has one
   flow.
-- Not modelled: header checks, flow enable and the commit rule of the
-  flow tables, the acknowledgment threshold and holdoff (an ACK can be
+- The disable and enable is one atomic step. The RTL gives the
+  descriptors up over one scan round and may send a replay or finish a
+  frame in that time. Such a frame reaches the link before the SYNC,
+  like a frame sent just before the step, which the model covers. The
+  same holds for the give-up at a RESYNC, in which the RTL sends no
+  frame of the flow from the next cycle but one already being read.
+- A flow left disabled is never enabled again in the model, so its
+  receiver is left out of the quiet-link property and its slots out of
+  the quiescent state. Its SKIP entry is checked by a liveness property
+  instead (section 4.10).
+- Not modelled: header checks, CONTROL.TX_ENABLE, the receive ENABLE bit
+  and the commit rule of the flow tables, the acknowledgment threshold and holdoff (an ACK can be
   sent at any time), the slot-full drop in erb_rxpipe.m, SKIP frames
   and SYNC in erb_rxpipe.m, the transmit side's window memory, the
   cut-through abort on a full Ethernet receive FIFO, and register
@@ -380,6 +409,49 @@ block.
 Two decisions of the rule only save frames. A RESYNC taken while a SYNC
 is open, and a RESYNC left owed after the SYNC, cost frames but deliver
 none twice: both variants pass (section 2, by hand).
+
+4.9 A SYNC after a re-enable passes frames still tracked
+--------------------------------------------------------
+
+Rule as first written (design review, O-1): a flow whose TX_FLOW_ENABLE
+bit is cleared and set again opens a SYNC with its next sequence, and
+its descriptors in flight stay tracked behind the SYNC.
+[link_reenable_tracked]
+
+Counterexample (sequences mod 8): DATA 0 is sent and lost. The flow is
+disabled and enabled, and SYNC(1) is sent. The receiver takes SYNC(1)
+and expects 1, answers, and DATA 1 is delivered. Packet 0 is skipped,
+though it was neither given up nor lost to a reset. At full size its
+descriptor is then retired by an ACK or given up much later, and until
+then it holds the shared descriptor ring.
+
+Rule: clearing the bit gives up the flow's descriptors (counted lost),
+and the SYNC opens only when none is left (spec/jota_erb.rst, section
+7.4). With this rule ``link`` passes, with the stale REPLY, ACK and NAK
+from before the disable left on the link.
+
+4.10 A disabled flow's SKIP entry never closes after a reset of the far end
+---------------------------------------------------------------------------
+
+Rule as first written (O-2, section 4.8): a RESYNC of an unsynchronized
+flow is ignored. [link_disabled_keeps_skip]
+
+Counterexample (design review R3-1): DATA is given up and the flow gets a
+SKIP entry. The flow is disabled, which gives up its other descriptors
+and leaves the entry. The receiver resets, drops the next SKIP copy and
+sends RESYNC, which the sender ignores because the disabled flow is
+unsynchronized. From then on every SKIP copy draws another RESYNC and
+nothing closes the entry, which breaks the liveness property "a SKIP
+entry can always close". In the block eight such entries fill the SYNC
+table, and every commit or give-up that needs an entry waits.
+
+Rule (block specification section 7.9.5): a RESYNC of a flow with no
+open SYNC entry removes the flow's SKIP entry, also while the flow is
+disabled. It gives up descriptors and clears the synced state only of a
+synchronized flow, as before. The far end, unsynchronized, can never take
+that SKIP, and the flow's next SYNC after it is enabled again moves the
+far end past the frames given up. With this rule run
+``link_disabled_resync`` passes.
 
 5. Decisions taken in the models
 ================================
