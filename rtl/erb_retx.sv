@@ -27,7 +27,7 @@ module erb_retx #(
   input  logic [6:0]    commit_words,
   input  logic [1:0]    commit_tail,
 
-  // ACK, NAK and REPLY from erb_rxparse
+  // ACK, NAK, REPLY and RESYNC from erb_rxparse
   input  logic          rx_ctl_valid,
   input  logic [2:0]    rx_ctl_type,
   input  logic [7:0]    rx_ctl_flow,
@@ -85,6 +85,7 @@ module erb_retx #(
   localparam logic [2:0]  TYPE_ACK       = 3'd1;
   localparam logic [2:0]  TYPE_NAK       = 3'd2;
   localparam logic [2:0]  TYPE_REPLY     = 3'd5;
+  localparam logic [2:0]  TYPE_RESYNC    = 3'd6;
 
   typedef enum logic [2:0] {
     GIVEUP_IDLE,
@@ -149,7 +150,7 @@ module erb_retx #(
   // --------------------------------------------------------------------------
 
   // For one SYNC resend period after reset no SYNC is sent and every ACK,
-  // NAK and REPLY is dropped, so that an answer to a frame sent before the
+  // NAK, REPLY and RESYNC is dropped, so that an answer to a frame sent before the
   // reset cannot close or retire anything sent after it.
   logic       quiet;
   logic       quiet_load;
@@ -210,12 +211,15 @@ module erb_retx #(
   logic [15:0]               resync_next [RESYNC_ENTRIES];
   logic [255:0]              synced;
 
-  // ACK, NAK and REPLY event stage
+  // ACK, NAK, REPLY and RESYNC event stage
   logic        event_valid;
   logic [2:0]  event_type;
   logic [7:0]  event_flow;
   logic [15:0] event_seq;
   logic        event_blocked;
+  logic        event_synced;
+  logic        resync_seen;
+  logic        resync_seen_q;
 
   // offers to erb_txsend
   logic        offer_valid;
@@ -237,6 +241,8 @@ module erb_retx #(
   logic [15:0]        giveup_lost;
   logic               giveup_refresh;
   logic [2:0]         giveup_entry;
+  logic               giveup_write;
+  logic               giveup_table_write;
   logic               read_owner_1;
   logic               read_owner_2;
 
@@ -373,7 +379,9 @@ module erb_retx #(
     end
   end
 
-  assign commit_ready = (giveup_state == GIVEUP_IDLE) & commit_allowed;
+  // The commit checks above are registered, so they see a synced bit that a
+  // RESYNC clears only two cycles later; no commit is taken meanwhile.
+  assign commit_ready = (giveup_state == GIVEUP_IDLE) & commit_allowed & ~resync_seen & ~resync_seen_q;
   assign commit_fire = commit_valid & commit_ready;
   assign commit_needs_sync = commit_fire & ~commit_synced;
 
@@ -390,12 +398,43 @@ module erb_retx #(
       event_flow <= '0;
       event_seq <= '0;
       event_blocked <= 1'b0;
+      event_synced <= 1'b0;
     end else begin
       event_valid <= rx_ctl_valid & ~quiet;
       event_type <= rx_ctl_type;
       event_flow <= rx_ctl_flow;
       event_seq <= rx_ctl_seq;
       event_blocked <= |rx_entry_block;
+      event_synced <= synced[rx_ctl_flow];
+    end
+  end
+
+  // RESYNC: the far end lost its receive state. Without an open SYNC the
+  // flow's SKIP entry is removed, since the far end never answers it, even
+  // for a disabled flow. A synced flow also gives up every descriptor and
+  // becomes unsynced, so that its next commit opens a SYNC. event_synced is
+  // a cycle old: a SYNC opened since then is caught by the open-entry
+  // check, and a flow that lost its synced bit since then is given up
+  // again, harmlessly.
+  logic [RESYNC_ENTRIES-1:0] event_sync_open;
+  logic                      resync_skip_clear;
+  logic                      event_resync;
+
+  always_comb begin
+    for (int k = 0; k < RESYNC_ENTRIES; k++) begin
+      event_sync_open[k] = resync_valid[k] & ~resync_skip[k] & (resync_flow[k] == event_flow);
+    end
+  end
+
+  assign resync_seen = event_valid & (event_type == TYPE_RESYNC);
+  assign resync_skip_clear = resync_seen & ~(|event_sync_open);
+  assign event_resync = resync_skip_clear & event_synced;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      resync_seen_q <= 1'b0;
+    end else begin
+      resync_seen_q <= resync_seen;
     end
   end
 
@@ -437,7 +476,7 @@ module erb_retx #(
 
   always_comb begin
     for (int i = 0; i < N_TRACK; i++) begin
-      event_candidate[i] = desc_valid[i] & (desc_tries[i] != 4'd0) & (desc_flow[i] == event_flow);
+      event_candidate[i] = desc_valid[i] & (desc_tries[i] != 4'd0) & ~desc_sync_held[i] & (desc_flow[i] == event_flow);
       event_tracked[i] = desc_valid[i] & (desc_flow[i] == event_flow);
       ack_distance[i] = event_seq - desc_seq[i];
       event_exact[i] = event_tracked[i] & (ack_distance[i] == 16'd0);
@@ -545,7 +584,7 @@ module erb_retx #(
     if (!core_rst_n) begin
       scan_unsynced <= 1'b0;
     end else begin
-      scan_unsynced <= ~synced[ahead_flow] & ~(commit_fire & (desc_head == scan_ahead));
+      scan_unsynced <= (~synced[ahead_flow] | (event_resync & (ahead_flow == event_flow))) & ~(commit_fire & (desc_head == scan_ahead));
     end
   end
 
@@ -555,18 +594,21 @@ module erb_retx #(
   logic       scan_timeout;
   logic       scan_giveup;
   logic       scan_drop;
+  logic       scan_dropping;
 
   assign try_limit = (cfg_try_limit == 4'd0) ? 4'd1 : cfg_try_limit;
   assign giveup_start_flow = scan_flow;
+  assign scan_dropping = scan_unsynced | (event_resync & (scan_flow == event_flow));
   assign scan_expired = scan_desc_valid & scan_desc_expired;
-  assign scan_giveup = scan_expired & (scan_tries >= try_limit) & ~scan_unsynced;
-  assign scan_timeout = scan_expired & ~scan_giveup & ~scan_unsynced & (giveup_state == GIVEUP_IDLE);
+  assign scan_giveup = scan_expired & (scan_tries >= try_limit) & ~scan_dropping;
+  assign scan_timeout = scan_expired & ~scan_giveup & ~scan_dropping & (giveup_state == GIVEUP_IDLE);
 
   // A descriptor of a flow that is not synced belongs to a flow whose
-  // TX_FLOW_ENABLE bit was cleared since its commit. It is given up without
-  // a SKIP, because the flow's next commit opens a SYNC with the next
-  // sequence, which only waits for the flow's descriptors to be gone.
-  assign scan_drop = scan_desc_valid & scan_unsynced & (giveup_state == GIVEUP_IDLE);
+  // TX_FLOW_ENABLE bit was cleared, or that took a RESYNC, since its commit.
+  // It is given up without a SKIP, because the flow's next commit opens a
+  // SYNC with the next sequence, which only waits for the flow's
+  // descriptors to be gone. The scan gives them all up within one round.
+  assign scan_drop = scan_desc_valid & scan_dropping & (giveup_state == GIVEUP_IDLE);
 
   // A give-up needs a SYNC table entry for its SKIP. It is not started in a
   // commit cycle, because the commit may take the last free entry.
@@ -756,8 +798,14 @@ module erb_retx #(
             desc_held[i] <= 1'b0;
             desc_sync_held[i] <= 1'b0;
           end
-          if (giveup_write & ~giveup_refresh & giveup_match[i]) begin
+          if (giveup_table_write & giveup_match[i]) begin
             desc_held[i] <= 1'b1;
+          end
+          // after a RESYNC nothing of the flow is sent again, and ACK and
+          // NAK no longer touch it, so the scan gives each one up
+          if (event_resync & event_tracked[i]) begin
+            desc_held[i] <= 1'b1;
+            desc_sync_held[i] <= 1'b1;
           end
         end
 
@@ -892,7 +940,6 @@ module erb_retx #(
   // --------------------------------------------------------------------------
 
   logic                      sync_take;
-  logic                      giveup_write;
   logic [2:0]                giveup_slot;
   logic [RESYNC_ENTRIES-1:0] sync_ready_vector;
   logic [15:0]               giveup_beyond;
@@ -906,6 +953,11 @@ module erb_retx #(
   assign sync_seq = resync_seq[sync_offer_index];
 
   assign giveup_write = giveup_state == GIVEUP_WRITE;
+
+  // A give-up's SKIP is written only while its flow is synced. A flow that
+  // was disabled or took a RESYNC during the search gets no SKIP, since its
+  // next commit opens a SYNC.
+  assign giveup_table_write = giveup_write & ~giveup_refresh & synced[giveup_flow] & ~(resync_skip_clear & (event_flow == giveup_flow));
   assign giveup_slot = (|giveup_entry_hit) ? first_resync(giveup_entry_hit) : resync_free_index;
   assign giveup_beyond = giveup_lost + 16'd1;
 
@@ -980,7 +1032,7 @@ module erb_retx #(
 
         // SKIP after a give-up; an open entry of the flow takes the new
         // sequence, and a SKIP entry keeps the highest sequence given up
-        if (giveup_write & ~giveup_refresh & (giveup_slot == 3'(k))) begin
+        if (giveup_table_write & (giveup_slot == 3'(k))) begin
           resync_valid[k] <= 1'b1;
           resync_pending[k] <= 1'b1;
           resync_stale[k] <= 1'b0;
@@ -1000,6 +1052,11 @@ module erb_retx #(
           resync_seq[k] <= giveup_seq;
           resync_stale[k] <= 1'b0;
         end
+
+        // a RESYNC removes the flow's SKIP entry
+        if (resync_skip_clear & (resync_flow[k] == event_flow)) begin
+          resync_valid[k] <= 1'b0;
+        end
       end
     end
   end
@@ -1013,13 +1070,22 @@ module erb_retx #(
   end
 
   // synced flows; a disabled flow loses its state, so it syncs again when
-  // enabled. A give-up leaves the flow synced, because its SKIP must not
-  // turn into a SYNC with a newer sequence.
+  // enabled, and so does a flow that takes a RESYNC. A give-up leaves the
+  // flow synced, because its SKIP must not turn into a SYNC with a newer
+  // sequence.
+  logic [255:0] synced_clear;
+
+  always_comb begin
+    for (int f = 0; f < 256; f++) begin
+      synced_clear[f] = event_resync & (event_flow == 8'(f));
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       synced <= '0;
     end else begin
-      synced <= (synced | synced_set) & cfg_tx_flow_enable;
+      synced <= (synced | synced_set) & cfg_tx_flow_enable & ~synced_clear;
     end
   end
 
