@@ -859,6 +859,48 @@ module tb_tx #(
         if (stat_count[14] != 6) fail($sformatf("%0d frames given up, 6 in flight at the disable", stat_count[14]));
         if (skip_frames != 0) fail("a SKIP for frames given up by the disable");
       end
+      "resync": begin
+        // The far ends of flows 9 and 10 deliver three and two frames, lose
+        // their ACKs and reset. Their RESYNCs, 15 cycles apart, give all
+        // five up within a scan round (GIVE_UPS, IRQ bit 0, no TIMEOUTS, no
+        // replay), the next packet of flow 9 opens a SYNC with the next
+        // sequence, and a RESYNC while that SYNC is open, or of a flow that
+        // never sent, changes nothing.
+        longint start;
+        cfg_timeout = 8'd200;
+        queue_packet(9, 64);
+        queue_packet(10, 64);
+        wait_idle(100000);
+        acks_lost = 1'b1;
+        for (int p = 0; p < 3; p++) begin
+          queue_packet(9, 64);
+        end
+        queue_packet(10, 64);
+        queue_packet(10, 64);
+        for (int c = 0; c < 20000 && data_frames < 7; c++) @(posedge core_clk);
+        repeat (10) @(posedge core_clk);
+        acks_lost = 1'b0;
+        send_event(6, 9, 0);
+        repeat (15) @(posedge core_clk);
+        send_event(6, 10, 0);
+        send_event(6, 11, 0);
+        start = cycle;
+        for (int c = 0; c < 1000 && stat_count[14] < 5; c++) @(posedge core_clk);
+        if (stat_count[14] != 5) fail($sformatf("%0d frames given up at the RESYNCs, 5 tracked", stat_count[14]));
+        if (cycle - start > longint'(ack_delay + 4 + 2 * N_TRACK)) fail($sformatf("give-ups took %0d cycles", cycle - start));
+        if (irq_count[0] != 5) fail($sformatf("irq_event[0] %0d times, 5 give-ups", irq_count[0]));
+        ack_delay = 600;
+        queue_packet(9, 64);
+        for (int c = 0; c < 20000 && sync_frames < 2; c++) @(posedge core_clk);
+        repeat (40) @(posedge core_clk);
+        event_queue.push_front('{cycle, 6, 9, 0});
+        ack_delay = 30;
+        wait_idle(200000);
+        if (sync_frames < 2) fail("no SYNC after the RESYNC");
+        if (stat_count[14] != 5) fail($sformatf("%0d give-ups, the RESYNC during the SYNC gave up more", stat_count[14]));
+        if (stat_count[3] != 0 || stat_count[2] != 0) fail($sformatf("%0d timeouts and %0d replays", stat_count[3], stat_count[2]));
+        if (delivered != 8 || skip_frames != 0) fail($sformatf("%0d delivered and %0d SKIP frames, 8 and 0 expected", delivered, skip_frames));
+      end
       "reset": begin
         // reset after traffic; answers to frames from before the reset
         // arrive in the quiet time and must be dropped
