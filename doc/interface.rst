@@ -342,6 +342,10 @@ n    Name             Counts
 17   FRAME_ERRORS     frames ending with ``eth_rx_tuser`` = 1
 ===  ===============  ===============================================================
 
+No counter counts RESYNC frames, sent or received. A RESYNC that arrives
+in the quiet time after reset is dropped without a count, and one that
+gives up frames shows only in GIVE_UPS.
+
 5. Reset and start-up
 =====================
 

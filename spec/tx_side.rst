@@ -294,10 +294,10 @@ An event from ``erb_rxparse`` is registered first, together with a flag
 that the flow has an open SYNC entry. In the next cycle one stage of
 logic, fed only from registers, compares it with every descriptor:
 
-- ACK (f, a): every valid, sent descriptor of flow f with
-  (a - seq) mod 2^16 < 2^15 is retired.
-- NAK (f, s): the valid, sent descriptor of flow f with sequence s gets
-  a replay request, and its timer stops.
+- ACK (f, a): every valid, sent descriptor of flow f without
+  ``sync_held`` with (a - seq) mod 2^16 < 2^15 is retired.
+- NAK (f, s): the valid, sent descriptor of flow f without ``sync_held``
+  with sequence s gets a replay request, and its timer stops.
 - REPLY (f, s) to a SYNC: the SYNC entry of flow f with sequence s is
   closed.
 - REPLY (f, s) to a SKIP: the SKIP entry of flow f with sequence s is
@@ -330,8 +330,8 @@ round. Without NAKs a descriptor is therefore sent ``cfg_try_limit``
 times before it is given up.
 
 The scan also gives up every valid descriptor of a flow that is not
-synced, that is of a flow whose ``cfg_tx_flow_enable`` bit was cleared
-since the commit. Such a descriptor is retired when the scan visits it
+synced, that is of a flow whose ``cfg_tx_flow_enable`` bit was cleared,
+or that took a RESYNC (section 3.11), since the commit. Such a descriptor is retired when the scan visits it
 and no give-up or refresh is in progress, counted in GIVE_UPS and
 ``irq_event[0]`` (not in TIMEOUTS), and gets no SKIP and no table
 access. Expiry and try count do not matter. The synced bit of the
@@ -430,44 +430,60 @@ core cycles, 26.7 us.
 A RESYNC (f) is sent by the far end while its receive flow f is
 unsynchronized, after a reset of that end (block specification, section
 7.9). The tracker answers it by giving up the flow's frames and making
-the flow unsynchronized, so that the flow's next commit opens a SYNC
-with its sequence (section 3.4).
+the flow unsynced, so that the flow's next commit opens a SYNC with its
+sequence (section 3.4). The give-up is that of a flow whose enable bit
+was cleared (section 3.6).
 
-The event stage takes RESYNC (f) as follows:
+The flow's synced bit is registered beside the event. The event stage
+then takes RESYNC (f) as follows:
 
-- It is ignored if flow f is not synced or has an open SYNC entry.
-  Nothing of such a flow is on the link ahead of its SYNC.
-- Otherwise every valid descriptor of flow f, sent or unsent, is retired
-  in the event stage. A descriptor with ``sending`` above 0 finishes its
-  read as after an ACK, and its window space is freed after
-  ``frame_done``. The flow's SKIP entry, if any, is cleared, and its
-  synced bit is cleared.
+- It is dropped in the quiet time (section 3.10), and ignored if flow f
+  has an open SYNC entry in the event cycle.
+- Otherwise the flow's SKIP entry, if any, is cleared, whether the flow
+  is synced or not. A disabled flow's SKIP entry would otherwise never
+  close, because the unsynchronized far end answers each copy with
+  another RESYNC.
+- If the flow is synced, its synced bit is cleared, and every valid
+  descriptor of the flow gets ``held`` and ``sync_held``. From the next
+  cycle no frame of the flow is offered, new or replayed, and ACK and
+  NAK no longer match the descriptors, since a candidate must not have
+  ``sync_held``. A descriptor with ``sending`` above 0 finishes its
+  read. The RESYNC is forwarded to the scan's flag of the descriptor it
+  visits and of the one it visits next (``scan_unsynced``), so the scan
+  round that starts in the event cycle gives up every descriptor of the
+  flow (section 3.6; the round is longer only while a give-up or SKIP
+  refresh runs). GIVE_UPS and ``irq_event[0]`` count each one, and
+  TIMEOUTS none. A RESYNC that finds no descriptor counts nothing.
 
-GIVE_UPS counts every descriptor retired by the RESYNC. ``stat_event``
-is one pulse per cycle, so the tracker loads the number retired (at most
-``N_TRACK``) into a backlog and pulses ``stat_event[14]`` once a cycle
-until it is empty. ``irq_event[0]`` pulses once. TIMEOUTS does not
-count. The backlog drains in at most ``N_TRACK`` cycles, and a give-up
-in that time adds its own pulse to it.
+The registered synced bit is one cycle old. A SYNC opened since then is
+caught by the open-entry check of the event cycle. A flow whose bit was
+cleared since then, by a disable or by a RESYNC in the cycle before, is
+given up again, which changes nothing.
 
 Three orderings must hold:
 
-- ``commit_ready`` is low from the cycle the RESYNC event is registered
-  until the synced bit is clear, so a commit of flow f after the RESYNC
-  sees the flow unsynced and opens a SYNC. A commit that took effect
-  before is retired with the other descriptors. Otherwise a descriptor
-  older than the new SYNC would be sent after it, dropped as behind, and
-  retired by the ACK undelivered and uncounted.
-- A give-up or SKIP refresh of flow f in progress when the RESYNC takes
-  effect ends without writing the SYNC table, because the flow has
-  nothing left to skip. A give-up of another flow is not affected.
+- ``commit_ready`` is low in the event cycle of any RESYNC and in the
+  cycle after it, while the registered commit checks still see the old
+  synced bit. A later commit of flow f sees the flow unsynced, waits
+  until the scan has given up the flow's descriptors, and opens the
+  SYNC. A commit that took effect before is given up with the other
+  descriptors.
+- A give-up writes its SKIP entry, and sets ``held``, only if its flow is
+  synced in the write cycle and takes no RESYNC in that cycle. A
+  give-up of flow f in progress when the RESYNC takes effect, or of a
+  flow disabled during the search, ends without a table write. A SKIP
+  refresh still writes its entry's sequence, which does nothing to a
+  cleared entry. A give-up of another flow is not affected.
 - A RESYNC and an ACK, NAK or REPLY of flow f reach the event stage in
-  arrival order, one a cycle. An ACK after a RESYNC finds no descriptor
-  of the flow, and a REPLY finds no entry, so both change nothing.
+  arrival order, one a cycle. An ACK or NAK after a RESYNC matches no
+  held descriptor, and a REPLY finds no entry, so neither changes
+  anything.
 
 Clearing the flow's ``cfg_tx_flow_enable`` bit gives up the flow's frames
 in the same way (design review item O-1), except that the bit stays
-clear and the flow stays unsynced until it is set again.
+clear and the flow stays unsynced until it is set again, that its
+descriptors are not held, and that its SKIP entry stays until a REPLY
+closes it, a RESYNC clears it or the next SYNC commit replaces it.
 
 4. Transmit arbiter and frame reader (erb_txsend)
 =================================================
@@ -587,8 +603,10 @@ sequence window          new DATA of a flow waits while its SKIP is open, so
                          receiver's expected sequence
 reset                    no SYNC and no ACK, NAK, REPLY or RESYNC for one
                          SYNC resend period
-RESYNC of a synced flow  every descriptor of the flow given up, its SKIP
+RESYNC of a synced flow  every descriptor of the flow held at once and
+                         given up by the scan within one round, its SKIP
                          entry cleared, the flow unsynced (section 3.11)
+RESYNC, flow unsynced    its SKIP entry cleared, nothing given up
 =======================  ====================================================
 
 6. Decisions
@@ -640,9 +658,15 @@ RESYNC of a synced flow  every descriptor of the flow given up, its SKIP
   for the scan instead, so the rule holds for a disable of one cycle.
   Before this rule the flow's old descriptors stayed tracked behind the
   new SYNC, which moved the receiver past them. Since then a sent
-  descriptor never meets an open SYNC, so ``sync_held`` is set only on
-  unsent descriptors, which also have ``held``. The replay gate on
-  ``sync_held`` stays as the guard of the SYNC rule.
+  descriptor never meets an open SYNC, so ``sync_held`` is set on
+  unsent descriptors, which also have ``held``, and at a RESYNC on
+  every descriptor of the flow until the scan gives it up. The replay
+  gate on ``sync_held`` stays as the guard of the SYNC rule.
+- A RESYNC gives up the flow's descriptors through the same scan, so a
+  flow that is unsynced with valid descriptors has one give-up path,
+  whether a disable or a RESYNC made it so (design review R3-2). Unlike
+  a disable, a RESYNC holds the descriptors at once, so none is sent
+  after it and no ACK or NAK retires one that the scan would count.
 - The forwarding of the written-back sequence to the next packet of the
   same flow is done by request order on p0 (write-back granted before
   the next lookup) and the flow table's read after write.
@@ -689,7 +713,7 @@ taken for sending after its give-up, and that the packets delivered plus
 those skipped by SYNC or SKIP equal the packets accepted, with the
 skipped ones plus the given-up ones that were delivered before their
 give-up equal to GIVE_UPS. The tests below cover the rules
-of sections 3.5 to 3.10, and each fails on the tracker without them.
+of sections 3.5 to 3.11, and each fails on the tracker without them.
 
 ============  ==============================================================
 Test          Case
@@ -704,6 +728,12 @@ disable       a flow is disabled for two cycles with six frames in flight
               (one lost, two held by the receiver, two taken by the
               arbiter and one unsent); all six are given up with no SKIP,
               the SYNC moves the receiver past them, and the flow resumes
+resync        the far ends of two flows deliver three and two frames, lose
+              their ACKs and reset; their RESYNCs 15 cycles apart give all
+              five up within a scan round (GIVE_UPS and ``irq_event[0]``
+              5, no TIMEOUTS, no replay), the next packet opens a SYNC
+              with the next sequence, and a RESYNC during that SYNC, or
+              of a flow that never sent, changes nothing
 reset         reset after traffic, with REPLY, ACK and NAK events from
               before the reset arriving in the quiet time
 naktries      three NAKs for a frame lost on every copy
