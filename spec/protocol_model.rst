@@ -68,10 +68,10 @@ link                                sequences mod 8 (half window 4), 1 flow,    
                                     depth 2 forward and 1 back, 1 sender
                                     reset, 1 disable and enable of the flow,
                                     new DATA held while a SKIP is open
-link_receiver_reset_unsynchronized  as link, 1 receiver reset and no sender     2,747,731    41 s
+link_receiver_reset_unsynchronized  as link, 1 receiver reset and no sender     2,747,731    40 s
                                     reset, frames in flight kept at the reset
-link_resets                         as link, 1 sender and 1 receiver reset      5,506,243    126 s
-link_disabled_resync                as link_receiver_reset_unsynchronized,      2,000,334    89 s
+link_resets                         as link, 1 sender and 1 receiver reset      5,506,243    130 s
+link_disabled_resync                as link_receiver_reset_unsynchronized,      2,000,334    88 s
                                     with 1 disable of the flow that stays in
                                     place of the disable and enable
 link, confirmed sequence            as link, with the confirmed sequence per    12,197,429   320 s
