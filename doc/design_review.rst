@@ -13,7 +13,9 @@ R2-5 from the second review of the fixed architecture. L-1 comes from
 the review of the unit specifications against the architecture, and
 M-1 to M-7 are the protocol model's findings F1 to F7
 (spec/protocol_model.rst, section 4). O-1 to O-4 are points found
-after the reviews, each with its state in the table.
+after the reviews, each with its state in the table. R3-1 to R3-6 come
+from the review of the O-2 change (specification 7.9) against the
+specification and the O-1 rule.
 
 Bench runs are named as the sign-off command names them
 (``test=NAME``), unit tests by bench and test name, and model runs as
@@ -245,10 +247,11 @@ specification. The states are:
        undelivered.
      - high
      - Every receive flow is unsynchronized after reset (SYNCED, bit
-       17). It drops DATA unacknowledged (DUPLICATES) and takes a SKIP as
-       a SYNC (specification 7.6).
+       17). It drops DATA unacknowledged (DUPLICATES) and takes only a
+       SYNC, which it asks the far sender for with RESYNC (specification
+       7.6 and 7.9). A SKIP is no longer taken as a SYNC (O-2).
      - unit test tests/unit/rx reset_unsynchronized, model run
-       link_receiver_reset (counterexample)
+       link_receiver_reset (counterexample), test=peer (its resync part)
      - fixed
    * - M-6
      - F6. The parser decides on an expected sequence that a release has
@@ -292,12 +295,16 @@ specification. The states are:
      - medium
      - An unsynchronized receive flow takes only a SYNC. It drops DATA
        and SKIP and asks for a SYNC with a RESYNC frame (type 6). The
-       sender gives up every frame of the flow, counted in GIVE_UPS, and
-       sends SYNC with its next sequence (specification 7.9). Not yet
-       built in the RTL.
-     - model run link_receiver_reset_unsynchronized (fails the
-       at-most-once check)
-     - open
+       sender holds every frame of the flow at once, the timeout scan
+       gives each up within one round, counted in GIVE_UPS, the SKIP
+       entry is removed, and the flow's next commit opens a SYNC with
+       its next sequence (specification 7.9).
+     - test=peer (its resync part, also alone as test=resync; passed in
+       run so_bench, fails on the earlier RTL), unit tests tests/unit/rx
+       reset_unsynchronized and tests/unit/tx resync, model runs
+       link_receiver_reset_skip (counterexample),
+       link_receiver_reset_unsynchronized and link_resets
+     - fixed (the whole sign-off of the changed RTL has not run)
    * - O-3
      - The kit ships the SRAMs' fast view at -55 C only, so the fast
        corner combines -40 C cells with -55 C macros.
@@ -316,6 +323,79 @@ specification. The states are:
        pd_port_buffers).
      - runs/pd_routed.rst, signoff routing group
      - open
+   * - R3-1
+     - A transmit flow with an open SKIP entry is disabled while the far
+       end resets. The far end answers every SKIP copy with a RESYNC,
+       which the sender ignored for an unsynchronized flow, so the entry
+       never closed. Eight such entries fill the SYNC table and stop
+       every commit and give-up that needs an entry.
+     - medium
+     - A RESYNC with no open SYNC entry removes the flow's SKIP entry,
+       also while the flow is disabled (specification 7.9.5).
+     - test=peer (resync part C), model runs link_disabled_resync and
+       link_disabled_keeps_skip (counterexample)
+     - fixed
+   * - R3-2
+     - The O-1 and O-2 changes give up the descriptors of an
+       unsynchronized flow in two ways, one by the timeout scan and one
+       at once in the event stage with a GIVE_UPS backlog, with different
+       timing and counts for one state.
+     - medium
+     - A RESYNC clears the flow's synced bit, holds its descriptors and
+       removes its SKIP entry. The timeout scan of O-1 gives the
+       descriptors up within one round, and the commit gate of O-1 holds
+       the next SYNC until none is left (specification 7.9.5).
+     - test=peer (resync part B), test=outage (re-enable), unit tests
+       tests/unit/tx resync and disable
+     - fixed
+   * - R3-3
+     - A far sender tracks two frames at a reset of the receiving end,
+       one of them delivered with its ACK lost. GIVE_UPS rises by 2, one
+       packet is lost, and SYNC_SKIPPED adds 0, so no statistic equals
+       the loss and the bench's loss check fails.
+     - low
+     - Specification 7.9.7: the packets lost at a RESYNC are at most the
+       frames given up, and the difference is the packets delivered
+       whose ACK was lost. The bench takes these losses from the far
+       sender's give-ups.
+     - test=peer (resync part A: 5 given up, 1 lost, 4 delivered with
+       their ACK lost)
+     - fixed
+   * - R3-4
+     - Two SKIP copies that arrive while the first RESYNC is still owed
+       give one RESYNC, not one each as the specification and the test
+       case said.
+     - low
+     - At most one RESYNC per SKIP copy, merged while one is owed
+       (specification 7.9.4). The test case accepts one to three
+       RESYNC frames for three frames sent back to back.
+     - unit test tests/unit/rx reset_unsynchronized, test=peer (resync
+       part A)
+     - fixed
+   * - R3-5
+     - A flow whose SYNC was open at the far end's reset, or a reset of
+       the sending end only, loses nothing, against the text "at least
+       the first DATA". A RESYNC lost after DATA is not repeated by DATA,
+       so the next one follows the far sender's try-limit SKIP, 16,000
+       core cycles later at the reset values, not one resend period.
+     - low
+     - Text of specification 7.9.4 and 7.9.7, doc/integration.rst
+       section 7 and spec/rx_side.rst section 3.7: recovery within about
+       19,200 core cycles plus a round trip.
+     - none (text only; no run loses a RESYNC)
+     - fixed (text only)
+   * - R3-6
+     - The IRQ rule for a RESYNC that gives up nothing is stated two ways;
+       a GIVE_UPS backlog loaded by two RESYNCs 15 cycles apart loses
+       counts; RXFLOW bit 16 lacks its RESYNC meaning; the quiet-time row
+       names RX_ACKS or RX_NAKS for a dropped RESYNC.
+     - low
+     - IRQ bit 0 and GIVE_UPS count each descriptor given up, nothing for
+       a RESYNC that finds none. No backlog: the scan counts one a cycle.
+       Text of doc/interface.rst section 4 and specification 8.1.
+     - test=peer (resync part C: GIVE_UPS unchanged), unit test
+       tests/unit/tx resync (two RESYNCs 15 cycles apart)
+     - fixed
 
 The bench run ``test=reset`` also checks the reset rules of the
 specification (section 3): resets of exactly 66.7 ns, and a transfer on
