@@ -104,9 +104,12 @@ restart from the first whose inputs changed by content.
 - Metal5 straps over the core, asked for by the plan, are not built: the
   grid generator stops at the notch (runs/pd_metal5_grid.rst). The grid is
   Metal1 rails, TopMetal1 straps and Metal5 over each SRAM.
-- Protocol items without a rule yet (doc/design_review.rst, O-1 to O-4):
-  re-enabling a transmit flow with frames in flight; one packet can be
-  delivered twice after a reset of the receiving end.
+- The rules for re-enabling a transmit flow with frames in flight and
+  for a reset of the receiving end (doc/design_review.rst, O-1 and O-2,
+  specification sections 7.4 and 7.9) change the RTL after the layout
+  above. Their bench, unit and model runs pass, but the flow and the
+  whole sign-off have not run on the changed RTL, so the figures above
+  are those of the earlier RTL.
 - Six mutants survive the bench: a clock-gate edge of one FIFO entry
   (argued to change no output, not proved), a SKIP-only path of the
   tracker's event block, the SYNC/SKIP resend timer, the table commit's
