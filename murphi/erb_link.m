@@ -18,11 +18,27 @@ const
   -- rule selection (1 = rule of the specification as corrected, 0 = as first written)
   -- WINDOW_LIMIT 1 holds new DATA while a SKIP is open (the RTL's rule), 2
   -- compares next with a confirmed sequence per flow
+  -- RESYNC_REQUEST 1: an unsynchronized receive flow answers DATA and SKIP
+  -- with RESYNC and takes only a SYNC; 0: it takes a SKIP as a SYNC
+  -- RESYNC_GIVES_UP 0 opens the SYNC but keeps the descriptors;
+  -- RESYNC_DURING_SYNC 1 also takes a RESYNC while a SYNC is open;
+  -- RESYNC_CANCEL 0 leaves an owed RESYNC standing after a SYNC
+  -- RESET_CLEARS_LINK 1 loses every frame in flight at a receiver reset; 0
+  -- keeps them, so frames sent before the reset arrive after it
+  -- FLOW_DISABLES: TX_FLOW_ENABLE clears that stay; RESYNC_CLEARS_SKIP 1 lets
+  -- a RESYNC remove a disabled flow's SKIP entry, 0 ignores the RESYNC
   SYNC_HOLDS_DATA    : 1;
   WINDOW_LIMIT       : 1;
   RESET_QUIET_TIME   : 1;
   RECEIVER_UNSYNCED  : 1;
   SKIP_CURRENT       : 1;
+  RESYNC_REQUEST     : 1;
+  RESYNC_GIVES_UP    : 1;
+  RESYNC_DURING_SYNC : 0;
+  RESYNC_CANCEL      : 1;
+  RESET_CLEARS_LINK  : 0;
+  FLOW_DISABLES      : 0;
+  RESYNC_CLEARS_SKIP : 1;
   NORMAL_FORM        : 1;
 
 type
@@ -32,7 +48,7 @@ type
   descriptor_index_t : 0..DESCRIPTORS-1;
   slot_index_t : 0..SLOTS-1;
   depth_t     : 0..2;
-  kind_t      : enum { DATA, ACK, NAK, SYNC, SKIP, REPLY };
+  kind_t      : enum { DATA, ACK, NAK, SYNC, SKIP, REPLY, RESYNC };
   entry_kind_t : enum { NO_ENTRY, SYNC_ENTRY, SKIP_ENTRY };
 
   frame_t : record
@@ -87,6 +103,8 @@ var
   allocate      : descriptor_index_t;
   sync_table    : array [flow_t] of sync_entry_t;
   sender_resets : 0..SENDER_RESETS;
+  tx_enabled    : array [flow_t] of boolean;
+  flow_disables : 0..FLOW_DISABLES;
 
   -- receiver
   expected      : array [flow_t] of sequence_t;
@@ -96,6 +114,7 @@ var
   ack_owed      : array [flow_t] of boolean;
   nak_owed      : array [flow_t] of boolean;
   reply_owed    : array [flow_t] of owed_t;
+  resync_owed   : array [flow_t] of boolean;
   receiver_resets : 0..RECEIVER_RESETS;
 
   -- observer
@@ -357,6 +376,38 @@ begin
   endif;
 end;
 
+-- A RESYNC gives up every descriptor of the flow and opens a SYNC with the
+-- next sequence. The SYNC entry is opened at once here; in the block the
+-- flow's next commit opens it, which only delays the same frames.
+procedure sender_receive_resync(f : flow_t);
+begin
+  if RESYNC_REQUEST = 0 then
+    error "sender received RESYNC under the rule without it";
+  endif;
+  if sync_table[f].kind = SYNC_ENTRY & RESYNC_DURING_SYNC = 0 then
+    return;
+  endif;
+  -- a disabled flow is unsynchronized and has nothing tracked; the far end
+  -- never answers its SKIP, so the RESYNC removes the entry
+  if !tx_enabled[f] then
+    if RESYNC_CLEARS_SKIP = 1 & sync_table[f].kind = SKIP_ENTRY then
+      close_entry(f);
+    endif;
+    return;
+  endif;
+  if RESYNC_GIVES_UP = 1 then
+    for d : descriptor_index_t do
+      if tracker[d].valid then
+        if tracker[d].flow = f then
+          lost[f][tracker[d].packet] := true;
+          retire(d);
+        endif;
+      endif;
+    endfor;
+  endif;
+  open_entry(f, SYNC_ENTRY, next_sequence[f]);
+end;
+
 -- ----------------------------------------------------------------------------
 -- Receiver
 -- ----------------------------------------------------------------------------
@@ -416,7 +467,12 @@ var
   ahead : sequence_t;
   stored : boolean;
 begin
+  -- an unsynchronized flow asks for a SYNC once; the NAK flag marks it
   if !synchronized[f] then
+    if RESYNC_REQUEST = 1 & !nak_done[f] then
+      resync_owed[f] := true;
+      nak_done[f] := true;
+    endif;
     return;
   endif;
   ahead := distance(expected[f], s);
@@ -460,14 +516,23 @@ begin
   endfor;
   reply_owed[f].valid := true;
   reply_owed[f].sequence := s;
+  if RESYNC_CANCEL = 1 then
+    resync_owed[f] := false;
+  endif;
 end;
 
 procedure receive_skip(f : flow_t; s : sequence_t);
 var
   ahead : sequence_t;
 begin
+  -- a SKIP carries the oldest tracked sequence, which can lie behind a
+  -- packet delivered before the reset, so only a SYNC synchronizes
   if !synchronized[f] & RECEIVER_UNSYNCED = 1 then
-    receive_sync(f, s);
+    if RESYNC_REQUEST = 1 then
+      resync_owed[f] := true;
+    else
+      receive_sync(f, s);
+    endif;
     return;
   endif;
   ahead := distance(expected[f], s);
@@ -492,7 +557,7 @@ end;
 
 procedure rotate_frame(var frame : frame_t; f : flow_t; s : sequence_t; u : packet_t);
 begin
-  if frame.flow = f then
+  if frame.flow = f & frame.kind != RESYNC then
     frame.sequence := distance(s, frame.sequence);
     if frame.kind = DATA then
       frame.packet := packet_distance(u, frame.packet);
@@ -591,6 +656,7 @@ begin
     nak_owed[f] := false;
     reply_owed[f].valid := false;
     undefine reply_owed[f].sequence;
+    resync_owed[f] := false;
     delivered_upto[f] := 0;
     for p : packet_t do
       lost[f][p] := false;
@@ -605,6 +671,10 @@ begin
   endfor;
   sender_resets := 0;
   receiver_resets := 0;
+  for f : flow_t do
+    tx_enabled[f] := true;
+  endfor;
+  flow_disables := 0;
   flow_toggles := 0;
   normalize();
 end;
@@ -617,7 +687,7 @@ ruleset f : flow_t do
   rule "send new data"
     packet_distance(delivered_upto[f], offered[f]) < PACKET_SPACE - 1
     & !tracker[allocate].valid & forward.count < FORWARD_DEPTH
-    & data_allowed(f) & !reply_pending()
+    & data_allowed(f) & !reply_pending() & tx_enabled[f]
   ==>
   begin
     tracker[allocate].valid := true;
@@ -699,6 +769,7 @@ begin
     case ACK:   sender_receive_ack(frame.flow, frame.sequence);
     case NAK:   sender_receive_nak(frame.flow, frame.sequence);
     case REPLY: sender_receive_reply(frame.flow, frame.sequence);
+    case RESYNC: sender_receive_resync(frame.flow);
     else error "sender received a frame of a receive-side type";
   endswitch;
   normalize();
@@ -736,6 +807,7 @@ begin
       nak_owed[f] := false;
       reply_owed[f].valid := false;
       undefine reply_owed[f].sequence;
+      resync_owed[f] := false;
     endfor;
   endif;
   normalize();
@@ -748,7 +820,7 @@ endruleset;
 -- and answers from before the clear stay on the link.
 ruleset f : flow_t do
 rule "flow disable and enable"
-  flow_toggles < FLOW_TOGGLES
+  flow_toggles < FLOW_TOGGLES & tx_enabled[f]
 ==>
 begin
   flow_toggles := flow_toggles + 1;
@@ -816,6 +888,38 @@ ruleset f : flow_t do
     undefine reply_owed[f].sequence;
     normalize();
   end;
+
+  -- the sender ignores the RESYNC's sequence, so the model sends 0
+  rule "send resync"
+    resync_owed[f] & reverse.count < REVERSE_DEPTH
+  ==>
+  begin
+    push(reverse, RESYNC, f, 0);
+    resync_owed[f] := false;
+    normalize();
+  end;
+endruleset;
+
+-- A TX_FLOW_ENABLE clear that stays (review finding R3-1). The flow's
+-- descriptors are given up at the clear (O-1), its SYNC or SKIP entry
+-- stays, and it takes no new DATA.
+ruleset f : flow_t do
+rule "flow disable"
+  flow_disables < FLOW_DISABLES & tx_enabled[f]
+==>
+begin
+  flow_disables := flow_disables + 1;
+  tx_enabled[f] := false;
+  for d : descriptor_index_t do
+    if tracker[d].valid then
+      if tracker[d].flow = f then
+        lost[f][tracker[d].packet] := true;
+        retire(d);
+      endif;
+    endif;
+  endfor;
+  normalize();
+end;
 endruleset;
 
 rule "receiver reset"
@@ -831,11 +935,12 @@ begin
     nak_owed[f] := false;
     reply_owed[f].valid := false;
     undefine reply_owed[f].sequence;
+    resync_owed[f] := false;
   endfor;
   for k : slot_index_t do
     free_slot(k);
   endfor;
-  if RESET_QUIET_TIME = 1 then
+  if RESET_CLEARS_LINK = 1 then
     clear_channel(forward);
     clear_channel(reverse);
   endif;
@@ -894,18 +999,29 @@ begin
            !tracked(f) & sync_table[f].kind = NO_ENTRY
            & forall p : packet_t do !outstanding(f, p) | lost[f][p] endforall
          endforall
-         & forall k : slot_index_t do !slot[k].valid endforall;
+         & forall k : slot_index_t do
+             !slot[k].valid | !tx_enabled[slot[k].flow]
+           endforall;
 end;
 
 -- Once the link is quiet, nothing else can repair the receiver's state, so
--- it must already agree with the sender.
+-- it must already agree with the sender. A flow left disabled is never
+-- resynchronized, and its slots ahead of a gap stay, since the model does
+-- not enable it again.
 invariant "quiet link leaves the receiver in step"
   (resolved() & forward.count = 0 & reverse.count = 0
-   & forall f : flow_t do !ack_owed[f] & !nak_owed[f] & !reply_owed[f].valid endforall)
+   & forall f : flow_t do
+       !ack_owed[f] & !nak_owed[f] & !reply_owed[f].valid & !resync_owed[f]
+     endforall)
   -> forall f : flow_t do
-       confirmed[f] = next_sequence[f]
-       & (synchronized[f] -> expected[f] = next_sequence[f])
+       tx_enabled[f] -> (confirmed[f] = next_sequence[f]
+                         & (synchronized[f] -> expected[f] = next_sequence[f]))
      endforall;
+
+-- From every state a SKIP entry can still be closed (review finding R3-1).
+-- Only runs with a flow left disabled need the check.
+liveness "a SKIP entry can always close"
+  FLOW_DISABLES = 0 | forall f : flow_t do sync_table[f].kind != SKIP_ENTRY endforall;
 
 rule "quiescent"
   resolved() & forward.count = 0 & reverse.count = 0

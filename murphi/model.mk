@@ -10,10 +10,24 @@ MODEL_CFLAGS := -O2 -mcx16
 MODEL_LIMIT  := 300
 
 # Runs that must pass
-MODEL_PASS := link rxpipe rxpipe_alternative
+MODEL_PASS := link link_receiver_reset_unsynchronized link_resets \
+              link_disabled_resync rxpipe rxpipe_alternative
 
 link_source := erb_link.m
 link_set    :=
+
+# A reset of the receiving end with the RESYNC request, frames in flight kept
+link_receiver_reset_unsynchronized_source := erb_link.m
+link_receiver_reset_unsynchronized_set    := RECEIVER_RESETS=1 SENDER_RESETS=0
+
+# Resets of both ends in one run
+link_resets_source := erb_link.m
+link_resets_set    := RECEIVER_RESETS=1 SENDER_RESETS=1
+
+# A reset of the receiving end with a transmit flow left disabled; the
+# disable and enable is left to the other runs to keep the states down
+link_disabled_resync_source := erb_link.m
+link_disabled_resync_set    := RECEIVER_RESETS=1 SENDER_RESETS=0 FLOW_DISABLES=1 FLOW_TOGGLES=0
 
 rxpipe_source := erb_rxpipe.m
 rxpipe_set    :=
@@ -24,8 +38,9 @@ rxpipe_alternative_set    := DECISION_BYPASS=0 PENDING_UNTIL_WRITTEN=1 FREE_AT_S
 # Runs that must fail, one per rule as first written, each with the
 # property it breaks. A single thread keeps the trace the shortest.
 MODEL_FAIL := link_sync_retry link_window link_reset_reply link_skip_stale \
-              link_receiver_reset link_receiver_reset_unsynchronized \
-              rxpipe_stale_decision rxpipe_stale_slot link_reenable_tracked
+              link_receiver_reset link_receiver_reset_skip link_resync_keeps \
+              link_disabled_keeps_skip link_reenable_tracked \
+              rxpipe_stale_decision rxpipe_stale_slot
 
 link_sync_retry_source := erb_link.m
 link_sync_retry_set    := SYNC_HOLDS_DATA=0 NORMAL_FORM=0
@@ -44,12 +59,22 @@ link_skip_stale_set    := SKIP_CURRENT=0 SENDER_RESETS=0 NORMAL_FORM=0
 link_skip_stale_expect := quiet link leaves the receiver in step
 
 link_receiver_reset_source := erb_link.m
-link_receiver_reset_set    := RECEIVER_RESETS=1 SENDER_RESETS=0 RECEIVER_UNSYNCED=0 NORMAL_FORM=0
+link_receiver_reset_set    := RECEIVER_RESETS=1 SENDER_RESETS=0 RECEIVER_UNSYNCED=0 RESET_CLEARS_LINK=1 NORMAL_FORM=0
 link_receiver_reset_expect := quiet link leaves the receiver in step
 
-link_receiver_reset_unsynchronized_source := erb_link.m
-link_receiver_reset_unsynchronized_set    := RECEIVER_RESETS=1 SENDER_RESETS=0 NORMAL_FORM=0
-link_receiver_reset_unsynchronized_expect := packet delivered twice
+link_receiver_reset_skip_source := erb_link.m
+link_receiver_reset_skip_set    := RECEIVER_RESETS=1 SENDER_RESETS=0 RESYNC_REQUEST=0 RESET_CLEARS_LINK=1 NORMAL_FORM=0
+link_receiver_reset_skip_expect := packet delivered twice
+
+link_resync_keeps_source := erb_link.m
+link_resync_keeps_set    := RECEIVER_RESETS=1 SENDER_RESETS=0 RESYNC_GIVES_UP=0 NORMAL_FORM=0
+link_resync_keeps_expect := packet skipped without a give-up or reset
+
+link_disabled_keeps_skip_source := erb_link.m
+link_disabled_keeps_skip_set    := RECEIVER_RESETS=1 SENDER_RESETS=0 FLOW_DISABLES=1 FLOW_TOGGLES=0 RESYNC_CLEARS_SKIP=0
+link_disabled_keeps_skip_expect := a SKIP entry can always close
+# the liveness proof runs after the whole search, so four threads
+link_disabled_keeps_skip_threads := 4
 
 link_reenable_tracked_source := erb_link.m
 link_reenable_tracked_set    := REENABLE_GIVES_UP=0 SENDER_RESETS=0 NORMAL_FORM=0
@@ -84,7 +109,7 @@ $(MODEL_BUILD)/%.pass.c: $(MODEL_BUILD)/%.m
 	$(RUMUR) --deadlock-detection stuck --threads 4 $< -o $@
 
 $(MODEL_BUILD)/%.fail.c: $(MODEL_BUILD)/%.m
-	$(RUMUR) --deadlock-detection stuck --threads 1 $< -o $@
+	$(RUMUR) --deadlock-detection stuck --threads $(or $($*_threads),1) $< -o $@
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
