@@ -3453,10 +3453,16 @@ module jota_erb_tb;
       bench::send_packet(q, bench::random_length());
     while (tx_model[q].outstanding() || peer_expect[q].size() != 0 || rio_rx_queue.size() != 0)
       wait_core(8);
+    // The last frame can leave eth_tx in the cycle that ends the wait, so
+    // the far end's receiver resets only once it has taken that frame. Any
+    // frame it still misses is one that the block gives up at the RESYNC
+    // (specification 7.9), so the end-of-run count allows the tracked ones.
+    wait_core(64);
     reg_read(REG_STAT + 4 * STAT_GIVE_UPS, stat);
     if (stat != 0)
       bench::fail($sformatf("resync: GIVE_UPS is %0d before the far end's reset", stat));
     peer_rx[q].clear();
+    far_reset_losses[q] = tracked;
     peer_auto_ack = 1;
 
     // A timeout replays the oldest frame, the far end answers with a RESYNC
