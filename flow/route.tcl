@@ -17,8 +17,12 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Metal2 and Metal3 keep the larger reserves for pin access. A reserve of
 # 0.65 on Metal2, set for the detailed router's run time, left local
-# overflow beside the flow tables, and the router takes seconds here.
-set_global_routing_layer_adjustment Metal2 0.4
+# overflow beside the flow tables, and the router takes seconds here. At
+# 0.4, single tracks over on the vertical layers at one gcell or two came
+# and went with each netlist and placement, while the detailed router
+# closed every layout with no marker; 0.3 matches Metal3
+# (runs/pd_table_passage.rst).
+set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
