@@ -11,24 +11,28 @@
 #   1. generates the mutated FIFO, erb_afifo_m5, from rtl/erb_afifo.sv, and
 #      a copy of the original with one property added before endmodule;
 #   2. runs SymbiYosys on the miter tests/mutants/mutant5_miter.sv
-#      (multiclock: both clock edges and the gate's latch in global steps):
+#      (multiclock: both clock edges and the gate's latch in global steps),
+#      one task after the other:
 #      - invariant:   proves on the original FIFO that while the writer
 #                     pushes into entry 13 the reader does not present entry
 #                     13 as valid, with the pointer order that makes it
-#                     inductive (k-induction, depth 6);
+#                     inductive and the reset order of the two domains
+#                     (k-induction, depth 6, free clocks);
 #      - prove:       with that property assumed, proves that every output
 #                     of the original and the mutated FIFO with its output
 #                     register agrees, data while valid (k-induction, depth
-#                     6, with the strengthening in the miter);
+#                     6, free clocks, with the strengthening in the miter);
 #      - free_inputs: the miter without the rule that write-side inputs hold
 #                     between core_clk edges; must fail (the miter sees the
-#                     mutation);
-#      - cover_idle:  the data register of the idle port differs in some
-#                     trace; must be reached.
+#                     mutation; ABC bmc3, depth 48, clocks of
+#                     mutant5_clocks.v);
+#      - cover_idle:  with the property of task invariant assumed, the data
+#                     register of the idle port differs in some trace; must
+#                     be reached (the assertion that it never differs fails;
+#                     ABC bmc3, depth 48, clocks of mutant5_clocks.v).
 # It exits 0 only if invariant and prove pass, free_inputs fails and
-# cover_idle is reached. Results go to build/mutant5_equiv/summary.txt.
-# Status: the strengthening is not complete and invariant and prove end
-# UNKNOWN (tb/README.rst, section 7.4).
+# cover_idle is reached; a time-out, a crash or an UNKNOWN fails it.
+# Results go to build/mutant5_equiv/summary.txt.
 
 set -euo pipefail
 root=$(pwd)
@@ -119,7 +123,7 @@ open(out, "w").write(text[:end].rstrip() + "\n" + block + "\n")
 PY
 cp "$root/rtl/erb_axis_out.sv" "$root/rtl/erb_sync2.sv" "$root/rtl/erb_rst_sync.sv" \
    "$root/rtl/erb_clkgate.sv" "$root/tests/scan/sg13g2_slgcp_1.v" \
-   "$root/tests/mutants/mutant5_miter.sv" "$work/src/"
+   "$root/tests/mutants/mutant5_miter.sv" "$root/tests/mutants/mutant5_clocks.v" "$work/src/"
 
 # Step 2: the SymbiYosys job, one task a run
 files="erb_sync2.sv erb_rst_sync.sv erb_clkgate.sv sg13g2_slgcp_1.v erb_afifo.sv erb_afifo_m5.sv erb_axis_out.sv mutant5_miter.sv"
@@ -136,34 +140,37 @@ invariant: depth 6
 prove: mode prove
 prove: depth 6
 free_inputs: mode bmc
-free_inputs: depth 40
-cover_idle: mode cover
-cover_idle: depth 40
+free_inputs: depth 48
+cover_idle: mode bmc
+cover_idle: depth 48
 multiclock on
 
 [engines]
 invariant: smtbmc yices
 prove: smtbmc yices
 free_inputs: abc bmc3
-cover_idle: smtbmc yices
+cover_idle: abc bmc3
 
 [script]
 invariant: read_slang --top mutant5_miter -D MUTANT5_INVARIANT_ASSERT -D MUTANT5_NO_EQUIV $files
 prove: read_slang --top mutant5_miter -D MUTANT5_INVARIANT_ASSUME -D MUTANT5_STRENGTHEN $files
-free_inputs: read_slang --top mutant5_miter -D MUTANT5_FREE_INPUTS $files
-cover_idle: read_slang --top mutant5_miter -D MUTANT5_COVER_IDLE_DATA $files
+free_inputs: read_verilog -formal mutant5_clocks.v
+free_inputs: read_slang --top mutant5_miter -D MUTANT5_FREE_INPUTS -D MUTANT5_FIXED_CLOCKS $files
+cover_idle: read_verilog -formal mutant5_clocks.v
+cover_idle: read_slang --top mutant5_miter -D MUTANT5_COVER_IDLE_DATA -D MUTANT5_NO_EQUIV -D MUTANT5_FIXED_CLOCKS -D MUTANT5_INVARIANT_ASSUME $files
 prep -top mutant5_miter
 setundef -zero -init
 
 [files]
-$(for f in $files; do echo "src/$f"; done)
+$(for f in $files mutant5_clocks.v; do echo "src/$f"; done)
 SBY
 
 cd "$work"
 status() { cat "$work/mutant5_$1/status" 2>/dev/null | head -1 | cut -d' ' -f1 || echo MISSING; }
-for task in ${MUTANT5_TASKS:-invariant prove free_inputs cover_idle}; do
+# The tasks share one status database, so they run one after the other
+for task in ${MUTANT5_TASKS-invariant prove free_inputs cover_idle}; do
     start=$(date +%s)
-    timeout ${MUTANT5_TIMEOUT:-1800} sby -f mutant5.sby $task > "$work/$task.log" 2>&1 || true
+    timeout ${MUTANT5_TIMEOUT:-600} sby -f mutant5.sby $task > "$work/$task.log" 2>&1 || true
     echo "$task $(status $task) $(( $(date +%s) - start )) s" >> "$work/summary.txt"
 done
 cat "$work/summary.txt"
@@ -173,7 +180,7 @@ ok=1
 [ "$(status invariant)" = PASS ] || ok=0
 [ "$(status prove)" = PASS ] || ok=0
 [ "$(status free_inputs)" = FAIL ] || ok=0
-[ "$(status cover_idle)" = PASS ] || ok=0
+[ "$(status cover_idle)" = FAIL ] || ok=0
 if [ $ok = 1 ]; then
     echo "MUTANT5 EQUIVALENT: invariant PASS, prove PASS, free_inputs FAIL as expected, cover_idle reached" | tee -a "$work/summary.txt"
 else

@@ -106,11 +106,17 @@ module mutant5_miter (
 `endif
 
 `ifndef MUTANT5_FREE_INPUTS
+`ifndef MUTANT5_COVER_IDLE_DATA
     // Reset order, for the induction of both proofs: a domain in reset
     // holds its pointers at zero, and while the write side is in reset the
     // read side has not moved since the common reset (it samples a zero
     // write pointer).
     always @* begin
+        // A synchronizer's second stage is never set while its first is
+        // clear, so a domain enters reset only with rst_n low, and then both
+        // domains enter it together.
+        assert (!u_rst_core.u_sync.stage2 || u_rst_core.u_sync.stage1);
+        assert (!u_rst_eth_tx.u_sync.stage2 || u_rst_eth_tx.u_sync.stage1);
         if (!write_reset_n) begin
             assert (u_ref_fifo.write_pointer == '0 && !u_ref_fifo.full_q && !write_valid);
             assert (u_ref_fifo.read_pointer == '0 && !u_ref_fifo.valid_q);
@@ -127,6 +133,7 @@ module mutant5_miter (
                     && !u_ref_fifo.g_sync[4].u_read_to_write.stage1);
         end
     end
+`endif
 `endif
 
 `ifdef MUTANT5_STRENGTHEN
@@ -153,6 +160,14 @@ module mutant5_miter (
             assert (u_ref_fifo.g_sync[b].u_read_to_write.stage2 == u_mut_fifo.g_sync[b].u_read_to_write.stage2);
         end
     end
+    // Between the falling edge of a push into entry 13 and the rising edge
+    // that ends it, the mutated entry already holds the word being pushed
+    // (write_data is a core_clk flop and holds over the cycle).
+    always @* begin
+        if (!write_clock && write_reset_n && u_ref_fifo.push && u_ref_fifo.write_index == 4'd13)
+            assert (u_mut_fifo.g_entry[13].body == write_data[34:0]
+                    && u_mut_fifo.g_entry[13].flag == write_data[36:35]);
+    end
     logic [4:0] occupied;
     logic [3:0] offset_13;
     assign occupied  = u_ref_fifo.write_pointer - u_ref_fifo.read_pointer;
@@ -173,10 +188,20 @@ module mutant5_miter (
     end
 `endif
 
+`ifdef MUTANT5_FIXED_CLOCKS
+    // Sanity tasks only: both clocks follow the pattern of mutant5_clocks.v
+    // (toggle at every step), which shortens the traces to be searched
+    logic fixed_write_clock, fixed_read_clock;
+    mutant5_clocks u_clocks (.write_clock (fixed_write_clock), .read_clock (fixed_read_clock));
+    always @* assume (write_clock == fixed_write_clock && read_clock == fixed_read_clock);
+`endif
+
 `ifdef MUTANT5_COVER_IDLE_DATA
     // The data register of an idle port can differ: eth_tx_tdata while
-    // eth_tx_tvalid is low
-    always @* cover (!ref_out_valid && ref_out_data != mut_out_data);
+    // eth_tx_tvalid is low. Written as the assertion that it never does, for
+    // a bounded check with ABC: a failure of this assertion is the cover
+    // reached. It is the only assertion of the task.
+    always @* assert (ref_out_valid || ref_out_data == mut_out_data);
 `endif
 
 endmodule
