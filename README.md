@@ -112,11 +112,14 @@ restart from the first whose inputs changed by content.
   re-enabling a transmit flow with frames in flight; one packet can be
   delivered twice after a reset of the receiving end.
 - One mutant survives the bench (run so_mut): a clock-gate edge of one
-  FIFO entry of u_eth_tx_fifo. It can change eth_tx_tdata while
-  eth_tx_tvalid is low; that it changes nothing else is argued, not
-  proved: the equivalence run (make mutant5-equiv) does not close yet. The check for the table commit's evaluation state catches its
-  mutant with the run's seed, not with every seed (tb/README.rst,
-  section 7).
+  FIFO entry of u_eth_tx_fifo. It can change eth_tx_tdata, eth_tx_tkeep
+  and eth_tx_tlast while eth_tx_tvalid is low (a bounded run reaches such
+  a difference), which no check of the specified behaviour can see. That it changes nothing else is proved in
+  function mode by `make mutant5-equiv` (k-induction with free clocks,
+  2 min 10 s at commit 3c05913); shift mode is not covered
+  (tb/README.rst, section 7.4).
+- The check for the table commit's evaluation state catches its mutant
+  with the run's seed, not with every seed (tb/README.rst, section 7.3).
 - The fast corner times the standard cells at -40 °C and the SRAMs by the
   kit's only fast view, at -55 °C.
 - The Liberty views cannot hold the `set_max_delay -ignore_clock_latency`
