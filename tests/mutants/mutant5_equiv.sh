@@ -175,12 +175,18 @@ for task in ${MUTANT5_TASKS-invariant prove free_inputs cover_idle}; do
 done
 cat "$work/summary.txt"
 
-# Step 3: the verdict; anything but these three results fails
+# Step 3: the verdict; anything but these four results fails. A failure of
+# free_inputs or cover_idle counts only if the failed assertion is in the
+# miter: in those tasks its only assertions are the equivalence (free_inputs)
+# and the idle-data assertion (cover_idle), while the FIFO's own write-side
+# rules are assertions of erb_afifo.sv.
+miter_failed() { grep -q "summary: *failed assertion .* at mutant5_miter\.sv:" "$work/$1.log" &&
+                 ! grep -q "summary: *failed assertion .* at erb_" "$work/$1.log"; }
 ok=1
 [ "$(status invariant)" = PASS ] || ok=0
 [ "$(status prove)" = PASS ] || ok=0
-[ "$(status free_inputs)" = FAIL ] || ok=0
-[ "$(status cover_idle)" = FAIL ] || ok=0
+[ "$(status free_inputs)" = FAIL ] && miter_failed free_inputs || ok=0
+[ "$(status cover_idle)" = FAIL ] && miter_failed cover_idle || ok=0
 if [ $ok = 1 ]; then
     echo "MUTANT5 EQUIVALENT: invariant PASS, prove PASS, free_inputs FAIL as expected, cover_idle reached" | tee -a "$work/summary.txt"
 else
