@@ -116,7 +116,7 @@ restart from the first whose inputs changed by content.
   and eth_tx_tlast while eth_tx_tvalid is low (a bounded run reaches such
   a difference), which no check of the specified behaviour can see. That it changes nothing else is proved in
   function mode by `make mutant5-equiv` (k-induction with free clocks,
-  2 min 10 s at commit 3c05913); shift mode is not covered
+  2 min 18 s at commit 151c5f5); shift mode is not covered
   (tb/README.rst, section 7.4).
 - The check for the table commit's evaluation state catches its mutant
   with the run's seed, not with every seed (tb/README.rst, section 7.3).
