@@ -23,7 +23,11 @@
 // MUTANT5_STRENGTHEN adds the induction strengthening (task prove);
 // MUTANT5_FREE_INPUTS feeds write_valid and write_data straight from the
 // free inputs (sanity run: the proof must then fail);
-// MUTANT5_COVER_IDLE_DATA adds the cover at the end.
+// MUTANT5_COVER_IDLE_DATA adds, as the task's only miter assertion, the
+// claim that the idle data register never differs (sanity run: it must
+// fail, which is the cover reached);
+// MUTANT5_FIXED_CLOCKS makes both clocks follow mutant5_clocks.v (sanity
+// runs only; the proofs keep the clocks free).
 
 module mutant5_miter (
     input  logic        rst_n,
