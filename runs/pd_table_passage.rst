@@ -67,6 +67,21 @@ variable that the placement stage now reads for such trials).
   to 103 to 105%. The detailed router then finished both with no marker
   and no antenna violation.
 
+- clean1_route (final RTL, with the O-2 rule). The first clean-checkout
+  run of ``make signoff`` stopped at the gate with overflow 1 after the
+  repair (0 at the first global route), vertical, at x = 1,332 µm,
+  y = 2,117 µm, among the retransmit tracker's descriptor registers,
+  113% in the tightest area. The hot spot had moved away from the corner
+  to the densest logic of the north arm.
+- clean1_m2 and clean1_m2_s2. The route stage's Metal2 reserve for global
+  routing falls from 0.4 to 0.3, as on Metal3 (flow/route.tcl). At 0.4,
+  one track over on a vertical layer at one gcell or two came and went
+  with each netlist and placement (trial_o1 to trial_band_s2 and
+  clean1_route), while the detailed router finished every layout of
+  this record and of runs/pd_route_corner.rst with no marker. Overflow 0
+  at both global routes on both placements, with the flow's seed and
+  seed 2.
+
 4. Figures
 ==========
 
@@ -83,10 +98,14 @@ trial_band_s0         0           1            +0.671    +0.099     110%, (1094.
 trial_band_s2         1           0            +0.663    +0.097     114%, (1108.8, 1267.2)
 trial_band2_s0        0           0            +0.812    +0.095     104%, (1166.4, 1540.8)
 trial_band2_s2        0           0            +0.700    +0.081     105%, (1166.4, 1526.4)
+clean1_route          0           1            +0.788    +0.099     113%, (1310.4, 2116.8)
+clean1_m2             0           0            +0.777    +0.098     113%, (1324.8, 2116.8)
+clean1_m2_s2          0           0            +0.806    +0.075     106%, (763.2, 1843.2)
 ====================  ==========  ===========  ========  =========  ================================
 
-Setup and hold are in ns. The flow of trial_band2_s0 is the committed
-one; its netlist is that of the RTL with the O-1 rule.
+Setup and hold are in ns. The runs up to trial_band2_s2 have the netlist
+of the RTL with the O-1 rule, the last three that of the final RTL (O-1
+and O-2). The flow of clean1_m2 is the committed one.
 
 5. Not checked here
 ===================

@@ -31,3 +31,6 @@ trial_band_s0,2026-12-25,global route (gate; band to the table's back),0.671,0.0
 trial_band_s2,2026-12-25,global route (gate; placer seed 2 by hand),0.663,0.0,0.097,0,,
 trial_band2_s0,2026-12-25,global route (gate; band below the corner),0.812,0.0,0.095,0,,
 trial_band2_s2,2026-12-25,global route (gate; placer seed 2 by hand),0.700,0.0,0.081,0,,
+clean1_route,2026-12-25,global route (gate; final RTL; clean checkout),0.788,0.0,0.099,1,,
+clean1_m2,2026-12-25,global route (gate; Metal2 reserve 0.3),0.777,0.0,0.098,0,,
+clean1_m2_s2,2026-12-25,global route (gate; placer seed 2 by hand),0.806,0.0,0.075,0,,
