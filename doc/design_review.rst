@@ -315,14 +315,19 @@ specification. The states are:
      - signoff slack at the fast corner
      - open
    * - O-4
-     - Global route leaves an overflow of 7 before detailed routing, one
-       wire over capacity at gcells beside TopMetal1 via stacks and the
-       receive table's corners.
+     - Global route left an overflow before detailed routing: 7 in run
+       pd_port_buffers, 445 in freeze_ports, at gcells beside TopMetal1
+       via-stack columns, the notch's inner corner and the receive
+       table's corners; the route gate was passed by hand.
      - low
-     - Closed by the detailed router, with 0 violations (run
-       pd_port_buffers).
-     - runs/pd_routed.rst, signoff routing group
-     - open
+     - The grid derived from its budget (2 µm straps), the receive table
+       raised and both tables one channel west of x = W/2, placement
+       density held near the mean in the corner band and between the
+       tables, and a Metal2 reserve of 0.3 (runs/pd_route_corner.rst,
+       runs/pd_table_passage.rst). The route gate stays at overflow 0.
+     - route gate of ``make signoff``; runs clean1_m2 and clean1_m2_s2
+       (overflow 0 on two placements)
+     - fixed
    * - R3-1
      - A transmit flow with an open SKIP entry is disabled while the far
        end resets. The far end answers every SKIP copy with a RESYNC,
