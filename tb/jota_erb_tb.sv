@@ -3451,7 +3451,9 @@ module jota_erb_tb;
     tracked = 4;
     for (int i = 0; i < tracked; i++)
       bench::send_packet(q, bench::random_length());
-    while (tx_model[q].outstanding() || peer_expect[q].size() != 0 || rio_rx_queue.size() != 0)
+    // A packet popped from the queue is still crossing rio_rx until its last
+    // word, so the wait also covers the packet in transfer
+    while (tx_model[q].outstanding() || peer_expect[q].size() != 0 || rio_rx_queue.size() != 0 || rio_rx_busy)
       wait_core(8);
     reg_read(REG_STAT + 4 * STAT_GIVE_UPS, stat);
     if (stat != 0)
