@@ -2060,6 +2060,7 @@ module jota_erb_tb;
   // whose holdoff started earlier. The flows fill the acknowledgment queue
   // up to its fourteenth entry; the last two start their holdoff together,
   // more than a tick after the others. A holdoff of 3 ticks of 600 cycles.
+  // No ACK of the first frames may leave before that holdoff either.
   task automatic ack_holdoff_order(int flows[$]);
     int          n;
     int          r;
@@ -2071,6 +2072,7 @@ module jota_erb_tb;
     logic [15:0] y_sequence;
     logic [31:0] timer_saved;
     logic [31:0] ack_saved;
+    logic [15:0] first_sequences[$];
     n = flows.size();
     r = flows[n - 2];
     y = flows[n - 1];
@@ -2078,9 +2080,18 @@ module jota_erb_tb;
     ack_saved   = reg_ack_config;
     reg_write(REG_ACK_CONFIG, {16'd3, 8'd0, 8'd8});
     reg_write(REG_TIMER_CONFIG, {timer_saved[31:16], 16'd600});
-    for (int i = 0; i < n - 2; i++)
-      bench::peer_send_data(8'(flows[i]), bench::peer_take(8'(flows[i]), 8));
+    for (int i = 0; i < n - 2; i++) begin
+      first_sequences.push_back(bench::peer_take(8'(flows[i]), 8));
+      bench::peer_send_data(8'(flows[i]), first_sequences[i]);
+    end
     wait_core(900);
+    // 3 ticks of 600 cycles end no sooner than 1,200 cycles after a frame,
+    // so no ACK of these frames may have left yet, whatever queue entry
+    // the flow holds
+    for (int i = 0; i < n - 2; i++)
+      if (peer_tx[flows[i]].any_acked && peer_tx[flows[i]].acked == first_sequences[i])
+        bench::fail($sformatf("peer flow %0d: ACK of %0d sent within 900 cycles of the frame, before its holdoff of 3 ticks of 600 cycles (threshold 8, one frame owed)",
+                       flows[i], first_sequences[i]));
     r_sequence = bench::peer_take(8'(r), 8);
     y_sequence = bench::peer_take(8'(y), 8);
     bench::peer_send_data(8'(r), r_sequence);
@@ -2103,6 +2114,94 @@ module jota_erb_tb;
                      y, r_cycle - y_cycle, r));
     reg_write(REG_ACK_CONFIG, ack_saved);
     reg_write(REG_TIMER_CONFIG, timer_saved);
+    settle();
+  endtask
+
+  // A RESYNC owed is due at once and never dropped (block specification,
+  // section 7.9.4): an ACK request of the flow that merges into its
+  // acknowledgment queue entry leaves it owed. A flow's ACK is due after
+  // THRESHOLD in-order frames since its last ACK (section 7.6), so sending
+  // the RESYNC leaves the count of the ACK still owed. Flow f takes queue
+  // entry 0 of the empty queue. eth_tx is held while REPLYs to SYNC copies
+  // of flow g fill the transmit path, so that the RESYNC stays owed while
+  // software synchronizes f and an in-order frame of f arrives.
+  task automatic resync_owed_merge(int f, int g);
+    logic [31:0] ack_saved;
+    logic [15:0] last;
+    int          ready_saved;
+    int          resyncs;
+    erb_packet   packet;
+    ack_saved = reg_ack_config;
+    // threshold 4, holdoff 400 ticks of 16 cycles (6,400 cycles)
+    reg_write(REG_ACK_CONFIG, {16'd400, 8'd0, 8'd4});
+
+    // Two in-order frames: f owes an ACK, 2 of 4 counted
+    for (int i = 0; i < 2; i++)
+      bench::peer_send_data(8'(f), bench::peer_take(8'(f), 8));
+    wait_core(200);
+    if (rio_expect[f].size() != 0)
+      bench::fail($sformatf("peer flow %0d: in-order frames not delivered", f));
+
+    // eth_tx held; the REPLYs of g fill the transmit arbiter's queue and
+    // the eth_tx FIFO, and the scheduler's sender waits with one of them
+    ready_saved      = eth_tx_ready_pct;
+    eth_tx_ready_pct = 0;
+    for (int i = 0; i < 14; i++) begin
+      bench::peer_send_control(KIND_SYNC, 8'(g), peer_tx[g].next_sequence);
+      wait_core(30);
+    end
+
+    // Software makes f unsynchronized, and its next DATA asks for a RESYNC,
+    // which merges into f's entry. The unit fields are written only by a
+    // commit with ENABLE clear to a disabled flow: disable, commit SYNCED 0,
+    // enable.
+    rxflow_write(f, 48'd0, 0, 15'd0);
+    rxflow_write(f, 48'd0, 0, 15'd0);
+    rxflow_write(f, 48'd0, 1, 15'd0);
+    // a new unsynchronized episode for the receiver model
+    rx_model[f].synchronized     = 0;
+    rx_model[f].resync_flag      = 0;
+    rx_model[f].resync_sync_seen = 0;
+    rx_model[f].resync_replied   = 0;
+    packet = new(8'(f), 0);
+    packet.fill(8);
+    bench::peer_push(bench::peer_frame(KIND_DATA, 8'(f), peer_tx[f].next_sequence, packet));
+    wait_core(150);
+
+    // Software synchronizes f at its next sequence; an in-order frame of f
+    // then asks for an ACK, which merges into the entry that owes the RESYNC
+    rxflow_write(f, 48'd0, 0, 15'd0);
+    rxflow_write(f, {30'd0, 1'b1, 1'b0, peer_tx[f].next_sequence}, 0, 15'd0);
+    rxflow_write(f, {30'd0, 1'b1, 1'b0, peer_tx[f].next_sequence}, 1, 15'd0);
+    rx_model[f].synchronized = 1;
+    rx_model[f].expected     = peer_tx[f].next_sequence;
+    bench::peer_send_data(8'(f), bench::peer_take(8'(f), 8));
+    wait_core(150);
+
+    // eth_tx runs again: the RESYNC leaves
+    resyncs = resync_frames[f];
+    eth_tx_ready_pct = ready_saved;
+    wait_core(400);
+    if (resync_frames[f] != resyncs + 1)
+      bench::fail($sformatf("peer flow %0d: %0d RESYNC frames after eth_tx ran again, expected 1: the RESYNC owed was dropped when an ACK request of the flow merged into its entry",
+                     f, resync_frames[f] - resyncs));
+
+    // The far sender answers with a SYNC at its next sequence; the fourth
+    // in-order frame since the last ACK then makes the ACK due at once
+    peer_tx[f].start_sync(peer_tx[f].next_sequence);
+    bench::peer_send_control(KIND_SYNC, 8'(f), peer_tx[f].next_sequence);
+    wait_core(150);
+    last = bench::peer_take(8'(f), 8);
+    bench::peer_send_data(8'(f), last);
+    for (int i = 0; i < 300; i++) begin
+      if (peer_tx[f].any_acked && peer_tx[f].acked == last)
+        break;
+      @(posedge core_clk);
+    end
+    if (!peer_tx[f].any_acked || peer_tx[f].acked != last)
+      bench::fail($sformatf("peer flow %0d: no ACK of %0d within 300 cycles of the fourth in-order frame since the last ACK (threshold 4, holdoff 6,400 cycles): the count was lost when the RESYNC left",
+                     f, last));
+    reg_write(REG_ACK_CONFIG, ack_saved);
     settle();
   endtask
 
@@ -2777,6 +2876,7 @@ module jota_erb_tb;
     bench::peer_send_data(8'(a), a_first);
     settle();
     ack_holdoff_order(flows);
+    resync_owed_merge(a, b);
   endtask
 
   // Minimum-length resets from a random start, accesses in the first cycle
