@@ -2201,8 +2201,8 @@ module jota_erb_tb;
     if (!peer_tx[f].any_acked || peer_tx[f].acked != last)
       bench::fail($sformatf("peer flow %0d: no ACK of %0d within 300 cycles of the fourth in-order frame since the last ACK (threshold 4, holdoff 6,400 cycles): the count was lost when the RESYNC left",
                      f, last));
+    // no settle here: the run's final checks begin with one
     reg_write(REG_ACK_CONFIG, ack_saved);
-    settle();
   endtask
 
   task automatic bring_up(int reset_fab, logic [31:0] ack_config, logic [31:0] timer_config);
