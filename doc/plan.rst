@@ -55,7 +55,12 @@ of height. H is therefore set by the column and W by the area:
 - L core area 4.593 mm², utilization 51.9% at the floorplan.
 
 The outline is fixed at RTL freeze and entered then as a goal on the
-die area.
+die area. The floorplan stage keeps the frozen box (``frozen_outline``
+in flow/settings.tcl) and prints the box that the current netlist would
+size at 52%. The RTL of the transmit re-enable and RESYNC rules (design
+review items O-1 and O-2) synthesizes to 46,050 cells and would size a
+box 2,419.20 µm wide; in the frozen box its utilization at the
+floorplan is 52.2%.
 
 2.2 Quadrants and data flow
 ---------------------------

@@ -95,6 +95,15 @@ set die_width  [expr {($target_core + 2 * $margin_x * ($die_height - 2 * $margin
 # The notch edges sit on the row and site grids of the core.
 set die_width  [expr {ceil($die_width / (2 * $site_width)) * 2 * $site_width}]
 set die_height [expr {ceil($die_height / (2 * $row_height)) * 2 * $row_height}]
+
+# The outline is frozen: the sizing above is printed for comparison, and
+# the die keeps the frozen box, which must still hold the SRAM column.
+puts [format "floorplan: this netlist at %.0f%% would size the box %.2f x %.2f um" \
+    [expr {100 * $utilization}] $die_width $die_height]
+lassign $frozen_outline die_width die_height
+if {$die_height < $height_min} {
+    error "floorplan: the frozen outline's height $die_height um is under the SRAM column's $height_min um"
+}
 set half_x [expr {$die_width / 2}]
 set half_y [expr {$die_height / 2}]
 set core_l_area [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y) - $half_x * $half_y}]

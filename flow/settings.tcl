@@ -55,6 +55,9 @@ set clock_gate     sg13g2_slgcp_1
 
 # Floorplan
 set utilization     0.52
+# The outline was fixed at RTL freeze (commit dfe86af) from that netlist at
+# 52% utilization; later RTL changes fill it a little more and move no edge.
+set frozen_outline  {2405.76 2593.08}
 set core_margin     9.6
 set macro_halo      40.0
 set macro_channel   80.0

@@ -82,6 +82,14 @@ variable that the placement stage now reads for such trials).
   at both global routes on both placements, with the flow's seed and
   seed 2.
 
+- frozen_m2 and frozen_m2_s2. The first whole run of the final RTL from
+  a clean checkout (so_clean2) failed its die-area goal and its IR check:
+  the floorplan stage had sized the box anew from the grown netlist
+  (2,419.20 µm wide), and the feed points no longer lay on the moved
+  straps. The stage now keeps the outline frozen at RTL freeze
+  (flow/settings.tcl, ``frozen_outline``), at 52.2% utilization. Overflow
+  0 at both global routes on both placements.
+
 4. Figures
 ==========
 
@@ -101,11 +109,15 @@ trial_band2_s2        0           0            +0.700    +0.081     105%, (1166.
 clean1_route          0           1            +0.788    +0.099     113%, (1310.4, 2116.8)
 clean1_m2             0           0            +0.777    +0.098     113%, (1324.8, 2116.8)
 clean1_m2_s2          0           0            +0.806    +0.075     106%, (763.2, 1843.2)
+frozen_m2             0           0            +0.279    +0.098     114%, (1296.0, 2116.8)
+frozen_m2_s2          0           0            +0.859    +0.096     101%, (734.4, 1828.8)
 ====================  ==========  ===========  ========  =========  ================================
 
 Setup and hold are in ns. The runs up to trial_band2_s2 have the netlist
-of the RTL with the O-1 rule, the last three that of the final RTL (O-1
-and O-2). The flow of clean1_m2 is the committed one.
+of the RTL with the O-1 rule, the last five that of the final RTL (O-1
+and O-2); the clean1 runs had a box sized anew from that netlist, the
+frozen runs the frozen outline. The flow of frozen_m2 is the committed
+one.
 
 5. Not checked here
 ===================

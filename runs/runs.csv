@@ -34,3 +34,6 @@ trial_band2_s2,2026-12-25,global route (gate; placer seed 2 by hand),0.700,0.0,0
 clean1_route,2026-12-25,global route (gate; final RTL; clean checkout),0.788,0.0,0.099,1,,
 clean1_m2,2026-12-25,global route (gate; Metal2 reserve 0.3),0.777,0.0,0.098,0,,
 clean1_m2_s2,2026-12-25,global route (gate; placer seed 2 by hand),0.806,0.0,0.075,0,,
+so_clean2,2026-12-25,whole sign-off from a clean checkout (956dd3a): SIGNOFF FAIL on ir and goals (outline sized anew),0.715,,0.053,0,0,1109758
+frozen_m2,2026-12-25,global route (gate; frozen outline),0.279,0.0,0.098,0,,
+frozen_m2_s2,2026-12-25,global route (gate; placer seed 2 by hand),0.859,0.0,0.096,0,,
