@@ -14,7 +14,7 @@ SDC     := $(wildcard constraints/*.sdc)
 COMMON  := flow/settings.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
-        model bench ci ci-verify ci-layout ci-place-checks equiv picture-routed signoff xcheck reset-random mutant5-equiv clean FORCE
+        model bench release ci ci-verify ci-layout ci-place-checks equiv picture-routed signoff xcheck reset-random mutant5-equiv clean FORCE
 
 all: backend
 
@@ -131,7 +131,7 @@ xcheck: final
 	tools/xcheck.sh $(BUILD)/final/$(DESIGN).v
 
 # Whole sign-off: every stage to GDS, the own checks with their self tests,
-# and the sign-off command. SIGNOFF_FLAGS adds --release for the release run.
+# and the sign-off command, which writes its figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CORES ?= 12
 
@@ -144,6 +144,12 @@ signoff:
 	    2>&1 | tee build/signoff-full.log
 	scripts/signoff_excerpt.py build/signoff-full build/signoff-full.log signoff-full \
 	    "$$(git rev-parse --short HEAD)" > build/signoff-excerpt.rst
+
+# Release bars on the same build, after make signoff: the sign-off command
+# compares the figures with the record that make signoff wrote.
+release:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --release -j $(SIGNOFF_CORES) --out build/signoff-release \
+	    2>&1 | tee build/signoff-release.log
 
 # Continuous integration: sources, bench, coverage and mutants through
 # sign-off, side by side with the flow through placement and its checks.
