@@ -287,7 +287,7 @@ specification. The states are:
        passed in run so_bench, fails on the earlier RTL), unit tests
        tests/unit/tx disable and syncreplay, model runs
        link_reenable_tracked (counterexample) and link
-     - fixed (the whole sign-off of the changed RTL has not run)
+     - passes (whole sign-off run so_clean3)
    * - O-2
      - A packet delivered just before a reset of the receiving end whose
        ACK was lost is delivered once more, because the far sender's
@@ -304,7 +304,7 @@ specification. The states are:
        reset_unsynchronized and tests/unit/tx resync, model runs
        link_receiver_reset_skip (counterexample),
        link_receiver_reset_unsynchronized and link_resets
-     - fixed (the whole sign-off of the changed RTL has not run)
+     - passes (whole sign-off run so_clean3)
    * - O-3
      - The kit ships the SRAMs' fast view at -55 C only, so the fast
        corner combines -40 C cells with -55 C macros.
@@ -325,9 +325,9 @@ specification. The states are:
        density held near the mean in the corner band and between the
        tables, and a Metal2 reserve of 0.3 (runs/pd_route_corner.rst,
        runs/pd_table_passage.rst). The route gate stays at overflow 0.
-     - route gate of ``make signoff``; runs clean1_m2 and clean1_m2_s2
-       (overflow 0 on two placements)
-     - fixed
+     - route gate of ``make signoff``; runs frozen_m2 and frozen_m2_s2
+       (overflow 0 on two placements) and so_clean3
+     - passes
    * - R3-1
      - A transmit flow with an open SKIP entry is disabled while the far
        end resets. The far end answers every SKIP copy with a RESYNC,
@@ -339,7 +339,7 @@ specification. The states are:
        also while the flow is disabled (specification 7.9.5).
      - test=peer (resync part C), model runs link_disabled_resync and
        link_disabled_keeps_skip (counterexample)
-     - fixed
+     - passes (whole sign-off run so_clean3)
    * - R3-2
      - The O-1 and O-2 changes give up the descriptors of an
        unsynchronized flow in two ways, one by the timeout scan and one
@@ -352,7 +352,7 @@ specification. The states are:
        the next SYNC until none is left (specification 7.9.5).
      - test=peer (resync part B), test=outage (re-enable), unit tests
        tests/unit/tx resync and disable
-     - fixed
+     - passes (whole sign-off run so_clean3)
    * - R3-3
      - A far sender tracks two frames at a reset of the receiving end,
        one of them delivered with its ACK lost. GIVE_UPS rises by 2, one
@@ -365,7 +365,7 @@ specification. The states are:
        sender's give-ups.
      - test=peer (resync part A: 5 given up, 1 lost, 4 delivered with
        their ACK lost)
-     - fixed
+     - passes (whole sign-off run so_clean3)
    * - R3-4
      - Two SKIP copies that arrive while the first RESYNC is still owed
        give one RESYNC, not one each as the specification and the test
@@ -376,7 +376,7 @@ specification. The states are:
        RESYNC frames for three frames sent back to back.
      - unit test tests/unit/rx reset_unsynchronized, test=peer (resync
        part A)
-     - fixed
+     - passes (whole sign-off run so_clean3)
    * - R3-5
      - A flow whose SYNC was open at the far end's reset, or a reset of
        the sending end only, loses nothing, against the text "at least
@@ -400,7 +400,7 @@ specification. The states are:
        Text of doc/interface.rst section 4 and specification 8.1.
      - test=peer (resync part C: GIVE_UPS unchanged), unit test
        tests/unit/tx resync (two RESYNCs 15 cycles apart)
-     - fixed
+     - passes (whole sign-off run so_clean3)
 
 The bench run ``test=reset`` also checks the reset rules of the
 specification (section 3): resets of exactly 66.7 ns, and a transfer on

@@ -122,7 +122,7 @@ and 2.7 ns on the other clocks at the slow corner, with 0.6 ns of skew
 per domain.
 
 The table gives the insertion of each tree at each corner, measured on
-the routed block of run freeze_ports with its extracted parasitics, one
+the routed block of the release run so_clean3 with its extracted parasitics, one
 corner loaded at a time (``make clock-insertion``, scripts/clock_insertion.tcl).
 Min, mean and max are taken over the tree's rising-edge sinks (flop and
 SRAM clock pins), each midway between its early and late arrival with
@@ -132,8 +132,8 @@ SRAM clock pins), each midway between its early and late arrival with
 
 The chip delivers ``core_clk`` and ``fab_clk`` with their rising edges
 aligned at the block's pins. The block balances its two trees behind the
-pins to within 0.3 ns of each other (0.085 ns measured at the slow
-corner), so the chip balances only its own distribution up to the two
+pins to within 0.3 ns of each other (0.072 ns measured at the slow
+corner, run so_clean3), so the chip balances only its own distribution up to the two
 pins. A chip register that talks to the block's ports sees the block's
 insertion through the views' arcs. The chip's clock tree builder can
 take the mean insertions above as the latency of the pins' sinks.
@@ -142,7 +142,7 @@ In scan shift the tester's 25 MHz clock drives all five clock pins. Each
 pin feeds its own tree, the same tree as in ``func``: no clock is muxed
 inside the block, and every clock gate's test enable follows ``scan_en``,
 so every register is clocked. The trees' insertions differ by up to
-1.0 ns (core_clk against eth_tx_clk, slow corner), and a lockup latch at
+0.9 ns (core_clk against eth_tx_clk, slow corner, run so_clean3), and a lockup latch at
 every passage between two trees holds the chain's data for half a test
 cycle. The shift views time each pin as a 40 ns clock with its edge at
 the pin, so the chip times the offset between the five pins of its test
@@ -266,15 +266,18 @@ needs the same 5.0 µm.
 
 The block's share of the chip's drop is what its own static IR run
 measures from the crossings. The table gives it for the workload run at
-the typical corner (43.3 mW), from the 234 crossings of each net
-(sign-off run so_pd2).
+the typical corner (42.8 mW), from the 234 crossings of each net
+(release run so_clean3).
 
 =====  =============  ==============  =====================
 Rail   Block's drop   Share of 1.2 V  Block's budget
 =====  =============  ==============  =====================
-VDD    4.82 mV        0.40%           3% (36 mV)
-VSS    2.08 mV        0.17%           3% (36 mV)
+VDD    2.61 mV        0.22%           3% (36 mV)
+VSS    2.49 mV        0.21%           3% (36 mV)
 =====  =============  ==============  =====================
+
+The block therefore takes about a fourteenth of the 3% per rail; the
+rest is left to the chip's grid above the crossings.
 
 The chip's drop from its supply down to the crossings adds to these.
 The block's grid is derived in doc/plan.rst, section 3.
@@ -337,17 +340,17 @@ the block specification's 50 ps hold uncertainty, since optimism hides a
 miss at the chip) or more than 25 ps pessimistic (pessimism only costs
 the chip margin). A Liberty view with one setup arc 30 ps short is seen
 to fail (``make selftest-view-setup_arc_shifted``). The table gives the
-run on the layout of run freeze_ports (run views_freeze_ports).
+check of the release run so_clean3.
 
 ===========  =========  =============  ============================================
 Mode         Corner     Ports          Largest difference (view less flat)
 ===========  =========  =============  ============================================
-func         slow       262 compared   +0.0 ps, -11.6 ps (ahb_hsize[0] setup rise)
-func         typ        262 compared   +0.0 ps, -9.0 ps (ahb_hsize[0] setup rise)
-func         fast       262 compared   +0.0 ps, -5.4 ps (ahb_hsize[0] setup rise)
-shift        slow       286 compared   +1.2 ps, -11.6 ps (ahb_hsize[0] setup rise)
-shift        typ        286 compared   +1.7 ps, -9.0 ps (ahb_hsize[0] setup rise)
-shift        fast       286 compared   +0.8 ps, -5.4 ps (ahb_hsize[0] setup rise)
+func         slow       262 compared   +0.7 ps, -12.7 ps (ahb_hsize[0] setup rise)
+func         typ        262 compared   +0.9 ps, -10.6 ps (ahb_hsize[0] setup rise)
+func         fast       262 compared   +0.9 ps, -6.9 ps (ahb_hsize[0] setup rise)
+shift        slow       286 compared   +1.4 ps, -12.7 ps (ahb_hsize[0] setup rise)
+shift        typ        286 compared   +1.6 ps, -10.6 ps (ahb_hsize[0] setup rise)
+shift        fast       286 compared   +1.3 ps, -6.9 ps (ahb_hsize[0] setup rise)
 ===========  =========  =============  ============================================
 
 Two kinds of port are not compared, and the chip handles them as follows:
@@ -358,8 +361,8 @@ Two kinds of port are not compared, and the chip handles them as follows:
   that a timing model cannot hold: the view counts the capturing tree's
   insertion that the bound leaves out. These are ``rst_n`` in both modes,
   and ``scan_in`` and ``scan_out`` in ``func``. The view differs from the
-  block's own timing there by up to 1.35 ns on ``rst_n`` and 1.47 ns on
-  ``scan_out`` (slow corner). The block's sign-off holds these bounds
+  block's own timing there by up to 1.30 ns on ``rst_n`` and 1.52 ns on
+  ``scan_out`` (slow corner, run so_clean3). The block's sign-off holds these bounds
   itself, ``scan_in`` and ``scan_out`` carry no data in ``func``, and the
   chip times ``rst_n`` as an asynchronous input. In ``shift`` the scan
   ports are clocked and compared.
@@ -368,9 +371,10 @@ The Liberty pin carries each input net as one lumped capacitance (up to
 0.19 pF on a long port net), while the routed net shields part of it
 behind its resistance. A chip driver therefore sees more delay into the
 view's pin than into the real net. The check measures the effect with
-the constraints' ``sg13g2_buf_4`` on every data input: up to 49 ps
-pessimistic setup and 45 ps optimistic hold in ``func`` (ahb_hwdata[23],
-slow), and 132 ps and 119 ps in ``shift`` (scan_in[1], slow). The chip
+the constraints' ``sg13g2_buf_4`` on every data input: up to 32 ps
+pessimistic setup and 29 ps optimistic hold in ``func`` (ahb_hwdata[9],
+slow), and 150 ps and 136 ps in ``shift`` (scan_in[0], slow), in run
+so_clean3. The chip
 must keep that much hold margin on those inputs, or time them flat with
 the block's netlist and SPEF.
 
@@ -396,14 +400,14 @@ alone tells a transfer) and carries no antenna data.
 --------------------
 
 The block specification asks for two figures at hand-off. They come from
-the layout of run freeze_ports and are refreshed from the release run.
+the release run so_clean3 (commit 75fa14e).
 
 ======================  ==========================================  ===================================
 Figure                  Value                                       Run
 ======================  ==========================================  ===================================
-Hold buffers            832 cells, 10,761 µm², 0.98% of             freeze_ports, scripts/hold_buffers.tcl
+Hold buffers            848 cells, 11,534 µm², 1.03% of             so_clean3, scripts/hold_buffers.tcl
                         standard-cell area (limit 8%)
-Hold, typical corner    +0.120 ns, both modes                       so_full5, signoff slack
+Hold, typical corner    +0.107 ns in func and in shift              so_clean3, signoff slack
 ======================  ==========================================  ===================================
 
 The kit ships the SRAMs' fast view at -55 C only, so the fast corner

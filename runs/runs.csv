@@ -37,3 +37,4 @@ clean1_m2_s2,2026-12-25,global route (gate; placer seed 2 by hand),0.806,0.0,0.0
 so_clean2,2026-12-25,whole sign-off from a clean checkout (956dd3a): SIGNOFF FAIL on ir and goals (outline sized anew),0.715,,0.053,0,0,1109758
 frozen_m2,2026-12-25,global route (gate; frozen outline),0.279,0.0,0.098,0,,
 frozen_m2_s2,2026-12-25,global route (gate; placer seed 2 by hand),0.859,0.0,0.096,0,,
+so_clean3,2026-12-25,whole sign-off from a clean checkout (75fa14e): SIGNOFF PASS,0.144,0.0,0.047,0,0,1115415

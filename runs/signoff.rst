@@ -9,8 +9,10 @@ Run record: whole sign-off of jota_erb
 1. Runs
 =======
 
-Four whole runs of ``signoff run signoff/jota_erb.toml`` were made on
-routed layouts. The table gives each run, its layout and its verdict.
+Whole runs of ``signoff run signoff/jota_erb.toml`` were made on routed
+layouts. The table gives each run, its layout and its verdict. Sections 2
+to 7 cover the runs up to so_full5; section 8 covers the runs of the final
+RTL from a clean checkout.
 
 ==========  ==============================  ==========================================
 Run         Layout                          Verdict
@@ -21,6 +23,11 @@ so_full3    freeze_ackq                     SIGNOFF FAIL: crossings, electrical
 so_full4    freeze_ports, in a separate     SIGNOFF PASS, lock not applicable (no
             work tree                       locked copy beside that tree)
 so_full5    freeze_ports                    SIGNOFF PASS
+so_clean2   final RTL, clean checkout of    SIGNOFF FAIL: ir, goals (the outline was
+            956dd3a                         sized anew from the grown netlist)
+so_clean3   final RTL, clean checkout of    SIGNOFF PASS (29 passed), with --record
+            75fa14e
+so_release  the build of so_clean3          @@RELEASE@@
 ==========  ==============================  ==========================================
 
 so_full5 ran in the checkout of commit f6012ce with ``--record``, which
@@ -100,11 +107,13 @@ already built, so the run does not give CI's time from a clean build.
 6. What was not run
 ===================
 
-- ``make signoff`` was not run in one piece from a clean checkout. Its parts
-  ran one by one on the same build: ``make backend`` (with
-  ROUTE_ACCEPT_MISS=1), ``make backend-checks``, ``tools/xcheck.sh`` on the
-  RTL and the final netlist, ``make selftest-routed``, and the sign-off run.
-- The kit's extra DRC rules.
+- For so_full5, ``make signoff`` was not run in one piece from a clean
+  checkout. Its parts ran one by one on the same build: ``make backend``
+  (with ROUTE_ACCEPT_MISS=1), ``make backend-checks``, ``tools/xcheck.sh``
+  on the RTL and the final netlist, ``make selftest-routed``, and the
+  sign-off run. The runs of the final RTL in section 8 ran from a clean
+  checkout, with the route gate in force.
+- The kit's extra DRC rules, in every run.
 
 7. Partial runs after the grid and routing changes
 ==================================================
@@ -123,3 +132,69 @@ so_pd2      pd_band_both_sides   SIGNOFF PARTIAL: 7 of 7 groups passed;
                                  setup +0.691 ns, hold +0.079 ns, static
                                  drop 0.40% (VDD), 0.17% (VSS)
 ==========  ===================  ==========================================
+
+8. Runs of the final RTL from a clean checkout
+==============================================
+
+8.1 so_clean2
+-------------
+
+``make signoff`` ran from a clean checkout of commit 956dd3a (the RTL
+with the O-1 and O-2 rules), with build/ linked to an empty folder, in
+40 minutes. Every stage, the own checks and their self tests passed; the
+sign-off run failed on two checks::
+
+    ERROR ir           0 of 2 items passed, 1045 s
+            error drop/VDD: power.sources: ['TopMetal1', 2306.88, 1325.0] lies on no wire of VDD
+    FAIL  goals        1 of 2 items passed, 0 s
+            fail die_area_um2: 6.2732e+06 (at most 6.2384e+06)
+    SIGNOFF FAIL jota_erb (not signed off): 27 passed; failed: ir, goals
+
+The floorplan stage sized the bounding box from each netlist at 52%, so
+the grown netlist (46,050 cells against 44,772) gave a box 2,419.20 µm
+wide. That broke the outline fixed at RTL freeze, and the TopMetal1
+straps, placed from the notch's corner, moved off the feed points of
+signoff/jota_erb.sources.toml. The stage now keeps the frozen outline
+(flow/settings.tcl, ``frozen_outline``) and prints the box that the
+netlist would size (commit 75fa14e; runs/pd_table_passage.rst).
+
+8.2 so_clean3
+-------------
+
+``make signoff`` ran from a clean checkout of commit 75fa14e, with build/
+linked to an empty folder. Its first invocation was given
+``SIGNOFF_FLAGS="--record --release"``: it built every stage to GDS and
+the views (global route overflow 0, 0 router markers, 0 antenna
+violations), passed the own checks and their ten self tests, and then
+stopped in 572 s at the sign-off command, which refuses the two flags in
+one run (``SIGNOFF ERROR: CI and releases compare figures with the
+record; write it in a run of your own``). A second ``make signoff`` in the
+same checkout, with the default ``--record``, rebuilt nothing (every
+stage's input hashes were unchanged), ran the own checks and self tests
+again and then the whole sign-off run, in 1,645 s. It wrote
+runs/signoff.csv. The Makefile now has a ``release`` target for the
+release bars (section 8.3).
+
+The own checks of that build:
+
+- clock report: skew per domain at most 0.272 ns (core_clk, slow),
+  insertion 1.694 ns on core_clk and at most 1.593 ns on the others,
+  core_clk and fab_clk 0.072 ns apart (slow), PASS;
+- hold buffers: 848 cells, 11,534 µm², 1.03% of the standard-cell area,
+  PASS;
+- scan: 12 chains of 871 to 872 flops, 4 lockup latches, all 12 flushed
+  at gate level, PASS;
+- view check: largest difference 1.6 ps optimistic and 12.7 ps
+  pessimistic (doc/integration.rst, section 5.2), PASS;
+- four-state reset check on the RTL and the final netlist, PASS;
+- ``make selftest-routed``: 10 of 10 faults caught.
+
+The excerpt below is generated from the run's folder and log.
+
+.. include:: signoff_so_clean3.rst
+
+8.3 Release run
+---------------
+
+@@RELEASE_TEXT@@
+
