@@ -27,7 +27,7 @@ so_clean2   final RTL, clean checkout of    SIGNOFF FAIL: ir, goals (the outline
             956dd3a                         sized anew from the grown netlist)
 so_clean3   final RTL, clean checkout of    SIGNOFF PASS (29 passed), with --record
             75fa14e
-so_release  the build of so_clean3          @@RELEASE@@
+so_release  the build of so_clean3          SIGNOFF PASS (30 passed), with --release
 ==========  ==============================  ==========================================
 
 so_full5 ran in the checkout of commit f6012ce with ``--record``, which
@@ -196,5 +196,16 @@ The excerpt below is generated from the run's folder and log.
 8.3 Release run
 ---------------
 
-@@RELEASE_TEXT@@
+After so_clean3, the release bars ran on the same build and checkout,
+with the command that the Makefile's ``release`` target now holds::
+
+    signoff run signoff/jota_erb.toml --release -j 12 --out build/signoff-release
+
+It took 1,287 s. Its record check compares the run's figures with the
+runs/signoff.csv that so_clean3 wrote (18 of 18 within 2%), and every
+other check passed as in so_clean3. The last line::
+
+    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+No item was pending (the project has no signoff/pending).
 
