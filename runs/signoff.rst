@@ -209,3 +209,14 @@ other check passed as in so_clean3. The last line::
 
 No item was pending (the project has no signoff/pending).
 
+8.4 Continuous integration from empty
+-------------------------------------
+
+``.ci/run`` empties its build folder and links build/ to it on every run.
+On a clean clone of commit a1c0ac5, with an empty HOME, it passed in
+449 s: lock, design, bench, coverage and mutants through the sign-off
+command side by side with the flow through placement, the placed-design
+checks in both modes, the floorplan check, the placed-level self tests,
+equivalence of the placed netlist to the RTL (EQUIVALENT) and the early
+sign-off. An earlier measurement at commit e283f10 took 569 s.
+

@@ -109,7 +109,7 @@ tools of each step and their versions are in tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through sign-off, side by side with the flow through placement, the placed-design checks in both modes, the floorplan check, the placed-level self tests, equivalence of the placed netlist to the RTL and the early sign-off. From an empty build folder it took 569 s (.ci/run at commit `e283f10`) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through sign-off, side by side with the flow through placement, the placed-design checks in both modes, the floorplan check, the placed-level self tests, equivalence of the placed netlist to the RTL and the early sign-off. From an empty build folder it took 449 s (.ci/run at commit `a1c0ac5`, passed) |
 | `make signoff` | every stage from synthesis to GDS and the hand-off views, the own checks and their self tests on the routed design, and the whole sign-off run (`SIGNOFF_FLAGS` adds `--release`) |
 | `make` or `make backend` | every stage to the final database, GDS and the hand-off views |
 | `make views` | Liberty per corner and mode, LEF abstract with antenna data, netlists, SPEF, SDC, GDS pin-label check (doc/integration.rst, section 5) |
