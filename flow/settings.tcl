@@ -6,7 +6,9 @@
 set design       jota_erb
 set build_dir    build/jota_erb
 set flow_sdc     constraints/jota_erb.flow.sdc
-set thread_count 8
+# Threads: 8 in every recorded run; BACKEND_THREADS lowers it for a trial
+# run beside others (results of the router depend on the count).
+set thread_count [expr {[info exists ::env(BACKEND_THREADS)] ? $::env(BACKEND_THREADS) : 8}]
 
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
