@@ -214,6 +214,31 @@ module jota_erb_tb;
     int          hold;
   endclass
 
+  // A packet that the receiver model expects on rio_tx, and how it got there
+  class delivery_record;
+    byte_queue_t bytes;
+    logic [15:0] sequence_number;
+    realtime     arrival;
+    realtime     arrival_end;
+    bit          released;
+    bit          waited;
+    bit          queued;
+    bit          left;
+    delivery_record behind[$];
+
+    function bit slot_path();
+      return released || waited || queued;
+    endfunction
+
+    function string path();
+      if (waited)
+        return "waits for a release";
+      if (queued)
+        return "waits for its own flow's slots";
+      return "cut through";
+    endfunction
+  endclass
+
   wire_frame eth_rx_queue[$];
   wire_frame channel_late[$];
 
@@ -263,7 +288,17 @@ module jota_erb_tb;
   logic [45:0] rio_tx_previous;
   logic [7:0]  rio_tx_flow;
   realtime     rio_tx_first_time;
+  realtime     rio_tx_start_time;
   longint      rio_tx_packets;
+
+  // Deliveries expected per flow, and the in-order frames that wait for a
+  // release of another flow (design review item DR-4)
+  typedef delivery_record records_t[$];
+  delivery_record rio_tx_records [256][$];
+  delivery_record eth_rx_record;
+  int             release_wait_frames;
+  realtime        release_wait_worst;
+  string          release_wait_frame;
 
   typedef struct {
     bit          write;
@@ -574,6 +609,108 @@ module jota_erb_tb;
       rio_rx_queue.push_back(packet);
     endfunction
 
+    // The packets that a frame makes deliverable, in rio_tx order. An
+    // in-order frame's own packet comes first; the others leave reorder slots.
+    static function void record_deliveries(int flow, bit in_order);
+      int count;
+      count = rx_model[flow].delivered.size();
+      foreach (rx_model[flow].delivered[i]) begin
+        delivery_record record;
+        record = new();
+        record.bytes           = rx_model[flow].delivered[i].bytes;
+        record.sequence_number = rx_model[flow].expected - 16'(count) + 16'(i);
+        if (in_order && i == 0) begin
+          record.behind = bench::slot_packets(flow, 0);
+          foreach (rio_tx_records[flow][k])
+            if (rio_tx_records[flow][k].waited)
+              record.behind.push_back(rio_tx_records[flow][k]);
+          record.waited = record.behind.size() > 0;
+          record.queued = bench::slot_packets(flow, 1).size() > 0;
+          eth_rx_record = record;
+        end else begin
+          record.released = 1;
+        end
+        if (trace && in_order && i == 0)
+          $display("%0d: in-order flow %0d sequence %0d %s", core_cycles, flow, record.sequence_number, record.path());
+        rio_tx_records[flow].push_back(record);
+      end
+    endfunction
+
+    // Packets that leave or will leave a reorder slot and have not yet left
+    // rio_tx, of the flow itself (own = 1) or of the other flows. An in-order
+    // frame that finds one takes the slot path: the release engine holds the
+    // write side, or the flow's expected sequence waits for its slot.
+    static function records_t slot_packets(int flow, bit own);
+      records_t found;
+      int       flows[$];
+      flows = {loop_flows, peer_flows};
+      foreach (flows[n])
+        if ((flows[n] == flow) == own)
+          foreach (rio_tx_records[flows[n]][k])
+            if (rio_tx_records[flows[n]][k].slot_path())
+              found.push_back(rio_tx_records[flows[n]][k]);
+      return found;
+    endfunction
+
+    // First-word latency of a frame that waited for a release, from eth_rx to
+    // rio_tx at the same port edges as the cut-through latency of test=frames
+    static function void record_delivered(int flow, byte_queue_t bytes);
+      delivery_record record;
+      realtime        latency;
+      int             found;
+      found = -1;
+      foreach (rio_tx_records[flow][i])
+        if (same_bytes(rio_tx_records[flow][i].bytes, bytes)) begin
+          found = i;
+          break;
+        end
+      if (found < 0)
+        bench::fail($sformatf("bench: rio_tx flow %0d: delivered packet of %0d bytes has no delivery record", flow, bytes.size()));
+      record = rio_tx_records[flow][found];
+      record.left = 1;
+      for (int i = 0; i <= found; i++)
+        void'(rio_tx_records[flow].pop_front());
+      if (record.released)
+        return;
+      if (record.arrival == 0 || record.arrival_end == 0)
+        bench::fail($sformatf("bench: rio_tx flow %0d sequence %0d: in-order frame without its eth_rx times",
+                       flow, record.sequence_number));
+      latency = rio_tx_start_time - record.arrival;
+
+      // The packet that held the write side leaves ahead of the frame, so a
+      // frame that leaves ahead of all of them did not wait for the release.
+      if (record.waited) begin
+        bit after_release;
+        after_release = 0;
+        foreach (record.behind[i])
+          after_release |= record.behind[i].left;
+        record.waited = after_release;
+        record.behind.delete();
+      end
+
+      // A slot is released only after the frame's last word: one eth_rx_clk
+      // cycle in the skid buffer, two core cycles in the receive FIFO's
+      // synchronizer, at least ten from the frame's end through the release
+      // engine's pick, table read, compare, claim and ring read, and three
+      // rio_clk cycles in the RapidIO FIFO's synchronizer and output
+      // register. A frame that starts on rio_tx sooner was cut through.
+      if (rio_tx_start_time < record.arrival_end + eth_rx_period + 12 * core_period + 3 * rio_period) begin
+        record.waited = 0;
+        record.queued = 0;
+      end
+      if (trace)
+        $display("%0d: in-order flow %0d sequence %0d delivered %0.1f ns after its first word, %s (%0.1f ns after its last)",
+                 core_cycles, flow, record.sequence_number, latency, record.path(), rio_tx_start_time - record.arrival_end);
+      if (!record.waited)
+        return;
+      release_wait_frames++;
+      if (latency > release_wait_worst) begin
+        release_wait_worst = latency;
+        release_wait_frame = $sformatf("flow %0d sequence %0d, delivered at core cycle %0d", flow,
+                                       record.sequence_number, core_cycles);
+      end
+    endfunction
+
     // Predicts what the block's receiver does with a frame as it starts to arrive
     static function void classify_received(wire_frame frame);
       header_t       h;
@@ -584,6 +721,7 @@ module jota_erb_tb;
       int            flow;
       bit            in_order;
 
+      eth_rx_record = null;
       if (!decode(frame.bytes, h, payload))
         bench::fail("bench: frame shorter than a header in the receive queue");
       flow = int'(h.flow);
@@ -617,6 +755,7 @@ module jota_erb_tb;
           packet = new(h.flow);
           packet.bytes = payload;
           outcome = rx_model[flow].data(h.sequence_number, packet);
+          bench::record_deliveries(flow, outcome == DATA_IN_ORDER);
           rx_model[flow].delivered.delete();
           if (outcome == DATA_DUPLICATE || outcome == DATA_UNSYNCHRONIZED)
             bench::bump(STAT_DUPLICATES);
@@ -643,6 +782,7 @@ module jota_erb_tb;
           int jump;
           jump = rx_model[flow].skip(h.sequence_number);
           bench::bump(STAT_SYNC_SKIPPED, jump);
+          bench::record_deliveries(flow, 0);
           rx_model[flow].delivered.delete();
           if (trace)
             $display("%0d: receiver flow %0d skips %0d to %0d", core_cycles, flow, jump, rx_model[flow].expected);
@@ -793,6 +933,7 @@ module jota_erb_tb;
       rio_tx_packets++;
       last_delivery = core_cycles;
       bench::match_delivery(0, got, f);
+      bench::record_delivered(f, bytes);
     endfunction
 
     static function void ahb_reset_master();
@@ -1042,7 +1183,9 @@ module jota_erb_tb;
         tx_mac_allowed[f][48'd0] = 1;
         rx_enable[f]   = 0;
         rx_reserved[f] = 0;
+        rio_tx_records[f].delete();
       end
+      eth_rx_record = null;
       rio_rx_queue.delete();
       eth_rx_queue.delete();
       channel_late.delete();
@@ -1435,6 +1578,10 @@ module jota_erb_tb;
           bench::fail("eth_rx accepted a word before the flow tables can be cleared after reset");
         if (eth_rx_beat == 0)
           eth_rx_first_time = $time;
+        if (eth_rx_record != null && eth_rx_beat == 0)
+          eth_rx_record.arrival = $time;
+        if (eth_rx_record != null && eth_rx_tlast)
+          eth_rx_record.arrival_end = $time;
         if (eth_rx_tlast)
           eth_rx_busy = 0;
         eth_rx_beat++;
@@ -1523,6 +1670,8 @@ module jota_erb_tb;
     end else begin
       if (rio_tx_tvalid && !rio_tx_pending && !rio_tx_in_packet && rio_tx_first_time == 0)
         rio_tx_first_time = $time;
+      if (rio_tx_tvalid && !rio_tx_pending && !rio_tx_in_packet)
+        rio_tx_start_time = $time;
       if (rio_tx_pending && (!rio_tx_tvalid ||
           {rio_tx_tdata, rio_tx_tkeep, rio_tx_tlast, rio_tx_tuser, rio_tx_tid} != rio_tx_previous))
         bench::fail("rio_tx: a word was withdrawn or changed before it was taken");
@@ -3776,7 +3925,11 @@ module jota_erb_tb;
     peer_drop_acks  = 0;
     keep_far_end    = 0;
     rio_tx_first_time = 0;
+    rio_tx_start_time = 0;
     eth_rx_first_time = 0;
+    release_wait_frames = 0;
+    release_wait_worst  = 0;
+    release_wait_frame  = "none";
     rio_rx_first_time = 0;
     bench::set_stalls(0, 100);
     bench::set_channel(0, 0, 0, 0, 0);
@@ -3831,6 +3984,10 @@ module jota_erb_tb;
       default:      bench::fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks(idle_flow_check);
+    $display("FIGURE release_wait_frames %0d", release_wait_frames);
+    $display("FIGURE release_wait_ns %0.1f", release_wait_worst);
+    $display("FIGURE release_wait_cycles %0.1f", release_wait_worst / core_period);
+    $display("jota_erb_tb: worst release wait: %s", release_wait_frame);
     $display("jota_erb_tb: %0d core cycles, %0d eth_tx words, %0d eth_rx words, %0d rio_rx words, %0d rio_tx packets",
              core_cycles, eth_tx_words, eth_rx_words, rio_rx_words, rio_tx_packets);
     $display("BENCH PASS");
