@@ -293,7 +293,10 @@ module jota_erb_tb;
 
   // Deliveries expected per flow, and the in-order frames that wait for a
   // release of another flow (design review item DR-4)
+  localparam int  RECORD_POOL = 8192;
   typedef delivery_record records_t[$];
+  delivery_record record_pool[RECORD_POOL];
+  int             record_next;
   delivery_record rio_tx_records [256][$];
   delivery_record eth_rx_record;
   int             release_wait_frames;
@@ -609,6 +612,21 @@ module jota_erb_tb;
       rio_rx_queue.push_back(packet);
     endfunction
 
+    static function delivery_record take_record();
+      delivery_record record;
+      if (record_next == RECORD_POOL)
+        bench::fail($sformatf("bench: all %0d delivery records used", RECORD_POOL));
+      record = record_pool[record_next++];
+      record.arrival     = 0;
+      record.arrival_end = 0;
+      record.released    = 0;
+      record.waited      = 0;
+      record.queued      = 0;
+      record.left        = 0;
+      record.behind.delete();
+      return record;
+    endfunction
+
     // The packets that a frame makes deliverable, in rio_tx order. An
     // in-order frame's own packet comes first; the others leave reorder slots.
     static function void record_deliveries(int flow, bit in_order);
@@ -616,12 +634,12 @@ module jota_erb_tb;
       count = rx_model[flow].delivered.size();
       foreach (rx_model[flow].delivered[i]) begin
         delivery_record record;
-        record = new();
+        record = bench::take_record();
         record.bytes           = rx_model[flow].delivered[i].bytes;
         record.sequence_number = rx_model[flow].expected - 16'(count) + 16'(i);
         if (in_order && i == 0) begin
           record.behind = bench::slot_packets(flow, 0);
-          foreach (rio_tx_records[flow][k])
+          for (int k = 0; k < rio_tx_records[flow].size(); k++)
             if (rio_tx_records[flow][k].waited)
               record.behind.push_back(rio_tx_records[flow][k]);
           record.waited = record.behind.size() > 0;
@@ -646,7 +664,7 @@ module jota_erb_tb;
       flows = {loop_flows, peer_flows};
       foreach (flows[n])
         if ((flows[n] == flow) == own)
-          foreach (rio_tx_records[flows[n]][k])
+          for (int k = 0; k < rio_tx_records[flows[n]].size(); k++)
             if (rio_tx_records[flows[n]][k].slot_path())
               found.push_back(rio_tx_records[flows[n]][k]);
       return found;
@@ -659,7 +677,7 @@ module jota_erb_tb;
       realtime        latency;
       int             found;
       found = -1;
-      foreach (rio_tx_records[flow][i])
+      for (int i = 0; i < rio_tx_records[flow].size(); i++)
         if (same_bytes(rio_tx_records[flow][i].bytes, bytes)) begin
           found = i;
           break;
@@ -3944,6 +3962,13 @@ module jota_erb_tb;
       is_peer[f]      = 0;
     end
     bench::clear_bench_state();
+
+    // Delivery records are made before the seed is set. An object made later
+    // takes a seed from its process's generator, which changes the stimulus
+    // in a simulator that keeps random stability per process.
+    foreach (record_pool[i])
+      record_pool[i] = new();
+    record_next = 0;
     void'($urandom(seed));
     port_period = (test_name == "saturate") ? 4.0 : 12.8;
     eth_rx_period = port_period;
