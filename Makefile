@@ -14,7 +14,7 @@ SDC     := $(wildcard constraints/*.sdc)
 COMMON  := flow/settings.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
-        model bench release ci ci-verify ci-layout ci-place-checks equiv picture-routed signoff xcheck reset-random mutant5-equiv clean FORCE
+        model bench release ci ci-verify ci-layout ci-place-checks equiv picture-routed signoff xcheck reset-random release-wait-check mutant5-equiv clean FORCE
 
 all: backend
 
@@ -106,6 +106,11 @@ bench:
 # through each (outside CI)
 reset-random:
 	tests/reset/run.sh
+
+# The bench's release-wait count against the receive parser's decisions,
+# on the sign-off runs and LATENCY_SEEDS more seeds (outside CI)
+release-wait-check:
+	tests/latency/check.sh
 
 ci-place-checks: place
 	for mode in func shift; do \
