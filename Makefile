@@ -14,7 +14,7 @@ SDC     := $(wildcard constraints/*.sdc)
 COMMON  := flow/settings.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
-        model bench release ci ci-verify ci-layout ci-place-checks equiv picture-routed signoff xcheck reset-random mutant5-equiv clean FORCE
+        model bench release ci ci-verify ci-layout ci-place-checks port-buffers equiv picture-routed signoff xcheck reset-random mutant5-equiv clean FORCE
 
 all: backend
 
@@ -40,7 +40,7 @@ $(HASHES)/scan_swap.sha256: $(BUILD)/1_floorplan.odb FORCE
 $(HASHES)/pdn.sha256: $(BUILD)/2_scan_swap.odb FORCE
 	$(call hash_inputs,flow/pdn.tcl $(COMMON) $<,$(LAYOUT_VERSION))
 $(HASHES)/place.sha256: $(BUILD)/3_pdn.odb FORCE
-	$(call hash_inputs,flow/place.tcl $(COMMON) $<,$(LAYOUT_VERSION) seed=$(PLACE_SEED))
+	$(call hash_inputs,flow/place.tcl flow/port_buffers.tcl $(COMMON) $<,$(LAYOUT_VERSION) seed=$(PLACE_SEED))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -111,6 +111,13 @@ ci-place-checks: place
 	for mode in func shift; do \
 	    CHECK_MODE=$$mode CHECK_DB=$(BUILD)/4_4_repair_timing.odb $(LAYOUT_RUN) scripts/ci_place_checks.tcl; \
 	done
+	CHECK_DB=$(BUILD)/4_4_repair_timing.odb $(LAYOUT_RUN) scripts/port_buffers_check.tcl
+
+# Every data pin held to its buffer at the pin on the final layout, with
+# the port nets' capacitance from the slow-corner SPEF
+port-buffers: final
+	CHECK_DB=$(FINAL)/$(DESIGN).odb CHECK_SPEF=$(FINAL)/$(DESIGN).slow.spef \
+	    $(LAYOUT_RUN) scripts/port_buffers_check.tcl 2>&1 | tee $(BUILD)/logs/port_buffers.log
 
 # Equivalence of the placed netlist against the RTL
 $(BUILD)/placed/$(DESIGN).placed.v: $(BUILD)/4_4_repair_timing.odb scripts/write_netlist.tcl

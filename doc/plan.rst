@@ -162,6 +162,69 @@ the west end of the north edge, near their FIFOs. ``core_clk``,
 trunks run straight down to the notch's inner corner, the centre of the
 L.
 
+2.5 Boundary buffers
+--------------------
+
+Each data pin has one buffer of its own at the pin: every data input
+(``scan_in``, ``scan_en``, ``test_mode`` and ``rst_n`` included) drives
+exactly one ``sg13g2_buf_4``, and every data output (``scan_out``
+included) is driven by exactly one. The clock ports keep their trees.
+``ahb_htrans[0]``, which the block reads nowhere, has no net inside the
+block and no buffer. flow/port_buffers.tcl places the buffers before
+global placement, fixed and do-not-touch, and sets the nets between pin
+and buffer do-not-touch, so that no placement, repair, scan or ECO step
+moves, sizes or loads them. The scan stitch joins the chains to the
+buffers' inner nets.
+
+Why. The chip times the block through its Liberty view, which carries a
+port net as one lumped capacitance on the pin. In release 1.0 the port
+buffers came from ``buffer_ports`` after global placement, and the scan
+stitch put its ``scan_in`` and ``scan_out`` buffers beside the first and
+last register of each chain, where hold repair later made them delay cells.
+The longest port net, ``scan_in[0]``, held 0.403 pF at the
+slow corner in run so_clean3 (0.401 pF of it wire, to its scan buffer,
+resized to a delay cell by hold repair, 2.4 mm from the pin, Manhattan).
+A chip driver sees that net as resistance and capacitance, the
+view as a lumped load, and the view was optimistic for hold by up to
+136 ps. A short net makes the two the same.
+
+Cell. ``sg13g2_buf_4`` has 3.46 fF of input capacitance and drives up to
+1.2 pF (slow corner Liberty). Its 3.84 µm width with the legalizer's one
+free site (0.48 µm) fits the 4.8 µm pin pitch of section 2.4, so the
+buffers of a row of pins stand side by side in the first row under the
+pins. One cell serves both directions: as an output driver it carries
+the specification's 20 fF load and a chip wire of several hundred
+micrometres within the slew limit, and the abstract's antenna and
+capacitance figures are alike on every pin. ``sg13g2_buf_8`` (6.24 µm)
+does not fit the pitch; ``sg13g2_buf_2`` (0.6 pF) leaves less for the
+chip's wire.
+
+Reach. The pins lie on the die edge; the rows start 7.56 µm (two rows)
+inside the north and south edges and 9.6 µm inside the west and east
+edges. On an edge that runs east to west, each buffer sits in the first
+row under its pin: 0.5 + 7.56 + 1.89 = 9.95 µm from the pin's centre to
+the buffer's. On an edge that runs north to south, pins at 4.8 µm meet
+rows of 3.78 µm, so some rows hold two buffers side by side: up to
+0.5 + 9.6 + 3.84 + 0.48 + 1.92 = 16.3 µm in x and 1.9 µm in y, 18.2 µm
+in all. The bound, ``port_buffer_reach`` = 25 µm (Manhattan, centre to
+centre), leaves room for a pin beside a blocked site. At that length a
+Metal2 port net has about 63 Ω and 4.2 fF of wire (kit RC of the flow,
+2.5 Ω/µm and 0.17 fF/µm), an RC product under 0.3 ps, so the lumped
+and the distributed load give the same driver delay to well within the
+view check's 10 ps bound.
+
+Checks:
+
+- scripts/port_buffers_check.tcl holds every data port to one buffer
+  of the cell within the reach, fixed; ``make ci-place-checks`` runs it on
+  the placed design and ``make port-buffers`` on the final one, with the
+  largest port-net capacitance from the slow-corner SPEF. A placement
+  with ``port_buf_ahb_hwdata_9`` moved 200 µm away is seen to fail
+  (``make selftest-port-port_buffer_moved``).
+- ``make view-check`` bounds the view with the constraints' driving cell
+  on every data input as it bounds the bare arcs (10 ps optimistic,
+  25 ps pessimistic), in both modes at every corner.
+
 3. Power grid
 =============
 
@@ -521,9 +584,11 @@ and restarting from the stage whose inputs changed (by content):
    quadrant.
 2. Power grid: rails, Metal5 straps, macro connections, TopMetal1 pins.
 3. Scan swap: every flop to its scan equivalent.
-4. Placement: port buffers, global placement, repair of slew and
-   capacitance, detailed placement.
-5. Scan stitch: 12 chains by domain and location, with lockup latches.
+4. Placement: boundary buffers fixed at the pins (section 2.5), global
+   placement, repair of slew and capacitance, detailed placement.
+5. Scan stitch: 12 chains by domain and location, with lockup latches,
+   from the buffers at the ``scan_in`` pins to those at the ``scan_out``
+   pins.
 6. Clock trees: the five trees to the targets of section 4.1.
 7. Repair: setup and hold at the slow, typical and fast corners in both
    modes.

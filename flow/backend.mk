@@ -112,7 +112,7 @@ gds-labels: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).lef
 # Own checks
 # ----------------------------------------------------------------------------
 
-backend-checks: clock-report hold-buffers chain-report scan-flush view-check
+backend-checks: clock-report hold-buffers chain-report scan-flush view-check port-buffers
 
 clock-report: final
 	DESIGN_DB=$(FINAL)/$(DESIGN).odb SPEF_DIR=$(FINAL)/parasitics \

@@ -26,6 +26,10 @@ proc report_stage {name} {
 # and 110% of the global router's capacity without it).
 set_placement_padding -global -right 1
 
+# Boundary buffers
+# One fixed buffer at each data pin, before the placer sees the netlist.
+source flow/port_buffers.tcl
+
 # Density of the crossings
 # Two places, filled to the placement target, took their horizontal tracks
 # with their own cells' nets (runs/pd_route_corner.rst):
@@ -68,27 +72,6 @@ foreach blockage $crossings {
 estimate_parasitics -placement
 report_stage 4_1_global_place
 save_stage 4_1_global_place
-
-# Port buffers
-# Every switching data port meets one buffer. The scan ports are constant
-# until the chains are stitched, which buffers them then; clock ports get
-# their trees.
-buffer_ports -inputs -outputs
-
-# Port nets
-# Later repairs may hang loads on a port's own net and leave the port with
-# no buffer, which sign-off's electrical check fails (rst_n in run
-# freeze_ackq); the nets between the ports and their buffers stay as built.
-# Clock ports are left to the tree builder and scan ports to the stitch.
-set clock_ports {core_clk fab_clk eth_rx_clk eth_tx_clk rio_clk}
-foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    set name [$bterm getName]
-    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || $name in $clock_ports || [string match scan_* $name]} {
-        continue
-    }
-    $net setDoNotTouch 1
-}
 
 # Electrical repair
 # Slew, capacitance and fanout (8 on IHP), scan_en's 10,000 loads among them.

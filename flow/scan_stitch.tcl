@@ -10,7 +10,6 @@ set db    [ord::get_db]
 
 set lockup_master [$db findMaster sg13g2_dllrq_1]
 set tiehi_master  [$db findMaster sg13g2_tiehi]
-set buffer_master [$db findMaster sg13g2_buf_2]
 
 # Helpers
 proc center {inst} {
@@ -60,6 +59,10 @@ proc drop_unloaded {net} {
     odb::dbNet_destroy $net
     foreach inst $drivers {
         set name [[$inst getMaster] getName]
+        # the port buffers stay (flow/port_buffers.tcl)
+        if {[$inst isDoNotTouch]} {
+            continue
+        }
         if {[string match sg13g2_tie* $name]} {
             odb::dbInst_destroy $inst
         } elseif {[regexp {^sg13g2_(buf|inv)_\d+$} $name]} {
@@ -84,6 +87,18 @@ proc output_net {inst pin name} {
 proc place_near {inst x y} {
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
+}
+
+# The port buffer that flow/port_buffers.tcl put at a scan pin: the one
+# instance on the port's net
+proc port_buffer_of {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} { error "scan: [$bterm getName] has no net" }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![[[lindex $iterms 0] getInst] isDoNotTouch]} {
+        error "scan: [$bterm getName] has no port buffer of its own"
+    }
+    return [[lindex $iterms 0] getInst]
 }
 
 # Hilbert index of a point on a 2^16 grid
@@ -177,18 +192,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     if {$scan_out eq "NULL"} { error "no scan_out\[$index\]" }
 
-    # scan input buffer
-    set in_net [$scan_in getNet]
-    if {$in_net eq "NULL"} {
-        set in_net [odb::dbNet_create $block "scan_in\[$index\]"]
-        $scan_in connect $in_net
-    }
-    set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$index]
-    [$buffer findITerm A] connect $in_net
-    set source [odb::dbNet_create $block scan_in_buffered_$index]
-    [$buffer findITerm X] connect $source
-    lassign [center [lindex $order $first 1]] x y
-    place_near $buffer $x $y
+    # scan input: the port buffer at the pin drives the chain
+    set buffer [port_buffer_of $scan_in]
+    set source [[$buffer findITerm X] getNet]
     set source_domain ""
     set source_clock ""
     set source_inst $buffer
@@ -228,21 +234,15 @@ for {set k 0} {$k < $chain_count} {incr k} {
         set source_inst $inst
     }
 
-    # scan output buffer onto its own port net
-    set old [$scan_out getNet]
-    if {$old ne "NULL"} {
-        $scan_out disconnect
-        drop_unloaded $old
-    }
-    set stale [$block findNet "scan_out\[$index\]"]
-    if {$stale ne "NULL"} { $stale rename scan_out_tie_$index }
-    set out_net [odb::dbNet_create $block "scan_out\[$index\]"]
-    $scan_out connect $out_net
-    set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+    # scan output: the chain's end drives the port buffer at the pin, in
+    # place of the netlist's tie cell
+    set buffer [port_buffer_of $scan_out]
+    set tie_net [[$buffer findITerm A] getNet]
+    $buffer setDoNotTouch 0
+    [$buffer findITerm A] disconnect
+    drop_unloaded $tie_net
     [$buffer findITerm A] connect $source
-    [$buffer findITerm X] connect $out_net
-    lassign [center $source_inst] x y
-    place_near $buffer $x $y
+    $buffer setDoNotTouch 1
     lappend report [format "chain %2d: %5d registers, %s .. %s" $index [expr {$last - $first + 1}] \
         [[lindex $order $first 1] getName] [[lindex $order $last 1] getName]]
 }

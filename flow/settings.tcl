@@ -53,6 +53,13 @@ set scan_pairs {
     sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 set lockup_cell    sg13g2_dllrq_1
+set clock_port_names {core_clk fab_clk eth_rx_clk eth_tx_clk rio_clk}
+
+# Boundary buffers
+# doc/plan.rst, section "Boundary buffers", derives the cell and the reach
+# (Manhattan distance from a pin's centre to its buffer's centre).
+set port_buffer_cell  sg13g2_buf_4
+set port_buffer_reach 25.0
 set clock_gate     sg13g2_slgcp_1
 
 # Floorplan

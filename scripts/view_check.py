@@ -19,14 +19,16 @@
 #     exception leaves out); reported, not bounded;
 #   - compared: all others, bounded.
 #
-# Bounds, on the "pins" comparison (no driving cell, arcs at the pins):
+# Bounds, on both comparisons:
 #   view optimistic (chip slack above flat) by at most 10 ps, a fifth of the
 #   50 ps hold uncertainty of the block specification, since optimism hides
 #   a miss at the chip; view pessimistic by at most 25 ps, half of it, since
 #   pessimism costs the chip margin only.
-# The "drivers" comparison adds the constraints' driving cell, whose delay
-# into the pin's lumped capacitance differs from that into the routed net.
-# It is the chip's own net delay, reported with its largest figure.
+# "pins" has no driving cell and compares the arcs at the block's pins.
+# "drivers" adds the constraints' driving cell on every data input: its delay
+# into the Liberty pin's lumped capacitance must match its delay into the
+# routed port net, which holds since each data pin has one buffer at the pin
+# (doc/plan.rst, section "Boundary buffers").
 
 import argparse
 import fnmatch
@@ -175,21 +177,19 @@ print(f"view check: {len(netlist_ports)} ports in the netlist, {len(set(lef_port
 
 # Arcs
 print(f"view check: bounds {OPTIMISM_BOUND * 1000:.0f} ps optimistic, {PESSIMISM_BOUND * 1000:.0f} ps "
-      "pessimistic, on the arcs at the pins")
+      "pessimistic, at the pins and with the constraints' driving cells")
 for drive in ("pins", "drivers"):
     for mode in MODES:
         for corner in CORNERS:
             compared, constants, exceptions, worst, exception_worst = compare(drive, mode, corner)
             optimistic, pessimistic = worst["optimistic"], worst["pessimistic"]
-            status = "info"
-            if drive == "pins":
-                status = "ok"
-                if optimistic[0] > OPTIMISM_BOUND:
-                    status = "FAIL"
-                    failures.append(f"{mode}_{corner}: view optimistic by {optimistic[0] * 1000:.1f} ps at {optimistic[1]}")
-                if -pessimistic[0] > PESSIMISM_BOUND:
-                    status = "FAIL"
-                    failures.append(f"{mode}_{corner}: view pessimistic by {-pessimistic[0] * 1000:.1f} ps at {pessimistic[1]}")
+            status = "ok"
+            if optimistic[0] > OPTIMISM_BOUND:
+                status = "FAIL"
+                failures.append(f"{drive} {mode}_{corner}: view optimistic by {optimistic[0] * 1000:.1f} ps at {optimistic[1]}")
+            if -pessimistic[0] > PESSIMISM_BOUND:
+                status = "FAIL"
+                failures.append(f"{drive} {mode}_{corner}: view pessimistic by {-pessimistic[0] * 1000:.1f} ps at {pessimistic[1]}")
             print(f"view check {drive:7s} {mode}_{corner:4s}: {compared} ports compared, largest "
                   f"optimism {optimistic[0] * 1000:+6.1f} ps ({optimistic[1]}), pessimism "
                   f"{pessimistic[0] * 1000:+6.1f} ps ({pessimistic[1]}); {constants} constant; "

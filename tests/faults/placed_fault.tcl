@@ -71,6 +71,20 @@ switch $kind {
         }
         set what "[$cell getName]/$pin disconnected"
     }
+    port_buffer_moved {
+        # The buffer of ahb_hwdata[9] taken 200 um into the core, still legal
+        set buffer [$block findInst port_buf_ahb_hwdata_9]
+        if {$buffer eq "NULL"} {
+            puts "FAULT no port_buf_ahb_hwdata_9 in $::env(FAULT_IN)"
+            exit 1
+        }
+        lassign [$buffer getLocation] x y
+        set step [expr {200 * [$block getDbUnitsPerMicron]}]
+        $buffer setPlacementStatus PLACED
+        $buffer setLocation $x [expr {$y - $step + $step % round($row_height * [$block getDbUnitsPerMicron])}]
+        $buffer setPlacementStatus FIRM
+        set what "port_buf_ahb_hwdata_9 moved 200 um south"
+    }
     default {
         puts "FAULT unknown kind $kind"
         exit 1

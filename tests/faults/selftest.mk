@@ -17,15 +17,17 @@ FAULT_CPUS    = $(shell python3 -c 'import os; print(",".join(str(c) for c in so
 # Cases by check
 FLOORPLAN_CASES := macro_rotated pin_moved
 CI_DB_CASES     := macro_unfixed supply_open
+PORT_CASES      := port_buffer_moved
 CI_SDC_CASES    := name_unmatched output_unconstrained
 CLOCK_CASES     := fab_clk_tree_weakened
 HOLD_CASES      := hold_share_over
 CHAIN_CASES     := chain_link_skipped lockup_removed
 FLUSH_CASES     := chain_link_skipped
-PLACED_FAULTS   := $(FLOORPLAN_CASES) $(CI_DB_CASES)
+PLACED_FAULTS   := $(FLOORPLAN_CASES) $(CI_DB_CASES) $(PORT_CASES)
 ROUTED_FAULTS   := $(sort $(CLOCK_CASES) $(HOLD_CASES) $(CHAIN_CASES) $(FLUSH_CASES))
 
 PLACE_CASES  := $(FLOORPLAN_CASES:%=selftest-floorplan-%) $(CI_DB_CASES:%=selftest-ci-%) \
+                $(PORT_CASES:%=selftest-port-%) \
                 $(CI_SDC_CASES:%=selftest-ci-%) selftest-latency-cut_through_slowed
 ROUTED_CASES := $(CLOCK_CASES:%=selftest-clock-%) $(HOLD_CASES:%=selftest-hold-%) \
                 $(CHAIN_CASES:%=selftest-chain-%) $(FLUSH_CASES:%=selftest-flush-%) \
@@ -39,6 +41,7 @@ ROUTED_CASES := $(CLOCK_CASES:%=selftest-clock-%) $(HOLD_CASES:%=selftest-hold-%
 pattern.macro_rotated        := is not rotated
 pattern.pin_moved            := is not on its edge
 pattern.macro_unfixed        := is not fixed
+pattern.port_buffer_moved    := port_buf_ahb_hwdata_9 lies .* um from the pin
 pattern.supply_open          := supply pin .* is unconnected
 pattern.name_unmatched       := FAIL constraints: .*not found
 pattern.output_unconstrained := FAIL check_setup: .*unconstrained endpoint
@@ -87,6 +90,10 @@ $(FLOORPLAN_CASES:%=selftest-floorplan-%): selftest-floorplan-%: $(FAULT_PLACE)/
 $(CI_DB_CASES:%=selftest-ci-%): selftest-ci-%: $(FAULT_PLACE)/%.build
 	@$(EXPECT_FAIL) ci_place_checks $* $(FAULT_PLACE)/$*/check.log '$(pattern.$*)' \
 	    env CHECK_MODE=func CHECK_DB=$(FAULT_PLACE)/$*/$(notdir $(PLACED_DB)) $(LAYOUT_RUN) scripts/ci_place_checks.tcl
+
+$(PORT_CASES:%=selftest-port-%): selftest-port-%: $(FAULT_PLACE)/%.build
+	@$(EXPECT_FAIL) port_buffers $* $(FAULT_PLACE)/$*/check.log '$(pattern.$*)' \
+	    env CHECK_DB=$(FAULT_PLACE)/$*/$(notdir $(PLACED_DB)) $(LAYOUT_RUN) scripts/port_buffers_check.tcl
 
 # Constraint faults, on a copy of the good database: the check writes its
 # logs beside the database it reads.
