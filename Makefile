@@ -14,7 +14,8 @@ SDC     := $(wildcard constraints/*.sdc)
 COMMON  := flow/settings.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
-        model bench release ci ci-verify ci-layout ci-place-checks equiv picture-routed signoff xcheck reset-random mutant5-equiv clean FORCE
+        model bench release ci ci-verify ci-layout ci-place-checks equiv picture-routed signoff xcheck reset-random mutant5-equiv \
+        abstract-trial abstract-trial-fault clean FORCE
 
 all: backend
 
@@ -124,6 +125,27 @@ equiv: $(BUILD)/placed/$(DESIGN).placed.v
 # Equivalence proof for sign-off mutant 5 (clock-gate edge of one FIFO entry)
 mutant5-equiv:
 	tests/mutants/mutant5_equiv.sh
+
+# The abstract under the router: two copies in a test top, every signal pin
+# routed to a port, the chip's TopMetal2 straps (outside CI).
+# ABSTRACT_TRIAL_LEF names another abstract, ABSTRACT_TRIAL_NAME the run and
+# its folder under build/abstract_trial.
+ABSTRACT_TRIAL_LEF  ?= $(BUILD)/final/$(DESIGN).lef
+ABSTRACT_TRIAL_NAME ?= trial
+
+abstract-trial:
+	LAYOUT_RUN="$(LAYOUT_RUN)" tests/abstract_trial/run.sh $(ABSTRACT_TRIAL_LEF) $(ABSTRACT_TRIAL_NAME)
+
+# The same trial on the abstract with eth_tx_tvalid under an obstruction:
+# it must fail at that pin.
+abstract-trial-fault:
+	@mkdir -p build/abstract_trial
+	python3 tests/abstract_trial/bury_pin.py $(ABSTRACT_TRIAL_LEF) \
+	    build/abstract_trial/$(ABSTRACT_TRIAL_NAME)_buried.lef eth_tx_tvalid
+	@tests/faults/expect_fail.sh abstract_trial pin_buried build/abstract_trial/$(ABSTRACT_TRIAL_NAME)_buried.log \
+	    'link[01]_eth_tx_tvalid' \
+	    env LAYOUT_RUN="$(LAYOUT_RUN)" tests/abstract_trial/run.sh \
+	    build/abstract_trial/$(ABSTRACT_TRIAL_NAME)_buried.lef $(ABSTRACT_TRIAL_NAME)_buried
 
 # Four-state run after reset, on the RTL and on the final netlist
 xcheck: final
