@@ -271,6 +271,7 @@ edges = {
     "notch vertical": ("Metal3", lambda b: b[3] <= half_height and abs(b[2] - (half_width - 0.3)) < 1e-3),
 }
 side_count = defaultdict(int)
+pin_edge = {}
 for name, body in pin_blocks.items():
     if name not in ports or ports[name][2] in ("POWER", "GROUND"):
         continue
@@ -281,6 +282,7 @@ for name, body in pin_blocks.items():
         errors.append(f"pin {name} is on no edge of the plan: {shapes}")
     else:
         side_count[found[0]] += 1
+        pin_edge[name] = found[0]
 for name in ("VDD", "VSS"):
     shapes = port_shapes(pin_blocks.get(name, ""))
     if not shapes or any(layer != "TopMetal1" for layer, _ in shapes):
@@ -295,6 +297,18 @@ def um_box(box):
     return kdb.Box(*(int(round(value * dbu)) for value in box))
 
 
+# A notch pin stands back from the notch's edge, so its keep-out runs on to
+# that edge: otherwise a strip of obstruction under the minimum spacing is
+# left between pin and notch, and the chip's wire cannot reach the pin.
+def reach_edge(name, box):
+    x0, y0, x1, y1 = box
+    if pin_edge.get(name) == "notch horizontal":
+        return (x0, half_height, x1, y1)
+    if pin_edge.get(name) == "notch vertical":
+        return (x0, y0, half_width, y1)
+    return box
+
+
 obstructions = {}
 for layer in block_routing + block_cuts:
     keep_out = kdb.Region()
@@ -303,7 +317,7 @@ for layer in block_routing + block_cuts:
         for name, body in pin_blocks.items():
             for shape_layer, box in port_shapes(body):
                 if shape_layer == layer:
-                    keep_out.insert(um_box(box).enlarged(bloat, bloat))
+                    keep_out.insert(um_box(reach_edge(name, box)).enlarged(bloat, bloat))
     region = (outline - keep_out).merged()
     rectangles = []
     for polygon in region.each():
