@@ -4,8 +4,11 @@
 # Usage: python3 bury_pin.py IN.lef OUT.lef PIN
 #
 # Covers the pin's first shape, on its own layer, with an obstruction that
-# reaches the minimum spacing beyond it inside the outline. The router can
-# then reach the pin only through the obstruction.
+# reaches the minimum spacing beyond it on every side, also past the
+# outline. The router can then reach the pin only through the obstruction.
+# An obstruction that ends at the outline is not enough: the router takes
+# obstructions over a pin's own shape as part of the pin, and enters it at
+# the edge.
 
 import re
 import sys
@@ -21,10 +24,7 @@ if block is None:
 shape = re.search(r"LAYER\s+(\S+)\s*;\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", block.group(1))
 layer = shape.group(1)
 x0, y0, x1, y1 = (float(value) for value in shape.group(2, 3, 4, 5))
-size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
-width, height = float(size.group(1)), float(size.group(2))
-
-cover = (max(0.0, x0 - spacing), max(0.0, y0 - spacing), min(width, x1 + spacing), min(height, y1 + spacing))
+cover = (x0 - spacing, y0 - spacing, x1 + spacing, y1 + spacing)
 obstruction = "    LAYER %s ;\n      RECT %g %g %g %g ;\n" % ((layer,) + cover)
 if text.count("\n  OBS\n") != 1:
     sys.exit(f"bury_pin: {in_lef} has no single OBS section")
