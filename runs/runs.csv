@@ -39,3 +39,9 @@ frozen_m2,2026-12-25,global route (gate; frozen outline),0.279,0.0,0.098,0,,
 frozen_m2_s2,2026-12-25,global route (gate; placer seed 2 by hand),0.859,0.0,0.096,0,,
 so_clean3,2026-12-25,whole sign-off from a clean checkout (75fa14e): SIGNOFF PASS,0.144,0.0,0.047,0,0,1115415
 so_release,2026-12-25,release bars on the build of so_clean3: SIGNOFF PASS,0.144,0.0,0.047,0,0,1115415
+trial_release,2026-12-25,abstract trial on the abstract of so_clean3: detailed route of the test top (FAIL on router markers and antennas),,,,190,190,
+trial_fixed,2026-12-25,abstract trial on the abstract of so_clean3 written again by the corrected generator (FAIL on antennas),,,,190,0,
+trial_gate_layer,2026-12-25,abstract trial on trial_fixed's abstract with per-layer gate area on nine pins (PASS),,,,190,0,
+trial_fixed_buried,2026-12-25,abstract trial fault case: eth_tx_tvalid under an obstruction (caught),,,,190,2,
+trial_fixed_raised,2026-12-25,abstract trial on trial_fixed's abstract with both copies 3.36 um higher (global-route overflow at the notch's vertical edges),,,,62,0,
+trial_fixed_offset,2026-12-25,abstract trial on trial_fixed's abstract with the copies moved off the gcells' notch overlap (FAIL on antennas only),,,,0,0,
