@@ -117,7 +117,12 @@ partial areas alone. On ``link0_test_mode`` in trial_fixed, Metal4::
     Required ratio:  200.00 (Cumulative area) (VIOLATED)
 
 The abstract gives ``test_mode`` 45.46 µm² of Metal4 against 0.2132 µm²
-of gate. The block's own check passes on the same nets (so_clean3,
+of gate. The detailed router's antenna cure routed the 18 nets again and
+found no cure (``ANT-9401 Inserted 0 jumpers over 0 nets``), since the
+metal in question is inside the block. The check reads the abstract's
+values pin by pin: it also names ``ahb_htrans[0]``, which carries no
+antenna data because it is connected to nothing inside the block
+(``ANT-9312``). The block's own check passes on the same nets (so_clean3,
 antenna 0), because every one of the nine has a Metal5 bridge that the
 block's router put in: below Metal5 the port's side of the net reaches no
 cell pin. The connected part of each port net was traced layer by layer
