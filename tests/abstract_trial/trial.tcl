@@ -192,13 +192,14 @@ puts "trial: [elapsed] detailed route"
 # Results
 # ----------------------------------------------------------------------------
 
-# Router markers: the violations left in the router's report
-set markers 0
-if {[file exists $out_dir/route_drc.rpt]} {
-    set report [open $out_dir/route_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type} [read $report]]
-    close $report
+# Router markers: the violations left in the router's report, which is
+# empty but present after a clean route
+if {![file exists $out_dir/route_drc.rpt]} {
+    error "trial: the router wrote no violation report"
 }
+set report [open $out_dir/route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $report]]
+close $report
 
 # Pins reached: every net wired, and no open by metal
 set unwired 0
