@@ -205,8 +205,8 @@ The recipe now takes the obstruction 0.21 µm past the pin on every side,
 also outside the outline. On fixed it gives two Metal3 shorts, one at
 ``eth_tx_tvalid`` of each copy, and ``make abstract-trial-fault`` reports
 ``SELFTEST abstract_trial pin_buried: caught``. On release the same case
-gives 196 markers, among them two Via2 cut shorts at ``eth_tx_tvalid``,
-and is caught too.
+gives 196 markers, six of them (Via2 cut shorts and Metal2 shorts) at
+``eth_tx_tvalid``, and is caught too.
 
 4. Not covered
 ==============
