@@ -199,7 +199,8 @@ detailed route.
 ------------------
 
 The first recipe of the fault ended the obstruction at the outline over
-``eth_tx_tvalid``. The trial passed on it: the router takes obstructions
+``eth_tx_tvalid``. The trial passed on it with no marker (the first run
+named trial_fixed_buried, whose folder the second run replaced): the router takes obstructions
 over a pin's own shape as part of the pin and entered it at the outline.
 The recipe now takes the obstruction 0.21 µm past the pin on every side,
 also outside the outline. On fixed it gives two Metal3 shorts, one at
@@ -215,6 +216,8 @@ gives 196 markers, six of them (Via2 cut shorts and Metal2 shorts) at
   ports. No net runs over a block, and TopMetal2 carried no signal.
 - The orientations MX and R180 (a SerDes on the north side).
 - An obstruction over a pin that ends at the outline (section 3.4).
+- The count of opens (``check_wiring``) and of nets without wire has not
+  been seen to fail on its own: the buried pin gave shorts, not an open.
 - Timing, and the chip's own antenna cure (diodes at the ports).
 - The trial runs outside CI and ``make signoff``. The release abstract
   fails it on antennas until the generator's antenna data is corrected
