@@ -15,7 +15,7 @@ COMMON  := flow/settings.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
         model bench release ci ci-verify ci-layout ci-place-checks equiv picture-routed signoff xcheck reset-random mutant5-equiv \
-        abstract-trial abstract-trial-fault clean FORCE
+        abstract-trial abstract-trial-fault abstract-trial-fault-gate clean FORCE
 
 all: backend
 
@@ -146,6 +146,21 @@ abstract-trial-fault:
 	    'link[01]_eth_tx_tvalid' \
 	    env LAYOUT_RUN="$(LAYOUT_RUN)" tests/abstract_trial/run.sh \
 	    build/abstract_trial/$(ABSTRACT_TRIAL_NAME)_buried.lef $(ABSTRACT_TRIAL_NAME)_buried
+
+# The abstract written with one gate area for all layers on the pins whose
+# gates join above the pin's layer, as the generator did before: the trial
+# must fail on antennas. ABSTRACT_TRIAL_DEF names the routed DEF, beside its
+# raw abstract.
+ABSTRACT_TRIAL_DEF ?= $(BUILD)/final/$(DESIGN).def
+
+abstract-trial-fault-gate:
+	@mkdir -p build/abstract_trial
+	$(PYTHON_EXE) tests/abstract_trial/single_gate.py $(ABSTRACT_TRIAL_DEF:.def=.raw.lef) $(ABSTRACT_TRIAL_DEF) \
+	    $(TECH_LEF) build/abstract_trial/$(ABSTRACT_TRIAL_NAME)_single_gate.lef $(CELL_LEFS)
+	@tests/faults/expect_fail.sh abstract_trial single_gate build/abstract_trial/$(ABSTRACT_TRIAL_NAME)_single_gate.log \
+	    'FAIL [0-9]+ antenna violations' \
+	    env LAYOUT_RUN="$(LAYOUT_RUN)" tests/abstract_trial/run.sh \
+	    build/abstract_trial/$(ABSTRACT_TRIAL_NAME)_single_gate.lef $(ABSTRACT_TRIAL_NAME)_single_gate
 
 # Four-state run after reset, on the RTL and on the final netlist
 xcheck: final

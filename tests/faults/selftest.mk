@@ -30,7 +30,8 @@ PLACE_CASES  := $(FLOORPLAN_CASES:%=selftest-floorplan-%) $(CI_DB_CASES:%=selfte
 ROUTED_CASES := $(CLOCK_CASES:%=selftest-clock-%) $(HOLD_CASES:%=selftest-hold-%) \
                 $(CHAIN_CASES:%=selftest-chain-%) $(FLUSH_CASES:%=selftest-flush-%) \
                 selftest-xcheck-output_floating selftest-view-setup_arc_shifted \
-                selftest-abstract-pin_off_edge selftest-gds_labels-pin_unlabelled \
+                selftest-abstract-pin_off_edge selftest-abstract-gate_unreached \
+                selftest-gds_labels-pin_unlabelled \
                 selftest-view_sdc-driver_unmatched
 
 .PHONY: selftest-place selftest-routed $(PLACE_CASES) $(ROUTED_CASES)
@@ -50,6 +51,7 @@ pattern.flush                := shifts through .*FAIL
 pattern.latency              := Assertion failed .*cut_latency_bound
 pattern.output_floating      := XCHECK unknown control output .*irq z
 pattern.pin_off_edge         := abstract: FAIL pin eth_tx_tvalid is on no edge of the plan
+pattern.gate_unreached       := abstract: FAIL port core_clk: clkbuf_0_core_clk/A is on the net but not reached from the pin
 pattern.pin_unlabelled       := gds labels: FAIL pin irq_renamed has no label
 pattern.driver_unmatched     := view_sdc: FAIL no set_driving_cell line on the clock ports
 pattern.setup_arc_shifted    := FAIL func_typ: view optimistic by 30\.[0-9] ps at eth_rx_tdata\[0\] setup
@@ -225,6 +227,21 @@ selftest-abstract-pin_off_edge:
 	@$(EXPECT_FAIL) abstract pin_off_edge $(ABSTRACT_FAULT)/check.log '$(pattern.pin_off_edge)' \
 	    $(PYTHON_EXE) scripts/abstract_lef.py $(ABSTRACT_FAULT)/bad.raw.lef $(BUILD)/final/$(DESIGN).def \
 	    $(TECH_LEF) $(ABSTRACT_FAULT)/bad.lef $(CELL_LEFS)
+
+# The routed DEF with the Via1 cuts of core_clk's net taken out: the clock
+# root's input is on the net but no longer reached from the pin, and the
+# abstract script must refuse to place its gate area on any layer.
+selftest-abstract-gate_unreached:
+	@$(call require,$(BUILD)/final/$(DESIGN).def,abstract)
+	@$(call require,$(BUILD)/final/$(DESIGN).raw.lef,abstract)
+	@mkdir -p $(ABSTRACT_FAULT)
+	@awk '/^    - core_clk / { net = 1 } net && /Via1_/ { next } { print } net && /;[[:space:]]*$$/ { net = 0 }' \
+	    $(BUILD)/final/$(DESIGN).def > $(ABSTRACT_FAULT)/gate_unreached.def
+	@! cmp -s $(BUILD)/final/$(DESIGN).def $(ABSTRACT_FAULT)/gate_unreached.def \
+	    || { echo "SELFTEST abstract gate_unreached: MISSED (bad input not built)"; exit 1; }
+	@$(EXPECT_FAIL) abstract gate_unreached $(ABSTRACT_FAULT)/gate_unreached.log '$(pattern.gate_unreached)' \
+	    $(PYTHON_EXE) scripts/abstract_lef.py $(BUILD)/final/$(DESIGN).raw.lef $(ABSTRACT_FAULT)/gate_unreached.def \
+	    $(TECH_LEF) $(ABSTRACT_FAULT)/gate_unreached.lef $(CELL_LEFS)
 
 # The abstract with one pin renamed: the GDS has no label for it.
 LABEL_FAULT := $(FAULTS)/gds_labels
