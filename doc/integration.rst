@@ -393,8 +393,62 @@ the cells' LEF, and writes it into the abstract:
   the metal the block drew on the port net, wires and via pads merged;
 - ANTENNAPARTIALCUTAREA per cut layer.
 
-``ahb_htrans[0]`` is connected to nothing inside the block (HTRANS[1]
-alone tells a transfer) and carries no antenna data.
+The chip's antenna check takes each layer's ratio when that layer is
+etched, so a gate counts only the metal that reaches it through that
+layer and below. The script therefore traces, for each pin, the part of
+the port net that the pin reaches through each metal layer and below
+(the DEF's wires and vias, and the placed cells' pin shapes), and finds
+the layer at which each gate and diffusion joins that part.
+
+On most pins every gate joins on the pin's own layer, through the
+buffer's input at the pin. These pins carry one gate area and one
+diffusion area for all layers, and the whole net's metal on each layer.
+
+Where a gate joins the pin only on a higher layer, through a bridge that
+the block's router put in, the pin carries the LEF 5.8 form
+``ANTENNAGATEAREA value LAYER name`` on every metal and cut layer from
+that layer up to TopMetal2, with the gate area joined at or below each
+layer, and no gate area below it. The diffusion area is given per layer
+in the same way. The partial metal and cut areas of such a pin are those
+of the part that the pin reaches on each layer. One gate area for all
+layers would make the chip's check charge the chip's and the block's
+lower metal on the pin's side to a gate that is not yet connected when
+that metal is etched.
+
+The table gives the pins with per-layer data on two layouts. On an
+output, the driver's diffusion joins above the pin's layer.
+
+==========================  ==========================================  =====================
+Layout and run              Pins with per-layer data                    Joining layer
+==========================  ==========================================  =====================
+Release 1.1, a buffer at    ``core_clk``, ``eth_rx_clk``,               Metal5
+each data pin               ``eth_tx_clk``, ``rio_clk``
+(trial_layer_gate)
+Release 1.0, so_clean3      20 inputs: ``core_clk``, ``eth_rx_clk``,    Metal5; Metal4 on
+(trial_layer_gate_r10)      ``eth_tx_clk``, ``rio_clk``,                ``core_clk``,
+                            ``ahb_hwdata[9]``, ``[12]``, ``[14]``,      ``eth_tx_tdata[0]``
+                            ``scan_in[0]`` to ``[11]``, ``test_mode``;  and ``[6]``
+                            28 outputs: ``scan_out[0]`` to ``[11]``,
+                            ``eth_tx_tvalid``, ``eth_tx_tkeep[0]`` to
+                            ``[3]``, 11 of ``eth_tx_tdata``
+==========================  ==========================================  =====================
+
+The abstract router trial (runs/abstract_trial.rst, section 5) routes
+two copies of the abstract and finds no antenna violation on either
+layout. Of the pins with per-layer data, ``rio_clk`` comes closest to its
+limit on release 1.1, at a cumulative ratio of 99.7 against 200 on Metal5
+(run trial_layer_gate). On release 1.0, ``scan_in[10]`` and
+``scan_in[11]`` reach 186.5 and 186.0 against 200 on Metal5 from the
+block's own Metal5 bridge (run trial_layer_gate_r10). There the chip's
+check leaves about 1.5 µm² of chip Metal5 on each of these pins (13.5
+times the gate area of 0.109 µm²), some 7 µm of minimum-width wire.
+
+The block's own cumulative ratio on the gate's side of such a bridge
+(LEF's ANTENNAMAXAREACAR) is not given. The block's own antenna check
+holds it, but the chip's check does not add it to the chip's Metal5 and
+above on these pins. ``ahb_htrans[0]`` is connected to nothing inside
+the block (HTRANS[1] alone tells a transfer) and carries no antenna
+data.
 
 5.4 Hand-off figures
 --------------------

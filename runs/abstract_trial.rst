@@ -221,4 +221,151 @@ gives 196 markers, six of them (Via2 cut shorts and Metal2 shorts) at
 - Timing, and the chip's own antenna cure (diodes at the ports).
 - The trial runs outside CI and ``make signoff``. The release abstract
   fails it on antennas until the generator's antenna data is corrected
-  (section 3.2).
+  (section 3.2; corrected in section 5).
+
+5. Gate area per layer
+======================
+
+5.1 Correction
+--------------
+
+The generator (scripts/abstract_lef.py) now traces, for each signal pin,
+the part of its port net that the pin reaches through each metal layer
+and below: the DEF's wires, via pads and cuts, and the placed cells' pin
+shapes from the cells' LEF. A gate or diffusion joins at the lowest layer
+at which its cell pin lies in that part. Where every one joins on the
+pin's own layer, the pin keeps its earlier data. Otherwise the pin gets
+its gate and diffusion area in the LEF 5.8 form ``... LAYER name`` on
+every metal and cut layer from the joining layer up to TopMetal2, and
+the partial metal and cut areas of the part that the pin reaches on
+each layer. The integration notes, section 5.3, give the rule. The
+LEF/DEF Language Reference was not at hand on the build machine and was
+not read for this change. The script's comments state the model that it
+follows, and the router's check read the per-layer form as that model
+expects (section 5.3).
+
+Every gate and diffusion on a port net must join the pin's part by
+TopMetal1, or the generator fails. ``make
+selftest-abstract-gate_unreached`` takes the Via1 cuts off ``core_clk``'s
+net in a copy of the routed DEF and is caught::
+
+    SELFTEST abstract gate_unreached: caught
+        abstract: FAIL port core_clk: clkbuf_0_core_clk/A is on the net but not reached from the pin
+
+5.2 Runs
+--------
+
+Each abstract was written by the command of the ``$(FINAL)/$(DESIGN).lef``
+rule in flow/backend.mk from one of two routed DEFs, each with its raw
+abstract:
+
+- release 1.1: the layout with one sg13g2_buf_4 at each data pin (flow
+  of commit a4ed14d), routed DEF of SHA-256 3821b39e;
+- release 1.0: the routed DEF and raw abstract of so_clean3, SHA-256
+  585856ad.
+
+``make abstract-trial-fault-gate`` writes the abstract of the same DEF
+with one gate and diffusion area for all layers and the whole net's
+metal on every pin, and expects the trial to fail on antennas. On both
+DEFs this abstract is, byte for byte, the one that the generator wrote
+before the correction (compared with ``cmp``). Its runs are therefore the
+"before" of each layout. ``make abstract-trial-fault`` (the buried pin
+of section 3.4) ran on the release 1.1 abstract too. All runs used
+BACKEND_THREADS=4 and give 588 pins, no open and no net without wire,
+52 TopMetal2 straps, 936 TopVia2 arrays, global-route overflow 190 and
+11,668 µm of wire. The table gives each run.
+
+================================  ============  ===================  =======  ========  ======  ===============
+Run                               DEF           Antenna data         Markers  Antenna   Time    Result
+================================  ============  ===================  =======  ========  ======  ===============
+trial_layer_gate                  release 1.1   per layer on 4 pins  0        0         1.3 s   PASS
+trial_layer_gate_single_gate      release 1.1   one gate area        0        4         1.3 s   FAIL, caught
+trial_layer_gate_buried           release 1.1   per layer,           2        0         4.4 s   FAIL, caught
+                                                pin buried
+trial_layer_gate_r10              release 1.0   per layer on 48      0        0         1.1 s   PASS
+                                                pins
+trial_layer_gate_r10_single_gate  release 1.0   one gate area        0        18        1.5 s   FAIL, caught
+================================  ============  ===================  =======  ========  ======  ===============
+
+The release 1.1 fault run fails on ``core_clk`` and ``rio_clk`` of both
+copies, and the release 1.0 fault run on the nine pins of section 3.2 of
+both copies, as before the correction::
+
+    abstract trial trial_layer_gate_single_gate: FAIL 4 antenna violations
+        link0_core_clk
+        link0_rio_clk
+        link1_core_clk
+        link1_rio_clk
+    SELFTEST abstract_trial single_gate: caught
+
+5.3 Findings
+------------
+
+On release 1.1 the data pins join their buffer on the pin's layer, and
+only four clock pins get per-layer data: ``core_clk``, ``rio_clk``,
+``eth_rx_clk`` and ``eth_tx_clk``. Their tree roots lie far from the
+pin, and the block's router joins each on Metal5 across long Metal4
+runs. On ``core_clk`` the pin reaches 2.75 µm² of Metal4 through Metal4
+and below, a 13.4 µm stub at the pin (checked by hand against the DEF's
+route), while the whole net holds 178.57 µm². The rest lies between two
+Metal5 segments and touches neither pin nor gate until Metal5 is etched.
+The check before and after, on ``link0_rio_clk``::
+
+    trial_layer_gate_single_gate          trial_layer_gate
+    Layer: Metal4                         Layer: Metal5
+      Partial area ratio:  313.51           Partial area ratio:   99.69
+      Cumulative area ratio:  320.11        Cumulative area ratio:   99.69
+      Required ratio:  200.00 (VIOLATED)    Required ratio:  200.00
+
+Before the correction, the check read no layer below Metal5 as free of
+gate. It charged each layer's whole-net metal to the gate and summed
+the ratios. After it, the check reads the gate from Metal5 up only and
+finds Metal5 alone. The table gives the worst cumulative ratio of each
+pin that failed before, with the limit of 200 on Metal5 (link0 and
+link1 agree).
+
+======================  ===========  ==================  ==================
+Pin                     DEF          Before              After
+======================  ===========  ==================  ==================
+``core_clk``            release 1.1  314.74              61.96
+``rio_clk``             release 1.1  419.81              99.69
+``ahb_hwdata[9]``       release 1.0  1,327.47            105.30
+``ahb_hwdata[12]``      release 1.0  380.26              0.76
+``ahb_hwdata[14]``      release 1.0  348.24              0.76
+``eth_rx_clk``          release 1.0  324.42              131.44
+``scan_in[5]``          release 1.0  668.33              48.27
+``scan_in[9]``          release 1.0  2,096.66            67.61
+``scan_in[10]``         release 1.0  4,341.88            186.49
+``scan_in[11]``         release 1.0  3,928.71            186.02
+``test_mode``           release 1.0  243.66              0.76
+======================  ===========  ==================  ==================
+
+Two of the four release 1.1 clock pins passed before for other reasons.
+``eth_rx_clk`` has twice the gate area (1.4508 µm², 127.94 before).
+``eth_tx_clk`` reached 388.02, but the earlier data gave its antenna
+diode's 2.0154 µm² of diffusion on every layer, which raises the limit
+to 40,308. That diode joins the pin on Metal5 too, so the earlier data
+was optimistic on Metal2 to Metal4. The diffusion area is now given
+per layer with the gate area, and the pin reaches 189.16 against 40,308
+on Metal5.
+
+On release 1.0, 48 pins get per-layer data, 39 of them besides the nine
+that failed: the other clocks, scan inputs and outputs, and Ethernet
+transmit outputs whose drivers join on Metal4 or Metal5.
+``scan_in[10]`` and ``scan_in[11]`` remain at 186.5 and 186.0 against
+200, from the block's own Metal5 bridge alone.
+
+5.4 Not covered
+---------------
+
+- A gate area on a cut layer (TopVia1, TopVia2). No net of the trial
+  has a cut there, so the check's reading of it was not seen.
+- The block's cumulative ratio on the gate's side of a bridge
+  (ANTENNAMAXAREACAR) is not written, and the chip's check does not
+  add it above the joining layer.
+- Chip wires on Metal4 and above at a bridged pin. The trial's wires
+  are 20 µm stubs on the pin's layer.
+- ``make selftest-routed`` as a whole, ``make views`` and ``make
+  view-check`` were not run on the new abstract. The GDS label check
+  (scripts/check_gds_labels.py) passed on it against the release 1.1
+  GDS: 296 pins, 296 labels.

@@ -45,3 +45,8 @@ trial_gate_layer,2026-12-25,abstract trial on trial_fixed's abstract with per-la
 trial_fixed_buried,2026-12-25,abstract trial fault case: eth_tx_tvalid under an obstruction (caught),,,,190,2,
 trial_fixed_raised,2026-12-25,abstract trial on trial_fixed's abstract with both copies 3.36 um higher (global-route overflow at the notch's vertical edges),,,,62,0,
 trial_fixed_offset,2026-12-25,abstract trial on trial_fixed's abstract with the copies moved off the gcells' notch overlap (FAIL on antennas only),,,,0,0,
+trial_layer_gate,2026-12-25,abstract trial on the release 1.1 abstract (a buffer at each data pin) with gate area per layer on four clock pins (PASS),,,,190,0,
+trial_layer_gate_single_gate,2026-12-25,abstract trial fault case: the release 1.1 abstract with one gate area for all layers as the earlier generator wrote it (FAIL on antennas at core_clk and rio_clk; caught),,,,190,0,
+trial_layer_gate_buried,2026-12-25,abstract trial fault case: the release 1.1 abstract with eth_tx_tvalid under an obstruction (caught),,,,190,2,
+trial_layer_gate_r10,2026-12-25,abstract trial on the abstract of so_clean3's routed DEF with gate area per layer on 48 pins (PASS),,,,190,0,
+trial_layer_gate_r10_single_gate,2026-12-25,abstract trial fault case: so_clean3's abstract with one gate area for all layers (FAIL on antennas at the nine pins; caught),,,,190,0,
