@@ -355,11 +355,39 @@ transmit outputs whose drivers join on Metal4 or Metal5.
 ``scan_in[10]`` and ``scan_in[11]`` remain at 186.5 and 186.0 against
 200, from the block's own Metal5 bridge alone.
 
-5.4 Not covered
+5.4 The check's reading of the per-layer form
+----------------------------------------------
+
+Three runs on copies of the release 1.1 abstract, edited by hand (not in
+the repository), show how the router's check reads a gate area given per
+layer. Each replaced the plain ``ANTENNAGATEAREA 0.314600 ;`` of the
+ordinary pin ``ahb_hwdata[0]`` by the values in the table. The pin's net
+has 0.0361 µm² of Via1 cut and 1.93 µm² of Metal2 in the block, and the
+top's 20 µm Metal2 stub. The table gives the ratios that the check
+reports on ``link0_ahb_hwdata[0]``.
+
+======================  ==============================  ===================  ===================
+Run                     Gate area given (µm²)           Via1 (limit 20)      Metal2
+======================  ==============================  ===================  ===================
+trial_layer_gate_cut    0.001 on Via1                   36.10, violated      6,162.00
+trial_layer_gate_cut_A  0.001 on Via1, 0.001 on Metal2  36.10, violated      6,162.00
+trial_layer_gate_cut_C  0.002 on Via1, 0.001 on Metal2  18.05                6,162.00
+======================  ==============================  ===================  ===================
+
+The check reads a gate area on a cut layer and checks that layer with
+it. A layer with a value of its own is checked with that value, and the
+values of several layers are not summed. Metal2, with no value of its
+own in trial_layer_gate_cut, was checked with Via1's value, while in
+trial_layer_gate no layer below Metal5 was checked. The generator lists
+every layer from the joining layer up, each with the gate area joined
+at or below it, so the check finds a value of its own on every layer
+that has a gate.
+
+5.5 Not covered
 ---------------
 
-- A gate area on a cut layer (TopVia1, TopVia2). No net of the trial
-  has a cut there, so the check's reading of it was not seen.
+- A gate area on TopVia1 or TopVia2. The check reads one on Via1
+  (section 5.4), but no net of the trial has a cut on those layers.
 - The block's cumulative ratio on the gate's side of a bridge
   (ANTENNAMAXAREACAR) is not written, and the chip's check does not
   add it above the joining layer.
