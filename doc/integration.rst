@@ -433,9 +433,9 @@ Release 1.0, so_clean3      20 inputs: ``core_clk``, ``eth_rx_clk``,    Metal5; 
                             ``[3]``, 11 of ``eth_tx_tdata``
 ==========================  ==========================================  =====================
 
-The abstract router trial (runs/abstract_trial.rst, section 5) routes
-two copies of the abstract and finds no antenna violation on either
-layout. Of the pins with per-layer data, ``rio_clk`` comes closest to its
+The abstract router trial (run record of the abstract trial, section 5)
+routes two copies of the abstract and finds no antenna violation on
+either layout. Of the pins with per-layer data, ``rio_clk`` comes closest to its
 limit on release 1.1, at a cumulative ratio of 99.7 against 200 on Metal5
 (run trial_layer_gate). On release 1.0, ``scan_in[10]`` and
 ``scan_in[11]`` reach 186.5 and 186.0 against 200 on Metal5 from the

@@ -45,17 +45,21 @@ import klayout.db as kdb
 #     the pin's layer, and the whole net's metal is never less than the
 #     pin's part. This is the output of the earlier generator, kept as it
 #     was.
-#   - Otherwise a gate joins the pin only on a higher layer, through a
-#     bridge that the block's router put in. One value for all layers would
-#     charge the chip's and the block's lower metal to a gate that is not
-#     yet connected when that metal is etched. The pin gets the LEF 5.8 form
-#     ANTENNAGATEAREA value LAYER name on every layer, metal and cut, from
-#     the lowest at which a gate joins the pin's part up to TopMetal2, each
-#     with the gate area joined at or below it, and no gate area below that
-#     layer. Diffusion is given the same way. The partial metal, side and
-#     cut areas of each layer are those of the pin's part on that layer.
-#     The kit's SRAM abstracts give their gate and metal area per layer in
-#     the same form.
+#   - Otherwise a gate or diffusion joins the pin only on a higher layer,
+#     through a bridge that the block's router put in. One value for all
+#     layers would charge the chip's and the block's lower metal to a gate
+#     that is not yet connected when that metal is etched. The pin gets the
+#     LEF 5.8 form ANTENNAGATEAREA value LAYER name on every layer, metal
+#     and cut, from the lowest at which a gate joins the pin's part up to
+#     TopMetal2, each with the gate area joined at or below it, and no gate
+#     area below that layer. Diffusion is given the same way. The partial
+#     metal, side and cut areas of each layer are those of the pin's part
+#     on that layer. The kit's SRAM abstracts give their gate and metal
+#     area per layer in the same form. The LEF/DEF Language Reference was
+#     not at hand when this was written. The router's antenna check was
+#     seen to read the form this way: a layer's own value, none summed,
+#     and no gate below the lowest layer given (run record of the abstract
+#     trial, section 5.4).
 #
 # The block's own cumulative ratio on the gate's side of a bridge (LEF's
 # ANTENNAMAXAREACAR) is not written: the block's own antenna check covers
