@@ -66,10 +66,6 @@ import klayout.db as kdb
 # it, and the chip's check sees only the pin's side.
 
 
-def fail(errors, text):
-    errors.append(text)
-
-
 # ----------------------------------------------------------------------------
 # Technology
 # ----------------------------------------------------------------------------
@@ -208,7 +204,7 @@ def port_geometry(name, block, errors):
         if not boxes:
             continue
         if place is None or place.group(3) != "N":
-            fail(errors, f"port {name}: placement {place.group(0) if place else 'none'} is not read by this script")
+            errors.append(f"port {name}: placement {place.group(0) if place else 'none'} is not read by this script")
             continue
         x, y = int(place.group(1)), int(place.group(2))
         for layer, x0, y0, x1, y1 in boxes:
@@ -232,7 +228,7 @@ def net_geometry(name, block, tech, dbu, errors):
     vias = tech["vias"]
     via_names = {key.upper(): key for key in vias}
     if "NONDEFAULTRULE" in block:
-        fail(errors, f"net {name} has a non-default rule, whose widths this script does not read")
+        errors.append(f"net {name} has a non-default rule, whose widths this script does not read")
     routed = block.split("+ ROUTED", 1)
     if len(routed) < 2:
         return metal, cut
@@ -243,7 +239,7 @@ def net_geometry(name, block, tech, dbu, errors):
             continue
         layer = words[0]
         if layer not in tech["width"]:
-            fail(errors, f"net {name}: unknown layer {layer}")
+            errors.append(f"net {name}: unknown layer {layer}")
             continue
         half = int(round(tech["width"][layer] * dbu / 2))
         points = []
@@ -268,7 +264,11 @@ def net_geometry(name, block, tech, dbu, errors):
                 index += 1
             elif word.upper() in via_names:
                 x, y = points[-1]
-                for via_layer, (left, bottom, right, top) in vias[via_names[word.upper()]]:
+                for via_layer, shape in vias[via_names[word.upper()]]:
+                    if not isinstance(shape, tuple):
+                        errors.append(f"via {word}: {shape} shapes are not read by this script")
+                        continue
+                    left, bottom, right, top = shape
                     box = kdb.Box(int(round(x + left * dbu)), int(round(y + bottom * dbu)),
                                   int(round(x + right * dbu)), int(round(y + top * dbu)))
                     if tech["type"].get(via_layer) == "CUT":
@@ -277,7 +277,7 @@ def net_geometry(name, block, tech, dbu, errors):
                         metal[via_layer].insert(box)
                 index += 1
             else:
-                fail(errors, f"net {name}: unread route element {word}")
+                errors.append(f"net {name}: unread route element {word}")
                 index += 1
         # Wire segments, extended by half their width at both ends
         for (xa, ya), (xb, yb) in zip(points, points[1:]):
@@ -291,7 +291,7 @@ def cell_pin_shapes(instance, pin, design, cells, errors):
     master = design["masters"][instance]
     placement = design["placements"].get(instance)
     if placement is None:
-        fail(errors, f"instance {instance} is not placed")
+        errors.append(f"instance {instance} is not placed")
         return []
     x, y, orient = placement
     dbu = design["dbu"]
@@ -301,12 +301,12 @@ def cell_pin_shapes(instance, pin, design, cells, errors):
     flips = {"N": lambda u, v: (u, v), "FS": lambda u, v: (u, height - v),
              "S": lambda u, v: (width - u, height - v), "FN": lambda u, v: (width - u, v)}
     if orient not in flips:
-        fail(errors, f"instance {instance}: orientation {orient} is not read by this script")
+        errors.append(f"instance {instance}: orientation {orient} is not read by this script")
         return []
     shapes = []
     for layer, box in cells["shapes"].get((master, pin), []):
         if not isinstance(box, tuple):
-            fail(errors, f"pin {pin} of {master}: {box} shapes are not read by this script")
+            errors.append(f"pin {pin} of {master}: {box} shapes are not read by this script")
             continue
         corners = [flips[orient](int(round(u * dbu)), int(round(v * dbu)))
                    for u, v in ((box[0], box[1]), (box[2], box[3]))]
@@ -314,7 +314,7 @@ def cell_pin_shapes(instance, pin, design, cells, errors):
         shapes.append((layer, kdb.Polygon(kdb.Box(x + min(u0, u1), y + min(v0, v1),
                                                    x + max(u0, u1), y + max(v0, v1)))))
     if not shapes:
-        fail(errors, f"pin {pin} of {master} has no shape")
+        errors.append(f"pin {pin} of {master} has no shape")
     return shapes
 
 
@@ -422,7 +422,7 @@ def pin_antenna(port, net, design, tech, cells, errors):
     for instance, pin in connections:
         master = design["masters"].get(instance)
         if master is None:
-            fail(errors, f"port {port}: instance {instance} not in COMPONENTS")
+            errors.append(f"port {port}: instance {instance} not in COMPONENTS")
             continue
         gate = cells["gate"].get((master, pin), 0.0)
         diff = cells["diff"].get((master, pin), 0.0)
@@ -439,14 +439,14 @@ def pin_antenna(port, net, design, tech, cells, errors):
     # Where each gate and diffusion joins the pin
     port_shapes = design["ports"][port][3]
     if not port_shapes:
-        fail(errors, f"port {port} has no shape in the DEF")
+        errors.append(f"port {port} has no shape in the DEF")
         return result
     pin_layer = port_shapes[0][0]
     parts = pin_parts(metal, cut, port_shapes, cell_pins, tech)
     top = tech["block_routing"][-1]
     missing = set(cell_pins) - parts[top]["cells"]
     for instance, pin in sorted(missing):
-        fail(errors, f"port {port}: {instance}/{pin} is on the net but not reached from the pin")
+        errors.append(f"port {port}: {instance}/{pin} is on the net but not reached from the pin")
     if missing or parts[pin_layer]["cells"] == set(cell_pins):
         return result
 
@@ -480,7 +480,7 @@ def antenna_data(design, tech, cells, errors):
     antenna = {}
     for net, port in design["signal_nets"].items():
         if net not in design["net_text"]:
-            fail(errors, f"port {port}: net {net} not found in the DEF")
+            errors.append(f"port {port}: net {net} not found in the DEF")
             continue
         antenna[port] = pin_antenna(port, net, design, tech, cells, errors)
     return antenna
@@ -504,15 +504,17 @@ def read_raw_abstract(path):
             "width": float(size.group(1)), "height": float(size.group(2))}
 
 
-def port_shapes(body):
-    return [shape for port in re.findall(r"PORT\n(.*?)END", body, re.S) for shape in lef_shapes(port)]
+def port_shapes(body, kinds=False):
+    """RECT shapes of a LEF pin, or with kinds=True every shape read."""
+    shapes = [shape for port in re.findall(r"PORT\n(.*?)END", body, re.S) for shape in lef_shapes(port)]
+    return shapes if kinds else [(layer, box) for layer, box in shapes if isinstance(box, tuple)]
 
 
 def pin_edges(abstract, ports, errors):
     """The edge of the plan that each signal pin lies on."""
     # The pins of the abstract and of the DEF are the same set
     for name in sorted(set(ports) ^ set(abstract["pins"])):
-        fail(errors, f"pin {name} is in {'the DEF' if name in ports else 'the abstract'} only")
+        errors.append(f"pin {name} is in {'the DEF' if name in ports else 'the abstract'} only")
 
     # Plan: Metal2 on the north edge and the notch's horizontal edge, Metal3 on
     # the west edge and the notch's vertical edge; notch pins 0.3 um back.
@@ -526,19 +528,22 @@ def pin_edges(abstract, ports, errors):
     }
     pin_edge = {}
     for name, body in abstract["pins"].items():
+        for layer, kind in port_shapes(body, kinds=True):
+            if not isinstance(kind, tuple):
+                errors.append(f"pin {name}: {kind} shapes are not read by this script")
         if name not in ports or ports[name][2] in ("POWER", "GROUND"):
             continue
         shapes = port_shapes(body)
         found = [edge for edge, (layer, test) in edges.items()
                  if shapes and all(shape_layer == layer and test(box) for shape_layer, box in shapes)]
         if len(found) != 1:
-            fail(errors, f"pin {name} is on no edge of the plan: {shapes}")
+            errors.append(f"pin {name} is on no edge of the plan: {shapes}")
         else:
             pin_edge[name] = found[0]
     for name in ("VDD", "VSS"):
         shapes = port_shapes(abstract["pins"].get(name, ""))
         if not shapes or any(layer != "TopMetal1" for layer, _ in shapes):
-            fail(errors, f"supply pin {name} has shapes off TopMetal1 or none")
+            errors.append(f"supply pin {name} has shapes off TopMetal1 or none")
     return pin_edge
 
 
@@ -580,7 +585,7 @@ def obstructions(abstract, design, tech, pin_edge, errors):
             for piece in polygon.decompose_trapezoids(kdb.Polygon.TD_htrapezoids):
                 box = piece.bbox()
                 if kdb.Polygon(box).area() != piece.area():
-                    fail(errors, f"obstruction on {layer} is not rectilinear")
+                    errors.append(f"obstruction on {layer} is not rectilinear")
                 rectangles.append(box)
         result[layer] = rectangles
     return result
@@ -633,11 +638,11 @@ def antenna_lines(name, data, ports, tech, errors):
     if data["unconnected"]:
         print(f"abstract: pin {name} is connected to nothing inside the block")
     elif direction == "INPUT" and data["gates"] <= 0:
-        fail(errors, f"input {name} reaches no gate")
+        errors.append(f"input {name} reaches no gate")
     elif direction == "OUTPUT" and data["diffs"] <= 0:
-        fail(errors, f"output {name} has no driver diffusion")
+        errors.append(f"output {name} has no driver diffusion")
     elif not data["area"]:
-        fail(errors, f"pin {name} has no metal drawn on its net")
+        errors.append(f"pin {name} has no metal drawn on its net")
     return lines
 
 
