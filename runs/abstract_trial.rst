@@ -242,7 +242,7 @@ each layer. The integration notes, section 5.3, give the rule. The
 LEF/DEF Language Reference was not at hand on the build machine and was
 not read for this change. The script's comments state the model that it
 follows, and the router's check read the per-layer form as that model
-expects (section 5.3).
+expects (section 5.4).
 
 Every gate and diffusion on a port net must join the pin's part by
 TopMetal1, or the generator fails. ``make
@@ -309,18 +309,25 @@ runs. On ``core_clk`` the pin reaches 2.75 µm² of Metal4 through Metal4
 and below, a 13.4 µm stub at the pin (checked by hand against the DEF's
 route), while the whole net holds 178.57 µm². The rest lies between two
 Metal5 segments and touches neither pin nor gate until Metal5 is etched.
-The check before and after, on ``link0_rio_clk``::
+The check on ``link0_rio_clk``, before (trial_layer_gate_single_gate)::
 
-    trial_layer_gate_single_gate          trial_layer_gate
-    Layer: Metal4                         Layer: Metal5
-      Partial area ratio:  313.51           Partial area ratio:   99.69
-      Cumulative area ratio:  320.11        Cumulative area ratio:   99.69
-      Required ratio:  200.00 (VIOLATED)    Required ratio:  200.00
+    Layer: Metal4
+      Partial area ratio:  313.51
+      Required ratio:    0.00 (Gate area)
+      Cumulative area ratio:  320.11
+      Required ratio:  200.00 (Cumulative area) (VIOLATED)
 
-Before the correction, the check read no layer below Metal5 as free of
-gate. It charged each layer's whole-net metal to the gate and summed
-the ratios. After it, the check reads the gate from Metal5 up only and
-finds Metal5 alone. The table gives the worst cumulative ratio of each
+and after (trial_layer_gate), where Metal5 is the only layer reported::
+
+    Layer: Metal5
+      Partial area ratio:   99.69
+      Required ratio:    0.00 (Gate area)
+      Cumulative area ratio:   99.69
+      Required ratio:  200.00 (Cumulative area)
+
+Before the correction, the check took the gate as connected on every
+layer, charged each layer's whole-net metal to it and summed the
+ratios. After it, the check finds the gate from Metal5 up only. The table gives the worst cumulative ratio of each
 pin that failed before, with the limit of 200 on Metal5 (link0 and
 link1 agree).
 
