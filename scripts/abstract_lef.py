@@ -409,6 +409,33 @@ def whole_net_antenna(metal, cut, tech, dbu):
     return area, side, cut_area
 
 
+def cell_sum(kind, keys, design, cells):
+    """Gate or diffusion area of some cell pins (instance, pin)."""
+    return sum(cells[kind].get((design["masters"][instance], pin), 0.0) for instance, pin in keys)
+
+
+# The chip's check sees a bridged gate from the joining layer up only. What
+# the gate collects on its own side of the net below that layer is the
+# block's, so it is reported here rather than written: the largest
+# cumulative metal ratio of any gate below the joining layer, diodes not
+# counted.
+def gate_side_ratio(metal, cut, cell_pins, join, design, tech, cells):
+    dbu = design["dbu"]
+    below = tech["routing"][: tech["routing"].index(join)]
+    worst = 0.0
+    for key, shapes in cell_pins.items():
+        if cell_sum("gate", [key], design, cells) <= 0:
+            continue
+        parts = pin_parts(metal, cut, [(layer, shape.bbox()) for layer, shape in shapes], cell_pins, tech)
+        ratio = 0.0
+        for layer in below:
+            gate = cell_sum("gate", parts[layer]["cells"], design, cells)
+            if gate > 0:
+                ratio += layer_area(parts[layer]["metal"], dbu) / gate
+        worst = max(worst, ratio)
+    return worst
+
+
 def pin_antenna(port, net, design, tech, cells, errors):
     """Antenna data of one port: totals, and per layer where a gate joins late."""
     block = design["net_text"][net]
@@ -457,9 +484,8 @@ def pin_antenna(port, net, design, tech, cells, errors):
     per_layer = {"gate": {}, "diff": {}, "area": {}, "side": {}, "cut_area": {}}
     for index, layer in enumerate(routing):
         part = parts[layer]
-        joined = part["cells"]
-        gate = sum(cells["gate"].get((design["masters"][instance], pin), 0.0) for instance, pin in joined)
-        diff = sum(cells["diff"].get((design["masters"][instance], pin), 0.0) for instance, pin in joined)
+        gate = cell_sum("gate", part["cells"], design, cells)
+        diff = cell_sum("diff", part["cells"], design, cells)
         via_above = tech["cuts"][index] if index < len(tech["cuts"]) else None
         for name in [layer] + ([via_above] if via_above else []):
             if gate > 0:
@@ -472,6 +498,7 @@ def pin_antenna(port, net, design, tech, cells, errors):
             if via_above in tech["block_cuts"]:
                 per_layer["cut_area"][via_above] = layer_area(part["cuts"], dbu)
     per_layer["join"] = next(layer for layer in routing if layer in per_layer["gate"] or layer in per_layer["diff"])
+    per_layer["gate_side"] = gate_side_ratio(metal, cut, cell_pins, per_layer["join"], design, tech, cells)
     result["per_layer"] = per_layer
     return result
 
@@ -701,8 +728,12 @@ def summary(antenna, ports, pin_edge, tech, out_lef):
     print(f"abstract: most metal on a port net {sum(antenna[largest]['area'].values()):.2f} um2 ({largest})")
     late = sorted(name for name in antenna if antenna[name]["per_layer"])
     print(f"abstract: antenna data per layer on {len(late)} pins, whose gates or diffusion join above "
-          f"the pin's layer" + (": " if late else "")
-          + ", ".join(f"{name} from {antenna[name]['per_layer']['join']}" for name in late))
+          f"the pin's layer" + (":" if late else ""))
+    for name in late:
+        per_layer = antenna[name]["per_layer"]
+        gate_side = (f"gate side's cumulative ratio below it {per_layer['gate_side']:.2f}"
+                     if per_layer["gate"] else "no gate")
+        print(f"abstract:   {name} from {per_layer['join']}, {gate_side}")
     routing, cuts = tech["routing"], tech["cuts"]
     blocked = tech["block_routing"] + tech["block_cuts"]
     print(f"abstract: obstructions on {', '.join(blocked)}; none on "
