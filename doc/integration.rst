@@ -443,10 +443,16 @@ block's own Metal5 bridge (run trial_layer_gate_r10). There the chip's
 check leaves about 1.5 µm² of chip Metal5 on each of these pins (13.5
 times the gate area of 0.109 µm²), some 7 µm of minimum-width wire.
 
-The block's own cumulative ratio on the gate's side of such a bridge
-(LEF's ANTENNAMAXAREACAR) is not given. The block's own antenna check
-holds it, but the chip's check does not add it to the chip's Metal5 and
-above on these pins. ``ahb_htrans[0]`` is connected to nothing inside
+The cumulative ratio that a gate collects on its own side of such a
+bridge, below the joining layer, is not given (LEF's ANTENNAMAXAREACAR).
+The block's own antenna check holds it, but the chip's check does not
+add it to the ratio that it finds from the joining layer up. The router's
+check reads ANTENNAMAXAREACAR as a lower bound of a pin's cumulative
+ratio, not as an addend, so writing it would not close this. The
+generator reports the figure for each pin with per-layer data: on
+release 1.1 it is at most 5.66 (``rio_clk``, whose ratio on Metal5 is
+then at most 105.35 against 200), and on release 1.0 up to 189.37
+(``scan_in[7]``, diodes not counted). ``ahb_htrans[0]`` is connected to nothing inside
 the block (HTRANS[1] alone tells a transfer) and carries no antenna
 data.
 

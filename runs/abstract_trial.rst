@@ -390,14 +390,24 @@ every layer from the joining layer up, each with the gate area joined
 at or below it, so the check finds a value of its own on every layer
 that has a gate.
 
+Two more runs gave ``rio_clk`` an ``ANTENNAMAXAREACAR`` on Metal5 by hand.
+With 150 (trial_layer_gate_maxcar) the check reports a cumulative ratio
+of 150.00 on Metal5 where it found 99.69; with 50
+(trial_layer_gate_maxcar50) it reports 99.69. The check takes the larger
+of the two and adds nothing, so the ratio that a gate collects on its
+own side below the joining layer cannot be passed to it that way. The
+generator reports that ratio instead (at most 5.66 on release 1.1, for
+``rio_clk``, in the log of the abstract of trial_layer_gate; up to 189.37
+on release 1.0, ``scan_in[7]``, diodes not counted).
+
 5.5 Not covered
 ---------------
 
 - A gate area on TopVia1 or TopVia2. The check reads one on Via1
   (section 5.4), but no net of the trial has a cut on those layers.
-- The block's cumulative ratio on the gate's side of a bridge
-  (ANTENNAMAXAREACAR) is not written, and the chip's check does not
-  add it above the joining layer.
+- The cumulative ratio on a gate's own side of a bridge below the
+  joining layer is not written, and the chip's check does not add it
+  above the joining layer (section 5.4).
 - Chip wires on Metal4 and above at a bridged pin. The trial's wires
   are 20 µm stubs on the pin's layer.
 - ``make selftest-routed`` as a whole, ``make views`` and ``make

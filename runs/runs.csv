@@ -53,3 +53,5 @@ trial_layer_gate_r10_single_gate,2026-12-25,abstract trial fault case: so_clean3
 trial_layer_gate_cut,2026-12-25,abstract trial on the release 1.1 abstract with ahb_hwdata[0]'s gate area given on Via1 only by hand (FAIL on antennas at Via1 and Metal2; the check's reading of the per-layer form),,,,190,0,
 trial_layer_gate_cut_A,2026-12-25,as trial_layer_gate_cut with 0.001 um2 on Via1 and on Metal2 (FAIL on antennas; values not summed),,,,190,0,
 trial_layer_gate_cut_C,2026-12-25,as trial_layer_gate_cut with 0.002 um2 on Via1 and 0.001 um2 on Metal2 (FAIL on antennas at Metal2; each layer its own value),,,,190,0,
+trial_layer_gate_maxcar,2026-12-25,abstract trial on the release 1.1 abstract with ANTENNAMAXAREACAR 150 on rio_clk's Metal5 by hand (PASS; the check reports 150.00 in place of 99.69),,,,190,0,
+trial_layer_gate_maxcar50,2026-12-25,as trial_layer_gate_maxcar with 50 (PASS; the check reports 99.69),,,,190,0,
