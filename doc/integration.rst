@@ -450,9 +450,9 @@ add it to the ratio that it finds from the joining layer up. The router's
 check reads ANTENNAMAXAREACAR as a lower bound of a pin's cumulative
 ratio, not as an addend, so writing it would not close this. The
 generator reports the figure for each pin with per-layer data: on
-release 1.1 it is at most 5.66 (``rio_clk``, whose ratio on Metal5 is
-then at most 105.35 against 200), and on release 1.0 up to 189.37
-(``scan_in[7]``, diodes not counted). ``ahb_htrans[0]`` is connected to nothing inside
+release 1.1 it is at most 5.66 (``rio_clk``, 105.35 against 200 when
+added to its 99.69 on Metal5 in run trial_layer_gate), and on release
+1.0 up to 189.37 (``scan_in[7]``, diodes not counted). ``ahb_htrans[0]`` is connected to nothing inside
 the block (HTRANS[1] alone tells a transfer) and carries no antenna
 data.
 
