@@ -435,26 +435,28 @@ Release 1.0, so_clean3      20 inputs: ``core_clk``, ``eth_rx_clk``,    Metal5; 
 
 The abstract router trial (run record of the abstract trial, section 5)
 routes two copies of the abstract and finds no antenna violation on
-either layout. Of the pins with per-layer data, ``rio_clk`` comes closest to its
-limit on release 1.1, at a cumulative ratio of 99.7 against 200 on Metal5
-(run trial_layer_gate). On release 1.0, ``scan_in[10]`` and
-``scan_in[11]`` reach 186.5 and 186.0 against 200 on Metal5 from the
-block's own Metal5 bridge (run trial_layer_gate_r10). There the chip's
-check leaves about 1.5 µm² of chip Metal5 on each of these pins (13.5
-times the gate area of 0.109 µm²), some 7 µm of minimum-width wire.
+either layout. Of the pins with per-layer data, ``rio_clk`` comes
+closest to its limit on release 1.1, at a cumulative ratio of 99.7
+against 200 on Metal5 (run trial_layer_gate). On release 1.0,
+``scan_in[10]`` and ``scan_in[11]`` reach 186.5 and 186.0 against 200 on
+Metal5 from the block's own Metal5 bridge (run trial_layer_gate_r10).
+There the chip's check leaves about 1.5 µm² of chip Metal5 on each of
+these pins (13.5 times the gate area of 0.109 µm²), some 7 µm of
+minimum-width wire.
 
 The cumulative ratio that a gate collects on its own side of such a
 bridge, below the joining layer, is not given (LEF's ANTENNAMAXAREACAR).
 The block's own antenna check holds it, but the chip's check does not
-add it to the ratio that it finds from the joining layer up. The router's
-check reads ANTENNAMAXAREACAR as a lower bound of a pin's cumulative
-ratio, not as an addend, so writing it would not close this. The
-generator reports the figure for each pin with per-layer data: on
+add it to the ratio that it finds from the joining layer up. The
+router's check reads ANTENNAMAXAREACAR as a lower bound of a pin's
+cumulative ratio, not as an addend, so writing it would not close this.
+The generator reports the figure for each pin with per-layer data: on
 release 1.1 it is at most 5.66 (``rio_clk``, 105.35 against 200 when
 added to its 99.69 on Metal5 in run trial_layer_gate), and on release
-1.0 up to 189.37 (``scan_in[7]``, diodes not counted). ``ahb_htrans[0]`` is connected to nothing inside
-the block (HTRANS[1] alone tells a transfer) and carries no antenna
-data.
+1.0 up to 189.37 (``scan_in[7]``, diodes not counted).
+
+``ahb_htrans[0]`` is connected to nothing inside the block (HTRANS[1]
+alone tells a transfer) and carries no antenna data.
 
 5.4 Hand-off figures
 --------------------
