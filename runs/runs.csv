@@ -39,3 +39,19 @@ frozen_m2,2026-12-25,global route (gate; frozen outline),0.279,0.0,0.098,0,,
 frozen_m2_s2,2026-12-25,global route (gate; placer seed 2 by hand),0.859,0.0,0.096,0,,
 so_clean3,2026-12-25,whole sign-off from a clean checkout (75fa14e): SIGNOFF PASS,0.144,0.0,0.047,0,0,1115415
 so_release,2026-12-25,release bars on the build of so_clean3: SIGNOFF PASS,0.144,0.0,0.047,0,0,1115415
+trial_release,2026-12-25,abstract trial on the abstract of so_clean3: detailed route of the test top (FAIL on router markers and antennas),,,,190,190,
+trial_fixed,2026-12-25,abstract trial on the abstract of so_clean3 written again by the corrected generator (FAIL on antennas),,,,190,0,
+trial_gate_layer,2026-12-25,abstract trial on trial_fixed's abstract with per-layer gate area on nine pins (PASS),,,,190,0,
+trial_fixed_buried,2026-12-25,abstract trial fault case: eth_tx_tvalid under an obstruction (caught),,,,190,2,
+trial_fixed_raised,2026-12-25,abstract trial on trial_fixed's abstract with both copies 3.36 um higher (global-route overflow at the notch's vertical edges),,,,62,0,
+trial_fixed_offset,2026-12-25,abstract trial on trial_fixed's abstract with the copies moved off the gcells' notch overlap (FAIL on antennas only),,,,0,0,
+trial_layer_gate,2026-12-25,abstract trial on the release 1.1 abstract (a buffer at each data pin) with gate area per layer on four clock pins (PASS),,,,190,0,
+trial_layer_gate_single_gate,2026-12-25,abstract trial fault case: the release 1.1 abstract with one gate area for all layers as the earlier generator wrote it (FAIL on antennas at core_clk and rio_clk; caught),,,,190,0,
+trial_layer_gate_buried,2026-12-25,abstract trial fault case: the release 1.1 abstract with eth_tx_tvalid under an obstruction (caught),,,,190,2,
+trial_layer_gate_r10,2026-12-25,abstract trial on the abstract of so_clean3's routed DEF with gate area per layer on 48 pins (PASS),,,,190,0,
+trial_layer_gate_r10_single_gate,2026-12-25,abstract trial fault case: so_clean3's abstract with one gate area for all layers (FAIL on antennas at the nine pins; caught),,,,190,0,
+trial_layer_gate_cut,2026-12-25,abstract trial on the release 1.1 abstract with ahb_hwdata[0]'s gate area given on Via1 only by hand (FAIL on antennas at Via1 and Metal2; the check's reading of the per-layer form),,,,190,0,
+trial_layer_gate_cut_A,2026-12-25,as trial_layer_gate_cut with 0.001 um2 on Via1 and on Metal2 (FAIL on antennas; values not summed),,,,190,0,
+trial_layer_gate_cut_C,2026-12-25,as trial_layer_gate_cut with 0.002 um2 on Via1 and 0.001 um2 on Metal2 (FAIL on antennas at Metal2; each layer its own value),,,,190,0,
+trial_layer_gate_maxcar,2026-12-25,abstract trial on the release 1.1 abstract with ANTENNAMAXAREACAR 150 on rio_clk's Metal5 by hand (PASS; the check reports 150.00 in place of 99.69),,,,190,0,
+trial_layer_gate_maxcar50,2026-12-25,as trial_layer_gate_maxcar with 50 (PASS; the check reports 99.69),,,,190,0,
