@@ -159,6 +159,9 @@ module jota_erb_tb;
   erb_packet       peer_expect [256][$];
   int              rio_lost  [256];
   int              peer_lost [256];
+  // Packets a SYNC or SKIP may have skipped on top of the model's count,
+  // because a release of the flow was still on its way out
+  int              release_slack [256];
   bit              is_peer   [256];
   bit              is_loop   [256];
   int              loop_flows[$];
@@ -197,6 +200,7 @@ module jota_erb_tb;
   int              rio_discards;
   int              possible_discards;
   int              tx_frames_seen;
+  int              skip_slack;
 
   // Throughput window
   bit              window_open;
@@ -224,6 +228,7 @@ module jota_erb_tb;
     bit          waited;
     bit          queued;
     bit          left;
+    bit          repair;
     delivery_record behind[$];
 
     function bit slot_path();
@@ -374,6 +379,7 @@ module jota_erb_tb;
       rio_discards      = 0;
       possible_discards = 0;
       tx_frames_seen    = 0;
+      skip_slack        = 0;
     endfunction
 
     static function void add_rule(logic [3:0] kind, logic [7:0] flow, logic [15:0] sequence_number,
@@ -623,6 +629,7 @@ module jota_erb_tb;
       record.waited      = 0;
       record.queued      = 0;
       record.left        = 0;
+      record.repair      = 0;
       record.behind.delete();
       return record;
     endfunction
@@ -644,6 +651,7 @@ module jota_erb_tb;
               record.behind.push_back(rio_tx_records[flow][k]);
           record.waited = record.behind.size() > 0;
           record.queued = bench::slot_packets(flow, 1).size() > 0;
+          record.repair = count > 1;
           eth_rx_record = record;
         end else begin
           record.released = 1;
@@ -652,6 +660,44 @@ module jota_erb_tb;
           $display("%0d: in-order flow %0d sequence %0d %s", core_cycles, flow, record.sequence_number, record.path());
         rio_tx_records[flow].push_back(record);
       end
+    endfunction
+
+    // The model releases held packets at once, but the block advances the
+    // flow's expected sequence only after each release has pushed its last
+    // word. A SYNC or SKIP decided before that counts its forward distance
+    // from the older value and frees the slots behind its sequence that the
+    // engine has not started, while the packet being pushed is still
+    // delivered. The ports do not show that moment, so this returns how many
+    // more packets the block may skip and count than the model: the span
+    // from the flow's first slot-path packet not yet out on rio_tx (or the
+    // repair frame that released it, which can also take a slot) to the
+    // nearer of the model's expected sequence and the frame's.
+    static function int release_lag(int flow, logic [15:0] sequence_number);
+      logic [15:0] first;
+      logic [15:0] reach;
+      bit          found;
+      found = 0;
+      for (int k = 0; k < rio_tx_records[flow].size() && !found; k++)
+        if (rio_tx_records[flow][k].slot_path()) begin
+          found = 1;
+          first = rio_tx_records[flow][k].sequence_number;
+          if (k > 0 && rio_tx_records[flow][k - 1].repair && rio_tx_records[flow][k - 1].sequence_number == first - 16'd1)
+            first = first - 16'd1;
+        end
+      if (!found || !is_ahead(first, sequence_number))
+        return 0;
+      reach = is_ahead(rx_model[flow].expected, sequence_number) ? rx_model[flow].expected : sequence_number;
+      return distance(first, reach);
+    endfunction
+
+    static function void note_release_lag(int flow, string kind, logic [15:0] sequence_number, int lag);
+      if (lag == 0)
+        return;
+      skip_slack += lag;
+      release_slack[flow] += lag;
+      if (trace)
+        $display("%0d: %s flow %0d sequence %0d meets a release that may not have ended: up to %0d more skipped",
+                 core_cycles, kind, flow, sequence_number, lag);
     endfunction
 
     // Packets that leave or will leave a reorder slot and have not yet left
@@ -795,9 +841,23 @@ module jota_erb_tb;
           if (!tx_model[flow].sync_needed && tx_flow_enable[flow])
             tx_model[flow].resync();
         end
-        KIND_SYNC:  bench::bump(STAT_SYNC_SKIPPED, rx_model[flow].sync(h.sequence_number));
+        KIND_SYNC: begin
+          int lag;
+          lag = rx_model[flow].synchronized ? bench::release_lag(flow, h.sequence_number) : 0;
+          // a SYNC frees every slot, so a packet still waiting at or beyond
+          // its sequence would be lost without a count
+          if (rx_model[flow].synchronized && lag > 0 && !is_ahead(rx_model[flow].expected, h.sequence_number)
+              && rx_model[flow].expected != h.sequence_number)
+            bench::fail($sformatf("bench: SYNC flow %0d sequence %0d behind a release that may not have ended; the model does not predict it",
+                           flow, h.sequence_number));
+          bench::note_release_lag(flow, "SYNC", h.sequence_number, lag);
+          bench::bump(STAT_SYNC_SKIPPED, rx_model[flow].sync(h.sequence_number));
+        end
         KIND_SKIP: begin
           int jump;
+          int lag;
+          lag = rx_model[flow].synchronized ? bench::release_lag(flow, h.sequence_number) : 0;
+          bench::note_release_lag(flow, "SKIP", h.sequence_number, lag);
           jump = rx_model[flow].skip(h.sequence_number);
           bench::bump(STAT_SYNC_SKIPPED, jump);
           bench::record_deliveries(flow, 0);
@@ -1195,6 +1255,7 @@ module jota_erb_tb;
           peer_tx[f] = new();
           rio_expect[f].delete();
           rio_lost[f] = 0;
+          release_slack[f] = 0;
         end
         tx_mac[f]    = 0;
         tx_mac_allowed[f].delete();
@@ -1227,10 +1288,12 @@ module jota_erb_tb;
         f = loop_flows[i];
         if (tx_model[f].outstanding())
           bench::fail($sformatf("flow %0d: %0d accepted packets never sent", f, distance(tx_model[f].next_new, tx_model[f].next_sequence)));
-        if (rio_lost[f] + rio_expect[f].size() != rx_model[f].skipped)
-          bench::fail($sformatf("flow %0d: %0d packets lost or undelivered (first %s), receiver counted %0d skipped",
+        if (rio_lost[f] + rio_expect[f].size() < rx_model[f].skipped ||
+            rio_lost[f] + rio_expect[f].size() > rx_model[f].skipped + release_slack[f])
+          bench::fail($sformatf("flow %0d: %0d packets lost or undelivered (first %s), receiver counted %0d skipped%s",
                          f, rio_lost[f] + rio_expect[f].size(),
-                         rio_expect[f].size() > 0 ? rio_expect[f][0].describe() : "none", rx_model[f].skipped));
+                         rio_expect[f].size() > 0 ? rio_expect[f][0].describe() : "none", rx_model[f].skipped,
+                         release_slack[f] > 0 ? $sformatf(" and up to %0d more where a SYNC or SKIP met a release", release_slack[f]) : ""));
       end
       // After a reset of the receiving end delivery is at most once: a
       // packet may also be missing if its sender gave it up at a RESYNC.
@@ -1240,9 +1303,9 @@ module jota_erb_tb;
         int lost;
         f = peer_flows[i];
         lost = rio_lost[f] + rio_expect[f].size();
-        if (lost < rx_model[f].skipped || lost > rx_model[f].skipped + peer_tx[f].give_ups)
-          bench::fail($sformatf("peer flow %0d: %0d packets lost or undelivered on rio_tx, receiver counted %0d skipped, far sender %0d given up at a RESYNC",
-                         f, lost, rx_model[f].skipped, peer_tx[f].give_ups));
+        if (lost < rx_model[f].skipped || lost > rx_model[f].skipped + peer_tx[f].give_ups + release_slack[f])
+          bench::fail($sformatf("peer flow %0d: %0d packets lost or undelivered on rio_tx, receiver counted %0d skipped (and up to %0d more where a SYNC or SKIP met a release), far sender %0d given up at a RESYNC",
+                         f, lost, rx_model[f].skipped, release_slack[f], peer_tx[f].give_ups));
         lost = peer_lost[f] + peer_expect[f].size();
         if (lost < peer_rx[f].skipped || lost > peer_rx[f].skipped + far_reset_losses[f])
           bench::fail($sformatf("peer flow %0d: %0d packets lost or undelivered to the peer, peer skipped %0d, %0d lost in the peer's reset",
@@ -1282,7 +1345,13 @@ module jota_erb_tb;
       bench::stat_equal(stat, STAT_HEADER_ERRORS,  "HEADER_ERRORS");
       bench::stat_equal(stat, STAT_DUPLICATES,     "DUPLICATES");
       bench::stat_equal(stat, STAT_OVERSIZE_DROPS, "OVERSIZE_DROPS");
-      bench::stat_equal(stat, STAT_SYNC_SKIPPED,   "SYNC_SKIPPED");
+      if (longint'(stat[STAT_SYNC_SKIPPED]) < expect_stat[STAT_SYNC_SKIPPED] ||
+          longint'(stat[STAT_SYNC_SKIPPED]) > expect_stat[STAT_SYNC_SKIPPED] + skip_slack)
+        bench::fail($sformatf("STAT 16 SYNC_SKIPPED is %0d, expected %0d%s", stat[STAT_SYNC_SKIPPED], expect_stat[STAT_SYNC_SKIPPED],
+                       skip_slack > 0 ? $sformatf(" (and up to %0d more where a SYNC or SKIP met a release)", skip_slack) : ""));
+      if (skip_slack > 0)
+        $display("statistics: SYNC_SKIPPED %0d, model %0d and up to %0d more where a SYNC or SKIP met a release",
+                 stat[STAT_SYNC_SKIPPED], expect_stat[STAT_SYNC_SKIPPED], skip_slack);
       bench::stat_equal(stat, STAT_RX_WORDS,       "RX_WORDS");
       if (longint'(stat[STAT_FRAME_ERRORS]) < expect_stat[STAT_FRAME_ERRORS] ||
           longint'(stat[STAT_FRAME_ERRORS]) > expect_stat[STAT_FRAME_ERRORS] + truncations)
@@ -2727,6 +2796,8 @@ module jota_erb_tb;
   task automatic test_outage();
     int          a;
     int          lost_before;
+    int          skipped_before;
+    int          slack_before;
     logic [31:0] stat;
     int          outage_cycles;
     bench::use_flows('{21, 22, 23}, no_flows);
@@ -2760,16 +2831,30 @@ module jota_erb_tb;
     // Every transmission of one frame lost: only that packet may be missing
     // Its NAK is lost as well: a NAK replay reloads the frame's timer, and the
     // frames after it, never acknowledged, would then reach the try limit first.
-    lost_before = rio_lost[a] + rio_expect[a].size();
+    // Those frames reach the try limit too, a few ticks after the lost one.
+    // The lost frame is 128 bytes long, so that the next frame is taken for
+    // each send at least 32 core cycles later and its timer expires at a
+    // later tick. Within one tick the scan's order is free, and a frame given
+    // up ahead of the lost one makes the first SKIP carry the lost sequence
+    // and the next one pass both.
+    lost_before    = rio_lost[a] + rio_expect[a].size();
+    skipped_before = rx_model[a].skipped;
+    slack_before   = release_slack[a];
     bench::add_rule(KIND_DATA, 8'(a), tx_model[a].next_sequence + 16'd2, -1);
     bench::add_rule(KIND_NAK, 8'(a), tx_model[a].next_sequence + 16'd2, -1);
     for (int i = 0; i < 8; i++)
-      bench::send_packet(a, $urandom_range(64, 4));
+      bench::send_packet(a, i == 2 ? 128 : $urandom_range(64, 4));
     settle();
     bench::check_delivery();
-    if (rio_lost[a] + rio_expect[a].size() - lost_before != 1)
-      bench::fail($sformatf("flow %0d: %0d packets lost after one frame was given up, expected exactly 1",
-                     a, rio_lost[a] + rio_expect[a].size() - lost_before));
+    if (rx_model[a].skipped - skipped_before != 1)
+      bench::fail($sformatf("flow %0d: the receiver skipped %0d packets after one frame was given up, expected exactly 1",
+                     a, rx_model[a].skipped - skipped_before));
+    if (rio_lost[a] + rio_expect[a].size() - lost_before < 1 ||
+        rio_lost[a] + rio_expect[a].size() - lost_before > 1 + release_slack[a] - slack_before)
+      bench::fail($sformatf("flow %0d: %0d packets lost after one frame was given up, expected exactly 1%s",
+                     a, rio_lost[a] + rio_expect[a].size() - lost_before,
+                     release_slack[a] > slack_before ?
+                       $sformatf(" and up to %0d more where a SKIP met a release", release_slack[a] - slack_before) : ""));
     check_statistics();
     channel_rules.delete();
 
