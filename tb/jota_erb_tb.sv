@@ -162,6 +162,10 @@ module jota_erb_tb;
   // Packets a SYNC or SKIP may have skipped on top of the model's count,
   // because a release of the flow was still on its way out
   int              release_slack [256];
+  // The block's expected sequence never falls below the last SYNC or
+  // forward SKIP taken
+  bit              expected_floor_valid [256];
+  logic [15:0]     expected_floor [256];
   bit              is_peer   [256];
   bit              is_loop   [256];
   int              loop_flows[$];
@@ -684,6 +688,8 @@ module jota_erb_tb;
           if (k > 0 && rio_tx_records[flow][k - 1].repair && rio_tx_records[flow][k - 1].sequence_number == first - 16'd1)
             first = first - 16'd1;
         end
+      if (found && expected_floor_valid[flow] && is_ahead(first, expected_floor[flow]))
+        first = expected_floor[flow];
       if (!found || !is_ahead(first, sequence_number))
         return 0;
       reach = is_ahead(rx_model[flow].expected, sequence_number) ? rx_model[flow].expected : sequence_number;
@@ -852,12 +858,18 @@ module jota_erb_tb;
                            flow, h.sequence_number));
           bench::note_release_lag(flow, "SYNC", h.sequence_number, lag);
           bench::bump(STAT_SYNC_SKIPPED, rx_model[flow].sync(h.sequence_number));
+          expected_floor_valid[flow] = 1;
+          expected_floor[flow]       = h.sequence_number;
         end
         KIND_SKIP: begin
           int jump;
           int lag;
           lag = rx_model[flow].synchronized ? bench::release_lag(flow, h.sequence_number) : 0;
           bench::note_release_lag(flow, "SKIP", h.sequence_number, lag);
+          if (rx_model[flow].synchronized && (!expected_floor_valid[flow] || is_ahead(expected_floor[flow], h.sequence_number))) begin
+            expected_floor_valid[flow] = 1;
+            expected_floor[flow]       = h.sequence_number;
+          end
           jump = rx_model[flow].skip(h.sequence_number);
           bench::bump(STAT_SYNC_SKIPPED, jump);
           bench::record_deliveries(flow, 0);
@@ -1243,6 +1255,7 @@ module jota_erb_tb;
     static function void clear_bench_state();
       for (int f = 0; f < 256; f++) begin
         rx_model[f].clear();
+        expected_floor_valid[f] = 0;
         tx_model[f].clear(0);
         peer_rx[f].clear();
         peer_expect[f].delete();
@@ -2411,6 +2424,7 @@ module jota_erb_tb;
     rxflow_write(f, {30'd0, 1'b1, 1'b0, peer_tx[f].next_sequence}, 1, 15'd0);
     rx_model[f].synchronized = 1;
     rx_model[f].expected     = peer_tx[f].next_sequence;
+    expected_floor_valid[f]  = 0;
     bench::peer_send_data(8'(f), bench::peer_take(8'(f), 8));
     wait_core(150);
 
