@@ -15,7 +15,7 @@ COMMON  := flow/settings.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
         model bench release ci ci-verify ci-layout ci-place-checks port-buffers equiv picture-routed signoff xcheck \
-        reset-random release-wait-check mutant5-equiv abstract-trial abstract-trial-fault abstract-trial-fault-gate clean FORCE
+        reset-random outage-seeds release-wait-check mutant5-equiv abstract-trial abstract-trial-fault abstract-trial-fault-gate clean FORCE
 
 all: backend
 
@@ -107,6 +107,11 @@ bench:
 # through each (outside CI)
 reset-random:
 	tests/reset/run.sh
+
+# The outage run with OUTAGE_SEEDS (1 to 24 by default) as the bench's seed
+# (outside CI)
+outage-seeds:
+	tests/outage/run.sh
 
 # The bench's release-wait count against the receive parser's decisions,
 # on the sign-off runs and LATENCY_SEEDS more seeds (outside CI)

@@ -1,0 +1,40 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# run.sh  The outage run over many seeds
+# ----------------------------------------------------------------------------
+# Run from the repository root. Builds and logs go to build/outage-seeds/.
+
+set -e
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+        $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+        $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+        $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+        $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+options="--binary --timing -j ${OUTAGE_THREADS:-3} -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD
+         -Wno-UNOPTFLAT -Wno-ZERODLY +define+FUNCTIONAL --timescale 1ns/1ps --x-initial unique --x-assign unique"
+seeds=${OUTAGE_SEEDS:-"$(seq 1 24)"}
+passed=0
+failed=0
+
+rm -rf build/outage-seeds
+mkdir -p build/outage-seeds
+verilator $options -Mdir build/outage-seeds/obj --top-module jota_erb_tb $models -f tb/files.f \
+    > build/outage-seeds/build.log 2>&1
+
+# The sign-off start state (+verilator+seed+1), with the bench's own seed varied
+for seed in $seeds; do
+    log=build/outage-seeds/seed_$seed.log
+    build/outage-seeds/obj/Vjota_erb_tb +verilator+seed+1 +test=outage +seed=$seed +period_ns=8.333 \
+        > "$log" 2>&1 || true
+    if tail -n 5 "$log" | grep -q "^BENCH PASS"; then
+        echo "pass  seed $seed"
+        passed=$((passed + 1))
+    else
+        echo "FAIL  seed $seed: $(grep -m 1 '^ERROR' "$log" || echo 'no BENCH PASS')"
+        failed=$((failed + 1))
+    fi
+done
+
+echo "$passed passed, $failed failed"
+test $failed -eq 0
