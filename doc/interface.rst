@@ -565,7 +565,14 @@ NAK for a frame whose replay is being       The frame is sent once more after th
 sent
 SYNC or forward SKIP while a packet of      The packet is delivered whole. Its advance of the expected
 the flow is being released                  sequence is dropped, and the expected sequence takes the
-                                            SYNC's or SKIP's value.
+                                            SYNC's or SKIP's value. SYNC_SKIPPED adds the distance from
+                                            the expected sequence before that advance, so it also counts
+                                            the packet delivered.
+SYNC or forward SKIP while a release of     A release advances the expected sequence only after its
+the flow is pending                         packet's last word. A slot behind the new value whose release
+                                            has not started is freed and its packet is lost, counted in
+                                            SYNC_SKIPPED. A slot at or beyond it is released after the
+                                            SKIP.
 Duplicate DATA arriving while its slot      Dropped as a duplicate in either order. The slot stays valid
 is released                                 until the expected sequence has moved past it.
 Parser frame write and release write of     The frame's write goes first. The release write follows, and
