@@ -264,6 +264,11 @@ module jota_erb_tb;
   logic [15:0] skip_last   [256];
   // Idle eth_rx_clk cycles between the far end's frames in idle_rx_commits
   int          rx_feed_gap;
+  // Flow whose SKIP copies the link loses while a release of the flow is on
+  // its way out (-1: none)
+  int          skip_wait_flow = -1;
+  int          skip_copies_lost;
+  int unsigned skip_lost_since;
 
   bit peer_auto_ack;
   bit peer_auto_reply;
@@ -779,6 +784,30 @@ module jota_erb_tb;
         release_wait_frame = $sformatf("flow %0d sequence %0d, delivered at core cycle %0d", flow,
                                        record.sequence_number, core_cycles);
       end
+    endfunction
+
+    static function bit skip_lost_in_release(wire_frame frame);
+      header_t     h;
+      byte_queue_t payload;
+      if (skip_wait_flow < 0 || !decode(frame.bytes, h, payload))
+        return 0;
+      if (h.kind != KIND_SKIP || int'(h.flow) != skip_wait_flow)
+        return 0;
+      if (bench::release_lag(skip_wait_flow, h.sequence_number) == 0) begin
+        skip_copies_lost = 0;
+        return 0;
+      end
+      // the released packets, at most 8 of 128 bytes or less, leave rio_tx
+      // within a few hundred core cycles
+      if (skip_copies_lost == 0)
+        skip_lost_since = core_cycles;
+      skip_copies_lost++;
+      if (core_cycles - skip_lost_since > 1000)
+        bench::fail($sformatf("flow %0d: packets released by a SKIP are not out on rio_tx 1,000 core cycles later (%0d SKIP copies since)",
+                       h.flow, skip_copies_lost));
+      if (trace)
+        $display("%0d: link loses SKIP flow %0d sequence %0d during a release", core_cycles, h.flow, h.sequence_number);
+      return 1;
     endfunction
 
     // Predicts what the block's receiver does with a frame as it starts to arrive
@@ -1696,9 +1725,11 @@ module jota_erb_tb;
       if (!eth_rx_tvalid || eth_rx_tready) begin
         if (!eth_rx_busy && eth_rx_queue.size() > 0) begin
           eth_rx_current = eth_rx_queue.pop_front();
-          bench::classify_received(eth_rx_current);
-          eth_rx_beat = 0;
-          eth_rx_busy = 1;
+          if (!bench::skip_lost_in_release(eth_rx_current)) begin
+            bench::classify_received(eth_rx_current);
+            eth_rx_beat = 0;
+            eth_rx_busy = 1;
+          end
         end
         if (eth_rx_busy && !bench::chance(eth_rx_gap_pct)) begin
           int words;
@@ -2869,6 +2900,29 @@ module jota_erb_tb;
                      a, rio_lost[a] + rio_expect[a].size() - lost_before,
                      release_slack[a] > slack_before ?
                        $sformatf(" and up to %0d more where a SKIP met a release", release_slack[a] - slack_before) : ""));
+    check_statistics();
+    channel_rules.delete();
+
+    // The same with every SKIP copy that would meet a release lost on the
+    // link, so that the counts are exact: a block that frees a held slot at
+    // or beyond a SKIP's sequence loses more than the one packet here
+    lost_before    = rio_lost[a] + rio_expect[a].size();
+    skipped_before = rx_model[a].skipped;
+    slack_before   = release_slack[a];
+    skip_wait_flow   = a;
+    skip_copies_lost = 0;
+    bench::add_rule(KIND_DATA, 8'(a), tx_model[a].next_sequence + 16'd2, -1);
+    bench::add_rule(KIND_NAK, 8'(a), tx_model[a].next_sequence + 16'd2, -1);
+    for (int i = 0; i < 8; i++)
+      bench::send_packet(a, i == 2 ? 128 : $urandom_range(64, 4));
+    settle();
+    skip_wait_flow = -1;
+    bench::check_delivery();
+    if (release_slack[a] != slack_before)
+      bench::fail($sformatf("bench: flow %0d: a SKIP met a release although the link loses such copies", a));
+    if (rx_model[a].skipped - skipped_before != 1 || rio_lost[a] + rio_expect[a].size() - lost_before != 1)
+      bench::fail($sformatf("flow %0d: %0d packets lost and %0d skipped after one frame was given up, SKIP copies kept clear of releases, expected exactly 1",
+                     a, rio_lost[a] + rio_expect[a].size() - lost_before, rx_model[a].skipped - skipped_before));
     check_statistics();
     channel_rules.delete();
 
