@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------------
+# drc_markers.py  DRC markers by rule, with the cells under each
+# ----------------------------------------------------------------------------
+# klayout -zz -r scripts/drc_markers.py -rd gds=GDS -rd top=TOP
+#     -rd reports=DIR -rd out=FILE
+# Exits 1 if a marker stands or no report is found, so that a run that
+# wrote nothing is never read as clean.
+
+import glob
+import os
+import sys
+
+import pya
+
+names = {key: globals()[key] for key in ("gds", "top", "reports", "out")}
+layout = pya.Layout()
+layout.read(names["gds"])
+top = layout.cell(names["top"])
+if top is None:
+    sys.exit(f"ERROR no cell {names['top']} in {names['gds']}")
+lines = []
+
+# Pin shapes
+# The flow's map writes each pin on its metal's drawing datatype (0) and on
+# the pin datatype (2); the deck reads only the drawing one.
+for number, name in ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5"), (126, "TopMetal1")):
+    pin_index = layout.find_layer(number, 2)
+    if pin_index is None:
+        continue
+    drawing = pya.Region(top.begin_shapes_rec(layout.layer(number, 0)))
+    pins = pya.Region(top.begin_shapes_rec(pin_index))
+    uncovered = pins - drawing
+    lines.append(f"pins {name}: {pins.count()} shapes on {number}/2, {uncovered.count()} not on {number}/0")
+
+# Markers
+# run_drc.py writes one report per part of the deck.
+reports = sorted(glob.glob(os.path.join(names["reports"], "**", "*.lyrdb"), recursive=True))
+if not reports:
+    sys.exit(f"ERROR no .lyrdb report under {names['reports']}")
+metal1 = pya.Region(top.shapes(layout.layer(8, 0)))
+total = 0
+for path in reports:
+    database = pya.ReportDatabase("")
+    database.load(path)
+    lines.append(f"report {os.path.relpath(path, names['reports'])}")
+    for category in database.each_category():
+        count = category.num_items()
+        if count == 0:
+            continue
+        total += count
+        lines.append(f"rule {category.name()}: {count}")
+        masters = {}
+        wired = 0
+        shown = 0
+        for item in database.each_item_per_category(category.rdb_id()):
+            box = pya.DBox()
+            for value in item.each_value():
+                if value.is_box():
+                    box += value.box()
+                elif value.is_polygon():
+                    box += value.polygon().bbox()
+                elif value.is_edge_pair():
+                    box += value.edge_pair().bbox()
+                elif value.is_edge():
+                    box += value.edge().bbox()
+            search = box.to_itype(layout.dbu).enlarged(1)
+            under = sorted({layout.cell(instance.cell_index).name
+                            for instance in top.each_touching_inst(search)})
+            for master in under:
+                masters[master] = masters.get(master, 0) + 1
+            routed = not (metal1 & pya.Region(search)).is_empty()
+            wired += routed
+            if shown < 12:
+                lines.append(f"    at ({box.center().x:.3f}, {box.center().y:.3f}) um"
+                             f"  cells: {' '.join(under) or '-'}"
+                             f"  routed Metal1: {'yes' if routed else 'no'}")
+                shown += 1
+        ranked = sorted(masters.items(), key=lambda pair: -pair[1])[:8]
+        lines.append(f"    cells under the markers: {', '.join(f'{m} {n}' for m, n in ranked)}")
+        lines.append(f"    markers touching routed Metal1: {wired} of {count}")
+
+lines.append(f"markers: {total}")
+with open(names["out"], "w") as channel:
+    channel.write("\n".join(lines) + "\n")
+print("\n".join(lines))
+if total:
+    sys.exit(1)
