@@ -4,7 +4,8 @@
 # klayout -zz -r scripts/drc_markers.py -rd gds=GDS -rd top=TOP
 #     -rd reports=DIR -rd out=FILE
 # Exits 1 if a marker stands or no report is found, so that a run that
-# wrote nothing is never read as clean.
+# wrote nothing is never read as clean. klayout passes on sys.exit(1) but
+# not a message given to sys.exit, so errors are printed first.
 
 import glob
 import os
@@ -17,18 +18,21 @@ layout = pya.Layout()
 layout.read(names["gds"])
 top = layout.cell(names["top"])
 if top is None:
-    sys.exit(f"ERROR no cell {names['top']} in {names['gds']}")
+    print(f"ERROR no cell {names['top']} in {names['gds']}")
+    sys.exit(1)
 lines = []
 
-# Pin shapes
-# The flow's map writes each pin on its metal's drawing datatype (0) and on
-# the pin datatype (2); the deck reads only the drawing one.
+# Block pins
+# The flow's map writes each pin of the block on its metal's drawing
+# datatype (0) and on the pin datatype (2); the deck reads the drawing one.
 for number, name in ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5"), (126, "TopMetal1")):
     pin_index = layout.find_layer(number, 2)
     if pin_index is None:
         continue
-    drawing = pya.Region(top.begin_shapes_rec(layout.layer(number, 0)))
-    pins = pya.Region(top.begin_shapes_rec(pin_index))
+    pins = pya.Region(top.shapes(pin_index))
+    if pins.is_empty():
+        continue
+    drawing = pya.Region(top.shapes(layout.layer(number, 0)))
     uncovered = pins - drawing
     lines.append(f"pins {name}: {pins.count()} shapes on {number}/2, {uncovered.count()} not on {number}/0")
 
@@ -36,7 +40,8 @@ for number, name in ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4
 # run_drc.py writes one report per part of the deck.
 reports = sorted(glob.glob(os.path.join(names["reports"], "**", "*.lyrdb"), recursive=True))
 if not reports:
-    sys.exit(f"ERROR no .lyrdb report under {names['reports']}")
+    print(f"ERROR no .lyrdb report under {names['reports']}")
+    sys.exit(1)
 metal1 = pya.Region(top.shapes(layout.layer(8, 0)))
 total = 0
 for path in reports:
