@@ -40,8 +40,12 @@ foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
 
 # Repair
 # Hold first, then setup, each leaving the other side as it stands; only new
-# and changed cells move in the legalization that follows.
-remove_fillers
+# and changed cells move in the legalization that follows. The decaps,
+# placed before detailed routing, stay: the tool's remove_fillers would
+# take them too.
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+}
 global_route -start_incremental
 if {$worst_hold < 0.0} {
     repair_timing -hold -hold_margin 0.02
