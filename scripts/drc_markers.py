@@ -37,8 +37,11 @@ for number, name in ((8, "Metal1"), (10, "Metal2"), (30, "Metal3"), (50, "Metal4
     lines.append(f"pins {name}: {pins.count()} shapes on {number}/2, {uncovered.count()} not on {number}/0")
 
 # Markers
-# run_drc.py writes one report per part of the deck.
+# run_drc.py writes one report per table and merges them into one *_full
+# report at the end; the merged one alone is read where it exists.
 reports = sorted(glob.glob(os.path.join(names["reports"], "**", "*.lyrdb"), recursive=True))
+merged = [path for path in reports if path.endswith("_full.lyrdb")]
+reports = merged or reports
 if not reports:
     print(f"ERROR no .lyrdb report under {names['reports']}")
     sys.exit(1)
@@ -58,6 +61,9 @@ for path in reports:
         wired = 0
         shown = 0
         for item in database.each_item_per_category(category.rdb_id()):
+            # The deep mode reports a marker inside a cell once, in the
+            # cell's own coordinates.
+            owner = database.cell_by_id(item.cell_id()).name()
             box = pya.DBox()
             for value in item.each_value():
                 if value.is_box():
@@ -68,6 +74,12 @@ for path in reports:
                     box += value.edge_pair().bbox()
                 elif value.is_edge():
                     box += value.edge().bbox()
+            if owner != names["top"]:
+                masters[f"inside {owner}"] = masters.get(f"inside {owner}", 0) + 1
+                if shown < 12:
+                    lines.append(f"    at ({box.center().x:.3f}, {box.center().y:.3f}) um of cell {owner}")
+                    shown += 1
+                continue
             search = box.to_itype(layout.dbu).enlarged(1)
             under = sorted({layout.cell(instance.cell_index).name
                             for instance in top.each_touching_inst(search)})
@@ -82,7 +94,7 @@ for path in reports:
                 shown += 1
         ranked = sorted(masters.items(), key=lambda pair: -pair[1])[:8]
         lines.append(f"    cells under the markers: {', '.join(f'{m} {n}' for m, n in ranked)}")
-        lines.append(f"    markers touching routed Metal1: {wired} of {count}")
+        lines.append(f"    top-cell markers touching routed Metal1: {wired} of {count}")
 
 lines.append(f"markers: {total}")
 with open(names["out"], "w") as channel:
