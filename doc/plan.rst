@@ -339,6 +339,88 @@ drop of the chip's TopMetal2 grid down to the crossings adds to it and
 is the chip's. The sign-off IR run so_pd2 measures 0.40% on VDD and 0.17%
 on VSS from these feed points (section 3.3).
 
+3.7 Decoupling capacitance
+--------------------------
+
+Decap cells between VDD and VSS supply the charge that the block draws
+at each core_clk edge faster than the chip's grid can bring it. The
+budget follows from that charge and an allowed local droop.
+
+The workload run of so_clean3 draws 42.8 mW at the typical corner. At
+1.2 V and 120 MHz that is 297 pC a cycle. The clock trees (13.2 mW) and
+the registers (27.8 mW) take 96% of it, 285 pC, and they switch within
+about 2 ns of the edge: the core_clk insertion is 1.694 ns at the slow
+corner, and a register's clock-to-output follows. The chip's grid
+delivers the mean current, 35.6 mA, over those 2 ns too, which is
+71 pC. The rest, 214 pC, comes from capacitance on the block's rails.
+
+The slow corner is characterized at 1.08 V, 10% under nominal, so every
+drop at a cell must stay within 120 mV. The specification gives the
+static drop 3% (36 mV). The plan gives the local droop of one edge the
+rest, 84 mV (7%). The chip's own supply variation at the TopMetal2 feed
+points is the chip's, as in section 3.6.
+
+The block's own nodes add capacitance. A node that keeps its value is
+held at VDD or VSS by its driver, and about half of its capacitance then
+lies between the rails. The table gives the figures, all at the typical
+corner.
+
+===================================  ===========  ==========================================
+Figure                               Value        Source
+===================================  ===========  ==========================================
+Charge at each edge, from the rails  214 pC       so_clean3 power, as above
+Capacitance for 84 mV                2.54 nF      214 pC / 84 mV
+Wire capacitance                     673.5 pF     so_clean3 (sign-off parasitics, typical)
+Input pin capacitance                499.5 pF     scripts/pin_capacitance.tcl on so_clean3
+Switched capacitance a cycle         46.8 pF      so_clean3 switching power, 8.09 mW
+Own capacitance between the rails    0.56 nF      half of (673.5 + 499.5 - 46.8) pF
+Decap budget                         2.0 nF       2.54 - 0.56 nF, rounded up
+===================================  ===========  ==========================================
+
+The own capacitance is an estimate. The SRAMs' internal capacitance and
+the n-well junctions are not counted, and both add margin.
+
+The kit gives no capacitance for its decap cells. scripts/decap_capacitance.sh
+finds it from the kit's cell netlist (sg13g2_stdcell.spice) and MOS
+models (cornerMOSlv.lib), as the small-signal capacitance between VDD
+and VSS at 120 MHz. The table gives its results (run at commit 93ba341).
+
+===============  =========  =====================  ==================
+Cell             Area       Typical, 1.2 V, 25 C   Slow, 1.08 V, 125 C
+===============  =========  =====================  ==================
+sg13g2_decap_8   12.70 µm²  35.5 fF                33.8 fF
+sg13g2_decap_4   7.26 µm²   17.9 fF                17.1 fF
+===============  =========  =====================  ==================
+
+The budget takes the typical figures: 2.0 nF is about 56,300 decap_8,
+or 715,000 µm². The route stage places it before detailed routing, in
+this order:
+
+1. At each SRAM's pin edge, where the periphery's VDD! pins end: the 100
+   decap_8 nearest those pin ends, within 20 µm of the edge (35.5 pF a
+   macro). The macros draw 0.7 mW, 1.7% of the block, and 3.3 pF a
+   macro would cover their share. The rest is margin for their read and
+   write currents, which the Liberty power model averages.
+2. The rest by the grid's IR drop, worst first. The IR map ranks every
+   gap that a decap fits. Its drop follows the current density, so the
+   decaps go first beside the clock buffers and the densest registers.
+   The map only ranks: it takes the tool's default activity and feeds
+   the grid over all its straps, where the sign-off IR check takes the
+   workload and the chip's feed points.
+
+Run decap_route placed 51,659 decap_8 and 9,277 decap_4, 2,000 pF on
+723,435 µm² (runs/pd_decap.rst).
+
+Every 50 µm square keeps at least a quarter of its decap room free, so
+that the ECO's hold and setup cells find sites beside their loads.
+Plain fill takes the gaps left after the ECO.
+
+Placed before detailed routing, the decaps are obstructions that the
+router works round, so their Metal1 keeps rule M1.b by construction.
+Decaps put into the rows after routing were also clean on release 1.0's
+layout, but only because the router left no Metal1 in the gaps, which
+no stage checks (runs/pd_decap.rst).
+
 4. Clocking and scan
 ====================
 
