@@ -7,8 +7,8 @@ read_db $::env(STAGE_IN)
 set report_dir [file rootname $::env(STAGE_OUT)]_reports
 file mkdir $report_dir
 
-# Plain fill only. The decaps are placed in the route stage, before
-# detailed routing; put into the routed rows here, they broke rule M1.b
+# Plain fill only: the decaps are placed in the route stage, before
+# detailed routing, so that the router keeps its Metal1 off them
 # (runs/pd_decap.rst).
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

@@ -107,12 +107,13 @@ global_route -end_incremental -allow_congestion
 
 # Decaps
 # Decaps go in before detailed routing, so that the router works round
-# their Metal1; put into the routed rows, they broke rule M1.b
-# (runs/pd_decap.rst). The plan's budget (section 3.7) is 2,000 pF: 100
-# decap_8 at each SRAM's pin edge, where its periphery supply pins end,
-# and the rest where the grid's IR drop is worst, which is where the
-# clock tree and the densest registers draw. Capacitances in pF are those
-# of scripts/decap_capacitance.sh at the typical corner.
+# their Metal1 and no wire can come within rule M1.b of it. Put into the
+# routed rows, they were clean only because the router had left the gaps
+# free of Metal1 (runs/pd_decap.rst). The plan's budget (section 3.7) is
+# 2,000 pF: 100 decap_8 at each SRAM's pin edge, where its periphery
+# supply pins end, and the rest where the grid's IR drop is worst, which
+# is where the clock tree and the densest registers draw. Capacitances in
+# pF are those of scripts/decap_capacitance.sh at the typical corner.
 set decap_capacitance {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
 set decap_budget 2000.0
 set sram_decaps  100
