@@ -409,7 +409,10 @@ this order:
    workload and the chip's feed points.
 
 Run decap_route placed 51,659 decap_8 and 9,277 decap_4, 2,000 pF on
-723,435 µm² (runs/pd_decap.rst).
+723,435 µm² (runs/pd_decap.rst). That takes 60,936 of the 125,195
+places where a decap fits, so the decaps spread over the whole core:
+every clock buffer has one within the 30 µm square around it. The
+ranking decides mainly which areas keep their gaps for plain fill.
 
 Every 50 µm square keeps at least a quarter of its decap room free, so
 that the ECO's hold and setup cells find sites beside their loads.
