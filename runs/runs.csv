@@ -39,3 +39,5 @@ frozen_m2,2026-12-25,global route (gate; frozen outline),0.279,0.0,0.098,0,,
 frozen_m2_s2,2026-12-25,global route (gate; placer seed 2 by hand),0.859,0.0,0.096,0,,
 so_clean3,2026-12-25,whole sign-off from a clean checkout (75fa14e): SIGNOFF PASS,0.144,0.0,0.047,0,0,1115415
 so_release,2026-12-25,release bars on the build of so_clean3: SIGNOFF PASS,0.144,0.0,0.047,0,0,1115415
+decap_after_route,2026-12-25,fill trial on so_clean3's ECO database (decaps after routing) and the kit's DRC deck; markers all in the kit's 1P SRAM (metal1_pin_Offgrid),,,,,1024,
+decap_route,2026-12-25,final and GDS (2.0 nF of decaps before detailed routing; on so_clean3's clock-tree database); sign-off placement routing antenna ir drc lvs slack electrical pass; kit deck as in decap_after_route,0.326,0.0,0.042,0,0,1115390
