@@ -40,7 +40,7 @@ $(HASHES)/scan_swap.sha256: $(BUILD)/1_floorplan.odb FORCE
 $(HASHES)/pdn.sha256: $(BUILD)/2_scan_swap.odb FORCE
 	$(call hash_inputs,flow/pdn.tcl $(COMMON) $<,$(LAYOUT_VERSION))
 $(HASHES)/place.sha256: $(BUILD)/3_pdn.odb FORCE
-	$(call hash_inputs,flow/place.tcl $(COMMON) $<,$(LAYOUT_VERSION) seed=$(PLACE_SEED))
+	$(call hash_inputs,flow/place.tcl flow/spares.tcl $(COMMON) $<,$(LAYOUT_VERSION) seed=$(PLACE_SEED))
 
 # ----------------------------------------------------------------------------
 # Stages

@@ -49,12 +49,17 @@ if {$worst_hold < 0.0} {
 if {$worst_setup < 0.0} {
     repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 }
+# Fixed cells (macros, spares) keep their own status.
+set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $cells_before [$inst getName]]} { $inst setPlacementStatus LOCKED }
+    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 
 # Nets whose pins changed or moved lose their wires

@@ -19,6 +19,11 @@ proc report_stage {name} {
     report_design_area >> $file
 }
 
+# Spare cells
+# Fixed before the placer runs, so that it places every other cell around
+# them (flow/spares.tcl).
+source flow/spares.tcl
+
 # Global placement
 # Timing-driven, with the ports taken at the latency of the tree to come.
 # One free site right of every cell thins the pin clusters of wide selects

@@ -83,6 +83,13 @@ set strap_tm1_pitch   192.0
 set chip_tm2_width    10.0
 set chip_tm2_pitch    100.0
 
+# Spare cells
+# Clusters on a lattice whose points lie spare_pitch apart along x plus y;
+# every register must lie within spare_reach of a cluster (doc/plan.rst,
+# section 8).
+set spare_pitch 200.0
+set spare_reach 250.0
+
 # Placement and routing estimates
 set place_density      0.62
 set routing_adjustment 0.3
