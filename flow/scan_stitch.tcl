@@ -117,11 +117,15 @@ set scan_en_net [[$block findBTerm scan_en] getNet]
 # Scan registers by clock domain
 set die [$block getDieArea]
 set span [expr {max([$die dx], [$die dy])}]
+# Spare flops stay off the chains: every pin of theirs is tied until a
+# metal-only change takes one into use.
 array set domain_flops {}
 set unclocked {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} { incr spare_flops; continue }
     set root [clock_root [$inst findITerm CLK]]
     if {$root eq ""} { lappend unclocked [$inst getName]; continue }
     lassign [center $inst] x y
@@ -247,7 +251,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
         [[lindex $order $first 1] getName] [[lindex $order $last 1] getName]]
 }
 puts [join $report \n]
-puts "scan: $total registers in $chain_count chains, $lockups lockup latches"
+puts "scan: $total registers in $chain_count chains, $lockups lockup latches; $spare_flops spare registers (spare_*) left out"
 
 # New cells on the supplies
 global_connect

@@ -187,15 +187,24 @@ foreach entry [lsort -integer -index 0 $ports] {
 }
 
 # Every flop on a chain
+# Spare flops (spare_*) are the exception: they must be on none.
 set missing {}
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![is_flop $master]} continue
-    if {![info exists on_chain([$inst getName])]} { lappend missing [$inst getName] }
+    set name [$inst getName]
+    if {[string match spare_* $name]} {
+        incr spares
+        if {[info exists on_chain($name)]} { fail "spare register $name is on chain $on_chain($name)" }
+        continue
+    }
+    if {![info exists on_chain($name)]} { lappend missing $name }
 }
 if {[llength $missing]} {
     fail "[llength $missing] registers on no chain, such as [lrange $missing 0 4]"
 }
+puts "spare registers left out of the chains: $spares (spare_*)"
 
 # Balance
 if {[llength $lengths]} {

@@ -34,18 +34,47 @@ foreach line [split [read $log] "\n"] {
 close $log
 
 # Unconstrained endpoints
+# The spare flops' clock pins are tied until a metal-only change clocks
+# them, so check_setup lists them as unclocked; only those pins are left
+# out, and counted. Every other line fails.
 set setup_log [file join [file dirname $::env(CHECK_DB)] ci_check_setup.$mode.log]
 sta::redirect_file_begin $setup_log
-check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 sta::redirect_file_end
 set log [open $setup_log]
 set text [string trim [read $log]]
 close $log
-if {$text ne ""} {
-    foreach line [lrange [split $text "\n"] 0 19] {
-        fail "check_setup: $line"
+set blocks {}
+foreach line [split $text "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[string match " *" $line] && [llength $blocks]} {
+        lset blocks end 1 [concat [lindex $blocks end 1] [list [string trim $line]]]
+    } else {
+        lappend blocks [list $line {}]
     }
 }
+set spare_pins 0
+set findings {}
+foreach block_lines $blocks {
+    lassign $block_lines heading pins
+    if {[string match "*unclocked register/latch pins*" $heading]} {
+        set others {}
+        foreach pin $pins {
+            if {[regexp {^spare_\S+/CLK$} $pin]} { incr spare_pins } else { lappend others $pin }
+        }
+        if {![llength $pins] || [llength $others]} {
+            lappend findings "[llength $others] unclocked register/latch pins besides the spare flops'"
+            foreach pin $others { lappend findings "  $pin" }
+        }
+        continue
+    }
+    lappend findings $heading
+    foreach pin $pins { lappend findings "  $pin" }
+}
+foreach line [lrange $findings 0 19] {
+    fail "check_setup: $line"
+}
+puts "check_setup: $spare_pins unclocked clock pins of spare flops (spare_*) left out"
 
 # Macros
 set block [ord::get_db_block]

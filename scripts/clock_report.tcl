@@ -88,7 +88,15 @@ foreach {mode sdc} [backend_modes] {
     }
 }
 
+# Spare registers take no clock until a metal-only change: they are no
+# sinks of any tree, and the figures above leave them out.
+set spare_registers 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} { incr spare_registers }
+}
+
 puts "parasitics: $source"
+puts "spare registers left out (spare_*, clock pins tied low): $spare_registers"
 puts [format "%-12s %-11s %6s %7s %7s %7s %7s %9s  %s" scene clock sinks min max mean skew insertion status]
 puts [join $lines \n]
 puts [join $details \n]

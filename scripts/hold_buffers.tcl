@@ -7,15 +7,24 @@ set block [ord::get_db_block]
 set limit_pct 8.0
 
 # Hold repair names its cells hold<N>, the ECO eco_hold<N>. Fill, taps and
-# antenna diodes are no standard-cell area.
+# antenna diodes are no standard-cell area. Spare cells (spare_*) serve no
+# function until a metal-only change: they count neither as hold buffers
+# nor in the area, which keeps the share on the side of caution.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller]} continue
     if {[regexp {^sg13g2_(fill|decap|antenna)} [$master getName]]} continue
     set area [expr {[$master getWidth] * [$master getHeight]}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_count
+        continue
+    }
     set cell_area [expr {$cell_area + $area}]
     if {[regexp {^(eco_)?hold\d+$} [$inst getName]]} {
         set hold_area [expr {$hold_area + $area}]
@@ -25,6 +34,8 @@ foreach inst [$block getInsts] {
 set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
 set cell_area [expr {$cell_area / $dbu2}]
 set hold_area [expr {$hold_area / $dbu2}]
+set spare_area [expr {$spare_area / $dbu2}]
+puts [format "hold buffers: spare cells left out of both figures: %d cells, %.1f um2" $spare_count $spare_area]
 if {$cell_area <= 0.0} {
     puts "hold buffers: FAIL (no standard cells)"
     exit 1

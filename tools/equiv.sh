@@ -69,5 +69,10 @@ if [ -d "$stages" ]; then
     echo "hints: ['in/stages']" >> "$work/job.yaml"
 fi
 
+# Spare registers drive nothing, so no compare point reaches them; the
+# count says what the proof leaves out.
+spares=$(grep -cE '^\s*sg13g2_s?df\w*\s+spare_' "$work/in/net.v" || true)
+echo "equiv: $spares spare registers (spare_*) in the netlist, left out of every compare point as they drive nothing"
+
 cd "$work"
 eqcheck --config job.yaml
