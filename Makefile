@@ -14,7 +14,7 @@ SDC     := $(wildcard constraints/*.sdc)
 COMMON  := flow/settings.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
-        model bench release ci ci-verify ci-layout ci-place-checks equiv picture-routed signoff xcheck reset-random mutant5-equiv clean FORCE
+        model bench release ci ci-verify ci-layout ci-place-checks spare-check-placed equiv picture-routed signoff xcheck reset-random mutant5-equiv clean FORCE
 
 all: backend
 
@@ -107,6 +107,11 @@ bench:
 reset-random:
 	tests/reset/run.sh
 
+# Spare cells fixed at their places, tied, and within reach of every
+# register (doc/plan.rst, section 8)
+spare-check-placed: place
+	DESIGN_DB=$(BUILD)/4_4_repair_timing.odb $(LAYOUT_RUN) scripts/spare_check.tcl 2>&1 | tee $(BUILD)/logs/spare_check_placed.log
+
 ci-place-checks: place
 	for mode in func shift; do \
 	    CHECK_MODE=$$mode CHECK_DB=$(BUILD)/4_4_repair_timing.odb $(LAYOUT_RUN) scripts/ci_place_checks.tcl; \
@@ -165,6 +170,7 @@ ci-verify:
 ci-layout:
 	$(MAKE) place
 	$(MAKE) ci-place-checks
+	$(MAKE) spare-check-placed
 	$(MAKE) check-floorplan
 	$(MAKE) selftest-place
 	$(MAKE) equiv

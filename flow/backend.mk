@@ -18,7 +18,7 @@ CELL_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_MASTERS:%=$(SRAM
 VIEW_CHECK     := $(BUILD)/view_check
 
 .PHONY: backend scan_stitch cts route eco fill final views gds gds-labels backend-checks \
-        clock-report hold-buffers chain-report scan-flush view-check clock-insertion
+        clock-report hold-buffers chain-report scan-flush view-check clock-insertion spare-check spares-table
 
 backend: final views gds
 
@@ -112,7 +112,7 @@ gds-labels: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).lef
 # Own checks
 # ----------------------------------------------------------------------------
 
-backend-checks: clock-report hold-buffers chain-report scan-flush view-check
+backend-checks: clock-report hold-buffers chain-report scan-flush view-check spare-check
 
 clock-report: final
 	DESIGN_DB=$(FINAL)/$(DESIGN).odb SPEF_DIR=$(FINAL)/parasitics \
@@ -127,6 +127,9 @@ chain-report: final
 scan-flush: final chain-report
 	tests/scan/run_flush.sh $(FINAL)/$(DESIGN).v $(BUILD)/logs/chain_report.log $(BUILD)/scan_flush \
 	    2>&1 | tee $(BUILD)/logs/scan_flush.log
+
+spare-check: final
+	DESIGN_DB=$(FINAL)/$(DESIGN).odb $(LAYOUT_RUN) scripts/spare_check.tcl 2>&1 | tee $(BUILD)/logs/spare_check.log
 
 # Liberty and LEF views read as the chip reads them, against flat timing
 view-check: views
@@ -145,3 +148,10 @@ clock-insertion: final
 	done
 	python3 scripts/clock_insertion.py $(INSERTION_RUN) doc/generated/clock_insertion.rst \
 	    $(VIEW_CORNERS:%=$(BUILD)/clock_insertion/%.txt)
+
+# Spare clusters with their places and contents, for the integration notes
+SPARES_RUN ?= $(notdir $(abspath $(BUILD)))
+spares-table: final
+	@mkdir -p doc/generated
+	python3 scripts/spare_table.py $(SPARES_RUN) $(FINAL)/$(DESIGN).def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    doc/generated/spares.rst

@@ -71,6 +71,75 @@ switch $kind {
         }
         set what "[$cell getName]/$pin disconnected"
     }
+    spare_moved {
+        # The first spare flop ten sites to the right and no longer fixed,
+        # as a legalizer would leave it had the flow not fixed it
+        set spare [first_by_name [lmap inst [$block getInsts] {
+            expr {[string match spare_*_flop_* [$inst getName]] ? $inst : [continue]}
+        }]]
+        if {$spare eq ""} {
+            puts "FAULT no spare flop in $::env(FAULT_IN)"
+            exit 1
+        }
+        lassign [$spare getLocation] x y
+        $spare setPlacementStatus PLACED
+        $spare setLocation [expr {$x + 10 * round($site_width * [$block getDbUnitsPerMicron])}] $y
+        set what "[$spare getName] moved ten sites right and left PLACED"
+    }
+    spare_cluster_removed {
+        # The first cluster by name whose loss leaves a register beyond the
+        # reach: every cell of it is removed.
+        set dbu [$block getDbUnitsPerMicron]
+        array set box_of {}
+        foreach inst [$block getInsts] {
+            if {![regexp {^(spare_\d+)_} [$inst getName] -> cluster]} continue
+            set box [$inst getBBox]
+            if {![info exists box_of($cluster)]} {
+                set box_of($cluster) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                continue
+            }
+            lassign $box_of($cluster) x0 y0 x1 y1
+            set box_of($cluster) [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                                       [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+        set centres {}
+        foreach cluster [lsort [array names box_of]] {
+            lassign $box_of($cluster) x0 y0 x1 y1
+            dict set centres $cluster [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        }
+        set registers {}
+        foreach inst [$block getInsts] {
+            if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+            set box [$inst getBBox]
+            lappend registers [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set chosen ""
+        dict for {cluster centre} $centres {
+            set others [dict values [dict remove $centres $cluster]]
+            foreach {x y} $registers {
+                set nearest [tcl::mathfunc::min {*}[lmap other $others {
+                    expr {abs([lindex $other 0] - $x) + abs([lindex $other 1] - $y)}
+                }]]
+                if {$nearest > $spare_reach * $dbu} { set chosen $cluster; break }
+            }
+            if {$chosen ne ""} break
+        }
+        if {$chosen eq ""} {
+            puts "FAULT no cluster whose loss leaves a register beyond $spare_reach um"
+            exit 1
+        }
+        foreach net [$block getNets] {
+            if {[string match ${chosen}_* [$net getName]]} { $net setDoNotTouch 0 }
+        }
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![string match ${chosen}_* [$inst getName]]} continue
+            $inst setDoNotTouch 0
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+        set what "$chosen removed ($removed cells)"
+    }
     default {
         puts "FAULT unknown kind $kind"
         exit 1

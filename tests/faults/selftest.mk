@@ -18,15 +18,17 @@ FAULT_CPUS    = $(shell python3 -c 'import os; print(",".join(str(c) for c in so
 FLOORPLAN_CASES := macro_rotated pin_moved
 CI_DB_CASES     := macro_unfixed supply_open
 CI_SDC_CASES    := name_unmatched output_unconstrained
+SPARE_CASES     := spare_moved spare_cluster_removed
 CLOCK_CASES     := fab_clk_tree_weakened
 HOLD_CASES      := hold_share_over
 CHAIN_CASES     := chain_link_skipped lockup_removed
 FLUSH_CASES     := chain_link_skipped
-PLACED_FAULTS   := $(FLOORPLAN_CASES) $(CI_DB_CASES)
+PLACED_FAULTS   := $(FLOORPLAN_CASES) $(CI_DB_CASES) $(SPARE_CASES)
 ROUTED_FAULTS   := $(sort $(CLOCK_CASES) $(HOLD_CASES) $(CHAIN_CASES) $(FLUSH_CASES))
 
 PLACE_CASES  := $(FLOORPLAN_CASES:%=selftest-floorplan-%) $(CI_DB_CASES:%=selftest-ci-%) \
-                $(CI_SDC_CASES:%=selftest-ci-%) selftest-latency-cut_through_slowed
+                $(CI_SDC_CASES:%=selftest-ci-%) $(SPARE_CASES:%=selftest-spares-%) \
+                selftest-latency-cut_through_slowed
 ROUTED_CASES := $(CLOCK_CASES:%=selftest-clock-%) $(HOLD_CASES:%=selftest-hold-%) \
                 $(CHAIN_CASES:%=selftest-chain-%) $(FLUSH_CASES:%=selftest-flush-%) \
                 selftest-xcheck-output_floating selftest-view-setup_arc_shifted \
@@ -42,6 +44,8 @@ pattern.macro_unfixed        := is not fixed
 pattern.supply_open          := supply pin .* is unconnected
 pattern.name_unmatched       := FAIL constraints: .*not found
 pattern.output_unconstrained := FAIL check_setup: .*unconstrained endpoint
+pattern.spare_moved          := spare spare_[0-9]+_flop_0 is not at its place
+pattern.spare_cluster_removed := farther than [0-9.]+ um
 pattern.fab_clk_tree_weakened := FAIL .*(fab_clk: (skew|insertion)|fab_clk mean insertion)
 pattern.hold_share_over      := ^hold buffers: [0-9]+ cells, .*%
 pattern.chain_link_skipped   := scan loads after
@@ -87,6 +91,11 @@ $(FLOORPLAN_CASES:%=selftest-floorplan-%): selftest-floorplan-%: $(FAULT_PLACE)/
 $(CI_DB_CASES:%=selftest-ci-%): selftest-ci-%: $(FAULT_PLACE)/%.build
 	@$(EXPECT_FAIL) ci_place_checks $* $(FAULT_PLACE)/$*/check.log '$(pattern.$*)' \
 	    env CHECK_MODE=func CHECK_DB=$(FAULT_PLACE)/$*/$(notdir $(PLACED_DB)) $(LAYOUT_RUN) scripts/ci_place_checks.tcl
+
+# Spare faults, against the good build's place list
+$(SPARE_CASES:%=selftest-spares-%): selftest-spares-%: $(FAULT_PLACE)/%.build
+	@$(EXPECT_FAIL) spare_check $* $(FAULT_PLACE)/$*/check.log '$(pattern.$*)' \
+	    env DESIGN_DB=$(FAULT_PLACE)/$*/$(notdir $(PLACED_DB)) $(LAYOUT_RUN) scripts/spare_check.tcl
 
 # Constraint faults, on a copy of the good database: the check writes its
 # logs beside the database it reads.
