@@ -11,6 +11,8 @@ if [ "$target" = rtl ]; then
     design=(-f rtl/files.f)
 else
     design=("$target")
+    # Spare cells drive no port, so the run has nothing to leave out for them
+    echo "xcheck: $(grep -cE '^\s*sg13g2_\w+\s+spare_' "$target" || true) spare cells (spare_*) in the netlist, driving no output"
 fi
 
 # Registers start unknown; kit models for cells and macros

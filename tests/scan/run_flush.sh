@@ -51,6 +51,9 @@ if [ "$chains" -eq 0 ]; then
     exit 1
 fi
 
+# Spare flops are on no chain, and the chain report leaves them out
+echo "scan flush: $(grep -cE '^\s*sg13g2_s?df\w*\s+spare_' "$netlist" || true) spare registers (spare_*) in the netlist, shifted by no chain"
+
 verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
     --x-initial unique --x-assign unique \
     -DCHAINS=$chains -DLONGEST=$((longest + 16)) -I"$work" \
