@@ -396,7 +396,7 @@ largest domain first and in Hilbert order of location within a domain,
 into 12 chains within 10% of each other in length. With the 10,451
 flops at ``N_TRACK`` = 16 a chain holds 870 or 871. A synchronizer's
 second stage always follows its first, so no chain ends on a first
-stage.
+stage. The spare flops (section 8) stay off the chains.
 
 In ``shift`` one 40 ns test clock drives all five trees, whose
 insertions differ by up to 1.5 ns. A lockup latch (``sg13g2_dllrq_1``,
@@ -521,8 +521,8 @@ and restarting from the stage whose inputs changed (by content):
    quadrant.
 2. Power grid: rails, Metal5 straps, macro connections, TopMetal1 pins.
 3. Scan swap: every flop to its scan equivalent.
-4. Placement: port buffers, global placement, repair of slew and
-   capacitance, detailed placement.
+4. Placement: spare clusters (section 8), port buffers, global
+   placement, repair of slew and capacitance, detailed placement.
 5. Scan stitch: 12 chains by domain and location, with lockup latches.
 6. Clock trees: the five trees to the targets of section 4.1.
 7. Repair: setup and hold at the slow, typical and fast corners in both
@@ -574,3 +574,139 @@ under the sign-off command on the RTL, except ``test=reset`` and
 (``ahb_hreadyout`` high during the fab_clk domain's reset, and a DATA
 frame passed over while a replay is pending). doc/design_review.rst
 keeps the state of each finding.
+
+8. Spare cells
+==============
+
+8.1 What a change needs
+-----------------------
+
+Release 1.0 has no spare cells, so every later change of function needs
+new base layers. Release 1.1 places spare clusters over the standard-cell
+rows, so that a fix of the kind most often found late can be made in the
+metal layers alone. Such a fix changes the next state of one register bit
+(a missed condition, a wrong enable) or adds a bit of state (a sticky
+flag, a two-flop synchronizer on a crossing that needs one). It needs two
+registers of the register's own clock, up to three gates of logic and a
+driver for the wire back to the register. Each cluster therefore holds
+one cell of every common function, two scan flops with reset and two
+buffers:
+
+==================  =====  ===========================================
+Cell                Count  Use in a change
+==================  =====  ===========================================
+sg13g2_sdfrbpq_1    2      a register bit, or a two-flop synchronizer
+sg13g2_nand2_1      2      next-state logic
+sg13g2_nor2_1       2      next-state logic
+sg13g2_and2_1       1      an enable
+sg13g2_or2_1        1      a set term
+sg13g2_xor2_1       1      a toggle or compare bit
+sg13g2_mux2_1       1      a hold or load select
+sg13g2_a21oi_1      1      a gated set or clear
+sg13g2_o21ai_1      1      a gated set or clear
+sg13g2_inv_1        2      polarity
+sg13g2_buf_1        1      a short wire
+sg13g2_buf_4        1      the wire back to the register (section 8.2)
+sg13g2_tielo        5      the low inputs
+sg13g2_tiehi        1      the high inputs
+==================  =====  ===========================================
+
+A cluster is 22 cells in two abutted rows, 40.32 x 7.56 µm, or
+301.2 µm² of cells. The flops hold every input low: D, the scan input
+and enable, the clock and the reset, so they stay in reset with no
+clock. The NAND2 and AND2 inputs are tied high and every other input
+low, so a change finds both constants in the cluster. Each tie drives
+at most 7 inputs, under the fanout limit of 8. Outputs are left open.
+
+8.2 Reach
+---------
+
+A fix routes two new wires: from the register's neighbourhood into the
+cluster, and from the cluster back to the register. Each is about as
+long as the distance between them, along x plus y (the reach). The
+change may add 0.6 ns to its path at the slow corner, 7% of the
+core_clk period. The kit's slow-corner Liberty, at an input slew of
+0.174 ns and with 0.173 fF/µm of signal wire (the platform's estimate),
+gives for a 250 µm wire:
+
+===================================  ==============  ==============
+Wire of 250 µm                       Rise            Fall
+===================================  ==============  ==============
+sg13g2_nand2_1 driving it            +0.23 ns        +0.33 ns
+sg13g2_buf_4 inserted to drive it    +0.25 ns        +0.22 ns
+===================================  ==============  ==============
+
+The wire into the cluster hangs on an existing driver, taken as a
+1x gate (+0.33 ns at worst), and the cluster's sg13g2_buf_4 drives the
+wire back (+0.25 ns at worst, the buffer's own delay included). The sum,
+0.58 ns, meets the 0.6 ns allowance, so the reach is 250 µm
+(``spare_reach`` in flow/settings.tcl). The wire's own RC delay at that
+length is about 11 ps and is left out.
+
+8.3 Number and places
+---------------------
+
+flow/spares.tcl places the clusters before global placement, so that
+the placer puts every other cell around them:
+
+1. A checkerboard lattice over the core: columns and levels at most
+   ``spare_pitch`` = 200 µm apart, the first and last on the core's
+   edges, and a point wherever column plus level is even. No point of
+   the core lies farther than 200 µm from a lattice point along x plus
+   y.
+2. Each lattice point gets a cluster at the nearest place within
+   100 µm that lies on two rows, on the site grid, and clear of macros,
+   halos, hard blockages and placed cells (the port buffers among
+   them). A point in a macro or in the notch gets none.
+3. Probe points on every fifth row, 20 µm apart, are measured against
+   the clusters. While one lies farther than 230 µm (the reach less the
+   probe spacing), the farthest gets a cluster at its nearest free
+   place.
+
+The 50 µm between the lattice's 200 µm and the reach is what a cluster
+may move from its lattice point, plus the probe spacing. Run pd_spares
+placed 62 clusters on the lattice and 4 in its gaps: 66 clusters, 1,452
+cells, 19,879 µm², 1.83% of the standard-cell area at placement and
+1.76% in the final layout. The farthest register of each domain from
+its nearest cluster, in the final layout of that run:
+
+============  =========  ==========
+Clock         Registers  Reach
+============  =========  ==========
+core_clk      8,216      228.0 µm
+fab_clk       552        229.4 µm
+eth_rx_clk    717        209.7 µm
+eth_tx_clk    61         183.3 µm
+rio_clk       911        198.4 µm
+============  =========  ==========
+
+doc/generated/spares.rst lists every cluster with its place and
+contents (``make spares-table`` on the final layout).
+
+8.4 Rules for the flow and the checks
+-------------------------------------
+
+Every spare instance and net is named ``spare_NN_*``, NN being the
+cluster. The cells are FIXED on the site grid, and the placer's padding
+is taken off them so that a cluster's cells abut. Gates, ties and their
+nets are marked do-not-touch, so that no repair sizes or buffers them.
+The flops are not, because the tree builder stops at a do-not-touch
+register. With tied clocks they are no sink of any tree.
+
+- The scan stitch leaves the spare flops out of the chains, and the
+  chain report fails if one is on a chain.
+- The hold-buffer share leaves the spare cells out of both the hold
+  buffers and the standard-cell area.
+- The clock report counts them apart: they have no clock.
+- ``check_setup`` lists the spare flops' clock pins as unclocked.
+  scripts/ci_place_checks.tcl leaves out only those pins, and counts
+  them.
+- Equivalence compares outputs and macro pins, which no spare drives.
+- scripts/spare_check.tcl fails on a spare that is missing, moved,
+  not FIXED or not tied by its cluster's ties, on a spare that drives a
+  load, and on a register farther than the reach from every cluster.
+  It runs on the placed layout in CI and on the final layout in
+  ``make signoff``.
+
+A change that takes a spare into use connects its inputs and outputs in
+metal, and its clock pin to a leaf net of the register's tree.

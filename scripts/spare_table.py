@@ -54,8 +54,8 @@ lines = [
     ".. Do not edit; run the target again on a new layout.",
     "",
     f"The layout holds {len(clusters)} spare clusters of "
-    f"{sum(len(cells) for cells in clusters.values())} cells, every one FIXED. "
-    "A cluster holds these cells unless its row below says otherwise.",
+    f"{sum(len(cells) for cells in clusters.values())} cells, every one FIXED.",
+    "A cluster holds the cells of this table unless its row below says otherwise.",
     "",
     "=====================  ======",
     "Master                 Cells",
@@ -65,7 +65,7 @@ for master, count in sorted(usual.items()):
     lines.append(f"{master:<21}  {count:>6}")
 lines += ["=====================  ======", ""]
 
-lines.append("Each cluster is given by the lower left corner and the upper right corner of its cells, in um.")
+lines.append("Each cluster is given by the lower left and upper right corners of its cells, in µm.")
 lines += [
     "",
     "========  ==========  ==========  ==========  ==========  ==============================",
@@ -89,5 +89,5 @@ for number in sorted(clusters):
         note = ", ".join(f"{count} {short(master)}" for master, count in sorted(counts.items()))
     lines.append(f"spare_{number:02d}  {low_x:>10.2f}  {low_y:>10.2f}  {high_x:>10.2f}  {high_y:>10.2f}  {note}")
 lines.append(rule)
-open(out, "w").write("\n".join(lines) + "\n")
+open(out, "w", encoding="utf-8").write("\n".join(lines) + "\n")
 print(f"spare table: wrote {out}, {len(clusters)} clusters")
