@@ -35,8 +35,19 @@ close $log
 
 # Unconstrained endpoints
 # The spare flops' clock pins are tied until a metal-only change clocks
-# them, so check_setup lists them as unclocked; only those pins are left
-# out, and counted. Every other line fails.
+# them, so check_setup lists them as unclocked; only those pins, on a tie
+# cell's net, are left out, and counted. Every other line fails.
+proc tied_spare_clock {pin} {
+    if {![regexp {^(spare_\S+)/CLK$} $pin -> name]} { return 0 }
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { return 0 }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
 set setup_log [file join [file dirname $::env(CHECK_DB)] ci_check_setup.$mode.log]
 sta::redirect_file_begin $setup_log
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
@@ -60,10 +71,10 @@ foreach block_lines $blocks {
     if {[string match "*unclocked register/latch pins*" $heading]} {
         set others {}
         foreach pin $pins {
-            if {[regexp {^spare_\S+/CLK$} $pin]} { incr spare_pins } else { lappend others $pin }
+            if {[tied_spare_clock $pin]} { incr spare_pins } else { lappend others $pin }
         }
         if {![llength $pins] || [llength $others]} {
-            lappend findings "[llength $others] unclocked register/latch pins besides the spare flops'"
+            lappend findings "[llength $others] unclocked register/latch pins besides tied spare flops"
             foreach pin $others { lappend findings "  $pin" }
         }
         continue
@@ -74,7 +85,7 @@ foreach block_lines $blocks {
 foreach line [lrange $findings 0 19] {
     fail "check_setup: $line"
 }
-puts "check_setup: $spare_pins unclocked clock pins of spare flops (spare_*) left out"
+puts "check_setup: $spare_pins unclocked clock pins of spare flops (spare_*, tied low) left out"
 
 # Macros
 set block [ord::get_db_block]

@@ -86,6 +86,21 @@ switch $kind {
         $spare setLocation [expr {$x + 10 * round($site_width * [$block getDbUnitsPerMicron])}] $y
         set what "[$spare getName] moved ten sites right and left PLACED"
     }
+    spare_clock_open {
+        # The first spare flop's clock pin taken off its tie: an unclocked
+        # register that no tie explains
+        set spare [first_by_name [lmap inst [$block getInsts] {
+            expr {[string match spare_*_flop_* [$inst getName]] ? $inst : [continue]}
+        }]]
+        if {$spare eq ""} {
+            puts "FAULT no spare flop in $::env(FAULT_IN)"
+            exit 1
+        }
+        set clock_pin [$spare findITerm CLK]
+        [$clock_pin getNet] setDoNotTouch 0
+        $clock_pin disconnect
+        set what "[$spare getName]/CLK disconnected"
+    }
     spare_cluster_removed {
         # The first cluster by name whose loss leaves a register beyond the
         # reach: every cell of it is removed.

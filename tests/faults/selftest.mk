@@ -16,7 +16,7 @@ FAULT_CPUS    = $(shell python3 -c 'import os; print(",".join(str(c) for c in so
 
 # Cases by check
 FLOORPLAN_CASES := macro_rotated pin_moved
-CI_DB_CASES     := macro_unfixed supply_open
+CI_DB_CASES     := macro_unfixed supply_open spare_clock_open
 CI_SDC_CASES    := name_unmatched output_unconstrained
 SPARE_CASES     := spare_moved spare_cluster_removed
 CLOCK_CASES     := fab_clk_tree_weakened
@@ -44,6 +44,7 @@ pattern.macro_unfixed        := is not fixed
 pattern.supply_open          := supply pin .* is unconnected
 pattern.name_unmatched       := FAIL constraints: .*not found
 pattern.output_unconstrained := FAIL check_setup: .*unconstrained endpoint
+pattern.spare_clock_open     := FAIL check_setup: 1 unclocked register/latch pins besides tied spare flops
 pattern.spare_moved          := spare spare_[0-9]+_flop_0 is not at its place
 pattern.spare_cluster_removed := farther than [0-9.]+ um
 pattern.fab_clk_tree_weakened := FAIL .*(fab_clk: (skew|insertion)|fab_clk mean insertion)
