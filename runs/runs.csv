@@ -39,3 +39,5 @@ frozen_m2,2026-12-25,global route (gate; frozen outline),0.279,0.0,0.098,0,,
 frozen_m2_s2,2026-12-25,global route (gate; placer seed 2 by hand),0.859,0.0,0.096,0,,
 so_clean3,2026-12-25,whole sign-off from a clean checkout (75fa14e): SIGNOFF PASS,0.144,0.0,0.047,0,0,1115415
 so_release,2026-12-25,release bars on the build of so_clean3: SIGNOFF PASS,0.144,0.0,0.047,0,0,1115415
+pd_spares_control,2026-12-25,placement without spares (commit 7384ff3; 4 threads),0.849,0.0,,,,1070028
+pd_spares,2026-12-25,final with 66 spare clusters (4 threads; sign-off groups in runs/pd_spares.rst),0.748,0.0,0.023,0,0,1130892
