@@ -1,9 +1,7 @@
 # ----------------------------------------------------------------------------
 # spares.tcl  Spare-cell clusters for metal-only changes
 # ----------------------------------------------------------------------------
-# Sourced by flow/place.tcl before global placement, with the macros, their
-# halos, the port buffers and the grid in place. doc/plan.rst, section 8,
-# derives the contents, the pitch and the reach.
+# Sourced by flow/place.tcl before global placement (doc/plan.rst, section 8)
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -97,7 +95,8 @@ proc is_free {x0 y0 x1 y1} {
 
 # Nearest free place for a cluster centred on (x, y), within reach: the
 # lower left corner on the site grid and on a row whose next row is there
-# too. Returns {x y} of the corner, or nothing.
+# too. Returns {x y} of the corner, or nothing. A site is kept free on
+# either side, because a fixed neighbour's padding may reach into it.
 proc free_place {x y reach} {
     set width  $::cluster_width
     set height [expr {[llength $::spare_rows] * $::row_dbu}]
@@ -119,7 +118,7 @@ proc free_place {x y reach} {
         for {set k 0} {$k < [llength $::spare_rows]} {incr k} {
             if {[segment_holding [expr {$y0 + $k * $::row_dbu}] $x0 [expr {$x0 + $width}]] eq ""} { set fits 0; break }
         }
-        if {$fits && [is_free $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]} {
+        if {$fits && [is_free [expr {$x0 - $::site_dbu}] $y0 [expr {$x0 + $width + $::site_dbu}] [expr {$y0 + $height}]]} {
             return [list $x0 $y0]
         }
     }

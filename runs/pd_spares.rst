@@ -37,8 +37,8 @@ The place stage printed::
 
     spares: 66 clusters (62 on the lattice, 4 in its gaps), 1452 cells, 19879 um2, cluster 40.32 x 7.56 um
 
-3. Two faults on the way
-========================
+3. Faults on the way
+====================
 
 - The placement padding. place.tcl keeps one free site right of every
   cell, and check_placement then failed after legalization on every
@@ -50,6 +50,12 @@ The place stage printed::
   1,320 is 66 clusters times 20 abutments. flow/spares.tcl now gives
   the spare instances a padding of 0, which the legalizer and the check
   take over the global setting.
+- A fixed neighbour's padding. The port buffers of another change are
+  fixed before the spares and take the global padding too, so a cluster
+  that abutted one on its right would fail the same check. A cluster
+  now keeps a free site on either side of every placed cell. The place
+  stage of pd_spares was run again with that script and wrote a
+  database equal byte for byte to the first, so the later stages stand.
 - The ECO stage set every existing cell LOCKED around its legalization
   and then every LOCKED cell PLACED, which would have left the spares
   (and the macros) unfixed had the stage repaired anything. It now locks
