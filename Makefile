@@ -14,7 +14,8 @@ SDC     := $(wildcard constraints/*.sdc)
 COMMON  := flow/settings.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
-        model bench release ci ci-verify ci-layout ci-place-checks spare-check-placed equiv picture-routed signoff xcheck reset-random mutant5-equiv clean FORCE
+        model bench release ci ci-verify ci-layout ci-place-checks spare-check-placed port-buffers equiv picture-routed \
+        signoff xcheck reset-random mutant5-equiv abstract-trial abstract-trial-fault abstract-trial-fault-gate clean FORCE
 
 all: backend
 
@@ -40,7 +41,7 @@ $(HASHES)/scan_swap.sha256: $(BUILD)/1_floorplan.odb FORCE
 $(HASHES)/pdn.sha256: $(BUILD)/2_scan_swap.odb FORCE
 	$(call hash_inputs,flow/pdn.tcl $(COMMON) $<,$(LAYOUT_VERSION))
 $(HASHES)/place.sha256: $(BUILD)/3_pdn.odb FORCE
-	$(call hash_inputs,flow/place.tcl flow/spares.tcl $(COMMON) $<,$(LAYOUT_VERSION) seed=$(PLACE_SEED))
+	$(call hash_inputs,flow/place.tcl flow/port_buffers.tcl flow/spares.tcl $(COMMON) $<,$(LAYOUT_VERSION) seed=$(PLACE_SEED))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -116,6 +117,13 @@ ci-place-checks: place
 	for mode in func shift; do \
 	    CHECK_MODE=$$mode CHECK_DB=$(BUILD)/4_4_repair_timing.odb $(LAYOUT_RUN) scripts/ci_place_checks.tcl; \
 	done
+	CHECK_DB=$(BUILD)/4_4_repair_timing.odb $(LAYOUT_RUN) scripts/port_buffers_check.tcl
+
+# Every data pin held to its buffer at the pin on the final layout, with
+# the port nets' capacitance from the slow-corner SPEF
+port-buffers: final
+	CHECK_DB=$(FINAL)/$(DESIGN).odb CHECK_SPEF=$(FINAL)/$(DESIGN).slow.spef \
+	    $(LAYOUT_RUN) scripts/port_buffers_check.tcl 2>&1 | tee $(BUILD)/logs/port_buffers.log
 
 # Equivalence of the placed netlist against the RTL
 $(BUILD)/placed/$(DESIGN).placed.v: $(BUILD)/4_4_repair_timing.odb scripts/write_netlist.tcl
@@ -129,6 +137,42 @@ equiv: $(BUILD)/placed/$(DESIGN).placed.v
 # Equivalence proof for sign-off mutant 5 (clock-gate edge of one FIFO entry)
 mutant5-equiv:
 	tests/mutants/mutant5_equiv.sh
+
+# The abstract under the router: two copies in a test top, every signal pin
+# routed to a port, the chip's TopMetal2 straps (outside CI).
+# ABSTRACT_TRIAL_LEF names another abstract, ABSTRACT_TRIAL_NAME the run and
+# its folder under build/abstract_trial.
+ABSTRACT_TRIAL_LEF  ?= $(BUILD)/final/$(DESIGN).lef
+ABSTRACT_TRIAL_NAME ?= trial
+
+abstract-trial:
+	LAYOUT_RUN="$(LAYOUT_RUN)" tests/abstract_trial/run.sh $(ABSTRACT_TRIAL_LEF) $(ABSTRACT_TRIAL_NAME)
+
+# The same trial on the abstract with eth_tx_tvalid under an obstruction:
+# it must fail at that pin.
+abstract-trial-fault:
+	@mkdir -p build/abstract_trial
+	python3 tests/abstract_trial/bury_pin.py $(ABSTRACT_TRIAL_LEF) \
+	    build/abstract_trial/$(ABSTRACT_TRIAL_NAME)_buried.lef eth_tx_tvalid
+	@tests/faults/expect_fail.sh abstract_trial pin_buried build/abstract_trial/$(ABSTRACT_TRIAL_NAME)_buried.log \
+	    'link[01]_eth_tx_tvalid' \
+	    env LAYOUT_RUN="$(LAYOUT_RUN)" tests/abstract_trial/run.sh \
+	    build/abstract_trial/$(ABSTRACT_TRIAL_NAME)_buried.lef $(ABSTRACT_TRIAL_NAME)_buried
+
+# The abstract written with one gate area for all layers on the pins whose
+# gates join above the pin's layer, as the generator did before: the trial
+# must fail on antennas. ABSTRACT_TRIAL_DEF names the routed DEF, beside its
+# raw abstract.
+ABSTRACT_TRIAL_DEF ?= $(BUILD)/final/$(DESIGN).def
+
+abstract-trial-fault-gate:
+	@mkdir -p build/abstract_trial
+	$(PYTHON_EXE) tests/abstract_trial/single_gate.py $(ABSTRACT_TRIAL_DEF:.def=.raw.lef) $(ABSTRACT_TRIAL_DEF) \
+	    $(TECH_LEF) build/abstract_trial/$(ABSTRACT_TRIAL_NAME)_single_gate.lef $(CELL_LEFS)
+	@tests/faults/expect_fail.sh abstract_trial single_gate build/abstract_trial/$(ABSTRACT_TRIAL_NAME)_single_gate.log \
+	    'FAIL [0-9]+ antenna violations' \
+	    env LAYOUT_RUN="$(LAYOUT_RUN)" tests/abstract_trial/run.sh \
+	    build/abstract_trial/$(ABSTRACT_TRIAL_NAME)_single_gate.lef $(ABSTRACT_TRIAL_NAME)_single_gate
 
 # Four-state run after reset, on the RTL and on the final netlist
 xcheck: final

@@ -17,22 +17,24 @@ FAULT_CPUS    = $(shell python3 -c 'import os; print(",".join(str(c) for c in so
 # Cases by check
 FLOORPLAN_CASES := macro_rotated pin_moved
 CI_DB_CASES     := macro_unfixed supply_open spare_clock_open
+PORT_CASES      := port_buffer_moved
 CI_SDC_CASES    := name_unmatched output_unconstrained
 SPARE_CASES     := spare_moved spare_cluster_removed
 CLOCK_CASES     := fab_clk_tree_weakened
 HOLD_CASES      := hold_share_over
 CHAIN_CASES     := chain_link_skipped lockup_removed
 FLUSH_CASES     := chain_link_skipped
-PLACED_FAULTS   := $(FLOORPLAN_CASES) $(CI_DB_CASES) $(SPARE_CASES)
+PLACED_FAULTS   := $(FLOORPLAN_CASES) $(CI_DB_CASES) $(PORT_CASES) $(SPARE_CASES)
 ROUTED_FAULTS   := $(sort $(CLOCK_CASES) $(HOLD_CASES) $(CHAIN_CASES) $(FLUSH_CASES))
 
 PLACE_CASES  := $(FLOORPLAN_CASES:%=selftest-floorplan-%) $(CI_DB_CASES:%=selftest-ci-%) \
-                $(CI_SDC_CASES:%=selftest-ci-%) $(SPARE_CASES:%=selftest-spares-%) \
-                selftest-latency-cut_through_slowed
+                $(PORT_CASES:%=selftest-port-%) $(SPARE_CASES:%=selftest-spares-%) \
+                $(CI_SDC_CASES:%=selftest-ci-%) selftest-latency-cut_through_slowed
 ROUTED_CASES := $(CLOCK_CASES:%=selftest-clock-%) $(HOLD_CASES:%=selftest-hold-%) \
                 $(CHAIN_CASES:%=selftest-chain-%) $(FLUSH_CASES:%=selftest-flush-%) \
                 selftest-xcheck-output_floating selftest-view-setup_arc_shifted \
-                selftest-abstract-pin_off_edge selftest-gds_labels-pin_unlabelled \
+                selftest-abstract-pin_off_edge selftest-abstract-gate_unreached \
+                selftest-gds_labels-pin_unlabelled \
                 selftest-view_sdc-driver_unmatched
 
 .PHONY: selftest-place selftest-routed $(PLACE_CASES) $(ROUTED_CASES)
@@ -41,6 +43,7 @@ ROUTED_CASES := $(CLOCK_CASES:%=selftest-clock-%) $(HOLD_CASES:%=selftest-hold-%
 pattern.macro_rotated        := is not rotated
 pattern.pin_moved            := is not on its edge
 pattern.macro_unfixed        := is not fixed
+pattern.port_buffer_moved    := port_buf_ahb_hwdata_9 lies .* um from the pin
 pattern.supply_open          := supply pin .* is unconnected
 pattern.name_unmatched       := FAIL constraints: .*not found
 pattern.output_unconstrained := FAIL check_setup: .*unconstrained endpoint
@@ -55,6 +58,7 @@ pattern.flush                := shifts through .*FAIL
 pattern.latency              := Assertion failed .*cut_latency_bound
 pattern.output_floating      := XCHECK unknown control output .*irq z
 pattern.pin_off_edge         := abstract: FAIL pin eth_tx_tvalid is on no edge of the plan
+pattern.gate_unreached       := abstract: FAIL port core_clk: clkbuf_0_core_clk/A is on the net but not reached from the pin
 pattern.pin_unlabelled       := gds labels: FAIL pin irq_renamed has no label
 pattern.driver_unmatched     := view_sdc: FAIL no set_driving_cell line on the clock ports
 pattern.setup_arc_shifted    := FAIL func_typ: view optimistic by 30\.[0-9] ps at eth_rx_tdata\[0\] setup
@@ -92,6 +96,10 @@ $(FLOORPLAN_CASES:%=selftest-floorplan-%): selftest-floorplan-%: $(FAULT_PLACE)/
 $(CI_DB_CASES:%=selftest-ci-%): selftest-ci-%: $(FAULT_PLACE)/%.build
 	@$(EXPECT_FAIL) ci_place_checks $* $(FAULT_PLACE)/$*/check.log '$(pattern.$*)' \
 	    env CHECK_MODE=func CHECK_DB=$(FAULT_PLACE)/$*/$(notdir $(PLACED_DB)) $(LAYOUT_RUN) scripts/ci_place_checks.tcl
+
+$(PORT_CASES:%=selftest-port-%): selftest-port-%: $(FAULT_PLACE)/%.build
+	@$(EXPECT_FAIL) port_buffers $* $(FAULT_PLACE)/$*/check.log '$(pattern.$*)' \
+	    env CHECK_DB=$(FAULT_PLACE)/$*/$(notdir $(PLACED_DB)) $(LAYOUT_RUN) scripts/port_buffers_check.tcl
 
 # Spare faults, against the good build's place list
 $(SPARE_CASES:%=selftest-spares-%): selftest-spares-%: $(FAULT_PLACE)/%.build
@@ -235,6 +243,21 @@ selftest-abstract-pin_off_edge:
 	@$(EXPECT_FAIL) abstract pin_off_edge $(ABSTRACT_FAULT)/check.log '$(pattern.pin_off_edge)' \
 	    $(PYTHON_EXE) scripts/abstract_lef.py $(ABSTRACT_FAULT)/bad.raw.lef $(BUILD)/final/$(DESIGN).def \
 	    $(TECH_LEF) $(ABSTRACT_FAULT)/bad.lef $(CELL_LEFS)
+
+# The routed DEF with the Via1 cuts of core_clk's net taken out: the clock
+# root's input is on the net but no longer reached from the pin, and the
+# abstract script must refuse to place its gate area on any layer.
+selftest-abstract-gate_unreached:
+	@$(call require,$(BUILD)/final/$(DESIGN).def,abstract)
+	@$(call require,$(BUILD)/final/$(DESIGN).raw.lef,abstract)
+	@mkdir -p $(ABSTRACT_FAULT)
+	@awk '/^    - core_clk / { net = 1 } net && /Via1_/ { next } { print } net && /;[[:space:]]*$$/ { net = 0 }' \
+	    $(BUILD)/final/$(DESIGN).def > $(ABSTRACT_FAULT)/gate_unreached.def
+	@! cmp -s $(BUILD)/final/$(DESIGN).def $(ABSTRACT_FAULT)/gate_unreached.def \
+	    || { echo "SELFTEST abstract gate_unreached: MISSED (bad input not built)"; exit 1; }
+	@$(EXPECT_FAIL) abstract gate_unreached $(ABSTRACT_FAULT)/gate_unreached.log '$(pattern.gate_unreached)' \
+	    $(PYTHON_EXE) scripts/abstract_lef.py $(BUILD)/final/$(DESIGN).raw.lef $(ABSTRACT_FAULT)/gate_unreached.def \
+	    $(TECH_LEF) $(ABSTRACT_FAULT)/gate_unreached.lef $(CELL_LEFS)
 
 # The abstract with one pin renamed: the GDS has no label for it.
 LABEL_FAULT := $(FAULTS)/gds_labels
