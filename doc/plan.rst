@@ -712,8 +712,9 @@ length is about 11 ps and is left out.
 8.3 Number and places
 ---------------------
 
-flow/spares.tcl places the clusters before global placement, so that
-the placer puts every other cell around them:
+flow/spares.tcl places the clusters after the boundary buffers and
+before global placement, so that the placer puts every other cell
+around both:
 
 1. A checkerboard lattice over the core: columns and levels at most
    ``spare_pitch`` = 200 µm apart, the first and last on the core's
@@ -722,28 +723,30 @@ the placer puts every other cell around them:
    y.
 2. Each lattice point gets a cluster at the nearest place within
    100 µm that lies on two rows, on the site grid, and clear of macros,
-   halos, hard blockages and placed cells (the port buffers among
-   them). A point in a macro or in the notch gets none.
+   halos, hard blockages and placed cells (the boundary buffers among
+   them) by one site, which the padding of a fixed neighbour may take.
+   A point in a macro or in the notch gets none.
 3. Probe points on every fifth row, 20 µm apart, are measured against
    the clusters. While one lies farther than 230 µm (the reach less the
    probe spacing), the farthest gets a cluster at its nearest free
    place.
 
 The 50 µm between the lattice's 200 µm and the reach is what a cluster
-may move from its lattice point, plus the probe spacing. Run pd_spares
-placed 62 clusters on the lattice and 4 in its gaps: 66 clusters, 1,452
-cells, 19,879 µm², 1.83% of the standard-cell area at placement and
-1.76% in the final layout. The farthest register of each domain from
-its nearest cluster, in the final layout of that run:
+may move from its lattice point, plus the probe spacing. Run
+pd_spares_pb placed 62 clusters on the lattice and 4 in its gaps: 66
+clusters, 1,452 cells, 19,879 µm², 1.83% of the standard-cell area at
+placement and 1.75% in the final layout. The table gives the farthest
+register of each domain from its nearest cluster, in the final layout
+of that run.
 
 ============  =========  ==========
 Clock         Registers  Reach
 ============  =========  ==========
-core_clk      8,216      228.0 µm
-fab_clk       552        229.4 µm
-eth_rx_clk    717        209.7 µm
-eth_tx_clk    61         183.3 µm
-rio_clk       911        198.4 µm
+core_clk      8,216      229.7 µm
+fab_clk       552        229.7 µm
+eth_rx_clk    717        217.6 µm
+eth_tx_clk    61         188.5 µm
+rio_clk       911        199.3 µm
 ============  =========  ==========
 
 doc/generated/spares.rst lists every cluster with its place and

@@ -18,24 +18,36 @@ FIXED on the site grid and named ``spare_NN_*``.
 2. Runs
 =======
 
-- pd_spares. The flow of this change, from synthesis to GDS and the
-  hand-off views, ``BACKEND_THREADS=4 make backend``. Synthesis,
-  floorplan, scan swap and power grid reran from the committed scripts
-  and gave the netlist and grid of release 1.0 byte for byte
-  (``cmp`` of the synthesized netlist and of 3_pdn.def against the build
-  of so_clean3).
+Every run below ran its layout stages with 4 threads
+(``BACKEND_THREADS=4``).
+
+- pd_spares. The spares on the flow of release 1.0 (commit 7384ff3),
+  from synthesis to GDS and the hand-off views. Synthesis, floorplan,
+  scan swap and power grid gave the netlist and grid of so_clean3 byte
+  for byte (``cmp`` of the synthesized netlist and of 3_pdn.def).
 - pd_spares_control. The place stage of commit 7384ff3, without spares,
-  on the same stage 3 database and also with 4 threads. Its
-  4_4_repair_timing.def equals that of so_clean3 byte for byte, so every
-  difference at placement below is the spares'.
+  on the same stage 3 database. Its 4_4_repair_timing.def equals that of
+  so_clean3 byte for byte.
+- pd_spares_pb. The spares on the flow with the boundary buffers (main
+  at commit 1817ea3, merged), from synthesis to GDS and the hand-off
+  views. This is the committed flow; the plan's figures are this run's.
+- pd_spares_pb_control. The place stage of commit 1817ea3, without
+  spares, on the stage 3 database of pd_spares_pb.
 
-The later stages of pd_spares ran with 4 threads, those of so_clean3
-with 8; the router's and the repairs' results depend on the count, so
-the final figures of the two runs differ by more than the spares.
+Each control differs from its run by the spares alone, so every
+difference at placement below is theirs. The later stages of so_clean3
+ran with 8 threads; the router's and the repairs' results depend on the
+count, so final figures against so_clean3 differ by more than the
+spares.
 
-The place stage printed::
+The place stage of pd_spares_pb printed::
 
+    port buffers: 288 sg13g2_buf_4 fixed, largest distance from pin to buffer centre 12.91 um (reach 25.0 um)
     spares: 66 clusters (62 on the lattice, 4 in its gaps), 1452 cells, 19879 um2, cluster 40.32 x 7.56 um
+
+Two clusters near the west edge (spare_05 and spare_06) lie elsewhere
+than in pd_spares, clear of the boundary buffers; the other 64 lie where
+they did.
 
 3. Faults on the way
 ====================
@@ -50,83 +62,89 @@ The place stage printed::
   1,320 is 66 clusters times 20 abutments. flow/spares.tcl now gives
   the spare instances a padding of 0, which the legalizer and the check
   take over the global setting.
-- A fixed neighbour's padding. The port buffers of another change are
-  fixed before the spares and take the global padding too, so a cluster
-  that abutted one on its right would fail the same check. A cluster
-  now keeps a free site on either side of every placed cell. The place
-  stage of pd_spares was run again with that script and wrote a
-  database equal byte for byte to the first, so the later stages stand.
+- A fixed neighbour's padding. The boundary buffers are fixed before the
+  spares and take the global padding too, so a cluster that abutted one
+  on its right would fail the same check. A cluster now keeps a free
+  site on either side of every placed cell and hard blockage. The place
+  stage of pd_spares, run again with that script, wrote a database equal
+  byte for byte to the first.
 - The ECO stage set every existing cell LOCKED around its legalization
   and then every LOCKED cell PLACED, which would have left the spares
   (and the macros) unfixed had the stage repaired anything. It now locks
-  and releases only the cells that were PLACED. In pd_spares the stage
+  and releases only the cells that were PLACED. In both runs the stage
   found nothing to repair.
 
 4. Figures
 ==========
 
 The table gives the layout at placement (4_4_repair_timing.odb), slow
-corner with ideal clocks, flow parasitics.
+corner with ideal clocks, flow parasitics. Utilization is that of
+scripts/check_floorplan.tcl (cells and macros over the L's core).
 
-==============================  ==================  ==================
-Figure                          pd_spares_control   pd_spares
-==============================  ==================  ==================
-Standard cells                  56,174              57,645
-Standard-cell area              1,070,028 µm²       1,089,117 µm²
-Spare cells                     0                   1,452 (19,879 µm²)
-Utilization over the L          53.6%               54.0%
-Setup, worst slack              +0.849 ns           +0.849 ns
-Setup, total negative slack     0                   0
-==============================  ==================  ==================
+====================  =================  ==============  ====================  ==============
+Figure                pd_spares_control  pd_spares       pd_spares_pb_control  pd_spares_pb
+====================  =================  ==============  ====================  ==============
+Standard cells        56,174             57,645          55,803                57,274
+Standard-cell area    1,070,028 µm²      1,089,117 µm²   1,069,569 µm²         1,088,987 µm²
+Spare cells           0                  1,452           0                     1,452
+Utilization over L    53.6%              54.0%           53.6%                 54.0%
+Setup, worst slack    +0.849 ns          +0.849 ns       +0.852 ns             +0.849 ns
+Setup, TNS            0                  0               0                     0
+====================  =================  ==============  ====================  ==============
 
-The spares take 1.83% of the standard-cell area at placement. The
-other cells lost 790 µm² in repair, within the run-to-run change of a
-new placement. Utilization is that of scripts/check_floorplan.tcl (cells
-and macros over the L's core).
+The spares take 19,879 µm², 1.83% of the standard-cell area at
+placement, and cost 3 ps of setup at most. The other cells lost 790 µm²
+(pd_spares) and 461 µm² (pd_spares_pb) in repair, within the change
+that any new placement brings.
 
-The final layout of pd_spares, against so_clean3 (8 threads):
+The table gives the final layouts. Setup and hold are the sign-off
+command's slack group where it ran, else the flow's extraction.
 
-==============================  ==================  ==================
-Figure                          so_clean3           pd_spares
-==============================  ==================  ==================
-Standard cells                  58,247              59,507
-Standard-cell area              1,115,415 µm²       1,130,892 µm²
-Hold buffers (own script)       848, 1.03%          844, 0.98%
-Global-route overflow           0                   0
-Tightest global-route area      114%                115%
-Router and antenna violations   0, 0                0, 0
-Setup, slow, flow extraction    +0.071 ns           +0.760 ns
-Hold, flow extraction           +0.091 ns           +0.077 ns
-Setup, slow, sign-off           +0.144 ns           +0.748 ns
-Hold, fast, sign-off            +0.047 ns           +0.023 ns
-==============================  ==================  ==================
+==============================  ===============  ===============  ===============
+Figure                          so_clean3        pd_spares        pd_spares_pb
+==============================  ===============  ===============  ===============
+Threads                         8                4                4
+Standard cells                  58,247           59,507           60,227
+Standard-cell area              1,115,415 µm²    1,130,892 µm²    1,138,866 µm²
+Spare share of that area        0                1.76%            1.75%
+Hold buffers (own script)       848, 1.03%       844, 0.98%       954, 1.20%
+Global-route overflow           0                0                0
+Tightest global-route area      114%             115%             113%
+Router and antenna violations   0, 0             0, 0             0, 0
+Setup, slow, flow extraction    +0.071 ns        +0.760 ns        +0.814 ns
+Hold, flow extraction           +0.091 ns        +0.077 ns        +0.063 ns
+Setup, slow, sign-off           +0.144 ns        +0.748 ns        see section 6
+Hold, sign-off                  +0.047 ns        +0.023 ns        see section 6
+==============================  ===============  ===============  ===============
 
-The hold share of pd_spares leaves the spare cells out of the
-standard-cell area (doc/plan.rst, section 8.4); with them in, it would
-read 0.97%.
+The hold share leaves the spare cells out of the standard-cell area
+(doc/plan.rst, section 8.4); with them in, pd_spares_pb would read
+1.18%.
 
-The spare check on the final layout::
+The spare check on the final layout of pd_spares_pb::
 
-    spare cells: 1452 in 66 clusters, 19879 um2, 1.76% of 1130805 um2 standard-cell area
+    spare cells: 1452 in 66 clusters, 19879 um2, 1.75% of 1138834 um2 standard-cell area
     domain      registers  reach um  status
-    core_clk      8216    227.97  ok  u_regs.table_rdata\[44\]$_DFFE_PP0P_
-    eth_rx_clk     717    209.73  ok  u_eth_rx_fifo.g_entry\[0\].body\[11\]$_DFF_P_
-    eth_tx_clk      61    183.27  ok  u_eth_tx_out.data_q\[34\]$_DFFE_PP0P_
-    fab_clk        552    229.41  ok  u_regs.g_flow_enable\[7\].enable_bits\[10\]$_DFF_PP0_
-    rio_clk        911    198.39  ok  u_rio_rx_fifo.g_entry\[4\].flag\[0\]$_DFF_P_
+    core_clk      8216    229.71  ok  u_rxparse.distance_q\[3\]$_DFF_P_
+    eth_rx_clk     717    217.59  ok  u_eth_rx_fifo.g_entry\[0\].body\[34\]$_DFF_P_
+    eth_tx_clk      61    188.49  ok  u_eth_tx_out.data_q\[8\]$_DFFE_PP0P_
+    fab_clk        552    229.65  ok  u_regs.ethertype\[11\]$_DFFE_PP1P_
+    rio_clk        911    199.29  ok  u_rio_rx_fifo.g_entry\[12\].body\[25\]$_DFF_P_
     spare check: PASS (reach limit 250.0 um)
 
 5. Own checks
 =============
 
-Each was run on the layouts of pd_spares and passed, and each says what
-it leaves out:
+Each was run on the layouts of pd_spares and of pd_spares_pb and passed,
+and each says what it leaves out (figures of pd_spares_pb):
 
 ====================================  ==========  ==================================================
 Check                                 Layout      What it says of the spares
 ====================================  ==========  ==================================================
-scripts/ci_place_checks.tcl           placed      132 unclocked clock pins of spare flops left out
-                                                  (func and shift)
+scripts/ci_place_checks.tcl           placed      132 unclocked clock pins of spare flops (tied
+                                                  low) left out, func and shift
+scripts/port_buffers_check.tcl        placed,     nothing: 288 data ports, PASS
+                                      final
 scripts/check_floorplan.tcl           placed      nothing: 77 checks, 0 failed
 scripts/spare_check.tcl               placed,     reach and places as in section 4
                                       final
@@ -144,20 +162,21 @@ tools/xcheck.sh                       final       1,452 spare cells, driving no 
 view check, GDS labels                final       nothing
 ====================================  ==========  ==================================================
 
-The self tests ran on the same layouts. ``make selftest-place`` caught
-all ten cases and ``make selftest-routed`` all ten. The new ones:
+The self tests ran on the layouts of pd_spares: ``make selftest-place``
+caught all ten cases and ``make selftest-routed`` all ten. The new ones:
 
 - spare_clock_open (ci_place_checks): the first spare flop's clock pin
   taken off its tie, an unclocked pin that no tie explains::
 
       FAIL check_setup: 1 unclocked register/latch pins besides tied spare flops
 
-- spare_moved: the first spare flop moved ten sites and left PLACED::
+- spare_moved (spare check): the first spare flop moved ten sites and
+  left PLACED::
 
       FAIL spare spare_00_flop_0 is not at its place: (14.88, 7.56) R0, listed at (10.08, 7.56) R0
 
-- spare_cluster_removed: the first cluster whose loss leaves a register
-  beyond the reach (spare_02) removed::
+- spare_cluster_removed (spare check): the first cluster whose loss
+  leaves a register beyond the reach (spare_02) removed::
 
       FAIL core_clk: register u_reorder.g_slot\[11\].length_q\[3\]$_DFF_P_ lies 339.09 um from its nearest cluster, farther than 250.0 um
 
@@ -194,18 +213,30 @@ No check objected to the spares, so signoff/jota_erb.toml has no
   have no net, and every spare input is on a tie's net.
 - constrained: ``0 register clock pins have no clock`` and ``0 registers
   are clocked in no mode`` in both modes. The command takes a clock pin
-  tied to a constant as clocked by none, where OpenSTA's ``check_setup``
-  lists it as unclocked. scripts/ci_place_checks.tcl therefore leaves
-  out exactly the spare clock pins on a tie's net (section 5).
+  tied to a constant as needing no clock, where OpenSTA's
+  ``check_setup`` lists it as unclocked. scripts/ci_place_checks.tcl
+  therefore leaves out exactly the spare clock pins on a tie's net
+  (section 5).
 - equiv and rtl compare outputs and macro pins, which no spare reaches.
 - clocks: the spare flops are no tree's sinks.
 
-The early run of CI (``make early``, on 5_scan_stitch.def) passed:
-``PASS exceptions 3 of 3``, ``PASS constrained 19 of 19``, ``PASS sdc
-24 of 24``.
+The early run of CI (``make early``, on 5_scan_stitch.def of pd_spares)
+passed: ``PASS exceptions 3 of 3``, ``PASS constrained 19 of 19``,
+``PASS sdc 24 of 24``.
 
-Hold at the fast corner is +0.023 ns (so_clean3: +0.047 ns), from
-``u_regs.commit_high[1]`` into the transmit flow table's SRAM, a path
-that no spare touches. The back end of pd_spares ran with 4 threads and
-so_clean3 with 8, which changes the tree and the hold repair; the whole
-run of release 1.1, with 8 threads, gives the figure that counts.
+Hold at the fast corner of pd_spares is +0.023 ns (so_clean3:
++0.047 ns), from ``u_regs.commit_high[1]`` into the transmit flow
+table's SRAM, a path that no spare touches. The tree and the hold repair
+change with the thread count; the whole run of release 1.1, with 8
+threads, gives the figure that counts.
+
+7. Not run
+==========
+
+- The sign-off groups grid, routing, antenna, macros, power, ir, drc and
+  lvs were not run to their end on a layout with spares: a run of them
+  on pd_spares was stopped after grid and antenna had passed, when the
+  boundary buffers were merged. The whole run judges them.
+- No metal-only change has been made with the spares yet; the reach and
+  the allowance of doc/plan.rst, section 8.2, rest on the Liberty tables
+  and the platform's wire estimate, not on a routed change.
