@@ -61,7 +61,7 @@ pattern.pin_off_edge         := abstract: FAIL pin eth_tx_tvalid is on no edge o
 pattern.gate_unreached       := abstract: FAIL port core_clk: clkbuf_0_core_clk/A is on the net but not reached from the pin
 pattern.pin_unlabelled       := gds labels: FAIL pin irq_renamed has no label
 pattern.driver_unmatched     := view_sdc: FAIL no set_driving_cell line on the clock ports
-pattern.setup_arc_shifted    := FAIL func_typ: view optimistic by 30\.[0-9] ps at eth_rx_tdata\[0\] setup
+pattern.setup_arc_shifted    := FAIL (pins|drivers) func_typ: view optimistic by 30\.[0-9] ps at eth_rx_tdata\[0\] setup
 
 # ----------------------------------------------------------------------------
 # Targets
