@@ -113,8 +113,9 @@ Tightest global-route area      114%             115%             113%
 Router and antenna violations   0, 0             0, 0             0, 0
 Setup, slow, flow extraction    +0.071 ns        +0.760 ns        +0.814 ns
 Hold, flow extraction           +0.091 ns        +0.077 ns        +0.063 ns
-Setup, slow, sign-off           +0.144 ns        +0.748 ns        see section 6
-Hold, sign-off                  +0.047 ns        +0.023 ns        see section 6
+Setup, slow, sign-off           +0.144 ns        +0.748 ns        +0.854 ns
+Hold, fast, sign-off            +0.047 ns        +0.023 ns        +0.046 ns
+Hold, typical, sign-off         +0.107 ns        not read         +0.153 ns
 ==============================  ===============  ===============  ===============
 
 The hold share leaves the spare cells out of the standard-cell area
@@ -162,8 +163,14 @@ tools/xcheck.sh                       final       1,452 spare cells, driving no 
 view check, GDS labels                final       nothing
 ====================================  ==========  ==================================================
 
-The self tests ran on the layouts of pd_spares: ``make selftest-place``
-caught all ten cases and ``make selftest-routed`` all ten. The new ones:
+The self tests ran on the layouts of pd_spares_pb: ``make
+selftest-place`` caught all eleven cases and ``make selftest-routed``
+all eleven. The routed case setup_arc_shifted was first judged missed:
+the view check failed on the fault, but its message now names the
+driver model (``FAIL pins func_typ: view optimistic by 30.0 ps at
+eth_rx_tdata[0] setup rise``) since the boundary buffers were merged,
+and the case's pattern did not. The pattern now takes both forms. The
+new cases of this change:
 
 - spare_clock_open (ci_place_checks): the first spare flop's clock pin
   taken off its tie, an unclocked pin that no tie explains::
@@ -190,20 +197,25 @@ pd_spares's final DEF with one FIXED turned into PLACED by ``sed``).
 
 ``signoff run signoff/jota_erb.toml --only
 structure,equiv,rtl,crossings,clocks,constrained,electrical,slack,placement,gatesim
--j 4 --out build/signoff-spares`` on the final layout of pd_spares::
+-j 4 --out build/signoff-spares`` on the final layout of pd_spares_pb::
 
-    PASS  structure    7 of 7 items passed, 50 s
-    PASS  placement    3 of 3 items passed, 55 s
-    PASS  crossings    6 of 6 items passed, 95 s
-    PASS  equiv        6 of 6 items passed, 216 s
-    PASS  rtl          6 of 6 items passed, 716 s
-    PASS  electrical   19 of 19 items passed, 737 s
-    PASS  slack        39 of 39 items passed, 741 s
-    PASS  constrained  19 of 19 items passed, 1020 s
-    PASS  clocks       31 of 31 items passed, 1020 s
-    PASS  gatesim      24 of 24 items passed, 1228 s
-    figures: ... cell_area_um2=1.1309e+06 period_ns=8.333 setup_slack_ns=0.74798 hold_slack_ns=0.023034 timed_endpoints=54535
+    PASS  structure    7 of 7 items passed, 36 s
+    PASS  placement    3 of 3 items passed, 38 s
+    PASS  crossings    6 of 6 items passed, 60 s
+    PASS  equiv        6 of 6 items passed, 77 s
+    PASS  electrical   19 of 19 items passed, 274 s
+    PASS  slack        39 of 39 items passed, 276 s
+    PASS  rtl          6 of 6 items passed, 627 s
+    PASS  constrained  19 of 19 items passed, 701 s
+    PASS  clocks       31 of 31 items passed, 701 s
+    PASS  gatesim      24 of 24 items passed, 988 s
+    figures: die_area_um2=6.2383e+06 core_area_um2=6.1525e+06 cell_area_um2=1.1389e+06 period_ns=8.333 setup_slack_ns=0.85437 hold_slack_ns=0.045842 timed_endpoints=54529
     SIGNOFF PARTIAL jota_erb (not signed off): 10 passed; not run: ...
+
+The same ten groups passed on pd_spares (setup +0.748 ns, hold
++0.023 ns at the fast corner, from ``u_regs.commit_high[1]`` into the
+transmit flow table's SRAM, a path that no spare touches; the tree and
+the hold repair change with each run).
 
 No check objected to the spares, so signoff/jota_erb.toml has no
 [[allow]] for them. The items that could have:
@@ -211,8 +223,8 @@ No check objected to the spares, so signoff/jota_erb.toml has no
 - structure: ``0 unlisted constant outputs``, ``0 unlisted unread
   inputs``, ``0 unlisted undriven nets and pins``. The spare outputs
   have no net, and every spare input is on a tie's net.
-- constrained: ``0 register clock pins have no clock`` and ``0 registers
-  are clocked in no mode`` in both modes. The command takes a clock pin
+- constrained: ``0 register clock pins have no clock`` in both modes and
+  ``0 registers are clocked in no mode``. The command takes a clock pin
   tied to a constant as needing no clock, where OpenSTA's
   ``check_setup`` lists it as unclocked. scripts/ci_place_checks.tcl
   therefore leaves out exactly the spare clock pins on a tie's net
@@ -220,15 +232,9 @@ No check objected to the spares, so signoff/jota_erb.toml has no
 - equiv and rtl compare outputs and macro pins, which no spare reaches.
 - clocks: the spare flops are no tree's sinks.
 
-The early run of CI (``make early``, on 5_scan_stitch.def of pd_spares)
-passed: ``PASS exceptions 3 of 3``, ``PASS constrained 19 of 19``,
+The early run of CI (``make early``, on 5_scan_stitch.def) passed on
+both runs: ``PASS exceptions 3 of 3``, ``PASS constrained 19 of 19``,
 ``PASS sdc 24 of 24``.
-
-Hold at the fast corner of pd_spares is +0.023 ns (so_clean3:
-+0.047 ns), from ``u_regs.commit_high[1]`` into the transmit flow
-table's SRAM, a path that no spare touches. The tree and the hold repair
-change with the thread count; the whole run of release 1.1, with 8
-threads, gives the figure that counts.
 
 7. Not run
 ==========

@@ -57,3 +57,5 @@ trial_layer_gate_maxcar,2026-12-25,abstract trial on the release 1.1 abstract wi
 trial_layer_gate_maxcar50,2026-12-25,as trial_layer_gate_maxcar with 50 (PASS; the check reports 99.69),,,,190,0,
 pd_spares_control,2026-12-25,placement without spares (commit 7384ff3; 4 threads),0.849,0.0,,,,1070028
 pd_spares,2026-12-25,final with 66 spare clusters (4 threads; sign-off groups in runs/pd_spares.rst),0.748,0.0,0.023,0,0,1130892
+pd_spares_pb_control,2026-12-25,placement with boundary buffers and without spares (commit 1817ea3; 4 threads),0.852,0.0,,,,1069569
+pd_spares_pb,2026-12-25,final with boundary buffers and 66 spare clusters (4 threads; sign-off groups in runs/pd_spares.rst),0.854,0.0,0.046,0,0,1138866
