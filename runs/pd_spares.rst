@@ -232,6 +232,25 @@ No check objected to the spares, so signoff/jota_erb.toml has no
 - equiv and rtl compare outputs and macro pins, which no spare reaches.
 - clocks: the spare flops are no tree's sinks.
 
+The layout and deck groups, ``signoff run signoff/jota_erb.toml --only
+grid,routing,antenna,macros,power,ir,parasitics,corners,drc,lvs -j 3
+--out build/signoff-spares-layout``, on the same layout::
+
+    PASS  grid         7 of 7 items passed, 101 s
+    PASS  antenna      1 of 1 items passed, 111 s
+    PASS  parasitics   3 of 3 items passed, 615 s
+    PASS  corners      12 of 12 items passed, 617 s
+    PASS  macros       11 of 11 items passed, 1349 s
+    PASS  power        7 of 7 items passed, 1508 s
+    PASS  drc          3 of 3 items passed, 1605 s
+    PASS  routing      6 of 6 items passed, 1681 s
+    PASS  lvs          11 of 11 items passed, 1904 s
+    PASS  ir           2 of 2 items passed, 1935 s
+    figures: wire_length_um=4.6552e+06 power_mw=42.532
+
+The static drop is 2.59 mV (0.22%), and the workload's power 42.5 mW
+(so_clean3: 42.8 mW).
+
 The early run of CI (``make early``, on 5_scan_stitch.def) passed on
 both runs: ``PASS exceptions 3 of 3``, ``PASS constrained 19 of 19``,
 ``PASS sdc 24 of 24``.
@@ -239,10 +258,14 @@ both runs: ``PASS exceptions 3 of 3``, ``PASS constrained 19 of 19``,
 7. Not run
 ==========
 
-- The sign-off groups grid, routing, antenna, macros, power, ir, drc and
-  lvs were not run to their end on a layout with spares: a run of them
-  on pd_spares was stopped after grid and antenna had passed, when the
-  boundary buffers were merged. The whole run judges them.
+- The groups lock, design, bench, coverage, mutants, size, frozen, sdc,
+  exceptions, rebuilt, levels, goals, faults and record were not run on
+  these layouts; sdc and exceptions ran only in the early runs. The
+  whole run of release 1.1 judges them.
+- ``make ci`` was not run as a whole. Its layout half ran target by
+  target on pd_spares_pb (place, ci-place-checks, spare-check-placed,
+  check-floorplan, selftest-place, equiv, early); its other half reads
+  only the RTL and the bench, which this change leaves alone.
 - No metal-only change has been made with the spares yet; the reach and
   the allowance of doc/plan.rst, section 8.2, rest on the Liberty tables
   and the platform's wire estimate, not on a routed change.
