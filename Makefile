@@ -15,7 +15,8 @@ COMMON  := flow/settings.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
         model bench release ci ci-verify ci-layout ci-place-checks spare-check-placed port-buffers equiv picture-routed \
-        signoff xcheck reset-random mutant5-equiv abstract-trial abstract-trial-fault abstract-trial-fault-gate clean FORCE
+        signoff xcheck reset-random release-wait-check mutant5-equiv abstract-trial abstract-trial-fault \
+        abstract-trial-fault-gate clean FORCE
 
 all: backend
 
@@ -112,6 +113,11 @@ reset-random:
 # register (doc/plan.rst, section 8)
 spare-check-placed: place
 	DESIGN_DB=$(BUILD)/4_4_repair_timing.odb $(LAYOUT_RUN) scripts/spare_check.tcl 2>&1 | tee $(BUILD)/logs/spare_check_placed.log
+
+# The bench's release-wait count against the receive parser's decisions,
+# on the sign-off runs and LATENCY_SEEDS more seeds (outside CI)
+release-wait-check:
+	tests/latency/check.sh
 
 ci-place-checks: place
 	for mode in func shift; do \
