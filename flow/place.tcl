@@ -30,6 +30,11 @@ set_placement_padding -global -right 1
 # One fixed buffer at each data pin, before the placer sees the netlist.
 source flow/port_buffers.tcl
 
+# Spare cells
+# Fixed clear of the boundary buffers, so that the placer places every
+# other cell around both (flow/spares.tcl).
+source flow/spares.tcl
+
 # Density of the crossings
 # Two places, filled to the placement target, took their horizontal tracks
 # with their own cells' nets (runs/pd_route_corner.rst):

@@ -55,3 +55,7 @@ trial_layer_gate_cut_A,2026-12-25,as trial_layer_gate_cut with 0.001 um2 on Via1
 trial_layer_gate_cut_C,2026-12-25,as trial_layer_gate_cut with 0.002 um2 on Via1 and 0.001 um2 on Metal2 (FAIL on antennas at Metal2; each layer its own value),,,,190,0,
 trial_layer_gate_maxcar,2026-12-25,abstract trial on the release 1.1 abstract with ANTENNAMAXAREACAR 150 on rio_clk's Metal5 by hand (PASS; the check reports 150.00 in place of 99.69),,,,190,0,
 trial_layer_gate_maxcar50,2026-12-25,as trial_layer_gate_maxcar with 50 (PASS; the check reports 99.69),,,,190,0,
+pd_spares_control,2026-12-25,placement without spares (commit 7384ff3; 4 threads),0.849,0.0,,,,1070028
+pd_spares,2026-12-25,final with 66 spare clusters (4 threads; sign-off groups in runs/pd_spares.rst),0.748,0.0,0.023,0,0,1130892
+pd_spares_pb_control,2026-12-25,placement with boundary buffers and without spares (commit 1817ea3; 4 threads),0.852,0.0,,,,1069569
+pd_spares_pb,2026-12-25,final with boundary buffers and 66 spare clusters (4 threads; sign-off groups in runs/pd_spares.rst),0.854,0.0,0.046,0,0,1138866

@@ -16,18 +16,19 @@ FAULT_CPUS    = $(shell python3 -c 'import os; print(",".join(str(c) for c in so
 
 # Cases by check
 FLOORPLAN_CASES := macro_rotated pin_moved
-CI_DB_CASES     := macro_unfixed supply_open
+CI_DB_CASES     := macro_unfixed supply_open spare_clock_open
 PORT_CASES      := port_buffer_moved
 CI_SDC_CASES    := name_unmatched output_unconstrained
+SPARE_CASES     := spare_moved spare_cluster_removed
 CLOCK_CASES     := fab_clk_tree_weakened
 HOLD_CASES      := hold_share_over
 CHAIN_CASES     := chain_link_skipped lockup_removed
 FLUSH_CASES     := chain_link_skipped
-PLACED_FAULTS   := $(FLOORPLAN_CASES) $(CI_DB_CASES) $(PORT_CASES)
+PLACED_FAULTS   := $(FLOORPLAN_CASES) $(CI_DB_CASES) $(PORT_CASES) $(SPARE_CASES)
 ROUTED_FAULTS   := $(sort $(CLOCK_CASES) $(HOLD_CASES) $(CHAIN_CASES) $(FLUSH_CASES))
 
 PLACE_CASES  := $(FLOORPLAN_CASES:%=selftest-floorplan-%) $(CI_DB_CASES:%=selftest-ci-%) \
-                $(PORT_CASES:%=selftest-port-%) \
+                $(PORT_CASES:%=selftest-port-%) $(SPARE_CASES:%=selftest-spares-%) \
                 $(CI_SDC_CASES:%=selftest-ci-%) selftest-latency-cut_through_slowed
 ROUTED_CASES := $(CLOCK_CASES:%=selftest-clock-%) $(HOLD_CASES:%=selftest-hold-%) \
                 $(CHAIN_CASES:%=selftest-chain-%) $(FLUSH_CASES:%=selftest-flush-%) \
@@ -46,6 +47,9 @@ pattern.port_buffer_moved    := port_buf_ahb_hwdata_9 lies .* um from the pin
 pattern.supply_open          := supply pin .* is unconnected
 pattern.name_unmatched       := FAIL constraints: .*not found
 pattern.output_unconstrained := FAIL check_setup: .*unconstrained endpoint
+pattern.spare_clock_open     := FAIL check_setup: 1 unclocked register/latch pins besides tied spare flops
+pattern.spare_moved          := spare spare_[0-9]+_flop_0 is not at its place
+pattern.spare_cluster_removed := farther than [0-9.]+ um
 pattern.fab_clk_tree_weakened := FAIL .*(fab_clk: (skew|insertion)|fab_clk mean insertion)
 pattern.hold_share_over      := ^hold buffers: [0-9]+ cells, .*%
 pattern.chain_link_skipped   := scan loads after
@@ -57,7 +61,7 @@ pattern.pin_off_edge         := abstract: FAIL pin eth_tx_tvalid is on no edge o
 pattern.gate_unreached       := abstract: FAIL port core_clk: clkbuf_0_core_clk/A is on the net but not reached from the pin
 pattern.pin_unlabelled       := gds labels: FAIL pin irq_renamed has no label
 pattern.driver_unmatched     := view_sdc: FAIL no set_driving_cell line on the clock ports
-pattern.setup_arc_shifted    := FAIL func_typ: view optimistic by 30\.[0-9] ps at eth_rx_tdata\[0\] setup
+pattern.setup_arc_shifted    := FAIL (pins|drivers) func_typ: view optimistic by 30\.[0-9] ps at eth_rx_tdata\[0\] setup
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -96,6 +100,11 @@ $(CI_DB_CASES:%=selftest-ci-%): selftest-ci-%: $(FAULT_PLACE)/%.build
 $(PORT_CASES:%=selftest-port-%): selftest-port-%: $(FAULT_PLACE)/%.build
 	@$(EXPECT_FAIL) port_buffers $* $(FAULT_PLACE)/$*/check.log '$(pattern.$*)' \
 	    env CHECK_DB=$(FAULT_PLACE)/$*/$(notdir $(PLACED_DB)) $(LAYOUT_RUN) scripts/port_buffers_check.tcl
+
+# Spare faults, against the good build's place list
+$(SPARE_CASES:%=selftest-spares-%): selftest-spares-%: $(FAULT_PLACE)/%.build
+	@$(EXPECT_FAIL) spare_check $* $(FAULT_PLACE)/$*/check.log '$(pattern.$*)' \
+	    env DESIGN_DB=$(FAULT_PLACE)/$*/$(notdir $(PLACED_DB)) $(LAYOUT_RUN) scripts/spare_check.tcl
 
 # Constraint faults, on a copy of the good database: the check writes its
 # logs beside the database it reads.
