@@ -53,6 +53,13 @@ set scan_pairs {
     sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 set lockup_cell    sg13g2_dllrq_1
+set clock_port_names {core_clk fab_clk eth_rx_clk eth_tx_clk rio_clk}
+
+# Boundary buffers
+# doc/plan.rst, section "Boundary buffers", derives the cell and the reach
+# (Manhattan distance from a pin's centre to its buffer's centre).
+set port_buffer_cell  sg13g2_buf_4
+set port_buffer_reach 25.0
 set clock_gate     sg13g2_slgcp_1
 
 # Floorplan
@@ -82,6 +89,13 @@ set strap_tm1_width   2.0
 set strap_tm1_pitch   192.0
 set chip_tm2_width    10.0
 set chip_tm2_pitch    100.0
+
+# Spare cells
+# Clusters on a lattice whose points lie spare_pitch apart along x plus y;
+# every register must lie within spare_reach of a cluster (doc/plan.rst,
+# section 8).
+set spare_pitch 200.0
+set spare_reach 250.0
 
 # Placement and routing estimates
 set place_density      0.62
