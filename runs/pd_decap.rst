@@ -257,7 +257,43 @@ the plan keeps free. Placed after routing, they rest on the router
 leaving every gap free of Metal1, which holds here but is checked by no
 stage.
 
-6. Not run
+6. With boundary buffers and spare cells (decap_spares)
+=======================================================
+
+After the merge of the boundary buffers and the spare cells, the same
+route stage ran with the eco, fill and final stages of that flow on the
+clock-tree database of run pd_spares_pb (BACKEND_THREADS=4). The table
+compares it with pd_spares_pb.
+
+================================  ==================  ==================
+Figure                            pd_spares_pb        decap_spares
+================================  ==================  ==================
+Global-route overflow             0                   0
+Router markers, antennas          0, 0                0, 0
+Decaps                            none                51,571 decap_8,
+                                                      9,456 decap_4;
+                                                      2,000 pF of 122,668
+                                                      places
+ECO                               nothing to repair   nothing to repair
+Setup, slow (sign-off)            +0.854 ns           +0.865 ns
+Hold, typical (sign-off)          +0.153 ns           +0.145 ns
+Hold, fast (sign-off)             +0.046 ns           +0.037 ns
+Hold buffers (own script)         954, 1.20%          954, 1.20%
+================================  ==================  ==================
+
+``signoff run signoff/jota_erb.toml --only placement,antenna,slack -j 4
+--out build/signoff-decap-spares``::
+
+    PASS  placement    3 of 3 items passed, 38 s
+    PASS  antenna      1 of 1 items passed, 118 s
+    PASS  slack        39 of 39 items passed, 248 s
+
+The spare check (reach limit 250 µm), the port-buffer check and the
+hold-buffer check pass on its final database, and
+scripts/decap_metal1.py finds no overlap and no gap under 0.18 µm. DRC,
+LVS, IR and routing were not run on decap_spares.
+
+7. Not run
 ==========
 
 - run_drc.py on release 1.0's own GDS (the SRAM's markers are shown in
@@ -266,7 +302,8 @@ stage.
 - A dynamic (vector-based) droop analysis; the budget rests on the
   charge estimate of doc/plan.rst, section 3.7.
 - ``make`` from a clean checkout: the stages route to final ran by hand
-  with backend.mk's commands, from so_clean3's clock-tree database. The
+  with backend.mk's commands, from so_clean3's and pd_spares_pb's
+  clock-tree databases. The
   hand-off views, ``make backend-checks`` and the sign-off checks other
   than those of section 4 were not run on decap_route.
 - The room kept for the ECO was not exercised: the ECO resized one cell

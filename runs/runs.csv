@@ -61,3 +61,4 @@ pd_spares_pb_control,2026-12-25,placement with boundary buffers and without spar
 pd_spares_pb,2026-12-25,final with boundary buffers and 66 spare clusters (4 threads; sign-off groups in runs/pd_spares.rst),0.854,0.0,0.046,0,0,1138866
 decap_after_route,2026-12-25,fill trial on so_clean3's ECO database (decaps after routing) and the kit's DRC deck; markers all in the kit's 1P SRAM (metal1_pin_Offgrid),,,,,1024,
 decap_route,2026-12-25,final and GDS (2.0 nF of decaps before detailed routing; on so_clean3's clock-tree database); sign-off placement routing antenna ir drc lvs slack electrical pass; kit deck as in decap_after_route,0.326,0.0,0.042,0,0,1115390
+decap_spares,2026-12-25,final with decaps before detailed routing on pd_spares_pb's clock-tree database (4 threads); sign-off placement antenna slack pass,0.865,0.0,0.037,0,,1138844
