@@ -52,8 +52,8 @@ sg13g2_fill_2         90,605
 sg13g2_fill_1         33,062
 ====================  =========
 
-That is 3,448 pF of decaps at the typical corner (doc/plan.rst, section
-3.7). The router's check on the filled rows (``detailed_route
+That is 3,448 pF of decaps at the typical corner (implementation plan,
+section 3.7). The router's check on the filled rows (``detailed_route
 -check_only``) found no violation. The deck ran 37 tables in 3,779 s and
 failed on one rule::
 
@@ -109,8 +109,8 @@ short was not tried.
 ===============================================
 
 The route stage (flow/route.tcl) places 2,000 pF of decaps after the
-gate and the antenna repair and before detailed routing, as the plan
-derives (section 3.7). The router then works round their Metal1. The
+gate and the antenna repair and before detailed routing, as the implementation
+plan derives (section 3.7). The router then works round their Metal1. The
 ECO keeps them: the tool's ``remove_fillers`` had taken every cell of
 class CORE SPACER, decaps included, so flow/eco.tcl now removes plain
 fill by name. The fill stage adds plain fill after the ECO.
@@ -300,7 +300,7 @@ LVS, IR and routing were not run on decap_spares.
   the kit's SRAM layout instead).
 - The decks' extra rules and density rules.
 - A dynamic (vector-based) droop analysis; the budget rests on the
-  charge estimate of doc/plan.rst, section 3.7.
+  charge estimate of the implementation plan, section 3.7.
 - ``make`` from a clean checkout: the stages route to final ran by hand
   with backend.mk's commands, from so_clean3's and pd_spares_pb's
   clock-tree databases. The
