@@ -81,8 +81,14 @@ specification. The states are:
        the cut-through path's latency. Meeting it for held frames would
        need about 4,000 cells of FIFO and was not taken.
      - test=reorder and test=reorder +seed=6 (two interleaved flows
-       during a drain), the parser's latency assertion in every run
-     - passes (test=reorder +seed=6 passes since the fix)
+       during a drain), the parser's latency assertion in every run;
+       every run prints the first-word latency of the in-order frames
+       that wait for another flow's release (testbench description,
+       section 9), and ``make release-wait-check`` holds the bench's
+       count of such frames to the parser's decisions
+     - passes (test=reorder +seed=6 passes since the fix); such frames
+       have no latency limit: worst 1,923 ns (230.8 core cycles) in the
+       sign-off runs (test=stress +seed=2, run so_dr4)
    * - DR-5
      - A one-word packet is ready in about 7 cycles, but the MAC's
        padding puts ``tlast`` and ``tuser`` at word 14, so its status is

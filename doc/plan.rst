@@ -678,8 +678,10 @@ and restarting from the stage whose inputs changed (by content):
 6. Clock trees: the five trees to the targets of section 4.1.
 7. Repair: setup and hold at the slow, typical and fast corners in both
    modes.
-8. Global and detailed routing on Metal1 to Metal5.
-9. Fill and final views: GDS, LEF, Liberty, netlist, SPEF and SDC.
+8. Global routing, decaps (section 3.7), detailed routing on Metal1 to
+   Metal5.
+9. ECO repair if needed, plain fill and final views: GDS, LEF, Liberty,
+   netlist, SPEF and SDC.
 
 Repair uses all three corners. Setup is judged at the slow corner with
 5% OCV and 3% of the period as uncertainty, and hold at all three with

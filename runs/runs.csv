@@ -62,3 +62,5 @@ pd_spares_pb,2026-12-25,final with boundary buffers and 66 spare clusters (4 thr
 decap_after_route,2026-12-25,fill trial on so_clean3's ECO database (decaps after routing) and the kit's DRC deck; markers all in the kit's 1P SRAM (metal1_pin_Offgrid),,,,,1024,
 decap_route,2026-12-25,final and GDS (2.0 nF of decaps before detailed routing; on so_clean3's clock-tree database); sign-off placement routing antenna ir drc lvs slack electrical pass; kit deck as in decap_after_route,0.326,0.0,0.042,0,0,1115390
 decap_spares,2026-12-25,final with decaps before detailed routing on pd_spares_pb's clock-tree database (4 threads); sign-off placement antenna slack pass,0.865,0.0,0.037,0,,1138844
+pd_boundary,2026-12-25,final with one sg13g2_buf_4 at each data pin (branch commit a4ed14d; 4 threads); sign-off slack electrical structure clocks constrained routing antenna placement pass,0.873,0.0,0.031,0,0,1113800
+trial_ports,2026-12-25,abstract trial on pd_boundary's abstract before the per-layer gate area (FAIL on antennas at core_clk and rio_clk of each copy),,,,190,0,
