@@ -14,8 +14,9 @@ SDC     := $(wildcard constraints/*.sdc)
 COMMON  := flow/settings.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
-        model bench release ci ci-verify ci-layout ci-place-checks port-buffers equiv picture-routed signoff xcheck \
-        reset-random outage-seeds release-wait-check mutant5-equiv abstract-trial abstract-trial-fault abstract-trial-fault-gate clean FORCE
+        model bench release ci ci-verify ci-layout ci-place-checks spare-check-placed port-buffers equiv picture-routed \
+        signoff xcheck reset-random outage-seeds release-wait-check mutant5-equiv abstract-trial abstract-trial-fault \
+        abstract-trial-fault-gate clean FORCE
 
 all: backend
 
@@ -41,7 +42,7 @@ $(HASHES)/scan_swap.sha256: $(BUILD)/1_floorplan.odb FORCE
 $(HASHES)/pdn.sha256: $(BUILD)/2_scan_swap.odb FORCE
 	$(call hash_inputs,flow/pdn.tcl $(COMMON) $<,$(LAYOUT_VERSION))
 $(HASHES)/place.sha256: $(BUILD)/3_pdn.odb FORCE
-	$(call hash_inputs,flow/place.tcl flow/port_buffers.tcl $(COMMON) $<,$(LAYOUT_VERSION) seed=$(PLACE_SEED))
+	$(call hash_inputs,flow/place.tcl flow/port_buffers.tcl flow/spares.tcl $(COMMON) $<,$(LAYOUT_VERSION) seed=$(PLACE_SEED))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -112,6 +113,11 @@ reset-random:
 # (outside CI)
 outage-seeds:
 	tests/outage/run.sh
+
+# Spare cells fixed at their places, tied, and within reach of every
+# register (doc/plan.rst, section 8)
+spare-check-placed: place
+	DESIGN_DB=$(BUILD)/4_4_repair_timing.odb $(LAYOUT_RUN) scripts/spare_check.tcl 2>&1 | tee $(BUILD)/logs/spare_check_placed.log
 
 # The bench's release-wait count against the receive parser's decisions,
 # on the sign-off runs and LATENCY_SEEDS more seeds (outside CI)
@@ -219,6 +225,7 @@ ci-verify:
 ci-layout:
 	$(MAKE) place
 	$(MAKE) ci-place-checks
+	$(MAKE) spare-check-placed
 	$(MAKE) check-floorplan
 	$(MAKE) selftest-place
 	$(MAKE) equiv

@@ -402,6 +402,91 @@ drop of the chip's TopMetal2 grid down to the crossings adds to it and
 is the chip's. The sign-off IR run so_pd2 measures 0.40% on VDD and 0.17%
 on VSS from these feed points (section 3.3).
 
+3.7 Decoupling capacitance
+--------------------------
+
+Decap cells between VDD and VSS supply the charge that the block draws
+at each core_clk edge faster than the chip's grid can bring it. The
+budget follows from that charge and an allowed local droop.
+
+The workload run of so_clean3 draws 42.8 mW at the typical corner. At
+1.2 V and 120 MHz that is 297 pC a cycle. The clock trees (13.2 mW) and
+the registers (27.8 mW) take 96% of it, 285 pC, and they switch within
+about 2 ns of the edge: the core_clk insertion is 1.694 ns at the slow
+corner, and a register's clock-to-output follows. The chip's grid
+delivers the mean current, 35.6 mA, over those 2 ns too, which is
+71 pC. The rest, 214 pC, comes from capacitance on the block's rails.
+
+The slow corner is characterized at 1.08 V, 10% under nominal, so every
+drop at a cell must stay within 120 mV. The specification gives the
+static drop 3% (36 mV). The plan gives the local droop of one edge the
+rest, 84 mV (7%). The chip's own supply variation at the TopMetal2 feed
+points is the chip's, as in section 3.6.
+
+The block's own nodes add capacitance. A node that keeps its value is
+held at VDD or VSS by its driver, and about half of its capacitance then
+lies between the rails. The table gives the figures, all at the typical
+corner.
+
+===================================  ===========  ==========================================
+Figure                               Value        Source
+===================================  ===========  ==========================================
+Charge at each edge, from the rails  214 pC       so_clean3 power, as above
+Capacitance for 84 mV                2.54 nF      214 pC / 84 mV
+Wire capacitance                     673.5 pF     so_clean3 (sign-off parasitics, typical)
+Input pin capacitance                499.5 pF     scripts/pin_capacitance.tcl on so_clean3
+Switched capacitance a cycle         46.8 pF      so_clean3 switching power, 8.09 mW
+Own capacitance between the rails    0.56 nF      half of (673.5 + 499.5 - 46.8) pF
+Decap budget                         2.0 nF       2.54 - 0.56 nF, rounded up
+===================================  ===========  ==========================================
+
+The own capacitance is an estimate. The SRAMs' internal capacitance and
+the n-well junctions are not counted, and both add margin.
+
+The kit gives no capacitance for its decap cells. scripts/decap_capacitance.sh
+finds it from the kit's cell netlist (sg13g2_stdcell.spice) and MOS
+models (cornerMOSlv.lib), as the small-signal capacitance between VDD
+and VSS at 120 MHz. The table gives its results (run at commit 93ba341).
+
+===============  =========  =====================  ==================
+Cell             Area       Typical, 1.2 V, 25 C   Slow, 1.08 V, 125 C
+===============  =========  =====================  ==================
+sg13g2_decap_8   12.70 µm²  35.5 fF                33.8 fF
+sg13g2_decap_4   7.26 µm²   17.9 fF                17.1 fF
+===============  =========  =====================  ==================
+
+The budget takes the typical figures: 2.0 nF is about 56,300 decap_8,
+or 715,000 µm². The route stage places it before detailed routing, in
+this order:
+
+1. At each SRAM's pin edge, where the periphery's VDD! pins end: the 100
+   decap_8 nearest those pin ends, within 20 µm of the edge (35.5 pF a
+   macro). The macros draw 0.7 mW, 1.7% of the block, and 3.3 pF a
+   macro would cover their share. The rest is margin for their read and
+   write currents, which the Liberty power model averages.
+2. The rest by the grid's IR drop, worst first. The IR map ranks every
+   gap that a decap fits. Its drop follows the current density, so the
+   decaps go first beside the clock buffers and the densest registers.
+   The map only ranks: it takes the tool's default activity and feeds
+   the grid over all its straps, where the sign-off IR check takes the
+   workload and the chip's feed points.
+
+Run decap_route placed 51,659 decap_8 and 9,277 decap_4, 2,000 pF on
+723,435 µm² (runs/pd_decap.rst). That takes 60,936 of the 125,195
+places where a decap fits, so the decaps spread over the whole core:
+every clock buffer has one within the 30 µm square around it. The
+ranking decides mainly which areas keep their gaps for plain fill.
+
+Every 50 µm square keeps at least a quarter of its decap room free, so
+that the ECO's hold and setup cells find sites beside their loads.
+Plain fill takes the gaps left after the ECO.
+
+Placed before detailed routing, the decaps are obstructions that the
+router works round, so their Metal1 keeps rule M1.b by construction.
+Decaps put into the rows after routing were also clean on release 1.0's
+layout, but only because the router left no Metal1 in the gaps, which
+no stage checks (runs/pd_decap.rst).
+
 4. Clocking and scan
 ====================
 
@@ -459,7 +544,7 @@ largest domain first and in Hilbert order of location within a domain,
 into 12 chains within 10% of each other in length. With the 10,451
 flops at ``N_TRACK`` = 16 a chain holds 870 or 871. A synchronizer's
 second stage always follows its first, so no chain ends on a first
-stage.
+stage. The spare flops (section 8) stay off the chains.
 
 In ``shift`` one 40 ns test clock drives all five trees, whose
 insertions differ by up to 1.5 ns. A lockup latch (``sg13g2_dllrq_1``,
@@ -584,16 +669,19 @@ and restarting from the stage whose inputs changed (by content):
    quadrant.
 2. Power grid: rails, Metal5 straps, macro connections, TopMetal1 pins.
 3. Scan swap: every flop to its scan equivalent.
-4. Placement: boundary buffers fixed at the pins (section 2.5), global
-   placement, repair of slew and capacitance, detailed placement.
+4. Placement: boundary buffers fixed at the pins (section 2.5), spare
+   clusters (section 8), global placement, repair of slew and
+   capacitance, detailed placement.
 5. Scan stitch: 12 chains by domain and location, with lockup latches,
    from the buffers at the ``scan_in`` pins to those at the ``scan_out``
    pins.
 6. Clock trees: the five trees to the targets of section 4.1.
 7. Repair: setup and hold at the slow, typical and fast corners in both
    modes.
-8. Global and detailed routing on Metal1 to Metal5.
-9. Fill and final views: GDS, LEF, Liberty, netlist, SPEF and SDC.
+8. Global routing, decaps (section 3.7), detailed routing on Metal1 to
+   Metal5.
+9. ECO repair if needed, plain fill and final views: GDS, LEF, Liberty,
+   netlist, SPEF and SDC.
 
 Repair uses all three corners. Setup is judged at the slow corner with
 5% OCV and 3% of the period as uncertainty, and hold at all three with
@@ -639,3 +727,142 @@ under the sign-off command on the RTL, except ``test=reset`` and
 (``ahb_hreadyout`` high during the fab_clk domain's reset, and a DATA
 frame passed over while a replay is pending). doc/design_review.rst
 keeps the state of each finding.
+
+8. Spare cells
+==============
+
+8.1 What a change needs
+-----------------------
+
+Release 1.0 has no spare cells, so every later change of function needs
+new base layers. Release 1.1 places spare clusters over the standard-cell
+rows, so that a fix of the kind most often found late can be made in the
+metal layers alone. Such a fix changes the next state of one register bit
+(a missed condition, a wrong enable) or adds a bit of state (a sticky
+flag, a two-flop synchronizer on a crossing that needs one). It needs two
+registers of the register's own clock, up to three gates of logic and a
+driver for the wire back to the register. Each cluster therefore holds
+one cell of every common function, two scan flops with reset and two
+buffers:
+
+==================  =====  ===========================================
+Cell                Count  Use in a change
+==================  =====  ===========================================
+sg13g2_sdfrbpq_1    2      a register bit, or a two-flop synchronizer
+sg13g2_nand2_1      2      next-state logic
+sg13g2_nor2_1       2      next-state logic
+sg13g2_and2_1       1      an enable
+sg13g2_or2_1        1      a set term
+sg13g2_xor2_1       1      a toggle or compare bit
+sg13g2_mux2_1       1      a hold or load select
+sg13g2_a21oi_1      1      a gated set or clear
+sg13g2_o21ai_1      1      a gated set or clear
+sg13g2_inv_1        2      polarity
+sg13g2_buf_1        1      a short wire
+sg13g2_buf_4        1      the wire back to the register (section 8.2)
+sg13g2_tielo        5      the low inputs
+sg13g2_tiehi        1      the high inputs
+==================  =====  ===========================================
+
+A cluster is 22 cells in two abutted rows, 40.32 x 7.56 µm, or
+301.2 µm² of cells. The flops hold every input low: D, the scan input
+and enable, the clock and the reset, so they stay in reset with no
+clock. The NAND2 and AND2 inputs are tied high and every other input
+low, so a change finds both constants in the cluster. Each tie drives
+at most 7 inputs, under the fanout limit of 8. Outputs are left open.
+
+8.2 Reach
+---------
+
+A fix routes two new wires: from the register's neighbourhood into the
+cluster, and from the cluster back to the register. Each is about as
+long as the distance between them, along x plus y (the reach). The
+change may add 0.6 ns to its path at the slow corner, 7% of the
+core_clk period. The kit's slow-corner Liberty, at an input slew of
+0.174 ns and with 0.173 fF/µm of signal wire (the platform's estimate),
+gives for a 250 µm wire:
+
+===================================  ==============  ==============
+Wire of 250 µm                       Rise            Fall
+===================================  ==============  ==============
+sg13g2_nand2_1 driving it            +0.23 ns        +0.33 ns
+sg13g2_buf_4 inserted to drive it    +0.25 ns        +0.22 ns
+===================================  ==============  ==============
+
+The wire into the cluster hangs on an existing driver, taken as a
+1x gate (+0.33 ns at worst), and the cluster's sg13g2_buf_4 drives the
+wire back (+0.25 ns at worst, the buffer's own delay included). The sum,
+0.58 ns, meets the 0.6 ns allowance, so the reach is 250 µm
+(``spare_reach`` in flow/settings.tcl). The wire's own RC delay at that
+length is about 11 ps and is left out.
+
+8.3 Number and places
+---------------------
+
+flow/spares.tcl places the clusters after the boundary buffers and
+before global placement, so that the placer puts every other cell
+around both:
+
+1. A checkerboard lattice over the core: columns and levels at most
+   ``spare_pitch`` = 200 µm apart, the first and last on the core's
+   edges, and a point wherever column plus level is even. No point of
+   the core lies farther than 200 µm from a lattice point along x plus
+   y.
+2. Each lattice point gets a cluster at the nearest place within
+   100 µm that lies on two rows, on the site grid, and clear of macros,
+   halos, hard blockages and placed cells (the boundary buffers among
+   them) by one site, which the padding of a fixed neighbour may take.
+   A point in a macro or in the notch gets none.
+3. Probe points on every fifth row, 20 µm apart, are measured against
+   the clusters. While one lies farther than 230 µm (the reach less the
+   probe spacing), the farthest gets a cluster at its nearest free
+   place.
+
+The 50 µm between the lattice's 200 µm and the reach is what a cluster
+may move from its lattice point, plus the probe spacing. Run
+pd_spares_pb placed 62 clusters on the lattice and 4 in its gaps: 66
+clusters, 1,452 cells, 19,879 µm², 1.83% of the standard-cell area at
+placement and 1.75% in the final layout. The table gives the farthest
+register of each domain from its nearest cluster, in the final layout
+of that run.
+
+============  =========  ==========
+Clock         Registers  Reach
+============  =========  ==========
+core_clk      8,216      229.7 µm
+fab_clk       552        229.7 µm
+eth_rx_clk    717        217.6 µm
+eth_tx_clk    61         188.5 µm
+rio_clk       911        199.3 µm
+============  =========  ==========
+
+doc/generated/spares.rst lists every cluster with its place and
+contents (``make spares-table`` on the final layout).
+
+8.4 Rules for the flow and the checks
+-------------------------------------
+
+Every spare instance and net is named ``spare_NN_*``, NN being the
+cluster. The cells are FIXED on the site grid, and the placer's padding
+is taken off them so that a cluster's cells abut. Gates, ties and their
+nets are marked do-not-touch, so that no repair sizes or buffers them.
+The flops are not, because the tree builder stops at a do-not-touch
+register. With tied clocks they are no sink of any tree.
+
+- The scan stitch leaves the spare flops out of the chains, and the
+  chain report fails if one is on a chain.
+- The hold-buffer share leaves the spare cells out of both the hold
+  buffers and the standard-cell area.
+- The clock report counts them apart: they have no clock.
+- ``check_setup`` lists the spare flops' clock pins as unclocked.
+  scripts/ci_place_checks.tcl leaves out only those pins, and counts
+  them.
+- Equivalence compares outputs and macro pins, which no spare drives.
+- scripts/spare_check.tcl fails on a spare that is missing, moved,
+  not FIXED or not tied by its cluster's ties, on a spare that drives a
+  load, and on a register farther than the reach from every cluster.
+  It runs on the placed layout in CI and on the final layout in
+  ``make signoff``.
+
+A change that takes a spare into use connects its inputs and outputs in
+metal, and its clock pin to a leaf net of the register's tree.

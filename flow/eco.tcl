@@ -40,8 +40,12 @@ foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
 
 # Repair
 # Hold first, then setup, each leaving the other side as it stands; only new
-# and changed cells move in the legalization that follows.
-remove_fillers
+# and changed cells move in the legalization that follows. The decaps,
+# placed before detailed routing, stay: the tool's remove_fillers would
+# take them too.
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+}
 global_route -start_incremental
 if {$worst_hold < 0.0} {
     repair_timing -hold -hold_margin 0.02
@@ -49,12 +53,17 @@ if {$worst_hold < 0.0} {
 if {$worst_setup < 0.0} {
     repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 }
+# Fixed cells (macros, spares) keep their own status.
+set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $cells_before [$inst getName]]} { $inst setPlacementStatus LOCKED }
+    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 
 # Nets whose pins changed or moved lose their wires

@@ -55,3 +55,12 @@ trial_layer_gate_cut_A,2026-12-25,as trial_layer_gate_cut with 0.001 um2 on Via1
 trial_layer_gate_cut_C,2026-12-25,as trial_layer_gate_cut with 0.002 um2 on Via1 and 0.001 um2 on Metal2 (FAIL on antennas at Metal2; each layer its own value),,,,190,0,
 trial_layer_gate_maxcar,2026-12-25,abstract trial on the release 1.1 abstract with ANTENNAMAXAREACAR 150 on rio_clk's Metal5 by hand (PASS; the check reports 150.00 in place of 99.69),,,,190,0,
 trial_layer_gate_maxcar50,2026-12-25,as trial_layer_gate_maxcar with 50 (PASS; the check reports 99.69),,,,190,0,
+pd_spares_control,2026-12-25,placement without spares (commit 7384ff3; 4 threads),0.849,0.0,,,,1070028
+pd_spares,2026-12-25,final with 66 spare clusters (4 threads; sign-off groups in runs/pd_spares.rst),0.748,0.0,0.023,0,0,1130892
+pd_spares_pb_control,2026-12-25,placement with boundary buffers and without spares (commit 1817ea3; 4 threads),0.852,0.0,,,,1069569
+pd_spares_pb,2026-12-25,final with boundary buffers and 66 spare clusters (4 threads; sign-off groups in runs/pd_spares.rst),0.854,0.0,0.046,0,0,1138866
+decap_after_route,2026-12-25,fill trial on so_clean3's ECO database (decaps after routing) and the kit's DRC deck; markers all in the kit's 1P SRAM (metal1_pin_Offgrid),,,,,1024,
+decap_route,2026-12-25,final and GDS (2.0 nF of decaps before detailed routing; on so_clean3's clock-tree database); sign-off placement routing antenna ir drc lvs slack electrical pass; kit deck as in decap_after_route,0.326,0.0,0.042,0,0,1115390
+decap_spares,2026-12-25,final with decaps before detailed routing on pd_spares_pb's clock-tree database (4 threads); sign-off placement antenna slack pass,0.865,0.0,0.037,0,,1138844
+pd_boundary,2026-12-25,final with one sg13g2_buf_4 at each data pin (branch commit a4ed14d; 4 threads); sign-off slack electrical structure clocks constrained routing antenna placement pass,0.873,0.0,0.031,0,0,1113800
+trial_ports,2026-12-25,abstract trial on pd_boundary's abstract before the per-layer gate area (FAIL on antennas at core_clk and rio_clk of each copy),,,,190,0,
