@@ -15,7 +15,7 @@ COMMON  := flow/settings.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
         model bench release ci ci-verify ci-layout ci-place-checks spare-check-placed port-buffers equiv picture-routed \
-        signoff xcheck reset-random release-wait-check mutant5-equiv abstract-trial abstract-trial-fault \
+        signoff xcheck reset-random outage-seeds release-wait-check mutant5-equiv abstract-trial abstract-trial-fault \
         abstract-trial-fault-gate clean FORCE
 
 all: backend
@@ -108,6 +108,11 @@ bench:
 # through each (outside CI)
 reset-random:
 	tests/reset/run.sh
+
+# The outage run with OUTAGE_SEEDS (1 to 24 by default) as the bench's seed
+# (outside CI)
+outage-seeds:
+	tests/outage/run.sh
 
 # Spare cells fixed at their places, tied, and within reach of every
 # register (doc/plan.rst, section 8)
