@@ -68,7 +68,9 @@ phase that keeps the analysed feed points.
 
 The chip routes nothing over the block below TopMetal2. The LEF abstract
 obstructs Metal1 to TopMetal1 and Via1 to TopVia1 over the whole L, cut
-back only around each pin by the layer's minimum spacing. TopVia2 and
+back only around each pin by the layer's minimum spacing, and from each
+notch pin on to the notch's edge, so that the chip's wire reaches it from
+the notch. TopVia2 and
 TopMetal2 stay free for the chip's supply straps and their vias onto
 the block's TopMetal1 pins, and the chip may run TopMetal2 signals there
 too. The abstract also gives the L on the OVERLAP layer. The notch is
@@ -122,7 +124,7 @@ and 2.7 ns on the other clocks at the slow corner, with 0.6 ns of skew
 per domain.
 
 The table gives the insertion of each tree at each corner, measured on
-the routed block of the release run so_clean3 with its extracted parasitics, one
+the routed block of the release run so_r11 with its extracted parasitics, one
 corner loaded at a time (``make clock-insertion``, scripts/clock_insertion.tcl).
 Min, mean and max are taken over the tree's rising-edge sinks (flop and
 SRAM clock pins), each midway between its early and late arrival with
@@ -132,8 +134,8 @@ SRAM clock pins), each midway between its early and late arrival with
 
 The chip delivers ``core_clk`` and ``fab_clk`` with their rising edges
 aligned at the block's pins. The block balances its two trees behind the
-pins to within 0.3 ns of each other (0.072 ns measured at the slow
-corner, run so_clean3), so the chip balances only its own distribution up to the two
+pins to within 0.3 ns of each other (0.106 ns measured at the slow
+corner, run so_r11), so the chip balances only its own distribution up to the two
 pins. A chip register that talks to the block's ports sees the block's
 insertion through the views' arcs. The chip's clock tree builder can
 take the mean insertions above as the latency of the pins' sinks.
@@ -142,7 +144,8 @@ In scan shift the tester's 25 MHz clock drives all five clock pins. Each
 pin feeds its own tree, the same tree as in ``func``: no clock is muxed
 inside the block, and every clock gate's test enable follows ``scan_en``,
 so every register is clocked. The trees' insertions differ by up to
-0.9 ns (core_clk against eth_tx_clk, slow corner, run so_clean3), and a lockup latch at
+0.65 ns (core_clk's latest sink against eth_tx_clk's earliest, slow
+corner, run so_r11), and a lockup latch at
 every passage between two trees holds the chain's data for half a test
 cycle. The shift views time each pin as a 40 ns clock with its edge at
 the pin, so the chip times the offset between the five pins of its test
@@ -201,6 +204,28 @@ from the pin to its synchronizers itself (8.333 ns in ``func``, 40 ns in
 ``shift``, without clock latency), and a timing model cannot carry that
 form of bound, so the chip times ``rst_n`` as an asynchronous input and
 leaves its arcs unchecked (section 5.2).
+
+3.4 Boundary buffers
+--------------------
+
+Every data input (``rst_n``, ``test_mode``, ``scan_en`` and ``scan_in``
+included) drives exactly one ``sg13g2_buf_4`` inside the block, and every
+data output (``scan_out`` included) is driven by exactly one. Each buffer
+stands fixed in the first rows behind its pin, its centre at most 25 µm
+from the pin's centre (Manhattan), so the net between pin and buffer is
+a short stub on the pin's layer (doc/plan.rst, section 2.5). The clock
+ports drive their trees. ``ahb_htrans[0]`` is read nowhere and has no
+net inside the block.
+
+For the chip this means:
+
+- an input pin loads the chip's net with the buffer's input, 3.46 fF at
+  the slow corner, plus the stub; the largest port-net capacitance is
+  5.3 fF (``eth_rx_tkeep[2]``, slow corner, run so_r11);
+- an output pin drives the chip's net from an ``sg13g2_buf_4`` (up to
+  1.2 pF in the slow-corner Liberty);
+- the Liberty views' lumped pin capacitance equals the routed stub, so
+  the views hold with a chip driver on every input (section 5.2).
 
 4. Power and static IR
 ======================
@@ -266,21 +291,40 @@ needs the same 5.0 µm.
 
 The block's share of the chip's drop is what its own static IR run
 measures from the crossings. The table gives it for the workload run at
-the typical corner (42.8 mW), from the 234 crossings of each net
-(release run so_clean3).
+the typical corner (42.6 mW), from the 234 crossings of each net
+(release run so_r11; release 1.0's so_clean3 in brackets).
 
-=====  =============  ==============  =====================
-Rail   Block's drop   Share of 1.2 V  Block's budget
-=====  =============  ==============  =====================
-VDD    2.61 mV        0.22%           3% (36 mV)
-VSS    2.49 mV        0.21%           3% (36 mV)
-=====  =============  ==============  =====================
+=====  =======================  ==============  =====================
+Rail   Block's drop             Share of 1.2 V  Block's budget
+=====  =======================  ==============  =====================
+VDD    4.91 mV (2.61 mV)        0.41% (0.22%)   3% (36 mV)
+VSS    2.19 mV (2.49 mV)        0.18% (0.21%)   3% (36 mV)
+=====  =======================  ==============  =====================
 
-The block therefore takes about a fourteenth of the 3% per rail; the
+The VDD figure rose with release 1.1. Its worst point moved to the
+short row pieces west of the receive flow table's halo (x about 10 to
+100 µm, y 1,523 µm), which one TopMetal1 strap feeds from one side;
+the rail there reads flat from x = 10 to 99 µm and falls 3.5 mV toward
+the strap at x = 194 µm, with 25 µW drawn on that row piece. The cause
+of the rise is not found (release note, section 1.4).
+
+The block therefore takes about a seventh of the 3% per rail; the
 rest is left to the chip's grid above the crossings.
 
 The chip's drop from its supply down to the crossings adds to these.
 The block's grid is derived in doc/plan.rst, section 3.
+
+4.4 Decoupling
+--------------
+
+The block holds 2.0 nF of decap cells (``sg13g2_decap_8`` and
+``sg13g2_decap_4``): 100 ``sg13g2_decap_8`` at the pin edge of each SRAM
+and the rest where the grid's static drop is worst. They keep the local
+droop at a ``core_clk`` edge within 84 mV (7% of 1.2 V) while the chip's
+grid delivers the mean current, 35.6 mA, at the TopMetal1 pins
+(doc/plan.rst, section 3.7, from the 42.8 mW of run so_clean3). The
+chip's own supply variation at the feed points is outside this budget.
+No dynamic droop analysis was run.
 
 5. Views delivered
 ==================
@@ -334,24 +378,32 @@ LEF, the six Liberty views and the netlist to each other. With equal
 constraints the slack difference is the error of the view's setup, hold
 or clock-to-output arc.
 
-The check compares the arcs at the pins, with no driving cell on either
-side. It fails where the view is more than 10 ps optimistic (a fifth of
-the block specification's 50 ps hold uncertainty, since optimism hides a
-miss at the chip) or more than 25 ps pessimistic (pessimism only costs
-the chip margin). A Liberty view with one setup arc 30 ps short is seen
-to fail (``make selftest-view-setup_arc_shifted``). The table gives the
-check of the release run so_clean3.
+The check runs twice at each corner and mode: with no driving cell on
+either side ("pins", the arcs at the pins alone), and with the
+constraints' ``sg13g2_buf_4`` on every data input ("drivers", as the
+chip drives them). Both fail where the view is more than 10 ps
+optimistic (a fifth of the block specification's 50 ps hold
+uncertainty, since optimism hides a miss at the chip) or more than 25 ps
+pessimistic (pessimism only costs the chip margin). A Liberty view with
+one setup arc 30 ps short is seen to fail (``make
+selftest-view-setup_arc_shifted``). The table gives the check of the
+release run so_r11.
 
-===========  =========  =============  ============================================
-Mode         Corner     Ports          Largest difference (view less flat)
-===========  =========  =============  ============================================
-func         slow       262 compared   +0.7 ps, -12.7 ps (ahb_hsize[0] setup rise)
-func         typ        262 compared   +0.9 ps, -10.6 ps (ahb_hsize[0] setup rise)
-func         fast       262 compared   +0.9 ps, -6.9 ps (ahb_hsize[0] setup rise)
-shift        slow       286 compared   +1.4 ps, -12.7 ps (ahb_hsize[0] setup rise)
-shift        typ        286 compared   +1.6 ps, -10.6 ps (ahb_hsize[0] setup rise)
-shift        fast       286 compared   +1.3 ps, -6.9 ps (ahb_hsize[0] setup rise)
-===========  =========  =============  ============================================
+===========  =========  =============  ==================  ===================================
+Mode         Corner     Ports          Pins                Drivers (``sg13g2_buf_4``)
+===========  =========  =============  ==================  ===================================
+func         slow       262 compared   +0.0 ps, -18.7 ps   +0.1 ps, -18.6 ps
+func         typ        262 compared   +0.0 ps, -15.0 ps   +0.1 ps, -14.9 ps
+func         fast       262 compared   +0.0 ps, -9.1 ps    +0.0 ps, -9.1 ps
+shift        slow       286 compared   +0.0 ps, -18.7 ps   +0.1 ps, -18.6 ps
+shift        typ        286 compared   +0.1 ps, -15.0 ps   +0.1 ps, -14.9 ps
+shift        fast       286 compared   +0.0 ps, -9.1 ps    +0.0 ps, -9.1 ps
+===========  =========  =============  ==================  ===================================
+
+Each cell gives the largest optimism and the largest pessimism (view
+less flat). The largest pessimism is at ``ahb_hsize[0]`` setup rise in
+every row; the largest optimism with drivers is at a hold check of an
+Ethernet receive input.
 
 Two kinds of port are not compared, and the chip handles them as follows:
 
@@ -361,22 +413,20 @@ Two kinds of port are not compared, and the chip handles them as follows:
   that a timing model cannot hold: the view counts the capturing tree's
   insertion that the bound leaves out. These are ``rst_n`` in both modes,
   and ``scan_in`` and ``scan_out`` in ``func``. The view differs from the
-  block's own timing there by up to 1.30 ns on ``rst_n`` and 1.52 ns on
-  ``scan_out`` (slow corner, run so_clean3). The block's sign-off holds these bounds
+  block's own timing there by up to 1.12 ns on ``rst_n`` (shift) and
+  1.28 ns on ``scan_out`` (func), slow corner, run so_r11. The block's sign-off holds these bounds
   itself, ``scan_in`` and ``scan_out`` carry no data in ``func``, and the
   chip times ``rst_n`` as an asynchronous input. In ``shift`` the scan
   ports are clocked and compared.
 
-The Liberty pin carries each input net as one lumped capacitance (up to
-0.19 pF on a long port net), while the routed net shields part of it
-behind its resistance. A chip driver therefore sees more delay into the
-view's pin than into the real net. The check measures the effect with
-the constraints' ``sg13g2_buf_4`` on every data input: up to 32 ps
-pessimistic setup and 29 ps optimistic hold in ``func`` (ahb_hwdata[9],
-slow), and 150 ps and 136 ps in ``shift`` (scan_in[0], slow), in run
-so_clean3. The chip
-must keep that much hold margin on those inputs, or time them flat with
-the block's netlist and SPEF.
+The Liberty pin carries each input net as one lumped capacitance. Since
+each data pin drives one buffer at the pin (section 3.4), the net is a
+stub of a few femtofarads, and a chip driver sees the same delay into
+the view's pin as into the routed net: the "drivers" rows above stay
+within the same bounds as the "pins" rows. In release 1.0 (run
+so_clean3), with port nets of up to 0.40 pF, the view was up to 136 ps
+optimistic for hold on ``scan_in[0]`` in ``shift`` and 29 ps on
+``ahb_hwdata[9]`` in ``func`` (slow corner).
 
 5.3 Antenna data
 ----------------
@@ -462,19 +512,62 @@ alone tells a transfer) and carries no antenna data.
 --------------------
 
 The block specification asks for two figures at hand-off. They come from
-the release run so_clean3 (commit 75fa14e).
+the release run so_r11 (commit acbd4e0).
 
 ======================  ==========================================  ===================================
 Figure                  Value                                       Run
 ======================  ==========================================  ===================================
-Hold buffers            848 cells, 11,534 µm², 1.03% of             so_clean3, scripts/hold_buffers.tcl
-                        standard-cell area (limit 8%)
-Hold, typical corner    +0.107 ns in func and in shift              so_clean3, signoff slack
+Hold buffers            954 cells, 13,472 µm², 1.20% of             so_r11, scripts/hold_buffers.tcl
+                        standard-cell area (limit 8%), spare cells
+                        left out
+Hold, typical corner    +0.145 ns in func and in shift              so_r11, signoff slack
 ======================  ==========================================  ===================================
 
 The kit ships the SRAMs' fast view at -55 C only, so the fast corner
 (1.32 V) combines -40 C cells with -55 C macros. The chip's own analysis
 meets the same mismatch.
+
+5.5 Router trial
+----------------
+
+``make abstract-trial`` (tests/abstract_trial/) routes two copies of the
+abstract in a test top, placed as section 2.1 gives them with both
+SerDes on the south side: R0 in the south-east corner and MY in the
+south-west corner, each notch on the die edge. TopMetal2 supply straps
+lie on the pattern of section 4.2 with a TopVia2 array at each of the
+234 + 234 crossings of each copy. Each of the 294 signal pins of each
+copy is routed to a top port of its own 20.16 µm in front of it, on
+Metal2 to TopMetal2, and the router's antenna check reads the
+abstract's antenna values. The trial passes when every pin is reached,
+the detailed router's violation report is empty and the antenna check
+finds no violation. ``make abstract-trial-fault`` runs it on the
+abstract with ``eth_tx_tvalid`` under an obstruction, which it must fail,
+and ``make abstract-trial-fault-gate`` on the abstract with one gate area
+for all layers (section 5.3), which it must fail on antennas. The run
+record of the abstract trial gives every run.
+
+====================  ==================================  =======  =======  ==========
+Run                   Abstract                            Markers  Antenna  Result
+====================  ==================================  =======  =======  ==========
+trial_release         release 1.0 (so_clean3)             190      18       fail
+trial_fixed           so_clean3, notch keep-out corrected 0        18       fail
+trial_layer_gate_r10  so_clean3, per-layer gate area      0        0        pass
+trial_r11             release 1.1 (so_r11)                0        0        pass
+====================  ==================================  =======  =======  ==========
+
+Release 1.0's abstract left a strip of obstruction 0.09 µm wide between
+each notch pin and the notch, and the router shorted all 190 notch pins
+of the two copies; the generator now runs each notch pin's keep-out on
+to the notch's edge. The same abstract gave nine input pins one gate
+area for all layers, though their gates join only on Metal5, and the
+router's check reported them; the generator now gives such pins their
+gate area per layer (section 5.3).
+
+The global router reports one track of overflow at each notch pin where
+the block covers more than about half of the 7.2 µm gcell that holds
+the pin (190 in the trial). The detailed router reaches every notch pin
+without a marker. Not tried: shared nets, chip signals over the block on
+TopMetal2, the MX and R180 orientations, and timing.
 
 6. Scan
 =======
@@ -592,3 +685,24 @@ and the software:
   given up and counted.
 - Software changes ETHERTYPE and SRC_MAC only with CONTROL.TX_ENABLE
   and RX_ENABLE clear.
+
+8. Spare cells
+==============
+
+The block carries 66 spare clusters for metal-only changes. Each holds
+22 cells: two ``sg13g2_sdfrbpq_1``, one cell of each common gate function
+(NAND2 and NOR2 twice, AND2, OR2, XOR2, MUX2, AOI21, OAI21), two
+inverters, ``sg13g2_buf_1`` and ``sg13g2_buf_4``, and six ties. Together
+they take 19,879 µm², 1.75% of the standard-cell area, and every register lies
+within 250 µm of a cluster along x plus y (doc/plan.rst, section 8). The
+spares are fixed. Their inputs are tied, their outputs are open, and
+their flops are held in reset with no clock. They are on no scan chain
+and are no sink of any clock tree. Their instances and nets are named
+``spare_NN_*``, NN being the cluster, so that a metal-only change can
+except them from a comparison with this layout (the sign-off command's
+``[frozen]`` table, ``except = ["spare*"]``).
+
+doc/generated/spares.rst lists every cluster with its place and
+contents, from the run named in its first line (``make spares-table``).
+
+.. include:: generated/spares.rst
