@@ -692,41 +692,35 @@ utilization over the L and the chain lengths.
 7. Status
 =========
 
-The flow has run from the netlist at ``N_TRACK`` = 16 to GDS and the
-hand-off views (run pd_port_buffers, runs/pd_routed.rst). The table gives
-its figures against the targets. "flow" is the flow's own extraction,
-"signoff" the sign-off command's slack group and "own" the project's
-scripts.
+Release 1.1 (commit acbd4e0) is built and signed off from a clean
+checkout: run so_r11, SIGNOFF PASS (runs/signoff.rst, section 9). The
+table gives its figures against the targets of this plan. "signoff" is
+the sign-off command's check, "own" the project's scripts.
 
 ================================  ====================  ==========================  ==============
 Figure                            Target                Measured                    Source
 ================================  ====================  ==========================  ==============
-Setup WNS, slow, func             >= 0                  +0.375 ns                   signoff
-Hold WNS, all corners and modes   >= 0                  +0.028 ns                   signoff
-Hold WNS, typical                 >= 0                  +0.16 ns                    flow
-Hold buffers                      under 8% of cells     716 cells, 0.84%            own
-Skew, core_clk, slow              0.6 ns                0.226 ns                    own
-Insertion, core_clk, slow         3.0 ns                1.651 ns                    own
-core_clk to fab_clk insertion     within 0.3 ns         0.089 ns                    own
-Scan chains                       12 within 10%         12 of 870 to 871 flops,     own
+Setup WNS, slow, func             >= 0                  +0.865 ns                   signoff
+Hold WNS, all corners and modes   >= 0                  +0.037 ns                   signoff
+Hold WNS, typical                 >= 0                  +0.145 ns                   signoff
+Hold buffers                      under 8% of cells     954 cells, 1.20%            own
+Skew, core_clk, slow              0.6 ns                0.252 ns                    own
+Insertion, core_clk, slow         3.0 ns                1.460 ns                    own
+core_clk to fab_clk insertion     within 0.3 ns         0.106 ns                    own
+Scan chains                       12 within 10%         12 of 871 to 872 flops,     own
                                                         all 12 flushed
-Utilization, floorplan            52%                   51.9%                       flow
-Global-route overflow             (none)                7, closed by the router     flow
-Router and antenna violations     0                     0 and 0                     flow
+Utilization, floorplan            52%                   52.2%                       flow
+Boundary buffers (section 2.5)    within 25 µm          288, at most 12.91 µm       own
+Decaps (section 3.7)              2.0 nF                2,000 pF                    flow
+Spare reach (section 8)           250 µm                229.7 µm                    own
+Global-route overflow             0                     0                           flow
+Router and antenna violations     0                     0 and 0                     signoff
+Static IR, VDD / VSS              3%                    0.41% / 0.18%               signoff
 ================================  ====================  ==========================  ==============
 
-The placement, routing and timing runs passed (runs/pd_routed.rst).
-Static IR, DRC and LVS are open: the full sign-off run that judges them
-is in progress, and no figure is claimed for them here. The fast corner
-combines -40 C cells with the SRAMs' -55 C view (section 5.1), so the
-fast-corner hold into and out of the macros rests on that mix.
-
-The bench runs (spec/jota_erb.rst cites them as ``test=NAME``) all pass
-under the sign-off command on the RTL, except ``test=reset`` and
-``test=reorder +seed=6``, which fail on RTL faults now being fixed
-(``ahb_hreadyout`` high during the fab_clk domain's reset, and a DATA
-frame passed over while a replay is pending). doc/design_review.rst
-keeps the state of each finding.
+The fast corner combines -40 C cells with the SRAMs' -55 C view
+(section 5.1), so the fast-corner hold into and out of the macros rests
+on that mix.
 
 8. Spare cells
 ==============

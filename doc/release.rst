@@ -1,13 +1,203 @@
 .. ----------------------------------------------------------------------------
-.. release.rst  Release note of jota_erb 1.0
+.. release.rst  Release notes of jota_erb
 .. ----------------------------------------------------------------------------
 
 ==========================
-Jota-ERB release 1.0 note
+Jota-ERB release notes
 ==========================
 
-1. Release
-==========
+Release 1.1 is the layout and views of commit ``acbd4e0``; release 1.0
+is those of commit ``75fa14e``. Each builds from a clean checkout of its
+commit with ``make signoff``.
+
+1. Release 1.1
+==============
+
+1.1 Release
+-----------
+
+Release 1.1 of ``jota_erb`` is commit ``acbd4e0`` of this repository: a
+base-layer respin of release 1.0 on the same RTL (no RTL, constraint or
+locked-limit change against commit 75fa14e) and the same frozen
+outline. It adds one buffer at each data pin, 66 spare clusters, 2.0 nF
+of decaps, and an abstract that a router has read.
+
+``make signoff`` built it from a clean checkout of that commit with
+build/ linked to an empty folder, at 8 threads a layout stage and 12
+cores for the sign-off command: every stage to GDS and the views, the
+own checks and their self tests, and the whole sign-off run so_r11 with
+``--record``, 2,326 s in all (runs/signoff.rst, section 9). Its verdict:
+
+::
+
+    SIGNOFF PASS jota_erb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The release bars then ran on the same build and checkout (run
+so_r11_release, ``make release``, 1,848 s). Its last line:
+
+::
+
+    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make`` builds the same views as release 1.0 (section 2.2) into
+build/jota_erb/final/.
+
+Commits after acbd4e0 add the records and documents of this release, and
+change the testbench's outage run (section 1.2); they change no RTL,
+constraint, flow stage or layout check.
+
+1.2 Changed from release 1.0
+----------------------------
+
+- Boundary buffers. Every data pin has one ``sg13g2_buf_4`` of its own,
+  fixed before global placement within 25 µm of the pin (12.91 µm at
+  most), and every port net is a stub of at most 5.3 fF at the slow
+  corner, against 0.403 pF on ``scan_in[0]`` in release 1.0. The view
+  check now bounds the views with the constraints' driving cell on every
+  data input as it bounds the bare arcs, and passes at every corner and
+  mode (largest difference +0.1 ps and -18.6 ps); in release 1.0 the view
+  was up to 136 ps optimistic for hold there (doc/plan.rst, section 2.5;
+  runs/pd_boundary.rst; doc/integration.rst, sections 3.4 and 5.2).
+- Spare cells. 66 clusters of 22 cells (two scan flops with reset, one
+  gate of each common function, two buffers, ties), 19,879 µm², 1.75% of
+  the standard-cell area; every register lies within 250 µm of a
+  cluster (229.7 µm at most). They are fixed, tied, on no scan chain and
+  no clock tree, and named ``spare_*`` (doc/plan.rst, section 8;
+  runs/pd_spares.rst; doc/integration.rst, section 8, lists each
+  cluster).
+- Decaps. 2.0 nF of ``sg13g2_decap_8`` and ``sg13g2_decap_4`` (61,027
+  cells), placed in the route stage before detailed routing, 100 at each
+  SRAM's pin edge and the rest by IR drop, with room kept for the ECO.
+  The trials on release 1.0's layout found decaps clean for the kit's
+  DRC deck both after routing and before detailed routing (rule M1.b:
+  0 markers); the flow places them before detailed routing, where the
+  router keeps its Metal1 off them by construction (doc/plan.rst,
+  section 3.7; runs/pd_decap.rst).
+- Abstract. The notch pins' keep-out runs on to the notch's edge (release
+  1.0's abstract left a 0.09 µm strip that shorted all 190 notch pins of
+  two copies in a router trial), and pins whose gates join above the
+  pin's layer carry their gate and diffusion area per layer. The router
+  trial (``make abstract-trial``) routes two copies in a test top with
+  every pin reached, no router marker and no antenna violation (run
+  trial_r11; doc/integration.rst, section 5.5).
+- Testbench. Every run prints the first-word latency of in-order frames
+  that wait for another flow's release (section 1.5). After acbd4e0 the
+  outage run's reference model follows the block's release timing and
+  its expectation allows give-ups within one timer tick: the earlier
+  failures with seeds other than the sign-off seed (6 of 24) were bench
+  faults, and seeds 1 to 48 now pass (``make outage-seeds``; testbench
+  description, section 10).
+
+1.3 Figures
+-----------
+
+The table gives the figures of release 1.1's run so_r11 against release
+1.0's so_clean3.
+
+====================================  ======================  ====================  ====================
+Target                                Limit                   so_clean3 (1.0)       so_r11 (1.1)
+====================================  ======================  ====================  ====================
+Setup, slow corner, func              ≥ 0 ns                  +0.144 ns             +0.865 ns
+Setup, slow corner, shift             ≥ 0 ns                  +16.287 ns            +16.724 ns
+Hold, slow / typical / fast           ≥ 0 ns                  +0.204 / +0.107 /     +0.234 / +0.145 /
+                                                              +0.047 ns             +0.037 ns
+Hold buffers                          < 8% of cell area       1.03% (848 cells)     1.20% (954 cells)
+Skew within each domain               ≤ 0.6 ns                0.272 ns              0.252 ns (core_clk)
+Insertion, core_clk, slow             ≤ 3.0 ns                1.694 ns              1.460 ns
+Insertion, other clocks, slow         ≤ 2.7 ns                1.593 ns              1.343 ns
+core_clk and fab_clk apart, slow      ≤ 0.3 ns                0.072 ns              0.106 ns
+Static IR drop, VDD / VSS             ≤ 3%                    0.22% / 0.21%         0.41% / 0.18%
+Scan chains                           12, within 10%          871 to 872 flops      871 to 872 flops
+Throughput                            ≥ 950 words a kcycle    951                   951
+Cut-through latency                   ≤ 13 core cycles        asserted; 212 ns      asserted; 212 ns
+Coverage, lines / branches            ≥ 90%                   98.9% / 97.5%         98.9% / 97.5%
+Mutants, all / control                26 of 30 / 14 of 20     29 of 30 / 20 of 20   29 of 30 / 20 of 20
+Global-route overflow at the gate     0                       0                     0
+Router markers, antennas, DRC, LVS    none                    none                  none
+Die area (locked goal)                ≤ 6,238,400 µm²         6,238,328 µm²         6,238,328 µm²
+Power, workload, typical corner                               42.8 mW               42.6 mW
+Largest port-net capacitance, slow                            0.403 pF              0.0053 pF
+View check with driving cells         10 ps opt., 25 ps pess. 136 ps optimistic     +0.1 / -18.6 ps
+Spare cells                                                   none                  1.75% of cell area
+Decaps                                                        none                  2.0 nF
+Standard-cell area (sign-off)                                 1.115 mm²             1.139 mm²
+====================================  ======================  ====================  ====================
+
+Setup at the slow corner moved from +0.144 ns to +0.865 ns with the new
+placement (the worst path is now u_rio_rx_fifo.read_pointer[1] to
+u_encap.header_step[1]). runs/signoff.rst, section 9, gives the worst
+path of each mode, corner and check.
+
+1.4 Open items
+--------------
+
+==================================  ==============================================
+Item                                Figure
+==================================  ==============================================
+Instance count                      46,050 standard cells after synthesis against
+                                    about 31,000
+Fast corner of the SRAMs            the kit's only fast view is at -55 °C, the
+                                    cells' at -40 °C (design review item O-3)
+Extra DRC rules of the kit          not run, as at a release of over 10,000 cells
+TopMetal1 density                   about 2% against the technology LEF's 25%;
+                                    fill left to the chip
+VDD static drop                     0.41% against 0.22% in release 1.0; the
+                                    rise is local to short row pieces west of
+                                    the receive table's halo, cause not found
+                                    (limit 3%)
+Decap budget                        an estimate (84 mV droop allowance); no
+                                    dynamic droop analysis was run
+In-order frame behind a release     no limit stated; 1,923 ns worst in the
+                                    sign-off runs, up to 4,769 ns with other
+                                    seeds (section 1.5)
+Bench time                          46 to 50 s for the twelve runs under load,
+                                    against the sign-off command's 40 s
+Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
+                                    and losses are checked within a bound of
+                                    1 to 3 (testbench description, section 10.6)
+Mutant 5                            proved in function mode only
+==================================  ==============================================
+
+1.5 First-word latency of in-order frames (design review item DR-4)
+-------------------------------------------------------------------
+
+The 13-cycle bound on an in-order packet's first word holds for frames
+that are cut through. An in-order frame whose decision finds the release
+engine holding the RapidIO FIFO's write side for another flow goes
+through a reorder slot instead (design review item DR-4). It waits for
+that release and any release picked ahead of it, and leaves its slot
+only after its own last word has arrived. Later in-order frames of its
+flow follow it through the slots. The bench measures the first-word
+latency of such frames from the Ethernet receive port to the RapidIO
+transmit port. The worst in the sign-off runs is 1,923 ns (230.8 core
+cycles) in test=stress +seed=2 (run so_dr4), against 212 ns for a
+cut-through frame. test=reorder and test=reorder +seed=6 have 17 and 14
+such frames, worst 1,376 ns and 1,338 ns. No limit is stated for this
+latency, and the figure is not a bound. It grows with the frames that
+the release still holds, up to 15 of 276 bytes, and with backpressure on
+the RapidIO port; other seeds of the same tests give up to 4,769 ns
+(test=stress +seed=13).
+
+1.6 Not run
+-----------
+
+- The kit's extra DRC rules.
+- A dynamic droop analysis of the decaps.
+- A metal-only change routed with the spare cells.
+- Shared nets, chip signals over the block on TopMetal2, the MX and R180
+  orientations and chip timing in the router trial.
+- Shift mode in the mutant-5 proof.
+- A gate-level simulation with delays: the sign-off command's gate-level
+  run and the scan flush run without cell delays.
+- The sign-off command's gate-level, coverage and mutant checks on the
+  testbench as changed after acbd4e0 (CI runs bench, coverage and mutants
+  on it; section 1.2).
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
 
 Release 1.0 of ``jota_erb`` is commit ``75fa14e`` of this repository:
 the Ethernet-encapsulated RapidIO bridge port, one flat level in IHP
@@ -40,8 +230,8 @@ The commits after 75fa14e add these records, the documents and the
 Makefile's ``release`` target, and change no RTL, constraint, flow stage
 or check.
 
-2. Delivered
-============
+2.2 Delivered
+-------------
 
 ``make`` builds every view from a clean checkout into
 build/jota_erb/final/. The table gives each view (doc/integration.rst,
@@ -65,8 +255,8 @@ doc/integration.rst gives placement, clocks, power, reset and link notes
 for the chip, and doc/interface.rst what is seen at the ports and
 registers.
 
-3. Figures
-==========
+2.3 Figures
+-----------
 
 The table gives the figures of the release run so_clean3 against the
 block specification's targets.
@@ -97,8 +287,8 @@ Power, workload, typical corner                               42.8 mW
 The worst path of each mode, corner and check is in runs/signoff.rst,
 section 8.
 
-4. Open items
-=============
+2.4 Open items
+--------------
 
 The table gives each open item with its figure (README, section
 "Closed and open").
@@ -121,8 +311,8 @@ Routing margin                      tightest area 114% of detailed-route
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-5. Not run
-==========
+2.5 Not run
+-----------
 
 - The kit's extra DRC rules.
 - A chip-level route or antenna check over the LEF abstract.

@@ -64,3 +64,6 @@ decap_route,2026-12-25,final and GDS (2.0 nF of decaps before detailed routing; 
 decap_spares,2026-12-25,final with decaps before detailed routing on pd_spares_pb's clock-tree database (4 threads); sign-off placement antenna slack pass,0.865,0.0,0.037,0,,1138844
 pd_boundary,2026-12-25,final with one sg13g2_buf_4 at each data pin (branch commit a4ed14d; 4 threads); sign-off slack electrical structure clocks constrained routing antenna placement pass,0.873,0.0,0.031,0,0,1113800
 trial_ports,2026-12-25,abstract trial on pd_boundary's abstract before the per-layer gate area (FAIL on antennas at core_clk and rio_clk of each copy),,,,190,0,
+trial_r11,2026-12-25,abstract trial on the abstract of so_r11 (PASS; both fault cases caught),,,,190,0,
+so_r11,2026-12-25,whole sign-off from a clean checkout (acbd4e0; release 1.1): SIGNOFF PASS,0.865,0.0,0.037,0,0,1138800
+so_r11_release,2026-12-25,release bars on the build of so_r11: SIGNOFF PASS,0.865,0.0,0.037,0,0,1138800

@@ -220,3 +220,60 @@ checks in both modes, the floorplan check, the placed-level self tests,
 equivalence of the placed netlist to the RTL (EQUIVALENT) and the early
 sign-off. An earlier measurement at commit e283f10 took 569 s.
 
+
+9. Release 1.1 from a clean checkout
+====================================
+
+9.1 so_r11
+----------
+
+``make signoff`` ran from a clean checkout of commit acbd4e0 (boundary
+buffers, spare cells and decaps on the RTL of release 1.0), with build/
+linked to an empty folder, at 8 threads a layout stage and 12 cores for
+the sign-off command, in 2,326 s. Every stage ran: global route overflow
+0, 0 router markers, 0 antenna violations, 2,000 pF of decaps in 61,027
+cells, 288 boundary buffers at most 12.91 µm from their pins, 66 spare
+clusters. The own checks and their self tests passed, and the whole
+sign-off run with ``--record`` gave::
+
+    SIGNOFF PASS jota_erb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The own checks of that build:
+
+- clock report: skew per domain at most 0.252 ns (core_clk, slow),
+  insertion 1.460 ns on core_clk and at most 1.343 ns on the others,
+  core_clk and fab_clk 0.106 ns apart (slow), PASS;
+- hold buffers: 954 cells, 13,472 µm², 1.20% of the standard-cell area,
+  the 1,452 spare cells left out, PASS;
+- scan: 12 chains of 871 to 872 flops, 4 lockup latches, all 12 flushed
+  at gate level; 132 spare flops on no chain, PASS;
+- view check: largest difference 0.1 ps optimistic and 18.7 ps
+  pessimistic, at the pins and with the constraints' driving cells
+  (doc/integration.rst, section 5.2), PASS;
+- port buffers: 288 of 288 data ports with one buffer, at most 12.91 µm
+  from the pin; largest port-net capacitance 5.3 fF (eth_rx_tkeep[2],
+  slow), PASS;
+- spare check: 66 clusters, 1.75% of the standard-cell area, farthest
+  register 229.7 µm from a cluster (core_clk), PASS;
+- four-state reset check on the RTL and the final netlist, PASS;
+- ``make selftest-routed``: 11 of 11 faults caught.
+
+The abstract of this build passes the router trial (run trial_r11: 588
+pins, 0 opens, 0 markers, 0 antenna violations), and the trial's two
+fault cases are caught on it.
+
+The excerpt below is generated from the run's folder and log.
+
+.. include:: signoff_so_r11.rst
+
+9.2 Release run
+---------------
+
+After so_r11, the release bars ran on the same build and checkout
+(``make release``, run so_r11_release) in 1,848 s. Its record check held
+the figures within 2% of those so_r11 recorded (21 of 21), nothing was
+pending (the project has no signoff/pending), and every other check
+passed as in so_r11. Its last line::
+
+    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
