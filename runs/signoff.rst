@@ -277,3 +277,16 @@ passed as in so_r11. Its last line::
 
     SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+9.3 Continuous integration from empty
+-------------------------------------
+
+On a clean clone of commit f6fad84 (release 1.1's records, with the
+testbench's outage run as changed after acbd4e0), with an empty HOME,
+``.ci/run`` passed in 340 s (``make ci`` 336 s): lock, design, bench
+(19 of 19), coverage and mutants through the sign-off command side by
+side with the flow through placement, the placed-design checks in both
+modes with the port-buffer and spare checks, the floorplan check, the
+placed-level self tests (every case caught, among them
+port_buffer_moved, spare_moved, spare_cluster_removed and
+spare_clock_open), equivalence of the placed netlist to the RTL
+(EQUIVALENT) and the early sign-off.

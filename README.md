@@ -115,7 +115,7 @@ tools of each step and their versions are in tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through sign-off, side by side with the flow through placement, the placed-design checks in both modes (port buffers and spare cells among them), the floorplan check, the placed-level self tests, equivalence of the placed netlist to the RTL and the early sign-off. From an empty build folder it took 449 s (.ci/run at commit `a1c0ac5`, passed) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through sign-off, side by side with the flow through placement, the placed-design checks in both modes (port buffers and spare cells among them), the floorplan check, the placed-level self tests, equivalence of the placed netlist to the RTL and the early sign-off. From an empty build folder it took 340 s (.ci/run at commit `f6fad84`, with an empty HOME, passed; 449 s at release 1.0) |
 | `make signoff` | every stage from synthesis to GDS and the hand-off views, the own checks and their self tests on the routed design, and the whole sign-off run with `--record` |
 | `make release` | the release bars on the build of `make signoff` (`signoff run --release`) |
 | `make` or `make backend` | every stage to the final database, GDS and the hand-off views |
