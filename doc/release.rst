@@ -189,9 +189,11 @@ the RapidIO port; other seeds of the same tests give up to 4,769 ns
 - Shift mode in the mutant-5 proof.
 - A gate-level simulation with delays: the sign-off command's gate-level
   run and the scan flush run without cell delays.
-- The sign-off command's gate-level, coverage and mutant checks on the
-  testbench as changed after acbd4e0 (CI runs bench, coverage and mutants
-  on it; section 1.2).
+- A whole sign-off run with the testbench as changed after acbd4e0. Its
+  parts ran: CI ran lock, design, bench, coverage and mutants on it at
+  commit f6fad84 (passed), and ``signoff run --only design,bench,gatesim``
+  at that commit on so_r11's build (run so_r11_tb) passed, gatesim 24 of
+  24 on the synthesized and final netlists.
 
 2. Release 1.0
 ==============

@@ -67,3 +67,4 @@ trial_ports,2026-12-25,abstract trial on pd_boundary's abstract before the per-l
 trial_r11,2026-12-25,abstract trial on the abstract of so_r11 (PASS; both fault cases caught),,,,190,0,
 so_r11,2026-12-25,whole sign-off from a clean checkout (acbd4e0; release 1.1): SIGNOFF PASS,0.865,0.0,0.037,0,0,1138800
 so_r11_release,2026-12-25,release bars on the build of so_r11: SIGNOFF PASS,0.865,0.0,0.037,0,0,1138800
+so_r11_tb,2026-12-25,sign-off design bench gatesim on the build of so_r11 with the outage bench of f6fad84: 3 passed (gatesim 24 of 24),,,,,,

@@ -175,8 +175,9 @@ Closed with release 1.1 (each with its run):
   once, and one expectation ignored give-ups within one timer tick.
   Seeds 1 to 48 pass on the unchanged RTL (`make outage-seeds`;
   testbench description, section 10). This bench change came after
-  commit `acbd4e0`: so_r11 ran the earlier bench, and CI runs the new
-  one.
+  commit `acbd4e0`: so_r11 ran the earlier bench; CI (commit f6fad84)
+  and `signoff run --only design,bench,gatesim` on so_r11's build (run
+  so_r11_tb) passed with the new one.
 
 Closed with release 1.0: global-route overflow 0 at the route gate, the
 power grid derived from its budget, design review items O-1 and O-2,
