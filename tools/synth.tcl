@@ -4,7 +4,11 @@
 # Run from the repository root: gatesyn tools/synth.tcl
 
 source flow/settings.tcl
-set out_dir $build_dir/synth
+
+# An ECO's patched copy of the RTL synthesizes from its own folder
+# (SYNTH_ROOT holds rtl/files.f) into SYNTH_OUT.
+set rtl_root [expr {[info exists ::env(SYNTH_ROOT)] ? $::env(SYNTH_ROOT) : "."}]
+set out_dir [expr {[info exists ::env(SYNTH_OUT)] ? $::env(SYNTH_OUT) : "$build_dir/synth"}]
 file mkdir $out_dir
 set_thread_count $thread_count
 
@@ -21,9 +25,10 @@ set_tie_cells -high $tie_high -low $tie_low
 
 # Sources
 set sources {}
-foreach line [split [string trim [read [set list [open rtl/files.f]]]] "\n"] {
+foreach line [split [string trim [read [set list [open $rtl_root/rtl/files.f]]]] "\n"] {
     if {[string trim $line] ne "" && ![string match "#*" $line]} {
-        lappend sources [string trim $line]
+        set path [string trim $line]
+        lappend sources [expr {$rtl_root eq "." ? $path : [file join $rtl_root $path]}]
     }
 }
 close $list
