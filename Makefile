@@ -236,4 +236,5 @@ clean:
 
 FORCE:
 include flow/backend.mk
+include eco/eco.mk
 include tests/faults/selftest.mk
