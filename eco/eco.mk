@@ -39,3 +39,37 @@ $(ECO_BUILD)/synth/$(DESIGN).synth.v: $(ECO_SRC)/.applied tools/synth.tcl $(COMM
 	SYNTH_ROOT=$(ECO_SRC) SYNTH_OUT=$(ECO_BUILD)/synth $(SYNTH_RUN) tools/synth.tcl 2>&1 | tee $(ECO_BUILD)/logs/0_synth.log
 
 eco-synth: $(ECO_BUILD)/synth/$(DESIGN).synth.v
+
+# ----------------------------------------------------------------------------
+# Layout ECO on release 1.1's final database
+# ----------------------------------------------------------------------------
+# eco1.tcl connects the spares and routes the touched nets with every other
+# wire held; splice_def.py joins their wiring to release 1.1's DEF, and
+# def_to_db.tcl makes the database that flow/final.tcl reads.
+
+.PHONY: eco-layout eco-derive
+
+ECO_STAGE := $(ECO_BUILD)/eco1
+ECO_DB    := $(ECO_BUILD)/eco1.odb
+
+$(ECO_BUILD)/hashes/eco1.sha256: $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def FORCE
+	@mkdir -p $(ECO_BUILD)/hashes
+	$(call hash_inputs,eco/eco1.tcl eco/eco1_nets.txt eco/splice_def.py eco/def_to_db.tcl flow/corners.tcl flow/settings.tcl $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).def,$(LAYOUT_VERSION))
+
+$(ECO_DB): $(ECO_BUILD)/hashes/eco1.sha256
+	@mkdir -p $(ECO_BUILD)/logs
+	rm -rf $(ECO_STAGE)
+	STAGE_IN=$(FINAL)/$(DESIGN).odb STAGE_OUT=$(ECO_STAGE) \
+	    $(LAYOUT_RUN) eco/eco1.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco1.log
+	python3 eco/splice_def.py $(ECO_STAGE)/eco1_connect.def $(ECO_STAGE)/eco1_routed.def \
+	    $(ECO_STAGE)/touched_nets.txt $(ECO_STAGE)/eco1.def 2>&1 | tee -a $(ECO_BUILD)/logs/eco1.log
+	IN_DEF=$(ECO_STAGE)/eco1.def OUT_DB=$@ $(LAYOUT_RUN) eco/def_to_db.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco1_db.log
+
+eco-layout: $(ECO_DB)
+
+# The reused nets carry their terms, and every register of the ECO's final
+# netlist has the patched synthesis's next state (random vectors; the
+# equivalence check is the proof)
+eco-derive: $(ECO_BUILD)/synth/$(DESIGN).synth.v
+	python3 eco/derive_patch.py $(FINAL)/$(DESIGN).v $(ECO_BUILD)/synth/$(DESIGN).synth.v eco/eco1_nets.txt \
+	    $(ECO_BUILD)/final/$(DESIGN).v $(ECO_STAGE)/registers.txt 2>&1 | tee $(ECO_BUILD)/logs/derive_patch.log

@@ -11,11 +11,11 @@ gds = "build/jota_erb_eco1/final/jota_erb.gds"
 
 # Metal-only change on release 1.1's final database
 [frozen]
-start = "build/jota_erb/final/jota_erb.odb"
+start = "build/jota_erb/final/jota_erb.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-except = []
-reason = "the spare cells that carry the change get new connections, and the spare flops join the clock trees as new sinks"
+except = ["spare_23_flop_0", "spare_23_flop_1", "spare_30_flop_0", "spare_45_flop_0"]
+reason = "the four spare registers of ECO 1 (doc/plan.rst, section 9) join the clock trees as new sinks"
 
 # Targets of the ECO
 [[goal]]
@@ -33,3 +33,7 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 74
