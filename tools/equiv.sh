@@ -9,7 +9,9 @@
 set -euo pipefail
 netlist=$(readlink -f "$1")
 root=$(pwd)
-work=$(readlink -f build)/equiv
+# EQUIV_SOURCES holds rtl/files.f of another copy of the RTL (an ECO's)
+sources=$(readlink -f "${EQUIV_SOURCES:-.}")
+work=$(readlink -f build)/${EQUIV_WORK:-equiv}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 rm -rf "$work"
 mkdir -p "$work/in"
@@ -23,7 +25,7 @@ gatesyn ref --top jota_erb \
     --lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
     --remove-port scan_out \
     -o "$work/in/ref.v" --findings "$work/in/findings.txt" \
-    $(sed -e "s|^|$root/|" rtl/files.f)
+    $(sed -e "s|^|$sources/|" "$sources/rtl/files.f")
 
 # Netlist without scan outputs
 python3 - "$netlist" "$work/in/net.v" <<'PY'
