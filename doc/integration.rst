@@ -301,12 +301,20 @@ VDD    4.91 mV (2.61 mV)        0.41% (0.22%)   3% (36 mV)
 VSS    2.19 mV (2.49 mV)        0.18% (0.21%)   3% (36 mV)
 =====  =======================  ==============  =====================
 
-The VDD figure rose with release 1.1. Its worst point moved to the
-short row pieces west of the receive flow table's halo (x about 10 to
-100 µm, y 1,523 µm), which one TopMetal1 strap feeds from one side;
-the rail there reads flat from x = 10 to 99 µm and falls 3.5 mV toward
-the strap at x = 194 µm, with 25 µW drawn on that row piece. The cause
-of the rise is not found (release note, section 1.4).
+The VDD figure rose with release 1.1. Its worst point lies at the west
+end of the rail at y = 1,523.34 µm, a whole row that the first VDD strap
+(x = 194.88 µm) feeds from one side over 185 µm, as it feeds every row
+along the west edge. That rail end draws 55 µW. By hand it drops 1.3 mV
+along the rail and 1.4 mV in the via stack, 2.7 mV (0.22%) in all. The
+rest of the 4.91 mV comes from the IR solver's model of Metal1. Wherever
+the supply fingers of two cells across a rail overlap in x by 5 to
+10 nm, the solver passes the rail's current through a strip of that
+width, 17 to 38 Ω. Release 1.1's decaps multiplied such places, and four
+of them lie on this rail end. The same analysis with the decaps taken
+out reads 2.59 mV (0.22%), release 1.0's figure. The grid and the
+current are as derived, so the 0.41% stands as the measured figure and
+overstates the drop at this point (run record of the VDD static drop of
+release 1.1, sections 5 to 8).
 
 The block therefore takes about a seventh of the 3% per rail; the
 rest is left to the chip's grid above the crossings.

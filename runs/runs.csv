@@ -68,3 +68,7 @@ trial_r11,2026-12-25,abstract trial on the abstract of so_r11 (PASS; both fault 
 so_r11,2026-12-25,whole sign-off from a clean checkout (acbd4e0; release 1.1): SIGNOFF PASS,0.865,0.0,0.037,0,0,1138800
 so_r11_release,2026-12-25,release bars on the build of so_r11: SIGNOFF PASS,0.865,0.0,0.037,0,0,1138800
 so_r11_tb,2026-12-25,sign-off design bench gatesim on the build of so_r11 with the outage bench of f6fad84: 3 passed (gatesim 24 of 24),,,,,,
+so_ir,2026-12-25,sign-off ir on a build of release 1.1 (final DEF as so_r11's): PASS; VDD 4.91 mV (0.41%) at the west end of the rail at y 1523.34 um; VSS 2.19 mV (0.18%),,,,,,
+ir_base,2026-12-25,IR trial of VDD on release 1.1's final DEF with so_ir's power and feed points: 4.91 mV (0.41%),,,,,,
+ir_rail_decaps,2026-12-25,IR trial as ir_base with the six decaps on the rail end at y 1523.34 um removed in memory: 4.39 mV (0.37%); that rail end 2.28 mV,,,,,,
+ir_no_decaps,2026-12-25,IR trial as ir_base with all 61027 decaps removed in memory: 2.59 mV (0.22%),,,,,,
