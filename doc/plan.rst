@@ -860,3 +860,181 @@ register. With tied clocks they are no sink of any tree.
 
 A change that takes a spare into use connects its inputs and outputs in
 metal, and its clock pin to a leaf net of the register's tree.
+
+9. ECO 1: RESYNC interrupt and ID version 2
+===========================================
+
+9.1 The change
+--------------
+
+Version 2 of the register file (doc/interface.rst, sections 4.4 and 4.2)
+adds IRQ_STATUS bit 6 (RESYNC), its enable, the bypass of both bits and
+the ID value 0x4A450002. The change is made in metal only on release
+1.1's final database. rtl/, constraints/ and flow/ stay as in release
+1.1, so that make rebuilds that database. The RTL, model and testbench
+changes are patches in eco/, which ``make eco-src`` applies to a copy in
+build/jota_erb_eco1/src.
+
+9.2 Gate-level patch
+--------------------
+
+The patch is derived from the synthesis of the patched RTL against
+release 1.1's final netlist. eco/derive_patch.py compares every
+register's next state in both netlists over 4,096 random vectors, with
+the register file's ports and state biased towards reads and writes of
+words 0, 8 and 9. It finds four registers added and four whose next
+state changed:
+
+- added: ``u_regs.irq_status[6]``, ``u_regs.irq_enable[6]``,
+  ``u_regs.irq_pending[6]`` and ``u_retx.irq_event[6]``;
+- changed: ``u_regs.irq``, ``u_regs.ahb_hrdata[0]``, ``[1]`` and ``[6]``.
+
+The new next states, in terms of the RTL, are:
+
+==========================  ============================================================
+Register                    Next state
+==========================  ============================================================
+u_retx.irq_event[6]         event_resync (a RESYNC acted on, section 6.2 of the interface)
+u_regs.irq_pending[6]       (irq_pending[6] and not fab_edge_next) or irq_event[6]
+u_regs.irq_status[6]        (irq_status[6] and not (write_status and HWDATA[6])) or irq_pending[6]
+u_regs.irq_enable[6]        write_enable ? HWDATA[6] : irq_enable[6]
+u_regs.irq                  old next state or (irq_status[6] and irq_enable[6])
+u_regs.ahb_hrdata[0]        old next state and not read_id
+u_regs.ahb_hrdata[1]        old next state or read_id (the old value is 0 in a read of ID)
+u_regs.ahb_hrdata[6]        old next state or read_load and (select_status and read_status
+                            or select_enable and irq_enable next state)
+==========================  ============================================================
+
+read_id is read_load and select_id. read_status is the status bit as
+read or bypassed: irq_status[6] next state while the previous transfer
+writes IRQ_STATUS (write_status), irq_status[6] otherwise. The enable's
+bypass is its next state, since select_enable in a write's data phase to
+the same word is write_enable. The old next state of each changed
+register is the net on its D pin in release 1.1.
+
+Every other term is a net of release 1.1. derive_patch.py matches each
+term's function, written from the RTL, against every net of that
+netlist; eco/eco1_nets.txt names the net taken for each, and the script
+fails if that net does not carry the function:
+
+===================  ==========  ====================================================
+Term                 Net         Other nets with the function
+===================  ==========  ====================================================
+event_resync         _017582_    net7679, net7680, net13782 (its buffered copies)
+not fab_edge_next    _022169_    none
+write_status         _020989_    none
+write_enable         _022322_    none
+not read_load        _020921_    net7306
+not select_id        _021720_    none
+select_status        _021122_    none
+select_enable        _021123_    none
+HWDATA[6]            net4556     the port, its buffer's net and four buffered copies
+===================  ==========  ====================================================
+
+HWDATA[6] is taken behind the hold buffers that its direct register
+loads already need (net4556 feeds ``u_regs.src_mac_lo[6]``), so the new
+paths from the port meet hold without new cells.
+
+9.3 Mapping onto spare cells
+----------------------------
+
+eco/eco1.tcl takes four clusters: A, the unused cluster nearest to
+``u_regs.irq_status[5]`` and ``irq_enable[5]``; B, the one nearest to
+``u_regs.ahb_hrdata[6]`` and the driver of event_resync; C, the one
+nearest to that driver; D, the one nearest to the driver of irq's old
+next state. In release 1.1 they are spare_23, spare_30, spare_45 and
+spare_24. The table gives each function, the cells that carry it and
+its new nets (prefix eco1\_ left out).
+
+=======================  ======================  =====================================
+Function                 Spare cells             New nets
+=======================  ======================  =====================================
+irq_status[6]            A flop_0                u_regs.irq_status[6]
+irq_enable[6]            A flop_1                u_regs.irq_enable[6]
+irq_pending[6]           B flop_0                u_regs.irq_pending[6]
+irq_event[6]             C flop_0                u_retx.irq_event[6]
+irq_enable[6] next       A mux2_0                enable_next_6
+irq_status[6] next       A nand2_0, and2_0,      status_keep_6, status_kept_6,
+                         or2_0                   status_next_6
+irq_pending[6] next      B a21oi_0, inv_0        pending_next_6_n, pending_next_6
+irq next                 D buf_1, A a21oi_0,     irq_next_old, irq_next_n, irq_next
+                         inv_0
+read_id                  A nor2_0                read_id
+hrdata[0] next           A inv_1, nor2_1         hrdata_0_old_n, hrdata_0_next
+hrdata[1] next           A xor2_0                hrdata_1_next
+hrdata[6] next           B mux2_0, nand2_0,      read_status_6, read_status_6_n,
+                         nand2_1, and2_0,        read_enable_6_n, read_none_6,
+                         nor2_0, or2_0           read_bit_6, hrdata_6_next
+=======================  ======================  =====================================
+
+That is 23 of the four clusters' 88 cells: 12 in A, 9 in B, 1 in C and
+1 in D. D's sg13g2_buf_4 drives the old next state of irq over the
+530 µm to A, which its own driver, a 1x NAND3, took to a slew of
+3.29 ns at the slow corner against Liberty's 2.51 ns.
+
+The four registers take their clock from a leaf net of their own
+domain's tree with room under the fanout limit of 8 (none of them is
+behind a clock gate in the RTL). irq_status[6] and irq_enable[6] take
+HWDATA[6], so they are port registers, which must be clocked within
+0.5 ns of the mean arrival of the port registers: they share the leaf of
+``u_regs.irq_enable[5]``. The nearest leaf with room, which the first
+layout took, arrived 0.506 ns early. The core_clk registers take the
+nearest leaf with room. Resets come from the tree of the
+synchronized reset that the RTL gives them (the one of
+``u_regs.irq_status[5]``, ``irq_pending[5]`` or ``u_retx.irq_event[0]``),
+and their scan enable from a scan-enable net of the domain. Each is
+stitched into a chain of its own clock where the nearest register of that
+clock feeds the next one's scan input directly, so no lockup latch is
+needed:
+
+- fab_clk: ``u_regs.ack_holdoff[14]``, irq_status[6], irq_enable[6],
+  ``u_regs.ack_holdoff[11]``;
+- core_clk: ``u_regs.table_rdata[22]``, irq_pending[6],
+  ``u_regs.table_rdata[21]``;
+- core_clk: ``u_retx.giveup_next[13]``, irq_event[6],
+  ``u_retx.giveup_next[12]``.
+
+Hold on the new shift and data paths is met with no buffer. The first
+layout, with irq_enable[6] on the nearest fab_clk leaf, missed hold into
+``ack_holdoff[11]``'s scan input by 0.011 ns at the fast corner (the
+layout's own timing) and needed two spare buffers there. On the leaf of
+``irq_enable[5]``, which is 0.5 ns later, that path holds by +0.20 ns.
+
+9.4 Nets rerouted
+-----------------
+
+Only the nets whose pins change are routed again, and every other wire
+is held as a fixed shape while they are. A held wire on Metal1 or
+Metal2 within 0.3 µm of a spare pin that the change connects would
+block that pin, so such nets are routed again too. The count, from the
+connections above:
+
+=========================================================  =====
+Nets                                                       Count
+=========================================================  =====
+New nets (the registers' outputs and the gates' outputs)   23
+Reused nets of section 9.2, which gain a load              9
+Old next states of the four changed registers              4
+Clock leaves, reset and scan-enable nets                   9
+Chain nets that lose the next register's scan input        3
+Tie nets of the four clusters that lose loads              13
+Nets over the used spares' pins                            12
+Total                                                      73
+=========================================================  =====
+
+The figure is the ECO configuration's goal on nets_rerouted.
+
+9.5 Masks
+---------
+
+Every cell pin is on Metal1, and the cells, fill and decaps stay, so the
+change is in the metal and via masks only. A new connection lands on a
+pin through Via1 and needs both routing directions between two pins,
+Metal2 and Metal3 with Via2. A cut connection (a tie, an old D net) is
+made by removing the via on its pin or the Metal2 above it. The fewest
+masks that the change needs are therefore four: Via1, Metal2, Via2 and
+Metal3. The flow routes each touched net whole on Metal1 to Metal5, so
+that the old wires of the reused nets, which run up to Metal5, are taken
+away with the rest. The masks that changed are counted from the GDS of
+both releases (section 7 of runs/eco1.rst gives the count). TopMetal1,
+TopVia1 and TopMetal2 are held by the ECO configuration.

@@ -153,6 +153,20 @@ proc leaf_net {clock point sinks} {
     return $best
 }
 
+# The leaf net of the first of some registers with room for more sinks.
+# A register that takes a port's data must be clocked near the other port
+# registers' mean arrival, as the leaf of its bit-5 twin is.
+proc anchor_leaf {registers sinks} {
+    foreach register $registers {
+        set net [pin_net $register CLK]
+        if {[llength [net_loads $net]] + $sinks <= $::max_fanout} {
+            puts "eco1: clock from [$net getName], the leaf of $register"
+            return $net
+        }
+    }
+    error "eco1: no leaf of [join $registers {, }] with room for $sinks sinks"
+}
+
 # Domain of a register: the clock named in its leaf net
 proc register_clock {inst} {
     set iterm [$inst findITerm CLK]
@@ -323,10 +337,12 @@ set read_anchor [lreplace $read_anchor 1 1 $event_driver]
 set cluster_a [nearest_cluster $status_anchor {}]
 set cluster_b [nearest_cluster $read_anchor [list $cluster_a]]
 set cluster_c [nearest_cluster [list $event_driver] [list $cluster_a $cluster_b]]
+set irq_driver [[net_driver [find_net $net_of(irq_next_old)]] getName]
+set cluster_d [nearest_cluster [list $irq_driver] [list $cluster_a $cluster_b $cluster_c]]
 
 # The spares are dont_touch so that no repair takes them; the two clusters
 # are released for the change.
-foreach cluster [list $cluster_a $cluster_b $cluster_c] {
+foreach cluster [list $cluster_a $cluster_b $cluster_c $cluster_d] {
     foreach inst [dict get $cluster_cells $cluster] {
         $inst setDoNotTouch 0
         foreach iterm [$inst getITerms] {
@@ -342,7 +358,7 @@ set point_c [cluster_origin $cluster_c]
 # Resets come from the tree of the reset that the RTL gives each register:
 # u_regs' fab_clk and core_clk resets and u_retx's core_clk reset.
 set core_scans  [pin_nets SCE core_clk]
-set fab_leaf     [leaf_net fab_clk  $point_a 2]
+set fab_leaf     [anchor_leaf {{u_regs.irq_enable[5]$_DFFE_PP0P_} {u_regs.irq_status[5]$_DFF_PP0_}} 2]
 set fab_reset    [nearest_with_room [reset_nets {u_regs.irq_status[5]$_DFF_PP0_}] $point_a 2 "fab_clk reset"]
 set fab_scan     [nearest_with_room [pin_nets SCE fab_clk] $point_a 2 "fab_clk scan enable"]
 set pending_leaf  [leaf_net core_clk $point_b 1]
@@ -377,14 +393,7 @@ connect ${a}_flop_0 SCD [[[$fab_from findITerm Q] getNet] getName]
 connect ${a}_flop_1 D   eco1_enable_next_6
 connect ${a}_flop_1 SCD {u_regs.irq_status\[6\]}
 
-# The chain's next register is clocked late against the cluster's leaf: the
-# two spare buffers hold the shift path (hold at the fast corner -0.011 ns
-# with none, +0.036 ns with one; doc/plan.rst, section 9).
-connect ${a}_buf_0 A {u_regs.irq_enable\[6\]}
-connect ${a}_buf_0 X eco1_scan_enable_6_a
-connect ${a}_buf_1 A eco1_scan_enable_6_a
-connect ${a}_buf_1 X eco1_scan_enable_6
-connect $fab_to SCD eco1_scan_enable_6
+connect $fab_to SCD {u_regs.irq_enable\[6\]}
 
 # irq_enable[6] next: the write of IRQ_ENABLE loads HWDATA[6]
 connect ${a}_mux2_0 S  $net_of(write_enable)
@@ -403,10 +412,16 @@ connect ${a}_or2_0   A eco1_status_kept_6
 connect ${a}_or2_0   B {u_regs.irq_pending\[6\]}
 connect ${a}_or2_0   X eco1_status_next_6
 
-# irq next: the old OR of bits 0 to 5, or status & enable of bit 6
+# irq next: the old OR of bits 0 to 5, or status & enable of bit 6. The
+# old next state comes from beside the irq register: cluster D's buffer
+# drives its wire to A, which the old driver alone took to a slew of
+# 3.29 ns at the slow corner (limit 2.51 ns).
+set d $cluster_d
+connect ${d}_buf_1   A  $net_of(irq_next_old)
+connect ${d}_buf_1   X  eco1_irq_next_old
 connect ${a}_a21oi_0 A1 {u_regs.irq_status\[6\]}
 connect ${a}_a21oi_0 A2 {u_regs.irq_enable\[6\]}
-connect ${a}_a21oi_0 B1 $net_of(irq_next_old)
+connect ${a}_a21oi_0 B1 eco1_irq_next_old
 connect ${a}_a21oi_0 Y  eco1_irq_next_n
 connect ${a}_inv_0   A  eco1_irq_next_n
 connect ${a}_inv_0   Y  eco1_irq_next
@@ -520,7 +535,7 @@ write_def $out_dir/eco1_connect.def
 # change connects would block the pin: such nets are routed again too.
 set access_margin [expr {round(0.3 * $dbu)}]
 set access_boxes {}
-foreach cluster [list $cluster_a $cluster_b $cluster_c] {
+foreach cluster [list $cluster_a $cluster_b $cluster_c $cluster_d] {
     foreach inst [dict get $cluster_cells $cluster] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
