@@ -7,7 +7,7 @@ ECO_BUILD := build/$(ECO_NAME)
 ECO_SRC   := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
 
-.PHONY: eco-src eco-synth
+.PHONY: eco-src eco-synth eco-bench-unpatched
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -39,3 +39,40 @@ $(ECO_BUILD)/synth/$(DESIGN).synth.v: $(ECO_SRC)/.applied tools/synth.tcl $(COMM
 	SYNTH_ROOT=$(ECO_SRC) SYNTH_OUT=$(ECO_BUILD)/synth $(SYNTH_RUN) tools/synth.tcl 2>&1 | tee $(ECO_BUILD)/logs/0_synth.log
 
 eco-synth: $(ECO_BUILD)/synth/$(DESIGN).synth.v
+
+# ----------------------------------------------------------------------------
+# The ECO's bench on the release's RTL
+# ----------------------------------------------------------------------------
+# The model and bench patches without the RTL patch, so that the bench meets
+# release 1.1's RTL (ID version 1, no IRQ_STATUS bit 6). The bench is built
+# from the files of the copy's design.json and the kit's models, and takes
+# every run of the sign-off bench. It must fail, and at a check of bit 6, not
+# only at the ID.
+
+ECO_UNPATCHED     := $(ECO_BUILD)/unpatched
+ECO_BENCH_PATCHES := $(filter-out eco/eco1_rtl.patch,$(ECO_PATCHES))
+ECO_BENCH_MODELS   = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                     $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                     $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+eco-bench-unpatched:
+	rm -rf $(ECO_UNPATCHED)
+	mkdir -p $(ECO_UNPATCHED)/src
+	cp -r rtl model tb $(ECO_UNPATCHED)/src/
+	for patch in $(ECO_BENCH_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_UNPATCHED)/src < $$patch || exit 1; \
+	done
+	python3 eco/design_json.py design.json $(ECO_UNPATCHED)/src > $(ECO_UNPATCHED)/src/design.json
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	    $(ECO_UNPATCHED)/src/design.json > $(ECO_UNPATCHED)/files.f
+	taskset -c $(FAULT_CPUS) verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	    -Wno-TIMESCALEMOD -Wno-UNOPTFLAT -Wno-ZERODLY +define+FUNCTIONAL --timescale 1ns/1ps \
+	    --x-initial unique --x-assign unique --top-module jota_erb_tb -Mdir $(ECO_UNPATCHED)/obj \
+	    $(ECO_BENCH_MODELS) -f $(ECO_UNPATCHED)/files.f > $(ECO_UNPATCHED)/build.log 2>&1
+	@$(EXPECT_FAIL) eco_bench rtl_unpatched $(ECO_UNPATCHED)/bench.log 'IRQ_STATUS is [01]{7}, expected 1[01]{6}' \
+	    python3 eco/bench_runs.py $(ECO_UNPATCHED)/src/design.json $(ECO_UNPATCHED)/obj/Vjota_erb_tb $(ECO_UNPATCHED)/runs
+	@cat $(ECO_UNPATCHED)/bench.log
