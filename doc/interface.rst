@@ -201,7 +201,10 @@ IDLE and BUSY transfers get a zero-wait OKAY and have no effect.
   0x1FFC) reads 0 and ignores writes, with OKAY. A write to a read-only
   register is ignored, except the clear of STAT 0.
 - A read whose address phase follows a write's address phase to the
-  same register returns the value written.
+  same register returns the value written. For IRQ_STATUS it returns the
+  status that the write leaves, so a bit written with 1 reads 0 unless
+  its event comes in the same cycle (section 4.4). This holds for every
+  bit of IRQ_STATUS and IRQ_ENABLE, bit 6 included.
 - ``ahb_hrdata`` is valid only in the cycle that ends a read, and holds
   its last value otherwise.
 - While the fab_clk domain is in reset, ``ahb_hreadyout`` is 0, so an
@@ -217,7 +220,7 @@ writes.
 ==============  ==============  ====  =====  ===========  ====================================================
 Address         Name            Acc.  Bits   Reset        Field
 ==============  ==============  ====  =====  ===========  ====================================================
-0x000           ID              RO    31:0   0x4A450001   identity and version 1
+0x000           ID              RO    31:0   0x4A450002   identity and version 2
 0x004           CONTROL         RW    0      0            TX_ENABLE, new packets are encapsulated
                                       1      0            RX_ENABLE, received frames are accepted
 0x008           STATUS          RO    0      0            INIT_DONE, both flow tables cleared
@@ -233,8 +236,8 @@ Address         Name            Acc.  Bits   Reset        Field
                                                           acts as 1
                                       31:28  2            SYNC_RETRY, resend period of SYNC and SKIP and
                                                           quiet time after reset, in units of 16 ticks
-0x020           IRQ_STATUS      W1C   5:0    0            interrupt causes (section 4.4)
-0x024           IRQ_ENABLE      RW    5:0    0            interrupt mask, same bits
+0x020           IRQ_STATUS      W1C   6:0    0            interrupt causes (section 4.4)
+0x024           IRQ_ENABLE      RW    6:0    0            interrupt mask, same bits
 0x028           STAGE_LO        RW    31:0   0            bits 31:0 of the next flow-table commit
 0x02C           STAGE_HI        RW    31:0   0            stored and read back, not used by a commit
 0x030+4k        TX_FLOW_ENABLE  RW    31:0   0            bit b enables transmit flow 32k + b, k = 0 to 7
@@ -289,10 +292,11 @@ the commit until its unit fields read back as written.
 -------------
 
 Each IRQ_STATUS bit is set by its event and cleared by writing 1 to it.
-``irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. It
-comes from a fab_clk flop and follows the status one fab_clk cycle
-later. An event in either core_clk cycle of a fab_clk cycle sets its
-bit at the next fab_clk edge.
+A new event wins over a clear in the same cycle. ``irq`` is high while
+any bit of IRQ_STATUS AND IRQ_ENABLE is set. It comes from a fab_clk
+flop and follows the status one fab_clk cycle later. An event in either
+core_clk cycle of a fab_clk cycle sets its bit at the next fab_clk edge.
+The bits are listed below.
 
 ===  ==============  ==========================================================
 Bit  Name            Set when
@@ -305,7 +309,21 @@ Bit  Name            Set when
 3    OVERSIZE_DROP   a RapidIO packet over 276 bytes is dropped
 4    FRAME_ERROR     a received frame ends with ``eth_rx_tuser`` = 1
 5    DISABLED_DROP   a RapidIO packet of a disabled flow is discarded
+6    RESYNC          a received RESYNC is acted on: it finds its transmit flow
+                     synchronized with no SYNC open (section 6.2), whether or
+                     not it gives up descriptors
 ===  ==============  ==========================================================
+
+A RESYNC that is not acted on, in the quiet time after reset, while its
+flow's SYNC is open or while the flow is unsynchronized, leaves bit 6
+clear. Bit 6 takes part in resets, the first access after a reset and
+the requests of section 7 as bits 0 to 5 do.
+
+Bit 6 and its enable are new in version 2 (ID 0x4A450002, release
+1.2). Version 1 (ID 0x4A450001, releases 1.0 and 1.1) has bits 0 to 5
+only: bit 6 of IRQ_STATUS and of IRQ_ENABLE reads 0 and ignores writes,
+and a RESYNC shows only in GIVE_UPS and IRQ_STATUS bit 0, and only when
+it gives up descriptors.
 
 4.5 Statistics
 --------------
@@ -342,9 +360,10 @@ n    Name             Counts
 17   FRAME_ERRORS     frames ending with ``eth_rx_tuser`` = 1
 ===  ===============  ===============================================================
 
-No counter counts RESYNC frames, sent or received. A RESYNC that arrives
-in the quiet time after reset is dropped without a count, and one that
-gives up frames shows only in GIVE_UPS.
+No counter counts RESYNC frames, sent or received. A received RESYNC
+that is acted on sets IRQ_STATUS bit 6 (section 4.4), and the frames it
+gives up count in GIVE_UPS. A RESYNC that arrives in the quiet time after
+reset is dropped without a count and leaves bit 6 clear.
 
 5. Reset and start-up
 =====================
@@ -445,14 +464,17 @@ a SYNC:
   by a REPLY.
 
 A RESYNC received for a transmit flow that is synchronized and has no
-SYNC open gives up every descriptor of the flow, sent or not. None of
-them is sent again, each counts once in GIVE_UPS, and IRQ_STATUS bit 0
-is set. An open SKIP of the flow is removed, and the flow becomes
+SYNC open is acted on and sets IRQ_STATUS bit 6, also when the flow has
+no descriptor. It gives up every descriptor of the flow, sent or not.
+None of them is sent again, each counts once in GIVE_UPS, and IRQ_STATUS
+bit 0 is set. An open SKIP of the flow is removed, and the flow becomes
 unsynchronized, so that its next DATA is preceded by a SYNC with that
-DATA's sequence. A RESYNC received during the quiet time after reset,
-while the flow's SYNC is open, or while the flow is unsynchronized, is
-dropped with no effect. The block specification, section 7.9, gives the
-rule and why it delivers no packet twice.
+DATA's sequence. A RESYNC received during the quiet time after reset or
+while the flow's SYNC is open is dropped with no effect. One received
+while the flow is unsynchronized gives up nothing and only removes an
+open SKIP of the flow (block specification, section 7.9.5). Neither sets
+bit 6. The block specification, section 7.9, gives the rule and why it
+delivers no packet twice.
 
 6.3 Sequence numbers
 --------------------
@@ -581,10 +603,11 @@ REPLY in the cycle its SYNC or SKIP is      The entry is removed. A resend alrea
 resent                                      is answered by another REPLY, which is ignored.
 Statistics clear and an increment in        The clear wins. The clear acts for one fab_clk cycle, and events
 the same core cycle                         in its two core cycles are not counted.
-IRQ_STATUS write of 1 and a new event       The bit stays set. The new event is not lost.
-of that bit in the same cycle
-Write and a read of the same register       The read returns the value written.
-in consecutive transfers
+IRQ_STATUS write of 1 and a new event       The bit stays set. The new event is not lost. This holds for
+of that bit in the same cycle               every bit, RESYNC (bit 6) included. A write of 1 with no event
+                                            of the bit in its cycle clears the bit.
+Write and a read of the same register       The read returns the value written, for IRQ_STATUS the status
+in consecutive transfers                    that the write leaves (section 4.1).
 TX_ENABLE cleared with packets in flight    A packet is judged by the enables at its first word. Packets
                                             already taken are sent and tracked to the end. Later packets
                                             are discarded (DISABLED_DROP).
