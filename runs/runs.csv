@@ -68,3 +68,7 @@ trial_r11,2026-12-25,abstract trial on the abstract of so_r11 (PASS; both fault 
 so_r11,2026-12-25,whole sign-off from a clean checkout (acbd4e0; release 1.1): SIGNOFF PASS,0.865,0.0,0.037,0,0,1138800
 so_r11_release,2026-12-25,release bars on the build of so_r11: SIGNOFF PASS,0.865,0.0,0.037,0,0,1138800
 so_r11_tb,2026-12-25,sign-off design bench gatesim on the build of so_r11 with the outage bench of f6fad84: 3 passed (gatesim 24 of 24),,,,,,
+so_eco_bench,2026-12-25,sign-off lock design bench of jota_erb_eco1 (bench of ECO 1 on the patched RTL): design and bench pass (12 of 12 runs; 50 s of runs),,,,,,
+so_base_bench,2026-12-25,sign-off design bench of jota_erb beside ECO 1: design and bench pass (47 s of runs),,,,,,
+so_eco_mut,2026-12-25,sign-off lock design bench coverage mutants of jota_erb_eco1: 4 passed (coverage 98.9% / 97.5%; mutants 29 of 30 and 20 of 20),,,,,,
+eco_unpatched,2026-12-25,make eco-bench-unpatched (ECO 1 bench on release 1.1 RTL): bench fails as expected (3 of 12 runs; IRQ_STATUS bit 6 and ID),,,,,,
