@@ -41,6 +41,9 @@ so_eco_mut         ``signoff run signoff/jota_erb_eco1.toml        design, bench
                    4 --out build/so_eco_mut``
 eco_unpatched      ``make eco-bench-unpatched``                    the bench fails on release 1.1's RTL, as
                                                                    expected: 9 runs pass, 3 fail; 209 s
+so_eco_bench2      the command of so_eco_bench with ``--out        design and bench PASS on the committed patch
+                   build/so_eco_bench_final``                      (commit 20ae926), the runs 59 s in all, each
+                                                                   run with the simulated time of so_eco_bench
 =================  ==============================================  ==============================================
 
 Each sign-off run ended in ``SIGNOFF PARTIAL``, as every run with
@@ -88,8 +91,10 @@ carries the RESYNC test with the new clear sweep, 28 µs in
 ``+test=registers``, whose traffic takes other random draws. The 3 s
 between the sign-off figures is within what the load gives:
 ``+test=frames`` took 4.3 s in so_base_bench and 6.8 s in so_eco_bench
-for the same 429 µs. Both figures stay over the 40 s guidance of the
-design description, as the bench of release 1.1 did.
+for the same 429 µs, and so_eco_bench2 took 59 s for the same runs as
+so_eco_bench (``+test=peer`` 7.6 s against 4.9 s). All these figures
+stay over the 40 s guidance of the design description, as the bench of
+release 1.1 did.
 
 The one survivor, mutant 5, is the mutant that ``make mutant5-equiv``
 proves equivalent in function mode (testbench description, section

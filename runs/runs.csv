@@ -72,3 +72,4 @@ so_eco_bench,2026-12-25,sign-off lock design bench of jota_erb_eco1 (bench of EC
 so_base_bench,2026-12-25,sign-off design bench of jota_erb beside ECO 1: design and bench pass (47 s of runs),,,,,,
 so_eco_mut,2026-12-25,sign-off lock design bench coverage mutants of jota_erb_eco1: 4 passed (coverage 98.9% / 97.5%; mutants 29 of 30 and 20 of 20),,,,,,
 eco_unpatched,2026-12-25,make eco-bench-unpatched (ECO 1 bench on release 1.1 RTL): bench fails as expected (3 of 12 runs; IRQ_STATUS bit 6 and ID),,,,,,
+so_eco_bench2,2026-12-25,sign-off lock design bench of jota_erb_eco1 on the committed bench patch (20ae926): design and bench pass (59 s of runs),,,,,,
