@@ -72,3 +72,8 @@ so_ir,2026-12-25,sign-off ir on a build of release 1.1 (final DEF as so_r11's): 
 ir_base,2026-12-25,IR trial of VDD on release 1.1's final DEF with so_ir's power and feed points: 4.91 mV (0.41%),,,,,,
 ir_rail_decaps,2026-12-25,IR trial as ir_base with the six decaps on the rail end at y 1523.34 um removed in memory: 4.39 mV (0.37%); that rail end 2.28 mV,,,,,,
 ir_no_decaps,2026-12-25,IR trial as ir_base with all 61027 decaps removed in memory: 2.59 mV (0.22%),,,,,,
+so_eco_bench,2026-12-25,sign-off lock design bench of jota_erb_eco1 (bench of ECO 1 on the patched RTL): design and bench pass (12 of 12 runs; 50 s of runs),,,,,,
+so_base_bench,2026-12-25,sign-off design bench of jota_erb beside ECO 1: design and bench pass (47 s of runs),,,,,,
+so_eco_mut,2026-12-25,sign-off lock design bench coverage mutants of jota_erb_eco1: 4 passed (coverage 98.9% / 97.5%; mutants 29 of 30 and 20 of 20),,,,,,
+eco_unpatched,2026-12-25,make eco-bench-unpatched (ECO 1 bench on release 1.1 RTL): bench fails as expected (3 of 12 runs; IRQ_STATUS bit 6 and ID),,,,,,
+so_eco_bench2,2026-12-25,sign-off lock design bench of jota_erb_eco1 on the committed bench patch (20ae926): design and bench pass (59 s of runs),,,,,,
