@@ -47,10 +47,10 @@ so_eco_bench2      the command of so_eco_bench with ``--out        design and be
 =================  ==============================================  ==============================================
 
 Each sign-off run ended in ``SIGNOFF PARTIAL``, as every run with
-``--only`` does. The lock check was not applicable: ``there is no
-../shared/lock, so nothing was compared``, since the work tree has no
-shared folder beside it. The locked limits files were compared by hand
-(cmp) and are equal to the project's copies.
+``--only`` does. The lock check was not applicable there, since that
+work tree has no locked folder beside it; the locked limits files were
+compared by hand (cmp) and are equal to the project's copies. The whole
+runs of release 1.2 (runs/eco1.rst) run the lock check.
 
 3. Bench on the ECO's RTL
 =========================
