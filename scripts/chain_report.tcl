@@ -2,6 +2,7 @@
 # chain_report.tcl  Scan chain lengths, coverage and lockup latches
 # ----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] spare_use.tcl]
 read_db $::env(DESIGN_DB)
 set block [ord::get_db_block]
 set failures {}
@@ -187,24 +188,33 @@ foreach entry [lsort -integer -index 0 $ports] {
 }
 
 # Every flop on a chain
-# Spare flops (spare_*) are the exception: they must be on none.
+# Unused spare flops (spare_*) are the exception: they must be on none. A
+# spare flop that a metal-only change takes into use is a register like any
+# other, and must be on one.
+set in_use [spares_in_use $block]
 set missing {}
 set spares 0
+set spares_chained {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![is_flop $master]} continue
     set name [$inst getName]
-    if {[string match spare_* $name]} {
+    if {[string match spare_* $name] && ![dict exists $in_use $name]} {
         incr spares
         if {[info exists on_chain($name)]} { fail "spare register $name is on chain $on_chain($name)" }
         continue
     }
-    if {![info exists on_chain($name)]} { lappend missing $name }
+    if {![info exists on_chain($name)]} {
+        lappend missing $name
+    } elseif {[string match spare_* $name]} {
+        lappend spares_chained "$name (chain $on_chain($name))"
+    }
 }
 if {[llength $missing]} {
     fail "[llength $missing] registers on no chain, such as [lrange $missing 0 4]"
 }
 puts "spare registers left out of the chains: $spares (spare_*)"
+puts "spare registers in use, on chains: [llength $spares_chained][expr {[llength $spares_chained] ? " ([join [lsort $spares_chained] {, }])" : ""}]"
 
 # Balance
 if {[llength $lengths]} {

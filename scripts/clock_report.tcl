@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] .. flow corners.tcl]
+source [file join [file dirname [info script]] spare_use.tcl]
 load_design $::env(DESIGN_DB)
 set ::clock_tree_built 1
 read_mode_constraints
@@ -46,11 +47,13 @@ set failures {}
 set lines {}
 set details {}
 array set mean_latency {}
+array set sink_seen {}
 foreach {mode sdc} [backend_modes] {
     foreach corner $::corners {
         set scene ${mode}_$corner
         foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
             set sinks [sink_latencies $clock $scene]
+            foreach sink $sinks { set sink_seen($scene,[lindex $sink 0]) 1 }
             if {![llength $sinks]} {
                 lappend failures "$scene $clock: no sinks"
                 continue
@@ -89,14 +92,32 @@ foreach {mode sdc} [backend_modes] {
 }
 
 # Spare registers take no clock until a metal-only change: they are no
-# sinks of any tree, and the figures above leave them out.
+# sinks of any tree, and the figures above leave them out. Those that such
+# a change takes into use are new sinks, counted above, and must be sinks
+# in every scene.
+set in_use [spares_in_use [ord::get_db_block]]
 set spare_registers 0
+set new_sinks {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} { incr spare_registers }
+    if {![string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+    if {![dict exists $in_use [$inst getName]]} {
+        incr spare_registers
+        continue
+    }
+    set pin [$inst getName]/CLK
+    lappend new_sinks $pin
+    foreach {mode sdc} [backend_modes] {
+        foreach corner $::corners {
+            if {![info exists sink_seen(${mode}_$corner,$pin)]} {
+                lappend failures "${mode}_$corner: spare register [$inst getName] is in use but no sink of any clock"
+            }
+        }
+    }
 }
 
 puts "parasitics: $source"
 puts "spare registers left out (spare_*, clock pins tied low): $spare_registers"
+puts "spare registers in use, new sinks: [llength $new_sinks][expr {[llength $new_sinks] ? " ([join [lsort $new_sinks] {, }])" : ""}]"
 puts [format "%-12s %-11s %6s %7s %7s %7s %7s %9s  %s" scene clock sinks min max mean skew insertion status]
 puts [join $lines \n]
 puts [join $details \n]

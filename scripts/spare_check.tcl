@@ -3,11 +3,17 @@
 # ----------------------------------------------------------------------------
 
 source flow/settings.tcl
+source [file join [file dirname [info script]] spare_use.tcl]
 read_db $::env(DESIGN_DB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set list_file [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : "$build_dir/spares.place.txt"}]
 set failures {}
+
+# A metal-only change takes clusters into use (SPARE_IN_USE=1): their cells
+# are listed, and the reach left for the next change counts only the
+# clusters still unused. The release layout has none in use.
+set in_use_allowed [expr {[info exists ::env(SPARE_IN_USE)] && $::env(SPARE_IN_USE) eq "1"}]
 
 proc fail {text} {
     lappend ::failures $text
@@ -85,9 +91,20 @@ dict for {name inst} $spares {
     if {![dict exists $listed $name]} { fail "spare $name is not in the place list" }
 }
 
+# Spares in use
+set in_use [spares_in_use $block]
+set used_clusters {}
+dict for {name reason} $in_use {
+    dict lappend used_clusters [spare_cluster $name] "[string range $name [string length [spare_cluster $name]_] end] ($reason)"
+}
+
 # Inputs tied to a spare tie cell, outputs open
 dict for {name inst} $spares {
-    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    if {$in_use_allowed && [dict exists $in_use $name]} continue
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        if {[dict exists $in_use $name]} { fail "spare $name: [dict get $in_use $name]" }
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -131,11 +148,13 @@ dict for {name inst} $spares {
 }
 set centres {}
 foreach cluster [lsort [array names low_x]] {
+    if {$in_use_allowed && [dict exists $used_clusters $cluster]} continue
     lappend centres [list [expr {($low_x($cluster) + $high_x($cluster)) / 2}] [expr {($low_y($cluster) + $high_y($cluster)) / 2}]]
 }
 
 # Reach: the largest distance, along x plus y, from a register of each
-# clock domain to the middle of its nearest cluster
+# clock domain to the middle of its nearest unused cluster. A spare flop in
+# use is a register like any other.
 set clock_ports {}
 foreach bterm [$block getBTerms] {
     if {[string match *_clk [$bterm getName]]} { lappend clock_ports [$bterm getName] }
@@ -146,7 +165,8 @@ array set farthest_name {}
 set unclocked {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![regexp {^sg13g2_s?df} [$master getName]] || [string match spare_* [$inst getName]]} continue
+    if {![regexp {^sg13g2_s?df} [$master getName]]} continue
+    if {[string match spare_* [$inst getName]] && !($in_use_allowed && [dict exists $in_use [$inst getName]])} continue
     set root [clock_root [$inst findITerm CLK]]
     if {$root eq ""} { lappend unclocked [$inst getName]; continue }
     set box [$inst getBBox]
@@ -166,16 +186,18 @@ foreach inst [$block getInsts] {
     }
 }
 if {[llength $unclocked]} { fail "[llength $unclocked] registers with no clock port, such as [lrange $unclocked 0 4]" }
-if {![llength $centres]} { fail "no spare cluster" }
+if {![llength $centres]} { fail "no unused spare cluster" }
 set limit [expr {round($spare_reach * $dbu)}]
 set lines {}
+set reach_left 0
 foreach port [lsort $clock_ports] {
     if {![info exists count($port)]} { fail "$port: no registers found"; continue }
     if {![info exists farthest($port)]} continue
+    set reach_left [expr {max($reach_left, $farthest($port))}]
     set status ok
     if {$farthest($port) > $limit} {
         set status "over $spare_reach"
-        fail "$port: register $farthest_name($port) lies [um $farthest($port)] um from its nearest cluster, farther than $spare_reach um"
+        fail "$port: register $farthest_name($port) lies [um $farthest($port)] um from its nearest [expr {$in_use_allowed ? "unused cluster" : "cluster"}], farther than $spare_reach um"
     }
     lappend lines [format "%-11s %6d %9s  %-s  %s" $port $count($port) [um $farthest($port)] $status $farthest_name($port)]
 }
@@ -191,8 +213,14 @@ foreach inst [$block getInsts] {
 puts [format "spare cells: %d in %d clusters, %.0f um2, %.2f%% of %.0f um2 standard-cell area" \
     [dict size $spares] [llength $centres] [expr {$spare_area / $dbu / $dbu}] \
     [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}] [expr {$cell_area / $dbu / $dbu}]]
+puts [format "clusters in use: %d of %d, %d unused" [dict size $used_clusters] [array size low_x] [llength $centres]]
+foreach cluster [lsort [dict keys $used_clusters]] {
+    puts "  $cluster: [join [dict get $used_clusters $cluster] {, }]"
+}
 puts [format "%-11s %6s %9s  %s" domain registers "reach um" status]
 puts [join $lines \n]
+puts [format "reach left for the next change: %s um from a register to its nearest unused cluster (limit %s um)" \
+    [um $reach_left] $spare_reach]
 foreach text $failures { puts "FAIL $text" }
 if {[llength $failures]} {
     puts "spare check: FAIL ([llength $failures])"

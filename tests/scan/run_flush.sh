@@ -51,8 +51,9 @@ if [ "$chains" -eq 0 ]; then
     exit 1
 fi
 
-# Spare flops are on no chain, and the chain report leaves them out
-echo "scan flush: $(grep -cE '^\s*sg13g2_s?df\w*\s+spare_' "$netlist" || true) spare registers (spare_*) in the netlist, shifted by no chain"
+# Unused spare flops are on no chain; those in use are on the chain
+# report's chains like any other register
+echo "scan flush: $(grep -cE '^\s*sg13g2_s?df\w*\s+spare_' "$netlist" || true) spare registers (spare_*) in the netlist, $(sed -n 's/^spare registers in use, on chains: \([0-9]*\).*/\1/p' "$chain_log") of them in use and on chains"
 
 verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
     --x-initial unique --x-assign unique \
