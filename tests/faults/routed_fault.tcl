@@ -40,7 +40,116 @@ proc scan_predecessor {inst} {
     return $driver
 }
 
+# Spare flop taken into use beside a register of the chains, as a
+# metal-only change would: the register's clock leaf, reset and scan enable,
+# its D net as data. The cluster is the first by name whose loss leaves a
+# register beyond the spare reach, so that the reach left is over it.
+proc take_spare_flop {block chain} {
+    source flow/settings.tcl
+    set dbu [$block getDbUnitsPerMicron]
+    array set box_of {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(spare_\d+)_} [$inst getName] -> cluster]} continue
+        set box [$inst getBBox]
+        lappend box_of($cluster) [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set centres {}
+    foreach cluster [lsort [array names box_of]] {
+        set xs [lmap {x y} $box_of($cluster) { set x }]
+        set ys [lmap {x y} $box_of($cluster) { set y }]
+        dict set centres $cluster [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                                        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+    }
+    set registers {}
+    foreach inst [by_name [$block getInsts]] {
+        if {![is_scan_flop $inst] || [string match spare_* [$inst getName]]} continue
+        set box [$inst getBBox]
+        lappend registers [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set chosen ""
+    dict for {cluster centre} $centres {
+        set others [dict values [dict remove $centres $cluster]]
+        foreach register $registers {
+            lassign $register inst x y
+            set nearest [tcl::mathfunc::min {*}[lmap other $others {
+                expr {abs([lindex $other 0] - $x) + abs([lindex $other 1] - $y)}
+            }]]
+            if {$nearest > $spare_reach * $dbu} { set chosen $cluster; break }
+        }
+        if {$chosen ne ""} break
+    }
+    if {$chosen eq ""} { return "" }
+
+    # Nearest register whose scan input comes from another register
+    lassign [dict get $centres $chosen] cx cy
+    set best ""
+    foreach register $registers {
+        lassign $register inst x y
+        if {[scan_predecessor $inst] eq "NULL"} continue
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $inst $distance] }
+    }
+    set neighbour [lindex $best 0]
+    set spare [$block findInst ${chosen}_flop_0]
+
+    # Off the ties, onto the neighbour's nets
+    foreach pin {CLK D RESET_B SCE SCD} {
+        set iterm [$spare findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch 0
+            $iterm disconnect
+        }
+    }
+    foreach pin {CLK D RESET_B SCE} {
+        set net [[$neighbour findITerm $pin] getNet]
+        if {$net ne "NULL"} { [$spare findITerm $pin] connect $net }
+    }
+    set q [odb::dbNet_create $block ${chosen}_flop_0_q]
+    [$spare findITerm Q] connect $q
+
+    # Into the neighbour's chain, or its scan input back on its tie
+    if {$chain} {
+        set scd [$neighbour findITerm SCD]
+        set previous [$scd getNet]
+        $scd disconnect
+        $scd connect $q
+        [$spare findITerm SCD] connect $previous
+    } else {
+        [$spare findITerm SCD] connect [$block findNet ${chosen}_lo_0]
+    }
+    return "[$spare getName] on the nets of [$neighbour getName][expr {$chain ? " and before it on its chain" : ", on no chain"}]"
+}
+
 switch $kind {
+    spare_flop_in_use {
+        set what [take_spare_flop $block 1]
+        if {$what eq ""} {
+            puts "FAULT no cluster whose loss leaves a register beyond the reach"
+            exit 1
+        }
+    }
+    spare_flop_unchained {
+        set what [take_spare_flop $block 0]
+        if {$what eq ""} {
+            puts "FAULT no cluster whose loss leaves a register beyond the reach"
+            exit 1
+        }
+    }
+    spare_flop_unclocked {
+        # A spare flop whose data input is taken from a register's D net
+        # while its clock stays tied: in use, but no sink
+        set spare [lindex [by_name [lmap inst [$block getInsts] {
+            expr {[string match spare_*_flop_0 [$inst getName]] ? $inst : [continue]}
+        }]] 0]
+        set register [lindex [by_name [lmap inst [$block getInsts] {
+            expr {[is_scan_flop $inst] && ![string match spare_* [$inst getName]] ? $inst : [continue]}
+        }]] 0]
+        set d [$spare findITerm D]
+        [$d getNet] setDoNotTouch 0
+        $d disconnect
+        $d connect [[$register findITerm D] getNet]
+        set what "[$spare getName]/D on the D net of [$register getName], its clock still tied"
+    }
     fab_clk_tree_weakened {
         # Every buffer of the fab_clk tree down to the clock gates and
         # registers becomes the weakest buffer.
