@@ -15,7 +15,7 @@ COMMON  := flow/settings.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
         model bench release ci ci-verify ci-layout ci-place-checks spare-check-placed port-buffers equiv picture-routed \
-        signoff xcheck reset-random outage-seeds release-wait-check mutant5-equiv abstract-trial abstract-trial-fault \
+        signoff signoff-level xcheck xcheck-rtl xcheck-netlist ci-verify-eco reset-random outage-seeds release-wait-check mutant5-equiv abstract-trial abstract-trial-fault \
         abstract-trial-fault-gate clean FORCE
 
 all: backend
@@ -186,41 +186,72 @@ abstract-trial-fault-gate:
 	    build/abstract_trial/$(ABSTRACT_TRIAL_NAME)_single_gate.lef $(ABSTRACT_TRIAL_NAME)_single_gate
 
 # Four-state run after reset, on the RTL and on the final netlist
-xcheck: final
+xcheck: final xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
 	tools/xcheck.sh rtl
+
+xcheck-netlist: final
 	tools/xcheck.sh $(BUILD)/final/$(DESIGN).v
 
-# Whole sign-off: every stage to GDS, the own checks with their self tests,
-# and the sign-off command, which writes its figures to runs/signoff.csv.
+# Whole sign-off of every level: release 1.1 to GDS with its own checks
+# and self tests, then ECO 1 on its final database with its own, each level
+# followed by its sign-off run, which writes the level's figures to
+# runs/signoff.csv. A failing build stops the target; a failing check or
+# sign-off run fails it once every level has run.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CORES ?= 12
 
 signoff:
-	$(MAKE) backend
-	$(MAKE) backend-checks
-	$(MAKE) xcheck
-	$(MAKE) selftest-routed
-	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/signoff-full \
-	    2>&1 | tee build/signoff-full.log
-	scripts/signoff_excerpt.py build/signoff-full build/signoff-full.log signoff-full \
-	    "$$(git rev-parse --short HEAD)" > build/signoff-excerpt.rst
+	@start=$$(date +%s); status=0; \
+	$(MAKE) backend; \
+	$(MAKE) backend-checks || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) selftest-routed || status=1; \
+	$(MAKE) signoff-level SIGNOFF_CONFIG=$(DESIGN) SIGNOFF_RUN=signoff-full || status=1; \
+	$(MAKE) eco-src eco-synth eco-layout eco-final eco-views; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) selftest-eco || status=1; \
+	$(MAKE) signoff-level SIGNOFF_CONFIG=$(ECO_NAME) SIGNOFF_RUN=signoff-eco1 || status=1; \
+	echo "signoff: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo 'every check and run passed' || echo FAIL)"; \
+	exit $$status
 
-# Release bars on the same build, after make signoff: the sign-off command
-# compares the figures with the record that make signoff wrote.
+# One level's sign-off run and its excerpt, which is written for a failed
+# run too
+signoff-level:
+	@test -n "$(SIGNOFF_CONFIG)" -a -n "$(SIGNOFF_RUN)"
+	@status=0; \
+	$(SIGNOFF) run signoff/$(SIGNOFF_CONFIG).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out build/$(SIGNOFF_RUN) \
+	    2>&1 | tee build/$(SIGNOFF_RUN).log || status=1; \
+	scripts/signoff_excerpt.py build/$(SIGNOFF_RUN) build/$(SIGNOFF_RUN).log $(SIGNOFF_RUN) \
+	    "$$(git rev-parse --short HEAD)" > build/$(SIGNOFF_RUN).excerpt.rst || status=1; \
+	exit $$status
+
+# Release bars of every level on the build of make signoff: the sign-off
+# command compares the figures with the record that make signoff wrote.
 release:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --release -j $(SIGNOFF_CORES) --out build/signoff-release \
-	    2>&1 | tee build/signoff-release.log
+	@status=0; \
+	for level in $(DESIGN):signoff-release $(ECO_NAME):signoff-release-eco1; do \
+	    $(SIGNOFF) run signoff/$${level%%:*}.toml --release -j $(SIGNOFF_CORES) --out build/$${level#*:} \
+	        2>&1 | tee build/$${level#*:}.log || status=1; \
+	done; \
+	exit $$status
 
 # Continuous integration: sources, bench, coverage and mutants through
-# sign-off, side by side with the flow through placement and its checks.
-# The two halves share no file, so they run as two jobs.
+# sign-off for release 1.1 and for ECO 1's patched copy, side by side with
+# the flow through placement and its checks. The three share no file, so
+# they run as three jobs. The ECO's layout needs the routed release and is
+# left to make signoff.
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j2 ci-verify ci-layout; \
+	$(MAKE) --no-print-directory -j3 ci-verify ci-verify-eco ci-layout; \
 	echo "ci: $$(( $$(date +%s) - start )) s"
 
 ci-verify:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+
+ci-verify-eco: eco-src
+	$(SIGNOFF) run signoff/$(ECO_NAME).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci-eco1
 
 ci-layout:
 	$(MAKE) place
@@ -232,7 +263,7 @@ ci-layout:
 	$(MAKE) early
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 
 FORCE:
 include flow/backend.mk
