@@ -242,16 +242,19 @@ release:
 # the flow through placement and its checks. The three share no file, so
 # they run as three jobs. The ECO's layout needs the routed release and is
 # left to make signoff.
+# Cores of each sign-off run
+CI_CORES ?= 4
+
 ci:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j3 ci-verify ci-verify-eco ci-layout; \
 	echo "ci: $$(( $$(date +%s) - start )) s"
 
 ci-verify:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff-ci
 
 ci-verify-eco: eco-src
-	$(SIGNOFF) run signoff/$(ECO_NAME).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci-eco1
+	$(SIGNOFF) run signoff/$(ECO_NAME).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff-ci-eco1
 
 ci-layout:
 	$(MAKE) place
