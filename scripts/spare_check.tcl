@@ -213,7 +213,8 @@ foreach inst [$block getInsts] {
 puts [format "spare cells: %d in %d clusters, %.0f um2, %.2f%% of %.0f um2 standard-cell area" \
     [dict size $spares] [array size low_x] [expr {$spare_area / $dbu / $dbu}] \
     [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}] [expr {$cell_area / $dbu / $dbu}]]
-puts [format "clusters in use: %d of %d, %d unused" [dict size $used_clusters] [array size low_x] [llength $centres]]
+puts [format "clusters in use: %d of %d, %d unused" [dict size $used_clusters] [array size low_x] \
+    [expr {[array size low_x] - [dict size $used_clusters]}]]
 foreach cluster [lsort [dict keys $used_clusters]] {
     puts "  $cluster: [join [dict get $used_clusters $cluster] {, }]"
 }
