@@ -195,12 +195,13 @@ xcheck-netlist: final
 	tools/xcheck.sh $(BUILD)/final/$(DESIGN).v
 
 # Whole sign-off of every level: release 1.1 to GDS with its own checks
-# and self tests, then ECO 1 on its final database with its own, each level
-# followed by its sign-off run, which writes the level's figures to
-# runs/signoff.csv. A failing build stops the target; a failing check or
-# sign-off run fails it once every level has run.
+# and self tests, then ECO 1 on its final database with its own, then the
+# two levels' sign-off runs side by side on SIGNOFF_LEVEL_CORES cores each,
+# which write their figures to runs/signoff.csv. A failing build stops the
+# target; a failing check or sign-off run fails it once every level has run.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CORES ?= 12
+SIGNOFF_LEVEL_CORES ?= 7
 
 signoff:
 	@start=$$(date +%s); status=0; \
@@ -208,13 +209,19 @@ signoff:
 	$(MAKE) backend-checks || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) selftest-routed || status=1; \
-	$(MAKE) signoff-level SIGNOFF_CONFIG=$(DESIGN) SIGNOFF_RUN=signoff-full || status=1; \
 	$(MAKE) eco-src eco-synth eco-layout eco-final eco-views; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) selftest-eco || status=1; \
-	$(MAKE) signoff-level SIGNOFF_CONFIG=$(ECO_NAME) SIGNOFF_RUN=signoff-eco1 || status=1; \
+	$(MAKE) -j2 signoff-levels SIGNOFF_CORES=$(SIGNOFF_LEVEL_CORES) || status=1; \
 	echo "signoff: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo 'every check and run passed' || echo FAIL)"; \
 	exit $$status
+
+.PHONY: signoff-levels signoff-release signoff-release-eco1
+signoff-levels: signoff-full signoff-eco1
+signoff-full:
+	$(MAKE) signoff-level SIGNOFF_CONFIG=$(DESIGN) SIGNOFF_RUN=signoff-full
+signoff-eco1: eco-src
+	$(MAKE) signoff-level SIGNOFF_CONFIG=$(ECO_NAME) SIGNOFF_RUN=signoff-eco1
 
 # One level's sign-off run and its excerpt, which is written for a failed
 # run too
@@ -227,15 +234,19 @@ signoff-level:
 	    "$$(git rev-parse --short HEAD)" > build/$(SIGNOFF_RUN).excerpt.rst || status=1; \
 	exit $$status
 
-# Release bars of every level on the build of make signoff: the sign-off
-# command compares the figures with the record that make signoff wrote.
+# Release bars of every level on the build of make signoff, side by side:
+# the sign-off command compares the figures with the record that make
+# signoff wrote.
 release:
-	@status=0; \
-	for level in $(DESIGN):signoff-release $(ECO_NAME):signoff-release-eco1; do \
-	    $(SIGNOFF) run signoff/$${level%%:*}.toml --release -j $(SIGNOFF_CORES) --out build/$${level#*:} \
-	        2>&1 | tee build/$${level#*:}.log || status=1; \
-	done; \
-	exit $$status
+	$(MAKE) -j2 signoff-release signoff-release-eco1
+
+signoff-release:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --release -j $(SIGNOFF_LEVEL_CORES) --out build/signoff-release \
+	    2>&1 | tee build/signoff-release.log
+
+signoff-release-eco1: eco-src
+	$(SIGNOFF) run signoff/$(ECO_NAME).toml --release -j $(SIGNOFF_LEVEL_CORES) --out build/signoff-release-eco1 \
+	    2>&1 | tee build/signoff-release-eco1.log
 
 # Continuous integration: sources, bench, coverage and mutants through
 # sign-off for release 1.1 and for ECO 1's patched copy, side by side with

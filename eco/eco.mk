@@ -88,9 +88,10 @@ eco-derive: $(ECO_NETLIST) eco-final
 # ----------------------------------------------------------------------------
 # The release's rules serve the ECO in a make of its own with BUILD on the
 # ECO's folder. That make never remakes the ECO's database (-o), and the
-# spare check counts the clusters in use (SPARE_IN_USE).
+# spare check takes the clusters that the ECO stage used (SPARE_IN_USE).
 
-ECO_LEVEL := --no-print-directory BUILD=$(ECO_BUILD) SPARE_IN_USE=1 -o $(ECO_BUILD)/9_fill.odb
+ECO_LEVEL = --no-print-directory BUILD=$(ECO_BUILD) SPARE_IN_USE="$(shell cat $(ECO_STAGE)/clusters.txt 2>/dev/null)" \
+    -o $(ECO_BUILD)/9_fill.odb
 
 eco-final: eco-layout
 	$(MAKE) $(ECO_LEVEL) final

@@ -135,12 +135,24 @@ proc nearest_cluster {anchors taken} {
 
 set max_fanout 8
 
-# The leaf net of a clock tree nearest to a point with room for more sinks
+# The leaf net of a clock tree nearest to a point with room for more sinks.
+# Some nets named as leaves drive buffers or clock gates of a lower level,
+# which arrive up to 0.6 ns early: only a net that clocks registers alone
+# is a leaf.
+proc register_leaf {net} {
+    foreach iterm [net_loads $net] {
+        if {[[$iterm getMTerm] getName] ne "CLK" || ![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc leaf_net {clock point sinks} {
     set best ""
     set best_distance 1e30
     foreach net [$::block getNets] {
-        if {![string match clknet_leaf_*_$clock [$net getName]]} continue
+        if {![string match clknet_leaf_*_$clock [$net getName]] || ![register_leaf $net]} continue
         if {[llength [net_loads $net]] + $sinks > $::max_fanout} continue
         set d [distance [net_center $net] $point]
         if {$d < $best_distance} {
@@ -336,7 +348,41 @@ set event_driver [[net_driver [find_net $net_of(event_resync)]] getName]
 set read_anchor [lreplace $read_anchor 1 1 $event_driver]
 set cluster_a [nearest_cluster $status_anchor {}]
 set cluster_b [nearest_cluster $read_anchor [list $cluster_a]]
-set cluster_c [nearest_cluster [list $event_driver] [list $cluster_a $cluster_b]]
+# C holds a lone core_clk register, whose clock wire runs to a leaf with
+# room: C is the cluster with the least sum of the distances to the driver
+# and to such a leaf (the nearest cluster to the driver lies 349 um from one).
+proc register_leaves {clock sinks} {
+    set leaves {}
+    foreach net [$::block getNets] {
+        if {![string match clknet_leaf_*_$clock [$net getName]] || ![register_leaf $net]} continue
+        if {[llength [net_loads $net]] + $sinks > $::max_fanout} continue
+        lappend leaves [net_center $net]
+    }
+    return $leaves
+}
+
+proc cluster_near_leaf {driver clock taken} {
+    set leaves [register_leaves $clock 1]
+    set point [inst_center [find_inst $driver]]
+    set best ""
+    set best_cost 1e30
+    foreach cluster $::clusters {
+        if {$cluster in $taken || ![cluster_unused $cluster]} continue
+        set origin [cluster_origin $cluster]
+        set leaf_distance 1e30
+        foreach leaf $leaves { set leaf_distance [expr {min($leaf_distance, [distance $origin $leaf])}] }
+        set cost [expr {[distance $origin $point] + $leaf_distance}]
+        if {$cost < $best_cost} {
+            set best $cluster
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} { error "eco1: no unused spare cluster" }
+    puts [format "eco1: cluster %s, %.1f um to %s and a %s leaf with room together" $best $best_cost $driver $clock]
+    return $best
+}
+
+set cluster_c [cluster_near_leaf $event_driver core_clk [list $cluster_a $cluster_b]]
 set irq_driver [[net_driver [find_net $net_of(irq_next_old)]] getName]
 set cluster_d [nearest_cluster [list $irq_driver] [list $cluster_a $cluster_b $cluster_c]]
 
@@ -504,6 +550,11 @@ connect {u_regs.ahb_hrdata[6]$_DFFE_PP0P_} D eco1_hrdata_6_next
 # ----------------------------------------------------------------------------
 # Touched nets lose their wires
 # ----------------------------------------------------------------------------
+
+# Clusters in use, for the spare check
+set channel [open $out_dir/clusters.txt w]
+puts $channel [lsort [list $a $b $c $d]]
+close $channel
 
 # Spare registers and the RTL registers that they now are
 set channel [open $out_dir/registers.txt w]

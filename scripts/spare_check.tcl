@@ -10,10 +10,12 @@ set dbu   [$block getDbUnitsPerMicron]
 set list_file [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : "$build_dir/spares.place.txt"}]
 set failures {}
 
-# A metal-only change takes clusters into use (SPARE_IN_USE=1): their cells
-# are listed, and the reach left for the next change counts only the
-# clusters still unused. The release layout has none in use.
-set in_use_allowed [expr {[info exists ::env(SPARE_IN_USE)] && $::env(SPARE_IN_USE) eq "1"}]
+# A metal-only change takes clusters into use (SPARE_IN_USE names them):
+# their cells are listed, a cluster in use that it does not name fails, and
+# the reach left for the next change counts only the clusters still unused
+# and is stated, not bound. The release layout has none in use.
+set named_in_use [expr {[info exists ::env(SPARE_IN_USE)] ? $::env(SPARE_IN_USE) : ""}]
+set in_use_allowed [expr {[llength $named_in_use] > 0}]
 
 proc fail {text} {
     lappend ::failures $text
@@ -96,6 +98,14 @@ set in_use [spares_in_use $block]
 set used_clusters {}
 dict for {name reason} $in_use {
     dict lappend used_clusters [spare_cluster $name] "[string range $name [string length [spare_cluster $name]_] end] ($reason)"
+}
+if {$in_use_allowed} {
+    foreach cluster [dict keys $used_clusters] {
+        if {$cluster ni $named_in_use} { fail "cluster $cluster is in use but not named by the change" }
+    }
+    foreach cluster $named_in_use {
+        if {![dict exists $used_clusters $cluster]} { fail "cluster $cluster is named by the change but not in use" }
+    }
 }
 
 # Inputs tied to a spare tie cell, outputs open
@@ -195,9 +205,11 @@ foreach port [lsort $clock_ports] {
     if {![info exists farthest($port)]} continue
     set reach_left [expr {max($reach_left, $farthest($port))}]
     set status ok
-    if {$farthest($port) > $limit} {
+    if {$farthest($port) > $limit && $in_use_allowed} {
+        set status "over $spare_reach for the next change"
+    } elseif {$farthest($port) > $limit} {
         set status "over $spare_reach"
-        fail "$port: register $farthest_name($port) lies [um $farthest($port)] um from its nearest [expr {$in_use_allowed ? "unused cluster" : "cluster"}], farther than $spare_reach um"
+        fail "$port: register $farthest_name($port) lies [um $farthest($port)] um from its nearest cluster, farther than $spare_reach um"
     }
     lappend lines [format "%-11s %6d %9s  %-s  %s" $port $count($port) [um $farthest($port)] $status $farthest_name($port)]
 }

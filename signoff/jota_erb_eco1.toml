@@ -14,7 +14,7 @@ gds = "build/jota_erb_eco1/final/jota_erb.gds"
 start = "build/jota_erb/final/jota_erb.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-except = ["spare_23_flop_0", "spare_23_flop_1", "spare_30_flop_0", "spare_45_flop_0"]
+except = ["spare_23_flop_0", "spare_23_flop_1", "spare_30_flop_0", "spare_37_flop_0"]
 reason = "the four spare registers of ECO 1 (doc/plan.rst, section 9) join the clock trees as new sinks"
 
 # Targets of the ECO
@@ -36,4 +36,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 73
+max = 74

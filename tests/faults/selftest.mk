@@ -78,7 +78,7 @@ pattern.pin_unlabelled       := gds labels: FAIL pin irq_renamed has no label
 pattern.driver_unmatched     := view_sdc: FAIL no set_driving_cell line on the clock ports
 pattern.setup_arc_shifted    := FAIL (pins|drivers) func_typ: view optimistic by 30\.[0-9] ps at eth_rx_tdata\[0\] setup
 pattern.spare_flop_in_use    := spare spare_[0-9]+_flop_0/CLK is not tied by a spare tie cell
-pattern.eco_reach            := lies [0-9.]+ um from its nearest unused cluster, farther than
+pattern.eco_unnamed          := is in use but not named by the change
 pattern.spare_flop_unchained := registers on no chain, such as spare_[0-9]+_flop_0
 pattern.spare_flop_unclocked := spare register spare_[0-9]+_flop_0 is in use but no sink of any clock
 pattern.metal1_shape_added   := ^mask count: 1 of [0-9]+ layers changed \(Metal1\.drawing\)$$
@@ -300,14 +300,14 @@ selftest-gds_labels-pin_unlabelled:
 # Checks on a metal-only change
 # ----------------------------------------------------------------------------
 # A spare flop taken into use on the release's final layout, as ECO 1 takes
-# them: the spare check of the ECO counts its cluster in use and must find
-# the reach left over the limit, and the release's spare check must refuse
-# it. The same flop on no chain, and one in use with its clock still tied,
-# must fail the chain and clock reports.
+# them: the spare check of an ECO that names another cluster (spare_99, which
+# does not exist) must find its cluster in use and unnamed, and the
+# release's spare check must refuse it. The same flop on no chain, and one
+# in use with its clock still tied, must fail the chain and clock reports.
 
 $(ECO_SPARE_CASES:%=selftest-spares_eco-%): selftest-spares_eco-%: $(FAULT_ROUTED)/%.build
-	@$(EXPECT_FAIL) spare_check_eco $* $(FAULT_ROUTED)/$*/check_eco.log '$(pattern.eco_reach)' \
-	    env SPARE_IN_USE=1 DESIGN_DB=$(FAULT_ROUTED)/$*/$(DESIGN).odb $(LAYOUT_RUN) scripts/spare_check.tcl
+	@$(EXPECT_FAIL) spare_check_eco $* $(FAULT_ROUTED)/$*/check_eco.log '$(pattern.eco_unnamed)' \
+	    env SPARE_IN_USE=spare_99 DESIGN_DB=$(FAULT_ROUTED)/$*/$(DESIGN).odb $(LAYOUT_RUN) scripts/spare_check.tcl
 
 $(ECO_SPARE_CASES:%=selftest-spares-%): selftest-spares-%: $(FAULT_ROUTED)/%.build
 	@$(EXPECT_FAIL) spare_check $* $(FAULT_ROUTED)/$*/check.log '$(pattern.$*)' \
