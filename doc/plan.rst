@@ -941,9 +941,11 @@ paths from the port meet hold without new cells.
 eco/eco1.tcl takes four clusters: A, the unused cluster nearest to
 ``u_regs.irq_status[5]`` and ``irq_enable[5]``; B, the one nearest to
 ``u_regs.ahb_hrdata[6]`` and the driver of event_resync; C, the one
-nearest to that driver; D, the one nearest to the driver of irq's old
-next state. In release 1.1 they are spare_23, spare_30, spare_45 and
-spare_24. The table gives each function, the cells that carry it and
+with the least sum of its distances to that driver and to a core_clk
+leaf with room; D, the one nearest to the driver of irq's old next
+state. In release 1.1 they are spare_23, spare_30, spare_37 and
+spare_24. The cluster nearest to the event's driver, spare_45, lies
+349 µm from any core_clk leaf with room; spare_37 lies 126 µm from one. The table gives each function, the cells that carry it and
 its new nets (prefix eco1\_ left out).
 
 =======================  ======================  =====================================
@@ -979,7 +981,10 @@ HWDATA[6], so they are port registers, which must be clocked within
 0.5 ns of the mean arrival of the port registers: they share the leaf of
 ``u_regs.irq_enable[5]``. The nearest leaf with room, which the first
 layout took, arrived 0.506 ns early. The core_clk registers take the
-nearest leaf with room. Resets come from the tree of the
+nearest leaf with room; only a net that clocks registers alone counts
+as a leaf, since some nets named as leaves drive buffers and clock gates
+of a lower level and arrive up to 0.6 ns early. Resets come from the tree
+of the
 synchronized reset that the RTL gives them (the one of
 ``u_regs.irq_status[5]``, ``irq_pending[5]`` or ``u_retx.irq_event[0]``),
 and their scan enable from a scan-enable net of the domain. Each is
@@ -1018,8 +1023,8 @@ Old next states of the four changed registers              4
 Clock leaves, reset and scan-enable nets                   9
 Chain nets that lose the next register's scan input        3
 Tie nets of the four clusters that lose loads              13
-Nets over the used spares' pins                            12
-Total                                                      73
+Nets over the used spares' pins                            13
+Total                                                      74
 =========================================================  =====
 
 The figure is the ECO configuration's goal on nets_rerouted.

@@ -35,6 +35,17 @@ for match in entry.finditer(components.group(1)):
 if not clusters:
     sys.exit(f"spare table: FAIL no spare_* component in {def_path}")
 
+# Cells in use: a spare pin on a net that is not one of the spares' own
+nets_section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+if not nets_section:
+    sys.exit(f"spare table: FAIL {def_path} has no NETS section")
+in_use = defaultdict(set)
+for net in re.finditer(r"^\s*-\s+(\S+)(.*?);", nets_section.group(1), re.S | re.M):
+    if net.group(1).startswith("spare_"):
+        continue
+    for cell in re.findall(r"\(\s*(spare_\d+_\S+)\s+\S+\s*\)", net.group(2)):
+        in_use[int(cell.split("_")[1])].add(cell.split("_", 2)[2])
+
 unfixed = [cell[0] for cells in clusters.values() for cell in cells if cell[2] != "FIXED"]
 if unfixed:
     sys.exit(f"spare table: FAIL {len(unfixed)} spare cells not FIXED, such as {unfixed[:3]}")
@@ -54,7 +65,8 @@ lines = [
     ".. Do not edit; run the target again on a new layout.",
     "",
     f"The layout holds {len(clusters)} spare clusters of "
-    f"{sum(len(cells) for cells in clusters.values())} cells, every one FIXED.",
+    f"{sum(len(cells) for cells in clusters.values())} cells, every one FIXED"
+    + (f"; {len(in_use)} clusters have {sum(len(cells) for cells in in_use.values())} cells in use." if in_use else "."),
     "A cluster holds the cells of this table unless its row below says otherwise.",
     "",
     "=====================  ======",
@@ -87,6 +99,8 @@ for number in sorted(clusters):
         note = "as above"
     else:
         note = ", ".join(f"{count} {short(master)}" for master, count in sorted(counts.items()))
+    if number in in_use:
+        note += "; in use: " + ", ".join(sorted(in_use[number]))
     lines.append(f"spare_{number:02d}  {low_x:>10.2f}  {low_y:>10.2f}  {high_x:>10.2f}  {high_y:>10.2f}  {note}")
 lines.append(rule)
 open(out, "w", encoding="utf-8").write("\n".join(lines) + "\n")

@@ -290,14 +290,14 @@ gives every field, its access and its reset value.
 ==============  ===============  ====  ================================================
 Address         Name             Acc.  Content
 ==============  ===============  ====  ================================================
-0x000           ID               RO    0x4A450001
+0x000           ID               RO    0x4A450002 (version 2; 0x4A450001 in 1.0, 1.1)
 0x004           CONTROL          RW    TX_ENABLE, RX_ENABLE
 0x008           STATUS           RO    INIT_DONE
 0x00C           ETHERTYPE        RW    EtherType of every frame
 0x010, 0x014    SRC_MAC_LO, _HI  RW    this port's MAC address
 0x018           ACK_CONFIG       RW    ACK threshold and holdoff
 0x01C           TIMER_CONFIG     RW    tick prescaler, timeout, try limit, SYNC retry
-0x020           IRQ_STATUS       W1C   interrupt causes
+0x020           IRQ_STATUS       W1C   interrupt causes, bit 6 RESYNC from version 2
 0x024           IRQ_ENABLE       RW    interrupt mask
 0x028, 0x02C    STAGE_LO, _HI    RW    staging register for flow entries
 0x030-0x04C     TX_FLOW_ENABLE   RW    one enable bit per transmit flow
@@ -805,9 +805,9 @@ Timer expiry                     frame replayed                                 
 Try count reaches TRY_LIMIT      descriptor retired, SKIP entry                    GIVE_UPS, bit 0
 TX_FLOW_ENABLE bit cleared       the flow's descriptors retired, no SKIP           GIVE_UPS, bit 0
 SYNC commit, flow still tracked  the commit waits for the give-ups                 none
-RESYNC, flow synchronized        every descriptor of the flow given up within a    GIVE_UPS, bit 0
-                                 scan round, SKIP entry removed, flow
-                                 unsynchronized
+RESYNC, flow synchronized        every descriptor of the flow given up within a    GIVE_UPS, bit 0;
+                                 scan round, SKIP entry removed, flow              bit 6 (version 2),
+                                 unsynchronized                                    also with none given up
 RESYNC during a SYNC entry       ignored                                           none
 RESYNC, flow unsynchronized      SKIP entry removed if one is open                 none
 Quiet time after reset           no SYNC or SKIP sent, ACK, NAK, REPLY and RESYNC  RX_ACKS or RX_NAKS
