@@ -10,7 +10,7 @@ ECO_FINAL   := $(ECO_BUILD)/final
 ECO_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).synth.v
 ECO_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
 
-.PHONY: eco-src eco-synth eco-layout eco-derive eco-final eco-views eco-checks eco-changes eco-bench-unpatched
+.PHONY: eco-src eco-synth eco-layout eco-derive eco-final eco-views eco-checks eco-changes eco-picture eco-bench-unpatched
 
 # The ECO's own make, with BUILD on the ECO's folder (below), takes the
 # release's rules alone.
@@ -114,6 +114,13 @@ eco-changes: eco-views
 	    $(PLATFORM_DIR)/sg13g2.lyp $(ECO_BUILD)/mask_count.rst 2>&1 | tee $(ECO_BUILD)/logs/mask_count.log
 	python3 scripts/nets_rerouted.py $(FINAL)/$(DESIGN).def $(ECO_FINAL)/$(DESIGN).def \
 	    $(ECO_BUILD)/nets_rerouted.rst $(ECO_BUILD)/nets_rerouted.txt 2>&1 | tee $(ECO_BUILD)/logs/nets_rerouted.log
+
+# Added wiring by layer, removed wiring in grey and the spare cells in use,
+# over the touched nets' area, for the run record
+eco-picture: eco-views
+	@mkdir -p doc/figures
+	$(PYTHON_EXE) scripts/eco_picture.py $(FINAL)/$(DESIGN).gds $(ECO_FINAL)/$(DESIGN).gds \
+	    $(ECO_FINAL)/$(DESIGN).def $(ECO_STAGE)/touched_nets.txt doc/figures/eco1_changes.png
 
 # ----------------------------------------------------------------------------
 # The ECO's bench on the release's RTL
