@@ -340,9 +340,13 @@ No dynamic droop analysis was run.
 5.1 Files
 ---------
 
-``make views`` builds the views of the final layout into
-build/jota_erb/final/, and ``make signoff`` reaches it through
-``make backend``. The table gives each file.
+``make views`` builds the views of release 1.1's final layout into
+build/jota_erb/final/. ``make eco-views`` builds those of release 1.2,
+the layout of ECO 1, into build/jota_erb_eco1/final/ with the same rules
+and names, and ``make signoff`` builds both. Release 1.2 changes no pin,
+no port and no abstract shape, and its LEF is release 1.1's byte for byte
+(run so_r12). The table gives
+each file.
 
 ==============================  ================================================================
 File                            Content
@@ -520,15 +524,16 @@ alone tells a transfer) and carries no antenna data.
 --------------------
 
 The block specification asks for two figures at hand-off. They come from
-the release run so_r11 (commit acbd4e0).
+release 1.2's run so_r12_eco1 (commit 13b7e50) on the layout of ECO 1.
 
 ======================  ==========================================  ===================================
 Figure                  Value                                       Run
 ======================  ==========================================  ===================================
-Hold buffers            954 cells, 13,472 µm², 1.20% of             so_r11, scripts/hold_buffers.tcl
-                        standard-cell area (limit 8%), spare cells
-                        left out
-Hold, typical corner    +0.145 ns in func and in shift              so_r11, signoff slack
+Hold buffers            954 cells, 13,472 µm², 1.20% of             so_r12, scripts/hold_buffers.tcl on
+                        standard-cell area (limit 8%), unused       the ECO's layout
+                        spare cells left out, the 23 in use
+                        counted
+Hold, typical corner    HOLD_TYP                                    so_r12_eco1, signoff slack
 ======================  ==========================================  ===================================
 
 The kit ships the SRAMs' fast view at -55 C only, so the fast corner
@@ -554,14 +559,14 @@ and ``make abstract-trial-fault-gate`` on the abstract with one gate area
 for all layers (section 5.3), which it must fail on antennas. The run
 record of the abstract trial gives every run.
 
-====================  ==================================  =======  =======  ==========
-Run                   Abstract                            Markers  Antenna  Result
-====================  ==================================  =======  =======  ==========
-trial_release         release 1.0 (so_clean3)             190      18       fail
-trial_fixed           so_clean3, notch keep-out corrected 0        18       fail
-trial_layer_gate_r10  so_clean3, per-layer gate area      0        0        pass
-trial_r11             release 1.1 (so_r11)                0        0        pass
-====================  ==================================  =======  =======  ==========
+====================  ====================================  =======  =======  ==========
+Run                   Abstract                              Markers  Antenna  Result
+====================  ====================================  =======  =======  ==========
+trial_release         release 1.0 (so_clean3)               190      18       fail
+trial_fixed           so_clean3, notch keep-out corrected   0        18       fail
+trial_layer_gate_r10  so_clean3, per-layer gate area        0        0        pass
+trial_r11             release 1.1 (so_r11)                  0        0        pass
+====================  ====================================  =======  =======  ==========
 
 Release 1.0's abstract left a strip of obstruction 0.09 µm wide between
 each notch pin and the notch, and the router shorted all 190 notch pins
@@ -710,7 +715,18 @@ and are no sink of any clock tree. Their instances and nets are named
 except them from a comparison with this layout (the sign-off command's
 ``[frozen]`` table, ``except = ["spare*"]``).
 
+ECO 1 (release 1.2) takes 23 cells of four clusters into use: spare_23,
+spare_30, spare_37 and spare_24 (doc/plan.rst, section 9). Their four
+flops are now sinks of the core_clk and fab_clk trees and sit on scan
+chains 5, 6 and 11. The other 62 clusters are as release 1.1 left them.
+The reach left for the next change, from a register to its nearest
+unused cluster, is 398.49 µm on core_clk and 397.35 µm on fab_clk around
+the register file, and under 250 µm on the other clocks (run so_r12;
+runs/eco1.rst, section 6). A change there needs the cluster's
+sg13g2_buf_4 on both of its wires.
+
 doc/generated/spares.rst lists every cluster with its place and
-contents, from the run named in its first line (``make spares-table``).
+contents, and the cells in use, from the run named in its first line
+(``make spares-table``).
 
 .. include:: generated/spares.rst
