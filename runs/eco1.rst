@@ -84,12 +84,86 @@ lines that decided the next layout and the fix it got.
 3. Clean-checkout run
 =====================
 
-RUN_SECTION
+``make signoff`` ran from a clean checkout of commit 13b7e50 with build/
+linked to an empty folder, at 8 threads a layout stage, in 3,410 s. It
+rebuilt release 1.1 to GDS (global route overflow 0, 0 router markers,
+0 antenna violations; every figure that so_r11 recorded came out the
+same, so runs/signoff.csv's rows of jota_erb are unchanged), passed
+its own checks and its 11 routed self tests, built the patched copy, its
+synthesis (46,165 cells) and the ECO stage (0 router markers, 0 antenna
+violations, 0 wiring faults by metal), the ECO's views and its own checks
+and 8 self tests, and then ran the whole sign-off of both levels side by
+side with ``--record`` at 7 cores each. Their verdicts::
+
+    SIGNOFF PASS jota_erb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The lines of so_r12_eco1 that judge the change::
+
+    PASS  equiv        6 of 6 items passed, 148 s
+    PASS  frozen       11 of 11 items passed, 394 s
+    PASS  goals        7 of 7 items passed, 0 s
+    figures: ... synth_cells=46165 ... power_mw=42.618 period_ns=8.333 setup_slack_ns=0.86505 hold_slack_ns=0.035932
+
+and its report gives cells_added, cells_removed, cells_moved and
+cells_resized 0 and nets_rerouted 74. Every frozen item (ports, pins,
+pin_order, outline, base_layers, clock_tree with the four excepted
+registers, TopMetal1, TopVia1, TopMetal2, TopVia2) has 0 changes. The
+bench's twelve runs took 42 s. runs/signoff_so_r12_eco1.rst holds the
+worst paths and every check line, runs/signoff_so_r12.rst those of
+release 1.1's level.
+
+RELEASE_LINES
 
 4. Before and after
 ===================
 
-BEFORE_AFTER
+The table gives release 1.2's figures (so_r12_eco1, and the own checks
+of so_r12 on the ECO's layout) against release 1.1's (so_r11).
+
+==================================  ======================  ======================
+Figure                              so_r11 (1.1)            so_r12_eco1 (1.2)
+==================================  ======================  ======================
+Setup, func, slow / typ / fast      +0.865 / +3.158 /       +0.865 / +3.157 /
+                                    +3.430 ns               +3.430 ns
+Setup, shift, slow / typ / fast     +16.724 / +17.582 /     +16.723 / +17.582 /
+                                    +18.073 ns              +18.073 ns
+Hold, func, slow / typ / fast       +0.234 / +0.145 /       +0.212 / +0.144 /
+                                    +0.037 ns               +0.036 ns
+Hold, shift, slow / typ / fast      +0.234 / +0.145 /       +0.212 / +0.144 /
+                                    +0.037 ns               +0.036 ns
+Skew, core_clk, slow (own)          0.252 ns                0.252 ns
+Insertion, core_clk, slow (own)     1.460 ns                1.461 ns
+Insertion, other clocks, slow       1.343 ns                1.343 ns
+core_clk and fab_clk apart, slow    0.106 ns                0.101 ns
+Port skew (sign-off, worst)         0.058 ns                0.065 ns
+Clock slew (sign-off, worst)        63.4 ps                 75.0 ps
+Power, workload, typical            42.581 mW               42.618 mW
+Static drop, VDD / VSS              0.409% / 0.182%         0.409% / 0.182%
+Scan chains                         12 of 871 to 872        12 of 871 to 874
+                                    flops, 12 flushed       flops, 12 flushed
+Hold buffers                        954 cells, 1.20%        954 cells, 1.20%
+Spare clusters in use / unused      0 / 66                  4 (23 cells) / 62
+Reach to an unused cluster          229.7 µm                398.49 µm
+Cells added, removed, moved,        (no start)              0, 0, 0, 0
+resized
+Nets rerouted                       (no start)              74 (51 of release 1.1,
+                                                            23 new)
+Masks changed                                               9 (Metal1 to Metal5,
+                                                            Via1 to Via4)
+Synthesized cells (files.synth)     46,050                  46,165
+==================================  ======================  ======================
+
+Setup is unchanged within 1 ps. Hold at the slow corner moved from
++0.234 ns to +0.212 ns on the same path (``ahb_hwdata[23]`` to
+``u_regs.timer_config[23]``, fab_clk), which the change does not touch:
+its wires are held, and the rerouted neighbours change its coupling.
+The fast corner's worst hold moved by 0.6 ps. The clock slew rose from
+63.4 to 75.0 ps on the leaves that took new sinks, the longest of them
+the 126 µm wire to the event register, against a limit that the clocks
+check holds. The synthesized cell count is that of the patched RTL's
+synthesis, the reference of the equivalence check; the layout has the
+cells of release 1.1.
 
 5. Masks and nets
 =================
@@ -164,4 +238,16 @@ bounds it at 250 µm.
 7. Not run or not met
 =====================
 
-NOT_RUN
+- The kit's extra DRC rules (as for release 1.1).
+- A router trial on release 1.2's abstract: the LEF is release 1.1's byte
+  for byte, so trial_r11 stands for it.
+- An early sign-off run of the ECO: there is no placed ECO database, and
+  on its synthesized netlist the scan ports' bounds match no path before
+  the chains are stitched.
+- A dynamic droop analysis.
+- A route of only the new branches of the reused nets, which would keep
+  five of the nine changed masks (section 5).
+- CI builds no ECO layout; it runs the ECO's lock, design, bench,
+  coverage and mutants (passed at commit 13b7e50, 843 s for all of
+  ``.ci/run``).
+- Nothing failed in the clean-checkout run.

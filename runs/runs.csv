@@ -77,3 +77,11 @@ so_base_bench,2026-12-25,sign-off design bench of jota_erb beside ECO 1: design 
 so_eco_mut,2026-12-25,sign-off lock design bench coverage mutants of jota_erb_eco1: 4 passed (coverage 98.9% / 97.5%; mutants 29 of 30 and 20 of 20),,,,,,
 eco_unpatched,2026-12-25,make eco-bench-unpatched (ECO 1 bench on release 1.1 RTL): bench fails as expected (3 of 12 runs; IRQ_STATUS bit 6 and ID),,,,,,
 so_eco_bench2,2026-12-25,sign-off lock design bench of jota_erb_eco1 on the committed bench patch (20ae926): design and bench pass (59 s of runs),,,,,,
+so_eco_try,2026-12-25,ECO 1 trial layout: sign-off frozen equiv: FAIL (clock_tree 4 new sinks not excepted; irq_status[6] and irq_pending[6] unpaired; then irq_pending[6] reset tree),,,,,,
+so_eco_t1,2026-12-25,ECO 1 trial layout: sign-off timing and layout groups: FAIL (slew 3.287 ns at spare_23_a21oi_0/B1; fab_clk port skew 0.506 ns),0.865,0.0,0.036,,0,
+so_eco_t2,2026-12-25,ECO 1 trial layout with buffer and leaf fixes: frozen equiv slack electrical clocks PASS,0.865,0.0,0.037,,,
+so_eco_t3,2026-12-25,ECO 1 trial layout: routing grid drc lvs power ir macros PASS (42.622 mW; VDD 0.41%),,,,,0,
+so_eco_t4,2026-12-25,ECO 1 layout of 13b7e50 (four clusters; register leaves only): frozen equiv antenna electrical slack clocks PASS; 74 nets rerouted,0.865,0.0,0.036,,0,
+so_r12,2026-12-25,whole sign-off of jota_erb from a clean checkout (13b7e50; release 1.1 rebuilt under release 1.2): SIGNOFF PASS,0.865,0.0,0.037,0,0,1138844
+so_r12_eco1,2026-12-25,whole sign-off of jota_erb_eco1 from the same checkout (ECO 1; release 1.2): SIGNOFF PASS; 0 cells added removed moved resized; 74 nets rerouted,0.865,0.0,0.036,,0,1138844
+ci12,2026-12-25,.ci/run from an empty build folder with an empty HOME at 13b7e50 (both levels' lock design bench coverage mutants; flow through placement): passed in 843 s,,,,,,
