@@ -533,7 +533,7 @@ Hold buffers            954 cells, 13,472 µm², 1.20% of             so_r12, sc
                         standard-cell area (limit 8%), unused       the ECO's layout
                         spare cells left out, the 23 in use
                         counted
-Hold, typical corner    HOLD_TYP                                    so_r12_eco1, signoff slack
+Hold, typical corner    +0.144 ns in func and in shift              so_r12_eco1, signoff slack
 ======================  ==========================================  ===================================
 
 The kit ships the SRAMs' fast view at -55 C only, so the fast corner

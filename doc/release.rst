@@ -6,14 +6,179 @@
 Jota-ERB release notes
 ==========================
 
-Release 1.1 is the layout and views of commit ``acbd4e0``; release 1.0
-is those of commit ``75fa14e``. Each builds from a clean checkout of its
-commit with ``make signoff``.
+Release 1.2 is the layout and views of level ``jota_erb_eco1`` at commit
+``13b7e50``, ECO 1 on release 1.1 in metal only. Release 1.1 is the
+layout and views of commit ``acbd4e0``, release 1.0 those of commit
+``75fa14e``. Each builds from a clean checkout of its commit with
+``make signoff``.
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 Release
+-----------
+
+Release 1.2 of ``jota_erb`` is ECO 1 on release 1.1: the layout and
+views of level ``jota_erb_eco1`` built at commit ``13b7e50``. It brings
+the register interface to version 2 (doc/interface.rst, section 4):
+IRQ_STATUS bit 6 (RESYNC), set when a received RESYNC finds its transmit
+flow synchronized with no SYNC open, its enable in IRQ_ENABLE, the
+bypass of both, and ID 0x4A450002. The change is made in metal only on
+release 1.1's spare cells. rtl/, constraints/ and flow/ are release
+1.1's, and tb/ and model/ those of commit 2f9211b, so that ``make``
+rebuilds release 1.1's database unchanged. The RTL, model and bench
+changes are patches in eco/, which ``make eco-src`` applies to a copy in
+build/jota_erb_eco1/src.
+
+``make signoff`` built it from a clean checkout of ``13b7e50`` with
+build/ linked to an empty folder, at 8 threads a layout stage: release
+1.1 to GDS with its own checks and self tests, the patched copy and its
+synthesis, the ECO stage on release 1.1's final database, the ECO's
+views, its own checks and self tests, and the whole sign-off runs of
+both levels side by side with ``--record`` at 7 cores each (runs so_r12
+and so_r12_eco1, 3,410 s in all). Their verdicts:
+
+::
+
+    SIGNOFF PASS jota_erb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The release bars then ran on the same build and checkout (``make
+release``, runs so_r12_release and so_r12_release_eco1, R12_RELEASE_TIME).
+Their last lines:
+
+::
+
+    R12_RELEASE_BASE
+    R12_RELEASE_ECO
+
+``make eco-views`` builds release 1.2's views into
+build/jota_erb_eco1/final/, with the names of release 1.1's
+(doc/integration.rst, section 5.1). The LEF is release 1.1's byte for
+byte.
+
+1.2 Changed from release 1.1
+----------------------------
+
+- Function. IRQ_STATUS bit 6 and IRQ_ENABLE bit 6, with ``irq``, the
+  clear by writing 1 and the bypass as for bits 0 to 5, and ID version 2.
+  The bench checks bit 6 at every received RESYNC (the RESYNC part of
+  test=peer, the outage run, the reset tests), both outcomes of a clear
+  in the event's own cycle, the masked and unmasked ``irq``, the bypass
+  and the ID, and fails on release 1.1's RTL (``make
+  eco-bench-unpatched``; runs/eco1_bench.rst).
+- Layout. 23 spare cells of clusters spare_23, spare_30, spare_37 and
+  spare_24 carry the patch; 74 nets are rerouted and every other wire is
+  as in release 1.1. No cell is added, removed, moved or resized, fill
+  and decaps included, and TopMetal1, TopVia1 and TopMetal2 are
+  unchanged (the frozen check). Nine masks change: Metal1 to Metal5 and
+  Via1 to Via4, against four that the change needs (doc/plan.rst,
+  section 9; runs/eco1.rst, section 5).
+- The four new registers are sinks of their domains' trees and sit on
+  scan chains 5, 6 and 11, now 871 to 874 flops long.
+- Static drop. The VDD figure (0.41%, unchanged) is explained: the IR
+  solver's model of Metal1 puts 17 to 38 Ω in series with a rail where
+  cell fingers across it overlap by 5 to 10 nm, and release 1.1's decaps
+  made many more such places. By hand the worst point reads 2.7 mV
+  (0.22%). The grid has no fault to mend (runs/pd_vdd_drop.rst;
+  doc/integration.rst, section 4.3).
+- The testbench's outage run as changed after release 1.1 has its first
+  whole sign-off run in so_r12.
+
+1.3 Figures
+-----------
+
+The table gives the figures of release 1.2's run so_r12_eco1 against
+release 1.1's so_r11.
+
+====================================  ======================  ====================  ====================
+Target                                Limit                   so_r11 (1.1)          so_r12_eco1 (1.2)
+====================================  ======================  ====================  ====================
+Setup, slow corner, func              ≥ 0 ns                  +0.865 ns             +0.865 ns
+Setup, slow corner, shift             ≥ 0 ns                  +16.724 ns            +16.723 ns
+Hold, slow / typical / fast           ≥ 0 ns                  +0.234 / +0.145 /     +0.212 / +0.144 /
+                                                              +0.037 ns             +0.036 ns
+Hold buffers                          < 8% of cell area       1.20% (954 cells)     1.20% (954 cells)
+Skew within each domain               ≤ 0.6 ns                0.252 ns (core_clk)   0.252 ns (core_clk)
+Insertion, core_clk, slow             ≤ 3.0 ns                1.460 ns              1.461 ns
+Insertion, other clocks, slow         ≤ 2.7 ns                1.343 ns              1.343 ns
+core_clk and fab_clk apart, slow      ≤ 0.3 ns                0.106 ns              0.101 ns
+Static IR drop, VDD / VSS             ≤ 3%                    0.41% / 0.18%         0.41% / 0.18%
+Scan chains                           12, within 10%          871 to 872 flops      871 to 874 flops
+Throughput                            ≥ 950 words a kcycle    951                   951
+Cut-through latency                   ≤ 13 core cycles        asserted; 212 ns      asserted; 212 ns
+Coverage, lines / branches            ≥ 90%                   98.9% / 97.5%         98.9% / 97.5%
+Mutants, all / control                26 of 30 / 14 of 20     29 of 30 / 20 of 20   29 of 30 / 20 of 20
+Router markers, antennas, DRC, LVS    none                    none                  none
+Die area (locked goal)                ≤ 6,238,400 µm²         6,238,328 µm²         6,238,328 µm²
+Cells added, removed, moved, resized  0 (ECO goals)                                 0, 0, 0, 0
+Nets rerouted                         ≤ 74 (ECO goal)                               74
+Masks changed                                                                       9 of 34 layers
+Power, workload, typical corner                               42.6 mW               42.6 mW
+Largest port-net capacitance, slow                            5.3 fF                5.3 fF
+View check with driving cells         10 ps opt. 25 ps pess.  +0.1 / -18.7 ps       +0.1 / -18.7 ps
+Spare clusters in use / unused                                0 / 66                4 / 62
+Reach to an unused cluster                                    229.7 µm              398.49 µm
+====================================  ======================  ====================  ====================
+
+Setup is unchanged within 1 ps. The slow corner's worst hold moved by
+22 ps on a path that the change does not touch (``ahb_hwdata[23]`` to
+``u_regs.timer_config[23]``), whose rerouted neighbours change its
+coupling. runs/eco1.rst gives the trials, the clean-checkout run and the
+masks and nets; runs/signoff_so_r12_eco1.rst the worst path of each mode,
+corner and check.
+
+1.4 Open items
+--------------
+
+==================================  ==============================================
+Item                                Figure
+==================================  ==============================================
+Instance count                      46,050 standard cells after synthesis against
+                                    about 31,000
+Fast corner of the SRAMs            the kit's only fast view is at -55 °C, the
+                                    cells' at -40 °C (design review item O-3)
+Extra DRC rules of the kit          not run, as at a release of over 10,000 cells
+TopMetal1 density                   about 2% against the technology LEF's 25%;
+                                    fill left to the chip
+Static drop as a bound              the sign-off figure (0.41%) is no close bound
+                                    of one rail; the plan's hand case, 0.51%,
+                                    bounds the block (runs/pd_vdd_drop.rst)
+Decap budget                        an estimate (84 mV droop allowance); no
+                                    dynamic droop analysis was run
+Masks of ECO 1                      9 changed against the 4 that the change
+                                    needs; touched nets are rerouted whole
+Spare reach after ECO 1             398.49 µm from a register to its nearest
+                                    unused cluster, over the 250 µm reach
+In-order frame behind a release     no limit stated; 1,923 ns worst in the
+                                    sign-off runs, up to 4,769 ns with other
+                                    seeds (section 2.5)
+Bench time                          42 to 61 s for the twelve runs, against the
+                                    sign-off command's 40 s
+Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
+                                    and losses are checked within a bound of
+                                    1 to 3 (testbench description, section 10.6)
+Mutant 5                            proved in function mode only
+==================================  ==============================================
+
+1.5 Not run
+-----------
+
+- The kit's extra DRC rules.
+- A dynamic droop analysis of the decaps.
+- A router trial on release 1.2's abstract, which is release 1.1's file
+  byte for byte (trial_r11 stands for it).
+- An early sign-off run of the ECO.
+- A route that keeps the reused nets' wires and adds only their new
+  branches.
+- Shift mode in the mutant-5 proof.
+- A gate-level simulation with delays: the sign-off command's gate-level
+  run and the scan flush run without cell delays.
+
+2. Release 1.1
+==============
+
+2.1 Release
 -----------
 
 Release 1.1 of ``jota_erb`` is commit ``acbd4e0`` of this repository: a
@@ -39,14 +204,14 @@ so_r11_release, ``make release``, 1,848 s). Its last line:
 
     SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``make`` builds the same views as release 1.0 (section 2.2) into
+``make`` builds the same views as release 1.0 (section 3.2) into
 build/jota_erb/final/.
 
 Commits after acbd4e0 add the records and documents of this release, and
-change the testbench's outage run (section 1.2); they change no RTL,
+change the testbench's outage run (section 2.2); they change no RTL,
 constraint, flow stage or layout check.
 
-1.2 Changed from release 1.0
+2.2 Changed from release 1.0
 ----------------------------
 
 - Boundary buffers. Every data pin has one ``sg13g2_buf_4`` of its own,
@@ -81,14 +246,14 @@ constraint, flow stage or layout check.
   every pin reached, no router marker and no antenna violation (run
   trial_r11; doc/integration.rst, section 5.5).
 - Testbench. Every run prints the first-word latency of in-order frames
-  that wait for another flow's release (section 1.5). After acbd4e0 the
+  that wait for another flow's release (section 2.5). After acbd4e0 the
   outage run's reference model follows the block's release timing and
   its expectation allows give-ups within one timer tick: the earlier
   failures with seeds other than the sign-off seed (6 of 24) were bench
   faults, and seeds 1 to 48 now pass (``make outage-seeds``; testbench
   description, section 10).
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The table gives the figures of release 1.1's run so_r11 against release
@@ -117,7 +282,7 @@ Router markers, antennas, DRC, LVS    none                    none              
 Die area (locked goal)                ≤ 6,238,400 µm²         6,238,328 µm²         6,238,328 µm²
 Power, workload, typical corner                               42.8 mW               42.6 mW
 Largest port-net capacitance, slow                            0.403 pF              0.0053 pF
-View check with driving cells         10 ps opt., 25 ps pess. 136 ps optimistic     +0.1 / -18.6 ps
+View check with driving cells         10 ps opt. 25 ps pess.  136 ps optimistic     +0.1 / -18.6 ps
 Spare cells                                                   none                  1.75% of cell area
 Decaps                                                        none                  2.0 nF
 Standard-cell area (sign-off)                                 1.115 mm²             1.139 mm²
@@ -128,7 +293,7 @@ placement (the worst path is now u_rio_rx_fifo.read_pointer[1] to
 u_encap.header_step[1]). runs/signoff.rst, section 9, gives the worst
 path of each mode, corner and check.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 ==================================  ==============================================
@@ -149,7 +314,7 @@ Decap budget                        an estimate (84 mV droop allowance); no
                                     dynamic droop analysis was run
 In-order frame behind a release     no limit stated; 1,923 ns worst in the
                                     sign-off runs, up to 4,769 ns with other
-                                    seeds (section 1.5)
+                                    seeds (section 2.5)
 Bench time                          46 to 50 s for the twelve runs under load,
                                     against the sign-off command's 40 s
 Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
@@ -158,7 +323,7 @@ Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-1.5 First-word latency of in-order frames (design review item DR-4)
+2.5 First-word latency of in-order frames (design review item DR-4)
 -------------------------------------------------------------------
 
 The 13-cycle bound on an in-order packet's first word holds for frames
@@ -178,7 +343,7 @@ the release still holds, up to 15 of 276 bytes, and with backpressure on
 the RapidIO port; other seeds of the same tests give up to 4,769 ns
 (test=stress +seed=13).
 
-1.6 Not run
+2.6 Not run
 -----------
 
 - The kit's extra DRC rules.
@@ -195,10 +360,10 @@ the RapidIO port; other seeds of the same tests give up to 4,769 ns
   at that commit on so_r11's build (run so_r11_tb) passed, gatesim 24 of
   24 on the synthesized and final netlists.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of ``jota_erb`` is commit ``75fa14e`` of this repository:
@@ -232,7 +397,7 @@ The commits after 75fa14e add these records, the documents and the
 Makefile's ``release`` target, and change no RTL, constraint, flow stage
 or check.
 
-2.2 Delivered
+3.2 Delivered
 -------------
 
 ``make`` builds every view from a clean checkout into
@@ -257,7 +422,7 @@ doc/integration.rst gives placement, clocks, power, reset and link notes
 for the chip, and doc/interface.rst what is seen at the ports and
 registers.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The table gives the figures of the release run so_clean3 against the
@@ -289,7 +454,7 @@ Power, workload, typical corner                               42.8 mW
 The worst path of each mode, corner and check is in runs/signoff.rst,
 section 8.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The table gives each open item with its figure (README, section
@@ -313,7 +478,7 @@ Routing margin                      tightest area 114% of detailed-route
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-2.5 Not run
+3.5 Not run
 -----------
 
 - The kit's extra DRC rules.
