@@ -692,27 +692,31 @@ utilization over the L and the chain lengths.
 7. Status
 =========
 
-Release 1.1 (commit acbd4e0) is built and signed off from a clean
-checkout: run so_r11, SIGNOFF PASS (runs/signoff.rst, section 9). The
-table gives its figures against the targets of this plan. "signoff" is
-the sign-off command's check, "own" the project's scripts.
+Release 1.2, ECO 1 on release 1.1 (section 9), is built at commit
+13b7e50 and signed off from a clean checkout with release 1.1 rebuilt
+beside it: runs so_r12 and so_r12_eco1, SIGNOFF PASS at both levels
+(runs/signoff.rst, section 10). The table gives release 1.2's figures
+against the targets of this plan. "signoff" is the sign-off command's
+check, "own" the project's scripts on the ECO's layout.
 
 ================================  ====================  ==========================  ==============
 Figure                            Target                Measured                    Source
 ================================  ====================  ==========================  ==============
 Setup WNS, slow, func             >= 0                  +0.865 ns                   signoff
-Hold WNS, all corners and modes   >= 0                  +0.037 ns                   signoff
-Hold WNS, typical                 >= 0                  +0.145 ns                   signoff
+Hold WNS, all corners and modes   >= 0                  +0.036 ns                   signoff
+Hold WNS, typical                 >= 0                  +0.144 ns                   signoff
 Hold buffers                      under 8% of cells     954 cells, 1.20%            own
 Skew, core_clk, slow              0.6 ns                0.252 ns                    own
-Insertion, core_clk, slow         3.0 ns                1.460 ns                    own
-core_clk to fab_clk insertion     within 0.3 ns         0.106 ns                    own
-Scan chains                       12 within 10%         12 of 871 to 872 flops,     own
+Insertion, core_clk, slow         3.0 ns                1.461 ns                    own
+core_clk to fab_clk insertion     within 0.3 ns         0.101 ns                    own
+Scan chains                       12 within 10%         12 of 871 to 874 flops,     own
                                                         all 12 flushed
 Utilization, floorplan            52%                   52.2%                       flow
 Boundary buffers (section 2.5)    within 25 µm          288, at most 12.91 µm       own
 Decaps (section 3.7)              2.0 nF                2,000 pF                    flow
-Spare reach (section 8)           250 µm                229.7 µm                    own
+Spare reach (section 8)           250 µm                229.7 µm in release 1.1;    own
+                                                        398.49 µm left after ECO 1
+ECO 1 (section 9)                 metal only            0 cells changed, 74 nets    signoff
 Global-route overflow             0                     0                           flow
 Router and antenna violations     0                     0 and 0                     signoff
 Static IR, VDD / VSS              3%                    0.41% / 0.18%               signoff
