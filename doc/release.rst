@@ -44,13 +44,13 @@ and so_r12_eco1, 3,410 s in all). Their verdicts:
     SIGNOFF PASS jota_erb_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
 The release bars then ran on the same build and checkout (``make
-release``, runs so_r12_release and so_r12_release_eco1, R12_RELEASE_TIME).
+release``, runs so_r12_release and so_r12_release_eco1, 2,658 s).
 Their last lines:
 
 ::
 
-    R12_RELEASE_BASE
-    R12_RELEASE_ECO
+    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
 ``make eco-views`` builds release 1.2's views into
 build/jota_erb_eco1/final/, with the names of release 1.1's

@@ -29,7 +29,7 @@ signed off on them (signoff/jota_erb_eco1.toml).
 ==================================
 
 The trials ran ``make eco-layout`` and flow/final.tcl on a build of
-release 1.1 whose final DEF has the content hash of so_r11's, then
+release 1.1 whose final DEF is byte for byte that of run so_r12, then
 sign-off runs with ``--only`` on the ECO's views. Each item gives the
 lines that decided the next layout and the fix it got.
 
@@ -113,7 +113,15 @@ bench's twelve runs took 42 s. runs/signoff_so_r12_eco1.rst holds the
 worst paths and every check line, runs/signoff_so_r12.rst those of
 release 1.1's level.
 
-RELEASE_LINES
+``make release`` then ran the release bars of both levels on the same
+build and checkout, side by side (runs so_r12_release and
+so_r12_release_eco1, 2,658 s). Each record check held the figures within
+2% of those that so_r12 and so_r12_eco1 recorded (21 of 21 each), nothing
+was pending (the project has no signoff/pending), and every other check
+passed as before::
+
+    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
 4. Before and after
 ===================

@@ -85,3 +85,5 @@ so_eco_t4,2026-12-25,ECO 1 layout of 13b7e50 (four clusters; register leaves onl
 so_r12,2026-12-25,whole sign-off of jota_erb from a clean checkout (13b7e50; release 1.1 rebuilt under release 1.2): SIGNOFF PASS,0.865,0.0,0.037,0,0,1138844
 so_r12_eco1,2026-12-25,whole sign-off of jota_erb_eco1 from the same checkout (ECO 1; release 1.2): SIGNOFF PASS; 0 cells added removed moved resized; 74 nets rerouted,0.865,0.0,0.036,,0,1138844
 ci12,2026-12-25,.ci/run from an empty build folder with an empty HOME at 13b7e50 (both levels' lock design bench coverage mutants; flow through placement): passed in 843 s,,,,,,
+so_r12_release,2026-12-25,release bars of jota_erb on the build of so_r12: SIGNOFF PASS (30 passed; record 21 of 21),0.865,0.0,0.037,0,0,1138844
+so_r12_release_eco1,2026-12-25,release bars of jota_erb_eco1 on the build of so_r12: SIGNOFF PASS (31 passed; record 21 of 21),0.865,0.0,0.036,,0,1138844

@@ -290,3 +290,73 @@ placed-level self tests (every case caught, among them
 port_buffer_moved, spare_moved, spare_cluster_removed and
 spare_clock_open), equivalence of the placed netlist to the RTL
 (EQUIVALENT) and the early sign-off.
+
+10. Release 1.2 from a clean checkout
+=====================================
+
+10.1 so_r12 and so_r12_eco1
+---------------------------
+
+``make signoff`` ran from a clean checkout of commit 13b7e50 (ECO 1 on
+release 1.1, with the testbench's outage run as changed after acbd4e0),
+with build/ linked to an empty folder, at 8 threads a layout stage, in
+3,410 s. It rebuilt release 1.1 and passed its own checks and 11 routed
+self tests, built ECO 1 on release 1.1's final database and passed the
+ECO's own checks and 8 self tests, and ran the whole sign-off runs of
+both levels side by side with ``--record`` at 7 cores each. Their last
+lines::
+
+    SIGNOFF PASS jota_erb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+so_r12 is the first whole sign-off run with the changed outage run; its
+figures equal those that so_r11 recorded, so the rows of jota_erb in
+runs/signoff.csv are unchanged, and so_r12_eco1 added the rows of
+jota_erb_eco1. runs/eco1.rst gives the ECO's trials, figures, masks and
+nets.
+
+The own checks of the ECO's layout:
+
+- clock report: skew per domain at most 0.252 ns (core_clk, slow),
+  insertion 1.461 ns on core_clk and at most 1.343 ns on the others,
+  core_clk and fab_clk 0.101 ns apart (slow), the four spare flops in use
+  as new sinks, PASS;
+- hold buffers: 954 cells, 13,472 µm², 1.20% of the standard-cell area,
+  the 23 spare cells in use counted in it, PASS;
+- scan: 12 chains of 871 to 874 flops, 4 lockup latches, the four spare
+  flops in use on chains 5, 6 and 11, all 12 flushed at gate level, PASS;
+- view check: largest difference 0.1 ps optimistic and 18.7 ps
+  pessimistic, PASS;
+- port buffers: 288 of 288, at most 12.91 µm, largest port net 5.3 fF,
+  PASS;
+- spare check: 4 of 66 clusters in use, reach left for the next change
+  398.49 µm, PASS;
+- four-state reset check on the ECO's final netlist, PASS;
+- ``make selftest-eco``: 8 of 8 faults caught.
+
+.. include:: signoff_so_r12_eco1.rst
+
+.. include:: signoff_so_r12.rst
+
+10.2 Release runs
+-----------------
+
+After so_r12 and so_r12_eco1, ``make release`` ran the release bars of
+both levels on the same build and checkout, side by side at 7 cores each
+(runs so_r12_release and so_r12_release_eco1), in 2,658 s. Each record
+check held the figures within 2% of those that its level recorded (21 of
+21), nothing was pending, and every other check passed. Their last
+lines::
+
+    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+10.3 Continuous integration from empty
+--------------------------------------
+
+On a clean clone of commit 13b7e50 with an empty HOME, ``.ci/run``
+passed in 843 s, beside the run of section 10.1: lock, design, bench,
+coverage and mutants of both levels through the sign-off command (the
+ECO's patch applied to its copy), the flow through placement with its
+checks and self tests, equivalence of the placed netlist and the early
+sign-off.

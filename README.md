@@ -38,10 +38,10 @@ side by side, 3,410 s in all):
     SIGNOFF PASS jota_erb_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
 `make release` on the same build (runs `so_r12_release` and
-`so_r12_release_eco1`) gave:
+`so_r12_release_eco1`, side by side, 2,658 s) gave:
 
-    R12_RELEASE_BASE
-    R12_RELEASE_ECO
+    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
 The figures below are those of the ECO level, run `so_r12_eco1`
 (runs/eco1.rst; worst paths in runs/signoff_so_r12_eco1.rst). The RTL
