@@ -57,6 +57,11 @@ build/jota_erb_eco1/final/, with the names of release 1.1's
 (doc/integration.rst, section 5.1). The LEF is release 1.1's byte for
 byte.
 
+Commits after 13b7e50 add the records and documents of this release, the
+ECO picture and the marks of clusters in use in the spare list; they
+change no RTL, constraint, flow stage, ECO stage, layout check or
+sign-off configuration.
+
 1.2 Changed from release 1.1
 ----------------------------
 

@@ -43,6 +43,11 @@ side by side, 3,410 s in all):
     SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS jota_erb_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
+Later commits add the records, documents and pictures; they change no
+RTL, constraint, flow or ECO stage, layout check or sign-off
+configuration. CI (`.ci/run` from an empty folder with an empty HOME)
+passed at `13b7e50` in 843 s.
+
 The figures below are those of the ECO level, run `so_r12_eco1`
 (runs/eco1.rst; worst paths in runs/signoff_so_r12_eco1.rst). The RTL
 was frozen at commit `dfe86af`; the changes after the freeze, each with
