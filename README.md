@@ -267,8 +267,9 @@ Open:
 | murphi/ | protocol models |
 | constraints/ | SDC by mode (func, shift) and the flow's own |
 | flow/ | the layout stages, one Tcl file a stage |
+| eco/ | ECO 1: the RTL, model and bench patches, the layout stage on release 1.1's database and its helpers |
 | scripts/ | own checks and views |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
-| signoff/ | sign-off configuration, locked limits, feed points |
+| signoff/ | sign-off configurations of jota_erb and jota_erb_eco1, their shared settings, locked limits, feed points |
 | spec/, doc/ | block specification, unit specifications, plan, integration notes, interface, design review, release note |
 | runs/ | run table and run records |
