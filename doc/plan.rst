@@ -1044,6 +1044,7 @@ made by removing the via on its pin or the Metal2 above it. The fewest
 masks that the change needs are therefore four: Via1, Metal2, Via2 and
 Metal3. The flow routes each touched net whole on Metal1 to Metal5, so
 that the old wires of the reused nets, which run up to Metal5, are taken
-away with the rest. The masks that changed are counted from the GDS of
-both releases (section 7 of runs/eco1.rst gives the count). TopMetal1,
-TopVia1 and TopMetal2 are held by the ECO configuration.
+away with the rest. Counted from the GDS of both releases, nine masks
+changed: Metal1 to Metal5 and Via1 to Via4 (run so_r12; runs/eco1.rst,
+section 5). TopMetal1, TopVia1 and TopMetal2 are held by the ECO
+configuration and unchanged.
