@@ -87,3 +87,4 @@ so_r12_eco1,2026-12-25,whole sign-off of jota_erb_eco1 from the same checkout (E
 ci12,2026-12-25,.ci/run from an empty build folder with an empty HOME at 13b7e50 (both levels' lock design bench coverage mutants; flow through placement): passed in 843 s,,,,,,
 so_r12_release,2026-12-25,release bars of jota_erb on the build of so_r12: SIGNOFF PASS (30 passed; record 21 of 21),0.865,0.0,0.037,0,0,1138844
 so_r12_release_eco1,2026-12-25,release bars of jota_erb_eco1 on the build of so_r12: SIGNOFF PASS (31 passed; record 21 of 21),0.865,0.0,0.036,,0,1138844
+ci12b,2026-12-25,.ci/run from an empty build folder with an empty HOME at e703aa9 (release 1.2 records): passed in 879 s,,,,,,

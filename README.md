@@ -46,7 +46,8 @@ side by side, 3,410 s in all):
 Later commits add the records, documents and pictures; they change no
 RTL, constraint, flow or ECO stage, layout check or sign-off
 configuration. CI (`.ci/run` from an empty folder with an empty HOME)
-passed at `13b7e50` in 843 s.
+passed at `13b7e50` in 843 s (beside `make signoff`) and at `e703aa9`
+in 879 s.
 
 The figures below are those of the ECO level, run `so_r12_eco1`
 (runs/eco1.rst; worst paths in runs/signoff_so_r12_eco1.rst). The RTL
