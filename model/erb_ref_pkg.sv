@@ -37,7 +37,7 @@ package erb_ref_pkg;
   localparam logic [12:0] REG_TXFLOW         = 13'h800;
   localparam logic [12:0] REG_RXFLOW         = 13'h1000;
 
-  localparam logic [31:0] ID_VALUE           = 32'h4A45_0001;
+  localparam logic [31:0] ID_VALUE           = 32'h4A45_0002;
   localparam logic [15:0] ETHERTYPE_RESET    = 16'h88B5;
   localparam logic [31:0] ACK_CONFIG_RESET   = {16'd8, 8'd0, 8'd4};
   localparam logic [31:0] TIMER_CONFIG_RESET = {4'd2, 4'd4, 8'd40, 16'd100};
@@ -70,6 +70,8 @@ package erb_ref_pkg;
   localparam int IRQ_OVERSIZE_DROP = 3;
   localparam int IRQ_FRAME_ERROR   = 4;
   localparam int IRQ_DISABLED_DROP = 5;
+  localparam int IRQ_RESYNC        = 6;
+  localparam int IRQ_BITS          = 7;
 
   typedef byte unsigned byte_queue_t[$];
 
@@ -514,9 +516,11 @@ package erb_ref_pkg;
   // Sequence numbers are given to packets in the order the block accepts
   // them. A DATA frame with the next new sequence is a first transmission;
   // one with an earlier sequence is a retransmission of the same payload.
-  // A RESYNC gives up every tracked sequence: the flow's next SYNC carries a
-  // sequence never sent, the packets accepted before it are lost, and no
-  // DATA sent before the RESYNC follows that SYNC.
+  // A RESYNC acts only on a flow that is synchronized, which is from the
+  // REPLY that closes its SYNC until the next RESYNC, disable or reset, so
+  // never with a SYNC open. It gives up every tracked sequence: the flow's
+  // next SYNC carries a sequence never sent, the packets accepted before it
+  // are lost, and no DATA sent before the RESYNC follows that SYNC.
   class erb_tx_flow;
     logic [15:0] next_sequence;
     logic [15:0] next_new;
@@ -525,6 +529,7 @@ package erb_ref_pkg;
     bit          sync_needed;
     bit          sync_seen;
     logic [15:0] sync_sequence;
+    bit          synchronized;
     int          skips;
     bit          resync_pending;
     bit          resync_done;
@@ -543,6 +548,7 @@ package erb_ref_pkg;
       sync_needed   = 1;
       sync_seen     = 0;
       sync_sequence = start;
+      synchronized  = 0;
       skips         = 0;
       resync_pending = 0;
       resync_done    = 0;
@@ -556,6 +562,7 @@ package erb_ref_pkg;
       next_new      = start;
       sync_needed   = 1;
       sync_seen     = 0;
+      synchronized  = 0;
     endfunction
 
     function logic [15:0] accept(erb_packet packet);
@@ -571,9 +578,22 @@ package erb_ref_pkg;
       return next_sequence != next_new;
     endfunction
 
-    // The far end's RESYNC reached the block at a time when it applies
-    function void resync();
+    // A REPLY with the sequence of the flow's open SYNC closes it
+    function void reply(logic [15:0] sequence_number);
+      if (sync_needed && sync_seen && !resync_pending && sequence_number == sync_sequence)
+        synchronized = 1;
+    endfunction
+
+    // A received RESYNC, outside the quiet time after reset. Returns 1 if it
+    // acts, which sets IRQ_STATUS bit 6 whether or not it finds a frame to
+    // give up. One that finds the flow disabled, unsynchronized or with its
+    // SYNC open is dropped.
+    function bit resync(bit enabled);
+      if (!enabled || !synchronized)
+        return 0;
+      synchronized   = 0;
       resync_pending = 1;
+      return 1;
     endfunction
 
     // The SYNC that follows a RESYNC: the packets accepted but never sent

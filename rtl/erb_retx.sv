@@ -76,7 +76,7 @@ module erb_retx #(
 
   // statistics and interrupts
   output logic [17:0]   stat_event,
-  output logic [5:0]    irq_event
+  output logic [6:0]    irq_event
 );
 
   localparam int          RESYNC_ENTRIES = 8;
@@ -1117,6 +1117,7 @@ module erb_retx #(
       stat_event[7] <= rx_ctl_valid & (rx_ctl_type == TYPE_ACK);
       stat_event[14] <= giveup_start | scan_drop;
       irq_event[0] <= giveup_start | scan_drop;
+      irq_event[6] <= event_resync;
     end
   end
 

@@ -133,13 +133,13 @@ module jota_erb #(
     logic [17:0]  txsend_stat_event;
     logic [17:0]  rxparse_stat_event;
     logic [15:0]  stat_skip_count;
-    logic [5:0]   irq_event;
+    logic [6:0]   irq_event;
     logic [5:0]   encap_irq_event;
-    logic [5:0]   retx_irq_event;
+    logic [6:0]   retx_irq_event;
     logic [5:0]   rxparse_irq_event;
 
     assign stat_event = encap_stat_event | retx_stat_event | txsend_stat_event | rxparse_stat_event;
-    assign irq_event = encap_irq_event | retx_irq_event | rxparse_irq_event;
+    assign irq_event = {retx_irq_event[6], encap_irq_event | retx_irq_event[5:0] | rxparse_irq_event};
 
     logic         tx_init_done;
     logic         rx_init_done;

@@ -187,7 +187,7 @@ module jota_erb_tb;
   logic [47:0]     reg_src_mac;
   logic [31:0]     reg_ack_config;
   logic [31:0]     reg_timer_config;
-  logic [5:0]      reg_irq_enable;
+  logic [IRQ_BITS-1:0] reg_irq_enable;
   logic [31:0]     reg_stage_lo;
   logic [31:0]     reg_stage_hi;
   logic [255:0]    tx_flow_enable;
@@ -198,7 +198,9 @@ module jota_erb_tb;
 
   // Expected and observed counts since the last clear
   longint          expect_stat [STAT_COUNT];
-  logic [5:0]      expect_irq;
+  logic [IRQ_BITS-1:0] expect_irq;
+  // GIVE_UPS when software last cleared IRQ_STATUS bit 0
+  logic [31:0]     give_ups_at_clear;
   int              truncations;
   int              slot_pressure;
   int              rio_discards;
@@ -291,6 +293,8 @@ module jota_erb_tb;
   int        eth_rx_idle;
   realtime   eth_rx_first_time;
   longint    eth_rx_words;
+  int unsigned eth_rx_frames_ended;
+  int unsigned eth_rx_end_fab;
   byte_queue_t eth_tx_bytes;
   bit          eth_tx_in_frame;
   bit          eth_tx_pending;
@@ -325,6 +329,7 @@ module jota_erb_tb;
     logic [31:0] rdata;
     bit          error;
     int          waits;
+    int unsigned cycle;
   } ahb_op_t;
   typedef ahb_op_t ahb_ops_t[$];
   typedef logic [31:0] stat_array_t [STAT_COUNT];
@@ -389,6 +394,7 @@ module jota_erb_tb;
       possible_discards = 0;
       tx_frames_seen    = 0;
       skip_slack        = 0;
+      give_ups_at_clear = 0;
     endfunction
 
     static function void add_rule(logic [3:0] kind, logic [7:0] flow, logic [15:0] sequence_number,
@@ -870,12 +876,16 @@ module jota_erb_tb;
         end
         KIND_ACK:   bench::bump(STAT_RX_ACKS);
         KIND_NAK:   bench::bump(STAT_RX_NAKS);
-        // The tracker ignores a RESYNC while the flow's SYNC is open or not
-        // yet answered; the bench's runs send none in the quiet time.
+        // A RESYNC acts only on a synchronized flow, and sets IRQ_STATUS
+        // bit 6 when it does; the bench's runs send none in the quiet time.
         KIND_RESYNC: begin
-          if (!tx_model[flow].sync_needed && tx_flow_enable[flow])
-            tx_model[flow].resync();
+          if (tx_model[flow].resync(tx_flow_enable[flow])) begin
+            expect_irq[IRQ_RESYNC] = 1;
+            if (trace)
+              $display("%0d: RESYNC flow %0d acted on", core_cycles, flow);
+          end
         end
+        KIND_REPLY: tx_model[flow].reply(h.sequence_number);
         KIND_SYNC: begin
           int lag;
           lag = rx_model[flow].synchronized ? bench::release_lag(flow, h.sequence_number) : 0;
@@ -1085,6 +1095,7 @@ module jota_erb_tb;
       op.rdata   = 0;
       op.error   = 0;
       op.waits   = 0;
+      op.cycle   = 0;
       return op;
     endfunction
 
@@ -1111,7 +1122,7 @@ module jota_erb_tb;
         REG_SRC_MAC_HI:   begin value = {16'd0, reg_src_mac[47:32]}; mask = 32'hFFFF;    end
         REG_ACK_CONFIG:   begin value = reg_ack_config;            mask = 32'hFFFF_00FF; end
         REG_TIMER_CONFIG: value = reg_timer_config;
-        REG_IRQ_ENABLE:   begin value = {26'd0, reg_irq_enable};   mask = 32'h3F;        end
+        REG_IRQ_ENABLE:   begin value = {25'd0, reg_irq_enable};   mask = 32'h7F;        end
         REG_STAGE_LO:     value = reg_stage_lo;
         REG_STAGE_HI:     value = reg_stage_hi;
         default: begin
@@ -1132,7 +1143,7 @@ module jota_erb_tb;
         REG_SRC_MAC_HI:   reg_src_mac[47:32] = data[15:0];
         REG_ACK_CONFIG:   reg_ack_config   = data & 32'hFFFF_00FF;
         REG_TIMER_CONFIG: reg_timer_config = data;
-        REG_IRQ_ENABLE:   reg_irq_enable   = data[5:0];
+        REG_IRQ_ENABLE:   reg_irq_enable   = data[IRQ_BITS-1:0];
         REG_STAGE_LO:     reg_stage_lo     = data;
         REG_STAGE_HI:     reg_stage_hi     = data;
         default: begin
@@ -1414,7 +1425,7 @@ module jota_erb_tb;
       if (stat[STAT_RETRANSMITS] > stat[STAT_TIMEOUTS] + stat[STAT_RX_NAKS])
         bench::fail($sformatf("STAT 2 RETRANSMITS %0d exceeds TIMEOUTS %0d plus RX_NAKS %0d",
                        stat[STAT_RETRANSMITS], stat[STAT_TIMEOUTS], stat[STAT_RX_NAKS]));
-      if (stat[STAT_GIVE_UPS] != 0)
+      if (stat[STAT_GIVE_UPS] != give_ups_at_clear)
         expect_irq[IRQ_GIVE_UP] = 1;
     endfunction
 
@@ -1428,10 +1439,10 @@ module jota_erb_tb;
     endfunction
 
     static function void compare_interrupts(logic [31:0] status);
-      if (status[5:0] != expect_irq)
-        fail($sformatf("IRQ_STATUS is %06b, expected %06b", status[5:0], expect_irq));
-      if (irq !== |(status[5:0] & reg_irq_enable))
-        fail($sformatf("irq is %b with IRQ_STATUS %06b and IRQ_ENABLE %06b", irq, status[5:0], reg_irq_enable));
+      if (status[IRQ_BITS-1:0] != expect_irq)
+        fail($sformatf("IRQ_STATUS is %07b, expected %07b", status[IRQ_BITS-1:0], expect_irq));
+      if (irq !== |(status[IRQ_BITS-1:0] & reg_irq_enable))
+        fail($sformatf("irq is %b with IRQ_STATUS %07b and IRQ_ENABLE %07b", irq, status[IRQ_BITS-1:0], reg_irq_enable));
     endfunction
 
     static function void sequence_check(int flow, logic [63:0] entry);
@@ -1464,7 +1475,7 @@ module jota_erb_tb;
       ops.push_back(ahb_op(1, REG_ETHERTYPE, {16'd0, RUN_ETHERTYPE}));
       ops.push_back(ahb_op(1, REG_ACK_CONFIG, ack_config));
       ops.push_back(ahb_op(1, REG_TIMER_CONFIG, timer_config));
-      ops.push_back(ahb_op(1, REG_IRQ_ENABLE, 32'h3F));
+      ops.push_back(ahb_op(1, REG_IRQ_ENABLE, 32'h7F));
       foreach (loop_flows[i]) begin
         ops.push_back(ahb_op(1, REG_TXFLOW + 13'(8 * loop_flows[i]), OWN_MAC[31:0]));
         ops.push_back(ahb_op(1, REG_TXFLOW + 13'(8 * loop_flows[i]) + 4, {16'd0, OWN_MAC[47:32]}));
@@ -1567,6 +1578,7 @@ module jota_erb_tb;
         if (ahb_queue.size() == 0)
           bench::fail("bench: AHB address phase without a queued transfer");
         ahb_current = ahb_queue.pop_front();
+        ahb_current.cycle = fab_cycles;
         ahb_in_data = 1;
         ahb_hwdata <= ahb_current.write ? ahb_current.wdata : 32'hDEAD_BEEF;
       end
@@ -1652,6 +1664,23 @@ module jota_erb_tb;
   always @(posedge fab_clk)
     fab_cycles <= fab_cycles + 1;
 
+  // irq at each fab_clk edge, before the edge, by edge number
+  localparam int IRQ_TRACE = 64;
+  bit irq_trace [IRQ_TRACE];
+  int fab_reset_edges;
+  always @(posedge fab_clk) begin
+    irq_trace[fab_cycles % IRQ_TRACE] = irq;
+    // irq is low while the fab_clk domain is in reset; the first edge of
+    // a reset lets a register that started from a random state take it
+    if (!armed || rst_n) begin
+      fab_reset_edges = 0;
+    end else begin
+      if (fab_reset_edges > 0 && irq !== 1'b0)
+        bench::fail("irq is not low while the fab_clk domain is in reset");
+      fab_reset_edges++;
+    end
+  end
+
   always @(posedge rio_clk or negedge rst_n) begin
     if (!rst_n) begin
       rio_rx_tvalid <= 0;
@@ -1711,8 +1740,11 @@ module jota_erb_tb;
           eth_rx_record.arrival = $time;
         if (eth_rx_record != null && eth_rx_tlast)
           eth_rx_record.arrival_end = $time;
-        if (eth_rx_tlast)
+        if (eth_rx_tlast) begin
           eth_rx_busy = 0;
+          eth_rx_frames_ended++;
+          eth_rx_end_fab = fab_cycles;
+        end
         eth_rx_beat++;
       end
       if (!eth_rx_busy && eth_rx_queue.size() == 0 && channel_late.size() > 0) begin
@@ -2486,6 +2518,211 @@ module jota_erb_tb;
     reg_write(REG_ACK_CONFIG, ack_saved);
   endtask
 
+  // --------------------------------------------------------------------------
+  // IRQ_STATUS bit 6, RESYNC (specification version 2)
+  // --------------------------------------------------------------------------
+
+  // A write of 1s to IRQ_STATUS and a read in the next address phase, which
+  // returns the status that the write leaves (read-after-write bypass). No
+  // event may be due meanwhile.
+  task automatic irq_clear_read(logic [IRQ_BITS-1:0] clear);
+    ahb_op_t ops[$];
+    ops.push_back(bench::ahb_op(1, REG_IRQ_STATUS, 32'(clear)));
+    ops.push_back(bench::ahb_op(0, REG_IRQ_STATUS));
+    ahb_run(ops);
+    if (ops[0].error || ops[1].error)
+      bench::fail("AHB: ERROR response to IRQ_STATUS");
+    expect_irq = expect_irq & ~clear;
+    if (ops[1].rdata[IRQ_BITS-1:0] != expect_irq)
+      bench::fail($sformatf("IRQ_STATUS reads %07b right after a write of %07b, expected %07b (read-after-write bypass)",
+                     ops[1].rdata[IRQ_BITS-1:0], clear, expect_irq));
+    if (clear[IRQ_GIVE_UP])
+      reg_read(REG_STAT + 4 * STAT_GIVE_UPS, give_ups_at_clear);
+  endtask
+
+  // Waits until a flow's SYNC has its REPLY and every packet taken is sent
+  task automatic wait_synchronized(int flow);
+    for (int i = 0; i < 3000 && (!tx_model[flow].synchronized || tx_model[flow].outstanding()); i++)
+      @(posedge core_clk);
+    if (!tx_model[flow].synchronized || tx_model[flow].outstanding())
+      bench::fail($sformatf("flow %0d: not synchronized with its packets sent 3,000 core cycles after its SYNC", flow));
+  endtask
+
+  // A RESYNC of a synchronized flow with no SYNC open and nothing tracked:
+  // one frame, and bit 6 is predicted by the model. A looped flow's ACK
+  // leaves up to HOLDOFF ticks after its frame.
+  task automatic resync_idle_flow(int flow);
+    int unsigned ended;
+    int          holdoff;
+    holdoff = int'(reg_ack_config[31:16]) * (reg_timer_config[15:0] == 0 ? 1 : int'(reg_timer_config[15:0]));
+    wait_synchronized(flow);
+    wait_quiet(holdoff + 40);
+    ended = eth_rx_frames_ended;
+    bench::peer_send_control(KIND_RESYNC, 8'(flow), 16'd0);
+    wait (eth_rx_frames_ended != ended);
+    if (!expect_irq[IRQ_RESYNC])
+      bench::fail($sformatf("bench: the model does not take the RESYNC of synchronized flow %0d", flow));
+  endtask
+
+  // The same-cycle rule of IRQ_STATUS (interface, section 7): a write of 1
+  // and a new event of the bit in the same cycle leave it set, and a write
+  // of 1 with no event in its cycle clears it. The ports do not show the
+  // cycle of the event, so each trial takes a RESYNC of an idle synchronized
+  // flow and writes bit 6 a chosen number of fab_clk cycles after the
+  // RESYNC's last word. With IRQ_ENABLE holding bit 6 alone, irq shows bit
+  // 6 one fab_clk cycle late, so the irq sampled two edges after the write's
+  // address phase tells whether the bit was set in the write's data phase,
+  // when the clear acts. The read after the write returns the status that
+  // the write leaves. The trials move the write onto the cycle of the event
+  // found in the trial before, until the write has met the event before,
+  // in and after its data phase.
+  task automatic resync_clear_sweep(int flow);
+    int          delay;
+    int          latency;
+    int          event_offset;
+    int          trials;
+    bit          seen_before;
+    bit          seen_same;
+    bit          seen_after;
+    logic [31:0] give_ups;
+    logic [31:0] stat;
+    reg_read(REG_STAT + 4 * STAT_GIVE_UPS, give_ups);
+    reg_write(REG_IRQ_ENABLE, 32'h40);
+    irq_clear_read(7'h7F);
+    bench::set_stalls(0, 100);
+    delay        = 0;
+    latency      = 1;
+    event_offset = -1;
+    seen_before  = 0;
+    seen_same    = 0;
+    seen_after   = 0;
+    for (trials = 0; trials < 12 && !(seen_before && seen_same && seen_after); trials++) begin
+      ahb_op_t     ops[$];
+      int unsigned reference;
+      int unsigned write_cycle;
+      bit          was_set;
+      bit          bypass;
+      logic [31:0] status;
+      int          rise;
+      int          span;
+
+      // The flow's next packet opens a SYNC; its REPLY synchronizes the flow
+      bench::send_packet(flow, 4);
+      resync_idle_flow(flow);
+      reference = eth_rx_end_fab;
+      repeat (delay) @(posedge fab_clk);
+      ops.push_back(bench::ahb_op(1, REG_IRQ_STATUS, 32'h40));
+      ops.push_back(bench::ahb_op(0, REG_IRQ_STATUS));
+      ahb_run(ops);
+      wait_core(60);
+      reg_read(REG_IRQ_STATUS, status);
+      write_cycle = ops[0].cycle;
+      was_set = irq_trace[(write_cycle + 2) % IRQ_TRACE];
+      bypass = ops[1].rdata[IRQ_RESYNC];
+
+      // Edge at which the bit was set, from the first rise of irq
+      span = int'(fab_cycles - reference);
+      if (span >= IRQ_TRACE)
+        bench::fail($sformatf("bench: IRQ_STATUS sweep spans %0d fab_clk cycles, over the irq trace", span));
+      rise = -1;
+      for (int n = 1; n < span && rise < 0; n++)
+        if (irq_trace[(reference + n) % IRQ_TRACE])
+          rise = n - 2;
+      if (trace)
+        $display("%0d: IRQ_STATUS sweep flow %0d: write at +%0d, set at +%0d, bit 6 %0d in the clear's cycle, %0d read after, %0d at the end",
+                 core_cycles, flow, write_cycle - reference, rise, was_set, bypass, status[IRQ_RESYNC]);
+
+      if (was_set) begin
+        // set before the clear: the clear takes it, and nothing sets it again
+        if (bypass || status[IRQ_RESYNC])
+          bench::fail($sformatf("IRQ_STATUS bit 6 reads %0d right after a write of 1 and %0d later, set before the write and with no RESYNC event in its cycle: the clear did not act",
+                         bypass, status[IRQ_RESYNC]));
+        seen_before = 1;
+        expect_irq[IRQ_RESYNC] = 0;
+      end else begin
+        // not yet set when the clear acts: the event still sets it
+        if (!status[IRQ_RESYNC])
+          bench::fail($sformatf("IRQ_STATUS bit 6 is 0 after a RESYNC of synchronized flow %0d with no SYNC open, and was 0 in the cycle in which a write of 1 acted (%0d fab_clk cycles after the RESYNC's last word): the event was lost",
+                         flow, write_cycle - reference + 1));
+        if (bypass) begin
+          // the event came in the clear's own cycle and won
+          if (!irq_trace[(write_cycle + 3) % IRQ_TRACE])
+            bench::fail("irq low in the cycle after IRQ_STATUS bit 6 was set with its enable");
+          seen_same = 1;
+        end else begin
+          seen_after = 1;
+        end
+        expect_irq[IRQ_RESYNC] = 1;
+      end
+      check_interrupts();
+      irq_clear_read(7'h40);
+
+      // Next write: onto the event's cycle, then after it, then well before
+      latency = int'(write_cycle - reference) - delay;
+      if (rise >= 0)
+        event_offset = rise;
+      if (event_offset < 0)
+        bench::fail($sformatf("bench: IRQ_STATUS bit 6 never rose after the RESYNC of flow %0d", flow));
+      if (!seen_same)
+        delay = event_offset - 1 - latency;
+      else if (!seen_before)
+        delay = event_offset + 1 - latency;
+      else
+        delay = event_offset - 4 - latency;
+      if (delay < 0)
+        delay = 0;
+    end
+    if (!(seen_before && seen_same && seen_after))
+      bench::fail($sformatf("IRQ_STATUS sweep: %0d trials met the RESYNC's event before the clear %0d, in its cycle %0d and after it %0d",
+                     trials, seen_before, seen_same, seen_after));
+
+    // None of these RESYNCs found a descriptor, and each set bit 6 alone
+    reg_read(REG_STAT + 4 * STAT_GIVE_UPS, stat);
+    if (stat != give_ups)
+      bench::fail($sformatf("GIVE_UPS moved from %0d to %0d at RESYNCs that found no descriptor", give_ups, stat));
+    reg_write(REG_IRQ_ENABLE, 32'h7F);
+    check_interrupts();
+    bench::set_stalls(10, 85);
+    if (trace)
+      $display("%0d: IRQ_STATUS sweep flow %0d: %0d trials", core_cycles, flow, trials);
+  endtask
+
+  // A RESYNC that arrives while the flow's SYNC is open is dropped: nothing
+  // given up, IRQ_STATUS bit 6 stays clear, and the REPLY still opens the flow
+  task automatic resync_sync_open(int flow);
+    logic [15:0] next;
+    logic [31:0] give_ups;
+    logic [31:0] stat;
+    bit          done;
+    int unsigned ended;
+    reg_read(REG_STAT + 4 * STAT_GIVE_UPS, give_ups);
+    irq_clear_read(7'h7F);
+    peer_auto_reply = 0;
+    next = tx_model[flow].next_sequence;
+    bench::send_packet(flow, 16);
+    for (int i = 0; i < 2000 && !(tx_model[flow].sync_seen && tx_model[flow].sync_sequence == next); i++)
+      @(posedge core_clk);
+    if (!(tx_model[flow].sync_seen && tx_model[flow].sync_sequence == next))
+      bench::fail($sformatf("flow %0d: no SYNC with sequence %0d after the RESYNC", flow, next));
+    ended = eth_rx_frames_ended;
+    bench::peer_send_control(KIND_RESYNC, 8'(flow), 16'd0);
+    wait (eth_rx_frames_ended != ended);
+    wait_core(100);
+    check_interrupts();
+    if (tx_model[flow].next_new != next)
+      bench::fail($sformatf("flow %0d: DATA sent before the REPLY to its SYNC", flow));
+    peer_auto_reply = 1;
+    bench::peer_send_control(KIND_REPLY, 8'(flow), next);
+    wait_new_sent(flow, next, 1000, done);
+    if (!done)
+      bench::fail($sformatf("flow %0d: DATA %0d not sent after the REPLY to its SYNC, with a RESYNC dropped while the SYNC was open", flow, next));
+    wait_quiet(40);
+    reg_read(REG_STAT + 4 * STAT_GIVE_UPS, stat);
+    if (stat != give_ups)
+      bench::fail($sformatf("GIVE_UPS moved from %0d to %0d at a RESYNC during the flow's SYNC", give_ups, stat));
+    check_interrupts();
+  endtask
+
   task automatic bring_up(int reset_fab, logic [31:0] ack_config, logic [31:0] timer_config);
     pulse_reset(reset_fab);
     wait_init_done();
@@ -2643,8 +2880,8 @@ module jota_erb_tb;
       if (rw_registers[i] != REG_STAGE_LO && rw_registers[i] != REG_STAGE_HI)
         reg_check(rw_registers[i]);
     reg_read(REG_IRQ_STATUS, data);
-    if (data[5:0] != 0)
-      bench::fail($sformatf("IRQ_STATUS is %06b after reset", data[5:0]));
+    if (data[IRQ_BITS-1:0] != 0)
+      bench::fail($sformatf("IRQ_STATUS is %07b after reset", data[IRQ_BITS-1:0]));
     for (int n = 0; n < STAT_COUNT; n++) begin
       reg_read(REG_STAT + 13'(4 * n), data);
       if (data != 0)
@@ -2663,6 +2900,8 @@ module jota_erb_tb;
           reg_write_read(rw_registers[i], $urandom);
         end
       end
+    reg_write_read(REG_IRQ_ENABLE, 32'h0000_0040);
+    reg_write_read(REG_IRQ_ENABLE, 32'hFFFF_FFBF);
     reg_write_read(REG_CONTROL, 32'h2);
     reg_write_read(REG_CONTROL, 32'h1);
     reg_write(REG_CONTROL, 32'h0);
@@ -2763,16 +3002,16 @@ module jota_erb_tb;
       bench::send_packet(7, 16);
       settle();
       check_interrupts();
-      for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      for (int bit_index = 0; bit_index < IRQ_BITS; bit_index++) begin
         reg_write(REG_IRQ_ENABLE, 32'(1) << bit_index);
         check_interrupts();
       end
-      reg_write(REG_IRQ_ENABLE, 32'h3F);
+      reg_write(REG_IRQ_ENABLE, 32'h7F);
       check_interrupts();
       reg_write(REG_IRQ_STATUS, 32'h0A);
-      expect_irq = expect_irq & ~6'h0A;
+      expect_irq = expect_irq & ~7'h0A;
       check_interrupts();
-      reg_write(REG_IRQ_STATUS, 32'h3F);
+      reg_write(REG_IRQ_STATUS, 32'h7F);
       expect_irq = 0;
       check_interrupts();
       check_statistics();
@@ -3237,6 +3476,8 @@ module jota_erb_tb;
     ops.push_back(bench::ahb_op(1, REG_SRC_MAC_LO, 32'h1357_9BDF));
     ops.push_back(bench::ahb_op(0, REG_SRC_MAC_LO));
     ops.push_back(bench::ahb_op(0, REG_ID));
+    ops.push_back(bench::ahb_op(0, REG_IRQ_STATUS));
+    ops.push_back(bench::ahb_op(0, REG_IRQ_ENABLE));
     ticket = bench::ahb_submit(ops);
     @(posedge fab_clk);
     #(core_period / 4.0);
@@ -3245,11 +3486,15 @@ module jota_erb_tb;
     reset_release_time = $time;
     wait (ahb_completed >= ticket);
     bench::ahb_collect(ops);
-    if (ops[0].error || ops[1].error || ops[2].error)
-      bench::fail("AHB: ERROR response to an access in the first cycle after reset");
+    foreach (ops[i])
+      if (ops[i].error)
+        bench::fail("AHB: ERROR response to an access in the first cycle after reset");
     bench::register_written(REG_SRC_MAC_LO, 32'h1357_9BDF);
     bench::check_read(ops[1]);
     bench::check_read(ops[2]);
+    if (ops[3].rdata[IRQ_BITS-1:0] != 0)
+      bench::fail($sformatf("IRQ_STATUS reads %07b right after the reset from a random state", ops[3].rdata[IRQ_BITS-1:0]));
+    bench::check_read(ops[4]);
     wait_init_done();
     configure(ACK_NORMAL, TIMER_NORMAL);
     settle();
@@ -3259,11 +3504,17 @@ module jota_erb_tb;
     bench::clear_expectations();
     reg_write(REG_STAT, 0);
     expect_irq = 0;
-    reg_write(REG_IRQ_STATUS, 32'h3F);
+    reg_write(REG_IRQ_STATUS, 32'h7F);
     random_traffic(10, 0);
     settle();
     bench::check_delivery();
     check_statistics();
+
+    // IRQ_STATUS bit 6 set and enabled, for the resets that follow to clear
+    bench::send_packet(loop_flows[0], 16);
+    resync_idle_flow(loop_flows[0]);
+    wait_core(60);
+    check_interrupts();
 
     // Reset at each core cycle of a packet crossing from rio_clk
     for (int offset = 0; offset < 12; offset++) begin
@@ -3282,6 +3533,7 @@ module jota_erb_tb;
       settle();
       bench::check_delivery();
       check_statistics();
+      check_interrupts();
     end
     reset_domains();
     idle_flow_check = 1;
@@ -3510,6 +3762,11 @@ module jota_erb_tb;
           @(posedge core_clk);
         if (rio_expect[p].size() > 0)
           bench::fail("eth_tx_clk domain in reset: the receive direction stopped delivering");
+
+        // RESYNC of a flow whose SYNC cannot leave and of one never
+        // synchronized: both dropped, IRQ_STATUS bit 6 stays clear
+        bench::peer_send_control(KIND_RESYNC, 8'(loop_flows[0]), 16'd0);
+        bench::peer_send_control(KIND_RESYNC, 8'(q), 16'd0);
       end
 
       // A cut-through frame stalls on the full RapidIO FIFO and is cut
@@ -3523,6 +3780,10 @@ module jota_erb_tb;
           @(posedge core_clk);
         if (peer_tx[q].replies == 0)
           bench::fail("rio_clk domain in reset: no REPLY to a SYNC behind a stalled cut-through frame");
+
+        // RESYNC of flows that took no packet: dropped, bit 6 stays clear
+        bench::peer_send_control(KIND_RESYNC, 8'(loop_flows[0]), 16'd0);
+        bench::peer_send_control(KIND_RESYNC, 8'(q), 16'd0);
       end
     endcase
 
@@ -3583,6 +3844,7 @@ module jota_erb_tb;
     settle();
     bench::check_delivery();
     check_statistics();
+    check_interrupts();
   endtask
 
   // Waits until every packet taken so far is delivered
@@ -3644,6 +3906,10 @@ module jota_erb_tb;
     settle();
     bench::check_delivery();
     check_statistics();
+    // IRQ_STATUS bit 6 set and enabled, for the next reset to clear
+    resync_idle_flow(loop_flows[0]);
+    wait_core(60);
+    check_interrupts();
   endtask
 
   // Resets at 12 consecutive core cycles after a flow-table read is taken
@@ -3654,6 +3920,7 @@ module jota_erb_tb;
   task automatic register_sweep();
     bench::use_flows('{73}, no_flows);
     bring_up(MIN_RESET_FAB, ACK_NORMAL, TIMER_LIGHT);
+    check_interrupts();
     for (int late = 0; late < 2; late++) begin
       for (int offset = 0; offset < 12; offset++) begin
         ahb_op_t     ops[$];
@@ -3680,6 +3947,8 @@ module jota_erb_tb;
         ops.push_back(bench::ahb_op(0, REG_TXFLOW + 13'(8 * 73) + 4));
         ops.push_back(bench::ahb_op(0, REG_STAT + 4 * STAT_RX_WORDS));
         ops.push_back(bench::ahb_op(0, REG_ID));
+        ops.push_back(bench::ahb_op(0, REG_IRQ_STATUS));
+        ops.push_back(bench::ahb_op(0, REG_IRQ_ENABLE));
         if (late == 0)
           ticket = bench::ahb_submit(ops);
         #(MIN_RESET_FAB * 2 * core_period);
@@ -3709,6 +3978,9 @@ module jota_erb_tb;
         if (ops[4].rdata != 0)
           bench::fail($sformatf("STAT %0d reads %0d after reset", STAT_RX_WORDS, ops[4].rdata));
         bench::check_read(ops[5]);
+        if (ops[6].rdata[IRQ_BITS-1:0] != 0)
+          bench::fail($sformatf("IRQ_STATUS reads %07b after a reset %0d core cycles into a table read", ops[6].rdata[IRQ_BITS-1:0], offset));
+        bench::check_read(ops[7]);
       end
     end
     bring_up(MIN_RESET_FAB, ACK_NORMAL, TIMER_LIGHT);
@@ -3896,6 +4168,24 @@ module jota_erb_tb;
       bench::fail($sformatf("resync: GIVE_UPS is %0d after the RESYNC, %0d frames were tracked", stat, tracked));
     reg_read(REG_STAT + 4 * STAT_TIMEOUTS, timeouts);
 
+    // The RESYNC sets IRQ_STATUS bit 6 and its give-ups bit 0. Each bit
+    // clears alone, IRQ_ENABLE bit 6 masks bit 6, and the read after each
+    // write returns the status that the write leaves.
+    if (!expect_irq[IRQ_RESYNC])
+      bench::fail($sformatf("bench: the model does not take the RESYNC of flow %0d", q));
+    expect_irq[IRQ_GIVE_UP] = 1;
+    check_interrupts();
+    irq_clear_read(7'h01);
+    reg_write(REG_IRQ_ENABLE, 32'h3F);
+    check_interrupts();
+    reg_write(REG_IRQ_ENABLE, 32'h40);
+    check_interrupts();
+    irq_clear_read(7'h3F);
+    check_interrupts();
+    irq_clear_read(7'h40);
+    check_interrupts();
+    reg_write(REG_IRQ_ENABLE, 32'h7F);
+
     // The next packet opens a SYNC with the next sequence and the flow resumes
     next = tx_model[q].next_sequence;
     for (int i = 0; i < 3; i++)
@@ -3912,6 +4202,11 @@ module jota_erb_tb;
     if (stat != timeouts)
       bench::fail($sformatf("resync: TIMEOUTS moved from %0d to %0d after the give-up", timeouts, stat));
 
+    // IRQ_STATUS bit 6 against a clear in the event's own cycle, and a
+    // RESYNC during the flow's SYNC
+    resync_clear_sweep(q);
+    resync_sync_open(q);
+
     // Part C (review finding R3-1): flow r gives up a frame lost on the link
     // and opens a SKIP, is disabled, and the far end resets. The far end's
     // RESYNC must remove the SKIP entry of the disabled flow.
@@ -3924,6 +4219,10 @@ module jota_erb_tb;
       wait_core(8);
     set_tx_flow_enable(r, 0);
     reg_read(REG_STAT + 4 * STAT_GIVE_UPS, give_ups);
+    // the RESYNC of the disabled flow must leave IRQ_STATUS bit 6 clear
+    expect_irq[IRQ_GIVE_UP] = 1;
+    check_interrupts();
+    irq_clear_read(7'h7F);
     peer_rx[r].clear();
     far_reset_losses[r] = 1;
     peer_deaf[r] = 0;
@@ -3939,6 +4238,7 @@ module jota_erb_tb;
     reg_read(REG_STAT + 4 * STAT_GIVE_UPS, stat);
     if (stat != give_ups)
       bench::fail($sformatf("resync: GIVE_UPS moved from %0d to %0d at a RESYNC of the disabled flow", give_ups, stat));
+    check_interrupts();
     idle_flow_check = 1;
   endtask
 
@@ -3996,6 +4296,9 @@ module jota_erb_tb;
 
     // The frames in flight are given up within one scan of the descriptors
     set_tx_flow_enable(a, 0);
+    // a RESYNC of the disabled flow is dropped: no more give-ups, IRQ_STATUS
+    // bit 6 stays clear
+    bench::peer_send_control(KIND_RESYNC, 8'(a), 16'd0);
     wait_core(40);
     set_tx_flow_enable(a, 1);
     reg_read(REG_STAT + 4 * STAT_GIVE_UPS, stat);
@@ -4083,6 +4386,8 @@ module jota_erb_tb;
     rewrite_mac   = 0;
     window_open   = 0;
     eth_rx_words  = 0;
+    eth_rx_frames_ended = 0;
+    eth_rx_end_fab = 0;
     eth_tx_words  = 0;
     rio_rx_words  = 0;
     rio_tx_packets = 0;

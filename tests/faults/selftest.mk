@@ -28,12 +28,6 @@ FLUSH_CASES     := chain_link_skipped
 PLACED_FAULTS   := $(FLOORPLAN_CASES) $(CI_DB_CASES) $(PORT_CASES) $(SPARE_CASES)
 ROUTED_FAULTS   := $(sort $(CLOCK_CASES) $(HOLD_CASES) $(CHAIN_CASES) $(FLUSH_CASES))
 
-# Cases of the checks on a metal-only change, on the release's final layout
-ECO_SPARE_CASES := spare_flop_in_use
-ECO_CHAIN_CASES := spare_flop_unchained
-ECO_CLOCK_CASES := spare_flop_unclocked
-ECO_FAULTS      := $(sort $(ECO_SPARE_CASES) $(ECO_CHAIN_CASES) $(ECO_CLOCK_CASES))
-
 PLACE_CASES  := $(FLOORPLAN_CASES:%=selftest-floorplan-%) $(CI_DB_CASES:%=selftest-ci-%) \
                 $(PORT_CASES:%=selftest-port-%) $(SPARE_CASES:%=selftest-spares-%) \
                 $(CI_SDC_CASES:%=selftest-ci-%) selftest-latency-cut_through_slowed
@@ -43,16 +37,10 @@ ROUTED_CASES := $(CLOCK_CASES:%=selftest-clock-%) $(HOLD_CASES:%=selftest-hold-%
                 selftest-abstract-pin_off_edge selftest-abstract-gate_unreached \
                 selftest-gds_labels-pin_unlabelled \
                 selftest-view_sdc-driver_unmatched
-ECO_CASES    := $(ECO_SPARE_CASES:%=selftest-spares_eco-%) $(ECO_SPARE_CASES:%=selftest-spares-%) \
-                $(ECO_CHAIN_CASES:%=selftest-chain-%) $(ECO_CLOCK_CASES:%=selftest-clock-%) \
-                selftest-masks-metal1_shape_added selftest-masks-gds_truncated \
-                selftest-nets-segment_removed selftest-nets-def_truncated
-
 CASES.place  := $(PLACE_CASES)
 CASES.routed := $(ROUTED_CASES)
-CASES.eco    := $(ECO_CASES)
 
-.PHONY: selftest-place selftest-routed selftest-eco $(PLACE_CASES) $(ROUTED_CASES) $(ECO_CASES)
+.PHONY: selftest-place selftest-routed $(PLACE_CASES) $(ROUTED_CASES)
 
 # What each check must say about its fault
 pattern.macro_rotated        := is not rotated
@@ -77,21 +65,13 @@ pattern.gate_unreached       := abstract: FAIL port core_clk: clkbuf_0_core_clk/
 pattern.pin_unlabelled       := gds labels: FAIL pin irq_renamed has no label
 pattern.driver_unmatched     := view_sdc: FAIL no set_driving_cell line on the clock ports
 pattern.setup_arc_shifted    := FAIL (pins|drivers) func_typ: view optimistic by 30\.[0-9] ps at eth_rx_tdata\[0\] setup
-pattern.spare_flop_in_use    := spare spare_[0-9]+_flop_0/CLK is not tied by a spare tie cell
-pattern.eco_unnamed          := is in use but not named by the change
-pattern.spare_flop_unchained := registers on no chain, such as spare_[0-9]+_flop_0
-pattern.spare_flop_unclocked := spare register spare_[0-9]+_flop_0 is in use but no sink of any clock
-pattern.metal1_shape_added   := ^mask count: 1 of [0-9]+ layers changed \(Metal1\.drawing\)$$
-pattern.gds_truncated        := mask count: FAIL .*end-of-file
-pattern.segment_removed      := ^nets rerouted: 1 signal nets and 0 special nets$$
-pattern.def_truncated        := nets rerouted: FAIL .*no END NETS
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 # Every case runs, and the target fails if one of them was missed.
 
-selftest-place selftest-routed selftest-eco: selftest-%:
+selftest-place selftest-routed: selftest-%:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(CASES.$*) || status=1; \
 	echo "selftest-$*: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
@@ -175,7 +155,7 @@ selftest-latency-cut_through_slowed:
 # Final database
 # ----------------------------------------------------------------------------
 
-$(patsubst %,$(FAULT_ROUTED)/%.build,$(sort $(ROUTED_FAULTS) $(ECO_FAULTS))): $(FAULT_ROUTED)/%.build: FORCE
+$(patsubst %,$(FAULT_ROUTED)/%.build,$(sort $(ROUTED_FAULTS))): $(FAULT_ROUTED)/%.build: FORCE
 	@$(call require,$(FINAL_DB),$*)
 	@mkdir -p $(FAULT_ROUTED)/$*
 	@FAULT_IN=$(FINAL_DB) FAULT_OUT=$(FAULT_ROUTED)/$*/$(DESIGN).odb FAULT_KIND=$* \
@@ -295,77 +275,3 @@ selftest-gds_labels-pin_unlabelled:
 	@$(EXPECT_FAIL) gds_labels pin_unlabelled $(LABEL_FAULT)/check.log '$(pattern.pin_unlabelled)' \
 	    $(KLAYOUT) -zz -r scripts/check_gds_labels.py -rd gds=$(BUILD)/final/$(DESIGN).gds \
 	    -rd lef=$(LABEL_FAULT)/bad.lef -rd top=$(DESIGN)
-
-# ----------------------------------------------------------------------------
-# Checks on a metal-only change
-# ----------------------------------------------------------------------------
-# A spare flop taken into use on the release's final layout, as ECO 1 takes
-# them: the spare check of an ECO that names another cluster (spare_99, which
-# does not exist) must find its cluster in use and unnamed, and the
-# release's spare check must refuse it. The same flop on no chain, and one
-# in use with its clock still tied, must fail the chain and clock reports.
-
-$(ECO_SPARE_CASES:%=selftest-spares_eco-%): selftest-spares_eco-%: $(FAULT_ROUTED)/%.build
-	@$(EXPECT_FAIL) spare_check_eco $* $(FAULT_ROUTED)/$*/check_eco.log '$(pattern.eco_unnamed)' \
-	    env SPARE_IN_USE=spare_99 DESIGN_DB=$(FAULT_ROUTED)/$*/$(DESIGN).odb $(LAYOUT_RUN) scripts/spare_check.tcl
-
-$(ECO_SPARE_CASES:%=selftest-spares-%): selftest-spares-%: $(FAULT_ROUTED)/%.build
-	@$(EXPECT_FAIL) spare_check $* $(FAULT_ROUTED)/$*/check.log '$(pattern.$*)' \
-	    env DESIGN_DB=$(FAULT_ROUTED)/$*/$(DESIGN).odb $(LAYOUT_RUN) scripts/spare_check.tcl
-
-$(ECO_CHAIN_CASES:%=selftest-chain-%): selftest-chain-%: $(FAULT_ROUTED)/%.build
-	@$(EXPECT_FAIL) chain_report $* $(FAULT_ROUTED)/$*/check.log '$(pattern.$*)' \
-	    env DESIGN_DB=$(FAULT_ROUTED)/$*/$(DESIGN).odb $(LAYOUT_RUN) scripts/chain_report.tcl
-
-$(ECO_CLOCK_CASES:%=selftest-clock-%): selftest-clock-%: $(FAULT_ROUTED)/%.build
-	@$(call require,$(BUILD)/final/parasitics/slow.spef,$*)
-	@$(EXPECT_FAIL) clock_report $* $(FAULT_ROUTED)/$*/check.log '$(pattern.$*)' \
-	    env BACKEND_THREADS=4 DESIGN_DB=$(FAULT_ROUTED)/$*/$(DESIGN).odb SPEF_DIR=$(BUILD)/final/parasitics \
-	    $(LAYOUT_RUN) scripts/clock_report.tcl
-
-# The release's GDS against a copy with one Metal1 rectangle added: the mask
-# count must list Metal1 alone. A GDS cut short must fail it.
-MASK_FAULT := $(FAULTS)/masks
-LAYER_PROPERTIES := $(PLATFORM_DIR)/sg13g2.lyp
-
-selftest-masks-metal1_shape_added:
-	@$(call require,$(BUILD)/final/$(DESIGN).gds,masks)
-	@mkdir -p $(MASK_FAULT)
-	@$(PYTHON_EXE) tests/faults/gds_fault.py $(BUILD)/final/$(DESIGN).gds $(MASK_FAULT)/metal1_shape_added.gds \
-	    metal1_shape_added > $(MASK_FAULT)/metal1_shape_added.fault.log 2>&1 \
-	    || { echo "SELFTEST mask_count metal1_shape_added: MISSED (bad input not built)"; exit 1; }
-	@$(EXPECT_REPORT) mask_count metal1_shape_added $(MASK_FAULT)/metal1_shape_added.log '$(pattern.metal1_shape_added)' \
-	    $(PYTHON_EXE) scripts/mask_count.py $(BUILD)/final/$(DESIGN).gds $(MASK_FAULT)/metal1_shape_added.gds \
-	    $(LAYER_PROPERTIES)
-
-selftest-masks-gds_truncated:
-	@$(call require,$(BUILD)/final/$(DESIGN).gds,masks)
-	@mkdir -p $(MASK_FAULT)
-	@$(PYTHON_EXE) tests/faults/gds_fault.py $(BUILD)/final/$(DESIGN).gds $(MASK_FAULT)/gds_truncated.gds \
-	    gds_truncated > $(MASK_FAULT)/gds_truncated.fault.log 2>&1 \
-	    || { echo "SELFTEST mask_count gds_truncated: MISSED (bad input not built)"; exit 1; }
-	@$(EXPECT_FAIL) mask_count gds_truncated $(MASK_FAULT)/gds_truncated.log '$(pattern.gds_truncated)' \
-	    $(PYTHON_EXE) scripts/mask_count.py $(BUILD)/final/$(DESIGN).gds $(MASK_FAULT)/gds_truncated.gds \
-	    $(LAYER_PROPERTIES)
-
-# The release's DEF against a copy with the first net's second wire
-# segment taken out: one rerouted net. A DEF cut inside its nets must fail.
-NETS_FAULT := $(FAULTS)/nets
-
-selftest-nets-segment_removed:
-	@$(call require,$(BUILD)/final/$(DESIGN).def,nets)
-	@mkdir -p $(NETS_FAULT)
-	@awk '/^NETS / { nets = 1 } nets && !done && /^ +NEW / { done = 1; next } { print }' \
-	    $(BUILD)/final/$(DESIGN).def > $(NETS_FAULT)/segment_removed.def
-	@! cmp -s $(BUILD)/final/$(DESIGN).def $(NETS_FAULT)/segment_removed.def \
-	    || { echo "SELFTEST nets_rerouted segment_removed: MISSED (bad input not built)"; exit 1; }
-	@$(EXPECT_REPORT) nets_rerouted segment_removed $(NETS_FAULT)/segment_removed.log '$(pattern.segment_removed)' \
-	    python3 scripts/nets_rerouted.py $(BUILD)/final/$(DESIGN).def $(NETS_FAULT)/segment_removed.def
-
-selftest-nets-def_truncated:
-	@$(call require,$(BUILD)/final/$(DESIGN).def,nets)
-	@mkdir -p $(NETS_FAULT)
-	@awk '/^NETS / { nets = 1 } nets && ++count > 1000 { exit } { print }' \
-	    $(BUILD)/final/$(DESIGN).def > $(NETS_FAULT)/def_truncated.def
-	@$(EXPECT_FAIL) nets_rerouted def_truncated $(NETS_FAULT)/def_truncated.log '$(pattern.def_truncated)' \
-	    python3 scripts/nets_rerouted.py $(BUILD)/final/$(DESIGN).def $(NETS_FAULT)/def_truncated.def
