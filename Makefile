@@ -11,11 +11,11 @@ BUILD   := build/$(DESIGN)
 HASHES  := $(BUILD)/hashes
 RTL     := rtl/files.f $(shell cat rtl/files.f 2>/dev/null)
 SDC     := $(wildcard constraints/*.sdc)
-COMMON  := flow/settings.tcl tools/tools.mk $(SDC)
+COMMON  := flow/settings.tcl flow/grade.tcl tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
         model bench release ci ci-verify ci-layout ci-place-checks spare-check-placed port-buffers equiv picture-routed \
-        signoff signoff-level xcheck xcheck-rtl xcheck-netlist ci-verify-eco reset-random outage-seeds release-wait-check mutant5-equiv abstract-trial abstract-trial-fault \
+        signoff signoff-level xcheck xcheck-rtl xcheck-netlist ci-verify-133 reset-random outage-seeds release-wait-check mutant5-equiv abstract-trial abstract-trial-fault \
         abstract-trial-fault-gate clean FORCE
 
 all: backend
@@ -77,8 +77,12 @@ layout:    place
 
 # Early sign-off on the stitched placement: the functional-mode bounds on the
 # scan ports match paths only once the chains exist.
+# Both levels, one after the other: each run empties only its own folder.
 early: scan_stitch
-	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/5_scan_stitch.def --out build/signoff-early
+	status=0; for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/5_scan_stitch.def -j $(CI_CORES) \
+	        --out build/signoff-early-$$level || status=1; \
+	done; exit $$status
 
 check-floorplan: place
 	CHECK_DB=$(BUILD)/4_4_repair_timing.odb $(LAYOUT_RUN) scripts/check_floorplan.tcl
@@ -101,8 +105,11 @@ power-sources: pdn
 model:
 	$(MAKE) -f murphi/model.mk
 
+# The bench of each level at its grade's core period
 bench:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only design,bench --out build/signoff-bench
+	status=0; for level in $(LEVELS); do \
+	    $(SIGNOFF) run signoff/$$level.toml --only design,bench --out build/signoff-bench-$$level || status=1; \
+	done; exit $$status
 
 # Minimum-length resets from random start states, one port clock held
 # through each (outside CI)
@@ -194,14 +201,16 @@ xcheck-rtl:
 xcheck-netlist: final
 	tools/xcheck.sh $(BUILD)/final/$(DESIGN).v
 
-# Whole sign-off of every level: release 1.1 to GDS with its own checks
-# and self tests, then ECO 1 on its final database with its own, then the
-# two levels' sign-off runs side by side on SIGNOFF_LEVEL_CORES cores each,
-# which write their figures to runs/signoff.csv. A failing build stops the
-# target; a failing check or sign-off run fails it once every level has run.
+# Whole sign-off of both grades: the layout to GDS with its own checks and
+# self tests, then the sign-off runs of jota_erb (120 MHz) and jota_erb_133
+# (133 MHz) side by side on SIGNOFF_LEVEL_CORES cores each, which write
+# their figures to runs/signoff.csv. Both levels judge the same netlist,
+# DEF and GDS. A failing build stops the target; a failing check or
+# sign-off run fails it once both levels have run.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CORES ?= 12
 SIGNOFF_LEVEL_CORES ?= 7
+LEVELS := $(DESIGN) $(DESIGN)_133
 
 signoff:
 	@start=$$(date +%s); status=0; \
@@ -209,19 +218,14 @@ signoff:
 	$(MAKE) backend-checks || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) selftest-routed || status=1; \
-	$(MAKE) eco-src eco-synth eco-layout eco-final eco-views; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) selftest-eco || status=1; \
 	$(MAKE) -j2 signoff-levels SIGNOFF_CORES=$(SIGNOFF_LEVEL_CORES) || status=1; \
 	echo "signoff: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo 'every check and run passed' || echo FAIL)"; \
 	exit $$status
 
-.PHONY: signoff-levels signoff-release signoff-release-eco1
-signoff-levels: signoff-full signoff-eco1
-signoff-full:
-	$(MAKE) signoff-level SIGNOFF_CONFIG=$(DESIGN) SIGNOFF_RUN=signoff-full
-signoff-eco1: eco-src
-	$(MAKE) signoff-level SIGNOFF_CONFIG=$(ECO_NAME) SIGNOFF_RUN=signoff-eco1
+.PHONY: signoff-levels $(LEVELS:%=signoff-%) $(LEVELS:%=signoff-release-%) $(LEVELS:%=ci-verify-%)
+signoff-levels: $(LEVELS:%=signoff-%)
+$(LEVELS:%=signoff-%): signoff-%:
+	$(MAKE) signoff-level SIGNOFF_CONFIG=$* SIGNOFF_RUN=signoff-$*
 
 # One level's sign-off run and its excerpt, which is written for a failed
 # run too
@@ -234,38 +238,30 @@ signoff-level:
 	    "$$(git rev-parse --short HEAD)" > build/$(SIGNOFF_RUN).excerpt.rst || status=1; \
 	exit $$status
 
-# Release bars of every level on the build of make signoff, side by side:
+# Release bars of both levels on the build of make signoff, side by side:
 # the sign-off command compares the figures with the record that make
 # signoff wrote.
 release:
-	$(MAKE) -j2 signoff-release signoff-release-eco1
+	$(MAKE) -j2 $(LEVELS:%=signoff-release-%)
 
-signoff-release:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --release -j $(SIGNOFF_LEVEL_CORES) --out build/signoff-release \
-	    2>&1 | tee build/signoff-release.log
+$(LEVELS:%=signoff-release-%): signoff-release-%:
+	$(SIGNOFF) run signoff/$*.toml --release -j $(SIGNOFF_LEVEL_CORES) --out build/signoff-release-$* \
+	    2>&1 | tee build/signoff-release-$*.log
 
-signoff-release-eco1: eco-src
-	$(SIGNOFF) run signoff/$(ECO_NAME).toml --release -j $(SIGNOFF_LEVEL_CORES) --out build/signoff-release-eco1 \
-	    2>&1 | tee build/signoff-release-eco1.log
-
-# Continuous integration: sources, bench, coverage and mutants through
-# sign-off for release 1.1 and for ECO 1's patched copy, side by side with
-# the flow through placement and its checks. The three share no file, so
-# they run as three jobs. The ECO's layout needs the routed release and is
-# left to make signoff.
+# Continuous integration: sources, bench (each at its grade's core
+# period), coverage and mutants through sign-off for both levels, side by
+# side with the flow through placement and its checks, equivalence and the
+# early sign-off of both levels on the placed database.
 # Cores of each sign-off run
 CI_CORES ?= 4
 
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j3 ci-verify ci-verify-eco ci-layout; \
+	$(MAKE) --no-print-directory -j3 $(LEVELS:%=ci-verify-%) ci-layout; \
 	echo "ci: $$(( $$(date +%s) - start )) s"
 
-ci-verify:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff-ci
-
-ci-verify-eco: eco-src
-	$(SIGNOFF) run signoff/$(ECO_NAME).toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff-ci-eco1
+$(LEVELS:%=ci-verify-%): ci-verify-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff-ci-$*
 
 ci-layout:
 	$(MAKE) place
@@ -277,9 +273,8 @@ ci-layout:
 	$(MAKE) early
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD)
 
 FORCE:
 include flow/backend.mk
-include eco/eco.mk
 include tests/faults/selftest.mk

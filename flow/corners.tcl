@@ -6,6 +6,9 @@ set ::platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set ::sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set ::rcx_rules    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
+# Grade
+source [file join [file dirname [info script]] grade.tcl]
+
 # Corners
 # The SRAMs are characterized at -55 C for the fast corner, the cells at -40 C.
 set ::corners {slow typ fast}

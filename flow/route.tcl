@@ -87,7 +87,7 @@ report_scenes $report_dir/global_route_repair.txt
 # Gate before detailed routing
 # Detailed routing starts only with no overflow and setup within 5% of
 # the shortest period; ROUTE_ACCEPT_MISS lets a trial run go on.
-set setup_gate [expr {[info exists ::env(ROUTE_SETUP_GATE)] ? $::env(ROUTE_SETUP_GATE) : -0.42}]
+set setup_gate [expr {[info exists ::env(ROUTE_SETUP_GATE)] ? $::env(ROUTE_SETUP_GATE) : -0.05 * $::CORE_PERIOD_NS}]
 set worst_setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set worst_hold  [expr {[sta::worst_slack_cmd min] * 1e9}]
 puts [format "global route: overflow %d, setup %.3f ns, hold %.3f ns" $overflow $worst_setup $worst_hold]

@@ -10,6 +10,9 @@ set flow_sdc     constraints/jota_erb.flow.sdc
 # run beside others (results of the router depend on the count).
 set thread_count [expr {[info exists ::env(BACKEND_THREADS)] ? $::env(BACKEND_THREADS) : 8}]
 
+# Grade
+source [file join [file dirname [info script]] grade.tcl]
+
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

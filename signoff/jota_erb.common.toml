@@ -1,19 +1,10 @@
 # ----------------------------------------------------------------------------
-# jota_erb.common.toml  Sign-off settings shared by jota_erb and its ECOs
+# jota_erb.common.toml  Sign-off settings shared by both grades
 # ----------------------------------------------------------------------------
 patience = 3
 
 # core_clk and fab_clk come from one generator, 1:2 and edge-aligned
 related_clocks = [["core_clk", "fab_clk"]]
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/jota_erb.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/jota_erb.shift.sdc"]
 
 # Macros
 [[macro]]
