@@ -47,6 +47,81 @@ set ::clock_tree_built 1
 read_mode_constraints
 estimate_parasitics -placement
 
+# Read-port clock advance
+# The 512x32 macro's read path binds at 7.5 ns: clock-to-B_DOUT is 6.62 ns
+# at the slow corner, and with a balanced tree its read register has no
+# margin (doc/plan.rst, section 5.2; design review G-1). Each macro's
+# read-port clock pin (B_CLK) therefore moves up its own branch, to the
+# net of the earlier tap whose arrival lies nearest 0.3 ns ahead of the
+# mean arrival at the macro's read registers (the registers that B_DOUT
+# feeds). A_CLK, the write port, stays on its leaf. Arrivals are the slow
+# corner's, in functional mode, with placement parasitics.
+set read_advance_ns 0.3
+set read_advance_levels 3
+set read_port_master RM_IHPSG13_2P_512x32_c2_bm_bist
+proc clock_arrival {pin_name scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin_name]]
+    if {![regexp {\(core_clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "read-port clock advance: no core_clk arrival at $pin_name"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+set advance_scene "[lindex [backend_modes] 0]_slow"
+set read_moves {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $read_port_master} continue
+    set name [$inst getName]
+    # Mean arrival at the read registers
+    set arrivals {}
+    foreach end [get_fanout -from [get_pins $name/B_DOUT*] -endpoints_only] {
+        set register [get_full_name [get_cells -of_objects $end]]
+        if {[llength [get_pins -quiet $register/CLK]]} {
+            lappend arrivals [clock_arrival $register/CLK $advance_scene]
+        }
+    }
+    if {![llength $arrivals]} { error "read-port clock advance: $name feeds no register" }
+    set registers [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    # Taps up the branch: the B_CLK net itself, then the input net of each
+    # buffer above it, with the arrival at that buffer's input
+    set read_clock [$inst findITerm B_CLK]
+    set tap_net [$read_clock getNet]
+    set best_net $tap_net
+    set best_advance [expr {$registers - [clock_arrival $name/B_CLK $advance_scene]}]
+    set start_advance $best_advance
+    for {set level 1} {$level <= $read_advance_levels} {incr level} {
+        set driver [net_driver $tap_net]
+        if {$driver eq ""} break
+        set buffer [$driver getInst]
+        set input [$buffer findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set advance [expr {$registers - [clock_arrival [$buffer getName]/A $advance_scene]}]
+        set tap_net [$input getNet]
+        if {abs($advance - $read_advance_ns) < abs($best_advance - $read_advance_ns)} {
+            set best_net $tap_net
+            set best_advance $advance
+        }
+    }
+    lappend read_moves [list $read_clock $best_net]
+    puts [format "read-port clock of %s: %.3f ns ahead of its %d read registers on %s (%.3f ns on its leaf)" \
+        $name $best_advance [llength $arrivals] [$best_net getName] $start_advance]
+}
+# The moves wait until every tap is chosen: each one makes the timer
+# update the whole design again at its next query.
+foreach move $read_moves {
+    lassign $move read_clock net
+    if {$net ne [$read_clock getNet]} {
+        $read_clock disconnect
+        $read_clock connect $net
+    }
+}
+estimate_parasitics -placement
+
 # core_clk and fab_clk leave one generator and are timed together, so their
 # mean insertion is matched: the earlier tree gets buffers at its root until
 # the two lie within 0.1 ns at the slow corner.
