@@ -11,7 +11,7 @@ BUILD   := build/$(DESIGN)
 HASHES  := $(BUILD)/hashes
 RTL     := rtl/files.f $(shell cat rtl/files.f 2>/dev/null)
 SDC     := $(wildcard constraints/*.sdc)
-COMMON  := flow/settings.tcl flow/grade.tcl tools/tools.mk $(SDC)
+COMMON  := flow/settings.tcl flow/grade.tcl signoff/jota_erb_133.toml tools/tools.mk $(SDC)
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
         model bench release ci ci-verify ci-layout ci-place-checks spare-check-placed port-buffers equiv picture-routed \

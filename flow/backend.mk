@@ -4,7 +4,7 @@
 
 KLAYOUT        ?= klayout
 PYTHON_EXE     ?= python3
-BACKEND_COMMON := flow/corners.tcl flow/grade.tcl tools/tools.mk $(SDC)
+BACKEND_COMMON := flow/corners.tcl flow/grade.tcl signoff/jota_erb_133.toml tools/tools.mk $(SDC)
 FINAL          := $(BUILD)/final
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
