@@ -8,7 +8,8 @@
 #   endpoints under 0.1 ns and under 0.5 ns;
 # - the ten worst endpoints of each group;
 # - the read path of each 512x32 macro: its B_CLK latency, the mean clock
-#   latency of the registers it feeds, and the worst slack from B_DOUT.
+#   latency of the registers it feeds, and the worst slack from B_DOUT,
+#   then that path in full with slews and loads.
 # Usage: GRADE_DB=... GRADE_SPEF=... GRADE_OUT=... CORE_PERIOD_NS=7.5
 #        FAB_PERIOD_NS=15.0 laypnr -exit scripts/grade_paths.tcl
 
@@ -75,6 +76,7 @@ proc pin_latency {pin} {
     return ""
 }
 puts $out [format "%-36s %8s %8s %8s %8s" macro B_CLK_ns regs_ns advance worst_ns]
+set read_reports {}
 foreach inst [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"] {
     set name [get_full_name $inst]
     set bclk [pin_latency [get_pins $name/B_CLK]]
@@ -94,6 +96,17 @@ foreach inst [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_
     }
     if {$worst eq ""} { error "grade_paths: no read path from $name/B_CLK" }
     puts $out [format "%-36s %8.3f %8.3f %8.3f %8.3f" $name $bclk $mean [expr {$mean - $bclk}] $worst]
+    lappend read_reports $name
+}
+# The worst read path of each macro in full, with slews and loads, for the
+# margin's derivation (doc/plan.rst, section 5.1)
+puts $out ""
+foreach name $read_reports {
+    with_output_to_variable text {
+        report_checks -path_delay max -from [get_pins $name/B_CLK] -scenes $::scene \
+            -format full_clock_expanded -fields {slew cap} -digits 3
+    }
+    puts $out $text
 }
 close $out
 puts [exec cat $::env(GRADE_OUT)]
