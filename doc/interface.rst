@@ -11,6 +11,15 @@ This document defines what is seen at the ports and registers of
 from its ports. Every figure counts from the clock edge at the clock
 pin.
 
+It describes version 2 of the register interface (ID 0x4A450002), the
+interface of release 2.0 and of release 1.2. Version 1 (ID 0x4A450001)
+is that of releases 1.0 and 1.1, and section 4.4 gives how it differs.
+Release 2.0 comes in two grades, 120 MHz (level ``jota_erb``) and 133
+MHz (level ``jota_erb_133``), which differ only in the core_clk and
+fab_clk periods and so in the minimum reset length in ns. The grade
+changes no port, register, budget or rule of this document, and the ID
+is 0x4A450002 at both.
+
 2. Ports
 ========
 
@@ -19,20 +28,20 @@ pin.
 
 These ports lie on the north edge.
 
-===============  ===  =====  ==========  =====================================================
+===============  ===  =====  ==========  ============================================================
 Port             Dir  Width  Clock       Function
-===============  ===  =====  ==========  =====================================================
-core_clk         in   1      (clock)     8.333 ns, main clock
-fab_clk          in   1      (clock)     16.667 ns, 1:2 of core_clk, rising edges aligned
+===============  ===  =====  ==========  ============================================================
+core_clk         in   1      (clock)     8.333 ns (120 MHz) or 7.5 ns (133 MHz), main clock
+fab_clk          in   1      (clock)     16.667 ns or 15.0 ns, 1:2 of core_clk, rising edges aligned
 eth_rx_clk       in   1      (clock)     12.8 ns, asynchronous, recovered by the MAC
 eth_tx_clk       in   1      (clock)     12.8 ns, asynchronous, MAC reference
 rio_clk          in   1      (clock)     12.8 ns, asynchronous, RapidIO PHY
-rst_n            in   1      async       reset, active low, at least 66.7 ns
+rst_n            in   1      async       reset, active low, at least four fab_clk periods
 test_mode        in   1      static      1 bypasses the reset synchronizers, 0 in func
 scan_en          in   1      test clock  1 shifts the scan chains, 0 in func
 scan_in          in   12     test clock  chain inputs
 scan_out         out  12     test clock  chain outputs, no meaning in func
-===============  ===  =====  ==========  =====================================================
+===============  ===  =====  ==========  ============================================================
 
 2.2 AHB-Lite slave
 ------------------
@@ -319,11 +328,12 @@ flow's SYNC is open or while the flow is unsynchronized, leaves bit 6
 clear. Bit 6 takes part in resets, the first access after a reset and
 the requests of section 7 as bits 0 to 5 do.
 
-Bit 6 and its enable are new in version 2 (ID 0x4A450002, release
-1.2). Version 1 (ID 0x4A450001, releases 1.0 and 1.1) has bits 0 to 5
-only: bit 6 of IRQ_STATUS and of IRQ_ENABLE reads 0 and ignores writes,
-and a RESYNC shows only in GIVE_UPS and IRQ_STATUS bit 0, and only when
-it gives up descriptors.
+Bit 6 and its enable came with version 2 (ID 0x4A450002), in release
+1.2, and release 2.0 keeps them at both grades. Version 1 (ID
+0x4A450001, releases 1.0 and 1.1) has bits 0 to 5 only: bit 6 of
+IRQ_STATUS and of IRQ_ENABLE reads 0 and ignores writes, and a RESYNC
+shows only in GIVE_UPS and IRQ_STATUS bit 0, and only when it gives up
+descriptors.
 
 4.5 Statistics
 --------------
@@ -368,9 +378,9 @@ reset is dropped without a count and leaves bit 6 clear.
 5. Reset and start-up
 =====================
 
-``rst_n`` low for at least 66.7 ns (four fab_clk periods) resets the
-block. spec/jota_erb.rst, section 3.2, derives the figure. The ports then
-show these values:
+``rst_n`` low for at least four fab_clk periods resets the block: 66.7
+ns at 120 MHz and 60 ns at 133 MHz. spec/jota_erb.rst, section 3.2,
+derives the figure. The ports then show these values:
 
 - ``rio_rx_tready``, ``eth_rx_tready``, ``eth_tx_tvalid`` and
   ``rio_tx_tvalid`` are 0, the two ``tready`` until the flow tables are
