@@ -14,6 +14,27 @@ models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg1
 options="--binary --timing -j ${OUTAGE_THREADS:-3} -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD
          -Wno-UNOPTFLAT -Wno-ZERODLY +define+FUNCTIONAL --timescale 1ns/1ps --x-initial unique --x-assign unique"
 seeds=${OUTAGE_SEEDS:-"$(seq 1 24)"}
+
+# Grades: the core period of each level's design description (the first
+# clock, core_clk), or PERIOD_NS alone
+if [ -n "${PERIOD_NS:-}" ]; then
+    periods=$PERIOD_NS
+else
+    periods=$(python3 -c "
+import json
+for name in ('design.json', 'design_133.json'):
+    clock = json.load(open(name))['clocks'][0]
+    assert clock['port'] == 'core_clk', name + ': first clock is not core_clk'
+    print(clock['period_ns'])
+")
+fi
+for period in $periods; do
+    case $period in
+        *[!0-9.]* | . | "") echo "not a period in ns: $period"; exit 1 ;;
+    esac
+done
+test -n "$periods"
+
 passed=0
 failed=0
 
@@ -23,17 +44,19 @@ verilator $options -Mdir build/outage-seeds/obj --top-module jota_erb_tb $models
     > build/outage-seeds/build.log 2>&1
 
 # The sign-off start state (+verilator+seed+1), with the bench's own seed varied
-for seed in $seeds; do
-    log=build/outage-seeds/seed_$seed.log
-    build/outage-seeds/obj/Vjota_erb_tb +verilator+seed+1 +test=outage +seed=$seed +period_ns=8.333 \
-        > "$log" 2>&1 || true
-    if tail -n 5 "$log" | grep -q "^BENCH PASS"; then
-        echo "pass  seed $seed"
-        passed=$((passed + 1))
-    else
-        echo "FAIL  seed $seed: $(grep -m 1 '^ERROR' "$log" || echo 'no BENCH PASS')"
-        failed=$((failed + 1))
-    fi
+for period in $periods; do
+    for seed in $seeds; do
+        log=build/outage-seeds/seed_${seed}_${period}ns.log
+        build/outage-seeds/obj/Vjota_erb_tb +verilator+seed+1 +test=outage +seed=$seed +period_ns=$period \
+            > "$log" 2>&1 || true
+        if tail -n 5 "$log" | grep -q "^BENCH PASS"; then
+            echo "pass  $period ns seed $seed"
+            passed=$((passed + 1))
+        else
+            echo "FAIL  $period ns seed $seed: $(grep -m 1 '^ERROR' "$log" || echo 'no BENCH PASS')"
+            failed=$((failed + 1))
+        fi
+    done
 done
 
 echo "$passed passed, $failed failed"

@@ -2,7 +2,8 @@
 # ----------------------------------------------------------------------------
 # run.sh  Minimum-length resets from random start states
 # ----------------------------------------------------------------------------
-# Run from the repository root. Builds go to build/reset/.
+# Run from the repository root. Builds go to build/reset/, logs to
+# build/reset/PERIODns/.
 
 set -e
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -14,6 +15,27 @@ models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg1
 options="--binary --timing -j ${RESET_THREADS:-3} -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD
          -Wno-UNOPTFLAT -Wno-ZERODLY +define+FUNCTIONAL --timescale 1ns/1ps --x-initial unique --x-assign unique"
 seeds=${RESET_SEEDS:-"1 2 3 4"}
+
+# Grades: the core period of each level's design description (the first
+# clock, core_clk), or PERIOD_NS alone
+if [ -n "${PERIOD_NS:-}" ]; then
+    periods=$PERIOD_NS
+else
+    periods=$(python3 -c "
+import json
+for name in ('design.json', 'design_133.json'):
+    clock = json.load(open(name))['clocks'][0]
+    assert clock['port'] == 'core_clk', name + ': first clock is not core_clk'
+    print(clock['period_ns'])
+")
+fi
+for period in $periods; do
+    case $period in
+        *[!0-9.]* | . | "") echo "not a period in ns: $period"; exit 1 ;;
+    esac
+done
+test -n "$periods"
+
 passed=0
 failed=0
 
@@ -23,18 +45,21 @@ verilator $options -Mdir build/reset/obj --top-module jota_erb_tb $models -f tb/
 
 # One port clock held from the random start through the reset (none: every
 # clock runs), with the registers' start values drawn per seed
-for domain in eth_rx eth_tx rio none; do
-    for seed in $seeds; do
-        log=build/reset/alone_${domain}_$seed.log
-        build/reset/obj/Vjota_erb_tb +test=alone +domain=$domain +seed=$seed \
-            +verilator+rand+reset+2 +verilator+seed+$seed +period_ns=8.333 > "$log" 2>&1 || true
-        if tail -n 5 "$log" | grep -q "^BENCH PASS"; then
-            echo "pass  $log"
-            passed=$((passed + 1))
-        else
-            echo "FAIL  $log"
-            failed=$((failed + 1))
-        fi
+for period in $periods; do
+    mkdir -p build/reset/${period}ns
+    for domain in eth_rx eth_tx rio none; do
+        for seed in $seeds; do
+            log=build/reset/${period}ns/alone_${domain}_$seed.log
+            build/reset/obj/Vjota_erb_tb +test=alone +domain=$domain +seed=$seed \
+                +verilator+rand+reset+2 +verilator+seed+$seed +period_ns=$period > "$log" 2>&1 || true
+            if tail -n 5 "$log" | grep -q "^BENCH PASS"; then
+                echo "pass  $log"
+                passed=$((passed + 1))
+            else
+                echo "FAIL  $log: $(grep -m 1 '^ERROR' "$log" || echo 'no BENCH PASS')"
+                failed=$((failed + 1))
+            fi
+        done
     done
 done
 
