@@ -11,16 +11,18 @@ case worked through the architecture, the fix taken, and the test or
 run that covers it. DR-1 to DR-9 come from the first review and R2-1 to
 R2-5 from the second review of the fixed architecture. L-1 comes from
 the review of the unit specifications against the architecture, and
-M-1 to M-7 are the protocol model's findings F1 to F7
-(spec/protocol_model.rst, section 4). O-1 to O-4 are points found
-after the reviews, each with its state in the table. R3-1 to R3-6 come
-from the review of the O-2 change (specification 7.9) against the
-specification and the O-1 rule.
+M-1 to M-7 are the findings F1 to F7 of the link protocol model (its
+section 4). O-1 to O-4 are points found after the reviews, each with its
+state in the table. R3-1 to R3-6 come from the review of the O-2 change
+(block specification, section 7.9) against the specification and the
+O-1 rule. G-1 to G-5 come from the review of the 133 MHz grade of
+release 2.0 (block specification, section 2), which worked the budgets
+through at 7.5 ns and 15.0 ns and through one layout serving two grades.
 
 Bench runs are named as the sign-off command names them
 (``test=NAME``), unit tests by bench and test name, and model runs as
-``make model`` names them. spec/jota_erb.rst is cited as the
-specification. The states are:
+``make model`` names them. The block specification is cited as the
+specification, and other documents by their titles. The states are:
 
 - passes: every named bench run and sign-off check has passed;
 - fixed: the fix is built and its unit tests and model runs are in
@@ -407,13 +409,87 @@ specification. The states are:
      - test=peer (resync part C: GIVE_UPS unchanged), unit test
        tests/unit/tx resync (two RESYNCs 15 cycles apart)
      - passes (whole sign-off run so_clean3)
+   * - G-1
+     - At 7.5 ns the 512x32 read register has +0.003 ns. Clock-to-DOUT
+       at slow is 6.62 ns at 0.1 ns of clock slew and about 10 fF on
+       DOUT, 6.95 ns with 5% OCV, and the scan flop's setup is 0.32 ns
+       with 0.225 ns of uncertainty. At 0.2 ns of clock slew the path
+       fails by 0.017 ns.
+     - high
+     - flow/cts.tcl moves each 512x32 read-port clock pin (B_CLK) up its
+       branch to the tap nearest 0.3 ns ahead of its read registers.
+       scripts/clock_report.tcl counts the macro clock pins in the skew
+       of each domain (0.6 ns).
+     - signoff slack at slow in func for level jota_erb_133, with the
+       eight macros' read paths listed in the run record; the skew
+       report with the macro pins in
+     - open (release 2.0 sign-off runs not yet made)
+   * - G-2
+     - The paths to rework at 133 MHz were to be ranked by one loss of
+       0.81 ns, which holds only for core_clk captures. A fab_clk path
+       (AHB-Lite decode, register bank) at +1.2 ns at 120 MHz lands at
+       -0.42 ns at 66.67 MHz, and wait states are not open to it: the
+       registers are zero wait state and the bench is locked.
+     - high
+     - Release 1.2's routed layout timed under the 133 MHz constraints
+       ranks the setup paths by capture clock (runs/pd_grade133_r12.rst).
+       No path fails. Worst setup is +0.057 ns on core_clk (SRAM read
+       paths and the encapsulator's header) and +0.124 ns on fab_clk
+       (AHB-Lite read data from ``ahb_haddr``). The loss per class is
+       0.808 ns for core_clk captures and 1.616 ns for fab_clk
+       captures.
+     - that timing run, recorded with its paths by capture clock before
+       the first layout at 7.5 ns (run pd_grade133_r12)
+     - passes (run pd_grade133_r12: no path fails on release 1.2's
+       layout at 133 MHz)
+   * - G-3
+     - Four fab_clk cycles are 66.7 ns at 120 MHz and 60 ns at 133 MHz,
+       four rising edges of a 12.8 ns clock instead of five, while the
+       needs of the 78.125 MHz domains are the same at both grades.
+     - low
+     - Specification 3.2 derives from the RTL that no synchronizer or
+       handshake of those domains needs a clock edge while ``rst_n`` is
+       low. Each clears asynchronously with its domain reset, which
+       falls with ``rst_n``, so the four edges are margin.
+     - test=reset of level jota_erb_133 (minimum-length resets at 7.5
+       ns) in its bench and gate-level checks; ``make reset-random`` at
+       both grades
+     - open (release 2.0 sign-off runs not yet made). ``make
+       reset-random`` with two start states passed 16 of 16 at 8.333
+       ns and 7.5 ns (run reset_grades), and test=reset passed at 7.5
+       ns run by hand (run reset_133; testbench description, section
+       6.3)
+   * - G-4
+     - A crossing bound typed as 8.333 ns in the 133 MHz constraints
+       lets the Gray pointer bits of ``u_eth_tx_fifo`` and
+       ``u_rio_tx_fifo`` skew by more than one 7.5 ns source period.
+     - low
+     - constraints/jota_erb.func.sdc computes every bound from
+       CORE_PERIOD_NS and FAB_PERIOD_NS: each crossing's set_max_delay
+       from the periods of its two clocks (get_property period), the
+       reset bound as one core period, and the setup uncertainty as 3%
+       of each period rounded up to the picosecond.
+     - signoff sdc, constrained and crossings of both levels; the SDC
+       views of both grades compared for the bounds
+     - open (release 2.0 sign-off runs not yet made)
+   * - G-5
+     - The block's arcs (port to register, clock to output) do not
+       depend on the period, so Liberty views split by grade would be
+       copies of one another. The split that changes arcs is the
+       corner.
+     - low
+     - Liberty per corner and mode, shared by both grades and written
+       in one session per corner; SDC per grade and mode.
+     - the view check against the routed block at both grades
+     - open (release 2.0 sign-off runs not yet made)
 
 The bench run ``test=reset`` also checks the reset rules of the
-specification (section 3): resets of exactly 66.7 ns, and a transfer on
-every port in the first cycle after reset. Both bench runs that failed
-during the review, ``test=reset`` (``ahb_hreadyout`` high while the
-fab_clk domain was in reset) and ``test=reorder +seed=6`` (a DATA frame
-passed over while a replay was pending), pass since their RTL fixes.
+specification (section 3): resets of exactly four fab_clk cycles (66.7
+ns at 120 MHz, 60 ns at 133 MHz), and a transfer on every port in the
+first cycle after reset. Both bench runs that failed during the review,
+``test=reset`` (``ahb_hreadyout`` high while the fab_clk domain was in
+reset) and ``test=reorder +seed=6`` (a DATA frame passed over while a
+replay was pending), pass since their RTL fixes.
 
 Static IR (DR-9), DRC and LVS are judged by the whole sign-off run
 (runs/signoff.rst), where they pass.
