@@ -11,7 +11,8 @@ per-flow sequence numbers, hardware acknowledgment and retransmission,
 and in-order delivery at the far end. The chip holds two instances, one
 per backhaul link. Each instance is the level ``jota_erb``, placed flat
 in IHP SG13G2 at 120 MHz, with about 31,000 instances and ten SRAM
-macros.
+macros. The same netlist and layout are also signed off at a 133 MHz
+grade, the level ``jota_erb_133`` (section 2).
 
 The block has four 32-bit AXI4-Stream ports and one AHB-Lite slave:
 
@@ -39,18 +40,29 @@ the 2.5 Gb/s line (section 11).
 ===================
 
 The block has five clock inputs. The table gives each clock's source,
-period and relation to the others.
+period at each grade and relation to the others.
 
-============  ===========================  ==========  ===================================
-Clock         Source                       Period      Relation
-============  ===========================  ==========  ===================================
-core_clk      chip clock generator         8.333 ns    main clock, 120 MHz
-fab_clk       chip clock generator         16.667 ns   1:2 of core_clk, edge-aligned at
-                                                       the ports, timed synchronously
-eth_rx_clk    recovered by the MAC         12.8 ns     asynchronous to all others
-eth_tx_clk    MAC reference                12.8 ns     asynchronous to all others
-rio_clk       RapidIO PHY                  12.8 ns     asynchronous to all others
-============  ===========================  ==========  ===================================
+============  ===========================  ==========  ==========  ===================================
+Clock         Source                       120 MHz     133 MHz     Relation
+============  ===========================  ==========  ==========  ===================================
+core_clk      chip clock generator         8.333 ns    7.5 ns      main clock
+fab_clk       chip clock generator         16.667 ns   15.0 ns     1:2 of core_clk, edge-aligned at
+                                                                   the ports, timed synchronously
+eth_rx_clk    recovered by the MAC         12.8 ns     12.8 ns     asynchronous to all others
+eth_tx_clk    MAC reference                12.8 ns     12.8 ns     asynchronous to all others
+rio_clk       RapidIO PHY                  12.8 ns     12.8 ns     asynchronous to all others
+============  ===========================  ==========  ==========  ===================================
+
+The 120 MHz grade is the level ``jota_erb`` and the 133 MHz grade the
+level ``jota_erb_133``. Both are one netlist and one layout, signed off
+at each grade's periods. The grade changes only the core_clk and
+fab_clk periods and what follows from them: the setup uncertainty (3%
+of each period, 0.225 ns and 0.45 ns at 133 MHz), the bounds derived
+from a period in the constraints, and the minimum reset length in ns
+(section 3.2). The port clocks, the shift mode, the port budgets
+(section 9), the registers and every target of section 13 are the same
+at both grades. Targets counted in core cycles (the cut-through bound,
+the throughput) hold at both.
 
 The clocks serve these domains:
 
@@ -95,28 +107,99 @@ reset.
 3.2 Minimum length
 ------------------
 
-``rst_n`` must be low for at least 66.7 ns, four periods of fab_clk, in
-either mode. The figure is derived as follows:
+``rst_n`` must be low for at least four periods of fab_clk, in either
+mode. The table gives the figure at each grade and the rising edges of
+a 12.8 ns port clock (eth_rx_clk, eth_tx_clk, rio_clk) that a pulse of
+that length holds.
 
-- The pulse must be seen by every domain's reset synchronizer, by the
-  registers behind clock gates (descriptor and slot tags, statistics,
-  register banks) and by both pointers of every FIFO with their Gray
-  synchronizers, in all five domains.
-- The slowest clock in ``func`` is fab_clk at 16.667 ns. Four of its
-  cycles cover the two stages of its synchronizer plus two cycles of
-  margin, and give every faster domain at least five clock edges inside
-  the pulse (eth_rx_clk, eth_tx_clk and rio_clk at 12.8 ns, core_clk at
-  8.333 ns).
+=========  ==========  ========  ===============================  ================
+Grade      fab_clk     Minimum   Port clock edges in the pulse    core_clk edges
+=========  ==========  ========  ===============================  ================
+120 MHz    16.667 ns   66.7 ns   at least 5                       at least 8
+133 MHz    15.0 ns     60 ns     at least 4                       at least 8
+=========  ==========  ========  ===============================  ================
+
+A pulse of length L holds at least floor(L / T) rising edges of a clock
+of period T, whatever its phase. The worst phase puts an edge just
+before the fall of ``rst_n``. A 60 ns pulse then holds the edges at
+12.8, 25.6, 38.4 and 51.2 ns, and the next comes at 64.0 ns, after the
+rise. It holds a fifth edge only when the first comes within 8.8 ns of
+the fall. The port domains therefore get one edge fewer at 133 MHz
+than at 120 MHz (5 x 12.8 ns = 64.0 ns fits in 66.7 ns).
+
+The table below lists every synchronizer and handshake of the three
+78.125 MHz domains, as the RTL builds them, with the rising edges of
+its own clock that it needs while ``rst_n`` is low. The FIFO pointer
+synchronizers are five ``erb_sync2`` each way in every FIFO (a 16-entry
+FIFO has 5-bit pointers).
+
+======================  ========================================  ======================================  ======
+Element                 Module and instances                      Cleared by                              Edges
+======================  ========================================  ======================================  ======
+Reset synchronizer      ``erb_rst_sync`` (two ``erb_sync2``       ``rst_n`` itself at the reset pin of    0
+                        flops): ``u_rst_eth_rx``,                 both flops, so the domain reset falls
+                        ``u_rst_eth_tx``, ``u_rst_rio``           with ``rst_n``
+Port-open synchronizer  ``erb_sync2``: ``u_rio_rx_open_sync``,    the domain reset, at both flops         0
+                        ``u_eth_rx_open_sync``
+FIFO port side          ``erb_afifo`` binary and published        the domain reset                        0
+                        pointers, Gray copy, full or valid
+                        flag: write side of ``u_rio_rx_fifo``
+                        and ``u_eth_rx_fifo``, read side of
+                        ``u_eth_tx_fifo`` and ``u_rio_tx_fifo``
+Pointer synchronizers   ``erb_sync2``: ``u_write_to_read`` and    the reset of the clock that samples     0
+                        ``u_read_to_write`` of the four FIFOs     each row, the port reset in the port
+                                                                  domain and the core reset in core
+Skid buffer             ``erb_axis_skid`` valid, ready and data   the domain reset                        0
+                        registers: ``u_rio_rx_skid``,
+                        ``u_eth_rx_skid``
+Output register         ``erb_axis_out`` valid and data           the domain reset                        0
+                        registers: ``u_eth_tx_out``,
+                        ``u_rio_tx_out``
+FIFO storage            ``erb_afifo`` entries and their clock     not cleared: an entry is read only      0
+                        gates in ``u_rio_rx_fifo`` and            between the cleared pointers, and a
+                        ``u_eth_rx_fifo``                         gate opens only on a push, which the
+                                                                  cleared skid buffer does not make
+======================  ========================================  ======================================  ======
+
+Every register of these domains that holds control state resets
+asynchronously, and each domain reset falls with ``rst_n`` because the
+synchronizer's own flops take ``rst_n`` at their reset pins. No element
+needs a clock edge while ``rst_n`` is low. A crossing needs none either:
+both sides of every FIFO and both rows of its pointer synchronizers are
+cleared by the same fall of ``rst_n``, so after it every pointer and
+every synchronized Gray code is zero and the FIFO is empty, whatever
+word was crossing when the pulse began. The register bridge between
+fab_clk and core_clk is cleared in the same way. Its request toggle
+(``table_request``, fab_clk) and acknowledge toggle (``table_ack``,
+core_clk) both reset to 0, so they are equal and no table access is
+open, and so do the ``fab_phase`` toggle and its core_clk copy
+``phase_seen``. The four edges of the 133 MHz grade, and the five of the
+120 MHz grade, are therefore margin rather than need. A port clock that
+stops during the pulse (section 3.3) gives its domain fewer edges, down
+to none, and the domain is still cleared.
+
+The length covers these needs instead:
+
+- In ``func`` ``rst_n`` drives only the five synchronizers (their
+  flops' reset pins and the test-mode selection). Each domain reset stays low from the fall of ``rst_n``
+  until the second or third edge of its clock after the rise, so every
+  register sees a reset at least as long as the ``rst_n`` pulse. Both
+  minimums far exceed the cells' minimum reset pulse width (under 1 ns
+  at the slow corner).
 - In ``shift`` (``test_mode`` = 1) ``rst_n`` drives the reset trees
-  directly, and 66.7 ns exceeds every tree's insertion and the cells'
-  minimum reset pulse width (under 1 ns at the slow corner) with
-  margin.
+  directly, and 60 ns exceeds every tree's insertion and the cells'
+  minimum reset pulse width with margin.
 
-The bench run ``test=reset`` applies resets of exactly this length from
-a random start state, with each port clock stopped across the rise of
-``rst_n`` so that its domain is in reset alone, and in consecutive core
-cycles of transfers across every clock crossing and the register bridge
-(tb/README.rst, section 6).
+Counted in fab_clk cycles, the rule is the same at both grades.
+
+The bench applies resets of exactly this length at each level's core
+period (8.333 ns and 7.5 ns). Its run ``test=reset`` starts from a
+random state, stops each port clock at a random point of the pulse and
+keeps it stopped across the rise of ``rst_n``, so that its domain is in
+reset alone, and sweeps the pulse over consecutive core cycles of
+transfers across every clock crossing and the register bridge.
+``make reset-random`` stops the port clock before the pulse, so that the
+domain gets no edge inside it (tb/README.rst, section 6).
 
 What must be cleared after the release is done by hardware. Both flow
 tables are written with zeros in 256 core cycles after the core domain
@@ -880,7 +963,10 @@ follow the ownership rule of section 7.7 at any time.
 ==============
 
 Port budgets count from the clock edge at the clock pin. The table
-gives them for both modes.
+gives them for both modes. They are the same at both grades, so the
+AHB-Lite inputs keep 9.2 ns and the outputs 8.3 ns of a 15.0 ns fab_clk
+period at 133 MHz, and the block keeps the same neighbors at either
+grade.
 
 =====================  ===========  ================  ================  ============
 Interface              Clock        Input valid       Output required   Hold
@@ -1042,7 +1128,9 @@ The range follows from the memories and the link:
 13. Targets
 ===========
 
-The table states every target and the check that judges it.
+The table states every target and the check that judges it. The
+targets are the same at both grades, and each level's sign-off run
+judges them at its own periods (section 2).
 
 ==================================  ============================================  ==========================
 Target                              Value                                         Judged by
