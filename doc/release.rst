@@ -180,6 +180,66 @@ Mutant 5                            proved in function mode only
 - A gate-level simulation with delays: the sign-off command's gate-level
   run and the scan flush run without cell delays.
 
+Rebuilding releases 1.0 to 1.2
+==============================
+
+Each earlier release rebuilds from a clean checkout of its own commit,
+with the installed tools, in the same way as its release run was made.
+The table gives each release's commit, levels and commands, and the
+runs that built it.
+
+=======  ===========  ===============  ===============================  ====================================
+Release  Commit       Levels           Commands, in the checkout        Release runs, time
+=======  ===========  ===============  ===============================  ====================================
+1.0      ``75fa14e``  jota_erb         ``make signoff``, then the       so_clean3 (1,645 s after a first
+                                       release bars by hand (below)     invocation of 572 s), so_release
+                                                                        (1,287 s)
+1.1      ``acbd4e0``  jota_erb         ``make signoff``, then ``make    so_r11 (2,326 s), so_r11_release
+                                       release``                        (1,848 s)
+1.2      ``13b7e50``  jota_erb,        ``make signoff``, then ``make    so_r12 and so_r12_eco1 (3,410 s),
+                      jota_erb_eco1    release``                        so_r12_release and
+                                                                        so_r12_release_eco1 (2,658 s)
+=======  ===========  ===============  ===============================  ====================================
+
+A rebuild needs the following:
+
+- A clean checkout of the commit, with build/ a link to an empty folder
+  under /var/cache made by hand (for example ``ln -sfn
+  /var/cache/jota_erb/r11 build``). Each release's README says that
+  build/ is such a link, and each release run started from an empty one.
+- The limits locked at the release's time beside the checkout, since
+  the sign-off command's lock check compares the checkout's copies with
+  the locked files kept beside it. signoff/jota_erb.limits.toml is the
+  same file at the three commits and in release 2.0. Release 1.2 also
+  needs the locked limits of level jota_erb_eco1, of which its checkout
+  holds the copy (signoff/jota_erb_eco1.limits.toml). Release 2.0's
+  locked files do not serve, because they also hold the version-2 bench
+  and model, and tb/jota_erb_tb.sv and model/erb_ref_pkg.sv differ from
+  them at each of the three commits.
+- ``make signoff`` writes the record (``--record``, the default of
+  SIGNOFF_FLAGS) into runs/signoff.csv of the checkout, and the release
+  bars then compare the run's figures with that record. A ``git diff``
+  of runs/signoff.csv after ``make signoff`` shows how far the rebuild's
+  figures are from those of the release.
+
+Release 1.0's Makefile has no ``release`` target, which came in a later
+commit. Its release bars ran, after ``make signoff``, with the command
+that the later target holds::
+
+    signoff run signoff/jota_erb.toml --release -j 12 --out build/signoff-release
+
+SIGNOFF_FLAGS may not hold ``--record`` and ``--release`` together: the
+sign-off command refuses them in one run, which stopped the first
+invocation of so_clean3 before its sign-off run. At release 1.2 ``make
+signoff`` builds release 1.1, then ECO 1 on its final database, and runs
+the sign-off runs of both levels side by side. ``make release`` then runs
+the release bars of both levels, and the ECO level's bars first make the
+patched copy of the sources (``make eco-src``), whose design description
+they read.
+
+The runs named in the table are recorded in runs/signoff.rst, sections
+8 to 10. None of the three was rebuilt again for release 2.0.
+
 2. Release 1.1
 ==============
 
