@@ -14,6 +14,26 @@ models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg1
 options="--binary --timing -j ${LATENCY_THREADS:-3} -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD
          -Wno-UNOPTFLAT -Wno-ZERODLY +define+FUNCTIONAL --timescale 1ns/1ps --x-initial unique --x-assign unique"
 
+# Grades: the core period of each level's design description (the first
+# clock, core_clk), or PERIOD_NS alone
+if [ -n "${PERIOD_NS:-}" ]; then
+    periods=$PERIOD_NS
+else
+    periods=$(python3 -c "
+import json
+for name in ('design.json', 'design_133.json'):
+    clock = json.load(open(name))['clocks'][0]
+    assert clock['port'] == 'core_clk', name + ': first clock is not core_clk'
+    print(clock['period_ns'])
+")
+fi
+for period in $periods; do
+    case $period in
+        *[!0-9.]* | . | "") echo "not a period in ns: $period"; exit 1 ;;
+    esac
+done
+test -n "$periods"
+
 rm -rf build/latency
 mkdir -p build/latency
 verilator $options -Mdir build/latency/obj --top-module jota_erb_tb $models -f tb/files.f \
@@ -28,13 +48,16 @@ for seed in ${LATENCY_SEEDS:-}; do
     done
 done
 
-# The probe's lines need +trace, which only adds printing
+# The probe's lines need +trace, which only adds printing. Each log opens
+# with its plusargs and period, which the comparison prints as its name.
 number=0
-while read -r plusargs; do
-    number=$((number + 1))
-    log=build/latency/run_$number.log
-    echo "$plusargs" > "$log"
-    build/latency/obj/Vjota_erb_tb +verilator+seed+1 $plusargs +trace +period_ns=8.333 >> "$log" 2>&1 || true
-done < build/latency/runs.txt
+for period in $periods; do
+    while read -r plusargs; do
+        number=$((number + 1))
+        log=build/latency/run_$number.log
+        echo "$plusargs +period_ns=$period" > "$log"
+        build/latency/obj/Vjota_erb_tb +verilator+seed+1 $plusargs +trace +period_ns=$period >> "$log" 2>&1 || true
+    done < build/latency/runs.txt
+done
 
 python3 tests/latency/compare.py $(ls build/latency/run_*.log | sort -V)
