@@ -478,8 +478,9 @@ specification, and other documents by their titles. The states are:
        copies of one another. The split that changes arcs is the
        corner.
      - low
-     - Liberty per corner and mode, shared by both grades and written
-       in one session per corner; SDC per grade and mode.
+     - Liberty per corner and mode, shared by both grades, each corner's
+       views written by a run of the layout tool of their own; SDC per
+       grade and mode.
      - the view check against the routed block at both grades
      - open (release 2.0 sign-off runs not yet made)
 
