@@ -13,11 +13,13 @@ VIEW_CORNERS   := slow typ fast
 VIEW_MODES     := func shift
 VIEW_NAMES     := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode).%))
 VIEW_SDC_DIR   := $(FINAL)/view_sdc
+VIEW_LEVELS    := $(DESIGN) $(DESIGN)_133
+SDC_VIEWS      := $(foreach level,$(VIEW_LEVELS),$(VIEW_MODES:%=$(FINAL)/$(level).%.sdc))
 TECH_LEF       := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_MASTERS:%=$(SRAM_DIR)/lef/%.lef)
 VIEW_CHECK     := $(BUILD)/view_check
 
-.PHONY: backend scan_stitch cts route eco fill final views gds gds-labels backend-checks \
+.PHONY: backend scan_stitch cts route eco fill final views gds gds-labels sdc-grades backend-checks \
         clock-report hold-buffers chain-report scan-flush view-check clock-insertion spare-check spares-table
 
 backend: final views gds
@@ -73,13 +75,27 @@ $(FINAL)/$(DESIGN).def: $(HASHES)/final.sha256
 $(VIEW_SDC_DIR)/$(DESIGN).ports.sdc: $(SDC) scripts/view_sdc.sh
 	scripts/view_sdc.sh $(VIEW_SDC_DIR) clocks
 
-# One session per corner and mode, after the main session's parasitics
+# One session per corner and mode, after the main session's parasitics.
+# Both grades share the Liberty views. Their only arc that follows the
+# period is minimum_period, which holds the setup uncertainty (3% of the
+# period), so the views are written at the 120 MHz grade: its larger
+# uncertainty leaves that arc pessimistic, never optimistic, at 133 MHz.
+LIB_LEVEL   := $(DESIGN)
 view_mode   = $(word 1,$(subst ., ,$*))
 view_corner = $(word 2,$(subst ., ,$*))
-$(VIEW_NAMES:%=$(FINAL)/$(DESIGN).%.lib): $(FINAL)/$(DESIGN).%.lib: $(FINAL)/$(DESIGN).def $(VIEW_SDC_DIR)/$(DESIGN).ports.sdc
-	VIEW_MODE=$(view_mode) VIEW_CORNER=$(view_corner) VIEW_SDC=$(VIEW_SDC_DIR)/$(DESIGN).$(view_mode).sdc \
+$(VIEW_NAMES:%=$(FINAL)/$(DESIGN).%.lib): $(FINAL)/$(DESIGN).%.lib: $(FINAL)/$(DESIGN).def $(VIEW_SDC_DIR)/$(DESIGN).ports.sdc \
+        signoff/$(LIB_LEVEL).toml
+	VIEW_LEVEL=$(LIB_LEVEL) VIEW_MODE=$(view_mode) VIEW_CORNER=$(view_corner) \
+	    VIEW_SDC=$(VIEW_SDC_DIR)/$(DESIGN).$(view_mode).sdc \
 	    STAGE_IN=$(BUILD)/9_fill.odb FINAL_DIR=$(FINAL) \
 	    $(LAYOUT_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/logs/10_view_$*.log
+
+# Constraints of each grade (a sign-off level), both modes in one session a
+# grade, with the level's periods from signoff/LEVEL.toml
+$(foreach mode,$(VIEW_MODES),$(FINAL)/%.$(mode).sdc): $(FINAL)/$(DESIGN).def flow/final.tcl flow/corners.tcl \
+        flow/grade.tcl signoff/%.toml $(SDC)
+	SDC_LEVEL=$* STAGE_IN=$(BUILD)/9_fill.odb FINAL_DIR=$(FINAL) \
+	    $(LAYOUT_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/logs/10_sdc_$*.log
 
 # Abstract with antenna data and obstructions, from the routed DEF
 $(FINAL)/$(DESIGN).lef: $(FINAL)/$(DESIGN).def scripts/abstract_lef.py
@@ -100,13 +116,19 @@ route:       $(BUILD)/7_route.odb
 eco:         $(BUILD)/8_eco.odb
 fill:        $(BUILD)/9_fill.odb
 final:       $(FINAL)/$(DESIGN).def
-views:       $(VIEW_NAMES:%=$(FINAL)/$(DESIGN).%.lib) $(FINAL)/$(DESIGN).lef gds-labels
+views:       $(VIEW_NAMES:%=$(FINAL)/$(DESIGN).%.lib) $(SDC_VIEWS) $(FINAL)/$(DESIGN).lef gds-labels sdc-grades
 gds:         $(FINAL)/$(DESIGN).gds
 
 # Every pin of the abstract labelled on its pin layer in the GDS
 gds-labels: $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).lef
 	$(KLAYOUT) -zz -r scripts/check_gds_labels.py -rd gds=$(FINAL)/$(DESIGN).gds \
 	    -rd lef=$(FINAL)/$(DESIGN).lef -rd top=$(DESIGN) 2>&1 | tee $(BUILD)/logs/11_gds_labels.log
+
+# The two grades' SDC views agree but for the bounds that follow a period,
+# and each such bound has its own grade's value
+sdc-grades: $(SDC_VIEWS)
+	python3 scripts/sdc_grades.py $(foreach level,$(VIEW_LEVELS),$(level)=$(FINAL)) \
+	    2>&1 | tee $(BUILD)/logs/sdc_grades.log
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -131,11 +153,16 @@ scan-flush: final chain-report
 spare-check: final
 	DESIGN_DB=$(FINAL)/$(DESIGN).odb $(LAYOUT_RUN) scripts/spare_check.tcl 2>&1 | tee $(BUILD)/logs/spare_check.log
 
-# Liberty and LEF views read as the chip reads them, against flat timing
+# Liberty, SDC and LEF views read as the chip reads them, against flat
+# timing, at each grade in a folder of its own; both grades run before the
+# target fails
 view-check: views
-	scripts/view_check.sh flat $(FINAL) $(VIEW_CHECK)/flat 2>&1 | tee $(BUILD)/logs/view_check.log
-	scripts/view_check.sh chip $(FINAL) $(FINAL) $(VIEW_CHECK)/flat $(VIEW_CHECK)/chip \
-	    2>&1 | tee -a $(BUILD)/logs/view_check.log
+	@status=0; for level in $(VIEW_LEVELS); do \
+	    { LAYOUT_RUN="$(LAYOUT_RUN)" scripts/view_check.sh flat $$level $(FINAL) $(VIEW_CHECK)/$$level/flat && \
+	      scripts/view_check.sh chip $$level $(FINAL) $(FINAL) $(VIEW_CHECK)/$$level/flat $(VIEW_CHECK)/$$level/chip; } \
+	        2>&1 | tee $(BUILD)/logs/view_check_$$level.log || status=1; \
+	done; \
+	exit $$status
 
 # Insertion of the five trees at each corner, for the integration notes
 INSERTION_RUN ?= $(notdir $(abspath $(BUILD)))

@@ -2,13 +2,15 @@
 # ----------------------------------------------------------------------------
 # view_check.py  Port arcs of the views against flat timing
 # ----------------------------------------------------------------------------
-# Usage: view_check.py --flat DIR --chip DIR --views DIR --netlist FINAL.v
+# Usage: view_check.py --level LEVEL --flat DIR --chip DIR --views DIR --netlist FINAL.v
 #
 # For each mode and corner, the worst setup and hold slack of every data
 # port, rise and fall apart, with the block as its Liberty cell (chip) and
-# as the routed netlist with its SPEF (flat), under the same constraints.
-# With the same constraints on both sides, a slack difference is the
-# difference of the view's setup, hold or clock-to-output arc.
+# as the routed netlist with its SPEF (flat), at one grade: the chip side
+# under the grade's SDC view, the flat side under the mode constraints at
+# the grade's periods, which the SDC view holds as written. With the same
+# constraints on both sides, a slack difference is the difference of the
+# view's setup, hold or clock-to-output arc.
 #
 # Ports fall in three classes, read from the constraints as the flat timer
 # wrote them back:
@@ -43,6 +45,7 @@ CORNERS = ("slow", "typ", "fast")
 COLUMNS = ("setup rise", "setup fall", "hold rise", "hold fall")
 
 parser = argparse.ArgumentParser()
+parser.add_argument("--level", required=True)
 parser.add_argument("--flat", required=True)
 parser.add_argument("--chip", required=True)
 parser.add_argument("--views", required=True)
@@ -172,11 +175,11 @@ for mode in MODES:
         for name in sorted(set(netlist_ports) & set(lib_ports)):
             if netlist_ports[name] != lib_ports[name]:
                 failures.append(f"{path.name}: pin {name} is {lib_ports[name]} in the view")
-print(f"view check: {len(netlist_ports)} ports in the netlist, {len(set(lef_ports) - supply)} signal pins "
+print(f"view check {args.level}: {len(netlist_ports)} ports in the netlist, {len(set(lef_ports) - supply)} signal pins "
       f"in the LEF, Liberty views of {len(MODES) * len(CORNERS)} corners and modes")
 
 # Arcs
-print(f"view check: bounds {OPTIMISM_BOUND * 1000:.0f} ps optimistic, {PESSIMISM_BOUND * 1000:.0f} ps "
+print(f"view check {args.level}: bounds {OPTIMISM_BOUND * 1000:.0f} ps optimistic, {PESSIMISM_BOUND * 1000:.0f} ps "
       "pessimistic, at the pins and with the constraints' driving cells")
 for drive in ("pins", "drivers"):
     for mode in MODES:
@@ -190,13 +193,13 @@ for drive in ("pins", "drivers"):
             if -pessimistic[0] > PESSIMISM_BOUND:
                 status = "FAIL"
                 failures.append(f"{drive} {mode}_{corner}: view pessimistic by {-pessimistic[0] * 1000:.1f} ps at {pessimistic[1]}")
-            print(f"view check {drive:7s} {mode}_{corner:4s}: {compared} ports compared, largest "
+            print(f"view check {args.level} {drive:7s} {mode}_{corner:4s}: {compared} ports compared, largest "
                   f"optimism {optimistic[0] * 1000:+6.1f} ps ({optimistic[1]}), pessimism "
                   f"{pessimistic[0] * 1000:+6.1f} ps ({pessimistic[1]}); {constants} constant; "
                   f"{exceptions} bounded by exceptions, largest {exception_worst[0] * 1000:+.1f} ps "
                   f"({exception_worst[1]})  {status}")
 
 for text in failures:
-    print(f"view check: FAIL {text}")
-print(f"view check: {'FAIL' if failures else 'PASS'}")
+    print(f"view check {args.level}: FAIL {text}")
+print(f"view check {args.level}: {'FAIL' if failures else 'PASS'}")
 sys.exit(1 if failures else 0)

@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 # Run in OpenSTA, as the chip reads the views: the block is one cell of its
 # Liberty view inside a top whose ports carry the same names, timed with the
-# same constraints as the flat run. The cell library of the corner gives the
-# constraints' driving cells.
+# grade's SDC view, which holds the flat run's constraints as the layout
+# wrote them. The cell library of the corner gives the driving cells.
 
 source [file join [file dirname [info script]] port_slacks.tcl]
 

@@ -36,7 +36,7 @@ ROUTED_CASES := $(CLOCK_CASES:%=selftest-clock-%) $(HOLD_CASES:%=selftest-hold-%
                 selftest-xcheck-output_floating selftest-view-setup_arc_shifted \
                 selftest-abstract-pin_off_edge selftest-abstract-gate_unreached \
                 selftest-gds_labels-pin_unlabelled \
-                selftest-view_sdc-driver_unmatched
+                selftest-view_sdc-driver_unmatched selftest-sdc_grades-crossing_bound_typed
 CASES.place  := $(PLACE_CASES)
 CASES.routed := $(ROUTED_CASES)
 
@@ -65,6 +65,7 @@ pattern.gate_unreached       := abstract: FAIL port core_clk: clkbuf_0_core_clk/
 pattern.pin_unlabelled       := gds labels: FAIL pin irq_renamed has no label
 pattern.driver_unmatched     := view_sdc: FAIL no set_driving_cell line on the clock ports
 pattern.setup_arc_shifted    := FAIL (pins|drivers) func_typ: view optimistic by 30\.[0-9] ps at eth_rx_tdata\[0\] setup
+pattern.crossing_bound_typed := FAIL $(DESIGN)_133 func .*set_max_delay from core_clk to eth_tx_clk is 8\.333 ns, the smaller period of the pair is 7\.5 ns
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -216,18 +217,33 @@ selftest-view_sdc-driver_unmatched:
 	    bash -c 'cd $(VIEW_SDC_FAULT) && $(CURDIR)/scripts/view_sdc.sh out clocks'
 
 # The typical functional view with the setup arc of one input 30 ps short,
-# against the flat tables of the good layout: the view turns optimistic.
+# against the flat tables of the good layout at 120 MHz: the view turns
+# optimistic.
 VIEW_FAULT := $(FAULTS)/view/setup_arc_shifted
 selftest-view-setup_arc_shifted:
-	@$(call require,$(BUILD)/view_check/flat/flat.pins.func.typ.txt,view)
+	@$(call require,$(BUILD)/view_check/$(DESIGN)/flat/flat.pins.func.typ.txt,view)
 	@rm -rf $(VIEW_FAULT)
 	@mkdir -p $(VIEW_FAULT)/views
-	@cp $(BUILD)/final/$(DESIGN).lef $(BUILD)/final/$(DESIGN).*.*.lib $(VIEW_FAULT)/views/
+	@cp $(BUILD)/final/$(DESIGN).lef $(BUILD)/final/$(DESIGN).*.*.lib $(SDC_VIEWS) $(VIEW_FAULT)/views/
 	@tests/faults/view_fault.py $(BUILD)/final/$(DESIGN).func.typ.lib $(VIEW_FAULT)/views/$(DESIGN).func.typ.lib \
 	    'eth_rx_tdata[0]' setup_rising -0.030 > $(VIEW_FAULT)/fault.log 2>&1 \
 	    || { echo "SELFTEST view_check setup_arc_shifted: MISSED (bad input not built)"; exit 1; }
 	@$(EXPECT_FAIL) view_check setup_arc_shifted $(VIEW_FAULT)/check.log '$(pattern.setup_arc_shifted)' \
-	    scripts/view_check.sh chip $(VIEW_FAULT)/views $(BUILD)/final $(BUILD)/view_check/flat $(VIEW_FAULT)/chip
+	    scripts/view_check.sh chip $(DESIGN) $(VIEW_FAULT)/views $(BUILD)/final $(BUILD)/view_check/$(DESIGN)/flat \
+	    $(VIEW_FAULT)/chip
+
+# The 133 MHz functional SDC view with the core_clk to eth_tx_clk bound
+# typed for 120 MHz (8.333 ns): the grade comparison must refuse it, though
+# the line reads the same in both grades' views.
+SDC_GRADE_FAULT := $(FAULTS)/sdc_grades
+selftest-sdc_grades-crossing_bound_typed:
+	@$(call require,$(BUILD)/final/$(DESIGN).func.sdc,sdc_grades)
+	@$(call require,$(BUILD)/final/$(DESIGN)_133.func.sdc,sdc_grades)
+	@mkdir -p $(FAULTS)
+	@tests/faults/sdc_fault.sh crossing_bound_typed $(SDC_GRADE_FAULT) $(BUILD)/final > $(FAULTS)/sdc_grades.log 2>&1 \
+	    || { echo "SELFTEST sdc_grades crossing_bound_typed: MISSED (bad input not built)"; exit 1; }
+	@$(EXPECT_FAIL) sdc_grades crossing_bound_typed $(SDC_GRADE_FAULT)/check.log '$(pattern.crossing_bound_typed)' \
+	    python3 scripts/sdc_grades.py $(DESIGN)=$(BUILD)/final $(DESIGN)_133=$(SDC_GRADE_FAULT)
 
 # ----------------------------------------------------------------------------
 # Abstract and GDS labels
