@@ -414,3 +414,70 @@ on release 1.0, ``scan_in[7]``, diodes not counted).
   view-check`` were not run on the new abstract. The GDS label check
   (scripts/check_gds_labels.py) passed on it against the release 1.1
   GDS: 296 pins, 296 labels.
+
+6. Release 2.0, trial layout t1
+===============================
+
+6.1 Runs
+--------
+
+Run trial_r20 routed the abstract of release 2.0's trial layout t1, a
+routed layout at 7.5 ns that is not the release's layout. The abstract
+is the one that the view stages wrote from t1's routed DEF (SHA-256
+2b554d3a) and raw abstract, LEF SHA-256 af087374. The commands, at
+BACKEND_THREADS=4::
+
+    make abstract-trial ABSTRACT_TRIAL_NAME=trial_r20
+    make abstract-trial-fault ABSTRACT_TRIAL_NAME=trial_r20
+    make abstract-trial-fault-gate ABSTRACT_TRIAL_NAME=trial_r20
+
+All three runs give 588 pins, no open and no net without wire, 52
+TopMetal2 straps, 936 TopVia2 arrays, global-route overflow 190 (one
+track at each notch pin, as in section 3.3) and 11,668 µm of wire
+(6,593 µm on Metal2, 5,074 µm on Metal3). The table gives each run.
+
+============================  ===================  =======  ========  ======  ===============
+Run                           Antenna data         Markers  Antenna   Time    Result
+============================  ===================  =======  ========  ======  ===============
+trial_r20                     per layer on 4 pins  0        0         1.3 s   PASS
+trial_r20_buried              per layer,           2        0         3.9 s   FAIL, caught
+                              pin buried
+trial_r20_single_gate         one gate area        0        2         1.5 s   FAIL, caught
+============================  ===================  =======  ========  ======  ===============
+
+6.2 Findings
+------------
+
+As on release 1.1, the four clock pins ``core_clk``, ``eth_rx_clk``,
+``eth_tx_clk`` and ``rio_clk`` carry their gate area per layer, joining
+on Metal5, and every data pin joins its buffer on the pin's layer. The
+worst cumulative ratios of those pins in trial_r20, on Metal5 against
+200, are 101.46 on ``eth_tx_clk``, 76.75 on ``core_clk``, 14.11 on
+``rio_clk`` and 1.23 on ``eth_rx_clk``. No other pin exceeds 23 (the
+Ethernet receive data on Metal3).
+
+The buried pin fails on two Metal3 shorts, one at ``eth_tx_tvalid`` of
+each copy::
+
+    abstract trial trial_r20_buried: FAIL 2 router markers (build/abstract_trial/trial_r20_buried/route_drc.rpt)
+        Short Metal3 net:link1_eth_tx_tvalid
+        Short Metal3 net:link0_eth_tx_tvalid
+    SELFTEST abstract_trial pin_buried: caught
+
+With one gate area for all layers only ``core_clk`` fails, on both
+copies, at a cumulative ratio of 307.39 on Metal5 where the per-layer
+data gives 76.75. On release 1.1 the same fault failed on ``core_clk``
+and ``rio_clk`` (section 5.2)::
+
+    abstract trial trial_r20_single_gate: FAIL 2 antenna violations (build/abstract_trial/trial_r20_single_gate/antenna.rpt)
+        link0_core_clk
+        link1_core_clk
+    SELFTEST abstract_trial single_gate: caught
+
+6.3 Not covered
+---------------
+
+- The release layout of release 2.0. Its abstract is tried again when
+  the release run has built it.
+- The points of sections 4 and 5.5 stand: shared nets, the MX and R180
+  orientations, timing, chip wires on Metal4 and above at a bridged pin.
