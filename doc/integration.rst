@@ -109,13 +109,38 @@ RapidIO transmit                notch, vertical inner edge
 
 The chip supplies five clocks:
 
-- ``core_clk`` at 120 MHz and ``fab_clk`` at 60 MHz from the chip clock
-  generator. The block times them as one synchronous pair, 1:2, with
-  rising edges aligned at its pins. The chip must deliver them so, and
-  counts any offset between the two pins in its own skew budget.
+- ``core_clk`` and ``fab_clk`` from the chip clock generator, at the
+  periods of one of the two grades below. The block times them as one
+  synchronous pair, 1:2, with rising edges aligned at its pins. The chip
+  must deliver them so, and counts any offset between the two pins in its
+  own skew budget.
 - ``eth_rx_clk`` and ``eth_tx_clk`` at 78.125 MHz from the MAC, and
   ``rio_clk`` at 78.125 MHz from the RapidIO PHY. Each is asynchronous to
   all others.
+
+One netlist and one layout serve two speed grades, each signed off as a
+level of its own. A grade sets the periods of ``core_clk`` and
+``fab_clk`` and nothing else: the other clocks, the port budgets, the
+scan shift mode and every target are the same at both. The chip reads
+the SDC views of the grade whose clocks it delivers, and the same
+Liberty, LEF, GDS, netlist and SPEF at either grade (section 5.1). The
+table gives the two grades and their SDC views.
+
+=============  ============  =============  ==========================================
+Level          core_clk      fab_clk        SDC views (func, shift)
+=============  ============  =============  ==========================================
+jota_erb       8.333 ns      16.666 ns      ``jota_erb.func.sdc``,
+               (120 MHz)     (60 MHz)       ``jota_erb.shift.sdc``
+jota_erb_133   7.5 ns        15.0 ns        ``jota_erb_133.func.sdc``,
+               (133.33 MHz)  (66.67 MHz)    ``jota_erb_133.shift.sdc``
+=============  ============  =============  ==========================================
+
+At 120 MHz the views take ``fab_clk`` at exactly twice the ``core_clk``
+period, 16.666 ns (within the block specification's 16.667 ns), so that
+a timer sees the 1:2 relation. A chip that delivers the 133 MHz clocks
+and reads the 120 MHz views, or the other way round, times every path
+into a ``core_clk`` or ``fab_clk`` register of the block against the
+wrong period.
 
 Port budgets count from the clock edge at the block's clock pin. The
 block's own insertion delay is inside them and inside every arc of the
@@ -154,14 +179,15 @@ clock distribution against the views.
 3.3 Reset
 ---------
 
-``rst_n`` is asynchronous and active low, shared by all five domains.
-It must stay low for at least 66.7 ns, four fab_clk periods, in both
-modes (block specification, section 3.2). A domain enters reset as soon
-as ``rst_n`` falls, without a clock. Each domain leaves reset at the
-second or third edge of its own clock after ``rst_n`` rises, and the
-flow tables are then cleared in 256 core cycles. The master waits for
-STATUS.INIT_DONE before it programs the flow tables. doc/interface.rst,
-section 5, gives the sequence at the ports.
+``rst_n`` is asynchronous and active low, shared by all five domains. It
+must stay low for at least four fab_clk periods in both modes (block
+specification, section 3.2): 66.7 ns at 120 MHz and 60 ns at 133 MHz. A
+domain enters reset as soon as ``rst_n`` falls, without a clock. Each
+domain leaves reset at the second or third edge of its own clock after
+``rst_n`` rises, and the flow tables are then cleared in 256 core
+cycles. The master waits for STATUS.INIT_DONE before it programs the
+flow tables. doc/interface.rst, section 5, gives the sequence at the
+ports.
 
 core_clk and fab_clk are never stopped separately. A port clock may be
 stopped while ``rst_n`` is low, for example ``eth_rx_clk`` while the
@@ -200,8 +226,9 @@ consistent and the FIFO resumes without loss.
 With ``test_mode`` = 1 the block's reset synchronizers are bypassed and
 ``rst_n`` acts directly, for the tester. The views carry ``rst_n`` as a
 recovery and removal arc against each clock. The block bounds the path
-from the pin to its synchronizers itself (8.333 ns in ``func``, 40 ns in
-``shift``, without clock latency), and a timing model cannot carry that
+from the pin to its synchronizers itself (one ``core_clk`` period in
+``func``, 8.333 ns or 7.5 ns by grade, and 40 ns in ``shift``, without
+clock latency), and a timing model cannot carry that
 form of bound, so the chip times ``rst_n`` as an asynchronous input and
 leaves its arcs unchecked (section 5.2).
 
@@ -340,13 +367,12 @@ No dynamic droop analysis was run.
 5.1 Files
 ---------
 
-``make views`` builds the views of release 1.1's final layout into
-build/jota_erb/final/. ``make eco-views`` builds those of release 1.2,
-the layout of ECO 1, into build/jota_erb_eco1/final/ with the same rules
-and names, and ``make signoff`` builds both. Release 1.2 changes no pin,
-no port and no abstract shape, and its LEF is release 1.1's byte for byte
-(run so_r12). The table gives
-each file.
+``make views`` builds the views of release 2.0's final layout into
+build/jota_erb/final/, and ``make signoff`` builds them before it signs
+off both grades. The GDS, the LEF, the netlists, the SPEF and the
+Liberty views are one set, shared by both grades. Only the SDC views come
+per grade and mode, named after the grade's sign-off level
+(section 3.2). The table gives each file.
 
 ==============================  ================================================================
 File                            Content
@@ -360,15 +386,42 @@ jota_erb.lef                    abstract: the L on OVERLAP, signal pins on the p
                                 Metal1 to TopMetal1 and Via1 to TopVia1, antenna data on
                                 every signal pin (section 5.3)
 jota_erb.MODE.CORNER.lib        timing views, MODE func or shift, CORNER slow, typ or fast,
-                                each written in a session of its own corner and mode
+                                each written in a session of its own corner and mode;
+                                shared by both grades
 jota_erb.v                      the final netlist, every cell but fill, with scan chains,
                                 lockup latches and antenna diodes
 jota_erb.sim.v                  the netlist for simulation: no fill, antenna diode, decap
                                 or tap cell
 jota_erb.CORNER.spef            parasitics of the final layout at slow, typ and fast
-jota_erb.func.sdc,              the constraints of each mode as the chip reads them: plain
-jota_erb.shift.sdc              commands, clocks propagated behind the block's trees
+jota_erb.MODE.sdc               the constraints of the 120 MHz grade (level jota_erb), MODE
+                                func or shift, as the chip reads them: plain commands and
+                                numbers, clocks propagated behind the block's trees
+jota_erb_133.MODE.sdc           the same at the 133 MHz grade (level jota_erb_133)
 ==============================  ================================================================
+
+Each grade's two SDC views are written in a session of their own with
+the level's periods from its sign-off configuration. Their
+``set_driving_cell`` commands name the cell without a library, so that an
+analysis with any one corner loaded takes that corner's cell. The two
+``func`` views differ in 11 commands: the periods of ``core_clk`` and
+``fab_clk``, their setup uncertainty, the six bounds of the crossings
+between ``core_clk`` and the three asynchronous clocks, and the bound on
+``rst_n``. The ``shift`` views are the same at both grades, since every
+clock runs at the 40 ns test cycle. ``make sdc-grades``
+(scripts/sdc_grades.py) holds the views to this. Apart from these
+commands both grades' views must agree line for line, and each bound
+that follows a period must have the value computed from its own grade's
+periods:
+
+- setup uncertainty, 3% of the clock's period rounded up to the
+  picosecond;
+- each crossing's ``set_max_delay``, the smaller period of the pair;
+- the bound on ``rst_n``, the ``core_clk`` period of the mode.
+
+A 133 MHz view with the ``core_clk`` to ``eth_tx_clk`` bound typed as
+8.333 ns is seen to fail (``make
+selftest-sdc_grades-crossing_bound_typed``), although that line reads the
+same in both grades' views.
 
 The Liberty views are written from the mode constraints less the
 driving cell on the clock ports (scripts/view_sdc.sh filters
@@ -377,18 +430,32 @@ port's driver into every arc. The func and shift views differ in their
 clocks and case analysis, so the chip reads the shift views to time scan
 at 25 MHz.
 
+The views are written at the 120 MHz grade's periods and serve both
+grades. Written at 133 MHz, every setup, hold, clock-to-output, pulse
+width and clock tree arc came out the same to 0.01 ps (run views_t1).
+The only arc that follows the period is ``minimum_period`` on
+``core_clk`` and ``fab_clk`` in ``func``, which holds the block's setup
+uncertainty: at 133 MHz it would be 25 ps lower on ``core_clk`` and
+50 ps lower on ``fab_clk``. At the 133 MHz grade the shared views are
+therefore pessimistic by that much, and never optimistic. At the slow
+corner they give 7.455 ns on ``core_clk`` and 8.275 ns on ``fab_clk``
+(run views_t1, release 2.0's trial layout t1).
+
 5.2 View check
 --------------
 
 ``make view-check`` (scripts/view_check.sh) times the block as the chip
 does, as one cell of its Liberty view in OpenSTA with every pin tied to
-a top-level port of the same name, and compares each data port's worst
-setup and hold slack, rise and fall apart, with flat timing of the
-routed netlist and its SPEF in laypnr, under the same constraints, at
-each corner and mode. It also holds the pin names and directions of the
-LEF, the six Liberty views and the netlist to each other. With equal
-constraints the slack difference is the error of the view's setup, hold
-or clock-to-output arc.
+a top-level port of the same name, under the grade's SDC view. It
+compares each data port's worst setup and hold slack, rise and fall
+apart, with flat timing of the routed netlist and its SPEF in the layout
+tool, under the mode constraints at the grade's periods, at each corner
+and mode. It also holds the pin names and directions of the LEF, the six
+Liberty views and the netlist to each other. The SDC view holds the same
+constraints as written by the layout tool, so the slack difference is
+the error of the view's setup, hold or clock-to-output arc. The check
+runs at both grades, each in a folder of its own
+(build/jota_erb/view_check/LEVEL/), and fails if either grade fails.
 
 The check runs twice at each corner and mode: with no driving cell on
 either side ("pins", the arcs at the pins alone), and with the
@@ -398,24 +465,28 @@ optimistic (a fifth of the block specification's 50 ps hold
 uncertainty, since optimism hides a miss at the chip) or more than 25 ps
 pessimistic (pessimism only costs the chip margin). A Liberty view with
 one setup arc 30 ps short is seen to fail (``make
-selftest-view-setup_arc_shifted``). The table gives the check of the
-release run so_r11.
+selftest-view-setup_arc_shifted``), and so are the 133 MHz check's
+Liberty views read with the 120 MHz SDC views, 1,616 ps optimistic on
+the AHB-Lite ports (run record of the hand-off views, section 8). The
+table gives the check of run views_t1 on release 2.0's trial layout t1,
+which gave the same figures at both grades. The figures of the release
+run replace them.
 
 ===========  =========  =============  ==================  ===================================
 Mode         Corner     Ports          Pins                Drivers (``sg13g2_buf_4``)
 ===========  =========  =============  ==================  ===================================
-func         slow       262 compared   +0.0 ps, -18.7 ps   +0.1 ps, -18.6 ps
-func         typ        262 compared   +0.0 ps, -15.0 ps   +0.1 ps, -14.9 ps
-func         fast       262 compared   +0.0 ps, -9.1 ps    +0.0 ps, -9.1 ps
-shift        slow       286 compared   +0.0 ps, -18.7 ps   +0.1 ps, -18.6 ps
-shift        typ        286 compared   +0.1 ps, -15.0 ps   +0.1 ps, -14.9 ps
-shift        fast       286 compared   +0.0 ps, -9.1 ps    +0.0 ps, -9.1 ps
+func         slow       262 compared   +0.0 ps, -16.0 ps   +0.1 ps, -16.0 ps
+func         typ        262 compared   +0.1 ps, -11.4 ps   +0.1 ps, -11.4 ps
+func         fast       262 compared   +0.0 ps, -6.1 ps    +0.1 ps, -6.0 ps
+shift        slow       286 compared   +0.0 ps, -16.0 ps   +0.1 ps, -16.0 ps
+shift        typ        286 compared   +0.1 ps, -11.4 ps   +0.1 ps, -11.4 ps
+shift        fast       286 compared   +0.0 ps, -6.1 ps    +0.1 ps, -6.0 ps
 ===========  =========  =============  ==================  ===================================
 
 Each cell gives the largest optimism and the largest pessimism (view
 less flat). The largest pessimism is at ``ahb_hsize[0]`` setup rise in
-every row; the largest optimism with drivers is at a hold check of an
-Ethernet receive input.
+every row. The largest optimism with drivers is 0.1 ps, at a setup or
+hold check of an Ethernet or RapidIO port.
 
 Two kinds of port are not compared, and the chip handles them as follows:
 
@@ -425,8 +496,9 @@ Two kinds of port are not compared, and the chip handles them as follows:
   that a timing model cannot hold: the view counts the capturing tree's
   insertion that the bound leaves out. These are ``rst_n`` in both modes,
   and ``scan_in`` and ``scan_out`` in ``func``. The view differs from the
-  block's own timing there by up to 1.12 ns on ``rst_n`` (shift) and
-  1.28 ns on ``scan_out`` (func), slow corner, run so_r11. The block's sign-off holds these bounds
+  block's own timing there by up to 0.90 ns on ``rst_n`` (shift) and
+  1.66 ns on ``scan_out`` (func), slow corner, at both grades (run
+  views_t1). The block's sign-off holds these bounds
   itself, ``scan_in`` and ``scan_out`` carry no data in ``func``, and the
   chip times ``rst_n`` as an asynchronous input. In ``shift`` the scan
   ports are clocked and compared.
@@ -443,7 +515,7 @@ optimistic for hold on ``scan_in[0]`` in ``shift`` and 29 ps on
 5.3 Antenna data
 ----------------
 
-laypnr's abstract carries the pin shapes. scripts/abstract_lef.py
+The layout tool's abstract carries the pin shapes. scripts/abstract_lef.py
 computes the antenna data of every signal pin from the routed DEF and
 the cells' LEF, and writes it into the abstract:
 
@@ -477,12 +549,14 @@ layers would make the chip's check charge the chip's and the block's
 lower metal on the pin's side to a gate that is not yet connected when
 that metal is etched.
 
-The table gives the pins with per-layer data on two layouts. On an
+The table gives the pins with per-layer data on three layouts. On an
 output, the driver's diffusion joins above the pin's layer.
 
 ==========================  ==========================================  =====================
 Layout and run              Pins with per-layer data                    Joining layer
 ==========================  ==========================================  =====================
+Release 2.0, trial layout   ``core_clk``, ``eth_rx_clk``,               Metal5
+t1 (trial_r20)              ``eth_tx_clk``, ``rio_clk``
 Release 1.1, a buffer at    ``core_clk``, ``eth_rx_clk``,               Metal5
 each data pin               ``eth_tx_clk``, ``rio_clk``
 (trial_layer_gate)
@@ -495,11 +569,12 @@ Release 1.0, so_clean3      20 inputs: ``core_clk``, ``eth_rx_clk``,    Metal5; 
                             ``[3]``, 11 of ``eth_tx_tdata``
 ==========================  ==========================================  =====================
 
-The abstract router trial (run record of the abstract trial, section 5)
-routes two copies of the abstract and finds no antenna violation on
-either layout. Of the pins with per-layer data, ``rio_clk`` comes
-closest to its limit on release 1.1, at a cumulative ratio of 99.7
-against 200 on Metal5 (run trial_layer_gate). On release 1.0,
+The abstract router trial (run record of the abstract trial, sections 5
+and 6) routes two copies of the abstract and finds no antenna violation on
+any of them. Of the pins with per-layer data, ``eth_tx_clk`` comes
+closest to its limit on release 2.0's trial layout t1, at a cumulative
+ratio of 101.5 against 200 on Metal5 (run trial_r20), and ``rio_clk`` on
+release 1.1, at 99.7 (run trial_layer_gate). On release 1.0,
 ``scan_in[10]`` and ``scan_in[11]`` reach 186.5 and 186.0 against 200 on
 Metal5 from the block's own Metal5 bridge (run trial_layer_gate_r10).
 There the chip's check leaves about 1.5 µm² of chip Metal5 on each of
@@ -523,18 +598,24 @@ alone tells a transfer) and carries no antenna data.
 5.4 Hand-off figures
 --------------------
 
-The block specification asks for two figures at hand-off. They come from
-release 1.2's run so_r12_eco1 (commit 13b7e50) on the layout of ECO 1.
+The block specification asks for two figures at hand-off, and release
+2.0 gives them at each grade. They come from the release 2.0 sign-off
+run of both levels. The hold-buffer share belongs to the one layout and
+is the same at both grades. The table marks the places of the figures
+of that run.
 
-======================  ==========================================  ===================================
-Figure                  Value                                       Run
-======================  ==========================================  ===================================
-Hold buffers            954 cells, 13,472 µm², 1.20% of             so_r12, scripts/hold_buffers.tcl on
-                        standard-cell area (limit 8%), unused       the ECO's layout
-                        spare cells left out, the 23 in use
-                        counted
-Hold, typical corner    +0.144 ns in func and in shift              so_r12_eco1, signoff slack
-======================  ==========================================  ===================================
+======================  ========================  ========================  ===============================
+Figure                  120 MHz (jota_erb)        133 MHz (jota_erb_133)    Run
+======================  ========================  ========================  ===============================
+Hold buffers, share of  figures of the release    figures of the release    release 2.0 sign-off run,
+standard-cell area      2.0 sign-off run          2.0 sign-off run          scripts/hold_buffers.tcl
+(limit 8%)
+Hold, typical corner,   figures of the release    figures of the release    release 2.0 sign-off run,
+func and shift          2.0 sign-off run          2.0 sign-off run          signoff slack of each level
+======================  ========================  ========================  ===============================
+
+Release 1.2's figures, on the layout of ECO 1, stand in the run record
+of its sign-off run so_r12_eco1.
 
 The kit ships the SRAMs' fast view at -55 C only, so the fast corner
 (1.32 V) combines -40 C cells with -55 C macros. The chip's own analysis
@@ -566,7 +647,14 @@ trial_release         release 1.0 (so_clean3)               190      18       fa
 trial_fixed           so_clean3, notch keep-out corrected   0        18       fail
 trial_layer_gate_r10  so_clean3, per-layer gate area        0        0        pass
 trial_r11             release 1.1 (so_r11)                  0        0        pass
+trial_r20             release 2.0, trial layout t1          0        0        pass
 ====================  ====================================  =======  =======  ==========
+
+On release 2.0's trial layout t1 the two fault cases fail as they must:
+the buried pin with two Metal3 shorts at ``eth_tx_tvalid``, and the
+abstract with one gate area for all layers with two antenna violations,
+at ``core_clk`` of each copy. The release layout's abstract has not been
+tried yet.
 
 Release 1.0's abstract left a strip of obstruction 0.09 µm wide between
 each notch pin and the notch, and the router shorted all 190 notch pins

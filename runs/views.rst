@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. views.rst  Hand-off views of the freeze_ports layout
+.. views.rst  Hand-off views and their check
 .. ----------------------------------------------------------------------------
 
 ==========================================
@@ -17,7 +17,7 @@ commands, at BACKEND_THREADS=4:
 
 - ``make views``: the final stage, six Liberty sessions (one a corner and
   mode), the abstract and the GDS label check, in 93 s;
-- ``make view-check``: 12 flat sessions in laypnr and 12 in OpenSTA, in
+- ``make view-check``: 12 flat sessions in the layout tool and 12 in OpenSTA, in
   about 30 s;
 - ``make clock-insertion INSERTION_RUN=freeze_ports``;
 - ``make selftest-routed``, with the three new cases
@@ -41,7 +41,7 @@ with the view pessimistic for setup and optimistic for hold. The paths
 were ordinary. The cause is the driver: the view gives the port net as
 one lumped capacitance (0.19 pF on ``ahb_hwdata[8]``), and
 ``sg13g2_buf_4`` into it took 0.20 ns in OpenSTA against 0.17 ns into the
-routed RC net in laypnr. With no driving cell on either side the two
+routed RC net in the layout tool. With no driving cell on either side the two
 agree to 1 ps on that port. The check now bounds the arcs at the pins
 and reports the driver's share separately::
 
@@ -64,12 +64,12 @@ leaves out. They are reported and not bounded.
 3. Abstract
 ===========
 
-laypnr's abstract carried antenna values of its own, an obstruction over
+The layout tool's abstract carried antenna values of its own, an obstruction over
 the whole bounding box, the notch included, and one on TopMetal2. The
 finished abstract has obstructions over the L on Metal1 to TopMetal1
 and Via1 to TopVia1 only, and antenna data computed by
 scripts/abstract_lef.py. On ``ahb_haddr[0]`` the two agree on Metal4
-(1.822 µm²) and on the gate area (0.1807 µm²); laypnr's values on
+(1.822 µm²) and on the gate area (0.1807 µm²); the tool's values on
 Metal2 and Metal3 cover only part of the net's metal (0.003 and
 1.021 µm² against 0.206 and 2.138 µm²).
 
@@ -85,3 +85,205 @@ Metal2 and Metal3 cover only part of the net's metal (0.003 and
   the LEF's pin list only.
 - The abstract's obstructions and antenna data were not read by a
   router or an antenna checker.
+
+5. Release 2.0 at two grades
+============================
+
+Run views_t1 built and checked the hand-off views of release 2.0's
+trial layout t1 at both grades, with the view stages of this record.
+t1 is a routed layout at 7.5 ns (routed DEF SHA-256 2b554d3a), not the
+release's layout; its final stage gives setup WNS +0.070 ns and hold WNS
++0.042 ns at 133 MHz (flow extraction). The stages up to the final one
+were not rebuilt, since the clock tree script changed after t1 was built
+and ``make`` would have rebuilt from there on. The view steps ran as the
+recipes of flow/backend.mk give them, called directly, at
+BACKEND_THREADS=4:
+
+- scripts/view_sdc.sh and the six Liberty sessions (one a corner and
+  mode, at the periods of level jota_erb), 7 to 10 s each;
+- the two SDC sessions (``SDC_LEVEL`` jota_erb and jota_erb_133), under
+  1 s each;
+- scripts/sdc_grades.py (``make sdc-grades``): PASS;
+- the ``view-check`` recipe at both grades: 26 s each, PASS;
+- ``make selftest-routed``: 12 of 12 cases caught, 142 s, PASS, with the
+  new case selftest-sdc_grades-crossing_bound_typed;
+- the main session of flow/final.tcl into a scratch folder, to see that
+  it runs without its former SDC step (section 9).
+
+The LEF, GDS, netlists and SPEF are t1's, written by its own final stage
+and not rebuilt. The GDS label check was not run again.
+
+6. SDC views per grade
+======================
+
+Each grade's views are written in a session of their own, which sets
+the level's periods from its sign-off configuration and takes the tree
+as built before the only reading of the constraints. The session log
+reads::
+
+    constraints of jota_erb (CORE_PERIOD_NS 8.333, FAB_PERIOD_NS 16.666) in build/jota_erb/final/jota_erb.func.sdc, library taken off 160 driving cells
+    constraints of jota_erb_133 (CORE_PERIOD_NS 7.5, FAB_PERIOD_NS 15.0) in build/jota_erb/final/jota_erb_133.func.sdc, library taken off 160 driving cells
+
+The 133 MHz views equal, line for line, the views that t1's own final
+stage wrote in its main session, which read the constraints twice (up to
+the library named on the driving cells, below). The second reading left
+nothing of the first there, but one session a grade keeps it so.
+
+A first chip-side reading of the written view at the typical corner,
+by hand in OpenSTA with the block's Liberty cell, stopped::
+
+    Warning 347: jota_erb.func.sdc line 6, current_design for other than top cell not supported.
+    Error 115: jota_erb.func.sdc line 847, library 'sg13g2_stdcell_slow_1p08V_125C' not found.
+
+The SDC writer names the first corner's library on every
+``set_driving_cell``, and an analysis with only the typical or fast
+library loaded cannot read it. The final stage now takes the library
+off those 160 commands in each view, so that the cell of the loaded
+corner is used. The warning on ``current_design`` remains: the check's
+top is a wrapper around the block.
+
+The grade comparison gives::
+
+    sdc grades jota_erb func: core_clk 8.333 ns, fab_clk 16.666 ns; 918 commands; checked 2 grade periods, 5 setup uncertainties, 18 crossing bounds, 1 reset bound
+    sdc grades jota_erb_133 func: core_clk 7.5 ns, fab_clk 15 ns; 918 commands; checked 2 grade periods, 5 setup uncertainties, 18 crossing bounds, 1 reset bound
+    sdc grades func: jota_erb.func.sdc and jota_erb_133.func.sdc differ in 11 of 918 commands
+    sdc grades shift: jota_erb.shift.sdc and jota_erb_133.shift.sdc differ in 0 of 894 commands
+    sdc grades: PASS
+
+The table gives the 11 commands that differ in ``func``.
+
+============================================  ============  ============
+Command                                       jota_erb      jota_erb_133
+============================================  ============  ============
+``create_clock core_clk``                     8.333 ns      7.5 ns
+``create_clock fab_clk``                      16.666 ns     15.0 ns
+setup uncertainty, core_clk                   0.250 ns      0.225 ns
+setup uncertainty, fab_clk                    0.500 ns      0.450 ns
+``set_max_delay``, core_clk to and from       8.333 ns      7.5 ns
+eth_rx_clk, eth_tx_clk and rio_clk
+(6 commands)
+``set_max_delay`` from ``rst_n``              8.333 ns      7.5 ns
+============================================  ============  ============
+
+The 12 other crossing bounds (fab_clk and the three asynchronous clocks
+among themselves) are 12.8 ns at both grades, and the checker computes
+them too. The committed fault case copies the 133 MHz views and types
+the ``core_clk`` to ``eth_tx_clk`` bound as 8.333 ns, a line that then
+reads the same in both grades' views::
+
+    SELFTEST sdc_grades crossing_bound_typed: caught
+        sdc grades: FAIL jota_erb_133 func jota_erb_133.func.sdc:605: set_max_delay from core_clk to eth_tx_clk is 8.333 ns, the smaller period of the pair is 7.5 ns
+
+Nine more edits of a copy of the 133 MHz views, made by hand and not
+kept, each failed with the fault named:
+
+- the core_clk setup uncertainty at 0.25 ns;
+- the fab_clk period at 16.666 ns;
+- the ``rst_n`` bound at 8.333 ns;
+- one AHB-Lite input delay at 9.1 ns;
+- the ``func`` bound on ``rst_n`` deleted;
+- ``rio_clk`` at 12.0 ns (its uncertainty and six crossing bounds then
+  no longer match);
+- the ``shift`` bound on ``rst_n`` at 39 ns;
+- the ``shift`` core_clk period at 37.5 ns;
+- one setup uncertainty command cut to its first two words (unread
+  command).
+
+7. Liberty views and the period
+===============================
+
+The six Liberty views were written twice, at the periods of each level
+(``VIEW_LEVEL``), and compared with ``diff``. The ``shift`` views are the
+same byte for byte. In the ``func`` views every setup, hold,
+clock-to-output, pulse width and clock tree arc agrees to 0.00001 ns,
+the last digit written (three ``min_pulse_width`` values). The only arc
+that follows the period is ``minimum_period`` on ``core_clk`` and
+``fab_clk``, which differs by the difference of the setup uncertainty:
+25 ps on ``core_clk`` and 50 ps on ``fab_clk``. The table gives it.
+
+======  ==========  ==========================  ==========================
+Corner  Clock       Written at 120 MHz (ns)     Written at 133 MHz (ns)
+======  ==========  ==========================  ==========================
+slow    core_clk    7.45479                     7.42979
+slow    fab_clk     8.27515                     8.22515
+typ     core_clk    4.59273                     4.56773
+typ     fab_clk     5.23398                     5.18398
+fast    core_clk    3.05769                     3.03269
+fast    fab_clk     3.57162                     3.52162
+======  ==========  ==========================  ==========================
+
+The views are written once and serve both grades, so one grade's
+``minimum_period`` is off at the other. Written at 133 MHz, the arc
+would be 25 ps and 50 ps optimistic at 120 MHz; written at 120 MHz, it
+is as much pessimistic at 133 MHz. flow/backend.mk now writes the views
+at the level jota_erb (``LIB_LEVEL``), so that the arc is never
+optimistic. The views in build/jota_erb/final/ are those, and equal the
+120 MHz set of this comparison byte for byte. At 133 MHz the slow view's
+7.455 ns on ``core_clk`` leaves 45 ps against the 7.5 ns period.
+
+8. View check at both grades
+============================
+
+The flat side reads the mode constraints at the grade's periods, the
+chip side the grade's SDC views, less the driving cells as before. Both
+grades pass with the same figures, to 0.1 ps, since the arcs are the
+same. The table gives them (view less flat, largest optimism and
+largest pessimism).
+
+===========  =========  =============  ==================  ===================================
+Mode         Corner     Ports          Pins                Drivers (``sg13g2_buf_4``)
+===========  =========  =============  ==================  ===================================
+func         slow       262 compared   +0.0 ps, -16.0 ps   +0.1 ps, -16.0 ps
+func         typ        262 compared   +0.1 ps, -11.4 ps   +0.1 ps, -11.4 ps
+func         fast       262 compared   +0.0 ps, -6.1 ps    +0.1 ps, -6.0 ps
+shift        slow       286 compared   +0.0 ps, -16.0 ps   +0.1 ps, -16.0 ps
+shift        typ        286 compared   +0.1 ps, -11.4 ps   +0.1 ps, -11.4 ps
+shift        fast       286 compared   +0.0 ps, -6.1 ps    +0.1 ps, -6.0 ps
+===========  =========  =============  ==================  ===================================
+
+The slacks themselves follow the grade. On ``ahb_haddr[3]`` (fab_clk)
+the flat setup slack at the slow corner is 3.516 ns at 120 MHz and
+1.900 ns at 133 MHz, 1.616 ns apart (the 1.666 ns of period less the
+50 ps of uncertainty), and the chip side agrees at each grade to 4 fs::
+
+    view check jota_erb pins    func_slow: 262 ports compared, largest optimism   +0.0 ps (ahb_hwdata[2] setup fall), pessimism  -16.0 ps (ahb_hsize[0] setup rise); 2 constant; 25 bounded by exceptions, largest -1655.9 ps (scan_out[5] setup fall)  ok
+    view check jota_erb_133 pins    func_slow: 262 ports compared, largest optimism   +0.0 ps (ahb_haddr[2] setup fall), pessimism  -16.0 ps (ahb_hsize[0] setup rise); 2 constant; 25 bounded by exceptions, largest -1655.9 ps (scan_out[5] setup fall)  ok
+
+One chip-side run by hand, not kept, read the 120 MHz SDC views under
+the 133 MHz level's name against the 133 MHz flat tables. It failed in
+every ``func`` row, 1,616 ps optimistic on the AHB-Lite ports::
+
+    view check jota_erb_133 pins    func_slow: 262 ports compared, largest optimism +1616.0 ps (ahb_haddr[2] setup fall), pessimism   -2.8 ps (rio_rx_tready setup fall); ... FAIL
+
+The existing fault case, the typical ``func`` view with one setup arc
+30 ps short, now runs against the 120 MHz flat tables and is caught::
+
+    SELFTEST view_check setup_arc_shifted: caught
+        view check jota_erb: FAIL pins func_typ: view optimistic by 30.0 ps at eth_rx_tdata[0] setup rise
+
+The largest pessimism, 16.0 ps at ``ahb_hsize[0]`` (slow), is below
+release 1.1's 18.7 ps (run so_r11). The exception-bounded ports differ
+by up to 0.90 ns on ``rst_n`` (``shift``) and 1.66 ns on ``scan_out``
+(``func``) at the slow corner, at both grades.
+
+9. Final stage without its SDC step
+===================================
+
+The main session of flow/final.tcl no longer writes the SDC views. Run
+into a scratch folder from t1's fill database, it took 18.7 s and wrote
+the DEF, both netlists, the raw abstract, the slow SPEF and the timing
+summary byte for byte as t1's own final stage did, and no SDC file.
+
+10. Not run
+===========
+
+- ``make views``, ``make view-check`` and ``make signoff`` as targets:
+  their recipes ran directly on the build copy, as section 5 says. The
+  targets' rules were read with ``make -n``, with the final DEF taken as
+  built (``-o``), and give the same commands.
+- The release layout of release 2.0. The figures of sections 6 to 8 are
+  those of trial layout t1; the release run replaces them.
+- The GDS, the GDS label check and the abstract: t1's own, not rebuilt.
+- A chip-level analysis that reads both grades' views at once, and an
+  analysis with several corners in one session reading an SDC view
+  whose driving cells name no library.
