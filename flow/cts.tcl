@@ -50,15 +50,28 @@ estimate_parasitics -placement
 # Read-port clock advance
 # The 512x32 macro's read path binds at 7.5 ns: clock-to-B_DOUT is 6.62 ns
 # at the slow corner, and with a balanced tree its read register has no
-# margin (doc/plan.rst, section 5.2; design review G-1). Each macro's
-# read-port clock pin (B_CLK) therefore moves up its own branch, to the
-# net of the earlier tap whose arrival lies nearest 0.3 ns ahead of the
-# mean arrival at the macro's read registers (the registers that B_DOUT
-# feeds). A_CLK, the write port, stays on its leaf. Arrivals are the slow
-# corner's, in functional mode, with placement parasitics.
+# margin (doc/plan.rst, section 5.1; design review G-1). Each macro's
+# read-port clock pin (B_CLK) is therefore fed from earlier in its own
+# branch, about 0.3 ns ahead of the mean arrival at its read registers
+# (the registers that B_DOUT feeds). A_CLK, the write port, stays on its
+# leaf. The tree gives the macros leaves of their own, two macros to a
+# leaf; the two B_CLK pins of a leaf move together.
+#
+# Candidate feeds are the nets up the branch, one to three buffer levels
+# above the leaf, each taken directly or through one new buffer of
+# read_feed_cells placed beside the macros. A tap's own arrival steps by a
+# whole buffer level (0.15 to 0.25 ns), so on trial layouts a direct tap
+# gave 0.18 to 0.33 ns depending on the tree (runs/pd_grade133.rst,
+# trials t1 to t6); a buffer on the level above fills the steps between.
+# Each candidate is applied and its mean advance measured at the B_CLK
+# pins, at the slow corner in functional mode with placement parasitics;
+# the nearest to read_advance_ns is kept.
 set read_advance_ns 0.3
 set read_advance_levels 3
 set read_port_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set read_feed_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set advance_scene "[lindex [backend_modes] 0]_slow"
+
 proc clock_arrival {pin_name scene} {
     with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin_name]]
     if {![regexp {\(core_clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -72,12 +85,28 @@ proc net_driver {net} {
     }
     return ""
 }
-set advance_scene "[lindex [backend_modes] 0]_slow"
-set read_moves {}
+# Mean advance of a group's read registers over its B_CLK pins
+proc group_advance {group} {
+    set advances {}
+    foreach {name registers} $group {
+        lappend advances [expr {$registers - [clock_arrival $name/B_CLK $::advance_scene]}]
+    }
+    expr {[tcl::mathop::+ {*}$advances] / [llength $advances]}
+}
+proc connect_read_clocks {group net} {
+    set block [ord::get_db_block]
+    foreach {name registers} $group {
+        set iterm [[$block findInst $name] findITerm B_CLK]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Groups: the macros on each B_CLK leaf, with their read registers' mean arrival
+array set read_group {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $read_port_master} continue
     set name [$inst getName]
-    # Mean arrival at the read registers
     set arrivals {}
     foreach end [get_fanout -from [get_pins $name/B_DOUT*] -endpoints_only] {
         set register [get_full_name [get_cells -of_objects $end]]
@@ -86,41 +115,76 @@ foreach inst [$block getInsts] {
         }
     }
     if {![llength $arrivals]} { error "read-port clock advance: $name feeds no register" }
-    set registers [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    # Taps up the branch: the B_CLK net itself, then the input net of each
-    # buffer above it, with the arrival at that buffer's input
-    set read_clock [$inst findITerm B_CLK]
-    set tap_net [$read_clock getNet]
-    set best_net $tap_net
-    set best_advance [expr {$registers - [clock_arrival $name/B_CLK $advance_scene]}]
-    set start_advance $best_advance
+    set leaf [[$inst findITerm B_CLK] getNet]
+    lappend read_group([$leaf getName]) $name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set feed_index 0
+foreach leaf_name [lsort [array names read_group]] {
+    set group $read_group($leaf_name)
+    set leaf [$block findNet $leaf_name]
+    set start [group_advance $group]
+    set best [list $start $leaf ""]
+    # Nets up the branch
+    set taps {}
+    set tap $leaf
     for {set level 1} {$level <= $read_advance_levels} {incr level} {
-        set driver [net_driver $tap_net]
+        set driver [net_driver $tap]
         if {$driver eq ""} break
-        set buffer [$driver getInst]
-        set input [$buffer findITerm A]
+        set input [[$driver getInst] findITerm A]
         if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-        set advance [expr {$registers - [clock_arrival [$buffer getName]/A $advance_scene]}]
-        set tap_net [$input getNet]
-        if {abs($advance - $read_advance_ns) < abs($best_advance - $read_advance_ns)} {
-            set best_net $tap_net
-            set best_advance $advance
+        set tap [$input getNet]
+        lappend taps $tap
+    }
+    # Beside the macros, for a new buffer
+    set xs {}; set ys {}
+    foreach {name registers} $group {
+        lassign [[[$block findInst $name] findITerm B_CLK] getAvgXY] found x y
+        lappend xs $x; lappend ys $y
+    }
+    set place [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
+                    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu) - 5.0}]]
+    foreach tap $taps {
+        # Direct
+        connect_read_clocks $group $tap
+        estimate_parasitics -placement
+        set advance [group_advance $group]
+        puts [format "read-port feed %s: %s direct, advance %.3f ns" $leaf_name [$tap getName] $advance]
+        if {abs($advance - $read_advance_ns) < abs([lindex $best 0] - $read_advance_ns)} {
+            set best [list $advance $tap ""]
         }
+        # Through one new buffer, each size in turn
+        set pins [lmap {name registers} $group { get_pins $name/B_CLK }]
+        set buffer_name [get_full_name [insert_buffer -buffer_cell [lindex $read_feed_cells 0] -load_pins $pins \
+            -buffer_name read_trial_$feed_index -net_name read_trial_${feed_index}_net -location $place]]
+        foreach cell $read_feed_cells {
+            replace_cell [get_cells $buffer_name] $cell
+            estimate_parasitics -placement
+            set advance [group_advance $group]
+            puts [format "read-port feed %s: %s through %s, advance %.3f ns" $leaf_name [$tap getName] $cell $advance]
+            if {abs($advance - $read_advance_ns) < abs([lindex $best 0] - $read_advance_ns)} {
+                set best [list $advance $tap $cell]
+            }
+        }
+        # Take the trial buffer out again
+        set buffer [$block findInst $buffer_name]
+        set feed_net [[$buffer findITerm X] getNet]
+        connect_read_clocks $group $tap
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $feed_net
     }
-    lappend read_moves [list $read_clock $best_net]
-    puts [format "read-port clock of %s: %.3f ns ahead of its %d read registers on %s (%.3f ns on its leaf)" \
-        $name $best_advance [llength $arrivals] [$best_net getName] $start_advance]
-}
-# The moves wait until every tap is chosen: each one makes the timer
-# update the whole design again at its next query.
-foreach move $read_moves {
-    lassign $move read_clock net
-    if {$net ne [$read_clock getNet]} {
-        $read_clock disconnect
-        $read_clock connect $net
+    # The feed kept
+    lassign $best advance tap cell
+    connect_read_clocks $group $tap
+    if {$cell ne ""} {
+        insert_buffer -buffer_cell $cell -load_pins [lmap {name registers} $group { get_pins $name/B_CLK }] \
+            -buffer_name read_feed_$feed_index -net_name read_feed_${feed_index}_net -location $place
     }
+    incr feed_index
+    estimate_parasitics -placement
+    puts [format "read-port feed %s kept: %s%s, advance %.3f ns (%.3f ns on the leaf)" $leaf_name [$tap getName] \
+        [expr {$cell eq "" ? " direct" : " through $cell"}] [group_advance $group] $start]
 }
-estimate_parasitics -placement
 
 # core_clk and fab_clk leave one generator and are timed together, so their
 # mean insertion is matched: the earlier tree gets buffers at its root until

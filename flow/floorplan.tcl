@@ -261,11 +261,15 @@ foreach inst $reorder_rams orient {MX R0 MX R0} gap [list $macro_channel $macro_
 # transmit table, toward the encapsulator, stands halfway between the
 # receive table's back and the north edge, so that the register bank keeps
 # the strip under the AHB pins.
-# Both tables end one channel short of x = W/2. Ending at W/2, they left
+# Both tables end two channels short of x = W/2. Ending at W/2, they left
 # the traffic that runs north along that line one gcell column beside the
 # receive table's east end, which overflowed Metal4 by one track on a
-# changed netlist (runs/pd_table_passage.rst).
-set tables_east [expr {$half_x - $macro_channel}]
+# changed netlist (runs/pd_table_passage.rst). One channel short served
+# release 1.1; at 7.5 ns the repaired netlist filled Metal2 and Metal4 over
+# the whole height of the table's east halo again and overflowed Metal4 by
+# one track at its south-east corner (runs/pd_grade133.rst, trials t0, t3
+# and t4). The tables' west ends then align with the reorder column's.
+set tables_east [expr {$half_x - 2 * $macro_channel}]
 set rx_y [put_macro [lindex $rx_table 0] [expr {$tables_east - $table_width}] [expr {$half_y + 3 * $macro_channel}] R0 floor ceil]
 set rx_back [expr {$rx_y + $table_height + $macro_halo}]
 set tx_y [expr {($rx_back + $core_top - $macro_halo - $table_height) / 2}]

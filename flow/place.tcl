@@ -60,9 +60,12 @@ set tx_box [[$block findInst u_txflow.u_ram.u_macro] getBBox]
 set crossings {}
 lappend crossings [create_blockage -max_density $crossing_density \
     -region [list [expr {$half_x - 2 * $macro_channel}] [expr {$half_y - $macro_channel}] [expr {$half_x + $macro_channel}] [expr {[$rx_box yMax] / double($dbu) + $macro_halo}]]]
+# The second reaches east to x = W/2: with the tables two channels short
+# of it, the bank spread east of their ends, where the tightest area moved
+# (runs/pd_grade133.rst, trial t5).
 lappend crossings [create_blockage -max_density $crossing_density \
     -region [list [expr {[$rx_box xMin] / double($dbu)}] [expr {[$rx_box yMax] / double($dbu) + $macro_halo}] \
-                  [expr {[$tx_box xMax] / double($dbu)}] [expr {[$tx_box yMin] / double($dbu)}]]]
+                  $half_x [expr {[$tx_box yMin] / double($dbu)}]]]
 
 # PLACE_SEED draws another placement for a trial of the routing margin;
 # the flow itself runs with the placer's own seed.
