@@ -270,7 +270,15 @@ ci-layout:
 	$(MAKE) check-floorplan
 	$(MAKE) selftest-place
 	$(MAKE) equiv
+	$(MAKE) chain-report-stitched
 	$(MAKE) early
+
+# The 12 chains on the stitched placement: lengths within 10%, lockup
+# latches at every passage between trees
+.PHONY: chain-report-stitched
+chain-report-stitched: scan_stitch
+	DESIGN_DB=$(BUILD)/5_scan_stitch.odb $(LAYOUT_RUN) scripts/chain_report.tcl \
+	    2>&1 | tee $(BUILD)/logs/chain_report_stitched.log
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,102 @@
+=====================================================================
+Layout at 7.5 ns: trials t0 to t7
+=====================================================================
+
+1. Purpose
+==========
+
+Release 2.0 is one layout signed off at 120 MHz and at 133 MHz. Its
+synthesis, placement, tree and repair aim at 7.5 ns (flow/grade.tcl).
+This record gives each layout trial that decided something, failed
+ones too: what changed, what the global route and the timing showed,
+and what was kept. Run pd_grade133_r12 (release 1.2 timed at 133 MHz)
+ranked the paths beforehand.
+
+Every trial is ``make backend`` at 8 threads on the RTL of commit
+20a3cfc (ECO 1 folded in). Slack is the flow's own figure (its
+extraction, functional and shift modes, three corners) unless a
+sign-off run is named. The read-path figures come from
+scripts/grade_paths.tcl on the trial's final database and SPEF. The
+route gate stops a trial before detailed routing unless global route
+shows no overflow, setup within 5% of the core period and hold within
+50 ps; trials t0 and t1 ran past it by ``ROUTE_ACCEPT_MISS=1``.
+
+2. Trials
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 22 22 20
+
+   * - Trial
+     - Change
+     - Global route
+     - Final (flow)
+     - Kept
+   * - t0
+     - None but the grade: the stages aim at 7.5 ns (commit 95a4ceb).
+     - overflow 1 (Metal4, one track, at the receive table's
+       south-east corner); setup +0.027 ns; tightest area 111% at
+       (1180.8, 1540.8)
+     - setup +0.023 ns; read paths +0.026 to +0.110 ns with B_CLK
+       0.11 to 0.16 ns ahead of the read registers (the tree's own
+       macro leaves); fab_clk +0.756 ns
+     - the grade
+   * - t1 (t2 the same)
+     - Each macro leaf's B_CLK pins move to the tap one level up
+       whose arrival lies nearest 0.3 ns ahead (commit 541d34a; t2
+       after the moves were batched, byte-identical DEF).
+     - overflow 0; setup +0.115 ns
+     - setup +0.070 ns, hold +0.042 ns; B_CLK 0.22 to 0.25 ns ahead
+       (routed); read slack +0.133 to +0.169 ns and core_clk skew
+       0.325 ns with the macro pins (sign-off parasitics of run so1);
+       whole sign-off runs so1_133 and so1_120 on this layout
+     - the move, not its measure: the arrival at the tap's sink pin
+       is not the arrival at B_CLK, whose wire and slew (0.22 ns from
+       a sg13g2_buf_1) took 0.04 to 0.07 ns back
+   * - t3
+     - The tap's driver, a sg13g2_buf_1, becomes a sg13g2_buf_4.
+     - overflow 1 (Metal4, one track); route gate stopped the trial
+     - not routed
+     - no
+   * - t4
+     - The tap driver's size (buf_1, _2, _4) chosen by the advance
+       measured at B_CLK.
+     - overflow 1 (Metal4 at (1130.4, 1533.6), the receive table's
+       south-east corner, 16 of 15 tracks; Metal2 and Metal4 full over
+       the table's east halo); setup +0.164 ns
+     - not routed; advance 0.25 to 0.28 ns measured at B_CLK
+     - no: the advance of a direct tap is bounded by the tree's step
+   * - t5
+     - Both flow tables two channels short of x = W/2 instead of one,
+       to widen the passage at their east ends.
+     - overflow 1 (Metal4 at (1036.8, 2052.0), the transmit table's
+       south-east corner, where 6 nets of the AHB-Lite read data pass
+       a gcell that the macro half covers); tightest area 116% at
+       (1195.2, 1857.6), between the tables' heights east of their
+       ends; setup +0.154 ns
+     - not routed
+     - the tables' place
+   * - t6
+     - The density limit between the tables (65%) reaches east to
+       x = W/2: with the tables moved, the flow-enable bank had
+       spread east of their ends into the tightest area.
+     - overflow 0; tightest area 104% (was 110 to 116% in t0 to t5);
+       setup +0.036 ns
+     - setup +0.030 ns; B_CLK only 0.18 to 0.26 ns ahead, read slack
+       +0.030 ns at two reorder banks: the new tree put their taps
+       one short step up
+     - the density limit
+   * - t7
+     - The feed of each macro leaf's B_CLK pins chosen by
+       measurement: a tap one to three levels up, direct or through
+       one new sg13g2_buf_2, _4 or _8 beside the macros; each
+       candidate applied and its mean advance measured at B_CLK; the
+       nearest to 0.3 ns kept (commit 3defed0).
+     - overflow 0; tightest area 105%; setup +0.072 ns, hold
+       +0.102 ns
+     - setup +0.174 ns, hold +0.059 ns; B_CLK 0.32 to 0.44 ns ahead
+       (routed); read slack +0.179 to +0.383 ns; core_clk skew
+       0.483 ns at slow with the macro pins in; worst core_clk path
+       u_rxparse.check_ok_q (+0.174 ns)
+     - yes: the release candidate
