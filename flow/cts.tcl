@@ -51,21 +51,21 @@ estimate_parasitics -placement
 # The 512x32 macro's read path binds at 7.5 ns: clock-to-B_DOUT is 6.62 ns
 # at the slow corner, and with a balanced tree its read register has no
 # margin (doc/plan.rst, section 5.1; design review G-1). Each macro's
-# read-port clock pin (B_CLK) is therefore fed from earlier in its own
-# branch, about 0.3 ns ahead of the mean arrival at its read registers
-# (the registers that B_DOUT feeds). A_CLK, the write port, stays on its
-# leaf. The tree gives the macros leaves of their own, two macros to a
-# leaf; the two B_CLK pins of a leaf move together.
+# read-port clock pin (B_CLK) is therefore fed from an earlier tap of its
+# read registers' own branch (the registers that B_DOUT feeds), about
+# 0.3 ns ahead of their mean arrival. The shared part of the two clock
+# paths then earns its reconvergence credit; the tree's own macro leaves
+# join the registers' branch only near the root (trial t7,
+# runs/pd_grade133.rst). A_CLK, the write port, stays on its leaf.
 #
-# Candidate feeds are the nets up the branch, one to three buffer levels
-# above the leaf, each taken directly or through one new buffer of
-# read_feed_cells placed beside the macros. A tap's own arrival steps by a
-# whole buffer level (0.15 to 0.25 ns), so on trial layouts a direct tap
-# gave 0.18 to 0.33 ns depending on the tree (runs/pd_grade133.rst,
-# trials t1 to t6); a buffer on the level above fills the steps between.
-# Each candidate is applied and its mean advance measured at the B_CLK
-# pins, at the slow corner in functional mode with placement parasitics;
-# the nearest to read_advance_ns is kept.
+# Candidate feeds are the nets one to three buffer levels above the leaf
+# that clocks most of the macro's read registers, each taken directly or
+# through one new buffer of read_feed_cells beside the macro. A tap's
+# arrival steps by a whole buffer level (0.15 to 0.25 ns); a buffer on
+# the level above fills the steps between. Each candidate is applied and
+# measured, at the slow corner in functional mode with placement
+# parasitics: the mean arrival at the read registers less the arrival at
+# B_CLK. The nearest to read_advance_ns is kept.
 set read_advance_ns 0.3
 set read_advance_levels 3
 set read_port_master RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -85,49 +85,39 @@ proc net_driver {net} {
     }
     return ""
 }
-# Mean advance of a group's read registers over its B_CLK pins
-proc group_advance {group} {
-    set advances {}
-    foreach {name registers} $group {
-        lappend advances [expr {$registers - [clock_arrival $name/B_CLK $::advance_scene]}]
-    }
-    expr {[tcl::mathop::+ {*}$advances] / [llength $advances]}
+# Mean arrival at the read registers less the arrival at B_CLK
+proc read_advance {macro registers} {
+    set arrivals [lmap register $registers { clock_arrival $register/CLK $::advance_scene }]
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [clock_arrival $macro/B_CLK $::advance_scene]}
 }
-proc connect_read_clocks {group net} {
-    set block [ord::get_db_block]
-    foreach {name registers} $group {
-        set iterm [[$block findInst $name] findITerm B_CLK]
-        $iterm disconnect
-        $iterm connect $net
-    }
-}
-
-# Groups: the macros on each B_CLK leaf, with their read registers' mean arrival
-array set read_group {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $read_port_master} continue
-    set name [$inst getName]
-    set arrivals {}
-    foreach end [get_fanout -from [get_pins $name/B_DOUT*] -endpoints_only] {
-        set register [get_full_name [get_cells -of_objects $end]]
-        if {[llength [get_pins -quiet $register/CLK]]} {
-            lappend arrivals [clock_arrival $register/CLK $advance_scene]
-        }
-    }
-    if {![llength $arrivals]} { error "read-port clock advance: $name feeds no register" }
-    set leaf [[$inst findITerm B_CLK] getNet]
-    lappend read_group([$leaf getName]) $name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+proc connect_read_clock {macro net} {
+    set iterm [[[ord::get_db_block] findInst $macro] findITerm B_CLK]
+    $iterm disconnect
+    $iterm connect $net
 }
 
 set feed_index 0
-foreach leaf_name [lsort [array names read_group]] {
-    set group $read_group($leaf_name)
-    set leaf [$block findNet $leaf_name]
-    set start [group_advance $group]
-    set best [list $start $leaf ""]
-    # Nets up the branch
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $read_port_master} continue
+    set macro [$inst getName]
+    # The read registers and the leaf that clocks most of them
+    set registers {}
+    array unset leaf_count
+    foreach end [get_fanout -from [get_pins $macro/B_DOUT*] -endpoints_only] {
+        set register [get_full_name [get_cells -of_objects $end]]
+        set clock_pin [[$block findInst $register] findITerm CLK]
+        if {$clock_pin eq "NULL"} continue
+        lappend registers $register
+        incr leaf_count([[$clock_pin getNet] getName])
+    }
+    if {![llength $registers]} { error "read-port clock advance: $macro feeds no register" }
+    set leaf_name [lindex [lsort -integer -decreasing -stride 2 -index 1 [array get leaf_count]] 0]
+    set start [read_advance $macro $registers]
+    set original [[$inst findITerm B_CLK] getNet]
+    set best [list $start $original ""]
+    # Nets up the registers' branch
     set taps {}
-    set tap $leaf
+    set tap [$block findNet $leaf_name]
     for {set level 1} {$level <= $read_advance_levels} {incr level} {
         set driver [net_driver $tap]
         if {$driver eq ""} break
@@ -136,32 +126,26 @@ foreach leaf_name [lsort [array names read_group]] {
         set tap [$input getNet]
         lappend taps $tap
     }
-    # Beside the macros, for a new buffer
-    set xs {}; set ys {}
-    foreach {name registers} $group {
-        lassign [[[$block findInst $name] findITerm B_CLK] getAvgXY] found x y
-        lappend xs $x; lappend ys $y
-    }
-    set place [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}] \
-                    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu) - 5.0}]]
+    lassign [[$inst findITerm B_CLK] getAvgXY] found x y
+    set place [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     foreach tap $taps {
         # Direct
-        connect_read_clocks $group $tap
+        connect_read_clock $macro $tap
         estimate_parasitics -placement
-        set advance [group_advance $group]
-        puts [format "read-port feed %s: %s direct, advance %.3f ns" $leaf_name [$tap getName] $advance]
+        set advance [read_advance $macro $registers]
+        puts [format "read-port feed of %s: %s direct, advance %.3f ns" $macro [$tap getName] $advance]
         if {abs($advance - $read_advance_ns) < abs([lindex $best 0] - $read_advance_ns)} {
             set best [list $advance $tap ""]
         }
         # Through one new buffer, each size in turn
-        set pins [lmap {name registers} $group { get_pins $name/B_CLK }]
-        set buffer_name [get_full_name [insert_buffer -buffer_cell [lindex $read_feed_cells 0] -load_pins $pins \
-            -buffer_name read_trial_$feed_index -net_name read_trial_${feed_index}_net -location $place]]
+        set buffer_name [get_full_name [insert_buffer -buffer_cell [lindex $read_feed_cells 0] \
+            -load_pins [get_pins $macro/B_CLK] -buffer_name read_trial_$feed_index \
+            -net_name read_trial_${feed_index}_net -location $place]]
         foreach cell $read_feed_cells {
             replace_cell [get_cells $buffer_name] $cell
             estimate_parasitics -placement
-            set advance [group_advance $group]
-            puts [format "read-port feed %s: %s through %s, advance %.3f ns" $leaf_name [$tap getName] $cell $advance]
+            set advance [read_advance $macro $registers]
+            puts [format "read-port feed of %s: %s through %s, advance %.3f ns" $macro [$tap getName] $cell $advance]
             if {abs($advance - $read_advance_ns) < abs([lindex $best 0] - $read_advance_ns)} {
                 set best [list $advance $tap $cell]
             }
@@ -169,21 +153,22 @@ foreach leaf_name [lsort [array names read_group]] {
         # Take the trial buffer out again
         set buffer [$block findInst $buffer_name]
         set feed_net [[$buffer findITerm X] getNet]
-        connect_read_clocks $group $tap
+        connect_read_clock $macro $tap
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $feed_net
     }
     # The feed kept
     lassign $best advance tap cell
-    connect_read_clocks $group $tap
+    connect_read_clock $macro $tap
     if {$cell ne ""} {
-        insert_buffer -buffer_cell $cell -load_pins [lmap {name registers} $group { get_pins $name/B_CLK }] \
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $macro/B_CLK] \
             -buffer_name read_feed_$feed_index -net_name read_feed_${feed_index}_net -location $place
     }
     incr feed_index
     estimate_parasitics -placement
-    puts [format "read-port feed %s kept: %s%s, advance %.3f ns (%.3f ns on the leaf)" $leaf_name [$tap getName] \
-        [expr {$cell eq "" ? " direct" : " through $cell"}] [group_advance $group] $start]
+    puts [format "read-port feed of %s kept: %s%s, advance %.3f ns (%.3f ns on the tree's macro leaf; %d read registers, most on %s)" \
+        $macro [$tap getName] [expr {$cell eq "" ? " direct" : " through $cell"}] \
+        [read_advance $macro $registers] $start [llength $registers] $leaf_name]
 }
 
 # core_clk and fab_clk leave one generator and are timed together, so their
