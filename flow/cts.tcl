@@ -58,18 +58,22 @@ estimate_parasitics -placement
 # join the registers' branch only near the root (trial t7,
 # runs/pd_grade133.rst). A_CLK, the write port, stays on its leaf.
 #
-# Candidate feeds are the nets one to three buffer levels above the leaf
-# that clocks most of the macro's read registers, each taken directly or
-# through one new buffer of read_feed_cells beside the macro. A tap's
-# arrival steps by a whole buffer level (0.15 to 0.25 ns); a buffer on
-# the level above fills the steps between. Each candidate is applied and
-# measured, at the slow corner in functional mode with placement
-# parasitics: the mean arrival at the read registers less the arrival at
-# B_CLK. The nearest to read_advance_ns is kept.
+# The tree hangs the two macros of a facing pair on one leaf, and their
+# read registers share the channel between them; the pair's two B_CLK
+# pins take one feed. Candidates are the nets one to three buffer levels
+# above the leaf that clocks most of the pair's read registers, each
+# taken directly or through one new buffer of read_feed_cells beside the
+# pair. Liberty's fanout limit of 8 binds clock nets too: a candidate
+# that would drive more is left out (trial t8 gave two taps 10 and 11).
+# Each candidate is applied and measured, at the slow corner in
+# functional mode with placement parasitics: the mean arrival at the read
+# registers less the mean arrival at the pair's B_CLK pins. The nearest
+# to read_advance_ns is kept.
 set read_advance_ns 0.3
 set read_advance_levels 3
 set read_port_master RM_IHPSG13_2P_512x32_c2_bm_bist
-set read_feed_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set read_feed_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set read_fanout_limit 8
 set advance_scene "[lindex [backend_modes] 0]_slow"
 
 proc clock_arrival {pin_name scene} {
@@ -85,36 +89,57 @@ proc net_driver {net} {
     }
     return ""
 }
-# Mean arrival at the read registers less the arrival at B_CLK
-proc read_advance {macro registers} {
-    set arrivals [lmap register $registers { clock_arrival $register/CLK $::advance_scene }]
-    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [clock_arrival $macro/B_CLK $::advance_scene]}
+proc net_loads {net} {
+    set count [llength [$net getITerms]]
+    if {[net_driver $net] ne ""} { incr count -1 }
+    return $count
 }
-proc connect_read_clock {macro net} {
-    set iterm [[[ord::get_db_block] findInst $macro] findITerm B_CLK]
-    $iterm disconnect
-    $iterm connect $net
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+# Mean arrival at the read registers less the mean arrival at B_CLK
+proc read_advance {macros registers} {
+    expr {[mean [lmap register $registers { clock_arrival $register/CLK $::advance_scene }]]
+          - [mean [lmap macro $macros { clock_arrival $macro/B_CLK $::advance_scene }]]}
+}
+proc connect_read_clocks {macros net} {
+    foreach macro $macros {
+        set iterm [[[ord::get_db_block] findInst $macro] findITerm B_CLK]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+proc better {advance best} {
+    expr {abs($advance - $::read_advance_ns) < abs([lindex $best 0] - $::read_advance_ns)}
+}
+
+# Pairs: the macros on each B_CLK leaf of the tree
+array set read_pair {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $read_port_master} continue
+    lappend read_pair([[[$inst findITerm B_CLK] getNet] getName]) [$inst getName]
 }
 
 set feed_index 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $read_port_master} continue
-    set macro [$inst getName]
+set kept_feeds [dict create]
+foreach pair_leaf [lsort [array names read_pair]] {
+    set macros $read_pair($pair_leaf)
     # The read registers and the leaf that clocks most of them
     set registers {}
     array unset leaf_count
-    foreach end [get_fanout -from [get_pins $macro/B_DOUT*] -endpoints_only] {
-        set register [get_full_name [get_cells -of_objects $end]]
-        set clock_pin [[$block findInst $register] findITerm CLK]
-        if {$clock_pin eq "NULL"} continue
-        lappend registers $register
-        incr leaf_count([[$clock_pin getNet] getName])
+    foreach macro $macros {
+        foreach end [get_fanout -from [get_pins $macro/B_DOUT*] -endpoints_only] {
+            set register [get_full_name [get_cells -of_objects $end]]
+            set clock_pin [[$block findInst $register] findITerm CLK]
+            if {$clock_pin eq "NULL"} continue
+            lappend registers $register
+            incr leaf_count([[$clock_pin getNet] getName])
+        }
     }
-    if {![llength $registers]} { error "read-port clock advance: $macro feeds no register" }
+    if {![llength $registers]} { error "read-port clock advance: $macros feed no register" }
     set leaf_name [lindex [lsort -integer -decreasing -stride 2 -index 1 [array get leaf_count]] 0]
-    set start [read_advance $macro $registers]
-    set original [[$inst findITerm B_CLK] getNet]
-    set best [list $start $original ""]
+    set start [read_advance $macros $registers]
+    set best [list $start [$block findNet $pair_leaf] ""]
     # Nets up the registers' branch
     set taps {}
     set tap [$block findNet $leaf_name]
@@ -126,49 +151,72 @@ foreach inst [$block getInsts] {
         set tap [$input getNet]
         lappend taps $tap
     }
-    lassign [[$inst findITerm B_CLK] getAvgXY] found x y
-    set place [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    # Beside the pair, between its B_CLK pins
+    set xs {}; set ys {}
+    foreach macro $macros {
+        lassign [[[$block findInst $macro] findITerm B_CLK] getAvgXY] found x y
+        lappend xs [expr {double($x) / $dbu}]; lappend ys [expr {double($y) / $dbu}]
+    }
+    set place [list [mean $xs] [mean $ys]]
     foreach tap $taps {
-        # Direct
-        connect_read_clock $macro $tap
-        estimate_parasitics -placement
-        set advance [read_advance $macro $registers]
-        puts [format "read-port feed of %s: %s direct, advance %.3f ns" $macro [$tap getName] $advance]
-        if {abs($advance - $read_advance_ns) < abs([lindex $best 0] - $read_advance_ns)} {
-            set best [list $advance $tap ""]
+        set loads [net_loads $tap]
+        # A feed that an earlier pair keeps on this tap, shared
+        set shared [expr {[dict exists $kept_feeds $tap] ? [dict get $kept_feeds $tap] : {}}]
+        foreach feed_net $shared {
+            if {[net_loads $feed_net] + [llength $macros] > $read_fanout_limit} continue
+            connect_read_clocks $macros $feed_net
+            estimate_parasitics -placement
+            set advance [read_advance $macros $registers]
+            puts [format "read-port feed of %s: %s through the kept %s, advance %.3f ns" $pair_leaf [$tap getName] \
+                [$feed_net getName] $advance]
+            if {[better $advance $best]} { set best [list $advance $feed_net ""] }
         }
-        # Through one new buffer, each size in turn
+        # Direct: every B_CLK of the pair joins the tap
+        if {$loads + [llength $macros] <= $read_fanout_limit} {
+            connect_read_clocks $macros $tap
+            estimate_parasitics -placement
+            set advance [read_advance $macros $registers]
+            puts [format "read-port feed of %s: %s direct, advance %.3f ns" $pair_leaf [$tap getName] $advance]
+            if {[better $advance $best]} { set best [list $advance $tap ""] }
+        } else {
+            puts [format "read-port feed of %s: %s drives %d pins, no direct feed" $pair_leaf [$tap getName] $loads]
+        }
+        # Through one new buffer, each size in turn: the tap gains one load
+        if {$loads + 1 > $read_fanout_limit} {
+            puts [format "read-port feed of %s: %s drives %d pins, no buffered feed" $pair_leaf [$tap getName] $loads]
+            continue
+        }
+        connect_read_clocks $macros $tap
         set buffer_name [get_full_name [insert_buffer -buffer_cell [lindex $read_feed_cells 0] \
-            -load_pins [get_pins $macro/B_CLK] -buffer_name read_trial_$feed_index \
+            -load_pins [lmap macro $macros { get_pins $macro/B_CLK }] -buffer_name read_trial_$feed_index \
             -net_name read_trial_${feed_index}_net -location $place]]
         foreach cell $read_feed_cells {
             replace_cell [get_cells $buffer_name] $cell
             estimate_parasitics -placement
-            set advance [read_advance $macro $registers]
-            puts [format "read-port feed of %s: %s through %s, advance %.3f ns" $macro [$tap getName] $cell $advance]
-            if {abs($advance - $read_advance_ns) < abs([lindex $best 0] - $read_advance_ns)} {
-                set best [list $advance $tap $cell]
-            }
+            set advance [read_advance $macros $registers]
+            puts [format "read-port feed of %s: %s through %s, advance %.3f ns" $pair_leaf [$tap getName] $cell $advance]
+            if {[better $advance $best]} { set best [list $advance $tap $cell] }
         }
         # Take the trial buffer out again
         set buffer [$block findInst $buffer_name]
         set feed_net [[$buffer findITerm X] getNet]
-        connect_read_clock $macro $tap
+        connect_read_clocks $macros $tap
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $feed_net
     }
     # The feed kept
     lassign $best advance tap cell
-    connect_read_clock $macro $tap
+    connect_read_clocks $macros $tap
     if {$cell ne ""} {
-        insert_buffer -buffer_cell $cell -load_pins [get_pins $macro/B_CLK] \
-            -buffer_name read_feed_$feed_index -net_name read_feed_${feed_index}_net -location $place
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap macro $macros { get_pins $macro/B_CLK }] \
+            -buffer_name read_feed_$feed_index -net_name read_feed_${feed_index}_net -location $place]
+        dict lappend kept_feeds $tap [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
     }
     incr feed_index
     estimate_parasitics -placement
-    puts [format "read-port feed of %s kept: %s%s, advance %.3f ns (%.3f ns on the tree's macro leaf; %d read registers, most on %s)" \
-        $macro [$tap getName] [expr {$cell eq "" ? " direct" : " through $cell"}] \
-        [read_advance $macro $registers] $start [llength $registers] $leaf_name]
+    puts [format "read-port feed of %s kept: %s%s, advance %.3f ns (%.3f ns on the tree's leaf; %s; %d read registers, most on %s)" \
+        $pair_leaf [$tap getName] [expr {$cell eq "" ? " direct" : " through $cell"}] \
+        [read_advance $macros $registers] $start [join $macros {, }] [llength $registers] $leaf_name]
 }
 
 # core_clk and fab_clk leave one generator and are timed together, so their
