@@ -106,8 +106,9 @@ The macros are placed by script, by master and instance name:
   notch, from the south edge up (MX, R0, MX, R0). This leaves strips on
   both sides, toward the Ethernet receive pins and toward the RapidIO
   transmit pins.
-- North-west: both flow tables R0 (pins down), right-aligned one channel
-  (80 µm) west of x = W/2, next to the north-east quadrant. The receive
+- North-west: both flow tables R0 (pins down), right-aligned two
+  channels (160 µm) west of x = W/2, next to the north-east quadrant
+  (one channel until release 1.2; see below). The receive
   table stands three
   channels (240 µm) above the west arm's floor, with its pins toward the
   parser. The transmit table stands halfway between the receive table's
@@ -142,6 +143,17 @@ and the turn below the corner filled on a new netlist; the tables' end
 one channel west and the wider band give both placements tried a
 global route with no overflow and at most 105% in the tightest area
 (runs/pd_table_passage.rst).
+
+Release 2.0 moves both tables one channel further west. Repaired for
+7.5 ns, the netlist filled Metal2 and Metal4 over the whole height of
+the receive table's east halo again, and global route overflowed Metal4
+by one track at the table's south-east corner in three of five trials
+(runs/pd_grade133.rst, trials t0, t3 and t4), with the tightest area at
+110 to 116%. Two channels short of x = W/2, the tables' west ends align
+with the reorder column's. The density limit between the two tables
+then reaches east to x = W/2, since the flow-enable bank had spread east
+of their new ends (trial t5). With both, global route closes with no
+overflow and 104 to 106% in the tightest area (trials t6 to t10).
 
 Each SRAM's read data is registered by flops within about 50 µm of its
 output pins, with no logic in between, in the macro's channel.

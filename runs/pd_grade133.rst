@@ -99,4 +99,44 @@ shows no overflow, setup within 5% of the core period and hold within
        (routed); read slack +0.179 to +0.383 ns; core_clk skew
        0.483 ns at slow with the macro pins in; worst core_clk path
        u_rxparse.check_ok_q (+0.174 ns)
+     - no: feeds on the macros' own branch, which joins the read
+       registers' branch only at the root (0.032 ns of reconvergence
+       credit on the worst read path); whole sign-off runs so2_133 and
+       so2_120 on this layout: every check passed but ``electrical``
+       (clkbuf_5_15_0_core_clk drives 9 pins, over the limit of 8) and
+       ``record`` (no row for jota_erb_133 yet); setup +0.139 ns,
+       hold +0.030 ns at 133 MHz
+   * - t8
+     - Candidates taken up the branch of the leaf that clocks most of
+       a macro's read registers, one macro at a time; the registers'
+       arrivals measured again for each candidate.
+     - overflow 0; tightest area 106%; setup +0.099 ns
+     - setup +0.037 ns (u_retx.desc_held from u_retx.event_seq);
+       B_CLK 0.23 to 0.32 ns ahead, read slack +0.094 to +0.274 ns;
+       sign-off timing (run so3_133t): setup +0.057 ns, hold
+       +0.071 ns, and ``electrical`` failed: two level-2 taps drove 10
+       and 11 pins
+     - the registers' branch
+   * - t9
+     - A tap that drives 8 pins takes no other.
+     - overflow 0; setup +0.031 ns
+     - the second macro of each pair fell back to a direct tap one
+       level up: B_CLK 0.19 to 0.40 ns ahead at placement
+     - the fanout rule
+   * - t10, t11
+     - One feed for each facing pair (the tree's shared leaf); t11
+       offers a feed kept on a tap to the later pairs.
+     - overflow 0; setup +0.033 ns
+     - two pairs 0.21 ns ahead at placement, since the level-2 taps
+       hold one buffer each; a shared feed beside the first pair gave
+       the second 0.15 to 0.18 ns; t11 read slack +0.030 ns at reorder
+       bank 2
+     - the pairs
+   * - t12
+     - sg13g2_buf_1 among the feed sizes, so that a tap three levels
+       up comes nearer the target (commit bc6ebc7).
+     - overflow 0; tightest area 104%; setup +0.111 ns, hold
+       +0.105 ns
+     - setup +0.134 ns; B_CLK 0.21 to 0.34 ns ahead (routed); read
+       slack +0.134 to +0.229 ns
      - yes: the release candidate
