@@ -416,10 +416,14 @@ specification, and other documents by their titles. The states are:
        with 0.225 ns of uncertainty. At 0.2 ns of clock slew the path
        fails by 0.017 ns.
      - high
-     - flow/cts.tcl moves each 512x32 read-port clock pin (B_CLK) up its
-       branch to the tap nearest 0.3 ns ahead of its read registers.
+     - The tree stage (flow/cts.tcl) feeds each facing pair's read-port
+       clock pins (B_CLK) from an earlier tap of their read registers'
+       own branch, directly or through one new buffer, whichever
+       measures nearest 0.3 ns ahead of the registers, with no tap over
+       the fanout limit of 8 (plan, section 4.1; runs/pd_grade133.rst).
        scripts/clock_report.tcl counts the macro clock pins in the skew
-       of each domain (0.6 ns).
+       of each domain (0.6 ns). The margin is derived again from the
+       extracted load and slews in the plan, section 5.1.
      - signoff slack at slow in func for level jota_erb_133, with the
        eight macros' read paths listed in the run record; the skew
        report with the macro pins in

@@ -528,6 +528,25 @@ and run to the centre of the L. From there the farthest sinks lie about
 1.2 mm away in x and 1.3 mm in y, in the north-east and south-west
 corners.
 
+Read-port clocks. At 7.5 ns the 512x32 macro's read path leaves no
+margin with a balanced tree (section 5.1). Each macro's read-port clock
+pin (B_CLK) is scheduled about 0.3 ns ahead of its read registers,
+from an earlier tap of the registers' own branch, so that the shared
+part of both clock paths earns its reconvergence credit. The tree
+hangs the two macros of a facing pair on one leaf of their own, which
+joins the registers' branch only near the root; the tree stage moves
+the pair's two B_CLK pins. Its candidates are the nets one to three
+buffer levels above the leaf that clocks most of the pair's read
+registers, each taken directly or through one new buffer
+(``sg13g2_buf_1`` to ``_8``) beside the pair, with no tap over the
+fanout limit of 8. Each candidate is applied and measured at the slow
+corner with placement parasitics; the one nearest 0.3 ns is kept
+(flow/cts.tcl; runs/pd_grade133.rst, trials t1 to t12). A_CLK, the
+write port, stays on its leaf: its address, data and mask have several
+nanoseconds of setup to spare. The skew target of 0.6 ns holds with
+the B_CLK pins counted, since scripts/clock_report.tcl takes every
+macro clock pin as a sink.
+
 Clock gates are ``sg13g2_slgcp_1`` with their test enable on ``scan_en``.
 They gate FIFO storage, the descriptor and slot tag registers, the
 statistics and the register banks.
@@ -538,14 +557,19 @@ statistics and the register banks.
 Crossings between the asynchronous clocks and core_clk pass only through
 the four asynchronous FIFOs and through two-flop synchronizers of single
 control bits. Each such path is bounded by a maximum delay of the
-smaller period (8.333 ns), without clock latency, and is excluded from
-hold. No path ends on a synchronizer's second stage from another
-domain, and no logic lies between the two stages.
+smaller period of the pair, without clock latency, and is excluded from
+hold: 8.333 ns at 120 MHz and 7.5 ns at 133 MHz for a pair with
+core_clk, 12.8 ns between the 78.125 MHz clocks and fab_clk. The mode
+constraints compute each bound from the clocks' periods, and the
+grade's periods stand in one place, the sign-off configuration's mode
+vars (design review G-4). No path ends on a synchronizer's second stage
+from another domain, and no logic lies between the two stages.
 
 Paths between fab_clk and core_clk are timed as single-cycle paths of
 one core period, with no multicycle exception. The worst case is a
 core_clk launch at the edge halfway through a fab_clk period, captured
-at the next fab_clk edge 8.333 ns later.
+at the next fab_clk edge one core period later (8.333 ns at 120 MHz,
+7.5 ns at 133 MHz).
 
 4.3 Scan
 --------
@@ -577,30 +601,69 @@ through its lockup latches (runs/pd_scan_constraints.rst).
 5. Timing margins
 =================
 
+The block has two grades: the specification's 120 MHz (core_clk
+8.333 ns, fab_clk 16.666 ns) and 133 MHz (7.5 ns and 15.0 ns, still
+1:2 and edge-aligned). Every other clock, port budget and target is the
+same at both. The layout aims at 133 MHz, so this section derives the
+margins at both grades and names the binding one. Uncertainty is 3% of
+each period: 0.25 and 0.5 ns at 120 MHz, 0.225 and 0.45 ns at 133 MHz.
+Measured figures are those of release 2.0's layout with sign-off's
+parasitics (runs/r20_paths_133.txt and runs/r20_paths_120.txt, written
+by scripts/grade_paths.tcl from run so_r20_133's slow-corner SPEF).
+
 5.1 SRAM read paths
 -------------------
 
 The kit's Liberty gives a clock-to-output delay at the slow corner of
 6.56 to 6.86 ns for the 512x32 macro and 5.15 to 5.46 ns for the 256x64
-macro. The read register's margin at the slow corner is derived below,
-with 5% OCV on the macro's delay, 0.25 ns of uncertainty, 0.15 ns of
-setup and 0.05 ns for the wire.
+macro. Each read register is a scan flop within about 50 µm of its
+macro's output pins, with no logic between (section 2.3).
 
-==================  ==========  ============  ============
-Macro               Period      Worst path    Margin
-==================  ==========  ============  ============
-512x32 (window,     8.333 ns    7.65 ns       0.68 ns
-reorder)
-256x64 (flow        8.333 ns    6.18 ns       2.15 ns
-tables)
-==================  ==========  ============  ============
+At 120 MHz the first placement, with ideal clocks, measured +0.85 ns on
+the 512x32 read paths (runs/place_first.rst), and a tree that clocks the
+macro no later than its read registers keeps about that.
 
-The first placement, with ideal clocks, measured +0.85 ns on the 512x32
-read paths (runs/place_first.rst). The 0.68 ns margin is about the skew
-budget of the core_clk tree. The
-read registers of each 512x32 macro and its clock pin are therefore
-driven from one branch of the tree, so that the register's clock is not
-earlier than the macro's. Bank selection follows a cycle later.
+At 133 MHz the 512x32 read path binds. The design case: 6.62 ns of
+clock-to-B_DOUT at 0.1 ns of clock slew and about 10 fF on B_DOUT,
+6.95 ns with 5% OCV; the scan flop's setup of 0.32 ns and 0.225 ns of
+uncertainty leave +0.003 ns with a balanced tree, and -0.017 ns at
+0.2 ns of clock slew (design review G-1). Each macro's read-port clock
+pin (B_CLK) is therefore fed about 0.3 ns ahead of its read registers
+(section 4.1).
+
+The margin from the extracted layout, worst read path of each macro at
+the slow corner in functional mode:
+
+==============================  ======================  ======================
+Item                            120 MHz                 133 MHz
+==============================  ======================  ======================
+B_CLK slew                      0.050 to 0.179 ns       the same
+Load on B_DOUT (extracted)      3 to 6 fF               the same
+Clock-to-B_DOUT, 5% late        6.907 to 6.948 ns       the same
+Read register setup             0.315 to 0.324 ns       the same
+B_CLK ahead of the registers    0.20 to 0.33 ns         the same
+Reconvergence credit            0.033 to 0.097 ns       the same
+Worst read slack                +0.914 ns               +0.106 ns
+Best read slack                 +1.011 ns               +0.203 ns
+==============================  ======================  ======================
+
+Four pairs of macros take three kinds of feed: a new sg13g2_buf_8 (two
+pairs, 0.050 to 0.055 ns of slew at B_CLK), a new sg13g2_buf_1 on a tap
+three levels up (0.164 ns), and a tap one level up taken directly
+(0.179 ns). The macro's delay is 6.907 ns at the sharp slews and 6.94 to
+6.95 ns at the others, about the design case's 6.95 ns at 0.1 ns and
+10 fF. The advance is not all margin: the clock paths of B_CLK and of
+its registers part at a buffer one to three levels up, and below it
+each takes 5% OCV on its own delay, so an advance of 0.25 ns yields
+about 0.10 ns on the worst path. Reorder bank 3's read registers hang
+on another branch than those of its partner, whose branch the pair's
+feed taps, so its two clock paths share only the root (0.033 ns of
+reconvergence credit). Without the advance the period would be about
+7.6 ns.
+
+The read port's address and enable keep several nanoseconds of setup,
+and their hold into the macro becomes easier by the advance. The
+256x64 flow tables keep about 1.6 ns at 133 MHz (5.46 ns late of 7.5 ns).
 
 The macros' input hold times at the fast corner reach 0.64 ns, and at
 the slow corner 1.38 ns with slow clock slews. Hold buffers on address,
@@ -614,17 +677,18 @@ safe side for hold into the macro.
 
 The port budgets count from the clock edge at the pin, so the tree's
 insertion adds to every output path and helps every input's setup. The
-table derives the margins at the slow corner with the targets'
-insertion of 2.7 ns, 0.4 ns clock-to-output and 0.8 ns for the output
-buffer and wire.
+table derives the margins at the slow corner with 0.4 ns clock-to-output
+and 0.8 ns for the output buffer and wire beside the insertion (up to
+1.6 ns in release 2.0, against the targets of 2.7 and 3.0 ns).
 
-=====================  ==========  ==============  ==============  =============
-Interface              Period      Output needs    Output allows   Margin
-=====================  ==========  ==============  ==============  =============
-Ethernet               12.8 ns     3.9 ns          6.62 ns         2.7 ns
-RapidIO                12.8 ns     3.9 ns          7.92 ns         4.0 ns
-AHB-Lite, irq          16.667 ns   3.9 ns          7.87 ns         4.0 ns
-=====================  ==========  ==============  ==============  =============
+=====================  =======================  ==============  ==============  =============
+Interface              Period                   Output needs    Output allows   Margin
+=====================  =======================  ==============  ==============  =============
+Ethernet               12.8 ns (both grades)    3.9 ns          6.62 ns         2.7 ns
+RapidIO                12.8 ns (both grades)    3.9 ns          7.92 ns         4.0 ns
+AHB-Lite, irq          16.666 ns (120 MHz)      3.9 ns          7.87 ns         4.0 ns
+AHB-Lite, irq          15.0 ns (133 MHz)        3.9 ns          6.25 ns         2.35 ns
+=====================  =======================  ==============  ==============  =============
 
 Output hold is safe, because an output changes no earlier than the
 insertion plus clock-to-output after the edge, far more than 0.3 ns.
@@ -632,50 +696,89 @@ insertion plus clock-to-output after the edge, far more than 0.3 ns.
 Input hold sets the input padding. Data may change 0.4 ns after the
 edge at the pin, while the capturing flop's clock arrives after the
 insertion. Each input path therefore needs a minimum delay of the
-insertion less 0.35 ns (0.4 ns of hold less 0.05 ns of uncertainty):
-about 2.35 ns at the slow corner. Three delay cells per input give it,
-about 49 µm² each input. The block has 155 inputs besides the clocks,
-so the padding is about 7,600 µm², under 1% of the standard-cell area
-against the 8% target.
-
-Placement puts a buffer on every switching data port (127 inputs and
-122 outputs) before electrical repair, so that no port meets logic
-directly. The scan ports get theirs at the stitch.
+insertion less 0.35 ns (0.4 ns of hold less 0.05 ns of uncertainty).
+Hold does not depend on the period, so the padding serves both grades.
 
 The padding is then charged to input setup. An Ethernet input arrives at
-5.8 + 2.35 ns and the skid buffer's logic takes about 0.5 ns, against a
-capture at 12.8 + 2.7 - 0.38 - 0.15 = 14.97 ns, a margin of 6.3 ns.
-RapidIO inputs have 7.6 ns.
+5.8 ns plus its padding and the skid buffer's logic takes about 0.5 ns,
+against a capture at 12.8 ns plus the insertion less 0.38 ns of
+uncertainty and the flop's setup: about 6 ns of margin. RapidIO inputs
+have more. Measured worst setup on the 78.125 MHz clocks: +4.48 ns
+(eth_tx_clk), at both grades.
 
 5.3 AHB-Lite address phase
 --------------------------
 
 ``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp`` are loaded at the end of
-the address phase from that phase's inputs. The decode and read
-multiplexer must fit between the input's arrival with its hold padding
-and the next fab_clk edge with the tree's insertion:
+the address phase from that phase's inputs, and the registers stay zero
+wait state at both grades. The decode and read multiplexer must fit
+between the input's arrival with its hold padding and the next fab_clk
+edge with the tree's insertion. With fab_clk's insertion of about
+1.5 ns and about 1.1 ns of hold padding, at the slow corner:
 
-16.667 + 2.7 - 0.5 - 0.15 - 9.2 - 2.35 = 7.17 ns,
+- 120 MHz: 16.666 + 1.5 - 0.5 - 0.32 - 9.2 - 1.1 = 7.0 ns;
+- 133 MHz: 15.0 + 1.5 - 0.45 - 0.32 - 9.2 - 1.1 = 5.4 ns, about 4.9 ns
+  after 5% OCV on the clock and data paths.
 
-and about 6.6 ns after 5% OCV on the clock and data paths. That is some
-18 gate levels at the slow corner. Reads that need core_clk state
-(statistics, flow tables) take wait states instead.
+That is some 13 gate levels at the slow corner at 133 MHz. Release
+1.2's layout met it by +0.124 ns at 133 MHz (run pd_grade133_r12), with
+the decode placed for 16.666 ns. Placed and repaired for 15.0 ns,
+release 2.0's worst fab_clk path, ``ahb_haddr`` to the table-access
+register ``u_regs.table_flow``, has +1.090 ns at 133 MHz and +2.706 ns
+at 120 MHz. The AHB-Lite budgets stay 9.2 ns in and 8.3 ns out, so the
+block keeps the same neighbours at either grade.
 
-5.4 Reset
+5.4 Clock crossings
+-------------------
+
+The crossings' bounds follow the smaller period of each pair (section
+4.2): 8.333 ns or 7.5 ns with core_clk, 12.8 ns between the 78.125 MHz
+clocks and fab_clk. The Gray pointers of the four FIFOs are the bits
+whose skew the bound holds: at 133 MHz a bound typed for 120 MHz would
+let the write pointer of ``u_eth_tx_fifo`` or ``u_rio_tx_fifo`` skew by
+more than one 7.5 ns source period (design review G-4). Both grades'
+SDC views are compared line by line (scripts/sdc_grades.py): they
+differ only in the two periods, the two setup uncertainties, the six
+core_clk crossing bounds and the reset bound. core_clk to fab_clk
+paths are single-cycle paths of one core period at either grade.
+
+5.5 Reset
 ---------
 
 Each synchronizer's output is a flop of its own domain, so the release
 is timed as an ordinary recovery and removal check within the domain.
 ``rst_n`` itself reaches only the synchronizers' asynchronous inputs and,
-in ``test_mode``, the bypass multiplexers. It is bounded by the north
-edge's input budget.
+in ``test_mode``, the bypass multiplexers. It is bounded by one core
+period. Its minimum length is four fab_clk cycles at each grade,
+66.7 ns at 120 MHz and 60 ns at 133 MHz; the specification, section 3.2,
+derives that the 78.125 MHz domains need no clock edge while ``rst_n``
+is low (design review G-3).
+
+5.6 Why 133 MHz
+---------------
+
+The binding path at 133 MHz is the 512x32 read path; the next are
+logic paths of one core cycle (u_rxparse, u_retx, u_encap), with 261
+core_clk endpoints under 0.5 ns of slack. A faster grade would need:
+
+- at 7.14 ns (140 MHz), about 0.36 ns more advance on every 512x32
+  read path, some 0.7 ns in all, which would pass the skew target of
+  0.6 ns within core_clk once the macro pins count;
+- on fab_clk at 14.28 ns, an address phase of about 4.2 ns after OCV;
+- the logic paths of one core cycle, at 0.36 ns less each, logic depth
+  taken out of the RTL.
+
+133 MHz is the fastest grade that the read path meets by the clock
+schedule alone, within the skew target, with the RTL of release 1.2.
 
 6. Flow
 =======
 
 The RTL is SystemVerilog. The flow is synthesis at the slow corner with
 the SRAM views, then the team's own Tcl stages, each saving a database
-and restarting from the stage whose inputs changed (by content):
+and restarting from the stage whose inputs changed (by content). Every
+stage aims at the 133 MHz grade (core_clk 7.5 ns, fab_clk 15.0 ns,
+flow/grade.tcl); the one layout is signed off at both grades.
 
 1. Floorplan: the L-shaped die, rows and tracks, pins by side, macros by
    quadrant.
@@ -687,7 +790,8 @@ and restarting from the stage whose inputs changed (by content):
 5. Scan stitch: 12 chains by domain and location, with lockup latches,
    from the buffers at the ``scan_in`` pins to those at the ``scan_out``
    pins.
-6. Clock trees: the five trees to the targets of section 4.1.
+6. Clock trees: the five trees to the targets of section 4.1, with the
+   read-port clock feeds of the 512x32 macros.
 7. Repair: setup and hold at the slow, typical and fast corners in both
    modes.
 8. Global routing, decaps (section 3.7), detailed routing on Metal1 to
@@ -879,6 +983,13 @@ metal, and its clock pin to a leaf net of the register's tree.
 
 9. ECO 1: RESYNC interrupt and ID version 2
 ===========================================
+
+This section is the plan of release 1.2, kept as its record. Release
+2.0 carries the change in its RTL (rtl/erb_regs.sv, rtl/erb_retx.sv,
+rtl/jota_erb.sv) on new base layers; eco/, the ECO's make targets and
+level ``jota_erb_eco1`` are no longer in the repository, and release
+1.2 rebuilds from a checkout of commit 13b7e50 (doc/release.rst). The
+commands and files named below are those of that commit.
 
 9.1 The change
 --------------
