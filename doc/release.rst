@@ -12,10 +12,10 @@ layout and views of commit ``acbd4e0``, release 1.0 those of commit
 ``75fa14e``. Each builds from a clean checkout of its commit with
 ``make signoff``.
 
-1. Release 1.2
+2. Release 1.2
 ==============
 
-1.1 Release
+2.1 Release
 -----------
 
 Release 1.2 of ``jota_erb`` is ECO 1 on release 1.1: the layout and
@@ -62,7 +62,7 @@ ECO picture and the marks of clusters in use in the spare list; they
 change no RTL, constraint, flow stage, ECO stage, layout check or
 sign-off configuration.
 
-1.2 Changed from release 1.1
+2.2 Changed from release 1.1
 ----------------------------
 
 - Function. IRQ_STATUS bit 6 and IRQ_ENABLE bit 6, with ``irq``, the
@@ -90,7 +90,7 @@ sign-off configuration.
 - The testbench's outage run as changed after release 1.1 has its first
   whole sign-off run in so_r12.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The table gives the figures of release 1.2's run so_r12_eco1 against
@@ -133,7 +133,7 @@ coupling. runs/eco1.rst gives the trials, the clean-checkout run and the
 masks and nets; runs/signoff_so_r12_eco1.rst the worst path of each mode,
 corner and check.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 ==================================  ==============================================
@@ -157,7 +157,7 @@ Spare reach after ECO 1             398.49 µm from a register to its nearest
                                     unused cluster, over the 250 µm reach
 In-order frame behind a release     no limit stated; 1,923 ns worst in the
                                     sign-off runs, up to 4,769 ns with other
-                                    seeds (section 2.5)
+                                    seeds (section 3.5)
 Bench time                          42 to 61 s for the twelve runs, against the
                                     sign-off command's 40 s
 Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
@@ -166,7 +166,7 @@ Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-1.5 Not run
+2.5 Not run
 -----------
 
 - The kit's extra DRC rules.
@@ -240,10 +240,10 @@ they read.
 The runs named in the table are recorded in runs/signoff.rst, sections
 8 to 10. None of the three was rebuilt again for release 2.0.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 of ``jota_erb`` is commit ``acbd4e0`` of this repository: a
@@ -269,14 +269,14 @@ so_r11_release, ``make release``, 1,848 s). Its last line:
 
     SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``make`` builds the same views as release 1.0 (section 3.2) into
+``make`` builds the same views as release 1.0 (section 4.2) into
 build/jota_erb/final/.
 
 Commits after acbd4e0 add the records and documents of this release, and
-change the testbench's outage run (section 2.2); they change no RTL,
+change the testbench's outage run (section 3.2); they change no RTL,
 constraint, flow stage or layout check.
 
-2.2 Changed from release 1.0
+3.2 Changed from release 1.0
 ----------------------------
 
 - Boundary buffers. Every data pin has one ``sg13g2_buf_4`` of its own,
@@ -311,14 +311,14 @@ constraint, flow stage or layout check.
   every pin reached, no router marker and no antenna violation (run
   trial_r11; doc/integration.rst, section 5.5).
 - Testbench. Every run prints the first-word latency of in-order frames
-  that wait for another flow's release (section 2.5). After acbd4e0 the
+  that wait for another flow's release (section 3.5). After acbd4e0 the
   outage run's reference model follows the block's release timing and
   its expectation allows give-ups within one timer tick: the earlier
   failures with seeds other than the sign-off seed (6 of 24) were bench
   faults, and seeds 1 to 48 now pass (``make outage-seeds``; testbench
   description, section 10).
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The table gives the figures of release 1.1's run so_r11 against release
@@ -358,7 +358,7 @@ placement (the worst path is now u_rio_rx_fifo.read_pointer[1] to
 u_encap.header_step[1]). runs/signoff.rst, section 9, gives the worst
 path of each mode, corner and check.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 ==================================  ==============================================
@@ -379,7 +379,7 @@ Decap budget                        an estimate (84 mV droop allowance); no
                                     dynamic droop analysis was run
 In-order frame behind a release     no limit stated; 1,923 ns worst in the
                                     sign-off runs, up to 4,769 ns with other
-                                    seeds (section 2.5)
+                                    seeds (section 3.5)
 Bench time                          46 to 50 s for the twelve runs under load,
                                     against the sign-off command's 40 s
 Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
@@ -388,7 +388,7 @@ Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-2.5 First-word latency of in-order frames (design review item DR-4)
+3.5 First-word latency of in-order frames (design review item DR-4)
 -------------------------------------------------------------------
 
 The 13-cycle bound on an in-order packet's first word holds for frames
@@ -408,7 +408,7 @@ the release still holds, up to 15 of 276 bytes, and with backpressure on
 the RapidIO port; other seeds of the same tests give up to 4,769 ns
 (test=stress +seed=13).
 
-2.6 Not run
+3.6 Not run
 -----------
 
 - The kit's extra DRC rules.
@@ -425,10 +425,10 @@ the RapidIO port; other seeds of the same tests give up to 4,769 ns
   at that commit on so_r11's build (run so_r11_tb) passed, gatesim 24 of
   24 on the synthesized and final netlists.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of ``jota_erb`` is commit ``75fa14e`` of this repository:
@@ -462,7 +462,7 @@ The commits after 75fa14e add these records, the documents and the
 Makefile's ``release`` target, and change no RTL, constraint, flow stage
 or check.
 
-3.2 Delivered
+4.2 Delivered
 -------------
 
 ``make`` builds every view from a clean checkout into
@@ -487,7 +487,7 @@ doc/integration.rst gives placement, clocks, power, reset and link notes
 for the chip, and doc/interface.rst what is seen at the ports and
 registers.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The table gives the figures of the release run so_clean3 against the
@@ -519,7 +519,7 @@ Power, workload, typical corner                               42.8 mW
 The worst path of each mode, corner and check is in runs/signoff.rst,
 section 8.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The table gives each open item with its figure (README, section
@@ -543,7 +543,7 @@ Routing margin                      tightest area 114% of detailed-route
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-3.5 Not run
+4.5 Not run
 -----------
 
 - The kit's extra DRC rules.

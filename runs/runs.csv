@@ -88,3 +88,24 @@ ci12,2026-12-25,.ci/run from an empty build folder with an empty HOME at 13b7e50
 so_r12_release,2026-12-25,release bars of jota_erb on the build of so_r12: SIGNOFF PASS (30 passed; record 21 of 21),0.865,0.0,0.037,0,0,1138844
 so_r12_release_eco1,2026-12-25,release bars of jota_erb_eco1 on the build of so_r12: SIGNOFF PASS (31 passed; record 21 of 21),0.865,0.0,0.036,,0,1138844
 ci12b,2026-12-25,.ci/run from an empty build folder with an empty HOME at e703aa9 (release 1.2 records): passed in 879 s,,,,,,
+pd_grade133_r12,2026-12-26,sign-off timing of release 1.2's routed layout (jota_erb_eco1 of so_r12) under the 133 MHz constraints: 8 timing checks pass; no path fails (runs/pd_grade133_r12.rst),0.057,0.0,0.036,,,
+so_b133,2026-12-26,sign-off lock design bench of jota_erb_133 at 7.5 ns on the folded sources: lock and design pass; bench started beside trial t1,,,,,,
+t0,2026-12-26,final and GDS (stages aim at 7.5 ns; route gate passed by ROUTE_ACCEPT_MISS),0.023,0.0,0.073,1,0,
+t1,2026-12-26,final and GDS (B_CLK taps one level up; t2 the same DEF),0.070,0.0,0.042,0,0,
+so1_133,2026-12-26,whole sign-off of trial t1 at 133 MHz (no --record): every check passes but record (no row for jota_erb_133),0.133,0.0,0.020,0,0,1138500
+so1_120,2026-12-26,whole sign-off of trial t1 at 120 MHz (no --record): every check passes but record (excepted_endpoints and wire_length_um moved),0.941,0.0,0.020,0,0,1138500
+t3,2026-12-26,global route (tap drivers sg13g2_buf_4): route gate stopped the trial,0.082,,0.091,1,,
+t4,2026-12-26,global route (tap driver size by measured advance): route gate stopped the trial,0.164,,0.102,1,,
+t5,2026-12-26,global route (flow tables two channels short of W/2): route gate stopped the trial,0.154,,0.101,1,,
+t6,2026-12-26,final and GDS (density limit between the tables to W/2),0.030,0.0,0.078,0,0,
+t7,2026-12-26,final and GDS (feeds measured: tap up the macros' own branch direct or through a buffer),0.174,0.0,0.059,0,0,
+so2_133,2026-12-26,whole sign-off of trial t7 at 133 MHz (no --record): every check passes but electrical (fanout 9 on a tap) and record,0.139,0.0,0.030,0,0,1135500
+so2_120,2026-12-26,whole sign-off of trial t7 at 120 MHz (no --record): every check passes but electrical (fanout 9 on a tap) and record,,,0.030,0,0,1135500
+t8,2026-12-26,final and GDS (feeds on the read registers' branch),0.037,0.0,0.072,0,0,
+so3_133t,2026-12-26,sign-off timing of trial t8 at 133 MHz: electrical fails (taps drive 10 and 11 pins),0.057,0.0,0.071,,,
+t9,2026-12-26,final and GDS (no tap over 8 pins),0.045,0.0,0.078,0,0,
+t10,2026-12-26,final and GDS (one feed per facing pair),0.030,0.0,0.056,0,0,
+t11,2026-12-26,final and GDS (feeds kept on a tap offered to later pairs; read slack from scripts/grade_paths.tcl),0.030,0.0,,0,0,
+t12,2026-12-26,final and GDS (sg13g2_buf_1 among the feed sizes; commit bc6ebc7),0.134,0.0,0.060,0,0,
+so3_133t_t12,2026-12-26,sign-off timing of trial t12 at 133 MHz: 8 timing checks pass,0.107,0.0,0.057,,,
+ci20,2026-12-26,.ci/run from an empty build folder with an empty HOME at c583a53 (both levels' lock design bench coverage mutants; flow through placement; early sign-off of both levels): passed in 921 s beside make signoff,,,,,,
