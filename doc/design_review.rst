@@ -427,7 +427,10 @@ specification, and other documents by their titles. The states are:
      - signoff slack at slow in func for level jota_erb_133, with the
        eight macros' read paths listed in the run record; the skew
        report with the macro pins in
-     - open (release 2.0 sign-off runs not yet made)
+     - passes (so_r20_133 slack: setup +0.107 ns at slow in func; the
+       eight read paths +0.106 to +0.203 ns, runs/release20.rst,
+       section 6; skew 0.455 ns with the macro pins in, clock report of
+       make signoff at c583a53)
    * - G-2
      - The paths to rework at 133 MHz were to be ranked by one loss of
        0.81 ns, which holds only for core_clk captures. A fab_clk path
@@ -458,7 +461,8 @@ specification, and other documents by their titles. The states are:
      - test=reset of level jota_erb_133 (minimum-length resets at 7.5
        ns) in its bench and gate-level checks; ``make reset-random`` at
        both grades
-     - open (release 2.0 sign-off runs not yet made). ``make
+     - passes (test=reset in the bench and gatesim checks of so_r20_133
+       at 7.5 ns and of so_r20 at 8.333 ns). ``make
        reset-random`` with two start states passed 16 of 16 at 8.333
        ns and 7.5 ns (run reset_grades), and test=reset passed at 7.5
        ns run by hand (run reset_133; testbench description, section
@@ -475,7 +479,10 @@ specification, and other documents by their titles. The states are:
        of each period rounded up to the picosecond.
      - signoff sdc, constrained and crossings of both levels; the SDC
        views of both grades compared for the bounds
-     - open (release 2.0 sign-off runs not yet made)
+     - passes (so_r20 and so_r20_133: sdc, constrained and crossings
+       pass at both grades; scripts/sdc_grades.py in make views: the
+       func views differ in 11 of 918 commands, each as computed, its
+       self test caught a bound typed for 8.333 ns)
    * - G-5
      - The block's arcs (port to register, clock to output) do not
        depend on the period, so Liberty views split by grade would be
@@ -486,7 +493,8 @@ specification, and other documents by their titles. The states are:
        views written by a run of the layout tool of their own; SDC per
        grade and mode.
      - the view check against the routed block at both grades
-     - open (release 2.0 sign-off runs not yet made)
+     - passes (view check at both grades in make signoff at c583a53:
+       +0.1 ps optimistic, -19.3 ps pessimistic at each)
 
 The bench run ``test=reset`` also checks the reset rules of the
 specification (section 3): resets of exactly four fab_clk cycles (66.7

@@ -455,6 +455,28 @@ Decap budget                         2.0 nF       2.54 - 0.56 nF, rounded up
 The own capacitance is an estimate. The SRAMs' internal capacitance and
 the n-well junctions are not counted, and both add margin.
 
+At 133 MHz the budget is derived again from release 2.0's workload runs
+(typical corner): 42.56 mW at 120 MHz (run so_r20) and 46.88 mW at
+133 MHz (run so_r20_133). The charge a cycle barely moves, since the
+same work is done each cycle; the chip's grid brings more of it within
+the 2 ns after the edge, because its mean current rises with the clock.
+
+===================================  ==========  ==========
+Figure                               120 MHz     133 MHz
+===================================  ==========  ==========
+Charge a cycle, P / (1.2 V x f)      295.6 pC    293.0 pC
+Trees and registers (96%)            283.8 pC    281.3 pC
+Mean current x 2 ns, from the grid   70.9 pC     78.1 pC
+Charge from the block's rails        212.9 pC    203.2 pC
+Capacitance for 84 mV                2.53 nF     2.42 nF
+Less the own capacitance             1.97 nF     1.86 nF
+===================================  ==========  ==========
+
+The 2.0 nF budget covers both grades; the 133 MHz grade needs less. The
+core_clk insertion of release 2.0, 1.607 ns at the slow corner (own
+clock report of ``make signoff`` at c583a53), keeps the 2 ns window.
+Release 2.0's route stage placed 60,665 decap cells, 2,000.0 pF.
+
 The kit gives no capacitance for its decap cells. scripts/decap_capacitance.sh
 finds it from the kit's cell netlist (sg13g2_stdcell.spice) and MOS
 models (cornerMOSlv.lib), as the small-signal capacitance between VDD
@@ -808,34 +830,35 @@ utilization over the L and the chain lengths.
 7. Status
 =========
 
-Release 1.2, ECO 1 on release 1.1 (section 9), is built at commit
-13b7e50 and signed off from a clean checkout with release 1.1 rebuilt
-beside it: runs so_r12 and so_r12_eco1, SIGNOFF PASS at both levels
-(runs/signoff.rst, section 10). The table gives release 1.2's figures
-against the targets of this plan. "signoff" is the sign-off command's
-check, "own" the project's scripts on the ECO's layout.
+Release 2.0 is built at commit c583a53 and signed off from a clean
+checkout at both grades: runs so_r20 (jota_erb, 120 MHz) and so_r20_133
+(jota_erb_133, 133 MHz), SIGNOFF PASS at both, on one netlist, DEF and
+GDS (runs/release20.rst). The table gives its figures against the
+targets of this plan. "signoff" is the sign-off command's check, "own"
+the project's scripts in ``make signoff`` at c583a53.
 
 ================================  ====================  ==========================  ==============
 Figure                            Target                Measured                    Source
 ================================  ====================  ==========================  ==============
-Setup WNS, slow, func             >= 0                  +0.865 ns                   signoff
-Hold WNS, all corners and modes   >= 0                  +0.036 ns                   signoff
-Hold WNS, typical                 >= 0                  +0.144 ns                   signoff
-Hold buffers                      under 8% of cells     954 cells, 1.20%            own
-Skew, core_clk, slow              0.6 ns                0.252 ns                    own
-Insertion, core_clk, slow         3.0 ns                1.461 ns                    own
-core_clk to fab_clk insertion     within 0.3 ns         0.101 ns                    own
-Scan chains                       12 within 10%         12 of 871 to 874 flops,     own
+Setup WNS, slow, func, 120 MHz    >= 0                  +0.915 ns                   signoff
+Setup WNS, slow, func, 133 MHz    >= 0                  +0.107 ns                   signoff
+512x32 read paths, 133 MHz        >= 0                  +0.106 to +0.203 ns         own (5.1)
+Hold WNS, all corners and modes   >= 0                  +0.057 ns (both grades)     signoff
+Hold WNS, typical                 >= 0                  +0.146 ns (both grades)     signoff
+Hold buffers                      under 8% of cells     754 cells, 0.92%            own
+Skew, core_clk, slow, macro pins  0.6 ns                0.455 ns                    own
+Insertion, core_clk, slow         3.0 ns                1.607 ns                    own
+core_clk to fab_clk insertion     within 0.3 ns         0.048 ns                    own
+Scan chains                       12 within 10%         12 of 871 to 872 flops,     own
                                                         all 12 flushed
 Utilization, floorplan            52%                   52.2%                       flow
 Boundary buffers (section 2.5)    within 25 µm          288, at most 12.91 µm       own
 Decaps (section 3.7)              2.0 nF                2,000 pF                    flow
-Spare reach (section 8)           250 µm                229.7 µm in release 1.1;    own
-                                                        398.49 µm left after ECO 1
-ECO 1 (section 9)                 metal only            0 cells changed, 74 nets    signoff
+Spare reach (section 8)           250 µm                229.47 µm, none in use      own
 Global-route overflow             0                     0                           flow
 Router and antenna violations     0                     0 and 0                     signoff
-Static IR, VDD / VSS              3%                    0.41% / 0.18%               signoff
+Static IR, VDD / VSS, 120 MHz     3%                    0.46% / 0.27%               signoff
+Static IR, VDD / VSS, 133 MHz     3%                    0.52% / 0.30%               signoff
 ================================  ====================  ==========================  ==============
 
 The fast corner combines -40 C cells with the SRAMs' -55 C view

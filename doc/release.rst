@@ -6,11 +6,123 @@
 Jota-ERB release notes
 ==========================
 
-Release 1.2 is the layout and views of level ``jota_erb_eco1`` at commit
-``13b7e50``, ECO 1 on release 1.1 in metal only. Release 1.1 is the
-layout and views of commit ``acbd4e0``, release 1.0 those of commit
-``75fa14e``. Each builds from a clean checkout of its commit with
-``make signoff``.
+Release 2.0 is the layout and views of commit ``c583a53``: one netlist
+and one layout on new base layers, signed off at 120 MHz (level
+``jota_erb``) and at 133 MHz (level ``jota_erb_133``). Release 1.2 is the
+layout and views of level ``jota_erb_eco1`` at commit ``13b7e50``, ECO 1
+on release 1.1 in metal only. Release 1.1 is the layout and views of
+commit ``acbd4e0``, release 1.0 those of commit ``75fa14e``. Each builds
+from a clean checkout of its commit with ``make signoff`` (section
+"Rebuilding releases 1.0 to 1.2").
+
+1. Release 2.0
+==============
+
+1.1 Release
+-----------
+
+Release 2.0 of ``jota_erb`` is commit ``c583a53``. It is a faster grade on
+new base layers: one netlist, DEF and GDS signed off at the
+specification's 120 MHz and at 133 MHz, where core_clk runs at 7.5 ns
+and fab_clk at 15.0 ns, still 1:2 and edge-aligned. Every other clock,
+mode, port budget and target is the same at both grades. Each level's
+sign-off configuration gives its periods as the mode vars that the
+constraints read (signoff/jota_erb.toml at 8.333 and 16.666 ns,
+signoff/jota_erb_133.toml at 7.5 and 15.0 ns), with a design
+description each (design.json, design_133.json); the bench runs at the
+level's core period. The layout stages aim at 133 MHz.
+
+The RTL is release 1.2's with ECO 1 folded in: register interface
+version 2 (IRQ_STATUS and IRQ_ENABLE bit 6, ID 0x4A450002) is part of
+rtl/, and tb/ and model/ are the locked version-2 bench. eco/ and level
+``jota_erb_eco1`` are not in this release.
+
+``make signoff`` built it from a clean checkout of ``c583a53`` with build/
+linked to an empty folder, at 8 threads a layout stage: every stage to
+GDS and the views, the own checks at both grades and 12 routed self
+tests, and the whole sign-off runs of both levels side by side with
+``--record`` at 7 cores each (runs so_r20 and so_r20_133, 2,728 s in
+all). Their verdicts:
+
+::
+
+    SIGNOFF PASS jota_erb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The release bars then ran on the same build and checkout (``make
+release``, runs so_r20_release and so_r20_release_133, @@RELTIME@@ s).
+Their last lines:
+
+::
+
+@@RELLINES@@
+
+CI passed at ``c583a53`` from an empty build folder with an empty HOME in
+921 s (run ci20). Commits after ``c583a53`` add the records, documents
+and pictures of this release; they change no RTL, constraint, flow
+stage, layout check or sign-off configuration. runs/release20.rst is the
+run record.
+
+1.2 Changed from release 1.2
+----------------------------
+
+- Function. None against release 1.2: version 2 of the register
+  interface, now in rtl/. The grade changes no register.
+- Grades. Two levels sign off the one layout. The constraints compute
+  every bound that follows a period (setup uncertainty, crossing bounds,
+  reset bound) from the grade's periods, and the two grades' SDC views
+  are compared line by line (design review G-4). Liberty per corner and
+  mode serves both grades; SDC views are per grade and mode
+  (doc/integration.rst, section 5; design review G-5).
+- Read-port clocks. Each facing pair of 512x32 macros has its B_CLK pins
+  fed from an earlier tap of its read registers' branch, directly or
+  through one new buffer, 0.20 to 0.33 ns ahead of the registers; read
+  slack at 133 MHz is +0.106 to +0.203 ns (design review G-1;
+  doc/plan.rst, sections 4.1 and 5.1).
+- Floorplan. Both flow tables stand one channel further west (two
+  channels short of x = W/2), and the density limit between them reaches
+  W/2; the tightest global-route area fell to 104% (doc/plan.rst,
+  section 2.3; runs/pd_grade133.rst).
+- New base layers: new spares (66 clusters, none in use, reach
+  229.47 µm), new decaps (2,000 pF, budget derived again at 133 MHz),
+  new chains (871 to 872 flops), hold buffers 0.92%.
+- Release 1.2's layout timed at 133 MHz ranked the paths first (run
+  pd_grade133_r12; design review G-2). The minimum reset at each grade is
+  derived in the specification, section 3.2 (design review G-3).
+
+1.3 Figures
+-----------
+
+runs/release20.rst, section 5, gives the figures of both grades against
+release 1.2's so_r12_eco1: setup and hold at each corner and mode, skew
+and insertion, the read-path slack of the eight 512x32 macros, power,
+static drop, hold buffers, cells, chains and spares. The README's
+target table gives each target at both grades. Hand-off figures
+(doc/integration.rst, section 5.4): hold-buffer share 0.92% and
+typical-corner hold +0.146 ns at both grades.
+
+1.4 Open items
+--------------
+
+The README's "Closed and open" lists them. New with this release:
+
+- Read-port clocks of window banks 2 and 3 sit 0.21 ns ahead, not
+  0.3 ns, since the tap that would give it drives 8 pins already; reorder
+  bank 3's clock paths share only the root. Every read path meets
+  7.5 ns.
+- Mutant 100 survives the locked bench at 7.5 ns (29 of 30 and 19 of 20
+  at 133 MHz; the bars are 26 and 14).
+- The Liberty views' ``minimum_period`` arcs are those of 120 MHz,
+  pessimistic at 133 MHz by 25 ps on core_clk and 50 ps on fab_clk.
+
+1.5 Not run
+-----------
+
+- The kit's extra DRC rules, as at every release of over 10,000 cells.
+- A dynamic droop analysis.
+- The seed sweeps ``make reset-random``, ``make outage-seeds`` and ``make
+  release-wait-check`` with their default counts; they ran at both
+  grades with small counts.
 
 2. Release 1.2
 ==============

@@ -360,3 +360,35 @@ coverage and mutants of both levels through the sign-off command (the
 ECO's patch applied to its copy), the flow through placement with its
 checks and self tests, equivalence of the placed netlist and the early
 sign-off.
+
+11. Release 2.0 from a clean checkout
+=====================================
+
+11.1 so_r20 and so_r20_133
+--------------------------
+
+``make signoff`` ran from a clean checkout of commit c583a53 (ECO 1
+folded into the RTL, the layout aiming at 7.5 ns), with build/ linked to
+an empty folder, at 8 threads a layout stage, in 2,728 s. It built every
+stage once, passed its own checks at both grades and 12 routed self
+tests, and ran the whole sign-off runs of both levels side by side with
+``--record`` at 7 cores each: jota_erb at 120 MHz (so_r20) and
+jota_erb_133 at 133 MHz (so_r20_133), on the same netlist, DEF and GDS.
+Their last lines::
+
+    SIGNOFF PASS jota_erb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+so_r20 renewed the rows of jota_erb in runs/signoff.csv, and so_r20_133
+added those of jota_erb_133; the rows of jota_erb_eco1 left the file
+with that level. runs/release20.rst gives the own checks, the figures
+against release 1.2 and the read paths.
+
+.. include:: signoff_so_r20_133.rst
+
+.. include:: signoff_so_r20.rst
+
+11.2 Release runs
+-----------------
+
+@@RELEASE@@
