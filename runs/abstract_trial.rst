@@ -478,6 +478,105 @@ and ``rio_clk`` (section 5.2)::
 ---------------
 
 - The release layout of release 2.0. Its abstract is tried again when
-  the release run has built it.
+  the release run has built it (section 7).
 - The points of sections 4 and 5.5 stand: shared nets, the MX and R180
   orientations, timing, chip wires on Metal4 and above at a bridged pin.
+
+7. Release 2.0, release layout
+==============================
+
+7.1 Runs
+--------
+
+Run trial_r20 was repeated on release 2.0's release abstract, the LEF
+that ``make signoff`` wrote in the clean checkout of c583a53 and that
+the sign-off runs so_r20 and so_r20_133 read. The run names are those of
+section 6, whose folders belonged to t1's build. The abstract's SHA-256
+is b8fb86c5, its routed DEF's fa8f74c5 and its raw abstract's 2ca846c7.
+The commands, at BACKEND_THREADS=4, with FINAL standing for that build's
+``final/`` folder::
+
+    make abstract-trial ABSTRACT_TRIAL_LEF=$FINAL/jota_erb.lef ABSTRACT_TRIAL_NAME=trial_r20
+    make abstract-trial-fault ABSTRACT_TRIAL_LEF=$FINAL/jota_erb.lef ABSTRACT_TRIAL_DEF=$FINAL/jota_erb.def ABSTRACT_TRIAL_NAME=trial_r20
+    make abstract-trial-fault-gate ABSTRACT_TRIAL_LEF=$FINAL/jota_erb.lef ABSTRACT_TRIAL_DEF=$FINAL/jota_erb.def ABSTRACT_TRIAL_NAME=trial_r20
+
+The three targets have no prerequisites, so make rebuilt no layout
+stage. All three runs give 588 pins, no open and no net without wire,
+52 TopMetal2 straps, 936 TopVia2 arrays, global-route overflow 190 (one
+track at each notch pin, as in section 3.3) and 11,668 µm of wire
+(6,593 µm on Metal2, 5,074 µm on Metal3), as on t1. The table gives
+each run. Time is the router's session from reading the views to the
+last report.
+
+============================  ===================  =======  ========  ======  ===============
+Run                           Antenna data         Markers  Antenna   Time    Result
+============================  ===================  =======  ========  ======  ===============
+trial_r20                     per layer on 4 pins  0        0         0.6 s   PASS
+trial_r20_buried              per layer,           2        0         3.0 s   FAIL, caught
+                              pin buried
+trial_r20_single_gate         one gate area        0        2         0.7 s   FAIL, caught
+============================  ===================  =======  ========  ======  ===============
+
+7.2 Findings
+------------
+
+The release abstract gives per-layer data to the same four clock pins as
+t1's, ``core_clk``, ``eth_rx_clk``, ``eth_tx_clk`` and ``rio_clk``, each
+joining on Metal5. Every data pin joins its buffer on the pin's layer.
+The gate area on inputs runs from 0.3146 to 1.4508 µm², and every
+output carries 1.4136 µm² of driver diffusion (the generator's log,
+10_abstract.log of the same build). The table gives the worst
+cumulative ratio of the four pins on Metal5 against 200 (link0 and
+link1 agree), and the ratio that the generator reports on each pin's
+gate side below the joining layer, which the chip's check does not add
+(section 5.4).
+
+==============  ================  =====================  ==========================
+Pin             t1 (section 6)    Release layout         Gate side below Metal5
+==============  ================  =====================  ==========================
+``eth_tx_clk``  101.46            110.83                 0.34
+``rio_clk``     14.11             81.92                  1.21
+``core_clk``    76.75             16.98                  0.34
+``eth_rx_clk``  1.23              6.45                   110.20
+==============  ================  =====================  ==========================
+
+The largest sum of the two is 116.65, on ``eth_rx_clk``. No other pin
+exceeds 22.96, the Ethernet receive data on Metal3. The change from
+t1 follows the block's own routing of the four clock nets, which was
+not traced further.
+
+The buried pin fails on two Metal3 shorts, one at ``eth_tx_tvalid`` of
+each copy::
+
+    abstract trial trial_r20_buried: FAIL 2 router markers (build/abstract_trial/trial_r20_buried/route_drc.rpt)
+        Short Metal3 net:link1_eth_tx_tvalid
+        Short Metal3 net:link0_eth_tx_tvalid
+    SELFTEST abstract_trial pin_buried: caught
+
+With one gate area for all layers, ``rio_clk`` fails on both copies,
+where on t1 ``core_clk`` failed. The whole port net holds 117.03 µm² of
+Metal4, of which the pin reaches 2.92 µm² through Metal4 and below, and
+the fault's abstract charges all of it to the gate from Metal1 up::
+
+    Layer: Metal5
+      Partial area ratio:   81.92
+      Required ratio:    0.00 (Gate area)
+      Cumulative area ratio:  250.14
+      Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+    abstract trial trial_r20_single_gate: FAIL 2 antenna violations (build/abstract_trial/trial_r20_single_gate/antenna.rpt)
+        link0_rio_clk
+        link1_rio_clk
+    SELFTEST abstract_trial single_gate: caught
+
+The other three clock pins stay below 200 with one gate area
+(``eth_tx_clk`` 143.73, ``core_clk`` 143.06, ``eth_rx_clk`` 121.55), so
+the fault case rests on ``rio_clk`` alone on this layout.
+
+7.3 Not covered
+---------------
+
+- The points of sections 4 and 5.5 stand: shared nets, the MX and R180
+  orientations, timing, chip wires on Metal4 and above at a bridged pin.
+- The trial runs outside CI and ``make signoff``. It read the release
+  build's abstract in place; the abstract was not rebuilt.
