@@ -282,8 +282,108 @@ summary byte for byte as t1's own final stage did, and no SDC file.
   targets' rules were read with ``make -n``, with the final DEF taken as
   built (``-o``), and give the same commands.
 - The release layout of release 2.0. The figures of sections 6 to 8 are
-  those of trial layout t1; the release run replaces them.
+  those of trial layout t1; section 11 gives the release's.
 - The GDS, the GDS label check and the abstract: t1's own, not rebuilt.
 - A chip-level analysis that reads both grades' views at once, and an
   analysis with several corners in one session reading an SDC view
   whose driving cells name no library.
+
+11. Release views of release 2.0
+================================
+
+``make signoff`` in the clean checkout of c583a53 built release 2.0's
+final layout and its views, and signed them off at both grades (runs
+so_r20 and so_r20_133). This section reads the logs of that build.
+Nothing was run again for it. The Liberty views were written at the
+periods of level jota_erb (``LIB_LEVEL`` in flow/backend.mk at
+c583a53), and each grade's SDC views in a session of their own::
+
+    constraints of jota_erb (CORE_PERIOD_NS 8.333, FAB_PERIOD_NS 16.666) in build/jota_erb/final/jota_erb.func.sdc, library taken off 160 driving cells
+    constraints of jota_erb_133 (CORE_PERIOD_NS 7.5, FAB_PERIOD_NS 15.0) in build/jota_erb/final/jota_erb_133.func.sdc, library taken off 160 driving cells
+
+The grade comparison (sdc_grades.log) passes: the ``func`` views differ
+in 11 of 918 commands and the ``shift`` views in none of 894, as in
+section 6. The GDS label check (11_gds_labels.log) finds 296 pins and
+296 labels.
+
+11.1 View check at both grades
+------------------------------
+
+The view check ran at each grade (view_check_jota_erb.log and
+view_check_jota_erb_133.log). Both pass, with 294 ports in the netlist
+and 294 signal pins in the LEF. The table gives the worst figures of
+each grade over all corners and modes (view less flat).
+
+============  ==================================  ====================================
+Level         Largest optimism                    Largest pessimism
+============  ==================================  ====================================
+jota_erb      +0.1 ps (Ethernet ports, setup      -19.3 ps (``ahb_hsize[0]`` setup
+              and hold, typ and slow)             rise, slow, pins)
+jota_erb_133  +0.1 ps (Ethernet ports, setup      -19.3 ps (``ahb_hsize[0]`` setup
+              and hold, typ and slow)             rise, slow, pins)
+============  ==================================  ====================================
+
+The two grades give the same figures in every row to 0.1 ps, since the
+arcs are the same. The table gives them by mode and corner, with those
+of run views_t1 on trial layout t1 (section 8) for comparison.
+
+===========  =========  ==================  ==================  ==================
+Mode         Corner     Pins, views_t1      Pins, release       Drivers, release
+===========  =========  ==================  ==================  ==================
+func         slow       +0.0 ps, -16.0 ps   +0.0 ps, -19.3 ps   +0.1 ps, -19.2 ps
+func         typ        +0.1 ps, -11.4 ps   +0.1 ps, -13.5 ps   +0.1 ps, -13.4 ps
+func         fast       +0.0 ps, -6.1 ps    +0.0 ps, -6.7 ps    +0.0 ps, -6.7 ps
+shift        slow       +0.0 ps, -16.0 ps   +0.0 ps, -19.3 ps   +0.1 ps, -19.2 ps
+shift        typ        +0.1 ps, -11.4 ps   +0.1 ps, -13.5 ps   +0.1 ps, -13.4 ps
+shift        fast       +0.0 ps, -6.1 ps    +0.0 ps, -6.7 ps    +0.0 ps, -6.7 ps
+===========  =========  ==================  ==================  ==================
+
+The slow rows of the release check read::
+
+    view check jota_erb pins    func_slow: 262 ports compared, largest optimism   +0.0 ps (ahb_hwdata[0] setup rise), pessimism  -19.3 ps (ahb_hsize[0] setup rise); 2 constant; 25 bounded by exceptions, largest -1431.3 ps (scan_out[1] setup fall)  ok
+    view check jota_erb_133 drivers func_slow: 262 ports compared, largest optimism   +0.1 ps (eth_rx_tdata[13] hold rise), pessimism  -19.2 ps (ahb_hsize[0] setup rise); 2 constant; 25 bounded by exceptions, largest -1431.3 ps (scan_out[1] setup fall)  ok
+    view check jota_erb_133 pins    shift_slow: 286 ports compared, largest optimism   +0.0 ps (ahb_hwdata[23] setup fall), pessimism  -19.3 ps (ahb_hsize[0] setup rise); 2 constant; 1 bounded by exceptions, largest +869.1 ps (rst_n setup rise)  ok
+
+The pessimism on ``ahb_hsize[0]`` grew from 16.0 ps to 19.3 ps at the
+slow corner and stays inside the bound of 25 ps, 5.7 ps from it. Its
+cause, the view's own setup table (section 2), was not traced on this
+layout. The ports bounded by exceptions differ by up to 0.87 ns on
+``rst_n`` (``shift``) and 1.43 ns on ``scan_out`` (``func``) at the slow
+corner, against 0.90 ns and 1.66 ns on t1.
+
+11.2 minimum_period
+-------------------
+
+The table gives the ``minimum_period`` arcs of the release's ``func``
+views, written at 120 MHz, with t1's of section 7.
+
+======  ==========  ==========================  ==========================
+Corner  Clock       t1 (ns)                     Release (ns)
+======  ==========  ==========================  ==========================
+slow    core_clk    7.45479                     7.39506
+slow    fab_clk     8.27515                     6.93975
+typ     core_clk    4.59273                     4.54481
+typ     fab_clk     5.23398                     4.35883
+fast    core_clk    3.05769                     3.01107
+fast    fab_clk     3.57162                     2.93377
+======  ==========  ==========================  ==========================
+
+The arc comes from the layout tool's own timing of the layout, its
+extraction and settings, in which the final stage's worst setup slack
+at 7.5 ns is +0.134 ns (10_final.log). The sign-off gives +0.107 ns at
+7.5 ns (run so_r20_133), so its slowest ``core_clk`` path takes
+7.393 ns with the 133 MHz grade's uncertainty. The slow view's 7.395 ns
+is 2 ps above that. The 25 ps that writing at 120 MHz adds is almost
+all taken by the difference between the two analyses, and the view is
+not optimistic at 133 MHz, by a margin of 2 ps.
+
+11.3 Not run
+------------
+
+- No view target ran again: the figures are those of ``make signoff``
+  at c583a53.
+- The comparison of section 7 (the Liberty views written at each
+  grade) on the release layout.
+- The fab_clk arc's fall from 8.275 ns to 6.940 ns at the slow corner
+  was not traced to its path.
+- The points of section 10 on the chip-level use of the views stand.
