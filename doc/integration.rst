@@ -149,28 +149,36 @@ and 2.7 ns on the other clocks at the slow corner, with 0.6 ns of skew
 per domain.
 
 The table gives the insertion of each tree at each corner, measured on
-the routed block of the release run so_r11 with its extracted parasitics, one
-corner loaded at a time (``make clock-insertion``, scripts/clock_insertion.tcl).
+release 2.0's routed block of sign-off run so_r20 with its extracted
+parasitics, one corner loaded at a time (``make clock-insertion``,
+scripts/clock_insertion.tcl). The trees are the same at both grades.
 Min, mean and max are taken over the tree's rising-edge sinks (flop and
 SRAM clock pins), each midway between its early and late arrival with
 5% OCV; late is the latest late arrival.
 
 .. include:: generated/clock_insertion.rst
 
+The core_clk tree's skew is 0.455 ns at the slow corner against the
+block specification's 0.6 ns, with the SRAMs' clock pins counted as
+sinks (clock_report.log of ``make signoff`` at c583a53). Its earliest
+sink is a read-port clock pin (``u_reorder_ram.u_bank0.u_macro/B_CLK``),
+which the tree feeds ahead of the macro's read registers on purpose
+(doc/plan.rst, section 4.1).
+
 The chip delivers ``core_clk`` and ``fab_clk`` with their rising edges
 aligned at the block's pins. The block balances its two trees behind the
-pins to within 0.3 ns of each other (0.106 ns measured at the slow
-corner, run so_r11), so the chip balances only its own distribution up to the two
-pins. A chip register that talks to the block's ports sees the block's
-insertion through the views' arcs. The chip's clock tree builder can
+pins to within 0.3 ns of each other (0.048 ns measured at the slow
+corner, run so_r20), so the chip balances only its own distribution up
+to the two pins. A chip register that talks to the block's ports sees
+the block's insertion through the views' arcs. The chip's clock tree builder can
 take the mean insertions above as the latency of the pins' sinks.
 
 In scan shift the tester's 25 MHz clock drives all five clock pins. Each
 pin feeds its own tree, the same tree as in ``func``: no clock is muxed
 inside the block, and every clock gate's test enable follows ``scan_en``,
 so every register is clocked. The trees' insertions differ by up to
-0.65 ns (core_clk's latest sink against eth_tx_clk's earliest, slow
-corner, run so_r11), and a lockup latch at
+1.11 ns (core_clk's latest sink against eth_tx_clk's earliest, slow
+corner, run so_r20), and a lockup latch at
 every passage between two trees holds the chain's data for half a test
 cycle. The shift views time each pin as a 40 ns clock with its edge at
 the pin, so the chip times the offset between the five pins of its test
@@ -248,7 +256,8 @@ For the chip this means:
 
 - an input pin loads the chip's net with the buffer's input, 3.46 fF at
   the slow corner, plus the stub; the largest port-net capacitance is
-  5.3 fF (``eth_rx_tkeep[2]``, slow corner, run so_r11);
+  5.4 fF (``eth_rx_tkeep[1]``, slow corner, port_buffers.log of ``make
+  signoff`` at c583a53);
 - an output pin drives the chip's net from an ``sg13g2_buf_4`` (up to
   1.2 pF in the slow-corner Liberty);
 - the Liberty views' lumped pin capacitance equals the routed stub, so
@@ -317,34 +326,36 @@ needs the same 5.0 µm.
 -----------------
 
 The block's share of the chip's drop is what its own static IR run
-measures from the crossings. The table gives it for the workload run at
-the typical corner (42.6 mW), from the 234 crossings of each net
-(release run so_r11; release 1.0's so_clean3 in brackets).
+measures from the crossings. The drop depends on the grade through the
+current. The table gives it for the workload run at the typical corner,
+from the 234 crossings of each net: 42.56 mW at 120 MHz (run so_r20) and
+46.88 mW at 133 MHz (run so_r20_133).
 
-=====  =======================  ==============  =====================
-Rail   Block's drop             Share of 1.2 V  Block's budget
-=====  =======================  ==============  =====================
-VDD    4.91 mV (2.61 mV)        0.41% (0.22%)   3% (36 mV)
-VSS    2.19 mV (2.49 mV)        0.18% (0.21%)   3% (36 mV)
-=====  =======================  ==============  =====================
+=====  ======================  ======================  =====================
+Rail   120 MHz (so_r20)        133 MHz (so_r20_133)    Block's budget
+=====  ======================  ======================  =====================
+VDD    5.57 mV, 0.464%         6.20 mV, 0.516%         3% (36 mV)
+VSS    3.28 mV, 0.273%         3.64 mV, 0.303%         3% (36 mV)
+=====  ======================  ======================  =====================
 
-The VDD figure rose with release 1.1. Its worst point lies at the west
-end of the rail at y = 1,523.34 µm, a whole row that the first VDD strap
-(x = 194.88 µm) feeds from one side over 185 µm, as it feeds every row
-along the west edge. That rail end draws 55 µW. By hand it drops 1.3 mV
-along the rail and 1.4 mV in the via stack, 2.7 mV (0.22%) in all. The
-rest of the 4.91 mV comes from the IR solver's model of Metal1. Wherever
-the supply fingers of two cells across a rail overlap in x by 5 to
-10 nm, the solver passes the rail's current through a strip of that
-width, 17 to 38 Ω. Release 1.1's decaps multiplied such places, and four
-of them lie on this rail end. The same analysis with the decaps taken
-out reads 2.59 mV (0.22%), release 1.0's figure. The grid and the
-current are as derived, so the 0.41% stands as the measured figure and
-overstates the drop at this point (run record of the VDD static drop of
-release 1.1, sections 5 to 8).
+The worst VDD point is the same at both grades, the clock buffer
+``clkbuf_leaf_173_core_clk`` at (34.06, 2,143.75) µm. It lies at the
+west end of a row, which the first VDD strap (x = 194.88 µm) feeds from
+one side, as it feeds every row along the west edge. The worst VSS
+point is the cell ``_065430_`` at (1,167.47, 1,095.95) µm.
 
-The block therefore takes about a seventh of the 3% per rail; the
-rest is left to the chip's grid above the crossings.
+The worst VDD point of release 1.1 (run so_r11, 4.91 mV, 0.41%) lay at
+the same edge. There the run record of the VDD static drop of release
+1.1 (sections 5 to 8) found that the IR solver's model of Metal1
+overstates the drop: wherever the supply fingers of two cells across a
+rail overlap in x by 5 to 10 nm, the solver passes the rail's current
+through a strip of that width, 17 to 38 Ω, and the decaps multiply such
+places. That analysis was not repeated on release 2.0's layout, and the
+figures above stand as measured.
+
+The block therefore takes about a sixth of the 3% per rail at most
+(0.516% on VDD at 133 MHz); the rest is left to the chip's grid above
+the crossings.
 
 The chip's drop from its supply down to the crossings adds to these.
 The block's grid is derived in doc/plan.rst, section 3.
@@ -354,12 +365,36 @@ The block's grid is derived in doc/plan.rst, section 3.
 
 The block holds 2.0 nF of decap cells (``sg13g2_decap_8`` and
 ``sg13g2_decap_4``): 100 ``sg13g2_decap_8`` at the pin edge of each SRAM
-and the rest where the grid's static drop is worst. They keep the local
-droop at a ``core_clk`` edge within 84 mV (7% of 1.2 V) while the chip's
-grid delivers the mean current, 35.6 mA, at the TopMetal1 pins
-(doc/plan.rst, section 3.7, from the 42.8 mW of run so_clean3). The
-chip's own supply variation at the feed points is outside this budget.
-No dynamic droop analysis was run.
+and the rest where the grid's static drop is worst, 60,665 cells and
+2,000.0 pF in all (7_route.log of ``make signoff`` at c583a53). They keep
+the local droop at a ``core_clk`` edge within 84 mV (7% of 1.2 V) while
+the chip's grid delivers the mean current at the TopMetal1 pins
+(doc/plan.rst, section 3.7).
+
+The budget was derived from the 42.8 mW of release 1.0's run so_clean3
+at 120 MHz: 214 pC from the block's rails at each edge. The table gives
+the same steps with release 2.0's workload power at each grade, from the
+clock-tree and register shares that the sign-off runs report.
+
+===================================  ================  ====================
+Figure                               120 MHz (so_r20)  133 MHz (so_r20_133)
+===================================  ================  ====================
+Workload power, typical corner       42.56 mW          46.88 mW
+Mean current at 1.2 V                35.5 mA           39.1 mA
+Charge a cycle                       295.6 pC          293.0 pC
+Clock trees and registers            95.8%             96.0%
+Drawn within 2 ns of the edge        283.1 pC          281.3 pC
+Delivered by the grid in 2 ns        70.9 pC           78.1 pC
+From the block's rails               212.2 pC          203.2 pC
+===================================  ================  ====================
+
+Both stay below the 214 pC of the budget, since the charge a cycle
+hardly changes with the clock while the grid's share grows. The 2 ns
+window rests on the core_clk insertion, 1.694 ns at the slow corner in
+so_clean3 and 1.607 ns in so_r20. The block's own capacitance between the rails (0.56 nF) is
+taken from the plan and was not measured again. The chip's own supply
+variation at the feed points is outside this budget. No dynamic droop
+analysis was run.
 
 5. Views delivered
 ==================
@@ -432,14 +467,22 @@ at 25 MHz.
 
 The views are written at the 120 MHz grade's periods and serve both
 grades. Written at 133 MHz, every setup, hold, clock-to-output, pulse
-width and clock tree arc came out the same to 0.01 ps (run views_t1).
-The only arc that follows the period is ``minimum_period`` on
-``core_clk`` and ``fab_clk`` in ``func``, which holds the block's setup
-uncertainty: at 133 MHz it would be 25 ps lower on ``core_clk`` and
-50 ps lower on ``fab_clk``. At the 133 MHz grade the shared views are
-therefore pessimistic by that much, and never optimistic. At the slow
-corner they give 7.455 ns on ``core_clk`` and 8.275 ns on ``fab_clk``
-(run views_t1, release 2.0's trial layout t1).
+width and clock tree arc came out the same to 0.01 ps (run views_t1, on
+release 2.0's trial layout t1; the comparison was not repeated on the
+release layout). The only arc that follows the period is
+``minimum_period`` on ``core_clk`` and ``fab_clk`` in ``func``, which
+holds the block's setup uncertainty: at 133 MHz it would be 25 ps lower
+on ``core_clk`` and 50 ps lower on ``fab_clk``. At the 133 MHz grade
+the shared views are therefore pessimistic by that much against a view
+of their own grade. At the slow corner the release views give 7.395 ns
+on ``core_clk`` and 6.940 ns on ``fab_clk`` (``make signoff`` at
+c583a53). The arc follows the layout tool's own timing, whose worst
+setup slack at 7.5 ns is +0.134 ns (10_final.log of the same build)
+against the sign-off's +0.107 ns (run so_r20_133). The 25 ps
+that writing at 120 MHz adds on ``core_clk`` takes up that difference.
+The 133 MHz sign-off puts the slowest ``core_clk`` path at 7.393 ns, so
+the view's arc is not optimistic, by a margin of 2 ps. The run record of
+the hand-off views, section 11, gives the figures.
 
 5.2 View check
 --------------
@@ -468,25 +511,25 @@ one setup arc 30 ps short is seen to fail (``make
 selftest-view-setup_arc_shifted``), and so are the 133 MHz check's
 Liberty views read with the 120 MHz SDC views, 1,616 ps optimistic on
 the AHB-Lite ports (run record of the hand-off views, section 8). The
-table gives the check of run views_t1 on release 2.0's trial layout t1,
-which gave the same figures at both grades. The figures of the release
-run replace them.
+table gives the check of the release views, run by ``make signoff`` at
+c583a53 (view_check_jota_erb.log and view_check_jota_erb_133.log). Both
+grades pass with the same figures to 0.1 ps.
 
 ===========  =========  =============  ==================  ===================================
 Mode         Corner     Ports          Pins                Drivers (``sg13g2_buf_4``)
 ===========  =========  =============  ==================  ===================================
-func         slow       262 compared   +0.0 ps, -16.0 ps   +0.1 ps, -16.0 ps
-func         typ        262 compared   +0.1 ps, -11.4 ps   +0.1 ps, -11.4 ps
-func         fast       262 compared   +0.0 ps, -6.1 ps    +0.1 ps, -6.0 ps
-shift        slow       286 compared   +0.0 ps, -16.0 ps   +0.1 ps, -16.0 ps
-shift        typ        286 compared   +0.1 ps, -11.4 ps   +0.1 ps, -11.4 ps
-shift        fast       286 compared   +0.0 ps, -6.1 ps    +0.1 ps, -6.0 ps
+func         slow       262 compared   +0.0 ps, -19.3 ps   +0.1 ps, -19.2 ps
+func         typ        262 compared   +0.1 ps, -13.5 ps   +0.1 ps, -13.4 ps
+func         fast       262 compared   +0.0 ps, -6.7 ps    +0.0 ps, -6.7 ps
+shift        slow       286 compared   +0.0 ps, -19.3 ps   +0.1 ps, -19.2 ps
+shift        typ        286 compared   +0.1 ps, -13.5 ps   +0.1 ps, -13.4 ps
+shift        fast       286 compared   +0.0 ps, -6.7 ps    +0.0 ps, -6.7 ps
 ===========  =========  =============  ==================  ===================================
 
 Each cell gives the largest optimism and the largest pessimism (view
 less flat). The largest pessimism is at ``ahb_hsize[0]`` setup rise in
-every row. The largest optimism with drivers is 0.1 ps, at a setup or
-hold check of an Ethernet or RapidIO port.
+every row, 19.3 ps against the bound of 25 ps. The largest optimism is
+0.1 ps, at a setup or hold check of an Ethernet port.
 
 Two kinds of port are not compared, and the chip handles them as follows:
 
@@ -496,9 +539,9 @@ Two kinds of port are not compared, and the chip handles them as follows:
   that a timing model cannot hold: the view counts the capturing tree's
   insertion that the bound leaves out. These are ``rst_n`` in both modes,
   and ``scan_in`` and ``scan_out`` in ``func``. The view differs from the
-  block's own timing there by up to 0.90 ns on ``rst_n`` (shift) and
-  1.66 ns on ``scan_out`` (func), slow corner, at both grades (run
-  views_t1). The block's sign-off holds these bounds
+  block's own timing there by up to 0.87 ns on ``rst_n`` (shift) and
+  1.43 ns on ``scan_out`` (func), slow corner, at both grades (the same
+  logs). The block's sign-off holds these bounds
   itself, ``scan_in`` and ``scan_out`` carry no data in ``func``, and the
   chip times ``rst_n`` as an asynchronous input. In ``shift`` the scan
   ports are clocked and compared.
@@ -517,12 +560,15 @@ optimistic for hold on ``scan_in[0]`` in ``shift`` and 29 ps on
 
 The layout tool's abstract carries the pin shapes. scripts/abstract_lef.py
 computes the antenna data of every signal pin from the routed DEF and
-the cells' LEF, and writes it into the abstract:
+the cells' LEF, and writes it into the abstract. The ranges given are
+those of the release abstract (10_abstract.log of ``make signoff`` at
+c583a53):
 
 - ANTENNAGATEAREA on inputs, the gate area of every cell pin on the port
-  net (0.109 to 2.902 µm²);
+  net (0.315 to 1.451 µm²);
 - ANTENNADIFFAREA on outputs, the diffusion area of the net's drivers
-  and diodes (0.632 to 2.827 µm²);
+  and diodes (1.414 µm² on every output, the diffusion of its
+  ``sg13g2_buf_4``);
 - ANTENNAPARTIALMETALAREA and ANTENNAPARTIALMETALSIDEAREA per layer,
   the metal the block drew on the port net, wires and via pads merged;
 - ANTENNAPARTIALCUTAREA per cut layer.
@@ -549,14 +595,16 @@ layers would make the chip's check charge the chip's and the block's
 lower metal on the pin's side to a gate that is not yet connected when
 that metal is etched.
 
-The table gives the pins with per-layer data on three layouts. On an
-output, the driver's diffusion joins above the pin's layer.
+The table gives the pins with per-layer data on the release layout and,
+as history, on the layouts of releases 1.1 and 1.0. On an output, the
+driver's diffusion joins above the pin's layer.
 
 ==========================  ==========================================  =====================
 Layout and run              Pins with per-layer data                    Joining layer
 ==========================  ==========================================  =====================
-Release 2.0, trial layout   ``core_clk``, ``eth_rx_clk``,               Metal5
-t1 (trial_r20)              ``eth_tx_clk``, ``rio_clk``
+Release 2.0, built by       ``core_clk``, ``eth_rx_clk``,               Metal5
+make signoff at c583a53     ``eth_tx_clk``, ``rio_clk``
+(trial_r20)
 Release 1.1, a buffer at    ``core_clk``, ``eth_rx_clk``,               Metal5
 each data pin               ``eth_tx_clk``, ``rio_clk``
 (trial_layer_gate)
@@ -570,16 +618,14 @@ Release 1.0, so_clean3      20 inputs: ``core_clk``, ``eth_rx_clk``,    Metal5; 
 ==========================  ==========================================  =====================
 
 The abstract router trial (run record of the abstract trial, sections 5
-and 6) routes two copies of the abstract and finds no antenna violation on
-any of them. Of the pins with per-layer data, ``eth_tx_clk`` comes
-closest to its limit on release 2.0's trial layout t1, at a cumulative
-ratio of 101.5 against 200 on Metal5 (run trial_r20), and ``rio_clk`` on
-release 1.1, at 99.7 (run trial_layer_gate). On release 1.0,
-``scan_in[10]`` and ``scan_in[11]`` reach 186.5 and 186.0 against 200 on
-Metal5 from the block's own Metal5 bridge (run trial_layer_gate_r10).
-There the chip's check leaves about 1.5 µm² of chip Metal5 on each of
-these pins (13.5 times the gate area of 0.109 µm²), some 7 µm of
-minimum-width wire.
+to 7) routes two copies of the abstract and finds no antenna violation on
+any of these three. On the release layout, ``eth_tx_clk`` comes closest
+to its limit, at a cumulative ratio of 110.8 against 200 on Metal5, and
+``rio_clk`` follows at 81.9 (run trial_r20). As history: ``rio_clk``
+reached 99.7 on release 1.1 (run trial_layer_gate), and on release 1.0
+``scan_in[10]`` and ``scan_in[11]`` reached 186.5 and 186.0 from the
+block's own Metal5 bridge (run trial_layer_gate_r10), which left the
+chip about 1.5 µm² of Metal5 on each of these pins.
 
 The cumulative ratio that a gate collects on its own side of such a
 bridge, below the joining layer, is not given (LEF's ANTENNAMAXAREACAR).
@@ -587,10 +633,14 @@ The block's own antenna check holds it, but the chip's check does not
 add it to the ratio that it finds from the joining layer up. The
 router's check reads ANTENNAMAXAREACAR as a lower bound of a pin's
 cumulative ratio, not as an addend, so writing it would not close this.
-The generator reports the figure for each pin with per-layer data: on
-release 1.1 it is at most 5.66 (``rio_clk``, 105.35 against 200 when
-added to its 99.69 on Metal5 in run trial_layer_gate), and on release
-1.0 up to 189.37 (``scan_in[7]``, diodes not counted).
+The generator reports the figure for each pin with per-layer data. On
+the release layout it is 110.20 on ``eth_rx_clk``, 1.21 on ``rio_clk``
+and 0.34 on ``core_clk`` and ``eth_tx_clk`` (10_abstract.log of ``make
+signoff`` at c583a53). Added to the ratio that the chip's check finds
+on Metal5 in run trial_r20, the largest sum is 116.65 against 200, on
+``eth_rx_clk`` (6.45 + 110.20). As history, release 1.1 gave at most
+5.66 (``rio_clk``) and release 1.0 up to 189.37 (``scan_in[7]``, diodes
+not counted).
 
 ``ahb_htrans[0]`` is connected to nothing inside the block (HTRANS[1]
 alone tells a transfer) and carries no antenna data.
@@ -599,20 +649,30 @@ alone tells a transfer) and carries no antenna data.
 --------------------
 
 The block specification asks for two figures at hand-off, and release
-2.0 gives them at each grade. They come from the release 2.0 sign-off
-run of both levels. The hold-buffer share belongs to the one layout and
-is the same at both grades. The table marks the places of the figures
-of that run.
+2.0 gives them at each grade. Both levels pass sign-off on the one
+layout: run so_r20 (level jota_erb) and run so_r20_133 (level
+jota_erb_133), both built by ``make signoff`` from a clean checkout of
+c583a53. The hold-buffer share belongs to the layout and is the same at
+both grades. Hold does not depend on the period, and the two runs give
+the same hold slacks. The table gives the figures.
 
 ======================  ========================  ========================  ===============================
 Figure                  120 MHz (jota_erb)        133 MHz (jota_erb_133)    Run
 ======================  ========================  ========================  ===============================
-Hold buffers, share of  figures of the release    figures of the release    release 2.0 sign-off run,
-standard-cell area      2.0 sign-off run          2.0 sign-off run          scripts/hold_buffers.tcl
-(limit 8%)
-Hold, typical corner,   figures of the release    figures of the release    release 2.0 sign-off run,
-func and shift          2.0 sign-off run          2.0 sign-off run          signoff slack of each level
+Hold buffers, share of  0.92%: 754 cells,         0.92%: 754 cells,         hold_buffers.log of make
+standard-cell area      10,258.6 µm² of           10,258.6 µm² of           signoff at c583a53
+(limit 8%)              1,116,623.5 µm²           1,116,623.5 µm²           (scripts/hold_buffers.tcl)
+Hold, typical corner,   func +0.146 ns,           func +0.146 ns,           so_r20 and so_r20_133,
+func and shift          shift +0.146 ns           shift +0.146 ns           slack check
 ======================  ========================  ========================  ===============================
+
+The share leaves out the 66 spare clusters (1,452 cells, 19,878.6 µm²),
+none of which is in use. Hold at the fast corner is +0.057 ns in both
+modes and at both grades, on the path from ``u_rxparse.out_data_q[9]``
+into ``u_reorder_ram.u_bank1.u_macro``. The worst setup slack at the
+slow corner in ``func`` is +0.915 ns at 120 MHz (run so_r20) and
++0.107 ns at 133 MHz (run so_r20_133), both on the read path of
+``u_reorder_ram.u_bank3.u_macro``.
 
 Release 1.2's figures, on the layout of ECO 1, stand in the run record
 of its sign-off run so_r12_eco1.
@@ -647,19 +707,25 @@ trial_release         release 1.0 (so_clean3)               190      18       fa
 trial_fixed           so_clean3, notch keep-out corrected   0        18       fail
 trial_layer_gate_r10  so_clean3, per-layer gate area        0        0        pass
 trial_r11             release 1.1 (so_r11)                  0        0        pass
-trial_r20             release 2.0, trial layout t1          0        0        pass
+trial_r20 on t1       release 2.0, trial layout t1          0        0        pass
+trial_r20             release 2.0 (c583a53, so_r20)         0        0        pass
 ====================  ====================================  =======  =======  ==========
 
-On release 2.0's trial layout t1 the two fault cases fail as they must:
-the buried pin with two Metal3 shorts at ``eth_tx_tvalid``, and the
-abstract with one gate area for all layers with two antenna violations,
-at ``core_clk`` of each copy. The release layout's abstract has not been
-tried yet.
+The release abstract is the LEF that ``make signoff`` at c583a53 wrote,
+the one that the sign-off runs so_r20 and so_r20_133 read. Its trial
+reaches all 588 pins of the two copies with no open, no router marker
+and no antenna violation, at BACKEND_THREADS=4. On it the two fault
+cases fail as they must: the buried pin with two Metal3 shorts at
+``eth_tx_tvalid``, one on each copy, and the abstract with one gate area
+for all layers with two antenna violations, at ``rio_clk`` of each copy
+(a cumulative ratio of 250.1 against 200 on Metal5, where the per-layer
+data gives 81.9). On trial layout t1 the same fault had failed at
+``core_clk``.
 
-Release 1.0's abstract left a strip of obstruction 0.09 µm wide between
-each notch pin and the notch, and the router shorted all 190 notch pins
-of the two copies; the generator now runs each notch pin's keep-out on
-to the notch's edge. The same abstract gave nine input pins one gate
+The earlier rows are history. Release 1.0's abstract left a strip of
+obstruction 0.09 µm wide between each notch pin and the notch, and the
+router shorted all 190 notch pins of the two copies; the generator now
+runs each notch pin's keep-out on to the notch's edge. The same abstract gave nine input pins one gate
 area for all layers, though their gates join only on Metal5, and the
 router's check reported them; the generator now gives such pins their
 gate area per layer (section 5.3).
@@ -681,10 +747,12 @@ The block has 12 scan chains, stitched in the layout:
 - ``scan_en`` = 1 shifts every chain. Every clock gate's test enable
   follows it, so all registers are clocked during shift.
 - ``test_mode`` = 1 bypasses the reset synchronizers.
-- The chains' lengths lie within 10% of each other. The netlist and the
-  release notes give each chain's length and order.
-- Lockup latches sit at every passage between clock trees, so the five
-  clock pins may be driven by one tester clock.
+- The chains' lengths lie within 10% of each other: 871 or 872
+  registers each, 10,461 in all (chain_report.log of ``make signoff`` at
+  c583a53). The netlist and the release notes give each chain's length
+  and order.
+- Lockup latches sit at every passage between clock trees, four in
+  release 2.0, so the five clock pins may be driven by one tester clock.
 
 Shift is timed at 25 MHz with the north edge's port budgets (inputs
 valid 9.2 ns after the edge, outputs required 8.3 ns before it). The
@@ -803,15 +871,25 @@ and are no sink of any clock tree. Their instances and nets are named
 except them from a comparison with this layout (the sign-off command's
 ``[frozen]`` table, ``except = ["spare*"]``).
 
-ECO 1 (release 1.2) takes 23 cells of four clusters into use: spare_23,
-spare_30, spare_37 and spare_24 (doc/plan.rst, section 9). Their four
-flops are now sinks of the core_clk and fab_clk trees and sit on scan
-chains 5, 6 and 11. The other 62 clusters are as release 1.1 left them.
-The reach left for the next change, from a register to its nearest
-unused cluster, is 398.49 µm on core_clk and 397.35 µm on fab_clk around
-the register file, and under 250 µm on the other clocks (run so_r12;
-runs/eco1.rst, section 6). A change there needs the cluster's
-sg13g2_buf_4 on both of its wires.
+Release 2.0 has new base layers, and none of its 66 clusters is in use.
+The table gives the reach, from a register to its nearest unused cluster
+along x plus y, for each clock domain (spare_check.log of ``make
+signoff`` at c583a53).
+
+===========  =========  ==========  ================
+Domain       Registers  Reach (µm)  Limit (µm)
+===========  =========  ==========  ================
+core_clk     8,218      229.29      250
+eth_rx_clk   717        191.31      250
+eth_tx_clk   61         193.53      250
+fab_clk      554        229.47      250
+rio_clk      911        210.21      250
+===========  =========  ==========  ================
+
+Release 1.2's ECO 1 used 23 cells of four clusters (spare_23, spare_30,
+spare_37 and spare_24) on release 1.1's layout, which left a reach of
+about 398 µm around the register file (runs/eco1.rst, section 6). That
+change is part of release 2.0's RTL, and its layout uses no spare.
 
 doc/generated/spares.rst lists every cluster with its place and
 contents, and the cells in use, from the run named in its first line
