@@ -371,30 +371,16 @@ the local droop at a ``core_clk`` edge within 84 mV (7% of 1.2 V) while
 the chip's grid delivers the mean current at the TopMetal1 pins
 (doc/plan.rst, section 3.7).
 
-The budget was derived from the 42.8 mW of release 1.0's run so_clean3
-at 120 MHz: 214 pC from the block's rails at each edge. The table gives
-the same steps with release 2.0's workload power at each grade, from the
-clock-tree and register shares that the sign-off runs report.
-
-===================================  ================  ====================
-Figure                               120 MHz (so_r20)  133 MHz (so_r20_133)
-===================================  ================  ====================
-Workload power, typical corner       42.56 mW          46.88 mW
-Mean current at 1.2 V                35.5 mA           39.1 mA
-Charge a cycle                       295.6 pC          293.0 pC
-Clock trees and registers            95.8%             96.0%
-Drawn within 2 ns of the edge        283.1 pC          281.3 pC
-Delivered by the grid in 2 ns        70.9 pC           78.1 pC
-From the block's rails               212.2 pC          203.2 pC
-===================================  ================  ====================
-
-Both stay below the 214 pC of the budget, since the charge a cycle
-hardly changes with the clock while the grid's share grows. The 2 ns
-window rests on the core_clk insertion, 1.694 ns at the slow corner in
-so_clean3 and 1.607 ns in so_r20. The block's own capacitance between the rails (0.56 nF) is
-taken from the plan and was not measured again. The chip's own supply
-variation at the feed points is outside this budget. No dynamic droop
-analysis was run.
+The budget was first derived from the 42.8 mW of release 1.0's run
+so_clean3 at 120 MHz. The plan, section 3.7, derives it again from
+release 2.0's workload runs at the typical corner, 42.56 mW at 120 MHz
+(run so_r20) and 46.88 mW at 133 MHz (run so_r20_133). The charge from
+the block's rails at an edge is then 212.9 pC and 203.2 pC, so the
+2.0 nF covers both grades, since the charge a cycle barely moves with
+the clock while the grid's mean current rises (35.5 mA and 39.1 mA).
+The block's own capacitance between the rails (0.56 nF) is still the
+estimate from so_clean3. The chip's own supply variation at the feed
+points is outside this budget. No dynamic droop analysis was run.
 
 5. Views delivered
 ==================
