@@ -109,3 +109,6 @@ t11,2026-12-26,final and GDS (feeds kept on a tap offered to later pairs; read s
 t12,2026-12-26,final and GDS (sg13g2_buf_1 among the feed sizes; commit bc6ebc7),0.134,0.0,0.060,0,0,
 so3_133t_t12,2026-12-26,sign-off timing of trial t12 at 133 MHz: 8 timing checks pass,0.107,0.0,0.057,,,
 ci20,2026-12-26,.ci/run from an empty build folder with an empty HOME at c583a53 (both levels' lock design bench coverage mutants; flow through placement; early sign-off of both levels): passed in 921 s beside make signoff,,,,,,
+so_r20,2026-12-26,whole sign-off of jota_erb (120 MHz) from a clean checkout of c583a53 (release 2.0): SIGNOFF PASS (29 passed),0.915,0.0,0.057,0,0,1136500
+so_r20_133,2026-12-26,whole sign-off of jota_erb_133 (133 MHz) on the same build: SIGNOFF PASS (29 passed),0.107,0.0,0.057,0,0,1136500
+trial_r20,2026-12-26,make abstract-trial on release 2.0's final abstract: 588 pins; 0 markers; 0 antenna violations; both fault targets fail as they must (runs/abstract_trial.rst section 7),,,,,,

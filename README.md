@@ -90,7 +90,7 @@ netlist and one layout), one figure stands for both.
 | Port nets (boundary buffers) | one buffer within 25 µm of each data pin (doc/plan.rst, section 2.5) | 288 of 288, at most 12.91 µm; largest port-net capacitance 5.4 fF (slow) | the same | make port-buffers in make signoff |
 | Spare cells | every register within 250 µm of a cluster (doc/plan.rst, section 8) | 66 clusters, none in use, 229.47 µm | the same | scripts/spare_check.tcl |
 | Decaps | 2.0 nF, derived again at 133 MHz (doc/plan.rst, section 3.7) | 2,000 pF in 60,665 cells | the same | make signoff (7_route.log) |
-| Abstract read by a router | every pin reached, no marker, no antenna violation | @@TRIAL@@ | the same abstract | make abstract-trial |
+| Abstract read by a router | every pin reached, no marker, no antenna violation | 588 pins of two copies, 0 markers, 0 antenna violations (release 2.0's final abstract, run trial_r20; the buried-pin and single-gate faults fail it) | the same abstract | make abstract-trial |
 | Reset, minimum `rst_n` length | four fab_clk cycles | 66.7 ns; test=reset at 8.333 ns | 60 ns; test=reset at 7.5 ns | bench and gatesim of each level; specification, section 3.2 |
 
 ## Changes for release 2.0
