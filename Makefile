@@ -156,6 +156,12 @@ equiv: $(BUILD)/placed/$(DESIGN).placed.v
 mutant5-equiv:
 	tests/mutants/mutant5_equiv.sh
 
+# Unit test of flow-table commits under traffic, which must pass on the RTL
+# and catch sign-off mutant 100 at both grades' core periods (outside CI)
+.PHONY: mutant100-unit
+mutant100-unit:
+	tests/mutants/mutant100_unit.sh
+
 # The abstract under the router: two copies in a test top, every signal pin
 # routed to a port, the chip's TopMetal2 straps (outside CI).
 # ABSTRACT_TRIAL_LEF names another abstract, ABSTRACT_TRIAL_NAME the run and

@@ -35,7 +35,7 @@ module regs_tb;
 
     logic [17:0]  stat_event = '0;
     logic [15:0]  stat_skip_count = '0;
-    logic [5:0]   irq_event = '0;
+    logic [6:0]   irq_event = '0;
     logic         tx_init_done;
     logic         rx_init_done;
     logic         table_write;
@@ -262,7 +262,7 @@ module regs_tb;
         // accesses presented from reset on wait for hreadyout, then complete
         access(1, 13'h010, 32'h1357_9BDF);
         access(0, 13'h010, 32'h1357_9BDF);
-        access(0, 13'h000, 32'h4A45_0001);
+        access(0, 13'h000, 32'h4A45_0002);
         #40;
         rst_n = 1'b1;
         drain();
@@ -270,7 +270,7 @@ module regs_tb;
         // reset values, zero wait states
         repeat (4) @(posedge fab_clk);
         start_wait = wait_cycles;
-        access(0, 13'h000, 32'h4A45_0001);
+        access(0, 13'h000, 32'h4A45_0002);
         access(0, 13'h00C, 32'h0000_88B5);
         access(0, 13'h018, 32'h0008_0004);
         access(0, 13'h01C, 32'h2428_0064);
@@ -297,7 +297,7 @@ module regs_tb;
         access(1, 13'h034, 32'h8000_0001);
         access(0, 13'h034, 32'h8000_0001);
         access(1, 13'h000, 32'h1111_1111);
-        access(0, 13'h000, 32'h4A45_0001);
+        access(0, 13'h000, 32'h4A45_0002);
         drain();
         if (wait_cycles != start_wait) begin
             $display("ERROR plain writes took %0d wait states", wait_cycles - start_wait);

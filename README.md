@@ -44,8 +44,11 @@ of both levels side by side with `--record` (runs `so_r20` and
 
 CI (`.ci/run` from an empty folder with an empty HOME) passed at
 `c583a53` in 921 s, beside `make signoff` (run ci20). Later commits add
-the records, documents and pictures of this release; they change no RTL,
-constraint, flow stage, layout check or sign-off configuration.
+the records (runs/signoff.csv as `make signoff` wrote it), documents and
+pictures of this release, the unit test of mutant 100 and its make
+target, and the register unit test's expectation of version 2 (ID
+0x4A450002, IRQ bit 6); they change no RTL, constraint, flow stage,
+layout check or sign-off configuration.
 
 The figures below come from those runs (worst paths in
 runs/signoff_so_r20.rst and runs/signoff_so_r20_133.rst; the run record
@@ -181,6 +184,7 @@ tools of each step and their versions are in tools/README.rst.
 | `make model` | the Murphi models of the link protocol (outside CI; needs rumur) |
 | `make reset-random` | minimum-length resets from random start states, one port clock held through each, at both grades (outside CI) |
 | `make mutant5-equiv` | the proof that sign-off mutant 5 changes no output in function mode but idle data (outside CI) |
+| `make mutant100-unit` | the unit test of flow-table commits under traffic on the RTL and on sign-off mutant 100 (tests/mutants/mutant100.patch), at both grades' core periods; it must pass on the first and fail on the second (outside CI) |
 
 `build/` is a link to a folder outside the checkout, made by hand. Stages
 restart from the first whose inputs changed by content. `.ci/run` links it
@@ -239,7 +243,12 @@ Open:
   paths share only the root. Every read path meets 7.5 ns.
 - Mutant 100 (``rtl/erb_flowtab.sv:134``) survives the locked bench at
   7.5 ns; its check meets the mutant only in a narrow timing window,
-  which the grade moves (testbench description, section 8.4). @@MUT100@@
+  which the grade moves (testbench description, section 8.4). The unit test
+  tests/unit/infra/flowtab_commit_tb.sv (`make mutant100-unit`, added
+  after `c583a53`) passes on the RTL and catches the mutant at 8.333 ns
+  and 7.5 ns (testbench description, section 8.4); the sign-off figure
+  stays 19 of 20 at 133 MHz, since the sign-off command draws the
+  mutant through the locked bench.
 - The fast corner times the standard cells at -40 °C and the SRAMs by the
   kit's only fast view, at -55 °C (design review item O-3).
 - The kit's extra DRC rules are not run (`decks.extra_rules = false`, as at
