@@ -50,12 +50,13 @@ all). Their verdicts:
     SIGNOFF PASS jota_erb_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The release bars then ran on the same build and checkout (``make
-release``, runs so_r20_release and so_r20_release_133, @@RELTIME@@ s).
+release``, runs so_r20_release and so_r20_release_133, 2,144 s).
 Their last lines:
 
 ::
 
-@@RELLINES@@
+    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 CI passed at ``c583a53`` from an empty build folder with an empty HOME in
 921 s (run ci20). Commits after ``c583a53`` add the records, documents

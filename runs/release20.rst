@@ -68,7 +68,12 @@ figures; the view check ran at each grade):
 The release bars of both levels (``make release``), side by side at
 7 cores each, on the build of so_r20 and so_r20_133:
 
-@@RELEASE@@
+Both ran side by side at 7 cores each, in 2,144 s. Each record check
+held the figures within 2% of those that its level recorded (21 of 21),
+nothing was pending, and every other check passed. Their last lines::
+
+    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 5. Before and after
 ===================

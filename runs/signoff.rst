@@ -391,4 +391,9 @@ against release 1.2 and the read paths.
 11.2 Release runs
 -----------------
 
-@@RELEASE@@
+Both ran side by side at 7 cores each, in 2,144 s. Each record check
+held the figures within 2% of those that its level recorded (21 of 21),
+nothing was pending, and every other check passed. Their last lines::
+
+    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults

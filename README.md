@@ -38,9 +38,10 @@ of both levels side by side with `--record` (runs `so_r20` and
     SIGNOFF PASS jota_erb_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 `make release` on the same build (runs `so_r20_release` and
-`so_r20_release_133`, side by side, @@RELTIME@@ s) gave:
+`so_r20_release_133`, side by side, 2,144 s) gave:
 
-@@RELLINES@@
+    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 CI (`.ci/run` from an empty folder with an empty HOME) passed at
 `c583a53` in 921 s, beside `make signoff` (run ci20). Later commits add
