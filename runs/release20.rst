@@ -62,6 +62,14 @@ figures; the view check ran at each grade):
   250 µm), PASS;
 - four-state reset check on the RTL and on the final netlist, PASS.
 
+Clock-path slew: the constraints set no slew limit of their own on the
+trees (constraints/jota_erb.ports.sdc sets none), so no own slew check
+stands beside the sign-off command's, whose electrical check holds
+Liberty's slew and capacitance limits on every pin, tree pins included,
+at every corner and mode (so_r20 and so_r20_133: 19 of 19 each), and
+whose clocks check holds the clock-pin slew at the typical corner to
+150 ps (31 of 31 each).
+
 4. Release runs
 ===============
 
