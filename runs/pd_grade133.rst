@@ -140,3 +140,34 @@ shows no overflow, setup within 5% of the core period and hold within
      - setup +0.134 ns; B_CLK 0.21 to 0.34 ns ahead (routed); read
        slack +0.134 to +0.229 ns
      - yes: the release candidate
+
+3. The release
+==============
+
+The clean-checkout run of commit c583a53 (flow of bc6ebc7) rebuilt
+trial t12's layout: the final DEF is byte-equal to t12's. Its sign-off
+runs so_r20 and so_r20_133 pass at both grades; runs/release20.rst
+gives their figures and the eight read paths. The feeds kept, from the
+tree stage's log:
+
+===================  ==========================================  ===================
+Pair                 Feed                                        Advance at placement
+===================  ==========================================  ===================
+reorder banks 0, 1   tap three levels up, through sg13g2_buf_1   0.336 ns
+reorder banks 2, 3   tap two levels up, through sg13g2_buf_8     0.289 ns
+window banks 0, 1    tap two levels up, through sg13g2_buf_8     0.259 ns
+window banks 2, 3    tap one level up, direct                    0.208 ns
+===================  ==========================================  ===================
+
+Window banks 2 and 3 could not take the level-2 tap of their registers'
+branch, which drove 8 pins once banks 0 and 1 took their feed there; a
+feed three levels up measured 0.40 to 0.57 ns. Routed, the advances are
+0.20 to 0.33 ns.
+
+4. Not tried
+============
+
+- A feed shared by two pairs from a buffer placed between them: one
+  beside the first pair gave the second 0.15 to 0.18 ns (trial t11).
+- Choosing the feeds of all pairs together rather than pair by pair.
+- An RTL change: no path asked for one.
