@@ -59,7 +59,7 @@ Their last lines:
     SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 CI passed at ``c583a53`` from an empty build folder with an empty HOME in
-921 s (run ci20). Commits after ``c583a53`` add the records, documents
+921 s (run ci20), and at ``10bbfb8`` in 822 s (run ci20b). Commits after ``c583a53`` add the records, documents
 and pictures of this release; they change no RTL, constraint, flow
 stage, layout check or sign-off configuration. runs/release20.rst is the
 run record.

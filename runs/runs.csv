@@ -114,3 +114,4 @@ so_r20_133,2026-12-26,whole sign-off of jota_erb_133 (133 MHz) on the same build
 trial_r20,2026-12-26,make abstract-trial on release 2.0's final abstract: 588 pins; 0 markers; 0 antenna violations; both fault targets fail as they must (runs/abstract_trial.rst section 7),,,,,,
 so_r20_release,2026-12-26,release bars of jota_erb on the build of so_r20: SIGNOFF PASS (30 passed; record 21 of 21),0.915,0.0,0.057,0,0,1136500
 so_r20_release_133,2026-12-26,release bars of jota_erb_133 on the build of so_r20: SIGNOFF PASS (30 passed; record 21 of 21),0.107,0.0,0.057,0,0,1136500
+ci20b,2026-12-26,.ci/run from an empty build folder with an empty HOME at 10bbfb8 (release 2.0 records; mutant-100 unit test): passed in 822 s,,,,,,

@@ -44,7 +44,8 @@ of both levels side by side with `--record` (runs `so_r20` and
     SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 CI (`.ci/run` from an empty folder with an empty HOME) passed at
-`c583a53` in 921 s, beside `make signoff` (run ci20). Later commits add
+`c583a53` in 921 s, beside `make signoff` (run ci20), and at `10bbfb8`
+in 822 s (run ci20b). Later commits add
 the records (runs/signoff.csv as `make signoff` wrote it), documents and
 pictures of this release, the unit test of mutant 100 and its make
 target, and the register unit test's expectation of version 2 (ID
@@ -166,7 +167,7 @@ tools of each step and their versions are in tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through sign-off for both levels (each bench at its grade's core period, 8.333 ns and 7.5 ns), side by side with the flow through placement at 7.5 ns, the placed-design checks in both modes (port buffers and spare cells among them), the floorplan check, the placed-level self tests, equivalence of the placed netlist to the RTL, the chain report on the stitched placement and the early sign-off of both levels. From an empty build folder it took 921 s (.ci/run at commit `c583a53`, with an empty HOME, passed, beside a run of `make signoff`) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through sign-off for both levels (each bench at its grade's core period, 8.333 ns and 7.5 ns), side by side with the flow through placement at 7.5 ns, the placed-design checks in both modes (port buffers and spare cells among them), the floorplan check, the placed-level self tests, equivalence of the placed netlist to the RTL, the chain report on the stitched placement and the early sign-off of both levels. From an empty build folder it took 921 s (.ci/run at commit `c583a53`, with an empty HOME, passed, beside a run of `make signoff`) and 822 s alone at `10bbfb8` |
 | `make signoff` | every stage from synthesis to GDS and the views, the own checks at both grades and the routed self tests, then the whole sign-off runs of both levels side by side with `--record` |
 | `make release` | the release bars of both levels on the build of `make signoff` (`signoff run --release`) |
 | `make bench`, `make early` | the bench of each level at its grade's core period; the early sign-off of both levels on the stitched placement |
