@@ -59,10 +59,12 @@ Their last lines:
     SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 CI passed at ``c583a53`` from an empty build folder with an empty HOME in
-921 s (run ci20), and at ``10bbfb8`` in 822 s (run ci20b). Commits after ``c583a53`` add the records, documents
-and pictures of this release; they change no RTL, constraint, flow
-stage, layout check or sign-off configuration. runs/release20.rst is the
-run record.
+921 s (run ci20), and at ``10bbfb8`` in 822 s (run ci20b). Commits
+after ``c583a53`` add the records, documents and pictures of this
+release, the unit test of mutant 100 and the register unit test's
+version-2 expectation; they change no RTL, constraint, flow stage,
+layout check or sign-off configuration. runs/release20.rst is the run
+record.
 
 1.2 Changed from release 1.2
 ----------------------------
