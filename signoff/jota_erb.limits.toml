@@ -80,3 +80,8 @@ min = 950
 [[goal]]
 figure = "die_area_um2"
 max = 6238400
+
+# Power of one port at the workload, typical corner: the chip's budget at 120 MHz.
+[[goal]]
+figure = "power_mw"
+max = 36.0
