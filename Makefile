@@ -286,6 +286,48 @@ chain-report-stitched: scan_stitch
 	DESIGN_DB=$(BUILD)/5_scan_stitch.odb $(LAYOUT_RUN) scripts/chain_report.tcl \
 	    2>&1 | tee $(BUILD)/logs/chain_report_stitched.log
 
+# ----------------------------------------------------------------------------
+# Power by register group
+# ----------------------------------------------------------------------------
+# RUN is a sign-off run folder (report.json, power/, activity/, layout/). The
+# tables go to build/power_groups/<run folder's name>; GOAL_MW adds the count
+# of closed flops that the goal needs, RUN_NAME names the run in the tables.
+POWER_GROUPS_OUT = build/power_groups/$(notdir $(abspath $(RUN)))
+POWER_FAULTS     := activity_line_garbled flop_without_activity instances_line_short netlist_missing
+pattern.activity_line_garbled := activity.tcl:[0-9]+: unparsed line
+pattern.flop_without_activity := no activity for pin u_queue
+pattern.instances_line_short  := instances.tsv:[0-9]+: unparsed line
+pattern.netlist_missing       := final.v: missing
+
+.PHONY: power-groups power-groups-selftest power-idle idle-window
+power-groups:
+	@test -n "$(RUN)" || { echo "power-groups: FAIL give RUN=<sign-off run folder>"; exit 1; }
+	python3 scripts/power_groups.py $(RUN) $(POWER_GROUPS_OUT) --candidates runs/power_candidates.txt \
+	    $(if $(GOAL_MW),--goal-mw $(GOAL_MW)) $(if $(RUN_NAME),--run $(RUN_NAME))
+
+# The cut-down run passes; each copy with one bad line or file fails
+power-groups-selftest:
+	@status=0; \
+	python3 scripts/power_groups.py tests/cases/power_groups build/faults/power_groups/good > /dev/null \
+	    && echo "SELFTEST power_groups good: passed" || { echo "SELFTEST power_groups good: FAIL"; status=1; }; \
+	for case in $(POWER_FAULTS); do \
+	    tests/faults/power_groups_fault.sh $$case build/faults/power_groups/$$case; \
+	    $(EXPECT_FAIL) power_groups $$case build/faults/power_groups/$$case.log "$(pattern.$$case)" \
+	        python3 scripts/power_groups.py build/faults/power_groups/$$case build/faults/power_groups/$$case/out \
+	        || status=1; \
+	done; exit $$status
+
+# Idle power: the power check alone over the quiet window of the workload
+# run that signoff/jota_erb_idle.toml names; idle-window finds such windows
+# (MODELS is a sign-off run's design/models.sv)
+power-idle:
+	$(SIGNOFF) run signoff/$(DESIGN)_idle.toml --only power -j 4 --out build/signoff-idle 2>&1 | tee build/signoff-idle.log
+	$(MAKE) power-groups RUN=build/signoff-idle
+
+idle-window:
+	@test -n "$(MODELS)" || { echo "idle-window: FAIL give MODELS=<sign-off run>/design/models.sv"; exit 1; }
+	scripts/idle_window.sh . $(MODELS) build/idle_window
+
 clean:
 	rm -rf $(BUILD)
 
