@@ -584,6 +584,11 @@ COST_COLUMNS = [("Clock", "clock", "{}"), ("Flops", "flops", "{}"), ("Own (uW)",
 PORT_COLUMNS = [("Port", "port", "{}"), ("Transitions per s", "rate", "{:.4g}"), ("Duty", "duty", "{:.3f}")]
 
 
+def marked(name, body):
+    """A table between comment lines, which a record can include by start-after and end-before."""
+    return f".. begin {name}\n\n{body}\n\n.. end {name}"
+
+
 def rest_row(rest, excerpt_mw):
     flops = max(sum(row["flops"] for row in rest), 1)
     power = sum(row["power_mw"] for row in rest)
@@ -657,40 +662,40 @@ def report(data, run_name, out_folder, excerpt_mw, candidates_path, goal_mw):
             "",
             "Power by kind, typical corner, from the run's figures.",
             "",
-            rst_table(KIND_COLUMNS, kind_rows),
+            marked("kinds", rst_table(KIND_COLUMNS, kind_rows)),
             "",
             "Ports other than the clocks that toggle in the window.",
             "",
-            rst_table(PORT_COLUMNS, ports) if ports else "None.",
+            marked("ports", rst_table(PORT_COLUMNS, ports) if ports else "None."),
             "",
             "Power by unit. Unit power sums every cell named under the unit; the clock tree's buffers are at the top level.",
             "",
-            rst_table(UNIT_COLUMNS, units),
+            marked("units", rst_table(UNIT_COLUMNS, units)),
             "",
             f"Register groups above {excerpt_mw} mW of flop power. Gated is the share of flops whose clock pin toggles "
             "less than the domain clock. Enable is the share that synthesis built with a load enable. Change is the "
             "share of domain clock cycles in which a flop's Q changes (largest bit and mean); it is a lower bound of "
             "the load share, since a load of an equal value changes nothing.",
             "",
-            rst_table(GROUP_COLUMNS, shown),
+            marked("groups", rst_table(GROUP_COLUMNS, shown)),
             "",
             "Clock gates, grouped by the registers behind them. Enable duty is the share of time the GATE pin is high, "
             "which is the share of cycles in which the gate is open.",
             "",
-            rst_table(GATE_COLUMNS, gates) if gates else "None.",
+            marked("gates", rst_table(GATE_COLUMNS, gates) if gates else "None."),
             "",
             "Measured cost of a clocked flop with steady data: mean power of the ungated flops whose Q changes in under "
             f"{STEADY_SHARE:.0%} of cycles, and their share of the clock tree, each buffer's power split evenly over the "
             "sinks below it. A closed gate costs the median power of the domain's gates open under 10%.",
             "",
-            rst_table(COST_COLUMNS, costs),
+            marked("costs", rst_table(COST_COLUMNS, costs)),
             "",
             f"Ungated groups of {GATE_GROUP_MIN} or more flops, ranked by the power a gate would save: flop power "
             "times (1 - largest change share), less the closed gates' power (one gate a word, at least one a 16 flops). "
             "With tree adds the tree share of the closed flops. Both are upper bounds, since the change share is a "
             "lower bound of the load share. The top 30:",
             "",
-            rst_table(SAVING_COLUMNS, savings[:30]),
+            marked("savings", rst_table(SAVING_COLUMNS, savings[:30])),
             "",
             f"Ungated groups of {GATE_GROUP_MIN} or more flops whose largest change share is under {RARE_SHARE:.0%}: "
             f"{len(rare)} groups, {sum(row['flops'] for row in rare)} flops, saving at most "
@@ -706,11 +711,11 @@ def report(data, run_name, out_folder, excerpt_mw, candidates_path, goal_mw):
         text += [f"Candidate groups from {candidates_path.name}, and others found: ungated groups of "
                  f"{GATE_GROUP_MIN} or more flops under {RARE_SHARE:.0%} change that no entry names.",
                  "",
-                 rst_table(CANDIDATE_COLUMNS, candidates),
+                 marked("candidates", rst_table(CANDIDATE_COLUMNS, candidates)),
                  "",
                  "Sums per category.",
                  "",
-                 rst_table(CATEGORY_COLUMNS, categories),
+                 marked("categories", rst_table(CATEGORY_COLUMNS, categories)),
                  ""]
     if goal_mw is not None:
         cut = kinds["power"] - goal_mw
