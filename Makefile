@@ -275,6 +275,7 @@ ci-layout:
 	$(MAKE) spare-check-placed
 	$(MAKE) check-floorplan
 	$(MAKE) selftest-place
+	$(MAKE) power-groups-selftest
 	$(MAKE) equiv
 	$(MAKE) chain-report-stitched
 	$(MAKE) early

@@ -72,15 +72,7 @@ def read_report(path):
     workload = figures.get("workload_ns")
     if not isinstance(workload, (int, float)) or workload <= 0:
         fail(f"{path}: no figure workload_ns")
-    # Every clock of the level has a period_<clock>_ns figure
-    clocks = {}
-    for key, value in figures.items():
-        match = re.fullmatch(r"period_(\w+)_ns", key)
-        if match:
-            clocks[match.group(1)] = float(value)
-    if not clocks:
-        fail(f"{path}: no period_<clock>_ns figures")
-    return kinds, float(workload), clocks
+    return kinds, float(workload)
 
 
 def read_instances(path):
@@ -171,6 +163,28 @@ def read_netlist(path):
 # Clock trees
 # ----------------------------------------------------------------------------
 
+def clock_ports(cells, drivers):
+    """The ports at the roots of the flops' clock nets, found back through buffers and gates."""
+    ports = set()
+    for name, (cell, pins) in cells.items():
+        if not FLOP_CELL.match(cell):
+            continue
+        net = pins.get("CLK")
+        while net in drivers:
+            driver_cell, driver_pins = cells[drivers[net]]
+            if TREE_CELL.match(driver_cell):
+                net = driver_pins.get("A")
+            elif GATE_CELL.match(driver_cell):
+                net = driver_pins.get("CLK")
+            else:
+                break
+        if net is not None and net not in drivers:
+            ports.add(net)
+    if not ports:
+        fail("no flop's clock reaches a port")
+    return sorted(ports)
+
+
 def trace_clocks(clocks, cells, loads):
     """Walk each clock port's tree to its flops, gates and macro pins.
 
@@ -258,14 +272,14 @@ def pin(activity, instance, pin_name):
 
 
 def analyse(run_folder):
-    kinds, workload_ns, periods = read_report(run_folder / "report.json")
+    kinds, workload_ns = read_report(run_folder / "report.json")
     instances = read_instances(run_folder / "power/instances.tsv")
     activity = read_activity(run_folder / "activity/activity.tcl")
     cells, loads, drivers = read_netlist(run_folder / "layout/final.v")
 
     # Domain clocks, cycles per second from the port's transitions
     clock_rate = {}
-    for clock in periods:
+    for clock in clock_ports(cells, drivers):
         if clock not in activity:
             fail(f"no activity for clock port {clock}")
         clock_rate[clock] = activity[clock][0] / 2
@@ -323,7 +337,7 @@ def analyse(run_folder):
     if not flops:
         fail("no flops in the netlist")
 
-    return dict(kinds=kinds, workload_ns=workload_ns, periods=periods, clock_rate=clock_rate,
+    return dict(kinds=kinds, workload_ns=workload_ns, clock_rate=clock_rate,
                 instances=instances, activity=activity, cells=cells, loads=loads, sinks=sinks,
                 gates=gates, tree=tree, below=below, flops=flops, power_of=power_of,
                 macro_pins=macro_pins)
