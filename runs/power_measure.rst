@@ -2,9 +2,9 @@
 .. power_measure.rst  Release 2.0's workload power by register group
 .. ----------------------------------------------------------------------------
 
-=====================================================
-Run record: workload power of release 2.0 by register
-=====================================================
+=====================================================================
+Run record: release 2.0's power by register group, and its idle power
+=====================================================================
 
 1. Question
 ===========
@@ -71,7 +71,7 @@ and at 133 MHz (so_r20_133):
 
 The registers take 65% and the clock trees 30%, as release 1.0's
 breakdown in the plan said (27.8 mW and 13.2 mW). The 10,593 flops sum
-to 27.86 mW at 120 MHz. Three units hold half of the block's power:
+to 27.86 mW at 120 MHz. Three units draw 39% of the block's power:
 u_retx 7.09 mW, u_ackq 6.08 mW and u_txsend 3.50 mW (so_r20, table
 "Power by unit" of its excerpt).
 
@@ -108,9 +108,9 @@ The measurement does not support 2.57 µW. A flop with steady data
 2.39981e8 transitions/s) draws 5.144 µW of internal power in so_r20:
 21.4 fJ at each clock transition, 42.9 fJ a cycle. The plan took the
 21.4 fJ once a cycle. The kit's typical Liberty gives this cell's clock
-pin about 10.7 fJ at a rise and 10.7 fJ at a fall at the slews of the
-tree, so the sign-off's power analysis charges twice what the tables
-give at a cycle. The goal is judged on the sign-off's figure, so this
+pin 10.7 to 11.1 fJ at a rise and as much at a fall, at slews up to
+0.17 ns, so the sign-off's power analysis charges about twice what the
+tables give a cycle. The goal is judged on the sign-off's figure, so this
 record uses it. The tree share is also higher than the plan's 1.2 µW.
 
 5. Register groups
@@ -129,11 +129,10 @@ times the power below.
 
 An ungated core_clk flop draws 3.9 to 7.6 µW (4.96 µW in the mean of
 those with steady data), and a flop behind one of release 2.0's gates
-draws at most 0.41 µW. Of
-the ungated groups of 8 or more flops, 131 groups with 4,476 flops
-change in under 5% of the cycles (largest bit); gated, they would save
-at most 20.98 mW of flop power at 120 MHz, 30.04 mW with their tree
-share.
+draws at most 0.41 µW. Of the ungated groups of 8 or more flops, 131
+groups with 4,476 flops change in under 5% of the cycles (largest bit).
+Gated, they would save at most 20.98 mW of flop power at 120 MHz,
+30.04 mW with their tree share.
 
 6. Clock gates of release 2.0
 =============================
@@ -198,20 +197,22 @@ and ``u_rxflow.u_ram.read_data``, 64 each), ``u_regs.table_rdata``
 (64), the sender's frame registers (``slot_mac``, ``current_mac``, 48
 each) and the receive skid buffers (``skid_data``, 83).
 
-Answer. The named candidates hold 2,330 flops and close at most 2,321 of
-them in every workload cycle, more than 1,910, and at most 10.82 mW of
-flop power at 120 MHz (15.33 mW with their tree share) against the
-6.56 mW needed. At the measured cost a closed core_clk flop saves
-4.74 µW (own power, gate of 8) to 6.77 µW (with its whole tree share),
-so the cut needs 1,385 to 970 flops closed in every cycle at 120 MHz,
-not 1,910; at 133 MHz, 1,343 to 941 against 7.08 mW. The named
-candidates reach the goal on their own if their mean load share stays
-under about 40% (1,385 of 2,321). The bound holds only as far as each
-gate's enable follows the change of its group's value. Several named
-groups load in every cycle today and have no enable in the netlist
-(``synced``, the checksum registers ``check_raw``, ``check_folded``,
-``check_sum``, ``distance_q``), so their enable is to be written; the
-others were built with one (column Enable of the groups table).
+Answer. The named candidates hold 2,330 flops. Gated, they close the
+equivalent of at most 2,321 flops in every workload cycle, more than
+1,910, and save at most 10.82 mW of flop power at 120 MHz (15.33 mW
+with their tree share) against the 6.56 mW needed. At the measured cost
+a closed core_clk flop saves 4.74 µW (own power, gate of 8) to 6.77 µW
+(with its whole tree share), so the cut needs 1,385 to 970 flops closed
+in every cycle at 120 MHz, not 1,910. At 133 MHz it needs 1,343 to 941
+against 7.08 mW. The named candidates reach the goal on their own while
+their mean load share stays under about 40% (1,385 of 2,321).
+
+The bound holds only as far as each gate's enable follows the change of
+its group's value. Several named groups load in every cycle today and
+have no enable in the netlist (``synced``, the checksum registers
+``check_raw``, ``check_folded`` and ``check_sum``, and ``distance_q``),
+so their enable is still to be written. The others were built with one
+(column Enable of the groups table).
 
 8. Idle power at 120 MHz
 ========================

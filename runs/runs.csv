@@ -115,3 +115,4 @@ trial_r20,2026-12-26,make abstract-trial on release 2.0's final abstract: 588 pi
 so_r20_release,2026-12-26,release bars of jota_erb on the build of so_r20: SIGNOFF PASS (30 passed; record 21 of 21),0.915,0.0,0.057,0,0,1136500
 so_r20_release_133,2026-12-26,release bars of jota_erb_133 on the build of so_r20: SIGNOFF PASS (30 passed; record 21 of 21),0.107,0.0,0.057,0,0,1136500
 ci20b,2026-12-26,.ci/run from an empty build folder with an empty HOME at 10bbfb8 (release 2.0 records; mutant-100 unit test): passed in 822 s,,,,,,
+so_idle,2026-12-26,power check alone on the build of so_r20 over the workload run's quiet window 80 to 130 us: PASS; idle power 41.216 mW (96.8% of so_r20's 42.560 mW),,,,,,
