@@ -13,6 +13,11 @@ LAYOUT_VERSION = $(shell laypnr -version 2>/dev/null | head -1)
 # Pictures and feed points: OpenROAD itself, from DEF
 DRAW_RUN   ?= QT_QPA_PLATFORM=offscreen openroad -exit
 
+# Power estimate: OpenROAD itself, from DEF. The layout tool's own power
+# engine gives a flop's clock pin half the energy that the sign-off's timer
+# counts (README.rst, section 5).
+POWER_RUN  ?= QT_QPA_PLATFORM=offscreen openroad -exit
+
 # Sign-off
 SIGNOFF    ?= signoff
 
