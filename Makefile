@@ -105,6 +105,48 @@ power-sources: pdn
 model:
 	$(MAKE) -f murphi/model.mk
 
+# ----------------------------------------------------------------------------
+# Power estimate
+# ----------------------------------------------------------------------------
+# Workload power of a stage's layout (STAGE=place, cts or final) at a core
+# period (PERIOD=8.333 or 7.5 ns), from the RTL's activity in the bench's
+# workload run. The bench build reruns when the content of the RTL, the
+# bench or the kit's models changes; each period's activity follows it.
+STAGE  ?= cts
+PERIOD ?= 8.333
+POWER_DIR   := build/power
+POWER_BENCH := $(POWER_DIR)/bench
+POWER_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
+    sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(foreach file,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+        RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist, \
+        sg13g2_sram/verilog/$(file).v))
+power_def.place := $(BUILD)/4_4_repair_timing.def
+power_def.cts   := $(BUILD)/6_cts.def
+power_def.final := $(BUILD)/final/$(DESIGN).def
+POWER_DEF  ?= $(power_def.$(STAGE))
+POWER_SPEF ?= $(BUILD)/final/$(DESIGN).typ.spef
+POWER_REPORT ?= $(BUILD)/reports/power_estimate_$(STAGE)_$(PERIOD).rpt
+
+$(HASHES)/power_bench.sha256: FORCE
+	$(call hash_inputs,rtl/files.f $(shell cat rtl/files.f) tb/files.f tb/jota_erb_tb.sv model/erb_ref_pkg.sv \
+	    scripts/power_trace.sv scripts/power_activity.sh $(POWER_MODELS),$(shell verilator --version))
+
+$(POWER_BENCH)/Vjota_erb_tb: $(HASHES)/power_bench.sha256
+	scripts/power_activity.sh build $(POWER_BENCH)
+
+$(POWER_DIR)/activity_%/activity.tsv: $(POWER_BENCH)/Vjota_erb_tb scripts/power_activity.py
+	scripts/power_activity.sh run $* $(POWER_BENCH) $(POWER_DIR)/activity_$*
+
+.PHONY: power-estimate
+power-estimate: $(POWER_DIR)/activity_$(PERIOD)/activity.tsv
+	@test -n "$(POWER_DEF)" || { echo "power-estimate: FAIL STAGE $(STAGE) is none of place, cts, final"; exit 1; }
+	@mkdir -p $(dir $(POWER_REPORT))
+	POWER_DB=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_STAGE=$(STAGE) POWER_ACTIVITY=$< \
+	POWER_REPORT=$(POWER_REPORT) POWER_INSTANCES=$(POWER_REPORT:.rpt=.instances.tsv) \
+	CORE_PERIOD_NS=$(PERIOD) FAB_PERIOD_NS=$$(python3 -c 'print(f"{2 * $(PERIOD):.3f}")') \
+	    $(POWER_RUN) scripts/power_estimate.tcl 2>&1 | tee $(POWER_REPORT:.rpt=.log)
+
 # The bench of each level at its grade's core period
 bench:
 	status=0; for level in $(LEVELS); do \

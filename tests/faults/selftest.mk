@@ -291,3 +291,59 @@ selftest-gds_labels-pin_unlabelled:
 	@$(EXPECT_FAIL) gds_labels pin_unlabelled $(LABEL_FAULT)/check.log '$(pattern.pin_unlabelled)' \
 	    $(KLAYOUT) -zz -r scripts/check_gds_labels.py -rd gds=$(BUILD)/final/$(DESIGN).gds \
 	    -rd lef=$(LABEL_FAULT)/bad.lef -rd top=$(DESIGN)
+
+# ----------------------------------------------------------------------------
+# Power estimate
+# ----------------------------------------------------------------------------
+# Bad activity tables against the estimate on a stage's DEF (STAGE, PERIOD
+# and POWER_DEF as for make power-estimate; outside CI, since the bench
+# build takes minutes): a missing table, a row cut short, a table whose
+# register rows have lost their names, and a DEF cut short, on which the
+# reader stops.
+POWER_FAULT := $(FAULTS)/power
+POWER_TABLE  = $(POWER_DIR)/activity_$(PERIOD)/activity.tsv
+POWER_CASES := selftest-power-activity_missing selftest-power-row_cut selftest-power-registers_renamed \
+               selftest-power-def_truncated
+pattern.activity_missing  := FAIL POWER_ACTIVITY .* does not exist
+pattern.row_cut           := FAIL .* line [0-9]+ not read
+pattern.registers_renamed := FAIL [0-9]+ of [0-9]+ registers .* have no activity
+pattern.def_truncated     := ^Error: power_estimate.tcl
+.PHONY: selftest-power $(POWER_CASES)
+
+selftest-power:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(POWER_CASES) || status=1; \
+	echo "selftest-power: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+power_fault_run = POWER_DB=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_STAGE=$(STAGE) POWER_ACTIVITY=$(1) \
+    POWER_REPORT=$(POWER_FAULT)/$(2).rpt CORE_PERIOD_NS=$(PERIOD) \
+    FAB_PERIOD_NS=$$(python3 -c 'print(f"{2 * $(PERIOD):.3f}")') $(POWER_RUN) scripts/power_estimate.tcl
+
+selftest-power-activity_missing:
+	@$(call require,$(POWER_DEF),power)
+	@mkdir -p $(POWER_FAULT)
+	@$(EXPECT_FAIL) power activity_missing $(POWER_FAULT)/activity_missing.log '$(pattern.activity_missing)' \
+	    env $(call power_fault_run,$(POWER_FAULT)/none.tsv,activity_missing)
+
+selftest-power-row_cut: $(POWER_TABLE)
+	@$(call require,$(POWER_DEF),power)
+	@mkdir -p $(POWER_FAULT)
+	@awk -F'\t' 'NR == 1000 { print $$1 "\t" $$2 "\t" $$3; next } { print }' $< > $(POWER_FAULT)/row_cut.tsv
+	@$(EXPECT_FAIL) power row_cut $(POWER_FAULT)/row_cut.log '$(pattern.row_cut)' \
+	    env $(call power_fault_run,$(POWER_FAULT)/row_cut.tsv,row_cut)
+
+# Every register row of u_retx renamed: about a fifth of the registers
+selftest-power-registers_renamed: $(POWER_TABLE)
+	@$(call require,$(POWER_DEF),power)
+	@mkdir -p $(POWER_FAULT)
+	@sed 's/^u_retx\./u_retx_old./' $< > $(POWER_FAULT)/registers_renamed.tsv
+	@$(EXPECT_FAIL) power registers_renamed $(POWER_FAULT)/registers_renamed.log '$(pattern.registers_renamed)' \
+	    env $(call power_fault_run,$(POWER_FAULT)/registers_renamed.tsv,registers_renamed)
+
+selftest-power-def_truncated: $(POWER_TABLE)
+	@$(call require,$(POWER_DEF),power)
+	@mkdir -p $(POWER_FAULT)
+	@head -c 2000000 $(POWER_DEF) > $(POWER_FAULT)/truncated.def
+	@$(EXPECT_FAIL) power def_truncated $(POWER_FAULT)/def_truncated.log '$(pattern.def_truncated)' \
+	    env $(subst POWER_DB=$(POWER_DEF),POWER_DB=$(POWER_FAULT)/truncated.def,$(call power_fault_run,$<,def_truncated))
