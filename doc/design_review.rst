@@ -18,6 +18,9 @@ state in the table. R3-1 to R3-6 come from the review of the O-2 change
 O-1 rule. G-1 to G-5 come from the review of the 133 MHz grade of
 release 2.0 (block specification, section 2), which worked the budgets
 through at 7.5 ns and 15.0 ns and through one layout serving two grades.
+P-1 to P-5 come from the review of the power recovery of release 2.1
+(block specification, section 14), which worked the power budget, the
+tree, the proofs, hold in shift and the decaps through.
 
 Bench runs are named as the sign-off command names them
 (``test=NAME``), unit tests by bench and test name, and model runs as
@@ -495,6 +498,72 @@ specification, and other documents by their titles. The states are:
      - the view check against the routed block at both grades
      - passes (view check at both grades in make signoff at c583a53:
        +0.1 ps optimistic, -19.3 ps pessimistic at each)
+   * - P-1
+     - The saving per closed flop is overstated. Every flop is
+       ``sg13g2_sdfrbpq_1``, whose clock pin takes about 21.4 fJ a cycle
+       with steady data at the typical corner (2.57 µW at 120 MHz); a
+       gate costs about 21.8 fJ a cycle. With at most 1.2 µW of tree
+       share a closed flop saves about 3.4 µW, so 1,300 flops leave
+       38.1 mW against 36.0 mW. The cut is 6.56 mW.
+     - serious
+     - The estimate is redone (plan, section 10.2): at least 1,910 flops
+       closed in every workload cycle by that estimate. Release 2.0 is
+       measured by unit and register group before any RTL change, and
+       the measurement decides the gated groups (specification, section
+       14).
+     - the power breakdown of release 2.0 by unit and register group
+       with change shares (run record of the power measurement); the
+       sign-off power figure of each trial
+     - open
+   * - P-2
+     - A looser tree breaks skew and the read-clock advance. Built to
+       0.6 ns, the flops alone spread to about 0.84 ns routed, and fuller
+       taps leave the 512x32 B_CLK pins without room for their advance.
+     - serious
+     - The tree keeps its 0.2 ns build bound and the tap room on the
+       read branches; the tree's lever is buffer sizing and gate
+       placement only. The tree stage fails when any pair's advance
+       falls under 0.20 ns.
+     - own skew report with macro pins at each trial; the advance per
+       pair in the tree stage's log; sign-off slack at 7.5 ns
+     - open
+   * - P-3
+     - Lockstep simulation over the locked bench cannot show that a gate
+       enable covers every load: an enable that misses a load on a
+       branch the bench never takes gives identical ports in every bench
+       cycle (mutant 100 survives the bench at 7.5 ns).
+     - serious
+     - A complete proof per gated group against release 2.0's RTL
+       (commit c583a53): equivalence with each gate read as a load
+       enable, and induction where an enable is registered a cycle
+       ahead; lockstep simulation on top, at both grades.
+     - the gate proofs and the lockstep run, each seen to fail once on
+       an enable left short of one load
+     - open
+   * - P-4
+     - In shift every gate is open and chains cross core_clk without
+       lockup latches. At a 0.6 ns spread a direct hop at the fast
+       corner needs about 0.2 ns of padding; at 30% of about 10,460 hops
+       that is about 84,000 µm², 7.4% of the standard-cell area, and the
+       hold-buffer share passes 8%.
+     - serious
+     - The 0.2 ns build bound of P-2; the hold-buffer share measured in
+       both modes after the first tree with gates.
+     - hold-buffer share by mode on that trial and on the final layout;
+       sign-off hold in shift at the fast corner
+     - open
+   * - P-5
+     - Decaps derived from the mean current: an edge at which every gate
+       is open still draws release 2.0's 283.8 pC, while the grid's
+       share in 2 ns falls to 60.0 pC at 30.0 mA. The rails must give
+       223.8 pC, 2.66 nF for 84 mV, 2.10 nF after the block's own
+       0.56 nF, above the 2.0 nF placed.
+     - minor
+     - The decap total is derived from that edge and release 2.1's mean
+       current at both grades (plan, section 10.5).
+     - the plan's derivation at both grades; the decap total in the
+       route stage's log
+     - open
 
 The bench run ``test=reset`` also checks the reset rules of the
 specification (section 3): resets of exactly four fab_clk cycles (66.7
