@@ -5,6 +5,7 @@
 module erb_ackq (
   input  logic          core_clk,
   input  logic          core_rst_n,
+  input  logic          scan_enable,
 
   // configuration
   input  logic [7:0]    cfg_ack_threshold,
@@ -85,6 +86,7 @@ module erb_ackq (
   logic                      ack_kind;
   logic                      take;
   logic                      drain;
+  logic [ENTRIES-1:0]        entry_enable;
   logic [7:0]                threshold;
 
   // sender
@@ -139,77 +141,98 @@ module erb_ackq (
   assign send_resync = ~send_reply & resync_owed_q[pick_index_q];
   assign send_nak = ~send_reply & ~send_resync & nak_owed_q[pick_index_q];
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      entry_valid_q <= '0;
-      ack_owed_q <= '0;
-      ack_due_q <= '0;
-      nak_owed_q <= '0;
-      reply_owed_q <= '0;
-      resync_owed_q <= '0;
-      ack_count_q <= '0;
-    end else begin
-      for (int i = 0; i < ENTRIES; i++) begin
-        logic ack_owed;
-        logic ack_due;
-        logic nak_owed;
-        logic reply_owed;
-        logic resync_owed;
-        logic [7:0] ack_count;
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic       ack_owed;
+    logic       ack_due;
+    logic       nak_owed;
+    logic       reply_owed;
+    logic       resync_owed;
+    logic [7:0] ack_count;
+    logic       valid_mismatch;
+    logic       entry_clock;
 
-        ack_owed = ack_owed_q[i];
-        ack_due = ack_due_q[i] | (drain & ack_owed_q[i]);
-        nak_owed = nak_owed_q[i];
-        reply_owed = reply_owed_q[i];
-        resync_owed = resync_owed_q[i];
-        ack_count = ack_count_q[i];
+    always_comb begin
+      ack_owed = ack_owed_q[i];
+      ack_due = ack_due_q[i] | (drain & ack_owed_q[i]);
+      nak_owed = nak_owed_q[i];
+      reply_owed = reply_owed_q[i];
+      resync_owed = resync_owed_q[i];
+      ack_count = ack_count_q[i];
 
-        // the sender takes one kind at a time: REPLY, RESYNC, NAK, then ACK
-        if (send_select[i]) begin
-          if (send_reply) begin
-            reply_owed = 1'b0;
-          end else if (send_resync) begin
-            resync_owed = 1'b0;
-          end else if (send_nak) begin
-            nak_owed = 1'b0;
-          end else begin
-            ack_owed = 1'b0;
-            ack_due = 1'b0;
-            ack_count = 8'd0;
-          end
+      // the sender takes one kind at a time: REPLY, RESYNC, NAK, then ACK
+      if (send_select[i]) begin
+        if (send_reply) begin
+          reply_owed = 1'b0;
+        end else if (send_resync) begin
+          resync_owed = 1'b0;
+        end else if (send_nak) begin
+          nak_owed = 1'b0;
+        end else begin
+          ack_owed = 1'b0;
+          ack_due = 1'b0;
+          ack_count = 8'd0;
         end
+      end
 
-        if (target[i]) begin
-          if (~hit) begin
-            ack_owed = 1'b0;
-            ack_due = 1'b0;
-            nak_owed = 1'b0;
-            reply_owed = 1'b0;
-            resync_owed = 1'b0;
-            ack_count = 8'd0;
-          end
-          case (request_kind)
-            REQUEST_NAK: begin
-              nak_owed = 1'b1;
-            end
-            // the REPLY answers the flow's SYNC, which cancels a RESYNC owed
-            REQUEST_REPLY: begin
-              reply_owed = 1'b1;
-              resync_owed = 1'b0;
-            end
-            REQUEST_RESYNC: begin
-              resync_owed = 1'b1;
-            end
-            default: begin
-              if (ack_count != 8'hFF) begin
-                ack_count = ack_count + 8'd1;
-              end
-              ack_owed = 1'b1;
-              ack_due = ack_due | (ack_count >= threshold) | (request_kind == REQUEST_ACK_NOW);
-            end
-          endcase
+      if (target[i]) begin
+        if (~hit) begin
+          ack_owed = 1'b0;
+          ack_due = 1'b0;
+          nak_owed = 1'b0;
+          reply_owed = 1'b0;
+          resync_owed = 1'b0;
+          ack_count = 8'd0;
         end
+        case (request_kind)
+          REQUEST_NAK: begin
+            nak_owed = 1'b1;
+          end
+          // the REPLY answers the flow's SYNC, which cancels a RESYNC owed
+          REQUEST_REPLY: begin
+            reply_owed = 1'b1;
+            resync_owed = 1'b0;
+          end
+          REQUEST_RESYNC: begin
+            resync_owed = 1'b1;
+          end
+          default: begin
+            if (ack_count != 8'hFF) begin
+              ack_count = ack_count + 8'd1;
+            end
+            ack_owed = 1'b1;
+            ack_due = ack_due | (ack_count >= threshold) | (request_kind == REQUEST_ACK_NOW);
+          end
+        endcase
+      end
+    end
 
+    // Entry gate
+    // A request can only land on a free entry or on its own flow's entry,
+    // and a full-queue drain only touches entries that owe an ACK, so this
+    // shallow decode covers every target without the priority pick. The
+    // valid bit is rewritten from the owed bits every cycle, so a mismatch
+    // between them also opens the gate, which keeps a closed gate exact in
+    // any state.
+    assign valid_mismatch = entry_valid_q[i] ^ (ack_owed_q[i] | nak_owed_q[i] | reply_owed_q[i] | resync_owed_q[i]);
+    assign entry_enable[i] = send_select[i] | (request_valid & (~entry_valid_q[i] | match[i] | ack_owed_q[i])) | valid_mismatch;
+
+    erb_clkgate u_entry_gate (
+      .clock       (core_clk),
+      .enable      (entry_enable[i]),
+      .test_enable (scan_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        entry_valid_q[i] <= 1'b0;
+        ack_owed_q[i] <= 1'b0;
+        ack_due_q[i] <= 1'b0;
+        nak_owed_q[i] <= 1'b0;
+        reply_owed_q[i] <= 1'b0;
+        resync_owed_q[i] <= 1'b0;
+        ack_count_q[i] <= '0;
+      end else begin
         entry_valid_q[i] <= ack_owed | nak_owed | reply_owed | resync_owed;
         ack_owed_q[i] <= ack_owed;
         ack_due_q[i] <= ack_due;
@@ -219,10 +242,8 @@ module erb_ackq (
         ack_count_q[i] <= ack_count;
       end
     end
-  end
 
-  always_ff @(posedge core_clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
+    always_ff @(posedge entry_clock) begin
       if (target[i] & ~hit) begin
         entry_flow_q[i] <= request_flow;
       end
@@ -237,6 +258,11 @@ module erb_ackq (
 
   // holdoff starts with the first ACK owed
   for (genvar i = 0; i < ENTRIES; i++) begin : g_timer
+    logic timer_zero;
+    logic expired_mismatch;
+    logic timer_enable;
+    logic timer_clock;
+
     always_comb begin
       timer_next[i] = ack_timer_q[i];
       if (target[i] & ack_kind & (~hit | ~ack_owed_q[i] | (send_select[i] & ~send_reply & ~send_resync & ~send_nak))) begin
@@ -245,19 +271,33 @@ module erb_ackq (
         timer_next[i] = ack_timer_q[i] - 16'd1;
       end
     end
-  end
 
-  // expiry is registered with the timer, which keeps the counter out of the
-  // sender's pick path
-  always_ff @(posedge core_clk) begin
-    ack_timer_q <= timer_next;
-  end
+    // Timer gate
+    // A load is a request on the entry, which the entry gate's enable
+    // covers; a step needs a tick and a running timer. The expiry flag is
+    // rewritten from the timer every cycle, so a flag that disagrees with
+    // the timer (only after reset, when the timer has no reset) opens it.
+    assign timer_zero = ack_timer_q[i] == 16'd0;
+    assign expired_mismatch = ack_expired_q[i] ^ timer_zero;
+    assign timer_enable = entry_enable[i] | (tick & ~timer_zero) | expired_mismatch;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      ack_expired_q <= '0;
-    end else begin
-      for (int i = 0; i < ENTRIES; i++) begin
+    erb_clkgate u_timer_gate (
+      .clock       (core_clk),
+      .enable      (timer_enable),
+      .test_enable (scan_enable),
+      .gated_clock (timer_clock)
+    );
+
+    always_ff @(posedge timer_clock) begin
+      ack_timer_q[i] <= timer_next[i];
+    end
+
+    // expiry is registered with the timer, which keeps the counter out of the
+    // sender's pick path
+    always_ff @(posedge timer_clock or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        ack_expired_q[i] <= 1'b0;
+      end else begin
         ack_expired_q[i] <= timer_next[i] == 16'd0;
       end
     end
@@ -339,7 +379,22 @@ module erb_ackq (
 
   // The ACK carries expected - 1, read from the table just before it is
   // offered, so it is at most a few cycles old when the frame is built.
-  always_ff @(posedge core_clk) begin
+  logic control_enable;
+  logic control_clock;
+  logic expected_enable;
+  logic expected_clock;
+
+  // control frame fields load once per frame sent
+  assign control_enable = snapshot | (send_state_q == SEND_SEQUENCE);
+
+  erb_clkgate u_control_gate (
+    .clock       (core_clk),
+    .enable      (control_enable),
+    .test_enable (scan_enable),
+    .gated_clock (control_clock)
+  );
+
+  always_ff @(posedge control_clock) begin
     if (snapshot) begin
       ctl_flow_q <= entry_flow_q[pick_index_q];
       if (send_reply) begin
@@ -357,9 +412,20 @@ module erb_ackq (
     end else if (send_state_q == SEND_SEQUENCE) begin
       ctl_seq_q <= read_expected_q - 16'd1;
     end
-    if ((send_state_q == SEND_WAIT) & table_rvalid) begin
-      read_expected_q <= table_rdata;
-    end
+  end
+
+  // table read data
+  assign expected_enable = (send_state_q == SEND_WAIT) & table_rvalid;
+
+  erb_clkgate u_expected_gate (
+    .clock       (core_clk),
+    .enable      (expected_enable),
+    .test_enable (scan_enable),
+    .gated_clock (expected_clock)
+  );
+
+  always_ff @(posedge expected_clock) begin
+    read_expected_q <= table_rdata;
   end
 
   assign table_req = send_state_q == SEND_READ;

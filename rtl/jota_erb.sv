@@ -758,6 +758,7 @@ module jota_erb #(
     erb_ackq u_ackq (
         .core_clk          (core_clk),
         .core_rst_n        (core_rst_n),
+        .scan_enable       (scan_en),
         .cfg_ack_threshold (cfg_ack_threshold),
         .cfg_ack_holdoff   (cfg_ack_holdoff),
         .tick              (tick),
