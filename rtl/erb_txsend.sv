@@ -5,6 +5,7 @@
 module erb_txsend (
   input  logic          core_clk,
   input  logic          core_rst_n,
+  input  logic          scan_enable,
 
   // configuration
   input  logic [47:0]   cfg_src_mac,
@@ -148,6 +149,11 @@ module erb_txsend (
   assign issue_last = issue & (current_remaining == 7'd1);
   assign current_load = slot_valid & slot_ready & (~current_active | issue_last);
 
+  logic slot_enable;
+  logic slot_clock;
+  logic slot_mac_enable;
+  logic slot_mac_clock;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       slot_valid <= 1'b0;
@@ -155,34 +161,16 @@ module erb_txsend (
       slot_control <= 1'b0;
       slot_mac_wait <= 1'b0;
       slot_mac_busy <= 1'b0;
-      slot_type <= '0;
-      slot_flow <= '0;
-      slot_seq <= '0;
-      slot_mac <= '0;
-      slot_start <= '0;
-      slot_words <= '0;
-      slot_tail <= '0;
-      slot_index <= '0;
-      slot_replay <= 1'b0;
     end else begin
       if (control_take | sync_take) begin
         slot_valid <= 1'b1;
         slot_ready <= 1'b0;
         slot_control <= 1'b1;
         slot_mac_wait <= 1'b1;
-        slot_type <= control_take ? ctl_type : sync_type;
-        slot_flow <= control_take ? ctl_flow : sync_flow;
-        slot_seq <= control_take ? ctl_seq : sync_seq;
-        slot_words <= CONTROL_WORDS;
       end else if (frame_take) begin
         slot_valid <= 1'b1;
         slot_ready <= 1'b1;
         slot_control <= 1'b0;
-        slot_start <= frame_start;
-        slot_words <= frame_words;
-        slot_tail <= frame_tail;
-        slot_index <= frame_index;
-        slot_replay <= frame_replay;
       end else if (current_load) begin
         slot_valid <= 1'b0;
         slot_ready <= 1'b0;
@@ -195,40 +183,123 @@ module erb_txsend (
 
       if (slot_mac_busy & mac_rvalid) begin
         slot_mac_busy <= 1'b0;
-        slot_mac <= mac_rdata;
         slot_ready <= 1'b1;
       end
     end
   end
 
-  logic [16:0] check_sum;
+  // request fields load once per frame taken
+  assign slot_enable = control_take | sync_take | frame_take;
 
-  // control frame header check in two stages, settled long before the
-  // MAC lookup returns
+  erb_clkgate u_slot_gate (
+    .clock       (core_clk),
+    .enable      (slot_enable),
+    .test_enable (scan_enable),
+    .gated_clock (slot_clock)
+  );
+
+  always_ff @(posedge slot_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slot_type <= '0;
+      slot_flow <= '0;
+      slot_seq <= '0;
+      slot_start <= '0;
+      slot_words <= '0;
+      slot_tail <= '0;
+      slot_index <= '0;
+      slot_replay <= 1'b0;
+    end else begin
+      if (control_take | sync_take) begin
+        slot_type <= control_take ? ctl_type : sync_type;
+        slot_flow <= control_take ? ctl_flow : sync_flow;
+        slot_seq <= control_take ? ctl_seq : sync_seq;
+        slot_words <= CONTROL_WORDS;
+      end else if (frame_take) begin
+        slot_start <= frame_start;
+        slot_words <= frame_words;
+        slot_tail <= frame_tail;
+        slot_index <= frame_index;
+        slot_replay <= frame_replay;
+      end
+    end
+  end
+
+  // destination MAC
+  assign slot_mac_enable = slot_mac_busy & mac_rvalid;
+
+  erb_clkgate u_slot_mac_gate (
+    .clock       (core_clk),
+    .enable      (slot_mac_enable),
+    .test_enable (scan_enable),
+    .gated_clock (slot_mac_clock)
+  );
+
+  always_ff @(posedge slot_mac_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slot_mac <= '0;
+    end else begin
+      slot_mac <= mac_rdata;
+    end
+  end
+
+  logic [16:0] check_sum;
+  logic        check_sum_load;
+  logic        check_sum_clock;
+  logic        slot_check_load;
+  logic        slot_check_clock;
+
+  // Control frame header check in two stages, settled long before the MAC
+  // lookup returns. Each stage changes only in the cycle after its inputs
+  // do, so its gate enable is the previous stage's enable, registered. Both
+  // start at one, since the first cycle after reset loads a nonzero sum.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      check_sum_load <= 1'b1;
+      slot_check_load <= 1'b1;
+    end else begin
+      check_sum_load <= slot_enable;
+      slot_check_load <= check_sum_load;
+    end
+  end
+
+  erb_clkgate u_check_sum_gate (
+    .clock       (core_clk),
+    .enable      (check_sum_load),
+    .test_enable (scan_enable),
+    .gated_clock (check_sum_clock)
+  );
+
+  erb_clkgate u_slot_check_gate (
+    .clock       (core_clk),
+    .enable      (slot_check_load),
+    .test_enable (scan_enable),
+    .gated_clock (slot_check_clock)
+  );
+
+  always_ff @(posedge check_sum_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       check_sum <= '0;
-      slot_check <= '0;
     end else begin
       check_sum <= {1'b0, 4'h1, 1'b0, slot_type, slot_flow} + {1'b0, slot_seq};
+    end
+  end
+
+  always_ff @(posedge slot_check_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slot_check <= '0;
+    end else begin
       slot_check <= ~(check_sum[15:0] + {15'd0, check_sum[16]});
     end
   end
 
+  logic current_clock;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       current_active <= 1'b0;
-      current_control <= 1'b0;
-      current_type <= '0;
-      current_flow <= '0;
-      current_seq <= '0;
-      current_mac <= '0;
-      current_check <= '0;
       current_address <= '0;
       current_remaining <= '0;
       current_word <= '0;
-      current_tail_keep <= '0;
-      current_index <= '0;
     end else begin
       if (issue) begin
         current_address <= current_address + 11'd1;
@@ -241,23 +312,45 @@ module erb_txsend (
 
       if (current_load) begin
         current_active <= 1'b1;
-        current_control <= slot_control;
-        current_type <= slot_type;
-        current_flow <= slot_flow;
-        current_seq <= slot_seq;
-        current_mac <= slot_mac;
-        current_check <= slot_check;
         current_address <= slot_start;
         current_remaining <= slot_words;
         current_word <= '0;
-        current_index <= slot_index;
-        case (slot_tail)
-          2'd1: current_tail_keep <= 4'b0001;
-          2'd2: current_tail_keep <= 4'b0011;
-          2'd3: current_tail_keep <= 4'b0111;
-          default: current_tail_keep <= 4'b1111;
-        endcase
       end
+    end
+  end
+
+  // fields of the frame being issued load once per frame
+  erb_clkgate u_current_gate (
+    .clock       (core_clk),
+    .enable      (current_load),
+    .test_enable (scan_enable),
+    .gated_clock (current_clock)
+  );
+
+  always_ff @(posedge current_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      current_control <= 1'b0;
+      current_type <= '0;
+      current_flow <= '0;
+      current_seq <= '0;
+      current_mac <= '0;
+      current_check <= '0;
+      current_tail_keep <= '0;
+      current_index <= '0;
+    end else begin
+      current_control <= slot_control;
+      current_type <= slot_type;
+      current_flow <= slot_flow;
+      current_seq <= slot_seq;
+      current_mac <= slot_mac;
+      current_check <= slot_check;
+      current_index <= slot_index;
+      case (slot_tail)
+        2'd1: current_tail_keep <= 4'b0001;
+        2'd2: current_tail_keep <= 4'b0011;
+        2'd3: current_tail_keep <= 4'b0111;
+        default: current_tail_keep <= 4'b1111;
+      endcase
     end
   end
 
@@ -342,12 +435,8 @@ module erb_txsend (
       queue_read <= '0;
       queue_count <= '0;
       pending <= '0;
-      for (int q = 0; q < QUEUE_DEPTH; q++) begin
-        queue_entry[q] <= '0;
-      end
     end else begin
       if (queue_push) begin
-        queue_entry[queue_write] <= {stage_last[2], stage_keep[2], stage_control[2] ? stage_data[2] : window_read_data};
         queue_write <= queue_write + 3'd1;
       end
       if (queue_pop) begin
@@ -362,6 +451,29 @@ module erb_txsend (
         pending <= pending + 4'd1;
       end else if (queue_pop & ~issue) begin
         pending <= pending - 4'd1;
+      end
+    end
+  end
+
+  // one gate per queue entry, open in the cycle it is written
+  for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_queue
+    logic entry_enable;
+    logic entry_clock;
+
+    assign entry_enable = queue_push & (queue_write == 3'(q));
+
+    erb_clkgate u_entry_gate (
+      .clock       (core_clk),
+      .enable      (entry_enable),
+      .test_enable (scan_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        queue_entry[q] <= '0;
+      end else begin
+        queue_entry[q] <= {stage_last[2], stage_keep[2], stage_control[2] ? stage_data[2] : window_read_data};
       end
     end
   end

@@ -432,6 +432,7 @@ module jota_erb #(
     erb_txsend u_txsend (
         .core_clk            (core_clk),
         .core_rst_n          (core_rst_n),
+        .scan_enable         (scan_en),
         .cfg_src_mac         (cfg_src_mac),
         .cfg_ethertype       (cfg_ethertype),
         .ctl_valid           (ctl_valid),
