@@ -104,6 +104,10 @@ module erb_reorder #(
   logic [N_TRACK-1:0][7:0]  slot_flow;
   logic [N_TRACK-1:0][8:0]  slot_length;
   logic [N_TRACK-1:0]       slot_load;
+  logic                     slot_state_enable;
+  logic                     slot_state_clock;
+  logic                     slot_change_q;
+  logic                     slot_change_clock;
 
   // per-slot comparisons
   logic [N_TRACK-1:0]       held_match;
@@ -123,6 +127,8 @@ module erb_reorder #(
   logic                     query_held_q;
   logic                     query_pending_q;
   logic                     engine_on_query;
+  logic                     query_enable;
+  logic                     query_clock;
 
   // allocation
   logic [N_TRACK-1:0]       free_vector;
@@ -133,6 +139,8 @@ module erb_reorder #(
   logic [10:0]              free_base_q;
   logic [INDEX-1:0]         writing_index_q;
   logic [10:0]              write_address_q;
+  logic                     write_enable;
+  logic                     write_clock;
 
   // slot release and free unit
   logic                     free_valid_q;
@@ -140,6 +148,8 @@ module erb_reorder #(
   logic [15:0]              free_expected_q;
   logic                     free_all_q;
   logic                     free_mark_q;
+  logic                     free_enable;
+  logic                     free_clock;
 
   // release engine
   logic [2:0]               engine_state_q;
@@ -166,6 +176,14 @@ module erb_reorder #(
   logic                     release_done;
   logic                     engine_claim;
   logic [8:0]               hit_length;
+  logic                     engine_enable;
+  logic                     engine_clock;
+  logic                     compare_enable;
+  logic                     compare_clock;
+  logic                     result_enable;
+  logic                     result_clock;
+  logic                     read_enable;
+  logic                     read_clock;
 
   // release read pipeline and output buffer
   logic [1:0]               read_pipe_valid_q;
@@ -232,7 +250,20 @@ module erb_reorder #(
   assign direct_free = (release_done | (engine_state_q == ENGINE_ADVANCE)) & resync_q ? (N_TRACK'(1) << release_index_q) : '0;
   assign miss_clear = ((engine_state_q == ENGINE_RESULT) & ~resync_q & ~(|compare_hit_q)) ? compare_flow_q : '0;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // Slot state gate
+  // One gate for the three slot vectors: every bit changes on a slot open
+  // or close, a free or mark from the free unit, a direct free after a
+  // resync, or a compare result.
+  assign slot_state_enable = slot_open | slot_close | free_valid_q | (resync_q & (release_done | (engine_state_q == ENGINE_ADVANCE))) | ((engine_state_q == ENGINE_RESULT) & ~resync_q);
+
+  erb_clkgate u_slot_state_gate (
+    .clock       (core_clk),
+    .enable      (slot_state_enable),
+    .test_enable (scan_enable),
+    .gated_clock (slot_state_clock)
+  );
+
+  always_ff @(posedge slot_state_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
       slot_valid_q <= '0;
       slot_open_q <= '0;
@@ -282,7 +313,19 @@ module erb_reorder #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The parser's header fields change once a frame, so the copies load
+  // only when they differ. A closed gate then holds exactly the value that
+  // a load would write.
+  assign query_enable = (frame_flow != query_flow_q) | (frame_sequence != query_sequence_q);
+
+  erb_clkgate u_query_gate (
+    .clock       (core_clk),
+    .enable      (query_enable),
+    .test_enable (scan_enable),
+    .gated_clock (query_clock)
+  );
+
+  always_ff @(posedge query_clock) begin
     query_flow_q <= frame_flow;
     query_sequence_q <= frame_sequence;
   end
@@ -310,16 +353,54 @@ module erb_reorder #(
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       slot_available_q <= 1'b0;
-      free_index_q <= '0;
-      free_base_q <= '0;
     end else begin
       slot_available_q <= free_found & ~slot_open;
-      free_index_q <= free_pick;
-      free_base_q <= 11'(free_pick) * SLOT_WORDS;
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Slot picks
+  // The free pick and the compare pick follow the slot vectors, which
+  // change only in a cycle after their gate was open. Their gate enable is
+  // that one, registered; it starts at one so that the first cycle after
+  // reset loads.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slot_change_q <= 1'b1;
+    end else begin
+      slot_change_q <= slot_state_enable;
+    end
+  end
+
+  erb_clkgate u_slot_change_gate (
+    .clock       (core_clk),
+    .enable      (slot_change_q),
+    .test_enable (scan_enable),
+    .gated_clock (slot_change_clock)
+  );
+
+  always_ff @(posedge slot_change_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      free_index_q <= '0;
+      free_base_q <= '0;
+      pick_q <= '0;
+    end else begin
+      free_index_q <= free_pick;
+      free_base_q <= 11'(free_pick) * SLOT_WORDS;
+      pick_q <= pick_first;
+    end
+  end
+
+  // slot write address
+  assign write_enable = slot_open | slot_write_valid;
+
+  erb_clkgate u_write_gate (
+    .clock       (core_clk),
+    .enable      (write_enable),
+    .test_enable (scan_enable),
+    .gated_clock (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     if (slot_open) begin
       writing_index_q <= free_index_q;
       write_address_q <= free_base_q;
@@ -350,7 +431,16 @@ module erb_reorder #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  assign free_enable = update_valid | engine_write_grant;
+
+  erb_clkgate u_free_gate (
+    .clock       (core_clk),
+    .enable      (free_enable),
+    .test_enable (scan_enable),
+    .gated_clock (free_clock)
+  );
+
+  always_ff @(posedge free_clock) begin
     if (update_valid) begin
       free_flow_q <= frame_flow;
       free_expected_q <= update_expected;
@@ -405,14 +495,6 @@ module erb_reorder #(
   assign engine_write_request = (engine_state_q == ENGINE_ADVANCE) & ~resync_q;
   assign engine_flow = engine_flow_q;
   assign engine_write_expected = engine_expected_q + 16'd1;
-
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      pick_q <= '0;
-    end else begin
-      pick_q <= pick_first;
-    end
-  end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -477,7 +559,42 @@ module erb_reorder #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Engine registers
+  // Each group loads in one engine state, so each has its own gate.
+  assign engine_enable = ((engine_state_q == ENGINE_IDLE) & pick_live) | ((engine_state_q == ENGINE_WAIT) & engine_read_done) | ((engine_state_q == ENGINE_ADVANCE) & engine_write_grant);
+  assign compare_enable = engine_state_q == ENGINE_COMPARE;
+  assign result_enable = engine_state_q == ENGINE_RESULT;
+  assign read_enable = (engine_state_q == ENGINE_CLAIM) | release_read;
+
+  erb_clkgate u_engine_gate (
+    .clock       (core_clk),
+    .enable      (engine_enable),
+    .test_enable (scan_enable),
+    .gated_clock (engine_clock)
+  );
+
+  erb_clkgate u_compare_gate (
+    .clock       (core_clk),
+    .enable      (compare_enable),
+    .test_enable (scan_enable),
+    .gated_clock (compare_clock)
+  );
+
+  erb_clkgate u_result_gate (
+    .clock       (core_clk),
+    .enable      (result_enable),
+    .test_enable (scan_enable),
+    .gated_clock (result_clock)
+  );
+
+  erb_clkgate u_read_gate (
+    .clock       (core_clk),
+    .enable      (read_enable),
+    .test_enable (scan_enable),
+    .gated_clock (read_clock)
+  );
+
+  always_ff @(posedge engine_clock) begin
     if ((engine_state_q == ENGINE_IDLE) & pick_live) begin
       engine_flow_q <= pick_flow;
     end
@@ -487,23 +604,25 @@ module erb_reorder #(
     end else if ((engine_state_q == ENGINE_ADVANCE) & engine_write_grant) begin
       engine_expected_q <= engine_expected_q + 16'd1;
     end
+  end
 
-    if (engine_state_q == ENGINE_COMPARE) begin
-      compare_hit_q <= compare_match;
-      compare_flow_q <= compare_flow_match;
-    end
+  always_ff @(posedge compare_clock) begin
+    compare_hit_q <= compare_match;
+    compare_flow_q <= compare_flow_match;
+  end
 
-    if (engine_state_q == ENGINE_RESULT) begin
-      release_index_q <= hit_index;
-      release_words_q <= 7'((10'd3 + {1'b0, hit_length}) >> 2);
-      case (hit_length[1:0])
-        2'd1: release_keep_q <= 4'b0001;
-        2'd2: release_keep_q <= 4'b0011;
-        2'd3: release_keep_q <= 4'b0111;
-        default: release_keep_q <= 4'b1111;
-      endcase
-    end
+  always_ff @(posedge result_clock) begin
+    release_index_q <= hit_index;
+    release_words_q <= 7'((10'd3 + {1'b0, hit_length}) >> 2);
+    case (hit_length[1:0])
+      2'd1: release_keep_q <= 4'b0001;
+      2'd2: release_keep_q <= 4'b0011;
+      2'd3: release_keep_q <= 4'b0111;
+      default: release_keep_q <= 4'b1111;
+    endcase
+  end
 
+  always_ff @(posedge read_clock) begin
     if (engine_state_q == ENGINE_CLAIM) begin
       read_count_q <= '0;
       read_address_q <= 11'(release_index_q) * SLOT_WORDS;
@@ -549,9 +668,25 @@ module erb_reorder #(
 
   always_ff @(posedge core_clk) begin
     read_pipe_last_q <= {read_pipe_last_q[0], read_count_q == (release_words_q - 7'd1)};
-    if (buffer_push) begin
-      buffer_data_q[buffer_write_q] <= ring_read_data;
-      buffer_last_q[buffer_write_q] <= read_pipe_last_q[1];
+  end
+
+  // one gate per buffer entry, open in the cycle it is written
+  for (genvar k = 0; k < 4; k++) begin : g_buffer
+    logic entry_enable;
+    logic entry_clock;
+
+    assign entry_enable = buffer_push & (buffer_write_q == 2'(k));
+
+    erb_clkgate u_entry_gate (
+      .clock       (core_clk),
+      .enable      (entry_enable),
+      .test_enable (scan_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      buffer_data_q[k] <= ring_read_data;
+      buffer_last_q[k] <= read_pipe_last_q[1];
     end
   end
 
