@@ -389,8 +389,6 @@ module erb_txsend (
         stage_valid[s] <= 1'b0;
         stage_control[s] <= 1'b0;
         stage_last[s] <= 1'b0;
-        stage_keep[s] <= '0;
-        stage_data[s] <= '0;
       end
     end else begin
       window_read_enable <= issue & ~current_control;
@@ -401,14 +399,65 @@ module erb_txsend (
       stage_valid[0] <= issue;
       stage_control[0] <= current_control;
       stage_last[0] <= current_remaining == 7'd1;
-      stage_keep[0] <= issue_keep;
-      stage_data[0] <= control_data;
       for (int s = 1; s < 3; s++) begin
         stage_valid[s] <= stage_valid[s-1];
         stage_control[s] <= stage_control[s-1];
         stage_last[s] <= stage_last[s-1];
-        stage_keep[s] <= stage_keep[s-1];
-        stage_data[s] <= stage_data[s-1];
+      end
+    end
+  end
+
+  // Stage data gates
+  // The control word and keep are loaded every cycle, yet change only
+  // when the word count, the frame or the configuration does. The first
+  // stage loads when its input differs from what it holds; each later
+  // stage loads in the cycle after the stage before it changed. The
+  // registered enables reset to one, which only adds a load of the value
+  // already held.
+  logic [2:0] stage_enable;
+  logic [1:0] stage_moved;
+
+  assign stage_enable[0] = (control_data != stage_data[0]) | (issue_keep != stage_keep[0]);
+  assign stage_enable[1] = stage_moved[0];
+  assign stage_enable[2] = stage_moved[1];
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      stage_moved <= 2'b11;
+    end else begin
+      stage_moved <= stage_enable[1:0];
+    end
+  end
+
+  for (genvar s = 0; s < 3; s++) begin : g_stage
+    logic stage_clock;
+
+    erb_clkgate u_stage_gate (
+      .clock       (core_clk),
+      .enable      (stage_enable[s]),
+      .test_enable (scan_enable),
+      .gated_clock (stage_clock)
+    );
+
+    if (s == 0) begin : g_first
+      always_ff @(posedge stage_clock or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          stage_keep[s] <= '0;
+          stage_data[s] <= '0;
+        end else begin
+          stage_keep[s] <= issue_keep;
+          stage_data[s] <= control_data;
+        end
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clock or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          stage_keep[s] <= '0;
+          stage_data[s] <= '0;
+        end else begin
+          stage_keep[s] <= stage_keep[s-1];
+          stage_data[s] <= stage_data[s-1];
+        end
       end
     end
   end
