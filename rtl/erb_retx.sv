@@ -155,8 +155,19 @@ module erb_retx #(
   logic       quiet;
   logic       quiet_load;
   logic [7:0] quiet_timer;
+  logic       quiet_clock;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // Every gate of this module is also open in reset, so its flops take
+  // their reset values at a clock edge even where a simulation starts
+  // with the reset already low and sees no reset edge.
+  erb_clkgate u_quiet_gate (
+    .clock        (core_clk),
+    .enable       (quiet_load | (tick & quiet) | ~core_rst_n),
+    .test_enable  (scan_enable),
+    .gated_clock  (quiet_clock)
+  );
+
+  always_ff @(posedge quiet_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
       quiet <= 1'b1;
       quiet_load <= 1'b1;
@@ -654,15 +665,31 @@ module erb_retx #(
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      space_ready <= 1'b0;
+    end else begin
+      space_ready <= (window_claim <= WINDOW_LIMIT) & (count_claim < 6'(N_TRACK));
+    end
+  end
+
+  // ring pointers and counts move only on a commit or a retirement
+  logic ring_clock;
+
+  erb_clkgate u_ring_gate (
+    .clock        (core_clk),
+    .enable       (commit_fire | oldest_free | ~core_rst_n),
+    .test_enable  (scan_enable),
+    .gated_clock  (ring_clock)
+  );
+
+  always_ff @(posedge ring_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       desc_head <= '0;
       desc_oldest <= '0;
       oldest_mask <= '1;
       desc_count <= '0;
       window_head <= '0;
       window_used <= '0;
-      space_ready <= 1'b0;
     end else begin
-      space_ready <= (window_claim <= WINDOW_LIMIT) & (count_claim < 6'(N_TRACK));
       if (commit_fire) begin
         desc_head <= next_index(desc_head);
         window_head <= window_head + {4'd0, commit_words};
@@ -726,23 +753,44 @@ module erb_retx #(
     assign desc_tail[i] = tail_q;
   end
 
-  // dynamic fields
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      desc_valid <= '0;
-      desc_armed <= '0;
-      desc_expired <= '0;
-      desc_replay <= '0;
-      desc_unsent <= '0;
-      desc_held <= '0;
-      desc_sync_held <= '0;
-      for (int i = 0; i < N_TRACK; i++) begin
+  // dynamic fields, behind a gate per descriptor. Each term of the enable
+  // is a shallow superset of one group of loads, and the exact conditions
+  // stay inside: a take needs the offer and frame_ready, an ACK, NAK,
+  // REPLY or RESYNC needs an event (REPLY on any descriptor, the others
+  // on a valid one), a give-up or drop needs the scan on the descriptor.
+  for (genvar i = 0; i < N_TRACK; i++) begin : g_dynamic
+    logic dynamic_enable;
+    logic dynamic_clock;
+
+    assign dynamic_enable = desc_load[i]
+                          | (offer_valid & frame_ready & offer_onehot[i])
+                          | desc_done[i]
+                          | (tick & desc_armed[i])
+                          | (event_valid & (desc_valid[i] | (event_type == TYPE_REPLY)))
+                          | (giveup_write & giveup_match[i])
+                          | (scan_onehot[i] & (desc_expired[i] | (desc_valid[i] & scan_unsynced)))
+                          | ~core_rst_n;
+
+    erb_clkgate u_dynamic_gate (
+      .clock        (core_clk),
+      .enable       (dynamic_enable),
+      .test_enable  (scan_enable),
+      .gated_clock  (dynamic_clock)
+    );
+
+    always_ff @(posedge dynamic_clock or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        desc_valid[i] <= 1'b0;
+        desc_armed[i] <= 1'b0;
+        desc_expired[i] <= 1'b0;
+        desc_replay[i] <= 1'b0;
+        desc_unsent[i] <= 1'b0;
+        desc_held[i] <= 1'b0;
+        desc_sync_held[i] <= 1'b0;
         desc_tries[i] <= '0;
         desc_timer[i] <= '0;
         desc_sending[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < N_TRACK; i++) begin
+      end else begin
         // valid
         if (desc_load[i]) begin
           desc_valid[i] <= 1'b1;
@@ -849,6 +897,59 @@ module erb_retx #(
     if (!core_rst_n) begin
       giveup_state <= GIVEUP_IDLE;
       scan_index <= '0;
+    end else begin
+      case (giveup_state)
+        GIVEUP_IDLE: begin
+          scan_index <= next_index(scan_index);
+          if (giveup_start | refresh_start) begin
+            giveup_state <= GIVEUP_MATCH;
+          end
+        end
+        GIVEUP_MATCH: begin
+          giveup_state <= GIVEUP_FIND;
+        end
+        GIVEUP_FIND: begin
+          giveup_state <= GIVEUP_PICK;
+        end
+        GIVEUP_PICK: begin
+          giveup_state <= giveup_refresh ? GIVEUP_WRITE : GIVEUP_READ;
+        end
+        GIVEUP_READ: begin
+          if (own_grant) begin
+            giveup_state <= GIVEUP_WAIT;
+          end
+        end
+        GIVEUP_WAIT: begin
+          if (own_rvalid) begin
+            giveup_state <= GIVEUP_WRITE;
+          end
+        end
+        default: begin
+          giveup_state <= GIVEUP_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // The search registers load only outside idle, or on a give-up or SKIP
+  // refresh start, which needs an expired descriptor or a stale SKIP entry.
+  logic giveup_enable;
+  logic giveup_clock;
+
+  assign giveup_enable = (giveup_state != GIVEUP_IDLE)
+                       | (|(desc_valid & desc_expired))
+                       | (|refresh_vector)
+                       | ~core_rst_n;
+
+  erb_clkgate u_giveup_gate (
+    .clock        (core_clk),
+    .enable       (giveup_enable),
+    .test_enable  (scan_enable),
+    .gated_clock  (giveup_clock)
+  );
+
+  always_ff @(posedge giveup_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       giveup_flow <= '0;
       giveup_match <= '0;
       giveup_found <= 1'b0;
@@ -861,38 +962,27 @@ module erb_retx #(
     end else begin
       case (giveup_state)
         GIVEUP_IDLE: begin
-          scan_index <= next_index(scan_index);
           if (giveup_start) begin
             giveup_flow <= giveup_start_flow;
             giveup_lost <= scan_seq;
             giveup_refresh <= 1'b0;
-            giveup_state <= GIVEUP_MATCH;
           end else if (refresh_start) begin
             giveup_flow <= resync_flow[refresh_index];
             giveup_entry <= refresh_index;
             giveup_refresh <= 1'b1;
-            giveup_state <= GIVEUP_MATCH;
           end
         end
         GIVEUP_MATCH: begin
           for (int i = 0; i < N_TRACK; i++) begin
             giveup_match[i] <= desc_valid[i] & (desc_flow[i] == giveup_flow);
           end
-          giveup_state <= GIVEUP_FIND;
         end
         GIVEUP_FIND: begin
           giveup_found <= |giveup_match;
           giveup_index <= (|match_upper) ? first_track(match_upper) : first_track(giveup_match);
-          giveup_state <= GIVEUP_PICK;
         end
         GIVEUP_PICK: begin
           giveup_seq <= (giveup_found | ~giveup_refresh) ? giveup_desc_seq : refresh_next;
-          giveup_state <= giveup_refresh ? GIVEUP_WRITE : GIVEUP_READ;
-        end
-        GIVEUP_READ: begin
-          if (own_grant) begin
-            giveup_state <= GIVEUP_WAIT;
-          end
         end
         GIVEUP_WAIT: begin
           if (own_rvalid) begin
@@ -900,11 +990,10 @@ module erb_retx #(
             if (~giveup_found) begin
               giveup_seq <= table_rdata[63:48];
             end
-            giveup_state <= GIVEUP_WRITE;
           end
         end
         default: begin
-          giveup_state <= GIVEUP_IDLE;
+          // READ and WRITE load nothing here
         end
       endcase
     end
@@ -981,31 +1070,42 @@ module erb_retx #(
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // entry flags, behind one gate: every change needs a SYNC offer, a
+  // resend timer at its end, a REPLY or RESYNC event, a SYNC commit or a
+  // give-up write
+  logic resync_flag_enable;
+  logic resync_flag_clock;
+
+  assign resync_flag_enable = sync_offer_valid
+                            | (tick & (|(resync_valid & ~resync_pending)))
+                            | event_reply
+                            | resync_seen
+                            | commit_needs_sync
+                            | giveup_write
+                            | ~core_rst_n;
+
+  erb_clkgate u_resync_flag_gate (
+    .clock        (core_clk),
+    .enable       (resync_flag_enable),
+    .test_enable  (scan_enable),
+    .gated_clock  (resync_flag_clock)
+  );
+
+  always_ff @(posedge resync_flag_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
       resync_valid <= '0;
       resync_skip <= '0;
       resync_pending <= '0;
       resync_stale <= '0;
-      for (int k = 0; k < RESYNC_ENTRIES; k++) begin
-        resync_flow[k] <= '0;
-        resync_seq[k] <= '0;
-        resync_timer[k] <= '0;
-        resync_beyond[k] <= '0;
-        resync_next[k] <= '0;
-      end
     end else begin
       for (int k = 0; k < RESYNC_ENTRIES; k++) begin
-        // resend timer
+        // resend due
         if (sync_take & (sync_offer_index == 3'(k))) begin
           resync_pending[k] <= 1'b0;
-          resync_timer[k] <= {cfg_sync_retry, 4'd0};
         end else if (tick & resync_valid[k] & ~resync_pending[k]) begin
           if (resync_timer[k][7:1] == 7'd0) begin
             resync_pending[k] <= 1'b1;
             resync_stale[k] <= resync_skip[k];
-          end else begin
-            resync_timer[k] <= resync_timer[k] - 8'd1;
           end
         end
 
@@ -1014,17 +1114,72 @@ module erb_retx #(
           resync_valid[k] <= 1'b0;
         end
 
-        // next sequence of the flow, for a REPLY when nothing is tracked
-        if (commit_fire & commit_entry_match[k]) begin
-          resync_next[k] <= commit_seq + 16'd1;
-        end
-
         // SYNC for a flow's first DATA; it replaces the flow's entry
         if (commit_needs_sync & (commit_slot == 3'(k))) begin
           resync_valid[k] <= 1'b1;
           resync_skip[k] <= 1'b0;
           resync_pending[k] <= 1'b1;
           resync_stale[k] <= 1'b0;
+        end
+
+        // SKIP after a give-up
+        if (giveup_table_write & (giveup_slot == 3'(k))) begin
+          resync_valid[k] <= 1'b1;
+          resync_pending[k] <= 1'b1;
+          resync_stale[k] <= 1'b0;
+          if (~|giveup_entry_hit) begin
+            resync_skip[k] <= 1'b1;
+          end
+        end
+
+        // SKIP sequence refreshed
+        if (giveup_write & giveup_refresh & (giveup_entry == 3'(k))) begin
+          resync_stale[k] <= 1'b0;
+        end
+
+        // a RESYNC removes the flow's SKIP entry
+        if (resync_skip_clear & (resync_flow[k] == event_flow)) begin
+          resync_valid[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // entry fields and resend timer, behind two gates per entry. A give-up
+  // write opens every entry's field gate, because its slot comes from a
+  // compare across the table; the slot check stays inside.
+  for (genvar k = 0; k < RESYNC_ENTRIES; k++) begin : g_resync
+    logic field_enable;
+    logic field_clock;
+    logic timer_enable;
+    logic timer_clock;
+
+    assign field_enable = (commit_needs_sync & (commit_slot == 3'(k)))
+                        | (commit_fire & commit_entry_match[k])
+                        | giveup_write
+                        | ~core_rst_n;
+
+    erb_clkgate u_field_gate (
+      .clock        (core_clk),
+      .enable       (field_enable),
+      .test_enable  (scan_enable),
+      .gated_clock  (field_clock)
+    );
+
+    always_ff @(posedge field_clock or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        resync_flow[k] <= '0;
+        resync_seq[k] <= '0;
+        resync_beyond[k] <= '0;
+        resync_next[k] <= '0;
+      end else begin
+        // next sequence of the flow, for a REPLY when nothing is tracked
+        if (commit_fire & commit_entry_match[k]) begin
+          resync_next[k] <= commit_seq + 16'd1;
+        end
+
+        // SYNC for a flow's first DATA
+        if (commit_needs_sync & (commit_slot == 3'(k))) begin
           resync_flow[k] <= commit_flow;
           resync_seq[k] <= commit_seq;
           resync_next[k] <= commit_seq + 16'd1;
@@ -1033,14 +1188,10 @@ module erb_retx #(
         // SKIP after a give-up; an open entry of the flow takes the new
         // sequence, and a SKIP entry keeps the highest sequence given up
         if (giveup_table_write & (giveup_slot == 3'(k))) begin
-          resync_valid[k] <= 1'b1;
-          resync_pending[k] <= 1'b1;
-          resync_stale[k] <= 1'b0;
           resync_flow[k] <= giveup_flow;
           resync_seq[k] <= giveup_seq;
           resync_next[k] <= giveup_next;
           if (~|giveup_entry_hit) begin
-            resync_skip[k] <= 1'b1;
             resync_beyond[k] <= giveup_beyond;
           end else if (beyond_later) begin
             resync_beyond[k] <= giveup_beyond;
@@ -1050,13 +1201,30 @@ module erb_retx #(
         // oldest tracked sequence for a SKIP resend
         if (giveup_write & giveup_refresh & (giveup_entry == 3'(k))) begin
           resync_seq[k] <= giveup_seq;
-          resync_stale[k] <= 1'b0;
         end
+      end
+    end
 
-        // a RESYNC removes the flow's SKIP entry
-        if (resync_skip_clear & (resync_flow[k] == event_flow)) begin
-          resync_valid[k] <= 1'b0;
-        end
+    // The offer stands in for the take, which adds the offered entry's
+    // ready bit and sync_ready.
+    assign timer_enable = (sync_offer_valid & (sync_offer_index == 3'(k)))
+                        | (tick & resync_valid[k] & ~resync_pending[k])
+                        | ~core_rst_n;
+
+    erb_clkgate u_timer_gate (
+      .clock        (core_clk),
+      .enable       (timer_enable),
+      .test_enable  (scan_enable),
+      .gated_clock  (timer_clock)
+    );
+
+    always_ff @(posedge timer_clock or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        resync_timer[k] <= '0;
+      end else if (sync_take & (sync_offer_index == 3'(k))) begin
+        resync_timer[k] <= {cfg_sync_retry, 4'd0};
+      end else if (tick & resync_valid[k] & ~resync_pending[k] & (resync_timer[k][7:1] != 7'd0)) begin
+        resync_timer[k] <= resync_timer[k] - 8'd1;
       end
     end
   end
@@ -1081,11 +1249,31 @@ module erb_retx #(
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      synced <= '0;
-    end else begin
-      synced <= (synced | synced_set) & cfg_tx_flow_enable & ~synced_clear;
+  // One gate per 32-bit word. A word changes on a SYNC commit or a RESYNC
+  // of one of its flows, or when one of its synced flows is disabled; a
+  // RESYNC event of a synced flow stands in for the RESYNC that clears.
+  for (genvar w = 0; w < 8; w++) begin : g_synced
+    logic word_enable;
+    logic word_clock;
+
+    assign word_enable = (commit_needs_sync & (commit_flow[7:5] == 3'(w)))
+                       | (resync_seen & event_synced & (event_flow[7:5] == 3'(w)))
+                       | (|(synced[32*w +: 32] & ~cfg_tx_flow_enable[32*w +: 32]))
+                       | ~core_rst_n;
+
+    erb_clkgate u_word_gate (
+      .clock        (core_clk),
+      .enable       (word_enable),
+      .test_enable  (scan_enable),
+      .gated_clock  (word_clock)
+    );
+
+    always_ff @(posedge word_clock or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        synced[32*w +: 32] <= '0;
+      end else begin
+        synced[32*w +: 32] <= (synced[32*w +: 32] | synced_set[32*w +: 32]) & cfg_tx_flow_enable[32*w +: 32] & ~synced_clear[32*w +: 32];
+      end
     end
   end
 
