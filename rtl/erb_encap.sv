@@ -5,6 +5,7 @@
 module erb_encap (
   input  logic          core_clk,
   input  logic          core_rst_n,
+  input  logic          scan_enable,
 
   // RapidIO packets from u_rio_rx_fifo
   input  logic          rio_valid,
@@ -142,47 +143,94 @@ module erb_encap (
 
   assign commit_fire = commit_valid & commit_ready;
 
+  // Every gate of this module is also open in reset, so its flops take
+  // their reset values at a clock edge even where a simulation starts
+  // with the reset already low and sees no reset edge.
+  logic word_clock;
+  logic start_clock;
+  logic end_clock;
+
+  erb_clkgate u_word_gate (
+    .clock        (core_clk),
+    .enable       (rio_fire | ~core_rst_n),
+    .test_enable  (scan_enable),
+    .gated_clock  (word_clock)
+  );
+
+  erb_clkgate u_start_gate (
+    .clock        (core_clk),
+    .enable       (start_fire | ~core_rst_n),
+    .test_enable  (scan_enable),
+    .gated_clock  (start_clock)
+  );
+
+  erb_clkgate u_end_gate (
+    .clock        (core_clk),
+    .enable       (end_fire | ~core_rst_n),
+    .test_enable  (scan_enable),
+    .gated_clock  (end_clock)
+  );
+
+  // payload words
+  always_ff @(posedge word_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      payload_address <= '0;
+      word_index <= '0;
+      held_upper <= '0;
+    end else if (rio_fire) begin
+      held_upper <= rio_data[31:16];
+      payload_address <= next_address;
+      if (word_now != 7'd127) begin
+        word_index <= word_now + 7'd1;
+      end
+    end
+  end
+
+  // packet start
+  always_ff @(posedge start_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      packet_flow <= '0;
+      packet_enabled <= 1'b0;
+      packet_start <= '0;
+    end else if (start_fire) begin
+      packet_flow <= rio_dest;
+      packet_enabled <= word_enabled;
+      packet_start <= space_start;
+    end
+  end
+
+  // packet end
+  always_ff @(posedge end_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      length <= '0;
+      tail_data <= '0;
+      tail_mask <= '0;
+    end else if (end_fire) begin
+      length <= length_now;
+      tail_data <= rio_data[31:16];
+      tail_mask <= rio_keep[3:2];
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       phase <= PHASE_IDLE;
       header_step <= '0;
-      packet_flow <= '0;
-      packet_enabled <= 1'b0;
-      packet_start <= '0;
-      payload_address <= '0;
-      word_index <= '0;
-      held_upper <= '0;
       oversize <= 1'b0;
       packet_lock <= 1'b0;
-      length <= '0;
-      tail_data <= '0;
-      tail_mask <= '0;
       commit_valid <= 1'b0;
     end else begin
-      // payload words
       if (rio_fire) begin
-        held_upper <= rio_data[31:16];
-        payload_address <= next_address;
         oversize <= oversize_now;
-        if (word_now != 7'd127) begin
-          word_index <= word_now + 7'd1;
-        end
       end
 
-      // packet start
       if (start_fire) begin
-        packet_flow <= rio_dest;
-        packet_enabled <= word_enabled;
-        packet_start <= space_start;
         packet_lock <= word_enabled;
         phase <= PHASE_PAYLOAD;
       end
 
       // packet end: header for an accepted packet, else drop
       if (end_fire) begin
-        length <= length_now;
-        tail_data <= rio_data[31:16];
-        tail_mask <= rio_keep[3:2];
         if (accept_now) begin
           phase <= PHASE_HEADER;
           header_step <= rio_keep[2] ? 3'd0 : 3'd1;
@@ -233,16 +281,49 @@ module erb_encap (
   assign table_lock = writeback_pending | packet_lock;
   assign table_lock_flow = writeback_pending ? writeback_flow : packet_flow;
 
+  logic lookup_clock;
+  logic writeback_clock;
+
+  erb_clkgate u_lookup_gate (
+    .clock        (core_clk),
+    .enable       ((lookup_busy & table_rvalid) | ~core_rst_n),
+    .test_enable  (scan_enable),
+    .gated_clock  (lookup_clock)
+  );
+
+  erb_clkgate u_writeback_gate (
+    .clock        (core_clk),
+    .enable       (commit_fire | ~core_rst_n),
+    .test_enable  (scan_enable),
+    .gated_clock  (writeback_clock)
+  );
+
+  always_ff @(posedge lookup_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      destination_mac <= '0;
+      sequence_number <= '0;
+    end else if (lookup_busy & table_rvalid) begin
+      destination_mac <= table_rdata[47:0];
+      sequence_number <= table_rdata[63:48];
+    end
+  end
+
+  always_ff @(posedge writeback_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      writeback_flow <= '0;
+      writeback_seq <= '0;
+    end else if (commit_fire) begin
+      writeback_flow <= packet_flow;
+      writeback_seq <= sequence_number + 16'd1;
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       lookup_wait <= 1'b0;
       lookup_busy <= 1'b0;
       lookup_done <= 1'b0;
-      destination_mac <= '0;
-      sequence_number <= '0;
       writeback_pending <= 1'b0;
-      writeback_flow <= '0;
-      writeback_seq <= '0;
     end else begin
       if (start_fire) begin
         lookup_wait <= word_enabled;
@@ -259,14 +340,10 @@ module erb_encap (
 
       if (lookup_busy & table_rvalid) begin
         lookup_done <= 1'b1;
-        destination_mac <= table_rdata[47:0];
-        sequence_number <= table_rdata[63:48];
       end
 
       if (commit_fire) begin
         writeback_pending <= 1'b1;
-        writeback_flow <= packet_flow;
-        writeback_seq <= sequence_number + 16'd1;
       end else if (table_grant) begin
         writeback_pending <= 1'b0;
       end
@@ -306,58 +383,81 @@ module erb_encap (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       window_write_enable <= 1'b0;
+    end else begin
+      window_write_enable <= 1'b0;
+      if (rio_fire) begin
+        window_write_enable <= word_enabled & (word_now <= LAST_PAYLOAD_WORD);
+      end else if (phase == PHASE_HEADER) begin
+        case (header_step)
+          3'd1: begin
+            window_write_enable <= lookup_done;
+          end
+          3'd6, 3'd7: begin
+            window_write_enable <= commit_fire;
+          end
+          default: begin
+            window_write_enable <= 1'b1;
+          end
+        endcase
+      end
+    end
+  end
+
+  // address, data and mask load only with a payload word or a header step
+  logic window_clock;
+
+  erb_clkgate u_window_gate (
+    .clock        (core_clk),
+    .enable       (rio_fire | (phase == PHASE_HEADER) | ~core_rst_n),
+    .test_enable  (scan_enable),
+    .gated_clock  (window_clock)
+  );
+
+  always_ff @(posedge window_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       window_write_address <= '0;
       window_write_data <= '0;
       window_write_mask <= '0;
     end else begin
-      window_write_enable <= 1'b0;
       if (rio_fire) begin
         // payload word j goes to frame word 5 + j, lanes 2 and 3, and to
         // frame word 6 + j, lanes 0 and 1
-        window_write_enable <= word_enabled & (word_now <= LAST_PAYLOAD_WORD);
         window_write_address <= word_address;
         window_write_data <= {rio_data[15:0], held_upper};
         window_write_mask <= {rio_keep[1], rio_keep[0], {2{word_now != 7'd0}}};
       end else if (phase == PHASE_HEADER) begin
         case (header_step)
           3'd0: begin
-            window_write_enable <= 1'b1;
             window_write_address <= payload_address;
             window_write_data <= {16'd0, tail_data};
             window_write_mask <= {2'b00, tail_mask};
           end
           3'd1: begin
-            window_write_enable <= lookup_done;
             window_write_address <= packet_start;
             window_write_data <= {destination_mac[23:16], destination_mac[31:24], destination_mac[39:32], destination_mac[47:40]};
             window_write_mask <= 4'b1111;
           end
           3'd2: begin
-            window_write_enable <= 1'b1;
             window_write_address <= packet_start + 11'd1;
             window_write_data <= {cfg_src_mac[39:32], cfg_src_mac[47:40], destination_mac[7:0], destination_mac[15:8]};
             window_write_mask <= 4'b1111;
           end
           3'd3: begin
-            window_write_enable <= 1'b1;
             window_write_address <= packet_start + 11'd2;
             window_write_data <= {cfg_src_mac[7:0], cfg_src_mac[15:8], cfg_src_mac[23:16], cfg_src_mac[31:24]};
             window_write_mask <= 4'b1111;
           end
           3'd4: begin
-            window_write_enable <= 1'b1;
             window_write_address <= packet_start + 11'd3;
             window_write_data <= {packet_flow, VERSION_DATA, cfg_ethertype[7:0], cfg_ethertype[15:8]};
             window_write_mask <= 4'b1111;
           end
           3'd5: begin
-            window_write_enable <= 1'b1;
             window_write_address <= packet_start + 11'd4;
             window_write_data <= {length[7:0], 7'd0, length[8], sequence_number[7:0], sequence_number[15:8]};
             window_write_mask <= 4'b1111;
           end
           default: begin
-            window_write_enable <= commit_fire;
             window_write_address <= packet_start + 11'd5;
             window_write_data <= {16'd0, header_check[7:0], header_check[15:8]};
             window_write_mask <= 4'b0011;

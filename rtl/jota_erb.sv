@@ -336,6 +336,7 @@ module jota_erb #(
     erb_encap u_encap (
         .core_clk             (core_clk),
         .core_rst_n           (core_rst_n),
+        .scan_enable          (scan_en),
         .rio_valid            (rio_rx_fifo_valid),
         .rio_ready            (rio_rx_fifo_ready),
         .rio_data             (rio_rx_fifo_data[31:0]),
