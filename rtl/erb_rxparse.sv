@@ -5,6 +5,7 @@
 module erb_rxparse (
   input  logic          core_clk,
   input  logic          core_rst_n,
+  input  logic          scan_enable,
 
   // configuration
   input  logic          cfg_rx_enable,
@@ -331,7 +332,17 @@ module erb_rxparse (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The FIFO's valid stands in for the pop, whose ready term is deep.
+  logic input_clock;
+
+  erb_clkgate u_input_gate (
+    .clock        (core_clk),
+    .enable       (eth_rx_valid),
+    .test_enable  (scan_enable),
+    .gated_clock  (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
     if (pop) begin
       in_data_q <= eth_rx_data;
       in_last_q <= eth_rx_last;
@@ -361,25 +372,6 @@ module erb_rxparse (
         7'd1: begin
           mac_low_ok_q <= {in_data_q[7:0], in_data_q[15:8]} == cfg_src_mac[15:0];
         end
-        7'd3: begin
-          ethertype_ok_q <= {in_data_q[7:0], in_data_q[15:8]} == cfg_ethertype;
-          version_q <= in_data_q[23:20];
-          type_q <= in_data_q[19:16];
-          flow_q <= in_data_q[31:24];
-          check_word_q <= {in_data_q[23:16], in_data_q[31:24]};
-        end
-        7'd4: begin
-          sequence_q <= sequence_field;
-          length_q <= length_field[8:0];
-          if (type_q == TYPE_DATA) begin
-            length_ok_q <= (length_field != 16'd0) & (length_field <= MAX_PAYLOAD);
-          end else begin
-            length_ok_q <= length_field == 16'd0;
-          end
-          end_word_q <= 7'((10'd21 + {1'b0, length_field[8:0]}) >> 2);
-          tail_short_q <= (length_field[1:0] == 2'd1) | (length_field[1:0] == 2'd2);
-          check_sum_q <= {2'b00, check_word_q} + {2'b00, sequence_field} + {2'b00, length_field};
-        end
         7'd5: begin
           // ones' complement sum of the four header words is 0xFFFF exactly
           // when the plain 18-bit sum T has T[15:0] = 0xFFFF - T[17:16]
@@ -388,6 +380,50 @@ module erb_rxparse (
         default: begin
         end
       endcase
+    end
+  end
+
+  // Header words 3 and 4 load through a gate each, opened while the word
+  // waits in the input register; the consume stays the load condition.
+  logic word3_clock;
+  logic word4_clock;
+
+  erb_clkgate u_word3_gate (
+    .clock        (core_clk),
+    .enable       (in_valid_q & (in_index_q == 7'd3)),
+    .test_enable  (scan_enable),
+    .gated_clock  (word3_clock)
+  );
+
+  erb_clkgate u_word4_gate (
+    .clock        (core_clk),
+    .enable       (in_valid_q & (in_index_q == 7'd4)),
+    .test_enable  (scan_enable),
+    .gated_clock  (word4_clock)
+  );
+
+  always_ff @(posedge word3_clock) begin
+    if (in_consume & (in_index_q == 7'd3)) begin
+      ethertype_ok_q <= {in_data_q[7:0], in_data_q[15:8]} == cfg_ethertype;
+      version_q <= in_data_q[23:20];
+      type_q <= in_data_q[19:16];
+      flow_q <= in_data_q[31:24];
+      check_word_q <= {in_data_q[23:16], in_data_q[31:24]};
+    end
+  end
+
+  always_ff @(posedge word4_clock) begin
+    if (in_consume & (in_index_q == 7'd4)) begin
+      sequence_q <= sequence_field;
+      length_q <= length_field[8:0];
+      if (type_q == TYPE_DATA) begin
+        length_ok_q <= (length_field != 16'd0) & (length_field <= MAX_PAYLOAD);
+      end else begin
+        length_ok_q <= length_field == 16'd0;
+      end
+      end_word_q <= 7'((10'd21 + {1'b0, length_field[8:0]}) >> 2);
+      tail_short_q <= (length_field[1:0] == 2'd1) | (length_field[1:0] == 2'd2);
+      check_sum_q <= {2'b00, check_word_q} + {2'b00, sequence_field} + {2'b00, length_field};
     end
   end
 
@@ -454,7 +490,18 @@ module erb_rxparse (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The context loads on the header read's data or on a release write to
+  // the open frame's flow; the engine's request stands in for its grant.
+  logic context_clock;
+
+  erb_clkgate u_context_gate (
+    .clock        (core_clk),
+    .enable       ((table_rvalid & (owner_stage2_q == OWNER_HEADER)) | (engine_write_request & rmw_open_q)),
+    .test_enable  (scan_enable),
+    .gated_clock  (context_clock)
+  );
+
+  always_ff @(posedge context_clock) begin
     if (patch_now & ~read_done_q) begin
       patch_expected_q <= engine_write_expected;
     end
@@ -635,7 +682,17 @@ module erb_rxparse (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // payload words from word 5 on, and the short tail a cycle later
+  logic payload_clock;
+
+  erb_clkgate u_payload_gate (
+    .clock        (core_clk),
+    .enable       ((in_valid_q & (in_index_q >= 7'd5)) | tail_pending_q),
+    .test_enable  (scan_enable),
+    .gated_clock  (payload_clock)
+  );
+
+  always_ff @(posedge payload_clock) begin
     if (in_consume & (in_index_q >= 7'd5) & (in_index_q <= end_word_q)) begin
       previous_q <= in_data_q[31:16];
     end
@@ -845,7 +902,16 @@ module erb_rxparse (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  logic engine_read_clock;
+
+  erb_clkgate u_engine_read_gate (
+    .clock        (core_clk),
+    .enable       (table_rvalid & (owner_stage2_q == OWNER_ENGINE)),
+    .test_enable  (scan_enable),
+    .gated_clock  (engine_read_clock)
+  );
+
+  always_ff @(posedge engine_read_clock) begin
     if (table_rvalid & (owner_stage2_q == OWNER_ENGINE)) begin
       engine_read_expected_q <= table_rdata[15:0];
     end
@@ -895,7 +961,26 @@ module erb_rxparse (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The engine's request and the pending end event stand in for the
+  // grant and the load, which wait on the table port and the queue.
+  logic event_clock;
+  logic end_clock;
+
+  erb_clkgate u_event_gate (
+    .clock        (core_clk),
+    .enable       (engine_write_request | end_event_pending_q),
+    .test_enable  (scan_enable),
+    .gated_clock  (event_clock)
+  );
+
+  erb_clkgate u_end_gate (
+    .clock        (core_clk),
+    .enable       (end_ready),
+    .test_enable  (scan_enable),
+    .gated_clock  (end_clock)
+  );
+
+  always_ff @(posedge event_clock) begin
     if (engine_write_grant) begin
       event_kind_q <= REQUEST_ACK;
       event_flow_q <= engine_flow;
@@ -905,11 +990,16 @@ module erb_rxparse (
       event_flow_q <= end_event_flow_q;
       event_sequence_q <= end_event_sequence_q;
     end
-    if (end_ready) begin
-      end_event_kind_q <= end_event_kind;
-      end_event_flow_q <= flow_q;
-      end_event_sequence_q <= end_event_sequence;
-    end
+  end
+
+  always_ff @(posedge end_clock) begin
+    end_event_kind_q <= end_event_kind;
+    end_event_flow_q <= flow_q;
+    end_event_sequence_q <= end_event_sequence;
+    rx_ctl_type_q <= type_q[2:0];
+    rx_ctl_flow_q <= flow_q;
+    rx_ctl_seq_q <= sequence_q;
+    stat_skip_count_q <= distance_q;
   end
 
   assign ack_request_valid = event_valid_q;
@@ -944,15 +1034,6 @@ module erb_rxparse (
         irq_event_q[2] <= final_outcome == OUTCOME_SLOT_DROP;
         irq_event_q[4] <= final_outcome == OUTCOME_FRAME_ERROR;
       end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (end_ready) begin
-      rx_ctl_type_q <= type_q[2:0];
-      rx_ctl_flow_q <= flow_q;
-      rx_ctl_seq_q <= sequence_q;
-      stat_skip_count_q <= distance_q;
     end
   end
 

@@ -690,6 +690,7 @@ module jota_erb #(
     erb_rxparse u_rxparse (
         .core_clk              (core_clk),
         .core_rst_n            (core_rst_n),
+        .scan_enable           (scan_en),
         .cfg_rx_enable         (cfg_rx_enable),
         .cfg_ethertype         (cfg_ethertype),
         .cfg_src_mac           (cfg_src_mac),
