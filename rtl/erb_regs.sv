@@ -140,20 +140,12 @@ module erb_regs (
             phase <= PHASE_IDLE;
             ahb_hreadyout <= 1'b0;
             ahb_hresp <= 1'b0;
-            ahb_hrdata <= 32'd0;
             write_index_valid <= 1'b0;
-            write_index <= 5'd0;
             stat_clear_write <= 1'b0;
-            stat_index <= 5'd0;
-            table_half <= 1'b0;
-            table_select <= 1'b0;
-            table_write <= 1'b0;
-            table_flow <= 8'd0;
             table_request <= 1'b0;
         end else begin
             case (phase)
                 PHASE_STAT: begin
-                    ahb_hrdata <= stat_value;
                     ahb_hreadyout <= 1'b1;
                     phase <= PHASE_IDLE;
                 end
@@ -163,7 +155,6 @@ module erb_regs (
                 end
                 PHASE_TABLE_WAIT: begin
                     if (table_request == table_ack) begin
-                        ahb_hrdata <= table_half ? table_rdata[63:32] : table_rdata[31:0];
                         ahb_hreadyout <= 1'b1;
                         phase <= PHASE_IDLE;
                     end
@@ -186,18 +177,63 @@ module erb_regs (
                         end else if (live_table & (~ahb_hwrite | ahb_haddr[2])) begin
                             ahb_hreadyout <= 1'b0;
                             phase <= PHASE_TABLE_SEND;
+                        end else if (ahb_hwrite) begin
+                            phase <= PHASE_WRITE;
+                            write_index_valid <= live_writable | live_table;
+                            stat_clear_write <= live_stat & (live_index == 5'd0);
+                        end else if (live_stat) begin
+                            ahb_hreadyout <= 1'b0;
+                            phase <= PHASE_STAT;
+                        end
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Read data and the access's own fields load only with a transfer or
+    // in the data phase of a statistics or table read. Every new gate of
+    // this module is also open in reset, so its flops take their reset
+    // values at a clock edge even where a simulation starts with the reset
+    // already low and sees no reset edge.
+    logic access_clock;
+
+    erb_clkgate u_access_gate (
+        .clock       (fab_clock),
+        .enable      (transfer | (phase == PHASE_STAT) | (phase == PHASE_TABLE_WAIT) | ~fab_reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (access_clock)
+    );
+
+    always_ff @(posedge access_clock or negedge fab_reset_n) begin
+        if (!fab_reset_n) begin
+            ahb_hrdata <= 32'd0;
+            write_index <= 5'd0;
+            stat_index <= 5'd0;
+            table_half <= 1'b0;
+            table_select <= 1'b0;
+            table_write <= 1'b0;
+            table_flow <= 8'd0;
+        end else begin
+            case (phase)
+                PHASE_STAT: begin
+                    ahb_hrdata <= stat_value;
+                end
+                PHASE_TABLE_WAIT: begin
+                    if (table_request == table_ack) begin
+                        ahb_hrdata <= table_half ? table_rdata[63:32] : table_rdata[31:0];
+                    end
+                end
+                default: begin
+                    if (transfer & ~bad_access) begin
+                        if (live_table & (~ahb_hwrite | ahb_haddr[2])) begin
                             table_write <= ahb_hwrite;
                             table_select <= ahb_haddr[12];
                             table_flow <= ahb_haddr[10:3];
                             table_half <= ahb_haddr[2];
                         end else if (ahb_hwrite) begin
-                            phase <= PHASE_WRITE;
-                            write_index_valid <= live_writable | live_table;
                             write_index <= live_table ? INDEX_STAGE_LO : live_index;
-                            stat_clear_write <= live_stat & (live_index == 5'd0);
                         end else if (live_stat) begin
-                            ahb_hreadyout <= 1'b0;
-                            phase <= PHASE_STAT;
                             stat_index <= live_index;
                         end else begin
                             ahb_hrdata <= bypass ? bypass_value : read_value;
@@ -230,17 +266,10 @@ module erb_regs (
         assign gate_enable[k] = write_phase & (write_index == 5'(k));
     end
 
-    // Registers with a reset value other than zero stay off the clock
-    // gates: a zero-initialised simulation gives a gated flop no reset edge.
-    // TIMER_CONFIG resets to prescale 100, timeout 40, try limit 4, SYNC retry 2.
     always_ff @(posedge fab_clock or negedge fab_reset_n) begin
         if (!fab_reset_n) begin
             control <= 2'd0;
             irq_enable <= 7'd0;
-            ethertype <= 16'h88B5;
-            ack_threshold <= 8'd4;
-            ack_holdoff <= 16'd8;
-            timer_config <= 32'h2428_0064;
         end else begin
             if (gate_enable[INDEX_CONTROL]) begin
                 control <= ahb_hwdata[1:0];
@@ -248,16 +277,61 @@ module erb_regs (
             if (gate_enable[INDEX_IRQ_ENABLE]) begin
                 irq_enable <= ahb_hwdata[6:0];
             end
-            if (gate_enable[INDEX_ETHERTYPE]) begin
-                ethertype <= ahb_hwdata[15:0];
-            end
-            if (gate_enable[INDEX_ACK_CONFIG]) begin
-                ack_threshold <= ahb_hwdata[7:0];
-                ack_holdoff <= ahb_hwdata[31:16];
-            end
-            if (gate_enable[INDEX_TIMER_CONFIG]) begin
-                timer_config <= ahb_hwdata;
-            end
+        end
+    end
+
+    // Registers with a reset value other than zero have their gate open in
+    // reset, because a simulation that starts with the reset already low
+    // gives a gated flop no reset edge.
+    // TIMER_CONFIG resets to prescale 100, timeout 40, try limit 4, SYNC retry 2.
+    logic ethertype_clock;
+    logic ack_config_clock;
+    logic timer_config_clock;
+
+    erb_clkgate u_ethertype_gate (
+        .clock       (fab_clock),
+        .enable      (gate_enable[INDEX_ETHERTYPE] | ~fab_reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (ethertype_clock)
+    );
+
+    erb_clkgate u_ack_config_gate (
+        .clock       (fab_clock),
+        .enable      (gate_enable[INDEX_ACK_CONFIG] | ~fab_reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (ack_config_clock)
+    );
+
+    erb_clkgate u_timer_config_gate (
+        .clock       (fab_clock),
+        .enable      (gate_enable[INDEX_TIMER_CONFIG] | ~fab_reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (timer_config_clock)
+    );
+
+    always_ff @(posedge ethertype_clock or negedge fab_reset_n) begin
+        if (!fab_reset_n) begin
+            ethertype <= 16'h88B5;
+        end else if (gate_enable[INDEX_ETHERTYPE]) begin
+            ethertype <= ahb_hwdata[15:0];
+        end
+    end
+
+    always_ff @(posedge ack_config_clock or negedge fab_reset_n) begin
+        if (!fab_reset_n) begin
+            ack_threshold <= 8'd4;
+            ack_holdoff <= 16'd8;
+        end else if (gate_enable[INDEX_ACK_CONFIG]) begin
+            ack_threshold <= ahb_hwdata[7:0];
+            ack_holdoff <= ahb_hwdata[31:16];
+        end
+    end
+
+    always_ff @(posedge timer_config_clock or negedge fab_reset_n) begin
+        if (!fab_reset_n) begin
+            timer_config <= 32'h2428_0064;
+        end else if (gate_enable[INDEX_TIMER_CONFIG]) begin
+            timer_config <= ahb_hwdata;
         end
     end
 
@@ -409,7 +483,16 @@ module erb_regs (
     // Flow-table commit data
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge fab_clock or negedge fab_reset_n) begin
+    logic commit_clock;
+
+    erb_clkgate u_commit_gate (
+        .clock       (fab_clock),
+        .enable      ((phase == PHASE_TABLE_SEND) | ~fab_reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (commit_clock)
+    );
+
+    always_ff @(posedge commit_clock or negedge fab_reset_n) begin
         if (!fab_reset_n) begin
             commit_high <= 32'd0;
         end else if (phase == PHASE_TABLE_SEND) begin
@@ -463,15 +546,30 @@ module erb_regs (
         if (!core_reset_n) begin
             table_active <= 1'b0;
             table_ack <= 1'b0;
-            table_rdata <= 64'd0;
         end else begin
             if (table_active & table_done) begin
                 table_active <= 1'b0;
                 table_ack <= ~table_ack;
-                table_rdata <= table_select ? rx_table_rdata : tx_table_rdata;
             end else if (table_request != table_ack) begin
                 table_active <= 1'b1;
             end
+        end
+    end
+
+    logic table_clock;
+
+    erb_clkgate u_table_gate (
+        .clock       (core_clock),
+        .enable      ((table_active & table_done) | ~core_reset_n),
+        .test_enable (scan_enable),
+        .gated_clock (table_clock)
+    );
+
+    always_ff @(posedge table_clock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            table_rdata <= 64'd0;
+        end else if (table_active & table_done) begin
+            table_rdata <= table_select ? rx_table_rdata : tx_table_rdata;
         end
     end
 
