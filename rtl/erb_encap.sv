@@ -143,30 +143,27 @@ module erb_encap (
 
   assign commit_fire = commit_valid & commit_ready;
 
-  // Every gate of this module is also open in reset, so its flops take
-  // their reset values at a clock edge even where a simulation starts
-  // with the reset already low and sees no reset edge.
   logic word_clock;
   logic start_clock;
   logic end_clock;
 
   erb_clkgate u_word_gate (
     .clock        (core_clk),
-    .enable       (rio_fire | ~core_rst_n),
+    .enable       (rio_fire),
     .test_enable  (scan_enable),
     .gated_clock  (word_clock)
   );
 
   erb_clkgate u_start_gate (
     .clock        (core_clk),
-    .enable       (start_fire | ~core_rst_n),
+    .enable       (start_fire),
     .test_enable  (scan_enable),
     .gated_clock  (start_clock)
   );
 
   erb_clkgate u_end_gate (
     .clock        (core_clk),
-    .enable       (end_fire | ~core_rst_n),
+    .enable       (end_fire),
     .test_enable  (scan_enable),
     .gated_clock  (end_clock)
   );
@@ -286,14 +283,14 @@ module erb_encap (
 
   erb_clkgate u_lookup_gate (
     .clock        (core_clk),
-    .enable       ((lookup_busy & table_rvalid) | ~core_rst_n),
+    .enable       (lookup_busy & table_rvalid),
     .test_enable  (scan_enable),
     .gated_clock  (lookup_clock)
   );
 
   erb_clkgate u_writeback_gate (
     .clock        (core_clk),
-    .enable       (commit_fire | ~core_rst_n),
+    .enable       (commit_fire),
     .test_enable  (scan_enable),
     .gated_clock  (writeback_clock)
   );
@@ -408,7 +405,7 @@ module erb_encap (
 
   erb_clkgate u_window_gate (
     .clock        (core_clk),
-    .enable       (rio_fire | (phase == PHASE_HEADER) | ~core_rst_n),
+    .enable       (rio_fire | (phase == PHASE_HEADER)),
     .test_enable  (scan_enable),
     .gated_clock  (window_clock)
   );

@@ -192,15 +192,12 @@ module erb_regs (
     end
 
     // Read data and the access's own fields load only with a transfer or
-    // in the data phase of a statistics or table read. Every new gate of
-    // this module is also open in reset, so its flops take their reset
-    // values at a clock edge even where a simulation starts with the reset
-    // already low and sees no reset edge.
+    // in the data phase of a statistics or table read.
     logic access_clock;
 
     erb_clkgate u_access_gate (
         .clock       (fab_clock),
-        .enable      (transfer | (phase == PHASE_STAT) | (phase == PHASE_TABLE_WAIT) | ~fab_reset_n),
+        .enable      (transfer | (phase == PHASE_STAT) | (phase == PHASE_TABLE_WAIT)),
         .test_enable (scan_enable),
         .gated_clock (access_clock)
     );
@@ -487,7 +484,7 @@ module erb_regs (
 
     erb_clkgate u_commit_gate (
         .clock       (fab_clock),
-        .enable      ((phase == PHASE_TABLE_SEND) | ~fab_reset_n),
+        .enable      (phase == PHASE_TABLE_SEND),
         .test_enable (scan_enable),
         .gated_clock (commit_clock)
     );
@@ -560,7 +557,7 @@ module erb_regs (
 
     erb_clkgate u_table_gate (
         .clock       (core_clock),
-        .enable      ((table_active & table_done) | ~core_reset_n),
+        .enable      (table_active & table_done),
         .test_enable (scan_enable),
         .gated_clock (table_clock)
     );

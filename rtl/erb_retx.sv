@@ -157,9 +157,9 @@ module erb_retx #(
   logic [7:0] quiet_timer;
   logic       quiet_clock;
 
-  // Every gate of this module is also open in reset, so its flops take
-  // their reset values at a clock edge even where a simulation starts
-  // with the reset already low and sees no reset edge.
+  // quiet and quiet_load reset to one, so their gate is also open in
+  // reset: a simulation that starts with the reset already low gives a
+  // gated flop no reset edge.
   erb_clkgate u_quiet_gate (
     .clock        (core_clk),
     .enable       (quiet_load | (tick & quiet) | ~core_rst_n),
@@ -671,7 +671,8 @@ module erb_retx #(
     end
   end
 
-  // ring pointers and counts move only on a commit or a retirement
+  // ring pointers and counts move only on a commit or a retirement;
+  // oldest_mask resets to ones, so the gate is also open in reset
   logic ring_clock;
 
   erb_clkgate u_ring_gate (
@@ -768,8 +769,7 @@ module erb_retx #(
                           | (tick & desc_armed[i])
                           | (event_valid & (desc_valid[i] | (event_type == TYPE_REPLY)))
                           | (giveup_write & giveup_match[i])
-                          | (scan_onehot[i] & (desc_expired[i] | (desc_valid[i] & scan_unsynced)))
-                          | ~core_rst_n;
+                          | (scan_onehot[i] & (desc_expired[i] | (desc_valid[i] & scan_unsynced)));
 
     erb_clkgate u_dynamic_gate (
       .clock        (core_clk),
@@ -938,8 +938,7 @@ module erb_retx #(
 
   assign giveup_enable = (giveup_state != GIVEUP_IDLE)
                        | (|(desc_valid & desc_expired))
-                       | (|refresh_vector)
-                       | ~core_rst_n;
+                       | (|refresh_vector);
 
   erb_clkgate u_giveup_gate (
     .clock        (core_clk),
@@ -1081,8 +1080,7 @@ module erb_retx #(
                             | event_reply
                             | resync_seen
                             | commit_needs_sync
-                            | giveup_write
-                            | ~core_rst_n;
+                            | giveup_write;
 
   erb_clkgate u_resync_flag_gate (
     .clock        (core_clk),
@@ -1156,8 +1154,7 @@ module erb_retx #(
 
     assign field_enable = (commit_needs_sync & (commit_slot == 3'(k)))
                         | (commit_fire & commit_entry_match[k])
-                        | giveup_write
-                        | ~core_rst_n;
+                        | giveup_write;
 
     erb_clkgate u_field_gate (
       .clock        (core_clk),
@@ -1208,8 +1205,7 @@ module erb_retx #(
     // The offer stands in for the take, which adds the offered entry's
     // ready bit and sync_ready.
     assign timer_enable = (sync_offer_valid & (sync_offer_index == 3'(k)))
-                        | (tick & resync_valid[k] & ~resync_pending[k])
-                        | ~core_rst_n;
+                        | (tick & resync_valid[k] & ~resync_pending[k]);
 
     erb_clkgate u_timer_gate (
       .clock        (core_clk),
@@ -1258,8 +1254,7 @@ module erb_retx #(
 
     assign word_enable = (commit_needs_sync & (commit_flow[7:5] == 3'(w)))
                        | (resync_seen & event_synced & (event_flow[7:5] == 3'(w)))
-                       | (|(synced[32*w +: 32] & ~cfg_tx_flow_enable[32*w +: 32]))
-                       | ~core_rst_n;
+                       | (|(synced[32*w +: 32] & ~cfg_tx_flow_enable[32*w +: 32]));
 
     erb_clkgate u_word_gate (
       .clock        (core_clk),
