@@ -96,7 +96,7 @@ module rx_smoke_tb;
   // --------------------------------------------------------------------------
 
   erb_rxparse u_rxparse (
-    .core_clk, .core_rst_n,
+    .core_clk, .core_rst_n, .scan_enable (1'b0),
     .cfg_rx_enable (1'b1), .cfg_ethertype (ETHERTYPE), .cfg_src_mac (OWN_MAC),
     .eth_rx_valid, .eth_rx_ready, .eth_rx_data, .eth_rx_keep, .eth_rx_last, .eth_rx_user,
     .eth_rx_fifo_full (eth_full_force),

@@ -96,7 +96,7 @@ module tb_tx #(
   logic [5:0]  irq_encap, irq_retx;
 
   erb_encap u_encap (
-    .core_clk, .core_rst_n,
+    .core_clk, .core_rst_n, .scan_enable (1'b0),
     .rio_valid, .rio_ready, .rio_data, .rio_keep, .rio_last, .rio_dest,
     .cfg_tx_enable, .cfg_tx_flow_enable, .cfg_src_mac, .cfg_ethertype,
     .table_req (p0_req), .table_write (p0_write), .table_flow (p0_flow),
