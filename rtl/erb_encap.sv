@@ -353,17 +353,75 @@ module erb_encap (
 
   logic [17:0] check_raw;
   logic [16:0] check_folded;
+  logic        operand_load;
+  logic        raw_load;
+  logic        folded_load;
+  logic        sum_load;
+  logic        raw_clock;
+  logic        folded_clock;
+  logic        sum_clock;
 
-  // Free-running three-stage sum, one adder a stage; the operands are
-  // stable from the lookup result on, five cycles before header word 5.
+  // Three-stage sum, one adder a stage; the operands are stable from the
+  // lookup result on, five cycles before header word 5.
+  // A stage's result changes only in the cycle after its input did, so
+  // each stage's gate opens on a flag registered from the loads of the
+  // stage before. The flags reset to one, so that every stage takes its
+  // value in the cycles after reset as the free-running sum did.
+  assign operand_load = start_fire | (lookup_busy & table_rvalid) | end_fire;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      raw_load <= 1'b1;
+      folded_load <= 1'b1;
+      sum_load <= 1'b1;
+    end else begin
+      raw_load <= operand_load;
+      folded_load <= raw_load;
+      sum_load <= folded_load;
+    end
+  end
+
+  erb_clkgate u_raw_gate (
+    .clock        (core_clk),
+    .enable       (raw_load),
+    .test_enable  (scan_enable),
+    .gated_clock  (raw_clock)
+  );
+
+  erb_clkgate u_folded_gate (
+    .clock        (core_clk),
+    .enable       (folded_load),
+    .test_enable  (scan_enable),
+    .gated_clock  (folded_clock)
+  );
+
+  erb_clkgate u_sum_gate (
+    .clock        (core_clk),
+    .enable       (sum_load),
+    .test_enable  (scan_enable),
+    .gated_clock  (sum_clock)
+  );
+
+  always_ff @(posedge raw_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       check_raw <= '0;
-      check_folded <= '0;
-      check_sum <= '0;
     end else begin
       check_raw <= {2'd0, VERSION_DATA, packet_flow} + {2'd0, sequence_number} + {9'd0, length};
+    end
+  end
+
+  always_ff @(posedge folded_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      check_folded <= '0;
+    end else begin
       check_folded <= {1'b0, check_raw[15:0]} + {15'd0, check_raw[17:16]};
+    end
+  end
+
+  always_ff @(posedge sum_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      check_sum <= '0;
+    end else begin
       check_sum <= check_folded[15:0] + {15'd0, check_folded[16]};
     end
   end

@@ -541,7 +541,34 @@ module erb_rxparse (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The flags follow the frame's sequence and the context, so they change
+  // only in the cycle after one of those loads; their gate opens on a flag
+  // registered from the loads. The flag resets to one, so the flags take
+  // their value in the cycle after reset as before.
+  logic sequence_load;
+  logic context_load;
+  logic distance_load;
+  logic distance_clock;
+
+  assign sequence_load = in_consume & (in_index_q == 7'd4);
+  assign context_load = (table_rvalid & (owner_stage2_q == OWNER_HEADER) & ~read_done_q) | (patch_now & read_done_q);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      distance_load <= 1'b1;
+    end else begin
+      distance_load <= sequence_load | context_load;
+    end
+  end
+
+  erb_clkgate u_distance_gate (
+    .clock        (core_clk),
+    .enable       (distance_load),
+    .test_enable  (scan_enable),
+    .gated_clock  (distance_clock)
+  );
+
+  always_ff @(posedge distance_clock) begin
     distance_q <= distance;
     in_order_q <= distance == 16'd0;
     behind_q <= distance[15];
