@@ -405,18 +405,40 @@ module erb_retx #(
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       event_valid <= 1'b0;
-      event_type <= '0;
-      event_flow <= '0;
-      event_seq <= '0;
       event_blocked <= 1'b0;
       event_synced <= 1'b0;
     end else begin
       event_valid <= rx_ctl_valid & ~quiet;
+      event_blocked <= |rx_entry_block;
+      event_synced <= synced[rx_ctl_flow];
+    end
+  end
+
+  // The parser's fields change once a received frame, so the copy loads
+  // only when they differ from it.
+  logic event_field_enable;
+  logic event_field_clock;
+
+  assign event_field_enable = (rx_ctl_type != event_type)
+                            | (rx_ctl_flow != event_flow)
+                            | (rx_ctl_seq != event_seq);
+
+  erb_clkgate u_event_field_gate (
+    .clock        (core_clk),
+    .enable       (event_field_enable),
+    .test_enable  (scan_enable),
+    .gated_clock  (event_field_clock)
+  );
+
+  always_ff @(posedge event_field_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      event_type <= '0;
+      event_flow <= '0;
+      event_seq <= '0;
+    end else begin
       event_type <= rx_ctl_type;
       event_flow <= rx_ctl_flow;
       event_seq <= rx_ctl_seq;
-      event_blocked <= |rx_entry_block;
-      event_synced <= synced[rx_ctl_flow];
     end
   end
 
