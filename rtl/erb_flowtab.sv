@@ -8,6 +8,7 @@ module erb_flowtab #(
 ) (
     input  logic         clock,
     input  logic         reset_n,
+    input  logic         scan_enable,
     output logic         init_done,
 
     input  logic         p0_req,
@@ -154,12 +155,27 @@ module erb_flowtab #(
     // Clear after reset
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge clock or negedge reset_n) begin
+    logic clear_clock;
+
+    erb_clkgate u_clear_gate (
+        .clock       (clock),
+        .enable      (~init_done),
+        .test_enable (scan_enable),
+        .gated_clock (clear_clock)
+    );
+
+    always_ff @(posedge clear_clock or negedge reset_n) begin
         if (!reset_n) begin
             clear_index <= 8'd0;
+        end else begin
+            clear_index <= clear_index + 8'd1;
+        end
+    end
+
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
             init_done <= 1'b0;
         end else if (!init_done) begin
-            clear_index <= clear_index + 8'd1;
             init_done <= (clear_index == 8'd255);
         end
     end
@@ -223,7 +239,6 @@ module erb_flowtab #(
             stage2_p0 <= 1'b0;
             stage2_p1 <= 1'b0;
             stage2_unit <= 1'b0;
-            stage2_flow <= 8'd0;
         end else begin
             stage1_p0 <= p0_take & ~p0_write;
             stage1_p1 <= p1_take & ~p1_write;
@@ -232,6 +247,23 @@ module erb_flowtab #(
             stage2_p0 <= stage1_p0;
             stage2_p1 <= stage1_p1;
             stage2_unit <= stage1_unit;
+        end
+    end
+
+    // stage2_flow loads only when stage1_flow differs from it
+    logic stage2_clock;
+
+    erb_clkgate u_stage2_gate (
+        .clock       (clock),
+        .enable      (stage1_flow != stage2_flow),
+        .test_enable (scan_enable),
+        .gated_clock (stage2_clock)
+    );
+
+    always_ff @(posedge stage2_clock or negedge reset_n) begin
+        if (!reset_n) begin
+            stage2_flow <= 8'd0;
+        end else begin
             stage2_flow <= stage1_flow;
         end
     end

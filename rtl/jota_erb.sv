@@ -488,6 +488,7 @@ module jota_erb #(
     ) u_txflow (
         .clock           (core_clk),
         .reset_n         (core_rst_n),
+        .scan_enable     (scan_en),
         .init_done       (tx_init_done),
         .p0_req          (txflow_p0_req),
         .p0_write        (txflow_p0_write),
@@ -852,6 +853,7 @@ module jota_erb #(
     ) u_rxflow (
         .clock           (core_clk),
         .reset_n         (core_rst_n),
+        .scan_enable     (scan_en),
         .init_done       (rx_init_done),
         .p0_req          (rxflow_p0_req),
         .p0_write        (rxflow_p0_write),

@@ -16,6 +16,7 @@ set -uo pipefail
 work=build/mutant100_unit
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 ram1p="$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+cells="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
 options="--binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-SPECIFYIGN -Wno-TIMESCALEMOD +define+FUNCTIONAL"
 periods="8.333 7.5"
 bench=tests/unit/infra/flowtab_commit_tb.sv
@@ -39,7 +40,7 @@ for variant in rtl mutant; do
     source=rtl/erb_flowtab.sv
     [ $variant = mutant ] && source=$work/mutant/rtl/erb_flowtab.sv
     verilator $options -Mdir "$work/$variant" --top-module flowtab_commit_tb \
-        $bench "$source" rtl/erb_sram_1p.sv $ram1p > "$work/$variant.build.log" 2>&1 ||
+        $bench "$source" rtl/erb_sram_1p.sv rtl/erb_clkgate.sv $cells $ram1p > "$work/$variant.build.log" 2>&1 ||
         missed "the $variant bench does not build, see $work/$variant.build.log"
 done
 

@@ -38,7 +38,7 @@ module flowtab_tb;
     always @(posedge clock) cycle <= cycle + 1;
 
     erb_flowtab #(.SOFTWARE_MASK(64'h0000_FFFF_FFFF_FFFF), .ENABLE_MASK(64'd0)) dut (
-        .clock (clock), .reset_n (reset_n), .init_done (init_done),
+        .clock (clock), .reset_n (reset_n), .scan_enable (1'b0), .init_done (init_done),
         .p0_req (p0_req), .p0_write (p0_write), .p0_flow (p0_flow), .p0_wdata (p0_wdata), .p0_wmask (p0_wmask),
         .p0_grant (p0_grant), .p0_rvalid (p0_rvalid), .p0_rdata (p0_rdata), .p0_lock (1'b0), .p0_lock_flow (8'd0),
         .p1_req (p1_req), .p1_write (p1_write), .p1_flow (p1_flow), .p1_wdata (64'd0), .p1_wmask (64'd0),

@@ -137,7 +137,7 @@ module regs_tb;
     );
 
     erb_flowtab #(.SOFTWARE_MASK(64'h0000_FFFF_FFFF_FFFF), .ENABLE_MASK(64'd0)) u_txflow (
-        .clock (core_clk), .reset_n (core_rst_n), .init_done (tx_init_done),
+        .clock (core_clk), .reset_n (core_rst_n), .scan_enable (1'b0), .init_done (tx_init_done),
         .p0_req (p0_req), .p0_write (p0_write), .p0_flow (p0_flow), .p0_wdata (p0_wdata), .p0_wmask (p0_wmask),
         .p0_grant (p0_grant), .p0_rvalid (p0_rvalid), .p0_rdata (p0_rdata), .p0_lock (p0_lock), .p0_lock_flow (p0_lock_flow),
         .p1_req (p1_req), .p1_write (1'b0), .p1_flow (p1_flow), .p1_wdata (64'd0), .p1_wmask (64'd0),
@@ -148,7 +148,7 @@ module regs_tb;
     );
 
     erb_flowtab #(.SOFTWARE_MASK(64'hFFFF_0000_0000_0000), .ENABLE_MASK(64'h0001_0000_0000_0000)) u_rxflow (
-        .clock (core_clk), .reset_n (core_rst_n), .init_done (rx_init_done),
+        .clock (core_clk), .reset_n (core_rst_n), .scan_enable (1'b0), .init_done (rx_init_done),
         .p0_req (1'b0), .p0_write (1'b0), .p0_flow (8'd0), .p0_wdata (64'd0), .p0_wmask (64'd0),
         .p0_grant (rx_p0_grant), .p0_rvalid (rx_p0_rvalid), .p0_rdata (rx_p0_rdata), .p0_lock (1'b0), .p0_lock_flow (8'd0),
         .p1_req (1'b0), .p1_write (1'b0), .p1_flow (8'd0), .p1_wdata (64'd0), .p1_wmask (64'd0),

@@ -49,11 +49,11 @@ build regs_tb tests/unit/infra/regs_tb.sv rtl/erb_regs.sv rtl/erb_flowtab.sv rtl
 check build/infra/regs.log build/infra/regs_tb/Vregs_tb
 
 # flow table alone
-build flowtab_tb tests/unit/infra/flowtab_tb.sv rtl/erb_flowtab.sv rtl/erb_sram_1p.sv $ram1p
+build flowtab_tb tests/unit/infra/flowtab_tb.sv rtl/erb_flowtab.sv rtl/erb_sram_1p.sv rtl/erb_clkgate.sv $cells $ram1p
 check build/infra/flowtab.log build/infra/flowtab_tb/Vflowtab_tb
 
 # receive-table commits under traffic to other entries, at both core periods
-build flowtab_commit_tb tests/unit/infra/flowtab_commit_tb.sv rtl/erb_flowtab.sv rtl/erb_sram_1p.sv $ram1p
+build flowtab_commit_tb tests/unit/infra/flowtab_commit_tb.sv rtl/erb_flowtab.sv rtl/erb_sram_1p.sv rtl/erb_clkgate.sv $cells $ram1p
 for period in 8.333 7.5; do
     check build/infra/flowtab_commit_p$period.log build/infra/flowtab_commit_tb/Vflowtab_commit_tb +period_ns=$period
 done
