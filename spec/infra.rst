@@ -67,10 +67,10 @@ domain directly.
 
 Registers of control state reset asynchronously. FIFO storage and the
 SRAM read registers have no reset, since a valid bit qualifies their
-contents. In ``erb_regs``, registers behind a clock gate reset to
-zero, because a simulation that starts with its flops at zero gives a
-gated flop no reset edge. The three registers with other reset values (ETHERTYPE,
-ACK_CONFIG, TIMER_CONFIG) use plain load enables for that reason.
+contents. A simulation that starts with the reset already low gives a
+gated flop no reset edge, so a gate whose flops reset to a value other
+than zero is also open while the reset is asserted. In ``erb_regs`` these
+are the gates of ETHERTYPE, ACK_CONFIG and TIMER_CONFIG.
 
 3. Stream port logic
 ====================

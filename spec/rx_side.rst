@@ -51,6 +51,7 @@ u_reorder rio_write_*              ``u_rio_tx_fifo`` write side
 u_reorder ring_*                   ``u_reorder_ram``
 u_reorder busy_query_*             ``u_regs`` receive-side query
 u_reorder scan_enable              ``scan_en``
+u_rxparse scan_enable              ``scan_en``
 u_rxparse stat_event, irq_event    ORed with the other units; the parser
                                    drives stat bits 8 to 13, 16 and 17,
                                    and irq bits 1, 2 and 4

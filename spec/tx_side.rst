@@ -117,10 +117,12 @@ The commit is requested from step 6 on and completes when
 in the following cycle. A 256-byte packet therefore takes 64 payload
 cycles and 7 header cycles, 71 cycles for a 70-word frame.
 
-The header check is a free-running three-stage pipeline (sum of the
-three fields, fold of the carries, final fold and inversion). Its
-operands are stable from the lookup result on, and step 6 comes at least
-five cycles after it.
+The header check is a three-stage pipeline (sum of the three fields,
+fold of the carries, final fold and inversion). A stage loads in the
+cycle after its input changed, through its own clock gate, opened by a
+flag registered from the loads of the operands (packet start, lookup
+result, packet end). Its operands are stable from the lookup result on,
+and step 6 comes at least five cycles after it.
 
 2.4 Flow table access
 ---------------------
@@ -171,7 +173,7 @@ The ports of ``erb_retx`` are listed below by interface. Parameter
 =====================  =====  ===  =============================================
 Signal                 Width  Dir  Meaning
 =====================  =====  ===  =============================================
-scan_enable            1      in   test enable of the descriptor clock gates
+scan_enable            1      in   test enable of the clock gates
 cfg_tx_flow_enable     256    in
 cfg_prescale           16     in   core cycles per tick (0 acts as 1)
 cfg_timeout            8      in   ticks from a send to its expiry
@@ -207,7 +209,11 @@ irq_event              6      out  bit 0
 
 Each descriptor holds the fields below. The static fields are written
 once, at the commit, through one ``erb_clkgate`` per descriptor enabled
-by that commit; the dynamic fields are ordinary registers.
+by that commit. The dynamic fields sit behind a second gate per
+descriptor, opened by the descriptor's commit, its offer while
+``frame_ready`` is high, its frame's end, a tick while it is armed, an
+event (REPLY on any descriptor, the others on a valid one), a give-up
+write to its flow, and the scan on it while it is expired or unsynced.
 
 =========  =====  =======  ==================================================
 Field      Bits   Kind     Meaning
