@@ -336,6 +336,7 @@ module jota_erb #(
     erb_encap u_encap (
         .core_clk             (core_clk),
         .core_rst_n           (core_rst_n),
+        .scan_enable          (scan_en),
         .rio_valid            (rio_rx_fifo_valid),
         .rio_ready            (rio_rx_fifo_ready),
         .rio_data             (rio_rx_fifo_data[31:0]),
@@ -488,6 +489,7 @@ module jota_erb #(
     ) u_txflow (
         .clock           (core_clk),
         .reset_n         (core_rst_n),
+        .scan_enable     (scan_en),
         .init_done       (tx_init_done),
         .p0_req          (txflow_p0_req),
         .p0_write        (txflow_p0_write),
@@ -690,6 +692,7 @@ module jota_erb #(
     erb_rxparse u_rxparse (
         .core_clk              (core_clk),
         .core_rst_n            (core_rst_n),
+        .scan_enable           (scan_en),
         .cfg_rx_enable         (cfg_rx_enable),
         .cfg_ethertype         (cfg_ethertype),
         .cfg_src_mac           (cfg_src_mac),
@@ -852,6 +855,7 @@ module jota_erb #(
     ) u_rxflow (
         .clock           (core_clk),
         .reset_n         (core_rst_n),
+        .scan_enable     (scan_en),
         .init_done       (rx_init_done),
         .p0_req          (rxflow_p0_req),
         .p0_write        (rxflow_p0_write),
