@@ -42,7 +42,7 @@ $(HASHES)/scan_swap.sha256: $(BUILD)/1_floorplan.odb FORCE
 $(HASHES)/pdn.sha256: $(BUILD)/2_scan_swap.odb FORCE
 	$(call hash_inputs,flow/pdn.tcl $(COMMON) $<,$(LAYOUT_VERSION))
 $(HASHES)/place.sha256: $(BUILD)/3_pdn.odb FORCE
-	$(call hash_inputs,flow/place.tcl flow/port_buffers.tcl flow/spares.tcl $(COMMON) $<,$(LAYOUT_VERSION) seed=$(PLACE_SEED))
+	$(call hash_inputs,flow/place.tcl flow/port_buffers.tcl flow/spares.tcl flow/clock_tree.tcl $(COMMON) $<,$(LAYOUT_VERSION) seed=$(PLACE_SEED))
 
 # ----------------------------------------------------------------------------
 # Stages

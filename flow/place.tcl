@@ -77,6 +77,14 @@ global_placement -timing_driven -routability_driven -density $place_density {*}$
 foreach blockage $crossings {
     odb::dbBlockage_destroy $blockage
 }
+
+# Clock gates at their groups' centres
+# Each gate is a node of the tree. The placer leaves it beside its enable
+# logic, 190 um from its flops on average (release 2.0). Moved here,
+# placement and setup repair see the enable wire that it will have.
+source [file join [file dirname [info script]] clock_tree.tcl]
+puts "clock gates: [center_clock_gates $macro_halo] moved to the centroids of their groups"
+
 estimate_parasitics -placement
 report_stage 4_1_global_place
 save_stage 4_1_global_place
@@ -90,6 +98,8 @@ save_stage 4_2_repair_design
 # Legal placement
 detailed_placement
 check_placement
+puts [format "clock gates after legalization: %d, distance to their groups' centroids largest %.1f um, mean %.1f um (largest at %s)" \
+    {*}[gate_centroid_distances]]
 estimate_parasitics -placement
 report_stage 4_3_detail_place
 save_stage 4_3_detail_place
@@ -99,6 +109,8 @@ save_stage 4_3_detail_place
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
+puts [format "clock gates after setup repair: %d, distance to their groups' centroids largest %.1f um, mean %.1f um (largest at %s)" \
+    {*}[gate_centroid_distances]]
 estimate_parasitics -placement
 report_stage 4_4_repair_timing
 save_stage 4_4_repair_timing
