@@ -20,7 +20,7 @@ CELL_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_MASTERS:%=$(SRAM
 VIEW_CHECK     := $(BUILD)/view_check
 
 .PHONY: backend scan_stitch cts route eco fill final views gds gds-labels sdc-grades backend-checks \
-        clock-report hold-buffers chain-report scan-flush view-check clock-insertion spare-check spares-table
+        clock-report hold-buffers hold-buffers-tree chain-report scan-flush view-check clock-insertion spare-check spares-table
 
 backend: final views gds
 
@@ -31,9 +31,9 @@ backend: final views gds
 $(HASHES)/scan_stitch.sha256: $(BUILD)/4_4_repair_timing.odb FORCE
 	$(call hash_inputs,flow/scan_stitch.tcl $(BACKEND_COMMON) $<,$(LAYOUT_VERSION))
 $(HASHES)/cts.sha256: $(BUILD)/5_scan_stitch.odb FORCE
-	$(call hash_inputs,flow/cts.tcl $(BACKEND_COMMON) $<,$(LAYOUT_VERSION))
+	$(call hash_inputs,flow/cts.tcl flow/clock_tree.tcl $(BACKEND_COMMON) $<,$(LAYOUT_VERSION))
 $(HASHES)/route.sha256: $(BUILD)/6_cts.odb FORCE
-	$(call hash_inputs,flow/route.tcl $(BACKEND_COMMON) $<,$(LAYOUT_VERSION))
+	$(call hash_inputs,flow/route.tcl flow/settings.tcl flow/clock_tree.tcl $(BACKEND_COMMON) $<,$(LAYOUT_VERSION))
 $(HASHES)/eco.sha256: $(BUILD)/7_route.odb FORCE
 	$(call hash_inputs,flow/eco.tcl $(BACKEND_COMMON) $<,$(LAYOUT_VERSION))
 $(HASHES)/fill.sha256: $(BUILD)/8_eco.odb FORCE

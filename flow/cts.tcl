@@ -7,15 +7,31 @@ load_design $::env(STAGE_IN)
 set report_dir [file rootname $::env(STAGE_OUT)]_reports
 file mkdir $report_dir
 
+source [file join [file dirname [info script]] clock_tree.tcl]
+set main_mode [lindex [backend_modes] 0]
+
+# Clock gates
+# The place stage put each gate at its group's centroid; legalization and
+# setup repair move it a little.
+puts [format "clock gates before the tree: %d, distance to their groups' centroids largest %.1f um, mean %.1f um (largest at %s)" \
+    {*}[gate_centroid_distances]]
+
 # Clock trees
 # Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold
 # at most 8 sinks. The skew bound keeps the builder from spending skew on
 # timing; routing and extraction added 0.24 ns to the tree's own 0.3 ns
 # on core_clk, so the tree aims at a third of the 0.6 ns limit.
+# Branches behind the clock gates are balanced through the gates.
+# TREE_ARGS adds options of the builder for a trial.
+set tree_args [expr {[info exists ::env(TREE_ARGS)] ? $::env(TREE_ARGS) : ""}]
 clock_tree_synthesis \
     -sink_clustering_size 8 \
     -max_skew 0.2 \
-    -apply_ndr none
+    -apply_ndr none \
+    {*}$tree_args
+
+puts [format "clock gates after the tree: %d, distance to their groups' centroids largest %.1f um, mean %.1f um (largest at %s)" \
+    {*}[gate_centroid_distances]]
 
 # Root fanout
 # The builder leaves the root net unbounded; the fanout limit holds there
@@ -70,19 +86,12 @@ estimate_parasitics -placement
 # registers less the mean arrival at the pair's B_CLK pins. The nearest
 # to read_advance_ns is kept.
 set read_advance_ns 0.3
-set read_advance_levels 3
+set read_advance_levels [expr {[info exists ::env(READ_ADVANCE_LEVELS)] ? $::env(READ_ADVANCE_LEVELS) : 3}]
 set read_port_master RM_IHPSG13_2P_512x32_c2_bm_bist
 set read_feed_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set read_fanout_limit 8
 set advance_scene "[lindex [backend_modes] 0]_slow"
 
-proc clock_arrival {pin_name scene} {
-    with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin_name]]
-    if {![regexp {\(core_clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "read-port clock advance: no core_clk arrival at $pin_name"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -94,20 +103,15 @@ proc net_loads {net} {
     if {[net_driver $net] ne ""} { incr count -1 }
     return $count
 }
-proc mean {values} {
-    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-# Mean arrival at the read registers less the mean arrival at B_CLK
-proc read_advance {macros registers} {
-    expr {[mean [lmap register $registers { clock_arrival $register/CLK $::advance_scene }]]
-          - [mean [lmap macro $macros { clock_arrival $macro/B_CLK $::advance_scene }]]}
-}
 proc connect_read_clocks {macros net} {
     foreach macro $macros {
         set iterm [[[ord::get_db_block] findInst $macro] findITerm B_CLK]
         $iterm disconnect
         $iterm connect $net
     }
+}
+proc pair_advance {macros registers} {
+    read_advance $macros $registers $::advance_scene
 }
 proc better {advance best} {
     expr {abs($advance - $::read_advance_ns) < abs([lindex $best 0] - $::read_advance_ns)}
@@ -125,20 +129,13 @@ set kept_feeds [dict create]
 foreach pair_leaf [lsort [array names read_pair]] {
     set macros $read_pair($pair_leaf)
     # The read registers and the leaf that clocks most of them
-    set registers {}
+    set registers [read_registers $macros]
     array unset leaf_count
-    foreach macro $macros {
-        foreach end [get_fanout -from [get_pins $macro/B_DOUT*] -endpoints_only] {
-            set register [get_full_name [get_cells -of_objects $end]]
-            set clock_pin [[$block findInst $register] findITerm CLK]
-            if {$clock_pin eq "NULL"} continue
-            lappend registers $register
-            incr leaf_count([[$clock_pin getNet] getName])
-        }
+    foreach register $registers {
+        incr leaf_count([[[[$block findInst $register] findITerm CLK] getNet] getName])
     }
-    if {![llength $registers]} { error "read-port clock advance: $macros feed no register" }
     set leaf_name [lindex [lsort -integer -decreasing -stride 2 -index 1 [array get leaf_count]] 0]
-    set start [read_advance $macros $registers]
+    set start [pair_advance $macros $registers]
     set best [list $start [$block findNet $pair_leaf] ""]
     # Nets up the registers' branch
     set taps {}
@@ -166,7 +163,7 @@ foreach pair_leaf [lsort [array names read_pair]] {
             if {[net_loads $feed_net] + [llength $macros] > $read_fanout_limit} continue
             connect_read_clocks $macros $feed_net
             estimate_parasitics -placement
-            set advance [read_advance $macros $registers]
+            set advance [pair_advance $macros $registers]
             puts [format "read-port feed of %s: %s through the kept %s, advance %.3f ns" $pair_leaf [$tap getName] \
                 [$feed_net getName] $advance]
             if {[better $advance $best]} { set best [list $advance $feed_net ""] }
@@ -175,7 +172,7 @@ foreach pair_leaf [lsort [array names read_pair]] {
         if {$loads + [llength $macros] <= $read_fanout_limit} {
             connect_read_clocks $macros $tap
             estimate_parasitics -placement
-            set advance [read_advance $macros $registers]
+            set advance [pair_advance $macros $registers]
             puts [format "read-port feed of %s: %s direct, advance %.3f ns" $pair_leaf [$tap getName] $advance]
             if {[better $advance $best]} { set best [list $advance $tap ""] }
         } else {
@@ -193,7 +190,7 @@ foreach pair_leaf [lsort [array names read_pair]] {
         foreach cell $read_feed_cells {
             replace_cell [get_cells $buffer_name] $cell
             estimate_parasitics -placement
-            set advance [read_advance $macros $registers]
+            set advance [pair_advance $macros $registers]
             puts [format "read-port feed of %s: %s through %s, advance %.3f ns" $pair_leaf [$tap getName] $cell $advance]
             if {[better $advance $best]} { set best [list $advance $tap $cell] }
         }
@@ -216,13 +213,12 @@ foreach pair_leaf [lsort [array names read_pair]] {
     estimate_parasitics -placement
     puts [format "read-port feed of %s kept: %s%s, advance %.3f ns (%.3f ns on the tree's leaf; %s; %d read registers, most on %s)" \
         $pair_leaf [$tap getName] [expr {$cell eq "" ? " direct" : " through $cell"}] \
-        [read_advance $macros $registers] $start [join $macros {, }] [llength $registers] $leaf_name]
+        [pair_advance $macros $registers] $start [join $macros {, }] [llength $registers] $leaf_name]
 }
 
 # core_clk and fab_clk leave one generator and are timed together, so their
 # mean insertion is matched: the earlier tree gets buffers at its root until
 # the two lie within 0.1 ns at the slow corner.
-set main_mode [lindex [backend_modes] 0]
 for {set stage 0} {$stage < 12} {incr stage} {
     set core [mean_latency core_clk ${main_mode}_slow]
     set fabric [mean_latency fab_clk ${main_mode}_slow]
@@ -259,5 +255,28 @@ set channel [open $report_dir/clock_latency.txt w]
 puts $channel $text
 close $channel
 puts $text
+
+# Tree summary
+# Repeaters by size and the clock network's capacitance at the typical
+# corner, the measure of clock power that placement parasitics give.
+lassign [clock_tree_summary ${main_mode}_typ] repeaters sizes gates nets pin_cap wire_cap
+set channel [open $report_dir/clock_tree.txt w]
+puts $channel "clock repeaters: $repeaters ([join $sizes {, }])"
+puts $channel "clock gates: $gates"
+puts $channel [format "clock nets: %d, capacitance at typical %.2f pF (pins %.2f pF, wire %.2f pF)" \
+    $nets [expr {$pin_cap + $wire_cap}] $pin_cap $wire_cap]
+close $channel
+puts [exec cat $report_dir/clock_tree.txt]
+
+# Read-port clock advance after repair
+# Repair and legalization move cells on both clock paths, so the advance
+# is measured again on the stage's result. A pair under 0.20 ns has lost
+# the read path's margin at 7.5 ns (design review P-2): the stage fails.
+set read_advance_floor 0.20
+set short [check_read_advance $read_port_master $advance_scene $read_advance_floor "after repair"]
+if {[llength $short]} {
+    save_stage [file rootname $::env(STAGE_OUT)]_short
+    error "read-port clock advance under $read_advance_floor ns: [join $short {; }]"
+}
 
 save_stage $::env(STAGE_OUT)

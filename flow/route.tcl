@@ -2,6 +2,7 @@
 # route.tcl  Global route, antenna repair and detailed route
 # ----------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 load_design $::env(STAGE_IN)
 set ::clock_tree_built 1
@@ -84,18 +85,32 @@ write_congestion_map $report_dir/congestion_map.csv
 estimate_parasitics -global_routing
 report_scenes $report_dir/global_route_repair.txt
 
+# Read-port clock advance on global routes
+# The tree stage chose each 512x32 pair's B_CLK feed with placement
+# parasitics; a pair under 0.20 ns on global routes has lost the read
+# path's margin at 7.5 ns (design review P-2).
+source [file join [file dirname [info script]] clock_tree.tcl]
+set read_short [check_read_advance $window_master "[lindex [backend_modes] 0]_slow" 0.20 "at global route"]
+
 # Gate before detailed routing
-# Detailed routing starts only with no overflow and setup within 5% of
-# the shortest period; ROUTE_ACCEPT_MISS lets a trial run go on.
+# Detailed routing starts only with no overflow, setup within 5% of the
+# shortest period and every read-port advance at its floor;
+# ROUTE_ACCEPT_MISS lets a trial run go on, and ROUTE_GLOBAL_ONLY stops a
+# trial here.
 set setup_gate [expr {[info exists ::env(ROUTE_SETUP_GATE)] ? $::env(ROUTE_SETUP_GATE) : -0.05 * $::CORE_PERIOD_NS}]
 set worst_setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set worst_hold  [expr {[sta::worst_slack_cmd min] * 1e9}]
 puts [format "global route: overflow %d, setup %.3f ns, hold %.3f ns" $overflow $worst_setup $worst_hold]
-if {$overflow > 0 || $worst_setup < $setup_gate || $worst_hold < -0.05} {
+if {$overflow > 0 || $worst_setup < $setup_gate || $worst_hold < -0.05 || [llength $read_short]} {
     save_stage [file rootname $::env(STAGE_OUT)]_global
     if {![info exists ::env(ROUTE_ACCEPT_MISS)] || !$::env(ROUTE_ACCEPT_MISS)} {
-        error "not ready for detailed routing: overflow $overflow, setup $worst_setup ns, hold $worst_hold ns"
+        error "not ready for detailed routing: overflow $overflow, setup $worst_setup ns, hold $worst_hold ns,\
+            read-port advance under 0.20 ns: [expr {[llength $read_short] ? [join $read_short {; }] : "none"}]"
     }
+}
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
+    save_stage [file rootname $::env(STAGE_OUT)]_global
+    exit 0
 }
 
 # Antennas on the global routes
