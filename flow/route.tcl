@@ -125,12 +125,13 @@ global_route -end_incremental -allow_congestion
 # their Metal1 and no wire can come within rule M1.b of it. Put into the
 # routed rows, they were clean only because the router had left the gaps
 # free of Metal1 (runs/pd_decap.rst). The plan's budget (section 3.7) is
-# 2,000 pF: 100 decap_8 at each SRAM's pin edge, where its periphery
-# supply pins end, and the rest where the grid's IR drop is worst, which
-# is where the clock tree and the densest registers draw. Capacitances in
-# pF are those of scripts/decap_capacitance.sh at the typical corner.
+# decap_total_nf of flow/settings.tcl: 100 decap_8 at each SRAM's pin
+# edge, where its periphery supply pins end, and the rest where the grid's
+# IR drop is worst, which is where the clock tree and the densest
+# registers draw. Capacitances in pF are those of
+# scripts/decap_capacitance.sh at the typical corner.
 set decap_capacitance {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
-set decap_budget 2000.0
+set decap_budget [expr {$decap_total_nf * 1000.0}]
 set sram_decaps  100
 set sram_reach   20.0
 set bin_size     50.0
@@ -299,5 +300,6 @@ puts $channel "antenna_violations $antennas"
 puts $channel [format "decap_pf %.1f" $decap_routed]
 close $channel
 puts [exec cat $report_dir/route_summary.txt]
+puts [format "decaps placed after routing: %.3f nF (budget %.3f nF)" [expr {$decap_routed / 1000.0}] $decap_total_nf]
 
 save_stage $::env(STAGE_OUT)

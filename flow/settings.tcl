@@ -100,6 +100,12 @@ set chip_tm2_pitch    100.0
 set spare_pitch 200.0
 set spare_reach 250.0
 
+# Decaps
+# Total that the route stage places, in nF at the typical corner. The
+# plan, section 3.7, derives it from the charge of an edge at which every
+# clock gate is open and from the mean current at both grades.
+set decap_total_nf 2.1
+
 # Placement and routing estimates
 set place_density      0.62
 set routing_adjustment 0.3
