@@ -140,8 +140,16 @@ clock-report: final
 	DESIGN_DB=$(FINAL)/$(DESIGN).odb SPEF_DIR=$(FINAL)/parasitics \
 	    $(LAYOUT_RUN) scripts/clock_report.tcl 2>&1 | tee $(BUILD)/logs/clock_report.log
 
+# Hold-buffer share, and the buffers that each mode needs at the fast
+# corner: on the final layout, and on the tree stage's result with
+# placement parasitics (the first tree with the gates of release 2.1)
 hold-buffers: final
-	DESIGN_DB=$(FINAL)/$(DESIGN).odb $(LAYOUT_RUN) scripts/hold_buffers.tcl 2>&1 | tee $(BUILD)/logs/hold_buffers.log
+	DESIGN_DB=$(FINAL)/$(DESIGN).odb SPEF=$(FINAL)/parasitics/CORNER.spef \
+	    $(LAYOUT_RUN) scripts/hold_buffers.tcl 2>&1 | tee $(BUILD)/logs/hold_buffers.log
+
+hold-buffers-tree: cts
+	DESIGN_DB=$(BUILD)/6_cts.odb PARASITICS=placement \
+	    $(LAYOUT_RUN) scripts/hold_buffers.tcl 2>&1 | tee $(BUILD)/logs/hold_buffers_tree.log
 
 chain-report: final
 	DESIGN_DB=$(FINAL)/$(DESIGN).odb $(LAYOUT_RUN) scripts/chain_report.tcl 2>&1 | tee $(BUILD)/logs/chain_report.log

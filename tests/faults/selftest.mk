@@ -32,7 +32,7 @@ PLACE_CASES  := $(FLOORPLAN_CASES:%=selftest-floorplan-%) $(CI_DB_CASES:%=selfte
                 $(PORT_CASES:%=selftest-port-%) $(SPARE_CASES:%=selftest-spares-%) \
                 $(CI_SDC_CASES:%=selftest-ci-%) selftest-latency-cut_through_slowed
 ROUTED_CASES := $(CLOCK_CASES:%=selftest-clock-%) $(HOLD_CASES:%=selftest-hold-%) \
-                $(CHAIN_CASES:%=selftest-chain-%) $(FLUSH_CASES:%=selftest-flush-%) \
+                $(CHAIN_CASES:%=selftest-chain-%) $(FLUSH_CASES:%=selftest-flush-%) selftest-tree-feeds_off \
                 selftest-xcheck-output_floating selftest-view-setup_arc_shifted \
                 selftest-abstract-pin_off_edge selftest-abstract-gate_unreached \
                 selftest-gds_labels-pin_unlabelled \
@@ -54,7 +54,8 @@ pattern.spare_clock_open     := FAIL check_setup: 1 unclocked register/latch pin
 pattern.spare_moved          := spare spare_[0-9]+_flop_0 is not at its place
 pattern.spare_cluster_removed := farther than [0-9.]+ um
 pattern.fab_clk_tree_weakened := FAIL .*(fab_clk: (skew|insertion)|fab_clk mean insertion)
-pattern.hold_share_over      := ^hold buffers: [0-9]+ cells, .*%
+pattern.hold_share_over      := ^hold buffers: FAIL share [0-9.]+% over 8.0%
+pattern.feeds_off            := read-port clock advance under 0.2
 pattern.chain_link_skipped   := scan loads after
 pattern.lockup_removed       := without a lockup latch
 pattern.flush                := shifts through .*FAIL
@@ -171,8 +172,19 @@ $(CLOCK_CASES:%=selftest-clock-%): selftest-clock-%: $(FAULT_ROUTED)/%.build
 	    $(LAYOUT_RUN) scripts/clock_report.tcl
 
 $(HOLD_CASES:%=selftest-hold-%): selftest-hold-%: $(FAULT_ROUTED)/%.build
+	@$(call require,$(BUILD)/final/parasitics/fast.spef,$*)
 	@$(EXPECT_FAIL) hold_buffers $* $(FAULT_ROUTED)/$*/check.log '$(pattern.$*)' \
-	    env DESIGN_DB=$(FAULT_ROUTED)/$*/$(DESIGN).odb $(LAYOUT_RUN) scripts/hold_buffers.tcl
+	    env BACKEND_THREADS=4 DESIGN_DB=$(FAULT_ROUTED)/$*/$(DESIGN).odb SPEF=$(BUILD)/final/parasitics/CORNER.spef \
+	    $(LAYOUT_RUN) scripts/hold_buffers.tcl
+
+# The tree stage with the read-port feeds left out: every 512x32 pair keeps
+# the tree's own leaf, about 0.1 ns ahead of its read registers.
+selftest-tree-feeds_off:
+	@$(call require,$(BUILD)/5_scan_stitch.odb,feeds_off)
+	@mkdir -p $(FAULTS)/tree/feeds_off
+	@$(EXPECT_FAIL) cts feeds_off $(FAULTS)/tree/feeds_off/check.log '$(pattern.feeds_off)' \
+	    env BACKEND_THREADS=4 READ_ADVANCE_LEVELS=0 STAGE_IN=$(BUILD)/5_scan_stitch.odb \
+	    STAGE_OUT=$(FAULTS)/tree/feeds_off/6_cts $(LAYOUT_RUN) flow/cts.tcl
 
 $(CHAIN_CASES:%=selftest-chain-%): selftest-chain-%: $(FAULT_ROUTED)/%.build
 	@$(EXPECT_FAIL) chain_report $* $(FAULT_ROUTED)/$*/check.log '$(pattern.$*)' \
