@@ -134,16 +134,20 @@ proc center_clock_gates {halo} {
 # with the tree buffers and the gates on it.
 proc clock_network {} {
     set block [ord::get_db_block]
-    set nets {}
-    set repeaters {}
-    set gates {}
-    set pending {}
+    set roots {}
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
             set port [$block findBTerm [get_full_name $source]]
-            if {$port ne "NULL" && [$port getNet] ne "NULL"} { lappend pending [$port getNet] }
+            if {$port ne "NULL" && [$port getNet] ne "NULL"} { lappend roots [$port getNet] }
         }
     }
+    clock_network_below {*}$roots
+}
+proc clock_network_below {args} {
+    set nets {}
+    set repeaters {}
+    set gates {}
+    set pending $args
     array set seen {}
     while {[llength $pending]} {
         set pending [lassign $pending net]
@@ -169,23 +173,32 @@ proc clock_network {} {
 }
 
 # Proxy for the tree's power: repeaters by master and the clock network's
-# total capacitance (pins and wire) in pF at the scene given, with the
-# parasitics in force.
+# capacitance (pins and wire) in pF at the scene given, with the
+# parasitics in force, in all and on the nets ahead of every gate, which
+# switch in every cycle whatever the workload.
 proc clock_tree_summary {scene} {
     lassign [clock_network] nets repeaters gates
     array set count {}
     foreach inst $repeaters { incr count([[$inst getMaster] getName]) }
+    array set gated {}
+    foreach gate $gates {
+        foreach net [lindex [clock_network_below [[$gate findITerm GCLK] getNet]] 0] { set gated([$net getName]) 1 }
+    }
     set corner [sta::find_scene $scene]
     set pin_cap 0.0
     set wire_cap 0.0
+    set free_cap 0.0
     foreach net $nets {
         set sta_net [get_nets [$net getName]]
-        set pin_cap  [expr {$pin_cap + [$sta_net pin_capacitance $corner max]}]
-        set wire_cap [expr {$wire_cap + [$sta_net wire_capacitance $corner max]}]
+        set pin  [$sta_net pin_capacitance $corner max]
+        set wire [$sta_net wire_capacitance $corner max]
+        set pin_cap  [expr {$pin_cap + $pin}]
+        set wire_cap [expr {$wire_cap + $wire}]
+        if {![info exists gated([$net getName])]} { set free_cap [expr {$free_cap + $pin + $wire}] }
     }
     set sizes [lmap master [lsort -dictionary [array names count]] { string cat $master " " $count($master) }]
     list [llength $repeaters] $sizes [llength $gates] [llength $nets] \
-        [expr {$pin_cap * 1e12}] [expr {$wire_cap * 1e12}]
+        [expr {$pin_cap * 1e12}] [expr {$wire_cap * 1e12}] [expr {$free_cap * 1e12}]
 }
 
 # Read ports of the 512x32 macros

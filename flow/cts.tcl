@@ -259,12 +259,12 @@ puts $text
 # Tree summary
 # Repeaters by size and the clock network's capacitance at the typical
 # corner, the measure of clock power that placement parasitics give.
-lassign [clock_tree_summary ${main_mode}_typ] repeaters sizes gates nets pin_cap wire_cap
+lassign [clock_tree_summary ${main_mode}_typ] repeaters sizes gates nets pin_cap wire_cap free_cap
 set channel [open $report_dir/clock_tree.txt w]
 puts $channel "clock repeaters: $repeaters ([join $sizes {, }])"
 puts $channel "clock gates: $gates"
-puts $channel [format "clock nets: %d, capacitance at typical %.2f pF (pins %.2f pF, wire %.2f pF)" \
-    $nets [expr {$pin_cap + $wire_cap}] $pin_cap $wire_cap]
+puts $channel [format "clock nets: %d, capacitance at typical %.2f pF (pins %.2f pF, wire %.2f pF), %.2f pF of it ahead of the gates" \
+    $nets [expr {$pin_cap + $wire_cap}] $pin_cap $wire_cap $free_cap]
 close $channel
 puts [exec cat $report_dir/clock_tree.txt]
 
