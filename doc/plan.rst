@@ -567,11 +567,19 @@ corner with placement parasitics; the one nearest 0.3 ns is kept
 write port, stays on its leaf: its address, data and mask have several
 nanoseconds of setup to spare. The skew target of 0.6 ns holds with
 the B_CLK pins counted, since scripts/clock_report.tcl takes every
-macro clock pin as a sink.
+macro clock pin as a sink. The advance is measured again after the
+tree stage's repair and on global routes, and either stage fails when
+a pair falls under 0.20 ns.
 
 Clock gates are ``sg13g2_slgcp_1`` with their test enable on ``scan_en``.
 They gate FIFO storage, the descriptor and slot tag registers, the
-statistics and the register banks.
+statistics and the register banks. Each gate is a node of its clock's
+tree: the place stage moves it to the centroid of the clock pins that
+it drives after global placement, and the tree builder places it again
+with its subtree, balanced through the gate against the free branches.
+The builder picks its own cells from ``sg13g2_buf_1`` to ``_16``, since
+no forced cell list, root cell, slew aim or cluster size gave a tree
+that was better in both power and skew (runs/pd_power_tree.rst).
 
 4.2 Clock crossings
 -------------------

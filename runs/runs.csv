@@ -115,3 +115,17 @@ trial_r20,2026-12-26,make abstract-trial on release 2.0's final abstract: 588 pi
 so_r20_release,2026-12-26,release bars of jota_erb on the build of so_r20: SIGNOFF PASS (30 passed; record 21 of 21),0.915,0.0,0.057,0,0,1136500
 so_r20_release_133,2026-12-26,release bars of jota_erb_133 on the build of so_r20: SIGNOFF PASS (30 passed; record 21 of 21),0.107,0.0,0.057,0,0,1136500
 ci20b,2026-12-26,.ci/run from an empty build folder with an empty HOME at 10bbfb8 (release 2.0 records; mutant-100 unit test): passed in 822 s,,,,,,
+pt0,2026-12-26,global route (tree trial on release 2.0's placement and flow; runs/pd_power_tree.rst),0.111,,0.105,0,,
+pt1,2026-12-26,global route (gates moved to their groups after global placement),0.187,,0.087,1,,
+pt2,2026-12-26,global route (pt1 with -buf_list buf_1 to buf_8),0.215,,0.094,0,,
+pt3,2026-12-26,global route (pt1 with buf_4 leaves): core_clk skew 0.664 ns at placement,0.086,,0.101,0,,
+pt4,2026-12-26,global route (pt1 with the gates held through the tree),0.203,,0.100,0,,
+pt5,2026-12-26,global route (pt2 with root sg13g2_buf_16): core_clk skew 0.716 ns at placement,-0.023,,0.100,0,,
+pt6,2026-12-26,global route (pt2 with -max_slew 0.13),0.068,,0.099,0,,
+pg1,2026-12-26,global route (release 2.1 RTL at 5f50cc1 and 58fc9a1; the flow's own tree),0.133,,0.082,3,,
+pg1_final,2026-12-26,final stage of pg1 past the route gate (ROUTE_ACCEPT_MISS); flow's extraction; 0 router and antenna violations; hold cells 0.95%,0.043,0.0,0.077,3,0,
+pg2,2026-12-26,global route (pg1 with -buf_list buf_1 to buf_8),-0.192,,0.094,3,,
+pg3,2026-12-26,global route (pg1 with root sg13g2_buf_8),0.142,,0.093,5,,
+pg4,2026-12-26,global route (pg1 with -sink_clustering_max_diameter 50),0.113,,0.100,2,,
+pg5,2026-12-26,global route (pg1 on the placement of PLACE_SEED=7),-0.004,,0.096,0,,
+pg6,2026-12-26,global route (pg2 on the placement of PLACE_SEED=7): core_clk skew 0.603 ns at placement,-0.129,,0.103,0,,
