@@ -66,6 +66,15 @@ lappend crossings [create_blockage -max_density $crossing_density \
 lappend crossings [create_blockage -max_density $crossing_density \
     -region [list [expr {[$rx_box xMin] / double($dbu)}] [expr {[$rx_box yMax] / double($dbu) + $macro_halo}] \
                   $half_x [expr {[$tx_box yMin] / double($dbu)}]]]
+# The third continues the second north along the transmit table's east end
+# to one halo above its top. Release 2.1's gated groups each have leaves of
+# their own, and the wires that turn round the table's north-east corner
+# overflowed the vertical layers there by 3 tracks in the gcells beside the
+# corner (trial i1, runs/pd_power_tree.rst); fewer cells beside the corner
+# leave those wires room to pass one gcell further east.
+lappend crossings [create_blockage -max_density $crossing_density \
+    -region [list [expr {[$tx_box xMax] / double($dbu)}] [expr {[$tx_box yMin] / double($dbu)}] \
+                  $half_x [expr {[$tx_box yMax] / double($dbu) + $macro_halo}]]]
 
 # PLACE_SEED draws another placement for a trial of the routing margin;
 # the flow itself runs with the placer's own seed.
