@@ -20,7 +20,7 @@ CELL_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_MASTERS:%=$(SRAM
 VIEW_CHECK     := $(BUILD)/view_check
 
 .PHONY: backend scan_stitch cts route eco fill final views gds gds-labels sdc-grades backend-checks \
-        clock-report hold-buffers hold-buffers-tree chain-report scan-flush view-check clock-insertion spare-check spares-table
+        clock-report clock-tree-report hold-buffers hold-buffers-tree chain-report scan-flush view-check clock-insertion spare-check spares-table
 
 backend: final views gds
 
@@ -146,6 +146,11 @@ clock-report: final
 hold-buffers: final
 	DESIGN_DB=$(FINAL)/$(DESIGN).odb SPEF=$(FINAL)/parasitics/CORNER.spef \
 	    $(LAYOUT_RUN) scripts/hold_buffers.tcl 2>&1 | tee $(BUILD)/logs/hold_buffers.log
+
+# Tree cells by size, clock-network capacitance and the gates' distance to
+# their groups on the tree stage's result
+clock-tree-report: cts
+	DESIGN_DB=$(BUILD)/6_cts.odb $(LAYOUT_RUN) scripts/clock_tree_report.tcl 2>&1 | tee $(BUILD)/logs/clock_tree_report.log
 
 hold-buffers-tree: cts
 	DESIGN_DB=$(BUILD)/6_cts.odb PARASITICS=placement \

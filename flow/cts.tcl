@@ -265,6 +265,14 @@ puts $channel "clock repeaters: $repeaters ([join $sizes {, }])"
 puts $channel "clock gates: $gates"
 puts $channel [format "clock nets: %d, capacitance at typical %.2f pF (pins %.2f pF, wire %.2f pF), %.2f pF of it ahead of the gates" \
     $nets [expr {$pin_cap + $wire_cap}] $pin_cap $wire_cap $free_cap]
+
+# The tool's default activity guesses the gated branches' share, so this
+# figure ranks trials on one database and is no workload estimate.
+with_output_to_variable text [list report_power -scene ${main_mode}_typ]
+if {![regexp {\nClock\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> clock_power]} {
+    error "tree summary: no clock group in the power report"
+}
+puts $channel [format "clock power at typical, default activity: %.1f mW" [expr {$clock_power * 1e3}]]
 close $channel
 puts [exec cat $report_dir/clock_tree.txt]
 

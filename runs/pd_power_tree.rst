@@ -31,10 +31,16 @@ repair (``ROUTE_GLOBAL_ONLY=1``):
 - scripts/hold_buffers.tcl with ``PARASITICS=placement``: hold cells,
   their share of the standard-cell area, and the cells on paths that
   need their padding at the fast corner;
-- the tree's repeaters by size, the clock network's capacitance at the
-  typical corner (all of it, and the part ahead of every gate, which
-  switches in every cycle whatever the workload), and the clock group of
-  ``report_power`` at the typical corner.
+- scripts/clock_tree_report.tcl: the tree's repeaters by size, the
+  clock network's capacitance at the typical corner (all of it, and the
+  part ahead of every gate, which switches in every cycle whatever the
+  workload), the clock group of ``report_power`` at the typical corner,
+  and the gates' distance to their groups. It reads the saved database
+  and estimates placement parasitics anew; the tree stage's own summary
+  of the same figures differs by up to 0.5% (pg1: 99.14 pF and 14.7 mW
+  in the stage, 98.72 pF and 14.6 mW from the saved database). On the
+  stitched database before the tree it fails (``clock tree report: FAIL
+  no tree``).
 
 The power figure of the last item takes the tool's default activity at
 the flow's 7.5 ns grade, not the workload's: it ranks trials on one
@@ -66,8 +72,10 @@ beside the flow's own (``-sink_clustering_size 8 -max_skew 0.2
 ------------------
 
 The placer leaves a gate beside its enable logic. On release 2.0's
-placement the gates lay 191.5 µm from the centroid of the clock pins
-they drive on average, 388.2 µm at most. The place stage now moves
+placement (so_r20's placed database, measured with
+``gate_centroid_distances`` of flow/clock_tree.tcl) the gates lay
+191.5 µm from the centroid of the clock pins they drive on average,
+388.2 µm at most. The place stage now moves
 each gate to that centroid after global placement, so that the
 repairs see the enable wire that the gate will have, and legalizes it
 with the rest. The stage log of the release 2.1 placement gives:
@@ -81,8 +89,10 @@ After the tree (trial pg1)        188.8 µm     11.6 µm
 ===============================  ===========  ========
 
 The tree builder moves every gate again, to the place that it picks
-for the node. On release 2.0 it took the gates from 191.5 µm to 8.6 µm
-on average by itself, so the earlier move changes little in the tree.
+for the node. On so_r20's stitched database, the builder alone (the
+stage's ``clock_tree_synthesis`` command with the slow corner loaded)
+took the gates from 191.5 µm to 8.6 µm on average, so the earlier move
+changes little in the tree.
 Trial pt4 held the gates at their centroids through the tree (placement
 status FIRM): they stayed within 2.7 µm on average, but the builder then
 used inverters and its clock power rose by 2.5 mW (section 4). The
@@ -223,8 +233,7 @@ committed, after pt0 itself ran.
 - The builder picks its cells from the sg13g2_buf_1 family (buf_1 to
   buf_16) by a slew aim of 93.6 ps at the registers at the slow corner
   (messages CTS-0934 and LPN-0154 of every trial), and sizes each leaf
-  by its load: on pt0, 664 buf_4 leaves drive 35.0 fF on average and 711
-  buf_8 leaves 42.1 fF.
+  cell by its load.
 - No option that forces a cell, a slew or a cluster size gave a tree
   that was better in both power and skew. Leaving out buf_16 saved
   1.3 mW of the default power on release 2.0's RTL (pt2) and 0.9 mW on
