@@ -11,8 +11,10 @@ source [file join [file dirname [info script]] clock_tree.tcl]
 set main_mode [lindex [backend_modes] 0]
 
 # Clock gates
-# The place stage put each gate at its group's centroid; legalization and
-# setup repair move it a little.
+# The place stage put each gate at its group's centroid, and setup repair
+# moved some since. The builder places every gate again as a node of its
+# tree; held in place instead, the tree took inverters and 2.5 mW more
+# (runs/pd_power_tree.rst, trial pt4).
 puts [format "clock gates before the tree: %d, distance to their groups' centroids largest %.1f um, mean %.1f um (largest at %s)" \
     {*}[gate_centroid_distances]]
 
@@ -21,8 +23,11 @@ puts [format "clock gates before the tree: %d, distance to their groups' centroi
 # at most 8 sinks. The skew bound keeps the builder from spending skew on
 # timing; routing and extraction added 0.24 ns to the tree's own 0.3 ns
 # on core_clk, so the tree aims at a third of the 0.6 ns limit.
-# Branches behind the clock gates are balanced through the gates.
-# TREE_ARGS adds options of the builder for a trial.
+# Branches behind the clock gates are balanced through the gates. The
+# builder picks its own cells: no forced cell list, root cell, slew aim
+# or cluster size gave a tree better in both power and skew (trials pt2
+# to pt6 and pg2 to pg6). TREE_ARGS adds options of the builder for a
+# trial.
 set tree_args [expr {[info exists ::env(TREE_ARGS)] ? $::env(TREE_ARGS) : ""}]
 clock_tree_synthesis \
     -sink_clustering_size 8 \
