@@ -73,32 +73,32 @@ beside the flow's own (``-sink_clustering_size 8 -max_skew 0.2
 
 The placer leaves a gate beside its enable logic. On release 2.0's
 placement (so_r20's placed database, measured with
-``gate_centroid_distances`` of flow/clock_tree.tcl) the gates lay
-191.5 µm from the centroid of the clock pins they drive on average,
-388.2 µm at most. The place stage now moves
-each gate to that centroid after global placement, so that the
-repairs see the enable wire that the gate will have, and legalizes it
-with the rest. The stage log of the release 2.1 placement gives:
+``gate_centroid_distances`` of flow/clock_tree.tcl) the gates lay 191.5
+µm from the centroid of the clock pins they drive on average, 388.2 µm
+at most. The place stage now moves each gate to that centroid after
+global placement, so that the repairs see the enable wire that the gate
+will have, and legalizes it with the rest. The stage log of the release
+2.1 placement gives:
 
 ===============================  ===========  ========
 Step                             Largest      Mean
 ===============================  ===========  ========
 After legalization               97.7 µm      4.6 µm
 After setup repair               167.0 µm     10.0 µm
-After the tree (trial pg1)        188.8 µm     11.6 µm
+After the tree (trial pg1)       188.8 µm     11.6 µm
 ===============================  ===========  ========
 
-The tree builder moves every gate again, to the place that it picks
-for the node. On so_r20's stitched database, the builder alone (the
-stage's ``clock_tree_synthesis`` command with the slow corner loaded)
-took the gates from 191.5 µm to 8.6 µm on average, so the earlier move
-changes little in the tree.
-Trial pt4 held the gates at their centroids through the tree (placement
-status FIRM): they stayed within 2.7 µm on average, but the builder then
-used inverters and its clock power rose by 2.5 mW (section 4). The
-gates are therefore left free for the builder. The largest distances
-belong to gates whose groups spread over two places, such as the
-reorder buffer's slot tag gates.
+The tree builder moves every gate again, to the place that it picks for
+the node. On so_r20's stitched database, the builder alone (the stage's
+``clock_tree_synthesis`` command with the slow corner loaded) took the
+gates from 191.5 µm to 8.6 µm on average, so the earlier move changes
+little in the tree. Trial pt4 held the gates at their centroids through
+the tree (placement status FIRM): they stayed within 2.7 µm on average,
+but the builder then used inverters and its clock power rose by 2.5 mW
+(section 4). The gates are therefore left free for the builder. The
+largest distances are those of a reorder-buffer slot tag gate
+(u_reorder.g_slot[6].u_tag_gate, after setup repair) and of the
+encapsulator's lookup gate (u_encap.u_lookup_gate, after the tree).
 
 3.2 Read-clock advance
 ----------------------
@@ -109,7 +109,7 @@ on global routes, and its gate stops before detailed routing under
 0.20 ns. Each log prints the advance per pair. A pair is the macros
 whose B_CLK pins share one net. Where the tree puts the two macros of a
 facing pair on separate leaves, each macro gets its own feed and counts
-as a pair of one (trials pt2, pt3, pt5, pt6 and pg2).
+as a pair of one (trials pt2, pt3, pt5, pt6, pg2, pg4 and pg6).
 
 The self test ``make selftest-tree-feeds_off`` runs the tree stage with
 the feeds left out (``READ_ADVANCE_LEVELS=0``). It failed as it must,
@@ -129,16 +129,17 @@ hold_share_over self test's database (release 2.0's final layout with
 unplaced delay cells under hold names), it failed with ``hold buffers:
 FAIL share 9.98% over 8.0%``.
 
-On release 2.0's final layout with sign-off's parasitics of so_r20 at
-all three corners, 754 hold cells take 0.92% of the standard-cell
+On release 2.0's final layout, with the parasitics of so_r20's final
+stage at all three corners, 754 hold cells take 0.92% of the standard-cell
 area. The table gives, for each scene, the cells whose path needs its
 padding.
 
 ===========  ======  ===================  ============================
 Scene        Needed  For the 0.1 ns       Path keeps 0.1 ns without
-                     margin only          its padding
+                     margin only          its padding (and cells on
+                                          no checked path)
 ===========  ======  ===================  ============================
-func_slow    411     57                   258 (28 on no checked path)
+func_slow    411     57                   258 (28)
 func_typ     304     184                  238 (28)
 func_fast    232     144                  350 (28)
 shift_slow   424     71                   259
@@ -146,9 +147,11 @@ shift_typ    319     199                  236
 shift_fast   253     168                  333
 ===========  ======  ===================  ============================
 
-483 of the 754 sit on a path that needs its padding in some scene. The
-28 cells on no checked path in func lie on scan paths, which scan_en
-holds off in that mode.
+483 of the 754 sit on a path that needs its padding in some scene.
+The 28 cells on no checked path in func lie before the first stages of
+the four stream FIFOs' pointer synchronizers (25, a crossing whose hold
+func leaves unchecked) and before three scan inputs (SCD). Shift times
+them with one test clock.
 
 3.4 Decaps
 ----------
@@ -224,8 +227,8 @@ pg6    0.603  1.994  1.662   0.091    0.247 to 0.371  0.263 to 0.389  802 (0.94%
 =====  =====  =====  ======  =======  ==============  ==============  ====================  ========  ======  ==========
 
 Trials pt3, pt5 and pg6 fail the skew target at placement already
-(0.664, 0.716 and 0.603 ns). The hold cells of pt0 were counted with the flow as
-committed, after pt0 itself ran.
+(0.664, 0.716 and 0.603 ns). The hold cells of pt0 were counted with
+the flow as committed, after pt0 itself ran.
 
 5. Findings
 ===========
@@ -241,20 +244,21 @@ committed, after pt0 itself ran.
   first (pg2). Each time the skew rose, to 0.50 to 0.60 ns of the
   0.6 ns target, which routing took 0.05 ns further on release 2.0
   (0.409 ns placed in pt0 against 0.455 ns in so_r20), and setup fell
-  by 0.13 to 0.33 ns at global route on release 2.1 (pg2, pg6). A forced leaf cell (pt3), a forced root (pt5, pg3),
-  a looser slew aim (pt6), a smaller cluster diameter (pg4) and gates held
-  in place (pt4) all cost power or skew.
+  by 0.13 to 0.33 ns at global route on release 2.1 (pg2, pg6). A
+  forced leaf cell (pt3), a forced root (pt5, pg3), a looser slew aim
+  (pt6), a smaller cluster diameter (pg4) and gates held in place (pt4)
+  all cost power or skew.
 - The two placements of release 2.1 with the flow's own tree (pg1, pg5)
   gave the same default power, 14.6 mW, but skew of 0.376 and 0.486 ns
   and overflow of 3 and 0: the placement moves these figures as much as
   any option does.
 - The gates halve the capacitance that switches in every cycle: 21.5 pF
-  ahead of the gates in pg1 against 43.4 pF in pt1. The whole network grew
-  from 87.0 to 98.7 pF, all of it behind gates, and the wire behind them
-  from 43.2 to 54.5 pF: each gate's group gets leaves of its own.
-- The read advance held 0.22 ns or more in every trial. The tree split
-  the facing pairs onto separate leaves in six trials (pt2, pt3, pt5, pt6,
-  pg2, pg4), which the stage then handles macro by macro.
+  ahead of the gates in pg1 against 43.4 pF in pt1. The whole network
+  grew from 87.0 to 98.7 pF, all of the growth behind gates, and its
+  wire from 43.2 to 54.5 pF: each gate's group gets leaves of its own.
+- The read advance held 0.21 ns or more in every trial. The tree split
+  the facing pairs onto separate leaves in seven trials (pt2, pt3, pt5,
+  pt6, pg2, pg4, pg6), which the stage then handles macro by macro.
 - The hold-cell share stays under 0.9% in every trial, against the 8%
   limit. The first tree with release 2.1's gates (pg1) has 546 hold
   cells, 0.66%; 216 sit on paths that need their padding in func and 263
@@ -272,9 +276,9 @@ committed, after pt0 itself ran.
 ============================
 
 The flow as committed took pg1's tree through the route, ECO, fill and
-final stages (``make final BACKEND_THREADS=4 ROUTE_ACCEPT_MISS=1``, 302 s
-from the tree stage on). ``ROUTE_ACCEPT_MISS`` let detailed routing start past
-the overflow of 3. The route stage's summary::
+final stages (``make final BACKEND_THREADS=4 ROUTE_ACCEPT_MISS=1``,
+302 s from the tree stage on). ``ROUTE_ACCEPT_MISS`` let detailed
+routing start past the overflow of 3. The route stage's summary::
 
     overflow 3
     router_violations 0
@@ -295,7 +299,7 @@ core_clk skew with macro pins, slow         0.434 ns
 core_clk insertion, slow                    1.876 ns
 Largest insertion of the others, slow       1.710 ns (fab_clk)
 core_clk and fab_clk mean insertion apart   0.048 ns (slow)
-Read advance per pair (slow, routed)        0.256, 0.308, 0.256, 0.358 ns
+Read advance per pair (slow, routed)        0.257, 0.308, 0.256, 0.358 ns
 Hold cells                                  868, 0.95% of 1,123,070 µm²
 ==========================================  ==========================
 
@@ -307,9 +311,10 @@ path needs its padding.
 
 ===========  ======  ===================  ============================
 Scene        Needed  For the 0.1 ns       Path keeps 0.1 ns without
-                     margin only          its padding
+                     margin only          its padding (and cells on
+                                          no checked path)
 ===========  ======  ===================  ============================
-func_slow    424     46                   344 (54 on no checked path)
+func_slow    424     46                   344 (54)
 func_typ     433     72                   309 (54)
 func_fast    265     359                  190 (54)
 shift_slow   479     62                   327
@@ -317,8 +322,10 @@ shift_typ    500     76                   292
 shift_fast   332     363                  173
 ===========  ======  ===================  ============================
 
-555 of the 868 sit on a path that needs its padding in some scene,
-against 483 of 754 in release 2.0 (section 3.3). In shift, where every
+The 54 cells on no checked path in func lie before synchronizers' first
+stages (51) and scan inputs (3), as in release 2.0. 555 of the 868 sit
+on a path that needs its padding in some scene, against 483 of 754 in
+release 2.0 (section 3.3). In shift, where every
 gate is open, the fast corner needs 332 of them, against 253 in
 release 2.0. The share stays far under the 8% limit, so the case of
 design review P-4 (a 0.6 ns spread, 7.4% in hold cells) does not arise
