@@ -105,6 +105,48 @@ power-sources: pdn
 model:
 	$(MAKE) -f murphi/model.mk
 
+# ----------------------------------------------------------------------------
+# Power estimate
+# ----------------------------------------------------------------------------
+# Workload power of a stage's layout (STAGE=place, cts or final) at a core
+# period (PERIOD=8.333 or 7.5 ns), from the RTL's activity in the bench's
+# workload run. The bench build reruns when the content of the RTL, the
+# bench or the kit's models changes; each period's activity follows it.
+STAGE  ?= cts
+PERIOD ?= 8.333
+POWER_DIR   := build/power
+POWER_BENCH := $(POWER_DIR)/bench
+POWER_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
+    sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(foreach file,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+        RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist, \
+        sg13g2_sram/verilog/$(file).v))
+power_def.place := $(BUILD)/4_4_repair_timing.def
+power_def.cts   := $(BUILD)/6_cts.def
+power_def.final := $(BUILD)/final/$(DESIGN).def
+POWER_DEF  ?= $(power_def.$(STAGE))
+POWER_SPEF ?= $(BUILD)/final/$(DESIGN).typ.spef
+POWER_REPORT ?= $(BUILD)/reports/power_estimate_$(STAGE)_$(PERIOD).rpt
+
+$(HASHES)/power_bench.sha256: FORCE
+	$(call hash_inputs,rtl/files.f $(shell cat rtl/files.f) tb/files.f tb/jota_erb_tb.sv model/erb_ref_pkg.sv \
+	    scripts/power_trace.sv scripts/power_activity.sh $(POWER_MODELS),$(shell verilator --version))
+
+$(POWER_BENCH)/Vjota_erb_tb: $(HASHES)/power_bench.sha256
+	scripts/power_activity.sh build $(POWER_BENCH)
+
+$(POWER_DIR)/activity_%/activity.tsv: $(POWER_BENCH)/Vjota_erb_tb scripts/power_activity.py
+	scripts/power_activity.sh run $* $(POWER_BENCH) $(POWER_DIR)/activity_$*
+
+.PHONY: power-estimate
+power-estimate: $(POWER_DIR)/activity_$(PERIOD)/activity.tsv
+	@test -n "$(POWER_DEF)" || { echo "power-estimate: FAIL STAGE $(STAGE) is none of place, cts, final"; exit 1; }
+	@mkdir -p $(dir $(POWER_REPORT))
+	POWER_DB=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_STAGE=$(STAGE) POWER_ACTIVITY=$< \
+	POWER_REPORT=$(POWER_REPORT) POWER_INSTANCES=$(POWER_REPORT:.rpt=.instances.tsv) \
+	CORE_PERIOD_NS=$(PERIOD) FAB_PERIOD_NS=$$(python3 -c 'print(f"{2 * $(PERIOD):.3f}")') \
+	    $(POWER_RUN) scripts/power_estimate.tcl 2>&1 | tee $(POWER_REPORT:.rpt=.log)
+
 # The bench of each level at its grade's core period
 bench:
 	status=0; for level in $(LEVELS); do \
@@ -275,6 +317,7 @@ ci-layout:
 	$(MAKE) spare-check-placed
 	$(MAKE) check-floorplan
 	$(MAKE) selftest-place
+	$(MAKE) power-groups-selftest
 	$(MAKE) equiv
 	$(MAKE) chain-report-stitched
 	$(MAKE) early
@@ -285,6 +328,48 @@ ci-layout:
 chain-report-stitched: scan_stitch
 	DESIGN_DB=$(BUILD)/5_scan_stitch.odb $(LAYOUT_RUN) scripts/chain_report.tcl \
 	    2>&1 | tee $(BUILD)/logs/chain_report_stitched.log
+
+# ----------------------------------------------------------------------------
+# Power by register group
+# ----------------------------------------------------------------------------
+# RUN is a sign-off run folder (report.json, power/, activity/, layout/). The
+# tables go to build/power_groups/<run folder's name>; GOAL_MW adds the count
+# of closed flops that the goal needs, RUN_NAME names the run in the tables.
+POWER_GROUPS_OUT = build/power_groups/$(notdir $(abspath $(RUN)))
+POWER_FAULTS     := activity_line_garbled flop_without_activity instances_line_short netlist_missing
+pattern.activity_line_garbled := activity.tcl:[0-9]+: unparsed line
+pattern.flop_without_activity := no activity for pin u_queue
+pattern.instances_line_short  := instances.tsv:[0-9]+: unparsed line
+pattern.netlist_missing       := final.v: missing
+
+.PHONY: power-groups power-groups-selftest power-idle idle-window
+power-groups:
+	@test -n "$(RUN)" || { echo "power-groups: FAIL give RUN=<sign-off run folder>"; exit 1; }
+	python3 scripts/power_groups.py $(RUN) $(POWER_GROUPS_OUT) --candidates runs/power_candidates.txt \
+	    $(if $(GOAL_MW),--goal-mw $(GOAL_MW)) $(if $(RUN_NAME),--run $(RUN_NAME))
+
+# The cut-down run passes; each copy with one bad line or file fails
+power-groups-selftest:
+	@status=0; \
+	python3 scripts/power_groups.py tests/cases/power_groups build/faults/power_groups/good > /dev/null \
+	    && echo "SELFTEST power_groups good: passed" || { echo "SELFTEST power_groups good: FAIL"; status=1; }; \
+	for case in $(POWER_FAULTS); do \
+	    tests/faults/power_groups_fault.sh $$case build/faults/power_groups/$$case; \
+	    $(EXPECT_FAIL) power_groups $$case build/faults/power_groups/$$case.log "$(pattern.$$case)" \
+	        python3 scripts/power_groups.py build/faults/power_groups/$$case build/faults/power_groups/$$case/out \
+	        || status=1; \
+	done; exit $$status
+
+# Idle power: the power check alone over the quiet window of the workload
+# run that signoff/jota_erb_idle.toml names; idle-window finds such windows
+# (MODELS is a sign-off run's design/models.sv)
+power-idle:
+	$(SIGNOFF) run signoff/$(DESIGN)_idle.toml --only power -j 4 --out build/signoff-idle 2>&1 | tee build/signoff-idle.log
+	$(MAKE) power-groups RUN=build/signoff-idle
+
+idle-window:
+	@test -n "$(MODELS)" || { echo "idle-window: FAIL give MODELS=<sign-off run>/design/models.sv"; exit 1; }
+	scripts/idle_window.sh . $(MODELS) build/idle_window
 
 clean:
 	rm -rf $(BUILD)

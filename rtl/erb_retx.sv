@@ -157,9 +157,9 @@ module erb_retx #(
   logic [7:0] quiet_timer;
   logic       quiet_clock;
 
-  // Every gate of this module is also open in reset, so its flops take
-  // their reset values at a clock edge even where a simulation starts
-  // with the reset already low and sees no reset edge.
+  // quiet and quiet_load reset to one, so their gate is also open in
+  // reset: a simulation that starts with the reset already low gives a
+  // gated flop no reset edge.
   erb_clkgate u_quiet_gate (
     .clock        (core_clk),
     .enable       (quiet_load | (tick & quiet) | ~core_rst_n),
@@ -405,18 +405,40 @@ module erb_retx #(
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       event_valid <= 1'b0;
-      event_type <= '0;
-      event_flow <= '0;
-      event_seq <= '0;
       event_blocked <= 1'b0;
       event_synced <= 1'b0;
     end else begin
       event_valid <= rx_ctl_valid & ~quiet;
+      event_blocked <= |rx_entry_block;
+      event_synced <= synced[rx_ctl_flow];
+    end
+  end
+
+  // The parser's fields change once a received frame, so the copy loads
+  // only when they differ from it.
+  logic event_field_enable;
+  logic event_field_clock;
+
+  assign event_field_enable = (rx_ctl_type != event_type)
+                            | (rx_ctl_flow != event_flow)
+                            | (rx_ctl_seq != event_seq);
+
+  erb_clkgate u_event_field_gate (
+    .clock        (core_clk),
+    .enable       (event_field_enable),
+    .test_enable  (scan_enable),
+    .gated_clock  (event_field_clock)
+  );
+
+  always_ff @(posedge event_field_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      event_type <= '0;
+      event_flow <= '0;
+      event_seq <= '0;
+    end else begin
       event_type <= rx_ctl_type;
       event_flow <= rx_ctl_flow;
       event_seq <= rx_ctl_seq;
-      event_blocked <= |rx_entry_block;
-      event_synced <= synced[rx_ctl_flow];
     end
   end
 
@@ -671,7 +693,8 @@ module erb_retx #(
     end
   end
 
-  // ring pointers and counts move only on a commit or a retirement
+  // ring pointers and counts move only on a commit or a retirement;
+  // oldest_mask resets to ones, so the gate is also open in reset
   logic ring_clock;
 
   erb_clkgate u_ring_gate (
@@ -768,8 +791,7 @@ module erb_retx #(
                           | (tick & desc_armed[i])
                           | (event_valid & (desc_valid[i] | (event_type == TYPE_REPLY)))
                           | (giveup_write & giveup_match[i])
-                          | (scan_onehot[i] & (desc_expired[i] | (desc_valid[i] & scan_unsynced)))
-                          | ~core_rst_n;
+                          | (scan_onehot[i] & (desc_expired[i] | (desc_valid[i] & scan_unsynced)));
 
     erb_clkgate u_dynamic_gate (
       .clock        (core_clk),
@@ -938,8 +960,7 @@ module erb_retx #(
 
   assign giveup_enable = (giveup_state != GIVEUP_IDLE)
                        | (|(desc_valid & desc_expired))
-                       | (|refresh_vector)
-                       | ~core_rst_n;
+                       | (|refresh_vector);
 
   erb_clkgate u_giveup_gate (
     .clock        (core_clk),
@@ -1081,8 +1102,7 @@ module erb_retx #(
                             | event_reply
                             | resync_seen
                             | commit_needs_sync
-                            | giveup_write
-                            | ~core_rst_n;
+                            | giveup_write;
 
   erb_clkgate u_resync_flag_gate (
     .clock        (core_clk),
@@ -1156,8 +1176,7 @@ module erb_retx #(
 
     assign field_enable = (commit_needs_sync & (commit_slot == 3'(k)))
                         | (commit_fire & commit_entry_match[k])
-                        | giveup_write
-                        | ~core_rst_n;
+                        | giveup_write;
 
     erb_clkgate u_field_gate (
       .clock        (core_clk),
@@ -1208,8 +1227,7 @@ module erb_retx #(
     // The offer stands in for the take, which adds the offered entry's
     // ready bit and sync_ready.
     assign timer_enable = (sync_offer_valid & (sync_offer_index == 3'(k)))
-                        | (tick & resync_valid[k] & ~resync_pending[k])
-                        | ~core_rst_n;
+                        | (tick & resync_valid[k] & ~resync_pending[k]);
 
     erb_clkgate u_timer_gate (
       .clock        (core_clk),
@@ -1258,8 +1276,7 @@ module erb_retx #(
 
     assign word_enable = (commit_needs_sync & (commit_flow[7:5] == 3'(w)))
                        | (resync_seen & event_synced & (event_flow[7:5] == 3'(w)))
-                       | (|(synced[32*w +: 32] & ~cfg_tx_flow_enable[32*w +: 32]))
-                       | ~core_rst_n;
+                       | (|(synced[32*w +: 32] & ~cfg_tx_flow_enable[32*w +: 32]));
 
     erb_clkgate u_word_gate (
       .clock        (core_clk),

@@ -115,6 +115,7 @@ trial_r20,2026-12-26,make abstract-trial on release 2.0's final abstract: 588 pi
 so_r20_release,2026-12-26,release bars of jota_erb on the build of so_r20: SIGNOFF PASS (30 passed; record 21 of 21),0.915,0.0,0.057,0,0,1136500
 so_r20_release_133,2026-12-26,release bars of jota_erb_133 on the build of so_r20: SIGNOFF PASS (30 passed; record 21 of 21),0.107,0.0,0.057,0,0,1136500
 ci20b,2026-12-26,.ci/run from an empty build folder with an empty HOME at 10bbfb8 (release 2.0 records; mutant-100 unit test): passed in 822 s,,,,,,
+so_idle,2026-12-26,power check alone on the build of so_r20 over the workload run's quiet window 80 to 130 us: PASS; idle power 41.216 mW (96.8% of so_r20's 42.560 mW),,,,,,
 pt0,2026-12-26,global route (tree trial on release 2.0's placement and flow; runs/pd_power_tree.rst),0.111,,0.105,0,,
 pt1,2026-12-26,global route (gates moved to their groups after global placement),0.187,,0.087,1,,
 pt2,2026-12-26,global route (pt1 with -buf_list buf_1 to buf_8),0.215,,0.094,0,,
