@@ -43,10 +43,19 @@ repair (``ROUTE_GLOBAL_ONLY=1``):
   no tree``).
 
 The power figure of the last item takes the tool's default activity at
-the flow's 7.5 ns grade, not the workload's: it ranks trials on one
-database and is no estimate of the sign-off figure. No workload power
-estimate was run. Release 2.0's run so_r20 gives 12.89 mW of clock
-power at 120 MHz with the workload.
+the flow's 7.5 ns grade, not the workload's. The workload figure comes
+from the project's power estimate (``make power-estimate STAGE=cts
+PERIOD=8.333 POWER_DEF=`` the trial's tree-stage DEF), merged into this
+branch at f63af79 after the trials had run: the RTL's activity in the
+bench's workload run at 120 MHz, placement parasitics, the typical
+corner. The activity was taken once, from the RTL as merged at f63af79,
+which holds two more gate commits (7836613, 45ee303) than the netlists
+of trials pg1 to pg6; every trial's netlist found activity for all its
+registers and gates (``registers_missing 0``). The trials on release
+2.0's netlist take the same activity, since the function is the same
+cycle for cycle. Trial pt0 gives 44.56 mW, the estimate's own figure for
+release 2.0's tree, against 42.56 mW of so_r20's sign-off with 12.89 mW
+of clock.
 
 Two placements were used:
 
@@ -166,38 +175,41 @@ again after routing, in nF.
 =========
 
 The first table gives the tree of each trial and its power figures.
-Capacitance is at the typical corner with placement parasitics.
+Capacitance and power are at the typical corner with placement
+parasitics; the default clock power is at 7.5 ns, the workload power at
+120 MHz.
 
-=====  =========================================  =========  ============================  =========  ==========  ==========
-Trial  Change                                     Repeaters  Repeaters by size             Clock net  Ahead of    Clock
-                                                                                           cap. (pF)  gates (pF)  power (mW)
-=====  =========================================  =========  ============================  =========  ==========  ==========
-pt0    release 2.0 flow and placement             1789       buf_1 11, _2 22, _4 750,      87.58      43.56       15.6
+=====  =========================================  =========  ============================  =========  ==========  ==========  =============
+Trial  Change                                     Repeaters  Repeaters by size             Clock net  Ahead of    Default     Workload
+                                                                                           cap. (pF)  gates (pF)  clock (mW)  total / clock
+                                                                                                                              (mW)
+=====  =========================================  =========  ============================  =========  ==========  ==========  =============
+pt0    release 2.0 flow and placement             1789       buf_1 11, _2 22, _4 750,      87.58      43.56       15.6        44.56 / 13.80
                                                              _8 884, _16 122
-pt1    gates moved after global placement         1783       buf_1 16, _2 49, _4 858,      86.96      43.40       15.2
+pt1    gates moved after global placement         1783       buf_1 16, _2 49, _4 858,      86.96      43.40       15.2        44.38 / 13.64
                                                              _8 757, _16 103
-pt2    pt1, ``-buf_list`` buf_1 to buf_8          1826       buf_1 29, _2 46, _4 942,      84.98      41.79       13.9
+pt2    pt1, ``-buf_list`` buf_1 to buf_8          1826       buf_1 29, _2 46, _4 942,      84.98      41.79       13.9        43.04 / 12.30
                                                              _8 809
-pt3    pt1, ``-sink_clustering_buffer`` buf_4     2581       buf_4 1894 and 687 others,    94.03      44.27       15.3
+pt3    pt1, ``-sink_clustering_buffer`` buf_4     2581       buf_4 1894 and 687 others,    94.03      44.27       15.3        44.33 / 13.60
                                                              390 of them inverters
-pt4    pt1, gates held at centroids (FIRM)        2131       824 inverters among them      101.50     47.89       17.7
-pt5    pt2 and ``-root_buf sg13g2_buf_16``        2062       buf_1 137, _2 102, _4 1014,   89.38      44.45       15.3
+pt4    pt1, gates held at centroids (FIRM)        2131       824 inverters among them      101.50     47.89       17.7        46.86 / 16.11
+pt5    pt2 and ``-root_buf sg13g2_buf_16``        2062       buf_1 137, _2 102, _4 1014,   89.38      44.45       15.3        44.29 / 13.57
                                                              _8 679, _16 130
-pt6    pt2 and ``-max_slew 0.13``                 1902       buf_1 36, _2 756, _4 296,     86.70      43.93       14.1
+pt6    pt2 and ``-max_slew 0.13``                 1902       buf_1 36, _2 756, _4 296,     86.70      43.93       14.1        43.20 / 12.67
                                                              _8 814
-pg1    release 2.1 RTL, flow as committed         1944       buf_1 65, _2 244, _4 878,     98.72      21.47       14.6
+pg1    release 2.1 RTL, flow as committed         1944       buf_1 65, _2 244, _4 878,     98.72      21.47       14.6        18.30 / 7.29
                                                              _8 655, _16 102
-pg2    pg1, ``-buf_list`` buf_1 to buf_8          2393       buf_1 143, _2 396, _4 937,    100.02     20.80       15.0
+pg2    pg1, ``-buf_list`` buf_1 to buf_8          2393       buf_1 143, _2 396, _4 937,    100.02     20.80       15.0        17.87 / 6.86
                                                              _8 917
-pg3    pg1, ``-root_buf sg13g2_buf_8``            2061       buf_1 17, _2 182, _4 734,     101.56     21.21       16.0
+pg3    pg1, ``-root_buf sg13g2_buf_8``            2061       buf_1 17, _2 182, _4 734,     101.56     21.21       16.0        18.24 / 7.23
                                                              _8 1029, _16 99
-pg4    pg1, ``-sink_clustering_max_diameter 50``  5477       buf_1 2548, _2 1125, _4 500,  116.18     22.55       17.7
+pg4    pg1, ``-sink_clustering_max_diameter 50``  5477       buf_1 2548, _2 1125, _4 500,  116.18     22.55       17.7        19.06 / 8.04
                                                              _8 1078, _16 226
-pg5    pg1 on the placement of seed 7             2069       buf_1 143, _2 189, _4 802,    100.50     21.33       14.6
+pg5    pg1 on the placement of seed 7             2069       buf_1 143, _2 189, _4 802,    100.50     21.33       14.6        18.78 / 7.77
                                                              _8 812, _16 123
-pg6    pg2 on the placement of seed 7             2052       buf_1 68, _2 108, _4 837,     99.22      19.76       13.7
+pg6    pg2 on the placement of seed 7             2052       buf_1 68, _2 108, _4 837,     99.22      19.76       13.7        17.55 / 6.53
                                                              _8 1039
-=====  =========================================  =========  ============================  =========  ==========  ==========
+=====  =========================================  =========  ============================  =========  ==========  ==========  =============
 
 The second table gives the targets. Skew and insertion are core_clk's
 at the slow corner in func with placement parasitics, macro pins
@@ -237,21 +249,31 @@ the flow as committed, after pt0 itself ran.
   buf_16) by a slew aim of 93.6 ps at the registers at the slow corner
   (messages CTS-0934 and LPN-0154 of every trial), and sizes each leaf
   cell by its load.
-- No option that forces a cell, a slew or a cluster size gave a tree
-  that was better in both power and skew. Leaving out buf_16 saved
-  1.3 mW of the default power on release 2.0's RTL (pt2) and 0.9 mW on
-  the second placement of release 2.1's (pg6), but cost 0.4 mW on the
-  first (pg2). Each time the skew rose, to 0.50 to 0.60 ns of the
-  0.6 ns target, which routing took 0.05 ns further on release 2.0
-  (0.409 ns placed in pt0 against 0.455 ns in so_r20), and setup fell
-  by 0.13 to 0.33 ns at global route on release 2.1 (pg2, pg6). A
-  forced leaf cell (pt3), a forced root (pt5, pg3), a looser slew aim
-  (pt6), a smaller cluster diameter (pg4) and gates held in place (pt4)
-  all cost power or skew.
+- Leaving out buf_16 is the one option that cut the workload's clock
+  power on every placement: by 1.34 mW on release 2.0's RTL (pt2
+  against pt1), and by 0.43 and 1.24 mW on the two placements of release
+  2.1's (pg2, pg6). The default activity had ranked pg2 0.4 mW worse
+  than pg1, since it guesses the gated branches' share. Each time the
+  skew rose, to 0.50 to 0.60 ns of the 0.6 ns target at placement
+  (pg6 fails it), which routing took 0.05 ns further on release 2.0
+  (0.409 ns placed in pt0 against 0.455 ns in so_r20), and setup at
+  7.5 ns fell by 0.13 to 0.33 ns at global route on release 2.1 (pg2,
+  pg6).
+- Every other option cost power, skew or routing against its base
+  trial: a forced leaf cell (pt3, skew 0.664 ns), a forced root (pt5,
+  1.27 mW more clock power than pt2 and skew 0.716 ns; pg3, 0.06 mW less
+  than pg1 and overflow 5), a looser slew aim (pt6, 0.37 mW more than
+  pt2, 134 more hold cells and 0.15 ns less setup at global route), a
+  smaller cluster diameter (pg4, 0.75 mW more than pg1) and gates held
+  in place (pt4, 2.47 mW more than pt1).
 - The two placements of release 2.1 with the flow's own tree (pg1, pg5)
-  gave the same default power, 14.6 mW, but skew of 0.376 and 0.486 ns
-  and overflow of 3 and 0: the placement moves these figures as much as
-  any option does.
+  gave 7.29 and 7.77 mW of workload clock power, skew of 0.376 and
+  0.486 ns and overflow of 3 and 0: the placement moves these figures
+  about as much as any option does.
+- The gates of release 2.1 take the workload power at the tree stage
+  from 44.38 mW (pt1) to 18.30 mW (pg1), the clock's share from 13.64 to
+  7.29 mW and the registers' from 27.46 to 7.78 mW, far under the goal of
+  36.0 mW at 120 MHz.
 - The gates halve the capacitance that switches in every cycle: 21.5 pF
   ahead of the gates in pg1 against 43.4 pF in pt1. The whole network
   grew from 87.0 to 98.7 pF, all of the growth behind gates, and its
@@ -270,7 +292,9 @@ the flow as committed, after pt0 itself ran.
   The cause lies in the placement, not the tree: pt1 on release 2.0's RTL
   overflowed by 1 there, and pg2 to pg4 by 2 to 5 in the same row,
   while the second placement (pg5, pg6) routed with none. The route gate
-  stops the flow there until it is mended.
+  stops the flow there until it is mended. Main's commit 72bdf57, which
+  came after these trials, adds a density band along the table's east
+  end for this overflow; no trial here has it.
 
 6. Final layout of trial pg1
 ============================
@@ -287,8 +311,10 @@ routing start past the overflow of 3. The route stage's summary::
     decaps placed after routing: 2.100 nF (budget 2.100 nF)
 
 It placed 63,791 decap cells for the 2,100 pF. The figures below are
-the flow's own, from its extraction at each corner, at the 7.5 ns
-grade. No sign-off check ran on this layout.
+the flow's own, from its extraction at each corner, at the 7.5 ns grade,
+but for the workload power, which is at 120 MHz from the final DEF and
+the flow's typical SPEF (``make power-estimate STAGE=final
+PERIOD=8.333``). No sign-off check ran on this layout.
 
 ==========================================  ==========================
 Figure                                      Value
@@ -301,6 +327,7 @@ Largest insertion of the others, slow       1.710 ns (fab_clk)
 core_clk and fab_clk mean insertion apart   0.048 ns (slow)
 Read advance per pair (slow, routed)        0.257, 0.308, 0.256, 0.358 ns
 Hold cells                                  868, 0.95% of 1,123,070 µm²
+Workload power, typical, 120 MHz            17.78 mW (clock 6.80 mW)
 ==========================================  ==========================
 
 The read advances are those of reorder banks 0 and 1, reorder banks 2
@@ -341,18 +368,18 @@ the place stage and left free for the builder, and the read feeds as
 they are. On both placements of release 2.1 it meets every target that
 the trials measure: skew 0.376 and 0.486 ns, insertion 1.752 and
 1.826 ns on core_clk, read advance 0.211 ns or more, hold cells under
-0.8%. The only option that cut the default power there, the list
-without buf_16, did so on one placement of two and then failed the skew
-target and lost 0.13 ns of setup. The clock power of release 2.1 comes
-from the gates, which halve the capacitance ahead of them, not from the
-cells of the tree. The workload estimate should decide this again once
-it runs on trial databases, since the default activity weighs the gated
-branches by the tool's guess.
+0.8%. Its workload power, 18.30 and 18.78 mW at the tree stage and
+17.78 mW routed (pg1), lies far under the 36.0 mW goal. The list
+without buf_16 would save another 0.4 to 1.3 mW of clock power, but it
+took skew to 0.50 to 0.60 ns at placement and cost 0.13 to 0.33 ns of
+setup at 7.5 ns; it is the lever to take up only if a later estimate
+needs the power, with the skew bound checked on the routed layout.
 
 8. Not run
 ==========
 
-- A workload power estimate of any trial.
+- The workload estimate at 133 MHz, and on routed layouts other than
+  pg1's.
 - Detailed routing of any trial but pg1, and sign-off of any trial.
 - More than two placements of release 2.1, and more than the
   flow's own tree and the list without buf_16 on the second: the
