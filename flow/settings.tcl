@@ -102,9 +102,10 @@ set spare_reach 250.0
 
 # Decaps
 # Total that the route stage places, in nF at the typical corner. The
-# plan, section 3.7, derives it from the charge of an edge at which every
-# clock gate is open and from the mean current at both grades.
-set decap_total_nf 2.1
+# plan, section 10.6, derives it from the charge of an edge at which every
+# clock gate is open and from release 2.1's mean current at both grades:
+# 2.65 nF at 120 MHz, rounded up (runs so_i2 of jota_erb and jota_erb_133).
+set decap_total_nf 2.7
 
 # Placement and routing estimates
 set place_density      0.62
