@@ -24,6 +24,7 @@ GATE_CELL = re.compile(r"^sg13g2_slgcp_\d+$")
 TREE_CELL = re.compile(r"^sg13g2_(buf|inv|dlygate)\w*$")
 LATCH_CELL = re.compile(r"^sg13g2_dllrq_\d+$")
 TIE_CELL = re.compile(r"^sg13g2_tie(lo|hi)$")
+ANTENNA_CELL = re.compile(r"^sg13g2_antennanp$")
 MACRO_CELL = re.compile(r"^RM_")
 TREE_OUTPUT = ("X", "Y")
 
@@ -212,6 +213,10 @@ def trace_clocks(clocks, cells, loads):
                     macro_pins[name].append((pin, clock, gate))
                 elif MACRO_CELL.match(cell):
                     macro_pins[name].append((pin, clock, gate))
+                elif ANTENNA_CELL.match(cell) and pin == "A":
+                    # An antenna diode loads the net and drives nothing;
+                    # its power is in the table of cells, outside the groups
+                    continue
                 else:
                     fail(f"clock {clock} reaches {cell} {name} pin {pin}, which the tree walk does not know")
     return sinks, gates, tree, macro_pins
