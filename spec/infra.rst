@@ -181,6 +181,8 @@ granted in the cycle it is presented unless a register commit of the
 same entry is open. Read data is valid two cycles after the grant.
 A read granted in the cycle after a write to the same entry returns the
 written data, since the macro completes the write at its edge.
+The flow of the second read-return stage (``stage2_flow``) sits behind a
+clock gate that opens when the first stage's flow differs from it.
 
 6.2 Clear
 ---------
@@ -188,6 +190,8 @@ written data, since the macro completes the write at its edge.
 While ``init_done`` is low the table writes zeros to entry
 ``clear_index`` in every cycle and grants nothing. ``init_done`` rises
 after 256 cycles (``FIGURE clear_cycles 256`` in the flow-table bench).
+``clear_index`` sits behind a clock gate enabled by ``~init_done``, so it
+stops at 0 once the clear ends.
 
 6.3 Register port
 -----------------
@@ -232,6 +236,10 @@ An address phase is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hready`` are high in a cycle in which the slave's own
 ``ahb_hreadyout`` is high. At the edge that ends it, ``ahb_hrdata``,
 ``ahb_hreadyout`` and ``ahb_hresp`` are loaded from the live inputs.
+``ahb_hrdata`` and the access's own fields (``write_index``,
+``stat_index``, ``table_flow``, ``table_half``, ``table_select``,
+``table_write``) sit behind one clock gate, opened by a transfer and in
+the data phase of a statistics or table read. The decode stays inside.
 
 ``ahb_hreadyout`` resets to 0. It is low from the assertion of
 ``rst_n`` until the first rising edge of fab_clk after the fab_clk
@@ -270,7 +278,10 @@ is not decoded, since NONSEQ and SEQ transfers are treated alike.
 
 SRC_MAC_LO, SRC_MAC_HI, STAGE_LO, STAGE_HI and the eight
 TX_FLOW_ENABLE registers load through their own clock gates from
-``ahb_hwdata``. The ``cfg_*`` outputs are these flops.
+``ahb_hwdata``. ETHERTYPE, ACK_CONFIG and TIMER_CONFIG load through a
+gate each, enabled by the write of the register and open in reset
+(section 2). CONTROL and IRQ_ENABLE keep load enables. The ``cfg_*``
+outputs are these flops.
 
 7.3 Crossings with core_clk
 ---------------------------
@@ -280,10 +291,12 @@ core-to-fab path has one core period.
 
 - Table access: the fab side holds the flow, the select, the write bit
   and ``{commit_high, STAGE_LO}`` in flops and toggles
-  ``table_request``. The core side raises ``table_active`` while
+  ``table_request``. ``commit_high`` loads ``ahb_hwdata`` through a gate
+  opened in the table send phase. The core side raises ``table_active`` while
   ``table_request`` differs from ``table_ack``, requests the table,
   captures ``reg_rdata`` in ``table_rdata`` at ``reg_done`` and
-  toggles ``table_ack``. The fab side completes the data phase when the
+  toggles ``table_ack``. ``table_rdata`` sits behind a core_clk gate
+  opened by that capture. The fab side completes the data phase when the
   two toggles agree.
 - Interrupt events: ``fab_phase`` toggles in every fab cycle and
   ``phase_seen`` samples it in every core cycle. The two are equal in

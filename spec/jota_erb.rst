@@ -1153,4 +1153,307 @@ Throughput                          at least 950 words per 1000 core cycles     
 Cut-through latency                 13 core cycles                                parser assertion, every
                                                                                   bench run
 Port budgets                        section 9                                     signoff sdc and slack
+Power, workload, typical corner     at most 36.0 mW at 120 MHz and 39.8 mW at     signoff power
+                                    133 MHz (section 14.1)
 ==================================  ============================================  ==========================
+
+14. Power
+=========
+
+14.1 Target
+-----------
+
+The chip's power budget asks each of its two ports for 15% less power
+than release 2.0 at the same function and speed. Release 2.1 saves the
+power with clock gates in the RTL (section 14.2) and a clock tree in
+which each gate is a node, so that the tree below a closed gate stops
+with it. The target is judged by the sign-off's power check: the final
+netlist with its parasitics at the typical corner, on the bench's
+workload run (``test=workload``) at the level's own periods. The table
+gives the targets.
+
+============  ========  ==========================  ==================
+Level         core_clk  Release 2.0                 Target
+============  ========  ==========================  ==================
+jota_erb      120 MHz   42.56 mW (run so_r20)       at most 36.0 mW
+jota_erb_133  133 MHz   46.88 mW (run so_r20_133)   at most 39.8 mW
+============  ========  ==========================  ==================
+
+The power with the clocks running and no traffic (idle) is recorded at
+120 MHz without a target. It is counted over 80 to 130 µs of the same
+workload run, a stretch in which no port moves but the clocks and the
+sinks' ``tready``. Release 2.0 draws 41.22 mW there (run so_idle),
+96.8% of its workload power in run so_r20.
+
+The gates change no function. A closed gate holds exactly the value
+that its flops would have loaded, so every register of release 2.0
+keeps its value in every cycle, and the block is unchanged cycle for
+cycle at every port:
+
+- register interface version 2 (ID 0x4A450002);
+- cut-through within 13 core cycles (section 11.2);
+- at least 950 words per 1000 core cycles (section 11.1);
+- AHB-Lite registers with zero wait states.
+
+The locked bench and reference model run unchanged at both grades. The
+bench alone cannot show that a gate covers every load of its flops, so
+each gated group must also be shown equal to release 2.0's RTL (commit
+c583a53), with each gate read as a load enable, and by induction where
+the enable is registered a cycle ahead.
+
+The trial layout so_i2 gives the following power by kind at 120 MHz,
+from the sign-off's power check (typical corner, ``test=workload``),
+against release 2.0. The 133 MHz grade was not measured on so_i2.
+
+=============  ==================  ================
+Kind           Release 2.0 so_r20  Trial so_i2
+=============  ==================  ================
+total          42.560 mW           15.582 mW
+clock          12.889 mW           6.356 mW
+sequential     27.870 mW           7.365 mW
+combinational  1.084 mW            1.145 mW
+macro          0.716 mW            0.716 mW
+=============  ==================  ================
+
+14.2 Clock gates
+----------------
+
+Every gate is an ``erb_clkgate`` (cell ``sg13g2_slgcp_1``) with its test
+enable on ``scan_en``. The rules are:
+
+- A gate serves a group of at least 8 flops that share a load enable
+  and load in a small share of the workload's cycles. Smaller groups
+  keep their load-enable multiplexers.
+- ``scan_en`` opens every gate, so in ``shift`` every flop takes every
+  test clock edge, and the chains cross gated and ungated flops as in
+  release 2.0.
+- The read registers of the 512x32 macros stay ungated, on the branch
+  whose earlier tap clocks their macro's B_CLK. Timers that step in
+  every cycle (the tick prescaler) stay ungated.
+- An enable follows one of four forms, named in the tables below.
+- Five gates are also open while the reset is asserted, because their
+  flops reset to a value other than zero and a simulation that starts
+  with the reset already low gives a gated flop no reset edge. They are
+  the gates of ETHERTYPE, ACK_CONFIG and TIMER_CONFIG in ``u_regs``, and
+  of the quiet time and the descriptor ring in ``u_retx``.
+
+The four forms of enable are:
+
+- Exact: the enable is the load condition itself. An inner ``if``
+  behind the gate, where one is kept, repeats it or only chooses
+  between loads.
+- Superset: where the load condition is deep (a priority pick, a grant,
+  a take), the gate opens on a shallow condition that covers every load,
+  and the exact condition stays as the flops' inner ``if``.
+- Input differs from the register: a register that copies a slowly
+  changing source in every cycle loads only when the source differs
+  from it.
+- Registered a cycle ahead: a register that loads in every cycle from
+  other registers (a stage of a header sum, the control-word pipeline,
+  a sequence compare, a slot pick) changes only in the cycle after one of its inputs loaded. Its
+  gate opens on a flag registered from those loads, which also keeps
+  their cones off the gate's enable path. The flag resets to one, so the
+  first cycle after reset loads as before. Nine such flags exist:
+  ``raw_load``, ``folded_load`` and ``sum_load`` in ``u_encap``,
+  ``check_sum_load``, ``slot_check_load`` and ``stage_moved[1:0]`` in
+  ``u_txsend``, ``slot_change_q`` in ``u_reorder`` and ``distance_load`` in
+  ``u_rxparse``.
+
+The following table lists every gated group that release 2.1 adds, one
+row per gate instance pattern. Register names drop the suffix ``_q``,
+and a list shares the prefix of its first name. Every gate is on
+core_clk unless marked fab_clk. Gates and flops are counted in the final
+netlist of run so_i2. Open is the share of the clock's cycles in which
+a gate's enable is high at the workload, from the sign-off's power check
+of run so_i2 (120 MHz, ``test=workload``), given as the mean and the
+largest over the group's gates, or as one figure for a single gate.
+
+=========  ===========================  =====  =====  ===============================  =============
+Unit       Registers                    Flops  Gates  Enable                           Open (%)
+=========  ===========================  =====  =====  ===============================  =============
+u_encap    destination_mac,             64     1      exact: lookup_busy &             0.33
+           sequence_number                            table_rvalid
+u_encap    window_write_address,        47     1      exact: rio_fire | header phase   13.28
+           window_write_data,
+           window_write_mask
+u_encap    held_upper,                  34     1      exact: rio_fire                  10.94
+           payload_address, word_index
+u_encap    length, tail_data,           27     1      exact: end_fire                  0.33
+           tail_mask
+u_encap    writeback_flow,              24     1      exact: commit_fire               0.33
+           writeback_seq
+u_encap    packet_flow,                 20     1      exact: start_fire                0.33
+           packet_enabled,
+           packet_start
+u_encap    check_raw                    18     1      registered a cycle ahead:        1.01
+                                                      start_fire, lookup result or
+                                                      end_fire (raw_load)
+u_encap    check_folded                 17     1      registered a cycle ahead:        1.01
+                                                      raw_load (folded_load)
+u_encap    check_sum                    16     1      registered a cycle ahead:        1.02
+                                                      folded_load (sum_load)
+u_retx     resync_flow, resync_seq,     448    8      superset: SYNC commit to the     0.01 / 0.02
+           resync_beyond, resync_next,                entry, commit of its flow, any
+           per entry                                  give-up write; inner: slot and
+                                                      flow match
+u_retx     desc_valid, armed, expired,  336    16     superset: commit, offer taken,   5.88 / 6.17
+           replay, unsent, held,                      frame end, tick & armed, event,
+           sync_held, tries, timer,                   give-up write, scan; inner:
+           sending, per descriptor                    each field's condition
+u_retx     synced, per 32-bit word      256    8      superset: SYNC commit, RESYNC    0.01 / 0.02
+                                                      of a synced flow, or a synced
+                                                      flow disabled, in the word;
+                                                      inner: per-flow set and clear
+u_retx     giveup_flow, match, found,   82     1      superset: search not idle, a     0.00
+           index, seq, lost, next,                    valid expired descriptor or a
+           entry, refresh                             stale entry; inner: search step
+u_retx     resync_timer, per entry      64     8      superset: SYNC offer of the      0.49 / 1.43
+                                                      entry, tick while it waits;
+                                                      inner: sync_take, timer above 1
+u_retx     desc_head, desc_oldest,      55     1      exact: commit_fire |             0.73
+           oldest_mask, desc_count,                   oldest_free; open in reset
+           window_head, window_used
+u_retx     resync_valid, skip,          32     1      superset: SYNC offer, tick with  2.95
+           pending, stale                             an entry waiting, REPLY,
+                                                      RESYNC, SYNC commit, give-up
+                                                      write; inner: per-entry
+                                                      conditions
+u_retx     event_type, event_flow,      27     1      input differs from the register  0.75
+           event_seq
+u_retx     quiet, quiet_load,           10     1      exact: quiet_load | tick &       0.24
+           quiet_timer                                quiet; open in reset
+u_txsend   queue_entry, per entry       296    8      exact: queue_push & write index  1.95 / 1.95
+u_txsend   stage_data, stage_keep, per  108    3      stage 0: input differs from the  12.92 / 12.93
+           stage                                      register; stages 1 and 2:
+                                                      registered a cycle ahead: stage
+                                                      before changed (stage_moved)
+u_txsend   current_control, type,       101    1      exact: current_load              0.75
+           flow, seq, mac, check,
+           tail_keep, index
+u_txsend   slot_type, flow, seq,        53     1      exact: control_take, sync_take   0.75
+           start, words, tail, index,                 or frame_take (inner: which
+           replay                                     take)
+u_txsend   slot_mac                     48     1      exact: slot_mac_busy &           0.42
+                                                      mac_rvalid
+u_txsend   check_sum                    17     1      registered a cycle ahead: slot   0.84
+                                                      take (check_sum_load)
+u_txsend   slot_check                   16     1      registered a cycle ahead:        0.85
+                                                      check_sum_load
+                                                      (slot_check_load)
+u_rxparse  end_event_kind, flow,        70     1      exact: end_ready                 0.75
+           sequence; rx_ctl_type,
+           flow, seq; stat_skip_count
+u_rxparse  previous, out_data,          53     1      superset: word 5 or later in     16.40
+           out_keep, out_last                         the input register, or tail
+                                                      pending; inner: consume or tail
+u_rxparse  sequence, length,            52     1      superset: word 4 in the input    0.75
+           length_ok, end_word,                       register; inner: its consume
+           tail_short, check_sum
+u_rxparse  in_data, in_keep, in_last,   45     1      superset: eth_rx_valid; inner:   20.08
+           in_user, in_index                          pop
+u_rxparse  context_enable, expected,    35     1      superset: header read data, or   0.76
+           nak, synced; patch_expected                engine_write_request &
+                                                      rmw_open_q; inner: grant,
+                                                      read_done_q
+u_rxparse  check_word, ethertype_ok,    33     1      superset: word 3 in the input    0.75
+           flow, type, version                        register; inner: its consume
+u_rxparse  event_kind, event_flow,      27     1      superset: engine_write_request   0.40
+           event_sequence                             or end_event_pending_q; inner:
+                                                      grant or pending end event
+u_rxparse  distance, in_order, behind   18     1      registered a cycle ahead: word   1.24
+                                                      4 consume or context load
+                                                      (distance_load)
+u_rxparse  engine_read_expected         16     1      exact: table_rvalid for the      0.01
+                                                      engine
+u_reorder  buffer_data, buffer_last,    132    4      exact: buffer_push & write       0.03 / 0.04
+           per entry                                  index
+u_reorder  slot_valid, slot_open,       48     1      superset: slot open or close,    0.41
+           slot_check                                 free unit, direct free, compare
+                                                      result; inner: per-slot
+                                                      conditions
+u_reorder  compare_hit, compare_flow    32     1      exact: compare state             0.01
+u_reorder  free_index, free_base, pick  31     1      registered a cycle ahead: slot   0.51
+                                                      state enable (slot_change_q)
+u_reorder  free_flow, free_expected,    26     1      exact: update_valid |            0.39
+           free_all, free_mark                        engine_write_grant
+u_reorder  engine_flow,                 24     1      exact: pick in idle, read done   0.02
+           engine_expected                            in wait, write grant in advance
+u_reorder  query_flow, query_sequence   24     1      input differs from the register  1.22
+u_reorder  read_address, read_count     18     1      exact: claim state |             0.14
+                                                      release_read
+u_reorder  release_index,               15     1      exact: result state              0.01
+           release_words, release_keep
+u_reorder  write_address,               15     1      exact: slot_open |               0.14
+           writing_index                              slot_write_valid
+u_ackq     entry_valid, ack_owed,       864    16     superset: send_select, request   0.42 / 0.60
+           ack_due, nak_owed,                         on a free, matching or ACK-
+           reply_owed, resync_owed,                   owing entry, or valid differs
+           ack_count, entry_flow,                     from the owed bits; inner:
+           nak_sequence,                              target
+           reply_sequence, per entry
+u_ackq     ack_timer, ack_expired, per  272    16     superset: entry enable, tick &   0.65 / 1.98
+           entry                                      timer not zero, or expired
+                                                      differs from timer zero; inner:
+                                                      next state
+u_ackq     ctl_flow, ctl_type, ctl_seq  27     1      exact: snapshot | sequence       0.63
+                                                      state (inner: snapshot for flow
+                                                      and type)
+u_ackq     read_expected                16     1      exact: wait state &              0.28
+                                                      table_rvalid
+u_txflow   clear_index                  8      1      exact: ~init_done                1.28
+u_txflow   stage2_flow                  8      1      input differs from the register  2.93
+u_rxflow   clear_index                  8      1      exact: ~init_done                1.28
+u_rxflow   stage2_flow                  8      1      input differs from the register  3.76
+u_regs     table_rdata                  64     1      exact: table_active &            0.82
+                                                      table_done
+u_regs     ahb_hrdata, write_index,     53     1      superset: transfer, statistics   8.77
+           stat_index, table_flow,                    phase or table wait phase;
+           table_half, table_select,                  inner: decode
+           table_write (fab_clk)
+u_regs     timer_config (fab_clk)       32     1      exact: write of TIMER_CONFIG;    0.10
+                                                      open in reset
+u_regs     commit_high (fab_clk)        32     1      exact: table send phase          1.64
+u_regs     ack_threshold, ack_holdoff   24     1      exact: write of ACK_CONFIG;      0.10
+           (fab_clk)                                  open in reset
+u_regs     ethertype (fab_clk)          16     1      exact: write of ETHERTYPE; open  0.10
+                                                      in reset
+=========  ===========================  =====  =====  ===============================  =============
+
+Release 2.0's gated groups stay as they were. The table lists them in
+the same form, with the open share of run so_i2.
+
+=============  =========================  =====  =====  ============================  =============
+Unit           Registers                  Flops  Gates  Enable                        Open (%)
+=============  =========================  =====  =====  ============================  =============
+u_eth_rx_fifo  body, flag, per entry      608    16     exact: push & write index     1.93 / 1.93
+               (eth_rx_clk)
+u_rio_rx_fifo  body, flag, per entry      720    16     exact: push & write index     1.05 / 1.05
+               (rio_clk)
+u_eth_tx_fifo  body, flag, per entry      592    16     exact: push & write index     0.97 / 0.98
+u_rio_tx_fifo  body, per entry            704    16     exact: push & write index     0.68 / 0.69
+u_rio_tx_fifo  flag (last, user), per     32     16     exact: push & write index,    0.70 / 0.71
+               entry                                    or close of the held entry
+u_retx         flow, seq, start, words,   704    16     exact: desc_load              0.02 / 0.02
+               tail, per descriptor
+u_reorder      flow, sequence, length,    528    16     exact: slot_open &            0.00 / 0.01
+               per slot                                 free_index_q
+u_regs         count, per statistics      576    18     exact: stat_event |           2.05 / 20.08
+               counter                                  stat_clear
+u_regs         src_mac_lo, src_mac_hi,    368    12     exact: write of the register  0.07 / 0.60
+               stage_lo, stage_hi,
+               g_flow_enable[0:7]
+               enable_bits (fab_clk)
+=============  =========================  =====  =====  ============================  =============
+
+The flag gates of ``u_rio_tx_fifo`` serve 2 flops each, under the rule's
+8, because a close rewrites those two bits alone. They stay as in
+release 2.0.
+
+Release 2.1 adds 136 gates in front of 4,362 flops. With release 2.0's
+142 gates in front of 4,832 flops, 278 gates close 9,194 flops, 86.7%
+of the 10,602 flops in the netlist of run so_i2 (41.1% behind the new
+gates, 45.6% behind release 2.0's). The 1,408 flops outside the gates
+are the SRAM read registers (384), the stream ports' skid buffers and
+output registers (249), the FIFO pointers and synchronizers, state and
+flags that change often or sit in groups under 8 flops, the tick
+prescaler, and 132 spare flops whose clock is tied off.

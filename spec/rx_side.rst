@@ -52,6 +52,7 @@ u_reorder ring_*                   ``u_reorder_ram``
 u_reorder busy_query_*             ``u_regs`` receive-side query
 u_reorder scan_enable              ``scan_en``
 u_rxparse scan_enable              ``scan_en``
+u_ackq scan_enable                 ``scan_en``
 u_rxparse stat_event, irq_event    ORed with the other units; the parser
                                    drives stat bits 8 to 13, 16 and 17,
                                    and irq bits 1, 2 and 4
@@ -363,6 +364,35 @@ reset values). Each later SKIP copy, one per SYNC resend period (3,200
 core cycles), draws another. The flow therefore recovers from a lost
 RESYNC within about 19,200 core cycles plus a round trip.
 
+3.8 Clock gates
+---------------
+
+The parser's registers below load behind clock gates. Where the load
+condition waits on a deep term (the pop's ready, a grant), the gate
+opens on a wider condition and the exact one stays inside.
+
+- Input register (``in_data_q``, ``in_keep_q``, ``in_last_q``,
+  ``in_user_q``, ``in_index_q``): on ``eth_rx_valid``; the pop loads.
+- Word 3 fields (EtherType check, version, type, flow, check word) and
+  word 4 fields (sequence, length and its checks, end word, partial
+  header sum): each group while its word waits in the input register;
+  the word's consume loads.
+- Flow context (``context_*``, ``patch_expected_q``): on the header
+  read's data, or on a release write request while the frame's
+  read-modify-write is open.
+- Sequence flags (``distance_q``, ``in_order_q``, ``behind_q``): in the
+  cycle after the sequence or the context loaded, through a flag
+  registered a cycle ahead (``distance_load``, reset to one).
+- Payload realignment (``previous_q``, ``out_data_q``, ``out_keep_q``,
+  ``out_last_q``): while word 5 or later waits in the input register,
+  or the short tail is pending.
+- Release engine's read result (``engine_read_expected_q``): on the
+  table read data for the engine.
+- ACK queue request fields (``event_*``): on the engine's write request
+  or a pending end event; the grant or the pending event loads.
+- Frame end registers (``end_event_*``, ``rx_ctl_*``,
+  ``stat_skip_count_q``): on ``end_ready``.
+
 4. Cut-through path
 ===================
 
@@ -412,9 +442,10 @@ enabled only in the allocation cycle.
 -------------------------
 
 The lowest free slot (neither valid nor open) and its base address are
-registered every cycle. ``slot_open`` allocates it, and each
-``slot_write_valid`` writes one word on ring port A with all byte lanes
-enabled. At ``slot_close`` with good = 1 the slot becomes valid with
+registered in the cycle after the slot vectors may have changed, which
+gives the value of a load in every cycle (section 5.8). ``slot_open``
+allocates it, and each ``slot_write_valid`` writes one word on ring
+port A with all byte lanes enabled. At ``slot_close`` with good = 1 the slot becomes valid with
 check set; with good = 0 it becomes free. Port A is never stalled.
 
 5.3 Release engine
@@ -475,6 +506,29 @@ packets. ``write_idle`` is the registered "no owner" state.
 ``busy_query_hit`` is high when any valid or open slot has the flow
 ``busy_query_flow`` (combinational).
 
+5.8 Clock gates
+---------------
+
+Besides the slot tags (section 5.1), the reorder unit's registers below
+load behind clock gates:
+
+- slot vectors (valid, open, check): one gate, on a slot open or close,
+  a free unit update, a direct free after a resync, or a compare
+  result; the per-slot conditions stay inside;
+- free pick, its base address and the compare pick: on the slot
+  vectors' gate enable registered a cycle ahead (``slot_change_q``,
+  reset to one);
+- query copies (``query_flow_q``, ``query_sequence_q``): when the
+  parser's frame fields differ from them;
+- slot write address and index: on ``slot_open`` or ``slot_write_valid``;
+- free unit fields: on ``update_valid`` or ``engine_write_grant``;
+- engine flow and expected sequence: on a pick in idle, the read data
+  in wait, or the write grant in advance;
+- compare results: in the compare state; release index, words and keep:
+  in the result state; release read address and count: in the claim
+  state or on a release read;
+- output buffer: one gate per entry, open in the cycle it is written.
+
 6. Acknowledgment scheduler
 ===========================
 
@@ -507,6 +561,16 @@ is none, the sender's timeout replays the frame, which arrives as a
 duplicate and is acknowledged at once. A NAK, REPLY or RESYNC request is
 never dropped: ``ack_request_ready`` stays low, the parser keeps it in its
 request register, and the end of the next frame waits.
+
+Each entry's fields sit behind a clock gate, opened when the sender
+selects the entry, when a request can land on it (the entry is free,
+matches the request's flow or owes an ACK), or when its valid bit
+differs from its owed bits. Each entry's holdoff timer and expiry flag
+sit behind a second gate, opened by the entry's gate enable, a tick
+while the timer runs, or an expiry flag that differs from the timer.
+The exact conditions stay inside. The control frame fields load
+through one gate on the snapshot or the sequence state, and the
+expected sequence read from p1 through another, on its read data.
 
 7. Limits
 =========
@@ -583,7 +647,7 @@ Each module was synthesized alone at the slow corner (1.08 V, 125 C)
 with an 8.333 ns clock and 0.25 ns uncertainty, input and output delays
 of 0, and ``N_TRACK`` = 16 as at the top. Slack is the synthesis tool's
 estimate of the layout after its area recovery, an estimate for a
-module alone.
+module alone. The figures predate release 2.1's clock gates.
 
 ============  =====  =========  ===============
 Module        Cells  Registers  Slack, estimate

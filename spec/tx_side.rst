@@ -50,6 +50,7 @@ The ports of ``erb_encap`` are listed below by interface.
 =====================  =====  ===  =============================================
 Signal                 Width  Dir  Meaning
 =====================  =====  ===  =============================================
+scan_enable            1      in   test enable of the clock gates
 rio_valid              1      in   read side of ``u_rio_rx_fifo``
 rio_ready              1      out
 rio_data, rio_keep     32, 4  in
@@ -161,6 +162,26 @@ word)                           and ``irq_event[3]`` (OVERSIZE_DROP)
 The descriptor and the window space of a dropped packet were never
 committed, so nothing needs to be returned.
 
+2.6 Clock gates
+---------------
+
+Besides the header check's three stages (section 2.3), these registers
+load behind their own clock gates:
+
+- ``held_upper``, ``payload_address`` and ``word_index``, on ``rio_fire``;
+- ``packet_flow``, ``packet_enabled`` and ``packet_start``, on
+  ``start_fire``;
+- ``length``, ``tail_data`` and ``tail_mask``, on ``end_fire``;
+- ``destination_mac`` and ``sequence_number``, on the lookup result
+  (``lookup_busy & table_rvalid``);
+- ``writeback_flow`` and ``writeback_seq``, on ``commit_fire``;
+- the window write port's address, data and mask, on a payload word or
+  in the header phase.
+
+The header check's load flags (``raw_load``, ``folded_load``,
+``sum_load``) reset to one, so each stage loads in the cycles after
+reset.
+
 3. Retransmit tracker (erb_retx)
 ================================
 
@@ -213,7 +234,8 @@ by that commit. The dynamic fields sit behind a second gate per
 descriptor, opened by the descriptor's commit, its offer while
 ``frame_ready`` is high, its frame's end, a tick while it is armed, an
 event (REPLY on any descriptor, the others on a valid one), a give-up
-write to its flow, and the scan on it while it is expired or unsynced.
+write while it is marked (``giveup_match``), and the scan on it while
+it is expired, or valid with its flow unsynced (``scan_unsynced``).
 
 =========  =====  =======  ==================================================
 Field      Bits   Kind     Meaning
@@ -491,6 +513,39 @@ clear and the flow stays unsynced until it is set again, that its
 descriptors are not held, and that its SKIP entry stays until a REPLY
 closes it, a RESYNC clears it or the next SYNC commit replaces it.
 
+3.12 Clock gates
+----------------
+
+Besides the descriptors' two gates (section 3.2), these registers load
+behind clock gates. Where the load condition is deep, the gate opens on
+a wider condition and the exact one stays inside.
+
+- Ring pointers and counts (``desc_head``, ``desc_oldest``,
+  ``oldest_mask``, ``desc_count``, ``window_head``, ``window_used``): on
+  a commit or the freeing of the oldest descriptor, and in reset,
+  since ``oldest_mask`` resets to ones.
+- Quiet time (``quiet``, ``quiet_load``, ``quiet_timer``): on
+  ``quiet_load`` or a tick in the quiet time, and in reset, since
+  ``quiet`` and ``quiet_load`` reset to one.
+- Event fields (``event_type``, ``event_flow``, ``event_seq``): when the
+  parser's fields differ from them.
+- Give-up search registers: outside idle, or while a valid descriptor
+  is expired or a SKIP entry is stale, which every give-up or refresh
+  start needs.
+- SYNC and SKIP table flags (``valid``, ``skip``, ``pending``,
+  ``stale``): one gate for the table, on a SYNC offer, a tick while an
+  entry waits for its resend, a REPLY or RESYNC event, a SYNC commit or
+  a give-up write.
+- SYNC and SKIP table fields (``flow``, ``seq``, ``beyond``, ``next``):
+  one gate per entry, on a SYNC commit to the entry, a commit of its
+  flow or any give-up write, whose slot comes from a compare across the
+  table.
+- SYNC and SKIP resend timer: one gate per entry, on its SYNC offer or
+  a tick while it waits for its resend.
+- Synced vector: one gate per 32-bit word, on a SYNC commit or a RESYNC
+  of a synced flow in the word, or while a synced flow of the word is
+  disabled.
+
 4. Transmit arbiter and frame reader (erb_txsend)
 =================================================
 
@@ -502,6 +557,7 @@ The ports of ``erb_txsend`` are listed below by interface.
 =====================  =====  ===  =============================================
 Signal                 Width  Dir  Meaning
 =====================  =====  ===  =============================================
+scan_enable            1      in   test enable of the clock gates
 cfg_src_mac            48     in
 cfg_ethertype          16     in
 ctl_*                              from ``erb_ackq`` (unit interface 6.6)
@@ -573,7 +629,26 @@ ACK, NAK, REPLY, RESYNC, SYNC and SKIP frames have six words and length
 0. RESYNC has type 6 and sequence 0, and comes from the acknowledgment
 scheduler like ACK, NAK and REPLY. The
 header check is computed in two register stages while the MAC lookup
-runs. The last word has keep 0011.
+runs. Each stage loads through its own clock gate, opened by the
+previous stage's load registered a cycle ahead (``check_sum_load``,
+``slot_check_load``, both reset to one). The last word has keep 0011.
+
+4.5 Clock gates
+---------------
+
+Besides the header check's stages (section 4.4), these registers load
+behind clock gates:
+
+- next-frame slot fields (``slot_type`` to ``slot_replay``): on a
+  control, SYNC or DATA take; the take chooses the fields inside;
+- ``slot_mac``: on the MAC read data of a waiting slot;
+- current-frame fields (``current_control``, ``current_type``,
+  ``current_flow``, ``current_seq``, ``current_mac``, ``current_check``,
+  ``current_tail_keep``, ``current_index``): on ``current_load``;
+- control-word pipeline (``stage_data``, ``stage_keep``): stage 0 when
+  its input differs from it, stages 1 and 2 in the cycle after the
+  stage before changed (``stage_moved``, reset to ones);
+- output queue: one gate per entry, open in the cycle it is written.
 
 5. Limits
 =========
@@ -701,7 +776,8 @@ erb_retx, 16  12647  2107       201507      +0.40             ``giveup_flow``
 erb_txsend    2621   711        51807       +2.04             frame word count
 ============  =====  =========  ==========  ================  ==================
 
-``erb_retx`` includes one clock gate per descriptor. Before the SKIP,
+The figures predate release 2.1's clock gates, when ``erb_retx``
+included one clock gate per descriptor. Before the SKIP,
 SYNC, reset and try-limit rules of sections 3.5 to 3.10 it had 13184
 cells at 24 descriptors and 10254 at 16. The bench test ``saturate``
 (back-to-back 256-byte packets on four flows, ACK looped back after 30
