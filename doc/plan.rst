@@ -1202,3 +1202,148 @@ away with the rest. Counted from the GDS of both releases, nine masks
 changed: Metal1 to Metal5 and Via1 to Via4 (run so_r12; runs/eco1.rst,
 section 5). TopMetal1, TopVia1 and TopMetal2 are held by the ECO
 configuration and unchanged.
+
+10. Power recovery (release 2.1)
+================================
+
+Release 2.1 cuts the workload power at the typical corner by at least
+15% at both grades, with function unchanged cycle for cycle. The
+specification, section 14, gives the target and the gated groups. This
+section derives the budget, the number of flops that must close, and the
+decap total; runs/power_measure.rst measures release 2.0 before any RTL
+change, and runs/release21.rst gives the result.
+
+10.1 The cut
+------------
+
+==========================  ============  ============
+Figure                      120 MHz       133 MHz
+==========================  ============  ============
+Release 2.0 (so_r20)        42.56 mW      46.88 mW
+Goal                        36.0 mW       39.8 mW
+Cut                         6.56 mW       7.08 mW
+==========================  ============  ============
+
+Release 2.0's power at 120 MHz is clock trees 12.89 mW, registers
+27.87 mW, combinational logic 1.08 mW and the SRAMs 0.72 mW (so_r20).
+The trees and the registers take 96% of it, and both fall only where a
+register stops taking clock edges, so the cut comes from clock gates.
+
+10.2 Saving of one closed flop
+------------------------------
+
+From the kit's typical Liberty (1.2 V, 25 C), at 0.1 ns of clock slew:
+
+- ``sg13g2_sdfrbpq_1``, data steady: its clock pin takes 10.7 fJ at a
+  rise and 10.7 fJ at a fall, 21.4 fJ a cycle: 2.57 µW at 120 MHz.
+- ``sg13g2_slgcp_1``: its clock pin takes 7.3 fJ at each edge, 14.6 fJ a
+  cycle whether the gate is open or not (1.75 µW); an open gate adds the
+  internal energy of its output, about 14.4 fJ a cycle at a light load.
+  A closed gate over 8 flops costs 0.22 µW a flop.
+- The tree's share: 12.89 mW over 10,593 clock sinks, 1.22 µW a flop
+  (so_r20), of which the part below the gate stops with it.
+
+A flop closed in every workload cycle therefore saves at most 2.57 +
+1.22 - 0.33 = 3.4 µW by the Liberty figures, taking a gate of 8 flops at
+its mean cost, and the cut of 6.56 mW needs at least 1,910 such flops.
+
+The sign-off's power check charges more. A clocked scan flop with steady
+data draws 5.14 µW in so_r20 (``u_ackq.reply_sequence_q[11]``): 21.4 fJ
+at each clock transition, 42.9 fJ a cycle, twice the Liberty tables'
+energy a cycle. Measured on release 2.0 in the sign-off's own figures
+(runs/power_measure.rst, section 4), a clocked flop with steady data draws
+4.96 µW, its tree share is 2.03 µW and a closed gate 1.82 µW, so a closed
+flop saves 4.74 to 6.77 µW and the cut needs 970 to 1,385 flops. The
+goal is judged on the sign-off's figure, so the design is sized on the
+larger count, 1,910, and the result is measured.
+
+10.3 Flops to close
+-------------------
+
+The measurement of release 2.0 (runs/power_measure.rst, section 7)
+finds 2,330 flops in the plan's candidate groups that change in under
+2% of the workload's cycles, and 131 ungated groups of 8 or more flops,
+4,476 flops, that change in under 5%. Release 2.1 gates 136 more groups
+(specification, section 14.2): 9,194 of its 10,602 flops sit behind a
+gate, against 4,832 of 10,593 in release 2.0, and the mean gate is open
+in under 2% of the cycles (run so_i2, the first routed layout of
+release 2.1). Ungated are the 512x32 and 256x64 read registers, the
+stream ports' skid and output registers, the timers that step every
+cycle, and groups under 8 flops.
+
+10.4 Enable timing
+------------------
+
+A gate sits upstream of its flops, so its clock arrives earlier than
+theirs by the insertion below it, and its enable loses that time
+against the gate's setup. The RTL keeps each enable shallow: the exact
+load condition where it comes from a register or a decoded index, or a
+shallow superset with the exact condition kept as the flop's inner
+``if``. Nine load flags whose condition comes from a deep cone are
+computed a cycle ahead and registered, with the same cycle behaviour,
+and each has an induction proof (runs/gate_proof.rst). The first routed
+layout meets setup at 7.5 ns with +0.135 ns (so_i2 of jota_erb_133),
+against +0.107 ns in release 2.0.
+
+10.5 The tree with gates
+------------------------
+
+Each gate is a node of its clock's tree, placed at its group's centre,
+so that the subtree below it stops with it (section 4.1). The tree keeps
+release 2.0's build bound of 0.2 ns and the read-port feeds of the
+512x32 pairs; the tree and route stages fail when a pair's advance falls
+under 0.20 ns. The builder's own choice of buffer sizes was kept: of the
+forced cell lists, root cells, slew aims and cluster sizes tried, none
+gave a tree that was better in both clock power and skew
+(runs/pd_power_tree.rst). The gates halve the clock-network
+capacitance that switches in every cycle, from 43.4 pF to 21.5 pF at
+placement, while the whole network grows from 87.0 pF to 98.7 pF, all
+of it behind gates.
+
+10.6 Decoupling capacitance
+---------------------------
+
+Gating lowers the mean current but not the charge of an edge at which
+every gate is open, as at every edge in shift, where the test enable
+opens them all, or where the traffic wakes many groups at once. Section 3.7 derives release 2.0's budget from
+its charge a cycle; release 2.1 takes the all-open edge and its own mean
+current. The clock part of the edge grows with the tree: release 2.0's
+trees drew 89.5 pC a cycle at 120 MHz, and the gated tree has 13% more
+capacitance.
+
+===================================  ==========  ==========
+Figure                               120 MHz     133 MHz
+===================================  ==========  ==========
+Release 2.0, trees and registers     283.8 pC    281.3 pC
+Tree growth, 13% of the tree part    12.0 pC     12.0 pC
+Edge with every gate open            295.8 pC    293.3 pC
+Release 2.1 mean current (so_i2)     12.98 mA    14.01 mA
+Mean current x 2 ns, from the grid   26.0 pC     28.0 pC
+Charge from the block's rails        269.8 pC    265.3 pC
+Capacitance for 84 mV                3.21 nF     3.16 nF
+Less the own capacitance (0.56 nF)   2.65 nF     2.60 nF
+===================================  ==========  ==========
+
+The flow places 2.7 nF (flow/settings.tcl), 0.7 nF more than release
+2.0, as about 81,000 decap cells of 123,276 candidate places. The lower
+the mean power, the less of the edge the chip's grid brings, so the
+budget rises as the power falls: at the 36.0 mW goal the same table
+gives 2.25 nF (2.10 nF without the tree growth, as design review P-5
+derives it). The core_clk insertion of release 2.1 keeps the 2 ns window
+(section 10.8).
+
+10.7 Hold in shift
+------------------
+
+In shift every gate is open, and the chains cross gated and ungated
+flops. With the 0.2 ns build bound the spread stays that of release 2.0,
+and the hold cells stay near 1% of the standard-cell area in both modes
+(scripts/hold_buffers.tcl on the first tree with gates and on the final
+layout; runs/pd_power_tree.rst).
+
+10.8 Result
+-----------
+
+runs/release21.rst gives the before and after table of the release
+run. The first routed layout (trial i2, runs so_i2 of both levels at
+commit 72bdf57) draws 15.58 mW at 120 MHz and 16.81 mW at 133 MHz.

@@ -134,7 +134,7 @@ sdc-grades: $(SDC_VIEWS)
 # Own checks
 # ----------------------------------------------------------------------------
 
-backend-checks: clock-report hold-buffers chain-report scan-flush view-check port-buffers spare-check
+backend-checks: clock-report hold-buffers hold-buffers-tree clock-tree-report chain-report scan-flush view-check port-buffers spare-check
 
 clock-report: final
 	DESIGN_DB=$(FINAL)/$(DESIGN).odb SPEF_DIR=$(FINAL)/parasitics \
@@ -144,7 +144,7 @@ clock-report: final
 # corner: on the final layout, and on the tree stage's result with
 # placement parasitics (the first tree with the gates of release 2.1)
 hold-buffers: final
-	DESIGN_DB=$(FINAL)/$(DESIGN).odb SPEF=$(FINAL)/parasitics/CORNER.spef \
+	DESIGN_DB=$(FINAL)/$(DESIGN).odb SPEF=$(FINAL)/parasitics/CORNER.spef HOLD_CORNERS="slow typ fast" \
 	    $(LAYOUT_RUN) scripts/hold_buffers.tcl 2>&1 | tee $(BUILD)/logs/hold_buffers.log
 
 # Tree cells by size, clock-network capacitance and the gates' distance to

@@ -277,36 +277,13 @@ module erb_regs (
         end
     end
 
-    // Registers with a reset value other than zero have their gate open in
-    // reset, because a simulation that starts with the reset already low
-    // gives a gated flop no reset edge.
+    // Registers with a reset value other than zero stay on the free clock
+    // with their load enables: a gate would have to be open in reset, since
+    // a simulation that starts with the reset already low gives a gated
+    // flop no reset edge, and the domain reset may not reach a gate's
+    // enable (it reaches flip-flops only, through the synchronizers).
     // TIMER_CONFIG resets to prescale 100, timeout 40, try limit 4, SYNC retry 2.
-    logic ethertype_clock;
-    logic ack_config_clock;
-    logic timer_config_clock;
-
-    erb_clkgate u_ethertype_gate (
-        .clock       (fab_clock),
-        .enable      (gate_enable[INDEX_ETHERTYPE] | ~fab_reset_n),
-        .test_enable (scan_enable),
-        .gated_clock (ethertype_clock)
-    );
-
-    erb_clkgate u_ack_config_gate (
-        .clock       (fab_clock),
-        .enable      (gate_enable[INDEX_ACK_CONFIG] | ~fab_reset_n),
-        .test_enable (scan_enable),
-        .gated_clock (ack_config_clock)
-    );
-
-    erb_clkgate u_timer_config_gate (
-        .clock       (fab_clock),
-        .enable      (gate_enable[INDEX_TIMER_CONFIG] | ~fab_reset_n),
-        .test_enable (scan_enable),
-        .gated_clock (timer_config_clock)
-    );
-
-    always_ff @(posedge ethertype_clock or negedge fab_reset_n) begin
+    always_ff @(posedge fab_clock or negedge fab_reset_n) begin
         if (!fab_reset_n) begin
             ethertype <= 16'h88B5;
         end else if (gate_enable[INDEX_ETHERTYPE]) begin
@@ -314,7 +291,7 @@ module erb_regs (
         end
     end
 
-    always_ff @(posedge ack_config_clock or negedge fab_reset_n) begin
+    always_ff @(posedge fab_clock or negedge fab_reset_n) begin
         if (!fab_reset_n) begin
             ack_threshold <= 8'd4;
             ack_holdoff <= 16'd8;
@@ -324,7 +301,7 @@ module erb_regs (
         end
     end
 
-    always_ff @(posedge timer_config_clock or negedge fab_reset_n) begin
+    always_ff @(posedge fab_clock or negedge fab_reset_n) begin
         if (!fab_reset_n) begin
             timer_config <= 32'h2428_0064;
         end else if (gate_enable[INDEX_TIMER_CONFIG]) begin

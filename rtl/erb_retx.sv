@@ -155,19 +155,12 @@ module erb_retx #(
   logic       quiet;
   logic       quiet_load;
   logic [7:0] quiet_timer;
-  logic       quiet_clock;
 
-  // quiet and quiet_load reset to one, so their gate is also open in
-  // reset: a simulation that starts with the reset already low gives a
-  // gated flop no reset edge.
-  erb_clkgate u_quiet_gate (
-    .clock        (core_clk),
-    .enable       (quiet_load | (tick & quiet) | ~core_rst_n),
-    .test_enable  (scan_enable),
-    .gated_clock  (quiet_clock)
-  );
-
-  always_ff @(posedge quiet_clock or negedge core_rst_n) begin
+  // quiet and quiet_load reset to one, so they stay on the free clock: a
+  // gate would have to be open in reset, since a simulation that starts
+  // with the reset already low gives a gated flop no reset edge, and the
+  // domain reset may not reach a gate's enable.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       quiet <= 1'b1;
       quiet_load <= 1'b1;
@@ -694,17 +687,9 @@ module erb_retx #(
   end
 
   // ring pointers and counts move only on a commit or a retirement;
-  // oldest_mask resets to ones, so the gate is also open in reset
-  logic ring_clock;
-
-  erb_clkgate u_ring_gate (
-    .clock        (core_clk),
-    .enable       (commit_fire | oldest_free | ~core_rst_n),
-    .test_enable  (scan_enable),
-    .gated_clock  (ring_clock)
-  );
-
-  always_ff @(posedge ring_clock or negedge core_rst_n) begin
+  // oldest_mask resets to ones, so the group stays on the free clock for
+  // the reason given at the quiet time
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       desc_head <= '0;
       desc_oldest <= '0;

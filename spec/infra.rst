@@ -68,9 +68,10 @@ domain directly.
 Registers of control state reset asynchronously. FIFO storage and the
 SRAM read registers have no reset, since a valid bit qualifies their
 contents. A simulation that starts with the reset already low gives a
-gated flop no reset edge, so a gate whose flops reset to a value other
-than zero is also open while the reset is asserted. In ``erb_regs`` these
-are the gates of ETHERTYPE, ACK_CONFIG and TIMER_CONFIG.
+gated flop no reset edge, and the domain reset reaches only flip-flops,
+so registers that reset to a value other than zero stay on the free
+clock with load enables. In ``erb_regs`` these are ETHERTYPE, ACK_CONFIG
+and TIMER_CONFIG.
 
 3. Stream port logic
 ====================
@@ -278,9 +279,9 @@ is not decoded, since NONSEQ and SEQ transfers are treated alike.
 
 SRC_MAC_LO, SRC_MAC_HI, STAGE_LO, STAGE_HI and the eight
 TX_FLOW_ENABLE registers load through their own clock gates from
-``ahb_hwdata``. ETHERTYPE, ACK_CONFIG and TIMER_CONFIG load through a
-gate each, enabled by the write of the register and open in reset
-(section 2). CONTROL and IRQ_ENABLE keep load enables. The ``cfg_*``
+``ahb_hwdata``. ETHERTYPE, ACK_CONFIG, TIMER_CONFIG, CONTROL and
+IRQ_ENABLE keep load enables; the first three reset to values other than
+zero (section 2). The ``cfg_*``
 outputs are these flops.
 
 7.3 Crossings with core_clk

@@ -1231,11 +1231,13 @@ enable on ``scan_en``. The rules are:
   whose earlier tap clocks their macro's B_CLK. Timers that step in
   every cycle (the tick prescaler) stay ungated.
 - An enable follows one of four forms, named in the tables below.
-- Five gates are also open while the reset is asserted, because their
-  flops reset to a value other than zero and a simulation that starts
-  with the reset already low gives a gated flop no reset edge. They are
-  the gates of ETHERTYPE, ACK_CONFIG and TIMER_CONFIG in ``u_regs``, and
-  of the quiet time and the descriptor ring in ``u_retx``.
+- Registers that reset to a value other than zero stay on the free
+  clock with their load enables: ETHERTYPE, ACK_CONFIG and TIMER_CONFIG
+  in ``u_regs``, and the quiet time and the descriptor ring in
+  ``u_retx``. A gate of theirs would have to be open while the reset is
+  asserted, since a simulation that starts with the reset already low
+  gives a gated flop no reset edge, and the domain reset reaches only
+  flip-flops (section 3; the sign-off's reset crossing check).
 
 The four forms of enable are:
 
@@ -1310,9 +1312,6 @@ u_retx     giveup_flow, match, found,   82     1      superset: search not idle,
 u_retx     resync_timer, per entry      64     8      superset: SYNC offer of the      0.49 / 1.43
                                                       entry, tick while it waits;
                                                       inner: sync_take, timer above 1
-u_retx     desc_head, desc_oldest,      55     1      exact: commit_fire |             0.73
-           oldest_mask, desc_count,                   oldest_free; open in reset
-           window_head, window_used
 u_retx     resync_valid, skip,          32     1      superset: SYNC offer, tick with  2.95
            pending, stale                             an entry waiting, REPLY,
                                                       RESYNC, SYNC commit, give-up
@@ -1320,8 +1319,6 @@ u_retx     resync_valid, skip,          32     1      superset: SYNC offer, tick
                                                       conditions
 u_retx     event_type, event_flow,      27     1      input differs from the register  0.75
            event_seq
-u_retx     quiet, quiet_load,           10     1      exact: quiet_load | tick &       0.24
-           quiet_timer                                quiet; open in reset
 u_txsend   queue_entry, per entry       296    8      exact: queue_push & write index  1.95 / 1.95
 u_txsend   stage_data, stage_keep, per  108    3      stage 0: input differs from the  12.92 / 12.93
            stage                                      register; stages 1 and 2:
@@ -1410,13 +1407,7 @@ u_regs     ahb_hrdata, write_index,     53     1      superset: transfer, statis
            stat_index, table_flow,                    phase or table wait phase;
            table_half, table_select,                  inner: decode
            table_write (fab_clk)
-u_regs     timer_config (fab_clk)       32     1      exact: write of TIMER_CONFIG;    0.10
-                                                      open in reset
 u_regs     commit_high (fab_clk)        32     1      exact: table send phase          1.64
-u_regs     ack_threshold, ack_holdoff   24     1      exact: write of ACK_CONFIG;      0.10
-           (fab_clk)                                  open in reset
-u_regs     ethertype (fab_clk)          16     1      exact: write of ETHERTYPE; open  0.10
-                                                      in reset
 =========  ===========================  =====  =====  ===============================  =============
 
 Release 2.0's gated groups stay as they were. The table lists them in

@@ -518,15 +518,12 @@ closes it, a RESYNC clears it or the next SYNC commit replaces it.
 
 Besides the descriptors' two gates (section 3.2), these registers load
 behind clock gates. Where the load condition is deep, the gate opens on
-a wider condition and the exact one stays inside.
+a wider condition and the exact one stays inside. The ring pointers and
+counts and the quiet time stay on the free clock: ``oldest_mask``,
+``quiet`` and ``quiet_load`` reset to ones, and a gated flop gets no
+reset edge in a simulation that starts in reset (section 2 of the
+infrastructure specification).
 
-- Ring pointers and counts (``desc_head``, ``desc_oldest``,
-  ``oldest_mask``, ``desc_count``, ``window_head``, ``window_used``): on
-  a commit or the freeing of the oldest descriptor, and in reset,
-  since ``oldest_mask`` resets to ones.
-- Quiet time (``quiet``, ``quiet_load``, ``quiet_timer``): on
-  ``quiet_load`` or a tick in the quiet time, and in reset, since
-  ``quiet`` and ``quiet_load`` reset to one.
 - Event fields (``event_type``, ``event_flow``, ``event_seq``): when the
   parser's fields differ from them.
 - Give-up search registers: outside idle, or while a valid descriptor
