@@ -162,6 +162,36 @@ mutant5-equiv:
 mutant100-unit:
 	tests/mutants/mutant100_unit.sh
 
+# Clock gates of release 2.1 against release 2.0 (c583a53): the proof of
+# every changed unit with each gate read as a load enable, and its fault
+# cases (outside CI). GATE_FAULT_* name the gate enable that the fault
+# cases leave short of its last term, and the unit that must then fail.
+GATE_PROOF_RTL    ?= rtl
+GATE_FAULT_FILE   ?= erb_rxparse.sv
+GATE_FAULT_ENABLE ?= (table_rvalid & (owner_stage2_q == OWNER_HEADER)) | (engine_write_request & rmw_open_q)
+GATE_FAULT_UNIT   ?= u_rxparse
+
+.PHONY: gate-proof lockstep lockstep-fault
+gate-proof:
+	@start=$$(date +%s); status=0; \
+	PROOF_RTL=$(GATE_PROOF_RTL) tests/proof/run.sh || status=1; \
+	tests/proof/selftest.sh $(GATE_PROOF_RTL) $(GATE_FAULT_FILE) '$(GATE_FAULT_ENABLE)' $(GATE_FAULT_UNIT) || status=1; \
+	echo "gate-proof: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
+	exit $$status
+
+# Both releases side by side under the locked testbench, every run of its
+# list at 8.333 ns and 7.5 ns, every output compared in every cycle
+lockstep:
+	LOCKSTEP_RTL=$(GATE_PROOF_RTL) tests/lockstep/run.sh
+
+# The lockstep on an unreadable commit and on the enable left short, each
+# expected to fail
+lockstep-fault:
+	@start=$$(date +%s); status=0; \
+	tests/lockstep/selftest.sh $(GATE_PROOF_RTL) $(GATE_FAULT_FILE) '$(GATE_FAULT_ENABLE)' || status=1; \
+	echo "lockstep-fault: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
+	exit $$status
+
 # The abstract under the router: two copies in a test top, every signal pin
 # routed to a port, the chip's TopMetal2 straps (outside CI).
 # ABSTRACT_TRIAL_LEF names another abstract, ABSTRACT_TRIAL_NAME the run and

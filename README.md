@@ -186,6 +186,8 @@ tools of each step and their versions are in tools/README.rst.
 | `make model` | the Murphi models of the link protocol (outside CI; needs rumur) |
 | `make reset-random` | minimum-length resets from random start states, one port clock held through each, at both grades (outside CI) |
 | `make mutant5-equiv` | the proof that sign-off mutant 5 changes no output in function mode but idle data (outside CI) |
+| `make gate-proof` | the proof of release 2.1's clock gates against release 2.0's RTL (`c583a53`), unit by unit with each gate read as a load enable, a sequential proof from reset where an enable is registered, and its fault cases: an unreadable commit, a gate enable short of one term, and gate misuse (runs/gate_proof.rst; outside CI) |
+| `make lockstep`, `make lockstep-fault` | release 2.1 and release 2.0 side by side under the locked bench, every run at 8.333 ns and 7.5 ns, every output compared at each clock edge; the fault target runs it on an unreadable commit and on the short enable, which it must fail (outside CI) |
 | `make mutant100-unit` | the unit test of flow-table commits under traffic on the RTL and on sign-off mutant 100 (tests/mutants/mutant100.patch), at both grades' core periods; it must pass on the first and fail on the second (outside CI) |
 
 `build/` is a link to a folder outside the checkout, made by hand. Stages
