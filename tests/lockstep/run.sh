@@ -58,7 +58,12 @@ for file in $(cat "$work/new/files.f"); do
 done
 sed -i -E 's/^(\s*module\s+)jota_erb\b/\1jota_erb_new/' "$work/new/rtl/jota_erb.sv"
 grep -q "module jota_erb_new" "$work/new/rtl/jota_erb.sv" || verdict "LOCKSTEP FAIL"
-echo "release 2.0: $commit; release 2.1: $rtl at $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- "$rtl" || echo ' with changes')" \
+if [ "$rtl" = rtl ]; then
+    source_name="rtl at $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- rtl || echo ' with changes')"
+else
+    source_name="folder $rtl"
+fi
+echo "release 2.0: $commit; release 2.1: $source_name" \
     | tee -a "$work/summary.txt"
 
 # The locked testbench and model over the wrapper and both releases

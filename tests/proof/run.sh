@@ -46,7 +46,12 @@ cp "$rtl/files.f" "$work/new/files.f"
 for file in $(cat "$work/new/files.f"); do
     cp "$rtl/$(basename "$file")" "$work/new/$file" || verdict "GATE PROOF FAIL"
 done
-echo "release 2.0: $commit ($(git rev-parse --short "$commit")); release 2.1: $rtl at $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- "$rtl" || echo ' with changes')" \
+if [ "$rtl" = rtl ]; then
+    source_name="rtl at $(git rev-parse --short HEAD)$(git diff --quiet HEAD -- rtl || echo ' with changes')"
+else
+    source_name="folder $rtl"
+fi
+echo "release 2.0: $commit ($(git rev-parse --short "$commit")); release 2.1: $source_name" \
     | tee -a "$work/summary.txt"
 
 # Both releases elaborated side by side
