@@ -65,21 +65,21 @@ with ``GATE_PROOF_RTL`` naming that folder, with the scripts of commit
 
 The table gives each unit's verdict.
 
-=========== =================================== ====== ========= ==========
-Unit        Decided by                          Groups Gated bits Registered
-                                                                 enables
-=========== =================================== ====== ========= ==========
-u_ackq      register-matched induction             34     1,179          0
-u_encap     sequential proof from reset             9       267          3
-u_regs      register-matched induction             36     1,165          0
-u_reorder   sequential proof from reset            29       893          1
-u_retx      register-matched induction             61     2,014          0
-u_rxflow    register-matched induction              2        16          0
-u_rxparse   sequential proof from reset             9       349          1
-u_txflow    register-matched induction              2        16          0
-u_txsend    sequential proof from reset            16       639          4
-jota_erb    register-matched induction              0         0          0
-=========== =================================== ====== ========= ==========
+=========== ============================ ====== ========== ==========
+Unit        Decided by                   Groups Gated bits Registered
+                                                           enables
+=========== ============================ ====== ========== ==========
+u_ackq      register-matched induction       34      1,179          0
+u_encap     sequential proof from reset       9        267          3
+u_regs      register-matched induction       36      1,165          0
+u_reorder   sequential proof from reset      29        893          1
+u_retx      register-matched induction       61      2,014          0
+u_rxflow    register-matched induction        2         16          0
+u_rxparse   sequential proof from reset       9        349          1
+u_txflow    register-matched induction        2         16          0
+u_txsend    sequential proof from reset      16        639          4
+jota_erb    register-matched induction        0          0          0
+=========== ============================ ====== ========== ==========
 
 ``GATE PROOF PASS``: 198 groups, 6,538 gated register bits, all proven,
 and the nine registered enables proven equal to release 2.0's load
@@ -195,8 +195,8 @@ Each fault case must fail; the table gives what each gave.
 ======================= =============================================== =====================================
 Case                    Input                                           Result
 ======================= =============================================== =====================================
-proof,                  ``PROOF_COMMIT`` a commit that does not exist   caught: ``release 2.0 cannot be
-commit_unreadable                                                       read: no commit 0000...``
+proof,                  ``PROOF_COMMIT`` a commit that does not exist   caught: release 2.0 cannot be
+commit_unreadable                                                       read, no commit 0000...
 proof, enable_short     ``u_context_gate`` of ``erb_rxparse`` without   caught: ``u_rxparse`` failed, 33
                         its term ``engine_write_request & rmw_open_q``  bits open after register matching,
                                                                         counterexample from ``bmc3`` in
