@@ -291,13 +291,38 @@ SIGNOFF_LEVEL_CORES ?= 7
 LEVELS := $(DESIGN) $(DESIGN)_133
 
 signoff:
-	@start=$$(date +%s); status=0; \
+	@start=$$(date +%s); status=0; mkdir -p build; \
+	$(MAKE) --no-print-directory signoff-proofs > build/signoff-proofs.log 2>&1 & proofs=$$!; \
 	$(MAKE) backend; \
 	$(MAKE) backend-checks || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) selftest-routed || status=1; \
+	$(MAKE) signoff-power-estimates || status=1; \
+	wait $$proofs || { echo "signoff: the proofs failed, see build/signoff-proofs.log"; status=1; }; \
+	tail -n 3 build/signoff-proofs.log; \
 	$(MAKE) -j2 signoff-levels SIGNOFF_CORES=$(SIGNOFF_LEVEL_CORES) || status=1; \
 	echo "signoff: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo 'every check and run passed' || echo FAIL)"; \
+	exit $$status
+
+# The clock gates' proofs against release 2.0 and the lockstep runs at both
+# grades, with their fault cases; make signoff runs them beside the layout,
+# since they read the RTL alone
+.PHONY: signoff-proofs signoff-power-estimates
+signoff-proofs:
+	@status=0; \
+	$(MAKE) --no-print-directory gate-proof || status=1; \
+	$(MAKE) --no-print-directory lockstep || status=1; \
+	$(MAKE) --no-print-directory lockstep-fault || status=1; \
+	echo "signoff-proofs: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
+	exit $$status
+
+# The flow's own workload power estimate of the tree stage at both grades
+# (each trial's figure, here on the release layout), and its fault cases
+signoff-power-estimates:
+	@status=0; \
+	$(MAKE) --no-print-directory power-estimate STAGE=cts PERIOD=8.333 || status=1; \
+	$(MAKE) --no-print-directory power-estimate STAGE=cts PERIOD=7.5 || status=1; \
+	$(MAKE) --no-print-directory selftest-power || status=1; \
 	exit $$status
 
 .PHONY: signoff-levels $(LEVELS:%=signoff-%) $(LEVELS:%=signoff-release-%) $(LEVELS:%=ci-verify-%)
@@ -329,13 +354,14 @@ $(LEVELS:%=signoff-release-%): signoff-release-%:
 # Continuous integration: sources, bench (each at its grade's core
 # period), coverage and mutants through sign-off for both levels, side by
 # side with the flow through placement and its checks, equivalence and the
-# early sign-off of both levels on the placed database.
+# early sign-off of both levels on the placed database, and with the clock
+# gates' proof against release 2.0 and the lockstep runs at both grades.
 # Cores of each sign-off run
 CI_CORES ?= 4
 
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j3 $(LEVELS:%=ci-verify-%) ci-layout; \
+	$(MAKE) --no-print-directory -j5 $(LEVELS:%=ci-verify-%) ci-layout gate-proof lockstep; \
 	echo "ci: $$(( $$(date +%s) - start )) s"
 
 $(LEVELS:%=ci-verify-%): ci-verify-%:

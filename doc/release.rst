@@ -13,7 +13,7 @@ layout and views of level ``jota_erb_eco1`` at commit ``13b7e50``, ECO 1
 on release 1.1 in metal only. Release 1.1 is the layout and views of
 commit ``acbd4e0``, release 1.0 those of commit ``75fa14e``. Each builds
 from a clean checkout of its commit with ``make signoff`` (section
-"Rebuilding releases 1.0 to 1.2").
+"Rebuilding releases 1.0 to 2.0").
 
 1. Release 2.0
 ==============
@@ -295,7 +295,7 @@ Mutant 5                            proved in function mode only
 - A gate-level simulation with delays: the sign-off command's gate-level
   run and the scan flush run without cell delays.
 
-Rebuilding releases 1.0 to 1.2
+Rebuilding releases 1.0 to 2.0
 ==============================
 
 Each earlier release rebuilds from a clean checkout of its own commit,
@@ -314,6 +314,9 @@ Release  Commit       Levels           Commands, in the checkout        Release 
 1.2      ``13b7e50``  jota_erb,        ``make signoff``, then ``make    so_r12 and so_r12_eco1 (3,410 s),
                       jota_erb_eco1    release``                        so_r12_release and
                                                                         so_r12_release_eco1 (2,658 s)
+2.0      ``c583a53``  jota_erb,        ``make signoff``, then ``make    so_r20 and so_r20_133 (2,728 s),
+                      jota_erb_133     release``                        so_r20_release and
+                                                                        so_r20_release_133 (2,144 s)
 =======  ===========  ===============  ===============================  ====================================
 
 A rebuild needs the following:
@@ -330,7 +333,11 @@ A rebuild needs the following:
   holds the copy (signoff/jota_erb_eco1.limits.toml). Release 2.0's
   locked files do not serve, because they also hold the version-2 bench
   and model, and tb/jota_erb_tb.sv and model/erb_ref_pkg.sv differ from
-  them at each of the three commits.
+  them at each of the three commits. Release 2.0 needs the locked files
+  of its time: the limits of both levels without the power goals of
+  release 2.1 (its checkout holds both copies, signoff/jota_erb.limits.toml
+  and signoff/jota_erb_133.limits.toml) and the version-2 bench and model,
+  which its tb/ and model/ hold unchanged.
 - ``make signoff`` writes the record (``--record``, the default of
   SIGNOFF_FLAGS) into runs/signoff.csv of the checkout, and the release
   bars then compare the run's figures with that record. A ``git diff``
