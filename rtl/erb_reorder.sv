@@ -188,7 +188,10 @@ module erb_reorder #(
   // release read pipeline and output buffer
   logic [1:0]               read_pipe_valid_q;
   logic [1:0]               read_pipe_last_q;
-  logic [31:0]              buffer_data_q [4];
+  // packed, so that each word behind its own gate stays four registers:
+  // an unpacked array written under four clocks reads as a memory with
+  // four write clocks, which no memory mapping takes
+  logic [3:0][31:0]         buffer_data_q;
   logic [3:0]               buffer_last_q;
   logic [1:0]               buffer_write_q;
   logic [1:0]               buffer_read_q;
