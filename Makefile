@@ -204,6 +204,13 @@ mutant5-equiv:
 mutant100-unit:
 	tests/mutants/mutant100_unit.sh
 
+# Unit tests of the ACK queue and the reorder slot checks, which must pass
+# on the RTL and catch sign-off mutants 2, 3, 29, 90 and 105 of release
+# 2.1 at both grades' core periods (outside CI)
+.PHONY: survivors21-unit
+survivors21-unit:
+	tests/mutants/survivors21_unit.sh
+
 # Clock gates of release 2.1 against release 2.0 (c583a53): the proof of
 # every changed unit with each gate read as a load enable, and its fault
 # cases (outside CI). GATE_FAULT_* name the gate enable that the fault
