@@ -312,14 +312,17 @@ signoff:
 	exit $$status
 
 # The clock gates' proofs against release 2.0 and the lockstep runs at both
-# grades, with their fault cases; make signoff runs them beside the layout,
-# since they read the RTL alone
+# grades, with their fault cases, and the unit tests that catch the
+# mutants the locked bench leaves; make signoff runs them beside the
+# layout, since they read the RTL alone
 .PHONY: signoff-proofs signoff-power-estimates
 signoff-proofs:
 	@status=0; \
 	$(MAKE) --no-print-directory gate-proof || status=1; \
 	$(MAKE) --no-print-directory lockstep || status=1; \
 	$(MAKE) --no-print-directory lockstep-fault || status=1; \
+	$(MAKE) --no-print-directory survivors21-unit || status=1; \
+	$(MAKE) --no-print-directory mutant100-unit || status=1; \
 	echo "signoff-proofs: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
 	exit $$status
 

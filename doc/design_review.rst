@@ -514,7 +514,12 @@ specification, and other documents by their titles. The states are:
      - the power breakdown of release 2.0 by unit and register group
        with change shares (run record of the power measurement); the
        sign-off power figure of each trial
-     - open
+     - passes (runs/power_measure.rst: release 2.0 by unit and register
+       group at both grades, with change shares and the measured cost
+       of a flop, 4.96 µW, and a closed gate, 1.82 µW; the candidates
+       close 2,321 flop-equivalents; release 2.1 at 15.6 mW at 120 MHz
+       and 16.8 mW at 133 MHz in the first routed trial, runs so_i2, and
+       in the release runs so_r21 and so_r21_133)
    * - P-2
      - A looser tree breaks skew and the read-clock advance. Built to
        0.6 ns, the flops alone spread to about 0.84 ns routed, and fuller
@@ -526,7 +531,11 @@ specification, and other documents by their titles. The states are:
        falls under 0.20 ns.
      - own skew report with macro pins at each trial; the advance per
        pair in the tree stage's log; sign-off slack at 7.5 ns
-     - open
+     - passes (tree trials pt0 to pt6 and pg1 to pg6 and the release
+       layout: core_clk skew with macro pins at most 0.6 ns, the
+       advance per pair 0.32 to 0.38 ns at global route; the tree stage's
+       self test without feeds fails at 0.141 to 0.153 ns;
+       runs/pd_power_tree.rst, runs/release21.rst)
    * - P-3
      - Lockstep simulation over the locked bench cannot show that a gate
        enable covers every load: an enable that misses a load on a
@@ -539,7 +548,11 @@ specification, and other documents by their titles. The states are:
        ahead; lockstep simulation on top, at both grades.
      - the gate proofs and the lockstep run, each seen to fail once on
        an enable left short of one load
-     - open
+     - passes (``make gate-proof``: every gated group of the eight
+       changed units proven, the nine registered enables proven equal
+       to the old load condition; ``make lockstep``: 24 runs at 8.333 ns
+       and 7.5 ns without a difference; each fails on an unreadable
+       commit and on an enable short of one term; runs/gate_proof.rst)
    * - P-4
      - In shift every gate is open and chains cross core_clk without
        lockup latches. At a 0.6 ns spread a direct hop at the fast
@@ -551,7 +564,11 @@ specification, and other documents by their titles. The states are:
        both modes after the first tree with gates.
      - hold-buffer share by mode on that trial and on the final layout;
        sign-off hold in shift at the fast corner
-     - open
+     - passes (hold cells 0.70% of the standard-cell area after the
+       first tree with gates, 0.95% on the final layout of trial i3,
+       with the cells each mode needs at the fast corner; sign-off hold
+       in shift at the fast corner; runs/pd_power_tree.rst,
+       runs/release21.rst)
    * - P-5
      - Decaps derived from the mean current: an edge at which every gate
        is open still draws release 2.0's 283.8 pC, while the grid's
@@ -563,7 +580,9 @@ specification, and other documents by their titles. The states are:
        current at both grades (plan, section 10.5).
      - the plan's derivation at both grades; the decap total in the
        route stage's log
-     - open
+     - passes (plan, section 10.6: 2.65 nF at 120 MHz and 2.60 nF at
+       133 MHz from the all-open edge and release 2.1's mean current;
+       the route stage places 2.7 nF and prints it)
 
 The bench run ``test=reset`` also checks the reset rules of the
 specification (section 3): resets of exactly four fab_clk cycles (66.7

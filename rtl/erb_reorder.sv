@@ -190,10 +190,8 @@ module erb_reorder #(
   logic [1:0]               read_pipe_last_q;
   // packed, so that each word behind its own gate stays four registers:
   // an unpacked array written under four clocks reads as a memory with
-  // four write clocks, which no memory mapping takes. Word 0 comes first,
-  // at the top bits, where release 2.0's unpacked array laid it, so that
-  // the flattened register bits keep their places.
-  logic [0:3][31:0]         buffer_data_q;
+  // four write clocks, which no memory mapping takes
+  logic [3:0][31:0]         buffer_data_q;
   logic [3:0]               buffer_last_q;
   logic [1:0]               buffer_write_q;
   logic [1:0]               buffer_read_q;

@@ -20,6 +20,13 @@ python3 "$here/gates.py" "$work/old_units/$instance.json" "$old_module" gold "$o
 python3 "$here/gates.py" "$work/new_units/$instance.json" "$new_module" gate "$new_tied" \
     "$dir/gate.json" "$dir/gate.report.json" >> "$dir/gates.log" 2>&1
 
+# Arrays written element by element in both releases, paired element for
+# element whatever order their flattened nets have
+python3 "$here/arrays.py" "$dir/gold.json" "$dir/gate.json" >> "$dir/gates.log" 2>&1 || {
+    echo "unit $instance: failed (arrays.py could not rewrite the netlists, see $dir/gates.log)" > "$dir/result.txt"
+    exit 1
+}
+
 # Register-matched equivalence
 PROOF_GOLD=$dir/gold.json PROOF_GATE=$dir/gate.json PROOF_STATUS=$dir/equiv_status.txt \
     timeout "$timeout" yosys -q -l "$dir/equiv.log" -c "$here/equiv.tcl" > /dev/null 2>&1
