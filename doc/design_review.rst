@@ -517,9 +517,9 @@ specification, and other documents by their titles. The states are:
      - passes (runs/power_measure.rst: release 2.0 by unit and register
        group at both grades, with change shares and the measured cost
        of a flop, 4.96 µW, and a closed gate, 1.82 µW; the candidates
-       close 2,321 flop-equivalents; release 2.1 at 15.6 mW at 120 MHz
-       and 16.8 mW at 133 MHz in the first routed trial, runs so_i2, and
-       in the release runs so_r21 and so_r21_133)
+       close 2,321 flop-equivalents; release 2.1 draws 16.16 mW at
+       120 MHz and 17.45 mW at 133 MHz in the release runs so_r21 and
+       so_r21_133)
    * - P-2
      - A looser tree breaks skew and the read-clock advance. Built to
        0.6 ns, the flops alone spread to about 0.84 ns routed, and fuller
@@ -532,8 +532,9 @@ specification, and other documents by their titles. The states are:
      - own skew report with macro pins at each trial; the advance per
        pair in the tree stage's log; sign-off slack at 7.5 ns
      - passes (tree trials pt0 to pt6 and pg1 to pg6 and the release
-       layout: core_clk skew with macro pins at most 0.6 ns, the
-       advance per pair 0.32 to 0.38 ns at global route; the tree stage's
+       layout: core_clk skew with macro pins 0.473 ns on the release
+       layout, the advance per pair 0.325 to 0.361 ns after the tree's
+       repair and 0.347 to 0.410 ns routed; the tree stage's
        self test without feeds fails at 0.141 to 0.153 ns;
        runs/pd_power_tree.rst, runs/release21.rst)
    * - P-3
@@ -564,11 +565,11 @@ specification, and other documents by their titles. The states are:
        both modes after the first tree with gates.
      - hold-buffer share by mode on that trial and on the final layout;
        sign-off hold in shift at the fast corner
-     - passes (hold cells 0.70% of the standard-cell area after the
-       first tree with gates, 0.95% on the final layout of trial i3,
-       with the cells each mode needs at the fast corner; sign-off hold
-       in shift at the fast corner; runs/pd_power_tree.rst,
-       runs/release21.rst)
+     - passes (hold cells 0.69% of the standard-cell area after the
+       first tree with gates and 1.19% on the release layout, with the
+       cells each mode needs at the fast corner (400 in shift, 341 in
+       func); sign-off hold in shift at the fast corner +0.063 ns;
+       runs/pd_power_tree.rst, runs/release21.rst)
    * - P-5
      - Decaps derived from the mean current: an edge at which every gate
        is open still draws release 2.0's 283.8 pC, while the grid's
@@ -581,8 +582,9 @@ specification, and other documents by their titles. The states are:
      - the plan's derivation at both grades; the decap total in the
        route stage's log
      - passes (plan, section 10.6: 2.65 nF at 120 MHz and 2.60 nF at
-       133 MHz from the all-open edge and release 2.1's mean current;
-       the route stage places 2.7 nF and prints it)
+       133 MHz from the all-open edge and the first routed layout's
+       mean current, 2.64 and 2.59 nF from the release runs'; the route
+       stage places 2.7 nF and prints it)
 
 The bench run ``test=reset`` also checks the reset rules of the
 specification (section 3): resets of exactly four fab_clk cycles (66.7

@@ -149,7 +149,7 @@ and 2.7 ns on the other clocks at the slow corner, with 0.6 ns of skew
 per domain.
 
 The table gives the insertion of each tree at each corner, measured on
-release 2.0's routed block of sign-off run so_r20 with its extracted
+release 2.1's routed block of sign-off run so_r21 with its extracted
 parasitics, one corner loaded at a time (``make clock-insertion``,
 scripts/clock_insertion.tcl). The trees are the same at both grades.
 Min, mean and max are taken over the tree's rising-edge sinks (flop and
@@ -158,17 +158,18 @@ SRAM clock pins), each midway between its early and late arrival with
 
 .. include:: generated/clock_insertion.rst
 
-The core_clk tree's skew is 0.455 ns at the slow corner against the
-block specification's 0.6 ns, with the SRAMs' clock pins counted as
-sinks (clock_report.log of ``make signoff`` at c583a53). Its earliest
-sink is a read-port clock pin (``u_reorder_ram.u_bank0.u_macro/B_CLK``),
-which the tree feeds ahead of the macro's read registers on purpose
-(doc/plan.rst, section 4.1).
+The core_clk tree's skew is 0.473 ns at the slow corner against the
+block specification's 0.6 ns, with the SRAMs' clock pins and the flops
+behind the 273 clock gates counted as sinks (clock_report.log of ``make
+signoff`` at 28449cc). Its earliest sinks are read-port clock pins,
+which the tree feeds 0.35 to 0.41 ns ahead of the macros' read
+registers on purpose (doc/plan.rst, section 4.1). Each clock gate is a
+node of the tree; the insertion below is that of the flops behind it.
 
 The chip delivers ``core_clk`` and ``fab_clk`` with their rising edges
 aligned at the block's pins. The block balances its two trees behind the
-pins to within 0.3 ns of each other (0.048 ns measured at the slow
-corner, run so_r20), so the chip balances only its own distribution up
+pins to within 0.3 ns of each other (0.136 ns measured at the slow
+corner, make signoff at 28449cc), so the chip balances only its own distribution up
 to the two pins. A chip register that talks to the block's ports sees
 the block's insertion through the views' arcs. The chip's clock tree builder can
 take the mean insertions above as the latency of the pins' sinks.
@@ -328,21 +329,21 @@ needs the same 5.0 µm.
 The block's share of the chip's drop is what its own static IR run
 measures from the crossings. The drop depends on the grade through the
 current. The table gives it for the workload run at the typical corner,
-from the 234 crossings of each net: 42.56 mW at 120 MHz (run so_r20) and
-46.88 mW at 133 MHz (run so_r20_133).
+from the 234 crossings of each net: 16.16 mW at 120 MHz (run so_r21) and
+17.45 mW at 133 MHz (run so_r21_133).
 
 =====  ======================  ======================  =====================
-Rail   120 MHz (so_r20)        133 MHz (so_r20_133)    Block's budget
+Rail   120 MHz (so_r21)        133 MHz (so_r21_133)    Block's budget
 =====  ======================  ======================  =====================
-VDD    5.57 mV, 0.464%         6.20 mV, 0.516%         3% (36 mV)
-VSS    3.28 mV, 0.273%         3.64 mV, 0.303%         3% (36 mV)
+VDD    3.25 mV, 0.271%         3.49 mV, 0.291%         3% (36 mV)
+VSS    1.30 mV, 0.109%         1.43 mV, 0.119%         3% (36 mV)
 =====  ======================  ======================  =====================
 
-The worst VDD point is the same at both grades, the clock buffer
-``clkbuf_leaf_173_core_clk`` at (34.06, 2,143.75) µm. It lies at the
-west end of a row, which the first VDD strap (x = 194.88 µm) feeds from
-one side, as it feeds every row along the west edge. The worst VSS
-point is the cell ``_065430_`` at (1,167.47, 1,095.95) µm.
+The worst VDD point is the same at both grades, the cell ``_40946_`` at
+(992.64, 804.65) µm; the worst VSS point is the spare flop
+``spare_65_flop_0`` at (2,363.46, 1,686.18) µm. Release 2.0 dropped
+0.46% and 0.52% on VDD (runs so_r20 and so_r20_133); the drop falls
+with the workload current, which the clock gates cut by 62%.
 
 The worst VDD point of release 1.1 (run so_r11, 4.91 mV, 0.41%) lay at
 the same edge. There the run record of the VDD static drop of release
@@ -353,9 +354,9 @@ through a strip of that width, 17 to 38 Ω, and the decaps multiply such
 places. That analysis was not repeated on release 2.0's layout, and the
 figures above stand as measured.
 
-The block therefore takes about a sixth of the 3% per rail at most
-(0.516% on VDD at 133 MHz); the rest is left to the chip's grid above
-the crossings.
+The block therefore takes under a tenth of the 3% per rail (0.291% on
+VDD at 133 MHz); the rest is left to the chip's grid above the
+crossings.
 
 The chip's drop from its supply down to the crossings adds to these.
 The block's grid is derived in doc/plan.rst, section 3.
@@ -363,24 +364,51 @@ The block's grid is derived in doc/plan.rst, section 3.
 4.4 Decoupling
 --------------
 
-The block holds 2.0 nF of decap cells (``sg13g2_decap_8`` and
+The block holds 2.7 nF of decap cells (``sg13g2_decap_8`` and
 ``sg13g2_decap_4``): 100 ``sg13g2_decap_8`` at the pin edge of each SRAM
-and the rest where the grid's static drop is worst, 60,665 cells and
-2,000.0 pF in all (7_route.log of ``make signoff`` at c583a53). They keep
+and the rest where the grid's static drop is worst, 80,942 cells and
+2,700.0 pF in all (7_route.log of ``make signoff`` at 28449cc). They keep
 the local droop at a ``core_clk`` edge within 84 mV (7% of 1.2 V) while
-the chip's grid delivers the mean current at the TopMetal1 pins
-(doc/plan.rst, section 3.7).
+the chip's grid delivers the mean current at the TopMetal1 pins.
 
-The budget was first derived from the 42.8 mW of release 1.0's run
-so_clean3 at 120 MHz. The plan, section 3.7, derives it again from
-release 2.0's workload runs at the typical corner, 42.56 mW at 120 MHz
-(run so_r20) and 46.88 mW at 133 MHz (run so_r20_133). The charge from
-the block's rails at an edge is then 212.9 pC and 203.2 pC, so the
-2.0 nF covers both grades, since the charge a cycle barely moves with
-the clock while the grid's mean current rises (35.5 mA and 39.1 mA).
-The block's own capacitance between the rails (0.56 nF) is still the
-estimate from so_clean3. The chip's own supply variation at the feed
+Release 2.1's clock gates cut the mean current to 13.47 mA at 120 MHz
+and 14.55 mA at 133 MHz (runs so_r21 and so_r21_133), but not the charge
+of an edge at which every gate is open, as in shift or when the traffic
+wakes many groups at once: about 296 pC, release 2.0's 283.8 pC with the
+gated tree's 13% more capacitance. The chip's grid brings less of that
+charge within the 2 ns after the edge, so the block's rails must give
+more than in release 2.0. doc/plan.rst, section 10.6, derives 2.65 nF at
+120 MHz and 2.60 nF at 133 MHz; the 2.7 nF covers both grades. The
+block's own capacitance between the rails (0.56 nF) is still the
+estimate from release 1.0. The chip's own supply variation at the feed
 points is outside this budget. No dynamic droop analysis was run.
+
+4.5 Workload and idle power
+---------------------------
+
+The sign-off's power check gives the block's power at the typical
+corner (1.2 V, 25 C) on the bench's workload run, at each grade's
+periods. The idle figure counts the same check over 80 to 130 µs of the
+workload run, where the clocks run and no port moves but the sinks'
+``tready`` (``make power-idle``).
+
+==============  ================  ================  ==========================
+Figure          120 MHz (so_r21)  133 MHz           Release 2.0 (so_r20,
+                                  (so_r21_133)      so_r20_133)
+==============  ================  ================  ==========================
+Workload        16.16 mW          17.45 mW          42.56 mW, 46.88 mW
+Clock trees     6.51 mW           7.08 mW           12.89 mW, 14.19 mW
+Registers       7.84 mW           8.48 mW           27.87 mW, 30.81 mW
+Logic           1.10 mW           1.16 mW           1.08 mW, 1.14 mW
+SRAMs           0.72 mW           0.73 mW           0.72 mW, 0.73 mW
+Idle            IDLE_SHORT        not measured      41.22 mW (so_idle)
+==============  ================  ================  ==========================
+
+The goals of the chip's budget are 36.0 mW at 120 MHz and 39.8 mW at
+133 MHz. The sign-off's power check charges a clocked scan flop about
+twice the clock-pin energy a cycle that the kit's Liberty gives
+(doc/plan.rst, section 10.2); a chip-level power analysis with another
+tool may read the registers' share lower.
 
 5. Views delivered
 ==================
@@ -635,31 +663,33 @@ alone tells a transfer) and carries no antenna data.
 --------------------
 
 The block specification asks for two figures at hand-off, and release
-2.0 gives them at each grade. Both levels pass sign-off on the one
-layout: run so_r20 (level jota_erb) and run so_r20_133 (level
+2.1 gives them at each grade. Both levels pass sign-off on the one
+layout: run so_r21 (level jota_erb) and run so_r21_133 (level
 jota_erb_133), both built by ``make signoff`` from a clean checkout of
-c583a53. The hold-buffer share belongs to the layout and is the same at
+28449cc. The hold-buffer share belongs to the layout and is the same at
 both grades. Hold does not depend on the period, and the two runs give
 the same hold slacks. The table gives the figures.
 
 ======================  ========================  ========================  ===============================
 Figure                  120 MHz (jota_erb)        133 MHz (jota_erb_133)    Run
 ======================  ========================  ========================  ===============================
-Hold buffers, share of  0.92%: 754 cells,         0.92%: 754 cells,         hold_buffers.log of make
-standard-cell area      10,258.6 µm² of           10,258.6 µm² of           signoff at c583a53
-(limit 8%)              1,116,623.5 µm²           1,116,623.5 µm²           (scripts/hold_buffers.tcl)
-Hold, typical corner,   func +0.146 ns,           func +0.146 ns,           so_r20 and so_r20_133,
-func and shift          shift +0.146 ns           shift +0.146 ns           slack check
+Hold buffers, share of  1.19%: 999 cells,         1.19%: 999 cells,         hold_buffers.log of make
+standard-cell area      13,375.8 µm² of           13,375.8 µm² of           signoff at 28449cc
+(limit 8%)              1,119,767.8 µm²           1,119,767.8 µm²           (scripts/hold_buffers.tcl)
+Hold, typical corner,   func +0.150 ns,           func +0.150 ns,           so_r21 and so_r21_133,
+func and shift          shift +0.150 ns           shift +0.150 ns           slack check
 ======================  ========================  ========================  ===============================
 
 The share leaves out the 66 spare clusters (1,452 cells, 19,878.6 µm²),
-none of which is in use. Hold at the fast corner is +0.057 ns in both
-modes and at both grades, on the path from ``u_rxparse.out_data_q[9]``
-into ``u_reorder_ram.u_bank1.u_macro``. The worst setup slack at the
-slow corner in ``func`` is +0.915 ns at 120 MHz (run so_r20) and
-+0.107 ns at 133 MHz (run so_r20_133), both on the read path of
-``u_reorder_ram.u_bank3.u_macro``.
+none of which is in use. At the fast corner 341 of the hold cells sit on
+paths that need their padding in func and 400 in shift, where every
+clock gate is open. Hold at the fast corner is +0.063 ns in both modes
+and at both grades. The worst setup slack at the slow corner in
+``func`` is +1.074 ns at 120 MHz (run so_r21) and +0.266 ns at 133 MHz
+(run so_r21_133), both on a read path of a 512x32 macro.
 
+Release 2.0's figures (runs so_r20 and so_r20_133) stand in its run
+record and release note: hold buffers 0.92%, typical hold +0.146 ns.
 Release 1.2's figures, on the layout of ECO 1, stand in the run record
 of its sign-off run so_r12_eco1.
 
@@ -695,13 +725,16 @@ trial_layer_gate_r10  so_clean3, per-layer gate area        0        0        pa
 trial_r11             release 1.1 (so_r11)                  0        0        pass
 trial_r20 on t1       release 2.0, trial layout t1          0        0        pass
 trial_r20             release 2.0 (c583a53, so_r20)         0        0        pass
+trial_r21             release 2.1 (28449cc, so_r21)         0        0        pass
 ====================  ====================================  =======  =======  ==========
 
-The release abstract is the LEF that ``make signoff`` at c583a53 wrote,
-the one that the sign-off runs so_r20 and so_r20_133 read. Its trial
-reaches all 588 pins of the two copies with no open, no router marker
-and no antenna violation, at BACKEND_THREADS=4. On it the two fault
-cases fail as they must: the buried pin with two Metal3 shorts at
+The release abstract of release 2.1 is the LEF that ``make signoff``
+wrote for the layout of 28449cc (built at 0decca1 with byte-equal
+DEF), the one that the sign-off runs so_r21 and so_r21_133 read. Its
+trial (trial_r21) reaches all 588 pins of the two copies with no open,
+no router marker and no antenna violation. The fault cases were not run
+again on it. On release 2.0's abstract the two fault cases failed as
+they must: the buried pin with two Metal3 shorts at
 ``eth_tx_tvalid``, one on each copy, and the abstract with one gate area
 for all layers with two antenna violations, at ``rio_clk`` of each copy
 (a cumulative ratio of 250.1 against 200 on Metal5, where the per-layer

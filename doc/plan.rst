@@ -1263,13 +1263,13 @@ larger count, 1,910, and the result is measured.
 The measurement of release 2.0 (runs/power_measure.rst, section 7)
 finds 2,330 flops in the plan's candidate groups that change in under
 2% of the workload's cycles, and 131 ungated groups of 8 or more flops,
-4,476 flops, that change in under 5%. Release 2.1 gates 136 more groups
-(specification, section 14.2): 9,194 of its 10,602 flops sit behind a
-gate, against 4,832 of 10,593 in release 2.0, and the mean gate is open
-in under 2% of the cycles (run so_i2, the first routed layout of
-release 2.1). Ungated are the 512x32 and 256x64 read registers, the
-stream ports' skid and output registers, the timers that step every
-cycle, and groups under 8 flops.
+4,476 flops, that change in under 5%. Release 2.1 adds 131 gates
+(specification, section 14.2): 9,057 of its 10,602 flops sit behind a
+gate, against 4,832 of 10,593 in release 2.0, and a gate is open in
+1.4% of the cycles on average (run so_r21). Ungated are the 512x32 and
+256x64 read registers, the stream ports' skid and output registers, the
+registers that reset to a value other than zero, the timers that step
+every cycle, and groups under 8 flops.
 
 10.4 Enable timing
 ------------------
@@ -1282,7 +1282,8 @@ shallow superset with the exact condition kept as the flop's inner
 ``if``. Nine load flags whose condition comes from a deep cone are
 computed a cycle ahead and registered, with the same cycle behaviour,
 and each has an induction proof (runs/gate_proof.rst). The first routed
-layout meets setup at 7.5 ns with +0.135 ns (so_i2 of jota_erb_133),
+layout met setup at 7.5 ns with +0.135 ns (trial i2, run so_i2 of
+jota_erb_133), and the release layout with +0.266 ns (so_r21_133),
 against +0.107 ns in release 2.0.
 
 10.5 The tree with gates
@@ -1325,25 +1326,36 @@ Less the own capacitance (0.56 nF)   2.65 nF     2.60 nF
 ===================================  ==========  ==========
 
 The flow places 2.7 nF (flow/settings.tcl), 0.7 nF more than release
-2.0, as about 81,000 decap cells of 123,276 candidate places. The lower
+2.0: 80,942 decap cells of 123,410 candidate places in the release
+layout. The table's mean current is that of the first routed layout
+(runs so_i2 at 120 and 133 MHz), from which the total was set; the
+release runs draw 13.47 mA and 14.55 mA (so_r21, so_r21_133), which give
+2.64 nF and 2.59 nF, so 2.7 nF covers both grades. The lower
 the mean power, the less of the edge the chip's grid brings, so the
 budget rises as the power falls: at the 36.0 mW goal the same table
 gives 2.25 nF (2.10 nF without the tree growth, as design review P-5
-derives it). The core_clk insertion of release 2.1 keeps the 2 ns window
-(section 10.8).
+derives it). The core_clk insertion of release 2.1, 1.923 ns at the slow
+corner (own clock report in make signoff), keeps the 2 ns window.
 
 10.7 Hold in shift
 ------------------
 
 In shift every gate is open, and the chains cross gated and ungated
-flops. With the 0.2 ns build bound the spread stays that of release 2.0,
-and the hold cells stay near 1% of the standard-cell area in both modes
-(scripts/hold_buffers.tcl on the first tree with gates and on the final
-layout; runs/pd_power_tree.rst).
+flops. With the 0.2 ns build bound the spread stays near release 2.0's
+(core_clk skew 0.473 ns with the macro pins, against 0.455 ns), and the
+hold cells stay near 1% of the standard-cell area: 0.69% after the first
+tree with gates and 1.19% on the final layout, where 400 of the 999 cells
+sit on paths that need them in shift and 341 in func at the fast corner
+(scripts/hold_buffers.tcl in make signoff at 28449cc;
+runs/pd_power_tree.rst for the trials).
 
 10.8 Result
 -----------
 
-runs/release21.rst gives the before and after table of the release
-run. The first routed layout (trial i2, runs so_i2 of both levels at
-commit 72bdf57) draws 15.58 mW at 120 MHz and 16.81 mW at 133 MHz.
+Release 2.1 (runs so_r21 and so_r21_133, commit 28449cc) draws 16.16 mW
+at 120 MHz and 17.45 mW at 133 MHz, 62% and 63% under release 2.0,
+against goals of 36.0 and 39.8 mW: clock 6.51 and 7.08 mW, registers
+7.84 and 8.48 mW. The cut is larger than the 1,910-flop estimate gave
+because the sign-off charges a clocked flop twice the Liberty energy
+(section 10.2) and because 4,225 more flops close, not 1,910.
+runs/release21.rst gives the before and after table.

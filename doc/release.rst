@@ -6,19 +6,128 @@
 Jota-ERB release notes
 ==========================
 
-Release 2.0 is the layout and views of commit ``c583a53``: one netlist
-and one layout on new base layers, signed off at 120 MHz (level
-``jota_erb``) and at 133 MHz (level ``jota_erb_133``). Release 1.2 is the
-layout and views of level ``jota_erb_eco1`` at commit ``13b7e50``, ECO 1
-on release 1.1 in metal only. Release 1.1 is the layout and views of
-commit ``acbd4e0``, release 1.0 those of commit ``75fa14e``. Each builds
-from a clean checkout of its commit with ``make signoff`` (section
-"Rebuilding releases 1.0 to 2.0").
+Release 2.1 is the layout and views of commit ``28449cc``: release 2.0's
+block with clock gates on 131 more register groups, one new layout
+signed off at 120 MHz (level ``jota_erb``) and at 133 MHz (level
+``jota_erb_133``), at 62% less workload power. Release 2.0 is the layout
+and views of commit ``c583a53``, signed off at the same two grades.
+Release 1.2 is the layout and views of level ``jota_erb_eco1`` at commit
+``13b7e50``, ECO 1 on release 1.1 in metal only. Release 1.1 is the
+layout and views of commit ``acbd4e0``, release 1.0 those of commit
+``75fa14e``. Each builds from a clean checkout of its commit with ``make
+signoff`` (section "Rebuilding releases 1.0 to 2.0").
 
-1. Release 2.0
+1. Release 2.1
 ==============
 
 1.1 Release
+-----------
+
+Release 2.1 of ``jota_erb`` is commit ``28449cc``. It answers the chip's
+power budget, which asks each of its two ports for 15% less power at the
+same function and speed: the locked limits of both levels hold a goal on
+the workload power, at most 36.0 mW at 120 MHz and 39.8 mW at 133 MHz
+(release 2.0: 42.56 and 46.88 mW). It is one new layout, signed off at
+both grades as release 2.0 was, with the same outline, pin sides, macro
+places, grid and layers.
+
+``make signoff`` built it from a clean checkout of ``28449cc`` with
+build/ linked to an empty folder: every stage to GDS and the views, the
+own checks at both grades and the routed self tests, the gate proof,
+the lockstep runs and the survivors' unit tests beside the layout, and
+the whole sign-off runs of both levels side by side with ``--record``
+(runs so_r21 and so_r21_133, RUNTIME_SIGNOFF in all). Their verdicts:
+
+::
+
+    VERDICT_120
+    VERDICT_133
+
+The release bars then ran on the same build and checkout (``make
+release``, runs so_r21_release and so_r21_release_133,
+RUNTIME_RELEASE). Their last lines:
+
+::
+
+    VERDICT_R120
+    VERDICT_R133
+
+CI passed at ``28449cc`` from an empty build folder with an empty HOME
+in CI_TIME (run ci21), beside ``make signoff``. runs/release21.rst is
+the run record; runs/power_measure.rst measures release 2.0 before the
+change.
+
+1.2 Changed from release 2.0
+----------------------------
+
+- Function. None, cycle for cycle at every port: every gated group is
+  proven equal to release 2.0's RTL with each gate read as a load
+  enable, the nine enables registered a cycle ahead are proven equal to
+  the old load condition, and both RTLs run in lockstep under the locked
+  bench at both grades (design review P-3; runs/gate_proof.rst).
+- Clock gates. 131 more gates behind ``erb_clkgate`` in the
+  acknowledgment queue, the tracker, the transmit sender, the reorder
+  buffer, the encapsulator, the parser, the registers and the flow
+  tables: 9,057 of 10,602 flops sit behind a gate, open in 1.4% of the
+  cycles on average (specification, section 14). Registers that reset
+  to a value other than zero stay on the free clock.
+- Tree. Each gate is moved to its group's centre after global placement
+  and is a node of the tree; the tree keeps its 0.2 ns build bound, and
+  the tree and route stages fail under 0.20 ns of read-clock advance.
+  Every 512x32 pair now sits 0.35 to 0.41 ns ahead (design review P-2).
+- Placement. A third density band along the transmit table's east end
+  (overflow at its north-east corner in trial i1).
+- Decaps. 2.7 nF, derived from the edge at which every gate is open
+  (design review P-5; doc/plan.rst, section 10.6).
+- Own checks. Hold-buffer share on the tree and on the final layout with
+  the cells each mode needs (design review P-4); the tree's workload
+  power estimate at both grades (runs/pd_power_estimate.rst); power by
+  register group of any sign-off run (scripts/power_groups.py); idle
+  power (``make power-idle``).
+
+1.3 Figures
+-----------
+
+runs/release21.rst, section 6, gives the figures of both grades against
+release 2.0: power by kind, idle power, gated share, setup and hold at
+each corner and mode, skew and insertion, read advance per pair, hold
+buffers in both modes, decaps, static drop, cells, chains, spares,
+coverage and mutants. The README's target table gives each target at
+both grades. Hand-off figures (doc/integration.rst, section 5.4):
+hold-buffer share 1.19% and typical-corner hold +0.150 ns at both
+grades; power and idle power in section 4.5 there.
+
+1.4 Open items
+--------------
+
+The README's "Closed and open" lists them. New with this release:
+
+- The sign-off's power check charges a clocked scan flop about twice
+  the clock-pin energy a cycle of the kit's Liberty; the cause was not
+  traced.
+- The route gate's margin at the transmit table's corners is thin: the
+  same RTL with one packed array's words in the other bit order
+  overflowed by 2 tracks there.
+- 137 flops that reset to values other than zero stay ungated.
+- The gate proof covers function mode only; the lockstep runs alone do
+  not show that an enable covers every load.
+- Mutants 2, 3, 29, 90 and 105 (and 106 at 133 MHz) survive the locked
+  bench; unit tests catch each.
+
+1.5 Not run
+-----------
+
+- The kit's extra DRC rules, as at every release of over 10,000 cells.
+- A dynamic droop analysis.
+- Idle power at 133 MHz.
+- The seed sweeps ``make reset-random``, ``make outage-seeds`` and ``make
+  release-wait-check`` on release 2.1's RTL.
+- The router trial's fault targets on release 2.1's abstract.
+
+2. Release 2.0
+==============
+
+2.1 Release
 -----------
 
 Release 2.0 of ``jota_erb`` is commit ``c583a53``. It is a faster grade on
@@ -66,7 +175,7 @@ version-2 expectation; they change no RTL, constraint, flow stage,
 layout check or sign-off configuration. runs/release20.rst is the run
 record.
 
-1.2 Changed from release 1.2
+2.2 Changed from release 1.2
 ----------------------------
 
 - Function. None against release 1.2: version 2 of the register
@@ -93,7 +202,7 @@ record.
   pd_grade133_r12; design review G-2). The minimum reset at each grade is
   derived in the specification, section 3.2 (design review G-3).
 
-1.3 Figures
+2.3 Figures
 -----------
 
 runs/release20.rst, section 5, gives the figures of both grades against
@@ -104,7 +213,7 @@ target table gives each target at both grades. Hand-off figures
 (doc/integration.rst, section 5.4): hold-buffer share 0.92% and
 typical-corner hold +0.146 ns at both grades.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The README's "Closed and open" lists them. New with this release:
@@ -118,7 +227,7 @@ The README's "Closed and open" lists them. New with this release:
 - The Liberty views' ``minimum_period`` arcs are those of 120 MHz,
   pessimistic at 133 MHz by 25 ps on core_clk and 50 ps on fab_clk.
 
-1.5 Not run
+2.5 Not run
 -----------
 
 - The kit's extra DRC rules, as at every release of over 10,000 cells.
@@ -127,10 +236,10 @@ The README's "Closed and open" lists them. New with this release:
   release-wait-check`` with their default counts; they ran at both
   grades with small counts.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 of ``jota_erb`` is ECO 1 on release 1.1: the layout and
@@ -177,7 +286,7 @@ ECO picture and the marks of clusters in use in the spare list; they
 change no RTL, constraint, flow stage, ECO stage, layout check or
 sign-off configuration.
 
-2.2 Changed from release 1.1
+3.2 Changed from release 1.1
 ----------------------------
 
 - Function. IRQ_STATUS bit 6 and IRQ_ENABLE bit 6, with ``irq``, the
@@ -205,7 +314,7 @@ sign-off configuration.
 - The testbench's outage run as changed after release 1.1 has its first
   whole sign-off run in so_r12.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The table gives the figures of release 1.2's run so_r12_eco1 against
@@ -248,7 +357,7 @@ coupling. runs/eco1.rst gives the trials, the clean-checkout run and the
 masks and nets; runs/signoff_so_r12_eco1.rst the worst path of each mode,
 corner and check.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 ==================================  ==============================================
@@ -281,7 +390,7 @@ Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-2.5 Not run
+3.5 Not run
 -----------
 
 - The kit's extra DRC rules.
@@ -362,10 +471,10 @@ they read.
 The runs named in the table are recorded in runs/signoff.rst, sections
 8 to 10. None of the three was rebuilt again for release 2.0.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 of ``jota_erb`` is commit ``acbd4e0`` of this repository: a
@@ -398,7 +507,7 @@ Commits after acbd4e0 add the records and documents of this release, and
 change the testbench's outage run (section 3.2); they change no RTL,
 constraint, flow stage or layout check.
 
-3.2 Changed from release 1.0
+4.2 Changed from release 1.0
 ----------------------------
 
 - Boundary buffers. Every data pin has one ``sg13g2_buf_4`` of its own,
@@ -440,7 +549,7 @@ constraint, flow stage or layout check.
   faults, and seeds 1 to 48 now pass (``make outage-seeds``; testbench
   description, section 10).
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The table gives the figures of release 1.1's run so_r11 against release
@@ -480,7 +589,7 @@ placement (the worst path is now u_rio_rx_fifo.read_pointer[1] to
 u_encap.header_step[1]). runs/signoff.rst, section 9, gives the worst
 path of each mode, corner and check.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 ==================================  ==============================================
@@ -510,7 +619,7 @@ Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-3.5 First-word latency of in-order frames (design review item DR-4)
+4.5 First-word latency of in-order frames (design review item DR-4)
 -------------------------------------------------------------------
 
 The 13-cycle bound on an in-order packet's first word holds for frames
@@ -530,7 +639,7 @@ the release still holds, up to 15 of 276 bytes, and with backpressure on
 the RapidIO port; other seeds of the same tests give up to 4,769 ns
 (test=stress +seed=13).
 
-3.6 Not run
+4.6 Not run
 -----------
 
 - The kit's extra DRC rules.
@@ -547,10 +656,10 @@ the RapidIO port; other seeds of the same tests give up to 4,769 ns
   at that commit on so_r11's build (run so_r11_tb) passed, gatesim 24 of
   24 on the synthesized and final netlists.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of ``jota_erb`` is commit ``75fa14e`` of this repository:
@@ -584,7 +693,7 @@ The commits after 75fa14e add these records, the documents and the
 Makefile's ``release`` target, and change no RTL, constraint, flow stage
 or check.
 
-4.2 Delivered
+5.2 Delivered
 -------------
 
 ``make`` builds every view from a clean checkout into
@@ -609,7 +718,7 @@ doc/integration.rst gives placement, clocks, power, reset and link notes
 for the chip, and doc/interface.rst what is seen at the ports and
 registers.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The table gives the figures of the release run so_clean3 against the
@@ -641,7 +750,7 @@ Power, workload, typical corner                               42.8 mW
 The worst path of each mode, corner and check is in runs/signoff.rst,
 section 8.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The table gives each open item with its figure (README, section
@@ -665,7 +774,7 @@ Routing margin                      tightest area 114% of detailed-route
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-4.5 Not run
+5.5 Not run
 -----------
 
 - The kit's extra DRC rules.

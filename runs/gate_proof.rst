@@ -35,7 +35,12 @@ The proof takes these steps (``tests/proof/``):
    cycle gives every pair equal in the next (``equiv.tcl``). A register
    of release 2.0 without a partner fails the unit, and so does a
    register of release 2.1 without a partner that feeds no gate's enable.
-   Paired registers must have the same clock and reset.
+   Paired registers must have the same clock and reset. Where both
+   releases write an array element by element (``$driver$X[k]``) but lay
+   an element at different bits of the flattened net (an unpacked array
+   in one, a packed one in the other), both nets are laid out in element
+   order first, so that the pairing pairs the same element
+   (``arrays.py``, from commit 28449cc).
 5. Where a pair stays open, or release 2.1 has registers of its own
    (enables computed a cycle ahead and registered), a miter of both
    releases is proved from reset (``miter_prep.py``, ``miter.tcl``,
@@ -54,11 +59,11 @@ enable.
 2. Runs
 =======
 
-Release 2.1's RTL was taken from the heads of the two RTL branches and
-merged in the build folder: ``rtl1`` at ``5f50cc1`` (``erb_ackq``,
-``erb_reorder``, ``erb_txsend``) and ``rtl2`` at ``faddce6``
-(``erb_encap``, ``erb_flowtab``, ``erb_regs``, ``erb_retx``,
-``erb_rxparse``), with ``jota_erb.sv`` merged from both. The commands
+Release 2.1's RTL was first taken at two commits and merged in the
+build folder: ``5f50cc1`` (``erb_ackq``, ``erb_reorder``,
+``erb_txsend``) and ``faddce6`` (``erb_encap``, ``erb_flowtab``,
+``erb_regs``, ``erb_retx``, ``erb_rxparse``), with ``jota_erb.sv``
+merged from both. Section 7 gives the runs on the release RTL. The commands
 were ``make gate-proof``, ``make lockstep`` and ``make lockstep-fault``
 with ``GATE_PROOF_RTL`` naming that folder, with the scripts of commit
 ``88c163a``, on 15 cores shared with other jobs (load average 5 to 7).
@@ -252,3 +257,33 @@ Target                     Time         Parts
   out at their pins.
 - The random-start reset run of the lockstep leaves null byte lanes and
   payload while valid is low out of the comparison (section 3).
+
+7. Runs on the release RTL
+==========================
+
+On the release's RTL (``make signoff`` at 28449cc, ``make
+signoff-proofs`` beside the layout):
+
+- ``make gate-proof``: GATE PROOF PASS in 197 s (383 s with the three
+  fault cases, each caught): every unit proven, 193 gated groups and the
+  nine registered enables.
+- ``make lockstep``: LOCKSTEP PASS, the bench's twelve runs at 8.333 ns
+  and at 7.5 ns without a difference, 585 s.
+- ``make lockstep-fault``: both fault cases caught.
+
+The runs before it that decided something:
+
+- At 0decca1 the reorder buffer's output words became a packed array
+  (``logic [3:0][31:0]``), where release 2.0 had an unpacked one whose
+  element 0 lies at the top bits. The pairing by flattened bits paired
+  different words, and ``u_reorder`` failed in frame 0 of the
+  sequential proof (``make signoff`` at 0decca1). Declaring the array
+  ``[0:3]`` (5c78432) proved, but changed the layout; ``arrays.py``
+  (28449cc) pairs the words by element instead, and the RTL keeps
+  ``[3:0]``.
+- A first form of that step renamed the array elements in each release
+  alone; it unpaired the arrays that release 2.0 writes whole and 2.1
+  element by element (u_ackq and u_retx failed). The step now acts only
+  where both releases write element by element and lay them out
+  differently.
+

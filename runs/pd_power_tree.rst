@@ -375,8 +375,56 @@ took skew to 0.50 to 0.60 ns at placement and cost 0.13 to 0.33 ns of
 setup at 7.5 ns; it is the lever to take up only if a later estimate
 needs the power, with the skew bound checked on the routed layout.
 
-8. Not run
-==========
+8. Integration trials
+=====================
+
+The merged RTL of release 2.1 with the flow above, at 8 threads, each
+judged at global route and, where it passed the route gate, by the
+sign-off's timing, power and IR checks. Setup is the flow's worst at
+7.5 ns at global route.
+
+=====  ==========  =========================================  ========  ======  ===============================
+Trial  Commit      Change                                     Overflow  Setup   Result
+=====  ==========  =========================================  ========  ======  ===============================
+i1     c2ca8a6     merged RTL and flow                        3         +0.163  3 tracks over at the transmit
+                                                                                table's north-east corner
+                                                                                (vertical layers)
+i2     72bdf57     third density band along the table's       0         +0.146  routed; so_i2: 15.58 mW at
+                   east end                                                     120 MHz, 16.81 mW at 133 MHz,
+                                                                                setup +0.943 / +0.135 ns
+i3     cb27f9a     decaps 2.7 nF                              0         +0.146  routed, 81,006 decap cells;
+                                                                                so_i3_fn: crossings and rtl
+                                                                                failed (section 9)
+r21    0decca1     five reset groups ungated, packed          0         +0.268  SIGNOFF PASS at both grades;
+                   output buffer                                                gate proof failed (u_reorder)
+r21b   5c78432     output buffer as ``[0:3]``                 2         +0.170  stopped at the route gate: the
+                                                                                table's south-east corner
+r21c   28449cc     gate proof pairs array elements; RTL of    0         +0.268  the release (byte-equal DEF to
+                   0decca1                                                      r21)
+=====  ==========  =========================================  ========  ======  ===============================
+
+The overflow of i1 and r21b lies in the one gcell at a corner of the
+transmit flow table where the wires that turn round it meet the
+TopMetal1 strap's via stack. Each RTL change that moves the placement
+moves the tight gcell between the table's two east corners; the release
+layout routes with none. Section 9 gives the checks that sent the RTL
+back.
+
+9. Checks that sent the RTL back
+================================
+
+- Crossings (run so_i3_fn): the domain reset reached the enable of five
+  gates that were open in reset, whose flops reset to values other than
+  zero. Those groups went back to the free clock (commit 2322eae).
+- RTL and mutants (run so_i3_fn): the reorder buffer's four gated words,
+  an unpacked array written under four clocks, read as a memory with
+  four write clocks ($mem_v2), which the sign-off's RTL reading could not
+  map and its mutant proofs could not model (23 of 30 mutants caught).
+  As a packed array they are registers (0decca1; run so_mut: 26 of 30,
+  PASS).
+
+10. Not run
+===========
 
 - The workload estimate at 133 MHz, and on routed layouts other than
   pg1's.

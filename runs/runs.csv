@@ -130,3 +130,9 @@ pg3,2026-12-26,global route (pg1 with root sg13g2_buf_8),0.142,,0.093,5,,
 pg4,2026-12-26,global route (pg1 with -sink_clustering_max_diameter 50),0.113,,0.100,2,,
 pg5,2026-12-26,global route (pg1 on the placement of PLACE_SEED=7),-0.004,,0.096,0,,
 pg6,2026-12-26,global route (pg2 on the placement of PLACE_SEED=7): core_clk skew 0.603 ns at placement,-0.129,,0.103,0,,
+i1,2026-12-26,global route of the merged release 2.1 RTL (c2ca8a6): overflow 3 at the transmit table's north-east corner,0.163,,0.096,3,,
+i2,2026-12-26,global route with the third density band (72bdf57): overflow 0; so_i2 and so_i2_133 (timing power ir): 15.58 and 16.81 mW,0.943,,0.066,0,,
+i3,2026-12-26,decaps 2.7 nF (cb27f9a): routed; so_i3_fn failed crossings and rtl (reset at gate enables; unpacked array as memory),,,,0,,
+so_mut,2026-12-26,mutants alone on 0decca1: 26 of 30 and 18 of 20 (PASS),,,,,,
+r21_0decca1,2026-12-26,make signoff from a clean checkout of 0decca1: SIGNOFF PASS at both levels (29 passed each); gate proof failed on u_reorder (array order),1.074,,0.063,0,,
+r21b,2026-12-26,make signoff from a clean checkout of 5c78432: stopped at the route gate (overflow 2 at the transmit table's south-east corner),0.170,,0.099,2,,

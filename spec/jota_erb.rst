@@ -1201,19 +1201,19 @@ each gated group must also be shown equal to release 2.0's RTL (commit
 c583a53), with each gate read as a load enable, and by induction where
 the enable is registered a cycle ahead.
 
-The trial layout so_i2 gives the following power by kind at 120 MHz,
-from the sign-off's power check (typical corner, ``test=workload``),
-against release 2.0. The 133 MHz grade was not measured on so_i2.
+Release 2.1 gives the following power by kind, from the sign-off's
+power check (typical corner, ``test=workload``), against release 2.0
+(runs so_r20 and so_r20_133 against so_r21 and so_r21_133).
 
-=============  ==================  ================
-Kind           Release 2.0 so_r20  Trial so_i2
-=============  ==================  ================
-total          42.560 mW           15.582 mW
-clock          12.889 mW           6.356 mW
-sequential     27.870 mW           7.365 mW
-combinational  1.084 mW            1.145 mW
-macro          0.716 mW            0.716 mW
-=============  ==================  ================
+=============  ===========  ===========  ===========  ===========
+Kind           2.0, 120     2.1, 120     2.0, 133     2.1, 133
+=============  ===========  ===========  ===========  ===========
+total          42.560 mW    16.160 mW    46.880 mW    17.454 mW
+clock          12.889 mW    6.507 mW     14.19 mW     7.085 mW
+sequential     27.870 mW    7.838 mW     30.81 mW     8.478 mW
+combinational  1.084 mW     1.098 mW     1.14 mW      1.157 mW
+macro          0.716 mW     0.716 mW     0.73 mW      0.735 mW
+=============  ===========  ===========  ===========  ===========
 
 14.2 Clock gates
 ----------------
@@ -1265,9 +1265,9 @@ The following table lists every gated group that release 2.1 adds, one
 row per gate instance pattern. Register names drop the suffix ``_q``,
 and a list shares the prefix of its first name. Every gate is on
 core_clk unless marked fab_clk. Gates and flops are counted in the final
-netlist of run so_i2. Open is the share of the clock's cycles in which
+netlist of run so_r21. Open is the share of the clock's cycles in which
 a gate's enable is high at the workload, from the sign-off's power check
-of run so_i2 (120 MHz, ``test=workload``), given as the mean and the
+of run so_r21 (120 MHz, ``test=workload``), given as the mean and the
 largest over the group's gates, or as one figure for a single gate.
 
 =========  ===========================  =====  =====  ===============================  =============
@@ -1411,7 +1411,7 @@ u_regs     commit_high (fab_clk)        32     1      exact: table send phase   
 =========  ===========================  =====  =====  ===============================  =============
 
 Release 2.0's gated groups stay as they were. The table lists them in
-the same form, with the open share of run so_i2.
+the same form, with the open share of run so_r21.
 
 =============  =========================  =====  =====  ============================  =============
 Unit           Registers                  Flops  Gates  Enable                        Open (%)
@@ -1440,11 +1440,12 @@ The flag gates of ``u_rio_tx_fifo`` serve 2 flops each, under the rule's
 8, because a close rewrites those two bits alone. They stay as in
 release 2.0.
 
-Release 2.1 adds 136 gates in front of 4,362 flops. With release 2.0's
-142 gates in front of 4,832 flops, 278 gates close 9,194 flops, 86.7%
-of the 10,602 flops in the netlist of run so_i2 (41.1% behind the new
-gates, 45.6% behind release 2.0's). The 1,408 flops outside the gates
+Release 2.1 adds 131 gates in front of 4,225 flops. With release 2.0's
+142 gates in front of 4,832 flops, 273 gates close 9,057 flops, 85.4%
+of the 10,602 flops in the netlist of run so_r21 (39.9% behind the new
+gates, 45.6% behind release 2.0's). The 1,545 flops outside the gates
 are the SRAM read registers (384), the stream ports' skid buffers and
-output registers (249), the FIFO pointers and synchronizers, state and
-flags that change often or sit in groups under 8 flops, the tick
+output registers (249), the registers that reset to a value other than
+zero (137), the FIFO pointers and synchronizers, state and flags that
+change often or sit in groups under 8 flops, the tick
 prescaler, and 132 spare flops whose clock is tied off.
