@@ -178,8 +178,8 @@ In scan shift the tester's 25 MHz clock drives all five clock pins. Each
 pin feeds its own tree, the same tree as in ``func``: no clock is muxed
 inside the block, and every clock gate's test enable follows ``scan_en``,
 so every register is clocked. The trees' insertions differ by up to
-1.11 ns (core_clk's latest sink against eth_tx_clk's earliest, slow
-corner, run so_r20), and a lockup latch at
+0.81 ns (core_clk's latest sink against eth_tx_clk's earliest, slow
+corner, run so_r21), and a lockup latch at
 every passage between two trees holds the chain's data for half a test
 cycle. The shift views time each pin as a 40 ns clock with its edge at
 the pin, so the chip times the offset between the five pins of its test
@@ -401,7 +401,7 @@ Clock trees     6.51 mW           7.08 mW           12.89 mW, 14.19 mW
 Registers       7.84 mW           8.48 mW           27.87 mW, 30.81 mW
 Logic           1.10 mW           1.16 mW           1.08 mW, 1.14 mW
 SRAMs           0.72 mW           0.73 mW           0.72 mW, 0.73 mW
-Idle            IDLE_SHORT        not measured      41.22 mW (so_idle)
+Idle            13.25 mW          not measured      41.22 mW (so_idle)
 ==============  ================  ================  ==========================
 
 The goals of the chip's budget are 36.0 mW at 120 MHz and 39.8 mW at

@@ -677,6 +677,14 @@ Worst read slack                +0.914 ns               +0.106 ns
 Best read slack                 +1.011 ns               +0.203 ns
 ==============================  ======================  ======================
 
+The figures above are release 2.0's (runs so_r20 and so_r20_133). In
+release 2.1 (runs so_r21 and so_r21_133; scripts/grade_paths.tcl,
+runs/r21_paths_120.txt and runs/r21_paths_133.txt) every pair's B_CLK
+sits 0.347 to 0.410 ns ahead of its read registers, window banks 2 and
+3 included, and the read slack is +1.074 to +1.177 ns at 120 MHz and
++0.266 to +0.369 ns at 133 MHz. The text below describes release 2.0's
+feeds.
+
 Four pairs of macros take three kinds of feed: a new sg13g2_buf_8 (two
 pairs, 0.050 to 0.055 ns of slew at B_CLK), a new sg13g2_buf_1 on a tap
 three levels up (0.164 ns), and a tap one level up taken directly
@@ -815,16 +823,18 @@ flow/grade.tcl); the one layout is signed off at both grades.
 2. Power grid: rails, Metal5 straps, macro connections, TopMetal1 pins.
 3. Scan swap: every flop to its scan equivalent.
 4. Placement: boundary buffers fixed at the pins (section 2.5), spare
-   clusters (section 8), global placement, repair of slew and
-   capacitance, detailed placement.
+   clusters (section 8), global placement with density bands at the
+   crossings, each clock gate moved to its group's centre (section
+   10.5), repair of slew and capacitance, detailed placement.
 5. Scan stitch: 12 chains by domain and location, with lockup latches,
    from the buffers at the ``scan_in`` pins to those at the ``scan_out``
    pins.
-6. Clock trees: the five trees to the targets of section 4.1, with the
-   read-port clock feeds of the 512x32 macros.
+6. Clock trees: the five trees to the targets of section 4.1, each
+   clock gate a node, with the read-port clock feeds of the 512x32
+   macros; the stage fails under 0.20 ns of read-clock advance.
 7. Repair: setup and hold at the slow, typical and fast corners in both
    modes.
-8. Global routing, decaps (section 3.7), detailed routing on Metal1 to
+8. Global routing, decaps (sections 3.7 and 10.6), detailed routing on Metal1 to
    Metal5.
 9. ECO repair if needed, plain fill and final views: GDS, LEF, Liberty,
    netlist, SPEF and SDC.
@@ -838,35 +848,40 @@ utilization over the L and the chain lengths.
 7. Status
 =========
 
-Release 2.0 is built at commit c583a53 and signed off from a clean
-checkout at both grades: runs so_r20 (jota_erb, 120 MHz) and so_r20_133
-(jota_erb_133, 133 MHz), SIGNOFF PASS at both, on one netlist, DEF and
-GDS (runs/release20.rst). The table gives its figures against the
-targets of this plan. "signoff" is the sign-off command's check, "own"
-the project's scripts in ``make signoff`` at c583a53.
+Release 2.1 is built at commit 28449cc and signed off from a clean
+checkout at both grades: runs so_r21 (jota_erb, 120 MHz) and so_r21_133
+(jota_erb_133, 133 MHz) on one netlist, DEF and GDS
+(runs/release21.rst). The table gives its figures against the targets
+of this plan. "signoff" is the sign-off command's check, "own" the
+project's scripts in ``make signoff`` at 28449cc. Release 2.0's figures
+stand in runs/release20.rst.
 
 ================================  ====================  ==========================  ==============
 Figure                            Target                Measured                    Source
 ================================  ====================  ==========================  ==============
-Setup WNS, slow, func, 120 MHz    >= 0                  +0.915 ns                   signoff
-Setup WNS, slow, func, 133 MHz    >= 0                  +0.107 ns                   signoff
-512x32 read paths, 133 MHz        >= 0                  +0.106 to +0.203 ns         own (5.1)
-Hold WNS, all corners and modes   >= 0                  +0.057 ns (both grades)     signoff
-Hold WNS, typical                 >= 0                  +0.146 ns (both grades)     signoff
-Hold buffers                      under 8% of cells     754 cells, 0.92%            own
-Skew, core_clk, slow, macro pins  0.6 ns                0.455 ns                    own
-Insertion, core_clk, slow         3.0 ns                1.607 ns                    own
-core_clk to fab_clk insertion     within 0.3 ns         0.048 ns                    own
-Scan chains                       12 within 10%         12 of 871 to 872 flops,     own
+Power, workload, 120 MHz          at most 36.0 mW       16.16 mW                    signoff
+Power, workload, 133 MHz          at most 39.8 mW       17.45 mW                    signoff
+Setup WNS, slow, func, 120 MHz    >= 0                  +1.074 ns                   signoff
+Setup WNS, slow, func, 133 MHz    >= 0                  +0.266 ns                   signoff
+512x32 read paths, 133 MHz        >= 0                  +0.266 to +0.369 ns         own (5.1)
+Read-clock advance, each pair     at least 0.20 ns      0.347 to 0.410 ns routed    own (4.1)
+Hold WNS, all corners and modes   >= 0                  +0.063 ns (both grades)     signoff
+Hold WNS, typical                 >= 0                  +0.150 ns (both grades)     signoff
+Hold buffers                      under 8% of cells     999 cells, 1.19% (0.69%     own
+                                                        after the first tree)
+Skew, core_clk, slow, macro pins  0.6 ns                0.473 ns                    own
+Insertion, core_clk, slow         3.0 ns                1.923 ns                    own
+core_clk to fab_clk insertion     within 0.3 ns         0.136 ns                    own
+Scan chains                       12 within 10%         12 of 872 to 873 flops,     own
                                                         all 12 flushed
-Utilization, floorplan            52%                   52.2%                       flow
+Utilization, floorplan            52%                   52.1%                       flow
 Boundary buffers (section 2.5)    within 25 µm          288, at most 12.91 µm       own
-Decaps (section 3.7)              2.0 nF                2,000 pF                    flow
-Spare reach (section 8)           250 µm                229.47 µm, none in use      own
+Decaps (section 10.6)             2.7 nF                2,700 pF                    flow
+Spare reach (section 8)           250 µm                229.17 µm, none in use      own
 Global-route overflow             0                     0                           flow
 Router and antenna violations     0                     0 and 0                     signoff
-Static IR, VDD / VSS, 120 MHz     3%                    0.46% / 0.27%               signoff
-Static IR, VDD / VSS, 133 MHz     3%                    0.52% / 0.30%               signoff
+Static IR, VDD / VSS, 120 MHz     3%                    0.27% / 0.11%               signoff
+Static IR, VDD / VSS, 133 MHz     3%                    0.29% / 0.12%               signoff
 ================================  ====================  ==========================  ==============
 
 The fast corner combines -40 C cells with the SRAMs' -55 C view

@@ -290,3 +290,13 @@ not, which is the power that release 2.1's gates are to remove.
   port but the sinks' tready moving inside the window. The window would
   move if the bench or its seed changed; release 2.1 keeps every port's
   behaviour cycle for cycle, so the same window serves its idle figure.
+
+9. After the change
+===================
+
+The same script on release 2.1's sign-off runs gives the tables "Power
+by register group, run so_r21", "run so_r21_133" and "run so_idle21"
+beside this record. Release 2.1 draws 16.16 mW at 120 MHz and 17.45 mW
+at 133 MHz at the workload, and 13.25 mW idle at 120 MHz (against
+42.56, 46.88 and 41.22 mW here); 9,057 of its 10,602 flops sit behind
+273 gates, open in 1.4% of the cycles on average (runs/release21.rst).

@@ -120,7 +120,12 @@ cores each, on the build of so_r21 and so_r21_133, in RUNTIME_RELEASE:
 ``make power-idle`` runs the sign-off's power check alone over 80 to
 130 µs of the workload run, where no port moves but the clocks and the
 sinks' ``tready`` (signoff/jota_erb_idle.toml; runs/power_measure.rst,
-section 8). IDLE_TEXT
+section 8). On release 2.1's layout it reads 13.25 mW (run so_idle21:
+clock 6.26 mW, registers 6.55 mW, logic 0.36 mW, SRAMs 0.08 mW),
+against 41.22 mW for release 2.0 (run so_idle). At idle every gate is
+closed but the clock network ahead of the gates, the ungated registers
+and the gates' own clock pins still take every edge; the idle power is
+82% of the workload power (16.16 mW), where release 2.0's was 97%.
 
 6. Before and after
 ===================
@@ -137,7 +142,7 @@ Clock power                                 12.89 mW             6.51 mW        
 Sequential power                            27.87 mW             7.84 mW              30.81 mW             8.48 mW
 Combinational power                         1.08 mW              1.10 mW              1.14 mW              1.16 mW
 SRAM power                                  0.72 mW              0.72 mW              0.73 mW              0.73 mW
-Idle power (no target)                      41.22 mW             IDLE_SHORT           not measured         not measured
+Idle power (no target)                      41.22 mW             13.25 mW             not measured         not measured
 Flops behind gates                          4,832 of 10,593      9,057 of 10,602      (one netlist)        (one netlist)
                                             (45.6%), 142 gates   (85.4%), 273 gates
 Setup, func, slow                           +0.915               +1.074               +0.107               +0.266

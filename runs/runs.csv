@@ -136,3 +136,5 @@ i3,2026-12-26,decaps 2.7 nF (cb27f9a): routed; so_i3_fn failed crossings and rtl
 so_mut,2026-12-26,mutants alone on 0decca1: 26 of 30 and 18 of 20 (PASS),,,,,,
 r21_0decca1,2026-12-26,make signoff from a clean checkout of 0decca1: SIGNOFF PASS at both levels (29 passed each); gate proof failed on u_reorder (array order),1.074,,0.063,0,,
 r21b,2026-12-26,make signoff from a clean checkout of 5c78432: stopped at the route gate (overflow 2 at the transmit table's south-east corner),0.170,,0.099,2,,
+so_idle21,2026-12-26,power check alone over the quiet window 80 to 130 us on the layout of 0decca1 (byte-equal to 28449cc's): PASS; idle power 13.254 mW (82% of 16.16 mW),,,,,,
+trial_r21,2026-12-26,make abstract-trial on release 2.1's final abstract (layout of 0decca1 = 28449cc): 588 pins; 0 markers; 0 antenna violations; fault targets not run again,,,,,,

@@ -397,3 +397,41 @@ nothing was pending, and every other check passed. Their last lines::
 
     SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+12. Release 2.1 from a clean checkout
+=====================================
+
+12.1 so_r21 and so_r21_133
+--------------------------
+
+``make signoff`` ran from a clean checkout of commit 28449cc (release
+2.1's clock gates, the layout aiming at 7.5 ns), with build/ linked to an
+empty folder, at 8 threads a layout stage, in RUNTIME_SIGNOFF. It built
+every stage once, passed its own checks at both grades, the routed self
+tests, the gate proof, the lockstep runs and the survivors' unit tests,
+and ran the whole sign-off runs of both levels side by side with
+``--record`` at 7 cores each: jota_erb at 120 MHz (so_r21) and
+jota_erb_133 at 133 MHz (so_r21_133), on the same netlist, DEF and GDS.
+Their last lines::
+
+    VERDICT_120
+    VERDICT_133
+
+so_r21 and so_r21_133 renewed the rows of both levels in
+runs/signoff.csv. runs/release21.rst gives the own checks, the figures
+against release 2.0 and the read paths. The same layout, built at
+0decca1 with byte-equal DEF, had passed both whole runs before, with
+the same figures (runs.csv, r21_0decca1).
+
+.. include:: signoff_so_r21_133.rst
+
+.. include:: signoff_so_r21.rst
+
+12.2 Release runs
+-----------------
+
+Both ran side by side at 7 cores each, in RUNTIME_RELEASE. Their last
+lines::
+
+    VERDICT_R120
+    VERDICT_R133

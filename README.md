@@ -68,7 +68,7 @@ netlist and one layout), one figure stands for both.
 |---|---|---|---|---|
 | Power, workload run, typical corner (locked goal) | ≤ 36.0 mW at 120 MHz, ≤ 39.8 mW at 133 MHz | 16.16 mW (release 2.0: 42.56 mW) | 17.45 mW (release 2.0: 46.88 mW) | so_r21, so_r21_133 power |
 | Power by kind: clock / sequential / combinational / SRAM | | 6.51 / 7.84 / 1.10 / 0.72 mW | 7.08 / 8.48 / 1.16 / 0.73 mW | so_r21, so_r21_133 power |
-| Idle power, clocks running, no traffic (no target) | | IDLE_120 (release 2.0: 41.22 mW) | not measured | make power-idle (runs so_idle21, so_idle) |
+| Idle power, clocks running, no traffic (no target) | | 13.25 mW, clock 6.26 mW (release 2.0: 41.22 mW) | not measured | make power-idle (runs so_idle21 at 28449cc's layout, so_idle) |
 | Flops behind clock gates | | 9,057 of 10,602 (85.4%), 273 gates open in 1.4% of the cycles on average (release 2.0: 4,832, 45.6%, 142 gates) | the same | scripts/power_groups.py on so_r21 |
 | Setup, slow corner, 5% OCV, 3% uncertainty | ≥ 0 ns | +1.074 ns (func), +16.102 ns (shift) | +0.266 ns (func), +16.102 ns (shift) | so_r21, so_r21_133 slack |
 | 512x32 read paths, slow (design review G-1) | ≥ 0 ns | +1.074 to +1.177 ns | +0.266 to +0.369 ns, B_CLK 0.347 to 0.410 ns ahead of its read registers | scripts/grade_paths.tcl on the final database with each run's SPEF |
@@ -348,13 +348,13 @@ Open:
 |---|---|
 | rtl/ | SystemVerilog, one module per file (rtl/files.f) |
 | tb/, model/ | self-checking testbench and reference model (locked: the version-2 bench) |
-| tests/ | unit benches, reset and scan tests, mutant proof, fault inputs for the own checks, model counterexamples |
+| tests/ | unit benches, reset and scan tests, the clock gates' proof against release 2.0 and the lockstep harness, mutant proof and patches, fault inputs for the own checks, model counterexamples |
 | murphi/ | protocol models |
 | constraints/ | SDC by mode (func, shift), reading the grade's periods, and the flow's own |
 | flow/ | the layout stages, one Tcl file a stage; flow/grade.tcl names the grade they aim at |
 | scripts/ | own checks and views |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
-| signoff/ | sign-off configurations of jota_erb and jota_erb_133 with their mode vars, shared settings, locked limits, feed points |
+| signoff/ | sign-off configurations of jota_erb and jota_erb_133 with their mode vars, shared settings, locked limits, feed points, and the idle-power configuration jota_erb_idle |
 | design.json, design_133.json | design descriptions of the two levels (their core and fab periods) |
 | spec/, doc/ | block specification, unit specifications, plan, integration notes, interface, design review, release note |
 | runs/ | run table, run records, the sign-off record (runs/signoff.csv) |
