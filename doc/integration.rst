@@ -684,7 +684,9 @@ The share leaves out the 66 spare clusters (1,452 cells, 19,878.6 µm²),
 none of which is in use. At the fast corner 341 of the hold cells sit on
 paths that need their padding in func and 400 in shift, where every
 clock gate is open. Hold at the fast corner is +0.063 ns in both modes
-and at both grades. The worst setup slack at the slow corner in
+and at both grades, on the path from ``u_txsend.window_read_address[4]``
+into ``u_window.u_bank0.u_macro`` (release 2.0's +0.057 ns ran into
+reorder bank 1). The worst setup slack at the slow corner in
 ``func`` is +1.074 ns at 120 MHz (run so_r21) and +0.266 ns at 133 MHz
 (run so_r21_133), both on a read path of a 512x32 macro.
 

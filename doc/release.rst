@@ -36,12 +36,12 @@ build/ linked to an empty folder: every stage to GDS and the views, the
 own checks at both grades and the routed self tests, the gate proof,
 the lockstep runs and the survivors' unit tests beside the layout, and
 the whole sign-off runs of both levels side by side with ``--record``
-(runs so_r21 and so_r21_133, RUNTIME_SIGNOFF in all). Their verdicts:
+(runs so_r21 and so_r21_133, 4,181 s in all). Their verdicts:
 
 ::
 
-    VERDICT_120
-    VERDICT_133
+    SIGNOFF PASS jota_erb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The release bars then ran on the same build and checkout (``make
 release``, runs so_r21_release and so_r21_release_133,
@@ -53,7 +53,7 @@ RUNTIME_RELEASE). Their last lines:
     VERDICT_R133
 
 CI passed at ``28449cc`` from an empty build folder with an empty HOME
-in CI_TIME (run ci21), beside ``make signoff``. runs/release21.rst is
+in 1,785 s (run ci21), beside ``make signoff``. runs/release21.rst is
 the run record; runs/power_measure.rst measures release 2.0 before the
 change.
 

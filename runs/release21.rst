@@ -6,7 +6,7 @@ Release 2.1: runs so_r21 and so_r21_133
 ===============
 
 From a clean checkout of commit 28449cc under /work, with build/ linked
-to an empty folder, one ``make signoff`` (RUNTIME_SIGNOFF) did the
+to an empty folder, one ``make signoff`` (4,181 s) did the
 following:
 
 - synthesis and every layout stage to GDS at 8 threads, aiming at 7.5 ns,
@@ -47,8 +47,8 @@ with the figures below.
 
 ::
 
-    VERDICT_120
-    VERDICT_133
+    SIGNOFF PASS jota_erb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The excerpts with the worst path of each mode, corner and check are
 runs/signoff_so_r21.rst and runs/signoff_so_r21_133.rst.

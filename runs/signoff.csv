@@ -5,35 +5,35 @@ jota_erb,bench_eth_words_per_kcycle,951
 jota_erb,bench_release_wait_cycles,0
 jota_erb,bench_release_wait_frames,0
 jota_erb,bench_release_wait_ns,0
-jota_erb,cell_area_um2,1.13651e+06
+jota_erb,cell_area_um2,1.13967e+06
 jota_erb,core_area_um2,6.15246e+06
 jota_erb,die_area_um2,6.23833e+06
-jota_erb,excepted_endpoints,11198
+jota_erb,excepted_endpoints,11220
 jota_erb,exceptions,10
-jota_erb,hold_slack_ns,0.056837
+jota_erb,hold_slack_ns,0.062832
 jota_erb,max_delays_ns,61.133
 jota_erb,period_ns,8.333
-jota_erb,power_mw,42.5601
-jota_erb,setup_slack_ns,0.914692
-jota_erb,synth_cells,46116
-jota_erb,timed_endpoints,54553
-jota_erb,wire_length_um,4.44222e+06
+jota_erb,power_mw,16.1596
+jota_erb,setup_slack_ns,1.07391
+jota_erb,synth_cells,45491
+jota_erb,timed_endpoints,54865
+jota_erb,wire_length_um,4.66121e+06
 jota_erb_133,bench_cut_through_ns,210
 jota_erb_133,bench_cycles,10194
 jota_erb_133,bench_eth_words_per_kcycle,951
 jota_erb_133,bench_release_wait_cycles,0
 jota_erb_133,bench_release_wait_frames,0
 jota_erb_133,bench_release_wait_ns,0
-jota_erb_133,cell_area_um2,1.13651e+06
+jota_erb_133,cell_area_um2,1.13967e+06
 jota_erb_133,core_area_um2,6.15246e+06
 jota_erb_133,die_area_um2,6.23833e+06
-jota_erb_133,excepted_endpoints,11198
+jota_erb_133,excepted_endpoints,11220
 jota_erb_133,exceptions,10
-jota_erb_133,hold_slack_ns,0.056837
+jota_erb_133,hold_slack_ns,0.062832
 jota_erb_133,max_delays_ns,60.3
 jota_erb_133,period_ns,7.5
-jota_erb_133,power_mw,46.879
-jota_erb_133,setup_slack_ns,0.106692
-jota_erb_133,synth_cells,46116
-jota_erb_133,timed_endpoints,54553
-jota_erb_133,wire_length_um,4.44222e+06
+jota_erb_133,power_mw,17.454
+jota_erb_133,setup_slack_ns,0.265914
+jota_erb_133,synth_cells,45491
+jota_erb_133,timed_endpoints,54865
+jota_erb_133,wire_length_um,4.66121e+06

@@ -406,7 +406,7 @@ nothing was pending, and every other check passed. Their last lines::
 
 ``make signoff`` ran from a clean checkout of commit 28449cc (release
 2.1's clock gates, the layout aiming at 7.5 ns), with build/ linked to an
-empty folder, at 8 threads a layout stage, in RUNTIME_SIGNOFF. It built
+empty folder, at 8 threads a layout stage, in 4,181 s. It built
 every stage once, passed its own checks at both grades, the routed self
 tests, the gate proof, the lockstep runs and the survivors' unit tests,
 and ran the whole sign-off runs of both levels side by side with
@@ -414,8 +414,8 @@ and ran the whole sign-off runs of both levels side by side with
 jota_erb_133 at 133 MHz (so_r21_133), on the same netlist, DEF and GDS.
 Their last lines::
 
-    VERDICT_120
-    VERDICT_133
+    SIGNOFF PASS jota_erb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 so_r21 and so_r21_133 renewed the rows of both levels in
 runs/signoff.csv. runs/release21.rst gives the own checks, the figures

@@ -38,10 +38,10 @@ folder, `make signoff` built every stage once, aiming at 7.5 ns, ran
 every own check, the gate proof, the lockstep runs and the unit tests of
 the mutant survivors beside the layout, the routed self tests, and the
 whole sign-off runs of both levels side by side with `--record` (runs
-`so_r21` and `so_r21_133`, RUNTIME_SIGNOFF in all):
+`so_r21` and `so_r21_133`, 4,181 s in all):
 
-    VERDICT_120
-    VERDICT_133
+    SIGNOFF PASS jota_erb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 `make release` on the same build (runs `so_r21_release` and
 `so_r21_release_133`, side by side, RUNTIME_RELEASE) gave:
@@ -50,7 +50,7 @@ whole sign-off runs of both levels side by side with `--record` (runs
     VERDICT_R133
 
 CI (`.ci/run` from an empty folder with an empty HOME) passed at
-`28449cc` in CI_TIME (run ci21), beside `make signoff`.
+`28449cc` in 1,785 s (run ci21), beside `make signoff`.
 
 The figures below come from those runs (worst paths in
 runs/signoff_so_r21.rst and runs/signoff_so_r21_133.rst; the run record
@@ -203,7 +203,7 @@ tools of each step and their versions are in tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through sign-off for both levels (each bench at its grade's core period, 8.333 ns and 7.5 ns), side by side with the flow through placement at 7.5 ns, the placed-design checks in both modes (port buffers and spare cells among them), the floorplan check, the placed-level self tests, the power-groups script's self test, equivalence of the placed netlist to the RTL, the chain report on the stitched placement and the early sign-off of both levels, and with the gate proof against release 2.0 and the lockstep runs at both grades. From an empty build folder it took CI_TIME (.ci/run at commit `28449cc`, with an empty HOME, beside a run of `make signoff`) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through sign-off for both levels (each bench at its grade's core period, 8.333 ns and 7.5 ns), side by side with the flow through placement at 7.5 ns, the placed-design checks in both modes (port buffers and spare cells among them), the floorplan check, the placed-level self tests, the power-groups script's self test, equivalence of the placed netlist to the RTL, the chain report on the stitched placement and the early sign-off of both levels, and with the gate proof against release 2.0 and the lockstep runs at both grades. From an empty build folder it took 1,785 s (.ci/run at commit `28449cc`, with an empty HOME, beside a run of `make signoff`) |
 | `make signoff` | every stage from synthesis to GDS and the views, the own checks at both grades (hold-buffer share on the tree and on the final layout, with the cells each mode needs), the routed self tests and the tree's workload power estimate at both grades with its fault cases; beside the layout, the gate proof, the lockstep runs and their fault cases, and the unit tests of the mutant survivors; then the whole sign-off runs of both levels side by side with `--record` |
 | `make release` | the release bars of both levels on the build of `make signoff` (`signoff run --release`) |
 | `make bench`, `make early` | the bench of each level at its grade's core period; the early sign-off of both levels on the stitched placement |
