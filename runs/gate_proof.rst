@@ -164,9 +164,9 @@ u_txsend    u_slot_gate                           1    53 core_clk   proven
 u_txsend    u_slot_mac_gate                       1    48 core_clk   proven
 =========== ================================= ===== ===== ========== ======
 
-Each branch alone gave the same verdicts for its own units:
-``tests/proof/run.sh`` on ``rtl1`` at ``5f50cc1`` passed in 119 s and on
-``rtl2`` at ``faddce6`` in 107 s, two units at a time.
+Each commit alone gave the same verdicts for its own units:
+``tests/proof/run.sh`` on the RTL of ``5f50cc1`` passed in 119 s and on
+that of ``faddce6`` in 107 s, two units at a time.
 
 3. Lockstep
 ===========

@@ -45,8 +45,8 @@ repair (``ROUTE_GLOBAL_ONLY=1``):
 The power figure of the last item takes the tool's default activity at
 the flow's 7.5 ns grade, not the workload's. The workload figure comes
 from the project's power estimate (``make power-estimate STAGE=cts
-PERIOD=8.333 POWER_DEF=`` the trial's tree-stage DEF), merged into this
-branch at f63af79 after the trials had run: the RTL's activity in the
+PERIOD=8.333 POWER_DEF=`` the trial's tree-stage DEF), taken in at
+f63af79 after the trials had run: the RTL's activity in the
 bench's workload run at 120 MHz, placement parasitics, the typical
 corner. The activity was taken once, from the RTL as merged at f63af79,
 which holds two more gate commits (7836613, 45ee303) than the netlists

@@ -30,10 +30,13 @@ following:
   (jota_erb_133, 133 MHz).
 
 Then ``make release`` ran the release bars of both levels on the same
-build (section 4), ``make power-idle`` the idle power (section 5), and
-``make abstract-trial`` the router trial on the abstract (run
-trial_r21). CI (``.ci/run`` from an empty build folder with an empty
-HOME) ran at the same commit beside ``make signoff`` (run ci21).
+build (section 4). ``make power-idle`` (the idle power, section 5),
+``make abstract-trial`` (the router trial on the abstract, run
+trial_r21), ``make clock-insertion``, ``make spares-table``, the layout
+pictures and scripts/grade_paths.tcl ran on the build of the same
+layout at 0decca1 (below). CI (``.ci/run`` from an empty build folder
+with an empty HOME) ran at the same commit beside ``make signoff`` and
+passed in 1,785 s (run ci21).
 
 The layout is the one that ``make signoff`` built at commit 0decca1 in
 an earlier clean checkout: rtl/, constraints/, flow/, tools/ and
