@@ -45,12 +45,12 @@ the whole sign-off runs of both levels side by side with ``--record``
 
 The release bars then ran on the same build and checkout (``make
 release``, runs so_r21_release and so_r21_release_133,
-RUNTIME_RELEASE). Their last lines:
+2,560 s). Their last lines:
 
 ::
 
-    VERDICT_R120
-    VERDICT_R133
+    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 CI passed at ``28449cc`` from an empty build folder with an empty HOME
 in 1,785 s (run ci21), beside ``make signoff``. runs/release21.rst is

@@ -110,12 +110,14 @@ figures; the view check ran at each grade):
 ===============
 
 The release bars of both levels (``make release``), side by side at 7
-cores each, on the build of so_r21 and so_r21_133, in RUNTIME_RELEASE:
+cores each, on the build of so_r21 and so_r21_133, in 2,560 s. Each
+record check held the figures within 2% of those that its level
+recorded (21 of 21), and nothing was pending:
 
 ::
 
-    VERDICT_R120
-    VERDICT_R133
+    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 5. Idle power
 =============

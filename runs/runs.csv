@@ -138,3 +138,8 @@ r21_0decca1,2026-12-26,make signoff from a clean checkout of 0decca1: SIGNOFF PA
 r21b,2026-12-26,make signoff from a clean checkout of 5c78432: stopped at the route gate (overflow 2 at the transmit table's south-east corner),0.170,,0.099,2,,
 so_idle21,2026-12-26,power check alone over the quiet window 80 to 130 us on the layout of 0decca1 (byte-equal to 28449cc's): PASS; idle power 13.254 mW (82% of 16.16 mW),,,,,,
 trial_r21,2026-12-26,make abstract-trial on release 2.1's final abstract (layout of 0decca1 = 28449cc): 588 pins; 0 markers; 0 antenna violations; fault targets not run again,,,,,,
+so_r21,2026-12-26,make signoff from a clean checkout of 28449cc (4181 s): SIGNOFF PASS jota_erb (29 passed; --record),1.074,0.0,0.063,0,0,1139674
+so_r21_133,2026-12-26,make signoff from a clean checkout of 28449cc: SIGNOFF PASS jota_erb_133 (29 passed; --record),0.266,0.0,0.063,0,0,1139674
+so_r21_release,2026-12-26,release bars of jota_erb on the build of so_r21: SIGNOFF PASS (30 passed; record 21 of 21),1.074,0.0,0.063,0,0,1139674
+so_r21_release_133,2026-12-26,release bars of jota_erb_133 on the build of so_r21: SIGNOFF PASS (30 passed; record 21 of 21),0.266,0.0,0.063,0,0,1139674
+ci21,2026-12-26,.ci/run from an empty build folder with an empty HOME at 28449cc beside make signoff: passed in 1785 s,,,,,,

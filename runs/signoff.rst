@@ -430,8 +430,9 @@ the same figures (runs.csv, r21_0decca1).
 12.2 Release runs
 -----------------
 
-Both ran side by side at 7 cores each, in RUNTIME_RELEASE. Their last
-lines::
+Both ran side by side at 7 cores each, in 2,560 s. Each record check
+held the figures within 2% of those that its level recorded (21 of 21),
+nothing was pending, and every other check passed. Their last lines::
 
-    VERDICT_R120
-    VERDICT_R133
+    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults

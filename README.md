@@ -44,10 +44,10 @@ whole sign-off runs of both levels side by side with `--record` (runs
     SIGNOFF PASS jota_erb_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 `make release` on the same build (runs `so_r21_release` and
-`so_r21_release_133`, side by side, RUNTIME_RELEASE) gave:
+`so_r21_release_133`, side by side, 2,560 s) gave:
 
-    VERDICT_R120
-    VERDICT_R133
+    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 CI (`.ci/run` from an empty folder with an empty HOME) passed at
 `28449cc` in 1,785 s (run ci21), beside `make signoff`.
