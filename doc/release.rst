@@ -53,7 +53,8 @@ release``, runs so_r21_release and so_r21_release_133,
     SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 CI passed at ``28449cc`` from an empty build folder with an empty HOME
-in 1,785 s (run ci21), beside ``make signoff``. runs/release21.rst is
+in 1,301 s alone (run ci21b) and in 1,785 s beside ``make signoff``
+(run ci21). runs/release21.rst is
 the run record; runs/power_measure.rst measures release 2.0 before the
 change.
 

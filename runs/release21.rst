@@ -36,7 +36,8 @@ trial_r21), ``make clock-insertion``, ``make spares-table``, the layout
 pictures and scripts/grade_paths.tcl ran on the build of the same
 layout at 0decca1 (below). CI (``.ci/run`` from an empty build folder
 with an empty HOME) ran at the same commit beside ``make signoff`` and
-passed in 1,785 s (run ci21).
+passed in 1,785 s (run ci21), and again alone after the release runs in
+1,301 s (run ci21b).
 
 The layout is the one that ``make signoff`` built at commit 0decca1 in
 an earlier clean checkout: rtl/, constraints/, flow/, tools/ and

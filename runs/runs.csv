@@ -143,3 +143,4 @@ so_r21_133,2026-12-26,make signoff from a clean checkout of 28449cc: SIGNOFF PAS
 so_r21_release,2026-12-26,release bars of jota_erb on the build of so_r21: SIGNOFF PASS (30 passed; record 21 of 21),1.074,0.0,0.063,0,0,1139674
 so_r21_release_133,2026-12-26,release bars of jota_erb_133 on the build of so_r21: SIGNOFF PASS (30 passed; record 21 of 21),0.266,0.0,0.063,0,0,1139674
 ci21,2026-12-26,.ci/run from an empty build folder with an empty HOME at 28449cc beside make signoff: passed in 1785 s,,,,,,
+ci21b,2026-12-26,.ci/run from an empty build folder with an empty HOME at 28449cc alone: passed in 1301 s,,,,,,

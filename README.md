@@ -50,7 +50,8 @@ whole sign-off runs of both levels side by side with `--record` (runs
     SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 CI (`.ci/run` from an empty folder with an empty HOME) passed at
-`28449cc` in 1,785 s (run ci21), beside `make signoff`.
+`28449cc` in 1,301 s alone (run ci21b; 1,785 s beside `make signoff`,
+run ci21).
 
 The figures below come from those runs (worst paths in
 runs/signoff_so_r21.rst and runs/signoff_so_r21_133.rst; the run record
@@ -203,7 +204,7 @@ tools of each step and their versions are in tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through sign-off for both levels (each bench at its grade's core period, 8.333 ns and 7.5 ns), side by side with the flow through placement at 7.5 ns, the placed-design checks in both modes (port buffers and spare cells among them), the floorplan check, the placed-level self tests, the power-groups script's self test, equivalence of the placed netlist to the RTL, the chain report on the stitched placement and the early sign-off of both levels, and with the gate proof against release 2.0 and the lockstep runs at both grades. From an empty build folder it took 1,785 s (.ci/run at commit `28449cc`, with an empty HOME, beside a run of `make signoff`) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through sign-off for both levels (each bench at its grade's core period, 8.333 ns and 7.5 ns), side by side with the flow through placement at 7.5 ns, the placed-design checks in both modes (port buffers and spare cells among them), the floorplan check, the placed-level self tests, the power-groups script's self test, equivalence of the placed netlist to the RTL, the chain report on the stitched placement and the early sign-off of both levels, and with the gate proof against release 2.0 and the lockstep runs at both grades. From an empty build folder it took 1,301 s (.ci/run at commit `28449cc`, with an empty HOME, run ci21b) and 1,785 s beside a run of `make signoff` (run ci21) |
 | `make signoff` | every stage from synthesis to GDS and the views, the own checks at both grades (hold-buffer share on the tree and on the final layout, with the cells each mode needs), the routed self tests and the tree's workload power estimate at both grades with its fault cases; beside the layout, the gate proof, the lockstep runs and their fault cases, and the unit tests of the mutant survivors; then the whole sign-off runs of both levels side by side with `--record` |
 | `make release` | the release bars of both levels on the build of `make signoff` (`signoff run --release`) |
 | `make bench`, `make early` | the bench of each level at its grade's core period; the early sign-off of both levels on the stitched placement |
