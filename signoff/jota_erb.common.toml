@@ -1,17 +1,10 @@
 # ----------------------------------------------------------------------------
-# jota_erb.common.toml  Sign-off settings shared by both grades
+# jota_erb.common.toml  Sign-off settings shared by every level
 # ----------------------------------------------------------------------------
 patience = 3
 
 # core_clk and fab_clk come from one generator, 1:2 and edge-aligned
 related_clocks = [["core_clk", "fab_clk"]]
-
-# Macros
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # Scan
 [[inserted]]

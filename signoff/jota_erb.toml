@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 # The layout of release 2.0 at the specification's 120 MHz. jota_erb_133
 # signs off the same netlist, DEF and GDS at the 133 MHz grade.
-include = ["signoff/jota_erb.limits.toml", "signoff/jota_erb.sources.toml", "signoff/jota_erb.common.toml"]
+include = ["signoff/jota_erb.limits.toml", "signoff/jota_erb.sources.toml", "signoff/jota_erb.common.toml", "signoff/jota_erb.macros.toml"]
 design = "design.json"
 
 [files]

@@ -4,7 +4,7 @@
 # The layout of jota_erb (the same netlist, DEF and GDS) at core_clk
 # 133.33 MHz and fab_clk 66.67 MHz. Its design description differs from
 # jota_erb's only in those two periods, so the bench runs at 7.5 ns.
-include = ["signoff/jota_erb_133.limits.toml", "signoff/jota_erb.sources.toml", "signoff/jota_erb.common.toml"]
+include = ["signoff/jota_erb_133.limits.toml", "signoff/jota_erb.sources.toml", "signoff/jota_erb.common.toml", "signoff/jota_erb.macros.toml"]
 design = "design_133.json"
 
 [files]
