@@ -6,12 +6,26 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 include tools/tools.mk
 
+# Layout level: jota_erb (release 2.1's layout, signed off at 120 and 133 MHz)
+# or jota_erb_compact (the compact derivative). Each builds in build/LEVEL;
+# flow/levels/LEVEL.tcl holds what differs between them. DESIGN is the
+# RTL's top, which names the files in the level's folder.
+LEVEL   ?= jota_erb
+LEVEL_FILE := flow/levels/$(LEVEL).tcl
+ifeq ($(wildcard $(LEVEL_FILE)),)
+$(error no layout level $(LEVEL): $(LEVEL_FILE) is missing)
+endif
+level_setting = $(shell sed -n 's/^set ::$(1) {*\([^}]*\)}*$$/\1/p' $(LEVEL_FILE))
+AIM_LEVEL      := $(call level_setting,aim_level)
+LAYOUT_LEVELS  := $(call level_setting,signoff_levels)
+WINDOW_MASTER  := $(call level_setting,window_master)
 DESIGN  := jota_erb
-BUILD   := build/$(DESIGN)
+BUILD   := build/$(LEVEL)
 HASHES  := $(BUILD)/hashes
 RTL     := rtl/files.f $(shell cat rtl/files.f 2>/dev/null)
 SDC     := $(wildcard constraints/*.sdc)
-COMMON  := flow/settings.tcl flow/grade.tcl signoff/jota_erb_133.toml tools/tools.mk $(SDC)
+COMMON  := flow/settings.tcl flow/grade.tcl $(LEVEL_FILE) signoff/$(AIM_LEVEL).toml tools/tools.mk $(SDC)
+export LEVEL
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
         model bench release ci ci-verify ci-layout ci-place-checks spare-check-placed port-buffers equiv picture-routed \
@@ -118,7 +132,7 @@ POWER_DIR   := build/power
 POWER_BENCH := $(POWER_DIR)/bench
 POWER_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
     sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-    $(foreach file,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+    $(foreach file,$(WINDOW_MASTER) RM_IHPSG13_1P_256x64_c2_bm_bist \
         RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist, \
         sg13g2_sram/verilog/$(file).v))
 power_def.place := $(BUILD)/4_4_repair_timing.def

@@ -4,16 +4,16 @@
 
 KLAYOUT        ?= klayout
 PYTHON_EXE     ?= python3
-BACKEND_COMMON := flow/corners.tcl flow/grade.tcl signoff/jota_erb_133.toml tools/tools.mk $(SDC)
+BACKEND_COMMON := flow/corners.tcl flow/grade.tcl $(LEVEL_FILE) signoff/$(AIM_LEVEL).toml tools/tools.mk $(SDC)
 FINAL          := $(BUILD)/final
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM_MASTERS   := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_MASTERS   := $(WINDOW_MASTER) RM_IHPSG13_1P_256x64_c2_bm_bist
 VIEW_CORNERS   := slow typ fast
 VIEW_MODES     := func shift
 VIEW_NAMES     := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode).%))
 VIEW_SDC_DIR   := $(FINAL)/view_sdc
-VIEW_LEVELS    := $(DESIGN) $(DESIGN)_133
+VIEW_LEVELS    := $(LAYOUT_LEVELS)
 SDC_VIEWS      := $(foreach level,$(VIEW_LEVELS),$(VIEW_MODES:%=$(FINAL)/$(level).%.sdc))
 TECH_LEF       := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_MASTERS:%=$(SRAM_DIR)/lef/%.lef)
@@ -80,7 +80,7 @@ $(VIEW_SDC_DIR)/$(DESIGN).ports.sdc: $(SDC) scripts/view_sdc.sh
 # period is minimum_period, which holds the setup uncertainty (3% of the
 # period), so the views are written at the 120 MHz grade: its larger
 # uncertainty leaves that arc pessimistic, never optimistic, at 133 MHz.
-LIB_LEVEL   := $(DESIGN)
+LIB_LEVEL   := $(word 1,$(LAYOUT_LEVELS))
 view_mode   = $(word 1,$(subst ., ,$*))
 view_corner = $(word 2,$(subst ., ,$*))
 $(VIEW_NAMES:%=$(FINAL)/$(DESIGN).%.lib): $(FINAL)/$(DESIGN).%.lib: $(FINAL)/$(DESIGN).def $(VIEW_SDC_DIR)/$(DESIGN).ports.sdc \
@@ -116,7 +116,8 @@ route:       $(BUILD)/7_route.odb
 eco:         $(BUILD)/8_eco.odb
 fill:        $(BUILD)/9_fill.odb
 final:       $(FINAL)/$(DESIGN).def
-views:       $(VIEW_NAMES:%=$(FINAL)/$(DESIGN).%.lib) $(SDC_VIEWS) $(FINAL)/$(DESIGN).lef gds-labels sdc-grades
+views:       $(VIEW_NAMES:%=$(FINAL)/$(DESIGN).%.lib) $(SDC_VIEWS) $(FINAL)/$(DESIGN).lef gds-labels \
+             $(if $(word 2,$(VIEW_LEVELS)),sdc-grades)
 gds:         $(FINAL)/$(DESIGN).gds
 
 # Every pin of the abstract labelled on its pin layer in the GDS

@@ -92,7 +92,7 @@ estimate_parasitics -placement
 # to read_advance_ns is kept.
 set read_advance_ns 0.3
 set read_advance_levels [expr {[info exists ::env(READ_ADVANCE_LEVELS)] ? $::env(READ_ADVANCE_LEVELS) : 3}]
-set read_port_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set read_port_master $::window_master
 set read_feed_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set read_fanout_limit 8
 set advance_scene "[lindex [backend_modes] 0]_slow"

@@ -62,12 +62,15 @@ proc macros_of {master pattern} {
     lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
 }
 
+# Each ring memory is four 512x32 (jota_erb) or two 1024x32 (the compact
+# derivative): two face-to-face pairs or one.
 set window_rams  [macros_of $window_master u_window.*]
 set reorder_rams [macros_of $window_master u_reorder_ram.*]
 set tx_table     [macros_of $table_master u_txflow.*]
 set rx_table     [macros_of $table_master u_rxflow.*]
-if {[llength $window_rams] != 4 || [llength $reorder_rams] != 4 || [llength $tx_table] != 1 || [llength $rx_table] != 1} {
-    error "floorplan: expected 4 window, 4 reorder and 2 flow-table macros"
+set ring_banks   [llength $window_rams]
+if {$ring_banks ni {2 4} || [llength $reorder_rams] != $ring_banks || [llength $tx_table] != 1 || [llength $rx_table] != 1} {
+    error "floorplan: expected 2 or 4 window macros, as many reorder macros and 2 flow-table macros"
 }
 set window_lib [$db findMaster $window_master]
 set table_lib  [$db findMaster $table_master]
@@ -77,17 +80,22 @@ set table_width  [expr {double([$table_lib getWidth]) / $dbu}]
 set table_height [expr {double([$table_lib getHeight]) / $dbu}]
 
 # Outline
-# Die: bounding box W x H with the south-east quarter cut out for the
-# RapidIO PCS. The core is the die inset by the margins, so its area is
-# (W - 2 mx)(H - 2 my) - W H / 4. A square box is taken unless a column of
-# four 512x32 macros (two face-to-face pairs, back to back) with its halos and
-# the strip of logic along the notch does not fit in the north arm.
+# Die: bounding box W x H with a notch cut out of its south-east corner for
+# the RapidIO PCS. The core is the die inset by the margins. For jota_erb
+# the notch is the south-east quarter, so the core's area is
+# (W - 2 mx)(H - 2 my) - W H / 4, and a square box is taken unless the
+# window's column (two face-to-face pairs back to back, or one pair) with
+# its halos and the strip of logic along the notch does not fit in the
+# north arm. The sizing is printed for comparison only: each level's
+# outline stands in its settings.
 set margin_x $core_margin
 set margin_y [expr {2 * $row_height}]
 set sum_margin [expr {$margin_x + $margin_y}]
 set side [expr {(2 * $sum_margin + sqrt(4 * $sum_margin ** 2 - 3 * (4 * $margin_x * $margin_y - $target_core))) / 1.5}]
-set column_height [expr {4 * $ram_height + 2 * $macro_channel + $macro_halo}]
-set arm_height    [expr {$column_height + 2 * $macro_halo + $notch_clearance}]
+set pairs [expr {$ring_banks / 2}]
+set column_height [expr {$ring_banks * $ram_height + $pairs * $macro_channel + ($pairs - 1) * $macro_halo}]
+set edge_halo     [expr {$pairs_on_edges ? 0.0 : $macro_halo}]
+set arm_height    [expr {$column_height + $edge_halo + $macro_halo + $notch_clearance}]
 set height_min    [expr {2 * ($arm_height + 2 * $margin_y)}]
 set die_height [expr {max($side, $height_min)}]
 set die_width  [expr {($target_core + 2 * $margin_x * ($die_height - 2 * $margin_y)) / (0.75 * $die_height - 2 * $margin_y)}]
@@ -96,20 +104,24 @@ set die_width  [expr {($target_core + 2 * $margin_x * ($die_height - 2 * $margin
 set die_width  [expr {ceil($die_width / (2 * $site_width)) * 2 * $site_width}]
 set die_height [expr {ceil($die_height / (2 * $row_height)) * 2 * $row_height}]
 
-# The outline is frozen: the sizing above is printed for comparison, and
-# the die keeps the frozen box, which must still hold the SRAM column.
-puts [format "floorplan: this netlist at %.0f%% would size the box %.2f x %.2f um" \
+# The outline is the level's: the sizing above is printed for comparison,
+# and the die keeps the level's box, whose north arm must still hold the
+# window's column.
+puts [format "floorplan: this netlist at %.0f%% would size the quarter-notch box %.2f x %.2f um" \
     [expr {100 * $utilization}] $die_width $die_height]
 lassign $frozen_outline die_width die_height
-if {$die_height < $height_min} {
-    error "floorplan: the frozen outline's height $die_height um is under the SRAM column's $height_min um"
+lassign $notch_size notch_width notch_height
+# half_x and half_y name the notch's inner corner (W/2 and H/2 at jota_erb)
+set half_x [expr {$die_width - $notch_width}]
+set half_y $notch_height
+set arm_min [expr {$arm_height + 2 * $margin_y}]
+if {$die_height - $half_y < $arm_min} {
+    error "floorplan: the north arm's height [expr {$die_height - $half_y}] um is under the window column's $arm_min um"
 }
-set half_x [expr {$die_width / 2}]
-set half_y [expr {$die_height / 2}]
-set core_l_area [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y) - $half_x * $half_y}]
-puts [format "floorplan: die %.2f x %.2f um (square side %.1f, arm minimum %.1f), L core %.0f um2, utilization %.1f%%" \
-    $die_width $die_height $side $height_min $core_l_area \
-    [expr {100 * ($cell_area + $scan_area + $macro_area) / $core_l_area}]]
+set core_l_area [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y) - $notch_width * $notch_height}]
+puts [format "floorplan: die %.2f x %.2f um, notch %.2f x %.2f um, L %.0f um2 (square side %.1f, arm minimum %.1f), L core %.0f um2, utilization %.1f%%" \
+    $die_width $die_height $notch_width $notch_height [expr {$die_width * $die_height - $notch_width * $notch_height}] \
+    $side $arm_min $core_l_area [expr {100 * ($cell_area + $scan_area + $macro_area) / $core_l_area}]]
 
 set die_polygon [list 0 0  $half_x 0  $half_x $half_y  $die_width $half_y  $die_width $die_height  0 $die_height]
 set core_polygon [list \
@@ -230,11 +242,22 @@ proc put_macro {inst x y orient x_round y_round} {
     return $y
 }
 
+# Orientations and gaps up or down a column: each pair faces across its
+# channel, and two pairs stand back to back with a halo between them.
+if {$ring_banks == 4} {
+    set column_orients {R0 MX R0 MX}
+    set column_gaps [list $macro_channel $macro_halo $macro_channel 0]
+} else {
+    set column_orients {R0 MX}
+    set column_gaps [list $macro_channel 0]
+}
+
 # NE: the retransmit window against the east edge, from the north edge down,
-# leaving the strip along the notch edge to the RapidIO receive logic.
-set x [expr {$core_right - $macro_halo - $ram_width}]
-set y [expr {$core_top - $macro_halo - $ram_height}]
-foreach inst $window_rams orient {R0 MX R0 MX} gap [list $macro_channel $macro_halo $macro_channel 0] {
+# leaving the strip along the notch edge to the RapidIO receive logic. With
+# pairs_on_edges the pinless north and east sides touch the core's edge.
+set x [expr {$core_right - $edge_halo - $ram_width}]
+set y [expr {$core_top - $edge_halo - $ram_height}]
+foreach inst $window_rams orient $column_orients gap $column_gaps {
     set placed [put_macro $inst $x $y $orient floor floor]
     set y [expr {$placed - $gap - $ram_height}]
 }
@@ -242,8 +265,8 @@ foreach inst $window_rams orient {R0 MX R0 MX} gap [list $macro_channel $macro_h
 # SW: the reorder buffer centred between the west edge and the notch, from
 # the south edge up, pins away from the south edge.
 set x [expr {($margin_x + $notch_wall - $ram_width) / 2}]
-set y [expr {$margin_y + $macro_halo}]
-foreach inst $reorder_rams orient {MX R0 MX R0} gap [list $macro_channel $macro_halo $macro_channel 0] {
+set y [expr {$margin_y + $edge_halo}]
+foreach inst $reorder_rams orient [lreverse $column_orients] gap $column_gaps {
     set placed [put_macro $inst $x $y $orient floor ceil]
     set y [expr {$placed + $ram_height + $gap}]
 }
@@ -277,14 +300,16 @@ put_macro [lindex $tx_table 0] [expr {$tables_east - $table_width}] $tx_y R0 flo
 
 # Keep-outs
 # A hard blockage of macro_halo covers every side of a macro but its pin
-# edge.
+# edge, clipped to the core's bounding box (a macro against the core's edge
+# has no halo there).
+set core_box [$block getCoreArea]
 foreach inst [concat $window_rams $reorder_rams $tx_table $rx_table] {
     set box [$inst getBBox]
     set halo [expr {round($macro_halo * $dbu)}]
-    set x0 [expr {[$box xMin] - $halo}]
-    set x1 [expr {[$box xMax] + $halo}]
-    set y0 [expr {[$box yMin] - $halo}]
-    set y1 [expr {[$box yMax] + $halo}]
+    set x0 [expr {max([$box xMin] - $halo, [$core_box xMin])}]
+    set x1 [expr {min([$box xMax] + $halo, [$core_box xMax])}]
+    set y0 [expr {max([$box yMin] - $halo, [$core_box yMin])}]
+    set y1 [expr {min([$box yMax] + $halo, [$core_box yMax])}]
     if {[$inst getOrient] eq "R0"} {
         set y0 [$box yMin]
     } else {

@@ -1,11 +1,13 @@
 # ----------------------------------------------------------------------------
 # grade.tcl  The grades of the layout and the one the stages aim at
 # ----------------------------------------------------------------------------
-# One layout serves two grades: level jota_erb at the specification's
-# 120 MHz and level jota_erb_133 at 133 MHz. Each level's periods stand in
-# one place, the mode vars CORE_PERIOD_NS and FAB_PERIOD_NS of its sign-off
-# configuration (signoff/LEVEL.toml), which the mode constraints read.
-# Synthesis, placement, tree and repair aim at the faster grade. The
+# The layout of jota_erb serves two grades: level jota_erb at the
+# specification's 120 MHz and level jota_erb_133 at 133 MHz; the compact
+# derivative's layout serves jota_erb_compact at 120 MHz. Each level's
+# periods stand in one place, the mode vars CORE_PERIOD_NS and FAB_PERIOD_NS
+# of its sign-off configuration (signoff/LEVEL.toml), which the mode
+# constraints read. Synthesis, placement, tree and repair aim at the grade
+# that the layout level names (the faster one for jota_erb). The
 # environment may name another grade for a check.
 
 set ::grade_root [file normalize [file join [file dirname [info script]] ..]]
@@ -25,7 +27,13 @@ proc grade_periods {level} {
     return $periods
 }
 
-set ::aim_level jota_erb_133
+# Layout level
+# LEVEL names the layout (jota_erb by default); flow/levels/LEVEL.tcl holds
+# what differs between levels: the grade aimed at, the sign-off levels that
+# judge the layout, the RTL's defines, the window master and the outline.
+set ::layout_level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "jota_erb"}]
+source [file join $::grade_root flow levels $::layout_level.tcl]
+
 lassign [grade_periods $::aim_level] aim_core aim_fab
 foreach {name period_ns} [list CORE_PERIOD_NS $aim_core FAB_PERIOD_NS $aim_fab] {
     if {![info exists ::$name]} {

@@ -19,13 +19,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal2. The rails join them by via stacks wherever a strap crosses, each
 # stack as wide as its strap. The straps of the two nets alternate every half
 # pitch, and the two nearest the notch's inner corner stand a quarter pitch
-# either side of x = W/2, so that no stack column stands against the notch
+# either side of its x (W/2 at jota_erb), so that no stack column stands against the notch
 # wall, where the wires of the two arms turn. Metal5 is left to signals over
 # the core (doc/plan.rst, section 3).
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set half_x [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
+set half_x [lindex [notch_corner] 0]
 set strap_spacing [expr {$strap_tm1_pitch / 2}]
 set strap_offset  [expr {fmod($half_x - $strap_tm1_pitch / 4 - $core_x, $strap_spacing)}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1

@@ -53,8 +53,8 @@ source flow/spares.tcl
 set crossing_density 65
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
-set half_x [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
-set half_y [expr {[[$block getDieArea] yMax] / 2.0 / $dbu}]
+# half_x and half_y name the notch's inner corner (W/2 and H/2 at jota_erb)
+lassign [notch_corner] half_x half_y
 set rx_box [[$block findInst u_rxflow.u_ram.u_macro] getBBox]
 set tx_box [[$block findInst u_txflow.u_ram.u_macro] getBBox]
 set crossings {}

@@ -3,15 +3,17 @@
 # ----------------------------------------------------------------------------
 
 # Design
+# The RTL's top is jota_erb at every layout level; each level builds in a
+# folder of its own (flow/grade.tcl reads the level).
 set design       jota_erb
-set build_dir    build/jota_erb
 set flow_sdc     constraints/jota_erb.flow.sdc
 # Threads: 8 in every recorded run; BACKEND_THREADS lowers it for a trial
 # run beside others (results of the router depend on the count).
 set thread_count [expr {[info exists ::env(BACKEND_THREADS)] ? $::env(BACKEND_THREADS) : 8}]
 
-# Grade
+# Grade and layout level
 source [file join [file dirname [info script]] grade.tcl]
+set build_dir    build/$layout_level
 
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -19,7 +21,7 @@ set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set rcx_rules    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Macros
-set window_master RM_IHPSG13_2P_512x32_c2_bm_bist
+# The window and reorder master (window_master) is the level's.
 set table_master  RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_masters [list $window_master $table_master]
 
@@ -67,9 +69,15 @@ set clock_gate     sg13g2_slgcp_1
 
 # Floorplan
 set utilization     0.52
-# The outline was fixed at RTL freeze (commit dfe86af) from that netlist at
+# Each level's outline and notch stand in its file under flow/levels.
+# jota_erb's was fixed at RTL freeze (commit dfe86af) from that netlist at
 # 52% utilization; later RTL changes fill it a little more and move no edge.
-set frozen_outline  {2405.76 2593.08}
+set frozen_outline  $::level_outline
+set notch_size      $::level_notch
+# The notch's inner corner {x y} in um (W/2 and H/2 at jota_erb)
+proc notch_corner {} {
+    list [expr {[lindex $::frozen_outline 0] - [lindex $::notch_size 0]}] [lindex $::notch_size 1]
+}
 set core_margin     9.6
 set macro_halo      40.0
 set macro_channel   80.0

@@ -32,7 +32,12 @@ foreach line [split [string trim [read [set list [open $rtl_root/rtl/files.f]]]]
     }
 }
 close $list
-read_rtl -top $design {*}$sources
+# The layout level's defines choose the ring memories' organization.
+set define_args {}
+foreach define $rtl_defines {
+    lappend define_args -define $define
+}
+read_rtl -top $design {*}$define_args {*}$sources
 
 # Registers
 # Every register of the RTL keeps its name, kind and polarity, so that the
