@@ -74,6 +74,9 @@ set utilization     0.52
 # 52% utilization; later RTL changes fill it a little more and move no edge.
 set frozen_outline  $::level_outline
 set notch_size      $::level_notch
+# The RapidIO PCS's slot, W x H in um: jota_erb's notch, which every
+# level's notch must hold (doc/plan.rst, section "Compact derivative")
+set pcs_slot        {1202.88 1296.54}
 # The notch's inner corner {x y} in um (W/2 and H/2 at jota_erb)
 proc notch_corner {} {
     list [expr {[lindex $::frozen_outline 0] - [lindex $::notch_size 0]}] [lindex $::notch_size 1]

@@ -18,8 +18,6 @@ set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set die_width  [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
-set half_x [expr {$die_width / 2}]
-set half_y [expr {$die_height / 2}]
 set failures 0
 set checks   0
 
@@ -38,19 +36,53 @@ proc um {value} {
 }
 
 # Outline
+# The die is an L: its bounding box with a notch cut out of the south-east
+# corner. The notch's inner corner is the polygon's one point inside the
+# box; half_x and half_y name it (W/2 and H/2 at jota_erb).
 set corners {}
 foreach point [[$block getDieAreaPolygon] getPoints] {
     lassign $point x y
     lappend corners [list [um $x] [um $y]]
 }
-set notch_corner [list $half_x $half_y]
-verdict [expr {[llength $corners] == 6 && $notch_corner in $corners}] \
-    "die is an L with the south-east quarter cut out ([llength $corners] corners)"
+set half_x 0.0
+set half_y 0.0
+set inner {}
+foreach corner $corners {
+    lassign $corner x y
+    if {$x > 0.01 && $x < $die_width - 0.01 && $y > 0.01 && $y < $die_height - 0.01} { lappend inner $corner }
+}
+set box_corners [list [list 0.0 0.0] [list $die_width 0.0] [list $die_width $die_height] [list 0.0 $die_height]]
+set on_box 0
+foreach corner $corners {
+    lassign $corner x y
+    foreach box_corner $box_corners {
+        lassign $box_corner bx by
+        if {abs($x - $bx) < 0.01 && abs($y - $by) < 0.01} { incr on_box }
+    }
+}
+set is_l [expr {[llength $corners] == 6 && [llength $inner] == 1 && $on_box == 3}]
+if {$is_l} { lassign [lindex $inner 0] half_x half_y }
+set notch_width  [expr {$die_width - $half_x}]
+set notch_height $half_y
+# The south-east box corner is the one the L leaves out
+set south_east_cut [expr {$is_l && [lsearch -exact $corners [list $die_width 0.0]] < 0}]
+verdict [expr {$is_l && $south_east_cut}] \
+    [format "die is an L with a notch cut out of the south-east corner (%d corners, inner corner %.2f, %.2f um)" \
+        [llength $corners] $half_x $half_y]
 
-# The core is the die inset by its margins, so the notch takes W/2 x H/2 of
-# the core's bounding box.
+# The notch is the RapidIO PCS's slot: a PCS that fits jota_erb's notch
+# must fit every level's (design review C-3).
+lassign $pcs_slot slot_width slot_height
+verdict [expr {$notch_width >= $slot_width - 0.001 && $notch_height >= $slot_height - 0.001}] \
+    [format "notch %.2f x %.2f um holds the PCS slot of %.2f x %.2f um" $notch_width $notch_height $slot_width $slot_height]
+set box_area [expr {$die_width * $die_height}]
+set l_area   [expr {$box_area - $notch_width * $notch_height}]
+puts [format "      box %.2f x %.2f um = %.0f um2, L %.0f um2" $die_width $die_height $box_area $l_area]
+
+# The core is the die inset by its margins, so the notch takes the same
+# width and height out of the core's bounding box.
 set core [$block getCoreArea]
-set core_area [expr {[um [expr {[$core xMax] - [$core xMin]}]] * [um [expr {[$core yMax] - [$core yMin]}]] - $half_x * $half_y}]
+set core_area [expr {[um [expr {[$core xMax] - [$core xMin]}]] * [um [expr {[$core yMax] - [$core yMin]}]] - $notch_width * $notch_height}]
 
 # Utilization
 set cell_area  0.0
@@ -72,7 +104,11 @@ verdict [expr {$used >= $utilization - 0.005 && $used <= $place_density}] \
         [expr {100 * $used}] [expr {100 * $utilization}] [expr {100 * $place_density}]]
 
 # Macros
-verdict [expr {[llength $macros] == 10}] "ten macros ([llength $macros])"
+# Two or four window and reorder macros each (the level's ring memories),
+# and the two flow tables
+set ring_macros [expr {[llength [lsearch -all -glob [lmap inst $macros { $inst getName }] u_window.*]]}]
+verdict [expr {$ring_macros in {2 4} && [llength $macros] == 2 * $ring_macros + 2}] \
+    "[expr {2 * $ring_macros + 2}] macros, $ring_macros a ring memory ([llength $macros])"
 set macro_quadrant(u_window.*)      {east north}
 set macro_quadrant(u_reorder_ram.*) {west south}
 set macro_quadrant(u_txflow.*)      {west north}
@@ -107,6 +143,30 @@ foreach inst $macros {
         set gap [tcl::mathfunc::min {*}$gaps]
         verdict [expr {$gap >= $notch_clearance}] [format "%s keeps %.0f um from the notch edges (%.1f)" $name $notch_clearance $gap]
     }
+}
+
+# Pairs on the core's edges
+# At a level with pairs_on_edges each pair's pinless outer sides touch the
+# core's edge: the window pair north and east, the reorder pair south
+# (design review C-2).
+if {$pairs_on_edges} {
+    set core_x1 [um [$core xMax]]; set core_y0 [um [$core yMin]]; set core_y1 [um [$core yMax]]
+    set window_top 0.0; set window_east 0.0; set reorder_bottom $die_height
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[string match u_window.* [$inst getName]]} {
+            set window_top  [expr {max($window_top, [um [$box yMax]])}]
+            set window_east [expr {max($window_east, [um [$box xMax]])}]
+        }
+        if {[string match u_reorder_ram.* [$inst getName]]} {
+            set reorder_bottom [expr {min($reorder_bottom, [um [$box yMin]])}]
+        }
+    }
+    verdict [expr {abs($window_top - $core_y1) < 0.01 && abs($window_east - $core_x1) < 0.01}] \
+        [format "window pair against the core's north and east edges (%.2f of %.2f, %.2f of %.2f um)" \
+            $window_top $core_y1 $window_east $core_x1]
+    verdict [expr {abs($reorder_bottom - $core_y0) < 0.01}] \
+        [format "reorder pair against the core's south edge (%.2f of %.2f um)" $reorder_bottom $core_y0]
 }
 
 # Pairs and channels

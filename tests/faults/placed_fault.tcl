@@ -48,6 +48,21 @@ switch $kind {
         $bpin setPlacementStatus PLACED
         set what "eth_rx_tdata\[0\] moved to the north edge at x [expr {double($x) / [$block getDbUnitsPerMicron]}] um"
     }
+    notch_short {
+        # The notch's inner corner raised 1 um less: the notch 1 um short of
+        # the PCS slot in height, the L 1 um taller along the notch
+        set points [[$block getDieAreaPolygon] getPoints]
+        set dbu [$block getDbUnitsPerMicron]
+        set die [$block getDieArea]
+        set moved {}
+        foreach point $points {
+            lassign $point x y
+            if {$y > 0 && $y < [$die yMax] && $x > 0} { set y [expr {$y - $dbu}] }
+            lappend moved [odb::Point [expr {$x}] [expr {$y}]]
+        }
+        $block setDieArea [odb::Polygon $moved]
+        set what "notch 1 um short in height"
+    }
     macro_unfixed {
         $macro setPlacementStatus PLACED
         set what "[$macro getName] left unfixed (PLACED)"

@@ -2,7 +2,8 @@
 # selftest.mk  Own checks run on bad inputs, each expected to fail
 # ----------------------------------------------------------------------------
 
-FAULTS       := build/faults
+# Each layout level's cases in a folder of their own
+FAULTS       := build/faults/$(LEVEL)
 FAULT_PLACE  := $(FAULTS)/place
 FAULT_ROUTED := $(FAULTS)/routed
 FAULT_RTL    := $(FAULTS)/latency
@@ -16,7 +17,7 @@ KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 FAULT_CPUS    = $(shell python3 -c 'import os; print(",".join(str(c) for c in sorted(os.sched_getaffinity(0))[:4]))')
 
 # Cases by check
-FLOORPLAN_CASES := macro_rotated pin_moved
+FLOORPLAN_CASES := macro_rotated pin_moved notch_short
 CI_DB_CASES     := macro_unfixed supply_open spare_clock_open
 PORT_CASES      := port_buffer_moved
 CI_SDC_CASES    := name_unmatched output_unconstrained
@@ -45,6 +46,7 @@ CASES.routed := $(ROUTED_CASES)
 # What each check must say about its fault
 pattern.macro_rotated        := is not rotated
 pattern.pin_moved            := is not on its edge
+pattern.notch_short          := FAIL  notch [0-9.]+ x 1295\.54 um holds the PCS slot
 pattern.macro_unfixed        := is not fixed
 pattern.port_buffer_moved    := port_buf_ahb_hwdata_9 lies .* um from the pin
 pattern.supply_open          := supply pin .* is unconnected
