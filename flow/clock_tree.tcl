@@ -201,7 +201,7 @@ proc clock_tree_summary {scene} {
         [expr {$pin_cap * 1e12}] [expr {$wire_cap * 1e12}] [expr {$free_cap * 1e12}]
 }
 
-# Read ports of the 512x32 macros
+# Read ports of the two-port macros
 # A pair is the macros whose B_CLK pins share one net; its read registers
 # are the registers that B_DOUT feeds. The advance is the mean clock
 # arrival at the read registers less the mean arrival at B_CLK, at the
@@ -251,5 +251,67 @@ proc check_read_advance {master scene floor label} {
         puts [format "read-port clock advance %s: %.3f ns, %s (%s)" $label $advance $status [join $macros {, }]]
         if {$advance < $floor} { lappend short [format "%s %.3f ns" [join $macros {, }] $advance] }
     }
+    return $short
+}
+
+# Read slack of each two-port macro
+# The worst setup slack, in ns, of the paths from a macro's B_CLK through
+# B_DOUT to its read registers, at the scene given, as the timer reports
+# it: the mode's 5% OCV derate is in (late on B_CLK's clock path and on
+# clock-to-B_DOUT, early on the registers' clock path), and so is the
+# common-path credit, which gives back the derate on the clock path that
+# both share down to the point where they part. The advance alone misses
+# that loss: an advance of 0.20 ns on branches that part near the root
+# leaves the 1024x32's read path short at 8.333 ns (design review C-1).
+proc read_endpoints {macro} {
+    set block [ord::get_db_block]
+    set endpoints {}
+    foreach end [get_fanout -from [get_pins $macro/B_DOUT*] -endpoints_only] {
+        set register [get_full_name [get_cells -of_objects $end]]
+        if {[[$block findInst $register] findITerm CLK] eq "NULL"} continue
+        lappend endpoints $end
+    }
+    if {![llength $endpoints]} { error "read slack: $macro feeds no register" }
+    return $endpoints
+}
+proc read_path {macro scene} {
+    set paths [find_timing_paths -from [get_pins $macro/B_CLK] -through [get_pins $macro/B_DOUT*] \
+        -to [read_endpoints $macro] -path_delay max -scenes $scene -group_path_count 1]
+    if {[llength $paths] != 1} { error "read slack: [llength $paths] worst read paths of $macro at $scene" }
+    return [lindex $paths 0]
+}
+
+# Slack of every macro of the master, one line each, and its worst read
+# path in full into the report file; the macros under the floor are
+# returned
+proc check_read_slack {master scene floor label report} {
+    if {!$::sta_crpr_enabled} { error "read slack: common-path credit is off in the timer" }
+    set macros [lsort [lmap inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        $inst getName
+    }]]
+    if {![llength $macros]} { error "read slack: no $master in the design" }
+    set channel [open $report w]
+    puts $channel "Read paths of the $master macros, setup at $scene, $label"
+    set short {}
+    foreach macro $macros {
+        set path [read_path $macro $scene]
+        set slack [get_property $path slack]
+        set credit [expr {[$path check_crpr] * 1e9}]
+        set register [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+        set status [expr {$slack < $floor ? "under $floor ns" : "ok"}]
+        set line [format "read slack %s: %+.3f ns, %s (%s; worst at %s, common-path credit %.3f ns, %d read registers)" \
+            $label $slack $status $macro $register $credit [llength [read_endpoints $macro]]]
+        puts $line
+        puts $channel $line
+        if {$slack < $floor} { lappend short [format "%s %+.3f ns" $macro $slack] }
+    }
+    foreach macro $macros {
+        with_output_to_variable text [list report_checks -from [get_pins $macro/B_CLK] \
+            -through [get_pins $macro/B_DOUT*] -to [read_endpoints $macro] -path_delay max -scenes $scene \
+            -format full_clock_expanded -fields {slew capacitance} -digits 4]
+        puts $channel "\n$macro\n$text"
+    }
+    close $channel
     return $short
 }

@@ -69,12 +69,15 @@ read_mode_constraints
 estimate_parasitics -placement
 
 # Read-port clock advance
-# The 512x32 macro's read path binds at 7.5 ns: clock-to-B_DOUT is 6.62 ns
-# at the slow corner, and with a balanced tree its read register has no
-# margin (doc/plan.rst, section 5.1; design review G-1). Each macro's
-# read-port clock pin (B_CLK) is therefore fed from an earlier tap of its
-# read registers' own branch (the registers that B_DOUT feeds), about
-# 0.3 ns ahead of their mean arrival. The shared part of the two clock
+# The level's two-port macro (window_master) has the binding read path:
+# the 512x32 of jota_erb binds at 7.5 ns, with 6.62 ns of clock-to-B_DOUT
+# at the slow corner (doc/plan.rst, section 5.1; design review G-1), and
+# the 1024x32 of the derivative at 8.333 ns, with 7.48 ns (doc/plan.rst,
+# section "Compact derivative"; design review C-1). With a balanced tree
+# the read register has no margin at either, -0.09 ns for the 1024x32.
+# Each macro's read-port clock pin (B_CLK) is therefore fed from an
+# earlier tap of its read registers' own branch (the registers that
+# B_DOUT feeds), about 0.3 ns ahead of their mean arrival. The shared part of the two clock
 # paths then earns its reconvergence credit; the tree's own macro leaves
 # join the registers' branch only near the root (trial t7,
 # runs/pd_grade133.rst). A_CLK, the write port, stays on its leaf.
@@ -284,12 +287,25 @@ puts [exec cat $report_dir/clock_tree.txt]
 # Read-port clock advance after repair
 # Repair and legalization move cells on both clock paths, so the advance
 # is measured again on the stage's result. A pair under 0.20 ns has lost
-# the read path's margin at 7.5 ns (design review P-2): the stage fails.
+# the read path's margin at the aimed period (design review P-2).
 set read_advance_floor 0.20
 set short [check_read_advance $read_port_master $advance_scene $read_advance_floor "after repair"]
-if {[llength $short]} {
+
+# Read slack after repair
+# Each macro's worst read path at the slow corner with OCV and the
+# common-path credit (flow/clock_tree.tcl), on placement parasitics. Global
+# routes and extraction still move it, so the tree stage keeps 0.10 ns in
+# hand (design review C-1). Its read paths go to read_paths.txt.
+set read_slack_floor 0.10
+set slack_short [check_read_slack $read_port_master $advance_scene $read_slack_floor "after repair" \
+    $report_dir/read_paths.txt]
+
+if {[llength $short] || [llength $slack_short]} {
     save_stage [file rootname $::env(STAGE_OUT)]_short
-    error "read-port clock advance under $read_advance_floor ns: [join $short {; }]"
+    set causes {}
+    if {[llength $short]} { lappend causes "read-port clock advance under $read_advance_floor ns: [join $short {; }]" }
+    if {[llength $slack_short]} { lappend causes "read slack under $read_slack_floor ns: [join $slack_short {; }]" }
+    error [join $causes {; }]
 }
 
 save_stage $::env(STAGE_OUT)

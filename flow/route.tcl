@@ -86,26 +86,36 @@ estimate_parasitics -global_routing
 report_scenes $report_dir/global_route_repair.txt
 
 # Read-port clock advance on global routes
-# The tree stage chose each 512x32 pair's B_CLK feed with placement
+# The tree stage chose each two-port pair's B_CLK feed with placement
 # parasitics; a pair under 0.20 ns on global routes has lost the read
-# path's margin at 7.5 ns (design review P-2).
+# path's margin at the aimed period (design review P-2).
 source [file join [file dirname [info script]] clock_tree.tcl]
-set read_short [check_read_advance $window_master "[lindex [backend_modes] 0]_slow" 0.20 "at global route"]
+set read_scene "[lindex [backend_modes] 0]_slow"
+set read_short [check_read_advance $window_master $read_scene 0.20 "at global route"]
+
+# Read slack on global routes
+# Each macro's worst read path at the slow corner with OCV and the
+# common-path credit (flow/clock_tree.tcl), on the global routes' parasitics
+# after repair; under 0 the read register fails (design review C-1). Its
+# read paths go to read_paths.txt.
+set read_slack_short [check_read_slack $window_master $read_scene 0 "at global route" $report_dir/read_paths.txt]
 
 # Gate before detailed routing
 # Detailed routing starts only with no overflow, setup within 5% of the
-# shortest period and every read-port advance at its floor;
-# ROUTE_ACCEPT_MISS lets a trial run go on, and ROUTE_GLOBAL_ONLY stops a
-# trial here.
+# shortest period, every read-port advance at its floor and every read
+# slack at 0 or over; ROUTE_ACCEPT_MISS lets a trial run go on, and
+# ROUTE_GLOBAL_ONLY stops a trial here.
 set setup_gate [expr {[info exists ::env(ROUTE_SETUP_GATE)] ? $::env(ROUTE_SETUP_GATE) : -0.05 * $::CORE_PERIOD_NS}]
 set worst_setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set worst_hold  [expr {[sta::worst_slack_cmd min] * 1e9}]
 puts [format "global route: overflow %d, setup %.3f ns, hold %.3f ns" $overflow $worst_setup $worst_hold]
-if {$overflow > 0 || $worst_setup < $setup_gate || $worst_hold < -0.05 || [llength $read_short]} {
+if {$overflow > 0 || $worst_setup < $setup_gate || $worst_hold < -0.05 || [llength $read_short]
+    || [llength $read_slack_short]} {
     save_stage [file rootname $::env(STAGE_OUT)]_global
     if {![info exists ::env(ROUTE_ACCEPT_MISS)] || !$::env(ROUTE_ACCEPT_MISS)} {
         error "not ready for detailed routing: overflow $overflow, setup $worst_setup ns, hold $worst_hold ns,\
-            read-port advance under 0.20 ns: [expr {[llength $read_short] ? [join $read_short {; }] : "none"}]"
+            read-port advance under 0.20 ns: [expr {[llength $read_short] ? [join $read_short {; }] : "none"}],\
+            read slack under 0 ns: [expr {[llength $read_slack_short] ? [join $read_slack_short {; }] : "none"}]"
     }
 }
 if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
