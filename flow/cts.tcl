@@ -125,6 +125,69 @@ proc better {advance best} {
     expr {abs($advance - $::read_advance_ns) < abs([lindex $best 0] - $::read_advance_ns)}
 }
 
+# Far feed, a trial of the read slack check
+# READ_ADVANCE_FAR_FEED names one macro. Its pair's B_CLK pins then join,
+# directly, a net of the tree that shares with the clock path of the
+# pair's leaf only the port's net and the root buffer's, with an advance
+# of 0.20 to 0.25 ns: the case of design review C-1, which passes the
+# advance floor and must fail the read slack check. The wire to a far net
+# takes a share of the advance that its driver's arrival promises, so nets
+# are applied and measured in the order of that promise from 0.20 ns up,
+# 80 of them, and of those that give 0.20 to 0.25 ns the nearest to
+# 0.225 ns is kept.
+set far_feed_macro [expr {[info exists ::env(READ_ADVANCE_FAR_FEED)] ? $::env(READ_ADVANCE_FAR_FEED) : ""}]
+proc clock_path_up {net} {
+    set path [list $net]
+    while {[set driver [net_driver $net]] ne ""} {
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set net [$input getNet]
+        lappend path $net
+    }
+    return $path
+}
+proc far_read_feed {macros registers leaf} {
+    set register_path [lmap net [clock_path_up $leaf] { $net getName }]
+    set register_arrival [mean [lmap register $registers { clock_arrival $register/CLK $::advance_scene }]]
+    # Nets below the root through tree buffers, with their ranking
+    set ranked {}
+    set pending [list [lindex [clock_path_up $leaf] end]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![clock_repeater [[$iterm getInst] getMaster]]} continue
+            set output [iterm_output [$iterm getInst]]
+            if {$output ne ""} { lappend pending [$output getNet] }
+        }
+        set path [lmap up [clock_path_up $net] { $up getName }]
+        set shared 0
+        foreach a [lreverse $path] b [lreverse $register_path] {
+            if {$a ne $b} break
+            incr shared
+        }
+        if {$shared > 2 || [net_loads $net] + [llength $macros] > $::read_fanout_limit} continue
+        set driver [net_driver $net]
+        if {$driver eq ""} continue
+        set estimate [expr {$register_arrival - [clock_arrival \
+            [[$driver getInst] getName]/[[$driver getMTerm] getName] $::advance_scene]}]
+        if {$estimate < 0.20} continue
+        lappend ranked [list $estimate $net]
+    }
+    set best {}
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 79] {
+        set net [lindex $entry 1]
+        connect_read_clocks $macros $net
+        estimate_parasitics -placement
+        set advance [pair_advance $macros $registers]
+        puts [format "read-port feed of %s: far net %s direct, advance %.3f ns (%.3f ns at its driver)" \
+            [$leaf getName] [$net getName] $advance [lindex $entry 0]]
+        if {$advance < 0.20 || $advance > 0.25} continue
+        if {$best eq "" || abs($advance - 0.225) < abs([lindex $best 0] - 0.225)} { set best [list $advance $net ""] }
+    }
+    if {$best eq ""} { error "far read-port feed: no net parting at the root gives [join $macros {, }] 0.20 to 0.25 ns" }
+    return $best
+}
+
 # Pairs: the macros on each B_CLK leaf of the tree
 array set read_pair {}
 foreach inst [$block getInsts] {
@@ -155,6 +218,10 @@ foreach pair_leaf [lsort [array names read_pair]] {
         if {$input eq "NULL" || [$input getNet] eq "NULL"} break
         set tap [$input getNet]
         lappend taps $tap
+    }
+    if {$far_feed_macro in $macros} {
+        set best [far_read_feed $macros $registers [$block findNet $leaf_name]]
+        set taps {}
     }
     # Beside the pair, between its B_CLK pins
     set xs {}; set ys {}

@@ -144,3 +144,6 @@ so_r21_release,2026-12-26,release bars of jota_erb on the build of so_r21: SIGNO
 so_r21_release_133,2026-12-26,release bars of jota_erb_133 on the build of so_r21: SIGNOFF PASS (30 passed; record 21 of 21),0.266,0.0,0.063,0,0,1139674
 ci21,2026-12-26,.ci/run from an empty build folder with an empty HOME at 28449cc beside make signoff: passed in 1785 s,,,,,,
 ci21b,2026-12-26,.ci/run from an empty build folder with an empty HOME at 28449cc alone: passed in 1301 s,,,,,,
+rs_erb,2026-12-26,route of jota_erb with the read slack check (8 threads; 6_cts.def and 7_route.def byte-equal to release 2.1's; figures at global route),0.268,0.0,0.092,0,0,
+rs_compact_tree,2026-12-26,tree stage of jota_erb_compact at 31a3c17 (8 threads): fails the read slack check (window pair -0.027 ns),-0.027,-0.176,0.100,,,
+rs_compact_gr,2026-12-26,global route on rs_compact_tree's refused database (8 threads): window pair read slack -0.042 ns,-0.042,-0.285,0.083,1,,

@@ -28,12 +28,17 @@ CHAIN_CASES     := chain_link_skipped lockup_removed
 FLUSH_CASES     := chain_link_skipped
 PLACED_FAULTS   := $(FLOORPLAN_CASES) $(CI_DB_CASES) $(PORT_CASES) $(SPARE_CASES)
 ROUTED_FAULTS   := $(sort $(CLOCK_CASES) $(HOLD_CASES) $(CHAIN_CASES) $(FLUSH_CASES))
+# The far read-port feed leaves the 512x32's read path at 7.5 ns above 0 at
+# global route (+0.026 ns), so the route stage's read slack case runs where
+# the level's two-port macro is the 1024x32 (runs/pd_read_slack.rst)
+ROUTE_READ_CASES := $(if $(filter RM_IHPSG13_2P_1024x32_c2_bm_bist,$(WINDOW_MASTER)),selftest-route-far_feed)
 
 PLACE_CASES  := $(FLOORPLAN_CASES:%=selftest-floorplan-%) $(CI_DB_CASES:%=selftest-ci-%) \
                 $(PORT_CASES:%=selftest-port-%) $(SPARE_CASES:%=selftest-spares-%) \
                 $(CI_SDC_CASES:%=selftest-ci-%) selftest-latency-cut_through_slowed
 ROUTED_CASES := $(CLOCK_CASES:%=selftest-clock-%) $(HOLD_CASES:%=selftest-hold-%) \
                 $(CHAIN_CASES:%=selftest-chain-%) $(FLUSH_CASES:%=selftest-flush-%) selftest-tree-feeds_off \
+                selftest-tree-far_feed $(ROUTE_READ_CASES) \
                 selftest-xcheck-output_floating selftest-view-setup_arc_shifted \
                 selftest-abstract-pin_off_edge selftest-abstract-gate_unreached \
                 selftest-gds_labels-pin_unlabelled \
@@ -58,6 +63,8 @@ pattern.spare_cluster_removed := farther than [0-9.]+ um
 pattern.fab_clk_tree_weakened := FAIL .*(fab_clk: (skew|insertion)|fab_clk mean insertion)
 pattern.hold_share_over      := ^hold buffers: FAIL share [0-9.]+% over 8.0%
 pattern.feeds_off            := read-port clock advance under 0.2
+pattern.tree_far_feed        := Error: cts.tcl, [0-9]+ read slack under 0\.10 ns: .*u_reorder_ram\.u_bank[01]\.u_macro
+pattern.route_far_feed       := Error: route.tcl, .*read slack under 0 ns: .*u_reorder_ram\.u_bank[01]\.u_macro
 pattern.chain_link_skipped   := scan loads after
 pattern.lockup_removed       := without a lockup latch
 pattern.flush                := shifts through .*FAIL
@@ -187,6 +194,29 @@ selftest-tree-feeds_off:
 	@$(EXPECT_FAIL) cts feeds_off $(FAULTS)/tree/feeds_off/check.log '$(pattern.feeds_off)' \
 	    env BACKEND_THREADS=4 READ_ADVANCE_LEVELS=0 STAGE_IN=$(BUILD)/5_scan_stitch.odb \
 	    STAGE_OUT=$(FAULTS)/tree/feeds_off/6_cts $(LAYOUT_RUN) flow/cts.tcl
+
+# The tree stage with reorder bank 0's read-port feed taken from a net that
+# meets its read registers' clock path only at the root buffer, 0.20 to
+# 0.25 ns ahead of them (design review C-1): the advance floor passes it,
+# and the read slack check must fail the stage on that macro.
+FAR_FEED := $(FAULTS)/tree/far_feed
+selftest-tree-far_feed:
+	@$(call require,$(BUILD)/5_scan_stitch.odb,far_feed)
+	@mkdir -p $(FAR_FEED)
+	@rm -f $(FAR_FEED)/6_cts_short.odb
+	@$(EXPECT_FAIL) cts far_feed $(FAR_FEED)/check.log '$(pattern.tree_far_feed)' \
+	    env BACKEND_THREADS=4 READ_ADVANCE_FAR_FEED=u_reorder_ram.u_bank0.u_macro STAGE_IN=$(BUILD)/5_scan_stitch.odb \
+	    STAGE_OUT=$(FAR_FEED)/6_cts $(LAYOUT_RUN) flow/cts.tcl
+
+# The route stage to global route on the database that the tree stage kept
+# from that case, whose read slack is under 0 on reorder bank 0: the check
+# at global route must stop it before detailed routing.
+selftest-route-far_feed: selftest-tree-far_feed
+	@$(call require,$(FAR_FEED)/6_cts_short.odb,far_feed)
+	@mkdir -p $(FAULTS)/route/far_feed
+	@$(EXPECT_FAIL) route far_feed $(FAULTS)/route/far_feed/check.log '$(pattern.route_far_feed)' \
+	    env BACKEND_THREADS=4 ROUTE_GLOBAL_ONLY=1 STAGE_IN=$(FAR_FEED)/6_cts_short.odb \
+	    STAGE_OUT=$(FAULTS)/route/far_feed/7_route $(LAYOUT_RUN) flow/route.tcl
 
 $(CHAIN_CASES:%=selftest-chain-%): selftest-chain-%: $(FAULT_ROUTED)/%.build
 	@$(EXPECT_FAIL) chain_report $* $(FAULT_ROUTED)/$*/check.log '$(pattern.$*)' \
