@@ -168,8 +168,8 @@ and share 0.038 ns of credit; registers on leaves 168 to 172 sit
 that spread. The 1024x32's clock-to-B_DOUT on these paths is 7.813 ns
 late, the design case's 7.85 ns. Keeping each pair's read registers on
 one branch, or choosing the feed by the worst register rather than the
-mean, would remove it. Both change the tree stage, and neither was
-tried here.
+mean, would remove it. The flow of commit ff70c33 does the second at
+the derivative; section 7 runs the check on it.
 
 6. Fault cases
 ==============
@@ -238,15 +238,61 @@ At the derivative the tree stage fails on the window pair as well, with
 or without the fault (section 5). The case's pattern therefore names
 the forced macros.
 
-7. Not run or not checked
+7. With the feed chosen by read-port slack
+==========================================
+
+Commit ff70c33 has the derivative's tree stage choose each pair's feed
+by the pair's worst read-port slack (advance at most 0.45 ns), and
+98d9c90 and e953b0f change its floorplan (window channel 120 um,
+density bands, transmit table). The runs below use this record's flow
+merged with 3e5cabe, 8 threads for the stages and 4 for the fault
+cases:
+
+- rs_merge_tree: ``make LEVEL=jota_erb_compact cts``;
+- rs_merge_gr: ``ROUTE_GLOBAL_ONLY=1 make LEVEL=jota_erb_compact route``;
+- rs_merge_erb: ``make cts`` and ``make route`` of ``jota_erb``, whose
+  ``6_cts.def`` and ``7_route.def`` are again byte-equal to release
+  2.1's;
+- ft_far_merge: ``make LEVEL=jota_erb_compact selftest-route-far_feed``.
+
+Every macro passes both floors. The table gives the same figures as
+section 4 (runs rs_merge_tree and rs_merge_gr).
+
+====================  ========  =====================  ========  =====================
+Macro                 Advance,  Read slack, tree       Advance,  Read slack, global
+                      tree                             global    route
+                                                       route
+====================  ========  =====================  ========  =====================
+reorder bank 0        0.367 ns  +0.279 ns (0.095 ns)   0.378 ns  +0.290 ns (0.103 ns)
+reorder bank 1        0.355 ns  +0.238 ns (0.095 ns)   0.363 ns  +0.244 ns (0.103 ns)
+window bank 0         0.380 ns  +0.241 ns (0.076 ns)   0.382 ns  +0.245 ns (0.083 ns)
+window bank 1         0.380 ns  +0.302 ns (0.106 ns)   0.382 ns  +0.298 ns (0.114 ns)
+====================  ========  =====================  ========  =====================
+
+Tree stage: setup +0.238 ns, hold +0.100 ns. Global route: overflow 0
+before and after repair, setup +0.244 ns, hold +0.100 ns.
+
+On this flow the far-feed case is the stage's only failure. Reorder
+bank 0 takes ``clknet_leaf_39_core_clk`` directly (0.217 ns when
+chosen, 0.223 ns after repair) and reads -0.073 ns with 0.036 ns of
+credit, against +0.279 ns on its own feed. At global route it reads
+-0.111 ns (advance 0.216 ns, credit 0.041 ns) with overflow 0 and setup
+-0.111 ns against the gate's -0.417 ns::
+
+   SELFTEST cts far_feed: caught
+       Error: cts.tcl, 417 read slack under 0.10 ns: u_reorder_ram.u_bank0.u_macro -0.073 ns
+   SELFTEST route far_feed: caught
+       Error: route.tcl, 120 not ready for detailed routing: overflow 0, setup -0.1112... ns,
+       hold 0.0984... ns, read-port advance under 0.20 ns: none, read slack under 0 ns:
+       u_reorder_ram.u_bank0.u_macro -0.111 ns
+
+8. Not run or not checked
 =========================
 
-- ``ROUTE_GLOBAL_ONLY=1 make LEVEL=jota_erb_compact route``: make runs
-  the failing tree stage first, so global route ran directly on the
-  refused database (rs_compact_gr).
-- The derivative on the later floorplan of 98d9c90 (window channel of
-  120 um) was not run.
-- No change to the tree's feed choice was tried (section 5).
+- ``ROUTE_GLOBAL_ONLY=1 make LEVEL=jota_erb_compact route`` at 31a3c17:
+  make runs the failing tree stage first, so global route ran directly
+  on the refused database (rs_compact_gr). It ran through make on the
+  merged flow (rs_merge_gr).
 - Read slack with extracted parasitics at sign-off was not run.
 - Of the self tests, only the two new cases ran, not the whole
   ``selftest-routed`` target.

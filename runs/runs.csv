@@ -147,3 +147,5 @@ ci21b,2026-12-26,.ci/run from an empty build folder with an empty HOME at 28449c
 rs_erb,2026-12-26,route of jota_erb with the read slack check (8 threads; 6_cts.def and 7_route.def byte-equal to release 2.1's; figures at global route),0.268,0.0,0.092,0,0,
 rs_compact_tree,2026-12-26,tree stage of jota_erb_compact at 31a3c17 (8 threads): fails the read slack check (window pair -0.027 ns),-0.027,-0.176,0.100,,,
 rs_compact_gr,2026-12-26,global route on rs_compact_tree's refused database (8 threads): window pair read slack -0.042 ns,-0.042,-0.285,0.083,1,,
+rs_merge_tree,2026-12-26,tree stage of jota_erb_compact with the read slack check merged with 3e5cabe (feeds by read-port slack; 8 threads): every read slack +0.238 to +0.302 ns,0.238,0.0,0.100,,,
+rs_merge_gr,2026-12-26,global route of jota_erb_compact after rs_merge_tree (8 threads): read slack +0.244 to +0.298 ns,0.244,0.0,0.100,0,,
