@@ -77,10 +77,11 @@ estimate_parasitics -placement
 # the read register has no margin at either, -0.09 ns for the 1024x32.
 # Each macro's read-port clock pin (B_CLK) is therefore fed from an
 # earlier tap of its read registers' own branch (the registers that
-# B_DOUT feeds), about 0.3 ns ahead of their mean arrival. The shared part of the two clock
-# paths then earns its reconvergence credit; the tree's own macro leaves
-# join the registers' branch only near the root (trial t7,
-# runs/pd_grade133.rst). A_CLK, the write port, stays on its leaf.
+# B_DOUT feeds), about 0.3 ns ahead of their mean arrival. The common
+# part of the two clock paths then earns its reconvergence credit; the
+# tree's own macro leaves join the registers' branch only near the root
+# (trial t7, runs/pd_grade133.rst). A_CLK, the write port, stays on its
+# leaf.
 #
 # The tree hangs the two macros of a facing pair on one leaf, and their
 # read registers share the channel between them; the pair's two B_CLK
@@ -160,12 +161,12 @@ proc far_read_feed {macros registers leaf} {
             if {$output ne ""} { lappend pending [$output getNet] }
         }
         set path [lmap up [clock_path_up $net] { $up getName }]
-        set shared 0
+        set common 0
         foreach a [lreverse $path] b [lreverse $register_path] {
             if {$a ne $b} break
-            incr shared
+            incr common
         }
-        if {$shared > 2 || [net_loads $net] + [llength $macros] > $::read_fanout_limit} continue
+        if {$common > 2 || [net_loads $net] + [llength $macros] > $::read_fanout_limit} continue
         set driver [net_driver $net]
         if {$driver eq ""} continue
         set estimate [expr {$register_arrival - [clock_arrival \
