@@ -25,7 +25,8 @@ HASHES  := $(BUILD)/hashes
 RTL     := rtl/files.f $(shell cat rtl/files.f 2>/dev/null)
 SDC     := $(wildcard constraints/*.sdc)
 COMMON  := flow/settings.tcl flow/grade.tcl $(LEVEL_FILE) signoff/$(AIM_LEVEL).toml tools/tools.mk $(SDC)
-export LEVEL
+RTL_DEFINES    := $(call level_setting,rtl_defines)
+export LEVEL WINDOW_MASTER RTL_DEFINES
 
 .PHONY: all synth floorplan scan pdn place layout early check-floorplan picture power-sources \
         model bench release ci ci-verify ci-layout ci-place-checks spare-check-placed port-buffers equiv picture-routed \
@@ -91,9 +92,10 @@ layout:    place
 
 # Early sign-off on the stitched placement: the functional-mode bounds on the
 # scan ports match paths only once the chains exist.
-# Both levels, one after the other: each run empties only its own folder.
+# Every sign-off level of the layout, one after the other: each run empties
+# only its own folder.
 early: scan_stitch
-	status=0; for level in $(LEVELS); do \
+	status=0; for level in $(LAYOUT_LEVELS); do \
 	    $(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/5_scan_stitch.def -j $(CI_CORES) \
 	        --out build/signoff-early-$$level || status=1; \
 	done; exit $$status
@@ -101,20 +103,24 @@ early: scan_stitch
 check-floorplan: place
 	CHECK_DB=$(BUILD)/4_4_repair_timing.odb $(LAYOUT_RUN) scripts/check_floorplan.tcl
 
+# Pictures of jota_erb keep their names; another level's carry its name
+FIGURE_PREFIX := $(if $(filter jota_erb,$(LEVEL)),,$(LEVEL)_)
+
 picture: place
 	@mkdir -p doc/figures
-	STAGE_DEF=$(BUILD)/4_4_repair_timing.def PICTURE=doc/figures/placement.png PICTURE_WIDTH=1200 \
+	STAGE_DEF=$(BUILD)/4_4_repair_timing.def PICTURE=doc/figures/$(FIGURE_PREFIX)placement.png PICTURE_WIDTH=1200 \
 	    $(DRAW_RUN) scripts/layout_picture.tcl
 
 picture-routed: final
 	@mkdir -p doc/figures
-	STAGE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE=doc/figures/routed.png PICTURE_WIDTH=1200 \
+	STAGE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE=doc/figures/$(FIGURE_PREFIX)routed.png PICTURE_WIDTH=1200 \
 	    $(DRAW_RUN) scripts/layout_picture.tcl
-	STAGE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE=doc/figures/routed_small.png PICTURE_WIDTH=400 \
+	STAGE_DEF=$(BUILD)/final/$(DESIGN).def PICTURE=doc/figures/$(FIGURE_PREFIX)routed_small.png PICTURE_WIDTH=400 \
 	    $(DRAW_RUN) scripts/layout_picture.tcl
 
+# Feed points of the level's grid, for its sign-off configuration
 power-sources: pdn
-	LAYOUT_DEF=$(BUILD)/3_pdn.def SOURCES_OUT=signoff/$(DESIGN).sources.toml $(DRAW_RUN) scripts/power_sources.tcl
+	LAYOUT_DEF=$(BUILD)/3_pdn.def SOURCES_OUT=signoff/$(LEVEL).sources.toml $(DRAW_RUN) scripts/power_sources.tcl
 
 model:
 	$(MAKE) -f murphi/model.mk
@@ -161,9 +167,9 @@ power-estimate: $(POWER_DIR)/activity_$(PERIOD)/activity.tsv
 	CORE_PERIOD_NS=$(PERIOD) FAB_PERIOD_NS=$$(python3 -c 'print(f"{2 * $(PERIOD):.3f}")') \
 	    $(POWER_RUN) scripts/power_estimate.tcl 2>&1 | tee $(POWER_REPORT:.rpt=.log)
 
-# The bench of each level at its grade's core period
+# The bench of each sign-off level of the layout at its grade's core period
 bench:
-	status=0; for level in $(LEVELS); do \
+	status=0; for level in $(LAYOUT_LEVELS); do \
 	    $(SIGNOFF) run signoff/$$level.toml --only design,bench --out build/signoff-bench-$$level || status=1; \
 	done; exit $$status
 
@@ -206,7 +212,7 @@ $(BUILD)/placed/$(DESIGN).placed.v: $(BUILD)/4_4_repair_timing.odb scripts/write
 	NETLIST_DB=$< NETLIST_OUT=$@ $(LAYOUT_RUN) scripts/write_netlist.tcl
 
 equiv: $(BUILD)/placed/$(DESIGN).placed.v
-	tools/equiv.sh $<
+	EQUIV_WORK=equiv-$(LEVEL) tools/equiv.sh $<
 
 # Equivalence proof for sign-off mutant 5 (clock-gate edge of one FIFO entry)
 mutant5-equiv:
@@ -291,7 +297,7 @@ abstract-trial-fault-gate:
 	    env LAYOUT_RUN="$(LAYOUT_RUN)" tests/abstract_trial/run.sh \
 	    build/abstract_trial/$(ABSTRACT_TRIAL_NAME)_single_gate.lef $(ABSTRACT_TRIAL_NAME)_single_gate
 
-# Four-state run after reset, on the RTL and on the final netlist
+# Four-state run after reset, on the RTL and on the level's final netlist
 xcheck: final xcheck-rtl xcheck-netlist
 
 xcheck-rtl:
@@ -300,35 +306,47 @@ xcheck-rtl:
 xcheck-netlist: final
 	tools/xcheck.sh $(BUILD)/final/$(DESIGN).v
 
-# Whole sign-off of both grades: the layout to GDS with its own checks and
-# self tests, then the sign-off runs of jota_erb (120 MHz) and jota_erb_133
-# (133 MHz) side by side on SIGNOFF_LEVEL_CORES cores each, which write
-# their figures to runs/signoff.csv. Both levels judge the same netlist,
-# DEF and GDS. A failing build stops the target; a failing check or
-# sign-off run fails it once both levels have run.
+# Whole sign-off of release 2.2: both layouts to GDS side by side (jota_erb,
+# which serves the grades jota_erb and jota_erb_133, and jota_erb_compact),
+# each with its own checks and self tests, then the sign-off runs of the
+# three levels side by side on SIGNOFF_LEVEL_CORES cores each, which write
+# their figures to runs/signoff.csv. jota_erb and jota_erb_133 judge the
+# same netlist, DEF and GDS. A failing build stops the target; a failing
+# check or sign-off run fails it once every level has run.
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CORES ?= 12
-SIGNOFF_LEVEL_CORES ?= 7
-LEVELS := $(DESIGN) $(DESIGN)_133
+SIGNOFF_LEVEL_CORES ?= 5
+LAYOUTS := jota_erb jota_erb_compact
+LEVELS  := jota_erb jota_erb_133 jota_erb_compact
 
 signoff:
 	@start=$$(date +%s); status=0; mkdir -p build; \
 	$(MAKE) --no-print-directory signoff-proofs > build/signoff-proofs.log 2>&1 & proofs=$$!; \
-	$(MAKE) backend; \
-	$(MAKE) backend-checks || status=1; \
-	$(MAKE) xcheck || status=1; \
+	$(MAKE) -j2 $(LAYOUTS:%=backend-%); \
+	for layout in $(LAYOUTS); do \
+	    $(MAKE) LEVEL=$$layout backend-checks || status=1; \
+	    $(MAKE) LEVEL=$$layout xcheck-netlist || status=1; \
+	done; \
+	$(MAKE) xcheck-rtl || status=1; \
 	$(MAKE) selftest-routed || status=1; \
+	$(MAKE) LEVEL=jota_erb_compact selftest-compact || status=1; \
 	$(MAKE) signoff-power-estimates || status=1; \
 	wait $$proofs || { echo "signoff: the proofs failed, see build/signoff-proofs.log"; status=1; }; \
 	tail -n 3 build/signoff-proofs.log; \
-	$(MAKE) -j2 signoff-levels SIGNOFF_CORES=$(SIGNOFF_LEVEL_CORES) || status=1; \
+	$(MAKE) -j3 signoff-levels SIGNOFF_CORES=$(SIGNOFF_LEVEL_CORES) || status=1; \
 	echo "signoff: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo 'every check and run passed' || echo FAIL)"; \
 	exit $$status
 
+# Each layout to GDS with its views, in its own folder
+.PHONY: $(LAYOUTS:%=backend-%)
+$(LAYOUTS:%=backend-%): backend-%:
+	$(MAKE) LEVEL=$* backend
+
 # The clock gates' proofs against release 2.0 and the lockstep runs at both
-# grades, with their fault cases, and the unit tests that catch the
-# mutants the locked bench leaves; make signoff runs them beside the
-# layout, since they read the RTL alone
+# grades, with their fault cases, the unit tests that catch the mutants
+# the locked bench leaves, and the ring memory's two organizations against
+# each other (unit test and lockstep, with their fault cases); make
+# signoff runs them beside the layouts, since they read the RTL alone
 .PHONY: signoff-proofs signoff-power-estimates
 signoff-proofs:
 	@status=0; \
@@ -337,11 +355,17 @@ signoff-proofs:
 	$(MAKE) --no-print-directory lockstep-fault || status=1; \
 	$(MAKE) --no-print-directory survivors21-unit || status=1; \
 	$(MAKE) --no-print-directory mutant100-unit || status=1; \
+	$(MAKE) --no-print-directory ring-unit || status=1; \
+	$(MAKE) --no-print-directory ring-unit-fault || status=1; \
+	$(MAKE) --no-print-directory lockstep-compact || status=1; \
+	$(MAKE) --no-print-directory lockstep-compact-fault || status=1; \
+	$(MAKE) --no-print-directory survivors22-unit || status=1; \
 	echo "signoff-proofs: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
 	exit $$status
 
-# The flow's own workload power estimate of the tree stage at both grades
-# (each trial's figure, here on the release layout), and its fault cases
+# The flow's own workload power estimate of jota_erb's tree stage at both
+# grades (each trial's figure, here on the release layout), and its fault
+# cases
 signoff-power-estimates:
 	@status=0; \
 	$(MAKE) --no-print-directory power-estimate STAGE=cts PERIOD=8.333 || status=1; \
@@ -365,39 +389,56 @@ signoff-level:
 	    "$$(git rev-parse --short HEAD)" > build/$(SIGNOFF_RUN).excerpt.rst || status=1; \
 	exit $$status
 
-# Release bars of both levels on the build of make signoff, side by side:
-# the sign-off command compares the figures with the record that make
+# Release bars of the three levels on the build of make signoff, side by
+# side: the sign-off command compares the figures with the record that make
 # signoff wrote.
 release:
-	$(MAKE) -j2 $(LEVELS:%=signoff-release-%)
+	$(MAKE) -j3 $(LEVELS:%=signoff-release-%)
 
 $(LEVELS:%=signoff-release-%): signoff-release-%:
 	$(SIGNOFF) run signoff/$*.toml --release -j $(SIGNOFF_LEVEL_CORES) --out build/signoff-release-$* \
 	    2>&1 | tee build/signoff-release-$*.log
 
-# Continuous integration: sources, bench (each at its grade's core
-# period), coverage and mutants through sign-off for both levels, side by
-# side with the flow through placement and its checks, equivalence and the
-# early sign-off of both levels on the placed database, and with the clock
-# gates' proof against release 2.0 and the lockstep runs at both grades.
-# Cores of each sign-off run
+# Continuous integration, every job side by side:
+# - jota_erb: lock, design, bench, coverage and mutants through sign-off;
+# - jota_erb_133: design and bench at 7.5 ns (its RTL is jota_erb's, so
+#   its coverage and mutants run in make signoff only);
+# - jota_erb_compact: design, bench, coverage and mutants (its RTL differs
+#   in the ring memory), and the ring memory's unit test;
+# - each layout through placement with its placed checks, the floorplan
+#   check, equivalence, chains and early sign-off; jota_erb's placed self
+#   tests;
+# - the clock gates' proof against release 2.0 and the lockstep runs.
+# Checks that read only jota_erb's RTL (gate proof, lockstep, placed self
+# tests) run once.
 CI_CORES ?= 4
 
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j5 $(LEVELS:%=ci-verify-%) ci-layout gate-proof lockstep; \
-	echo "ci: $$(( $$(date +%s) - start )) s"
+	$(MAKE) --no-print-directory -k -j8 ci-verify-jota_erb ci-verify-jota_erb_133 ci-verify-jota_erb_compact \
+	    ci-layout-jota_erb ci-layout-jota_erb_compact gate-proof lockstep ring-unit; status=$$?; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 
-$(LEVELS:%=ci-verify-%): ci-verify-%:
+ci-verify-jota_erb ci-verify-jota_erb_compact: ci-verify-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff-ci-$*
+ci-verify-jota_erb_133:
+	$(SIGNOFF) run signoff/jota_erb_133.toml --only lock,design,bench -j $(CI_CORES) --out build/signoff-ci-jota_erb_133
+
+.PHONY: ci-layout-jota_erb ci-layout-jota_erb_compact
+ci-layout-jota_erb:
+	$(MAKE) LEVEL=jota_erb ci-layout
+	$(MAKE) LEVEL=jota_erb selftest-place
+	$(MAKE) power-groups-selftest
+ci-layout-jota_erb_compact:
+	$(MAKE) LEVEL=jota_erb_compact ci-layout
+	$(MAKE) LEVEL=jota_erb_compact selftest-floorplan-notch_short
 
 ci-layout:
 	$(MAKE) place
 	$(MAKE) ci-place-checks
 	$(MAKE) spare-check-placed
 	$(MAKE) check-floorplan
-	$(MAKE) selftest-place
-	$(MAKE) power-groups-selftest
 	$(MAKE) equiv
 	$(MAKE) chain-report-stitched
 	$(MAKE) early

@@ -115,10 +115,51 @@ proc connect_read_clocks {macros net} {
         $iterm connect $net
     }
 }
+# The level chooses how a feed is judged (flow/levels/LEVEL.tcl,
+# read_feed_choice): by its advance, the nearest to read_advance_ns
+# (jota_erb), or by the pair's worst setup slack through its read port, the
+# highest among feeds whose advance stays within read_advance_max_ns
+# (slack). The read registers of a pair spread along its channel, and the
+# tree hangs those at the channel's far end on leaves of another branch:
+# at the derivative's first tree their clock came 0.3 ns before the mean of
+# the pair's, so a mean advance of 0.297 ns left them -0.029 ns (trial c0,
+# runs/pd_compact.rst). The cap keeps the macro pins within the skew
+# target of 0.6 ns, which counts them.
+set read_feed_choice [expr {[info exists ::read_feed_choice] ? $::read_feed_choice : "advance"}]
+set read_advance_max_ns [expr {[info exists ::read_advance_max_ns] ? $::read_advance_max_ns : 0.45}]
+set ::last_slack ""
+proc pair_slack {macros registers} {
+    # Worst setup slack (ns) at the read registers' D pins, which only
+    # B_DOUT drives, and at the macros' read-side inputs but B_CLK
+    set worst 1e30
+    foreach register $registers {
+        set slack [get_property [get_pins $register/D] slack_max]
+        if {$slack ne "INF" && $slack < $worst} { set worst $slack }
+    }
+    foreach macro $macros {
+        foreach pin [get_pins $macro/B_*] {
+            if {[get_property $pin direction] ne "input" || [string match */B_CLK [get_full_name $pin]]} continue
+            set slack [get_property $pin slack_max]
+            if {$slack ne "INF" && $slack < $worst} { set worst $slack }
+        }
+    }
+    return $worst
+}
 proc pair_advance {macros registers} {
-    read_advance $macros $registers $::advance_scene
+    set advance [read_advance $macros $registers $::advance_scene]
+    if {$::read_feed_choice eq "slack"} {
+        set ::last_slack [list $advance [pair_slack $macros $registers]]
+        puts [format "read-port feed: advance %.3f ns, worst read-port slack %.3f ns" {*}$::last_slack]
+    }
+    return $advance
 }
 proc better {advance best} {
+    if {$::read_feed_choice eq "slack"} {
+        lassign $::last_slack measured slack
+        if {$advance > $::read_advance_max_ns} { return 0 }
+        set best_slack [lindex $best 3]
+        return [expr {$best_slack eq "" || [lindex $best 0] > $::read_advance_max_ns || $slack > $best_slack}]
+    }
     expr {abs($advance - $::read_advance_ns) < abs([lindex $best 0] - $::read_advance_ns)}
 }
 
@@ -141,7 +182,7 @@ foreach pair_leaf [lsort [array names read_pair]] {
     }
     set leaf_name [lindex [lsort -integer -decreasing -stride 2 -index 1 [array get leaf_count]] 0]
     set start [pair_advance $macros $registers]
-    set best [list $start [$block findNet $pair_leaf] ""]
+    set best [list $start [$block findNet $pair_leaf] "" [lindex $::last_slack 1]]
     # Nets up the registers' branch
     set taps {}
     set tap [$block findNet $leaf_name]
@@ -171,7 +212,7 @@ foreach pair_leaf [lsort [array names read_pair]] {
             set advance [pair_advance $macros $registers]
             puts [format "read-port feed of %s: %s through the kept %s, advance %.3f ns" $pair_leaf [$tap getName] \
                 [$feed_net getName] $advance]
-            if {[better $advance $best]} { set best [list $advance $feed_net ""] }
+            if {[better $advance $best]} { set best [list $advance $feed_net "" [lindex $::last_slack 1]] }
         }
         # Direct: every B_CLK of the pair joins the tap
         if {$loads + [llength $macros] <= $read_fanout_limit} {
@@ -179,7 +220,7 @@ foreach pair_leaf [lsort [array names read_pair]] {
             estimate_parasitics -placement
             set advance [pair_advance $macros $registers]
             puts [format "read-port feed of %s: %s direct, advance %.3f ns" $pair_leaf [$tap getName] $advance]
-            if {[better $advance $best]} { set best [list $advance $tap ""] }
+            if {[better $advance $best]} { set best [list $advance $tap "" [lindex $::last_slack 1]] }
         } else {
             puts [format "read-port feed of %s: %s drives %d pins, no direct feed" $pair_leaf [$tap getName] $loads]
         }
@@ -197,7 +238,7 @@ foreach pair_leaf [lsort [array names read_pair]] {
             estimate_parasitics -placement
             set advance [pair_advance $macros $registers]
             puts [format "read-port feed of %s: %s through %s, advance %.3f ns" $pair_leaf [$tap getName] $cell $advance]
-            if {[better $advance $best]} { set best [list $advance $tap $cell] }
+            if {[better $advance $best]} { set best [list $advance $tap $cell [lindex $::last_slack 1]] }
         }
         # Take the trial buffer out again
         set buffer [$block findInst $buffer_name]

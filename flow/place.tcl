@@ -57,24 +57,16 @@ set dbu    [$block getDbUnitsPerMicron]
 lassign [notch_corner] half_x half_y
 set rx_box [[$block findInst u_rxflow.u_ram.u_macro] getBBox]
 set tx_box [[$block findInst u_txflow.u_ram.u_macro] getBBox]
+set rx [list [expr {[$rx_box xMin] / double($dbu)}] [expr {[$rx_box yMin] / double($dbu)}] \
+             [expr {[$rx_box xMax] / double($dbu)}] [expr {[$rx_box yMax] / double($dbu)}]]
+set tx [list [expr {[$tx_box xMin] / double($dbu)}] [expr {[$tx_box yMin] / double($dbu)}] \
+             [expr {[$tx_box xMax] / double($dbu)}] [expr {[$tx_box yMax] / double($dbu)}]]
+# The level's bands (flow/levels/LEVEL.tcl), from the notch's inner corner
+# and the flow tables' boxes in um
 set crossings {}
-lappend crossings [create_blockage -max_density $crossing_density \
-    -region [list [expr {$half_x - 2 * $macro_channel}] [expr {$half_y - $macro_channel}] [expr {$half_x + $macro_channel}] [expr {[$rx_box yMax] / double($dbu) + $macro_halo}]]]
-# The second reaches east to x = W/2: with the tables two channels short
-# of it, the bank spread east of their ends, where the tightest area moved
-# (runs/pd_grade133.rst, trial t5).
-lappend crossings [create_blockage -max_density $crossing_density \
-    -region [list [expr {[$rx_box xMin] / double($dbu)}] [expr {[$rx_box yMax] / double($dbu) + $macro_halo}] \
-                  $half_x [expr {[$tx_box yMin] / double($dbu)}]]]
-# The third continues the second north along the transmit table's east end
-# to one halo above its top. Release 2.1's gated groups each have leaves of
-# their own, and the wires that turn round the table's north-east corner
-# overflowed the vertical layers there by 3 tracks in the gcells beside the
-# corner (trial i1, runs/pd_power_tree.rst); fewer cells beside the corner
-# leave those wires room to pass one gcell further east.
-lappend crossings [create_blockage -max_density $crossing_density \
-    -region [list [expr {[$tx_box xMax] / double($dbu)}] [expr {[$tx_box yMin] / double($dbu)}] \
-                  $half_x [expr {[$tx_box yMax] / double($dbu) + $macro_halo}]]]
+foreach region [density_bands $half_x $half_y $rx $tx] {
+    lappend crossings [create_blockage -max_density $crossing_density -region $region]
+}
 
 # PLACE_SEED draws another placement for a trial of the routing margin;
 # the flow itself runs with the placer's own seed.

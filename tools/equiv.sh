@@ -13,6 +13,10 @@ root=$(pwd)
 sources=$(readlink -f "${EQUIV_SOURCES:-.}")
 work=$(readlink -f build)/${EQUIV_WORK:-equiv}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+# The layout level's two-port master and RTL defines (make exports them;
+# jota_erb's by default)
+window=${WINDOW_MASTER:-RM_IHPSG13_2P_512x32_c2_bm_bist}
+defines=$(for define in ${RTL_DEFINES:-}; do printf -- '-D %s ' "$define"; done)
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -21,9 +25,9 @@ mkdir -p "$work/in"
 # netlist: both sides drop them.
 gatesyn ref --top jota_erb \
     --lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    --lib $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+    --lib $kit/sg13g2_sram/lib/${window}_slow_1p08V_125C.lib \
     --lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
-    --remove-port scan_out \
+    --remove-port scan_out $defines \
     -o "$work/in/ref.v" --findings "$work/in/findings.txt" \
     $(sed -e "s|^|$sources/|" "$sources/rtl/files.f")
 
@@ -48,7 +52,7 @@ input_paths:
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'jota_erb'
 verilog_design2_top: 'jota_erb'
-liberty_files: ['$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib', '$kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib', '$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib']
+liberty_files: ['$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib', '$kit/sg13g2_sram/lib/${window}_slow_1p08V_125C.lib', '$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib']
 mode: replace
 golden_x: free
 coarse_cells: true

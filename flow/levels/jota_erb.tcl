@@ -22,3 +22,33 @@ set ::level_notch   {1202.88 1296.54}
 # Macro pairs keep a halo on every side but their pin edge, also toward the
 # core's edge
 set ::pairs_on_edges 0
+
+# Density bands of global placement (flow/place.tcl): regions {x0 y0 x1 y1}
+# in um, from the notch's inner corner (nx, ny) and the flow tables' boxes
+# rx and tx {x0 y0 x1 y1}. Each scales the placement target by
+# crossing_density percent.
+proc density_bands {nx ny rx tx} {
+    lassign $rx rx_x0 rx_y0 rx_x1 rx_y1
+    lassign $tx tx_x0 tx_y0 tx_x1 tx_y1
+    set channel $::macro_channel
+    set halo    $::macro_halo
+    set bands {}
+    # The band from one channel below the notch's inner corner to the
+    # receive table's back, from two channels west of x = W/2 to one east
+    # of it, where the wires between the two arms turn and pass the table's
+    # east end (runs/pd_route_corner.rst, runs/pd_table_passage.rst).
+    lappend bands [list [expr {$nx - 2 * $channel}] [expr {$ny - $channel}] [expr {$nx + $channel}] [expr {$rx_y1 + $halo}]]
+    # The gap between the two flow tables, which holds the flow-enable bank,
+    # reaching east to x = W/2: with the tables two channels short of it,
+    # the bank spread east of their ends (runs/pd_grade133.rst, trial t5).
+    lappend bands [list $rx_x0 [expr {$rx_y1 + $halo}] $nx $tx_y0]
+    # Along the transmit table's east end to one halo above its top: the
+    # wires that turn round the table's north-east corner overflowed the
+    # vertical layers there by 3 tracks in trial i1 (runs/pd_power_tree.rst).
+    lappend bands [list $tx_x1 $tx_y0 $nx [expr {$tx_y1 + $halo}]]
+    return $bands
+}
+
+# Read-port feeds of the tree stage (flow/cts.tcl): the advance nearest to
+# 0.3 ns
+set ::read_feed_choice advance

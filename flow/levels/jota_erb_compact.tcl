@@ -24,3 +24,36 @@ set ::level_notch   {1202.88 1296.54}
 # no halo there: the window pair north and east, the reorder pair south
 # (design review C-2)
 set ::pairs_on_edges 1
+
+# Density bands of global placement (flow/place.tcl): regions {x0 y0 x1 y1}
+# in um, from the notch's inner corner (nx, ny) and the flow tables' boxes
+# rx and tx {x0 y0 x1 y1}. Each scales the placement target by
+# crossing_density percent. Derived again from the derivative's own global
+# route (runs/pd_compact.rst).
+proc density_bands {nx ny rx tx} {
+    lassign $rx rx_x0 rx_y0 rx_x1 rx_y1
+    lassign $tx tx_x0 tx_y0 tx_x1 tx_y1
+    set channel $::macro_channel
+    set halo    $::macro_halo
+    set bands {}
+    # The passage between the arms: from one channel below the notch's
+    # inner corner to the receive table's back, from two channels west of
+    # the table's east end to one channel east of the corner. Trial c0
+    # with jota_erb's band (from two channels west of the corner) overflowed
+    # Metal3/Metal5 by one track under the table's east end, where the
+    # horizontal wires between the arms pass below it.
+    lappend bands [list [expr {$rx_x1 - 2 * $channel}] [expr {$ny - $channel}] [expr {$nx + $channel}] [expr {$rx_y1 + $halo}]]
+    # The gap between the two flow tables (the flow-enable bank), to the
+    # corner's x
+    lappend bands [list $rx_x0 [expr {$rx_y1 + $halo}] $nx $tx_y0]
+    # Along the transmit table's east end to one halo above its top
+    lappend bands [list $tx_x1 $tx_y0 $nx [expr {$tx_y1 + $halo}]]
+    return $bands
+}
+
+# Read-port feeds of the tree stage (flow/cts.tcl): the 1024x32's read path
+# binds at 8.333 ns (design review C-1), so each pair takes the feed with
+# the highest worst slack through its read port, with an advance of at
+# most 0.45 ns so that the macro pins stay within the skew target
+set ::read_feed_choice slack
+set ::read_advance_max_ns 0.45
