@@ -1374,3 +1374,246 @@ against goals of 36.0 and 39.8 mW: clock 6.51 and 7.08 mW, registers
 because the sign-off charges a clocked flop twice the Liberty energy
 (section 10.2) and because 4,225 more flops close, not 1,910.
 runs/release21.rst gives the before and after table.
+
+11. Compact derivative (release 2.2)
+====================================
+
+Release 2.2 adds the level ``jota_erb_compact``: the function, ports,
+pin sides, clocks and modes of ``jota_erb`` at 120 MHz, with the
+retransmit window and the reorder buffer each on two two-port 1024x32
+macros instead of four 512x32, in an L whose own area is at most 90% of
+release 2.1's. The notch keeps release 2.1's size, 1,202.88 x 1,296.54 µm
+at the south-east corner, because it is the RapidIO PCS's slot and is no
+longer a quarter of the box. The specification, section 15, states the
+level. Release 2.1's levels ``jota_erb`` and ``jota_erb_133`` keep their
+RTL, layout and views.
+
+This section derives the derivative's area budget, shape, read path,
+grid and settings. Figures of release 2.1 come from its release runs
+(so_r21 and the build of its ``make signoff``, runs/release21.rst) and
+from runs/r21_paths_120.txt and runs/r20_paths_120.txt; figures of the
+kit from its files, named where used. Figures that only the
+derivative's first layout gives are written "(run so_c22, to be
+filled)".
+
+11.1 Memories
+-------------
+
+The ring memory of each direction keeps 2,048 words of 32 bits, one
+write port and one read port. Ring address bit 10 selects the macro and
+bits 9:0 the word. The table compares the two organizations (sizes from
+the kit's LEF files).
+
+=================================  ==========================  ==========================
+Figure                             jota_erb (release 2.1)      jota_erb_compact
+=================================  ==========================  ==========================
+Ring macro                         RM_IHPSG13_2P_512x32        RM_IHPSG13_2P_1024x32
+                                   _c2_bm_bist                 _c2_bm_bist
+Size of one macro                  685.49 x 219.77 µm,         685.49 x 385.37 µm,
+                                   0.1507 mm²                  0.2642 mm²
+Macros per ring, per block         4, 8                        2, 4
+Ring macros' area                  1.2053 mm²                  1.0567 mm²
+Face-to-face pair, height          519.54 µm                   850.74 µm
+Read registers (sg13g2_sdfrbpq_1)  256 (8 x 32)                128 (4 x 32)
+Flow tables                        two RM_IHPSG13_1P_256x64,   the same
+                                   784.48 x 118.78 µm
+All macros                         1.3916 mm²                  1.2430 mm²
+=================================  ==========================  ==========================
+
+Both ring macros have their signal pins on the south long edge and their
+supply pins upright on Metal4 (``VDD!``, ``VDDARRAY!``, ``VSS!``). The
+shortest ``VDD!`` shape is the same in both LEF files (47.05 µm), so the
+16 µm pitch of the Metal5 straps across each macro (section 3.1) reaches
+every pin of the 1024x32 too.
+
+11.2 Area budget
+----------------
+
+The budget follows the floorplan rules of section 2.3 (40 µm halos
+toward the logic, 80 µm channels that are rows, rows cut 40 µm beside
+each macro and half a row above and below) with the macro places of
+section 11.3. Each ring pair stands against the core's edge on its
+pinless sides with no halo there: the window pair against the north and
+east edges, the reorder pair against the south edge (design review
+C-2).
+
+The macros and their halos inside the core take the area below. A halo
+beside a macro counts over the macro's height, the channel's ends stay
+rows, and a halo below or above a pair counts over the pair's width with
+the halos at its ends.
+
+==========================================  ====================================  ==============
+Part                                        Computation                           Area
+==========================================  ====================================  ==============
+Ring macros                                 4 x 685.49 x 385.37 µm                1,056,669 µm²
+Flow tables                                 2 x 784.48 x 118.78 µm                186,361 µm²
+Window pair, west halo                      40 x (2 x 385.37) µm                  30,830 µm²
+Window pair, south halo                     40 x (685.49 + 40) µm                 29,020 µm²
+Reorder pair, west and east halos           2 x 40 x (2 x 385.37) µm              61,659 µm²
+Reorder pair, north halo                    40 x (685.49 + 2 x 40) µm             30,620 µm²
+Flow tables, north, west and east halos     2 x [40 x (784.48 + 80) + 2 x 40 x    88,163 µm²
+                                            118.78] µm
+Rows cut at the six pin edges               one row (3.78 µm) over each macro     17,811 µm²
+                                            and its side halos: 2 x 725.92,
+                                            2 x 765.49 and 2 x 864.48 µm
+Rows lost to the row grid                   macro edges off the 3.78 µm grid      3,237 µm²
+Macros, halos and cut rows                                                        1,504,369 µm²
+==========================================  ====================================  ==============
+
+The last two lines come from counting the rows one by one, as the
+floorplan stage cuts them, for the places of section 11.3. The same
+count for release 2.1's macro places gives 2.755 mm² of placeable rows,
+against 2.754 mm² in the floorplan of run so_r21 (2,987,108 µm² of rows
+less 233,181 µm² under the halos, from its floorplan DEF).
+
+The rest of the budget, in the core of the outline of section 11.3:
+
+=============================================  =========================================  ==================
+Item                                           Computation or source                      Value
+=============================================  =========================================  ==================
+Core of the L                                  section 11.3                               4,128,054 µm²
+Rows left for standard cells                   4,128,054 - 1,504,369 µm²                  2,623,685 µm²
+Standard cells                                 so_r21 cell_area_um2, 1,139,700 µm², less  1,131,572 µm²
+                                               128 read registers of 63.50 µm²
+Free sites                                     2,623,685 - 1,131,572 µm²                  1,492,113 µm²
+Decap places, release 2.1's density            123,410 places on 1,614,228 µm² of free    114,075
+                                               sites in so_r21 (one in 13.08 µm²)
+Places that may hold a decap (three quarters)  0.75 x 114,075                             85,556
+Decaps for 2.7 nF, decap_8 only                2,700 pF / 35.5 fF; 12.70 µm² each         76,057 cells,
+                                                                                          965,924 µm²
+Decaps for 2.7 nF, release 2.1's mix           80,942 cells of decap_8 and decap_4 for    80,942 cells
+                                               2,700 pF in so_r21 (33.4 fF a cell)
+Margin                                         85,556 - 80,942 cells                      4,614 cells, 5.7%
+=============================================  =========================================  ==================
+
+The cell area is the sign-off's figure ``cell_area_um2`` of run so_r21
+(standard cells on the final layout without fill, decaps or taps: the
+synthesized logic after scan insertion, the trees, the hold and repair
+buffers, the boundary buffers and the spare clusters). The derivative
+loses the read registers of four ring macros, 4 x 32 scan flops
+(``sg13g2_sdfrbpq_1``, 63.50 µm² in the kit's cell LEF). The bank select
+of each ring shrinks from four ways to two and the core_clk tree loses
+128 sinks. Neither is taken off, so the cell figure is on the high
+side.
+
+Release 2.1's density of decap places is the route stage's candidate
+count of run so_r21 ("decaps: 80942 cells, 2700.0 pF of 123410
+candidates" in its route log) over its free sites (2,753,928 µm² of
+placeable rows less 1,139,700 µm² of cells). The candidates are decap_8
+and decap_4 cells in every gap, and the stage keeps at most three
+quarters of each 50 µm square's candidates (flow/route.tcl), so the
+quarter kept free for the ECO is counted in places, not in area. The
+budget is held to release 2.1's mix (80,942 cells), since the gaps of
+the derivative's rows will hold about the same share of decap_4.
+Counted as decap_8 alone, the margin is 9,499 cells (12.5%).
+
+The same figures with 40 µm halos on every side (the pairs a halo away
+from the core's edges) leave 2,527,569 µm² of rows, 1,396,000 µm² of
+free sites and about 80,000 decap cells, under the 80,942 of 2.7 nF
+(design review C-2). Against the edges the pairs give 96,116 µm² more
+rows.
+
+The decap total stays 2.7 nF. The all-open edge of section 10.6 loses
+the 128 read registers, which the sign-off charges 42.9 fJ a cycle each
+(section 10.2), 35.8 fC at 1.2 V: 4.6 pC of 295.8 pC at 120 MHz. The
+same table then gives about 2.60 nF (estimate), and 2.7 nF covers it.
+
+The budget sets the core that the function needs at this shape: the
+macros, halos and cut rows (1,504,369 µm²), the cells (1,131,572 µm²)
+and enough free sites that three quarters of their places hold 80,942
+decaps (107,923 places, 1,411,644 µm²), 4,047,585 µm² in all. The core
+of the L is 4,128,054 µm², 80,469 µm² (2.0%) more. With the margins of
+9.6 µm in x and 7.56 µm in y the L is 82,156 µm² larger than its core:
+
+- L: 4,210,210 µm², under the goal of 4,210,800 µm² (90% of release
+  2.1's 4,678,746 µm² is 4,210,871 µm²), 89.99% of release 2.1's;
+- box: the L plus the notch's 1,559,582 µm², 5,769,792 µm², under the
+  goal of 5,770,400 µm² (release 2.1: 6,238,328 µm²).
+
+Utilization at the floorplan, by the floorplan stage's sum (synthesized
+cells after scan insertion plus macros over the L's core), is about
+54.2%: release 2.1's 1,002,659 µm² of cells less 8,128 µm² of read
+registers, plus 1,243,030 µm² of macros, over 4,128,054 µm² (estimate).
+The floorplan check takes 52% as the least and the placement density
+(62%) as the most. The measured figures are (run so_c22, to be filled):
+placeable rows, utilization at the floorplan, decap candidates and the
+decaps placed.
+
+11.3 Shape
+----------
+
+The notch is fixed at 1,202.88 x 1,296.54 µm (2,506 sites of 0.48 µm by
+343 rows of 3.78 µm), at x = 1,197.12 to 2,400.00 µm and y = 0 to
+1,296.54 µm. The core margins are jota_erb's: 9.6 µm (20 sites) at the
+west and east edges and along the notch's vertical edge, 7.56 µm (two
+rows) at the north and south edges and along the notch's horizontal
+edge. The core's notch therefore has the die's notch size, and the core
+of the L is (W - 19.2) x (H - 15.12) - 1,202.88 x 1,296.54 µm².
+
+North arm. The window pair stands against the north and east core edges
+with a 40 µm halo toward the logic below it, and at least 120 µm of
+rows lie between that halo and the notch edge for the RapidIO receive
+logic. The least height of the north arm is then
+
+  7.56 + (2 x 385.37 + 80) + 40 + 120 + 7.56 = 1,025.86 µm,
+
+272 rows (1,028.16 µm) on the row grid. The architecture plan's
+1,066 µm keeps a halo at the north edge as well, as release 2.1's column
+had. The north arm is 293 rows, 1,107.54 µm. The extra 21 rows keep the
+room of the north-east quadrant: the north arm east of the notch wall,
+less the pair with its halos (725.49 x 890.74 µm), holds
+1,202.88 x 1,107.54 - 646,223 = 686,015 µm² for the encapsulator, the
+tracker, the transmit arbiter and ``u_rio_rx_fifo``, against
+1,202.88 x 1,296.54 - 765.49 x 1,159.08 = 672,317 µm² beside release
+2.1's column of four 512x32 with its halos. At the least height the
+quadrant would hold 587,764 µm², 13% less. The strip under the pair's
+halo is 198.14 µm deep, and the lower macro stands 245.70 µm from the
+notch edge (the floorplan check asks for 120 µm).
+
+West arm. The L's area is a (n + 1,296.54) + 1,202.88 n for a west arm
+a wide and a north arm n high. With n = 1,107.54 µm and the goal of
+4,210,800 µm²:
+
+  a <= (4,210,800 - 1,202.88 x 1,107.54) / (1,107.54 + 1,296.54)
+    = 1,197.37 µm,
+
+1,197.12 µm on the site grid (2,494 sites), against 1,202.88 µm in
+release 2.1.
+
+Box. W = 1,197.12 + 1,202.88 = 2,400.00 µm (5,000 sites) and
+H = 1,296.54 + 1,107.54 = 2,404.08 µm (636 rows), so every edge of the
+die, the core and the notch lies on the site and row grids:
+
+====================  ==========================  ==========================
+Figure                jota_erb (release 2.1)      jota_erb_compact
+====================  ==========================  ==========================
+Box W x H             2,405.76 x 2,593.08 µm      2,400.00 x 2,404.08 µm
+Box area              6,238,328 µm²               5,769,792 µm²
+Notch                 1,202.88 x 1,296.54 µm      1,202.88 x 1,296.54 µm
+L area                4,678,746 µm²               4,210,210 µm²
+Core of the L         4,592,874 µm²               4,128,054 µm²
+West arm width        1,202.88 µm                 1,197.12 µm
+North arm height      1,296.54 µm                 1,107.54 µm
+====================  ==========================  ==========================
+
+Macro places. The floorplan rules of section 2.3 give these places,
+lower-left corners snapped to the site grid and the rows as the
+floorplan stage snaps them:
+
+- Window pair: R0 at (1,704.48, 2,010.96) µm above MX at (1,704.48,
+  1,542.24) µm, against the east core edge (2,390.40 µm) and the north
+  core edge (2,396.52 µm), channel 83.35 µm after the snap.
+- Reorder pair: MX at (255.36, 7.56) µm on the south core edge, below R0
+  at (255.36, 476.28) µm, centred between the west core edge and the
+  notch wall (9.6 and 1,187.52 µm). The row pieces beside its halos are
+  205.76 and 206.67 µm long (release 2.1: 209 µm).
+- Flow tables: both R0, their east ends two channels (160 µm) west of
+  the notch's inner corner (x = 1,197.12 µm); the receive table three
+  channels above the notch's horizontal edge at (252.48, 1,538.46) µm,
+  the transmit table halfway between the receive table's back halo and
+  the north core edge at (252.48, 1,965.60) µm. The strips under the
+  AHB-Lite pins and between the tables are 271 µm deep (release 2.1:
+  366 µm).
+
+The data flow and quadrants are those of section 2.2, and every pin
+group keeps its side and order, centred on its stretch of edge.
