@@ -1412,7 +1412,7 @@ Ring macro                         RM_IHPSG13_2P_512x32        RM_IHPSG13_2P_102
 Size of one macro                  685.49 x 219.77 µm,         685.49 x 385.37 µm,
                                    0.1507 mm²                  0.2642 mm²
 Macros per ring, per block         4, 8                        2, 4
-Ring macros' area                  1.2053 mm²                  1.0567 mm²
+Ring macros' area                  1.2052 mm²                  1.0567 mm²
 Face-to-face pair, height          519.54 µm                   850.74 µm
 Read registers (sg13g2_sdfrbpq_1)  256 (8 x 32)                128 (4 x 32)
 Flow tables                        two RM_IHPSG13_1P_256x64,   the same
@@ -1460,11 +1460,14 @@ Rows lost to the row grid                   macro edges off the 3.78 µm grid   
 Macros, halos and cut rows                                                        1,504,369 µm²
 ==========================================  ====================================  ==============
 
-The last two lines come from counting the rows one by one, as the
-floorplan stage cuts them, for the places of section 11.3. The same
-count for release 2.1's macro places gives 2.755 mm² of placeable rows,
-against 2.754 mm² in the floorplan of run so_r21 (2,987,108 µm² of rows
-less 233,181 µm² under the halos, from its floorplan DEF).
+The total comes from counting the rows one by one, as the floorplan
+stage cuts them and the halos block them, for the places of section
+11.3. The lines above it are the hand sum of that count, and the row
+grid line is what the hand sum leaves out (macro edges that fall inside
+a row, which the stage cuts whole). The same count for release 2.1's
+macro places gives 2.755 mm² of placeable rows, against 2.754 mm² in
+the floorplan of run so_r21 (2,987,108 µm² of rows less 233,181 µm²
+under the halos, from its floorplan DEF).
 
 The rest of the budget, in the core of the outline of section 11.3:
 
@@ -1521,8 +1524,8 @@ same table then gives about 2.60 nF (estimate), and 2.7 nF covers it.
 The budget sets the core that the function needs at this shape: the
 macros, halos and cut rows (1,504,369 µm²), the cells (1,131,572 µm²)
 and enough free sites that three quarters of their places hold 80,942
-decaps (107,923 places, 1,411,644 µm²), 4,047,585 µm² in all. The core
-of the L is 4,128,054 µm², 80,469 µm² (2.0%) more. With the margins of
+decaps (107,923 places, 1,411,655 µm²), 4,047,596 µm² in all. The core
+of the L is 4,128,054 µm², 80,458 µm² (2.0%) more. With the margins of
 9.6 µm in x and 7.56 µm in y the L is 82,156 µm² larger than its core:
 
 - L: 4,210,210 µm², under the goal of 4,210,800 µm² (90% of release
@@ -1532,8 +1535,10 @@ of the L is 4,128,054 µm², 80,469 µm² (2.0%) more. With the margins of
 
 Utilization at the floorplan, by the floorplan stage's sum (synthesized
 cells after scan insertion plus macros over the L's core), is about
-54.2%: release 2.1's 1,002,659 µm² of cells less 8,128 µm² of read
-registers, plus 1,243,030 µm² of macros, over 4,128,054 µm² (estimate).
+54.2%: release 2.1's 1,002,659 µm² of cells (850,685 µm² synthesized
+and 151,974 µm² of scan growth, floorplan log of so_r21's build) less
+8,128 µm² of read registers, plus 1,243,030 µm² of macros, over
+4,128,054 µm² (estimate).
 The floorplan check takes 52% as the least and the placement density
 (62%) as the most. The measured figures are (run so_c22, to be filled):
 placeable rows, utilization at the floorplan, decap candidates and the
@@ -1553,18 +1558,19 @@ of the L is (W - 19.2) x (H - 15.12) - 1,202.88 x 1,296.54 µm².
 North arm. The window pair stands against the north and east core edges
 with a 40 µm halo toward the logic below it, and at least 120 µm of
 rows lie between that halo and the notch edge for the RapidIO receive
-logic. The least height of the north arm is then
+logic. The least height of the north arm (core margin, pair, halo,
+strip, core margin) is then::
 
-  7.56 + (2 x 385.37 + 80) + 40 + 120 + 7.56 = 1,025.86 µm,
+    7.56 + (2 x 385.37 + 80) + 40 + 120 + 7.56 = 1,025.86 µm
 
-272 rows (1,028.16 µm) on the row grid. The architecture plan's
+or 272 rows (1,028.16 µm) on the row grid. The architecture plan's
 1,066 µm keeps a halo at the north edge as well, as release 2.1's column
 had. The north arm is 293 rows, 1,107.54 µm. The extra 21 rows keep the
 room of the north-east quadrant: the north arm east of the notch wall,
 less the pair with its halos (725.49 x 890.74 µm), holds
 1,202.88 x 1,107.54 - 646,223 = 686,015 µm² for the encapsulator, the
 tracker, the transmit arbiter and ``u_rio_rx_fifo``, against
-1,202.88 x 1,296.54 - 765.49 x 1,159.08 = 672,317 µm² beside release
+1,202.88 x 1,296.54 - 765.49 x 1,159.08 = 672,318 µm² beside release
 2.1's column of four 512x32 with its halos. At the least height the
 quadrant would hold 587,764 µm², 13% less. The strip under the pair's
 halo is 198.14 µm deep, and the lower macro stands 245.70 µm from the
@@ -1572,12 +1578,12 @@ notch edge (the floorplan check asks for 120 µm).
 
 West arm. The L's area is a (n + 1,296.54) + 1,202.88 n for a west arm
 a wide and a north arm n high. With n = 1,107.54 µm and the goal of
-4,210,800 µm²:
+4,210,800 µm²::
 
-  a <= (4,210,800 - 1,202.88 x 1,107.54) / (1,107.54 + 1,296.54)
-    = 1,197.37 µm,
+    a <= (4,210,800 - 1,202.88 x 1,107.54) / (1,107.54 + 1,296.54)
+       = 1,197.37 µm
 
-1,197.12 µm on the site grid (2,494 sites), against 1,202.88 µm in
+The west arm is 1,197.12 µm on the site grid (2,494 sites), against 1,202.88 µm in
 release 2.1.
 
 Box. W = 1,197.12 + 1,202.88 = 2,400.00 µm (5,000 sites) and
@@ -1612,8 +1618,8 @@ floorplan stage snaps them:
   channels above the notch's horizontal edge at (252.48, 1,538.46) µm,
   the transmit table halfway between the receive table's back halo and
   the north core edge at (252.48, 1,965.60) µm. The strips under the
-  AHB-Lite pins and between the tables are 271 µm deep (release 2.1:
-  366 µm).
+  AHB-Lite pins and between the tables are 272 and 268 µm deep (release
+  2.1: 367 and 363 µm).
 
 The data flow and quadrants are those of section 2.2, and every pin
 group keeps its side and order, centred on its stretch of edge.
