@@ -1623,3 +1623,119 @@ floorplan stage snaps them:
 
 The data flow and quadrants are those of section 2.2, and every pin
 group keeps its side and order, centred on its stretch of edge.
+
+11.4 Read path of the 1024x32
+-----------------------------
+
+The derivative runs at 120 MHz only (core_clk 8.333 ns, fab_clk
+16.666 ns), and its stages aim at 8.333 ns. Its binding path is the
+1024x32's read: B_CLK to B_DOUT of the macro, then a scan flop
+(``sg13g2_sdfrbpq_1``) within about 50 µm with no logic between, as in
+section 2.3.
+
+The kit's slow Liberty of the macro
+(``RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib``, arc B_CLK to
+B_DOUT, rise, the larger of rise and fall) gives 7.408 to 7.714 ns over
+its table, 0.850 to 0.865 ns more than the 512x32's slow Liberty at
+the same point.
+The table reads both at the slews and loads that the layouts give
+(bilinear between the table's points; "late" is with the 5% OCV
+derate).
+
+=========================================  ========  ========  ===============
+B_CLK slew, load on B_DOUT                 512x32    1024x32   1024x32, late
+=========================================  ========  ========  ===============
+0.050 ns, 4 fF (release 2.0's reorder      6.578 ns  7.439 ns  7.811 ns
+bank 3, runs/r20_paths_120.txt)
+0.100 ns, 10 fF (design case, one scan     6.617 ns  7.477 ns  7.850 ns
+flop and its wire)
+0.163 to 0.179 ns, 3 to 6 fF (release      6.609 to  7.471 to  7.844 to
+2.1's feeds, runs/r21_paths_120.txt)       6.621 ns  7.484 ns  7.858 ns
+0.200 ns, 10 fF                            6.636 ns  7.499 ns  7.874 ns
+=========================================  ========  ========  ===============
+
+The slow Liberty's delays at the 512x32's points match the sign-off's
+paths (6.907 ns late for release 2.0's reorder bank 3, 6.941 to
+6.950 ns for release 2.1's feeds).
+
+Design case. With a balanced tree at 8.333 ns, with 3% uncertainty
+(0.25 ns) and the read register's setup (0.313 to 0.324 ns in the
+sign-off paths of release 2.1, 0.32 ns taken)::
+
+    8.333 - 0.25 - 0.32 - 7.850 = -0.087 ns   (0.1 ns of B_CLK slew)
+    8.333 - 0.25 - 0.32 - 7.874 = -0.111 ns   (0.2 ns of B_CLK slew)
+
+The read path therefore needs the read-clock advance of release 2.0 at
+120 MHz: each pair's B_CLK pins are fed from an earlier tap of their
+read registers' own branch (section 4.1).
+
+What the advance gains. The path gains the capture clock's early
+arrival at the read register, less B_CLK's late arrival, plus the
+common-path credit (the clock reconvergence pessimism removed on the
+part both clock paths share). Below the point where the two paths part,
+each branch takes its own 5% derate, so the gain is about
+a - 0.05 (B + R), where a is the advance to the earliest read register
+and B and R are the delays of the two branches below that point. The
+earliest register lies ahead of the pair's mean, which the advance
+figure of section 4.1 measures. Release 2.0 and release 2.1 show the
+range (120 MHz, slow corner, sign-off parasitics; gain = slack less
+8.333 - 0.25 - setup - clock-to-B_DOUT late of the worst read path of
+each macro):
+
+=============================  ====================  ====================
+Figure                         Release 2.0 (so_r20)  Release 2.1 (so_r21)
+=============================  ====================  ====================
+Advance of the pair (mean)     0.204 to 0.327 ns     0.347 to 0.410 ns
+Common-path credit             0.033 to 0.097 ns     0.107 to 0.140 ns
+Gain of the worst read path    0.057 to 0.151 ns     0.264 to 0.354 ns
+Same gain on a 1024x32         +0.012 to +0.109 ns   +0.170 to +0.270 ns
+(estimate)
+=============================  ====================  ====================
+
+The last line puts the 1024x32's late delay, at each path's B_CLK slew
+and B_DOUT load, into the release's measured clock paths. The gain
+needed is 0.087 ns for zero slack in the design case and 0.187 ns for
+the tree stage's floor of +0.10 ns. Release 2.1's kind of feed (a tap
+one to three levels above the pair's leaf, parting late, so little is
+lost to the derate) gives that with margin. A feed that parts near the
+root does not: release 2.0's reorder bank 3 gained 0.057 ns from
+0.254 ns of advance. The derivative keeps release 2.1's tree stage and
+its aim of 0.3 ns; its measured advance per pair and read slack per
+macro are (run so_c22, to be filled).
+
+Why the stages check the slack itself (design review C-1). The advance
+floor of 0.20 ns (section 4.1) checks the pair's mean advance, not what
+the path gains from it. Release 2.0's reorder bank 3 shows the gap: its
+read register's clock arrived at 1.334 ns (early) and B_CLK at 1.310 ns
+(late), and the two paths shared only the root, 0.033 ns of credit, so
+the path gained 1.334 - 1.310 + 0.033 = 0.057 ns from a pair advance of
+0.254 ns. On a 1024x32 (7.811 ns late at that path's slew and load, setup
+0.317 ns)::
+
+    8.333 - 0.25 - 0.317 - 7.811 + 0.057 = +0.012 ns
+
+At exactly 0.20 ns of advance on such a tree the gain falls by
+0.054 ns to about 0.003 ns and the slack to about -0.04 ns, while the
+floor passes. The tree and route stages therefore also fail on each
+macro's worst read slack at the slow corner with OCV and the common-path
+credit: under +0.10 ns at the tree stage (placement parasitics) and
+under 0 at global route. The 0.20 ns floor stays beside it.
+
+No 133 MHz grade. At 7.5 ns with 0.225 ns of uncertainty, a balanced
+tree gives::
+
+    7.5 - 0.225 - 0.32 - 7.850 = -0.895 ns
+
+and 0.35 ns of advance, counted whole as gain, leaves -0.545 ns, about
+0.55 ns short. Release 2.1's feeds, which gained 0.264 to 0.354 ns, would
+leave -0.54 to -0.64 ns (estimate, as in the table). Closing it needs
+about 0.9 ns of gain, so B_CLK would stand more than 0.9 ns ahead of its
+registers, and with the macro clock pins counted as sinks the core_clk
+skew would pass its 0.6 ns target. The derivative is signed off at
+120 MHz only. The 512x32 of release 2.1 has +0.266 to +0.369 ns at
+7.5 ns (runs/r21_paths_133.txt), so ``jota_erb_133`` keeps its grade.
+
+The flow tables keep their 256x64 macros, 5.15 to 5.46 ns at slow
+(section 5.1), about 2.3 ns of setup to spare at 8.333 ns. The read
+port's address and enable keep several nanoseconds of setup, and the
+advance eases their hold into the macro, as in section 5.1.
