@@ -1449,3 +1449,125 @@ output registers (249), the registers that reset to a value other than
 zero (137), the FIFO pointers and synchronizers, state and flags that
 change often or sit in groups under 8 flops, the tick
 prescaler, and 132 spare flops whose clock is tied off.
+
+15. Compact derivative (release 2.2)
+====================================
+
+15.1 Level
+----------
+
+The chip carries two ports, and a smaller block saves area twice.
+Release 2.2 adds the level ``jota_erb_compact``: the function, ports,
+pin sides, clocks and modes of ``jota_erb`` at 120 MHz, with the
+retransmit window and the reorder buffer each on two two-port 1024x32
+macros, in an L at most 90% of ``jota_erb``'s own area. The levels
+``jota_erb`` and ``jota_erb_133`` keep their RTL, layout and views, and
+one build signs off all three levels. The table compares the two 120 MHz
+levels.
+
+======================  =====================================  ====================================
+Item                    jota_erb                               jota_erb_compact
+======================  =====================================  ====================================
+Design description      design.json                            design_compact.json (define
+                                                               ``ERB_RING_1024``)
+Sign-off configuration  signoff/jota_erb.toml                  signoff/jota_erb_compact.toml
+core_clk, fab_clk       8.333 ns, 16.667 ns                    8.333 ns, 16.667 ns
+Other grade             133 MHz (``jota_erb_133``)             none
+Retransmit window       four RM_IHPSG13_2P_512x32_c2_bm_bist   two RM_IHPSG13_2P_1024x32_c2_bm_bist
+Reorder buffer          four RM_IHPSG13_2P_512x32_c2_bm_bist   two RM_IHPSG13_2P_1024x32_c2_bm_bist
+Flow tables             two RM_IHPSG13_1P_256x64_c2_bm_bist    the same
+SRAM macros             10                                     6
+Bounding box            2,405.76 x 2,593.08 µm                 2,400.00 x 2,404.08 µm
+Notch                   1,202.88 x 1,296.54 µm, the            1,202.88 x 1,296.54 µm, at
+                        south-east quarter                     x = 1,197.12 to 2,400.00 µm,
+                                                               y = 0 to 1,296.54 µm
+L area                  4,678,746 µm²                          4,210,210 µm² (at most 4,210,800 µm²)
+Die-area goal (box)     at most 6,238,400 µm²                  at most 5,770,400 µm²
+======================  =====================================  ====================================
+
+15.2 Memories
+-------------
+
+Each ring memory (the retransmit window and the reorder buffer) holds
+2,048 words of 32 bits on two ``RM_IHPSG13_2P_1024x32_c2_bm_bist``.
+Ring address bit 10 selects the macro and bits 9:0 the word. Each ring
+has one write port (port A, with the byte mask) and one read port
+(port B), as in ``jota_erb``. A_DLY and B_DLY are tied to 1 and the
+BIST pins are tied inactive. Each macro's read data is registered by
+flops near its output pins with no logic before them, and the macro
+select follows a cycle later, so a read takes the same number of core
+cycles as in ``jota_erb``. The flow tables are unchanged.
+
+One source tree serves both organizations: the ring memory's macro
+count is chosen at elaboration by the level's design description, and
+no other RTL differs. Slot regions, window space and every register
+field keep their ``jota_erb`` sizes.
+
+15.3 Outline
+------------
+
+The outline is an L whose bounding box is 2,400.00 x 2,404.08 µm. The
+notch at the south-east corner keeps ``jota_erb``'s size, 1,202.88 x
+1,296.54 µm, because it is the RapidIO PCS's slot: a PCS that fits
+``jota_erb``'s notch must fit the derivative's. The notch is no longer a
+quarter of the box. The west arm is 1,197.12 µm wide and the north arm
+1,107.54 µm high. The L's own area is 4,210,210 µm², within 90% of
+``jota_erb``'s 4,678,746 µm². The sign-off's die-area figure counts the
+bounding box, so the goal is the box: at most 5,770,400 µm². The notch
+must never be smaller than 1,202.88 x 1,296.54 µm.
+
+The pin sides and their order are those of section 4, each group
+centred on its edge. The quadrants follow section 10: the window pair in
+the north arm against the north and east edges above the notch, the
+reorder pair at the west arm's south end, and the flow tables at the
+corner of the two arms. The power assumptions of section 10 hold: the
+chip's TopMetal2 straps east to west, 10 µm wide, one VDD and one VSS in
+every 100 µm of height, and feed points only where they cross a
+TopMetal1 pin of the same net. doc/plan.rst, section 11, derives the
+outline, the macro places and the feed points.
+
+15.4 Grade
+----------
+
+The derivative runs at 120 MHz only, with the clocks of section 2's
+120 MHz column. The 1024x32's clock-to-B_DOUT at the slow corner is
+7.48 ns at 0.1 ns of clock slew and about 10 fF (kit's slow Liberty),
+0.86 ns more than the 512x32's. At 7.5 ns the read path is about
+0.55 ns short even with 0.35 ns of read-clock advance, so the
+derivative has no 133 MHz grade (doc/plan.rst, section 11.4).
+
+15.5 Behaviour
+--------------
+
+The derivative's behaviour at every port equals ``jota_erb``'s cycle
+for cycle:
+
+- register interface version 2 (ID 0x4A450002), AHB-Lite registers with
+  zero wait states;
+- cut-through within 13 core cycles (section 11.2);
+- at least 950 words per 1000 core cycles (section 11.1);
+- the reset rules of section 3, with the 120 MHz minimum length of
+  ``rst_n`` (66.7 ns).
+
+The locked bench and reference model run unchanged on the derivative at
+8.333 ns. Two more checks cover the memory organization:
+
+- a unit test drives the ring memory in both organizations with the
+  same random writes, byte masks and reads over all 2,048 addresses and
+  compares the read data in every cycle;
+- a lockstep run of the two organizations' RTL over the bench's runs
+  compares every output port in every cycle.
+
+Each is seen to fail once, on a macro select taken from the wrong
+address bit.
+
+15.6 Targets
+------------
+
+The derivative's targets are those of section 13 at 120 MHz, power at
+the workload included (at most 36.0 mW, section 14.1), with the
+die-area goal of section 15.3 in place of ``jota_erb``'s. Its
+utilization is set by that goal rather than by 52% at RTL freeze, and
+the floorplan check holds it between 52% and the placement density of
+62%. The decap total (2.7 nF) and the room kept free for the ECO (a
+quarter of each 50 µm square's decap places) are ``jota_erb``'s.
