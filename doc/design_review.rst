@@ -20,7 +20,10 @@ release 2.0 (block specification, section 2), which worked the budgets
 through at 7.5 ns and 15.0 ns and through one layout serving two grades.
 P-1 to P-5 come from the review of the power recovery of release 2.1
 (block specification, section 14), which worked the power budget, the
-tree, the proofs, hold in shift and the decaps through.
+tree, the proofs, hold in shift and the decaps through. C-1 to C-4 come
+from the review of the compact derivative of release 2.2 (block
+specification, section 15), which worked the 1024x32 read path, the
+area budget, the notch and the CI time through.
 
 Bench runs are named as the sign-off command names them
 (``test=NAME``), unit tests by bench and test name, and model runs as
@@ -585,6 +588,70 @@ specification, and other documents by their titles. The states are:
        133 MHz from the all-open edge and the first routed layout's
        mean current, 2.64 and 2.59 nF from the release runs'; the route
        stage places 2.7 nF and prints it)
+   * - C-1
+     - The 0.20 ns advance floor checks the pair's advance, not what the
+       read path gains from it, since each branch below the point where
+       B_CLK and the read registers part takes its own 5% derate.
+       Release 2.0's reorder bank 3 gained 0.057 ns from 0.254 ns of
+       advance (0.033 ns of common-path credit); with the 1024x32's
+       7.811 ns late the slack is 8.333 - 0.25 - 0.317 - 7.811 + 0.057 =
+       +0.012 ns, and about -0.04 ns at exactly 0.20 ns of advance,
+       which the floor passes.
+     - serious
+     - The tree and route stages also fail on each macro's worst read
+       slack at the slow corner with OCV and the common-path credit:
+       under +0.10 ns at the tree stage on placement parasitics, under 0
+       at global route (plan, section 11.4). The 0.20 ns floor stays.
+     - planned: the read-slack check in the tree and route stages, with
+       its fault case, a tree trial whose feed meets one macro's read
+       registers only near the root with 0.20 to 0.25 ns of advance,
+       which must fail the stage; the slow-corner setup report listing
+       the read paths of all four 1024x32 macros (run so_c22)
+     - open (no check or run yet)
+   * - C-2
+     - At a 10% smaller L with 40 µm halos on every side, the rows leave
+       about 1.40 mm² of free sites, about 80,000 decap cells within
+       the ECO room against the 80,942 of 2.7 nF. The channels that go
+       with the 512x32 pairs are rows, so they save no area.
+     - serious
+     - Each ring pair stands against the core's edge on its pinless
+       sides with no halo there (window pair north and east, reorder
+       pair south): 96,116 µm² more rows, 85,556 decap places within
+       the ECO room, 5.7% over the 80,942 cells of 2.7 nF (plan, section
+       11.2). The decap total and the ECO room stay.
+     - planned: a decap-placement trial on the first floorplan, before
+       the outline is fixed, in which the route stage places 2,700 pF
+       within every 50 µm square's cap; the die-area goal (at most
+       5,770,400 µm²) at sign-off (run so_c22)
+     - open (no trial or run yet)
+   * - C-3
+     - A 10% smaller box with the notch kept a quarter (for example
+       2,525.76 x 2,222.64 µm) leaves a notch of 1,262.88 x 1,111.32 µm,
+       185 µm too low for a PCS that fills release 2.1's notch
+       (1,202.88 x 1,296.54 µm).
+     - serious
+     - The notch keeps release 2.1's size at the south-east corner; the
+       L's own area falls by at least 10% (at most 4,210,800 µm²), and
+       the die-area goal is the box this gives, at most 5,770,400 µm²
+       (specification, section 15.3). The floorplan check takes the
+       notch from the level's settings and holds it to at least
+       1,202.88 x 1,296.54 µm.
+     - planned: the floorplan check in CI on the derivative's
+       placement, with a fault case whose notch is 1 µm short, which it
+       must fail; the die-area goal at sign-off (run so_c22)
+     - open (no check or run yet)
+   * - C-4
+     - CI is already over its 20-minute aim: release 2.1's took 1,301 s
+       alone (run ci21b) and 1,785 s beside ``make signoff`` (run
+       ci21), before the derivative's synthesis, placement, checks and
+       early sign-off are added.
+     - minor
+     - The two levels' placements run side by side, checks that are
+       identical on both levels' RTL run once, and the wall time is
+       recorded against the aim.
+     - planned: the CI time from an empty build folder, recorded in the
+       run table
+     - open (not run)
 
 The bench run ``test=reset`` also checks the reset rules of the
 specification (section 3): resets of exactly four fab_clk cycles (66.7
