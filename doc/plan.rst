@@ -1538,9 +1538,8 @@ cells after scan insertion plus macros over the L's core), is about
 54.2%: release 2.1's 1,002,659 µm² of cells (850,685 µm² synthesized
 and 151,974 µm² of scan growth, floorplan log of so_r21's build) less
 8,128 µm² of read registers, plus 1,243,030 µm² of macros, over
-4,128,054 µm² (estimate).
-The floorplan check takes 52% as the least and the placement density
-(62%) as the most. The measured figures are (run so_c22, to be filled):
+4,128,054 µm² (estimate). The floorplan check takes 52% as the least
+and the placement density (62%) as the most. The measured figures are (run so_c22, to be filled):
 placeable rows, utilization at the floorplan, decap candidates and the
 decaps placed.
 
@@ -1583,8 +1582,8 @@ a wide and a north arm n high. With n = 1,107.54 µm and the goal of
     a <= (4,210,800 - 1,202.88 x 1,107.54) / (1,107.54 + 1,296.54)
        = 1,197.37 µm
 
-The west arm is 1,197.12 µm on the site grid (2,494 sites), against 1,202.88 µm in
-release 2.1.
+The west arm is 1,197.12 µm on the site grid (2,494 sites), against
+1,202.88 µm in release 2.1.
 
 Box. W = 1,197.12 + 1,202.88 = 2,400.00 µm (5,000 sites) and
 H = 1,296.54 + 1,107.54 = 2,404.08 µm (636 rows), so every edge of the
@@ -1637,8 +1636,7 @@ The kit's slow Liberty of the macro
 (``RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib``, arc B_CLK to
 B_DOUT, rise, the larger of rise and fall) gives 7.408 to 7.714 ns over
 its table, 0.850 to 0.865 ns more than the 512x32's slow Liberty at
-the same point.
-The table reads both at the slews and loads that the layouts give
+the same point. The table reads both at the slews and loads that the layouts give
 (bilinear between the table's points; "late" is with the 5% OCV
 derate).
 
@@ -1695,13 +1693,17 @@ Same gain on a 1024x32         +0.012 to +0.109 ns   +0.170 to +0.270 ns
 The last line puts the 1024x32's late delay, at each path's B_CLK slew
 and B_DOUT load, into the release's measured clock paths. The gain
 needed is 0.087 ns for zero slack in the design case and 0.187 ns for
-the tree stage's floor of +0.10 ns. Release 2.1's kind of feed (a tap
-one to three levels above the pair's leaf, parting late, so little is
-lost to the derate) gives that with margin. A feed that parts near the
-root does not: release 2.0's reorder bank 3 gained 0.057 ns from
-0.254 ns of advance. The derivative keeps release 2.1's tree stage and
-its aim of 0.3 ns; its measured advance per pair and read slack per
-macro are (run so_c22, to be filled).
+the tree stage's floor of +0.10 ns. The advance needed is that gain
+plus what the derate and the earliest register take from it. Release
+2.1's feeds (a tap one to three levels above the pair's leaf, parting
+late) lost 0.038 to 0.086 ns of the pair's advance, so they need about
+0.27 ns for the tree stage's floor and 0.17 ns for zero slack. A feed
+that parts near the root loses far more: release 2.0's reorder bank 3
+lost 0.197 ns of 0.254 ns, and would need about 0.38 ns. The derivative
+keeps release 2.1's tree stage with its aim of 0.3 ns (flow/cts.tcl,
+release 2.1 reached 0.325 to 0.361 ns after the tree's repair), and the
+slack checks below decide. Its measured advance per pair and read slack
+per macro are (run so_c22, to be filled).
 
 Why the stages check the slack itself (design review C-1). The advance
 floor of 0.20 ns (section 4.1) checks the pair's mean advance, not what
@@ -1869,7 +1871,8 @@ and global route
 Read slack per 1024x32, sign-off       +0.170 to +0.270 ns with     (run so_c22, to be filled)
                                        release 2.1's feeds (11.4)
 Feed points of each net                210 (11.5)                   (run so_c22, to be filled)
-Static IR drop, VDD and VSS            under 3% each                (run so_c22, to be filled)
+Static IR drop, VDD and VSS            limit 3% each (release 2.1:  (run so_c22, to be filled)
+                                       0.27% and 0.11%)
 Global-route overflow, tightest area   0                            (run so_c22, to be filled)
 Die area (sign-off figure)             5,769,792 µm² (11.3)         (run so_c22, to be filled)
 =====================================  ===========================  =====================================
