@@ -1670,7 +1670,7 @@ read registers' own branch (section 4.1).
 What the advance gains. The path gains the capture clock's early
 arrival at the read register, less B_CLK's late arrival, plus the
 common-path credit (the clock reconvergence pessimism removed on the
-part both clock paths share). Below the point where the two paths part,
+part common to both clock paths). Below the point where the two paths part,
 each branch takes its own 5% derate, so the gain is about
 a - 0.05 (B + R), where a is the advance to the earliest read register
 and B and R are the delays of the two branches below that point. The
@@ -1709,9 +1709,9 @@ Why the stages check the slack itself (design review C-1). The advance
 floor of 0.20 ns (section 4.1) checks the pair's mean advance, not what
 the path gains from it. Release 2.0's reorder bank 3 shows the gap: its
 read register's clock arrived at 1.334 ns (early) and B_CLK at 1.310 ns
-(late), and the two paths shared only the root, 0.033 ns of credit, so
-the path gained 1.334 - 1.310 + 0.033 = 0.057 ns from a pair advance of
-0.254 ns. On a 1024x32 (7.811 ns late at that path's slew and load, setup
+(late), and the two paths had only the root in common, 0.033 ns of
+credit, so the path gained 1.334 - 1.310 + 0.033 = 0.057 ns from a pair
+advance of 0.254 ns. On a 1024x32 (7.811 ns late at that path's slew and load, setup
 0.317 ns)::
 
     8.333 - 0.25 - 0.317 - 7.811 + 0.057 = +0.012 ns
