@@ -1539,9 +1539,9 @@ cells after scan insertion plus macros over the L's core), is about
 and 151,974 µm² of scan growth, floorplan log of so_r21's build) less
 8,128 µm² of read registers, plus 1,243,030 µm² of macros, over
 4,128,054 µm² (estimate). The floorplan check takes 52% as the least
-and the placement density (62%) as the most. The measured figures are (run so_c22, to be filled):
-placeable rows, utilization at the floorplan, decap candidates and the
-decaps placed.
+and the placement density (62%) as the most. The measured placeable
+rows, utilization at the floorplan, decap candidates and decaps placed
+are (run so_c22, to be filled).
 
 11.3 Shape
 ----------
