@@ -93,7 +93,11 @@ set margin_y [expr {2 * $row_height}]
 set sum_margin [expr {$margin_x + $margin_y}]
 set side [expr {(2 * $sum_margin + sqrt(4 * $sum_margin ** 2 - 3 * (4 * $margin_x * $margin_y - $target_core))) / 1.5}]
 set pairs [expr {$ring_banks / 2}]
-set column_height [expr {$ring_banks * $ram_height + $pairs * $macro_channel + ($pairs - 1) * $macro_halo}]
+# The window pair's channel is the level's window_channel: with the pair
+# against the east edge (pairs_on_edges) every wire of the channel leaves
+# by its west end.
+set window_channel [expr {[info exists ::window_channel] ? $::window_channel : $macro_channel}]
+set column_height [expr {$ring_banks * $ram_height + $pairs * $window_channel + ($pairs - 1) * $macro_halo}]
 set edge_halo     [expr {$pairs_on_edges ? 0.0 : $macro_halo}]
 set arm_height    [expr {$column_height + $edge_halo + $macro_halo + $notch_clearance}]
 set height_min    [expr {2 * ($arm_height + 2 * $margin_y)}]
@@ -257,7 +261,9 @@ if {$ring_banks == 4} {
 # pairs_on_edges the pinless north and east sides touch the core's edge.
 set x [expr {$core_right - $edge_halo - $ram_width}]
 set y [expr {$core_top - $edge_halo - $ram_height}]
-foreach inst $window_rams orient $column_orients gap $column_gaps {
+foreach inst $window_rams orient $column_orients gap [lmap gap $column_gaps {
+        expr {$gap == $macro_channel ? $window_channel : $gap}
+    }] {
     set placed [put_macro $inst $x $y $orient floor floor]
     set y [expr {$placed - $gap - $ram_height}]
 }

@@ -5,13 +5,13 @@
 # the reorder buffer each on two two-port 1024x32 macros, in a smaller L
 # with the RapidIO PCS notch kept. Its design description sets the define
 # that selects the ring memories' organization; no other RTL differs.
-include = ["signoff/jota_erb_compact.limits.toml", "signoff/jota_erb.common.toml", "signoff/jota_erb_compact.macros.toml"]
+include = ["signoff/jota_erb_compact.limits.toml", "signoff/jota_erb_compact.sources.toml", "signoff/jota_erb.common.toml", "signoff/jota_erb_compact.macros.toml"]
 design = "design_compact.json"
 
 [files]
 synth = "build/jota_erb_compact/synth/jota_erb.synth.v"
-def = "build/jota_erb_compact/final/jota_erb_compact.def"
-gds = "build/jota_erb_compact/final/jota_erb_compact.gds"
+def = "build/jota_erb_compact/final/jota_erb.def"
+gds = "build/jota_erb_compact/final/jota_erb.gds"
 
 # Modes
 # fab_clk is taken at exactly twice core_clk, as at jota_erb.

@@ -25,6 +25,13 @@ set ::level_notch   {1202.88 1296.54}
 # (design review C-2)
 set ::pairs_on_edges 1
 
+# The window pair's channel: 120 um against the 80 um of every other
+# channel. With the pair against the east edge, all its wires leave the
+# channel by the west end, and trial c1 overflowed Metal3/Metal5 there by
+# up to 2 tracks over 50 um of the mouth (runs/pd_compact.rst); the north
+# arm keeps 42 um to spare.
+set ::window_channel 120.0
+
 # Density bands of global placement (flow/place.tcl): regions {x0 y0 x1 y1}
 # in um, from the notch's inner corner (nx, ny) and the flow tables' boxes
 # rx and tx {x0 y0 x1 y1}. Each scales the placement target by
@@ -46,8 +53,12 @@ proc density_bands {nx ny rx tx} {
     # The gap between the two flow tables (the flow-enable bank), to the
     # corner's x
     lappend bands [list $rx_x0 [expr {$rx_y1 + $halo}] $nx $tx_y0]
-    # Along the transmit table's east end to one halo above its top
-    lappend bands [list $tx_x1 $tx_y0 $nx [expr {$tx_y1 + $halo}]]
+    # Along the transmit table's east end to one halo above its top, from
+    # one channel west of that end and one channel below the table: trial
+    # c1 overflowed Metal3/Metal5 by one track under the table's south-east
+    # corner, where the north arm is 197 um shorter than jota_erb's and the
+    # gap between the tables 94 um narrower
+    lappend bands [list [expr {$tx_x1 - $channel}] [expr {$tx_y0 - $channel}] $nx [expr {$tx_y1 + $halo}]]
     return $bands
 }
 

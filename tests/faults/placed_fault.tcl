@@ -8,6 +8,38 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
     read_lef $lef
 }
+# The notch 1 um short of the PCS slot in height. The database offers no
+# polygon outline to a script, so the stage's DEF is read instead, with the
+# notch's inner corner and its east end 1 um lower on DIEAREA.
+if {$::env(FAULT_KIND) eq "notch_short"} {
+    set channel [open [file rootname $::env(FAULT_IN)].def]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^DIEAREA (.*) ;$} $text -> points]} {
+        puts "FAULT no DIEAREA in [file rootname $::env(FAULT_IN)].def"
+        exit 1
+    }
+    set corners [regexp -all -inline {\(\s*(-?\d+)\s+(-?\d+)\s*\)} $points]
+    set ys {}
+    foreach {all x y} $corners { lappend ys $y }
+    set top [tcl::mathfunc::max {*}$ys]
+    set moved {}
+    foreach {all x y} $corners {
+        if {$y > 0 && $y < $top} { set y [expr {$y - 1000}] }
+        lappend moved "( $x $y )"
+    }
+    regsub -line {^DIEAREA .* ;$} $text "DIEAREA [join $moved { }] ;" text
+    file mkdir [file dirname $::env(FAULT_OUT)]
+    set bad [file rootname $::env(FAULT_OUT)].def
+    set channel [open $bad w]
+    puts -nonewline $channel $text
+    close $channel
+    read_def $bad
+    write_db $::env(FAULT_OUT)
+    puts "FAULT notch_short: notch 1 um short in height ([join $moved { }])"
+    exit 0
+}
+
 read_db $::env(FAULT_IN)
 set block [ord::get_db_block]
 set kind  $::env(FAULT_KIND)
@@ -47,21 +79,6 @@ switch $kind {
             [expr {$x + [$layer getWidth] / 2}] [$die yMax]
         $bpin setPlacementStatus PLACED
         set what "eth_rx_tdata\[0\] moved to the north edge at x [expr {double($x) / [$block getDbUnitsPerMicron]}] um"
-    }
-    notch_short {
-        # The notch's inner corner raised 1 um less: the notch 1 um short of
-        # the PCS slot in height, the L 1 um taller along the notch
-        set points [[$block getDieAreaPolygon] getPoints]
-        set dbu [$block getDbUnitsPerMicron]
-        set die [$block getDieArea]
-        set moved {}
-        foreach point $points {
-            lassign $point x y
-            if {$y > 0 && $y < [$die yMax] && $x > 0} { set y [expr {$y - $dbu}] }
-            lappend moved [odb::Point [expr {$x}] [expr {$y}]]
-        }
-        $block setDieArea [odb::Polygon $moved]
-        set what "notch 1 um short in height"
     }
     macro_unfixed {
         $macro setPlacementStatus PLACED

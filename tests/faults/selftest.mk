@@ -361,3 +361,18 @@ selftest-power-def_truncated: $(POWER_TABLE)
 	@head -c 2000000 $(POWER_DEF) > $(POWER_FAULT)/truncated.def
 	@$(EXPECT_FAIL) power def_truncated $(POWER_FAULT)/def_truncated.log '$(pattern.def_truncated)' \
 	    env $(subst POWER_DB=$(POWER_DEF),POWER_DB=$(POWER_FAULT)/truncated.def,$(call power_fault_run,$<,def_truncated))
+
+# ----------------------------------------------------------------------------
+# The compact derivative's own cases
+# ----------------------------------------------------------------------------
+# The checks that the derivative adds, each on its own bad input, run at
+# LEVEL=jota_erb_compact: the notch 1 um short of the PCS slot (design
+# review C-3). The other own checks are the same scripts as jota_erb's,
+# whose cases run there.
+COMPACT_CASES := selftest-floorplan-notch_short
+.PHONY: selftest-compact
+selftest-compact:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k $(COMPACT_CASES) || status=1; \
+	echo "selftest-compact: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
