@@ -302,6 +302,12 @@ set tables_east [expr {$half_x - 2 * $macro_channel}]
 set rx_y [put_macro [lindex $rx_table 0] [expr {$tables_east - $table_width}] [expr {$half_y + 3 * $macro_channel}] R0 floor ceil]
 set rx_back [expr {$rx_y + $table_height + $macro_halo}]
 set tx_y [expr {($rx_back + $core_top - $macro_halo - $table_height) / 2}]
+# A level may place the transmit table higher: tx_table_share is the part of
+# the free height between the receive table's back and the north edge that
+# lies under the transmit table (a half above).
+if {[info exists ::tx_table_share]} {
+    set tx_y [expr {$rx_back + $::tx_table_share * ($core_top - $macro_halo - $table_height - $rx_back)}]
+}
 put_macro [lindex $tx_table 0] [expr {$tables_east - $table_width}] $tx_y R0 floor floor
 
 # Keep-outs

@@ -32,6 +32,15 @@ set ::pairs_on_edges 1
 # arm keeps 42 um to spare.
 set ::window_channel 120.0
 
+# The transmit table stands at 62% of the free height between the receive
+# table's back and the north edge rather than halfway. The north arm is
+# 197 um shorter than jota_erb's, and halfway left 271 um between the
+# tables (365 um at jota_erb) for the flow-enable bank and the wires that
+# pass east under the transmit table: trials c1 and c3 overflowed by one
+# track under its south-east corner while the strip above it, under the
+# AHB pins, stayed under 80% (runs/pd_compact.rst).
+set ::tx_table_share 0.62
+
 # Density bands of global placement (flow/place.tcl): regions {x0 y0 x1 y1}
 # in um, from the notch's inner corner (nx, ny) and the flow tables' boxes
 # rx and tx {x0 y0 x1 y1}. Each scales the placement target by
@@ -59,6 +68,11 @@ proc density_bands {nx ny rx tx} {
     # corner, where the north arm is 197 um shorter than jota_erb's and the
     # gap between the tables 94 um narrower
     lappend bands [list [expr {$tx_x1 - $channel}] [expr {$tx_y0 - $channel}] $nx [expr {$tx_y1 + $halo}]]
+    # West of the tables' west ends, from one channel below the receive
+    # table to one halo above the transmit table: trial c2 overflowed
+    # Metal3/Metal5 by one track beside the receive table's south-west
+    # corner, and both west ends filled the vertical layers to 95-100%
+    lappend bands [list [expr {$rx_x0 - $channel}] [expr {$rx_y0 - $channel}] $rx_x0 [expr {$tx_y1 + $halo}]]
     return $bands
 }
 
