@@ -15,10 +15,11 @@ LEVEL_FILE := flow/levels/$(LEVEL).tcl
 ifeq ($(wildcard $(LEVEL_FILE)),)
 $(error no layout level $(LEVEL): $(LEVEL_FILE) is missing)
 endif
-level_setting = $(shell sed -n 's/^set ::$(1) {*\([^}]*\)}*$$/\1/p' $(LEVEL_FILE))
+level_setting = $(strip $(shell sed -n 's/^set ::$(1)[[:space:]]*{*\([^}]*\)}*$$/\1/p' $(LEVEL_FILE)))
 AIM_LEVEL      := $(call level_setting,aim_level)
 LAYOUT_LEVELS  := $(call level_setting,signoff_levels)
 WINDOW_MASTER  := $(call level_setting,window_master)
+LEVEL_NOTCH    := $(call level_setting,level_notch)
 DESIGN  := jota_erb
 BUILD   := build/$(LEVEL)
 HASHES  := $(BUILD)/hashes
@@ -269,7 +270,7 @@ ABSTRACT_TRIAL_LEF  ?= $(BUILD)/final/$(DESIGN).lef
 ABSTRACT_TRIAL_NAME ?= trial
 
 abstract-trial:
-	LAYOUT_RUN="$(LAYOUT_RUN)" tests/abstract_trial/run.sh $(ABSTRACT_TRIAL_LEF) $(ABSTRACT_TRIAL_NAME)
+	LAYOUT_RUN="$(LAYOUT_RUN)" TRIAL_NOTCH="$(LEVEL_NOTCH)" tests/abstract_trial/run.sh $(ABSTRACT_TRIAL_LEF) $(ABSTRACT_TRIAL_NAME)
 
 # The same trial on the abstract with eth_tx_tvalid under an obstruction:
 # it must fail at that pin.
@@ -279,7 +280,7 @@ abstract-trial-fault:
 	    build/abstract_trial/$(ABSTRACT_TRIAL_NAME)_buried.lef eth_tx_tvalid
 	@tests/faults/expect_fail.sh abstract_trial pin_buried build/abstract_trial/$(ABSTRACT_TRIAL_NAME)_buried.log \
 	    'link[01]_eth_tx_tvalid' \
-	    env LAYOUT_RUN="$(LAYOUT_RUN)" tests/abstract_trial/run.sh \
+	    env LAYOUT_RUN="$(LAYOUT_RUN)" TRIAL_NOTCH="$(LEVEL_NOTCH)" tests/abstract_trial/run.sh \
 	    build/abstract_trial/$(ABSTRACT_TRIAL_NAME)_buried.lef $(ABSTRACT_TRIAL_NAME)_buried
 
 # The abstract written with one gate area for all layers on the pins whose
@@ -294,7 +295,7 @@ abstract-trial-fault-gate:
 	    $(TECH_LEF) build/abstract_trial/$(ABSTRACT_TRIAL_NAME)_single_gate.lef $(CELL_LEFS)
 	@tests/faults/expect_fail.sh abstract_trial single_gate build/abstract_trial/$(ABSTRACT_TRIAL_NAME)_single_gate.log \
 	    'FAIL [0-9]+ antenna violations' \
-	    env LAYOUT_RUN="$(LAYOUT_RUN)" tests/abstract_trial/run.sh \
+	    env LAYOUT_RUN="$(LAYOUT_RUN)" TRIAL_NOTCH="$(LEVEL_NOTCH)" tests/abstract_trial/run.sh \
 	    build/abstract_trial/$(ABSTRACT_TRIAL_NAME)_single_gate.lef $(ABSTRACT_TRIAL_NAME)_single_gate
 
 # Four-state run after reset, on the RTL and on the level's final netlist

@@ -166,6 +166,14 @@ def read_design(path, errors):
         (x0, y0), (x1, y1) = die_points
         die_points = [(x0, y0), (x0, y1), (x1, y1), (x1, y0)]
     design["outline"] = kdb.Region(kdb.Polygon([kdb.Point(x, y) for x, y in die_points]))
+    # The notch's inner corner: the outline's one point inside its bounding
+    # box (W/2, H/2 at jota_erb)
+    xs, ys = [x for x, _ in die_points], [y for _, y in die_points]
+    inner = [(x, y) for x, y in die_points if min(xs) < x < max(xs) and min(ys) < y < max(ys)]
+    if len(inner) != 1:
+        errors.append(f"outline is no L with one notch: {die_points}")
+        inner = [((min(xs) + max(xs)) // 2, (min(ys) + max(ys)) // 2)]
+    design["notch"] = (inner[0][0] / dbu, inner[0][1] / dbu)
 
     components = re.search(r"^COMPONENTS.*?^END COMPONENTS", text, re.S | re.M).group(0)
     design["masters"] = dict(re.findall(r"^\s*-\s+(\S+)\s+(\S+)\s+\+", components, re.M))
@@ -537,8 +545,9 @@ def port_shapes(body, kinds=False):
     return shapes if kinds else [(layer, box) for layer, box in shapes if isinstance(box, tuple)]
 
 
-def pin_edges(abstract, ports, errors):
-    """The edge of the plan that each signal pin lies on."""
+def pin_edges(abstract, ports, errors, notch):
+    """The edge of the plan that each signal pin lies on; notch is the
+    notch's inner corner in um."""
     # The pins of the abstract and of the DEF are the same set
     for name in sorted(set(ports) ^ set(abstract["pins"])):
         errors.append(f"pin {name} is in {'the DEF' if name in ports else 'the abstract'} only")
@@ -546,7 +555,7 @@ def pin_edges(abstract, ports, errors):
     # Plan: Metal2 on the north edge and the notch's horizontal edge, Metal3 on
     # the west edge and the notch's vertical edge; notch pins 0.3 um back.
     width_um, height_um = abstract["width"], abstract["height"]
-    half_width, half_height = width_um / 2, height_um / 2
+    half_width, half_height = notch
     edges = {
         "north": ("Metal2", lambda b: abs(b[3] - height_um) < 1e-3),
         "west": ("Metal3", lambda b: abs(b[0]) < 1e-3),
@@ -581,7 +590,7 @@ def pin_edges(abstract, ports, errors):
 
 def obstructions(abstract, design, tech, pin_edge, errors):
     dbu = design["dbu"]
-    half_width, half_height = abstract["width"] / 2, abstract["height"] / 2
+    half_width, half_height = design["notch"]
 
     def um_box(box):
         return kdb.Box(*(int(round(value * dbu)) for value in box))
@@ -754,7 +763,7 @@ def main():
     design = read_design(def_file, errors)
     antenna = antenna_data(design, tech, cells, errors)
     abstract = read_raw_abstract(raw_lef)
-    pin_edge = pin_edges(abstract, design["ports"], errors)
+    pin_edge = pin_edges(abstract, design["ports"], errors, design["notch"])
     blocked = obstructions(abstract, design, tech, pin_edge, errors)
     text = abstract_text(abstract, design, tech, antenna, blocked, errors)
     if errors:

@@ -29,7 +29,7 @@ if not folded:
     sys.exit("single_gate: FAULT no pin has per-layer antenna data to fold")
 
 abstract = abstract_lef.read_raw_abstract(raw_lef)
-pin_edge = abstract_lef.pin_edges(abstract, design["ports"], errors)
+pin_edge = abstract_lef.pin_edges(abstract, design["ports"], errors, design["notch"])
 blocked = abstract_lef.obstructions(abstract, design, tech, pin_edge, errors)
 text = abstract_lef.abstract_text(abstract, design, tech, antenna, blocked, errors)
 if errors:

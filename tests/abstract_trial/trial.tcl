@@ -71,8 +71,16 @@ make_tracks TopMetal2
 # The side a pin faces follows from its shape in the abstract: on the
 # outline's west or north edge, or 0.3 um back from the notch's edges.
 
+# half_width and half_height name the notch's inner corner: W/2 and H/2 at
+# jota_erb, or the block's width less the notch's and the notch's height
+# from TRIAL_NOTCH (W x H of the notch in um, from the level's settings)
 set half_width  [expr {$block_width / 2}]
 set half_height [expr {$block_height / 2}]
+if {[info exists ::env(TRIAL_NOTCH)] && $::env(TRIAL_NOTCH) ne ""} {
+    lassign $::env(TRIAL_NOTCH) notch_width notch_height
+    set half_width  [expr {$block_width - round($notch_width * $dbu)}]
+    set half_height [expr {round($notch_height * $dbu)}]
+}
 proc facing {box} {
     lassign $box x0 y0 x1 y1
     if {$y1 == $::block_height}                             { return {0 1} }
