@@ -211,6 +211,33 @@ mutant100-unit:
 survivors21-unit:
 	tests/mutants/survivors21_unit.sh
 
+# The ring memory's two organizations (four 512x32 banks, and two 1024x32
+# with the define ERB_RING_1024): the unit test over all 2,048 addresses
+# and the lockstep under the locked testbench at 8.333 ns, each with its
+# fault case, a copy of the RTL whose 1024x32 organization selects the
+# macro on address bit 9 (outside CI)
+RING_FAULT_RTL := build/ring_faults/wrong_select_rtl
+
+.PHONY: ring-unit ring-unit-fault lockstep-compact lockstep-compact-fault ring-fault-copy
+ring-unit:
+	tests/unit/ring/run.sh
+
+lockstep-compact:
+	LOCKSTEP_MODE=compact tests/lockstep/run.sh
+
+ring-fault-copy:
+	tests/unit/ring/wrong_select.sh rtl $(RING_FAULT_RTL)
+
+ring-unit-fault: ring-fault-copy
+	@$(EXPECT_FAIL) ring_unit wrong_select build/ring_faults/ring_unit.log 'RING DIFFERENCE' \
+	    env RING_RTL=$(RING_FAULT_RTL) RING_WORK=build/ring_faults/ring_unit tests/unit/ring/run.sh
+
+lockstep-compact-fault: ring-fault-copy
+	@$(EXPECT_FAIL) lockstep_compact wrong_select build/ring_faults/lockstep_compact.log \
+	    'FAIL (LOCKSTEP DIFFERENCE|bench)' \
+	    env LOCKSTEP_MODE=compact LOCKSTEP_RTL=$(RING_FAULT_RTL) LOCKSTEP_WORK=build/ring_faults/lockstep_compact \
+	    tests/lockstep/run.sh
+
 # Clock gates of release 2.1 against release 2.0 (c583a53): the proof of
 # every changed unit with each gate read as a load enable, and its fault
 # cases (outside CI). GATE_FAULT_* name the gate enable that the fault
