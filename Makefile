@@ -218,7 +218,7 @@ survivors21-unit:
 # macro on address bit 9 (outside CI)
 RING_FAULT_RTL := build/ring_faults/wrong_select_rtl
 
-.PHONY: ring-unit ring-unit-fault lockstep-compact lockstep-compact-fault ring-fault-copy
+.PHONY: ring-unit ring-unit-fault lockstep-compact lockstep-compact-fault ring-fault-copy survivors22-unit
 ring-unit:
 	tests/unit/ring/run.sh
 
@@ -229,8 +229,14 @@ ring-fault-copy:
 	tests/unit/ring/wrong_select.sh rtl $(RING_FAULT_RTL)
 
 ring-unit-fault: ring-fault-copy
-	@$(EXPECT_FAIL) ring_unit wrong_select build/ring_faults/ring_unit.log 'RING DIFFERENCE' \
+	@$(EXPECT_FAIL) ring_unit wrong_select build/ring_faults/ring_unit.log 'RING DIFFERENCE [1-9]' \
 	    env RING_RTL=$(RING_FAULT_RTL) RING_WORK=build/ring_faults/ring_unit tests/unit/ring/run.sh
+
+# Unit tests that catch the mutants the locked bench leaves at the compact
+# derivative (run so_compact_verify): mutant 10 by the ring memory unit
+# test, the rest by release 2.1's tests (outside CI)
+survivors22-unit:
+	tests/mutants/survivors22_unit.sh
 
 lockstep-compact-fault: ring-fault-copy
 	@$(EXPECT_FAIL) lockstep_compact wrong_select build/ring_faults/lockstep_compact.log \

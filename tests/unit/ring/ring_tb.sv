@@ -6,7 +6,8 @@
 // as erb_ringram_banks4, the two 1024x32 banks (define ERB_RING_1024) as
 // erb_ringram_banks2. Both see the same writes, byte masks and reads; their
 // read data must be equal in every cycle, and equal to the bench's own copy
-// of the ring two cycles after each read.
+// of the ring two cycles after each read. Each access must enable the one
+// macro that its address selects.
 `timescale 1ns/1ps
 
 module ring_tb;
@@ -105,20 +106,61 @@ module ring_tb;
     bit  compare_armed = 1'b0;
     logic [10:0] last_read_address = 11'd0;
 
-    task automatic report(input string text);
+    // errors by kind: RING DIFFERENCE, RING DATA, RING SELECT, RING COVERAGE
+    int  kind_errors [string];
+
+    task automatic report(input string kind, input string text);
         errors++;
+        if (kind_errors.exists(kind))
+            kind_errors[kind]++;
+        else
+            kind_errors[kind] = 1;
         if (errors <= MAX_REPORTS)
-            $display("ERROR cycle %0d: %s", cycle, text);
+            $display("ERROR cycle %0d: %s %s", cycle, kind, text);
+    endtask
+
+    function automatic int count_of(input string kind);
+        return kind_errors.exists(kind) ? kind_errors[kind] : 0;
+    endfunction
+
+    // Macro enables
+    // Each access enables the one macro that its address selects: bits
+    // 10:9 among four, bit 10 between two. Checked on the inputs of the
+    // edge just taken, which are still applied.
+    task automatic check_selects();
+        logic [3:0] banks4_write;
+        logic [3:0] banks4_read;
+        logic [1:0] banks2_write;
+        logic [1:0] banks2_read;
+        banks4_write = {u_banks4.u_bank3.write_enable, u_banks4.u_bank2.write_enable,
+                        u_banks4.u_bank1.write_enable, u_banks4.u_bank0.write_enable};
+        banks4_read = {u_banks4.u_bank3.read_enable, u_banks4.u_bank2.read_enable,
+                       u_banks4.u_bank1.read_enable, u_banks4.u_bank0.read_enable};
+        banks2_write = {u_banks2.u_bank1.write_enable, u_banks2.u_bank0.write_enable};
+        banks2_read = {u_banks2.u_bank1.read_enable, u_banks2.u_bank0.read_enable};
+        if (banks4_write !== (write_enable ? 4'b0001 << write_address[10:9] : 4'b0000))
+            report("RING SELECT", $sformatf("write enables %b of the 512x32 organization for a write %0d to address %h",
+                             banks4_write, write_enable, write_address));
+        if (banks4_read !== (read_enable ? 4'b0001 << read_address[10:9] : 4'b0000))
+            report("RING SELECT", $sformatf("read enables %b of the 512x32 organization for a read %0d of address %h",
+                             banks4_read, read_enable, read_address));
+        if (banks2_write !== (write_enable ? 2'b01 << write_address[10] : 2'b00))
+            report("RING SELECT", $sformatf("write enables %b of the 1024x32 organization for a write %0d to address %h",
+                             banks2_write, write_enable, write_address));
+        if (banks2_read !== (read_enable ? 2'b01 << read_address[10] : 2'b00))
+            report("RING SELECT", $sformatf("read enables %b of the 1024x32 organization for a read %0d of address %h",
+                             banks2_read, read_enable, read_address));
     endtask
 
     // Checks at the falling edge, where both outputs have settled
     task automatic check_outputs();
+        check_selects();
         if (expect_valid[READ_LATENCY - 1])
             last_read_address = expect_address[READ_LATENCY - 1];
         if (compare_armed) begin
             cycles_compared++;
             if (read_data_banks2 !== read_data_banks4)
-                report($sformatf("RING DIFFERENCE read data is %h in the 1024x32 organization, %h in the 512x32 organization (last read address %h)",
+                report("RING DIFFERENCE", $sformatf("read data is %h in the 1024x32 organization, %h in the 512x32 organization (last read address %h)",
                                  read_data_banks2, read_data_banks4, last_read_address));
         end
         if (expect_valid[READ_LATENCY - 1]) begin
@@ -126,10 +168,10 @@ module ring_tb;
             if (expect_known[READ_LATENCY - 1]) begin
                 reads_checked++;
                 if (read_data_banks4 !== expect_data[READ_LATENCY - 1])
-                    report($sformatf("RING DATA address %h reads %h in the 512x32 organization, %h expected",
+                    report("RING DATA", $sformatf("address %h reads %h in the 512x32 organization, %h expected",
                                      expect_address[READ_LATENCY - 1], read_data_banks4, expect_data[READ_LATENCY - 1]));
                 if (read_data_banks2 !== expect_data[READ_LATENCY - 1])
-                    report($sformatf("RING DATA address %h reads %h in the 1024x32 organization, %h expected",
+                    report("RING DATA", $sformatf("address %h reads %h in the 1024x32 organization, %h expected",
                                      expect_address[READ_LATENCY - 1], read_data_banks2, expect_data[READ_LATENCY - 1]));
             end
         end
@@ -281,15 +323,16 @@ module ring_tb;
         $display("ring_tb: addresses written %0d, written with a byte mask %0d, read %0d, of %0d",
                  written_count, masked_count, read_count, WORDS);
         if (written_count != WORDS || masked_count != WORDS || read_count != WORDS)
-            report("not every address was written, masked and read");
+            report("RING COVERAGE", "not every address was written, masked and read");
         if (reads_colliding == 0)
-            report("no read of the word being written");
+            report("RING COVERAGE", "no read of the word being written");
 
         if (errors == 0) begin
             $display("BENCH PASS");
             $finish;
         end else begin
-            $display("BENCH FAIL: %0d errors", errors);
+            $display("BENCH FAIL: %0d errors (RING DIFFERENCE %0d, RING DATA %0d, RING SELECT %0d, RING COVERAGE %0d)", errors,
+                     count_of("RING DIFFERENCE"), count_of("RING DATA"), count_of("RING SELECT"), count_of("RING COVERAGE"));
             $fatal(1, "ring_tb failed");
         end
     end

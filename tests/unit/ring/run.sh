@@ -69,6 +69,7 @@ for seed in $seeds; do
     else
         echo "seed $seed: FAIL exit $code: $(grep -m1 -E '^ERROR|BENCH FAIL|%Error' "$log" | cut -c1-220)" \
             | tee -a "$work/summary.txt"
+        grep -m1 '^BENCH FAIL' "$log" | sed 's/^/    /' | tee -a "$work/summary.txt"
         status=1
     fi
 done
