@@ -162,10 +162,13 @@ if {$pairs_on_edges} {
             set reorder_bottom [expr {min($reorder_bottom, [um [$box yMin]])}]
         }
     }
-    verdict [expr {abs($window_top - $core_y1) < 0.01 && abs($window_east - $core_x1) < 0.01}] \
+    # Against means within the grid step that the macro's place is snapped
+    # to: a row in y, a site in x, where no row or site fits
+    verdict [expr {$core_y1 - $window_top >= 0 && $core_y1 - $window_top < $row_height
+                   && $core_x1 - $window_east >= 0 && $core_x1 - $window_east < $site_width}] \
         [format "window pair against the core's north and east edges (%.2f of %.2f, %.2f of %.2f um)" \
             $window_top $core_y1 $window_east $core_x1]
-    verdict [expr {abs($reorder_bottom - $core_y0) < 0.01}] \
+    verdict [expr {$reorder_bottom - $core_y0 >= 0 && $reorder_bottom - $core_y0 < $row_height}] \
         [format "reorder pair against the core's south edge (%.2f of %.2f um)" $reorder_bottom $core_y0]
 }
 
