@@ -397,9 +397,10 @@ selftest-power-def_truncated: $(POWER_TABLE)
 # ----------------------------------------------------------------------------
 # The checks that the derivative adds, each on its own bad input, run at
 # LEVEL=jota_erb_compact: the notch 1 um short of the PCS slot (design
-# review C-3). The other own checks are the same scripts as jota_erb's,
-# whose cases run there.
-COMPACT_CASES := selftest-floorplan-notch_short
+# review C-3), and the tree and route stages' read slack checks on a far
+# read-port feed (design review C-1). The other own checks are the same
+# scripts as jota_erb's, whose cases run there.
+COMPACT_CASES := selftest-floorplan-notch_short selftest-tree-far_feed selftest-route-far_feed
 .PHONY: selftest-compact
 selftest-compact:
 	@start=$$(date +%s); status=0; \
