@@ -234,7 +234,7 @@ ring-unit-fault: ring-fault-copy
 
 # Unit tests that catch the mutants the locked bench leaves at the compact
 # derivative (run so_compact_verify): mutant 10 by the ring memory unit
-# test, the rest by release 2.1's tests (outside CI)
+# test, mutant 5 by its proof, the rest by release 2.1's tests (outside CI)
 survivors22-unit:
 	tests/mutants/survivors22_unit.sh
 

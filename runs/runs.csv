@@ -144,3 +144,5 @@ so_r21_release,2026-12-26,release bars of jota_erb on the build of so_r21: SIGNO
 so_r21_release_133,2026-12-26,release bars of jota_erb_133 on the build of so_r21: SIGNOFF PASS (30 passed; record 21 of 21),0.266,0.0,0.063,0,0,1139674
 ci21,2026-12-26,.ci/run from an empty build folder with an empty HOME at 28449cc beside make signoff: passed in 1785 s,,,,,,
 ci21b,2026-12-26,.ci/run from an empty build folder with an empty HOME at 28449cc alone: passed in 1301 s,,,,,,
+so_compact_verify,2026-12-26,lock design bench coverage mutants of jota_erb_compact on 992316d: bench 12 of 12 at 8.333 ns; 951 words/kcycle; lines 98.97% and branches 95.97%; mutants 25 of 30 (FAIL; survivor 10 undecided by the command) and 18 of 20,,,,,,
+so_jota_verify,2026-12-26,lock design bench coverage mutants of jota_erb on 031dfbe: bench 12 of 12 at 8.333 ns; 951 words/kcycle; lines 98.97% and branches 95.97%; mutants 26 of 30 and 18 of 20 as in so_mut (PARTIAL; 5 passed),,,,,,

@@ -12,8 +12,10 @@
 #   2, 3, 29,   the same mutants as release 2.1's 2, 3, 29, 90 and 105, in
 #   90, 104     units that the define does not reach: make survivors21-unit
 #               (tests/mutants/survivors21_unit.sh) must catch every one
-#   5           the same clock-gate mutant as release 2.1's 5; its proof is
-#               make mutant5-equiv, which this script does not run
+#   5           the same clock-gate mutant as release 2.1's 5, which changes
+#               no stream data while valid: its proof
+#               (tests/mutants/mutant5_equiv.sh, make mutant5-equiv) must
+#               end in MUTANT5 EQUIVALENT
 # The ring memory unit test must first pass on rtl/. Prints one SELFTEST
 # line a mutant and exits 0 only if every one is caught. With --fault, the
 # unchanged RTL also stands as a mutant ("mutantnone"), which must give a
@@ -75,6 +77,14 @@ else
     echo "SELFTEST release 2.1 survivors: MISSED (make survivors21-unit fails, see $work/survivors21.log)"
     status=1
 fi
-echo "mutant5: not run here, see make mutant5-equiv"
+
+# Step 4: mutant 5's proof
+if MUTANT5_WORK=$work/mutant5 tests/mutants/mutant5_equiv.sh > "$work/mutant5.log" 2>&1 &&
+   grep -q '^MUTANT5 EQUIVALENT' "$work/mutant5.log"; then
+    echo "SELFTEST mutant5 proof: $(grep -m1 '^MUTANT5 EQUIVALENT' "$work/mutant5.log")"
+else
+    echo "SELFTEST mutant5 proof: MISSED (see $work/mutant5.log)"
+    status=1
+fi
 
 exit $status
