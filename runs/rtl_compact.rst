@@ -41,9 +41,8 @@ fix.
 jota_erb was synthesized with the project's script
 (``BACKEND_THREADS=4 gatesyn tools/synth.tcl``, gatesyn 0.19.0) at the
 base commit ``04dec1f`` and again at ``992316d`` with the change. Both
-netlists are byte-equal to release 2.1's
-(``/var/cache/jota_erb/r21c/jota_erb/synth/jota_erb.synth.v``, ``cmp``
-silent), sha256 ``472ed56e61b6a1f0097e6fd69e5226bc26b4bb63b6d4590b5cd464d58974545c``.
+netlists are byte-equal to release 2.1's, the netlist of the release
+build r21c (``jota_erb/synth/jota_erb.synth.v``; ``cmp`` silent), sha256 ``472ed56e61b6a1f0097e6fd69e5226bc26b4bb63b6d4590b5cd464d58974545c``.
 
 The derivative was synthesized once with a copy of ``tools/synth.tcl``
 outside the repository that adds ``-define ERB_RING_1024`` to
@@ -59,7 +58,7 @@ Cells                      45,501        45,444        -57
 Registers                  10,470        10,338        -132 (128 read data
                                                        bits, 4 select bits)
 Area, macros included      2,241,931     2,087,371     -154,560 µm²
-Worst slack (core_clk)     -3.472 ns     -3.553 ns     -0.081 ns
+Worst slack                -3.472 ns     -3.553 ns     -0.081 ns
 Total negative slack       -472.1 ns     -900.5 ns
 Ring macros                8 x 512x32    4 x 1024x32
 =========================  ============  ============  =====================
@@ -67,7 +66,8 @@ Ring macros                8 x 512x32    4 x 1024x32
 The derivative elaborates with the four macros at
 ``u_reorder_ram.u_bank0/1.u_macro`` and ``u_window.u_bank0/1.u_macro``.
 The slack figures are synthesis estimates and were not examined here; the
-read path of the 1024x32 is the layout's concern (the plan, read path).
+read path of the 1024x32 is the layout's concern (the plan, section
+"Compact derivative (release 2.2)").
 
 3. Ring memory unit test
 ========================
@@ -99,7 +99,7 @@ between the organizations, so the comparison resumes with the first read
 after the reset; the ring's users take read data only two cycles after
 their own read (``read_pipe_valid_q`` in the reorder buffer).
 
-Run ``make ring-unit`` at ``031dfbe``: RING PASS in 17 s.
+Run ``make ring-unit`` at ``813f50f``: RING PASS in 18 s.
 
 ====  ======  ========  ======  ============  ==========================
 Seed  Cycles  Compared  Writes  Reads         Reads of the word being
@@ -153,8 +153,8 @@ test=slots                                     pass
 The mode changes the release lockstep only in names: the reference
 modules carry the suffix ``_ref`` instead of ``_r20``, and the messages
 name the builds. ``make lockstep`` (release 2.1 against release 2.0 at
-8.333 ns and 7.5 ns) at ``84e42ca`` gave LOCKSTEP PASS, 24 of 24 runs,
-486 s.
+8.333 ns and 7.5 ns) at ``84e42ca`` with these scripts gave LOCKSTEP
+PASS, 24 of 24 runs, 486 s.
 
 5. Fault cases
 ==============
@@ -166,7 +166,8 @@ Each word of one half of the ring then shares its place with a word of
 the other. Both targets apply ``tests/faults/expect_fail.sh`` to this
 copy, and each was seen to fail.
 
-``make ring-unit-fault`` (expects ``RING DIFFERENCE [1-9]``)::
+``make ring-unit-fault`` at ``813f50f`` (expects ``RING DIFFERENCE
+[1-9]``)::
 
     SELFTEST ring_unit wrong_select: caught
     seed 1: FAIL exit 1: ERROR cycle 520: RING SELECT write enables 10 of the 1024x32 organization for a write 1 to address 200
@@ -180,9 +181,9 @@ data comparison: ``ERROR cycle 2061: RING DIFFERENCE read data is
 76b05aad in the 1024x32 organization, 51b06638 in the 512x32 organization
 (last read address 000)``.
 
-``make lockstep-compact-fault`` (expects ``FAIL (LOCKSTEP
-DIFFERENCE|bench)``): LOCKSTEP FAIL in 362 s, 10 of 12 runs with a
-difference, the first in the workload run::
+``make lockstep-compact-fault`` with the scripts of ``031dfbe`` (expects
+``FAIL (LOCKSTEP DIFFERENCE|bench)``): LOCKSTEP FAIL in 362 s, 10 of 12
+runs with a difference, the first in the workload run::
 
     SELFTEST lockstep_compact wrong_select: caught
     test=workload_p8.333: FAIL LOCKSTEP DIFFERENCE at 33065000: eth_tx_tdata is 7b970098 in the 1024x32 organization, 00000098 in the 512x32 organization
@@ -190,11 +191,12 @@ difference, the first in the workload run::
     test=peer_p8.333: pass
     test=reset,verilatorrandreset2,verilatorseed5_p8.333: pass
 
-The first differences on ``eth_tx_tdata`` lie in byte lanes that a frame's
-last word leaves null, which the window writes under a byte mask; the
-slots run differs in kept data on ``rio_tx_tdata``. The runs stop at the
-first difference, so whether the locked bench alone fails on this copy
-was not seen.
+In nine runs the first difference is on ``eth_tx_tdata`` with the low
+byte or bytes equal, which fits a frame's last word whose null lanes
+keep an aliased word's bytes (``tkeep`` was not recorded). The slots run
+differs first on ``rio_tx_tdata``. The runs stop at the first
+difference, so whether the locked bench alone fails on this copy was
+not seen.
 
 6. Sign-off at the derivative level
 ===================================
@@ -251,9 +253,10 @@ Mutant   Draw     Change (sign-off's note)                    Test
                   ``u_eth_tx_fifo.g_entry[13]``               (proof, as in release 2.1)
 =======  =======  ==========================================  ==============================
 
-Mutants 2, 3, 29, 90 and 5 carry release 2.1's numbers and changes (run
-so_mut, runs/mutants21.rst); 104 is release 2.1's 105 with the same
-change, numbered one lower in this draw. Their units do not read the
+Mutants 2, 3, 29, 90 and 5 carry the numbers and notes of the same
+mutants of so_jota_verify, which are release 2.1's (run so_mut,
+runs/mutants21.rst); 104 is so_jota_verify's 105 with the same note,
+numbered one lower in this draw. Their units do not read the
 define, so release 2.1's tests and patches apply as they are.
 
 Mutant 10 is new. Its extra read of bank 0 changes the macro's pins and
@@ -262,9 +265,10 @@ the data that bank 0 holds at its output. The ring's read data shows bank
 samples ring read data only two cycles after its own read
 (``read_pipe_valid_q``, cleared by the same reset). By this reading of
 the RTL no port of the block shows the mutant, so no bench of the top can
-catch it; the reading was not proven. The sign-off's analysis for reads that no output uses did
-not decide it (``mutants/proofs/spread10.log``: ABC ``pdr`` under a
-26 s CPU limit, stopped at frame 24), and the mutant stays a survivor.
+catch it; the reading was not proven. The sign-off's analysis for reads
+that no output uses did not decide it (``mutants/proofs/spread10.log``:
+ABC ``pdr`` under a 26 s CPU limit, last frame logged 24 at 18.6 s), and
+the mutant stays a survivor.
 The ring memory unit test's enable check catches it: 18,093 RING SELECT
 errors and no data error on seed 1 (``read enables 11 of the 1024x32
 organization for a read 1 of address 400``).
@@ -301,16 +305,21 @@ so_jota_verify (2, 3, 29, 90, 105) and mutant 5 are release 2.1's.
   enter the proof, because their files changed since release 2.0; each
   is proven by register-matched induction (132 register bits paired),
   which shows the text without the define equal to release 2.0's ring.
-- ``make lockstep`` at ``84e42ca``: LOCKSTEP PASS, 24 of 24, 486 s.
+- ``make lockstep`` at ``84e42ca`` with the scripts of ``031dfbe``:
+  LOCKSTEP PASS, 24 of 24, 486 s.
+- ``make lockstep-fault`` at ``813f50f``: both cases caught, 458 s; the
+  short enable fails in reorder seed 6 at 7.5 ns with the message of
+  release 2.1's record (``eth_tx_tvalid is 1 in release 2.1, 0 in
+  release 2.0`` at 157,793 ns).
 
 9. Open
 =======
 
 - The derivative misses the sign-off's mutant bar over all modules by
-  one mutant: 25 of 30 caught against 26 (run so_compact_verify).
-  Mutant 10 cannot be caught at the block's ports, and the sign-off's
-  own analysis of such reads runs out of its limit. The design and the
-  locked bench stay as they are. The miss stands in ``signoff/pending``
+  one mutant: 25 of 30 caught against 26 (run so_compact_verify). By the
+  reading of section 7 mutant 10 cannot be caught at the block's ports,
+  and the sign-off's own analysis of such reads runs out of its limit.
+  The design and the locked bench stay as they are. The miss stands in ``signoff/pending``
   as a limit of the command (``tool:``) with its figure, and
   ``make survivors22-unit`` stands in for it.
 - The unit test and the lockstep compare the 1024x32 organization with
