@@ -1374,3 +1374,505 @@ against goals of 36.0 and 39.8 mW: clock 6.51 and 7.08 mW, registers
 because the sign-off charges a clocked flop twice the Liberty energy
 (section 10.2) and because 4,225 more flops close, not 1,910.
 runs/release21.rst gives the before and after table.
+
+11. Compact derivative (release 2.2)
+====================================
+
+Release 2.2 adds the level ``jota_erb_compact``: the function, ports,
+pin sides, clocks and modes of ``jota_erb`` at 120 MHz, with the
+retransmit window and the reorder buffer each on two two-port 1024x32
+macros instead of four 512x32, in an L whose own area is at most 90% of
+release 2.1's. The notch keeps release 2.1's size, 1,202.88 x 1,296.54 µm
+at the south-east corner, because it is the RapidIO PCS's slot and is no
+longer a quarter of the box. The specification, section 15, states the
+level. Release 2.1's levels ``jota_erb`` and ``jota_erb_133`` keep their
+RTL, layout and views.
+
+This section derives the derivative's area budget, shape, read path,
+grid and settings. Figures of release 2.1 come from its release runs
+(so_r21 and the build of its ``make signoff``, runs/release21.rst) and
+from runs/r21_paths_120.txt and runs/r20_paths_120.txt; figures of the
+kit from its files, named where used. Figures that only the
+derivative's first layout gives are written "(run so_c22, to be
+filled)".
+
+11.1 Memories
+-------------
+
+The ring memory of each direction keeps 2,048 words of 32 bits, one
+write port and one read port. Ring address bit 10 selects the macro and
+bits 9:0 the word. The table compares the two organizations (sizes from
+the kit's LEF files).
+
+=================================  ==========================  ==========================
+Figure                             jota_erb (release 2.1)      jota_erb_compact
+=================================  ==========================  ==========================
+Ring macro                         RM_IHPSG13_2P_512x32        RM_IHPSG13_2P_1024x32
+                                   _c2_bm_bist                 _c2_bm_bist
+Size of one macro                  685.49 x 219.77 µm,         685.49 x 385.37 µm,
+                                   0.1507 mm²                  0.2642 mm²
+Macros per ring, per block         4, 8                        2, 4
+Ring macros' area                  1.2052 mm²                  1.0567 mm²
+Face-to-face pair, height          519.54 µm                   850.74 µm
+Read registers (sg13g2_sdfrbpq_1)  256 (8 x 32)                128 (4 x 32)
+Flow tables                        two RM_IHPSG13_1P_256x64,   the same
+                                   784.48 x 118.78 µm
+All macros                         1.3916 mm²                  1.2430 mm²
+=================================  ==========================  ==========================
+
+Both ring macros have their signal pins on the south long edge and their
+supply pins upright on Metal4 (``VDD!``, ``VDDARRAY!``, ``VSS!``). The
+shortest ``VDD!`` shape is the same in both LEF files (47.05 µm), so the
+16 µm pitch of the Metal5 straps across each macro (section 3.1) reaches
+every pin of the 1024x32 too.
+
+11.2 Area budget
+----------------
+
+The budget follows the floorplan rules of section 2.3 (40 µm halos
+toward the logic, 80 µm channels that are rows, rows cut 40 µm beside
+each macro and half a row above and below) with the macro places of
+section 11.3. Each ring pair stands against the core's edge on its
+pinless sides with no halo there: the window pair against the north and
+east edges, the reorder pair against the south edge (design review
+C-2).
+
+The macros and their halos inside the core take the area below. A halo
+beside a macro counts over the macro's height, the channel's ends stay
+rows, and a halo below or above a pair counts over the pair's width with
+the halos at its ends.
+
+==========================================  ====================================  ==============
+Part                                        Computation                           Area
+==========================================  ====================================  ==============
+Ring macros                                 4 x 685.49 x 385.37 µm                1,056,669 µm²
+Flow tables                                 2 x 784.48 x 118.78 µm                186,361 µm²
+Window pair, west halo                      40 x (2 x 385.37) µm                  30,830 µm²
+Window pair, south halo                     40 x (685.49 + 40) µm                 29,020 µm²
+Reorder pair, west and east halos           2 x 40 x (2 x 385.37) µm              61,659 µm²
+Reorder pair, north halo                    40 x (685.49 + 2 x 40) µm             30,620 µm²
+Flow tables, north, west and east halos     2 x [40 x (784.48 + 80) + 2 x 40 x    88,163 µm²
+                                            118.78] µm
+Rows cut at the six pin edges               one row (3.78 µm) over each macro     17,811 µm²
+                                            and its side halos: 2 x 725.92,
+                                            2 x 765.49 and 2 x 864.48 µm
+Rows lost to the row grid                   macro edges off the 3.78 µm grid      3,237 µm²
+Macros, halos and cut rows                                                        1,504,369 µm²
+==========================================  ====================================  ==============
+
+The total comes from counting the rows one by one, as the floorplan
+stage cuts them and the halos block them, for the places of section
+11.3. The lines above it are the hand sum of that count, and the row
+grid line is what the hand sum leaves out (macro edges that fall inside
+a row, which the stage cuts whole). The same count for release 2.1's
+macro places gives 2.755 mm² of placeable rows, against 2.754 mm² in
+the floorplan of run so_r21 (2,987,108 µm² of rows less 233,181 µm²
+under the halos, from its floorplan DEF).
+
+The rest of the budget, in the core of the outline of section 11.3:
+
+=============================================  =========================================  ==================
+Item                                           Computation or source                      Value
+=============================================  =========================================  ==================
+Core of the L                                  section 11.3                               4,128,054 µm²
+Rows left for standard cells                   4,128,054 - 1,504,369 µm²                  2,623,685 µm²
+Standard cells                                 so_r21 cell_area_um2, 1,139,700 µm², less  1,131,572 µm²
+                                               128 read registers of 63.50 µm²
+Free sites                                     2,623,685 - 1,131,572 µm²                  1,492,113 µm²
+Decap places, release 2.1's density            123,410 places on 1,614,228 µm² of free    114,075
+                                               sites in so_r21 (one in 13.08 µm²)
+Places that may hold a decap (three quarters)  0.75 x 114,075                             85,556
+Decaps for 2.7 nF, decap_8 only                2,700 pF / 35.5 fF; 12.70 µm² each         76,057 cells,
+                                                                                          965,924 µm²
+Decaps for 2.7 nF, release 2.1's mix           80,942 cells of decap_8 and decap_4 for    80,942 cells
+                                               2,700 pF in so_r21 (33.4 fF a cell)
+Margin                                         85,556 - 80,942 cells                      4,614 cells, 5.7%
+=============================================  =========================================  ==================
+
+The cell area is the sign-off's figure ``cell_area_um2`` of run so_r21
+(standard cells on the final layout without fill, decaps or taps: the
+synthesized logic after scan insertion, the trees, the hold and repair
+buffers, the boundary buffers and the spare clusters). The derivative
+loses the read registers of four ring macros, 4 x 32 scan flops
+(``sg13g2_sdfrbpq_1``, 63.50 µm² in the kit's cell LEF). The bank select
+of each ring shrinks from four ways to two and the core_clk tree loses
+128 sinks. Neither is taken off, so the cell figure is on the high
+side.
+
+Release 2.1's density of decap places is the route stage's candidate
+count of run so_r21 ("decaps: 80942 cells, 2700.0 pF of 123410
+candidates" in its route log) over its free sites (2,753,928 µm² of
+placeable rows less 1,139,700 µm² of cells). The candidates are decap_8
+and decap_4 cells in every gap, and the stage keeps at most three
+quarters of each 50 µm square's candidates (flow/route.tcl), so the
+quarter kept free for the ECO is counted in places, not in area. The
+budget is held to release 2.1's mix (80,942 cells), since the gaps of
+the derivative's rows will hold about the same share of decap_4.
+Counted as decap_8 alone, the margin is 9,499 cells (12.5%).
+
+The same figures with 40 µm halos on every side (the pairs a halo away
+from the core's edges) leave 2,527,569 µm² of rows, 1,396,000 µm² of
+free sites and about 80,000 decap cells, under the 80,942 of 2.7 nF
+(design review C-2). Against the edges the pairs give 96,116 µm² more
+rows.
+
+The decap total stays 2.7 nF. The all-open edge of section 10.6 loses
+the 128 read registers, which the sign-off charges 42.9 fJ a cycle each
+(section 10.2), 35.8 fC at 1.2 V: 4.6 pC of 295.8 pC at 120 MHz. The
+same table then gives about 2.60 nF (estimate), and 2.7 nF covers it.
+
+The budget sets the core that the function needs at this shape: the
+macros, halos and cut rows (1,504,369 µm²), the cells (1,131,572 µm²)
+and enough free sites that three quarters of their places hold 80,942
+decaps (107,923 places, 1,411,655 µm²), 4,047,596 µm² in all. The core
+of the L is 4,128,054 µm², 80,458 µm² (2.0%) more. With the margins of
+9.6 µm in x and 7.56 µm in y the L is 82,156 µm² larger than its core:
+
+- L: 4,210,210 µm², under the goal of 4,210,800 µm² (90% of release
+  2.1's 4,678,746 µm² is 4,210,871 µm²), 89.99% of release 2.1's;
+- box: the L plus the notch's 1,559,582 µm², 5,769,792 µm², under the
+  goal of 5,770,400 µm² (release 2.1: 6,238,328 µm²).
+
+Utilization at the floorplan, by the floorplan stage's sum (synthesized
+cells after scan insertion plus macros over the L's core), is about
+54.2%: release 2.1's 1,002,659 µm² of cells (850,685 µm² synthesized
+and 151,974 µm² of scan growth, floorplan log of so_r21's build) less
+8,128 µm² of read registers, plus 1,243,030 µm² of macros, over
+4,128,054 µm² (estimate). The floorplan check takes 52% as the least
+and the placement density (62%) as the most. The measured placeable
+rows, utilization at the floorplan, decap candidates and decaps placed
+are (run so_c22, to be filled).
+
+11.3 Shape
+----------
+
+The notch is fixed at 1,202.88 x 1,296.54 µm (2,506 sites of 0.48 µm by
+343 rows of 3.78 µm), at x = 1,197.12 to 2,400.00 µm and y = 0 to
+1,296.54 µm. The core margins are jota_erb's: 9.6 µm (20 sites) at the
+west and east edges and along the notch's vertical edge, 7.56 µm (two
+rows) at the north and south edges and along the notch's horizontal
+edge. The core's notch therefore has the die's notch size, and the core
+of the L is (W - 19.2) x (H - 15.12) - 1,202.88 x 1,296.54 µm².
+
+North arm. The window pair stands against the north and east core edges
+with a 40 µm halo toward the logic below it, and at least 120 µm of
+rows lie between that halo and the notch edge for the RapidIO receive
+logic. The least height of the north arm (core margin, pair, halo,
+strip, core margin) is then::
+
+    7.56 + (2 x 385.37 + 80) + 40 + 120 + 7.56 = 1,025.86 µm
+
+or 272 rows (1,028.16 µm) on the row grid. The architecture plan's
+1,066 µm keeps a halo at the north edge as well, as release 2.1's column
+had. The north arm is 293 rows, 1,107.54 µm. The extra 21 rows keep the
+room of the north-east quadrant: the north arm east of the notch wall,
+less the pair with its halos (725.49 x 890.74 µm), holds
+1,202.88 x 1,107.54 - 646,223 = 686,015 µm² for the encapsulator, the
+tracker, the transmit arbiter and ``u_rio_rx_fifo``, against
+1,202.88 x 1,296.54 - 765.49 x 1,159.08 = 672,318 µm² beside release
+2.1's column of four 512x32 with its halos. At the least height the
+quadrant would hold 587,764 µm², 13% less. The strip under the pair's
+halo is 198.14 µm deep, and the lower macro stands 245.70 µm from the
+notch edge (the floorplan check asks for 120 µm).
+
+West arm. The L's area is a (n + 1,296.54) + 1,202.88 n for a west arm
+a wide and a north arm n high. With n = 1,107.54 µm and the goal of
+4,210,800 µm²::
+
+    a <= (4,210,800 - 1,202.88 x 1,107.54) / (1,107.54 + 1,296.54)
+       = 1,197.37 µm
+
+The west arm is 1,197.12 µm on the site grid (2,494 sites), against
+1,202.88 µm in release 2.1.
+
+Box. W = 1,197.12 + 1,202.88 = 2,400.00 µm (5,000 sites) and
+H = 1,296.54 + 1,107.54 = 2,404.08 µm (636 rows), so every edge of the
+die, the core and the notch lies on the site and row grids:
+
+====================  ==========================  ==========================
+Figure                jota_erb (release 2.1)      jota_erb_compact
+====================  ==========================  ==========================
+Box W x H             2,405.76 x 2,593.08 µm      2,400.00 x 2,404.08 µm
+Box area              6,238,328 µm²               5,769,792 µm²
+Notch                 1,202.88 x 1,296.54 µm      1,202.88 x 1,296.54 µm
+L area                4,678,746 µm²               4,210,210 µm²
+Core of the L         4,592,874 µm²               4,128,054 µm²
+West arm width        1,202.88 µm                 1,197.12 µm
+North arm height      1,296.54 µm                 1,107.54 µm
+====================  ==========================  ==========================
+
+Macro places. The floorplan rules of section 2.3 give these places,
+lower-left corners snapped to the site grid and the rows as the
+floorplan stage snaps them:
+
+- Window pair: R0 at (1,704.48, 2,010.96) µm above MX at (1,704.48,
+  1,542.24) µm, against the east core edge (2,390.40 µm) and the north
+  core edge (2,396.52 µm), channel 83.35 µm after the snap.
+- Reorder pair: MX at (255.36, 7.56) µm on the south core edge, below R0
+  at (255.36, 476.28) µm, centred between the west core edge and the
+  notch wall (9.6 and 1,187.52 µm). The row pieces beside its halos are
+  205.76 and 206.67 µm long (release 2.1: 209 µm).
+- Flow tables: both R0, their east ends two channels (160 µm) west of
+  the notch's inner corner (x = 1,197.12 µm); the receive table three
+  channels above the notch's horizontal edge at (252.48, 1,538.46) µm,
+  the transmit table halfway between the receive table's back halo and
+  the north core edge at (252.48, 1,965.60) µm. The strips under the
+  AHB-Lite pins and between the tables are 272 and 268 µm deep (release
+  2.1: 367 and 363 µm).
+
+The data flow and quadrants are those of section 2.2, and every pin
+group keeps its side and order, centred on its stretch of edge.
+
+11.4 Read path of the 1024x32
+-----------------------------
+
+The derivative runs at 120 MHz only (core_clk 8.333 ns, fab_clk
+16.666 ns), and its stages aim at 8.333 ns. Its binding path is the
+1024x32's read: B_CLK to B_DOUT of the macro, then a scan flop
+(``sg13g2_sdfrbpq_1``) within about 50 µm with no logic between, as in
+section 2.3.
+
+The kit's slow Liberty of the macro
+(``RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib``, arc B_CLK to
+B_DOUT, rise, the larger of rise and fall) gives 7.408 to 7.714 ns over
+its table, 0.850 to 0.865 ns more than the 512x32's slow Liberty at
+the same point. The table reads both at the slews and loads that the layouts give
+(bilinear between the table's points; "late" is with the 5% OCV
+derate).
+
+=========================================  ========  ========  ===============
+B_CLK slew, load on B_DOUT                 512x32    1024x32   1024x32, late
+=========================================  ========  ========  ===============
+0.050 ns, 4 fF (release 2.0's reorder      6.578 ns  7.439 ns  7.811 ns
+bank 3, runs/r20_paths_120.txt)
+0.100 ns, 10 fF (design case, one scan     6.617 ns  7.477 ns  7.850 ns
+flop and its wire)
+0.163 to 0.179 ns, 3 to 6 fF (release      6.609 to  7.471 to  7.844 to
+2.1's feeds, runs/r21_paths_120.txt)       6.621 ns  7.484 ns  7.858 ns
+0.200 ns, 10 fF                            6.636 ns  7.499 ns  7.874 ns
+=========================================  ========  ========  ===============
+
+The slow Liberty's delays at the 512x32's points match the sign-off's
+paths (6.907 ns late for release 2.0's reorder bank 3, 6.941 to
+6.950 ns for release 2.1's feeds).
+
+Design case. With a balanced tree at 8.333 ns, with 3% uncertainty
+(0.25 ns) and the read register's setup (0.313 to 0.324 ns in the
+sign-off paths of release 2.1, 0.32 ns taken)::
+
+    8.333 - 0.25 - 0.32 - 7.850 = -0.087 ns   (0.1 ns of B_CLK slew)
+    8.333 - 0.25 - 0.32 - 7.874 = -0.111 ns   (0.2 ns of B_CLK slew)
+
+The read path therefore needs the read-clock advance of release 2.0 at
+120 MHz: each pair's B_CLK pins are fed from an earlier tap of their
+read registers' own branch (section 4.1).
+
+What the advance gains. The path gains the capture clock's early
+arrival at the read register, less B_CLK's late arrival, plus the
+common-path credit (the clock reconvergence pessimism removed on the
+part common to both clock paths). Below the point where the two paths part,
+each branch takes its own 5% derate, so the gain is about
+a - 0.05 (B + R), where a is the advance to the earliest read register
+and B and R are the delays of the two branches below that point. The
+earliest register lies ahead of the pair's mean, which the advance
+figure of section 4.1 measures. Release 2.0 and release 2.1 show the
+range (120 MHz, slow corner, sign-off parasitics; gain = slack less
+8.333 - 0.25 - setup - clock-to-B_DOUT late of the worst read path of
+each macro):
+
+=============================  ====================  ====================
+Figure                         Release 2.0 (so_r20)  Release 2.1 (so_r21)
+=============================  ====================  ====================
+Advance of the pair (mean)     0.204 to 0.327 ns     0.347 to 0.410 ns
+Common-path credit             0.033 to 0.097 ns     0.107 to 0.140 ns
+Gain of the worst read path    0.057 to 0.151 ns     0.264 to 0.354 ns
+Same gain on a 1024x32         +0.012 to +0.109 ns   +0.170 to +0.270 ns
+(estimate)
+=============================  ====================  ====================
+
+The last line puts the 1024x32's late delay, at each path's B_CLK slew
+and B_DOUT load, into the release's measured clock paths. The gain
+needed is 0.087 ns for zero slack in the design case and 0.187 ns for
+the tree stage's floor of +0.10 ns. The advance needed is that gain
+plus what the derate and the earliest register take from it. Release
+2.1's feeds (a tap one to three levels above the pair's leaf, parting
+late) lost 0.038 to 0.086 ns of the pair's advance, so they need about
+0.27 ns for the tree stage's floor and 0.17 ns for zero slack. A feed
+that parts near the root loses far more: release 2.0's reorder bank 3
+lost 0.197 ns of 0.254 ns, and would need about 0.38 ns. The derivative
+keeps release 2.1's tree stage with its aim of 0.3 ns (flow/cts.tcl,
+release 2.1 reached 0.325 to 0.361 ns after the tree's repair), and the
+slack checks below decide. Its measured advance per pair and read slack
+per macro are (run so_c22, to be filled).
+
+Why the stages check the slack itself (design review C-1). The advance
+floor of 0.20 ns (section 4.1) checks the pair's mean advance, not what
+the path gains from it. Release 2.0's reorder bank 3 shows the gap: its
+read register's clock arrived at 1.334 ns (early) and B_CLK at 1.310 ns
+(late), and the two paths had only the root in common, 0.033 ns of
+credit, so the path gained 1.334 - 1.310 + 0.033 = 0.057 ns from a pair
+advance of 0.254 ns. On a 1024x32 (7.811 ns late at that path's slew and load, setup
+0.317 ns)::
+
+    8.333 - 0.25 - 0.317 - 7.811 + 0.057 = +0.012 ns
+
+At exactly 0.20 ns of advance on such a tree the gain falls by
+0.054 ns to about 0.003 ns and the slack to about -0.04 ns, while the
+floor passes. The tree and route stages therefore also fail on each
+macro's worst read slack at the slow corner with OCV and the common-path
+credit: under +0.10 ns at the tree stage (placement parasitics) and
+under 0 at global route. The 0.20 ns floor stays beside it.
+
+No 133 MHz grade. At 7.5 ns with 0.225 ns of uncertainty, a balanced
+tree gives::
+
+    7.5 - 0.225 - 0.32 - 7.850 = -0.895 ns
+
+and 0.35 ns of advance, counted whole as gain, leaves -0.545 ns, about
+0.55 ns short. Release 2.1's feeds, which gained 0.264 to 0.354 ns, would
+leave -0.54 to -0.64 ns (estimate, as in the table). Closing it needs
+about 0.9 ns of gain, so B_CLK would stand more than 0.9 ns ahead of its
+registers, and with the macro clock pins counted as sinks the core_clk
+skew would pass its 0.6 ns target. The derivative is signed off at
+120 MHz only. The 512x32 of release 2.1 has +0.266 to +0.369 ns at
+7.5 ns (runs/r21_paths_133.txt), so ``jota_erb_133`` keeps its grade.
+
+The flow tables keep their 256x64 macros, 5.15 to 5.46 ns at slow
+(section 5.1), about 2.3 ns of setup to spare at 8.333 ns. The read
+port's address and enable keep several nanoseconds of setup, and the
+advance eases their hold into the macro, as in section 5.1.
+
+11.5 Grid and feed points
+-------------------------
+
+The grid keeps the structure of section 3.1: Metal1 rails, TopMetal1
+straps 2 µm wide with each net at a 192 µm pitch and the two nets 96 µm
+apart, a via stack at every crossing with a rail of the strap's net, and
+Metal5 straps across every SRAM at a 16 µm pitch. The straps are the
+block's supply pins, and TopMetal2 stays the chip's.
+
+Strap phase. The two straps nearest the notch's inner corner stand a
+quarter pitch (48 µm) either side of it, so that no stack column stands
+against the notch wall (section 3.4). Release 2.1's corner lies at
+x = W/2; the derivative's lies at x = 1,197.12 µm, 2.88 µm west of W/2,
+and the phase is taken from the corner itself. The strap centres, from
+the west edge as drawn, are then:
+
+- VSS at x = 93.12 + 192 k µm and VDD at x = 189.12 + 192 k µm
+  (release 2.1: 98.88 + 192 k and 194.88 + 192 k);
+- west of the notch wall, k = 0 to 5 of each net (VSS 93.12 to
+  1,053.12 µm, VDD 189.12 to 1,149.12 µm), over the core's full height
+  (y = 7.56 to 2,396.52 µm);
+- east of the notch wall, k = 6 to 11 (VSS 1,245.12 to 2,205.12 µm,
+  VDD 1,341.12 to 2,301.12 µm), over the north arm (y = 1,304.10 to
+  2,396.52 µm).
+
+Every row piece still has a strap of each net over it. The shortest
+pieces are those west of the flow tables' halos (x = 9.6 to 212.48 µm,
+202.88 µm, under VSS 93.12 and VDD 189.12) and those beside the reorder
+pair's halos (205.76 µm under the same two, and 206.67 µm from
+x = 980.85 µm to the notch wall under VSS 1,053.12 and VDD 1,149.12).
+A rail runs at most 82.5 µm (west) and 88.3 µm (east) beyond the last
+stack to the core's edge, under the 190 µm of the design case in
+section 3.3.
+
+Feed points. The chip's TopMetal2 straps are assumed as in section 3.6:
+east to west, 10 µm wide, VDD centred 25 µm and VSS 75 µm above each
+multiple of 100 µm from the block's south edge. A crossing is a feed
+point where the 10 µm strap lies within the TopMetal1 strap's length
+(scripts/power_sources.tcl). The full-height straps take VDD straps at
+y = 25 to 2,325 µm (24) and VSS straps at y = 75 to 2,375 µm (24). The
+north-arm straps take VDD at y = 1,325 to 2,325 µm (11) and VSS at
+y = 1,375 to 2,375 µm (11). With 6 straps of each net in each group,
+each net has 6 x 24 + 6 x 11 = 210 feed points. The table splits them
+by arm, the west arm being the part below the notch's horizontal edge
+(y < 1,296.54 µm) and the north arm the part above it.
+
+===================  ======================  ======================
+Feed points, each    jota_erb (release 2.1,  jota_erb_compact
+net                  234 in the sources)     (derived)
+===================  ======================  ======================
+West arm             6 x 13 = 78             6 x 13 = 78
+North arm, west of   6 x 13 = 78             6 x 11 = 66
+the notch wall
+North arm, east of   6 x 13 = 78             6 x 11 = 66
+the notch wall
+Total                234                     210
+Core area per point  19,628 µm²              19,657 µm²
+===================  ======================  ======================
+
+Each feed point serves about the same core area as in release 2.1, and
+the workload current falls a little with the 128 read registers. The
+list itself is generated by ``make power-sources`` from the derivative's
+grid stage (the level's own sources file), and its counts and the
+static drop from those points are (run so_c22, to be filled). Under MX
+or R180 the same crossings need the chip's straps at VDD 79.08 µm and
+VSS 29.08 µm above each multiple of 100 µm from the placed block's
+south edge (2,404.08 µm less the drawn phase).
+
+11.6 Level settings
+-------------------
+
+The stage scripts are release 2.1's and find objects by query. What
+differs between the levels stands in each level's settings, and the
+table lists what the stages read from them.
+
+=======================  ===========================  ===========================  ====================
+Setting                  jota_erb, jota_erb_133       jota_erb_compact             Read by
+=======================  ===========================  ===========================  ====================
+Outline (box W x H)      2,405.76 x 2,593.08 µm       2,400.00 x 2,404.08 µm       floorplan, floorplan
+                                                                                   check
+Notch (size, inner       1,202.88 x 1,296.54 µm at    1,202.88 x 1,296.54 µm at    floorplan, grid,
+corner)                  (1,202.88, 1,296.54) µm,     (1,197.12, 1,296.54) µm      place (bands),
+                         W/2 and H/2                                               floorplan check
+Ring macro master and    RM_IHPSG13_2P_512x32, 4 a    RM_IHPSG13_2P_1024x32, 2 a   synthesis, floorplan,
+count                    ring, column of two pairs    ring, one pair, pinless      grid, tree, floorplan
+                                                      sides on the core's edges    check
+Flow-table master        RM_IHPSG13_1P_256x64         the same                     floorplan, grid
+Grade the stages aim at  jota_erb_133: 7.5 ns,        jota_erb_compact: 8.333 ns,  synthesis, place,
+                         15.0 ns                      16.666 ns                    tree, repair, route
+Read-path checks         advance at least 0.20 ns     advance at least 0.20 ns;    tree, route
+                                                      read slack at least +0.10
+                                                      ns (tree), 0 (global route)
+Density bands            three bands from W/2, H/2    the same three bands from    place
+                         and the tables               the notch's inner corner
+                                                      and the tables, derived
+                                                      again for the new shape
+Decap total and ECO      2.7 nF, three quarters of    the same                     route
+room                     each 50 µm square
+Feed points              signoff/jota_erb.sources     the level's own sources      sign-off ir
+                         .toml (234 a net)            file (210 a net, derived)
+=======================  ===========================  ===========================  ====================
+
+The floorplan check takes the notch from the same setting, and holds it
+to at least 1,202.88 x 1,296.54 µm (design review C-3). The density
+bands keep their rules from the notch's inner corner and the tables
+(section 2.3); the north-west strips under the AHB-Lite pins and between
+the tables narrow from about 365 to about 270 µm (section 11.3), so each
+trial is judged at global route by its overflow and its tightest area,
+which are (run so_c22, to be filled).
+
+11.7 Figures from the first layout
+----------------------------------
+
+The derivative's first layout gives the figures below, which this
+section leaves open.
+
+=====================================  ===========================  =====================================
+Figure                                 Derived here                 Measured
+=====================================  ===========================  =====================================
+Placeable rows                         2,623,685 µm² (11.2)         (run so_c22, to be filled)
+Utilization at the floorplan           about 54.2% (11.2)           (run so_c22, to be filled)
+Decap candidates and decaps placed     114,075; 2,700 pF within     (run so_c22, to be filled)
+                                       the ECO room (11.2)
+Read-clock advance per pair            aim 0.3 ns (11.4)            (run so_c22, to be filled)
+Read slack per 1024x32, tree stage     at least +0.10 ns (11.4)     (run so_c22, to be filled)
+and global route
+Read slack per 1024x32, sign-off       +0.170 to +0.270 ns with     (run so_c22, to be filled)
+                                       release 2.1's feeds (11.4)
+Feed points of each net                210 (11.5)                   (run so_c22, to be filled)
+Static IR drop, VDD and VSS            limit 3% each (release 2.1:  (run so_c22, to be filled)
+                                       0.27% and 0.11%)
+Global-route overflow, tightest area   0                            (run so_c22, to be filled)
+Die area (sign-off figure)             5,769,792 µm² (11.3)         (run so_c22, to be filled)
+=====================================  ===========================  =====================================
