@@ -187,7 +187,7 @@ clock-insertion: final
 	    INSERTION_OUT=$(BUILD)/clock_insertion/$$corner.txt $(LAYOUT_RUN) scripts/clock_insertion.tcl \
 	        > $(BUILD)/clock_insertion/$$corner.log 2>&1 || { tail -5 $(BUILD)/clock_insertion/$$corner.log; exit 1; }; \
 	done
-	python3 scripts/clock_insertion.py $(INSERTION_RUN) doc/generated/clock_insertion.rst \
+	python3 scripts/clock_insertion.py $(INSERTION_RUN) doc/generated/$(FIGURE_PREFIX)clock_insertion.rst \
 	    $(VIEW_CORNERS:%=$(BUILD)/clock_insertion/%.txt)
 
 # Spare clusters with their places and contents, for the integration notes
@@ -195,4 +195,4 @@ SPARES_RUN ?= $(notdir $(abspath $(BUILD)))
 spares-table: final
 	@mkdir -p doc/generated
 	python3 scripts/spare_table.py $(SPARES_RUN) $(FINAL)/$(DESIGN).def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	    doc/generated/spares.rst
+	    doc/generated/$(FIGURE_PREFIX)spares.rst
