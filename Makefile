@@ -97,7 +97,7 @@ layout:    place
 # only its own folder.
 early: scan_stitch
 	status=0; for level in $(LAYOUT_LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/5_scan_stitch.def -j $(CI_CORES) \
+	    $(SIGNOFF) run signoff/$$level.toml --early $(BUILD)/5_scan_stitch.def -j $(CI_LIGHT_CORES) \
 	        --out build/signoff-early-$$level || status=1; \
 	done; exit $$status
 
@@ -353,21 +353,30 @@ SIGNOFF_LEVEL_CORES ?= 5
 LAYOUTS := jota_erb jota_erb_compact
 LEVELS  := jota_erb jota_erb_133 jota_erb_compact
 
+# The proofs read the RTL alone: they run beside the layouts from the start
+# (jota_erb's and the ring memory's in two streams) and are waited for at
+# the end. The self tests and the power estimates run beside the sign-off
+# runs, which start once both layouts and their own checks are done.
 signoff:
 	@start=$$(date +%s); status=0; mkdir -p build; \
 	$(MAKE) --no-print-directory signoff-proofs > build/signoff-proofs.log 2>&1 & proofs=$$!; \
+	$(MAKE) --no-print-directory signoff-proofs-compact > build/signoff-proofs-compact.log 2>&1 & proofs_compact=$$!; \
 	$(MAKE) -j2 $(LAYOUTS:%=backend-%); \
 	for layout in $(LAYOUTS); do \
 	    $(MAKE) LEVEL=$$layout backend-checks || status=1; \
 	    $(MAKE) LEVEL=$$layout xcheck-netlist || status=1; \
 	done; \
 	$(MAKE) xcheck-rtl || status=1; \
+	$(MAKE) -j3 signoff-levels SIGNOFF_CORES=$(SIGNOFF_LEVEL_CORES) > build/signoff-levels.log 2>&1 & levels=$$!; \
 	$(MAKE) selftest-routed || status=1; \
 	$(MAKE) LEVEL=jota_erb_compact selftest-compact || status=1; \
 	$(MAKE) signoff-power-estimates || status=1; \
 	wait $$proofs || { echo "signoff: the proofs failed, see build/signoff-proofs.log"; status=1; }; \
 	tail -n 3 build/signoff-proofs.log; \
-	$(MAKE) -j3 signoff-levels SIGNOFF_CORES=$(SIGNOFF_LEVEL_CORES) || status=1; \
+	wait $$proofs_compact || { echo "signoff: the ring memory's proofs failed, see build/signoff-proofs-compact.log"; status=1; }; \
+	tail -n 3 build/signoff-proofs-compact.log; \
+	wait $$levels || status=1; \
+	grep -h "^SIGNOFF" $(LEVELS:%=build/signoff-%.log) || status=1; \
 	echo "signoff: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo 'every check and run passed' || echo FAIL)"; \
 	exit $$status
 
@@ -389,12 +398,18 @@ signoff-proofs:
 	$(MAKE) --no-print-directory lockstep-fault || status=1; \
 	$(MAKE) --no-print-directory survivors21-unit || status=1; \
 	$(MAKE) --no-print-directory mutant100-unit || status=1; \
+	echo "signoff-proofs: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
+	exit $$status
+
+.PHONY: signoff-proofs-compact
+signoff-proofs-compact:
+	@status=0; \
 	$(MAKE) --no-print-directory ring-unit || status=1; \
 	$(MAKE) --no-print-directory ring-unit-fault || status=1; \
 	$(MAKE) --no-print-directory lockstep-compact || status=1; \
 	$(MAKE) --no-print-directory lockstep-compact-fault || status=1; \
 	$(MAKE) --no-print-directory survivors22-unit || status=1; \
-	echo "signoff-proofs: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
+	echo "signoff-proofs-compact: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
 	exit $$status
 
 # The flow's own workload power estimate of jota_erb's tree stage at both
@@ -444,8 +459,10 @@ $(LEVELS:%=signoff-release-%): signoff-release-%:
 #   tests;
 # - the clock gates' proof against release 2.0 and the lockstep runs.
 # Checks that read only jota_erb's RTL (gate proof, lockstep, placed self
-# tests) run once.
-CI_CORES ?= 4
+# tests) run once. The two mutant runs bound the wall time: they take
+# CI_CORES cores each, the lighter sign-off runs CI_LIGHT_CORES.
+CI_CORES ?= 6
+CI_LIGHT_CORES ?= 3
 
 ci:
 	@start=$$(date +%s); \
@@ -457,7 +474,7 @@ ci:
 ci-verify-jota_erb ci-verify-jota_erb_compact: ci-verify-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff-ci-$*
 ci-verify-jota_erb_133:
-	$(SIGNOFF) run signoff/jota_erb_133.toml --only lock,design,bench -j $(CI_CORES) --out build/signoff-ci-jota_erb_133
+	$(SIGNOFF) run signoff/jota_erb_133.toml --only lock,design,bench -j $(CI_LIGHT_CORES) --out build/signoff-ci-jota_erb_133
 
 .PHONY: ci-layout-jota_erb ci-layout-jota_erb_compact
 ci-layout-jota_erb:
