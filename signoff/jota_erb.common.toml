@@ -1,6 +1,8 @@
 # ----------------------------------------------------------------------------
 # jota_erb.common.toml  Sign-off settings shared by every level
 # ----------------------------------------------------------------------------
+patience = 3
+
 # core_clk and fab_clk come from one generator, 1:2 and edge-aligned
 related_clocks = [["core_clk", "fab_clk"]]
 

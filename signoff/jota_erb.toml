@@ -6,8 +6,6 @@
 include = ["signoff/jota_erb.limits.toml", "signoff/jota_erb.sources.toml", "signoff/jota_erb.common.toml", "signoff/jota_erb.macros.toml"]
 design = "design.json"
 
-# Time-outs of the sign-off's tools, three times their own
-patience = 3
 
 [files]
 synth = "build/jota_erb/synth/jota_erb.synth.v"

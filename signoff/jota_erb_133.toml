@@ -7,8 +7,6 @@
 include = ["signoff/jota_erb_133.limits.toml", "signoff/jota_erb.sources.toml", "signoff/jota_erb.common.toml", "signoff/jota_erb.macros.toml"]
 design = "design_133.json"
 
-# Time-outs of the sign-off's tools, three times their own
-patience = 3
 
 [files]
 synth = "build/jota_erb/synth/jota_erb.synth.v"

@@ -8,10 +8,6 @@
 include = ["signoff/jota_erb_compact.limits.toml", "signoff/jota_erb_compact.sources.toml", "signoff/jota_erb.common.toml", "signoff/jota_erb_compact.macros.toml"]
 design = "design_compact.json"
 
-# Time-outs of the sign-off's tools, ten times their own: the proof that
-# sets aside mutant 10 (reorder bank 0 read at every read, which no output
-# uses) ran out of the 26 s that three times gave (run so_compact_verify)
-patience = 10
 
 [files]
 synth = "build/jota_erb_compact/synth/jota_erb.synth.v"
