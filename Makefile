@@ -367,6 +367,7 @@ signoff:
 	    $(MAKE) LEVEL=$$layout xcheck-netlist || status=1; \
 	done; \
 	$(MAKE) xcheck-rtl || status=1; \
+	$(MAKE) LEVEL=jota_erb_compact xcheck-rtl || status=1; \
 	$(MAKE) -j3 signoff-levels SIGNOFF_CORES=$(SIGNOFF_LEVEL_CORES) > build/signoff-levels.log 2>&1 & levels=$$!; \
 	$(MAKE) selftest-routed || status=1; \
 	$(MAKE) LEVEL=jota_erb_compact selftest-compact || status=1; \
