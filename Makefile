@@ -219,6 +219,12 @@ equiv: $(BUILD)/placed/$(DESIGN).placed.v
 mutant5-equiv:
 	tests/mutants/mutant5_equiv.sh
 
+# Equivalence proof for sign-off mutant 10 of jota_erb_compact (bank 0 of
+# the 1024x32 ring reads at every read)
+.PHONY: mutant10-equiv
+mutant10-equiv:
+	tests/mutants/mutant10_equiv.sh
+
 # Unit test of flow-table commits under traffic, which must pass on the RTL
 # and catch sign-off mutant 100 at both grades' core periods (outside CI)
 .PHONY: mutant100-unit
