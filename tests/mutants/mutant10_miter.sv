@@ -11,10 +11,11 @@
 // Environment:
 // - every input is free in every cycle; reset_n is low from the first
 //   cycle for any number of cycles and then stays high: one reset, at the
-//   start. Reset asserted again later is left out: a reset within one
-//   cycle after a read of bank 1 sets read_bank to 0 while the mutated
-//   copy's bank 0 has read, and read_data differs two cycles after that
-//   read (M10_RESET_AGAIN lets reset return; that task must fail);
+//   start. Reset asserted again later is left out: a reset after a read
+//   of bank 1, with no read of bank 0 since, sets read_bank and
+//   select_bank to 0 while the mutated copy's bank 0 holds the word it
+//   read beside that read, and read_data differs until the next read
+//   (M10_RESET_AGAIN lets reset return; that task must fail);
 // - read_enable is low while reset_n is low: in jota_erb, u_reorder_ram's
 //   read_enable is release_read of u_reorder, which needs engine_state_q
 //   at ENGINE_RELEASE, a register that core_rst_n, the ring's reset, holds
