@@ -321,7 +321,8 @@ so_jota_verify (2, 3, 29, 90, 105) and mutant 5 are release 2.1's.
   and the sign-off's own analysis of such reads runs out of its limit.
   The design and the locked bench stay as they are. The miss stands in ``signoff/pending``
   as a limit of the command (``tool:``) with its figure, and
-  ``make survivors22-unit`` stands in for it.
+  ``make survivors22-unit`` stands in for it, with the proof of section
+  10 for the ring's ports from one reset.
 - The unit test and the lockstep compare the 1024x32 organization with
   the 512x32 one; the 512x32 one was proven against release 2.0 by the
   gate proof, and the 1024x32 one also against the bench's copy of the
@@ -332,3 +333,115 @@ so_jota_verify (2, 3, 29, 90, 105) and mutant 5 are release 2.1's.
   and every sign-off check beyond lock, design, bench, coverage and
   mutants; the locked bench alone on the wrong-select copy; the
   derivative at 7.5 ns (the derivative has no 133 MHz grade).
+
+10. Mutant 10 proof
+===================
+
+``make mutant10-equiv`` (``tests/mutants/mutant10_equiv.sh``) proves
+with SymbiYosys that ``erb_ringram`` under ``ERB_RING_1024`` with mutant
+10 (``tests/mutants/mutant10_compact.patch``, applied to a copy and
+renamed ``erb_ringram_m10``) has the same ``read_data`` as the original
+in every cycle from reset, for all inputs of the environment below. The
+miter ``tests/mutants/mutant10_miter.sv`` drives both copies from the
+same inputs and asserts ``read_data`` equal in every cycle.
+
+Proof model of the macro
+------------------------
+
+The kit's model of RM_IHPSG13_2P_1024x32_c2_bm_bist is not taken by the
+prover; ``tests/mutants/mutant10_macro.sv`` stands in for it. It
+assumes:
+
+- one clock for both ports; a write at port A (``A_MEN`` and ``A_WEN``)
+  stores ``A_DIN`` in the bits where ``A_BM`` is 1, as the kit's
+  behavioral model does;
+- ``B_DOUT`` takes the addressed word at a rising edge with ``B_MEN`` and
+  ``B_REN``, holds at every other edge and changes at no other time;
+- a read of the word that port A writes at the same edge returns an
+  unconstrained word, whatever the byte mask, the same in both copies of
+  the bank (a free input of the miter per bank and cycle);
+- the words start at any value; the two copies of a bank read one word
+  store, written from the original copy's port A, and the miter asserts
+  that the mutated copy's port A makes the same writes.
+
+The kit's timing (clock-to-DOUT, setup, hold, ``A_DLY`` and ``B_DLY``)
+and its BIST paths are not in the model; the model asserts that the ring
+ties BIST off, ``A_REN`` and ``B_WEN`` low and the delay pins high.
+
+Environment
+-----------
+
+- Every input is free in every cycle.
+- One reset, at the start, of any length: ``reset_n`` is low in the first
+  cycle and, once high, stays high. The reset is sampled at the clock
+  (the prover's ``async2sync``).
+- ``read_enable`` is low while ``reset_n`` is low. In jota_erb,
+  ``u_reorder_ram``'s read enable is ``release_read`` of ``u_reorder``,
+  which needs ``engine_state_q`` at ``ENGINE_RELEASE``; ``core_rst_n``,
+  the ring's own reset, holds that register at ``ENGINE_IDLE``. The
+  script checks this wiring in ``rtl/jota_erb.sv`` and
+  ``rtl/erb_reorder.sv`` before it runs.
+- The registers without reset (``erb_sram_2p``'s read data register and
+  the model's ``B_DOUT``) start at any value, the same in both copies.
+
+Tasks
+-----
+
+The induction invariants of task prove are assertions of the miter, so
+each is proven with the claim: both copies' ``read_bank`` agree, both
+copies' ``select_bank`` agree, the macro output of the bank that
+``read_bank`` names agrees, and the data register of the bank that
+``select_bank`` names agrees.
+
+==============  ===================================  ===================  ==========
+Task            Miter                                Engine               Result
+==============  ===================================  ===================  ==========
+prove           mutant 10, shared word store,        smtbmc yices,        PASS
+                invariants                           k-induction,
+                                                     depth 4
+wrong_select    copy of ``tests/unit/ring/           smtbmc yices, BMC,   FAIL at
+                wrong_select.sh`` (macro select      depth 12             step 3
+                from bit 9), each copy its own
+                store, all zero at the start
+read_select     read enables and ``read_bank`` from  smtbmc yices, BMC,   FAIL at
+                bit 9, writes on bit 10, shared      depth 8              step 3
+                store, task prove's environment
+read_in_reset   mutant 10 without the rule that no   smtbmc yices, BMC,   FAIL at
+                read happens during reset            depth 8              step 2
+reset_again     mutant 10 with reset free to return  smtbmc yices, BMC,   FAIL at
+                after the first reset                depth 8              step 3
+==============  ===================================  ===================  ==========
+
+Step 0 is the first cycle. The script exits 0 only if prove passes and
+each of the other four fails, with one failed assertion, the miter's
+``output_equal``; a time-out (900 s a task), a crash or an UNKNOWN
+fails it. With a 0.3 s time-out every task ended without a status and
+the script gave MUTANT10 NOT PROVED, exit 1.
+
+Run m10_equiv: ``make mutant10-equiv`` at ``d924ac0``, MUTANT10
+EQUIVALENT, exit 0 in 9.3 s wall (7.5 s user). Task prove took 1 s of
+process time (induction succeeded at step 3); wrong_select 3 s; the
+other three under 1 s each. The wrong_select counterexample writes
+address 400 with byte mask 8 during reset, which the fault copy stores
+in bank 0 at word 0; a read of address 000 one cycle later returns
+80000000 against 00000000. Task prove run once by hand with the
+read-select copy in place of mutant 10 failed in its base case at step 2
+(``invariant_read_bank``).
+
+What this leaves open
+---------------------
+
+- The proof covers one reset. The task reset_again shows that a reset
+  asserted again after a read of bank 1, with no read of bank 0 since,
+  sets ``read_bank`` and ``select_bank`` to 0 while the mutated copy's
+  bank 0 holds the word it read beside that read, and the ring's
+  ``read_data`` then differs until the next read. That the
+  reorder buffer never uses this data (``read_pipe_valid_q``, cleared by
+  the same reset, section 7) is a reading of the RTL, not proven here.
+- The rule that no read happens during reset holds for
+  ``u_reorder_ram`` as wired in jota_erb; ``u_window`` shares the module
+  but was not drawn for this mutant and is not covered.
+- The macro is the proof model above, not the kit's model; the ring
+  memory unit test (section 3) runs the kit's models.
+- An asynchronous reset between clock edges is modelled at the next
+  edge.
