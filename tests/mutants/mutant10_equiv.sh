@@ -151,11 +151,11 @@ reset_again: depth 8
 smtbmc yices
 
 [script]
-prove: read_slang --top m10_miter -D ERB_RING_1024 -D M10_SHARED_CONTENTS -D M10_STRENGTHEN $files
+prove: read_slang --top m10_miter -D ERB_RING_1024 -D M10_COMMON_STORE -D M10_STRENGTHEN $files
 wrong_select: read_slang --top m10_miter -D ERB_RING_1024 -D M10_WRONG_SELECT $files
-read_select: read_slang --top m10_miter -D ERB_RING_1024 -D M10_SHARED_CONTENTS -D M10_READ_SELECT $files
-read_in_reset: read_slang --top m10_miter -D ERB_RING_1024 -D M10_SHARED_CONTENTS -D M10_READ_IN_RESET $files
-reset_again: read_slang --top m10_miter -D ERB_RING_1024 -D M10_SHARED_CONTENTS -D M10_RESET_AGAIN $files
+read_select: read_slang --top m10_miter -D ERB_RING_1024 -D M10_COMMON_STORE -D M10_READ_SELECT $files
+read_in_reset: read_slang --top m10_miter -D ERB_RING_1024 -D M10_COMMON_STORE -D M10_READ_IN_RESET $files
+reset_again: read_slang --top m10_miter -D ERB_RING_1024 -D M10_COMMON_STORE -D M10_RESET_AGAIN $files
 prep -top m10_miter
 
 [files]

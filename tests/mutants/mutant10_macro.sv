@@ -20,7 +20,7 @@
 //   BIST paths are not modelled; the assertions below check that the ring
 //   ties the BIST enables, the unused enables and the delay pins as the
 //   model assumes.
-// The word store is not in this module: with M10_SHARED_CONTENTS the
+// The word store is not in this module: with M10_COMMON_STORE the
 // miter holds one store per bank (m10_miter.contents0 and contents1),
 // written from the original copy's port A, and both copies read it.
 // Without it each instance holds its own store, all zero at the start
@@ -77,7 +77,7 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist #(
     assign collision  = port_write & port_read & (A_ADDR == B_ADDR);
 
     // The store of this bank and the free value of a same-address read
-`ifdef M10_SHARED_CONTENTS
+`ifdef M10_COMMON_STORE
     if (BANK == 0) begin : g_bank0
         assign stored_word    = m10_miter.contents0[B_ADDR];
         assign collision_word = m10_miter.collision_data0;
