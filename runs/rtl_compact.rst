@@ -396,7 +396,7 @@ copies' ``select_bank`` agree, the macro output of the bank that
 ==============  ===================================  ===================  ==========
 Task            Miter                                Engine               Result
 ==============  ===================================  ===================  ==========
-prove           mutant 10, shared word store,        smtbmc yices,        PASS
+prove           mutant 10, common word store,        smtbmc yices,        PASS
                 invariants                           k-induction,
                                                      depth 4
 wrong_select    copy of ``tests/unit/ring/           smtbmc yices, BMC,   FAIL at
@@ -404,7 +404,7 @@ wrong_select    copy of ``tests/unit/ring/           smtbmc yices, BMC,   FAIL a
                 from bit 9), each copy its own
                 store, all zero at the start
 read_select     read enables and ``read_bank`` from  smtbmc yices, BMC,   FAIL at
-                bit 9, writes on bit 10, shared      depth 8              step 3
+                bit 9, writes on bit 10, common      depth 8              step 3
                 store, task prove's environment
 read_in_reset   mutant 10 without the rule that no   smtbmc yices, BMC,   FAIL at
                 read happens during reset            depth 8              step 2
@@ -415,18 +415,19 @@ reset_again     mutant 10 with reset free to return  smtbmc yices, BMC,   FAIL a
 Step 0 is the first cycle. The script exits 0 only if prove passes and
 each of the other four fails, with one failed assertion, the miter's
 ``output_equal``; a time-out (900 s a task), a crash or an UNKNOWN
-fails it. With a 0.3 s time-out every task ended without a status and
-the script gave MUTANT10 NOT PROVED, exit 1.
+fails it. With a 0.3 s time-out (``MUTANT10_TIMEOUT=0.3``, script of
+``0a6f601``) every task ended without a status and the script gave
+MUTANT10 NOT PROVED, exit 1.
 
-Run m10_equiv: ``make mutant10-equiv`` at ``d924ac0``, MUTANT10
-EQUIVALENT, exit 0 in 9.3 s wall (7.5 s user). Task prove took 1 s of
-process time (induction succeeded at step 3); wrong_select 3 s; the
+Run m10_equiv: ``make mutant10-equiv`` at ``a958452``, MUTANT10
+EQUIVALENT, exit 0 in 9.7 s wall (7.2 s user). Task prove took 1 s of
+process time (induction succeeded at step 3); wrong_select 2 s; the
 other three under 1 s each. The wrong_select counterexample writes
 address 400 with byte mask 8 during reset, which the fault copy stores
 in bank 0 at word 0; a read of address 000 one cycle later returns
-80000000 against 00000000. Task prove run once by hand with the
-read-select copy in place of mutant 10 failed in its base case at step 2
-(``invariant_read_bank``).
+80000000 against 00000000. Task prove, run once outside the script
+(miter of ``0a6f601``) with the read-select copy in place of mutant 10,
+failed in its base case at step 2 (``invariant_read_bank``).
 
 What this leaves open
 ---------------------

@@ -151,4 +151,4 @@ so_compact_verify,2026-12-26,lock design bench coverage mutants of jota_erb_comp
 so_jota_verify,2026-12-26,lock design bench coverage mutants of jota_erb on 031dfbe: bench 12 of 12 at 8.333 ns; 951 words/kcycle; lines 98.97% and branches 95.97%; mutants 26 of 30 and 18 of 20 as in so_mut (PARTIAL; 5 passed),,,,,,
 rs_merge_tree,2026-12-26,tree stage of jota_erb_compact with the read slack check merged with 3e5cabe (feeds by read-port slack; 8 threads): every read slack +0.238 to +0.302 ns,0.238,0.0,0.100,,,
 rs_merge_gr,2026-12-26,global route of jota_erb_compact after rs_merge_tree (8 threads): read slack +0.244 to +0.298 ns,0.244,0.0,0.100,0,,
-m10_equiv,2026-12-26,make mutant10-equiv at d924ac0: MUTANT10 EQUIVALENT in 9.3 s (prove PASS by k-induction in 1 s; wrong_select; read_select; read_in_reset and reset_again fail as expected at steps 3; 3; 2; 3),,,,,,
+m10_equiv,2026-12-26,make mutant10-equiv at a958452: MUTANT10 EQUIVALENT in 9.7 s (prove PASS by k-induction in 1 s; wrong_select; read_select; read_in_reset and reset_again fail as expected at steps 3; 3; 2; 3),,,,,,
