@@ -8,10 +8,15 @@
 # takes read address bit 10 as 0 in the read enable of bank 0 of
 # u_reorder_ram (erb_ringram under ERB_RING_1024): bank 0 reads at every
 # read. This script proves that erb_ringram with the mutation has the same
-# read_data as the original in every cycle from reset, for all inputs.
+# read_data as the original in every cycle from reset, for all inputs of
+# the environment described below.
+#   0. It checks the jota_erb wiring behind the rule that no read happens
+#      during reset.
 #   1. It generates the mutated ring, erb_ringram_m10, by applying the patch
-#      to a copy of rtl/erb_ringram.sv, and the fault copy erb_ringram_ws of
-#      tests/unit/ring/wrong_select.sh (macro select from address bit 9).
+#      to a copy of rtl/erb_ringram.sv, the fault copy erb_ringram_ws of
+#      tests/unit/ring/wrong_select.sh (macro select from address bit 9) and
+#      the read-side fault copy erb_ringram_rs (read enables and read_bank
+#      from bit 9).
 #   2. It runs SymbiYosys on the miter tests/mutants/mutant10_miter.sv, one
 #      task after the other:
 #      - prove:        original against mutant 10, both copies reading one
@@ -38,8 +43,8 @@
 #                      read_data assertion must fail (smtbmc yices, BMC,
 #                      depth 8): the proof covers one reset, at the start.
 # It exits 0 only if prove passes and wrong_select, read_select,
-# read_in_reset and reset_again fail at
-# the miter's read_data assertion; a time-out, a crash or an UNKNOWN fails it.
+# read_in_reset and reset_again each fail at the miter's read_data
+# assertion alone; a time-out, a crash or an UNKNOWN fails it.
 # Results go to build/mutant10_equiv/summary.txt.
 #
 # The macro model (tests/mutants/mutant10_macro.sv) stands in for the kit's
