@@ -417,7 +417,9 @@ each of the other four fails, with one failed assertion, the miter's
 ``output_equal``; a time-out (900 s a task), a crash or an UNKNOWN
 fails it. With a 0.3 s time-out (``MUTANT10_TIMEOUT=0.3``, script of
 ``0a6f601``) every task ended without a status and the script gave
-MUTANT10 NOT PROVED, exit 1.
+MUTANT10 NOT PROVED, exit 1. On a copy of ``rtl/`` whose
+``release_read`` tests ``engine_state_q != ENGINE_IDLE`` the script
+stopped at its wiring check, exit 1 (script of ``c545c5f``).
 
 Run m10_equiv: ``make mutant10-equiv`` at ``a958452``, MUTANT10
 EQUIVALENT, exit 0 in 9.7 s wall (7.2 s user). Task prove took 1 s of
