@@ -416,6 +416,7 @@ signoff-proofs-compact:
 	$(MAKE) --no-print-directory lockstep-compact || status=1; \
 	$(MAKE) --no-print-directory lockstep-compact-fault || status=1; \
 	$(MAKE) --no-print-directory survivors22-unit || status=1; \
+	$(MAKE) --no-print-directory mutant10-equiv || status=1; \
 	echo "signoff-proofs-compact: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
 	exit $$status
 
