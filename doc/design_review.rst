@@ -602,12 +602,20 @@ specification, and other documents by their titles. The states are:
        slack at the slow corner with OCV and the common-path credit:
        under +0.10 ns at the tree stage on placement parasitics, under 0
        at global route (plan, section 11.4). The 0.20 ns floor stays.
-     - planned: the read-slack check in the tree and route stages, with
-       its fault case, a tree trial whose feed meets one macro's read
-       registers only near the root with 0.20 to 0.25 ns of advance,
-       which must fail the stage; the slow-corner setup report listing
-       the read paths of all four 1024x32 macros (run so_c22)
-     - open (no check or run yet)
+     - the read-slack check in the tree and route stages, with its
+       fault cases: a tree whose feed meets one macro's read registers
+       only near the root with 0.20 to 0.25 ns of advance must fail the
+       tree stage (``make selftest-tree-far_feed``) and the route stage
+       (``make selftest-route-far_feed``); the slow-corner setup report
+       listing the read paths of all four 1024x32 macros
+     - passes (on the derivative's merged flow the read slack is
+       +0.238 to +0.302 ns after the tree and +0.244 to +0.298 ns at
+       global route, runs/pd_read_slack.rst, the same in trial c4's
+       stage logs; both far-feed cases caught at the derivative, the
+       tree stage at -0.073 ns on reorder bank 0, in the derivative's
+       self tests on trial c4; the sign-off run so_c4 on trial c4's
+       layout lists all four read paths at +0.255 to +0.297 ns; plan,
+       section 11.4)
    * - C-2
      - At a 10% smaller L with 40 µm halos on every side, the rows leave
        about 1.40 mm² of free sites, about 80,000 decap cells within
@@ -619,11 +627,17 @@ specification, and other documents by their titles. The states are:
        pair south): 96,116 µm² more rows, 85,556 decap places within
        the ECO room, 5.7% over the 80,942 cells of 2.7 nF (plan, section
        11.2). The decap total and the ECO room stay.
-     - planned: a decap-placement trial on the first floorplan, before
-       the outline is fixed, in which the route stage places 2,700 pF
+     - a decap-placement trial on the first floorplan, before the
+       outline is fixed, in which the route stage places 2,700 pF
        within every 50 µm square's cap; the die-area goal (at most
-       5,770,400 µm²) at sign-off (run so_c22)
-     - open (no trial or run yet)
+       5,770,400 µm²) at sign-off
+     - passes (decap trial on trial c0's floorplan: 115,146 candidates,
+       3,864.1 pF; 80,891 cells placed for 2,700.0 pF within the caps,
+       which allow 3,042.3 pF, 12.7% over; runs/pd_compact.rst. Die-area
+       goal met: box 5,769,792 µm², L 4,210,210 µm², size check of
+       the sign-off run so_c4 on trial c4's layout; trial c4's route
+       stage placed 80,919 cells, 2,700.0 pF, of 114,911 candidates;
+       the release run so_c22 to repeat it)
    * - C-3
      - A 10% smaller box with the notch kept a quarter (for example
        2,525.76 x 2,222.64 µm) leaves a notch of 1,262.88 x 1,111.32 µm,
@@ -636,10 +650,16 @@ specification, and other documents by their titles. The states are:
        (specification, section 15.3). The floorplan check takes the
        notch from the level's settings and holds it to at least
        1,202.88 x 1,296.54 µm.
-     - planned: the floorplan check in CI on the derivative's
-       placement, with a fault case whose notch is 1 µm short, which it
-       must fail; the die-area goal at sign-off (run so_c22)
-     - open (no check or run yet)
+     - the floorplan check in CI on the derivative's placement, with a
+       fault case whose notch is 1 µm short, which it must fail; the
+       die-area goal at sign-off
+     - passes (the floorplan check holds the notch, 1,202.88 x
+       1,296.54 µm, on the derivative's CI placement at 79c2471, whose
+       floorplan DEF is byte-equal to trial c4's; the fault case
+       ``notch_short`` is caught at both levels with "FAIL  notch
+       1202.88 x 1295.54 um holds the PCS slot of 1202.88 x 1296.54 um",
+       at jota_erb in CI trial ci22_t1 and at the derivative in its
+       self tests on trial c4; die-area goal as in C-2)
    * - C-4
      - CI is already over its 20-minute aim: release 2.1's took 1,301 s
        alone (run ci21b) and 1,785 s beside ``make signoff`` (run
@@ -649,9 +669,14 @@ specification, and other documents by their titles. The states are:
      - The two levels' placements run side by side, checks that are
        identical on both levels' RTL run once, and the wall time is
        recorded against the aim.
-     - planned: the CI time from an empty build folder, recorded in the
-       run table
-     - open (not run)
+     - the CI time from an empty build folder, recorded in the run
+       table
+     - open (CI trial ci22_t1 took 2,662 s under load beside other
+       runs and did not pass: the derivative's floorplan check failed
+       its window-pair edge rule on the places that pass it in the
+       later CI placement, and the derivative's mutant bar failed at
+       25 of 30; the CI time from an empty build folder at the release
+       commit is to be filled)
 
 The bench run ``test=reset`` also checks the reset rules of the
 specification (section 3): resets of exactly four fab_clk cycles (66.7
