@@ -1392,9 +1392,14 @@ This section derives the derivative's area budget, shape, read path,
 grid and settings. Figures of release 2.1 come from its release runs
 (so_r21 and the build of its ``make signoff``, runs/release21.rst) and
 from runs/r21_paths_120.txt and runs/r20_paths_120.txt; figures of the
-kit from its files, named where used. Figures that only the
-derivative's first layout gives are written "(run so_c22, to be
-filled)".
+kit from its files, named where used. Figures measured on the
+derivative's layout come from trial c4, the last of the layout trials
+c0 to c4 (runs/pd_compact.rst): its build of ``make
+LEVEL=jota_erb_compact`` (stage logs and reports) and its sign-off run
+so_c4. The release layout is built by ``make signoff`` at ee2112a (run
+so_c22) from the same stage inputs, and the flow gives the same layout
+at a fixed thread count, so run so_c22 is expected to repeat these
+figures; they are checked against it when it ends.
 
 11.1 Memories
 -------------
@@ -1539,9 +1544,25 @@ cells after scan insertion plus macros over the L's core), is about
 and 151,974 µm² of scan growth, floorplan log of so_r21's build) less
 8,128 µm² of read registers, plus 1,243,030 µm² of macros, over
 4,128,054 µm² (estimate). The floorplan check takes 52% as the least
-and the placement density (62%) as the most. The measured placeable
-rows, utilization at the floorplan, decap candidates and decaps placed
-are (run so_c22, to be filled).
+and the placement density (62%) as the most.
+
+Measured on trial c4's floorplan DEF and stage logs:
+
+- placeable rows: 2,625,320 µm², 2,744,583 µm² of rows (905 rows,
+  1,512,667 sites) less 119,263 µm² under the halos, 1,635 µm² (0.06%)
+  over the budget's 2,623,685 µm²;
+- utilization at the floorplan: 54.2% (floorplan log: cells
+  844,728 µm², scan growth 150,058 µm² for 10,338 flops, macros
+  1,243,030 µm², L core 4,128,054 µm²);
+- decaps: 114,911 candidates, of which the route stage placed 80,919
+  cells, 2,700.0 pF, within each 50 µm square's cap (route log). Three
+  quarters of the candidates are 86,183 places, 6.5% over the cells
+  placed.
+
+The decap-placement trial on trial c0's tree-stage database (design
+review C-2, before the outline was fixed) found 115,146 candidates
+(3,864.1 pF), placed 80,891 cells for 2,700.0 pF within the caps, and
+the caps allow 3,042.3 pF, 12.7% over the budget (runs/pd_compact.rst).
 
 11.3 Shape
 ----------
@@ -1557,23 +1578,26 @@ of the L is (W - 19.2) x (H - 15.12) - 1,202.88 x 1,296.54 µm².
 North arm. The window pair stands against the north and east core edges
 with a 40 µm halo toward the logic below it, and at least 120 µm of
 rows lie between that halo and the notch edge for the RapidIO receive
-logic. The least height of the north arm (core margin, pair, halo,
-strip, core margin) is then::
+logic. The pair's channel is 120 µm (``window_channel``), not the 80 µm
+of every other channel: with the pair against the east edge every wire
+of the channel leaves by its west end, and trial c1 overflowed
+Metal3/Metal5 there by up to 2 tracks with 80 µm (runs/pd_compact.rst).
+The least height of the north arm (core margin, pair, halo, strip, core
+margin) is then::
 
-    7.56 + (2 x 385.37 + 80) + 40 + 120 + 7.56 = 1,025.86 µm
+    7.56 + (2 x 385.37 + 120) + 40 + 120 + 7.56 = 1,065.86 µm
 
-or 272 rows (1,028.16 µm) on the row grid. The architecture plan's
-1,066 µm keeps a halo at the north edge as well, as release 2.1's column
-had. The north arm is 293 rows, 1,107.54 µm. The extra 21 rows keep the
-room of the north-east quadrant: the north arm east of the notch wall,
-less the pair with its halos (725.49 x 890.74 µm), holds
-1,202.88 x 1,107.54 - 646,223 = 686,015 µm² for the encapsulator, the
-tracker, the transmit arbiter and ``u_rio_rx_fifo``, against
-1,202.88 x 1,296.54 - 765.49 x 1,159.08 = 672,318 µm² beside release
-2.1's column of four 512x32 with its halos. At the least height the
-quadrant would hold 587,764 µm², 13% less. The strip under the pair's
-halo is 198.14 µm deep, and the lower macro stands 245.70 µm from the
-notch edge (the floorplan check asks for 120 µm).
+or 282 rows (1,065.96 µm) on the row grid, the floorplan log's arm
+minimum of 1,065.9 µm and the architecture plan's 1,066 µm. The north
+arm is 293 rows, 1,107.54 µm, 41.6 µm over it. The north arm east of
+the notch wall, less the pair with its halos (725.49 x 931.89 µm after
+the channel's snap to 121.15 µm), holds 1,202.88 x 1,107.54 - 676,077 =
+656,161 µm² for the encapsulator, the tracker, the transmit arbiter and
+``u_rio_rx_fifo``, 2.4% less than the 1,202.88 x 1,296.54 - 765.49 x
+1,159.08 = 672,318 µm² beside release 2.1's column of four 512x32 with
+its halos. The strip under the pair's halo is 160.34 µm deep, and the
+lower macro stands 207.90 µm from the notch edge (the floorplan check
+asks for 120 µm).
 
 West arm. The L's area is a (n + 1,296.54) + 1,202.88 n for a west arm
 a wide and a north arm n high. With n = 1,107.54 µm and the goal of
@@ -1606,8 +1630,9 @@ lower-left corners snapped to the site grid and the rows as the
 floorplan stage snaps them:
 
 - Window pair: R0 at (1,704.48, 2,010.96) µm above MX at (1,704.48,
-  1,542.24) µm, against the east core edge (2,390.40 µm) and the north
-  core edge (2,396.52 µm), channel 83.35 µm after the snap.
+  1,504.44) µm, against the east core edge (2,390.40 µm) and the north
+  core edge (2,396.52 µm), channel 121.15 µm after the snap (120 µm
+  set).
 - Reorder pair: MX at (255.36, 7.56) µm on the south core edge, below R0
   at (255.36, 476.28) µm, centred between the west core edge and the
   notch wall (9.6 and 1,187.52 µm). The row pieces beside its halos are
@@ -1615,10 +1640,15 @@ floorplan stage snaps them:
 - Flow tables: both R0, their east ends two channels (160 µm) west of
   the notch's inner corner (x = 1,197.12 µm); the receive table three
   channels above the notch's horizontal edge at (252.48, 1,538.46) µm,
-  the transmit table halfway between the receive table's back halo and
-  the north core edge at (252.48, 1,965.60) µm. The strips under the
-  AHB-Lite pins and between the tables are 272 and 268 µm deep (release
-  2.1: 367 and 363 µm).
+  the transmit table at 62% of the free height between the receive
+  table's back halo and the north core edge (``tx_table_share``), at
+  (252.48, 2,029.86) µm on the row grid. The strip between the tables
+  is 332.62 µm deep and the strip under the AHB-Lite pins 207.88 µm
+  (release 2.1: 363 and 367 µm). Halfway, as first planned, both were
+  about 270 µm, and trials c1 and c3 overflowed by one track under the
+  transmit table's south-east corner, where the flow-enable bank and
+  the wires that pass east under the table meet, while the strip under
+  the pins stayed under 80% (runs/pd_compact.rst).
 
 The data flow and quadrants are those of section 2.2, and every pin
 group keeps its side and order, centred on its stretch of edge.
@@ -1699,11 +1729,42 @@ plus what the derate and the earliest register take from it. Release
 late) lost 0.038 to 0.086 ns of the pair's advance, so they need about
 0.27 ns for the tree stage's floor and 0.17 ns for zero slack. A feed
 that parts near the root loses far more: release 2.0's reorder bank 3
-lost 0.197 ns of 0.254 ns, and would need about 0.38 ns. The derivative
-keeps release 2.1's tree stage with its aim of 0.3 ns (flow/cts.tcl,
-release 2.1 reached 0.325 to 0.361 ns after the tree's repair), and the
-slack checks below decide. Its measured advance per pair and read slack
-per macro are (run so_c22, to be filled).
+lost 0.197 ns of 0.254 ns, and would need about 0.38 ns.
+
+The derivative's tree stage therefore does not keep release 2.1's rule,
+the feed nearest to 0.3 ns of mean advance (flow/cts.tcl, release 2.1
+reached 0.325 to 0.361 ns after the tree's repair). Trial c0 kept that
+rule, and the window pair's read registers read_data[0] to [3] stood at
+-0.029 ns after repair: the tree hung them on a leaf of another branch
+with only the root in common, and the pair's mean advance of 0.297 ns
+hid them (runs/pd_compact.rst). At the derivative each pair takes, of
+the candidate feeds with at most 0.45 ns of advance, the one with the
+highest worst setup slack through its read port (``read_feed_choice``
+``slack``, ``read_advance_max_ns`` 0.45 in the level's settings). The
+slack checks below then decide.
+
+Measured on trial c4 (tree stage after repair and global route: the
+stages' logs; sign-off: run so_c4, slow corner, func):
+
+==============================  ==========  ==========  ==========
+Figure                          Tree stage  Global      Sign-off
+                                            route       (so_c4)
+==============================  ==========  ==========  ==========
+Advance, reorder bank 0         0.367 ns    0.378 ns
+Advance, reorder bank 1         0.355 ns    0.363 ns
+Advance, window pair            0.380 ns    0.382 ns
+Read slack, reorder bank 0      +0.279 ns   +0.290 ns   +0.297 ns
+Read slack, reorder bank 1      +0.238 ns   +0.244 ns   +0.256 ns
+Read slack, window bank 0       +0.241 ns   +0.245 ns   +0.255 ns
+Read slack, window bank 1       +0.302 ns   +0.298 ns   +0.295 ns
+==============================  ==========  ==========  ==========
+
+The common-path credit of each macro's worst read path is 0.076 to
+0.106 ns at the tree stage and 0.083 to 0.114 ns at global route. The
+worst read path at sign-off, window bank 0 (B_DOUT[4] into
+read_data[4]), is also the worst setup path of the block at the slow
+corner, +0.255 ns. The tree stage's log gives the advance before the
+tree's repair: 0.360, 0.355 and 0.381 ns on the kept feeds.
 
 Why the stages check the slack itself (design review C-1). The advance
 floor of 0.20 ns (section 4.1) checks the pair's mean advance, not what
@@ -1804,8 +1865,11 @@ Core area per point  19,628 µm²              19,657 µm²
 Each feed point serves about the same core area as in release 2.1, and
 the workload current falls a little with the 128 read registers. The
 list itself is generated by ``make power-sources`` from the derivative's
-grid stage (the level's own sources file), and its counts and the
-static drop from those points are (run so_c22, to be filled). Under MX
+grid stage (signoff/jota_erb_compact.sources.toml): 210 VDD and 210 VSS
+feed points, at the strap centres and heights above. The static drop
+from those points, at the typical corner on the workload run of
+14.95 mW, is 2.73 mV (0.23%) on VDD and 1.37 mV (0.11%) on VSS, against
+3% each (sign-off run so_c4 on trial c4's layout). Under MX
 or R180 the same crossings need the chip's straps at VDD 79.08 µm and
 VSS 29.08 µm above each multiple of 100 µm from the placed block's
 south edge (2,404.08 µm less the drawn phase).
@@ -1834,10 +1898,17 @@ Grade the stages aim at  jota_erb_133: 7.5 ns,        jota_erb_compact: 8.333 ns
 Read-path checks         advance at least 0.20 ns     advance at least 0.20 ns;    tree, route
                                                       read slack at least +0.10
                                                       ns (tree), 0 (global route)
-Density bands            three bands from W/2, H/2    the same three bands from    place
-                         and the tables               the notch's inner corner
-                                                      and the tables, derived
-                                                      again for the new shape
+Read-port feed           nearest to 0.3 ns of mean    highest worst read-port      tree
+                         advance                      slack within 0.45 ns of
+                                                      advance
+Window pair's channel    80 µm, as every channel      120 µm                       floorplan
+Transmit table's place   halfway between the          62% of the free height       floorplan
+                         receive table's back halo    above the receive table's
+                         and the north core edge      back halo
+Density bands            three bands from W/2, H/2    four bands from the notch's  place
+                         and the tables               inner corner and the
+                                                      tables, derived from trials
+                                                      c0 to c3
 Decap total and ECO      2.7 nF, three quarters of    the same                     route
 room                     each 50 µm square
 Feed points              signoff/jota_erb.sources     the level's own sources      sign-off ir
@@ -1846,33 +1917,58 @@ Feed points              signoff/jota_erb.sources     the level's own sources   
 
 The floorplan check takes the notch from the same setting, and holds it
 to at least 1,202.88 x 1,296.54 µm (design review C-3). The density
-bands keep their rules from the notch's inner corner and the tables
-(section 2.3); the north-west strips under the AHB-Lite pins and between
-the tables narrow from about 365 to about 270 µm (section 11.3), so each
-trial is judged at global route by its overflow and its tightest area,
-which are (run so_c22, to be filled).
+bands are taken from the notch's inner corner and the tables (section
+2.3), and each trial was judged at global route by its overflow and its
+tightest area (runs/pd_compact.rst). Four bands came out of trials c0
+to c3, each over the overflow of the trial before:
+
+1. the passage between the arms, from two channels west of the receive
+   table's east end to one channel east of the notch's inner corner and
+   from one channel below the corner to the receive table's back halo
+   (trial c0: one track over under the table's east end);
+2. the gap between the two flow tables, to the corner's x;
+3. along the transmit table's east end, from one channel west of it and
+   one channel below the table to one halo above it (trial c1: one
+   track over under the table's south-east corner);
+4. west of the tables' west ends, from one channel below the receive
+   table to one halo above the transmit table (trial c2: one track over
+   beside the receive table's south-west corner).
+
+Trial c3 still overflowed by one track under the transmit table's
+south-east corner; trial c4 moved the table to 62% of the free height
+(section 11.3). Trial c4's global route has no overflow (0 on every
+layer, usage 18.4% to 25.0% on Metal2 to Metal5), and its tightest area
+is (1,195.2, 1,785.6) to (1,224.0, 1,814.4) µm, at the notch wall's x
+in the north arm, at 105% of what detailed routing can fill, with 0.0%
+of the die above 100% (route log of trial c4).
 
 11.7 Figures from the first layout
 ----------------------------------
 
-The derivative's first layout gives the figures below, which this
-section leaves open.
+The derivative's layout gives the figures below. The measured column
+is trial c4's (section 11; its stage logs, floorplan DEF, sources file
+and sign-off run so_c4); the release run so_c22 is expected to repeat
+it.
 
-=====================================  ===========================  =====================================
-Figure                                 Derived here                 Measured
-=====================================  ===========================  =====================================
-Placeable rows                         2,623,685 µm² (11.2)         (run so_c22, to be filled)
-Utilization at the floorplan           about 54.2% (11.2)           (run so_c22, to be filled)
-Decap candidates and decaps placed     114,075; 2,700 pF within     (run so_c22, to be filled)
-                                       the ECO room (11.2)
-Read-clock advance per pair            aim 0.3 ns (11.4)            (run so_c22, to be filled)
-Read slack per 1024x32, tree stage     at least +0.10 ns (11.4)     (run so_c22, to be filled)
-and global route
-Read slack per 1024x32, sign-off       +0.170 to +0.270 ns with     (run so_c22, to be filled)
+=====================================  ===========================  ========================================
+Figure                                 Derived here                 Measured (trial c4)
+=====================================  ===========================  ========================================
+Placeable rows                         2,623,685 µm² (11.2)         2,625,320 µm² (floorplan DEF)
+Utilization at the floorplan           about 54.2% (11.2)           54.2% (floorplan log)
+Decap candidates and decaps placed     114,075; 2,700 pF within     114,911; 80,919 cells, 2,700.0 pF
+                                       the ECO room (11.2)          within the caps (route log)
+Read-clock advance per pair            aim 0.3 ns (11.4)            0.355 to 0.380 ns after the tree's
+                                                                    repair, 0.363 to 0.382 ns at global
+                                                                    route (11.4)
+Read slack per 1024x32, tree stage     at least +0.10 ns (11.4)     +0.238 to +0.302 ns (tree stage),
+and global route                                                    +0.244 to +0.298 ns (global route)
+Read slack per 1024x32, sign-off       +0.170 to +0.270 ns with     +0.255 to +0.297 ns (so_c4)
                                        release 2.1's feeds (11.4)
-Feed points of each net                210 (11.5)                   (run so_c22, to be filled)
-Static IR drop, VDD and VSS            limit 3% each (release 2.1:  (run so_c22, to be filled)
-                                       0.27% and 0.11%)
-Global-route overflow, tightest area   0                            (run so_c22, to be filled)
-Die area (sign-off figure)             5,769,792 µm² (11.3)         (run so_c22, to be filled)
-=====================================  ===========================  =====================================
+Feed points of each net                210 (11.5)                   210 VDD, 210 VSS (sources file)
+Static IR drop, VDD and VSS            limit 3% each (release 2.1:  VDD 2.73 mV, 0.23%; VSS 1.37 mV,
+                                       0.27% and 0.11%)             0.11% (so_c4)
+Global-route overflow, tightest area   0                            0; 105% at (1,195.2, 1,785.6) to
+                                                                    (1,224.0, 1,814.4) µm (11.6)
+Die area (sign-off figure)             5,769,792 µm² (11.3)         5,769,792 µm², under 5,770,400 µm²
+                                                                    (so_c4)
+=====================================  ===========================  ========================================
