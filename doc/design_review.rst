@@ -634,10 +634,10 @@ specification, and other documents by their titles. The states are:
      - passes (decap trial on trial c0's floorplan: 115,146 candidates,
        3,864.1 pF; 80,891 cells placed for 2,700.0 pF within the caps,
        which allow 3,042.3 pF, 12.7% over; runs/pd_compact.rst. Die-area
-       goal met: box 5,769,792 µm², L 4,210,210 µm², size check of
-       the sign-off run so_c4 on trial c4's layout; trial c4's route
-       stage placed 80,919 cells, 2,700.0 pF, of 114,911 candidates;
-       the release run so_c22 to repeat it)
+       goal met: box 5,769,792 µm², L 4,210,210 µm², goals check of the
+       sign-off run so_c4 on trial c4's layout; trial c4's route stage
+       placed 80,919 cells, 2,700.0 pF, of 114,911 candidates; the
+       release run so_c22 to repeat it)
    * - C-3
      - A 10% smaller box with the notch kept a quarter (for example
        2,525.76 x 2,222.64 µm) leaves a notch of 1,262.88 x 1,111.32 µm,

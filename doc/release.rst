@@ -6,6 +6,11 @@
 Jota-ERB release notes
 ==========================
 
+Release 2.2 is the layouts and views built by ``make signoff`` at
+commit ``ee2112a``: release 2.1's levels ``jota_erb`` and
+``jota_erb_133`` unchanged, and the derivative level
+``jota_erb_compact``, the same function at 120 MHz on two 1024x32
+macros per ring in an L 10% smaller with the PCS notch kept.
 Release 2.1 is the layout and views of commit ``28449cc``: release 2.0's
 block with clock gates on 131 more register groups, one new layout
 signed off at 120 MHz (level ``jota_erb``) and at 133 MHz (level
@@ -15,12 +20,154 @@ Release 1.2 is the layout and views of level ``jota_erb_eco1`` at commit
 ``13b7e50``, ECO 1 on release 1.1 in metal only. Release 1.1 is the
 layout and views of commit ``acbd4e0``, release 1.0 those of commit
 ``75fa14e``. Each builds from a clean checkout of its commit with ``make
-signoff`` (section "Rebuilding releases 1.0 to 2.0").
+signoff`` (section "Rebuilding releases 1.0 to 2.1").
 
-1. Release 2.1
+1. Release 2.2
 ==============
 
 1.1 Release
+-----------
+
+Release 2.2 is built by ``make signoff`` at commit ``ee2112a``. It
+answers the chip's area budget, which asks for a smaller block for each
+of its two ports at the same function and speed (specification,
+section 15). It holds three levels:
+
+- ``jota_erb`` (120 MHz) and ``jota_erb_133`` (133 MHz): release 2.1's
+  RTL, layout and views unchanged, the same netlist, DEF and GDS as
+  release 2.1's build of ``28449cc``, byte-equal (compared on the
+  release build: (run so_c22 / so_r22, release runs to be filled));
+- ``jota_erb_compact`` (120 MHz only): the derivative. The same
+  function, ports, pin sides, clocks and modes as ``jota_erb``, with
+  the retransmit window and the reorder buffer each on two two-port
+  1024x32 macros instead of four 512x32, in an L of 4,210,210 µm²
+  (89.99% of release 2.1's 4,678,746 µm²) with the notch kept at
+  1,202.88 x 1,296.54 µm; box 2,400.00 x 2,404.08 µm, 5,769,792 µm²
+  (release 2.1: 6,238,328 µm²). Its limits are jota_erb's with the
+  die-area goal of at most 5,770,400 µm² in place of the old one.
+
+``make signoff`` builds it from a clean checkout of ``ee2112a`` with
+build/ linked to an empty folder: both layouts side by side to GDS and
+the views, each layout's own checks, the cross checks of netlist and
+RTL, the proofs of jota_erb and of the ring memory in two streams
+beside the layouts, then the three sign-off runs side by side with
+``--record`` (runs so_r22, so_r22_133 and so_c22), with the routed self
+tests, the derivative's self tests and the power estimates beside them.
+Time and verdicts: (run so_c22 / so_r22, release runs to be filled).
+
+The derivative's verdict is expected to be SIGNOFF OPEN on one row of
+signoff/pending only: its mutant bar over all modules, 25 of 30 caught
+(83.3% against 85%), with survivor 10 standing as a limit of the
+command (``tool:``). Survivor 10 sticks bank 0's read enable of the
+reorder ring on, so that bank 0 reads at every read; by the reading of
+the RTL no port shows it, and the command's rule that sets aside reads
+that no output uses stops its proof at its fixed 26 s of CPU. ``make
+survivors22-unit`` (the ring memory unit test's macro-enable check
+catches it, runs/rtl_compact.rst, section 7) stands in for it, and
+``make mutant10-equiv`` is to prove the ring memory's read data equal
+every cycle with the mutant; that target is not in ``ee2112a`` and is
+in progress. The derivative's sign-off trial so_c4 on trial c4's layout
+gave SIGNOFF FAIL on the mutant bar, on the die-area row then still in
+signoff/pending (the goal itself passed, and the row left at
+``d5e4e1b``) and on the record, which that run did not write.
+
+The release bars then run on the same build and checkout (``make
+release``, runs so_r22_release, so_r22_release_133 and
+so_c22_release): (run so_c22 / so_r22, release runs to be filled).
+
+CI at ``ee2112a`` from an empty build folder: (run so_c22 / so_r22,
+release runs to be filled). CI trial ci22_t1 took 2,662 s under load
+beside other runs and did not pass (design review C-4).
+
+1.2 Changed from release 2.1
+----------------------------
+
+- Level. ``jota_erb_compact``, signed off at 120 MHz only: at 7.5 ns the
+  1024x32's read path is about 0.55 ns short even with 0.35 ns of
+  advance (doc/plan.rst, section 11.4).
+- RTL. One source tree for both organizations: the define
+  ``ERB_RING_1024`` sets the ring memory's bank count at elaboration,
+  ring address bit 10 selecting the macro. Without it the synthesized
+  netlist is release 2.1's byte for byte (runs/rtl_compact.rst). A unit
+  test drives both organizations with the same random writes, masks and
+  reads over all 2,048 addresses, and a lockstep run of the two
+  organizations' RTL compares every output port every cycle; each is
+  seen to fail on a macro select taken from the wrong address bit.
+- Floorplan. The window pair against the north and east core edges and
+  the reorder pair against the south edge with no halo there (design
+  review C-2), the window pair's channel 120 µm, the transmit table at
+  62% of the free height above the receive table, four density bands
+  derived from trials c0 to c3 (doc/plan.rst, sections 11.3 and 11.6;
+  runs/pd_compact.rst). The floorplan check holds the notch to at least
+  1,202.88 x 1,296.54 µm (design review C-3).
+- Tree and route. The tree and route stages fail on each two-port
+  macro's worst read slack at the slow corner with OCV and the
+  common-path credit, under +0.10 ns at the tree stage and under 0 at
+  global route, beside the 0.20 ns advance floor, at every level
+  (design review C-1; runs/pd_read_slack.rst); jota_erb's DEFs stay
+  byte-equal. At the derivative each pair's read-port feed is the
+  candidate with the highest worst read-port slack within 0.45 ns of
+  advance.
+- Grid. The derivative's strap phase is taken from its notch corner,
+  210 feed points per net (signoff/jota_erb_compact.sources.toml).
+- Own checks. The derivative's self tests: the floorplan check on a
+  notch 1 µm short, and the tree and route stages on a feed that meets
+  one macro's read registers only near the root.
+- CI. The derivative's lock check, RTL checks, placement with the
+  floorplan check and early sign-off; the two levels' placements run
+  side by side.
+
+1.3 Figures
+-----------
+
+doc/integration.rst, section 9, gives the derivative's figures for the
+chip, and doc/plan.rst, section 11.7, the measured figures against the
+plan. They are trial c4's (its build and its sign-off run so_c4), which
+the release run so_c22 is expected to repeat from the same stage
+inputs; they are checked against it when it ends. In short:
+
+- die area 5,769,792 µm² against the goal of 5,770,400 µm²;
+- read slack of the four 1024x32 at sign-off +0.255 to +0.297 ns, the
+  worst setup slack of the block at the slow corner +0.255 ns;
+- hold-buffer share 0.98%, typical-corner hold +0.138 ns in func and
+  shift;
+- decaps 2,700.0 pF in 80,919 cells of 114,911 candidates;
+- workload power 14.95 mW at the typical corner (goal 36.0 mW), static
+  drop 0.23% on VDD and 0.11% on VSS (run so_c4).
+
+The figures of ``jota_erb`` and ``jota_erb_133`` are release 2.1's
+(section 2.3); the release runs so_r22 and so_r22_133 are expected to
+repeat them on the same layout.
+
+1.4 Open items
+--------------
+
+- The derivative's mutant bar over all modules: 25 of 30 against 85%,
+  a ``tool:`` row in signoff/pending (section 1.1). The control bar
+  passes, 18 of 20. The design and the locked bench stay as they are.
+- The derivative's views carry jota_erb's cell and file names (the cell
+  ``jota_erb`` in jota_erb.gds, jota_erb.lef, the Liberty views and the
+  netlists); a chip that uses both layouts must rename one
+  (doc/integration.rst, section 9).
+- The CI time from an empty build folder against the 20-minute aim
+  (design review C-4).
+- The derivative's figures in this note are trial c4's until the
+  release run so_c22 confirms them.
+
+1.5 Not run
+-----------
+
+- The kit's extra DRC rules, as at every release of over 10,000 cells.
+- A dynamic droop analysis.
+- Idle power of the derivative, and idle power at 133 MHz.
+- The derivative at 133 MHz, which has no such grade.
+- The seed sweeps ``make reset-random``, ``make outage-seeds`` and ``make
+  release-wait-check`` on the derivative's RTL.
+
+2. Release 2.1
+==============
+
+2.1 Release
 -----------
 
 Release 2.1 of ``jota_erb`` is commit ``28449cc``. It answers the chip's
@@ -58,7 +205,7 @@ in 1,301 s alone (run ci21b) and in 1,785 s beside ``make signoff``
 the run record; runs/power_measure.rst measures release 2.0 before the
 change.
 
-1.2 Changed from release 2.0
+2.2 Changed from release 2.0
 ----------------------------
 
 - Function. None, cycle for cycle at every port: every gated group is
@@ -86,7 +233,7 @@ change.
   register group of any sign-off run (scripts/power_groups.py); idle
   power (``make power-idle``).
 
-1.3 Figures
+2.3 Figures
 -----------
 
 runs/release21.rst, section 6, gives the figures of both grades against
@@ -98,7 +245,7 @@ both grades. Hand-off figures (doc/integration.rst, section 5.4):
 hold-buffer share 1.19% and typical-corner hold +0.150 ns at both
 grades; power and idle power in section 4.5 there.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 The README's "Closed and open" lists them. New with this release:
@@ -115,7 +262,7 @@ The README's "Closed and open" lists them. New with this release:
 - Mutants 2, 3, 29, 90 and 105 (and 106 at 133 MHz) survive the locked
   bench; unit tests catch each.
 
-1.5 Not run
+2.5 Not run
 -----------
 
 - The kit's extra DRC rules, as at every release of over 10,000 cells.
@@ -125,10 +272,10 @@ The README's "Closed and open" lists them. New with this release:
   release-wait-check`` on release 2.1's RTL.
 - The router trial's fault targets on release 2.1's abstract.
 
-2. Release 2.0
+3. Release 2.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 2.0 of ``jota_erb`` is commit ``c583a53``. It is a faster grade on
@@ -176,7 +323,7 @@ version-2 expectation; they change no RTL, constraint, flow stage,
 layout check or sign-off configuration. runs/release20.rst is the run
 record.
 
-2.2 Changed from release 1.2
+3.2 Changed from release 1.2
 ----------------------------
 
 - Function. None against release 1.2: version 2 of the register
@@ -203,7 +350,7 @@ record.
   pd_grade133_r12; design review G-2). The minimum reset at each grade is
   derived in the specification, section 3.2 (design review G-3).
 
-2.3 Figures
+3.3 Figures
 -----------
 
 runs/release20.rst, section 5, gives the figures of both grades against
@@ -214,7 +361,7 @@ target table gives each target at both grades. Hand-off figures
 (doc/integration.rst, section 5.4): hold-buffer share 0.92% and
 typical-corner hold +0.146 ns at both grades.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The README's "Closed and open" lists them. New with this release:
@@ -228,7 +375,7 @@ The README's "Closed and open" lists them. New with this release:
 - The Liberty views' ``minimum_period`` arcs are those of 120 MHz,
   pessimistic at 133 MHz by 25 ps on core_clk and 50 ps on fab_clk.
 
-2.5 Not run
+3.5 Not run
 -----------
 
 - The kit's extra DRC rules, as at every release of over 10,000 cells.
@@ -237,10 +384,10 @@ The README's "Closed and open" lists them. New with this release:
   release-wait-check`` with their default counts; they ran at both
   grades with small counts.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 of ``jota_erb`` is ECO 1 on release 1.1: the layout and
@@ -287,7 +434,7 @@ ECO picture and the marks of clusters in use in the spare list; they
 change no RTL, constraint, flow stage, ECO stage, layout check or
 sign-off configuration.
 
-3.2 Changed from release 1.1
+4.2 Changed from release 1.1
 ----------------------------
 
 - Function. IRQ_STATUS bit 6 and IRQ_ENABLE bit 6, with ``irq``, the
@@ -315,7 +462,7 @@ sign-off configuration.
 - The testbench's outage run as changed after release 1.1 has its first
   whole sign-off run in so_r12.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The table gives the figures of release 1.2's run so_r12_eco1 against
@@ -358,7 +505,7 @@ coupling. runs/eco1.rst gives the trials, the clean-checkout run and the
 masks and nets; runs/signoff_so_r12_eco1.rst the worst path of each mode,
 corner and check.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 ==================================  ==============================================
@@ -382,7 +529,7 @@ Spare reach after ECO 1             398.49 µm from a register to its nearest
                                     unused cluster, over the 250 µm reach
 In-order frame behind a release     no limit stated; 1,923 ns worst in the
                                     sign-off runs, up to 4,769 ns with other
-                                    seeds (section 3.5)
+                                    seeds (section 5.5)
 Bench time                          42 to 61 s for the twelve runs, against the
                                     sign-off command's 40 s
 Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
@@ -391,7 +538,7 @@ Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-3.5 Not run
+4.5 Not run
 -----------
 
 - The kit's extra DRC rules.
@@ -405,7 +552,7 @@ Mutant 5                            proved in function mode only
 - A gate-level simulation with delays: the sign-off command's gate-level
   run and the scan flush run without cell delays.
 
-Rebuilding releases 1.0 to 2.0
+Rebuilding releases 1.0 to 2.1
 ==============================
 
 Each earlier release rebuilds from a clean checkout of its own commit,
@@ -427,6 +574,9 @@ Release  Commit       Levels           Commands, in the checkout        Release 
 2.0      ``c583a53``  jota_erb,        ``make signoff``, then ``make    so_r20 and so_r20_133 (2,728 s),
                       jota_erb_133     release``                        so_r20_release and
                                                                         so_r20_release_133 (2,144 s)
+2.1      ``28449cc``  jota_erb,        ``make signoff``, then ``make    so_r21 and so_r21_133 (4,181 s),
+                      jota_erb_133     release``                        so_r21_release and
+                                                                        so_r21_release_133 (2,560 s)
 =======  ===========  ===============  ===============================  ====================================
 
 A rebuild needs the following:
@@ -447,7 +597,10 @@ A rebuild needs the following:
   of its time: the limits of both levels without the power goals of
   release 2.1 (its checkout holds both copies, signoff/jota_erb.limits.toml
   and signoff/jota_erb_133.limits.toml) and the version-2 bench and model,
-  which its tb/ and model/ hold unchanged.
+  which its tb/ and model/ hold unchanged. Release 2.1 needs the locked
+  files of its time in the same way: the limits of both levels with the
+  power goals of release 2.1 (its checkout holds both copies) and the
+  version-2 bench and model.
 - ``make signoff`` writes the record (``--record``, the default of
   SIGNOFF_FLAGS) into runs/signoff.csv of the checkout, and the release
   bars then compare the run's figures with that record. A ``git diff``
@@ -472,10 +625,10 @@ they read.
 The runs named in the table are recorded in runs/signoff.rst, sections
 8 to 10. None of the three was rebuilt again for release 2.0.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.1 of ``jota_erb`` is commit ``acbd4e0`` of this repository: a
@@ -501,14 +654,14 @@ so_r11_release, ``make release``, 1,848 s). Its last line:
 
     SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``make`` builds the same views as release 1.0 (section 4.2) into
+``make`` builds the same views as release 1.0 (section 6.2) into
 build/jota_erb/final/.
 
 Commits after acbd4e0 add the records and documents of this release, and
-change the testbench's outage run (section 3.2); they change no RTL,
+change the testbench's outage run (section 4.2); they change no RTL,
 constraint, flow stage or layout check.
 
-4.2 Changed from release 1.0
+5.2 Changed from release 1.0
 ----------------------------
 
 - Boundary buffers. Every data pin has one ``sg13g2_buf_4`` of its own,
@@ -543,14 +696,14 @@ constraint, flow stage or layout check.
   every pin reached, no router marker and no antenna violation (run
   trial_r11; doc/integration.rst, section 5.5).
 - Testbench. Every run prints the first-word latency of in-order frames
-  that wait for another flow's release (section 3.5). After acbd4e0 the
+  that wait for another flow's release (section 5.5). After acbd4e0 the
   outage run's reference model follows the block's release timing and
   its expectation allows give-ups within one timer tick: the earlier
   failures with seeds other than the sign-off seed (6 of 24) were bench
   faults, and seeds 1 to 48 now pass (``make outage-seeds``; testbench
   description, section 10).
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The table gives the figures of release 1.1's run so_r11 against release
@@ -590,7 +743,7 @@ placement (the worst path is now u_rio_rx_fifo.read_pointer[1] to
 u_encap.header_step[1]). runs/signoff.rst, section 9, gives the worst
 path of each mode, corner and check.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 ==================================  ==============================================
@@ -611,7 +764,7 @@ Decap budget                        an estimate (84 mV droop allowance); no
                                     dynamic droop analysis was run
 In-order frame behind a release     no limit stated; 1,923 ns worst in the
                                     sign-off runs, up to 4,769 ns with other
-                                    seeds (section 3.5)
+                                    seeds (section 5.5)
 Bench time                          46 to 50 s for the twelve runs under load,
                                     against the sign-off command's 40 s
 Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
@@ -620,7 +773,7 @@ Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-4.5 First-word latency of in-order frames (design review item DR-4)
+5.5 First-word latency of in-order frames (design review item DR-4)
 -------------------------------------------------------------------
 
 The 13-cycle bound on an in-order packet's first word holds for frames
@@ -640,7 +793,7 @@ the release still holds, up to 15 of 276 bytes, and with backpressure on
 the RapidIO port; other seeds of the same tests give up to 4,769 ns
 (test=stress +seed=13).
 
-4.6 Not run
+5.6 Not run
 -----------
 
 - The kit's extra DRC rules.
@@ -657,10 +810,10 @@ the RapidIO port; other seeds of the same tests give up to 4,769 ns
   at that commit on so_r11's build (run so_r11_tb) passed, gatesim 24 of
   24 on the synthesized and final netlists.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 of ``jota_erb`` is commit ``75fa14e`` of this repository:
@@ -694,7 +847,7 @@ The commits after 75fa14e add these records, the documents and the
 Makefile's ``release`` target, and change no RTL, constraint, flow stage
 or check.
 
-5.2 Delivered
+6.2 Delivered
 -------------
 
 ``make`` builds every view from a clean checkout into
@@ -719,7 +872,7 @@ doc/integration.rst gives placement, clocks, power, reset and link notes
 for the chip, and doc/interface.rst what is seen at the ports and
 registers.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The table gives the figures of the release run so_clean3 against the
@@ -751,7 +904,7 @@ Power, workload, typical corner                               42.8 mW
 The worst path of each mode, corner and check is in runs/signoff.rst,
 section 8.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The table gives each open item with its figure (README, section
@@ -775,7 +928,7 @@ Routing margin                      tightest area 114% of detailed-route
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-5.5 Not run
+6.5 Not run
 -----------
 
 - The kit's extra DRC rules.
