@@ -917,3 +917,318 @@ contents, and the cells in use, from the run named in its first line
 (``make spares-table``).
 
 .. include:: generated/spares.rst
+
+9. Compact derivative (release 2.2)
+===================================
+
+``jota_erb_compact`` is the same block as ``jota_erb`` at 120 MHz, with
+the retransmit window and the reorder buffer each on two two-port
+1024x32 macros, in a smaller L that keeps the RapidIO PCS's notch
+(specification, section 15; doc/plan.rst, section 11). Sections 1 to 8
+hold for it except where this section says otherwise: the ports, pin
+sides and layers, clocks, reset, modes, boundary buffers, keep-out,
+orientations, scan and spare rules are ``jota_erb``'s. It has no
+133 MHz grade.
+
+The derivative's layout figures below come from trial c4, the last
+layout trial (runs/pd_compact.rst): its build of ``make
+LEVEL=jota_erb_compact`` (stage logs, reports and final DEF) and its
+sign-off run so_c4. The release layout is built by ``make signoff`` at
+ee2112a (run so_c22) from the same stage inputs, and the flow gives the
+same layout at a fixed thread count, so run so_c22 is expected to
+repeat every figure; they are checked against it when it ends.
+
+9.1 Outline and notch
+---------------------
+
+The outline is an L, a bounding box of 2,400.00 x 2,404.08 µm whose
+south-east corner is cut out by a notch of 1,202.88 x 1,296.54 µm,
+release 2.1's notch size, from x = 1,197.12 to 2,400.00 µm and y = 0 to
+1,296.54 µm (DIEAREA of the final DEF). The notch is no longer a quarter
+of the box: a PCS that fits release 2.1's notch fits this one.
+
+==================  ==========================  ==========================
+Figure              jota_erb (release 2.1)      jota_erb_compact
+==================  ==========================  ==========================
+Box W x H           2,405.76 x 2,593.08 µm      2,400.00 x 2,404.08 µm
+Box area            6,238,328 µm²               5,769,792 µm²
+Notch               1,202.88 x 1,296.54 µm      1,202.88 x 1,296.54 µm
+Notch inner corner  (1,202.88, 1,296.54) µm     (1,197.12, 1,296.54) µm
+L area              4,678,746 µm²               4,210,210 µm²
+West arm width      1,202.88 µm                 1,197.12 µm
+North arm height    1,296.54 µm                 1,107.54 µm
+==================  ==========================  ==========================
+
+The die-area figure of the sign-off is the box, 5,769,792 µm² against
+the derivative's goal of at most 5,770,400 µm² (run so_c4). The
+orientations and the keep-out of section 2 hold unchanged. Inside, the
+window pair stands in the north arm above the notch and the reorder
+pair in the west arm's south end (doc/plan.rst, section 11.3).
+
+9.2 Pin positions
+-----------------
+
+Every pin group keeps its edge, layer and order from release 2.1, and
+each group is centred again on its stretch of edge. The table gives the
+pin centres of each group (final DEF of trial c4, µm from the block's
+south-west corner as drawn; the north-edge pins stand at y = 2,403.58
+and 2,592.58 µm, the notch's horizontal pins at y = 1,297.34 µm, its
+vertical pins at x = 1,196.32 and 1,202.08 µm, the west pins at
+x = 0.50 µm).
+
+==============================  =======  ======  ========================  ========================
+Group (edge)                    Layer    Pins    jota_erb                  jota_erb_compact
+==============================  =======  ======  ========================  ========================
+eth_tx_clk, eth_rx_clk (north)  Metal2   2       x 67.20 and 72.00         x 67.20 and 72.00
+rst_n, test_mode, scan_en,      Metal2   115     x 347.52 to 894.72        x 344.64 to 891.84
+scan_in, AHB-Lite, irq,
+scan_out (north)
+core_clk, fab_clk, rio_clk      Metal2   3       x 1,198.08 to 1,207.68    x 1,192.32 to 1,201.92
+(north, at the notch corner's
+x)
+RapidIO receive (notch,         Metal2   47      x 1,693.92 to 1,914.72    x 1,688.16 to 1,908.96
+horizontal edge)
+RapidIO transmit (notch,        Metal3   48      y 535.08 to 761.04        y 535.08 to 761.04
+vertical edge)
+Ethernet receive (west, lower)  Metal3   40      y 554.40 to 741.72        y 554.40 to 741.72
+Ethernet transmit (west,        Metal3   39      y 1,853.46 to 2,035.74    y 1,758.96 to 1,941.24
+upper)
+==============================  =======  ======  ========================  ========================
+
+The groups on the north edge and on the notch's horizontal edge move
+2.88 and 5.76 µm west with the narrower west arm; the Ethernet transmit
+group moves 94.50 µm south with the shorter north arm. The RapidIO
+transmit and Ethernet receive groups stay where they were. Pitch and
+layers are those of section 3.1. The floorplan check holds every signal
+pin on its edge and the three clock pins at the notch corner's x (on the
+derivative's CI placement at 79c2471, whose floorplan DEF is byte-equal
+to trial c4's).
+
+9.3 Clocks and insertion
+------------------------
+
+The derivative's clocks are ``jota_erb``'s at 120 MHz: core_clk
+8.333 ns and fab_clk 16.666 ns, 1:2 with aligned rising edges, and the
+port clocks at 78.125 MHz. Its SDC views are
+``jota_erb_compact.func.sdc`` and ``jota_erb_compact.shift.sdc``. A
+chip that delivers the 133 MHz clocks cannot use the derivative.
+
+The table gives the insertion of each tree at each corner, measured as
+in section 3.2 on trial c4's routed block with its extracted parasitics
+(``make LEVEL=jota_erb_compact clock-insertion``, generated from trial
+c4's final layout and to be generated again from the release build).
+
+.. include:: generated/jota_erb_compact_clock_insertion.rst
+
+The core_clk tree's skew is 0.476 ns at the slow corner against the
+block specification's 0.6 ns, with the SRAMs' clock pins and the flops
+behind the clock gates counted as sinks (8,105 sinks; clock_report.log
+of trial c4). Its earliest sinks are the 1024x32 read-port clock pins,
+which the tree feeds 0.363 to 0.382 ns ahead of the macros' read
+registers at global route (doc/plan.rst, section 11.4). The mean
+insertions of core_clk and fab_clk lie 0.119 ns apart at the slow corner,
+within the 0.3 ns of section 3.2. In scan shift the trees' insertions
+differ by up to 1.21 ns (core_clk's latest sink against eth_tx_clk's
+earliest, slow corner; release 2.1: 0.81 ns), and a lockup latch at
+each of the four passages between trees holds the chain's data for
+half a test cycle.
+
+9.4 Supply pins and feed points
+-------------------------------
+
+The supply pins are TopMetal1 straps as in section 4.1, with their phase
+taken from the derivative's notch corner at x = 1,197.12 µm (doc/plan.rst,
+section 11.5). As drawn (R0), the VSS straps stand at
+x = 93.12 + 192 k µm and the VDD straps at x = 189.12 + 192 k µm
+(centres, from the block's west edge): k = 0 to 5 over the full height
+west of the notch wall and k = 6 to 11 over the north arm east of it.
+Under MY the centres mirror to x = W - 93.12 - 192 k and
+x = W - 189.12 - 192 k, with W = 2,400.00 µm.
+
+Under the chip's straps of section 4.2 (VDD centred 25 µm and VSS 75 µm
+above each multiple of 100 µm from the block's south edge) each net has
+210 feed points (signoff/jota_erb_compact.sources.toml, generated by
+``make power-sources`` from the derivative's grid DEF; release 2.1: 234):
+
+======================================  ================================  ==========
+Where (as drawn)                        Straps and heights                Each net
+======================================  ================================  ==========
+West arm, y under 1,296.54 µm           6 straps, 13 heights              78
+North arm, west of the notch wall       6 straps, 11 heights              66
+North arm, east of the notch wall       6 straps, 11 heights              66
+======================================  ================================  ==========
+
+VDD feeds at y = 25 to 2,325 µm and VSS feeds at y = 75 to 2,375 µm on
+the full-height straps, and at y = 1,325 to 2,325 µm and 1,375 to
+2,375 µm on the north-arm straps. Under MX or R180 the same crossings
+need the chip's straps at VDD 79.08 µm and VSS 29.08 µm above each
+multiple of 100 µm from the placed block's south edge (2,404.08 µm less
+the drawn phase). The rule TM2.bR of section 4.2 binds the chip's
+straps in the same way.
+
+The static drop from those points on the workload run at the typical
+corner is 2.73 mV (0.23%) on VDD, worst at the cell ``_45336_`` at
+(19.47, 669.40) µm, and 1.37 mV (0.11%) on VSS, worst at ``_42913_`` at
+(1,102.16, 741.21) µm, against 3% (36 mV) per rail (run so_c4).
+
+9.5 Decoupling
+--------------
+
+The block holds 2.7 nF of decap cells, as ``jota_erb`` does: 100
+``sg13g2_decap_8`` at the pin edge of each of the six SRAMs and the rest
+where the grid's static drop is worst, 80,919 cells and 2,700.0 pF in
+all, of 114,911 candidates, with three quarters of each 50 µm square's
+candidates at most (route log of trial c4). The derivative loses the
+charge of 128 read registers at the all-open edge, which puts its need
+at about 2.60 nF (doc/plan.rst, section 11.2, an estimate); 2.7 nF
+covers it. No dynamic droop analysis was run.
+
+9.6 Workload and idle power
+---------------------------
+
+The sign-off's power check gives the block's power at the typical
+corner (1.2 V, 25 C) on the bench's workload run at 120 MHz.
+
+==============  ======================  ======================
+Figure          jota_erb_compact        jota_erb, 120 MHz
+                (so_c4)                 (so_r21)
+==============  ======================  ======================
+Workload        14.95 mW                16.16 mW
+Clock trees     6.04 mW                 6.51 mW
+Registers       7.21 mW                 7.84 mW
+Logic           0.99 mW                 1.10 mW
+SRAMs           0.71 mW                 0.72 mW
+Idle            not measured            13.25 mW
+==============  ======================  ======================
+
+The goal of the chip's budget is 36.0 mW at 120 MHz. Leakage is
+0.08 mW of the total. The derivative's idle power was not measured:
+signoff/ holds an idle configuration for ``jota_erb`` only, and no idle
+run of the derivative exists.
+
+9.7 Views delivered
+-------------------
+
+``make LEVEL=jota_erb_compact views`` builds the derivative's views into
+build/jota_erb_compact/final/, and ``make signoff`` builds them beside
+``jota_erb``'s before it signs off the three levels. The files are those
+of section 5.1, one set at the one grade:
+
+==============================  ================================================================
+File                            Content
+==============================  ================================================================
+jota_erb.gds                    the full layout of the derivative, merged with the kit's cells
+                                and SRAMs, with pin labels as in section 5.1
+jota_erb.lef                    abstract: the derivative's L on OVERLAP, its pins, the
+                                TopMetal1 supply pins, obstructions and antenna data
+jota_erb.MODE.CORNER.lib        timing views, MODE func or shift, CORNER slow, typ or fast
+jota_erb.v                      the final netlist with scan chains, lockup latches and antenna
+                                diodes
+jota_erb.sim.v                  the netlist for simulation: no fill, antenna diode, decap or
+                                tap cell
+jota_erb.CORNER.spef            parasitics of the final layout at slow, typ and fast
+jota_erb_compact.MODE.sdc       the constraints at 120 MHz (level jota_erb_compact), MODE func
+                                or shift
+==============================  ================================================================
+
+The derivative's cell is named ``jota_erb``, and so are its files but
+the SDC views: the GDS top cell, the LEF MACRO, the Liberty cell and the
+netlist module carry the same name as ``jota_erb``'s views, with
+different contents. A chip that uses both layouts must rename one of
+them (cell, GDS structure, LEF macro, Liberty cell and netlist module
+together) before it reads both. The block's ports are the same, so the
+chip's instances connect the same way.
+
+The view check of section 5.2 runs on the derivative's views at 120 MHz
+(view_check_jota_erb_compact.log of trial c4) and passes: 294 ports in
+the netlist and 294 signal pins in the LEF, 262 ports compared in func
+and 286 in shift at each corner, a largest optimism of 0.1 ps and a
+largest pessimism of 18.3 ps (``ahb_hsize[0]`` setup rise, slow corner),
+against 10 ps and 25 ps.
+
+The antenna data is written as in section 5.3 (10_abstract.log of trial
+c4): gate area 0.315 to 1.451 µm² on inputs, diffusion area 1.414 µm²
+on every output, and per-layer data on four pins whose gates join on
+Metal5, ``core_clk``, ``eth_rx_clk``, ``eth_tx_clk`` and ``rio_clk``.
+The cumulative ratio that a gate collects below Metal5 on its own side,
+which the abstract does not give (section 5.3), is 51.09 on
+``eth_rx_clk``, 25.32 on ``rio_clk``, 0.68 on ``core_clk`` and 0.34 on
+``eth_tx_clk``.
+
+Each data pin drives or is driven by one ``sg13g2_buf_4`` as in section
+3.4: 288 data ports checked, the farthest buffer centre 12.91 µm from
+its pin, the largest port-net capacitance 5.3 fF (``eth_rx_tdata[16]``,
+slow corner; port_buffers.log of trial c4).
+
+9.8 Hand-off figures
+--------------------
+
+==========================  ==================================  ==================================
+Figure                      jota_erb_compact, 120 MHz           Run
+==========================  ==================================  ==================================
+Hold buffers, share of      0.98%: 793 cells, 10,779.4 µm² of   hold_buffers.log of trial c4
+standard-cell area          1,100,116.1 µm²                     (scripts/hold_buffers.tcl)
+(limit 8%)
+Hold, typical corner,       func +0.138 ns, shift +0.138 ns     so_c4, slack check
+func and shift
+==========================  ==================================  ==================================
+
+The share leaves out the 62 spare clusters (1,364 cells, 18,673.8 µm²),
+none of which is in use. After the tree the share was 0.72% (565
+cells). Hold at the fast corner is +0.056 ns in both modes, on the path
+from ``u_rxparse.sequence_q[3]`` into ``u_rxflow.u_ram.u_macro``
+(A_DIN[3]). The worst setup slack at the slow corner in ``func`` is
++0.255 ns, on the read path of window bank 0's 1024x32 (B_DOUT[4] into
+``u_window.u_bank0.read_data[4]``); the four 1024x32 read paths have
++0.255 to +0.297 ns (run so_c4; doc/plan.rst, section 11.4).
+
+9.9 Router trial
+----------------
+
+``make LEVEL=jota_erb_compact abstract-trial`` routes two copies of the
+derivative's abstract as section 5.5 describes, with the derivative's
+notch: R0 in the south-east corner and MY in the south-west corner of a
+test top of 4,860.48 x 2,424.24 µm, 48 TopMetal2 straps and a TopVia2
+array at each of the 210 + 210 crossings of each copy (840 in all).
+
+==========  ====================================  =====  =====  =======  =======  ======
+Run         Abstract                              Pins   Opens  Markers  Antenna  Result
+==========  ====================================  =====  =====  =======  =======  ======
+trial_c4    jota_erb_compact, trial c4            588    0      0        0        pass
+==========  ====================================  =====  =====  =======  =======  ======
+
+The trial reaches all 588 pins of the two copies with no open, no
+router marker and no antenna violation (11,668 µm of wire). The global
+router reports 190 tracks of overflow at the notch pins, as in section
+5.5. Both fault cases fail as they must (c4_trial_faults.log): the
+abstract with ``eth_tx_tvalid`` under an obstruction gives two Metal3
+shorts, at ``eth_tx_tvalid`` of each copy, and the abstract with one
+gate area for all layers gives two antenna violations, at ``core_clk``
+of each copy. The trial on the release abstract of run so_c22 is to be
+run. Not tried: as in section 5.5.
+
+9.10 Scan and spare cells
+-------------------------
+
+The derivative has 128 fewer read registers. Its 12 chains hold 861 or
+862 registers each, 10,338 in all, with four lockup latches
+(chain_report.log of trial c4). It carries 62 spare clusters of the
+cells of section 8, 1,364 cells and 18,674 µm², 1.67% of the
+standard-cell area, none in use. The reach from a register to its
+nearest cluster is (spare_check.log of trial c4):
+
+===========  =========  ==========  ================
+Domain       Registers  Reach (µm)  Limit (µm)
+===========  =========  ==========  ================
+core_clk     8,095      214.83      250
+eth_rx_clk   717        186.93      250
+eth_tx_clk   61         194.13      250
+fab_clk      554        198.99      250
+rio_clk      911        198.33      250
+===========  =========  ==========  ================
+
+doc/generated/jota_erb_compact_spares.rst lists every cluster with its
+place and contents (``make LEVEL=jota_erb_compact spares-table``,
+generated from trial c4's final layout).
+
+.. include:: generated/jota_erb_compact_spares.rst
