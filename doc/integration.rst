@@ -934,9 +934,11 @@ The derivative's layout figures below come from trial c4, the last
 layout trial (runs/pd_compact.rst): its build of ``make
 LEVEL=jota_erb_compact`` (stage logs, reports and final DEF) and its
 sign-off run so_c4. The release layout is built by ``make signoff`` at
-ee2112a (run so_c22) from the same stage inputs, and the flow gives the
-same layout at a fixed thread count, so run so_c22 is expected to
-repeat every figure; they are checked against it when it ends.
+ee2112a (run so_c22) from the same stage inputs. Its final DEF,
+netlist, LEF and slow func Liberty view are byte-equal to trial c4's,
+and its GDS differs only in the dates of its records, so run so_c22 is
+expected to repeat every figure; they are checked against it when it
+ends.
 
 9.1 Outline and notch
 ---------------------

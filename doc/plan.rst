@@ -1397,9 +1397,9 @@ derivative's layout come from trial c4, the last of the layout trials
 c0 to c4 (runs/pd_compact.rst): its build of ``make
 LEVEL=jota_erb_compact`` (stage logs and reports) and its sign-off run
 so_c4. The release layout is built by ``make signoff`` at ee2112a (run
-so_c22) from the same stage inputs, and the flow gives the same layout
-at a fixed thread count, so run so_c22 is expected to repeat these
-figures; they are checked against it when it ends.
+so_c22) from the same stage inputs; its final DEF, netlist and LEF
+are byte-equal to trial c4's, so run so_c22 is expected to repeat these
+figures, and they are checked against it when it ends.
 
 11.1 Memories
 -------------

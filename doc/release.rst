@@ -34,9 +34,11 @@ of its two ports at the same function and speed (specification,
 section 15). It holds three levels:
 
 - ``jota_erb`` (120 MHz) and ``jota_erb_133`` (133 MHz): release 2.1's
-  RTL, layout and views unchanged, the same netlist, DEF and GDS as
-  release 2.1's build of ``28449cc``, byte-equal (compared on the
-  release build: (run so_c22 / so_r22, release runs to be filled));
+  RTL, layout and views unchanged. The release build's final DEF,
+  netlist, LEF and slow func Liberty view of ``jota_erb`` are byte-equal
+  to those of release 2.1's build of ``28449cc`` (build r21c), and its
+  GDS differs only in the dates of the library and structure records
+  (compared with the dates zeroed, while the release runs went on);
 - ``jota_erb_compact`` (120 MHz only): the derivative. The same
   function, ports, pin sides, clocks and modes as ``jota_erb``, with
   the retransmit window and the reorder buffer each on two two-port
@@ -124,7 +126,10 @@ doc/integration.rst, section 9, gives the derivative's figures for the
 chip, and doc/plan.rst, section 11.7, the measured figures against the
 plan. They are trial c4's (its build and its sign-off run so_c4), which
 the release run so_c22 is expected to repeat from the same stage
-inputs; they are checked against it when it ends. In short:
+inputs. The release build's final DEF, netlist, LEF and slow func
+Liberty view of the derivative are byte-equal to trial c4's, and its GDS
+differs only in the dates of its records; the sign-off figures are
+checked against run so_c22 when it ends. In short:
 
 - die area 5,769,792 µm² against the goal of 5,770,400 µm²;
 - read slack of the four 1024x32 at sign-off +0.255 to +0.297 ns, the
@@ -151,8 +156,9 @@ repeat them on the same layout.
   (doc/integration.rst, section 9).
 - The CI time from an empty build folder against the 20-minute aim
   (design review C-4).
-- The derivative's figures in this note are trial c4's until the
-  release run so_c22 confirms them.
+- The derivative's sign-off figures in this note are those of run
+  so_c4 on trial c4's layout, which the release build repeats byte for
+  byte, until the release run so_c22 gives its own.
 
 1.5 Not run
 -----------
