@@ -60,8 +60,9 @@ Time and verdicts: (run so_c22 / so_r22, release runs to be filled).
 The derivative's verdict is expected to be SIGNOFF OPEN on one row of
 signoff/pending only: its mutant bar over all modules, 25 of 30 caught
 (83.3% against 85%), with survivor 10 standing as a limit of the
-command (``tool:``). Survivor 10 sticks bank 0's read enable of the
-reorder ring on, so that bank 0 reads at every read; by the reading of
+command (``tool:``). Survivor 10 holds read address bit 10 at 0 in
+bank 0's read enable of the reorder ring, so that bank 0 reads at every
+read; by the reading of
 the RTL no port shows it, and the command's rule that sets aside reads
 that no output uses stops its proof at its fixed 26 s of CPU. ``make
 survivors22-unit`` (the ring memory unit test's macro-enable check
@@ -74,8 +75,8 @@ signoff/pending (the goal itself passed, and the row left at
 ``d5e4e1b``) and on the record, which that run did not write.
 
 The release bars then run on the same build and checkout (``make
-release``, runs so_r22_release, so_r22_release_133 and
-so_c22_release): (run so_c22 / so_r22, release runs to be filled).
+release``, the three levels side by side): run names, time and last
+lines (run so_c22 / so_r22, release runs to be filled).
 
 CI at ``ee2112a`` from an empty build folder: (run so_c22 / so_r22,
 release runs to be filled). CI trial ci22_t1 took 2,662 s under load
