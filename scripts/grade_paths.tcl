@@ -7,7 +7,7 @@
 # - per capture clock (path group): worst setup slack, failing endpoints,
 #   endpoints under 0.1 ns and under 0.5 ns;
 # - the ten worst endpoints of each group;
-# - the read path of each 512x32 macro: its B_CLK latency, the mean clock
+# - the read path of each two-port macro (the level's window master): its B_CLK latency, the mean clock
 #   latency of the registers it feeds, and the worst slack from B_DOUT,
 #   then that path in full with slews and loads.
 # Usage: GRADE_DB=... GRADE_SPEF=... GRADE_OUT=... CORE_PERIOD_NS=7.5
@@ -67,7 +67,7 @@ puts $out ""
 puts $out [join $detail \n]
 puts $out ""
 
-# Read paths of the 512x32 macros
+# Read paths of the level's two-port macros (512x32 or 1024x32)
 proc pin_latency {pin} {
     with_output_to_variable text [list report_arrival -scene $::scene -digits 4 $pin]
     if {[regexp {\(core_clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
@@ -77,7 +77,7 @@ proc pin_latency {pin} {
 }
 puts $out [format "%-36s %8s %8s %8s %8s" macro B_CLK_ns regs_ns advance worst_ns]
 set read_reports {}
-foreach inst [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"] {
+foreach inst [get_cells -hierarchical -filter "ref_name == $::window_master"] {
     set name [get_full_name $inst]
     set bclk [pin_latency [get_pins $name/B_CLK]]
     set regs {}
