@@ -152,3 +152,13 @@ so_jota_verify,2026-12-26,lock design bench coverage mutants of jota_erb on 031d
 rs_merge_tree,2026-12-26,tree stage of jota_erb_compact with the read slack check merged with 3e5cabe (feeds by read-port slack; 8 threads): every read slack +0.238 to +0.302 ns,0.238,0.0,0.100,,,
 rs_merge_gr,2026-12-26,global route of jota_erb_compact after rs_merge_tree (8 threads): read slack +0.244 to +0.298 ns,0.244,0.0,0.100,0,,
 m10_equiv,2026-12-26,make mutant10-equiv at a958452: MUTANT10 EQUIVALENT in 9.7 s (prove PASS by k-induction in 1 s; wrong_select; read_select; read_in_reset and reset_again fail as expected at steps 3; 3; 2; 3),,,,,,
+c0,2026-12-26,jota_erb_compact first floorplan to global route (8 threads; feed nearest 0.3 ns of advance): window read registers at the channel's far end -0.029 ns after the tree; overflow 1 under the receive table's east end,-0.042,,0.083,1,,4210210
+c0_decaps,2026-12-26,decap-placement trial on c0's tree-stage database (scripts/decap_place_trial.tcl): 80891 cells 2700.0 pF within the caps of 115146 candidates (3864.1 pF); the caps allow 3042.3 pF,,,,,,4210210
+c1,2026-12-26,jota_erb_compact: passage band two channels west of the receive table's east end; feed by read-port slack within 0.45 ns: overflow 16 at the window channel's west mouth and under the transmit table's south-east corner,0.192,,0.099,16,,4210210
+c2,2026-12-26,jota_erb_compact: window channel 120 um; third band west and below the transmit table's east end: overflow 1 beside the receive table's south-west corner,0.142,,0.099,1,,4210210
+c3,2026-12-26,jota_erb_compact: fourth band west of the tables: overflow 1 under the transmit table's south-east corner again,0.164,,0.096,1,,4210210
+c4,2026-12-26,jota_erb_compact: transmit table at 62% of the free height above the receive table: overflow 0 at global route; routed with 0 markers and 0 antenna violations,0.244,,0.100,0,0,4210210
+so_c4,2026-12-26,whole sign-off of c4's layout (jota_erb_compact; no --record): 27 passed; failed mutants (25 of 30; survivor 10 undecided by the command's set-aside proof at 26 s of CPU) goals (only the stale die-area pending row) and record (no row yet); power 14.95 mW; IR VDD 0.23% VSS 0.11%,0.255,0.0,0.056,0,0,5769792
+so_c_mut,2026-12-26,mutants of jota_erb_compact at patience 10: 25 of 30 and 18 of 20 as at patience 3; the set-aside proof of mutant 10 still stopped at 26 s of CPU,,,,,,
+ci22_t1,2026-12-26,.ci/run at 3ec0228 under load beside so_c4 and other runs: failed (the derivative's floorplan check on the pairs' edge test and its mutant bar before its pending row); 2662 s,,,,,,
+ci22_t2,2026-12-26,.ci/run at 7663c13 beside make signoff of ee2112a: every layout job with its checks and early sign-off of the three levels passed; ring unit test and gate proof and lockstep passed; stopped before the mutant runs ended to give the release build the cores,,,,,,
