@@ -67,9 +67,11 @@ the RTL no port shows it, and the command's rule that sets aside reads
 that no output uses stops its proof at its fixed 26 s of CPU. ``make
 survivors22-unit`` (the ring memory unit test's macro-enable check
 catches it, runs/rtl_compact.rst, section 7) stands in for it, and
-``make mutant10-equiv`` is to prove the ring memory's read data equal
-every cycle with the mutant; that target is not in ``ee2112a`` and is
-in progress. The derivative's sign-off trial so_c4 on trial c4's layout
+``make mutant10-equiv`` proves the ring memory's read data equal every
+cycle with the mutant, on an abstract model of the macro's ports, for
+one reset with no read during it (runs/rtl_compact.rst, section 10; run
+m10_equiv). That target came after ``ee2112a``; it is part of ``make
+signoff`` from ``9ee304e`` on. The derivative's sign-off trial so_c4 on trial c4's layout
 gave SIGNOFF FAIL on the mutant bar, on the die-area row then still in
 signoff/pending (the goal itself passed, and the row left at
 ``d5e4e1b``) and on the record, which that run did not write.

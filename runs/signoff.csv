@@ -37,3 +37,22 @@ jota_erb_133,setup_slack_ns,0.265914
 jota_erb_133,synth_cells,45491
 jota_erb_133,timed_endpoints,54865
 jota_erb_133,wire_length_um,4.66121e+06
+jota_erb_compact,bench_cut_through_ns,212
+jota_erb_compact,bench_cycles,8029
+jota_erb_compact,bench_eth_words_per_kcycle,951
+jota_erb_compact,bench_release_wait_cycles,0
+jota_erb_compact,bench_release_wait_frames,0
+jota_erb_compact,bench_release_wait_ns,0
+jota_erb_compact,cell_area_um2,1.11881e+06
+jota_erb_compact,core_area_um2,5.68764e+06
+jota_erb_compact,die_area_um2,5.76979e+06
+jota_erb_compact,excepted_endpoints,11212
+jota_erb_compact,exceptions,10
+jota_erb_compact,hold_slack_ns,0.056319
+jota_erb_compact,max_delays_ns,61.133
+jota_erb_compact,period_ns,8.333
+jota_erb_compact,power_mw,14.9528
+jota_erb_compact,setup_slack_ns,0.254991
+jota_erb_compact,synth_cells,45332
+jota_erb_compact,timed_endpoints,53785
+jota_erb_compact,wire_length_um,4.39243e+06

@@ -6,102 +6,154 @@ Ethernet MAC with per-flow sequence numbers, cumulative acknowledgment,
 selective retransmission from an 8 KB window and in-order release through an
 8 KB reorder buffer. It is one level, `jota_erb`, placed flat in IHP SG13G2:
 45,491 standard cells after synthesis and ten SRAM macros on an L-shaped
-outline, five clocks, modes func and shift. Release 2.1 is one netlist and
-one layout signed off at two grades: level `jota_erb` at the
-specification's 120 MHz, and level `jota_erb_133` with core_clk at 7.5 ns
-(133.33 MHz) and fab_clk at 15.0 ns (66.67 MHz). It draws 16.16 mW at
-120 MHz and 17.45 mW at 133 MHz at the workload, 62% under release 2.0,
-with 273 clock gates in front of 85% of its flops.
+outline, five clocks, modes func and shift. Release 2.2 holds two layouts of
+one source tree:
 
-![Routed layout of release 2.1 (run so_r21)](doc/figures/routed_small.png)
+- `jota_erb`, release 2.1's netlist, DEF and GDS unchanged, signed off at
+  two grades: level `jota_erb` at the specification's 120 MHz and level
+  `jota_erb_133` with core_clk at 7.5 ns (133.33 MHz) and fab_clk at
+  15.0 ns (66.67 MHz); 16.16 mW and 17.45 mW at the workload.
+- `jota_erb_compact`, a derivative for a smaller slot: the same function,
+  ports, pin sides, clocks and modes at 120 MHz, with the retransmit window
+  and the reorder buffer each on two two-port 1024x32 macros instead of four
+  512x32, in an L of 4,210,210 µm² (10.0% under jota_erb's 4,678,746 µm²)
+  with the RapidIO PCS notch kept at 1,202.88 x 1,296.54 µm; six macros,
+  45,332 cells after synthesis, 14.95 mW at the workload.
+
+![Routed layout of release 2.1, level jota_erb (run so_r21)](doc/figures/routed_small.png)
+![Routed layout of the compact derivative (run so_c22)](doc/figures/jota_erb_compact_routed_small.png)
 
 ## Status
 
-Release 2.1 is the layout and views built at commit `28449cc`: one
-netlist, DEF and GDS, signed off at two grades, as release 2.0 was.
-Level `jota_erb` is the specification's 120 MHz (signoff/jota_erb.toml,
-design.json); level `jota_erb_133` runs core_clk at 7.5 ns and fab_clk at
-15.0 ns (signoff/jota_erb_133.toml, design_133.json). Both levels' locked
-limits hold a goal on the workload power: at most 36.0 mW at 120 MHz and
-39.8 mW at 133 MHz, 15% under release 2.0. Release 2.1 meets both: clock
-gates behind `erb_clkgate` on 131 more register groups (specification,
-section 14), each proven equal to release 2.0's RTL with the gate read as
-a load enable, and a tree with each gate as a node at its group's
-centre. Function is unchanged cycle for cycle: register interface
-version 2 (ID 0x4A450002), and the locked version-2 bench and model at
-each level's core period. Releases 1.0 (`75fa14e`), 1.1 (`acbd4e0`),
-1.2 (`13b7e50`) and 2.0 (`c583a53`) stay buildable from their commits
-(doc/release.rst).
+Release 2.2 is the two layouts and their views built at commit `ee2112a`.
+`jota_erb`'s netlist, DEF, abstract and Liberty views are byte-equal to
+release 2.1's (commit `28449cc`); its GDS differs only in the date fields
+of its header. Each level has its configuration and design description:
+`jota_erb` (signoff/jota_erb.toml, design.json), `jota_erb_133`
+(signoff/jota_erb_133.toml, design_133.json) and `jota_erb_compact`
+(signoff/jota_erb_compact.toml, design_compact.json, which sets the define
+`ERB_RING_1024` that chooses the ring memories' organization). The
+derivative's locked limits are jota_erb's at 120 MHz with a die-area goal of
+at most 5,770,400 µm², the bounding box of an L of at most 4,210,800 µm²
+plus the notch; it has no 133 MHz grade (doc/plan.rst, section 11.4: its
+read path is about 0.55 ns short at 7.5 ns). Function is the same at every
+port, cycle for cycle: register interface version 2 (ID 0x4A450002), and
+the locked version-2 bench and model at each level's core period. Releases
+1.0 (`75fa14e`), 1.1 (`acbd4e0`), 1.2 (`13b7e50`), 2.0 (`c583a53`) and 2.1
+(`28449cc`) stay buildable from their commits (doc/release.rst).
 
-From a clean checkout of `28449cc`, with `build/` linked to an empty
-folder, `make signoff` built every stage once, aiming at 7.5 ns, ran
-every own check, the gate proof, the lockstep runs and the unit tests of
-the mutant survivors beside the layout, the routed self tests, and the
-whole sign-off runs of both levels side by side with `--record` (runs
-`so_r21` and `so_r21_133`, 4,181 s in all):
+From a clean checkout of `ee2112a`, with `build/` linked to an empty
+folder, `make signoff` built both layouts side by side, ran every own check
+of each, the proofs and unit tests beside them, the routed self tests of
+both, and the whole sign-off runs of the three levels side by side with
+`--record` (runs `so_r22`, `so_r22_133` and `so_c22`, 5,236 s in
+all):
 
     SIGNOFF PASS jota_erb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS jota_erb_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN jota_erb_compact (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
 
-`make release` on the same build (runs `so_r21_release` and
-`so_r21_release_133`, side by side, 2,560 s) gave:
+The derivative's one open item is the sign-off's mutant bar: 25 of 30
+against 26 of 30. Survivor 10 (bank 0 of the reorder buffer's ring read at
+every read) changes only read data that no output uses; the sign-off's own
+rule that sets such reads aside stops its proof at a fixed 26 s of CPU, and
+the mutant stays a survivor. It stands in signoff/pending as a `tool:` row,
+and two own checks stand in: the ring memory unit test's macro-enable check
+catches the mutant (`make survivors22-unit`), and a proof shows the ring's
+read data equal in every cycle with the mutant (`make mutant10-equiv`, on an
+abstract macro model, one reset with no read during it).
 
-    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+`make release` on the same build (runs `so_r22_release`,
+`so_r22_release_133` and `so_c22_release`, side by side, {RELEASE_S} s)
+gave:
 
-CI (`.ci/run` from an empty folder with an empty HOME) passed at
-`28449cc` in 1,301 s alone (run ci21b; 1,785 s beside `make signoff`,
-run ci21).
+{RELEASE_LINES}
+
+CI (`.ci/run` from an empty folder with an empty HOME) {CI_TEXT}
 
 The figures below come from those runs (worst paths in
-runs/signoff_so_r21.rst and runs/signoff_so_r21_133.rst; the run record
-is runs/release21.rst; release 2.0's power by register group is in
-runs/power_measure.rst). The changes since release 2.0, each with its
-reason, are listed under "Changes for release 2.1".
+runs/signoff_so_r22.rst, runs/signoff_so_r22_133.rst and
+runs/signoff_so_c22.rst; the run record with the before-and-after table of
+the derivative against release 2.1 is runs/release22.rst; the derivative's
+floorplan trials are in runs/pd_compact.rst). The changes for the
+derivative, each with its reason, are listed under "Changes for release
+2.2".
 
-## Targets at both grades
+## Targets
 
 The table gives each target of the block specification against the
-measured result at each grade. Where the grade changes nothing (one
-netlist and one layout), one figure stands for both.
+measured result at each level. jota_erb and jota_erb_133 judge one
+netlist and one layout; where the grade changes nothing, one figure stands
+for both.
 
-| Target | Limit | 120 MHz (jota_erb) | 133 MHz (jota_erb_133) | Source |
-|---|---|---|---|---|
-| Power, workload run, typical corner (locked goal) | ≤ 36.0 mW at 120 MHz, ≤ 39.8 mW at 133 MHz | 16.16 mW (release 2.0: 42.56 mW) | 17.45 mW (release 2.0: 46.88 mW) | so_r21, so_r21_133 power |
-| Power by kind: clock / sequential / combinational / SRAM | | 6.51 / 7.84 / 1.10 / 0.72 mW | 7.08 / 8.48 / 1.16 / 0.73 mW | so_r21, so_r21_133 power |
-| Idle power, clocks running, no traffic (no target) | | 13.25 mW, clock 6.26 mW (release 2.0: 41.22 mW) | not measured | make power-idle (runs so_idle21 at 28449cc's layout, so_idle) |
-| Flops behind clock gates | | 9,057 of 10,602 (85.4%), 273 gates open in 1.4% of the cycles on average (release 2.0: 4,832, 45.6%, 142 gates) | the same | scripts/power_groups.py on so_r21 |
-| Setup, slow corner, 5% OCV, 3% uncertainty | ≥ 0 ns | +1.074 ns (func), +16.102 ns (shift) | +0.266 ns (func), +16.102 ns (shift) | so_r21, so_r21_133 slack |
-| 512x32 read paths, slow (design review G-1) | ≥ 0 ns | +1.074 to +1.177 ns | +0.266 to +0.369 ns, B_CLK 0.347 to 0.410 ns ahead of its read registers | scripts/grade_paths.tcl on the final database with each run's SPEF |
-| Hold, slow / typical / fast, both modes, 50 ps uncertainty | ≥ 0 ns | +0.224 / +0.150 / +0.063 ns | the same | so_r21, so_r21_133 slack |
-| Hold at the typical corner (hand-off figure) | ≥ 0 ns | +0.150 ns | +0.150 ns | so_r21, so_r21_133 slack |
-| Hold buffers (hand-off figure) | < 8% of standard-cell area | 999 cells, 13,376 µm², 1.19% (unused spare cells left out); 400 of them needed in shift and 341 in func at the fast corner; 0.69% after the first tree with gates | the same | scripts/hold_buffers.tcl in make signoff |
-| Skew within each domain, macro clock pins counted, at the flops behind the gates | ≤ 0.6 ns | 0.473 ns (core_clk, slow), others ≤ 0.046 ns | the same | scripts/clock_report.tcl |
-| Insertion, core_clk | ≤ 3.0 ns | 1.923 ns (slow) | the same | scripts/clock_report.tcl |
-| Insertion, other clocks | ≤ 2.7 ns | ≤ 1.696 ns (fab_clk, slow) | the same | scripts/clock_report.tcl |
-| core_clk and fab_clk insertion apart | ≤ 0.3 ns | 0.136 ns (slow) | the same | scripts/clock_report.tcl |
-| Read-port clock advance of each 512x32 pair (design review P-2) | ≥ 0.20 ns | 0.325 to 0.361 ns after the tree's repair, 0.347 to 0.410 ns routed | the same | tree stage log; scripts/grade_paths.tcl |
-| Static IR drop per rail | ≤ 3% | 0.27% (VDD), 0.11% (VSS) | 0.29% (VDD), 0.12% (VSS) | so_r21, so_r21_133 ir (234 + 234 TopMetal2 feed points) |
-| Scan chains | 12, within 10% | 12 chains of 872 to 873 flops, 4 lockup latches, 12 of 12 flushed | the same | scripts/chain_report.tcl, tests/scan |
-| Throughput | ≥ 950 words per 1000 core cycles | 951 | 951 | bench test=saturate at 8.333 ns and at 7.5 ns |
-| Cut-through latency | ≤ 13 core cycles | RTL assertion on every cut-through frame; 212 ns port to port | the same assertion; 210 ns | bench test=frames |
-| AHB-Lite registers | zero wait state | zero wait state | zero wait state | RTL; bench test=registers |
-| Function against release 2.0, cycle for cycle | equal at every port | every gated group proven equal with each gate read as a load enable, 9 registered enables proven equal to the old load condition; 24 lockstep runs without a difference | the same proof; lockstep at 7.5 ns | make gate-proof, make lockstep (runs/gate_proof.rst) |
-| In-order frame behind another flow's release (design review DR-4) | none stated | worst first word 1,923 ns (230.8 core cycles) in test=stress +seed=2 | 2,263 ns (301.7 core cycles) | bench (testbench description, sections 9 and 12) |
-| Coverage, lines / branches | ≥ 90% each | 99.0% / 96.0% | 99.3% / 96.5% | so_r21, so_r21_133 coverage |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | 26 of 30 / 17 of 20 | so_r21, so_r21_133 mutants; every survivor but mutant 5 has a unit test that catches it (make survivors21-unit; mutant 106 at 133 MHz is release 2.0's mutant 100, make mutant100-unit), mutant 5 a proof (make mutant5-equiv) |
-| Utilization at the floorplan | 52% | 52.1% in the outline frozen at RTL freeze | the same | make signoff (1_floorplan.log) |
-| Outline (die area, locked goal) | ≤ 6,238,400 µm² | 6,238,328 µm² | the same | so_r21, so_r21_133 goals |
-| Instances | about 31,000 | 45,491 standard cells after synthesis + 10 macros (N_TRACK 16) | the same | so_r21 (synth_cells) |
-| Global-route overflow at the route gate | 0 | 0 | the same | make signoff (7_route.log) |
-| Router markers, antennas | 0 | 0, 0 | the same | so_r21 routing and antenna |
-| DRC, LVS | no marker | pass (kit's main deck; extra rules left out as at a release of over 10,000 cells) | the same | so_r21 drc and lvs |
-| Views against the routed block, at the pins and with the constraints' driving cells | own bound 10 ps optimistic, 25 ps pessimistic | 0.1 ps optimistic, 17.0 ps pessimistic | the same, with the 133 MHz SDC views | make view-check in make signoff |
-| Port nets (boundary buffers) | one buffer within 25 µm of each data pin (doc/plan.rst, section 2.5) | 288 of 288, at most 12.91 µm; largest port-net capacitance 5.5 fF (slow) | the same | make port-buffers in make signoff |
-| Spare cells | every register within 250 µm of a cluster (doc/plan.rst, section 8) | 66 clusters, none in use, 229.17 µm | the same | scripts/spare_check.tcl |
-| Decaps | 2.7 nF, derived from the edge at which every gate is open (doc/plan.rst, section 10.6) | 2,700 pF in 80,942 cells | the same | make signoff (7_route.log) |
-| Abstract read by a router | every pin reached, no marker, no antenna violation | 588 pins of two copies, 0 markers, 0 antenna violations (release 2.1's final abstract, run trial_r21; the fault targets were last run on release 2.0's abstract) | the same abstract | make abstract-trial |
-| Reset, minimum `rst_n` length | four fab_clk cycles | 66.7 ns; test=reset at 8.333 ns | 60 ns; test=reset at 7.5 ns | bench and gatesim of each level; specification, section 3.2 |
+| Target | Limit | jota_erb, 120 MHz | jota_erb_133, 133 MHz | jota_erb_compact, 120 MHz | Source |
+|---|---|---|---|---|---|
+| Outline (die area, locked goal) | ≤ 6,238,400 µm² (jota_erb, jota_erb_133); ≤ 5,770,400 µm² (jota_erb_compact) | 6,238,328 µm² (box 2,405.76 x 2,593.08 µm), L 4,678,746 µm² | the same | 5,769,792 µm² (box 2,400.00 x 2,404.08 µm), L 4,210,210 µm² (89.99% of jota_erb's), notch 1,202.88 x 1,296.54 µm | so_r22, so_r22_133, so_c22 goals; scripts/check_floorplan.tcl |
+| Utilization at the floorplan | 52% | 52.1% in the outline frozen at RTL freeze | the same | 54.2% | make signoff (1_floorplan.log) |
+| Power, workload run, typical corner (locked goal) | ≤ 36.0 mW at 120 MHz, ≤ 39.8 mW at 133 MHz | 16.16 mW | 17.45 mW | 14.95 mW | so_r22, so_r22_133, so_c22 power |
+| Power by kind: clock / sequential / combinational / SRAM | | 6.51 / 7.84 / 1.10 / 0.72 mW | 7.08 / 8.48 / 1.16 / 0.73 mW | 6.04 / 7.21 / 0.99 / 0.71 mW | so_r22, so_r22_133, so_c22 power |
+| Idle power, clocks running, no traffic (no target) | | 13.25 mW (run so_idle21, release 2.1's layout) | not measured | not measured | make power-idle |
+| Flops behind clock gates | | 9,057 of 10,602, 273 gates (release 2.1) | the same | the same 273 gates; the 128 read registers that go were ungated | scripts/power_groups.py on so_r21; RTL |
+| Setup, slow corner, 5% OCV, 3% uncertainty | ≥ 0 ns | +1.074 ns (func), +16.102 ns (shift) | +0.266 ns (func), +16.102 ns (shift) | +0.255 ns (func, window read path), +16.630 ns (shift) | so_r22, so_r22_133, so_c22 slack |
+| Read path of each two-port macro, slow, OCV and common-path credit (design reviews G-1, C-1) | ≥ +0.10 ns at the tree, ≥ 0 at global route, ≥ 0 signed off | 512x32: +1.074 to +1.177 ns | +0.266 to +0.369 ns | 1024x32: +0.255 to +0.297 ns signed off; +0.244 to +0.298 ns at global route | scripts/grade_paths.tcl with so_c22's SPEF (runs/c22_paths_120.txt); route stage log |
+| Hold, slow / typical / fast, both modes, 50 ps uncertainty | ≥ 0 ns | +0.224 / +0.150 / +0.063 ns | the same | +0.205 / +0.138 / +0.056 ns | so_r22, so_r22_133, so_c22 slack |
+| Hold at the typical corner (hand-off figure) | ≥ 0 ns | +0.150 ns | +0.150 ns | +0.138 ns | so_r22, so_r22_133, so_c22 slack |
+| Hold buffers (hand-off figure) | < 8% of standard-cell area | 999 cells, 1.19% (0.69% after the first tree) | the same | 793 cells, 10,779 µm², 0.98% (0.72% after the first tree) | scripts/hold_buffers.tcl in make signoff |
+| Skew within each domain, macro clock pins counted | ≤ 0.6 ns | 0.473 ns (core_clk, slow), others ≤ 0.046 ns | the same | 0.476 ns (core_clk, slow), others ≤ 0.063 ns | scripts/clock_report.tcl |
+| Insertion, core_clk | ≤ 3.0 ns | 1.923 ns (slow) | the same | 1.853 ns (slow) | scripts/clock_report.tcl |
+| Insertion, other clocks | ≤ 2.7 ns | ≤ 1.696 ns (fab_clk, slow) | the same | ≤ 1.691 ns (fab_clk, slow) | scripts/clock_report.tcl |
+| core_clk and fab_clk insertion apart | ≤ 0.3 ns | 0.136 ns (slow) | the same | 0.119 ns (slow) | scripts/clock_report.tcl |
+| Read-port clock advance of each pair (design review P-2) | ≥ 0.20 ns | 0.347 to 0.410 ns routed | the same | 0.355 to 0.380 ns after the tree, 0.377 to 0.390 ns routed | tree stage log; runs/c22_paths_120.txt |
+| Static IR drop per rail | ≤ 3% | 0.27% (VDD), 0.11% (VSS) | 0.29% (VDD), 0.12% (VSS) | 0.23% (VDD), 0.11% (VSS) (210 + 210 TopMetal2 feed points) | so_r22, so_r22_133, so_c22 ir |
+| Scan chains | 12, within 10% | 12 chains of 872 to 873 flops, 4 lockup latches, 12 of 12 flushed | the same | 12 chains of 861 to 862 flops, 4 lockup latches, 12 of 12 flushed | scripts/chain_report.tcl, tests/scan |
+| Throughput | ≥ 950 words per 1000 core cycles | 951 | 951 | 951 | bench test=saturate |
+| Cut-through latency | ≤ 13 core cycles | RTL assertion on every cut-through frame; 212 ns port to port | the same assertion; 210 ns | the same assertion; 212 ns | bench test=frames |
+| AHB-Lite registers | zero wait state | zero wait state | zero wait state | zero wait state | RTL; bench test=registers |
+| The two ring organizations against each other (derivative) | equal at every port | | | ring memory unit test over all 2,048 addresses, read data compared every cycle; lockstep of both organizations' RTL, 12 of 12 runs at 8.333 ns without a difference; each fails on the macro select taken from address bit 9 | make ring-unit, make lockstep-compact and their fault targets (runs/rtl_compact.rst) |
+| Function against release 2.0, cycle for cycle | equal at every port | every gated group proven equal with each gate read as a load enable; 24 lockstep runs without a difference | the same proof; lockstep at 7.5 ns | the same RTL but the ring memories, compared with jota_erb's by the two checks above | make gate-proof, make lockstep (runs/gate_proof.rst) |
+| In-order frame behind another flow's release (design review DR-4) | none stated | worst first word 1,923 ns (230.8 core cycles) in test=stress +seed=2 | 2,263 ns (301.7 core cycles) | 1,923 ns (230.8 core cycles) | bench |
+| Coverage, lines / branches | ≥ 90% each | 99.0% / 96.0% | 99.3% / 96.5% | 99.0% / 96.0% | so_r22, so_r22_133, so_c22 coverage |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | 26 of 30 / 17 of 20 | 25 of 30 (open, `tool:` row) / 18 of 20 | so_r22, so_r22_133, so_c22 mutants; every survivor has a unit test that catches it or a proof (make survivors21-unit, mutant100-unit, survivors22-unit, mutant5-equiv, mutant10-equiv) |
+| Instances | about 31,000 | 45,491 standard cells after synthesis + 10 macros (N_TRACK 16) | the same | 45,332 + 6 macros | so_r22, so_c22 (synth_cells) |
+| Global-route overflow at the route gate | 0 | 0 | the same | 0 | make signoff (7_route.log) |
+| Router markers, antennas | 0 | 0, 0 | the same | 0, 0 | so_r22, so_c22 routing and antenna |
+| DRC, LVS | no marker | pass (kit's main deck; extra rules left out as at a release of over 10,000 cells) | the same | the same | so_r22, so_c22 drc and lvs |
+| Views against the routed block, at the pins and with the constraints' driving cells | own bound 10 ps optimistic, 25 ps pessimistic | 0.1 ps optimistic, 17.0 ps pessimistic | the same, with the 133 MHz SDC views | 0.1 ps optimistic, 18.3 ps pessimistic | make view-check in make signoff |
+| Port nets (boundary buffers) | one buffer within 25 µm of each data pin | 288 of 288, at most 12.91 µm | the same | 288 of 288, at most 12.91 µm | make port-buffers in make signoff |
+| Spare cells | every register within 250 µm of a cluster | 66 clusters, none in use, 229.17 µm | the same | 62 clusters, none in use, 214.83 µm | scripts/spare_check.tcl |
+| Decaps | 2.7 nF, a quarter of each 50 µm square's decap room kept free | 2,700 pF in 80,942 cells | the same | 2,700 pF in 80,919 cells of 114,911 candidates; the decap-placement trial on the first floorplan allowed 3,042.3 pF within the caps (design review C-2) | route stage log; scripts/decap_place_trial.tcl |
+| Abstract read by a router | every pin reached, no marker, no antenna violation | 588 pins of two copies, 0 markers, 0 antenna violations (run trial_r21) | the same abstract | 588 pins, 0 opens, 0 markers, 0 antenna violations; both fault targets fail as they must | make abstract-trial, abstract-trial-fault, abstract-trial-fault-gate |
+| Reset, minimum `rst_n` length | four fab_clk cycles | 66.7 ns; test=reset at 8.333 ns | 60 ns; test=reset at 7.5 ns | 66.7 ns; test=reset at 8.333 ns | bench and gatesim of each level; specification, section 3.2 |
+
+## Changes for release 2.2
+
+Release 2.2 adds the derivative `jota_erb_compact` and leaves `jota_erb`'s
+netlist, DEF and GDS as release 2.1 built them: every change below is
+either inactive at `jota_erb` or reads its layout only, and a rebuild of
+`jota_erb` gives release 2.1's netlist, DEF and views byte for byte, its
+GDS but for the header's date fields (runs/release22.rst).
+
+RTL (one source tree, no unit copied):
+
+| Commit | Change | Reason |
+|---|---|---|
+| `992316d` | the define `ERB_RING_1024`, set by the derivative's design description, builds each ring memory from two two-port 1024x32 macros behind the same two-port wrapper, ring address bit 10 selecting the macro; without it the ring has release 2.1's four 512x32 (jota_erb's synthesized netlist byte-equal to release 2.1's) | architecture, section "Compact derivative (release 2.2)"; one face-to-face pair of 1024x32 is 851 µm high against 1,079 µm for the column of four 512x32 |
+
+Flow and checks, each with the trial or review item that gave its reason
+(trials c0 to c4 in runs/pd_compact.rst):
+
+| Commit | Change | Reason |
+|---|---|---|
+| `55c0779` | layout levels: `LEVEL` names the layout, flow/levels/LEVEL.tcl holds the grade aimed at, the RTL defines, the two-port master, the outline and notch, the density bands and the read-port feed rule; the stages find the notch's corner from the level and objects by query; each level builds in build/LEVEL | one set of stage scripts for both layouts |
+| `55c0779`, `31a3c17` | the derivative's outline 2,400.00 x 2,404.08 µm with the notch kept; the window pair against the north and east core edges, the reorder pair against the south edge, with no halo on those pinless sides | design review C-2: with halos on every side 2.7 nF of decaps does not fit an L 10% smaller; doc/plan.rst, sections 11.2 and 11.3 |
+| `31a3c17` | decap placement in flow/decaps.tcl, shared by the route stage and the decap-placement trial (scripts/decap_place_trial.tcl), run on the first floorplan before the outline was fixed | design review C-2: the trial placed 2,700 pF within every 50 µm square's cap, and the caps allow 3,042.3 pF |
+| `31a3c17`, `3e5cabe`, `14a0ca7` | the floorplan check holds the notch to the PCS slot of 1,202.88 x 1,296.54 µm, finds it from the die polygon, and checks the pairs on the core's edges; the abstract generator and the router trial take the notch from the outline | design review C-3; a notch 1 µm short fails the check (fault case notch_short at both levels) |
+| `ff70c33` | at the derivative the tree stage judges each read-port feed by the pair's worst read-port slack within 0.45 ns of advance (jota_erb keeps the feed nearest 0.3 ns of advance) | trial c0: seven read registers at the window channel's far end, on a branch that parts at the root, were left -0.029 ns by a mean advance of 0.297 ns |
+| `ea127aa`, `ddd675c` | the tree stage fails on a two-port macro's worst read slack at slow with OCV and common-path credit under +0.10 ns, the route stage at global route under 0; fault cases with a feed that meets the read registers only at the root | design review C-1 (runs/pd_read_slack.rst) |
+| `ff70c33`, `98d9c90`, `e953b0f` | the derivative's density bands derived again from its own global routes: the passage band from two channels west of the receive table's east end, the third band one channel west of and below the transmit table's east end, a fourth west of the tables | overflow of 1 track in c0, 16 in c1, 1 in c2 and 1 in c3, each at the place the band covers (runs/pd_compact.rst) |
+| `98d9c90` | the window pair's channel 120 µm at the derivative | trial c1: up to 2 tracks over at the channel's west mouth, the only way out with the pair against the east edge |
+| `e953b0f` | the transmit table at 62% of the free height above the receive table at the derivative | trials c1 and c3: one track over under its south-east corner with 271 µm between the tables |
+| `ff70c33`, `3f228f0` | make signoff builds both layouts side by side and signs off the three levels side by side; CI runs both placements and both RTLs' mutants side by side | design review C-4 |
 
 ## Changes for release 2.1
 
@@ -190,11 +242,18 @@ is cut or padded to reach the figure.
 
 ## Outline
 
-The die is a bounding box of 2,405.76 x 2,593.08 µm (6,238,328 µm²) with the
+jota_erb: a bounding box of 2,405.76 x 2,593.08 µm (6,238,328 µm²) with the
 south-east quarter cut out for the RapidIO PCS, 4,678,746 µm² of L. Its
 height is set by the column of four window SRAMs, its width by 52%
 utilization of the frozen netlist's standard-cell area after scan insertion
 plus macro area over the L's core (doc/plan.rst, section 2).
+
+jota_erb_compact: a bounding box of 2,400.00 x 2,404.08 µm (5,769,792 µm²)
+with the same notch, 1,202.88 x 1,296.54 µm at the south-east corner,
+4,210,210 µm² of L. The north arm (1,107.54 µm) holds the window pair with
+its channel, its halo toward the logic and the 120 µm strip along the
+notch; the west arm's width (1,197.12 µm) follows from the area
+(doc/plan.rst, section 11).
 
 ## Build and test
 
@@ -204,11 +263,11 @@ tools of each step and their versions are in tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through sign-off for both levels (each bench at its grade's core period, 8.333 ns and 7.5 ns), side by side with the flow through placement at 7.5 ns, the placed-design checks in both modes (port buffers and spare cells among them), the floorplan check, the placed-level self tests, the power-groups script's self test, equivalence of the placed netlist to the RTL, the chain report on the stitched placement and the early sign-off of both levels, and with the gate proof against release 2.0 and the lockstep runs at both grades. From an empty build folder it took 1,301 s (.ci/run at commit `28449cc`, with an empty HOME, run ci21b) and 1,785 s beside a run of `make signoff` (run ci21) |
-| `make signoff` | every stage from synthesis to GDS and the views, the own checks at both grades (hold-buffer share on the tree and on the final layout, with the cells each mode needs), the routed self tests and the tree's workload power estimate at both grades with its fault cases; beside the layout, the gate proof, the lockstep runs and their fault cases, and the unit tests of the mutant survivors; then the whole sign-off runs of both levels side by side with `--record` |
-| `make release` | the release bars of both levels on the build of `make signoff` (`signoff run --release`) |
-| `make bench`, `make early` | the bench of each level at its grade's core period; the early sign-off of both levels on the stitched placement |
-| `make` or `make backend` | every stage to the final database, GDS and the hand-off views |
+| `make ci` | the test command, every job side by side: lock, design, bench, coverage and mutants through sign-off for jota_erb and jota_erb_compact, lock, design and bench for jota_erb_133 (at 7.5 ns; its RTL is jota_erb's, so its coverage and mutants run in make signoff); both layouts through placement with the placed-design checks in both modes, the floorplan check, equivalence of the placed netlist to the RTL, the chain report on the stitched placement and the early sign-off of each level; jota_erb's placed self tests and the power-groups script's self test; the derivative's notch fault case; the gate proof against release 2.0, the lockstep runs and the ring memory unit test. From an empty build folder: {CI_TIMES} |
+| `make signoff` | both layouts from synthesis to GDS and the views, side by side; the own checks of each (hold-buffer share on the tree and on the final layout, clocks, chains and flush, views, port buffers, spares, four-state runs), jota_erb's routed self tests and the derivative's own (notch, read slack at the tree and route stages), the tree's workload power estimate of jota_erb at both grades; beside the layouts, the gate proof, the lockstep runs and their fault cases, the unit tests of the mutant survivors, and the ring memory unit test, the lockstep of the two ring organizations, their fault cases and the mutant-10 proof; the whole sign-off runs of the three levels side by side with `--record` |
+| `make release` | the release bars of the three levels on the build of `make signoff` (`signoff run --release`) |
+| `make bench`, `make early` | the bench of each sign-off level of the layout (`LEVEL`) at its grade's core period; the early sign-off of those levels on the stitched placement |
+| `make` or `make backend` | every stage to the final database, GDS and the hand-off views of one layout: `LEVEL=jota_erb` (the default) or `LEVEL=jota_erb_compact`, in build/LEVEL; every target of this table that reads a layout takes `LEVEL` too |
 | `make views` | Liberty per corner and mode (shared by both grades), LEF abstract with antenna data, netlists, SPEF, SDC views per grade and mode, the check that the two grades' SDC views differ only in what follows a period (`make sdc-grades`), GDS pin-label check (doc/integration.rst, section 5) |
 | `make view-check` | the Liberty and LEF views read as the chip reads them, against flat timing of the routed block, at the pins and with driving cells, at each grade with its SDC views |
 | `scripts/grade_paths.tcl` | setup paths of one grade at the slow corner by capture clock, and the eight 512x32 read paths in full (runs/r20_paths_133.txt, runs/pd_grade133_r12.rst) |
@@ -229,6 +288,12 @@ tools of each step and their versions are in tools/README.rst.
 | `make survivors21-unit` | unit benches of the acknowledgment queue and the reorder slot checks on the RTL and on the sign-off mutants 2, 3, 29, 90 and 105 of release 2.1 (tests/mutants/mutantNN.patch), at both grades' core periods; each must pass on the first and fail on each mutant (runs/mutants21.rst; in make signoff) |
 | `make power-groups RUN=...` | a sign-off run's power by kind, by unit and register group with change shares, and by clock gate with its open share (scripts/power_groups.py; runs/power_measure.rst) |
 | `make power-estimate STAGE=place\|cts\|final PERIOD=8.333\|7.5` | the flow's own workload power estimate of a stage, from the RTL's workload activity (runs/pd_power_estimate.rst) |
+| `make ring-unit`, `make ring-unit-fault` | both ring memory organizations in one simulation, the same random writes, byte masks and reads over all 2,048 addresses, read data and macro enables compared every cycle; the fault target runs it on a copy whose 1024x32 organization takes the macro select from address bit 9, which it must fail (runs/rtl_compact.rst; ring-unit in CI and in make signoff) |
+| `make lockstep-compact`, `make lockstep-compact-fault` | the two organizations' RTL side by side under the locked bench, every run of design_compact.json at 8.333 ns, every output compared every cycle; the fault target on the wrong-select copy (in make signoff) |
+| `make survivors22-unit` | the unit tests that catch the derivative's survivors of the locked bench: mutant 10 by the ring memory's macro-enable check, mutants 2, 3, 29, 90 and 104 by release 2.1's tests, mutant 5 by its proof (in make signoff) |
+| `make mutant10-equiv` | the proof that mutant 10 leaves the ring's read data equal every cycle, on an abstract model of the 1024x32's ports, for one reset with no read during it; tasks that must fail: the wrong select, a read during reset, a second reset (runs/rtl_compact.rst, section 10; in make signoff after `ee2112a`) |
+| `scripts/decap_place_trial.tcl` | the route stage's decap placement on a tree-stage database, with the room the 50 µm squares' caps allow (design review C-2; runs/pd_compact.rst) |
+| `make selftest-compact` | the derivative's own fault cases: the notch 1 µm short, a far read-port feed at the tree and at global route (in make signoff) |
 | `make power-idle` | the sign-off's power check alone over a quiet window of the workload run (signoff/jota_erb_idle.toml): the idle power at 120 MHz |
 
 `build/` is a link to a folder outside the checkout, made by hand. Stages
@@ -237,31 +302,35 @@ to an emptied folder on every run.
 
 ## Closed and open
 
-Closed with release 2.1 (each with its run):
+Closed with release 2.2 (each with its run):
 
-- The power goals of both levels: 16.16 mW at 120 MHz against 36.0 mW
-  and 17.45 mW at 133 MHz against 39.8 mW (so_r21, so_r21_133), with
-  SIGNOFF PASS at both grades on one netlist, DEF and GDS.
-- Release 2.0 measured before any RTL change, by kind and by unit and
-  register group with change shares, and its idle power (design review
-  P-1; runs/power_measure.rst, runs so_r20, so_r20_133, so_idle).
-- Function unchanged at every port: a complete proof of every gated group
-  against release 2.0's RTL with each gate read as a load enable, the
-  nine registered enables proven equal to the old load condition, and
-  lockstep runs of both releases at both grades; each fails on an
-  unreadable commit and on an enable short of one term (design review
-  P-3; runs/gate_proof.rst).
-- The tree with gates keeps its 0.2 ns build bound; the stages fail
-  under 0.20 ns of read-clock advance, and every pair now sits 0.35 to
-  0.41 ns ahead routed, window banks 2 and 3 included, which had 0.21 ns
-  in release 2.0 (design review P-2).
-- Hold-buffer share in both modes after the first tree with gates (0.69%)
-  and on the final layout (1.19%) (design review P-4).
-- The decap total derived from the edge at which every gate is open and
-  release 2.1's mean current at both grades: 2.7 nF placed (design review
-  P-5; doc/plan.rst, section 10.6).
-- Every mutant that survives the locked bench has a unit test that
-  catches it, or a proof (mutant 5).
+- The derivative's die-area goal: a box of 5,769,792 µm² against
+  5,770,400 µm², an L of 4,210,210 µm² (10.0% under jota_erb's), the
+  notch kept at the PCS slot's 1,202.88 x 1,296.54 µm (so_c22 goals;
+  design reviews C-2, C-3).
+- Every other target of the derivative at 120 MHz with its sign-off
+  check passing (so_c22): power 14.95 mW against 36.0 mW, setup
+  +0.255 ns, hold at three corners in both modes, IR drop, clocks, DRC,
+  LVS, antennas, coverage, bench; its views checked and its abstract
+  routed by the router trial.
+- The two ring organizations equal at every port: the ring memory unit
+  test and the lockstep of both organizations' RTL, each seen to fail on
+  the macro select taken from address bit 9 (runs/rtl_compact.rst).
+- The 1024x32 read path: the tree and route stages fail on a macro's
+  worst read slack under +0.10 ns and under 0, each seen to fail on a far
+  feed (design review C-1; runs/pd_read_slack.rst).
+- Decaps at 2.7 nF with the ECO room kept, shown by a placement trial on
+  the first floorplan before the outline was fixed (design review C-2).
+- The floorplan check holds the notch to the PCS slot, seen to fail on a
+  notch 1 µm short, in CI (design review C-3).
+- jota_erb and jota_erb_133 unchanged: release 2.1's netlist, DEF,
+  abstract and Liberty views rebuilt byte for byte from the new source
+  tree (the GDS equal but for the date fields of its header), SIGNOFF PASS
+  at both.
+
+Closed with release 2.1: the power goals of both grades with every gated
+group proven against release 2.0 (design review P-1 to P-5; doc/release.rst,
+section 2).
 
 Closed with releases 1.0 to 2.0: boundary buffers, spare clusters,
 decaps, an abstract that a router has read, the power grid derived from
@@ -269,12 +338,39 @@ its budget, design review items O-1, O-2 and G-1 to G-5, reset tests of
 each port domain, CI from an empty build folder, the hand-off views with
 their view check, ECO 1 in metal only and then folded into the RTL, the
 cause of the VDD drop's rise, and one layout at two grades
-(doc/release.rst, sections 2 to 5).
+(doc/release.rst, sections 3 to 6).
 
 Open:
 
-- Instance count 45,491 standard cells after synthesis against about
-  31,000 (section Sizing).
+- The derivative's mutant bar: 25 of 30 against 26 of 30 (`tool:` row in
+  signoff/pending; so_c22 is SIGNOFF OPEN on that row alone, and its
+  release run cannot pass while it stands). Survivor 10 changes only read
+  data that no output uses; the sign-off's rule that sets such reads aside
+  stops its proof at 26 s of CPU whatever `patience` says (runs so_c_mut at
+  patience 10, so_c4, so_compact_verify). The own stand-ins: the ring
+  memory unit test's macro-enable check catches the mutant, and
+  `make mutant10-equiv` proves the ring's read data equal in every cycle,
+  but on an abstract model of the macro, for one reset with no read during
+  it, and for the reorder buffer's ring only (a second reset after a read
+  of bank 1 makes the ring's read data differ until the next read; that the
+  reorder buffer never uses that data is a reading of the RTL, not a
+  proof).
+- CI from an empty folder: {CI_OPEN}
+- The derivative's views carry jota_erb's cell and file names (one RTL
+  top); a chip that uses both layouts renames one (doc/integration.rst).
+- The derivative's idle power, its power by register group and its tree's
+  workload power estimate were not measured; the flow's estimate
+  (`make power-estimate`) reads jota_erb's layout only.
+- The route stage keeps the first decap of a 50 µm square whatever its
+  cap: a square with a single candidate keeps it (100% of its room). The
+  effect is a handful of decaps at both levels; it is release 2.1's stage,
+  left as it is so that jota_erb's layout stays byte-equal.
+- The far-feed fault case of the route stage's read slack check runs only
+  at the derivative: at jota_erb the forced feed leaves +0.026 ns at global
+  route, and no bad database results (runs/pd_read_slack.rst).
+
+- Instance count 45,491 standard cells after synthesis (45,332 at the
+  derivative) against about 31,000 (section Sizing).
 - The sign-off's power check charges a clocked scan flop 21.4 fJ at each
   clock transition, 42.9 fJ a cycle, twice the kit Liberty's clock-pin
   energy a cycle; the layout tool's own power engine gives half
@@ -331,17 +427,18 @@ Open:
 - Weaknesses of single checks are listed with them: the mutant-5 proof
   covers function mode only (tb/README.rst, section 8.5); the router
   trial leaves out shared nets, chip signals over the block, the MX and
-  R180 orientations and chip timing, and its fault targets were not run
-  again on release 2.1's abstract; the version-2 bench runs its RESYNC
+  R180 orientations and chip timing, and its fault targets ran on the
+  derivative's abstract and not again on jota_erb's (release 2.1's, unchanged);
+  the version-2 bench runs its RESYNC
   part inside test=peer, cannot tell the quiet time after reset from an
   unsynchronized flow at the ports, sweeps a clear against its event for
   bit 6 only, and some of its checks were not seen to fail
   (runs/eco1_bench.rst); the trial power estimate overstates the
   combinational power by about 1.5 mW (runs/pd_power_estimate.rst).
 - `make reset-random`, `make outage-seeds` and `make release-wait-check`
-  were not run again on release 2.1's RTL; release 2.0 ran them at both
-  grades with small seed counts only (testbench description, section
-  12).
+  were not run again on release 2.1's RTL or on the derivative's; release
+  2.0 ran them at both grades with small seed counts only (testbench
+  description, section 12).
 
 ## Repository
 
@@ -352,10 +449,10 @@ Open:
 | tests/ | unit benches, reset and scan tests, the clock gates' proof against release 2.0 and the lockstep harness, mutant proof and patches, fault inputs for the own checks, model counterexamples |
 | murphi/ | protocol models |
 | constraints/ | SDC by mode (func, shift), reading the grade's periods, and the flow's own |
-| flow/ | the layout stages, one Tcl file a stage; flow/grade.tcl names the grade they aim at |
+| flow/ | the layout stages, one Tcl file a stage; flow/levels/ holds what differs between the two layouts, flow/grade.tcl the grade they aim at |
 | scripts/ | own checks and views |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
-| signoff/ | sign-off configurations of jota_erb and jota_erb_133 with their mode vars, shared settings, locked limits, feed points, and the idle-power configuration jota_erb_idle |
-| design.json, design_133.json | design descriptions of the two levels (their core and fab periods) |
+| signoff/ | sign-off configurations of jota_erb, jota_erb_133 and jota_erb_compact with their mode vars, shared settings, each level's macros, locked limits, feed points of each layout, the pending list, and the idle-power configuration jota_erb_idle |
+| design.json, design_133.json, design_compact.json | design descriptions of the three levels (their core and fab periods; the derivative's define and macros) |
 | spec/, doc/ | block specification, unit specifications, plan, integration notes, interface, design review, release note |
 | runs/ | run table, run records, the sign-off record (runs/signoff.csv) |
