@@ -384,7 +384,7 @@ signoff:
 	tail -n 3 build/signoff-proofs-compact.log; \
 	wait $$levels || status=1; \
 	grep -h "^SIGNOFF" $(LEVELS:%=build/signoff-%.log) || status=1; \
-	echo "signoff: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo 'every check and run passed' || echo FAIL)"; \
+	echo "signoff: $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo 'every check and run passed, or stands open on signoff/pending (see the SIGNOFF lines)' || echo FAIL)"; \
 	exit $$status
 
 # Each layout to GDS with its views, in its own folder
