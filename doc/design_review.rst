@@ -613,9 +613,9 @@ specification, and other documents by their titles. The states are:
        global route, runs/pd_read_slack.rst, the same in trial c4's
        stage logs; both far-feed cases caught at the derivative, the
        tree stage at -0.073 ns on reorder bank 0, in the derivative's
-       self tests on trial c4; the sign-off run so_c4 on trial c4's
-       layout lists all four read paths at +0.255 to +0.297 ns; plan,
-       section 11.4)
+       self tests on trial c4 and again in ``make signoff`` at ee2112a;
+       the release layout's read paths with so_c22's parasitics are
+       +0.255 to +0.297 ns, runs/c22_paths_120.txt; plan, section 11.4)
    * - C-2
      - At a 10% smaller L with 40 µm halos on every side, the rows leave
        about 1.40 mm² of free sites, about 80,000 decap cells within
@@ -637,7 +637,7 @@ specification, and other documents by their titles. The states are:
        goal met: box 5,769,792 µm², L 4,210,210 µm², goals check of the
        sign-off run so_c4 on trial c4's layout; trial c4's route stage
        placed 80,919 cells, 2,700.0 pF, of 114,911 candidates; the
-       release run so_c22 to repeat it)
+       release run so_c22 repeats it: goals pass, die area 5,769,792 µm²)
    * - C-3
      - A 10% smaller box with the notch kept a quarter (for example
        2,525.76 x 2,222.64 µm) leaves a notch of 1,262.88 x 1,111.32 µm,
@@ -659,7 +659,8 @@ specification, and other documents by their titles. The states are:
        ``notch_short`` is caught at both levels with "FAIL  notch
        1202.88 x 1295.54 um holds the PCS slot of 1202.88 x 1296.54 um",
        at jota_erb in CI trial ci22_t1 and at the derivative in its
-       self tests on trial c4; die-area goal as in C-2)
+       self tests on trial c4 and in ``make signoff`` at ee2112a
+       (``make selftest-compact``, PASS); die-area goal as in C-2)
    * - C-4
      - CI is already over its 20-minute aim: release 2.1's took 1,301 s
        alone (run ci21b) and 1,785 s beside ``make signoff`` (run

@@ -936,9 +936,9 @@ LEVEL=jota_erb_compact`` (stage logs, reports and final DEF) and its
 sign-off run so_c4. The release layout is built by ``make signoff`` at
 ee2112a (run so_c22) from the same stage inputs. Its final DEF,
 netlist, LEF and slow func Liberty view are byte-equal to trial c4's,
-and its GDS differs only in the dates of its records, so run so_c22 is
-expected to repeat every figure; they are checked against it when it
-ends.
+and its GDS differs only in the dates of its records. Run so_c22 repeats
+every figure of so_c4: the two reports' figures and slacks are equal
+(runs/release22.rst, section 1).
 
 9.1 Outline and notch
 ---------------------

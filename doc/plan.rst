@@ -1398,8 +1398,8 @@ c0 to c4 (runs/pd_compact.rst): its build of ``make
 LEVEL=jota_erb_compact`` (stage logs and reports) and its sign-off run
 so_c4. The release layout is built by ``make signoff`` at ee2112a (run
 so_c22) from the same stage inputs; its final DEF, netlist and LEF
-are byte-equal to trial c4's, so run so_c22 is expected to repeat these
-figures, and they are checked against it when it ends.
+are byte-equal to trial c4's, and run so_c22 repeats every figure of
+so_c4 (runs/release22.rst, section 1).
 
 11.1 Memories
 -------------
@@ -1947,8 +1947,7 @@ of the die above 100% (route log of trial c4).
 
 The derivative's layout gives the figures below. The measured column
 is trial c4's (section 11; its stage logs, floorplan DEF, sources file
-and sign-off run so_c4); the release run so_c22 is expected to repeat
-it.
+and sign-off run so_c4); the release run so_c22 repeats it.
 
 =====================================  ===========================  ========================================
 Figure                                 Derived here                 Measured (trial c4)

@@ -55,10 +55,14 @@ RTL, the proofs of jota_erb and of the ring memory in two streams
 beside the layouts, then the three sign-off runs side by side with
 ``--record`` (runs so_r22, so_r22_133 and so_c22), with the routed self
 tests, the derivative's self tests and the power estimates beside them.
-Time and verdicts: (run so_c22 / so_r22, release runs to be filled).
+It took 5,236 s, and its last lines were::
 
-The derivative's verdict is expected to be SIGNOFF OPEN on one row of
-signoff/pending only: its mutant bar over all modules, 25 of 30 caught
+    SIGNOFF PASS jota_erb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN jota_erb_compact (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+The derivative stands SIGNOFF OPEN on one row of signoff/pending only:
+its mutant bar over all modules, 25 of 30 caught
 (83.3% against 85%), with survivor 10 standing as a limit of the
 command (``tool:``). Survivor 10 holds read address bit 10 at 0 in
 bank 0's read enable of the reorder ring, so that bank 0 reads at every
@@ -128,11 +132,11 @@ beside other runs and did not pass (design review C-4).
 doc/integration.rst, section 9, gives the derivative's figures for the
 chip, and doc/plan.rst, section 11.7, the measured figures against the
 plan. They are trial c4's (its build and its sign-off run so_c4), which
-the release run so_c22 is expected to repeat from the same stage
-inputs. The release build's final DEF, netlist, LEF and slow func
-Liberty view of the derivative are byte-equal to trial c4's, and its GDS
-differs only in the dates of its records; the sign-off figures are
-checked against run so_c22 when it ends. In short:
+the release run so_c22 repeats from the same stage inputs: the release
+build's final DEF, netlist, LEF and slow func Liberty view of the
+derivative are byte-equal to trial c4's, its GDS differs only in the
+dates of its records, and so_c22's figures and slacks equal so_c4's. In
+short:
 
 - die area 5,769,792 µm² against the goal of 5,770,400 µm²;
 - read slack of the four 1024x32 at sign-off +0.255 to +0.297 ns, the
@@ -159,9 +163,6 @@ repeat them on the same layout.
   (doc/integration.rst, section 9).
 - The CI time from an empty build folder against the 20-minute aim
   (design review C-4).
-- The derivative's sign-off figures in this note are those of run
-  so_c4 on trial c4's layout, which the release build repeats byte for
-  byte, until the release run so_c22 gives its own.
 
 1.5 Not run
 -----------
