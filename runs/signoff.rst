@@ -436,3 +436,41 @@ nothing was pending, and every other check passed. Their last lines::
 
     SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+13. Release 2.2 from a clean checkout
+=====================================
+
+13.1 so_r22, so_r22_133 and so_c22
+----------------------------------
+
+``make signoff`` ran from a clean checkout of commit ee2112a with build/
+linked to an empty folder, at 8 threads a layout stage, in 5,236 s. It
+built both layouts side by side, passed the own checks of each, the
+routed self tests of jota_erb and the derivative's own, the proofs of
+both streams beside the layouts, and ran the whole sign-off runs of the
+three levels side by side with ``--record`` at 5 cores each: jota_erb
+at 120 MHz (so_r22) and jota_erb_133 at 133 MHz (so_r22_133) on release
+2.1's netlist, DEF and GDS, and jota_erb_compact at 120 MHz (so_c22) on
+the derivative's. Their last lines::
+
+    SIGNOFF PASS jota_erb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN jota_erb_compact (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+so_r22 and so_r22_133 repeated so_r21's and so_r21_133's figures, and
+left their rows of runs/signoff.csv unchanged; so_c22 added the
+derivative's rows. so_c22 stands open on the one row of signoff/pending,
+the mutant bar (25 of 30 against 26 of 30; runs/release22.rst, section
+5.4). runs/release22.rst gives the own checks, the proofs and the
+derivative against release 2.1.
+
+.. include:: signoff_so_c22.rst
+
+.. include:: signoff_so_r22_133.rst
+
+.. include:: signoff_so_r22.rst
+
+13.2 Release runs
+-----------------
+
+{RELEASE}
