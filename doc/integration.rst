@@ -1018,7 +1018,8 @@ chip that delivers the 133 MHz clocks cannot use the derivative.
 The table gives the insertion of each tree at each corner, measured as
 in section 3.2 on trial c4's routed block with its extracted parasitics
 (``make LEVEL=jota_erb_compact clock-insertion``, generated from trial
-c4's final layout and to be generated again from the release build).
+c4's final layout; generated again from the release build of ee2112a,
+it is the same table).
 
 .. include:: generated/jota_erb_compact_clock_insertion.rst
 
