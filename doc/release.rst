@@ -80,9 +80,17 @@ gave SIGNOFF FAIL on the mutant bar, on the die-area row then still in
 signoff/pending (the goal itself passed, and the row left at
 ``d5e4e1b``) and on the record, which that run did not write.
 
-The release bars then run on the same build and checkout (``make
-release``, the three levels side by side): run names, time and last
-lines (run so_c22 / so_r22, release runs to be filled).
+The release bars then ran on the same build and checkout (``make
+release``, the three levels side by side, runs so_r22_release,
+so_r22_release_133 and so_c22_release, 3,614 s)::
+
+    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL jota_erb_compact (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+At a release nothing may stand open, so the derivative's release run
+fails on its one pending row; every other check passed, its record check
+among them (21 of 21).
 
 CI at ``ee2112a`` from an empty build folder: (run so_c22 / so_r22,
 release runs to be filled). CI trial ci22_t1 took 2,662 s under load

@@ -473,4 +473,15 @@ derivative against release 2.1.
 13.2 Release runs
 -----------------
 
-{RELEASE}
+``make release`` ran the release bars of the three levels side by side
+at 5 cores each on the build of ``make signoff``, in 3,614 s. Each record
+check held its level's figures within 2% of those that ``make signoff``
+recorded (21 of 21 at each level). Their last lines::
+
+    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL jota_erb_compact (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+At a release nothing may stand open: the derivative's run fails on the
+one row of signoff/pending, the mutant bar (25 of 30 against 26 of 30,
+runs/release22.rst, section 5.4), and passes every other check.

@@ -64,10 +64,16 @@ read data equal in every cycle with the mutant (`make mutant10-equiv`, on an
 abstract macro model, one reset with no read during it).
 
 `make release` on the same build (runs `so_r22_release`,
-`so_r22_release_133` and `so_c22_release`, side by side, {RELEASE_S} s)
+`so_r22_release_133` and `so_c22_release`, side by side, 3,614 s)
 gave:
 
-{RELEASE_LINES}
+    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL jota_erb_compact (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+At a release nothing may stand open, so the derivative's release run fails
+on the one pending row, its mutant bar; every other check of it passed,
+its record check among them (21 of 21 figures within 2% of so_c22's).
 
 CI (`.ci/run` from an empty folder with an empty HOME) {CI_TEXT}
 
