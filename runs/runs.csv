@@ -162,3 +162,9 @@ so_c4,2026-12-26,whole sign-off of c4's layout (jota_erb_compact; no --record): 
 so_c_mut,2026-12-26,mutants of jota_erb_compact at patience 10: 25 of 30 and 18 of 20 as at patience 3; the set-aside proof of mutant 10 still stopped at 26 s of CPU,,,,,,
 ci22_t1,2026-12-26,.ci/run at 3ec0228 under load beside so_c4 and other runs: failed (the derivative's floorplan check on the pairs' edge test and its mutant bar before its pending row); 2662 s,,,,,,
 ci22_t2,2026-12-26,.ci/run at 7663c13 beside make signoff of ee2112a: every layout job with its checks and early sign-off of the three levels passed; ring unit test and gate proof and lockstep passed; stopped before the mutant runs ended to give the release build the cores,,,,,,
+so_r22,2026-12-26,make signoff from a clean checkout of ee2112a (5236 s; both layouts): SIGNOFF PASS jota_erb (29 passed; --record; release 2.1's layout byte-equal),1.074,0.0,0.063,0,0,1139674
+so_r22_133,2026-12-26,make signoff from a clean checkout of ee2112a: SIGNOFF PASS jota_erb_133 (29 passed; --record),0.266,0.0,0.063,0,0,1139674
+so_c22,2026-12-26,make signoff from a clean checkout of ee2112a: SIGNOFF OPEN jota_erb_compact (28 passed; open: mutants on its tool: row; --record; layout byte-equal to trial c4's),0.255,0.0,0.056,0,0,1118806
+so_r22_release,2026-12-26,release bars of jota_erb on the build of so_r22 (3614 s for the three): SIGNOFF PASS (30 passed; record 21 of 21),1.074,0.0,0.063,0,0,1139674
+so_r22_release_133,2026-12-26,release bars of jota_erb_133 on the build of so_r22: SIGNOFF PASS (30 passed; record 21 of 21),0.266,0.0,0.063,0,0,1139674
+so_c22_release,2026-12-26,release bars of jota_erb_compact on the build of so_c22: SIGNOFF FAIL on its one pending row (mutants 25 of 30); 29 passed; record 21 of 21,0.255,0.0,0.056,0,0,1118806
