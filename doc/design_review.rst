@@ -672,12 +672,12 @@ specification, and other documents by their titles. The states are:
        recorded against the aim.
      - the CI time from an empty build folder, recorded in the run
        table
-     - open (CI trial ci22_t1 took 2,662 s under load beside other
-       runs and did not pass: the derivative's floorplan check failed
-       its window-pair edge rule on the places that pass it in the
-       later CI placement, and the derivative's mutant bar failed at
-       25 of 30; the CI time from an empty build folder at the release
-       commit is to be filled)
+     - passes (CI from an empty build folder at 1b1138d alone: 1,007 s,
+       ``make ci`` 1,002 s, run ci22 in runs/runs.csv, against 1,301 s
+       for release 2.1; the two mutant runs at 6 cores each bound it.
+       The earlier trial ci22_t1 took 2,662 s under load beside other
+       runs and failed on the derivative's floorplan check, since
+       mended, and on its mutant bar before its pending row)
 
 The bench run ``test=reset`` also checks the reset rules of the
 specification (section 3): resets of exactly four fab_clk cycles (66.7

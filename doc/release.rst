@@ -92,9 +92,11 @@ At a release nothing may stand open, so the derivative's release run
 fails on its one pending row; every other check passed, its record check
 among them (21 of 21).
 
-CI at ``ee2112a`` from an empty build folder: (run so_c22 / so_r22,
-release runs to be filled). CI trial ci22_t1 took 2,662 s under load
-beside other runs and did not pass (design review C-4).
+CI from an empty build folder with an empty HOME passed at ``1b1138d``
+(ee2112a's build inputs with later records, documents and the mutant-10
+proof target) alone in 1,007 s, ``make ci`` 1,002 s of it (run ci22;
+release 2.1: 1,301 s). The earlier trial ci22_t1 took 2,662 s under
+load beside other runs and did not pass (design review C-4).
 
 1.2 Changed from release 2.1
 ----------------------------
@@ -169,8 +171,6 @@ repeat them on the same layout.
   ``jota_erb`` in jota_erb.gds, jota_erb.lef, the Liberty views and the
   netlists); a chip that uses both layouts must rename one
   (doc/integration.rst, section 9).
-- The CI time from an empty build folder against the 20-minute aim
-  (design review C-4).
 
 1.5 Not run
 -----------

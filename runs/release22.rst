@@ -128,7 +128,7 @@ Power, workload, typical                    16.16 mW                          14
   combinational / SRAM / leakage            1.10 / 0.72 / 0.08 mW             0.99 / 0.71 / 0.08 mW
 IR drop VDD / VSS                           0.27% / 0.11%                     0.23% / 0.11%
 Feed points per net                         234                               210
-CI from an empty folder                     1,301 s alone (ci21b)             {CI_ROW}
+CI from an empty folder                     1,301 s alone (ci21b)             1,007 s alone (ci22)
 ==========================================  ================================  ================================
 
 The derivative's read paths are the binding ones at 8.333 ns, as the plan
@@ -226,7 +226,20 @@ section 5.4), and passes every other check.
 7. CI
 =====
 
-{CI}
+``.ci/run`` from an empty build folder with an empty HOME ran at commit
+1b1138d (ee2112a's RTL, flow and configuration, with the later records,
+documents, the mutant-10 proof target and make signoff's message) alone
+on the machine, and passed in 1,007 s; ``make ci`` took 1,002 s of it
+(run ci22). Release 2.1's took 1,301 s alone (run ci21b). Its jobs ran
+side by side: the mutants of jota_erb (26 of 30 and 18 of 20, pass) and
+of the derivative (25 of 30, open on its pending row; 18 of 20) at 6
+cores each, ending at 999 s and 977 s; jota_erb_133's design and bench;
+both placements with their checks and early sign-off of the three
+levels; jota_erb's placed self tests (220 s); the derivative's notch
+fault case; the gate proof, the lockstep runs and the ring memory unit
+test. The earlier trials ci22_t1 (2,662 s under load, failed on two
+faults since mended) and ci22_t2 (stopped beside make signoff) are in
+runs/runs.csv.
 
 8. Not run
 ==========

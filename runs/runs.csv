@@ -168,3 +168,4 @@ so_c22,2026-12-26,make signoff from a clean checkout of ee2112a: SIGNOFF OPEN jo
 so_r22_release,2026-12-26,release bars of jota_erb on the build of so_r22 (3614 s for the three): SIGNOFF PASS (30 passed; record 21 of 21),1.074,0.0,0.063,0,0,1139674
 so_r22_release_133,2026-12-26,release bars of jota_erb_133 on the build of so_r22: SIGNOFF PASS (30 passed; record 21 of 21),0.266,0.0,0.063,0,0,1139674
 so_c22_release,2026-12-26,release bars of jota_erb_compact on the build of so_c22: SIGNOFF FAIL on its one pending row (mutants 25 of 30); 29 passed; record 21 of 21,0.255,0.0,0.056,0,0,1118806
+ci22,2026-12-26,.ci/run from an empty build folder with an empty HOME at 1b1138d alone: passed in 1007 s (make ci 1002 s; the derivative's mutants open on its pending row),,,,,,

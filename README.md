@@ -75,7 +75,10 @@ At a release nothing may stand open, so the derivative's release run fails
 on the one pending row, its mutant bar; every other check of it passed,
 its record check among them (21 of 21 figures within 2% of so_c22's).
 
-CI (`.ci/run` from an empty folder with an empty HOME) {CI_TEXT}
+CI (`.ci/run` from an empty folder with an empty HOME) passed at `1b1138d`
+alone in 1,007 s, `make ci` 1,002 s of it (run ci22), under the 20-minute
+aim; the commits after `ee2112a` up to `1b1138d` add records, documents,
+the mutant-10 proof target and a message of make signoff.
 
 The figures below come from those runs (worst paths in
 runs/signoff_so_r22.rst, runs/signoff_so_r22_133.rst and
@@ -269,7 +272,7 @@ tools of each step and their versions are in tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, every job side by side: lock, design, bench, coverage and mutants through sign-off for jota_erb and jota_erb_compact, lock, design and bench for jota_erb_133 (at 7.5 ns; its RTL is jota_erb's, so its coverage and mutants run in make signoff); both layouts through placement with the placed-design checks in both modes, the floorplan check, equivalence of the placed netlist to the RTL, the chain report on the stitched placement and the early sign-off of each level; jota_erb's placed self tests and the power-groups script's self test; the derivative's notch fault case; the gate proof against release 2.0, the lockstep runs and the ring memory unit test. From an empty build folder: {CI_TIMES} |
+| `make ci` | the test command, every job side by side: lock, design, bench, coverage and mutants through sign-off for jota_erb and jota_erb_compact, lock, design and bench for jota_erb_133 (at 7.5 ns; its RTL is jota_erb's, so its coverage and mutants run in make signoff); both layouts through placement with the placed-design checks in both modes, the floorplan check, equivalence of the placed netlist to the RTL, the chain report on the stitched placement and the early sign-off of each level; jota_erb's placed self tests and the power-groups script's self test; the derivative's notch fault case; the gate proof against release 2.0, the lockstep runs and the ring memory unit test. From an empty build folder it took 1,007 s (.ci/run at commit `1b1138d` alone, with an empty HOME, run ci22; `make ci` 1,002 s); release 2.1's took 1,301 s (run ci21b) |
 | `make signoff` | both layouts from synthesis to GDS and the views, side by side; the own checks of each (hold-buffer share on the tree and on the final layout, clocks, chains and flush, views, port buffers, spares, four-state runs), jota_erb's routed self tests and the derivative's own (notch, read slack at the tree and route stages), the tree's workload power estimate of jota_erb at both grades; beside the layouts, the gate proof, the lockstep runs and their fault cases, the unit tests of the mutant survivors, and the ring memory unit test, the lockstep of the two ring organizations, their fault cases and the mutant-10 proof; the whole sign-off runs of the three levels side by side with `--record` |
 | `make release` | the release bars of the three levels on the build of `make signoff` (`signoff run --release`) |
 | `make bench`, `make early` | the bench of each sign-off level of the layout (`LEVEL`) at its grade's core period; the early sign-off of those levels on the stitched placement |
@@ -361,7 +364,11 @@ Open:
   of bank 1 makes the ring's read data differ until the next read; that the
   reorder buffer never uses that data is a reading of the RTL, not a
   proof).
-- CI from an empty folder: {CI_OPEN}
+- CI covers jota_erb_133's coverage and mutants no longer (its RTL is
+  jota_erb's, and make signoff runs them), nor the lockstep of the two
+  ring organizations and the derivative's survivor tests (make signoff
+  only); the derivative's mutant check in CI stands open on its pending
+  row, as in make signoff.
 - The derivative's views carry jota_erb's cell and file names (one RTL
   top); a chip that uses both layouts renames one (doc/integration.rst).
 - The derivative's idle power, its power by register group and its tree's
