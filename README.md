@@ -95,7 +95,7 @@ measured result at each level. jota_erb and jota_erb_133 judge one
 netlist and one layout; where the grade changes nothing, one figure stands
 for both.
 
-| Target | Limit | jota_erb, 120 MHz | jota_erb_133, 133 MHz | jota_erb_compact, 120 MHz | Source |
+| Target | Limit | jota_erb, 120 MHz (so_r22, `ee2112a`) | jota_erb_133, 133 MHz (so_r22_133, `ee2112a`) | jota_erb_compact, 120 MHz (so_c22, `ee2112a`) | Source |
 |---|---|---|---|---|---|
 | Outline (die area, locked goal) | ≤ 6,238,400 µm² (jota_erb, jota_erb_133); ≤ 5,770,400 µm² (jota_erb_compact) | 6,238,328 µm² (box 2,405.76 x 2,593.08 µm), L 4,678,746 µm² | the same | 5,769,792 µm² (box 2,400.00 x 2,404.08 µm), L 4,210,210 µm² (89.99% of jota_erb's), notch 1,202.88 x 1,296.54 µm | so_r22, so_r22_133, so_c22 goals; scripts/check_floorplan.tcl |
 | Utilization at the floorplan | 52% | 52.1% in the outline frozen at RTL freeze | the same | 54.2% | make signoff (1_floorplan.log) |
