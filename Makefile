@@ -135,7 +135,8 @@ model:
 # bench or the kit's models changes; each period's activity follows it.
 STAGE  ?= cts
 PERIOD ?= 8.333
-POWER_DIR   := build/power
+# jota_erb's activity stays in build/power; another level's in build/power-LEVEL
+POWER_DIR   := build/power$(if $(filter jota_erb,$(LEVEL)),,-$(LEVEL))
 POWER_BENCH := $(POWER_DIR)/bench
 POWER_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
     sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -151,7 +152,7 @@ POWER_REPORT ?= $(BUILD)/reports/power_estimate_$(STAGE)_$(PERIOD).rpt
 
 $(HASHES)/power_bench.sha256: FORCE
 	$(call hash_inputs,rtl/files.f $(shell cat rtl/files.f) tb/files.f tb/jota_erb_tb.sv model/erb_ref_pkg.sv \
-	    scripts/power_trace.sv scripts/power_activity.sh $(POWER_MODELS),$(shell verilator --version))
+	    scripts/power_trace.sv scripts/power_activity.sh $(POWER_MODELS),$(strip $(shell verilator --version) $(RTL_DEFINES)))
 
 $(POWER_BENCH)/Vjota_erb_tb: $(HASHES)/power_bench.sha256
 	scripts/power_activity.sh build $(POWER_BENCH)
@@ -541,15 +542,18 @@ power-groups-selftest:
 	done; exit $$status
 
 # Idle power: the power check alone over the quiet window of the workload
-# run that signoff/jota_erb_idle.toml names; idle-window finds such windows
-# (MODELS is a sign-off run's design/models.sv)
+# run that signoff/LEVEL_idle.toml names; idle-window finds such windows on
+# the level's RTL (MODELS is a sign-off run's design/models.sv of that level)
+IDLE_SUFFIX := $(if $(filter jota_erb,$(LEVEL)),,-$(LEVEL))
+LEVEL_DESIGN_JSON := $(if $(filter jota_erb,$(LEVEL)),design.json,design_$(patsubst jota_erb_%,%,$(LEVEL)).json)
 power-idle:
-	$(SIGNOFF) run signoff/$(DESIGN)_idle.toml --only power -j 4 --out build/signoff-idle 2>&1 | tee build/signoff-idle.log
-	$(MAKE) power-groups RUN=build/signoff-idle
+	set -o pipefail; $(SIGNOFF) run signoff/$(LEVEL)_idle.toml --only power -j 4 --out build/signoff-idle$(IDLE_SUFFIX) 2>&1 \
+	    | tee build/signoff-idle$(IDLE_SUFFIX).log
+	$(MAKE) power-groups RUN=build/signoff-idle$(IDLE_SUFFIX)
 
 idle-window:
 	@test -n "$(MODELS)" || { echo "idle-window: FAIL give MODELS=<sign-off run>/design/models.sv"; exit 1; }
-	scripts/idle_window.sh . $(MODELS) build/idle_window
+	DESIGN_JSON=$(LEVEL_DESIGN_JSON) scripts/idle_window.sh . $(MODELS) build/idle_window$(IDLE_SUFFIX)
 
 clean:
 	rm -rf $(BUILD)

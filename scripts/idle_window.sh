@@ -2,10 +2,12 @@
 # ----------------------------------------------------------------------------
 # idle_window.sh  Quiet windows of a bench run, for the idle power figure
 # ----------------------------------------------------------------------------
-# Usage: idle_window.sh CHECKOUT MODELS.sv OUT_FOLDER [PLUSARGS...]
+# Usage: [DESIGN_JSON=design_compact.json] idle_window.sh CHECKOUT MODELS.sv OUT_FOLDER [PLUSARGS...]
 # CHECKOUT is the project's root whose RTL and bench run; MODELS.sv holds the
-# macro models of a sign-off run (its bench/models.sv). Prints the quiet
-# windows of 10 us or more; fails where the run does not pass or has none.
+# macro models of a sign-off run (its bench/models.sv). DESIGN_JSON names
+# the level's design description (default design.json), whose files and
+# defines build the RTL. Prints the quiet windows of 10 us or more; fails
+# where the run does not pass or has none.
 set -euo pipefail
 
 checkout=$(realpath "$1")
@@ -19,11 +21,15 @@ mkdir -p "$out"
 
 # Build: the bench as the sign-off builds it, with the probe bound in
 cd "$checkout"
-sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+design_json=${DESIGN_JSON:-design.json}
+[ -f "$design_json" ] || { echo "idle window: FAIL no design description $design_json"; exit 1; }
+sources=$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
+# The level's defines (the derivative's ring organization), as the sign-off passes them
+defines=$(python3 -c 'import json,sys; print(" ".join("-D"+d for d in (json.load(open(sys.argv[1])).get("defines") or [])))' "$design_json")
 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$out/obj" --binary -j 4 \
     --top-module jota_erb_tb -o bench --x-initial unique --x-assign unique \
-    -Imodel -Itb -Irtl -I. "$models" $sources model/erb_ref_pkg.sv tb/jota_erb_tb.sv "$probe" \
+    $defines -Imodel -Itb -Irtl -I. "$models" $sources model/erb_ref_pkg.sv tb/jota_erb_tb.sv "$probe" \
     > "$out/build.log" 2>&1 || { echo "idle window: FAIL build, see $out/build.log"; exit 1; }
 
 # Run

@@ -13,16 +13,22 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 # The kit's cell and SRAM models stand in for the instantiated clock gate and
 # macros, as in the other Verilator runs of the bench. Arrays and vectors are
 # traced whole, since the default limits drop wide registers without a word.
+# The level's ring macro (WINDOW_MASTER) and defines (RTL_DEFINES) come from
+# flow/levels/LEVEL.tcl through the Makefile; jota_erb's are the default.
 build() {
     local bench=$1
+    local window=${WINDOW_MASTER:-RM_IHPSG13_2P_512x32_c2_bm_bist}
+    local define
+    local defines=""
+    for define in ${RTL_DEFINES:-}; do defines="$defines +define+$define"; done
     local models="$kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-        $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+        $kit/sg13g2_sram/verilog/$window.v
         $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
         $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
         $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     local options="--binary --timing -j ${ACTIVITY_THREADS:-4} --trace --trace-max-array 65536 --trace-max-width 65536
         -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-UNOPTFLAT -Wno-ZERODLY
-        +define+FUNCTIONAL --timescale 1ns/1ps --x-initial unique --x-assign unique"
+        +define+FUNCTIONAL$defines --timescale 1ns/1ps --x-initial unique --x-assign unique"
     rm -rf "$bench"
     mkdir -p "$bench"
     if ! verilator $options -Mdir "$bench" --top-module jota_erb_tb $models -f tb/files.f \

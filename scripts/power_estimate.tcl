@@ -58,8 +58,12 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # A database (.odb) comes with its views; a DEF takes the technology, cell
-# and macro LEF. The macros are the block masters of the design.
-set macro_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+# and macro LEF. The macros are the block masters of the design: the
+# level's ring macro (WINDOW_MASTER, from flow/levels/LEVEL.tcl through the
+# Makefile; jota_erb's by default) and the flow tables' 256x64.
+set window_master [expr {[info exists ::env(WINDOW_MASTER)] && $::env(WINDOW_MASTER) ne ""
+    ? $::env(WINDOW_MASTER) : "RM_IHPSG13_2P_512x32_c2_bm_bist"}]
+set macro_masters [list $window_master RM_IHPSG13_1P_256x64_c2_bm_bist]
 if {[file extension $::env(POWER_DB)] eq ".def"} {
     read_lef $platform_dir/lef/sg13g2_tech.lef
     read_lef $platform_dir/lef/sg13g2_stdcell.lef
