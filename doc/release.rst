@@ -155,18 +155,22 @@ short:
   shift;
 - decaps 2,700.0 pF in 80,919 cells of 114,911 candidates;
 - workload power 14.95 mW at the typical corner (goal 36.0 mW), static
-  drop 0.23% on VDD and 0.11% on VSS (run so_c4).
+  drop 0.23% on VDD and 0.11% on VSS (run so_c4);
+- idle power 12.11 mW over 80 to 130 µs of the workload run (run
+  so_cidle22, the power check alone on the release build, with the idle
+  configuration of commit ``da2dd08``; runs/release22.rst, section 9).
 
 The figures of ``jota_erb`` and ``jota_erb_133`` are release 2.1's
-(section 2.3); the release runs so_r22 and so_r22_133 are expected to
-repeat them on the same layout.
+(section 2.3); the release runs so_r22 and so_r22_133 repeat them on the
+same layout.
 
 1.4 Open items
 --------------
 
 - The derivative's mutant bar over all modules: 25 of 30 against 85%,
   a ``tool:`` row in signoff/pending (section 1.1). The control bar
-  passes, 18 of 20. The design and the locked bench stay as they are.
+  passes, 18 of 20. Tried again at signoff 1.6d on the release build
+  (run so_c_retry23): the same verdicts. The design and the locked bench stay as they are.
 - The derivative's views carry jota_erb's cell and file names (the cell
   ``jota_erb`` in jota_erb.gds, jota_erb.lef, the Liberty views and the
   netlists); a chip that uses both layouts must rename one
@@ -177,7 +181,7 @@ repeat them on the same layout.
 
 - The kit's extra DRC rules, as at every release of over 10,000 cells.
 - A dynamic droop analysis.
-- Idle power of the derivative, and idle power at 133 MHz.
+- Idle power at 133 MHz.
 - The derivative at 133 MHz, which has no such grade.
 - The seed sweeps ``make reset-random``, ``make outage-seeds`` and ``make
   release-wait-check`` on the derivative's RTL.

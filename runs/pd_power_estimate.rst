@@ -157,3 +157,38 @@ OpenROAD, against 5.15 µW in so_r20's per-instance power. With that
 engine the tree estimate was 31.47 mW (sequential 15.09 mW). Sign-off
 thus prices a clocked register at about 5.1 µW at 120 MHz, twice the
 21.4 fJ a cycle of the cell's conditional tables.
+
+6. The compact derivative
+=========================
+
+The target takes ``LEVEL``: at ``LEVEL=jota_erb_compact`` the bench
+build carries the level's defines (``ERB_RING_1024``) and ring macro
+model (the 1024x32), the activity lives in build/power-jota_erb_compact,
+and a DEF is read with the 1024x32's LEF. At ``jota_erb`` the build and
+its inputs are as before: the tree estimate at 8.333 ns on the release
+build's ``6_cts.def``, run again at ``da2dd08`` with a fresh bench build,
+gave a report and an instance table byte-equal to those of make signoff
+at ``ee2112a``.
+
+Runs est_c22 (commit ``da2dd08``, read only on the release build of
+``ee2112a``): ``make LEVEL=jota_erb_compact power-estimate STAGE=final``
+and then ``STAGE=cts``, both at 8.333 ns. Every one of the 10,466
+registers (10,338 from the trace, 124 spares, 4 lockups) and 273 gate
+enables got its activity; the gated-clock check read 8.886·10^8
+transitions/s against 8.888·10^8 in the trace (-0.02%). Against the
+sign-off figures of so_c22, in mW:
+
+=========  ===============  ===============  ===============  ===============  ===============
+Stage      Total            Clock            Sequential       Combinational    Macro
+=========  ===============  ===============  ===============  ===============  ===============
+sign-off   14.95            6.04             7.21             0.99             0.71
+cts        16.78 (+1.83)    6.57 (+0.53)     7.07 (-0.14)     2.44 (+1.45)     0.70 (-0.01)
+final      16.27 (+1.32)    6.14 (+0.10)     7.04 (-0.17)     2.40 (+1.41)     0.70 (-0.01)
+=========  ===============  ===============  ===============  ===============  ===============
+
+The combinational excess is release 2.0's (+1.46 mW at the final stage,
+section 2) and the tree's at the tree stage is of the same kind
+(+0.53 mW, 8.8%). Release 2.1's own tree estimate of jota_erb at
+8.333 ns, in make signoff at ``ee2112a``, reads 18.02 mW against
+so_r22's 16.16 mW (+1.86 mW), the same offset as the derivative's
+(+1.83 mW). No place-stage estimate of the derivative was run.

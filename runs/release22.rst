@@ -126,6 +126,7 @@ Hold buffers, final                         999 cells, 1.19%                  79
 Power, workload, typical                    16.16 mW                          14.95 mW
   clock / sequential                        6.51 / 7.84 mW                    6.04 / 7.21 mW
   combinational / SRAM / leakage            1.10 / 0.72 / 0.08 mW             0.99 / 0.71 / 0.08 mW
+Power, idle (80 to 130 µs), typical         13.25 mW (so_idle21)              12.11 mW (so_cidle22)
 IR drop VDD / VSS                           0.27% / 0.11%                     0.23% / 0.11%
 Feed points per net                         234                               210
 CI from an empty folder                     1,301 s alone (ci21b)             1,007 s alone (ci22)
@@ -244,10 +245,36 @@ runs/runs.csv.
 8. Not run
 ==========
 
-- The derivative's idle power, power by register group and tree workload
-  power estimate.
 - The router trial again on so_c22's abstract (byte-equal to trial c4's,
   on which it ran).
 - ``make reset-random``, ``make outage-seeds`` and ``make
   release-wait-check`` on either RTL of release 2.2.
 - The derivative at 7.5 ns (no such grade).
+
+9. Runs on the release build after the release
+==============================================
+
+These runs read the release build of ``ee2112a`` and change nothing in
+it; the layout, views and sign-off runs above stand.
+
+- so_c_retry23: the derivative's mutant check again at signoff 1.6d
+  (``signoff run signoff/jota_erb_compact.toml --only mutants -j 8``,
+  676 s). The same draw and the same verdicts: 25 of 30 (2 others proved
+  equivalent) and 18 of 20. The set-aside proof of mutant 10 stopped as
+  before (``mutants/proofs/spread10.log``, last frame 32 at 18.7 s), so
+  the row in signoff/pending stands.
+- so_cidle22: the derivative's idle power, the power check alone over 80
+  to 130 µs of the workload run (signoff/jota_erb_compact_idle.toml,
+  commit ``da2dd08``; 492 s): PASS, 12.111 mW (clock 5.782, sequential
+  5.870, combinational 0.381, SRAM 0.077 mW), 81% of the workload's
+  14.953 mW. The window search on the derivative's RTL
+  (``make LEVEL=jota_erb_compact idle-window``) found jota_erb's
+  stretches, 72.89 to 130.27 µs and 150.12 to 178.82 µs; without the
+  level's define against the derivative's models its bench build fails
+  (the 512x32 model is missing).
+- Power by register group of so_c22 and so_cidle22
+  (runs/power_groups_so_c22.rst, runs/power_groups_so_cidle22.rst).
+- est_c22: the flow's power estimate of the derivative at 8.333 ns, tree
+  16.78 mW and final 16.27 mW against sign-off's 14.95 mW
+  (runs/pd_power_estimate.rst, section 6).
+

@@ -101,7 +101,7 @@ for both.
 | Utilization at the floorplan | 52% | 52.1% in the outline frozen at RTL freeze | the same | 54.2% | make signoff (1_floorplan.log) |
 | Power, workload run, typical corner (locked goal) | ≤ 36.0 mW at 120 MHz, ≤ 39.8 mW at 133 MHz | 16.16 mW | 17.45 mW | 14.95 mW | so_r22, so_r22_133, so_c22 power |
 | Power by kind: clock / sequential / combinational / SRAM | | 6.51 / 7.84 / 1.10 / 0.72 mW | 7.08 / 8.48 / 1.16 / 0.73 mW | 6.04 / 7.21 / 0.99 / 0.71 mW | so_r22, so_r22_133, so_c22 power |
-| Idle power, clocks running, no traffic (no target) | | 13.25 mW (run so_idle21, release 2.1's layout) | not measured | not measured | make power-idle |
+| Idle power, clocks running, no traffic (no target) | | 13.25 mW (run so_idle21, release 2.1's layout) | not measured | 12.11 mW (run so_cidle22 on the release build of `ee2112a`, configuration of `da2dd08`) | make power-idle, make LEVEL=jota_erb_compact power-idle |
 | Flops behind clock gates | | 9,057 of 10,602, 273 gates (release 2.1) | the same | the same 273 gates; the 128 read registers that go were ungated | scripts/power_groups.py on so_r21; RTL |
 | Setup, slow corner, 5% OCV, 3% uncertainty | ≥ 0 ns | +1.074 ns (func), +16.102 ns (shift) | +0.266 ns (func), +16.102 ns (shift) | +0.255 ns (func, window read path), +16.630 ns (shift) | so_r22, so_r22_133, so_c22 slack |
 | Read path of each two-port macro, slow, OCV and common-path credit (design reviews G-1, C-1) | ≥ +0.10 ns at the tree, ≥ 0 at global route, ≥ 0 signed off | 512x32: +1.074 to +1.177 ns | +0.266 to +0.369 ns | 1024x32: +0.255 to +0.297 ns signed off; +0.244 to +0.298 ns at global route | scripts/grade_paths.tcl with so_c22's SPEF (runs/c22_paths_120.txt); route stage log |
@@ -296,14 +296,14 @@ tools of each step and their versions are in tools/README.rst.
 | `make mutant100-unit` | the unit test of flow-table commits under traffic on the RTL and on sign-off mutant 100 (tests/mutants/mutant100.patch), at both grades' core periods; it must pass on the first and fail on the second (in make signoff) |
 | `make survivors21-unit` | unit benches of the acknowledgment queue and the reorder slot checks on the RTL and on the sign-off mutants 2, 3, 29, 90 and 105 of release 2.1 (tests/mutants/mutantNN.patch), at both grades' core periods; each must pass on the first and fail on each mutant (runs/mutants21.rst; in make signoff) |
 | `make power-groups RUN=...` | a sign-off run's power by kind, by unit and register group with change shares, and by clock gate with its open share (scripts/power_groups.py; runs/power_measure.rst) |
-| `make power-estimate STAGE=place\|cts\|final PERIOD=8.333\|7.5` | the flow's own workload power estimate of a stage, from the RTL's workload activity (runs/pd_power_estimate.rst) |
+| `make power-estimate STAGE=place\|cts\|final PERIOD=8.333\|7.5` | the flow's own workload power estimate of a stage of `LEVEL`'s layout, from that level's RTL's workload activity (runs/pd_power_estimate.rst) |
 | `make ring-unit`, `make ring-unit-fault` | both ring memory organizations in one simulation, the same random writes, byte masks and reads over all 2,048 addresses, read data and macro enables compared every cycle; the fault target runs it on a copy whose 1024x32 organization takes the macro select from address bit 9, which it must fail (runs/rtl_compact.rst; ring-unit in CI and in make signoff) |
 | `make lockstep-compact`, `make lockstep-compact-fault` | the two organizations' RTL side by side under the locked bench, every run of design_compact.json at 8.333 ns, every output compared every cycle; the fault target on the wrong-select copy (in make signoff) |
 | `make survivors22-unit` | the unit tests that catch the derivative's survivors of the locked bench: mutant 10 by the ring memory's macro-enable check, mutants 2, 3, 29, 90 and 104 by release 2.1's tests, mutant 5 by its proof (in make signoff) |
 | `make mutant10-equiv` | the proof that mutant 10 leaves the ring's read data equal every cycle, on an abstract model of the 1024x32's ports, for one reset with no read during it; tasks that must fail: the wrong select, a read during reset, a second reset (runs/rtl_compact.rst, section 10; in make signoff after `ee2112a`) |
 | `scripts/decap_place_trial.tcl` | the route stage's decap placement on a tree-stage database, with the room the 50 µm squares' caps allow (design review C-2; runs/pd_compact.rst) |
 | `make selftest-compact` | the derivative's own fault cases: the notch 1 µm short, a far read-port feed at the tree and at global route (in make signoff) |
-| `make power-idle` | the sign-off's power check alone over a quiet window of the workload run (signoff/jota_erb_idle.toml): the idle power at 120 MHz |
+| `make power-idle`, `make idle-window MODELS=...` | the sign-off's power check alone over a quiet window of the workload run (signoff/LEVEL_idle.toml), and its power by register group: the idle power at 120 MHz of `LEVEL` (jota_erb or jota_erb_compact); the window search on the level's RTL |
 
 `build/` is a link to a folder outside the checkout, made by hand. Stages
 restart from the first whose inputs changed by content. `.ci/run` links it
@@ -332,6 +332,13 @@ Closed with release 2.2 (each with its run):
   the first floorplan before the outline was fixed (design review C-2).
 - The floorplan check holds the notch to the PCS slot, seen to fail on a
   notch 1 µm short, in CI (design review C-3).
+- The derivative's idle power, 12.11 mW over 80 to 130 µs of the workload
+  run (run so_cidle22 on the release build of `ee2112a`), its power by
+  unit, register group and clock gate at the workload and idle
+  (runs/power_groups_so_c22.rst, runs/power_groups_so_cidle22.rst), and
+  the flow's power estimate of its tree and final layout, 16.78 mW and
+  16.27 mW against the sign-off's 14.95 mW (run est_c22;
+  runs/pd_power_estimate.rst, section 6).
 - jota_erb and jota_erb_133 unchanged: release 2.1's netlist, DEF,
   abstract and Liberty views rebuilt byte for byte from the new source
   tree (the GDS equal but for the date fields of its header), SIGNOFF PASS
@@ -356,7 +363,8 @@ Open:
   release run cannot pass while it stands). Survivor 10 changes only read
   data that no output uses; the sign-off's rule that sets such reads aside
   stops its proof at 26 s of CPU whatever `patience` says (runs so_c_mut at
-  patience 10, so_c4, so_compact_verify). The own stand-ins: the ring
+  patience 10, so_c4, so_compact_verify; tried again at signoff 1.6d on the
+  release build, run so_c_retry23, with the same result). The own stand-ins: the ring
   memory unit test's macro-enable check catches the mutant, and
   `make mutant10-equiv` proves the ring's read data equal in every cycle,
   but on an abstract model of the macro, for one reset with no read during
@@ -371,9 +379,6 @@ Open:
   row, as in make signoff.
 - The derivative's views carry jota_erb's cell and file names (one RTL
   top); a chip that uses both layouts renames one (doc/integration.rst).
-- The derivative's idle power, its power by register group and its tree's
-  workload power estimate were not measured; the flow's estimate
-  (`make power-estimate`) reads jota_erb's layout only.
 - The route stage keeps the first decap of a 50 µm square whatever its
   cap: a square with a single candidate keeps it (100% of its room). The
   effect is a handful of decaps at both levels; it is release 2.1's stage,
@@ -465,7 +470,7 @@ Open:
 | flow/ | the layout stages, one Tcl file a stage; flow/levels/ holds what differs between the two layouts, flow/grade.tcl the grade they aim at |
 | scripts/ | own checks and views |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
-| signoff/ | sign-off configurations of jota_erb, jota_erb_133 and jota_erb_compact with their mode vars, shared settings, each level's macros, locked limits, feed points of each layout, the pending list, and the idle-power configuration jota_erb_idle |
+| signoff/ | sign-off configurations of jota_erb, jota_erb_133 and jota_erb_compact with their mode vars, shared settings, each level's macros, locked limits, feed points of each layout, the pending list, and the idle-power configurations jota_erb_idle and jota_erb_compact_idle |
 | design.json, design_133.json, design_compact.json | design descriptions of the three levels (their core and fab periods; the derivative's define and macros) |
 | spec/, doc/ | block specification, unit specifications, plan, integration notes, interface, design review, release note |
 | runs/ | run table, run records, the sign-off record (runs/signoff.csv) |
