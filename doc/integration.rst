@@ -728,15 +728,21 @@ trial_r11             release 1.1 (so_r11)                  0        0        pa
 trial_r20 on t1       release 2.0, trial layout t1          0        0        pass
 trial_r20             release 2.0 (c583a53, so_r20)         0        0        pass
 trial_r21             release 2.1 (28449cc, so_r21)         0        0        pass
+trial_r22             release 2.2 (ee2112a, so_r22)         0        0        pass
 ====================  ====================================  =======  =======  ==========
 
 The release abstract of release 2.1 is the LEF that ``make signoff``
 wrote for the layout of 28449cc (built at 0decca1 with byte-equal
 DEF), the one that the sign-off runs so_r21 and so_r21_133 read. Its
 trial (trial_r21) reaches all 588 pins of the two copies with no open,
-no router marker and no antenna violation. The fault cases were not run
-again on it. On release 2.0's abstract the two fault cases failed as
-they must: the buried pin with two Metal3 shorts at
+no router marker and no antenna violation. Release 2.2's abstract of
+``jota_erb``, byte-equal to it, was tried again with both fault cases
+(trial_r22, commit ``977eb4f``): the trial passes, the buried pin fails
+on two Metal3 shorts at ``eth_tx_tvalid``, and the abstract with one gate
+area for all layers fails on four antenna violations, ``core_clk`` and
+``eth_tx_clk`` of each copy. Its worst clock pin is ``eth_tx_clk``, at a
+cumulative ratio of 177.92 against 200 on Metal5. On release 2.0's
+abstract the two fault cases failed as they must: the buried pin with two Metal3 shorts at
 ``eth_tx_tvalid``, one on each copy, and the abstract with one gate area
 for all layers with two antenna violations, at ``rio_clk`` of each copy
 (a cumulative ratio of 250.1 against 200 on Metal5, where the per-layer

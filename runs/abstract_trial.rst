@@ -580,3 +580,79 @@ the fault case rests on ``rio_clk`` alone on this layout.
   orientations, timing, chip wires on Metal4 and above at a bridged pin.
 - The trial runs outside CI and ``make signoff``. It read the release
   build's abstract in place; the abstract was not rebuilt.
+
+8. Release 2.2, jota_erb's release abstract
+===========================================
+
+8.1 Runs
+--------
+
+Run trial_r22 routed ``jota_erb``'s abstract of the release build of
+``ee2112a`` (the LEF that so_r22 and so_r22_133 read; SHA-256
+9a18b2c6, routed DEF ac303876, raw abstract ac775e4d), which is
+byte-equal to release 2.1's. The commands, at commit ``977eb4f`` and
+BACKEND_THREADS=4, with FINAL standing for that build's ``final/``
+folder::
+
+    make abstract-trial ABSTRACT_TRIAL_LEF=$FINAL/jota_erb.lef ABSTRACT_TRIAL_DEF=$FINAL/jota_erb.def ABSTRACT_TRIAL_NAME=trial_r22
+    make abstract-trial-fault ABSTRACT_TRIAL_LEF=$FINAL/jota_erb.lef ABSTRACT_TRIAL_DEF=$FINAL/jota_erb.def ABSTRACT_TRIAL_NAME=trial_r22
+    make abstract-trial-fault-gate ABSTRACT_TRIAL_LEF=$FINAL/jota_erb.lef ABSTRACT_TRIAL_DEF=$FINAL/jota_erb.def ABSTRACT_TRIAL_NAME=trial_r22
+
+All three give 588 pins, no open and no net without wire, 52 TopMetal2
+straps, 936 TopVia2 arrays, global-route overflow 190 (one track at each
+notch pin, section 3.3) and 11,668 µm of wire.
+
+============================  ===================  =======  ========  ======  ===============
+Run                           Antenna data         Markers  Antenna   Time    Result
+============================  ===================  =======  ========  ======  ===============
+trial_r22                     per layer            0        0         2.3 s   PASS
+trial_r22_buried              per layer,           2        0         5.2 s   FAIL, caught
+                              pin buried
+trial_r22_single_gate         one gate area        0        4         1.4 s   FAIL, caught
+============================  ===================  =======  ========  ======  ===============
+
+8.2 Findings
+------------
+
+The worst cumulative ratios of the four clock pins on Metal5 against
+200, link0 (antenna.rpt of each run):
+
+==============  ==================  ==================
+Pin             Per layer           One gate area
+==============  ==================  ==================
+``eth_tx_clk``  177.92              345.18
+``core_clk``    74.33               327.05
+``eth_rx_clk``  10.37               279.11
+``rio_clk``     41.00               191.44
+==============  ==================  ==================
+
+The buried pin fails on two Metal3 shorts, one at ``eth_tx_tvalid`` of
+each copy::
+
+    abstract trial trial_r22_buried: FAIL 2 router markers (build/abstract_trial/trial_r22_buried/route_drc.rpt)
+        Short Metal3 net:link1_eth_tx_tvalid
+        Short Metal3 net:link0_eth_tx_tvalid
+    SELFTEST abstract_trial pin_buried: caught
+
+With one gate area for all layers, ``core_clk`` and ``eth_tx_clk`` fail
+on both copies::
+
+    abstract trial trial_r22_single_gate: FAIL 4 antenna violations (build/abstract_trial/trial_r22_single_gate/antenna.rpt)
+        link0_core_clk
+        link0_eth_tx_clk
+        link1_core_clk
+        link1_eth_tx_clk
+    SELFTEST abstract_trial single_gate: caught
+
+``eth_tx_clk`` holds 11% of margin under the rule with the per-layer data
+(177.92 against 200; release 2.0's release abstract: 110.83). The trial's
+chip wires are 20 µm stubs; a chip that adds Metal5 on that net near the
+pin reads the ratio higher.
+
+8.3 Not covered
+---------------
+
+- The points of sections 4 and 5.5 stand.
+- The ratio on the gate's own side below the joining layer was not read
+  from the generator's log for this abstract.
+

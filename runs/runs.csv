@@ -172,3 +172,4 @@ ci22,2026-12-26,.ci/run from an empty build folder with an empty HOME at 1b1138d
 so_c_retry23,2026-12-26,mutants of jota_erb_compact tried again at signoff 1.6d on the release build of ee2112a (676 s): 25 of 30 and 18 of 20 as before; the set-aside proof of mutant 10 stopped again (spread10 last frame 32 at 18.7 s); open on its tool: row,,,,,,
 so_cidle22,2026-12-26,power check alone of jota_erb_compact over the quiet window 80 to 130 us on the release build of ee2112a (signoff/jota_erb_compact_idle.toml of da2dd08; 492 s): PASS; idle power 12.111 mW (81% of so_c22's 14.953 mW),,,,,,
 est_c22,2026-12-26,flow's power estimate of jota_erb_compact at 8.333 ns on the release build of ee2112a (da2dd08): final 16.27 mW and tree 16.78 mW against so_c22's 14.95 mW,,,,,,
+trial_r22,2026-12-26,router trial on jota_erb's release abstract of ee2112a (byte-equal to 2.1's) at 977eb4f: PASS (588 pins; 0 markers; 0 antennas); buried pin and one-gate-area fault cases both caught,,,,,,

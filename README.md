@@ -445,8 +445,9 @@ Open:
 - Weaknesses of single checks are listed with them: the mutant-5 proof
   covers function mode only (tb/README.rst, section 8.5); the router
   trial leaves out shared nets, chip signals over the block, the MX and
-  R180 orientations and chip timing, and its fault targets ran on the
-  derivative's abstract and not again on jota_erb's (release 2.1's, unchanged);
+  R180 orientations and chip timing, and jota_erb's clock pin
+  `eth_tx_clk` reads 177.92 against the antenna limit of 200 in it, with
+  20 µm chip stubs (run trial_r22, both fault targets caught);
   the version-2 bench runs its RESYNC
   part inside test=peer, cannot tell the quiet time after reset from an
   unsynchronized flow at the ports, sweeps a clear against its event for
