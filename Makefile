@@ -542,18 +542,24 @@ power-groups-selftest:
 	done; exit $$status
 
 # Idle power: the power check alone over the quiet window of the workload
-# run that signoff/LEVEL_idle.toml names; idle-window finds such windows on
-# the level's RTL (MODELS is a sign-off run's design/models.sv of that level)
-IDLE_SUFFIX := $(if $(filter jota_erb,$(LEVEL)),,-$(LEVEL))
-LEVEL_DESIGN_JSON := $(if $(filter jota_erb,$(LEVEL)),design.json,design_$(patsubst jota_erb_%,%,$(LEVEL)).json)
+# run that signoff/IDLE_LEVEL_idle.toml names; idle-window finds such windows
+# on the sign-off level's RTL at its core period (MODELS is a sign-off run's
+# design/models.sv of that level). IDLE_LEVEL is a sign-off level, LEVEL's
+# first by default: jota_erb, jota_erb_133 or jota_erb_compact.
+IDLE_LEVEL  ?= $(firstword $(LAYOUT_LEVELS))
+IDLE_SUFFIX := $(if $(filter jota_erb,$(IDLE_LEVEL)),,-$(IDLE_LEVEL))
+IDLE_DESIGN_JSON = $(or $(shell sed -n 's/^design[[:space:]]*=[[:space:]]*"\([^"]*\)".*$$/\1/p' signoff/$(IDLE_LEVEL).toml),design.json)
+IDLE_PERIOD = $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(IDLE_DESIGN_JSON))
 power-idle:
-	set -o pipefail; $(SIGNOFF) run signoff/$(LEVEL)_idle.toml --only power -j 4 --out build/signoff-idle$(IDLE_SUFFIX) 2>&1 \
+	@test -f signoff/$(IDLE_LEVEL)_idle.toml || { echo "power-idle: FAIL no idle configuration signoff/$(IDLE_LEVEL)_idle.toml"; exit 1; }
+	set -o pipefail; $(SIGNOFF) run signoff/$(IDLE_LEVEL)_idle.toml --only power -j 4 --out build/signoff-idle$(IDLE_SUFFIX) 2>&1 \
 	    | tee build/signoff-idle$(IDLE_SUFFIX).log
 	$(MAKE) power-groups RUN=build/signoff-idle$(IDLE_SUFFIX)
 
 idle-window:
 	@test -n "$(MODELS)" || { echo "idle-window: FAIL give MODELS=<sign-off run>/design/models.sv"; exit 1; }
-	DESIGN_JSON=$(LEVEL_DESIGN_JSON) scripts/idle_window.sh . $(MODELS) build/idle_window$(IDLE_SUFFIX)
+	DESIGN_JSON=$(IDLE_DESIGN_JSON) scripts/idle_window.sh . $(MODELS) build/idle_window$(IDLE_SUFFIX) \
+	    +test=workload +period_ns=$(IDLE_PERIOD)
 
 clean:
 	rm -rf $(BUILD)

@@ -389,8 +389,12 @@ points is outside this budget. No dynamic droop analysis was run.
 The sign-off's power check gives the block's power at the typical
 corner (1.2 V, 25 C) on the bench's workload run, at each grade's
 periods. The idle figure counts the same check over 80 to 130 µs of the
-workload run, where the clocks run and no port moves but the sinks'
-``tready`` (``make power-idle``).
+workload run at 120 MHz and over 88.4 to 133.4 µs at 133 MHz (6,000 core
+cycles each), where the clocks run and no port moves but the sinks'
+``tready`` (``make power-idle``, ``make power-idle IDLE_LEVEL=jota_erb_133``).
+The 133 MHz figure is run so_idle22_133, the power check alone on release
+2.2's build of ``jota_erb`` (byte-equal to release 2.1's layout), 82.6%
+of the workload power.
 
 ==============  ================  ================  ==========================
 Figure          120 MHz (so_r21)  133 MHz           Release 2.0 (so_r20,
@@ -401,7 +405,7 @@ Clock trees     6.51 mW           7.08 mW           12.89 mW, 14.19 mW
 Registers       7.84 mW           8.48 mW           27.87 mW, 30.81 mW
 Logic           1.10 mW           1.16 mW           1.08 mW, 1.14 mW
 SRAMs           0.72 mW           0.73 mW           0.72 mW, 0.73 mW
-Idle            13.25 mW          not measured      41.22 mW (so_idle)
+Idle            13.25 mW          14.41 mW          41.22 mW (so_idle)
 ==============  ================  ================  ==========================
 
 The goals of the chip's budget are 36.0 mW at 120 MHz and 39.8 mW at

@@ -181,10 +181,7 @@ same layout.
 
 - The kit's extra DRC rules, as at every release of over 10,000 cells.
 - A dynamic droop analysis.
-- Idle power at 133 MHz.
 - The derivative at 133 MHz, which has no such grade.
-- The seed sweeps ``make reset-random``, ``make outage-seeds`` and ``make
-  release-wait-check`` on the derivative's RTL.
 
 2. Release 2.1
 ==============
@@ -289,7 +286,6 @@ The README's "Closed and open" lists them. New with this release:
 
 - The kit's extra DRC rules, as at every release of over 10,000 cells.
 - A dynamic droop analysis.
-- Idle power at 133 MHz.
 - The seed sweeps ``make reset-random``, ``make outage-seeds`` and ``make
   release-wait-check`` on release 2.1's RTL.
 - The router trial's fault targets on release 2.1's abstract.

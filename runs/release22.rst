@@ -247,8 +247,6 @@ runs/runs.csv.
 
 - The router trial again on so_c22's abstract (byte-equal to trial c4's,
   on which it ran).
-- ``make reset-random``, ``make outage-seeds`` and ``make
-  release-wait-check`` on either RTL of release 2.2.
 - The derivative at 7.5 ns (no such grade).
 
 9. Runs on the release build after the release
@@ -277,4 +275,16 @@ it; the layout, views and sign-off runs above stand.
 - est_c22: the flow's power estimate of the derivative at 8.333 ns, tree
   16.78 mW and final 16.27 mW against sign-off's 14.95 mW
   (runs/pd_power_estimate.rst, section 6).
+- so_idle22_133: idle power at 133 MHz, the power check alone on
+  ``jota_erb``'s release build over 88.4 to 133.4 µs at 7.5 ns
+  (signoff/jota_erb_133_idle.toml; the window search at 7.5 ns found the
+  quiet stretches 81.87 to 133.50 µs and 151.36 to 177.18 µs; 568 s):
+  PASS, 14.408 mW (clock 6.831, sequential 7.138, combinational 0.352,
+  SRAM 0.086 mW), 82.6% of so_r22_133's 17.45 mW
+  (runs/power_groups_so_idle22_133.rst).
+- trial_r22: the router trial and both fault targets on ``jota_erb``'s
+  release abstract (runs/abstract_trial.rst, section 8).
+- The seed sweeps at both layout levels, commit ``977eb4f``: reset
+  32 of 32 and 16 of 16, outage 48 of 48 and 24 of 24, release wait
+  48 of 48 and 24 of 24 runs agree (testbench description, section 13).
 

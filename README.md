@@ -101,7 +101,7 @@ for both.
 | Utilization at the floorplan | 52% | 52.1% in the outline frozen at RTL freeze | the same | 54.2% | make signoff (1_floorplan.log) |
 | Power, workload run, typical corner (locked goal) | ≤ 36.0 mW at 120 MHz, ≤ 39.8 mW at 133 MHz | 16.16 mW | 17.45 mW | 14.95 mW | so_r22, so_r22_133, so_c22 power |
 | Power by kind: clock / sequential / combinational / SRAM | | 6.51 / 7.84 / 1.10 / 0.72 mW | 7.08 / 8.48 / 1.16 / 0.73 mW | 6.04 / 7.21 / 0.99 / 0.71 mW | so_r22, so_r22_133, so_c22 power |
-| Idle power, clocks running, no traffic (no target) | | 13.25 mW (run so_idle21, release 2.1's layout) | not measured | 12.11 mW (run so_cidle22 on the release build of `ee2112a`, configuration of `da2dd08`) | make power-idle, make LEVEL=jota_erb_compact power-idle |
+| Idle power, clocks running, no traffic (no target) | | 13.25 mW (run so_idle21, release 2.1's layout) | 14.41 mW (run so_idle22_133 on the release build of `ee2112a`) | 12.11 mW (run so_cidle22 on the release build of `ee2112a`, configuration of `da2dd08`) | make power-idle, make LEVEL=jota_erb_compact power-idle |
 | Flops behind clock gates | | 9,057 of 10,602, 273 gates (release 2.1) | the same | the same 273 gates; the 128 read registers that go were ungated | scripts/power_groups.py on so_r21; RTL |
 | Setup, slow corner, 5% OCV, 3% uncertainty | ≥ 0 ns | +1.074 ns (func), +16.102 ns (shift) | +0.266 ns (func), +16.102 ns (shift) | +0.255 ns (func, window read path), +16.630 ns (shift) | so_r22, so_r22_133, so_c22 slack |
 | Read path of each two-port macro, slow, OCV and common-path credit (design reviews G-1, C-1) | ≥ +0.10 ns at the tree, ≥ 0 at global route, ≥ 0 signed off | 512x32: +1.074 to +1.177 ns | +0.266 to +0.369 ns | 1024x32: +0.255 to +0.297 ns signed off; +0.244 to +0.298 ns at global route | scripts/grade_paths.tcl with so_c22's SPEF (runs/c22_paths_120.txt); route stage log |
@@ -286,10 +286,10 @@ tools of each step and their versions are in tools/README.rst.
 | `make clock-insertion` | insertion of the five trees at each corner, written to doc/generated/clock_insertion.rst |
 | `make abstract-trial` | two copies of the abstract routed in a test top under the chip's TopMetal2 straps; `make abstract-trial-fault` and `make abstract-trial-fault-gate` run it on an abstract with one pin buried and with one gate area for all layers, which it must fail (outside CI) |
 | `scripts/decap_trial.sh` | the kit's DRC deck on a routed layout filled with decaps (outside CI; runs/pd_decap.rst) |
-| `make release-wait-check` | the bench's count of in-order frames behind a release against the receive parser's own decisions, at both grades (outside CI) |
-| `make outage-seeds` | the outage run over `OUTAGE_SEEDS` (1 to 24 by default) at both grades (`PERIOD_NS` picks one), failing when any seed fails (outside CI) |
+| `make release-wait-check` | the bench's count of in-order frames behind a release against the receive parser's own decisions, at each grade of `LEVEL` (outside CI) |
+| `make outage-seeds` | the outage run over `OUTAGE_SEEDS` (1 to 24 by default) at each grade of `LEVEL` (`PERIOD_NS` picks one), failing when any seed fails (outside CI) |
 | `make model` | the Murphi models of the link protocol (outside CI; needs rumur) |
-| `make reset-random` | minimum-length resets from random start states, one port clock held through each, at both grades (outside CI) |
+| `make reset-random` | minimum-length resets from random start states, one port clock held through each, at each grade of `LEVEL` (outside CI) |
 | `make mutant5-equiv` | the proof that sign-off mutant 5 changes no output in function mode but idle data (outside CI) |
 | `make gate-proof` | the proof of release 2.1's clock gates against release 2.0's RTL (`c583a53`), unit by unit with each gate read as a load enable, a sequential proof from reset where an enable is registered, and its fault cases: an unreadable commit, a gate enable short of one term, and gate misuse (runs/gate_proof.rst; in CI and in make signoff) |
 | `make lockstep`, `make lockstep-fault` | release 2.1 and release 2.0 side by side under the locked bench, every run at 8.333 ns and 7.5 ns, every output compared at each clock edge; the fault target runs it on an unreadable commit and on the short enable, which it must fail (lockstep in CI and in make signoff, the fault target in make signoff) |
@@ -303,7 +303,7 @@ tools of each step and their versions are in tools/README.rst.
 | `make mutant10-equiv` | the proof that mutant 10 leaves the ring's read data equal every cycle, on an abstract model of the 1024x32's ports, for one reset with no read during it; tasks that must fail: the wrong select, a read during reset, a second reset (runs/rtl_compact.rst, section 10; in make signoff after `ee2112a`) |
 | `scripts/decap_place_trial.tcl` | the route stage's decap placement on a tree-stage database, with the room the 50 µm squares' caps allow (design review C-2; runs/pd_compact.rst) |
 | `make selftest-compact` | the derivative's own fault cases: the notch 1 µm short, a far read-port feed at the tree and at global route (in make signoff) |
-| `make power-idle`, `make idle-window MODELS=...` | the sign-off's power check alone over a quiet window of the workload run (signoff/LEVEL_idle.toml), and its power by register group: the idle power at 120 MHz of `LEVEL` (jota_erb or jota_erb_compact); the window search on the level's RTL |
+| `make power-idle`, `make idle-window MODELS=...` | the sign-off's power check alone over a quiet window of the workload run (signoff/IDLE_LEVEL_idle.toml), and its power by register group: the idle power of `IDLE_LEVEL` (jota_erb, jota_erb_133 or jota_erb_compact; `LEVEL`'s first sign-off level by default); the window search on that level's RTL at its core period |
 
 `build/` is a link to a folder outside the checkout, made by hand. Stages
 restart from the first whose inputs changed by content. `.ci/run` links it
@@ -332,6 +332,8 @@ Closed with release 2.2 (each with its run):
   the first floorplan before the outline was fixed (design review C-2).
 - The floorplan check holds the notch to the PCS slot, seen to fail on a
   notch 1 µm short, in CI (design review C-3).
+- Idle power at 133 MHz, 14.41 mW (run so_idle22_133), and the seed
+  sweeps at both layout levels (testbench description, section 13).
 - The derivative's idle power, 12.11 mW over 80 to 130 µs of the workload
   run (run so_cidle22 on the release build of `ee2112a`), its power by
   unit, register group and clock gate at the workload and idle
@@ -435,7 +437,8 @@ Open:
   50 ps (fab_clk) (runs/views.rst).
 - The latency of an in-order frame behind another flow's release has no
   stated limit, and the measured figure is not a bound (1,923 ns at
-  8.333 ns, 2,263 ns at 7.5 ns in test=stress +seed=2).
+  8.333 ns, 2,263 ns at 7.5 ns in test=stress +seed=2; 2,123 ns at
+  8.333 ns in the seeded test=reorder +seed=3 of the release-wait sweep).
 - Where a SKIP meets packets still leaving a release, the outage run
   checks SYNC_SKIPPED and losses within a bound of 1 to 3 over the model,
   not exactly (testbench description, section 10.6).
@@ -454,10 +457,12 @@ Open:
   bit 6 only, and some of its checks were not seen to fail
   (runs/eco1_bench.rst); the trial power estimate overstates the
   combinational power by about 1.5 mW (runs/pd_power_estimate.rst).
-- `make reset-random`, `make outage-seeds` and `make release-wait-check`
-  were not run again on release 2.1's RTL or on the derivative's; release
-  2.0 ran them at both grades with small seed counts only (testbench
-  description, section 12).
+- The seed sweeps (`make reset-random`, `make outage-seeds`, `make
+  release-wait-check`) run outside CI and make signoff; at commit
+  `977eb4f` they passed at both layout levels with the scripts' default
+  seeds and four release-wait seeds (testbench description, section 13).
+  The worst in-order frame behind another flow's release there is
+  2,123 ns at 8.333 ns, in a seeded run outside sign-off.
 
 ## Repository
 
@@ -471,7 +476,7 @@ Open:
 | flow/ | the layout stages, one Tcl file a stage; flow/levels/ holds what differs between the two layouts, flow/grade.tcl the grade they aim at |
 | scripts/ | own checks and views |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
-| signoff/ | sign-off configurations of jota_erb, jota_erb_133 and jota_erb_compact with their mode vars, shared settings, each level's macros, locked limits, feed points of each layout, the pending list, and the idle-power configurations jota_erb_idle and jota_erb_compact_idle |
+| signoff/ | sign-off configurations of jota_erb, jota_erb_133 and jota_erb_compact with their mode vars, shared settings, each level's macros, locked limits, feed points of each layout, the pending list, and the idle-power configurations jota_erb_idle, jota_erb_133_idle and jota_erb_compact_idle |
 | design.json, design_133.json, design_compact.json | design descriptions of the three levels (their core and fab periods; the derivative's define and macros) |
 | spec/, doc/ | block specification, unit specifications, plan, integration notes, interface, design review, release note |
 | runs/ | run table, run records, the sign-off record (runs/signoff.csv) |
