@@ -409,7 +409,11 @@ Open:
   gate's enable.
 - The gate proof covers function mode only (scan_en and test_mode held
   at 0), not the gate cell's own timing, and not the state before the
-  first reset. The lockstep runs catch the short-enable fault only at
+  first reset. In shift mode every gate is open by its test enable, so
+  release 2.0's load enables have no counterpart there; the chain flush
+  on the final netlist shows each gated flop shifting, with the gate
+  cell's model written from its Liberty state table
+  (tests/scan/sg13g2_slgcp_1.v), not proven. The lockstep runs catch the short-enable fault only at
   7.5 ns, in 2 of 12 runs: the proof, not the lockstep, covers every
   load (runs/gate_proof.rst).
 - Mutant 106 (``rtl/erb_flowtab.sv:135``, release 2.0's mutant 100)
