@@ -561,6 +561,18 @@ idle-window:
 	DESIGN_JSON=$(IDLE_DESIGN_JSON) scripts/idle_window.sh . $(MODELS) build/idle_window$(IDLE_SUFFIX) \
 	    +test=workload +period_ns=$(IDLE_PERIOD)
 
+# The kit's extra DRC rules on the level's final GDS, the drc check alone on
+# a generated copy of the configuration (outside CI and make signoff; about
+# 50 minutes a layout on 7 cores)
+EXTRA_DRC_CORES ?= 7
+extra-drc:
+	scripts/extra_drc.sh $(firstword $(LAYOUT_LEVELS)) $(EXTRA_DRC_CORES)
+
+# The judgment on a run that left the extra rules out: it must fail
+extra-drc-fault:
+	@tests/faults/expect_fail.sh extra_drc main_deck_only build/faults/extra_drc.log 'left the extra rules out' \
+	    scripts/extra_drc.sh --judge build/signoff-$(firstword $(LAYOUT_LEVELS))
+
 clean:
 	rm -rf $(BUILD)
 

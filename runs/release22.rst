@@ -287,4 +287,24 @@ it; the layout, views and sign-off runs above stand.
 - The seed sweeps at both layout levels, commit ``977eb4f``: reset
   32 of 32 and 16 of 16, outage 48 of 48 and 24 of 24, release wait
   48 of 48 and 24 of 24 runs agree (testbench description, section 13).
+- drc_extra22 and drc_extra22_compact: the kit's extra DRC rules on both
+  release GDS files, ``scripts/extra_drc.sh LEVEL 7`` (the sign-off's drc
+  check alone on a generated copy of the configuration with
+  ``decks.extra_rules = true``), the two side by side. Each ran 862
+  KLayout rules (the main deck alone: 590) with 0 markers, the database
+  and GDS equal; 3,126 s at ``jota_erb`` and 3,041 s at the derivative.
+  Excerpt::
+
+      PASS  drc          3 of 3 items passed, 3126 s
+              note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+              note: density was not checked
+      extra drc: pass, 862 KLayout rules, 0 markers
+      PASS  drc          3 of 3 items passed, 3041 s
+              note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_1024x32_c2_bm_bist (the kit's)
+              note: density was not checked
+      extra drc: pass, 862 KLayout rules, 0 markers
+
+  The judgment fails on make signoff's runs so_r22 and so_c22, which
+  left the extra rules out (``make extra-drc-fault``: ``SELFTEST
+  extra_drc main_deck_only: caught`` on each).
 

@@ -175,3 +175,5 @@ est_c22,2026-12-26,flow's power estimate of jota_erb_compact at 8.333 ns on the 
 trial_r22,2026-12-26,router trial on jota_erb's release abstract of ee2112a (byte-equal to 2.1's) at 977eb4f: PASS (588 pins; 0 markers; 0 antennas); buried pin and one-gate-area fault cases both caught,,,,,,
 so_idle22_133,2026-12-26,power check alone of jota_erb_133 over the quiet window 88.4 to 133.4 us at 7.5 ns on the release build of ee2112a (signoff/jota_erb_133_idle.toml; 568 s): PASS; idle power 14.408 mW (82.6% of so_r22_133's 17.45 mW),,,,,,
 sweeps22,2026-12-26,seed sweeps at 977eb4f: reset 32 of 32 (jota_erb) and 16 of 16 (compact); outage seeds 1-24 48 of 48 and 24 of 24; release wait with seeds 1-4 48 of 48 and 24 of 24 runs agree; worst in-order frame behind a release 2123 ns at 8.333 ns (reorder seed 3),,,,,,
+drc_extra22,2026-12-26,kit's main and extra DRC rules (862) on jota_erb's release GDS of ee2112a by scripts/extra_drc.sh (drc check alone; 3126 s on 7 cores): PASS; 0 markers,,,,0,
+drc_extra22_compact,2026-12-26,kit's main and extra DRC rules (862) on jota_erb_compact's release GDS of ee2112a by scripts/extra_drc.sh (drc check alone; 3041 s on 7 cores): PASS; 0 markers,,,,0,

@@ -126,7 +126,7 @@ for both.
 | Instances | about 31,000 | 45,491 standard cells after synthesis + 10 macros (N_TRACK 16) | the same | 45,332 + 6 macros | so_r22, so_c22 (synth_cells) |
 | Global-route overflow at the route gate | 0 | 0 | the same | 0 | make signoff (7_route.log) |
 | Router markers, antennas | 0 | 0, 0 | the same | 0, 0 | so_r22, so_c22 routing and antenna |
-| DRC, LVS | no marker | pass (kit's main deck; extra rules left out as at a release of over 10,000 cells) | the same | the same | so_r22, so_c22 drc and lvs |
+| DRC, LVS | no marker | pass (kit's main deck, 590 rules; extra rules left out as at a release of over 10,000 cells); the main and extra rules together, 862 rules, 0 markers (run drc_extra22) | the same | the same; with the extra rules 0 markers (run drc_extra22_compact) | so_r22, so_c22 drc and lvs; scripts/extra_drc.sh on the release build |
 | Views against the routed block, at the pins and with the constraints' driving cells | own bound 10 ps optimistic, 25 ps pessimistic | 0.1 ps optimistic, 17.0 ps pessimistic | the same, with the 133 MHz SDC views | 0.1 ps optimistic, 18.3 ps pessimistic | make view-check in make signoff |
 | Port nets (boundary buffers) | one buffer within 25 µm of each data pin | 288 of 288, at most 12.91 µm | the same | 288 of 288, at most 12.91 µm | make port-buffers in make signoff |
 | Spare cells | every register within 250 µm of a cluster | 66 clusters, none in use, 229.17 µm | the same | 62 clusters, none in use, 214.83 µm | scripts/spare_check.tcl |
@@ -303,6 +303,7 @@ tools of each step and their versions are in tools/README.rst.
 | `make mutant10-equiv` | the proof that mutant 10 leaves the ring's read data equal every cycle, on an abstract model of the 1024x32's ports, for one reset with no read during it; tasks that must fail: the wrong select, a read during reset, a second reset (runs/rtl_compact.rst, section 10; in make signoff after `ee2112a`) |
 | `scripts/decap_place_trial.tcl` | the route stage's decap placement on a tree-stage database, with the room the 50 µm squares' caps allow (design review C-2; runs/pd_compact.rst) |
 | `make selftest-compact` | the derivative's own fault cases: the notch 1 µm short, a far read-port feed at the tree and at global route (in make signoff) |
+| `make extra-drc`, `make extra-drc-fault` | the kit's main and extra DRC rules on `LEVEL`'s final GDS: the sign-off's drc check alone on a generated copy of the configuration with `decks.extra_rules = true` (scripts/extra_drc.sh, about 50 minutes a layout on 7 cores); the fault target judges make signoff's run, which left the extra rules out, and must fail (outside CI) |
 | `make power-idle`, `make idle-window MODELS=...` | the sign-off's power check alone over a quiet window of the workload run (signoff/IDLE_LEVEL_idle.toml), and its power by register group: the idle power of `IDLE_LEVEL` (jota_erb, jota_erb_133 or jota_erb_compact; `LEVEL`'s first sign-off level by default); the window search on that level's RTL at its core period |
 
 `build/` is a link to a folder outside the checkout, made by hand. Stages
@@ -332,6 +333,11 @@ Closed with release 2.2 (each with its run):
   the first floorplan before the outline was fixed (design review C-2).
 - The floorplan check holds the notch to the PCS slot, seen to fail on a
   notch 1 µm short, in CI (design review C-3).
+- The kit's extra DRC rules on both layouts: 862 rules with the main
+  deck, 0 markers on the release GDS of `jota_erb` and of
+  `jota_erb_compact` (runs drc_extra22 and drc_extra22_compact; 3,126 s
+  and 3,041 s). The sign-off configurations keep them out, as a release
+  of over 10,000 cells does.
 - Idle power at 133 MHz, 14.41 mW (run so_idle22_133), and the seed
   sweeps at both layout levels (testbench description, section 13).
 - The derivative's idle power, 12.11 mW over 80 to 130 µs of the workload
@@ -422,8 +428,11 @@ Open:
   them (26 of 30 and 18 or 17 of 20), while the unit tests catch each.
 - The fast corner times the standard cells at -40 °C and the SRAMs by the
   kit's only fast view, at -55 °C (design review item O-3).
-- The kit's extra DRC rules are not run (`decks.extra_rules = false`, as at
-  a release of over 10,000 cells); the main deck passes.
+- The sign-off runs leave the kit's extra DRC rules out
+  (`decks.extra_rules = false`, as a release of over 10,000 cells does);
+  they pass with 0 markers on both release GDS only in the separate runs
+  drc_extra22 and drc_extra22_compact (`make extra-drc`), which make
+  signoff does not repeat. The density rules are not run.
 - TopMetal1 covers about 2% of the area against the technology LEF's
   minimum density of 25%; the kit's main deck does not check it, and
   TopMetal1 fill is left to the chip (runs/pd_grid_budget.rst).
