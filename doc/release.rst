@@ -181,8 +181,9 @@ same layout.
 
 - The kit's extra DRC rules in the sign-off runs, as at every release of
   over 10,000 cells. They ran apart on both release GDS files (runs
-  drc_extra22 and drc_extra22_compact, scripts/extra_drc.sh at commit
-  ``4296b46`` with its judgment): 862 rules with the main deck, 0 markers.
+  drc_extra22 and drc_extra22_compact, scripts/extra_drc.sh, judged by
+  its ``--judge`` of commit ``cbccdb0``): 862 rules with the main deck, 0
+  markers.
 - A dynamic droop analysis.
 - The derivative at 133 MHz, which has no such grade.
 

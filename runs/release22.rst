@@ -293,7 +293,12 @@ it; the layout, views and sign-off runs above stand.
   ``decks.extra_rules = true``), the two side by side. Each ran 862
   KLayout rules (the main deck alone: 590) with 0 markers, the database
   and GDS equal; 3,126 s at ``jota_erb`` and 3,041 s at the derivative.
-  Excerpt::
+  The runs used the script's first form, whose configuration and run
+  steps are those of ``cbccdb0``; its last test then only looked for the
+  word "extra" in the log. The judgment of ``cbccdb0``, which reads each
+  run's report.json, was applied to both run folders afterwards
+  (``scripts/extra_drc.sh --judge``). Excerpt (the sign-off's lines, then
+  the judgment)::
 
       PASS  drc          3 of 3 items passed, 3126 s
               note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
