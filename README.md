@@ -57,7 +57,9 @@ The derivative's one open item is the sign-off's mutant bar: 25 of 30
 against 26 of 30. Survivor 10 (bank 0 of the reorder buffer's ring read at
 every read) changes only read data that no output uses; the sign-off's own
 rule that sets such reads aside stops its proof at a fixed 26 s of CPU, and
-the mutant stays a survivor. It stands in signoff/pending as a `tool:` row,
+the mutant stays a survivor (tried again at signoff 1.6d on the release
+build, run so_c_retry23: the same). It stands in signoff/pending as a
+`tool:` row,
 and two own checks stand in: the ring memory unit test's macro-enable check
 catches the mutant (`make survivors22-unit`), and a proof shows the ring's
 read data equal in every cycle with the mutant (`make mutant10-equiv`, on an
