@@ -312,4 +312,11 @@ it; the layout, views and sign-off runs above stand.
   The judgment fails on make signoff's runs so_r22 and so_c22, which
   left the extra rules out (``make extra-drc-fault``: ``SELFTEST
   extra_drc main_deck_only: caught`` on each).
+- ci23: ``.ci/run`` from an empty build folder with ``HOME`` empty, alone
+  on the machine, at ``ccd2b4d`` (this section's scripts and
+  configurations): passed in 958 s, ``make ci`` 954 s. The trial before
+  it, ci23_t1, ran under ``env -i`` and failed within a minute: that
+  cleared the machine's PDK_ROOT and FLOW_HOME, which .ci/run does not
+  set (the ring unit test, the lockstep and both syntheses stopped on
+  them).
 

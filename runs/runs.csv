@@ -177,3 +177,5 @@ so_idle22_133,2026-12-26,power check alone of jota_erb_133 over the quiet window
 sweeps22,2026-12-26,seed sweeps at 977eb4f: reset 32 of 32 (jota_erb) and 16 of 16 (compact); outage seeds 1-24 48 of 48 and 24 of 24; release wait with seeds 1-4 48 of 48 and 24 of 24 runs agree; worst in-order frame behind a release 2123 ns at 8.333 ns (reorder seed 3),,,,,,
 drc_extra22,2026-12-26,kit's main and extra DRC rules (862) on jota_erb's release GDS of ee2112a by scripts/extra_drc.sh (drc check alone; 3126 s on 7 cores): PASS; 0 markers,,,,0,
 drc_extra22_compact,2026-12-26,kit's main and extra DRC rules (862) on jota_erb_compact's release GDS of ee2112a by scripts/extra_drc.sh (drc check alone; 3041 s on 7 cores): PASS; 0 markers,,,,0,
+ci23_t1,2026-12-26,.ci/run at f0c6e1b started under env -i: FAIL within a minute (PDK_ROOT and FLOW_HOME of the machine cleared; ring unit test lockstep and synthesis stopped on them),,,,,,
+ci23,2026-12-26,.ci/run from an empty build folder with an empty HOME at ccd2b4d alone: passed in 958 s (make ci 954 s; the derivative's mutants open on its pending row),,,,,,
