@@ -1216,6 +1216,7 @@ array at each of the 210 + 210 crossings of each copy (840 in all).
 Run         Abstract                              Pins   Opens  Markers  Antenna  Result
 ==========  ====================================  =====  =====  =======  =======  ======
 trial_c4    jota_erb_compact, trial c4            588    0      0        0        pass
+trial_c22   jota_erb_compact, release (so_c22)    588    0      0        0        pass
 ==========  ====================================  =====  =====  =======  =======  ======
 
 The trial reaches all 588 pins of the two copies with no open, no
@@ -1225,8 +1226,9 @@ router reports 190 tracks of overflow at the notch pins, as in section
 abstract with ``eth_tx_tvalid`` under an obstruction gives two Metal3
 shorts, at ``eth_tx_tvalid`` of each copy, and the abstract with one
 gate area for all layers gives two antenna violations, at ``core_clk``
-of each copy. The trial on the release abstract of run so_c22 is to be
-run. Not tried: as in section 5.5.
+of each copy. On the release abstract of run so_c22 (trial_c22, at
+commit ``8b47dce``, read in place from the release build) the trial and
+both fault cases give the same results. Not tried: as in section 5.5.
 
 9.10 Scan and spare cells
 -------------------------

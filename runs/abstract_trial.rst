@@ -656,3 +656,35 @@ pin reads the ratio higher.
 - The ratio on the gate's own side below the joining layer was not read
   from the generator's log for this abstract.
 
+
+9. Release 2.2, the derivative's release abstract
+=================================================
+
+Run trial_c22 routed ``jota_erb_compact``'s abstract of the release
+build of ``ee2112a`` (the LEF that so_c22 read; SHA-256 a0fb8291,
+routed DEF e0b6f0eb, raw abstract 842f5f20) with the derivative's notch,
+at commit ``8b47dce`` and BACKEND_THREADS=4::
+
+    make LEVEL=jota_erb_compact abstract-trial ABSTRACT_TRIAL_LEF=$FINAL/jota_erb.lef ABSTRACT_TRIAL_DEF=$FINAL/jota_erb.def ABSTRACT_TRIAL_NAME=trial_c22
+    make LEVEL=jota_erb_compact abstract-trial-fault (the same arguments)
+    make LEVEL=jota_erb_compact abstract-trial-fault-gate (the same arguments)
+
+All three give 588 pins, no open and no net without wire, 48 TopMetal2
+straps, 840 TopVia2 arrays, global-route overflow 190 and 11,668 µm of
+wire.
+
+============================  ===================  =======  ========  ======  ===============
+Run                           Antenna data         Markers  Antenna   Time    Result
+============================  ===================  =======  ========  ======  ===============
+trial_c22                     per layer            0        0         0.6 s   PASS
+trial_c22_buried              per layer,           2        0         3.1 s   FAIL, caught
+                              pin buried
+trial_c22_single_gate         one gate area        0        2         0.7 s   FAIL, caught
+============================  ===================  =======  ========  ======  ===============
+
+The worst cumulative ratios of the four clock pins on Metal5 against
+200 with the per-layer data, link0: ``rio_clk`` 127.76, ``eth_tx_clk``
+93.65, ``core_clk`` 78.45, ``eth_rx_clk`` 42.78. The buried pin fails on
+two Metal3 shorts at ``eth_tx_tvalid``, one on each copy; one gate area
+for all layers fails on ``core_clk`` of each copy, as on trial c4's
+abstract.

@@ -179,3 +179,4 @@ drc_extra22,2026-12-26,kit's main and extra DRC rules (862) on jota_erb's releas
 drc_extra22_compact,2026-12-26,kit's main and extra DRC rules (862) on jota_erb_compact's release GDS of ee2112a by scripts/extra_drc.sh (drc check alone; 3041 s on 7 cores): PASS; 0 markers,,,,0,
 ci23_t1,2026-12-26,.ci/run at f0c6e1b started under env -i: FAIL within a minute (PDK_ROOT and FLOW_HOME of the machine cleared; ring unit test lockstep and synthesis stopped on them),,,,,,
 ci23,2026-12-26,.ci/run from an empty build folder with an empty HOME at ccd2b4d alone: passed in 958 s (make ci 954 s; the derivative's mutants open on its pending row),,,,,,
+trial_c22,2026-12-26,router trial on jota_erb_compact's release abstract of ee2112a at 8b47dce: PASS (588 pins; 0 markers; 0 antennas); buried pin and one-gate-area fault cases both caught,,,,,,
