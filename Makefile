@@ -561,6 +561,39 @@ idle-window:
 	DESIGN_JSON=$(IDLE_DESIGN_JSON) scripts/idle_window.sh . $(MODELS) build/idle_window$(IDLE_SUFFIX) \
 	    +test=workload +period_ns=$(IDLE_PERIOD)
 
+# The derivative's views under its own cell name (jota_erb_compact), for a
+# chip that reads both layouts: every view renamed and checked against its
+# source, then read by the layout tool (outside CI and make signoff; the
+# views must exist). RENAME_FINAL names another final folder.
+RENAME_FINAL ?= $(FINAL)
+RENAME_OUT   ?= $(RENAME_FINAL)/renamed
+views-renamed:
+	@test "$(LEVEL)" != jota_erb || { echo "views-renamed: FAIL jota_erb's views carry its own name already"; exit 1; }
+	$(PYTHON_EXE) scripts/rename_views.py $(RENAME_FINAL) $(DESIGN) $(LEVEL) $(RENAME_OUT)
+	RENAMED_DIR=$(RENAME_OUT) RENAMED_CELL=$(LEVEL) $(LAYOUT_RUN) scripts/read_renamed_views.tcl 2>&1 \
+	    | tee $(RENAME_OUT)/read.log | grep '^read renamed views'
+	@grep -q '^read renamed views: pass' $(RENAME_OUT)/read.log
+
+# Its fault cases: a Liberty view that keeps the old cell name and a GDS
+# shape moved, which the rename check must fail, and a renamed set whose
+# Liberty cell is set back, which the read must fail
+RENAME_FAULTS := build/faults/rename_views
+views-renamed-fault: views-renamed
+	@status=0; \
+	for case in lib_cell_kept gds_shape_moved; do \
+	    tests/faults/expect_fail.sh rename_views $$case $(RENAME_FAULTS)/$$case.log \
+	        'rename views: FAIL .*(0 lines renamed by .*cell|shapes or instances differ)' \
+	        $(PYTHON_EXE) scripts/rename_views.py $(RENAME_FINAL) $(DESIGN) $(LEVEL) $(RENAME_FAULTS)/$$case --fault $$case \
+	        || status=1; \
+	done; \
+	rm -rf $(RENAME_FAULTS)/read_lib_cell_kept; cp -r $(RENAME_OUT) $(RENAME_FAULTS)/read_lib_cell_kept; \
+	sed -i 's/^  cell ("$(LEVEL)") {$$/  cell ("$(DESIGN)") {/' $(RENAME_FAULTS)/read_lib_cell_kept/$(LEVEL).func.typ.lib; \
+	tests/faults/expect_fail.sh read_renamed_views lib_cell_kept $(RENAME_FAULTS)/read_lib_cell_kept.log \
+	    'read renamed views: FAIL no cell $(LEVEL) in library' \
+	    env RENAMED_DIR=$(RENAME_FAULTS)/read_lib_cell_kept RENAMED_CELL=$(LEVEL) $(LAYOUT_RUN) scripts/read_renamed_views.tcl \
+	    || status=1; \
+	exit $$status
+
 # The kit's extra DRC rules on the level's final GDS, the drc check alone on
 # a generated copy of the configuration (outside CI and make signoff; about
 # 50 minutes a layout on 7 cores)
