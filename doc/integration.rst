@@ -1155,9 +1155,23 @@ jota_erb_compact.MODE.sdc       the constraints at 120 MHz (level jota_erb_compa
 The derivative's cell is named ``jota_erb``, and so are its files but
 the SDC views: the GDS top cell, the LEF MACRO, the Liberty cell and the
 netlist module carry the same name as ``jota_erb``'s views, with
-different contents. A chip that uses both layouts must rename one of
-them (cell, GDS structure, LEF macro, Liberty cell and netlist module
-together) before it reads both. The block's ports are the same, so the
+different contents. A chip that uses both layouts needs one of them
+under another name: ``make LEVEL=jota_erb_compact views-renamed`` writes
+the derivative's views as ``jota_erb_compact.*`` into final/renamed/
+(scripts/rename_views.py). It renames the GDS top cell, the LEF macro,
+the Liberty libraries and cell, the netlists' module, the SPEF design and
+the SDC views' ``current_design``, and checks each file against its
+source: the text views differ only on the 22 renamed lines, the old name
+is left nowhere, and the GDS with its top cell named back in memory
+equals the source in all 356 cells. The layout tool then reads the
+renamed abstract, the three func Liberty views and the netlist, linked
+as ``jota_erb_compact`` with its 294 ports (scripts/read_renamed_views.tcl).
+Run on the release views of so_c22 at commit ``1cf7ea9`` (run
+rename_c22): pass; the fault cases, a Liberty view that keeps its old
+cell name, a GDS shape moved by 5 nm, and a renamed set whose Liberty
+cell is set back, each fail as they must (``make views-renamed-fault``).
+The renamed set is not part of make signoff: the sign-off reads the
+views under the RTL top's name. The block's ports are the same, so the
 chip's instances connect the same way.
 
 The view check of section 5.2 runs on the derivative's views at 120 MHz

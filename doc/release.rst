@@ -173,8 +173,9 @@ same layout.
   (run so_c_retry23): the same verdicts. The design and the locked bench stay as they are.
 - The derivative's views carry jota_erb's cell and file names (the cell
   ``jota_erb`` in jota_erb.gds, jota_erb.lef, the Liberty views and the
-  netlists); a chip that uses both layouts must rename one
-  (doc/integration.rst, section 9).
+  netlists). ``make LEVEL=jota_erb_compact views-renamed`` (from commit
+  ``1cf7ea9``) writes and checks a renamed set for a chip that uses both
+  layouts (doc/integration.rst, section 9.7; run rename_c22).
 
 1.5 Not run
 -----------

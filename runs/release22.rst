@@ -319,4 +319,18 @@ it; the layout, views and sign-off runs above stand.
   cleared the machine's PDK_ROOT and FLOW_HOME, which .ci/run does not
   set (the ring unit test, the lockstep and both syntheses stopped on
   them).
+- trial_c22: the router trial and both fault targets on the derivative's
+  release abstract (runs/abstract_trial.rst, section 9): pass, both
+  caught.
+- rename_c22: ``make LEVEL=jota_erb_compact views-renamed-fault
+  RENAME_FINAL=<release build>/jota_erb_compact/final`` at ``1cf7ea9``
+  (71 s): 15 views written as ``jota_erb_compact.*`` with 22 renamed
+  lines, the GDS equal to its source in all 356 cells with the top cell
+  named back; the layout tool read the macro (296 pins), three func
+  libraries and the netlist (294 ports). The three fault cases were
+  caught::
+
+      SELFTEST rename_views lib_cell_kept: caught
+      SELFTEST rename_views gds_shape_moved: caught
+      SELFTEST read_renamed_views lib_cell_kept: caught
 

@@ -180,3 +180,4 @@ drc_extra22_compact,2026-12-26,kit's main and extra DRC rules (862) on jota_erb_
 ci23_t1,2026-12-26,.ci/run at f0c6e1b started under env -i: FAIL within a minute (PDK_ROOT and FLOW_HOME of the machine cleared; ring unit test lockstep and synthesis stopped on them),,,,,,
 ci23,2026-12-26,.ci/run from an empty build folder with an empty HOME at ccd2b4d alone: passed in 958 s (make ci 954 s; the derivative's mutants open on its pending row),,,,,,
 trial_c22,2026-12-26,router trial on jota_erb_compact's release abstract of ee2112a at 8b47dce: PASS (588 pins; 0 markers; 0 antennas); buried pin and one-gate-area fault cases both caught,,,,,,
+rename_c22,2026-12-26,derivative's release views renamed to jota_erb_compact and checked at 1cf7ea9 (make views-renamed-fault; 71 s): pass; 15 views; 22 renamed lines; GDS equal in 356 cells; read back by the layout tool; 3 fault cases caught,,,,,,

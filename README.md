@@ -305,6 +305,7 @@ tools of each step and their versions are in tools/README.rst.
 | `make mutant10-equiv` | the proof that mutant 10 leaves the ring's read data equal every cycle, on an abstract model of the 1024x32's ports, for one reset with no read during it; tasks that must fail: the wrong select, a read during reset, a second reset (runs/rtl_compact.rst, section 10; in make signoff after `ee2112a`) |
 | `scripts/decap_place_trial.tcl` | the route stage's decap placement on a tree-stage database, with the room the 50 µm squares' caps allow (design review C-2; runs/pd_compact.rst) |
 | `make selftest-compact` | the derivative's own fault cases: the notch 1 µm short, a far read-port feed at the tree and at global route (in make signoff) |
+| `make LEVEL=jota_erb_compact views-renamed`, `views-renamed-fault` | the derivative's views written as `jota_erb_compact.*` with the cell renamed in each (GDS, LEF, Liberty, netlists, SPEF, SDC), each checked against its source and read back by the layout tool; the fault target runs three bad copies, which must fail (outside CI; doc/integration.rst, section 9.7) |
 | `make extra-drc`, `make extra-drc-fault` | the kit's main and extra DRC rules on `LEVEL`'s final GDS: the sign-off's drc check alone on a generated copy of the configuration with `decks.extra_rules = true` (scripts/extra_drc.sh, about 50 minutes a layout on 7 cores); the fault target judges make signoff's run, which left the extra rules out, and must fail (outside CI) |
 | `make power-idle`, `make idle-window MODELS=...` | the sign-off's power check alone over a quiet window of the workload run (signoff/IDLE_LEVEL_idle.toml), and its power by register group: the idle power of `IDLE_LEVEL` (jota_erb, jota_erb_133 or jota_erb_compact; `LEVEL`'s first sign-off level by default); the window search on that level's RTL at its core period |
 
@@ -335,6 +336,12 @@ Closed with release 2.2 (each with its run):
   the first floorplan before the outline was fixed (design review C-2).
 - The floorplan check holds the notch to the PCS slot, seen to fail on a
   notch 1 µm short, in CI (design review C-3).
+- The derivative's views under its own cell name, `jota_erb_compact`,
+  for a chip that reads both layouts: `make LEVEL=jota_erb_compact
+  views-renamed` renames and checks every view and reads them back (run
+  rename_c22 on the release views; its three fault cases caught). The
+  views that make signoff builds and signs off keep the RTL top's name,
+  `jota_erb`.
 - The kit's extra DRC rules on both layouts: 862 rules with the main
   deck, 0 markers on the release GDS of `jota_erb` and of
   `jota_erb_compact` (runs drc_extra22 and drc_extra22_compact; 3,126 s
@@ -387,8 +394,6 @@ Open:
   ring organizations and the derivative's survivor tests (make signoff
   only); the derivative's mutant check in CI stands open on its pending
   row, as in make signoff.
-- The derivative's views carry jota_erb's cell and file names (one RTL
-  top); a chip that uses both layouts renames one (doc/integration.rst).
 - The route stage keeps the first decap of a 50 µm square whatever its
   cap: a square with a single candidate keeps it (100% of its room). The
   effect is a handful of decaps at both levels; it is release 2.1's stage,
