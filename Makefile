@@ -594,6 +594,17 @@ views-renamed-fault: views-renamed
 	    || status=1; \
 	exit $$status
 
+# The kit's density rules on the level's final GDS, reported and not judged:
+# the block leaves fill to the chip (outside CI and make signoff; about 35
+# minutes a layout). density-report-fault reads make signoff's run, which
+# left the density rules out, and must fail.
+density-report:
+	scripts/density_report.sh $(firstword $(LAYOUT_LEVELS)) $(EXTRA_DRC_CORES)
+
+density-report-fault:
+	@tests/faults/expect_fail.sh density_report no_density build/faults/density_report.log 'left the density rules out' \
+	    scripts/density_report.sh --report build/signoff-$(firstword $(LAYOUT_LEVELS))
+
 # The kit's extra DRC rules on the level's final GDS, the drc check alone on
 # a generated copy of the configuration (outside CI and make signoff; about
 # 50 minutes a layout on 7 cores)
