@@ -767,6 +767,39 @@ the pin (190 in the trial). The detailed router reaches every notch pin
 without a marker. Not tried: shared nets, chip signals over the block on
 TopMetal2, the MX and R180 orientations, and timing.
 
+5.6 Fill and density
+--------------------
+
+The block's GDS holds no metal or active fill; its filler cells fill the
+rows only. The sign-off runs leave the kit's density rules out, and the
+chip fills every layer. ``scripts/density_report.sh`` runs the sign-off's
+drc check with the density rules on a copy of the configuration and lists
+what they find. On the release GDS of both layouts (runs density22 and
+density22_compact, on the build of ``ee2112a``) the global minimum fails
+on Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, and the 800 µm
+window minimum on Activ and Metal1 to Metal5; every other rule of the
+density deck passes. The global densities, over the bounding box with
+the notch included:
+
+==========  ===========  ===============  ===================
+Layer       Minimum      jota_erb         jota_erb_compact
+==========  ===========  ===============  ===================
+Activ       35%          25.96%           26.24%
+Metal1      35%          25.01%           25.31%
+Metal2      35%          12.93%           12.81%
+Metal3      35%          15.60%           15.26%
+Metal4      35%          13.86%           13.65%
+Metal5      35%          10.43%           10.54%
+TopMetal1   25%          1.49%            1.45%
+TopMetal2   25%          0%               0%
+==========  ===========  ===============  ===================
+
+The 800 x 800 µm window rules (25% on Activ and Metal1 to Metal5) fail
+in 8 to 36 windows a layer. The chip's fill must bring each layer to its
+minimum. A fill over the block must keep clear of its pins, of its TopMetal1 supply
+pins, and of the TopMetal2 straps and vias of the feed points (section
+4.2). No fill was inserted or checked here.
+
 6. Scan
 =======
 

@@ -333,4 +333,17 @@ it; the layout, views and sign-off runs above stand.
       SELFTEST rename_views lib_cell_kept: caught
       SELFTEST rename_views gds_shape_moved: caught
       SELFTEST read_renamed_views lib_cell_kept: caught
+- density22 and density22_compact: the kit's density rules on both
+  release GDS files, the drc check alone with ``decks.density = true`` on
+  a generated copy of the configuration (side by side on 7 cores each;
+  2,097 s and 1,992 s). SIGNOFF FAIL on drc, as expected of a block
+  without fill: the minimum global density fails on Activ, Metal1 to
+  Metal5, TopMetal1 and TopMetal2, and the 800 µm window minimum on Activ
+  and Metal1 to Metal5 (8 to 36 windows a layer); no other rule fails.
+  The copy of the configuration was made by hand with the same edit that
+  scripts/density_report.sh (commit ``f8cc7b1``) makes, and the
+  script's ``--report`` read both run folders (doc/integration.rst,
+  section 5.6, gives the densities). Its report fails on make signoff's
+  runs, which leave the density rules out (``make density-report-fault``:
+  caught).
 

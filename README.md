@@ -306,6 +306,7 @@ tools of each step and their versions are in tools/README.rst.
 | `scripts/decap_place_trial.tcl` | the route stage's decap placement on a tree-stage database, with the room the 50 µm squares' caps allow (design review C-2; runs/pd_compact.rst) |
 | `make selftest-compact` | the derivative's own fault cases: the notch 1 µm short, a far read-port feed at the tree and at global route (in make signoff) |
 | `make LEVEL=jota_erb_compact views-renamed`, `views-renamed-fault` | the derivative's views written as `jota_erb_compact.*` with the cell renamed in each (GDS, LEF, Liberty, netlists, SPEF, SDC), each checked against its source and read back by the layout tool; the fault target runs three bad copies, which must fail (outside CI; doc/integration.rst, section 9.7) |
+| `make density-report`, `make density-report-fault` | the kit's density rules on `LEVEL`'s final GDS, the sign-off's drc check alone on a generated copy of the configuration, with each failing rule and each layer's global density listed and not judged (scripts/density_report.sh, about 35 minutes a layout); the fault target reads make signoff's run, which left the density rules out, and must fail (outside CI) |
 | `make extra-drc`, `make extra-drc-fault` | the kit's main and extra DRC rules on `LEVEL`'s final GDS: the sign-off's drc check alone on a generated copy of the configuration with `decks.extra_rules = true` (scripts/extra_drc.sh, about 50 minutes a layout on 7 cores); the fault target judges make signoff's run, which left the extra rules out, and must fail (outside CI) |
 | `make power-idle`, `make idle-window MODELS=...` | the sign-off's power check alone over a quiet window of the workload run (signoff/IDLE_LEVEL_idle.toml), and its power by register group: the idle power of `IDLE_LEVEL` (jota_erb, jota_erb_133 or jota_erb_compact; `LEVEL`'s first sign-off level by default); the window search on that level's RTL at its core period |
 
@@ -440,9 +441,14 @@ Open:
   they pass with 0 markers on both release GDS only in the separate runs
   drc_extra22 and drc_extra22_compact (`make extra-drc`), which make
   signoff does not repeat. The density rules are not run.
-- TopMetal1 covers about 2% of the area against the technology LEF's
-  minimum density of 25%; the kit's main deck does not check it, and
-  TopMetal1 fill is left to the chip (runs/pd_grid_budget.rst).
+- The block holds no metal or active fill, and fill is left to the chip.
+  The kit's density rules, run apart on both release GDS files (runs
+  density22 and density22_compact, `make density-report`), fail the
+  minimum on every layer: global density over the bounding box 26.0% on
+  Activ, 25.0% on Metal1, 10.4% to 15.6% on Metal2 to Metal5 against
+  35%, and 1.5% on TopMetal1 and 0% on TopMetal2 against 25%; no other
+  density rule fails (doc/integration.rst, section 5.6). The sign-off
+  runs leave the density rules out.
 - The sign-off command's static drop is no close bound of a single rail
   (runs/pd_vdd_drop.rst, section 8); the block's bound rests on the plan's
   hand design case. The check passes at both grades, so no pending row
