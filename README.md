@@ -337,6 +337,14 @@ Closed with release 2.2 (each with its run):
   the first floorplan before the outline was fixed (design review C-2).
 - The floorplan check holds the notch to the PCS slot, seen to fail on a
   notch 1 µm short, in CI (design review C-3).
+- jota_erb and jota_erb_133 unchanged: release 2.1's netlist, DEF,
+  abstract and Liberty views rebuilt byte for byte from the new source
+  tree (the GDS equal but for the date fields of its header), SIGNOFF PASS
+  at both.
+
+Closed after the release build, by runs that read it and change nothing
+in it (commits after `ee2112a`; runs/release22.rst, section 9):
+
 - The derivative's views under its own cell name, `jota_erb_compact`,
   for a chip that reads both layouts: `make LEVEL=jota_erb_compact
   views-renamed` renames and checks every view and reads them back (run
@@ -357,10 +365,9 @@ Closed with release 2.2 (each with its run):
   the flow's power estimate of its tree and final layout, 16.78 mW and
   16.27 mW against the sign-off's 14.95 mW (run est_c22;
   runs/pd_power_estimate.rst, section 6).
-- jota_erb and jota_erb_133 unchanged: release 2.1's netlist, DEF,
-  abstract and Liberty views rebuilt byte for byte from the new source
-  tree (the GDS equal but for the date fields of its header), SIGNOFF PASS
-  at both.
+- The router trial with both fault targets on each level's release
+  abstract (runs trial_r22 and trial_c22; runs/abstract_trial.rst,
+  sections 8 and 9).
 
 Closed with release 2.1: the power goals of both grades with every gated
 group proven against release 2.0 (design review P-1 to P-5; doc/release.rst,
@@ -381,9 +388,10 @@ Open:
   release run cannot pass while it stands). Survivor 10 changes only read
   data that no output uses; the sign-off's rule that sets such reads aside
   stops its proof at 26 s of CPU whatever `patience` says (runs so_c_mut at
-  patience 10, so_c4, so_compact_verify; tried again at signoff 1.6d on the
-  release build, run so_c_retry23, with the same result). The own stand-ins: the ring
-  memory unit test's macro-enable check catches the mutant, and
+  patience 10, so_c4, so_compact_verify; tried again at signoff 1.6d on
+  the release build, run so_c_retry23, with the same result). The own
+  stand-ins: the ring memory unit test's macro-enable check catches the
+  mutant, and
   `make mutant10-equiv` proves the ring's read data equal in every cycle,
   but on an abstract model of the macro, for one reset with no read during
   it, and for the reorder buffer's ring only (a second reset after a read
@@ -427,9 +435,9 @@ Open:
   release 2.0's load enables have no counterpart there; the chain flush
   on the final netlist shows each gated flop shifting, with the gate
   cell's model written from its Liberty state table
-  (tests/scan/sg13g2_slgcp_1.v), not proven. The lockstep runs catch the short-enable fault only at
-  7.5 ns, in 2 of 12 runs: the proof, not the lockstep, covers every
-  load (runs/gate_proof.rst).
+  (tests/scan/sg13g2_slgcp_1.v), not proven. The lockstep runs catch
+  the short-enable fault only at 7.5 ns, in 2 of 12 runs: the proof, not
+  the lockstep, covers every load (runs/gate_proof.rst).
 - Mutant 106 (``rtl/erb_flowtab.sv:135``, release 2.0's mutant 100)
   survives the locked bench at 7.5 ns, and mutants 2, 3, 29, 90 and 105
   at both grades; the sign-off figures stay as the locked bench gives
