@@ -346,4 +346,7 @@ it; the layout, views and sign-off runs above stand.
   section 5.6, gives the densities). Its report fails on make signoff's
   runs, which leave the density rules out (``make density-report-fault``:
   caught).
+- ci23b: ``.ci/run`` again at ``74fa20a``, the head with every script of
+  this section, from an empty build folder with ``HOME`` empty, alone:
+  passed in 1,000 s, ``make ci`` 994 s.
 

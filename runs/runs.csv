@@ -183,3 +183,4 @@ trial_c22,2026-12-26,router trial on jota_erb_compact's release abstract of ee21
 rename_c22,2026-12-26,derivative's release views renamed to jota_erb_compact and checked at 1cf7ea9 (make views-renamed-fault; 71 s): pass; 15 views; 22 renamed lines; GDS equal in 356 cells; read back by the layout tool; 3 fault cases caught,,,,,,
 density22,2026-12-26,kit's density rules on jota_erb's release GDS of ee2112a (drc check alone with decks.density = true; 2097 s on 7 cores): FAIL as expected without fill; global minimum fails on Activ M1-M5 TM1 TM2 (25.96/25.01/12.93/15.60/13.86/10.43/1.49/0.00 % of the box),,,,,,
 density22_compact,2026-12-26,kit's density rules on jota_erb_compact's release GDS of ee2112a (1992 s on 7 cores): FAIL as expected without fill; global minimum fails on Activ M1-M5 TM1 TM2 (26.24/25.31/12.81/15.26/13.65/10.54/1.45/0.00 %),,,,,,
+ci23b,2026-12-26,.ci/run from an empty build folder with an empty HOME at 74fa20a alone: passed in 1000 s (make ci 994 s; the derivative's mutants open on its pending row),,,,,,

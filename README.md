@@ -274,7 +274,7 @@ tools of each step and their versions are in tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, every job side by side: lock, design, bench, coverage and mutants through sign-off for jota_erb and jota_erb_compact, lock, design and bench for jota_erb_133 (at 7.5 ns; its RTL is jota_erb's, so its coverage and mutants run in make signoff); both layouts through placement with the placed-design checks in both modes, the floorplan check, equivalence of the placed netlist to the RTL, the chain report on the stitched placement and the early sign-off of each level; jota_erb's placed self tests and the power-groups script's self test; the derivative's notch fault case; the gate proof against release 2.0, the lockstep runs and the ring memory unit test. From an empty build folder it took 1,007 s (.ci/run at commit `1b1138d` alone, with an empty HOME, run ci22; `make ci` 1,002 s) and 958 s at `ccd2b4d` (run ci23; `make ci` 954 s); release 2.1's took 1,301 s (run ci21b) |
+| `make ci` | the test command, every job side by side: lock, design, bench, coverage and mutants through sign-off for jota_erb and jota_erb_compact, lock, design and bench for jota_erb_133 (at 7.5 ns; its RTL is jota_erb's, so its coverage and mutants run in make signoff); both layouts through placement with the placed-design checks in both modes, the floorplan check, equivalence of the placed netlist to the RTL, the chain report on the stitched placement and the early sign-off of each level; jota_erb's placed self tests and the power-groups script's self test; the derivative's notch fault case; the gate proof against release 2.0, the lockstep runs and the ring memory unit test. From an empty build folder it took 1,007 s (.ci/run at commit `1b1138d` alone, with an empty HOME, run ci22; `make ci` 1,002 s) 958 s at `ccd2b4d` (run ci23; `make ci` 954 s) and 1,000 s at `74fa20a` (run ci23b; `make ci` 994 s); release 2.1's took 1,301 s (run ci21b) |
 | `make signoff` | both layouts from synthesis to GDS and the views, side by side; the own checks of each (hold-buffer share on the tree and on the final layout, clocks, chains and flush, views, port buffers, spares, four-state runs), jota_erb's routed self tests and the derivative's own (notch, read slack at the tree and route stages), the tree's workload power estimate of jota_erb at both grades; beside the layouts, the gate proof, the lockstep runs and their fault cases, the unit tests of the mutant survivors, and the ring memory unit test, the lockstep of the two ring organizations, their fault cases and the mutant-10 proof; the whole sign-off runs of the three levels side by side with `--record` |
 | `make release` | the release bars of the three levels on the build of `make signoff` (`signoff run --release`) |
 | `make bench`, `make early` | the bench of each sign-off level of the layout (`LEVEL`) at its grade's core period; the early sign-off of those levels on the stitched placement |
