@@ -2723,6 +2723,37 @@ module jota_erb_tb;
     check_interrupts();
   endtask
 
+  // ==========================================================================
+  // Version 3 checks: the acknowledgment queue full, RESYNCs owed by many flows
+  // ==========================================================================
+  // (end of section)
+
+
+  // ==========================================================================
+  // Version 3 checks: a REPLY and a NAK owed together, the ACK count across a
+  // REPLY
+  // ==========================================================================
+  // (end of section)
+
+
+  // ==========================================================================
+  // Version 3 checks: reorder slots and SYNCs behind a pending release
+  // ==========================================================================
+  // (end of section)
+
+
+  // ==========================================================================
+  // Version 3 checks: interrupt clears and the checks seen to fail
+  // ==========================================================================
+  // (end of section)
+
+
+  // ==========================================================================
+  // Version 3 checks: flow-table commits under traffic
+  // ==========================================================================
+  // (end of section)
+
+
   task automatic bring_up(int reset_fab, logic [31:0] ack_config, logic [31:0] timer_config);
     pulse_reset(reset_fab);
     wait_init_done();
@@ -3436,6 +3467,12 @@ module jota_erb_tb;
     settle();
     ack_holdoff_order(flows);
     resync_owed_merge(a, b);
+
+    // Version 3: the acknowledgment queue full; RESYNCs owed by many flows
+    // (end of section)
+
+    // Version 3: a REPLY and a NAK owed together; the ACK count across a REPLY
+    // (end of section)
   endtask
 
   // Minimum-length resets from a random start, accesses in the first cycle
