@@ -51,7 +51,7 @@ if [ ! -x "$work/obj/Vjota_erb_tb" ] || [ "$(cat "$work/hash" 2>/dev/null)" != "
     sed "s#^-f rtl/files.f#-f $work/src/rtl/files.f#" tb/files.f > "$work/files.f"
     sed "s#^rtl/#$work/src/rtl/#" "$work/src/rtl/files.f" > "$work/src/rtl/files.f.tmp" &&
         mv "$work/src/rtl/files.f.tmp" "$work/src/rtl/files.f"
-    if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+    if ! verilator --binary --timing -j ${BENCH_MUTANT_JOBS:-3} -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
             -Wno-TIMESCALEMOD -Wno-UNOPTFLAT -Wno-ZERODLY +define+FUNCTIONAL$level_defines \
             --timescale 1ns/1ps -Itb -Mdir "$work/obj" --top-module jota_erb_tb $level_models \
             -f "$work/files.f" > "$work/build.log" 2>&1; then
