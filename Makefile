@@ -437,6 +437,10 @@ signoff-proofs:
 	$(MAKE) --no-print-directory lockstep-fault || status=1; \
 	$(MAKE) --no-print-directory survivors21-unit || status=1; \
 	$(MAKE) --no-print-directory mutant100-unit || status=1; \
+	$(MAKE) --no-print-directory bench-inventory || status=1; \
+	$(MAKE) --no-print-directory bench-inventory-fault || status=1; \
+	$(MAKE) --no-print-directory bench-catches || status=1; \
+	$(MAKE) --no-print-directory bench-catches-fault || status=1; \
 	echo "signoff-proofs: $$([ $$status -eq 0 ] && echo pass || echo FAIL)"; \
 	exit $$status
 
@@ -507,7 +511,8 @@ CI_LIGHT_CORES ?= 3
 ci:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j8 ci-verify-jota_erb ci-verify-jota_erb_133 ci-verify-jota_erb_compact \
-	    ci-layout-jota_erb ci-layout-jota_erb_compact gate-proof lockstep ring-unit; status=$$?; \
+	    ci-layout-jota_erb ci-layout-jota_erb_compact gate-proof lockstep ring-unit \
+	    bench-inventory bench-inventory-fault; status=$$?; \
 	echo "ci: $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
