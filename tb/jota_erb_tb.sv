@@ -2739,6 +2739,305 @@ module jota_erb_tb;
   // ==========================================================================
   // Version 3 checks: reorder slots and SYNCs behind a pending release
   // ==========================================================================
+  // Far-end flows of the reorder run: their frames reach eth_rx in the order
+  // the test gives them, so the slot each frame takes is known. The lowest
+  // free slot is taken (receive side specification, section 5.2), and every
+  // slot is free when the part starts.
+  localparam int REORDER_FLOW_F = 36;
+  localparam int REORDER_FLOW_G = 37;
+  localparam int REORDER_FLOW_H = 164;
+  localparam int REORDER_FLOW_K = 165;
+
+  // Core cycles after a frame's last word is taken, for its decision and
+  // for the release engine's pick, table read and compare to end
+  localparam int REORDER_COMPARE_WAIT = 60;
+
+  task automatic reorder_peer_flows();
+    int          peers[$];
+    logic [15:0] base [4];
+    int          replied;
+    peers = '{REORDER_FLOW_F, REORDER_FLOW_G, REORDER_FLOW_H, REORDER_FLOW_K};
+    base  = '{16'd1000, 16'd65534, 16'd300, 16'd5000};
+    replied = 0;
+    bench::use_flows(loop_flows, peers);
+    foreach (peers[i]) begin
+      txflow_write(peers[i], PEER_MAC, 16'd0);
+      rxflow_write(peers[i], 48'd0, 1, 15'd0);
+      peer_tx[peers[i]].next_sequence = base[i];
+      bench::peer_send_control(KIND_SYNC, 8'(peers[i]), base[i]);
+    end
+
+    // A REPLY is due at once, so the part waits for the four instead of a
+    // full settle
+    for (int i = 0; i < 2000 && replied < peers.size(); i++) begin
+      @(posedge core_clk);
+      replied = 0;
+      foreach (peers[n])
+        replied += peer_tx[peers[n]].replies > 0;
+    end
+    foreach (peers[i])
+      if (!rx_model[peers[i]].synchronized || peer_tx[peers[i]].replies == 0)
+        bench::fail($sformatf("reorder: far-end flow %0d: no REPLY to its SYNC within 2,000 core cycles (block specification, section 7.6)", peers[i]));
+    wait_core(REORDER_COMPARE_WAIT);
+  endtask
+
+  // One far-end DATA frame; returns once the block has taken its last word
+  // and the release engine has had time to compare
+  task automatic reorder_feed(int flow, logic [15:0] sequence_number);
+    bench::peer_send_data(8'(flow), sequence_number);
+    wait (eth_rx_queue.size() == 0 && !eth_rx_busy);
+    wait_core(REORDER_COMPARE_WAIT);
+  endtask
+
+  // An in-order frame of a flow with no release pending is cut through
+  // (block specification, section 7.6), so its first word leaves rio_tx
+  // within the cut-through bound of test=frames. A flow left release-pending
+  // sends it through a slot instead, which waits for its last word.
+  task automatic reorder_cut_through(int flow, logic [15:0] sequence_number, string when);
+    realtime bound;
+    realtime latency;
+    int      waited;
+    bound = 22 * core_period + 8 * port_period;
+    rio_tx_first_time = 0;
+    bench::peer_send_data(8'(flow), sequence_number);
+    waited = 0;
+    while (rio_tx_first_time == 0 && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (rio_tx_first_time == 0)
+      bench::fail($sformatf("reorder: flow %0d sequence %0d %s: in-order frame not on rio_tx 2,000 core cycles after it was sent",
+                     flow, sequence_number, when));
+    latency = rio_tx_first_time - eth_rx_first_time;
+    if (latency > bound)
+      bench::fail($sformatf("reorder: flow %0d sequence %0d %s: in-order frame leaves rio_tx %0.1f ns after its first word, over the %0.1f ns cut-through bound; the flow is still release-pending (receive side specification, section 5.4)",
+                     flow, sequence_number, when, latency, bound));
+    if (trace)
+      $display("%0d: reorder: flow %0d sequence %0d %s cut through in %0.1f ns", core_cycles, flow, sequence_number, when, latency);
+  endtask
+
+  // Packets of a flow that the model has made deliverable and that have
+  // not left rio_tx: those below its expected sequence
+  function automatic int reorder_owed(int flow);
+    return rio_expect[flow].size() - distance(rx_model[flow].expected, peer_tx[flow].next_sequence);
+  endfunction
+
+  // Every packet that the model has released leaves rio_tx within the time
+  // its words take on the ports, with margin
+  task automatic reorder_released(int flow, string when);
+    realtime limit;
+    realtime start;
+    int      words;
+    words = 0;
+    for (int k = 0; k < reorder_owed(flow); k++)
+      words += words_of(rio_expect[flow][k].bytes.size());
+    start = $time;
+    limit = 200 * core_period + (words + 12) * 2 * port_period;
+    while (reorder_owed(flow) > 0 && $time - start < limit)
+      @(posedge core_clk);
+    if (reorder_owed(flow) > 0)
+      bench::fail($sformatf("reorder: flow %0d %s: %0d released packets not out on rio_tx within %0.1f ns (first %s); the release engine does not reach the flow's slots (receive side specification, section 5.3)",
+                     flow, when, reorder_owed(flow), limit, rio_expect[flow][0].describe()));
+    wait_core(REORDER_COMPARE_WAIT);
+  endtask
+
+  // DATA ahead of expected on a flow that is not release-pending, with
+  // NAK_SENT clear, schedules a NAK for expected (block specification,
+  // section 7.6; receive side specification, section 3.4)
+  task automatic reorder_nak_due(int flow, logic [15:0] ahead, string when);
+    logic [15:0] gap;
+    int          naks_before;
+    int          waited;
+    gap = rx_model[flow].expected;
+    naks_before = rx_model[flow].naks_seen.exists(int'(gap)) ? rx_model[flow].naks_seen[int'(gap)] : 0;
+    bench::peer_send_data(8'(flow), ahead);
+    wait (eth_rx_queue.size() == 0 && !eth_rx_busy);
+    waited = 0;
+    while ((!rx_model[flow].naks_seen.exists(int'(gap)) || rx_model[flow].naks_seen[int'(gap)] == naks_before) && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!rx_model[flow].naks_seen.exists(int'(gap)) || rx_model[flow].naks_seen[int'(gap)] == naks_before)
+      bench::fail($sformatf("reorder: flow %0d %s: no NAK for %0d within 400 core cycles of DATA %0d ahead of it; the flow is still release-pending (receive side specification, sections 3.4 and 5.4)",
+                     flow, when, gap, ahead));
+    wait_core(REORDER_COMPARE_WAIT);
+  endtask
+
+  // The receive entry's unit fields against the model: EXPECTED, NAK_SENT
+  // and SYNCED (ports and registers description, section 4.3)
+  task automatic reorder_entry(int flow, bit nak_sent, string when);
+    logic [63:0] entry;
+    rxflow_read(flow, entry);
+    if (entry[15:0] != rx_model[flow].expected || entry[16] != nak_sent || entry[17] != 1'b1)
+      bench::fail($sformatf("reorder: RXFLOW %0d %s: EXPECTED %0d NAK_SENT %0d SYNCED %0d, expected %0d %0d 1",
+                     flow, when, entry[15:0], entry[16], entry[17], rx_model[flow].expected, nak_sent));
+  endtask
+
+  // A commit to the unit fields of a disabled receive flow takes only when
+  // no reorder slot holds a frame of the flow (block specification, section
+  // 7.7): with slots held it must be refused, with none it must take.
+  task automatic reorder_commit(int flow, bit held, string when);
+    logic [63:0] original;
+    logic [63:0] entry;
+    logic [47:0] expect_fields;
+    rxflow_read(flow, original);
+    rxflow_write(flow, original[47:0], 0, rx_reserved[flow]);
+    rxflow_write(flow, ~original[47:0], 0, rx_reserved[flow]);
+    rxflow_read(flow, entry);
+    expect_fields = held ? original[47:0] : ~original[47:0];
+    if (entry[47:0] != expect_fields)
+      bench::fail($sformatf("reorder: RXFLOW %0d %s: unit fields read %012x after a commit of %012x to the disabled flow, expected %012x (%s)",
+                     flow, when, entry[47:0], ~original[47:0], expect_fields,
+                     held ? "a reorder slot holds a frame of the flow" : "no reorder slot may hold a frame of the flow"));
+    rxflow_write(flow, original[47:0], 0, rx_reserved[flow]);
+    rxflow_read(flow, entry);
+    if (entry[47:0] != original[47:0])
+      bench::fail($sformatf("reorder: RXFLOW %0d %s: unit fields read %012x after restoring %012x", flow, when, entry[47:0], original[47:0]));
+    rxflow_write(flow, original[47:0], 1, rx_reserved[flow]);
+  endtask
+
+  // Part A. Slots 0 to 3 each take a compare miss while the other three are
+  // held, by frames of three flows (two slots of one flow). Each flow is
+  // then repaired in turn, the flows of the higher slots first, so that a
+  // slot left waiting for a compare would hold the engine off the others.
+  // After every miss the flow must leave release-pending: its in-order
+  // frames are cut through, and a new gap draws its NAK.
+  task automatic reorder_slot_misses();
+    int          f;
+    int          g;
+    int          h;
+    logic [15:0] fb;
+    logic [15:0] gb;
+    logic [15:0] hb;
+    logic [15:0] sequence_number;
+    int          order[$];
+    f = REORDER_FLOW_F;
+    g = REORDER_FLOW_G;
+    h = REORDER_FLOW_H;
+    fb = peer_tx[f].next_sequence;
+    gb = peer_tx[g].next_sequence;
+    hb = peer_tx[h].next_sequence;
+    peer_resend_on_nak = 0;
+
+    // Sequences b to b + 6 of F and b to b + 5 of G and H. The frames that
+    // must be cut through have the largest length, so that a slot path,
+    // which waits for the last word, shows in their latency.
+    for (int i = 0; i < 7; i++)
+      void'(bench::peer_take(8'(f), (i == 0 || i == 1 || i == 5) ? MAX_PAYLOAD : $urandom_range(64, 4)));
+    for (int i = 0; i < 6; i++) begin
+      void'(bench::peer_take(8'(g), (i == 0 || i == 1 || i == 4) ? MAX_PAYLOAD : $urandom_range(64, 4)));
+      void'(bench::peer_take(8'(h), (i == 0 || i == 1 || i == 4) ? MAX_PAYLOAD : $urandom_range(64, 4)));
+    end
+
+    // Slots 0 to 3: F b+2, G b+2, H b+2, F b+3. Each misses on arrival, slot
+    // 3 with slots 0 to 2 held.
+    reorder_feed(f, fb + 16'd2);
+    reorder_feed(g, gb + 16'd2);
+    reorder_feed(h, hb + 16'd2);
+    reorder_feed(f, fb + 16'd3);
+
+    // Each flow's sequence b is cut through and moves expected to b + 1: the
+    // compare reruns from the flow's lowest slot, 0, 1 and 2 in turn, and
+    // misses with all four slots held. DATA ahead then draws the NAK for
+    // b + 1 and takes slots 4 to 6.
+    reorder_cut_through(f, fb, "after the misses of slots 0 and 3");
+    wait_core(REORDER_COMPARE_WAIT);
+    reorder_cut_through(g, gb, "after the miss of slot 1");
+    wait_core(REORDER_COMPARE_WAIT);
+    reorder_cut_through(h, hb, "after the miss of slot 2");
+    wait_core(REORDER_COMPARE_WAIT);
+    reorder_nak_due(f, fb + 16'd4, "after the miss of slot 0 with slots 1 to 3 held");
+    reorder_nak_due(g, gb + 16'd3, "after the miss of slot 1 with slots 0, 2 and 3 held");
+    reorder_nak_due(h, hb + 16'd3, "after the miss of slot 2 with slots 0, 1 and 3 held");
+    reorder_entry(f, 1, "with slots 0, 3 and 4 held");
+    reorder_entry(g, 1, "with slots 1 and 5 held");
+    reorder_entry(h, 1, "with slots 2 and 6 held");
+    reorder_commit(f, 1, "with slots 0, 3 and 4 held");
+
+    // Repair H, then G, then F. Each release ends in a miss; the flow's
+    // next frames then go as for a flow with nothing held.
+    order = '{h, g, f};
+    foreach (order[i]) begin
+      int          x;
+      logic [15:0] b;
+      string       when;
+      x = order[i];
+      b = (x == f) ? fb : (x == g) ? gb : hb;
+      when = $sformatf("after the release that repaired its gap at %0d", b + 16'd1);
+      reorder_cut_through(x, b + 16'd1, "repairing its gap");
+      reorder_released(x, "after its gap was repaired");
+      reorder_entry(x, 0, when);
+      sequence_number = rx_model[x].expected;
+      reorder_nak_due(x, sequence_number + 16'd1, when);
+      reorder_cut_through(x, sequence_number, when);
+      reorder_released(x, "after its second gap was repaired");
+      reorder_entry(x, 0, "with nothing held");
+    end
+    foreach (order[i])
+      reorder_commit(order[i], 0, "after every slot of the flow was released");
+    peer_resend_on_nak = 1;
+  endtask
+
+  // Part B. The far end sends a SYNC right behind the frame that repairs a
+  // gap with four packets held, so the SYNC is decided while their release
+  // is on its way out. Its sequence is the far end's next one, the model's
+  // expected sequence after the repair. The block frees the slots whose
+  // release has not started and counts the distance from its own expected
+  // sequence (ports and registers description, section 7, "SYNC or forward
+  // SKIP while a release of the flow is pending"), so the packets lost lie
+  // within the bound of the SYNC check, and the next packets are delivered.
+  // A SYNC one sequence lower would move expected back behind the release,
+  // which the SYNC check fails as a case the model does not predict.
+  task automatic reorder_sync_behind_release();
+    int          k;
+    logic [15:0] c;
+    logic [15:0] sync_sequence;
+    int          replies;
+    int          slack;
+    k = REORDER_FLOW_K;
+    c = peer_tx[k].next_sequence;
+    peer_resend_on_nak = 0;
+    loss_allowed = 1;
+    void'(bench::peer_take(8'(k), 64));
+    for (int i = 0; i < 4; i++)
+      void'(bench::peer_take(8'(k), MAX_PAYLOAD));
+    for (int i = 1; i <= 4; i++)
+      reorder_feed(k, c + 16'(i));
+    sync_sequence = peer_tx[k].next_sequence;
+    replies = peer_tx[k].replies;
+    slack = release_slack[k];
+    bench::peer_send_data(8'(k), c);
+    bench::peer_send_control(KIND_SYNC, 8'(k), sync_sequence);
+    wait (eth_rx_queue.size() == 0 && !eth_rx_busy);
+    if (release_slack[k] == slack)
+      bench::fail($sformatf("reorder: SYNC flow %0d sequence %0d was meant to meet a pending release, but the bench saw none", k, sync_sequence));
+    for (int i = 0; i < 2; i++)
+      bench::peer_send_data(8'(k), bench::peer_take(8'(k), MAX_PAYLOAD));
+
+    // The packets released before the SYNC and the two after it leave
+    // rio_tx within the time of seven of the largest packets on the ports;
+    // the statistics are read at the run's final checks.
+    for (int i = 0; i < 3000 && rio_expect[k].size() > 0; i++)
+      @(posedge core_clk);
+    wait_core(REORDER_COMPARE_WAIT);
+    if (peer_tx[k].replies != replies + 1)
+      bench::fail($sformatf("reorder: SYNC flow %0d sequence %0d behind a pending release: %0d REPLY frames, expected 1 (block specification, section 7.6)",
+                     k, sync_sequence, peer_tx[k].replies - replies));
+    if (rio_expect[k].size() > 0)
+      bench::fail($sformatf("reorder: flow %0d: %s not delivered after the SYNC behind a pending release", k, rio_expect[k][0].describe()));
+    reorder_entry(k, 0, "after the SYNC behind a pending release");
+    reorder_commit(k, 0, "after the SYNC behind a pending release");
+    loss_allowed = 0;
+    peer_resend_on_nak = 1;
+  endtask
+
+  task automatic reorder_pending_checks();
+    bench::set_stalls(0, 100);
+    reorder_peer_flows();
+    reorder_slot_misses();
+    reorder_sync_behind_release();
+    bench::set_stalls(10, 85);
+  endtask
   // (end of section)
 
 
@@ -3103,6 +3402,9 @@ module jota_erb_tb;
     for (int i = 0; i < 16; i++)
       bench::send_packet(w, bench::random_length());
     settle();
+
+    // Version 3: reorder slots and SYNCs behind a pending release
+    reorder_pending_checks();
     idle_flow_check = 1;
   endtask
 
