@@ -278,6 +278,11 @@ module jota_erb_tb;
   bit peer_drop_acks;
   bit keep_far_end;
   int resync_frames [256];
+  // ACK and NAK frames the block sent per flow, and the last one's sequence
+  int          ack_frames [256];
+  logic [15:0] ack_last   [256];
+  int          nak_frames [256];
+  logic [15:0] nak_last   [256];
   bit peer_deaf [256];
   int far_reset_losses [256];
   bit peer_pad;
@@ -1011,11 +1016,15 @@ module jota_erb_tb;
           if (!rx_model[flow].ack_valid(h.sequence_number))
             bench::fail($sformatf("%s: acknowledges a frame not received in order (expected %0d)", what, rx_model[flow].expected));
           bench::bump(STAT_TX_ACKS);
+          ack_frames[flow]++;
+          ack_last[flow] = h.sequence_number;
         end
         KIND_NAK: begin
           if (!rx_model[flow].nak_valid(h.sequence_number))
             bench::fail($sformatf("%s: not the head of an open gap, or a second NAK for one gap", what));
           bench::bump(STAT_TX_NAKS);
+          nak_frames[flow]++;
+          nak_last[flow] = h.sequence_number;
         end
         KIND_REPLY: begin
           if (!rx_model[flow].reply_valid(h.sequence_number))
@@ -2726,6 +2735,299 @@ module jota_erb_tb;
   // ==========================================================================
   // Version 3 checks: the acknowledgment queue full, RESYNCs owed by many flows
   // ==========================================================================
+  // The acknowledgment scheduler holds 16 entries, one per flow (block
+  // specification, section 7.6; receive side, section 6). These checks fill
+  // every entry from the ports. 17 far-end flows join the run for them; a
+  // receive flow that no SYNC has reached since reset is unsynchronized.
+  int ackq_flows[$];
+
+  // Transmit entry with the far end's MAC, the destination of the control
+  // frames; receive entry enabled and unsynchronized; transmit disabled.
+  // First sequences spread over the space, one at the wrap.
+  task automatic ackq_add_flows();
+    ahb_op_t ops[$];
+    ackq_flows = '{33, 65, 97, 129, 161, 193, 225, 34, 66, 98, 130, 162, 194, 226, 35, 67, 99};
+    foreach (ackq_flows[i]) begin
+      int p;
+      p = ackq_flows[i];
+      is_peer[p] = 1;
+      peer_flows.push_back(p);
+      peer_tx[p].next_sequence = (i == 5) ? 16'hFFFF : 16'(3001 * i + 17);
+      ops.push_back(bench::ahb_op(1, REG_TXFLOW + 13'(8 * p), PEER_MAC[31:0]));
+      ops.push_back(bench::ahb_op(1, REG_TXFLOW + 13'(8 * p) + 4, {16'd0, PEER_MAC[47:32]}));
+      ops.push_back(bench::ahb_op(1, REG_RXFLOW + 13'(8 * p), 0));
+      ops.push_back(bench::ahb_op(1, REG_RXFLOW + 13'(8 * p) + 4, 32'h0001_0000));
+    end
+    ahb_run(ops);
+    bench::entry_write_done(ops);
+    foreach (ackq_flows[i]) begin
+      bench::txflow_written(ackq_flows[i], PEER_MAC);
+      bench::rxflow_written(ackq_flows[i], 1, 0);
+    end
+  endtask
+
+  // eth_tx held, and REPLYs to SYNC copies of flow g fill the transmit
+  // FIFO, the arbiter's output queue and next-frame slot. The scheduler's
+  // sender then waits with one REPLY, and later REPLY requests of g merge
+  // into one queue entry, which stays in use until eth_tx runs again.
+  task automatic ackq_hold_transmit(int g);
+    eth_tx_ready_pct = 0;
+    for (int i = 0; i < 14; i++) begin
+      bench::peer_send_control(KIND_SYNC, 8'(g), peer_tx[g].next_sequence);
+      wait_core(30);
+    end
+  endtask
+
+  // Every frame the far end queued is on its way into eth_rx
+  task automatic ackq_frames_out(string step);
+    for (int i = 0; i < 3000 && eth_rx_queue.size() > 0; i++)
+      @(posedge core_clk);
+    if (eth_rx_queue.size() > 0)
+      bench::fail($sformatf("ACK queue full, %s: %0d far-end frames not taken on eth_rx within 3,000 core cycles",
+                     step, eth_rx_queue.size()));
+    wait_core(150);
+  endtask
+
+  // Every packet the far end sent on the given flows is out on rio_tx
+  task automatic ackq_delivered(int flows[$], string step);
+    bit done;
+    done = 0;
+    for (int i = 0; i < 2000 && !done; i++) begin
+      @(posedge core_clk);
+      done = 1;
+      foreach (flows[k])
+        if (rio_expect[flows[k]].size() != 0)
+          done = 0;
+    end
+    if (!done)
+      bench::fail($sformatf("ACK queue full, %s: in-order frames not delivered on rio_tx within 2,000 core cycles", step));
+  endtask
+
+  // B. 17 flows owe a RESYNC at once with eth_tx held. The REPLY of the flow
+  // that fills the transmit path holds one entry, 15 RESYNCs take the other
+  // 15, and the last two requests wait in the parser. A RESYNC is due at once,
+  // never dropped, and a flow owes at most one (block specification, section
+  // 7.9.4; receive side, section 6), so each flow sends exactly one once
+  // eth_tx runs again, and the REPLY owed is sent too.
+  task automatic ackq_resyncs(int g);
+    int  resyncs [256];
+    int  replies;
+    int  ready_saved;
+    bit  done;
+    ready_saved = eth_tx_ready_pct;
+    ackq_hold_transmit(g);
+    foreach (ackq_flows[i]) begin
+      erb_packet packet;
+      int        p;
+      p = ackq_flows[i];
+      resyncs[p] = resync_frames[p];
+      // DATA of an unsynchronized flow is dropped, so the far end does not
+      // count on its delivery
+      packet = new(8'(p), 0);
+      packet.fill(8);
+      bench::peer_push(bench::peer_frame(KIND_DATA, 8'(p), peer_tx[p].next_sequence, packet));
+    end
+    // A request that finds no room waits in the parser, and the frame after
+    // it waits before its end, so the second in-order frame of g behind the
+    // RESYNCs is still in eth_rx while eth_tx is held. Its delivery would
+    // show that no RESYNC request waited: the 16 entries were never all in
+    // use at once.
+    bench::peer_send_data(8'(g), bench::peer_take(8'(g), 8));
+    bench::peer_send_data(8'(g), bench::peer_take(8'(g), 8));
+    ackq_frames_out("RESYNCs owed");
+    if (rio_expect[g].size() == 0)
+      bench::fail($sformatf("peer flow %0d: in-order frame delivered while eth_tx was held behind 17 RESYNC requests; a request that finds all 16 acknowledgment queue entries in use waits, and the frame after it waits before its end (receive side, section 6)", g));
+    replies = peer_tx[g].replies;
+    eth_tx_ready_pct = ready_saved;
+    done = 0;
+    for (int i = 0; i < 1000 && !done; i++) begin
+      @(posedge core_clk);
+      done = 1;
+      foreach (ackq_flows[k])
+        if (resync_frames[ackq_flows[k]] == resyncs[ackq_flows[k]])
+          done = 0;
+    end
+    wait_quiet(150);
+    foreach (ackq_flows[i]) begin
+      int p;
+      p = ackq_flows[i];
+      if (resync_frames[p] != resyncs[p] + 1)
+        bench::fail($sformatf("peer flow %0d: %0d RESYNC frames after eth_tx ran again, expected exactly 1: one DATA of each of 17 unsynchronized flows asked for one with all 16 acknowledgment queue entries in use, and a RESYNC is due at once, never dropped and owed at most once (section 7.9.4)",
+                       p, resync_frames[p] - resyncs[p]));
+    end
+    if (peer_tx[g].replies == replies)
+      bench::fail($sformatf("peer flow %0d: no REPLY after eth_tx ran again, though one was owed to a SYNC copy beside the 17 RESYNCs (section 7.6)", g));
+
+    // The far end answers each RESYNC with a SYNC at its next sequence
+    foreach (ackq_flows[i]) begin
+      int p;
+      p = ackq_flows[i];
+      peer_tx[p].start_sync(peer_tx[p].next_sequence);
+      bench::peer_send_control(KIND_SYNC, 8'(p), peer_tx[p].next_sequence);
+    end
+    done = 0;
+    for (int i = 0; i < 2000 && !done; i++) begin
+      @(posedge core_clk);
+      done = 1;
+      foreach (ackq_flows[k])
+        if (peer_tx[ackq_flows[k]].sync_pending)
+          done = 0;
+    end
+    if (!done)
+      bench::fail("ACK queue full: a SYNC of the 17 resynchronized flows has no REPLY within 2,000 core cycles");
+    wait_quiet(100);
+  endtask
+
+  // A. With threshold 8 and a holdoff of 200 ticks (3,200 core cycles), 16
+  // flows owe an ACK that is not due. While all 16 entries are in use, an ACK
+  // request of a flow with no entry is dropped and every queued ACK becomes
+  // due (receive side, section 6), so the 16 ACKs leave long before their
+  // holdoff, each once with its flow's EXPECTED - 1, and the dropped flow
+  // sends none. A request that merges into a queued flow's entry drops
+  // nothing and makes nothing due. Then the same with eth_tx held and a NAK
+  // that has to wait for room: once eth_tx runs, every owed frame leaves.
+  task automatic ackq_full_acks(int g);
+    int          f[$];
+    int          repaired[$];
+    int          x;
+    int          y;
+    int          acks [256];
+    int          naks;
+    int          ready_saved;
+    int          start;
+    bit          done;
+    logic [15:0] last [256];
+    logic [15:0] x_first;
+    logic [15:0] y_gap;
+    logic [15:0] y_ahead;
+    logic [15:0] x_waiting;
+    logic [15:0] x_behind;
+    for (int i = 0; i < 16; i++)
+      f.push_back(ackq_flows[i]);
+    x = ackq_flows[16];
+    y = f[15];
+    ready_saved = eth_tx_ready_pct;
+    reg_write(REG_ACK_CONFIG, {16'd200, 8'd0, 8'd8});
+
+    // A1: 16 entries in use, each owing an ACK that is not due
+    foreach (f[i]) begin
+      acks[f[i]] = ack_frames[f[i]];
+      last[f[i]] = bench::peer_take(8'(f[i]), 8);
+      bench::peer_send_data(8'(f[i]), last[f[i]]);
+    end
+    acks[x] = ack_frames[x];
+    ackq_delivered(f, "16 flows");
+    wait_core(200);
+    foreach (f[i])
+      if (ack_frames[f[i]] != acks[f[i]])
+        bench::fail($sformatf("peer flow %0d: ACK %0d sent with 1 in-order frame of threshold 8 and 200 ticks of holdoff, while 16 acknowledgment queue entries owed an ACK and no request was dropped (section 7.6)",
+                       f[i], ack_last[f[i]]));
+
+    // A request that merges into a queued flow's entry drops nothing
+    last[f[0]] = bench::peer_take(8'(f[0]), 8);
+    bench::peer_send_data(8'(f[0]), last[f[0]]);
+    ackq_delivered(f, "merge");
+    wait_core(150);
+    foreach (f[i])
+      if (ack_frames[f[i]] != acks[f[i]])
+        bench::fail($sformatf("peer flow %0d: ACK %0d sent after an ACK request of queued flow %0d merged into its entry with all 16 entries in use; no request was dropped, so no ACK is due (receive side, section 6)",
+                       f[i], ack_last[f[i]], f[0]));
+
+    // The 17th flow's ACK request is dropped, and all 16 ACKs become due
+    x_first = bench::peer_take(8'(x), 8);
+    bench::peer_send_data(8'(x), x_first);
+    start = core_cycles;
+    done = 0;
+    for (int i = 0; i < 800 && !done; i++) begin
+      @(posedge core_clk);
+      done = 1;
+      foreach (f[k])
+        if (ack_frames[f[k]] == acks[f[k]])
+          done = 0;
+    end
+    wait_quiet(150);
+    foreach (f[i])
+      if (ack_frames[f[i]] != acks[f[i]] + 1 || ack_last[f[i]] != last[f[i]])
+        bench::fail($sformatf("peer flow %0d: %0d ACK frames (last %0d) within %0d core cycles of an ACK request of flow %0d, which has no entry, with all 16 acknowledgment queue entries in use; expected exactly 1 ACK of %0d, because the request is dropped and every queued ACK becomes due (receive side, section 6), long before the holdoff of 3,200 core cycles",
+                       f[i], ack_frames[f[i]] - acks[f[i]], ack_last[f[i]], core_cycles - start, x, last[f[i]]));
+    if (ack_frames[x] != acks[x])
+      bench::fail($sformatf("peer flow %0d: ACK %0d sent, but its ACK request met all 16 acknowledgment queue entries in use and is dropped (receive side, section 6)",
+                     x, ack_last[x]));
+
+    // A2: eth_tx held; 15 flows owe an ACK beside the REPLY of g, so all 16
+    // entries are in use. The 17th flow's ACK request is dropped and makes
+    // the 15 due; a NAK for the gap of flow y then finds no room and waits,
+    // with the next frame behind it.
+    ackq_hold_transmit(g);
+    for (int i = 0; i < 15; i++) begin
+      acks[f[i]] = ack_frames[f[i]];
+      last[f[i]] = bench::peer_take(8'(f[i]), 8);
+      bench::peer_send_data(8'(f[i]), last[f[i]]);
+    end
+    bench::peer_send_data(8'(x), bench::peer_take(8'(x), 8));
+    y_gap   = bench::peer_take(8'(y), 8);
+    y_ahead = bench::peer_take(8'(y), 8);
+    naks = nak_frames[y];
+    bench::peer_send_data(8'(y), y_ahead);
+    x_waiting = bench::peer_take(8'(x), 8);
+    bench::peer_send_data(8'(x), x_waiting);
+    x_behind = bench::peer_take(8'(x), 8);
+    bench::peer_send_data(8'(x), x_behind);
+    acks[x] = ack_frames[x];
+    ackq_frames_out("NAK waiting");
+    // The frame after the NAK's waits before its end, so the one after that
+    // is still in eth_rx
+    if (rio_expect[x].size() == 0)
+      bench::fail($sformatf("peer flow %0d: frame %0d delivered while eth_tx was held and the NAK of flow %0d found all 16 acknowledgment queue entries in use; the NAK request waits in the parser and the frame after it waits before its end (receive side, section 6)",
+                     x, x_behind, y));
+    eth_tx_ready_pct = ready_saved;
+    start = core_cycles;
+    done = 0;
+    for (int i = 0; i < 800 && !done; i++) begin
+      @(posedge core_clk);
+      done = nak_frames[y] != naks;
+      for (int k = 0; k < 15; k++)
+        if (ack_frames[f[k]] == acks[f[k]])
+          done = 0;
+    end
+    wait_quiet(150);
+    for (int i = 0; i < 15; i++)
+      if (ack_frames[f[i]] != acks[f[i]] + 1 || ack_last[f[i]] != last[f[i]])
+        bench::fail($sformatf("peer flow %0d: %0d ACK frames (last %0d) within %0d core cycles after eth_tx ran again; expected exactly 1 ACK of %0d, made due when flow %0d's ACK request met all 16 acknowledgment queue entries in use (receive side, section 6), long before the holdoff of 3,200 core cycles",
+                       f[i], ack_frames[f[i]] - acks[f[i]], ack_last[f[i]], core_cycles - start, last[f[i]], x));
+    if (nak_frames[y] != naks + 1 || nak_last[y] != y_gap)
+      bench::fail($sformatf("peer flow %0d: %0d NAK frames (last %0d) after eth_tx ran again; expected exactly 1 NAK of %0d, which waited for room with all 16 acknowledgment queue entries in use and is never dropped (section 7.6)",
+                     y, nak_frames[y] - naks, nak_last[y], y_gap));
+    if (ack_frames[x] != acks[x])
+      bench::fail($sformatf("peer flow %0d: ACK %0d sent within %0d core cycles after eth_tx ran again; its request met all 16 acknowledgment queue entries in use and is dropped, and the frame behind the waiting NAK owes one not due before 200 ticks (section 7.6)",
+                     x, ack_last[x], core_cycles - start));
+
+    // The dropped flow asks again: a duplicate makes its ACK due at once and
+    // it covers the frame that waited behind the NAK. The gap of y is
+    // repaired and acknowledged with the normal settings.
+    reg_write(REG_ACK_CONFIG, ACK_NORMAL);
+    bench::peer_send_data(8'(x), x_first);
+    bench::peer_send_data(8'(y), y_gap);
+    repaired.push_back(x);
+    repaired.push_back(y);
+    ackq_delivered(repaired, "repair");
+    wait_quiet(int'(ACK_NORMAL[31:16]) * int'(reg_timer_config[15:0]) + 100);
+    if (ack_frames[x] != acks[x] + 1 || ack_last[x] != x_behind)
+      bench::fail($sformatf("peer flow %0d: %0d ACK frames (last %0d) after a duplicate, expected exactly 1 ACK of %0d (a duplicate makes the ACK due at once, section 7.6)",
+                     x, ack_frames[x] - acks[x], ack_last[x], x_behind));
+    if (ack_last[y] != y_ahead)
+      bench::fail($sformatf("peer flow %0d: last ACK %0d after its gap was repaired, expected %0d", y, ack_last[y], y_ahead));
+  endtask
+
+  task automatic ackq_full_checks(int g);
+    logic [31:0] ack_saved;
+    ack_saved = reg_ack_config;
+    wait_quiet(300);
+    ackq_add_flows();
+    ackq_resyncs(g);
+    ackq_full_acks(g);
+    reg_write(REG_ACK_CONFIG, ack_saved);
+  endtask
   // (end of section)
 
 
@@ -3469,6 +3771,7 @@ module jota_erb_tb;
     resync_owed_merge(a, b);
 
     // Version 3: the acknowledgment queue full; RESYNCs owed by many flows
+    ackq_full_checks(b);
     // (end of section)
 
     // Version 3: a REPLY and a NAK owed together; the ACK count across a REPLY
