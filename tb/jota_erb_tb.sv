@@ -2767,9 +2767,10 @@ module jota_erb_tb;
   endtask
 
   // eth_tx held, and REPLYs to SYNC copies of flow g fill the transmit
-  // FIFO, the arbiter's output queue and next-frame slot. The scheduler's
-  // sender then waits with one REPLY, and later REPLY requests of g merge
-  // into one queue entry, which stays in use until eth_tx runs again.
+  // FIFO, the arbiter's output queue and next-frame slot. The copies are
+  // spaced so that each REPLY is taken before the next request, until the
+  // path is full; later REPLY requests of g then merge into one queue
+  // entry, which stays in use until eth_tx runs again.
   task automatic ackq_hold_transmit(int g);
     eth_tx_ready_pct = 0;
     for (int i = 0; i < 14; i++) begin
@@ -2804,8 +2805,9 @@ module jota_erb_tb;
   endtask
 
   // B. 17 flows owe a RESYNC at once with eth_tx held. The REPLY of the flow
-  // that fills the transmit path holds one entry, 15 RESYNCs take the other
-  // 15, and the last two requests wait in the parser. A RESYNC is due at once,
+  // that fills the transmit path holds one entry and 15 RESYNCs take the
+  // other 15. The 16th request waits in the parser, and the 17th frame waits
+  // behind it. A RESYNC is due at once,
   // never dropped, and a flow owes at most one (block specification, section
   // 7.9.4; receive side, section 6), so each flow sends exactly one once
   // eth_tx runs again, and the REPLY owed is sent too.
