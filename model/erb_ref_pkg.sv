@@ -308,6 +308,41 @@ package erb_ref_pkg;
   endclass
 
   // --------------------------------------------------------------------------
+  // ACK timing of a receive flow at the ports
+  // --------------------------------------------------------------------------
+  // An ACK is due once THRESHOLD in-order frames (0 acts as 1) are counted
+  // since the flow's last ACK was taken, or HOLDOFF ticks of PRESCALE core
+  // cycles (0 acts as 1) after the first of them. The take is not seen at
+  // the ports. A frame that the ACK sent does not cover was counted after
+  // the take; one that it covers may have been counted on either side.
+  class erb_ack_timing;
+    int threshold;
+    int holdoff_cycles;
+
+    function new(logic [31:0] ack_config, logic [31:0] timer_config);
+      int prescale;
+      prescale       = timer_config[15:0] == 0 ? 1 : int'(timer_config[15:0]);
+      threshold      = ack_config[7:0] == 0 ? 1 : int'(ack_config[7:0]);
+      holdoff_cycles = prescale * int'(ack_config[31:16]);
+    endfunction
+
+    // An ACK sent at cycle sent, with counted frames since the last ACK
+    // and the first of them ending at first_end, is early if neither rule
+    // has made it due
+    function bit early(int counted, int unsigned first_end, int unsigned sent);
+      return counted < threshold && sent < first_end + holdoff_cycles;
+    endfunction
+
+    // Cycle by which the ACK must be sent, latency cycles after it is due;
+    // due_end is the end of the THRESHOLD-th frame when counted reaches it
+    function int unsigned due_by(int counted, int unsigned first_end, int unsigned due_end, int latency);
+      if (counted >= threshold)
+        return due_end + latency;
+      return first_end + holdoff_cycles + latency;
+    endfunction
+  endclass
+
+  // --------------------------------------------------------------------------
   // Receiver state of one flow
   // --------------------------------------------------------------------------
   // Follows the receive rules: in-order delivery, reorder slots for frames
