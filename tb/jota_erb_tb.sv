@@ -278,6 +278,18 @@ module jota_erb_tb;
   bit peer_drop_acks;
   bit keep_far_end;
   int resync_frames [256];
+  // Control frames sent on eth_tx and frame ends on eth_rx, kept while
+  // control_watch is set (acknowledgment scheduler checks)
+  typedef struct {
+    logic [3:0]  kind;
+    logic [7:0]  flow;
+    logic [15:0] sequence_number;
+    int unsigned cycle;
+  } control_sent_t;
+  bit             control_watch;
+  control_sent_t  control_sent[$];
+  typedef control_sent_t ack_list_t[$];
+  int unsigned    rx_end_cycles[$];
   bit peer_deaf [256];
   int far_reset_losses [256];
   bit peer_pad;
@@ -960,6 +972,9 @@ module jota_erb_tb;
       end else if (h.length != 0 || bytes.size() != HEADER_BYTES) begin
         bench::fail($sformatf("%s: control frame of %0d bytes with length field %0d", what, bytes.size(), h.length));
       end
+
+      if (control_watch && h.kind != KIND_DATA)
+        control_sent.push_back('{h.kind, h.flow, h.sequence_number, core_cycles});
 
       // Protocol
       case (h.kind)
@@ -1744,6 +1759,8 @@ module jota_erb_tb;
           eth_rx_busy = 0;
           eth_rx_frames_ended++;
           eth_rx_end_fab = fab_cycles;
+          if (control_watch)
+            rx_end_cycles.push_back(core_cycles);
         end
         eth_rx_beat++;
       end
@@ -2733,6 +2750,538 @@ module jota_erb_tb;
   // Version 3 checks: a REPLY and a NAK owed together, the ACK count across a
   // REPLY
   // ==========================================================================
+  // Frames of the far end pushed while control_watch is set; frame i ends on
+  // eth_rx at rx_end_cycles[i]
+  int unsigned far_pushed;
+
+  // Quiet time before each check: longer than the holdoff of ACK_NORMAL
+  // (128 cycles) and the replies in flight, far shorter than a settle
+  localparam int SETTLE_CYCLES = 600;
+
+  task automatic watch_start();
+    if (eth_rx_queue.size() != 0 || eth_rx_busy || channel_late.size() != 0)
+      bench::fail("bench: eth_rx not idle when the acknowledgment scheduler checks start");
+    control_sent.delete();
+    rx_end_cycles.delete();
+    far_pushed    = 0;
+    control_watch = 1;
+  endtask
+
+  task automatic watch_stop();
+    if (rx_end_cycles.size() != far_pushed)
+      bench::fail($sformatf("bench: %0d frames ended on eth_rx while %0d were pushed by the acknowledgment scheduler checks",
+                     rx_end_cycles.size(), far_pushed));
+    control_watch = 0;
+  endtask
+
+  function automatic int far_data(int flow, logic [15:0] sequence_number);
+    bench::peer_send_data(8'(flow), sequence_number);
+    return far_pushed++;
+  endfunction
+
+  function automatic int far_control(logic [3:0] kind, int flow, logic [15:0] sequence_number);
+    bench::peer_send_control(kind, 8'(flow), sequence_number);
+    return far_pushed++;
+  endfunction
+
+  // Core cycle at which watched frame index ends on eth_rx
+  task automatic far_end(int index, output int unsigned cycle);
+    int unsigned start;
+    start = core_cycles;
+    while (rx_end_cycles.size() <= index) begin
+      @(posedge core_clk);
+      if (core_cycles - start > 4000)
+        bench::fail($sformatf("bench: watched frame %0d not taken on eth_rx within 4,000 cycles", index));
+    end
+    cycle = rx_end_cycles[index];
+  endtask
+
+  // Control frames of one kind and flow sent in [from, to), any sequence
+  // when any_sequence is set
+  function automatic int sent_count(logic [3:0] kind, int flow, logic [15:0] sequence_number, bit any_sequence,
+                                    int unsigned from, int unsigned to = 32'hFFFF_FFFF);
+    int n;
+    n = 0;
+    foreach (control_sent[i])
+      if (control_sent[i].kind == kind && int'(control_sent[i].flow) == flow
+          && (any_sequence || control_sent[i].sequence_number == sequence_number)
+          && control_sent[i].cycle >= from && control_sent[i].cycle < to)
+        n++;
+    return n;
+  endfunction
+
+  // Position in control_sent of the first such frame, -1 if none
+  function automatic int sent_first(logic [3:0] kind, int flow, logic [15:0] sequence_number, int unsigned from);
+    foreach (control_sent[i])
+      if (control_sent[i].kind == kind && int'(control_sent[i].flow) == flow
+          && control_sent[i].sequence_number == sequence_number && control_sent[i].cycle >= from)
+        return i;
+    return -1;
+  endfunction
+
+  // ACK frames of a flow sent in [from, to)
+  function automatic ack_list_t acks_of(int flow, int unsigned from, int unsigned to);
+    ack_list_t found;
+    foreach (control_sent[i])
+      if (control_sent[i].kind == KIND_ACK && int'(control_sent[i].flow) == flow
+          && control_sent[i].cycle >= from && control_sent[i].cycle < to)
+        found.push_back(control_sent[i]);
+    return found;
+  endfunction
+
+  // A flow used here must be synchronized at the far sender's next sequence
+  // with nothing outstanding; a SYNC at that sequence makes it so
+  task automatic ready_flow(int flow);
+    if (rio_expect[flow].size() != 0)
+      bench::fail($sformatf("bench: peer flow %0d has %0d packets outstanding before the acknowledgment scheduler checks",
+                     flow, rio_expect[flow].size()));
+    if (!rx_model[flow].synchronized || rx_model[flow].expected != peer_tx[flow].next_sequence
+        || rx_model[flow].slots() != 0)
+      bench::peer_send_control(KIND_SYNC, 8'(flow), peer_tx[flow].next_sequence);
+  endtask
+
+  // A queue entry that owes a REPLY and a NAK together while eth_tx is held,
+  // and takes one more request of its flow meanwhile (block specification,
+  // section 7.6: NAK and REPLY are due at once, REPLY first; a request for
+  // a queued flow merges into its entry). eth_tx is held, and REPLYs to
+  // SKIP copies of flows[0] fill the transmit path, so that the sender waits
+  // with one of them and flows[0] keeps a REPLY owed in entry 0 of the empty
+  // queue. Each further flow then asks for a REPLY and takes the next entry
+  // (1, 2, ...). Every flow then gets DATA ahead of its expected sequence
+  // (NAK), a copy of that frame (ACK now) and the missing frame (ACK after
+  // the release). Once eth_tx runs, each flow's REPLY and NAK leave exactly
+  // once, the REPLY first. Entry numbers assume that the queue takes its
+  // lowest free entry; the specification leaves the choice open, and any
+  // allocation still puts these flows in distinct entries.
+  task automatic reply_nak_owed(int flows[$]);
+    localparam int COPIES = 20;
+    int          n;
+    int          g;
+    int          index;
+    int          ready_saved;
+    bit          pad_saved;
+    int          first_reply;
+    int          first_nak;
+    int          replies;
+    int          naks;
+    int unsigned cycle;
+    int unsigned released;
+    logic [31:0] ack_saved;
+    logic [15:0] expected[$];
+    logic [15:0] reply_sequence[$];
+    logic [15:0] missing[$];
+    logic [15:0] ahead[$];
+    n = flows.size();
+    g = flows[0];
+    ack_saved = reg_ack_config;
+    reg_write(REG_ACK_CONFIG, ACK_NORMAL);
+    foreach (flows[k])
+      ready_flow(flows[k]);
+    wait_quiet(SETTLE_CYCLES);
+    pad_saved = peer_pad;
+    peer_pad  = 0;
+    watch_start();
+    foreach (flows[k])
+      expected.push_back(rx_model[flows[k]].expected);
+
+    // eth_tx held; SKIP copies behind the expected sequence of g, each
+    // answered by a REPLY with its own sequence
+    ready_saved      = eth_tx_ready_pct;
+    eth_tx_ready_pct = 0;
+    wait_core(10);
+    for (int i = 0; i < COPIES; i++)
+      index = far_control(KIND_SKIP, g, expected[0] - 16'(1 + i));
+    far_end(index, cycle);
+    wait_core(30);
+    reply_sequence.push_back(expected[0] - 16'(COPIES));
+
+    // One REPLY owed by each further flow, in flow order
+    for (int k = 1; k < n; k++) begin
+      reply_sequence.push_back(expected[k] - 16'd1);
+      far_end(far_control(KIND_SKIP, flows[k], reply_sequence[k]), cycle);
+    end
+
+    // A NAK owed beside each REPLY, then an ACK now and an ACK
+    foreach (flows[k]) begin
+      missing.push_back(bench::peer_take(8'(flows[k]), 4));
+      ahead.push_back(bench::peer_take(8'(flows[k]), 4));
+      far_end(far_data(flows[k], ahead[k]), cycle);
+    end
+    foreach (flows[k])
+      far_end(far_data(flows[k], ahead[k]), cycle);
+    foreach (flows[k])
+      far_end(far_data(flows[k], missing[k]), cycle);
+    wait_core(60);
+    if (control_sent.size() != 0)
+      bench::fail($sformatf("bench: %0d control frames left eth_tx while it was held", control_sent.size()));
+
+    // eth_tx runs again
+    released         = core_cycles;
+    eth_tx_ready_pct = ready_saved;
+    for (int i = 0; i < 1500; i++) begin
+      bit all;
+      all = 1;
+      foreach (flows[k])
+        if (sent_first(KIND_NAK, flows[k], expected[k], released) < 0
+            || sent_first(KIND_REPLY, flows[k], reply_sequence[k], released) < 0)
+          all = 0;
+      if (all)
+        break;
+      @(posedge core_clk);
+    end
+    wait_core(100);
+
+    // g's REPLY must have stayed owed: some of its copies' REPLYs merged
+    replies = sent_count(KIND_REPLY, g, 0, 1, released);
+    if (replies >= COPIES)
+      bench::fail($sformatf("bench: all %0d REPLYs of peer flow %0d left eth_tx; the transmit path never filled, so no REPLY stayed owed in the acknowledgment queue",
+                     replies, g));
+    foreach (flows[k]) begin
+      naks    = sent_count(KIND_NAK, flows[k], expected[k], 0, released);
+      replies = sent_count(KIND_REPLY, flows[k], reply_sequence[k], 0, released);
+      if (naks != 1)
+        bench::fail($sformatf("peer flow %0d: %0d NAK frames for %0d after eth_tx ran again, expected 1: acknowledgment queue entry %0d owed a REPLY and a NAK together while eth_tx was held, and further requests of the flow merged into it (block specification, section 7.6: NAK and REPLY are due at once)",
+                       flows[k], naks, expected[k], k));
+      if (replies != 1)
+        bench::fail($sformatf("peer flow %0d: %0d REPLY frames for %0d after eth_tx ran again, expected 1: acknowledgment queue entry %0d owed a REPLY and a NAK together while eth_tx was held, and further requests of the flow merged into it (block specification, section 7.6: NAK and REPLY are due at once)",
+                       flows[k], replies, reply_sequence[k], k));
+      first_reply = sent_first(KIND_REPLY, flows[k], reply_sequence[k], released);
+      first_nak   = sent_first(KIND_NAK, flows[k], expected[k], released);
+      if (first_nak < first_reply)
+        bench::fail($sformatf("peer flow %0d: NAK for %0d sent before the REPLY for %0d owed with it in entry %0d (block specification, section 7.6: REPLY before NAK)",
+                       flows[k], expected[k], reply_sequence[k], k));
+      if (rio_expect[flows[k]].size() != 0)
+        bench::fail($sformatf("peer flow %0d: %0d packets not delivered after the gap was repaired", flows[k],
+                       rio_expect[flows[k]].size()));
+    end
+    watch_stop();
+    peer_pad = pad_saved;
+    reg_write(REG_ACK_CONFIG, ack_saved);
+  endtask
+
+  // The ACK count across a REPLY and after an ACK (block specification,
+  // section 7.6: a flow's ACK is due after THRESHOLD in-order frames or
+  // HOLDOFF ticks after the first of them; the sender clears only the kind
+  // it takes, and a request after the ACK's take starts a new ACK). Each
+  // flow, in flow order, takes two in-order frames, so that flows[k] holds
+  // entry k of the empty queue; a REPLY of each flow is then sent, and the
+  // fourth in-order frame must make the ACK due at once (threshold 4,
+  // holdoff 2,400 cycles), the third not. The ACK taken restarts the count:
+  // three more frames give no ACK, the fourth gives one.
+  task automatic ack_count_reply(int flows[$]);
+    localparam int BOUND = 100;
+    bit          pad_saved;
+    int unsigned cycle;
+    int unsigned start;
+    int unsigned restart;
+    int unsigned fourth_end[$];
+    int unsigned first_end[$];
+    logic [31:0] ack_saved;
+    logic [31:0] timer_saved;
+    logic [15:0] fourth[$];
+    ack_list_t   acks;
+    erb_ack_timing timing;
+    ack_saved   = reg_ack_config;
+    timer_saved = reg_timer_config;
+    foreach (flows[k])
+      ready_flow(flows[k]);
+    wait_quiet(SETTLE_CYCLES);
+    reg_write(REG_TIMER_CONFIG, TIMER_NORMAL);
+    reg_write(REG_ACK_CONFIG, {16'd150, 8'd0, 8'd4});
+    timing = new(reg_ack_config, reg_timer_config);
+    pad_saved = peer_pad;
+    peer_pad  = 0;
+    watch_start();
+    start = core_cycles;
+
+    // Two in-order frames per flow, each flow in its own entry
+    foreach (flows[k]) begin
+      far_end(far_data(flows[k], bench::peer_take(8'(flows[k]), 4)), cycle);
+      first_end.push_back(cycle);
+      far_end(far_data(flows[k], bench::peer_take(8'(flows[k]), 4)), cycle);
+    end
+
+    // A REPLY each, to a SKIP behind the expected sequence
+    foreach (flows[k])
+      far_end(far_control(KIND_SKIP, flows[k], rx_model[flows[k]].expected - 16'd1), cycle);
+    for (int i = 0; i < 300; i++) begin
+      bit all;
+      all = 1;
+      foreach (flows[k])
+        if (sent_count(KIND_REPLY, flows[k], 0, 1, start) == 0)
+          all = 0;
+      if (all)
+        break;
+      @(posedge core_clk);
+    end
+
+    // The third in-order frame: no ACK yet
+    foreach (flows[k])
+      far_end(far_data(flows[k], bench::peer_take(8'(flows[k]), 4)), cycle);
+    wait_core(BOUND);
+    foreach (flows[k])
+      if (sent_count(KIND_REPLY, flows[k], 0, 1, start) != 1
+          || (sent_count(KIND_ACK, flows[k], 0, 1, start) != 0 && timing.early(3, first_end[k], core_cycles)))
+        bench::fail($sformatf("peer flow %0d: %0d REPLY and %0d ACK frames after three in-order frames and a SKIP, expected 1 and 0 (threshold 4, holdoff 150 ticks of 16 cycles; block specification, section 7.6)",
+                       flows[k], sent_count(KIND_REPLY, flows[k], 0, 1, start), sent_count(KIND_ACK, flows[k], 0, 1, start)));
+
+    // The fourth: the ACK is due at once
+    foreach (flows[k]) begin
+      fourth.push_back(bench::peer_take(8'(flows[k]), 4));
+      far_end(far_data(flows[k], fourth[k]), cycle);
+      fourth_end.push_back(cycle);
+    end
+    wait_core(BOUND);
+    foreach (flows[k]) begin
+      acks = acks_of(flows[k], start, 32'hFFFF_FFFF);
+      if (acks.size() != 1 || acks[0].sequence_number != fourth[k]
+          || acks[0].cycle > timing.due_by(4, first_end[k], fourth_end[k], BOUND))
+        bench::fail($sformatf("peer flow %0d (entry %0d): %0d ACK frames within %0d cycles of the fourth in-order frame %0d, expected one ACK of it: the REPLY taken between the second and third frames restarted the count (threshold 4, holdoff 150 ticks of 16 cycles; block specification, section 7.6)",
+                       flows[k], k, acks.size(), BOUND, fourth[k]));
+    end
+
+    // The ACK taken restarts the count: three frames give no ACK
+    restart = core_cycles;
+    fourth.delete();
+    fourth_end.delete();
+    first_end.delete();
+    foreach (flows[k]) begin
+      far_end(far_data(flows[k], bench::peer_take(8'(flows[k]), 4)), cycle);
+      first_end.push_back(cycle);
+      for (int j = 0; j < 2; j++)
+        far_end(far_data(flows[k], bench::peer_take(8'(flows[k]), 4)), cycle);
+    end
+    wait_core(BOUND);
+    foreach (flows[k]) begin
+      acks = acks_of(flows[k], restart, 32'hFFFF_FFFF);
+      if (acks.size() != 0 && timing.early(3, first_end[k], acks[0].cycle))
+        bench::fail($sformatf("peer flow %0d (entry %0d): ACK of %0d after three in-order frames since the last ACK, threshold 4 and holdoff 150 ticks of 16 cycles not reached: the ACK taken did not restart the count (block specification, section 7.6)",
+                       flows[k], k, acks[0].sequence_number));
+    end
+    foreach (flows[k]) begin
+      fourth.push_back(bench::peer_take(8'(flows[k]), 4));
+      far_end(far_data(flows[k], fourth[k]), cycle);
+      fourth_end.push_back(cycle);
+    end
+    wait_core(BOUND);
+    foreach (flows[k]) begin
+      acks = acks_of(flows[k], restart, 32'hFFFF_FFFF);
+      if (acks.size() != 1 || acks[0].sequence_number != fourth[k]
+          || acks[0].cycle > timing.due_by(4, first_end[k], fourth_end[k], BOUND))
+        bench::fail($sformatf("peer flow %0d (entry %0d): %0d ACK frames within %0d cycles of the fourth in-order frame %0d since the last ACK, expected one ACK of it (threshold 4; block specification, section 7.6)",
+                       flows[k], k, acks.size(), BOUND, fourth[k]));
+    end
+    watch_stop();
+    peer_pad = pad_saved;
+    reg_write(REG_ACK_CONFIG, ack_saved);
+    reg_write(REG_TIMER_CONFIG, timer_saved);
+  endtask
+
+  // A request that merges into an entry around the cycle in which the
+  // entry's ACK is taken. One tick per core cycle, holdoff HOLD ticks,
+  // threshold 4. In each round flows[k] takes one in-order frame D1 (entry
+  // k, the flows' frames SLOT cycles apart) and a second one D2 about HOLD
+  // cycles later, at offset delta from the ACK's take at the end of the
+  // holdoff; delta takes one value of deltas per round, more of them near
+  // the take (rounds with equal delta differ in the phase of eth_rx_clk).
+  // At the ports, with D1 ending at t1 and D2 at t2 (block specification,
+  // section 7.6):
+  // - the first ACK leaves no sooner than t1 + HOLD and by t1 + HOLD + LATE;
+  // - it carries D1 or, if D2 came first, D2;
+  // - if it carries D1, D2 counted after the take: an ACK of D2 leaves
+  //   between t2 + HOLD and t2 + HOLD + LATE;
+  // - if it carries D2, at most one more ACK of D2 leaves, in that window
+  //   (D2's request came between the take and the read of EXPECTED);
+  // - no other ACK of the flow.
+  // A count or timer left over from a take shows in the next round, and in
+  // a last round of three frames per flow, whose ACK must wait for the
+  // holdoff. Every flow's sweep must cross the read of EXPECTED, and so
+  // the take before it; the SWEEP line gives the offsets on each side.
+  // The ACK's take and read are not seen at the ports: the frame's arrival
+  // is known to one eth_rx_clk period, about 1.5 core cycles.
+  typedef struct {
+    int          flow;
+    int          entry;
+    int          round_index;
+    int          delta;
+    logic [15:0] first;
+    logic [15:0] second;
+    int          first_index;
+    int          second_index;
+  } sweep_step_t;
+
+  task automatic ack_take_sweep(int flows[$], int deltas[$]);
+    localparam int HOLD  = 130;
+    localparam int SLOT  = 16;
+    localparam int LATE  = 100;
+    localparam int ROUND = 400;
+    bit          pad_saved;
+    int unsigned base;
+    int unsigned t1;
+    int unsigned t2;
+    int unsigned limit;
+    int          covered[$];
+    int          uncovered[$];
+    int          doubled[$];
+    int          offset_low[$];
+    int          offset_high[$];
+    int          flip_high[$];
+    int          double_low[$];
+    int          double_high[$];
+    int          single_high[$];
+    int          tail_index[$];
+    logic [15:0] tail_last[$];
+    logic [31:0] ack_saved;
+    logic [31:0] timer_saved;
+    sweep_step_t steps[$];
+    sweep_step_t step;
+    ack_list_t   acks;
+    erb_ack_timing timing;
+    ack_saved   = reg_ack_config;
+    timer_saved = reg_timer_config;
+    foreach (flows[k])
+      ready_flow(flows[k]);
+    wait_quiet(SETTLE_CYCLES);
+    reg_write(REG_TIMER_CONFIG, {timer_saved[31:16], 16'd1});
+    reg_write(REG_ACK_CONFIG, {16'(HOLD), 8'd0, 8'd4});
+    timing = new(reg_ack_config, reg_timer_config);
+    pad_saved = peer_pad;
+    peer_pad  = 0;
+    watch_start();
+    base = core_cycles + 4;
+    foreach (flows[k]) begin
+      covered.push_back(0);
+      uncovered.push_back(0);
+      doubled.push_back(0);
+      offset_low.push_back(1 << 30);
+      offset_high.push_back(-(1 << 30));
+      flip_high.push_back(1 << 30);
+      double_low.push_back(1 << 30);
+      double_high.push_back(-(1 << 30));
+      single_high.push_back(-(1 << 30));
+    end
+
+    for (int r = 0; r < deltas.size(); r++) begin
+      int first_step;
+      first_step = steps.size();
+      foreach (flows[k]) begin
+        wait (core_cycles >= base + r * ROUND + k * SLOT);
+        step.flow        = flows[k];
+        step.entry       = k;
+        step.round_index = r;
+        step.delta       = deltas[r];
+        step.first       = bench::peer_take(8'(flows[k]), 2);
+        step.second      = bench::peer_take(8'(flows[k]), 2);
+        step.first_index = far_data(flows[k], step.first);
+        steps.push_back(step);
+      end
+      foreach (flows[k]) begin
+        wait (core_cycles >= base + r * ROUND + k * SLOT + HOLD + deltas[r]);
+        steps[first_step + k].second_index = far_data(flows[k], steps[first_step + k].second);
+      end
+    end
+
+    // Last round: three frames per flow, whose ACK waits for the holdoff
+    wait (core_cycles >= base + deltas.size() * ROUND);
+    foreach (flows[k]) begin
+      tail_index.push_back(far_data(flows[k], bench::peer_take(8'(flows[k]), 2)));
+      void'(far_data(flows[k], bench::peer_take(8'(flows[k]), 2)));
+      tail_last.push_back(bench::peer_take(8'(flows[k]), 2));
+      void'(far_data(flows[k], tail_last[k]));
+    end
+    far_end(far_pushed - 1, t2);
+    wait_core(HOLD + LATE + 20);
+
+    // Each round's step
+    foreach (steps[i]) begin
+      int          k;
+      int unsigned window_end;
+      step = steps[i];
+      k = step.entry;
+      far_end(step.first_index, t1);
+      far_end(step.second_index, t2);
+      if (i + flows.size() < steps.size())
+        far_end(steps[i + flows.size()].first_index, window_end);
+      else
+        far_end(tail_index[k], window_end);
+      acks = acks_of(step.flow, t1, window_end);
+      if (int'(t2 - t1) < offset_low[k])
+        offset_low[k] = int'(t2 - t1);
+      if (int'(t2 - t1) > offset_high[k])
+        offset_high[k] = int'(t2 - t1);
+      if (trace)
+        $display("%0d: sweep flow %0d entry %0d round %0d: D1 %0d ends %0d, D2 %0d ends %0d (offset %0d), %0d ACKs%s%s",
+                 core_cycles, step.flow, k, step.round_index, step.first, t1, step.second, t2, t2 - t1, acks.size(),
+                 acks.size() > 0 ? $sformatf(", first %0d at %0d", acks[0].sequence_number, acks[0].cycle) : "",
+                 acks.size() > 1 ? $sformatf(", second %0d at %0d", acks[1].sequence_number, acks[1].cycle) : "");
+      if (acks.size() == 0) begin
+        bench::fail($sformatf("peer flow %0d (entry %0d): no ACK of %0d within %0d cycles of its frame, holdoff %0d ticks of 1 cycle (block specification, section 7.6)",
+                       step.flow, k, step.first, HOLD + LATE, HOLD));
+        break;
+      end
+      if (timing.early(2, t1, acks[0].cycle) || acks[0].cycle > timing.due_by(2, t1, 0, LATE))
+        bench::fail($sformatf("peer flow %0d (entry %0d): first ACK %0d cycles after the frame %0d that started it, expected the holdoff of %0d ticks of 1 cycle, %0d to %0d (threshold 4, two frames; block specification, section 7.6)",
+                       step.flow, k, acks[0].cycle - t1, step.first, HOLD, HOLD, HOLD + LATE));
+      if (acks[0].sequence_number == step.first) begin
+        // D2 counted after the take: its own ACK follows its holdoff
+        uncovered[k]++;
+        if (int'(t2 - t1) < flip_high[k])
+          flip_high[k] = int'(t2 - t1);
+        if (acks.size() != 2 || acks[1].sequence_number != step.second
+            || timing.early(1, t2, acks[1].cycle) || acks[1].cycle > timing.due_by(1, t2, 0, LATE))
+          bench::fail($sformatf("peer flow %0d (entry %0d): the ACK taken at the holdoff carried %0d, so frame %0d (%0d cycles after %0d) was counted after the take; expected one ACK of it %0d to %0d cycles after it, saw %0d ACK frames in all%s (block specification, section 7.6: a request after the ACK's take starts a new ACK)",
+                         step.flow, k, step.first, step.second, t2 - t1, step.first, HOLD, HOLD + LATE, acks.size(),
+                         acks.size() > 1 ? $sformatf(", the second of %0d at %0d cycles", acks[1].sequence_number, int'(acks[1].cycle - t2)) : ""));
+      end else if (acks[0].sequence_number == step.second && t2 <= acks[0].cycle) begin
+        covered[k]++;
+        if (acks.size() > 2 || (acks.size() == 2 && (acks[1].sequence_number != step.second
+            || timing.early(1, t2, acks[1].cycle) || acks[1].cycle > timing.due_by(1, t2, 0, LATE))))
+          bench::fail($sformatf("peer flow %0d (entry %0d): ACK of %0d covered both frames, then %0d more ACK frames, the first %0d cycles after the second frame; at most one more ACK of %0d was allowed, %0d to %0d cycles after it (block specification, section 7.6)",
+                         step.flow, k, step.second, acks.size() - 1, int'(acks[1].cycle - t2), step.second, HOLD, HOLD + LATE));
+        if (acks.size() == 2) begin
+          doubled[k]++;
+          if (int'(t2 - t1) < double_low[k])
+            double_low[k] = int'(t2 - t1);
+          if (int'(t2 - t1) > double_high[k])
+            double_high[k] = int'(t2 - t1);
+        end else if (int'(t2 - t1) > single_high[k]) begin
+          single_high[k] = int'(t2 - t1);
+        end
+      end else begin
+        bench::fail($sformatf("peer flow %0d (entry %0d): first ACK carries %0d, expected %0d or %0d", step.flow, k,
+                       acks[0].sequence_number, step.first, step.second));
+      end
+    end
+
+    // Last round
+    foreach (flows[k]) begin
+      far_end(tail_index[k], t1);
+      acks = acks_of(flows[k], t1, 32'hFFFF_FFFF);
+      if (acks.size() != 1 || acks[0].sequence_number != tail_last[k] || timing.early(3, t1, acks[0].cycle)
+          || acks[0].cycle > timing.due_by(3, t1, 0, LATE))
+        bench::fail($sformatf("peer flow %0d (entry %0d): %0d ACK frames after three in-order frames, the first %0d cycles after them; expected one ACK of %0d, %0d to %0d cycles after the first (threshold 4, holdoff %0d ticks of 1 cycle): a count or timer was left over from the sweep (block specification, section 7.6)",
+                       flows[k], k, acks.size(), acks.size() > 0 ? int'(acks[0].cycle - t1) : -1, tail_last[k], HOLD,
+                       HOLD + LATE, HOLD));
+    end
+
+    // The sweep must cross the read of EXPECTED in every entry
+    foreach (flows[k]) begin
+      $display("SWEEP flow %0d entry %0d: D2 %0d to %0d cycles after D1; the first ACK covered D2 %0d times, %0d of them with a second ACK of D2 (offsets %0d to %0d), the last without at %0d; it did not cover D2 %0d times, from offset %0d",
+               flows[k], k, offset_low[k], offset_high[k], covered[k], doubled[k], double_low[k], double_high[k],
+               single_high[k], uncovered[k], flip_high[k]);
+      if (covered[k] == 0 || uncovered[k] == 0)
+        bench::fail($sformatf("bench: the sweep of peer flow %0d (entry %0d) did not cross the ACK's read of EXPECTED (%0d steps covered, %0d not); it did not reach the take cycle",
+                       flows[k], k, covered[k], uncovered[k]));
+    end
+    foreach (flows[k])
+      if (rio_expect[flows[k]].size() != 0)
+        bench::fail($sformatf("peer flow %0d: %0d packets not delivered", flows[k], rio_expect[flows[k]].size()));
+    watch_stop();
+    peer_pad = pad_saved;
+    reg_write(REG_ACK_CONFIG, ack_saved);
+    reg_write(REG_TIMER_CONFIG, timer_saved);
+  endtask
+
   // (end of section)
 
 
@@ -3472,6 +4021,9 @@ module jota_erb_tb;
     // (end of section)
 
     // Version 3: a REPLY and a NAK owed together; the ACK count across a REPLY
+    reply_nak_owed('{30, 2, 18, 3, 19, 6});
+    ack_count_reply('{2, 18, 3, 19, 6, 22, 7, 23});
+    ack_take_sweep('{2, 18, 3, 19, 6, 22, 7, 23}, '{-1, 0, 1, 1, 1, 2, 2, 3, 5, 7});
     // (end of section)
   endtask
 
