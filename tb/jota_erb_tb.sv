@@ -2933,6 +2933,7 @@ module jota_erb_tb;
 
     // g's REPLY must have stayed owed: some of its copies' REPLYs merged
     replies = sent_count(KIND_REPLY, g, 0, 1, released);
+    $display("REPLY_NAK flow %0d: %0d REPLYs left eth_tx for %0d SKIP copies while it was held", g, replies, COPIES);
     if (replies >= COPIES)
       bench::fail($sformatf("bench: all %0d REPLYs of peer flow %0d left eth_tx; the transmit path never filled, so no REPLY stayed owed in the acknowledgment queue",
                      replies, g));
@@ -3119,7 +3120,6 @@ module jota_erb_tb;
     int unsigned base;
     int unsigned t1;
     int unsigned t2;
-    int unsigned limit;
     int          covered[$];
     int          uncovered[$];
     int          doubled[$];
@@ -3210,8 +3210,9 @@ module jota_erb_tb;
       if (int'(t2 - t1) > offset_high[k])
         offset_high[k] = int'(t2 - t1);
       if (trace)
-        $display("%0d: sweep flow %0d entry %0d round %0d: D1 %0d ends %0d, D2 %0d ends %0d (offset %0d), %0d ACKs%s%s",
-                 core_cycles, step.flow, k, step.round_index, step.first, t1, step.second, t2, t2 - t1, acks.size(),
+        $display("%0d: sweep flow %0d entry %0d round %0d (delta %0d): D1 %0d ends %0d, D2 %0d ends %0d (offset %0d), %0d ACKs%s%s",
+                 core_cycles, step.flow, k, step.round_index, step.delta, step.first, t1, step.second, t2, t2 - t1,
+                 acks.size(),
                  acks.size() > 0 ? $sformatf(", first %0d at %0d", acks[0].sequence_number, acks[0].cycle) : "",
                  acks.size() > 1 ? $sformatf(", second %0d at %0d", acks[1].sequence_number, acks[1].cycle) : "");
       if (acks.size() == 0) begin
