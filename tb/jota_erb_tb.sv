@@ -2751,6 +2751,193 @@ module jota_erb_tb;
   // ==========================================================================
   // Version 3 checks: flow-table commits under traffic
   // ==========================================================================
+  int    commit_sweep_count  [3];
+  realtime commit_sweep_fab_rise;
+  int    commit_sweep_waited [3];
+  int    commit_sweep_misses [3];
+  string commit_sweep_first;
+
+  // Stops the receive parser with frames queued behind it. rio_tx is held,
+  // so the cut-through of a DATA frame of the enabled flow with a payload of
+  // fill bytes stalls on the full RapidIO FIFO, and a short DATA frame of
+  // the same flow and one of a disabled flow wait in the Ethernet receive
+  // FIFO. Each frame's table accesses then follow the release of rio_tx by
+  // a fixed number of core cycles. With a fill of 84 bytes or more the
+  // receive FIFO fills as well and the frame is cut short (block
+  // specification, section 8.4), which the model does not follow here.
+  always @(posedge fab_clk)
+    commit_sweep_fab_rise = $realtime;
+
+  // The release is timed so that rio_tx_tready rises at a rio_clk edge in
+  // the middle of the first (second) core cycle of a fab_clk cycle, so
+  // that each round's accesses fall on the same core cycles relative to the
+  // AHB-Lite transfers; second selects the second core cycle.
+  task automatic commit_sweep_round(int peer, int blocked, int fill, bit second);
+    erb_packet packet;
+    realtime   phase;
+    // Each round starts with the RapidIO FIFO drained and eth_tx idle
+    wait_quiet(16);
+    rio_tx_hold = 1;
+    bench::peer_send_data(8'(peer), bench::peer_take(8'(peer), fill));
+    bench::peer_send_data(8'(peer), bench::peer_take(8'(peer), 4));
+    packet = new(8'(blocked), serial_counter++);
+    packet.fill(4);
+    bench::peer_push(bench::peer_frame(KIND_DATA, 8'(blocked), 16'(serial_counter), packet));
+    wait (eth_rx_queue.size() == 0);
+    @(posedge eth_rx_clk iff (eth_rx_tvalid && eth_rx_tready && eth_rx_tlast));
+    wait_core(8);
+    do begin
+      @(negedge rio_clk);
+      phase = $realtime + rio_period / 2.0 - commit_sweep_fab_rise;
+      while (phase >= 2.0 * core_period)
+        phase -= 2.0 * core_period;
+      phase = phase / core_period - (second ? 1.0 : 0.0);
+    end while (phase < 0.3 || phase > 0.6);
+    rio_tx_hold = 0;
+  endtask
+
+  // One commit to a receive entry and its read-back. STAGE_LO is written
+  // first; with fill above 0 the upper word follows delay core cycles after
+  // the release of a round. The entry expected follows the ownership rule
+  // from the committed flow's own state alone (block specification, section
+  // 7.7): the units' accesses to other entries only delay the commit (ports
+  // and registers description, section 7).
+  task automatic commit_sweep_trial(int kind, int peer, int blocked, int flow, logic [63:0] stored,
+                                    logic [63:0] committed, int fill, int delay, output logic [63:0] entry);
+    logic [12:0] address;
+    logic [63:0] expected;
+    bit          allowed;
+    ahb_op_t     ops[$];
+    string       names [3];
+    string       timing;
+    string       rule;
+    names    = '{"disabled idle flow, disabling commit", "disabled idle flow, enabling commit",
+                 "enabled idle flow, disabling commit"};
+    address  = REG_RXFLOW + 13'(8 * flow);
+    allowed  = !stored[48] && !committed[48];
+    expected = {committed[63:48], allowed ? committed[47:0] : stored[47:0]};
+
+    reg_write(address, committed[31:0]);
+    // An odd delay releases in the second core cycle, so that the commit's
+    // own fab_clk edge falls delay core cycles after the release in either
+    // case
+    if (fill > 0) begin
+      commit_sweep_round(peer, blocked, fill, delay % 2);
+      wait_core(delay);
+    end
+    ops.push_back(bench::ahb_op(1, address + 13'd4, committed[63:32]));
+    ops.push_back(bench::ahb_op(0, address + 13'd4));
+    ops.push_back(bench::ahb_op(0, address));
+    ahb_run(ops);
+    foreach (ops[i])
+      if (ops[i].error)
+        bench::fail($sformatf("AHB: ERROR response at %03x in a commit under traffic", ops[i].address));
+    bench::rxflow_written(flow, committed[48], committed[63:49]);
+    entry = {ops[1].rdata, ops[2].rdata};
+
+    // Without other users a commit takes 5 wait states (ports and registers
+    // description, section 4.1); more shows that it waited for the units
+    commit_sweep_count[kind]++;
+    if (ops[0].waits > 5)
+      commit_sweep_waited[kind]++;
+    if (entry !== expected) begin
+      commit_sweep_misses[kind]++;
+      timing = "with no frames queued";
+      if (fill > 0)
+        timing = $sformatf("%0d core cycles after rio_tx ran again behind a %0d-byte cut-through", delay, fill);
+      rule = "overwritten against the ownership rule, the live sequence rolled back";
+      if (allowed)
+        rule = "not written to a disabled flow with nothing in flight";
+      $display("rx_commit_sweep: RXFLOW %0d %s, %s, %0d wait states, core cycle %0d: unit fields %s",
+               flow, names[kind], timing, ops[0].waits, core_cycles, allowed ? "not written" : "overwritten");
+      if (commit_sweep_first == "")
+        commit_sweep_first = $sformatf("RXFLOW %0d: read %016x after the commit of %016x to entry %016x (%s, %s, %0d wait states, core cycle %0d), expected %016x: unit fields 47:0 %s (block specification, section 7.7)",
+                                       flow, entry, committed, stored, names[kind], timing, ops[0].waits,
+                                       core_cycles, expected, rule);
+    end
+  endtask
+
+  // Commits to a receive entry while the parser and the acknowledgment
+  // scheduler use other entries, in both directions: a disabled idle flow
+  // whose unit fields a disabling commit writes, and an enabled idle flow
+  // whose unit fields a disabling commit keeps. The flow is enabled again
+  // between the two by a commit that keeps them too. In each round the
+  // parser reads the enabled peer flow (header reads, ACK threshold 1 for a
+  // scheduler read per frame) and the disabled flow, so a decision taken
+  // from another entry's read data reverses the outcome. The commit's issue
+  // is swept over the round's accesses, and the fill moves them.
+  task automatic rx_commit_sweep(int peer, int blocked, int flow);
+    logic [31:0] ack_saved;
+    int          stalls_saved [4];
+    bit          pad_saved;
+    bit          irq_saved;
+    logic [63:0] entry;
+    int          fills[$];
+    int          trials;
+    int          misses;
+
+    fills = '{72, 76, 80};
+    ack_saved    = reg_ack_config;
+    stalls_saved = '{rio_rx_gap_pct, eth_rx_gap_pct, eth_tx_ready_pct, rio_tx_ready_pct};
+    pad_saved    = peer_pad;
+    irq_saved    = expect_irq[IRQ_HEADER_ERROR];
+    commit_sweep_count  = '{0, 0, 0};
+    commit_sweep_waited = '{0, 0, 0};
+    commit_sweep_misses = '{0, 0, 0};
+    commit_sweep_first  = "";
+
+    // rio_tx is held in each round, so the loop traffic ends first; then
+    // fixed timing: no random stalls and unpadded frames
+    wait_rio_rx_empty();
+    wait_quiet(200);
+    bench::set_stalls(0, 100);
+    peer_pad = 0;
+    reg_write(REG_ACK_CONFIG, {ack_saved[31:16], 8'd0, 8'd1});
+
+    // Known start: the flow is disabled with nothing in flight
+    commit_sweep_trial(0, peer, blocked, flow, {rx_reserved[flow], rx_enable[flow], 48'd0},
+                       64'h0000_A5A5_5A5A_C3C3, 0, 0, entry);
+
+    foreach (fills[i])
+      for (int delay = 3; delay <= 10; delay++) begin
+        commit_sweep_trial(0, peer, blocked, flow, entry, {~entry[63:49], 1'b0, ~entry[47:0]}, fills[i], delay,
+                           entry);
+        // The other direction over the middle fill, to save simulated time
+        if (fills[i] == 76) begin
+          commit_sweep_trial(1, peer, blocked, flow, entry, {~entry[63:49], 1'b1, ~entry[47:0]}, 0, 0, entry);
+          commit_sweep_trial(2, peer, blocked, flow, entry, {~entry[63:49], 1'b0, ~entry[47:0]}, fills[i], delay,
+                             entry);
+        end
+      end
+
+    wait_quiet(40);
+    rxflow_write(flow, 0, 0, 0);
+    reg_write(REG_ACK_CONFIG, ack_saved);
+    if (!irq_saved) begin
+      reg_write(REG_IRQ_STATUS, 32'(1) << IRQ_HEADER_ERROR);
+      expect_irq[IRQ_HEADER_ERROR] = 0;
+    end
+    rio_rx_gap_pct   = stalls_saved[0];
+    eth_rx_gap_pct   = stalls_saved[1];
+    eth_tx_ready_pct = stalls_saved[2];
+    rio_tx_ready_pct = stalls_saved[3];
+    peer_pad         = pad_saved;
+
+    trials = commit_sweep_count[0] + commit_sweep_count[1] + commit_sweep_count[2];
+    misses = commit_sweep_misses[0] + commit_sweep_misses[1] + commit_sweep_misses[2];
+    $display("FIGURE rx_commit_sweep %0d commits, %0d missed; written %0d (%0d waited, %0d missed), enabling %0d (%0d waited, %0d missed), kept %0d (%0d waited, %0d missed)",
+             trials, misses, commit_sweep_count[0], commit_sweep_waited[0], commit_sweep_misses[0],
+             commit_sweep_count[1], commit_sweep_waited[1], commit_sweep_misses[1],
+             commit_sweep_count[2], commit_sweep_waited[2], commit_sweep_misses[2]);
+    if (misses != 0)
+      bench::fail($sformatf("%s; %0d of %0d commits under traffic missed (%0d disabling commits to the disabled flow, %0d to the enabled flow)",
+                            commit_sweep_first, misses, trials, commit_sweep_misses[0], commit_sweep_misses[2]));
+    // A sweep that met no unit access has not tested its case
+    if (commit_sweep_waited[0] == 0 || commit_sweep_waited[2] == 0)
+      bench::fail($sformatf("rx_commit_sweep: no commit waited for the table (%0d of %0d disabling commits to the disabled flow, %0d of %0d to the enabled flow took more than 5 wait states)",
+                            commit_sweep_waited[0], commit_sweep_count[0], commit_sweep_waited[2],
+                            commit_sweep_count[2]));
+  endtask
   // (end of section)
 
 
@@ -3008,6 +3195,7 @@ module jota_erb_tb;
       endcase
     end
     wait_traffic();
+    rx_commit_sweep(20, 90, 101);
     idle_rx_commits(20, 6, 30);
     settle();
     check_statistics();
