@@ -4078,7 +4078,7 @@ module jota_erb_tb;
 
     trials = commit_sweep_count[0] + commit_sweep_count[1] + commit_sweep_count[2];
     misses = commit_sweep_misses[0] + commit_sweep_misses[1] + commit_sweep_misses[2];
-    $display("FIGURE rx_commit_sweep %0d commits, %0d missed; written %0d (%0d waited, %0d missed), enabling %0d (%0d waited, %0d missed), kept %0d (%0d waited, %0d missed)",
+    $display("rx_commit_sweep: %0d commits, %0d missed; written %0d (%0d waited, %0d missed), enabling %0d (%0d waited, %0d missed), kept %0d (%0d waited, %0d missed)",
              trials, misses, commit_sweep_count[0], commit_sweep_waited[0], commit_sweep_misses[0],
              commit_sweep_count[1], commit_sweep_waited[1], commit_sweep_misses[1],
              commit_sweep_count[2], commit_sweep_waited[2], commit_sweep_misses[2]);
