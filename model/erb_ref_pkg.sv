@@ -73,6 +73,9 @@ package erb_ref_pkg;
   localparam int IRQ_RESYNC        = 6;
   localparam int IRQ_BITS          = 7;
 
+  // Descriptors and reorder slots (specification, section 12)
+  localparam int N_TRACK = 16;
+
   typedef byte unsigned byte_queue_t[$];
 
   typedef struct packed {
@@ -380,6 +383,18 @@ package erb_ref_pkg;
           stale.push_back(s);
       foreach (stale[i])
         held.delete(stale[i]);
+    endfunction
+
+    // DATA ahead of expected that finds every reorder slot held is dropped
+    // (SLOT_DROPS); like held DATA it schedules the gap's one NAK
+    function void slot_drop();
+      if (gap_open)
+        return;
+      gap_open = 1;
+      if (gap_episodes.exists(int'(expected)))
+        gap_episodes[int'(expected)]++;
+      else
+        gap_episodes[int'(expected)] = 1;
     endfunction
 
     // resync_now tells the caller that this frame asks for a RESYNC

@@ -857,6 +857,19 @@ module jota_erb_tb;
 
       case (h.kind)
         KIND_DATA: begin
+          // DATA for the slot path with every slot held is dropped
+          slot_pressure = 0;
+          foreach (loop_flows[i])
+            slot_pressure += rx_model[loop_flows[i]].slots();
+          foreach (peer_flows[i])
+            slot_pressure += rx_model[peer_flows[i]].slots();
+          if (slot_pressure >= N_TRACK && rx_model[flow].synchronized && is_ahead(rx_model[flow].expected, h.sequence_number)
+              && !rx_model[flow].held.exists(int'(h.sequence_number))) begin
+            rx_model[flow].slot_drop();
+            bench::bump(STAT_SLOT_DROPS);
+            expect_irq[IRQ_SLOT_DROP] = 1;
+            return;
+          end
           packet = new(h.flow);
           packet.bytes = payload;
           outcome = rx_model[flow].data(h.sequence_number, packet);
@@ -1416,8 +1429,9 @@ module jota_erb_tb;
                        stat[STAT_RX_FRAMES], expect_stat[STAT_RX_FRAMES], truncations));
       if (stat[STAT_GAPS] != stat[STAT_TX_NAKS])
         bench::fail($sformatf("STAT 12 GAPS is %0d but %0d NAK frames were sent", stat[STAT_GAPS], stat[STAT_TX_NAKS]));
-      if (stat[STAT_SLOT_DROPS] != 0)
-        bench::fail($sformatf("STAT 13 SLOT_DROPS is %0d with at most 15 frames held", stat[STAT_SLOT_DROPS]));
+      if (longint'(stat[STAT_SLOT_DROPS]) != expect_stat[STAT_SLOT_DROPS])
+        bench::fail($sformatf("STAT 13 SLOT_DROPS is %0d, expected %0d (a drop only with all %0d slots held)",
+                       stat[STAT_SLOT_DROPS], expect_stat[STAT_SLOT_DROPS], N_TRACK));
       if (!give_up_allowed && stat[STAT_GIVE_UPS] != 0)
         bench::fail($sformatf("STAT 14 GIVE_UPS is %0d in a run whose losses are repaired within the try limit", stat[STAT_GIVE_UPS]));
       if (longint'(stat[STAT_GIVE_UPS]) < expect_stat[STAT_SYNC_SKIPPED] && !skips_without_give_up)
@@ -1665,7 +1679,7 @@ module jota_erb_tb;
     fab_cycles <= fab_cycles + 1;
 
   // irq at each fab_clk edge, before the edge, by edge number
-  localparam int IRQ_TRACE = 64;
+  localparam int IRQ_TRACE = 128;
   bit irq_trace [IRQ_TRACE];
   int fab_reset_edges;
   always @(posedge fab_clk) begin
@@ -2745,6 +2759,291 @@ module jota_erb_tb;
   // ==========================================================================
   // Version 3 checks: interrupt clears and the checks seen to fail
   // ==========================================================================
+  // The same-cycle rule of IRQ_STATUS (interface, sections 4.4 and 7) for
+  // bits 0 to 5, swept as resync_clear_sweep sweeps bit 6. Each trial makes
+  // one event of the bit and writes 1 to the bit a chosen number of fab_clk
+  // cycles after a reference edge at the port, followed by a read. With
+  // IRQ_ENABLE holding the bit alone, irq shows the bit one fab_clk cycle
+  // late, so the irq trace gives the edge of the event and the status in
+  // the write's data phase.
+
+  // Reorder slots held by every flow of the run, as the receiver model holds them
+  function automatic int slots_held();
+    int held;
+    held = 0;
+    foreach (loop_flows[i])
+      held += rx_model[loop_flows[i]].slots();
+    foreach (peer_flows[i])
+      held += rx_model[peer_flows[i]].slots();
+    return held;
+  endfunction
+
+  // A far-end frame on eth_rx, or a packet on rio_rx. The reference is the
+  // fab_clk edge at which its first word is presented, and the task returns
+  // there, so that the write can be placed anywhere after it.
+  task automatic irq_event_frame(byte_queue_t bytes, bit error, output int unsigned reference);
+    wait (!eth_rx_busy && eth_rx_queue.size() == 0);
+    bench::peer_push(bytes, error);
+    wait (eth_rx_busy);
+    reference = fab_cycles;
+  endtask
+
+  task automatic irq_event_packet(int flow, int length, output int unsigned reference);
+    wait (!rio_rx_busy && rio_rx_queue.size() == 0);
+    bench::send_packet(flow, length);
+    wait (rio_rx_busy);
+    reference = fab_cycles;
+  endtask
+
+  // One event of IRQ_STATUS bit b on flow f (interface, section 4.4):
+  //   0  a RESYNC of synchronized flow f with N_TRACK frames tracked, which
+  //      the scan gives up in one round, one per core cycle
+  //   1  a frame of peer flow f whose header check fails
+  //   2  DATA of peer flow f ahead of its gap with every reorder slot held
+  //      (irq_slot_hold)
+  //   3  a packet of flow f over 276 bytes
+  //   4  a frame of peer flow f behind its expected sequence, ending with
+  //      eth_rx_tuser = 1
+  //   5  a packet of flow f, whose TX_FLOW_ENABLE bit is clear
+  task automatic irq_event(int b, int f, output int unsigned reference);
+    erb_packet   packet;
+    byte_queue_t bytes;
+    packet = new(8'(f), serial_counter++);
+    packet.fill(16);
+    case (b)
+      IRQ_GIVE_UP: begin
+        for (int i = 0; i < N_TRACK; i++)
+          bench::send_packet(f, 4);
+        wait_rio_rx_empty();
+        wait_synchronized(f);
+        while (peer_expect[f].size() != 0)
+          wait_core(8);
+        wait_core(20);
+        bytes = bench::peer_frame(KIND_RESYNC, 8'(f), 16'd0, null);
+        irq_event_frame(bytes, 0, reference);
+      end
+      IRQ_HEADER_ERROR: begin
+        bytes = bench::peer_frame(KIND_DATA, 8'(f), rx_model[f].expected - 16'd1, packet);
+        bytes[20] = bytes[20] ^ 8'h40;
+        irq_event_frame(bytes, 0, reference);
+      end
+      IRQ_SLOT_DROP: begin
+        if (slots_held() != N_TRACK)
+          bench::fail($sformatf("bench: %0d reorder slots held before a slot drop, expected all %0d", slots_held(), N_TRACK));
+        bytes = bench::peer_frame(KIND_DATA, 8'(f), slot_drop_sequence, peer_tx[f].frames[int'(slot_drop_sequence)]);
+        irq_event_frame(bytes, 0, reference);
+      end
+      IRQ_OVERSIZE_DROP: irq_event_packet(f, MAX_PAYLOAD + 8, reference);
+      IRQ_FRAME_ERROR: begin
+        bytes = bench::peer_frame(KIND_DATA, 8'(f), rx_model[f].expected - 16'd1, packet);
+        irq_event_frame(bytes, 1, reference);
+      end
+      default: irq_event_packet(f, 16, reference);
+    endcase
+  endtask
+
+  // Flow, its next sequence, and the sequence of the frame that finds every
+  // slot held
+  logic [15:0] slot_drop_sequence;
+
+  // Peer flow f's gap at its expected sequence e, and the N_TRACK frames
+  // after e held in every reorder slot. The far end does not answer the NAK.
+  task automatic irq_slot_hold(int f, output logic [15:0] first);
+    peer_resend_on_nak = 0;
+    first = bench::peer_take(8'(f), 16);
+    for (int i = 0; i < N_TRACK; i++)
+      bench::peer_send_data(8'(f), bench::peer_take(8'(f), 16));
+    slot_drop_sequence = bench::peer_take(8'(f), 16);
+    settle();
+  endtask
+
+  // The gap repaired: every held frame is released, then the dropped one
+  // is sent again and delivered
+  task automatic irq_slot_release(int f, logic [15:0] first);
+    bench::peer_send_data(8'(f), first);
+    settle();
+    bench::peer_send_data(8'(f), slot_drop_sequence);
+    settle();
+    peer_resend_on_nak = 1;
+    if (rio_expect[f].size() != 0)
+      bench::fail($sformatf("peer flow %0d: %0d packets undelivered after the gap before the held slots was repaired", f, rio_expect[f].size()));
+  endtask
+
+  // The sweep of bit b. A trial's verdict, with the write acting at the end
+  // of its data phase, c fab_clk edges after the reference, and the bit set
+  // first at edge e:
+  //   c < e                  the clear comes first: read 0 right after the
+  //                          write, 1 later
+  //   e <= c < e + sure      an event in the clear's cycle wins: read 1 right
+  //                          after the write and later, irq high next edge
+  //   c >= e + reach         every event came before the clear: read 0 and 0
+  // The give-ups of bit 0 come one per core cycle for N_TRACK core cycles,
+  // so every fab_clk cycle of the first N_TRACK / 2 holds one, and one more
+  // may hold the last. The other bits have one event per trial.
+  task automatic irq_clear_sweep(int b, int f);
+    int          delay;
+    int          latency;
+    int          event_offset;
+    int          trials;
+    int          sure;
+    int          reach;
+    bit          seen_before;
+    bit          seen_same;
+    bit          seen_after;
+    logic [IRQ_BITS-1:0] mask;
+    logic [IRQ_BITS-1:0] enable;
+    logic [31:0] give_ups;
+    logic [31:0] stat;
+    int          stalls [4];
+    int          aim [3] = '{0, 1, -1};
+    int          aimed;
+    mask   = IRQ_BITS'(1) << b;
+    enable = reg_irq_enable;
+    sure   = (b == IRQ_GIVE_UP) ? N_TRACK / 2 : 1;
+    reach  = (b == IRQ_GIVE_UP) ? N_TRACK / 2 + 1 : 1;
+    stalls = '{rio_rx_gap_pct, eth_rx_gap_pct, eth_tx_ready_pct, rio_tx_ready_pct};
+    reg_write(REG_IRQ_ENABLE, 32'(mask));
+    irq_clear_read(7'h7F);
+    bench::set_stalls(0, 100);
+    delay        = 0;
+    latency      = 1;
+    event_offset = -1;
+    seen_before  = 0;
+    seen_same    = 0;
+    seen_after   = 0;
+    aimed        = 0;
+    for (trials = 0; trials < 12 && !(seen_before && seen_same && seen_after); trials++) begin
+      ahb_op_t     ops[$];
+      int unsigned reference;
+      int unsigned write_cycle;
+      int          clear_at;
+      bit          bypass;
+      bit          later;
+      logic [31:0] status;
+      int          rise;
+      bit          risen;
+      int          span;
+
+      reg_read(REG_STAT + 4 * STAT_GIVE_UPS, give_ups);
+      irq_event(b, f, reference);
+      while (int'(fab_cycles - reference) < delay)
+        @(posedge fab_clk);
+      ops.push_back(bench::ahb_op(1, REG_IRQ_STATUS, 32'(mask)));
+      ops.push_back(bench::ahb_op(0, REG_IRQ_STATUS));
+      ahb_run(ops);
+      wait (!eth_rx_busy && !rio_rx_busy);
+      wait_core(60);
+      reg_read(REG_IRQ_STATUS, status);
+      if (b == IRQ_GIVE_UP ? !expect_irq[IRQ_RESYNC] : !expect_irq[b])
+        bench::fail($sformatf("bench: the model predicts no event of IRQ_STATUS bit %0d (flow %0d)", b, f));
+      write_cycle = ops[0].cycle;
+      clear_at = int'(write_cycle - reference) + 1;
+      bypass = ops[1].rdata[b];
+      later = status[b];
+
+      // Edge at which the bit was first set, from the first rise of irq
+      span = int'(fab_cycles - reference);
+      if (span >= IRQ_TRACE)
+        bench::fail($sformatf("bench: IRQ_STATUS bit %0d sweep spans %0d fab_clk cycles, over the irq trace", b, span));
+      if (irq_trace[reference % IRQ_TRACE])
+        bench::fail($sformatf("bench: irq already high at the reference edge of the IRQ_STATUS bit %0d sweep", b));
+      rise = -1;
+      risen = 0;
+      for (int n = 1; n < span && !risen; n++)
+        if (irq_trace[(reference + n) % IRQ_TRACE]) begin
+          rise = n - 2;
+          risen = 1;
+        end
+      if (trace)
+        $display("%0d: IRQ_STATUS bit %0d sweep flow %0d: clear at +%0d, set at +%0d (seen %0d), %0d read after, %0d at the end",
+                 core_cycles, b, f, clear_at, rise, risen, bypass, later);
+
+      if (!risen)
+        bench::fail($sformatf("IRQ_STATUS bit %0d never set by its event on flow %0d, with a write of 1 acting %0d fab_clk cycles after the reference edge: the event was lost (an event wins over a clear in its cycle)",
+                       b, f, clear_at));
+      if (clear_at < rise) begin
+        // the clear acts first, and the event still sets the bit
+        if (bypass || !later)
+          bench::fail($sformatf("IRQ_STATUS bit %0d reads %0d right after a write of 1 and %0d later, with the write before its event (set %0d fab_clk cycles after the write acted), expected 0 and 1",
+                         b, bypass, later, rise - clear_at));
+        seen_after = 1;
+      end else if (clear_at < rise + sure) begin
+        // an event in the clear's own cycle wins
+        if (!bypass || !later)
+          bench::fail($sformatf("IRQ_STATUS bit %0d reads %0d right after a write of 1 and %0d later, with an event of the bit in the cycle in which the write acted (%0d fab_clk cycles after it was first set), expected 1 and 1: the clear won over the event",
+                         b, bypass, later, clear_at - rise));
+        if (!irq_trace[(write_cycle + 3) % IRQ_TRACE])
+          bench::fail($sformatf("irq low in the cycle after IRQ_STATUS bit %0d was set with its enable, at a write of 1 in its event's cycle", b));
+        seen_same = 1;
+      end else if (clear_at >= rise + reach) begin
+        // every event came before the clear, which takes the bit
+        if (bypass || later)
+          bench::fail($sformatf("IRQ_STATUS bit %0d reads %0d right after a write of 1 and %0d later, set %0d fab_clk cycles before the write acted and with no event in its cycle: the clear did not act",
+                         b, bypass, later, clear_at - rise));
+        seen_before = 1;
+      end else if (bypass != later) begin
+        bench::fail($sformatf("IRQ_STATUS bit %0d reads %0d right after a write of 1 and %0d later, with no event after the write", b, bypass, later));
+      end
+      expect_irq[b] = later;
+
+      // Each give-up counts once; the other events give up nothing
+      reg_read(REG_STAT + 4 * STAT_GIVE_UPS, stat);
+      if (stat - give_ups != ((b == IRQ_GIVE_UP) ? N_TRACK : 0))
+        bench::fail($sformatf("GIVE_UPS moved by %0d at an event of IRQ_STATUS bit %0d on flow %0d, expected %0d",
+                       stat - give_ups, b, f, (b == IRQ_GIVE_UP) ? N_TRACK : 0));
+      check_interrupts();
+      irq_clear_read(b == IRQ_GIVE_UP ? 7'h41 : mask);
+
+      // Next write: into the event's cycle, then after the events, then
+      // well before. The event's edge moves by one between trials, so the
+      // writes aimed at it try the edge seen last, one later, one earlier.
+      latency = int'(write_cycle - reference) - delay;
+      event_offset = rise;
+      if (!seen_same) begin
+        delay = event_offset + (sure - 1) / 2 - 1 - latency + aim[aimed % 3];
+        aimed++;
+      end else if (!seen_before)
+        delay = event_offset + reach - latency;
+      else
+        delay = event_offset - 4 - latency;
+      if (delay < 0)
+        delay = 0;
+    end
+    if (!(seen_before && seen_same && seen_after))
+      bench::fail($sformatf("IRQ_STATUS bit %0d sweep: %0d trials met the event before the clear %0d, in its cycle %0d and after it %0d",
+                     b, trials, seen_before, seen_same, seen_after));
+    rio_rx_gap_pct   = stalls[0];
+    eth_rx_gap_pct   = stalls[1];
+    eth_tx_ready_pct = stalls[2];
+    rio_tx_ready_pct = stalls[3];
+    reg_write(REG_IRQ_ENABLE, 32'(enable));
+    check_interrupts();
+    if (trace)
+      $display("%0d: IRQ_STATUS bit %0d sweep flow %0d: %0d trials", core_cycles, b, f, trials);
+  endtask
+
+  // Bits 1 to 5 in the registers run: peer flow p, looped flow l, and flow
+  // d, which is never enabled
+  task automatic irq_source_sweeps(int p, int l, int d);
+    logic [15:0] first;
+    irq_clear_sweep(IRQ_HEADER_ERROR, p);
+    irq_clear_sweep(IRQ_FRAME_ERROR, p);
+    irq_clear_sweep(IRQ_OVERSIZE_DROP, l);
+    irq_clear_sweep(IRQ_DISABLED_DROP, d);
+    irq_slot_hold(p, first);
+    irq_clear_sweep(IRQ_SLOT_DROP, p);
+    irq_slot_release(p, first);
+    check_statistics();
+    check_interrupts();
+  endtask
+
+  // Bit 0 in the RESYNC test: N_TRACK frames of flow f, none acknowledged,
+  // given up at each trial's RESYNC
+  task automatic irq_give_up_sweep(int f);
+    peer_auto_ack = 0;
+    irq_clear_sweep(IRQ_GIVE_UP, f);
+    peer_auto_ack = 1;
+  endtask
   // (end of section)
 
 
@@ -3047,6 +3346,9 @@ module jota_erb_tb;
       check_interrupts();
       check_statistics();
     end
+
+    // Version 3: each of bits 1 to 5 against a clear in its event's cycle
+    irq_source_sweeps(20, 5, 7);
 
     // Statistics clear
     reg_write(REG_STAT, 32'hFFFF_FFFF);
@@ -4243,6 +4545,8 @@ module jota_erb_tb;
     // RESYNC during the flow's SYNC
     resync_clear_sweep(q);
     resync_sync_open(q);
+    // Version 3: bit 0 against a clear in its give-ups' cycles
+    irq_give_up_sweep(q);
 
     // Part C (review finding R3-1): flow r gives up a frame lost on the link
     // and opens a SKIP, is disabled, and the far end resets. The far end's
