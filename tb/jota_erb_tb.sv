@@ -2854,19 +2854,24 @@ module jota_erb_tb;
     for (int i = 0; i < N_TRACK; i++)
       bench::peer_send_data(8'(f), bench::peer_take(8'(f), 16));
     slot_drop_sequence = bench::peer_take(8'(f), 16);
-    settle();
+    wait (eth_rx_queue.size() == 0 && !eth_rx_busy);
+    wait_quiet(100);
   endtask
 
   // The gap repaired: every held frame is released, then the dropped one
   // is sent again and delivered
   task automatic irq_slot_release(int f, logic [15:0] first);
     bench::peer_send_data(8'(f), first);
-    settle();
+    for (int i = 0; i < 3000 && rio_expect[f].size() > 1; i++)
+      @(posedge core_clk);
     bench::peer_send_data(8'(f), slot_drop_sequence);
-    settle();
-    peer_resend_on_nak = 1;
+    for (int i = 0; i < 3000 && rio_expect[f].size() > 0; i++)
+      @(posedge core_clk);
     if (rio_expect[f].size() != 0)
-      bench::fail($sformatf("peer flow %0d: %0d packets undelivered after the gap before the held slots was repaired", f, rio_expect[f].size()));
+      bench::fail($sformatf("peer flow %0d: %0d packets undelivered 3,000 core cycles after the gap before the held slots was repaired",
+                     f, rio_expect[f].size()));
+    wait_quiet(100);
+    peer_resend_on_nak = 1;
   endtask
 
   // The sweep of bit b. A trial's verdict, with the write acting at the end
