@@ -2842,8 +2842,7 @@ module jota_erb_tb;
     endcase
   endtask
 
-  // Flow, its next sequence, and the sequence of the frame that finds every
-  // slot held
+  // Sequence of the frame that finds every reorder slot held
   logic [15:0] slot_drop_sequence;
 
   // Peer flow f's gap at its expected sequence e, and the N_TRACK frames
