@@ -1453,7 +1453,11 @@ module jota_erb_tb;
                        stat[STAT_RX_FRAMES], expect_stat[STAT_RX_FRAMES], truncations));
       if (stat[STAT_GAPS] != stat[STAT_TX_NAKS])
         bench::fail($sformatf("STAT 12 GAPS is %0d but %0d NAK frames were sent", stat[STAT_GAPS], stat[STAT_TX_NAKS]));
-      if (longint'(stat[STAT_SLOT_DROPS]) != expect_stat[STAT_SLOT_DROPS])
+      // Version 2's check where the model holds no drop; version 3 adds the
+      // drops that the model predicts with every slot held
+      if (expect_stat[STAT_SLOT_DROPS] == 0 && stat[STAT_SLOT_DROPS] != 0)
+        bench::fail($sformatf("STAT 13 SLOT_DROPS is %0d with at most 15 frames held", stat[STAT_SLOT_DROPS]));
+      else if (longint'(stat[STAT_SLOT_DROPS]) != expect_stat[STAT_SLOT_DROPS])
         bench::fail($sformatf("STAT 13 SLOT_DROPS is %0d, expected %0d (a drop only with all %0d slots held)",
                        stat[STAT_SLOT_DROPS], expect_stat[STAT_SLOT_DROPS], N_TRACK));
       if (!give_up_allowed && stat[STAT_GIVE_UPS] != 0)
