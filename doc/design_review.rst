@@ -556,7 +556,11 @@ specification, and other documents by their titles. The states are:
        changed units proven, the nine registered enables proven equal
        to the old load condition; ``make lockstep``: 24 runs at 8.333 ns
        and 7.5 ns without a difference; each fails on an unreadable
-       commit and on an enable short of one term; runs/gate_proof.rst)
+       commit and on an enable short of one term; runs/gate_proof.rst).
+       Bench version 3 of release 2.3 catches mutant 106 (release 2.0's
+       mutant 100) at the ports at both grades, by a sweep of RXFLOW
+       commits over the receive units' table accesses (testbench
+       description, section 14.5)
    * - P-4
      - In shift every gate is open and chains cross core_clk without
        lockup latches. At a 0.6 ns spread a direct hop at the fast
@@ -677,7 +681,11 @@ specification, and other documents by their titles. The states are:
        for release 2.1; the two mutant runs at 6 cores each bound it.
        The earlier trial ci22_t1 took 2,662 s under load beside other
        runs and failed on the derivative's floorplan check, since
-       mended, and on its mutant bar before its pending row)
+       mended, and on its mutant bar before its pending row. With bench
+       version 3 of release 2.3, whose twelve runs take about 73 s of
+       CPU against 57 s, CI from an empty build folder at 14bc19e took
+       1,353 s alone, ``make ci`` 1,348 s, run ci24: about 2.5 minutes
+       over the 20-minute aim, the mutant runs bounding it)
 
 The bench run ``test=reset`` also checks the reset rules of the
 specification (section 3): resets of exactly four fab_clk cycles (66.7

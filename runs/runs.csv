@@ -184,3 +184,9 @@ rename_c22,2026-12-26,derivative's release views renamed to jota_erb_compact and
 density22,2026-12-26,kit's density rules on jota_erb's release GDS of ee2112a (drc check alone with decks.density = true; 2097 s on 7 cores): FAIL as expected without fill; global minimum fails on Activ M1-M5 TM1 TM2 (25.96/25.01/12.93/15.60/13.86/10.43/1.49/0.00 % of the box),,,,,,
 density22_compact,2026-12-26,kit's density rules on jota_erb_compact's release GDS of ee2112a (1992 s on 7 cores): FAIL as expected without fill; global minimum fails on Activ M1-M5 TM1 TM2 (26.24/25.31/12.81/15.26/13.65/10.54/1.45/0.00 %),,,,,,
 ci23b,2026-12-26,.ci/run from an empty build folder with an empty HOME at 74fa20a alone: passed in 1000 s (make ci 994 s; the derivative's mutants open on its pending row),,,,,,
+so_bench_base,2026-12-26,signoff run --only design bench of jota_erb at ac6cbf0 (bench version 2 with section markers): PASS; the twelve runs 57 s of CPU (reset run 10.65 s),,,,,,
+perf_reset23,2026-12-26,perf record of the sign-off build's reset run of so_bench_base: 33.7% in the simulator's timing scheduler (coroutine resumes) and 19.9% in trigger evaluation; 11.6 s for 795 us simulated,,,,,,
+so_bench_int1,2026-12-26,signoff run --only design bench of jota_erb on the first merge of bench version 3: FAIL; the commit sweep's summary line began with FIGURE and was not a figure line (mended),,,,,,
+so_bench_int2,2026-12-26,signoff run --only design bench of jota_erb at 7e8589b (bench version 3 merged): PASS; the twelve runs 73 s of CPU beside two scratch builds,,,,,,
+ci24,2026-12-26,.ci/run from an empty build folder with an empty HOME at 14bc19e alone (bench version 3): passed in 1353 s (make ci 1348 s); mutants jota_erb 29 of 30 and 20 of 20; jota_erb_compact 28 of 30 and 20 of 20; coverage 99.18/96.64 % at both,,,,,,
+sweeps23,2026-12-26,seed sweeps on bench version 3 at 9a14615 beside make signoff: reset 32 of 32 and 16 of 16; outage seeds 1-24 48 of 48 and 24 of 24; release wait with seeds 1-4 48 of 48 and 24 of 24 runs agree; worst in-order frame behind a release 2123 ns at 8.333 ns and 2263 ns at 7.5 ns,,,,,,

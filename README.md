@@ -136,6 +136,25 @@ for both.
 | Abstract read by a router | every pin reached, no marker, no antenna violation | 588 pins of two copies, 0 markers, 0 antenna violations (run trial_r21) | the same abstract | 588 pins, 0 opens, 0 markers, 0 antenna violations; both fault targets fail as they must | make abstract-trial, abstract-trial-fault, abstract-trial-fault-gate |
 | Reset, minimum `rst_n` length | four fab_clk cycles | 66.7 ns; test=reset at 8.333 ns | 60 ns; test=reset at 7.5 ns | 66.7 ns; test=reset at 8.333 ns | bench and gatesim of each level; specification, section 3.2 |
 
+## Changes for release 2.3
+
+Release 2.3 changes the top-level bench alone: version 3 (tb/, model/).
+RTL, constraints, flow stages, level settings and the three layouts stay
+release 2.2's (nothing in rtl/, constraints/, flow/ or design*.json
+changes). Each new check was written from the specification, the ports
+and registers description and the model, and seen to fail on the patch
+of the survivor it aims at (testbench description, section 14).
+
+| Commit | Change | Reason |
+|---|---|---|
+| `6c3d57a`, `927a434` | slots run: the acknowledgment queue with all 16 entries in use while eth_tx is held, an ACK for a flow with no entry dropped and every queued ACK made due, a NAK that waits for room; RESYNCs owed by 17 flows, each sent once | mutants 90 and 3 survived version 2 at every level |
+| `69aa29d`, `b846eaf`, `6d0e1c9` | slots run: a REPLY and a NAK owed together in entries 0 to 5 with eth_tx held and more requests merging; the ACK count carried across a REPLY and restarted by the ACK taken in entries 0 to 7, with a frame swept across the ACK's take; the model's ACK timing (THRESHOLD, HOLDOFF) | mutants 29 and 105 (104 at the derivative) |
+| `2f3597a` | reorder runs: slots 0 to 3 each the picked slot of a compare miss while the others are held, the pending state seen through the cut-through bound, NAKs, release times and RXFLOW commits; a SYNC right behind a repair with a release pending | mutant 2; the SYNC check not seen to fail in version 2 |
+| `b5e3468`, `f74e536` | registers and peer runs: the clear in an event's cycle swept for IRQ_STATUS bits 0 to 5 as for bit 6; the model predicts a slot drop with every slot held | version 2 swept bit 6 only; five of its checks were not seen to fail |
+| `77fc439`, `e51f7d0` | registers run: RXFLOW commits swept over the receive units' table accesses in both directions of the ownership rule | mutant 106 (release 2.0's 100) survived version 2 at 7.5 ns |
+| `14bc19e` | the SLOT_DROPS check keeps version 2's text where the model predicts no drop; signoff/pending's row for the derivative's mutant bar goes | every version-2 check kept (make bench-inventory) |
+| `ac6cbf0` to `3435b2a` | tests/mutants/bench_mutant.sh, tests/mutants/bench_catches.sh with its case list, scripts/bench_inventory.py with tests/bench_v2_checks.tsv, the IRQ_STATUS faults of tests/faults/bench; make bench-inventory in make ci and make signoff, make bench-catches in make signoff | each new check seen to fail on its bad input at every build; no version-2 check removed |
+
 ## Changes for release 2.2
 
 Release 2.2 adds the derivative `jota_erb_compact` and leaves `jota_erb`'s
@@ -294,14 +313,14 @@ tools of each step and their versions are in tools/README.rst.
 | `make reset-random` | minimum-length resets from random start states, one port clock held through each, at each grade of `LEVEL` (outside CI) |
 | `make mutant5-equiv` | the proof that sign-off mutant 5 changes no output in function mode but idle data (outside CI) |
 | `make gate-proof` | the proof of release 2.1's clock gates against release 2.0's RTL (`c583a53`), unit by unit with each gate read as a load enable, a sequential proof from reset where an enable is registered, and its fault cases: an unreadable commit, a gate enable short of one term, and gate misuse (runs/gate_proof.rst; in CI and in make signoff) |
-| `make lockstep`, `make lockstep-fault` | release 2.1 and release 2.0 side by side under the locked bench, every run at 8.333 ns and 7.5 ns, every output compared at each clock edge; the fault target runs it on an unreadable commit and on the short enable, which it must fail (lockstep in CI and in make signoff, the fault target in make signoff) |
+| `make lockstep`, `make lockstep-fault` | release 2.1 and release 2.0 side by side under the bench (version 3 from release 2.3), every run at 8.333 ns and 7.5 ns, every output compared at each clock edge; the fault target runs it on an unreadable commit and on the short enable, which it must fail (lockstep in CI and in make signoff, the fault target in make signoff) |
 | `make mutant100-unit` | the unit test of flow-table commits under traffic on the RTL and on sign-off mutant 100 (tests/mutants/mutant100.patch), at both grades' core periods; it must pass on the first and fail on the second (in make signoff) |
 | `make survivors21-unit` | unit benches of the acknowledgment queue and the reorder slot checks on the RTL and on the sign-off mutants 2, 3, 29, 90 and 105 of release 2.1 (tests/mutants/mutantNN.patch), at both grades' core periods; each must pass on the first and fail on each mutant (runs/mutants21.rst; in make signoff) |
 | `make power-groups RUN=...` | a sign-off run's power by kind, by unit and register group with change shares, and by clock gate with its open share (scripts/power_groups.py; runs/power_measure.rst) |
 | `make power-estimate STAGE=place\|cts\|final PERIOD=8.333\|7.5` | the flow's own workload power estimate of a stage of `LEVEL`'s layout, from that level's RTL's workload activity (runs/pd_power_estimate.rst) |
 | `make ring-unit`, `make ring-unit-fault` | both ring memory organizations in one simulation, the same random writes, byte masks and reads over all 2,048 addresses, read data and macro enables compared every cycle; the fault target runs it on a copy whose 1024x32 organization takes the macro select from address bit 9, which it must fail (runs/rtl_compact.rst; ring-unit in CI and in make signoff) |
-| `make lockstep-compact`, `make lockstep-compact-fault` | the two organizations' RTL side by side under the locked bench, every run of design_compact.json at 8.333 ns, every output compared every cycle; the fault target on the wrong-select copy (in make signoff) |
-| `make survivors22-unit` | the unit tests that catch the derivative's survivors of the locked bench: mutant 10 by the ring memory's macro-enable check, mutants 2, 3, 29, 90 and 104 by release 2.1's tests, mutant 5 by its proof (in make signoff) |
+| `make lockstep-compact`, `make lockstep-compact-fault` | the two organizations' RTL side by side under the bench (version 3 from release 2.3), every run of design_compact.json at 8.333 ns, every output compared every cycle; the fault target on the wrong-select copy (in make signoff) |
+| `make survivors22-unit` | the unit tests that catch the derivative's survivors of bench version 2: mutant 10 by the ring memory's macro-enable check, mutants 2, 3, 29, 90 and 104 by release 2.1's tests, mutant 5 by its proof (in make signoff) |
 | `make mutant10-equiv` | the proof that mutant 10 leaves the ring's read data equal every cycle, on an abstract model of the 1024x32's ports, for one reset with no read during it; tasks that must fail: the wrong select, a read during reset, a second reset (runs/rtl_compact.rst, section 10; in make signoff after `ee2112a`) |
 | `scripts/decap_place_trial.tcl` | the route stage's decap placement on a tree-stage database, with the room the 50 µm squares' caps allow (design review C-2; runs/pd_compact.rst) |
 | `make selftest-compact` | the derivative's own fault cases: the notch 1 µm short, a far read-port feed at the tree and at global route (in make signoff) |
@@ -309,6 +328,9 @@ tools of each step and their versions are in tools/README.rst.
 | `make density-report`, `make density-report-fault` | the kit's density rules on `LEVEL`'s final GDS, the sign-off's drc check alone on a generated copy of the configuration, with each failing rule and each layer's global density listed and not judged (scripts/density_report.sh, about 35 minutes a layout); the fault target reads make signoff's run, which left the density rules out, and must fail (outside CI) |
 | `make extra-drc`, `make extra-drc-fault` | the kit's main and extra DRC rules on `LEVEL`'s final GDS: the sign-off's drc check alone on a generated copy of the configuration with `decks.extra_rules = true` (scripts/extra_drc.sh, about 50 minutes a layout on 7 cores); the fault target judges make signoff's run, which left the extra rules out, and must fail (outside CI) |
 | `make power-idle`, `make idle-window MODELS=...` | the sign-off's power check alone over a quiet window of the workload run (signoff/IDLE_LEVEL_idle.toml), and its power by register group: the idle power of `IDLE_LEVEL` (jota_erb, jota_erb_133 or jota_erb_compact; `LEVEL`'s first sign-off level by default); the window search on that level's RTL at its core period |
+| `make bench-inventory`, `make bench-inventory-fault` | every check of bench version 2 (the 193 fail calls of release 2.2's bench, tests/bench_v2_checks.tsv) still in the bench and still reached by the runs that reached it, with the table of each and its place in version 3 written to build/bench_inventory.rst (runs/bench_v3_checks.rst is its copy); the fault target renames one check in a copy of the bench and runs the script's self test (in make ci and make signoff) |
+| `make bench-catches`, `make bench-catches-fault` | each new check of bench version 3 on the bad input it aims at (tests/mutants/bench_catches.txt: mutants 2, 3, 29, 90, 105 and 106 at 8.333 ns, 7.5 ns and the derivative's RTL, the IRQ_STATUS faults of tests/faults/bench), and the runs that carry them on the RTL, through tests/mutants/bench_mutant.sh; the fault target adds the RTL as a case that must be caught (in make signoff) |
+| `tests/mutants/bench_mutant.sh PATCH "PLUSARGS" [PERIOD]` | one top-level bench run on a copy of rtl/ with PATCH applied, at `LEVEL`'s RTL; prints caught, missed or broken (a build error or a crash is never a catch) |
 
 `build/` is a link to a folder outside the checkout, made by hand. Stages
 restart from the first whose inputs changed by content. `.ci/run` links it
