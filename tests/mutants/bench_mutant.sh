@@ -77,7 +77,7 @@ if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log
 fi
 if grep -q "BENCH FAIL" "$log"; then
     first=$(grep -m 1 "^ERROR" "$log" || grep -m 1 "BENCH FAIL" "$log")
-    echo "BENCH_MUTANT caught  $patch_file $plusargs at $period ns: ${first:0:400} ($seconds s, $log)"
+    echo "BENCH_MUTANT caught  $patch_file $plusargs at $period ns: ${first:0:1000} ($seconds s, $log)"
     exit 0
 fi
 echo "BENCH_MUTANT broken  $patch_file $plusargs at $period ns: exit $code, last BENCH line '${last:0:200}' ($log)"
