@@ -6,6 +6,10 @@
 Jota-ERB release notes
 ==========================
 
+Release 2.3 is release 2.2's layouts and views, built again by ``make
+signoff`` at commit ``9a14615`` and signed off at all three levels with
+version 3 of the top-level bench, which catches at the ports the
+mutants that version 2 left to unit benches.
 Release 2.2 is the layouts and views built by ``make signoff`` at
 commit ``ee2112a``: release 2.1's levels ``jota_erb`` and
 ``jota_erb_133`` unchanged, and the derivative level
@@ -20,12 +24,127 @@ Release 1.2 is the layout and views of level ``jota_erb_eco1`` at commit
 ``13b7e50``, ECO 1 on release 1.1 in metal only. Release 1.1 is the
 layout and views of commit ``acbd4e0``, release 1.0 those of commit
 ``75fa14e``. Each builds from a clean checkout of its commit with ``make
-signoff`` (section "Rebuilding releases 1.0 to 2.1").
+signoff`` (section "Rebuilding releases 1.0 to 2.2").
 
-1. Release 2.2
+1. Release 2.3
 ==============
 
 1.1 Release
+-----------
+
+Release 2.3 is built by ``make signoff`` at commit ``9a14615``. It
+changes the top-level bench alone, to version 3, so that the bench
+itself catches the mutants of the sign-off's draws that show at the
+block's ports. RTL, constraints, flow stages, level settings and the
+three layouts are release 2.2's. The release build's synthesized and
+final netlists, final DEF, LEF, Liberty views and SPEF of both layouts
+are byte-equal to release 2.2's build of ``ee2112a``; its GDS files are
+equal with the dates of their library and structure records zeroed.
+
+Version 2 of the bench left these mutants of release 2.2's draws
+uncaught, though each shows at the ports from reset with ``scan_en``
+low: 2, 3 and 29 of the draw over all modules and 90 and 105 (104 at
+``jota_erb_compact``) of the control draw at every level, and 106 at
+7.5 ns. At ``jota_erb_compact`` the bar over all modules (26 of 30) was
+missed by one, since survivor 10, a read that no output uses, stays
+undecided by the command's set-aside analysis.
+
+``make signoff`` from a clean checkout of ``9a14615`` with build/ linked
+to an empty folder ran the three sign-off runs side by side with
+``--record`` (so_r23, so_r23_133, so_c23), which ended 5,946 s after the
+start::
+
+    SIGNOFF PASS jota_erb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``make release`` on the same build (runs so_r23_release,
+so_r23_release_133 and so_c23_release, side by side at 5 cores each,
+6,423 s)::
+
+    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Each release run's record check passed, 21 of 21 figures within 2% of
+runs/signoff.csv.
+
+signoff/pending is gone: the derivative's row for its mutant bar had
+nothing under it. The record figures are unchanged: ``--record`` wrote
+runs/signoff.csv equal to release 2.2's.
+
+1.2 Changed from release 2.2
+----------------------------
+
+- tb/jota_erb_tb.sv and model/erb_ref_pkg.sv: bench version 3
+  (testbench description, section 14). New scenarios in four runs, no
+  new run: the acknowledgment queue full and RESYNCs owed by 17 flows
+  (slots), a REPLY and a NAK owed together and the ACK count across a
+  REPLY (slots), compare misses in reorder slots 0 to 3 and a SYNC
+  behind a pending release (reorder), the clear in an event's cycle for
+  every IRQ_STATUS bit (registers, peer), RXFLOW commits swept over the
+  receive units' table accesses (registers). The model gains the ACK
+  timing of THRESHOLD and HOLDOFF and the slot drop with every slot
+  held.
+- Own checks: ``make bench-inventory`` (every version-2 check kept and
+  reached by its runs; in make ci and make signoff) and ``make
+  bench-catches`` (each new check on its bad input; in make signoff),
+  each with a fault case; tests/mutants/bench_mutant.sh runs one bench
+  run on a mutant's copy of the RTL.
+- signoff/pending removed.
+
+1.3 Figures
+-----------
+
+==================  =========================  =========================
+Level               Mutants, all / control     Coverage, lines / branches
+==================  =========================  =========================
+jota_erb            29 of 30 / 20 of 20        99.18% / 96.64%
+                    (2.2: 26 / 18)             (2.2: 99.0% / 96.0%)
+jota_erb_133        29 of 30 / 20 of 20        99.54% / 97.20%
+                    (2.2: 26 / 17)             (2.2: 99.3% / 96.5%)
+jota_erb_compact    28 of 30 / 20 of 20        99.18% / 96.64%
+                    (2.2: 25 / 18)             (2.2: 99.0% / 96.0%)
+==================  =========================  =========================
+
+The survivors left are mutant 5 (proved equivalent in function mode,
+``make mutant5-equiv``) and, at the derivative, mutant 10 (``make
+survivors22-unit``, ``make mutant10-equiv``). Every other figure of the
+three levels is release 2.2's (section 2.3). The bench's twelve runs take
+74.4 s of CPU in so_r23 against 57.1 s for version 2 (run
+so_bench_base). CI from an empty folder took 1,353 s alone at
+``14bc19e`` (run ci24). runs/release23.rst gives the before-and-after
+tables, each survivor with the check and line that catch it, and the
+bench time by run.
+
+1.4 Open items
+--------------
+
+- The bench's runs stay over the command's guidance of 40 s (74.4 s),
+  and CI over its 20-minute aim (1,353 s).
+- Weaknesses of the new checks (testbench description, sections 14.1.7,
+  14.2.6, 14.3.5, 14.4.6, 14.5.5); mutant 106 is caught by a few commit
+  timings only.
+- The receive side specification's sections 6 and 7 disagree on where a
+  frame behind a waiting acknowledgment request stops.
+- make signoff's bench catches failed on four cases of its list (words,
+  not catches) and were rerun on their own after the list was mended
+  (runs catches23b, catches23_fault).
+- Release 2.2's open items stand (section 2.4), but the derivative's
+  mutant bar.
+
+1.5 Not run
+-----------
+
+- Unit specifications were not mended.
+- The kit's extra DRC rules and density rules were not run again: the
+  GDS equals release 2.2's but for dates (runs drc_extra22,
+  drc_extra22_compact, density22, density22_compact stand).
+
+2. Release 2.2
+==============
+
+2.1 Release
 -----------
 
 Release 2.2 is built by ``make signoff`` at commit ``ee2112a``. It
@@ -98,7 +217,7 @@ proof target) alone in 1,007 s, ``make ci`` 1,002 s of it (run ci22;
 release 2.1: 1,301 s). The earlier trial ci22_t1 took 2,662 s under
 load beside other runs and did not pass (design review C-4).
 
-1.2 Changed from release 2.1
+2.2 Changed from release 2.1
 ----------------------------
 
 - Level. ``jota_erb_compact``, signed off at 120 MHz only: at 7.5 ns the
@@ -136,7 +255,7 @@ load beside other runs and did not pass (design review C-4).
   floorplan check and early sign-off; the two levels' placements run
   side by side.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 doc/integration.rst, section 9, gives the derivative's figures for the
@@ -161,14 +280,14 @@ short:
   configuration of commit ``da2dd08``; runs/release22.rst, section 9).
 
 The figures of ``jota_erb`` and ``jota_erb_133`` are release 2.1's
-(section 2.3); the release runs so_r22 and so_r22_133 repeat them on the
+(section 3.3); the release runs so_r22 and so_r22_133 repeat them on the
 same layout.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - The derivative's mutant bar over all modules: 25 of 30 against 85%,
-  a ``tool:`` row in signoff/pending (section 1.1). The control bar
+  a ``tool:`` row in signoff/pending (section 2.1). The control bar
   passes, 18 of 20. Tried again at signoff 1.6d on the release build
   (run so_c_retry23): the same verdicts. The design and the locked bench stay as they are.
 - The derivative's views carry jota_erb's cell and file names (the cell
@@ -177,7 +296,7 @@ same layout.
   ``1cf7ea9``) writes and checks a renamed set for a chip that uses both
   layouts (doc/integration.rst, section 9.7; run rename_c22).
 
-1.5 Not run
+2.5 Not run
 -----------
 
 - The kit's extra DRC rules in the sign-off runs, as at every release of
@@ -188,10 +307,10 @@ same layout.
 - A dynamic droop analysis.
 - The derivative at 133 MHz, which has no such grade.
 
-2. Release 2.1
+3. Release 2.1
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 2.1 of ``jota_erb`` is commit ``28449cc``. It answers the chip's
@@ -229,7 +348,7 @@ in 1,301 s alone (run ci21b) and in 1,785 s beside ``make signoff``
 the run record; runs/power_measure.rst measures release 2.0 before the
 change.
 
-2.2 Changed from release 2.0
+3.2 Changed from release 2.0
 ----------------------------
 
 - Function. None, cycle for cycle at every port: every gated group is
@@ -257,7 +376,7 @@ change.
   register group of any sign-off run (scripts/power_groups.py); idle
   power (``make power-idle``).
 
-2.3 Figures
+3.3 Figures
 -----------
 
 runs/release21.rst, section 6, gives the figures of both grades against
@@ -269,7 +388,7 @@ both grades. Hand-off figures (doc/integration.rst, section 5.4):
 hold-buffer share 1.19% and typical-corner hold +0.150 ns at both
 grades; power and idle power in section 4.5 there.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 The README's "Closed and open" lists them. New with this release:
@@ -286,7 +405,7 @@ The README's "Closed and open" lists them. New with this release:
 - Mutants 2, 3, 29, 90 and 105 (and 106 at 133 MHz) survive the locked
   bench; unit tests catch each.
 
-2.5 Not run
+3.5 Not run
 -----------
 
 - The kit's extra DRC rules, as at every release of over 10,000 cells.
@@ -295,10 +414,10 @@ The README's "Closed and open" lists them. New with this release:
   release-wait-check`` on release 2.1's RTL.
 - The router trial's fault targets on release 2.1's abstract.
 
-3. Release 2.0
+4. Release 2.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 2.0 of ``jota_erb`` is commit ``c583a53``. It is a faster grade on
@@ -346,7 +465,7 @@ version-2 expectation; they change no RTL, constraint, flow stage,
 layout check or sign-off configuration. runs/release20.rst is the run
 record.
 
-3.2 Changed from release 1.2
+4.2 Changed from release 1.2
 ----------------------------
 
 - Function. None against release 1.2: version 2 of the register
@@ -373,7 +492,7 @@ record.
   pd_grade133_r12; design review G-2). The minimum reset at each grade is
   derived in the specification, section 3.2 (design review G-3).
 
-3.3 Figures
+4.3 Figures
 -----------
 
 runs/release20.rst, section 5, gives the figures of both grades against
@@ -384,7 +503,7 @@ target table gives each target at both grades. Hand-off figures
 (doc/integration.rst, section 5.4): hold-buffer share 0.92% and
 typical-corner hold +0.146 ns at both grades.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The README's "Closed and open" lists them. New with this release:
@@ -398,7 +517,7 @@ The README's "Closed and open" lists them. New with this release:
 - The Liberty views' ``minimum_period`` arcs are those of 120 MHz,
   pessimistic at 133 MHz by 25 ps on core_clk and 50 ps on fab_clk.
 
-3.5 Not run
+4.5 Not run
 -----------
 
 - The kit's extra DRC rules, as at every release of over 10,000 cells.
@@ -407,10 +526,10 @@ The README's "Closed and open" lists them. New with this release:
   release-wait-check`` with their default counts; they ran at both
   grades with small counts.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.2 of ``jota_erb`` is ECO 1 on release 1.1: the layout and
@@ -457,7 +576,7 @@ ECO picture and the marks of clusters in use in the spare list; they
 change no RTL, constraint, flow stage, ECO stage, layout check or
 sign-off configuration.
 
-4.2 Changed from release 1.1
+5.2 Changed from release 1.1
 ----------------------------
 
 - Function. IRQ_STATUS bit 6 and IRQ_ENABLE bit 6, with ``irq``, the
@@ -485,7 +604,7 @@ sign-off configuration.
 - The testbench's outage run as changed after release 1.1 has its first
   whole sign-off run in so_r12.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The table gives the figures of release 1.2's run so_r12_eco1 against
@@ -528,7 +647,7 @@ coupling. runs/eco1.rst gives the trials, the clean-checkout run and the
 masks and nets; runs/signoff_so_r12_eco1.rst the worst path of each mode,
 corner and check.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 ==================================  ==============================================
@@ -552,7 +671,7 @@ Spare reach after ECO 1             398.49 µm from a register to its nearest
                                     unused cluster, over the 250 µm reach
 In-order frame behind a release     no limit stated; 1,923 ns worst in the
                                     sign-off runs, up to 4,769 ns with other
-                                    seeds (section 5.5)
+                                    seeds (section 6.5)
 Bench time                          42 to 61 s for the twelve runs, against the
                                     sign-off command's 40 s
 Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
@@ -561,7 +680,7 @@ Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-4.5 Not run
+5.5 Not run
 -----------
 
 - The kit's extra DRC rules.
@@ -575,7 +694,7 @@ Mutant 5                            proved in function mode only
 - A gate-level simulation with delays: the sign-off command's gate-level
   run and the scan flush run without cell delays.
 
-Rebuilding releases 1.0 to 2.1
+Rebuilding releases 1.0 to 2.2
 ==============================
 
 Each earlier release rebuilds from a clean checkout of its own commit,
@@ -583,24 +702,28 @@ with the installed tools, in the same way as its release run was made.
 The table gives each release's commit, levels and commands, and the
 runs that built it.
 
-=======  ===========  ===============  ===============================  ====================================
-Release  Commit       Levels           Commands, in the checkout        Release runs, time
-=======  ===========  ===============  ===============================  ====================================
-1.0      ``75fa14e``  jota_erb         ``make signoff``, then the       so_clean3 (1,645 s after a first
-                                       release bars by hand (below)     invocation of 572 s), so_release
-                                                                        (1,287 s)
-1.1      ``acbd4e0``  jota_erb         ``make signoff``, then ``make    so_r11 (2,326 s), so_r11_release
-                                       release``                        (1,848 s)
-1.2      ``13b7e50``  jota_erb,        ``make signoff``, then ``make    so_r12 and so_r12_eco1 (3,410 s),
-                      jota_erb_eco1    release``                        so_r12_release and
-                                                                        so_r12_release_eco1 (2,658 s)
-2.0      ``c583a53``  jota_erb,        ``make signoff``, then ``make    so_r20 and so_r20_133 (2,728 s),
-                      jota_erb_133     release``                        so_r20_release and
-                                                                        so_r20_release_133 (2,144 s)
-2.1      ``28449cc``  jota_erb,        ``make signoff``, then ``make    so_r21 and so_r21_133 (4,181 s),
-                      jota_erb_133     release``                        so_r21_release and
-                                                                        so_r21_release_133 (2,560 s)
-=======  ===========  ===============  ===============================  ====================================
+=======  ===========  =================  ===============================  ====================================
+Release  Commit       Levels             Commands, in the checkout        Release runs, time
+=======  ===========  =================  ===============================  ====================================
+1.0      ``75fa14e``  jota_erb           ``make signoff``, then the       so_clean3 (1,645 s after a first
+                                         release bars by hand (below)     invocation of 572 s), so_release
+                                                                          (1,287 s)
+1.1      ``acbd4e0``  jota_erb           ``make signoff``, then ``make    so_r11 (2,326 s), so_r11_release
+                                         release``                        (1,848 s)
+1.2      ``13b7e50``  jota_erb,          ``make signoff``, then ``make    so_r12 and so_r12_eco1 (3,410 s),
+                      jota_erb_eco1      release``                        so_r12_release and
+                                                                          so_r12_release_eco1 (2,658 s)
+2.0      ``c583a53``  jota_erb,          ``make signoff``, then ``make    so_r20 and so_r20_133 (2,728 s),
+                      jota_erb_133       release``                        so_r20_release and
+                                                                          so_r20_release_133 (2,144 s)
+2.1      ``28449cc``  jota_erb,          ``make signoff``, then ``make    so_r21 and so_r21_133 (4,181 s),
+                      jota_erb_133       release``                        so_r21_release and
+                                                                          so_r21_release_133 (2,560 s)
+2.2      ``ee2112a``  jota_erb,          ``make signoff``, then ``make    so_r22, so_r22_133 and so_c22
+                      jota_erb_133,      release``                        (5,236 s), so_r22_release,
+                      jota_erb_compact                                    so_r22_release_133 and
+                                                                          so_c22_release (3,614 s)
+=======  ===========  =================  ===============================  ====================================
 
 A rebuild needs the following:
 
@@ -648,10 +771,10 @@ they read.
 The runs named in the table are recorded in runs/signoff.rst, sections
 8 to 10. None of the three was rebuilt again for release 2.0.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.1 of ``jota_erb`` is commit ``acbd4e0`` of this repository: a
@@ -677,14 +800,14 @@ so_r11_release, ``make release``, 1,848 s). Its last line:
 
     SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``make`` builds the same views as release 1.0 (section 6.2) into
+``make`` builds the same views as release 1.0 (section 7.2) into
 build/jota_erb/final/.
 
 Commits after acbd4e0 add the records and documents of this release, and
-change the testbench's outage run (section 4.2); they change no RTL,
+change the testbench's outage run (section 5.2); they change no RTL,
 constraint, flow stage or layout check.
 
-5.2 Changed from release 1.0
+6.2 Changed from release 1.0
 ----------------------------
 
 - Boundary buffers. Every data pin has one ``sg13g2_buf_4`` of its own,
@@ -719,14 +842,14 @@ constraint, flow stage or layout check.
   every pin reached, no router marker and no antenna violation (run
   trial_r11; doc/integration.rst, section 5.5).
 - Testbench. Every run prints the first-word latency of in-order frames
-  that wait for another flow's release (section 5.5). After acbd4e0 the
+  that wait for another flow's release (section 6.5). After acbd4e0 the
   outage run's reference model follows the block's release timing and
   its expectation allows give-ups within one timer tick: the earlier
   failures with seeds other than the sign-off seed (6 of 24) were bench
   faults, and seeds 1 to 48 now pass (``make outage-seeds``; testbench
   description, section 10).
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The table gives the figures of release 1.1's run so_r11 against release
@@ -766,7 +889,7 @@ placement (the worst path is now u_rio_rx_fifo.read_pointer[1] to
 u_encap.header_step[1]). runs/signoff.rst, section 9, gives the worst
 path of each mode, corner and check.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 ==================================  ==============================================
@@ -787,7 +910,7 @@ Decap budget                        an estimate (84 mV droop allowance); no
                                     dynamic droop analysis was run
 In-order frame behind a release     no limit stated; 1,923 ns worst in the
                                     sign-off runs, up to 4,769 ns with other
-                                    seeds (section 5.5)
+                                    seeds (section 6.5)
 Bench time                          46 to 50 s for the twelve runs under load,
                                     against the sign-off command's 40 s
 Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
@@ -796,7 +919,7 @@ Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-5.5 First-word latency of in-order frames (design review item DR-4)
+6.5 First-word latency of in-order frames (design review item DR-4)
 -------------------------------------------------------------------
 
 The 13-cycle bound on an in-order packet's first word holds for frames
@@ -816,7 +939,7 @@ the release still holds, up to 15 of 276 bytes, and with backpressure on
 the RapidIO port; other seeds of the same tests give up to 4,769 ns
 (test=stress +seed=13).
 
-5.6 Not run
+6.6 Not run
 -----------
 
 - The kit's extra DRC rules.
@@ -833,10 +956,10 @@ the RapidIO port; other seeds of the same tests give up to 4,769 ns
   at that commit on so_r11's build (run so_r11_tb) passed, gatesim 24 of
   24 on the synthesized and final netlists.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 of ``jota_erb`` is commit ``75fa14e`` of this repository:
@@ -870,7 +993,7 @@ The commits after 75fa14e add these records, the documents and the
 Makefile's ``release`` target, and change no RTL, constraint, flow stage
 or check.
 
-6.2 Delivered
+7.2 Delivered
 -------------
 
 ``make`` builds every view from a clean checkout into
@@ -895,7 +1018,7 @@ doc/integration.rst gives placement, clocks, power, reset and link notes
 for the chip, and doc/interface.rst what is seen at the ports and
 registers.
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The table gives the figures of the release run so_clean3 against the
@@ -927,7 +1050,7 @@ Power, workload, typical corner                               42.8 mW
 The worst path of each mode, corner and check is in runs/signoff.rst,
 section 8.
 
-6.4 Open items
+7.4 Open items
 --------------
 
 The table gives each open item with its figure (README, section
@@ -951,7 +1074,7 @@ Routing margin                      tightest area 114% of detailed-route
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-6.5 Not run
+7.5 Not run
 -----------
 
 - The kit's extra DRC rules.

@@ -190,3 +190,13 @@ so_bench_int1,2026-12-26,signoff run --only design bench of jota_erb on the firs
 so_bench_int2,2026-12-26,signoff run --only design bench of jota_erb at 7e8589b (bench version 3 merged): PASS; the twelve runs 73 s of CPU beside two scratch builds,,,,,,
 ci24,2026-12-26,.ci/run from an empty build folder with an empty HOME at 14bc19e alone (bench version 3): passed in 1353 s (make ci 1348 s); mutants jota_erb 29 of 30 and 20 of 20; jota_erb_compact 28 of 30 and 20 of 20; coverage 99.18/96.64 % at both,,,,,,
 sweeps23,2026-12-26,seed sweeps on bench version 3 at 9a14615 beside make signoff: reset 32 of 32 and 16 of 16; outage seeds 1-24 48 of 48 and 24 of 24; release wait with seeds 1-4 48 of 48 and 24 of 24 runs agree; worst in-order frame behind a release 2123 ns at 8.333 ns and 2263 ns at 7.5 ns,,,,,,
+so_r23,2026-12-26,make signoff from a clean checkout of 9a14615 (bench version 3; the three sign-off runs ended at 5946 s): SIGNOFF PASS jota_erb (29 passed; --record; layouts byte-equal to release 2.2's but for GDS dates); mutants 29 of 30 and 20 of 20; coverage 99.18/96.64 %,1.074,0.0,0.063,0,0,1139674
+so_r23_133,2026-12-26,make signoff from a clean checkout of 9a14615: SIGNOFF PASS jota_erb_133 (29 passed; --record); mutants 29 of 30 and 20 of 20; coverage 99.54/97.20 %,0.266,0.0,0.063,0,0,1139674
+so_c23,2026-12-26,make signoff from a clean checkout of 9a14615: SIGNOFF PASS jota_erb_compact (29 passed; --record); mutants 28 of 30 and 20 of 20 (survivors 5 and 10); coverage 99.18/96.64 %,0.255,0.0,0.056,0,0,1118806
+r23_bench_catches,2026-12-26,make bench-catches inside make signoff at 9a14615: FAIL 4 of 46 cases not as expected (mutant 106 at three settings and bit 6 kept through reset in the sweeps run caught by lines without the listed words); its fault case stopped by hand and with it make signoff after every other part had ended,,,,,,
+so_r23_release,2026-12-27,release bars of jota_erb on the build of so_r23 (6423 s for the three): SIGNOFF PASS (30 passed; record 21 of 21),1.074,0.0,0.063,0,0,1139674
+so_r23_release_133,2026-12-27,release bars of jota_erb_133 on the build of so_r23: SIGNOFF PASS (30 passed; record 21 of 21),0.266,0.0,0.063,0,0,1139674
+so_c23_release,2026-12-27,release bars of jota_erb_compact on the build of so_c23: SIGNOFF PASS (30 passed; record 21 of 21),0.255,0.0,0.056,0,0,1118806
+catches23,2026-12-27,make bench-catches at 15cfe19 beside make release (8381 s): 46 of 46 cases as expected but the script stopped with a syntax error before its verdict (its file was edited while it ran); not counted as a pass,,,,,,
+catches23_fault,2026-12-27,make bench-catches-fault (1010 s): the RTL as a case that must be caught reported not as expected; SELFTEST bench_catches rtl_as_mutant: caught,,,,,,
+catches23b,2026-12-27,make bench-catches with the builds of catches23 kept (257 s): BENCH_CATCHES PASS 46 cases as expected,,,,,,

@@ -16,10 +16,12 @@
 # with 3 threads. Prints one line a case and a verdict line:
 #   BENCH_CATCHES PASS  N cases as expected
 #   BENCH_CATCHES FAIL  K of N cases not as expected
-# With --fault, one more case stands in the list: the RTL as it is, expected
-# to be caught by the +test=slots run. It must be reported as not as
-# expected, and the script then exits 1.
-# Logs go to build/bench_catches/ (build/bench_catches_fault/ with --fault).
+# With --fault, the list's own cases are left out and one case stands
+# alone: the RTL as it is, expected to be caught by the +test=slots run. It
+# must be reported as not as expected, and the script then exits 1 (one
+# build instead of the list's two dozen).
+# Logs go to build/bench_catches/ (build/bench_catches_fault/ with --fault),
+# builds to builds/ in that folder.
 
 set -uo pipefail
 fault=0
@@ -33,13 +35,16 @@ if [ ! -s "$list" ]; then
     echo "BENCH_CATCHES FAIL  no case list $list"
     exit 1
 fi
-rm -rf "$work"
+# Results start empty; the builds are kept, since tests/mutants/bench_mutant.sh
+# rebuilds one whenever the content hash of its bench, model, patched RTL
+# or level moves
+find "$work" -mindepth 1 -maxdepth 1 ! -name builds -exec rm -rf {} + 2>/dev/null
 mkdir -p "$work"
 
 # Step 1: the cases, one a line, without comments
 grep -v '^[[:space:]]*\(#\|$\)' "$list" > "$work/cases.txt"
 if [ $fault -eq 1 ]; then
-    echo 'jota_erb none 8.333 "+test=slots" the RTL as it is' >> "$work/cases.txt"
+    echo 'jota_erb none 8.333 "+test=slots" the RTL as it is' > "$work/cases.txt"
     echo "jota_erb none 8.333 +test=slots is expected caught (fault case)" > "$work/fault_case.txt"
 fi
 

@@ -6,8 +6,9 @@ Ethernet MAC with per-flow sequence numbers, cumulative acknowledgment,
 selective retransmission from an 8 KB window and in-order release through an
 8 KB reorder buffer. It is one level, `jota_erb`, placed flat in IHP SG13G2:
 45,491 standard cells after synthesis and ten SRAM macros on an L-shaped
-outline, five clocks, modes func and shift. Release 2.2 holds two layouts of
-one source tree:
+outline, five clocks, modes func and shift. Release 2.3 holds release
+2.2's two layouts of one source tree, signed off at three levels with
+version 3 of the top-level bench:
 
 - `jota_erb`, release 2.1's netlist, DEF and GDS unchanged, signed off at
   two grades: level `jota_erb` at the specification's 120 MHz and level
@@ -25,11 +26,17 @@ one source tree:
 
 ## Status
 
-Release 2.2 is the two layouts and their views built at commit `ee2112a`.
-`jota_erb`'s netlist, DEF, abstract and Liberty views are byte-equal to
-release 2.1's (commit `28449cc`); its GDS differs only in the date fields
-of its header. Each level has its configuration and design description:
-`jota_erb` (signoff/jota_erb.toml, design.json), `jota_erb_133`
+Release 2.3 is the two layouts and their views built at commit `9a14615`.
+It changes the top-level bench alone: version 3 catches at the ports the
+mutants that version 2 left to unit benches (2, 3, 29, 90, 105, 104 at
+the derivative, and 106), keeps every version-2 check in the same twelve
+runs, and is written to stand as the next lock of the bench and model
+(testbench description, sections 14 and 14.6). RTL, constraints, flow
+stages, level settings and layouts are release 2.2's: the release build's
+netlists, DEF, LEF, Liberty views and SPEF equal release 2.2's build of
+`ee2112a` byte for byte, and its GDS files differ only in the date fields.
+Each level has its configuration and design description: `jota_erb`
+(signoff/jota_erb.toml, design.json), `jota_erb_133`
 (signoff/jota_erb_133.toml, design_133.json) and `jota_erb_compact`
 (signoff/jota_erb_compact.toml, design_compact.json, which sets the define
 `ERB_RING_1024` that chooses the ring memories' organization). The
@@ -37,85 +44,86 @@ derivative's locked limits are jota_erb's at 120 MHz with a die-area goal of
 at most 5,770,400 µm², the bounding box of an L of at most 4,210,800 µm²
 plus the notch; it has no 133 MHz grade (doc/plan.rst, section 11.4: its
 read path is about 0.55 ns short at 7.5 ns). Function is the same at every
-port, cycle for cycle: register interface version 2 (ID 0x4A450002), and
-the locked version-2 bench and model at each level's core period. Releases
-1.0 (`75fa14e`), 1.1 (`acbd4e0`), 1.2 (`13b7e50`), 2.0 (`c583a53`) and 2.1
-(`28449cc`) stay buildable from their commits (doc/release.rst).
+port, cycle for cycle: register interface version 2 (ID 0x4A450002).
+Releases 1.0 (`75fa14e`), 1.1 (`acbd4e0`), 1.2 (`13b7e50`), 2.0
+(`c583a53`), 2.1 (`28449cc`) and 2.2 (`ee2112a`) stay buildable from
+their commits (doc/release.rst).
 
-From a clean checkout of `ee2112a`, with `build/` linked to an empty
+From a clean checkout of `9a14615`, with `build/` linked to an empty
 folder, `make signoff` built both layouts side by side, ran every own check
 of each, the proofs and unit tests beside them, the routed self tests of
 both, and the whole sign-off runs of the three levels side by side with
-`--record` (runs `so_r22`, `so_r22_133` and `so_c22`, 5,236 s in
-all):
+`--record` (runs `so_r23`, `so_r23_133` and `so_c23`; the three ended
+5,946 s after the start):
 
     SIGNOFF PASS jota_erb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS jota_erb_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF OPEN jota_erb_compact (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The derivative's one open item is the sign-off's mutant bar: 25 of 30
-against 26 of 30. Survivor 10 (bank 0 of the reorder buffer's ring read at
-every read) changes only read data that no output uses; the sign-off's own
-rule that sets such reads aside stops its proof at a fixed 26 s of CPU, and
-the mutant stays a survivor (tried again at signoff 1.6d on the release
-build, run so_c_retry23: the same). It stands in signoff/pending as a
-`tool:` row,
-and two own checks stand in: the ring memory unit test's macro-enable check
-catches the mutant (`make survivors22-unit`), and a proof shows the ring's
-read data equal in every cycle with the mutant (`make mutant10-equiv`, on an
-abstract macro model, one reset with no read during it).
+Its own check `make bench-catches` failed there on four cases of its
+list whose words did not match the line that caught the mutant, and a
+stop aimed at the check's fault case ended that make signoff after every
+other part had ended; the list was mended at `15cfe19` and both targets
+passed on their own (runs catches23b and catches23_fault; runs/release23.rst,
+section 1).
 
-`make release` on the same build (runs `so_r22_release`,
-`so_r22_release_133` and `so_c22_release`, side by side, 3,614 s)
-gave:
+`make release` on the same build (runs `so_r23_release`,
+`so_r23_release_133` and `so_c23_release`, side by side, 6,423 s) gave:
 
     SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF FAIL jota_erb_compact (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-At a release nothing may stand open, so the derivative's release run fails
-on the one pending row, its mutant bar; every other check of it passed,
-its record check among them (21 of 21 figures within 2% of so_c22's).
+Each release run's record check passed (21 of 21 figures within 2% of
+runs/signoff.csv).
 
-CI (`.ci/run` from an empty folder with an empty HOME) passed at `1b1138d`
-alone in 1,007 s, `make ci` 1,002 s of it (run ci22), under the 20-minute
-aim; the commits after `ee2112a` up to `1b1138d` add records, documents,
-the mutant-10 proof target and a message of make signoff.
+Mutants caught with version 3 (release 2.2's figures in brackets): 29 of
+30 and 20 of 20 at jota_erb (26, 18) and at jota_erb_133 (26, 17), 28 of
+30 and 20 of 20 at jota_erb_compact (25, 18). The survivors left are
+mutant 5, proved equivalent in function mode, and at the derivative
+mutant 10, a read that no output uses. signoff/pending is gone.
 
-The figures below come from those runs (worst paths in
-runs/signoff_so_r22.rst, runs/signoff_so_r22_133.rst and
-runs/signoff_so_c22.rst; the run record with the before-and-after table of
-the derivative against release 2.1 is runs/release22.rst; the derivative's
-floorplan trials are in runs/pd_compact.rst). The changes for the
-derivative, each with its reason, are listed under "Changes for release
-2.2".
+CI (`.ci/run` from an empty folder with an empty HOME) passed at `14bc19e`
+alone in 1,353 s, `make ci` 1,348 s of it (run ci24), over the 20-minute
+aim by about 2.5 minutes (release 2.2: 1,000 s, run ci23b); `14bc19e` has
+the bench, model, RTL and flow of `9a14615`.
+
+The figures below come from those runs (worst paths of the unchanged
+layouts in runs/signoff_so_r22.rst, runs/signoff_so_r22_133.rst and
+runs/signoff_so_c22.rst, which so_r23, so_r23_133 and so_c23 repeat to
+the last digit recorded; the run record of this release, with the
+before-and-after tables of the mutants, coverage and bench time, is
+runs/release23.rst). The changes for release 2.3 are listed under
+"Changes for release 2.3".
 
 ## Targets
 
 The table gives each target of the block specification against the
 measured result at each level. jota_erb and jota_erb_133 judge one
 netlist and one layout; where the grade changes nothing, one figure stands
-for both.
+for both. Each of so_r23, so_r23_133 and so_c23 gives the same 123
+figures as release 2.2's so_r22, so_r22_133 and so_c22 but for the
+bench's time, coverage and mutants, since the layouts are the same.
 
-| Target | Limit | jota_erb, 120 MHz (so_r22, `ee2112a`) | jota_erb_133, 133 MHz (so_r22_133, `ee2112a`) | jota_erb_compact, 120 MHz (so_c22, `ee2112a`) | Source |
+| Target | Limit | jota_erb, 120 MHz (so_r23, `9a14615`) | jota_erb_133, 133 MHz (so_r23_133, `9a14615`) | jota_erb_compact, 120 MHz (so_c23, `9a14615`) | Source |
 |---|---|---|---|---|---|
-| Outline (die area, locked goal) | ≤ 6,238,400 µm² (jota_erb, jota_erb_133); ≤ 5,770,400 µm² (jota_erb_compact) | 6,238,328 µm² (box 2,405.76 x 2,593.08 µm), L 4,678,746 µm² | the same | 5,769,792 µm² (box 2,400.00 x 2,404.08 µm), L 4,210,210 µm² (89.99% of jota_erb's), notch 1,202.88 x 1,296.54 µm | so_r22, so_r22_133, so_c22 goals; scripts/check_floorplan.tcl |
+| Outline (die area, locked goal) | ≤ 6,238,400 µm² (jota_erb, jota_erb_133); ≤ 5,770,400 µm² (jota_erb_compact) | 6,238,328 µm² (box 2,405.76 x 2,593.08 µm), L 4,678,746 µm² | the same | 5,769,792 µm² (box 2,400.00 x 2,404.08 µm), L 4,210,210 µm² (89.99% of jota_erb's), notch 1,202.88 x 1,296.54 µm | so_r23, so_r23_133, so_c23 goals; scripts/check_floorplan.tcl |
 | Utilization at the floorplan | 52% | 52.1% in the outline frozen at RTL freeze | the same | 54.2% | make signoff (1_floorplan.log) |
-| Power, workload run, typical corner (locked goal) | ≤ 36.0 mW at 120 MHz, ≤ 39.8 mW at 133 MHz | 16.16 mW | 17.45 mW | 14.95 mW | so_r22, so_r22_133, so_c22 power |
-| Power by kind: clock / sequential / combinational / SRAM | | 6.51 / 7.84 / 1.10 / 0.72 mW | 7.08 / 8.48 / 1.16 / 0.73 mW | 6.04 / 7.21 / 0.99 / 0.71 mW | so_r22, so_r22_133, so_c22 power |
+| Power, workload run, typical corner (locked goal) | ≤ 36.0 mW at 120 MHz, ≤ 39.8 mW at 133 MHz | 16.16 mW | 17.45 mW | 14.95 mW | so_r23, so_r23_133, so_c23 power |
+| Power by kind: clock / sequential / combinational / SRAM | | 6.51 / 7.84 / 1.10 / 0.72 mW | 7.08 / 8.48 / 1.16 / 0.73 mW | 6.04 / 7.21 / 0.99 / 0.71 mW | so_r23, so_r23_133, so_c23 power |
 | Idle power, clocks running, no traffic (no target) | | 13.25 mW (run so_idle21, release 2.1's layout) | 14.41 mW (run so_idle22_133 on the release build of `ee2112a`) | 12.11 mW (run so_cidle22 on the release build of `ee2112a`, configuration of `da2dd08`) | make power-idle, make LEVEL=jota_erb_compact power-idle |
 | Flops behind clock gates | | 9,057 of 10,602, 273 gates (release 2.1) | the same | the same 273 gates; the 128 read registers that go were ungated | scripts/power_groups.py on so_r21; RTL |
-| Setup, slow corner, 5% OCV, 3% uncertainty | ≥ 0 ns | +1.074 ns (func), +16.102 ns (shift) | +0.266 ns (func), +16.102 ns (shift) | +0.255 ns (func, window read path), +16.630 ns (shift) | so_r22, so_r22_133, so_c22 slack |
+| Setup, slow corner, 5% OCV, 3% uncertainty | ≥ 0 ns | +1.074 ns (func), +16.102 ns (shift) | +0.266 ns (func), +16.102 ns (shift) | +0.255 ns (func, window read path), +16.630 ns (shift) | so_r23, so_r23_133, so_c23 slack |
 | Read path of each two-port macro, slow, OCV and common-path credit (design reviews G-1, C-1) | ≥ +0.10 ns at the tree, ≥ 0 at global route, ≥ 0 signed off | 512x32: +1.074 to +1.177 ns | +0.266 to +0.369 ns | 1024x32: +0.255 to +0.297 ns signed off; +0.244 to +0.298 ns at global route | scripts/grade_paths.tcl with so_c22's SPEF (runs/c22_paths_120.txt); route stage log |
-| Hold, slow / typical / fast, both modes, 50 ps uncertainty | ≥ 0 ns | +0.224 / +0.150 / +0.063 ns | the same | +0.205 / +0.138 / +0.056 ns | so_r22, so_r22_133, so_c22 slack |
-| Hold at the typical corner (hand-off figure) | ≥ 0 ns | +0.150 ns | +0.150 ns | +0.138 ns | so_r22, so_r22_133, so_c22 slack |
+| Hold, slow / typical / fast, both modes, 50 ps uncertainty | ≥ 0 ns | +0.224 / +0.150 / +0.063 ns | the same | +0.205 / +0.138 / +0.056 ns | so_r23, so_r23_133, so_c23 slack |
+| Hold at the typical corner (hand-off figure) | ≥ 0 ns | +0.150 ns | +0.150 ns | +0.138 ns | so_r23, so_r23_133, so_c23 slack |
 | Hold buffers (hand-off figure) | < 8% of standard-cell area | 999 cells, 1.19% (0.69% after the first tree) | the same | 793 cells, 10,779 µm², 0.98% (0.72% after the first tree) | scripts/hold_buffers.tcl in make signoff |
 | Skew within each domain, macro clock pins counted | ≤ 0.6 ns | 0.473 ns (core_clk, slow), others ≤ 0.046 ns | the same | 0.476 ns (core_clk, slow), others ≤ 0.063 ns | scripts/clock_report.tcl |
 | Insertion, core_clk | ≤ 3.0 ns | 1.923 ns (slow) | the same | 1.853 ns (slow) | scripts/clock_report.tcl |
 | Insertion, other clocks | ≤ 2.7 ns | ≤ 1.696 ns (fab_clk, slow) | the same | ≤ 1.691 ns (fab_clk, slow) | scripts/clock_report.tcl |
 | core_clk and fab_clk insertion apart | ≤ 0.3 ns | 0.136 ns (slow) | the same | 0.119 ns (slow) | scripts/clock_report.tcl |
 | Read-port clock advance of each pair (design review P-2) | ≥ 0.20 ns | 0.347 to 0.410 ns routed | the same | 0.355 to 0.380 ns after the tree, 0.377 to 0.390 ns routed | tree stage log; runs/c22_paths_120.txt |
-| Static IR drop per rail | ≤ 3% | 0.27% (VDD), 0.11% (VSS) | 0.29% (VDD), 0.12% (VSS) | 0.23% (VDD), 0.11% (VSS) (210 + 210 TopMetal2 feed points) | so_r22, so_r22_133, so_c22 ir |
+| Static IR drop per rail | ≤ 3% | 0.27% (VDD), 0.11% (VSS) | 0.29% (VDD), 0.12% (VSS) | 0.23% (VDD), 0.11% (VSS) (210 + 210 TopMetal2 feed points) | so_r23, so_r23_133, so_c23 ir |
 | Scan chains | 12, within 10% | 12 chains of 872 to 873 flops, 4 lockup latches, 12 of 12 flushed | the same | 12 chains of 861 to 862 flops, 4 lockup latches, 12 of 12 flushed | scripts/chain_report.tcl, tests/scan |
 | Throughput | ≥ 950 words per 1000 core cycles | 951 | 951 | 951 | bench test=saturate |
 | Cut-through latency | ≤ 13 core cycles | RTL assertion on every cut-through frame; 212 ns port to port | the same assertion; 210 ns | the same assertion; 212 ns | bench test=frames |
@@ -123,12 +131,13 @@ for both.
 | The two ring organizations against each other (derivative) | equal at every port | | | ring memory unit test over all 2,048 addresses, read data compared every cycle; lockstep of both organizations' RTL, 12 of 12 runs at 8.333 ns without a difference; each fails on the macro select taken from address bit 9 | make ring-unit, make lockstep-compact and their fault targets (runs/rtl_compact.rst) |
 | Function against release 2.0, cycle for cycle | equal at every port | every gated group proven equal with each gate read as a load enable; 24 lockstep runs without a difference | the same proof; lockstep at 7.5 ns | the same RTL but the ring memories, compared with jota_erb's by the two checks above | make gate-proof, make lockstep (runs/gate_proof.rst) |
 | In-order frame behind another flow's release (design review DR-4) | none stated | worst first word 1,923 ns (230.8 core cycles) in test=stress +seed=2 | 2,263 ns (301.7 core cycles) | 1,923 ns (230.8 core cycles) | bench |
-| Coverage, lines / branches | ≥ 90% each | 99.0% / 96.0% | 99.3% / 96.5% | 99.0% / 96.0% | so_r22, so_r22_133, so_c22 coverage |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | 26 of 30 / 17 of 20 | 25 of 30 (open, `tool:` row) / 18 of 20 | so_r22, so_r22_133, so_c22 mutants; every survivor has a unit test that catches it or a proof (make survivors21-unit, mutant100-unit, survivors22-unit, mutant5-equiv, mutant10-equiv) |
-| Instances | about 31,000 | 45,491 standard cells after synthesis + 10 macros (N_TRACK 16) | the same | 45,332 + 6 macros | so_r22, so_c22 (synth_cells) |
+| Coverage, lines / branches | ≥ 90% each | 99.18% / 96.64% (release 2.2: 99.0% / 96.0%) | 99.54% / 97.20% (99.3% / 96.5%) | 99.18% / 96.64% (99.0% / 96.0%) | so_r23, so_r23_133, so_c23 coverage |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 (release 2.2: 26 / 18); survivor 5, proved equivalent in function mode | 29 of 30 / 20 of 20 (26 / 17) | 28 of 30 / 20 of 20 (25 / 18); survivors 5 and 10 (a read that no output uses) | so_r23, so_r23_133, so_c23 mutants with bench version 3; make mutant5-equiv, survivors22-unit, mutant10-equiv |
+| Bench, twelve runs (sign-off guidance, no target) | 40 s | 74.4 s of CPU, 4,170 µs simulated (version 2: 59.6 s in so_r22, 57.1 s alone in run so_bench_base) | 74.5 s | 73.3 s | so_r23, so_r23_133, so_c23 bench (rtl_simulation_s) |
+| Instances | about 31,000 | 45,491 standard cells after synthesis + 10 macros (N_TRACK 16) | the same | 45,332 + 6 macros | so_r23, so_c23 (synth_cells) |
 | Global-route overflow at the route gate | 0 | 0 | the same | 0 | make signoff (7_route.log) |
-| Router markers, antennas | 0 | 0, 0 | the same | 0, 0 | so_r22, so_c22 routing and antenna |
-| DRC, LVS | no marker | pass (kit's main deck, 590 rules; extra rules left out as at a release of over 10,000 cells); the main and extra rules together, 862 rules, 0 markers (run drc_extra22) | the same | the same; with the extra rules 0 markers (run drc_extra22_compact) | so_r22, so_c22 drc and lvs; scripts/extra_drc.sh on the release build |
+| Router markers, antennas | 0 | 0, 0 | the same | 0, 0 | so_r23, so_c23 routing and antenna |
+| DRC, LVS | no marker | pass (kit's main deck, 590 rules; extra rules left out as at a release of over 10,000 cells); the main and extra rules together, 862 rules, 0 markers (run drc_extra22) | the same | the same; with the extra rules 0 markers (run drc_extra22_compact) | so_r23, so_c23 drc and lvs; scripts/extra_drc.sh on the release build |
 | Views against the routed block, at the pins and with the constraints' driving cells | own bound 10 ps optimistic, 25 ps pessimistic | 0.1 ps optimistic, 17.0 ps pessimistic | the same, with the 133 MHz SDC views | 0.1 ps optimistic, 18.3 ps pessimistic | make view-check in make signoff |
 | Port nets (boundary buffers) | one buffer within 25 µm of each data pin | 288 of 288, at most 12.91 µm | the same | 288 of 288, at most 12.91 µm | make port-buffers in make signoff |
 | Spare cells | every register within 250 µm of a cluster | 66 clusters, none in use, 229.17 µm | the same | 62 clusters, none in use, 214.83 µm | scripts/spare_check.tcl |
@@ -338,6 +347,30 @@ to an emptied folder on every run.
 
 ## Closed and open
 
+Closed with release 2.3 (each with its run):
+
+- The derivative's mutant bar: 28 of 30 over all modules and 20 of 20 in
+  control logic with bench version 3 (so_c23), against 25 of 30 and 18
+  of 20 with version 2; its `tool:` row leaves signoff/pending, which is
+  gone, and all three levels are SIGNOFF PASS in make signoff and make
+  release.
+- The survivors of bench version 2 that show at the ports: mutants 2,
+  3, 29, 90, 105 (104 at the derivative) and 106 are caught by the
+  top-level bench at every level that draws them (so_r23, so_r23_133,
+  so_c23), each new check seen to fail on its patch (make bench-catches,
+  run catches23b; testbench description, section 14).
+- Every version-2 check kept, each still reached by its runs
+  (make bench-inventory; runs/bench_v3_checks.rst).
+- The version-2 bench's weaknesses that the ports can show: the clear in
+  an event's cycle swept for every IRQ_STATUS bit; GIVE_UPS over the
+  sweep and over the RESYNC during the SYNC, the sweep's end, the model's
+  own check and the IRQ_STATUS reads after each reset of the register
+  sweep each seen to fail once; the SYNC check behind a pending release
+  seen to fail (testbench description, sections 14.3 and 14.4).
+- Coverage at or above release 2.2's at every level (99.18% / 96.64%,
+  99.54% / 97.20%, 99.18% / 96.64%), gate-level runs passing on every
+  level's netlists, seed sweeps on version 3 passing (run sweeps23).
+
 Closed with release 2.2 (each with its run):
 
 - The derivative's die-area goal: a box of 5,769,792 µm² against
@@ -393,7 +426,7 @@ in it (commits after `ee2112a`; runs/release22.rst, section 9):
 
 Closed with release 2.1: the power goals of both grades with every gated
 group proven against release 2.0 (design review P-1 to P-5; doc/release.rst,
-section 2).
+section 3).
 
 Closed with releases 1.0 to 2.0: boundary buffers, spare clusters,
 decaps, an abstract that a router has read, the power grid derived from
@@ -401,30 +434,38 @@ its budget, design review items O-1, O-2 and G-1 to G-5, reset tests of
 each port domain, CI from an empty build folder, the hand-off views with
 their view check, ECO 1 in metal only and then folded into the RTL, the
 cause of the VDD drop's rise, and one layout at two grades
-(doc/release.rst, sections 3 to 6).
+(doc/release.rst, sections 4 to 7).
 
 Open:
 
-- The derivative's mutant bar: 25 of 30 against 26 of 30 (`tool:` row in
-  signoff/pending; so_c22 is SIGNOFF OPEN on that row alone, and its
-  release run cannot pass while it stands). Survivor 10 changes only read
-  data that no output uses; the sign-off's rule that sets such reads aside
-  stops its proof at 26 s of CPU whatever `patience` says (runs so_c_mut at
-  patience 10, so_c4, so_compact_verify; tried again at signoff 1.6d on
-  the release build, run so_c_retry23, with the same result). The own
-  stand-ins: the ring memory unit test's macro-enable check catches the
-  mutant, and
-  `make mutant10-equiv` proves the ring's read data equal in every cycle,
-  but on an abstract model of the macro, for one reset with no read during
-  it, and for the reorder buffer's ring only (a second reset after a read
-  of bank 1 makes the ring's read data differ until the next read; that the
-  reorder buffer never uses that data is a reading of the RTL, not a
-  proof).
-- CI covers jota_erb_133's coverage and mutants no longer (its RTL is
-  jota_erb's, and make signoff runs them), nor the lockstep of the two
-  ring organizations and the derivative's survivor tests (make signoff
-  only); the derivative's mutant check in CI stands open on its pending
-  row, as in make signoff.
+- The derivative's survivor 10 (bank 0 of the reorder ring read at every
+  read) stays a survivor within the bar: the sign-off's rule that sets
+  aside reads that no output uses stops its proof at 26 s of CPU (runs
+  so_c_mut, so_c_retry23, so_c23). Its stand-ins stay: the ring memory
+  unit test's macro-enable check catches it (`make survivors22-unit`),
+  and `make mutant10-equiv` proves the ring's read data equal in every
+  cycle, but on an abstract model of the macro, for one reset with no
+  read during it, and for the reorder buffer's ring only.
+- CI took 1,353 s alone (run ci24), over the 20-minute aim by about 2.5
+  minutes: bench version 3's runs take about 30% more CPU, and the two
+  mutant runs bound the wall time. CI covers jota_erb_133's coverage and
+  mutants no longer (its RTL is jota_erb's, and make signoff runs them),
+  nor the lockstep of the two ring organizations, the derivative's
+  survivor tests and the bench catches (make signoff only).
+- make signoff at `9a14615` reported its bench catches failed: 42 of 46
+  cases as expected, and 4 caught by a line that did not hold the
+  words the case list named (mutant 106's words lay past the 400
+  characters the script printed; the sweeps run reports bit 6 kept
+  through reset by its own line). The list and the script were mended
+  at `15cfe19`; make bench-catches and its fault case then passed on
+  their own (runs catches23b, catches23_fault). A stop aimed at the fault
+  case also ended that make signoff after its three sign-off runs and
+  every other part had ended (runs/release23.rst, section 1).
+- The receive side specification states two places where a frame behind
+  a waiting acknowledgment request stops (section 6: before its end; the
+  limits table of section 7: before its word 0). The block follows
+  section 6; the bench checks only the frame after it, which both hold
+  back. The unit specification is not mended in this release.
 - The route stage keeps the first decap of a 50 µm square whatever its
   cap: a square with a single candidate keeps it (100% of its room). The
   effect is a handful of decaps at both levels; it is release 2.1's stage,
@@ -460,10 +501,16 @@ Open:
   (tests/scan/sg13g2_slgcp_1.v), not proven. The lockstep runs catch
   the short-enable fault only at 7.5 ns, in 2 of 12 runs: the proof, not
   the lockstep, covers every load (runs/gate_proof.rst).
-- Mutant 106 (``rtl/erb_flowtab.sv:135``, release 2.0's mutant 100)
-  survives the locked bench at 7.5 ns, and mutants 2, 3, 29, 90 and 105
-  at both grades; the sign-off figures stay as the locked bench gives
-  them (26 of 30 and 18 or 17 of 20), while the unit tests catch each.
+- Bench version 3's new checks have weaknesses of their own, listed
+  with each (testbench description, sections 14.1.7, 14.2.6, 14.3.5,
+  14.4.6, 14.5.5): mutant 106 is caught by 4 of 41 timed commits at
+  8.333 ns and 2 at 7.5 ns, which a change of the receive units' timing
+  can move, and the kept direction of the ownership rule never fails on
+  its patch; the ACK take sweep catches no mutant by itself; the queue's
+  entries and the reorder slots are not visible at the ports and are
+  inferred from the specification's allocation rule; three GIVE_UPS
+  checks and the model's own check are seen to fail on scratch copies of
+  the bench and model only, not on RTL faults.
 - The fast corner times the standard cells at -40 °C and the SRAMs by the
   kit's only fast view, at -55 °C (design review item O-3).
 - The sign-off runs leave the kit's extra DRC rules out
@@ -498,27 +545,32 @@ Open:
 - Where a SKIP meets packets still leaving a release, the outage run
   checks SYNC_SKIPPED and losses within a bound of 1 to 3 over the model,
   not exactly (testbench description, section 10.6).
-- The bench's twelve runs take over the sign-off command's guidance of
-  40 s under load (which slows its gate-level and mutant checks, and fails
-  nothing).
+- The bench's twelve runs take 74.4 s of CPU (so_r23) against the
+  sign-off command's guidance of 40 s, which slows its gate-level and
+  mutant checks and fails nothing; version 2's took 57.1 s (run
+  so_bench_base). The new scenarios add 7.6% of simulated time, and the
+  runs that did not change take 16% to 31% more CPU for the same
+  simulated time; the simulator's timing scheduler takes about a third of
+  a run's CPU (run perf_reset23), and the cause of the rise is not traced
+  further (runs/release23.rst, section 7).
 - Weaknesses of single checks are listed with them: the mutant-5 proof
   covers function mode only (tb/README.rst, section 8.5); the router
   trial leaves out shared nets, chip signals over the block, the MX and
   R180 orientations and chip timing, and jota_erb's clock pin
   `eth_tx_clk` reads 177.92 against the antenna limit of 200 in it, with
   20 µm chip stubs (run trial_r22, both fault targets caught);
-  the version-2 bench runs its RESYNC
-  part inside test=peer, cannot tell the quiet time after reset from an
-  unsynchronized flow at the ports, sweeps a clear against its event for
-  bit 6 only, and some of its checks were not seen to fail
-  (runs/eco1_bench.rst); the trial power estimate overstates the
+  the bench runs its RESYNC
+  part inside test=peer and cannot tell the quiet time after reset from
+  an unsynchronized flow at the ports (runs/eco1_bench.rst); the trial
+  power estimate overstates the
   combinational power by about 1.5 mW (runs/pd_power_estimate.rst).
 - The seed sweeps (`make reset-random`, `make outage-seeds`, `make
-  release-wait-check`) run outside CI and make signoff; at commit
-  `977eb4f` they passed at both layout levels with the scripts' default
-  seeds and four release-wait seeds (testbench description, section 13).
-  The worst in-order frame behind another flow's release there is
-  2,123 ns at 8.333 ns, in a seeded run outside sign-off.
+  release-wait-check`) run outside CI and make signoff; on bench version
+  3 at `9a14615` they passed at both layout levels with the scripts'
+  default seeds and four release-wait seeds (run sweeps23; testbench
+  description, section 13.1). The worst in-order frame behind another
+  flow's release there is 2,123 ns at 8.333 ns, in a seeded run outside
+  sign-off.
 
 ## Repository
 
