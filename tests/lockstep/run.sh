@@ -77,6 +77,18 @@ else
         }
     done
 fi
+# The mends of release 2.4 on release 2.0's copy (tests/proof/mends, in
+# name order), since they change function on purpose; a patch that does
+# not apply fails the run
+if [ "$mode" = releases ]; then
+    for mend in $(ls "$here"/../proof/mends/*.patch 2> /dev/null | sort); do
+        if ! patch -s -p1 -d "$reference" < "$mend" >> "$work/fetch.log" 2>&1; then
+            echo "FAIL mend $(basename "$mend") does not apply to release 2.0" | tee -a "$work/summary.txt"
+            verdict "LOCKSTEP FAIL"
+        fi
+        echo "release 2.0 with mend $(basename "$mend")" | tee -a "$work/summary.txt"
+    done
+fi
 modules=$(cat $(sed "s|^|$reference/|" "$reference/files.f") | sed -nE 's/^\s*module\s+([A-Za-z0-9_]+).*/\1/p' | sort -u)
 rename=$(for module in $modules; do printf 's/\\b%s\\b/%s_ref/g;' "$module" "$module"; done)
 for file in $(cat "$reference/files.f"); do

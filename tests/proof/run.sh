@@ -41,6 +41,18 @@ for file in $(cat "$work/old/files.f"); do
     fi
 done
 
+# The mends of release 2.4 on release 2.0's copy (tests/proof/mends, in
+# name order): they change function on purpose, so the reference carries
+# them and the proof still reads every clock gate as a load enable. A patch
+# that does not apply fails the proof.
+for mend in $(ls "$here"/mends/*.patch 2> /dev/null | sort); do
+    if ! patch -s -p1 -d "$work/old" < "$mend" >> "$work/fetch.log" 2>&1; then
+        echo "FAIL mend $(basename "$mend") does not apply to release 2.0" | tee -a "$work/summary.txt"
+        verdict "GATE PROOF FAIL"
+    fi
+    echo "release 2.0 with mend $(basename "$mend")" | tee -a "$work/summary.txt"
+done
+
 # Release 2.1 from the working tree (or the folder given)
 cp "$rtl/files.f" "$work/new/files.f"
 for file in $(cat "$work/new/files.f"); do
