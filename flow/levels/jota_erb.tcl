@@ -46,9 +46,20 @@ proc density_bands {nx ny rx tx} {
     # wires that turn round the table's north-east corner overflowed the
     # vertical layers there by 3 tracks in trial i1 (runs/pd_power_tree.rst).
     lappend bands [list $tx_x1 $tx_y0 $nx [expr {$tx_y1 + $halo}]]
+    # Under each table's south edge, from two channels west of its east
+    # end to that end, one channel deep: the table's pin edge, where the
+    # wires that pass the table's south-east corner meet the table's own
+    # nets. Trial r24_t0 overflowed Metal3/Metal5 by one track at each
+    # table's south-east corner (runs/pd_release24.rst).
+    lappend bands [list [expr {$rx_x1 - 2 * $channel}] [expr {$rx_y0 - $channel}] $rx_x1 $rx_y0]
+    lappend bands [list [expr {$tx_x1 - 2 * $channel}] [expr {$tx_y0 - $channel}] $tx_x1 $tx_y0]
     return $bands
 }
 
-# Read-port feeds of the tree stage (flow/cts.tcl): the advance nearest to
-# 0.3 ns
-set ::read_feed_choice advance
+# Read-port feeds of the tree stage (flow/cts.tcl): each pair takes the
+# feed with the highest worst slack through its read port, with an advance
+# of at most 0.45 ns, as at the derivative. With the advance nearest to
+# 0.3 ns, the band above left reorder banks 0 and 1 at +0.089 and +0.075 ns
+# after the tree, under the stage's 0.10 ns floor (trial r24_band).
+set ::read_feed_choice slack
+set ::read_advance_max_ns 0.45

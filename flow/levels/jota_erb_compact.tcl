@@ -28,9 +28,11 @@ set ::pairs_on_edges 1
 # The window pair's channel: 120 um against the 80 um of every other
 # channel. With the pair against the east edge, all its wires leave the
 # channel by the west end, and trial c1 overflowed Metal3/Metal5 there by
-# up to 2 tracks over 50 um of the mouth (runs/pd_compact.rst); the north
-# arm keeps 42 um to spare.
-set ::window_channel 120.0
+# up to 2 tracks over 50 um of the mouth (runs/pd_compact.rst). At 120 um,
+# the netlist of release 2.4 overflowed the mouth by up to 2 tracks over
+# 130 um (33 in all, trial c24_t0); 140 um cleared it, and the north arm
+# keeps 22 um to spare (runs/pd_release24.rst).
+set ::window_channel 140.0
 
 # The transmit table stands at 62% of the free height between the receive
 # table's back and the north edge rather than halfway. The north arm is
