@@ -114,8 +114,9 @@ module erb_ackq (
   // ------------------------------------------------------------------------
 
   // One entry per flow: a request for a queued flow merges into its entry.
-  // ACK requests that find the queue full are dropped and every queued ACK
-  // is made due; NAK, REPLY and RESYNC requests wait for room instead.
+  // A request of any kind that finds the queue full makes every queued ACK
+  // due, so the queue drains. An ACK request is then dropped, and a NAK,
+  // REPLY or RESYNC request waits for the first entry freed.
   assign threshold = (cfg_ack_threshold == 8'd0) ? 8'd1 : cfg_ack_threshold;
   assign ack_kind = (request_kind == REQUEST_ACK) | (request_kind == REQUEST_ACK_NOW);
   assign free_vector = ~entry_valid_q;
@@ -130,7 +131,7 @@ module erb_ackq (
   assign request_ready = ack_kind | hit | free_found;
   assign take = request_valid & request_ready;
   assign target = ~take ? '0 : (hit ? match : (free_found ? free_first : '0));
-  assign drain = take & ack_kind & ~hit & ~free_found;
+  assign drain = request_valid & ~hit & ~free_found;
 
   // ------------------------------------------------------------------------
   // Entries
