@@ -3067,6 +3067,310 @@ module jota_erb_tb;
   endtask
   // (end of section)
 
+  // ==========================================================================
+  // Release 2.4 checks: a full acknowledgment queue and the receive direction
+  // ==========================================================================
+  // A request of any kind that finds all 16 acknowledgment queue entries in
+  // use makes every queued ACK due (receive side, section 6), so a NAK,
+  // REPLY or RESYNC request waits only until the first ACK is taken, and
+  // the receive direction keeps moving one word per core cycle (block
+  // specification, sections 1 and 8.4). The 17 flows of the version-3
+  // queue checks take part.
+
+  // A control frame is six words on eth_tx
+  localparam int FULL_QUEUE_CONTROL_WORDS = 6;
+
+  // The first packet of each watched flow on rio_tx, by core cycle: its
+  // first and last words, and the rio_clk edges inside it with
+  // rio_tx_tready high and rio_tx_tvalid low
+  bit          full_queue_watching;
+  bit          full_queue_watched     [256];
+  bit          full_queue_done        [256];
+  int unsigned full_queue_first_cycle [256];
+  int unsigned full_queue_last_cycle  [256];
+  int          full_queue_words       [256];
+  int          full_queue_idle_edges  [256];
+  bit          full_queue_inside;
+  int          full_queue_inside_flow;
+
+  always @(posedge rio_clk) begin
+    if (full_queue_watching) begin
+      if (rio_tx_tvalid && rio_tx_tready) begin
+        if (full_queue_watched[rio_tx_tid] && !full_queue_done[rio_tx_tid]) begin
+          if (!full_queue_inside)
+            full_queue_first_cycle[rio_tx_tid] = core_cycles;
+          full_queue_words[rio_tx_tid]++;
+          full_queue_inside      = !rio_tx_tlast;
+          full_queue_inside_flow = int'(rio_tx_tid);
+          if (rio_tx_tlast) begin
+            full_queue_last_cycle[rio_tx_tid] = core_cycles;
+            full_queue_done[rio_tx_tid]       = 1;
+          end
+        end
+      end else if (full_queue_inside && rio_tx_tready && !rio_tx_tvalid) begin
+        full_queue_idle_edges[full_queue_inside_flow]++;
+      end
+    end
+  end
+
+  // Core cycles for the queued ACKs and the waiting request to leave eth_tx
+  // one after another, with margin. The sender serves due entries in round
+  // robin, so a request that lands in the entry freed by the first ACK
+  // waits, in the worst case, for the other 15 ACKs; one more frame may
+  // already be on its way. The 60 cycles cover the frame's end in the
+  // parser, its table write, the sender's table read and the crossing of
+  // the transmit FIFO.
+  function automatic int full_queue_control_bound(int requests);
+    return int'($ceil((16 + requests + 1) * FULL_QUEUE_CONTROL_WORDS * eth_tx_period / core_period)) + 60;
+  endfunction
+
+  // Core cycles from an in-order frame's last word on eth_rx to its
+  // packet's last word on rio_tx, once nothing holds the frame's end: the
+  // receive FIFO's crossing (2 eth_rx_clk and 2 core cycles), the parser's
+  // end of frame and the publication of the held word (6 core cycles) and
+  // the RapidIO FIFO's crossing and output register (3 rio_clk cycles),
+  // each doubled for margin
+  function automatic int full_queue_packet_bound();
+    return int'($ceil((16 * core_period + 4 * eth_rx_period + 6 * rio_period) / core_period));
+  endfunction
+
+  task automatic full_queue_watch(int flows[$]);
+    full_queue_inside = 0;
+    foreach (full_queue_watched[i])
+      full_queue_watched[i] = 0;
+    foreach (flows[i]) begin
+      full_queue_watched[flows[i]]    = 1;
+      full_queue_done[flows[i]]       = 0;
+      full_queue_words[flows[i]]      = 0;
+      full_queue_idle_edges[flows[i]] = 0;
+    end
+    full_queue_watching = 1;
+  endtask
+
+  // The packet of an in-order frame leaves rio_tx whole within the packet
+  // bound of its frame's end on eth_rx
+  task automatic full_queue_packet_check(int flow, int unsigned frame_end, int bound, string behind);
+    if (!full_queue_done[flow] || full_queue_last_cycle[flow] - frame_end > bound)
+      bench::fail($sformatf("peer flow %0d: in-order packet %s %s, expected its last word on rio_tx within %0d core cycles of its frame's end on eth_rx (%0d words out, rio_tx_tvalid low for %0d rio_clk edges inside it with rio_tx_tready high); a request of any kind that meets the full acknowledgment queue makes every queued ACK due, so it waits only for the first entry freed and the receive direction moves on (ports and registers, section 3.5; block specification, sections 1 and 8.4; receive side, section 6)",
+                     flow, behind,
+                     full_queue_done[flow] ? $sformatf("whole on rio_tx only %0d core cycles after its frame's end on eth_rx", full_queue_last_cycle[flow] - frame_end)
+                                           : $sformatf("not whole on rio_tx %0d core cycles after its frame's end on eth_rx", core_cycles - frame_end),
+                     bound, full_queue_words[flow], full_queue_idle_edges[flow]));
+  endtask
+
+  // Each of 16 flows gets one in-order DATA frame of 8 bytes; its ACK is owed
+  // and not due (threshold 255, a holdoff of thousands of cycles), so all 16
+  // entries are in use.
+  task automatic full_queue_fill(int f[$], string step);
+    int acks [256];
+    foreach (f[i]) begin
+      acks[f[i]] = ack_frames[f[i]];
+      bench::peer_send_data(8'(f[i]), bench::peer_take(8'(f[i]), 8));
+    end
+    ackq_delivered(f, step);
+    wait_core(100);
+    foreach (f[i])
+      if (ack_frames[f[i]] != acks[f[i]])
+        bench::fail($sformatf("peer flow %0d, %s: ACK %0d sent while 16 flows owed an ACK of threshold 255 and a holdoff of %0d core cycles; the acknowledgment queue must be full for this check",
+                       f[i], step, ack_last[f[i]], int'(reg_ack_config[31:16]) * int'(reg_timer_config[15:0])));
+  endtask
+
+  // Every ACK still owed leaves at once: with threshold 1 the next in-order
+  // frame of each flow makes its ACK due, and the ACK covers the frames
+  // whose requests met the full queue and were dropped
+  task automatic full_queue_settle(int flows[$]);
+    reg_write(REG_ACK_CONFIG, {ACK_NORMAL[31:16], 8'd0, 8'd1});
+    foreach (flows[i])
+      bench::peer_send_data(8'(flows[i]), bench::peer_take(8'(flows[i]), 8));
+    ackq_delivered(flows, "settle");
+    wait_quiet(200);
+    foreach (flows[i])
+      if (!peer_tx[flows[i]].any_acked || peer_tx[flows[i]].acked != peer_tx[flows[i]].next_sequence - 16'd1)
+        bench::fail($sformatf("peer flow %0d: acknowledged %0d after an in-order frame with threshold 1, expected %0d",
+                       flows[i], peer_tx[flows[i]].acked, peer_tx[flows[i]].next_sequence - 16'd1));
+  endtask
+
+  // A. A REPLY request that finds the queue full. 16 flows owe an ACK that
+  // is not due (holdoff 1,000 ticks of 8 cycles); then back to back on
+  // eth_rx an in-order DATA frame of a queued flow, a SYNC of the 17th flow
+  // and two in-order DATA frames of two more queued flows. The REPLY leaves
+  // eth_tx within the control bound of the SYNC's end, and the packets of
+  // the two frames behind the SYNC leave rio_tx within the packet bound of
+  // their frames' ends. While a request waits, the frame behind it still
+  // ends and the next one waits at its end (receive side, section 6), so
+  // the second frame shows the wait at the ports.
+  task automatic full_queue_reply(int f[$], int x);
+    int          reply_bound;
+    int          packet_bound;
+    int          index_sync;
+    int          index_behind[2];
+    int          found;
+    int unsigned sync_end;
+    int unsigned behind_end[2];
+    logic [15:0] sync_sequence;
+    reply_bound  = full_queue_control_bound(1);
+    packet_bound = full_queue_packet_bound();
+    reg_write(REG_ACK_CONFIG, {16'd1000, 8'd0, 8'd255});
+    full_queue_fill(f, "REPLY request");
+
+    sync_sequence = peer_tx[x].next_sequence;
+    full_queue_watch('{f[1], f[2]});
+    watch_start();
+    void'(far_data(f[0], bench::peer_take(8'(f[0]), 8)));
+    index_sync = far_control(KIND_SYNC, x, sync_sequence);
+    for (int k = 0; k < 2; k++)
+      index_behind[k] = far_data(f[1 + k], bench::peer_take(8'(f[1 + k]), 8));
+    far_end(index_sync, sync_end);
+    for (int k = 0; k < 2; k++)
+      far_end(index_behind[k], behind_end[k]);
+    found = -1;
+    while ((found < 0 || !full_queue_done[f[2]]) && core_cycles - sync_end <= reply_bound) begin
+      @(posedge core_clk);
+      if (found < 0)
+        found = sent_first(KIND_REPLY, x, sync_sequence, sync_end);
+    end
+    full_queue_watching = 0;
+
+    // The REPLY
+    if (found < 0)
+      bench::fail($sformatf("peer flow %0d: no REPLY to SYNC %0d within %0d core cycles of the SYNC's end on eth_rx (%0d control frames left eth_tx meanwhile), with all 16 acknowledgment queue entries owing an ACK that is not due (threshold 255, holdoff 8,000 core cycles); a REPLY request that finds the queue full makes every queued ACK due and waits for the first entry freed, so it leaves behind at most 16 ACKs (receive side, section 6)",
+                     x, sync_sequence, reply_bound, control_sent.size()));
+
+    // The packets behind the SYNC
+    for (int k = 0; k < 2; k++)
+      full_queue_packet_check(f[1 + k], behind_end[k], packet_bound,
+                              $sformatf("%0d behind the SYNC of flow %0d", k + 1, x));
+    $display("FULL_QUEUE REPLY: flow %0d REPLY on eth_tx %0d core cycles after the SYNC's end (bound %0d); packets of flows %0d and %0d behind it whole on rio_tx %0d and %0d core cycles after their frames' ends (bound %0d)",
+             x, control_sent[found].cycle - sync_end, reply_bound, f[1], f[2],
+             full_queue_last_cycle[f[1]] - behind_end[0], full_queue_last_cycle[f[2]] - behind_end[1], packet_bound);
+    wait_core(reply_bound);
+    watch_stop();
+  endtask
+
+  // B. A cut-through packet behind a NAK and a REPLY request that find the
+  // queue full. 16 flows owe an ACK that is not due (holdoff 400 ticks of 8
+  // cycles); then back to back a DATA frame ahead of EXPECTED on flow x (NAK
+  // request), a SKIP of flow y that is not forward (REPLY request), an
+  // in-order DATA frame of 3 words of queued flow q and one more frame of x
+  // ahead. With rio_tx_tready high throughout, the packet of q leaves rio_tx
+  // whole: rio_tx_tvalid may fall inside a packet only while a cut-through
+  // frame's next word has not yet arrived (ports and registers, section
+  // 3.5), and every word of this frame is inside the block well before its
+  // last word is due. The NAK and the REPLY leave within the control bound.
+  task automatic full_queue_cut_through(int f[$], int x, int y);
+    int          control_bound;
+    int          packet_bound;
+    int          ready_saved;
+    int          index_nak;
+    int          index_skip;
+    int          index_packet;
+    int          index_ahead;
+    int          nak_found;
+    int          reply_found;
+    int          q;
+    int unsigned nak_end;
+    int unsigned skip_end;
+    int unsigned packet_end;
+    logic [15:0] x_gap;
+    logic [15:0] x_ahead;
+    logic [15:0] x_later;
+    logic [15:0] q_sequence;
+    logic [15:0] y_sequence;
+    int          repaired[$];
+    q = f[2];
+    control_bound = full_queue_control_bound(2);
+    reg_write(REG_ACK_CONFIG, {16'd400, 8'd0, 8'd255});
+    full_queue_fill(f, "cut-through packet");
+
+    ready_saved      = rio_tx_ready_pct;
+    rio_tx_ready_pct = 100;
+    x_gap      = bench::peer_take(8'(x), 8);
+    x_ahead    = bench::peer_take(8'(x), 8);
+    x_later    = bench::peer_take(8'(x), 8);
+    q_sequence = bench::peer_take(8'(q), 12);
+    y_sequence = rx_model[y].expected - 16'd1;
+    full_queue_watch('{q});
+    watch_start();
+    index_nak    = far_data(x, x_ahead);
+    index_skip   = far_control(KIND_SKIP, y, y_sequence);
+    index_packet = far_data(q, q_sequence);
+    index_ahead  = far_data(x, x_later);
+
+    // The packet of q leaves rio_tx whole
+    far_end(index_packet, packet_end);
+    packet_bound = full_queue_packet_bound();
+    while (!full_queue_done[q] && core_cycles - packet_end <= packet_bound)
+      @(posedge core_clk);
+    full_queue_watching = 0;
+    full_queue_packet_check(q, packet_end, packet_bound, "of 3 words behind a NAK and a REPLY request");
+    if (full_queue_words[q] != 3)
+      bench::fail($sformatf("peer flow %0d: in-order packet of %0d words on rio_tx, expected 3", q, full_queue_words[q]));
+    $display("FULL_QUEUE CUT: flow %0d packet on rio_tx from core cycle %0d to %0d, last word %0d core cycles after the frame's end on eth_rx (bound %0d), %0d idle rio_clk edges inside",
+             q, full_queue_first_cycle[q], full_queue_last_cycle[q], full_queue_last_cycle[q] - packet_end, packet_bound,
+             full_queue_idle_edges[q]);
+
+    // The NAK and the REPLY
+    far_end(index_nak, nak_end);
+    far_end(index_skip, skip_end);
+    nak_found   = -1;
+    reply_found = -1;
+    while ((nak_found < 0 || reply_found < 0) && core_cycles - nak_end <= control_bound) begin
+      @(posedge core_clk);
+      nak_found   = sent_first(KIND_NAK, x, x_gap, nak_end);
+      reply_found = sent_first(KIND_REPLY, y, y_sequence, skip_end);
+    end
+    if (nak_found < 0)
+      bench::fail($sformatf("peer flow %0d: no NAK for %0d within %0d core cycles of the end on eth_rx of DATA %0d ahead of it (%0d control frames left eth_tx meanwhile), with all 16 acknowledgment queue entries owing an ACK that is not due (threshold 255, holdoff 3,200 core cycles); the NAK request makes every queued ACK due and waits for the first entry freed (receive side, section 6)",
+                     x, x_gap, control_bound, x_ahead, control_sent.size()));
+    if (reply_found < 0)
+      bench::fail($sformatf("peer flow %0d: no REPLY to SKIP %0d within %0d core cycles of the NAK request's frame, with the acknowledgment queue full; each waiting request makes every queued ACK due (receive side, section 6)",
+                     y, y_sequence, control_bound));
+    $display("FULL_QUEUE CUT: NAK of flow %0d on eth_tx %0d core cycles after its frame's end, REPLY of flow %0d after %0d (bound %0d)",
+             x, control_sent[nak_found].cycle - nak_end, y, control_sent[reply_found].cycle - skip_end, control_bound);
+
+    // The gap of x repaired
+    index_ahead = far_data(x, x_gap);
+    repaired.push_back(x);
+    repaired.push_back(q);
+    ackq_delivered(repaired, "repair");
+    wait_core(control_bound);
+    watch_stop();
+    rio_tx_ready_pct = ready_saved;
+  endtask
+
+  task automatic full_queue_checks();
+    int          f[$];
+    int          all[$];
+    int          x;
+    int          y;
+    bit          pad_saved;
+    logic [31:0] ack_saved;
+    logic [31:0] timer_saved;
+    for (int i = 0; i < 16; i++)
+      f.push_back(ackq_flows[i]);
+    x = ackq_flows[16];
+    y = 30;
+    all = ackq_flows;
+    all.push_back(y);
+    ack_saved   = reg_ack_config;
+    timer_saved = reg_timer_config;
+    pad_saved   = peer_pad;
+    peer_pad    = 0;
+    reg_write(REG_ACK_CONFIG, ACK_NORMAL);
+    reg_write(REG_TIMER_CONFIG, {timer_saved[31:16], 16'd8});
+    foreach (all[i])
+      ready_flow(all[i]);
+    wait_quiet(300);
+    full_queue_reply(f, x);
+    full_queue_settle(all);
+    full_queue_cut_through(f, x, y);
+    full_queue_settle(all);
+    peer_pad = pad_saved;
+    reg_write(REG_ACK_CONFIG, ack_saved);
+    reg_write(REG_TIMER_CONFIG, timer_saved);
+  endtask
+  // (end of section)
+
 
   // ==========================================================================
   // Version 3 checks: a REPLY and a NAK owed together, the ACK count across a
@@ -5124,6 +5428,10 @@ module jota_erb_tb;
 
     // Version 3: the acknowledgment queue full; RESYNCs owed by many flows
     ackq_full_checks(b);
+    // (end of section)
+
+    // Release 2.4: a full acknowledgment queue and the receive direction
+    full_queue_checks();
     // (end of section)
 
     // Version 3: a REPLY and a NAK owed together; the ACK count across a REPLY
