@@ -918,8 +918,10 @@ Lost DATA (gap)                  later frames go to slots, NAK once per gap     
 Duplicate DATA                   dropped, acknowledged again                       DUPLICATES
 All slots full                   frame dropped, sender recovers by NAK or timeout  SLOT_DROPS, bit 2
 ACK queue full, ACK owed         request dropped, queued ACKs made due             none
-ACK queue full, NAK or REPLY     the parser waits, so neither is lost              none
-ACK queue full, RESYNC           the parser waits, so it is not lost               none
+ACK queue full, NAK or REPLY     queued ACKs made due, the parser waits for the    none
+                                 first entry freed, so neither is lost
+ACK queue full, RESYNC           queued ACKs made due, the parser waits for the    none
+                                 first entry freed, so it is not lost
 CONTROL.RX_ENABLE = 0            frame popped and dropped                          RX_WORDS only
 Frame ends inside the header     frame dropped                                     HEADER_ERRORS, bit 1
 Sequence wrap                    stale slots freed at every change of e            none

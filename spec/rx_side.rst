@@ -219,8 +219,9 @@ frame's table write and a p0 grant held off by a software commit.
 Two rules keep those waits short. The frame's table write is requested
 in its end cycle, so word 3 of the next frame waits at most one cycle
 for it when p0 is granted at once. A frame's word 0 is not popped while
-the ACK queue refuses the parser's request register, because the
-previous frame's end would then wait for room in the queue. Frames
+the previous frame's end is still to come and the ACK queue refuses
+the parser's request register, because that end could then wait for
+room in the queue (section 6). Frames
 already queued back to back measure 10 cycles at the ports, and 13
 with a commit holding p0 off for up to 3 cycles (section 9).
 
@@ -554,13 +555,24 @@ arrives after the sender has taken the entry's ACK starts a new one, so
 an ACK never goes unsent for a frame counted after the read. An entry
 is freed when nothing is owed.
 
-When all 16 entries are in use, an ACK request for an unqueued flow is
-dropped and every queued ACK becomes due, so the queue empties within a
-few control frames. The flow's next in-order frame asks again; if there
-is none, the sender's timeout replays the frame, which arrives as a
-duplicate and is acknowledged at once. A NAK, REPLY or RESYNC request is
-never dropped: ``ack_request_ready`` stays low, the parser keeps it in its
-request register, and the end of the next frame waits.
+When all 16 entries are in use, a request of any kind for an unqueued
+flow makes every queued ACK due, so the queue empties within a few
+control frames. An ACK request is then dropped. The flow's next in-order
+frame asks again; if there is none, the sender's timeout replays the
+frame, which arrives as a duplicate and is acknowledged at once. A NAK,
+REPLY or RESYNC request is never dropped: ``ack_request_ready`` stays
+low and the parser keeps it in its request register until an entry is
+free. The sender frees the first entry when it takes the first due ACK,
+a few cycles later while ``eth_tx`` runs. When no entry owes an ACK, the
+request waits for a NAK, REPLY or RESYNC to be taken.
+
+While a request waits in the request register, the frame behind it
+still ends, and its own request waits in the parser's end-event
+register. The frame after that one is parsed up to its end, which waits
+for the end-event register to empty. A cut-through frame keeps its last
+word held in the RapidIO FIFO meanwhile, so its packet stops on
+``rio_tx`` before the last word. Later frames wait in the Ethernet
+receive FIFO (section 3.2).
 
 Each entry's fields sit behind a clock gate, opened when the sender
 selects the entry, when a request can land on it (the entry is free,
@@ -582,8 +594,10 @@ Case                       Behaviour
 =========================  ==================================================
 all slots in use           DATA for the slot path is dropped, SLOT_DROPS
                            and irq 2; a gap still schedules its NAK
-ACK queue full             ACK requests dropped and queued ACKs made due;
-                           NAK, REPLY and RESYNC wait (section 6)
+ACK queue full             any request for an unqueued flow makes the
+                           queued ACKs due; ACK requests are dropped,
+                           NAK, REPLY and RESYNC wait for a free entry
+                           (section 6)
 RapidIO FIFO full          cut-through and release wait; with the Ethernet
                            receive FIFO also full the cut-through frame is
                            given up (section 4)
@@ -608,8 +622,6 @@ reset                      all unit state cleared, every flow
 p0 grant held off          the header read or the frame's write waits in
                            its register; the decision and the next frame
                            wait with it
-ACK queue refuses          the next frame's word 0 is not popped until
-                           the request register is free
 RX_ENABLE = 0              frames are popped and dropped without a
                            statistic other than RX_WORDS
 =========================  ==================================================
