@@ -53,8 +53,14 @@ module erb_flowtab #(
         REG_DONE
     } reg_state_t;
 
+    localparam logic [5:0] WAIT_LIMIT = 6'd32;
+
     reg_state_t  reg_state;
     logic [7:0]  clear_index;
+    logic [5:0]  reg_wait;
+    logic        reg_urgent;
+    logic        reg_priority;
+    logic        commit_shared;
     logic        commit_active;
     logic        p0_take;
     logic        p1_take;
@@ -85,11 +91,19 @@ module erb_flowtab #(
     // ------------------------------------------------------------------------
 
     // A commit holds off unit accesses to its own entry from its read to
-    // its write, so no unit read-modify-write can straddle it.
-    assign commit_active = reg_write & ((reg_state == REG_READ) | (reg_state == REG_EVALUATE) | (reg_state == REG_WRITE));
+    // its write, so no unit read-modify-write can straddle it. A shared
+    // commit writes the software fields alone, which no unit write touches,
+    // so it holds off nothing.
+    assign commit_active = reg_write & ~commit_shared & ((reg_state == REG_READ) | (reg_state == REG_EVALUATE) | (reg_state == REG_WRITE));
 
-    assign p0_take = init_done & p0_req & ~(commit_active & (p0_flow == reg_flow));
-    assign p1_take = init_done & p1_req & ~(commit_active & (p1_flow == reg_flow)) & ~p0_take;
+    // The register port goes ahead of the units with a commit's write, which
+    // holds its entry off, and with an issue after WAIT_LIMIT cycles of wait,
+    // so that every register access ends within a fixed number of cycles.
+    assign reg_urgent = (reg_wait == WAIT_LIMIT);
+    assign reg_priority = init_done & ((reg_state == REG_WRITE) | ((reg_state == REG_IDLE) & reg_req & reg_urgent));
+
+    assign p0_take = init_done & p0_req & ~reg_priority & ~(commit_active & (p0_flow == reg_flow));
+    assign p1_take = init_done & p1_req & ~reg_priority & ~(commit_active & (p1_flow == reg_flow)) & ~p0_take;
     assign slot_free = init_done & ~p0_take & ~p1_take;
 
     assign p0_grant = p0_take;
@@ -101,7 +115,7 @@ module erb_flowtab #(
                     | (stage1_unit & (stage1_flow == reg_flow))
                     | (stage2_unit & (stage2_flow == reg_flow));
 
-    assign reg_read_issue = slot_free & (reg_state == REG_IDLE) & reg_req & ~(reg_write & lock_hit);
+    assign reg_read_issue = slot_free & (reg_state == REG_IDLE) & reg_req & (reg_urgent | ~(reg_write & lock_hit));
     assign reg_write_issue = slot_free & (reg_state == REG_WRITE);
 
     // ------------------------------------------------------------------------
@@ -118,6 +132,27 @@ module erb_flowtab #(
 
     assign commit_mask = unit_allowed_q ? 64'hFFFF_FFFF_FFFF_FFFF : SOFTWARE_MASK;
 
+    // cycles the register port has waited for its issue
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            reg_wait <= 6'd0;
+        end else if ((reg_state != REG_IDLE) | ~reg_req | reg_read_issue) begin
+            reg_wait <= 6'd0;
+        end else if (!reg_urgent) begin
+            reg_wait <= reg_wait + 6'd1;
+        end
+    end
+
+    // A commit issued after its wait while a unit holds or requests the
+    // entry is shared: it keeps the unit fields whatever the flow's state.
+    always_ff @(posedge clock or negedge reset_n) begin
+        if (!reset_n) begin
+            commit_shared <= 1'b0;
+        end else if (reg_read_issue) begin
+            commit_shared <= reg_write & (lock_hit | (p0_req & (p0_flow == reg_flow)) | (p1_req & (p1_flow == reg_flow)));
+        end
+    end
+
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             reg_state <= REG_IDLE;
@@ -133,7 +168,7 @@ module erb_flowtab #(
                     reg_state <= REG_EVALUATE;
                 end
                 REG_EVALUATE: begin
-                    unit_allowed_q <= unit_allowed;
+                    unit_allowed_q <= unit_allowed & ~commit_shared;
                     reg_state <= reg_write ? REG_WRITE : REG_IDLE;
                 end
                 REG_WRITE: begin
