@@ -96,11 +96,11 @@ module erb_flowtab #(
     // so it holds off nothing.
     assign commit_active = reg_write & ~commit_shared & ((reg_state == REG_READ) | (reg_state == REG_EVALUATE) | (reg_state == REG_WRITE));
 
-    // The register port goes ahead of the units with a commit's write, which
-    // holds its entry off, and with an issue after WAIT_LIMIT cycles of wait,
-    // so that every register access ends within a fixed number of cycles.
+    // After WAIT_LIMIT cycles of wait the register port goes ahead of the
+    // units, so that every register access ends within a fixed number of
+    // cycles however busy the unit ports are.
     assign reg_urgent = (reg_wait == WAIT_LIMIT);
-    assign reg_priority = init_done & ((reg_state == REG_WRITE) | ((reg_state == REG_IDLE) & reg_req & reg_urgent));
+    assign reg_priority = init_done & reg_urgent & (((reg_state == REG_IDLE) & reg_req) | (reg_state == REG_WRITE));
 
     assign p0_take = init_done & p0_req & ~reg_priority & ~(commit_active & (p0_flow == reg_flow));
     assign p1_take = init_done & p1_req & ~reg_priority & ~(commit_active & (p1_flow == reg_flow)) & ~p0_take;
@@ -132,13 +132,13 @@ module erb_flowtab #(
 
     assign commit_mask = unit_allowed_q ? 64'hFFFF_FFFF_FFFF_FFFF : SOFTWARE_MASK;
 
-    // cycles the register port has waited for its issue
+    // cycles the access has waited for its read and its write
     always_ff @(posedge clock or negedge reset_n) begin
         if (!reset_n) begin
             reg_wait <= 6'd0;
-        end else if ((reg_state != REG_IDLE) | ~reg_req | reg_read_issue) begin
+        end else if (reg_done) begin
             reg_wait <= 6'd0;
-        end else if (!reg_urgent) begin
+        end else if ((((reg_state == REG_IDLE) & reg_req & ~reg_read_issue) | ((reg_state == REG_WRITE) & ~reg_write_issue)) & ~reg_urgent) begin
             reg_wait <= reg_wait + 6'd1;
         end
     end
