@@ -4862,8 +4862,170 @@ module jota_erb_tb;
     idle_flow_check = 1;
   endtask
 
+  // ==========================================================================
+  // Flow-table access bound (ports and registers, section 4.1)
+  // ==========================================================================
+  // From STATUS.INIT_DONE on, a flow-table read ends within 20 wait states
+  // and a commit within 21 (40 and 42 core cycles), whatever the units do.
+  localparam int TABLE_READ_WAITS   = 20;
+  localparam int TABLE_COMMIT_WAITS = 21;
+
+  int      table_bound_low;
+  realtime table_bound_start;
+
+  // Every stretch of ahb_hreadyout low, in every run. A stretch that starts
+  // before the tables can be cleared after reset may also wait for
+  // INIT_DONE, for up to INIT_CYCLES and the reset synchronizer's cycles.
+  always @(posedge fab_clk) begin
+    int limit;
+    if (!armed || !rst_n || ahb_hreadyout) begin
+      table_bound_low = 0;
+    end else begin
+      if (table_bound_low == 0)
+        table_bound_start = $realtime;
+      table_bound_low++;
+      limit = TABLE_COMMIT_WAITS;
+      if (table_bound_start - reset_release_time < (INIT_CYCLES + 16) * core_period)
+        limit += (INIT_CYCLES + 16) / 2;
+      if (table_bound_low > limit)
+        bench::fail($sformatf("AHB: hreadyout low for %0d fab_clk cycles in one data phase, expected at most %0d (a flow-table commit's bound; ports and registers, section 4.1)",
+                              table_bound_low, limit));
+    end
+  end
+
+  // Runs a batch of flow-table accesses and holds each to its bound: the
+  // watch over ahb_hreadyout fails as soon as a data phase passes the
+  // commit's 42 core cycles, and each access's wait states are then held to
+  // its own bound.
+  task automatic table_bound_run(string what, inout ahb_op_t ops[$]);
+    int unsigned ticket;
+    int          low;
+    int          limit;
+    ticket = bench::ahb_submit(ops);
+    low = 0;
+    while (ahb_completed < ticket) begin
+      @(posedge core_clk);
+      low = ahb_hreadyout ? 0 : low + 1;
+      if (low > 2 * TABLE_COMMIT_WAITS)
+        bench::fail($sformatf("%s: ahb_hreadyout low for over %0d core cycles in a flow-table data phase, expected a read within %0d and a commit within %0d (ports and registers, section 4.1)",
+                              what, 2 * TABLE_COMMIT_WAITS, 2 * TABLE_READ_WAITS, 2 * TABLE_COMMIT_WAITS));
+    end
+    bench::ahb_collect(ops);
+    foreach (ops[i]) begin
+      limit = ops[i].write ? TABLE_COMMIT_WAITS : TABLE_READ_WAITS;
+      if (ops[i].address[2] == 1'b0 && ops[i].write)
+        limit = 0;
+      if (ops[i].error)
+        bench::fail($sformatf("%s: ERROR response at %04x", what, ops[i].address));
+      if (ops[i].waits > limit)
+        bench::fail($sformatf("%s: %s at %04x took %0d wait states, expected at most %0d (ports and registers, section 4.1)",
+                              what, ops[i].write ? "write" : "read", ops[i].address, ops[i].waits, limit));
+    end
+  endtask
+
+  // A TXFLOW read, then a commit of the entry's software fields with a
+  // sequence 0x4000 ahead, which the enabled flow's unit field must not
+  // take, then a read of both words. With frozen set no packet of the flow
+  // can finish meanwhile, so the sequence must read back unchanged; else it
+  // may only have moved forward. Returns the wait states of the +4 write.
+  task automatic table_bound_commit(string what, int flow, logic [47:0] mac, bit frozen, output int waits);
+    ahb_op_t     ops[$];
+    logic [12:0] address;
+    logic [15:0] old_sequence;
+    logic [15:0] new_sequence;
+    address = REG_TXFLOW + 13'(8 * flow);
+    ops.push_back(bench::ahb_op(0, address + 13'd4));
+    table_bound_run(what, ops);
+    old_sequence = ops[0].rdata[31:16];
+    ops.delete();
+    ops.push_back(bench::ahb_op(1, address, mac[31:0]));
+    ops.push_back(bench::ahb_op(1, address + 13'd4, {old_sequence + 16'h4000, mac[47:32]}));
+    ops.push_back(bench::ahb_op(0, address));
+    ops.push_back(bench::ahb_op(0, address + 13'd4));
+    table_bound_run(what, ops);
+    new_sequence = ops[3].rdata[31:16];
+    waits = ops[1].waits;
+    bench::register_written(ops[0].address, ops[0].wdata);
+    bench::txflow_written(flow, mac);
+    bench::txflow_check(flow, {ops[3].rdata, ops[2].rdata});
+    if (frozen ? (new_sequence != old_sequence) : (16'(new_sequence - old_sequence) >= 16'h1000))
+      bench::fail($sformatf("%s: TXFLOW %0d sequence %0d before the commit of %0d, %0d after it, expected %s (ports and registers, section 4.3: an enabled flow keeps its unit field)",
+                            what, flow, old_sequence, 16'(old_sequence + 16'h4000), new_sequence,
+                            frozen ? "no change" : "the same or a little further on"));
+  endtask
+
+  // Input A: nine flows with a deaf far end. Eight SYNCs take the SYNC
+  // table, so the ninth flow's packet waits in the encapsulator for an
+  // entry with the flow's table entry locked, and no REPLY ever frees one.
+  // Then input B: one flow fed back to back with 1- and 2-byte packets,
+  // eth_tx always ready and an unpadded ACK for every DATA frame, so the
+  // encapsulator takes the lock again at every packet.
+  task automatic table_bound_tests();
+    int flows[$];
+    int ninth;
+    int waits_a;
+    int waits_b;
+    int waits_rx;
+    int queued;
+    ahb_op_t ops[$];
+
+    flows = '{70, 71, 72, 73, 74, 75, 76, 77, 78};
+    ninth = flows[8];
+    bench::use_flows(no_flows, flows);
+    loss_allowed = 0;
+    bring_up(8, ACK_NORMAL, {4'd2, 4'd4, 8'd250, 16'd4});
+    foreach (flows[i])
+      peer_deaf[flows[i]] = 1;
+    foreach (flows[i]) begin
+      bench::send_packet(flows[i], $urandom_range(1, 40));
+      wait_core(300);
+    end
+    for (int i = 0; i < 8; i++)
+      if (!tx_model[flows[i]].sync_seen)
+        bench::fail($sformatf("flowtab bound, input A: flow %0d sent no SYNC within 300 core cycles of its packet", flows[i]));
+    if (tx_model[ninth].sync_seen || tx_model[ninth].next_new != tx_model[ninth].next_sequence - 16'd1)
+      bench::fail($sformatf("flowtab bound, input A: flow %0d did not wait for a SYNC table entry (SYNC seen %0d)",
+                            ninth, tx_model[ninth].sync_seen));
+    table_bound_commit("flowtab bound, input A (link down)", ninth, ALTERNATE_MAC, 1, waits_a);
+
+    // the far end answers again, and every packet is delivered
+    foreach (flows[i])
+      peer_deaf[flows[i]] = 0;
+    settle();
+    bench::check_delivery();
+
+    // Input B on the first flow
+    peer_pad = 0;
+    bench::set_stalls(0, 100);
+    for (int i = 0; i < 200; i++)
+      bench::send_packet(flows[0], $urandom_range(1, 2));
+    wait_core(400);
+    queued = rio_rx_queue.size();
+    table_bound_commit("flowtab bound, input B (traffic)", flows[0], ALTERNATE_MAC, 0, waits_b);
+
+    // the receive entry of the same flow, which the parser reads for every ACK
+    ops.push_back(bench::ahb_op(0, REG_RXFLOW + 13'(8 * flows[0])));
+    ops.push_back(bench::ahb_op(1, REG_RXFLOW + 13'(8 * flows[0]), 32'h0000_0000));
+    ops.push_back(bench::ahb_op(1, REG_RXFLOW + 13'(8 * flows[0]) + 13'd4, 32'h0001_0000));
+    table_bound_run("flowtab bound, input B (RXFLOW)", ops);
+    waits_rx = ops[2].waits;
+    bench::register_written(ops[1].address, ops[1].wdata);
+    bench::rxflow_written(flows[0], 1, 0);
+    if (rio_rx_queue.size() == 0 || queued == 0)
+      bench::fail($sformatf("flowtab bound, input B: the stream ended before the commits did (%0d packets queued at the first, %0d at the end)",
+                            queued, rio_rx_queue.size()));
+    $display("flowtab bound: commit waits %0d wait states with the link down, %0d under traffic, RXFLOW %0d under traffic (bound %0d)",
+             waits_a, waits_b, waits_rx, TABLE_COMMIT_WAITS);
+    settle();
+    bench::check_delivery();
+    peer_pad = 1;
+    bench::set_stalls(0, 100);
+  endtask
+  // (end of section)
+
   // Software writes flow entries at random times during traffic
   task automatic test_flowwrites();
+    table_bound_tests();
     bench::use_flows('{30, 31, 32, 33, 34, 35}, no_flows);
     loss_allowed = 0;
     bring_up(8, ACK_NORMAL, TIMER_NORMAL);
