@@ -197,8 +197,19 @@ IDLE and BUSY transfers get a zero-wait OKAY and have no effect.
 - A read of a statistics counter takes exactly one wait state.
 - A read of a flow-table word takes 4 wait states, and a write to word
   +4 of a flow-table entry 5, while the table has no other user. The
-  units are served first, so under traffic both can take longer. The
-  number is not fixed.
+  units are served first, so under traffic both can take longer, but
+  from STATUS.INIT_DONE on a read ends within 20 wait states and a
+  commit within 21 (``ahb_hreadyout`` low for at most 40 and 42 core
+  cycles), whatever the traffic and the link state. The bound follows
+  from the table's register port. The request reaches the table 3 core
+  cycles after the address phase ends. A read's data is there 2 cycles
+  after its issue, and a commit's write follows 3 cycles after its read.
+  The table counts the core cycles in which the access waits for its
+  read or for a commit's write. After 32 of them the access goes ahead
+  of both units, and a commit no longer waits for a unit's
+  read-modify-write of its entry (section 4.3). The end of the access
+  reaches the bus at the next fab_clk edge, so 32 waited core cycles add
+  at most 16 wait states.
 - A write to any other register, and a write to word +0 of a flow-table
   entry, take no wait state.
 - A transfer with ``ahb_hsize`` other than 010, or with
@@ -290,6 +301,12 @@ Access follows these rules:
   the flow is valid. For RXFLOW it means the stored and the committed
   ENABLE bits are both clear and no reorder slot holds a frame of the
   flow. Otherwise the unit fields keep their values.
+- A commit waits while a unit has a read-modify-write of the entry open.
+  After 32 core cycles of wait it goes ahead of the units instead. If a
+  unit then has a read-modify-write of the entry open, or requests the
+  entry in that cycle, the commit writes the software fields alone,
+  whatever the flow's state. No unit writes a software field, so the
+  unit's write-back loses nothing of the commit.
 - Until STATUS.INIT_DONE is 1, flow-table accesses wait.
 
 To program a flow, software writes +0 and then +4 of the entry. To set
@@ -548,9 +565,13 @@ Requests                                    Outcome
 ==========================================  ================================================================
 Software commit and a unit's                The unit's read-modify-write finishes first. The commit waits
 read-modify-write of one flow entry         with ``ahb_hreadyout`` low, then writes under the ownership rule.
-                                            The unit's next read of the entry sees the commit.
+                                            The unit's next read of the entry sees the commit. After 32 core
+                                            cycles of wait the commit goes first and writes the software
+                                            fields alone (section 4.3). The unit's packet or frame in
+                                            progress then uses the software fields that it read before.
 Software commit and a unit access           The unit is granted first. The commit waits for a free table
-to another entry                            cycle. The order between them is otherwise free.
+to another entry                            cycle. After 32 core cycles of wait in one access, the commit
+                                            goes first. The order between them is otherwise free.
 Software read and a unit write of one       The read returns the entry as it is at the read's grant, before
 flow entry                                  or after the unit's write. The order is free.
 Two writes to +0 before one +4              The last +0 write is committed. STAGE_LO is shared by both

@@ -214,6 +214,17 @@ read-modify-write of the entry:
 - The write goes to the first cycle that no unit takes, with bit mask
   ``SOFTWARE_MASK``, or all ones when ``unit_allowed`` was set.
 
+Every access ends within a fixed number of cycles. ``reg_wait`` counts
+the cycles in which the access waits for its read or for a commit's
+write, and at 32 the register port is granted ahead of both unit ports,
+so a read is done at most 34 cycles after the request and a commit at
+most 36. A commit issued at 32 does not wait for the locks. If a lock
+or a unit read in the pipeline covers its entry, or a unit requests the
+entry in the issue cycle, the commit is shared: it writes with
+``SOFTWARE_MASK`` whatever ``unit_allowed`` gives, and holds off no unit
+request for its entry. Each unit writes only its own fields, so a unit
+read-modify-write that straddles a shared commit loses nothing of it.
+
 The parameters of the two instances are given in the following table.
 
 =========  =======================  =======================  ===================

@@ -681,6 +681,14 @@ sequence. A commit waits while a unit holds a read-modify-write of the
 same entry open, and is itself a read-modify-write that holds off the
 units' requests for that entry until its write.
 
+The register port waits for the table at most 32 core cycles in one
+access, for its read and a commit's write together. Then it goes ahead
+of both units, and a commit issued while a unit holds or requests the
+entry writes the software fields alone and holds no unit off. No unit
+writes a software field, so nothing of the commit is lost. A flow-table
+read therefore ends within 20 wait states and a commit within 21
+(ports and registers, section 4.1).
+
 After reset both tables are cleared in 256 core cycles, and
 STATUS.INIT_DONE rises.
 
@@ -1071,9 +1079,10 @@ parser waits for words 1 to 6 and the receive FIFO is empty, or the
 write side is owned by the cut-through and the RapidIO FIFO is full.
 Every wait inside the block is counted, among them word 3 waiting for
 the previous frame's table write and a table grant held off by a
-software commit. Frames queued back to back take 10 cycles, and 13 with
-a commit holding the table off for 3 cycles (spec/rx_side.rst, section
-3.2).
+software commit, or taken by a register access that has waited 32
+cycles (section 7.7). Frames queued back to back take 10 cycles, and 13
+with a commit holding the table off for 3 cycles (spec/rx_side.rst,
+section 3.2).
 
 11.3 Other latencies
 --------------------

@@ -222,7 +222,10 @@ Flow table access (RW windows):
   no reorder slot of the flow). Otherwise the unit fields keep their
   values.
 - A commit waits (``ahb_hreadyout`` low) while a unit has a
-  read-modify-write of that entry open.
+  read-modify-write of that entry open, for at most 32 core cycles of
+  wait in the access. A commit that then finds a unit's
+  read-modify-write of the entry open, or a unit request for the entry,
+  writes the software fields only.
 - After reset, hardware clears both tables (256 core cycles). Until
   STATUS.INIT_DONE is set, ``rio_rx_tready`` and ``eth_rx_tready`` stay
   low and table accesses wait.
@@ -368,6 +371,13 @@ Implementation notes (erb_flowtab):
   64'h0000_FFFF_FFFF_FFFF, ENABLE_MASK 0, ``flow_enable`` =
   ``cfg_tx_flow_enable``. u_rxflow: SOFTWARE_MASK 64'hFFFF_0000_0000_0000,
   ENABLE_MASK 64'h0001_0000_0000_0000, ``flow_enable`` = 0.
+- ``reg_wait`` counts the cycles in which an access waits for its read
+  or for a commit's write. At 32 (``reg_urgent``) the register port's
+  read and write are granted ahead of p0 and p1, and a commit's read is
+  issued whatever the locks. A commit issued while a lock or a unit
+  read in the pipeline covers its entry, or p0 or p1 requests the
+  entry, is shared (``commit_shared``): it writes with ``SOFTWARE_MASK``
+  alone and holds off no unit access.
 
 6.4 Ring memory (erb_ringram)
 -----------------------------
