@@ -152,27 +152,28 @@ module erb_retx #(
   // For one SYNC resend period after reset no SYNC is sent and every ACK,
   // NAK, REPLY and RESYNC is dropped, so that an answer to a frame sent before the
   // reset cannot close or retire anything sent after it.
+  // The ticks since reset are counted up and compared with the current
+  // SYNC_RETRY, so that a value written during the quiet time sets its
+  // length. Once ended, the quiet time does not reopen.
   logic       quiet;
-  logic       quiet_load;
-  logic [7:0] quiet_timer;
+  logic [7:0] quiet_ticks;
+  logic [8:0] quiet_next;
 
-  // quiet and quiet_load reset to one, so they stay on the free clock: a
-  // gate would have to be open in reset, since a simulation that starts
-  // with the reset already low gives a gated flop no reset edge, and the
-  // domain reset may not reach a gate's enable.
+  assign quiet_next = {1'b0, quiet_ticks} + 9'd1;
+
+  // quiet resets to one, so it stays on the free clock: a gate would have
+  // to be open in reset, since a simulation that starts with the reset
+  // already low gives a gated flop no reset edge, and the domain reset may
+  // not reach a gate's enable.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       quiet <= 1'b1;
-      quiet_load <= 1'b1;
-      quiet_timer <= '0;
-    end else if (quiet_load) begin
-      quiet_load <= 1'b0;
-      quiet_timer <= {cfg_sync_retry, 4'd0};
+      quiet_ticks <= '0;
     end else if (tick & quiet) begin
-      if (quiet_timer[7:1] == 7'd0) begin
+      if (quiet_next >= {1'b0, cfg_sync_retry, 4'd0}) begin
         quiet <= 1'b0;
       end else begin
-        quiet_timer <= quiet_timer - 8'd1;
+        quiet_ticks <= quiet_next[7:0];
       end
     end
   end
@@ -244,6 +245,7 @@ module erb_retx #(
   logic [15:0]        giveup_next;
   logic [15:0]        giveup_lost;
   logic               giveup_refresh;
+  logic               giveup_dirty;
   logic [2:0]         giveup_entry;
   logic               giveup_write;
   logic               giveup_table_write;
@@ -511,6 +513,10 @@ module erb_retx #(
       nak_hit[i] = event_nak & event_candidate[i] & (desc_seq[i] == event_seq);
     end
   end
+
+  logic ack_retire;
+
+  assign ack_retire = |ack_hit;
 
   // --------------------------------------------------------------------------
   // Frame offer
@@ -900,6 +906,14 @@ module erb_retx #(
 
   assign match_upper = giveup_match & oldest_mask;
 
+  // The search reads the descriptors from its match cycle on, so a
+  // retirement of the flow after that leaves the sequence found stale.
+  logic giveup_retired;
+  logic search_stale;
+
+  assign giveup_retired = (giveup_state != GIVEUP_IDLE) & ack_retire & (event_flow == giveup_flow);
+  assign search_stale = giveup_dirty | giveup_retired;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       giveup_state <= GIVEUP_IDLE;
@@ -964,10 +978,18 @@ module erb_retx #(
       giveup_next <= '0;
       giveup_lost <= '0;
       giveup_refresh <= 1'b0;
+      giveup_dirty <= 1'b0;
       giveup_entry <= '0;
     end else begin
+      // an ACK of the flow during the search can retire the sequence found
+      if (giveup_retired) begin
+        giveup_dirty <= 1'b1;
+      end
       case (giveup_state)
         GIVEUP_IDLE: begin
+          if (giveup_start | refresh_start) begin
+            giveup_dirty <= 1'b0;
+          end
           if (giveup_start) begin
             giveup_flow <= giveup_start_flow;
             giveup_lost <= scan_seq;
@@ -1049,6 +1071,19 @@ module erb_retx #(
 
   assign giveup_write = giveup_state == GIVEUP_WRITE;
 
+  // A retirement can change a flow's oldest tracked sequence, so the flow's
+  // SKIP entry is marked stale and refreshed again before its next copy:
+  // each copy carries the sequence that holds when the arbiter takes it.
+  logic [RESYNC_ENTRIES-1:0] retire_entry_hit;
+
+  always_comb begin
+    for (int k = 0; k < RESYNC_ENTRIES; k++) begin
+      retire_entry_hit[k] = resync_valid[k] & resync_skip[k]
+                            & ((ack_retire & (resync_flow[k] == event_flow))
+                               | ((giveup_start | scan_drop) & (resync_flow[k] == scan_flow)));
+    end
+  end
+
   // A give-up's SKIP is written only while its flow is synced. A flow that
   // was disabled or took a RESYNC during the search gets no SKIP, since its
   // next commit opens a SYNC.
@@ -1077,8 +1112,8 @@ module erb_retx #(
   end
 
   // entry flags, behind one gate: every change needs a SYNC offer, a
-  // resend timer at its end, a REPLY or RESYNC event, a SYNC commit or a
-  // give-up write
+  // resend timer at its end, a REPLY or RESYNC event, a SYNC commit, a
+  // give-up write or a retirement
   logic resync_flag_enable;
   logic resync_flag_clock;
 
@@ -1087,7 +1122,10 @@ module erb_retx #(
                             | event_reply
                             | resync_seen
                             | commit_needs_sync
-                            | giveup_write;
+                            | giveup_write
+                            | event_ack
+                            | giveup_start
+                            | scan_drop;
 
   erb_clkgate u_resync_flag_gate (
     .clock        (core_clk),
@@ -1114,6 +1152,11 @@ module erb_retx #(
           end
         end
 
+        // a retirement of the flow makes the SKIP's sequence stale
+        if (retire_entry_hit[k]) begin
+          resync_stale[k] <= 1'b1;
+        end
+
         // REPLY closes the entry
         if (reply_hit[k]) begin
           resync_valid[k] <= 1'b0;
@@ -1127,19 +1170,20 @@ module erb_retx #(
           resync_stale[k] <= 1'b0;
         end
 
-        // SKIP after a give-up
+        // SKIP after a give-up; an open entry keeps its resend time, so
+        // its next copy follows the last one by a whole period
         if (giveup_table_write & (giveup_slot == 3'(k))) begin
           resync_valid[k] <= 1'b1;
-          resync_pending[k] <= 1'b1;
-          resync_stale[k] <= 1'b0;
+          resync_stale[k] <= search_stale;
           if (~|giveup_entry_hit) begin
+            resync_pending[k] <= 1'b1;
             resync_skip[k] <= 1'b1;
           end
         end
 
         // SKIP sequence refreshed
         if (giveup_write & giveup_refresh & (giveup_entry == 3'(k))) begin
-          resync_stale[k] <= 1'b0;
+          resync_stale[k] <= search_stale;
         end
 
         // a RESYNC removes the flow's SKIP entry
