@@ -4984,8 +4984,189 @@ module jota_erb_tb;
     bench::peer_send_data(8'(p), sequence_number);
     settle();
     skip_window_acks(q, p);
+    retx_giveup_period(q);
+    retx_skip_current(q, p);
     idle_flow_check = 1;
   endtask
+
+  // ==========================================================================
+  // Tests of the mends of release 2.4: SYNC and SKIP timing in the tracker
+  // ==========================================================================
+
+  // A give-up while the flow's SKIP is open leaves the SKIP's resend time
+  // as it is: the next copy, with the new sequence, leaves one resend
+  // period after the last (block specification, sections 7.4 and 7.9.4).
+  // Try limit 1, timeout 60 ticks and SYNC_RETRY 12 at PRESCALE 4, so a
+  // resend period is 768 core cycles. Four DATA frames leave 48 to 72
+  // cycles apart and none is acknowledged: the first give-up opens the
+  // SKIP, and the other three fall inside its first period.
+  task automatic retx_giveup_period(int flow);
+    localparam int PERIOD = 16 * 12 * 4;
+    logic [31:0] timer_saved;
+    logic [15:0] first;
+    logic [15:0] first_copy;
+    int unsigned first_cycle;
+    int unsigned gap;
+    bit          done;
+    timer_saved     = reg_timer_config;
+    give_up_allowed = 1;
+    peer_auto_ack   = 0;
+    peer_auto_reply = 0;
+    reg_write(REG_TIMER_CONFIG, {4'd12, 4'd1, 8'd60, 16'd4});
+    first = tx_model[flow].next_sequence;
+    for (int i = 0; i < 4; i++) begin
+      bench::send_packet(flow, 16);
+      wait_core($urandom_range(72, 48));
+    end
+    wait_new_sent(flow, first + 16'd3, 1000, done);
+    if (!done)
+      bench::fail($sformatf("flow %0d: DATA %0d to %0d not all sent", flow, first, first + 16'd3));
+
+    // First give-up: the SKIP carries the oldest sequence still tracked
+    wait_next_skip(flow, 2 * PERIOD, done);
+    if (!done)
+      bench::fail($sformatf("flow %0d: no SKIP within %0d cycles after DATA %0d reached the try limit",
+                     flow, 2 * PERIOD, first));
+    first_cycle = core_cycles;
+    first_copy  = skip_last[flow];
+    if (first_copy != first + 16'd1)
+      bench::fail($sformatf("flow %0d: first SKIP copy carries %0d, expected the oldest sequence still tracked %0d",
+                     flow, first_copy, first + 16'd1));
+
+    // Three more give-ups inside the period send nothing; the next copy
+    // leaves a period later with the flow's next sequence, nothing tracked
+    wait_next_skip(flow, PERIOD + 400, done);
+    gap = core_cycles - first_cycle;
+    if (!done)
+      bench::fail($sformatf("flow %0d: no second SKIP copy within %0d cycles of the first (resend period %0d cycles)",
+                     flow, PERIOD + 400, PERIOD));
+    if (gap < PERIOD - 64)
+      bench::fail($sformatf("flow %0d: SKIP copy with %0d left %0d cycles after the copy with %0d, expected one resend period (16 x SYNC_RETRY 12 ticks of 4 cycles, %0d cycles) later: a give-up while the SKIP was open sent a copy at once",
+                     flow, skip_last[flow], gap, first_copy, PERIOD));
+    if (skip_last[flow] != first + 16'd4)
+      bench::fail($sformatf("flow %0d: second SKIP copy carries %0d, expected the flow's next sequence %0d, since DATA %0d to %0d were given up",
+                     flow, skip_last[flow], first + 16'd4, first, first + 16'd3));
+
+    // The REPLY closes the SKIP
+    bench::peer_send_control(KIND_REPLY, 8'(flow), first + 16'd4);
+    wait_core(100);
+    reg_write(REG_TIMER_CONFIG, timer_saved);
+    peer_auto_ack   = 1;
+    peer_auto_reply = 1;
+    settle();
+  endtask
+
+  // A SKIP copy that waits for eth_tx carries the flow's oldest sequence
+  // tracked when the arbiter takes it, or the next sequence if none (ports
+  // and registers, section 6.1). Try limit 1, timeout 255 ticks of 4
+  // cycles (1,020 cycles). DATA A and B are sent and not acknowledged. A
+  // NAK of A replays it, so B reaches its expiry first while A is still
+  // tracked. A 276-byte frame of the other flow holds the arbiter while
+  // eth_tx_tready is low across B's give-up, and an ACK of A arrives
+  // before eth_tx runs again: the SKIP must then carry B + 1.
+  task automatic retx_skip_current(int flow, int other);
+    logic [31:0] timer_saved;
+    logic [15:0] a;
+    logic [15:0] other_sequence;
+    int unsigned b_sent;
+    int          ready_saved;
+    int          skips;
+    bit          done;
+    timer_saved     = reg_timer_config;
+    give_up_allowed = 1;
+    peer_auto_ack   = 0;
+    peer_auto_reply = 0;
+    reg_write(REG_TIMER_CONFIG, {4'd12, 4'd1, 8'd255, 16'd4});
+    a = tx_model[flow].next_sequence;
+    bench::send_packet(flow, 16);
+    bench::send_packet(flow, 16);
+    wait_new_sent(flow, a + 16'd1, 1000, done);
+    if (!done)
+      bench::fail($sformatf("flow %0d: DATA %0d and %0d not sent", flow, a, a + 16'd1));
+    b_sent = core_cycles;
+
+    // A NAK of A, 300 cycles on: A is sent again and its timer restarts
+    wait_core(300);
+    bench::peer_send_control(KIND_NAK, 8'(flow), a);
+    for (int i = 0; i < 400 && tx_model[flow].sends[int'(a)] < 2; i++)
+      @(posedge core_clk);
+    if (tx_model[flow].sends[int'(a)] < 2)
+      bench::fail($sformatf("flow %0d: DATA %0d not sent again within 400 cycles of a NAK", flow, a));
+
+    // eth_tx held, then the long frame of the other flow takes the arbiter
+    while (core_cycles < b_sent + 500)
+      @(posedge core_clk);
+    ready_saved      = eth_tx_ready_pct;
+    eth_tx_ready_pct = 0;
+    other_sequence   = tx_model[other].next_sequence;
+    bench::send_packet(other, MAX_PAYLOAD);
+
+    // B expires about 1,020 cycles after its send and is given up within a
+    // scan round; then the ACK of A (and of the long frame) arrives
+    while (core_cycles < b_sent + 1100)
+      @(posedge core_clk);
+    skips = skip_frames[flow];
+    bench::peer_send_control(KIND_ACK, 8'(flow), a);
+    bench::peer_send_control(KIND_ACK, 8'(other), other_sequence);
+    wait_core(150);
+    if (skip_frames[flow] != skips)
+      bench::fail($sformatf("flow %0d: SKIP sent while eth_tx_tready was held low", flow));
+    eth_tx_ready_pct = ready_saved;
+    wait_next_skip(flow, 600, done);
+    if (!done)
+      bench::fail($sformatf("flow %0d: no SKIP within 600 cycles of eth_tx running again after DATA %0d was given up",
+                     flow, a + 16'd1));
+    if (skip_last[flow] != a + 16'd2)
+      bench::fail($sformatf("flow %0d: SKIP carries %0d, expected %0d, the flow's next sequence: DATA %0d was given up and an ACK retired DATA %0d while the SKIP waited for eth_tx",
+                     flow, skip_last[flow], a + 16'd2, a + 16'd1, a));
+
+    // The REPLY closes the SKIP; the run's final checks settle the link
+    bench::peer_send_control(KIND_REPLY, 8'(flow), a + 16'd2);
+    wait_core(100);
+    reg_write(REG_TIMER_CONFIG, timer_saved);
+    peer_auto_ack   = 1;
+    peer_auto_reply = 1;
+  endtask
+
+  // The quiet time after reset lasts 16 x SYNC_RETRY ticks of the value in
+  // TIMER_CONFIG, also when software writes it after the reset (ports and
+  // registers, section 4.2; block specification, section 7.4). TIMER_CONFIG
+  // is written 8 core cycles after rst_n rises with SYNC_RETRY 15 at
+  // PRESCALE 4, a quiet time of 240 ticks, at least 960 core cycles; the
+  // flows are programmed and a packet is sent at once. No SYNC may leave
+  // before the quiet time ends, and the first leaves soon after. The run's
+  // final checks settle the link and check the delivery.
+  task automatic retx_quiet_time();
+    localparam int QUIET = 16 * 15 * 4;
+    logic [31:0] timer_config;
+    int unsigned released;
+    int unsigned first_sync;
+    int          flow;
+    flow         = loop_flows[0];
+    timer_config = {4'd15, 4'd6, 8'd150, 16'd4};
+    pulse_reset(MIN_RESET_FAB);
+    released = core_cycles;
+    wait_core(8);
+    reg_write(REG_TIMER_CONFIG, timer_config);
+    wait_init_done();
+    configure(ACK_NORMAL, timer_config);
+    bench::send_packet(flow, 16);
+    if (core_cycles - released >= QUIET)
+      bench::fail($sformatf("bench: flow %0d programmed %0d cycles after reset, not inside the quiet time of %0d cycles",
+                     flow, core_cycles - released, QUIET));
+    // the first tick interval runs at PRESCALE's reset value 100
+    for (int i = 0; i < QUIET + 600 && !tx_model[flow].sync_seen; i++)
+      @(posedge core_clk);
+    first_sync = core_cycles;
+    if (!tx_model[flow].sync_seen)
+      bench::fail($sformatf("flow %0d: no SYNC within %0d core cycles after reset, quiet time 16 x SYNC_RETRY 15 ticks of 4 cycles (%0d cycles)",
+                     flow, QUIET + 600, QUIET));
+    if (first_sync - released < QUIET)
+      bench::fail($sformatf("flow %0d: first SYNC at core cycle %0d after reset, expected none before the quiet time of 16 x SYNC_RETRY 15 ticks of 4 cycles (%0d cycles) with SYNC_RETRY written 8 cycles after reset",
+                     flow, first_sync - released, QUIET));
+    reg_write(REG_TIMER_CONFIG, TIMER_NORMAL);
+  endtask
+  // (end of the tests of the mends of release 2.4: SYNC and SKIP timing)
 
   // Reset with rst_n rising 0.3 core periods after a core_clk edge, then
   // back-to-back STATUS reads; returns the read at which INIT_DONE is first set.
@@ -5231,6 +5412,7 @@ module jota_erb_tb;
       check_interrupts();
     end
     reset_domains();
+    retx_quiet_time();
     idle_flow_check = 1;
   endtask
 
