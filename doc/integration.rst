@@ -895,7 +895,8 @@ and the software:
   must be shorter than the quiet time after reset, SYNC_RETRY x 16
   ticks (3,200 core cycles, 26.7 µs, at the reset values). An answer to
   a frame sent before a reset can otherwise close a SYNC opened after
-  it. A larger SYNC_RETRY or PRESCALE lengthens the quiet time.
+  it. A larger SYNC_RETRY or PRESCALE, written before the quiet time
+  ends, lengthens it (ports and registers, section 4.2).
 - The far end runs the same protocol: it answers every SYNC, and every
   SKIP of a flow that it has synchronized, with a REPLY of the same
   sequence. On a flow that it has not synchronized it takes only a SYNC

@@ -244,7 +244,11 @@ Address         Name            Acc.  Bits   Reset        Field
                                                           and each timeout, NAK replays not counted, 0
                                                           acts as 1
                                       31:28  2            SYNC_RETRY, resend period of SYNC and SKIP and
-                                                          quiet time after reset, in units of 16 ticks
+                                                          quiet time after reset, in units of 16 ticks.
+                                                          The quiet time ends when the ticks since reset
+                                                          reach 16 x the value as it stands, so a write
+                                                          during it sets its length, and a write after
+                                                          it has ended does not reopen it
 0x020           IRQ_STATUS      W1C   6:0    0            interrupt causes (section 4.4)
 0x024           IRQ_ENABLE      RW    6:0    0            interrupt mask, same bits
 0x028           STAGE_LO        RW    31:0   0            bits 31:0 of the next flow-table commit
@@ -436,9 +440,10 @@ its next sequence if none. A REPLY closes the SKIP only if it echoes the
 oldest sequence tracked when it arrives and that sequence lies past
 every sequence given up; otherwise the SKIP is sent again one period
 later. If the flow's SYNC or SKIP is still open at the give-up, that one
-takes the new sequence instead. A give-up opens no SYNC. While the SKIP
-is open, no new DATA of the flow is sent, replays go out, and ACK and
-NAK of the flow are honoured.
+takes the new sequence instead and keeps its resend time, so its next
+copy leaves one period after the last. A give-up opens no SYNC. While
+the SKIP is open, no new DATA of the flow is sent, replays go out, and
+ACK and NAK of the flow are honoured.
 
 Clearing a flow's TX_FLOW_ENABLE bit gives up its frames in flight,
 and those of packets that it takes after the clear. Each is given up

@@ -497,7 +497,9 @@ ticks until a REPLY that closes it arrives.
   trip for the first frame after reset or enable.
 - SKIP. A give-up needs the receiver to move past the lost frame. The
   flow stays synchronized. If it has an open entry, that entry takes the
-  new sequence and keeps its kind; otherwise the flow gets a SKIP entry.
+  new sequence and keeps its kind and its resend time, so that its next
+  copy leaves one resend period after the last; otherwise the flow gets
+  a SKIP entry, whose first copy is sent at once.
   Each SKIP frame carries the flow's oldest sequence still tracked at
   the time it is sent (its next sequence if none). A REPLY closes the
   SKIP only if it echoes the oldest tracked sequence as it stands on
@@ -514,7 +516,10 @@ ticks until a REPLY that closes it arrives.
 - Quiet time after reset. For one SYNC resend period after reset
   (16 x SYNC_RETRY ticks from the first cycle after reset, 3,200 core
   cycles or 26.7 µs at the reset values) no SYNC or SKIP is offered,
-  and every received ACK, NAK, REPLY and RESYNC is dropped. Commits are
+  and every received ACK, NAK, REPLY and RESYNC is dropped. The ticks
+  are counted from reset and compared with 16 x the SYNC_RETRY value of
+  each tick, so a value written during the quiet time sets its length.
+  A value written after it has ended does not reopen it. Commits are
   accepted, and their DATA waits behind the SYNC. An answer to a frame
   sent before the reset therefore cannot close or retire anything
   opened after it, provided that the link's round trip, the far end's

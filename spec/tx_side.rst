@@ -381,10 +381,12 @@ A give-up takes eight cycles and more, and commits wait meanwhile:
    read itself). With no descriptor marked, it is also the new
    sequence.
 6. Write the SYNC table. The flow's open entry takes the new sequence
-   and the next sequence and keeps its kind. Without an open entry, a
-   new SKIP entry is made. A SKIP entry's ``beyond`` becomes the
-   sequence given up plus one, if that lies past its value. Every
-   marked descriptor gets ``held``.
+   and the next sequence and keeps its kind, its ``pending`` bit and its
+   resend timer, so its next copy leaves one resend period after the
+   last. Without an open entry, a new SKIP entry is made, pending at
+   once. A SKIP entry's ``beyond`` becomes the sequence given up plus
+   one, if that lies past its value. Every marked descriptor gets
+   ``held``.
 
 3.7 SYNC and SKIP table
 -----------------------
@@ -416,6 +418,15 @@ writes the flow's oldest tracked sequence to ``seq``. A give-up has
 priority over a refresh. Section 3.5 gives the REPLY that closes an
 entry.
 
+A retirement of a descriptor (ACK, give-up or drop) marks its flow's
+SKIP entry stale, since the oldest tracked sequence may have moved. An
+ACK that retires a descriptor of the flow during a give-up or refresh
+search, from its match step to its table write, leaves the entry stale
+after the write (``giveup_dirty``). A SKIP entry is therefore offered
+only while its ``seq`` is the flow's oldest tracked sequence, or its
+next sequence if none, and each copy carries that sequence as it stands
+when the arbiter takes it.
+
 3.8 Frame offers
 ----------------
 
@@ -442,9 +453,13 @@ granted. p1 never writes and never locks.
 ---------------------------
 
 After reset the tracker keeps a quiet time of one SYNC resend period,
-``cfg_sync_retry`` x 16 ticks, counted like an entry's timer from the
-first cycle after reset. In it no SYNC or SKIP is offered, and every
-ACK, NAK, REPLY and RESYNC event is dropped before the event stage. Commits are
+``cfg_sync_retry`` x 16 ticks from the first cycle after reset.
+``quiet_ticks`` counts the ticks, and the quiet time ends at the tick
+that brings the count to ``cfg_sync_retry`` x 16 as it stands then (at
+the first tick for 0). A SYNC_RETRY written during the quiet time sets
+its length, and one written after it has ended does not reopen it.
+During the quiet time no SYNC or SKIP is offered, and every ACK, NAK,
+REPLY and RESYNC event is dropped before the event stage. Commits are
 accepted, and their DATA is held behind the flow's SYNC entry. An answer
 to a frame sent before the reset can therefore not close or retire
 anything opened after it, provided that the link's round trip, the far
@@ -519,10 +534,10 @@ closes it, a RESYNC clears it or the next SYNC commit replaces it.
 Besides the descriptors' two gates (section 3.2), these registers load
 behind clock gates. Where the load condition is deep, the gate opens on
 a wider condition and the exact one stays inside. The ring pointers and
-counts and the quiet time stay on the free clock: ``oldest_mask``,
-``quiet`` and ``quiet_load`` reset to ones, and a gated flop gets no
-reset edge in a simulation that starts in reset (section 2 of the
-infrastructure specification).
+counts and the quiet time stay on the free clock: ``oldest_mask`` and
+``quiet`` reset to ones, and a gated flop gets no reset edge in a
+simulation that starts in reset (section 2 of the infrastructure
+specification).
 
 - Event fields (``event_type``, ``event_flow``, ``event_seq``): when the
   parser's fields differ from them.
@@ -531,8 +546,9 @@ infrastructure specification).
   start needs.
 - SYNC and SKIP table flags (``valid``, ``skip``, ``pending``,
   ``stale``): one gate for the table, on a SYNC offer, a tick while an
-  entry waits for its resend, a REPLY or RESYNC event, a SYNC commit or
-  a give-up write.
+  entry waits for its resend, a REPLY or RESYNC event, a SYNC commit, a
+  give-up write, or a retirement (an ACK event, a give-up start or a
+  drop).
 - SYNC and SKIP table fields (``flow``, ``seq``, ``beyond``, ``next``):
   one gate per entry, on a SYNC commit to the entry, a commit of its
   flow or any give-up write, whose slot comes from a compare across the
