@@ -364,8 +364,11 @@ module ackq_tb;
         end
         expect_none(FRAME_ACK, 8'h81, "ACK dropped on a full queue");
 
-        // refill, then a NAK for an unqueued flow; the holdoff of 100 ticks
-        // at one tick every second cycle frees the entries after 200 cycles
+        // refill, then a NAK for an unqueued flow: a request of any kind
+        // that finds the queue full makes every queued ACK due (receive
+        // side specification, section 6), so the NAK waits only for the
+        // first entry freed, far inside the holdoff of 100 ticks (100
+        // cycles at one tick a cycle)
         frames.delete();
         for (int flow = 8'h60; flow < 8'h70; flow++) begin
             request(REQUEST_ACK, 8'(flow), 16'd0, 8'(flow));
@@ -382,10 +385,9 @@ module ackq_tb;
             refused++;
             @(negedge clock);
         end
-        if (refused < 150) begin
-            fail($sformatf("NAK on a full queue: ready after %0d cycles, not before 150 expected", refused));
+        if (refused >= 40) begin
+            fail($sformatf("NAK on a full queue: not ready after %0d cycles; the queued ACKs were not made due", refused));
         end
-        expect_no_frames("ACK made due by a NAK waiting on a full queue");
         while (!request_ready) begin
             @(negedge clock);
             if (cycle > WATCHDOG_CYCLE - 100) begin
@@ -398,7 +400,7 @@ module ackq_tb;
         request_flow = 8'h60;
         idle(300);
         for (int flow = 8'h60; flow < 8'h70; flow++) begin
-            expect_once(FRAME_ACK, 8'(flow), expected_of(8'(flow)) - 16'd1, "queued ACK at the end of its holdoff");
+            expect_once(FRAME_ACK, 8'(flow), expected_of(8'(flow)) - 16'd1, "queued ACK made due by a NAK on a full queue");
         end
         expect_once(FRAME_NAK, 8'h82, 16'h0999, "NAK taken once the queue has room");
     endtask
