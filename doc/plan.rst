@@ -1578,26 +1578,27 @@ of the L is (W - 19.2) x (H - 15.12) - 1,202.88 x 1,296.54 µm².
 North arm. The window pair stands against the north and east core edges
 with a 40 µm halo toward the logic below it, and at least 120 µm of
 rows lie between that halo and the notch edge for the RapidIO receive
-logic. The pair's channel is 120 µm (``window_channel``), not the 80 µm
+logic. The pair's channel is 140 µm (``window_channel``), not the 80 µm
 of every other channel: with the pair against the east edge every wire
-of the channel leaves by its west end, and trial c1 overflowed
-Metal3/Metal5 there by up to 2 tracks with 80 µm (runs/pd_compact.rst).
+of the channel leaves by its west end. Trial c1 overflowed Metal3/Metal5
+there by up to 2 tracks with 80 µm (runs/pd_compact.rst), and the
+netlist of release 2.4 by up to 2 tracks over 130 µm of the mouth with
+120 µm (trial c24_t0, runs/pd_release24.rst).
 The least height of the north arm (core margin, pair, halo, strip, core
 margin) is then::
 
-    7.56 + (2 x 385.37 + 120) + 40 + 120 + 7.56 = 1,065.86 µm
+    7.56 + (2 x 385.37 + 140) + 40 + 120 + 7.56 = 1,085.86 µm
 
-or 282 rows (1,065.96 µm) on the row grid, the floorplan log's arm
-minimum of 1,065.9 µm and the architecture plan's 1,066 µm. The north
-arm is 293 rows, 1,107.54 µm, 41.6 µm over it. The north arm east of
-the notch wall, less the pair with its halos (725.49 x 931.89 µm after
-the channel's snap to 121.15 µm), holds 1,202.88 x 1,107.54 - 676,077 =
-656,161 µm² for the encapsulator, the tracker, the transmit arbiter and
-``u_rio_rx_fifo``, 2.4% less than the 1,202.88 x 1,296.54 - 765.49 x
-1,159.08 = 672,318 µm² beside release 2.1's column of four 512x32 with
-its halos. The strip under the pair's halo is 160.34 µm deep, and the
-lower macro stands 207.90 µm from the notch edge (the floorplan check
-asks for 120 µm).
+or 288 rows (1,088.64 µm) on the row grid; the floorplan log gives an
+arm minimum of 1,085.9 µm. The north arm is 293 rows, 1,107.54 µm,
+18.9 µm over it. The north arm east of the notch wall, less the pair
+with its halos (725.49 x 950.79 µm after the channel's snap to
+140.05 µm), holds 1,202.88 x 1,107.54 - 689,789 = 642,449 µm² for the
+encapsulator, the tracker, the transmit arbiter and ``u_rio_rx_fifo``,
+4.4% less than the 1,202.88 x 1,296.54 - 765.49 x 1,159.08 = 672,318 µm²
+beside release 2.1's column of four 512x32 with its halos. The strip
+under the pair's halo is 141.44 µm deep, and the lower macro stands
+189.00 µm from the notch edge (the floorplan check asks for 120 µm).
 
 West arm. The L's area is a (n + 1,296.54) + 1,202.88 n for a west arm
 a wide and a north arm n high. With n = 1,107.54 µm and the goal of
@@ -1630,8 +1631,8 @@ lower-left corners snapped to the site grid and the rows as the
 floorplan stage snaps them:
 
 - Window pair: R0 at (1,704.48, 2,010.96) µm above MX at (1,704.48,
-  1,504.44) µm, against the east core edge (2,390.40 µm) and the north
-  core edge (2,396.52 µm), channel 121.15 µm after the snap (120 µm
+  1,485.54) µm, against the east core edge (2,390.40 µm) and the north
+  core edge (2,396.52 µm), channel 140.05 µm after the snap (140 µm
   set).
 - Reorder pair: MX at (255.36, 7.56) µm on the south core edge, below R0
   at (255.36, 476.28) µm, centred between the west core edge and the
@@ -1741,7 +1742,10 @@ hid them (runs/pd_compact.rst). At the derivative each pair takes, of
 the candidate feeds with at most 0.45 ns of advance, the one with the
 highest worst setup slack through its read port (``read_feed_choice``
 ``slack``, ``read_advance_max_ns`` 0.45 in the level's settings). The
-slack checks below then decide.
+slack checks below then decide. From release 2.4, jota_erb takes the same
+rule: with the nearest-to-0.3 ns rule the placement of the mended netlist
+left reorder banks 0 and 1 at +0.089 and +0.075 ns after the tree, under
+the 0.10 ns floor (trial r24_band, runs/pd_release24.rst).
 
 Measured on trial c4 (tree stage after repair and global route: the
 stages' logs; sign-off: run so_c4, slow corner, func):
@@ -1895,20 +1899,23 @@ count                    ring, column of two pairs    ring, one pair, pinless   
 Flow-table master        RM_IHPSG13_1P_256x64         the same                     floorplan, grid
 Grade the stages aim at  jota_erb_133: 7.5 ns,        jota_erb_compact: 8.333 ns,  synthesis, place,
                          15.0 ns                      16.666 ns                    tree, repair, route
-Read-path checks         advance at least 0.20 ns     advance at least 0.20 ns;    tree, route
-                                                      read slack at least +0.10
-                                                      ns (tree), 0 (global route)
-Read-port feed           nearest to 0.3 ns of mean    highest worst read-port      tree
-                         advance                      slack within 0.45 ns of
-                                                      advance
-Window pair's channel    80 µm, as every channel      120 µm                       floorplan
+Read-path checks         advance at least 0.20 ns;    the same                     tree, route
+                         read slack at least +0.10
+                         ns (tree), 0 (global route)
+Read-port feed           highest worst read-port      the same                     tree
+                         slack within 0.45 ns of
+                         advance (release 2.4;
+                         before: nearest to 0.3 ns
+                         of mean advance)
+Window pair's channel    80 µm, as every channel      140 µm (release 2.2 to 2.3:  floorplan
+                                                      120 µm)
 Transmit table's place   halfway between the          62% of the free height       floorplan
                          receive table's back halo    above the receive table's
                          and the north core edge      back halo
-Density bands            three bands from W/2, H/2    four bands from the notch's  place
-                         and the tables               inner corner and the
-                                                      tables, derived from trials
-                                                      c0 to c3
+Density bands            five bands from W/2, H/2     four bands from the notch's  place
+                         and the tables (two under    inner corner and the
+                         the tables' pin edges since  tables, derived from trials
+                         release 2.4)                 c0 to c3
 Decap total and ECO      2.7 nF, three quarters of    the same                     route
 room                     each 50 µm square
 Feed points              signoff/jota_erb.sources     the level's own sources      sign-off ir
