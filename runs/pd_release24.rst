@@ -94,7 +94,7 @@ base23              jota_erb          0         +0.268  +0.092  112%, (1123.2, 2
 base23              jota_erb_compact  0         +0.244  +0.100  105%, (1195.2, 1785.6)
 r24_t0              jota_erb          2         +0.013  +0.098  105%, (1080.0, 1540.8)
 r24_t0_s2           jota_erb          1         +0.183  +0.098  105%, (100.8, 1814.4)
-r24_band            jota_erb          tree stage stopped: read slack under 0.10 ns
+r24_band            jota_erb          \-        \-      \-      stopped at the tree stage
 r24_band_s2         jota_erb          0         +0.077  +0.095  108%, (1051.2, 2260.8)
 r24_bandslack       jota_erb          0         +0.126  +0.099  105%, (57.6, 892.8)
 r24_bandslack_s2    jota_erb          0         +0.073  +0.097  108%, (1036.8, 2260.8)
