@@ -264,8 +264,9 @@ mutant100-unit:
 	tests/mutants/mutant100_unit.sh
 
 # Unit tests of the ACK queue and the reorder slot checks, which must pass
-# on the RTL and catch sign-off mutants 2, 3, 29, 90 and 105 of release
-# 2.1 at both grades' core periods (outside CI)
+# on the RTL and catch sign-off mutants 2, 3, 29 and 105 of release 2.1
+# at both grades' core periods (90 mutated a term that release 2.4's drain
+# no longer has); in make signoff
 .PHONY: survivors21-unit
 survivors21-unit:
 	tests/mutants/survivors21_unit.sh

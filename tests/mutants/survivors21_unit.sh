@@ -23,12 +23,14 @@ options="--binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-SPECIFYIGN -Wno-TIMESC
 periods="8.333 7.5"
 status=0
 
-# mutant, unit file, bench and the check that must fail on it
+# mutant, unit file, bench and the check that must fail on it. Mutant 90
+# inverted the term 'take & ack_kind' of the full queue's drain, which
+# release 2.4's drain no longer has; tests/mutants/mutant90.patch applies
+# to the RTL of release 2.3 (commit 66e38aa) and is not run here.
 mutants=(
     "2   erb_reorder.sv reorder_check_tb pending after a compare miss"
     "3   erb_ackq.sv    ackq_tb          one RESYNC per request"
     "29  erb_ackq.sv    ackq_tb          NAK owed beside a REPLY"
-    "90  erb_ackq.sv    ackq_tb          queued ACK made due by an ACK dropped on a full queue"
     "105 erb_ackq.sv    ackq_tb          ACK at THRESHOLD counted across a REPLY"
 )
 

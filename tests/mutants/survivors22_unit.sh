@@ -9,9 +9,11 @@
 #   mutant 10   the ring memory unit test (tests/unit/ring/run.sh) on a copy
 #               of rtl/ with tests/mutants/mutant10_compact.patch: it must
 #               end in RING FAIL with RING SELECT errors
-#   2, 3, 29,   the same mutants as release 2.1's 2, 3, 29, 90 and 105, in
-#   90, 104     units that the define does not reach: make survivors21-unit
+#   2, 3, 29,   the same mutants as release 2.1's 2, 3, 29 and 105, in
+#   104         units that the define does not reach: make survivors21-unit
 #               (tests/mutants/survivors21_unit.sh) must catch every one
+#               (90, like release 2.1's 90, mutated a term of the full
+#               queue's drain that release 2.4's drain no longer has)
 #   5           the same clock-gate mutant as release 2.1's 5, which changes
 #               no stream data while valid: its proof
 #               (tests/mutants/mutant5_equiv.sh, make mutant5-equiv) must
