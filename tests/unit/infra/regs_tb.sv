@@ -395,21 +395,31 @@ module regs_tb;
             errors++;
         end
 
-        // a commit waits for a unit lock on its entry
+        // a commit waits for a unit lock on its entry, and after 32 core
+        // cycles of wait goes ahead of it with the software fields alone
+        // (ports and registers, sections 4.1 and 4.3): with the lock held
+        // for 100 cycles, the commit ends after 32 cycles of wait and
+        // before the lock drops
         p0_lock = 1'b1;
         p0_lock_flow = 8'd5;
         start_time = $time;
         access(1, 13'h800 + 13'd44, 32'h0000_2222);
         fork
             begin
-                repeat (60) @(posedge core_clk);
+                repeat (100) @(posedge core_clk);
                 #0.5;
                 p0_lock = 1'b0;
             end
         join_none
         drain();
-        if ($time - start_time < 60 * 8) begin
+        if ($time - start_time < 32 * 8) begin
             $display("ERROR commit did not wait for the lock");
+            errors++;
+        end
+        if (p0_lock) begin
+            wait (!p0_lock);
+        end else begin
+            $display("ERROR commit waited for the lock beyond 32 cycles of wait");
             errors++;
         end
         access(0, 13'h800 + 13'd44, 32'h1357_2222);

@@ -145,6 +145,25 @@ bench's time, coverage and mutants, since the layouts are the same.
 | Abstract read by a router | every pin reached, no marker, no antenna violation | 588 pins of two copies, 0 markers, 0 antenna violations (run trial_r21) | the same abstract | 588 pins, 0 opens, 0 markers, 0 antenna violations; both fault targets fail as they must | make abstract-trial, abstract-trial-fault, abstract-trial-fault-gate |
 | Reset, minimum `rst_n` length | four fab_clk cycles | 66.7 ns; test=reset at 8.333 ns | 60 ns; test=reset at 7.5 ns | 66.7 ns; test=reset at 8.333 ns | bench and gatesim of each level; specification, section 3.2 |
 
+## Changes for release 2.4
+
+Release 2.4 mends five defects of release 2.3's RTL that show at the
+block's ports, and lays both layouts out again on the mended netlist.
+Each mend has a check in the top-level bench that fails on the old RTL
+(a patch in tests/faults/bench restores each defect) and passes on the
+new one (testbench description, section 15). The same mends, as patches
+in tests/proof/mends, go onto release 2.0's copy of the RTL before the
+gate proof and the lockstep compare it with rtl/.
+
+| Commit | Change | Reason |
+|---|---|---|
+| `d4c6100`, `4a5d93d`, `02b947c` | erb_ackq: a NAK, REPLY or RESYNC request that finds the acknowledgment queue full makes every queued ACK due, as an ACK request does; slots run: the REPLY to a SYNC and a NAK and REPLY within a bound of control frames, and the in-order packets behind them whole on rio_tx; receive side specification, sections 3.2, 6 and 7, state where the frames behind a waiting request stop, once | the receive direction stopped until a HOLDOFF expired (up to 65,535 ticks), and a cut-through packet's last word waited with it (block specification 8.4; ports and registers 3.5) |
+| `4be9c37`, `c86b8de`, `0d4140b`, `9e2ea51` | erb_flowtab: after 32 core cycles of wait the register port goes ahead of the units, and a commit then writes the software fields alone if a unit holds or requests the entry; flowwrites run: both inputs of the defect and every table access of the run held to the bound; ports and registers 4.1 states the bound: a read ends within 20 wait states and a commit within 21 | a commit held ahb_hreadyout low without bound while the encapsulator waited for a SYNC entry, or under a packet stream |
+| `c1ff4f8`, `7598640`, `6d9c9e2` | erb_retx: a give-up into an open SYNC or SKIP entry keeps its resend time; a retirement of the flow marks its SKIP entry stale, so each copy carries the sequence that holds when the arbiter takes it; the quiet time after reset counts ticks up to 16 x the current SYNC_RETRY; peer and reset runs: one check each | a second SKIP copy left 474 ns after the first; a copy that waited for eth_tx carried a retired sequence; a SYNC_RETRY written during the quiet time was ignored (block specification 7.4, 7.9.4; ports and registers 4.2, 6.1) |
+| `5840442` | the gate proof and the lockstep apply tests/proof/mends to release 2.0's copy | the mends change function on purpose; every clock gate is still proven a load enable against the mended reference |
+| `4b681cd`, `dadd3b7` | the acknowledgment queue's unit bench expects the mended rule; mutant 90's patch leaves make survivors21-unit and make bench-catches | the unit bench checked the old rule; mutant 90 inverted a term that the mended drain no longer has (its patch applies at `66e38aa`) |
+| `3c62134` | jota_erb: a density band under each flow table's south edge at its east end, and the read-port feed by worst read slack within 0.45 ns of advance, as at the derivative; jota_erb_compact: the window pair's channel 140 µm instead of 120 µm | the mended netlist overflowed the route gate by 2 tracks at the tables' corners at jota_erb and by 33 at the window channel's mouth at the derivative (runs/pd_release24.rst) |
+
 ## Changes for release 2.3
 
 Release 2.3 changes the top-level bench alone: version 3 (tb/, model/).
@@ -321,15 +340,15 @@ tools of each step and their versions are in tools/README.rst.
 | `make model` | the Murphi models of the link protocol (outside CI; needs rumur) |
 | `make reset-random` | minimum-length resets from random start states, one port clock held through each, at each grade of `LEVEL` (outside CI) |
 | `make mutant5-equiv` | the proof that sign-off mutant 5 changes no output in function mode but idle data (outside CI) |
-| `make gate-proof` | the proof of release 2.1's clock gates against release 2.0's RTL (`c583a53`), unit by unit with each gate read as a load enable, a sequential proof from reset where an enable is registered, and its fault cases: an unreadable commit, a gate enable short of one term, and gate misuse (runs/gate_proof.rst; in CI and in make signoff) |
-| `make lockstep`, `make lockstep-fault` | release 2.1 and release 2.0 side by side under the bench (version 3 from release 2.3), every run at 8.333 ns and 7.5 ns, every output compared at each clock edge; the fault target runs it on an unreadable commit and on the short enable, which it must fail (lockstep in CI and in make signoff, the fault target in make signoff) |
+| `make gate-proof` | the proof of release 2.1's clock gates against release 2.0's RTL (`c583a53`) with release 2.4's mends applied to it (tests/proof/mends), unit by unit with each gate read as a load enable, a sequential proof from reset where an enable is registered, and its fault cases: an unreadable commit, a gate enable short of one term, and gate misuse (runs/gate_proof.rst; in CI and in make signoff) |
+| `make lockstep`, `make lockstep-fault` | the RTL and release 2.0 with release 2.4's mends (tests/proof/mends) side by side under the bench (version 3 from release 2.3, with the checks of release 2.4), every run at 8.333 ns and 7.5 ns, every output compared at each clock edge; the fault target runs it on an unreadable commit and on the short enable, which it must fail (lockstep in CI and in make signoff, the fault target in make signoff) |
 | `make mutant100-unit` | the unit test of flow-table commits under traffic on the RTL and on sign-off mutant 100 (tests/mutants/mutant100.patch), at both grades' core periods; it must pass on the first and fail on the second (in make signoff) |
-| `make survivors21-unit` | unit benches of the acknowledgment queue and the reorder slot checks on the RTL and on the sign-off mutants 2, 3, 29, 90 and 105 of release 2.1 (tests/mutants/mutantNN.patch), at both grades' core periods; each must pass on the first and fail on each mutant (runs/mutants21.rst; in make signoff) |
+| `make survivors21-unit` | unit benches of the acknowledgment queue and the reorder slot checks on the RTL and on the sign-off mutants 2, 3, 29 and 105 of release 2.1 (tests/mutants/mutantNN.patch; mutant 90's patch applies to release 2.3's RTL at `66e38aa` and runs no more), at both grades' core periods; each must pass on the first and fail on each mutant (runs/mutants21.rst; in make signoff) |
 | `make power-groups RUN=...` | a sign-off run's power by kind, by unit and register group with change shares, and by clock gate with its open share (scripts/power_groups.py; runs/power_measure.rst) |
 | `make power-estimate STAGE=place\|cts\|final PERIOD=8.333\|7.5` | the flow's own workload power estimate of a stage of `LEVEL`'s layout, from that level's RTL's workload activity (runs/pd_power_estimate.rst) |
 | `make ring-unit`, `make ring-unit-fault` | both ring memory organizations in one simulation, the same random writes, byte masks and reads over all 2,048 addresses, read data and macro enables compared every cycle; the fault target runs it on a copy whose 1024x32 organization takes the macro select from address bit 9, which it must fail (runs/rtl_compact.rst; ring-unit in CI and in make signoff) |
 | `make lockstep-compact`, `make lockstep-compact-fault` | the two organizations' RTL side by side under the bench (version 3 from release 2.3), every run of design_compact.json at 8.333 ns, every output compared every cycle; the fault target on the wrong-select copy (in make signoff) |
-| `make survivors22-unit` | the unit tests that catch the derivative's survivors of bench version 2: mutant 10 by the ring memory's macro-enable check, mutants 2, 3, 29, 90 and 104 by release 2.1's tests, mutant 5 by its proof (in make signoff) |
+| `make survivors22-unit` | the unit tests that catch the derivative's survivors of bench version 2: mutant 10 by the ring memory's macro-enable check, mutants 2, 3, 29 and 104 by release 2.1's tests, mutant 5 by its proof (in make signoff) |
 | `make mutant10-equiv` | the proof that mutant 10 leaves the ring's read data equal every cycle, on an abstract model of the 1024x32's ports, for one reset with no read during it; tasks that must fail: the wrong select, a read during reset, a second reset (runs/rtl_compact.rst, section 10; in make signoff after `ee2112a`) |
 | `scripts/decap_place_trial.tcl` | the route stage's decap placement on a tree-stage database, with the room the 50 µm squares' caps allow (design review C-2; runs/pd_compact.rst) |
 | `make selftest-compact` | the derivative's own fault cases: the notch 1 µm short, a far read-port feed at the tree and at global route (in make signoff) |
@@ -338,7 +357,7 @@ tools of each step and their versions are in tools/README.rst.
 | `make extra-drc`, `make extra-drc-fault` | the kit's main and extra DRC rules on `LEVEL`'s final GDS: the sign-off's drc check alone on a generated copy of the configuration with `decks.extra_rules = true` (scripts/extra_drc.sh, about 50 minutes a layout on 7 cores); the fault target judges make signoff's run, which left the extra rules out, and must fail (outside CI) |
 | `make power-idle`, `make idle-window MODELS=...` | the sign-off's power check alone over a quiet window of the workload run (signoff/IDLE_LEVEL_idle.toml), and its power by register group: the idle power of `IDLE_LEVEL` (jota_erb, jota_erb_133 or jota_erb_compact; `LEVEL`'s first sign-off level by default); the window search on that level's RTL at its core period |
 | `make bench-inventory`, `make bench-inventory-fault` | every check of bench version 2 (the 193 fail calls of release 2.2's bench, tests/bench_v2_checks.tsv) still in the bench and still reached by the runs that reached it, with the table of each and its place in version 3 written to build/bench_inventory.rst (runs/bench_v3_checks.rst is its copy); the fault target renames one check in a copy of the bench and runs the script's self test (in make ci and make signoff) |
-| `make bench-catches`, `make bench-catches-fault` | each new check of bench version 3 on the bad input it aims at (tests/mutants/bench_catches.txt: mutants 2, 3, 29, 90, 105 and 106 at 8.333 ns, 7.5 ns and the derivative's RTL, the IRQ_STATUS faults of tests/faults/bench), and the runs that carry them on the RTL, through tests/mutants/bench_mutant.sh; the fault target adds the RTL as a case that must be caught (in make signoff) |
+| `make bench-catches`, `make bench-catches-fault` | each new check of bench version 3 on the bad input it aims at (tests/mutants/bench_catches.txt: mutants 2, 3, 29, 105 and 106 at 8.333 ns, 7.5 ns and the derivative's RTL, the IRQ_STATUS faults and the five restored defects of release 2.4 in tests/faults/bench), and the runs that carry them on the RTL, through tests/mutants/bench_mutant.sh; the fault target adds the RTL as a case that must be caught (in make signoff) |
 | `tests/mutants/bench_mutant.sh PATCH "PLUSARGS" [PERIOD]` | one top-level bench run on a copy of rtl/ with PATCH applied, at `LEVEL`'s RTL; prints caught, missed or broken (a build error or a crash is never a catch) |
 
 `build/` is a link to a folder outside the checkout, made by hand. Stages
@@ -577,14 +596,14 @@ Open:
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file (rtl/files.f) |
-| tb/, model/ | self-checking testbench and reference model (locked: the version-2 bench) |
-| tests/ | unit benches, reset and scan tests, the clock gates' proof against release 2.0 and the lockstep harness, mutant proof and patches, fault inputs for the own checks, model counterexamples |
+| tb/, model/ | self-checking testbench (version 3 with the checks of release 2.4) and reference model; the locked files hold the version-2 bench |
+| tests/ | unit benches, reset and scan tests, the clock gates' proof against release 2.0 and the lockstep harness with release 2.4's mends for release 2.0's copy (tests/proof/mends), mutant proof and patches, fault inputs for the own checks (the restored defects of release 2.4 in tests/faults/bench), model counterexamples |
 | murphi/ | protocol models |
 | constraints/ | SDC by mode (func, shift), reading the grade's periods, and the flow's own |
 | flow/ | the layout stages, one Tcl file a stage; flow/levels/ holds what differs between the two layouts, flow/grade.tcl the grade they aim at |
 | scripts/ | own checks and views |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
-| signoff/ | sign-off configurations of jota_erb, jota_erb_133 and jota_erb_compact with their mode vars, shared settings, each level's macros, locked limits, feed points of each layout, the pending list, and the idle-power configurations jota_erb_idle, jota_erb_133_idle and jota_erb_compact_idle |
+| signoff/ | sign-off configurations of jota_erb, jota_erb_133 and jota_erb_compact with their mode vars, shared settings, each level's macros, locked limits, feed points of each layout, and the idle-power configurations jota_erb_idle, jota_erb_133_idle and jota_erb_compact_idle |
 | design.json, design_133.json, design_compact.json | design descriptions of the three levels (their core and fab periods; the derivative's define and macros) |
 | spec/, doc/ | block specification, unit specifications, plan, integration notes, interface, design review, release note |
 | runs/ | run table, run records, the sign-off record (runs/signoff.csv) |
