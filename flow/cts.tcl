@@ -170,7 +170,8 @@ proc better {advance best} {
 # Far feed, a trial of the read slack check
 # READ_ADVANCE_FAR_FEED names one macro. Its pair's B_CLK pins then join,
 # directly, a net of the tree that shares with the clock path of the
-# pair's leaf only the port's net and the root buffer's, with an advance
+# pair's leaf only the root (the port's net, the root buffer's, and any
+# chain of single buffers below it), with an advance
 # of 0.20 to 0.25 ns: the case of design review C-1, which passes the
 # advance floor and must fail the read slack check. The wire to a far net
 # takes a share of the advance that its driver's arrival promises, so nets
@@ -190,6 +191,14 @@ proc clock_path_up {net} {
 }
 proc far_read_feed {macros registers leaf} {
     set register_path [lmap net [clock_path_up $leaf] { $net getName }]
+    # The root: the port's net, the root buffer's, and below it each net
+    # that drives one tree buffer alone, a chain that every path of the
+    # tree shares. A far net parts right below the root.
+    set shared_limit 2
+    foreach net [lrange [lreverse [clock_path_up $leaf]] 1 end-1] {
+        if {[net_loads $net] != 1} break
+        incr shared_limit
+    }
     set register_arrival [mean [lmap register $registers { clock_arrival $register/CLK $::advance_scene }]]
     # Nets below the root through tree buffers, with their ranking
     set ranked {}
@@ -207,11 +216,14 @@ proc far_read_feed {macros registers leaf} {
             if {$a ne $b} break
             incr common
         }
-        if {$common > 2 || [net_loads $net] + [llength $macros] > $::read_fanout_limit} continue
+        if {$common > $shared_limit || [net_loads $net] + [llength $macros] > $::read_fanout_limit} continue
         set driver [net_driver $net]
         if {$driver eq ""} continue
-        set estimate [expr {$register_arrival - [clock_arrival \
-            [[$driver getInst] getName]/[[$driver getMTerm] getName] $::advance_scene]}]
+        # A driver that the timer gives no core_clk arrival (its report
+        # shows no figure) cannot feed the pair: the net is passed over
+        if {[catch {clock_arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] $::advance_scene} \
+                driver_arrival]} continue
+        set estimate [expr {$register_arrival - $driver_arrival}]
         if {$estimate < 0.20} continue
         lappend ranked [list $estimate $net]
     }
