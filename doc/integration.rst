@@ -11,6 +11,22 @@ port, placed flat in IHP SG13G2. Its outline is an L, a bounding box of
 RapidIO PCS, which must touch the SerDes at the die edge. spec/jota_erb.rst specifies the block, and
 doc/interface.rst what is seen at its ports.
 
+1.1 Layouts and the figures here
+--------------------------------
+
+Release 2.4 lays both layouts out again on the mended netlist (runs
+so_r24, so_r24_133 and so_c24; runs/release24.rst). Outline, notch,
+pins and their layers, macro masters and count, clocks, modes and the
+views' formats are those of releases 2.1 (``jota_erb``) and 2.2
+(``jota_erb_compact``); at the derivative the window pair's channel is
+140 µm and its lower macro stands 18.9 µm lower than in release 2.2.
+Each figure below names the run that gave it. Runs of releases 2.1 to
+2.3 (so_r21, so_r22, so_c22, trial_r22, trial_c22, drc_extra22,
+density22 and the like) were taken on those releases' layouts and were
+not taken again on release 2.4's; the sign-off figures of release 2.4's
+layouts (timing, power, IR drop, clocks, hold buffers, view check) are
+in runs/release24.rst and the README's targets.
+
 2. Instances
 ============
 

@@ -200,3 +200,13 @@ so_c23_release,2026-12-27,release bars of jota_erb_compact on the build of so_c2
 catches23,2026-12-27,make bench-catches at 15cfe19 beside make release (8381 s): 46 of 46 cases as expected but the script stopped with a syntax error before its verdict (its file was edited while it ran); not counted as a pass,,,,,,
 catches23_fault,2026-12-27,make bench-catches-fault (1010 s): the RTL as a case that must be caught reported not as expected; SELFTEST bench_catches rtl_as_mutant: caught,,,,,,
 catches23b,2026-12-27,make bench-catches with the builds of catches23 kept (257 s): BENCH_CATCHES PASS 46 cases as expected,,,,,,
+base23,2026-12-27,release 2.3's RTL and flow through global route on this machine (6 threads): jota_erb overflow 0; jota_erb_compact overflow 0 (setup +0.244 at the gate),0.268,0.0,0.092,0,,
+r24_t0,2026-12-27,mended RTL with release 2.3's flow: route gate stopped at jota_erb on 2 tracks over at the flow tables' south-east corners,0.013,0.0,0.098,2,,
+c24_t0,2026-12-27,mended RTL with release 2.3's flow at jota_erb_compact: route gate stopped on 33 tracks over at the window channel's mouth,0.245,0.0,0.101,33,,
+r24_bandslack,2026-12-27,jota_erb with the band under the tables and the slack feed rule: route gate passed; routed with 0 markers (r24_bandslack_s2 with seed 2: overflow 0); slack and electrical: jota_erb_133 +0.131 / +0.064,0.126,0.0,0.099,0,0,
+c24_ch140,2026-12-27,jota_erb_compact with the 140 um window channel: route gate passed; routed with 0 markers (c24_ch140_s2 with seed 2: overflow 2 under the receive table); slack and electrical +0.225 / +0.059,0.249,0.0,0.100,0,0,
+so_r24,2026-12-27,make signoff from a clean checkout of dadd3b7 (3878 s; FAIL on the derivative's far-feed self test only): SIGNOFF PASS jota_erb (29 passed; --record); mutants 29 of 30 and 20 of 20; coverage 99.09/96.69 %,0.939,0.0,0.064,0,0,1144870
+so_r24_133,2026-12-27,make signoff from a clean checkout of dadd3b7: SIGNOFF PASS jota_erb_133 (29 passed; --record); mutants 29 of 30 and 20 of 20; coverage 99.44/97.02 %,0.131,0.0,0.064,0,0,1144870
+so_c24,2026-12-27,make signoff from a clean checkout of dadd3b7: SIGNOFF PASS jota_erb_compact (29 passed; --record); mutants 28 of 30 and 20 of 20 (survivors 5 and 10); coverage 99.09/96.69 %,0.225,0.0,0.059,0,0,1117940
+r24_bench_catches,2026-12-27,make bench-catches inside make signoff at dadd3b7: BENCH_CATCHES PASS 70 cases as expected; its fault case caught,,,,,,
+selftest_c24,2026-12-27,make LEVEL=jota_erb_compact selftest-compact at 4258fb7 on the layout of dadd3b7's flow: PASS (notch_short caught; far feed caught at the tree and at global route),,,,,,
