@@ -210,3 +210,4 @@ so_r24_133,2026-12-27,make signoff from a clean checkout of dadd3b7: SIGNOFF PAS
 so_c24,2026-12-27,make signoff from a clean checkout of dadd3b7: SIGNOFF PASS jota_erb_compact (29 passed; --record); mutants 28 of 30 and 20 of 20 (survivors 5 and 10); coverage 99.09/96.69 %,0.225,0.0,0.059,0,0,1117940
 r24_bench_catches,2026-12-27,make bench-catches inside make signoff at dadd3b7: BENCH_CATCHES PASS 70 cases as expected; its fault case caught,,,,,,
 selftest_c24,2026-12-27,make LEVEL=jota_erb_compact selftest-compact at 4258fb7 on the layout of dadd3b7's flow: PASS (notch_short caught; far feed caught at the tree and at global route),,,,,,
+rebuild24,2026-12-27,both layouts built again at 4258fb7 from the tree stage on: DEF; netlists; LEF; slow Liberty and SPEF byte-equal to the release build of dadd3b7; GDS equal with dates zeroed; jota_erb's far-feed case caught,,,,,,
