@@ -6,6 +6,10 @@
 Jota-ERB release notes
 ==========================
 
+Release 2.4 is the layouts and views built by ``make signoff`` at commit
+``dadd3b7``: five RTL defects seen at the ports mended, each with a check
+in the top-level bench, and both layouts laid out again on the mended
+netlist and signed off at all three levels.
 Release 2.3 is release 2.2's layouts and views, built again by ``make
 signoff`` at commit ``9a14615`` and signed off at all three levels with
 version 3 of the top-level bench, which catches at the ports the
@@ -24,12 +28,116 @@ Release 1.2 is the layout and views of level ``jota_erb_eco1`` at commit
 ``13b7e50``, ECO 1 on release 1.1 in metal only. Release 1.1 is the
 layout and views of commit ``acbd4e0``, release 1.0 those of commit
 ``75fa14e``. Each builds from a clean checkout of its commit with ``make
-signoff`` (section "Rebuilding releases 1.0 to 2.2").
+signoff`` (section "Rebuilding releases 1.0 to 2.3").
 
-1. Release 2.3
+1. Release 2.4
 ==============
 
 1.1 Release
+-----------
+
+Release 2.4 is built by ``make signoff`` at commit ``dadd3b7``. It mends
+five defects of release 2.3's RTL that show at the block's ports, and
+lays both layouts out again on the mended netlist:
+
+- a NAK, REPLY or RESYNC request that found the acknowledgment queue
+  full stopped the receive direction until a HOLDOFF expired
+  (erb_ackq);
+- a flow-table commit could hold ``ahb_hreadyout`` low without bound
+  (erb_flowtab); a read now ends within 20 wait states and a commit
+  within 21 (ports and registers, section 4.1);
+- a give-up while the flow's SKIP or SYNC was open sent a new copy at
+  once (erb_retx);
+- a SKIP copy that waited for ``eth_tx`` carried a sequence already
+  retired (erb_retx);
+- the quiet time after reset ignored a SYNC_RETRY written during it
+  (erb_retx).
+
+``make signoff`` from a clean checkout of ``dadd3b7`` with build/ linked
+to an empty folder ran the three sign-off runs side by side with
+``--record`` (so_r24, so_r24_133, so_c24)::
+
+    SIGNOFF PASS jota_erb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It ended with FAIL after 3,878 s on one own check, the derivative's
+far-feed fault case of the tree stage, whose trial stopped with a Tcl
+error on the new tree; the trial was mended at ``4258fb7`` and the case
+then passed on the same layout (run selftest_c24; runs/release24.rst,
+section 1).
+
+``make release`` on the same build (so_r24_release, so_r24_release_133,
+so_c24_release, side by side, 2,812 s)::
+
+    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Each release run's record check passed (21 of 21).
+
+1.2 Changed from release 2.3
+----------------------------
+
+- RTL: erb_ackq (the full queue drains for a request of any kind),
+  erb_flowtab (after 32 core cycles of wait the register port goes ahead
+  of the units; a commit then writes the software fields alone if a
+  unit holds or requests the entry), erb_retx (a give-up into an open
+  entry keeps its resend time; a retirement marks the flow's SKIP entry
+  stale; the quiet time counts ticks up to 16 x the current SYNC_RETRY).
+- Bench: one check of each mend in the slots, flowwrites, peer and reset
+  runs, each seen to fail on the patch in tests/faults/bench that
+  restores the defect (testbench description, section 15). The twelve
+  runs keep their names.
+- Proofs: the gate proof and the lockstep apply tests/proof/mends to
+  release 2.0's copy. The unit benches of the acknowledgment queue and
+  of the register bank follow the mended rules. Mutant 90's patch runs
+  no more (runs/release24.rst, section 5).
+- Layout: at jota_erb a density band under each flow table's pin edge
+  at its east end and the read-port feed by worst read slack; at
+  jota_erb_compact a 140 µm window channel (runs/pd_release24.rst).
+- Documents: receive side specification, sections 3.2, 6 and 7; block
+  specification, sections 7.4, 7.7, 8.2 and 11.2; ports and registers,
+  sections 4.1 to 4.3, 6.1 and 7; integration notes, section 7.3;
+  transmit side specification, sections 3.6, 3.7, 3.10 and 3.12;
+  infrastructure specification, section 6.3; the unit specifications;
+  plan, section 11.
+
+1.3 Figures
+-----------
+
+runs/release24.rst, section 3, gives the figures of the three levels
+against release 2.3's. The README's targets give every target.
+
+1.4 Open items
+--------------
+
+- Release 2.3's open items stand but the receive side specification's
+  two places, which section 6 now states once.
+- A commit that waits for its write under traffic holds the receive
+  parser off its entry for up to 32 core cycles, against the 3 cycles
+  that the 13-cycle cut-through budget assumes (block specification,
+  section 11.2). No run reaches it; the cut-through assertion holds in
+  every run.
+- The derivative's 140 µm channel passed the route gate with the flow's
+  placement; with seed 2 one track stays over in two gcells under the
+  receive table (runs/pd_release24.rst, section 5).
+- The hand-off runs outside make signoff (extra DRC rules, density, idle
+  power, renamed views of the derivative) were not run on release 2.4's
+  layouts. The router trial passed on both abstracts (trial_r24,
+  trial_c24); the single-gate-area fault target fails at the derivative,
+  whose abstract routes with no antenna violation under that fault.
+
+1.5 Not run
+-----------
+
+- The seed sweeps (``make reset-random``, ``make outage-seeds``,
+  ``make release-wait-check``) on the mended RTL.
+
+2. Release 2.3
+==============
+
+2.1 Release
 -----------
 
 Release 2.3 is built by ``make signoff`` at commit ``9a14615``. It
@@ -73,7 +181,7 @@ signoff/pending is gone: the derivative's row for its mutant bar had
 nothing under it. The record figures are unchanged: ``--record`` wrote
 runs/signoff.csv equal to release 2.2's.
 
-1.2 Changed from release 2.2
+2.2 Changed from release 2.2
 ----------------------------
 
 - tb/jota_erb_tb.sv and model/erb_ref_pkg.sv: bench version 3
@@ -93,7 +201,7 @@ runs/signoff.csv equal to release 2.2's.
   run on a mutant's copy of the RTL.
 - signoff/pending removed.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 ==================  =========================  =========================
@@ -110,14 +218,14 @@ jota_erb_compact    28 of 30 / 20 of 20        99.18% / 96.64%
 The survivors left are mutant 5 (proved equivalent in function mode,
 ``make mutant5-equiv``) and, at the derivative, mutant 10 (``make
 survivors22-unit``, ``make mutant10-equiv``). Every other figure of the
-three levels is release 2.2's (section 2.3). The bench's twelve runs take
+three levels is release 2.2's (section 3.3). The bench's twelve runs take
 74.4 s of CPU in so_r23 against 57.1 s for version 2 (run
 so_bench_base). CI from an empty folder took 1,353 s alone at
 ``14bc19e`` (run ci24). runs/release23.rst gives the before-and-after
 tables, each survivor with the check and line that catch it, and the
 bench time by run.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - The bench's runs stay over the command's guidance of 40 s (74.4 s),
@@ -130,10 +238,10 @@ bench time by run.
 - make signoff's bench catches failed on four cases of its list (words,
   not catches) and were rerun on their own after the list was mended
   (runs catches23b, catches23_fault).
-- Release 2.2's open items stand (section 2.4), but the derivative's
+- Release 2.2's open items stand (section 3.4), but the derivative's
   mutant bar.
 
-1.5 Not run
+2.5 Not run
 -----------
 
 - Unit specifications were not mended.
@@ -141,10 +249,10 @@ bench time by run.
   GDS equals release 2.2's but for dates (runs drc_extra22,
   drc_extra22_compact, density22, density22_compact stand).
 
-2. Release 2.2
+3. Release 2.2
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 2.2 is built by ``make signoff`` at commit ``ee2112a``. It
@@ -217,7 +325,7 @@ proof target) alone in 1,007 s, ``make ci`` 1,002 s of it (run ci22;
 release 2.1: 1,301 s). The earlier trial ci22_t1 took 2,662 s under
 load beside other runs and did not pass (design review C-4).
 
-2.2 Changed from release 2.1
+3.2 Changed from release 2.1
 ----------------------------
 
 - Level. ``jota_erb_compact``, signed off at 120 MHz only: at 7.5 ns the
@@ -255,7 +363,7 @@ load beside other runs and did not pass (design review C-4).
   floorplan check and early sign-off; the two levels' placements run
   side by side.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 doc/integration.rst, section 9, gives the derivative's figures for the
@@ -280,14 +388,14 @@ short:
   configuration of commit ``da2dd08``; runs/release22.rst, section 9).
 
 The figures of ``jota_erb`` and ``jota_erb_133`` are release 2.1's
-(section 3.3); the release runs so_r22 and so_r22_133 repeat them on the
+(section 4.3); the release runs so_r22 and so_r22_133 repeat them on the
 same layout.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 - The derivative's mutant bar over all modules: 25 of 30 against 85%,
-  a ``tool:`` row in signoff/pending (section 2.1). The control bar
+  a ``tool:`` row in signoff/pending (section 3.1). The control bar
   passes, 18 of 20. Tried again at signoff 1.6d on the release build
   (run so_c_retry23): the same verdicts. The design and the locked bench stay as they are.
 - The derivative's views carry jota_erb's cell and file names (the cell
@@ -296,7 +404,7 @@ same layout.
   ``1cf7ea9``) writes and checks a renamed set for a chip that uses both
   layouts (doc/integration.rst, section 9.7; run rename_c22).
 
-2.5 Not run
+3.5 Not run
 -----------
 
 - The kit's extra DRC rules in the sign-off runs, as at every release of
@@ -307,10 +415,10 @@ same layout.
 - A dynamic droop analysis.
 - The derivative at 133 MHz, which has no such grade.
 
-3. Release 2.1
+4. Release 2.1
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 2.1 of ``jota_erb`` is commit ``28449cc``. It answers the chip's
@@ -348,7 +456,7 @@ in 1,301 s alone (run ci21b) and in 1,785 s beside ``make signoff``
 the run record; runs/power_measure.rst measures release 2.0 before the
 change.
 
-3.2 Changed from release 2.0
+4.2 Changed from release 2.0
 ----------------------------
 
 - Function. None, cycle for cycle at every port: every gated group is
@@ -376,7 +484,7 @@ change.
   register group of any sign-off run (scripts/power_groups.py); idle
   power (``make power-idle``).
 
-3.3 Figures
+4.3 Figures
 -----------
 
 runs/release21.rst, section 6, gives the figures of both grades against
@@ -388,7 +496,7 @@ both grades. Hand-off figures (doc/integration.rst, section 5.4):
 hold-buffer share 1.19% and typical-corner hold +0.150 ns at both
 grades; power and idle power in section 4.5 there.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 The README's "Closed and open" lists them. New with this release:
@@ -405,7 +513,7 @@ The README's "Closed and open" lists them. New with this release:
 - Mutants 2, 3, 29, 90 and 105 (and 106 at 133 MHz) survive the locked
   bench; unit tests catch each.
 
-3.5 Not run
+4.5 Not run
 -----------
 
 - The kit's extra DRC rules, as at every release of over 10,000 cells.
@@ -414,10 +522,10 @@ The README's "Closed and open" lists them. New with this release:
   release-wait-check`` on release 2.1's RTL.
 - The router trial's fault targets on release 2.1's abstract.
 
-4. Release 2.0
+5. Release 2.0
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 2.0 of ``jota_erb`` is commit ``c583a53``. It is a faster grade on
@@ -465,7 +573,7 @@ version-2 expectation; they change no RTL, constraint, flow stage,
 layout check or sign-off configuration. runs/release20.rst is the run
 record.
 
-4.2 Changed from release 1.2
+5.2 Changed from release 1.2
 ----------------------------
 
 - Function. None against release 1.2: version 2 of the register
@@ -492,7 +600,7 @@ record.
   pd_grade133_r12; design review G-2). The minimum reset at each grade is
   derived in the specification, section 3.2 (design review G-3).
 
-4.3 Figures
+5.3 Figures
 -----------
 
 runs/release20.rst, section 5, gives the figures of both grades against
@@ -503,7 +611,7 @@ target table gives each target at both grades. Hand-off figures
 (doc/integration.rst, section 5.4): hold-buffer share 0.92% and
 typical-corner hold +0.146 ns at both grades.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The README's "Closed and open" lists them. New with this release:
@@ -517,7 +625,7 @@ The README's "Closed and open" lists them. New with this release:
 - The Liberty views' ``minimum_period`` arcs are those of 120 MHz,
   pessimistic at 133 MHz by 25 ps on core_clk and 50 ps on fab_clk.
 
-4.5 Not run
+5.5 Not run
 -----------
 
 - The kit's extra DRC rules, as at every release of over 10,000 cells.
@@ -526,10 +634,10 @@ The README's "Closed and open" lists them. New with this release:
   release-wait-check`` with their default counts; they ran at both
   grades with small counts.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.2 of ``jota_erb`` is ECO 1 on release 1.1: the layout and
@@ -576,7 +684,7 @@ ECO picture and the marks of clusters in use in the spare list; they
 change no RTL, constraint, flow stage, ECO stage, layout check or
 sign-off configuration.
 
-5.2 Changed from release 1.1
+6.2 Changed from release 1.1
 ----------------------------
 
 - Function. IRQ_STATUS bit 6 and IRQ_ENABLE bit 6, with ``irq``, the
@@ -604,7 +712,7 @@ sign-off configuration.
 - The testbench's outage run as changed after release 1.1 has its first
   whole sign-off run in so_r12.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The table gives the figures of release 1.2's run so_r12_eco1 against
@@ -647,7 +755,7 @@ coupling. runs/eco1.rst gives the trials, the clean-checkout run and the
 masks and nets; runs/signoff_so_r12_eco1.rst the worst path of each mode,
 corner and check.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 ==================================  ==============================================
@@ -671,7 +779,7 @@ Spare reach after ECO 1             398.49 µm from a register to its nearest
                                     unused cluster, over the 250 µm reach
 In-order frame behind a release     no limit stated; 1,923 ns worst in the
                                     sign-off runs, up to 4,769 ns with other
-                                    seeds (section 6.5)
+                                    seeds (section 7.5)
 Bench time                          42 to 61 s for the twelve runs, against the
                                     sign-off command's 40 s
 Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
@@ -680,7 +788,7 @@ Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-5.5 Not run
+6.5 Not run
 -----------
 
 - The kit's extra DRC rules.
@@ -694,7 +802,7 @@ Mutant 5                            proved in function mode only
 - A gate-level simulation with delays: the sign-off command's gate-level
   run and the scan flush run without cell delays.
 
-Rebuilding releases 1.0 to 2.2
+Rebuilding releases 1.0 to 2.3
 ==============================
 
 Each earlier release rebuilds from a clean checkout of its own commit,
@@ -723,6 +831,11 @@ Release  Commit       Levels             Commands, in the checkout        Releas
                       jota_erb_133,      release``                        (5,236 s), so_r22_release,
                       jota_erb_compact                                    so_r22_release_133 and
                                                                           so_c22_release (3,614 s)
+2.3      ``9a14615``  jota_erb,          ``make signoff``, then ``make    so_r23, so_r23_133 and so_c23
+                      jota_erb_133,      release``                        (5,946 s to the sign-off runs'
+                      jota_erb_compact                                    end), so_r23_release,
+                                                                          so_r23_release_133 and
+                                                                          so_c23_release (6,423 s)
 =======  ===========  =================  ===============================  ====================================
 
 A rebuild needs the following:
@@ -771,10 +884,10 @@ they read.
 The runs named in the table are recorded in runs/signoff.rst, sections
 8 to 10. None of the three was rebuilt again for release 2.0.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.1 of ``jota_erb`` is commit ``acbd4e0`` of this repository: a
@@ -800,14 +913,14 @@ so_r11_release, ``make release``, 1,848 s). Its last line:
 
     SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``make`` builds the same views as release 1.0 (section 7.2) into
+``make`` builds the same views as release 1.0 (section 8.2) into
 build/jota_erb/final/.
 
 Commits after acbd4e0 add the records and documents of this release, and
-change the testbench's outage run (section 5.2); they change no RTL,
+change the testbench's outage run (section 6.2); they change no RTL,
 constraint, flow stage or layout check.
 
-6.2 Changed from release 1.0
+7.2 Changed from release 1.0
 ----------------------------
 
 - Boundary buffers. Every data pin has one ``sg13g2_buf_4`` of its own,
@@ -842,14 +955,14 @@ constraint, flow stage or layout check.
   every pin reached, no router marker and no antenna violation (run
   trial_r11; doc/integration.rst, section 5.5).
 - Testbench. Every run prints the first-word latency of in-order frames
-  that wait for another flow's release (section 6.5). After acbd4e0 the
+  that wait for another flow's release (section 7.5). After acbd4e0 the
   outage run's reference model follows the block's release timing and
   its expectation allows give-ups within one timer tick: the earlier
   failures with seeds other than the sign-off seed (6 of 24) were bench
   faults, and seeds 1 to 48 now pass (``make outage-seeds``; testbench
   description, section 10).
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The table gives the figures of release 1.1's run so_r11 against release
@@ -889,7 +1002,7 @@ placement (the worst path is now u_rio_rx_fifo.read_pointer[1] to
 u_encap.header_step[1]). runs/signoff.rst, section 9, gives the worst
 path of each mode, corner and check.
 
-6.4 Open items
+7.4 Open items
 --------------
 
 ==================================  ==============================================
@@ -910,7 +1023,7 @@ Decap budget                        an estimate (84 mV droop allowance); no
                                     dynamic droop analysis was run
 In-order frame behind a release     no limit stated; 1,923 ns worst in the
                                     sign-off runs, up to 4,769 ns with other
-                                    seeds (section 6.5)
+                                    seeds (section 7.5)
 Bench time                          46 to 50 s for the twelve runs under load,
                                     against the sign-off command's 40 s
 Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
@@ -919,7 +1032,7 @@ Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-6.5 First-word latency of in-order frames (design review item DR-4)
+7.5 First-word latency of in-order frames (design review item DR-4)
 -------------------------------------------------------------------
 
 The 13-cycle bound on an in-order packet's first word holds for frames
@@ -939,7 +1052,7 @@ the release still holds, up to 15 of 276 bytes, and with backpressure on
 the RapidIO port; other seeds of the same tests give up to 4,769 ns
 (test=stress +seed=13).
 
-6.6 Not run
+7.6 Not run
 -----------
 
 - The kit's extra DRC rules.
@@ -956,10 +1069,10 @@ the RapidIO port; other seeds of the same tests give up to 4,769 ns
   at that commit on so_r11's build (run so_r11_tb) passed, gatesim 24 of
   24 on the synthesized and final netlists.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.0 of ``jota_erb`` is commit ``75fa14e`` of this repository:
@@ -993,7 +1106,7 @@ The commits after 75fa14e add these records, the documents and the
 Makefile's ``release`` target, and change no RTL, constraint, flow stage
 or check.
 
-7.2 Delivered
+8.2 Delivered
 -------------
 
 ``make`` builds every view from a clean checkout into
@@ -1018,7 +1131,7 @@ doc/integration.rst gives placement, clocks, power, reset and link notes
 for the chip, and doc/interface.rst what is seen at the ports and
 registers.
 
-7.3 Figures
+8.3 Figures
 -----------
 
 The table gives the figures of the release run so_clean3 against the
@@ -1050,7 +1163,7 @@ Power, workload, typical corner                               42.8 mW
 The worst path of each mode, corner and check is in runs/signoff.rst,
 section 8.
 
-7.4 Open items
+8.4 Open items
 --------------
 
 The table gives each open item with its figure (README, section
@@ -1074,7 +1187,7 @@ Routing margin                      tightest area 114% of detailed-route
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-7.5 Not run
+8.5 Not run
 -----------
 
 - The kit's extra DRC rules.

@@ -211,3 +211,8 @@ so_c24,2026-12-27,make signoff from a clean checkout of dadd3b7: SIGNOFF PASS jo
 r24_bench_catches,2026-12-27,make bench-catches inside make signoff at dadd3b7: BENCH_CATCHES PASS 70 cases as expected; its fault case caught,,,,,,
 selftest_c24,2026-12-27,make LEVEL=jota_erb_compact selftest-compact at 4258fb7 on the layout of dadd3b7's flow: PASS (notch_short caught; far feed caught at the tree and at global route),,,,,,
 rebuild24,2026-12-27,both layouts built again at 4258fb7 from the tree stage on: DEF; netlists; LEF; slow Liberty and SPEF byte-equal to the release build of dadd3b7; GDS equal with dates zeroed; jota_erb's far-feed case caught,,,,,,
+so_r24_release,2026-12-27,release bars of jota_erb on the build of so_r24 (2812 s for the three): SIGNOFF PASS (30 passed; record 21 of 21),0.939,0.0,0.064,0,0,1144870
+so_r24_release_133,2026-12-27,release bars of jota_erb_133 on the build of so_r24: SIGNOFF PASS (30 passed; record 21 of 21),0.131,0.0,0.064,0,0,1144870
+so_c24_release,2026-12-27,release bars of jota_erb_compact on the build of so_c24: SIGNOFF PASS (30 passed; record 21 of 21),0.225,0.0,0.059,0,0,1117940
+trial_r24,2026-12-27,router trial on jota_erb's abstract (rebuild at 4258fb7; LEF byte-equal to the release): 588 pins; 0 opens; 0 markers; 0 antennas; PASS; buried pin and single gate area both caught,,,,,,
+trial_c24,2026-12-27,router trial on jota_erb_compact's abstract (rebuild at 4258fb7): 588 pins; 0 opens; 0 markers; 0 antennas; PASS; buried pin caught; single gate area MISSED (no antenna violation on the bad abstract),,,,,,

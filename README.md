@@ -5,144 +5,153 @@ interconnect chip. It carries RapidIO logical-layer packets over a 2.5 Gb/s
 Ethernet MAC with per-flow sequence numbers, cumulative acknowledgment,
 selective retransmission from an 8 KB window and in-order release through an
 8 KB reorder buffer. It is one level, `jota_erb`, placed flat in IHP SG13G2:
-45,491 standard cells after synthesis and ten SRAM macros on an L-shaped
-outline, five clocks, modes func and shift. Release 2.3 holds release
-2.2's two layouts of one source tree, signed off at three levels with
-version 3 of the top-level bench:
+45,769 standard cells after synthesis and ten SRAM macros on an L-shaped
+outline, five clocks, modes func and shift. Release 2.4 mends five RTL
+defects seen at the ports and holds two new layouts of one source tree,
+signed off at three levels:
 
-- `jota_erb`, release 2.1's netlist, DEF and GDS unchanged, signed off at
-  two grades: level `jota_erb` at the specification's 120 MHz and level
-  `jota_erb_133` with core_clk at 7.5 ns (133.33 MHz) and fab_clk at
-  15.0 ns (66.67 MHz); 16.16 mW and 17.45 mW at the workload.
+- `jota_erb`, signed off at two grades: level `jota_erb` at the
+  specification's 120 MHz and level `jota_erb_133` with core_clk at 7.5 ns
+  (133.33 MHz) and fab_clk at 15.0 ns (66.67 MHz); 16.28 mW and 17.58 mW
+  at the workload.
 - `jota_erb_compact`, a derivative for a smaller slot: the same function,
   ports, pin sides, clocks and modes at 120 MHz, with the retransmit window
   and the reorder buffer each on two two-port 1024x32 macros instead of four
   512x32, in an L of 4,210,210 µm² (10.0% under jota_erb's 4,678,746 µm²)
   with the RapidIO PCS notch kept at 1,202.88 x 1,296.54 µm; six macros,
-  45,332 cells after synthesis, 14.95 mW at the workload.
+  45,502 cells after synthesis, 15.12 mW at the workload.
 
-![Routed layout of release 2.1, level jota_erb (run so_r21)](doc/figures/routed_small.png)
-![Routed layout of the compact derivative (run so_c22)](doc/figures/jota_erb_compact_routed_small.png)
+![Routed layout of release 2.4, level jota_erb (run so_r24)](doc/figures/routed_small.png)
+![Routed layout of release 2.4, the compact derivative (run so_c24)](doc/figures/jota_erb_compact_routed_small.png)
 
 ## Status
 
-Release 2.3 is the two layouts and their views built at commit `9a14615`.
-It changes the top-level bench alone: version 3 catches at the ports the
-mutants that version 2 left to unit benches (2, 3, 29, 90, 105, 104 at
-the derivative, and 106), keeps every version-2 check in the same twelve
-runs, and is written to stand as the next lock of the bench and model
-(testbench description, sections 14 and 14.6). RTL, constraints, flow
-stages, level settings and layouts are release 2.2's: the release build's
-netlists, DEF, LEF, Liberty views and SPEF equal release 2.2's build of
-`ee2112a` byte for byte, and its GDS files differ only in the date fields.
-Each level has its configuration and design description: `jota_erb`
-(signoff/jota_erb.toml, design.json), `jota_erb_133`
-(signoff/jota_erb_133.toml, design_133.json) and `jota_erb_compact`
-(signoff/jota_erb_compact.toml, design_compact.json, which sets the define
-`ERB_RING_1024` that chooses the ring memories' organization). The
-derivative's locked limits are jota_erb's at 120 MHz with a die-area goal of
-at most 5,770,400 µm², the bounding box of an L of at most 4,210,800 µm²
-plus the notch; it has no 133 MHz grade (doc/plan.rst, section 11.4: its
-read path is about 0.55 ns short at 7.5 ns). Function is the same at every
-port, cycle for cycle: register interface version 2 (ID 0x4A450002).
-Releases 1.0 (`75fa14e`), 1.1 (`acbd4e0`), 1.2 (`13b7e50`), 2.0
-(`c583a53`), 2.1 (`28449cc`) and 2.2 (`ee2112a`) stay buildable from
-their commits (doc/release.rst).
+Release 2.4 is the two layouts and their views built at commit `dadd3b7`.
+It mends five defects of release 2.3's RTL that show at the ports
+(section "Changes for release 2.4"):
 
-From a clean checkout of `9a14615`, with `build/` linked to an empty
-folder, `make signoff` built both layouts side by side, ran every own check
-of each, the proofs and unit tests beside them, the routed self tests of
-both, and the whole sign-off runs of the three levels side by side with
-`--record` (runs `so_r23`, `so_r23_133` and `so_c23`; the three ended
-5,946 s after the start):
+- a NAK, REPLY or RESYNC request that found the acknowledgment queue full
+  stopped the receive direction until a HOLDOFF expired;
+- a flow-table commit could hold the AHB-Lite bus without bound; every
+  flow-table read now ends within 20 wait states and every commit within
+  21 (ports and registers, section 4.1);
+- a give-up while the flow's SKIP or SYNC was open sent a new copy at
+  once;
+- a SKIP copy that waited for eth_tx carried a sequence already retired;
+- the quiet time after reset ignored a SYNC_RETRY written during it.
+
+Each mend has a check in the top-level bench that fails on the old RTL
+and passes on the new (testbench description, section 15). Both layouts
+are new runs of the flow on the mended netlist, with one change of level
+settings each (runs/pd_release24.rst). Each level has its configuration
+and design description: `jota_erb` (signoff/jota_erb.toml, design.json),
+`jota_erb_133` (signoff/jota_erb_133.toml, design_133.json) and
+`jota_erb_compact` (signoff/jota_erb_compact.toml, design_compact.json,
+which sets the define `ERB_RING_1024` that chooses the ring memories'
+organization). The derivative's locked limits are jota_erb's at 120 MHz
+with a die-area goal of at most 5,770,400 µm², the bounding box of an L
+of at most 4,210,800 µm² plus the notch; it has no 133 MHz grade
+(doc/plan.rst, section 11.4). Function is the same at every port of the
+three levels: register interface version 2 (ID 0x4A450002). Releases 1.0
+(`75fa14e`), 1.1 (`acbd4e0`), 1.2 (`13b7e50`), 2.0 (`c583a53`), 2.1
+(`28449cc`), 2.2 (`ee2112a`) and 2.3 (`9a14615`) stay buildable from their
+commits (doc/release.rst).
+
+From a clean checkout of `dadd3b7`, with `build/` linked to an empty
+folder, `make signoff` built both layouts side by side, ran every own
+check of each, the proofs and unit tests beside them, the routed self
+tests of both, and the whole sign-off runs of the three levels side by
+side with `--record` (runs `so_r24`, `so_r24_133` and `so_c24`):
 
     SIGNOFF PASS jota_erb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS jota_erb_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS jota_erb_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Its own check `make bench-catches` failed there on four cases of its
-list whose words did not match the line that caught the mutant, and a
-stop aimed at the check's fault case ended that make signoff after every
-other part had ended; the list was mended at `15cfe19` and both targets
-passed on their own (runs catches23b and catches23_fault; runs/release23.rst,
-section 1).
+Every other part of make signoff passed: the proofs and unit tests
+(gate proof and lockstep against release 2.0 with the mends, bench
+inventory, bench catches with 70 of 70 cases as expected, survivors'
+unit tests, ring memory checks, mutant-10 proof), both layouts' own
+checks and routed self tests, and the power estimates. One own check
+failed: the derivative's far-feed fault case of the tree stage stopped
+with a Tcl error instead of the stage's read slack failure, because the
+new tree has a single buffer below its root and the trial found no net
+to part at the root. make signoff therefore ended with FAIL after
+3,878 s. The trial was mended at `4258fb7` (flow/cts.tcl, a path that
+only `READ_ADVANCE_FAR_FEED` takes); `make LEVEL=jota_erb_compact
+selftest-compact` then passed on the same layout, with the far feed
+caught at the tree and at global route (run selftest_c24).
 
-`make release` on the same build (runs `so_r23_release`,
-`so_r23_release_133` and `so_c23_release`, side by side, 6,423 s) gave:
+`make release` on the same build (runs `so_r24_release`,
+`so_r24_release_133` and `so_c24_release`, side by side, 2,812 s) gave:
 
     SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS jota_erb_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Each release run's record check passed (21 of 21 figures within 2% of
-runs/signoff.csv).
+runs/signoff.csv, the record that make signoff wrote).
 
-Mutants caught with version 3 (release 2.2's figures in brackets): 29 of
-30 and 20 of 20 at jota_erb (26, 18) and at jota_erb_133 (26, 17), 28 of
-30 and 20 of 20 at jota_erb_compact (25, 18). The survivors left are
-mutant 5, proved equivalent in function mode, and at the derivative
-mutant 10, a read that no output uses. signoff/pending is gone.
+Mutants caught (release 2.3's figures in brackets): 29 of 30 and 20 of 20
+at jota_erb (29, 20) and at jota_erb_133 (29, 20), 28 of 30 and 20 of 20
+at jota_erb_compact (28, 20). The survivors are mutant 5, proved
+equivalent in function mode, and at the derivative mutant 10, a read that
+no output uses.
 
-CI (`.ci/run` from an empty folder with an empty HOME) passed at `14bc19e`
-alone in 1,353 s, `make ci` 1,348 s of it (run ci24), over the 20-minute
-aim by about 2.5 minutes (release 2.2: 1,000 s, run ci23b); `14bc19e` has
-the bench, model, RTL and flow of `9a14615`.
+@@CI@@
 
-The figures below come from those runs (worst paths of the unchanged
-layouts in runs/signoff_so_r22.rst, runs/signoff_so_r22_133.rst and
-runs/signoff_so_c22.rst, which so_r23, so_r23_133 and so_c23 repeat to
-the last digit recorded; the run record of this release, with the
-before-and-after tables of the mutants, coverage and bench time, is
-runs/release23.rst). The changes for release 2.3 are listed under
-"Changes for release 2.3".
+The figures below come from those runs (worst paths in
+runs/signoff_so_r24.rst, runs/signoff_so_r24_133.rst and
+runs/signoff_so_c24.rst; the run record of this release is
+runs/release24.rst).
 
 ## Targets
 
 The table gives each target of the block specification against the
 measured result at each level. jota_erb and jota_erb_133 judge one
 netlist and one layout; where the grade changes nothing, one figure stands
-for both. Each of so_r23, so_r23_133 and so_c23 gives the same 123
-figures as release 2.2's so_r22, so_r22_133 and so_c22 but for the
-bench's time, coverage and mutants, since the layouts are the same.
+for both. Figures named with a run of release 2.1 to 2.3 were taken on
+those layouts and were not taken again on release 2.4's (section
+"Closed and open").
 
-| Target | Limit | jota_erb, 120 MHz (so_r23, `9a14615`) | jota_erb_133, 133 MHz (so_r23_133, `9a14615`) | jota_erb_compact, 120 MHz (so_c23, `9a14615`) | Source |
+| Target | Limit | jota_erb, 120 MHz (so_r24, `dadd3b7`) | jota_erb_133, 133 MHz (so_r24_133, `dadd3b7`) | jota_erb_compact, 120 MHz (so_c24, `dadd3b7`) | Source |
 |---|---|---|---|---|---|
-| Outline (die area, locked goal) | ≤ 6,238,400 µm² (jota_erb, jota_erb_133); ≤ 5,770,400 µm² (jota_erb_compact) | 6,238,328 µm² (box 2,405.76 x 2,593.08 µm), L 4,678,746 µm² | the same | 5,769,792 µm² (box 2,400.00 x 2,404.08 µm), L 4,210,210 µm² (89.99% of jota_erb's), notch 1,202.88 x 1,296.54 µm | so_r23, so_r23_133, so_c23 goals; scripts/check_floorplan.tcl |
-| Utilization at the floorplan | 52% | 52.1% in the outline frozen at RTL freeze | the same | 54.2% | make signoff (1_floorplan.log) |
-| Power, workload run, typical corner (locked goal) | ≤ 36.0 mW at 120 MHz, ≤ 39.8 mW at 133 MHz | 16.16 mW | 17.45 mW | 14.95 mW | so_r23, so_r23_133, so_c23 power |
-| Power by kind: clock / sequential / combinational / SRAM | | 6.51 / 7.84 / 1.10 / 0.72 mW | 7.08 / 8.48 / 1.16 / 0.73 mW | 6.04 / 7.21 / 0.99 / 0.71 mW | so_r23, so_r23_133, so_c23 power |
-| Idle power, clocks running, no traffic (no target) | | 13.25 mW (run so_idle21, release 2.1's layout) | 14.41 mW (run so_idle22_133 on the release build of `ee2112a`) | 12.11 mW (run so_cidle22 on the release build of `ee2112a`, configuration of `da2dd08`) | make power-idle, make LEVEL=jota_erb_compact power-idle |
-| Flops behind clock gates | | 9,057 of 10,602, 273 gates (release 2.1) | the same | the same 273 gates; the 128 read registers that go were ungated | scripts/power_groups.py on so_r21; RTL |
-| Setup, slow corner, 5% OCV, 3% uncertainty | ≥ 0 ns | +1.074 ns (func), +16.102 ns (shift) | +0.266 ns (func), +16.102 ns (shift) | +0.255 ns (func, window read path), +16.630 ns (shift) | so_r23, so_r23_133, so_c23 slack |
-| Read path of each two-port macro, slow, OCV and common-path credit (design reviews G-1, C-1) | ≥ +0.10 ns at the tree, ≥ 0 at global route, ≥ 0 signed off | 512x32: +1.074 to +1.177 ns | +0.266 to +0.369 ns | 1024x32: +0.255 to +0.297 ns signed off; +0.244 to +0.298 ns at global route | scripts/grade_paths.tcl with so_c22's SPEF (runs/c22_paths_120.txt); route stage log |
-| Hold, slow / typical / fast, both modes, 50 ps uncertainty | ≥ 0 ns | +0.224 / +0.150 / +0.063 ns | the same | +0.205 / +0.138 / +0.056 ns | so_r23, so_r23_133, so_c23 slack |
-| Hold at the typical corner (hand-off figure) | ≥ 0 ns | +0.150 ns | +0.150 ns | +0.138 ns | so_r23, so_r23_133, so_c23 slack |
-| Hold buffers (hand-off figure) | < 8% of standard-cell area | 999 cells, 1.19% (0.69% after the first tree) | the same | 793 cells, 10,779 µm², 0.98% (0.72% after the first tree) | scripts/hold_buffers.tcl in make signoff |
-| Skew within each domain, macro clock pins counted | ≤ 0.6 ns | 0.473 ns (core_clk, slow), others ≤ 0.046 ns | the same | 0.476 ns (core_clk, slow), others ≤ 0.063 ns | scripts/clock_report.tcl |
-| Insertion, core_clk | ≤ 3.0 ns | 1.923 ns (slow) | the same | 1.853 ns (slow) | scripts/clock_report.tcl |
-| Insertion, other clocks | ≤ 2.7 ns | ≤ 1.696 ns (fab_clk, slow) | the same | ≤ 1.691 ns (fab_clk, slow) | scripts/clock_report.tcl |
-| core_clk and fab_clk insertion apart | ≤ 0.3 ns | 0.136 ns (slow) | the same | 0.119 ns (slow) | scripts/clock_report.tcl |
-| Read-port clock advance of each pair (design review P-2) | ≥ 0.20 ns | 0.347 to 0.410 ns routed | the same | 0.355 to 0.380 ns after the tree, 0.377 to 0.390 ns routed | tree stage log; runs/c22_paths_120.txt |
-| Static IR drop per rail | ≤ 3% | 0.27% (VDD), 0.11% (VSS) | 0.29% (VDD), 0.12% (VSS) | 0.23% (VDD), 0.11% (VSS) (210 + 210 TopMetal2 feed points) | so_r23, so_r23_133, so_c23 ir |
-| Scan chains | 12, within 10% | 12 chains of 872 to 873 flops, 4 lockup latches, 12 of 12 flushed | the same | 12 chains of 861 to 862 flops, 4 lockup latches, 12 of 12 flushed | scripts/chain_report.tcl, tests/scan |
+| Outline (die area, locked goal) | ≤ 6,238,400 µm² (jota_erb, jota_erb_133); ≤ 5,770,400 µm² (jota_erb_compact) | 6,238,328 µm² (box 2,405.76 x 2,593.08 µm), L 4,678,746 µm² | the same | 5,769,792 µm² (box 2,400.00 x 2,404.08 µm), L 4,210,210 µm² (89.99% of jota_erb's), notch 1,202.88 x 1,296.54 µm | so_r24, so_r24_133, so_c24 goals; scripts/check_floorplan.tcl |
+| Utilization at the floorplan | 52% | 52.2% in the outline frozen at RTL freeze | the same | 54.3% | make signoff (1_floorplan.log) |
+| Power, workload run, typical corner (locked goal) | ≤ 36.0 mW at 120 MHz, ≤ 39.8 mW at 133 MHz | 16.28 mW | 17.58 mW | 15.12 mW | so_r24, so_r24_133, so_c24 power |
+| Power by kind: clock / sequential / combinational / SRAM | | 6.49 / 7.93 / 1.15 / 0.72 mW | 7.07 / 8.58 / 1.20 / 0.74 mW | 6.14 / 7.27 / 1.01 / 0.71 mW | make power-groups on so_r24, so_r24_133, so_c24 |
+| Idle power, clocks running, no traffic (no target) | | 13.25 mW (run so_idle21, release 2.1's layout) | 14.41 mW (run so_idle22_133, release 2.1's layout) | 12.11 mW (run so_cidle22, release 2.2's layout) | make power-idle, make LEVEL=jota_erb_compact power-idle |
+| Flops behind clock gates | | 10,616 flops, 273 gates (so_r24) | the same | the same 273 gates | scripts/power_groups.py on so_r24 |
+| Setup, slow corner, 5% OCV, 3% uncertainty | ≥ 0 ns | +0.939 ns (func), +15.936 ns (shift) | +0.131 ns (func), +15.936 ns (shift) | +0.225 ns (func), +16.214 ns (shift) | so_r24, so_r24_133, so_c24 slack |
+| Worst setup path, func, slow | | u_ackq.ack_timer_q[17] to u_ackq.ack_expired_q[1] | the same path | u_retx.giveup_flow[5] to u_retx.beyond_later | runs/signoff_so_r24*.rst, runs/signoff_so_c24.rst |
+| Read path of each two-port macro, slow, OCV and common-path credit (design reviews G-1, C-1) | ≥ +0.10 ns at the tree, ≥ 0 at global route, ≥ 0 signed off | at 7.5 ns: +0.246 to +0.395 ns at the tree, +0.227 to +0.386 ns at global route; no read path is the worst signed-off path | the same layout | 1024x32: +0.236 to +0.279 ns at the tree, +0.249 to +0.292 ns at global route | tree and route stage logs of make signoff |
+| Hold, slow / typical / fast, both modes, 50 ps uncertainty | ≥ 0 ns | +0.185 / +0.158 / +0.064 ns | the same | +0.113 / +0.136 / +0.059 ns | so_r24, so_r24_133, so_c24 slack |
+| Hold at the typical corner (hand-off figure) | ≥ 0 ns | +0.158 ns | +0.158 ns | +0.136 ns | so_r24, so_r24_133, so_c24 slack |
+| Hold buffers (hand-off figure) | < 8% of standard-cell area | 1,231 cells, 16,379 µm², 1.46% (0.74% after the first tree) | the same | 859 cells, 11,458 µm², 1.04% (0.61% after the first tree) | scripts/hold_buffers.tcl in make signoff |
+| Skew within each domain, macro clock pins counted | ≤ 0.6 ns | 0.484 ns (core_clk, slow), others ≤ 0.132 ns | the same | 0.475 ns (core_clk, slow), others ≤ 0.060 ns | scripts/clock_report.tcl |
+| Insertion, core_clk | ≤ 3.0 ns | 1.949 ns (slow) | the same | 1.710 ns (slow) | scripts/clock_report.tcl |
+| Insertion, other clocks | ≤ 2.7 ns | ≤ 1.792 ns (fab_clk, slow) | the same | ≤ 1.558 ns (fab_clk, slow) | scripts/clock_report.tcl |
+| core_clk and fab_clk insertion apart | ≤ 0.3 ns | 0.108 ns (slow) | the same | 0.070 ns (slow) | scripts/clock_report.tcl |
+| Read-port clock advance of each pair (design review P-2) | ≥ 0.20 ns | 0.323 to 0.388 ns after the tree, 0.323 to 0.389 ns at global route | the same | 0.360 to 0.404 ns after the tree, 0.361 to 0.418 ns at global route | tree and route stage logs |
+| Static IR drop per rail | ≤ 3% | 0.27% (VDD), 0.24% (VSS) | 0.29% (VDD), 0.27% (VSS) | 0.20% (VDD), 0.13% (VSS) (210 + 210 TopMetal2 feed points) | so_r24, so_r24_133, so_c24 ir |
+| Scan chains | 12, within 10% | 12 chains of 873 to 874 flops, 4 lockup latches, 12 of 12 flushed | the same | 12 chains of 862 to 863 flops, 4 lockup latches, 12 of 12 flushed | scripts/chain_report.tcl, tests/scan |
 | Throughput | ≥ 950 words per 1000 core cycles | 951 | 951 | 951 | bench test=saturate |
 | Cut-through latency | ≤ 13 core cycles | RTL assertion on every cut-through frame; 212 ns port to port | the same assertion; 210 ns | the same assertion; 212 ns | bench test=frames |
-| AHB-Lite registers | zero wait state | zero wait state | zero wait state | zero wait state | RTL; bench test=registers |
-| The two ring organizations against each other (derivative) | equal at every port | | | ring memory unit test over all 2,048 addresses, read data compared every cycle; lockstep of both organizations' RTL, 12 of 12 runs at 8.333 ns without a difference; each fails on the macro select taken from address bit 9 | make ring-unit, make lockstep-compact and their fault targets (runs/rtl_compact.rst) |
-| Function against release 2.0, cycle for cycle | equal at every port | every gated group proven equal with each gate read as a load enable; 24 lockstep runs without a difference | the same proof; lockstep at 7.5 ns | the same RTL but the ring memories, compared with jota_erb's by the two checks above | make gate-proof, make lockstep (runs/gate_proof.rst) |
-| In-order frame behind another flow's release (design review DR-4) | none stated | worst first word 1,923 ns (230.8 core cycles) in test=stress +seed=2 | 2,263 ns (301.7 core cycles) | 1,923 ns (230.8 core cycles) | bench |
-| Coverage, lines / branches | ≥ 90% each | 99.18% / 96.64% (release 2.2: 99.0% / 96.0%) | 99.54% / 97.20% (99.3% / 96.5%) | 99.18% / 96.64% (99.0% / 96.0%) | so_r23, so_r23_133, so_c23 coverage |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 (release 2.2: 26 / 18); survivor 5, proved equivalent in function mode | 29 of 30 / 20 of 20 (26 / 17) | 28 of 30 / 20 of 20 (25 / 18); survivors 5 and 10 (a read that no output uses) | so_r23, so_r23_133, so_c23 mutants with bench version 3; make mutant5-equiv, survivors22-unit, mutant10-equiv |
-| Bench, twelve runs (sign-off guidance, no target) | 40 s | 74.4 s of CPU, 4,170 µs simulated (version 2: 59.6 s in so_r22, 57.1 s alone in run so_bench_base) | 74.5 s | 73.3 s | so_r23, so_r23_133, so_c23 bench (rtl_simulation_s) |
-| Instances | about 31,000 | 45,491 standard cells after synthesis + 10 macros (N_TRACK 16) | the same | 45,332 + 6 macros | so_r23, so_c23 (synth_cells) |
+| AHB-Lite registers | zero wait state | zero wait state; a flow-table read ends within 20 wait states and a commit within 21 under any traffic (ports and registers, section 4.1) | the same | the same | RTL; bench test=registers, test=flowwrites |
+| The two ring organizations against each other (derivative) | equal at every port | | | ring memory unit test over all 2,048 addresses, read data compared every cycle; lockstep of both organizations' RTL at 8.333 ns without a difference; each fails on the macro select taken from address bit 9 | make ring-unit, make lockstep-compact and their fault targets (runs/rtl_compact.rst) |
+| Function against release 2.0 with release 2.4's mends, cycle for cycle | equal at every port | every gated group proven equal with each gate read as a load enable; 24 lockstep runs without a difference | the same proof; lockstep at 7.5 ns | the same RTL but the ring memories, compared with jota_erb's by the two checks above | make gate-proof, make lockstep (runs/gate_proof.rst) |
+| In-order frame behind another flow's release (design review DR-4) | none stated | worst first word 1,923 ns (230.8 core cycles) in test=stress +seed=2 | 2,263 ns (301.7 core cycles) | 1,923 ns (230.8 core cycles) | so_r24, so_r24_133, so_c24 bench figures |
+| Coverage, lines / branches | ≥ 90% each | 99.09% / 96.69% (release 2.3: 99.18% / 96.64%) | 99.44% / 97.02% (99.54% / 97.20%) | 99.09% / 96.69% (99.18% / 96.64%) | so_r24, so_r24_133, so_c24 coverage |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20; survivor 5, proved equivalent in function mode | 29 of 30 / 20 of 20 | 28 of 30 / 20 of 20; survivors 5 and 10 (a read that no output uses) | so_r24, so_r24_133, so_c24 mutants; make mutant5-equiv, survivors22-unit, mutant10-equiv |
+| Bench, twelve runs (sign-off guidance, no target) | 40 s | 54 s (the sign-off's own figure for the twelve runs) | 43 s | 43 s | so_r24, so_r24_133, so_c24 bench |
+| Instances | about 31,000 | 45,769 standard cells after synthesis + 10 macros (N_TRACK 16) | the same | 45,502 + 6 macros | so_r24, so_c24 (synth_cells) |
 | Global-route overflow at the route gate | 0 | 0 | the same | 0 | make signoff (7_route.log) |
-| Router markers, antennas | 0 | 0, 0 | the same | 0, 0 | so_r23, so_c23 routing and antenna |
-| DRC, LVS | no marker | pass (kit's main deck, 590 rules; extra rules left out as at a release of over 10,000 cells); the main and extra rules together, 862 rules, 0 markers (run drc_extra22) | the same | the same; with the extra rules 0 markers (run drc_extra22_compact) | so_r23, so_c23 drc and lvs; scripts/extra_drc.sh on the release build |
-| Views against the routed block, at the pins and with the constraints' driving cells | own bound 10 ps optimistic, 25 ps pessimistic | 0.1 ps optimistic, 17.0 ps pessimistic | the same, with the 133 MHz SDC views | 0.1 ps optimistic, 18.3 ps pessimistic | make view-check in make signoff |
+| Router markers, antennas | 0 | 0, 0 | the same | 0, 0 | so_r24, so_c24 routing and antenna |
+| DRC, LVS | no marker | pass (kit's main deck, 590 rules; extra rules left out as at a release of over 10,000 cells) | the same | the same | so_r24, so_c24 drc and lvs |
+| Views against the routed block, at the pins and with the constraints' driving cells | own bound 10 ps optimistic, 25 ps pessimistic | 0.1 ps optimistic, 11.2 ps pessimistic | the same, with the 133 MHz SDC views | 0.1 ps optimistic, 17.9 ps pessimistic | make view-check in make signoff |
 | Port nets (boundary buffers) | one buffer within 25 µm of each data pin | 288 of 288, at most 12.91 µm | the same | 288 of 288, at most 12.91 µm | make port-buffers in make signoff |
-| Spare cells | every register within 250 µm of a cluster | 66 clusters, none in use, 229.17 µm | the same | 62 clusters, none in use, 214.83 µm | scripts/spare_check.tcl |
-| Decaps | 2.7 nF, a quarter of each 50 µm square's decap room kept free | 2,700 pF in 80,942 cells | the same | 2,700 pF in 80,919 cells of 114,911 candidates; the decap-placement trial on the first floorplan allowed 3,042.3 pF within the caps (design review C-2) | route stage log; scripts/decap_place_trial.tcl |
-| Abstract read by a router | every pin reached, no marker, no antenna violation | 588 pins of two copies, 0 markers, 0 antenna violations (run trial_r21) | the same abstract | 588 pins, 0 opens, 0 markers, 0 antenna violations; both fault targets fail as they must | make abstract-trial, abstract-trial-fault, abstract-trial-fault-gate |
+| Spare cells | every register within 250 µm of a cluster | 66 clusters, none in use, 229.59 µm | the same | 62 clusters, none in use, 207.57 µm | scripts/spare_check.tcl |
+| Decaps | 2.7 nF, a quarter of each 50 µm square's decap room kept free | 2,700 pF | the same | 2,700 pF | route stage log |
+| Abstract read by a router | every pin reached, no marker, no antenna violation | 588 pins of two copies, 0 opens, 0 markers, 0 antenna violations (run trial_r24 on release 2.4's abstract); both fault targets fail as they must | the same abstract | 588 pins, 0 opens, 0 markers, 0 antenna violations (run trial_c24); the buried-pin fault fails as it must, the single-gate-area fault does not (section "Closed and open") | make abstract-trial, abstract-trial-fault, abstract-trial-fault-gate |
 | Reset, minimum `rst_n` length | four fab_clk cycles | 66.7 ns; test=reset at 8.333 ns | 60 ns; test=reset at 7.5 ns | 66.7 ns; test=reset at 8.333 ns | bench and gatesim of each level; specification, section 3.2 |
 
 ## Changes for release 2.4
@@ -366,6 +375,31 @@ to an emptied folder on every run.
 
 ## Closed and open
 
+Closed with release 2.4 (each with its run):
+
+- The five RTL defects of release 2.3 seen at the ports (section
+  "Changes for release 2.4"), each with a check in the top-level bench
+  that fails on the patch restoring the defect at 8.333 ns, at 7.5 ns
+  and on the derivative's RTL, and passes on the mended RTL (make
+  bench-catches inside make signoff at `dadd3b7`: 70 of 70 cases as
+  expected; testbench description, section 15).
+- The receive side specification states once where the frames behind a
+  waiting acknowledgment request stop (section 6; sections 3.2 and 7
+  refer to it): the frame right behind the request ends, and the next
+  frame's end waits until the queue has room, which it gets within a
+  few control frames.
+- Ports and registers 4.1 states the flow-table access bound in place of
+  "The number is not fixed": a read ends within 20 wait states and a
+  commit within 21; a bench-wide monitor holds every ahb_hreadyout low
+  stretch of the twelve runs to it.
+- Both layouts laid out again on the mended netlist with no overflow at
+  the route gate, no router marker or antenna violation, and SIGNOFF
+  PASS at all three levels (so_r24, so_r24_133, so_c24).
+- The gate proof and the lockstep against release 2.0 with the mends
+  applied, and the unit benches of the acknowledgment queue and the
+  register bank on the mended rules, each seen to fail on its defect
+  patch.
+
 Closed with release 2.3 (each with its run):
 
 - The derivative's mutant bar: 28 of 30 over all modules and 20 of 20 in
@@ -453,14 +487,14 @@ its budget, design review items O-1, O-2 and G-1 to G-5, reset tests of
 each port domain, CI from an empty build folder, the hand-off views with
 their view check, ECO 1 in metal only and then folded into the RTL, the
 cause of the VDD drop's rise, and one layout at two grades
-(doc/release.rst, sections 4 to 7).
+(doc/release.rst, sections 5 to 8).
 
 Open:
 
 - The derivative's survivor 10 (bank 0 of the reorder ring read at every
   read) stays a survivor within the bar: the sign-off's rule that sets
   aside reads that no output uses stops its proof at 26 s of CPU (runs
-  so_c_mut, so_c_retry23, so_c23). Its stand-ins stay: the ring memory
+  so_c_mut, so_c_retry23, so_c23, so_c24). Its stand-ins stay: the ring memory
   unit test's macro-enable check catches it (`make survivors22-unit`),
   and `make mutant10-equiv` proves the ring's read data equal in every
   cycle, but on an abstract model of the macro, for one reset with no
@@ -471,30 +505,60 @@ Open:
   mutants no longer (its RTL is jota_erb's, and make signoff runs them),
   nor the lockstep of the two ring organizations, the derivative's
   survivor tests and the bench catches (make signoff only).
-- make signoff at `9a14615` reported its bench catches failed: 42 of 46
-  cases as expected, and 4 caught by a line that did not hold the
-  words the case list named (mutant 106's words lay past the 400
-  characters the script printed; the sweeps run reports bit 6 kept
-  through reset by its own line). The list and the script were mended
-  at `15cfe19`; make bench-catches and its fault case then passed on
-  their own (runs catches23b, catches23_fault). A stop aimed at the fault
-  case also ended that make signoff after its three sign-off runs and
-  every other part had ended (runs/release23.rst, section 1).
-- The receive side specification states two places where a frame behind
-  a waiting acknowledgment request stops (section 6: before its end; the
-  limits table of section 7: before its word 0). The block follows
-  section 6; the bench checks only the frame after it, which both hold
-  back. The unit specification is not mended in this release.
+- make signoff at `dadd3b7` ended with FAIL on one own check: the
+  derivative's far-feed fault case of the tree stage stopped with a Tcl
+  error on the new tree, which has a single buffer below its root. The
+  trial was mended at `4258fb7`, a path of flow/cts.tcl that only the
+  fault case takes, and `make LEVEL=jota_erb_compact selftest-compact`
+  passed on the release layout (run selftest_c24). Both layouts built
+  again at `4258fb7` from the tree stage on are byte-equal to the
+  release build (run rebuild24; the GDS files with their dates zeroed);
+  make signoff was not run again from a clean checkout of `4258fb7`.
+- A software commit that waits for its write holds the receive parser
+  off its flow's entry until the write, now at most 32 core cycles; the
+  block specification's 13-cycle cut-through budget (section 11.2)
+  counts a hold-off of 3 cycles. No run reaches a longer hold-off, and
+  the RTL's cut-through assertion holds in every run; the bound is not
+  proven for a commit that meets heavy acknowledgment traffic on the
+  other unit port.
+- The derivative's 140 µm window channel cleared the route gate with the
+  flow's placement only: with seed 2 one track stays over in two gcells
+  under the receive table (runs/pd_release24.rst, section 5).
+- Mutant 90's patch (release 2.2's draw) mutates a term that the mended
+  drain no longer has; it runs no more and applies at `66e38aa`.
+- Weaknesses of the new checks (testbench description, sections 15.1.6,
+  15.2 and 15.3): the first ERROR on the drain patch is always the REPLY
+  check, and the packet checks were seen to fail on scratch bench copies
+  only; the flow-table bound's other checks were seen to fail on scratch
+  copies only; no check of its own reaches the tracker's search race
+  (`giveup_dirty`) or a SKIP made stale by a drop; the SKIP sequence test
+  depends on the order of a give-up and an ACK; the quiet-time test does
+  not write SYNC_RETRY after the quiet time.
+- Hand-off runs outside make signoff were not run on release 2.4's
+  layouts: the kit's extra DRC rules, the density rules, idle power and
+  the derivative's renamed views; their figures name the release 2.1 to
+  2.3 layouts they were taken on. The router trial was run on both
+  release abstracts (runs trial_r24 and trial_c24, on a rebuild at
+  `4258fb7` whose LEF is byte-equal to the release's): both pass. At
+  jota_erb both fault targets fail as they must. At the derivative the
+  buried-pin fault fails as it must, but the single-gate-area fault
+  (one gate area for all layers on the four clock pins) routes with no
+  antenna violation, so that fault target fails on release 2.4's
+  derivative abstract; release 2.2's derivative abstract caught it
+  (trial_c22). The cause is not traced.
+- The seed sweeps were not run on the mended RTL.
 - The route stage keeps the first decap of a 50 µm square whatever its
   cap: a square with a single candidate keeps it (100% of its room). The
   effect is a handful of decaps at both levels; it is release 2.1's stage,
-  left as it is so that jota_erb's layout stays byte-equal.
+  left as it is.
 - The far-feed fault case of the route stage's read slack check runs only
-  at the derivative: at jota_erb the forced feed leaves +0.026 ns at global
-  route, and no bad database results (runs/pd_read_slack.rst).
+  at the derivative: at jota_erb the forced feed left +0.026 ns at global
+  route on release 2.1's layout, and no bad database results
+  (runs/pd_read_slack.rst); it was not tried again on release 2.4's.
 
-- Instance count 45,491 standard cells after synthesis (45,332 at the
-  derivative) against about 31,000 (section Sizing).
+- Instance count 45,769 standard cells after synthesis (45,502 at the
+  derivative; release 2.3: 45,491 and 45,332) against about 31,000
+  (section Sizing).
 - The sign-off's power check charges a clocked scan flop 21.4 fJ at each
   clock transition, 42.9 fJ a cycle, twice the kit Liberty's clock-pin
   energy a cycle; the layout tool's own power engine gives half
@@ -504,8 +568,10 @@ Open:
   The release layout routes with no overflow, but a layout of the same
   RTL with the reorder buffer's packed words in the other bit order
   overflowed by 2 tracks at the table's south-east corner (make signoff
-  at `5c78432`), and the first layout of release 2.1's RTL by 3 at its
-  north-east corner before the third density band (trial i1).
+  at `5c78432`), the first layout of release 2.1's RTL by 3 at its
+  north-east corner before the third density band (trial i1), and the
+  first layout of release 2.4's RTL by one track at each table's
+  south-east corner before the fourth and fifth bands (trial r24_t0).
 - Registers that reset to a value other than zero (ETHERTYPE,
   ACK_CONFIG, TIMER_CONFIG, the tracker's quiet time and ring, 137 flops)
   stay ungated: a gate would have to be open in reset for simulation,
@@ -534,11 +600,12 @@ Open:
   kit's only fast view, at -55 °C (design review item O-3).
 - The sign-off runs leave the kit's extra DRC rules out
   (`decks.extra_rules = false`, as a release of over 10,000 cells does);
-  they pass with 0 markers on both release GDS only in the separate runs
-  drc_extra22 and drc_extra22_compact (`make extra-drc`), which make
-  signoff does not repeat. The density rules are not run.
+  they passed with 0 markers on release 2.2's two GDS files in the
+  separate runs drc_extra22 and drc_extra22_compact (`make extra-drc`),
+  which make signoff does not repeat and which were not run on release
+  2.4's. The density rules are not run.
 - The block holds no metal or active fill, and fill is left to the chip.
-  The kit's density rules, run apart on both release GDS files (runs
+  The kit's density rules, run apart on release 2.2's GDS files (runs
   density22 and density22_compact, `make density-report`), fail the
   minimum on every layer: global density over the bounding box 26.0% on
   Activ, 25.0% on Metal1, 10.4% to 15.6% on Metal2 to Metal5 against
@@ -564,14 +631,14 @@ Open:
 - Where a SKIP meets packets still leaving a release, the outage run
   checks SYNC_SKIPPED and losses within a bound of 1 to 3 over the model,
   not exactly (testbench description, section 10.6).
-- The bench's twelve runs take 74.4 s of CPU (so_r23) against the
-  sign-off command's guidance of 40 s, which slows its gate-level and
-  mutant checks and fails nothing; version 2's took 57.1 s (run
-  so_bench_base). The new scenarios add 7.6% of simulated time, and the
-  runs that did not change take 16% to 31% more CPU for the same
-  simulated time; the simulator's timing scheduler takes about a third of
-  a run's CPU (run perf_reset23), and the cause of the rise is not traced
-  further (runs/release23.rst, section 7).
+- The bench's twelve runs take 54 s at jota_erb and 43 s at
+  jota_erb_133 and jota_erb_compact by the sign-off's own figure (so_r24,
+  so_r24_133, so_c24), against its guidance of 40 s, which slows its
+  gate-level and mutant checks and fails nothing. Release 2.3's 74.4 s
+  of CPU (so_r23) was taken on another machine. The simulator's timing
+  scheduler takes about a third of a run's CPU (run perf_reset23), and
+  the cause of version 3's rise over version 2 is not traced further
+  (runs/release23.rst, section 7).
 - Weaknesses of single checks are listed with them: the mutant-5 proof
   covers function mode only (tb/README.rst, section 8.5); the router
   trial leaves out shared nets, chip signals over the block, the MX and
