@@ -216,3 +216,4 @@ so_r24_release_133,2026-12-27,release bars of jota_erb_133 on the build of so_r2
 so_c24_release,2026-12-27,release bars of jota_erb_compact on the build of so_c24: SIGNOFF PASS (30 passed; record 21 of 21),0.225,0.0,0.059,0,0,1117940
 trial_r24,2026-12-27,router trial on jota_erb's abstract (rebuild at 4258fb7; LEF byte-equal to the release): 588 pins; 0 opens; 0 markers; 0 antennas; PASS; buried pin and single gate area both caught,,,,,,
 trial_c24,2026-12-27,router trial on jota_erb_compact's abstract (rebuild at 4258fb7): 588 pins; 0 opens; 0 markers; 0 antennas; PASS; buried pin caught; single gate area MISSED (no antenna violation on the bad abstract),,,,,,
+ci_r24,2026-12-27,.ci/run from an empty folder with an empty HOME at bd234eb alone: passed in 920 s (make ci 917 s),,,,,,

@@ -42,8 +42,13 @@ It mends five defects of release 2.3's RTL that show at the ports
 
 Each mend has a check in the top-level bench that fails on the old RTL
 and passes on the new (testbench description, section 15). Both layouts
-are new runs of the flow on the mended netlist, with one change of level
-settings each (runs/pd_release24.rst). Each level has its configuration
+are new runs of the flow on the mended netlist, with changed level
+settings at each (runs/pd_release24.rst). No layout-specific ECO or
+metal change was part of release 2.3's build: the flow's ECO stage
+(flow/eco.tcl) is a scripted timing repair that runs on every routed
+layout. The one patch that the mended RTL no longer takes,
+tests/mutants/mutant90.patch, stays in the tree outside the build and
+CI and applies at `66e38aa`. Each level has its configuration
 and design description: `jota_erb` (signoff/jota_erb.toml, design.json),
 `jota_erb_133` (signoff/jota_erb_133.toml, design_133.json) and
 `jota_erb_compact` (signoff/jota_erb_compact.toml, design_compact.json,
@@ -97,7 +102,10 @@ at jota_erb_compact (28, 20). The survivors are mutant 5, proved
 equivalent in function mode, and at the derivative mutant 10, a read that
 no output uses.
 
-@@CI@@
+CI (`.ci/run` from an empty folder with an empty HOME) passed at `bd234eb`
+alone in 920 s, `make ci` 917 s of it (run ci_r24); `bd234eb` has the
+RTL, bench, flow and tests of `4258fb7`, and later commits change
+documents only.
 
 The figures below come from those runs (worst paths in
 runs/signoff_so_r24.rst, runs/signoff_so_r24_133.rst and
@@ -169,6 +177,7 @@ gate proof and the lockstep compare it with rtl/.
 | `d4c6100`, `4a5d93d`, `02b947c` | erb_ackq: a NAK, REPLY or RESYNC request that finds the acknowledgment queue full makes every queued ACK due, as an ACK request does; slots run: the REPLY to a SYNC and a NAK and REPLY within a bound of control frames, and the in-order packets behind them whole on rio_tx; receive side specification, sections 3.2, 6 and 7, state where the frames behind a waiting request stop, once | the receive direction stopped until a HOLDOFF expired (up to 65,535 ticks), and a cut-through packet's last word waited with it (block specification 8.4; ports and registers 3.5) |
 | `4be9c37`, `c86b8de`, `0d4140b`, `9e2ea51` | erb_flowtab: after 32 core cycles of wait the register port goes ahead of the units, and a commit then writes the software fields alone if a unit holds or requests the entry; flowwrites run: both inputs of the defect and every table access of the run held to the bound; ports and registers 4.1 states the bound: a read ends within 20 wait states and a commit within 21 | a commit held ahb_hreadyout low without bound while the encapsulator waited for a SYNC entry, or under a packet stream |
 | `c1ff4f8`, `7598640`, `6d9c9e2` | erb_retx: a give-up into an open SYNC or SKIP entry keeps its resend time; a retirement of the flow marks its SKIP entry stale, so each copy carries the sequence that holds when the arbiter takes it; the quiet time after reset counts ticks up to 16 x the current SYNC_RETRY; peer and reset runs: one check each | a second SKIP copy left 474 ns after the first; a copy that waited for eth_tx carried a retired sequence; a SYNC_RETRY written during the quiet time was ignored (block specification 7.4, 7.9.4; ports and registers 4.2, 6.1) |
+| `4258fb7` | the tree stage's far-feed trial counts a chain of single buffers below the root as part of the root and passes over a driver with no core_clk arrival (a path that only the fault case takes; the layouts rebuild byte-equal, run rebuild24) | make signoff at `dadd3b7` failed the derivative's far-feed fault case with a Tcl error on the new tree |
 | `5840442` | the gate proof and the lockstep apply tests/proof/mends to release 2.0's copy | the mends change function on purpose; every clock gate is still proven a load enable against the mended reference |
 | `4b681cd`, `dadd3b7` | the acknowledgment queue's unit bench expects the mended rule; mutant 90's patch leaves make survivors21-unit and make bench-catches | the unit bench checked the old rule; mutant 90 inverted a term that the mended drain no longer has (its patch applies at `66e38aa`) |
 | `3c62134` | jota_erb: a density band under each flow table's south edge at its east end, and the read-port feed by worst read slack within 0.45 ns of advance, as at the derivative; jota_erb_compact: the window pair's channel 140 µm instead of 120 µm | the mended netlist overflowed the route gate by 2 tracks at the tables' corners at jota_erb and by 33 at the window channel's mouth at the derivative (runs/pd_release24.rst) |
@@ -298,10 +307,10 @@ synthesis:
 | 24 | 47,442 | 10,864 | 2,273,906 |
 | 28 | 49,779 | 11,284 | 2,313,038 |
 
-N_TRACK is 16. Release 2.1's RTL synthesizes to 45,491 cells (runs
-so_r21 and so_r21_133; release 2.0's RTL gave 46,116: the clock gates
-replace the load-enable multiplexers of the groups they close), about
-47% over 31,000. The cause is the register-heavy parts that do not scale
+N_TRACK is 16. Release 2.4's RTL synthesizes to 45,769 cells (runs
+so_r24 and so_r24_133; release 2.1 to 2.3's RTL gave 45,491, release
+2.0's 46,116: the clock gates replace the load-enable multiplexers of
+the groups they close), about 48% over 31,000. The cause is the register-heavy parts that do not scale
 with N_TRACK: four 16-entry flop FIFOs, eighteen 32-bit statistics
 counters, the 256-bit transmit flow-enable and synchronization vectors,
 and the 16-entry acknowledgment queue. No function
@@ -330,7 +339,7 @@ tools of each step and their versions are in tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, every job side by side: lock, design, bench, coverage and mutants through sign-off for jota_erb and jota_erb_compact, lock, design and bench for jota_erb_133 (at 7.5 ns; its RTL is jota_erb's, so its coverage and mutants run in make signoff); both layouts through placement with the placed-design checks in both modes, the floorplan check, equivalence of the placed netlist to the RTL, the chain report on the stitched placement and the early sign-off of each level; jota_erb's placed self tests and the power-groups script's self test; the derivative's notch fault case; the gate proof against release 2.0, the lockstep runs and the ring memory unit test. From an empty build folder it took 1,007 s (.ci/run at commit `1b1138d` alone, with an empty HOME, run ci22; `make ci` 1,002 s) 958 s at `ccd2b4d` (run ci23; `make ci` 954 s) and 1,000 s at `74fa20a` (run ci23b; `make ci` 994 s); release 2.1's took 1,301 s (run ci21b) |
+| `make ci` | the test command, every job side by side: lock, design, bench, coverage and mutants through sign-off for jota_erb and jota_erb_compact, lock, design and bench for jota_erb_133 (at 7.5 ns; its RTL is jota_erb's, so its coverage and mutants run in make signoff); both layouts through placement with the placed-design checks in both modes, the floorplan check, equivalence of the placed netlist to the RTL, the chain report on the stitched placement and the early sign-off of each level; jota_erb's placed self tests and the power-groups script's self test; the derivative's notch fault case; the gate proof against release 2.0, the lockstep runs and the ring memory unit test. From an empty build folder it took 920 s (.ci/run at commit `bd234eb` alone, with an empty HOME, run ci_r24; `make ci` 917 s); release 2.3's took 1,353 s (run ci24) |
 | `make signoff` | both layouts from synthesis to GDS and the views, side by side; the own checks of each (hold-buffer share on the tree and on the final layout, clocks, chains and flush, views, port buffers, spares, four-state runs), jota_erb's routed self tests and the derivative's own (notch, read slack at the tree and route stages), the tree's workload power estimate of jota_erb at both grades; beside the layouts, the gate proof, the lockstep runs and their fault cases, the unit tests of the mutant survivors, and the ring memory unit test, the lockstep of the two ring organizations, their fault cases and the mutant-10 proof; the whole sign-off runs of the three levels side by side with `--record` |
 | `make release` | the release bars of the three levels on the build of `make signoff` (`signoff run --release`) |
 | `make bench`, `make early` | the bench of each sign-off level of the layout (`LEVEL`) at its grade's core period; the early sign-off of those levels on the stitched placement |
@@ -396,9 +405,13 @@ Closed with release 2.4 (each with its run):
   the route gate, no router marker or antenna violation, and SIGNOFF
   PASS at all three levels (so_r24, so_r24_133, so_c24).
 - The gate proof and the lockstep against release 2.0 with the mends
-  applied, and the unit benches of the acknowledgment queue and the
-  register bank on the mended rules, each seen to fail on its defect
+  applied pass, with their fault cases caught (make signoff at
+  `dadd3b7`); the unit benches of the acknowledgment queue and the
+  register bank follow the mended rules, each seen to fail on its defect
   patch.
+- CI from an empty folder in 920 s (run ci_r24), under the 20-minute aim
+  that release 2.3's 1,353 s (run ci24) missed; release 2.3's figure was
+  taken on another machine.
 
 Closed with release 2.3 (each with its run):
 
@@ -499,12 +512,10 @@ Open:
   and `make mutant10-equiv` proves the ring's read data equal in every
   cycle, but on an abstract model of the macro, for one reset with no
   read during it, and for the reorder buffer's ring only.
-- CI took 1,353 s alone (run ci24), over the 20-minute aim by about 2.5
-  minutes: bench version 3's runs take about 30% more CPU, and the two
-  mutant runs bound the wall time. CI covers jota_erb_133's coverage and
-  mutants no longer (its RTL is jota_erb's, and make signoff runs them),
-  nor the lockstep of the two ring organizations, the derivative's
-  survivor tests and the bench catches (make signoff only).
+- CI covers jota_erb_133's coverage and mutants no longer (its RTL is
+  jota_erb's, and make signoff runs them), nor the lockstep of the two
+  ring organizations, the derivative's survivor tests and the bench
+  catches (make signoff only).
 - make signoff at `dadd3b7` ended with FAIL on one own check: the
   derivative's far-feed fault case of the tree stage stopped with a Tcl
   error on the new tree, which has a single buffer below its root. The
