@@ -122,11 +122,13 @@ against release 2.3's. The README's targets give every target.
 - The derivative's 140 µm channel passed the route gate with the flow's
   placement; with seed 2 one track stays over in two gcells under the
   receive table (runs/pd_release24.rst, section 5).
-- The hand-off runs outside make signoff (extra DRC rules, density, idle
-  power, renamed views of the derivative) were not run on release 2.4's
-  layouts. The router trial passed on both abstracts (trial_r24,
-  trial_c24); the single-gate-area fault target fails at the derivative,
-  whose abstract routes with no antenna violation under that fault.
+- The density rules and the derivative's renamed views were not run on
+  release 2.4's layouts. The extra DRC rules (0 markers, drc_extra24 and
+  drc_extra24_compact), idle power (idle_r24, idle_r24_133, idle_c24) and
+  the router trial (trial_r24, trial_c24) were run on a rebuild at
+  ``4258fb7`` byte-equal to the release; the router trial's
+  single-gate-area fault target fails at the derivative, whose abstract
+  routes with no antenna violation under that fault.
 
 1.5 Not run
 -----------

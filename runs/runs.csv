@@ -217,3 +217,8 @@ so_c24_release,2026-12-27,release bars of jota_erb_compact on the build of so_c2
 trial_r24,2026-12-27,router trial on jota_erb's abstract (rebuild at 4258fb7; LEF byte-equal to the release): 588 pins; 0 opens; 0 markers; 0 antennas; PASS; buried pin and single gate area both caught,,,,,,
 trial_c24,2026-12-27,router trial on jota_erb_compact's abstract (rebuild at 4258fb7): 588 pins; 0 opens; 0 markers; 0 antennas; PASS; buried pin caught; single gate area MISSED (no antenna violation on the bad abstract),,,,,,
 ci_r24,2026-12-27,.ci/run from an empty folder with an empty HOME at bd234eb alone: passed in 920 s (make ci 917 s),,,,,,
+idle_r24,2026-12-27,make power-idle IDLE_LEVEL=jota_erb on the rebuild at 4258fb7 (layout byte-equal to the release): 13.32 mW over 80-130 us of the workload run,,,,,,
+idle_r24_133,2026-12-27,make power-idle IDLE_LEVEL=jota_erb_133 on the same build: 14.47 mW over 88.4-133.4 us,,,,,,
+idle_c24,2026-12-27,make LEVEL=jota_erb_compact power-idle on the same build: 12.31 mW over 80-130 us,,,,,,
+drc_extra24,2026-12-27,make extra-drc on jota_erb's GDS of the rebuild at 4258fb7 (equal to the release's with dates zeroed; 5 cores): pass; 862 KLayout rules; 0 markers,,,,,0,
+drc_extra24_compact,2026-12-27,make LEVEL=jota_erb_compact extra-drc on the same rebuild (5 cores): pass; 862 KLayout rules; 0 markers,,,,,0,

@@ -127,7 +127,7 @@ those layouts and were not taken again on release 2.4's (section
 | Utilization at the floorplan | 52% | 52.2% in the outline frozen at RTL freeze | the same | 54.3% | make signoff (1_floorplan.log) |
 | Power, workload run, typical corner (locked goal) | ≤ 36.0 mW at 120 MHz, ≤ 39.8 mW at 133 MHz | 16.28 mW | 17.58 mW | 15.12 mW | so_r24, so_r24_133, so_c24 power |
 | Power by kind: clock / sequential / combinational / SRAM | | 6.49 / 7.93 / 1.15 / 0.72 mW | 7.07 / 8.58 / 1.20 / 0.74 mW | 6.14 / 7.27 / 1.01 / 0.71 mW | make power-groups on so_r24, so_r24_133, so_c24 |
-| Idle power, clocks running, no traffic (no target) | | 13.25 mW (run so_idle21, release 2.1's layout) | 14.41 mW (run so_idle22_133, release 2.1's layout) | 12.11 mW (run so_cidle22, release 2.2's layout) | make power-idle, make LEVEL=jota_erb_compact power-idle |
+| Idle power, clocks running, no traffic (no target) | | 13.32 mW over 80-130 µs of the workload run (run idle_r24; release 2.1's layout: 13.25 mW, so_idle21) | 14.47 mW over 88.4-133.4 µs (run idle_r24_133; 14.41 mW, so_idle22_133) | 12.31 mW over 80-130 µs (run idle_c24; release 2.2's layout: 12.11 mW, so_cidle22) | make power-idle with IDLE_LEVEL, on the rebuild at `4258fb7` |
 | Flops behind clock gates | | 10,616 flops, 273 gates (so_r24) | the same | the same 273 gates | scripts/power_groups.py on so_r24 |
 | Setup, slow corner, 5% OCV, 3% uncertainty | ≥ 0 ns | +0.939 ns (func), +15.936 ns (shift) | +0.131 ns (func), +15.936 ns (shift) | +0.225 ns (func), +16.214 ns (shift) | so_r24, so_r24_133, so_c24 slack |
 | Worst setup path, func, slow | | u_ackq.ack_timer_q[17] to u_ackq.ack_expired_q[1] | the same path | u_retx.giveup_flow[5] to u_retx.beyond_later | runs/signoff_so_r24*.rst, runs/signoff_so_c24.rst |
@@ -154,7 +154,7 @@ those layouts and were not taken again on release 2.4's (section
 | Instances | about 31,000 | 45,769 standard cells after synthesis + 10 macros (N_TRACK 16) | the same | 45,502 + 6 macros | so_r24, so_c24 (synth_cells) |
 | Global-route overflow at the route gate | 0 | 0 | the same | 0 | make signoff (7_route.log) |
 | Router markers, antennas | 0 | 0, 0 | the same | 0, 0 | so_r24, so_c24 routing and antenna |
-| DRC, LVS | no marker | pass (kit's main deck, 590 rules; extra rules left out as at a release of over 10,000 cells) | the same | the same | so_r24, so_c24 drc and lvs |
+| DRC, LVS | no marker | pass (kit's main deck, 590 rules; extra rules left out as at a release of over 10,000 cells); the main and extra rules together, 862 rules, 0 markers (run drc_extra24) | the same | the same; with the extra rules 0 markers (run drc_extra24_compact) | so_r24, so_c24 drc and lvs; scripts/extra_drc.sh on the rebuild at `4258fb7` |
 | Views against the routed block, at the pins and with the constraints' driving cells | own bound 10 ps optimistic, 25 ps pessimistic | 0.1 ps optimistic, 11.2 ps pessimistic | the same, with the 133 MHz SDC views | 0.1 ps optimistic, 17.9 ps pessimistic | make view-check in make signoff |
 | Port nets (boundary buffers) | one buffer within 25 µm of each data pin | 288 of 288, at most 12.91 µm | the same | 288 of 288, at most 12.91 µm | make port-buffers in make signoff |
 | Spare cells | every register within 250 µm of a cluster | 66 clusters, none in use, 229.59 µm | the same | 62 clusters, none in use, 207.57 µm | scripts/spare_check.tcl |
@@ -546,9 +546,9 @@ Open:
   depends on the order of a give-up and an ACK; the quiet-time test does
   not write SYNC_RETRY after the quiet time.
 - Hand-off runs outside make signoff were not run on release 2.4's
-  layouts: the kit's extra DRC rules, the density rules, idle power and
-  the derivative's renamed views; their figures name the release 2.1 to
-  2.3 layouts they were taken on. The router trial was run on both
+  layouts: the density rules and the derivative's renamed views; their
+  figures name the release 2.2 layouts they were taken on. Idle power
+  was measured on both (runs idle_r24, idle_r24_133, idle_c24). The router trial was run on both
   release abstracts (runs trial_r24 and trial_c24, on a rebuild at
   `4258fb7` whose LEF is byte-equal to the release's): both pass. At
   jota_erb both fault targets fail as they must. At the derivative the
@@ -611,10 +611,11 @@ Open:
   kit's only fast view, at -55 °C (design review item O-3).
 - The sign-off runs leave the kit's extra DRC rules out
   (`decks.extra_rules = false`, as a release of over 10,000 cells does);
-  they passed with 0 markers on release 2.2's two GDS files in the
-  separate runs drc_extra22 and drc_extra22_compact (`make extra-drc`),
-  which make signoff does not repeat and which were not run on release
-  2.4's. The density rules are not run.
+  they pass with 0 markers on release 2.4's two GDS files only in the
+  separate runs drc_extra24 and drc_extra24_compact (`make extra-drc`,
+  862 rules, on the rebuild at `4258fb7`, whose GDS equals the release's
+  with dates zeroed), which make signoff does not repeat. The density
+  rules are not run.
 - The block holds no metal or active fill, and fill is left to the chip.
   The kit's density rules, run apart on release 2.2's GDS files (runs
   density22 and density22_compact, `make density-report`), fail the
