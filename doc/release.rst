@@ -122,8 +122,7 @@ against release 2.3's. The README's targets give every target.
 - The derivative's 140 µm channel passed the route gate with the flow's
   placement; with seed 2 one track stays over in two gcells under the
   receive table (runs/pd_release24.rst, section 5).
-- The density rules and the derivative's renamed views were not run on
-  release 2.4's layouts. The extra DRC rules (0 markers, drc_extra24 and
+- The extra DRC rules (0 markers, drc_extra24 and
   drc_extra24_compact), idle power (idle_r24, idle_r24_133, idle_c24) and
   the router trial (trial_r24, trial_c24) were run on a rebuild at
   ``4258fb7`` byte-equal to the release; the router trial's
@@ -133,8 +132,9 @@ against release 2.3's. The README's targets give every target.
 1.5 Not run
 -----------
 
-- The seed sweeps (``make reset-random``, ``make outage-seeds``,
-  ``make release-wait-check``) on the mended RTL.
+- The density rules and the derivative's renamed views on release 2.4's
+  layouts. The seed sweeps passed on the mended RTL at both layout
+  levels (run sweeps24).
 
 2. Release 2.3
 ==============

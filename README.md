@@ -557,7 +557,6 @@ Open:
   antenna violation, so that fault target fails on release 2.4's
   derivative abstract; release 2.2's derivative abstract caught it
   (trial_c22). The cause is not traced.
-- The seed sweeps were not run on the mended RTL.
 - The route stage keeps the first decap of a 50 µm square whatever its
   cap: a square with a single candidate keeps it (100% of its room). The
   effect is a handful of decaps at both levels; it is release 2.1's stage,
@@ -663,12 +662,12 @@ Open:
   power estimate overstates the
   combinational power by about 1.5 mW (runs/pd_power_estimate.rst).
 - The seed sweeps (`make reset-random`, `make outage-seeds`, `make
-  release-wait-check`) run outside CI and make signoff; on bench version
-  3 at `9a14615` they passed at both layout levels with the scripts'
-  default seeds and four release-wait seeds (run sweeps23; testbench
-  description, section 13.1). The worst in-order frame behind another
-  flow's release there is 2,123 ns at 8.333 ns, in a seeded run outside
-  sign-off.
+  release-wait-check`) run outside CI and make signoff; on the mended
+  RTL at `4258fb7` they passed at both layout levels with the scripts'
+  default seeds (run sweeps24): reset 32 of 32 and 16 of 16, outage 48
+  of 48 and 24 of 24, release wait 24 of 24 and 12 of 12 runs agree.
+  The worst in-order frame behind another flow's release there is
+  2,263 ns at 7.5 ns (test=stress +seed=2).
 
 ## Repository
 
