@@ -858,11 +858,12 @@ frame (22 bytes of header and the packet, padded by the MAC to 60) and
 24 bytes of preamble, frame check and gap. In a steady stream the far
 end sends an ACK after THRESHOLD = 4 in-order frames (reset value), so
 the ACK wait is 4 x T_frame from the frame's start and the round trip
-may take 12 x T_frame. The round trip counts from this block's
-``eth_tx`` pins to the ACK's arrival at its ``eth_rx`` pins: both MACs
-and PHYs, the line, the far end's parser and its ACK frame waiting
-behind at most one frame of its own. The table gives the limit by
-packet size.
+may take 12 x T_frame. THRESHOLD counts in-order frames of one flow, so
+with k flows sent in turn the ACK wait is THRESHOLD x k frames. The
+round trip counts from this block's ``eth_tx`` pins to the ACK's
+arrival at its ``eth_rx`` pins: both MACs and PHYs, the line, the far
+end's parser and its ACK frame waiting behind at most one frame of its
+own. The table gives the limit by packet size.
 
 ==============  ===========  ===========  ==========================
 Packet          Frame        T_frame      Round trip at full rate

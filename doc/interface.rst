@@ -80,7 +80,8 @@ Port             Dir  Width  Clock       Function
 eth_tx_tdata     out  32     eth_tx_clk  frame word, lane 0 first on the wire
 eth_tx_tkeep     out  4      eth_tx_clk  byte enables, 1111 except on a last word
 eth_tx_tlast     out  1      eth_tx_clk  last word of a frame
-eth_tx_tvalid    out  1      eth_tx_clk  word valid, never falls inside a frame
+eth_tx_tvalid    out  1      eth_tx_clk  word valid, never falls inside a frame while
+                                         eth_tx_clk is slower than core_clk
 eth_tx_tready    in   1      eth_tx_clk  MAC takes the word
 eth_rx_tdata     in   32     eth_rx_clk  frame word
 eth_rx_tkeep     in   4      eth_rx_clk  byte enables
@@ -154,9 +155,10 @@ reset until the flow tables are cleared.
 ----------
 
 Every frame is sent whole, with ``eth_tx_tvalid`` high from its first to
-its last word. Between frames ``eth_tx_tvalid`` may fall. A DATA frame
-has ceil((22 + length) / 4) words and a control frame six, the last
-with ``tkeep`` = 0011. The block never pads a frame.
+its last word while eth_tx_clk is slower than core_clk. Between frames
+``eth_tx_tvalid`` may fall. A DATA frame has ceil((22 + length) / 4)
+words and a control frame six, the last with ``tkeep`` = 0011. The
+block never pads a frame.
 
 3.4 eth_rx
 ----------
@@ -194,7 +196,8 @@ IDLE and BUSY transfers get a zero-wait OKAY and have no effect.
 - ``ahb_hrdata``, ``ahb_hreadyout`` and ``ahb_hresp`` are loaded at the end
   of the address phase from that phase's inputs, so a register read
   completes with zero wait states.
-- A read of a statistics counter takes exactly one wait state.
+- A read of a statistics counter, or of the unmapped 0x0C8 to 0x0FC,
+  takes exactly one wait state.
 - A read of a flow-table word takes 4 wait states, and a write to word
   +4 of a flow-table entry 5, while the table has no other user. The
   units are served first, so under traffic both can take longer, but
@@ -225,8 +228,8 @@ IDLE and BUSY transfers get a zero-wait OKAY and have no effect.
   status that the write leaves, so a bit written with 1 reads 0 unless
   its event comes in the same cycle (section 4.4). This holds for every
   bit of IRQ_STATUS and IRQ_ENABLE, bit 6 included.
-- ``ahb_hrdata`` is valid only in the cycle that ends a read, and holds
-  its last value otherwise.
+- ``ahb_hrdata`` is valid only in the cycle that ends a read. It changes
+  only in the cycle that ends a read or a commit.
 - While the fab_clk domain is in reset, ``ahb_hreadyout`` is 0, so an
   address phase presented then is taken at the first fab_clk edge after
   the domain leaves reset, and completes as after any idle cycle.
@@ -250,7 +253,8 @@ Address         Name            Acc.  Bits   Reset        Field
 0x018           ACK_CONFIG      RW    7:0    4            THRESHOLD, in-order frames per ACK, 0 acts as 1
                                       31:16  8            HOLDOFF, ticks before an owed ACK is sent
 0x01C           TIMER_CONFIG    RW    15:0   100          PRESCALE, core cycles per tick, 0 acts as 1
-                                      23:16  40           TIMEOUT, ticks from a DATA frame's send to replay
+                                      23:16  40           TIMEOUT, ticks from a DATA frame's send to replay,
+                                                          0 acts as 1
                                       27:24  4            TRY_LIMIT, tries before give-up: the first send
                                                           and each timeout, NAK replays not counted, 0
                                                           acts as 1
@@ -259,7 +263,8 @@ Address         Name            Acc.  Bits   Reset        Field
                                                           The quiet time ends when the ticks since reset
                                                           reach 16 x the value as it stands, so a write
                                                           during it sets its length, and a write after
-                                                          it has ended does not reopen it
+                                                          it has ended does not reopen it. 0 gives a period
+                                                          and a quiet time of one tick
 0x020           IRQ_STATUS      W1C   6:0    0            interrupt causes (section 4.4)
 0x024           IRQ_ENABLE      RW    6:0    0            interrupt mask, same bits
 0x028           STAGE_LO        RW    31:0   0            bits 31:0 of the next flow-table commit
@@ -377,7 +382,9 @@ n    Name             Counts
 7    RX_ACKS          ACK frames accepted, also those ignored (SYNC open, quiet time)
 8    RX_FRAMES        DATA frames accepted, cut through or written to a slot
 9    RX_WORDS         words popped from the Ethernet receive FIFO
-10   HEADER_ERRORS    frames failing a check (spec/jota_erb.rst, section 7.6)
+10   HEADER_ERRORS    frames failing a check (spec/jota_erb.rst, section 7.6); a frame
+                      that also ends with ``eth_rx_tuser`` = 1 counts only in
+                      FRAME_ERRORS
 11   DUPLICATES       DATA behind expected, already held in a slot, or of an
                       unsynchronized flow
 12   GAPS             gaps detected, a NAK scheduled
@@ -466,19 +473,21 @@ Clearing a flow's TX_FLOW_ENABLE bit gives up its frames in flight,
 and those of packets that it takes after the clear. Each is given up
 within one scan of the descriptors (16 core cycles with ``N_TRACK`` =
 16, longer only while other flows' give-ups or SKIP refreshes run),
-counted (GIVE_UPS, IRQ_STATUS bit 0) and followed by no SKIP. A frame
-already being sent on ``eth_tx`` is sent whole. The flow's next DATA
-after the bit is set again opens a SYNC with the flow's next sequence,
-and its commit waits until the flow has nothing in flight, so the SYNC
-moves the far receiver past the frames given up and never past a frame
-still tracked.
+counted (GIVE_UPS, IRQ_STATUS bit 0) and followed by no SKIP. Until the
+scan reaches a descriptor, it can still be sent, new or replayed. Such a
+frame counts in GIVE_UPS and may be delivered. A frame already being
+sent on ``eth_tx`` is sent whole. The flow's next DATA after the bit is
+set again opens a SYNC with the flow's next sequence, and its commit
+waits until the flow has nothing in flight, so the SYNC moves the far
+receiver past the frames given up and never past a frame still tracked.
 
 A received SYNC sets the flow's expected sequence, marks the flow
 synchronized, frees its slots and is answered by a REPLY with the same
 sequence. A received SKIP moves the expected sequence forward only,
 frees the slots behind it, releases any slot that is now in sequence,
 and is answered by a REPLY. A SYNC or SKIP received again is answered
-again.
+again. Copies that arrive while the flow's REPLY is still owed share one
+REPLY, with the newest copy's sequence.
 
 6.2 RESYNC
 ----------
@@ -528,7 +537,9 @@ counted (GIVE_UPS) without a SKIP. It may have been delivered before the
 far end's reset, and is never sent again. A packet of a flow whose
 TX_FLOW_ENABLE bit is cleared while it is in flight is given up and
 counted the same way, with no SKIP (section 6.1). An oversized packet
-is discarded without a frame (OVERSIZE_DROPS).
+is discarded without a frame (OVERSIZE_DROPS). A packet of a disabled
+flow is discarded as DISABLED_DROP whatever its length, and is not
+counted in OVERSIZE_DROPS.
 
 6.5 Receive outcomes
 --------------------
@@ -549,15 +560,15 @@ carry EXPECTED - 1. In-order frames count whether they were cut through
 or released from a slot. A NAK carries EXPECTED and is sent once per
 gap, never while the flow has frames waiting in slots for release. A
 duplicate DATA frame makes the flow's ACK due at once. A SYNC or SKIP
-is answered by a REPLY with its sequence, once for each copy received.
+is answered by a REPLY with its sequence (section 6.1).
 
 While CONTROL.RX_ENABLE is 0 every received frame is dropped and only
 RX_WORDS counts it. DATA of an unsynchronized flow is dropped without
 an ACK or NAK and counted in DUPLICATES. The receive entry's ENABLE bit gates DATA, SYNC and
 SKIP of the flow. ACK, NAK, REPLY and RESYNC are accepted whatever it is,
 because they serve this port's transmit flows. A cut-through frame
-given up under the RapidIO backpressure rule is not counted in any
-statistic.
+given up under the RapidIO backpressure rule counts only in RX_WORDS,
+whatever its ``eth_rx_tuser``.
 
 7. Requests that meet
 =====================

@@ -251,7 +251,8 @@ An address phase is taken when ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hrdata`` and the access's own fields (``write_index``,
 ``stat_index``, ``table_flow``, ``table_half``, ``table_select``,
 ``table_write``) sit behind one clock gate, opened by a transfer and in
-the data phase of a statistics or table read. The decode stays inside.
+the data phase of a statistics read or of a table read or commit. The
+decode stays inside.
 
 ``ahb_hreadyout`` resets to 0. It is low from the assertion of
 ``rst_n`` until the first rising edge of fab_clk after the fab_clk

@@ -456,9 +456,13 @@ The tracker acts on these events:
   (a - s) mod 2^16 < 2^15.
 - NAK (f, s) requests a replay of the sent descriptor of flow f with
   sequence s, if there is one.
-- A sent frame's timer expires at the TIMEOUT-th tick after the send. A
-  scan that visits one descriptor per cycle then requests its replay
-  (TIMEOUTS).
+- A sent frame's timer starts when the arbiter takes the frame and
+  expires at the TIMEOUT-th tick after that. At the take, at most 31
+  words of earlier frames can still wait for ``eth_tx`` ahead of it: 6
+  of the frame being issued (section 7.5), 8 in the arbiter's read
+  pipeline and queue, 16 in ``u_eth_tx_fifo`` and 1 in the port's output
+  register. A scan that visits one descriptor per cycle then requests
+  its replay (TIMEOUTS).
 - The try count holds the first send and every timeout. NAK replays do
   not count, so a frame lost again and again under NAKs is not given up
   early. An expired descriptor whose try count has reached TRY_LIMIT is
@@ -470,10 +474,11 @@ The tracker acts on these events:
   when the scan visits it, with no SKIP (section 7.4). It is retired and counted (GIVE_UPS, IRQ_STATUS
   bit 0), but not in TIMEOUTS.
 
-Replays go before new frames. New frames leave in ring order, so the
-frames of one flow leave in sequence order. A tick is one pulse every
-PRESCALE core cycles. The tracker generates it and the acknowledgment
-scheduler uses it too.
+Replays go before new frames. New frames leave in ring order, skipping
+those held behind their flow's SYNC or SKIP, so the frames of one flow
+leave in sequence order. A tick is one pulse every PRESCALE core
+cycles. The tracker generates it and the acknowledgment scheduler uses
+it too.
 
 7.4 SYNC and SKIP
 -----------------
@@ -482,14 +487,16 @@ The tracker keeps a table of 8 entries, at most one per flow, for SYNC
 and SKIP frames that await a REPLY. An entry holds flow, kind, the
 sequence sent, the highest sequence given up, the flow's next sequence
 and a retry timer. Its frame is sent and resent every 16 x SYNC_RETRY
-ticks until a REPLY that closes it arrives.
+ticks until a REPLY that closes it arrives. The resend period counts
+from the arbiter's take of a copy.
 
 - SYNC. A flow is unsynchronized after reset, while its
   TX_FLOW_ENABLE bit is clear, and after a RESYNC (section 7.9). Its
   next committed DATA opens a SYNC entry carrying that DATA's sequence.
-  The commit waits while the table is full and while the flow still has
-  a valid descriptor. While the SYNC entry is open, no DATA of the flow is
-  sent, new or replayed, and ACK and NAK frames of the flow are ignored.
+  A SYNC opened for a flow that still has an open entry replaces that
+  entry. The commit waits while the table is full and while the flow
+  still has a valid descriptor. While the SYNC entry is open, no DATA of
+  the flow is sent, new or replayed, and ACK and NAK frames of the flow are ignored.
   A REPLY with the same flow and sequence closes the entry. Held DATA
   cannot reach the receiver before a SYNC copy that would move it back,
   so no packet is delivered twice, and no DATA is retired by an
@@ -530,7 +537,9 @@ ticks until a REPLY that closes it arrives.
   flight. Every valid descriptor of the flow, and every one committed
   while the bit is clear, is given up when the timeout scan visits it,
   within one scan round (``N_TRACK`` core cycles, longer only while
-  give-ups or SKIP refreshes of other flows run). Each is counted
+  give-ups or SKIP refreshes of other flows run). Until the scan
+  reaches a descriptor, it can still be sent, new or replayed. Such a
+  frame counts in GIVE_UPS and may be delivered. Each is counted
   (GIVE_UPS, IRQ_STATUS bit 0), its descriptor and window space are
   freed as after an ACK, and no SKIP is opened for it. A frame already
   being read out is sent whole. The flow is unsynchronized, so its
@@ -603,8 +612,9 @@ when all of these hold:
 A frame that fails a check is dropped and counted (HEADER_ERRORS,
 IRQ_STATUS bit 1) with no acknowledgment. A frame that ends with
 ``eth_rx_tuser`` = 1 is dropped and counted (FRAME_ERRORS, IRQ_STATUS
-bit 4). The length field gives the payload, and words beyond it (MAC
-padding) are dropped.
+bit 4). A frame that fails a check and ends with ``eth_rx_tuser`` = 1
+counts only in FRAME_ERRORS. The length field gives the payload, and
+words beyond it (MAC padding) are dropped.
 
 The receive entry holds the flow's expected sequence e (bits 15:0), a
 flag that a NAK for e has been scheduled (bit 16) and SYNCED (bit 17),
@@ -958,11 +968,11 @@ The sender's replay then delivers the packet again.
 If a cut-through stalls on a full RapidIO FIFO while the Ethernet
 receive FIFO is also full, the rest of the frame is dropped. The held
 last word is published with ``rio_tx_tuser`` = 1, e does not advance, and
-parsing continues. The frame is not counted, and the sender recovers it
-through the next NAK or its timeout. ACK and NAK frames behind it
-therefore keep reaching the tracker however long ``rio_tx_tready`` stays
-low, and the transmit direction cannot deadlock on the receive
-direction.
+parsing continues. The frame counts only in RX_WORDS, whatever its
+``eth_rx_tuser``, and the sender recovers it through the next NAK or
+its timeout. ACK and NAK frames behind it therefore keep reaching the
+tracker however long ``rio_tx_tready`` stays low, and the transmit
+direction cannot deadlock on the receive direction.
 
 8.5 Register writes under traffic
 ---------------------------------
@@ -1037,13 +1047,15 @@ replays and control frames share the transmit direction with new data.
 
 The bench run ``test=saturate`` measures it with the four port clocks at
 4 ns, so that the core is the slowest part. It sends back-to-back
-packets of 256 bytes both ways (70-word frames) with acknowledgments
-looped back, and prints ``FIGURE eth_words_per_kcycle N``, the lower of
-words sent on ``eth_tx`` and words accepted on ``eth_rx`` per 1000 core
-cycles over at least 4,000 steady core cycles. The target is at least
-950. The encapsulator needs 71 cycles for a 70-word frame, so the
-transmit direction's own ceiling for this traffic is 986. The run
-measures 951 on the RTL.
+packets of 256 bytes both ways (70-word frames) on four flows in turn,
+with acknowledgments looped back and THRESHOLD 2, so that an ACK is due
+every 8 frames, inside the 16 descriptors. It prints
+``FIGURE eth_words_per_kcycle N``, the lower of words sent on
+``eth_tx`` and words accepted on ``eth_rx`` per 1000 core cycles over
+at least 4,000 steady core cycles. The target is at least 950. The
+encapsulator needs 71 cycles for a 70-word frame, so the transmit
+direction's own ceiling for this traffic is 986. The run measures 951
+on the RTL.
 
 11.2 Cut-through latency
 ------------------------

@@ -410,7 +410,8 @@ is dropped, the write side is freed, the rest of the frame is dropped
 and EXPECTED is not changed. Parsing then continues, so ACK and NAK
 frames behind it reach the tracker however long the RapidIO side
 stalls. The sender recovers the frame through the next frame's NAK or
-its timeout. Such a frame is not counted in any statistic.
+its timeout. Such a frame counts only in RX_WORDS, whatever its
+``eth_rx_tuser``.
 
 5. Reorder unit
 ===============
@@ -646,7 +647,8 @@ The following choices are made where the unit interfaces leave freedom.
 - DATA dropped on an unsynchronized flow is counted in DUPLICATES,
   because those frames are copies that the far sender still tracks and
   later gives up.
-- A cut-through frame given up under the full-FIFO rule is not counted.
+- A cut-through frame given up under the full-FIFO rule counts only in
+  RX_WORDS, whatever its ``eth_rx_tuser``.
 - The slot error tag of the architecture plan is replaced by the open
   tag.
 - Word 3 is taken from the receive FIFO without waiting for the table's
