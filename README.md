@@ -181,6 +181,7 @@ gate proof and the lockstep compare it with rtl/.
 | `5840442` | the gate proof and the lockstep apply tests/proof/mends to release 2.0's copy | the mends change function on purpose; every clock gate is still proven a load enable against the mended reference |
 | `4b681cd`, `dadd3b7` | the acknowledgment queue's unit bench expects the mended rule; mutant 90's patch leaves make survivors21-unit and make bench-catches | the unit bench checked the old rule; mutant 90 inverted a term that the mended drain no longer has (its patch applies at `66e38aa`) |
 | `3c62134` | jota_erb: a density band under each flow table's south edge at its east end, and the read-port feed by worst read slack within 0.45 ns of advance, as at the derivative; jota_erb_compact: the window pair's channel 140 µm instead of 120 µm | the mended netlist overflowed the route gate by 2 tracks at the tables' corners at jota_erb and by 33 at the window channel's mouth at the derivative (runs/pd_release24.rst) |
+| `4e41f27` | documents only: ports and registers, block specification, infrastructure units, receive side and integration notes state that ahb_hrdata changes only at the end of a read or a commit, and thirteen port rules that were left open (wait state of 0x0C8 to 0x0FC, one REPLY for copies of a SYNC or SKIP while one is owed, counting of a header error ending in eth_rx_tuser and of a cut-short cut-through frame, DISABLED_DROP whatever the length, eth_tx_tvalid's condition, sends before the disable scan, a SYNC replacing an open entry, THRESHOLD per flow and the throughput run's four flows, resend period and timer from the arbiter's take with at most 31 words ahead, TIMEOUT and SYNC_RETRY at 0, ring order behind a SYNC or SKIP) | ports and registers 4.1 said ahb_hrdata holds its last value outside a read, which a commit breaks; the RTL is unchanged |
 
 ## Changes for release 2.3
 
@@ -525,6 +526,11 @@ Open:
   again at `4258fb7` from the tree stage on are byte-equal to the
   release build (run rebuild24; the GDS files with their dates zeroed);
   make signoff was not run again from a clean checkout of `4258fb7`.
+- The comment above the register block's access gate (rtl/erb_regs.sv)
+  still names statistics and table reads only, while the gate also
+  opens in a commit's data phase (infrastructure units, section 7.1,
+  states it). The comment is left so that rtl/ stays that of the release
+  build.
 - A software commit that waits for its write holds the receive parser
   off its flow's entry until the write, now at most 32 core cycles; the
   block specification's 13-cycle cut-through budget (section 11.2)
