@@ -223,3 +223,4 @@ idle_c24,2026-12-27,make LEVEL=jota_erb_compact power-idle on the same build: 12
 drc_extra24,2026-12-27,make extra-drc on jota_erb's GDS of the rebuild at 4258fb7 (equal to the release's with dates zeroed; 5 cores): pass; 862 KLayout rules; 0 markers,,,,,0,
 drc_extra24_compact,2026-12-27,make LEVEL=jota_erb_compact extra-drc on the same rebuild (5 cores): pass; 862 KLayout rules; 0 markers,,,,,0,
 sweeps24,2026-12-27,seed sweeps at 4258fb7 (make reset-random; outage-seeds; release-wait-check) at jota_erb and jota_erb_compact: reset 32/32 and 16/16; outage 48/48 and 24/24; release wait 24/24 and 12/12 runs agree; worst frame behind a release 2263 ns at 7.5 ns,,,,,,
+ci34,2026-12-27,.ci/run from an empty folder with an empty HOME at 80d709c (documents changed since bd234eb) alone: passed in 947 s (make ci 944 s),,,,,,

@@ -103,9 +103,10 @@ equivalent in function mode, and at the derivative mutant 10, a read that
 no output uses.
 
 CI (`.ci/run` from an empty folder with an empty HOME) passed at `bd234eb`
-alone in 920 s, `make ci` 917 s of it (run ci_r24); `bd234eb` has the
-RTL, bench, flow and tests of `4258fb7`, and later commits change
-documents only.
+alone in 920 s, `make ci` 917 s of it (run ci_r24), and again at
+`80d709c` in 947 s, `make ci` 944 s (run ci34); `bd234eb` has the RTL,
+bench, flow and tests of `4258fb7`, and later commits change documents
+and run records only.
 
 The figures below come from those runs (worst paths in
 runs/signoff_so_r24.rst, runs/signoff_so_r24_133.rst and
