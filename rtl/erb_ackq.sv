@@ -17,7 +17,6 @@ module erb_ackq (
   input  logic [2:0]    request_kind,
   input  logic [7:0]    request_flow,
   input  logic [15:0]   request_sequence,
-  output logic          request_ready,
 
   // receive flow table, port p1 (read only)
   output logic          table_req,
@@ -82,9 +81,13 @@ module erb_ackq (
   logic [ENTRIES-1:0]        free_vector;
   logic                      free_found;
   logic [ENTRIES-1:0]        free_first;
+  logic [ENTRIES-1:0]        ack_only;
+  logic [ENTRIES-1:0]        picked;
+  logic [ENTRIES-1:0]        yield_vector;
+  logic                      yield_found;
+  logic [ENTRIES-1:0]        yield_first;
   logic [ENTRIES-1:0]        target;
   logic                      ack_kind;
-  logic                      take;
   logic                      drain;
   logic [ENTRIES-1:0]        entry_enable;
   logic [7:0]                threshold;
@@ -115,8 +118,12 @@ module erb_ackq (
 
   // One entry per flow: a request for a queued flow merges into its entry.
   // A request of any kind that finds the queue full makes every queued ACK
-  // due, so the queue drains. An ACK request is then dropped, and a NAK,
-  // REPLY or RESYNC request waits for the first entry freed.
+  // due, so the queue drains. An ACK request is then dropped. A NAK, REPLY
+  // or RESYNC request takes over the first entry that owes only an ACK and
+  // is not the sender's pick, and that ACK is dropped; with no such entry
+  // the request is dropped too. The queue takes every request at once,
+  // because a request that waited for room would hold the receive parser
+  // for as long as eth_tx takes no frame.
   assign threshold = (cfg_ack_threshold == 8'd0) ? 8'd1 : cfg_ack_threshold;
   assign ack_kind = (request_kind == REQUEST_ACK) | (request_kind == REQUEST_ACK_NOW);
   assign free_vector = ~entry_valid_q;
@@ -125,12 +132,28 @@ module erb_ackq (
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_match
     assign match[i] = entry_valid_q[i] & (entry_flow_q[i] == request_flow);
+    assign ack_only[i] = ack_owed_q[i] & ~nak_owed_q[i] & ~reply_owed_q[i] & ~resync_owed_q[i];
+    assign picked[i] = pick_valid_q & (pick_index_q == 4'(i));
   end
 
   assign hit = |match;
-  assign request_ready = ack_kind | hit | free_found;
-  assign take = request_valid & request_ready;
-  assign target = ~take ? '0 : (hit ? match : (free_found ? free_first : '0));
+  assign yield_vector = ack_only & ~picked;
+  assign yield_found = |yield_vector;
+  assign yield_first = yield_vector & ~(yield_vector - ENTRIES'(1));
+
+  always_comb begin
+    target = '0;
+    if (request_valid) begin
+      if (hit) begin
+        target = match;
+      end else if (free_found) begin
+        target = free_first;
+      end else if (~ack_kind & yield_found) begin
+        target = yield_first;
+      end
+    end
+  end
+
   assign drain = request_valid & ~hit & ~free_found;
 
   // ------------------------------------------------------------------------
@@ -208,9 +231,10 @@ module erb_ackq (
     end
 
     // Entry gate
-    // A request can only land on a free entry or on its own flow's entry,
-    // and a full-queue drain only touches entries that owe an ACK, so this
-    // shallow decode covers every target without the priority pick. The
+    // A request can only land on a free entry, on its own flow's entry or
+    // on an entry that owes an ACK, and a full-queue drain only touches
+    // entries that owe an ACK, so this shallow decode covers every target
+    // without the priority pick. The
     // valid bit is rewritten from the owed bits every cycle, so a mismatch
     // between them also opens the gate, which keeps a closed gate exact in
     // any state.

@@ -86,7 +86,6 @@ module erb_rxparse (
   output logic [2:0]    ack_request_kind,
   output logic [7:0]    ack_request_flow,
   output logic [15:0]   ack_request_sequence,
-  input  logic          ack_request_ready,
 
   // statistics and interrupts
   output logic [17:0]   stat_event,
@@ -300,10 +299,8 @@ module erb_rxparse (
   // ------------------------------------------------------------------------
 
   // A new frame may start while the previous one finishes, once that one is
-  // decided and its cut-through has pushed its first word. It also waits while
-  // the ACK queue refuses a request, because the previous frame's end, and so
-  // this frame's word 3, could wait for it.
-  assign overlap_ok = decided_q & ~(cut_open_q & ~cut_pushed_q) & ~(event_valid_q & ~ack_request_ready);
+  // decided and its cut-through has pushed its first word.
+  assign overlap_ok = decided_q & ~(cut_open_q & ~cut_pushed_q);
   assign pop_allowed = (frame_ended_q | (in_valid_q & in_last_q)) ? overlap_ok : 1'b1;
   assign eth_rx_ready = pop_allowed & (~in_valid_q | in_consume);
   assign pop = eth_rx_valid & eth_rx_ready;
@@ -802,8 +799,7 @@ module erb_rxparse (
   end
 
   // The ACK queue request is taken over at the frame end, so the next frame
-  // waits only for the table write; a request still waiting for room in the
-  // queue holds the next frame's end.
+  // waits only for the table write and the request register.
   assign end_ready = frame_ended_q & decided_q & ~out_valid_q & ~tail_pending_q & ~end_fired_q & ~end_event_pending_q;
   assign end_nak = nak_needed_q & ((final_outcome == OUTCOME_SLOT) | (final_outcome == OUTCOME_SLOT_DROP));
   assign end_resync = resync_needed_q & ((final_outcome == OUTCOME_UNSYNCED) | (final_outcome == OUTCOME_UNSYNCED_SKIP));
@@ -980,16 +976,13 @@ module erb_rxparse (
     if (!core_rst_n) begin
       event_valid_q <= 1'b0;
     end else begin
-      if (engine_write_grant | end_event_load) begin
-        event_valid_q <= 1'b1;
-      end else if (ack_request_ready) begin
-        event_valid_q <= 1'b0;
-      end
+      event_valid_q <= engine_write_grant | end_event_load;
     end
   end
 
   // The engine's request and the pending end event stand in for the
-  // grant and the load, which wait on the table port and the queue.
+  // grant and the load, which wait on the table port and the request
+  // register.
   logic event_clock;
   logic end_clock;
 

@@ -671,7 +671,6 @@ module jota_erb #(
     logic [2:0]  ack_request_kind;
     logic [7:0]  ack_request_flow;
     logic [15:0] ack_request_sequence;
-    logic        ack_request_ready;
 
     logic        reorder_ring_write_enable;
     logic [10:0] reorder_ring_write_address;
@@ -753,7 +752,6 @@ module jota_erb #(
         .ack_request_kind      (ack_request_kind),
         .ack_request_flow      (ack_request_flow),
         .ack_request_sequence  (ack_request_sequence),
-        .ack_request_ready     (ack_request_ready),
         .stat_event            (rxparse_stat_event),
         .stat_skip_count       (stat_skip_count),
         .irq_event             (rxparse_irq_event)
@@ -770,7 +768,6 @@ module jota_erb #(
         .request_kind      (ack_request_kind),
         .request_flow      (ack_request_flow),
         .request_sequence  (ack_request_sequence),
-        .request_ready     (ack_request_ready),
         .table_req         (rxflow_p1_req),
         .table_flow        (rxflow_p1_flow),
         .table_grant       (rxflow_p1_grant),

@@ -108,18 +108,17 @@ engine_write_grant      1      rxparse   the write is done this cycle
 ======================  =====  ========  ==========================================
 
 The parser asks ``erb_ackq`` for control frames with a request register.
+The queue takes every request in the cycle that it is valid (section 6),
+so the interface has no ready.
 
 =======================  =====  ===========================================
 Signal                   Width  Meaning
 =======================  =====  ===========================================
-ack_request_valid        1      held until ack_request_ready
+ack_request_valid        1      one cycle per request
 ack_request_kind         3      0 ACK (in-order frame), 1 ACK now
                                 (duplicate), 2 NAK, 3 REPLY, 4 RESYNC
 ack_request_flow         8
 ack_request_sequence     16     NAK and REPLY only
-ack_request_ready        1      always 1 for ACK kinds; for NAK, REPLY
-                                and RESYNC, 1 when the flow is queued or
-                                an entry is free
 =======================  =====  ===========================================
 
 2. Receive flow table
@@ -216,14 +215,10 @@ owned by a cut-through and the RapidIO FIFO is full. Cycles lost inside
 the design are counted, among them the wait of word 3 for the previous
 frame's table write and a p0 grant held off by a software commit.
 
-Two rules keep those waits short. The frame's table write is requested
-in its end cycle, so word 3 of the next frame waits at most one cycle
-for it when p0 is granted at once. A frame's word 0 is not popped while
-the previous frame's end is still to come and the ACK queue refuses
-the parser's request register, because that end could then wait for
-room in the queue (section 6). Frames
-already queued back to back measure 10 cycles at the ports, and 13
-with a commit holding p0 off for up to 3 cycles (section 9).
+The frame's table write is requested in its end cycle, so word 3 of the
+next frame waits at most one cycle for it when p0 is granted at once.
+Frames already queued back to back measure 10 cycles at the ports, and
+13 with a commit holding p0 off for up to 3 cycles (section 9).
 
 3.3 Payload realignment
 -----------------------
@@ -315,7 +310,8 @@ The next frame's words 0 to 2 may be taken while the previous frame
 finishes, once that frame is decided and its cut-through, if any, has
 pushed its first word. Its word 3 waits for the previous frame's table
 write. The ACK queue request of the finished frame is held in its own
-register, so only the end of the following frame waits for it.
+register until the frame's table write is granted and the request
+register is free, and the following frame's end waits for that.
 
 3.6 Flow context updates
 ------------------------
@@ -558,22 +554,28 @@ is freed when nothing is owed.
 
 When all 16 entries are in use, a request of any kind for an unqueued
 flow makes every queued ACK due, so the queue empties within a few
-control frames. An ACK request is then dropped. The flow's next in-order
-frame asks again; if there is none, the sender's timeout replays the
-frame, which arrives as a duplicate and is acknowledged at once. A NAK,
-REPLY or RESYNC request is never dropped: ``ack_request_ready`` stays
-low and the parser keeps it in its request register until an entry is
-free. The sender frees the first entry when it takes the first due ACK,
-a few cycles later while ``eth_tx`` runs. When no entry owes an ACK, the
-request waits for a NAK, REPLY or RESYNC to be taken.
+control frames while ``eth_tx`` runs. The request itself is handled in
+its cycle:
 
-While a request waits in the request register, the frame behind it
-still ends, and its own request waits in the parser's end-event
-register. The frame after that one is parsed up to its end, which waits
-for the end-event register to empty. A cut-through frame keeps its last
-word held in the RapidIO FIFO meanwhile, so its packet stops on
-``rio_tx`` before the last word. Later frames wait in the Ethernet
-receive FIFO (section 3.2).
+- An ACK request is dropped.
+- A NAK, REPLY or RESYNC request takes over the lowest-numbered entry
+  that owes only an ACK, other than the entry that the sender has
+  picked for its next frame. The ACK that the entry owed is dropped.
+- A NAK, REPLY or RESYNC request that finds no such entry is dropped.
+
+The queue takes every request in the cycle that it is offered, so the
+parser never waits for it, whatever ``eth_tx`` does. While ``eth_tx``
+takes no frame, the receive direction goes on, and every in-order
+packet leaves ``rio_tx`` whole. A dropped request is recovered as a
+control frame lost on the link is:
+
+- ACK: the flow's next in-order frame asks again; if there is none, the
+  far sender's timeout replays the frame, which arrives as a duplicate
+  and is acknowledged at once.
+- NAK: the far sender's timeout replays the missing frame.
+- REPLY: the far sender's next copy of its SYNC or SKIP asks again.
+- RESYNC: the far sender's SKIP after its try limit asks again (block
+  specification, section 7.9.4).
 
 Each entry's fields sit behind a clock gate, opened when the sender
 selects the entry, when a request can land on it (the entry is free,
@@ -597,8 +599,8 @@ all slots in use           DATA for the slot path is dropped, SLOT_DROPS
                            and irq 2; a gap still schedules its NAK
 ACK queue full             any request for an unqueued flow makes the
                            queued ACKs due; ACK requests are dropped,
-                           NAK, REPLY and RESYNC wait for a free entry
-                           (section 6)
+                           NAK, REPLY and RESYNC take over an entry that
+                           owes only an ACK, or are dropped (section 6)
 RapidIO FIFO full          cut-through and release wait; with the Ethernet
                            receive FIFO also full the cut-through frame is
                            given up (section 4)

@@ -44,7 +44,6 @@ module ackq_tb;
     logic [2:0]  request_kind = REQUEST_ACK;
     logic [7:0]  request_flow = 8'd0;
     logic [15:0] request_sequence = 16'd0;
-    logic        request_ready;
     logic        table_req;
     logic [7:0]  table_flow;
     logic        table_grant;
@@ -68,7 +67,7 @@ module ackq_tb;
         .core_clk (clock), .core_rst_n (reset_n), .scan_enable (1'b0),
         .cfg_ack_threshold (threshold), .cfg_ack_holdoff (holdoff), .tick (tick),
         .request_valid (request_valid), .request_kind (request_kind), .request_flow (request_flow),
-        .request_sequence (request_sequence), .request_ready (request_ready),
+        .request_sequence (request_sequence),
         .table_req (table_req), .table_flow (table_flow), .table_grant (table_grant),
         .table_rvalid (table_rvalid), .table_rdata (table_rdata),
         .ctl_valid (ctl_valid), .ctl_ready (ctl_ready), .ctl_type (ctl_type), .ctl_flow (ctl_flow), .ctl_seq (ctl_seq)
@@ -186,25 +185,14 @@ module ackq_tb;
     // Requests
     // ------------------------------------------------------------------------
 
-    // The request is held until ready; the flow field then returns to
-    // idle_flow, which the queue must ignore while valid is low.
+    // The queue takes a request in its one valid cycle; the flow field then
+    // returns to idle_flow, which the queue must ignore while valid is low.
     task automatic request(logic [2:0] kind, logic [7:0] flow, logic [15:0] sequence_number, logic [7:0] idle_flow);
-        int waited;
-        waited = 0;
         drive_phase();
         request_valid = 1'b1;
         request_kind = kind;
         request_flow = flow;
         request_sequence = sequence_number;
-        @(negedge clock);
-        while (!request_ready) begin
-            waited++;
-            if (waited > 2000) begin
-                fail($sformatf("request for flow 0x%02h never ready", flow));
-                break;
-            end
-            @(negedge clock);
-        end
         drive_phase();
         request_valid = 1'b0;
         request_kind = REQUEST_ACK;
@@ -338,14 +326,11 @@ module ackq_tb;
         end
     endtask
 
-    // Sixteen flows owe ACKs below THRESHOLD. The queue's flow field is
-    // read only with valid, so an idle field naming an unqueued flow
-    // changes nothing. An ACK dropped for an unqueued flow makes every
-    // queued ACK due. A NAK for an unqueued flow waits for room without
-    // making any ACK due, and is taken once the holdoffs have sent the
-    // ACKs (sign-off mutant 90).
+    // Sixteen flows owe ACKs below THRESHOLD and no tick runs, so no ACK
+    // expires. The queue's flow field is read only with valid, so an idle
+    // field naming an unqueued flow changes nothing. An ACK dropped for an
+    // unqueued flow makes every queued ACK due (sign-off mutant 90).
     task automatic case_full_queue();
-        int refused;
         start_case("full_queue", 8'd8, 16'd100);
         for (int flow = 8'h60; flow < 8'h70; flow++) begin
             request(REQUEST_ACK, 8'(flow), 16'd0, 8'(flow));
@@ -364,45 +349,89 @@ module ackq_tb;
         end
         expect_none(FRAME_ACK, 8'h81, "ACK dropped on a full queue");
 
-        // refill, then a NAK for an unqueued flow: a request of any kind
-        // that finds the queue full makes every queued ACK due (receive
-        // side specification, section 6), so the NAK waits only for the
-        // first entry freed, far inside the holdoff of 100 ticks (100
-        // cycles at one tick a cycle)
+        // Refill, then a NAK for an unqueued flow. It makes every queued
+        // ACK due, takes over entry 0, whose ACK is dropped, and is sent
+        // (receive side specification, section 6).
         frames.delete();
         for (int flow = 8'h60; flow < 8'h70; flow++) begin
             request(REQUEST_ACK, 8'(flow), 16'd0, 8'(flow));
         end
-        drive_phase();
-        tick_every_cycle = 1'b1;
-        request_valid = 1'b1;
-        request_kind = REQUEST_NAK;
-        request_flow = 8'h82;
-        request_sequence = 16'h0999;
-        refused = 0;
-        @(negedge clock);
-        while (!request_ready && refused < 150) begin
-            refused++;
-            @(negedge clock);
-        end
-        if (refused >= 40) begin
-            fail($sformatf("NAK on a full queue: not ready after %0d cycles; the queued ACKs were not made due", refused));
-        end
-        while (!request_ready) begin
-            @(negedge clock);
-            if (cycle > WATCHDOG_CYCLE - 100) begin
-                break;
-            end
-        end
-        drive_phase();
-        request_valid = 1'b0;
-        request_kind = REQUEST_ACK;
-        request_flow = 8'h60;
+        idle(20);
+        expect_no_frames("ACKs below THRESHOLD with no tick");
+        request(REQUEST_NAK, 8'h82, 16'h0999, 8'h61);
         idle(300);
-        for (int flow = 8'h60; flow < 8'h70; flow++) begin
+        expect_once(FRAME_NAK, 8'h82, 16'h0999, "NAK that takes over an entry owing only an ACK");
+        expect_none(FRAME_ACK, 8'h60, "ACK of the entry taken over by a NAK");
+        for (int flow = 8'h61; flow < 8'h70; flow++) begin
             expect_once(FRAME_ACK, 8'(flow), expected_of(8'(flow)) - 16'd1, "queued ACK made due by a NAK on a full queue");
         end
-        expect_once(FRAME_NAK, 8'h82, 16'h0999, "NAK taken once the queue has room");
+    endtask
+
+    // The sink is stopped, as while eth_tx takes nothing. The sender holds
+    // the NAK of flow 0x90. Entry 0 owes a NAK, entry 1 an ACK that is due
+    // and is the sender's next pick (the round robin restarts at entry 1),
+    // entries 2 to 15 NAKs. A REPLY for an unqueued flow finds no entry it
+    // may take over and is dropped in its cycle; so is a RESYNC.
+    task automatic case_full_queue_stopped();
+        start_case("full_queue_stopped", 8'd8, 16'hFFFF);
+        ctl_ready = 1'b0;
+        request(REQUEST_NAK, 8'h90, 16'h0190, 8'h90);
+        idle(4);
+        request(REQUEST_NAK, 8'h91, 16'h0191, 8'h91);
+        request(REQUEST_ACK_NOW, 8'hA0, 16'd0, 8'hA0);
+        for (int flow = 8'h92; flow < 8'hA0; flow++) begin
+            request(REQUEST_NAK, 8'(flow), 16'(flow) + 16'h0100, 8'(flow));
+        end
+        idle(4);
+        request(REQUEST_REPLY, 8'hB0, 16'h0BB0, 8'hB0);
+        request(REQUEST_RESYNC, 8'hB1, 16'd0, 8'hB1);
+        idle(10);
+        expect_no_frames("frame taken while the sink was stopped");
+        drive_phase();
+        ctl_ready = 1'b1;
+        idle(200);
+        for (int flow = 8'h90; flow < 8'hA0; flow++) begin
+            expect_once(FRAME_NAK, 8'(flow), 16'(flow) + 16'h0100, "NAK queued before the queue was full");
+        end
+        expect_once(FRAME_ACK, 8'hA0, expected_of(8'hA0) - 16'd1, "ACK of the sender's pick, which no request takes over");
+        expect_none(FRAME_REPLY, 8'hB0, "REPLY dropped on a full queue with no entry owing only an ACK but the pick");
+        expect_none(FRAME_RESYNC, 8'hB1, "RESYNC dropped on a full queue with no entry owing only an ACK but the pick");
+        if (frames.size() != 17) begin
+            fail($sformatf("full queue with the sink stopped: %0d frames, 17 expected", frames.size()));
+        end
+
+        // Entries 0 to 13 owe NAKs, 14 and 15 ACKs that are not due. The
+        // sender holds the NAK of flow 0xC0 and its next pick is entry 1's
+        // NAK. A RESYNC for an unqueued flow makes both ACKs due and takes
+        // over entry 14. A REPLY then finds entry 15 owing only an ACK and
+        // takes it over.
+        start_case("full_queue_takeover", 8'd8, 16'hFFFF);
+        ctl_ready = 1'b0;
+        request(REQUEST_NAK, 8'hC0, 16'h01C0, 8'hC0);
+        idle(4);
+        for (int flow = 8'hC1; flow < 8'hCF; flow++) begin
+            request(REQUEST_NAK, 8'(flow), 16'(flow) + 16'h0100, 8'(flow));
+        end
+        request(REQUEST_ACK, 8'hD0, 16'd0, 8'hD0);
+        request(REQUEST_ACK, 8'hD1, 16'd0, 8'hD1);
+        idle(4);
+        request(REQUEST_RESYNC, 8'hD2, 16'd0, 8'hD2);
+        request(REQUEST_REPLY, 8'hD3, 16'h0DD3, 8'hD3);
+        idle(10);
+        expect_no_frames("frame taken while the sink was stopped");
+        drive_phase();
+        ctl_ready = 1'b1;
+        idle(200);
+        for (int flow = 8'hC0; flow < 8'hCF; flow++) begin
+            expect_once(FRAME_NAK, 8'(flow), 16'(flow) + 16'h0100, "NAK queued before the queue was full");
+        end
+        expect_once(FRAME_RESYNC, 8'hD2, 16'h0000, "RESYNC that takes over an entry owing only an ACK");
+        expect_once(FRAME_REPLY, 8'hD3, 16'h0DD3, "REPLY that takes over an entry owing only an ACK");
+        expect_none(FRAME_ACK, 8'hD0, "ACK of the entry taken over by a RESYNC");
+        expect_none(FRAME_ACK, 8'hD1, "ACK of the entry taken over by a REPLY");
+        if (frames.size() != 17) begin
+            fail($sformatf("take-over with the sink stopped: %0d frames, 17 expected", frames.size()));
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -416,6 +445,7 @@ module ackq_tb;
         case_resync_entry_11();
         case_reply_keeps_count();
         case_full_queue();
+        case_full_queue_stopped();
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin

@@ -67,7 +67,7 @@ module rx_smoke_tb;
   logic [7:0]  rx_ctl_flow;
   logic [15:0] rx_ctl_seq;
 
-  logic        ack_request_valid, ack_request_ready;
+  logic        ack_request_valid;
   logic [2:0]  ack_request_kind;
   logic [7:0]  ack_request_flow;
   logic [15:0] ack_request_sequence;
@@ -111,7 +111,7 @@ module rx_smoke_tb;
     .engine_read_request, .engine_write_request, .engine_flow, .engine_write_expected,
     .engine_read_grant, .engine_read_done, .engine_read_expected, .engine_write_grant,
     .rx_ctl_valid, .rx_ctl_type, .rx_ctl_flow, .rx_ctl_seq,
-    .ack_request_valid, .ack_request_kind, .ack_request_flow, .ack_request_sequence, .ack_request_ready,
+    .ack_request_valid, .ack_request_kind, .ack_request_flow, .ack_request_sequence,
     .stat_event, .stat_skip_count, .irq_event
   );
 
@@ -135,7 +135,6 @@ module rx_smoke_tb;
     .cfg_ack_threshold (8'd4), .cfg_ack_holdoff (16'd8), .tick,
     .request_valid (ack_request_valid), .request_kind (ack_request_kind),
     .request_flow (ack_request_flow), .request_sequence (ack_request_sequence),
-    .request_ready (ack_request_ready),
     .table_req (p1_req), .table_flow (p1_flow), .table_grant (p1_grant),
     .table_rvalid (p1_rvalid), .table_rdata (p1_rdata),
     .ctl_valid, .ctl_ready, .ctl_type, .ctl_flow, .ctl_seq
@@ -880,7 +879,9 @@ module rx_smoke_tb;
     section_end("slot_exhaustion");
 
     // Full ACK queue: the sink stops, 17 flows owe an ACK, then a gap asks
-    // for a NAK that must wait and is sent once the queue drains.
+    // for a NAK. The NAK takes over an entry that owes only an ACK and is
+    // sent once the sink runs; the ACK of that entry is dropped and asked
+    // for again by the flow's next in-order frame.
     section_start();
     for (int f = 60; f < 78; f++) send_frame(3, f, 0, none);
     wait_drained();
@@ -897,7 +898,23 @@ module rx_smoke_tb;
     wait_drained();
     idle(1000);
     check(control_seen(sent_ctl, 2, 77, 0), "ackq: NAK 77/0 lost");
-    for (int f = 61; f < 77; f++) check(last_ack(f) == 0, $sformatf("ackq: flow %0d last ACK %0d, want 0", f, last_ack(f)));
+    begin
+      int taken_over[$];
+      for (int f = 61; f < 77; f++) begin
+        if (last_ack(f) == -1) begin
+          taken_over.push_back(f);
+        end else begin
+          check(last_ack(f) == 0, $sformatf("ackq: flow %0d last ACK %0d, want 0", f, last_ack(f)));
+        end
+      end
+      check(taken_over.size() == 1, $sformatf("ackq: %0d flows of 61 to 76 without an ACK, want 1 (the entry the NAK took over)", taken_over.size()));
+      foreach (taken_over[i]) begin
+        data_frame(taken_over[i], 1, 20, 1);
+        wait_drained();
+        idle(500);
+        check(last_ack(taken_over[i]) == 1, $sformatf("ackq: flow %0d last ACK %0d after its next in-order frame, want 1", taken_over[i], last_ack(taken_over[i])));
+      end
+    end
     // an ACK request that finds the queue full may be dropped; the flow's
     // next in-order frame asks again
     data_frame(60, 2, 20, 1);
