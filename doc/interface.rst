@@ -562,6 +562,18 @@ gap, never while the flow has frames waiting in slots for release. A
 duplicate DATA frame makes the flow's ACK due at once. A SYNC or SKIP
 is answered by a REPLY with its sequence (section 6.1).
 
+The block owes control frames for at most 16 receive flows at once.
+While 16 flows owe one, a further flow's ACK is not sent, and its NAK,
+REPLY or RESYNC is sent in place of the ACK of a flow that owes only an
+ACK, or is not sent when no such flow is left. This never stops the
+receive direction: while ``eth_tx_tready`` is low, frames are still
+taken on ``eth_rx`` and in-order packets still leave ``rio_tx`` whole.
+A control frame not sent is recovered as one lost on the link is: an
+ACK by the flow's next in-order frame or the far sender's timeout, a NAK
+by that timeout, a REPLY by the next copy of the SYNC or SKIP, and a
+RESYNC by the far sender's SKIP after its try limit (block
+specification, section 7.9).
+
 While CONTROL.RX_ENABLE is 0 every received frame is dropped and only
 RX_WORDS counts it. DATA of an unsynchronized flow is dropped without
 an ACK or NAK and counted in DUPLICATES. The receive entry's ENABLE bit gates DATA, SYNC and
