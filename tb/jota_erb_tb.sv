@@ -2473,11 +2473,11 @@ module jota_erb_tb;
     settle();
   endtask
 
-  // A RESYNC owed is due at once and never dropped (block specification,
-  // section 7.9.4): an ACK request of the flow that merges into its
-  // acknowledgment queue entry leaves it owed. A flow's ACK is due after
-  // THRESHOLD in-order frames since its last ACK (section 7.6), so sending
-  // the RESYNC leaves the count of the ACK still owed. Flow f takes queue
+  // A RESYNC owed is due at once and stays owed until the sender takes it
+  // (block specification, section 7.9.4): an ACK request of the flow that
+  // merges into its acknowledgment queue entry leaves it owed. A flow's ACK
+  // is due after THRESHOLD in-order frames since its last ACK (section
+  // 7.6), so sending the RESYNC leaves the count of the ACK still owed. Flow f takes queue
   // entry 0 of the empty queue. eth_tx is held while REPLYs to SYNC copies
   // of flow g fill the transmit path, so that the RESYNC stays owed while
   // software synchronizes f and an in-order frame of f arrives.
@@ -2839,17 +2839,21 @@ module jota_erb_tb;
       bench::fail($sformatf("ACK queue full, %s: in-order frames not delivered on rio_tx within 2,000 core cycles", step));
   endtask
 
-  // B. 17 flows owe a RESYNC at once with eth_tx held. The REPLY of the flow
-  // that fills the transmit path holds one entry and 15 RESYNCs take the
-  // other 15. The 16th request waits in the parser, and the 17th frame waits
-  // behind it. A RESYNC is due at once,
-  // never dropped, and a flow owes at most one (block specification, section
-  // 7.9.4; receive side, section 6), so each flow sends exactly one once
-  // eth_tx runs again, and the REPLY owed is sent too.
+  // B. 17 flows ask for a RESYNC at once with eth_tx held. The REPLY of the
+  // flow that fills the transmit path holds one entry and the first 15
+  // RESYNC requests take the other 15. The 16th and 17th find every entry in
+  // use and none that owes only an ACK, so both are dropped (receive side,
+  // section 6), and the queue takes every request in its cycle: the two
+  // in-order frames of g behind them are delivered while eth_tx is still
+  // held. Once eth_tx runs, each of the first 15 flows sends exactly one
+  // RESYNC (a flow owes at most one, block specification, section 7.9.4),
+  // the last two send none, and the REPLY owed is sent too. The far end's
+  // SYNC then resynchronizes all 17, also the two whose RESYNC was dropped.
   task automatic ackq_resyncs(int g);
     int  resyncs [256];
     int  replies;
     int  ready_saved;
+    int  dropped;
     bit  done;
     ready_saved = eth_tx_ready_pct;
     ackq_hold_transmit(g);
@@ -2864,38 +2868,48 @@ module jota_erb_tb;
       packet.fill(8);
       bench::peer_push(bench::peer_frame(KIND_DATA, 8'(p), peer_tx[p].next_sequence, packet));
     end
-    // A request that finds no room waits in the parser, and the frame after
-    // it waits before its end, so the second in-order frame of g behind the
-    // RESYNCs is still in eth_rx while eth_tx is held. Its delivery would
-    // show that no RESYNC request waited: the 16 entries were never all in
-    // use at once.
+    // The two requests that find no entry owing only an ACK are dropped, so
+    // nothing holds the frames of g behind them
     bench::peer_send_data(8'(g), bench::peer_take(8'(g), 8));
     bench::peer_send_data(8'(g), bench::peer_take(8'(g), 8));
     ackq_frames_out("RESYNCs owed");
-    if (rio_expect[g].size() == 0)
-      bench::fail($sformatf("peer flow %0d: in-order frame delivered while eth_tx was held behind 17 RESYNC requests; a request that finds all 16 acknowledgment queue entries in use waits, and the frame after it waits before its end (receive side, section 6)", g));
+    if (rio_expect[g].size() != 0)
+      bench::fail($sformatf("peer flow %0d: %0d in-order frames not delivered on rio_tx while eth_tx was held behind 17 RESYNC requests; a RESYNC request that finds all 16 acknowledgment queue entries in use and none owing only an ACK is dropped, and the queue takes every request in its cycle, so the receive parser never waits for it (receive side, section 6)",
+                     g, rio_expect[g].size()));
     replies = peer_tx[g].replies;
     eth_tx_ready_pct = ready_saved;
     done = 0;
     for (int i = 0; i < 1000 && !done; i++) begin
       @(posedge core_clk);
       done = 1;
-      foreach (ackq_flows[k])
+      for (int k = 0; k < 15; k++)
         if (resync_frames[ackq_flows[k]] == resyncs[ackq_flows[k]])
           done = 0;
     end
     wait_quiet(150);
+    dropped = 0;
     foreach (ackq_flows[i]) begin
       int p;
       p = ackq_flows[i];
-      if (resync_frames[p] != resyncs[p] + 1)
-        bench::fail($sformatf("peer flow %0d: %0d RESYNC frames after eth_tx ran again, expected exactly 1: one DATA of each of 17 unsynchronized flows asked for one with all 16 acknowledgment queue entries in use, and a RESYNC is due at once, never dropped and owed at most once (section 7.9.4)",
+      if (resync_frames[p] > resyncs[p] + 1)
+        bench::fail($sformatf("peer flow %0d: %0d RESYNC frames after eth_tx ran again, expected at most 1: one DATA of the unsynchronized flow asked for one, and a flow owes at most one (section 7.9.4)",
                        p, resync_frames[p] - resyncs[p]));
+      if (i < 15 && resync_frames[p] != resyncs[p] + 1)
+        bench::fail($sformatf("peer flow %0d: no RESYNC after eth_tx ran again, though its request was number %0d of the 17 and found a free acknowledgment queue entry beside the REPLY of flow %0d; a RESYNC is due at once (section 7.9.4)",
+                       p, i + 1, g));
+      if (resync_frames[p] == resyncs[p])
+        dropped++;
     end
+    if (dropped != 2)
+      bench::fail($sformatf("ACK queue full: %0d of the 17 flows sent no RESYNC after eth_tx ran again, expected 2: the 16th and 17th RESYNC requests found all 16 entries in use and none owing only an ACK, so both are dropped (receive side, section 6)",
+                     dropped));
     if (peer_tx[g].replies == replies)
       bench::fail($sformatf("peer flow %0d: no REPLY after eth_tx ran again, though one was owed to a SYNC copy beside the 17 RESYNCs (section 7.6)", g));
 
-    // The far end answers each RESYNC with a SYNC at its next sequence
+    // The far end answers each RESYNC with a SYNC at its next sequence. The
+    // two flows whose request was dropped take the SYNC as well, as they
+    // would take one after the far sender's SKIP asks again (receive side,
+    // section 6).
     foreach (ackq_flows[i]) begin
       int p;
       p = ackq_flows[i];
@@ -2922,7 +2936,9 @@ module jota_erb_tb;
   // holdoff, each once with its flow's EXPECTED - 1, and the dropped flow
   // sends none. A request that merges into a queued flow's entry drops
   // nothing and makes nothing due. Then the same with eth_tx held and a NAK
-  // that has to wait for room: once eth_tx runs, every owed frame leaves.
+  // request that finds the queue full: it takes over an entry that owes
+  // only an ACK, so the frames behind it are delivered while eth_tx is
+  // held, and once eth_tx runs the NAK and every ACK not taken over leave.
   task automatic ackq_full_acks(int g);
     int          f[$];
     int          repaired[$];
@@ -2930,6 +2946,7 @@ module jota_erb_tb;
     int          y;
     int          acks [256];
     int          naks;
+    int          none;
     int          ready_saved;
     int          start;
     bit          done;
@@ -2993,8 +3010,9 @@ module jota_erb_tb;
 
     // A2: eth_tx held; 15 flows owe an ACK beside the REPLY of g, so all 16
     // entries are in use. The 17th flow's ACK request is dropped and makes
-    // the 15 due; a NAK for the gap of flow y then finds no room and waits,
-    // with the next frame behind it.
+    // the 15 due. A NAK for the gap of flow y then takes over an entry that
+    // owes only an ACK and is not the sender's pick, and that ACK is
+    // dropped; the two ACK requests of x behind it are dropped too.
     ackq_hold_transmit(g);
     for (int i = 0; i < 15; i++) begin
       acks[f[i]] = ack_frames[f[i]];
@@ -3011,11 +3029,11 @@ module jota_erb_tb;
     x_behind = bench::peer_take(8'(x), 8);
     bench::peer_send_data(8'(x), x_behind);
     acks[x] = ack_frames[x];
-    ackq_frames_out("NAK waiting");
-    // The frame after the NAK's waits before its end, so the one after that
-    // is still in eth_rx
-    if (rio_expect[x].size() == 0)
-      bench::fail($sformatf("peer flow %0d: frame %0d delivered while eth_tx was held and the NAK of flow %0d found all 16 acknowledgment queue entries in use; the NAK request waits in the parser and the frame after it waits before its end (receive side, section 6)",
+    ackq_frames_out("NAK request");
+    // The queue takes the NAK request in its cycle, so the frames behind it
+    // end and are delivered while eth_tx is held
+    if (rio_expect[x].size() != 0)
+      bench::fail($sformatf("peer flow %0d: frame %0d not delivered while eth_tx was held and the NAK of flow %0d found all 16 acknowledgment queue entries in use; the NAK request takes over an entry that owes only an ACK, and the queue takes every request in its cycle, so the receive parser never waits for it (receive side, section 6)",
                      x, x_behind, y));
     eth_tx_ready_pct = ready_saved;
     start = core_cycles;
@@ -3023,25 +3041,35 @@ module jota_erb_tb;
     for (int i = 0; i < 800 && !done; i++) begin
       @(posedge core_clk);
       done = nak_frames[y] != naks;
+      none = 0;
       for (int k = 0; k < 15; k++)
         if (ack_frames[f[k]] == acks[f[k]])
-          done = 0;
+          none++;
+      if (none > 1)
+        done = 0;
     end
     wait_quiet(150);
-    for (int i = 0; i < 15; i++)
-      if (ack_frames[f[i]] != acks[f[i]] + 1 || ack_last[f[i]] != last[f[i]])
-        bench::fail($sformatf("peer flow %0d: %0d ACK frames (last %0d) within %0d core cycles after eth_tx ran again; expected exactly 1 ACK of %0d, made due when flow %0d's ACK request met all 16 acknowledgment queue entries in use (receive side, section 6), long before the holdoff of 3,200 core cycles",
+    none = 0;
+    for (int i = 0; i < 15; i++) begin
+      if (ack_frames[f[i]] == acks[f[i]])
+        none++;
+      else if (ack_frames[f[i]] != acks[f[i]] + 1 || ack_last[f[i]] != last[f[i]])
+        bench::fail($sformatf("peer flow %0d: %0d ACK frames (last %0d) within %0d core cycles after eth_tx ran again; expected at most 1 ACK, of %0d, made due when flow %0d's ACK request met all 16 acknowledgment queue entries in use (receive side, section 6)",
                        f[i], ack_frames[f[i]] - acks[f[i]], ack_last[f[i]], core_cycles - start, last[f[i]], x));
+    end
+    if (none != 1)
+      bench::fail($sformatf("ACK queue full: %0d of the 15 flows that owed an ACK with eth_tx held sent none within %0d core cycles after eth_tx ran again, expected 1: their ACKs were made due, long before the holdoff of 3,200 core cycles, and the NAK of flow %0d took over one entry that owed only an ACK, whose ACK is dropped (receive side, section 6)",
+                     none, core_cycles - start, y));
     if (nak_frames[y] != naks + 1 || nak_last[y] != y_gap)
-      bench::fail($sformatf("peer flow %0d: %0d NAK frames (last %0d) after eth_tx ran again; expected exactly 1 NAK of %0d, which waited for room with all 16 acknowledgment queue entries in use and is never dropped (section 7.6)",
+      bench::fail($sformatf("peer flow %0d: %0d NAK frames (last %0d) after eth_tx ran again; expected exactly 1 NAK of %0d, which took over an entry that owed only an ACK with all 16 acknowledgment queue entries in use (receive side, section 6)",
                      y, nak_frames[y] - naks, nak_last[y], y_gap));
     if (ack_frames[x] != acks[x])
-      bench::fail($sformatf("peer flow %0d: ACK %0d sent within %0d core cycles after eth_tx ran again; its request met all 16 acknowledgment queue entries in use and is dropped, and the frame behind the waiting NAK owes one not due before 200 ticks (section 7.6)",
+      bench::fail($sformatf("peer flow %0d: ACK %0d sent within %0d core cycles after eth_tx ran again; its three ACK requests met all 16 acknowledgment queue entries in use and are dropped (receive side, section 6)",
                      x, ack_last[x], core_cycles - start));
 
     // The dropped flow asks again: a duplicate makes its ACK due at once and
-    // it covers the frame that waited behind the NAK. The gap of y is
-    // repaired and acknowledged with the normal settings.
+    // it covers the last frame behind the NAK. The gap of y is repaired and
+    // acknowledged with the normal settings.
     reg_write(REG_ACK_CONFIG, ACK_NORMAL);
     bench::peer_send_data(8'(x), x_first);
     bench::peer_send_data(8'(y), y_gap);
@@ -3071,9 +3099,12 @@ module jota_erb_tb;
   // Release 2.4 checks: a full acknowledgment queue and the receive direction
   // ==========================================================================
   // A request of any kind that finds all 16 acknowledgment queue entries in
-  // use makes every queued ACK due (receive side, section 6), so a NAK,
-  // REPLY or RESYNC request waits only until the first ACK is taken, and
-  // the receive direction keeps moving one word per core cycle (block
+  // use makes every queued ACK due (receive side, section 6). An ACK request
+  // is then dropped. A NAK, REPLY or RESYNC request takes over the
+  // lowest-numbered entry that owes only an ACK, other than the sender's
+  // pick, and that ACK is dropped; with no such entry it is dropped too.
+  // The queue takes every request in its cycle, so the receive direction
+  // keeps moving one word per core cycle whatever eth_tx does (block
   // specification, sections 1 and 8.4). The 17 flows of the version-3
   // queue checks take part.
 
@@ -3113,13 +3144,13 @@ module jota_erb_tb;
     end
   end
 
-  // Core cycles for the queued ACKs and the waiting request to leave eth_tx
-  // one after another, with margin. The sender serves due entries in round
-  // robin, so a request that lands in the entry freed by the first ACK
-  // waits, in the worst case, for the other 15 ACKs; one more frame may
-  // already be on its way. The 60 cycles cover the frame's end in the
-  // parser, its table write, the sender's table read and the crossing of
-  // the transmit FIFO.
+  // Core cycles for the queued ACKs and the requests to leave eth_tx one
+  // after another, with margin. A request takes over an entry, or lands in
+  // one that the sender freed, and the sender serves due entries in round
+  // robin, so in the worst case it leaves after the other 15 entries' ACKs
+  // and the requests before it; one more frame may already be on its way.
+  // The 60 cycles cover the frame's end in the parser, its table write, the
+  // sender's table read and the crossing of the transmit FIFO.
   function automatic int full_queue_control_bound(int requests);
     return int'($ceil((16 + requests + 1) * FULL_QUEUE_CONTROL_WORDS * eth_tx_period / core_period)) + 60;
   endfunction
@@ -3151,7 +3182,7 @@ module jota_erb_tb;
   // bound of its frame's end on eth_rx
   task automatic full_queue_packet_check(int flow, int unsigned frame_end, int bound, string behind);
     if (!full_queue_done[flow] || full_queue_last_cycle[flow] - frame_end > bound)
-      bench::fail($sformatf("peer flow %0d: in-order packet %s %s, expected its last word on rio_tx within %0d core cycles of its frame's end on eth_rx (%0d words out, rio_tx_tvalid low for %0d rio_clk edges inside it with rio_tx_tready high); a request of any kind that meets the full acknowledgment queue makes every queued ACK due, so it waits only for the first entry freed and the receive direction moves on (ports and registers, section 3.5; block specification, sections 1 and 8.4; receive side, section 6)",
+      bench::fail($sformatf("peer flow %0d: in-order packet %s %s, expected its last word on rio_tx within %0d core cycles of its frame's end on eth_rx (%0d words out, rio_tx_tvalid low for %0d rio_clk edges inside it with rio_tx_tready high); the acknowledgment queue takes every request in its cycle, also when all 16 entries are in use, so the receive parser never waits for it and the receive direction moves on (ports and registers, section 3.5; block specification, sections 1 and 8.4; receive side, section 6)",
                      flow, behind,
                      full_queue_done[flow] ? $sformatf("whole on rio_tx only %0d core cycles after its frame's end on eth_rx", full_queue_last_cycle[flow] - frame_end)
                                            : $sformatf("not whole on rio_tx %0d core cycles after its frame's end on eth_rx", core_cycles - frame_end),
@@ -3193,12 +3224,12 @@ module jota_erb_tb;
   // A. A REPLY request that finds the queue full. 16 flows owe an ACK that
   // is not due (holdoff 1,000 ticks of 8 cycles); then back to back on
   // eth_rx an in-order DATA frame of a queued flow, a SYNC of the 17th flow
-  // and two in-order DATA frames of two more queued flows. The REPLY leaves
-  // eth_tx within the control bound of the SYNC's end, and the packets of
-  // the two frames behind the SYNC leave rio_tx within the packet bound of
-  // their frames' ends. While a request waits, the frame behind it still
-  // ends and the next one waits at its end (receive side, section 6), so
-  // the second frame shows the wait at the ports.
+  // and two in-order DATA frames of two more queued flows. The REPLY request
+  // makes every queued ACK due and takes over an entry that owes only an
+  // ACK (receive side, section 6), so the REPLY leaves eth_tx within the
+  // control bound of the SYNC's end, and the packets of the two frames
+  // behind the SYNC leave rio_tx within the packet bound of their frames'
+  // ends.
   task automatic full_queue_reply(int f[$], int x);
     int          reply_bound;
     int          packet_bound;
@@ -3233,7 +3264,7 @@ module jota_erb_tb;
 
     // The REPLY
     if (found < 0)
-      bench::fail($sformatf("peer flow %0d: no REPLY to SYNC %0d within %0d core cycles of the SYNC's end on eth_rx (%0d control frames left eth_tx meanwhile), with all 16 acknowledgment queue entries owing an ACK that is not due (threshold 255, holdoff 8,000 core cycles); a REPLY request that finds the queue full makes every queued ACK due and waits for the first entry freed, so it leaves behind at most 16 ACKs (receive side, section 6)",
+      bench::fail($sformatf("peer flow %0d: no REPLY to SYNC %0d within %0d core cycles of the SYNC's end on eth_rx (%0d control frames left eth_tx meanwhile), with all 16 acknowledgment queue entries owing an ACK that is not due (threshold 255, holdoff 8,000 core cycles); a REPLY request that finds the queue full makes every queued ACK due and takes over an entry that owes only an ACK, so it leaves behind at most 15 ACKs (receive side, section 6)",
                      x, sync_sequence, reply_bound, control_sent.size()));
 
     // The packets behind the SYNC
@@ -3248,11 +3279,12 @@ module jota_erb_tb;
   endtask
 
   // B. A cut-through packet behind a NAK and a REPLY request that find the
-  // queue full. 16 flows owe an ACK that is not due (holdoff 400 ticks of 8
-  // cycles); then back to back a DATA frame ahead of EXPECTED on flow x (NAK
-  // request), a SKIP of flow y that is not forward (REPLY request), an
-  // in-order DATA frame of 3 words of queued flow q and one more frame of x
-  // ahead. With rio_tx_tready high throughout, the packet of q leaves rio_tx
+  // queue full; each takes over an entry that owes only an ACK, or lands in
+  // one that the sender has freed. 16 flows owe an ACK that is not due
+  // (holdoff 400 ticks of 8 cycles); then back to back a DATA frame ahead of
+  // EXPECTED on flow x (NAK request), a SKIP of flow y that is not forward
+  // (REPLY request), an in-order DATA frame of 3 words of queued flow q and
+  // one more frame of x ahead. With rio_tx_tready high throughout, the packet of q leaves rio_tx
   // whole: rio_tx_tvalid may fall inside a packet only while a cut-through
   // frame's next word has not yet arrived (ports and registers, section
   // 3.5), and every word of this frame is inside the block well before its
@@ -3320,10 +3352,10 @@ module jota_erb_tb;
       reply_found = sent_first(KIND_REPLY, y, y_sequence, skip_end);
     end
     if (nak_found < 0)
-      bench::fail($sformatf("peer flow %0d: no NAK for %0d within %0d core cycles of the end on eth_rx of DATA %0d ahead of it (%0d control frames left eth_tx meanwhile), with all 16 acknowledgment queue entries owing an ACK that is not due (threshold 255, holdoff 3,200 core cycles); the NAK request makes every queued ACK due and waits for the first entry freed (receive side, section 6)",
+      bench::fail($sformatf("peer flow %0d: no NAK for %0d within %0d core cycles of the end on eth_rx of DATA %0d ahead of it (%0d control frames left eth_tx meanwhile), with all 16 acknowledgment queue entries owing an ACK that is not due (threshold 255, holdoff 3,200 core cycles); the NAK request makes every queued ACK due and takes over an entry that owes only an ACK (receive side, section 6)",
                      x, x_gap, control_bound, x_ahead, control_sent.size()));
     if (reply_found < 0)
-      bench::fail($sformatf("peer flow %0d: no REPLY to SKIP %0d within %0d core cycles of the NAK request's frame, with the acknowledgment queue full; each waiting request makes every queued ACK due (receive side, section 6)",
+      bench::fail($sformatf("peer flow %0d: no REPLY to SKIP %0d within %0d core cycles of the NAK request's frame, with the acknowledgment queue full; each request that finds it full makes every queued ACK due and takes over an entry that owes only an ACK (receive side, section 6)",
                      y, y_sequence, control_bound));
     $display("FULL_QUEUE CUT: NAK of flow %0d on eth_tx %0d core cycles after its frame's end, REPLY of flow %0d after %0d (bound %0d)",
              x, control_sent[nak_found].cycle - nak_end, y, control_sent[reply_found].cycle - skip_end, control_bound);
