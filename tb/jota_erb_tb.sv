@@ -3105,8 +3105,9 @@ module jota_erb_tb;
   // pick, and that ACK is dropped; with no such entry it is dropped too.
   // The queue takes every request in its cycle, so the receive direction
   // keeps moving one word per core cycle whatever eth_tx does (block
-  // specification, sections 1 and 8.4). The 17 flows of the version-3
-  // queue checks take part.
+  // specification, sections 1 and 8.4). Parts A and B use the 17 flows of
+  // the version-3 queue checks; part C runs before those checks, on the
+  // run's 14 flows and six more.
 
   // A control frame is six words on eth_tx
   localparam int FULL_QUEUE_CONTROL_WORDS = 6;
@@ -3368,6 +3369,267 @@ module jota_erb_tb;
     wait_core(control_bound);
     watch_stop();
     rio_tx_ready_pct = ready_saved;
+  endtask
+
+  // C. The acknowledgment queue full while eth_tx takes nothing.
+  // eth_tx_tready is held low for 4,000 core cycles. REPLYs to SYNC copies
+  // of flow g fill the transmit path, and g's entry owes the REPLY of the
+  // later copies; 15 flows then each owe an ACK that is not due (THRESHOLD
+  // 255, HOLDOFF 400 ticks of 8 cycles), so all 16 entries are in use. Back
+  // to back on eth_rx follow DATA two ahead of EXPECTED on flow n[0] (NAK
+  // request), a SKIP at EXPECTED on n[1] (REPLY request), DATA two ahead on
+  // n[2], an in-order DATA frame of 36 bytes of queued flow q[0], DATA two
+  // ahead on n[3], and in-order DATA frames of 8 bytes of queued flows q[1]
+  // and q[2].
+  //
+  // The queue takes every request in its cycle (receive side, section 6),
+  // so while eth_tx is still held each in-order packet leaves rio_tx whole
+  // and eth_rx_tready stays high (ports and registers, section 3.4). A
+  // packet's bound counts from the push of the burst: one eth_rx_clk cycle
+  // for the first word's launch and the burst's words up to the end of the
+  // packet's frame at one word per eth_rx_clk cycle, then the packet bound
+  // from the frame's end. It is 91, 115 and 128 core cycles at 8.333 ns.
+  //
+  // Once eth_tx runs, g's REPLY and each request that took over an entry
+  // are sent: the NAKs of n[0], n[2] and n[3] for their EXPECTED and the
+  // REPLY of n[1] with the SKIP's sequence. Each of the four requests found
+  // the queue full with 15 entries owing only an ACK, of which at most one
+  // is the sender's pick, so each took over one and dropped its ACK. Exactly
+  // 4 of the 15 flows therefore send no ACK, and each of the other 11 sends
+  // exactly one, of its last in-order frame (EXPECTED - 1 when the frame is
+  // built). Which entry a flow holds is not seen at the ports, so the bench
+  // checks the count and not the flows.
+  localparam int FULL_QUEUE_HOLD_CYCLES = 4000;
+
+  // eth_rx_clk edges with eth_rx_tready low while watched, and the first
+  bit          full_queue_rx_watching;
+  int          full_queue_rx_low;
+  int unsigned full_queue_rx_low_cycle;
+
+  always @(posedge eth_rx_clk) begin
+    if (full_queue_rx_watching && !eth_rx_tready) begin
+      if (full_queue_rx_low == 0)
+        full_queue_rx_low_cycle = core_cycles;
+      full_queue_rx_low++;
+    end
+  end
+
+  // Six far-end flows beside the run's 14: transmit entry with the far
+  // end's MAC, receive entry enabled and unsynchronized until the far end's
+  // SYNC, transmit disabled
+  task automatic full_queue_add_flows(int flows[$]);
+    ahb_op_t ops[$];
+    foreach (flows[i]) begin
+      int p;
+      p = flows[i];
+      is_peer[p] = 1;
+      peer_flows.push_back(p);
+      peer_tx[p].next_sequence = 16'(7919 * i + 301);
+      ops.push_back(bench::ahb_op(1, REG_TXFLOW + 13'(8 * p), PEER_MAC[31:0]));
+      ops.push_back(bench::ahb_op(1, REG_TXFLOW + 13'(8 * p) + 4, {16'd0, PEER_MAC[47:32]}));
+      ops.push_back(bench::ahb_op(1, REG_RXFLOW + 13'(8 * p), 0));
+      ops.push_back(bench::ahb_op(1, REG_RXFLOW + 13'(8 * p) + 4, 32'h0001_0000));
+    end
+    ahb_run(ops);
+    bench::entry_write_done(ops);
+    foreach (flows[i]) begin
+      bench::txflow_written(flows[i], PEER_MAC);
+      bench::rxflow_written(flows[i], 1, 0);
+    end
+  endtask
+
+  task automatic full_queue_held();
+    int          g;
+    int          q[$];
+    int          n[$];
+    int          added[$];
+    int          flows[$];
+    int          repaired[$];
+    int          acks [256];
+    int          naks [256];
+    int          length [3];
+    int          packet_index [3];
+    int          packet_bound [3];
+    int          words;
+    int          skip_index;
+    int          replies;
+    int          ready_saved;
+    int          none;
+    int          reply_found;
+    bit          pad_saved;
+    bit          done;
+    int unsigned drop;
+    int unsigned burst;
+    int unsigned skip_end;
+    int unsigned frames_end;
+    int unsigned start;
+    string       silent;
+    logic [15:0] gap  [256];
+    logic [15:0] last [256];
+    logic [15:0] skip_sequence;
+    logic [31:0] ack_saved;
+    logic [31:0] timer_saved;
+    g     = 18;
+    q     = '{2, 3, 19, 6, 22, 7, 23, 10, 26, 11, 27, 14, 4, 20, 5};
+    n     = '{21, 30, 12, 28};
+    added = '{4, 20, 5, 21, 12, 28};
+    flows = q;
+    flows.push_back(g);
+    foreach (n[i])
+      flows.push_back(n[i]);
+    length      = '{36, 8, 8};
+    ack_saved   = reg_ack_config;
+    timer_saved = reg_timer_config;
+    pad_saved   = peer_pad;
+    peer_pad    = 0;
+    full_queue_add_flows(added);
+    reg_write(REG_ACK_CONFIG, ACK_NORMAL);
+    reg_write(REG_TIMER_CONFIG, {timer_saved[31:16], 16'd8});
+    foreach (flows[i])
+      ready_flow(flows[i]);
+    // every entry free: the REPLYs and the ACKs of ACK_NORMAL have left
+    wait_quiet(SETTLE_CYCLES);
+    reg_write(REG_ACK_CONFIG, {16'd400, 8'd0, 8'd255});
+
+    // eth_tx held; the REPLYs of g fill the transmit path, and g's entry
+    // owes the REPLY of the later copies
+    ready_saved = eth_tx_ready_pct;
+    drop        = core_cycles;
+    ackq_hold_transmit(g);
+    replies = peer_tx[g].replies;
+
+    // 15 entries owe an ACK that is not due
+    foreach (q[i]) begin
+      acks[q[i]] = ack_frames[q[i]];
+      last[q[i]] = bench::peer_take(8'(q[i]), 8);
+      bench::peer_send_data(8'(q[i]), last[q[i]]);
+    end
+    ackq_delivered(q, "15 ACKs owed with eth_tx held");
+    wait_core(100);
+
+    // The burst: four requests for flows with no entry among in-order
+    // frames of three queued flows
+    foreach (n[i]) begin
+      acks[n[i]] = ack_frames[n[i]];
+      naks[n[i]] = nak_frames[n[i]];
+      if (i != 1) begin
+        gap[n[i]] = bench::peer_take(8'(n[i]), 8);
+        void'(bench::peer_take(8'(n[i]), 8));
+        last[n[i]] = bench::peer_take(8'(n[i]), 8);
+      end
+    end
+    skip_sequence = rx_model[n[1]].expected;
+    for (int k = 0; k < 3; k++)
+      last[q[k]] = bench::peer_take(8'(q[k]), length[k]);
+    full_queue_watch('{q[0], q[1], q[2]});
+    watch_start();
+    full_queue_rx_low      = 0;
+    full_queue_rx_watching = 1;
+    burst = core_cycles;
+    void'(far_data(n[0], last[n[0]]));
+    skip_index      = far_control(KIND_SKIP, n[1], skip_sequence);
+    void'(far_data(n[2], last[n[2]]));
+    packet_index[0] = far_data(q[0], last[q[0]]);
+    void'(far_data(n[3], last[n[3]]));
+    packet_index[1] = far_data(q[1], last[q[1]]);
+    packet_index[2] = far_data(q[2], last[q[2]]);
+
+    // Words of the burst up to the end of each packet's frame
+    words = 2 * data_frame_words(8) + words_of(HEADER_BYTES) + data_frame_words(length[0]);
+    packet_bound[0] = int'($ceil((words + 1) * eth_rx_period / core_period)) + full_queue_packet_bound();
+    words += data_frame_words(8) + data_frame_words(length[1]);
+    packet_bound[1] = int'($ceil((words + 1) * eth_rx_period / core_period)) + full_queue_packet_bound();
+    words += data_frame_words(length[2]);
+    packet_bound[2] = int'($ceil((words + 1) * eth_rx_period / core_period)) + full_queue_packet_bound();
+
+    // Each in-order packet whole on rio_tx while eth_tx is held
+    while (!(full_queue_done[q[0]] && full_queue_done[q[1]] && full_queue_done[q[2]])
+           && core_cycles - burst <= packet_bound[2])
+      @(posedge core_clk);
+    full_queue_watching = 0;
+    for (int k = 0; k < 3; k++)
+      if (!full_queue_done[q[k]] || full_queue_last_cycle[q[k]] - burst > packet_bound[k])
+        bench::fail($sformatf("peer flow %0d: in-order packet of %0d bytes, frame %0d of a burst of 7 on eth_rx, %s, expected within %0d core cycles while eth_tx_tready is held low (%0d words out, rio_tx_tvalid low for %0d rio_clk edges inside it with rio_tx_tready high); with all 16 acknowledgment queue entries in use, the NAK and REPLY requests ahead of it take over entries that owe only an ACK, and the queue takes every request in its cycle, so the receive parser never waits for it, whatever eth_tx does (receive side, section 6)",
+                       q[k], length[k], packet_index[k] + 1,
+                       full_queue_done[q[k]] ? $sformatf("whole on rio_tx only %0d core cycles after the burst's push", full_queue_last_cycle[q[k]] - burst)
+                                             : $sformatf("not whole on rio_tx %0d core cycles after the burst's push", core_cycles - burst),
+                       packet_bound[k], full_queue_words[q[k]], full_queue_idle_edges[q[k]]));
+    far_end(packet_index[2], frames_end);
+    far_end(skip_index, skip_end);
+    $display("FULL_QUEUE HELD: packets of flows %0d, %0d and %0d whole on rio_tx %0d, %0d and %0d core cycles after the burst's push (bounds %0d, %0d and %0d), burst taken on eth_rx in %0d core cycles, %0d core cycles after eth_tx_tready fell",
+             q[0], q[1], q[2], full_queue_last_cycle[q[0]] - burst, full_queue_last_cycle[q[1]] - burst,
+             full_queue_last_cycle[q[2]] - burst, packet_bound[0], packet_bound[1], packet_bound[2],
+             frames_end - burst, core_cycles - drop);
+    if (core_cycles - drop >= FULL_QUEUE_HOLD_CYCLES)
+      bench::fail($sformatf("bench: the burst of part C ended %0d core cycles after eth_tx_tready fell, not inside its hold of %0d",
+                     core_cycles - drop, FULL_QUEUE_HOLD_CYCLES));
+
+    // eth_rx_tready stays high to the end of the hold
+    while (core_cycles - drop < FULL_QUEUE_HOLD_CYCLES)
+      @(posedge core_clk);
+    full_queue_rx_watching = 0;
+    if (full_queue_rx_low != 0)
+      bench::fail($sformatf("eth_rx_tready low for %0d eth_rx_clk edges from core cycle %0d, while eth_tx_tready was held low and the acknowledgment queue was full; after the flow tables are cleared it falls only when the Ethernet receive FIFO is full (ports and registers, section 3.4), and the receive parser never waits for the queue (receive side, section 6)",
+                     full_queue_rx_low, full_queue_rx_low_cycle));
+
+    // eth_tx runs again
+    eth_tx_ready_pct = ready_saved;
+    start = core_cycles;
+    done  = 0;
+    for (int i = 0; i < 1500 && !done; i++) begin
+      @(posedge core_clk);
+      done = peer_tx[g].replies != replies && sent_first(KIND_REPLY, n[1], skip_sequence, skip_end) >= 0;
+      foreach (n[k])
+        if (k != 1 && nak_frames[n[k]] == naks[n[k]])
+          done = 0;
+    end
+    wait_quiet(150);
+    if (peer_tx[g].replies == replies)
+      bench::fail($sformatf("peer flow %0d: no REPLY after eth_tx ran again, though its entry owed one to a SYNC copy while the queue was full (section 7.6)", g));
+    foreach (n[i]) begin
+      if (i == 1)
+        continue;
+      if (nak_frames[n[i]] != naks[n[i]] + 1 || nak_last[n[i]] != gap[n[i]])
+        bench::fail($sformatf("peer flow %0d: %0d NAK frames (last %0d) within %0d core cycles after eth_tx ran again, expected exactly 1 NAK of %0d; with all 16 acknowledgment queue entries in use and 15 of them owing only an ACK, its request takes over one of them (receive side, section 6)",
+                       n[i], nak_frames[n[i]] - naks[n[i]], nak_last[n[i]], core_cycles - start, gap[n[i]]));
+    end
+    reply_found = sent_count(KIND_REPLY, n[1], skip_sequence, 0, skip_end);
+    if (reply_found != 1)
+      bench::fail($sformatf("peer flow %0d: %0d REPLY frames to SKIP %0d within %0d core cycles after eth_tx ran again, expected exactly 1; with all 16 acknowledgment queue entries in use and 15 of them owing only an ACK, its request takes over one of them (receive side, section 6)",
+                     n[1], reply_found, skip_sequence, core_cycles - start));
+    foreach (n[i])
+      if (ack_frames[n[i]] != acks[n[i]])
+        bench::fail($sformatf("peer flow %0d: ACK %0d sent, but the flow received no in-order frame since the queue filled", n[i], ack_last[n[i]]));
+    none   = 0;
+    silent = "";
+    foreach (q[i]) begin
+      if (ack_frames[q[i]] == acks[q[i]]) begin
+        none++;
+        silent = {silent, $sformatf(" %0d", q[i])};
+      end else if (ack_frames[q[i]] != acks[q[i]] + 1 || ack_last[q[i]] != last[q[i]]) begin
+        bench::fail($sformatf("peer flow %0d: %0d ACK frames (last %0d) within %0d core cycles after eth_tx ran again, expected at most 1, of its last in-order frame %0d (an ACK carries EXPECTED - 1 when it is built)",
+                       q[i], ack_frames[q[i]] - acks[q[i]], ack_last[q[i]], core_cycles - start, last[q[i]]));
+      end
+    end
+    if (none != 4)
+      bench::fail($sformatf("ACK queue full with eth_tx held: %0d of the 15 flows that owed only an ACK sent none after eth_tx ran again (flows%s), expected 4: each of the 4 NAK and REPLY requests of flows with no entry took over an entry that owed only an ACK, and that ACK is dropped (receive side, section 6)",
+                     none, silent));
+    $display("FULL_QUEUE HELD: after eth_tx ran again, 3 NAKs and the REPLY of the burst sent; ACKs dropped by the take-over on flows%s", silent);
+    watch_stop();
+
+    // The gaps repaired; the dropped ACKs asked for again by the settle
+    foreach (n[i]) begin
+      if (i == 1)
+        continue;
+      bench::peer_send_data(8'(n[i]), gap[n[i]]);
+      bench::peer_send_data(8'(n[i]), gap[n[i]] + 16'd1);
+      repaired.push_back(n[i]);
+    end
+    ackq_delivered(repaired, "repair after the hold");
+    full_queue_settle(flows);
+    peer_pad = pad_saved;
+    reg_write(REG_ACK_CONFIG, ack_saved);
+    reg_write(REG_TIMER_CONFIG, timer_saved);
   endtask
 
   task automatic full_queue_checks();
@@ -5800,6 +6062,10 @@ module jota_erb_tb;
     settle();
     ack_holdoff_order(flows);
     resync_owed_merge(a, b);
+
+    // Release 2.4: the acknowledgment queue full while eth_tx takes nothing
+    full_queue_held();
+    // (end of section)
 
     // Version 3: the acknowledgment queue full; RESYNCs owed by many flows
     ackq_full_checks(b);
