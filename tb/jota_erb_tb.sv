@@ -3105,8 +3105,8 @@ module jota_erb_tb;
   // pick, and that ACK is dropped; with no such entry it is dropped too.
   // The queue takes every request in its cycle, so the receive direction
   // keeps moving one word per core cycle whatever eth_tx does (block
-  // specification, sections 1 and 8.4). Parts A and B use the 17 flows of
-  // the version-3 queue checks; part C runs before those checks, on the
+  // specification, sections 1 and 8.4). Parts A, B and D use the 17 flows
+  // of the version-3 queue checks; part C runs before those checks, on the
   // run's 14 flows and six more.
 
   // A control frame is six words on eth_tx
@@ -3632,6 +3632,131 @@ module jota_erb_tb;
     reg_write(REG_TIMER_CONFIG, timer_saved);
   endtask
 
+  // D. One NAK, REPLY or RESYNC request on a full queue with eth_tx running.
+  // 16 flows owe an ACK that is not due (THRESHOLD 255, HOLDOFF 1,000 ticks
+  // of 8 cycles, 8,000 core cycles). Then one frame of flow x, which has no
+  // entry, asks for a REPLY (a SYNC at its next sequence), a NAK (DATA two
+  // ahead of EXPECTED) or a RESYNC (DATA after software has made x
+  // unsynchronized). The request makes every queued ACK due and takes over
+  // one entry that owes only an ACK, whose ACK is dropped (receive side,
+  // section 6). Within the control bound of the frame's end on eth_rx, the
+  // request's frame leaves eth_tx, 15 of the 16 flows each send exactly one
+  // ACK, of their last in-order frame, long before the holdoff, and one
+  // flow sends none. The settle then acknowledges that flow too. D runs
+  // before A and B, whose settles need the drain as well and would show
+  // its loss only as a flow left unacknowledged.
+  task automatic full_queue_drain(int f[$], int x, logic [3:0] kind, int all[$]);
+    int          acks [256];
+    int          index;
+    int          bound;
+    int          sent;
+    int          none;
+    bit          done;
+    int unsigned frame_end;
+    int unsigned last_ack;
+    string       what;
+    string       silent;
+    logic [15:0] answer_sequence;
+    logic [15:0] gap;
+    logic [15:0] last [256];
+    erb_packet   packet;
+    what  = kind_name(kind);
+    bound = full_queue_control_bound(1);
+
+    // Software makes x unsynchronized: disable, commit SYNCED 0, enable
+    if (kind == KIND_RESYNC) begin
+      rxflow_write(x, 48'd0, 0, 15'd0);
+      rxflow_write(x, 48'd0, 0, 15'd0);
+      rxflow_write(x, 48'd0, 1, 15'd0);
+      rx_model[x].synchronized     = 0;
+      rx_model[x].resync_flag      = 0;
+      rx_model[x].resync_sync_seen = 0;
+      rx_model[x].resync_replied   = 0;
+    end
+
+    reg_write(REG_ACK_CONFIG, {16'd1000, 8'd0, 8'd255});
+    full_queue_fill(f, $sformatf("%s request", what));
+    foreach (f[i]) begin
+      acks[f[i]] = ack_frames[f[i]];
+      last[f[i]] = peer_tx[f[i]].next_sequence - 16'd1;
+    end
+    watch_start();
+    case (kind)
+      KIND_REPLY: begin
+        answer_sequence = peer_tx[x].next_sequence;
+        index = far_control(KIND_SYNC, x, answer_sequence);
+      end
+      KIND_NAK: begin
+        gap = bench::peer_take(8'(x), 8);
+        void'(bench::peer_take(8'(x), 8));
+        answer_sequence = gap;
+        index = far_data(x, bench::peer_take(8'(x), 8));
+      end
+      default: begin
+        // DATA of an unsynchronized flow is dropped, so the far end does
+        // not count on its delivery
+        packet = new(8'(x), 0);
+        packet.fill(8);
+        bench::peer_push(bench::peer_frame(KIND_DATA, 8'(x), peer_tx[x].next_sequence, packet));
+        index = far_pushed++;
+        answer_sequence = 0;
+      end
+    endcase
+    far_end(index, frame_end);
+    while (core_cycles - frame_end <= bound)
+      @(posedge core_clk);
+
+    sent = sent_count(kind, x, answer_sequence, 0, frame_end, frame_end + bound + 1);
+    if (sent != 1)
+      bench::fail($sformatf("peer flow %0d: %0d %s frames within %0d core cycles of its request's frame on eth_rx, expected 1; a %s request that finds all 16 acknowledgment queue entries owing an ACK takes over one of them (receive side, section 6)",
+                     x, sent, what, bound, what));
+    none     = 0;
+    silent   = "";
+    last_ack = frame_end;
+    foreach (f[i]) begin
+      ack_list_t found;
+      found = acks_of(f[i], frame_end, frame_end + bound + 1);
+      if (found.size() > 0 && found[0].cycle > last_ack)
+        last_ack = found[0].cycle;
+      if (found.size() == 0) begin
+        none++;
+        silent = {silent, $sformatf(" %0d", f[i])};
+      end else if (found.size() > 1 || found[0].sequence_number != last[f[i]]) begin
+        bench::fail($sformatf("peer flow %0d: %0d ACK frames (first %0d) within %0d core cycles of the %s request of flow %0d, expected at most 1, of its last in-order frame %0d",
+                       f[i], found.size(), found[0].sequence_number, bound, what, x, last[f[i]]));
+      end
+    end
+    if (none != 1)
+      bench::fail($sformatf("%s request of flow %0d, which has no entry: %0d of the 16 queued flows sent no ACK within %0d core cycles of its frame's end on eth_rx (flows%s), expected 1; a %s request that finds the queue full makes every queued ACK due, long before the holdoff of 8,000 core cycles, and takes over one entry that owes only an ACK, whose ACK is dropped (receive side, section 6)",
+                     what, x, none, bound, silent, what));
+    if (sent > 0)
+      $display("FULL_QUEUE DRAIN %s: flow %0d's %s on eth_tx %0d core cycles after its frame's end, the last ACK after %0d (bound %0d), ACK dropped on flow%s",
+               what, x, what, control_sent[sent_first(kind, x, answer_sequence, frame_end)].cycle - frame_end,
+               last_ack - frame_end, bound, silent);
+    watch_stop();
+
+    // The gap repaired, or the far end's SYNC after the RESYNC
+    if (kind == KIND_NAK) begin
+      int repaired[$];
+      bench::peer_send_data(8'(x), gap);
+      bench::peer_send_data(8'(x), gap + 16'd1);
+      repaired.push_back(x);
+      ackq_delivered(repaired, "NAK repair");
+    end
+    if (kind == KIND_RESYNC) begin
+      peer_tx[x].start_sync(peer_tx[x].next_sequence);
+      bench::peer_send_control(KIND_SYNC, 8'(x), peer_tx[x].next_sequence);
+      done = 0;
+      for (int i = 0; i < 2000 && !done; i++) begin
+        @(posedge core_clk);
+        done = !peer_tx[x].sync_pending;
+      end
+      if (!done)
+        bench::fail($sformatf("peer flow %0d: no REPLY to the SYNC that answers its RESYNC within 2,000 core cycles", x));
+    end
+    full_queue_settle(all);
+  endtask
+
   task automatic full_queue_checks();
     int          f[$];
     int          all[$];
@@ -3655,6 +3780,9 @@ module jota_erb_tb;
     foreach (all[i])
       ready_flow(all[i]);
     wait_quiet(300);
+    full_queue_drain(f, x, KIND_REPLY, all);
+    full_queue_drain(f, x, KIND_NAK, all);
+    full_queue_drain(f, x, KIND_RESYNC, all);
     full_queue_reply(f, x);
     full_queue_settle(all);
     full_queue_cut_through(f, x, y);
