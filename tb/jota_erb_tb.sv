@@ -2473,11 +2473,11 @@ module jota_erb_tb;
     settle();
   endtask
 
-  // A RESYNC owed is due at once and never dropped (block specification,
-  // section 7.9.4): an ACK request of the flow that merges into its
-  // acknowledgment queue entry leaves it owed. A flow's ACK is due after
-  // THRESHOLD in-order frames since its last ACK (section 7.6), so sending
-  // the RESYNC leaves the count of the ACK still owed. Flow f takes queue
+  // A RESYNC owed is due at once and stays owed until the sender takes it
+  // (block specification, section 7.9.4): an ACK request of the flow that
+  // merges into its acknowledgment queue entry leaves it owed. A flow's ACK
+  // is due after THRESHOLD in-order frames since its last ACK (section
+  // 7.6), so sending the RESYNC leaves the count of the ACK still owed. Flow f takes queue
   // entry 0 of the empty queue. eth_tx is held while REPLYs to SYNC copies
   // of flow g fill the transmit path, so that the RESYNC stays owed while
   // software synchronizes f and an in-order frame of f arrives.
@@ -2839,17 +2839,21 @@ module jota_erb_tb;
       bench::fail($sformatf("ACK queue full, %s: in-order frames not delivered on rio_tx within 2,000 core cycles", step));
   endtask
 
-  // B. 17 flows owe a RESYNC at once with eth_tx held. The REPLY of the flow
-  // that fills the transmit path holds one entry and 15 RESYNCs take the
-  // other 15. The 16th request waits in the parser, and the 17th frame waits
-  // behind it. A RESYNC is due at once,
-  // never dropped, and a flow owes at most one (block specification, section
-  // 7.9.4; receive side, section 6), so each flow sends exactly one once
-  // eth_tx runs again, and the REPLY owed is sent too.
+  // B. 17 flows ask for a RESYNC at once with eth_tx held. The REPLY of the
+  // flow that fills the transmit path holds one entry and the first 15
+  // RESYNC requests take the other 15. The 16th and 17th find every entry in
+  // use and none that owes only an ACK, so both are dropped (receive side,
+  // section 6), and the queue takes every request in its cycle: the two
+  // in-order frames of g behind them are delivered while eth_tx is still
+  // held. Once eth_tx runs, each of the first 15 flows sends exactly one
+  // RESYNC (a flow owes at most one, block specification, section 7.9.4),
+  // the last two send none, and the REPLY owed is sent too. The far end's
+  // SYNC then resynchronizes all 17, also the two whose RESYNC was dropped.
   task automatic ackq_resyncs(int g);
     int  resyncs [256];
     int  replies;
     int  ready_saved;
+    int  dropped;
     bit  done;
     ready_saved = eth_tx_ready_pct;
     ackq_hold_transmit(g);
@@ -2864,38 +2868,48 @@ module jota_erb_tb;
       packet.fill(8);
       bench::peer_push(bench::peer_frame(KIND_DATA, 8'(p), peer_tx[p].next_sequence, packet));
     end
-    // A request that finds no room waits in the parser, and the frame after
-    // it waits before its end, so the second in-order frame of g behind the
-    // RESYNCs is still in eth_rx while eth_tx is held. Its delivery would
-    // show that no RESYNC request waited: the 16 entries were never all in
-    // use at once.
+    // The two requests that find no entry owing only an ACK are dropped, so
+    // nothing holds the frames of g behind them
     bench::peer_send_data(8'(g), bench::peer_take(8'(g), 8));
     bench::peer_send_data(8'(g), bench::peer_take(8'(g), 8));
     ackq_frames_out("RESYNCs owed");
-    if (rio_expect[g].size() == 0)
-      bench::fail($sformatf("peer flow %0d: in-order frame delivered while eth_tx was held behind 17 RESYNC requests; a request that finds all 16 acknowledgment queue entries in use waits, and the frame after it waits before its end (receive side, section 6)", g));
+    if (rio_expect[g].size() != 0)
+      bench::fail($sformatf("peer flow %0d: %0d in-order frames not delivered on rio_tx while eth_tx was held behind 17 RESYNC requests; a RESYNC request that finds all 16 acknowledgment queue entries in use and none owing only an ACK is dropped, and the queue takes every request in its cycle, so the receive parser never waits for it (receive side, section 6)",
+                     g, rio_expect[g].size()));
     replies = peer_tx[g].replies;
     eth_tx_ready_pct = ready_saved;
     done = 0;
     for (int i = 0; i < 1000 && !done; i++) begin
       @(posedge core_clk);
       done = 1;
-      foreach (ackq_flows[k])
+      for (int k = 0; k < 15; k++)
         if (resync_frames[ackq_flows[k]] == resyncs[ackq_flows[k]])
           done = 0;
     end
     wait_quiet(150);
+    dropped = 0;
     foreach (ackq_flows[i]) begin
       int p;
       p = ackq_flows[i];
-      if (resync_frames[p] != resyncs[p] + 1)
-        bench::fail($sformatf("peer flow %0d: %0d RESYNC frames after eth_tx ran again, expected exactly 1: one DATA of each of 17 unsynchronized flows asked for one with all 16 acknowledgment queue entries in use, and a RESYNC is due at once, never dropped and owed at most once (section 7.9.4)",
+      if (resync_frames[p] > resyncs[p] + 1)
+        bench::fail($sformatf("peer flow %0d: %0d RESYNC frames after eth_tx ran again, expected at most 1: one DATA of the unsynchronized flow asked for one, and a flow owes at most one (section 7.9.4)",
                        p, resync_frames[p] - resyncs[p]));
+      if (i < 15 && resync_frames[p] != resyncs[p] + 1)
+        bench::fail($sformatf("peer flow %0d: no RESYNC after eth_tx ran again, though its request was number %0d of the 17 and found a free acknowledgment queue entry beside the REPLY of flow %0d; a RESYNC is due at once (section 7.9.4)",
+                       p, i + 1, g));
+      if (resync_frames[p] == resyncs[p])
+        dropped++;
     end
+    if (dropped != 2)
+      bench::fail($sformatf("ACK queue full: %0d of the 17 flows sent no RESYNC after eth_tx ran again, expected 2: the 16th and 17th RESYNC requests found all 16 entries in use and none owing only an ACK, so both are dropped (receive side, section 6)",
+                     dropped));
     if (peer_tx[g].replies == replies)
       bench::fail($sformatf("peer flow %0d: no REPLY after eth_tx ran again, though one was owed to a SYNC copy beside the 17 RESYNCs (section 7.6)", g));
 
-    // The far end answers each RESYNC with a SYNC at its next sequence
+    // The far end answers each RESYNC with a SYNC at its next sequence. The
+    // two flows whose request was dropped take the SYNC as well, as they
+    // would take one after the far sender's SKIP asks again (receive side,
+    // section 6).
     foreach (ackq_flows[i]) begin
       int p;
       p = ackq_flows[i];
@@ -2922,7 +2936,9 @@ module jota_erb_tb;
   // holdoff, each once with its flow's EXPECTED - 1, and the dropped flow
   // sends none. A request that merges into a queued flow's entry drops
   // nothing and makes nothing due. Then the same with eth_tx held and a NAK
-  // that has to wait for room: once eth_tx runs, every owed frame leaves.
+  // request that finds the queue full: it takes over an entry that owes
+  // only an ACK, so the frames behind it are delivered while eth_tx is
+  // held, and once eth_tx runs the NAK and every ACK not taken over leave.
   task automatic ackq_full_acks(int g);
     int          f[$];
     int          repaired[$];
@@ -2930,6 +2946,7 @@ module jota_erb_tb;
     int          y;
     int          acks [256];
     int          naks;
+    int          none;
     int          ready_saved;
     int          start;
     bit          done;
@@ -2993,8 +3010,9 @@ module jota_erb_tb;
 
     // A2: eth_tx held; 15 flows owe an ACK beside the REPLY of g, so all 16
     // entries are in use. The 17th flow's ACK request is dropped and makes
-    // the 15 due; a NAK for the gap of flow y then finds no room and waits,
-    // with the next frame behind it.
+    // the 15 due. A NAK for the gap of flow y then takes over an entry that
+    // owes only an ACK and is not the sender's pick, and that ACK is
+    // dropped; the two ACK requests of x behind it are dropped too.
     ackq_hold_transmit(g);
     for (int i = 0; i < 15; i++) begin
       acks[f[i]] = ack_frames[f[i]];
@@ -3011,11 +3029,11 @@ module jota_erb_tb;
     x_behind = bench::peer_take(8'(x), 8);
     bench::peer_send_data(8'(x), x_behind);
     acks[x] = ack_frames[x];
-    ackq_frames_out("NAK waiting");
-    // The frame after the NAK's waits before its end, so the one after that
-    // is still in eth_rx
-    if (rio_expect[x].size() == 0)
-      bench::fail($sformatf("peer flow %0d: frame %0d delivered while eth_tx was held and the NAK of flow %0d found all 16 acknowledgment queue entries in use; the NAK request waits in the parser and the frame after it waits before its end (receive side, section 6)",
+    ackq_frames_out("NAK request");
+    // The queue takes the NAK request in its cycle, so the frames behind it
+    // end and are delivered while eth_tx is held
+    if (rio_expect[x].size() != 0)
+      bench::fail($sformatf("peer flow %0d: frame %0d not delivered while eth_tx was held and the NAK of flow %0d found all 16 acknowledgment queue entries in use; the NAK request takes over an entry that owes only an ACK, and the queue takes every request in its cycle, so the receive parser never waits for it (receive side, section 6)",
                      x, x_behind, y));
     eth_tx_ready_pct = ready_saved;
     start = core_cycles;
@@ -3023,25 +3041,35 @@ module jota_erb_tb;
     for (int i = 0; i < 800 && !done; i++) begin
       @(posedge core_clk);
       done = nak_frames[y] != naks;
+      none = 0;
       for (int k = 0; k < 15; k++)
         if (ack_frames[f[k]] == acks[f[k]])
-          done = 0;
+          none++;
+      if (none > 1)
+        done = 0;
     end
     wait_quiet(150);
-    for (int i = 0; i < 15; i++)
-      if (ack_frames[f[i]] != acks[f[i]] + 1 || ack_last[f[i]] != last[f[i]])
-        bench::fail($sformatf("peer flow %0d: %0d ACK frames (last %0d) within %0d core cycles after eth_tx ran again; expected exactly 1 ACK of %0d, made due when flow %0d's ACK request met all 16 acknowledgment queue entries in use (receive side, section 6), long before the holdoff of 3,200 core cycles",
+    none = 0;
+    for (int i = 0; i < 15; i++) begin
+      if (ack_frames[f[i]] == acks[f[i]])
+        none++;
+      else if (ack_frames[f[i]] != acks[f[i]] + 1 || ack_last[f[i]] != last[f[i]])
+        bench::fail($sformatf("peer flow %0d: %0d ACK frames (last %0d) within %0d core cycles after eth_tx ran again; expected at most 1 ACK, of %0d, made due when flow %0d's ACK request met all 16 acknowledgment queue entries in use (receive side, section 6)",
                        f[i], ack_frames[f[i]] - acks[f[i]], ack_last[f[i]], core_cycles - start, last[f[i]], x));
+    end
+    if (none != 1)
+      bench::fail($sformatf("ACK queue full: %0d of the 15 flows that owed an ACK with eth_tx held sent none within %0d core cycles after eth_tx ran again, expected 1: their ACKs were made due, long before the holdoff of 3,200 core cycles, and the NAK of flow %0d took over one entry that owed only an ACK, whose ACK is dropped (receive side, section 6)",
+                     none, core_cycles - start, y));
     if (nak_frames[y] != naks + 1 || nak_last[y] != y_gap)
-      bench::fail($sformatf("peer flow %0d: %0d NAK frames (last %0d) after eth_tx ran again; expected exactly 1 NAK of %0d, which waited for room with all 16 acknowledgment queue entries in use and is never dropped (section 7.6)",
+      bench::fail($sformatf("peer flow %0d: %0d NAK frames (last %0d) after eth_tx ran again; expected exactly 1 NAK of %0d, which took over an entry that owed only an ACK with all 16 acknowledgment queue entries in use (receive side, section 6)",
                      y, nak_frames[y] - naks, nak_last[y], y_gap));
     if (ack_frames[x] != acks[x])
-      bench::fail($sformatf("peer flow %0d: ACK %0d sent within %0d core cycles after eth_tx ran again; its request met all 16 acknowledgment queue entries in use and is dropped, and the frame behind the waiting NAK owes one not due before 200 ticks (section 7.6)",
+      bench::fail($sformatf("peer flow %0d: ACK %0d sent within %0d core cycles after eth_tx ran again; its three ACK requests met all 16 acknowledgment queue entries in use and are dropped (receive side, section 6)",
                      x, ack_last[x], core_cycles - start));
 
     // The dropped flow asks again: a duplicate makes its ACK due at once and
-    // it covers the frame that waited behind the NAK. The gap of y is
-    // repaired and acknowledged with the normal settings.
+    // it covers the last frame behind the NAK. The gap of y is repaired and
+    // acknowledged with the normal settings.
     reg_write(REG_ACK_CONFIG, ACK_NORMAL);
     bench::peer_send_data(8'(x), x_first);
     bench::peer_send_data(8'(y), y_gap);
@@ -3071,11 +3099,15 @@ module jota_erb_tb;
   // Release 2.4 checks: a full acknowledgment queue and the receive direction
   // ==========================================================================
   // A request of any kind that finds all 16 acknowledgment queue entries in
-  // use makes every queued ACK due (receive side, section 6), so a NAK,
-  // REPLY or RESYNC request waits only until the first ACK is taken, and
-  // the receive direction keeps moving one word per core cycle (block
-  // specification, sections 1 and 8.4). The 17 flows of the version-3
-  // queue checks take part.
+  // use makes every queued ACK due (receive side, section 6). An ACK request
+  // is then dropped. A NAK, REPLY or RESYNC request takes over the
+  // lowest-numbered entry that owes only an ACK, other than the sender's
+  // pick, and that ACK is dropped; with no such entry it is dropped too.
+  // The queue takes every request in its cycle, so the receive direction
+  // keeps moving one word per core cycle whatever eth_tx does (block
+  // specification, sections 1 and 8.4). Parts A, B and D use the 17 flows
+  // of the version-3 queue checks; part C runs before those checks, on the
+  // run's 14 flows and six more.
 
   // A control frame is six words on eth_tx
   localparam int FULL_QUEUE_CONTROL_WORDS = 6;
@@ -3113,13 +3145,13 @@ module jota_erb_tb;
     end
   end
 
-  // Core cycles for the queued ACKs and the waiting request to leave eth_tx
-  // one after another, with margin. The sender serves due entries in round
-  // robin, so a request that lands in the entry freed by the first ACK
-  // waits, in the worst case, for the other 15 ACKs; one more frame may
-  // already be on its way. The 60 cycles cover the frame's end in the
-  // parser, its table write, the sender's table read and the crossing of
-  // the transmit FIFO.
+  // Core cycles for the queued ACKs and the requests to leave eth_tx one
+  // after another, with margin. A request takes over an entry, or lands in
+  // one that the sender freed, and the sender serves due entries in round
+  // robin, so in the worst case it leaves after the other 15 entries' ACKs
+  // and the requests before it; one more frame may already be on its way.
+  // The 60 cycles cover the frame's end in the parser, its table write, the
+  // sender's table read and the crossing of the transmit FIFO.
   function automatic int full_queue_control_bound(int requests);
     return int'($ceil((16 + requests + 1) * FULL_QUEUE_CONTROL_WORDS * eth_tx_period / core_period)) + 60;
   endfunction
@@ -3151,7 +3183,7 @@ module jota_erb_tb;
   // bound of its frame's end on eth_rx
   task automatic full_queue_packet_check(int flow, int unsigned frame_end, int bound, string behind);
     if (!full_queue_done[flow] || full_queue_last_cycle[flow] - frame_end > bound)
-      bench::fail($sformatf("peer flow %0d: in-order packet %s %s, expected its last word on rio_tx within %0d core cycles of its frame's end on eth_rx (%0d words out, rio_tx_tvalid low for %0d rio_clk edges inside it with rio_tx_tready high); a request of any kind that meets the full acknowledgment queue makes every queued ACK due, so it waits only for the first entry freed and the receive direction moves on (ports and registers, section 3.5; block specification, sections 1 and 8.4; receive side, section 6)",
+      bench::fail($sformatf("peer flow %0d: in-order packet %s %s, expected its last word on rio_tx within %0d core cycles of its frame's end on eth_rx (%0d words out, rio_tx_tvalid low for %0d rio_clk edges inside it with rio_tx_tready high); the acknowledgment queue takes every request in its cycle, also when all 16 entries are in use, so the receive parser never waits for it and the receive direction moves on (ports and registers, section 3.5; block specification, sections 1 and 8.4; receive side, section 6)",
                      flow, behind,
                      full_queue_done[flow] ? $sformatf("whole on rio_tx only %0d core cycles after its frame's end on eth_rx", full_queue_last_cycle[flow] - frame_end)
                                            : $sformatf("not whole on rio_tx %0d core cycles after its frame's end on eth_rx", core_cycles - frame_end),
@@ -3193,12 +3225,12 @@ module jota_erb_tb;
   // A. A REPLY request that finds the queue full. 16 flows owe an ACK that
   // is not due (holdoff 1,000 ticks of 8 cycles); then back to back on
   // eth_rx an in-order DATA frame of a queued flow, a SYNC of the 17th flow
-  // and two in-order DATA frames of two more queued flows. The REPLY leaves
-  // eth_tx within the control bound of the SYNC's end, and the packets of
-  // the two frames behind the SYNC leave rio_tx within the packet bound of
-  // their frames' ends. While a request waits, the frame behind it still
-  // ends and the next one waits at its end (receive side, section 6), so
-  // the second frame shows the wait at the ports.
+  // and two in-order DATA frames of two more queued flows. The REPLY request
+  // makes every queued ACK due and takes over an entry that owes only an
+  // ACK (receive side, section 6), so the REPLY leaves eth_tx within the
+  // control bound of the SYNC's end, and the packets of the two frames
+  // behind the SYNC leave rio_tx within the packet bound of their frames'
+  // ends.
   task automatic full_queue_reply(int f[$], int x);
     int          reply_bound;
     int          packet_bound;
@@ -3233,7 +3265,7 @@ module jota_erb_tb;
 
     // The REPLY
     if (found < 0)
-      bench::fail($sformatf("peer flow %0d: no REPLY to SYNC %0d within %0d core cycles of the SYNC's end on eth_rx (%0d control frames left eth_tx meanwhile), with all 16 acknowledgment queue entries owing an ACK that is not due (threshold 255, holdoff 8,000 core cycles); a REPLY request that finds the queue full makes every queued ACK due and waits for the first entry freed, so it leaves behind at most 16 ACKs (receive side, section 6)",
+      bench::fail($sformatf("peer flow %0d: no REPLY to SYNC %0d within %0d core cycles of the SYNC's end on eth_rx (%0d control frames left eth_tx meanwhile), with all 16 acknowledgment queue entries owing an ACK that is not due (threshold 255, holdoff 8,000 core cycles); a REPLY request that finds the queue full makes every queued ACK due and takes over an entry that owes only an ACK, so it leaves behind at most 15 ACKs (receive side, section 6)",
                      x, sync_sequence, reply_bound, control_sent.size()));
 
     // The packets behind the SYNC
@@ -3248,11 +3280,12 @@ module jota_erb_tb;
   endtask
 
   // B. A cut-through packet behind a NAK and a REPLY request that find the
-  // queue full. 16 flows owe an ACK that is not due (holdoff 400 ticks of 8
-  // cycles); then back to back a DATA frame ahead of EXPECTED on flow x (NAK
-  // request), a SKIP of flow y that is not forward (REPLY request), an
-  // in-order DATA frame of 3 words of queued flow q and one more frame of x
-  // ahead. With rio_tx_tready high throughout, the packet of q leaves rio_tx
+  // queue full; each takes over an entry that owes only an ACK, or lands in
+  // one that the sender has freed. 16 flows owe an ACK that is not due
+  // (holdoff 400 ticks of 8 cycles); then back to back a DATA frame ahead of
+  // EXPECTED on flow x (NAK request), a SKIP of flow y that is not forward
+  // (REPLY request), an in-order DATA frame of 3 words of queued flow q and
+  // one more frame of x ahead. With rio_tx_tready high throughout, the packet of q leaves rio_tx
   // whole: rio_tx_tvalid may fall inside a packet only while a cut-through
   // frame's next word has not yet arrived (ports and registers, section
   // 3.5), and every word of this frame is inside the block well before its
@@ -3320,10 +3353,10 @@ module jota_erb_tb;
       reply_found = sent_first(KIND_REPLY, y, y_sequence, skip_end);
     end
     if (nak_found < 0)
-      bench::fail($sformatf("peer flow %0d: no NAK for %0d within %0d core cycles of the end on eth_rx of DATA %0d ahead of it (%0d control frames left eth_tx meanwhile), with all 16 acknowledgment queue entries owing an ACK that is not due (threshold 255, holdoff 3,200 core cycles); the NAK request makes every queued ACK due and waits for the first entry freed (receive side, section 6)",
+      bench::fail($sformatf("peer flow %0d: no NAK for %0d within %0d core cycles of the end on eth_rx of DATA %0d ahead of it (%0d control frames left eth_tx meanwhile), with all 16 acknowledgment queue entries owing an ACK that is not due (threshold 255, holdoff 3,200 core cycles); the NAK request makes every queued ACK due and takes over an entry that owes only an ACK (receive side, section 6)",
                      x, x_gap, control_bound, x_ahead, control_sent.size()));
     if (reply_found < 0)
-      bench::fail($sformatf("peer flow %0d: no REPLY to SKIP %0d within %0d core cycles of the NAK request's frame, with the acknowledgment queue full; each waiting request makes every queued ACK due (receive side, section 6)",
+      bench::fail($sformatf("peer flow %0d: no REPLY to SKIP %0d within %0d core cycles of the NAK request's frame, with the acknowledgment queue full; each request that finds it full makes every queued ACK due and takes over an entry that owes only an ACK (receive side, section 6)",
                      y, y_sequence, control_bound));
     $display("FULL_QUEUE CUT: NAK of flow %0d on eth_tx %0d core cycles after its frame's end, REPLY of flow %0d after %0d (bound %0d)",
              x, control_sent[nak_found].cycle - nak_end, y, control_sent[reply_found].cycle - skip_end, control_bound);
@@ -3336,6 +3369,392 @@ module jota_erb_tb;
     wait_core(control_bound);
     watch_stop();
     rio_tx_ready_pct = ready_saved;
+  endtask
+
+  // C. The acknowledgment queue full while eth_tx takes nothing.
+  // eth_tx_tready is held low for 4,000 core cycles. REPLYs to SYNC copies
+  // of flow g fill the transmit path, and g's entry owes the REPLY of the
+  // later copies; 15 flows then each owe an ACK that is not due (THRESHOLD
+  // 255, HOLDOFF 400 ticks of 8 cycles), so all 16 entries are in use. Back
+  // to back on eth_rx follow DATA two ahead of EXPECTED on flow n[0] (NAK
+  // request), a SKIP at EXPECTED on n[1] (REPLY request), DATA two ahead on
+  // n[2], an in-order DATA frame of 36 bytes of queued flow q[0], DATA two
+  // ahead on n[3], and in-order DATA frames of 8 bytes of queued flows q[1]
+  // and q[2].
+  //
+  // The queue takes every request in its cycle (receive side, section 6),
+  // so while eth_tx is still held each in-order packet leaves rio_tx whole
+  // and eth_rx_tready stays high (ports and registers, section 3.4). A
+  // packet's bound counts from the push of the burst: one eth_rx_clk cycle
+  // for the first word's launch and the burst's words up to the end of the
+  // packet's frame at one word per eth_rx_clk cycle, then the packet bound
+  // from the frame's end. It is 91, 115 and 128 core cycles at 8.333 ns.
+  //
+  // Once eth_tx runs, g's REPLY and each request that took over an entry
+  // are sent: the NAKs of n[0], n[2] and n[3] for their EXPECTED and the
+  // REPLY of n[1] with the SKIP's sequence. Each of the four requests found
+  // the queue full with 15 entries owing only an ACK, of which at most one
+  // is the sender's pick, so each took over one and dropped its ACK. Exactly
+  // 4 of the 15 flows therefore send no ACK, and each of the other 11 sends
+  // exactly one, of its last in-order frame (EXPECTED - 1 when the frame is
+  // built). Which entry a flow holds is not seen at the ports, so the bench
+  // checks the count and not the flows.
+  localparam int FULL_QUEUE_HOLD_CYCLES = 4000;
+
+  // eth_rx_clk edges with eth_rx_tready low while watched, and the first
+  bit          full_queue_rx_watching;
+  int          full_queue_rx_low;
+  int unsigned full_queue_rx_low_cycle;
+
+  always @(posedge eth_rx_clk) begin
+    if (full_queue_rx_watching && !eth_rx_tready) begin
+      if (full_queue_rx_low == 0)
+        full_queue_rx_low_cycle = core_cycles;
+      full_queue_rx_low++;
+    end
+  end
+
+  // Six far-end flows beside the run's 14: transmit entry with the far
+  // end's MAC, receive entry enabled and unsynchronized until the far end's
+  // SYNC, transmit disabled
+  task automatic full_queue_add_flows(int flows[$]);
+    ahb_op_t ops[$];
+    foreach (flows[i]) begin
+      int p;
+      p = flows[i];
+      is_peer[p] = 1;
+      peer_flows.push_back(p);
+      peer_tx[p].next_sequence = 16'(7919 * i + 301);
+      ops.push_back(bench::ahb_op(1, REG_TXFLOW + 13'(8 * p), PEER_MAC[31:0]));
+      ops.push_back(bench::ahb_op(1, REG_TXFLOW + 13'(8 * p) + 4, {16'd0, PEER_MAC[47:32]}));
+      ops.push_back(bench::ahb_op(1, REG_RXFLOW + 13'(8 * p), 0));
+      ops.push_back(bench::ahb_op(1, REG_RXFLOW + 13'(8 * p) + 4, 32'h0001_0000));
+    end
+    ahb_run(ops);
+    bench::entry_write_done(ops);
+    foreach (flows[i]) begin
+      bench::txflow_written(flows[i], PEER_MAC);
+      bench::rxflow_written(flows[i], 1, 0);
+    end
+  endtask
+
+  task automatic full_queue_held();
+    int          g;
+    int          q[$];
+    int          n[$];
+    int          added[$];
+    int          flows[$];
+    int          repaired[$];
+    int          acks [256];
+    int          naks [256];
+    int          length [3];
+    int          packet_index [3];
+    int          packet_bound [3];
+    int          words;
+    int          skip_index;
+    int          replies;
+    int          ready_saved;
+    int          none;
+    int          reply_found;
+    bit          pad_saved;
+    bit          done;
+    int unsigned drop;
+    int unsigned burst;
+    int unsigned skip_end;
+    int unsigned frames_end;
+    int unsigned start;
+    string       silent;
+    logic [15:0] gap  [256];
+    logic [15:0] last [256];
+    logic [15:0] skip_sequence;
+    logic [31:0] ack_saved;
+    logic [31:0] timer_saved;
+    g     = 18;
+    q     = '{2, 3, 19, 6, 22, 7, 23, 10, 26, 11, 27, 14, 4, 20, 5};
+    n     = '{21, 30, 12, 28};
+    added = '{4, 20, 5, 21, 12, 28};
+    flows = q;
+    flows.push_back(g);
+    foreach (n[i])
+      flows.push_back(n[i]);
+    length      = '{36, 8, 8};
+    ack_saved   = reg_ack_config;
+    timer_saved = reg_timer_config;
+    pad_saved   = peer_pad;
+    peer_pad    = 0;
+    full_queue_add_flows(added);
+    reg_write(REG_ACK_CONFIG, ACK_NORMAL);
+    reg_write(REG_TIMER_CONFIG, {timer_saved[31:16], 16'd8});
+    foreach (flows[i])
+      ready_flow(flows[i]);
+    // every entry free: the REPLYs and the ACKs of ACK_NORMAL have left
+    wait_quiet(SETTLE_CYCLES);
+    reg_write(REG_ACK_CONFIG, {16'd400, 8'd0, 8'd255});
+
+    // eth_tx held; the REPLYs of g fill the transmit path, and g's entry
+    // owes the REPLY of the later copies
+    ready_saved = eth_tx_ready_pct;
+    drop        = core_cycles;
+    ackq_hold_transmit(g);
+    replies = peer_tx[g].replies;
+
+    // 15 entries owe an ACK that is not due
+    foreach (q[i]) begin
+      acks[q[i]] = ack_frames[q[i]];
+      last[q[i]] = bench::peer_take(8'(q[i]), 8);
+      bench::peer_send_data(8'(q[i]), last[q[i]]);
+    end
+    ackq_delivered(q, "15 ACKs owed with eth_tx held");
+    wait_core(100);
+
+    // The burst: four requests for flows with no entry among in-order
+    // frames of three queued flows
+    foreach (n[i]) begin
+      acks[n[i]] = ack_frames[n[i]];
+      naks[n[i]] = nak_frames[n[i]];
+      if (i != 1) begin
+        gap[n[i]] = bench::peer_take(8'(n[i]), 8);
+        void'(bench::peer_take(8'(n[i]), 8));
+        last[n[i]] = bench::peer_take(8'(n[i]), 8);
+      end
+    end
+    skip_sequence = rx_model[n[1]].expected;
+    for (int k = 0; k < 3; k++)
+      last[q[k]] = bench::peer_take(8'(q[k]), length[k]);
+    full_queue_watch('{q[0], q[1], q[2]});
+    watch_start();
+    full_queue_rx_low      = 0;
+    full_queue_rx_watching = 1;
+    burst = core_cycles;
+    void'(far_data(n[0], last[n[0]]));
+    skip_index      = far_control(KIND_SKIP, n[1], skip_sequence);
+    void'(far_data(n[2], last[n[2]]));
+    packet_index[0] = far_data(q[0], last[q[0]]);
+    void'(far_data(n[3], last[n[3]]));
+    packet_index[1] = far_data(q[1], last[q[1]]);
+    packet_index[2] = far_data(q[2], last[q[2]]);
+
+    // Words of the burst up to the end of each packet's frame
+    words = 2 * data_frame_words(8) + words_of(HEADER_BYTES) + data_frame_words(length[0]);
+    packet_bound[0] = int'($ceil((words + 1) * eth_rx_period / core_period)) + full_queue_packet_bound();
+    words += data_frame_words(8) + data_frame_words(length[1]);
+    packet_bound[1] = int'($ceil((words + 1) * eth_rx_period / core_period)) + full_queue_packet_bound();
+    words += data_frame_words(length[2]);
+    packet_bound[2] = int'($ceil((words + 1) * eth_rx_period / core_period)) + full_queue_packet_bound();
+
+    // Each in-order packet whole on rio_tx while eth_tx is held
+    while (!(full_queue_done[q[0]] && full_queue_done[q[1]] && full_queue_done[q[2]])
+           && core_cycles - burst <= packet_bound[2])
+      @(posedge core_clk);
+    full_queue_watching = 0;
+    for (int k = 0; k < 3; k++)
+      if (!full_queue_done[q[k]] || full_queue_last_cycle[q[k]] - burst > packet_bound[k])
+        bench::fail($sformatf("peer flow %0d: in-order packet of %0d bytes, frame %0d of a burst of 7 on eth_rx, %s, expected within %0d core cycles while eth_tx_tready is held low (%0d words out, rio_tx_tvalid low for %0d rio_clk edges inside it with rio_tx_tready high); with all 16 acknowledgment queue entries in use, the NAK and REPLY requests ahead of it take over entries that owe only an ACK, and the queue takes every request in its cycle, so the receive parser never waits for it, whatever eth_tx does (receive side, section 6)",
+                       q[k], length[k], packet_index[k] + 1,
+                       full_queue_done[q[k]] ? $sformatf("whole on rio_tx only %0d core cycles after the burst's push", full_queue_last_cycle[q[k]] - burst)
+                                             : $sformatf("not whole on rio_tx %0d core cycles after the burst's push", core_cycles - burst),
+                       packet_bound[k], full_queue_words[q[k]], full_queue_idle_edges[q[k]]));
+    far_end(packet_index[2], frames_end);
+    far_end(skip_index, skip_end);
+    $display("FULL_QUEUE HELD: packets of flows %0d, %0d and %0d whole on rio_tx %0d, %0d and %0d core cycles after the burst's push (bounds %0d, %0d and %0d), burst taken on eth_rx in %0d core cycles, %0d core cycles after eth_tx_tready fell",
+             q[0], q[1], q[2], full_queue_last_cycle[q[0]] - burst, full_queue_last_cycle[q[1]] - burst,
+             full_queue_last_cycle[q[2]] - burst, packet_bound[0], packet_bound[1], packet_bound[2],
+             frames_end - burst, core_cycles - drop);
+    if (core_cycles - drop >= FULL_QUEUE_HOLD_CYCLES)
+      bench::fail($sformatf("bench: the burst of part C ended %0d core cycles after eth_tx_tready fell, not inside its hold of %0d",
+                     core_cycles - drop, FULL_QUEUE_HOLD_CYCLES));
+
+    // eth_rx_tready stays high to the end of the hold
+    while (core_cycles - drop < FULL_QUEUE_HOLD_CYCLES)
+      @(posedge core_clk);
+    full_queue_rx_watching = 0;
+    if (full_queue_rx_low != 0)
+      bench::fail($sformatf("eth_rx_tready low for %0d eth_rx_clk edges from core cycle %0d, while eth_tx_tready was held low and the acknowledgment queue was full; after the flow tables are cleared it falls only when the Ethernet receive FIFO is full (ports and registers, section 3.4), and the receive parser never waits for the queue (receive side, section 6)",
+                     full_queue_rx_low, full_queue_rx_low_cycle));
+
+    // eth_tx runs again
+    eth_tx_ready_pct = ready_saved;
+    start = core_cycles;
+    done  = 0;
+    for (int i = 0; i < 1500 && !done; i++) begin
+      @(posedge core_clk);
+      done = peer_tx[g].replies != replies && sent_first(KIND_REPLY, n[1], skip_sequence, skip_end) >= 0;
+      foreach (n[k])
+        if (k != 1 && nak_frames[n[k]] == naks[n[k]])
+          done = 0;
+    end
+    wait_quiet(150);
+    if (peer_tx[g].replies == replies)
+      bench::fail($sformatf("peer flow %0d: no REPLY after eth_tx ran again, though its entry owed one to a SYNC copy while the queue was full (section 7.6)", g));
+    foreach (n[i]) begin
+      if (i == 1)
+        continue;
+      if (nak_frames[n[i]] != naks[n[i]] + 1 || nak_last[n[i]] != gap[n[i]])
+        bench::fail($sformatf("peer flow %0d: %0d NAK frames (last %0d) within %0d core cycles after eth_tx ran again, expected exactly 1 NAK of %0d; with all 16 acknowledgment queue entries in use and 15 of them owing only an ACK, its request takes over one of them (receive side, section 6)",
+                       n[i], nak_frames[n[i]] - naks[n[i]], nak_last[n[i]], core_cycles - start, gap[n[i]]));
+    end
+    reply_found = sent_count(KIND_REPLY, n[1], skip_sequence, 0, skip_end);
+    if (reply_found != 1)
+      bench::fail($sformatf("peer flow %0d: %0d REPLY frames to SKIP %0d within %0d core cycles after eth_tx ran again, expected exactly 1; with all 16 acknowledgment queue entries in use and 15 of them owing only an ACK, its request takes over one of them (receive side, section 6)",
+                     n[1], reply_found, skip_sequence, core_cycles - start));
+    foreach (n[i])
+      if (ack_frames[n[i]] != acks[n[i]])
+        bench::fail($sformatf("peer flow %0d: ACK %0d sent, but the flow received no in-order frame since the queue filled", n[i], ack_last[n[i]]));
+    none   = 0;
+    silent = "";
+    foreach (q[i]) begin
+      if (ack_frames[q[i]] == acks[q[i]]) begin
+        none++;
+        silent = {silent, $sformatf(" %0d", q[i])};
+      end else if (ack_frames[q[i]] != acks[q[i]] + 1 || ack_last[q[i]] != last[q[i]]) begin
+        bench::fail($sformatf("peer flow %0d: %0d ACK frames (last %0d) within %0d core cycles after eth_tx ran again, expected at most 1, of its last in-order frame %0d (an ACK carries EXPECTED - 1 when it is built)",
+                       q[i], ack_frames[q[i]] - acks[q[i]], ack_last[q[i]], core_cycles - start, last[q[i]]));
+      end
+    end
+    if (none != 4)
+      bench::fail($sformatf("ACK queue full with eth_tx held: %0d of the 15 flows that owed only an ACK sent none after eth_tx ran again (flows%s), expected 4: each of the 4 NAK and REPLY requests of flows with no entry took over an entry that owed only an ACK, and that ACK is dropped (receive side, section 6)",
+                     none, silent));
+    $display("FULL_QUEUE HELD: after eth_tx ran again, 3 NAKs and the REPLY of the burst sent; ACKs dropped by the take-over on flows%s", silent);
+    watch_stop();
+
+    // The gaps repaired; the dropped ACKs asked for again by the settle
+    foreach (n[i]) begin
+      if (i == 1)
+        continue;
+      bench::peer_send_data(8'(n[i]), gap[n[i]]);
+      bench::peer_send_data(8'(n[i]), gap[n[i]] + 16'd1);
+      repaired.push_back(n[i]);
+    end
+    ackq_delivered(repaired, "repair after the hold");
+    full_queue_settle(flows);
+    peer_pad = pad_saved;
+    reg_write(REG_ACK_CONFIG, ack_saved);
+    reg_write(REG_TIMER_CONFIG, timer_saved);
+  endtask
+
+  // D. One NAK, REPLY or RESYNC request on a full queue with eth_tx running.
+  // 16 flows owe an ACK that is not due (THRESHOLD 255, HOLDOFF 1,000 ticks
+  // of 8 cycles, 8,000 core cycles). Then one frame of flow x, which has no
+  // entry, asks for a REPLY (a SYNC at its next sequence), a NAK (DATA two
+  // ahead of EXPECTED) or a RESYNC (DATA after software has made x
+  // unsynchronized). The request makes every queued ACK due and takes over
+  // one entry that owes only an ACK, whose ACK is dropped (receive side,
+  // section 6). Within the control bound of the frame's end on eth_rx, the
+  // request's frame leaves eth_tx, 15 of the 16 flows each send exactly one
+  // ACK, of their last in-order frame, long before the holdoff, and one
+  // flow sends none. The settle then acknowledges that flow too. D runs
+  // before A and B, whose settles need the drain as well and would show
+  // its loss only as a flow left unacknowledged.
+  task automatic full_queue_drain(int f[$], int x, logic [3:0] kind, int all[$]);
+    int          acks [256];
+    int          index;
+    int          bound;
+    int          sent;
+    int          none;
+    bit          done;
+    int unsigned frame_end;
+    int unsigned last_ack;
+    string       what;
+    string       silent;
+    logic [15:0] answer_sequence;
+    logic [15:0] gap;
+    logic [15:0] last [256];
+    erb_packet   packet;
+    what  = kind_name(kind);
+    bound = full_queue_control_bound(1);
+
+    // Software makes x unsynchronized: disable, commit SYNCED 0, enable
+    if (kind == KIND_RESYNC) begin
+      rxflow_write(x, 48'd0, 0, 15'd0);
+      rxflow_write(x, 48'd0, 0, 15'd0);
+      rxflow_write(x, 48'd0, 1, 15'd0);
+      rx_model[x].synchronized     = 0;
+      rx_model[x].resync_flag      = 0;
+      rx_model[x].resync_sync_seen = 0;
+      rx_model[x].resync_replied   = 0;
+    end
+
+    reg_write(REG_ACK_CONFIG, {16'd1000, 8'd0, 8'd255});
+    full_queue_fill(f, $sformatf("%s request", what));
+    foreach (f[i]) begin
+      acks[f[i]] = ack_frames[f[i]];
+      last[f[i]] = peer_tx[f[i]].next_sequence - 16'd1;
+    end
+    watch_start();
+    case (kind)
+      KIND_REPLY: begin
+        answer_sequence = peer_tx[x].next_sequence;
+        index = far_control(KIND_SYNC, x, answer_sequence);
+      end
+      KIND_NAK: begin
+        gap = bench::peer_take(8'(x), 8);
+        void'(bench::peer_take(8'(x), 8));
+        answer_sequence = gap;
+        index = far_data(x, bench::peer_take(8'(x), 8));
+      end
+      default: begin
+        // DATA of an unsynchronized flow is dropped, so the far end does
+        // not count on its delivery
+        packet = new(8'(x), 0);
+        packet.fill(8);
+        bench::peer_push(bench::peer_frame(KIND_DATA, 8'(x), peer_tx[x].next_sequence, packet));
+        index = far_pushed++;
+        answer_sequence = 0;
+      end
+    endcase
+    far_end(index, frame_end);
+    while (core_cycles - frame_end <= bound)
+      @(posedge core_clk);
+
+    sent = sent_count(kind, x, answer_sequence, 0, frame_end, frame_end + bound + 1);
+    if (sent != 1)
+      bench::fail($sformatf("peer flow %0d: %0d %s frames within %0d core cycles of its request's frame on eth_rx, expected 1; a %s request that finds all 16 acknowledgment queue entries owing an ACK takes over one of them (receive side, section 6)",
+                     x, sent, what, bound, what));
+    none     = 0;
+    silent   = "";
+    last_ack = frame_end;
+    foreach (f[i]) begin
+      ack_list_t found;
+      found = acks_of(f[i], frame_end, frame_end + bound + 1);
+      if (found.size() > 0 && found[0].cycle > last_ack)
+        last_ack = found[0].cycle;
+      if (found.size() == 0) begin
+        none++;
+        silent = {silent, $sformatf(" %0d", f[i])};
+      end else if (found.size() > 1 || found[0].sequence_number != last[f[i]]) begin
+        bench::fail($sformatf("peer flow %0d: %0d ACK frames (first %0d) within %0d core cycles of the %s request of flow %0d, expected at most 1, of its last in-order frame %0d",
+                       f[i], found.size(), found[0].sequence_number, bound, what, x, last[f[i]]));
+      end
+    end
+    if (none != 1)
+      bench::fail($sformatf("%s request of flow %0d, which has no entry: %0d of the 16 queued flows sent no ACK within %0d core cycles of its frame's end on eth_rx (flows%s), expected 1; a %s request that finds the queue full makes every queued ACK due, long before the holdoff of 8,000 core cycles, and takes over one entry that owes only an ACK, whose ACK is dropped (receive side, section 6)",
+                     what, x, none, bound, silent, what));
+    if (sent > 0)
+      $display("FULL_QUEUE DRAIN %s: flow %0d's %s on eth_tx %0d core cycles after its frame's end, the last ACK after %0d (bound %0d), ACK dropped on flow%s",
+               what, x, what, control_sent[sent_first(kind, x, answer_sequence, frame_end)].cycle - frame_end,
+               last_ack - frame_end, bound, silent);
+    watch_stop();
+
+    // The gap repaired, or the far end's SYNC after the RESYNC
+    if (kind == KIND_NAK) begin
+      int repaired[$];
+      bench::peer_send_data(8'(x), gap);
+      bench::peer_send_data(8'(x), gap + 16'd1);
+      repaired.push_back(x);
+      ackq_delivered(repaired, "NAK repair");
+    end
+    if (kind == KIND_RESYNC) begin
+      peer_tx[x].start_sync(peer_tx[x].next_sequence);
+      bench::peer_send_control(KIND_SYNC, 8'(x), peer_tx[x].next_sequence);
+      done = 0;
+      for (int i = 0; i < 2000 && !done; i++) begin
+        @(posedge core_clk);
+        done = !peer_tx[x].sync_pending;
+      end
+      if (!done)
+        bench::fail($sformatf("peer flow %0d: no REPLY to the SYNC that answers its RESYNC within 2,000 core cycles", x));
+    end
+    full_queue_settle(all);
   endtask
 
   task automatic full_queue_checks();
@@ -3361,6 +3780,9 @@ module jota_erb_tb;
     foreach (all[i])
       ready_flow(all[i]);
     wait_quiet(300);
+    full_queue_drain(f, x, KIND_REPLY, all);
+    full_queue_drain(f, x, KIND_NAK, all);
+    full_queue_drain(f, x, KIND_RESYNC, all);
     full_queue_reply(f, x);
     full_queue_settle(all);
     full_queue_cut_through(f, x, y);
@@ -5768,6 +6190,10 @@ module jota_erb_tb;
     settle();
     ack_holdoff_order(flows);
     resync_owed_merge(a, b);
+
+    // Release 2.4: the acknowledgment queue full while eth_tx takes nothing
+    full_queue_held();
+    // (end of section)
 
     // Version 3: the acknowledgment queue full; RESYNCs owed by many flows
     ackq_full_checks(b);
