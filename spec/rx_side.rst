@@ -688,7 +688,8 @@ as ``TEST name PASS``.
   p0 held off for up to 3 cycles at most every 10 cycles.
 - ``slot_exhaustion``: 25 frames ahead of a gap for the slots.
 - ``ack_queue_full``: 17 flows owing an ACK with the control sink
-  stopped, then a NAK that must wait.
+  stopped, then a NAK that takes over the entry of one flow's ACK, which
+  that flow's next in-order frame asks for again.
 - ``reset_unsynchronized``: reset in mid-traffic; DATA on an
   unsynchronized flow gives one RESYNC and sets NAK_SENT, each SKIP copy
   gives one RESYNC and no REPLY, the DATA behind a SKIP is dropped, a
