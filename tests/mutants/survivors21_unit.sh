@@ -1,6 +1,6 @@
 #!/bin/bash
 # ----------------------------------------------------------------------------
-# survivors21_unit.sh  Unit tests for release 2.1's surviving mutants
+# survivors21_unit.sh  Unit tests for surviving sign-off mutants
 # ----------------------------------------------------------------------------
 # Usage: tests/mutants/survivors21_unit.sh   (from the repository root)
 #
@@ -27,11 +27,14 @@ status=0
 # inverted the term 'take & ack_kind' of the full queue's drain, which
 # release 2.4's drain no longer has; tests/mutants/mutant90.patch applies
 # to the RTL of release 2.3 (commit 66e38aa) and is not run here.
+# Mutant 3_r25 is release 2.5's mutant 3 (run so_r25), which the top-level
+# bench leaves alive: which entry's ACK gives way is not seen at the ports.
 mutants=(
     "2   erb_reorder.sv reorder_check_tb pending after a compare miss"
     "3   erb_ackq.sv    ackq_tb          one RESYNC per request"
     "29  erb_ackq.sv    ackq_tb          NAK owed beside a REPLY"
     "105 erb_ackq.sv    ackq_tb          ACK at THRESHOLD counted across a REPLY"
+    "3_r25 erb_ackq.sv  ackq_tb          ACK of the sender's pick at entry 9 kept"
 )
 
 # The fault case shows that a mutant the benches cannot catch is reported.

@@ -434,6 +434,46 @@ module ackq_tb;
         end
     endtask
 
+    // The sender's pick at each entry p from 1 to 15, with the sink stopped.
+    // Entries below p - 1 owe an ACK and a NAK, entry p - 1 a NAK (the
+    // sender took the entry's first NAK, so the round robin restarts at p),
+    // entry p an ACK that is due, the entries above p NAKs. Entry p is the
+    // only one that owes only an ACK, and it is the pick, so a NAK for an
+    // unqueued flow is dropped and the ACK is sent (sign-off mutant 3 of
+    // release 2.5, the pick of entry 9 not kept). Entry 0 cannot be the
+    // pick in this set-up: the round robin would have to restart at 0.
+    task automatic case_pick_sweep();
+        for (int p = 1; p < ENTRIES; p++) begin
+            start_case($sformatf("pick_sweep_%0d", p), 8'd8, 16'hFFFF);
+            ctl_ready = 1'b0;
+            for (int e = 0; e < p - 1; e++) begin
+                request(REQUEST_ACK, 8'(8'h10 + e), 16'd0, 8'(8'h10 + e));
+            end
+            request(REQUEST_NAK, 8'h3F, 16'h013F, 8'h3F);
+            idle(4);
+            for (int e = 0; e < p - 1; e++) begin
+                request(REQUEST_NAK, 8'(8'h10 + e), 16'(16'h0110 + e), 8'(8'h10 + e));
+            end
+            request(REQUEST_NAK, 8'h40, 16'h0140, 8'h40);
+            request(REQUEST_ACK_NOW, 8'h41, 16'd0, 8'h41);
+            for (int e = p + 1; e < ENTRIES; e++) begin
+                request(REQUEST_NAK, 8'(8'h50 + e), 16'(16'h0150 + e), 8'(8'h50 + e));
+            end
+            idle(4);
+            request(REQUEST_NAK, 8'h60, 16'h0160, 8'h60);
+            idle(10);
+            expect_no_frames("frame taken while the sink was stopped");
+            drive_phase();
+            ctl_ready = 1'b1;
+            idle(200);
+            expect_once(FRAME_ACK, 8'h41, expected_of(8'h41) - 16'd1, $sformatf("ACK of the sender's pick at entry %0d kept", p));
+            expect_none(FRAME_NAK, 8'h60, $sformatf("NAK dropped with only the pick at entry %0d owing only an ACK", p));
+            if (frames.size() != 17 + (p - 1)) begin
+                fail($sformatf("pick at entry %0d: %0d frames, %0d expected", p, frames.size(), 17 + (p - 1)));
+            end
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
@@ -446,6 +486,7 @@ module ackq_tb;
         case_reply_keeps_count();
         case_full_queue();
         case_full_queue_stopped();
+        case_pick_sweep();
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
