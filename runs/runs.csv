@@ -224,3 +224,10 @@ drc_extra24,2026-12-27,make extra-drc on jota_erb's GDS of the rebuild at 4258fb
 drc_extra24_compact,2026-12-27,make LEVEL=jota_erb_compact extra-drc on the same rebuild (5 cores): pass; 862 KLayout rules; 0 markers,,,,,0,
 sweeps24,2026-12-27,seed sweeps at 4258fb7 (make reset-random; outage-seeds; release-wait-check) at jota_erb and jota_erb_compact: reset 32/32 and 16/16; outage 48/48 and 24/24; release wait 24/24 and 12/12 runs agree; worst frame behind a release 2263 ns at 7.5 ns,,,,,,
 ci34,2026-12-27,.ci/run from an empty folder with an empty HOME at 80d709c (documents changed since bd234eb) alone: passed in 947 s (make ci 944 s),,,,,,
+r25_trial,2026-12-27,make backend at 7f9fc4c (erb_ackq take-over mend; flow and level settings of release 2.4) at jota_erb and jota_erb_compact side by side (8 threads each): final and views; route gate overflow 0 at both; router markers 0 and antenna violations 0 at both; 45881 and 45650 cells after synthesis,,,,0,0,
+so38,2026-12-27,"signoff run --only lock,design,size,structure,crossings,equiv,rtl,placement,macros,grid,routing,antenna,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,power,ir (4 cores each) on r25_trial at jota_erb, jota_erb_133 and jota_erb_compact: SIGNOFF PARTIAL 24 passed at each (bench, coverage, mutants and gatesim not run: the bench still held the old rule)",,,,,,
+lockstep38,2026-12-27,make lockstep at 7f9fc4c (release 2.0 with the mends including defect_ackq_wait.patch): 22 of 24 runs pass; slots at 8.333 and 7.5 ns FAIL on the bench's version-3 check that asserted the old wait (changed by 8826304); no LOCKSTEP DIFFERENCE line in any run up to its end,,,,,,
+so_r25,2026-12-27,make signoff at 6fcc2fc (clean checkout; both layouts side by side; three sign-off runs side by side with --record at 5 cores): jota_erb SIGNOFF PASS (28 passed; lock not applicable: no locked copy beside the checkout),1.087,0.0,0.056,0,0,1146900
+so_r25_133,2026-12-27,the same make signoff: jota_erb_133 SIGNOFF PASS (28 passed; lock not applicable),0.279,0.0,0.056,0,0,1146900
+so_c25,2026-12-27,the same make signoff: jota_erb_compact SIGNOFF PASS (28 passed; lock not applicable); make signoff ended FAIL after 5107 s on one own check: the derivative's route-stage far-feed fault case (read slack +0.032 ns at global route on the fault database; the stage stopped on overflow 2),0.125,0.0,0.063,0,0,1120800
+survivors25,2026-12-27,make survivors21-unit at ba69605: mutants 2; 3; 29; 105 and release 2.5's mutant 3 (tests/mutants/mutant3_r25.patch) caught at 8.333 and 7.5 ns; the RTL passes,,,,,,
