@@ -6,6 +6,11 @@
 Jota-ERB release notes
 ==========================
 
+Release 2.5 is the layouts and views built by ``make signoff`` at commit
+``6fcc2fc``: the acknowledgment queue mended so that the receive
+direction never waits for the MAC, with checks in the top-level bench,
+and both layouts laid out again on the mended netlist and signed off at
+all three levels.
 Release 2.4 is the layouts and views built by ``make signoff`` at commit
 ``dadd3b7``: five RTL defects seen at the ports mended, each with a check
 in the top-level bench, and both layouts laid out again on the mended
@@ -28,12 +33,105 @@ Release 1.2 is the layout and views of level ``jota_erb_eco1`` at commit
 ``13b7e50``, ECO 1 on release 1.1 in metal only. Release 1.1 is the
 layout and views of commit ``acbd4e0``, release 1.0 those of commit
 ``75fa14e``. Each builds from a clean checkout of its commit with ``make
-signoff`` (section "Rebuilding releases 1.0 to 2.3").
+signoff`` (section "Rebuilding releases 1.0 to 2.4").
 
-1. Release 2.4
+1. Release 2.5
 ==============
 
 1.1 Release
+-----------
+
+Release 2.5 is built by ``make signoff`` at commit ``6fcc2fc``. It mends
+one defect of release 2.4's RTL that shows at the block's ports, and lays
+both layouts out again on the mended netlist with release 2.4's flow and
+level settings:
+
+- with the acknowledgment queue full, a NAK, REPLY or RESYNC request
+  waited for room, and while ``eth_tx`` took no frame the receive
+  direction stopped behind it: a cut-through packet before its last
+  word, and later frames in the Ethernet receive FIFO (erb_ackq). Such a
+  request now takes over an entry that owes only an ACK, or is dropped,
+  and is recovered as a control frame lost on the link is (receive side
+  specification, section 6).
+
+``make signoff`` from a clean checkout of ``6fcc2fc`` with build/ linked
+to an empty folder ran the three sign-off runs side by side with
+``--record`` (so_r25, so_r25_133, so_c25)::
+
+    SIGNOFF PASS jota_erb: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_133: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_compact: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock check was not applicable because the checkout lay outside the
+folder that holds the locked limits. ``make signoff`` ended with FAIL
+after 5,107 s on one own check, the derivative's route-stage far-feed
+fault case, which no longer gives the route stage a bad database
+(signoff/pending; runs/release25.rst, section 1).
+
+``make release`` on the same build, from a second checkout of
+``6fcc2fc`` beside the locked limits (so_r25_release,
+so_r25_release_133, so_c25_release, side by side, 3,199 s)::
+
+    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Each release run's lock and record checks passed (record 21 of 21).
+
+1.2 Changed from release 2.4
+----------------------------
+
+- RTL: erb_ackq (a NAK, REPLY or RESYNC request on a full queue takes
+  over the lowest-numbered entry that owes only an ACK and is not the
+  sender's next pick, or is dropped; the queue takes every request in
+  its cycle) and erb_rxparse and jota_erb (the request handshake's ready
+  removed).
+- Bench: the slots run's parts C (the queue full with ``eth_tx_tready``
+  held low) and D (one request on a full queue of ACKs not due); the
+  version-3 and release 2.4 checks of the full queue follow the new rule
+  (testbench description, sections 14.1 and 15.1). The twelve runs keep
+  their names.
+- Faults and proofs: tests/faults/bench/defect_ackq_wait.patch restores
+  the old RTL; defect_ackq_drain.patch is rebased; tests/proof/mends/
+  defect_ackq_wait.patch carries the mend to release 2.0's copy. The unit
+  benches of the queue and the receive units follow the rule; the
+  queue's sweeps the sender's pick (make survivors21-unit, mutant
+  3_r25).
+- Layout: no setting changed; both layouts are new runs of the flow.
+- Documents: receive side specification, sections 3, 6, 7 and 9; block
+  specification, sections 7.6, 7.9.4 and 8.2; ports and registers,
+  section 6.5; testbench description, sections 14.1 and 15.1.
+
+1.3 Figures
+-----------
+
+runs/release25.rst, section 3, gives the figures of the three levels
+against release 2.4's. The README's targets give every target.
+
+1.4 Open items
+--------------
+
+- Release 2.4's open items stand, but its make signoff failure, which
+  release 2.5's build does not repeat.
+- The derivative's route-stage far-feed fault case gives no bad database
+  on release 2.5's layout (read slack +0.032 ns at global route), so the
+  route stage's read slack check has no fault case that reaches it at
+  either layout level (signoff/pending).
+- Release 2.5's mutant 3 survives the top-level bench; the queue's unit
+  bench catches it for entries 1 to 15.
+- The weaknesses of the full-queue checks (testbench description,
+  section 15.1).
+
+1.5 Not run
+-----------
+
+- On release 2.5's layouts: idle power, the router trial, the extra DRC
+  rules, the density rules and the derivative's renamed views.
+
+2. Release 2.4
+==============
+
+2.1 Release
 -----------
 
 Release 2.4 is built by ``make signoff`` at commit ``dadd3b7``. It mends
@@ -76,7 +174,7 @@ so_c24_release, side by side, 2,812 s)::
 
 Each release run's record check passed (21 of 21).
 
-1.2 Changed from release 2.3
+2.2 Changed from release 2.3
 ----------------------------
 
 - RTL: erb_ackq (the full queue drains for a request of any kind),
@@ -103,13 +201,13 @@ Each release run's record check passed (21 of 21).
   infrastructure specification, section 6.3; the unit specifications;
   plan, section 11.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 runs/release24.rst, section 3, gives the figures of the three levels
 against release 2.3's. The README's targets give every target.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - Release 2.3's open items stand but the receive side specification's
@@ -129,17 +227,17 @@ against release 2.3's. The README's targets give every target.
   single-gate-area fault target fails at the derivative, whose abstract
   routes with no antenna violation under that fault.
 
-1.5 Not run
+2.5 Not run
 -----------
 
 - The density rules and the derivative's renamed views on release 2.4's
   layouts. The seed sweeps passed on the mended RTL at both layout
   levels (run sweeps24).
 
-2. Release 2.3
+3. Release 2.3
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 2.3 is built by ``make signoff`` at commit ``9a14615``. It
@@ -183,7 +281,7 @@ signoff/pending is gone: the derivative's row for its mutant bar had
 nothing under it. The record figures are unchanged: ``--record`` wrote
 runs/signoff.csv equal to release 2.2's.
 
-2.2 Changed from release 2.2
+3.2 Changed from release 2.2
 ----------------------------
 
 - tb/jota_erb_tb.sv and model/erb_ref_pkg.sv: bench version 3
@@ -203,7 +301,7 @@ runs/signoff.csv equal to release 2.2's.
   run on a mutant's copy of the RTL.
 - signoff/pending removed.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 ==================  =========================  =========================
@@ -220,14 +318,14 @@ jota_erb_compact    28 of 30 / 20 of 20        99.18% / 96.64%
 The survivors left are mutant 5 (proved equivalent in function mode,
 ``make mutant5-equiv``) and, at the derivative, mutant 10 (``make
 survivors22-unit``, ``make mutant10-equiv``). Every other figure of the
-three levels is release 2.2's (section 3.3). The bench's twelve runs take
+three levels is release 2.2's (section 4.3). The bench's twelve runs take
 74.4 s of CPU in so_r23 against 57.1 s for version 2 (run
 so_bench_base). CI from an empty folder took 1,353 s alone at
 ``14bc19e`` (run ci24). runs/release23.rst gives the before-and-after
 tables, each survivor with the check and line that catch it, and the
 bench time by run.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 - The bench's runs stay over the command's guidance of 40 s (74.4 s),
@@ -240,10 +338,10 @@ bench time by run.
 - make signoff's bench catches failed on four cases of its list (words,
   not catches) and were rerun on their own after the list was mended
   (runs catches23b, catches23_fault).
-- Release 2.2's open items stand (section 3.4), but the derivative's
+- Release 2.2's open items stand (section 4.4), but the derivative's
   mutant bar.
 
-2.5 Not run
+3.5 Not run
 -----------
 
 - Unit specifications were not mended.
@@ -251,10 +349,10 @@ bench time by run.
   GDS equals release 2.2's but for dates (runs drc_extra22,
   drc_extra22_compact, density22, density22_compact stand).
 
-3. Release 2.2
+4. Release 2.2
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 2.2 is built by ``make signoff`` at commit ``ee2112a``. It
@@ -327,7 +425,7 @@ proof target) alone in 1,007 s, ``make ci`` 1,002 s of it (run ci22;
 release 2.1: 1,301 s). The earlier trial ci22_t1 took 2,662 s under
 load beside other runs and did not pass (design review C-4).
 
-3.2 Changed from release 2.1
+4.2 Changed from release 2.1
 ----------------------------
 
 - Level. ``jota_erb_compact``, signed off at 120 MHz only: at 7.5 ns the
@@ -365,7 +463,7 @@ load beside other runs and did not pass (design review C-4).
   floorplan check and early sign-off; the two levels' placements run
   side by side.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 doc/integration.rst, section 9, gives the derivative's figures for the
@@ -390,14 +488,14 @@ short:
   configuration of commit ``da2dd08``; runs/release22.rst, section 9).
 
 The figures of ``jota_erb`` and ``jota_erb_133`` are release 2.1's
-(section 4.3); the release runs so_r22 and so_r22_133 repeat them on the
+(section 5.3); the release runs so_r22 and so_r22_133 repeat them on the
 same layout.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 - The derivative's mutant bar over all modules: 25 of 30 against 85%,
-  a ``tool:`` row in signoff/pending (section 3.1). The control bar
+  a ``tool:`` row in signoff/pending (section 4.1). The control bar
   passes, 18 of 20. Tried again at signoff 1.6d on the release build
   (run so_c_retry23): the same verdicts. The design and the locked bench stay as they are.
 - The derivative's views carry jota_erb's cell and file names (the cell
@@ -406,7 +504,7 @@ same layout.
   ``1cf7ea9``) writes and checks a renamed set for a chip that uses both
   layouts (doc/integration.rst, section 9.7; run rename_c22).
 
-3.5 Not run
+4.5 Not run
 -----------
 
 - The kit's extra DRC rules in the sign-off runs, as at every release of
@@ -417,10 +515,10 @@ same layout.
 - A dynamic droop analysis.
 - The derivative at 133 MHz, which has no such grade.
 
-4. Release 2.1
+5. Release 2.1
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 2.1 of ``jota_erb`` is commit ``28449cc``. It answers the chip's
@@ -458,7 +556,7 @@ in 1,301 s alone (run ci21b) and in 1,785 s beside ``make signoff``
 the run record; runs/power_measure.rst measures release 2.0 before the
 change.
 
-4.2 Changed from release 2.0
+5.2 Changed from release 2.0
 ----------------------------
 
 - Function. None, cycle for cycle at every port: every gated group is
@@ -486,7 +584,7 @@ change.
   register group of any sign-off run (scripts/power_groups.py); idle
   power (``make power-idle``).
 
-4.3 Figures
+5.3 Figures
 -----------
 
 runs/release21.rst, section 6, gives the figures of both grades against
@@ -498,7 +596,7 @@ both grades. Hand-off figures (doc/integration.rst, section 5.4):
 hold-buffer share 1.19% and typical-corner hold +0.150 ns at both
 grades; power and idle power in section 4.5 there.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 The README's "Closed and open" lists them. New with this release:
@@ -515,7 +613,7 @@ The README's "Closed and open" lists them. New with this release:
 - Mutants 2, 3, 29, 90 and 105 (and 106 at 133 MHz) survive the locked
   bench; unit tests catch each.
 
-4.5 Not run
+5.5 Not run
 -----------
 
 - The kit's extra DRC rules, as at every release of over 10,000 cells.
@@ -524,10 +622,10 @@ The README's "Closed and open" lists them. New with this release:
   release-wait-check`` on release 2.1's RTL.
 - The router trial's fault targets on release 2.1's abstract.
 
-5. Release 2.0
+6. Release 2.0
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 2.0 of ``jota_erb`` is commit ``c583a53``. It is a faster grade on
@@ -575,7 +673,7 @@ version-2 expectation; they change no RTL, constraint, flow stage,
 layout check or sign-off configuration. runs/release20.rst is the run
 record.
 
-5.2 Changed from release 1.2
+6.2 Changed from release 1.2
 ----------------------------
 
 - Function. None against release 1.2: version 2 of the register
@@ -602,7 +700,7 @@ record.
   pd_grade133_r12; design review G-2). The minimum reset at each grade is
   derived in the specification, section 3.2 (design review G-3).
 
-5.3 Figures
+6.3 Figures
 -----------
 
 runs/release20.rst, section 5, gives the figures of both grades against
@@ -613,7 +711,7 @@ target table gives each target at both grades. Hand-off figures
 (doc/integration.rst, section 5.4): hold-buffer share 0.92% and
 typical-corner hold +0.146 ns at both grades.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The README's "Closed and open" lists them. New with this release:
@@ -627,7 +725,7 @@ The README's "Closed and open" lists them. New with this release:
 - The Liberty views' ``minimum_period`` arcs are those of 120 MHz,
   pessimistic at 133 MHz by 25 ps on core_clk and 50 ps on fab_clk.
 
-5.5 Not run
+6.5 Not run
 -----------
 
 - The kit's extra DRC rules, as at every release of over 10,000 cells.
@@ -636,10 +734,10 @@ The README's "Closed and open" lists them. New with this release:
   release-wait-check`` with their default counts; they ran at both
   grades with small counts.
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.2 of ``jota_erb`` is ECO 1 on release 1.1: the layout and
@@ -686,7 +784,7 @@ ECO picture and the marks of clusters in use in the spare list; they
 change no RTL, constraint, flow stage, ECO stage, layout check or
 sign-off configuration.
 
-6.2 Changed from release 1.1
+7.2 Changed from release 1.1
 ----------------------------
 
 - Function. IRQ_STATUS bit 6 and IRQ_ENABLE bit 6, with ``irq``, the
@@ -714,7 +812,7 @@ sign-off configuration.
 - The testbench's outage run as changed after release 1.1 has its first
   whole sign-off run in so_r12.
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The table gives the figures of release 1.2's run so_r12_eco1 against
@@ -757,7 +855,7 @@ coupling. runs/eco1.rst gives the trials, the clean-checkout run and the
 masks and nets; runs/signoff_so_r12_eco1.rst the worst path of each mode,
 corner and check.
 
-6.4 Open items
+7.4 Open items
 --------------
 
 ==================================  ==============================================
@@ -781,7 +879,7 @@ Spare reach after ECO 1             398.49 µm from a register to its nearest
                                     unused cluster, over the 250 µm reach
 In-order frame behind a release     no limit stated; 1,923 ns worst in the
                                     sign-off runs, up to 4,769 ns with other
-                                    seeds (section 7.5)
+                                    seeds (section 8.5)
 Bench time                          42 to 61 s for the twelve runs, against the
                                     sign-off command's 40 s
 Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
@@ -790,7 +888,7 @@ Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-6.5 Not run
+7.5 Not run
 -----------
 
 - The kit's extra DRC rules.
@@ -804,7 +902,7 @@ Mutant 5                            proved in function mode only
 - A gate-level simulation with delays: the sign-off command's gate-level
   run and the scan flush run without cell delays.
 
-Rebuilding releases 1.0 to 2.3
+Rebuilding releases 1.0 to 2.4
 ==============================
 
 Each earlier release rebuilds from a clean checkout of its own commit,
@@ -838,6 +936,10 @@ Release  Commit       Levels             Commands, in the checkout        Releas
                       jota_erb_compact                                    end), so_r23_release,
                                                                           so_r23_release_133 and
                                                                           so_c23_release (6,423 s)
+2.4      ``dadd3b7``  jota_erb,          ``make signoff``, then ``make    so_r24, so_r24_133 and so_c24
+                      jota_erb_133,      release``                        (3,878 s), so_r24_release,
+                      jota_erb_compact                                    so_r24_release_133 and
+                                                                          so_c24_release (2,812 s)
 =======  ===========  =================  ===============================  ====================================
 
 A rebuild needs the following:
@@ -886,10 +988,10 @@ they read.
 The runs named in the table are recorded in runs/signoff.rst, sections
 8 to 10. None of the three was rebuilt again for release 2.0.
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.1 of ``jota_erb`` is commit ``acbd4e0`` of this repository: a
@@ -915,14 +1017,14 @@ so_r11_release, ``make release``, 1,848 s). Its last line:
 
     SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``make`` builds the same views as release 1.0 (section 8.2) into
+``make`` builds the same views as release 1.0 (section 9.2) into
 build/jota_erb/final/.
 
 Commits after acbd4e0 add the records and documents of this release, and
-change the testbench's outage run (section 6.2); they change no RTL,
+change the testbench's outage run (section 7.2); they change no RTL,
 constraint, flow stage or layout check.
 
-7.2 Changed from release 1.0
+8.2 Changed from release 1.0
 ----------------------------
 
 - Boundary buffers. Every data pin has one ``sg13g2_buf_4`` of its own,
@@ -957,14 +1059,14 @@ constraint, flow stage or layout check.
   every pin reached, no router marker and no antenna violation (run
   trial_r11; doc/integration.rst, section 5.5).
 - Testbench. Every run prints the first-word latency of in-order frames
-  that wait for another flow's release (section 7.5). After acbd4e0 the
+  that wait for another flow's release (section 8.5). After acbd4e0 the
   outage run's reference model follows the block's release timing and
   its expectation allows give-ups within one timer tick: the earlier
   failures with seeds other than the sign-off seed (6 of 24) were bench
   faults, and seeds 1 to 48 now pass (``make outage-seeds``; testbench
   description, section 10).
 
-7.3 Figures
+8.3 Figures
 -----------
 
 The table gives the figures of release 1.1's run so_r11 against release
@@ -1004,7 +1106,7 @@ placement (the worst path is now u_rio_rx_fifo.read_pointer[1] to
 u_encap.header_step[1]). runs/signoff.rst, section 9, gives the worst
 path of each mode, corner and check.
 
-7.4 Open items
+8.4 Open items
 --------------
 
 ==================================  ==============================================
@@ -1025,7 +1127,7 @@ Decap budget                        an estimate (84 mV droop allowance); no
                                     dynamic droop analysis was run
 In-order frame behind a release     no limit stated; 1,923 ns worst in the
                                     sign-off runs, up to 4,769 ns with other
-                                    seeds (section 7.5)
+                                    seeds (section 8.5)
 Bench time                          46 to 50 s for the twelve runs under load,
                                     against the sign-off command's 40 s
 Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
@@ -1034,7 +1136,7 @@ Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-7.5 First-word latency of in-order frames (design review item DR-4)
+8.5 First-word latency of in-order frames (design review item DR-4)
 -------------------------------------------------------------------
 
 The 13-cycle bound on an in-order packet's first word holds for frames
@@ -1054,7 +1156,7 @@ the release still holds, up to 15 of 276 bytes, and with backpressure on
 the RapidIO port; other seeds of the same tests give up to 4,769 ns
 (test=stress +seed=13).
 
-7.6 Not run
+8.6 Not run
 -----------
 
 - The kit's extra DRC rules.
@@ -1071,10 +1173,10 @@ the RapidIO port; other seeds of the same tests give up to 4,769 ns
   at that commit on so_r11's build (run so_r11_tb) passed, gatesim 24 of
   24 on the synthesized and final netlists.
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
-8.1 Release
+9.1 Release
 -----------
 
 Release 1.0 of ``jota_erb`` is commit ``75fa14e`` of this repository:
@@ -1108,7 +1210,7 @@ The commits after 75fa14e add these records, the documents and the
 Makefile's ``release`` target, and change no RTL, constraint, flow stage
 or check.
 
-8.2 Delivered
+9.2 Delivered
 -------------
 
 ``make`` builds every view from a clean checkout into
@@ -1133,7 +1235,7 @@ doc/integration.rst gives placement, clocks, power, reset and link notes
 for the chip, and doc/interface.rst what is seen at the ports and
 registers.
 
-8.3 Figures
+9.3 Figures
 -----------
 
 The table gives the figures of the release run so_clean3 against the
@@ -1165,7 +1267,7 @@ Power, workload, typical corner                               42.8 mW
 The worst path of each mode, corner and check is in runs/signoff.rst,
 section 8.
 
-8.4 Open items
+9.4 Open items
 --------------
 
 The table gives each open item with its figure (README, section
@@ -1189,7 +1291,7 @@ Routing margin                      tightest area 114% of detailed-route
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-8.5 Not run
+9.5 Not run
 -----------
 
 - The kit's extra DRC rules.

@@ -231,3 +231,6 @@ so_r25,2026-12-27,make signoff at 6fcc2fc (clean checkout; both layouts side by 
 so_r25_133,2026-12-27,the same make signoff: jota_erb_133 SIGNOFF PASS (28 passed; lock not applicable),0.279,0.0,0.056,0,0,1146900
 so_c25,2026-12-27,the same make signoff: jota_erb_compact SIGNOFF PASS (28 passed; lock not applicable); make signoff ended FAIL after 5107 s on one own check: the derivative's route-stage far-feed fault case (read slack +0.032 ns at global route on the fault database; the stage stopped on overflow 2),0.125,0.0,0.063,0,0,1120800
 survivors25,2026-12-27,make survivors21-unit at ba69605: mutants 2; 3; 29; 105 and release 2.5's mutant 3 (tests/mutants/mutant3_r25.patch) caught at 8.333 and 7.5 ns; the RTL passes,,,,,,
+so_r25_release,2026-12-27,make release on the build of so_r25 from a second checkout of 6fcc2fc beside the locked limits (side by side with the other two levels; 3199 s beside the seed sweeps): jota_erb SIGNOFF PASS 30 passed; lock PASS; record 21 of 21,1.087,0.0,0.056,0,0,1146900
+so_r25_release_133,2026-12-27,the same make release: jota_erb_133 SIGNOFF PASS 30 passed; lock PASS; record 21 of 21,0.279,0.0,0.056,0,0,1146900
+so_c25_release,2026-12-27,the same make release: jota_erb_compact SIGNOFF PASS 30 passed; lock PASS; record 21 of 21,0.125,0.0,0.063,0,0,1120800

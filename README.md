@@ -5,48 +5,42 @@ interconnect chip. It carries RapidIO logical-layer packets over a 2.5 Gb/s
 Ethernet MAC with per-flow sequence numbers, cumulative acknowledgment,
 selective retransmission from an 8 KB window and in-order release through an
 8 KB reorder buffer. It is one level, `jota_erb`, placed flat in IHP SG13G2:
-45,769 standard cells after synthesis and ten SRAM macros on an L-shaped
-outline, five clocks, modes func and shift. Release 2.4 mends five RTL
-defects seen at the ports and holds two new layouts of one source tree,
-signed off at three levels:
+45,871 standard cells after synthesis and ten SRAM macros on an L-shaped
+outline, five clocks, modes func and shift. Release 2.5 mends the
+acknowledgment queue so that the receive direction never waits for the
+MAC, and holds two new layouts of one source tree, signed off at three
+levels:
 
 - `jota_erb`, signed off at two grades: level `jota_erb` at the
   specification's 120 MHz and level `jota_erb_133` with core_clk at 7.5 ns
-  (133.33 MHz) and fab_clk at 15.0 ns (66.67 MHz); 16.28 mW and 17.58 mW
+  (133.33 MHz) and fab_clk at 15.0 ns (66.67 MHz); 16.60 mW and 17.93 mW
   at the workload.
 - `jota_erb_compact`, a derivative for a smaller slot: the same function,
   ports, pin sides, clocks and modes at 120 MHz, with the retransmit window
   and the reorder buffer each on two two-port 1024x32 macros instead of four
   512x32, in an L of 4,210,210 µm² (10.0% under jota_erb's 4,678,746 µm²)
   with the RapidIO PCS notch kept at 1,202.88 x 1,296.54 µm; six macros,
-  45,502 cells after synthesis, 15.12 mW at the workload.
+  45,644 cells after synthesis, 15.10 mW at the workload.
 
-![Routed layout of release 2.4, level jota_erb (run so_r24)](doc/figures/routed_small.png)
-![Routed layout of release 2.4, the compact derivative (run so_c24)](doc/figures/jota_erb_compact_routed_small.png)
+![Routed layout of release 2.5, level jota_erb (run so_r25)](doc/figures/routed_small.png)
+![Routed layout of release 2.5, the compact derivative (run so_c25)](doc/figures/jota_erb_compact_routed_small.png)
 
 ## Status
 
-Release 2.4 is the two layouts and their views built at commit `dadd3b7`.
-It mends five defects of release 2.3's RTL that show at the ports
-(section "Changes for release 2.4"):
-
-- a NAK, REPLY or RESYNC request that found the acknowledgment queue full
-  stopped the receive direction until a HOLDOFF expired;
-- a flow-table commit could hold the AHB-Lite bus without bound; every
-  flow-table read now ends within 20 wait states and every commit within
-  21 (ports and registers, section 4.1);
-- a give-up while the flow's SKIP or SYNC was open sent a new copy at
-  once;
-- a SKIP copy that waited for eth_tx carried a sequence already retired;
-- the quiet time after reset ignored a SYNC_RETRY written during it.
-
-Each mend has a check in the top-level bench that fails on the old RTL
-and passes on the new (testbench description, section 15). Both layouts
-are new runs of the flow on the mended netlist, with changed level
-settings at each (runs/pd_release24.rst). No layout-specific ECO or
-metal change was part of release 2.3's build: the flow's ECO stage
-(flow/eco.tcl) is a scripted timing repair that runs on every routed
-layout. The one patch that the mended RTL no longer takes,
+Release 2.5 is the two layouts and their views built at commit `6fcc2fc`.
+It mends a defect of release 2.4's RTL that shows at the ports (section
+"Changes for release 2.5"): with the acknowledgment queue full, a NAK,
+REPLY or RESYNC request waited for room, and the receive direction
+stopped behind it, a cut-through packet before its last word, for as long
+as the MAC held `eth_tx_tready` low. Such a request now takes over an
+entry that owes only an ACK, or is dropped, and is recovered as a control
+frame lost on the link is (receive side specification, section 6). The
+mend has checks in the top-level bench that fail on the old RTL and pass
+on the new (testbench description, sections 14.1 and 15.1). Both layouts
+are new runs of the flow on the mended netlist, with the flow and level
+settings of release 2.4; no ECO or metal change is part of the build: the
+flow's ECO stage (flow/eco.tcl) is a scripted timing repair that runs on
+every routed layout. The one patch that the RTL no longer takes,
 tests/mutants/mutant90.patch, stays in the tree outside the build and
 CI and applies at `66e38aa`. Each level has its configuration
 and design description: `jota_erb` (signoff/jota_erb.toml, design.json),
@@ -59,109 +53,137 @@ of at most 4,210,800 µm² plus the notch; it has no 133 MHz grade
 (doc/plan.rst, section 11.4). Function is the same at every port of the
 three levels: register interface version 2 (ID 0x4A450002). Releases 1.0
 (`75fa14e`), 1.1 (`acbd4e0`), 1.2 (`13b7e50`), 2.0 (`c583a53`), 2.1
-(`28449cc`), 2.2 (`ee2112a`) and 2.3 (`9a14615`) stay buildable from their
-commits (doc/release.rst).
+(`28449cc`), 2.2 (`ee2112a`), 2.3 (`9a14615`) and 2.4 (`dadd3b7`) stay
+buildable from their commits (doc/release.rst).
 
-From a clean checkout of `dadd3b7`, with `build/` linked to an empty
+From a clean checkout of `6fcc2fc`, with `build/` linked to an empty
 folder, `make signoff` built both layouts side by side, ran every own
 check of each, the proofs and unit tests beside them, the routed self
 tests of both, and the whole sign-off runs of the three levels side by
-side with `--record` (runs `so_r24`, `so_r24_133` and `so_c24`):
+side with `--record` (runs `so_r25`, `so_r25_133` and `so_c25`):
 
-    SIGNOFF PASS jota_erb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS jota_erb_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS jota_erb_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_133: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_compact: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 Every other part of make signoff passed: the proofs and unit tests
-(gate proof and lockstep against release 2.0 with the mends, bench
-inventory, bench catches with 70 of 70 cases as expected, survivors'
-unit tests, ring memory checks, mutant-10 proof), both layouts' own
-checks and routed self tests, and the power estimates. One own check
-failed: the derivative's far-feed fault case of the tree stage stopped
-with a Tcl error instead of the stage's read slack failure, because the
-new tree has a single buffer below its root and the trial found no net
-to part at the root. make signoff therefore ended with FAIL after
-3,878 s. The trial was mended at `4258fb7` (flow/cts.tcl, a path that
-only `READ_ADVANCE_FAR_FEED` takes); `make LEVEL=jota_erb_compact
-selftest-compact` then passed on the same layout, with the far feed
-caught at the tree and at global route (run selftest_c24).
+(gate proof and lockstep against release 2.0 with the mends of releases
+2.4 and 2.5, bench inventory, bench catches with 73 of 73 cases as
+expected, survivors' unit tests, ring memory checks, mutant-10 proof),
+both layouts' own checks, jota_erb's routed self tests and the power
+estimates. One own check failed: in the derivative's self tests, the
+route stage's far-feed fault case. The forced far feed of reorder bank 0
+leaves its read slack at +0.032 ns at global route on release 2.5's
+layout, so the route stage's read slack check (at least 0 ns) has no bad
+input to fail on, and the stage stopped on the fault database's overflow
+of 2 instead. The tree stage's case was caught (+0.035 ns against its
+0.10 ns floor). make signoff therefore ended with FAIL after 5,107 s; the
+miss stands in signoff/pending. The design's own read slack at global
+route is at least +0.144 ns at the derivative and +0.299 ns at jota_erb.
 
-`make release` on the same build (runs `so_r24_release`,
-`so_r24_release_133` and `so_c24_release`, side by side, 2,812 s) gave:
+The checkout of that run lay outside the folder that holds the locked
+limits, so the lock check found nothing to compare and was not
+applicable there. `make release` ran on the same build from a second
+checkout of `6fcc2fc` beside the locked limits, with the record that
+make signoff wrote (runs `so_r25_release`, `so_r25_release_133` and
+`so_c25_release`, side by side, 3,199 s):
 
     SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS jota_erb_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Each release run's record check passed (21 of 21 figures within 2% of
-runs/signoff.csv, the record that make signoff wrote).
+Each release run's lock check passed, and its record check passed (21 of
+21 figures within 2% of runs/signoff.csv, the record that make signoff
+wrote).
 
-Mutants caught (release 2.3's figures in brackets): 29 of 30 and 20 of 20
-at jota_erb (29, 20) and at jota_erb_133 (29, 20), 28 of 30 and 20 of 20
-at jota_erb_compact (28, 20). The survivors are mutant 5, proved
-equivalent in function mode, and at the derivative mutant 10, a read that
-no output uses.
+Mutants caught (release 2.4's figures in brackets): 28 of 30 and 20 of 20
+at jota_erb (29, 20) and at jota_erb_133 (29, 20), 27 of 30 and 20 of 20
+at jota_erb_compact (28, 20). The draw changed with the RTL of erb_ackq.
+The survivors are mutant 3 (the sender's pick of entry 9 not kept,
+which no port shows; the queue's unit bench catches it in make
+survivors21-unit, added after the release build, run survivors25),
+mutant 5, proved equivalent in function mode, and at the derivative
+mutant 10, a read that no output uses.
 
-CI (`.ci/run` from an empty folder with an empty HOME) passed at `bd234eb`
-alone in 920 s, `make ci` 917 s of it (run ci_r24), and again at
-`80d709c` in 947 s, `make ci` 944 s (run ci34); `bd234eb` has the RTL,
-bench, flow and tests of `4258fb7`, and later commits change documents
-and run records only.
+CI (`.ci/run` from an empty folder with an empty HOME) last passed at
+`80d709c` in 947 s (run ci34), before release 2.5's changes; it has not
+yet run on them.
 
 The figures below come from those runs (worst paths in
-runs/signoff_so_r24.rst, runs/signoff_so_r24_133.rst and
-runs/signoff_so_c24.rst; the run record of this release is
-runs/release24.rst).
+runs/signoff_so_r25.rst, runs/signoff_so_r25_133.rst and
+runs/signoff_so_c25.rst; the run record of this release is
+runs/release25.rst).
 
 ## Targets
 
 The table gives each target of the block specification against the
 measured result at each level. jota_erb and jota_erb_133 judge one
 netlist and one layout; where the grade changes nothing, one figure stands
-for both. Figures named with a run of release 2.1 to 2.3 were taken on
-those layouts and were not taken again on release 2.4's (section
+for both. Figures named with a run of release 2.4 or earlier were taken
+on those layouts and were not taken again on release 2.5's (section
 "Closed and open").
 
-| Target | Limit | jota_erb, 120 MHz (so_r24, `dadd3b7`) | jota_erb_133, 133 MHz (so_r24_133, `dadd3b7`) | jota_erb_compact, 120 MHz (so_c24, `dadd3b7`) | Source |
+| Target | Limit | jota_erb, 120 MHz (so_r25, `6fcc2fc`) | jota_erb_133, 133 MHz (so_r25_133, `6fcc2fc`) | jota_erb_compact, 120 MHz (so_c25, `6fcc2fc`) | Source |
 |---|---|---|---|---|---|
-| Outline (die area, locked goal) | ≤ 6,238,400 µm² (jota_erb, jota_erb_133); ≤ 5,770,400 µm² (jota_erb_compact) | 6,238,328 µm² (box 2,405.76 x 2,593.08 µm), L 4,678,746 µm² | the same | 5,769,792 µm² (box 2,400.00 x 2,404.08 µm), L 4,210,210 µm² (89.99% of jota_erb's), notch 1,202.88 x 1,296.54 µm | so_r24, so_r24_133, so_c24 goals; scripts/check_floorplan.tcl |
+| Outline (die area, locked goal) | ≤ 6,238,400 µm² (jota_erb, jota_erb_133); ≤ 5,770,400 µm² (jota_erb_compact) | 6,238,328 µm² (box 2,405.76 x 2,593.08 µm), L 4,678,746 µm² | the same | 5,769,792 µm² (box 2,400.00 x 2,404.08 µm), L 4,210,210 µm² (89.99% of jota_erb's), notch 1,202.88 x 1,296.54 µm | so_r25, so_r25_133, so_c25 goals; scripts/check_floorplan.tcl |
 | Utilization at the floorplan | 52% | 52.2% in the outline frozen at RTL freeze | the same | 54.3% | make signoff (1_floorplan.log) |
-| Power, workload run, typical corner (locked goal) | ≤ 36.0 mW at 120 MHz, ≤ 39.8 mW at 133 MHz | 16.28 mW | 17.58 mW | 15.12 mW | so_r24, so_r24_133, so_c24 power |
-| Power by kind: clock / sequential / combinational / SRAM | | 6.49 / 7.93 / 1.15 / 0.72 mW | 7.07 / 8.58 / 1.20 / 0.74 mW | 6.14 / 7.27 / 1.01 / 0.71 mW | make power-groups on so_r24, so_r24_133, so_c24 |
-| Idle power, clocks running, no traffic (no target) | | 13.32 mW over 80-130 µs of the workload run (run idle_r24; release 2.1's layout: 13.25 mW, so_idle21) | 14.47 mW over 88.4-133.4 µs (run idle_r24_133; 14.41 mW, so_idle22_133) | 12.31 mW over 80-130 µs (run idle_c24; release 2.2's layout: 12.11 mW, so_cidle22) | make power-idle with IDLE_LEVEL, on the rebuild at `4258fb7` |
-| Flops behind clock gates | | 10,616 flops, 273 gates (so_r24) | the same | the same 273 gates | scripts/power_groups.py on so_r24 |
-| Setup, slow corner, 5% OCV, 3% uncertainty | ≥ 0 ns | +0.939 ns (func), +15.936 ns (shift) | +0.131 ns (func), +15.936 ns (shift) | +0.225 ns (func), +16.214 ns (shift) | so_r24, so_r24_133, so_c24 slack |
-| Worst setup path, func, slow | | u_ackq.ack_timer_q[17] to u_ackq.ack_expired_q[1] | the same path | u_retx.giveup_flow[5] to u_retx.beyond_later | runs/signoff_so_r24*.rst, runs/signoff_so_c24.rst |
-| Read path of each two-port macro, slow, OCV and common-path credit (design reviews G-1, C-1) | ≥ +0.10 ns at the tree, ≥ 0 at global route, ≥ 0 signed off | at 7.5 ns: +0.246 to +0.395 ns at the tree, +0.227 to +0.386 ns at global route; no read path is the worst signed-off path | the same layout | 1024x32: +0.236 to +0.279 ns at the tree, +0.249 to +0.292 ns at global route | tree and route stage logs of make signoff |
-| Hold, slow / typical / fast, both modes, 50 ps uncertainty | ≥ 0 ns | +0.185 / +0.158 / +0.064 ns | the same | +0.113 / +0.136 / +0.059 ns | so_r24, so_r24_133, so_c24 slack |
-| Hold at the typical corner (hand-off figure) | ≥ 0 ns | +0.158 ns | +0.158 ns | +0.136 ns | so_r24, so_r24_133, so_c24 slack |
-| Hold buffers (hand-off figure) | < 8% of standard-cell area | 1,231 cells, 16,379 µm², 1.46% (0.74% after the first tree) | the same | 859 cells, 11,458 µm², 1.04% (0.61% after the first tree) | scripts/hold_buffers.tcl in make signoff |
-| Skew within each domain, macro clock pins counted | ≤ 0.6 ns | 0.484 ns (core_clk, slow), others ≤ 0.132 ns | the same | 0.475 ns (core_clk, slow), others ≤ 0.060 ns | scripts/clock_report.tcl |
-| Insertion, core_clk | ≤ 3.0 ns | 1.949 ns (slow) | the same | 1.710 ns (slow) | scripts/clock_report.tcl |
-| Insertion, other clocks | ≤ 2.7 ns | ≤ 1.792 ns (fab_clk, slow) | the same | ≤ 1.558 ns (fab_clk, slow) | scripts/clock_report.tcl |
-| core_clk and fab_clk insertion apart | ≤ 0.3 ns | 0.108 ns (slow) | the same | 0.070 ns (slow) | scripts/clock_report.tcl |
-| Read-port clock advance of each pair (design review P-2) | ≥ 0.20 ns | 0.323 to 0.388 ns after the tree, 0.323 to 0.389 ns at global route | the same | 0.360 to 0.404 ns after the tree, 0.361 to 0.418 ns at global route | tree and route stage logs |
-| Static IR drop per rail | ≤ 3% | 0.27% (VDD), 0.24% (VSS) | 0.29% (VDD), 0.27% (VSS) | 0.20% (VDD), 0.13% (VSS) (210 + 210 TopMetal2 feed points) | so_r24, so_r24_133, so_c24 ir |
+| Power, workload run, typical corner (locked goal) | ≤ 36.0 mW at 120 MHz, ≤ 39.8 mW at 133 MHz | 16.60 mW | 17.93 mW | 15.10 mW | so_r25, so_r25_133, so_c25 power |
+| Power by kind: clock / sequential / combinational / SRAM | | 6.85 / 7.92 / 1.12 / 0.72 mW | 7.46 / 8.56 / 1.17 / 0.74 mW | 6.09 / 7.27 / 1.04 / 0.71 mW | make power-groups on so_r25, so_r25_133, so_c25 |
+| Idle power, clocks running, no traffic (no target) | | 13.32 mW over 80-130 µs of the workload run on release 2.4's layout (run idle_r24); not measured on release 2.5's | 14.47 mW over 88.4-133.4 µs (run idle_r24_133, release 2.4) | 12.31 mW over 80-130 µs (run idle_c24, release 2.4) | make power-idle with IDLE_LEVEL, on the rebuild of release 2.4 at `4258fb7` |
+| Flops behind clock gates | | 10,616 flops, 273 gates (so_r25) | the same | 10,476 flops, the same 273 gates | scripts/power_groups.py on so_r25, so_c25 |
+| Setup, slow corner, 5% OCV, 3% uncertainty | ≥ 0 ns | +1.087 ns (func), +16.262 ns (shift) | +0.279 ns (func), +16.262 ns (shift) | +0.125 ns (func), +16.557 ns (shift) | so_r25, so_r25_133, so_c25 slack |
+| Worst setup path, func, slow | | u_reorder_ram.u_bank3.u_macro to u_reorder_ram.u_bank3.read_data[28] | the same path | u_reorder_ram.u_bank1.u_macro to u_reorder_ram.u_bank1.read_data[0] | runs/signoff_so_r25*.rst, runs/signoff_so_c25.rst |
+| Read path of each two-port macro, slow, OCV and common-path credit (design reviews G-1, C-1) | ≥ +0.10 ns at the tree, ≥ 0 at global route, ≥ 0 signed off | at 7.5 ns: +0.288 to +0.377 ns at the tree, +0.299 to +0.378 ns at global route | the same layout | 1024x32: +0.154 to +0.288 ns at the tree, +0.144 to +0.281 ns at global route | tree and route stage logs of make signoff |
+| Hold, slow / typical / fast, both modes, 50 ps uncertainty | ≥ 0 ns | +0.169 / +0.144 / +0.056 ns | the same | +0.208 / +0.149 / +0.063 ns | so_r25, so_r25_133, so_c25 slack |
+| Hold at the typical corner (hand-off figure) | ≥ 0 ns | +0.144 ns | +0.144 ns | +0.149 ns | so_r25, so_r25_133, so_c25 slack |
+| Hold buffers (hand-off figure) | < 8% of standard-cell area | 966 cells, 13,109 µm², 1.16% (0.66% after the first tree) | the same | 1,231 cells, 15,780 µm², 1.43% (0.76% after the first tree) | scripts/hold_buffers.tcl in make signoff |
+| Skew within each domain, macro clock pins counted | ≤ 0.6 ns | 0.455 ns (core_clk, slow), others ≤ 0.108 ns | the same | 0.508 ns (core_clk, slow), others ≤ 0.080 ns | scripts/clock_report.tcl |
+| Insertion, core_clk | ≤ 3.0 ns | 1.744 ns (slow) | the same | 1.819 ns (slow) | scripts/clock_report.tcl |
+| Insertion, other clocks | ≤ 2.7 ns | ≤ 1.567 ns (fab_clk, slow) | the same | ≤ 1.660 ns (fab_clk, slow) | scripts/clock_report.tcl |
+| core_clk and fab_clk insertion apart | ≤ 0.3 ns | 0.142 ns (slow) | the same | 0.056 ns (slow) | scripts/clock_report.tcl |
+| Read-port clock advance of each pair (design review P-2) | ≥ 0.20 ns | 0.329 to 0.376 ns after the tree, 0.338 to 0.380 ns at global route | the same | 0.353 to 0.405 ns after the tree, 0.360 to 0.422 ns at global route | tree and route stage logs |
+| Static IR drop per rail | ≤ 3% | 0.25% (VDD), 0.15% (VSS) | 0.27% (VDD), 0.15% (VSS) | 0.19% (VDD), 0.11% (VSS) | so_r25, so_r25_133, so_c25 ir |
 | Scan chains | 12, within 10% | 12 chains of 873 to 874 flops, 4 lockup latches, 12 of 12 flushed | the same | 12 chains of 862 to 863 flops, 4 lockup latches, 12 of 12 flushed | scripts/chain_report.tcl, tests/scan |
 | Throughput | ≥ 950 words per 1000 core cycles | 951 | 951 | 951 | bench test=saturate |
 | Cut-through latency | ≤ 13 core cycles | RTL assertion on every cut-through frame; 212 ns port to port | the same assertion; 210 ns | the same assertion; 212 ns | bench test=frames |
 | AHB-Lite registers | zero wait state | zero wait state; a flow-table read ends within 20 wait states and a commit within 21 under any traffic (ports and registers, section 4.1) | the same | the same | RTL; bench test=registers, test=flowwrites |
+| Receive direction with the acknowledgment queue full and eth_tx stalled (no limit stated) | every in-order packet whole on rio_tx while eth_tx_tready is low | within the bench's bound of 91 to 128 core cycles from the burst's push, eth_rx_tready high throughout a 4,000-cycle stall (receive side specification, section 6) | within 99 to 140 core cycles at 7.5 ns | as jota_erb | bench test=slots, part C (testbench description, section 15.1) |
 | The two ring organizations against each other (derivative) | equal at every port | | | ring memory unit test over all 2,048 addresses, read data compared every cycle; lockstep of both organizations' RTL at 8.333 ns without a difference; each fails on the macro select taken from address bit 9 | make ring-unit, make lockstep-compact and their fault targets (runs/rtl_compact.rst) |
-| Function against release 2.0 with release 2.4's mends, cycle for cycle | equal at every port | every gated group proven equal with each gate read as a load enable; 24 lockstep runs without a difference | the same proof; lockstep at 7.5 ns | the same RTL but the ring memories, compared with jota_erb's by the two checks above | make gate-proof, make lockstep (runs/gate_proof.rst) |
-| In-order frame behind another flow's release (design review DR-4) | none stated | worst first word 1,923 ns (230.8 core cycles) in test=stress +seed=2 | 2,263 ns (301.7 core cycles) | 1,923 ns (230.8 core cycles) | so_r24, so_r24_133, so_c24 bench figures |
-| Coverage, lines / branches | ≥ 90% each | 99.09% / 96.69% (release 2.3: 99.18% / 96.64%) | 99.44% / 97.02% (99.54% / 97.20%) | 99.09% / 96.69% (99.18% / 96.64%) | so_r24, so_r24_133, so_c24 coverage |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20; survivor 5, proved equivalent in function mode | 29 of 30 / 20 of 20 | 28 of 30 / 20 of 20; survivors 5 and 10 (a read that no output uses) | so_r24, so_r24_133, so_c24 mutants; make mutant5-equiv, survivors22-unit, mutant10-equiv |
-| Bench, twelve runs (sign-off guidance, no target) | 40 s | 54 s (the sign-off's own figure for the twelve runs) | 43 s | 43 s | so_r24, so_r24_133, so_c24 bench |
-| Instances | about 31,000 | 45,769 standard cells after synthesis + 10 macros (N_TRACK 16) | the same | 45,502 + 6 macros | so_r24, so_c24 (synth_cells) |
+| Function against release 2.0 with the mends of releases 2.4 and 2.5, cycle for cycle | equal at every port | every gated group proven equal with each gate read as a load enable; 24 lockstep runs without a difference | the same proof; lockstep at 7.5 ns | the same RTL but the ring memories, compared with jota_erb's by the two checks above | make gate-proof, make lockstep (runs/gate_proof.rst) |
+| In-order frame behind another flow's release (design review DR-4) | none stated | worst first word 1,923 ns (230.8 core cycles) in test=stress +seed=2 | 2,263 ns (301.7 core cycles) | 1,923 ns (230.8 core cycles) | so_r25, so_r25_133, so_c25 bench figures |
+| Coverage, lines / branches | ≥ 90% each | 99.09% / 96.68% (release 2.4: 99.09% / 96.69%) | 99.44% / 97.01% (99.44% / 97.02%) | 99.09% / 96.68% (99.09% / 96.69%) | so_r25, so_r25_133, so_c25 coverage |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20; survivors 3 (caught by make survivors21-unit) and 5 (proved equivalent in function mode) | 28 of 30 / 20 of 20 | 27 of 30 / 20 of 20; survivors 3, 5 and 10 (a read that no output uses) | so_r25, so_r25_133, so_c25 mutants; make survivors21-unit, mutant5-equiv, survivors22-unit, mutant10-equiv |
+| Bench, twelve runs (sign-off guidance, no target) | 40 s | 49 s (the sign-off's own figure for the twelve runs) | 52 s | 47 s | so_r25, so_r25_133, so_c25 bench |
+| Instances | about 31,000 | 45,871 standard cells after synthesis + 10 macros (N_TRACK 16) | the same | 45,644 + 6 macros | so_r25, so_c25 (synth_cells) |
 | Global-route overflow at the route gate | 0 | 0 | the same | 0 | make signoff (7_route.log) |
-| Router markers, antennas | 0 | 0, 0 | the same | 0, 0 | so_r24, so_c24 routing and antenna |
-| DRC, LVS | no marker | pass (kit's main deck, 590 rules; extra rules left out as at a release of over 10,000 cells); the main and extra rules together, 862 rules, 0 markers (run drc_extra24) | the same | the same; with the extra rules 0 markers (run drc_extra24_compact) | so_r24, so_c24 drc and lvs; scripts/extra_drc.sh on the rebuild at `4258fb7` |
-| Views against the routed block, at the pins and with the constraints' driving cells | own bound 10 ps optimistic, 25 ps pessimistic | 0.1 ps optimistic, 11.2 ps pessimistic | the same, with the 133 MHz SDC views | 0.1 ps optimistic, 17.9 ps pessimistic | make view-check in make signoff |
+| Router markers, antennas | 0 | 0, 0 | the same | 0, 0 | so_r25, so_c25 routing and antenna |
+| DRC, LVS | no marker | pass (kit's main deck, 590 rules; extra rules left out as at a release of over 10,000 cells); the extra rules were run on release 2.4's GDS only (run drc_extra24) | the same | the same (run drc_extra24_compact on release 2.4) | so_r25, so_c25 drc and lvs |
+| Views against the routed block, at the pins and with the constraints' driving cells | own bound 10 ps optimistic, 25 ps pessimistic | 0.1 ps optimistic, 21.2 ps pessimistic | the same, with the 133 MHz SDC views | 0.1 ps optimistic, 19.9 ps pessimistic | make view-check in make signoff |
 | Port nets (boundary buffers) | one buffer within 25 µm of each data pin | 288 of 288, at most 12.91 µm | the same | 288 of 288, at most 12.91 µm | make port-buffers in make signoff |
-| Spare cells | every register within 250 µm of a cluster | 66 clusters, none in use, 229.59 µm | the same | 62 clusters, none in use, 207.57 µm | scripts/spare_check.tcl |
+| Spare cells | every register within 250 µm of a cluster | 66 clusters, none in use, 229.65 µm | the same | 62 clusters, none in use, 214.23 µm | scripts/spare_check.tcl |
 | Decaps | 2.7 nF, a quarter of each 50 µm square's decap room kept free | 2,700 pF | the same | 2,700 pF | route stage log |
-| Abstract read by a router | every pin reached, no marker, no antenna violation | 588 pins of two copies, 0 opens, 0 markers, 0 antenna violations (run trial_r24 on release 2.4's abstract); both fault targets fail as they must | the same abstract | 588 pins, 0 opens, 0 markers, 0 antenna violations (run trial_c24); the buried-pin fault fails as it must, the single-gate-area fault does not (section "Closed and open") | make abstract-trial, abstract-trial-fault, abstract-trial-fault-gate |
+| Abstract read by a router | every pin reached, no marker, no antenna violation | run on release 2.4's abstract only (trial_r24: 588 pins, 0 opens, 0 markers, 0 antenna violations) | the same abstract | release 2.4's abstract only (trial_c24; its single-gate-area fault target missed, section "Closed and open") | make abstract-trial, abstract-trial-fault, abstract-trial-fault-gate |
 | Reset, minimum `rst_n` length | four fab_clk cycles | 66.7 ns; test=reset at 8.333 ns | 60 ns; test=reset at 7.5 ns | 66.7 ns; test=reset at 8.333 ns | bench and gatesim of each level; specification, section 3.2 |
+
+## Changes for release 2.5
+
+Release 2.5 mends one RTL defect that release 2.4's mend of the
+acknowledgment queue left, and lays both layouts out again on the
+mended netlist with the flow and level settings unchanged. The mend
+has checks in the top-level bench that fail on the old RTL
+(tests/faults/bench/defect_ackq_wait.patch restores it) and pass on the
+new one (testbench description, sections 14.1 and 15.1). The same mend,
+as tests/proof/mends/defect_ackq_wait.patch, goes onto release 2.0's
+copy of the RTL before the gate proof and the lockstep.
+
+| Commit | Change | Reason |
+|---|---|---|
+| `85b8a33` | erb_ackq: a NAK, REPLY or RESYNC request that finds all 16 entries in use takes over the lowest-numbered entry that owes only an ACK and is not the sender's next pick, dropping that ACK, or is dropped when there is none; the queue takes every request in its cycle, and the request handshake's ready goes from erb_ackq and erb_rxparse; the queue's and the receive units' unit benches follow the rule | with the queue full and eth_tx taking nothing, a waiting request held the next frame's end, so a cut-through packet stopped on rio_tx before its last word and later frames waited in the Ethernet receive FIFO for as long as the MAC held eth_tx_tready low (ports and registers 3.1, 3.4 and 3.5) |
+| `7f9fc4c` | tests/faults/bench/defect_ackq_wait.patch restores the old RTL; defect_ackq_drain.patch is rebased on the new erb_ackq | each bench check of the mend is seen to fail on its bad input |
+| `8826304`, `0b34a83`, `607cc80` | slots run: part C, the queue full while eth_tx_tready is held low for 4,000 core cycles, a burst of NAK, REPLY and in-order requests, each in-order packet whole on rio_tx within its bound and eth_rx_tready high throughout; part D, one NAK, REPLY or RESYNC request on a full queue of ACKs not due makes the others leave at once; the version-3 and release 2.4 checks of the full queue follow the new rule | the mend's input; the drain patch was no longer caught by its rows' words once a REPLY no longer waits |
+| `ba69605` | the queue's unit bench sweeps the sender's pick over entries 1 to 15 with the queue full; make survivors21-unit runs it on tests/mutants/mutant3_r25.patch | release 2.5's sign-off mutant 3 (the pick of entry 9 not kept) survived the top-level bench at every level (so_r25, so_r25_133, so_c25) |
+| `5a31cd6` | signoff/pending lists the derivative's route-stage far-feed fault case | the case gave the route stage no bad database on release 2.5's layout (read slack +0.032 ns at global route) and make signoff at `6fcc2fc` failed on it |
+| `8534786`, `6fe689e`, `1875b57` | documents: receive side specification, sections 3 and 6, the limits table and section 9; block specification, sections 7.6, 7.9.4 and 8.2; ports and registers, section 6.5; testbench description, sections 14.1 and 15.1 | each states the full queue's rule once, and what a control frame not sent costs |
 
 ## Changes for release 2.4
 
@@ -309,8 +331,9 @@ synthesis:
 | 24 | 47,442 | 10,864 | 2,273,906 |
 | 28 | 49,779 | 11,284 | 2,313,038 |
 
-N_TRACK is 16. Release 2.4's RTL synthesizes to 45,769 cells (runs
-so_r24 and so_r24_133; release 2.1 to 2.3's RTL gave 45,491, release
+N_TRACK is 16. Release 2.5's RTL synthesizes to 45,871 cells (runs
+so_r25 and so_r25_133; release 2.4's gave 45,769, release 2.1 to 2.3's
+45,491, release
 2.0's 46,116: the clock gates replace the load-enable multiplexers of
 the groups they close), about 48% over 31,000. The cause is the register-heavy parts that do not scale
 with N_TRACK: four 16-entry flop FIFOs, eighteen 32-bit statistics
@@ -360,10 +383,10 @@ tools of each step and their versions are in tools/README.rst.
 | `make model` | the Murphi models of the link protocol (outside CI; needs rumur) |
 | `make reset-random` | minimum-length resets from random start states, one port clock held through each, at each grade of `LEVEL` (outside CI) |
 | `make mutant5-equiv` | the proof that sign-off mutant 5 changes no output in function mode but idle data (outside CI) |
-| `make gate-proof` | the proof of release 2.1's clock gates against release 2.0's RTL (`c583a53`) with release 2.4's mends applied to it (tests/proof/mends), unit by unit with each gate read as a load enable, a sequential proof from reset where an enable is registered, and its fault cases: an unreadable commit, a gate enable short of one term, and gate misuse (runs/gate_proof.rst; in CI and in make signoff) |
-| `make lockstep`, `make lockstep-fault` | the RTL and release 2.0 with release 2.4's mends (tests/proof/mends) side by side under the bench (version 3 from release 2.3, with the checks of release 2.4), every run at 8.333 ns and 7.5 ns, every output compared at each clock edge; the fault target runs it on an unreadable commit and on the short enable, which it must fail (lockstep in CI and in make signoff, the fault target in make signoff) |
+| `make gate-proof` | the proof of release 2.1's clock gates against release 2.0's RTL (`c583a53`) with the mends of releases 2.4 and 2.5 applied to it (tests/proof/mends), unit by unit with each gate read as a load enable, a sequential proof from reset where an enable is registered, and its fault cases: an unreadable commit, a gate enable short of one term, and gate misuse (runs/gate_proof.rst; in CI and in make signoff) |
+| `make lockstep`, `make lockstep-fault` | the RTL and release 2.0 with the mends of releases 2.4 and 2.5 (tests/proof/mends) side by side under the bench (version 3 from release 2.3, with the checks of release 2.4), every run at 8.333 ns and 7.5 ns, every output compared at each clock edge; the fault target runs it on an unreadable commit and on the short enable, which it must fail (lockstep in CI and in make signoff, the fault target in make signoff) |
 | `make mutant100-unit` | the unit test of flow-table commits under traffic on the RTL and on sign-off mutant 100 (tests/mutants/mutant100.patch), at both grades' core periods; it must pass on the first and fail on the second (in make signoff) |
-| `make survivors21-unit` | unit benches of the acknowledgment queue and the reorder slot checks on the RTL and on the sign-off mutants 2, 3, 29 and 105 of release 2.1 (tests/mutants/mutantNN.patch; mutant 90's patch applies to release 2.3's RTL at `66e38aa` and runs no more), at both grades' core periods; each must pass on the first and fail on each mutant (runs/mutants21.rst; in make signoff) |
+| `make survivors21-unit` | unit benches of the acknowledgment queue and the reorder slot checks on the RTL and on the sign-off mutants 2, 3, 29 and 105 of release 2.1 and mutant 3 of release 2.5 (tests/mutants/mutantNN.patch, mutant3_r25.patch; mutant 90's patch applies to release 2.3's RTL at `66e38aa` and runs no more), at both grades' core periods; each must pass on the first and fail on each mutant (runs/mutants21.rst, runs/release25.rst; in make signoff after `ba69605`) |
 | `make power-groups RUN=...` | a sign-off run's power by kind, by unit and register group with change shares, and by clock gate with its open share (scripts/power_groups.py; runs/power_measure.rst) |
 | `make power-estimate STAGE=place\|cts\|final PERIOD=8.333\|7.5` | the flow's own workload power estimate of a stage of `LEVEL`'s layout, from that level's RTL's workload activity (runs/pd_power_estimate.rst) |
 | `make ring-unit`, `make ring-unit-fault` | both ring memory organizations in one simulation, the same random writes, byte masks and reads over all 2,048 addresses, read data and macro enables compared every cycle; the fault target runs it on a copy whose 1024x32 organization takes the macro select from address bit 9, which it must fail (runs/rtl_compact.rst; ring-unit in CI and in make signoff) |
@@ -377,7 +400,7 @@ tools of each step and their versions are in tools/README.rst.
 | `make extra-drc`, `make extra-drc-fault` | the kit's main and extra DRC rules on `LEVEL`'s final GDS: the sign-off's drc check alone on a generated copy of the configuration with `decks.extra_rules = true` (scripts/extra_drc.sh, about 50 minutes a layout on 7 cores); the fault target judges make signoff's run, which left the extra rules out, and must fail (outside CI) |
 | `make power-idle`, `make idle-window MODELS=...` | the sign-off's power check alone over a quiet window of the workload run (signoff/IDLE_LEVEL_idle.toml), and its power by register group: the idle power of `IDLE_LEVEL` (jota_erb, jota_erb_133 or jota_erb_compact; `LEVEL`'s first sign-off level by default); the window search on that level's RTL at its core period |
 | `make bench-inventory`, `make bench-inventory-fault` | every check of bench version 2 (the 193 fail calls of release 2.2's bench, tests/bench_v2_checks.tsv) still in the bench and still reached by the runs that reached it, with the table of each and its place in version 3 written to build/bench_inventory.rst (runs/bench_v3_checks.rst is its copy); the fault target renames one check in a copy of the bench and runs the script's self test (in make ci and make signoff) |
-| `make bench-catches`, `make bench-catches-fault` | each new check of bench version 3 on the bad input it aims at (tests/mutants/bench_catches.txt: mutants 2, 3, 29, 105 and 106 at 8.333 ns, 7.5 ns and the derivative's RTL, the IRQ_STATUS faults and the five restored defects of release 2.4 in tests/faults/bench), and the runs that carry them on the RTL, through tests/mutants/bench_mutant.sh; the fault target adds the RTL as a case that must be caught (in make signoff) |
+| `make bench-catches`, `make bench-catches-fault` | each new check of bench version 3 on the bad input it aims at (tests/mutants/bench_catches.txt: mutants 2, 3, 29, 105 and 106 at 8.333 ns, 7.5 ns and the derivative's RTL, the IRQ_STATUS faults, the five restored defects of release 2.4 and the one of release 2.5 in tests/faults/bench), and the runs that carry them on the RTL, through tests/mutants/bench_mutant.sh; the fault target adds the RTL as a case that must be caught (in make signoff) |
 | `tests/mutants/bench_mutant.sh PATCH "PLUSARGS" [PERIOD]` | one top-level bench run on a copy of rtl/ with PATCH applied, at `LEVEL`'s RTL; prints caught, missed or broken (a build error or a crash is never a catch) |
 
 `build/` is a link to a folder outside the checkout, made by hand. Stages
@@ -385,6 +408,28 @@ restart from the first whose inputs changed by content. `.ci/run` links it
 to an emptied folder on every run.
 
 ## Closed and open
+
+Closed with release 2.5 (each with its run):
+
+- The receive direction never waits for the MAC: with the
+  acknowledgment queue full and `eth_tx_tready` held low for 4,000 core
+  cycles, every in-order packet leaves `rio_tx` whole within its bound
+  and `eth_rx_tready` stays high (slots run, part C; so_r25, so_r25_133,
+  so_c25). The check fails on tests/faults/bench/defect_ackq_wait.patch
+  at 8.333 ns, at 7.5 ns and on the derivative's RTL (make bench-catches
+  in make signoff at `6fcc2fc`: 73 of 73 cases as expected).
+- The receive side specification (sections 3 and 6 and the limits
+  table), the block specification (sections 7.6, 7.9.4 and 8.2) and the
+  ports and registers (section 6.5) state what a NAK, REPLY or RESYNC
+  request does when the queue is full, and how each control frame not
+  sent is recovered.
+- Both layouts laid out again on the mended netlist with the flow and
+  level settings of release 2.4: no overflow at the route gate, no router
+  marker or antenna violation, SIGNOFF PASS at all three levels (so_r25,
+  so_r25_133, so_c25), and the lock check PASS in make release.
+- The gate proof and the lockstep against release 2.0 with the mends of
+  releases 2.4 and 2.5 pass, with their fault cases caught (make signoff
+  at `6fcc2fc`).
 
 Closed with release 2.4 (each with its run):
 
@@ -394,11 +439,9 @@ Closed with release 2.4 (each with its run):
   and on the derivative's RTL, and passes on the mended RTL (make
   bench-catches inside make signoff at `dadd3b7`: 70 of 70 cases as
   expected; testbench description, section 15).
-- The receive side specification states once where the frames behind a
-  waiting acknowledgment request stop (section 6; sections 3.2 and 7
-  refer to it): the frame right behind the request ends, and the next
-  frame's end waits until the queue has room, which it gets within a
-  few control frames.
+- The receive side specification stated once where the frames behind a
+  waiting acknowledgment request stopped; release 2.5 removes the wait
+  (section 6 now gives the take-over rule).
 - Ports and registers 4.1 states the flow-table access bound in place of
   "The number is not fixed": a read ends within 20 wait states and a
   commit within 21; a bench-wide monitor holds every ahb_hreadyout low
@@ -419,9 +462,8 @@ Closed with release 2.3 (each with its run):
 
 - The derivative's mutant bar: 28 of 30 over all modules and 20 of 20 in
   control logic with bench version 3 (so_c23), against 25 of 30 and 18
-  of 20 with version 2; its `tool:` row leaves signoff/pending, which is
-  gone, and all three levels are SIGNOFF PASS in make signoff and make
-  release.
+  of 20 with version 2; its `tool:` row left signoff/pending, and all
+  three levels were SIGNOFF PASS in make signoff and make release.
 - The survivors of bench version 2 that show at the ports: mutants 2,
   3, 29, 90, 105 (104 at the derivative) and 106 are caught by the
   top-level bench at every level that draws them (so_r23, so_r23_133,
@@ -518,20 +560,38 @@ Open:
   jota_erb's, and make signoff runs them), nor the lockstep of the two
   ring organizations, the derivative's survivor tests and the bench
   catches (make signoff only).
-- make signoff at `dadd3b7` ended with FAIL on one own check: the
-  derivative's far-feed fault case of the tree stage stopped with a Tcl
-  error on the new tree, which has a single buffer below its root. The
-  trial was mended at `4258fb7`, a path of flow/cts.tcl that only the
-  fault case takes, and `make LEVEL=jota_erb_compact selftest-compact`
-  passed on the release layout (run selftest_c24). Both layouts built
-  again at `4258fb7` from the tree stage on are byte-equal to the
-  release build (run rebuild24; the GDS files with their dates zeroed);
-  make signoff was not run again from a clean checkout of `4258fb7`.
+- make signoff at `6fcc2fc` ended with FAIL on one own check, listed in
+  signoff/pending: the derivative's route-stage far-feed fault case
+  leaves read slack +0.032 ns at global route, so the route stage's read
+  slack check has no bad input at either layout level on release 2.5
+  (at jota_erb the case already gave none on release 2.1's layout). The
+  tree stage's far-feed cases are caught at both levels, and the route
+  check was seen to fail on release 2.4's derivative layout (run
+  selftest_c24).
+- make signoff ran from a checkout outside the folder that holds the
+  locked limits, so its lock check was not applicable; make release on
+  the same build ran from a checkout beside them and its lock check
+  passed at all three levels.
+- Release 2.5's mutant 3 (the sender's pick of entry 9 not kept) survives
+  the top-level bench at every level: the ports show that one ACK gives
+  way, not which entry's. The queue's unit bench catches it (make
+  survivors21-unit at `ba69605`, run survivors25), for entries 1 to 15;
+  entry 0 cannot be the pick in the unit bench's set-up.
+- Weaknesses of the full-queue checks (testbench description, section
+  15.1): which flow loses its ACK is not checked at the ports; part C's
+  "no ACK on the request flows" and flow 18's REPLY after the hold, part
+  D's second-ACK and SYNC-after-RESYNC checks, and the RESYNC check's
+  "first 15 each send one" and "at most one per flow" were never seen to
+  fail on a bad input; every run uses seed 1 with no random stalls.
+- A NAK, REPLY or RESYNC dropped on a full queue is recovered only as one
+  lost on the link is: a dropped RESYNC costs the flow about 19,200 core
+  cycles plus a round trip (block specification, section 7.9.4). No run
+  measures that recovery with the queue full.
 - The comment above the register block's access gate (rtl/erb_regs.sv)
   still names statistics and table reads only, while the gate also
   opens in a commit's data phase (infrastructure units, section 7.1,
-  states it). The comment is left so that rtl/ stays that of the release
-  build.
+  states it). The comment is left as it is: release 2.5 changes only
+  what its mend needs.
 - A software commit that waits for its write holds the receive parser
   off its flow's entry until the write, now at most 32 core cycles; the
   block specification's 13-cycle cut-through budget (section 11.2)
@@ -552,29 +612,25 @@ Open:
   (`giveup_dirty`) or a SKIP made stale by a drop; the SKIP sequence test
   depends on the order of a give-up and an ACK; the quiet-time test does
   not write SYNC_RETRY after the quiet time.
-- Hand-off runs outside make signoff were not run on release 2.4's
-  layouts: the density rules and the derivative's renamed views; their
-  figures name the release 2.2 layouts they were taken on. Idle power
-  was measured on both (runs idle_r24, idle_r24_133, idle_c24). The router trial was run on both
-  release abstracts (runs trial_r24 and trial_c24, on a rebuild at
-  `4258fb7` whose LEF is byte-equal to the release's): both pass. At
-  jota_erb both fault targets fail as they must. At the derivative the
-  buried-pin fault fails as it must, but the single-gate-area fault
-  (one gate area for all layers on the four clock pins) routes with no
-  antenna violation, so that fault target fails on release 2.4's
-  derivative abstract; release 2.2's derivative abstract caught it
+- Hand-off runs outside make signoff were not run on release 2.5's
+  layouts: idle power, the router trial, the extra DRC rules, the density
+  rules and the derivative's renamed views. Their figures name the
+  release 2.4 runs (idle_r24, idle_r24_133, idle_c24, trial_r24,
+  trial_c24, drc_extra24, drc_extra24_compact) or the release 2.2 runs
+  (density, renamed views) they were taken on. On release 2.4's
+  derivative abstract the router trial's single-gate-area fault target
+  failed (one gate area for all layers on the four clock pins routed
+  with no antenna violation); release 2.2's derivative abstract caught it
   (trial_c22). The cause is not traced.
+- The seed sweeps (reset, outage, release wait) were not run on release
+  2.5's RTL; they last passed at `4258fb7` (run sweeps24).
 - The route stage keeps the first decap of a 50 µm square whatever its
   cap: a square with a single candidate keeps it (100% of its room). The
   effect is a handful of decaps at both levels; it is release 2.1's stage,
   left as it is.
-- The far-feed fault case of the route stage's read slack check runs only
-  at the derivative: at jota_erb the forced feed left +0.026 ns at global
-  route on release 2.1's layout, and no bad database results
-  (runs/pd_read_slack.rst); it was not tried again on release 2.4's.
 
-- Instance count 45,769 standard cells after synthesis (45,502 at the
-  derivative; release 2.3: 45,491 and 45,332) against about 31,000
+- Instance count 45,871 standard cells after synthesis (45,644 at the
+  derivative; release 2.4: 45,769 and 45,502) against about 31,000
   (section Sizing).
 - The sign-off's power check charges a clocked scan flop 21.4 fJ at each
   clock transition, 42.9 fJ a cycle, twice the kit Liberty's clock-pin
@@ -649,9 +705,9 @@ Open:
 - Where a SKIP meets packets still leaving a release, the outage run
   checks SYNC_SKIPPED and losses within a bound of 1 to 3 over the model,
   not exactly (testbench description, section 10.6).
-- The bench's twelve runs take 54 s at jota_erb and 43 s at
-  jota_erb_133 and jota_erb_compact by the sign-off's own figure (so_r24,
-  so_r24_133, so_c24), against its guidance of 40 s, which slows its
+- The bench's twelve runs take 49 s at jota_erb, 52 s at jota_erb_133
+  and 47 s at jota_erb_compact by the sign-off's own figure (so_r25,
+  so_r25_133, so_c25), against its guidance of 40 s, which slows its
   gate-level and mutant checks and fails nothing. Release 2.3's 74.4 s
   of CPU (so_r23) was taken on another machine. The simulator's timing
   scheduler takes about a third of a run's CPU (run perf_reset23), and
@@ -681,14 +737,14 @@ Open:
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file (rtl/files.f) |
-| tb/, model/ | self-checking testbench (version 3 with the checks of release 2.4) and reference model; the locked files hold the version-2 bench |
-| tests/ | unit benches, reset and scan tests, the clock gates' proof against release 2.0 and the lockstep harness with release 2.4's mends for release 2.0's copy (tests/proof/mends), mutant proof and patches, fault inputs for the own checks (the restored defects of release 2.4 in tests/faults/bench), model counterexamples |
+| tb/, model/ | self-checking testbench (version 3 with the checks of releases 2.4 and 2.5) and reference model; the locked files hold the version-2 bench |
+| tests/ | unit benches, reset and scan tests, the clock gates' proof against release 2.0 and the lockstep harness with the mends of releases 2.4 and 2.5 for release 2.0's copy (tests/proof/mends), mutant proof and patches, fault inputs for the own checks (the restored defects of releases 2.4 and 2.5 in tests/faults/bench), model counterexamples |
 | murphi/ | protocol models |
 | constraints/ | SDC by mode (func, shift), reading the grade's periods, and the flow's own |
 | flow/ | the layout stages, one Tcl file a stage; flow/levels/ holds what differs between the two layouts, flow/grade.tcl the grade they aim at |
 | scripts/ | own checks and views |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
-| signoff/ | sign-off configurations of jota_erb, jota_erb_133 and jota_erb_compact with their mode vars, shared settings, each level's macros, locked limits, feed points of each layout, and the idle-power configurations jota_erb_idle, jota_erb_133_idle and jota_erb_compact_idle |
+| signoff/ | sign-off configurations of jota_erb, jota_erb_133 and jota_erb_compact with their mode vars, shared settings, each level's macros, locked limits, feed points of each layout, the idle-power configurations jota_erb_idle, jota_erb_133_idle and jota_erb_compact_idle, and the pending list (signoff/pending) |
 | design.json, design_133.json, design_compact.json | design descriptions of the three levels (their core and fab periods; the derivative's define and macros) |
 | spec/, doc/ | block specification, unit specifications, plan, integration notes, interface, design review, release note |
 | runs/ | run table, run records, the sign-off record (runs/signoff.csv) |
