@@ -126,7 +126,9 @@ against release 2.4's. The README's targets give every target.
 -----------
 
 - On release 2.5's layouts: idle power, the router trial, the extra DRC
-  rules, the density rules and the derivative's renamed views.
+  rules, the density rules and the derivative's renamed views. The seed
+  sweeps passed on release 2.5's RTL at both layout levels (run
+  sweeps25).
 
 2. Release 2.4
 ==============

@@ -234,3 +234,5 @@ survivors25,2026-12-27,make survivors21-unit at ba69605: mutants 2; 3; 29; 105 a
 so_r25_release,2026-12-27,make release on the build of so_r25 from a second checkout of 6fcc2fc beside the locked limits (side by side with the other two levels; 3199 s beside the seed sweeps): jota_erb SIGNOFF PASS 30 passed; lock PASS; record 21 of 21,1.087,0.0,0.056,0,0,1146900
 so_r25_release_133,2026-12-27,the same make release: jota_erb_133 SIGNOFF PASS 30 passed; lock PASS; record 21 of 21,0.279,0.0,0.056,0,0,1146900
 so_c25_release,2026-12-27,the same make release: jota_erb_compact SIGNOFF PASS 30 passed; lock PASS; record 21 of 21,0.125,0.0,0.063,0,0,1120800
+sweeps25,2026-12-27,seed sweeps on the RTL of 6fcc2fc (make reset-random; outage-seeds; release-wait-check) at jota_erb and jota_erb_compact beside make release and CI: reset 32/32 and 16/16; outage 48/48 and 24/24; release wait 24/24 and 12/12 runs agree; worst frame behind a release 2263 ns at 7.5 ns; 2899 s,,,,,,
+ci38,2026-12-27,.ci/run from an empty folder with an empty HOME at 91345ef (a fresh clone; the seed sweeps of sweeps25 ran beside it for its first 15 minutes): passed in 1151 s (make ci 1147 s),,,,,,

@@ -105,9 +105,12 @@ survivors21-unit, added after the release build, run survivors25),
 mutant 5, proved equivalent in function mode, and at the derivative
 mutant 10, a read that no output uses.
 
-CI (`.ci/run` from an empty folder with an empty HOME) last passed at
-`80d709c` in 947 s (run ci34), before release 2.5's changes; it has not
-yet run on them.
+CI (`.ci/run` from an empty folder with an empty HOME) passed at
+`91345ef` in 1,151 s, `make ci` 1,147 s of it (run ci38), with the seed
+sweeps of run sweeps25 running beside it for its first 15 minutes;
+`91345ef` has the RTL, bench, flow and tests of `6fcc2fc` and of
+`ba69605`, and later commits change documents and run records only.
+Release 2.4's CI took 920 s alone (run ci_r24).
 
 The figures below come from those runs (worst paths in
 runs/signoff_so_r25.rst, runs/signoff_so_r25_133.rst and
@@ -364,7 +367,7 @@ tools of each step and their versions are in tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, every job side by side: lock, design, bench, coverage and mutants through sign-off for jota_erb and jota_erb_compact, lock, design and bench for jota_erb_133 (at 7.5 ns; its RTL is jota_erb's, so its coverage and mutants run in make signoff); both layouts through placement with the placed-design checks in both modes, the floorplan check, equivalence of the placed netlist to the RTL, the chain report on the stitched placement and the early sign-off of each level; jota_erb's placed self tests and the power-groups script's self test; the derivative's notch fault case; the gate proof against release 2.0, the lockstep runs and the ring memory unit test. From an empty build folder it took 920 s (.ci/run at commit `bd234eb` alone, with an empty HOME, run ci_r24; `make ci` 917 s); release 2.3's took 1,353 s (run ci24) |
+| `make ci` | the test command, every job side by side: lock, design, bench, coverage and mutants through sign-off for jota_erb and jota_erb_compact, lock, design and bench for jota_erb_133 (at 7.5 ns; its RTL is jota_erb's, so its coverage and mutants run in make signoff); both layouts through placement with the placed-design checks in both modes, the floorplan check, equivalence of the placed netlist to the RTL, the chain report on the stitched placement and the early sign-off of each level; jota_erb's placed self tests and the power-groups script's self test; the derivative's notch fault case; the gate proof against release 2.0, the lockstep runs and the ring memory unit test. From an empty build folder it took 1,151 s (.ci/run at commit `91345ef` with an empty HOME, beside the seed sweeps, run ci38; `make ci` 1,147 s); release 2.4's took 920 s alone (run ci_r24) |
 | `make signoff` | both layouts from synthesis to GDS and the views, side by side; the own checks of each (hold-buffer share on the tree and on the final layout, clocks, chains and flush, views, port buffers, spares, four-state runs), jota_erb's routed self tests and the derivative's own (notch, read slack at the tree and route stages), the tree's workload power estimate of jota_erb at both grades; beside the layouts, the gate proof, the lockstep runs and their fault cases, the unit tests of the mutant survivors, and the ring memory unit test, the lockstep of the two ring organizations, their fault cases and the mutant-10 proof; the whole sign-off runs of the three levels side by side with `--record` |
 | `make release` | the release bars of the three levels on the build of `make signoff` (`signoff run --release`) |
 | `make bench`, `make early` | the bench of each sign-off level of the layout (`LEVEL`) at its grade's core period; the early sign-off of those levels on the stitched placement |
@@ -622,8 +625,6 @@ Open:
   failed (one gate area for all layers on the four clock pins routed
   with no antenna violation); release 2.2's derivative abstract caught it
   (trial_c22). The cause is not traced.
-- The seed sweeps (reset, outage, release wait) were not run on release
-  2.5's RTL; they last passed at `4258fb7` (run sweeps24).
 - The route stage keeps the first decap of a 50 µm square whatever its
   cap: a square with a single candidate keeps it (100% of its room). The
   effect is a handful of decaps at both levels; it is release 2.1's stage,
@@ -725,9 +726,9 @@ Open:
   power estimate overstates the
   combinational power by about 1.5 mW (runs/pd_power_estimate.rst).
 - The seed sweeps (`make reset-random`, `make outage-seeds`, `make
-  release-wait-check`) run outside CI and make signoff; on the mended
-  RTL at `4258fb7` they passed at both layout levels with the scripts'
-  default seeds (run sweeps24): reset 32 of 32 and 16 of 16, outage 48
+  release-wait-check`) run outside CI and make signoff; on release 2.5's
+  RTL (that of `6fcc2fc`) they passed at both layout levels with the scripts'
+  default seeds (run sweeps25): reset 32 of 32 and 16 of 16, outage 48
   of 48 and 24 of 24, release wait 24 of 24 and 12 of 12 runs agree.
   The worst in-order frame behind another flow's release there is
   2,263 ns at 7.5 ns (test=stress +seed=2).
