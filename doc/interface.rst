@@ -565,7 +565,8 @@ is answered by a REPLY with its sequence (section 6.1).
 The block owes control frames for at most 16 receive flows at once.
 While 16 flows owe one, a further flow's ACK is not sent, and its NAK,
 REPLY or RESYNC is sent in place of the ACK of a flow that owes only an
-ACK, or is not sent when no such flow is left. This never stops the
+ACK and whose ACK is not the next control frame to be sent, or is not
+sent when no such flow is left. This never stops the
 receive direction: while ``eth_tx_tready`` is low, frames are still
 taken on ``eth_rx`` and in-order packets still leave ``rio_tx`` whole.
 A control frame not sent is recovered as one lost on the link is: an

@@ -662,8 +662,9 @@ from the receive table when the frame is built.
 
 When all 16 entries are in use, a request for a flow with no entry makes
 every queued ACK due. An ACK request is dropped. A NAK, REPLY or RESYNC
-request takes over an entry that owes only an ACK, dropping that ACK, or
-is dropped when there is none (receive side specification, section 6).
+request takes over an entry that owes only an ACK and is not the
+sender's next pick, dropping that ACK, or is dropped when there is none
+(receive side specification, section 6).
 The scheduler takes every request in its cycle, so the receive
 direction never waits for ``eth_tx``. Each dropped request is recovered
 as the same control frame lost on the link is: by the flow's next frame,
@@ -790,8 +791,8 @@ The acknowledgment scheduler treats a RESYNC as it treats a NAK or a
 REPLY. It is due at once. A request for a queued flow merges into the
 flow's entry, so a flow owes at most one RESYNC at a time. Within an
 entry REPLY goes first, then RESYNC. A RESYNC request that finds all 16
-entries in use takes over an entry that owes only an ACK, or is dropped
-when there is none (section 7.6). A dropped RESYNC is recovered as a
+entries in use takes over an entry that owes only an ACK and is not the
+sender's next pick, or is dropped when there is none (section 7.6). A dropped RESYNC is recovered as a
 lost one is.
 
 The rate of RESYNC frames is bounded without a timer. A flow sends at
@@ -953,8 +954,9 @@ Duplicate DATA                   dropped, acknowledged again                    
 All slots full                   frame dropped, sender recovers by NAK or timeout  SLOT_DROPS, bit 2
 ACK queue full, ACK owed         request dropped, queued ACKs made due             none
 ACK queue full, NAK, REPLY or    queued ACKs made due, the request takes over an   none
-RESYNC                           entry that owes only an ACK, whose ACK is
-                                 dropped, or is dropped when there is none
+RESYNC                           entry that owes only an ACK and is not the
+                                 sender's next pick, whose ACK is dropped, or
+                                 is dropped when there is none
 CONTROL.RX_ENABLE = 0            frame popped and dropped                          RX_WORDS only
 Frame ends inside the header     frame dropped                                     HEADER_ERRORS, bit 1
 Sequence wrap                    stale slots freed at every change of e            none

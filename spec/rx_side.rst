@@ -600,7 +600,8 @@ all slots in use           DATA for the slot path is dropped, SLOT_DROPS
 ACK queue full             any request for an unqueued flow makes the
                            queued ACKs due; ACK requests are dropped,
                            NAK, REPLY and RESYNC take over an entry that
-                           owes only an ACK, or are dropped (section 6)
+                           owes only an ACK and is not the sender's
+                           pick, or are dropped (section 6)
 RapidIO FIFO full          cut-through and release wait; with the Ethernet
                            receive FIFO also full the cut-through frame is
                            given up (section 4)
