@@ -23,7 +23,7 @@ module erb_ackq (
   output logic [7:0]    table_flow,
   input  logic          table_grant,
   input  logic          table_rvalid,
-  input  logic [15:0]   table_rdata,
+  input  logic [17:0]   table_rdata,
 
   // control frame requests for erb_txsend
   output logic          ctl_valid,
@@ -111,6 +111,7 @@ module erb_ackq (
   logic [7:0]                ctl_flow_q;
   logic [15:0]               ctl_seq_q;
   logic [15:0]               read_expected_q;
+  logic                      read_synced_q;
 
   // ------------------------------------------------------------------------
   // Request lookup
@@ -390,8 +391,12 @@ module erb_ackq (
             send_state_q <= SEND_SEQUENCE;
           end
         end
+        // An ACK of a flow that reads SYNCED = 0 is dropped: its EXPECTED
+        // was written by a commit and is not valid, so the ACK would retire
+        // the far sender's frames that this end never delivered. The entry
+        // gave up the ACK at the snapshot, so nothing is left owed.
         SEND_SEQUENCE: begin
-          send_state_q <= SEND_PRESENT;
+          send_state_q <= read_synced_q ? SEND_PRESENT : SEND_IDLE;
         end
         default: begin
           if (ctl_ready) begin
@@ -404,6 +409,8 @@ module erb_ackq (
 
   // The ACK carries expected - 1, read from the table just before it is
   // offered, so it is at most a few cycles old when the frame is built.
+  // SYNCED (bit 17) is read with it: a flow whose unit fields a commit
+  // wrote with SYNCED = 0 sends no ACK until a SYNC or SKIP synchronizes it.
   logic control_enable;
   logic control_clock;
   logic expected_enable;
@@ -450,7 +457,8 @@ module erb_ackq (
   );
 
   always_ff @(posedge expected_clock) begin
-    read_expected_q <= table_rdata;
+    read_expected_q <= table_rdata[15:0];
+    read_synced_q <= table_rdata[17];
   end
 
   assign table_req = send_state_q == SEND_READ;

@@ -772,7 +772,7 @@ module jota_erb #(
         .table_flow        (rxflow_p1_flow),
         .table_grant       (rxflow_p1_grant),
         .table_rvalid      (rxflow_p1_rvalid),
-        .table_rdata       (rxflow_p1_rdata[15:0]),
+        .table_rdata       (rxflow_p1_rdata[17:0]),
         .ctl_valid         (ctl_valid),
         .ctl_ready         (ctl_ready),
         .ctl_type          (ctl_type),

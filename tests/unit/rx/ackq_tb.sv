@@ -48,13 +48,14 @@ module ackq_tb;
     logic [7:0]  table_flow;
     logic        table_grant;
     logic        table_rvalid = 1'b0;
-    logic [15:0] table_rdata = 16'd0;
+    logic [17:0] table_rdata = 18'd0;
     logic        ctl_valid;
     logic        ctl_ready = 1'b1;
     logic [2:0]  ctl_type;
     logic [7:0]  ctl_flow;
     logic [15:0] ctl_seq;
     logic        tick_every_cycle = 1'b0;
+    bit          unsynced [256];
     int          cycle = 0;
     int          errors = 0;
     string       case_name = "reset";
@@ -82,12 +83,13 @@ module ackq_tb;
         return 16'h1000 + 16'(flow) * 16'h0011;
     endfunction
 
-    // p1 grants at once and returns the entry in the next cycle
+    // p1 grants at once and returns the entry in the next cycle: SYNCED
+    // (bit 17) is 1 unless the case marks the flow unsynchronized
     assign table_grant = table_req;
 
     always @(posedge clock) begin
         table_rvalid <= table_req & table_grant;
-        table_rdata <= expected_of(table_flow);
+        table_rdata <= {~unsynced[table_flow], 1'b0, expected_of(table_flow)};
     end
 
     always @(posedge clock) begin
@@ -210,6 +212,7 @@ module ackq_tb;
         tick_every_cycle = 1'b0;
         threshold = new_threshold;
         holdoff = new_holdoff;
+        unsynced = '{default: 1'b0};
         idle(3);
         reset_n = 1'b1;
         idle(3);
@@ -474,6 +477,30 @@ module ackq_tb;
         end
     endtask
 
+    // An ACK owed by a flow that reads SYNCED = 0 when the ACK is built is
+    // dropped, since its EXPECTED is not valid (a commit wrote it); the
+    // queue then goes on with the next entry. Once the flow reads SYNCED =
+    // 1 again its next ACK leaves (ports and registers, section 6.5).
+    task automatic case_unsynced_ack();
+        start_case("unsynced_ack", 8'd8, 16'hFFFF);
+        unsynced[8'h70] = 1'b1;
+        request(REQUEST_ACK_NOW, 8'h70, 16'd0, 8'h70);
+        request(REQUEST_ACK_NOW, 8'h71, 16'd0, 8'h71);
+        request(REQUEST_NAK, 8'h70, 16'h0170, 8'h70);
+        idle(80);
+        expect_none(FRAME_ACK, 8'h70, "ACK of an unsynchronized flow dropped");
+        expect_once(FRAME_NAK, 8'h70, 16'h0170, "NAK of an unsynchronized flow sent");
+        expect_once(FRAME_ACK, 8'h71, expected_of(8'h71) - 16'd1, "ACK of the next entry after a drop");
+        drive_phase();
+        unsynced[8'h70] = 1'b0;
+        request(REQUEST_ACK_NOW, 8'h70, 16'd0, 8'h70);
+        idle(40);
+        expect_once(FRAME_ACK, 8'h70, expected_of(8'h70) - 16'd1, "ACK once the flow reads SYNCED = 1");
+        if (frames.size() != 3) begin
+            fail($sformatf("unsynced_ack: %0d frames, 3 expected", frames.size()));
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
@@ -487,6 +514,7 @@ module ackq_tb;
         case_full_queue();
         case_full_queue_stopped();
         case_pick_sweep();
+        case_unsynced_ack();
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin

@@ -46,7 +46,7 @@ module rx_smoke_tb;
   logic        p0_rdata_enable;
   logic        p1_req, p1_grant, p1_rvalid;
   logic [7:0]  p1_flow;
-  logic [15:0] p1_rdata;
+  logic [17:0] p1_rdata;
 
   logic [7:0]  frame_flow;
   logic [15:0] frame_sequence;
@@ -212,7 +212,7 @@ module rx_smoke_tb;
   assign p0_rdata = table_d2[17:0];
   assign p0_rdata_enable = table_d2[48];
   assign p1_rvalid = table_w2;
-  assign p1_rdata = table_d2[15:0];
+  assign p1_rdata = table_d2[17:0];
 
   // table lock must name the flow of every open read-modify-write
   always @(posedge core_clk) begin
