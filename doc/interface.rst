@@ -562,6 +562,15 @@ gap, never while the flow has frames waiting in slots for release. A
 duplicate DATA frame makes the flow's ACK due at once. A SYNC or SKIP
 is answered by a REPLY with its sequence (section 6.1).
 
+An ACK reads the flow's entry when it leaves. An ACK that a flow owes
+when a commit writes the unit fields therefore carries the written
+EXPECTED - 1, or is not sent if the flow is unsynchronized (SYNCED = 0)
+when it leaves, since its EXPECTED is then not valid. The far sender
+recovers the frames that such an ACK would have covered as after a lost
+ACK: it replays them, and the RESYNC that a replay draws, or its try
+limit, gives them up and counts them in GIVE_UPS, those delivered before
+the commit too (section 6.2).
+
 The block owes control frames for at most 16 receive flows at once.
 While 16 flows owe one, a further flow's ACK is not sent, and its NAK,
 REPLY or RESYNC is sent in place of the ACK of a flow that owes only an

@@ -658,7 +658,9 @@ HOLDOFF ticks after the first of them, and a duplicate makes it due at
 once. NAK, REPLY and RESYNC are due at once. Due entries are served in
 round-robin order, REPLY before RESYNC before NAK before ACK. A REPLY
 request clears a RESYNC that the entry owes. An ACK carries e - 1, read
-from the receive table when the frame is built.
+from the receive table when the frame is built; a flow that reads
+SYNCED = 0 then sends no ACK, since a commit wrote its e (ports and
+registers, section 6.5).
 
 When all 16 entries are in use, a request for a flow with no entry makes
 every queued ACK due. An ACK request is dropped. A NAK, REPLY or RESYNC
@@ -786,6 +788,8 @@ flow:
   schedules a RESYNC, whatever bit 16 is.
 - SYNC sets e, SYNCED = 1 and bit 16 = 0, and cancels a RESYNC that the
   flow still owes in the acknowledgment scheduler.
+- An ACK that the flow still owes is dropped when the scheduler builds
+  it (section 7.6).
 
 The acknowledgment scheduler treats a RESYNC as it treats a NAK or a
 REPLY. It is due at once. A request for a queued flow merges into the

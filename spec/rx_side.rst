@@ -546,8 +546,11 @@ clears a RESYNC owed.
 
 The sender takes due entries in round-robin order, one kind at a time
 (REPLY, then RESYNC, then NAK, then ACK), and clears that kind when it takes it. For
-an ACK it reads EXPECTED through port p1 and offers ``ctl_seq`` =
-EXPECTED - 1 from the third cycle after the read's grant. An ACK request that
+an ACK it reads EXPECTED and SYNCED through port p1 and offers
+``ctl_seq`` = EXPECTED - 1 from the third cycle after the read's grant.
+With SYNCED = 0 it drops the ACK and offers nothing: EXPECTED was then
+written by a software commit and is not valid, and the ACK would retire
+frames that never reached RapidIO. An ACK request that
 arrives after the sender has taken the entry's ACK starts a new one, so
 an ACK never goes unsent for a frame counted after the read. An entry
 is freed when nothing is owed.
