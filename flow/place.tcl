@@ -68,6 +68,42 @@ foreach region [density_bands $half_x $half_y $rx $tx] {
     lappend crossings [create_blockage -max_density $crossing_density -region $region]
 }
 
+# The flow-enable bank
+# A level may give the bank's registers and the first gates of the wide
+# selects that read them more free sites on their right
+# (bank_padding_sites) than the one that every cell gets, so that the
+# selects' pin cluster stays thin wherever the placer puts it.
+if {[info exists ::bank_padding_sites]} {
+    set bank_names {}
+    foreach inst [$block getInsts] {
+        if {![string match {u_regs.g_flow_enable*} [$inst getName]]} {
+            continue
+        }
+        dict set bank_names [$inst getName] 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+                continue
+            }
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    dict set bank_names [[$load getInst] getName] 1
+                }
+            }
+        }
+    }
+    if {[dict size $bank_names] == 0} {
+        error "place.tcl: bank_padding_sites is set, but no cell u_regs.g_flow_enable* was found"
+    }
+    # brackets in a flat name are literal, not a pattern
+    set bank {}
+    foreach name [dict keys $bank_names] {
+        lappend bank {*}[get_cells [string map {\[ \\\[ \] \\\]} $name]]
+    }
+    set_placement_padding -instances $bank -right $::bank_padding_sites
+    puts "flow-enable bank: [llength $bank] registers and select gates padded with $::bank_padding_sites sites on the right"
+}
+
 # PLACE_SEED draws another placement for a trial of the routing margin;
 # the flow itself runs with the placer's own seed.
 set place_args {}

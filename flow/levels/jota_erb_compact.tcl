@@ -78,6 +78,16 @@ proc density_bands {nx ny rx tx} {
     return $bands
 }
 
+# The flow-enable bank's registers and the first gates of the wide selects
+# that read them keep three free sites on their right (flow/place.tcl),
+# two more than every other cell. With release 2.6's netlist the placer
+# put the selects' cluster in the middle of the gap between the tables, on
+# a TopMetal1 strap whose via stacks narrow the horizontal layers, and
+# Metal3/Metal5 overflowed there by one track each on the bank's nets
+# (trial c26_t0). With the padding the route gate passes (trial c26_pad3;
+# runs/pd_release26.rst).
+set ::bank_padding_sites 3
+
 # Read-port feeds of the tree stage (flow/cts.tcl): the 1024x32's read path
 # binds at 8.333 ns (design review C-1), so each pair takes the feed with
 # the highest worst slack through its read port, with an advance of at
