@@ -236,3 +236,12 @@ so_r25_release_133,2026-12-27,the same make release: jota_erb_133 SIGNOFF PASS 3
 so_c25_release,2026-12-27,the same make release: jota_erb_compact SIGNOFF PASS 30 passed; lock PASS; record 21 of 21,0.125,0.0,0.063,0,0,1120800
 sweeps25,2026-12-27,seed sweeps on the RTL of 6fcc2fc (make reset-random; outage-seeds; release-wait-check) at jota_erb and jota_erb_compact beside make release and CI: reset 32/32 and 16/16; outage 48/48 and 24/24; release wait 24/24 and 12/12 runs agree; worst frame behind a release 2263 ns at 7.5 ns; 2899 s,,,,,,
 ci38,2026-12-27,.ci/run from an empty folder with an empty HOME at 91345ef (a fresh clone; the seed sweeps of sweeps25 ran beside it for its first 15 minutes): passed in 1151 s (make ci 1147 s),,,,,,
+r26_t0,2026-12-27,release 2.6's RTL (868ddd8) with release 2.5's flow at jota_erb: route gate passed; routed with 0 markers and 0 antenna violations; flow's timing after the ECO stage +0.280 / +0.071,0.362,0.0,0.065,0,0,
+c26_t0,2026-12-27,release 2.6's RTL with release 2.5's flow at jota_erb_compact: route gate stopped on 2 tracks over in the gap between the flow tables (the flow-enable bank's selects on a TopMetal1 strap),0.214,0.0,0.097,2,,
+c26_gap50,2026-12-27,jota_erb_compact with the gap band at 50%: the selects moved under the receive table; route gate stopped,0.237,0.0,0.100,2,,
+c26_flops3,2026-12-27,jota_erb_compact with the bank's 256 registers padded by 3 sites: route gate stopped,0.206,0.0,0.098,1,,
+c26_pad3,2026-12-27,jota_erb_compact with the bank's registers and the first gates of its selects (1120 cells) padded by 3 sites: route gate passed; routed with 0 markers and 0 antenna violations; flow's timing after the ECO stage +0.075 / +0.050,0.076,0.0,0.082,0,0,
+c26_pad5,2026-12-27,the same padded by 5 sites: route gate stopped under the receive table's south edge,0.167,0.0,0.099,1,,
+c26_pad3_s2,2026-12-27,c26_pad3 with PLACE_SEED=2: route gate stopped on 13 tracks over under the receive table's south edge (listed open),0.108,0.0,0.099,13,,
+c26_pad3_bands,2026-12-27,c26_pad3 with jota_erb's bands under the tables' south edges (c26_pad3_bands_s2 with seed 2: overflow 13): the same figures as without them,0.076,0.0,0.082,0,,
+c26_region,2026-12-27,c26_pad3 with the 1120 cells held to an inclusive region over the gap (c26_region_s2 with seed 2: overflow 468): not kept,0.153,0.0,0.089,537,,
