@@ -269,6 +269,10 @@ module jota_erb_tb;
   // Flow whose SKIP copies the link loses while a release of the flow is on
   // its way out (-1: none)
   int          skip_wait_flow = -1;
+  // Looped flow that may send a RESYNC of its own (-1: none), and flow
+  // whose ACKs are held to the packets delivered on rio_tx (-1: none)
+  int          loop_resync_flow   = -1;
+  int          unsynced_ack_flow  = -1;
   int          skip_copies_lost;
   int unsigned skip_lost_since;
 
@@ -1041,6 +1045,8 @@ module jota_erb_tb;
           skip_last[flow] = h.sequence_number;
         end
         KIND_ACK: begin
+          if (flow == unsynced_ack_flow)
+            bench::ack_delivered_check(flow, h.sequence_number, what);
           if (!rx_model[flow].ack_valid(h.sequence_number))
             bench::fail($sformatf("%s: acknowledges a frame not received in order (expected %0d)", what, rx_model[flow].expected));
           bench::bump(STAT_TX_ACKS);
@@ -1059,7 +1065,7 @@ module jota_erb_tb;
             bench::fail($sformatf("%s: answers no SYNC or SKIP received", what));
         end
         KIND_RESYNC: begin
-          if (is_loop[flow])
+          if (is_loop[flow] && flow != loop_resync_flow)
             bench::fail($sformatf("%s: on a looped flow, whose two ends reset together", what));
           if (h.sequence_number != 0)
             bench::fail($sformatf("%s: sequence field not 0", what));
@@ -1077,6 +1083,17 @@ module jota_erb_tb;
         return;
       else
         bench::channel_push(bytes, h);
+    endfunction
+
+    // A looped flow's ACK retires its own descriptors, so it may cover no
+    // packet that the flow accepted and rio_tx has not delivered (protocol
+    // model, section 1)
+    static function void ack_delivered_check(int flow, logic [15:0] sequence_number, string what);
+      foreach (tx_model[flow].sent[s])
+        if (distance(16'(s), sequence_number) < 32768)
+          foreach (rio_expect[flow][i])
+            if (rio_expect[flow][i] == tx_model[flow].sent[s])
+              bench::fail($sformatf("%s: retires DATA %0d, which never reached rio_tx", what, s));
     endfunction
 
     static function void rio_tx_packet(logic [7:0] flow, byte_queue_t bytes, bit discard);
@@ -7095,7 +7112,152 @@ module jota_erb_tb;
     if (tx_model[a].skips != 0)
       bench::fail($sformatf("reenable: %0d SKIP frames for frames given up by the disable", tx_model[a].skips));
     channel_rules.delete();
+
+    // IRQ_STATUS bit 6 is read here, before the next test's RESYNC sets it
+    bench::check_delivery();
+    check_statistics();
+    check_interrupts();
+    unsynced_ack_drop(83);
     idle_flow_check = 1;
+  endtask
+
+  // An ACK that a flow owes when software commits its receive entry with
+  // SYNCED = 0 is not sent (ports and registers, sections 4.3 and 6.5).
+  // Flow f is looped, so the block is its own far sender: the three
+  // packets that reach the disabled flow must be given up and counted,
+  // never retired by that ACK.
+  localparam logic [15:0] UNSYNCED_ACK_FIRST = 16'hFFE6;
+
+  task automatic unsynced_ack_wait(int f, logic [15:0] next, int limit, string step);
+    int waited;
+    waited = 0;
+    while (waited < limit && (tx_model[f].next_sequence != next || tx_model[f].next_new != next ||
+                              rio_rx_queue.size() != 0)) begin
+      wait_core(8);
+      waited += 8;
+    end
+    if (waited >= limit)
+      bench::fail($sformatf("unsynced ACK: flow %0d sent up to %0d of %0d packets within %0d core cycles (%s)",
+                            f, tx_model[f].next_new, next, limit, step));
+  endtask
+
+  task automatic unsynced_ack_drop(int f);
+    int          flows[$];
+    int          holdoff;
+    int          limit;
+    int          waited;
+    int unsigned delivered_cycle;
+    int          acks_before;
+    logic [31:0] give_ups_before;
+    logic [31:0] stat;
+    logic [63:0] entry;
+    erb_packet   packets[$];
+
+    // Set-up: TIMER_CONFIG and ACK_CONFIG at their reset values, so the ACK
+    // of three frames is due HOLDOFF 8 x PRESCALE 100 = 800 core cycles
+    // after the first, well after the commits
+    bench::set_stalls(0, 100);
+    reg_write(REG_TIMER_CONFIG, TIMER_CONFIG_RESET);
+    reg_write(REG_ACK_CONFIG, ACK_CONFIG_RESET);
+    holdoff = int'(reg_timer_config[15:0]) * int'(reg_ack_config[31:16]);
+    flows = loop_flows;
+    flows.push_back(f);
+    bench::use_flows(flows, peer_flows);
+    txflow_write(f, OWN_MAC, UNSYNCED_ACK_FIRST);
+    tx_model[f].restart(UNSYNCED_ACK_FIRST);
+    rxflow_write(f, 48'd0, 1, 0);
+    set_tx_flow_enable(f, 1);
+    reg_read(REG_STAT + 4 * STAT_GIVE_UPS, give_ups_before);
+    acks_before = ack_frames[f];
+    unsynced_ack_flow = f;
+
+    // Three packets delivered, their ACK owed and not yet due
+    for (int i = 0; i < 3; i++)
+      bench::send_packet(f, $urandom_range(64, 4));
+    unsynced_ack_wait(f, UNSYNCED_ACK_FIRST + 16'd3, holdoff, "before the commits");
+    waited = 0;
+    while (waited < holdoff && rio_expect[f].size() != 0) begin
+      wait_core(8);
+      waited += 8;
+    end
+    delivered_cycle = core_cycles;
+    if (rio_expect[f].size() != 0)
+      bench::fail($sformatf("unsynced ACK: %0d of the first 3 packets of flow %0d not on rio_tx within %0d core cycles",
+                            rio_expect[f].size(), f, holdoff));
+
+    // The first commit clears ENABLE, the second writes EXPECTED 0 and
+    // SYNCED 0; the ACK must still be owed when it takes
+    rxflow_write(f, 48'd0, 0, 0);
+    rxflow_write(f, 48'd0, 0, 0);
+    rx_model[f].clear();
+    expected_floor_valid[f] = 0;
+    rxflow_read(f, entry);
+    if (entry[47:0] != 48'd0)
+      bench::fail($sformatf("unsynced ACK: RXFLOW %0d unit fields read %012x after the second commit, expected 0 (SYNCED 0)",
+                            f, entry[47:0]));
+    if (ack_frames[f] != acks_before)
+      bench::fail($sformatf("unsynced ACK: flow %0d sent %0d ACK frames before the commits took, so none was owed",
+                            f, ack_frames[f] - acks_before));
+
+    // Three more packets reach the disabled flow and are dropped; the old
+    // ACK, once due, would retire them
+    for (int i = 0; i < 3; i++)
+      bench::send_packet(f, $urandom_range(64, 4));
+    unsynced_ack_wait(f, UNSYNCED_ACK_FIRST + 16'd6, holdoff, "to the disabled flow");
+    for (int i = 0; i < 6; i++)
+      packets.push_back(tx_model[f].sent[int'(UNSYNCED_ACK_FIRST + 16'(i))]);
+    while (core_cycles < delivered_cycle + 2 * holdoff)
+      wait_core(8);
+    if (ack_frames[f] != acks_before)
+      bench::fail($sformatf("unsynced ACK: flow %0d sent an ACK owed across a commit with SYNCED = 0 (sequence %0d)",
+                            f, ack_last[f]));
+
+    // Enabled again, still unsynchronized. The first replay at TIMEOUT
+    // draws a RESYNC, which gives up all six descriptors.
+    loop_resync_flow = f;
+    rxflow_write(f, 48'd0, 1, 0);
+    limit = bench::timeout_cycles() * (int'(reg_timer_config[27:24]) + 1) + 2000;
+    waited = 0;
+    stat = give_ups_before;
+    while (waited < limit && stat - give_ups_before < 6) begin
+      wait_core(200);
+      waited += 200;
+      reg_read(REG_STAT + 4 * STAT_GIVE_UPS, stat);
+    end
+    if (stat - give_ups_before != 6)
+      bench::fail($sformatf("unsynced ACK: GIVE_UPS rose by %0d within %0d core cycles of the enable, expected 6 (DATA %0d to %0d tracked)",
+                            stat - give_ups_before, limit, UNSYNCED_ACK_FIRST, UNSYNCED_ACK_FIRST + 16'd5));
+    unsynced_ack_flow = -1;
+
+    // Each of the six delivered once or given up and counted: the first
+    // three delivered, the three sent to the disabled flow given up. A
+    // later delivery of one of these fails as a packet that matches
+    // nothing outstanding.
+    if (rio_expect[f].size() != 3)
+      bench::fail($sformatf("unsynced ACK: %0d packets of flow %0d undelivered at the give-ups, expected the 3 sent to the disabled flow",
+                            rio_expect[f].size(), f));
+    for (int i = 0; i < 3; i++)
+      if (rio_expect[f][i] != packets[3 + i])
+        bench::fail($sformatf("unsynced ACK: flow %0d: %s undelivered, expected DATA %0d",
+                              f, rio_expect[f][i].describe(), UNSYNCED_ACK_FIRST + 16'(3 + i)));
+    rio_expect[f].delete();
+
+    // The flow resumes behind a SYNC with the next sequence
+    reg_write(REG_TIMER_CONFIG, TIMER_NORMAL);
+    reg_write(REG_ACK_CONFIG, ACK_NORMAL);
+    bench::send_packet(f, $urandom_range(64, 4));
+    settle();
+    loop_resync_flow = -1;
+    reg_read(REG_STAT + 4 * STAT_GIVE_UPS, stat);
+    if (stat - give_ups_before != 6)
+      bench::fail($sformatf("unsynced ACK: GIVE_UPS rose by %0d in all, expected 6", stat - give_ups_before));
+    if (resync_frames[f] != 1 || tx_model[f].skips != 0)
+      bench::fail($sformatf("unsynced ACK: flow %0d sent %0d RESYNC and %0d SKIP frames, expected 1 and 0",
+                            f, resync_frames[f], tx_model[f].skips));
+    if (rio_expect[f].size() != 0 || rio_lost[f] != 0)
+      bench::fail($sformatf("unsynced ACK: flow %0d did not resume, %0d packets undelivered and %0d lost",
+                            f, rio_expect[f].size(), rio_lost[f]));
+    bench::set_stalls(10, 85);
   endtask
 
   // ==========================================================================
