@@ -245,3 +245,6 @@ c26_pad5,2026-12-27,the same padded by 5 sites: route gate stopped under the rec
 c26_pad3_s2,2026-12-27,c26_pad3 with PLACE_SEED=2: route gate stopped on 13 tracks over under the receive table's south edge (listed open),0.108,0.0,0.099,13,,
 c26_pad3_bands,2026-12-27,c26_pad3 with jota_erb's bands under the tables' south edges (c26_pad3_bands_s2 with seed 2: overflow 13): the same figures as without them,0.076,0.0,0.082,0,,
 c26_region,2026-12-27,c26_pad3 with the 1120 cells held to an inclusive region over the gap (c26_region_s2 with seed 2: overflow 468): not kept,0.153,0.0,0.089,537,,
+so_r26,2026-12-28,make signoff at b85e93d (clean checkout beside the locked limits; both layouts side by side; three sign-off runs side by side with --record at 5 cores): jota_erb SIGNOFF PASS (29 passed; lock PASS),1.120,0.0,0.044,0,0,1150420
+so_r26_133,2026-12-28,the same make signoff: jota_erb_133 SIGNOFF PASS (29 passed; lock PASS),0.312,0.0,0.044,0,0,1150420
+so_c26,2026-12-28,the same make signoff: jota_erb_compact SIGNOFF PASS (29 passed; lock PASS); make signoff ended after 6298 s with every check and run passed (bench catches 81 of 81; the derivative's route-stage far-feed case caught at -0.077 ns),0.062,0.0,0.055,0,0,1126720
