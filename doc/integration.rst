@@ -14,19 +14,21 @@ doc/interface.rst what is seen at its ports.
 1.1 Layouts and the figures here
 --------------------------------
 
-Release 2.5 lays both layouts out again on the mended netlist of its
-acknowledgment queue (runs so_r25, so_r25_133 and so_c25;
-runs/release25.rst), with release 2.4's flow and level settings. Outline,
+Release 2.6 lays both layouts out again on the mended netlist of its
+acknowledgment queue (runs so_r26, so_r26_133 and so_c26;
+runs/release26.rst), with release 2.5's flow and level settings and, at
+the derivative, the flow-enable bank's selects padded
+(runs/pd_release26.rst). Outline,
 notch, pins and their layers, macro masters and count, clocks, modes and
 the views' formats are those of releases 2.1 (``jota_erb``) and 2.2
 (``jota_erb_compact``); at the derivative the window pair's channel is
 140 µm and its lower macro stands 18.9 µm lower than in release 2.2
 (release 2.4). Each figure below names the run that gave it. Runs of
-releases 2.1 to 2.4 (so_r21, so_r22, so_c22, trial_r24, drc_extra24,
+releases 2.1 to 2.5 (so_r21, so_r22, so_c22, trial_r24, drc_extra24,
 density22 and the like) were taken on those releases' layouts and were
-not taken again on release 2.5's; the sign-off figures of release 2.5's
+not taken again on release 2.6's; the sign-off figures of release 2.6's
 layouts (timing, power, IR drop, clocks, hold buffers, view check) are
-in runs/release25.rst and the README's targets.
+in runs/release26.rst and the README's targets.
 
 2. Instances
 ============
@@ -701,10 +703,10 @@ Hold, typical corner,   func +0.150 ns,           func +0.150 ns,           so_r
 func and shift          shift +0.150 ns           shift +0.150 ns           slack check
 ======================  ========================  ========================  ===============================
 
-Release 2.5's layout gives 1.16% (966 cells, 13,109.0 µm² of
-1,127,049.0 µm²; hold_buffers.log of make signoff at 6fcc2fc) and hold
-at the typical corner of +0.145 ns in func and +0.144 ns in shift, at
-both grades (so_r25, so_r25_133).
+Release 2.6's layout gives 1.10% (968 cells, 12,414.1 µm² of
+1,130,532.7 µm²; hold_buffers.log of make signoff at b85e93d) and hold
+at the typical corner of +0.130 ns in func and in shift, at both grades
+(so_r26, so_r26_133).
 
 The share leaves out the 66 spare clusters (1,452 cells, 19,878.6 µm²),
 none of which is in use. At the fast corner 341 of the hold cells sit on
@@ -1265,9 +1267,9 @@ Hold, typical corner,       func +0.138 ns, shift +0.138 ns     so_c4, slack che
 func and shift
 ==========================  ==================================  ==================================
 
-Release 2.5's derivative layout gives 1.43% (1,231 cells, 15,779.8 µm²
-of 1,102,101.0 µm²; hold_buffers.log of make signoff at 6fcc2fc) and
-hold at the typical corner of +0.149 ns (so_c25).
+Release 2.6's derivative layout gives 1.40% (1,164 cells, 15,516.7 µm²
+of 1,108,034.1 µm²; hold_buffers.log of make signoff at b85e93d) and
+hold at the typical corner of +0.132 ns (so_c26).
 
 The share leaves out the 62 spare clusters (1,364 cells, 18,673.8 µm²),
 none of which is in use. After the tree the share was 0.72% (565

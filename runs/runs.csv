@@ -248,3 +248,7 @@ c26_region,2026-12-27,c26_pad3 with the 1120 cells held to an inclusive region o
 so_r26,2026-12-28,make signoff at b85e93d (clean checkout beside the locked limits; both layouts side by side; three sign-off runs side by side with --record at 5 cores): jota_erb SIGNOFF PASS (29 passed; lock PASS),1.120,0.0,0.044,0,0,1150420
 so_r26_133,2026-12-28,the same make signoff: jota_erb_133 SIGNOFF PASS (29 passed; lock PASS),0.312,0.0,0.044,0,0,1150420
 so_c26,2026-12-28,the same make signoff: jota_erb_compact SIGNOFF PASS (29 passed; lock PASS); make signoff ended after 6298 s with every check and run passed (bench catches 81 of 81; the derivative's route-stage far-feed case caught at -0.077 ns),0.062,0.0,0.055,0,0,1126720
+so_r26_release,2026-12-28,make release on the build of so_r26 in the same checkout of b85e93d beside the locked limits (side by side with the other two levels; 3872 s beside the end of make signoff's proofs and ci26): jota_erb SIGNOFF PASS 30 passed; lock PASS; record 21 of 21,1.120,0.0,0.044,0,0,1150420
+so_r26_release_133,2026-12-28,the same make release: jota_erb_133 SIGNOFF PASS 30 passed; lock PASS; record 21 of 21,0.312,0.0,0.044,0,0,1150420
+so_c26_release,2026-12-28,the same make release: jota_erb_compact SIGNOFF PASS 30 passed; lock PASS; record 21 of 21,0.062,0.0,0.055,0,0,1126720
+ci26,2026-12-28,.ci/run from an empty folder with an empty HOME at 3de8353 (a fresh clone beside the locked limits; make release ran beside it): passed in 1657 s (make ci 1651 s),,,,,,

@@ -5,42 +5,44 @@ interconnect chip. It carries RapidIO logical-layer packets over a 2.5 Gb/s
 Ethernet MAC with per-flow sequence numbers, cumulative acknowledgment,
 selective retransmission from an 8 KB window and in-order release through an
 8 KB reorder buffer. It is one level, `jota_erb`, placed flat in IHP SG13G2:
-45,871 standard cells after synthesis and ten SRAM macros on an L-shaped
-outline, five clocks, modes func and shift. Release 2.5 mends the
-acknowledgment queue so that the receive direction never waits for the
-MAC, and holds two new layouts of one source tree, signed off at three
-levels:
+45,884 standard cells after synthesis and ten SRAM macros on an L-shaped
+outline, five clocks, modes func and shift. Release 2.6 mends the
+acknowledgment queue so that no ACK retires packets that a software
+commit made the receive flow drop, and holds two new layouts of one
+source tree, signed off at three levels:
 
 - `jota_erb`, signed off at two grades: level `jota_erb` at the
   specification's 120 MHz and level `jota_erb_133` with core_clk at 7.5 ns
-  (133.33 MHz) and fab_clk at 15.0 ns (66.67 MHz); 16.60 mW and 17.93 mW
+  (133.33 MHz) and fab_clk at 15.0 ns (66.67 MHz); 16.79 mW and 18.16 mW
   at the workload.
 - `jota_erb_compact`, a derivative for a smaller slot: the same function,
   ports, pin sides, clocks and modes at 120 MHz, with the retransmit window
   and the reorder buffer each on two two-port 1024x32 macros instead of four
   512x32, in an L of 4,210,210 µm² (10.0% under jota_erb's 4,678,746 µm²)
   with the RapidIO PCS notch kept at 1,202.88 x 1,296.54 µm; six macros,
-  45,644 cells after synthesis, 15.10 mW at the workload.
+  45,620 cells after synthesis, 15.49 mW at the workload.
 
-![Routed layout of release 2.5, level jota_erb (run so_r25)](doc/figures/routed_small.png)
-![Routed layout of release 2.5, the compact derivative (run so_c25)](doc/figures/jota_erb_compact_routed_small.png)
+![Routed layout of release 2.6, level jota_erb (run so_r26)](doc/figures/routed_small.png)
+![Routed layout of release 2.6, the compact derivative (run so_c26)](doc/figures/jota_erb_compact_routed_small.png)
 
 ## Status
 
-Release 2.5 is the two layouts and their views built at commit `6fcc2fc`.
-It mends a defect of release 2.4's RTL that shows at the ports (section
-"Changes for release 2.5"): with the acknowledgment queue full, a NAK,
-REPLY or RESYNC request waited for room, and the receive direction
-stopped behind it, a cut-through packet before its last word, for as long
-as the MAC held `eth_tx_tready` low. Such a request now takes over an
-entry that owes only an ACK, or is dropped, and is recovered as a control
-frame lost on the link is (receive side specification, section 6). The
-mend has checks in the top-level bench that fail on the old RTL and pass
-on the new (testbench description, sections 14.1 and 15.1). Both layouts
-are new runs of the flow on the mended netlist, with the flow and level
-settings of release 2.4; no ECO or metal change is part of the build: the
-flow's ECO stage (flow/eco.tcl) is a scripted timing repair that runs on
-every routed layout. The one patch that the RTL no longer takes,
+Release 2.6 is the two layouts and their views built at commit `b85e93d`.
+It mends a defect of release 2.5's RTL that shows at the ports (section
+"Changes for release 2.6"): an ACK that a receive flow owed when software
+committed its entry with SYNCED = 0 was still sent, carrying the written
+EXPECTED - 1, and retired the far sender's frames that had reached the
+disabled flow and were dropped, so those packets were lost and counted
+nowhere. The acknowledgment queue now drops the ACK of a flow that reads
+SYNCED = 0 when the ACK is built; the far sender replays the frames,
+gives them up and counts them (ports and registers, section 6.5). The
+mend has a check in the top-level bench that fails on the old RTL and
+passes on the new (testbench description, section 16). Both layouts are
+new runs of the flow on the mended netlist with release 2.5's settings,
+except that the derivative pads the flow-enable bank's selects
+(runs/pd_release26.rst); no ECO or metal change is part of the build:
+the flow's ECO stage (flow/eco.tcl) is a scripted timing repair that
+runs on every routed layout. The one patch that the RTL no longer takes,
 tests/mutants/mutant90.patch, stays in the tree outside the build and
 CI and applies at `66e38aa`. Each level has its configuration
 and design description: `jota_erb` (signoff/jota_erb.toml, design.json),
@@ -53,40 +55,33 @@ of at most 4,210,800 µm² plus the notch; it has no 133 MHz grade
 (doc/plan.rst, section 11.4). Function is the same at every port of the
 three levels: register interface version 2 (ID 0x4A450002). Releases 1.0
 (`75fa14e`), 1.1 (`acbd4e0`), 1.2 (`13b7e50`), 2.0 (`c583a53`), 2.1
-(`28449cc`), 2.2 (`ee2112a`), 2.3 (`9a14615`) and 2.4 (`dadd3b7`) stay
-buildable from their commits (doc/release.rst).
+(`28449cc`), 2.2 (`ee2112a`), 2.3 (`9a14615`), 2.4 (`dadd3b7`) and 2.5
+(`6fcc2fc`) stay buildable from their commits (doc/release.rst).
 
-From a clean checkout of `6fcc2fc`, with `build/` linked to an empty
-folder, `make signoff` built both layouts side by side, ran every own
-check of each, the proofs and unit tests beside them, the routed self
-tests of both, and the whole sign-off runs of the three levels side by
-side with `--record` (runs `so_r25`, `so_r25_133` and `so_c25`):
+From a clean checkout of `b85e93d` beside the folder that holds the
+locked limits, with `build/` linked to an empty folder, `make signoff`
+built both layouts side by side, ran every own check of each, the proofs
+and unit tests beside them, the routed self tests of both, and the whole
+sign-off runs of the three levels side by side with `--record` (runs
+`so_r26`, `so_r26_133` and `so_c26`):
 
-    SIGNOFF PASS jota_erb: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS jota_erb_133: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
-    SIGNOFF PASS jota_erb_compact: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Every other part of make signoff passed: the proofs and unit tests
-(gate proof and lockstep against release 2.0 with the mends of releases
-2.4 and 2.5, bench inventory, bench catches with 73 of 73 cases as
-expected, survivors' unit tests, ring memory checks, mutant-10 proof),
-both layouts' own checks, jota_erb's routed self tests and the power
-estimates. One own check failed: in the derivative's self tests, the
-route stage's far-feed fault case. The forced far feed of reorder bank 0
-leaves its read slack at +0.032 ns at global route on release 2.5's
-layout, so the route stage's read slack check (at least 0 ns) has no bad
-input to fail on, and the stage stopped on the fault database's overflow
-of 2 instead. The tree stage's case was caught (+0.035 ns against its
-0.10 ns floor). make signoff therefore ended with FAIL after 5,107 s; the
-miss stands in signoff/pending. The design's own read slack at global
-route is at least +0.144 ns at the derivative and +0.299 ns at jota_erb.
+Each run's lock check passed. make signoff ended after 6,298 s with
+every part passed: the proofs and unit tests (gate proof and lockstep
+against release 2.0 with the mends of releases 2.4 to 2.6, bench
+inventory, bench catches with 81 of 81 cases as expected, survivors'
+unit tests, ring memory checks, mutant-10 proof), both layouts' own
+checks, the routed self tests of both layouts, among them the
+derivative's route-stage far-feed fault case (read slack -0.077 ns at
+global route on its fault database), and the power estimates.
 
-The checkout of that run lay outside the folder that holds the locked
-limits, so the lock check found nothing to compare and was not
-applicable there. `make release` ran on the same build from a second
-checkout of `6fcc2fc` beside the locked limits, with the record that
-make signoff wrote (runs `so_r25_release`, `so_r25_release_133` and
-`so_c25_release`, side by side, 3,199 s):
+`make release` then ran on the same build and checkout, with the
+record that make signoff wrote (runs `so_r26_release`,
+`so_r26_release_133` and `so_c26_release`, side by side, 3,872 s,
+beside the end of make signoff's proofs and the CI run):
 
     SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
@@ -96,26 +91,24 @@ Each release run's lock check passed, and its record check passed (21 of
 21 figures within 2% of runs/signoff.csv, the record that make signoff
 wrote).
 
-Mutants caught (release 2.4's figures in brackets): 28 of 30 and 20 of 20
-at jota_erb (29, 20) and at jota_erb_133 (29, 20), 27 of 30 and 20 of 20
-at jota_erb_compact (28, 20). The draw changed with the RTL of erb_ackq.
-The survivors are mutant 3 (the sender's pick of entry 9 not kept,
-which no port shows; the queue's unit bench catches it in make
-survivors21-unit, added after the release build, run survivors25),
-mutant 5, proved equivalent in function mode, and at the derivative
-mutant 10, a read that no output uses.
+Mutants caught (release 2.5's figures in brackets): 28 of 30 and 20 of 20
+at jota_erb (28, 20) and at jota_erb_133 (28, 20), 27 of 30 and 20 of 20
+at jota_erb_compact (27, 20). The survivors are mutant 3 (the sender's
+pick of entry 9 not kept, which no port shows; the queue's unit bench
+catches it in make survivors21-unit), mutant 5, proved equivalent in
+function mode, and at the derivative mutant 10, a read that no output
+uses.
 
 CI (`.ci/run` from an empty folder with an empty HOME) passed at
-`91345ef` in 1,151 s, `make ci` 1,147 s of it (run ci38), with the seed
-sweeps of run sweeps25 running beside it for its first 15 minutes;
-`91345ef` has the RTL, bench, flow and tests of `6fcc2fc` and of
-`ba69605`, and later commits change documents and run records only.
-Release 2.4's CI took 920 s alone (run ci_r24).
+`3de8353` in 1,657 s, `make ci` 1,651 s of it (run ci26), beside make
+release; `3de8353` has the RTL, bench, flow and tests of `b85e93d`, and
+later commits change documents and run records only. Release 2.4's CI
+took 920 s alone (run ci_r24).
 
 The figures below come from those runs (worst paths in
-runs/signoff_so_r25.rst, runs/signoff_so_r25_133.rst and
-runs/signoff_so_c25.rst; the run record of this release is
-runs/release25.rst).
+runs/signoff_so_r26.rst, runs/signoff_so_r26_133.rst and
+runs/signoff_so_c26.rst; the run record of this release is
+runs/release26.rst).
 
 ## Targets
 
@@ -123,50 +116,70 @@ The table gives each target of the block specification against the
 measured result at each level. jota_erb and jota_erb_133 judge one
 netlist and one layout; where the grade changes nothing, one figure stands
 for both. Figures named with a run of release 2.4 or earlier were taken
-on those layouts and were not taken again on release 2.5's (section
+on those layouts and were not taken again on release 2.6's (section
 "Closed and open").
 
-| Target | Limit | jota_erb, 120 MHz (so_r25, `6fcc2fc`) | jota_erb_133, 133 MHz (so_r25_133, `6fcc2fc`) | jota_erb_compact, 120 MHz (so_c25, `6fcc2fc`) | Source |
+| Target | Limit | jota_erb, 120 MHz (so_r26, `b85e93d`) | jota_erb_133, 133 MHz (so_r26_133, `b85e93d`) | jota_erb_compact, 120 MHz (so_c26, `b85e93d`) | Source |
 |---|---|---|---|---|---|
-| Outline (die area, locked goal) | ≤ 6,238,400 µm² (jota_erb, jota_erb_133); ≤ 5,770,400 µm² (jota_erb_compact) | 6,238,328 µm² (box 2,405.76 x 2,593.08 µm), L 4,678,746 µm² | the same | 5,769,792 µm² (box 2,400.00 x 2,404.08 µm), L 4,210,210 µm² (89.99% of jota_erb's), notch 1,202.88 x 1,296.54 µm | so_r25, so_r25_133, so_c25 goals; scripts/check_floorplan.tcl |
+| Outline (die area, locked goal) | ≤ 6,238,400 µm² (jota_erb, jota_erb_133); ≤ 5,770,400 µm² (jota_erb_compact) | 6,238,328 µm² (box 2,405.76 x 2,593.08 µm), L 4,678,746 µm² | the same | 5,769,792 µm² (box 2,400.00 x 2,404.08 µm), L 4,210,210 µm² (89.99% of jota_erb's), notch 1,202.88 x 1,296.54 µm | so_r26, so_r26_133, so_c26 goals; scripts/check_floorplan.tcl |
 | Utilization at the floorplan | 52% | 52.2% in the outline frozen at RTL freeze | the same | 54.3% | make signoff (1_floorplan.log) |
-| Power, workload run, typical corner (locked goal) | ≤ 36.0 mW at 120 MHz, ≤ 39.8 mW at 133 MHz | 16.60 mW | 17.93 mW | 15.10 mW | so_r25, so_r25_133, so_c25 power |
-| Power by kind: clock / sequential / combinational / SRAM | | 6.85 / 7.92 / 1.12 / 0.72 mW | 7.46 / 8.56 / 1.17 / 0.74 mW | 6.09 / 7.27 / 1.04 / 0.71 mW | make power-groups on so_r25, so_r25_133, so_c25 |
-| Idle power, clocks running, no traffic (no target) | | 13.32 mW over 80-130 µs of the workload run on release 2.4's layout (run idle_r24); not measured on release 2.5's | 14.47 mW over 88.4-133.4 µs (run idle_r24_133, release 2.4) | 12.31 mW over 80-130 µs (run idle_c24, release 2.4) | make power-idle with IDLE_LEVEL, on the rebuild of release 2.4 at `4258fb7` |
-| Flops behind clock gates | | 10,616 flops, 273 gates (so_r25) | the same | 10,476 flops, the same 273 gates | scripts/power_groups.py on so_r25, so_c25 |
-| Setup, slow corner, 5% OCV, 3% uncertainty | ≥ 0 ns | +1.087 ns (func), +16.262 ns (shift) | +0.279 ns (func), +16.262 ns (shift) | +0.125 ns (func), +16.557 ns (shift) | so_r25, so_r25_133, so_c25 slack |
-| Worst setup path, func, slow | | u_reorder_ram.u_bank3.u_macro to u_reorder_ram.u_bank3.read_data[28] | the same path | u_reorder_ram.u_bank1.u_macro to u_reorder_ram.u_bank1.read_data[0] | runs/signoff_so_r25*.rst, runs/signoff_so_c25.rst |
-| Read path of each two-port macro, slow, OCV and common-path credit (design reviews G-1, C-1) | ≥ +0.10 ns at the tree, ≥ 0 at global route, ≥ 0 signed off | at 7.5 ns: +0.288 to +0.377 ns at the tree, +0.299 to +0.378 ns at global route | the same layout | 1024x32: +0.154 to +0.288 ns at the tree, +0.144 to +0.281 ns at global route | tree and route stage logs of make signoff |
-| Hold, slow / typical / fast, both modes, 50 ps uncertainty | ≥ 0 ns | +0.169 / +0.144 / +0.056 ns | the same | +0.208 / +0.149 / +0.063 ns | so_r25, so_r25_133, so_c25 slack |
-| Hold at the typical corner (hand-off figure) | ≥ 0 ns | +0.144 ns | +0.144 ns | +0.149 ns | so_r25, so_r25_133, so_c25 slack |
-| Hold buffers (hand-off figure) | < 8% of standard-cell area | 966 cells, 13,109 µm², 1.16% (0.66% after the first tree) | the same | 1,231 cells, 15,780 µm², 1.43% (0.76% after the first tree) | scripts/hold_buffers.tcl in make signoff |
-| Skew within each domain, macro clock pins counted | ≤ 0.6 ns | 0.455 ns (core_clk, slow), others ≤ 0.108 ns | the same | 0.508 ns (core_clk, slow), others ≤ 0.080 ns | scripts/clock_report.tcl |
-| Insertion, core_clk | ≤ 3.0 ns | 1.744 ns (slow) | the same | 1.819 ns (slow) | scripts/clock_report.tcl |
-| Insertion, other clocks | ≤ 2.7 ns | ≤ 1.567 ns (fab_clk, slow) | the same | ≤ 1.660 ns (fab_clk, slow) | scripts/clock_report.tcl |
-| core_clk and fab_clk insertion apart | ≤ 0.3 ns | 0.142 ns (slow) | the same | 0.056 ns (slow) | scripts/clock_report.tcl |
-| Read-port clock advance of each pair (design review P-2) | ≥ 0.20 ns | 0.329 to 0.376 ns after the tree, 0.338 to 0.380 ns at global route | the same | 0.353 to 0.405 ns after the tree, 0.360 to 0.422 ns at global route | tree and route stage logs |
-| Static IR drop per rail | ≤ 3% | 0.25% (VDD), 0.15% (VSS) | 0.27% (VDD), 0.15% (VSS) | 0.19% (VDD), 0.11% (VSS) | so_r25, so_r25_133, so_c25 ir |
+| Power, workload run, typical corner (locked goal) | ≤ 36.0 mW at 120 MHz, ≤ 39.8 mW at 133 MHz | 16.79 mW | 18.16 mW | 15.49 mW | so_r26, so_r26_133, so_c26 power |
+| Power by kind: clock / sequential / combinational / SRAM | | 7.06 / 7.93 / 1.10 / 0.72 mW | 7.70 / 8.58 / 1.16 / 0.74 mW | 6.45 / 7.32 / 1.01 / 0.70 mW | make power-groups on so_r26, so_r26_133, so_c26 |
+| Idle power, clocks running, no traffic (no target) | | 13.32 mW over 80-130 µs of the workload run on release 2.4's layout (run idle_r24); not measured on release 2.6's | 14.47 mW over 88.4-133.4 µs (run idle_r24_133, release 2.4) | 12.31 mW over 80-130 µs (run idle_c24, release 2.4) | make power-idle with IDLE_LEVEL, on the rebuild of release 2.4 at `4258fb7` |
+| Flops behind clock gates | | 10,617 flops, 273 gates (so_r26) | the same | 10,477 flops, the same 273 gates | scripts/power_groups.py on so_r26, so_c26 |
+| Setup, slow corner, 5% OCV, 3% uncertainty | ≥ 0 ns | +1.120 ns (func), +15.977 ns (shift) | +0.312 ns (func), +15.977 ns (shift) | +0.062 ns (func), +16.092 ns (shift) | so_r26, so_r26_133, so_c26 slack |
+| Worst setup path, func, slow | | u_rst_core.u_sync.stage2 to u_reorder.owner_q[0] (the reset's recovery, group asynchronous) | the same path | u_reorder_ram.u_bank1.u_macro to u_reorder_ram.u_bank1.read_data[0] | runs/signoff_so_r26*.rst, runs/signoff_so_c26.rst |
+| Read path of each two-port macro, slow, OCV and common-path credit (design reviews G-1, C-1) | ≥ +0.10 ns at the tree, ≥ 0 at global route, ≥ 0 signed off | at 7.5 ns: +0.349 to +0.374 ns at the tree, +0.362 to +0.386 ns at global route | the same layout | 1024x32: +0.107 to +0.288 ns at the tree, +0.076 to +0.294 ns at global route | tree and route stage logs of make signoff |
+| Hold, slow / typical / fast, both modes, 50 ps uncertainty | ≥ 0 ns | +0.239 / +0.130 / +0.044 ns | the same | +0.204 / +0.132 / +0.055 ns | so_r26, so_r26_133, so_c26 slack |
+| Hold at the typical corner (hand-off figure) | ≥ 0 ns | +0.130 ns | +0.130 ns | +0.132 ns | so_r26, so_r26_133, so_c26 slack |
+| Hold buffers (hand-off figure) | < 8% of standard-cell area | 968 cells, 12,414 µm², 1.10% (0.68% after the first tree) | the same | 1,164 cells, 15,517 µm², 1.40% (0.96% after the first tree) | scripts/hold_buffers.tcl in make signoff |
+| Skew within each domain, macro clock pins counted | ≤ 0.6 ns | 0.573 ns (core_clk, slow), others ≤ 0.085 ns | the same | 0.468 ns (core_clk, slow), others ≤ 0.082 ns | scripts/clock_report.tcl |
+| Insertion, core_clk | ≤ 3.0 ns | 1.777 ns (slow) | the same | 2.055 ns (slow) | scripts/clock_report.tcl |
+| Insertion, other clocks | ≤ 2.7 ns | ≤ 1.646 ns (fab_clk, slow) | the same | ≤ 1.884 ns (fab_clk, slow) | scripts/clock_report.tcl |
+| core_clk and fab_clk insertion apart | ≤ 0.3 ns | 0.081 ns (slow) | the same | 0.128 ns (slow) | scripts/clock_report.tcl |
+| Read-port clock advance of each pair (design review P-2) | ≥ 0.20 ns | 0.349 to 0.449 ns after the tree, 0.371 to 0.459 ns at global route | the same | 0.294 to 0.377 ns after the tree, 0.294 to 0.381 ns at global route | tree and route stage logs |
+| Static IR drop per rail | ≤ 3% | 0.24% (VDD), 0.13% (VSS) | 0.26% (VDD), 0.14% (VSS) | 0.25% (VDD), 0.14% (VSS) | so_r26, so_r26_133, so_c26 ir |
 | Scan chains | 12, within 10% | 12 chains of 873 to 874 flops, 4 lockup latches, 12 of 12 flushed | the same | 12 chains of 862 to 863 flops, 4 lockup latches, 12 of 12 flushed | scripts/chain_report.tcl, tests/scan |
 | Throughput | ≥ 950 words per 1000 core cycles | 951 | 951 | 951 | bench test=saturate |
 | Cut-through latency | ≤ 13 core cycles | RTL assertion on every cut-through frame; 212 ns port to port | the same assertion; 210 ns | the same assertion; 212 ns | bench test=frames |
 | AHB-Lite registers | zero wait state | zero wait state; a flow-table read ends within 20 wait states and a commit within 21 under any traffic (ports and registers, section 4.1) | the same | the same | RTL; bench test=registers, test=flowwrites |
 | Receive direction with the acknowledgment queue full and eth_tx stalled (no limit stated) | every in-order packet whole on rio_tx while eth_tx_tready is low | within the bench's bound of 91 to 128 core cycles from the burst's push, eth_rx_tready high throughout a 4,000-cycle stall (receive side specification, section 6) | within 99 to 140 core cycles at 7.5 ns | as jota_erb | bench test=slots, part C (testbench description, section 15.1) |
 | The two ring organizations against each other (derivative) | equal at every port | | | ring memory unit test over all 2,048 addresses, read data compared every cycle; lockstep of both organizations' RTL at 8.333 ns without a difference; each fails on the macro select taken from address bit 9 | make ring-unit, make lockstep-compact and their fault targets (runs/rtl_compact.rst) |
-| Function against release 2.0 with the mends of releases 2.4 and 2.5, cycle for cycle | equal at every port | every gated group proven equal with each gate read as a load enable; 24 lockstep runs without a difference | the same proof; lockstep at 7.5 ns | the same RTL but the ring memories, compared with jota_erb's by the two checks above | make gate-proof, make lockstep (runs/gate_proof.rst) |
-| In-order frame behind another flow's release (design review DR-4) | none stated | worst first word 1,923 ns (230.8 core cycles) in test=stress +seed=2 | 2,263 ns (301.7 core cycles) | 1,923 ns (230.8 core cycles) | so_r25, so_r25_133, so_c25 bench figures |
-| Coverage, lines / branches | ≥ 90% each | 99.09% / 96.68% (release 2.4: 99.09% / 96.69%) | 99.44% / 97.01% (99.44% / 97.02%) | 99.09% / 96.68% (99.09% / 96.69%) | so_r25, so_r25_133, so_c25 coverage |
-| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20; survivors 3 (caught by make survivors21-unit) and 5 (proved equivalent in function mode) | 28 of 30 / 20 of 20 | 27 of 30 / 20 of 20; survivors 3, 5 and 10 (a read that no output uses) | so_r25, so_r25_133, so_c25 mutants; make survivors21-unit, mutant5-equiv, survivors22-unit, mutant10-equiv |
-| Bench, twelve runs (sign-off guidance, no target) | 40 s | 49 s (the sign-off's own figure for the twelve runs) | 52 s | 47 s | so_r25, so_r25_133, so_c25 bench |
-| Instances | about 31,000 | 45,871 standard cells after synthesis + 10 macros (N_TRACK 16) | the same | 45,644 + 6 macros | so_r25, so_c25 (synth_cells) |
+| Function against release 2.0 with the mends of releases 2.4 to 2.6, cycle for cycle | equal at every port | every gated group proven equal with each gate read as a load enable; 24 lockstep runs without a difference | the same proof; lockstep at 7.5 ns | the same RTL but the ring memories, compared with jota_erb's by the two checks above | make gate-proof, make lockstep (runs/gate_proof.rst) |
+| In-order frame behind another flow's release (design review DR-4) | none stated | worst first word 1,923 ns (230.8 core cycles) in test=stress +seed=2 | 2,263 ns (301.7 core cycles) | 1,923 ns (230.8 core cycles) | so_r26, so_r26_133, so_c26 bench figures |
+| Coverage, lines / branches | ≥ 90% each | 99.09% / 96.69% (release 2.5: 99.09% / 96.68%) | 99.44% / 97.02% (99.44% / 97.01%) | 99.09% / 96.69% (99.09% / 96.68%) | so_r26, so_r26_133, so_c26 coverage |
+| Mutants caught, all modules / control | 26 of 30 / 14 of 20 | 28 of 30 / 20 of 20; survivors 3 (caught by make survivors21-unit) and 5 (proved equivalent in function mode) | 28 of 30 / 20 of 20 | 27 of 30 / 20 of 20; survivors 3, 5 and 10 (a read that no output uses) | so_r26, so_r26_133, so_c26 mutants; make survivors21-unit, mutant5-equiv, survivors22-unit, mutant10-equiv |
+| Bench, twelve runs (sign-off guidance, no target) | 40 s | 53 s (the sign-off's own figure for the twelve runs) | 53 s | 53 s | so_r26, so_r26_133, so_c26 bench |
+| Instances | about 31,000 | 45,884 standard cells after synthesis + 10 macros (N_TRACK 16) | the same | 45,620 + 6 macros | so_r26, so_c26 (synth_cells) |
 | Global-route overflow at the route gate | 0 | 0 | the same | 0 | make signoff (7_route.log) |
-| Router markers, antennas | 0 | 0, 0 | the same | 0, 0 | so_r25, so_c25 routing and antenna |
-| DRC, LVS | no marker | pass (kit's main deck, 590 rules; extra rules left out as at a release of over 10,000 cells); the extra rules were run on release 2.4's GDS only (run drc_extra24) | the same | the same (run drc_extra24_compact on release 2.4) | so_r25, so_c25 drc and lvs |
-| Views against the routed block, at the pins and with the constraints' driving cells | own bound 10 ps optimistic, 25 ps pessimistic | 0.1 ps optimistic, 21.2 ps pessimistic | the same, with the 133 MHz SDC views | 0.1 ps optimistic, 19.9 ps pessimistic | make view-check in make signoff |
+| Router markers, antennas | 0 | 0, 0 | the same | 0, 0 | so_r26, so_c26 routing and antenna |
+| DRC, LVS | no marker | pass (kit's main deck, 590 rules; extra rules left out as at a release of over 10,000 cells); the extra rules were run on release 2.4's GDS only (run drc_extra24) | the same | the same (run drc_extra24_compact on release 2.4) | so_r26, so_c26 drc and lvs |
+| Views against the routed block, at the pins and with the constraints' driving cells | own bound 10 ps optimistic, 25 ps pessimistic | 0.1 ps optimistic, 13.8 ps pessimistic | the same, with the 133 MHz SDC views | 0.1 ps optimistic, 20.2 ps pessimistic | make view-check in make signoff |
 | Port nets (boundary buffers) | one buffer within 25 µm of each data pin | 288 of 288, at most 12.91 µm | the same | 288 of 288, at most 12.91 µm | make port-buffers in make signoff |
-| Spare cells | every register within 250 µm of a cluster | 66 clusters, none in use, 229.65 µm | the same | 62 clusters, none in use, 214.23 µm | scripts/spare_check.tcl |
+| Spare cells | every register within 250 µm of a cluster | 66 clusters, none in use, 228.45 µm | the same | 62 clusters, none in use, 212.85 µm | scripts/spare_check.tcl |
 | Decaps | 2.7 nF, a quarter of each 50 µm square's decap room kept free | 2,700 pF | the same | 2,700 pF | route stage log |
 | Abstract read by a router | every pin reached, no marker, no antenna violation | run on release 2.4's abstract only (trial_r24: 588 pins, 0 opens, 0 markers, 0 antenna violations) | the same abstract | release 2.4's abstract only (trial_c24; its single-gate-area fault target missed, section "Closed and open") | make abstract-trial, abstract-trial-fault, abstract-trial-fault-gate |
 | Reset, minimum `rst_n` length | four fab_clk cycles | 66.7 ns; test=reset at 8.333 ns | 60 ns; test=reset at 7.5 ns | 66.7 ns; test=reset at 8.333 ns | bench and gatesim of each level; specification, section 3.2 |
+
+## Changes for release 2.6
+
+Release 2.6 mends one RTL defect of the acknowledgment queue, lays both
+layouts out again on the mended netlist, and corrects the statement of
+the full queue's take-over rule. The mend has a check in the top-level
+bench that fails on the old RTL (tests/faults/bench/defect_synced_ack.patch
+restores it) and passes on the new one (testbench description, section
+16). The same mend, as tests/proof/mends/defect_synced_ack.patch, goes
+onto release 2.0's copy of the RTL before the gate proof and the
+lockstep.
+
+| Commit | Change | Reason |
+|---|---|---|
+| `868ddd8` | erb_ackq reads SYNCED with EXPECTED on port p1 and drops the ACK of a flow that reads SYNCED = 0 when the ACK is built; the queue's unit bench (case unsynced_ack) and the receive units' bench read bits 17:0 | an ACK that a flow owed when software committed its entry with SYNCED = 0 carried the written EXPECTED - 1 and retired the far sender's frames that had reached the disabled flow and were dropped, so those packets were lost and counted nowhere (ports and registers 4.3 and 6.5; protocol model, section 1) |
+| `cd6e320`, `d351d88`, `83c4ed1` | tests/faults/bench/defect_synced_ack.patch restores the old RTL; the reenable run (and so the outage run) owes an ACK across two commits with SYNCED = 0 on a looped flow and checks that no ACK retires an undelivered packet, that GIVE_UPS rises by 6 and that the flow resumes; bench catches rows at 8.333 ns, 7.5 ns and the derivative | the mend's input, each check seen to fail on its bad input |
+| `0bd301f`, `a247ca8`, `f109674` | documents: ports and registers 6.5 states what happens to an ACK that a flow owes when a commit writes its unit fields; block specification 7.6 and 7.9.4 and receive side specification, section 6, describe the drop; testbench description, section 16 | stated once, where a user looks for it |
+| `acb352a` | jota_erb_compact: the flow-enable bank's registers and the first gates of the selects that read them keep three free sites on their right (flow/place.tcl, bank_padding_sites) | the mended netlist overflowed the derivative's route gate by 2 tracks in the gap between the flow tables, where the selects' cluster sat on a TopMetal1 strap (runs/pd_release26.rst) |
+| `3de8353` | signoff/pending and its one row are removed | the derivative's route-stage far-feed fault case is caught on release 2.6's layout (read slack -0.077 ns at global route on the fault database) |
+| `2daa9fe` | documents only: ports and registers 6.5, block specification 7.6, 7.9.4 and 8.2, and the receive side specification's limits table name the take-over rule's exception, the entry that the sender has picked for its next frame | those places stated the rule without it, which is false when the picked entry is the only one that owes only an ACK |
 
 ## Changes for release 2.5
 
@@ -334,9 +347,9 @@ synthesis:
 | 24 | 47,442 | 10,864 | 2,273,906 |
 | 28 | 49,779 | 11,284 | 2,313,038 |
 
-N_TRACK is 16. Release 2.5's RTL synthesizes to 45,871 cells (runs
-so_r25 and so_r25_133; release 2.4's gave 45,769, release 2.1 to 2.3's
-45,491, release
+N_TRACK is 16. Release 2.6's RTL synthesizes to 45,884 cells (runs
+so_r26 and so_r26_133; release 2.5's gave 45,871, release 2.4's 45,769,
+release 2.1 to 2.3's 45,491, release
 2.0's 46,116: the clock gates replace the load-enable multiplexers of
 the groups they close), about 48% over 31,000. The cause is the register-heavy parts that do not scale
 with N_TRACK: four 16-entry flop FIFOs, eighteen 32-bit statistics
@@ -367,7 +380,7 @@ tools of each step and their versions are in tools/README.rst.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, every job side by side: lock, design, bench, coverage and mutants through sign-off for jota_erb and jota_erb_compact, lock, design and bench for jota_erb_133 (at 7.5 ns; its RTL is jota_erb's, so its coverage and mutants run in make signoff); both layouts through placement with the placed-design checks in both modes, the floorplan check, equivalence of the placed netlist to the RTL, the chain report on the stitched placement and the early sign-off of each level; jota_erb's placed self tests and the power-groups script's self test; the derivative's notch fault case; the gate proof against release 2.0, the lockstep runs and the ring memory unit test. From an empty build folder it took 1,151 s (.ci/run at commit `91345ef` with an empty HOME, beside the seed sweeps, run ci38; `make ci` 1,147 s); release 2.4's took 920 s alone (run ci_r24) |
+| `make ci` | the test command, every job side by side: lock, design, bench, coverage and mutants through sign-off for jota_erb and jota_erb_compact, lock, design and bench for jota_erb_133 (at 7.5 ns; its RTL is jota_erb's, so its coverage and mutants run in make signoff); both layouts through placement with the placed-design checks in both modes, the floorplan check, equivalence of the placed netlist to the RTL, the chain report on the stitched placement and the early sign-off of each level; jota_erb's placed self tests and the power-groups script's self test; the derivative's notch fault case; the gate proof against release 2.0, the lockstep runs and the ring memory unit test. From an empty build folder it took 1,657 s (.ci/run at commit `3de8353` with an empty HOME, beside make release, run ci26; `make ci` 1,651 s); release 2.4's took 920 s alone (run ci_r24) |
 | `make signoff` | both layouts from synthesis to GDS and the views, side by side; the own checks of each (hold-buffer share on the tree and on the final layout, clocks, chains and flush, views, port buffers, spares, four-state runs), jota_erb's routed self tests and the derivative's own (notch, read slack at the tree and route stages), the tree's workload power estimate of jota_erb at both grades; beside the layouts, the gate proof, the lockstep runs and their fault cases, the unit tests of the mutant survivors, and the ring memory unit test, the lockstep of the two ring organizations, their fault cases and the mutant-10 proof; the whole sign-off runs of the three levels side by side with `--record` |
 | `make release` | the release bars of the three levels on the build of `make signoff` (`signoff run --release`) |
 | `make bench`, `make early` | the bench of each sign-off level of the layout (`LEVEL`) at its grade's core period; the early sign-off of those levels on the stitched placement |
@@ -386,8 +399,8 @@ tools of each step and their versions are in tools/README.rst.
 | `make model` | the Murphi models of the link protocol (outside CI; needs rumur) |
 | `make reset-random` | minimum-length resets from random start states, one port clock held through each, at each grade of `LEVEL` (outside CI) |
 | `make mutant5-equiv` | the proof that sign-off mutant 5 changes no output in function mode but idle data (outside CI) |
-| `make gate-proof` | the proof of release 2.1's clock gates against release 2.0's RTL (`c583a53`) with the mends of releases 2.4 and 2.5 applied to it (tests/proof/mends), unit by unit with each gate read as a load enable, a sequential proof from reset where an enable is registered, and its fault cases: an unreadable commit, a gate enable short of one term, and gate misuse (runs/gate_proof.rst; in CI and in make signoff) |
-| `make lockstep`, `make lockstep-fault` | the RTL and release 2.0 with the mends of releases 2.4 and 2.5 (tests/proof/mends) side by side under the bench (version 3 from release 2.3, with the checks of release 2.4), every run at 8.333 ns and 7.5 ns, every output compared at each clock edge; the fault target runs it on an unreadable commit and on the short enable, which it must fail (lockstep in CI and in make signoff, the fault target in make signoff) |
+| `make gate-proof` | the proof of release 2.1's clock gates against release 2.0's RTL (`c583a53`) with the mends of releases 2.4 to 2.6 applied to it (tests/proof/mends), unit by unit with each gate read as a load enable, a sequential proof from reset where an enable is registered, and its fault cases: an unreadable commit, a gate enable short of one term, and gate misuse (runs/gate_proof.rst; in CI and in make signoff) |
+| `make lockstep`, `make lockstep-fault` | the RTL and release 2.0 with the mends of releases 2.4 to 2.6 (tests/proof/mends) side by side under the bench (version 3 from release 2.3, with the checks of release 2.4), every run at 8.333 ns and 7.5 ns, every output compared at each clock edge; the fault target runs it on an unreadable commit and on the short enable, which it must fail (lockstep in CI and in make signoff, the fault target in make signoff) |
 | `make mutant100-unit` | the unit test of flow-table commits under traffic on the RTL and on sign-off mutant 100 (tests/mutants/mutant100.patch), at both grades' core periods; it must pass on the first and fail on the second (in make signoff) |
 | `make survivors21-unit` | unit benches of the acknowledgment queue and the reorder slot checks on the RTL and on the sign-off mutants 2, 3, 29 and 105 of release 2.1 and mutant 3 of release 2.5 (tests/mutants/mutantNN.patch, mutant3_r25.patch; mutant 90's patch applies to release 2.3's RTL at `66e38aa` and runs no more), at both grades' core periods; each must pass on the first and fail on each mutant (runs/mutants21.rst, runs/release25.rst; in make signoff after `ba69605`) |
 | `make power-groups RUN=...` | a sign-off run's power by kind, by unit and register group with change shares, and by clock gate with its open share (scripts/power_groups.py; runs/power_measure.rst) |
@@ -403,7 +416,7 @@ tools of each step and their versions are in tools/README.rst.
 | `make extra-drc`, `make extra-drc-fault` | the kit's main and extra DRC rules on `LEVEL`'s final GDS: the sign-off's drc check alone on a generated copy of the configuration with `decks.extra_rules = true` (scripts/extra_drc.sh, about 50 minutes a layout on 7 cores); the fault target judges make signoff's run, which left the extra rules out, and must fail (outside CI) |
 | `make power-idle`, `make idle-window MODELS=...` | the sign-off's power check alone over a quiet window of the workload run (signoff/IDLE_LEVEL_idle.toml), and its power by register group: the idle power of `IDLE_LEVEL` (jota_erb, jota_erb_133 or jota_erb_compact; `LEVEL`'s first sign-off level by default); the window search on that level's RTL at its core period |
 | `make bench-inventory`, `make bench-inventory-fault` | every check of bench version 2 (the 193 fail calls of release 2.2's bench, tests/bench_v2_checks.tsv) still in the bench and still reached by the runs that reached it, with the table of each and its place in version 3 written to build/bench_inventory.rst (runs/bench_v3_checks.rst is its copy); the fault target renames one check in a copy of the bench and runs the script's self test (in make ci and make signoff) |
-| `make bench-catches`, `make bench-catches-fault` | each new check of bench version 3 on the bad input it aims at (tests/mutants/bench_catches.txt: mutants 2, 3, 29, 105 and 106 at 8.333 ns, 7.5 ns and the derivative's RTL, the IRQ_STATUS faults, the five restored defects of release 2.4 and the one of release 2.5 in tests/faults/bench), and the runs that carry them on the RTL, through tests/mutants/bench_mutant.sh; the fault target adds the RTL as a case that must be caught (in make signoff) |
+| `make bench-catches`, `make bench-catches-fault` | each new check of bench version 3 on the bad input it aims at (tests/mutants/bench_catches.txt: mutants 2, 3, 29, 105 and 106 at 8.333 ns, 7.5 ns and the derivative's RTL, the IRQ_STATUS faults, the five restored defects of release 2.4 and the one each of releases 2.5 and 2.6 in tests/faults/bench), and the runs that carry them on the RTL, through tests/mutants/bench_mutant.sh; the fault target adds the RTL as a case that must be caught (in make signoff) |
 | `tests/mutants/bench_mutant.sh PATCH "PLUSARGS" [PERIOD]` | one top-level bench run on a copy of rtl/ with PATCH applied, at `LEVEL`'s RTL; prints caught, missed or broken (a build error or a crash is never a catch) |
 
 `build/` is a link to a folder outside the checkout, made by hand. Stages
@@ -411,6 +424,33 @@ restart from the first whose inputs changed by content. `.ci/run` links it
 to an emptied folder on every run.
 
 ## Closed and open
+
+Closed with release 2.6 (each with its run):
+
+- No ACK retires packets that a software commit made the receive flow
+  drop: an ACK that a flow owes when a commit writes its entry with
+  SYNCED = 0 is dropped when it is built, and the far sender gives the
+  frames up and counts them in GIVE_UPS (reenable and outage runs;
+  so_r26, so_r26_133, so_c26). The check fails on
+  tests/faults/bench/defect_synced_ack.patch at 8.333 ns, at 7.5 ns and
+  on the derivative's RTL (make bench-catches in make signoff at `b85e93d`: 81 of 81 cases as expected).
+- Ports and registers, section 6.5, states once what happens to an ACK
+  that a flow owes when a commit writes its unit fields; the block
+  specification (sections 7.6, 7.9.4, 8.2), the receive side
+  specification (section 6 and the limits table) and the ports and
+  registers (section 6.5) name the one exception of the full queue's
+  take-over rule, the sender's next pick.
+- Both layouts laid out again on the mended netlist: no overflow at the
+  route gate (at the derivative with the flow-enable bank's selects
+  padded, runs/pd_release26.rst), no router marker or antenna violation,
+  SIGNOFF PASS at all three levels with the lock check passing in make
+  signoff itself (so_r26, so_r26_133, so_c26).
+- The derivative's route-stage far-feed fault case is caught again on
+  release 2.6's layout (read slack -0.077 ns at global route on the
+  fault database); signoff/pending is removed, no row is left.
+- The gate proof and the lockstep against release 2.0 with the mends of
+  releases 2.4 to 2.6 pass, with their fault cases caught (make signoff
+  at `b85e93d`).
 
 Closed with release 2.5 (each with its run):
 
@@ -539,7 +579,7 @@ in it (commits after `ee2112a`; runs/release22.rst, section 9):
 
 Closed with release 2.1: the power goals of both grades with every gated
 group proven against release 2.0 (design review P-1 to P-5; doc/release.rst,
-section 3).
+section 6).
 
 Closed with releases 1.0 to 2.0: boundary buffers, spare clusters,
 decaps, an abstract that a router has read, the power grid derived from
@@ -547,7 +587,7 @@ its budget, design review items O-1, O-2 and G-1 to G-5, reset tests of
 each port domain, CI from an empty build folder, the hand-off views with
 their view check, ECO 1 in metal only and then folded into the RTL, the
 cause of the VDD drop's rise, and one layout at two grades
-(doc/release.rst, sections 5 to 8).
+(doc/release.rst, sections 7 to 10).
 
 Open:
 
@@ -563,18 +603,10 @@ Open:
   jota_erb's, and make signoff runs them), nor the lockstep of the two
   ring organizations, the derivative's survivor tests and the bench
   catches (make signoff only).
-- make signoff at `6fcc2fc` ended with FAIL on one own check, listed in
-  signoff/pending: the derivative's route-stage far-feed fault case
-  leaves read slack +0.032 ns at global route, so the route stage's read
-  slack check has no bad input at either layout level on release 2.5
-  (at jota_erb the case already gave none on release 2.1's layout). The
-  tree stage's far-feed cases are caught at both levels, and the route
-  check was seen to fail on release 2.4's derivative layout (run
-  selftest_c24).
-- make signoff ran from a checkout outside the folder that holds the
-  locked limits, so its lock check was not applicable; make release on
-  the same build ran from a checkout beside them and its lock check
-  passed at all three levels.
+- jota_erb's route-stage far-feed fault case gives no bad database (at
+  jota_erb none has reached the route stage's read slack check since
+  release 2.1's layout); the derivative's case is caught on release
+  2.6's layout, and the tree stage's cases at both levels.
 - Release 2.5's mutant 3 (the sender's pick of entry 9 not kept) survives
   the top-level bench at every level: the ports show that one ACK gives
   way, not which entry's. The queue's unit bench catches it (make
@@ -593,7 +625,7 @@ Open:
 - The comment above the register block's access gate (rtl/erb_regs.sv)
   still names statistics and table reads only, while the gate also
   opens in a commit's data phase (infrastructure units, section 7.1,
-  states it). The comment is left as it is: release 2.5 changes only
+  states it). The comment is left as it is: release 2.6 changes only
   what its mend needs.
 - A software commit that waits for its write holds the receive parser
   off its flow's entry until the write, now at most 32 core cycles; the
@@ -602,9 +634,24 @@ Open:
   the RTL's cut-through assertion holds in every run; the bound is not
   proven for a commit that meets heavy acknowledgment traffic on the
   other unit port.
-- The derivative's 140 µm window channel cleared the route gate with the
-  flow's placement only: with seed 2 one track stays over in two gcells
-  under the receive table (runs/pd_release24.rst, section 5).
+- The derivative's route gate passes with the flow's placement only:
+  with seed 2 the flow-enable bank's selects land under the receive
+  table's south edge and overflow by 13 tracks there, with the padding
+  of release 2.6 (trial c26_pad3_s2; runs/pd_release26.rst, section 4).
+  jota_erb was not tried with seed 2 on release 2.6's netlist.
+- CI at `3de8353` took 1,657 s with make release running beside it
+  (run ci26); it was not timed alone on release 2.6's tree.
+- Two sign-off figures of release 2.6 are close to their limits: the
+  skew of core_clk at jota_erb, 0.573 ns at the slow corner with the
+  macro clock pins counted, against 0.6 ns (release 2.5: 0.455 ns); and
+  the derivative's setup slack, +0.062 ns (so_c26; release 2.5:
+  +0.125 ns), on a 1024x32 read path.
+- Weaknesses of the check of the release 2.6 mend (testbench
+  description, section 16.6): its input, delivery, RESYNC and resume
+  checks were not seen to fail on a bad input, since the patch fails
+  earlier; it depends on the re-enable coming before the first replay;
+  the far sender is the block itself (a looped flow); the receiver
+  model's own ACK check also catches the patch; seed 1 only.
 - Mutant 90's patch (release 2.2's draw) mutates a term that the mended
   drain no longer has; it runs no more and applies at `66e38aa`.
 - Weaknesses of the new checks (testbench description, sections 15.1.6,
@@ -615,7 +662,7 @@ Open:
   (`giveup_dirty`) or a SKIP made stale by a drop; the SKIP sequence test
   depends on the order of a give-up and an ACK; the quiet-time test does
   not write SYNC_RETRY after the quiet time.
-- Hand-off runs outside make signoff were not run on release 2.5's
+- Hand-off runs outside make signoff were not run on release 2.6's
   layouts: idle power, the router trial, the extra DRC rules, the density
   rules and the derivative's renamed views. Their figures name the
   release 2.4 runs (idle_r24, idle_r24_133, idle_c24, trial_r24,
@@ -630,22 +677,24 @@ Open:
   effect is a handful of decaps at both levels; it is release 2.1's stage,
   left as it is.
 
-- Instance count 45,871 standard cells after synthesis (45,644 at the
-  derivative; release 2.4: 45,769 and 45,502) against about 31,000
+- Instance count 45,884 standard cells after synthesis (45,620 at the
+  derivative; release 2.5: 45,871 and 45,644) against about 31,000
   (section Sizing).
 - The sign-off's power check charges a clocked scan flop 21.4 fJ at each
   clock transition, 42.9 fJ a cycle, twice the kit Liberty's clock-pin
   energy a cycle; the layout tool's own power engine gives half
   (doc/plan.rst, section 10.2; runs/power_measure.rst, section 4). The
   goals are judged on the sign-off's figure; the cause was not traced.
-- The route gate's margin at the transmit flow table's corners is thin.
+- The route gate's margin around the flow tables is thin.
   The release layout routes with no overflow, but a layout of the same
   RTL with the reorder buffer's packed words in the other bit order
   overflowed by 2 tracks at the table's south-east corner (make signoff
   at `5c78432`), the first layout of release 2.1's RTL by 3 at its
   north-east corner before the third density band (trial i1), and the
   first layout of release 2.4's RTL by one track at each table's
-  south-east corner before the fourth and fifth bands (trial r24_t0).
+  south-east corner before the fourth and fifth bands (trial r24_t0),
+  and the first derivative layout of release 2.6's RTL by 2 tracks in
+  the gap between the tables before the bank's padding (trial c26_t0).
 - Registers that reset to a value other than zero (ETHERTYPE,
   ACK_CONFIG, TIMER_CONFIG, the tracker's quiet time and ring, 137 flops)
   stay ungated: a gate would have to be open in reset for simulation,
@@ -706,9 +755,11 @@ Open:
 - Where a SKIP meets packets still leaving a release, the outage run
   checks SYNC_SKIPPED and losses within a bound of 1 to 3 over the model,
   not exactly (testbench description, section 10.6).
-- The bench's twelve runs take 49 s at jota_erb, 52 s at jota_erb_133
-  and 47 s at jota_erb_compact by the sign-off's own figure (so_r25,
-  so_r25_133, so_c25), against its guidance of 40 s, which slows its
+- The bench's twelve runs take 53 s at each level by the sign-off's own
+  figure (so_r26, so_r26_133, so_c26; release 2.5: 49, 52 and 47 s),
+  against its guidance of 40 s; release 2.6's test adds about 0.9 s of
+  CPU to the outage run and as much to the reenable run (testbench
+  description, section 16.4), which slows its
   gate-level and mutant checks and fails nothing. Release 2.3's 74.4 s
   of CPU (so_r23) was taken on another machine. The simulator's timing
   scheduler takes about a third of a run's CPU (run perf_reset23), and
@@ -739,7 +790,7 @@ Open:
 |---|---|
 | rtl/ | SystemVerilog, one module per file (rtl/files.f) |
 | tb/, model/ | self-checking testbench (version 3 with the checks of releases 2.4 and 2.5) and reference model; the locked files hold the version-2 bench |
-| tests/ | unit benches, reset and scan tests, the clock gates' proof against release 2.0 and the lockstep harness with the mends of releases 2.4 and 2.5 for release 2.0's copy (tests/proof/mends), mutant proof and patches, fault inputs for the own checks (the restored defects of releases 2.4 and 2.5 in tests/faults/bench), model counterexamples |
+| tests/ | unit benches, reset and scan tests, the clock gates' proof against release 2.0 and the lockstep harness with the mends of releases 2.4 to 2.6 for release 2.0's copy (tests/proof/mends), mutant proof and patches, fault inputs for the own checks (the restored defects of releases 2.4 to 2.6 in tests/faults/bench), model counterexamples |
 | murphi/ | protocol models |
 | constraints/ | SDC by mode (func, shift), reading the grade's periods, and the flow's own |
 | flow/ | the layout stages, one Tcl file a stage; flow/levels/ holds what differs between the two layouts, flow/grade.tcl the grade they aim at |
