@@ -6,6 +6,11 @@
 Jota-ERB release notes
 ==========================
 
+Release 2.6 is the layouts and views built by ``make signoff`` at commit
+``b85e93d``: the acknowledgment queue mended so that no ACK retires
+packets that a software commit made the receive flow drop, with a check
+in the top-level bench, and both layouts laid out again on the mended
+netlist and signed off at all three levels.
 Release 2.5 is the layouts and views built by ``make signoff`` at commit
 ``6fcc2fc``: the acknowledgment queue mended so that the receive
 direction never waits for the MAC, with checks in the top-level bench,
@@ -33,12 +38,106 @@ Release 1.2 is the layout and views of level ``jota_erb_eco1`` at commit
 ``13b7e50``, ECO 1 on release 1.1 in metal only. Release 1.1 is the
 layout and views of commit ``acbd4e0``, release 1.0 those of commit
 ``75fa14e``. Each builds from a clean checkout of its commit with ``make
-signoff`` (section "Rebuilding releases 1.0 to 2.4").
+signoff`` (section "Rebuilding releases 1.0 to 2.5").
 
-1. Release 2.5
+1. Release 2.6
 ==============
 
 1.1 Release
+-----------
+
+Release 2.6 is built by ``make signoff`` at commit ``b85e93d``. It mends
+one defect of release 2.5's RTL that shows at the block's ports, and lays
+both layouts out again on the mended netlist:
+
+- an ACK that a receive flow owed when software committed its entry
+  with SYNCED = 0 was still sent, carrying the written EXPECTED - 1, and
+  retired the far sender's frames that had reached the disabled flow
+  and were dropped, so those packets were lost and counted nowhere
+  (erb_ackq). The sender now reads SYNCED with EXPECTED and drops the
+  ACK of a flow that reads SYNCED = 0 when the ACK is built; the far
+  sender gives the frames up and counts them (ports and registers,
+  section 6.5).
+
+``make signoff`` from a clean checkout of ``b85e93d`` beside the folder
+that holds the locked limits, with build/ linked to an empty folder, ran
+the three sign-off runs side by side with ``--record`` (so_r26,
+so_r26_133, so_c26)::
+
+    SIGNOFF PASS jota_erb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS jota_erb_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Each run's lock check passed. ``make signoff`` ended after 6,298 s
+with every check and run passed; its own checks include the
+derivative's route-stage far-feed fault case, caught again
+(runs/release26.rst, section 1).
+
+``make release`` on the same build and checkout (so_r26_release,
+so_r26_release_133, so_c26_release, side by side, 3,872 s)::
+
+    SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jota_erb_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Each release run's lock and record checks passed (record 21 of 21).
+
+1.2 Changed from release 2.5
+----------------------------
+
+- RTL: erb_ackq (reads RXFLOW bits 17:0 on port p1 and drops the ACK of
+  a flow that reads SYNCED = 0) and jota_erb (the port's width).
+- Bench: the reenable run (and so the outage run) owes an ACK across
+  two commits with SYNCED = 0 on a looped flow (testbench description,
+  section 16). The twelve runs keep their names.
+- Faults and proofs: tests/faults/bench/defect_synced_ack.patch restores
+  the old RTL; tests/proof/mends/defect_synced_ack.patch carries the
+  mend to release 2.0's copy. The queue's unit bench drops the ACK of an
+  unsynchronized flow (case unsynced_ack); the receive units' bench reads
+  bits 17:0 of its table model on port p1.
+- Layout: at the derivative the flow-enable bank's registers and the
+  first gates of its selects keep three free sites on their right
+  (runs/pd_release26.rst); jota_erb's settings are release 2.5's.
+- Documents: ports and registers, section 6.5 (the ACK owed across a
+  commit, and the take-over rule's exception); block specification,
+  sections 7.6, 7.9.4 and 8.2; receive side specification, section 6
+  and the limits table; testbench description, section 16.
+- signoff/pending is removed: the derivative's route-stage far-feed
+  fault case is caught on release 2.6's layout.
+
+1.3 Figures
+-----------
+
+runs/release26.rst, section 3, gives the figures of the three levels
+against release 2.5's. The README's targets give every target.
+
+1.4 Open items
+--------------
+
+- Release 2.5's open items stand, but the derivative's route-stage
+  far-feed fault case, caught again, and the lock check, which passed in
+  make signoff itself.
+- The derivative passes the route gate with the flow's placement only;
+  with seed 2 it overflows by 13 tracks under the receive table
+  (runs/pd_release26.rst, section 4).
+- The skew of core_clk at jota_erb (0.573 ns against 0.6 ns) and the
+  derivative's setup slack (+0.062 ns) are close to their limits.
+- The weaknesses of the mend's check (testbench description, section
+  16.6).
+
+1.5 Not run
+-----------
+
+- On release 2.6's layouts: idle power, the router trial, the extra DRC
+  rules, the density rules and the derivative's renamed views.
+- The seed sweeps passed on release 2.6's RTL at both layout levels
+  (run sweeps26).
+
+
+2. Release 2.5
+==============
+
+2.1 Release
 -----------
 
 Release 2.5 is built by ``make signoff`` at commit ``6fcc2fc``. It mends
@@ -78,7 +177,7 @@ so_r25_release_133, so_c25_release, side by side, 3,199 s)::
 
 Each release run's lock and record checks passed (record 21 of 21).
 
-1.2 Changed from release 2.4
+2.2 Changed from release 2.4
 ----------------------------
 
 - RTL: erb_ackq (a NAK, REPLY or RESYNC request on a full queue takes
@@ -102,13 +201,13 @@ Each release run's lock and record checks passed (record 21 of 21).
   specification, sections 7.6, 7.9.4 and 8.2; ports and registers,
   section 6.5; testbench description, sections 14.1 and 15.1.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 runs/release25.rst, section 3, gives the figures of the three levels
 against release 2.4's. The README's targets give every target.
 
-1.4 Open items
+2.4 Open items
 --------------
 
 - Release 2.4's open items stand, but its make signoff failure, which
@@ -122,7 +221,7 @@ against release 2.4's. The README's targets give every target.
 - The weaknesses of the full-queue checks (testbench description,
   section 15.1).
 
-1.5 Not run
+2.5 Not run
 -----------
 
 - On release 2.5's layouts: idle power, the router trial, the extra DRC
@@ -130,10 +229,10 @@ against release 2.4's. The README's targets give every target.
   sweeps passed on release 2.5's RTL at both layout levels (run
   sweeps25).
 
-2. Release 2.4
+3. Release 2.4
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 2.4 is built by ``make signoff`` at commit ``dadd3b7``. It mends
@@ -176,7 +275,7 @@ so_c24_release, side by side, 2,812 s)::
 
 Each release run's record check passed (21 of 21).
 
-2.2 Changed from release 2.3
+3.2 Changed from release 2.3
 ----------------------------
 
 - RTL: erb_ackq (the full queue drains for a request of any kind),
@@ -203,13 +302,13 @@ Each release run's record check passed (21 of 21).
   infrastructure specification, section 6.3; the unit specifications;
   plan, section 11.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 runs/release24.rst, section 3, gives the figures of the three levels
 against release 2.3's. The README's targets give every target.
 
-2.4 Open items
+3.4 Open items
 --------------
 
 - Release 2.3's open items stand but the receive side specification's
@@ -229,17 +328,17 @@ against release 2.3's. The README's targets give every target.
   single-gate-area fault target fails at the derivative, whose abstract
   routes with no antenna violation under that fault.
 
-2.5 Not run
+3.5 Not run
 -----------
 
 - The density rules and the derivative's renamed views on release 2.4's
   layouts. The seed sweeps passed on the mended RTL at both layout
   levels (run sweeps24).
 
-3. Release 2.3
+4. Release 2.3
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 2.3 is built by ``make signoff`` at commit ``9a14615``. It
@@ -283,7 +382,7 @@ signoff/pending is gone: the derivative's row for its mutant bar had
 nothing under it. The record figures are unchanged: ``--record`` wrote
 runs/signoff.csv equal to release 2.2's.
 
-3.2 Changed from release 2.2
+4.2 Changed from release 2.2
 ----------------------------
 
 - tb/jota_erb_tb.sv and model/erb_ref_pkg.sv: bench version 3
@@ -303,7 +402,7 @@ runs/signoff.csv equal to release 2.2's.
   run on a mutant's copy of the RTL.
 - signoff/pending removed.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 ==================  =========================  =========================
@@ -320,14 +419,14 @@ jota_erb_compact    28 of 30 / 20 of 20        99.18% / 96.64%
 The survivors left are mutant 5 (proved equivalent in function mode,
 ``make mutant5-equiv``) and, at the derivative, mutant 10 (``make
 survivors22-unit``, ``make mutant10-equiv``). Every other figure of the
-three levels is release 2.2's (section 4.3). The bench's twelve runs take
+three levels is release 2.2's (section 5.3). The bench's twelve runs take
 74.4 s of CPU in so_r23 against 57.1 s for version 2 (run
 so_bench_base). CI from an empty folder took 1,353 s alone at
 ``14bc19e`` (run ci24). runs/release23.rst gives the before-and-after
 tables, each survivor with the check and line that catch it, and the
 bench time by run.
 
-3.4 Open items
+4.4 Open items
 --------------
 
 - The bench's runs stay over the command's guidance of 40 s (74.4 s),
@@ -340,10 +439,10 @@ bench time by run.
 - make signoff's bench catches failed on four cases of its list (words,
   not catches) and were rerun on their own after the list was mended
   (runs catches23b, catches23_fault).
-- Release 2.2's open items stand (section 4.4), but the derivative's
+- Release 2.2's open items stand (section 5.4), but the derivative's
   mutant bar.
 
-3.5 Not run
+4.5 Not run
 -----------
 
 - Unit specifications were not mended.
@@ -351,10 +450,10 @@ bench time by run.
   GDS equals release 2.2's but for dates (runs drc_extra22,
   drc_extra22_compact, density22, density22_compact stand).
 
-4. Release 2.2
+5. Release 2.2
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 2.2 is built by ``make signoff`` at commit ``ee2112a``. It
@@ -427,7 +526,7 @@ proof target) alone in 1,007 s, ``make ci`` 1,002 s of it (run ci22;
 release 2.1: 1,301 s). The earlier trial ci22_t1 took 2,662 s under
 load beside other runs and did not pass (design review C-4).
 
-4.2 Changed from release 2.1
+5.2 Changed from release 2.1
 ----------------------------
 
 - Level. ``jota_erb_compact``, signed off at 120 MHz only: at 7.5 ns the
@@ -465,7 +564,7 @@ load beside other runs and did not pass (design review C-4).
   floorplan check and early sign-off; the two levels' placements run
   side by side.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 doc/integration.rst, section 9, gives the derivative's figures for the
@@ -490,14 +589,14 @@ short:
   configuration of commit ``da2dd08``; runs/release22.rst, section 9).
 
 The figures of ``jota_erb`` and ``jota_erb_133`` are release 2.1's
-(section 5.3); the release runs so_r22 and so_r22_133 repeat them on the
+(section 6.3); the release runs so_r22 and so_r22_133 repeat them on the
 same layout.
 
-4.4 Open items
+5.4 Open items
 --------------
 
 - The derivative's mutant bar over all modules: 25 of 30 against 85%,
-  a ``tool:`` row in signoff/pending (section 4.1). The control bar
+  a ``tool:`` row in signoff/pending (section 5.1). The control bar
   passes, 18 of 20. Tried again at signoff 1.6d on the release build
   (run so_c_retry23): the same verdicts. The design and the locked bench stay as they are.
 - The derivative's views carry jota_erb's cell and file names (the cell
@@ -506,7 +605,7 @@ same layout.
   ``1cf7ea9``) writes and checks a renamed set for a chip that uses both
   layouts (doc/integration.rst, section 9.7; run rename_c22).
 
-4.5 Not run
+5.5 Not run
 -----------
 
 - The kit's extra DRC rules in the sign-off runs, as at every release of
@@ -517,10 +616,10 @@ same layout.
 - A dynamic droop analysis.
 - The derivative at 133 MHz, which has no such grade.
 
-5. Release 2.1
+6. Release 2.1
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 2.1 of ``jota_erb`` is commit ``28449cc``. It answers the chip's
@@ -558,7 +657,7 @@ in 1,301 s alone (run ci21b) and in 1,785 s beside ``make signoff``
 the run record; runs/power_measure.rst measures release 2.0 before the
 change.
 
-5.2 Changed from release 2.0
+6.2 Changed from release 2.0
 ----------------------------
 
 - Function. None, cycle for cycle at every port: every gated group is
@@ -586,7 +685,7 @@ change.
   register group of any sign-off run (scripts/power_groups.py); idle
   power (``make power-idle``).
 
-5.3 Figures
+6.3 Figures
 -----------
 
 runs/release21.rst, section 6, gives the figures of both grades against
@@ -598,7 +697,7 @@ both grades. Hand-off figures (doc/integration.rst, section 5.4):
 hold-buffer share 1.19% and typical-corner hold +0.150 ns at both
 grades; power and idle power in section 4.5 there.
 
-5.4 Open items
+6.4 Open items
 --------------
 
 The README's "Closed and open" lists them. New with this release:
@@ -615,7 +714,7 @@ The README's "Closed and open" lists them. New with this release:
 - Mutants 2, 3, 29, 90 and 105 (and 106 at 133 MHz) survive the locked
   bench; unit tests catch each.
 
-5.5 Not run
+6.5 Not run
 -----------
 
 - The kit's extra DRC rules, as at every release of over 10,000 cells.
@@ -624,10 +723,10 @@ The README's "Closed and open" lists them. New with this release:
   release-wait-check`` on release 2.1's RTL.
 - The router trial's fault targets on release 2.1's abstract.
 
-6. Release 2.0
+7. Release 2.0
 ==============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 2.0 of ``jota_erb`` is commit ``c583a53``. It is a faster grade on
@@ -675,7 +774,7 @@ version-2 expectation; they change no RTL, constraint, flow stage,
 layout check or sign-off configuration. runs/release20.rst is the run
 record.
 
-6.2 Changed from release 1.2
+7.2 Changed from release 1.2
 ----------------------------
 
 - Function. None against release 1.2: version 2 of the register
@@ -702,7 +801,7 @@ record.
   pd_grade133_r12; design review G-2). The minimum reset at each grade is
   derived in the specification, section 3.2 (design review G-3).
 
-6.3 Figures
+7.3 Figures
 -----------
 
 runs/release20.rst, section 5, gives the figures of both grades against
@@ -713,7 +812,7 @@ target table gives each target at both grades. Hand-off figures
 (doc/integration.rst, section 5.4): hold-buffer share 0.92% and
 typical-corner hold +0.146 ns at both grades.
 
-6.4 Open items
+7.4 Open items
 --------------
 
 The README's "Closed and open" lists them. New with this release:
@@ -727,7 +826,7 @@ The README's "Closed and open" lists them. New with this release:
 - The Liberty views' ``minimum_period`` arcs are those of 120 MHz,
   pessimistic at 133 MHz by 25 ps on core_clk and 50 ps on fab_clk.
 
-6.5 Not run
+7.5 Not run
 -----------
 
 - The kit's extra DRC rules, as at every release of over 10,000 cells.
@@ -736,10 +835,10 @@ The README's "Closed and open" lists them. New with this release:
   release-wait-check`` with their default counts; they ran at both
   grades with small counts.
 
-7. Release 1.2
+8. Release 1.2
 ==============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.2 of ``jota_erb`` is ECO 1 on release 1.1: the layout and
@@ -786,7 +885,7 @@ ECO picture and the marks of clusters in use in the spare list; they
 change no RTL, constraint, flow stage, ECO stage, layout check or
 sign-off configuration.
 
-7.2 Changed from release 1.1
+8.2 Changed from release 1.1
 ----------------------------
 
 - Function. IRQ_STATUS bit 6 and IRQ_ENABLE bit 6, with ``irq``, the
@@ -814,7 +913,7 @@ sign-off configuration.
 - The testbench's outage run as changed after release 1.1 has its first
   whole sign-off run in so_r12.
 
-7.3 Figures
+8.3 Figures
 -----------
 
 The table gives the figures of release 1.2's run so_r12_eco1 against
@@ -857,7 +956,7 @@ coupling. runs/eco1.rst gives the trials, the clean-checkout run and the
 masks and nets; runs/signoff_so_r12_eco1.rst the worst path of each mode,
 corner and check.
 
-7.4 Open items
+8.4 Open items
 --------------
 
 ==================================  ==============================================
@@ -881,7 +980,7 @@ Spare reach after ECO 1             398.49 µm from a register to its nearest
                                     unused cluster, over the 250 µm reach
 In-order frame behind a release     no limit stated; 1,923 ns worst in the
                                     sign-off runs, up to 4,769 ns with other
-                                    seeds (section 8.5)
+                                    seeds (section 9.5)
 Bench time                          42 to 61 s for the twelve runs, against the
                                     sign-off command's 40 s
 Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
@@ -890,7 +989,7 @@ Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-7.5 Not run
+8.5 Not run
 -----------
 
 - The kit's extra DRC rules.
@@ -904,7 +1003,7 @@ Mutant 5                            proved in function mode only
 - A gate-level simulation with delays: the sign-off command's gate-level
   run and the scan flush run without cell delays.
 
-Rebuilding releases 1.0 to 2.4
+Rebuilding releases 1.0 to 2.5
 ==============================
 
 Each earlier release rebuilds from a clean checkout of its own commit,
@@ -942,6 +1041,10 @@ Release  Commit       Levels             Commands, in the checkout        Releas
                       jota_erb_133,      release``                        (3,878 s), so_r24_release,
                       jota_erb_compact                                    so_r24_release_133 and
                                                                           so_c24_release (2,812 s)
+2.5      ``6fcc2fc``  jota_erb,          ``make signoff``, then ``make    so_r25, so_r25_133 and so_c25
+                      jota_erb_133,      release``                        (5,107 s), so_r25_release,
+                      jota_erb_compact                                    so_r25_release_133 and
+                                                                          so_c25_release (3,199 s)
 =======  ===========  =================  ===============================  ====================================
 
 A rebuild needs the following:
@@ -990,10 +1093,10 @@ they read.
 The runs named in the table are recorded in runs/signoff.rst, sections
 8 to 10. None of the three was rebuilt again for release 2.0.
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
-8.1 Release
+9.1 Release
 -----------
 
 Release 1.1 of ``jota_erb`` is commit ``acbd4e0`` of this repository: a
@@ -1019,14 +1122,14 @@ so_r11_release, ``make release``, 1,848 s). Its last line:
 
     SIGNOFF PASS jota_erb: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-``make`` builds the same views as release 1.0 (section 9.2) into
+``make`` builds the same views as release 1.0 (section 10.2) into
 build/jota_erb/final/.
 
 Commits after acbd4e0 add the records and documents of this release, and
 change the testbench's outage run (section 7.2); they change no RTL,
 constraint, flow stage or layout check.
 
-8.2 Changed from release 1.0
+9.2 Changed from release 1.0
 ----------------------------
 
 - Boundary buffers. Every data pin has one ``sg13g2_buf_4`` of its own,
@@ -1061,14 +1164,14 @@ constraint, flow stage or layout check.
   every pin reached, no router marker and no antenna violation (run
   trial_r11; doc/integration.rst, section 5.5).
 - Testbench. Every run prints the first-word latency of in-order frames
-  that wait for another flow's release (section 8.5). After acbd4e0 the
+  that wait for another flow's release (section 9.5). After acbd4e0 the
   outage run's reference model follows the block's release timing and
   its expectation allows give-ups within one timer tick: the earlier
   failures with seeds other than the sign-off seed (6 of 24) were bench
   faults, and seeds 1 to 48 now pass (``make outage-seeds``; testbench
   description, section 10).
 
-8.3 Figures
+9.3 Figures
 -----------
 
 The table gives the figures of release 1.1's run so_r11 against release
@@ -1108,7 +1211,7 @@ placement (the worst path is now u_rio_rx_fifo.read_pointer[1] to
 u_encap.header_step[1]). runs/signoff.rst, section 9, gives the worst
 path of each mode, corner and check.
 
-8.4 Open items
+9.4 Open items
 --------------
 
 ==================================  ==============================================
@@ -1129,7 +1232,7 @@ Decap budget                        an estimate (84 mV droop allowance); no
                                     dynamic droop analysis was run
 In-order frame behind a release     no limit stated; 1,923 ns worst in the
                                     sign-off runs, up to 4,769 ns with other
-                                    seeds (section 8.5)
+                                    seeds (section 9.5)
 Bench time                          46 to 50 s for the twelve runs under load,
                                     against the sign-off command's 40 s
 Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
@@ -1138,7 +1241,7 @@ Outage run's bounded checks         where a SKIP meets a release, SYNC_SKIPPED
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-8.5 First-word latency of in-order frames (design review item DR-4)
+9.5 First-word latency of in-order frames (design review item DR-4)
 -------------------------------------------------------------------
 
 The 13-cycle bound on an in-order packet's first word holds for frames
@@ -1158,7 +1261,7 @@ the release still holds, up to 15 of 276 bytes, and with backpressure on
 the RapidIO port; other seeds of the same tests give up to 4,769 ns
 (test=stress +seed=13).
 
-8.6 Not run
+9.6 Not run
 -----------
 
 - The kit's extra DRC rules.
@@ -1175,11 +1278,11 @@ the RapidIO port; other seeds of the same tests give up to 4,769 ns
   at that commit on so_r11's build (run so_r11_tb) passed, gatesim 24 of
   24 on the synthesized and final netlists.
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
-9.1 Release
------------
+10.1 Release
+------------
 
 Release 1.0 of ``jota_erb`` is commit ``75fa14e`` of this repository:
 the Ethernet-encapsulated RapidIO bridge port, one flat level in IHP
@@ -1212,8 +1315,8 @@ The commits after 75fa14e add these records, the documents and the
 Makefile's ``release`` target, and change no RTL, constraint, flow stage
 or check.
 
-9.2 Delivered
--------------
+10.2 Delivered
+--------------
 
 ``make`` builds every view from a clean checkout into
 build/jota_erb/final/. The table gives each view (doc/integration.rst,
@@ -1237,8 +1340,8 @@ doc/integration.rst gives placement, clocks, power, reset and link notes
 for the chip, and doc/interface.rst what is seen at the ports and
 registers.
 
-9.3 Figures
------------
+10.3 Figures
+------------
 
 The table gives the figures of the release run so_clean3 against the
 block specification's targets.
@@ -1269,8 +1372,8 @@ Power, workload, typical corner                               42.8 mW
 The worst path of each mode, corner and check is in runs/signoff.rst,
 section 8.
 
-9.4 Open items
---------------
+10.4 Open items
+---------------
 
 The table gives each open item with its figure (README, section
 "Closed and open").
@@ -1293,8 +1396,8 @@ Routing margin                      tightest area 114% of detailed-route
 Mutant 5                            proved in function mode only
 ==================================  ==============================================
 
-9.5 Not run
------------
+10.5 Not run
+------------
 
 - The kit's extra DRC rules.
 - A chip-level route or antenna check over the LEF abstract.

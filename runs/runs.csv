@@ -252,3 +252,4 @@ so_r26_release,2026-12-28,make release on the build of so_r26 in the same checko
 so_r26_release_133,2026-12-28,the same make release: jota_erb_133 SIGNOFF PASS 30 passed; lock PASS; record 21 of 21,0.312,0.0,0.044,0,0,1150420
 so_c26_release,2026-12-28,the same make release: jota_erb_compact SIGNOFF PASS 30 passed; lock PASS; record 21 of 21,0.062,0.0,0.055,0,0,1126720
 ci26,2026-12-28,.ci/run from an empty folder with an empty HOME at 3de8353 (a fresh clone beside the locked limits; make release ran beside it): passed in 1657 s (make ci 1651 s),,,,,,
+sweeps26,2026-12-28,seed sweeps on the RTL of b85e93d (make reset-random; outage-seeds; release-wait-check) at jota_erb and jota_erb_compact in three streams after make release: reset 32/32 and 16/16; outage 48/48 and 24/24; release wait 24/24 and 12/12 runs agree; worst frame behind a release 2263 ns at 7.5 ns; 1288 s,,,,,,

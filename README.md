@@ -777,10 +777,11 @@ Open:
   power estimate overstates the
   combinational power by about 1.5 mW (runs/pd_power_estimate.rst).
 - The seed sweeps (`make reset-random`, `make outage-seeds`, `make
-  release-wait-check`) run outside CI and make signoff; on release 2.5's
-  RTL (that of `6fcc2fc`) they passed at both layout levels with the scripts'
-  default seeds (run sweeps25): reset 32 of 32 and 16 of 16, outage 48
-  of 48 and 24 of 24, release wait 24 of 24 and 12 of 12 runs agree.
+  release-wait-check`) run outside CI and make signoff; on release 2.6's
+  RTL (that of `b85e93d`) they passed at both layout levels with the scripts'
+  default seeds (run sweeps26): reset 32 of 32 and 16 of 16, outage 48
+  of 48 and 24 of 24 (the outage run carries the test of release 2.6's
+  mend), release wait 24 of 24 and 12 of 12 runs agree.
   The worst in-order frame behind another flow's release there is
   2,263 ns at 7.5 ns (test=stress +seed=2).
 
